@@ -1,0 +1,64 @@
+// Simple dual-port RAM of protected words, decode and read-only scrub on the read port.
+module ecc_ram_sdp #(
+  parameter int DEPTH    = 1024,
+  parameter int AW       = $clog2(DEPTH),
+  parameter int INTERVAL = 64
+) (
+  // WRITE PORT
+  input  logic          clk_w,
+  input  logic          w_en,
+  input  logic [AW-1:0] w_addr,
+  input  logic [71:0]   w_data,
+
+  // READ PORT, carries the scrub
+  input  logic          clk_r,
+  input  logic          rst_r_n,
+  input  logic          r_en,
+  input  logic [AW-1:0] r_addr,
+  output logic [71:0]   r_data,            // two cycles after r_en, corrected
+  output logic          r_single,
+  output logic          r_double,
+
+  // SCRUB STATUS, clk_r
+  output logic          scrub_single,
+  output logic          scrub_double,
+  output logic          scrub_pass
+);
+
+  import hr_pkg::*;
+
+  logic [71:0] mem [DEPTH];
+
+  // SCRUB
+  // The write port can change a word between scrub read and write-back, so the sweep only counts.
+  logic          scrub_read, scrub_capture, scrub_write;
+  logic [AW-1:0] scrub_addr;
+
+  ram_scrub_tmr #(.AW(AW), .INTERVAL(INTERVAL), .WRITEBACK(1'b0)) scrub (
+    .clk(clk_r), .rst_n(rst_r_n),
+    .port_busy(r_en), .port_write(1'b0), .port_addr(r_addr),
+    .read_single(r_single), .read_double(r_double),
+    .scrub_read, .scrub_capture, .scrub_write, .scrub_addr,
+    .scrub_single, .scrub_double, .scrub_pass
+  );
+
+  // WRITE
+  always_ff @(posedge clk_w)
+    if (w_en) mem[w_addr] <= w_data;
+
+  // READ
+  logic [71:0] raw;
+
+  always_ff @(posedge clk_r)
+    if (r_en || scrub_read) raw <= mem[r_en ? r_addr : scrub_addr];
+
+  always_ff @(posedge clk_r) begin
+    logic [71:0] fixed;
+    logic        single, double;
+    secded_decode(raw, fixed, single, double);
+    r_data   <= fixed;
+    r_single <= single;
+    r_double <= double;
+  end
+
+endmodule

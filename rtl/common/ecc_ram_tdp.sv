@@ -1,0 +1,98 @@
+// True dual-port RAM of protected words with decode on both ports and a scrub on port A.
+module ecc_ram_tdp #(
+  parameter int DEPTH     = 2048,
+  parameter int AW        = $clog2(DEPTH),
+  parameter bit WRITEBACK = 1'b0,         // only where port B never writes
+  parameter int INTERVAL  = 64
+) (
+  // PORT A, owner side, carries the scrub
+  input  logic          clk_a,
+  input  logic          rst_a_n,
+  input  logic          a_en,
+  input  logic          a_we,
+  input  logic [AW-1:0] a_addr,
+  input  logic [71:0]   a_wdata,
+  output logic [71:0]   a_rdata,           // two cycles after a_en, corrected
+  output logic          a_single,
+  output logic          a_double,
+
+  // PORT B
+  input  logic          clk_b,
+  input  logic          b_en,
+  input  logic          b_we,
+  input  logic [AW-1:0] b_addr,
+  input  logic [71:0]   b_wdata,
+  output logic [71:0]   b_rdata,
+  output logic          b_single,
+  output logic          b_double,
+
+  // SCRUB STATUS, clk_a
+  output logic          scrub_single,
+  output logic          scrub_double,
+  output logic          scrub_pass
+);
+
+  import hr_pkg::*;
+
+  logic [71:0] mem [DEPTH];
+
+  // SCRUB
+  logic          scrub_read, scrub_capture, scrub_write;
+  logic [AW-1:0] scrub_addr;
+  logic [71:0]   scrub_word;
+
+  ram_scrub_tmr #(.AW(AW), .INTERVAL(INTERVAL), .WRITEBACK(WRITEBACK)) scrub (
+    .clk(clk_a), .rst_n(rst_a_n),
+    .port_busy(a_en), .port_write(a_we), .port_addr(a_addr),
+    .read_single(a_single), .read_double(a_double),
+    .scrub_read, .scrub_capture, .scrub_write, .scrub_addr,
+    .scrub_single, .scrub_double, .scrub_pass
+  );
+
+  always_ff @(posedge clk_a)
+    if (scrub_capture) scrub_word <= a_rdata;
+
+  // PORT A
+  logic          a_port_en, a_port_we;
+  logic [AW-1:0] a_port_addr;
+  logic [71:0]   a_port_wdata, a_raw;
+
+  assign a_port_en    = a_en || scrub_read || scrub_write;
+  assign a_port_we    = a_en ? a_we : scrub_write;
+  assign a_port_addr  = a_en ? a_addr : scrub_addr;
+  assign a_port_wdata = a_en ? a_wdata : scrub_word;
+
+  always_ff @(posedge clk_a)
+    if (a_port_en) begin
+      if (a_port_we) mem[a_port_addr] <= a_port_wdata;
+      a_raw <= mem[a_port_addr];
+    end
+
+  always_ff @(posedge clk_a) begin
+    logic [71:0] fixed;
+    logic        single, double;
+    secded_decode(a_raw, fixed, single, double);
+    a_rdata  <= fixed;
+    a_single <= single;
+    a_double <= double;
+  end
+
+  // PORT B
+  logic [71:0] b_raw;
+
+  always_ff @(posedge clk_b)
+    if (b_en) begin
+      if (b_we) mem[b_addr] <= b_wdata;
+      b_raw <= mem[b_addr];
+    end
+
+  always_ff @(posedge clk_b) begin
+    logic [71:0] fixed;
+    logic        single, double;
+    secded_decode(b_raw, fixed, single, double);
+    b_rdata  <= fixed;
+    b_single <= single;
+    b_double <= double;
+  end
+
+endmodule

@@ -1,0 +1,102 @@
+// One copy of the scrub sequencer of an ECC RAM.
+(* keep_hierarchy *)
+module ram_scrub_ctl #(
+  parameter int AW        = 11,
+  parameter int INTERVAL  = 64,
+  parameter bit WRITEBACK = 1'b0,
+  localparam int SW       = AW + 11
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic [SW-1:0] state_other0,
+  input  logic [SW-1:0] state_other1,
+  output logic [SW-1:0] state_q,
+  input  logic          port_busy,     // owner uses the port this cycle
+  input  logic          port_write,
+  input  logic [AW-1:0] port_addr,
+  input  logic          read_single,   // decode of the scrub read, two cycles after it
+  input  logic          read_double,
+  output logic          scrub_read,
+  output logic          scrub_capture, // corrected word of the scrub read is on the port output
+  output logic          scrub_write,
+  output logic [AW-1:0] scrub_addr,
+  output logic          scrub_single,
+  output logic          scrub_double,
+  output logic          scrub_pass
+);
+
+  typedef enum logic [1:0] {WAIT, READ1, READ2, WRITEBACK_PENDING} phase_t;
+
+  typedef struct packed {
+    logic [AW-1:0] addr;
+    logic [7:0]    count;
+    logic          stale;          // owner wrote the word after the scrub read
+    phase_t        phase;
+  } state_t;
+
+  state_t state_vote, next;
+
+  tmr_vote #(.WIDTH($bits(state_t))) vote (
+    .a(state_q), .b(state_other0), .c(state_other1), .y(state_vote)
+  );
+
+  logic hit_write;
+  assign hit_write = port_busy && port_write && (port_addr == state_vote.addr);
+
+  always_comb begin
+    next         = state_vote;
+    scrub_read    = 1'b0;
+    scrub_capture = 1'b0;
+    scrub_write   = 1'b0;
+    scrub_single = 1'b0;
+    scrub_double = 1'b0;
+    scrub_pass   = 1'b0;
+
+    case (state_vote.phase)
+      WAIT:
+        if (state_vote.count != 8'd0) begin
+          next.count = state_vote.count - 8'd1;
+        end else if (!port_busy) begin
+          scrub_read = 1'b1;
+          next.stale = 1'b0;
+          next.phase = READ1;
+        end
+
+      READ1: begin
+        next.stale = hit_write;
+        next.phase = READ2;
+      end
+
+      READ2: begin
+        scrub_capture = 1'b1;
+        scrub_single  = read_single;
+        scrub_double  = read_double;
+        // An owner write to this word since the read makes the held correction stale.
+        if (WRITEBACK && read_single && !hit_write && !state_vote.stale) begin
+          next.phase = WRITEBACK_PENDING;
+        end else begin
+          next.phase = WAIT;
+          next.count = 8'(INTERVAL - 1);
+          next.addr  = state_vote.addr + 1'b1;
+          scrub_pass = &state_vote.addr;
+        end
+      end
+
+      WRITEBACK_PENDING:
+        if (hit_write || !port_busy) begin
+          scrub_write = !hit_write;
+          next.phase  = WAIT;
+          next.count  = 8'(INTERVAL - 1);
+          next.addr   = state_vote.addr + 1'b1;
+          scrub_pass  = &state_vote.addr;
+        end
+    endcase
+  end
+
+  assign scrub_addr = state_vote.addr;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) state_q <= '0;
+    else        state_q <= next;
+
+endmodule
