@@ -1,0 +1,396 @@
+#!/usr/bin/env python3
+"""Prove triplication and voting on a synthesized ECP5 netlist (Yosys JSON, hierarchy kept).
+
+A TMR copy is any module with the ports state_q, state_other0 and state_other1. For every
+copy the check requires:
+  - every flip-flop of the copy drives one bit of state_q (no register escapes the vote),
+  - flipping any single copy of any state bit (own flip-flop, state_other0 or state_other1)
+    changes no next-state value and no output of the copy, over random states and inputs,
+    which is what a majority voter in front of the logic guarantees,
+  - in its parent, the copy belongs to a group of exactly three copies of one source module,
+    each fed by the other two.
+Exit status is non-zero on any violation or on anything the script cannot evaluate.
+"""
+
+import hashlib
+import json
+import random
+import sys
+from collections import defaultdict
+
+VECTORS = 64
+MASK = (1 << VECTORS) - 1
+COMB_TYPES = {"LUT4", "LUT2", "CCU2C", "PFUMX", "L6MUX21", "INV"}
+LEAF_TYPES = {"DP16KD", "PDPW16KD"}
+IGNORED_TYPES = {"$scopeinfo"}
+STATE_PORTS = ("state_q", "state_other0", "state_other1")
+
+
+def param_bits(value, width=None):
+    if isinstance(value, int):
+        return value
+    text = value.strip()
+    if text and set(text) <= {"0", "1", "x", "z"}:
+        return int(text.replace("x", "0").replace("z", "0"), 2)
+    raise ValueError(f"not a bit vector: {value!r}")
+
+
+def param_text(value):
+    # Yosys writes string parameters either as text or as an ASCII bit vector.
+    text = value.rstrip() if isinstance(value, str) else str(value)
+    if text and set(text) <= {"0", "1"} and len(text) % 8 == 0 and len(text) >= 16:
+        raw = int(text, 2).to_bytes(len(text) // 8, "big").lstrip(b"\0")
+        return raw.decode("ascii", "replace")
+    return text
+
+
+def lut(init, a, b, c, d):
+    out = 0
+    for index in range(16):
+        if not (init >> index) & 1:
+            continue
+        term = MASK
+        term &= a if index & 1 else ~a
+        term &= b if index & 2 else ~b
+        term &= c if index & 4 else ~c
+        term &= d if index & 8 else ~d
+        out |= term
+    return out & MASK
+
+
+class Copy:
+    def __init__(self, name, module):
+        self.name = name
+        self.module = module
+        self.ports = module["ports"]
+        self.cells = module["cells"]
+        self.errors = []
+        self.driver = {}
+        for cell_name, cell in self.cells.items():
+            for port, direction in cell.get("port_directions", {}).items():
+                if direction == "output":
+                    for bit in cell["connections"][port]:
+                        if isinstance(bit, int):
+                            self.driver[bit] = (cell_name, port)
+        self.ffs = {n: c for n, c in self.cells.items() if c["type"] == "TRELLIS_FF"}
+        self.order = self._topological_order()
+        self.rank = {name: index for index, name in enumerate(self.order)}
+        self.readers = defaultdict(list)
+        for cell_name, cell in self.cells.items():
+            for port, direction in cell.get("port_directions", {}).items():
+                if direction == "input":
+                    for bit in cell["connections"][port]:
+                        if isinstance(bit, int):
+                            self.readers[bit].append(cell_name)
+
+    def cone(self, bit):
+        # Combinational cells downstream of one net, in evaluation order.
+        seen, todo = set(), [bit]
+        while todo:
+            net = todo.pop()
+            for reader in self.readers.get(net, []):
+                if reader in self.rank and reader not in seen:
+                    seen.add(reader)
+                    for port, direction in self.cells[reader]["port_directions"].items():
+                        if direction == "output":
+                            todo.extend(b for b in self.cells[reader]["connections"][port] if isinstance(b, int))
+        return sorted(seen, key=self.rank.get)
+
+    def _topological_order(self):
+        comb = {n: c for n, c in self.cells.items() if c["type"] in COMB_TYPES}
+        for cell_name, cell in self.cells.items():
+            kind = cell["type"]
+            if kind not in COMB_TYPES | LEAF_TYPES | IGNORED_TYPES and kind != "TRELLIS_FF":
+                self.errors.append(f"cell {cell_name} of type {kind} cannot be evaluated")
+        deps = {}
+        for cell_name, cell in comb.items():
+            inputs = set()
+            for port, direction in cell["port_directions"].items():
+                if direction == "input":
+                    for bit in cell["connections"][port]:
+                        if isinstance(bit, int) and bit in self.driver and self.driver[bit][0] in comb:
+                            inputs.add(self.driver[bit][0])
+            deps[cell_name] = inputs
+        order, done, active = [], set(), set()
+
+        def visit(node):
+            stack = [(node, iter(deps[node]))]
+            active.add(node)
+            while stack:
+                current, children = stack[-1]
+                advanced = False
+                for child in children:
+                    if child in done:
+                        continue
+                    if child in active:
+                        self.errors.append(f"combinational loop through {child}")
+                        continue
+                    active.add(child)
+                    stack.append((child, iter(deps[child])))
+                    advanced = True
+                    break
+                if not advanced:
+                    stack.pop()
+                    active.discard(current)
+                    done.add(current)
+                    order.append(current)
+
+        for cell_name in comb:
+            if cell_name not in done:
+                visit(cell_name)
+        return order
+
+    def evaluate(self, leaves, cells=None):
+        values = dict(leaves)
+
+        def get(bit):
+            if bit == "0":
+                return 0
+            if bit == "1":
+                return MASK
+            if isinstance(bit, int):
+                return values.get(bit, 0)
+            return 0
+
+        for cell_name in self.order if cells is None else cells:
+            cell = self.cells[cell_name]
+            kind = cell["type"]
+            conn = cell["connections"]
+            pins = {p: get(b[0]) if b else 0 for p, b in conn.items()}
+            params = cell.get("parameters", {})
+            if kind == "LUT4":
+                out = {"Z": lut(param_bits(params["INIT"]), pins.get("A", 0), pins.get("B", 0),
+                                pins.get("C", 0), pins.get("D", 0))}
+            elif kind == "LUT2":
+                out = {"Z": lut(param_bits(params["INIT"]), pins.get("A", 0), pins.get("B", 0), 0, 0)}
+            elif kind == "INV":
+                out = {"Z": ~pins["A"] & MASK}
+            elif kind in ("PFUMX",):
+                out = {"Z": (pins["C0"] & pins["ALUT"]) | (~pins["C0"] & pins["BLUT"]) & MASK}
+            elif kind == "L6MUX21":
+                out = {"Z": (pins["SD"] & pins["D1"]) | (~pins["SD"] & pins["D0"]) & MASK}
+            else:
+                out = self._ccu2c(params, pins)
+            for port, value in out.items():
+                for bit in conn.get(port, []):
+                    if isinstance(bit, int):
+                        values[bit] = value & MASK
+        return values, get
+
+    @staticmethod
+    def _ccu2c(params, pins):
+        init0 = param_bits(params.get("INIT0", 0))
+        init1 = param_bits(params.get("INIT1", 0))
+        inject0 = param_text(params.get("INJECT1_0", "YES")) == "YES"
+        inject1 = param_text(params.get("INJECT1_1", "YES")) == "YES"
+        cin = pins.get("CIN", 0)
+        lut4_0 = lut(init0, pins.get("A0", 0), pins.get("B0", 0), pins.get("C0", 0), pins.get("D0", 0))
+        lut2_0 = lut(init0 & 0xF, pins.get("A0", 0), pins.get("B0", 0), 0, 0)
+        s0 = lut4_0 ^ (0 if inject0 else cin)
+        cout0 = ((~lut4_0 & (0 if inject0 else lut2_0)) | (lut4_0 & cin)) & MASK
+        lut4_1 = lut(init1, pins.get("A1", 0), pins.get("B1", 0), pins.get("C1", 0), pins.get("D1", 0))
+        lut2_1 = lut(init1 & 0xF, pins.get("A1", 0), pins.get("B1", 0), 0, 0)
+        s1 = lut4_1 ^ (0 if inject1 else cout0)
+        cout = ((~lut4_1 & (0 if inject1 else lut2_1)) | (lut4_1 & cout0)) & MASK
+        return {"S0": s0 & MASK, "S1": s1 & MASK, "COUT": cout}
+
+    def next_state(self, values, get):
+        result = {}
+        for name, ff in self.ffs.items():
+            params = ff.get("parameters", {})
+            conn = ff["connections"]
+            data = get(conn["DI"][0]) if conn.get("DI") else 0
+            q = get(conn["Q"][0])
+            cemux = param_text(params.get("CEMUX", "1"))
+            if cemux == "1":
+                enable = MASK
+            elif cemux == "0":
+                enable = 0
+            else:
+                enable = get(conn["CE"][0]) if conn.get("CE") else MASK
+                if cemux == "INV":
+                    enable = ~enable & MASK
+            reset = get(conn["LSR"][0]) if conn.get("LSR") else 0
+            if param_text(params.get("LSRMUX", "LSR")) == "INV":
+                reset = ~reset & MASK
+            set_value = MASK if param_text(params.get("REGSET", "RESET")) == "SET" else 0
+            loaded = (enable & data) | (~enable & q)
+            result[name] = ((reset & set_value) | (~reset & loaded)) & MASK
+        return result
+
+    def check(self, rng, trials):
+        for port in STATE_PORTS:
+            if port not in self.ports:
+                self.errors.append(f"missing port {port}")
+        if self.errors:
+            return
+        own = self.ports["state_q"]["bits"]
+        other0 = self.ports["state_other0"]["bits"]
+        other1 = self.ports["state_other1"]["bits"]
+        if not (len(own) == len(other0) == len(other1)):
+            self.errors.append("state port widths differ")
+            return
+
+        ff_by_q = {}
+        for name, ff in self.ffs.items():
+            q = ff["connections"]["Q"][0]
+            ff_by_q[q] = name
+        voted_ffs = set()
+        state_bits = []
+        for index, bit in enumerate(own):
+            if isinstance(bit, int) and bit in ff_by_q:
+                voted_ffs.add(ff_by_q[bit])
+                state_bits.append((index, bit, other0[index], other1[index]))
+        for name in self.ffs:
+            if name not in voted_ffs:
+                self.errors.append(f"flip-flop {name} does not drive state_q, so it is not voted")
+        self.state_width = len(own)
+        self.voted = len(state_bits)
+
+        inputs = []
+        for port, info in self.ports.items():
+            if info["direction"] == "input" and port not in ("state_other0", "state_other1"):
+                inputs.append((port, info["bits"]))
+        outputs = [(p, i["bits"]) for p, i in self.ports.items()
+                   if i["direction"] == "output" and p != "state_q"]
+        leaf_cells = [c for c in self.cells.values() if c["type"] in LEAF_TYPES]
+
+        for _ in range(trials):
+            base = {}
+            for port, bits in inputs:
+                for bit in bits:
+                    if not isinstance(bit, int):
+                        continue
+                    if port.startswith("rst") or port.endswith("rst_n") or port == "arst_n":
+                        base[bit] = MASK if port.endswith("_n") else 0
+                    else:
+                        base[bit] = rng.getrandbits(VECTORS)
+            for cell in leaf_cells:
+                for port, direction in cell["port_directions"].items():
+                    if direction == "output":
+                        for bit in cell["connections"][port]:
+                            if isinstance(bit, int):
+                                base[bit] = rng.getrandbits(VECTORS)
+            for _, q, o0, o1 in state_bits:
+                value = rng.getrandbits(VECTORS)
+                for bit in (q, o0, o1):
+                    if isinstance(bit, int):
+                        base[bit] = value
+            ref_values, ref_get = self.evaluate(base)
+            ref_next = self.next_state(ref_values, ref_get)
+            ref_out = {p: [ref_get(b) for b in bits] for p, bits in outputs}
+
+            for index, q, o0, o1 in state_bits:
+                for label, bit in (("own", q), ("other0", o0), ("other1", o1)):
+                    if not isinstance(bit, int):
+                        continue
+                    leaves = dict(ref_values)
+                    leaves[bit] = ~base[bit] & MASK
+                    values, get = self.evaluate(leaves, self.cone(bit))
+                    nxt = self.next_state(values, get)
+                    changed = [n for n in nxt if nxt[n] != ref_next[n]]
+                    if changed:
+                        self.errors.append(f"state bit {index}: one {label} copy changes next state of {changed[0]}")
+                        return
+                    for port, bits in outputs:
+                        if [get(b) for b in bits] != ref_out[port]:
+                            self.errors.append(f"state bit {index}: one {label} copy changes output {port}")
+                            return
+
+
+def signature(module):
+    text = json.dumps(module["cells"], sort_keys=True) + json.dumps(module["ports"], sort_keys=True)
+    return hashlib.sha256(text.encode()).hexdigest()
+
+
+def source_name(module_name):
+    return module_name.split("$")[0].lstrip("\\")
+
+
+def main():
+    if len(sys.argv) != 2:
+        print("usage: check_tmr.py NETLIST.json", file=sys.stderr)
+        return 2
+    with open(sys.argv[1]) as handle:
+        netlist = json.load(handle)
+    modules = netlist["modules"]
+    rng = random.Random(1)
+
+    copies = {n: m for n, m in modules.items() if all(p in m["ports"] for p in STATE_PORTS)}
+    if not copies:
+        print("FAIL: no TMR copies found in the netlist")
+        return 1
+
+    failures = []
+    checked = {}
+    voted_bits = 0
+    for name in sorted(copies):
+        sig = signature(copies[name])
+        if sig not in checked:
+            copy = Copy(name, copies[name])
+            if not copy.errors:
+                copy.check(rng, trials=2)
+            checked[sig] = copy
+        copy = checked[sig]
+        for error in copy.errors:
+            failures.append(f"{name}: {error}")
+        voted_bits += getattr(copy, "voted", 0)
+
+    # GROUPS OF THREE
+    instances = 0
+    groups = 0
+    for parent_name, parent in modules.items():
+        members = {c: cell for c, cell in parent["cells"].items() if cell["type"] in copies}
+        if not members:
+            continue
+        owner = {}
+        for cell_name, cell in members.items():
+            for bit in cell["connections"]["state_q"]:
+                if isinstance(bit, int):
+                    owner[bit] = cell_name
+        for cell_name, cell in members.items():
+            instances += 1
+            feeders = set()
+            for port in ("state_other0", "state_other1"):
+                for bit in cell["connections"][port]:
+                    if isinstance(bit, int) and bit in owner:
+                        feeders.add(owner[bit])
+            sources = {source_name(members[f]["type"]) for f in feeders}
+            ok = (len(feeders) == 2 and cell_name not in feeders
+                  and sources == {source_name(cell["type"])})
+            if ok:
+                for feeder in feeders:
+                    back = set()
+                    for port in ("state_other0", "state_other1"):
+                        for bit in members[feeder]["connections"][port]:
+                            if isinstance(bit, int) and bit in owner:
+                                back.add(owner[bit])
+                    ok = ok and back == ({cell_name} | feeders) - {feeder}
+            if not ok:
+                failures.append(f"{parent_name}.{cell_name}: not one of three copies fed by each other")
+            else:
+                groups += 1
+
+    unvoted = 0
+    for name, module in modules.items():
+        if name in copies:
+            continue
+        unvoted += sum(1 for c in module["cells"].values() if c["type"] == "TRELLIS_FF")
+
+    print(f"TMR copies: {instances} instances of {len(copies)} modules, {len(checked)} distinct, "
+          f"{voted_bits} voted state bits checked")
+    print(f"flip-flops outside TMR copies (datapath, synchronizer and scrub-held words): {unvoted}")
+    for failure in failures[:50]:
+        print("FAIL:", failure)
+    if failures:
+        print(f"{len(failures)} violations")
+        return 1
+    if groups != instances:
+        print("FAIL: group count mismatch")
+        return 1
+    print("PASS: every copy is voted and every copy is one of three")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
