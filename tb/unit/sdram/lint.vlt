@@ -1,0 +1,3 @@
+`verilator_config
+// Shared package constants serve other units.
+lint_off -rule UNUSEDPARAM -file "*hr_pkg.sv"
