@@ -1,0 +1,90 @@
+// One copy of the core-side chunk command port and event pulses.
+(* keep_hierarchy *)
+module emmc_port_ctl
+  import emmc_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  emmc_port_state_t state_other0,
+  input  emmc_port_state_t state_other1,
+  output emmc_port_state_t state_q,
+  input  logic             cmd_valid,
+  input  emmc_desc_t       cmd_desc,
+  output logic             cmd_ready,
+  output logic             cmd_take,       // load the sector register
+  input  logic             bus_ready,      // synchronized from the emmc side
+  input  logic             bus_busy,
+  input  logic             bus_ack,
+  input  emmc_toggles_t    bus_toggles,
+  input  emmc_report_t     report,         // stable while bus_ack is high
+  output emmc_desc_t       desc,
+  output emmc_events_t     events
+);
+
+  emmc_port_state_t s, n;
+
+  tmr_vote #(.WIDTH($bits(emmc_port_state_t))) vote (
+    .a(state_q), .b(state_other0), .c(state_other1), .y(s)
+  );
+
+  assign cmd_ready = !s.busy && !bus_busy;
+  assign cmd_take  = cmd_valid && cmd_ready;
+
+  // EVENTS
+  // Toggles are only compared once the synchronizer has refilled after a core reset.
+  emmc_toggles_t changed;
+  logic          settled, chunk_ok;
+
+  assign settled  = s.settle == 2'd3;
+  assign changed  = settled ? bus_toggles ^ s.toggles_seen : '0;
+  assign chunk_ok = s.done && s.report.status == STATUS_OK;
+
+  assign events = '{
+    crc_error:     changed.crc_error,
+    timeout:       changed.timeout,
+    retry:         changed.retry,
+    chunk_written: chunk_ok && !s.desc.read,
+    chunk_read:    chunk_ok && s.desc.read,
+    scrub_single:  changed.scrub_single,
+    scrub_double:  changed.scrub_double,
+    scrub_pass:    changed.scrub_pass
+  };
+
+  always_comb begin
+    n              = s;
+    n.done         = 1'b0;
+    n.toggles_seen = bus_toggles;
+    if (!settled) n.settle = s.settle + 2'd1;
+
+    if (!s.busy) begin
+      if (cmd_take) begin
+        n.desc = cmd_desc;
+        if (bus_ready) begin
+          n.busy = 1'b1;
+          n.req  = 1'b1;
+        end else begin
+          n.done   = 1'b1;
+          n.report = '{status: STATUS_NOT_READY, default: 1'b0};
+        end
+      end
+    end else if (bus_ack) begin
+      n.busy   = 1'b0;
+      n.req    = 1'b0;
+      n.done   = 1'b1;
+      n.report = report;
+    end else if (!bus_ready) begin
+      // The emmc domain was reset under the command, so it will never be acknowledged.
+      n.busy   = 1'b0;
+      n.req    = 1'b0;
+      n.done   = 1'b1;
+      n.report = '{status: STATUS_NOT_READY, default: 1'b0};
+    end
+  end
+
+  assign desc = s.desc;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) state_q <= '0;
+    else        state_q <= n;
+
+endmodule
