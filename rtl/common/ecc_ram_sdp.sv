@@ -52,13 +52,16 @@ module ecc_ram_sdp #(
   always_ff @(posedge clk_r)
     if (r_en || scrub_read) raw <= mem[r_en ? r_addr : scrub_addr];
 
+  // The syndrome is registered behind the EBR and the correction follows the register, because the
+  // EBR output delay and the whole decode do not fit one core cycle.
+  logic [71:0] held;
+  logic [7:0]  syndrome;
+
   always_ff @(posedge clk_r) begin
-    logic [71:0] fixed;
-    logic        single, double;
-    secded_decode(raw, fixed, single, double);
-    r_data   <= fixed;
-    r_single <= single;
-    r_double <= double;
+    held     <= raw;
+    syndrome <= secded_syndrome(raw);
   end
+
+  always_comb secded_correct(held, syndrome, r_data, r_single, r_double);
 
 endmodule

@@ -68,14 +68,17 @@ module ecc_ram_tdp #(
       a_raw <= mem[a_port_addr];
     end
 
+  // The syndrome is registered behind the EBR and the correction follows the register, because the
+  // EBR output delay and the whole decode do not fit one core cycle.
+  logic [71:0] a_held;
+  logic [7:0]  a_syndrome;
+
   always_ff @(posedge clk_a) begin
-    logic [71:0] fixed;
-    logic        single, double;
-    secded_decode(a_raw, fixed, single, double);
-    a_rdata  <= fixed;
-    a_single <= single;
-    a_double <= double;
+    a_held     <= a_raw;
+    a_syndrome <= secded_syndrome(a_raw);
   end
+
+  always_comb secded_correct(a_held, a_syndrome, a_rdata, a_single, a_double);
 
   // PORT B
   logic [71:0] b_raw;
@@ -86,13 +89,16 @@ module ecc_ram_tdp #(
       b_raw <= mem[b_addr];
     end
 
+  // The syndrome is registered behind the EBR and the correction follows the register, because the
+  // EBR output delay and the whole decode do not fit one core cycle.
+  logic [71:0] b_held;
+  logic [7:0]  b_syndrome;
+
   always_ff @(posedge clk_b) begin
-    logic [71:0] fixed;
-    logic        single, double;
-    secded_decode(b_raw, fixed, single, double);
-    b_rdata  <= fixed;
-    b_single <= single;
-    b_double <= double;
+    b_held     <= b_raw;
+    b_syndrome <= secded_syndrome(b_raw);
   end
+
+  always_comb secded_correct(b_held, b_syndrome, b_rdata, b_single, b_double);
 
 endmodule

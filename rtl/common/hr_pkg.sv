@@ -61,15 +61,19 @@ package hr_pkg;
     return {secded_check(d), d};
   endfunction
 
-  function automatic void secded_decode(input  logic [71:0] w,
-                                        output logic [71:0] corrected,
-                                        output logic        single,
-                                        output logic        double);
-    logic [7:0]  syndrome;
+  function automatic logic [7:0] secded_syndrome(input logic [71:0] w);
+    return secded_check(w[63:0]) ^ w[71:64];
+  endfunction
+
+  // Second half of the decode, so a unit can register the syndrome between the two.
+  function automatic void secded_correct(input  logic [71:0] w,
+                                         input  logic [7:0]  syndrome,
+                                         output logic [71:0] corrected,
+                                         output logic        single,
+                                         output logic        double);
     logic [15:0] low, high;
     logic [63:0] flip;
     logic        check_bit;
-    syndrome = secded_check(w[63:0]) ^ w[71:64];
 
     // Two 4-to-16 decodes shared by all 64 column matches.
     for (int v = 0; v < 16; v++) begin
@@ -83,6 +87,13 @@ package hr_pkg;
     single    = |flip || check_bit;
     double    = (syndrome != 8'h00) && !single;
     corrected = {w[71:64] ^ (check_bit ? syndrome : 8'h00), w[63:0] ^ flip};
+  endfunction
+
+  function automatic void secded_decode(input  logic [71:0] w,
+                                        output logic [71:0] corrected,
+                                        output logic        single,
+                                        output logic        double);
+    secded_correct(w, secded_syndrome(w), corrected, single, double);
   endfunction
 
   // GF(2^8)

@@ -4,7 +4,7 @@ module ram_scrub_ctl #(
   parameter int AW        = 11,
   parameter int INTERVAL  = 64,
   parameter bit WRITEBACK = 1'b0,
-  localparam int SW       = AW + 11
+  localparam int SW       = AW + 12
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -14,7 +14,7 @@ module ram_scrub_ctl #(
   input  logic          port_busy,     // owner uses the port this cycle
   input  logic          port_write,
   input  logic [AW-1:0] port_addr,
-  input  logic          read_single,   // decode of the scrub read, two cycles after it
+  input  logic          read_single,   // decode of the scrub read, registered, three cycles after it
   input  logic          read_double,
   output logic          scrub_read,
   output logic          scrub_capture, // corrected word of the scrub read is on the port output
@@ -25,7 +25,7 @@ module ram_scrub_ctl #(
   output logic          scrub_pass
 );
 
-  typedef enum logic [1:0] {WAIT, READ1, READ2, WRITEBACK_PENDING} phase_t;
+  typedef enum logic [2:0] {WAIT, READ1, READ2, READ3, WRITEBACK_PENDING} phase_t;
 
   typedef struct packed {
     logic [AW-1:0] addr;
@@ -69,6 +69,11 @@ module ram_scrub_ctl #(
 
       READ2: begin
         scrub_capture = 1'b1;
+        next.stale    = state_vote.stale || hit_write;
+        next.phase    = READ3;
+      end
+
+      READ3: begin
         scrub_single  = read_single;
         scrub_double  = read_double;
         // An owner write to this word since the read makes the held correction stale.
@@ -90,6 +95,9 @@ module ram_scrub_ctl #(
           next.addr   = state_vote.addr + 1'b1;
           scrub_pass  = &state_vote.addr;
         end
+
+      default:
+        next.phase = WAIT;
     endcase
   end
 

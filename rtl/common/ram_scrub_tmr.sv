@@ -20,7 +20,16 @@ module ram_scrub_tmr #(
   output logic          scrub_pass
 );
 
-  localparam int SW = AW + 11;
+  localparam int SW = AW + 12;
+
+  // The decode flags are registered once here, so the correction logic and the sequencer's next state
+  // do not share one cycle.
+  logic single_q, double_q;
+
+  always_ff @(posedge clk) begin
+    single_q <= read_single;
+    double_q <= read_double;
+  end
 
   logic [SW-1:0]      state_a, state_b, state_c;
   logic [2:0][5:0]    flags;
@@ -28,21 +37,21 @@ module ram_scrub_tmr #(
 
   ram_scrub_ctl #(.AW(AW), .INTERVAL(INTERVAL), .WRITEBACK(WRITEBACK)) copy_a (
     .clk, .rst_n, .state_other0(state_b), .state_other1(state_c), .state_q(state_a),
-    .port_busy, .port_write, .port_addr, .read_single, .read_double,
+    .port_busy, .port_write, .port_addr, .read_single(single_q), .read_double(double_q),
     .scrub_read(flags[0][5]), .scrub_capture(flags[0][4]), .scrub_write(flags[0][3]),
     .scrub_addr(addr[0]), .scrub_single(flags[0][2]), .scrub_double(flags[0][1]), .scrub_pass(flags[0][0])
   );
 
   ram_scrub_ctl #(.AW(AW), .INTERVAL(INTERVAL), .WRITEBACK(WRITEBACK)) copy_b (
     .clk, .rst_n, .state_other0(state_a), .state_other1(state_c), .state_q(state_b),
-    .port_busy, .port_write, .port_addr, .read_single, .read_double,
+    .port_busy, .port_write, .port_addr, .read_single(single_q), .read_double(double_q),
     .scrub_read(flags[1][5]), .scrub_capture(flags[1][4]), .scrub_write(flags[1][3]),
     .scrub_addr(addr[1]), .scrub_single(flags[1][2]), .scrub_double(flags[1][1]), .scrub_pass(flags[1][0])
   );
 
   ram_scrub_ctl #(.AW(AW), .INTERVAL(INTERVAL), .WRITEBACK(WRITEBACK)) copy_c (
     .clk, .rst_n, .state_other0(state_a), .state_other1(state_b), .state_q(state_c),
-    .port_busy, .port_write, .port_addr, .read_single, .read_double,
+    .port_busy, .port_write, .port_addr, .read_single(single_q), .read_double(double_q),
     .scrub_read(flags[2][5]), .scrub_capture(flags[2][4]), .scrub_write(flags[2][3]),
     .scrub_addr(addr[2]), .scrub_single(flags[2][2]), .scrub_double(flags[2][1]), .scrub_pass(flags[2][0])
   );
