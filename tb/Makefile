@@ -1,0 +1,81 @@
+REPO    := $(abspath ..)
+BUILD   ?= $(REPO)/build/tb
+NDATA   ?= 8
+JOBS    ?= $(shell nproc)
+SEED    ?= 1
+SHORT_TIMEOUT ?= 330
+FULL_TIMEOUT  ?= 14400
+TRACE   ?= 0
+
+CXX      ?= g++
+CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -I$(REPO)/tb -I$(REPO)/refmodel
+
+MODEL_SOURCES := host_link.cpp link_peer.cpp sdram_model.cpp emmc_device.cpp emmc_script_host.cpp scoreboard.cpp
+BENCH_SOURCES := bench.cpp cases.cpp host_link.cpp sdram_model.cpp emmc_device.cpp scoreboard.cpp
+HEADERS       := $(wildcard *.h)
+CASES         := seq_full_stripes aliasing_streams random_sectors short_frames_stalls clock_loss restart_sync \
+                 reset_core reset_emmc reset_tx reset_rx_a reset_rx_b reset_board
+
+# The device top and any listed primitive models are left out: the PLL model needs timing control, the
+# bench drives the clocks itself, and the primitives are added once below.
+FILE_LIST  := $(REPO)/rtl/files.f
+LISTED     := $(addprefix $(REPO)/,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(FILE_LIST) 2>/dev/null))
+RTL_FILES  := $(foreach file,$(filter-out %/hr_top.sv,$(LISTED)),$(if $(findstring /sim/prims/,$(file)),,$(file)))
+RTL_DIRS   := $(sort $(dir $(wildcard $(REPO)/rtl/*/*.sv)))
+PRIM_FILES := $(addprefix $(REPO)/sim/prims/,IDDRX1F.sv ODDRX1F.sv OFS1P3BX.sv OFS1P3DX.sv IFS1P3DX.sv)
+OBJ_DIR    := $(BUILD)/obj_$(NDATA)$(if $(filter 1,$(TRACE)),_trace)
+
+VERILATOR_FLAGS := --cc --build -j $(JOBS) --top-module tb_top -GNDATA=$(NDATA) -Wno-fatal -Wno-lint -Wno-style \
+                   -Mdir $(OBJ_DIR) -o tb_cases $(addprefix -I,$(RTL_DIRS)) \
+                   -CFLAGS "-std=c++17 -O2 -I$(REPO)/tb -I$(REPO)/refmodel -DTB_NDATA=$(NDATA)" \
+                   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
+                   -LDFLAGS "$(BUILD)/refmodel/libhr_ref.a"
+ifeq ($(TRACE),1)
+VERILATOR_FLAGS += --trace-fst
+endif
+
+.PHONY: short full models tb-build clean
+
+# CI: model self-tests, then the reduced top-level cases.
+short: $(BUILD)/model_tests
+	@status=0; mkdir -p $(BUILD)/logs/models $(BUILD)/logs/short; \
+	echo "== model self-tests"; \
+	$(BUILD)/model_tests --suite short --jobs $(JOBS) --seed $(SEED) --log-dir $(BUILD)/logs/models --timeout 300 || status=1; \
+	echo "== top-level cases (short)"; \
+	if $(MAKE) --no-print-directory tb-build > $(BUILD)/logs/build.log 2>&1; then \
+	  $(OBJ_DIR)/tb_cases --suite short --jobs $(JOBS) --seed $(SEED) --log-dir $(BUILD)/logs/short --timeout $(SHORT_TIMEOUT) || status=1; \
+	else \
+	  tail -n 15 $(BUILD)/logs/build.log; \
+	  for name in $(CASES); do echo "FAIL $$name: top-level testbench not built (see $(BUILD)/logs/build.log)"; done; \
+	  echo "0 passed, $(words $(CASES)) failed"; status=1; \
+	fi; \
+	exit $$status
+
+# Outside CI: full-length runs, which print the sustained rates.
+full: $(BUILD)/model_tests tb-build
+	@status=0; mkdir -p $(BUILD)/logs/models $(BUILD)/logs/full; \
+	$(BUILD)/model_tests --suite full --full --jobs $(JOBS) --seed $(SEED) --log-dir $(BUILD)/logs/models --timeout 1800 || status=1; \
+	$(OBJ_DIR)/tb_cases --suite full --jobs $(JOBS) --seed $(SEED) --log-dir $(BUILD)/logs/full --timeout $(FULL_TIMEOUT) || status=1; \
+	grep -h "^rate:" $(BUILD)/logs/full/*.log || true; \
+	exit $$status
+
+models: $(BUILD)/model_tests
+	@mkdir -p $(BUILD)/logs/models
+	$(BUILD)/model_tests --suite short --jobs $(JOBS) --seed $(SEED) --log-dir $(BUILD)/logs/models --timeout 300
+
+$(BUILD)/refmodel/libhr_ref.a: $(REPO)/refmodel/hr_ref.cpp $(REPO)/refmodel/hr_ref.h
+	$(MAKE) -C $(REPO)/refmodel BUILD=$(BUILD)/refmodel $@
+
+$(BUILD)/model_tests: model_tests.cpp $(MODEL_SOURCES) $(HEADERS) $(BUILD)/refmodel/libhr_ref.a
+	$(CXX) $(CXXFLAGS) -o $@ model_tests.cpp $(MODEL_SOURCES) $(BUILD)/refmodel/libhr_ref.a
+
+tb-build: $(OBJ_DIR)/tb_cases
+
+$(OBJ_DIR)/tb_cases: $(FILE_LIST) $(RTL_FILES) $(PRIM_FILES) tb_top.sv $(BENCH_SOURCES) $(HEADERS) $(BUILD)/refmodel/libhr_ref.a
+	verilator $(VERILATOR_FLAGS) $(RTL_FILES) $(PRIM_FILES) $(REPO)/tb/tb_top.sv --exe $(addprefix $(REPO)/tb/,$(BENCH_SOURCES))
+
+$(FILE_LIST):
+	@echo "$@ not found, so hr_core cannot be built"; exit 1
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,98 @@
+#pragma once
+
+#include "checker.h"
+#include "clock_source.h"
+#include "emmc_device.h"
+#include "host_link.h"
+#include "hr_ref.h"
+#include "scoreboard.h"
+#include "sdram_model.h"
+
+#include <functional>
+#include <memory>
+#include <string>
+#include <vector>
+
+#ifndef TB_NDATA
+#define TB_NDATA 8
+#endif
+
+class Vtb_top;
+class VerilatedContext;
+class VerilatedFstC;
+
+// The verilated tb_top with its clocks and every device model on its pins. Time runs in picoseconds
+// from one clock edge (or bus event) to the next, and the RTL is evaluated at every clock edge.
+class Bench {
+public:
+    struct Settings {
+        uint64_t seed = 1;
+        HostLink::Settings hosts[2];
+        int64_t sdram_phase_ps = 2222;       // clk_sdram 72 degrees behind clk_core, as on the device top
+        int64_t pll_lock_ps = 5'000'000;     // after the reset pin is released
+        std::string trace;                   // FST file name, empty for none
+    };
+
+    explicit Bench(const Settings& settings);
+    ~Bench();
+
+    Checker checker;
+    hr::Geometry geometry;
+    Scoreboard scoreboard;
+    SdramModel sdram;
+    std::unique_ptr<HostLink> hosts[2];
+    std::vector<std::unique_ptr<EmmcDevice>> emmc;
+    int64_t now = 0;
+
+    void step();
+    void run_for(int64_t duration_ps);
+    bool run_until(const std::function<bool()>& done, int64_t timeout_ps, const std::string& what);
+    void board_reset(int64_t duration_ps);
+    void at(int64_t time_ps, std::function<void()> action) { actions_.push_back({time_ps, std::move(action)}); }
+
+    bool links_up() const { return hosts[0]->up() && hosts[1]->up(); }
+    bool flash_ready() const;
+    std::vector<const EmmcDevice*> devices() const;
+    uint64_t evaluations = 0;
+
+private:
+    struct Action {
+        int64_t time_ps;
+        std::function<void()> run;
+    };
+
+    void evaluate(bool emmc_moved, bool core_moved, bool tx_moved);
+    void resolve_emmc(bool clock_rose[]);
+    void resolve_sdram();
+    void apply_sdram_drives(int64_t until_ps);
+    SdramPins sdram_pins() const;
+
+    Settings settings_;
+    std::unique_ptr<VerilatedContext> context_;
+    std::unique_ptr<Vtb_top> top_;
+#if VM_TRACE
+    std::unique_ptr<VerilatedFstC> trace_;
+#endif
+    ClockSource core_, emmc_clock_, tx_, tx90_, sdram_clock_, emmc_capture_;
+    int64_t reset_release_ps_ = 1'000'000;
+    int64_t pll_lock_at_ps_ = 0;
+    bool pll_locked_ = false;
+    std::vector<Action> actions_;
+
+    // Board-side state of the shared lines
+    std::vector<bool> line_cmd_;
+    std::vector<uint8_t> line_dat_;
+    std::vector<bool> pad_clock_, pad_reset_;
+
+    // Device outputs as seen at the FPGA's input pads: a device's answer to a pad clock edge arrives
+    // emmc_answer_ps later (FPGA output delay, board both ways, device output delay).
+    struct EmmcDrive {
+        bool cmd_oe = false, cmd_out = true;
+        uint8_t dat_oe = 0, dat_out = 0xFF;
+    };
+    static constexpr int64_t emmc_answer_ps = 16000;
+    std::vector<EmmcDrive> emmc_seen_, emmc_next_;
+    std::vector<int64_t> emmc_next_time_;
+    hr::Word72 dq_line_{};
+    bool contention_reported_ = false;
+};

@@ -1,0 +1,563 @@
+#include "bench.h"
+#include "runner.h"
+#include "traffic.h"
+
+#include <cstdio>
+#include <memory>
+#include <random>
+
+namespace {
+
+constexpr uint32_t ID_VALUE = 0x48524136;
+constexpr uint16_t REG_DOMAIN_RESET = 0x0020;   // bits: core, emmc, tx, rx_a, rx_b
+
+constexpr int64_t US = 1'000'000;
+constexpr int64_t MS = 1'000'000'000;
+
+Bench::Settings default_settings(const TestOptions& options)
+{
+    Bench::Settings settings;
+    settings.seed = options.seed;
+    settings.hosts[0].ppm = 80;
+    settings.hosts[0].jitter_ps = 30;
+    settings.hosts[1].ppm = -120;
+    settings.hosts[1].jitter_ps = 30;
+    settings.hosts[1].half_slip = true;
+    settings.hosts[1].start_ps = 3217;
+    if (const char* trace = std::getenv("TB_TRACE"))
+        settings.trace = trace;
+
+    // The SDRAM clock lags clk_core by SDRAM_CLK_PHASE of the device top, 72 degrees unless overridden.
+    double degrees = 72.0;
+    if (const char* phase = std::getenv("TB_SDRAM_PHASE"))
+        degrees = std::atof(phase);
+    settings.sdram_phase_ps = int64_t(std::llround(degrees / 360.0 * 1e12 / 90e6));
+    return settings;
+}
+
+// One top-level run: the bench, a host stream per link, and the closing FLUSH and flash check.
+class Run {
+public:
+    explicit Run(const Bench::Settings& settings) : bench(settings), random(settings.seed * 31 + 7) {}
+
+    Bench bench;
+    std::mt19937_64 random;
+    Stream streams[2];
+    std::vector<std::string> notes;
+    std::vector<uint8_t> allowed_events{};
+    uint64_t serial = 1;
+
+    bool start()
+    {
+        if (!bench.run_until([&] { return bench.links_up(); }, 3 * MS, "both links trained and synchronized"))
+            return false;
+        std::printf("links up at %.1f us\n", bench.now * 1e-6);
+        struct Expected {
+            uint16_t address;
+            uint32_t value;
+            const char* name;
+        };
+        const Expected registers[] = {{0x000, ID_VALUE, "ID"}, {0x004, 0x00010000u | bench.geometry.ndata, "VERSION"}};
+        std::vector<std::pair<const Expected*, uint64_t>> reads[2];
+        for (unsigned link = 0; link < 2; ++link)
+            for (const Expected& expected : registers)
+                reads[link].push_back({&expected, bench.hosts[link]->reg_read(expected.address)});
+        if (!bench.run_until(
+                [&] {
+                    for (unsigned link = 0; link < 2; ++link)
+                        for (const auto& read : reads[link])
+                            if (!bench.hosts[link]->done(read.second))
+                                return false;
+                    return true;
+                },
+                200 * US, "REG_DATA of the ID and VERSION registers"))
+            return false;
+        for (unsigned link = 0; link < 2; ++link)
+            for (const auto& read : reads[link]) {
+                uint32_t value = 0;
+                bench.hosts[link]->reg_result(read.second, value);
+                if (value != read.first->value)
+                    bench.checker.fail(bench.now, bench.hosts[link]->name(),
+                                       strprintf("%s register reads 0x%08x, 0x%08x expected", read.first->name, value,
+                                                 read.first->value));
+            }
+        return true;
+    }
+
+    void feed(unsigned link)
+    {
+        HostLink& host = *bench.hosts[link];
+        Stream& stream = streams[link];
+        while (stream.writes_left && host.queued() < 24) {
+            if (!stream.written.empty() && std::uniform_real_distribution<double>(0, 1)(random) < stream.read_share) {
+                host.read(stream.written[random() % stream.written.size()]);
+                continue;
+            }
+            uint32_t lba = stream.next();
+            host.write(lba, make_sector(random, link, serial++));
+            stream.written.push_back(lba);
+            --stream.writes_left;
+        }
+    }
+
+    void run_fed(int64_t duration_ps)
+    {
+        int64_t end = bench.now + duration_ps;
+        while (bench.now < end) {
+            feed(0);
+            feed(1);
+            for (int n = 0; n < 256; ++n)
+                bench.step();
+        }
+    }
+
+    // Runs with both streams fed until they are empty and every frame is acknowledged.
+    bool pump(int64_t timeout_ps, const std::function<void()>& each = nullptr)
+    {
+        return bench.run_until(
+            [&] {
+                feed(0);
+                feed(1);
+                if (each)
+                    each();
+                return !streams[0].writes_left && !streams[1].writes_left && bench.hosts[0]->quiet()
+                       && bench.hosts[1]->quiet();
+            },
+            timeout_ps, "the host streams to be acknowledged");
+    }
+
+    bool read_back(unsigned count)
+    {
+        std::vector<std::pair<unsigned, uint64_t>> reads;
+        for (unsigned link = 0; link < 2; ++link)
+            for (unsigned n = 0; n < count && !streams[link].written.empty(); ++n)
+                reads.push_back({link, bench.hosts[link]->read(
+                                           streams[link].written[random() % streams[link].written.size()])});
+        return bench.run_until(
+            [&] {
+                for (const auto& read : reads)
+                    if (!bench.hosts[read.first]->done(read.second))
+                        return false;
+                return true;
+            },
+            2 * MS, "READ_DATA");
+    }
+
+    bool finish(int64_t timeout_ps = 80 * MS)
+    {
+        uint64_t flush_a = bench.hosts[0]->flush(), flush_b = bench.hosts[1]->flush();
+        bool flushed = bench.run_until([&] { return bench.hosts[0]->flush_done(flush_a) && bench.hosts[1]->flush_done(flush_b); },
+                                       timeout_ps, "FLUSH_DONE on both links");
+        std::printf("flush %s at %.1f us\n", flushed ? "done" : "not done", bench.now * 1e-6);
+        for (unsigned link = 0; link < 2; ++link) {
+            for (const auto& text : bench.hosts[link]->unanswered(bench.now, 0))
+                bench.checker.fail(bench.now, bench.hosts[link]->name(), text);
+            for (const auto& event : bench.hosts[link]->events)
+                if (std::find(allowed_events.begin(), allowed_events.end(), uint8_t(event.arg0)) == allowed_events.end())
+                    bench.checker.fail(bench.now, bench.hosts[link]->name(),
+                                       strprintf("unexpected EVENT code %u argument 0x%08x", event.arg0, event.arg1));
+        }
+        if (!flushed)
+            return false;
+        unsigned failures = bench.scoreboard.check_flash(bench.devices(), bench.now);
+        notes.push_back(strprintf("%llu acknowledged writes, %zu stripes checked, %u flash failures",
+                                  (unsigned long long)bench.scoreboard.acked_writes,
+                                  bench.scoreboard.touched_stripes().size(), failures));
+        return true;
+    }
+
+    std::string summary() const
+    {
+        std::string text;
+        for (const auto& note : notes)
+            text += (text.empty() ? "" : "; ") + note;
+        return text;
+    }
+
+    Outcome outcome()
+    {
+        std::printf("simulated %.3f ms, %llu evaluations\n", bench.now * 1e-9, (unsigned long long)bench.evaluations);
+        for (unsigned link = 0; link < 2; ++link) {
+            const HostLink& host = *bench.hosts[link];
+            std::printf("%s: frames %llu, replays %llu, injected %llu, ACKs %llu dropped %llu, link drops %llu, syncs %llu\n",
+                        host.name().c_str(), (unsigned long long)host.frames_sent, (unsigned long long)host.replays,
+                        (unsigned long long)host.injected, (unsigned long long)host.acks_received,
+                        (unsigned long long)host.acks_dropped, (unsigned long long)host.link_drops,
+                        (unsigned long long)host.syncs);
+        }
+        if (bench.checker.count()) {
+            bench.checker.print(stdout, 30);
+            std::string first = bench.checker.messages().empty() ? "" : bench.checker.messages().front();
+            return {false, strprintf("%zu failures, first: ", bench.checker.count()) + first};
+        }
+        return {true, summary()};
+    }
+
+    // Acknowledged MB/s of one link and data MB/s written to flash, over the span of the writes.
+    void rates(int64_t from_ps, bool check_target)
+    {
+        double acked[2] = {0, 0};
+        int64_t end = 0;
+        for (unsigned link = 0; link < 2; ++link) {
+            const auto& times = bench.hosts[link]->write_ack_times;
+            uint64_t count = 0;
+            int64_t last = from_ps;
+            for (int64_t time : times)
+                if (time >= from_ps) {
+                    ++count;
+                    last = std::max(last, time);
+                }
+            end = std::max(end, last);
+            acked[link] = last > from_ps ? count * 512.0 / ((last - from_ps) * 1e-12) / 1e6 : 0.0;
+        }
+        // Flash rate from the first data block programmed to the last, so the time to fill the first
+        // stripe does not count against the flush.
+        uint64_t data_blocks = 0;
+        int64_t flash_start = INT64_MAX, flash_end = 0;
+        for (unsigned device = 0; device < bench.geometry.devices(); ++device)
+            for (const auto& block : bench.emmc[device]->written) {
+                uint32_t stripe = block.sector / 16;
+                if (block.time_ps < from_ps || bench.geometry.member(stripe, device) >= bench.geometry.ndata)
+                    continue;
+                ++data_blocks;
+                flash_start = std::min(flash_start, block.time_ps);
+                flash_end = std::max(flash_end, block.time_ps);
+            }
+        double flushed = flash_end > flash_start
+                             ? (data_blocks - 1) * 512.0 / ((flash_end - flash_start) * 1e-12) / 1e6 : 0.0;
+        std::printf("rate: link A acknowledged %.1f MB/s, link B acknowledged %.1f MB/s, flushed to flash %.1f MB/s "
+                    "(%.2f MiB of data over %.2f ms)\n",
+                    acked[0], acked[1], flushed, data_blocks * 512.0 / 1048576.0, (flash_end - flash_start) * 1e-9);
+        notes.push_back(strprintf("acknowledged %.1f + %.1f MB/s, flushed %.1f MB/s", acked[0], acked[1], flushed));
+        if (check_target) {
+            if (acked[0] + acked[1] < 160.0)
+                bench.checker.fail(bench.now, "rate", strprintf("acknowledged %.1f MB/s, 160 MB/s required",
+                                                                acked[0] + acked[1]));
+            if (flushed < 160.0)
+                bench.checker.fail(bench.now, "rate", strprintf("flushed %.1f MB/s, 160 MB/s required", flushed));
+        }
+    }
+};
+
+// SEQUENTIAL FULL STRIPES
+Outcome seq_full_stripes(const TestOptions& options)
+{
+    Run run(default_settings(options));
+    unsigned stripes = options.full ? 48 : 2;
+    unsigned per_stripe = run.bench.geometry.sectors_per_stripe();
+    run.streams[0] = Stream::sequential(0, uint64_t(stripes) * per_stripe);
+    run.streams[1] = Stream::sequential(700 * per_stripe, uint64_t(stripes) * per_stripe);
+    if (!run.start())
+        return run.outcome();
+    int64_t begin = run.bench.now;
+    run.pump((options.full ? 60 : 10) * MS);
+    run.read_back(4);
+    run.finish();
+    if (options.full)
+        run.rates(begin, true);
+    return run.outcome();
+}
+
+// ALIASING STREAMS
+Outcome aliasing_streams(const TestOptions& options)
+{
+    Run run(default_settings(options));
+    unsigned stripes = options.full ? 64 : 2;
+    unsigned per_stripe = run.bench.geometry.sectors_per_stripe();
+    uint32_t alias = run.bench.geometry.sets() * per_stripe;
+    run.streams[0] = Stream::sequential(0, uint64_t(stripes) * per_stripe);
+    run.streams[1] = Stream::sequential(alias, uint64_t(stripes) * per_stripe);
+    run.notes.push_back(strprintf("link B from LBA %u (stripe %u, set 0)", alias, run.bench.geometry.sets()));
+    if (!run.start())
+        return run.outcome();
+    int64_t begin = run.bench.now;
+    run.pump((options.full ? 80 : 10) * MS);
+    run.read_back(4);
+    run.finish();
+    run.rates(begin, options.full);
+    return run.outcome();
+}
+
+// RANDOM SECTORS
+// A pool over six stripes, five of them in set 0, so the four ways overflow and partial stripes are
+// evicted; both links draw from the same pool.
+std::vector<uint32_t> random_pool(Run& run, unsigned count)
+{
+    const hr::Geometry& geometry = run.bench.geometry;
+    std::vector<uint32_t> stripes = {0, 1, geometry.sets(), 2 * geometry.sets(), 3 * geometry.sets(),
+                                     4 * geometry.sets()};
+    std::vector<uint32_t> pool;
+    for (unsigned n = 0; n < count; ++n) {
+        uint32_t stripe = stripes[run.random() % stripes.size()];
+        pool.push_back(stripe * geometry.sectors_per_stripe() + uint32_t(run.random() % geometry.sectors_per_stripe()));
+    }
+    return pool;
+}
+
+Outcome random_sectors(const TestOptions& options)
+{
+    Run run(default_settings(options));
+    std::vector<uint32_t> pool = random_pool(run, options.full ? 600 : 120);
+    uint64_t writes = options.full ? 4000 : 200;
+    run.streams[0] = Stream::pool(run.random, pool, writes, 0.1);
+    run.streams[1] = Stream::pool(run.random, pool, writes, 0.1);
+    if (!run.start())
+        return run.outcome();
+    run.pump((options.full ? 200 : 20) * MS);
+    run.read_back(8);
+    run.finish();
+    return run.outcome();
+}
+
+// SHORT FRAMES, STALLS AND A BUSY FLASH
+Outcome short_frames_stalls(const TestOptions& options)
+{
+    Bench::Settings settings = default_settings(options);
+    for (auto& host : settings.hosts) {
+        host.bad_hcrc_rate = 0.02;
+        host.bad_pcrc_rate = 0.02;
+        host.short_frame_rate = 0.02;
+        host.ack_drop_rate = 0.3;
+        host.replay_timeout_ps = 20 * US;
+    }
+    Run run(settings);
+    run.bench.emmc[2]->settings.busy_ps = 150 * US;
+    run.bench.emmc[7]->settings.busy_ps = 150 * US;
+    unsigned per_stripe = run.bench.geometry.sectors_per_stripe();
+    run.streams[0] = Stream::sequential(3 * per_stripe, options.full ? 8 * per_stripe : per_stripe);
+    run.streams[1] = Stream::pool(run.random, random_pool(run, 80), options.full ? 2000 : 150, 0.1);
+    if (!run.start())
+        return run.outcome();
+    int64_t next_pause = run.bench.now + 200 * US;
+    run.pump((options.full ? 200 : 30) * MS, [&] {
+        if (run.bench.now > next_pause) {
+            run.bench.hosts[next_pause / (200 * US) % 2]->pause_until(run.bench.now + 30 * US);
+            next_pause += 200 * US;
+        }
+    });
+    run.read_back(4);
+    run.finish();
+    for (unsigned link = 0; link < 2; ++link) {
+        const HostLink& host = *run.bench.hosts[link];
+        if (!host.injected || !host.replays || !host.acks_dropped)
+            run.bench.checker.fail(run.bench.now, host.name(), "faults were not exercised");
+    }
+    return run.outcome();
+}
+
+// CLOCK LOSS
+Outcome clock_loss(const TestOptions& options)
+{
+    Run run(default_settings(options));
+    unsigned per_stripe = run.bench.geometry.sectors_per_stripe();
+
+    // Link A rewrites a few sectors over and over, so a replayed, lost or duplicated write leaves a
+    // stale version behind. Link B writes a sequential stream throughout.
+    std::vector<uint32_t> pool_a;
+    for (uint32_t n = 0; n < 24; ++n)
+        pool_a.push_back(5 * per_stripe + n * 5);
+    run.streams[1] = Stream::sequential(900 * per_stripe, uint64_t(1) << 40);
+    if (!run.start())
+        return run.outcome();
+
+    HostLink& host_a = *run.bench.hosts[0];
+    HostLink::StopPoint points[] = {HostLink::StopPoint::header, HostLink::StopPoint::payload,
+                                    HostLink::StopPoint::pcrc, HostLink::StopPoint::gap};
+    const char* point_names[] = {"header", "payload", "CRC", "gap"};
+    unsigned outages = options.full ? 12 : 4;
+    for (unsigned round = 0; round < outages; ++round) {
+        run.streams[0] = Stream::pool(run.random, pool_a, 40, 0.0);
+        if (!run.bench.run_until([&] { run.feed(0); run.feed(1); return run.streams[0].writes_left == 0 && host_a.queued() < 12; },
+                                 10 * MS, "link A traffic before an outage"))
+            return run.outcome();
+        uint64_t drops = host_a.link_drops;
+        host_a.stop_clock_at(points[round % 4]);
+        if (!run.bench.run_until([&] { run.feed(1); return host_a.clock_stopped(); }, 2 * MS, "the stop point"))
+            return run.outcome();
+        size_t b_before = run.bench.hosts[1]->write_ack_times.size();
+        run.run_fed(25 * US);
+        size_t b_during = run.bench.hosts[1]->write_ack_times.size() - b_before;
+        host_a.start_clock(run.bench.now);
+        if (!run.bench.run_until([&] { run.feed(1); return host_a.up() && host_a.link_drops > drops; }, 3 * MS,
+                                 strprintf("link A back after the outage at the %s", point_names[round % 4])))
+            return run.outcome();
+        std::printf("outage %u at the %s: link B acknowledged %zu writes while A was down, A back at %.1f us\n",
+                    round, point_names[round % 4], b_during, run.bench.now * 1e-6);
+        if (!b_during)
+            run.bench.checker.fail(run.bench.now, "clock loss", "link B stalled while link A had no clock");
+    }
+
+    // A 1 us glitch is shorter than the 2 us detector and must not drop the link.
+    uint64_t drops = host_a.link_drops;
+    host_a.stop_clock(run.bench.now);
+    run.run_fed(1 * US);
+    host_a.start_clock(run.bench.now);
+    run.streams[0] = Stream::pool(run.random, pool_a, 40, 0.0);
+    run.streams[1].writes_left = 64;
+    run.pump(20 * MS);
+    if (host_a.link_drops != drops)
+        run.bench.checker.fail(run.bench.now, "clock loss", "a 1 us clock glitch dropped link A");
+    run.finish();
+    run.notes.push_back(strprintf("%u outages at header, payload, CRC and gap, glitch kept the link", outages));
+    return run.outcome();
+}
+
+// RESTART AND SYNC
+Outcome restart_sync(const TestOptions& options)
+{
+    Run run(default_settings(options));
+    HostLink& host_a = *run.bench.hosts[0];
+    unsigned per_stripe = run.bench.geometry.sectors_per_stripe();
+    std::vector<uint32_t> before, after;
+    for (uint32_t n = 0; n < per_stripe; ++n) {
+        before.push_back(40 * per_stripe + n);
+        after.push_back(41 * per_stripe + n);
+    }
+    run.streams[1] = Stream::pool(run.random, random_pool(run, 60), uint64_t(1) << 40, 0.0);
+    if (!run.start())
+        return run.outcome();
+
+    // Restart with nothing outstanding: the host adopts the core's next expected seq.
+    run.streams[0] = Stream::pool(run.random, before, 60, 0.0);
+    run.bench.run_until([&] { run.feed(0); run.feed(1); return !run.streams[0].writes_left && host_a.quiet(); }, 10 * MS,
+                        "link A writes before the idle restart");
+    host_a.restart(run.bench.now);
+    if (!run.bench.run_until([&] { run.feed(1); return host_a.up(); }, 2 * MS, "SYNC answer after the idle restart"))
+        return run.outcome();
+
+    // Restart with a window in flight. A full stripe starts its flush and the rewrites of that stripe
+    // wait for its lock, so old frames sit in the RX FIFO when the host restarts. The writes after the
+    // restart go to another stripe, so a new write discarded as a replay shows as lost.
+    for (int round = 0; round < (options.full ? 6 : 2); ++round) {
+        run.streams[0] = Stream::sequential(40 * per_stripe, per_stripe);
+        run.bench.run_until([&] { run.feed(0); run.feed(1); return !run.streams[0].writes_left && host_a.queued() < 4; },
+                            10 * MS, "full stripe on link A");
+        run.streams[0] = Stream::pool(run.random, before, 24, 0.0);
+        run.bench.run_until([&] { run.feed(0); run.feed(1); return !run.streams[0].writes_left; }, 2 * MS,
+                            "rewrites queued on link A");
+        run.run_fed(20 * US);
+        std::printf("restart %d with %zu frames outstanding at %.1f us\n", round, host_a.queued(), run.bench.now * 1e-6);
+        host_a.restart(run.bench.now);
+        if (!run.bench.run_until([&] { run.feed(1); return host_a.up(); }, 2 * MS, "SYNC answer after the restart in flight"))
+            return run.outcome();
+        run.streams[0] = Stream::pool(run.random, after, 40, 0.0);
+        run.bench.run_until([&] { run.feed(0); run.feed(1); return !run.streams[0].writes_left && host_a.quiet(); },
+                            20 * MS, "link A writes after the restart");
+    }
+    run.streams[1].writes_left = 64;
+    run.pump(30 * MS);
+    run.finish();
+    run.notes.push_back("restarts idle and with frames waiting behind a flush");
+    return run.outcome();
+}
+
+// DOMAIN RESETS
+// Each reset is requested through the DOMAIN_RESET register while both links carry writes, and the
+// hosts keep sending, so the first cycles after the release see traffic.
+Outcome domain_reset(const TestOptions& options, unsigned bit, const char* name)
+{
+    Run run(default_settings(options));
+    std::vector<uint32_t> pool = random_pool(run, 100);
+    unsigned per_stripe = run.bench.geometry.sectors_per_stripe();
+    run.streams[0] = Stream::pool(run.random, pool, options.full ? 1500 : 250, 0.1);
+    run.streams[1] = Stream::sequential(300 * per_stripe, options.full ? 16 * per_stripe : 2 * per_stripe);
+    bool core = bit == 0;
+    if (core)
+        run.allowed_events.push_back(hr::EVENT_CORE_RESET);
+    if (!run.start())
+        return run.outcome();
+
+    run.bench.run_until([&] { run.feed(0); run.feed(1); return run.bench.hosts[0]->write_ack_times.size() > 60; }, 10 * MS,
+                        "traffic before the reset");
+    unsigned requester = bit == 3 ? 1 : 0;   // rx_a is reset from link B
+    HostLink& host = *run.bench.hosts[requester];
+    if (core) {
+        // The core reset drops the write that asks for it, so it goes alone and counts as done.
+        run.bench.run_until([&] { run.feed(1 - requester); return host.quiet(); }, 5 * MS, "link A idle before the core reset");
+        host.core_reset_write(REG_DOMAIN_RESET, 1u << bit);
+    } else {
+        host.reg_write(REG_DOMAIN_RESET, 1u << bit);
+    }
+    int64_t requested = run.bench.now;
+    if (core)
+        run.bench.sdram.controller_reset(requested);
+    std::printf("%s reset requested at %.1f us\n", name, requested * 1e-6);
+
+    // Let the reset happen and both links recover before the core-reset relaxation is applied.
+    bool link_dropped = false;
+    run.bench.run_until(
+        [&] {
+            run.feed(0);
+            run.feed(1);
+            link_dropped = link_dropped || !run.bench.links_up();
+            return run.bench.now > requested + 100 * US && run.bench.links_up();
+        },
+        5 * MS, std::string("both links up after the ") + name + " reset");
+    bool must_drop = core || bit == 3 || bit == 4;
+    if (must_drop && !link_dropped)
+        run.bench.checker.fail(run.bench.now, "reset", strprintf("the %s reset did not take the link down", name));
+    if (core) {
+        bool seen[2] = {false, false};
+        for (unsigned link = 0; link < 2; ++link)
+            for (const auto& event : run.bench.hosts[link]->events)
+                seen[link] = seen[link] || event.arg0 == hr::EVENT_CORE_RESET;
+        if (!seen[0] || !seen[1])
+            run.bench.checker.fail(run.bench.now, "reset", "CORE_RESET event missing on a link");
+        run.bench.scoreboard.board_reset(run.bench.now);
+    }
+    run.pump(40 * MS);
+    run.finish();
+    run.notes.push_back(strprintf("%s reset in mid-traffic", name));
+    return run.outcome();
+}
+
+Outcome reset_board(const TestOptions& options)
+{
+    Run run(default_settings(options));
+    std::vector<uint32_t> pool = random_pool(run, 100);
+    run.streams[0] = Stream::pool(run.random, pool, 120, 0.0);
+    run.streams[1] = Stream::pool(run.random, pool, 120, 0.0);
+    run.allowed_events.push_back(hr::EVENT_CORE_RESET);
+    if (!run.start())
+        return run.outcome();
+    run.pump(20 * MS);
+
+    // Flushed writes must survive the reset; later ones may be lost with the cache.
+    uint64_t flush_a = run.bench.hosts[0]->flush(), flush_b = run.bench.hosts[1]->flush();
+    run.bench.run_until([&] { return run.bench.hosts[0]->flush_done(flush_a) && run.bench.hosts[1]->flush_done(flush_b); },
+                        40 * MS, "FLUSH_DONE before the reset");
+    run.streams[0] = Stream::pool(run.random, pool, options.full ? 400 : 60, 0.0);
+    run.streams[1] = Stream::pool(run.random, pool, options.full ? 400 : 60, 0.0);
+    run.bench.run_until([&] { run.feed(0); run.feed(1); return run.streams[0].writes_left < 30; }, 10 * MS,
+                        "traffic before the board reset");
+    run.bench.board_reset(2 * US);
+    std::printf("board reset at %.1f us\n", run.bench.now * 1e-6);
+    if (!run.bench.run_until([&] { run.feed(0); run.feed(1); return run.bench.links_up(); }, 8 * MS,
+                             "both links up after the board reset"))
+        return run.outcome();
+    run.pump(30 * MS);
+    run.finish();
+    return run.outcome();
+}
+
+RegisterTest register_tests[] = {
+    {"seq_full_stripes", seq_full_stripes},
+    {"aliasing_streams", aliasing_streams},
+    {"random_sectors", random_sectors},
+    {"short_frames_stalls", short_frames_stalls},
+    {"clock_loss", clock_loss},
+    {"restart_sync", restart_sync},
+    {"reset_core", [](const TestOptions& options) { return domain_reset(options, 0, "core"); }},
+    {"reset_emmc", [](const TestOptions& options) { return domain_reset(options, 1, "emmc"); }},
+    {"reset_tx", [](const TestOptions& options) { return domain_reset(options, 2, "tx"); }},
+    {"reset_rx_a", [](const TestOptions& options) { return domain_reset(options, 3, "rx_a"); }},
+    {"reset_rx_b", [](const TestOptions& options) { return domain_reset(options, 4, "rx_b"); }},
+    {"reset_board", reset_board},
+};
+
+}  // namespace
+
+int main(int argc, char** argv)
+{
+    return run_tests(argc, argv);
+}

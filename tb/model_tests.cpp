@@ -1,0 +1,1088 @@
+#include "emmc_device.h"
+#include "emmc_script_host.h"
+#include "host_link.h"
+#include "link_peer.h"
+#include "runner.h"
+#include "scoreboard.h"
+#include "sdram_model.h"
+#include "traffic.h"
+
+#include <cmath>
+#include <functional>
+#include <memory>
+#include <random>
+
+namespace {
+
+std::string first_failures(const Checker& checker)
+{
+    std::string text = strprintf("%zu failures", checker.count());
+    for (size_t n = 0; n < checker.messages().size() && n < 3; ++n)
+        text += "; " + checker.messages()[n];
+    return text;
+}
+
+void print_failures(const Checker& checker)
+{
+    if (checker.count())
+        checker.print(stdout, 20);
+}
+
+// HOST LINK AGAINST LOOPBACK PEERS
+struct Loopback {
+    Checker checker;
+    hr::Geometry geometry{8};
+    Scoreboard scoreboard{checker, geometry};
+    PeerStore store;
+    std::unique_ptr<HostLink> hosts[2];
+    std::unique_ptr<LinkPeer> peers[2];
+    int64_t now = 0;
+    int64_t next_tick = 4000;
+    std::mt19937_64 random;
+
+    Loopback(const HostLink::Settings& host_a, const HostLink::Settings& host_b, const LinkPeer::Settings& peer_a,
+             const LinkPeer::Settings& peer_b, uint64_t seed)
+        : random(seed)
+    {
+        hosts[0] = std::make_unique<HostLink>(checker, scoreboard, 0, host_a, seed);
+        hosts[1] = std::make_unique<HostLink>(checker, scoreboard, 1, host_b, seed);
+        peers[0] = std::make_unique<LinkPeer>(checker, 0, store, peer_a);
+        peers[1] = std::make_unique<LinkPeer>(checker, 1, store, peer_b);
+    }
+
+    void step()
+    {
+        int64_t time = std::min({hosts[0]->next_edge(), hosts[1]->next_edge(), next_tick});
+        now = time;
+        for (unsigned link = 0; link < 2; ++link)
+            if (hosts[link]->next_edge() == time) {
+                hosts[link]->edge(time);
+                peers[link]->rx_edge(time, hosts[link]->rx_clk(), hosts[link]->rx_data());
+            }
+        if (next_tick == time) {
+            peers[0]->tick(time, *hosts[0]);
+            peers[1]->tick(time, *hosts[1]);
+            next_tick += 8000;
+        }
+    }
+
+    void run_for(int64_t duration_ps)
+    {
+        int64_t end = now + duration_ps;
+        while (now < end)
+            step();
+    }
+
+    bool run_until(const std::function<bool()>& done, int64_t timeout_ps)
+    {
+        int64_t end = now + timeout_ps;
+        while (!done()) {
+            if (now > end)
+                return false;
+            step();
+        }
+        return true;
+    }
+
+    // Keeps a host busy with writes over a small LBA pool (rewrites included) and some reads.
+    void feed(unsigned link, const std::vector<uint32_t>& pool, unsigned& writes_left, double read_share)
+    {
+        HostLink& host = *hosts[link];
+        while (writes_left && host.queued() < 24) {
+            uint32_t lba = pool[random() % pool.size()];
+            if (std::uniform_real_distribution<double>(0, 1)(random) < read_share) {
+                host.read(lba);
+            } else {
+                host.write(lba, make_sector(random, link, writes_left));
+                --writes_left;
+            }
+        }
+    }
+
+    bool traffic(const std::vector<uint32_t>& pool_a, const std::vector<uint32_t>& pool_b, unsigned writes,
+                 double read_share, int64_t timeout_ps, const std::function<void()>& each = nullptr)
+    {
+        unsigned left[2] = {writes, writes};
+        int64_t end = now + timeout_ps;
+        while (left[0] || left[1] || !hosts[0]->quiet() || !hosts[1]->quiet()) {
+            if (now > end)
+                return false;
+            feed(0, pool_a, left[0], read_share);
+            feed(1, pool_b, left[1], read_share);
+            for (int n = 0; n < 2000; ++n)
+                step();
+            if (each)
+                each();
+        }
+        return true;
+    }
+
+    bool finish(std::string& reason)
+    {
+        uint64_t flush_a = hosts[0]->flush(), flush_b = hosts[1]->flush();
+        uint64_t id_a = hosts[0]->reg_read(0), id_b = hosts[1]->reg_read(0);
+        if (!run_until([&] { return hosts[0]->done(flush_a) && hosts[1]->done(flush_b) && hosts[0]->done(id_a)
+                                    && hosts[1]->done(id_b); },
+                       2'000'000'000)) {
+            reason = "FLUSH or REG_READ not answered";
+            return false;
+        }
+        uint32_t value = 0;
+        for (unsigned link = 0; link < 2; ++link)
+            if (!hosts[link]->reg_result(link ? id_b : id_a, value) || value != 0x48524136) {
+                reason = strprintf("ID register read 0x%08x", value);
+                return false;
+            }
+        for (unsigned link = 0; link < 2; ++link)
+            for (const auto& text : hosts[link]->unanswered(now, 0))
+                checker.fail(now, hosts[link]->name(), text);
+        return true;
+    }
+
+    // Lays the peer store out on device models as the controller would, then runs the flash check.
+    unsigned check_store()
+    {
+        std::vector<std::unique_ptr<EmmcDevice>> devices;
+        std::vector<const EmmcDevice*> view;
+        for (unsigned device = 0; device < geometry.devices(); ++device) {
+            devices.push_back(std::make_unique<EmmcDevice>(checker, strprintf("emmc %u", device)));
+            view.push_back(devices.back().get());
+        }
+        std::set<uint32_t> stripes;
+        for (const auto& entry : store.memory)
+            stripes.insert(geometry.locate(entry.first).stripe);
+        for (uint32_t stripe : stripes) {
+            std::vector<hr::Chunk> data(geometry.ndata, hr::Chunk(hr::CHUNK_BYTES, 0));
+            for (unsigned chunk = 0; chunk < geometry.ndata; ++chunk)
+                for (unsigned sector = 0; sector < hr::CHUNK_SECTORS; ++sector) {
+                    auto found = store.memory.find(geometry.lba(stripe, chunk, sector));
+                    if (found == store.memory.end())
+                        continue;
+                    std::copy(found->second.begin(), found->second.end(), data[chunk].begin() + sector * 512);
+                    Sector block;
+                    std::copy(found->second.begin(), found->second.end(), block.begin());
+                    devices[geometry.data_device(stripe, chunk)]->store(geometry.device_sector(stripe, sector), block);
+                }
+            hr::Chunk p, q;
+            hr::compute_pq(data, p, q);
+            for (unsigned sector = 0; sector < hr::CHUNK_SECTORS; ++sector) {
+                Sector block;
+                std::copy(p.begin() + sector * 512, p.begin() + sector * 512 + 512, block.begin());
+                devices[geometry.p_device(stripe)]->store(geometry.device_sector(stripe, sector), block);
+                std::copy(q.begin() + sector * 512, q.begin() + sector * 512 + 512, block.begin());
+                devices[geometry.q_device(stripe)]->store(geometry.device_sector(stripe, sector), block);
+            }
+        }
+        return scoreboard.check_flash(view, now);
+    }
+
+    unsigned duplicates() const
+    {
+        std::set<std::vector<uint8_t>> seen;
+        unsigned count = 0;
+        for (const auto& execution : store.executed)
+            if (!seen.insert(execution.data).second)
+                ++count;
+        return count;
+    }
+};
+
+std::vector<uint32_t> lba_pool(std::mt19937_64& random, unsigned count, uint32_t span)
+{
+    std::vector<uint32_t> pool;
+    for (unsigned n = 0; n < count; ++n)
+        pool.push_back(uint32_t(random() % span));
+    return pool;
+}
+
+Outcome host_loopback(const TestOptions& options)
+{
+    HostLink::Settings a, b;
+    b.half_slip = true;
+    b.ppm = 150;
+    LinkPeer::Settings peer_a, peer_b;
+    peer_b.extra_nibbles = 1;
+    Loopback loop(a, b, peer_a, peer_b, options.seed);
+    std::vector<uint32_t> shared = lba_pool(loop.random, 40, 4096);
+    if (!loop.run_until([&] { return loop.hosts[0]->up() && loop.hosts[1]->up(); }, 200'000'000))
+        return {false, "links never came up: " + first_failures(loop.checker)};
+    unsigned writes = options.full ? 2000 : 300;
+    if (!loop.traffic(shared, shared, writes, 0.15, 2'000'000'000))
+        return {false, "traffic did not complete: " + first_failures(loop.checker)};
+    std::string reason;
+    if (!loop.finish(reason))
+        return {false, reason};
+    unsigned flash = loop.check_store();
+    unsigned duplicates = loop.duplicates();
+    print_failures(loop.checker);
+    if (loop.checker.count() || duplicates)
+        return {false, first_failures(loop.checker) + strprintf(", %u duplicate executions", duplicates)};
+    return {true, strprintf("%llu writes acknowledged, %zu LBAs checked, flash check %u failures, B slipped and "
+                            "+150 ppm", (unsigned long long)loop.scoreboard.acked_writes, loop.store.memory.size(),
+                            flash)};
+}
+
+Outcome host_loopback_faults(const TestOptions& options)
+{
+    HostLink::Settings a, b;
+    a.ppm = 300;
+    a.jitter_ps = 150;
+    b.ppm = -300;
+    b.jitter_ps = 150;
+    b.half_slip = true;
+    for (auto* settings : {&a, &b}) {
+        settings->bad_hcrc_rate = 0.02;
+        settings->bad_pcrc_rate = 0.02;
+        settings->short_frame_rate = 0.02;
+        settings->ack_drop_rate = 0.3;
+        settings->replay_timeout_ps = 20'000'000;
+    }
+    LinkPeer::Settings peer;
+    peer.execute_ps = 9'000'000;   // slower than the link, so the FIFO fills and credits bind
+    Loopback loop(a, b, peer, peer, options.seed);
+    std::vector<uint32_t> shared = lba_pool(loop.random, 64, 100000);
+    if (!loop.run_until([&] { return loop.hosts[0]->up() && loop.hosts[1]->up(); }, 200'000'000))
+        return {false, "links never came up: " + first_failures(loop.checker)};
+    unsigned writes = options.full ? 1500 : 250;
+    int64_t pause_every = 400'000'000;
+    int64_t next_pause = loop.now + pause_every;
+    bool ok = loop.traffic(shared, shared, writes, 0.1, 40'000'000'000, [&] {
+        if (loop.now > next_pause) {
+            loop.hosts[0]->pause_until(loop.now + 40'000'000);
+            next_pause += pause_every;
+        }
+    });
+    if (!ok)
+        return {false, "traffic did not complete: " + first_failures(loop.checker)};
+    std::string reason;
+    if (!loop.finish(reason))
+        return {false, reason};
+    loop.check_store();
+    unsigned duplicates = loop.duplicates();
+    print_failures(loop.checker);
+    HostLink& host_a = *loop.hosts[0];
+    HostLink& host_b = *loop.hosts[1];
+    if (loop.checker.count() || duplicates)
+        return {false, first_failures(loop.checker) + strprintf(", %u duplicate executions", duplicates)};
+    if (!host_a.injected || !host_a.replays || !host_a.acks_dropped || !loop.peers[0]->dropped_full)
+        return {false, "faults were not exercised"};
+    return {true, strprintf("injected %llu+%llu, replays %llu+%llu, ACKs dropped %llu+%llu, FIFO-full drops %llu, "
+                            "CRC drops %llu, all %llu acknowledged writes found",
+                            (unsigned long long)host_a.injected, (unsigned long long)host_b.injected,
+                            (unsigned long long)host_a.replays, (unsigned long long)host_b.replays,
+                            (unsigned long long)host_a.acks_dropped, (unsigned long long)host_b.acks_dropped,
+                            (unsigned long long)(loop.peers[0]->dropped_full + loop.peers[1]->dropped_full),
+                            (unsigned long long)(loop.peers[0]->crc_drops + loop.peers[1]->crc_drops),
+                            (unsigned long long)loop.scoreboard.acked_writes)};
+}
+
+Outcome host_loopback_clock_loss(const TestOptions& options)
+{
+    HostLink::Settings a, b;
+    a.ppm = 100;
+    b.ppm = -100;
+    LinkPeer::Settings peer;
+    peer.execute_ps = 6'000'000;
+    Loopback loop(a, b, peer, peer, options.seed);
+    if (!loop.run_until([&] { return loop.hosts[0]->up() && loop.hosts[1]->up(); }, 200'000'000))
+        return {false, "links never came up"};
+
+    // Link A rewrites a few sectors many times, so a replayed or duplicated old write shows.
+    std::vector<uint32_t> pool_a = {1, 2, 3, 4, 5, 6, 7, 8, 200, 201};
+    std::vector<uint32_t> pool_b = lba_pool(loop.random, 50, 50000);
+    HostLink::StopPoint points[] = {HostLink::StopPoint::header, HostLink::StopPoint::payload,
+                                    HostLink::StopPoint::pcrc, HostLink::StopPoint::gap};
+    unsigned outages = 0;
+    uint64_t b_progress_during = 0;
+    unsigned left_b = 100000;
+    for (unsigned round = 0; round < (options.full ? 12u : 4u); ++round) {
+        unsigned left_a = 40;
+        while (left_a) {
+            loop.feed(0, pool_a, left_a, 0.0);
+            loop.feed(1, pool_b, left_b, 0.05);
+            loop.run_for(10'000'000);
+        }
+        loop.hosts[0]->stop_clock_at(points[round % 4]);
+        if (!loop.run_until([&] { loop.feed(1, pool_b, left_b, 0.05); return loop.hosts[0]->clock_stopped(); },
+                            200'000'000))
+            return {false, "stop point never reached"};
+        size_t b_before = loop.hosts[1]->write_ack_times.size();
+        loop.run_until([&] { loop.feed(1, pool_b, left_b, 0.05); return false; }, 25'000'000);
+        b_progress_during += loop.hosts[1]->write_ack_times.size() - b_before;
+        loop.hosts[0]->start_clock(loop.now);
+        ++outages;
+        if (!loop.run_until([&] { loop.feed(1, pool_b, left_b, 0.05); return loop.hosts[0]->up(); }, 300'000'000))
+            return {false, strprintf("link A did not come back after outage %u", outages)};
+    }
+
+    // A 1 us glitch is shorter than the clock-loss timeout and must not drop the link.
+    uint64_t drops = loop.peers[0]->link_downs;
+    loop.hosts[0]->stop_clock(loop.now);
+    loop.run_for(1'000'000);
+    loop.hosts[0]->start_clock(loop.now);
+    unsigned left_a = 40;
+    left_b = 100;
+    if (!loop.traffic(pool_a, pool_b, 0, 0.0, 2'000'000'000,
+                      [&] { loop.feed(0, pool_a, left_a, 0); loop.feed(1, pool_b, left_b, 0); }))
+        return {false, "traffic after the glitch did not complete"};
+    bool glitch_kept = loop.peers[0]->link_downs == drops;
+    std::string reason;
+    if (!loop.finish(reason))
+        return {false, reason};
+    loop.check_store();
+    unsigned duplicates = loop.duplicates();
+    print_failures(loop.checker);
+    if (loop.checker.count() || duplicates)
+        return {false, first_failures(loop.checker) + strprintf(", %u duplicate executions", duplicates)};
+    if (loop.peers[0]->link_downs < outages || !b_progress_during || !glitch_kept)
+        return {false, strprintf("link drops %llu for %u outages, B acknowledged %llu during them, glitch %s",
+                                 (unsigned long long)loop.peers[0]->link_downs, outages,
+                                 (unsigned long long)b_progress_during, glitch_kept ? "kept" : "dropped the link")};
+    return {true, strprintf("%u outages at header, payload, CRC and gap, %llu writes on link B acknowledged during them, "
+                            "no lost or duplicated write among %llu",
+                            outages, (unsigned long long)b_progress_during,
+                            (unsigned long long)loop.scoreboard.acked_writes)};
+}
+
+Outcome host_loopback_restart(const TestOptions& options)
+{
+    auto run = [&](bool in_flight, bool hold_clock, unsigned& lost, std::string& reason) {
+        HostLink::Settings a, b;
+        a.restart_holds_clock = hold_clock;
+        LinkPeer::Settings peer;
+        peer.execute_ps = 12'000'000;
+        Loopback loop(a, b, peer, peer, options.seed);
+        if (!loop.run_until([&] { return loop.hosts[0]->up() && loop.hosts[1]->up(); }, 600'000'000)) {
+            reason = "links never came up";
+            return false;
+        }
+        std::vector<uint32_t> old_pool, new_pool;
+        for (uint32_t n = 0; n < 64; ++n) {
+            old_pool.push_back(n);
+            new_pool.push_back(1000 + n);
+        }
+        unsigned left = 60;
+        while (left) {
+            loop.feed(0, old_pool, left, 0);
+            loop.run_for(5'000'000);
+        }
+        if (!in_flight)
+            loop.run_until([&] { return loop.hosts[0]->quiet(); }, 1'000'000'000);
+        else
+            loop.run_until([&] { return loop.hosts[0]->queued() <= 8; }, 1'000'000'000);
+        loop.hosts[0]->restart(loop.now);
+        if (!loop.run_until([&] { return loop.hosts[0]->up(); }, 400'000'000)) {
+            reason = "no SYNC answer after the restart";
+            return false;
+        }
+        left = 60;
+        while (left || !loop.hosts[0]->quiet()) {
+            loop.feed(0, new_pool, left, 0);
+            loop.run_for(5'000'000);
+        }
+        if (!loop.finish(reason))
+            return false;
+        lost = loop.check_store();
+        print_failures(loop.checker);
+        reason = first_failures(loop.checker);
+        return true;
+    };
+
+    unsigned lost_idle = 0, lost_held = 0, lost_literal = 0;
+    std::string reason;
+    if (!run(false, true, lost_idle, reason) || lost_idle)
+        return {false, "restart while idle: " + reason};
+    if (!run(true, true, lost_held, reason) || lost_held)
+        return {false, "restart in flight with the clock held off: " + reason};
+    if (!run(true, false, lost_literal, reason))
+        return {false, "restart in flight with the clock running: " + reason};
+    if (!lost_literal)
+        return {false, "restart in flight with the clock running lost nothing, the stale-E case was not reproduced"};
+    return {true, strprintf("idle and in-flight restarts with the clock held off until rx_locked = 0 are clean; with "
+                            "the clock running the host adopts a stale E and the scoreboard reports %u lost "
+                            "acknowledged writes",
+                            lost_literal)};
+}
+
+Outcome host_loopback_core_reset(const TestOptions& options)
+{
+    LinkPeer::Settings peer;
+    peer.execute_ps = 6'000'000;
+    Loopback loop({}, {}, peer, peer, options.seed);
+    if (!loop.run_until([&] { return loop.hosts[0]->up() && loop.hosts[1]->up(); }, 200'000'000))
+        return {false, "links never came up"};
+    std::vector<uint32_t> pool_a = lba_pool(loop.random, 30, 3000), pool_b = lba_pool(loop.random, 30, 3000);
+    for (auto& lba : pool_b)
+        lba += 5000;
+    unsigned left_a = 40, left_b = 400;
+    while (left_a || !loop.hosts[0]->quiet()) {
+        loop.feed(0, pool_a, left_a, 0);
+        loop.feed(1, pool_b, left_b, 0);
+        loop.run_for(5'000'000);
+    }
+
+    // Link A asks for the core reset alone; link B has frames in flight and resends them from O.
+    uint64_t request = loop.hosts[0]->core_reset_write(0x20, 1);
+    bool seen_down = false;
+    if (!loop.run_until([&] {
+            loop.feed(1, pool_b, left_b, 0);
+            seen_down = seen_down || !loop.hosts[0]->up();
+            return seen_down && loop.hosts[0]->up() && loop.hosts[1]->up();
+        }, 500'000'000))
+        return {false, "links did not come back after the core reset"};
+    loop.scoreboard.board_reset(loop.now);
+    bool request_done = loop.hosts[0]->acked(request);
+    left_a = 40;
+    while (left_a || left_b || !loop.hosts[0]->quiet() || !loop.hosts[1]->quiet()) {
+        loop.feed(0, pool_a, left_a, 0);
+        loop.feed(1, pool_b, left_b, 0);
+        loop.run_for(5'000'000);
+        if (loop.now > 3'000'000'000)
+            return {false, "traffic after the core reset stalled"};
+    }
+    std::string reason;
+    if (!loop.finish(reason))
+        return {false, reason};
+    loop.check_store();
+    bool event_b = false;
+    for (const auto& event : loop.hosts[1]->events)
+        event_b = event_b || event.arg0 == hr::EVENT_CORE_RESET;
+    print_failures(loop.checker);
+    if (loop.checker.count() || !request_done || !event_b)
+        return {false, first_failures(loop.checker) + (request_done ? "" : ", reset write not counted as done")
+                           + (event_b ? "" : ", no CORE_RESET on link B")};
+    return {true, strprintf("DOMAIN_RESET write counted as done and not resent, both links resynchronized, %llu "
+                            "acknowledged writes found",
+                            (unsigned long long)loop.scoreboard.acked_writes)};
+}
+
+Outcome host_bad_inputs(const TestOptions& options)
+{
+    struct Case {
+        const char* name;
+        std::function<void(Loopback&)> plant;
+        const char* expected;
+        bool host_errors_allowed;
+    };
+    std::vector<Case> cases = {
+        {"corrupted ACK", [](Loopback& loop) { loop.peers[0]->corrupt_next_ack = true; }, "bad header CRC", false},
+        {"ACK beyond sent", [](Loopback& loop) { loop.peers[0]->ack_beyond_sent = true; }, "beyond the last sent", false},
+        {"credit not ack+8", [](Loopback& loop) { loop.peers[0]->wrong_credit = true; }, "ack_seq + 8 expected", false},
+        {"wrong READ_DATA", [](Loopback& loop) { loop.peers[0]->corrupt_read_data = true; }, "READ of LBA", false},
+        {"host ignores credit", [](Loopback& loop) { loop.hosts[0]->settings.ignore_credit = true; },
+         "with credit up to", true},
+    };
+    unsigned caught = 0;
+    std::string missed;
+    for (const Case& test : cases) {
+        LinkPeer::Settings peer;
+        peer.execute_ps = 8'000'000;
+        Loopback loop({}, {}, peer, peer, options.seed);
+        loop.run_until([&] { return loop.hosts[0]->up() && loop.hosts[1]->up(); }, 200'000'000);
+        std::vector<uint32_t> pool = {10, 11, 12, 13};
+        unsigned left = 6;
+        loop.feed(0, pool, left, 0);
+        loop.run_until([&] { return loop.hosts[0]->quiet(); }, 400'000'000);
+        test.plant(loop);
+        loop.hosts[0]->read(10);
+        left = 40;
+        loop.feed(0, pool, left, 0);
+        loop.run_for(300'000'000);
+        if (loop.checker.contains(test.expected)) {
+            ++caught;
+            std::printf("caught %s: %s\n", test.name, loop.checker.messages().front().c_str());
+        } else {
+            missed += std::string(" ") + test.name;
+            print_failures(loop.checker);
+        }
+    }
+    if (!missed.empty())
+        return {false, "not caught:" + missed};
+    return {true, strprintf("%u of %zu planted faults caught", caught, cases.size())};
+}
+
+// SDRAM MODEL AGAINST A SCRIPT
+struct SdramScript {
+    Checker checker;
+    SdramModel model{checker};
+    double period_ps = 1e12 / 90e6;
+    int64_t cycle = 0;
+    SdramPins pins;
+    bool bus_enable = false;
+    hr::Word72 bus{};
+    std::vector<hr::Word72> captured;     // bus at the core edge after each SDRAM edge
+    std::vector<bool> captured_valid;
+    std::deque<hr::Word72> write_words;
+    bool write_drive = true;
+    int64_t last_refresh = 0;
+
+    int64_t edge_time(int64_t index) const { return int64_t(std::llround(double(index) * period_ps)) + 5556; }
+
+    void apply_drives(int64_t until)
+    {
+        while (!model.drives.empty() && model.drives.front().time_ps <= until) {
+            bus_enable = model.drives.front().enable;
+            bus = model.drives.front().value;
+            model.apply_drive(model.drives.front());
+            model.drives.pop_front();
+        }
+    }
+
+    void clock()
+    {
+        int64_t time = edge_time(cycle);
+        apply_drives(time);
+        model.clock(time, pins);
+        ++cycle;
+        apply_drives(time + int64_t(period_ps / 2));
+        captured.push_back(bus);
+        captured_valid.push_back(bus_enable);
+        pins.cs_n = pins.ras_n = pins.cas_n = pins.we_n = true;
+        pins.a = pins.ba = 0;
+        pins.dq_oe = false;
+        if (!write_words.empty()) {
+            pins.dq = write_words.front();
+            pins.dq_oe = write_drive;
+            write_words.pop_front();
+        }
+    }
+
+    void nop(int64_t count)
+    {
+        for (int64_t n = 0; n < count; ++n)
+            clock();
+    }
+
+    void issue(bool ras, bool cas, bool we, unsigned bank, unsigned address)
+    {
+        pins.cs_n = false;
+        pins.ras_n = !ras;
+        pins.cas_n = !cas;
+        pins.we_n = !we;
+        pins.ba = bank;
+        pins.a = address;
+        clock();
+    }
+
+    void active(unsigned bank, unsigned row) { issue(true, false, false, bank, row); }
+    void read(unsigned bank, unsigned column) { issue(false, true, false, bank, column); }
+    void precharge(unsigned bank) { issue(true, false, true, bank, 0); }
+    void precharge_all() { issue(true, false, true, 0, 1u << 10); }
+    void refresh()
+    {
+        last_refresh = cycle;
+        issue(true, true, false, 0, 0);
+    }
+    void load_mode(unsigned mode) { issue(true, true, true, 0, mode); }
+    void write(unsigned bank, unsigned column, const std::vector<hr::Word72>& words, bool drive = true)
+    {
+        for (size_t n = 1; n < words.size(); ++n)
+            write_words.push_back(words[n]);
+        pins.dq = words[0];
+        pins.dq_oe = drive;
+        write_drive = drive;
+        issue(false, true, true, bank, column);
+    }
+
+    void initialize(unsigned mode = 0x023, double nop_us = 100.2)
+    {
+        pins.cke = false;
+        nop(10);
+        pins.cke = true;
+        nop(int64_t(nop_us * 1e6 / period_ps));
+        precharge_all();
+        nop(2);
+        refresh();
+        nop(6);
+        refresh();
+        nop(6);
+        load_mode(mode);
+        nop(2);
+    }
+};
+
+std::vector<hr::Word72> burst_words(std::mt19937_64& random)
+{
+    std::vector<hr::Word72> words;
+    for (int n = 0; n < 8; ++n)
+        words.push_back(hr::secded_encode(random()));
+    return words;
+}
+
+Outcome sdram_clean(const TestOptions& options)
+{
+    SdramScript script;
+    std::mt19937_64 random(options.seed);
+    script.initialize();
+    std::map<std::pair<unsigned, unsigned>, std::vector<hr::Word72>> written;
+    unsigned mismatches = 0, bursts = 0;
+    for (unsigned round = 0; round < (options.full ? 2000u : 300u); ++round) {
+        if (script.cycle - script.last_refresh > 1200) {
+            script.refresh();
+            script.nop(5);
+        }
+        unsigned bank = round % 4;
+        unsigned row = unsigned(random() % 4096);
+        unsigned column = unsigned(random() % 128) * 8;
+        auto words = burst_words(random);
+        script.active(bank, row);
+        script.nop(1);
+        script.write(bank, column, words);
+        script.nop(7);
+        script.read(bank, column);
+        int64_t read_cycle = script.cycle - 1;
+        script.nop(7);
+        script.precharge(bank);
+        script.nop(3);
+        for (unsigned j = 0; j < 8; ++j) {
+            size_t index = size_t(read_cycle + 1 + j);
+            if (!script.captured_valid[index] || !(script.captured[index] == words[j]))
+                ++mismatches;
+        }
+        written[{bank << 12 | row, column}] = words;
+        ++bursts;
+    }
+
+    // Upset in a stored word
+    uint32_t address = (0u << 12 | 7u) << 12 | 3u << 10 | 40;
+    hr::Word72 before = script.model.peek(address);
+    script.model.flip(address, 67);
+    hr::Word72 after = script.model.peek(address);
+    bool upset_ok = after.data == before.data && (after.check ^ before.check) == 0x08;
+
+    print_failures(script.checker);
+    if (script.checker.count() || mismatches || !upset_ok)
+        return {false, first_failures(script.checker) + strprintf(", %u read mismatches, upset %s", mismatches,
+                                                                  upset_ok ? "ok" : "wrong")};
+    return {true, strprintf("%u write and read bursts over %lld clocks with %llu refreshes, no violation, data "
+                            "read back at CL 2",
+                            bursts, (long long)script.cycle, (unsigned long long)script.model.refreshes)};
+}
+
+Outcome sdram_planted(const TestOptions& options)
+{
+    std::mt19937_64 random(options.seed);
+    struct Case {
+        const char* expected;
+        std::function<void(SdramScript&)> plant;
+        bool initialize = true;
+    };
+    std::vector<Case> cases = {
+        {"tRCD", [](SdramScript& s) { s.active(0, 1); s.read(0, 0); s.nop(12); }},
+        {"tRP", [](SdramScript& s) { s.active(0, 1); s.nop(5); s.precharge(0); s.active(0, 2); s.nop(5); }},
+        {"tRAS violated", [](SdramScript& s) { s.active(1, 1); s.nop(1); s.precharge(1); s.nop(5); }},
+        {"tRC", [](SdramScript& s) { s.active(2, 1); s.nop(3); s.precharge(2); s.active(2, 5); s.nop(5); }},
+        {"tRFC", [](SdramScript& s) { s.refresh(); s.nop(2); s.active(0, 1); s.nop(5); }},
+        {"tRRD", [](SdramScript& s) { s.active(0, 1); s.active(1, 1); s.nop(5); }},
+        {"tWR", [&](SdramScript& s) { s.active(0, 1); s.nop(2); s.write(0, 0, burst_words(random)); s.nop(7);
+                                       s.precharge(0); s.nop(5); }},
+        {"tMRD", [](SdramScript& s) { s.load_mode(0x023); s.active(0, 1); s.nop(5); }},
+        {"CAS latency", [](SdramScript& s) { s.initialize(0x033); }, false},
+        {"burst length", [](SdramScript& s) { s.initialize(0x022); }, false},
+        {"refresh interval", [](SdramScript& s) { s.nop(1500); }},
+        {"tRAS max", [](SdramScript& s) { s.active(3, 9); s.nop(9100); s.precharge(3); }},
+        {"PRECHARGE ALL after", [](SdramScript& s) { s.initialize(0x023, 50.0); }, false},
+        {"before two AUTO REFRESH", [](SdramScript& s) {
+             s.pins.cke = true; s.nop(9100); s.precharge_all(); s.nop(2); s.load_mode(0x023); s.nop(4); }, false},
+        {"interrupts a read burst", [](SdramScript& s) { s.active(0, 1); s.nop(2); s.read(0, 0); s.nop(3);
+                                                          s.read(0, 8); s.nop(12); }},
+        {"bus not driven", [&](SdramScript& s) { s.active(0, 1); s.nop(2); s.write(0, 0, burst_words(random), false);
+                                                  s.nop(12); }},
+        {"BURST TERMINATE", [](SdramScript& s) { s.active(0, 1); s.nop(2); s.read(0, 0); s.issue(false, false, true, 0, 0);
+                                                  s.nop(12); }},
+    };
+    unsigned caught = 0;
+    std::string missed;
+    for (const Case& test : cases) {
+        SdramScript script;
+        if (test.initialize)
+            script.initialize();
+        if (script.checker.count()) {
+            missed += std::string(" (clean init failed before ") + test.expected + ")";
+            continue;
+        }
+        test.plant(script);
+        if (script.checker.contains(test.expected)) {
+            ++caught;
+            std::printf("caught %s: %s\n", test.expected, script.checker.messages().front().c_str());
+        } else {
+            missed += std::string(" ") + test.expected;
+            print_failures(script.checker);
+        }
+    }
+    if (!missed.empty())
+        return {false, "not caught:" + missed};
+    return {true, strprintf("%u of %zu planted timing and sequence violations caught", caught, cases.size())};
+}
+
+// EMMC DEVICE AGAINST A SCRIPTED HOST
+Sector random_sector(std::mt19937_64& random)
+{
+    Sector data;
+    for (auto& byte : data)
+        byte = uint8_t(random());
+    return data;
+}
+
+struct ChunkResult {
+    bool ok = false;
+    int64_t duration_ps = 0;
+    std::vector<int> tokens;
+};
+
+ChunkResult write_chunk(EmmcScriptHost& host, uint32_t sector, const std::vector<Sector>& blocks, int bad_block = -1)
+{
+    ChunkResult result;
+    int64_t start = host.now_ps;
+    if (!host.command(23, unsigned(blocks.size())) || !host.command(25, sector))
+        return result;
+    host.idle(2);
+    for (size_t n = 0; n < blocks.size(); ++n) {
+        int token = host.write_block(blocks[n], int(n) == bad_block);
+        result.tokens.push_back(token);
+        if (!host.wait_busy(200000))
+            return result;
+        if (token != 2)
+            break;
+        host.idle(1);
+    }
+    result.duration_ps = host.now_ps - start;
+    result.ok = true;
+    return result;
+}
+
+Outcome emmc_clean(const TestOptions& options)
+{
+    Checker checker;
+    EmmcDevice device(checker, "emmc");
+    EmmcScriptHost host(checker, device);
+    std::mt19937_64 random(options.seed);
+    if (!host.initialize() || !device.ready())
+        return {false, "initialization failed: " + first_failures(checker)};
+
+    unsigned chunks = options.full ? 8 : 3;
+    std::vector<std::vector<Sector>> data;
+    for (unsigned chunk = 0; chunk < chunks; ++chunk) {
+        data.emplace_back();
+        for (int n = 0; n < 16; ++n)
+            data.back().push_back(random_sector(random));
+        ChunkResult result = write_chunk(host, 16 * (40 + chunk), data.back());
+        for (int token : result.tokens)
+            if (token != 2)
+                return {false, strprintf("CRC status %d on a good block", token)};
+        if (!result.ok)
+            return {false, "chunk write failed: " + first_failures(checker)};
+    }
+
+    // Steady rate: blocks after the first one, whose busy ends early because the device buffers it.
+    const auto& written = device.written;
+    double rate = double((written.size() - 1) * 512) / (double(written.back().time_ps - written.front().time_ps) * 1e-12) / 1e6;
+
+    for (unsigned chunk = 0; chunk < chunks; ++chunk) {
+        if (!host.command(23, 16) || !host.command(18, 16 * (40 + chunk)))
+            return {false, "read command failed"};
+        for (int n = 0; n < 16; ++n) {
+            bool crc_good = false;
+            auto block = host.read_block(crc_good);
+            if (!block || !crc_good || *block != data[chunk][size_t(n)])
+                return {false, strprintf("read chunk %u block %d %s", chunk, n,
+                                         !block ? "missing" : !crc_good ? "CRC bad" : "data differs")};
+        }
+        host.idle(8);
+    }
+    print_failures(checker);
+    if (checker.count())
+        return {false, first_failures(checker)};
+    if (std::fabs(rate - 20.0) > 0.01)
+        return {false, strprintf("default write rate %.3f MB/s, 20 MB/s expected", rate)};
+    return {true, strprintf("init at 400 kHz, %u chunks written at %.3f MB/s and read back with good CRC16",
+                            chunks, rate)};
+}
+
+Outcome emmc_faults(const TestOptions& options)
+{
+    std::mt19937_64 random(options.seed);
+    std::vector<Sector> blocks;
+    for (int n = 0; n < 16; ++n)
+        blocks.push_back(random_sector(random));
+    std::string failed;
+    auto initialize = [&](EmmcScriptHost& host) {
+        if (!host.initialize())
+            failed += " init";
+    };
+
+    // CRC error token on a chosen block
+    {
+        Checker checker;
+        EmmcDevice device(checker, "emmc");
+        EmmcScriptHost host(checker, device);
+        initialize(host);
+        device.fail_write_crc(16 * 9 + 5);
+        ChunkResult result = write_chunk(host, 16 * 9, blocks);
+        bool good = result.tokens.size() == 6 && result.tokens[5] == 5 && !checker.count()
+                    && device.find(16 * 9 + 4) && !device.find(16 * 9 + 5);
+        std::printf("write CRC fault: tokens %zu, last %d, %zu failures\n", result.tokens.size(),
+                    result.tokens.empty() ? -1 : result.tokens.back(), checker.count());
+        if (!good)
+            failed += " crc-token";
+        // The retry succeeds.
+        result = write_chunk(host, 16 * 9, blocks);
+        if (result.tokens.size() != 16 || device.read_sector(16 * 9 + 5) != blocks[5])
+            failed += " retry";
+    }
+
+    // Timeout and death
+    {
+        Checker checker;
+        EmmcDevice device(checker, "emmc");
+        EmmcScriptHost host(checker, device);
+        initialize(host);
+        device.drop_command(25);
+        bool timed_out = host.command(23, 16) && !host.command(25, 0);
+        bool answered_later = host.command(23, 16).has_value();
+        device.kill();
+        bool dead_silent = !host.command(13, 1u << 16);
+        if (!timed_out || !answered_later || !dead_silent || checker.count())
+            failed += " timeout-death";
+    }
+
+    // Read CRC fault and busy time
+    {
+        Checker checker;
+        EmmcDevice device(checker, "emmc");
+        EmmcScriptHost host(checker, device);
+        initialize(host);
+        device.settings.busy_ps = 100'000'000;
+        ChunkResult result = write_chunk(host, 0, std::vector<Sector>(blocks.begin(), blocks.begin() + 2));
+        if (result.duration_ps < 200'000'000)
+            failed += " busy";
+        device.fail_read_crc(1);
+        host.command(23, 2);
+        host.command(18, 0);
+        bool first_good = false, second_good = true;
+        host.read_block(first_good);
+        host.read_block(second_good);
+        if (!first_good || second_good)
+            failed += " read-crc";
+    }
+    if (!failed.empty())
+        return {false, "fault behaviour wrong:" + failed};
+    return {true, "CRC error token on the chosen block then a clean retry, dropped CMD25 times out, dead device "
+                  "silent, 100 us busy honoured, read CRC16 fault seen"};
+}
+
+Outcome emmc_bad_inputs(const TestOptions& options)
+{
+    std::mt19937_64 random(options.seed);
+    struct Case {
+        const char* expected;
+        std::function<void(EmmcScriptHost&, EmmcDevice&)> plant;
+    };
+    std::vector<Case> cases = {
+        {"CRC7", [](EmmcScriptHost& host, EmmcDevice&) { host.idle(80); host.send_command(0, 0); host.idle(8);
+                                                           host.send_command(1, 0x40FF8080, true); host.response(48); }},
+        {"CRC16", [&](EmmcScriptHost& host, EmmcDevice&) {
+             host.initialize(); std::vector<Sector> blocks(2, random_sector(random));
+             write_chunk(host, 32, blocks, 1); }},
+        {"not accepted in state", [](EmmcScriptHost& host, EmmcDevice&) { host.idle(80); host.send_command(25, 0);
+                                                                           host.response(48); }},
+        {"clock period", [](EmmcScriptHost& host, EmmcDevice&) { host.period_ps = 20'000; host.idle(80); }},
+        {"CMD1 arg", [](EmmcScriptHost& host, EmmcDevice&) { host.idle(80); host.send_command(0, 0); host.idle(8);
+                                                              host.command(1, 0x00FF8000); }},
+        {"without CMD23", [](EmmcScriptHost& host, EmmcDevice&) { host.initialize(); host.command(25, 0); }},
+    };
+    unsigned caught = 0;
+    std::string missed;
+    for (const Case& test : cases) {
+        Checker checker;
+        EmmcDevice device(checker, "emmc");
+        EmmcScriptHost host(checker, device);
+        test.plant(host, device);
+        if (checker.contains(test.expected)) {
+            ++caught;
+            std::printf("caught %s: %s\n", test.expected, checker.messages().front().c_str());
+        } else {
+            missed += std::string(" ") + test.expected;
+            print_failures(checker);
+        }
+    }
+    if (!missed.empty())
+        return {false, "not caught:" + missed};
+    return {true, strprintf("%u of %zu planted protocol errors caught", caught, cases.size())};
+}
+
+// SCOREBOARD
+Outcome scoreboard_checks(const TestOptions& options)
+{
+    std::mt19937_64 random(options.seed);
+    hr::Geometry geometry(8);
+
+    // Link A writes stripe 3 whole, both links write LBA 1000 concurrently, B rewrites LBA 2000 after A's
+    // write was acknowledged, so only B's value is allowed there.
+    struct Planted {
+        const char* name;
+        std::function<void(std::vector<std::unique_ptr<EmmcDevice>>&)> plant;
+        const char* expected;
+    };
+    auto build = [&](Checker& checker, Scoreboard& scoreboard, std::vector<std::unique_ptr<EmmcDevice>>& devices,
+                     std::map<uint32_t, std::vector<uint8_t>>& final_value, std::vector<uint8_t>& stale) {
+        std::mt19937_64 data_random(options.seed);
+        uint64_t id = 1;
+        int64_t time = 1000;
+        for (unsigned n = 0; n < 128; ++n) {
+            uint32_t lba = geometry.lba(3, 0, 0) + n;
+            auto data = make_sector(data_random, 0, id);
+            scoreboard.write_sent(0, id, id, lba, data, time);
+            scoreboard.write_acked(0, id, time + 500);
+            final_value[lba] = data;
+            ++id;
+            time += 100;
+        }
+        auto a = make_sector(data_random, 0, id), b = make_sector(data_random, 1, id + 1);
+        scoreboard.write_sent(0, id, id, 1000, a, time);
+        scoreboard.write_sent(1, id + 1, id + 1, 1000, b, time + 10);
+        scoreboard.write_acked(0, id, time + 400);
+        scoreboard.write_acked(1, id + 1, time + 410);
+        final_value[1000] = a;
+        id += 2;
+        stale = make_sector(data_random, 0, id);
+        scoreboard.write_sent(0, id, id, 2000, stale, time + 1000);
+        scoreboard.write_acked(0, id, time + 1500);
+        auto fresh = make_sector(data_random, 1, id + 1);
+        scoreboard.write_sent(1, id + 1, id + 1, 2000, fresh, time + 2000);
+        scoreboard.write_acked(1, id + 1, time + 2600);
+        final_value[2000] = fresh;
+
+        for (unsigned device = 0; device < geometry.devices(); ++device)
+            devices.push_back(std::make_unique<EmmcDevice>(checker, strprintf("emmc %u", device)));
+        std::set<uint32_t> stripes;
+        for (const auto& entry : final_value)
+            stripes.insert(geometry.locate(entry.first).stripe);
+        for (uint32_t stripe : stripes) {
+            std::vector<hr::Chunk> chunks(geometry.ndata, hr::Chunk(hr::CHUNK_BYTES, 0));
+            for (unsigned chunk = 0; chunk < geometry.ndata; ++chunk)
+                for (unsigned sector = 0; sector < 16; ++sector) {
+                    auto found = final_value.find(geometry.lba(stripe, chunk, sector));
+                    if (found == final_value.end())
+                        continue;
+                    std::copy(found->second.begin(), found->second.end(), chunks[chunk].begin() + sector * 512);
+                    Sector block;
+                    std::copy(found->second.begin(), found->second.end(), block.begin());
+                    devices[geometry.data_device(stripe, chunk)]->store(geometry.device_sector(stripe, sector), block);
+                }
+            hr::Chunk p, q;
+            hr::compute_pq(chunks, p, q);
+            for (unsigned sector = 0; sector < 16; ++sector) {
+                Sector block;
+                std::copy(p.begin() + sector * 512, p.begin() + sector * 512 + 512, block.begin());
+                devices[geometry.p_device(stripe)]->store(geometry.device_sector(stripe, sector), block);
+                std::copy(q.begin() + sector * 512, q.begin() + sector * 512 + 512, block.begin());
+                devices[geometry.q_device(stripe)]->store(geometry.device_sector(stripe, sector), block);
+            }
+        }
+    };
+    auto view = [](std::vector<std::unique_ptr<EmmcDevice>>& devices) {
+        std::vector<const EmmcDevice*> list;
+        for (auto& device : devices)
+            list.push_back(device.get());
+        return list;
+    };
+    auto patch = [&](std::vector<std::unique_ptr<EmmcDevice>>& devices, unsigned device, uint32_t sector,
+                     const std::function<void(Sector&)>& change) {
+        Sector data = devices[device]->read_sector(sector);
+        change(data);
+        devices[device]->store(sector, data);
+    };
+
+    std::vector<uint8_t> stale_value;
+    std::vector<Planted> planted = {
+        {"data byte", [&](auto& devices) { patch(devices, geometry.data_device(3, 2), 16 * 3 + 4,
+                                                 [](Sector& s) { s[100] ^= 1; }); }, "stripe 3 chunk 2 sector 4"},
+        {"P byte", [&](auto& devices) { patch(devices, geometry.p_device(3), 16 * 3 + 1,
+                                              [](Sector& s) { s[7] ^= 0x40; }); }, "P on device"},
+        {"Q byte", [&](auto& devices) { patch(devices, geometry.q_device(3), 16 * 3 + 9,
+                                              [](Sector& s) { s[511] ^= 0x80; }); }, "Q on device"},
+        {"stale rewrite", [&](auto& devices) {
+             auto where = geometry.locate(2000);
+             patch(devices, geometry.data_device(where.stripe, where.chunk), geometry.device_sector(where.stripe, where.sector),
+                   [&](Sector& s) { std::copy(stale_value.begin(), stale_value.end(), s.begin()); });
+         }, "stale data"},
+        {"lost sector", [&](auto& devices) { patch(devices, geometry.data_device(3, 7), 16 * 3 + 15,
+                                                   [](Sector& s) { s.fill(0); }); }, "holds zeros"},
+        {"phantom write", [&](auto& devices) { devices[4]->store(16 * 77 + 3, Sector{}); }, "never wrote stripe 77"},
+    };
+
+    {
+        Checker checker;
+        Scoreboard scoreboard(checker, geometry);
+        std::vector<std::unique_ptr<EmmcDevice>> devices;
+        std::map<uint32_t, std::vector<uint8_t>> final_value;
+        build(checker, scoreboard, devices, final_value, stale_value);
+        unsigned clean = scoreboard.check_flash(view(devices), 0);
+        if (clean)
+            return {false, "clean image rejected: " + first_failures(checker)};
+    }
+    unsigned caught = 0;
+    std::string missed;
+    for (const Planted& test : planted) {
+        Checker checker;
+        Scoreboard scoreboard(checker, geometry);
+        std::vector<std::unique_ptr<EmmcDevice>> devices;
+        std::map<uint32_t, std::vector<uint8_t>> final_value;
+        build(checker, scoreboard, devices, final_value, stale_value);
+        test.plant(devices);
+        scoreboard.check_flash(view(devices), 0);
+        if (checker.contains(test.expected)) {
+            ++caught;
+            std::printf("caught %s: %s\n", test.name, checker.messages().front().c_str());
+        } else {
+            missed += std::string(" ") + test.name;
+            print_failures(checker);
+        }
+    }
+
+    // READ checks: a read sent after B's acknowledged rewrite must see it.
+    {
+        Checker checker;
+        Scoreboard scoreboard(checker, geometry);
+        std::vector<std::unique_ptr<EmmcDevice>> devices;
+        std::map<uint32_t, std::vector<uint8_t>> final_value;
+        build(checker, scoreboard, devices, final_value, stale_value);
+        bool good = scoreboard.check_read(0, 1000000, 2000, final_value[2000], 1'000'000, 2'000'000, 0);
+        bool stale = scoreboard.check_read(0, 1000000, 2000, stale_value, 1'000'000, 2'000'000, 0);
+        if (good && !stale && checker.contains("READ of LBA 0x000007d0")) {
+            ++caught;
+            std::printf("caught stale READ: %s\n", checker.messages().front().c_str());
+        } else {
+            missed += " stale-read";
+        }
+    }
+    if (!missed.empty())
+        return {false, "not caught:" + missed};
+    return {true, strprintf("clean image accepted with a free-order overlap; %u of %zu planted errors caught", caught,
+                            planted.size() + 1)};
+}
+
+RegisterTest register_tests[] = {
+    {"host_loopback", host_loopback},
+    {"host_loopback_faults", host_loopback_faults},
+    {"host_loopback_clock_loss", host_loopback_clock_loss},
+    {"host_loopback_restart", host_loopback_restart},
+    {"host_loopback_core_reset", host_loopback_core_reset},
+    {"host_bad_inputs", host_bad_inputs},
+    {"sdram_clean", sdram_clean},
+    {"sdram_planted", sdram_planted},
+    {"emmc_clean", emmc_clean},
+    {"emmc_faults", emmc_faults},
+    {"emmc_bad_inputs", emmc_bad_inputs},
+    {"scoreboard_checks", scoreboard_checks},
+};
+
+}  // namespace
+
+#ifndef DEBUG_MAIN
+int main(int argc, char** argv)
+{
+    return run_tests(argc, argv);
+}
+#endif

@@ -1,0 +1,73 @@
+#pragma once
+
+#include "checker.h"
+#include "emmc_device.h"
+#include "hr_ref.h"
+
+#include <cstdint>
+#include <map>
+#include <set>
+#include <string>
+#include <unordered_map>
+#include <vector>
+
+// Keeps every WRITE a host has sent and decides which values a sector may hold. The two links are not
+// ordered against each other, so a sector written from both may hold either write unless one was sent
+// after the other was acknowledged.
+class Scoreboard {
+public:
+    Scoreboard(Checker& checker, const hr::Geometry& geometry);
+
+    // HOST EVENTS
+    void write_sent(unsigned link, uint64_t id, uint64_t order, uint32_t lba, const std::vector<uint8_t>& data,
+                    int64_t now_ps);
+    void write_acked(unsigned link, uint64_t id, int64_t now_ps);
+    void abandon(unsigned link, uint64_t id);     // dropped unacknowledged by a host restart
+    void settle(unsigned link, int64_t now_ps);   // that host's SYNC completed
+    void flush_done(int64_t flush_sent_ps);       // writes acknowledged before the FLUSH are on flash
+    void board_reset(int64_t now_ps);             // acknowledged writes not yet flushed may be lost
+
+    // CHECKS
+    // A READ sent at issued_ps and answered at answered_ps, with the sender's order index.
+    bool check_read(unsigned link, uint64_t order, uint32_t lba, const std::vector<uint8_t>& data,
+                    int64_t issued_ps, int64_t answered_ps, int64_t now_ps);
+    // Every written sector and every touched stripe on the devices, P and Q too. Returns failures.
+    unsigned check_flash(const std::vector<const EmmcDevice*>& devices, int64_t now_ps);
+
+    size_t writes() const { return records_.size(); }
+    uint64_t acked_writes = 0;
+    std::set<uint32_t> touched_stripes() const;
+
+private:
+    struct Record {
+        unsigned link;
+        uint64_t id, order;
+        uint32_t lba;
+        std::vector<uint8_t> data;
+        int64_t sent_ps;
+        int64_t settle_ps = -1;   // acknowledged, or resolved by the SYNC after a restart
+        bool acked = false;
+        bool abandoned = false;
+        bool durable = false;     // flushed before a board reset could drop it
+        bool uncertain = false;   // acknowledged but caught by a board reset before a flush
+    };
+
+    struct Probe {   // the point at which a sector is looked at
+        bool end;
+        unsigned link;
+        uint64_t order;
+        int64_t issued_ps, answered_ps;
+    };
+
+    bool effective(const Record& record) const { return record.acked && !record.uncertain; }
+    static bool after(const Record& later, const Record& earlier);
+    bool allowed(const std::vector<size_t>& history, const Probe& probe, const std::vector<uint8_t>& data,
+                 std::string& why) const;
+
+    Checker& checker_;
+    hr::Geometry geometry_;
+    std::vector<Record> records_;
+    std::map<std::pair<unsigned, uint64_t>, size_t> by_id_;
+    std::unordered_map<uint32_t, std::vector<size_t>> by_lba_;
+    std::map<unsigned, std::vector<size_t>> abandoned_unsettled_;
+};
