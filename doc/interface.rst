@@ -1,0 +1,810 @@
+Recorder cache controller interface
+===================================
+
+The controller is seen through its device pins, through frames on two host links, and through
+registers reached by frames. Each link has a receive side (host to controller, 4 LVDS data pairs and a
+forwarded clock) and a return side (2 data pairs and a forwarded clock). Link A is index 0 and link B
+index 1. Both links are identical and independent, except where this document says how they meet.
+
+Parts of the behaviour described here are not yet built in ``rtl/``. They are marked with a status.
+
+
+Device ports
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - Port
+     - Width
+     - Dir
+     - Function
+   * - ``clk_osc``
+     - 1
+     - in
+     - 25 MHz board oscillator, reference of both PLLs
+   * - ``rst_board_n``
+     - 1
+     - in
+     - asynchronous board reset, low active, also resets both PLLs
+   * - ``rx_a_clk``, ``rx_b_clk``
+     - 1
+     - in
+     - forwarded 125 MHz receive clock, center aligned, LVDS
+   * - ``rx_a_data``, ``rx_b_data``
+     - 4
+     - in
+     - receive data pairs, DDR, LVDS
+   * - ``tx_a_clk``, ``tx_b_clk``
+     - 1
+     - out
+     - forwarded 125 MHz return clock, 90 degrees after the data, LVDS
+   * - ``tx_a_data``, ``tx_b_data``
+     - 2
+     - out
+     - return data pairs, DDR, LVDS
+   * - ``sdram_clk``
+     - 2
+     - out
+     - 90 MHz SDRAM clock, two copies, 180 degrees after the command registers
+   * - ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``
+     - 1 each
+     - out
+     - SDRAM control, shared by the nine devices
+   * - ``sdram_ba``, ``sdram_a``
+     - 2, 12
+     - out
+     - bank and row or column address
+   * - ``sdram_dqm``
+     - 9
+     - out
+     - byte masks, one per device, held low
+   * - ``sdram_dq``
+     - 72
+     - inout
+     - data, device n on bits 8n+7 to 8n. Bits 71 to 64 carry the check bits
+   * - ``emmc_clk``
+     - NDEV
+     - out
+     - eMMC clock, 400 kHz during initialization, then 50 MHz
+   * - ``emmc_rst_n``
+     - NDEV
+     - out
+     - eMMC hardware reset
+   * - ``emmc_cmd``
+     - NDEV
+     - inout
+     - eMMC command line
+   * - ``emmc_dat``
+     - NDEV · 8
+     - inout
+     - eMMC data lines, channel c on bits 8c+7 to 8c
+   * - ``cfg_cs_n``, ``cfg_mosi``, ``cfg_miso``, ``cfg_wp_n``, ``cfg_hold_n``
+     - 1 each
+     - out, in
+     - configuration flash (SPI mode 0). ``cfg_wp_n`` and ``cfg_hold_n`` are held high. The SPI clock
+       leaves on the dedicated MCLK pin through USRMCLK and has no ball of its own in the table below
+
+Every SDRAM and eMMC signal passes through a register in the I/O cell of its pin, and the register
+values after configuration (deselect, bus not driven) are given in "Pinout and bank plan". The table
+below is taken from ``constraints/pinout.csv`` for NDATA = 8. A differential pair is given as true
+and complement ball. At NDATA = 9 channel 10 is added in bank 4.
+
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| Port                        | Balls, highest bit first                        | Bank | I/O type | Direction |
++=============================+=================================================+======+==========+===========+
+| clk_osc                     | AD1                                             | 6    | LVCMOS33 | input     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| rst_board_n                 | AM28                                            | 4    | LVCMOS33 | input     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| rx_a_clk                    | P6/P7                                           | 7    | LVDS     | input     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| rx_a_data[3:0]              | J3/K3 K1/L1 J4/K4 K5/L4                         | 7    | LVDS     | input     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| tx_a_clk                    | K6/K7                                           | 7    | LVDS     | output    |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| tx_a_data[1:0]              | L2/L3 H6/H5                                     | 7    | LVDS     | output    |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| rx_b_clk                    | P27/P26                                         | 2    | LVDS     | input     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| rx_b_data[3:0]              | J30/K30 K32/L32 J29/K29 K28/L29                 | 2    | LVDS     | input     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| tx_b_clk                    | K27/K26                                         | 2    | LVDS     | output    |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| tx_b_data[1:0]              | L31/L30 H27/H28                                 | 2    | LVDS     | output    |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| sdram_clk[1:0]              | D19 A15                                         | 0,1  | LVCMOS33 | output    |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| sdram_cke                   | B16                                             | 0    | LVCMOS33 | output    |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| sdram_cs_n                  | F16                                             | 0    | LVCMOS33 | output    |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| sdram_ras_n                 | E16                                             | 0    | LVCMOS33 | output    |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| sdram_cas_n                 | D16                                             | 0    | LVCMOS33 | output    |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| sdram_we_n                  | C16                                             | 0    | LVCMOS33 | output    |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| sdram_ba[1:0]               | A17 A16                                         | 0    | LVCMOS33 | output    |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| sdram_a[11:0]               | C19 B19 A19 F18 D18 C18 A18 F17 E17 D17 C17 B17 | 0,1  | LVCMOS33 | output    |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| sdram_dqm[8:0]              | A31 E25 F23 C22 C15 A13 F11 D9 B7               | 0,1  | LVCMOS33 | output    |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| sdram_dq[7:0]               | C7 D7 A5 A4 A3 A2 B4 B3                         | 0    | LVCMOS33 | bidir     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| sdram_dq[15:8]              | F9 A8 B8 C8 D8 E8 F8 A7                         | 0    | LVCMOS33 | bidir     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| sdram_dq[23:16]             | A10 B10 C10 D10 E10 F10 A9 C9                   | 0    | LVCMOS33 | bidir     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| sdram_dq[31:24]             | C13 D13 F13 A11 B11 C11 D11 E11                 | 0    | LVCMOS33 | bidir     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| sdram_dq[39:32]             | D15 F15 A14 B14 C14 D14 E14 F14                 | 0    | LVCMOS33 | bidir     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| sdram_dq[47:40]             | B22 A22 F20 D20 C20 A20 F19 E19                 | 1    | LVCMOS33 | bidir     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| sdram_dq[55:48]             | E23 D23 C23 B23 A23 F22 E22 D22                 | 1    | LVCMOS33 | bidir     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| sdram_dq[63:56]             | D25 C25 B25 A25 F24 D24 C24 A24                 | 1    | LVCMOS33 | bidir     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| sdram_dq[71:64]             | A30 A29 A28 D26 C26 B26 A26 F25                 | 1    | LVCMOS33 | bidir     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| emmc_clk[4:0]               | AD4 AB5 U1 R3 T6                                | 6    | LVCMOS33 | output    |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| emmc_clk[9:5]               | AD29 AB28 U32 R30 T27                           | 3    | LVCMOS33 | output    |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| emmc_cmd[4:0]               | W2 AB6 V1 T3 U7                                 | 6    | LVCMOS33 | bidir     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| emmc_cmd[9:5]               | W31 AB27 V32 T30 U26                            | 3    | LVCMOS33 | bidir     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| emmc_rst_n[4:0]             | AC1 AC5 AC6 T1 P3                               | 6    | LVCMOS33 | output    |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| emmc_rst_n[9:5]             | AC32 AC28 AC27 T32 P30                          | 3    | LVCMOS33 | output    |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| emmc_dat[7:0] (channel 0)   | P2 V7 V6 U4 U5 T4 T5 R4                         | 6    | LVCMOS33 | bidir     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| emmc_dat[15:8] (channel 1)  | Y3 W3 T2 R1 U3 U2 P1 N1                         | 6    | LVCMOS33 | bidir     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| emmc_dat[23:16] (channel 2) | AB7 W4 Y4 W5 Y5 Y6 Y7 W1                        | 6    | LVCMOS33 | bidir     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| emmc_dat[31:24] (channel 3) | AB4 AB3 AE4 AE5 AE6 AD6 AD7 AC7                 | 6    | LVCMOS33 | bidir     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| emmc_dat[39:32] (channel 4) | AB1 AE2 AC2 AB2 AC3 AE3 AD3 Y1                  | 6    | LVCMOS33 | bidir     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| emmc_dat[47:40] (channel 5) | P31 V26 V27 U29 U28 T29 T28 R29                 | 3    | LVCMOS33 | bidir     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| emmc_dat[55:48] (channel 6) | Y30 W30 T31 R32 U30 U31 P32 N32                 | 3    | LVCMOS33 | bidir     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| emmc_dat[63:56] (channel 7) | AB26 W29 Y29 W28 Y28 Y27 Y26 W32                | 3    | LVCMOS33 | bidir     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| emmc_dat[71:64] (channel 8) | AB29 AB30 AE29 AE28 AE27 AD27 AD26 AC26         | 3    | LVCMOS33 | bidir     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| emmc_dat[79:72] (channel 9) | AB32 AE31 AC31 AB31 AC30 AE30 AD30 Y32          | 3    | LVCMOS33 | bidir     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| cfg_cs_n                    | AG3                                             | 8    | LVCMOS33 | output    |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| cfg_mosi                    | AK2                                             | 8    | LVCMOS33 | output    |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| cfg_miso                    | AJ2                                             | 8    | LVCMOS33 | input     |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| cfg_wp_n                    | AM2                                             | 8    | LVCMOS33 | output    |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+| cfg_hold_n                  | AL1                                             | 8    | LVCMOS33 | output    |
++-----------------------------+-------------------------------------------------+------+----------+-----------+
+
+Host link physical layer
+------------------------
+
+Receive side (host to controller):
+
+- The forwarded clock runs at 125 MHz and is center aligned with the data. Each of the 4 pairs
+  carries 250 Mb/s DDR, one byte per rx clock. Pair n carries byte bit n in the half-cycle sampled at
+  the rising edge and bit n+4 in the half-cycle sampled at the falling edge.
+- There is no line code. Idle bytes are 0x00.
+- Training: the host sends the repeating bytes 0x12 0x34 0x56 0x78 until an ACK frame shows
+  rx_locked = 1. The receiver locks after 64 consecutive bytes that follow the pattern in any phase,
+  and it tries both the normal nibble alignment and a half-cycle slip, in which a byte is formed from
+  the falling-edge nibble of one cycle and the rising-edge nibble of the next. A stuck or missing
+  pair shows as no lock, and the receiver keeps trying.
+- Once locked, the receiver stays locked until its domain is reset by a clock loss.
+
+Return side (controller to host):
+
+- The return clock is a 125 MHz copy of the tx clock, 90 degrees after the data. It runs once the
+  return link has left reset and stops while it is in reset.
+- One byte takes two tx clocks, 62.5 MB/s. The first clock carries bits [3:0] (rising edge: pair 0 bit
+  0, pair 1 bit 1, falling edge: pair 0 bit 2, pair 1 bit 3), the second clock bits [7:4] in the same
+  way.
+- Idle bytes are 0x00. The host finds the byte alignment from the start word. At least 5 idle bytes
+  separate return frames.
+
+
+Frames
+------
+
+Both directions use one frame format. Multi-byte fields are little-endian.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - Field
+     - Bytes
+     - Content
+   * - SOF
+     - 4
+     - 0xFB 0x47 0x3A 0xD5, in this order
+   * - type
+     - 1
+     - frame type, see the tables below
+   * - flags
+     - 1
+     - SYNC: bit 0 = pending. Otherwise 0
+   * - seq
+     - 2
+     - sequence number
+   * - arg0
+     - 4
+     - first argument
+   * - arg1
+     - 4
+     - second argument
+   * - hcrc
+     - 2
+     - CRC-16/CCITT-FALSE (polynomial 0x1021, init 0xFFFF, not reflected, no final XOR) over the 12
+       bytes type to arg1. Check value of "123456789" is 0x29B1
+   * - payload
+     - 512
+     - WRITE and READ_DATA only, sector bytes 0 to 511 in order
+   * - pcrc
+     - 4
+     - WRITE and READ_DATA only. CRC-32/ISO-HDLC (reflected 0xEDB88320, init and final XOR
+       0xFFFFFFFF) over the 512 payload bytes. Check value of "123456789" is 0xCBF43926
+
+A WRITE frame is 534 bytes, a frame without payload 18 bytes. At least 4 idle bytes must separate
+frames sent to the controller. The receiver hunts for SOF only between frames.
+
+A received frame is dropped and counted when:
+
+- its header CRC is wrong, or its type is not one of the six below (counted as a header CRC error),
+- its payload CRC is wrong,
+- it is good but no FIFO slot was free when its SOF arrived (counted as an overflow).
+
+A dropped frame has no other effect. Go-back-N recovers it.
+
+Host to controller
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 24 18 12 24
+
+   * - type
+     - name
+     - seq
+     - arg0
+     - arg1
+     - answer
+   * - 0x01
+     - WRITE
+     - next seq
+     - LBA
+     - 0
+     - ACK once the sector is committed
+   * - 0x02
+     - READ
+     - next seq
+     - LBA
+     - 0
+     - READ_DATA, then ACK
+   * - 0x03
+     - FLUSH
+     - next seq
+     - 0
+     - 0
+     - ACK when accepted, FLUSH_DONE event when every dirty slot is on flash
+   * - 0x04
+     - REG_WRITE
+     - next seq
+     - register byte address
+     - data
+     - ACK
+   * - 0x05
+     - REG_READ
+     - next seq
+     - register byte address
+     - 0
+     - REG_DATA, then ACK
+   * - 0x10
+     - SYNC
+     - oldest unacknowledged seq, or the next seq if none
+     - 0
+     - 0
+     - ACK with link_up = 1
+
+Controller to host
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 16 30 32
+
+   * - type
+     - name
+     - seq
+     - arg0
+     - arg1
+   * - 0x81
+     - ACK
+     - 0
+     - ack_seq in bits 15:0, credit_seq in bits 31:16
+     - bit 0 rx_locked, bit 1 link_up, bit 2 seq_valid
+   * - 0x82
+     - READ_DATA
+     - seq of the READ
+     - LBA
+     - 0 good, 1 sector lost or uncorrectable. 512-byte payload follows
+   * - 0x83
+     - REG_DATA
+     - seq of the REG_READ
+     - register byte address
+     - register value
+   * - 0x84
+     - EVENT
+     - 0
+     - event code
+     - event argument
+
+A READ_DATA frame whose payload word was uncorrectable in the return FIFO, or whose check bits no
+longer matched at the output register, is sent with a wrong payload CRC, so the host drops it.
+
+
+Sequence numbers, acknowledgement and credit
+--------------------------------------------
+
+Each link has a 16-bit next expected number E, held in triplicated state that survives a clock loss,
+and a flag seq_valid that only a core reset clears. The controller takes frames from its FIFO one at a
+time, in arrival order, and compares each frame's seq with E.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Frame
+     - Outcome
+   * - seq = E
+     - executed. E advances when the frame finishes (see Commands)
+   * - (E - seq) mod 65536 in 1..32768 (behind)
+     - discarded without effect and counted, acknowledged by the next ACK. Never executed again
+   * - (seq - E) mod 65536 in 1..32767 (ahead)
+     - discarded without effect and counted
+   * - any frame but SYNC while link_up = 0
+     - discarded without acknowledgement and counted
+   * - header word uncorrectable in the FIFO
+     - discarded and counted
+
+ACK frames carry ack_seq = E, which means every frame below E is committed (for WRITE, in SDRAM with
+its dirty bit set), and credit_seq = E + 8. The host may send seq in [oldest unacknowledged,
+credit_seq). The acknowledgement is cumulative and the credit absolute, so a lost ACK costs nothing
+but time.
+
+The return link sends an ACK frame whenever ack_seq, credit_seq or the status bits differ from the
+last ACK it sent, and repeats the latest one 2 us (250 tx clocks) after the previous ACK in any case.
+ACK frames are inserted between other return frames, never inside one. Status bit 0 reads
+rx_locked and bit 1 link_up, both forced to 0 while the clock monitor does not report the link clock
+as up.
+
+A host that has not received an ACK for a frame within its own timeout sends again from its oldest
+unacknowledged frame (go-back-N). Replays below E are discarded, so a sector is never written twice by
+a replay.
+
+SYNC handshake
+~~~~~~~~~~~~~~
+
+After training, and after any loss of link_up, the controller discards everything but SYNC. A SYNC
+frame carries O in its seq field (the host's oldest unacknowledged seq, or its next seq if it has none
+outstanding) and p in flags bit 0 (1 if the host has unacknowledged frames).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - State at SYNC
+     - Result
+   * - seq_valid = 0 (the core was reset)
+     - E = O
+   * - seq_valid = 1, p = 0 (host restarted or idle)
+     - E kept. The host adopts ack_seq as its next seq
+   * - seq_valid = 1, p = 1, (E - O) mod 65536 ≤ 32768
+     - E kept. The host drops its frames below ack_seq as acknowledged and resumes at ack_seq
+   * - seq_valid = 1, p = 1, (E - O) mod 65536 > 32768
+     - E = O, and a SEQ_GAP event with arg1 = O is sent on this link
+
+After a SYNC, seq_valid = 1 and link_up = 1. The host waits for an ACK with link_up = 1 and then
+resumes at ack_seq. A SYNC may be sent at any time and is handled the same way.
+
+A restarting host holds its forwarded clock off until an ACK shows rx_locked = 0 (the controller sees
+a clock loss), then trains and sends SYNC with p = 0. The controller keeps E, so frames that the host
+sent before its restart and that were executed are never executed again, and the host's new frames
+start at ack_seq.
+
+Clock loss, seen from the host
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the forwarded clock of a link stops for 2 us the link is declared down: ACK frames show
+rx_locked = 0 and link_up = 0, and no further frame of that link is executed. The return link keeps
+running on the controller's own clock. A write whose SDRAM move had been granted completes and is
+acknowledged. Frames waiting in the FIFO and a request waiting for its stripe lock are dropped
+without effect. When the clock has been back for 10 us the receiver starts training. The host trains,
+sends SYNC, and resumes at ack_seq. The other link is not affected.
+
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Frame
+     - Behaviour
+     - Status
+   * - WRITE
+     - Takes the stripe lock, looks up or allocates a slot, writes the 64 words to SDRAM, sets the
+       sector's dirty bit and releases the lock. E advances and the frame is acknowledged after that.
+       Each sector write is atomic: a later read returns the whole old or the whole new sector.
+     - link side built, cache manager not yet built
+   * - READ
+     - Waits for a free return slot, takes the stripe lock, returns the sector from SDRAM if it is
+       dirty, otherwise from flash (degraded where needed), as READ_DATA. E advances after the
+       READ_DATA frame is queued. A READ is executed once. To read the sector again the host sends a
+       new READ with a new seq.
+     - link side built, cache manager and flash read (READ_SECTOR) not yet built
+   * - FLUSH
+     - Accepted by the cache manager, acknowledged, then every slot dirty at that time is written to
+       flash. FLUSH_DONE (arg1 = seq of the FLUSH) goes to the link that sent it.
+     - link side built, cache manager not yet built
+   * - REG_WRITE
+     - Writes the register when the register block takes the request. Acknowledged after that.
+     - built
+   * - REG_READ
+     - Waits for a free return slot, reads the register, returns REG_DATA.
+     - built
+   * - SYNC
+     - Sequence handshake, see above.
+     - built
+
+A link executes one frame at a time, so a READ or REG_READ waiting for a return slot also holds back
+the frames after it.
+
+The data of a WRITE that fails its flash write is never dropped silently. A sector whose SDRAM words
+stay uncorrectable after RETRY_LIMIT attempts is reported with a SECTOR_LOST event and its dirty bit is
+cleared. A device whose chunk write still fails after RETRY_LIMIT retries by the stripe engine is declared
+lost with a DEVICE_LOST event, and its stripes complete degraded.
+
+
+Events
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 34 20 20
+
+   * - Code
+     - Name
+     - arg1
+     - Sent to
+     - Status
+   * - 1
+     - FLUSH_DONE
+     - seq of the FLUSH
+     - link of the FLUSH
+     - not yet built
+   * - 2
+     - SECTOR_LOST
+     - LBA
+     - both links
+     - not yet built (stripe engine reports the sectors)
+   * - 3
+     - DEVICE_LOST
+     - device number
+     - both links
+     - stripe engine built, routing in ``hr_core`` not yet built
+   * - 4
+     - SEQ_GAP
+     - adopted seq
+     - link of the SYNC
+     - built
+   * - 5
+     - CORE_RESET
+     - 0
+     - both links
+     - not yet built
+
+Every event except SEQ_GAP also goes into the error log. Each link has a queue of 4 events, and an
+event waits until every queue it goes to has room. An EVENT frame lost on the return link (a tx reset
+or a CRC error) is not sent again, but the entry stays in the log. CORE_RESET tells the host that the
+sequence state was lost, that a pending FLUSH_DONE will not come, and that acknowledged sectors not
+yet flushed are lost.
+
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses (arg0 of REG_WRITE and REG_READ, bits 15:0). Reads of an
+unused address return 0, writes to a read-only or unused address are ignored. The register block
+takes one request per two cycles. When both links request in the same cycle, the link that was not
+served last goes first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 8 12 54
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - R
+     - 0x48524136
+     - "HRA6"
+   * - 0x004
+     - VERSION
+     - R
+     - 0x00010008
+     - [31:16] version 1, [7:0] NDATA (0x00010009 at NDATA = 9)
+   * - 0x008
+     - CONTROL
+     - RW
+     - 0x3
+     - [0] flush_enable, [1] scrub_enable. Their users (cache manager, ``hr_core``) are not yet built
+   * - 0x00C
+     - AGE_LIMIT
+     - RW
+     - 100
+     - [15:0] time in ms after the last write at which a partly dirty slot is flushed (used by the
+       cache manager, not yet built)
+   * - 0x010
+     - RETRY_LIMIT
+     - RW
+     - 3
+     - [3:0] retries after a failed attempt, for SDRAM stripe attempts and for device writes
+   * - 0x014
+     - DEVICE_REPLACE
+     - RW
+     - 0
+     - [NDEV-1:0] one bit per device, 1 marks a device replaced and to be rebuilt (rebuild not yet
+       built)
+   * - 0x018
+     - DEVICE_LOST
+     - R
+     - 0
+     - [NDEV-1:0] one bit per device declared lost
+   * - 0x01C
+     - STATUS
+     - R
+     -
+     - status word, defined in ``hr_core`` (not yet built)
+   * - 0x020
+     - DOMAIN_RESET
+     - W
+     -
+     - writing 1 resets one domain for 127 core clocks: [0] core, [1] emmc, [2] tx, [3] rx_a,
+       [4] rx_b. Reads return 0. Wiring in ``hr_core`` not yet built
+   * - 0x100
+     - LOG_STATUS
+     - R
+     - 0
+     - [9:0] entries in the log (0 to 512), [31] overflow, set when an entry was overwritten, cleared
+       only by a core reset
+   * - 0x104
+     - LOG_POP
+     - R
+     -
+     - argument of the oldest entry. The read removes the entry
+   * - 0x108
+     - LOG_TIME
+     - R
+     -
+     - oldest entry: [23:0] timestamp, [30] corrected on read, [31] uncorrectable
+   * - 0x10C
+     - LOG_CODE
+     - R
+     -
+     - oldest entry: [7:0] event code
+   * - 0x200
+     - CFG_CMD
+     - RW
+     - 0
+     - write [2:0] operation, ignored while busy. Read [0] busy, [1] refused
+   * - 0x204
+     - CFG_ADDR
+     - RW
+     - 0
+     - [23:0] flash byte address
+   * - 0x208
+     - CFG_WDATA
+     - W
+     - 0
+     - data for PROGRAM, byte at CFG_ADDR in [31:24]. Reads return 0
+   * - 0x20C
+     - CFG_RDATA
+     - R
+     - 0
+     - data of the last operation
+   * - 0x400 + 4n
+     - COUNTER n
+     - R
+     - 0
+     - n = 0 to 31, 32-bit saturating counters, cleared by a core reset
+
+A DOMAIN_RESET write of the core bit resets the register block with the rest of the core, so the
+REG_WRITE that asked for it may not be acknowledged. The host must count such a write as done and
+must not send it again. After the CORE_RESET event it trains and sends SYNC with O = its next seq and
+p = 0.
+
+Error log
+~~~~~~~~~
+
+The log holds 512 entries in a SECDED RAM. Every event sent to a link is logged with a timestamp, the
+low 24 bits of a free-running core clock counter (11.1 ns steps, wrapping every 186 ms). When the log
+is full a new entry overwrites the oldest and sets the overflow bit.
+
+An entry is {timestamp[23:0], code[7:0], argument[31:0]}. To read the oldest entry, read LOG_TIME and
+LOG_CODE first and LOG_POP last, because the read of LOG_POP removes the entry and the next read of
+LOG_TIME shows the following entry. Bits 30 and 31 of LOG_TIME tell whether the stored entry had to be
+corrected or could not be corrected.
+
+Counters
+~~~~~~~~
+
+The counters count events, not bytes, and stop at 0xFFFFFFFF. The sources built so far are:
+
+- per link: frames taken, frames discarded while link_up = 0, replays, frames ahead, uncorrectable
+  header words, SEQ_GAP, requests cancelled by clock loss, corrected and uncorrectable RX FIFO words
+  (on read and by the sweep), header CRC errors, payload CRC errors, frames dropped for want of a
+  slot, corrected and uncorrectable return FIFO words, clock losses,
+- stripe engine: stripes done, stripe retries from SDRAM, engine mismatches, uncorrectable words,
+  corrected words, device write retries, corrected and uncorrectable accumulator words,
+- SDRAM scrub: corrected and uncorrectable words, completed passes,
+- per channel: CRC errors, timeouts, retries, chunks written and read (held in the channel).
+
+These are more than 32, so the index map of COUNTER n is chosen in ``hr_core``. Status: not yet built.
+
+Configuration flash
+~~~~~~~~~~~~~~~~~~~
+
+The flash holds a golden image in bytes 0x000000 to 0x3FFFFF and the update image from 0x400000.
+PROGRAM and ERASE with CFG_ADDR below 0x400000 are refused: nothing is sent to the flash and the
+refused bit is set. The golden image can therefore always be booted after a failed update. The SPI
+clock is the core clock divided by 4 (22.5 MHz), mode 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Op
+     - Name
+     - SPI sequence and result
+   * - 0
+     - READ_ID
+     - 0x9F, then 4 bytes into CFG_RDATA, first byte in [31:24]
+   * - 1
+     - READ
+     - 0x03, CFG_ADDR, then 4 bytes into CFG_RDATA, first byte in [31:24]
+   * - 2
+     - PROGRAM
+     - 0x06, chip select high, then 0x02, CFG_ADDR and the 4 bytes of CFG_WDATA, [31:24] first
+   * - 3
+     - ERASE
+     - 0x06, chip select high, then 0xD8 and CFG_ADDR (64 KiB sector erase)
+   * - 4
+     - READ_STATUS
+     - 0x05, then the status byte into CFG_RDATA[7:0]
+   * - 5-7
+     -
+     - refused
+
+The updater does not wait for the flash to finish programming or erasing. The host polls READ_STATUS
+until bit 0 (write in progress) is clear. Booting the golden image after a failed update is a feature
+of the configuration images and their jump table, not of this logic.
+
+
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests can meet on one address or resource. The lock is
+always taken on the whole stripe number, whether the stripe is cached or not. "Covered by" names the
+top-level testbench case (``tb/cases.cpp``), the unit testbench or the model run. "Written, not yet
+run" marks a top-level case that waits for ``hr_core``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 16 16
+
+   * - Case
+     - Outcome
+     - Status
+     - Covered by
+   * - Two links write one sector
+     - Order free. The stripe lock serializes the two writes, each is atomic per sector, and the one
+       granted later is the final content. Both are acknowledged.
+     - not yet built
+     - random_sectors, written, not yet run
+   * - Two links write different sectors of one stripe
+     - Both land, one after the other under the stripe lock.
+     - not yet built
+     - random_sectors, written, not yet run
+   * - Read against write of one sector
+     - A READ taken after the ACK of a WRITE returns that WRITE's data (from SDRAM while dirty, from
+       flash after the flush). A READ that meets an unacknowledged WRITE returns the whole old or the
+       whole new sector.
+     - not yet built
+     - random_sectors, written, not yet run
+   * - Write against flush of its stripe
+     - The write waits for the stripe lock, which the flush holds until its last device write ends.
+       It then looks up again and lands in a fresh slot, or in the same slot if the flush left it
+       valid. Credits throttle the host meanwhile.
+     - not yet built
+     - unit case ``case_stale_lookup`` (tb/unit/cache), model run messages, planned, not yet run
+   * - Write to a stripe of the same set as a flush, other link
+     - Served by another way of the set. A lookup is made only after the lock is held, and lookup and
+       allocation are one pass, so two stripes never get one way.
+     - directory built, cache manager not yet built
+     - aliasing_streams, written, not yet run
+   * - Write into a full set (eviction)
+     - The fullest dirty way is flushed, the write waits for it and then looks up again.
+     - not yet built
+     - unit case ``case_full_set_eviction``, aliasing_streams, written, not yet run
+   * - Partial-stripe flush (read-modify-write) against writes
+     - The write waits for the stripe lock. New data, P and Q stay in the rings until all device
+       writes end, and a failed write is retried from them.
+     - stripe engine built, lock not yet built
+     - unit testbench tb/unit/parity/stripe_engine_tb.sv, partial stripe and write retry
+   * - Degraded read or rebuild against writes
+     - Excluded by the stripe lock, also for uncached stripes.
+     - not yet built
+     - planned, not yet run
+   * - Register writes from both links
+     - One at a time, the later one wins, order between links free.
+     - built
+     - planned, not yet run
+   * - Log pop from both links
+     - One at a time, each entry is removed by exactly one read.
+     - built
+     - planned, not yet run
+   * - Configuration command while busy
+     - The later command is ignored. The host checks the busy bit before writing CFG_CMD.
+     - built
+     - planned, not yet run
+   * - SDRAM scrub against a host write
+     - Scrub read, correction and write-back of a burst are one grant, so the write lies wholly before
+       or wholly after them. The scrub never writes old data over an acknowledged sector.
+     - built
+     - unit testbench tb/unit/sdram/sdram_tb.sv, scrub atomicity check
+   * - Clock loss against an in-flight write
+     - A write whose SDRAM move was granted finishes and is acknowledged. A request still waiting for
+       its lock is cancelled, its lock released, and it is not executed. The host replays it after
+       SYNC.
+     - link side built, cancel in the cache manager not yet built
+     - clock_loss, written, not yet run. Unit testbench tb/unit/link/link_tb.sv, clock-loss scenario
+   * - Restart of the host
+     - SYNC with p = 0 keeps E. Frames executed before the restart are not executed again.
+     - built
+     - restart_sync, written, not yet run
+   * - Reset of the core
+     - seq_valid = 0, both links need training and SYNC, E adopts the host's seq. Acknowledged
+       sectors not yet on flash are lost and CORE_RESET says so.
+     - link side built, CORE_RESET not yet built
+     - restart_sync and reset_core, written, not yet run
+   * - FLUSH from both links
+     - Order free. Each link gets its own FLUSH_DONE after every slot dirty at its FLUSH is on flash.
+     - not yet built
+     - planned, not yet run
+   * - Return frames of one link
+     - Sent in the order they were queued. ACK frames go between them.
+     - built
+     - unit testbench tb/unit/link/link_tb.sv

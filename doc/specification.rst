@@ -1,0 +1,1043 @@
+Recorder cache controller specification
+=======================================
+
+The controller takes sector writes from the payload processor over two LVDS links, commits them to a
+stripe cache in SDR SDRAM, acknowledges them, and later writes them to flash as RAID-6 stripes of NDATA
+data chunks, P and Q on NDATA + 2 eMMC devices. It is built for the LFE5U-85F-8 in CABGA756. Every
+control state machine is triplicated with voters, and every stored word carries a (72,64) SECDED code
+from the link receiver to the eMMC bus.
+
+NDATA is the top-level parameter of ``hr_top`` and ``hr_core``. The first release uses 8, the later
+release 9. No unit assumes that NDATA, the stripe size or the set count is a power of two.
+
+This document describes the design as it stands in ``rtl/``. Parts that are not yet written are marked
+"not yet built" where they appear, and the list at the end collects them.
+
+
+Geometry and formats
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Rule
+   * - Protected word
+     - 72 bits, data in [63:0], check bits in [71:64]
+   * - Sector
+     - 512 B, 64 words. Byte b is in word b/8, bits [8(b mod 8)+7 : 8(b mod 8)] (little-endian)
+   * - Chunk
+     - 16 sectors, 1024 words, 8 KiB, exactly one SDRAM row
+   * - Stripe
+     - NDATA data chunks, P and Q. SECTORS_PER_STRIPE = 16·NDATA
+   * - Host address
+     - 32-bit LBA. stripe = LBA / (16·NDATA), chunk = (LBA mod 16·NDATA) / 16, sector = LBA mod 16
+   * - Device address
+     - stripe s occupies device sectors 16s to 16s+15 on every device, chunk sector j at 16s+j
+   * - Rotation
+     - NDEV = NDATA + 2. P on device s mod NDEV, Q on (s+1) mod NDEV, data chunk i on (s+2+i) mod NDEV
+   * - GF(2^8)
+     - polynomial 0x11D, generator 2. P = XOR of D(i), Q = XOR of 2^i·D(i), bytewise, i = 0 to NDATA-1
+   * - Cache
+     - 4-way set associative. set = stripe mod NSETS, tag = stripe / NSETS, slot = set·4 + way
+   * - SDRAM word address
+     - slot_row = slot·NDATA + chunk, address = {slot_row[13:0], column[9:0]}. Bank = slot_row[1:0],
+       row = slot_row[13:2], column = word in chunk. Sector j of a chunk is columns 64j to 64j+63
+
+The stripe engine computes Q in Horner order. It streams chunks NDATA-1 down to 0 and sets
+Q = 2·Q XOR D(i) at each chunk, so P and Q leave the engines while chunk 0 streams. For a partial
+stripe the engine adds 2^i·(D(i)old XOR D(i)new) to the old Q with a run-time GF constant.
+
+The stripe engine needs s mod NDEV for the rotation. It forms it with a restoring division, one
+quotient bit per cycle over the 32 bits of the stripe number, which takes 32 core cycles per command.
+
+SECDED code
+~~~~~~~~~~~
+
+One Hsiao (72,64) code is used in every RAM, in the SDRAM, in the FIFOs and in the staging rings.
+
+- Column h(k) of data bit k: list the 56 byte values of Hamming weight 3 in increasing order, then
+  the 8 smallest values of weight 5 in increasing order, and take entry k. So h(0) = 0x07,
+  h(1) = 0x0B, h(55) = 0xE0, and h(56) to h(63) are 0x1F, 0x2F, 0x37, 0x3B, 0x3D, 0x3E, 0x4F, 0x57.
+- Check bit j is the XOR of the data bits k whose h(k) has bit j set. There is no inversion, so the
+  XOR of two codewords is a codeword and P keeps valid check bits without re-encoding.
+- Decode: syndrome = recomputed check XOR stored check. Zero is good. A syndrome equal to h(k) flips
+  data bit k. A syndrome of weight 1 marks a check-bit error and the data is good. Any other value is
+  uncorrectable. A corrected word leaves the decoder with its check bits recomputed.
+- Row weights are 28, 28, 28, 27, 27, 26, 23 and 21 for check bits 0 to 7.
+- Known answers: data 0x0000000000000001 gives check 0x07, data 0x0123456789ABCDEF gives 0x42,
+  and all ones gives 0xD8.
+
+Two NDATA values
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - NDATA = 8
+     - NDATA = 9
+     - Derivation
+   * - Sectors per stripe
+     - 128
+     - 144
+     - 16·NDATA
+   * - Stripes over the LBA range
+     - 33,554,432
+     - 29,826,162
+     - ceil(2^32 / (16·NDATA))
+   * - Sets (NSETS)
+     - 512
+     - 455
+     - floor(2048·8 / (4·NDATA)), the same 128 MiB of slots
+   * - Slots
+     - 2048
+     - 1820
+     - 4·NSETS
+   * - Tag bits
+     - 16
+     - 17
+     - ceil(stripes / NSETS) is 65,536 and 65,553
+   * - SDRAM rows used
+     - 16,384
+     - 16,380
+     - slots·NDATA, of 16,384
+   * - Devices (NDEV)
+     - 10
+     - 11
+     - NDATA + 2
+   * - Directory bitmap words per set
+     - 8
+     - 9
+     - 4 ways · 16·NDATA bits / 64
+
+For NDATA = 9 the address path divides by 144 (sectors per stripe) and by 455 (sets). Neither is a
+power of two, so both are constant divisions in the cache manager. Status: not yet built.
+
+
+Units
+-----
+
+The table lists each unit, the clocks it uses, its memories and its triplicated control state. Bit
+counts are the widths of the packed state of one copy at NDATA = 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 12 24 18 10
+
+   * - Unit
+     - Modules
+     - Clocks
+     - Memories
+     - Control state per copy
+     - Status
+   * - Link receiver, 2
+     - ``link_rx``, ``link_rx_ctl``
+     - rx_a, rx_b
+     - none
+     - 41 bits: lock, alignment, training counts, frame phase, committed count
+     - built
+   * - RX FIFO, 2
+     - ``link_rx_fifo``
+     - rx write, core read
+     - 1024 × 72, 8 frame slots of 128 words
+     - scrub sequencer, 21 bits
+     - built
+   * - Clock monitor, 2
+     - ``link_clkmon``, ``link_clkmon_ctl``
+     - core
+     - none
+     - 23 bits: phase, quiet and alive counts
+     - built
+   * - Command reader, 2
+     - ``link_cmd``, ``link_cmd_ctl``
+     - core
+     - none
+     - 212 bits: frame fields, E, seq_valid, link_up, FIFO counts, ACK bundle
+     - built
+   * - Return link, 2
+     - ``link_tx``, ``link_tx_ctl``
+     - core write, tx
+     - return FIFO 512 × 72, header words 16 × 72 in LUT RAM
+     - 112 bits: byte sequence, read count, ACK bundle, repeat timer
+     - built
+   * - Cache manager and lock table
+     - none yet
+     - core
+     - lock table of 64 entries in flip-flops
+     - derived below
+     - not yet built
+   * - Stripe directory
+     - ``stripe_directory``, ``stripe_directory_ctl``
+     - core
+     - tag RAM 2·NSETS × 72, bitmap RAM NDATA·NSETS × 72
+     - set buffer, 304 bits (373 at NDATA = 9)
+     - built
+   * - Stripe engine
+     - ``stripe_engine``, ``stripe_engine_ctl``, ``stripe_engine_tmr``
+     - core
+     - none
+     - 1,118 bits: loader, two stripe contexts, device state
+     - built, except READ_SECTOR, REBUILD and the degraded partial write
+   * - Parity engines, 2
+     - ``parity_engine``
+     - core
+     - P and Q accumulators, 1024 × 72 each
+     - none (datapath pipeline)
+     - built
+   * - SDRAM controller
+     - ``sdram_top``, ``sdram_tmr``, ``sdram_ctl``
+     - core, sdram clock at the pads
+     - scrub buffer 8 × 72 in flip-flops
+     - 385 bits: sequencer, bank timers, refresh, arbiter, scrub, pipelines
+     - built
+   * - eMMC channel, NDEV
+     - ``emmc_channel``, ``emmc_port_ctl``, ``emmc_bus_ctl``, ``emmc_datapath``
+     - core port, emmc bus
+     - staging ring 2048 × 72
+     - core side 119 + 38 bits, emmc side 134 bits
+     - built
+   * - Registers and error log
+     - ``regs_top``, ``regs_ctl``
+     - core
+     - error log 512 × 72, event queues 2 × 4 words
+     - 127 bits
+     - built
+   * - Configuration-flash updater
+     - ``cfg_flash_ctl``
+     - core
+     - none
+     - 180 bits
+     - built
+   * - Device top
+     - ``hr_top``
+     - all
+     - none
+     - none
+     - built
+   * - Reset control
+     - ``reset_ctl``, ``reset_pulse_ctl``
+     - all
+     - none
+     - 35 bits: five domain-reset pulse counters
+     - built
+   * - Core top
+     - ``hr_core``
+     - all
+     - none
+     - counter map, STATUS word, event routing
+     - not yet built
+
+Host link
+~~~~~~~~~
+
+The receiver runs on the forwarded rx clock. It trains on the pattern 0x12 0x34 0x56 0x78, tries both
+nibble alignments, and locks after 64 consecutive bytes that follow the pattern. Lock is held until
+the rx domain is reset. It hunts for the start word only between frames, checks the header CRC and
+the payload CRC, and forms data bits and check bits of each FIFO word from the same byte register. An
+upset in that register therefore fails a CRC instead of being encoded. Only CRC-good whole frames are
+committed, and only when a FIFO slot was free at the start word. The committed count is published as
+a 4-bit Gray count that steps by one per frame.
+
+The command reader takes the two header words of a slot and applies the sequence rules given in
+"Recorder cache controller interface". It issues one request at a time to the cache manager, the
+registers or the SDRAM write port, and moves write data from the FIFO to SDRAM port 0 or 1 on the
+controller's pulls, so a sector goes from FIFO to SDRAM with its check bits untouched.
+
+The return link keeps eight frame slots. Payload words sit in the return FIFO and header words in a
+small LUT RAM, both SECDED-coded. A payload word whose code no longer matches when it reaches the byte
+register spoils the payload CRC, so the host asks again. ACK frames are built in the tx domain from a
+bundle {ack_seq, credit_seq, status} that crosses with a toggle handshake and is held stable meanwhile.
+
+Stripe directory
+~~~~~~~~~~~~~~~~
+
+The directory keeps two RAMs and a triplicated buffer of the set being worked on. It is accessed one
+72-bit word per cycle, and modified words are written back from an encoded holding register, so an
+upset there reads back as a correctable error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - RAM
+     - Size
+     - Contents
+   * - Tag RAM
+     - 2·NSETS words (1024 at NDATA = 8, 910 at 9)
+     - Word 0 holds way 0 and way 1 entries and the 3-bit pseudo-LRU tree. Word 1 holds ways 2 and 3.
+       An entry is {age[2:0], count[7:0], busy, valid, tag}, tag in the low bits, TW + 13 bits
+       (29 at NDATA = 8, 30 at 9). Word 0 uses 61 of 64 data bits at NDATA = 8 and 63 at 9.
+   * - Bitmap RAM
+     - NDATA·NSETS words (4096 at NDATA = 8, 4095 at 9)
+     - The four 16·NDATA-bit dirty bitmaps of a set, packed. Way w starts at bit 16·NDATA·w of the
+       set's NDATA words, and bit chunk·16 + sector marks a dirty sector. At NDATA = 8 every way is
+       exactly two words. At NDATA = 9 a way straddles words, so the set buffer holds a three-word window.
+
+The count field holds the number of dirty sectors of the way, so the eviction choice (fullest dirty
+way) needs no bitmap read. The age field is a 3-bit saturating count advanced on valid, idle, dirty
+ways, and the busy bit marks a way under a flush. The pseudo-LRU tree follows the usual 3-bit
+scheme: bit 0 points to the victim half, bits 1 and 2 to the victim inside each half.
+
+A single entry of tag, state and a 128-bit bitmap would need three (72,64) words per way and 24 EBR.
+Splitting tags from bitmaps gives 2 + NDATA words per set and 20 EBR (derived under Budgets).
+
+Stripe engine and parity engines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stripe engine owns SDRAM port 2, the core port of every staging ring, every channel command port
+and both parity engines. Its loader fills one ring half per stripe, and a context per ring half keeps
+the stripe's pending device writes, their retry counts and the result status. Two contexts let the
+loader fill one half while the devices write the other.
+
+- FULL_WRITE reads the slot from SDRAM in whole-row requests of 128 bursts, chunk NDATA-1 first. Each
+  word goes with its check bits to its device's ring and into both engines.
+- PARTIAL_WRITE reads old P, old Q and the old data chunks of every dirty chunk from flash into the
+  ring half, then streams old P and old Q, each old dirty sector and each new dirty sector from
+  SDRAM through the engines, and finally drains P' and Q' into the rings.
+- No device write of a stripe starts before the engines have agreed on every word of it. A failed
+  device write is retried from the ring half up to RETRY_LIMIT times. After that the device is
+  declared lost, a DEVICE_LOST event is raised and the stripe completes degraded (status 3).
+- A mismatch between the engines or an uncorrectable word aborts the attempt before any flash write,
+  and the stripe is retried from SDRAM up to RETRY_LIMIT times. After that the sectors with
+  uncorrectable words are reported lost with status 1, their dirty bits are cleared, and the rest goes
+  out as a partial stripe. If nothing can be attributed to a sector, the stripe fails with status 2
+  and nothing is written.
+- READ_SECTOR and REBUILD are not yet built. They complete with status 2 and no read data.
+- A partial stripe whose dirty chunk lies on a lost device should first have the missing device's
+  sectors rebuilt into the SDRAM slot, before the first flash write (not yet built). As built it fails
+  with status 2 and writes nothing.
+- The stripe engine does not see which channel failures came from an uncorrectable ring word. Such a
+  chunk is retried from the same ring like any failed write, and after RETRY_LIMIT attempts the device
+  is declared lost although the device is healthy. The message model recomputes the stripe from SDRAM
+  in this case. Status: recompute after ring loss not yet built.
+
+Each parity engine has its own input register and its own SECDED decoder, so an upset in the shared
+word register is corrected twice and never reaches a GF product. The pipeline has four stages: input
+register, decode (aligned with the accumulator reads), P sum and GF product, Q re-encode. P keeps the
+XOR of the data check bits and is never re-encoded. The two engines' results are compared field by
+field (valid, address, tag, P and Q) one cycle later.
+
+SDRAM controller
+~~~~~~~~~~~~~~~~
+
+The controller drives nine x8 SDR devices as one 72-bit memory of 16M words in 4 banks of 4096 rows of
+1024 columns, with burst length 8 and CAS latency 2. It keeps one row open per bank and arbitrates
+round robin over the four requester ports and the scrub, one whole request per grant (at most one
+row). Commands leave four cycles after their decision, so write data pulled at the decision meets its
+WRITE. Reads are decoded in one stage after the input register, and every requester gets the
+corrected word with its flags. Words are never re-encoded, except that the scrub writes back
+corrected words.
+
+The timing parameters are those of a generic 133 MHz, 128 Mbit x8 part and are assumed, not taken
+from a chosen device.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Parameter (assumed part)
+     - Clocks at 90 MHz
+     - Note
+   * - CL
+     - 2
+     -
+   * - tRCD, tRP
+     - 2, 2
+     - 20 ns each
+   * - tRAS min, tRC, tRFC
+     - 4, 6, 6
+     - 44, 66, 66 ns
+   * - tRRD, tWR, tMRD
+     - 2, 2, 2
+     -
+   * - Refresh interval
+     - 1374
+     - tREFI is 64 ms / 4096 = 15.625 us = 1406 clocks. The timer runs 32 clocks early to absorb the
+       wait for an open burst and tRP.
+   * - Power-up
+     - 9001
+     - 100 us of NOP with CKE high, precharge all, 8 refreshes, load mode 0x023
+
+eMMC channel
+~~~~~~~~~~~~
+
+Each channel initializes its device at 400 kHz (CMD0, CMD1 with 0x40FF8080 until the OCR is ready,
+CMD2, CMD3 with RCA 1, CMD7, CMD6 0x03B70200 for the 8-bit bus, CMD6 0x03B90100 for high speed) and
+then runs 8-bit SDR at 50 MHz. The 400 kHz clock is one 50 MHz pulse on ``emmc_clk_en`` every
+125 emmc clocks, so the pad only ever carries the emmc clock or nothing. A failed initialization step,
+or a device that stays busy through 4000 CMD1 tries, restarts from the reset pin.
+
+A chunk is CMD23 (16 blocks) and then CMD25 or CMD18. Write data is read from the ring, corrected,
+and fed to the eight CRC16 generators. A ring word that cannot be corrected inverts the CRC of its
+block, so the device rejects the block, and the chunk ends with status 1 without a retry. Read data
+is SECDED-encoded before it enters the ring. After a CRC error or a timeout the channel sends CMD12
+and retries the whole chunk up to the retry limit given with the command.
+
+
+TMR scheme
+----------
+
+Every protected unit follows one pattern.
+
+- The control state of unit X is one packed struct. Module ``X_ctl`` holds one copy. It votes its own
+  register with the two other copies (``state_other0``, ``state_other1``) in ``tmr_vote``, computes
+  the next state and its outputs from the voted state, and registers the next state in ``state_q``.
+  An upset copy is therefore corrected on the next clock.
+- Module ``X_tmr`` (or the unit top) instantiates ``copy_a``, ``copy_b`` and ``copy_c``, feeds each
+  copy's ``state_q`` to the other two, and votes every output with its own ``tmr_vote`` before it
+  leaves the unit.
+- ``X_ctl`` carries ``(* keep_hierarchy *)``, and synthesis reads the design with
+  ``read_slang --keep-hierarchy``, so no optimization can merge the three copies.
+- Synchronizers and reset synchronizers are three ``sync_copy`` or ``reset_sync_copy`` instances
+  with one output voter. Each copy resamples its input every cycle, so an upset clears itself.
+- Datapath registers (72-bit words, CRC state) are single. SECDED and the CRCs cover them.
+
+The following flip-flops are intentionally outside the pattern: the 32 statistics counters of the
+register block, the rx clock-alive divider (an upset only shifts the toggle phase), the event queue
+words (held SECDED-coded), the SDRAM scrub buffer (its words keep their check bits, so an upset there
+is written back as a correctable error), and the tx90 retiming register of the forwarded return clock.
+
+Regions
+~~~~~~~
+
+Each unit gets a box on the 126 × 95 tile grid, split into three strips with one tile column between
+them (``flow/floorplan.py``). The nextpnr pre-place script ``flow/regions.py`` constrains every cell
+whose innermost copy instance is ``copy_a``, ``copy_b`` or ``copy_c`` to its unit's strip of that
+letter. Voters and datapath are not constrained. The three strips of one unit sit side by side to
+keep the routes from each copy to its voters short at 90 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 20 20
+
+   * - Unit
+     - Box (x0, y0, x1, y1)
+     - Copy a
+     - Copy b
+     - Copy c
+   * - link_a
+     - 2, 2, 31, 28
+     - X2-10
+     - X12-20
+     - X22-30
+   * - link_b
+     - 94, 2, 123, 28
+     - X94-102
+     - X104-112
+     - X114-122
+   * - sdram
+     - 34, 2, 91, 20
+     - X34-51
+     - X53-70
+     - X72-89
+   * - regs
+     - 2, 30, 31, 52
+     - X2-10
+     - X12-20
+     - X22-30
+   * - cache
+     - 34, 23, 91, 56
+     - X34-51
+     - X53-70
+     - X72-89
+   * - stripe
+     - 34, 59, 91, 80
+     - X34-51
+     - X53-70
+     - X72-89
+   * - emmc_l (channels 0-4)
+     - 2, 55, 31, 92
+     - X2-10
+     - X12-20
+     - X22-30
+   * - emmc_r (channels 5-9)
+     - 94, 55, 123, 92
+     - X94-102
+     - X104-112
+     - X114-122
+
+Every strip spans the full height of its box. The unit is found from the ``hr_core`` instance name
+(``u_link_a``, ``u_sdram``, ``u_emmc[n]`` and so on), so the instance names in ``hr_core`` are part
+of the flow. Status: the region script and the placement check exist, ``hr_core`` is not yet built,
+so no placement has been run.
+
+Checks
+~~~~~~
+
+- ``scripts/check_tmr.py`` reads the synthesized JSON with hierarchy kept. A TMR copy is any module
+  with ports ``state_q``, ``state_other0`` and ``state_other1``. For every copy it requires that every
+  flip-flop drives a bit of ``state_q``, and it evaluates the copy's LUT netlist on 64 random vectors
+  to show that flipping any one copy of any state bit changes no next-state bit and no output. In the
+  parent, every copy must be one of exactly three instances of one module, each fed by the other two.
+  Any cell it cannot evaluate is a failure. ``scripts/test_check_tmr.sh`` runs it on a good
+  triplicated counter and on two planted faults, and both faults must fail.
+- ``scripts/check_placement.py`` reads the routed JSON and reports, per unit and copy, the cell count
+  and bounding box. It fails on a cell outside its strip, on overlapping copy boxes, on a unit with
+  fewer than three copies placed, and on a netlist with no copy cells.
+
+
+ECC and scrub
+-------------
+
+Every EBR is used through ``ecc_ram_sdp`` or ``ecc_ram_tdp``. Both register the raw word and its
+syndrome behind the EBR and correct after that register, because the EBR output delay and the whole
+decode do not fit one core cycle. Read data is therefore valid two cycles after the read enable.
+
+Each wrapper has a triplicated scrub sequencer on its owner port. It waits INTERVAL - 1 cycles, reads
+the next word on the first idle port cycle, and looks at the decode two cycles later. Write-back of a
+corrected word is allowed only where every write comes from the scrub's own port, and it is skipped
+when the owner wrote the same address in between. In dual-clock FIFOs and rings the other port can
+write the word between scrub read and write-back, so there the sweep only counts, and every reader
+corrects the words it takes.
+
+A sweep takes (INTERVAL + 2) cycles per word on an idle port, one more per written-back word.
+INTERVAL is 64 in every instance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 14 14 30
+
+   * - RAM
+     - Words
+     - Scrub clock
+     - Mode
+     - Sweep time
+   * - RX FIFO, 2
+     - 1024
+     - core 90 MHz
+     - read-only
+     - 1024 · 66 / 90 MHz = 0.75 ms
+   * - Return FIFO, 2
+     - 512
+     - tx 125 MHz
+     - read-only
+     - 512 · 66 / 125 MHz = 0.27 ms
+   * - Staging ring, NDEV
+     - 2048
+     - core 90 MHz
+     - read-only
+     - 2048 · 66 / 90 MHz = 1.50 ms
+   * - Directory tag RAM
+     - 1024
+     - core
+     - write-back
+     - 0.75 ms
+   * - Directory bitmap RAM
+     - 4096
+     - core
+     - write-back
+     - 4096 · 66 / 90 MHz = 3.00 ms
+   * - Parity accumulators, 4
+     - 1024
+     - core
+     - write-back
+     - 0.75 ms
+   * - Error log
+     - 512
+     - core
+     - read-only
+     - 512 · 67 / 90 MHz = 0.38 ms (read port busy every other cycle)
+
+The longest sweep is 3.0 ms, 33 times inside the 100 ms requirement. A sweep needs one idle owner
+cycle per word, which every port leaves at the rates of this design (the busiest, the RX FIFO read
+port, is busy 66 of every 576 cycles at full rate). The directory, engine and ring wrappers report
+each completed sweep. The link FIFOs and the error log do not, and their sweep time rests on the
+arithmetic above. The header LUT RAM of the return link and the event queue words are rewritten for
+every frame or event and are decoded on read, not swept.
+
+The SDRAM scrub reads one 8-word burst every 256 core clocks, checks it, and writes the burst back
+with its words corrected when any word had a single error. Read, check and write-back are one grant,
+so no host write can fall between them. An uncorrectable word is counted and left as it is. The
+scrub address advances through the columns of a row, then banks, then rows. It may owe up to 15
+bursts, and once it owes 4 it wins the next grant outright, so the sweep rate holds under any load.
+
+- One pass: 2^21 bursts · 256 clocks = 536,870,912 clocks = 5.97 s at 90 MHz, inside the 10 s
+  requirement.
+- Scrub read traffic: 64 B per 256 clocks = 22.5 MB/s, more than the 128 MiB / 10 s = 13.4 MB/s
+  that the 10 s requirement alone would need.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 36 40
+
+   * - Clock
+     - MHz
+     - Source and setting
+     - Users
+   * - clk_osc
+     - 25
+     - board oscillator on AD1 (LLC_GPLL0T_IN)
+     - PLL A and PLL B reference
+   * - clk_core
+     - 90
+     - PLL A CLKOP. CLKI_DIV 5, CLKFB_DIV 18, CLKOP_DIV 5, VCO 25 / 5 · 18 · 5 = 450 MHz
+     - all core logic, SDRAM command and data I/O registers
+   * - clk_emmc
+     - 50
+     - PLL A CLKOS, CLKOS_DIV 9, zero phase
+     - eMMC bus side of every channel and its pad registers
+   * - clk_sdram
+     - 90
+     - PLL A CLKOS2, CLKOS2_DIV 5, CPHASE 6, FPHASE 4, which is 180 degrees after clk_core
+       (SDRAM_CLK_PHASE, 9 degree steps)
+     - the two ``sdram_clk`` pads through ODDRX1F
+   * - clk_tx
+     - 125
+     - PLL B CLKOP. CLKI_DIV 1, CLKFB_DIV 5, CLKOP_DIV 5, VCO 625 MHz
+     - return links
+   * - clk_tx90
+     - 125
+     - PLL B CLKOS, CPHASE 5, FPHASE 2, 90 degrees after clk_tx
+     - forwarded return clocks
+   * - clk_rx_a, clk_rx_b
+     - 125
+     - forwarded by the host on PCLKT7_0 and PCLKT2_0
+     - receivers and RX FIFO write ports
+
+PLL A is pinned to the lower-left PLL, which the oscillator pin reaches without fabric routing. Both
+PLLs are held in reset by the board reset pin. The pin plan, the PLL site choice and the phase
+arithmetic are given in the document "Pinout and bank plan".
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Crossing
+     - From, to
+     - Method
+   * - RX FIFO data
+     - rx, core
+     - dual-clock EBR. Word addresses are derived locally on each side from the slot number
+   * - RX committed count
+     - rx, core
+     - 4-bit Gray count stepping once per frame, three-copy two-flop synchronizer
+   * - RX read count
+     - core, rx
+     - 4-bit Gray count, synchronizer
+   * - rx clock alive, rx_locked, rx error toggles
+     - rx, core
+     - toggle or level, synchronizer
+   * - Return FIFO data and headers
+     - core, tx
+     - dual-clock EBR and LUT RAM, written before the committed count steps
+   * - Return committed and read counts
+     - core, tx and back
+     - 4-bit Gray counts, synchronizers
+   * - ACK bundle
+     - core, tx
+     - 35-bit bundle held stable, toggle request and toggle acknowledge
+   * - Return error toggles
+     - tx, core
+     - toggle, synchronizer
+   * - Chunk command descriptor
+     - core, emmc
+     - 38-bit descriptor held stable while the request level is high or the bus is busy
+   * - Channel request
+     - core, emmc
+     - level, synchronizer
+   * - Channel ready, busy, acknowledge
+     - emmc, core
+     - levels, synchronizer. The report is held stable while acknowledge is high
+   * - Staging ring
+     - core, emmc
+     - dual-clock EBR, ring half chosen by the descriptor
+   * - tx_clk_en
+     - tx, tx90
+     - single retiming register, changes only when a return link starts or stops
+   * - Resets
+     - any, each domain
+     - asynchronous assert, synchronous release through a three-copy synchronizer
+
+The held multi-bit crossings (bundle, descriptor, report) need a maximum-delay bound in the routed
+design below the synchronizer latency. Status: not yet constrained, because no placement of the
+whole design exists yet.
+
+
+Resets
+------
+
+Each domain has an active-low reset, asserted asynchronously and released synchronously on its own
+clock by a triplicated reset synchronizer (``reset_ctl``). The sources are:
+
+- core: board reset and PLL A lock, or a DOMAIN_RESET request,
+- emmc: board reset and PLL A lock, or a DOMAIN_RESET request,
+- tx: board reset and PLL B lock, or a DOMAIN_RESET request,
+- rx_a, rx_b: board reset, the clock monitor's hold, or a DOMAIN_RESET request.
+
+A DOMAIN_RESET request holds its domain in reset for 127 core clocks (1.4 us). The pulse generator is
+reset by the board reset only, so a core pulse outlives the reset it causes. The connection of these
+resets in ``hr_core`` is not yet built.
+
+No port accepts a transfer while the logic behind it is in reset. The units keep to this as
+follows: a receiver in reset writes nothing into its FIFO, a command reader in reset takes nothing
+from it, a channel port takes no command while its emmc side is not ready or still busy, and the
+SDRAM controller raises no ready until its power-up sequence has finished.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Domain
+     - What the reset does
+     - Consequence and recovery
+   * - core
+     - Resets every core-domain copy: command readers (E = 0, seq_valid = 0, link_up = 0), clock
+       monitors (both rx domains held in reset), both return links (their reset is the AND of the tx
+       and core resets), directory set buffer, stripe engine contexts, SDRAM controller, registers,
+       counters, log pointers and the flash updater. The cache manager is meant to clear the
+       directory and the lock table (not yet built).
+     - The directory, the lock table and the sequence state are lost. SDRAM contents remain, but
+       acknowledged writes not yet flushed to flash are lost, because no directory entry points to
+       them any more. The SDRAM controller repeats its power-up sequence (100 us, then 8 refreshes).
+       A CORE_RESET event is sent on both links (not yet built), and both links need training and
+       the SYNC handshake, in which E adopts the host's seq.
+   * - emmc
+     - Resets the bus side of every channel. Each channel drives its device reset low for 100 emmc
+       clocks, waits 128 slow clocks (320 us) and initializes again.
+     - Each core-side port sees ready fall and ends its command in flight with status 3 (device not
+       ready). The rings keep their content. The stripe engine counts the failure as one write
+       attempt, waits for ready and retries from the ring. An interrupted RMW read aborts and the
+       stripe is retried from SDRAM.
+   * - tx
+     - Resets both return links. The forwarded return clocks stop. After release each return link
+       skips every frame committed before the reset, then restarts ACK frames.
+     - READ_DATA, REG_DATA and EVENT frames in the return FIFO are lost. The host sees no ACK,
+       replays its unacknowledged frames, and the replays are discarded as duplicates and
+       acknowledged. The host asks again for lost read data. Lost events remain in the error log.
+   * - rx_a, rx_b
+     - Resets the receiver of one link. It is asserted only by the clock monitor after the core
+       reader has drained.
+     - Follows the clock-loss sequence below. A DOMAIN_RESET request for an rx domain must start the
+       same sequence. As written, ``reset_ctl`` asserts the rx reset directly for such a request, while
+       ``link_top`` takes its rx reset from its own clock monitor, so ``hr_core`` decides which one
+       holds (not yet built).
+
+Clock loss of a host link
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock monitor watches a toggle that the rx domain flips every 4 rx clocks.
+
+#. No synchronized edge for 180 core clocks (2.00 us) declares the link down. The last edge can be
+   up to 32 ns old and the synchronizer adds two core clocks, so the link is down 2.00 to 2.06 us
+   after the clock stops. From then on the ACK bundle shows rx_locked = 0 and link_up = 0, and no
+   further frame is executed.
+#. The reader finishes a frame whose SDRAM move has been granted, and cancels a request still waiting
+   for the cache manager (its lock is released). It then treats the FIFO as empty and resets its read
+   count.
+#. Only then does the monitor assert the rx reset.
+#. After 900 core clocks (10.0 us) with edges, the rx reset is released. The monitor waits until the
+   synchronized committed count has read zero twice, and training restarts.
+
+The drain is bounded by one SDRAM wait. In the worst case the link's write request arrives just after
+the stripe engine was granted a whole row: 1024 data clocks with a row miss and turnaround (1,031),
+then the host-read port and the scrub ahead of it in the round robin (69 and 30), two refreshes (20),
+and the sector write itself (69). That is 1,219 clocks, 13.5 us, so the rx reset is asserted at most
+2.06 + 13.5 = 15.6 us after the clock stops. The link is down, as required, within 2.06 us. The rx
+reset comes later than 10 us only in this worst case, and it has no effect at the ports because the
+rx clock is already gone.
+
+
+Budgets
+-------
+
+Host link
+~~~~~~~~~
+
+A WRITE frame is 4 (SOF) + 12 (header) + 2 (header CRC) + 512 (payload) + 4 (payload CRC) = 534 bytes,
+and at least 4 idle bytes separate frames, so a sector costs 538 bytes of link time.
+
+- Raw rate: 4 pairs · 250 Mb/s = 125 MB/s.
+- Payload ceiling: 125 · 512 / 538 = 119.0 MB/s per link.
+- Requirement: 80 MB/s per link, 160 MB/s for both. Margin (119.0 - 80) / 119.0 = 33%.
+- Frame time 538 B / 125 MB/s = 4.30 us. At 80 MB/s one frame arrives every 512 / 80 = 6.4 us, which
+  is 576 core clocks per link and 288 for both links. This is the rate of lock lookups.
+
+The requirement gives both 125 MB/s raw and 80 MB/s payload. They do not contradict each other, and
+the framing leaves 39 MB/s above the payload figure.
+
+RX FIFO depth: credit_seq = E + 8 lets the host have 8 frames, 8 · 4.30 = 34.4 us of link time, in
+flight. The link never waits for credit if an ACK reaches the host within 34.4 - 4.3 = 30 us of a
+frame's end. The worst round trip is one SDRAM wait (13.5 us, see the clock-loss section) plus one READ_DATA
+frame ahead of the ACK on the return link (8.6 us) plus the ACK itself (0.4 us), 22.5 us, inside 30 us.
+
+Return link
+~~~~~~~~~~~
+
+The return link carries 2 pairs · 250 Mb/s = 62.5 MB/s, one byte per 16 ns. An ACK frame is
+4 + 12 + 2 = 18 bytes, and the return link leaves 5 idle bytes before the next frame, so an ACK costs
+23 bytes, 368 ns.
+
+- Repeat: one ACK every 2 us (250 tx clocks), 23 B / 2 us = 11.5 MB/s.
+- On change: at most one per executed frame, 23 B / 6.4 us = 3.6 MB/s at full write rate.
+- ACK load: 15.1 MB/s, 24% of 62.5 MB/s.
+- A READ_DATA frame is 534 + 5 = 539 bytes, 8.6 us. The remaining 47.4 MB/s carry read payload at
+  up to 47.4 · 512 / 539 = 45.0 MB/s per link.
+
+SDRAM
+~~~~~
+
+The bus moves 90 MHz · 8 B = 720 MB/s of data (72-bit words). The requirement allows 70% of it, 504 MB/s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Demand
+     - MB/s
+     - Note
+   * - Host writes
+     - 160
+     - 312,500 sectors/s
+   * - Flush reads
+     - 160
+     - 19,531 chunks/s, full stripes
+   * - Scrub reads
+     - 22.5
+     - as built, write-back only on a corrected word
+   * - Total
+     - 342.5
+     - 68% of 504 MB/s, margin 161.5 MB/s
+
+Overheads from the controller's command spacing: a row miss costs 5 clocks after a write
+(precharge 9 clocks after the last WRITE instead of the next WRITE at 8, then tRP 2 and tRCD 2) and 4
+after a read. A write after a read costs 3 clocks of turnaround. Arbitration takes two cycles and is
+hidden behind the previous burst. A sector write stays in one row (8 bursts, 64 clocks), and a chunk
+read is one row (128 bursts, 1024 clocks). We count a miss for every request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Traffic
+     - Clocks per event
+     - Mclocks/s
+   * - Host sector writes
+     - 64 + 5 = 69, 312,500/s
+     - 21.6
+   * - Flush chunk reads
+     - 1024 + 4 + 3 = 1,031, 19,531/s
+     - 20.1
+   * - Scrub bursts
+     - 8 + 5 + 3 = 16, 351,563/s
+     - 5.6
+   * - Refresh
+     - precharge all 2, tRFC 6, four row reopens 20, about 29, 65,502/s
+     - 1.9
+   * - Total
+     -
+     - 49.2, which is 55% of 90
+
+Host reads and the old-data reads of partial stripes come on top. A partial stripe reads only its
+dirty sectors from SDRAM, so it costs less SDRAM time than a full stripe.
+
+Flash and eMMC bus
+~~~~~~~~~~~~~~~~~~
+
+The per-device write rate of 20 MB/s is ASSUMED. It is not a figure of a chosen device.
+
+Bus time of one chunk write at 50 MHz, as the channel sequences it:
+
+- Two commands (CMD23, CMD25): 8 gap + 48 command + about 8 to the response + 48 response, about
+  112 clocks each, 224 in all.
+- Per block: 4 gap + 1 start + 512 data + 16 CRC + 1 end + about 5 to the status token + 4 token +
+  2 skip = 545 clocks, plus the device's programming busy time.
+- Chunk: 224 + 16 · 545 = 8,944 clocks = 179 us without busy time, 8192 B / 179 us = 45.8 MB/s.
+- At the assumed 20 MB/s a chunk takes 8192 / 20 MB/s = 409.6 us, so the device may be busy
+  409.6 - 179 = 231 us per chunk (14 us per block) before the channel falls below 20 MB/s.
+
+A chunk read costs 224 + 16 · 530 = 8,704 clocks (174 us) plus the device's access time per block.
+
+Full stripes at 160 MB/s of data need 160 MB/s / 64 KiB = 2,441 stripes/s, one chunk per device per
+stripe, 2,441 · 8 KiB = 20.0 MB/s per device and 200 MB/s in all, of which 160 is data. Ten devices at
+the assumed 20 MB/s give exactly 200 MB/s, so the flash budget has zero margin. Sustained 160 MB/s
+holds only for full-stripe writes and only while every device keeps 20 MB/s, and the cache absorbs any
+shortfall for 0.84 s. At NDATA = 9 the same 160 MB/s needs 160 / 72 KiB = 2,170 stripes/s, 17.8 MB/s
+per device and 195.6 MB/s in all, against 220 MB/s, a margin of 11%.
+
+Staging rings
+~~~~~~~~~~~~~
+
+With a one-chunk ring, P and Q of stripe k exist only after D7(k) has been loaded, which is
+7 · 1024 clocks = 79.6 us after D0(k). With rotation each device waits for this once every 10
+stripes, so 10 stripes take at least 10 · 409.6 + 79.6 = 4,176 us for 655,360 B, which is 156.9 MB/s
+and below 160. The ring therefore holds two chunks (2048 words, 8 EBR). The loader fills one half
+while the devices write the other, and a stripe loads in 8 · 1,031 clocks = 92 us, far inside the
+409.6 us a device spends on a chunk. Each device finds its next chunk ready when it finishes the
+current one, and the flush reaches the device rate.
+
+Flash stall
+~~~~~~~~~~~
+
+The cache holds 128 MiB = 134,217,728 B, which absorbs 134,217,728 / 160e6 = 0.84 s of writes while
+flash is stalled. At NDATA = 9 it holds 1820 · 72 KiB = 134,184,960 B, also 0.84 s.
+
+With two streams, one per link, whose stripes fall in the same sets, each stream keeps two of the four
+ways in every set: 2 · 512 · 64 KiB = 64 MiB per stream, written at 80 MB/s, is again 0.84 s. This
+depends on the victim rule of the cache manager (invalid way, then pseudo-LRU clean way, then eviction
+of the fullest dirty way). Status: the directory fields for it are built, the cache manager is not.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Interface
+     - Balls
+     - Derivation
+   * - Host links
+     - 32
+     - 2 links · (5 input + 3 output pairs) · 2
+   * - SDRAM
+     - 102
+     - 72 DQ + 9 DQM + 12 A + 2 BA + 5 command + 2 clock
+   * - eMMC
+     - 110
+     - 10 channels · 11 (clk, cmd, dat[7:0], rst_n)
+   * - Configuration flash
+     - 5
+     - CS, MOSI, MISO, WP, HOLD (the clock leaves on the dedicated MCLK pin)
+   * - Oscillator, reset
+     - 2
+     -
+   * - Total
+     - 251 of 365
+     - 262 at NDATA = 9 (eleventh channel in bank 4)
+
+Balls per bank are given in "Pinout and bank plan": bank 0 56, bank 1 46, bank 2 16, bank 3 55,
+bank 4 1 (12 at NDATA = 9), bank 6 56, bank 7 16, bank 8 5.
+
+The requirement gives "about 262" balls and "110 for eMMC" together. These do not add up: with ten
+channels (110 eMMC balls) the total is 251, and 262 is reached only with eleven channels (121 eMMC
+balls), which is the 9 + 2 release. We keep the counts of the pin plan, 251 now and 262 in the later
+release, in which channel 10 takes 11 of the 24 balls of bank 4.
+
+EBR
+~~~
+
+ECP5 EBR blocks hold 18 Kbit (2048 × 9, 1024 × 18, or 512 × 36 in pseudo-dual-port mode), so a
+72-bit RAM takes 2 blocks per 512 words, 4 per 1024 and 8 per 2048, and a 4096-word RAM takes 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 15 20
+
+   * - Unit
+     - RAMs
+     - Derived EBR
+     - Requirement
+   * - Links, 2
+     - RX FIFO 1024 (4), return FIFO 512 (2)
+     - 12
+     - 12
+   * - Stripe directory
+     - tag RAM 1024 (4), bitmap RAM 4096 (16)
+     - 20
+     - 18
+   * - Parity engines, 2
+     - P and Q accumulators 1024 each (4 + 4)
+     - 16
+     - 64
+   * - SDRAM controller
+     - none, scrub buffer in flip-flops
+     - 0
+     - 8
+   * - eMMC channels, 10
+     - ring 2048 (8)
+     - 80
+     - 40
+   * - Registers
+     - error log 512 (2)
+     - 2
+     - 2
+   * - Total
+     -
+     - 130 of 208 (62%)
+     - 144
+
+At NDATA = 9 the rings add 8 EBR and the directory stays at 20 (910 and 4095 words), 138 in all. The
+engines need no double buffer, because P and Q drain into the rings while the last chunk streams.
+Status: derived from the RTL, synthesis per unit not yet run.
+
+LUT
+~~~
+
+We derive the two counts that the requirement's unit table could not estimate.
+
+Lock table (64 entries, each a 25-bit stripe number, a 2-bit operation, a 2-bit owner and a valid bit,
+30 bits):
+
+- Flip-flops: 64 · 30 · 3 copies = 5,760.
+- Per bit and copy, one LUT4 for the voter and one for the load multiplexer: 2 · 5,760 = 11,520 LUT4.
+- Each copy compares the lookup key with all 64 voted entries: 25 bits at 2 bits per LUT4 is 13 LUT4,
+  plus 5 for the AND tree and valid, 18 per entry, 64 · 18 · 3 = 3,456 LUT4.
+- Free-entry search and match encode, about 130 LUT4 per copy, 400 in all.
+- Total about 15,400 LUT4.
+
+The requirement's 12,000 LUT4 for cache manager and lock table together is therefore exceeded by the
+lock table alone. The design is not cut or padded to the estimate, and the device total is checked
+against 83,640 LUT4.
+
+Directory set buffer (304 bits at NDATA = 8): three copies of 304 flip-flops, per bit a voter and a
+capture multiplexer in each copy (2 LUT4) and one output voter, 304 · (3 · 2 + 1) = 2,128 LUT4, plus
+the bitmap window and field update logic.
+
+Status: cache manager and lock table not yet built, out-of-context synthesis not yet run. The
+per-unit table of ``scripts/unit_table.py`` is the check once ``hr_core`` exists.
+
+
+Protocol models
+---------------
+
+The message protocol is modeled in Murphi in ``model/messages.m``: two links with replay, a lossy
+return channel, the SYNC handshake, clock loss with drain, a host restart, a core reset, writes to two
+stripes that share one set, flush, a failed device write retried from the ring, loss of a ring and
+recompute, device loss, an uncorrectable SDRAM word and the SDRAM scrub. Each design rule has a
+switch, so the rejected variant can be run to show its counterexample. Its invariants are one owner
+per stripe lock, every lock held by an active owner, dirty data in a way belonging to its tag, and
+every acknowledged sector readable with its latest value.
+
+Decisions taken in the model:
+
+- A restarting host holds its forwarded clock off until an ACK shows rx_locked = 0, then trains and
+  sends SYNC. A restart therefore always passes through the clock-loss sequence.
+- A core reset is modeled only while both readers and the flush engine are idle.
+
+Status: the message model is written, its runs are not yet recorded. The cycle-level model of the
+directory and lock pipeline is not yet written.
+
+
+Not yet built
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Effect
+   * - ``hr_core``
+     - No whole-design simulation, synthesis, placement or per-unit table yet. The reset wiring, the
+       counter map, the STATUS word and the event routing are decided there.
+   * - Recompute after an uncorrectable ring word
+     - The device is declared lost after RETRY_LIMIT retries of the same ring data.
+   * - Cache manager and lock table
+     - Lookup, allocation, eviction, ageing, flush scheduling, host reads and CORE_RESET are missing.
+   * - READ_SECTOR and REBUILD in the stripe engine
+     - Reads of sectors not in the cache and rebuild onto a replacement device are missing.
+   * - Degraded partial write
+     - A partial stripe with a dirty chunk on a lost device fails unwritten instead of being rebuilt
+       into SDRAM first.
+   * - Timing bounds of the held crossings
+     - Waiting for a whole-design placement.
