@@ -43,6 +43,7 @@ module regs_ctl #(
   output logic [15:0]       age_limit_ms,
   output logic [3:0]        retry_limit,
   output logic [NDEV-1:0]   device_replace,
+  output logic [4:0]        domain_reset,
   input  logic              cfg_busy,
   output logic              cfg_start,
   output logic [2:0]        cfg_op,
@@ -54,6 +55,7 @@ module regs_ctl #(
   localparam logic [15:0] ADDR_AGE_LIMIT   = 16'h000C;
   localparam logic [15:0] ADDR_RETRY_LIMIT = 16'h0010;
   localparam logic [15:0] ADDR_DEVICE      = 16'h0014;
+  localparam logic [15:0] ADDR_DOMAIN_RESET = 16'h0020;
   localparam logic [15:0] ADDR_LOG_POP     = 16'h0104;
   localparam logic [15:0] ADDR_CFG_CMD     = 16'h0200;
   localparam logic [15:0] ADDR_CFG_ADDR    = 16'h0204;
@@ -75,6 +77,7 @@ module regs_ctl #(
     logic [2:0]        cfg_op;
     logic [23:0]       cfg_addr;
     logic              cfg_start;
+    logic [4:0]        domain_reset;       // one-cycle request per domain
   } state_t;
 
   state_t state_vote, next;
@@ -94,6 +97,7 @@ module regs_ctl #(
     next          = state_vote;
     next.busy     = 2'b00;
     next.cfg_start = 1'b0;
+    next.domain_reset = 5'b0;
     req_ready     = 2'b00;
     resp_valid    = state_vote.busy;
     event_ready   = 1'b0;
@@ -123,6 +127,7 @@ module regs_ctl #(
             ADDR_AGE_LIMIT:   next.age_limit_ms   = req_wdata[l][15:0];
             ADDR_RETRY_LIMIT: next.retry_limit    = req_wdata[l][3:0];
             ADDR_DEVICE:      next.device_replace = req_wdata[l][NDEV-1:0];
+            ADDR_DOMAIN_RESET: next.domain_reset  = req_wdata[l][4:0];
             ADDR_CFG_ADDR:    next.cfg_addr       = req_wdata[l][23:0];
             ADDR_CFG_CMD:
               if (!cfg_busy) begin
@@ -177,6 +182,7 @@ module regs_ctl #(
   assign retry_limit      = state_vote.retry_limit;
   assign device_replace   = state_vote.device_replace;
   assign cfg_start        = state_vote.cfg_start;
+  assign domain_reset     = state_vote.domain_reset;
   assign cfg_op           = state_vote.cfg_op;
   assign cfg_addr         = state_vote.cfg_addr;
 

@@ -40,6 +40,7 @@ module regs_top #(
   output logic [15:0]              age_limit_ms,
   output logic [3:0]               retry_limit,
   output logic [NDEV-1:0]          device_replace,
+  output logic [4:0]               domain_reset,     // core, emmc, tx, rx_a, rx_b
 
   // CONFIGURATION FLASH
   output logic                     cfg_sck,
@@ -52,7 +53,7 @@ module regs_top #(
 
   import hr_pkg::*;
 
-  localparam int CTL_SW = 112 + NDEV;
+  localparam int CTL_SW = 117 + NDEV;
   localparam int CFG_SW = 180;
 
   // CONTROL COPIES
@@ -67,6 +68,7 @@ module regs_top #(
   logic [2:0][15:0]       c_age_limit_ms;
   logic [2:0][3:0]        c_retry_limit;
   logic [2:0][NDEV-1:0]   c_device_replace;
+  logic [2:0][4:0]        c_domain_reset;
   logic [2:0][2:0]        c_cfg_op;
   logic [2:0][23:0]       c_cfg_addr;
   logic                   cfg_busy;
@@ -84,7 +86,7 @@ module regs_top #(
       .log_push(c_log_push[i]), .log_push_addr(c_log_push_addr[i]), .log_pop_addr(c_log_pop_addr[i]),
       .log_count(c_log_count[i]), .log_overflow(c_log_overflow[i]),
       .flush_enable(c_flush_enable[i]), .scrub_enable(c_scrub_enable[i]), .age_limit_ms(c_age_limit_ms[i]),
-      .retry_limit(c_retry_limit[i]), .device_replace(c_device_replace[i]),
+      .retry_limit(c_retry_limit[i]), .device_replace(c_device_replace[i]), .domain_reset(c_domain_reset[i]),
       .cfg_busy, .cfg_start(c_cfg_start[i]), .cfg_op(c_cfg_op[i]), .cfg_addr(c_cfg_addr[i])
     );
   end
@@ -99,14 +101,15 @@ module regs_top #(
   logic [2:0]  cfg_op;
   logic [23:0] cfg_addr;
 
-  localparam int VW = 2 + 2 + 1 + 16 + 1 + 2 + 2 + 4 + 4 + 1 + 9 + 9 + 10 + 1 + 1 + 1 + 16 + 4 + NDEV + 1 + 3 + 24;
+  localparam int VW = 2 + 2 + 1 + 16 + 1 + 2 + 2 + 4 + 4 + 1 + 9 + 9 + 10 + 1 + 1 + 1 + 16 + 4 + NDEV + 5 + 1 + 3 + 24;
   logic [2:0][VW-1:0] voted_in;
   for (genvar i = 0; i < 3; i++) begin : pack
     assign voted_in[i] = {c_req_ready[i], c_resp_valid[i], c_resp_select_read[i], c_resp_addr[i],
                           c_event_ready[i], c_ev_valid[i], c_ev_push[i], c_ev_read_slot[i], c_ev_push_slot[i],
                           c_log_push[i], c_log_push_addr[i], c_log_pop_addr[i], c_log_count[i],
                           c_log_overflow[i], c_flush_enable[i], c_scrub_enable[i], c_age_limit_ms[i],
-                          c_retry_limit[i], c_device_replace[i], c_cfg_start[i], c_cfg_op[i], c_cfg_addr[i]};
+                          c_retry_limit[i], c_device_replace[i], c_domain_reset[i], c_cfg_start[i], c_cfg_op[i],
+                          c_cfg_addr[i]};
   end
 
   tmr_vote #(.WIDTH(VW)) vote_out (
@@ -115,7 +118,7 @@ module regs_top #(
         event_ready, ev_valid, ev_push, ev_read_slot, ev_push_slot,
         log_push, log_push_addr, log_pop_addr, log_count,
         log_overflow, flush_enable, scrub_enable, age_limit_ms,
-        retry_limit, device_replace, cfg_start, cfg_op, cfg_addr})
+        retry_limit, device_replace, domain_reset, cfg_start, cfg_op, cfg_addr})
   );
 
   // EVENT QUEUES

@@ -1,0 +1,71 @@
+// Holds one event per source until the register block takes it.
+module event_merge #(
+  parameter int SOURCES = 3
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic [SOURCES-1:0]       pulse,
+  input  logic [SOURCES-1:0][7:0]  code,
+  input  logic [SOURCES-1:0][31:0] arg,
+  input  logic [SOURCES-1:0][1:0]  links,
+  output logic                     event_valid,
+  input  logic                     event_ready,
+  output logic [7:0]               event_code,
+  output logic [31:0]              event_arg,
+  output logic [1:0]               event_links,
+  output logic                     dropped
+);
+
+  import hr_pkg::*;
+
+  localparam int SW = SOURCES + 2;
+
+  logic [2:0][SW-1:0]      state;
+  logic [2:0]              copy_valid, copy_dropped;
+  logic [2:0][1:0]         copy_source;
+  logic [2:0][SOURCES-1:0] copy_capture;
+  logic [1:0]              source;
+  logic [SOURCES-1:0]      capture;
+
+  event_merge_ctl #(.SOURCES(SOURCES)) copy_a (
+    .clk, .rst_n, .state_other0(state[1]), .state_other1(state[2]), .state_q(state[0]), .pulse,
+    .out_ready(event_ready), .out_valid(copy_valid[0]), .out_source(copy_source[0]),
+    .capture(copy_capture[0]), .dropped(copy_dropped[0])
+  );
+  event_merge_ctl #(.SOURCES(SOURCES)) copy_b (
+    .clk, .rst_n, .state_other0(state[0]), .state_other1(state[2]), .state_q(state[1]), .pulse,
+    .out_ready(event_ready), .out_valid(copy_valid[1]), .out_source(copy_source[1]),
+    .capture(copy_capture[1]), .dropped(copy_dropped[1])
+  );
+  event_merge_ctl #(.SOURCES(SOURCES)) copy_c (
+    .clk, .rst_n, .state_other0(state[0]), .state_other1(state[1]), .state_q(state[2]), .pulse,
+    .out_ready(event_ready), .out_valid(copy_valid[2]), .out_source(copy_source[2]),
+    .capture(copy_capture[2]), .dropped(copy_dropped[2])
+  );
+
+  tmr_vote #(.WIDTH(SOURCES + 4)) vote (
+    .a({copy_valid[0], copy_dropped[0], copy_source[0], copy_capture[0]}),
+    .b({copy_valid[1], copy_dropped[1], copy_source[1], copy_capture[1]}),
+    .c({copy_valid[2], copy_dropped[2], copy_source[2], copy_capture[2]}),
+    .y({event_valid, dropped, source, capture})
+  );
+
+  // PAYLOADS
+  // Held as SECDED words, so an upset while an event waits is corrected on the way out.
+  logic [SOURCES-1:0][71:0] held;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0]              fixed;
+  logic                     single, double;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < SOURCES; i++)
+      if (capture[i]) held[i] <= secded_encode({22'h0, links[i], code[i], arg[i]});
+
+  always_comb secded_decode(held[source], fixed, single, double);
+
+  assign event_code  = fixed[39:32];
+  assign event_arg   = fixed[31:0];
+  assign event_links = fixed[41:40];
+
+endmodule

@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+"""Timing and utilization per seed from nextpnr's JSON reports; exits non-zero if any seed is missing or fails."""
+
+import json
+import os
+import re
+import sys
+
+
+def main():
+    out, seeds = sys.argv[1], sys.argv[2:]
+    status = 0
+    clocks = set()
+    results = {}
+    for seed in seeds:
+        path = os.path.join(out, f"seed{seed}", "report.json")
+        log = os.path.join(out, f"seed{seed}", "nextpnr.log")
+        if not os.path.exists(path):
+            results[seed] = None
+            status = 1
+            continue
+        report = json.load(open(path))
+        fmax = report.get("fmax", {})
+        if not fmax:
+            print(f"seed {seed}: report has no fmax section")
+            status = 1
+        results[seed] = fmax
+        clocks.update(fmax)
+        text = open(log).read() if os.path.exists(log) else ""
+        if "ERROR" in text or "Program finished normally." not in text:
+            status = 1
+    print(f"{'clock':40s} " + " ".join(f"{'seed ' + s:>18s}" for s in seeds))
+    for clock in sorted(clocks):
+        cells = []
+        for seed in seeds:
+            fmax = results.get(seed)
+            if not fmax or clock not in fmax:
+                cells.append(f"{'missing':>18s}")
+                continue
+            achieved = fmax[clock]["achieved"]
+            target = fmax[clock]["constraint"]
+            flag = "ok" if achieved >= target else "FAIL"
+            if achieved < target:
+                status = 1
+            cells.append(f"{achieved:7.1f}/{target:5.1f} {flag:>4s}")
+        print(f"{clock:40s} " + " ".join(cells))
+    for seed in seeds:
+        if results.get(seed) is None:
+            print(f"seed {seed}: no report (run failed)")
+    first = next((s for s in seeds if results.get(s) is not None), None)
+    if first:
+        util = json.load(open(os.path.join(out, f"seed{first}", "report.json"))).get("utilization", {})
+        for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_IO", "EHXPLLL", "DCCA"):
+            if kind in util:
+                print(f"{kind:14s} {util[kind]['used']:7d} of {util[kind]['available']:7d}")
+    print("timing: " + ("met on every reported seed" if status == 0 else "NOT met or a run failed"))
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
