@@ -1,0 +1,40 @@
+RUN = ./run.sh
+export BUILD ?= ../build/model
+export THREADS ?= 8
+# seconds per run, and a timeout fails the run
+export LIMIT ?= 300
+QUIET = FRAME_DROPS=0 ACK_DROPS=0
+
+.PHONY: model messages messages-variants pipeline pipeline-variants
+
+model: messages messages-variants pipeline pipeline-variants
+
+messages:
+	$(RUN) messages.m msg-drops pass
+	$(RUN) messages.m msg-clock-loss pass CLOCK_LOSSES=1 ACK_DROPS=0
+	$(RUN) messages.m msg-host-restart pass HOST_RESTARTS=1
+	$(RUN) messages.m msg-core-reset pass CORE_RESETS=1
+	$(RUN) messages.m msg-flash-faults pass $(QUIET) AGING=1 WRITE_FAILS=1 RING_LOSSES=1 SDRAM_ERRORS=1
+	$(RUN) messages.m msg-degraded pass $(QUIET) AGING=1 DEVICE_LOSSES=1 RING_LOSSES=1 WRITE_FAILS=1
+	$(RUN) messages.m msg-lost-sector-degraded pass $(QUIET) AGING=1 DEVICE_LOSSES=1 RING_LOSSES=1 SDRAM_ERRORS=1
+
+# One thread, so that the first counterexample found is always the same one.
+messages-variants pipeline-variants: THREADS = 1
+
+messages-variants:
+	$(RUN) messages.m MSG-1-clock-loss-without-drain "every lock is held by an active owner" $(QUIET) CLOCK_LOSSES=1 CLOCK_LOSS_DRAIN=0
+	$(RUN) messages.m MSG-2-restart-without-sync "acknowledged sector readable" $(QUIET) HOST_RESTARTS=1 SYNC_HANDSHAKE=0
+	$(RUN) messages.m MSG-3-core-reset-without-sync "links finish" $(QUIET) CORE_RESETS=1 SYNC_HANDSHAKE=0
+	$(RUN) messages.m MSG-4-restart-keeping-clock "ACK outside the host window" $(QUIET) HOST_RESTARTS=1 RESTART_DROPS_CLOCK=0
+	$(RUN) messages.m MSG-5-unbounded-flush-retry "links finish" $(QUIET) AGING=1 SDRAM_ERRORS=1 RETRY_LIMIT=0
+	$(RUN) messages.m MSG-6-scrub-split-grant "acknowledged sector readable" $(QUIET) SCRUB_ONE_GRANT=0
+	$(RUN) messages.m MSG-7-degraded-recompute-without-rebuild "acknowledged sector readable" $(QUIET) AGING=1 DEVICE_LOSSES=1 RING_LOSSES=1 DEGRADED_REBUILD=0
+	$(RUN) messages.m MSG-8-lost-sector-without-parity "acknowledged sector readable" $(QUIET) AGING=1 DEVICE_LOSSES=1 RING_LOSSES=1 SDRAM_ERRORS=1 LOST_SECTOR_PARITY=0
+	$(RUN) messages.m MSG-9-no-ack-repeat "links finish" FRAME_DROPS=0 ACK_REPEAT=0
+
+pipeline:
+	$(RUN) pipeline.m pipe pass
+
+pipeline-variants:
+	$(RUN) pipeline.m PIPE-1-issue-after-lock-update "stale lock compare" ISSUE_AFTER_WRITEBACK=0
+	$(RUN) pipeline.m PIPE-2-lookup-before-lock "stale directory read" LOCK_BEFORE_LOOKUP=0

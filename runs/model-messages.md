@@ -1,0 +1,55 @@
+# Message model runs
+
+Command: `make -C model messages messages-variants` (rumur 2025.02.02, `cc -O2 -mcx16`, 8 threads for good runs, 1 thread for variants, 300 s limit per run, 15 hardware threads on the host). Times are wall clock and include the liveness proof, which takes most of the time in the larger runs.
+
+## Good configurations
+
+| Run | Faults | States | Rules fired | Time | Result |
+|---|---|---|---|---|---|
+| msg-drops | 1 frame drop, 1 ACK drop | 370,190 | 2,397,088 | 11 s | no error |
+| msg-clock-loss | 1 frame drop, 1 clock loss | 1,547,227 | 9,749,605 | 57 s | no error |
+| msg-host-restart | drops, 1 host restart | 4,253,951 | 27,160,775 | 156 s | no error |
+| msg-core-reset | drops, 1 core reset | 3,730,837 | 23,246,954 | 124 s | no error |
+| msg-flash-faults | failed write, lost ring, uncorrectable word, aging | 2,946,864 | 20,332,279 | 117 s | no error |
+| msg-degraded | device lost, lost ring, failed write, aging | 2,354,819 | 16,276,651 | 94 s | no error |
+| msg-lost-sector-degraded | device lost, lost ring, uncorrectable word, aging | 5,692,323 | 35,051,518 | 211 s | no error |
+
+The first version enabled every fault at once and let the host time out and the return link repeat at any moment. It reached 256 million states in 30 minutes without finishing and was stopped. The faults were then split into the configurations above, the host timeout was allowed only when the controller holds no frame of that link and no ACK is on the wire, and ACK repeats were kept only where they can change the host. msg-clock-loss with both drops took 253 s, too close to the limit, so it runs without the ACK drop, which msg-drops covers. msg-lost-sector-degraded has the least margin (211 s).
+
+## Counterexamples
+
+Every variant below must report its error, and each is a testbench case.
+
+| Case | Setting | States | Time | Reported |
+|---|---|---|---|---|
+| MSG-1 clock-loss-without-drain | CLOCK_LOSS_DRAIN = 0 | 1,021 | 0 s | every lock is held by an active owner |
+| MSG-2 restart-without-sync | SYNC_HANDSHAKE = 0, host restart | 17,251 | 0 s | acknowledged sector readable with its latest value |
+| MSG-3 core-reset-without-sync | SYNC_HANDSHAKE = 0, core reset | 327,688 | 28 s | liveness, links finish |
+| MSG-4 restart-keeping-clock | RESTART_DROPS_CLOCK = 0, host restart | 6,493 | 0 s | ACK outside the host window |
+| MSG-5 unbounded-flush-retry | RETRY_LIMIT = 0, uncorrectable word | 253,411 | 22 s | liveness, links finish |
+| MSG-6 scrub-split-grant | SCRUB_ONE_GRANT = 0 | 1,729 | 0 s | acknowledged sector readable with its latest value |
+| MSG-7 degraded-recompute-without-rebuild | DEGRADED_REBUILD = 0, device lost, lost ring | 13,633 | 0 s | acknowledged sector readable with its latest value |
+| MSG-8 lost-sector-without-parity | LOST_SECTOR_PARITY = 0, device lost, lost ring, uncorrectable word | 25,007 | 1 s | acknowledged sector readable with its latest value |
+| MSG-9 no-ack-repeat | ACK_REPEAT = 0, 1 ACK drop | 69,839 | 6 s | liveness, links finish |
+
+MSG-1. Link A's WRITE to stripe 0 is granted, and then its clock is lost. The reader resets at once and forgets the move, so the lock of stripe 0 stays with link A forever and link B's write to stripe 0 could never run.
+
+MSG-2. Link A's WRITE (seq 0) is taken, then the host restarts. The drain finishes the write and E becomes 1. The restarted host trains, numbers its new WRITE from 0 and receives ACK 1, which it reads as the acknowledgement of the new frame. The frame is discarded as a replay, and sector 0 still reads the old value.
+
+MSG-3. Link A's WRITE is executed, then the core resets and E returns to 0 while the host's next seq is 1. Every frame the host sends is ahead of E and is dropped, and the host replays forever.
+
+MSG-4. Link A has run its handshake and sent WRITE seq 0, then the host restarts with its clock running. The controller is still locked with link_up = 1, so the host takes the repeated ACK (ack_seq 0) as the answer to a SYNC that it has not yet sent and adopts 0. The old frame then executes, and ACK 1 arrives for a frame the new host never sent.
+
+MSG-5. A dirty sector of the slot turns uncorrectable and the flush retries forever while it holds the stripe lock. The writes still waiting for that stripe or for the set can no longer finish.
+
+MSG-6. The scrubber reads the burst of sector 0 before link A's move, the move writes 1, the dirty bit is set and the host is acknowledged, then the scrub write-back restores the old 0.
+
+MSG-7. Device 1 is lost, link A writes chunk 0 of stripe 0, and the partial flush writes chunk 0 to device 0. The staging ring is then lost, so the flush recomputes. Chunk 1 is rebuilt from the new chunk 0 and the old P, which is wrong, and the new P stores that wrong value. Chunk 1 of stripe 0 now reads 1 instead of 0.
+
+MSG-8. Link A's chunk 0 of stripe 0 is written to device 0, the ring is lost, and on the recompute the SDRAM word of that sector is uncorrectable. After two retries it is reported lost, no dirty sector is left, and the flush ends without writing P. When device 1 is lost later, chunk 1 rebuilds from the new chunk 0 and the old P and reads wrong. The model found this case with the first design. The rule that followed is that parity is always rewritten once a device write has begun.
+
+MSG-9. Both links run, and the ACK that acknowledges link B's final frame is lost. Host B's replays are behind E and are discarded without a change of status, so no ACK is sent again and host B waits forever.
+
+## Not checked
+
+The faults of different rows are not combined in one run, the core reset is not taken during a granted request or a running flush, and a device is never lost while a flush is writing. READ, EVENT and register frames are not modeled.
