@@ -1,0 +1,248 @@
+// Command reader of a host link, triplicated, with its header encoder and data paths.
+module link_cmd
+  import link_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+
+  // RX FIFO READ SIDE
+  input  logic [3:0]  rx_wr_gray_sync,    // committed count, already synchronized
+  output logic [3:0]  rx_rd_gray,
+  output logic        fifo_r_en,
+  output logic [9:0]  fifo_r_addr,
+  input  logic [71:0] fifo_r_data,
+  input  logic        fifo_r_single,
+  input  logic        fifo_r_double,
+  input  logic        fifo_scrub_single,
+  input  logic        fifo_scrub_double,
+
+  // CLOCK MONITOR
+  input  logic        clock_ok,
+  output logic        reader_idle,
+
+  // OTHER DOMAINS, synchronized here
+  input  logic        rx_locked,          // rx domain
+  input  logic [2:0]  rx_toggles,         // rx domain: hcrc, pcrc, overflow
+  input  logic [1:0]  ret_toggles,        // tx domain: corrected, uncorrectable
+  input  logic [3:0]  ret_rd_gray,        // tx domain
+  input  logic        bundle_ack,         // tx domain
+
+  // RETURN FIFO WRITE SIDE
+  output logic        ret_w_en,
+  output logic [8:0]  ret_w_addr,
+  output logic [71:0] ret_w_data,
+  output logic        hdr_w_en,
+  output logic [3:0]  hdr_w_addr,
+  output logic [71:0] hdr_w_data,
+  output logic [3:0]  ret_wr_gray,
+  output ack_bundle_t bundle,
+  output logic        bundle_req,
+
+  // CACHE MANAGER
+  output logic        cm_req_valid,
+  input  logic        cm_req_ready,
+  output logic [1:0]  cm_req_op,
+  output logic [31:0] cm_req_lba,
+  output logic [15:0] cm_req_seq,
+  input  logic        cm_grant_valid,
+  input  logic [23:0] cm_grant_addr,
+  output logic        cm_move_done,
+  input  logic        cm_done_valid,
+  output logic        cm_cancel,
+  input  logic        cm_cancel_ack,
+
+  // SDRAM WRITE PORT
+  output logic        sd_req_valid,
+  input  logic        sd_req_ready,
+  output logic        sd_req_write,
+  output logic [23:0] sd_req_addr,
+  output logic [7:0]  sd_req_bursts,
+  input  logic        sd_wr_pull,
+  output logic [71:0] sd_wr_data,
+  input  logic        sd_wr_done,
+
+  // REGISTERS
+  output logic        reg_req_valid,
+  input  logic        reg_req_ready,
+  output logic        reg_req_write,
+  output logic [15:0] reg_req_addr,
+  output logic [31:0] reg_req_wdata,
+  output logic [15:0] reg_req_seq,
+  input  logic        reg_resp_valid,
+  input  logic [31:0] reg_resp_rdata,
+
+  // EVENTS
+  input  logic        ev_valid,
+  output logic        ev_ready,
+  input  logic [7:0]  ev_code,
+  input  logic [31:0] ev_arg,
+
+  // HOST READ DATA
+  input  logic        rd_valid,
+  input  logic [71:0] rd_data,
+  input  logic        rd_last,
+  input  logic        rd_status,
+
+  // STATUS
+  output logic        link_up,
+  output logic        seq_valid,
+  output logic [15:0] expected,
+  output logic        locked_status,
+  output logic [14:0] count_pulse
+);
+
+  // CROSSINGS
+  logic       locked_sync, ack_sync;
+  logic [3:0] ret_rd_sync;
+  logic [NTOGGLE-1:0] toggles_sync;
+
+  sync_tmr #(.WIDTH(1)) sync_locked (.clk(clk_core), .rst_n(rst_core_n), .d(rx_locked), .q(locked_sync));
+  sync_tmr #(.WIDTH(1)) sync_ack (.clk(clk_core), .rst_n(rst_core_n), .d(bundle_ack), .q(ack_sync));
+  sync_tmr #(.WIDTH(4)) sync_ret (.clk(clk_core), .rst_n(rst_core_n), .d(ret_rd_gray), .q(ret_rd_sync));
+  sync_tmr #(.WIDTH(NTOGGLE)) sync_toggles (.clk(clk_core), .rst_n(rst_core_n),
+                                            .d({ret_toggles, rx_toggles}), .q(toggles_sync));
+
+  // CONTROL COPIES
+  cmd_state_t state_a, state_b, state_c;
+  cmd_out_t   out_a, out_b, out_c, ctl;
+  cmd_in_t    in;
+
+  link_cmd_ctl copy_a (.clk(clk_core), .rst_n(rst_core_n), .state_other0(state_b), .state_other1(state_c),
+                       .state_q(state_a), .in, .out(out_a));
+  link_cmd_ctl copy_b (.clk(clk_core), .rst_n(rst_core_n), .state_other0(state_a), .state_other1(state_c),
+                       .state_q(state_b), .in, .out(out_b));
+  link_cmd_ctl copy_c (.clk(clk_core), .rst_n(rst_core_n), .state_other0(state_a), .state_other1(state_b),
+                       .state_q(state_c), .in, .out(out_c));
+
+  tmr_vote #(.WIDTH($bits(cmd_out_t))) vote_out (.a(out_a), .b(out_b), .c(out_c), .y(ctl));
+
+  // HELD HEADER WORDS
+  // Word 0 is kept as it left the FIFO decode, check bits included. Word 1 keeps arg1, or the
+  // grant address of a WRITE encoded in its place. Each is decoded again where its fields are used,
+  // so an upset in either register is corrected like one in the RAM.
+  logic [71:0] head_q;
+  logic [39:0] arg_q;                         // check bits and data bits 31:0, bits 63:32 are zero
+  logic [15:0] frame_seq;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0] head_fixed, arg_fixed;         // only the fields are used
+  logic        head_single, head_double, arg_single, arg_double;   // the FIFO read counts errors
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk_core) begin
+    if (ctl.head_load) head_q <= fifo_r_data;
+    if (ctl.arg_load)
+      arg_q <= {fifo_r_data[71:64], fifo_r_data[31:0]};
+    else if (ctl.grant_load)
+      arg_q <= {hr_pkg::secded_check({40'h0, cm_grant_addr}), 8'h00, cm_grant_addr};
+  end
+
+  always_comb begin
+    hr_pkg::secded_decode(head_q, head_fixed, head_single, head_double);
+    hr_pkg::secded_decode({arg_q[39:32], 32'h0, arg_q[31:0]}, arg_fixed, arg_single, arg_double);
+  end
+
+  assign frame_seq = head_fixed[31:16];
+
+  // FLAGS TO CONTROL
+  always_comb begin
+    in.committed      = hr_pkg::gray2bin4(rx_wr_gray_sync);
+    in.ret_read       = hr_pkg::gray2bin4(ret_rd_sync);
+    in.bundle_ack     = ack_sync;
+    in.clock_ok       = clock_ok;
+    in.rx_locked      = locked_sync;
+    in.fifo_head      = fifo_r_data[8:0];
+    in.fifo_seq       = fifo_r_data[31:16];
+    in.frame_seq      = frame_seq;
+    in.fifo_single    = fifo_r_single;
+    in.fifo_double    = fifo_r_double;
+    in.cm_req_ready   = cm_req_ready;
+    in.cm_grant_valid = cm_grant_valid;
+    in.cm_done_valid  = cm_done_valid;
+    in.cm_cancel_ack  = cm_cancel_ack;
+    in.sd_req_ready   = sd_req_ready;
+    in.sd_wr_pull     = sd_wr_pull;
+    in.sd_wr_done     = sd_wr_done;
+    in.reg_req_ready  = reg_req_ready;
+    in.reg_resp_valid = reg_resp_valid;
+    in.ev_valid       = ev_valid;
+    in.rd_valid       = rd_valid;
+    in.rd_last        = rd_last;
+    in.rd_status      = rd_status;
+    in.toggles        = toggles_sync;
+  end
+
+  // RETURN HEADER ENCODE
+  // READ_DATA and REG_DATA reuse the held word 0 and its check bits, with only the type byte and
+  // the flags changed, so those header fields stay covered from the RX FIFO to the return link.
+  logic [7:0]  header_type;
+  logic [31:0] header_arg1;
+  logic [71:0] header_word;
+
+  assign header_type = (ctl.hdr_src == H_REG) ? T_REG_DATA : T_READ_DATA;
+
+  always_comb
+    case (ctl.hdr_src)
+      H_EVENT: header_arg1 = ev_arg;
+      H_GAP:   header_arg1 = {16'h0, ctl.expected};
+      H_REG:   header_arg1 = reg_resp_rdata;
+      default: header_arg1 = {31'h0, ctl.read_status};
+    endcase
+
+  always_ff @(posedge clk_core)
+    if (ctl.hdr_capture0) begin
+      case (ctl.hdr_src)
+        H_EVENT: header_word <= hr_pkg::secded_encode({24'h0, ev_code, 16'h0, 8'h00, T_EVENT});
+        H_GAP:   header_word <= hr_pkg::secded_encode({24'h0, EV_SEQ_GAP, 16'h0, 8'h00, T_EVENT});
+        default: header_word <= {head_q[71:64] ^ hr_pkg::secded_check({48'h0, head_q[15:8], head_q[7:0] ^ header_type}),
+                                 head_q[63:16], 8'h00, header_type};
+      endcase
+    end else if (ctl.hdr_capture1) begin
+      header_word <= hr_pkg::secded_encode({32'h0, header_arg1});
+    end
+
+  assign hdr_w_en   = ctl.hdr_w_en;
+  assign hdr_w_addr = ctl.hdr_w_addr;
+  assign hdr_w_data = header_word;
+
+  // DATA PATHS
+  assign ret_w_en   = ctl.ret_w_en;
+  assign ret_w_addr = ctl.ret_w_addr;
+  assign ret_w_data = rd_data;
+  assign sd_wr_data = fifo_r_data;
+
+  // PORTS
+  assign rx_rd_gray    = ctl.rd_gray;
+  assign fifo_r_en     = ctl.fifo_r_en;
+  assign fifo_r_addr   = ctl.fifo_r_addr;
+  assign reader_idle   = ctl.reader_idle;
+  assign ret_wr_gray   = ctl.ret_gray;
+  assign bundle        = ctl.bundle;
+  assign bundle_req    = ctl.bundle_req;
+  assign cm_req_valid  = ctl.cm_req_valid;
+  assign cm_req_op     = ctl.cm_req_op;
+  assign cm_req_lba    = (ctl.cm_req_op == 2'd2) ? 32'h0 : head_fixed[63:32];
+  assign cm_req_seq    = frame_seq;
+  assign cm_move_done  = ctl.cm_move_done;
+  assign cm_cancel     = ctl.cm_cancel;
+  assign sd_req_valid  = ctl.sd_req_valid;
+  assign sd_req_write  = 1'b1;
+  assign sd_req_addr   = arg_fixed[23:0];
+  assign sd_req_bursts = 8'd7;
+  assign reg_req_valid = ctl.reg_req_valid;
+  assign reg_req_write = ctl.reg_req_write;
+  assign reg_req_addr  = head_fixed[47:32];
+  assign reg_req_wdata = arg_fixed[31:0];
+  assign reg_req_seq   = frame_seq;
+  assign ev_ready      = ctl.ev_ready;
+  assign link_up       = ctl.link_up;
+  assign seq_valid     = ctl.seq_valid;
+  assign expected      = ctl.expected;
+  assign locked_status = locked_sync && clock_ok;
+
+  // Scrub results are voted inside the RAM wrapper and join the read counts here.
+  assign count_pulse = {ctl.count_clock_loss, ctl.count_toggle,
+                        ctl.count_double || fifo_scrub_double, ctl.count_single || fifo_scrub_single,
+                        ctl.count_cancel, ctl.count_gap, ctl.count_header_bad, ctl.count_ahead,
+                        ctl.count_replay, ctl.count_down, ctl.count_frame};
+
+endmodule

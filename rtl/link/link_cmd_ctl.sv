@@ -1,0 +1,368 @@
+// One copy of the command reader: frame decode, sequence state and the core-side request ports.
+(* keep_hierarchy *)
+module link_cmd_ctl
+  import link_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+  input  cmd_state_t state_other0,
+  input  cmd_state_t state_other1,
+  output cmd_state_t state_q,
+  input  cmd_in_t    in,
+  output cmd_out_t   out
+);
+
+  cmd_state_t state_vote, next;
+
+  tmr_vote #(.WIDTH($bits(cmd_state_t))) vote (
+    .a(state_q), .b(state_other0), .c(state_other1), .y(state_vote)
+  );
+
+  // RETURN FIFO SPACE
+  // A READ keeps one slot reserved from its request to its last word, and an event header
+  // written meanwhile takes the slot after it.
+  logic [3:0] ret_used;
+  logic       event_busy, event_room, reserve_room, pending;
+  logic [2:0] data_slot;
+
+  assign ret_used     = state_vote.ret_count - state_vote.ret_read;
+  // A header word is encoded into a register and written one clock later, and its frame
+  // commits with the last word, so a commit can be pending for one clock.
+  assign event_busy   = state_vote.event_step != 2'd0;
+  assign pending      = event_busy || state_vote.hdr_commit;
+  assign event_room   = 4'(ret_used + {3'd0, state_vote.hdr_commit} + {3'd0, state_vote.reserved}) < 4'd8;
+  assign reserve_room = 4'(ret_used + {3'd0, pending}) < 4'd8;
+  assign data_slot    = 3'(state_vote.ret_count + {3'd0, pending});
+
+  // SEQUENCE CHECKS
+  // A frame is behind E when (E - seq) mod 65536 is 1 to 32768, which is bit 15 of seq - E.
+  logic seq_ahead, sync_adopt, sync_gap;
+
+  assign seq_ahead  = !state_vote.seq_back && !state_vote.seq_equal;
+  assign sync_adopt = !state_vote.seq_valid || (state_vote.frame_pending && seq_ahead);
+  assign sync_gap   = state_vote.seq_valid && state_vote.frame_pending && seq_ahead;
+
+  logic [15:0] head_distance;
+  frame_kind_t head_kind;
+
+  assign head_distance = in.fifo_seq - state_vote.expected;
+
+  always_comb
+    case (in.fifo_head[7:0])
+      T_WRITE:     head_kind = K_WRITE;
+      T_READ:      head_kind = K_READ;
+      T_FLUSH:     head_kind = K_FLUSH;
+      T_REG_WRITE: head_kind = K_REG_WRITE;
+      T_REG_READ:  head_kind = K_REG_READ;
+      T_SYNC:      head_kind = K_SYNC;
+      default:     head_kind = K_OTHER;
+    endcase
+
+  // The clock monitor output is taken through the copy's own register to keep the loop
+  // between the two triplicated units short.
+  logic draining;
+
+  assign draining = !state_vote.clock_last;
+
+  always_comb begin
+    next            = state_vote;
+    next.hdr_write  = 1'b0;
+    next.hdr_commit = 1'b0;
+    next.reader_idle = 1'b0;
+    out             = '0;
+    out.hdr_w_en    = state_vote.hdr_write;
+    out.hdr_w_addr  = state_vote.hdr_addr;
+    out.hdr_src     = state_vote.hdr_src;
+
+    // RX FIFO READS
+    // Slot words 2..65 follow the SDRAM pulls, so each word reaches sd_wr_data two clocks later.
+    out.fifo_r_en   = state_vote.header_read || (state_vote.moving && in.sd_wr_pull);
+    out.fifo_r_addr = {state_vote.rd_count[2:0], state_vote.word};
+    out.reader_idle = state_vote.reader_idle;
+
+    // EVENT HEADERS
+    case (state_vote.event_step)
+      2'd0:
+        if (in.ev_valid && event_room && (state_vote.phase == C_IDLE || state_vote.phase == C_CM_WAIT)
+            && !(state_vote.phase == C_CM_WAIT && in.cm_grant_valid)) begin
+          next.event_step = 2'd1;
+          next.hdr_src    = H_EVENT;
+        end
+      2'd1: begin
+        out.hdr_capture0 = 1'b1;
+        next.hdr_write   = 1'b1;
+        next.hdr_addr    = {state_vote.ret_count[2:0], 1'b0};
+        next.event_step  = 2'd2;
+      end
+      default: begin
+        out.hdr_capture1 = 1'b1;
+        out.ev_ready     = 1'b1;
+        next.hdr_write   = 1'b1;
+        next.hdr_addr    = {state_vote.ret_count[2:0], 1'b1};
+        next.hdr_commit  = 1'b1;
+        next.event_step  = 2'd0;
+      end
+    endcase
+
+    // FRAME READER
+    case (state_vote.phase)
+      C_IDLE:
+        if (draining) begin
+          next.rd_count    = 4'd0;
+          next.rd_gray     = 4'd0;
+          next.link_up     = 1'b0;
+          next.reader_idle = 1'b1;
+        end else if (state_vote.committed != state_vote.rd_count) begin
+          next.phase       = C_HEADER;
+          next.step        = 2'd0;
+          next.word        = 7'd0;
+          next.header_read = 1'b1;
+        end
+
+      C_HEADER: begin
+        // Header words come back two clocks after their reads.
+        next.step        = state_vote.step + 2'd1;
+        next.header_read = state_vote.step == 2'd0;
+        next.word        = 7'd1;
+        if (state_vote.step == 2'd2) begin
+          out.head_load      = 1'b1;
+          next.kind          = head_kind;
+          next.frame_pending = in.fifo_head[8];
+          next.seq_equal     = head_distance == 16'd0;
+          next.seq_back      = head_distance[15];
+          next.frame_bad     = in.fifo_double;
+        end
+        if (state_vote.step == 2'd3) begin
+          out.arg_load   = 1'b1;
+          next.frame_bad = state_vote.frame_bad || in.fifo_double;
+          next.adopt     = state_vote.kind == K_SYNC && sync_adopt && !state_vote.frame_bad && !in.fifo_double;
+          next.phase     = C_DECIDE;
+        end
+      end
+
+      C_DECIDE: begin
+        // The adopt decision is registered a clock ahead, so the decoded seq meets only the E select.
+        if (state_vote.adopt && !draining) next.expected = in.frame_seq;
+        out.count_frame = 1'b1;
+        next.execute    = 1'b0;
+        next.done_seen  = 1'b0;
+        next.cancel     = 1'b0;
+        next.phase      = C_FINISH;
+        if (draining) begin
+          // A frame not yet requested is dropped, because the FIFO is treated as empty.
+        end else if (state_vote.frame_bad) begin
+          out.count_header_bad = 1'b1;
+        end else if (state_vote.kind == K_SYNC) begin
+
+          next.seq_valid = 1'b1;
+          next.link_up   = 1'b1;
+          if (sync_gap) begin
+            out.count_gap = 1'b1;
+            next.phase    = C_GAP_EVENT;
+            next.step     = 2'd0;
+          end
+        end else if (!state_vote.link_up) begin
+          out.count_down = 1'b1;
+        end else if (state_vote.seq_back) begin
+          out.count_replay = 1'b1;
+        end else if (!state_vote.seq_equal) begin
+          out.count_ahead = 1'b1;
+        end else begin
+          next.execute = 1'b1;
+          case (state_vote.kind)
+            K_WRITE, K_FLUSH: next.phase = C_CM_REQ;
+            K_READ: begin
+              next.phase = reserve_room ? C_CM_REQ : C_DECIDE;
+              next.reserved = reserve_room;
+              out.count_frame = reserve_room;
+            end
+            K_REG_WRITE: next.phase = C_REG_REQ;
+            K_REG_READ: begin
+              next.hdr_src = H_REG;
+              next.phase = reserve_room ? C_REG_REQ : C_DECIDE;
+              next.reserved = reserve_room;
+              out.count_frame = reserve_room;
+            end
+            default: next.execute = 1'b0;
+          endcase
+        end
+      end
+
+      C_CM_REQ: begin
+        out.cm_req_valid = 1'b1;
+        if (in.cm_req_ready) next.phase = C_CM_WAIT;
+      end
+
+      C_CM_WAIT: begin
+        out.cm_cancel = state_vote.cancel;
+        if (draining) next.cancel = 1'b1;
+        if (in.cm_grant_valid) begin
+          out.grant_load   = state_vote.kind == K_WRITE;
+          next.cancel      = 1'b0;
+          next.word        = (state_vote.kind == K_WRITE) ? 7'd2 : 7'd0;
+          next.read_status = 1'b0;
+          case (state_vote.kind)
+            K_WRITE: next.phase = C_SD_REQ;
+            K_READ:  next.phase = C_READ_DATA;
+            default: next.phase = C_DONE_WAIT;
+          endcase
+        end else if (in.cm_cancel_ack && state_vote.cancel) begin
+          out.count_cancel = 1'b1;
+          next.cancel   = 1'b0;
+          next.execute  = 1'b0;
+          next.reserved = 1'b0;
+          next.phase    = C_FINISH;
+        end else if (in.cm_done_valid && state_vote.kind == K_FLUSH) begin
+          next.phase = C_FINISH;
+        end
+      end
+
+      C_SD_REQ: begin
+        out.sd_req_valid = 1'b1;
+        if (in.sd_req_ready) begin
+          next.phase  = C_SD_MOVE;
+          next.moving = 1'b1;
+        end
+      end
+
+      C_SD_MOVE: begin
+        if (in.sd_wr_pull) next.word = state_vote.word + 7'd1;
+        if (in.sd_wr_done) begin
+          out.cm_move_done = 1'b1;
+          next.moving      = 1'b0;
+          next.phase       = C_DONE_WAIT;
+        end
+      end
+
+      C_DONE_WAIT:
+        if (state_vote.done_seen || in.cm_done_valid) next.phase = C_FINISH;
+
+      C_READ_DATA: begin
+        if (!event_busy) next.hdr_src = H_READ;
+        out.ret_w_en   = in.rd_valid;
+        out.ret_w_addr = {data_slot, state_vote.word[5:0]};
+        if (in.rd_valid) begin
+          next.word        = state_vote.word + 7'd1;
+          next.read_status = state_vote.read_status || in.rd_status;
+          if (in.rd_last) begin
+            out.hdr_capture1 = 1'b1;
+            out.read_status  = state_vote.read_status || in.rd_status;
+            next.hdr_write   = 1'b1;
+            next.hdr_addr    = {data_slot, 1'b1};
+            next.phase     = C_READ_HEADER;
+          end
+        end
+      end
+
+      C_READ_HEADER: begin
+        out.hdr_capture0 = 1'b1;
+        next.hdr_write   = 1'b1;
+        next.hdr_addr    = {state_vote.ret_count[2:0], 1'b0};
+        next.hdr_commit = 1'b1;
+        next.reserved  = 1'b0;
+        next.phase     = (state_vote.done_seen || in.cm_done_valid) ? C_FINISH : C_DONE_WAIT;
+      end
+
+      C_REG_REQ: begin
+        out.reg_req_valid = 1'b1;
+        out.reg_req_write = state_vote.kind == K_REG_WRITE;
+        if (in.reg_req_ready) next.phase = out.reg_req_write ? C_FINISH : C_REG_WAIT;
+      end
+
+      C_REG_WAIT:
+        if (in.reg_resp_valid) begin
+          out.hdr_capture1 = 1'b1;
+          next.hdr_write   = 1'b1;
+          next.hdr_addr    = {state_vote.ret_count[2:0], 1'b1};
+          next.phase     = C_REG_HEADER;
+        end
+
+      C_REG_HEADER: begin
+        out.hdr_capture0 = 1'b1;
+        next.hdr_write   = 1'b1;
+        next.hdr_addr    = {state_vote.ret_count[2:0], 1'b0};
+        next.hdr_commit = 1'b1;
+        next.reserved  = 1'b0;
+        next.phase     = C_FINISH;
+      end
+
+      C_GAP_EVENT:
+        case (state_vote.step)
+          2'd0:
+            if (!pending && ret_used < 4'd8) begin
+              next.step    = 2'd1;
+              next.hdr_src = H_GAP;
+            end
+          2'd1: begin
+            out.hdr_capture0 = 1'b1;
+            next.hdr_write   = 1'b1;
+            next.hdr_addr    = {state_vote.ret_count[2:0], 1'b0};
+            next.step        = 2'd2;
+          end
+          default: begin
+            out.hdr_capture1 = 1'b1;
+            next.hdr_write   = 1'b1;
+            next.hdr_addr    = {state_vote.ret_count[2:0], 1'b1};
+            next.hdr_commit  = 1'b1;
+            next.phase       = C_FINISH;
+          end
+        endcase
+
+      C_FINISH: begin
+        next.phase    = C_IDLE;
+        next.rd_count = state_vote.rd_count + 4'd1;
+        next.rd_gray  = hr_pkg::bin2gray4(state_vote.rd_count + 4'd1);
+        if (state_vote.execute) next.expected = state_vote.expected + 16'd1;
+      end
+
+      default: next.phase = C_IDLE;
+    endcase
+
+    if (in.cm_done_valid) next.done_seen = 1'b1;
+
+    // RETURN COMMIT
+    if (state_vote.hdr_commit) begin
+      next.ret_count = state_vote.ret_count + 4'd1;
+      next.ret_gray  = hr_pkg::bin2gray4(state_vote.ret_count + 4'd1);
+    end
+
+    // ACK BUNDLE
+    // The bundle is reloaded after every handshake, so the tx side follows it within a round trip.
+    if (in.bundle_ack == state_vote.bundle_req) begin
+      next.bundle_req        = !state_vote.bundle_req;
+      next.bundle.ack_seq    = state_vote.expected;
+      next.bundle.status     = {state_vote.seq_valid, state_vote.link_up && in.clock_ok,
+                                in.rx_locked && in.clock_ok};
+    end
+
+    // ERROR COUNTS
+    next.toggle_last  = in.toggles;
+    out.count_toggle  = in.toggles ^ state_vote.toggle_last;
+    next.committed    = in.committed;
+    next.ret_read     = in.ret_read;
+    next.read_pipe    = {state_vote.read_pipe[0], out.fifo_r_en};
+    out.count_single  = in.fifo_single && state_vote.read_pipe[1];
+    out.count_double  = in.fifo_double && state_vote.read_pipe[1];
+    next.clock_last   = in.clock_ok;
+    out.count_clock_loss = state_vote.clock_last && !in.clock_ok;
+
+    // PORT FIELDS
+    case (state_vote.kind)
+      K_WRITE: out.cm_req_op = 2'd0;
+      K_READ:  out.cm_req_op = 2'd1;
+      default: out.cm_req_op = 2'd2;
+    endcase
+    out.rd_gray       = state_vote.rd_gray;
+    out.ret_gray      = state_vote.ret_gray;
+    out.bundle_req    = state_vote.bundle_req;
+    out.bundle        = state_vote.bundle;
+    out.link_up       = state_vote.link_up;
+    out.seq_valid     = state_vote.seq_valid;
+    out.expected      = state_vote.expected;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) state_q <= '0;
+    else        state_q <= next;
+
+endmodule

@@ -1,0 +1,316 @@
+// Host link frame constants, CRC steps and the control state of every link unit.
+package link_pkg;
+
+  // FRAME TYPES
+  localparam logic [7:0] T_WRITE     = 8'h01;
+  localparam logic [7:0] T_READ      = 8'h02;
+  localparam logic [7:0] T_FLUSH     = 8'h03;
+  localparam logic [7:0] T_REG_WRITE = 8'h04;
+  localparam logic [7:0] T_REG_READ  = 8'h05;
+  localparam logic [7:0] T_SYNC      = 8'h10;
+  localparam logic [7:0] T_ACK       = 8'h81;
+  localparam logic [7:0] T_READ_DATA = 8'h82;
+  localparam logic [7:0] T_REG_DATA  = 8'h83;
+  localparam logic [7:0] T_EVENT     = 8'h84;
+
+  localparam logic [31:0] SOF = 32'hFB473AD5;      // first byte in the top bits
+  localparam logic [7:0]  EV_SEQ_GAP = 8'd4;
+
+  // CRC STEPS
+  function automatic logic [15:0] crc16_byte(input logic [15:0] crc, input logic [7:0] data);
+    logic [15:0] c;
+    c = crc ^ {data, 8'h00};
+    for (int i = 0; i < 8; i++) c = c[15] ? {c[14:0], 1'b0} ^ 16'h1021 : {c[14:0], 1'b0};
+    return c;
+  endfunction
+
+  function automatic logic [31:0] crc32_byte(input logic [31:0] crc, input logic [7:0] data);
+    logic [31:0] c;
+    c = crc ^ {24'h0, data};
+    for (int i = 0; i < 8; i++) c = c[0] ? {1'b0, c[31:1]} ^ 32'hEDB88320 : {1'b0, c[31:1]};
+    return c;
+  endfunction
+
+  // Check bits contributed by one byte at byte position pos of a 64-bit word.
+  function automatic logic [7:0] secded_byte_check(input logic [7:0] data, input logic [2:0] pos);
+    logic [7:0] c;
+    c = 8'h00;
+    for (int b = 0; b < 8; b++)
+      if (data[b]) c ^= hr_pkg::H_COL[{pos, 3'(b)}];
+    return c;
+  endfunction
+
+  // RX CONTROL
+  typedef enum logic [1:0] {RX_HUNT, RX_HEADER, RX_PAYLOAD, RX_PCRC} rx_phase_t;
+
+  typedef struct packed {
+    logic       locked;
+    logic       align;           // 1: half-cycle slip
+    logic [6:0] train_normal;
+    logic [6:0] train_slip;
+    rx_phase_t  phase;
+    logic [8:0] count;           // byte index in the phase
+    logic       slot_ok;         // a FIFO slot was free at SOF
+    logic       payload;
+    logic       type_ok;
+    logic [3:0] wr_count;
+    logic [3:0] wr_gray;
+    logic [3:0] rd_count;        // core read count, binary, one clock behind its synchronizer
+    logic       hcrc_toggle;
+    logic       pcrc_toggle;
+    logic       overflow_toggle;
+    logic       acc_step;        // byte register held a word byte last clock
+    logic       acc_first;
+    logic       hunt;            // datapath strobes for the byte now in byte_q
+    logic       crc16_step;
+    logic       crc16_low;
+    logic       crc32_step;
+    logic       pcrc_shift;
+    logic       w_pending;       // word completed last clock, written now
+    logic       w_half;
+    logic [6:0] w_index;
+  } rx_state_t;
+
+  typedef struct packed {
+    logic       train_normal_ok;
+    logic       train_slip_ok;
+    logic       sof;
+    logic       type_write;
+    logic       type_known;
+    logic       hcrc_ok;
+    logic       pcrc_ok;
+    logic [3:0] rd_count;
+  } rx_in_t;
+
+  typedef struct packed {
+    logic       locked;
+    logic       align;
+    logic       hunt;
+    logic       crc16_step;
+    logic       crc16_low;
+    logic       crc32_step;
+    logic       pcrc_shift;
+    logic       word_step;
+    logic [2:0] word_pos;
+    logic       acc_step;
+    logic       acc_first;
+    logic       word_half;
+    logic       w_en;
+    logic [9:0] w_addr;
+    logic [3:0] wr_gray;
+    logic       hcrc_toggle;
+    logic       pcrc_toggle;
+    logic       overflow_toggle;
+  } rx_out_t;
+
+  // CLOCK MONITOR CONTROL
+  typedef enum logic [1:0] {CM_HELD, CM_RELEASE, CM_UP, CM_DRAIN} clkmon_phase_t;
+
+  typedef struct packed {
+    clkmon_phase_t phase;
+    logic [7:0]    quiet;         // core clocks since the last rx toggle edge
+    logic [9:0]    alive;         // core clocks with edges while held
+    logic [1:0]    zero_reads;
+    logic          toggle_last;
+  } clkmon_state_t;
+
+  // TX CONTROL
+  typedef enum logic [2:0] {TX_INIT, TX_IDLE, TX_LOAD, TX_SOF, TX_HEADER, TX_HCRC, TX_PAYLOAD, TX_PCRC} tx_phase_t;
+  typedef enum logic [2:0] {B_IDLE, B_SOF, B_HEADER, B_HCRC, B_PAYLOAD, B_PCRC} tx_byte_t;
+
+  // The credit is always ack_seq + RX_SLOTS, so only ack_seq crosses and the tx side adds.
+  typedef struct packed {
+    logic [15:0] ack_seq;
+    logic [2:0]  status;           // seq_valid, link_up, rx_locked
+  } ack_bundle_t;
+
+  typedef struct packed {
+    tx_phase_t   phase;
+    logic [8:0]  count;            // byte index in the phase
+    logic        half;             // second tx clock of a byte
+    logic        ack_frame;
+    logic        crc16_pending;    // the byte register holds a header byte
+    logic        crc32_pending;    // the byte register holds a payload byte
+    logic        r_en;             // return FIFO read this clock
+    logic [5:0]  read_word;
+    tx_byte_t    byte_sel;         // strobes for this clock, decoded from the state a clock ahead
+    logic        header_read;
+    logic        header_second;    // header word 1 is read this clock
+    logic        header_load;
+    logic        payload;          // the loaded header is READ_DATA
+    logic        crc_init;
+    logic        word_advance;
+    logic [2:0]  capture_pipe;
+    logic [3:0]  target;           // committed count adopted after reset
+    logic [3:0]  committed;        // synchronized core count, binary, one clock later
+    logic        ack_wanted;       // bundle changed or repeat due, one clock later
+    logic        changed;          // bundle differs from the last ACK sent
+    logic        frame_waiting;    // a committed return frame is not yet sent, one clock later
+    logic [3:0]  rd_count;
+    logic [3:0]  rd_gray;
+    logic        bundle_ack;
+    ack_bundle_t bundle;
+    logic [7:0]  timer;
+    logic        repeat_due;
+    logic        single_toggle;
+    logic        double_toggle;
+  } tx_state_t;
+
+  typedef struct packed {
+    logic [3:0]  committed;        // synchronized core count, binary
+    logic        bundle_req;       // synchronized core toggle
+    ack_bundle_t bundle;           // held by the core during the handshake
+    logic        frame_payload;    // loaded header is READ_DATA
+    logic        corrected;
+    logic        uncorrectable;
+  } tx_in_t;
+
+  typedef struct packed {
+    logic        half;
+    tx_byte_t    byte_sel;
+    logic [3:0]  byte_index;
+    logic        header_read;      // read header word 0 of the slot
+    logic        header_second;    // read header word 1
+    logic        header_load;
+    logic        ack_frame;
+    logic        crc16_step;
+    logic        crc32_step;
+    logic        crc_init;
+    logic        word_advance;
+    logic        r_en;
+    logic [8:0]  r_addr;
+    logic        capture;
+    logic [2:0]  slot;
+    logic [3:0]  rd_gray;
+    logic        bundle_ack;
+    ack_bundle_t bundle;
+    logic        single_toggle;
+    logic        double_toggle;
+    logic        clk_en;
+  } tx_out_t;
+
+  // COMMAND CONTROL
+  typedef enum logic [3:0] {
+    C_IDLE, C_HEADER, C_DECIDE, C_CM_REQ, C_CM_WAIT, C_SD_REQ, C_SD_MOVE, C_DONE_WAIT,
+    C_READ_DATA, C_READ_HEADER, C_REG_REQ, C_REG_WAIT, C_REG_HEADER, C_GAP_EVENT, C_FINISH
+  } cmd_phase_t;
+
+  typedef enum logic [2:0] {K_OTHER, K_WRITE, K_READ, K_FLUSH, K_REG_WRITE, K_REG_READ, K_SYNC} frame_kind_t;
+
+  typedef enum logic [1:0] {H_EVENT, H_GAP, H_REG, H_READ} header_src_t;
+
+  localparam int NTOGGLE = 5;      // rx hcrc, rx pcrc, rx overflow, return corrected, return uncorrectable
+
+  // Header fields, LBA and grant address stay in SECDED words of the datapath, so the copies
+  // keep only the frame kind and the sequence comparison.
+  typedef struct packed {
+    cmd_phase_t   phase;
+    logic [1:0]   step;
+    logic [6:0]   word;
+    frame_kind_t  kind;
+    logic         frame_pending;     // SYNC flags bit0
+    logic         frame_bad;         // header word uncorrectable
+    logic         seq_equal;         // seq == E
+    logic         seq_back;          // (seq - E) mod 65536 >= 32768
+    logic         adopt;             // a good SYNC takes its seq as E
+    logic         execute;           // frame advances E when it finishes
+    logic         done_seen;
+    logic         read_status;
+    logic         cancel;
+    logic [15:0]  expected;
+    logic         seq_valid;
+    logic         link_up;
+    logic [3:0]   rd_count;
+    logic [3:0]   rd_gray;
+    logic [3:0]   ret_count;
+    logic [3:0]   ret_gray;
+    logic         reserved;
+    logic [1:0]   event_step;
+    header_src_t  hdr_src;
+    logic         hdr_write;         // encoded header word is written this clock
+    logic [3:0]   hdr_addr;
+    logic         hdr_commit;        // and it completes a return frame
+    logic         reader_idle;
+    logic         bundle_req;
+    ack_bundle_t  bundle;
+    logic [3:0]   committed;         // rx commit count, binary, one clock behind its synchronizer
+    logic [3:0]   ret_read;          // return read count, binary
+    logic [1:0]   read_pipe;         // RX FIFO reads in flight
+    logic         header_read;       // header words are read this clock
+    logic         moving;            // SDRAM pulls read slot words
+    logic         clock_last;
+    logic [NTOGGLE-1:0] toggle_last;
+  } cmd_state_t;
+
+  typedef struct packed {
+    logic [3:0]   committed;         // synchronized rx count, binary
+    logic [3:0]   ret_read;          // synchronized return read count, binary
+    logic         bundle_ack;
+    logic         clock_ok;
+    logic         rx_locked;
+    logic [8:0]   fifo_head;         // flags bit0 and type of the word on the FIFO output
+    logic [15:0]  fifo_seq;          // seq of that word
+    logic         fifo_single;
+    logic         fifo_double;
+    logic [15:0]  frame_seq;         // decoded from the held header word
+    logic         cm_req_ready;
+    logic         cm_grant_valid;
+    logic         cm_done_valid;
+    logic         cm_cancel_ack;
+    logic         sd_req_ready;
+    logic         sd_wr_pull;
+    logic         sd_wr_done;
+    logic         reg_req_ready;
+    logic         reg_resp_valid;
+    logic         ev_valid;
+    logic         rd_valid;
+    logic         rd_last;
+    logic         rd_status;
+    logic [NTOGGLE-1:0] toggles;
+  } cmd_in_t;
+
+  typedef struct packed {
+    logic         fifo_r_en;
+    logic [9:0]   fifo_r_addr;
+    logic         head_load;         // hold header word 0
+    logic         arg_load;          // hold header word 1
+    logic         grant_load;        // hold the grant address in place of word 1
+    logic         cm_req_valid;
+    logic [1:0]   cm_req_op;
+    logic         cm_move_done;
+    logic         cm_cancel;
+    logic         sd_req_valid;
+    logic         reg_req_valid;
+    logic         reg_req_write;
+    logic         ev_ready;
+    logic         ret_w_en;
+    logic [8:0]   ret_w_addr;
+    logic         hdr_capture0;      // encode header word 0 now
+    logic         hdr_capture1;
+    logic         hdr_w_en;
+    logic [3:0]   hdr_w_addr;
+    header_src_t  hdr_src;
+    logic         read_status;
+    logic [3:0]   rd_gray;
+    logic [3:0]   ret_gray;
+    logic         bundle_req;
+    ack_bundle_t  bundle;
+    logic         reader_idle;
+    logic         link_up;
+    logic         seq_valid;
+    logic [15:0]  expected;
+    // counter pulses
+    logic         count_frame;       // frame taken from the RX FIFO
+    logic         count_down;        // discarded while link_up = 0
+    logic         count_replay;      // behind E, acknowledged and discarded
+    logic         count_ahead;       // ahead of E, discarded
+    logic         count_header_bad;  // uncorrectable header word
+    logic         count_gap;         // SEQ_GAP raised
+    logic         count_cancel;      // request withdrawn on clock loss
+    logic         count_clock_loss;  // link declared down
+    logic         count_single;      // RX FIFO word corrected on read
+    logic         count_double;      // RX FIFO word uncorrectable on read
+    logic [NTOGGLE-1:0] count_toggle;
+  } cmd_out_t;
+
+endpackage

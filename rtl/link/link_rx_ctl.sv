@@ -1,0 +1,156 @@
+// One copy of the receiver control: training lock, frame parse and slot commit.
+(* keep_hierarchy *)
+module link_rx_ctl
+  import link_pkg::*;
+(
+  input  logic      clk,
+  input  logic      rst_n,
+  input  rx_state_t state_other0,
+  input  rx_state_t state_other1,
+  output rx_state_t state_q,
+  input  rx_in_t    in,
+  output rx_out_t   out
+);
+
+  rx_state_t state_vote, next;
+
+  tmr_vote #(.WIDTH($bits(rx_state_t))) vote (
+    .a(state_q), .b(state_other0), .c(state_other1), .y(state_vote)
+  );
+
+  logic       slot_free;
+  logic       header_word, payload_word, header_good, frame_good;
+  logic [6:0] word_index;
+
+  assign slot_free    = 4'(state_vote.wr_count - state_vote.rd_count) < 4'd8;
+  assign header_word  = state_vote.phase == RX_HEADER && (state_vote.count == 9'd7 || state_vote.count == 9'd11);
+  assign payload_word = state_vote.phase == RX_PAYLOAD && state_vote.count[2:0] == 3'd7;
+  assign word_index   = (state_vote.phase == RX_HEADER) ? {6'd0, state_vote.count[3]}
+                                                        : 7'(state_vote.count[8:3]) + 7'd2;
+
+  // A frame is judged one byte after its last CRC byte.
+  assign header_good = in.hcrc_ok && state_vote.type_ok;
+  assign frame_good  = (state_vote.phase == RX_HEADER && state_vote.count == 9'd14 && header_good)
+                    || (state_vote.phase == RX_PCRC && state_vote.count == 9'd4 && in.pcrc_ok);
+
+  always_comb begin
+    next          = state_vote;
+    next.rd_count = in.rd_count;
+
+    // WORD PIPELINE
+    // Check bits of a byte are registered first, so a word is written the clock after its last byte.
+    next.acc_step  = state_vote.crc16_step || state_vote.crc32_step;
+    next.acc_first = state_vote.count[2:0] == 3'd0;
+    next.w_pending = state_vote.locked && state_vote.slot_ok && (header_word || payload_word);
+    next.w_half    = state_vote.phase == RX_HEADER && state_vote.count[3];
+    next.w_index   = word_index;
+
+    // TRAINING
+    if (!state_vote.locked) begin
+      next.train_normal = in.train_normal_ok ? state_vote.train_normal + 7'd1 : 7'd0;
+      next.train_slip   = in.train_slip_ok   ? state_vote.train_slip + 7'd1   : 7'd0;
+      if (in.train_normal_ok && state_vote.train_normal == 7'd63) begin
+        next.locked = 1'b1;
+        next.align  = 1'b0;
+      end else if (in.train_slip_ok && state_vote.train_slip == 7'd63) begin
+        next.locked = 1'b1;
+        next.align  = 1'b1;
+      end
+    end
+
+    // FRAME PARSE
+    if (state_vote.locked) begin
+      next.count = state_vote.count + 9'd1;
+      case (state_vote.phase)
+        RX_HUNT:
+          if (in.sof) begin
+            next.phase   = RX_HEADER;
+            next.count   = 9'd0;
+            next.slot_ok = slot_free;
+          end
+
+        RX_HEADER: begin
+          if (state_vote.count == 9'd0) begin
+            next.payload = in.type_write;
+            next.type_ok = in.type_known;
+          end
+          // The hcrc result is registered, so it is judged one byte after the second hcrc
+          // byte, either on the first payload byte or on the following idle byte.
+          if (state_vote.count == 9'd13 && state_vote.payload) begin
+            next.phase = RX_PAYLOAD;
+            next.count = 9'd0;
+          end
+          if (state_vote.count == 9'd14) begin
+            next.phase = RX_HUNT;
+            next.count = 9'd0;
+            if (!header_good) next.hcrc_toggle = !state_vote.hcrc_toggle;
+          end
+        end
+
+        RX_PAYLOAD:
+          if (state_vote.count == 9'd0 && !header_good) begin
+            next.phase       = RX_HUNT;
+            next.count       = 9'd0;
+            next.hcrc_toggle = !state_vote.hcrc_toggle;
+          end else if (state_vote.count == 9'd511) begin
+            next.phase = RX_PCRC;
+            next.count = 9'd0;
+          end
+
+        RX_PCRC:
+          if (state_vote.count == 9'd4) begin
+            next.phase = RX_HUNT;
+            next.count = 9'd0;
+            if (!in.pcrc_ok) next.pcrc_toggle = !state_vote.pcrc_toggle;
+          end
+      endcase
+
+      // COMMIT
+      if (frame_good) begin
+        if (state_vote.slot_ok) begin
+          next.wr_count = state_vote.wr_count + 4'd1;
+          next.wr_gray  = hr_pkg::bin2gray4(state_vote.wr_count + 4'd1);
+        end else begin
+          next.overflow_toggle = !state_vote.overflow_toggle;
+        end
+      end
+    end
+
+    // DATAPATH STROBES
+    // Decoded from the next state, so the datapath enables come straight from voted registers.
+    next.hunt       = next.phase == RX_HUNT;
+    next.crc16_step = state_vote.locked && ((state_vote.phase == RX_HUNT && in.sof)
+                      || (state_vote.phase == RX_HEADER && state_vote.count[8:4] == 5'd0
+                          && state_vote.count[3:0] < 4'd11));
+    next.crc16_low  = state_vote.locked && state_vote.phase == RX_HEADER && state_vote.count == 9'd11;
+    next.crc32_step = next.phase == RX_PAYLOAD;
+    next.pcrc_shift = next.phase == RX_PCRC;
+  end
+
+  // OUTPUTS
+  always_comb begin
+    out.locked          = state_vote.locked;
+    out.align           = state_vote.align;
+    out.hunt            = state_vote.hunt;
+    out.crc16_step      = state_vote.crc16_step;
+    out.crc16_low       = state_vote.crc16_low;
+    out.crc32_step      = state_vote.crc32_step;
+    out.pcrc_shift      = state_vote.pcrc_shift;
+    out.word_step       = state_vote.crc16_step || state_vote.crc32_step;
+    out.word_pos        = state_vote.count[2:0];
+    out.acc_step        = state_vote.acc_step;
+    out.acc_first       = state_vote.acc_first;
+    out.word_half       = state_vote.w_half;
+    out.w_en            = state_vote.w_pending;
+    out.w_addr          = {state_vote.wr_count[2:0], state_vote.w_index};
+    out.wr_gray         = state_vote.wr_gray;
+    out.hcrc_toggle     = state_vote.hcrc_toggle;
+    out.pcrc_toggle     = state_vote.pcrc_toggle;
+    out.overflow_toggle = state_vote.overflow_toggle;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) state_q <= '0;
+    else        state_q <= next;
+
+endmodule

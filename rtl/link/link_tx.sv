@@ -1,0 +1,237 @@
+// Return link: return FIFO, ACK frames and the byte serializer toward the ODDR cells.
+module link_tx
+  import link_pkg::*;
+#(
+  parameter int REPEAT_CLOCKS = 250
+) (
+  // CORE SIDE, clk_core
+  input  logic        clk_core,
+  input  logic        ret_w_en,           // payload word
+  input  logic [8:0]  ret_w_addr,         // {slot, word}
+  input  logic [71:0] ret_w_data,
+  input  logic        hdr_w_en,           // header word
+  input  logic [3:0]  hdr_w_addr,         // {slot, word}
+  input  logic [71:0] hdr_w_data,
+  input  logic [3:0]  ret_wr_gray,        // committed return frames
+  input  ack_bundle_t bundle,
+  input  logic        bundle_req,         // toggle, bundle held until bundle_ack follows
+
+  // TX SIDE, clk_tx
+  input  logic        clk_tx,
+  input  logic        rst_tx_n,
+  output logic [3:0]  ret_rd_gray,
+  output logic        bundle_ack,
+  output logic [1:0]  tx_d0,
+  output logic [1:0]  tx_d1,
+  output logic        tx_clk_en,
+  output logic        single_toggle,      // corrected return FIFO word
+  output logic        double_toggle       // uncorrectable return FIFO word
+);
+
+  // CONTROL COPIES
+  tx_state_t state_a, state_b, state_c;
+  tx_out_t   out_a, out_b, out_c, ctl;
+  tx_in_t    in;
+
+  link_tx_ctl #(.REPEAT_CLOCKS(REPEAT_CLOCKS)) copy_a (
+    .clk(clk_tx), .rst_n(rst_tx_n), .state_other0(state_b), .state_other1(state_c), .state_q(state_a),
+    .in, .out(out_a)
+  );
+  link_tx_ctl #(.REPEAT_CLOCKS(REPEAT_CLOCKS)) copy_b (
+    .clk(clk_tx), .rst_n(rst_tx_n), .state_other0(state_a), .state_other1(state_c), .state_q(state_b),
+    .in, .out(out_b)
+  );
+  link_tx_ctl #(.REPEAT_CLOCKS(REPEAT_CLOCKS)) copy_c (
+    .clk(clk_tx), .rst_n(rst_tx_n), .state_other0(state_a), .state_other1(state_b), .state_q(state_c),
+    .in, .out(out_c)
+  );
+
+  tmr_vote #(.WIDTH($bits(tx_out_t))) vote_out (.a(out_a), .b(out_b), .c(out_c), .y(ctl));
+
+  logic [3:0] committed_sync;
+  logic       req_sync;
+
+  sync_tmr #(.WIDTH(4)) sync_count (.clk(clk_tx), .rst_n(rst_tx_n), .d(ret_wr_gray), .q(committed_sync));
+  sync_tmr #(.WIDTH(1)) sync_req (.clk(clk_tx), .rst_n(rst_tx_n), .d(bundle_req), .q(req_sync));
+
+  // RETURN FIFO
+  // A register follows the EBR, so a payload word is captured three clocks after its read.
+  logic [71:0] r_data;
+  logic        r_single, r_double, scrub_single, scrub_double;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        scrub_pass;                    // sweep time is not reported for this RAM
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  link_ram_sdp #(.DEPTH(512), .OUTREG(1'b1)) ram (
+    .clk_w(clk_core), .w_en(ret_w_en), .w_addr(ret_w_addr), .w_data(ret_w_data),
+    .clk_r(clk_tx), .rst_r_n(rst_tx_n), .r_en(ctl.r_en), .r_addr(ctl.r_addr),
+    .r_data, .r_single, .r_double, .scrub_single, .scrub_double, .scrub_pass
+  );
+
+  // HEADER WORDS
+  // The two SECDED header words of each slot sit in distributed RAM and are read one after the
+  // other through one port. Their syndromes are registered before the correction, so a syndrome
+  // that changes after the load means an upset in a held word, and the header CRC is spoiled.
+  logic [71:0] header_mem [16];
+  logic [71:0] header_raw0;
+  logic [39:0] header_raw1;                    // check bits and data bits 31:0, bits 63:32 are zero
+  logic [7:0]  header_syndrome0, header_syndrome1;
+  logic [15:0] syndrome_load;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0] header_fixed0, header_fixed1;   // check bits and the zero half of word 1 are not sent
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        header_single0, header_single1, header_double0, header_double1;
+
+  logic [71:0] header_word;
+
+  always_ff @(posedge clk_core)
+    if (hdr_w_en) header_mem[hdr_w_addr] <= hdr_w_data;
+
+  assign header_word = header_mem[{ctl.slot, ctl.header_second}];
+
+  always_ff @(posedge clk_tx) begin
+    if (ctl.header_read)   header_raw0 <= header_word;
+    if (ctl.header_second) header_raw1 <= {header_word[71:64], header_word[31:0]};
+    header_syndrome0 <= hr_pkg::secded_syndrome(header_raw0);
+    header_syndrome1 <= hr_pkg::secded_syndrome({header_raw1[39:32], 32'h0, header_raw1[31:0]});
+  end
+
+  always_comb begin
+    hr_pkg::secded_correct(header_raw0, header_syndrome0, header_fixed0, header_single0, header_double0);
+    hr_pkg::secded_correct({header_raw1[39:32], 32'h0, header_raw1[31:0]}, header_syndrome1, header_fixed1,
+                           header_single1, header_double1);
+  end
+
+  // HEADER BYTES
+  // ACK headers are built from the voted bundle, which stays fixed while the frame is sent.
+  logic [95:0] ack_header, data_header;
+  logic [15:0] credit;
+  logic [7:0]  header_byte;
+  logic        header_bad;
+
+  assign credit      = ctl.bundle.ack_seq + 16'(hr_pkg::RX_SLOTS);
+  assign ack_header  = {29'h0, ctl.bundle.status, credit, ctl.bundle.ack_seq, 16'h0, 8'h00, T_ACK};
+  assign data_header = {header_fixed1[31:0], header_fixed0[63:0]};
+  assign header_byte = ctl.ack_frame ? ack_header[8*ctl.byte_index +: 8] : data_header[8*ctl.byte_index +: 8];
+
+  always_ff @(posedge clk_tx)
+    if (ctl.header_load) begin
+      syndrome_load <= {header_syndrome1, header_syndrome0};
+      header_bad    <= !ctl.ack_frame && (header_double0 || header_double1);
+    end else if (!ctl.ack_frame && {header_syndrome1, header_syndrome0} != syndrome_load) begin
+      header_bad    <= 1'b1;
+    end
+
+  // PAYLOAD WORDS
+  // The check bits travel with the word up to the byte register. A word the RAM could not correct
+  // keeps its stored check bits, so it fails the same code check as an upset after the RAM, and
+  // either spoils the payload CRC so the host asks again.
+  logic [71:0] word_next, word_q;
+  logic        word_bad, poison;
+
+  // The RAM flags leave its correction logic unregistered, so they are registered before use.
+  logic flag_capture, flag_single, flag_double, flag_scrub_single, flag_scrub_double;
+  logic read_single, read_double, header_single, header_double;
+
+  always_ff @(posedge clk_tx or negedge rst_tx_n)
+    if (!rst_tx_n) begin
+      word_next          <= '0;
+      word_q             <= '0;
+      word_bad           <= 1'b0;
+      poison             <= 1'b0;
+      flag_capture       <= 1'b0;
+      flag_single        <= 1'b0;
+      flag_double        <= 1'b0;
+      flag_scrub_single  <= 1'b0;
+      flag_scrub_double  <= 1'b0;
+      read_single        <= 1'b0;
+      read_double        <= 1'b0;
+      header_single      <= 1'b0;
+      header_double      <= 1'b0;
+    end else begin
+      if (ctl.capture) word_next <= r_data;
+      if (ctl.half && ctl.byte_sel == B_PAYLOAD && ctl.word_advance) word_q <= word_next;
+      word_bad           <= hr_pkg::secded_check(word_q[63:0]) != word_q[71:64];
+      flag_capture       <= ctl.capture;
+      flag_single        <= r_single;
+      flag_double        <= r_double;
+      flag_scrub_single  <= scrub_single;
+      flag_scrub_double  <= scrub_double;
+      read_single        <= (flag_capture && flag_single) || flag_scrub_single;
+      read_double        <= (flag_capture && flag_double) || flag_scrub_double;
+      header_single      <= ctl.header_load && !ctl.ack_frame && (header_single0 || header_single1);
+      header_double      <= ctl.header_load && !ctl.ack_frame && (header_double0 || header_double1);
+      if (ctl.crc_init)
+        poison <= 1'b0;
+      else if (ctl.byte_sel == B_PAYLOAD && word_bad)
+        poison <= 1'b1;
+    end
+
+  // BYTE REGISTER AND CRC
+  // Every byte is loaded into two registers, one sent and one fed to the CRCs, so an upset in
+  // either is a CRC error at the host rather than a wrong byte under a good CRC.
+  logic [7:0]  byte_q, byte_crc, byte_next;
+  logic [15:0] crc16_q;
+  logic [31:0] crc32_q, pcrc;
+
+  localparam logic [31:0] SOF_ORDER = {SOF[7:0], SOF[15:8], SOF[23:16], SOF[31:24]};
+
+  assign pcrc = ~crc32_q ^ {31'h0, poison};
+
+  always_comb
+    case (ctl.byte_sel)
+      B_SOF:     byte_next = SOF_ORDER[8*ctl.byte_index[1:0] +: 8];
+      B_HEADER:  byte_next = header_byte;
+      B_HCRC:    byte_next = ctl.byte_index[0] ? crc16_q[15:8] : crc16_q[7:0] ^ {7'h0, header_bad};
+      B_PAYLOAD: byte_next = ctl.word_advance ? word_next[7:0] : word_q[8*ctl.byte_index[2:0] +: 8];
+      B_PCRC:    byte_next = pcrc[8*ctl.byte_index[1:0] +: 8];
+      default:   byte_next = 8'h00;
+    endcase
+
+  always_ff @(posedge clk_tx or negedge rst_tx_n)
+    if (!rst_tx_n) begin
+      byte_q   <= 8'h00;
+      byte_crc <= 8'h00;
+    end else if (ctl.half) begin
+      byte_q   <= byte_next;
+      byte_crc <= byte_next;
+    end
+
+  always_ff @(posedge clk_tx) begin
+    if (ctl.crc_init) begin
+      crc16_q <= 16'hFFFF;
+      crc32_q <= 32'hFFFFFFFF;
+    end
+    if (ctl.crc16_step) crc16_q <= crc16_byte(crc16_q, byte_crc);
+    if (ctl.crc32_step) crc32_q <= crc32_byte(crc32_q, byte_crc);
+  end
+
+  // SERIALIZER
+  // Low nibble in the first clock of a byte, pair 0 carries the even bits.
+  always_ff @(posedge clk_tx or negedge rst_tx_n)
+    if (!rst_tx_n) begin
+      tx_d0     <= 2'b00;
+      tx_d1     <= 2'b00;
+      tx_clk_en <= 1'b0;
+    end else begin
+      tx_d0     <= ctl.half ? byte_q[5:4] : byte_q[1:0];
+      tx_d1     <= ctl.half ? byte_q[7:6] : byte_q[3:2];
+      tx_clk_en <= ctl.clk_en;
+    end
+
+  // FLAGS TO CONTROL
+  always_comb begin
+    in.committed     = hr_pkg::gray2bin4(committed_sync);
+    in.bundle_req    = req_sync;
+    in.bundle        = bundle;
+    in.frame_payload = header_fixed0[7:0] == T_READ_DATA;
+    in.corrected     = read_single || header_single;
+    in.uncorrectable = read_double || header_double;
+  end
+
+  assign ret_rd_gray   = ctl.rd_gray;
+  assign bundle_ack    = ctl.bundle_ack;
+  assign single_toggle = ctl.single_toggle;
+  assign double_toggle = ctl.double_toggle;
+
+endmodule

@@ -1,0 +1,207 @@
+// One copy of the return-link control: frame choice, byte sequence and ACK bundle capture.
+(* keep_hierarchy *)
+module link_tx_ctl
+  import link_pkg::*;
+#(
+  parameter int REPEAT_CLOCKS = 250
+) (
+  input  logic      clk,
+  input  logic      rst_n,
+  input  tx_state_t state_other0,
+  input  tx_state_t state_other1,
+  output tx_state_t state_q,
+  input  tx_in_t    in,
+  output tx_out_t   out
+);
+
+  tx_state_t state_vote, next;
+
+  tmr_vote #(.WIDTH($bits(tx_state_t))) vote (
+    .a(state_q), .b(state_other0), .c(state_other1), .y(state_vote)
+  );
+
+  logic boundary, frame_end;
+
+  assign boundary  = state_vote.half;
+  assign frame_end = (state_vote.phase == TX_HCRC && state_vote.count == 9'd1
+                      && (state_vote.ack_frame || !state_vote.payload))
+                  || (state_vote.phase == TX_PCRC && state_vote.count == 9'd3);
+
+  always_comb begin
+    next      = state_vote;
+    next.half = !state_vote.half;
+
+    // DECISIONS REGISTERED AHEAD
+    // Both are at most one clock stale, which only delays the next frame by a byte.
+    next.committed     = in.committed;
+    next.ack_wanted    = state_vote.repeat_due || state_vote.changed;
+    next.frame_waiting = state_vote.committed != state_vote.rd_count;
+
+    // ACK BUNDLE
+    // The header bytes of an ACK frame come from the bundle, so it is not replaced while one is sent.
+    if (in.bundle_req != state_vote.bundle_ack && !(state_vote.ack_frame && state_vote.phase != TX_IDLE)) begin
+      next.bundle     = in.bundle;
+      next.bundle_ack = in.bundle_req;
+      if (in.bundle != state_vote.bundle) next.changed = 1'b1;
+    end
+
+    // REPEAT TIMER
+    if (state_vote.timer == 8'(REPEAT_CLOCKS - 1)) begin
+      next.timer      = 8'd0;
+      next.repeat_due = 1'b1;
+    end else begin
+      next.timer = state_vote.timer + 8'd1;
+    end
+
+    // RAM READ PIPE
+    next.capture_pipe = {state_vote.capture_pipe[1:0], state_vote.r_en};
+
+    // ERROR TOGGLES
+    if (in.corrected) next.single_toggle = !state_vote.single_toggle;
+    if (in.uncorrectable) next.double_toggle = !state_vote.double_toggle;
+
+    // BYTE SEQUENCE
+    if (state_vote.phase == TX_INIT) begin
+      // Frames committed before a tx reset are skipped, one count step per clock.
+      next.half = 1'b0;
+      if (state_vote.count < 9'd8) begin
+        next.count = state_vote.count + 9'd1;
+      end else if (state_vote.count == 9'd8) begin
+        next.count  = 9'd9;
+        next.target = state_vote.committed;
+      end else if (state_vote.rd_count != state_vote.target) begin
+        next.rd_count = state_vote.rd_count + 4'd1;
+        next.rd_gray  = hr_pkg::bin2gray4(state_vote.rd_count + 4'd1);
+      end else begin
+        next.phase = TX_IDLE;
+        next.count = 9'd0;
+      end
+    end else if (boundary) begin
+      next.count         = state_vote.count + 9'd1;
+      next.crc16_pending = state_vote.phase == TX_HEADER;
+      next.crc32_pending = state_vote.phase == TX_PAYLOAD;
+      case (state_vote.phase)
+        TX_IDLE:
+          if (state_vote.count < 9'd3) begin
+            next.count = state_vote.count + 9'd1;
+          end else if (state_vote.ack_wanted) begin
+            next.phase     = TX_LOAD;
+            next.count     = 9'd0;
+            next.ack_frame = 1'b1;
+          end else if (state_vote.frame_waiting) begin
+            next.phase     = TX_LOAD;
+            next.count     = 9'd0;
+            next.ack_frame = 1'b0;
+          end else begin
+            next.count = state_vote.count;
+          end
+
+        // Two idle bytes give the header words a registered syndrome before their correction.
+        TX_LOAD: if (state_vote.count != 9'd0) begin
+          next.phase = TX_SOF;
+          next.count = 9'd0;
+          if (state_vote.ack_frame) begin
+            next.changed    = 1'b0;
+            next.repeat_due = 1'b0;
+            next.timer      = 8'd0;
+          end
+        end
+
+        TX_SOF:
+          if (state_vote.count == 9'd3) begin
+            next.phase = TX_HEADER;
+            next.count = 9'd0;
+          end
+
+        TX_HEADER:
+          if (state_vote.count == 9'd11) begin
+            next.phase = TX_HCRC;
+            next.count = 9'd0;
+          end
+
+        TX_HCRC:
+          if (state_vote.count == 9'd1 && !frame_end) begin
+            next.phase = TX_PAYLOAD;
+            next.count = 9'd0;
+          end
+
+        TX_PAYLOAD:
+          if (state_vote.count == 9'd511) begin
+            next.phase = TX_PCRC;
+            next.count = 9'd0;
+          end
+
+        default: ;
+      endcase
+
+      if (frame_end) begin
+        next.phase = TX_IDLE;
+        next.count = 9'd0;
+        if (!state_vote.ack_frame) begin
+          next.rd_count = state_vote.rd_count + 4'd1;
+          next.rd_gray  = hr_pkg::bin2gray4(state_vote.rd_count + 4'd1);
+        end
+      end
+    end
+
+    // Word 0 is read during the first header byte, word n+1 during the first byte of word n.
+    // The read is decided a clock ahead to keep the voters out of the RAM enable path.
+    next.r_en = state_vote.phase != TX_INIT && state_vote.half && !state_vote.ack_frame
+             && ((state_vote.phase == TX_SOF && state_vote.count == 9'd3)
+              || (state_vote.phase == TX_HCRC && state_vote.count == 9'd1 && state_vote.payload)
+              || (state_vote.phase == TX_PAYLOAD && state_vote.count[2:0] == 3'd7
+                  && state_vote.count[8:3] < 6'd62));
+    if (state_vote.phase == TX_LOAD) next.read_word = 6'd0;
+    else if (state_vote.r_en)        next.read_word = state_vote.read_word + 6'd1;
+
+    // DATAPATH STROBES
+    case (next.phase)
+      TX_SOF:     next.byte_sel = B_SOF;
+      TX_HEADER:  next.byte_sel = B_HEADER;
+      TX_HCRC:    next.byte_sel = B_HCRC;
+      TX_PAYLOAD: next.byte_sel = B_PAYLOAD;
+      TX_PCRC:    next.byte_sel = B_PCRC;
+      default:    next.byte_sel = B_IDLE;
+    endcase
+    // They are taken from the present count rather than next.count, to keep its adder off them.
+    next.header_read   = state_vote.phase == TX_IDLE && next.phase == TX_LOAD;
+    next.header_second = state_vote.header_read;
+    if (state_vote.header_load) next.payload = !state_vote.ack_frame && in.frame_payload;
+    next.header_load  = state_vote.phase == TX_LOAD && !state_vote.half && state_vote.count != 9'd0;
+    next.crc_init     = next.phase == TX_LOAD;
+    next.word_advance = state_vote.half
+                      ? (state_vote.phase == TX_PAYLOAD && state_vote.count[2:0] == 3'd7 && state_vote.count != 9'd511)
+                        || (state_vote.phase == TX_HCRC && next.phase == TX_PAYLOAD)
+                      : state_vote.phase == TX_PAYLOAD && state_vote.count[2:0] == 3'd0;
+  end
+
+  // OUTPUTS
+  always_comb begin
+    out.half         = state_vote.half;
+    out.byte_index   = state_vote.count[3:0];
+    out.byte_sel     = state_vote.byte_sel;
+    out.header_read  = state_vote.header_read;
+    out.header_second = state_vote.header_second;
+    out.header_load  = state_vote.header_load;
+    out.ack_frame    = state_vote.ack_frame;
+    out.crc16_step   = !state_vote.half && state_vote.crc16_pending;
+    out.crc32_step   = !state_vote.half && state_vote.crc32_pending;
+    out.crc_init     = state_vote.crc_init;
+    out.word_advance = state_vote.word_advance;
+    out.r_en         = state_vote.r_en;
+    out.r_addr       = {state_vote.rd_count[2:0], state_vote.read_word};
+    out.capture      = state_vote.capture_pipe[2];
+    out.slot         = state_vote.rd_count[2:0];
+    out.rd_gray      = state_vote.rd_gray;
+    out.bundle_ack   = state_vote.bundle_ack;
+    out.bundle       = state_vote.bundle;
+    out.single_toggle = state_vote.single_toggle;
+    out.double_toggle = state_vote.double_toggle;
+    out.clk_en       = state_vote.phase != TX_INIT;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) state_q <= '0;
+    else        state_q <= next;
+
+endmodule
