@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Unit testbenches and self-tests of the checks, side by side; each must pass.
+set -uo pipefail
+out=${1:-build/unit}
+mkdir -p "$out"
+
+declare -A tests=(
+  [secded]="verilator --binary -Wno-fatal --top-module secded_tb -Mdir $out/secded -o secded_tb rtl/common/hr_pkg.sv tb/unit/secded_tb.sv > $out/secded/build.log && $out/secded/secded_tb"
+  [check_tmr]="scripts/test_check_tmr.sh $out/check_tmr"
+  [refmodel_mutant]="make -C refmodel mutant"
+  [sdram]="make -C tb/unit/sdram test"
+  [emmc]="make -C tb/unit/emmc test"
+  [link]="tb/unit/link/run.sh"
+  [parity]="make -C tb/unit/parity test NDATA=8 && make -C tb/unit/parity test NDATA=9"
+  [cache]="make -C tb/unit/cache test"
+)
+
+mkdir -p "$out/secded"
+declare -A pids
+for name in "${!tests[@]}"; do
+  ( timeout 1200 bash -c "${tests[$name]}" > "$out/$name.log" 2>&1 ) &
+  pids[$name]=$!
+done
+
+passed=0
+failed=0
+for name in $(echo "${!tests[@]}" | tr ' ' '\n' | sort); do
+  if wait "${pids[$name]}"; then
+    echo "PASS unit $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL unit $name (log: $out/$name.log)"
+    tail -n 5 "$out/$name.log"
+    failed=$((failed + 1))
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
