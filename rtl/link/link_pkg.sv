@@ -140,6 +140,9 @@ package link_pkg;
     logic        payload;          // the loaded header is READ_DATA
     logic        crc_init;
     logic        word_advance;
+    logic [3:0]  pick;             // index of the byte picked for the next slot
+    logic        pick_payload;     // that byte is a payload byte
+    logic        pick_next;        // and it comes from the prefetched word
     logic [2:0]  capture_pipe;
     logic [3:0]  target;           // committed count adopted after reset
     logic [3:0]  committed;        // synchronized core count, binary, one clock later
@@ -168,7 +171,10 @@ package link_pkg;
   typedef struct packed {
     logic        half;
     tx_byte_t    byte_sel;
-    logic [3:0]  byte_index;
+    logic [1:0]  byte_index;
+    logic [3:0]  pick;
+    logic        pick_payload;
+    logic        pick_next;
     logic        header_read;      // read header word 0 of the slot
     logic        header_second;    // read header word 1
     logic        header_load;

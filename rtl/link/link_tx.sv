@@ -104,15 +104,14 @@ module link_tx
 
   // HEADER BYTES
   // ACK headers are built from the voted bundle, which stays fixed while the frame is sent.
-  logic [95:0] ack_header, data_header;
+  logic [95:0] ack_header, data_header, header_source;
   logic [15:0] credit;
-  logic [7:0]  header_byte;
   logic        header_bad;
 
-  assign credit      = ctl.bundle.ack_seq + 16'(hr_pkg::RX_SLOTS);
-  assign ack_header  = {29'h0, ctl.bundle.status, credit, ctl.bundle.ack_seq, 16'h0, 8'h00, T_ACK};
-  assign data_header = {header_fixed1[31:0], header_fixed0[63:0]};
-  assign header_byte = ctl.ack_frame ? ack_header[8*ctl.byte_index +: 8] : data_header[8*ctl.byte_index +: 8];
+  assign credit        = ctl.bundle.ack_seq + 16'(hr_pkg::RX_SLOTS);
+  assign ack_header    = {29'h0, ctl.bundle.status, credit, ctl.bundle.ack_seq, 16'h0, 8'h00, T_ACK};
+  assign data_header   = {header_fixed1[31:0], header_fixed0[63:0]};
+  assign header_source = ctl.ack_frame ? ack_header : data_header;
 
   always_ff @(posedge clk_tx)
     if (ctl.header_load) begin
@@ -167,12 +166,44 @@ module link_tx
         poison <= 1'b1;
     end
 
+  // NEXT BYTE PICK
+  // The header or payload byte of the next slot is picked in two clocks, a 4-to-1 select per
+  // 32-bit group into group_q and the group select into picked_q, so byte_q takes it with one
+  // more select. Each stage is loaded twice, once inverted for the CRC path, so an upset in
+  // either copy is a CRC error at the host. The inversion also keeps synthesis from merging
+  // the two copies.
+  logic [63:0] payload_source;
+  logic [39:0] group_bytes, group_q, group_crc_n;
+  logic [7:0]  picked_q, picked_crc_n;
+
+  assign payload_source = ctl.pick_next ? word_next[63:0] : word_q[63:0];
+
+  always_comb begin
+    for (int g = 0; g < 3; g++) group_bytes[8*g +: 8] = header_source[32*g + 8*ctl.pick[1:0] +: 8];
+    for (int g = 0; g < 2; g++) group_bytes[24 + 8*g +: 8] = payload_source[32*g + 8*ctl.pick[1:0] +: 8];
+  end
+
+  function automatic logic [7:0] pick_group(input logic [39:0] pick, input logic payload, input logic [1:0] group);
+    return payload ? pick[24 + 8*group[0] +: 8] : pick[8*group +: 8];
+  endfunction
+
+  always_ff @(posedge clk_tx) begin
+    group_q     <= group_bytes;
+    group_crc_n <= ~group_bytes;
+    if (ctl.half) begin
+      picked_q     <= pick_group(group_q, ctl.pick_payload, ctl.pick[3:2]);
+      picked_crc_n <= ~pick_group(~group_crc_n, ctl.pick_payload, ctl.pick[3:2]);
+    end
+  end
+
   // BYTE REGISTER AND CRC
   // Every byte is loaded into two registers, one sent and one fed to the CRCs, so an upset in
-  // either is a CRC error at the host rather than a wrong byte under a good CRC.
-  logic [7:0]  byte_q, byte_crc, byte_next;
+  // either is a CRC error at the host rather than a wrong byte under a good CRC. The CRC copy
+  // is held inverted so that synthesis keeps it.
+  logic [7:0]  byte_q, byte_crc, byte_crc_n, byte_other, byte_next, byte_next_crc;
   logic [15:0] crc16_q;
   logic [31:0] crc32_q, pcrc;
+  logic        byte_picked;
 
   localparam logic [31:0] SOF_ORDER = {SOF[7:0], SOF[15:8], SOF[23:16], SOF[31:24]};
 
@@ -180,21 +211,24 @@ module link_tx
 
   always_comb
     case (ctl.byte_sel)
-      B_SOF:     byte_next = SOF_ORDER[8*ctl.byte_index[1:0] +: 8];
-      B_HEADER:  byte_next = header_byte;
-      B_HCRC:    byte_next = ctl.byte_index[0] ? crc16_q[15:8] : crc16_q[7:0] ^ {7'h0, header_bad};
-      B_PAYLOAD: byte_next = ctl.word_advance ? word_next[7:0] : word_q[8*ctl.byte_index[2:0] +: 8];
-      B_PCRC:    byte_next = pcrc[8*ctl.byte_index[1:0] +: 8];
-      default:   byte_next = 8'h00;
+      B_SOF:   byte_other = SOF_ORDER[8*ctl.byte_index +: 8];
+      B_HCRC:  byte_other = ctl.byte_index[0] ? crc16_q[15:8] : crc16_q[7:0] ^ {7'h0, header_bad};
+      B_PCRC:  byte_other = pcrc[8*ctl.byte_index +: 8];
+      default: byte_other = 8'h00;
     endcase
+
+  assign byte_picked   = ctl.byte_sel == B_HEADER || ctl.byte_sel == B_PAYLOAD;
+  assign byte_next     = byte_picked ? picked_q : byte_other;
+  assign byte_next_crc = byte_picked ? ~picked_crc_n : byte_other;
+  assign byte_crc      = ~byte_crc_n;
 
   always_ff @(posedge clk_tx or negedge rst_tx_n)
     if (!rst_tx_n) begin
-      byte_q   <= 8'h00;
-      byte_crc <= 8'h00;
+      byte_q     <= 8'h00;
+      byte_crc_n <= 8'hFF;
     end else if (ctl.half) begin
-      byte_q   <= byte_next;
-      byte_crc <= byte_next;
+      byte_q     <= byte_next;
+      byte_crc_n <= ~byte_next_crc;
     end
 
   always_ff @(posedge clk_tx) begin

@@ -64,7 +64,7 @@ module link_tx_ctl
     if (state_vote.phase == TX_INIT) begin
       // Frames committed before a tx reset are skipped, one count step per clock.
       next.half = 1'b0;
-      if (state_vote.count < 9'd8) begin
+      if (state_vote.count[8:3] == 6'd0) begin
         next.count = state_vote.count + 9'd1;
       end else if (state_vote.count == 9'd8) begin
         next.count  = 9'd9;
@@ -81,8 +81,9 @@ module link_tx_ctl
       next.crc16_pending = state_vote.phase == TX_HEADER;
       next.crc32_pending = state_vote.phase == TX_PAYLOAD;
       case (state_vote.phase)
+        // Counts are compared bit by bit to keep carry chains out of the next-state logic.
         TX_IDLE:
-          if (state_vote.count < 9'd3) begin
+          if (state_vote.count[8:2] == 7'd0 && state_vote.count[1:0] != 2'd3) begin
             next.count = state_vote.count + 9'd1;
           end else if (state_vote.ack_wanted) begin
             next.phase     = TX_LOAD;
@@ -142,6 +143,19 @@ module link_tx_ctl
           next.rd_gray  = hr_pkg::bin2gray4(state_vote.rd_count + 4'd1);
         end
       end
+
+      // NEXT BYTE PICK
+      // The datapath picks the byte of the following slot during this one, so the pick fields
+      // are set from the present phase and count and lead the byte count by one. A payload byte
+      // comes from the prefetched word in the last slot of a word and in the first, because the
+      // word register takes the new word only at the end of that first slot. The fields are
+      // used only from the last SOF byte to the end of the payload.
+      if (state_vote.phase == TX_HEADER || state_vote.phase == TX_PAYLOAD)
+        next.pick = state_vote.count[3:0] + 4'd2;
+      else
+        next.pick = {3'b000, state_vote.count[0] && (state_vote.phase == TX_HCRC || state_vote.count[1])};
+      next.pick_payload = state_vote.phase == TX_HCRC || state_vote.phase == TX_PAYLOAD;
+      next.pick_next    = state_vote.phase == TX_HCRC || state_vote.count[2:1] == 2'b11;
     end
 
     // Word 0 is read during the first header byte, word n+1 during the first byte of word n.
@@ -150,7 +164,7 @@ module link_tx_ctl
              && ((state_vote.phase == TX_SOF && state_vote.count == 9'd3)
               || (state_vote.phase == TX_HCRC && state_vote.count == 9'd1 && state_vote.payload)
               || (state_vote.phase == TX_PAYLOAD && state_vote.count[2:0] == 3'd7
-                  && state_vote.count[8:3] < 6'd62));
+                  && state_vote.count[8:4] != 5'h1F));
     if (state_vote.phase == TX_LOAD) next.read_word = 6'd0;
     else if (state_vote.r_en)        next.read_word = state_vote.read_word + 6'd1;
 
@@ -178,7 +192,10 @@ module link_tx_ctl
   // OUTPUTS
   always_comb begin
     out.half         = state_vote.half;
-    out.byte_index   = state_vote.count[3:0];
+    out.byte_index   = state_vote.count[1:0];
+    out.pick         = state_vote.pick;
+    out.pick_payload = state_vote.pick_payload;
+    out.pick_next    = state_vote.pick_next;
     out.byte_sel     = state_vote.byte_sel;
     out.header_read  = state_vote.header_read;
     out.header_second = state_vote.header_second;

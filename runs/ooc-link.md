@@ -66,3 +66,22 @@ LUT4 per block after the change (`-noflatten` run, one copy shown, voters separa
 - Area is 5,755 LUT4 against the 4,500 asked for. The five SECDED decoders (two RAMs, two held command words, two return header words) are about 1,300 LUT4, and the command copies still hold E, the ACK bundle, four counts with their Gray codes and the header-write sequencing.
 - No clock meets its target. The return header byte select and the command header encoder each need a register stage, and the receiver byte-check path needs its position decoded a clock ahead.
 - The move still reads the RX FIFO in the clock of sd_wr_pull, because the SDRAM port takes the word exactly two clocks after the pull and the RAM has a latency of two. A registered read would need a prefetch buffer of about four words.
+
+## Return-link byte pick
+
+The header byte select was moved ahead of the byte register. The return link now picks the header or payload byte of the next slot during the present one, in two registered steps: a 4-to-1 select inside each 32-bit group (three header groups, two payload groups), then the group select on the second clock of the slot. byte_q then takes the picked byte with one more select. The control copies carry the pick index, a payload flag and a prefetched-word flag one slot ahead. Every pick register and the CRC byte register are held twice, the CRC copy inverted. The previous netlist held byte_q and byte_crc in one set of flip-flops, because synthesis merges identical registers, and the inversion keeps the two copies apart. The count comparisons in the control copies are now written as bit tests, which removes their carry chains.
+
+The bytes on the wire are unchanged to the clock. A trace of tx_d0, tx_d1 and tx_clk_en over the whole unit testbench matches the previous link on every tx clock, and the testbench passes 140 of 140 checks. The netlist check passes with 981 voted state bits.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 (`-nowidelut`) | 5,755 | 5,979 |
+| CCU2C | 259 | 234 |
+| TRELLIS_FF | 2,105 | 2,227 |
+| clk_tx, MHz, seed 1 / seed 2 (target 166) | 125.9 / 131.5 | 135.7 / 132.6 |
+| clk_rx, MHz, seed 1 / seed 2 (target 166) | 166.0 / 158.2 | 151.4 / 162.0 |
+| clk_core, MHz, seed 1 / seed 2 (target 120) | 114.3 / 117.6 | 109.8 / 115.5 |
+
+The clk_rx and clk_core logic is unchanged, so their spread between runs is placement alone.
+
+clk_tx still misses its target. The critical path is now inside a return-link copy, 7.4 to 7.5 ns: the voted count, the 9-bit count incrementer, four LUT levels to the next phase, then the decodes taken from the next phase (crc_init, header_read, ack_frame). The next step is to register the phase-end tests a slot ahead (count at 3, 11, 1 and 511) so that the next phase no longer waits on the incrementer, and to decode the strobes from the present phase and those flags rather than from the next phase.
