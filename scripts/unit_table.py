@@ -32,9 +32,8 @@ def totals(modules, name, memo):
     count = Counter()
     for cell in modules[name]["cells"].values():
         kind = cell["type"]
-        if kind in modules:
-            count.update(totals(modules, kind, memo))
-        elif kind == "LUT4":
+        # Library cells are listed as modules too, so they are matched before the hierarchy.
+        if kind == "LUT4":
             count["lut"] += 1
         elif kind == "CCU2C":
             count["lut"] += 2
@@ -45,6 +44,8 @@ def totals(modules, name, memo):
             count["ebr"] += 1
         elif kind in ("TRELLIS_DPR16X4",):
             count["lutram"] += 1
+        elif kind in modules and modules[kind].get("cells"):
+            count.update(totals(modules, kind, memo))
     memo[name] = count
     return count
 
@@ -54,30 +55,30 @@ def main():
     modules = netlist["modules"]
     top = next(n for n, m in modules.items() if m.get("attributes", {}).get("top"))
     memo = {}
-    core = None
-    for cell_name, cell in modules[top]["cells"].items():
-        if cell["type"] in modules and cell["type"].startswith("hr_core"):
-            core = cell["type"]
-    if core is None:
-        print("FAIL: hr_core not found as a kept module under the top")
-        return 1
-
+    # Units are the kept instances directly under the core: their module names end in the
+    # instance path, such as link_top$hr_top.core.u_link_a or emmc_channel$hr_top.core.u_emmc[3].u_channel.
     rows = []
     grouped = Counter()
     grouped_ebr = Counter()
-    for cell_name, cell in sorted(modules[core]["cells"].items()):
-        if cell["type"] not in modules:
+    for cell_name, cell in sorted(modules[top]["cells"].items()):
+        kind = cell["type"]
+        if kind not in modules or not re.search(r"\$hr_top\.core\.u_", kind):
             continue
-        count = totals(modules, cell["type"], memo)
-        rows.append((cell_name, count))
+        count = totals(modules, kind, memo)
+        path = kind.split("$", 1)[1]
+        rows.append((path.replace("hr_top.core.", ""), count))
         for pattern, group in GROUPS:
-            if re.search(pattern, cell_name):
+            if re.search(pattern, path):
                 grouped[group] += count["lut"]
                 grouped_ebr[group] += count["ebr"]
                 break
+    if not rows:
+        print("FAIL: no unit instances found under hr_top.core")
+        return 1
 
     whole = totals(modules, top, memo)
     print(f"{'instance':40s} {'LUT4':>7s} {'FF':>7s} {'EBR':>4s}")
+    rows = [(name, count) for name, count in rows if count["lut"] >= 100 or count["ebr"]]
     for cell_name, count in rows:
         print(f"{cell_name:40s} {count['lut']:7d} {count['ff']:7d} {count['ebr']:4d}")
     print(f"{'whole design':40s} {whole['lut']:7d} {whole['ff']:7d} {whole['ebr']:4d}")

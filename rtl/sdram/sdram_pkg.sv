@@ -33,9 +33,12 @@ package sdram_pkg;
   // decision arrives together with its WRITE.
   localparam int COMMAND_DELAY = 4;
 
-  // READ on the controller outputs to the first word on sdram_dq_in: output I/O register, CAS
-  // latency, input I/O register. Raise it by one if the SDRAM clock phase moves the capture edge.
-  localparam int READ_LATENCY = 1 + CAS_LATENCY + 1;
+  // READ on the controller outputs to the first word on sdram_dq_in. The output I/O register puts the
+  // READ on the pins one clock later; word 0 is driven tAC (5.4 ns) after the SDRAM edge one before
+  // CAS latency, so with the SDRAM clock 72 degrees behind clk_core it is held across the core edge
+  // CAS latency after the pins, where the input I/O register takes it. Recheck against the SDRAM
+  // timing budget whenever the SDRAM clock phase changes.
+  localparam int READ_LATENCY = CAS_LATENCY + 1;
 
   // Input register, syndrome register, decoded word.
   localparam int RETURN_STAGES = READ_LATENCY + 2;

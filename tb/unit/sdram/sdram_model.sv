@@ -158,7 +158,9 @@ module sdram_model (
         rule(a[2:0] == 3'd0 && a[10] == 1'b0, "column alignment or auto precharge");
         addr = {bank_row[ba][11:0], ba, a[9:0]};
         if (code == 4'b0101) begin
-          for (int i = 0; i < BL; i++) drive_data[cycle + CL - 1 + i] = peek(addr + i);
+          // Word i is valid at edge READ + CL + i and the tAC of 5.4 ns puts it on the bus in the clock
+          // before, where the registered output below holds it across that edge.
+          for (int i = 0; i < BL; i++) drive_data[cycle + CL - 2 + i] = peek(addr + i);
           bank_read[ba] = cycle;
           last_read     = cycle;
         end else begin
