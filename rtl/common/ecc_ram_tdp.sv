@@ -34,6 +34,10 @@ module ecc_ram_tdp #(
 
   import hr_pkg::*;
 
+  // A read of the word the other port writes in the same cycle returns undefined data. The owners never
+  // read a word the other side is filling, and a scrub read that meets such a write only counts a false
+  // error, so one EBR array serves both ports instead of one copy per read port.
+  (* no_rw_check *)
   logic [71:0] mem [DEPTH];
 
   // SCRUB
