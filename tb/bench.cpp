@@ -176,14 +176,16 @@ void Bench::resolve_emmc(bool clock_rose[])
             pad_reset_[ch] = reset;
             device.set_reset(now, reset);
         }
+        // An answer that is due goes onto the lines before the next edge is taken, so an answer is never
+        // overwritten by the one that follows it 20 ns later.
+        if (emmc_next_time_[ch] >= 0 && now >= emmc_next_time_[ch]) {
+            emmc_seen_[ch] = emmc_next_[ch];
+            emmc_next_time_[ch] = -1;
+        }
         if (clock_rose[ch]) {
             device.clock_rise(now, line_cmd_[ch], line_dat_[ch]);
             emmc_next_[ch] = EmmcDrive{device.cmd_oe, device.cmd_out, device.dat_oe, device.dat_out};
             emmc_next_time_[ch] = now + emmc_answer_ps;
-        }
-        if (emmc_next_time_[ch] >= 0 && now >= emmc_next_time_[ch]) {
-            emmc_seen_[ch] = emmc_next_[ch];
-            emmc_next_time_[ch] = -1;
         }
         const EmmcDrive& seen = emmc_seen_[ch];
 
@@ -196,11 +198,16 @@ void Bench::resolve_emmc(bool clock_rose[])
         if (host_dat_oe && seen.dat_oe)
             checker.fail(now, device.name(), strprintf("DAT driven by the FPGA and the device at once (device lines 0x%02x)",
                                                        seen.dat_oe));
-        line_cmd_[ch] = host_cmd_oe ? host_cmd : seen.cmd_oe ? seen.cmd_out : true;
-        uint8_t device_part = uint8_t(seen.dat_oe & seen.dat_out) | uint8_t(~seen.dat_oe);
-        line_dat_[ch] = host_dat_oe ? host_dat : device_part;
-        cmd_in |= uint16_t(line_cmd_[ch]) << ch;
-        set_wide_bits(dat_in, 8 * ch, 8, line_dat_[ch]);
+        // The device samples the lines with its own drive as it is now; the FPGA sees the device's drive
+        // as it arrives at its pads.
+        line_cmd_[ch] = host_cmd_oe ? host_cmd : device.cmd_oe ? device.cmd_out : true;
+        uint8_t device_now = uint8_t(device.dat_oe & device.dat_out) | uint8_t(~device.dat_oe);
+        line_dat_[ch] = host_dat_oe ? host_dat : device_now;
+        bool pad_cmd = host_cmd_oe ? host_cmd : seen.cmd_oe ? seen.cmd_out : true;
+        uint8_t device_seen = uint8_t(seen.dat_oe & seen.dat_out) | uint8_t(~seen.dat_oe);
+        uint8_t pad_dat = host_dat_oe ? host_dat : device_seen;
+        cmd_in |= uint16_t(pad_cmd) << ch;
+        set_wide_bits(dat_in, 8 * ch, 8, pad_dat);
     }
     top_->emmc_cmd_pad_in = cmd_in;
 }
@@ -234,6 +241,14 @@ void Bench::evaluate(bool emmc_moved, bool core_moved, bool tx_moved)
 
 void Bench::step()
 {
+    // Progress, so a run stopped by its wall-clock limit still shows how far it got
+    if (now >= next_progress_ps) {
+        std::printf("progress %.1f ms: host A sent %llu acks %llu, host B sent %llu acks %llu\n", now / 1e9,
+                    (unsigned long long)hosts[0]->frames_sent, (unsigned long long)hosts[0]->acks_received,
+                    (unsigned long long)hosts[1]->frames_sent, (unsigned long long)hosts[1]->acks_received);
+        std::fflush(stdout);
+        next_progress_ps += 1000000000;
+    }
     int64_t time = std::min({core_.next_edge(), emmc_clock_.next_edge(), emmc_capture_.next_edge(), tx_.next_edge(),
                              tx90_.next_edge(), sdram_clock_.next_edge(), hosts[0]->next_edge(),
                              hosts[1]->next_edge()});

@@ -43,6 +43,7 @@ public:
     std::unique_ptr<HostLink> hosts[2];
     std::vector<std::unique_ptr<EmmcDevice>> emmc;
     int64_t now = 0;
+    int64_t next_progress_ps = 1000000000;   // a progress line each simulated millisecond
 
     void step();
     void run_for(int64_t duration_ps);
