@@ -13,6 +13,7 @@ module event_merge #(
   output logic [7:0]               event_code,
   output logic [31:0]              event_arg,
   output logic [1:0]               event_links,
+  output logic [SOURCES-1:0]       accepted,       // ready toward a handshaking source
   output logic                     dropped
 );
 
@@ -26,6 +27,8 @@ module event_merge #(
   logic [2:0][SOURCES-1:0] copy_capture;
   logic [1:0]              source;
   logic [SOURCES-1:0]      capture;
+
+  assign accepted = capture;
 
   event_merge_ctl #(.SOURCES(SOURCES)) copy_a (
     .clk, .rst_n, .state_other0(state[1]), .state_other1(state[2]), .state_q(state[0]), .pulse,

@@ -2,16 +2,19 @@
 (* keep_hierarchy *)
 module reset_pulse_ctl (
   input  logic        clk,
-  input  logic        rst_n,          // board reset only, so a core pulse outlives the reset it causes
-  input  logic [34:0] state_other0,
-  input  logic [34:0] state_other1,
-  output logic [34:0] state_q,
-  input  logic [4:0]  request,        // core, emmc, tx, rx_a, rx_b
-  output logic [4:0]  pulse
+  input  logic        rst_n,
+  input  logic [21:0] state_other0,
+  input  logic [21:0] state_other1,
+  output logic [21:0] state_q,
+  input  logic [2:0]  request,        // core, emmc, tx
+  input  logic        reported,       // the core has raised CORE_RESET for the last core pulse
+  output logic [2:0]  pulse,
+  output logic        core_pulsed
 );
 
   typedef struct packed {
-    logic [4:0][6:0] count;
+    logic [2:0][6:0] count;
+    logic            core_pulsed;
   } state_t;
 
   state_t state_vote, next;
@@ -22,12 +25,16 @@ module reset_pulse_ctl (
 
   always_comb begin
     next = state_vote;
-    for (int d = 0; d < 5; d++) begin
+    for (int d = 0; d < 3; d++) begin
       pulse[d] = state_vote.count[d] != 7'd0;
       if (request[d] && !pulse[d]) next.count[d] = 7'd127;
       else if (pulse[d])           next.count[d] = state_vote.count[d] - 7'd1;
     end
+    if (request[0] && !pulse[0]) next.core_pulsed = 1'b1;
+    else if (reported)           next.core_pulsed = 1'b0;
   end
+
+  assign core_pulsed = state_vote.core_pulsed;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) state_q <= '0;
