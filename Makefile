@@ -3,6 +3,7 @@
 BUILD   ?= build
 NDATA   ?= 8
 SEEDS   ?= 1 2 3 4
+KNOWN   := tests/known_misses.txt
 export TMPDIR := /tmp
 
 RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
@@ -22,22 +23,25 @@ unit:
 	scripts/run_unit.sh $(BUILD)/unit
 
 tb:
-	$(MAKE) -C tb short BUILD=$(abspath $(BUILD))/tb
+	mkdir -p $(BUILD)/tb
+	$(MAKE) -C tb short BUILD=$(abspath $(BUILD))/tb > $(BUILD)/tb/short.txt 2>&1 || true
+	cat $(BUILD)/tb/short.txt
+	python3 scripts/known_misses.py $(BUILD)/tb/short.txt $(KNOWN) tb
 
 synth: $(BUILD)/synth/hr_top.json
 
+# A combinational loop fails synthesis, because timing analysis cannot see through it.
 $(BUILD)/synth/hr_top.json: $(RTL_FILES) flow/synth.tcl rtl/files.f
 	mkdir -p $(BUILD)/synth
 	NDATA=$(NDATA) OUT=$(BUILD)/synth yosys -c flow/synth.tcl > $(BUILD)/synth/yosys.log 2>&1 || (tail -40 $(BUILD)/synth/yosys.log; exit 1)
+	! grep -m5 "found logic loop" $(BUILD)/synth/yosys.log || (rm -f $@; echo "FAIL synth: combinational loop"; exit 1)
 	python3 scripts/unit_table.py $(BUILD)/synth/hr_top.json > $(BUILD)/synth/units.txt
 	cat $(BUILD)/synth/units.txt
 
 pack: $(BUILD)/synth/hr_top.json
 	mkdir -p $(BUILD)/pack
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/hr_top.lpf \
-	  --json $(BUILD)/synth/hr_top.json --pack-only --log $(BUILD)/pack/nextpnr.log > /dev/null 2>&1 \
-	  || (tail -40 $(BUILD)/pack/nextpnr.log; exit 1)
-	grep -A30 "Device utilisation" $(BUILD)/pack/nextpnr.log | head -40
+	scripts/pack.sh $(BUILD)/synth/hr_top.json $(BUILD)/pack | tee $(BUILD)/pack/result.txt
+	python3 scripts/known_misses.py $(BUILD)/pack/result.txt $(KNOWN) flow
 
 tmr-check: $(BUILD)/synth/hr_top.json
 	python3 scripts/check_tmr.py $(BUILD)/synth/hr_top.json

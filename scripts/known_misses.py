@@ -11,14 +11,17 @@ import sys
 
 
 def main():
-    results_path, list_path = sys.argv[1], sys.argv[2]
+    # Usage: known_misses.py RESULTS LIST GROUP. Entries of the list are GROUP/NAME followed by the reason.
+    results_path, list_path, group = sys.argv[1], sys.argv[2], sys.argv[3]
     known = {}
     for line in open(list_path):
         line = line.strip()
         if not line or line.startswith("#"):
             continue
         name, _, reason = line.partition(" ")
-        known[name] = reason.strip()
+        entry_group, _, entry_name = name.partition("/")
+        if entry_group == group:
+            known[entry_name] = reason.strip()
 
     results = {}
     for line in open(results_path):

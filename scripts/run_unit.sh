@@ -13,6 +13,7 @@ declare -A tests=(
   [link]="tb/unit/link/run.sh"
   [parity]="make -C tb/unit/parity test NDATA=8 && make -C tb/unit/parity test NDATA=9"
   [cache]="make -C tb/unit/cache test"
+  [lock]="tb/unit/lock/run.sh $out/lock"
 )
 
 mkdir -p "$out/secded"

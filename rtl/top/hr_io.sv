@@ -146,14 +146,19 @@ module hr_io #(
 
     OFS1P3DX cmd_oreg (.D(cmd_delay), .SP(1'b1), .SCLK(clk_emmc), .CD(1'b0), .Q(emmc_cmd_pad_out[ch]));
     OFS1P3BX cmd_treg (.D(~cmd_oe_delay), .SP(1'b1), .SCLK(clk_emmc), .PD(1'b0), .Q(cmd_tristate));
-    IFS1P3DX cmd_ireg (.D(emmc_cmd_pad_in[ch]), .SP(1'b1), .SCLK(clk_emmc_capture), .CD(1'b0), .Q(cmd_captured));
+    // An I/O cell has one clock, and this pad's output registers use clk_emmc, so the capture register
+    // sits in the fabric next to the pad.
+    reg cmd_capture_q;
+    always @(posedge clk_emmc_capture) cmd_capture_q <= emmc_cmd_pad_in[ch];
+    assign cmd_captured = cmd_capture_q;
     assign emmc_cmd_pad_oe[ch] = !cmd_tristate;
 
     for (genvar k = 0; k < 8; k++) begin : dat_bit
       OFS1P3DX oreg (.D(dat_delay[k]), .SP(1'b1), .SCLK(clk_emmc), .CD(1'b0), .Q(emmc_dat_pad_out[ch][k]));
       OFS1P3BX treg (.D(~dat_oe_delay), .SP(1'b1), .SCLK(clk_emmc), .PD(1'b0), .Q(dat_tristate[k]));
-      IFS1P3DX ireg (.D(emmc_dat_pad_in[ch][k]), .SP(1'b1), .SCLK(clk_emmc_capture), .CD(1'b0),
-                     .Q(dat_captured[k]));
+      reg dat_capture_q;
+      always @(posedge clk_emmc_capture) dat_capture_q <= emmc_dat_pad_in[ch][k];
+      assign dat_captured[k] = dat_capture_q;
       assign emmc_dat_pad_oe[ch][k] = !dat_tristate[k];
     end
   end
