@@ -1,0 +1,473 @@
+// Stripe flush engine: SDRAM and staging rings through two lockstep parity engines to the eMMC channels.
+module stripe_engine #(
+  parameter int NDATA = 8,
+  localparam int NDEV = NDATA + 2,
+  localparam int SECT = 16 * NDATA
+) (
+  input  logic                  clk_core,
+  input  logic                  rst_core_n,
+
+  // CACHE MANAGER
+  input  logic                  se_cmd_valid,
+  output logic                  se_cmd_ready,
+  input  logic [1:0]            se_cmd_op,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]           se_cmd_stripe,       // below 2^28, so the device sector 16s fits 32 bits
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [10:0]           se_cmd_slot,
+  input  logic [SECT-1:0]       se_cmd_dirty,
+  input  logic [7:0]            se_cmd_sector,       // READ_SECTOR only
+  input  logic                  se_cmd_link,
+  output logic                  se_done_valid,
+  output logic [1:0]            se_done_status,
+  output logic [SECT-1:0]       se_done_lost,
+
+  // SDRAM PORT 2
+  output logic                  sd_req_valid,
+  input  logic                  sd_req_ready,
+  output logic                  sd_req_write,
+  output logic [23:0]           sd_req_addr,
+  output logic [7:0]            sd_req_bursts,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                  sd_wr_pull,          // SDRAM writes belong to the degraded paths, not built
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [71:0]           sd_wr_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                  sd_wr_done,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                  sd_rd_valid,
+  input  logic [71:0]           sd_rd_data,
+  input  logic                  sd_rd_single,
+  input  logic                  sd_rd_double,
+  input  logic                  sd_rd_done,
+
+  // STAGING RINGS, core port
+  output logic [NDEV-1:0]       ring_wr_en,
+  output logic [NDEV-1:0][10:0] ring_wr_addr,
+  output logic [NDEV-1:0][71:0] ring_wr_data,
+  output logic [NDEV-1:0]       ring_rd_en,
+  output logic [NDEV-1:0][10:0] ring_rd_addr,
+  input  logic [NDEV-1:0][71:0] ring_rd_data,          // stored word, two cycles after the read
+
+  // CHANNEL COMMANDS
+  output logic [NDEV-1:0]       ch_cmd_valid,
+  input  logic [NDEV-1:0]       ch_cmd_ready,
+  output logic [NDEV-1:0]       ch_cmd_read,
+  output logic [NDEV-1:0]       ch_cmd_half,
+  output logic [NDEV-1:0][31:0] ch_cmd_sector,
+  input  logic [NDEV-1:0]       ch_done_valid,
+  input  logic [NDEV-1:0][1:0]  ch_done_status,
+  input  logic [NDEV-1:0]       ch_ready,
+
+  // REGISTERS, EVENTS AND COUNTS
+  input  logic [3:0]            retry_limit,
+  output logic [NDEV-1:0]       device_lost,
+  output logic                  ev_valid,            // one-cycle pulse
+  output logic [7:0]            ev_code,
+  output logic [31:0]           ev_arg,
+  output logic                  stat_stripe_done,
+  output logic                  stat_stripe_retry,
+  output logic                  stat_mismatch,
+  output logic                  stat_uncorrectable,
+  output logic                  stat_corrected,
+  output logic [NDEV-1:0]       stat_write_retry,
+  output logic [3:0]            scrub_single,        // engine RAMs: A.P, A.Q, B.P, B.Q
+  output logic [3:0]            scrub_double,
+  output logic [3:0]            scrub_pass,
+
+  // HOST READ DATA
+  output logic                  rd_valid,
+  output logic [71:0]           rd_data,
+  output logic                  rd_last,
+  output logic                  rd_status,
+  output logic                  rd_link
+);
+
+  import hr_pkg::*;
+
+  `include "stripe_engine_types.svh"
+
+  localparam int STATE_BITS = $bits(state_t);
+  localparam int IN_BITS    = $bits(control_in_t);
+  localparam int OUT_BITS   = $bits(control_out_t);
+
+  // CONTROL
+  control_in_t  cin;
+  control_out_t cout;
+
+  stripe_engine_tmr #(.NDATA(NDATA), .STATE_BITS(STATE_BITS), .IN_BITS(IN_BITS), .OUT_BITS(OUT_BITS)) control (
+    .clk(clk_core), .rst_n(rst_core_n), .control_in(cin), .control_out(cout)
+  );
+
+  // SHARED INPUT REGISTER
+  // Both engines and the data rings take this one word, so each engine decodes it again on its own.
+  // The ring select leaves the voters a cycle early and is registered, so the wide multiplexer starts
+  // at a flip-flop.
+  logic [71:0] word;
+  logic        source_ring;
+  logic [3:0]  source_dev;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) source_ring <= 1'b0;
+    else             source_ring <= cout.source_ring;
+
+  always_ff @(posedge clk_core)
+    source_dev <= cout.source_dev;
+
+  always_ff @(posedge clk_core)
+    word <= source_ring ? ring_rd_data[source_dev] : sd_rd_data;
+
+  // ENGINE FEED
+  // The feed drives the read enables of the accumulator RAMs and their scrub sequencers, so it passes a
+  // register after the voters, and the word waits beside it.
+  /* verilator lint_off UNUSEDSIGNAL */
+  feed_t       feed;                        // the ring fields are taken from the control's own feed
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [71:0] feed_word;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) feed <= '0;
+    else             feed <= cout.feed;
+
+  always_ff @(posedge clk_core)
+    feed_word <= word;
+
+  // RING WORD DECODE
+  // The rings return stored words, so one decoder behind the multiplexer flags them for the abort and
+  // corrects the words of a host read. feed_word is the word that the syndrome was taken from.
+  logic [7:0]  word_syndrome;
+  logic        word_from_ring, ring_single, ring_bad;
+  logic [71:0] word_corrected;
+  logic        word_single, word_double;
+
+  always_ff @(posedge clk_core)
+    word_syndrome <= secded_syndrome(word);
+
+  always_comb secded_correct(feed_word, word_syndrome, word_corrected, word_single, word_double);
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      word_from_ring <= 1'b0;
+      ring_single    <= 1'b0;
+      ring_bad       <= 1'b0;
+    end else begin
+      word_from_ring <= cout.feed.valid && cout.feed.from_ring;
+      ring_single    <= word_from_ring && word_single;
+      ring_bad       <= word_from_ring && word_double;
+    end
+
+  // PARITY ENGINES
+  typedef struct packed {
+    logic        valid;
+    logic        out;
+    logic [9:0]  addr;
+    logic [5:0]  tag;
+    logic [71:0] p;
+    logic [71:0] q;
+    logic        in_bad;
+    logic        acc_bad;
+  } result_t;
+
+  result_t    result [2];
+  logic [1:0] fixed;
+  logic [7:0] coef;
+
+  // Data chunk i enters Q of a read-modify-write as 2^i times the word, and a full stripe uses Horner.
+  always_comb begin
+    coef = 8'h01;
+    if (feed.kind != KIND_FULL)
+      for (int i = 0; i < NDATA; i++)
+        if (feed.chunk == 4'(i)) coef = gf_pow2(i);
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : lane
+    parity_engine engine (
+      .clk(clk_core), .rst_n(rst_core_n),
+      .in_valid(feed.valid && !feed.host), .in_addr(feed.addr), .in_tag({feed.kind, feed.chunk}),
+      .in_word(feed_word), .in_p_load(feed.load), .in_p_take(feed.p_take),
+      .in_q_load(feed.load), .in_q_double(feed.q_double), .in_q_take(feed.q_take),
+      .in_coef(coef), .in_out(feed.kind == KIND_DRAIN), .in_p_xor_q(1'b0),
+      .res_valid(result[e].valid), .res_out(result[e].out), .res_addr(result[e].addr),
+      .res_tag(result[e].tag), .res_p(result[e].p), .res_q(result[e].q),
+      .res_in_bad(result[e].in_bad), .res_acc_bad(result[e].acc_bad), .res_fixed(fixed[e]),
+      .scrub_single(scrub_single[2*e +: 2]), .scrub_double(scrub_double[2*e +: 2]), .scrub_pass(scrub_pass[2*e +: 2])
+    );
+  end
+
+  // COMPARE
+  // Every field of the two results is compared, so an upset in one engine's address or strobe also aborts.
+  logic result_valid, result_mismatch, result_in_bad, result_acc_bad;
+  logic bitmap_scrub_single, bitmap_scrub_double, bitmap_single;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      result_valid    <= 1'b0;
+      result_mismatch <= 1'b0;
+      result_in_bad   <= 1'b0;
+      result_acc_bad  <= 1'b0;
+      stat_corrected  <= 1'b0;
+    end else begin
+      result_valid    <= result[0].valid || result[1].valid;
+      result_mismatch <= (result[0].valid != result[1].valid) ||
+                         (result[0].valid && (result[0] != result[1]));
+      result_in_bad   <= (result[0].valid && result[0].in_bad) || (result[1].valid && result[1].in_bad);
+      result_acc_bad  <= (result[0].valid && result[0].acc_bad) || (result[1].valid && result[1].acc_bad);
+      stat_corrected  <= |fixed || (sd_rd_valid && sd_rd_single) || ring_single || bitmap_scrub_single ||
+                         ((cout.bitmap_capture || cout.report_capture) && bitmap_single);
+    end
+
+  // SECTOR BITMAPS
+  // One word per chunk holds dirty, lost in this attempt and finally lost sectors (16 bits each); the
+  // context regions hold the finally lost sectors of a loaded stripe. Only this unit writes the RAM.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0] bitmap_rdata;                // corrected, so its check bits are not read
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [47:0] bitmap_word;
+  logic        bitmap_double, bitmap_bad;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        bitmap_scrub_pass;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic        bitmap_wr_en, bitmap_rd_en;
+  logic [4:0]  bitmap_wr_addr, bitmap_rd_addr;
+  logic [71:0] bitmap_wr_data;
+
+  // The read enable also steers the scrub sequencer, so it is registered after the control voters.
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) bitmap_rd_en <= 1'b0;
+    else             bitmap_rd_en <= cout.bitmap_rd_en;
+
+  always_ff @(posedge clk_core)
+    bitmap_rd_addr <= cout.bitmap_rd_addr;
+
+  ecc_ram_sdp #(.DEPTH(32)) bitmap_ram (
+    .clk_w(clk_core), .w_en(bitmap_wr_en), .w_addr(bitmap_wr_addr), .w_data(bitmap_wr_data),
+    .clk_r(clk_core), .rst_r_n(rst_core_n), .r_en(bitmap_rd_en), .r_addr(bitmap_rd_addr),
+    .r_data(bitmap_rdata), .r_single(bitmap_single), .r_double(bitmap_double),
+    .scrub_single(bitmap_scrub_single), .scrub_double(bitmap_scrub_double), .scrub_pass(bitmap_scrub_pass)
+  );
+
+  always_ff @(posedge clk_core)
+    if (cout.bitmap_capture) begin
+      bitmap_word <= bitmap_rdata[47:0];
+      bitmap_bad  <= bitmap_double;
+    end
+
+  // The update and its encode take most of a cycle, so the voted write controls and the slice of the
+  // command bitmap are registered first and the encoded word goes straight into the RAM.
+  bitmap_op_t  bitmap_op;
+  logic        bitmap_full;
+  logic [15:0] bitmap_mark, bitmap_loaded, bitmap_slice;
+
+  // The chunk select comes late from the voters, so the slice is an AND-OR rather than a priority chain.
+  always_comb begin
+    bitmap_slice = '0;
+    for (int c = 0; c < NDATA; c++)
+      bitmap_slice |= se_cmd_dirty[16*c +: 16] & {16{cout.bitmap_chunk == 4'(c)}};
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) bitmap_wr_en <= 1'b0;
+    else             bitmap_wr_en <= cout.bitmap_wr_en;
+
+  always_ff @(posedge clk_core) begin
+    bitmap_wr_addr <= cout.bitmap_wr_addr;
+    bitmap_op      <= cout.bitmap_op;
+    bitmap_full    <= cout.bitmap_full;
+    bitmap_mark    <= cout.bitmap_mark;
+    bitmap_loaded  <= bitmap_slice;
+  end
+
+  always_comb begin
+    logic [15:0] dirty, lost, lost_final;
+    logic [63:0] update;
+    dirty      = bitmap_word[15:0];
+    lost       = bitmap_word[31:16];
+    lost_final = bitmap_word[47:32];
+    case (bitmap_op)
+      OP_LOAD:  update = {48'h0, bitmap_full ? 16'hffff : bitmap_loaded};
+      OP_MARK:  update = {16'h0, lost_final, lost | bitmap_mark, dirty};
+      OP_CLEAR: update = {16'h0, lost_final, 16'h0, dirty};
+      OP_DROP:  update = {16'h0, lost_final | (lost & dirty), 16'h0, dirty & ~lost};
+      default:  update = {48'h0, lost_final};
+    endcase
+    bitmap_wr_data = secded_encode(update);
+  end
+
+  // DONE REPORT
+  logic [SECT-1:0] done_lost;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n)
+      done_lost <= '0;
+    else if (cout.report_clear)
+      done_lost <= '0;
+    else if (cout.report_capture)
+      for (int c = 0; c < NDATA; c++)
+        if (cout.report_chunk == 4'(c)) done_lost[16*c +: 16] <= bitmap_rdata[15:0];
+
+  // SDRAM REQUEST
+  // The request fields are registered after the voters. The control holds its request until it sees
+  // the transfer, and the register drops valid in the cycle after it, so no request is made twice.
+  logic        request_valid, sd_req_taken;
+  logic [23:0] request_addr;
+  logic [7:0]  request_bursts;
+
+  assign sd_req_taken = request_valid && sd_req_ready;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) request_valid <= 1'b0;
+    else             request_valid <= cout.sd_req_valid && !sd_req_taken;
+
+  always_ff @(posedge clk_core) begin
+    request_addr   <= cout.sd_req_addr;
+    request_bursts <= cout.sd_req_bursts;
+  end
+
+  always_comb begin
+    cin                 = '0;
+    cin.cmd_valid       = se_cmd_valid;
+    cin.cmd_op          = se_cmd_op;
+    cin.cmd_stripe      = se_cmd_stripe[27:0];
+    cin.cmd_slot        = se_cmd_slot;
+    cin.cmd_sector      = se_cmd_sector;
+    cin.cmd_link        = se_cmd_link;
+    for (int c = 0; c < NDATA; c++) cin.cmd_chunks[c] = |se_cmd_dirty[16*c +: 16];
+    cin.sd_req_ready    = sd_req_taken;
+    cin.sd_rd_valid     = sd_rd_valid;
+    cin.sd_rd_double    = sd_rd_double;
+    cin.sd_rd_done      = sd_rd_done;
+    cin.ring_bad        = ring_bad;
+    cin.ch_cmd_ready    = ch_cmd_ready;
+    cin.ch_done_valid   = ch_done_valid;
+    cin.ch_done_status  = ch_done_status;
+    cin.ch_ready        = ch_ready;
+    cin.retry_limit     = retry_limit;
+    cin.result_valid    = result_valid;
+    cin.result_mismatch = result_mismatch;
+    cin.result_in_bad   = result_in_bad;
+    cin.result_acc_bad  = result_acc_bad;
+    cin.bitmap_dirty    = bitmap_word[15:0];
+    cin.bitmap_left     = |(bitmap_word[15:0] & ~bitmap_word[31:16]);
+    cin.bitmap_bad      = bitmap_bad;
+  end
+
+  // RINGS
+  // Data words come from the input register, and P and Q from engine A in two drain passes once both
+  // engines agree, so every ring shares one write bus. The bus is registered toward the rings.
+  logic       result_write, result_q;
+  logic [3:0] result_dev;
+
+  assign result_write = result[0].valid && result[0].out && !result[0].tag[1];
+  assign result_q     = result[0].tag[0];
+  assign result_dev   = result_q ? cout.q_dev : cout.p_dev;
+
+  logic [NDEV-1:0] bus_en;
+  logic [10:0]     bus_addr;
+  logic [71:0]     bus_data;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) bus_en <= '0;
+    else
+      for (int d = 0; d < NDEV; d++)
+        bus_en[d] <= (cout.feed.valid && cout.feed.ring_write && cout.feed.dev == 4'(d)) ||
+                     (result_write && result_dev == 4'(d));
+
+  always_ff @(posedge clk_core) begin
+    bus_addr <= {cout.half, result_write ? result[0].addr : cout.feed.addr};
+    bus_data <= !result_write ? word : result_q ? result[0].q : result[0].p;
+  end
+
+  // Ring reads are registered after the voters too, and the control pipeline allows for the extra cycle.
+  logic [NDEV-1:0] read_en;
+  logic [10:0]     read_addr;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) read_en <= '0;
+    else
+      for (int d = 0; d < NDEV; d++)
+        read_en[d] <= cout.ring_read.valid && cout.ring_read.from_ring && cout.ring_read.dev == 4'(d);
+
+  always_ff @(posedge clk_core)
+    read_addr <= {cout.half, cout.ring_read.addr};
+
+  always_comb
+    for (int d = 0; d < NDEV; d++) begin
+      ring_wr_en[d]   = bus_en[d];
+      ring_wr_addr[d] = bus_addr;
+      ring_wr_data[d] = bus_data;
+      ring_rd_en[d]   = read_en[d];
+      ring_rd_addr[d] = read_addr;
+    end
+
+  // PORTS
+  assign se_cmd_ready       = cout.cmd_ready;
+  assign se_done_valid      = cout.done_valid;
+  assign se_done_status     = cout.done_status;
+  assign se_done_lost       = done_lost;
+  assign sd_req_valid       = request_valid;
+  assign sd_req_write       = 1'b0;
+  assign sd_req_addr        = request_addr;
+  assign sd_req_bursts      = request_bursts;
+  assign sd_wr_data         = '0;
+  assign ch_cmd_valid       = cout.ch_cmd_valid;
+  assign ch_cmd_read        = {NDEV{cout.ch_cmd_read}};
+  assign ch_cmd_half        = {NDEV{cout.ch_cmd_half}};
+  assign ch_cmd_sector      = {NDEV{cout.ch_cmd_stripe, 4'd0}};
+  assign device_lost        = cout.dev_lost;
+  assign ev_valid           = cout.event_valid;
+  assign ev_code            = 8'd3;
+  assign ev_arg             = {28'd0, cout.event_device};
+  assign stat_stripe_done   = cout.stat_stripe_done;
+  assign stat_stripe_retry  = cout.stat_stripe_retry;
+  assign stat_mismatch      = cout.stat_mismatch;
+  assign stat_uncorrectable = cout.stat_uncorrectable || bitmap_scrub_double;
+  assign stat_write_retry   = cout.stat_write_retry;
+
+  // HOST READ DATA
+  // A ring word leaves one cycle after its decode, and a solved word one cycle after engine A's result,
+  // beside the compare of both engines. rd_status stays set from the first lost word to the end of the
+  // sector, so the status that comes with rd_last covers all 64 words.
+  logic        host_word, host_last, host_fail, host_lost;
+  logic        solve_valid, solve_last, solve_bad;
+  logic [71:0] solve_word;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) solve_valid <= 1'b0;
+    else             solve_valid <= result[0].valid && result[0].out && result[0].tag[1];
+
+  always_ff @(posedge clk_core) begin
+    solve_word <= result[0].p;
+    solve_last <= result[0].addr[5:0] == 6'd63;
+    solve_bad  <= result[0].acc_bad;
+    host_lost  <= cout.read_lost;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) host_word <= 1'b0;
+    else             host_word <= cout.feed.valid && cout.feed.host;
+
+  always_ff @(posedge clk_core) begin
+    host_last <= cout.feed.addr[5:0] == 6'd63;
+    host_fail <= cout.read_fail;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      rd_valid  <= 1'b0;
+      rd_last   <= 1'b0;
+      rd_status <= 1'b0;
+    end else begin
+      rd_valid  <= host_word || solve_valid;
+      rd_last   <= (host_word && host_last) || (solve_valid && solve_last);
+      rd_status <= (host_word && (host_fail || word_double)) ||
+                   (solve_valid && (solve_bad || result_mismatch || host_lost)) ||
+                   ((host_word || solve_valid) && rd_valid && !rd_last && rd_status);
+    end
+
+  always_ff @(posedge clk_core)
+    rd_data <= solve_valid ? solve_word : host_fail ? 72'h0 : word_corrected;
+
+  assign rd_link = cout.read_link;
+
+endmodule

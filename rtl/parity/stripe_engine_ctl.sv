@@ -1,0 +1,738 @@
+// One copy of the stripe engine control: loader, ring-half writer and device state.
+(* keep_hierarchy *)
+module stripe_engine_ctl #(
+  parameter int NDATA      = 8,
+  parameter int STATE_BITS = 1,
+  parameter int IN_BITS    = 1,
+  parameter int OUT_BITS   = 1
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [STATE_BITS-1:0] state_other0,
+  input  logic [STATE_BITS-1:0] state_other1,
+  output logic [STATE_BITS-1:0] state_q,
+  input  logic [IN_BITS-1:0]    control_in,
+  output logic [OUT_BITS-1:0]   control_out
+);
+
+  import hr_pkg::*;
+
+  localparam int NDEV    = NDATA + 2;
+
+  `include "stripe_engine_types.svh"
+
+  if ($bits(state_t) != STATE_BITS || $bits(control_in_t) != IN_BITS || $bits(control_out_t) != OUT_BITS)
+  begin : width_check
+    $error("stripe_engine_ctl: bundle widths do not match the parent");
+  end
+
+  state_t       s, n, own;
+  control_in_t  in;
+  control_out_t o;
+
+  assign in          = control_in;
+  assign control_out = o;
+  assign state_q     = own;
+
+  tmr_vote #(.WIDTH(STATE_BITS)) vote (.a(state_q), .b(state_other0), .c(state_other1), .y(s));
+
+  // ROTATION
+  function automatic logic [3:0] device_of(input logic [3:0] base, input logic [4:0] member);
+    logic [4:0] sum;
+    sum = 5'(base) + member;
+    return (sum >= 5'(NDEV)) ? 4'(sum - 5'(NDEV)) : sum[3:0];
+  endfunction
+
+  // Member mask (P, Q, then data chunks) rotated onto the devices: device d holds member d - base.
+  function automatic logic [NDEV-1:0] devices_of(input logic [3:0] base, input logic [NDEV-1:0] members);
+    logic [NDEV-1:0] mask;
+    mask = '0;
+    for (int b = 0; b < NDEV; b++)
+      if (base == 4'(b))
+        for (int d = 0; d < NDEV; d++) mask[d] = members[(d - b + NDEV) % NDEV];
+    return mask;
+  endfunction
+
+  function automatic logic [23:0] row_address(input logic [10:0] slot, input logic [3:0] chunk);
+    logic [13:0] row;
+    row = 14'(slot * NDATA) + 14'(chunk);
+    return {row, 10'd0};
+  endfunction
+
+  // Bitmap RAM: one word per chunk for the loader, then one region per ring-half context.
+  function automatic logic [4:0] context_address(input logic half, input logic [3:0] chunk);
+    return (half ? 5'(2 * NDATA) : 5'(NDATA)) + 5'(chunk);
+  endfunction
+
+  // RING HALVES HELD BY A LOADED STRIPE
+  // A device lost in the cycle of a handover can leave a pending bit behind, so lost devices are masked here.
+  logic [1:0][NDEV-1:0] held;
+
+  assign held[0] = {NDEV{s.ctx[0].valid}} & s.ctx[0].pending & ~s.dev_lost;
+  assign held[1] = {NDEV{s.ctx[1].valid}} & s.ctx[1].pending & ~s.dev_lost;
+
+  // NEXT STATE
+  logic [3:0] data_dev, p_dev, q_dev;
+  logic       go_full, go_rmw, advance, skip_chunk, chunk_done, finish;
+
+  logic chunk_dirty;
+
+  assign chunk_dirty = s.chunks[int'(s.chunk) % NDATA];
+  assign data_dev    = s.device[2 + int'(s.chunk)];
+  assign p_dev    = s.device[0];
+  assign q_dev    = s.device[1];
+
+  always_comb begin
+    logic [4:0]  remainder;
+    logic        found, picked, pick_write, pick_half, degraded;
+    logic [15:0] mark;
+
+    n          = s;
+    n.running  = 1'b1;
+    o          = '0;
+    remainder  = 5'd0;
+    go_full    = 1'b0;
+    go_rmw     = 1'b0;
+    advance    = 1'b0;
+    skip_chunk = 1'b0;
+    degraded   = 1'b0;
+    chunk_done = 1'b0;
+    finish     = 1'b0;
+    mark       = s.mark;
+
+    // RING READ PIPELINE
+    // The read leaves through a register, so a ring word is on ring_rd_data three cycles after ring0 and
+    // enters the engines one cycle later. The idle ring0 keeps its fields, so no field repeats the valid
+    // bit and the netlist keeps them apart.
+    n.ring0       = s.ring0;
+    n.ring0.valid = 1'b0;
+    n.ring1       = s.ring0;
+    n.ring2 = s.ring1;
+    n.ring3 = s.ring2;
+    n.feed  = s.ring3;
+
+    // ENGINE RESULTS AND UNCORRECTABLE WORDS
+    if (in.ring_bad) begin
+      n.bad_attempt       = 1'b1;
+      n.saw_uncorrectable = 1'b1;
+    end
+    if (in.result_mismatch) begin
+      n.bad_attempt  = 1'b1;
+      n.saw_mismatch = 1'b1;
+    end
+    if (in.result_valid && (in.result_in_bad || in.result_acc_bad)) begin
+      n.bad_attempt       = 1'b1;
+      n.saw_uncorrectable = 1'b1;
+    end
+
+    // DEVICE COMPLETIONS
+    for (int d = 0; d < NDEV; d++)
+      if (in.ch_done_valid[d] && s.dev_busy[d]) begin
+        n.dev_busy[d] = 1'b0;
+        if (s.dev_read[d]) begin
+          n.rd_pending[d] = 1'b0;
+          if (in.ch_done_status[d] != 2'd0) n.bad_attempt = 1'b1;
+        end else if (in.ch_done_status[d] == 2'd0) begin
+          n.ctx[s.dev_half[d]].pending[d] = 1'b0;
+        end else if (s.ctx[s.dev_half[d]].retry[d] != in.retry_limit) begin
+          n.ctx[s.dev_half[d]].retry[d] = s.ctx[s.dev_half[d]].retry[d] + 4'd1;
+          o.stat_write_retry[d] = 1'b1;
+        end else begin
+          n.dev_lost[d]      = 1'b1;
+          n.event_pending[d] = 1'b1;
+          for (int g = 0; g < 2; g++)
+            if (s.ctx[g].valid && s.ctx[g].pending[d]) begin
+              n.ctx[g].pending[d] = 1'b0;
+              if (s.ctx[g].status == 2'd0) n.ctx[g].status = 2'd3;
+            end
+        end
+      end
+
+    // DEVICE COMMANDS
+    // One command at a time, lowest device first, so the channels share one sector bus. Writes go
+    // oldest stripe first and take a device ahead of any read, so a read never lands in a ring half that
+    // a pending write of that device still needs.
+    picked     = 1'b0;
+    pick_write = 1'b0;
+    pick_half  = 1'b0;
+    for (int d = 0; d < NDEV; d++) begin
+      logic free, want_old, want_new, want_read;
+      free      = !s.dev_busy[d] && in.ch_ready[d];
+      want_old  = free && held[s.oldest][d];
+      want_new  = free && held[!s.oldest][d];
+      want_read = free && (s.phase == RMW_READ) && s.rd_issue[d] && !held[s.half][d];
+      if (!picked && (want_old || want_new || want_read)) begin
+        picked            = 1'b1;
+        pick_write        = want_old || want_new;
+        pick_half         = want_old ? s.oldest : want_new ? !s.oldest : s.half;
+        o.ch_cmd_valid[d] = 1'b1;
+        if (in.ch_cmd_ready[d]) begin
+          n.dev_busy[d] = 1'b1;
+          n.dev_read[d] = !pick_write;
+          n.dev_half[d] = pick_half;
+          if (!pick_write) begin
+            n.rd_issue[d]   = 1'b0;
+            n.rd_pending[d] = 1'b1;
+          end
+        end
+      end
+    end
+    o.ch_cmd_read   = !pick_write;
+    o.ch_cmd_half   = pick_half;
+    o.ch_cmd_stripe = pick_write ? s.ctx[pick_half].stripe : s.stripe;
+
+    // DONE REPORT, in command order
+    // The lost sectors of the oldest context are read from the bitmap RAM into the report register
+    // before the done pulse; the loader leaves the RAM read port alone meanwhile.
+    if (!s.report) begin
+      if (s.ctx[s.oldest].valid && held[s.oldest] == '0) begin
+        n.report      = 1'b1;
+        n.report_step = 4'd0;
+      end
+    end else begin
+      o.report_clear = (s.report_step == 4'd0);
+      if (s.ctx[s.oldest].lost_any && s.report_step < 4'(NDATA)) begin
+        o.bitmap_rd_en   = 1'b1;
+        o.bitmap_rd_addr = context_address(s.oldest, s.report_step);
+      end
+      if (s.ctx[s.oldest].lost_any && s.report_step >= 4'd3 && s.report_step < 4'(NDATA + 3)) begin
+        o.report_capture = 1'b1;
+        o.report_chunk   = s.report_step - 4'd3;
+      end
+      n.report_step = s.report_step + 4'd1;
+      if (s.report_step == 4'(NDATA + 3)) begin
+        degraded              = (s.ctx[s.oldest].pending & s.dev_lost) != '0;
+        o.done_valid          = 1'b1;
+        o.done_status         = (s.ctx[s.oldest].status == 2'd0 && degraded) ? 2'd3 : s.ctx[s.oldest].status;
+        o.stat_stripe_done    = 1'b1;
+        n.ctx[s.oldest].valid = 1'b0;
+        n.oldest              = !s.oldest;
+        n.report              = 1'b0;
+      end
+    end
+
+    // DEVICE LOST EVENTS, one per cycle
+    found = 1'b0;
+    for (int d = 0; d < NDEV; d++)
+      if (s.event_pending[d] && !found) begin
+        found              = 1'b1;
+        o.event_valid      = 1'b1;
+        o.event_device     = 4'(d);
+        n.event_pending[d] = 1'b0;
+      end
+
+    // LOADER
+    case (s.phase)
+      IDLE:
+        if (in.cmd_valid && s.running) begin
+          n.chunk = 4'd0;
+          n.phase = LOAD;
+        end
+
+      // The dirty bitmap goes into the RAM a chunk per cycle while the command is held, then it is taken.
+      LOAD:
+        if (!in.cmd_valid) begin
+          n.phase = IDLE;
+        end else begin
+          o.bitmap_wr_en   = 1'b1;
+          o.bitmap_wr_addr = 5'(s.chunk);
+          o.bitmap_op      = OP_LOAD;
+          o.bitmap_full    = (in.cmd_op == 2'd0);
+          n.chunk          = s.chunk + 4'd1;
+          if (s.chunk == 4'(NDATA - 1)) begin
+            o.cmd_ready      = 1'b1;
+            n.op             = in.cmd_op;
+            n.stripe         = in.cmd_stripe;
+            n.chunk          = in.cmd_sector[7:4];
+            n.sector         = in.cmd_sector[3:0];
+            n.link           = in.cmd_link;
+            n.slot           = in.cmd_slot;
+            n.chunks         = (in.cmd_op == 2'd0) ? '1 : in.cmd_chunks;
+            n.lost_final_any = 1'b0;
+            n.partial        = (in.cmd_op == 2'd1);
+            n.fail           = 1'b0;
+            n.retries        = 4'd0;
+            n.half           = s.next_half;
+            n.next_half      = !s.next_half;
+            n.base           = 4'd0;
+            n.step           = 5'd0;
+            n.phase          = MODULO;
+          end
+        end
+
+      // One quotient bit per cycle, most significant first.
+      MODULO: begin
+        remainder = {s.base, s.stripe[5'd27 - s.step]};
+        if (remainder >= 5'(NDEV)) remainder = remainder - 5'(NDEV);
+        n.base = remainder[3:0];
+        n.step = s.step + 5'd1;
+        if (s.step == 5'd27) n.phase = START;
+      end
+
+      START: begin
+        for (int m = 0; m < NDEV; m++) n.device[m] = device_of(s.base, 5'(m));
+        case (s.op)
+          2'd0: go_full = 1'b1;
+          2'd1: go_rmw  = 1'b1;
+          2'd2: begin
+            n.step  = 5'd0;
+            n.phase = SECTOR_START;
+          end
+          default: begin
+            n.fail  = 1'b1;
+            n.phase = HANDOVER;
+          end
+        endcase
+      end
+
+      // FULL STRIPE, chunks NDATA-1 down to 0 from SDRAM
+      FULL_WAIT:
+        if (!held[s.half][data_dev]) n.phase = FULL_REQUEST;
+
+      FULL_REQUEST: begin
+        o.sd_req_valid  = 1'b1;
+        o.sd_req_addr   = row_address(s.slot, s.chunk);
+        o.sd_req_bursts = 8'd127;
+        if (in.sd_req_ready) begin
+          n.count = 11'd0;
+          n.phase = FULL_STREAM;
+        end
+      end
+
+      FULL_STREAM: begin
+        if (in.sd_rd_valid) begin
+          n.feed = '{valid: 1'b1, addr: s.count[9:0], from_ring: 1'b0, dev: data_dev, ring_write: 1'b1,
+                     load: s.chunk == 4'(NDATA - 1), p_take: 1'b1, q_double: s.chunk != 4'(NDATA - 1),
+                     q_take: 1'b1, kind: KIND_FULL,
+                     chunk: s.chunk, host: 1'b0};
+          n.count = s.count + 11'd1;
+          if (in.sd_rd_double) begin
+            mark[s.count[9:6]] = 1'b1;
+            n.lost_any          = 1'b1;
+            n.bad_attempt       = 1'b1;
+            n.saw_uncorrectable = 1'b1;
+          end
+        end
+        n.mark = mark;
+        if (in.sd_rd_done) begin
+          if (mark != '0) begin
+            n.sweep_op = OP_MARK;
+            n.step     = 5'd0;
+            n.phase    = SWEEP;
+          end else begin
+            chunk_done = 1'b1;
+          end
+        end
+      end
+
+      // READ-MODIFY-WRITE
+      RMW_START: begin
+        n.members  = devices_of(s.base, {s.chunks, {2{s.chunks != '0}}});
+        n.rd_issue = devices_of(s.base, {s.chunks, 2'b00}) & s.dev_lost;
+        n.phase    = RMW_GATE;
+      end
+
+      // rd_issue holds the lost dirty-chunk devices for one cycle before it takes the reads.
+      RMW_GATE:
+        if (s.members == '0) begin
+          n.phase = HANDOVER;
+        end else if (s.rd_issue != '0) begin
+          // Rebuilding a lost dirty chunk into SDRAM first is not built, so the stripe fails unwritten.
+          n.rd_issue = '0;
+          n.fail     = 1'b1;
+          n.phase    = HANDOVER;
+        end else begin
+          n.rd_issue = s.members & ~s.dev_lost;
+          n.phase    = RMW_READ;
+        end
+
+      // A READ_SECTOR shares this phase, so a device takes its read only when no context has a write for it.
+      RMW_READ:
+        if (s.rd_issue == '0 && s.rd_pending == '0) begin
+          n.count = 11'd0;
+          n.pass  = 1'b0;
+          n.step  = 5'd0;
+          if (s.op != 2'd2) begin
+            n.phase = s.bad_attempt ? SETTLE : RMW_PARITY;
+          end else if (!s.bad_attempt) begin
+            n.phase = s.solving ? SECTOR_SOLVE : SECTOR_SEND;
+          end else if (s.retries != in.retry_limit && (s.members & s.dev_lost) == '0) begin
+            n.retries     = s.retries + 4'd1;
+            n.bad_attempt = 1'b0;
+            n.phase       = RMW_GATE;
+          end else begin
+            n.fail  = 1'b1;
+            n.phase = SECTOR_SEND;
+          end
+        end
+
+      // Old P, then old Q, over whole chunks.
+      RMW_PARITY: begin
+        n.ring0 = '{valid: 1'b1, addr: s.count[9:0], from_ring: 1'b1, dev: s.pass ? q_dev : p_dev,
+                    ring_write: 1'b0, load: !s.pass, p_take: !s.pass && !s.dev_lost[p_dev], q_double: 1'b0,
+                    q_take: s.pass && !s.dev_lost[q_dev], kind: KIND_OLD, chunk: 4'd0,
+                    host: 1'b0};
+        n.count = s.count + 11'd1;
+        if (s.count == 11'd1023) begin
+          n.count  = 11'd0;
+          n.pass   = 1'b1;
+          n.chunk  = 4'd0;
+          n.sector = 4'd0;
+          n.step   = 5'd0;
+          if (s.pass) n.phase = RMW_SCAN;
+        end
+      end
+
+      // Read the chunk's bitmap word; a chunk with no dirty sector is skipped whole.
+      RMW_SCAN:
+        if (s.step == 5'd0) begin
+          if (!chunk_dirty) begin
+            skip_chunk = 1'b1;
+            advance    = 1'b1;
+          end else if (!s.report) begin
+            o.bitmap_rd_en   = 1'b1;
+            o.bitmap_rd_addr = 5'(s.chunk);
+            n.step           = 5'd1;
+          end
+        end else begin
+          o.bitmap_capture = (s.step == 5'd3);
+          n.step           = s.step + 5'd1;
+          if (s.step == 5'd3) n.phase = RMW_TEST;
+        end
+
+      RMW_TEST:
+        if (in.bitmap_bad) begin
+          n.fail  = 1'b1;
+          n.phase = HANDOVER;
+        end else if (in.bitmap_dirty[s.sector]) begin
+          n.count = 11'd0;
+          n.phase = RMW_OLD;
+        end else begin
+          advance = 1'b1;
+        end
+
+      RMW_OLD: begin
+        n.ring0 = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b1, dev: data_dev,
+                    ring_write: 1'b0, load: 1'b0, p_take: 1'b1, q_double: 1'b0,
+                    q_take: 1'b1, kind: KIND_OLD, chunk: s.chunk, host: 1'b0};
+        n.count = s.count + 11'd1;
+        if (s.count[5:0] == 6'd63) n.phase = RMW_NEW_REQUEST;
+      end
+
+      // The request waits for the old words to leave the ring pipeline, so the word register has one source.
+      RMW_NEW_REQUEST:
+        if (!s.ring0.valid && !s.ring1.valid && !s.ring2.valid && !s.ring3.valid) begin
+          o.sd_req_valid  = 1'b1;
+          o.sd_req_addr   = row_address(s.slot, s.chunk) | {14'd0, s.sector, 6'd0};
+          o.sd_req_bursts = 8'd7;
+          if (in.sd_req_ready) begin
+            n.count = 11'd0;
+            n.phase = RMW_NEW_STREAM;
+          end
+        end
+
+      RMW_NEW_STREAM: begin
+        if (in.sd_rd_valid) begin
+          n.feed = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b0, dev: data_dev,
+                     ring_write: 1'b1, load: 1'b0, p_take: 1'b1, q_double: 1'b0,
+                     q_take: 1'b1, kind: KIND_NEW, chunk: s.chunk, host: 1'b0};
+          n.count = s.count + 11'd1;
+          if (in.sd_rd_double) begin
+            mark[s.sector]      = 1'b1;
+            n.lost_any          = 1'b1;
+            n.bad_attempt       = 1'b1;
+            n.saw_uncorrectable = 1'b1;
+          end
+        end
+        n.mark = mark;
+        if (in.sd_rd_done) begin
+          if (mark != '0) begin
+            n.sweep_op = OP_MARK;
+            n.step     = 5'd0;
+            n.phase    = SWEEP;
+          end else begin
+            advance = 1'b1;
+          end
+        end
+      end
+
+      // P, then Q, from the accumulators into their rings.
+      DRAIN_WAIT:
+        if (!held[s.half][p_dev] && !held[s.half][q_dev]) begin
+          n.count = 11'd0;
+          n.pass  = 1'b0;
+          n.phase = DRAIN;
+        end
+
+      DRAIN: begin
+        n.ring0 = '{valid: 1'b1, addr: s.count[9:0], from_ring: 1'b0, dev: 4'd0, ring_write: 1'b0,
+                    load: 1'b0, p_take: 1'b0, q_double: 1'b0, q_take: 1'b0, kind: KIND_DRAIN,
+                    chunk: {3'd0, s.pass}, host: 1'b0};
+        n.count = s.count + 11'd1;
+        if (s.count == 11'd1023) begin
+          n.count = 11'd0;
+          n.pass  = 1'b1;
+          n.step  = 5'd0;
+          if (s.pass) n.phase = SETTLE;
+        end
+      end
+
+      // Results of the last words reach the compare stage seven cycles after they leave the feed.
+      SETTLE: begin
+        n.step = s.step + 5'd1;
+        if (s.ring0.valid || s.ring1.valid || s.ring2.valid || s.ring3.valid || s.feed.valid) n.step = 5'd0;
+        if (s.step == 5'd12) n.phase = CHECK;
+      end
+
+      CHECK: begin
+        o.stat_mismatch      = s.saw_mismatch;
+        o.stat_uncorrectable = s.saw_uncorrectable;
+        n.chunk              = 4'd0;
+        n.step               = 5'd0;
+        if (!s.bad_attempt) begin
+          n.phase = HANDOVER;
+        end else if (s.retries != in.retry_limit) begin
+          o.stat_stripe_retry = 1'b1;
+          n.retries           = s.retries + 4'd1;
+          if (s.lost_any) begin
+            n.sweep_op = OP_CLEAR;
+            n.phase    = SWEEP;
+          end else begin
+            go_full = !s.partial;
+            go_rmw  = s.partial;
+          end
+        end else if (s.lost_any) begin
+          // Sectors that stayed uncorrectable are dropped and the rest goes out as a partial stripe.
+          n.lost_final_any = 1'b1;
+          n.retries        = 4'd0;
+          n.partial        = 1'b1;
+          n.sweep_op       = OP_DROP;
+          n.phase          = SWEEP;
+        end else begin
+          n.fail  = 1'b1;
+          n.phase = HANDOVER;
+        end
+      end
+
+      // BITMAP WORD UPDATES, read, wait, capture, write back, settle, one chunk at a time
+    // The read and the write each pass a register on their way to the RAM.
+      SWEEP:
+        if (s.step == 5'd0) begin
+          if (!s.report) begin
+            o.bitmap_rd_en   = 1'b1;
+            o.bitmap_rd_addr = 5'(s.chunk);
+            n.step           = 5'd1;
+          end
+        end else if (s.step < 5'd4) begin
+          o.bitmap_capture = (s.step == 5'd3);
+          n.step           = s.step + 5'd1;
+        end else if (s.step == 5'd4) begin
+          o.bitmap_wr_en   = !in.bitmap_bad;
+          o.bitmap_wr_addr = (s.sweep_op == OP_COPY) ? context_address(s.half, s.chunk) : 5'(s.chunk);
+          o.bitmap_op      = s.sweep_op;
+          o.bitmap_mark    = s.mark;
+          n.step           = 5'd5;
+        end else begin
+          // This cycle lets the registered write land before the next read reaches the RAM.
+          n.step = 5'd0;
+          if (s.sweep_op == OP_DROP)
+            for (int c = 0; c < NDATA; c++)
+              if (s.chunk == 4'(c)) n.chunks[c] = in.bitmap_left;
+          if (in.bitmap_bad) begin
+            n.fail  = 1'b1;
+            n.phase = HANDOVER;
+            if (s.sweep_op == OP_COPY) finish = 1'b1;
+          end else if (s.sweep_op == OP_MARK) begin
+            n.mark = '0;
+            if (s.partial) advance = 1'b1;
+            else           chunk_done = 1'b1;
+          end else if (s.chunk != 4'(NDATA - 1)) begin
+            n.chunk = s.chunk + 4'd1;
+          end else begin
+            case (s.sweep_op)
+              OP_CLEAR: begin
+                go_full = !s.partial;
+                go_rmw  = s.partial;
+              end
+              OP_DROP: go_rmw = 1'b1;
+              default: finish = 1'b1;
+            endcase
+          end
+        end
+
+      // HOST READ OF ONE SECTOR
+      // The chunk is read whole into the ring half of this command. On a lost device P and the other data
+      // chunks are read instead and the sector is solved in the P accumulators. A sector that needs Q (P or
+      // a second data chunk lost too) or lies beyond the stripe still sends 64 words, as zeros marked lost,
+      // because the link has reserved room for them. The devices to read are built in members over two
+      // steps (the chunk's device, then every device but it and Q when it is lost), and RMW_GATE turns them
+      // into reads, as it does for a read-modify-write. The check lands in bad_attempt a cycle before fail,
+      // because fail feeds the context status in the same cycle.
+      SECTOR_START:
+        if (s.step == 5'd0) begin
+          n.bad_attempt       = 1'b0;
+          n.saw_uncorrectable = 1'b0;
+          n.saw_mismatch      = 1'b0;
+          n.retries           = 4'd0;
+          n.count             = 11'd0;
+          n.members           = NDEV'(1) << data_dev;
+          n.step              = 5'd1;
+        end else if (s.step == 5'd1) begin
+          n.solving = (s.members & s.dev_lost) != '0;
+          if ((s.members & s.dev_lost) != '0) n.members = ~(s.members | (NDEV'(1) << q_dev));
+          n.step = 5'd2;
+        end else if (s.step == 5'd2) begin
+          n.bad_attempt = s.chunk >= 4'(NDATA) || (s.members & s.dev_lost) != '0;
+          n.step        = 5'd3;
+        end else if (s.bad_attempt) begin
+          n.fail  = 1'b1;
+          n.phase = SECTOR_SEND;
+        end else begin
+          n.phase = RMW_GATE;
+        end
+
+      SECTOR_SEND: begin
+        n.ring0 = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b1, dev: data_dev,
+                    ring_write: 1'b0, load: 1'b0, p_take: 1'b0, q_double: 1'b0, q_take: 1'b0,
+                    kind: KIND_OLD, chunk: s.chunk, host: 1'b1};
+        n.count = s.count + 11'd1;
+        if (s.count[5:0] == 6'd63) begin
+          n.step  = 5'd0;
+          n.pass  = 1'b1;
+          n.phase = SECTOR_END;
+        end
+      end
+
+      // The sector of P, then of every data chunk but the lost one, one member per step. Q is not read.
+      SECTOR_SOLVE: begin
+        if (s.step == 5'd1 || s.step == 5'd2 + 5'(s.chunk)) begin
+          n.step = s.step + 5'd1;
+        end else begin
+          n.ring0 = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b1, dev: s.device[s.step[3:0]],
+                      ring_write: 1'b0, load: s.step == 5'd0, p_take: 1'b1, q_double: 1'b0, q_take: 1'b0,
+                      kind: KIND_OLD, chunk: 4'd0, host: 1'b0};
+          n.count = s.count + 11'd1;
+          if (s.count[5:0] == 6'd63) n.step = s.step + 5'd1;
+        end
+        if (n.step == 5'(NDEV)) begin
+          n.step  = 5'd0;
+          n.pass  = 1'b0;
+          n.phase = SECTOR_END;
+        end
+      end
+
+      // The solved words leave the P accumulators toward the host read port.
+      SECTOR_DRAIN: begin
+        n.ring0 = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b0, dev: 4'd0, ring_write: 1'b0,
+                    load: 1'b0, p_take: 1'b0, q_double: 1'b0, q_take: 1'b0, kind: KIND_DRAIN, chunk: 4'd2,
+                    host: 1'b0};
+        n.count = s.count + 11'd1;
+        if (s.count[5:0] == 6'd63) begin
+          n.step  = 5'd0;
+          n.pass  = 1'b1;
+          n.phase = SECTOR_END;
+        end
+      end
+
+      // Engine results and their flags reach the control nine cycles after ring0, so the count waits for
+      // the pipeline. The solve waits here too, so every flag of its inputs is known before the drain.
+      SECTOR_END: begin
+        n.step = s.step + 5'd1;
+        if (s.ring0.valid || s.ring1.valid || s.ring2.valid || s.ring3.valid || s.feed.valid) n.step = 5'd0;
+        if (s.step == 5'd8) begin
+          n.count = 11'd0;
+          if (!s.pass) begin
+            n.phase = SECTOR_DRAIN;
+          end else begin
+            n.members = '0;
+            n.phase   = HANDOVER;
+          end
+        end
+      end
+
+      // Lost sectors are copied to the context's region of the bitmap RAM before the context is loaded.
+      HANDOVER:
+        if (!s.ctx[s.half].valid) begin
+          if (!s.fail && s.lost_final_any) begin
+            n.chunk    = 4'd0;
+            n.step     = 5'd0;
+            n.sweep_op = OP_COPY;
+            n.phase    = SWEEP;
+          end else begin
+            finish = 1'b1;
+          end
+        end
+
+      default: n.phase = IDLE;
+    endcase
+
+    // NEXT CHUNK OF A FULL STRIPE
+    if (chunk_done) begin
+      if (s.chunk == 4'd0) begin
+        n.phase = DRAIN_WAIT;
+      end else begin
+        n.chunk = s.chunk - 4'd1;
+        n.phase = FULL_WAIT;
+      end
+    end
+
+    // NEXT DIRTY SECTOR
+    if (advance) begin
+      n.step = 5'd0;
+      if (s.sector == 4'd15 || skip_chunk) begin
+        n.sector = 4'd0;
+        n.chunk  = s.chunk + 4'd1;
+        n.phase  = (s.chunk == 4'(NDATA - 1)) ? DRAIN_WAIT : RMW_SCAN;
+      end else begin
+        n.sector = s.sector + 4'd1;
+        n.phase  = RMW_SCAN;
+      end
+    end
+
+    // CONTEXT LOAD
+    if (finish) begin
+      n.ctx[s.half].valid    = 1'b1;
+      n.ctx[s.half].status   = (s.fail || n.fail) ? 2'd2 :
+                               (s.lost_final_any || (s.op == 2'd2 && (s.saw_uncorrectable || s.saw_mismatch))) ? 2'd1 : 2'd0;
+      n.ctx[s.half].stripe   = s.stripe;
+      n.ctx[s.half].lost_any = s.lost_final_any && !(s.fail || n.fail);
+      n.ctx[s.half].pending  = (s.fail || n.fail) ? '0 : s.members & ~s.dev_lost;
+      n.ctx[s.half].retry    = '0;
+      n.phase                = IDLE;
+    end
+
+    // ATTEMPT START
+    if (go_full || go_rmw) begin
+      n.mark              = '0;
+      n.lost_any          = 1'b0;
+      n.bad_attempt       = 1'b0;
+      n.saw_mismatch      = 1'b0;
+      n.saw_uncorrectable = 1'b0;
+      n.chunk             = 4'(NDATA - 1);
+    end
+    if (go_full) begin
+      n.members = '1;
+      n.phase   = FULL_WAIT;
+    end
+    if (go_rmw) n.phase = RMW_START;
+
+    // DATAPATH STEERING
+    o.dev_lost     = s.dev_lost;
+    o.bitmap_chunk = s.chunk;
+    o.ring_read   = s.ring0;
+    o.source_ring = s.ring2.valid && s.ring2.from_ring;    // registered once more on the way
+    o.source_dev  = s.ring2.dev;
+    o.feed        = s.feed;
+    o.half        = s.half;
+    o.p_dev       = p_dev;
+    o.q_dev       = q_dev;
+    o.read_fail   = s.fail;
+    o.read_lost   = s.saw_uncorrectable || s.saw_mismatch;
+    o.read_link   = s.link;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) own <= '0;
+    else        own <= n;
+
+endmodule

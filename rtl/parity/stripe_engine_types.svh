@@ -1,0 +1,160 @@
+// Control state and port bundles of the stripe engine, included where NDATA and NDEV are known.
+
+typedef enum logic [4:0] {
+  IDLE, LOAD, MODULO, START, FULL_WAIT, FULL_REQUEST, FULL_STREAM, RMW_START, RMW_GATE, RMW_READ,
+  RMW_PARITY, RMW_SCAN, RMW_TEST, RMW_OLD, RMW_NEW_REQUEST, RMW_NEW_STREAM, MARK, DRAIN_WAIT, DRAIN,
+  SETTLE, CHECK, SWEEP, HANDOVER, SECTOR_START, SECTOR_SEND, SECTOR_SOLVE, SECTOR_DRAIN, SECTOR_END
+} phase_t;
+
+typedef enum logic [1:0] {KIND_FULL, KIND_OLD, KIND_NEW, KIND_DRAIN} kind_t;
+
+// Bitmap word updates, applied to the word read back from the bitmap RAM
+typedef enum logic [2:0] {OP_LOAD, OP_MARK, OP_CLEAR, OP_DROP, OP_COPY} bitmap_op_t;
+
+// One word toward the engines, and the ring write of a data word
+typedef struct packed {
+  logic       valid;
+  logic [9:0] addr;
+  logic       from_ring;
+  logic [3:0] dev;
+  logic       ring_write;
+  logic       load;              // P and Q start from zero
+  logic       p_take;
+  logic       q_double;
+  logic       q_take;
+  kind_t      kind;              // drain results leave for the rings
+  logic [3:0] chunk;             // drain: 0 for P, 1 for Q
+  logic       host;              // ring word for the host read port, kept from the engines
+} feed_t;
+
+// A stripe whose rings are loaded and agreed, waiting for its device writes
+typedef struct packed {
+  logic                 valid;
+  logic [1:0]           status;
+  logic [27:0]          stripe;
+  logic                 lost_any;      // lost sectors are in the bitmap RAM
+  logic [NDEV-1:0]      pending;
+  logic [NDEV-1:0][3:0] retry;
+} context_t;
+
+typedef struct packed {
+  logic                 running;       // first clock after reset has passed
+  // LOADER
+  phase_t               phase;
+  logic [1:0]           op;
+  logic [27:0]          stripe;
+  logic [10:0]          slot;
+  logic [NDATA-1:0]     chunks;        // chunks with a dirty sector
+  logic [15:0]          mark;          // sectors of this chunk with an uncorrectable SDRAM word
+  logic                 lost_any;      // a sector was marked lost in this attempt
+  logic                 lost_final_any;
+  logic [NDEV-1:0]      members;       // devices this stripe writes
+  logic                 half;
+  logic                 next_half;
+  logic                 link;          // READ_SECTOR: link that receives the data
+  logic                 solving;       // READ_SECTOR: the chunk's device is lost, solve it from P
+  logic                 partial;
+  logic                 fail;
+  logic [3:0]           base;          // stripe mod NDEV
+  logic [NDEV-1:0][3:0] device;        // device of each member: P, Q, then data chunks
+  logic [4:0]           step;
+  logic [3:0]           chunk;
+  logic [3:0]           sector;
+  logic                 pass;
+  logic [10:0]          count;
+  logic [3:0]           retries;
+  logic                 bad_attempt;
+  logic                 saw_mismatch;
+  logic                 saw_uncorrectable;
+  bitmap_op_t           sweep_op;
+  logic [NDEV-1:0]      rd_issue;
+  logic [NDEV-1:0]      rd_pending;
+  feed_t                ring0;         // ring read issued
+  feed_t                ring1;
+  feed_t                ring2;         // read on the ring port
+  feed_t                ring3;         // ring data on the port
+  feed_t                feed;          // word in the engines' input register
+
+  // WRITER, one context per ring half
+  context_t [1:0]       ctx;
+  logic                 oldest;
+  logic                 report;        // done report of the oldest context running
+  logic [3:0]           report_step;
+
+  // DEVICES
+  logic [NDEV-1:0]      dev_busy;
+  logic [NDEV-1:0]      dev_read;
+  logic [NDEV-1:0]      dev_half;
+  logic [NDEV-1:0]      dev_lost;
+  logic [NDEV-1:0]      event_pending;
+} state_t;
+
+typedef struct packed {
+  logic                 cmd_valid;
+  logic [1:0]           cmd_op;
+  logic [27:0]          cmd_stripe;
+  logic [10:0]          cmd_slot;
+  logic [NDATA-1:0]     cmd_chunks;
+  logic [7:0]           cmd_sector;
+  logic                 cmd_link;
+  logic                 sd_req_ready;
+  logic                 sd_rd_valid;
+  logic                 sd_rd_double;
+  logic                 sd_rd_done;
+  logic                 ring_bad;
+  logic [NDEV-1:0]      ch_cmd_ready;
+  logic [NDEV-1:0]      ch_done_valid;
+  logic [NDEV-1:0][1:0] ch_done_status;
+  logic [NDEV-1:0]      ch_ready;
+  logic [3:0]           retry_limit;
+  logic                 result_valid;
+  logic                 result_mismatch;
+  logic                 result_in_bad;
+  logic                 result_acc_bad;
+  logic [15:0]          bitmap_dirty;  // word captured from the bitmap RAM
+  logic                 bitmap_left;   // dirty sectors of that word that are not lost
+  logic                 bitmap_bad;
+} control_in_t;
+
+typedef struct packed {
+  logic                 cmd_ready;
+  logic                 done_valid;
+  logic [1:0]           done_status;
+  logic                 sd_req_valid;
+  logic [23:0]          sd_req_addr;
+  logic [7:0]           sd_req_bursts;
+  logic [NDEV-1:0]      ch_cmd_valid;
+  logic                 ch_cmd_read;
+  logic                 ch_cmd_half;
+  logic [27:0]          ch_cmd_stripe;
+  logic [NDEV-1:0]      dev_lost;
+  logic                 event_valid;
+  logic [3:0]           event_device;
+  logic                 stat_stripe_retry;
+  logic                 stat_mismatch;
+  logic                 stat_uncorrectable;
+  logic                 stat_stripe_done;
+  logic [NDEV-1:0]      stat_write_retry;
+  logic                 bitmap_rd_en;
+  logic [4:0]           bitmap_rd_addr;
+  logic                 bitmap_capture;
+  logic                 bitmap_wr_en;
+  logic [4:0]           bitmap_wr_addr;
+  bitmap_op_t           bitmap_op;
+  logic                 bitmap_full;
+  logic [3:0]           bitmap_chunk;
+  logic [15:0]          bitmap_mark;
+  logic                 report_clear;
+  logic                 report_capture;
+  logic [3:0]           report_chunk;
+  feed_t                ring_read;
+  logic                 source_ring;
+  logic [3:0]           source_dev;
+  feed_t                feed;
+  logic                 half;
+  logic [3:0]           p_dev;
+  logic [3:0]           q_dev;
+  logic                 read_fail;     // host read words leave as zeros with rd_status set
+  logic                 read_lost;     // a word that went into a solved sector was uncorrectable
+  logic                 read_link;
+} control_out_t;

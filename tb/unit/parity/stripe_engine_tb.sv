@@ -1,0 +1,632 @@
+// Unit test of the stripe engine with behavioural SDRAM, staging rings, channels and flash.
+module stripe_engine_tb #(
+  parameter int NDATA = 8
+);
+  import hr_pkg::*;
+
+  localparam int NDEV  = NDATA + 2;
+  localparam int SECT  = 16 * NDATA;
+  localparam int WORDS = CHUNK_WORDS;
+
+  logic clk, rst_n;
+
+  initial begin
+    clk = 1'b0;
+    forever #5 clk = ~clk;
+  end
+
+  // DUT
+  logic                  se_cmd_valid, se_cmd_ready, se_cmd_link, se_done_valid;
+  logic [1:0]            se_cmd_op, se_done_status;
+  logic [31:0]           se_cmd_stripe;
+  logic [10:0]           se_cmd_slot;
+  logic [SECT-1:0]       se_cmd_dirty, se_done_lost;
+  logic [7:0]            se_cmd_sector;
+  logic                  sd_req_valid, sd_req_ready, sd_req_write, sd_wr_pull, sd_wr_done;
+  logic                  sd_rd_valid, sd_rd_single, sd_rd_double, sd_rd_done;
+  logic [23:0]           sd_req_addr;
+  logic [7:0]            sd_req_bursts;
+  logic [71:0]           sd_wr_data, sd_rd_data;
+  logic [NDEV-1:0]       ring_wr_en, ring_rd_en;
+  logic [NDEV-1:0][10:0] ring_wr_addr, ring_rd_addr;
+  logic [NDEV-1:0][71:0] ring_wr_data, ring_rd_data;
+  logic [NDEV-1:0]       ch_cmd_valid, ch_cmd_ready, ch_cmd_read, ch_cmd_half, ch_done_valid, ch_ready;
+  logic [NDEV-1:0][31:0] ch_cmd_sector;
+  logic [NDEV-1:0][1:0]  ch_done_status;
+  logic [3:0]            retry_limit;
+  logic [NDEV-1:0]       device_lost, stat_write_retry;
+  logic                  ev_valid, stat_stripe_done, stat_stripe_retry, stat_mismatch, stat_uncorrectable;
+  logic                  stat_corrected;
+  logic [7:0]            ev_code;
+  logic [31:0]           ev_arg;
+  logic [3:0]            scrub_single, scrub_double, scrub_pass;
+  logic                  rd_valid, rd_last, rd_status, rd_link;
+  logic [71:0]           rd_data;
+
+  stripe_engine #(.NDATA(NDATA)) dut (
+    .clk_core(clk), .rst_core_n(rst_n), .*
+  );
+
+  assign sd_wr_pull = 1'b0;
+  assign sd_wr_done = 1'b0;
+  assign ch_ready   = '1;
+
+  int passed = 0, failed = 0;
+
+  task automatic check(input string name, input logic ok);
+    if (ok) passed++;
+    else begin
+      failed++;
+      $display("FAIL %s", name);
+    end
+  endtask
+
+  // SDRAM PORT MODEL
+  // Models sample and drive at the falling edge, so the DUT sees stable inputs on every rising edge.
+  // Words are stored as data; a word in bad_word comes back uncorrectable.
+  logic [63:0] sdram [int];
+  bit          bad_word [int];
+
+  function automatic logic [63:0] sd_word(input int addr);
+    return sdram.exists(addr) ? sdram[addr] : 64'h0;
+  endfunction
+
+  initial begin
+    sd_req_ready = 1'b0;
+    sd_rd_valid  = 1'b0;
+    sd_rd_single = 1'b0;
+    sd_rd_double = 1'b0;
+    sd_rd_done   = 1'b0;
+    sd_rd_data   = '0;
+    forever begin
+      int addr, count;
+      @(negedge clk);
+      sd_rd_valid  = 1'b0;
+      sd_rd_done   = 1'b0;
+      sd_req_ready = ($urandom_range(0, 3) != 0);
+      if (sd_req_valid && sd_req_ready) begin
+        addr  = int'(sd_req_addr);
+        count = 8 * (int'(sd_req_bursts) + 1);
+        @(negedge clk);
+        sd_req_ready = 1'b0;
+        repeat ($urandom_range(3, 12)) @(negedge clk);
+        for (int w = 0; w < count; w++) begin
+          while ($urandom_range(0, 4) == 0) begin
+            sd_rd_valid = 1'b0;
+            sd_rd_done  = 1'b0;
+            @(negedge clk);
+          end
+          sd_rd_valid  = 1'b1;
+          sd_rd_done   = (w == count - 1);
+          sd_rd_double = bad_word.exists(addr + w);
+          sd_rd_data   = secded_encode(sd_word(addr + w)) ^ (bad_word.exists(addr + w) ? 72'h3 : 72'h0);
+          @(negedge clk);
+        end
+        sd_rd_valid = 1'b0;
+        sd_rd_done  = 1'b0;
+      end
+    end
+  end
+
+  // STAGING RINGS, read data two cycles after the read
+  logic [71:0]           ring [NDEV][2*WORDS];
+  logic [NDEV-1:0][10:0] rd_addr1, rd_addr2;
+  logic [NDEV-1:0]       rd_en1, rd_en2;
+
+  initial begin
+    rd_en1 = '0;
+    rd_en2 = '0;
+    forever begin
+      @(negedge clk);
+      for (int d = 0; d < NDEV; d++) begin
+        if (ring_wr_en[d]) ring[d][ring_wr_addr[d]] = ring_wr_data[d];
+        if (rd_en2[d]) ring_rd_data[d] = ring[d][rd_addr2[d]];
+        rd_en2[d]   = rd_en1[d];
+        rd_addr2[d] = rd_addr1[d];
+        rd_en1[d]   = ring_rd_en[d];
+        rd_addr1[d] = ring_rd_addr[d];
+      end
+    end
+  end
+
+  // CHANNELS AND FLASH
+  // The flash keeps data bytes; every ring word written must be a clean codeword.
+  logic [63:0] flash [NDEV][longint];
+  int          write_fail [NDEV];      // next writes that report a CRC error
+  int          read_fail [NDEV];       // next reads that report a CRC error and leave noise in the ring
+  int          read_count [NDEV];
+  int          read_busy_writes;       // device writes in progress when the last read was taken
+  int          flip_device;            // next read of this device flips flip_mask into one ring word
+  int          flip_word;
+  logic [71:0] flip_mask;
+  int          bad_codewords;
+  int          busy_writes;
+
+  function automatic logic [63:0] flash_word(input int d, input longint key);
+    return flash[d].exists(key) ? flash[d][key] : 64'h0;
+  endfunction
+
+  for (genvar d = 0; d < NDEV; d++) begin : channel
+    initial begin
+      ch_cmd_ready[d]   = 1'b0;
+      ch_done_valid[d]  = 1'b0;
+      ch_done_status[d] = 2'd0;
+      write_fail[d]     = 0;
+      read_fail[d]      = 0;
+      read_count[d]     = 0;
+      forever begin
+        logic        read, half;
+        logic [31:0] sector;
+        @(negedge clk);
+        ch_done_valid[d] = 1'b0;
+        ch_cmd_ready[d]  = 1'b1;
+        if (ch_cmd_valid[d]) begin
+          read   = ch_cmd_read[d];
+          half   = ch_cmd_half[d];
+          sector = ch_cmd_sector[d];
+          @(negedge clk);
+          ch_cmd_ready[d] = 1'b0;
+          if (!read) busy_writes++;
+          else begin
+            read_count[d]++;
+            read_busy_writes = busy_writes;
+          end
+          repeat (read ? $urandom_range(2000, 3000) : $urandom_range(14000, 18000)) @(negedge clk);
+          if (read && read_fail[d] > 0) begin
+            read_fail[d]--;
+            for (int w = 0; w < WORDS; w++) ring[d][{half, 10'(w)}] = secded_encode({$urandom, $urandom});
+            ch_done_status[d] = 2'd1;
+          end else if (read) begin
+            for (int w = 0; w < WORDS; w++)
+              ring[d][{half, 10'(w)}] = secded_encode(flash_word(d, longint'(sector) * 64 + w));
+            if (flip_device == d) begin
+              ring[d][{half, 10'(flip_word)}] ^= flip_mask;
+              flip_device = -1;
+            end
+            ch_done_status[d] = 2'd0;
+          end else if (write_fail[d] > 0) begin
+            write_fail[d]--;
+            ch_done_status[d] = 2'd1;
+          end else begin
+            for (int w = 0; w < WORDS; w++) begin
+              logic [71:0] word, fixed;
+              logic        single, double;
+              word = ring[d][{half, 10'(w)}];
+              secded_decode(word, fixed, single, double);
+              if (single || double) bad_codewords++;
+              flash[d][longint'(sector) * 64 + w] = fixed[63:0];
+            end
+            ch_done_status[d] = 2'd0;
+          end
+          if (!read) busy_writes--;
+          ch_done_valid[d] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // OVERLAP OF LOADING AND DEVICE WRITES
+  int overlap_cycles;
+
+  always @(negedge clk)
+    if (sd_rd_valid && busy_writes > 0) overlap_cycles++;
+
+  // TRACE
+  logic [4:0] last_phase;
+
+  int cycle;
+
+  always @(negedge clk)
+    if ($test$plusargs("trace")) begin
+      cycle <= cycle + 1;
+      if (cycle % 20000 == 0) begin
+        $display("%t cycle %0d", $time, cycle);
+        $fflush();
+      end
+      if (dut.control.copy_a.s.phase != last_phase)
+        $display("%t phase %s chunk %0d", $time, dut.control.copy_a.s.phase.name(), dut.control.copy_a.s.chunk);
+      last_phase <= dut.control.copy_a.s.phase;
+      if (se_done_valid) $display("%t done status %0d", $time, se_done_status);
+      for (int d = 0; d < NDEV; d++)
+        if (ch_cmd_valid[d] && ch_cmd_ready[d])
+          $display("%t device %0d %s half %0d sector %0d", $time, d, ch_cmd_read[d] ? "read" : "write",
+                   ch_cmd_half[d], ch_cmd_sector[d]);
+    end
+
+  // DONE QUEUE AND EVENTS
+  logic [1:0]      done_status [$];
+  logic [SECT-1:0] done_lost [$];
+  int              events [$];
+  int              retries, mismatches, write_retries;
+
+  always @(negedge clk) begin
+    if (se_done_valid) begin
+      done_status.push_back(se_done_status);
+      done_lost.push_back(se_done_lost);
+    end
+    if (ev_valid) events.push_back(int'(ev_arg));
+    if (stat_stripe_retry) retries++;
+    if (stat_mismatch) mismatches++;
+    if (|stat_write_retry) write_retries += $countones(stat_write_retry);
+  end
+
+  // HOST READ DATA
+  logic [71:0] host_data [$];
+  logic        host_status [$];
+  logic        host_last [$];
+  logic        host_link [$];
+
+  always @(negedge clk)
+    if (rd_valid) begin
+      host_data.push_back(rd_data);
+      host_status.push_back(rd_status);
+      host_last.push_back(rd_last);
+      host_link.push_back(rd_link);
+    end
+
+  // COMMANDS
+  task automatic command(input logic [1:0] op, input int stripe, input int slot, input logic [SECT-1:0] dirty,
+                         input int sector = 0, input logic link = 1'b0);
+    @(negedge clk);
+    se_cmd_valid  = 1'b1;
+    se_cmd_op     = op;
+    se_cmd_stripe = 32'(stripe);
+    se_cmd_slot   = 11'(slot);
+    se_cmd_dirty  = dirty;
+    se_cmd_sector = 8'(sector);
+    se_cmd_link   = link;
+    while (!se_cmd_ready) @(negedge clk);
+    @(negedge clk);
+    se_cmd_valid = 1'b0;
+  endtask
+
+  task automatic wait_done(input int count);
+    int timeout = 0;
+    while (done_status.size() < count && timeout < 2_000_000) begin
+      @(negedge clk);
+      timeout++;
+    end
+    if (done_status.size() < count) $display("FAIL timeout waiting for %0d done", count);
+  endtask
+
+  // GOLDEN STRIPE
+  function automatic int device(input int stripe, input int member);   // member NDATA = P, NDATA+1 = Q
+    int offset;
+    offset = (member == NDATA) ? 0 : (member == NDATA + 1) ? 1 : member + 2;
+    return (stripe + offset) % NDEV;
+  endfunction
+
+  function automatic int slot_address(input int slot, input int chunk, input int word);
+    return (slot * NDATA + chunk) * WORDS + word;
+  endfunction
+
+  task automatic fill_slot(input int slot);
+    for (int i = 0; i < NDATA; i++)
+      for (int w = 0; w < WORDS; w++) sdram[slot_address(slot, i, w)] = {$urandom, $urandom};
+  endtask
+
+  // Data on flash against expected words, and P and Q against the data actually on flash.
+  task automatic check_stripe(input string name, input int stripe, input int slot,
+                              input logic [SECT-1:0] from_sdram, input int skip_device = -1);
+    int bad_data = 0, bad_parity = 0;
+    for (int w = 0; w < WORDS; w++) begin
+      logic [63:0] p, q, d;
+      longint      key;
+      key = longint'(stripe) * 1024 + w;
+      p = '0;
+      q = '0;
+      for (int i = 0; i < NDATA; i++) begin
+        d = flash_word(device(stripe, i), key);
+        if (from_sdram[i * 16 + w / 64] && device(stripe, i) != skip_device &&
+            d != sd_word(slot_address(slot, i, w))) bad_data++;
+        p ^= d;
+        q ^= gf_mul_word(d, gf_pow2(i));
+      end
+      if (device(stripe, NDATA) != skip_device && flash_word(device(stripe, NDATA), key) != p) bad_parity++;
+      if (device(stripe, NDATA + 1) != skip_device && flash_word(device(stripe, NDATA + 1), key) != q) bad_parity++;
+    end
+    if (bad_data != 0 || bad_parity != 0)
+      $display("  %s: %0d data words, %0d parity words wrong", name, bad_data, bad_parity);
+    check(name, bad_data == 0 && bad_parity == 0);
+  endtask
+
+  // Degraded stripes are checked by solving the lost data chunk from P.
+  task automatic check_degraded(input string name, input int stripe, input int slot, input int lost_device);
+    int bad = 0;
+    for (int w = 0; w < WORDS; w++) begin
+      logic [63:0] p, q, d;
+      longint      key;
+      key = longint'(stripe) * 1024 + w;
+      p = flash_word(device(stripe, NDATA), key);
+      q = '0;
+      for (int i = 0; i < NDATA; i++)
+        if (device(stripe, i) != lost_device) p ^= flash_word(device(stripe, i), key);
+      for (int i = 0; i < NDATA; i++) begin
+        d = (device(stripe, i) == lost_device) ? p : flash_word(device(stripe, i), key);
+        if (d != sd_word(slot_address(slot, i, w))) bad++;
+        q ^= gf_mul_word(d, gf_pow2(i));
+      end
+      if (device(stripe, NDATA + 1) != lost_device && flash_word(device(stripe, NDATA + 1), key) != q) bad++;
+    end
+    check(name, bad == 0);
+  endtask
+
+  // HOST READ CHECKS
+  // The words of sector k of a written slot; status is the done status, lost the rd_status with rd_last.
+  // A done_index of -2 leaves the done report to the caller.
+  task automatic check_read(input string name, input int slot, input int k, input logic link,
+                            input logic [1:0] status, input logic lost, input logic check_data = 1'b1,
+                            input int done_index = -1);
+    int bad_data = 0, bad_frame = 0, index;
+    index = (done_index < 0) ? done_status.size() - 1 : done_index;
+    repeat (4) @(negedge clk);
+    if (host_data.size() != 64) begin
+      $display("  %s: %0d words", name, host_data.size());
+      bad_frame++;
+    end else
+      for (int w = 0; w < 64; w++) begin
+        logic [63:0] want;
+        want = lost ? 64'h0 : sd_word(slot_address(slot, k / 16, (k % 16) * 64 + w));
+        if (check_data && host_data[w] != secded_encode(want)) bad_data++;
+        if (host_last[w] != (w == 63) || host_link[w] != link) bad_frame++;
+      end
+    if (bad_data != 0 || bad_frame != 0) $display("  %s: %0d data words, %0d framing faults", name, bad_data, bad_frame);
+    check({name, " data"}, bad_data == 0 && bad_frame == 0);
+    check({name, " rd_status"}, host_status.size() == 64 && host_status[63] == lost);
+    if (done_index != -2)
+      check({name, " done status"}, index < done_status.size() && done_status[index] == status &&
+                                    done_lost[index] == '0);
+    host_data.delete();
+    host_status.delete();
+    host_last.delete();
+    host_link.delete();
+  endtask
+
+  // Sector at offset in the highest chunk whose device is lost (want_lost) or not, or -1.
+  function automatic int sector_on(input int stripe, input logic want_lost, input int offset);
+    for (int c = NDATA - 1; c >= 0; c--)
+      if ((device(stripe, c) == done_base) == want_lost) return c * 16 + offset;
+    return -1;
+  endfunction
+
+  // SEQUENCE
+  logic [SECT-1:0] all_dirty, dirty;
+  int              done_base;
+
+  initial begin
+    rst_n         = 1'b0;
+    se_cmd_valid  = 1'b0;
+    se_cmd_op     = '0;
+    se_cmd_stripe = '0;
+    se_cmd_slot   = '0;
+    se_cmd_dirty  = '0;
+    se_cmd_sector = '0;
+    se_cmd_link   = 1'b0;
+    retry_limit   = 4'd2;
+    overlap_cycles = 0;
+    bad_codewords = 0;
+    busy_writes   = 0;
+    retries       = 0;
+    mismatches    = 0;
+    write_retries = 0;
+    all_dirty     = '1;
+    for (int slot = 0; slot < 12; slot++) fill_slot(slot);
+    repeat (5) @(negedge clk);
+    check("no command accepted in reset", !se_cmd_ready && ch_cmd_valid == '0 && !sd_req_valid);
+    rst_n = 1'b1;
+    repeat (5) @(negedge clk);
+
+    // FULL STRIPES BACK TO BACK
+    for (int k = 0; k < 4; k++) command(2'd0, 100 + k, k, all_dirty);
+    wait_done(4);
+    for (int k = 0; k < 4; k++) begin
+      check($sformatf("full stripe %0d status", 100 + k), done_status[k] == 2'd0);
+      check_stripe($sformatf("full stripe %0d on flash", 100 + k), 100 + k, k, all_dirty);
+    end
+    check("ring words written are clean codewords", bad_codewords == 0);
+    check("SDRAM loading overlaps device writes", overlap_cycles > 4 * WORDS);
+    check("no retry without a fault", retries == 0 && mismatches == 0);
+
+    // SINGLE-ENGINE FAULT ABORTS AND RETRIES
+    fork
+      command(2'd0, 104, 4, all_dirty);
+      begin
+        while (!(dut.lane[0].engine.s3.valid && dut.lane[0].engine.s3.tag[3:0] == 4'(NDATA - 3)))
+          @(negedge clk);
+        dut.lane[0].engine.s3_q[13] = ~dut.lane[0].engine.s3_q[13];
+      end
+    join
+    wait_done(5);
+    check("engine fault causes a mismatch", mismatches == 1);
+    check("engine fault causes one SDRAM retry", retries == 1);
+    check("engine fault stripe status ok", done_status[4] == 2'd0);
+    check_stripe("engine fault stripe on flash after retry", 104, 4, all_dirty);
+    check("engine fault never reaches flash", bad_codewords == 0);
+
+    // UNCORRECTABLE SDRAM WORD, sector lost after the retries and the rest written read-modify-write
+    bad_word[slot_address(5, 3, 7 * 64 + 10)] = 1'b1;
+    command(2'd0, 105, 5, all_dirty);
+    wait_done(6);
+    check("uncorrectable word status lost sectors", done_status[5] == 2'd1);
+    check("uncorrectable word lost bitmap", done_lost[5] == (SECT'(1) << (3 * 16 + 7)));
+    check("uncorrectable word retried to the limit", retries == 1 + 2);
+    dirty = all_dirty;
+    dirty[3 * 16 + 7] = 1'b0;
+    check_stripe("partial stripe after lost sector", 105, 5, dirty);
+    bad_word.delete();
+
+    // PARTIAL STRIPE OF FOUR SECTORS IN TWO CHUNKS
+    dirty = '0;
+    for (int s = 0; s < 3; s++) dirty[1 * 16 + 4 + 5 * s] = 1'b1;
+    dirty[(NDATA - 1) * 16 + 15] = 1'b1;
+    for (int b = 0; b < SECT; b++)
+      if (dirty[b])
+        for (int w = 0; w < 64; w++) sdram[slot_address(6, b / 16, (b % 16) * 64 + w)] = {$urandom, $urandom};
+    for (int i = 0; i < NDATA; i++)
+      for (int w = 0; w < WORDS; w++)
+        if (!dirty[i * 16 + w / 64]) sdram[slot_address(6, i, w)] = flash_word(device(105, i), longint'(105) * 1024 + w);
+    command(2'd1, 105, 6, dirty);
+    wait_done(7);
+    check("partial stripe status", done_status[6] == 2'd0);
+    check_stripe("partial stripe on flash", 105, 6, all_dirty);
+
+    // DEVICE WRITE RETRIED FROM THE RING
+    write_fail[device(106, 2)] = 2;
+    command(2'd0, 106, 7, all_dirty);
+    wait_done(8);
+    check("write retry status", done_status[7] == 2'd0);
+    check("write retries counted", write_retries == 2);
+    check_stripe("write retry stripe on flash", 106, 7, all_dirty);
+
+    // DEVICE LOST, stripes in flight finish degraded and the next stripe skips the device
+    write_fail[device(107, 4)] = 3;
+    done_base = device(107, 4);
+    command(2'd0, 107, 8, all_dirty);
+    command(2'd0, 108, 9, all_dirty);
+    wait_done(10);
+    command(2'd0, 109, 10, all_dirty);
+    wait_done(11);
+    check("device lost status", done_status[8] == 2'd3);
+    check("device lost status of the stripe in flight", done_status[9] == 2'd3);
+    check("device lost event", events.size() == 1 && events[0] == done_base);
+    check("device lost state", device_lost == (NDEV'(1) << done_base));
+    check("stripe after device loss status", done_status[10] == 2'd0);
+    check_degraded("degraded stripe rebuilds from P", 107, 8, done_base);
+    check_degraded("stripe in flight rebuilds from P", 108, 9, done_base);
+    check_degraded("next stripe rebuilds from P", 109, 10, done_base);
+
+    // HOST READS OF WRITTEN SECTORS, last chunk and first chunk on both links
+    flip_device = -1;
+    begin
+      int k, d, reads_before, lost_stripe;
+      k = sector_on(101, 1'b0, 5);
+      command(2'd2, 101, 1, '0, k, 1'b1);
+      wait_done(12);
+      check_read($sformatf("read stripe 101 sector %0d", k), 1, k, 1'b1, 2'd0, 1'b0);
+
+      k = 15 + ((device(102, 0) == done_base) ? 16 : 0);
+      command(2'd2, 102, 2, '0, k, 1'b0);
+      wait_done(13);
+      check_read($sformatf("read stripe 102 sector %0d", k), 2, k, 1'b0, 2'd0, 1'b0);
+
+      // Corrected and uncorrectable ring words
+      k = sector_on(103, 1'b0, 9);
+      d = device(103, k / 16);
+      flip_device = d;
+      flip_word   = (k % 16) * 64 + 17;
+      flip_mask   = 72'h1 << 40;
+      command(2'd2, 103, 3, '0, k, 1'b0);
+      wait_done(14);
+      check_read("read with a corrected ring word", 3, k, 1'b0, 2'd0, 1'b0);
+
+      flip_device = d;
+      flip_mask   = 72'h3 << 40;
+      command(2'd2, 103, 3, '0, k, 1'b1);
+      wait_done(15);
+      check("uncorrectable ring word marks its own word", host_status[17] && !host_status[16]);
+      check_read("read with an uncorrectable ring word", 3, k, 1'b1, 2'd1, 1'b1, 1'b0);
+
+      // Chunk read CRC failures, retried within the limit and beyond it
+      k = sector_on(100, 1'b0, 3);
+      d = device(100, k / 16);
+      reads_before = read_count[d];
+      read_fail[d] = 2;
+      command(2'd2, 100, 0, '0, k, 1'b1);
+      wait_done(16);
+      check("failed chunk read retried twice", read_count[d] - reads_before == 3);
+      check_read("read after two CRC failures", 0, k, 1'b1, 2'd0, 1'b0);
+
+      reads_before = read_count[d];
+      read_fail[d] = 3;
+      command(2'd2, 100, 0, '0, k, 1'b0);
+      wait_done(17);
+      check("failed chunk read stops at the retry limit", read_count[d] - reads_before == 3);
+      check_read("read failing past the retry limit", 0, k, 1'b0, 2'd2, 1'b1);
+
+      // Lost device: the sector is solved from P and the other data chunks, and Q is not read
+      lost_stripe = 109;
+      while (lost_stripe > 107 && sector_on(lost_stripe, 1'b1, 0) < 0) lost_stripe--;
+      k = sector_on(lost_stripe, 1'b1, 12);
+      d = device(lost_stripe, NDATA + 1);
+      reads_before = read_count[done_base] + read_count[d];
+      command(2'd2, lost_stripe, lost_stripe - 99, '0, k, 1'b1);
+      wait_done(18);
+      check("degraded read skips the lost device and Q", read_count[done_base] + read_count[d] == reads_before);
+      check_read("degraded read on a lost device", lost_stripe - 99, k, 1'b1, 2'd0, 1'b0);
+
+      flip_device = device(lost_stripe, NDATA);
+      flip_word   = (k % 16) * 64 + 30;
+      flip_mask   = 72'h3 << 8;
+      command(2'd2, lost_stripe, lost_stripe - 99, '0, k, 1'b0);
+      wait_done(19);
+      check("degraded read with an uncorrectable P word marks every word", host_status[0] && host_status[30]);
+      check_read("degraded read with an uncorrectable P word", lost_stripe - 99, k, 1'b0, 2'd1, 1'b1, 1'b0);
+
+      // Sector beyond the stripe
+      command(2'd2, 101, 1, '0, 16 * NDATA, 1'b0);
+      wait_done(20);
+      check_read("read beyond the stripe", 1, 0, 1'b0, 2'd2, 1'b1, 1'b0);
+    end
+
+    // HOST READS WHILE DEVICE WRITES ARE PENDING
+    // Stripe 110 writes from one ring half and its write of device d fails twice. The first read takes
+    // the other half and another device, so it runs while those writes are pending. The second read is
+    // on device d in the half of stripe 110, so it must wait for the retries to finish with that half.
+    begin
+      int k, k2, d, accepted_busy, issued_busy, done_count;
+      fill_slot(12);
+      k  = sector_on(101, 1'b0, 11);
+      d  = device(101, k / 16);
+      k2 = 7;
+      while (device(102, k2 / 16) == d || device(102, k2 / 16) == done_base) k2 += 16;
+      write_fail[d] = 2;
+      write_retries = 0;
+      command(2'd0, 110, 12, all_dirty);
+      command(2'd2, 102, 2, '0, k2, 1'b0);
+      while (host_data.size() < 64) @(negedge clk);
+      issued_busy = read_busy_writes;
+      done_count  = done_status.size();
+      check_read("read beside pending writes", 2, k2, 1'b0, 2'd0, 1'b0, 1'b1, -2);
+      command(2'd2, 101, 1, '0, k, 1'b1);
+      accepted_busy = busy_writes;
+      wait_done(23);
+      check("read beside pending writes issued while they run", issued_busy > 0 && done_count == 20);
+      check("read beside pending writes done status", done_status[21] == 2'd0 && done_lost[21] == '0);
+      check("read behind pending writes accepted while they run", accepted_busy > 0);
+      check("pending stripe completes first", done_status[20] == 2'd0);
+      check("pending write retried from its ring half", write_retries == 2);
+      check_read("read behind pending writes", 1, k, 1'b1, 2'd0, 1'b0, 1'b1, 22);
+      check_degraded("stripe written under the reads keeps its ring", 110, 12, done_base);
+    end
+
+    // SECOND LOST DEVICE, a solve from Q is not built
+    begin
+      int k, second, stripe;
+      second = (done_base + 1) % NDEV;
+      write_fail[second] = 3;
+      command(2'd0, 112, 11, all_dirty);
+      wait_done(24);
+      check("second device lost", device_lost == ((NDEV'(1) << done_base) | (NDEV'(1) << second)));
+      stripe = 100;
+      while (stripe < 103 && (sector_on(stripe, 1'b1, 2) < 0 || device(stripe, NDATA + 1) == second)) stripe++;
+      k = sector_on(stripe, 1'b1, 2);
+      command(2'd2, stripe, stripe - 100, '0, k, 1'b1);
+      wait_done(25);
+      check("two lost devices, P or a data chunk among them", k >= 0 && device(stripe, NDATA + 1) != second);
+      check_read("read with two devices lost", stripe - 100, k, 1'b1, 2'd2, 1'b1);
+    end
+
+    $display("stripe_engine_tb NDATA=%0d: %0d passed, %0d failed", NDATA, passed, failed);
+    if (failed != 0) $fatal(1, "stripe_engine_tb failed");
+    $finish;
+  end
+
+  // A hang counts as one more failure, so the count is printed either way.
+  initial begin
+    #100ms;
+    $display("FAIL global timeout");
+    $display("stripe_engine_tb NDATA=%0d: %0d passed, %0d failed", NDATA, passed, failed + 1);
+    $fatal(1, "stripe_engine_tb: timeout");
+  end
+
+endmodule

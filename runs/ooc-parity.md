@@ -1,83 +1,198 @@
-# Out-of-context timing of the parity engine and the stripe engine
+# Out-of-context size and timing of the stripe engine
 
-We synthesized `parity_engine` alone and `stripe_engine` with both engines inside it, and placed and
-routed each out of context against 120 MHz on the core clock, a third above its 90 MHz. The commands
-are in the `ooc` target of `tb/unit/parity/Makefile` (`make ooc OOC_TOP=parity_engine` and
-`make ooc OOC_TOP=stripe_engine`):
+We synthesized `stripe_engine` with both parity engines inside it and placed and routed it out of
+context against 120 MHz on the core clock, a third above its 90 MHz. The commands are the `ooc` and
+`tmr` targets of `tb/unit/parity/Makefile` (`make ooc`, `make ooc OOC_TOP=parity_engine`, `make tmr`):
 
 ```
 yosys -p "read_slang --keep-hierarchy --top <top> -G NDATA=8 <sources>; synth_ecp5 -top <top> -nowidelut -json <top>.json"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
   --json <top>.json --pre-pack clocks.py --report <top>.report.json
+python3 scripts/check_tmr.py <top>.json
 ```
+
+## Design changes
+
+The first version kept every sector bitmap (dirty, lost in this attempt, finally lost, and the lost
+bitmap of each ring-half context) in the triplicated control state, so each control copy carried a
+1173-bit state and took 4807 LUT4. The bitmaps are data, so they now live in a 32-word `ecc_ram_sdp`
+owned by the stripe engine:
+
+| Words | Contents |
+|---|---|
+| 0 to NDATA-1 | one word per chunk: bits 15:0 dirty, 31:16 lost in this attempt, 47:32 finally lost |
+| NDATA to 2*NDATA-1 | finally lost sectors of ring-half context 0, one chunk per word in bits 15:0 |
+| 2*NDATA to 3*NDATA-1 | the same for context 1 |
+
+- The control reads a word, waits for the decode, captures it, and writes back the updated word (mark,
+  clear, drop or copy). The update and its encode sit in the datapath, behind registered controls.
+- The command bitmap is written a chunk per cycle while `se_cmd_valid` is held, and `se_cmd_ready`
+  rises with the last chunk.
+- `se_done_lost` comes from a datapath register that the done report loads from the context's words
+  in the NDATA+3 cycles before `se_done_valid`. A context without lost sectors reports zeros.
+- The triplicated state keeps only phases, counters, indices, the per-device flags, one dirty flag per
+  chunk and the stripe and slot numbers (514 bits for NDATA = 8).
+
+Other changes:
+- Channel commands go out one per cycle, lowest device first, so every channel shares one stripe
+  number, read flag and ring half. This replaced ten voted 32-bit sector outputs and their multiplexers.
+- Every ring takes one registered write bus. P and Q now leave the accumulators in two drain passes
+  after the last chunk, which adds 2048 cycles to a full stripe, so a data word, P and Q never need the
+  bus in the same cycle.
+- The rings return stored words, so `ring_rd_single` and `ring_rd_double` are gone. One decoder behind
+  the ring multiplexer (syndrome, register, flags) drives the uncorrectable-word abort and the count of
+  corrected words.
+- The engine accumulators use `ecc_ram_sdp`. Every stripe starts them with a loading pass, so no word
+  outlives a stripe and a write-back scrub protects nothing. This removes one decoder per RAM and the
+  doubled EBR mapping described below.
+- Idle ring-pipeline fields hold their value, and the P and Q load strobes are one field. Yosys had
+  merged flip-flops with equal next state, which `check_tmr.py` reports as an unvoted state bit. The
+  first version failed the check this way (state bit 592).
 
 ## Result
 
-Both units miss the target. In both, the worst path now lies inside the shared ECC RAM wrapper, not in
-the engine or stripe control logic.
+| Step | LUT4 | CCU2C | FF | DP16KD | DPR16X4 | Max frequency | check_tmr |
+|---|---|---|---|---|---|---|---|
+| First version | 22843 | 189 | 6513 | 32 | 0 | 89.58 MHz | FAIL |
+| Bitmaps in RAM, shared command and ring buses, shared ring decode | 14213 | 212 | 4968 | 32 | 28 | 80.24 MHz | FAIL |
+| Accumulators on `ecc_ram_sdp` | 12486 | 210 | 4035 | 16 | 28 | 79.99 MHz | not run |
+| Feed fields without duplicates | 12556 | 210 | 4024 | 16 | 28 | 78.46 MHz | not run |
+| Bitmap write data registered after the encode | 12597 | 216 | 4086 | 16 | 28 | 82.47 MHz | PASS |
+| Bitmap write controls registered before the update | 12522 | 214 | 4066 | 16 | 28 | 78.77 MHz | PASS |
 
-| Unit | Clock | Target | Max frequency |
-|---|---|---|---|
-| parity_engine | clk | 120 MHz | 107.64 MHz |
-| stripe_engine | clk_core | 120 MHz | 86.14 MHz |
+The engine alone (`OOC_TOP=parity_engine`) now takes 2392 LUT4, 1130 flip-flops and 8 DP16KD and
+reaches 116.17 MHz, against 3229 LUT4, 1581 flip-flops, 16 DP16KD and 107.64 MHz before.
 
-| Resource | parity_engine | stripe_engine |
-|---|---|---|
-| LUT4 | 3229 | 22056 |
-| CCU2C | 54 | 180 |
-| TRELLIS_FF | 1581 | 6373 |
-| DP16KD | 16 | 32 |
+In the last netlist each control copy takes 2211 LUT4 and 514 flip-flops (from 4807 and 1168). The
+top level, which holds both engines without their scrub copies, the word multiplexer, the compare, the
+bitmap datapath and the output voters, takes 4664 LUT4. The fifteen scrub copies take about 1000.
 
-Each `stripe_engine_ctl` copy takes 4572 LUT4 and 1128 flip-flops, with its 1120-bit state voter
-included. The top level of the stripe engine (both engines without their scrub copies, the ring write
-multiplexers, the compare stage and the output voters) takes 7446 LUT4.
+## Critical path
 
-Every 1024 by 72 `ecc_ram_tdp` maps to eight DP16KD (two sets of four 1024 by 18 blocks with a LUT
-multiplexer on the read data) instead of four. The accumulators are single-buffered, so the two
-engines come to 32 EBR, as the plan budgets for double-buffered ones.
-
-## Critical paths
-
-Engine, 107.64 MHz. From the registered syndrome of the P accumulator's port A through the correction
-to `read_single`, then through the scrub copy's next-state logic:
+The last run ends in the control copy, through the voted bitmap read enable, into the scrub sequencer
+of the bitmap RAM, which takes the read enable as `port_busy`:
 
 ```
-clk-to-q  0.40  p_ram.a_syndrome
-...       10 LUT levels (correction, read_single, scrub copy_b next state)
-setup     9.29  p_ram.scrub.copy_b.state_q
-1.98 ns logic, 6.93 ns routing
+clk-to-q  0.40  control.copy_c.state_q
+...       7 LUT levels in control.copy_b, then the output voter
+          control.out_b[108] -> cout[108] (bitmap_rd_en)
+...       4 LUT levels in bitmap_ram.scrub.copy_c
+setup    12.69  bitmap_ram.scrub.copy_c.state_q
 ```
 
-Stripe engine, 86.14 MHz. The same wrapper path in engine B's P accumulator, stretched by placement
-across the larger unit (11.61 ns, 2.80 ns of it on one net).
+The run before it ended in the same control outputs through the bitmap update and its encode (12.13 ns),
+which the registered write controls removed. The next step is to register the bitmap read enable and
+address as well, which moves every capture one cycle later.
 
-To see the engine's own logic, we replaced the wrapper's correction by a plain register in a copy kept
-under the build folder (never committed) and ran again. The engine then reaches 131.27 MHz, and its
-worst path is the wrapper's scrub read enable into the EBR clock enable (7.62 ns). The stripe engine
-with the same copy reaches 95.77 MHz, again limited by the scrub read enable, which fans out to eight
-EBR through 4.6 ns of routing.
+## ECC RAM mapping
 
-## Changes made for timing
-
-| Step | Unit | Max frequency | Critical path |
-|---|---|---|---|
-| First version | parity_engine | 103.94 MHz | EBR output through the syndrome into the wrapper's syndrome register |
-| First version, wrapper correction removed | parity_engine | 121.74 MHz | own input decode, `s1_word` to `s2_single`, 8 LUT levels |
-| Input syndrome registered in stage 1, correction in stage 2 | parity_engine, wrapper correction removed | 131.27 MHz | wrapper scrub read enable |
-| Same, real wrapper | parity_engine | 107.64 MHz | wrapper correction into scrub next state |
-| First version | stripe_engine | 65.36 MHz | phase, `(lost & dirty) != 0`, 128-bit dirty update, read-modify-write start, phase |
-| Read-modify-write start moved to its own clock, lost devices masked in the held-ring flags | stripe_engine | 78.95 MHz | lost bitmap, `(lost & dirty) != 0`, retry decision, chunk counter |
-| Lost flags kept as single bits, device checks of a read-modify-write split over two clocks, dirty scan split at a registered hit bit, written-device mask registered | stripe_engine | 86.14 MHz | wrapper correction into scrub next state |
-
-The GF product feeding the SECDED encode of Q is not critical in any run, because the product is
-registered before the encode (stage 3 to stage 4). The split input decode costs no latency, because
-stage 2 still meets the accumulator read two clocks after the request.
+A 1024 by 72 `ecc_ram_tdp` maps to eight DP16KD instead of four. The Yosys `memory_libmap` debug output
+shows one write port and two read ports, both read ports marked non-transparent to the write, and
+"replicates (for ports): 2". The DP16KD library entry declares no read-during-write behaviour between
+ports A and B, and once both clocks are one net Yosys must keep the RTL's old-data read on port B, so it
+gives each read port its own copy of the array. With `(* no_rw_check *)` on `mem` in a copy kept under
+the build folder, the same test maps to four DP16KD and 852 LUT4 instead of 1025. The wrapper needs
+that attribute, because a port B read of the word port A writes in the same cycle is undefined in the
+hardware anyway. `ecc_ram_sdp` at 1024 by 72 maps to four DP16KD and 638 LUT4.
 
 ## Not met and not checked
 
-- 120 MHz is missed by both units, and the cause is in `rtl/common/ecc_ram_tdp.sv` and its scrub
-  sequencer: the scrub copies take `read_single` from the combinational correction, and the scrub read
-  enable drives every EBR clock enable combinationally.
-- The stripe control's own worst path is hidden behind the wrapper path and is not yet measured.
-- Each figure comes from one run on the default seed. No run inside the full design with the copies
-  in their placement regions has been made.
+- 120 MHz is missed (78.77 MHz, below the 89.58 MHz of the first version). The misses are paths from the
+  control copies through their voters into the new bitmap RAM logic.
+- 12522 LUT4 is above the 10,000 LUT4 target. The control copies (6633 in all) are the largest part.
+- Each figure comes from one run on the default seed. No run inside the full design was made.
+
+## Registered RAM controls
+
+We moved every voted control that reaches a RAM enable behind a datapath register, so the voters no
+longer feed a scrub sequencer or a wide multiplexer in the same cycle. Each run below was placed on
+seeds 1 and 2 (`make ooc SEED=1`, `make ooc SEED=2`), since the static placer moves the figure by
+several MHz.
+
+- The bitmap RAM read enable and address are registered. Every capture of the read word (loader,
+  sweep and done report) moves one cycle later, and the done report takes NDATA+4 cycles.
+- The ring read enables and address are registered, and the ring pipeline in the control state gains a
+  stage (`ring3`), so a ring word still meets its feed entry.
+- The SDRAM request fields are registered. The register drops valid in the cycle after a transfer, and
+  the control sees the transfer (`sd_req_ready` and the registered valid) before it moves on.
+- The feed toward the engines passes a register together with its word, because `in_valid` is the read
+  enable of the accumulator RAMs and the port-busy input of their scrub sequencers.
+- The ring select of the input word leaves the control a cycle early and is registered, so the 10-way
+  word multiplexer starts at a flip-flop.
+- The command bitmap slice for the load is an AND-OR on the chunk number, which now leaves the control
+  in every phase. Yosys had built the old `if` loop as an eight-deep priority chain (10.85 ns).
+- The device completion loop indexed the contexts through a variable declared inside the loop. Yosys
+  kept its value from the previous device, which made a combinational loop in every control copy. The
+  index is now `s.dev_half[d]` directly.
+
+| Step | LUT4 | CCU2C | FF | DP16KD | DPR16X4 | Seed 1 | Seed 2 | check_tmr |
+|---|---|---|---|---|---|---|---|---|
+| Before (last row above) | 12522 | 214 | 4066 | 16 | 28 | 79.48 MHz | 77.01 MHz | PASS |
+| Bitmap, ring and SDRAM controls registered | 12688 | 210 | 4206 | 16 | 28 | 92.18 MHz | 96.14 MHz | not run |
+| Load slice as AND-OR, loop removed | 12647 | 212 | 4206 | 16 | 28 | 89.40 MHz | 94.38 MHz | not run |
+| Feed and ring select registered | 12745 | 210 | 4312 | 16 | 28 | 97.58 MHz | 94.11 MHz | PASS |
+
+The unit tests pass at NDATA 8 and 9 (35 of 35 each, engine 15 of 15) and `make mutant` catches all
+five planted faults. `make tmr` passes on the last netlist (1938 voted state bits).
+
+## Critical path after the change
+
+Both seeds now end inside a control copy, in the device command choice:
+
+```
+clk-to-q   0.40  control.copy_a.state_q (dev_lost or phase)
+...        11 LUT levels in one copy: vote, held and free flags, the lowest-device-first chain
+setup     10.25  control.copy_c.state_q (rd_issue)       seed 1
+setup     10.63  control.copy_a.state_q (rd_issue)       seed 2
+```
+
+The chain walks all NDEV devices in priority order and clears the chosen device's `rd_issue` bit in the
+same cycle. The other near-critical path (11.19 ns on one placement) runs from a context's valid bit
+through `held[half][data_dev]` into the phase. The next step is to pick the device from registered
+candidates a cycle ahead and to keep `held` for the current chunk as a registered flag. Both add
+control state, so both need the triplication check again.
+
+- 120 MHz is still missed. The best figures are 97.58 MHz and 94.11 MHz, above the 90 MHz core clock.
+- 12745 LUT4 remains above the 10,000 LUT4 target.
+
+## Host sector reads
+
+READ_SECTOR now returns the sector. The command passes the loader like a stripe and takes the next ring
+half. The sector's device gets a chunk read through `RMW_READ`, and the 64 words come back through the
+ring pipeline into the shared ring decoder, which now also corrects them, and leave on `rd_*` a cycle
+later. If that device is lost, P and the other data chunks are read instead. The sector is accumulated
+in the P accumulators of both engines and drained to `rd_*` beside the compare of the two results. A
+read loads a context with no pending writes, so its done report keeps command order.
+
+A read never disturbs a pending device write. The device command choice gives every write of either
+context a device before any read, so a device takes a read only when no context still needs its ring
+words, and `want_read` also requires the half to be free of that device. A new context can be loaded
+only by the loader, which is busy with the read. The read-behind-writes test fails a write twice in the
+half that the read uses, and the stripe on flash proves the retries still found their ring words.
+
+Changes made for timing (seed 1, `make ooc OOC_TOP=stripe_engine SEED=1 BUILD=build/parity_read`):
+- The devices to read are registered in `members` and pass `RMW_GATE`, so `rd_issue` keeps its old
+  sources. Setting `rd_issue` in the start phase put the phase decode in front of the command choice.
+- The sources of a solve are every device except Q and the lost one. The first version rotated a member
+  mask by the stripe base behind the chunk's device lookup (12.67 ns into `members`).
+- The check for a second lost source lands in `bad_attempt` a cycle before `fail`, because `fail` feeds
+  the context status in the same cycle (10.88 ns).
+
+| Step | LUT4 | FF | DP16KD | Seed 1 | check_tmr |
+|---|---|---|---|---|---|
+| Before (last row above) | 12745 | 4312 | 16 | 97.58 MHz | PASS |
+| Sector read, no degraded read | 13247 | 4409 | 16 | 97.97 MHz | PASS |
+| Degraded read, `rd_issue` set in the start phase | 13882 | 4420 | 16 | 91.07 MHz | not run |
+| Sources through `members` and `RMW_GATE` | not kept | not kept | 16 | 78.95 MHz | not run |
+| Sources as all devices but Q and the lost one | 13484 | 4420 | 16 | 91.92 MHz | not run |
+| Source check registered before `fail` | 13494 | 4420 | 16 | 95.85 MHz | PASS |
+
+The last netlist has 1959 voted state bits and 210 CCU2C. The unit tests pass at NDATA 8 and 9 (82 of 82
+each, engine 15 of 15), and `make mutant` catches all twelve planted faults.
+
+The critical path (10.43 ns) runs from `rd_issue` in one control copy through `RMW_GATE` and `fail`
+into the `lost_any` bit of a context, nine LUT levels, most of it routing. It is the older `fail`
+fan-in, which the next step could register the same way.
+
+Not built: a solve from Q. A sector whose solve needs Q (P or a second data chunk lost as well) is sent
+as 64 zero words with `rd_status` set and done status 2.
