@@ -7,9 +7,9 @@ plan. Rows 11 to 15 are the cases of a second review of the protocol (clock loss
 degraded writes and error retries). Each row gives the failing case, the fix as built or the reason
 for none, and the test or run that covers it.
 
-Top-level testbench cases are named as in ``tb/cases.cpp``, Murphi runs as in ``runs/model-*.md``. A
-case that is written but cannot run yet, because ``hr_core`` is not yet built, is marked "written, not
-yet run", and a test that does not exist yet "planned, not yet run".
+Top-level testbench cases are named as in ``tb/cases.cpp``, Murphi runs as in ``runs/model-*.md``, and
+unit cases as in ``tb/unit``. The results of top-level cases are kept with the repository's README. A
+test that does not exist yet is marked "planned, not yet run".
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +30,9 @@ yet run", and a test that does not exist yet "planned, not yet run".
      - 4-way set associative directory, 512 sets (455 at NDATA = 9). Victim is an invalid way, then the
        pseudo-LRU clean way, then eviction of the fullest dirty way. Each of two aliasing streams keeps
        two ways per set.
-     - aliasing_streams at 160 MB/s in the full-length run: written, not yet run. Flash-stall case with
-       two streams absorbing 0.84 s: planned, not yet run
-     - directory built, cache manager not yet built
+     - aliasing_streams, top-level result: see README. Unit case ``case_full_set_eviction``. The
+       full-length run at 160 MB/s and the flash-stall case: planned, not yet run
+     - built
    * - 2
      - Stripe 5 flushes under its lock. A write to stripe 5 looks up first, hits and waits. The flush
        frees the slot, link B allocates it for stripe 2053 and is acknowledged, then the waiting write
@@ -42,11 +42,10 @@ yet run", and a test that does not exist yet "planned, not yet run".
        atomic pass of the single-issue directory pipeline, and a waiting request runs its lookup
        again. The lock key is the whole stripe number, so flush, degraded read and rebuild of one
        stripe exclude each other whether it is cached or not.
-     - Murphi message model (runs/model-messages.md) and directory pipeline model: planned, not yet
-       run. Unit case ``case_stale_lookup`` in tb/unit/cache (written, cache manager missing).
-       random_sectors (six stripes, five in one set, both links, partial stripes evicted): written, not
-       yet run
-     - not yet built
+     - runs/model-messages.md (good runs pass) and runs/model-pipeline.md (PIPE-1 and PIPE-2 show
+       the rejected orders). Unit cases ``case_stale_lookup`` and ``case_lock_collision``
+       (tb/unit/cache). random_sectors, top-level result: see README
+     - built
    * - 3
      - An asynchronous rx reset clears eight Gray bits at once, or a commit moves a word pointer by a
        whole frame (65 to 130 changes three Gray bits). The core samples a mixed value, takes stale
@@ -55,8 +54,8 @@ yet run", and a test that does not exist yet "planned, not yet run".
      - Fixed frame slots and a 4-bit Gray count of committed frames that steps by one per frame. On
        link down the reader stops, treats the FIFO as empty and resets its count, and only then is the
        rx reset asserted. The link resumes after the synchronized count has read zero twice.
-     - clock_loss, with the clock lost in header, payload, CRC and gap while the reader is busy:
-       written, not yet run. Unit testbench tb/unit/link/link_tb.sv, clock-loss scenario
+     - clock_loss, with the clock lost in header, payload, CRC and gap while the reader is busy,
+       top-level result: see README. Unit testbench tb/unit/link/link_tb.sv, clock-loss scenario
      - built
    * - 4
      - A read-modify-write writes D2new and P', and the Q write fails. The retry reads D2new as old
@@ -69,8 +68,9 @@ yet run", and a test that does not exist yet "planned, not yet run".
        has begun.
      - Top-level case with a CRC error on the Q write of a read-modify-write, then a two-device rebuild
        checked against the reference model: planned, not yet run. Unit testbench
-       tb/unit/parity/stripe_engine_tb.sv, write retried from the ring
-     - built, REBUILD not yet built
+       tb/unit/parity/stripe_engine_tb.sv, write retried from the ring, and degraded stripes solved
+       from P
+     - built, REBUILD and the solve from Q not yet built
    * - 5
      - SDRAM read data is corrected, then bit 9 flips in the register that feeds the ring and both
        engines. Both engines multiply the same bad byte by 2^3, re-encode, agree, and a wrong Q reaches
@@ -81,7 +81,8 @@ yet run", and a test that does not exist yet "planned, not yet run".
        corrected in each engine.
      - Upset campaign with sites in the SDRAM read-data register and the engine input registers during
        a flush, Q on flash checked: planned, not yet run. Unit testbench
-       tb/unit/parity/parity_engine_tb.sv, single error in an input word
+       tb/unit/parity/parity_engine_tb.sv, single error in an input word. Planted SECDED fault F03
+       caught (runs/planted-faults.md)
      - built
    * - 6
      - Channel 4 writes word 700 of its ring between the core-side scrub read and the write-back 33 ns
@@ -100,8 +101,9 @@ yet run", and a test that does not exist yet "planned, not yet run".
      - medium
      - Cumulative ACK and absolute credit (credit_seq = E + 8). The latest ACK is repeated 2 us after
        the previous one while the return link runs.
-     - short_frames_stalls with dropped ACK frames: written, not yet run. Murphi message model with a
-       lossy return channel: planned, not yet run. Unit testbench tb/unit/link/link_tb.sv, ACK repeat
+     - short_frames_stalls with dropped ACK frames, top-level result: see README. msg-drops passes and
+       MSG-9 (no ACK repeat) fails, runs/model-messages.md. Unit testbench tb/unit/link/link_tb.sv,
+       ACK repeat
      - built
    * - 8
      - With one-chunk rings, P and Q of stripe k exist only after D7(k) is loaded, 7 · 1024 clocks =
@@ -110,9 +112,8 @@ yet run", and a test that does not exist yet "planned, not yet run".
      - high
      - Rings of two chunks (2048 words, 8 EBR per channel) and two stripe contexts, so the loader
        fills one half while the devices write the other.
-     - seq_full_stripes, full-length Verilator run with 20 MB/s device models sustaining 160 MB/s:
-       written, not yet run. Unit testbench tb/unit/parity/stripe_engine_tb.sv, loading overlaps
-       device writes
+     - seq_full_stripes, top-level result: see README. The full-length run at 160 MB/s: planned, not
+       yet run. Unit testbench tb/unit/parity/stripe_engine_tb.sv, loading overlaps device writes
      - built
    * - 9
      - A 128-bit bitmap, a 14 to 16-bit tag and state make 144 bits or more per way. With the (72,64)
@@ -121,20 +122,21 @@ yet run", and a test that does not exist yet "planned, not yet run".
      - Separate RAMs. The tag RAM holds two words per set (four entries of tag, valid, busy, dirty
        count and age, and the pseudo-LRU tree), the bitmap RAM NDATA words per set. 4 + 16 = 20 EBR,
        derived in the specification.
-     - Synthesis report of EBR per unit (scripts/unit_table.py) against the specification's table:
-       planned, not yet run
-     - built, not yet synthesized
+     - Whole-design synthesis: 136 EBR in all, 20 in the directory, as derived in the specification
+     - built
    * - 10
      - 64 keys of about 31 bits in three copies, each bit with a voter and a load multiplexer, plus
        three 64-entry compares: about 9,400 to 14,800 LUT4 against 12,000 for cache manager and lock
        table together.
      - medium
-     - No design change. The specification derives about 15,400 LUT4 for the lock table alone. The
-       design is neither padded nor cut to the estimate, and the device total is checked against
-       83,640 LUT4.
-     - Out-of-context synthesis and timing of the cache manager and lock table at full size: planned,
-       not yet run
-     - not yet built
+     - The flip-flop table took 18,738 LUT4 in whole-design synthesis, so it was replaced by three
+       SECDED RAM copies scanned one entry per cycle (68 cycles per lookup against 288 between
+       lookups), with voted write-back and a triplicated voted-entry register. Cache manager, lock
+       table and directory now take 17,047 LUT4 against 14,500 estimated. The whole design (88,390
+       LUT4) still does not fit the 83,640 LUT4 of the device.
+     - Whole-design synthesis, two runs. Unit test tb/unit/lock/run.sh, 78 checks, fails on a broken
+       vote. Netlist TMR check of the whole design: PASS, 186 copies, 13,197 voted state bits
+     - built, does not fit
    * - 11
      - The forwarded clock stops while a write is in flight. The core either leaves a torn sector in
        SDRAM with its dirty bit set, or keeps a stripe lock for a request that can no longer finish.
@@ -142,17 +144,18 @@ yet run", and a test that does not exist yet "planned, not yet run".
      - A move whose SDRAM grant was given is finished, because its data is already whole in the FIFO.
        A request still waiting for its lock is cancelled and its lock released. Only then is the rx
        reset asserted.
-     - clock_loss: written, not yet run. Murphi message model, clock-loss drain rule: planned, not yet
-       run. Unit testbench tb/unit/link/link_tb.sv, clock loss with a waiting request
-     - link side built, cancel in the cache manager not yet built
+     - clock_loss, top-level result: see README. msg-clock-loss passes and MSG-1 (no drain) fails,
+       runs/model-messages.md. Unit case ``case_cancel`` (tb/unit/cache). Unit testbench
+       tb/unit/link/link_tb.sv, clock loss with a waiting request
+     - built
    * - 12
      - The SDRAM scrub reads a burst, a host write to that burst is committed and acknowledged, and
        the scrub writes back its corrected old words over it. The acknowledged sector is lost.
      - high
      - Scrub read, check and write-back of a burst are one grant of the SDRAM arbiter, so no write can
        fall between them.
-     - Unit testbench tb/unit/sdram/sdram_tb.sv, scrub atomicity check. Murphi message model, scrub in
-       one grant: planned, not yet run
+     - Unit testbench tb/unit/sdram/sdram_tb.sv, scrub atomicity check. MSG-6 (split grant) fails,
+       runs/model-messages.md. Planted SDRAM fault F02 caught (runs/planted-faults.md)
      - built
    * - 13
      - After a restart of the host, or of the core, the two ends disagree on seq. The host starts again
@@ -160,10 +163,11 @@ yet run", and a test that does not exist yet "planned, not yet run".
      - high
      - SYNC handshake after training and after any loss of link_up. seq_valid, cleared only by a core
        reset, tells which end restarted. A restarting host holds its clock off until the link shows
-       down. A core reset raises CORE_RESET on both links.
-     - restart_sync and reset_core: written, not yet run. Murphi message model with host restart
-       and core reset: planned, not yet run
-     - built, CORE_RESET not yet built
+       down. A core reset requested through DOMAIN_RESET raises CORE_RESET on both links.
+     - restart_sync and reset_core, top-level result: see README. msg-host-restart and
+       msg-core-reset pass, MSG-2, MSG-3 and MSG-4 fail, runs/model-messages.md. Unit case
+       ``case_core_reset`` (tb/unit/cache)
+     - built
    * - 14
      - Device 3 is lost. A partial write to a stripe updates P and Q, a device write fails, and the
        stripe is recomputed as a reconstruct write from whole rows. The rows of device 3 are neither in
@@ -173,8 +177,9 @@ yet run", and a test that does not exist yet "planned, not yet run".
        sectors are rebuilt into the SDRAM slot and marked dirty, so any recompute takes them from
        SDRAM. As built no stripe is recomputed after a write has begun, and a partial stripe with a
        dirty chunk on a lost device fails unwritten and stays dirty.
-     - Murphi message model, degraded rebuild rule: planned, not yet run. Top-level case of a partial
-       write on a degraded array with a failed device write: planned, not yet run
+     - msg-degraded passes and MSG-7 (recompute without rebuild) fails, runs/model-messages.md.
+       Top-level case of a partial write on a degraded array with a failed device write: planned, not
+       yet run
      - rebuild into SDRAM not yet built
    * - 15
      - A word of a dirty sector is uncorrectable in SDRAM. Every flush attempt of the stripe aborts on
@@ -184,8 +189,10 @@ yet run", and a test that does not exist yet "planned, not yet run".
      - At most RETRY_LIMIT retries from SDRAM. After that the sectors with uncorrectable words are
        reported lost, their dirty bits cleared, and the rest is flushed as a partial stripe.
      - Unit testbench tb/unit/parity/stripe_engine_tb.sv, uncorrectable word retried to the limit.
-       Murphi message model with an uncorrectable SDRAM word: planned, not yet run
-     - built, SECTOR_LOST routing not yet built
+       msg-flash-faults and msg-lost-sector-degraded pass, MSG-5 (no retry limit) and MSG-8 (lost
+       sector without parity) fail, runs/model-messages.md. Unit case ``case_keep_and_lost``
+       (tb/unit/cache)
+     - built, SECTOR_LOST event not yet built
 
 A slip in the plan's rates was also corrected: at 80 MB/s a sector arrives every 512 B / 80 MB/s =
 6.4 us, so a lock lookup comes every 576 core cycles per link and every 288 for both links.

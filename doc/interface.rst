@@ -344,7 +344,8 @@ Controller to host
      - READ_DATA
      - seq of the READ
      - LBA
-     - 0 good, 1 sector lost or uncorrectable. 512-byte payload follows
+     - 0 good, 1 sector cannot be served (lost, uncorrectable, or a solve that needs Q). 512-byte
+       payload follows
    * - 0x83
      - REG_DATA
      - seq of the REG_READ
@@ -424,8 +425,9 @@ outstanding) and p in flags bit 0 (1 if the host has unacknowledged frames).
 After a SYNC, seq_valid = 1 and link_up = 1. The host waits for an ACK with link_up = 1 and then
 resumes at ack_seq. A SYNC may be sent at any time and is handled the same way.
 
-A restarting host holds its forwarded clock off until an ACK shows rx_locked = 0 (the controller sees
-a clock loss), then trains and sends SYNC with p = 0. The controller keeps E, so frames that the host
+A restarting host stops its forwarded clock and keeps it stopped until an ACK shows rx_locked = 0
+(the controller sees a clock loss). Only then does it train and send SYNC with p = 0. A restart with
+the clock running can take a repeated ACK of the old life as the answer to its SYNC. The controller keeps E, so frames that the host
 sent before its restart and that were executed are never executed again, and the host's new frames
 start at ack_seq.
 
@@ -454,17 +456,19 @@ Commands
      - Takes the stripe lock, looks up or allocates a slot, writes the 64 words to SDRAM, sets the
        sector's dirty bit and releases the lock. E advances and the frame is acknowledged after that.
        Each sector write is atomic: a later read returns the whole old or the whole new sector.
-     - link side built, cache manager not yet built
+     - built
    * - READ
      - Waits for a free return slot, takes the stripe lock, returns the sector from SDRAM if it is
-       dirty, otherwise from flash (degraded where needed), as READ_DATA. E advances after the
-       READ_DATA frame is queued. A READ is executed once. To read the sector again the host sends a
-       new READ with a new seq.
-     - link side built, cache manager and flash read (READ_SECTOR) not yet built
+       dirty in the cache, otherwise from flash by a READ_SECTOR of the stripe engine, as READ_DATA.
+       When the sector's device is lost it is solved from P. A sector that cannot be served (a solve
+       that needs Q, or an uncorrectable word) is sent with arg1 = 1. E advances after the READ_DATA
+       frame is queued. A READ is executed once. To read the sector again the host sends a new READ
+       with a new seq.
+     - built, except the solve from Q
    * - FLUSH
      - Accepted by the cache manager, acknowledged, then every slot dirty at that time is written to
        flash. FLUSH_DONE (arg1 = seq of the FLUSH) goes to the link that sent it.
-     - link side built, cache manager not yet built
+     - built
    * - REG_WRITE
      - Writes the register when the register block takes the request. Acknowledged after that.
      - built
@@ -480,8 +484,9 @@ the frames after it.
 
 The data of a WRITE that fails its flash write is never dropped silently. A sector whose SDRAM words
 stay uncorrectable after RETRY_LIMIT attempts is reported with a SECTOR_LOST event and its dirty bit is
-cleared. A device whose chunk write still fails after RETRY_LIMIT retries by the stripe engine is declared
-lost with a DEVICE_LOST event, and its stripes complete degraded.
+cleared (the event is not yet built, only the dirty bit is cleared). A device whose chunk write still
+fails after RETRY_LIMIT retries by the stripe engine is declared lost with a DEVICE_LOST event, and
+its stripes complete degraded.
 
 
 Events
@@ -500,7 +505,7 @@ Events
      - FLUSH_DONE
      - seq of the FLUSH
      - link of the FLUSH
-     - not yet built
+     - built
    * - 2
      - SECTOR_LOST
      - LBA
@@ -510,7 +515,7 @@ Events
      - DEVICE_LOST
      - device number
      - both links
-     - stripe engine built, routing in ``hr_core`` not yet built
+     - built
    * - 4
      - SEQ_GAP
      - adopted seq
@@ -520,13 +525,14 @@ Events
      - CORE_RESET
      - 0
      - both links
-     - not yet built
+     - built
 
 Every event except SEQ_GAP also goes into the error log. Each link has a queue of 4 events, and an
 event waits until every queue it goes to has room. An EVENT frame lost on the return link (a tx reset
 or a CRC error) is not sent again, but the entry stays in the log. CORE_RESET tells the host that the
 sequence state was lost, that a pending FLUSH_DONE will not come, and that acknowledged sectors not
-yet flushed are lost.
+yet flushed are lost. CORE_RESET is raised only after a core reset requested through DOMAIN_RESET. It
+is not raised after a board reset or power-up, where the host starts from training anyway.
 
 
 Registers
@@ -560,13 +566,13 @@ served last goes first.
      - CONTROL
      - RW
      - 0x3
-     - [0] flush_enable, [1] scrub_enable. Their users (cache manager, ``hr_core``) are not yet built
+     - [0] flush_enable, [1] scrub_enable. Both are held but have no effect yet
    * - 0x00C
      - AGE_LIMIT
      - RW
      - 100
      - [15:0] time in ms after the last write at which a partly dirty slot is flushed (used by the
-       cache manager, not yet built)
+       cache manager)
    * - 0x010
      - RETRY_LIMIT
      - RW
@@ -587,13 +593,15 @@ served last goes first.
      - STATUS
      - R
      -
-     - status word, defined in ``hr_core`` (not yet built)
+     - [1:0] rx_locked, [3:2] link_up, [5:4] seq_valid, [7:6] clock_ok, one bit per link (link A
+       in the lower bit). [8] cache manager fault, [9] cache manager idle, [16:10] locks in use,
+       [29:18] dirty slots
    * - 0x020
      - DOMAIN_RESET
      - W
      -
-     - writing 1 resets one domain for 127 core clocks: [0] core, [1] emmc, [2] tx, [3] rx_a,
-       [4] rx_b. Reads return 0. Wiring in ``hr_core`` not yet built
+     - a write makes a one-cycle request for every bit set: [0] core, [1] emmc, [2] tx, [3] rx_a,
+       [4] rx_b. Reads return 0
    * - 0x100
      - LOG_STATUS
      - R
@@ -639,7 +647,11 @@ served last goes first.
      - COUNTER n
      - R
      - 0
-     - n = 0 to 31, 32-bit saturating counters, cleared by a core reset
+     - n = 0 to 63, 32-bit saturating counters, cleared by a core reset
+
+A core, emmc or tx request holds that domain in reset for 127 core clocks (1.4 us). An rx request
+runs the link's clock-loss sequence: the link goes down, the reader drains, the rx domain is reset
+and released after 10 us, and the host sees rx_locked = 0, trains and sends SYNC.
 
 A DOMAIN_RESET write of the core bit resets the register block with the rest of the core, so the
 REG_WRITE that asked for it may not be acknowledged. The host must count such a write as done and
@@ -661,18 +673,74 @@ corrected or could not be corrected.
 Counters
 ~~~~~~~~
 
-The counters count events, not bytes, and stop at 0xFFFFFFFF. The sources built so far are:
+The counters count events, not bytes, and stop at 0xFFFFFFFF. A counter marked "any" counts one
+per cycle in which at least one of its sources reports, so events of several channels in the same
+cycle count once. Link B's counters are link A's plus 15.
 
-- per link: frames taken, frames discarded while link_up = 0, replays, frames ahead, uncorrectable
-  header words, SEQ_GAP, requests cancelled by clock loss, corrected and uncorrectable RX FIFO words
-  (on read and by the sweep), header CRC errors, payload CRC errors, frames dropped for want of a
-  slot, corrected and uncorrectable return FIFO words, clock losses,
-- stripe engine: stripes done, stripe retries from SDRAM, engine mismatches, uncorrectable words,
-  corrected words, device write retries, corrected and uncorrectable accumulator words,
-- SDRAM scrub: corrected and uncorrectable words, completed passes,
-- per channel: CRC errors, timeouts, retries, chunks written and read (held in the channel).
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
 
-These are more than 32, so the index map of COUNTER n is chosen in ``hr_core``. Status: not yet built.
+   * - n
+     - Counts
+   * - 0
+     - link A frames taken
+   * - 1
+     - link A frames discarded while link_up = 0
+   * - 2
+     - link A replays (seq below E)
+   * - 3
+     - link A frames ahead of E
+   * - 4
+     - link A uncorrectable header words
+   * - 5
+     - link A SEQ_GAP
+   * - 6
+     - link A requests cancelled by clock loss
+   * - 7, 8
+     - link A RX FIFO words corrected, uncorrectable (on read and by the sweep)
+   * - 9, 10
+     - link A header CRC errors, payload CRC errors
+   * - 11
+     - link A frames dropped for want of a slot
+   * - 12, 13
+     - link A return FIFO words corrected, uncorrectable
+   * - 14
+     - link A clock losses
+   * - 15 to 29
+     - link B, in the order of 0 to 14
+   * - 30, 31, 32
+     - SDRAM scrub words corrected, uncorrectable, completed passes
+   * - 33, 34
+     - stripes done, stripe retries from SDRAM
+   * - 35, 36, 37
+     - engine mismatches, uncorrectable words, corrected words
+   * - 38
+     - device write retries (any device)
+   * - 39, 40, 41
+     - parity accumulator scrub corrected, uncorrectable, completed passes (any)
+   * - 42, 43, 44
+     - channel CRC errors, timeouts, retries (any channel)
+   * - 45
+     - chunks read (any channel)
+   * - 46, 47, 48
+     - staging ring sweep corrected, uncorrectable, completed passes (any channel)
+   * - 49, 50
+     - staging ring words corrected, uncorrectable on the channel's read (any channel)
+   * - 51
+     - events dropped
+   * - 52, 53
+     - cache hits, misses
+   * - 54, 55
+     - evictions, flushes
+   * - 56
+     - lock waits
+   * - 57, 58
+     - directory words corrected, uncorrectable
+   * - 59
+     - directory sweeps completed (any RAM)
+   * - 60 to 63
+     - chunks written by channels 0 to 3
 
 Configuration flash
 ~~~~~~~~~~~~~~~~~~~
@@ -718,8 +786,8 @@ Where requests meet
 
 The table gives the outcome wherever two requests can meet on one address or resource. The lock is
 always taken on the whole stripe number, whether the stripe is cached or not. "Covered by" names the
-top-level testbench case (``tb/cases.cpp``), the unit testbench or the model run. "Written, not yet
-run" marks a top-level case that waits for ``hr_core``.
+top-level testbench case (``tb/cases.cpp``), the unit testbench or the model run. The results of the
+top-level cases are kept with the repository's README.
 
 .. list-table::
    :header-rows: 1
@@ -732,42 +800,43 @@ run" marks a top-level case that waits for ``hr_core``.
    * - Two links write one sector
      - Order free. The stripe lock serializes the two writes, each is atomic per sector, and the one
        granted later is the final content. Both are acknowledged.
-     - not yet built
-     - random_sectors, written, not yet run
+     - built
+     - random_sectors, top-level result: see README
    * - Two links write different sectors of one stripe
      - Both land, one after the other under the stripe lock.
-     - not yet built
-     - random_sectors, written, not yet run
+     - built
+     - random_sectors, top-level result: see README
    * - Read against write of one sector
      - A READ taken after the ACK of a WRITE returns that WRITE's data (from SDRAM while dirty, from
        flash after the flush). A READ that meets an unacknowledged WRITE returns the whole old or the
        whole new sector.
-     - not yet built
-     - random_sectors, written, not yet run
+     - built
+     - random_sectors, top-level result: see README
    * - Write against flush of its stripe
      - The write waits for the stripe lock, which the flush holds until its last device write ends.
        It then looks up again and lands in a fresh slot, or in the same slot if the flush left it
        valid. Credits throttle the host meanwhile.
-     - not yet built
-     - unit case ``case_stale_lookup`` (tb/unit/cache), model run messages, planned, not yet run
+     - built
+     - unit case ``case_stale_lookup`` (tb/unit/cache), runs/model-messages.md and
+       runs/model-pipeline.md (PIPE-2)
    * - Write to a stripe of the same set as a flush, other link
      - Served by another way of the set. A lookup is made only after the lock is held, and lookup and
        allocation are one pass, so two stripes never get one way.
-     - directory built, cache manager not yet built
-     - aliasing_streams, written, not yet run
+     - built
+     - aliasing_streams, top-level result: see README
    * - Write into a full set (eviction)
      - The fullest dirty way is flushed, the write waits for it and then looks up again.
-     - not yet built
-     - unit case ``case_full_set_eviction``, aliasing_streams, written, not yet run
+     - built
+     - unit case ``case_full_set_eviction``, aliasing_streams, top-level result: see README
    * - Partial-stripe flush (read-modify-write) against writes
      - The write waits for the stripe lock. New data, P and Q stay in the rings until all device
        writes end, and a failed write is retried from them.
-     - stripe engine built, lock not yet built
+     - built
      - unit testbench tb/unit/parity/stripe_engine_tb.sv, partial stripe and write retry
    * - Degraded read or rebuild against writes
      - Excluded by the stripe lock, also for uncached stripes.
-     - not yet built
-     - planned, not yet run
+     - degraded read built, rebuild not yet built
+     - unit testbench tb/unit/parity/stripe_engine_tb.sv, degraded read
    * - Register writes from both links
      - One at a time, the later one wins, order between links free.
      - built
@@ -789,21 +858,23 @@ run" marks a top-level case that waits for ``hr_core``.
      - A write whose SDRAM move was granted finishes and is acknowledged. A request still waiting for
        its lock is cancelled, its lock released, and it is not executed. The host replays it after
        SYNC.
-     - link side built, cancel in the cache manager not yet built
-     - clock_loss, written, not yet run. Unit testbench tb/unit/link/link_tb.sv, clock-loss scenario
+     - built
+     - clock_loss, top-level result: see README. Unit case ``case_cancel`` (tb/unit/cache), unit
+       testbench tb/unit/link/link_tb.sv, clock-loss scenario. MSG-1 in runs/model-messages.md
    * - Restart of the host
      - SYNC with p = 0 keeps E. Frames executed before the restart are not executed again.
      - built
-     - restart_sync, written, not yet run
+     - restart_sync, top-level result: see README. MSG-2 and MSG-4 in runs/model-messages.md
    * - Reset of the core
      - seq_valid = 0, both links need training and SYNC, E adopts the host's seq. Acknowledged
        sectors not yet on flash are lost and CORE_RESET says so.
-     - link side built, CORE_RESET not yet built
-     - restart_sync and reset_core, written, not yet run
+     - built
+     - reset_core, top-level result: see README. Unit case ``case_core_reset`` (tb/unit/cache).
+       MSG-3 in runs/model-messages.md
    * - FLUSH from both links
      - Order free. Each link gets its own FLUSH_DONE after every slot dirty at its FLUSH is on flash.
-     - not yet built
-     - planned, not yet run
+     - built
+     - unit case ``case_host_flush`` (tb/unit/cache)
    * - Return frames of one link
      - Sent in the order they were queued. ACK frames go between them.
      - built

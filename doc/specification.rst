@@ -114,7 +114,8 @@ Two NDATA values
      - 4 ways · 16·NDATA bits / 64
 
 For NDATA = 9 the address path divides by 144 (sectors per stripe) and by 455 (sets). Neither is a
-power of two, so both are constant divisions in the cache manager. Status: not yet built.
+power of two. The cache manager forms stripe, chunk and set with one sequential divider, which the
+two links take in turn.
 
 
 Units
@@ -164,11 +165,11 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - 112 bits: byte sequence, read count, ACK bundle, repeat timer
      - built
    * - Cache manager and lock table
-     - none yet
+     - ``cache_manager``, ``cache_manager_ctl``, ``lock_table``, ``lock_table_ctl``
      - core
-     - lock table of 64 entries in flip-flops
-     - derived below
-     - not yet built
+     - lock table 3 × 64 × 72, one ``ecc_ram_sdp`` per copy
+     - 666 flip-flops (synthesis), lock sequencer 54 bits
+     - built
    * - Stripe directory
      - ``stripe_directory``, ``stripe_directory_ctl``
      - core
@@ -180,7 +181,7 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - core
      - none
      - 1,118 bits: loader, two stripe contexts, device state
-     - built, except READ_SECTOR, REBUILD and the degraded partial write
+     - built, except REBUILD, the solve from Q and the degraded partial write
    * - Parity engines, 2
      - ``parity_engine``
      - core
@@ -224,11 +225,17 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - 35 bits: five domain-reset pulse counters
      - built
    * - Core top
-     - ``hr_core``
+     - ``hr_core``, ``event_merge``, ``event_merge_ctl``
      - all
      - none
      - counter map, STATUS word, event routing
-     - not yet built
+     - built
+   * - I/O registers
+     - ``hr_io``
+     - all
+     - none
+     - none
+     - built
 
 Host link
 ~~~~~~~~~
@@ -284,6 +291,27 @@ scheme: bit 0 points to the victim half, bits 1 and 2 to the victim inside each 
 A single entry of tag, state and a 128-bit bitmap would need three (72,64) words per way and 24 EBR.
 Splitting tags from bitmaps gives 2 + NDATA words per set and 20 EBR (derived under Budgets).
 
+Lock table
+~~~~~~~~~~
+
+The lock table holds 64 entries of {valid, stripe[24:0], op[1:0], owner[1:0]}. The entries are
+triplicated control state, but they are held in three SECDED RAMs (one ``ecc_ram_sdp`` of 64 words per
+copy) instead of flip-flops. A lookup reads entry k of all three copies in the same cycle, votes the
+three corrected words, compares the voted entry with the key and writes it back to all three copies.
+A lookup scans the 64 entries one per cycle and takes 68 cycles, against 288 cycles between lookups
+at the full rate of both links. A grant or release is written to all three copies. When no lookup is
+waiting, the sequencer sweeps the table in the same way, so an upset in one copy is outvoted and
+overwritten within one sweep. The voted entry register that feeds the compare and the write-back is
+itself held three times (true, inverted and with a reset, so that synthesis cannot merge them) and
+voted again, so one upset there cannot reach all three copies.
+
+The first version kept the table in flip-flops with a voter and load multiplexer per bit and three
+64-entry compares. Whole-design synthesis gave 18,738 LUT4 for it alone, so it was replaced. As built,
+the three sequencer copies take 130 LUT4 each and the nine scrub sequencers of the three RAMs 71 each,
+1,029 LUT4 in all, and the RAMs take 6 EBR. The voters and coders are merged into the cache manager
+and are not counted apart. The lock table unit test (``tb/unit/lock/run.sh``) makes 78 checks and fails
+on a broken vote.
+
 Stripe engine and parity engines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -305,7 +333,10 @@ loader fill one half while the devices write the other.
   uncorrectable words are reported lost with status 1, their dirty bits are cleared, and the rest goes
   out as a partial stripe. If nothing can be attributed to a sector, the stripe fails with status 2
   and nothing is written.
-- READ_SECTOR and REBUILD are not yet built. They complete with status 2 and no read data.
+- READ_SECTOR reads one sector from its device into the ring and returns it to the link. When the
+  sector's device is lost, the sector is solved from P and the other data chunks. A read that needs Q
+  (two devices lost, or the data and P device lost) is not built and ends with status 1.
+- REBUILD is not yet built. It completes with status 2 and no flash write.
 - A partial stripe whose dirty chunk lies on a lost device should first have the missing device's
   sectors rebuilt into the SDRAM slot, before the first flash write (not yet built). As built it fails
   with status 2 and writes nothing.
@@ -330,6 +361,19 @@ row). Commands leave four cycles after their decision, so write data pulled at t
 WRITE. Reads are decoded in one stage after the input register, and every requester gets the
 corrected word with its flags. Words are never re-encoded, except that the scrub writes back
 corrected words.
+
+The SDRAM clock leaves on ``clk_sdram``, 72 degrees (2.22 ns) behind ``clk_core``, and every command
+and data pin passes a register in its I/O cell. READ_LATENCY is CL + 1 = 3 clocks from a READ on the
+controller outputs to its first word in the input I/O register. The read window, taking the core edge
+that puts the READ on the pins as 0 and before pad and board delays, is:
+
+- the SDRAM takes the READ at 2.22 ns and drives word 0 tAC = 5.4 ns after its next edge, at
+  2.22 + 11.11 + 5.4 = 18.73 ns,
+- the word is held until tOH = 2.7 ns after the following SDRAM edge, 2.22 + 22.22 + 2.7 = 27.14 ns,
+- the input register captures on the core edge at 22.22 ns, with 3.49 ns of setup and 4.92 ns of hold.
+
+Pad and board delays move the window later and take from the setup side. READ_LATENCY must be
+checked again whenever SDRAM_CLK_PHASE changes.
 
 The timing parameters are those of a generic 133 MHz, 128 Mbit x8 part and are assumed, not taken
 from a chosen device.
@@ -374,7 +418,27 @@ A chunk is CMD23 (16 blocks) and then CMD25 or CMD18. Write data is read from th
 and fed to the eight CRC16 generators. A ring word that cannot be corrected inverts the CRC of its
 block, so the device rejects the block, and the chunk ends with status 1 without a retry. Read data
 is SECDED-encoded before it enters the ring. After a CRC error or a timeout the channel sends CMD12
-and retries the whole chunk up to the retry limit given with the command.
+and retries the whole chunk up to the retry limit given with the command. The channel reports its
+results as event pulses, which ``hr_core`` counts. The ring's core port is raw, and the channel side
+decodes and sweeps the ring read-only.
+
+The bus I/O is timed as follows. Every register sits in ``hr_io``.
+
+- The pad clock leaves an ODDRX1F on ``clk_emmc`` with D0 = 0 and D1 = ``emmc_clk_en``, so it rises
+  in the middle of the cycle. Command and data outputs pass one fabric register more than the clock
+  enable, then the output register of the I/O cell, so every output bit is held about 10 ns on each
+  side of the pad clock edge that samples it.
+- Inputs are captured on ``clk_emmc_capture`` (PLL A CLKOS3, 50 MHz, 270 degrees) in a fabric register
+  next to the pad, then moved to ``clk_emmc``. An ECP5 I/O cell has one clock, and the output registers
+  of these pads already use ``clk_emmc``, so the capture register cannot sit in the I/O cell.
+- The capture edge falls 25 ns after the pad clock edge that the device answers. With the device's
+  13.7 ns output delay and 2.5 ns output hold (high-speed SDR), the capture lies inside the window
+  when the round trip through pads and board lies between about 2.5 and 11 ns.
+- The channel's SAMPLE_DELAY is 4, the number of ``clk_emmc`` cycles from a clock enable to the input
+  that answers its edge.
+
+The pad, board and round-trip delays are ASSUMED. No routed timing of these paths exists, and the
+unit testbench models the round trip as a fixed 8 ns.
 
 
 TMR scheme
@@ -395,7 +459,7 @@ Every protected unit follows one pattern.
   with one output voter. Each copy resamples its input every cycle, so an upset clears itself.
 - Datapath registers (72-bit words, CRC state) are single. SECDED and the CRCs cover them.
 
-The following flip-flops are intentionally outside the pattern: the 32 statistics counters of the
+The following flip-flops are intentionally outside the pattern: the 64 statistics counters of the
 register block, the rx clock-alive divider (an upset only shifts the toggle phase), the event queue
 words (held SECDED-coded), the SDRAM scrub buffer (its words keep their check bits, so an upset there
 is written back as a correctable error), and the tx90 retiming register of the forwarded return clock.
@@ -461,8 +525,8 @@ keep the routes from each copy to its voters short at 90 MHz.
 
 Every strip spans the full height of its box. The unit is found from the ``hr_core`` instance name
 (``u_link_a``, ``u_sdram``, ``u_emmc[n]`` and so on), so the instance names in ``hr_core`` are part
-of the flow. Status: the region script and the placement check exist, ``hr_core`` is not yet built,
-so no placement has been run.
+of the flow. Status: the region script and the placement check exist, but the whole design does not
+fit the device (see LUT under Budgets), so no placement has been run.
 
 Checks
 ~~~~~~
@@ -585,9 +649,14 @@ Clocks
      - eMMC bus side of every channel and its pad registers
    * - clk_sdram
      - 90
-     - PLL A CLKOS2, CLKOS2_DIV 5, CPHASE 6, FPHASE 4, which is 180 degrees after clk_core
+     - PLL A CLKOS2, CLKOS2_DIV 5, CPHASE 5, FPHASE 0, which is 72 degrees after clk_core
        (SDRAM_CLK_PHASE, 9 degree steps)
      - the two ``sdram_clk`` pads through ODDRX1F
+   * - clk_emmc_capture
+     - 50
+     - PLL A CLKOS3, CLKOS3_DIV 9, CPHASE 14, FPHASE 6, which is 270 degrees after clk_emmc
+       (EMMC_CAPTURE_PHASE, 5 degree steps)
+     - eMMC input capture registers
    * - clk_tx
      - 125
      - PLL B CLKOP. CLKI_DIV 1, CLKFB_DIV 5, CLKOP_DIV 5, VCO 625 MHz
@@ -660,7 +729,7 @@ Clock crossings
 
 The held multi-bit crossings (bundle, descriptor, report) need a maximum-delay bound in the routed
 design below the synchronizer latency. Status: not yet constrained, because no placement of the
-whole design exists yet.
+whole design exists.
 
 
 Resets
@@ -672,11 +741,13 @@ clock by a triplicated reset synchronizer (``reset_ctl``). The sources are:
 - core: board reset and PLL A lock, or a DOMAIN_RESET request,
 - emmc: board reset and PLL A lock, or a DOMAIN_RESET request,
 - tx: board reset and PLL B lock, or a DOMAIN_RESET request,
-- rx_a, rx_b: board reset, the clock monitor's hold, or a DOMAIN_RESET request.
+- rx_a, rx_b: board reset or the clock monitor's hold. A DOMAIN_RESET request for an rx domain is
+  taken by the link's clock monitor as a clock loss and runs the same sequence.
 
-A DOMAIN_RESET request holds its domain in reset for 127 core clocks (1.4 us). The pulse generator is
-reset by the board reset only, so a core pulse outlives the reset it causes. The connection of these
-resets in ``hr_core`` is not yet built.
+DOMAIN_RESET bits 0 to 2 (core, emmc, tx) go to ``reset_ctl``, which holds the domain in reset for
+127 core clocks (1.4 us). Bits 3 and 4 (rx_a, rx_b) go to the clock monitors. The pulse generator is
+reset by the board reset only, so a core pulse outlives the reset it causes, and it remembers that
+the core reset was requested until the CORE_RESET event has been accepted.
 
 No port accepts a transfer while the logic behind it is in reset. The units keep to this as
 follows: a receiver in reset writes nothing into its FIFO, a command reader in reset takes nothing
@@ -694,13 +765,14 @@ SDRAM controller raises no ready until its power-up sequence has finished.
      - Resets every core-domain copy: command readers (E = 0, seq_valid = 0, link_up = 0), clock
        monitors (both rx domains held in reset), both return links (their reset is the AND of the tx
        and core resets), directory set buffer, stripe engine contexts, SDRAM controller, registers,
-       counters, log pointers and the flash updater. The cache manager is meant to clear the
-       directory and the lock table (not yet built).
+       counters, log pointers and the flash updater. After release the cache manager clears the
+       directory and the lock table before it takes a request.
      - The directory, the lock table and the sequence state are lost. SDRAM contents remain, but
        acknowledged writes not yet flushed to flash are lost, because no directory entry points to
        them any more. The SDRAM controller repeats its power-up sequence (100 us, then 8 refreshes).
-       A CORE_RESET event is sent on both links (not yet built), and both links need training and
-       the SYNC handshake, in which E adopts the host's seq.
+       After a core reset requested through DOMAIN_RESET, a CORE_RESET event is sent on both links.
+       A board reset raises no event. Both links need training and the SYNC handshake, in which E
+       adopts the host's seq.
    * - emmc
      - Resets the bus side of every channel. Each channel drives its device reset low for 100 emmc
        clocks, waits 128 slow clocks (320 us) and initializes again.
@@ -716,11 +788,9 @@ SDRAM controller raises no ready until its power-up sequence has finished.
        acknowledged. The host asks again for lost read data. Lost events remain in the error log.
    * - rx_a, rx_b
      - Resets the receiver of one link. It is asserted only by the clock monitor after the core
-       reader has drained.
-     - Follows the clock-loss sequence below. A DOMAIN_RESET request for an rx domain must start the
-       same sequence. As written, ``reset_ctl`` asserts the rx reset directly for such a request, while
-       ``link_top`` takes its rx reset from its own clock monitor, so ``hr_core`` decides which one
-       holds (not yet built).
+       reader has drained, also for a DOMAIN_RESET request.
+     - Follows the clock-loss sequence below, with the request in place of the 2 us of silence. The
+       host sees rx_locked = 0, then trains and sends SYNC.
 
 Clock loss of a host link
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -884,7 +954,7 @@ flash is stalled. At NDATA = 9 it holds 1820 · 72 KiB = 134,184,960 B, also 0.8
 With two streams, one per link, whose stripes fall in the same sets, each stream keeps two of the four
 ways in every set: 2 · 512 · 64 KiB = 64 MiB per stream, written at 80 MB/s, is again 0.84 s. This
 depends on the victim rule of the cache manager (invalid way, then pseudo-LRU clean way, then eviction
-of the fullest dirty way). Status: the directory fields for it are built, the cache manager is not.
+of the fullest dirty way), which the cache manager applies.
 
 Pins
 ~~~~
@@ -961,40 +1031,64 @@ ECP5 EBR blocks hold 18 Kbit (2048 × 9, 1024 × 18, or 512 × 36 in pseudo-dual
      - error log 512 (2)
      - 2
      - 2
+   * - Lock table
+     - three copies of 64 words (2 each)
+     - 6
+     -
    * - Total
      -
-     - 130 of 208 (62%)
+     - 136 of 208 (65%)
      - 144
 
-At NDATA = 9 the rings add 8 EBR and the directory stays at 20 (910 and 4095 words), 138 in all. The
+At NDATA = 9 the rings add 8 EBR and the directory stays at 20 (910 and 4095 words), 144 in all. The
 engines need no double buffer, because P and Q drain into the rings while the last chunk streams.
-Status: derived from the RTL, synthesis per unit not yet run.
+Whole-design synthesis at NDATA = 8 gives 136 EBR, as derived.
 
 LUT
 ~~~
 
-We derive the two counts that the requirement's unit table could not estimate.
+Whole-design synthesis (Yosys with hierarchy kept, no wide LUTs, CCU2C counted as two LUT4) gives
+88,390 LUT4 and 136 EBR at NDATA = 8. The device has 83,640 LUT4, so THE DESIGN DOES NOT FIT, packing
+fails, and no place and route of the whole design has been run. The first synthesis, with the lock
+table in flip-flops, gave 103,817 LUT4.
 
-Lock table (64 entries, each a 25-bit stripe number, a 2-bit operation, a 2-bit owner and a valid bit,
-30 bits):
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
 
-- Flip-flops: 64 · 30 · 3 copies = 5,760.
-- Per bit and copy, one LUT4 for the voter and one for the load multiplexer: 2 · 5,760 = 11,520 LUT4.
-- Each copy compares the lookup key with all 64 voted entries: 25 bits at 2 bits per LUT4 is 13 LUT4,
-  plus 5 for the AND tree and valid, 18 per entry, 64 · 18 · 3 = 3,456 LUT4.
-- Free-entry search and match encode, about 130 LUT4 per copy, 400 in all.
-- Total about 15,400 LUT4.
+   * - Unit
+     - LUT4
+     - Requirement estimate
+     - Ratio
+   * - Host links, 2
+     - 12,818
+     - 4,400
+     - 2.9
+   * - Cache manager, lock table and directory
+     - 17,047
+     - 14,500
+     - 1.2
+   * - Parity path (stripe engine, parity engines)
+     - 14,110
+     - 8,000
+     - 1.8
+   * - SDRAM controller
+     - 5,044
+     - 4,500
+     - 1.1
+   * - eMMC channels, 10
+     - 28,724
+     - 14,000
+     - 2.1
+   * - Registers and error log
+     - 9,723
+     - 2,000
+     - 4.9
 
-The requirement's 12,000 LUT4 for cache manager and lock table together is therefore exceeded by the
-lock table alone. The design is not cut or padded to the estimate, and the device total is checked
-against 83,640 LUT4.
-
-Directory set buffer (304 bits at NDATA = 8): three copies of 304 flip-flops, per bit a voter and a
-capture multiplexer in each copy (2 LUT4) and one output voter, 304 · (3 · 2 + 1) = 2,128 LUT4, plus
-the bitmap window and field update logic.
-
-Status: cache manager and lock table not yet built, out-of-context synthesis not yet run. The
-per-unit table of ``scripts/unit_table.py`` is the check once ``hr_core`` exists.
+Every unit is above its estimate, and the excess (about 4,750 LUT4) is less than the eMMC or link
+overrun alone. Out-of-context runs per unit are recorded in ``runs/ooc-*.md``. Two units miss their
+clock there: the stripe engine reaches 95.85 MHz against its 120 MHz target, and the link's clk_tx
+logic about 133 MHz against 166 MHz.
 
 
 Protocol models
@@ -1014,8 +1108,10 @@ Decisions taken in the model:
   sends SYNC. A restart therefore always passes through the clock-loss sequence.
 - A core reset is modeled only while both readers and the flush engine are idle.
 
-Status: the message model is written, its runs are not yet recorded. The cycle-level model of the
-directory and lock pipeline is not yet written.
+The cycle-level model ``model/pipeline.m`` covers the single-issue directory and lock pipeline of
+two links on one set. The runs are recorded in ``runs/model-messages.md`` and
+``runs/model-pipeline.md``. Every good configuration passes, and each rejected variant (nine of the
+message model, two of the pipeline model) shows its counterexample.
 
 
 Not yet built
@@ -1027,17 +1123,19 @@ Not yet built
 
    * - Item
      - Effect
-   * - ``hr_core``
-     - No whole-design simulation, synthesis, placement or per-unit table yet. The reset wiring, the
-       counter map, the STATUS word and the event routing are decided there.
+   * - Fit to the device
+     - 88,390 LUT4 against 83,640. No place and route, no placement check, no routed timing.
    * - Recompute after an uncorrectable ring word
      - The device is declared lost after RETRY_LIMIT retries of the same ring data.
-   * - Cache manager and lock table
-     - Lookup, allocation, eviction, ageing, flush scheduling, host reads and CORE_RESET are missing.
-   * - READ_SECTOR and REBUILD in the stripe engine
-     - Reads of sectors not in the cache and rebuild onto a replacement device are missing.
+   * - REBUILD and the solve from Q
+     - Rebuild onto a replacement device is missing. A read that needs Q returns arg1 = 1.
    * - Degraded partial write
-     - A partial stripe with a dirty chunk on a lost device fails unwritten instead of being rebuilt
-       into SDRAM first.
+     - A partial stripe with a dirty chunk on a lost device fails unwritten (status 2) instead of
+       being rebuilt into SDRAM first.
+   * - SECTOR_LOST events
+     - The stripe engine reports lost sectors to the cache manager, which clears their dirty bits, but
+       no event with the LBA is sent.
+   * - CONTROL bits
+     - flush_enable and scrub_enable have no effect.
    * - Timing bounds of the held crossings
      - Waiting for a whole-design placement.

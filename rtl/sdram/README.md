@@ -54,11 +54,12 @@ clocks later meets its WRITE on sdram_dq_out.
 | WRITE to PRECHARGE | BL - 1 + tWR | 9 |
 | Power-up NOP | 100 us | 9001 |
 
-The read latency `READ_LATENCY` is 4 clocks from a READ on the controller outputs to its first word
-on sdram_dq_in (output I/O register, CL 2, input I/O register). It is a localparam in `sdram_pkg`
-and must be raised by one if the SDRAM clock phase moves the capture to the next core edge. The word
-reaches sd_rd_data three clocks after sdram_dq_in (input, syndrome and output registers). A read
-from an idle controller with a row miss takes 18 clocks from sd_req_valid to the first sd_rd_valid.
+The read latency `READ_LATENCY` is 3 clocks from a READ on the controller outputs to its first word
+on sdram_dq_in. The output I/O register puts the READ on the pins a clock later, and with the SDRAM
+clock 72 degrees behind clk_core the part drives word 0 (tAC 5.4 ns) across the core edge CAS latency
+after that, where the input I/O register takes it. It is a localparam in `sdram_pkg` and must be
+checked again whenever the SDRAM clock phase changes. The word reaches sd_rd_data three clocks after
+sdram_dq_in (input, syndrome and output registers).
 
 Bursts to the open row follow each other every 8 clocks with no gap. A row miss precharges and
 activates only the bank it needs, and the next request's precharge and activate to another bank

@@ -1,0 +1,47 @@
+# Whole-design synthesis and packing
+
+Yosys 0.69 with read_slang and `synth_ecp5 -nowidelut`, every TMR copy kept as a module of its own
+(`flow/synth.tcl`), NDATA = 8. LUT4 counts below take a CCU2C as two LUT4 (`scripts/unit_table.py`).
+
+## Run 1: flip-flop lock table
+
+| Unit | LUT4 | FF | EBR | Requirement estimate (LUT4 / EBR) |
+|---|---|---|---|---|
+| links (2) | 12,818 | 4,454 | 12 | 4,400 / 12 |
+| cache manager, lock table, directory | 33,628 | 9,411 | 20 | 14,500 / 18 |
+| stripe engine with both parity engines | 13,105 | 4,312 | 16 | 8,000 / 64 |
+| SDRAM controller | 5,044 | 2,050 | 0 | 4,500 / 8 |
+| eMMC channels (10) | 28,721 | 10,390 | 80 | 14,000 / 40 |
+| registers, log, configuration flash | 9,723 | 3,770 | 2 | 2,000 / 2 |
+| whole design | 103,817 | 35,377 | 130 | 83,640 on the device |
+
+The lock table alone was 18,738 LUT4: 64 entries of 30 bits in three copies, each bit with its voter and
+load multiplexer. Yosys also reported combinational loops in the cache manager copies (temporaries of the
+next-state block not assigned on every path), and the first pack failed:
+
+```
+ERROR: IOLOGIC 'emmc_pad[9].dat[7].pad$IOL' has conflicting clocks 'clk_emmc' and 'clk_emmc_capture'
+```
+
+An ECP5 I/O cell has one clock. The eMMC input capture register moved into the fabric next to the pad.
+
+## Run 2: lock table in three SECDED RAM copies
+
+The table is now scanned one entry per cycle per lookup (68 cycles against 288 between lookups at full
+rate), with every voted entry written back to all three copies.
+
+| Unit | LUT4 | EBR |
+|---|---|---|
+| links (2) | 12,818 | 12 |
+| cache manager, lock table, directory | 17,047 | 26 |
+| stripe engine with both parity engines | 14,110 | 16 |
+| SDRAM controller | 5,044 | 0 |
+| eMMC channels (10) | 28,724 | 80 |
+| registers, log, configuration flash | 9,723 | 2 |
+| whole design | 88,390 | 136 |
+
+The design still does not fit the 83,640 LUT4 of the LFE5U-85F, so it cannot be packed or placed.
+Against the requirements' estimates the eMMC channels (2,872 LUT4 each, of which 1,677 is the three
+bus-controller copies), the links, the registers (64 counters of 32 bits and the read multiplexer) and
+the parity path are the largest overruns. Netlist TMR check on this netlist: PASS, 186 copies, 13,197
+voted state bits, 3.7 minutes.
