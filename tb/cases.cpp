@@ -140,7 +140,10 @@ public:
                         return false;
                 return true;
             },
-            2 * MS, "READ_DATA");
+            // A read of a flushed sector is one chunk read from flash (about 0.2 ms at 50 MB/s) and may
+            // wait behind a stripe write on its device (0.41 ms at 20 MB/s); eight reads in turn can take
+            // about 5 ms.
+            8 * MS, "READ_DATA");
     }
 
     bool finish(int64_t timeout_ps = 80 * MS)
@@ -297,13 +300,15 @@ std::vector<uint32_t> random_pool(Run& run, unsigned count)
 Outcome random_sectors(const TestOptions& options)
 {
     Run run(default_settings(options));
+    // Scattered sectors are flushed as partial stripes, each a read of data, P and Q and three chunk
+    // writes (about 1.5 ms of flash time), so the short run keeps to a few dozen writes per link.
     std::vector<uint32_t> pool = random_pool(run, options.full ? 600 : 120);
-    uint64_t writes = options.full ? 4000 : 200;
+    uint64_t writes = options.full ? 4000 : 60;
     run.streams[0] = Stream::pool(run.random, pool, writes, 0.1);
     run.streams[1] = Stream::pool(run.random, pool, writes, 0.1);
     if (!run.start())
         return run.outcome();
-    run.pump((options.full ? 200 : 20) * MS);
+    run.pump((options.full ? 200 : 40) * MS);
     run.read_back(8);
     run.finish();
     return run.outcome();
@@ -325,11 +330,11 @@ Outcome short_frames_stalls(const TestOptions& options)
     run.bench.emmc[7]->settings.busy_ps = 150 * US;
     unsigned per_stripe = run.bench.geometry.sectors_per_stripe();
     run.streams[0] = Stream::sequential(3 * per_stripe, options.full ? 8 * per_stripe : per_stripe);
-    run.streams[1] = Stream::pool(run.random, random_pool(run, 80), options.full ? 2000 : 150, 0.1);
+    run.streams[1] = Stream::pool(run.random, random_pool(run, 80), options.full ? 2000 : 50, 0.1);
     if (!run.start())
         return run.outcome();
     int64_t next_pause = run.bench.now + 200 * US;
-    run.pump((options.full ? 200 : 30) * MS, [&] {
+    run.pump((options.full ? 200 : 40) * MS, [&] {
         if (run.bench.now > next_pause) {
             run.bench.hosts[next_pause / (200 * US) % 2]->pause_until(run.bench.now + 30 * US);
             next_pause += 200 * US;

@@ -1,0 +1,722 @@
+// One copy of the cache manager control: request arbiter, directory pipeline and flush scheduler.
+(* keep_hierarchy *)
+module cache_manager_ctl
+  import cache_pkg::*;
+#(
+  parameter int  NDATA         = 8,
+  parameter int  CYCLES_PER_MS = 90000,
+  localparam int STATE_BITS    = $bits(cm_state_t),
+  localparam int OUT_BITS      = $bits(cm_out_t),
+  localparam int ACCESS_BITS   = $bits(cm_access_t)
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [STATE_BITS-1:0]  state_other0,
+  input  logic [STATE_BITS-1:0]  state_other1,
+  output logic [STATE_BITS-1:0]  state_q,
+  output logic [OUT_BITS-1:0]    outs,
+  output logic [ACCESS_BITS-1:0] access,
+
+  // LINKS
+  input  logic [1:0]             cm_req_valid,
+  input  logic [1:0][1:0]        cm_req_op,
+  input  logic [1:0][31:0]       cm_req_lba,
+  input  logic [1:0][15:0]       cm_req_seq,
+  input  logic [1:0]             cm_move_done,
+  input  logic [1:0]             cm_cancel,
+  input  logic [1:0]             ev_ready,
+
+  // SDRAM PORT 3
+  input  logic                   sd_req_ready,
+  input  logic                   sd_rd_valid,
+  input  logic                   sd_rd_double,
+  input  logic                   sd_rd_done,
+
+  // STRIPE ENGINE
+  input  logic                   se_cmd_ready,
+  input  logic                   se_done_valid,
+  input  logic [1:0]             se_done_status,
+  input  logic [SPS_MAX-1:0]     se_done_lost,
+  input  logic [SPS_MAX-1:0]     se_done_dirty,
+
+  // LOCK TABLE
+  input  logic                   lk_result,
+  input  logic                   lk_granted,
+  input  logic [LOCK_IW-1:0]     lk_entry,
+
+  // DIRECTORY VIEW
+  input  logic [3:0][TW_MAX-1:0] way_tag,
+  input  logic [3:0]             way_valid,
+  input  logic [3:0]             way_busy,
+  input  logic [3:0][7:0]        way_count,
+  input  logic [3:0][2:0]        way_age,
+  input  logic [2:0]             plru,
+  input  logic                   sector_dirty,
+  input  logic                   replace_empty,
+
+  input  logic [15:0]            age_limit_ms
+);
+
+  localparam int NSETS = hr_pkg::sets_for(NDATA);
+  localparam int SPS   = 16 * NDATA;
+  localparam int WIN   = window_words(NDATA);
+
+  cm_state_t  state_vote, next;
+  cm_out_t    out;
+  cm_access_t acc;
+
+  tmr_vote #(.WIDTH(STATE_BITS)) vote (
+    .a(state_q), .b(state_other0), .c(state_other1), .y(state_vote)
+  );
+
+  assign outs   = out;
+  assign access = acc;
+
+  // HELPERS
+  function automatic logic [1:0] first_way(input logic [3:0] mask);
+    for (int w = 0; w < 4; w++)
+      if (mask[w]) return 2'(w);
+    return 2'd0;
+  endfunction
+
+  // Fullest way of the mask, the lowest one on a tie.
+  function automatic logic [1:0] fullest_way(input logic [3:0] mask, input logic [3:0][7:0] count);
+    logic [1:0] best;
+    logic [7:0] most;
+    best = 2'd0;
+    most = 8'd0;
+    for (int w = 0; w < 4; w++)
+      if (mask[w] && count[w] > most) begin
+        best = 2'(w);
+        most = count[w];
+      end
+    return best;
+  endfunction
+
+  function automatic logic [23:0] sector_addr(input logic [SETW_MAX-1:0] set, input logic [1:0] way,
+                                              input logic [7:0] sector);
+    logic [13:0] row;
+    row = 14'(int'({set, way}) * NDATA + int'(sector[7:4]));
+    return {row, sector[3:0], 6'd0};
+  endfunction
+
+  // Bitmap window words first, so a replaced count has settled when the tag words are prepared.
+  function automatic logic [2:0] write_word(input logic window, input logic [4:0] index);
+    if (!window)             return 3'(index);
+    if (int'(index) < WIN)   return 3'(2 + int'(index));
+    return 3'(int'(index) - WIN);
+  endfunction
+
+  function automatic logic [2:0] read_words(input logic second, input logic window);
+    if (second) return 3'(WIN);
+    return window ? 3'(2 + WIN) : 3'd2;
+  endfunction
+
+  // LOCK TABLE AND DIRECTORY CONTROLS
+  always_comb begin
+    logic [2:0] first_word, index;
+    first_word = 3'd0;
+    index      = 3'(state_vote.job.count);
+    acc = '0;
+    acc.lk_stripe        = state_vote.job.stripe;
+    acc.lk_op            = (state_vote.job.who == 2'd2) ? 2'd2 : state_vote.link[state_vote.job.who[0]].op;
+    acc.lk_owner         = state_vote.job.who;
+    acc.lk_release_entry = state_vote.job.entry;
+    acc.acc_set          = state_vote.job.set;
+    acc.acc_way          = state_vote.job.way;
+    acc.mod_op           = state_vote.job.op;
+    acc.mod_tag          = state_vote.job.tag;
+    acc.mod_sector       = state_vote.job.sector;
+    acc.mod_touch        = state_vote.job.touch;
+    acc.mod_failed       = state_vote.flush.failed;
+    acc.mod_keep         = state_vote.flush.keep;
+
+    case (state_vote.job.phase)
+      J_INIT: begin
+        acc.mod_op  = DIR_ZERO;
+        acc.prep_en = 1'b1;
+        if (state_vote.job.second) begin
+          acc.acc_write = 1'b1;
+          if (int'(state_vote.job.count) < 4 * WIN) begin
+            acc.acc_way  = 2'(int'(state_vote.job.count) / WIN);
+            acc.acc_word = 3'(2 + int'(state_vote.job.count) % WIN);
+          end else begin
+            acc.acc_word = 3'(int'(state_vote.job.count) - 4 * WIN);
+          end
+        end
+      end
+
+      J_LOCK: acc.lk_start = 1'b1;
+
+      J_READ: begin
+        first_word   = state_vote.job.second ? 3'd2 : 3'd0;
+        acc.acc_read = index < read_words(state_vote.job.second, state_vote.job.window);
+        acc.acc_word = first_word + index;
+        acc.cap_en   = index >= 3'd2;
+        acc.cap_word = first_word + index - 3'd2;
+      end
+
+      J_WRITE: begin
+        acc.prep_en   = state_vote.job.count < (state_vote.job.window ? 5'(2 + WIN) : 5'd2);
+        acc.prep_word = write_word(state_vote.job.window, state_vote.job.count);
+        acc.acc_write = state_vote.job.count != 5'd0;
+        acc.acc_word  = write_word(state_vote.job.window, state_vote.job.count - 5'd1);
+      end
+
+      J_RELEASE: acc.lk_release = 1'b1;
+
+      default: ;
+    endcase
+  end
+
+  // DIRECTORY VIEW OF THE JOB'S SET
+  logic [3:0] hit, empty, clean, dirty_idle, dirty, full, aged;
+  logic [3:0] age_step;
+
+  always_comb
+    for (int w = 0; w < 4; w++) begin
+      hit[w]        = way_valid[w] && way_tag[w] == state_vote.job.tag;
+      empty[w]      = !way_valid[w];
+      clean[w]      = way_valid[w] && !way_busy[w] && way_count[w] == 8'd0;
+      dirty[w]      = way_valid[w] && way_count[w] != 8'd0;
+      dirty_idle[w] = dirty[w] && !way_busy[w];
+      full[w]       = dirty_idle[w] && way_count[w] == 8'(SPS);
+      age_step[w]   = state_vote.sweep.age && !state_vote.sweep.visited && dirty_idle[w] && way_age[w] != 3'd7;
+      aged[w]       = dirty_idle[w] && (way_age[w] == 3'd7 || (age_step[w] && way_age[w] == 3'd6));
+    end
+
+  always_comb begin
+    logic [1:0]  pick;
+    logic        want_div, div_taken, wake, sd_taken, se_taken;
+    logic [10:0] r;
+    logic [9:0]  divisor;
+    logic [3:0]  candidates;
+    logic [17:0] age_sum;
+    logic [4:0]  words, init_index;
+    logic [2:0]  read_total, read_index;
+
+    // Every temporary gets a value on every path, or synthesis keeps its old value through a loop.
+    pick       = '0;
+    want_div   = 1'b0;
+    div_taken  = 1'b0;
+    wake       = 1'b0;
+    sd_taken   = 1'b0;
+    se_taken   = 1'b0;
+    r          = '0;
+    divisor    = '0;
+    candidates = '0;
+    age_sum    = '0;
+    words      = '0;
+    init_index = '0;
+    read_total = '0;
+    read_index = '0;
+
+    next = state_vote;
+    out  = '0;
+
+    for (int l = 0; l < 2; l++) next.link[l].grant = 1'b0;
+
+    // LINK REQUESTS
+    // A FLUSH is taken at once; other requests need the divider, one link at a time.
+    div_taken = state_vote.divider.busy || !state_vote.init_done;
+    for (int l = 0; l < 2; l++) begin
+      want_div = cm_req_valid[l] && !cm_req_op[l][1];
+      if (state_vote.link[l].phase == LINK_IDLE && state_vote.init_done) begin
+        if (cm_req_op[l][1]) begin
+          out.req_ready[l] = !state_vote.flush_pending[l];
+          if (cm_req_valid[l] && out.req_ready[l]) begin
+            next.flush_pending[l]  = 1'b1;
+            next.pending_seq[l]    = cm_req_seq[l];
+            next.link[l].phase     = LINK_DONE;
+          end
+        end else begin
+          out.req_ready[l] = !div_taken;
+          if (want_div && !div_taken) begin
+            div_taken                = 1'b1;
+            next.link[l].phase       = LINK_DIVIDE;
+            next.link[l].op          = cm_req_op[l];
+            next.link[l].sector[3:0] = cm_req_lba[l][3:0];
+            next.divider.busy        = 1'b1;
+            next.divider.link        = 1'(l);
+            next.divider.second      = 1'b0;
+            next.divider.count       = '0;
+            next.divider.num         = cm_req_lba[l][31:4];
+            next.divider.rem         = '0;
+          end
+        end
+      end
+    end
+
+    // DIVIDER
+    // Restoring division, one quotient bit per clock: LBA[31:4] by NDATA, then the stripe by the set count.
+    if (state_vote.divider.busy) begin
+      divisor = state_vote.divider.second ? 10'(NSETS) : 10'(NDATA);
+      r = {state_vote.divider.rem, state_vote.divider.num[27]};
+      next.divider.num   = {state_vote.divider.num[26:0], r >= 11'(divisor)};
+      next.divider.rem   = (r >= 11'(divisor)) ? 10'(r - 11'(divisor)) : r[9:0];
+      next.divider.count = state_vote.divider.count + 5'd1;
+      if (state_vote.divider.count == 5'd27) begin
+        if (!state_vote.divider.second) begin
+          next.link[state_vote.divider.link].stripe      = next.divider.num[STRIPE_BITS-1:0];
+          next.link[state_vote.divider.link].sector[7:4] = next.divider.rem[3:0];
+          next.divider.second = 1'b1;
+          next.divider.count  = '0;
+          next.divider.num    = 28'(next.divider.num[STRIPE_BITS-1:0]);
+          next.divider.rem    = '0;
+        end else begin
+          next.link[state_vote.divider.link].tag   = TW_MAX'(next.divider.num);
+          next.link[state_vote.divider.link].set   = SETW_MAX'(next.divider.rem);
+          next.link[state_vote.divider.link].phase = LINK_READY;
+          next.divider.busy = 1'b0;
+        end
+      end
+    end
+
+    // LINK PULSES AND CANCEL
+    // A request that has not been granted is withdrawn; one holding a lock for a flash read releases it first.
+    for (int l = 0; l < 2; l++) begin
+      out.grant_valid[l] = state_vote.link[l].grant;
+      out.grant_addr[l]  = sector_addr(state_vote.link[l].set, state_vote.link[l].way, state_vote.link[l].sector);
+      out.done_valid[l]  = state_vote.link[l].phase == LINK_DONE;
+      out.cancel_ack[l]  = state_vote.link[l].phase == LINK_CANCELLED;
+      case (state_vote.link[l].phase)
+        LINK_DONE, LINK_CANCELLED: next.link[l].phase = LINK_IDLE;
+        LINK_READY, LINK_WAIT:     if (cm_cancel[l]) next.link[l].phase = LINK_CANCELLED;
+        LINK_ENGINE_WAIT:          if (cm_cancel[l]) next.link[l].phase = LINK_CANCEL_RELEASE;
+        LINK_MOVE:                 if (cm_move_done[l]) next.link[l].phase = LINK_MOVED;
+        default: ;
+      endcase
+    end
+
+    // SDRAM READS OF DIRTY SECTORS
+    sd_taken = (state_vote.link[0].phase == LINK_SDRAM_DATA) || (state_vote.link[1].phase == LINK_SDRAM_DATA);
+    for (int l = 0; l < 2; l++) begin
+      if (state_vote.link[l].phase == LINK_SDRAM_REQ && !sd_taken) begin
+        sd_taken         = 1'b1;
+        out.sd_req_valid = 1'b1;
+        out.sd_req_addr  = sector_addr(state_vote.link[l].set, state_vote.link[l].way, state_vote.link[l].sector);
+        if (sd_req_ready) begin
+          next.link[l].phase = LINK_SDRAM_DATA;
+          next.link[l].bad   = 1'b0;
+        end
+      end
+      if (state_vote.link[l].phase == LINK_SDRAM_DATA) begin
+        out.rd_route[l] = 1'b1;
+        out.rd_bad      = state_vote.link[l].bad;
+        if (sd_rd_valid && sd_rd_double) next.link[l].bad = 1'b1;
+        if (sd_rd_valid && sd_rd_done)   next.link[l].phase = LINK_RELEASE;
+      end
+    end
+
+    // STRIPE ENGINE
+    // Flush commands leave from the pipeline, flash reads from a waiting link when no flush is issuing.
+    se_taken = state_vote.engine_busy || state_vote.job.phase == J_ISSUE;
+    for (int l = 0; l < 2; l++)
+      if (state_vote.link[l].phase == LINK_ENGINE_WAIT && !cm_cancel[l] && !se_taken) begin
+        se_taken      = 1'b1;
+        out.se_valid  = 1'b1;
+        out.se_op     = 2'd2;
+        out.se_stripe = state_vote.link[l].stripe;
+        out.se_sector = state_vote.link[l].sector;
+        out.se_link   = 1'(l);
+        if (se_cmd_ready) begin
+          next.engine_busy   = 1'b1;
+          next.engine_user   = 2'(l);
+          next.link[l].phase = LINK_ENGINE;
+          next.link[l].grant = 1'b1;
+        end
+      end
+
+    if (se_done_valid && state_vote.engine_busy) begin
+      next.engine_busy = 1'b0;
+      if (state_vote.engine_user == 2'd2) begin
+        next.flush.phase  = FS_DONE;
+        next.flush.failed = se_done_status == 2'd2;
+        next.flush.keep   = (se_done_status == 2'd2) ? se_done_lost : (se_done_dirty & ~se_done_lost);
+      end else begin
+        next.link[state_vote.engine_user[0]].phase = LINK_RELEASE;
+      end
+    end
+
+    // FLUSH TARGET STRIPE
+    if (state_vote.flush.phase == FS_NEW) begin
+      next.flush.stripe = STRIPE_BITS'(int'(state_vote.flush.tag) * NSETS + int'(state_vote.flush.set));
+      next.flush.phase  = FS_TARGET;
+    end
+
+    // AGE TIMER
+    // Six sweeps per AGE_LIMIT, so a way reaches age 7 between AGE_LIMIT and 7/6 AGE_LIMIT after its last write.
+    next.ms_count = (state_vote.ms_count == 17'(CYCLES_PER_MS - 1)) ? '0 : state_vote.ms_count + 17'd1;
+    if (age_limit_ms == 16'd0) begin
+      next.age_acc = '0;
+    end else if (state_vote.ms_count == 17'(CYCLES_PER_MS - 1)) begin
+      age_sum = 18'(state_vote.age_acc) + 18'd6;
+      if (age_sum >= 18'(age_limit_ms)) begin
+        next.age_acc     = 17'(age_sum - 18'(age_limit_ms));
+        next.age_pending = 1'b1;
+      end else begin
+        next.age_acc = 17'(age_sum);
+      end
+    end
+
+    // SWEEP START
+    if (!state_vote.sweep.active && state_vote.init_done && (state_vote.flush_pending != 2'b00 || state_vote.age_pending)) begin
+      next.sweep.active    = 1'b1;
+      next.sweep.pointer   = '0;
+      next.sweep.visited   = 1'b0;
+      next.sweep.done_ways = '0;
+      next.sweep.all       = state_vote.flush_pending != 2'b00;
+      next.sweep.age       = state_vote.age_pending;
+      next.sweep.links     = state_vote.flush_pending;
+      next.sweep_seq       = state_vote.pending_seq;
+      next.flush_pending   = '0;
+      next.age_pending     = 1'b0;
+    end
+
+    // EVENTS
+    for (int l = 0; l < 2; l++) begin
+      out.ev_valid[l] = state_vote.event_valid[l];
+      out.ev_seq[l]   = state_vote.event_seq[l];
+      if (state_vote.event_valid[l] && ev_ready[l]) next.event_valid[l] = 1'b0;
+    end
+
+    // PIPELINE
+    // One job at a time: lock, directory read, decision, write-back, then any lock release.
+    wake = 1'b0;
+    case (state_vote.job.phase)
+
+      J_IDLE: begin
+        next.job.count  = '0;
+        next.job.second = 1'b0;
+        next.job.op     = DIR_NONE;
+        next.job.touch  = 1'b0;
+        next.job.after  = AFTER_NONE;
+        if (!state_vote.init_done) begin
+          next.job.kind  = JK_INIT;
+          next.job.set   = '0;
+          next.job.phase = J_INIT;
+        end else if (state_vote.flush.phase == FS_DONE) begin
+          next.job.kind   = JK_FLUSH_DONE;
+          next.job.who    = 2'd2;
+          next.job.set    = state_vote.flush.set;
+          next.job.way    = state_vote.flush.way;
+          next.job.tag    = state_vote.flush.tag;
+          next.job.entry  = state_vote.flush.entry;
+          next.job.window = 1'b1;
+          next.job.phase  = J_READ;
+        end else if (state_vote.link[0].phase == LINK_MOVED || state_vote.link[1].phase == LINK_MOVED) begin
+          pick = (state_vote.link[0].phase == LINK_MOVED) ? 2'd0 : 2'd1;
+          next.job.kind   = JK_WRITE_DONE;
+          next.job.who    = pick;
+          next.job.stripe = state_vote.link[pick[0]].stripe;
+          next.job.set    = state_vote.link[pick[0]].set;
+          next.job.way    = state_vote.link[pick[0]].way;
+          next.job.tag    = state_vote.link[pick[0]].tag;
+          next.job.sector = state_vote.link[pick[0]].sector;
+          next.job.entry  = state_vote.link[pick[0]].entry;
+          next.job.window = 1'b1;
+          next.job.phase  = J_READ;
+          next.link[pick[0]].phase = LINK_PIPE;
+        end else if (state_vote.link[0].phase inside {LINK_RELEASE, LINK_CANCEL_RELEASE} ||
+                     state_vote.link[1].phase inside {LINK_RELEASE, LINK_CANCEL_RELEASE}) begin
+          pick = (state_vote.link[0].phase inside {LINK_RELEASE, LINK_CANCEL_RELEASE}) ? 2'd0 : 2'd1;
+          next.job.kind  = JK_RELEASE;
+          next.job.who   = pick;
+          next.job.entry = state_vote.link[pick[0]].entry;
+          next.job.phase = J_RELEASE;
+        end else if (state_vote.flush.phase == FS_TARGET && !state_vote.engine_busy &&
+                     state_vote.link[0].phase != LINK_ENGINE_WAIT && state_vote.link[1].phase != LINK_ENGINE_WAIT) begin
+          next.job.kind   = JK_FLUSH;
+          next.job.who    = 2'd2;
+          next.job.stripe = state_vote.flush.stripe;
+          next.job.set    = state_vote.flush.set;
+          next.job.way    = state_vote.flush.way;
+          next.job.tag    = state_vote.flush.tag;
+          next.job.window = 1'b1;
+          next.job.phase  = J_LOCK;
+        end else if ((state_vote.link[0].phase == LINK_READY && !cm_cancel[0]) ||
+                     (state_vote.link[1].phase == LINK_READY && !cm_cancel[1])) begin
+          // Round robin between the links.
+          if (state_vote.link[0].phase == LINK_READY && !cm_cancel[0] &&
+              (state_vote.last_link || state_vote.link[1].phase != LINK_READY || cm_cancel[1]))
+            pick = 2'd0;
+          else
+            pick = 2'd1;
+          next.last_link  = pick[0];
+          next.job.kind   = (state_vote.link[pick[0]].op == 2'd0) ? JK_WRITE : JK_READ;
+          next.job.who    = pick;
+          next.job.stripe = state_vote.link[pick[0]].stripe;
+          next.job.set    = state_vote.link[pick[0]].set;
+          next.job.tag    = state_vote.link[pick[0]].tag;
+          next.job.sector = state_vote.link[pick[0]].sector;
+          next.job.way    = 2'd0;
+          next.job.window = 1'b0;
+          next.job.phase  = J_LOCK;
+          next.link[pick[0]].phase = LINK_PIPE;
+        end else if (state_vote.sweep.active && state_vote.flush.phase == FS_IDLE) begin
+          next.job.kind   = JK_SWEEP;
+          next.job.who    = 2'd2;
+          next.job.set    = state_vote.sweep.pointer;
+          next.job.window = 1'b0;
+          next.job.phase  = J_READ;
+        end
+      end
+
+      // Every word of every set is zeroed after reset: the bitmap windows of the four ways, then the tags.
+      J_INIT: begin
+        init_index = state_vote.job.count;
+        if (!state_vote.job.second) begin
+          next.job.second = 1'b1;
+        end else begin
+          next.job.count = init_index + 5'd1;
+          if (int'(init_index) == 4 * WIN + 1) begin
+            next.job.count = '0;
+            next.job.set   = state_vote.job.set + 1'b1;
+            if (int'(state_vote.job.set) == NSETS - 1) begin
+              next.init_done = 1'b1;
+              next.job.phase = J_IDLE;
+            end
+          end
+        end
+      end
+
+      J_LOCK: next.job.phase = J_LOCK_WAIT;
+
+      J_LOCK_WAIT:
+        if (lk_result) begin
+          if (lk_granted) begin
+            next.job.entry = lk_entry;
+            next.job.count = '0;
+            next.job.phase = J_READ;
+          end else begin
+            out.count_lock_wait = 1'b1;
+            if (state_vote.job.who == 2'd2) next.flush.phase = FS_WAIT;
+            else                            next.link[state_vote.job.who[0]].phase = LINK_WAIT;
+            next.job.phase = J_IDLE;
+          end
+        end
+
+      // Reads issue one word per clock; each lands in the set buffer two clocks later, and the decision
+  // waits one more clock for the registered sector bit.
+      J_READ: begin
+        read_total = read_words(state_vote.job.second, state_vote.job.window);
+        read_index = 3'(state_vote.job.count);
+        next.job.count = state_vote.job.count + 5'd1;
+        if (read_index == read_total + 3'd2) begin
+          next.job.count = '0;
+          next.job.phase = J_DECIDE;
+        end
+      end
+
+      J_DECIDE: begin
+        next.job.phase = J_WRITE;
+        next.job.count = '0;
+        case (state_vote.job.kind)
+
+          // Hit, then an invalid way, then the pseudo-LRU clean way; a full set asks for an eviction.
+          JK_WRITE:
+            if (hit != 4'b0000) begin
+              next.job.way   = first_way(hit);
+              next.job.op    = DIR_BUSY;
+              next.job.touch = 1'b1;
+              next.job.after = AFTER_GRANT;
+              out.count_hit  = 1'b1;
+              out.fault      = |(hit & way_busy);
+            end else if (empty != 4'b0000) begin
+              next.job.way   = first_way(empty);
+              next.job.op    = DIR_ALLOC;
+              next.job.touch = 1'b1;
+              next.job.after = AFTER_GRANT;
+              out.count_miss = 1'b1;
+            end else if (clean != 4'b0000) begin
+              next.job.way   = plru_pick(plru, clean);
+              next.job.op    = DIR_ALLOC;
+              next.job.touch = 1'b1;
+              next.job.after = AFTER_GRANT;
+              out.count_miss = 1'b1;
+            end else begin
+              next.job.after = AFTER_WAIT;
+              next.job.phase = J_RELEASE;
+              if (dirty_idle != 4'b0000 && state_vote.flush.phase == FS_IDLE) begin
+                next.flush.phase   = FS_NEW;
+                next.flush.set     = state_vote.job.set;
+                next.flush.way     = fullest_way(dirty_idle, way_count);
+                next.flush.tag     = way_tag[fullest_way(dirty_idle, way_count)];
+                out.count_eviction = 1'b1;
+              end
+            end
+
+          // A dirty sector of a cached stripe is read from SDRAM, every other one from flash.
+          JK_READ:
+            if (!state_vote.job.second && hit != 4'b0000) begin
+              next.job.way    = first_way(hit);
+              next.job.second = 1'b1;
+              next.job.phase  = J_READ;
+            end else if (state_vote.job.second && sector_dirty) begin
+              next.job.touch = 1'b1;
+              next.job.after = AFTER_SDRAM;
+              out.count_hit  = 1'b1;
+            end else begin
+              next.job.after = AFTER_ENGINE;
+              next.job.phase = J_IDLE;
+              next.link[state_vote.job.who[0]].phase = LINK_ENGINE_WAIT;
+              next.link[state_vote.job.who[0]].entry = state_vote.job.entry;
+              out.count_miss = 1'b1;
+            end
+
+          // The granted way must still hold the stripe; the last dirty sector makes it a full flush.
+          JK_WRITE_DONE: begin
+            next.job.op    = DIR_DIRTY;
+            next.job.after = AFTER_DONE;
+            next.job.window = 1'b1;
+            out.fault      = !(way_valid[state_vote.job.way] && way_tag[state_vote.job.way] == state_vote.job.tag &&
+                               way_busy[state_vote.job.way]);
+            if (way_count[state_vote.job.way] == 8'd0 && !sector_dirty)
+              next.dirty_slots = state_vote.dirty_slots + 12'd1;
+            if (way_count[state_vote.job.way] == 8'(SPS - 1) && !sector_dirty && state_vote.flush.phase == FS_IDLE) begin
+              next.flush.phase = FS_NEW;
+              next.flush.set   = state_vote.job.set;
+              next.flush.way   = state_vote.job.way;
+              next.flush.tag   = state_vote.job.tag;
+            end
+          end
+
+          // A flush whose way is gone or clean releases the lock and ends.
+          JK_FLUSH:
+            if (way_valid[state_vote.job.way] && way_tag[state_vote.job.way] == state_vote.job.tag &&
+                way_count[state_vote.job.way] != 8'd0 && !way_busy[state_vote.job.way]) begin
+              next.job.op     = DIR_BUSY;
+              next.job.window = 1'b0;
+              next.job.after  = AFTER_ISSUE;
+              next.job.full   = way_count[state_vote.job.way] == 8'(SPS);
+            end else begin
+              next.job.after = AFTER_FLUSH_END;
+              next.job.phase = J_RELEASE;
+            end
+
+          JK_FLUSH_DONE: begin
+            next.job.op    = DIR_REPLACE;
+            next.job.after = AFTER_FLUSH_END;
+            if (way_count[state_vote.job.way] != 8'd0 && replace_empty)
+              next.dirty_slots = state_vote.dirty_slots - 12'd1;
+          end
+
+          // Ages advance once per visit; the set is visited again until it has no candidate left.
+          JK_SWEEP: begin
+            candidates = ((state_vote.sweep.age ? aged : 4'b0000) | full |
+                          (state_vote.sweep.all ? dirty : 4'b0000)) & ~state_vote.sweep.done_ways;
+            if (state_vote.sweep.age && !state_vote.sweep.visited) begin
+              next.job.op        = DIR_AGE;
+              next.sweep.visited = 1'b1;
+            end else begin
+              next.job.phase = J_IDLE;
+            end
+            if (candidates != 4'b0000) begin
+              next.flush.phase      = FS_NEW;
+              next.flush.set        = state_vote.job.set;
+              next.flush.way        = first_way(candidates);
+              next.flush.tag        = way_tag[first_way(candidates)];
+              next.sweep.done_ways  = state_vote.sweep.done_ways | (4'b0001 << first_way(candidates));
+            end else if (int'(state_vote.sweep.pointer) != NSETS - 1) begin
+              next.sweep.pointer   = state_vote.sweep.pointer + 1'b1;
+              next.sweep.visited   = 1'b0;
+              next.sweep.done_ways = '0;
+            end else if ((state_vote.sweep.links & state_vote.event_valid) == 2'b00) begin
+              next.sweep.active = 1'b0;
+              for (int l = 0; l < 2; l++)
+                if (state_vote.sweep.links[l]) begin
+                  next.event_valid[l] = 1'b1;
+                  next.event_seq[l]   = state_vote.sweep_seq[l];
+                end
+            end
+          end
+
+          default: next.job.phase = J_IDLE;
+        endcase
+      end
+
+      // Write-back: prepare a word, write it the next clock.
+      J_WRITE: begin
+        words = state_vote.job.window ? 5'(2 + WIN) : 5'd2;
+        next.job.count = state_vote.job.count + 5'd1;
+        if (state_vote.job.count == words) begin
+          next.job.count = '0;
+          next.job.phase = J_IDLE;
+          case (state_vote.job.after)
+            AFTER_GRANT: begin
+              next.link[state_vote.job.who[0]].phase = LINK_MOVE;
+              next.link[state_vote.job.who[0]].grant = 1'b1;
+              next.link[state_vote.job.who[0]].way   = state_vote.job.way;
+              next.link[state_vote.job.who[0]].entry = state_vote.job.entry;
+            end
+            AFTER_SDRAM: begin
+              next.link[state_vote.job.who[0]].phase = LINK_SDRAM_REQ;
+              next.link[state_vote.job.who[0]].grant = 1'b1;
+              next.link[state_vote.job.who[0]].way   = state_vote.job.way;
+              next.link[state_vote.job.who[0]].entry = state_vote.job.entry;
+            end
+            AFTER_ISSUE:                            next.job.phase = J_ISSUE;
+            AFTER_WAIT, AFTER_DONE, AFTER_FLUSH_END: next.job.phase = J_RELEASE;
+            default: ;
+          endcase
+        end
+      end
+
+      J_ISSUE: begin
+        out.se_valid  = 1'b1;
+        out.se_flush  = 1'b1;
+        out.se_op     = state_vote.job.full ? 2'd0 : 2'd1;
+        out.se_stripe = state_vote.job.stripe;
+        out.se_slot   = 11'({state_vote.job.set, state_vote.job.way});
+        if (se_cmd_ready) begin
+          out.count_flush  = 1'b1;
+          next.engine_busy = 1'b1;
+          next.engine_user = 2'd2;
+          next.flush.phase = FS_RUN;
+          next.flush.entry = state_vote.job.entry;
+          next.job.phase   = J_IDLE;
+        end
+      end
+
+      // Every release wakes every waiting requester, which then runs again from the lock.
+      J_RELEASE: begin
+        wake           = 1'b1;
+        next.job.phase = J_IDLE;
+        case (state_vote.job.kind)
+          JK_RELEASE:
+            next.link[state_vote.job.who[0]].phase =
+              (state_vote.link[state_vote.job.who[0]].phase == LINK_CANCEL_RELEASE) ? LINK_CANCELLED : LINK_DONE;
+          JK_FLUSH, JK_FLUSH_DONE: begin
+            next.flush.phase = FS_IDLE;
+            next.flush.keep  = '0;
+          end
+          default: ;
+        endcase
+      end
+
+      default: next.job.phase = J_IDLE;
+    endcase
+
+    if (wake) begin
+      for (int l = 0; l < 2; l++)
+        if (state_vote.link[l].phase == LINK_WAIT) next.link[l].phase = LINK_READY;
+      if (state_vote.flush.phase == FS_WAIT) next.flush.phase = FS_TARGET;
+      if (state_vote.job.kind inside {JK_WRITE, JK_READ} && state_vote.job.after == AFTER_WAIT)
+        next.link[state_vote.job.who[0]].phase = LINK_WAIT;
+      if (state_vote.job.kind == JK_WRITE_DONE)
+        next.link[state_vote.job.who[0]].phase = LINK_DONE;
+    end
+
+    // STATUS
+    out.dirty_slots = state_vote.dirty_slots;
+    out.idle = state_vote.init_done && state_vote.job.phase == J_IDLE && !state_vote.divider.busy &&
+               state_vote.link[0].phase == LINK_IDLE && state_vote.link[1].phase == LINK_IDLE &&
+               state_vote.flush.phase == FS_IDLE && !state_vote.sweep.active && !state_vote.engine_busy &&
+               state_vote.flush_pending == 2'b00 && !state_vote.age_pending;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) state_q <= '0;
+    else        state_q <= next;
+
+endmodule

@@ -1,0 +1,235 @@
+// Cache manager types, directory geometry and pseudo-LRU helpers.
+package cache_pkg;
+
+  // GEOMETRY
+  localparam int STRIPE_BITS = 25;                   // 2^32 sectors / 128 or / 144
+  localparam int LOCKS       = 64;
+  localparam int LOCK_IW     = 6;
+
+  typedef struct packed {
+    logic                   valid;
+    logic [STRIPE_BITS-1:0] stripe;
+    logic [1:0]             op;         // request op, 2 for a flush
+    logic [1:0]             owner;      // link 0, link 1, flush scheduler 2
+  } lock_entry_t;
+
+  // Tags are stripe / sets, rounded up over the whole LBA range.
+  function automatic int tag_bits(int ndata);
+    longint stripes, tags, sets;
+    sets    = longint'(hr_pkg::sets_for(ndata));
+    stripes = ((64'd1 << 32) + longint'(16 * ndata) - 1) / longint'(16 * ndata);
+    tags    = (stripes + sets - 1) / sets;
+    return $clog2(tags);
+  endfunction
+
+  // A way's bitmap starts at bit 16*NDATA*way of the set's bitmap words.
+  function automatic int window_first(int ndata, logic [1:0] way);
+    return (16 * ndata * int'(way)) / 64;
+  endfunction
+
+  function automatic logic [5:0] window_offset(int ndata, logic [1:0] way);
+    return 6'((16 * ndata * int'(way)) % 64);
+  endfunction
+
+  function automatic int window_words(int ndata);
+    int words;
+    words = 0;
+    for (int w = 0; w < 4; w++)
+      if ((int'(window_offset(ndata, 2'(w))) + 16 * ndata + 63) / 64 > words)
+        words = (int'(window_offset(ndata, 2'(w))) + 16 * ndata + 63) / 64;
+    return words;
+  endfunction
+
+  // Widths of the NDATA = 9 release; at NDATA = 8 the top bits stay zero and synthesis drops them.
+  localparam int SETW_MAX = 9;
+  localparam int TW_MAX   = 17;
+  localparam int SPS_MAX  = 144;
+
+  // DIRECTORY OPERATIONS
+  typedef enum logic [2:0] {
+    DIR_NONE, DIR_ALLOC, DIR_BUSY, DIR_UNBUSY, DIR_DIRTY, DIR_REPLACE, DIR_AGE, DIR_ZERO
+  } dir_op_t;
+
+  // PSEUDO-LRU
+  // Bit 0 points to the victim half (0: ways 0 and 1), bit 1 and bit 2 to the victim inside each half.
+  function automatic logic [2:0] plru_touch(logic [2:0] plru, logic [1:0] way);
+    logic [2:0] next;
+    next = plru;
+    next[0] = !way[1];
+    if (!way[1]) next[1] = !way[0];
+    else         next[2] = !way[0];
+    return next;
+  endfunction
+
+  // Victim among the eligible ways, following the tree where it can.
+  function automatic logic [1:0] plru_pick(logic [2:0] plru, logic [3:0] eligible);
+    logic       half;
+    logic [1:0] pair;
+    half = plru[0];
+    if (half == 1'b0 && eligible[1:0] == 2'b00) half = 1'b1;
+    if (half == 1'b1 && eligible[3:2] == 2'b00) half = 1'b0;
+    pair = half ? eligible[3:2] : eligible[1:0];
+    if (!half) return (pair == 2'b10 || (pair == 2'b11 && plru[1])) ? 2'd1 : 2'd0;
+    else       return (pair == 2'b10 || (pair == 2'b11 && plru[2])) ? 2'd3 : 2'd2;
+  endfunction
+
+  // CACHE MANAGER STATE
+  typedef enum logic [3:0] {
+    LINK_IDLE, LINK_DIVIDE, LINK_READY, LINK_PIPE, LINK_WAIT, LINK_MOVE, LINK_MOVED,
+    LINK_SDRAM_REQ, LINK_SDRAM_DATA, LINK_ENGINE_WAIT, LINK_ENGINE, LINK_RELEASE,
+    LINK_CANCEL_RELEASE, LINK_DONE, LINK_CANCELLED
+  } link_phase_t;
+
+  typedef struct packed {
+    link_phase_t            phase;
+    logic [1:0]             op;
+    logic [STRIPE_BITS-1:0] stripe;
+    logic [7:0]             sector;     // chunk * 16 + sector in chunk
+    logic [SETW_MAX-1:0]    set;
+    logic [TW_MAX-1:0]      tag;
+    logic [1:0]             way;
+    logic [LOCK_IW-1:0]     entry;
+    logic                   grant;      // grant pulse
+    logic                   bad;        // uncorrectable word in the SDRAM read
+  } link_state_t;
+
+  typedef struct packed {
+    logic                   busy;
+    logic                   link;
+    logic                   second;     // dividing the stripe by the set count
+    logic [4:0]             count;
+    logic [27:0]            num;
+    logic [9:0]             rem;
+  } divider_t;
+
+  typedef enum logic [3:0] {
+    J_IDLE, J_LOCK, J_LOCK_WAIT, J_READ, J_DECIDE, J_WRITE, J_ISSUE, J_RELEASE, J_INIT
+  } job_phase_t;
+
+  typedef enum logic [2:0] {
+    JK_WRITE, JK_READ, JK_WRITE_DONE, JK_FLUSH, JK_FLUSH_DONE, JK_SWEEP, JK_RELEASE, JK_INIT
+  } job_kind_t;
+
+  typedef enum logic [3:0] {
+    AFTER_NONE, AFTER_GRANT, AFTER_SDRAM, AFTER_ENGINE, AFTER_WAIT, AFTER_DONE, AFTER_ISSUE,
+    AFTER_FLUSH_END
+  } after_t;
+
+  typedef struct packed {
+    job_phase_t             phase;
+    job_kind_t              kind;
+    logic [1:0]             who;        // link 0, link 1, flush scheduler 2
+    logic [STRIPE_BITS-1:0] stripe;
+    logic [SETW_MAX-1:0]    set;
+    logic [TW_MAX-1:0]      tag;
+    logic [1:0]             way;
+    logic [7:0]             sector;
+    logic [LOCK_IW-1:0]     entry;
+    logic [4:0]             count;
+    logic                   window;     // pass includes the bitmap window
+    logic                   second;     // second read of a READ, first cycle of a clear
+    dir_op_t                op;
+    logic                   touch;
+    after_t                 after;
+    logic                   full;
+  } job_t;
+
+  typedef enum logic [2:0] {FS_IDLE, FS_NEW, FS_TARGET, FS_WAIT, FS_RUN, FS_DONE} flush_phase_t;
+
+  typedef struct packed {
+    flush_phase_t           phase;
+    logic [SETW_MAX-1:0]    set;
+    logic [1:0]             way;
+    logic [TW_MAX-1:0]      tag;
+    logic [STRIPE_BITS-1:0] stripe;
+    logic [LOCK_IW-1:0]     entry;
+    logic                   failed;
+    logic [SPS_MAX-1:0]     keep;       // sectors left dirty, or lost ones of a failed flush
+  } flusher_t;
+
+  typedef struct packed {
+    logic                   active;
+    logic [SETW_MAX-1:0]    pointer;
+    logic                   visited;    // ages of this set already advanced
+    logic                   all;        // host FLUSH: every dirty way
+    logic                   age;
+    logic [3:0]             done_ways;
+    logic [1:0]             links;      // links whose FLUSH this sweep answers
+  } sweep_t;
+
+  typedef struct packed {
+    link_state_t [1:0]      link;
+    divider_t               divider;
+    job_t                   job;
+    flusher_t               flush;
+    sweep_t                 sweep;
+    logic [1:0]             flush_pending;
+    logic [1:0][15:0]       pending_seq;
+    logic [1:0][15:0]       sweep_seq;
+    logic [1:0]             event_valid;
+    logic [1:0][15:0]       event_seq;
+    logic                   age_pending;
+    logic [16:0]            ms_count;
+    logic [16:0]            age_acc;
+    logic                   engine_busy;
+    logic [1:0]             engine_user;
+    logic [11:0]            dirty_slots;
+    logic                   last_link;
+    logic                   init_done;
+  } cm_state_t;
+
+  typedef struct packed {
+    logic [1:0]             req_ready;
+    logic [1:0]             grant_valid;
+    logic [1:0][23:0]       grant_addr;
+    logic [1:0]             done_valid;
+    logic [1:0]             cancel_ack;
+    logic [1:0]             rd_route;
+    logic                   rd_bad;
+    logic                   sd_req_valid;
+    logic [23:0]            sd_req_addr;
+    logic                   se_valid;
+    logic [1:0]             se_op;
+    logic [STRIPE_BITS-1:0] se_stripe;
+    logic [10:0]            se_slot;
+    logic [7:0]             se_sector;
+    logic                   se_link;
+    logic                   se_flush;   // dirty bitmap from the directory
+    logic [1:0]             ev_valid;
+    logic [1:0][15:0]       ev_seq;
+    logic                   count_hit;
+    logic                   count_miss;
+    logic                   count_eviction;
+    logic                   count_flush;
+    logic                   count_lock_wait;
+    logic                   fault;      // directory and lock state disagree
+    logic [11:0]            dirty_slots;
+    logic                   idle;
+  } cm_out_t;
+
+  // Lock table and directory controls, made from the state alone.
+  typedef struct packed {
+    logic                   lk_start;
+    logic [STRIPE_BITS-1:0] lk_stripe;
+    logic [1:0]             lk_op;
+    logic [1:0]             lk_owner;
+    logic                   lk_release;
+    logic [LOCK_IW-1:0]     lk_release_entry;
+    logic                   acc_read;
+    logic                   acc_write;
+    logic [2:0]             acc_word;
+    logic [SETW_MAX-1:0]    acc_set;
+    logic [1:0]             acc_way;
+    logic                   cap_en;
+    logic [2:0]             cap_word;
+    logic                   prep_en;
+    logic [2:0]             prep_word;
+    dir_op_t                mod_op;
+    logic [TW_MAX-1:0]      mod_tag;
+    logic [7:0]             mod_sector;
+    logic                   mod_touch;
+    logic                   mod_failed;
+    logic [SPS_MAX-1:0]     mod_keep;
+  } cm_access_t;
+
+endpackage

@@ -1,0 +1,123 @@
+// Lock table of 64 stripe locks held in three SECDED RAM copies, scanned one entry per cycle.
+module lock_table
+  import cache_pkg::*;
+  import hr_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   lk_start,
+  input  logic [STRIPE_BITS-1:0] lk_stripe,
+  input  logic [1:0]             lk_op,
+  input  logic [1:0]             lk_owner,
+  input  logic                   lk_release,
+  input  logic [LOCK_IW-1:0]     lk_release_entry,
+  output logic                   lk_result,
+  output logic                   lk_granted,
+  output logic [LOCK_IW-1:0]     lk_entry,
+  output logic [LOCK_IW:0]       lk_used
+);
+
+  // A lookup reads all 64 entries of each copy, votes them and compares the key, which takes 68 cycles
+  // against the 288 cycles between lookups at full rate. The entries are triplicated control state:
+  // each copy is its own RAM, every read is voted, and every voted entry is written back to all three.
+  localparam int STATE_BITS = 54;
+  localparam int OUT_BITS   = 4 + 3 * LOCK_IW + 2 + LOCK_IW + 1;
+
+  // SEQUENCER COPIES
+  logic [STATE_BITS-1:0]    state_a, state_b, state_c;
+  logic [2:0][OUT_BITS-1:0] outs;
+  logic                     entry_valid, entry_match;
+  logic                     read_en, write_en;
+  logic [1:0]               write_kind;
+  logic [LOCK_IW-1:0]       read_addr, write_addr;
+
+  lock_table_ctl copy_a (
+    .clk, .rst_n, .state_other0(state_b), .state_other1(state_c), .state_q(state_a),
+    .lk_start, .lk_release, .lk_release_entry, .entry_valid, .entry_match,
+    .read_en(outs[0][OUT_BITS-1]), .read_addr(outs[0][OUT_BITS-2 -: LOCK_IW]),
+    .write_en(outs[0][OUT_BITS-2-LOCK_IW]), .write_kind(outs[0][OUT_BITS-3-LOCK_IW -: 2]),
+    .write_addr(outs[0][OUT_BITS-5-LOCK_IW -: LOCK_IW]), .lk_result(outs[0][OUT_BITS-5-2*LOCK_IW]),
+    .lk_granted(outs[0][OUT_BITS-6-2*LOCK_IW]), .lk_entry(outs[0][LOCK_IW+1 +: LOCK_IW]),
+    .lk_used(outs[0][LOCK_IW:0])
+  );
+
+  lock_table_ctl copy_b (
+    .clk, .rst_n, .state_other0(state_a), .state_other1(state_c), .state_q(state_b),
+    .lk_start, .lk_release, .lk_release_entry, .entry_valid, .entry_match,
+    .read_en(outs[1][OUT_BITS-1]), .read_addr(outs[1][OUT_BITS-2 -: LOCK_IW]),
+    .write_en(outs[1][OUT_BITS-2-LOCK_IW]), .write_kind(outs[1][OUT_BITS-3-LOCK_IW -: 2]),
+    .write_addr(outs[1][OUT_BITS-5-LOCK_IW -: LOCK_IW]), .lk_result(outs[1][OUT_BITS-5-2*LOCK_IW]),
+    .lk_granted(outs[1][OUT_BITS-6-2*LOCK_IW]), .lk_entry(outs[1][LOCK_IW+1 +: LOCK_IW]),
+    .lk_used(outs[1][LOCK_IW:0])
+  );
+
+  lock_table_ctl copy_c (
+    .clk, .rst_n, .state_other0(state_a), .state_other1(state_b), .state_q(state_c),
+    .lk_start, .lk_release, .lk_release_entry, .entry_valid, .entry_match,
+    .read_en(outs[2][OUT_BITS-1]), .read_addr(outs[2][OUT_BITS-2 -: LOCK_IW]),
+    .write_en(outs[2][OUT_BITS-2-LOCK_IW]), .write_kind(outs[2][OUT_BITS-3-LOCK_IW -: 2]),
+    .write_addr(outs[2][OUT_BITS-5-LOCK_IW -: LOCK_IW]), .lk_result(outs[2][OUT_BITS-5-2*LOCK_IW]),
+    .lk_granted(outs[2][OUT_BITS-6-2*LOCK_IW]), .lk_entry(outs[2][LOCK_IW+1 +: LOCK_IW]),
+    .lk_used(outs[2][LOCK_IW:0])
+  );
+
+  tmr_vote #(.WIDTH(OUT_BITS)) vote_out (
+    .a(outs[0]), .b(outs[1]), .c(outs[2]),
+    .y({read_en, read_addr, write_en, write_kind, write_addr, lk_result, lk_granted, lk_entry, lk_used})
+  );
+
+  // ENTRY COPIES
+  localparam int EW = $bits(lock_entry_t);
+
+  logic [2:0][71:0] copy_word;
+  logic [71:0]      write_word;
+  lock_entry_t      voted_now, entry, grant_entry;
+  lock_entry_t      held_true, held_inverted, held_reset;
+
+  for (genvar i = 0; i < 3; i++) begin : table_copy
+    /* verilator lint_off PINCONNECTEMPTY */
+    ecc_ram_sdp #(.DEPTH(64)) ram (
+      .clk_w(clk), .w_en(write_en), .w_addr(write_addr), .w_data(write_word),
+      .clk_r(clk), .rst_r_n(rst_n), .r_en(read_en), .r_addr(read_addr),
+      .r_data(copy_word[i]), .r_single(), .r_double(),
+      .scrub_single(), .scrub_double(), .scrub_pass()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+  end
+
+  // The voted entry is held in three registers and voted again where it is used, so one upset in the
+  // register cannot reach all three copies through the write-back. The second register holds the
+  // complement and the third has a reset, because Yosys merges flip-flops with one input.
+  tmr_vote #(.WIDTH(EW)) vote_read (
+    .a(copy_word[0][EW-1:0]), .b(copy_word[1][EW-1:0]), .c(copy_word[2][EW-1:0]), .y(voted_now)
+  );
+
+  always_ff @(posedge clk) begin
+    held_true     <= voted_now;
+    held_inverted <= ~voted_now;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) held_reset <= '0;
+    else        held_reset <= voted_now;
+
+  tmr_vote #(.WIDTH(EW)) vote_held (.a(held_true), .b(~held_inverted), .c(held_reset), .y(entry));
+
+  assign entry_valid = entry.valid;
+  assign entry_match = entry.valid && entry.stripe == lk_stripe;
+
+  // WRITE DATA
+  always_comb begin
+    grant_entry        = '0;
+    grant_entry.valid  = 1'b1;
+    grant_entry.stripe = lk_stripe;
+    grant_entry.op     = lk_op;
+    grant_entry.owner  = lk_owner;
+    case (write_kind)
+      2'd1:    write_word = secded_encode('0);
+      2'd2:    write_word = secded_encode(64'(grant_entry));
+      default: write_word = secded_encode(64'(entry));
+    endcase
+  end
+
+endmodule

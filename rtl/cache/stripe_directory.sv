@@ -1,0 +1,274 @@
+// Stripe directory RAMs with a triplicated set buffer for read-modify-write passes.
+module stripe_directory #(
+  parameter int NDATA    = 8,
+  parameter int INTERVAL = 64,
+  localparam int NSETS   = hr_pkg::sets_for(NDATA),
+  localparam int SETW    = $clog2(NSETS),
+  localparam int BMW     = 16 * NDATA,
+  localparam int TW      = cache_pkg::tag_bits(NDATA)
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // WORD ACCESS, one RAM access per cycle
+  input  logic                 acc_read,
+  input  logic                 acc_write,        // writes the word made by prep_en in the cycle before
+  input  logic [2:0]           acc_word,         // 0 and 1 tag words, 2 and up bitmap window of acc_way
+  input  logic [SETW-1:0]      acc_set,
+  input  logic [1:0]           acc_way,
+  input  logic                 cap_en,           // read data of two cycles ago into buffer word cap_word
+  input  logic [2:0]           cap_word,
+  input  logic                 prep_en,
+  input  logic [2:0]           prep_word,
+
+  // MODIFICATION OF THE BUFFERED SET
+  input  cache_pkg::dir_op_t   mod_op,
+  input  logic [TW-1:0]        mod_tag,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]           mod_sector,       // bit 7 only at NDATA = 9
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                 mod_touch,
+  input  logic [BMW-1:0]       mod_clear,
+  input  logic [BMW-1:0]       mod_set,
+
+  // VIEW OF THE BUFFERED SET
+  output logic [3:0][TW-1:0]   way_tag,
+  output logic [3:0]           way_valid,
+  output logic [3:0]           way_busy,
+  output logic [3:0][7:0]      way_count,
+  output logic [3:0][2:0]      way_age,
+  output logic [2:0]           plru,
+  output logic [BMW-1:0]       way_bitmap,       // of acc_way
+  output logic                 sector_dirty,     // bit mod_sector of way_bitmap, one clock after the buffer
+  output logic                 replace_empty,    // way_bitmap after DIR_REPLACE is empty, one clock after
+
+  // ERRORS
+  output logic                 read_single,
+  output logic                 read_double,
+  output logic                 scrub_single,
+  output logic                 scrub_double,
+  output logic [1:0]           scrub_pass        // bitmap RAM, tag RAM
+);
+
+  import hr_pkg::*;
+  import cache_pkg::*;
+
+  localparam int WIN        = window_words(NDATA);
+  localparam int WORDS      = 2 + WIN;
+  localparam int GROUPS     = NDATA;
+  localparam int STATE_BITS = WORDS * 64 + GROUPS * 5 + 8 + 2;
+  localparam int MW         = TW + 13;
+  localparam int TAG_DEPTH  = 2 * NSETS;
+  localparam int MAP_DEPTH  = NDATA * NSETS;
+  localparam int TAG_AW     = $clog2(TAG_DEPTH);
+  localparam int MAP_AW     = $clog2(MAP_DEPTH);
+  localparam int SECW       = $clog2(BMW);
+
+  typedef struct packed {
+    logic [2:0]    age;
+    logic [7:0]    count;
+    logic          busy;
+    logic          valid;
+    logic [TW-1:0] tag;
+  } meta_t;
+
+  // TRIPLICATED SET BUFFER
+  logic [STATE_BITS-1:0] state_a, state_b, state_c, state_v;
+  logic [63:0]           cap_data;
+  logic [BMW-1:0]        span_new;
+  logic                  sector_now, empty_now;
+  logic [NDATA-1:0][4:0] group_count;
+  logic [7:0]            span_count;
+
+  // The buffer keeps data bits only, because its copies are voted instead of checked.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0] tag_rdata_all, map_rdata_all;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign cap_data  = (cap_word < 3'd2) ? tag_rdata_all[63:0] : map_rdata_all[63:0];
+
+  stripe_directory_ctl #(.NDATA(NDATA), .WORDS(WORDS)) copy_a (
+    .clk, .rst_n, .state_other0(state_b), .state_other1(state_c), .state_q(state_a),
+    .cap_en, .cap_word, .cap_data, .group_count, .span_count, .sector_now, .empty_now
+  );
+
+  stripe_directory_ctl #(.NDATA(NDATA), .WORDS(WORDS)) copy_b (
+    .clk, .rst_n, .state_other0(state_a), .state_other1(state_c), .state_q(state_b),
+    .cap_en, .cap_word, .cap_data, .group_count, .span_count, .sector_now, .empty_now
+  );
+
+  stripe_directory_ctl #(.NDATA(NDATA), .WORDS(WORDS)) copy_c (
+    .clk, .rst_n, .state_other0(state_a), .state_other1(state_b), .state_q(state_c),
+    .cap_en, .cap_word, .cap_data, .group_count, .span_count, .sector_now, .empty_now
+  );
+
+  tmr_vote #(.WIDTH(STATE_BITS)) vote_buffer (.a(state_a), .b(state_b), .c(state_c), .y(state_v));
+
+  logic [WORDS-1:0][63:0]  buffer;
+  logic [GROUPS-1:0][4:0]  group_count_q;
+  logic [7:0]              replace_count;
+
+  assign buffer        = state_v[STATE_BITS-1 -: WORDS*64];
+  assign group_count_q = state_v[10 +: GROUPS*5];
+  assign replace_count = state_v[9:2];
+  assign sector_dirty  = state_v[1];
+  assign replace_empty = state_v[0];
+
+  // The count of a replaced bitmap settles two cycles after span_new is stable.
+  always_comb begin
+    span_count = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_count[g] = 5'($countones(span_new[16*g +: 16]));
+      span_count    += 8'(group_count_q[g]);
+    end
+  end
+
+  // FIELDS
+  meta_t [3:0] meta;
+
+  assign meta[0] = buffer[0][0  +: MW];
+  assign meta[1] = buffer[0][MW +: MW];
+  assign meta[2] = buffer[1][0  +: MW];
+  assign meta[3] = buffer[1][MW +: MW];
+  assign plru    = buffer[0][2*MW +: 3];
+
+  always_comb
+    for (int w = 0; w < 4; w++) begin
+      way_tag[w]   = meta[w].tag;
+      way_valid[w] = meta[w].valid;
+      way_busy[w]  = meta[w].busy;
+      way_count[w] = meta[w].count;
+      way_age[w]   = meta[w].age;
+    end
+
+  // BITMAP WINDOW
+  logic [WIN*64-1:0] window, window_new, span_mask;
+  logic [5:0]        offset;
+
+  assign window = buffer[WORDS-1:2];
+  assign offset = window_offset(NDATA, acc_way);
+
+  always_comb begin
+    way_bitmap = BMW'(window >> offset);
+    span_mask  = {{(WIN*64-BMW){1'b0}}, {BMW{1'b1}}} << offset;
+  end
+
+  // The sector bit and the emptiness of a replaced bitmap are registered in the buffer copies, which
+  // takes the wide multiplexers out of the decision path of the cache manager.
+  assign sector_now = way_bitmap[mod_sector[SECW-1:0]];
+  assign empty_now  = ((way_bitmap & ~mod_clear) | mod_set) == '0;
+
+  always_comb begin
+    span_new = way_bitmap;
+    case (mod_op)
+      DIR_DIRTY:   span_new[mod_sector[SECW-1:0]] = 1'b1;
+      DIR_REPLACE: span_new = (way_bitmap & ~mod_clear) | mod_set;
+      default: ;
+    endcase
+    window_new = (window & ~span_mask) | ((WIN*64)'(span_new) << offset);
+  end
+
+  // NEW TAG WORDS
+  meta_t [3:0] meta_new;
+  logic  [2:0] plru_new;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      meta_new[w] = meta[w];
+
+      if (w == int'(acc_way))
+        case (mod_op)
+          DIR_ALLOC: begin
+            meta_new[w].tag   = mod_tag;
+            meta_new[w].valid = 1'b1;
+            meta_new[w].busy  = 1'b1;
+            meta_new[w].count = 8'd0;
+            meta_new[w].age   = 3'd0;
+          end
+          DIR_BUSY:   meta_new[w].busy = 1'b1;
+          DIR_UNBUSY: meta_new[w].busy = 1'b0;
+          DIR_DIRTY: begin
+            meta_new[w].count = meta[w].count + 8'(!sector_dirty);
+            meta_new[w].busy  = 1'b0;
+            meta_new[w].age   = 3'd0;
+          end
+          DIR_REPLACE: begin
+            meta_new[w].count = replace_count;
+            meta_new[w].valid = (replace_count != 8'd0);
+            meta_new[w].busy  = 1'b0;
+            meta_new[w].age   = 3'd0;
+          end
+          default: ;
+        endcase
+
+      if (mod_op == DIR_AGE && meta[w].valid && !meta[w].busy && meta[w].count != 8'd0 && meta[w].age != 3'd7)
+        meta_new[w].age = meta[w].age + 3'd1;
+    end
+
+    plru_new = mod_touch ? plru_touch(plru, acc_way) : plru;
+  end
+
+  // WRITE WORD
+  // The prepared word is held encoded, so an upset in it reads back as a correctable error.
+  logic [63:0] prep_data;
+  logic [71:0] write_word;
+
+  always_comb begin
+    prep_data = '0;
+    case (prep_word)
+      3'd0:    prep_data = 64'({plru_new, meta_new[1], meta_new[0]});
+      3'd1:    prep_data = 64'({meta_new[3], meta_new[2]});
+      default: prep_data = window_new[64*(int'(prep_word) - 2) +: 64];
+    endcase
+    if (mod_op == DIR_ZERO) prep_data = '0;
+  end
+
+  always_ff @(posedge clk)
+    if (prep_en) write_word <= secded_encode(prep_data);
+
+  // TAG RAM
+  logic              tag_en;
+  logic [TAG_AW-1:0] tag_addr;
+  logic              tag_single, tag_double, tag_scrub_single, tag_scrub_double, tag_scrub_pass;
+
+  assign tag_en   = (acc_read || acc_write) && acc_word < 3'd2;
+  assign tag_addr = TAG_AW'({acc_set, acc_word[0]});
+
+  // Port B is not used, so the scrub may write back on port A.
+  /* verilator lint_off PINCONNECTEMPTY */
+  ecc_ram_tdp #(.DEPTH(TAG_DEPTH), .WRITEBACK(1'b1), .INTERVAL(INTERVAL)) tag_ram (
+    .clk_a(clk), .rst_a_n(rst_n),
+    .a_en(tag_en), .a_we(acc_write), .a_addr(tag_addr), .a_wdata(write_word),
+    .a_rdata(tag_rdata_all), .a_single(tag_single), .a_double(tag_double),
+    .clk_b(clk), .b_en(1'b0), .b_we(1'b0), .b_addr('0), .b_wdata('0),
+    .b_rdata(), .b_single(), .b_double(),
+    .scrub_single(tag_scrub_single), .scrub_double(tag_scrub_double), .scrub_pass(tag_scrub_pass)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // BITMAP RAM
+  logic              map_en;
+  logic [MAP_AW-1:0] map_addr;
+  logic              map_single, map_double, map_scrub_single, map_scrub_double, map_scrub_pass;
+
+  assign map_en   = (acc_read || acc_write) && acc_word >= 3'd2;
+  assign map_addr = MAP_AW'(int'(acc_set) * NDATA + window_first(NDATA, acc_way) + int'(acc_word) - 2);
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  ecc_ram_tdp #(.DEPTH(MAP_DEPTH), .WRITEBACK(1'b1), .INTERVAL(INTERVAL)) map_ram (
+    .clk_a(clk), .rst_a_n(rst_n),
+    .a_en(map_en), .a_we(acc_write), .a_addr(map_addr), .a_wdata(write_word),
+    .a_rdata(map_rdata_all), .a_single(map_single), .a_double(map_double),
+    .clk_b(clk), .b_en(1'b0), .b_we(1'b0), .b_addr('0), .b_wdata('0),
+    .b_rdata(), .b_single(), .b_double(),
+    .scrub_single(map_scrub_single), .scrub_double(map_scrub_double), .scrub_pass(map_scrub_pass)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // ERRORS
+  assign read_single  = cap_en && ((cap_word < 3'd2) ? tag_single : map_single);
+  assign read_double  = cap_en && ((cap_word < 3'd2) ? tag_double : map_double);
+  assign scrub_single = tag_scrub_single || map_scrub_single;
+  assign scrub_double = tag_scrub_double || map_scrub_double;
+  assign scrub_pass   = {map_scrub_pass, tag_scrub_pass};
+
+endmodule
