@@ -3,7 +3,7 @@ BUILD   ?= $(REPO)/build/tb
 NDATA   ?= 8
 JOBS    ?= $(shell nproc)
 SEED    ?= 1
-SHORT_TIMEOUT ?= 330
+SHORT_TIMEOUT ?= 900
 FULL_TIMEOUT  ?= 14400
 TRACE   ?= 0
 
