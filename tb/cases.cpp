@@ -481,7 +481,16 @@ Outcome domain_reset(const TestOptions& options, unsigned bit, const char* name)
         run.bench.run_until([&] { run.feed(1 - requester); return host.quiet(); }, 5 * MS, "link A idle before the core reset");
         host.core_reset_write(REG_DOMAIN_RESET, 1u << bit);
     } else {
-        host.reg_write(REG_DOMAIN_RESET, 1u << bit);
+        // A tx reset cuts the return frame on the wire, which the host sees as a CRC error and asks again,
+        // so return-link CRC errors are allowed until both links are back.
+        if (bit == 2)
+            for (auto& peer : run.bench.hosts)
+                peer->settings.return_errors_fail = false;
+        // The request waits behind the frames already queued on its link, so the reset is timed from
+        // the acknowledgement of the register write, not from when it was queued.
+        uint64_t id = host.reg_write(REG_DOMAIN_RESET, 1u << bit);
+        run.bench.run_until([&] { run.feed(0); run.feed(1); return host.acked(id); }, 5 * MS,
+                            "the DOMAIN_RESET write acknowledged");
     }
     int64_t requested = run.bench.now;
     if (core)
@@ -498,6 +507,8 @@ Outcome domain_reset(const TestOptions& options, unsigned bit, const char* name)
             return run.bench.now > requested + 100 * US && run.bench.links_up();
         },
         5 * MS, std::string("both links up after the ") + name + " reset");
+    for (auto& peer : run.bench.hosts)
+        peer->settings.return_errors_fail = true;
     bool must_drop = core || bit == 3 || bit == 4;
     if (must_drop && !link_dropped)
         run.bench.checker.fail(run.bench.now, "reset", strprintf("the %s reset did not take the link down", name));

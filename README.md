@@ -47,4 +47,50 @@ g++ and Python 3. Build outputs go to `build/`.
 
 ## Status
 
-STATUS_PLACEHOLDER
+Figures come from the runs recorded in `runs/` on the code of commit `f5e7b15` unless a record says
+otherwise. The checks of `make test` on that commit are described under "Continuous integration".
+
+### Met
+
+| Item | Evidence |
+|---|---|
+| Reference model: P, Q and rebuild from every one and two lost devices, bit-exact, NDATA 8 and 9 | `make -C refmodel test`: 3,325 checks; `make -C refmodel mutant` fails them with polynomial 0x11B |
+| Murphi models of the message protocol and of the lock and directory pipeline, with liveness | `runs/model-messages.md`, `runs/model-pipeline.md`; 11 rejected variants give their counterexamples |
+| Every unit written in SystemVerilog, NDATA a parameter (8 and 9 lint and elaborate) | `scripts/lint.sh` |
+| Host-write path from both LVDS links to all ten eMMC devices, checked against the reference model | short cases seq_full_stripes, aliasing_streams, short_frames_stalls, clock_loss, restart_sync, reset_rx_a, reset_rx_b, reset_tx, reset_emmc pass: every acknowledged sector found on flash, P and Q correct (`runs/tb-short.md`) |
+| Clock loss mid-frame on one link with the other link writing; restart of either end through SYNC | clock_loss and restart_sync pass; Murphi MSG-1 to MSG-4 |
+| Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py`: PASS, 186 copies, 13,197 voted state bits (`runs/synth-whole.md`); it fails on a planted half voter |
+| Pin plan with every port on a ball and I/O standard from the Trellis database | `constraints/make_pins.py`, `scripts/check_lpf.py`, `doc/pinout.rst` |
+| Planted faults in the design and the constraints are caught | `runs/planted-faults.md`: 4 of 4 |
+
+### Open
+
+| Item | State and reason |
+|---|---|
+| The design fits the device | No. 88,390 LUT4 against 83,640 (`runs/synth-whole.md`). The eMMC channels (28,724 against an estimate of 14,000), links (12,818 / 4,400), registers (9,723 / 2,000) and parity path (14,110 / 8,000) are over their estimates. Packing is listed as a known miss. |
+| Place and route on the full device, timing per clock, placement picture, seed runs | Not run, because the design does not fit. `make pnr`, `flow/regions.py` and `scripts/check_placement.py` exist but have not been run on the design. |
+| Out-of-context timing of each unit a third faster than its clock | Met by SDRAM (129.8 MHz / 120) and eMMC (200.6 and 79.7 / 120 and 67). Missed by the cache manager (61.1 MHz, below its 90 MHz clock: voted directory controls through the bitmap window into the popcount), the stripe engine (95.9 / 120), the link's clk_tx (about 133 / 166) and clk_core (about 116 / 120). Records in `runs/ooc-*.md`. |
+| Top-level cases random_sectors, reset_core, reset_board | Fail; listed with their reasons in `tests/known_misses.txt` |
+| 160 MB/s sustained and the 0.84 s flash-stall case | Not run at full length. The short aliasing_streams case acknowledged 108 + 108 MB/s and flushed 117.7 MB/s over its few stripes. |
+| Degraded partial write, read solved from Q, REBUILD | Not built; the stripe engine ends them with status 2 |
+| SECTOR_LOST events with the lost LBA | Not built; lost sectors are reported to the cache manager, which clears their dirty bits |
+| CONTROL register's flush and scrub enables | Stored, with no effect yet |
+| Upset campaign, line coverage, netlist smoke test, Icarus four-state run | Not built or not run |
+| Configuration-flash updater | Built (SPI through USRMCLK, golden region refused in logic); no testbench yet |
+
+### Known issues
+
+- Out of context, the cache manager closes at 61.1 MHz, below its 90 MHz core clock.
+- Three top-level cases fail (`tests/known_misses.txt`); the writes of random_sectors and reset_board
+  stop being acknowledged, and after a requested core reset the SDRAM controller issues two AUTO
+  REFRESH commands closer than tRFC.
+- The eMMC and SDRAM interface budgets rest on assumed device and board delays, marked so in the
+  specification; the eMMC input capture register is in the fabric because an ECP5 I/O cell has one clock.
+- Counters 38 to 50 OR the events of several channels or engines, so coincident events count once, and
+  only channels 0 to 3 have a chunks-written counter.
+- The fabric crossings (RX FIFO Gray counts, ACK bundle, eMMC descriptors) are not yet bounded from
+  routed delays, because no routing exists.
+
+### Continuous integration
+
+CI_PLACEHOLDER

@@ -12,6 +12,7 @@ SDRAM and eMMC models and runs the twelve short cases side by side, after the tw
 | eMMC devices saw a start bit on DAT0 only | The device sampled its own busy through the 16 ns answer delay | A device samples the lines with its own drive as it is now; only the FPGA pads see the delay |
 | All links stopped after the first flush | A READ of a flushed sector went to READ_SECTOR, which the stripe engine did not build, and the link waited for it | READ_SECTOR built |
 | seq_full_stripes and aliasing_streams: one READ_DATA not in time | Eight reads of flushed sectors in turn, each a chunk read that may wait behind a stripe write, take about 5 ms, not 2 | Read-back limit 8 ms, derived in the case |
+| reset_rx_b: link B not down within 100 us; reset_tx: a return frame with a bad header CRC | The case timed the reset from when the DOMAIN_RESET write was queued on the host, but the write waited 4.6 ms behind link A's queued frames. The bad CRC was the frame the tx reset cut at 11,527.5 us, which a host discards and asks again for | The reset is timed from the write's acknowledgement, and return-link CRC errors are allowed during a tx reset |
 
 ## Run on the code of commit f5e7b15
 
@@ -26,8 +27,8 @@ SDRAM and eMMC models and runs the twelve short cases side by side, after the tw
 | reset_rx_a, reset_emmc | pass |
 | random_sectors | fail: FLUSH_DONE never comes after scattered partial-stripe writes |
 | reset_core | fail: CORE_RESET not on both links within 100 us; AUTO REFRESH 4 clocks after AUTO REFRESH; a later FLUSH unanswered |
-| reset_rx_b | fail: link B not down within 100 us of its software rx reset |
-| reset_tx | fail: a return frame with a bad header CRC 4.6 ms after the tx reset |
+| reset_rx_b | fail: link B not down within 100 us of its software rx reset (case timing, fixed after this run; passes, 506 writes) |
+| reset_tx | fail: a return frame with a bad header CRC 4.6 ms after the tx reset was queued (the cut frame, fixed after this run; passes, 506 writes) |
 | reset_board | fail: writes stop being acknowledged before the board reset |
 
 The failing cases are listed in `tests/known_misses.txt`. The slowest case takes about 13 minutes of
