@@ -67,7 +67,7 @@ otherwise. The checks of `make test` on that commit are described under "Continu
 
 | Item | State and reason |
 |---|---|
-| The design fits the device | No. 88,390 LUT4 against 83,640 (`runs/synth-whole.md`). The eMMC channels (28,724 against an estimate of 14,000), links (12,818 / 4,400), registers (9,723 / 2,000) and parity path (14,110 / 8,000) are over their estimates. Packing is listed as a known miss. |
+| The design fits the device | No. 87,561 LUT4 against 83,640 (`runs/synth-whole.md`, run 3). The eMMC channels (28,544 against an estimate of 14,000), links (12,818 / 4,400), registers (9,756 / 2,000) and parity path (13,907 / 8,000) are over their estimates. Packing is listed as a known miss. |
 | Place and route on the full device, timing per clock, placement picture, seed runs | Not run, because the design does not fit. `make pnr`, `flow/regions.py` and `scripts/check_placement.py` exist but have not been run on the design. |
 | Out-of-context timing of each unit a third faster than its clock | Met by SDRAM (129.8 MHz / 120) and eMMC (200.6 and 79.7 / 120 and 67). Missed by the cache manager (61.1 MHz, below its 90 MHz clock: voted directory controls through the bitmap window into the popcount), the stripe engine (95.9 / 120), the link's clk_tx (about 133 / 166) and clk_core (about 116 / 120). Records in `runs/ooc-*.md`. |
 | Top-level cases random_sectors, reset_core, reset_board | Fail; listed with their reasons in `tests/known_misses.txt` |

@@ -45,3 +45,21 @@ Against the requirements' estimates the eMMC channels (2,872 LUT4 each, of which
 bus-controller copies), the links, the registers (64 counters of 32 bits and the read multiplexer) and
 the parity path are the largest overruns. Netlist TMR check on this netlist: PASS, 186 copies, 13,197
 voted state bits, 3.7 minutes.
+
+## Run 3: code of commit 5522996
+
+With the cache manager as committed, whose next-state temporaries are now assigned on every path,
+Yosys reports no combinational loop.
+
+| Unit | LUT4 | EBR |
+|---|---|---|
+| links (2) | 12,818 | 12 |
+| cache manager, lock table, directory | 16,569 | 26 |
+| stripe engine with both parity engines | 13,907 | 16 |
+| SDRAM controller | 5,044 | 0 |
+| eMMC channels (10) | 28,544 | 80 |
+| registers, log, configuration flash | 9,756 | 2 |
+| whole design | 87,561 | 136 |
+
+The design is still 4,000 LUT4 larger than the device, so packing fails and no place and route has
+been run. CI packs it and reports the failure as a known miss.
