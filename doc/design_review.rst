@@ -132,7 +132,7 @@ test that does not exist yet is marked "planned, not yet run".
      - The flip-flop table took 18,738 LUT4 in whole-design synthesis, so it was replaced by three
        SECDED RAM copies scanned one entry per cycle (68 cycles per lookup against 288 between
        lookups), with voted write-back and a triplicated voted-entry register. Cache manager, lock
-       table and directory now take 17,047 LUT4 against 14,500 estimated. The whole design (88,390
+       table and directory now take 16,569 LUT4 against 14,500 estimated. The whole design (87,561
        LUT4) still does not fit the 83,640 LUT4 of the device.
      - Whole-design synthesis, two runs. Unit test tb/unit/lock/run.sh, 78 checks, fails on a broken
        vote. Netlist TMR check of the whole design: PASS, 186 copies, 13,197 voted state bits

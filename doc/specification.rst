@@ -1048,7 +1048,8 @@ LUT
 ~~~
 
 Whole-design synthesis (Yosys with hierarchy kept, no wide LUTs, CCU2C counted as two LUT4) gives
-88,390 LUT4 and 136 EBR at NDATA = 8. The device has 83,640 LUT4, so THE DESIGN DOES NOT FIT, packing
+87,561 LUT4 and 136 EBR at NDATA = 8 (``runs/synth-whole.md``, run 3). The device has 83,640 LUT4, so
+THE DESIGN DOES NOT FIT, packing
 fails, and no place and route of the whole design has been run. The first synthesis, with the lock
 table in flip-flops, gave 103,817 LUT4.
 
@@ -1065,30 +1066,30 @@ table in flip-flops, gave 103,817 LUT4.
      - 4,400
      - 2.9
    * - Cache manager, lock table and directory
-     - 17,047
+     - 16,569
      - 14,500
-     - 1.2
+     - 1.1
    * - Parity path (stripe engine, parity engines)
-     - 14,110
+     - 13,907
      - 8,000
-     - 1.8
+     - 1.7
    * - SDRAM controller
      - 5,044
      - 4,500
      - 1.1
    * - eMMC channels, 10
-     - 28,724
+     - 28,544
      - 14,000
      - 2.1
    * - Registers and error log
-     - 9,723
+     - 9,756
      - 2,000
      - 4.9
 
-Every unit is above its estimate, and the excess (about 4,750 LUT4) is less than the eMMC or link
-overrun alone. Out-of-context runs per unit are recorded in ``runs/ooc-*.md``. Two units miss their
-clock there: the stripe engine reaches 95.85 MHz against its 120 MHz target, and the link's clk_tx
-logic about 133 MHz against 166 MHz.
+Every unit is above its estimate, and the excess over the device (about 3,900 LUT4) is less than the
+eMMC or link overrun alone. Out-of-context runs per unit are recorded in ``runs/ooc-*.md``. Three units
+miss their targets there: the cache manager reaches 61.1 MHz, below its own 90 MHz clock; the stripe
+engine 95.85 MHz against its 120 MHz target; and the link's clk_tx logic about 133 MHz against 166 MHz.
 
 
 Protocol models
@@ -1124,7 +1125,7 @@ Not yet built
    * - Item
      - Effect
    * - Fit to the device
-     - 88,390 LUT4 against 83,640. No place and route, no placement check, no routed timing.
+     - 87,561 LUT4 against 83,640. No place and route, no placement check, no routed timing.
    * - Recompute after an uncorrectable ring word
      - The device is declared lost after RETRY_LIMIT retries of the same ring data.
    * - REBUILD and the solve from Q
