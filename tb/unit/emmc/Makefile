@@ -21,6 +21,7 @@ SAMPLE_DELAY ?= 4
 DEVICE_DELAY = $(if $(filter 3,$(1)),0,8)
 
 $(BUILD)/sim%/Vemmc_channel_tb: $(SOURCES) emmc_device_model.sv emmc_channel_tb.sv
+	mkdir -p $(BUILD)/sim$*
 	verilator --binary --timing --timescale 1ns/1ps -O2 --Mdir $(BUILD)/sim$* -o Vemmc_channel_tb \
 	  -GSAMPLE_DELAY=$* -GDEVICE_DELAY=$(call DEVICE_DELAY,$*) lint.vlt $(SOURCES) emmc_device_model.sv emmc_channel_tb.sv --top-module emmc_channel_tb
 

@@ -20,9 +20,11 @@ stripe: $(BUILD)/stripe$(NDATA)/Vstripe_engine_tb
 	timeout $(TIMEOUT) $<
 
 $(BUILD)/engine/Vparity_engine_tb: $(COMMON) $(ROOT)/rtl/parity/parity_engine.sv parity_engine_tb.sv
+	mkdir -p $(BUILD)
 	verilator $(VFLAGS) --top-module parity_engine_tb -Mdir $(BUILD)/engine $^ > $(BUILD)/engine.log 2>&1 || (tail -n 40 $(BUILD)/engine.log; exit 1)
 
 $(BUILD)/stripe$(NDATA)/Vstripe_engine_tb: $(COMMON) $(PARITY) stripe_engine_tb.sv
+	mkdir -p $(BUILD)
 	verilator $(VFLAGS) -GNDATA=$(NDATA) --top-module stripe_engine_tb -Mdir $(BUILD)/stripe$(NDATA) $^ > $(BUILD)/stripe$(NDATA).log 2>&1 || (tail -n 40 $(BUILD)/stripe$(NDATA).log; exit 1)
 
 lint:
