@@ -47,8 +47,10 @@ g++ and Python 3. Build outputs go to `build/`.
 
 ## Status
 
-Figures come from the runs recorded in `runs/` on the code of commit `f5e7b15` unless a record says
-otherwise. The checks of `make test` on that commit are described under "Continuous integration".
+Figures come from the runs recorded in `runs/`, each of which names the code it ran on; the test
+results are from `make test` on commit `b0c7664` (described under "Continuous integration"), and the
+whole-design synthesis figures from commit `5522996` (`runs/synth-whole.md`, run 3; the RTL has not
+changed since).
 
 ### Met
 
@@ -93,4 +95,22 @@ otherwise. The checks of `make test` on that commit are described under "Continu
 
 ### Continuous integration
 
-CI_PLACEHOLDER
+`.ci/run` installs make, g++, python3 and ca-certificates from Debian, checks that Verilator, Yosys,
+nextpnr-ecp5, ecppack and Icarus are on the path, and runs `make test`. On commit `b0c7664`, from a
+fresh clone with an empty HOME, lint, refmodel, unit, tb and synth passed in about 50 minutes; its pack
+step then showed that nextpnr's pack-only mode reports an overfull device without failing, so
+`scripts/pack.sh` now checks every count against the device, and pack, tmr-check and faults were rerun
+in that clone with the fixed script and passed. That is over the 20-minute aim: the cache-manager
+unit testbench takes about 11 minutes to compile, the short top-level suite about 13 and whole-design
+synthesis about 20.
+
+| Step | Result |
+|---|---|
+| lint | Verilator and slang clean for NDATA 8 and 9 (waived: unused signals and parameters, file names, whole-vector UNOPTFLAT) |
+| refmodel | 3,325 passed, 0 failed |
+| unit | 9 of 9 suites pass: SECDED, TMR-check self-test, reference-model mutant, SDRAM, eMMC, link, parity and stripe engine (NDATA 8 and 9), cache manager and directory, lock table |
+| tb (short) | 12 model self-tests and 9 of 12 top-level cases pass; random_sectors, reset_core and reset_board are known misses |
+| synth | no combinational loop; unit table against the estimates |
+| pack | known miss: 90,719 TRELLIS_COMB cells after packing against 83,640 (a stub core packs and passes the same check) |
+| tmr-check | PASS on the whole netlist: 186 copies, 13,203 voted state bits |
+| faults | 4 of 4 planted faults caught |
