@@ -21,50 +21,55 @@ module lock_table
   // against the 288 cycles between lookups at full rate. The entries are triplicated control state:
   // each copy is its own RAM, every read is voted, and every voted entry is written back to all three.
   localparam int STATE_BITS = 54;
-  localparam int OUT_BITS   = 4 + 3 * LOCK_IW + 2 + LOCK_IW + 1;
 
   // SEQUENCER COPIES
-  logic [STATE_BITS-1:0]    state_a, state_b, state_c;
-  logic [2:0][OUT_BITS-1:0] outs;
-  logic                     entry_valid, entry_match;
-  logic                     read_en, write_en;
-  logic [1:0]               write_kind;
-  logic [LOCK_IW-1:0]       read_addr, write_addr;
+  typedef struct packed {
+    logic               read_en;
+    logic [LOCK_IW-1:0] read_addr;
+    logic               write_en;
+    logic [1:0]         write_kind;
+    logic [LOCK_IW-1:0] write_addr;
+    logic               lk_result;
+    logic               lk_granted;
+    logic [LOCK_IW-1:0] lk_entry;
+    logic [LOCK_IW:0]   lk_used;
+  } lock_out_t;
+
+  logic [STATE_BITS-1:0] state_a, state_b, state_c;
+  lock_out_t [2:0]       outs;
+  lock_out_t             out;
+  logic                  entry_valid, entry_match;
 
   lock_table_ctl copy_a (
     .clk, .rst_n, .state_other0(state_b), .state_other1(state_c), .state_q(state_a),
     .lk_start, .lk_release, .lk_release_entry, .entry_valid, .entry_match,
-    .read_en(outs[0][OUT_BITS-1]), .read_addr(outs[0][OUT_BITS-2 -: LOCK_IW]),
-    .write_en(outs[0][OUT_BITS-2-LOCK_IW]), .write_kind(outs[0][OUT_BITS-3-LOCK_IW -: 2]),
-    .write_addr(outs[0][OUT_BITS-5-LOCK_IW -: LOCK_IW]), .lk_result(outs[0][OUT_BITS-5-2*LOCK_IW]),
-    .lk_granted(outs[0][OUT_BITS-6-2*LOCK_IW]), .lk_entry(outs[0][LOCK_IW+1 +: LOCK_IW]),
-    .lk_used(outs[0][LOCK_IW:0])
+    .read_en(outs[0].read_en), .read_addr(outs[0].read_addr), .write_en(outs[0].write_en),
+    .write_kind(outs[0].write_kind), .write_addr(outs[0].write_addr), .lk_result(outs[0].lk_result),
+    .lk_granted(outs[0].lk_granted), .lk_entry(outs[0].lk_entry), .lk_used(outs[0].lk_used)
   );
 
   lock_table_ctl copy_b (
     .clk, .rst_n, .state_other0(state_a), .state_other1(state_c), .state_q(state_b),
     .lk_start, .lk_release, .lk_release_entry, .entry_valid, .entry_match,
-    .read_en(outs[1][OUT_BITS-1]), .read_addr(outs[1][OUT_BITS-2 -: LOCK_IW]),
-    .write_en(outs[1][OUT_BITS-2-LOCK_IW]), .write_kind(outs[1][OUT_BITS-3-LOCK_IW -: 2]),
-    .write_addr(outs[1][OUT_BITS-5-LOCK_IW -: LOCK_IW]), .lk_result(outs[1][OUT_BITS-5-2*LOCK_IW]),
-    .lk_granted(outs[1][OUT_BITS-6-2*LOCK_IW]), .lk_entry(outs[1][LOCK_IW+1 +: LOCK_IW]),
-    .lk_used(outs[1][LOCK_IW:0])
+    .read_en(outs[1].read_en), .read_addr(outs[1].read_addr), .write_en(outs[1].write_en),
+    .write_kind(outs[1].write_kind), .write_addr(outs[1].write_addr), .lk_result(outs[1].lk_result),
+    .lk_granted(outs[1].lk_granted), .lk_entry(outs[1].lk_entry), .lk_used(outs[1].lk_used)
   );
 
   lock_table_ctl copy_c (
     .clk, .rst_n, .state_other0(state_a), .state_other1(state_b), .state_q(state_c),
     .lk_start, .lk_release, .lk_release_entry, .entry_valid, .entry_match,
-    .read_en(outs[2][OUT_BITS-1]), .read_addr(outs[2][OUT_BITS-2 -: LOCK_IW]),
-    .write_en(outs[2][OUT_BITS-2-LOCK_IW]), .write_kind(outs[2][OUT_BITS-3-LOCK_IW -: 2]),
-    .write_addr(outs[2][OUT_BITS-5-LOCK_IW -: LOCK_IW]), .lk_result(outs[2][OUT_BITS-5-2*LOCK_IW]),
-    .lk_granted(outs[2][OUT_BITS-6-2*LOCK_IW]), .lk_entry(outs[2][LOCK_IW+1 +: LOCK_IW]),
-    .lk_used(outs[2][LOCK_IW:0])
+    .read_en(outs[2].read_en), .read_addr(outs[2].read_addr), .write_en(outs[2].write_en),
+    .write_kind(outs[2].write_kind), .write_addr(outs[2].write_addr), .lk_result(outs[2].lk_result),
+    .lk_granted(outs[2].lk_granted), .lk_entry(outs[2].lk_entry), .lk_used(outs[2].lk_used)
   );
 
-  tmr_vote #(.WIDTH(OUT_BITS)) vote_out (
-    .a(outs[0]), .b(outs[1]), .c(outs[2]),
-    .y({read_en, read_addr, write_en, write_kind, write_addr, lk_result, lk_granted, lk_entry, lk_used})
-  );
+  tmr_vote #(.WIDTH($bits(lock_out_t))) vote_out (.a(outs[0]), .b(outs[1]), .c(outs[2]), .y(out));
+
+  assign lk_result  = out.lk_result;
+  assign lk_granted = out.lk_granted;
+  assign lk_entry   = out.lk_entry;
+  assign lk_used    = out.lk_used;
 
   // ENTRY COPIES
   localparam int EW = $bits(lock_entry_t);
@@ -77,8 +82,8 @@ module lock_table
   for (genvar i = 0; i < 3; i++) begin : table_copy
     /* verilator lint_off PINCONNECTEMPTY */
     ecc_ram_sdp #(.DEPTH(64)) ram (
-      .clk_w(clk), .w_en(write_en), .w_addr(write_addr), .w_data(write_word),
-      .clk_r(clk), .rst_r_n(rst_n), .r_en(read_en), .r_addr(read_addr),
+      .clk_w(clk), .w_en(out.write_en), .w_addr(out.write_addr), .w_data(write_word),
+      .clk_r(clk), .rst_r_n(rst_n), .r_en(out.read_en), .r_addr(out.read_addr),
       .r_data(copy_word[i]), .r_single(), .r_double(),
       .scrub_single(), .scrub_double(), .scrub_pass()
     );
@@ -113,7 +118,7 @@ module lock_table
     grant_entry.stripe = lk_stripe;
     grant_entry.op     = lk_op;
     grant_entry.owner  = lk_owner;
-    case (write_kind)
+    case (out.write_kind)
       2'd1:    write_word = secded_encode('0);
       2'd2:    write_word = secded_encode(64'(grant_entry));
       default: write_word = secded_encode(64'(entry));
