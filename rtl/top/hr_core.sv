@@ -275,7 +275,8 @@ module hr_core #(
   logic        event_reset_accepted, event_stripe_accepted_unused;
   logic        reset_event_wait;
 
-  // The request flag lives in the always-on reset logic, so it survives the reset it reports.
+  // core_reset_by_request is held by the always-on reset sequencer across the reset it reports; this
+  // flag offers the event once per core reset until the merge takes it.
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n)               reset_event_wait <= 1'b1;
     else if (event_reset_accepted) reset_event_wait <= 1'b0;

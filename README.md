@@ -49,8 +49,8 @@ g++ and Python 3. Build outputs go to `build/`.
 
 Figures come from the runs recorded in `runs/`, each of which names the code it ran on; the test
 results are from `make test` on commit `b0c7664` (described under "Continuous integration"), and the
-whole-design synthesis figures from commit `5522996` (`runs/synth-whole.md`, run 3; the RTL has not
-changed since).
+whole-design synthesis figures from commit `5522996` (`runs/synth-whole.md`, run 3; since then the RTL
+has changed only in how the lock table bundles its voted outputs, and in a comment).
 
 ### Met
 

@@ -63,3 +63,17 @@ Yosys reports no combinational loop.
 
 The design is still 4,000 LUT4 larger than the device, so packing fails and no place and route has
 been run. CI packs it and reports the failure as a known miss.
+
+## Packing the run 3 netlist
+
+The first CI run of `make pack` reported a pass: nextpnr's `--pack-only` mode prints an overfull
+device without failing.
+
+```
+Info:         TRELLIS_COMB:   90719/  83640   108%
+Info:           TRELLIS_FF:   29767/  83640    35%
+Info:               DP16KD:     136/    208    65%
+```
+
+`scripts/pack.sh` now compares every count of that table with the device. It fails on this netlist
+and passes on the device top with a stub core (265 TRELLIS_COMB). The pack is listed as a known miss.
