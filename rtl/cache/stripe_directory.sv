@@ -1,7 +1,6 @@
 // Stripe directory RAMs with a triplicated set buffer for read-modify-write passes.
 module stripe_directory #(
   parameter int NDATA    = 8,
-  parameter int INTERVAL = 64,
   localparam int NSETS   = hr_pkg::sets_for(NDATA),
   localparam int SETW    = $clog2(NSETS),
   localparam int BMW     = 16 * NDATA,
@@ -235,7 +234,7 @@ module stripe_directory #(
 
   // Port B is not used, so the scrub may write back on port A.
   /* verilator lint_off PINCONNECTEMPTY */
-  ecc_ram_tdp #(.DEPTH(TAG_DEPTH), .WRITEBACK(1'b1), .INTERVAL(INTERVAL)) tag_ram (
+  ecc_ram_tdp #(.DEPTH(TAG_DEPTH), .WRITEBACK(1'b1)) tag_ram (
     .clk_a(clk), .rst_a_n(rst_n),
     .a_en(tag_en), .a_we(acc_write), .a_addr(tag_addr), .a_wdata(write_word),
     .a_rdata(tag_rdata_all), .a_single(tag_single), .a_double(tag_double),
@@ -254,7 +253,7 @@ module stripe_directory #(
   assign map_addr = MAP_AW'(int'(acc_set) * NDATA + window_first(NDATA, acc_way) + int'(acc_word) - 2);
 
   /* verilator lint_off PINCONNECTEMPTY */
-  ecc_ram_tdp #(.DEPTH(MAP_DEPTH), .WRITEBACK(1'b1), .INTERVAL(INTERVAL)) map_ram (
+  ecc_ram_tdp #(.DEPTH(MAP_DEPTH), .WRITEBACK(1'b1)) map_ram (
     .clk_a(clk), .rst_a_n(rst_n),
     .a_en(map_en), .a_we(acc_write), .a_addr(map_addr), .a_wdata(write_word),
     .a_rdata(map_rdata_all), .a_single(map_single), .a_double(map_double),

@@ -1,8 +1,7 @@
 // Simple dual-port RAM of protected words, decode and read-only scrub on the read port.
 module ecc_ram_sdp #(
   parameter int DEPTH    = 1024,
-  parameter int AW       = $clog2(DEPTH),
-  parameter int INTERVAL = 64
+  parameter int AW       = $clog2(DEPTH)
 ) (
   // WRITE PORT
   input  logic          clk_w,
@@ -34,7 +33,7 @@ module ecc_ram_sdp #(
   logic          scrub_read, scrub_capture, scrub_write;
   logic [AW-1:0] scrub_addr;
 
-  ram_scrub_tmr #(.AW(AW), .INTERVAL(INTERVAL), .WRITEBACK(1'b0)) scrub (
+  ram_scrub_tmr #(.AW(AW), .WRITEBACK(1'b0)) scrub (
     .clk(clk_r), .rst_n(rst_r_n),
     .port_busy(r_en), .port_write(1'b0), .port_addr(r_addr),
     .read_single(r_single), .read_double(r_double),

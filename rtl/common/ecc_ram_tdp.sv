@@ -2,8 +2,7 @@
 module ecc_ram_tdp #(
   parameter int DEPTH     = 2048,
   parameter int AW        = $clog2(DEPTH),
-  parameter bit WRITEBACK = 1'b0,         // only where port B never writes
-  parameter int INTERVAL  = 64
+  parameter bit WRITEBACK = 1'b0          // only where port B never writes
 ) (
   // PORT A, owner side, carries the scrub
   input  logic          clk_a,
@@ -45,7 +44,7 @@ module ecc_ram_tdp #(
   logic [AW-1:0] scrub_addr;
   logic [71:0]   scrub_word;
 
-  ram_scrub_tmr #(.AW(AW), .INTERVAL(INTERVAL), .WRITEBACK(WRITEBACK)) scrub (
+  ram_scrub_tmr #(.AW(AW), .WRITEBACK(WRITEBACK)) scrub (
     .clk(clk_a), .rst_n(rst_a_n),
     .port_busy(a_en), .port_write(a_we), .port_addr(a_addr),
     .read_single(a_single), .read_double(a_double),

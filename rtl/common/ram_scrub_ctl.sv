@@ -2,9 +2,8 @@
 (* keep_hierarchy *)
 module ram_scrub_ctl #(
   parameter int AW        = 11,
-  parameter int INTERVAL  = 64,
   parameter bit WRITEBACK = 1'b0,
-  localparam int SW       = AW + 12
+  localparam int SW       = AW + 4
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -29,7 +28,6 @@ module ram_scrub_ctl #(
 
   typedef struct packed {
     logic [AW-1:0] addr;
-    logic [7:0]    count;
     logic          stale;          // owner wrote the word after the scrub read
     phase_t        phase;
   } state_t;
@@ -40,8 +38,9 @@ module ram_scrub_ctl #(
     .a(state_q), .b(state_other0), .c(state_other1), .y(state_vote)
   );
 
+  // Only a write-back can go stale, so read-only sweeps keep no compare.
   logic hit_write;
-  assign hit_write = port_busy && port_write && (port_addr == state_vote.addr);
+  assign hit_write = WRITEBACK && port_busy && port_write && (port_addr == state_vote.addr);
 
   always_comb begin
     next         = state_vote;
@@ -53,10 +52,9 @@ module ram_scrub_ctl #(
     scrub_pass   = 1'b0;
 
     case (state_vote.phase)
+      // The sweep takes every idle port cycle, so it needs no interval counter.
       WAIT:
-        if (state_vote.count != 8'd0) begin
-          next.count = state_vote.count - 8'd1;
-        end else if (!port_busy) begin
+        if (!port_busy) begin
           scrub_read = 1'b1;
           next.stale = 1'b0;
           next.phase = READ1;
@@ -81,7 +79,6 @@ module ram_scrub_ctl #(
           next.phase = WRITEBACK_PENDING;
         end else begin
           next.phase = WAIT;
-          next.count = 8'(INTERVAL - 1);
           next.addr  = state_vote.addr + 1'b1;
           scrub_pass = &state_vote.addr;
         end
@@ -91,7 +88,6 @@ module ram_scrub_ctl #(
         if (hit_write || !port_busy) begin
           scrub_write = !hit_write;
           next.phase  = WAIT;
-          next.count  = 8'(INTERVAL - 1);
           next.addr   = state_vote.addr + 1'b1;
           scrub_pass  = &state_vote.addr;
         end

@@ -1,7 +1,6 @@
 // Triplicated scrub sequencer with voted port controls.
 module ram_scrub_tmr #(
   parameter int AW        = 11,
-  parameter int INTERVAL  = 64,
   parameter bit WRITEBACK = 1'b0
 ) (
   input  logic          clk,
@@ -20,7 +19,7 @@ module ram_scrub_tmr #(
   output logic          scrub_pass
 );
 
-  localparam int SW = AW + 12;
+  localparam int SW = AW + 4;
 
   // The decode flags are registered once here, so the correction logic and the sequencer's next state
   // do not share one cycle.
@@ -35,21 +34,21 @@ module ram_scrub_tmr #(
   logic [2:0][5:0]    flags;
   logic [2:0][AW-1:0] addr;
 
-  ram_scrub_ctl #(.AW(AW), .INTERVAL(INTERVAL), .WRITEBACK(WRITEBACK)) copy_a (
+  ram_scrub_ctl #(.AW(AW), .WRITEBACK(WRITEBACK)) copy_a (
     .clk, .rst_n, .state_other0(state_b), .state_other1(state_c), .state_q(state_a),
     .port_busy, .port_write, .port_addr, .read_single(single_q), .read_double(double_q),
     .scrub_read(flags[0][5]), .scrub_capture(flags[0][4]), .scrub_write(flags[0][3]),
     .scrub_addr(addr[0]), .scrub_single(flags[0][2]), .scrub_double(flags[0][1]), .scrub_pass(flags[0][0])
   );
 
-  ram_scrub_ctl #(.AW(AW), .INTERVAL(INTERVAL), .WRITEBACK(WRITEBACK)) copy_b (
+  ram_scrub_ctl #(.AW(AW), .WRITEBACK(WRITEBACK)) copy_b (
     .clk, .rst_n, .state_other0(state_a), .state_other1(state_c), .state_q(state_b),
     .port_busy, .port_write, .port_addr, .read_single(single_q), .read_double(double_q),
     .scrub_read(flags[1][5]), .scrub_capture(flags[1][4]), .scrub_write(flags[1][3]),
     .scrub_addr(addr[1]), .scrub_single(flags[1][2]), .scrub_double(flags[1][1]), .scrub_pass(flags[1][0])
   );
 
-  ram_scrub_ctl #(.AW(AW), .INTERVAL(INTERVAL), .WRITEBACK(WRITEBACK)) copy_c (
+  ram_scrub_ctl #(.AW(AW), .WRITEBACK(WRITEBACK)) copy_c (
     .clk, .rst_n, .state_other0(state_a), .state_other1(state_b), .state_q(state_c),
     .port_busy, .port_write, .port_addr, .read_single(single_q), .read_double(double_q),
     .scrub_read(flags[2][5]), .scrub_capture(flags[2][4]), .scrub_write(flags[2][3]),

@@ -9,8 +9,7 @@ module emmc_channel
   parameter int OP_COND_TIMEOUT = 50_000_000,   // 1 s of CMD1 busy
   parameter int RESPONSE_WINDOW = 64,
   parameter int BUSY_TIMEOUT    = 12_500_000,   // 250 ms
-  parameter int READ_TIMEOUT    = 5_000_000,    // 100 ms
-  parameter int SCRUB_INTERVAL  = 64
+  parameter int READ_TIMEOUT    = 5_000_000     // 100 ms
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -132,7 +131,7 @@ module emmc_channel
   logic [71:0] ring_b_wdata;
   logic        ring_b_single, ring_b_double;
 
-  emmc_ring #(.INTERVAL(SCRUB_INTERVAL)) ring (
+  emmc_ring ring (
     .clk_a(clk_core),
     .a_en(ring_wr_en || ring_rd_en), .a_we(ring_wr_en),
     .a_addr(ring_wr_en ? ring_wr_addr : ring_rd_addr), .a_wdata(ring_wr_data), .a_rdata(ring_rd_data),

@@ -1,7 +1,5 @@
 // Staging ring of one channel: raw core port, decoded emmc port with the ring sweep.
-module emmc_ring #(
-  parameter int INTERVAL = 64
-) (
+module emmc_ring (
   // PORT A, core side
   input  logic        clk_a,
   input  logic        a_en,
@@ -56,7 +54,7 @@ module emmc_ring #(
   logic        scrub_read;
   logic [10:0] scrub_addr;
 
-  ram_scrub_tmr #(.AW(11), .INTERVAL(INTERVAL), .WRITEBACK(1'b0)) scrub (
+  ram_scrub_tmr #(.AW(11), .WRITEBACK(1'b0)) scrub (
     .clk(clk_b), .rst_n(rst_b_n),
     .port_busy(b_en), .port_write(b_we), .port_addr(b_addr),
     .read_single(b_single), .read_double(b_double),

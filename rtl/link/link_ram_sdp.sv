@@ -2,7 +2,6 @@
 module link_ram_sdp #(
   parameter int DEPTH    = 1024,
   parameter int AW       = $clog2(DEPTH),
-  parameter int INTERVAL = 64,
   parameter bit OUTREG   = 1'b0
 ) (
   // WRITE PORT
@@ -44,7 +43,7 @@ module link_ram_sdp #(
 
   assign port_busy = r_en || (OUTREG && busy_last);
 
-  ram_scrub_tmr #(.AW(AW), .INTERVAL(INTERVAL), .WRITEBACK(1'b0)) scrub (
+  ram_scrub_tmr #(.AW(AW), .WRITEBACK(1'b0)) scrub (
     .clk(clk_r), .rst_n(rst_r_n),
     .port_busy, .port_write(1'b0), .port_addr(r_addr),
     .read_single(r_single), .read_double(r_double),

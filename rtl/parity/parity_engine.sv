@@ -1,7 +1,6 @@
 // P and Q accumulator for one chunk with its own input decoder and run-time GF constant.
 module parity_engine #(
-  parameter int TAG_BITS = 6,
-  parameter int INTERVAL = 64
+  parameter int TAG_BITS = 6
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -97,14 +96,14 @@ module parity_engine #(
 
   assign write_back = res_valid && !res_out;
 
-  ecc_ram_sdp #(.DEPTH(CHUNK_WORDS), .INTERVAL(INTERVAL)) p_ram (
+  ecc_ram_sdp #(.DEPTH(CHUNK_WORDS)) p_ram (
     .clk_w(clk), .w_en(write_back), .w_addr(res_addr), .w_data(res_p),
     .clk_r(clk), .rst_r_n(rst_n), .r_en(in_valid), .r_addr(in_addr),
     .r_data(p_acc), .r_single(p_single), .r_double(p_double),
     .scrub_single(scrub_single[0]), .scrub_double(scrub_double[0]), .scrub_pass(scrub_pass[0])
   );
 
-  ecc_ram_sdp #(.DEPTH(CHUNK_WORDS), .INTERVAL(INTERVAL)) q_ram (
+  ecc_ram_sdp #(.DEPTH(CHUNK_WORDS)) q_ram (
     .clk_w(clk), .w_en(write_back), .w_addr(res_addr), .w_data(res_q),
     .clk_r(clk), .rst_r_n(rst_n), .r_en(in_valid), .r_addr(in_addr),
     .r_data(q_acc), .r_single(q_single), .r_double(q_double),
