@@ -11,7 +11,12 @@ RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
 .PHONY: test lint refmodel unit tb synth pack tmr-check faults pnr model results clean
 
 # CI
-test: lint refmodel unit tb synth pack tmr-check faults
+# The checks are independent apart from the netlist, so they run side by side and each prints its
+# output in one piece when it ends.
+CHECKS := lint refmodel unit tb synth pack tmr-check faults
+
+test:
+	$(MAKE) --no-print-directory -j 8 --output-sync=target $(CHECKS)
 
 lint:
 	scripts/lint.sh $(BUILD)/lint

@@ -1,8 +1,20 @@
 # nextpnr pre-place script: each TMR copy goes to its own strip of its unit's box.
 exec(open("flow/floorplan.py").read())
 
+# A strip filled past this fraction leaves the placer no room to spread the copy, so the run stops here
+# instead of failing slowly in placement.
+MAX_FILL = 0.85
+
+# CAPACITY
+logic_sites = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "TRELLIS_COMB":
+        loc = ctx.getBelLocation(bel)
+        logic_sites[(loc.x, loc.y)] = logic_sites.get((loc.x, loc.y), 0) + 1
+
+# REGIONS
 made = set()
-count = 0
+demand = {}
 for name, cell in ctx.cells:
     unit = unit_of(name)
     letter = copy_of(name)
@@ -14,6 +26,25 @@ for name, cell in ctx.cells:
         ctx.createRectangularRegion(region, x0, y0, x1, y1)
         made.add(region)
     ctx.constrainCellToRegion(name, region)
-    count += 1
+    if cell.type in ("TRELLIS_COMB", "TRELLIS_FF"):
+        counts = demand.setdefault(region, {"TRELLIS_COMB": 0, "TRELLIS_FF": 0})
+        counts[cell.type] += 1
 
-print(f"regions: {count} cells constrained to {len(made)} copy regions")
+# FILL CHECK
+full = []
+print(f"regions: {'region':10s} {'comb':>6s} {'ff':>6s} {'sites':>6s}  fill")
+for region in sorted(made):
+    unit, letter = region.rsplit("_", 1)
+    x0, y0, x1, y1 = copy_box(unit, letter)
+    sites = sum(n for (x, y), n in logic_sites.items() if x0 <= x <= x1 and y0 <= y <= y1)
+    counts = demand.get(region, {"TRELLIS_COMB": 0, "TRELLIS_FF": 0})
+    fill = max(counts.values()) / sites if sites else float("inf")
+    print(f"regions: {region:10s} {counts['TRELLIS_COMB']:6d} {counts['TRELLIS_FF']:6d} {sites:6d}  {fill:.0%}")
+    if fill > MAX_FILL:
+        full.append(f"{region} {fill:.0%}")
+
+print(f"regions: {sum(sum(c.values()) for c in demand.values())} cells in {len(made)} copy regions")
+if not made:
+    raise RuntimeError("regions: no TMR copy cells found in the netlist")
+if full:
+    raise RuntimeError("regions: copy regions over " + f"{MAX_FILL:.0%}" + " full: " + ", ".join(full))

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Place and route the whole design on several seeds side by side, then summarize and pack the first.
+# A seed that misses timing still writes its routed netlist, so the first seed is always checked.
 set -euo pipefail
 out=$1
 seeds=$2
@@ -9,21 +10,36 @@ mkdir -p "$out"
 pids=()
 for seed in $seeds; do
   mkdir -p "$out/seed$seed"
+  CROSSINGS_OUT="$out/seed$seed/crossings.txt" \
   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/hr_top.lpf --json "$json" \
-    --placer static --seed "$seed" --pre-place flow/regions.py \
+    --placer static --seed "$seed" --pre-place flow/regions.py --post-route flow/crossings.py \
     --report "$out/seed$seed/report.json" --write "$out/seed$seed/routed.json" \
     --textcfg "$out/seed$seed/hr_top.config" --log "$out/seed$seed/nextpnr.log" \
-    > /dev/null 2>&1 &
+    > "$out/seed$seed/stdout.txt" 2>&1 &
   pids+=($!)
 done
 status=0
 for pid in "${pids[@]}"; do wait "$pid" || status=1; done
 
-python3 scripts/pnr_summary.py "$out" $seeds | tee "$out/summary.txt"
+python3 scripts/pnr_summary.py "$out" $seeds | tee "$out/summary.txt" || status=1
+
+# CROSSINGS
+for seed in $seeds; do
+  report="$out/seed$seed/crossings.txt"
+  if ! grep -q " 0 over their bound" "$report" 2>/dev/null; then
+    echo "FAIL crossings seed $seed: $(tail -n 1 "$report" 2>/dev/null || echo "no crossing report")"
+    status=1
+  fi
+done
+
+# PACK AND PLACEMENT OF THE COMMITTED SEED
 first=$(echo "$seeds" | awk '{print $1}')
 if [ -f "$out/seed$first/hr_top.config" ]; then
-  ecppack --compress "$out/seed$first/hr_top.config" "$out/hr_top.bit"
-  python3 scripts/check_placement.py "$out/seed$first/routed.json" | tee "$out/placement.txt"
-  python3 scripts/placement_png.py "$out/seed$first/routed.json" "$out/placement.png"
+  ecppack --compress "$out/seed$first/hr_top.config" "$out/hr_top.bit" || status=1
+  python3 scripts/check_placement.py "$out/seed$first/routed.json" | tee "$out/placement.txt" || status=1
+  python3 scripts/placement_png.py "$out/seed$first/routed.json" "$out/placement.png" || status=1
+else
+  echo "FAIL pnr: seed $first wrote no configuration"
+  status=1
 fi
 exit $status
