@@ -550,15 +550,16 @@ Every EBR is used through ``ecc_ram_sdp`` or ``ecc_ram_tdp``. Both register the 
 syndrome behind the EBR and correct after that register, because the EBR output delay and the whole
 decode do not fit one core cycle. Read data is therefore valid two cycles after the read enable.
 
-Each wrapper has a triplicated scrub sequencer on its owner port. It waits INTERVAL - 1 cycles, reads
-the next word on the first idle port cycle, and looks at the decode two cycles later. Write-back of a
-corrected word is allowed only where every write comes from the scrub's own port, and it is skipped
-when the owner wrote the same address in between. In dual-clock FIFOs and rings the other port can
-write the word between scrub read and write-back, so there the sweep only counts, and every reader
-corrects the words it takes.
+Each wrapper has a triplicated scrub sequencer on its owner port. It reads the next word on every
+idle port cycle and looks at the decode two cycles later. Write-back of a corrected word is allowed
+only where every write comes from the scrub's own port, and it is skipped when the owner wrote the
+same address in between. In dual-clock FIFOs and rings the other port can write the word between
+scrub read and write-back, so there the sweep only counts, and every reader corrects the words it
+takes.
 
-A sweep takes (INTERVAL + 2) cycles per word on an idle port, one more per written-back word.
-INTERVAL is 64 in every instance.
+A sweep takes 4 cycles per word on an idle port, one more per written-back word. The sweep runs
+continuously. That costs EBR read power, but a paced sweep needs an interval counter in each of the
+75 sequencer copies, about 2,000 LUT4 in all.
 
 .. list-table::
    :header-rows: 1
@@ -573,39 +574,45 @@ INTERVAL is 64 in every instance.
      - 1024
      - core 90 MHz
      - read-only
-     - 1024 · 66 / 90 MHz = 0.75 ms
+     - 1024 · 4 / 90 MHz = 46 us
    * - Return FIFO, 2
      - 512
      - tx 125 MHz
      - read-only
-     - 512 · 66 / 125 MHz = 0.27 ms
+     - 512 · 4 / 125 MHz = 16 us
    * - Staging ring, NDEV
      - 2048
-     - core 90 MHz
+     - emmc 50 MHz
      - read-only
-     - 2048 · 66 / 90 MHz = 1.50 ms
+     - 2048 · 4 / 50 MHz = 164 us
    * - Directory tag RAM
      - 1024
      - core
      - write-back
-     - 0.75 ms
+     - 46 us
    * - Directory bitmap RAM
      - 4096
      - core
      - write-back
-     - 4096 · 66 / 90 MHz = 3.00 ms
+     - 4096 · 4 / 90 MHz = 182 us
    * - Parity accumulators, 4
      - 1024
      - core
      - write-back
-     - 0.75 ms
+     - 46 us
+   * - Lock table copies, 3
+     - 64
+     - core
+     - read-only
+     - 3 us
    * - Error log
      - 512
      - core
      - read-only
-     - 512 · 67 / 90 MHz = 0.38 ms (read port busy every other cycle)
+     - 512 · 5 / 90 MHz = 28 us (read port busy every other cycle)
 
-The longest sweep is 3.0 ms, 33 times inside the 100 ms requirement. A sweep needs one idle owner
+The longest sweep is well under 1 ms at an idle port, more than 500 times inside the 100 ms
+requirement, so even a port busy nine cycles in ten keeps the sweep far inside it. A sweep needs one idle owner
 cycle per word, which every port leaves at the rates of this design (the busiest, the RX FIFO read
 port, is busy 66 of every 576 cycles at full rate). The directory, engine and ring wrappers report
 each completed sweep. The link FIFOs and the error log do not, and their sweep time rests on the

@@ -1,15 +1,19 @@
 # Unit boxes on the 126 x 95 tile grid (x0, y0, x1, y1, inclusive) and the split into copy regions.
+# Logic tiles are columns 2 to 124 and rows 2 to 93, less the EBR and DSP rows 10, 22, 34, 46, 58, 70 and 82.
 import re
 
+# Boxes follow the pins: SDRAM along the top edge, the links at the left and right edges where their
+# pairs are (rows 26 to 44), the eMMC channels in the lower corners, the cache manager and the stripe
+# engine in the middle. Each box holds its unit's three copies at about two thirds fill.
 UNITS = {
-    "link_a": (2, 2, 31, 28),
-    "link_b": (94, 2, 123, 28),
-    "sdram":  (34, 2, 91, 20),
-    "regs":   (2, 30, 31, 52),
-    "cache":  (34, 23, 91, 56),
-    "stripe": (34, 59, 91, 80),
-    "emmc_l": (2, 55, 31, 92),
-    "emmc_r": (94, 55, 123, 92),
+    "regs":   (2, 2, 27, 15),
+    "sdram":  (30, 2, 96, 15),
+    "link_a": (2, 17, 27, 45),
+    "link_b": (99, 17, 124, 45),
+    "cache":  (30, 17, 96, 46),
+    "emmc_l": (2, 48, 40, 93),
+    "emmc_r": (86, 48, 124, 93),
+    "stripe": (43, 51, 83, 93),
 }
 GAP = 1
 
