@@ -40,14 +40,40 @@ module emmc_bus_ctl
   localparam int READ_TICKS    = (READ_TIMEOUT + TICK_CYCLES - 1) / TICK_CYCLES + 1;
   localparam int OP_COND_TICKS = (OP_COND_TIMEOUT + TICK_CYCLES - 1) / TICK_CYCLES + 1;
 
-  if (BUSY_TICKS > 255 || READ_TICKS > 1023 || OP_COND_TICKS > 1022 || RESET_STEPS > 255
+  if (BUSY_TICKS > 256 || READ_TICKS > 1024 || OP_COND_TICKS > 1023 || RESET_STEPS > 256
       || POWER_STEPS > 256 || LATENCY + RESPONSE_WINDOW > 255 || SLOW_DIV > 128) begin : bad_timing
     $error("emmc_bus_ctl: a timing parameter does not fit its counter");
   end
 
+  // COUNTER PRESETS
+  // A wait of n steps starts n below all ones.
+  localparam logic [7:0] CMD_RESET   = 8'(256 - RESET_STEPS);
+  localparam logic [7:0] CMD_POWER   = 8'(256 - POWER_STEPS);
+  localparam logic [7:0] CMD_GAP     = 8'(256 - GAP_STEPS);
+  localparam logic [7:0] CMD_SEND    = 8'(256 - 48);
+  localparam logic [7:0] CMD_WAIT    = 8'(255 - LATENCY - RESPONSE_WINDOW);
+  localparam logic [7:0] CMD_R2      = 8'(255 - 134);
+  localparam logic [7:0] CMD_R1      = 8'(255 - 46);
+  localparam logic [7:0] CMD_SKIP    = 8'd254;
+  localparam logic [7:0] CMD_BUSY    = 8'(256 - BUSY_TICKS);
+  localparam logic [7:0] CMD_CID_CRC = 8'(255 - 134 + 6);
+
+  localparam logic [9:0] DAT_OP_COND = 10'(1023 - OP_COND_TICKS);
+  localparam logic [9:0] DAT_RELEASE = 10'(1024 - 4);
+  localparam logic [9:0] DAT_WAIT    = 10'(1023 - LATENCY - RESPONSE_WINDOW);
+  localparam logic [9:0] DAT_TOKEN   = 10'(1024 - 4);
+  localparam logic [9:0] DAT_SKIP    = 10'(1024 - 2);
+  localparam logic [9:0] DAT_BUSY    = 10'(1024 - BUSY_TICKS);
+  localparam logic [9:0] DAT_READ    = 10'(1024 - READ_TICKS);
+
+  // The write count starts one cycle ahead of word 0 and the read count eight cycles behind the
+  // first byte, so bits 8..3 are the ring word in the cycles that read or write the ring.
+  localparam logic [9:0] DAT_WR_GAP  = 10'h3FF;
+  localparam logic [9:0] DAT_RD_DATA = 10'(1024 - 8);
+
   localparam emmc_bus_state_t RESET_STATE = '{
-    seq: SQ_RESET, cmd_phase: CP_IDLE, dat_phase: DP_IDLE,
-    cmd_result: RES_OK, dat_result: RES_OK, default: '0
+    seq: SQ_RESET, cmd_phase: CP_IDLE, dat_phase: DP_IDLE, result: RES_OK,
+    cmd_count: CMD_RESET, default: '0
   };
 
   emmc_bus_state_t s, n;
@@ -71,24 +97,23 @@ module emmc_bus_ctl
   response_t response;
   assign response = response_of(s.cmd_sel);
 
-  logic response_ok;
-  assign response_ok = sense.cmd && sense.rsp_good;
+  logic cmd_full, dat_full, ring_step;
+  assign cmd_full  = &s.cmd_count;
+  assign dat_full  = &s.dat_count;
+  assign ring_step = s.dat_count[2:0] == 3'd0 && !s.dat_count[9];
 
-  logic [8:0] byte_count;
-  assign byte_count = s.dat_count[8:0];
+  logic failed;
 
-  logic    failed;
-  result_t cause;
-
-  // Counters only clear or step, and each takes one decision per cycle.
-  logic cmd_clear, cmd_inc, dat_clear, dat_inc, block_clear, block_inc;
+  // Counters only load or step, and each takes one decision per cycle.
+  logic       cmd_load, cmd_inc, dat_load, dat_inc, block_clear, block_inc;
+  logic [7:0] cmd_preset;
+  logic [9:0] dat_preset;
 
   always_comb begin
     failed      = 1'b0;
-    cause       = RES_OK;
-    cmd_clear   = 1'b0;
+    cmd_load    = 1'b0;
     cmd_inc     = 1'b0;
-    dat_clear   = 1'b0;
+    dat_load    = 1'b0;
     dat_inc     = 1'b0;
     block_clear = 1'b0;
     block_inc   = 1'b0;
@@ -104,70 +129,66 @@ module emmc_bus_ctl
     drive.dat_sel = DS_HOLD;
 
     // COMMAND ENGINE
+    // A stop after a failure leaves the result of the failed attempt alone.
     case (s.cmd_phase)
       CP_GAP:
         if (tx_step) begin
-          if (s.cmd_count == 8'(GAP_STEPS - 1)) begin
+          cmd_inc = 1'b1;
+          if (cmd_full) begin
             drive.cmd_load = 1'b1;
-            cmd_clear = 1'b1;
+            cmd_load       = 1'b1;
             n.cmd_phase    = CP_SEND;
-          end else begin
-            cmd_inc = 1'b1;
           end
         end
 
       CP_SEND:
         if (tx_step) begin
-          if (s.cmd_count == 8'd47) begin
-            cmd_clear    = 1'b1;
-            n.cmd_result = RES_OK;
-            n.cmd_phase  = (response == RSP_NONE) ? CP_DONE : CP_WAIT;
+          cmd_inc = 1'b1;
+          if (cmd_full) begin
+            cmd_load    = 1'b1;
+            n.cmd_phase = (response == RSP_NONE) ? CP_DONE : CP_WAIT;
           end else begin
             drive.cmd_shift = 1'b1;
-            cmd_inc = 1'b1;
           end
         end
 
-      // In fast mode the first LATENCY samples still show our own command.
       CP_WAIT:
         if (rx_valid) begin
-          if (fast && s.cmd_count < 8'(LATENCY)) begin
-            cmd_inc = 1'b1;
-          end else if (!sense.cmd) begin
+          cmd_inc = 1'b1;
+          if (sense.cmd_start) begin
             drive.rsp_shift = 1'b1;
             drive.rsp_clear = 1'b1;
-            cmd_clear       = 1'b1;
+            cmd_load        = 1'b1;
             n.cmd_phase     = CP_RECV;
-          end else if (s.cmd_count == 8'(LATENCY + RESPONSE_WINDOW)) begin
-            n.cmd_result = RES_TIMEOUT;
-            n.cmd_phase  = CP_DONE;
-          end else begin
-            cmd_inc = 1'b1;
+          end else if (cmd_full) begin
+            if (s.seq != SQ_STOP) n.result = RES_TIMEOUT;
+            n.cmd_phase = CP_DONE;
           end
         end
 
       // The start bit is already in, so 46 bits follow (134 for R2) before the end bit.
       CP_RECV:
         if (rx_valid) begin
-          if (s.cmd_count == ((response == RSP_R2) ? 8'd134 : 8'd46)) begin
-            if (!response_ok)                                          n.cmd_result = RES_CRC;
-            else if (s.cmd_sel == SEL_OP_COND && !sense.rsp_ocr_ready) n.cmd_result = RES_OTHER;
-            else                                                       n.cmd_result = RES_OK;
-            cmd_clear   = 1'b1;
-            n.cmd_phase = (response_ok && busy_after(s.cmd_sel)) ? CP_SKIP : CP_DONE;
+          cmd_inc = 1'b1;
+          if (cmd_full) begin
+            if (s.seq != SQ_STOP) begin
+              if (!(sense.cmd && sense.rsp_good))                        n.result = RES_CRC;
+              else if (s.cmd_sel == SEL_OP_COND && !sense.rsp_ocr_ready) n.result = RES_OTHER;
+            end
+            cmd_load    = 1'b1;
+            n.cmd_phase = (sense.cmd && sense.rsp_good && busy_after(s.cmd_sel)) ? CP_SKIP : CP_DONE;
           end else begin
             // The CID carries its own CRC7 over bits 127..8, so R2 restarts the check there.
             drive.rsp_shift = 1'b1;
-            drive.rsp_clear = (response == RSP_R2) && s.cmd_count == 8'd6;
-            cmd_inc         = 1'b1;
+            drive.rsp_clear = response == RSP_R2 && s.cmd_count == CMD_CID_CRC;
           end
         end
 
       CP_SKIP:
         if (rx_valid) begin
           cmd_inc = 1'b1;
-          if (s.cmd_count == 8'd1) begin
-            cmd_clear = 1'b1;
+          if (cmd_full) begin
+            cmd_load    = 1'b1;
             n.cmd_phase = CP_BUSY;
           end
         end
@@ -177,9 +198,9 @@ module emmc_bus_ctl
           n.cmd_phase = CP_DONE;
         end else if (tick) begin
           cmd_inc = 1'b1;
-          if (s.cmd_count == 8'(BUSY_TICKS - 1)) begin
-            n.cmd_result = RES_TIMEOUT;
-            n.cmd_phase  = CP_DONE;
+          if (cmd_full) begin
+            if (s.seq != SQ_STOP) n.result = RES_TIMEOUT;
+            n.cmd_phase = CP_DONE;
           end
         end
 
@@ -191,50 +212,39 @@ module emmc_bus_ctl
     // cycles before it is loaded, because the port B output is shared with the ring sweep.
     case (s.dat_phase)
       DP_WR_GAP: begin
-        dat_inc = 1'b1;
-        if (s.dat_count == 10'd1) begin
-          drive.ring_en   = 1'b1;
-          drive.ring_addr = {s.desc.half, s.block, 6'd0};
-        end
-        if (s.dat_count == 10'd3) begin
-          drive.dat_sel        = DS_START;
-          drive.word_load      = 1'b1;
-          n.report.ring_double = s.report.ring_double || sense.ring_double;
-          n.report.ring_single = s.report.ring_single || sense.ring_single;
-          n.dat_phase          = DP_WR_START;
+        dat_inc       = 1'b1;
+        drive.ring_en = ring_step;
+        if (s.dat_count[1:0] == 2'd2) begin
+          drive.dat_sel   = DS_START;
+          drive.word_load = 1'b1;
+          n.ring_double   = s.ring_double || sense.ring_double;
+          n.ring_single   = s.ring_single || sense.ring_single;
+          n.dat_phase     = DP_WR_DATA;
         end
       end
 
-      DP_WR_START: begin
-        drive.dat_sel = DS_DATA;
-        dat_clear = 1'b1;
-        n.dat_phase   = DP_WR_DATA;
-      end
-
-      DP_WR_DATA:
-        if (byte_count == 9'd511) begin
+      // Runs from the cycle after the start bit to the last data byte, 513 cycles.
+      DP_WR_DATA: begin
+        dat_inc       = 1'b1;
+        drive.ring_en = ring_step;
+        if (s.dat_count[9] && s.dat_count[1:0] == 2'd3) begin
           drive.dat_sel    = DS_CRC;
-          drive.crc_invert = s.report.ring_double;
-          dat_clear = 1'b1;
+          drive.crc_invert = s.ring_double;
           n.dat_phase      = DP_WR_CRC;
         end else begin
           drive.dat_sel   = DS_DATA;
-          drive.word_load = byte_count[2:0] == 3'd6 && byte_count != 9'd510;
-          dat_inc = 1'b1;
+          drive.word_load = s.dat_count[2:0] == 3'd2 && !s.dat_count[9];
           if (drive.word_load) begin
-            n.report.ring_double = s.report.ring_double || sense.ring_double;
-            n.report.ring_single = s.report.ring_single || sense.ring_single;
-          end
-          if (byte_count[2:0] == 3'd4 && byte_count[8:3] != 6'd63) begin
-            drive.ring_en   = 1'b1;
-            drive.ring_addr = {s.desc.half, s.block, byte_count[8:3] + 6'd1};
+            n.ring_double = s.ring_double || sense.ring_double;
+            n.ring_single = s.ring_single || sense.ring_single;
           end
         end
+      end
 
       DP_WR_CRC: begin
-        drive.crc_invert = s.report.ring_double;
+        drive.crc_invert = s.ring_double;
         dat_inc = 1'b1;
-        if (s.dat_count == 10'd15) begin
+        if (s.dat_count[3:0] == 4'd3) begin
           drive.dat_sel = DS_END;
           n.dat_phase   = DP_WR_END;
         end else begin
@@ -244,63 +254,61 @@ module emmc_bus_ctl
 
       DP_WR_END: begin
         drive.dat_sel = DS_IDLE;
-        dat_clear = 1'b1;
+        dat_load      = 1'b1;
         n.dat_phase   = DP_WR_TOKEN_WAIT;
       end
 
-      DP_WR_TOKEN_WAIT:
-        if (s.dat_count < 10'(LATENCY)) begin
-          dat_inc = 1'b1;
-        end else if (!sense.dat[0]) begin
-          dat_clear = 1'b1;
+      DP_WR_TOKEN_WAIT: begin
+        dat_inc = 1'b1;
+        if (sense.dat_start) begin
+          dat_load    = 1'b1;
           n.block_bad = 1'b0;
           n.dat_phase = DP_WR_TOKEN;
-        end else if (s.dat_count == 10'(LATENCY + RESPONSE_WINDOW)) begin
-          n.dat_result = RES_TIMEOUT;
-          n.dat_phase  = DP_DONE;
-        end else begin
-          dat_inc = 1'b1;
+        end else if (dat_full) begin
+          n.result    = RES_TIMEOUT;
+          n.dat_phase = DP_DONE;
         end
+      end
 
       // The status bits must read 010, then the end bit 1.
       DP_WR_TOKEN: begin
         dat_inc = 1'b1;
-        if (s.dat_count != 10'd3) begin
-          n.block_bad = s.block_bad || (sense.dat[0] != (s.dat_count == 10'd1));
-        end else if (s.report.ring_double) begin
-          n.dat_result = RES_OTHER;
-          n.dat_phase  = DP_DONE;
+        if (!dat_full) begin
+          n.block_bad = s.block_bad || (sense.dat[0] != (s.dat_count[1:0] == 2'd1));
+        end else if (s.ring_double) begin
+          n.result    = RES_OTHER;
+          n.dat_phase = DP_DONE;
         end else if (!s.block_bad && sense.dat[0]) begin
-          dat_clear = 1'b1;
+          dat_load    = 1'b1;
           n.dat_phase = DP_WR_SKIP;
         end else begin
-          n.dat_result = RES_CRC;
-          n.dat_phase  = DP_DONE;
+          n.result    = RES_CRC;
+          n.dat_phase = DP_DONE;
         end
       end
 
       DP_WR_SKIP: begin
         dat_inc = 1'b1;
-        if (s.dat_count == 10'd1) begin
-          dat_clear = 1'b1;
+        if (dat_full) begin
+          dat_load    = 1'b1;
           n.dat_phase = DP_WR_BUSY;
         end
       end
 
       DP_WR_BUSY:
         if (sense.dat[0]) begin
-          dat_clear = 1'b1;
+          dat_load = 1'b1;
           if (s.block == 4'd15) begin
             n.dat_phase = DP_DONE;
           end else begin
-            block_inc = 1'b1;
+            block_inc   = 1'b1;
             n.dat_phase = DP_WR_GAP;
           end
         end else if (tick) begin
           dat_inc = 1'b1;
-          if (s.dat_count == 10'(BUSY_TICKS - 1)) begin
-            n.dat_result = RES_TIMEOUT;
-            n.dat_phase  = DP_DONE;
+          if (dat_full) begin
+            n.result    = RES_TIMEOUT;
+            n.dat_phase = DP_DONE;
           end
         end
 
@@ -309,53 +317,42 @@ module emmc_bus_ctl
         if (!sense.dat[0]) begin
           drive.rx_clear = 1'b1;
           n.block_bad    = sense.dat != 8'h00;
-          dat_clear = 1'b1;
+          dat_load       = 1'b1;
           n.dat_phase    = DP_RD_DATA;
         end else if (tick) begin
           dat_inc = 1'b1;
-          if (s.dat_count == 10'(READ_TICKS - 1)) begin
-            n.dat_result = RES_TIMEOUT;
-            n.dat_phase  = DP_DONE;
+          if (dat_full) begin
+            n.result    = RES_TIMEOUT;
+            n.dat_phase = DP_DONE;
           end
         end
 
       // Each word goes to the ring in the cycle after its last byte, while the next one fills.
       DP_RD_DATA: begin
         drive.rx_data = 1'b1;
-        drive.rx_hold = byte_count[2:0] == 3'd7;
-        if (byte_count[2:0] == 3'd0 && byte_count != 9'd0) begin
-          drive.ring_en   = 1'b1;
-          drive.ring_we   = 1'b1;
-          drive.ring_addr = {s.desc.half, s.block, byte_count[8:3] - 6'd1};
-        end
-        dat_inc = 1'b1;
-        if (byte_count == 9'd511) begin
-          dat_clear = 1'b1;
-          n.dat_phase = DP_RD_CRC;
-        end
+        drive.rx_hold = s.dat_count[2:0] == 3'd7;
+        drive.ring_en = ring_step;
+        dat_inc       = 1'b1;
+        if (s.dat_count[8:0] == 9'd503) n.dat_phase = DP_RD_CRC;
       end
 
       DP_RD_CRC: begin
-        drive.rx_crc = 1'b1;
-        if (s.dat_count == 10'd0) begin
-          drive.ring_en   = 1'b1;
-          drive.ring_we   = 1'b1;
-          drive.ring_addr = {s.desc.half, s.block, 6'd63};
-        end
-        n.block_bad = s.block_bad || sense.rx_crc_mismatch;
-        dat_inc = 1'b1;
-        if (s.dat_count == 10'd15) n.dat_phase = DP_RD_END;
+        drive.rx_crc  = 1'b1;
+        drive.ring_en = ring_step;
+        n.block_bad   = s.block_bad || sense.rx_crc_mismatch;
+        dat_inc       = 1'b1;
+        if (s.dat_count[3:0] == 4'd7) n.dat_phase = DP_RD_END;
       end
 
       // A bad block is noted and the rest of the chunk is still taken, because CMD23 made the
       // transfer closed-ended and the device keeps sending.
       DP_RD_END: begin
-        if (s.block_bad || sense.dat != 8'hFF) n.dat_result = RES_CRC;
-        dat_clear = 1'b1;
+        if (s.block_bad || sense.dat != 8'hFF) n.result = RES_CRC;
+        dat_load = 1'b1;
         if (s.block == 4'd15) begin
           n.dat_phase = DP_DONE;
         end else begin
-          block_inc = 1'b1;
+          block_inc   = 1'b1;
           n.dat_phase = DP_RD_WAIT;
         end
       end
@@ -370,9 +367,9 @@ module emmc_bus_ctl
         n.dat_phase = DP_IDLE;
         if (tx_step) begin
           cmd_inc = 1'b1;
-          if (s.cmd_count == 8'(RESET_STEPS - 1)) begin
-            cmd_clear = 1'b1;
-            n.seq       = SQ_POWER;
+          if (cmd_full) begin
+            cmd_load = 1'b1;
+            n.seq    = SQ_POWER;
           end
         end
       end
@@ -380,9 +377,9 @@ module emmc_bus_ctl
       SQ_POWER:
         if (tx_step) begin
           cmd_inc = 1'b1;
-          if (s.cmd_count == 8'(POWER_STEPS - 1)) begin
+          if (cmd_full) begin
             n.cmd_sel   = SEL_GO_IDLE;
-            cmd_clear = 1'b1;
+            cmd_load    = 1'b1;
             n.cmd_phase = CP_GAP;
             n.seq       = SQ_INIT;
           end
@@ -390,12 +387,13 @@ module emmc_bus_ctl
 
       // The data counter is free during identification and times the CMD1 loop.
       SQ_INIT: begin
-        if (tick && s.dat_count != 10'h3FF) dat_inc = 1'b1;
+        if (tick && !dat_full) dat_inc = 1'b1;
         if (s.cmd_phase == CP_DONE) begin
-          cmd_clear = 1'b1;
+          n.result    = RES_OK;
+          cmd_load    = 1'b1;
           n.cmd_phase = CP_GAP;
-          if (s.cmd_sel == SEL_GO_IDLE) dat_clear = 1'b1;
-          case (s.cmd_result)
+          if (s.cmd_sel == SEL_GO_IDLE) dat_load = 1'b1;
+          case (s.result)
             RES_OK:
               if (s.cmd_sel == SEL_LAST_INIT) begin
                 n.cmd_phase = CP_IDLE;
@@ -405,7 +403,7 @@ module emmc_bus_ctl
               end
             RES_OTHER:
               // A device that stays busy for about a second restarts power-up.
-              if (s.dat_count >= 10'(OP_COND_TICKS)) begin
+              if (dat_full) begin
                 n.cmd_phase = CP_IDLE;
                 n.seq       = SQ_RESET;
               end
@@ -419,57 +417,51 @@ module emmc_bus_ctl
 
       SQ_IDLE:
         if (req) begin
-          n.desc      = desc;
-          n.attempt   = '0;
-          n.report    = '0;
-          n.cmd_sel   = SEL_COUNT;
-          cmd_clear = 1'b1;
-          n.cmd_phase = CP_GAP;
-          n.seq       = SQ_COUNT;
+          n.read        = desc.read;
+          n.half        = desc.half;
+          n.retries     = desc.retry_limit;
+          n.result      = RES_OK;
+          n.ring_single = 1'b0;
+          n.ring_double = 1'b0;
+          n.cmd_sel     = SEL_COUNT;
+          cmd_load      = 1'b1;
+          n.cmd_phase   = CP_GAP;
+          n.seq         = SQ_COUNT;
         end
 
       SQ_COUNT, SQ_ADDRESS, SQ_DATA: begin
         if (s.seq == SQ_COUNT && s.cmd_phase == CP_DONE) begin
-          if (s.cmd_result == RES_OK) begin
-            n.cmd_sel   = s.desc.read ? SEL_READ : SEL_WRITE;
-            cmd_clear = 1'b1;
+          if (s.result == RES_OK) begin
+            n.cmd_sel   = s.read ? SEL_READ : SEL_WRITE;
+            cmd_load    = 1'b1;
             n.cmd_phase = CP_GAP;
             n.seq       = SQ_ADDRESS;
-            if (s.desc.read) begin
+            if (s.read) begin
               block_clear = 1'b1;
-              dat_clear = 1'b1;
-              n.dat_result = RES_OK;
-              n.dat_phase  = DP_RD_WAIT;
+              dat_load    = 1'b1;
+              n.dat_phase = DP_RD_WAIT;
             end
           end else begin
             failed = 1'b1;
-            cause  = s.cmd_result;
           end
         end
 
         if (s.seq == SQ_ADDRESS && s.cmd_phase == CP_DONE) begin
           n.cmd_phase = CP_IDLE;
           n.seq       = SQ_DATA;
-          if (s.cmd_result != RES_OK) begin
+          if (s.result != RES_OK) begin
             failed = 1'b1;
-            cause  = s.cmd_result;
-          end else if (!s.desc.read) begin
+          end else if (!s.read) begin
             block_clear = 1'b1;
-            dat_clear = 1'b1;
-            n.dat_result = RES_OK;
-            n.dat_phase  = DP_WR_GAP;
+            dat_load    = 1'b1;
+            n.dat_phase = DP_WR_GAP;
           end
         end
 
         if (s.seq == SQ_DATA && s.dat_phase == DP_DONE) begin
           n.dat_phase = DP_IDLE;
-          if (s.dat_result == RES_OK) begin
-            n.report.status = STATUS_OK;
-            n.seq           = SQ_DONE;
-          end else begin
-            failed = 1'b1;
-            cause  = s.dat_result;
-          end
+          if (s.result == RES_OK) n.seq = SQ_DONE;
+          else                    failed = 1'b1;
         end
 
         // FAILED ATTEMPT
@@ -477,19 +469,10 @@ module emmc_bus_ctl
         // may already be back in the transfer state and not answer.
         if (failed) begin
           n.dat_phase = DP_IDLE;
-          case (cause)
-            RES_TIMEOUT: begin
-              n.report.status   = STATUS_TIMEOUT;
-              n.toggles.timeout = !s.toggles.timeout;
-            end
-            RES_OTHER: n.report.status = STATUS_CRC;
-            default: begin
-              n.report.status     = STATUS_CRC;
-              n.toggles.crc_error = !s.toggles.crc_error;
-            end
-          endcase
+          if (s.result == RES_TIMEOUT) n.toggles.timeout   = !s.toggles.timeout;
+          if (s.result == RES_CRC)     n.toggles.crc_error = !s.toggles.crc_error;
           n.cmd_sel   = SEL_STOP;
-          cmd_clear = 1'b1;
+          cmd_load    = 1'b1;
           n.cmd_phase = CP_GAP;
           n.seq       = SQ_STOP;
         end
@@ -498,11 +481,12 @@ module emmc_bus_ctl
       // An uncorrectable ring word stays in the ring, so it is never retried.
       SQ_STOP:
         if (s.cmd_phase == CP_DONE) begin
-          if (!s.report.ring_double && s.attempt < s.desc.retry_limit) begin
-            n.attempt       = s.attempt + 4'd1;
+          if (!s.ring_double && s.retries != 4'd0) begin
+            n.retries       = s.retries - 4'd1;
+            n.result        = RES_OK;
             n.toggles.retry = !s.toggles.retry;
             n.cmd_sel       = SEL_COUNT;
-            cmd_clear       = 1'b1;
+            cmd_load        = 1'b1;
             n.cmd_phase     = CP_GAP;
             n.seq           = SQ_COUNT;
           end else begin
@@ -513,34 +497,73 @@ module emmc_bus_ctl
 
       SQ_DONE:
         if (!req) begin
-          dat_clear = 1'b1;
-          n.seq       = SQ_RELEASE;
+          dat_load = 1'b1;
+          n.seq    = SQ_RELEASE;
         end
 
       // Busy drops a few cycles after ack, so the core never sees busy low while ack is high.
       SQ_RELEASE: begin
         dat_inc = 1'b1;
-        if (s.dat_count == 10'd3) n.seq = SQ_IDLE;
+        if (dat_full) n.seq = SQ_IDLE;
       end
 
       default: n.seq = SQ_RESET;
     endcase
 
     // COUNTERS
-    n.cmd_count = cmd_clear ? 8'd0 : cmd_inc ? s.cmd_count + 8'd1 : s.cmd_count;
-    n.dat_count = dat_clear ? 10'd0 : dat_inc ? s.dat_count + 10'd1 : s.dat_count;
+    // Presets follow the phase or step that the load enters.
+    case (n.cmd_phase)
+      CP_GAP:  cmd_preset = CMD_GAP;
+      CP_SEND: cmd_preset = CMD_SEND;
+      CP_WAIT: cmd_preset = CMD_WAIT;
+      CP_RECV: cmd_preset = (response == RSP_R2) ? CMD_R2 : CMD_R1;
+      CP_SKIP: cmd_preset = CMD_SKIP;
+      CP_BUSY: cmd_preset = CMD_BUSY;
+      default: cmd_preset = (n.seq == SQ_RESET) ? CMD_RESET : CMD_POWER;
+    endcase
+
+    case (n.dat_phase)
+      DP_WR_GAP:        dat_preset = DAT_WR_GAP;
+      DP_WR_TOKEN_WAIT: dat_preset = DAT_WAIT;
+      DP_WR_TOKEN:      dat_preset = DAT_TOKEN;
+      DP_WR_SKIP:       dat_preset = DAT_SKIP;
+      DP_WR_BUSY:       dat_preset = DAT_BUSY;
+      DP_RD_WAIT:       dat_preset = DAT_READ;
+      DP_RD_DATA:       dat_preset = DAT_RD_DATA;
+      default:          dat_preset = (n.seq == SQ_RELEASE) ? DAT_RELEASE : DAT_OP_COND;
+    endcase
+
+    n.cmd_count = cmd_load ? cmd_preset : cmd_inc ? s.cmd_count + 8'd1 : s.cmd_count;
+    n.dat_count = dat_load ? dat_preset : dat_inc ? s.dat_count + 10'd1 : s.dat_count;
     n.block     = block_clear ? 4'd0 : block_inc ? s.block + 4'd1 : s.block;
 
     // PAD LEVELS
-    drive.cmd_sel = s.cmd_sel;
-    drive.clk_en  = fast || s.div == 7'(PULSE_PHASE);
-    drive.rst_n   = s.seq != SQ_RESET;
-    drive.cmd_oe  = s.cmd_phase == CP_SEND;
-    drive.dat_oe  = s.dat_phase inside {DP_WR_START, DP_WR_DATA, DP_WR_CRC, DP_WR_END};
+    drive.cmd_sel   = s.cmd_sel;
+    drive.ring_we   = s.read;
+    drive.ring_addr = {s.half, s.block, s.dat_count[8:3]};
+    drive.clk_en    = fast || s.div == 7'(PULSE_PHASE);
+    drive.rst_n     = s.seq != SQ_RESET;
+    drive.cmd_oe    = s.cmd_phase == CP_SEND;
+    drive.dat_oe    = s.dat_phase inside {DP_WR_DATA, DP_WR_CRC, DP_WR_END};
   end
 
-  assign status = '{ready: fast, busy: s.seq >= SQ_COUNT, ack: s.seq == SQ_DONE,
-                    toggles: s.toggles, report: s.report};
+  // A chunk that stopped on an uncorrectable ring word reports a CRC error.
+  logic [1:0] done_status;
+
+  always_comb
+    case (s.result)
+      RES_OK:      done_status = STATUS_OK;
+      RES_TIMEOUT: done_status = STATUS_TIMEOUT;
+      default:     done_status = STATUS_CRC;
+    endcase
+
+  assign status = '{
+    ready:   fast,
+    busy:    s.seq >= SQ_COUNT,
+    ack:     s.seq == SQ_DONE,
+    toggles: s.toggles,
+    report:  '{status: done_status, ring_single: s.ring_single, ring_double: s.ring_double}
+  };
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) state_q <= RESET_STATE;

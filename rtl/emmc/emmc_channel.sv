@@ -142,7 +142,7 @@ module emmc_channel
   );
 
   // BUS DATAPATH
-  emmc_datapath datapath (
+  emmc_datapath #(.SAMPLE_DELAY(SAMPLE_DELAY)) datapath (
     .clk(clk_emmc), .rst_n(rst_emmc_n), .drive, .sector, .sector_crc,
     .cmd_in(emmc_cmd_in), .dat_in(emmc_dat_in),
     .ring_rdata(ring_b_rdata), .ring_single(ring_b_single), .ring_double(ring_b_double),

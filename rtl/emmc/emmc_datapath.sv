@@ -2,7 +2,9 @@
 module emmc_datapath
   import hr_pkg::*;
   import emmc_pkg::*;
-(
+#(
+  parameter int SAMPLE_DELAY = 4
+) (
   input  logic        clk,
   input  logic        rst_n,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -29,6 +31,21 @@ module emmc_datapath
     cmd_q <= cmd_in;
     dat_q <= dat_in;
   end
+
+  // ECHO MASKS
+  // Our own last output bits come back for SAMPLE_DELAY + 1 cycles after the drive ends, and a
+  // zero among them must not pass for a start bit. A flipped mask bit can only misplace a start
+  // bit, which the response or token check then rejects.
+  logic [SAMPLE_DELAY:0] cmd_echo, dat_echo;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      cmd_echo <= '0;
+      dat_echo <= '0;
+    end else begin
+      cmd_echo <= {cmd_echo[SAMPLE_DELAY-1:0], drive.cmd_oe};
+      dat_echo <= {dat_echo[SAMPLE_DELAY-1:0], drive.dat_oe};
+    end
 
   // COMMAND OUT
   logic [47:0] frame;
@@ -113,6 +130,8 @@ module emmc_datapath
   assign sense = '{
     cmd:             cmd_q,
     dat:             dat_q,
+    cmd_start:       !cmd_q && !(|cmd_echo),
+    dat_start:       !dat_q[0] && !(|dat_echo),
     rsp_good:        rsp_good,
     rsp_ocr_ready:   response[38],
     rx_crc_mismatch: |(dat_q ^ crc_top),

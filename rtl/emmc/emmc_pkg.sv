@@ -135,7 +135,7 @@ package emmc_pkg;
 
   typedef enum logic [3:0] {
     DP_IDLE,
-    DP_WR_GAP, DP_WR_START, DP_WR_DATA, DP_WR_CRC, DP_WR_END,
+    DP_WR_GAP, DP_WR_DATA, DP_WR_CRC, DP_WR_END,
     DP_WR_TOKEN_WAIT, DP_WR_TOKEN, DP_WR_SKIP, DP_WR_BUSY,
     DP_RD_WAIT, DP_RD_DATA, DP_RD_CRC, DP_RD_END,
     DP_DONE
@@ -173,20 +173,22 @@ package emmc_pkg;
   } emmc_toggles_t;
 
   // EMMC SIDE CONTROL STATE
+  // Counters count up to all ones from a preset, so every wait ends on the same full detect.
   typedef struct packed {
     sequence_t                seq;
-    emmc_desc_t               desc;        // taken when the request arrives
+    logic                     read;        // taken when the request arrives
+    logic                     half;
+    logic [3:0]               retries;     // retries left in this chunk
     logic [6:0]               div;
     logic [PRESCALE_BITS-1:0] prescale;
-    logic [3:0]               attempt;
-    emmc_report_t             report;
+    result_t                  result;      // first failure of the attempt, or of the identification step
+    logic                     ring_single;
+    logic                     ring_double;
     emmc_toggles_t            toggles;
     command_phase_t           cmd_phase;
     logic [3:0]               cmd_sel;
-    result_t                  cmd_result;
     logic [7:0]               cmd_count;
     data_phase_t              dat_phase;
-    result_t                  dat_result;
     logic [9:0]               dat_count;
     logic [3:0]               block;
     logic                     block_bad;
@@ -218,6 +220,8 @@ package emmc_pkg;
   typedef struct packed {
     logic        cmd;            // sampled pad values
     logic [7:0]  dat;
+    logic        cmd_start;      // a start bit that is not the echo of our own output
+    logic        dat_start;
     logic        rsp_good;       // response checks of the current command, end bit aside
     logic        rsp_ocr_ready;
     logic        rx_crc_mismatch;
