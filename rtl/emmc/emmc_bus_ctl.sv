@@ -262,7 +262,6 @@ module emmc_bus_ctl
         dat_inc = 1'b1;
         if (sense.dat_start) begin
           dat_load    = 1'b1;
-          n.block_bad = 1'b0;
           n.dat_phase = DP_WR_TOKEN;
         end else if (dat_full) begin
           n.result    = RES_TIMEOUT;
@@ -270,15 +269,14 @@ module emmc_bus_ctl
         end
       end
 
-      // The status bits must read 010, then the end bit 1.
       DP_WR_TOKEN: begin
         dat_inc = 1'b1;
         if (!dat_full) begin
-          n.block_bad = s.block_bad || (sense.dat[0] != (s.dat_count[1:0] == 2'd1));
+          drive.token_shift = 1'b1;
         end else if (s.ring_double) begin
           n.result    = RES_OTHER;
           n.dat_phase = DP_DONE;
-        end else if (!s.block_bad && sense.dat[0]) begin
+        end else if (sense.token_good) begin
           dat_load    = 1'b1;
           n.dat_phase = DP_WR_SKIP;
         end else begin
@@ -316,7 +314,6 @@ module emmc_bus_ctl
       DP_RD_WAIT:
         if (!sense.dat[0]) begin
           drive.rx_clear = 1'b1;
-          n.block_bad    = sense.dat != 8'h00;
           dat_load       = 1'b1;
           n.dat_phase    = DP_RD_DATA;
         end else if (tick) begin
@@ -339,7 +336,6 @@ module emmc_bus_ctl
       DP_RD_CRC: begin
         drive.rx_crc  = 1'b1;
         drive.ring_en = ring_step;
-        n.block_bad   = s.block_bad || sense.rx_crc_mismatch;
         dat_inc       = 1'b1;
         if (s.dat_count[3:0] == 4'd7) n.dat_phase = DP_RD_END;
       end
@@ -347,7 +343,7 @@ module emmc_bus_ctl
       // A bad block is noted and the rest of the chunk is still taken, because CMD23 made the
       // transfer closed-ended and the device keeps sending.
       DP_RD_END: begin
-        if (s.block_bad || sense.dat != 8'hFF) n.result = RES_CRC;
+        if (sense.rx_bad) n.result = RES_CRC;
         dat_load = 1'b1;
         if (s.block == 4'd15) begin
           n.dat_phase = DP_DONE;

@@ -126,6 +126,19 @@ module emmc_datapath
 
   assign ring_wdata = secded_encode(rx_full);
 
+  // BLOCK CHECKS
+  // A flipped bit here can fail a good block, which is retried, or pass a block whose CRC already
+  // failed, which takes a second fault.
+  logic [2:0] token;
+  logic       rx_bad_q;
+
+  always_ff @(posedge clk) begin
+    if (drive.token_shift) token <= {token[1:0], dat_q[0]};
+
+    if (drive.rx_clear)    rx_bad_q <= dat_q != 8'h00;
+    else if (drive.rx_crc) rx_bad_q <= rx_bad_q || |(dat_q ^ crc_top);
+  end
+
   // SENSE
   assign sense = '{
     cmd:             cmd_q,
@@ -134,7 +147,8 @@ module emmc_datapath
     dat_start:       !dat_q[0] && !(|dat_echo),
     rsp_good:        rsp_good,
     rsp_ocr_ready:   response[38],
-    rx_crc_mismatch: |(dat_q ^ crc_top),
+    token_good:      token == 3'b010 && dat_q[0],
+    rx_bad:          rx_bad_q || dat_q != 8'hFF,
     ring_single:     ring_single,
     ring_double:     ring_double
   };

@@ -191,7 +191,6 @@ package emmc_pkg;
     data_phase_t              dat_phase;
     logic [9:0]               dat_count;
     logic [3:0]               block;
-    logic                     block_bad;
   } emmc_bus_state_t;
 
   // Strobes toward the datapath and levels toward the pads, all for the coming cycle.
@@ -208,6 +207,7 @@ package emmc_pkg;
     logic        rx_data;
     logic        rx_hold;
     logic        rx_crc;
+    logic        token_shift;
     logic        ring_en;
     logic        ring_we;
     logic [10:0] ring_addr;
@@ -224,7 +224,8 @@ package emmc_pkg;
     logic        dat_start;
     logic        rsp_good;       // response checks of the current command, end bit aside
     logic        rsp_ocr_ready;
-    logic        rx_crc_mismatch;
+    logic        token_good;     // CRC status token 010 and its end bit
+    logic        rx_bad;         // start bits, CRC and end bits of the block just read
     logic        ring_single;
     logic        ring_double;
   } emmc_sense_t;
