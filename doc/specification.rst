@@ -198,7 +198,7 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``emmc_channel``, ``emmc_port_ctl``, ``emmc_bus_ctl``, ``emmc_datapath``
      - core port, emmc bus
      - staging ring 2048 × 72
-     - core side 119 + 38 bits, emmc side 134 bits
+     - core side 21 bits, emmc side 69 + 15 bits (bus control, ring sweep)
      - built
    * - Registers and error log
      - ``regs_top``, ``regs_ctl``
