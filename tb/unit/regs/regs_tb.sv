@@ -187,7 +187,6 @@ module regs_tb #(
   } entry_t;
 
   entry_t log_model[$];
-  bit     log_overflow = 1'b0;
 
   // EVENT MODEL
   typedef struct {
@@ -196,7 +195,6 @@ module regs_tb #(
   } event_t;
 
   event_t      expected_events [2][$];
-  int unsigned delivered [2];
   bit          ev_was_waiting [2];
   logic [7:0]  ev_code_held [2];
   logic [31:0] ev_arg_held [2];
@@ -216,7 +214,6 @@ module regs_tb #(
   bit          last_was_read [2];
   bit          resp_seen [2];
   logic [31:0] resp_data [2];
-  int unsigned resp_cycle [2];
   bit          expect_known [2];
   logic [31:0] expected_read [2];
   logic [15:0] read_addr [2];
@@ -227,7 +224,6 @@ module regs_tb #(
   int unsigned previous_accept = 0;
   bit          event_accepted = 1'b0;
   int unsigned event_present_cycle = 0;
-  int unsigned event_accept_cycle;
 
   function automatic void model_reset();
     model_reset_registers();
@@ -238,7 +234,6 @@ module regs_tb #(
       for (int k = 0; k < 16; k++) pulse_history[n][k] = 0;
     end
     log_model.delete();
-    log_overflow = 1'b0;
     for (int i = 0; i < 2; i++) begin
       expected_events[i].delete();
       read_pending[i] = 1'b0;
@@ -256,8 +251,10 @@ module regs_tb #(
   always @(posedge clk) begin
     if (!rst_n) begin
       if (cycle > reset_cycle + 1) begin
-        `CHECK(reg_req_ready == 2'b00 && !event_ready, "no transfer accepted during reset",
-              $sformatf("reg_req_ready %b event_ready %b", reg_req_ready, event_ready));
+        `CHECK(reg_req_ready == 2'b00, "no register request taken during reset",
+              $sformatf("reg_req_ready %b", reg_req_ready));
+        `CHECK(!event_ready, "no event taken during reset", $sformatf("event_ready %b, event_valid %b", event_ready,
+              event_valid));
         `CHECK(reg_resp_valid == 2'b00 && ev_valid == 2'b00 && domain_reset == 5'd0 && cfg_cs_n,
               "outputs idle during reset",
               $sformatf("resp %b ev %b domain_reset %b cs_n %b", reg_resp_valid, ev_valid, domain_reset, cfg_cs_n));
@@ -321,7 +318,6 @@ module regs_tb #(
           read_pending[i] = 1'b0;
           resp_seen[i]    = 1'b1;
           resp_data[i]    = reg_resp_rdata;
-          resp_cycle[i]   = cycle;
           if (expect_known[i])
             `CHECK(reg_resp_rdata == expected_read[i], "read value matches the register model",
                   $sformatf("link %0d address 0x%03h read 0x%08h, expected 0x%08h", i, read_addr[i],
@@ -348,16 +344,12 @@ module regs_tb #(
 
   task automatic monitor_events();
     if (event_valid && event_ready) begin
-      event_accepted     = 1'b1;
-      event_accept_cycle = cycle;
+      event_accepted = 1'b1;
       for (int i = 0; i < 2; i++)
         if (event_links[i]) expected_events[i].push_back('{code: event_code, arg: event_arg});
       if (event_code != 8'd4) begin
         log_model.push_back('{code: event_code, arg: event_arg, presented: event_present_cycle, cycle: cycle});
-        if (log_model.size() > LOG_DEPTH) begin
-          void'(log_model.pop_front());
-          log_overflow = 1'b1;
-        end
+        if (log_model.size() > LOG_DEPTH) void'(log_model.pop_front());
       end
     end
 
@@ -374,7 +366,6 @@ module regs_tb #(
           `CHECK(ev_code[i] == e.code && ev_arg[i] == e.arg, "event delivered to its links in order",
                 $sformatf("link %0d got code %0d arg 0x%08h, expected code %0d arg 0x%08h", i, ev_code[i],
                           ev_arg[i], e.code, e.arg));
-          delivered[i]++;
         end
       end
       ev_was_waiting[i] = ev_valid[i] && !ev_ready[i];
@@ -535,7 +526,9 @@ module regs_tb #(
   endtask
 
   // SPI FLASH MODEL
-  // A 16 MiB flash with the usual command set. Output bits change 7 ns after the falling clock edge.
+  // A 16 MiB flash with the usual command set. Output bits change 7 ns after the falling clock edge,
+  // and the data line carries random bits whenever the flash does not drive it, so a capture taken
+  // in the wrong clock cycle shows.
   byte unsigned flash_memory [int unsigned];
   byte unsigned flash_id [4] = '{8'hEF, 8'h40, 8'h18, 8'h5A};
   bit           flash_wel = 1'b0;
@@ -601,10 +594,13 @@ module regs_tb #(
       if (out_start() >= 0 && out_bit >= 0) begin
         out_byte = flash_out_byte(out_bit / 8);
         #7000 cfg_miso = out_byte[7 - out_bit % 8];
+      end else begin
+        #7000 cfg_miso = 1'($urandom);
       end
     end
 
   always @(posedge cfg_cs_n) begin
+    cfg_miso   = 1'($urandom);
     frame_text = "";
     if (rst_n) `CHECK(!cfg_sck, "flash SPI mode 0 at 22.5 MHz", "clock high when chip select rises");
     foreach (frame_bytes[k]) frame_text = {frame_text, $sformatf("%02x", frame_bytes[k])};
@@ -722,29 +718,30 @@ module regs_tb #(
   endfunction
 
   task automatic apply_reset(input int cycles);
-    @(negedge clk);
     rst_n = 1'b0;
     idle(cycles);
     rst_n = 1'b1;
+    idle(4);
   endtask
 
   task automatic reset_at_power_up();
     logic [31:0] id_value, version_value;
     int unsigned taken0, taken1;
 
-    // Requests, an event and counter pulses are held during reset, and none may be taken or counted.
+    // Both links request, an event waits and every counter pulses during reset. None may be taken or
+    // counted, and the requests stay up into the first cycle after reset.
     rst_n = 1'b0;
     count_inc   = '1;
     event_valid = 1'b1;
     event_links = 2'b11;
     event_code  = 8'd3;
-    idle(20);
-    count_inc   = '0;
-    event_valid = 1'b0;
     fork
       reg_access(0, 1'b0, A_ID, 32'd0, id_value, taken0);
       reg_access(1, 1'b0, A_VERSION, 32'd0, version_value, taken1);
       begin
+        idle(20);
+        count_inc   = '0;
+        event_valid = 1'b0;
         #1;
         rst_n = 1'b1;
       end
@@ -1078,12 +1075,12 @@ module regs_tb #(
 
   task automatic event_queue_depth();
     for (int link = 0; link < 2; link++) begin
-      int taken = 0;
+      int waited = 0;
       ready_percent[link] = 0;
       ready_percent[1 - link] = 100;
       idle(2);
       for (int k = 0; k < 4; k++) send_event(2'(1 << link), 8'd1, 32'h100 * link + k, 50);
-      // The fifth event must wait, and the one after it follows once the link takes events again.
+      // The fifth event must wait until the link takes events again.
       event_accepted = 1'b0;
       event_present_cycle = cycle;
       event_valid = 1'b1;
@@ -1093,10 +1090,13 @@ module regs_tb #(
       idle(60);
       `CHECK(!event_accepted, "event queue holds 4 per link", $sformatf("link %0d took a fifth event", link));
       ready_percent[link] = 100;
-      while (!event_accepted) idle(1);
+      while (!event_accepted && waited < 200) begin
+        idle(1);
+        waited++;
+      end
       event_valid = 1'b0;
+      `CHECK(event_accepted, "event queue holds 4 per link", $sformatf("link %0d never took the fifth event", link));
       drain_events();
-      `CHECK(delivered[link] > 0, "event queue holds 4 per link", "nothing delivered");
     end
     idle(10);
     log_check_all("events logged in order");
@@ -1110,8 +1110,9 @@ module regs_tb #(
     reg_read(0, A_LOG_STATUS, value);
     `CHECK(value[9:0] == 10'd0, "SEQ_GAP is not logged", $sformatf("LOG_STATUS 0x%08h", value));
     log_model.delete();
-    while (value[9:0] != 10'd0) begin
+    for (int k = 0; k < LOG_DEPTH && value[9:0] != 10'd0; k++) begin
       reg_read(0, A_LOG_POP, value);
+      idle(10);
       reg_read(0, A_LOG_STATUS, value);
     end
   endtask
@@ -1356,7 +1357,8 @@ module regs_tb #(
 
   // MAIN
   initial begin
-    declare("no transfer accepted during reset");
+    declare("no register request taken during reset");
+    declare("no event taken during reset");
     declare("outputs idle during reset");
     declare("access in the first cycle after reset");
     declare("reset value of every register");
@@ -1431,6 +1433,7 @@ module regs_tb #(
     event_seq_gap();
     log_overflow_test();
     log_pops_beside_events();
+    apply_reset(10);   // starts the next scenario from an empty log whatever the last one left
     log_timestamp_gap();
     flash_tests();
     reset_in_traffic();
