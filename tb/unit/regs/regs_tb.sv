@@ -843,7 +843,7 @@ module regs_tb #(
 
   task automatic back_to_back_requests();
     logic [31:0] value;
-    // Both links keep a request up in every cycle, so service must alternate.
+    // Link A writes back to back while link B reads, so service must alternate whenever both wait.
     fork
       for (int k = 0; k < 40; k++) reg_write(0, A_AGE_LIMIT, 32'h100 + k);
       for (int k = 0; k < 40; k++) reg_read(1, k % 2 ? A_ID : A_AGE_LIMIT, value);
