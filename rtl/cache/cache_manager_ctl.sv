@@ -360,6 +360,8 @@ module cache_manager_ctl
     end
 
     // SWEEP START
+    // Only the requests the sweep takes are cleared, because a FLUSH or an age tick taken in this
+    // same clock must wait for the next sweep.
     if (!state_vote.sweep.active && state_vote.init_done && (state_vote.flush_pending != 2'b00 || state_vote.age_pending)) begin
       next.sweep.active    = 1'b1;
       next.sweep.pointer   = '0;
@@ -369,8 +371,8 @@ module cache_manager_ctl
       next.sweep.age       = state_vote.age_pending;
       next.sweep.links     = state_vote.flush_pending;
       next.sweep_seq       = state_vote.pending_seq;
-      next.flush_pending   = '0;
-      next.age_pending     = 1'b0;
+      next.flush_pending   = next.flush_pending & ~state_vote.flush_pending;
+      next.age_pending     = next.age_pending && !state_vote.age_pending;
     end
 
     // EVENTS
