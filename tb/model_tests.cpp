@@ -643,6 +643,28 @@ Outcome sdram_clean(const TestOptions& options)
         ++bursts;
     }
 
+    // Core reset: CKE drops and the controller runs its power-up sequence again. The AUTO REFRESH due
+    // right after the new LOAD MODE is legal, since tMRD is 2 clocks.
+    script.model.controller_reset(script.edge_time(script.cycle));
+    script.pins.cke = false;
+    script.nop(130);
+    script.pins.cke = true;
+    script.nop(int64_t(100.2e6 / script.period_ps));
+    script.precharge_all();
+    script.nop(1);
+    for (int n = 0; n < 8; ++n) {
+        script.refresh();
+        script.nop(5);
+    }
+    script.load_mode(0x023);
+    script.nop(3);
+    script.refresh();
+    script.nop(5);
+    script.active(0, 1);
+    script.nop(4);
+    script.precharge(0);
+    script.nop(3);
+
     // Upset in a stored word
     uint32_t address = (0u << 12 | 7u) << 12 | 3u << 10 | 40;
     hr::Word72 before = script.model.peek(address);
@@ -654,8 +676,8 @@ Outcome sdram_clean(const TestOptions& options)
     if (script.checker.count() || mismatches || !upset_ok)
         return {false, first_failures(script.checker) + strprintf(", %u read mismatches, upset %s", mismatches,
                                                                   upset_ok ? "ok" : "wrong")};
-    return {true, strprintf("%u write and read bursts over %lld clocks with %llu refreshes, no violation, data "
-                            "read back at CL 2",
+    return {true, strprintf("%u write and read bursts over %lld clocks with %llu refreshes and a core reset, no "
+                            "violation, data read back at CL 2",
                             bursts, (long long)script.cycle, (unsigned long long)script.model.refreshes)};
 }
 
@@ -673,6 +695,8 @@ Outcome sdram_planted(const TestOptions& options)
         {"tRAS violated", [](SdramScript& s) { s.active(1, 1); s.nop(1); s.precharge(1); s.nop(5); }},
         {"tRC", [](SdramScript& s) { s.active(2, 1); s.nop(3); s.precharge(2); s.active(2, 5); s.nop(5); }},
         {"tRFC", [](SdramScript& s) { s.refresh(); s.nop(2); s.active(0, 1); s.nop(5); }},
+        {"tRFC", [](SdramScript& s) { s.model.controller_reset(s.edge_time(s.cycle)); s.load_mode(0x023); s.nop(2);
+                                       s.refresh(); s.nop(3); s.refresh(); s.nop(5); }},
         {"tRRD", [](SdramScript& s) { s.active(0, 1); s.active(1, 1); s.nop(5); }},
         {"tWR", [&](SdramScript& s) { s.active(0, 1); s.nop(2); s.write(0, 0, burst_words(random)); s.nop(7);
                                        s.precharge(0); s.nop(5); }},

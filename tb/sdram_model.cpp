@@ -114,7 +114,7 @@ void SdramModel::clock(int64_t now_ps, const SdramPins& pins)
         }
     }
     if (init_ == Init::ready && !refresh_reported_ && !relaxed_
-        && cycle_ - last_refresh_cycle_ > int64_t(timing.refresh_max_cycles)) {
+        && cycle_ - interval_start_cycle_ > int64_t(timing.refresh_max_cycles)) {
         refresh_reported_ = true;
         violation("refresh interval", strprintf("no AUTO REFRESH for more than %u clocks (15.6 us)",
                                                 timing.refresh_max_cycles));
@@ -344,6 +344,7 @@ void SdramModel::command(const SdramPins& pins, Command kind)
         if (since_precharge < timing.trp)
             violation("tRP", strprintf("AUTO REFRESH %lld clocks after PRECHARGE", (long long)since_precharge));
         last_refresh_cycle_ = cycle_;
+        interval_start_cycle_ = cycle_;
         refresh_reported_ = false;
         break;
 
@@ -364,9 +365,10 @@ void SdramModel::command(const SdramPins& pins, Command kind)
         if (pins.ba)
             violation("mode register", "BA must be 0 for the mode register");
         last_mode_cycle_ = cycle_;
+        // The interval restarts at the new LOAD MODE, but tRFC still counts from the last AUTO REFRESH.
         if (relaxed_) {
             relaxed_ = false;
-            last_refresh_cycle_ = cycle_;
+            interval_start_cycle_ = cycle_;
         }
         break;
     }

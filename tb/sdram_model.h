@@ -103,6 +103,7 @@ private:
     std::array<Bank, 4> banks_{};
     int64_t last_activate_cycle_ = -1000000;
     int64_t last_refresh_cycle_ = -1000000;
+    int64_t interval_start_cycle_ = -1000000;   // the refresh interval is counted from here
     int64_t last_mode_cycle_ = -1000000;
     bool refresh_reported_ = false;
     bool relaxed_ = false;
