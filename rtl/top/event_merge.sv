@@ -19,7 +19,7 @@ module event_merge #(
 
   import hr_pkg::*;
 
-  localparam int SW = SOURCES + 2;
+  localparam int SW = SOURCES + 3;
 
   logic [2:0][SW-1:0]      state;
   logic [2:0]              copy_valid, copy_dropped;

@@ -5,9 +5,9 @@ module event_merge_ctl #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic [SOURCES+1:0] state_other0,
-  input  logic [SOURCES+1:0] state_other1,
-  output logic [SOURCES+1:0] state_q,
+  input  logic [SOURCES+2:0] state_other0,
+  input  logic [SOURCES+2:0] state_other1,
+  output logic [SOURCES+2:0] state_q,
   input  logic [SOURCES-1:0] pulse,          // a source reports an event this cycle
   input  logic               out_ready,
   output logic               out_valid,
@@ -19,6 +19,7 @@ module event_merge_ctl #(
   typedef struct packed {
     logic [SOURCES-1:0] pending;
     logic [1:0]         last;
+    logic               running;        // out of reset for a clock
   } state_t;
 
   state_t state_vote, next;
@@ -45,8 +46,11 @@ module event_merge_ctl #(
     end
 
     // A source that reports again before its last event left loses the new one, which is counted.
+    // Nothing is taken in reset, because the CORE_RESET source keeps pulsing through the core reset
+    // and would count its event as accepted while the held copy is cleared.
+    next.running = 1'b1;
     for (int i = 0; i < SOURCES; i++) begin
-      capture[i] = pulse[i] && !state_vote.pending[i];
+      capture[i] = pulse[i] && !state_vote.pending[i] && state_vote.running;
       if (capture[i]) next.pending[i] = 1'b1;
       if (pulse[i] && state_vote.pending[i]) dropped = 1'b1;
     end
