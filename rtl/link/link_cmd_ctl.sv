@@ -81,9 +81,12 @@ module link_cmd_ctl
     out.reader_idle = state_vote.reader_idle;
 
     // EVENT HEADERS
+    // After a reset no event is taken until the return link has answered a bundle, because a frame
+    // committed while it starts up is counted among the frames it skips (CORE_RESET comes at once).
     case (state_vote.event_step)
       2'd0:
-        if (in.ev_valid && event_room && (state_vote.phase == C_IDLE || state_vote.phase == C_CM_WAIT)
+        if (in.ev_valid && event_room && state_vote.tx_started
+            && (state_vote.phase == C_IDLE || state_vote.phase == C_CM_WAIT)
             && !(state_vote.phase == C_CM_WAIT && in.cm_grant_valid)) begin
           next.event_step = 2'd1;
           next.hdr_src    = H_EVENT;
@@ -330,6 +333,7 @@ module link_cmd_ctl
     // The bundle is reloaded after every handshake, so the tx side follows it within a round trip.
     if (in.bundle_ack == state_vote.bundle_req) begin
       next.bundle_req        = !state_vote.bundle_req;
+      if (state_vote.bundle_req) next.tx_started = 1'b1;
       next.bundle.ack_seq    = state_vote.expected;
       next.bundle.status     = {state_vote.seq_valid, state_vote.link_up && in.clock_ok,
                                 in.rx_locked && in.clock_ok};

@@ -238,6 +238,7 @@ package link_pkg;
     logic         hdr_commit;        // and it completes a return frame
     logic         reader_idle;
     logic         bundle_req;
+    logic         tx_started;        // the return link has taken a bundle since reset
     ack_bundle_t  bundle;
     logic [3:0]   committed;         // rx commit count, binary, one clock behind its synchronizer
     logic [3:0]   ret_read;          // return read count, binary

@@ -39,7 +39,10 @@ module link_tx_ctl
 
     // ACK BUNDLE
     // The header bytes of an ACK frame come from the bundle, so it is not replaced while one is sent.
-    if (in.bundle_req != state_vote.bundle_ack && !(state_vote.ack_frame && state_vote.phase != TX_IDLE)) begin
+    // None is taken before the start-up skip has ended, so the core can tell from the handshake that
+    // frames it commits from then on will be sent.
+    if (in.bundle_req != state_vote.bundle_ack && state_vote.phase != TX_INIT &&
+        !(state_vote.ack_frame && state_vote.phase != TX_IDLE)) begin
       next.bundle     = in.bundle;
       next.bundle_ack = in.bundle_req;
       if (in.bundle != state_vote.bundle) next.changed = 1'b1;

@@ -666,6 +666,30 @@ module link_tb;
     send_frame(T_SYNC, 8'h01, 16'h0200, 0, 0, none);
     wait_ack(3'b110, 3'b110, 16'h0200, 5us, "SYNC after the core reset adopts the host seq");
 
+    // EVENT RIGHT AFTER A CORE RESET
+    // The top level offers CORE_RESET in the first clocks after the release, while the return link
+    // still starts up. Each reset follows an ACK, so no return frame is cut.
+    for (int delay = 0; delay < 12; delay++) begin
+      int  acks = ack_count;
+      bit  seen = 0;
+      time start;
+      while (ack_count == acks) @(posedge clk_tx);
+      frames.delete();
+      rst_core_n = 0;
+      #200ns;
+      @(posedge clk_core); #100;
+      rst_core_n = 1;
+      repeat (delay) @(posedge clk_core);
+      send_event(8'd5, 32'(delay));
+      start = $time;
+      while (!seen && $time - start < 5us) begin
+        @(posedge clk_tx);
+        foreach (frames[i]) seen |= frames[i].ftype == T_EVENT && frames[i].hcrc_ok && frames[i].arg0 == 32'd5 &&
+                                    frames[i].arg1 == 32'(delay);
+      end
+      check(seen, $sformatf("event offered %0d clocks after a core reset is sent", delay + 1));
+    end
+
     $display("link_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "link_tb failed");
     $finish;
