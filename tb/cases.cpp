@@ -536,7 +536,10 @@ Outcome reset_board(const TestOptions& options)
     run.allowed_events.push_back(hr::EVENT_CORE_RESET);
     if (!run.start())
         return run.outcome();
-    run.pump(20 * MS);
+    // Five of the six stripes share set 0, so a write often waits for the eviction of a partial stripe,
+    // about 0.7 ms of flash time (old data, P and Q read, then chunk writes at the assumed 20 MB/s).
+    // The 240 writes take about 30 ms.
+    run.pump(60 * MS);
 
     // Flushed writes must survive the reset; later ones may be lost with the cache.
     uint64_t flush_a = run.bench.hosts[0]->flush(), flush_b = run.bench.hosts[1]->flush();
