@@ -135,6 +135,9 @@ module cache_manager_ctl
       J_INIT: begin
         acc.mod_op  = DIR_ZERO;
         acc.prep_en = 1'b1;
+        // The lock RAMs keep their words through a reset, so lock entry n is released at set n.
+        acc.lk_release       = state_vote.job.second && state_vote.job.count == 5'd0 && int'(state_vote.job.set) < LOCKS;
+        acc.lk_release_entry = LOCK_IW'(state_vote.job.set);
         if (state_vote.job.second) begin
           acc.acc_write = 1'b1;
           if (int'(state_vote.job.count) < 4 * WIN) begin

@@ -36,6 +36,28 @@
     wait_idle(2000);
   endtask
 
+  // Link 1's FLUSH is taken in the clock in which the sweep for link 0's FLUSH starts, and must
+  // get a sweep of its own.
+  task automatic case_flush_both();
+    bit done;
+    int seq_a, seq_b;
+    test_name = "flush_both";
+    link_write(0, lba_of(11, 3), 24, done);
+    link_write(1, lba_of(12, 7), 25, done);
+    @(posedge clk);
+    fork
+      link_flush(0, seq_a);
+      begin
+        @(posedge clk);
+        link_flush(1, seq_b);
+      end
+    join
+    wait_flush_done(0, seq_a, 20000);
+    wait_flush_done(1, seq_b, 20000);
+    check(dirty_slots == 12'd0, "no dirty slot after both FLUSH_DONE");
+    wait_idle(2000);
+  endtask
+
   task automatic case_full_stripe();
     bit done;
     test_name = "full_stripe";
@@ -209,6 +231,32 @@
     wait_idle(2000);
   endtask
 
+  // A reset while a flush holds its stripe lock. The lock RAMs keep their words through the reset,
+  // and a later write to that stripe must still be granted.
+  task automatic case_reset_under_lock();
+    bit done;
+    int seq;
+    test_name = "reset_under_lock";
+    link_write(0, lba_of(1950, 3), 261, done);
+    engine_hold = 1;
+    link_flush(1, seq);
+    while (!(holder.exists(1950) && holder[1950] == 2)) @(posedge clk);
+    @(posedge clk);
+    #1 rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    #1 rst_n = 1'b1;
+    engine_hold = 0;
+    while (holder.exists(1950)) @(posedge clk);
+    slot_owner.delete();
+    dirty_shadow.delete();
+    acked.delete();
+    foreach (flash_version[x]) acked[x] = flash_version[x];
+    while (!cm_idle) @(posedge clk);
+    link_write(1, lba_of(1950, 4), 262, done, 20000);
+    check(done, "write to the stripe locked at the reset is granted");
+    wait_idle(2000);
+  endtask
+
   initial begin
     repeat (5) @(posedge clk);
     #1 rst_n = 1'b1;
@@ -216,6 +264,7 @@
 
     case_write_read();
     case_host_flush();
+    case_flush_both();
     case_full_stripe();
     case_stale_lookup(0, 5);
     case_stale_lookup(1, 6);
@@ -224,6 +273,7 @@
     case_cancel();
     case_keep_and_lost();
     case_age_flush();
+    case_reset_under_lock();
     `ifdef MODEL_CASES
     model_cases();
     `endif
