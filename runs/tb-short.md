@@ -33,3 +33,27 @@ SDRAM and eMMC models and runs the twelve short cases side by side, after the tw
 
 The failing cases are listed in `tests/known_misses.txt`. The slowest case takes about 13 minutes of
 wall time with twelve cases side by side, so the per-case limit is 900 s.
+
+## Causes of the failing cases
+
+We traced the three failing cases with a monitor on the voted cache manager state, the SDRAM command
+pins and the event path. There were five faults, four in the RTL and one in the SDRAM model, and one
+case limit was shorter than the design allows.
+
+| Case and symptom | Cause | Fix |
+|---|---|---|
+| random_sectors, reset_core, reset_board: FLUSH_DONE never comes on link B | Both hosts send FLUSH after their streams. Link B's FLUSH was taken in the clock in which the sweep for link A's FLUSH started, and the sweep start cleared both pending bits (`cache_manager_ctl`, `flush_pending`) | The sweep start clears only the requests it takes, and the age tick likewise |
+| reset_core: CORE_RESET on neither link | The pulse generator offers CORE_RESET through the core reset. The event merge, itself in reset, still raised its accept, so the generator counted the event as reported while the merge cleared it | The merge takes nothing until the clock after its reset (`event_merge_ctl`, `running`) |
+| reset_core, after the fix above: CORE_RESET sent, but committed only 2 core clocks before the return link sampled the count of frames to skip after its reset | A return frame committed while the return link starts up is skipped, and CORE_RESET comes in the first clocks after the core reset. With other clock phases the event is lost | The return link takes its first ACK bundle only after the skip, and the reader takes no event before that handshake (`link_tx_ctl`, `link_cmd_ctl`, `tx_started`) |
+| reset_core: AUTO REFRESH 4 clocks after AUTO REFRESH | The controller's re-initialization is legal (8 refreshes 6 clocks apart, LOAD MODE, a refresh 4 clocks later). The model restarted its refresh-interval count at the new LOAD MODE by moving the time of the last refresh, which its tRFC check also reads | The interval has its own start in the model |
+| reset_board: no write acknowledged after the board reset | The lock RAMs keep their words through a reset. A lock held at the reset stayed valid, and every later lookup of that stripe waited for a release that never came | The cache manager's init pass releases lock entry n at set n |
+| reset_board: the first 240 writes not acknowledged within 20 ms | Five stripes share set 0, so writes wait for partial-stripe evictions of 0.71 ms each (64,000 core clocks from engine command to result, one eviction at a time). Only about 190 writes are done at 20 ms | The case allows 60 ms. The writes and the FLUSH now end at 32.4 ms |
+
+Each fault has a unit check that fails without its fix: `case_flush_both` and `case_reset_under_lock`
+in tb/unit/cache, the event after a core reset in tb/unit/link (fails for an event offered 1 clock
+after the release), and a core-reset re-initialization in the sdram_clean model self-test.
+
+| Run | Model self-tests | Top-level cases |
+|---|---|---|
+| Before the fixes (commit e6bddd8) | 12 pass | 9 pass; random_sectors, reset_core, reset_board fail |
+| After the fixes | 12 pass | 12 pass (reset_board 353 s, the slowest, with four cases side by side) |
