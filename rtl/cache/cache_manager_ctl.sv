@@ -135,6 +135,9 @@ module cache_manager_ctl
       J_INIT: begin
         acc.mod_op  = DIR_ZERO;
         acc.prep_en = 1'b1;
+        // The lock RAMs keep their words through a reset, so lock entry n is released at set n.
+        acc.lk_release       = state_vote.job.second && state_vote.job.count == 5'd0 && int'(state_vote.job.set) < LOCKS;
+        acc.lk_release_entry = LOCK_IW'(state_vote.job.set);
         if (state_vote.job.second) begin
           acc.acc_write = 1'b1;
           if (int'(state_vote.job.count) < 4 * WIN) begin
@@ -360,6 +363,8 @@ module cache_manager_ctl
     end
 
     // SWEEP START
+    // Only the requests the sweep takes are cleared, because a FLUSH or an age tick taken in this
+    // same clock must wait for the next sweep.
     if (!state_vote.sweep.active && state_vote.init_done && (state_vote.flush_pending != 2'b00 || state_vote.age_pending)) begin
       next.sweep.active    = 1'b1;
       next.sweep.pointer   = '0;
@@ -369,8 +374,8 @@ module cache_manager_ctl
       next.sweep.age       = state_vote.age_pending;
       next.sweep.links     = state_vote.flush_pending;
       next.sweep_seq       = state_vote.pending_seq;
-      next.flush_pending   = '0;
-      next.age_pending     = 1'b0;
+      next.flush_pending   = next.flush_pending & ~state_vote.flush_pending;
+      next.age_pending     = next.age_pending && !state_vote.age_pending;
     end
 
     // EVENTS
