@@ -10,16 +10,17 @@ module cfg_flash_ctl #(
   input  logic [SW-1:0] state_other1,
   output logic [SW-1:0] state_q,
   input  logic          start,
-  input  logic [2:0]    op,
+  input  logic [2:0]    op,              // held by the registers while busy
   input  logic [23:0]   addr,
-  input  logic [31:0]   wdata,
-  input  logic          miso,
+  input  logic          data_msb,        // bit 31 of the data shift register
   output logic          sck,
   output logic          cs_n,
   output logic          mosi,
   output logic          busy,
   output logic          refused,
-  output logic [31:0]   rdata
+  output logic          data_load,       // load CFG_WDATA into the data shift register
+  output logic          miso_sample,
+  output logic          data_shift       // shift the sampled MISO bit in
 );
 
   // OPERATIONS
@@ -31,16 +32,15 @@ module cfg_flash_ctl #(
 
   typedef enum logic [1:0] {IDLE, ENABLE, GAP, SHIFT} phase_t;
 
+  // The command and address bits are sent from this voted state, so an upset cannot turn an update
+  // write into a write of the golden image. Only PROGRAM data comes from the single shift register.
   typedef struct packed {
     phase_t      phase;
     logic [1:0]  divider;        // SPI clock is the core clock / 4
-    logic [6:0]  bits_left;
-    logic [63:0] shift_out;
-    logic [31:0] shift_in;
+    logic [5:0]  bit_count;      // bits sent of the current command
     logic        sck;
     logic        refused;
-    logic [63:0] pending;        // command after write enable
-    logic [6:0]  pending_bits;
+    logic [23:0] addr;           // CFG_ADDR at the start
   } state_t;
 
   state_t state_vote, next;
@@ -56,85 +56,86 @@ module cfg_flash_ctl #(
   logic writes_golden;
   assign writes_golden = (op == OP_PROGRAM || op == OP_ERASE) && addr < GOLDEN_LIMIT;
 
+  // COMMAND FRAME
+  logic [7:0]  command;
+  logic [5:0]  last_bit;
+  logic        with_addr;
+  logic [31:0] header;
+
   always_comb begin
-    next = state_vote;
+    with_addr = 1'b0;
+    case (op)
+      OP_READ_ID:     begin command = 8'h9F; last_bit = 6'd39; end
+      OP_READ:        begin command = 8'h03; last_bit = 6'd63; with_addr = 1'b1; end
+      OP_PROGRAM:     begin command = 8'h02; last_bit = 6'd63; with_addr = 1'b1; end
+      OP_ERASE:       begin command = 8'hD8; last_bit = 6'd31; with_addr = 1'b1; end
+      default:        begin command = 8'h05; last_bit = 6'd15; end
+    endcase
+    if (state_vote.phase == ENABLE) begin
+      command   = 8'h06;
+      last_bit  = 6'd7;
+      with_addr = 1'b0;
+    end
+    header = {command, with_addr ? state_vote.addr : 24'h0};
+  end
+
+  always_comb begin
+    next        = state_vote;
+    data_load   = 1'b0;
+    miso_sample = 1'b0;
+    data_shift  = 1'b0;
 
     case (state_vote.phase)
       IDLE:
         if (start) begin
-          next.refused = 1'b0;
-          next.divider = 2'd0;
-          next.sck     = 1'b0;
+          next.refused   = 1'b0;
+          next.divider   = 2'd0;
+          next.sck       = 1'b0;
+          next.bit_count = 6'd0;
+          next.addr      = addr;
           // The golden image is never erased or programmed from here, so a bad update can always boot it.
-          if (writes_golden) begin
+          if (writes_golden || op > OP_READ_STATUS)
             next.refused = 1'b1;
-          end else
-            case (op)
-              OP_READ_ID: begin
-                next.shift_out = {8'h9F, 56'h0};
-                next.bits_left = 7'd40;
-                next.phase     = SHIFT;
-              end
-              OP_READ: begin
-                next.shift_out = {8'h03, addr, 32'h0};
-                next.bits_left = 7'd64;
-                next.phase     = SHIFT;
-              end
-              OP_READ_STATUS: begin
-                next.shift_out = {8'h05, 56'h0};
-                next.bits_left = 7'd16;
-                next.phase     = SHIFT;
-              end
-              OP_PROGRAM: begin
-                next.shift_out    = {8'h06, 56'h0};
-                next.bits_left    = 7'd8;
-                next.pending      = {8'h02, addr, wdata};
-                next.pending_bits = 7'd64;
-                next.phase        = ENABLE;
-              end
-              OP_ERASE: begin
-                next.shift_out    = {8'h06, 56'h0};
-                next.bits_left    = 7'd8;
-                next.pending      = {8'hD8, addr, 32'h0};
-                next.pending_bits = 7'd32;
-                next.phase        = ENABLE;
-              end
-              default: next.refused = 1'b1;
-            endcase
+          else if (op == OP_PROGRAM || op == OP_ERASE)
+            next.phase = ENABLE;
+          else
+            next.phase = SHIFT;
+          data_load = op == OP_PROGRAM && !writes_golden;
         end
 
       ENABLE, SHIFT: begin
         next.divider = state_vote.divider + 2'd1;
         if (state_vote.divider == 2'd1) begin
-          next.sck = 1'b1;
-          next.shift_in = {state_vote.shift_in[30:0], miso};
+          next.sck    = 1'b1;
+          miso_sample = 1'b1;
         end else if (state_vote.divider == 2'd3) begin
           next.sck       = 1'b0;
-          next.shift_out = {state_vote.shift_out[62:0], 1'b0};
-          next.bits_left = state_vote.bits_left - 7'd1;
-          if (state_vote.bits_left == 7'd1)
-            next.phase = (state_vote.phase == ENABLE) ? GAP : IDLE;
+          next.bit_count = state_vote.bit_count + 6'd1;
+          // PROGRAM keeps its data in the register until the data bytes go out.
+          data_shift     = op != OP_PROGRAM || (state_vote.phase == SHIFT && state_vote.bit_count[5]);
+          if (state_vote.bit_count == last_bit) begin
+            next.phase     = (state_vote.phase == ENABLE) ? GAP : IDLE;
+            next.bit_count = 6'd0;
+          end
         end
       end
 
       GAP: begin
         // Chip select must rise between write enable and the command.
         next.divider = state_vote.divider + 2'd1;
-        if (state_vote.divider == 2'd3) begin
-          next.shift_out = state_vote.pending;
-          next.bits_left = state_vote.pending_bits;
-          next.phase     = SHIFT;
-        end
+        if (state_vote.divider == 2'd3) next.phase = SHIFT;
       end
     endcase
   end
 
   assign sck     = state_vote.sck;
   assign cs_n    = (state_vote.phase == IDLE) || (state_vote.phase == GAP);
-  assign mosi    = state_vote.shift_out[63];
+  always_comb
+    if (state_vote.phase == IDLE || state_vote.phase == GAP) mosi = 1'b0;
+    else if (state_vote.bit_count[5])                        mosi = op == OP_PROGRAM && data_msb;
+    else                                                     mosi = header[5'd31 - state_vote.bit_count[4:0]];
   assign busy    = state_vote.phase != IDLE;
   assign refused = state_vote.refused;
-  assign rdata   = state_vote.shift_in;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) state_q <= '0;

@@ -1,8 +1,9 @@
-// One copy of the register block control: settings, request arbiter, event queues and error-log pointers.
+// One copy of the register block control: settings, request arbiter, event queues, log pointers and counter sequencer.
 (* keep_hierarchy *)
 module regs_ctl #(
-  parameter int NDEV = 10,
-  parameter int SW   = 1
+  parameter int NDEV      = 10,
+  parameter int NCOUNTERS = 32,
+  parameter int SW        = 1
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -17,8 +18,9 @@ module regs_ctl #(
   input  logic [1:0][31:0]  req_wdata,
   output logic [1:0]        req_ready,
   output logic [1:0]        resp_valid,
-  output logic              resp_select_read,     // read data mux select, see regs_top
   output logic [15:0]       resp_addr,
+  output logic              resp_counter,      // answer from the counter sum
+  output logic              resp_log,          // answer from the captured log field
 
   // EVENTS
   input  logic              event_valid,
@@ -32,10 +34,17 @@ module regs_ctl #(
 
   // ERROR LOG
   output logic              log_push,
-  output logic [8:0]        log_push_addr,
-  output logic [8:0]        log_pop_addr,
-  output logic [9:0]        log_count,
+  output logic              log_read,          // read the oldest entry
+  output logic              log_capture,       // its decoded word is on the RAM output
+  output logic [8:0]        log_head,
+  output logic [8:0]        log_tail,
+  output logic              log_full,
   output logic              log_overflow,
+
+  // COUNTERS
+  output logic              count_phase,       // 0: read and capture count_scan, 1: write the word before it
+  output logic [4:0]        count_scan,
+  output logic              count_fresh,       // the word summed now is replaced, not added to
 
   // SETTINGS
   output logic              flush_enable,
@@ -50,15 +59,19 @@ module regs_ctl #(
   output logic [23:0]       cfg_addr
 );
 
+  localparam int NWORDS = NCOUNTERS / 2;
+
   // REGISTER ADDRESSES
-  localparam logic [15:0] ADDR_CONTROL     = 16'h0008;
-  localparam logic [15:0] ADDR_AGE_LIMIT   = 16'h000C;
-  localparam logic [15:0] ADDR_RETRY_LIMIT = 16'h0010;
-  localparam logic [15:0] ADDR_DEVICE      = 16'h0014;
+  localparam logic [15:0] ADDR_CONTROL      = 16'h0008;
+  localparam logic [15:0] ADDR_AGE_LIMIT    = 16'h000C;
+  localparam logic [15:0] ADDR_RETRY_LIMIT  = 16'h0010;
+  localparam logic [15:0] ADDR_DEVICE       = 16'h0014;
   localparam logic [15:0] ADDR_DOMAIN_RESET = 16'h0020;
-  localparam logic [15:0] ADDR_LOG_POP     = 16'h0104;
-  localparam logic [15:0] ADDR_CFG_CMD     = 16'h0200;
-  localparam logic [15:0] ADDR_CFG_ADDR    = 16'h0204;
+  localparam logic [15:0] ADDR_LOG_POP      = 16'h0104;
+  localparam logic [15:0] ADDR_LOG_TIME     = 16'h0108;
+  localparam logic [15:0] ADDR_LOG_CODE     = 16'h010C;
+  localparam logic [15:0] ADDR_CFG_CMD      = 16'h0200;
+  localparam logic [15:0] ADDR_CFG_ADDR     = 16'h0204;
 
   typedef struct packed {
     logic              flush_enable;
@@ -67,17 +80,23 @@ module regs_ctl #(
     logic [3:0]        retry_limit;
     logic [NDEV-1:0]   device_replace;
     logic              last_link;          // round-robin priority
-    logic [1:0]        busy;               // a request is answered this cycle
-    logic [1:0]        busy_read;
+    logic [1:0]        busy;               // a request waits for its answer
+    logic              busy_read;
     logic [15:0]       busy_addr;
+    logic              count_armed;        // the counter word was captured after the request
+    logic [1:0]        log_step;
     logic [1:0][2:0]   ev_head, ev_tail;   // event queue pointers, 4 slots each
     logic [8:0]        log_head, log_tail;
-    logic [9:0]        log_count;
+    logic              log_full;
     logic              log_overflow;
     logic [2:0]        cfg_op;
     logic [23:0]       cfg_addr;
     logic              cfg_start;
     logic [4:0]        domain_reset;       // one-cycle request per domain
+    logic              count_phase;
+    logic [4:0]        count_scan;
+    logic              count_clearing;     // first pass after reset
+    logic              count_fresh;
   } state_t;
 
   state_t state_vote, next;
@@ -86,73 +105,58 @@ module regs_ctl #(
     $error("state width %0d does not match SW %0d", $bits(state_t), SW);
   end
 
+  if (NCOUNTERS % 2 != 0 || NCOUNTERS < 4 || NCOUNTERS > 64) begin : counter_check
+    $error("NCOUNTERS %0d must be even and 4 to 64", NCOUNTERS);
+  end
+
   tmr_vote #(.WIDTH($bits(state_t))) vote (
     .a(state_t'(state_q)), .b(state_t'(state_other0)), .c(state_t'(state_other1)), .y(state_vote)
   );
 
-  logic [1:0] grant;
-  logic [1:0] ev_full;
+  // ANSWER KIND
+  logic busy_counter, busy_log;
+
+  logic busy_any;
+
+  assign busy_any     = state_vote.busy != 2'b00;
+  assign busy_counter = busy_any && state_vote.busy_read && state_vote.busy_addr[15:8] == 8'h04
+                        && 32'(state_vote.busy_addr[7:2]) < NCOUNTERS;
+  assign busy_log     = busy_any && state_vote.busy_read && (state_vote.busy_addr == ADDR_LOG_POP
+                        || state_vote.busy_addr == ADDR_LOG_TIME || state_vote.busy_addr == ADDR_LOG_CODE);
+
+  logic        grant_any, link, write, answered;
+  logic [1:0]  grant;
+  logic [15:0] addr;
+  logic [31:0] wdata;
+  logic [1:0]  ev_full;
+  logic        log_empty;
 
   always_comb begin
-    next          = state_vote;
-    next.busy     = 2'b00;
-    next.cfg_start = 1'b0;
+    next              = state_vote;
+    next.cfg_start    = 1'b0;
     next.domain_reset = 5'b0;
-    req_ready     = 2'b00;
-    resp_valid    = state_vote.busy;
-    event_ready   = 1'b0;
-    ev_push       = 2'b00;
-    log_push      = 1'b0;
-
-    // ARBITRATION
-    grant = 2'b00;
-    if (req_valid[0] && req_valid[1]) grant = state_vote.last_link ? 2'b01 : 2'b10;
-    else                              grant = req_valid;
-    if (state_vote.busy != 2'b00) grant = 2'b00;
-
-    for (int l = 0; l < 2; l++)
-      if (grant[l]) begin
-        req_ready[l]   = 1'b1;
-        next.busy[l]   = 1'b1;
-        next.busy_read[l] = !req_write[l];
-        next.busy_addr = req_addr[l];
-        next.last_link = 1'(l);
-
-        if (req_write[l])
-          case (req_addr[l])
-            ADDR_CONTROL: begin
-              next.flush_enable = req_wdata[l][0];
-              next.scrub_enable = req_wdata[l][1];
-            end
-            ADDR_AGE_LIMIT:   next.age_limit_ms   = req_wdata[l][15:0];
-            ADDR_RETRY_LIMIT: next.retry_limit    = req_wdata[l][3:0];
-            ADDR_DEVICE:      next.device_replace = req_wdata[l][NDEV-1:0];
-            ADDR_DOMAIN_RESET: next.domain_reset  = req_wdata[l][4:0];
-            ADDR_CFG_ADDR:    next.cfg_addr       = req_wdata[l][23:0];
-            ADDR_CFG_CMD:
-              if (!cfg_busy) begin
-                next.cfg_op    = req_wdata[l][2:0];
-                next.cfg_start = 1'b1;
-              end
-            default: ;
-          endcase
-        else if (req_addr[l] == ADDR_LOG_POP && state_vote.log_count != 10'd0) begin
-          next.log_tail  = state_vote.log_tail + 9'd1;
-          next.log_count = state_vote.log_count - 10'd1;
-        end
-      end
+    req_ready         = 2'b00;
+    resp_valid        = 2'b00;
+    event_ready       = 1'b0;
+    ev_push           = 2'b00;
+    log_push          = 1'b0;
+    log_read          = 1'b0;
+    log_capture       = 1'b0;
+    answered          = 1'b0;
+    log_empty         = state_vote.log_head == state_vote.log_tail && !state_vote.log_full;
 
     // EVENT QUEUES
     for (int l = 0; l < 2; l++) begin
-      ev_full[l]     = (state_vote.ev_head[l] - state_vote.ev_tail[l]) == 3'd4;
-      ev_valid[l]    = state_vote.ev_head[l] != state_vote.ev_tail[l];
+      ev_full[l]      = (state_vote.ev_head[l] - state_vote.ev_tail[l]) == 3'd4;
+      ev_valid[l]     = state_vote.ev_head[l] != state_vote.ev_tail[l];
       ev_read_slot[l] = state_vote.ev_tail[l][1:0];
       ev_push_slot[l] = state_vote.ev_head[l][1:0];
       if (ev_valid[l] && ev_ready[l]) next.ev_tail[l] = state_vote.ev_tail[l] + 3'd1;
     end
 
-    // An event waits until every queue it goes to has room, then goes to the log as well.
-    if (event_valid && !(|(ev_full & event_links))) begin
+    // An event waits until every queue it goes to has room, then goes to the log as well. Log writes
+    // share the RAM write port with the counter writes, so events are taken in phase 0 only.
+    if (event_valid && !(|(ev_full & event_links)) && !state_vote.count_phase) begin
       event_ready = 1'b1;
       for (int l = 0; l < 2; l++)
         if (event_links[l]) begin
@@ -161,38 +165,133 @@ module regs_ctl #(
         end
       log_push      = 1'b1;
       next.log_head = state_vote.log_head + 9'd1;
-      if (state_vote.log_count == 10'd512) begin
+      if (state_vote.log_full) begin
         next.log_tail     = state_vote.log_tail + 9'd1;
         next.log_overflow = 1'b1;
-      end else begin
-        next.log_count = state_vote.log_count + 10'd1;
+      end else if (state_vote.log_head + 9'd1 == state_vote.log_tail) begin
+        next.log_full = 1'b1;
       end
+    end
+
+    // COUNTER SEQUENCER
+    next.count_phase = !state_vote.count_phase;
+    if (!state_vote.count_phase) begin
+      next.count_fresh = state_vote.count_clearing;
+    end else if (32'(state_vote.count_scan) == NWORDS - 1) begin
+      next.count_scan     = 5'd0;
+      next.count_clearing = 1'b0;
+    end else begin
+      next.count_scan = state_vote.count_scan + 5'd1;
+    end
+
+    // ANSWERS
+    // A counter is answered from the write that follows a capture of its word made after the request,
+    // so the value holds every increment up to that capture.
+    if (busy_counter) begin
+      if (!state_vote.count_phase && state_vote.count_scan == state_vote.busy_addr[7:3])
+        next.count_armed = 1'b1;
+      answered = state_vote.count_phase && state_vote.count_armed
+                 && state_vote.count_scan != state_vote.busy_addr[7:3];
+    end else if (busy_log) begin
+      // The read port belongs to the counters in phase 0, so the log is read in phase 1.
+      case (state_vote.log_step)
+        2'd0:
+          if (state_vote.count_phase) begin
+            log_read      = 1'b1;
+            next.log_step = 2'd1;
+            if (state_vote.busy_addr == ADDR_LOG_POP && !log_empty) begin
+              next.log_tail = state_vote.log_tail + 9'd1;
+              next.log_full = 1'b0;
+            end
+          end
+        2'd1: next.log_step = 2'd2;
+        2'd2: begin
+          log_capture   = 1'b1;
+          next.log_step = 2'd3;
+        end
+        default: begin
+          answered      = 1'b1;
+          next.log_step = 2'd0;
+        end
+      endcase
+    end else begin
+      answered = 1'b1;
+    end
+
+    if (answered) begin
+      resp_valid       = state_vote.busy;
+      next.busy        = 2'b00;
+      next.count_armed = 1'b0;
+    end
+
+    // ARBITRATION
+    if (req_valid[0] && req_valid[1]) grant = state_vote.last_link ? 2'b01 : 2'b10;
+    else                              grant = req_valid;
+    if (busy_any) grant = 2'b00;
+
+    grant_any = |grant;
+    link      = grant[1];
+    write     = req_write[link];
+    addr      = req_addr[link];
+    wdata     = req_wdata[link];
+
+    if (grant_any) begin
+      req_ready      = grant;
+      next.busy      = grant;
+      next.busy_read = !write;
+      next.busy_addr = addr;
+      next.last_link = link;
+
+      if (write)
+        case (addr)
+          ADDR_CONTROL: begin
+            next.flush_enable = wdata[0];
+            next.scrub_enable = wdata[1];
+          end
+          ADDR_AGE_LIMIT:    next.age_limit_ms   = wdata[15:0];
+          ADDR_RETRY_LIMIT:  next.retry_limit    = wdata[3:0];
+          ADDR_DEVICE:       next.device_replace = wdata[NDEV-1:0];
+          ADDR_DOMAIN_RESET: next.domain_reset   = wdata[4:0];
+          ADDR_CFG_ADDR:     next.cfg_addr       = wdata[23:0];
+          ADDR_CFG_CMD:
+            if (!cfg_busy) begin
+              next.cfg_op    = wdata[2:0];
+              next.cfg_start = 1'b1;
+            end
+          default: ;
+        endcase
     end
   end
 
-  assign resp_select_read = |state_vote.busy_read;
-  assign resp_addr        = state_vote.busy_addr;
-  assign log_push_addr    = state_vote.log_head;
-  assign log_pop_addr     = state_vote.log_tail;
-  assign log_count        = state_vote.log_count;
-  assign log_overflow     = state_vote.log_overflow;
-  assign flush_enable     = state_vote.flush_enable;
-  assign scrub_enable     = state_vote.scrub_enable;
-  assign age_limit_ms     = state_vote.age_limit_ms;
-  assign retry_limit      = state_vote.retry_limit;
-  assign device_replace   = state_vote.device_replace;
-  assign cfg_start        = state_vote.cfg_start;
-  assign domain_reset     = state_vote.domain_reset;
-  assign cfg_op           = state_vote.cfg_op;
-  assign cfg_addr         = state_vote.cfg_addr;
+  assign resp_addr      = state_vote.busy_addr;
+  assign resp_counter   = busy_counter;
+  assign resp_log       = busy_log;
+  assign log_head       = state_vote.log_head;
+  assign log_tail       = state_vote.log_tail;
+  assign log_full       = state_vote.log_full;
+  assign log_overflow   = state_vote.log_overflow;
+  assign count_phase    = state_vote.count_phase;
+  assign count_scan     = state_vote.count_scan;
+  assign count_fresh    = state_vote.count_fresh;
+  assign flush_enable   = state_vote.flush_enable;
+  assign scrub_enable   = state_vote.scrub_enable;
+  assign age_limit_ms   = state_vote.age_limit_ms;
+  assign retry_limit    = state_vote.retry_limit;
+  assign device_replace = state_vote.device_replace;
+  assign cfg_start      = state_vote.cfg_start;
+  assign domain_reset   = state_vote.domain_reset;
+  assign cfg_op         = state_vote.cfg_op;
+  assign cfg_addr       = state_vote.cfg_addr;
 
   state_t reset_state;
   always_comb begin
-    reset_state              = '0;
-    reset_state.flush_enable = 1'b1;
-    reset_state.scrub_enable = 1'b1;
-    reset_state.age_limit_ms = 16'd100;
-    reset_state.retry_limit  = 4'd3;
+    reset_state                = '0;
+    reset_state.flush_enable   = 1'b1;
+    reset_state.scrub_enable   = 1'b1;
+    reset_state.age_limit_ms   = 16'd100;
+    reset_state.retry_limit    = 4'd3;
+    reset_state.count_clearing = 1'b1;
+    reset_state.count_fresh    = 1'b1;
   end
 
   always_ff @(posedge clk or negedge rst_n)

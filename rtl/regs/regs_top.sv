@@ -53,17 +53,20 @@ module regs_top #(
 
   import hr_pkg::*;
 
-  localparam int CTL_SW = 117 + NDEV;
-  localparam int CFG_SW = 180;
+  localparam int CTL_SW = 118 + NDEV;
+  localparam int CFG_SW = 36;
+  localparam int NWORDS = NCOUNTERS / 2;
 
   // CONTROL COPIES
   logic [2:0][CTL_SW-1:0] ctl_state;
   logic [2:0][1:0]        c_req_ready, c_resp_valid, c_ev_valid, c_ev_push;
-  logic [2:0]             c_resp_select_read, c_event_ready, c_log_push, c_log_overflow;
+  logic [2:0]             c_resp_counter, c_resp_log, c_event_ready;
   logic [2:0][15:0]       c_resp_addr;
   logic [2:0][1:0][1:0]   c_ev_read_slot, c_ev_push_slot;
-  logic [2:0][8:0]        c_log_push_addr, c_log_pop_addr;
-  logic [2:0][9:0]        c_log_count;
+  logic [2:0]             c_log_push, c_log_read, c_log_capture, c_log_full, c_log_overflow;
+  logic [2:0][8:0]        c_log_head, c_log_tail;
+  logic [2:0]             c_count_phase, c_count_fresh;
+  logic [2:0][4:0]        c_count_scan;
   logic [2:0]             c_flush_enable, c_scrub_enable, c_cfg_start;
   logic [2:0][15:0]       c_age_limit_ms;
   logic [2:0][3:0]        c_retry_limit;
@@ -74,17 +77,19 @@ module regs_top #(
   logic                   cfg_busy;
 
   for (genvar i = 0; i < 3; i++) begin : ctl
-    regs_ctl #(.NDEV(NDEV), .SW(CTL_SW)) copy (
+    regs_ctl #(.NDEV(NDEV), .NCOUNTERS(NCOUNTERS), .SW(CTL_SW)) copy (
       .clk, .rst_n,
       .state_other0(ctl_state[(i + 1) % 3]), .state_other1(ctl_state[(i + 2) % 3]), .state_q(ctl_state[i]),
       .req_valid(reg_req_valid), .req_write(reg_req_write), .req_addr(reg_req_addr), .req_wdata(reg_req_wdata),
-      .req_ready(c_req_ready[i]), .resp_valid(c_resp_valid[i]),
-      .resp_select_read(c_resp_select_read[i]), .resp_addr(c_resp_addr[i]),
+      .req_ready(c_req_ready[i]), .resp_valid(c_resp_valid[i]), .resp_addr(c_resp_addr[i]),
+      .resp_counter(c_resp_counter[i]), .resp_log(c_resp_log[i]),
       .event_valid, .event_links, .event_ready(c_event_ready[i]),
       .ev_ready, .ev_valid(c_ev_valid[i]), .ev_read_slot(c_ev_read_slot[i]),
       .ev_push(c_ev_push[i]), .ev_push_slot(c_ev_push_slot[i]),
-      .log_push(c_log_push[i]), .log_push_addr(c_log_push_addr[i]), .log_pop_addr(c_log_pop_addr[i]),
-      .log_count(c_log_count[i]), .log_overflow(c_log_overflow[i]),
+      .log_push(c_log_push[i]), .log_read(c_log_read[i]), .log_capture(c_log_capture[i]),
+      .log_head(c_log_head[i]), .log_tail(c_log_tail[i]), .log_full(c_log_full[i]),
+      .log_overflow(c_log_overflow[i]),
+      .count_phase(c_count_phase[i]), .count_scan(c_count_scan[i]), .count_fresh(c_count_fresh[i]),
       .flush_enable(c_flush_enable[i]), .scrub_enable(c_scrub_enable[i]), .age_limit_ms(c_age_limit_ms[i]),
       .retry_limit(c_retry_limit[i]), .device_replace(c_device_replace[i]), .domain_reset(c_domain_reset[i]),
       .cfg_busy, .cfg_start(c_cfg_start[i]), .cfg_op(c_cfg_op[i]), .cfg_addr(c_cfg_addr[i])
@@ -92,101 +97,159 @@ module regs_top #(
   end
 
   // OUTPUT VOTERS
-  logic        resp_select_read, log_push, log_overflow, cfg_start;
-  logic [15:0] resp_addr;
-  logic [1:0]  ev_push;
+  logic            resp_counter, resp_log;
+  logic [15:0]     resp_addr;
+  logic [1:0]      ev_push;
   logic [1:0][1:0] ev_read_slot, ev_push_slot;
-  logic [8:0]  log_push_addr, log_pop_addr;
-  logic [9:0]  log_count;
-  logic [2:0]  cfg_op;
-  logic [23:0] cfg_addr;
+  logic            log_push, log_read, log_capture, log_full, log_overflow;
+  logic [8:0]      log_head, log_tail;
+  logic            count_phase, count_fresh;
+  logic [4:0]      count_scan;
+  logic            cfg_start;
+  logic [2:0]      cfg_op;
+  logic [23:0]     cfg_addr;
 
-  localparam int VW = 2 + 2 + 1 + 16 + 1 + 2 + 2 + 4 + 4 + 1 + 9 + 9 + 10 + 1 + 1 + 1 + 16 + 4 + NDEV + 5 + 1 + 3 + 24;
+  localparam int VW = 2 + 2 + 1 + 1 + 16 + 1 + 2 + 2 + 4 + 4 + 5 + 9 + 9 + 1 + 1 + 5 + 1 + 1 + 16 + 4 + NDEV + 5
+                      + 1 + 3 + 24;
   logic [2:0][VW-1:0] voted_in;
   for (genvar i = 0; i < 3; i++) begin : pack
-    assign voted_in[i] = {c_req_ready[i], c_resp_valid[i], c_resp_select_read[i], c_resp_addr[i],
+    assign voted_in[i] = {c_req_ready[i], c_resp_valid[i], c_resp_counter[i], c_resp_log[i], c_resp_addr[i],
                           c_event_ready[i], c_ev_valid[i], c_ev_push[i], c_ev_read_slot[i], c_ev_push_slot[i],
-                          c_log_push[i], c_log_push_addr[i], c_log_pop_addr[i], c_log_count[i],
-                          c_log_overflow[i], c_flush_enable[i], c_scrub_enable[i], c_age_limit_ms[i],
-                          c_retry_limit[i], c_device_replace[i], c_domain_reset[i], c_cfg_start[i], c_cfg_op[i],
-                          c_cfg_addr[i]};
+                          c_log_push[i], c_log_read[i], c_log_capture[i], c_log_full[i], c_log_overflow[i],
+                          c_log_head[i], c_log_tail[i], c_count_phase[i], c_count_fresh[i], c_count_scan[i],
+                          c_flush_enable[i], c_scrub_enable[i], c_age_limit_ms[i], c_retry_limit[i],
+                          c_device_replace[i], c_domain_reset[i], c_cfg_start[i], c_cfg_op[i], c_cfg_addr[i]};
   end
 
   tmr_vote #(.WIDTH(VW)) vote_out (
     .a(voted_in[0]), .b(voted_in[1]), .c(voted_in[2]),
-    .y({reg_req_ready, reg_resp_valid, resp_select_read, resp_addr,
+    .y({reg_req_ready, reg_resp_valid, resp_counter, resp_log, resp_addr,
         event_ready, ev_valid, ev_push, ev_read_slot, ev_push_slot,
-        log_push, log_push_addr, log_pop_addr, log_count,
-        log_overflow, flush_enable, scrub_enable, age_limit_ms,
-        retry_limit, device_replace, domain_reset, cfg_start, cfg_op, cfg_addr})
+        log_push, log_read, log_capture, log_full, log_overflow,
+        log_head, log_tail, count_phase, count_fresh, count_scan,
+        flush_enable, scrub_enable, age_limit_ms, retry_limit,
+        device_replace, domain_reset, cfg_start, cfg_op, cfg_addr})
   );
 
   // EVENT QUEUES
-  // Queued events are kept as SECDED words, so an upset in the queue is corrected on the way out.
-  logic [1:0][3:0][71:0] ev_store;
+  // Queued events are kept as SECDED words, so an upset in the queue is corrected on the way out. The
+  // 24 upper data bits are always zero and are not stored.
+  logic [1:0][3:0][47:0] ev_store;
+  logic [71:0]           ev_word;
+
+  assign ev_word = secded_encode({24'h0, event_code, event_arg});
 
   always_ff @(posedge clk)
     for (int l = 0; l < 2; l++)
-      if (ev_push[l]) ev_store[l][ev_push_slot[l]] <= secded_encode({24'h0, event_code, event_arg});
+      if (ev_push[l]) ev_store[l][ev_push_slot[l]] <= {ev_word[71:64], ev_word[39:0]};
 
   for (genvar l = 0; l < 2; l++) begin : ev_out
+    logic [47:0] stored;
     logic [71:0] fixed;
     logic        single, double;
-    always_comb secded_decode(ev_store[l][ev_read_slot[l]], fixed, single, double);
+    assign stored = ev_store[l][ev_read_slot[l]];
+    always_comb secded_decode({stored[47:40], 24'h0, stored[39:0]}, fixed, single, double);
     assign ev_code[l] = fixed[39:32];
     assign ev_arg[l]  = fixed[31:0];
   end
 
-  // ERROR LOG
-  logic [31:0] timestamp;
-  logic [71:0] log_word;
-  logic        log_single, log_double;
-  logic        log_scrub_single, log_scrub_double, log_scrub_pass;
+  // ERROR LOG AND COUNTERS
+  // The log takes words 0 to 511 and the counters words 512 up of one SECDED RAM. Port A reads the
+  // counters in phase 0 and the log in phase 1, and port B writes the counters in phase 1 and the log
+  // in phase 0. Port B writes, so the sweep only checks, and the counter words are rewritten anyway.
+  localparam int PW = $clog2(NCOUNTERS);
+
+  logic [23:0] timestamp;
+  logic [71:0] ram_data, ram_write;
+  logic        ram_single, ram_double;
+  logic [31:0] log_field;
+  logic [71:0] ram_b_data;
+  logic        ram_b_single, ram_b_double, ram_scrub_single, ram_scrub_double, ram_scrub_pass;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) timestamp <= '0;
-    else        timestamp <= timestamp + 32'd1;
-
-  logic [71:0] log_read;
-  logic        log_read_single, log_read_double;
-  logic [2:0]  log_read_phase;
-
-  // The log is read on every other cycle and the result held, so the scrub gets the idle cycles.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) log_read_phase <= 3'b001;
-    else        log_read_phase <= {log_read_phase[1:0], !log_read_phase[0]};
+    else        timestamp <= timestamp + 24'd1;
 
   always_ff @(posedge clk)
-    if (log_read_phase[2]) begin
-      log_word   <= log_read;
-      log_single <= log_read_single;
-      log_double <= log_read_double;
-    end
-
-  ecc_ram_sdp #(.DEPTH(512)) log_ram (
-    .clk_w(clk), .w_en(log_push), .w_addr(log_push_addr),
-    .w_data(secded_encode({timestamp[23:0], event_code, event_arg})),
-    .clk_r(clk), .rst_r_n(rst_n), .r_en(log_read_phase[0]), .r_addr(log_pop_addr),
-    .r_data(log_read), .r_single(log_read_single), .r_double(log_read_double),
-    .scrub_single(log_scrub_single), .scrub_double(log_scrub_double), .scrub_pass(log_scrub_pass)
-  );
+    if (log_capture)
+      case (resp_addr[3:2])
+        2'd1:    log_field <= ram_data[31:0];
+        2'd2:    log_field <= {ram_double, ram_single, 6'h0, ram_data[63:40]};
+        default: log_field <= {24'h0, ram_data[39:32]};
+      endcase
 
   // COUNTERS
-  // Statistics only, so they are plain saturating counters rather than triplicated state.
-  logic [NCOUNTERS-1:0][31:0] counter;
+  // The counters sit in pairs in a RAM word. Increments gather in a pending count per counter, and the
+  // sequencer adds a word's two counts to it every NCOUNTERS cycles. A pending count gains at most
+  // one per cycle in that time, so it never wraps.
+  logic [NWORDS-1:0][1:0][PW-1:0] pending;
+  logic [NWORDS-1:0][1:0]         increment;
+  logic [1:0][PW:0]               taken, snapshot;
+  logic [1:0][31:0]               sum;
+  logic [4:0]                     count_write_word;
+
+  assign increment = count_inc;
+
+  function automatic logic [PW-1:0] step(input logic [PW-1:0] value, input logic inc);
+    logic carry;
+    carry = inc;
+    for (int b = 0; b < PW; b++) begin
+      step[b] = value[b] ^ carry;
+      carry   = carry & value[b];
+    end
+  endfunction
+
+  function automatic logic [31:0] saturate(input logic [31:0] value, input logic [PW:0] add);
+    logic [32:0] total;
+    total = {1'b0, value} + 33'(add);
+    return total[32] ? 32'hFFFF_FFFF : total[31:0];
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) counter <= '0;
+    if (!rst_n) pending <= '0;
     else
-      for (int i = 0; i < NCOUNTERS; i++)
-        if (count_inc[i] && counter[i] != 32'hFFFF_FFFF) counter[i] <= counter[i] + 32'd1;
+      for (int w = 0; w < NWORDS; w++)
+        for (int h = 0; h < 2; h++)
+          if (!count_phase && count_scan == 5'(w)) pending[w][h] <= '0;
+          else                                     pending[w][h] <= step(pending[w][h], increment[w][h]);
+
+  for (genvar h = 0; h < 2; h++) begin : take
+    assign taken[h] = {&pending[count_scan][h] & increment[count_scan][h],
+                       step(pending[count_scan][h], increment[count_scan][h])};
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      snapshot <= '0;
+      sum      <= '0;
+    end else if (!count_phase) begin
+      snapshot <= taken;
+      for (int h = 0; h < 2; h++)
+        if (count_fresh) sum[h] <= 32'(snapshot[h]);
+        else             sum[h] <= saturate(ram_data[32*h +: 32], snapshot[h]);
+    end
+
+  assign count_write_word = (count_scan == 5'd0) ? 5'(NWORDS - 1) : count_scan - 5'd1;
+
+  // SHARED RAM
+  assign ram_write = secded_encode(count_phase ? {sum[1], sum[0]} : {timestamp, event_code, event_arg});
+
+  ecc_ram_tdp #(.DEPTH(1024), .WRITEBACK(1'b0)) log_ram (
+    .clk_a(clk), .rst_a_n(rst_n),
+    .a_en(!count_phase || log_read), .a_we(1'b0),
+    .a_addr(count_phase ? {1'b0, log_tail} : {5'b10000, count_scan}),
+    .a_wdata(72'd0), .a_rdata(ram_data), .a_single(ram_single), .a_double(ram_double),
+    .clk_b(clk), .b_en(count_phase || log_push), .b_we(1'b1),
+    .b_addr(count_phase ? {5'b10000, count_write_word} : {1'b0, log_head}),
+    .b_wdata(ram_write), .b_rdata(ram_b_data), .b_single(ram_b_single), .b_double(ram_b_double),
+    .scrub_single(ram_scrub_single), .scrub_double(ram_scrub_double), .scrub_pass(ram_scrub_pass)
+  );
 
   // CONFIGURATION FLASH
   logic [2:0][CFG_SW-1:0] cfg_state;
-  logic [2:0]             c_sck, c_cs_n, c_mosi, c_busy, c_refused;
-  logic [2:0][31:0]       c_cfg_rdata;
-  logic [31:0]            cfg_rdata, cfg_wdata;
-  logic                   cfg_refused;
+  logic [2:0]             c_sck, c_cs_n, c_mosi, c_busy, c_refused, c_load, c_sample, c_shift;
+  logic [31:0]            cfg_wdata, cfg_data;
+  logic                   cfg_refused, cfg_load, cfg_sample, cfg_shift, cfg_miso_q;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) cfg_wdata <= '0;
@@ -199,24 +262,38 @@ module regs_top #(
     cfg_flash_ctl #(.SW(CFG_SW)) copy (
       .clk, .rst_n,
       .state_other0(cfg_state[(i + 1) % 3]), .state_other1(cfg_state[(i + 2) % 3]), .state_q(cfg_state[i]),
-      .start(cfg_start), .op(cfg_op), .addr(cfg_addr), .wdata(cfg_wdata), .miso(cfg_miso),
+      .start(cfg_start), .op(cfg_op), .addr(cfg_addr), .data_msb(cfg_data[31]),
       .sck(c_sck[i]), .cs_n(c_cs_n[i]), .mosi(c_mosi[i]), .busy(c_busy[i]), .refused(c_refused[i]),
-      .rdata(c_cfg_rdata[i])
+      .data_load(c_load[i]), .miso_sample(c_sample[i]), .data_shift(c_shift[i])
     );
   end
 
-  tmr_vote #(.WIDTH(37)) vote_cfg (
-    .a({c_sck[0], c_cs_n[0], c_mosi[0], c_busy[0], c_refused[0], c_cfg_rdata[0]}),
-    .b({c_sck[1], c_cs_n[1], c_mosi[1], c_busy[1], c_refused[1], c_cfg_rdata[1]}),
-    .c({c_sck[2], c_cs_n[2], c_mosi[2], c_busy[2], c_refused[2], c_cfg_rdata[2]}),
-    .y({cfg_sck, cfg_cs_n, cfg_mosi, cfg_busy, cfg_refused, cfg_rdata})
+  tmr_vote #(.WIDTH(8)) vote_cfg (
+    .a({c_sck[0], c_cs_n[0], c_mosi[0], c_busy[0], c_refused[0], c_load[0], c_sample[0], c_shift[0]}),
+    .b({c_sck[1], c_cs_n[1], c_mosi[1], c_busy[1], c_refused[1], c_load[1], c_sample[1], c_shift[1]}),
+    .c({c_sck[2], c_cs_n[2], c_mosi[2], c_busy[2], c_refused[2], c_load[2], c_sample[2], c_shift[2]}),
+    .y({cfg_sck, cfg_cs_n, cfg_mosi, cfg_busy, cfg_refused, cfg_load, cfg_sample, cfg_shift})
   );
+
+  // Shift data is a datapath word. PROGRAM data and read data pass the update's own checks.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      cfg_data   <= '0;
+      cfg_miso_q <= 1'b0;
+    end else begin
+      if (cfg_sample) cfg_miso_q <= cfg_miso;
+      if (cfg_load)       cfg_data <= cfg_wdata;
+      else if (cfg_shift) cfg_data <= {cfg_data[30:0], cfg_miso_q};
+    end
 
   assign cfg_wp_n   = 1'b1;
   assign cfg_hold_n = 1'b1;
 
   // READ DATA
+  logic [9:0]  log_count;
   logic [31:0] read_value;
+
+  assign log_count = log_full ? 10'd512 : {1'b0, log_head - log_tail};
 
   always_comb begin
     read_value = 32'h0;
@@ -230,18 +307,15 @@ module regs_top #(
       16'h0018: read_value = 32'(device_lost);
       16'h001C: read_value = status;
       16'h0100: read_value = {log_overflow, 21'h0, log_count};
-      16'h0104: read_value = log_word[31:0];
-      16'h0108: read_value = {log_double, log_single, 6'h0, log_word[63:40]};
-      16'h010C: read_value = {24'h0, log_word[39:32]};
       16'h0200: read_value = {30'h0, cfg_refused, cfg_busy};
       16'h0204: read_value = {8'h0, cfg_addr};
-      16'h020C: read_value = cfg_rdata;
-      default:
-        if (resp_addr[15:8] == 8'h04 && 32'(resp_addr[7:2]) < NCOUNTERS)
-          read_value = counter[resp_addr[7:2]];
+      16'h020C: read_value = cfg_data;
+      default:  read_value = 32'h0;
     endcase
-  end
 
-  assign reg_resp_rdata = read_value;
+    if (resp_counter)  reg_resp_rdata = sum[resp_addr[2]];
+    else if (resp_log) reg_resp_rdata = log_field;
+    else               reg_resp_rdata = read_value;
+  end
 
 endmodule
