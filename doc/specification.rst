@@ -203,14 +203,14 @@ counts are the widths of the packed state of one copy at NDATA = 8.
    * - Registers and error log
      - ``regs_top``, ``regs_ctl``
      - core
-     - error log 512 × 72, event queues 2 × 4 words
-     - 127 bits
+     - error log and counters 1024 × 72, event queues 2 × 4 words
+     - 128 bits
      - built
    * - Configuration-flash updater
      - ``cfg_flash_ctl``
      - core
      - none
-     - 180 bits
+     - 36 bits
      - built
    * - Device top
      - ``hr_top``
@@ -459,10 +459,13 @@ Every protected unit follows one pattern.
   with one output voter. Each copy resamples its input every cycle, so an upset clears itself.
 - Datapath registers (72-bit words, CRC state) are single. SECDED and the CRCs cover them.
 
-The following flip-flops are intentionally outside the pattern: the 64 statistics counters of the
-register block, the rx clock-alive divider (an upset only shifts the toggle phase), the event queue
-words (held SECDED-coded), the SDRAM scrub buffer (its words keep their check bits, so an upset there
-is written back as a correctable error), and the tx90 retiming register of the forwarded return clock.
+The following flip-flops are intentionally outside the pattern: the 6-bit pending counts of the 64
+statistics counters (their totals sit two to a word in the register RAM, and each word takes its two
+counts every 64 cycles), the data shift register of the flash updater (PROGRAM and read data, which
+the update procedure checks, while command and address bits come from voted state), the rx
+clock-alive divider (an upset only shifts the toggle phase), the event queue words (held SECDED-coded),
+the SDRAM scrub buffer (its words keep their check bits, so an upset there is written back as a
+correctable error), and the tx90 retiming register of the forwarded return clock.
 
 Regions
 ~~~~~~~
@@ -599,18 +602,19 @@ INTERVAL is 64 in every instance.
      - core
      - write-back
      - 0.75 ms
-   * - Error log
-     - 512
+   * - Error log and counters
+     - 1024
      - core
      - read-only
-     - 512 · 67 / 90 MHz = 0.38 ms (read port busy every other cycle)
+     - 1024 · 67 / 90 MHz = 0.76 ms (read port busy every other cycle)
 
 The longest sweep is 3.0 ms, 33 times inside the 100 ms requirement. A sweep needs one idle owner
 cycle per word, which every port leaves at the rates of this design (the busiest, the RX FIFO read
 port, is busy 66 of every 576 cycles at full rate). The directory, engine and ring wrappers report
 each completed sweep. The link FIFOs and the error log do not, and their sweep time rests on the
 arithmetic above. The header LUT RAM of the return link and the event queue words are rewritten for
-every frame or event and are decoded on read, not swept.
+every frame or event and are decoded on read, not swept. The 32 counter words of the register RAM are
+also read, corrected and rewritten by the counter sequencer every 64 cycles.
 
 The SDRAM scrub reads one 8-word burst every 256 core clocks, checks it, and writes the burst back
 with its words corrected when any word had a single error. Read, check and write-back are one grant,
@@ -1028,8 +1032,8 @@ ECP5 EBR blocks hold 18 Kbit (2048 × 9, 1024 × 18, or 512 × 36 in pseudo-dual
      - 80
      - 40
    * - Registers
-     - error log 512 (2)
-     - 2
+     - error log and counters 1024 (4)
+     - 4
      - 2
    * - Lock table
      - three copies of 64 words (2 each)
@@ -1037,12 +1041,13 @@ ECP5 EBR blocks hold 18 Kbit (2048 × 9, 1024 × 18, or 512 × 36 in pseudo-dual
      -
    * - Total
      -
-     - 136 of 208 (65%)
-     - 144
+     - 138 of 208 (66%)
+     - 146
 
-At NDATA = 9 the rings add 8 EBR and the directory stays at 20 (910 and 4095 words), 144 in all. The
+At NDATA = 9 the rings add 8 EBR and the directory stays at 20 (910 and 4095 words), 146 in all. The
 engines need no double buffer, because P and Q drain into the rings while the last chunk streams.
-Whole-design synthesis at NDATA = 8 gives 136 EBR, as derived.
+Whole-design synthesis at NDATA = 8 gave 136 EBR, as derived, before the counters moved into the
+register RAM.
 
 LUT
 ~~~

@@ -1,4 +1,4 @@
-// One copy of the register block control: settings, request arbiter, event queues, log pointers and counter sequencer.
+// One copy of the register block control: settings, arbiter, event queues, log pointers, counter sequencer.
 (* keep_hierarchy *)
 module regs_ctl #(
   parameter int NDEV      = 10,
@@ -13,12 +13,13 @@ module regs_ctl #(
 
   // LINK REQUESTS
   input  logic [1:0]        req_valid,
-  input  logic [1:0]        req_write,
-  input  logic [1:0][15:0]  req_addr,
-  input  logic [1:0][31:0]  req_wdata,
+  input  logic              req_write,         // request of the link the arbiter picks
+  input  logic [8:0]        req_word,          // valid, page, word number of its address
+  input  logic [31:0]       req_wdata,
   output logic [1:0]        req_ready,
+  output logic              last_link_next,    // round-robin priority of the next cycle
   output logic [1:0]        resp_valid,
-  output logic [15:0]       resp_addr,
+  output logic [8:0]        resp_word,
   output logic              resp_counter,      // answer from the counter sum
   output logic              resp_log,          // answer from the captured log field
 
@@ -44,6 +45,7 @@ module regs_ctl #(
   // COUNTERS
   output logic              count_phase,       // 0: read and capture count_scan, 1: write the word before it
   output logic [4:0]        count_scan,
+  output logic [4:0]        count_scan_next,
   output logic              count_fresh,       // the word summed now is replaced, not added to
 
   // SETTINGS
@@ -61,17 +63,18 @@ module regs_ctl #(
 
   localparam int NWORDS = NCOUNTERS / 2;
 
-  // REGISTER ADDRESSES
-  localparam logic [15:0] ADDR_CONTROL      = 16'h0008;
-  localparam logic [15:0] ADDR_AGE_LIMIT    = 16'h000C;
-  localparam logic [15:0] ADDR_RETRY_LIMIT  = 16'h0010;
-  localparam logic [15:0] ADDR_DEVICE       = 16'h0014;
-  localparam logic [15:0] ADDR_DOMAIN_RESET = 16'h0020;
-  localparam logic [15:0] ADDR_LOG_POP      = 16'h0104;
-  localparam logic [15:0] ADDR_LOG_TIME     = 16'h0108;
-  localparam logic [15:0] ADDR_LOG_CODE     = 16'h010C;
-  localparam logic [15:0] ADDR_CFG_CMD      = 16'h0200;
-  localparam logic [15:0] ADDR_CFG_ADDR     = 16'h0204;
+  // REGISTER WORDS
+  // Pages 0, 1 and 2 are addresses 0x000, 0x100 and 0x200, page 3 holds the counters at 0x400.
+  localparam logic [8:0] WORD_CONTROL      = {1'b1, 2'd0, 6'd2};
+  localparam logic [8:0] WORD_AGE_LIMIT    = {1'b1, 2'd0, 6'd3};
+  localparam logic [8:0] WORD_RETRY_LIMIT  = {1'b1, 2'd0, 6'd4};
+  localparam logic [8:0] WORD_DEVICE       = {1'b1, 2'd0, 6'd5};
+  localparam logic [8:0] WORD_DOMAIN_RESET = {1'b1, 2'd0, 6'd8};
+  localparam logic [8:0] WORD_LOG_POP      = {1'b1, 2'd1, 6'd1};
+  localparam logic [8:0] WORD_LOG_TIME     = {1'b1, 2'd1, 6'd2};
+  localparam logic [8:0] WORD_LOG_CODE     = {1'b1, 2'd1, 6'd3};
+  localparam logic [8:0] WORD_CFG_CMD      = {1'b1, 2'd2, 6'd0};
+  localparam logic [8:0] WORD_CFG_ADDR     = {1'b1, 2'd2, 6'd1};
 
   typedef struct packed {
     logic              flush_enable;
@@ -82,7 +85,7 @@ module regs_ctl #(
     logic              last_link;          // round-robin priority
     logic [1:0]        busy;               // a request waits for its answer
     logic              busy_read;
-    logic [15:0]       busy_addr;
+    logic [8:0]        busy_word;
     logic              count_armed;        // the counter word was captured after the request
     logic [1:0]        log_step;
     logic [1:0][2:0]   ev_head, ev_tail;   // event queue pointers, 4 slots each
@@ -119,15 +122,13 @@ module regs_ctl #(
   logic busy_any;
 
   assign busy_any     = state_vote.busy != 2'b00;
-  assign busy_counter = busy_any && state_vote.busy_read && state_vote.busy_addr[15:8] == 8'h04
-                        && 32'(state_vote.busy_addr[7:2]) < NCOUNTERS;
-  assign busy_log     = busy_any && state_vote.busy_read && (state_vote.busy_addr == ADDR_LOG_POP
-                        || state_vote.busy_addr == ADDR_LOG_TIME || state_vote.busy_addr == ADDR_LOG_CODE);
+  assign busy_counter = busy_any && state_vote.busy_read && state_vote.busy_word[8:6] == 3'b111
+                        && 32'(state_vote.busy_word[5:0]) < NCOUNTERS;
+  assign busy_log     = busy_any && state_vote.busy_read && state_vote.busy_word[8:2] == WORD_LOG_POP[8:2]
+                        && state_vote.busy_word[1:0] != 2'd0;
 
-  logic        grant_any, link, write, answered;
+  logic        answered;
   logic [1:0]  grant;
-  logic [15:0] addr;
-  logic [31:0] wdata;
   logic [1:0]  ev_full;
   logic        log_empty;
 
@@ -140,8 +141,8 @@ module regs_ctl #(
     event_ready       = 1'b0;
     ev_push           = 2'b00;
     log_push          = 1'b0;
-    log_read          = 1'b0;
-    log_capture       = 1'b0;
+    log_read          = state_vote.log_step == 2'd1;
+    log_capture       = state_vote.log_step == 2'd3 && state_vote.count_phase;
     answered          = 1'b0;
     log_empty         = state_vote.log_head == state_vote.log_tail && !state_vote.log_full;
 
@@ -188,31 +189,28 @@ module regs_ctl #(
     // A counter is answered from the write that follows a capture of its word made after the request,
     // so the value holds every increment up to that capture.
     if (busy_counter) begin
-      if (!state_vote.count_phase && state_vote.count_scan == state_vote.busy_addr[7:3])
+      if (!state_vote.count_phase && state_vote.count_scan == state_vote.busy_word[5:1])
         next.count_armed = 1'b1;
       answered = state_vote.count_phase && state_vote.count_armed
-                 && state_vote.count_scan != state_vote.busy_addr[7:3];
+                 && state_vote.count_scan != state_vote.busy_word[5:1];
     end else if (busy_log) begin
-      // The read port belongs to the counters in phase 0, so the log is read in phase 1.
+      // The read is decided a cycle ahead, so the RAM enable comes straight from voted state. The
+      // read port belongs to the counters in phase 0, so the log is read in phase 1.
       case (state_vote.log_step)
-        2'd0:
-          if (state_vote.count_phase) begin
-            log_read      = 1'b1;
-            next.log_step = 2'd1;
-            if (state_vote.busy_addr == ADDR_LOG_POP && !log_empty) begin
-              next.log_tail = state_vote.log_tail + 9'd1;
-              next.log_full = 1'b0;
-            end
+        2'd0: if (!state_vote.count_phase) next.log_step = 2'd1;
+        2'd1: begin
+          next.log_step = 2'd2;
+          if (state_vote.busy_word == WORD_LOG_POP && !log_empty) begin
+            next.log_tail = state_vote.log_tail + 9'd1;
+            next.log_full = 1'b0;
           end
-        2'd1: next.log_step = 2'd2;
-        2'd2: begin
-          log_capture   = 1'b1;
-          next.log_step = 2'd3;
         end
-        default: begin
-          answered      = 1'b1;
-          next.log_step = 2'd0;
-        end
+        2'd2: next.log_step = 2'd3;
+        default:
+          if (!state_vote.count_phase) begin
+            answered      = 1'b1;
+            next.log_step = 2'd0;
+          end
       endcase
     end else begin
       answered = 1'b1;
@@ -229,33 +227,27 @@ module regs_ctl #(
     else                              grant = req_valid;
     if (busy_any) grant = 2'b00;
 
-    grant_any = |grant;
-    link      = grant[1];
-    write     = req_write[link];
-    addr      = req_addr[link];
-    wdata     = req_wdata[link];
-
-    if (grant_any) begin
+    if (grant != 2'b00) begin
       req_ready      = grant;
       next.busy      = grant;
-      next.busy_read = !write;
-      next.busy_addr = addr;
-      next.last_link = link;
+      next.busy_read = !req_write;
+      next.busy_word = req_word;
+      next.last_link = grant[1];
 
-      if (write)
-        case (addr)
-          ADDR_CONTROL: begin
-            next.flush_enable = wdata[0];
-            next.scrub_enable = wdata[1];
+      if (req_write)
+        case (req_word)
+          WORD_CONTROL: begin
+            next.flush_enable = req_wdata[0];
+            next.scrub_enable = req_wdata[1];
           end
-          ADDR_AGE_LIMIT:    next.age_limit_ms   = wdata[15:0];
-          ADDR_RETRY_LIMIT:  next.retry_limit    = wdata[3:0];
-          ADDR_DEVICE:       next.device_replace = wdata[NDEV-1:0];
-          ADDR_DOMAIN_RESET: next.domain_reset   = wdata[4:0];
-          ADDR_CFG_ADDR:     next.cfg_addr       = wdata[23:0];
-          ADDR_CFG_CMD:
+          WORD_AGE_LIMIT:    next.age_limit_ms   = req_wdata[15:0];
+          WORD_RETRY_LIMIT:  next.retry_limit    = req_wdata[3:0];
+          WORD_DEVICE:       next.device_replace = req_wdata[NDEV-1:0];
+          WORD_DOMAIN_RESET: next.domain_reset   = req_wdata[4:0];
+          WORD_CFG_ADDR:     next.cfg_addr       = req_wdata[23:0];
+          WORD_CFG_CMD:
             if (!cfg_busy) begin
-              next.cfg_op    = wdata[2:0];
+              next.cfg_op    = req_wdata[2:0];
               next.cfg_start = 1'b1;
             end
           default: ;
@@ -263,7 +255,8 @@ module regs_ctl #(
     end
   end
 
-  assign resp_addr      = state_vote.busy_addr;
+  assign resp_word      = state_vote.busy_word;
+  assign last_link_next = next.last_link;
   assign resp_counter   = busy_counter;
   assign resp_log       = busy_log;
   assign log_head       = state_vote.log_head;
@@ -272,6 +265,7 @@ module regs_ctl #(
   assign log_overflow   = state_vote.log_overflow;
   assign count_phase    = state_vote.count_phase;
   assign count_scan     = state_vote.count_scan;
+  assign count_scan_next = next.count_scan;
   assign count_fresh    = state_vote.count_fresh;
   assign flush_enable   = state_vote.flush_enable;
   assign scrub_enable   = state_vote.scrub_enable;

@@ -53,7 +53,7 @@ module regs_top #(
 
   import hr_pkg::*;
 
-  localparam int CTL_SW = 118 + NDEV;
+  localparam int CTL_SW = 111 + NDEV;
   localparam int CFG_SW = 36;
   localparam int NWORDS = NCOUNTERS / 2;
 
@@ -61,12 +61,13 @@ module regs_top #(
   logic [2:0][CTL_SW-1:0] ctl_state;
   logic [2:0][1:0]        c_req_ready, c_resp_valid, c_ev_valid, c_ev_push;
   logic [2:0]             c_resp_counter, c_resp_log, c_event_ready;
-  logic [2:0][15:0]       c_resp_addr;
+  logic [2:0][8:0]        c_resp_word;
+  logic [2:0]             c_last_link_next;
   logic [2:0][1:0][1:0]   c_ev_read_slot, c_ev_push_slot;
   logic [2:0]             c_log_push, c_log_read, c_log_capture, c_log_full, c_log_overflow;
   logic [2:0][8:0]        c_log_head, c_log_tail;
   logic [2:0]             c_count_phase, c_count_fresh;
-  logic [2:0][4:0]        c_count_scan;
+  logic [2:0][4:0]        c_count_scan, c_count_scan_next;
   logic [2:0]             c_flush_enable, c_scrub_enable, c_cfg_start;
   logic [2:0][15:0]       c_age_limit_ms;
   logic [2:0][3:0]        c_retry_limit;
@@ -76,12 +77,55 @@ module regs_top #(
   logic [2:0][23:0]       c_cfg_addr;
   logic                   cfg_busy;
 
+  // REQUEST SELECT
+  // The request the arbiter will take is picked here, and its address is reduced to a valid bit, a
+  // page (0x000, 0x100, 0x200, 0x400) and a word number, so the copies hold 9 address bits. The pick
+  // uses a local copy of the round-robin bit, resampled every cycle in three registers and voted,
+  // because the path through the copies' voters, the pick and the write decode does not fit a cycle.
+  // One register holds it inverted and one resets high, so that synthesis cannot merge the three.
+  logic [2:0]  link_copy;
+  logic        last_link, last_link_next, request_write;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) link_copy <= 3'b110;
+    else        link_copy <= {last_link_next, !last_link_next, last_link_next};
+
+  tmr_vote #(.WIDTH(1)) vote_link (.a(link_copy[0]), .b(!link_copy[1]), .c(link_copy[2]), .y(last_link));
+
+  logic [8:0]  request_word;
+  logic [15:0] request_addr;
+  logic [31:0] request_wdata;
+  logic [1:0]  request_page;
+  logic        request_link, request_known;
+
+  always_comb begin
+    request_link  = (reg_req_valid[0] && reg_req_valid[1]) ? !last_link : reg_req_valid[1];
+    request_write = reg_req_write[request_link];
+    request_addr  = reg_req_addr[request_link];
+    request_wdata = reg_req_wdata[request_link];
+
+    request_known = 1'b1;
+    request_page  = 2'd0;
+    case (request_addr[15:8])
+      8'h00:   request_page = 2'd0;
+      8'h01:   request_page = 2'd1;
+      8'h02:   request_page = 2'd2;
+      8'h04:   request_page = 2'd3;
+      default: request_known = 1'b0;
+    endcase
+    // Counter reads ignore the two low address bits, every other register needs them clear.
+    if (request_page != 2'd3 && request_addr[1:0] != 2'd0) request_known = 1'b0;
+    request_word = {request_known, request_page, request_addr[7:2]};
+  end
+
   for (genvar i = 0; i < 3; i++) begin : ctl
     regs_ctl #(.NDEV(NDEV), .NCOUNTERS(NCOUNTERS), .SW(CTL_SW)) copy (
       .clk, .rst_n,
       .state_other0(ctl_state[(i + 1) % 3]), .state_other1(ctl_state[(i + 2) % 3]), .state_q(ctl_state[i]),
-      .req_valid(reg_req_valid), .req_write(reg_req_write), .req_addr(reg_req_addr), .req_wdata(reg_req_wdata),
-      .req_ready(c_req_ready[i]), .resp_valid(c_resp_valid[i]), .resp_addr(c_resp_addr[i]),
+      .req_valid(reg_req_valid), .req_write(request_write), .req_word(request_word),
+      .req_wdata(request_wdata),
+      .req_ready(c_req_ready[i]), .last_link_next(c_last_link_next[i]), .resp_valid(c_resp_valid[i]),
+      .resp_word(c_resp_word[i]),
       .resp_counter(c_resp_counter[i]), .resp_log(c_resp_log[i]),
       .event_valid, .event_links, .event_ready(c_event_ready[i]),
       .ev_ready, .ev_valid(c_ev_valid[i]), .ev_read_slot(c_ev_read_slot[i]),
@@ -89,7 +133,8 @@ module regs_top #(
       .log_push(c_log_push[i]), .log_read(c_log_read[i]), .log_capture(c_log_capture[i]),
       .log_head(c_log_head[i]), .log_tail(c_log_tail[i]), .log_full(c_log_full[i]),
       .log_overflow(c_log_overflow[i]),
-      .count_phase(c_count_phase[i]), .count_scan(c_count_scan[i]), .count_fresh(c_count_fresh[i]),
+      .count_phase(c_count_phase[i]), .count_scan(c_count_scan[i]),
+      .count_scan_next(c_count_scan_next[i]), .count_fresh(c_count_fresh[i]),
       .flush_enable(c_flush_enable[i]), .scrub_enable(c_scrub_enable[i]), .age_limit_ms(c_age_limit_ms[i]),
       .retry_limit(c_retry_limit[i]), .device_replace(c_device_replace[i]), .domain_reset(c_domain_reset[i]),
       .cfg_busy, .cfg_start(c_cfg_start[i]), .cfg_op(c_cfg_op[i]), .cfg_addr(c_cfg_addr[i])
@@ -98,35 +143,37 @@ module regs_top #(
 
   // OUTPUT VOTERS
   logic            resp_counter, resp_log;
-  logic [15:0]     resp_addr;
+  logic [8:0]      resp_word;
   logic [1:0]      ev_push;
   logic [1:0][1:0] ev_read_slot, ev_push_slot;
   logic            log_push, log_read, log_capture, log_full, log_overflow;
   logic [8:0]      log_head, log_tail;
   logic            count_phase, count_fresh;
-  logic [4:0]      count_scan;
+  logic [4:0]      count_scan, count_scan_next;
   logic            cfg_start;
   logic [2:0]      cfg_op;
   logic [23:0]     cfg_addr;
 
-  localparam int VW = 2 + 2 + 1 + 1 + 16 + 1 + 2 + 2 + 4 + 4 + 5 + 9 + 9 + 1 + 1 + 5 + 1 + 1 + 16 + 4 + NDEV + 5
-                      + 1 + 3 + 24;
+  localparam int VW = 2 + 1 + 2 + 1 + 1 + 9 + 1 + 2 + 2 + 4 + 4 + 5 + 9 + 9 + 1 + 1 + 5 + 5 + 1 + 1 + 16 + 4
+                      + NDEV + 5 + 1 + 3 + 24;
   logic [2:0][VW-1:0] voted_in;
   for (genvar i = 0; i < 3; i++) begin : pack
-    assign voted_in[i] = {c_req_ready[i], c_resp_valid[i], c_resp_counter[i], c_resp_log[i], c_resp_addr[i],
+    assign voted_in[i] = {c_req_ready[i], c_last_link_next[i], c_resp_valid[i], c_resp_counter[i], c_resp_log[i],
+                          c_resp_word[i],
                           c_event_ready[i], c_ev_valid[i], c_ev_push[i], c_ev_read_slot[i], c_ev_push_slot[i],
                           c_log_push[i], c_log_read[i], c_log_capture[i], c_log_full[i], c_log_overflow[i],
                           c_log_head[i], c_log_tail[i], c_count_phase[i], c_count_fresh[i], c_count_scan[i],
+                          c_count_scan_next[i],
                           c_flush_enable[i], c_scrub_enable[i], c_age_limit_ms[i], c_retry_limit[i],
                           c_device_replace[i], c_domain_reset[i], c_cfg_start[i], c_cfg_op[i], c_cfg_addr[i]};
   end
 
   tmr_vote #(.WIDTH(VW)) vote_out (
     .a(voted_in[0]), .b(voted_in[1]), .c(voted_in[2]),
-    .y({reg_req_ready, reg_resp_valid, resp_counter, resp_log, resp_addr,
+    .y({reg_req_ready, last_link_next, reg_resp_valid, resp_counter, resp_log, resp_word,
         event_ready, ev_valid, ev_push, ev_read_slot, ev_push_slot,
         log_push, log_read, log_capture, log_full, log_overflow,
-        log_head, log_tail, count_phase, count_fresh, count_scan,
+        log_head, log_tail, count_phase, count_fresh, count_scan, count_scan_next,
         flush_enable, scrub_enable, age_limit_ms, retry_limit,
         device_replace, domain_reset, cfg_start, cfg_op, cfg_addr})
   );
@@ -172,7 +219,7 @@ module regs_top #(
 
   always_ff @(posedge clk)
     if (log_capture)
-      case (resp_addr[3:2])
+      case (resp_word[1:0])
         2'd1:    log_field <= ram_data[31:0];
         2'd2:    log_field <= {ram_double, ram_single, 6'h0, ram_data[63:40]};
         default: log_field <= {24'h0, ram_data[39:32]};
@@ -189,6 +236,23 @@ module regs_top #(
   logic [4:0]                     count_write_word;
 
   assign increment = count_inc;
+
+  // The pending counts are selected and cleared by a local copy of the scan word, resampled every
+  // cycle in three registers and voted, because the path from the control copies through two voters
+  // and the 32-way select does not fit one cycle. Two registers hold it inverted or offset, so that
+  // synthesis cannot merge the three.
+  localparam logic [4:0] OFFSET = 5'b10101;
+
+  logic [2:0][4:0] select_copy;
+  logic [4:0]      select;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) select_copy <= {OFFSET, 5'b11111, 5'b00000};
+    else        select_copy <= {count_scan_next ^ OFFSET, ~count_scan_next, count_scan_next};
+
+  tmr_vote #(.WIDTH(5)) vote_select (
+    .a(select_copy[0]), .b(~select_copy[1]), .c(select_copy[2] ^ OFFSET), .y(select)
+  );
 
   function automatic logic [PW-1:0] step(input logic [PW-1:0] value, input logic inc);
     logic carry;
@@ -210,12 +274,12 @@ module regs_top #(
     else
       for (int w = 0; w < NWORDS; w++)
         for (int h = 0; h < 2; h++)
-          if (!count_phase && count_scan == 5'(w)) pending[w][h] <= '0;
+          if (!count_phase && select == 5'(w)) pending[w][h] <= '0;
           else                                     pending[w][h] <= step(pending[w][h], increment[w][h]);
 
   for (genvar h = 0; h < 2; h++) begin : take
-    assign taken[h] = {&pending[count_scan][h] & increment[count_scan][h],
-                       step(pending[count_scan][h], increment[count_scan][h])};
+    assign taken[h] = {&pending[select][h] & increment[select][h],
+                       step(pending[select][h], increment[select][h])};
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -253,10 +317,8 @@ module regs_top #(
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) cfg_wdata <= '0;
-    else
-      for (int l = 0; l < 2; l++)
-        if (reg_req_valid[l] && reg_req_ready[l] && reg_req_write[l] && reg_req_addr[l] == 16'h0208)
-          cfg_wdata <= reg_req_wdata[l];
+    else if (reg_req_ready != 2'b00 && request_write && request_word == {1'b1, 2'd2, 6'd2})
+      cfg_wdata <= request_wdata;
 
   for (genvar i = 0; i < 3; i++) begin : cfg
     cfg_flash_ctl #(.SW(CFG_SW)) copy (
@@ -297,23 +359,23 @@ module regs_top #(
 
   always_comb begin
     read_value = 32'h0;
-    case (resp_addr)
-      16'h0000: read_value = 32'h4852_4136;
-      16'h0004: read_value = 32'h0001_0000 | NDATA;
-      16'h0008: read_value = {30'h0, scrub_enable, flush_enable};
-      16'h000C: read_value = {16'h0, age_limit_ms};
-      16'h0010: read_value = {28'h0, retry_limit};
-      16'h0014: read_value = 32'(device_replace);
-      16'h0018: read_value = 32'(device_lost);
-      16'h001C: read_value = status;
-      16'h0100: read_value = {log_overflow, 21'h0, log_count};
-      16'h0200: read_value = {30'h0, cfg_refused, cfg_busy};
-      16'h0204: read_value = {8'h0, cfg_addr};
-      16'h020C: read_value = cfg_data;
-      default:  read_value = 32'h0;
+    case (resp_word)
+      {1'b1, 2'd0, 6'd0}: read_value = 32'h4852_4136;
+      {1'b1, 2'd0, 6'd1}: read_value = 32'h0001_0000 | NDATA;
+      {1'b1, 2'd0, 6'd2}: read_value = {30'h0, scrub_enable, flush_enable};
+      {1'b1, 2'd0, 6'd3}: read_value = {16'h0, age_limit_ms};
+      {1'b1, 2'd0, 6'd4}: read_value = {28'h0, retry_limit};
+      {1'b1, 2'd0, 6'd5}: read_value = 32'(device_replace);
+      {1'b1, 2'd0, 6'd6}: read_value = 32'(device_lost);
+      {1'b1, 2'd0, 6'd7}: read_value = status;
+      {1'b1, 2'd1, 6'd0}: read_value = {log_overflow, 21'h0, log_count};
+      {1'b1, 2'd2, 6'd0}: read_value = {30'h0, cfg_refused, cfg_busy};
+      {1'b1, 2'd2, 6'd1}: read_value = {8'h0, cfg_addr};
+      {1'b1, 2'd2, 6'd3}: read_value = cfg_data;
+      default:            read_value = 32'h0;
     endcase
 
-    if (resp_counter)  reg_resp_rdata = sum[resp_addr[2]];
+    if (resp_counter)  reg_resp_rdata = sum[resp_word[0]];
     else if (resp_log) reg_resp_rdata = log_field;
     else               reg_resp_rdata = read_value;
   end
