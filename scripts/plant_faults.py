@@ -33,7 +33,7 @@ POOL_SCOPES = {"voter": "copy", "secded": r"(hsiao|secded)_\w+"}
 RTL_OPERATORS = ("relational_flip", "logic_swap", "constant_change", "condition_negation", "subtraction_swap")
 LPF_OPERATORS = ("io_type_swap", "locate_change", "line_deletion")
 
-REGS_SOURCES = ("rtl/common/hr_pkg.sv rtl/common/tmr_vote.sv rtl/common/ram_scrub_ctl.sv rtl/common/ram_scrub_tmr.sv "
+REGS_SOURCES = ("rtl/common/hr_pkg.sv rtl/link/link_pkg.sv rtl/common/tmr_vote.sv rtl/common/ram_scrub_ctl.sv rtl/common/ram_scrub_tmr.sv "
                 "rtl/common/ecc_ram_sdp.sv rtl/common/ecc_ram_tdp.sv rtl/regs/regs_ctl.sv rtl/regs/cfg_flash_ctl.sv rtl/regs/regs_top.sv")
 
 # Each check is a list of (phase, command) run in the copy with {copy} and {out} filled in. A failing

@@ -14,6 +14,7 @@ declare -A tests=(
   [parity]="make -C tb/unit/parity test NDATA=8 && make -C tb/unit/parity test NDATA=9"
   [cache]="make -C tb/unit/cache test"
   [lock]="tb/unit/lock/run.sh $out/lock"
+  [regs]="tb/unit/regs/run.sh $out/regs"
 )
 
 mkdir -p "$out/secded"

@@ -26,6 +26,7 @@ module regs_ctl #(
   // EVENTS
   input  logic              event_valid,
   input  logic [1:0]        event_links,
+  input  logic              event_logged,      // the event goes to the log as well
   output logic              event_ready,
   input  logic [1:0]        ev_ready,
   output logic [1:0]        ev_valid,
@@ -100,6 +101,7 @@ module regs_ctl #(
     logic [4:0]        count_scan;
     logic              count_clearing;     // first pass after reset
     logic              count_fresh;
+    logic              running;            // first clock after reset has passed
   } state_t;
 
   state_t state_vote, next;
@@ -157,20 +159,24 @@ module regs_ctl #(
 
     // An event waits until every queue it goes to has room, then goes to the log as well. Log writes
     // share the RAM write port with the counter writes, so events are taken in phase 0 only.
-    if (event_valid && !(|(ev_full & event_links)) && !state_vote.count_phase) begin
+    // No event or request is taken in reset or in the clock it ends.
+    next.running = 1'b1;
+    if (event_valid && !(|(ev_full & event_links)) && !state_vote.count_phase && state_vote.running) begin
       event_ready = 1'b1;
       for (int l = 0; l < 2; l++)
         if (event_links[l]) begin
           ev_push[l]      = 1'b1;
           next.ev_head[l] = state_vote.ev_head[l] + 3'd1;
         end
-      log_push      = 1'b1;
-      next.log_head = state_vote.log_head + 9'd1;
-      if (state_vote.log_full) begin
-        next.log_tail     = state_vote.log_tail + 9'd1;
-        next.log_overflow = 1'b1;
-      end else if (state_vote.log_head + 9'd1 == state_vote.log_tail) begin
-        next.log_full = 1'b1;
+      if (event_logged) begin
+        log_push      = 1'b1;
+        next.log_head = state_vote.log_head + 9'd1;
+        if (state_vote.log_full) begin
+          next.log_tail     = state_vote.log_tail + 9'd1;
+          next.log_overflow = 1'b1;
+        end else if (state_vote.log_head + 9'd1 == state_vote.log_tail) begin
+          next.log_full = 1'b1;
+        end
       end
     end
 
@@ -225,7 +231,7 @@ module regs_ctl #(
     // ARBITRATION
     if (req_valid[0] && req_valid[1]) grant = state_vote.last_link ? 2'b01 : 2'b10;
     else                              grant = req_valid;
-    if (busy_any) grant = 2'b00;
+    if (busy_any || !state_vote.running) grant = 2'b00;
 
     if (grant != 2'b00) begin
       req_ready      = grant;

@@ -53,7 +53,7 @@ module regs_top #(
 
   import hr_pkg::*;
 
-  localparam int CTL_SW = 111 + NDEV;
+  localparam int CTL_SW = 112 + NDEV;
   localparam int CFG_SW = 36;
   localparam int NWORDS = NCOUNTERS / 2;
 
@@ -127,7 +127,8 @@ module regs_top #(
       .req_ready(c_req_ready[i]), .last_link_next(c_last_link_next[i]), .resp_valid(c_resp_valid[i]),
       .resp_word(c_resp_word[i]),
       .resp_counter(c_resp_counter[i]), .resp_log(c_resp_log[i]),
-      .event_valid, .event_links, .event_ready(c_event_ready[i]),
+      .event_valid, .event_links, .event_logged(event_code != link_pkg::EV_SEQ_GAP),
+      .event_ready(c_event_ready[i]),
       .ev_ready, .ev_valid(c_ev_valid[i]), .ev_read_slot(c_ev_read_slot[i]),
       .ev_push(c_ev_push[i]), .ev_push_slot(c_ev_push_slot[i]),
       .log_push(c_log_push[i]), .log_read(c_log_read[i]), .log_capture(c_log_capture[i]),
