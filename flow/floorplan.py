@@ -2,18 +2,29 @@
 # Logic tiles are columns 2 to 124 and rows 2 to 93, less the EBR and DSP rows 10, 22, 34, 46, 58, 70 and 82.
 import re
 
+SPECIAL_ROWS = (10, 22, 34, 46, 58, 70, 82)
+
 # Boxes follow the pins: SDRAM along the top edge, the links at the left and right edges where their
-# pairs are (rows 26 to 44), the eMMC channels in the lower corners, the cache manager and the stripe
-# engine in the middle. Each box holds its unit's three copies at about two thirds fill.
+# pairs are (rows 26 to 44), each eMMC channel beside its own pins in the lower corners, the cache
+# manager and the stripe engine in the middle. A box is split into three strips side by side ("v") or
+# three bands stacked ("h"), whichever keeps the copies closer together, at about two thirds fill.
 UNITS = {
-    "regs":   (2, 2, 27, 15),
-    "sdram":  (30, 2, 96, 15),
-    "link_a": (2, 17, 27, 45),
-    "link_b": (99, 17, 124, 45),
-    "cache":  (30, 17, 96, 46),
-    "emmc_l": (2, 48, 40, 93),
-    "emmc_r": (86, 48, 124, 93),
-    "stripe": (43, 51, 83, 93),
+    "regs":   (2, 2, 30, 15, "v"),
+    "sdram":  (33, 2, 93, 15, "v"),
+    "link_a": (2, 17, 21, 47, "v"),
+    "link_b": (105, 17, 124, 47, "v"),
+    "cache":  (24, 17, 102, 45, "h"),
+    "stripe": (47, 48, 78, 93, "v"),
+    "emmc0":  (2, 48, 45, 56, "v"),
+    "emmc1":  (2, 57, 45, 66, "v"),
+    "emmc2":  (2, 67, 45, 75, "v"),
+    "emmc3":  (2, 76, 45, 84, "v"),
+    "emmc4":  (2, 85, 45, 93, "v"),
+    "emmc5":  (81, 48, 124, 56, "v"),
+    "emmc6":  (81, 57, 124, 66, "v"),
+    "emmc7":  (81, 67, 124, 75, "v"),
+    "emmc8":  (81, 76, 124, 84, "v"),
+    "emmc9":  (81, 85, 124, 93, "v"),
 }
 GAP = 1
 
@@ -21,7 +32,7 @@ GAP = 1
 def unit_of(name):
     match = re.search(r"u_emmc\[(\d+)\]", name)
     if match:
-        return "emmc_l" if int(match.group(1)) < 5 else "emmc_r"
+        return f"emmc{match.group(1)}"
     for unit, pattern in (("link_a", "u_link_a"), ("link_b", "u_link_b"), ("sdram", "u_sdram"),
                           ("regs", "u_regs"), ("cache", "u_cache"), ("stripe", "u_stripe")):
         if pattern in name:
@@ -39,8 +50,16 @@ def copy_of(name):
 
 
 def copy_box(unit, letter):
-    x0, y0, x1, y1 = UNITS[unit]
-    width = (x1 - x0 + 1 - 2 * GAP) // 3
+    x0, y0, x1, y1, split = UNITS[unit]
     index = "abc".index(letter)
-    left = x0 + index * (width + GAP)
-    return (left, y0, left + width - 1, y1)
+    if split == "v":
+        width = (x1 - x0 + 1 - 2 * GAP) // 3
+        left = x0 + index * (width + GAP)
+        return (left, y0, left + width - 1, y1)
+
+    # Bands get equal numbers of logic rows, so an EBR or DSP row inside one does not shrink it.
+    rows = [y for y in range(y0, y1 + 1) if y not in SPECIAL_ROWS]
+    height = (len(rows) - 2 * GAP) // 3
+    first = rows[index * (height + GAP)]
+    last = rows[index * (height + GAP) + height - 1]
+    return (x0, first, x1, last)

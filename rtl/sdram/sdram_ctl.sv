@@ -13,6 +13,7 @@ module sdram_ctl
   input  logic [PORTS-1:0][23:0]      req_addr,
   input  logic [PORTS-1:0][7:0]       req_bursts,
   input  logic                        read_single,     // decode of the word on read_beat
+  input  logic                        warm_start,      // the core reset was requested, the SDRAM stayed powered
   output outputs_t                    outputs
 );
 
@@ -165,8 +166,10 @@ module sdram_ctl
     case (state_vote.phase)
       POWER_UP: begin
         next.cke = 1'b1;
-        if (state_vote.count == 14'(T_POWER_UP)) next.phase = INIT_PRECHARGE;
-        else                                     next.count = state_vote.count + 14'd1;
+        // After a requested core reset a row may still be open, so it is closed at once rather than after
+        // the power-up wait, which would hold it past tRAS max.
+        if (state_vote.count == 14'(T_POWER_UP) || warm_start) next.phase = INIT_PRECHARGE;
+        else                                                   next.count = state_vote.count + 14'd1;
       end
 
       INIT_PRECHARGE: begin

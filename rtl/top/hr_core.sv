@@ -156,7 +156,7 @@ module hr_core #(
   // SDRAM
   (* keep_hierarchy *)
   sdram_top u_sdram (
-    .clk_core, .rst_core_n,
+    .clk_core, .rst_core_n, .warm_start(core_reset_by_request),
     .sd_req_valid, .sd_req_ready, .sd_req_write, .sd_req_addr, .sd_req_bursts,
     .sd_wr_pull, .sd_wr_data, .sd_wr_done,
     .sd_rd_valid, .sd_rd_data, .sd_rd_single, .sd_rd_double, .sd_rd_done,

@@ -32,7 +32,7 @@ module sdram_tb;
   logic                   scrub_corrected, scrub_uncorrectable, scrub_pass;
 
   sdram_top dut (
-    .clk_core(clk), .rst_core_n(rst_n),
+    .clk_core(clk), .rst_core_n(rst_n), .warm_start(1'b0),
     .sd_req_valid(req_valid), .sd_req_ready(req_ready), .sd_req_write(req_write), .sd_req_addr(req_addr),
     .sd_req_bursts(req_bursts), .sd_wr_pull(wr_pull), .sd_wr_data(wr_data), .sd_wr_done(wr_done),
     .sd_rd_valid(rd_valid), .sd_rd_data(rd_data), .sd_rd_single(rd_single), .sd_rd_double(rd_double),
