@@ -143,17 +143,23 @@ module link_cmd
 
   assign frame_seq = head_fixed[31:16];
 
+  // SEQUENCE COMPARE
+  // The seq of the word on the FIFO output is compared once here with the voted E. A frame is
+  // behind E when (E - seq) mod 65536 is 1 to 32768, which is bit 15 of seq - E.
+  logic [15:0] distance;
+
+  assign distance = fifo_r_data[31:16] - ctl.expected;
+
   // FLAGS TO CONTROL
   always_comb begin
-    in.committed      = hr_pkg::gray2bin4(rx_wr_gray_sync);
+    in.committed      = rx_wr_gray_sync;
     in.ret_read       = hr_pkg::gray2bin4(ret_rd_sync);
     in.bundle_ack     = ack_sync;
     in.clock_ok       = clock_ok;
-    in.rx_locked      = locked_sync;
     in.fifo_head      = fifo_r_data[8:0];
-    in.fifo_seq       = fifo_r_data[31:16];
+    in.fifo_equal     = distance == 16'd0;
+    in.fifo_back      = distance[15];
     in.frame_seq      = frame_seq;
-    in.fifo_single    = fifo_r_single;
     in.fifo_double    = fifo_r_double;
     in.cm_req_ready   = cm_req_ready;
     in.cm_grant_valid = cm_grant_valid;
@@ -168,8 +174,41 @@ module link_cmd
     in.rd_valid       = rd_valid;
     in.rd_last        = rd_last;
     in.rd_status      = rd_status;
-    in.toggles        = toggles_sync;
   end
+
+  // ACK BUNDLE
+  // A datapath register with a parity bit, loaded from the voted state. It stays unchanged
+  // while the tx side holds it, and an upset in it spoils the ACK header CRC.
+  ack_bundle_t bundle_q, bundle_next;
+
+  always_comb begin
+    bundle_next.ack_seq = ctl.expected;
+    bundle_next.status  = {ctl.seq_valid, ctl.link_up && clock_ok, locked_sync && clock_ok};
+    bundle_next.parity  = ^{bundle_next.ack_seq, bundle_next.status};
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n)          bundle_q <= '0;
+    else if (ctl.bundle_load) bundle_q <= bundle_next;
+
+  // ERROR COUNTS
+  // Edges of the error toggles and the RX FIFO read flags only feed the counters, so these
+  // registers are single.
+  logic [NTOGGLE-1:0] toggle_last;
+  logic [1:0]         read_pipe;
+  logic               count_single, count_double;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      toggle_last <= '0;
+      read_pipe   <= '0;
+    end else begin
+      toggle_last <= toggles_sync;
+      read_pipe   <= {read_pipe[0], ctl.fifo_r_en};
+    end
+
+  assign count_single = (fifo_r_single && read_pipe[1]) || fifo_scrub_single;
+  assign count_double = (fifo_r_double && read_pipe[1]) || fifo_scrub_double;
 
   // RETURN HEADER ENCODE
   // READ_DATA and REG_DATA reuse the held word 0 and its check bits, with only the type byte and
@@ -216,7 +255,7 @@ module link_cmd
   assign fifo_r_addr   = ctl.fifo_r_addr;
   assign reader_idle   = ctl.reader_idle;
   assign ret_wr_gray   = ctl.ret_gray;
-  assign bundle        = ctl.bundle;
+  assign bundle        = bundle_q;
   assign bundle_req    = ctl.bundle_req;
   assign cm_req_valid  = ctl.cm_req_valid;
   assign cm_req_op     = ctl.cm_req_op;
@@ -240,8 +279,7 @@ module link_cmd
   assign locked_status = locked_sync && clock_ok;
 
   // Scrub results are voted inside the RAM wrapper and join the read counts here.
-  assign count_pulse = {ctl.count_clock_loss, ctl.count_toggle,
-                        ctl.count_double || fifo_scrub_double, ctl.count_single || fifo_scrub_single,
+  assign count_pulse = {ctl.count_clock_loss, toggles_sync ^ toggle_last, count_double, count_single,
                         ctl.count_cancel, ctl.count_gap, ctl.count_header_bad, ctl.count_ahead,
                         ctl.count_replay, ctl.count_down, ctl.count_frame};
 

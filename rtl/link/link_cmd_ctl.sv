@@ -21,18 +21,20 @@ module link_cmd_ctl
   // RETURN FIFO SPACE
   // A READ keeps one slot reserved from its request to its last word, and an event header
   // written meanwhile takes the slot after it.
-  logic [3:0] ret_used;
+  logic [3:0] rd_count, ret_count, ret_used;
   logic       event_busy, event_room, reserve_room, pending;
   logic [2:0] data_slot;
 
-  assign ret_used     = state_vote.ret_count - state_vote.ret_read;
+  assign rd_count     = hr_pkg::gray2bin4(state_vote.rd_gray);
+  assign ret_count    = hr_pkg::gray2bin4(state_vote.ret_gray);
+  assign ret_used     = ret_count - state_vote.ret_read;
   // A header word is encoded into a register and written one clock later, and its frame
   // commits with the last word, so a commit can be pending for one clock.
   assign event_busy   = state_vote.event_step != 2'd0;
   assign pending      = event_busy || state_vote.hdr_commit;
   assign event_room   = 4'(ret_used + {3'd0, state_vote.hdr_commit} + {3'd0, state_vote.reserved}) < 4'd8;
   assign reserve_room = 4'(ret_used + {3'd0, pending}) < 4'd8;
-  assign data_slot    = 3'(state_vote.ret_count + {3'd0, pending});
+  assign data_slot    = 3'(ret_count + {3'd0, pending});
 
   // SEQUENCE CHECKS
   // A frame is behind E when (E - seq) mod 65536 is 1 to 32768, which is bit 15 of seq - E.
@@ -42,10 +44,7 @@ module link_cmd_ctl
   assign sync_adopt = !state_vote.seq_valid || (state_vote.frame_pending && seq_ahead);
   assign sync_gap   = state_vote.seq_valid && state_vote.frame_pending && seq_ahead;
 
-  logic [15:0] head_distance;
   frame_kind_t head_kind;
-
-  assign head_distance = in.fifo_seq - state_vote.expected;
 
   always_comb
     case (in.fifo_head[7:0])
@@ -77,7 +76,7 @@ module link_cmd_ctl
     // RX FIFO READS
     // Slot words 2..65 follow the SDRAM pulls, so each word reaches sd_wr_data two clocks later.
     out.fifo_r_en   = state_vote.header_read || (state_vote.moving && in.sd_wr_pull);
-    out.fifo_r_addr = {state_vote.rd_count[2:0], state_vote.word};
+    out.fifo_r_addr = {rd_count[2:0], state_vote.word};
     out.reader_idle = state_vote.reader_idle;
 
     // EVENT HEADERS
@@ -91,14 +90,14 @@ module link_cmd_ctl
       2'd1: begin
         out.hdr_capture0 = 1'b1;
         next.hdr_write   = 1'b1;
-        next.hdr_addr    = {state_vote.ret_count[2:0], 1'b0};
+        next.hdr_addr    = {ret_count[2:0], 1'b0};
         next.event_step  = 2'd2;
       end
       default: begin
         out.hdr_capture1 = 1'b1;
         out.ev_ready     = 1'b1;
         next.hdr_write   = 1'b1;
-        next.hdr_addr    = {state_vote.ret_count[2:0], 1'b1};
+        next.hdr_addr    = {ret_count[2:0], 1'b1};
         next.hdr_commit  = 1'b1;
         next.event_step  = 2'd0;
       end
@@ -108,11 +107,10 @@ module link_cmd_ctl
     case (state_vote.phase)
       C_IDLE:
         if (draining) begin
-          next.rd_count    = 4'd0;
           next.rd_gray     = 4'd0;
           next.link_up     = 1'b0;
           next.reader_idle = 1'b1;
-        end else if (state_vote.committed != state_vote.rd_count) begin
+        end else if (in.committed != state_vote.rd_gray) begin
           next.phase       = C_HEADER;
           next.step        = 2'd0;
           next.word        = 7'd0;
@@ -128,8 +126,8 @@ module link_cmd_ctl
           out.head_load      = 1'b1;
           next.kind          = head_kind;
           next.frame_pending = in.fifo_head[8];
-          next.seq_equal     = head_distance == 16'd0;
-          next.seq_back      = head_distance[15];
+          next.seq_equal     = in.fifo_equal;
+          next.seq_back      = in.fifo_back;
           next.frame_bad     = in.fifo_double;
         end
         if (state_vote.step == 2'd3) begin
@@ -257,7 +255,7 @@ module link_cmd_ctl
       C_READ_HEADER: begin
         out.hdr_capture0 = 1'b1;
         next.hdr_write   = 1'b1;
-        next.hdr_addr    = {state_vote.ret_count[2:0], 1'b0};
+        next.hdr_addr    = {ret_count[2:0], 1'b0};
         next.hdr_commit = 1'b1;
         next.reserved  = 1'b0;
         next.phase     = (state_vote.done_seen || in.cm_done_valid) ? C_FINISH : C_DONE_WAIT;
@@ -273,14 +271,14 @@ module link_cmd_ctl
         if (in.reg_resp_valid) begin
           out.hdr_capture1 = 1'b1;
           next.hdr_write   = 1'b1;
-          next.hdr_addr    = {state_vote.ret_count[2:0], 1'b1};
+          next.hdr_addr    = {ret_count[2:0], 1'b1};
           next.phase     = C_REG_HEADER;
         end
 
       C_REG_HEADER: begin
         out.hdr_capture0 = 1'b1;
         next.hdr_write   = 1'b1;
-        next.hdr_addr    = {state_vote.ret_count[2:0], 1'b0};
+        next.hdr_addr    = {ret_count[2:0], 1'b0};
         next.hdr_commit = 1'b1;
         next.reserved  = 1'b0;
         next.phase     = C_FINISH;
@@ -296,13 +294,13 @@ module link_cmd_ctl
           2'd1: begin
             out.hdr_capture0 = 1'b1;
             next.hdr_write   = 1'b1;
-            next.hdr_addr    = {state_vote.ret_count[2:0], 1'b0};
+            next.hdr_addr    = {ret_count[2:0], 1'b0};
             next.step        = 2'd2;
           end
           default: begin
             out.hdr_capture1 = 1'b1;
             next.hdr_write   = 1'b1;
-            next.hdr_addr    = {state_vote.ret_count[2:0], 1'b1};
+            next.hdr_addr    = {ret_count[2:0], 1'b1};
             next.hdr_commit  = 1'b1;
             next.phase       = C_FINISH;
           end
@@ -310,8 +308,7 @@ module link_cmd_ctl
 
       C_FINISH: begin
         next.phase    = C_IDLE;
-        next.rd_count = state_vote.rd_count + 4'd1;
-        next.rd_gray  = hr_pkg::bin2gray4(state_vote.rd_count + 4'd1);
+        next.rd_gray  = hr_pkg::bin2gray4(rd_count + 4'd1);
         if (state_vote.execute) next.expected = state_vote.expected + 16'd1;
       end
 
@@ -321,28 +318,15 @@ module link_cmd_ctl
     if (in.cm_done_valid) next.done_seen = 1'b1;
 
     // RETURN COMMIT
-    if (state_vote.hdr_commit) begin
-      next.ret_count = state_vote.ret_count + 4'd1;
-      next.ret_gray  = hr_pkg::bin2gray4(state_vote.ret_count + 4'd1);
-    end
+    if (state_vote.hdr_commit) next.ret_gray = hr_pkg::bin2gray4(ret_count + 4'd1);
 
     // ACK BUNDLE
     // The bundle is reloaded after every handshake, so the tx side follows it within a round trip.
-    if (in.bundle_ack == state_vote.bundle_req) begin
-      next.bundle_req        = !state_vote.bundle_req;
-      next.bundle.ack_seq    = state_vote.expected;
-      next.bundle.status     = {state_vote.seq_valid, state_vote.link_up && in.clock_ok,
-                                in.rx_locked && in.clock_ok};
-    end
+    out.bundle_load = in.bundle_ack == state_vote.bundle_req;
+    if (out.bundle_load) next.bundle_req = !state_vote.bundle_req;
 
     // ERROR COUNTS
-    next.toggle_last  = in.toggles;
-    out.count_toggle  = in.toggles ^ state_vote.toggle_last;
-    next.committed    = in.committed;
     next.ret_read     = in.ret_read;
-    next.read_pipe    = {state_vote.read_pipe[0], out.fifo_r_en};
-    out.count_single  = in.fifo_single && state_vote.read_pipe[1];
-    out.count_double  = in.fifo_double && state_vote.read_pipe[1];
     next.clock_last   = in.clock_ok;
     out.count_clock_loss = state_vote.clock_last && !in.clock_ok;
 
@@ -355,7 +339,6 @@ module link_cmd_ctl
     out.rd_gray       = state_vote.rd_gray;
     out.ret_gray      = state_vote.ret_gray;
     out.bundle_req    = state_vote.bundle_req;
-    out.bundle        = state_vote.bundle;
     out.link_up       = state_vote.link_up;
     out.seq_valid     = state_vote.seq_valid;
     out.expected      = state_vote.expected;

@@ -53,12 +53,8 @@ package link_pkg;
     logic       slot_ok;         // a FIFO slot was free at SOF
     logic       payload;
     logic       type_ok;
-    logic [3:0] wr_count;
-    logic [3:0] wr_gray;
+    logic [3:0] wr_gray;         // committed count, kept in Gray code only
     logic [3:0] rd_count;        // core read count, binary, one clock behind its synchronizer
-    logic       hcrc_toggle;
-    logic       pcrc_toggle;
-    logic       overflow_toggle;
     logic       acc_step;        // byte register held a word byte last clock
     logic       acc_first;
     logic       hunt;            // datapath strobes for the byte now in byte_q
@@ -98,9 +94,9 @@ package link_pkg;
     logic       w_en;
     logic [9:0] w_addr;
     logic [3:0] wr_gray;
-    logic       hcrc_toggle;
-    logic       pcrc_toggle;
-    logic       overflow_toggle;
+    logic       hcrc_error;
+    logic       pcrc_error;
+    logic       overflow;
   } rx_out_t;
 
   // CLOCK MONITOR CONTROL
@@ -120,6 +116,7 @@ package link_pkg;
 
   // The credit is always ack_seq + RX_SLOTS, so only ack_seq crosses and the tx side adds.
   typedef struct packed {
+    logic        parity;           // even parity of the other bits
     logic [15:0] ack_seq;
     logic [2:0]  status;           // seq_valid, link_up, rx_locked
   } ack_bundle_t;
@@ -144,28 +141,22 @@ package link_pkg;
     logic        pick_payload;     // that byte is a payload byte
     logic        pick_next;        // and it comes from the prefetched word
     logic [2:0]  capture_pipe;
-    logic [3:0]  target;           // committed count adopted after reset
-    logic [3:0]  committed;        // synchronized core count, binary, one clock later
+    logic [3:0]  target;           // committed count adopted after reset, Gray
+    logic [3:0]  committed;        // synchronized core count, Gray, one clock later
     logic        ack_wanted;       // bundle changed or repeat due, one clock later
     logic        changed;          // bundle differs from the last ACK sent
     logic        frame_waiting;    // a committed return frame is not yet sent, one clock later
-    logic [3:0]  rd_count;
-    logic [3:0]  rd_gray;
+    logic [3:0]  rd_gray;          // read count, kept in Gray code only
     logic        bundle_ack;
-    ack_bundle_t bundle;
     logic [7:0]  timer;
     logic        repeat_due;
-    logic        single_toggle;
-    logic        double_toggle;
   } tx_state_t;
 
   typedef struct packed {
-    logic [3:0]  committed;        // synchronized core count, binary
+    logic [3:0]  committed;        // synchronized core count, Gray
     logic        bundle_req;       // synchronized core toggle
-    ack_bundle_t bundle;           // held by the core during the handshake
+    logic        bundle_differs;   // core bundle differs from the one held here
     logic        frame_payload;    // loaded header is READ_DATA
-    logic        corrected;
-    logic        uncorrectable;
   } tx_in_t;
 
   typedef struct packed {
@@ -189,9 +180,7 @@ package link_pkg;
     logic [2:0]  slot;
     logic [3:0]  rd_gray;
     logic        bundle_ack;
-    ack_bundle_t bundle;
-    logic        single_toggle;
-    logic        double_toggle;
+    logic        bundle_take;      // hold the core bundle this clock
     logic        clk_en;
   } tx_out_t;
 
@@ -226,9 +215,7 @@ package link_pkg;
     logic [15:0]  expected;
     logic         seq_valid;
     logic         link_up;
-    logic [3:0]   rd_count;
-    logic [3:0]   rd_gray;
-    logic [3:0]   ret_count;
+    logic [3:0]   rd_gray;           // counts are kept in Gray code only
     logic [3:0]   ret_gray;
     logic         reserved;
     logic [1:0]   event_step;
@@ -238,25 +225,20 @@ package link_pkg;
     logic         hdr_commit;        // and it completes a return frame
     logic         reader_idle;
     logic         bundle_req;
-    ack_bundle_t  bundle;
-    logic [3:0]   committed;         // rx commit count, binary, one clock behind its synchronizer
-    logic [3:0]   ret_read;          // return read count, binary
-    logic [1:0]   read_pipe;         // RX FIFO reads in flight
+    logic [3:0]   ret_read;          // return read count, binary, one clock behind its synchronizer
     logic         header_read;       // header words are read this clock
     logic         moving;            // SDRAM pulls read slot words
     logic         clock_last;
-    logic [NTOGGLE-1:0] toggle_last;
   } cmd_state_t;
 
   typedef struct packed {
-    logic [3:0]   committed;         // synchronized rx count, binary
+    logic [3:0]   committed;         // synchronized rx count, Gray
     logic [3:0]   ret_read;          // synchronized return read count, binary
     logic         bundle_ack;
     logic         clock_ok;
-    logic         rx_locked;
     logic [8:0]   fifo_head;         // flags bit0 and type of the word on the FIFO output
-    logic [15:0]  fifo_seq;          // seq of that word
-    logic         fifo_single;
+    logic         fifo_equal;        // its seq equals E
+    logic         fifo_back;         // its seq is behind E
     logic         fifo_double;
     logic [15:0]  frame_seq;         // decoded from the held header word
     logic         cm_req_ready;
@@ -272,7 +254,6 @@ package link_pkg;
     logic         rd_valid;
     logic         rd_last;
     logic         rd_status;
-    logic [NTOGGLE-1:0] toggles;
   } cmd_in_t;
 
   typedef struct packed {
@@ -300,7 +281,7 @@ package link_pkg;
     logic [3:0]   rd_gray;
     logic [3:0]   ret_gray;
     logic         bundle_req;
-    ack_bundle_t  bundle;
+    logic         bundle_load;       // reload the ACK bundle this clock
     logic         reader_idle;
     logic         link_up;
     logic         seq_valid;
@@ -314,9 +295,6 @@ package link_pkg;
     logic         count_gap;         // SEQ_GAP raised
     logic         count_cancel;      // request withdrawn on clock loss
     logic         count_clock_loss;  // link declared down
-    logic         count_single;      // RX FIFO word corrected on read
-    logic         count_double;      // RX FIFO word uncorrectable on read
-    logic [NTOGGLE-1:0] count_toggle;
   } cmd_out_t;
 
 endpackage

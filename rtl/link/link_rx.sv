@@ -163,11 +163,21 @@ module link_rx
     in.rd_count        = hr_pkg::gray2bin4(rd_gray_sync);
   end
 
+  // ERROR TOGGLES
+  // They only feed the error counts, so they are single registers.
+  always_ff @(posedge clk_rx or negedge rst_rx_n)
+    if (!rst_rx_n) begin
+      hcrc_toggle     <= 1'b0;
+      pcrc_toggle     <= 1'b0;
+      overflow_toggle <= 1'b0;
+    end else begin
+      hcrc_toggle     <= hcrc_toggle ^ ctl.hcrc_error;
+      pcrc_toggle     <= pcrc_toggle ^ ctl.pcrc_error;
+      overflow_toggle <= overflow_toggle ^ ctl.overflow;
+    end
+
   // STATUS
-  assign wr_gray         = ctl.wr_gray;
-  assign locked          = ctl.locked;
-  assign hcrc_toggle     = ctl.hcrc_toggle;
-  assign pcrc_toggle     = ctl.pcrc_toggle;
-  assign overflow_toggle = ctl.overflow_toggle;
+  assign wr_gray = ctl.wr_gray;
+  assign locked  = ctl.locked;
 
 endmodule

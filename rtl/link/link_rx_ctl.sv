@@ -20,9 +20,12 @@ module link_rx_ctl
 
   logic       slot_free;
   logic       header_word, payload_word, header_good, frame_good;
+  logic       hcrc_error, pcrc_error, overflow;
+  logic [3:0] wr_count;
   logic [6:0] word_index;
 
-  assign slot_free    = 4'(state_vote.wr_count - state_vote.rd_count) < 4'd8;
+  assign wr_count     = hr_pkg::gray2bin4(state_vote.wr_gray);
+  assign slot_free    = 4'(wr_count - state_vote.rd_count) < 4'd8;
   assign header_word  = state_vote.phase == RX_HEADER && (state_vote.count == 9'd7 || state_vote.count == 9'd11);
   assign payload_word = state_vote.phase == RX_PAYLOAD && state_vote.count[2:0] == 3'd7;
   assign word_index   = (state_vote.phase == RX_HEADER) ? {6'd0, state_vote.count[3]}
@@ -36,6 +39,9 @@ module link_rx_ctl
   always_comb begin
     next          = state_vote;
     next.rd_count = in.rd_count;
+    hcrc_error    = 1'b0;
+    pcrc_error    = 1'b0;
+    overflow      = 1'b0;
 
     // WORD PIPELINE
     // Check bits of a byte are registered first, so a word is written the clock after its last byte.
@@ -83,15 +89,15 @@ module link_rx_ctl
           if (state_vote.count == 9'd14) begin
             next.phase = RX_HUNT;
             next.count = 9'd0;
-            if (!header_good) next.hcrc_toggle = !state_vote.hcrc_toggle;
+            hcrc_error = !header_good;
           end
         end
 
         RX_PAYLOAD:
           if (state_vote.count == 9'd0 && !header_good) begin
-            next.phase       = RX_HUNT;
-            next.count       = 9'd0;
-            next.hcrc_toggle = !state_vote.hcrc_toggle;
+            next.phase = RX_HUNT;
+            next.count = 9'd0;
+            hcrc_error = 1'b1;
           end else if (state_vote.count == 9'd511) begin
             next.phase = RX_PCRC;
             next.count = 9'd0;
@@ -101,18 +107,14 @@ module link_rx_ctl
           if (state_vote.count == 9'd4) begin
             next.phase = RX_HUNT;
             next.count = 9'd0;
-            if (!in.pcrc_ok) next.pcrc_toggle = !state_vote.pcrc_toggle;
+            pcrc_error = !in.pcrc_ok;
           end
       endcase
 
       // COMMIT
       if (frame_good) begin
-        if (state_vote.slot_ok) begin
-          next.wr_count = state_vote.wr_count + 4'd1;
-          next.wr_gray  = hr_pkg::bin2gray4(state_vote.wr_count + 4'd1);
-        end else begin
-          next.overflow_toggle = !state_vote.overflow_toggle;
-        end
+        if (state_vote.slot_ok) next.wr_gray = hr_pkg::bin2gray4(wr_count + 4'd1);
+        else                    overflow     = 1'b1;
       end
     end
 
@@ -142,11 +144,11 @@ module link_rx_ctl
     out.acc_first       = state_vote.acc_first;
     out.word_half       = state_vote.w_half;
     out.w_en            = state_vote.w_pending;
-    out.w_addr          = {state_vote.wr_count[2:0], state_vote.w_index};
+    out.w_addr          = {wr_count[2:0], state_vote.w_index};
     out.wr_gray         = state_vote.wr_gray;
-    out.hcrc_toggle     = state_vote.hcrc_toggle;
-    out.pcrc_toggle     = state_vote.pcrc_toggle;
-    out.overflow_toggle = state_vote.overflow_toggle;
+    out.hcrc_error      = hcrc_error;
+    out.pcrc_error      = pcrc_error;
+    out.overflow        = overflow;
   end
 
   always_ff @(posedge clk or negedge rst_n)

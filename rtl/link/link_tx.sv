@@ -102,22 +102,33 @@ module link_tx
                            header_single1, header_double1);
   end
 
+  // ACK BUNDLE
+  // The bundle is a datapath register with a parity bit, held unchanged while an ACK frame is
+  // sent. A parity error in it spoils the header CRC, and the next handshake reloads it.
+  ack_bundle_t bundle_held;
+  logic        bundle_bad;
+
+  always_ff @(posedge clk_tx or negedge rst_tx_n)
+    if (!rst_tx_n)            bundle_held <= '0;
+    else if (ctl.bundle_take) bundle_held <= bundle;
+
+  assign bundle_bad = ^bundle_held;
+
   // HEADER BYTES
-  // ACK headers are built from the voted bundle, which stays fixed while the frame is sent.
   logic [95:0] ack_header, data_header, header_source;
   logic [15:0] credit;
   logic        header_bad;
 
-  assign credit        = ctl.bundle.ack_seq + 16'(hr_pkg::RX_SLOTS);
-  assign ack_header    = {29'h0, ctl.bundle.status, credit, ctl.bundle.ack_seq, 16'h0, 8'h00, T_ACK};
+  assign credit        = bundle_held.ack_seq + 16'(hr_pkg::RX_SLOTS);
+  assign ack_header    = {29'h0, bundle_held.status, credit, bundle_held.ack_seq, 16'h0, 8'h00, T_ACK};
   assign data_header   = {header_fixed1[31:0], header_fixed0[63:0]};
   assign header_source = ctl.ack_frame ? ack_header : data_header;
 
   always_ff @(posedge clk_tx)
     if (ctl.header_load) begin
       syndrome_load <= {header_syndrome1, header_syndrome0};
-      header_bad    <= !ctl.ack_frame && (header_double0 || header_double1);
-    end else if (!ctl.ack_frame && {header_syndrome1, header_syndrome0} != syndrome_load) begin
+      header_bad    <= ctl.ack_frame ? bundle_bad : header_double0 || header_double1;
+    end else if (ctl.ack_frame ? bundle_bad : {header_syndrome1, header_syndrome0} != syndrome_load) begin
       header_bad    <= 1'b1;
     end
 
@@ -131,6 +142,7 @@ module link_tx
   // The RAM flags leave its correction logic unregistered, so they are registered before use.
   logic flag_capture, flag_single, flag_double, flag_scrub_single, flag_scrub_double;
   logic read_single, read_double, header_single, header_double;
+  logic single_flip, double_flip;
 
   always_ff @(posedge clk_tx or negedge rst_tx_n)
     if (!rst_tx_n) begin
@@ -147,6 +159,8 @@ module link_tx
       read_double        <= 1'b0;
       header_single      <= 1'b0;
       header_double      <= 1'b0;
+      single_flip        <= 1'b0;
+      double_flip        <= 1'b0;
     end else begin
       if (ctl.capture) word_next <= r_data;
       if (ctl.half && ctl.byte_sel == B_PAYLOAD && ctl.word_advance) word_q <= word_next;
@@ -160,6 +174,8 @@ module link_tx
       read_double        <= (flag_capture && flag_double) || flag_scrub_double;
       header_single      <= ctl.header_load && !ctl.ack_frame && (header_single0 || header_single1);
       header_double      <= ctl.header_load && !ctl.ack_frame && (header_double0 || header_double1);
+      single_flip        <= single_flip ^ (read_single || header_single);
+      double_flip        <= double_flip ^ (read_double || header_double);
       if (ctl.crc_init)
         poison <= 1'b0;
       else if (ctl.byte_sel == B_PAYLOAD && word_bad)
@@ -255,17 +271,16 @@ module link_tx
 
   // FLAGS TO CONTROL
   always_comb begin
-    in.committed     = hr_pkg::gray2bin4(committed_sync);
-    in.bundle_req    = req_sync;
-    in.bundle        = bundle;
-    in.frame_payload = header_fixed0[7:0] == T_READ_DATA;
-    in.corrected     = read_single || header_single;
-    in.uncorrectable = read_double || header_double;
+    in.committed      = committed_sync;
+    in.bundle_req     = req_sync;
+    in.bundle_differs = bundle != bundle_held;
+    in.frame_payload  = header_fixed0[7:0] == T_READ_DATA;
   end
 
+  // The error toggles only feed the counts, so they are single registers.
   assign ret_rd_gray   = ctl.rd_gray;
   assign bundle_ack    = ctl.bundle_ack;
-  assign single_toggle = ctl.single_toggle;
-  assign double_toggle = ctl.double_toggle;
+  assign single_toggle = single_flip;
+  assign double_toggle = double_flip;
 
 endmodule

@@ -20,7 +20,11 @@ module link_tx_ctl
     .a(state_q), .b(state_other0), .c(state_other1), .y(state_vote)
   );
 
-  logic boundary, frame_end;
+  logic       boundary, frame_end, take;
+  logic [3:0] rd_count, rd_count_next;
+
+  assign rd_count      = hr_pkg::gray2bin4(state_vote.rd_gray);
+  assign rd_count_next = rd_count + 4'd1;
 
   assign boundary  = state_vote.half;
   assign frame_end = (state_vote.phase == TX_HCRC && state_vote.count == 9'd1
@@ -35,14 +39,14 @@ module link_tx_ctl
     // Both are at most one clock stale, which only delays the next frame by a byte.
     next.committed     = in.committed;
     next.ack_wanted    = state_vote.repeat_due || state_vote.changed;
-    next.frame_waiting = state_vote.committed != state_vote.rd_count;
+    next.frame_waiting = state_vote.committed != state_vote.rd_gray;
 
     // ACK BUNDLE
-    // The header bytes of an ACK frame come from the bundle, so it is not replaced while one is sent.
-    if (in.bundle_req != state_vote.bundle_ack && !(state_vote.ack_frame && state_vote.phase != TX_IDLE)) begin
-      next.bundle     = in.bundle;
+    // The header bytes of an ACK frame come from the held bundle, so it is not replaced while one is sent.
+    take = in.bundle_req != state_vote.bundle_ack && !(state_vote.ack_frame && state_vote.phase != TX_IDLE);
+    if (take) begin
       next.bundle_ack = in.bundle_req;
-      if (in.bundle != state_vote.bundle) next.changed = 1'b1;
+      if (in.bundle_differs) next.changed = 1'b1;
     end
 
     // REPEAT TIMER
@@ -56,10 +60,6 @@ module link_tx_ctl
     // RAM READ PIPE
     next.capture_pipe = {state_vote.capture_pipe[1:0], state_vote.r_en};
 
-    // ERROR TOGGLES
-    if (in.corrected) next.single_toggle = !state_vote.single_toggle;
-    if (in.uncorrectable) next.double_toggle = !state_vote.double_toggle;
-
     // BYTE SEQUENCE
     if (state_vote.phase == TX_INIT) begin
       // Frames committed before a tx reset are skipped, one count step per clock.
@@ -69,9 +69,8 @@ module link_tx_ctl
       end else if (state_vote.count == 9'd8) begin
         next.count  = 9'd9;
         next.target = state_vote.committed;
-      end else if (state_vote.rd_count != state_vote.target) begin
-        next.rd_count = state_vote.rd_count + 4'd1;
-        next.rd_gray  = hr_pkg::bin2gray4(state_vote.rd_count + 4'd1);
+      end else if (state_vote.rd_gray != state_vote.target) begin
+        next.rd_gray = hr_pkg::bin2gray4(rd_count_next);
       end else begin
         next.phase = TX_IDLE;
         next.count = 9'd0;
@@ -138,10 +137,7 @@ module link_tx_ctl
       if (frame_end) begin
         next.phase = TX_IDLE;
         next.count = 9'd0;
-        if (!state_vote.ack_frame) begin
-          next.rd_count = state_vote.rd_count + 4'd1;
-          next.rd_gray  = hr_pkg::bin2gray4(state_vote.rd_count + 4'd1);
-        end
+        if (!state_vote.ack_frame) next.rd_gray = hr_pkg::bin2gray4(rd_count_next);
       end
 
       // NEXT BYTE PICK
@@ -206,14 +202,12 @@ module link_tx_ctl
     out.crc_init     = state_vote.crc_init;
     out.word_advance = state_vote.word_advance;
     out.r_en         = state_vote.r_en;
-    out.r_addr       = {state_vote.rd_count[2:0], state_vote.read_word};
+    out.r_addr       = {rd_count[2:0], state_vote.read_word};
     out.capture      = state_vote.capture_pipe[2];
-    out.slot         = state_vote.rd_count[2:0];
+    out.slot         = rd_count[2:0];
     out.rd_gray      = state_vote.rd_gray;
     out.bundle_ack   = state_vote.bundle_ack;
-    out.bundle       = state_vote.bundle;
-    out.single_toggle = state_vote.single_toggle;
-    out.double_toggle = state_vote.double_toggle;
+    out.bundle_take  = take;
     out.clk_en       = state_vote.phase != TX_INIT;
   end
 

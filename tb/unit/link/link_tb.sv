@@ -360,7 +360,7 @@ module link_tb;
   initial trace = $test$plusargs("trace");
   always @(posedge clk_core) if (trace && dut.cmd.state_a.phase != trace_phase) begin
     trace_phase = dut.cmd.state_a.phase;
-    $display("%0t ns cmd %s E=%h rd=%0d", $time / 1000, trace_phase.name(), dut.cmd.state_a.expected, dut.cmd.state_a.rd_count);
+    $display("%0t ns cmd %s E=%h rd=%0d", $time / 1000, trace_phase.name(), dut.cmd.state_a.expected, hr_pkg::gray2bin4(dut.cmd.state_a.rd_gray));
   end
 
   always @(negedge clk_core) if (trace && (cm_grant_valid || cm_done_valid || cm_move_done || (cm_req_valid && cm_req_ready) || cm_cancel_ack))
