@@ -156,7 +156,16 @@ module link_cmd
     in.ret_read       = hr_pkg::gray2bin4(ret_rd_sync);
     in.bundle_ack     = ack_sync;
     in.clock_ok       = clock_ok;
-    in.fifo_head      = fifo_r_data[8:0];
+    case (fifo_r_data[7:0])
+      T_WRITE:     in.fifo_kind = K_WRITE;
+      T_READ:      in.fifo_kind = K_READ;
+      T_FLUSH:     in.fifo_kind = K_FLUSH;
+      T_REG_WRITE: in.fifo_kind = K_REG_WRITE;
+      T_REG_READ:  in.fifo_kind = K_REG_READ;
+      T_SYNC:      in.fifo_kind = K_SYNC;
+      default:     in.fifo_kind = K_OTHER;
+    endcase
+    in.fifo_pending   = fifo_r_data[8];
     in.fifo_equal     = distance == 16'd0;
     in.fifo_back      = distance[15];
     in.frame_seq      = frame_seq;

@@ -37,25 +37,11 @@ module link_cmd_ctl
   assign data_slot    = 3'(ret_count + {3'd0, pending});
 
   // SEQUENCE CHECKS
-  // A frame is behind E when (E - seq) mod 65536 is 1 to 32768, which is bit 15 of seq - E.
   logic seq_ahead, sync_adopt, sync_gap;
 
   assign seq_ahead  = !state_vote.seq_back && !state_vote.seq_equal;
   assign sync_adopt = !state_vote.seq_valid || (state_vote.frame_pending && seq_ahead);
   assign sync_gap   = state_vote.seq_valid && state_vote.frame_pending && seq_ahead;
-
-  frame_kind_t head_kind;
-
-  always_comb
-    case (in.fifo_head[7:0])
-      T_WRITE:     head_kind = K_WRITE;
-      T_READ:      head_kind = K_READ;
-      T_FLUSH:     head_kind = K_FLUSH;
-      T_REG_WRITE: head_kind = K_REG_WRITE;
-      T_REG_READ:  head_kind = K_REG_READ;
-      T_SYNC:      head_kind = K_SYNC;
-      default:     head_kind = K_OTHER;
-    endcase
 
   // The clock monitor output is taken through the copy's own register to keep the loop
   // between the two triplicated units short.
@@ -124,8 +110,8 @@ module link_cmd_ctl
         next.word        = 7'd1;
         if (state_vote.step == 2'd2) begin
           out.head_load      = 1'b1;
-          next.kind          = head_kind;
-          next.frame_pending = in.fifo_head[8];
+          next.kind          = in.fifo_kind;
+          next.frame_pending = in.fifo_pending;
           next.seq_equal     = in.fifo_equal;
           next.seq_back      = in.fifo_back;
           next.frame_bad     = in.fifo_double;

@@ -45,9 +45,8 @@ package link_pkg;
 
   typedef struct packed {
     logic       locked;
-    logic       align;           // 1: half-cycle slip
-    logic [6:0] train_normal;
-    logic [6:0] train_slip;
+    logic       align;           // 1: half-cycle slip, the candidate while training
+    logic [5:0] train;           // pattern bytes in a row at the candidate alignment
     rx_phase_t  phase;
     logic [8:0] count;           // byte index in the phase
     logic       slot_ok;         // a FIFO slot was free at SOF
@@ -236,7 +235,8 @@ package link_pkg;
     logic [3:0]   ret_read;          // synchronized return read count, binary
     logic         bundle_ack;
     logic         clock_ok;
-    logic [8:0]   fifo_head;         // flags bit0 and type of the word on the FIFO output
+    frame_kind_t  fifo_kind;         // type of the word on the FIFO output
+    logic         fifo_pending;      // and its flags bit 0
     logic         fifo_equal;        // its seq equals E
     logic         fifo_back;         // its seq is behind E
     logic         fifo_double;

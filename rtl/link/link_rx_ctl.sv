@@ -20,11 +20,13 @@ module link_rx_ctl
 
   logic       slot_free;
   logic       header_word, payload_word, header_good, frame_good;
-  logic       hcrc_error, pcrc_error, overflow;
+  logic       hcrc_error, pcrc_error, overflow, candidate_ok, other_ok;
   logic [3:0] wr_count;
   logic [6:0] word_index;
 
   assign wr_count     = hr_pkg::gray2bin4(state_vote.wr_gray);
+  assign candidate_ok = state_vote.align ? in.train_slip_ok : in.train_normal_ok;
+  assign other_ok     = state_vote.align ? in.train_normal_ok : in.train_slip_ok;
   assign slot_free    = 4'(wr_count - state_vote.rd_count) < 4'd8;
   assign header_word  = state_vote.phase == RX_HEADER && (state_vote.count == 9'd7 || state_vote.count == 9'd11);
   assign payload_word = state_vote.phase == RX_PAYLOAD && state_vote.count[2:0] == 3'd7;
@@ -52,15 +54,15 @@ module link_rx_ctl
     next.w_index   = word_index;
 
     // TRAINING
+    // The pattern cannot follow itself in both alignments at once, so one count serves both. It
+    // restarts at the other alignment when that one follows and the candidate does not.
     if (!state_vote.locked) begin
-      next.train_normal = in.train_normal_ok ? state_vote.train_normal + 7'd1 : 7'd0;
-      next.train_slip   = in.train_slip_ok   ? state_vote.train_slip + 7'd1   : 7'd0;
-      if (in.train_normal_ok && state_vote.train_normal == 7'd63) begin
-        next.locked = 1'b1;
-        next.align  = 1'b0;
-      end else if (in.train_slip_ok && state_vote.train_slip == 7'd63) begin
-        next.locked = 1'b1;
-        next.align  = 1'b1;
+      if (candidate_ok) begin
+        next.train = state_vote.train + 6'd1;
+        if (state_vote.train == 6'd63) next.locked = 1'b1;
+      end else begin
+        next.train = {5'd0, other_ok};
+        next.align = state_vote.align ^ other_ok;
       end
     end
 
