@@ -124,6 +124,7 @@ package link_pkg;
     tx_phase_t   phase;
     logic [8:0]  count;            // byte index in the phase
     logic        half;             // second tx clock of a byte
+    logic        last;             // last byte of the phase, registered on the first clock
     logic        ack_frame;
     logic        crc16_pending;    // the byte register holds a header byte
     logic        crc32_pending;    // the byte register holds a payload byte

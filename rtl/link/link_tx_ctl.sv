@@ -20,20 +20,40 @@ module link_tx_ctl
     .a(state_q), .b(state_other0), .c(state_other1), .y(state_vote)
   );
 
-  logic       boundary, frame_end, take;
+  logic       boundary, advance, start, frame_end, take;
   logic [3:0] rd_count, rd_count_next;
 
   assign rd_count      = hr_pkg::gray2bin4(state_vote.rd_gray);
   assign rd_count_next = rd_count + 4'd1;
 
+  // PHASE END
+  // The end-of-phase test is registered on the first clock of a byte and used on the second, so
+  // the count compare and the count incrementer are not in series with the next phase. The tests
+  // look only at the bits that can differ below each phase's last count.
+  logic last;
+
+  always_comb
+    case (state_vote.phase)
+      TX_IDLE:    last = state_vote.count[8:2] != 7'd0 || state_vote.count[1:0] == 2'd3;
+      TX_LOAD:    last = state_vote.count[0];
+      TX_SOF:     last = state_vote.count[1:0] == 2'd3;
+      TX_HEADER:  last = state_vote.count[3:0] == 4'd11;
+      TX_HCRC:    last = state_vote.count[0];
+      TX_PAYLOAD: last = &state_vote.count;
+      TX_PCRC:    last = state_vote.count[1:0] == 2'd3;
+      default:    last = 1'b0;
+    endcase
+
   assign boundary  = state_vote.half;
-  assign frame_end = (state_vote.phase == TX_HCRC && state_vote.count == 9'd1
-                      && (state_vote.ack_frame || !state_vote.payload))
-                  || (state_vote.phase == TX_PCRC && state_vote.count == 9'd3);
+  assign start     = state_vote.ack_wanted || state_vote.frame_waiting;
+  assign advance   = boundary && state_vote.last && (state_vote.phase != TX_IDLE || start);
+  assign frame_end = state_vote.last && ((state_vote.phase == TX_HCRC && (state_vote.ack_frame || !state_vote.payload))
+                                         || state_vote.phase == TX_PCRC);
 
   always_comb begin
     next      = state_vote;
     next.half = !state_vote.half;
+    if (!state_vote.half) next.last = last;
 
     // DECISIONS REGISTERED AHEAD
     // Both are at most one clock stale, which only delays the next frame by a byte.
@@ -62,11 +82,12 @@ module link_tx_ctl
 
     // BYTE SEQUENCE
     if (state_vote.phase == TX_INIT) begin
-      // Frames committed before a tx reset are skipped, one count step per clock.
+      // Frames committed before a tx reset are skipped, one count step per clock. The count only
+      // reaches 9 here.
       next.half = 1'b0;
-      if (state_vote.count[8:3] == 6'd0) begin
+      if (!state_vote.count[3]) begin
         next.count = state_vote.count + 9'd1;
-      end else if (state_vote.count == 9'd8) begin
+      end else if (!state_vote.count[0]) begin
         next.count  = 9'd9;
         next.target = state_vote.committed;
       end else if (state_vote.rd_gray != state_vote.target) begin
@@ -76,69 +97,37 @@ module link_tx_ctl
         next.count = 9'd0;
       end
     end else if (boundary) begin
-      next.count         = state_vote.count + 9'd1;
+      // An idle count holds once the gap is done.
+      if (advance)
+        next.count = 9'd0;
+      else if (!(state_vote.phase == TX_IDLE && state_vote.last))
+        next.count = state_vote.count + 9'd1;
       next.crc16_pending = state_vote.phase == TX_HEADER;
       next.crc32_pending = state_vote.phase == TX_PAYLOAD;
-      case (state_vote.phase)
-        // Counts are compared bit by bit to keep carry chains out of the next-state logic.
-        TX_IDLE:
-          if (state_vote.count[8:2] == 7'd0 && state_vote.count[1:0] != 2'd3) begin
-            next.count = state_vote.count + 9'd1;
-          end else if (state_vote.ack_wanted) begin
+
+      if (advance)
+        case (state_vote.phase)
+          TX_IDLE: begin
             next.phase     = TX_LOAD;
-            next.count     = 9'd0;
-            next.ack_frame = 1'b1;
-          end else if (state_vote.frame_waiting) begin
-            next.phase     = TX_LOAD;
-            next.count     = 9'd0;
-            next.ack_frame = 1'b0;
-          end else begin
-            next.count = state_vote.count;
+            next.ack_frame = state_vote.ack_wanted;
           end
-
-        // Two idle bytes give the header words a registered syndrome before their correction.
-        TX_LOAD: if (state_vote.count != 9'd0) begin
-          next.phase = TX_SOF;
-          next.count = 9'd0;
-          if (state_vote.ack_frame) begin
-            next.changed    = 1'b0;
-            next.repeat_due = 1'b0;
-            next.timer      = 8'd0;
+          TX_LOAD: begin
+            // Two idle bytes give the header words a registered syndrome before their correction.
+            next.phase = TX_SOF;
+            if (state_vote.ack_frame) begin
+              next.changed    = 1'b0;
+              next.repeat_due = 1'b0;
+              next.timer      = 8'd0;
+            end
           end
-        end
+          TX_SOF:     next.phase = TX_HEADER;
+          TX_HEADER:  next.phase = TX_HCRC;
+          TX_HCRC:    next.phase = frame_end ? TX_IDLE : TX_PAYLOAD;
+          TX_PAYLOAD: next.phase = TX_PCRC;
+          default:    next.phase = TX_IDLE;
+        endcase
 
-        TX_SOF:
-          if (state_vote.count == 9'd3) begin
-            next.phase = TX_HEADER;
-            next.count = 9'd0;
-          end
-
-        TX_HEADER:
-          if (state_vote.count == 9'd11) begin
-            next.phase = TX_HCRC;
-            next.count = 9'd0;
-          end
-
-        TX_HCRC:
-          if (state_vote.count == 9'd1 && !frame_end) begin
-            next.phase = TX_PAYLOAD;
-            next.count = 9'd0;
-          end
-
-        TX_PAYLOAD:
-          if (state_vote.count == 9'd511) begin
-            next.phase = TX_PCRC;
-            next.count = 9'd0;
-          end
-
-        default: ;
-      endcase
-
-      if (frame_end) begin
-        next.phase = TX_IDLE;
-        next.count = 9'd0;
-        if (!state_vote.ack_frame) next.rd_gray = hr_pkg::bin2gray4(rd_count_next);
-      end
+      if (frame_end && !state_vote.ack_frame) next.rd_gray = hr_pkg::bin2gray4(rd_count_next);
 
       // NEXT BYTE PICK
       // The datapath picks the byte of the following slot during this one, so the pick fields
@@ -157,8 +146,8 @@ module link_tx_ctl
     // Word 0 is read during the first header byte, word n+1 during the first byte of word n.
     // The read is decided a clock ahead to keep the voters out of the RAM enable path.
     next.r_en = state_vote.phase != TX_INIT && state_vote.half && !state_vote.ack_frame
-             && ((state_vote.phase == TX_SOF && state_vote.count == 9'd3)
-              || (state_vote.phase == TX_HCRC && state_vote.count == 9'd1 && state_vote.payload)
+             && ((state_vote.phase == TX_SOF && state_vote.last)
+              || (state_vote.phase == TX_HCRC && state_vote.last && state_vote.payload)
               || (state_vote.phase == TX_PAYLOAD && state_vote.count[2:0] == 3'd7
                   && state_vote.count[8:4] != 5'h1F));
     if (state_vote.phase == TX_LOAD) next.read_word = 6'd0;
@@ -173,15 +162,14 @@ module link_tx_ctl
       TX_PCRC:    next.byte_sel = B_PCRC;
       default:    next.byte_sel = B_IDLE;
     endcase
-    // They are taken from the present count rather than next.count, to keep its adder off them.
-    next.header_read   = state_vote.phase == TX_IDLE && next.phase == TX_LOAD;
+    next.header_read   = state_vote.phase == TX_IDLE && advance;
     next.header_second = state_vote.header_read;
     if (state_vote.header_load) next.payload = !state_vote.ack_frame && in.frame_payload;
-    next.header_load  = state_vote.phase == TX_LOAD && !state_vote.half && state_vote.count != 9'd0;
+    next.header_load  = state_vote.phase == TX_LOAD && !state_vote.half && state_vote.count[0];
     next.crc_init     = next.phase == TX_LOAD;
     next.word_advance = state_vote.half
-                      ? (state_vote.phase == TX_PAYLOAD && state_vote.count[2:0] == 3'd7 && state_vote.count != 9'd511)
-                        || (state_vote.phase == TX_HCRC && next.phase == TX_PAYLOAD)
+                      ? (state_vote.phase == TX_PAYLOAD && state_vote.count[2:0] == 3'd7 && !state_vote.last)
+                        || (state_vote.phase == TX_HCRC && state_vote.last && !frame_end)
                       : state_vote.phase == TX_PAYLOAD && state_vote.count[2:0] == 3'd0;
   end
 
