@@ -237,15 +237,16 @@ module link_cmd
     endcase
 
   always_ff @(posedge clk_core)
-    if (ctl.hdr_capture0) begin
-      case (ctl.hdr_src)
-        H_EVENT: header_word <= hr_pkg::secded_encode({24'h0, ev_code, 16'h0, 8'h00, T_EVENT});
-        H_GAP:   header_word <= hr_pkg::secded_encode({24'h0, EV_SEQ_GAP, 16'h0, 8'h00, T_EVENT});
-        default: header_word <= {head_q[71:64] ^ hr_pkg::secded_check({48'h0, head_q[15:8], head_q[7:0] ^ header_type}),
-                                 head_q[63:16], 8'h00, header_type};
-      endcase
-    end else if (ctl.hdr_capture1) begin
-      header_word <= hr_pkg::secded_encode({32'h0, header_arg1});
+    if (ctl.hdr_capture) begin
+      if (ctl.hdr_second)
+        header_word <= hr_pkg::secded_encode({32'h0, header_arg1});
+      else
+        case (ctl.hdr_src)
+          H_EVENT: header_word <= hr_pkg::secded_encode({24'h0, ev_code, 16'h0, 8'h00, T_EVENT});
+          H_GAP:   header_word <= hr_pkg::secded_encode({24'h0, EV_SEQ_GAP, 16'h0, 8'h00, T_EVENT});
+          default: header_word <= {head_q[71:64] ^ hr_pkg::secded_check({48'h0, head_q[15:8], head_q[7:0] ^ header_type}),
+                                   head_q[63:16], 8'h00, header_type};
+        endcase
     end
 
   assign hdr_w_en   = ctl.hdr_w_en;

@@ -58,6 +58,7 @@ module link_cmd_ctl
     out.hdr_w_en    = state_vote.hdr_write;
     out.hdr_w_addr  = state_vote.hdr_addr;
     out.hdr_src     = state_vote.hdr_src;
+    out.hdr_second  = state_vote.hdr_second;
 
     // RX FIFO READS
     // Slot words 2..65 follow the SDRAM pulls, so each word reaches sd_wr_data two clocks later.
@@ -74,13 +75,13 @@ module link_cmd_ctl
           next.hdr_src    = H_EVENT;
         end
       2'd1: begin
-        out.hdr_capture0 = 1'b1;
+        out.hdr_capture  = 1'b1;
         next.hdr_write   = 1'b1;
         next.hdr_addr    = {ret_count[2:0], 1'b0};
         next.event_step  = 2'd2;
       end
       default: begin
-        out.hdr_capture1 = 1'b1;
+        out.hdr_capture  = 1'b1;
         out.ev_ready     = 1'b1;
         next.hdr_write   = 1'b1;
         next.hdr_addr    = {ret_count[2:0], 1'b1};
@@ -229,7 +230,7 @@ module link_cmd_ctl
           next.word        = state_vote.word + 7'd1;
           next.read_status = state_vote.read_status || in.rd_status;
           if (in.rd_last) begin
-            out.hdr_capture1 = 1'b1;
+            out.hdr_capture  = 1'b1;
             out.read_status  = state_vote.read_status || in.rd_status;
             next.hdr_write   = 1'b1;
             next.hdr_addr    = {data_slot, 1'b1};
@@ -239,7 +240,7 @@ module link_cmd_ctl
       end
 
       C_READ_HEADER: begin
-        out.hdr_capture0 = 1'b1;
+        out.hdr_capture  = 1'b1;
         next.hdr_write   = 1'b1;
         next.hdr_addr    = {ret_count[2:0], 1'b0};
         next.hdr_commit = 1'b1;
@@ -255,14 +256,14 @@ module link_cmd_ctl
 
       C_REG_WAIT:
         if (in.reg_resp_valid) begin
-          out.hdr_capture1 = 1'b1;
+          out.hdr_capture  = 1'b1;
           next.hdr_write   = 1'b1;
           next.hdr_addr    = {ret_count[2:0], 1'b1};
           next.phase     = C_REG_HEADER;
         end
 
       C_REG_HEADER: begin
-        out.hdr_capture0 = 1'b1;
+        out.hdr_capture  = 1'b1;
         next.hdr_write   = 1'b1;
         next.hdr_addr    = {ret_count[2:0], 1'b0};
         next.hdr_commit = 1'b1;
@@ -278,13 +279,13 @@ module link_cmd_ctl
               next.hdr_src = H_GAP;
             end
           2'd1: begin
-            out.hdr_capture0 = 1'b1;
+            out.hdr_capture  = 1'b1;
             next.hdr_write   = 1'b1;
             next.hdr_addr    = {ret_count[2:0], 1'b0};
             next.step        = 2'd2;
           end
           default: begin
-            out.hdr_capture1 = 1'b1;
+            out.hdr_capture  = 1'b1;
             next.hdr_write   = 1'b1;
             next.hdr_addr    = {ret_count[2:0], 1'b1};
             next.hdr_commit  = 1'b1;
@@ -302,6 +303,15 @@ module link_cmd_ctl
     endcase
 
     if (in.cm_done_valid) next.done_seen = 1'b1;
+
+    // HEADER WORD SELECT
+    // Which word the next capture encodes is known a clock ahead, so the capture strobe drives
+    // only the register enable and the word select comes straight from a voted register.
+    if (next.event_step != 2'd0)
+      next.hdr_second = next.event_step[1];
+    else
+      next.hdr_second = next.phase == C_READ_DATA || next.phase == C_REG_WAIT
+                     || (next.phase == C_GAP_EVENT && next.step == 2'd2);
 
     // RETURN COMMIT
     if (state_vote.hdr_commit) next.ret_gray = hr_pkg::bin2gray4(ret_count + 4'd1);

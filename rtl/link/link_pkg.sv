@@ -40,6 +40,34 @@ package link_pkg;
     return c;
   endfunction
 
+  // SECDED FLAGS
+  // A syndrome is a single error when it matches a column. The test is split on the high nibble,
+  // each term a set test of the low nibble, which maps to four LUT levels instead of waiting on
+  // the 64 column matches of the correction. It is written with compares, because a constant
+  // table indexed by a register becomes a ROM whose register synthesis moves in front of the lookup.
+  function automatic logic [15:0][15:0] column_sets();
+    logic [15:0][15:0] sets;
+    logic [7:0]        unit;
+    sets = '0;
+    for (int k = 0; k < 64; k++) sets[hr_pkg::H_COL[k][7:4]][hr_pkg::H_COL[k][3:0]] = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      unit = 8'd1 << k;
+      sets[unit[7:4]][unit[3:0]] = 1'b1;
+    end
+    return sets;
+  endfunction
+
+  localparam logic [15:0][15:0] COLUMNS = column_sets();
+
+  function automatic logic single_syndrome(input logic [7:0] value);
+    logic [15:0] low_hit;
+    for (int v = 0; v < 16; v++) begin
+      low_hit[v] = 1'b0;
+      for (int l = 0; l < 16; l++) if (COLUMNS[v][l] && value[3:0] == 4'(l)) low_hit[v] = 1'b1;
+    end
+    return |(low_hit & (16'd1 << value[7:4]));
+  endfunction
+
   // RX CONTROL
   typedef enum logic [1:0] {RX_HUNT, RX_HEADER, RX_PAYLOAD, RX_PCRC} rx_phase_t;
 
@@ -220,6 +248,7 @@ package link_pkg;
     logic         reserved;
     logic [1:0]   event_step;
     header_src_t  hdr_src;
+    logic         hdr_second;        // the next capture is header word 1
     logic         hdr_write;         // encoded header word is written this clock
     logic [3:0]   hdr_addr;
     logic         hdr_commit;        // and it completes a return frame
@@ -273,8 +302,8 @@ package link_pkg;
     logic         ev_ready;
     logic         ret_w_en;
     logic [8:0]   ret_w_addr;
-    logic         hdr_capture0;      // encode header word 0 now
-    logic         hdr_capture1;
+    logic         hdr_capture;       // encode a header word now
+    logic         hdr_second;        // and it is word 1
     logic         hdr_w_en;
     logic [3:0]   hdr_w_addr;
     header_src_t  hdr_src;

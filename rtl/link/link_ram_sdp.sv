@@ -67,14 +67,21 @@ module link_ram_sdp #(
   end
 
   // DECODE
+  // The flags come from the syndrome alone, so they do not wait on the correction.
   logic [71:0] held;
   logic [7:0]  syndrome;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        match_single, match_double;      // same as r_single and r_double
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk_r) begin
     held     <= staged;
     syndrome <= secded_syndrome(staged);
   end
 
-  always_comb secded_correct(held, syndrome, r_data, r_single, r_double);
+  always_comb secded_correct(held, syndrome, r_data, match_single, match_double);
+
+  assign r_single = link_pkg::single_syndrome(syndrome);
+  assign r_double = syndrome != 8'h00 && !r_single;
 
 endmodule

@@ -96,11 +96,20 @@ module link_tx
     header_syndrome1 <= hr_pkg::secded_syndrome({header_raw1[39:32], 32'h0, header_raw1[31:0]});
   end
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        match_single0, match_single1, match_double0, match_double1;   // same as the flags below
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_comb begin
-    hr_pkg::secded_correct(header_raw0, header_syndrome0, header_fixed0, header_single0, header_double0);
+    hr_pkg::secded_correct(header_raw0, header_syndrome0, header_fixed0, match_single0, match_double0);
     hr_pkg::secded_correct({header_raw1[39:32], 32'h0, header_raw1[31:0]}, header_syndrome1, header_fixed1,
-                           header_single1, header_double1);
+                           match_single1, match_double1);
   end
+
+  assign header_single0 = single_syndrome(header_syndrome0);
+  assign header_single1 = single_syndrome(header_syndrome1);
+  assign header_double0 = header_syndrome0 != 8'h00 && !header_single0;
+  assign header_double1 = header_syndrome1 != 8'h00 && !header_single1;
 
   // ACK BUNDLE
   // The bundle is a datapath register with a parity bit, held unchanged while an ACK frame is
@@ -185,12 +194,12 @@ module link_tx
   // NEXT BYTE PICK
   // The header or payload byte of the next slot is picked in two clocks, a 4-to-1 select per
   // 32-bit group into group_q and the group select into picked_q, so byte_q takes it with one
-  // more select. Each stage is loaded twice, once inverted for the CRC path, so an upset in
-  // either copy is a CRC error at the host. The inversion also keeps synthesis from merging
-  // the two copies.
+  // more select. Each stage is loaded twice, once for the CRC path, so an upset in either copy
+  // is a CRC error at the host. The CRC copies reset to ones and the sent copies to zeros, which
+  // keeps synthesis from merging them without an inverter in the path.
   logic [63:0] payload_source;
-  logic [39:0] group_bytes, group_q, group_crc_n;
-  logic [7:0]  picked_q, picked_crc_n;
+  logic [39:0] group_bytes, group_q, group_crc;
+  logic [7:0]  picked_q, picked_crc;
 
   assign payload_source = ctl.pick_next ? word_next[63:0] : word_q[63:0];
 
@@ -203,20 +212,26 @@ module link_tx
     return payload ? pick[24 + 8*group[0] +: 8] : pick[8*group +: 8];
   endfunction
 
-  always_ff @(posedge clk_tx) begin
-    group_q     <= group_bytes;
-    group_crc_n <= ~group_bytes;
-    if (ctl.half) begin
-      picked_q     <= pick_group(group_q, ctl.pick_payload, ctl.pick[3:2]);
-      picked_crc_n <= ~pick_group(~group_crc_n, ctl.pick_payload, ctl.pick[3:2]);
+  always_ff @(posedge clk_tx or negedge rst_tx_n)
+    if (!rst_tx_n) begin
+      group_q    <= '0;
+      group_crc  <= '1;
+      picked_q   <= '0;
+      picked_crc <= '1;
+    end else begin
+      group_q   <= group_bytes;
+      group_crc <= group_bytes;
+      if (ctl.half) begin
+        picked_q   <= pick_group(group_q, ctl.pick_payload, ctl.pick[3:2]);
+        picked_crc <= pick_group(group_crc, ctl.pick_payload, ctl.pick[3:2]);
+      end
     end
-  end
 
   // BYTE REGISTER AND CRC
   // Every byte is loaded into two registers, one sent and one fed to the CRCs, so an upset in
-  // either is a CRC error at the host rather than a wrong byte under a good CRC. The CRC copy
-  // is held inverted so that synthesis keeps it.
-  logic [7:0]  byte_q, byte_crc, byte_crc_n, byte_other, byte_next, byte_next_crc;
+  // either is a CRC error at the host rather than a wrong byte under a good CRC. The two reset
+  // to different values so that synthesis keeps both.
+  logic [7:0]  byte_q, byte_crc, byte_other, byte_next, byte_next_crc;
   logic [15:0] crc16_q;
   logic [31:0] crc32_q, pcrc;
   logic        byte_picked;
@@ -235,16 +250,15 @@ module link_tx
 
   assign byte_picked   = ctl.byte_sel == B_HEADER || ctl.byte_sel == B_PAYLOAD;
   assign byte_next     = byte_picked ? picked_q : byte_other;
-  assign byte_next_crc = byte_picked ? ~picked_crc_n : byte_other;
-  assign byte_crc      = ~byte_crc_n;
+  assign byte_next_crc = byte_picked ? picked_crc : byte_other;
 
   always_ff @(posedge clk_tx or negedge rst_tx_n)
     if (!rst_tx_n) begin
-      byte_q     <= 8'h00;
-      byte_crc_n <= 8'hFF;
+      byte_q   <= 8'h00;
+      byte_crc <= 8'hFF;
     end else if (ctl.half) begin
-      byte_q     <= byte_next;
-      byte_crc_n <= ~byte_next_crc;
+      byte_q   <= byte_next;
+      byte_crc <= byte_next_crc;
     end
 
   always_ff @(posedge clk_tx) begin
