@@ -233,7 +233,7 @@ module link_cmd
       H_EVENT: header_arg1 = ev_arg;
       H_GAP:   header_arg1 = {16'h0, ctl.expected};
       H_REG:   header_arg1 = reg_resp_rdata;
-      default: header_arg1 = {31'h0, ctl.read_status};
+      default: header_arg1 = {31'h0, ctl.read_status || rd_status};
     endcase
 
   always_ff @(posedge clk_core)

@@ -59,6 +59,7 @@ module link_cmd_ctl
     out.hdr_w_addr  = state_vote.hdr_addr;
     out.hdr_src     = state_vote.hdr_src;
     out.hdr_second  = state_vote.hdr_second;
+    out.read_status = state_vote.read_status;
 
     // RX FIFO READS
     // Slot words 2..65 follow the SDRAM pulls, so each word reaches sd_wr_data two clocks later.
@@ -231,7 +232,6 @@ module link_cmd_ctl
           next.read_status = state_vote.read_status || in.rd_status;
           if (in.rd_last) begin
             out.hdr_capture  = 1'b1;
-            out.read_status  = state_vote.read_status || in.rd_status;
             next.hdr_write   = 1'b1;
             next.hdr_addr    = {data_slot, 1'b1};
             next.phase     = C_READ_HEADER;

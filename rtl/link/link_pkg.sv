@@ -105,22 +105,10 @@ package link_pkg;
     logic [3:0] rd_count;
   } rx_in_t;
 
+  // Outputs that are plain state bits are voted from the copies' registers by the parent.
   typedef struct packed {
-    logic       locked;
-    logic       align;
-    logic       hunt;
-    logic       crc16_step;
-    logic       crc16_low;
-    logic       crc32_step;
-    logic       pcrc_shift;
     logic       word_step;
-    logic [2:0] word_pos;
-    logic       acc_step;
-    logic       acc_first;
-    logic       word_half;
-    logic       w_en;
     logic [9:0] w_addr;
-    logic [3:0] wr_gray;
     logic       hcrc_error;
     logic       pcrc_error;
     logic       overflow;
@@ -187,27 +175,12 @@ package link_pkg;
     logic        frame_payload;    // loaded header is READ_DATA
   } tx_in_t;
 
+  // Outputs that are plain state bits are voted from the copies' registers by the parent.
   typedef struct packed {
-    logic        half;
-    tx_byte_t    byte_sel;
-    logic [1:0]  byte_index;
-    logic [3:0]  pick;
-    logic        pick_payload;
-    logic        pick_next;
-    logic        header_read;      // read header word 0 of the slot
-    logic        header_second;    // read header word 1
-    logic        header_load;
-    logic        ack_frame;
     logic        crc16_step;
     logic        crc32_step;
-    logic        crc_init;
-    logic        word_advance;
-    logic        r_en;
     logic [8:0]  r_addr;
-    logic        capture;
     logic [2:0]  slot;
-    logic [3:0]  rd_gray;
-    logic        bundle_ack;
     logic        bundle_take;      // hold the core bundle this clock
     logic        clk_en;
   } tx_out_t;

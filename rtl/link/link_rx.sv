@@ -42,6 +42,12 @@ module link_rx
 
   tmr_vote #(.WIDTH($bits(rx_out_t))) vote_out (.a(out_a), .b(out_b), .c(out_c), .y(ctl));
 
+  // Plain state outputs are voted here from the three registers, a LUT level ahead of the
+  // copies' own voters.
+  rx_state_t voted;
+
+  tmr_vote #(.WIDTH($bits(rx_state_t))) vote_state (.a(state_a), .b(state_b), .c(state_c), .y(voted));
+
   logic [3:0] rd_gray_sync;
 
   sync_tmr #(.WIDTH(4)) sync_rd (.clk(clk_rx), .rst_n(rst_rx_n), .d(rd_gray), .q(rd_gray_sync));
@@ -58,7 +64,7 @@ module link_rx
         || (previous == 8'h56 && current == 8'h78) || (previous == 8'h78 && current == 8'h12);
   endfunction
 
-  assign byte_next = ctl.align ? slip_q : normal_q;
+  assign byte_next = voted.align ? slip_q : normal_q;
 
   function automatic logic known(input logic [7:0] value);
     return value inside {T_WRITE, T_READ, T_FLUSH, T_REG_WRITE, T_REG_READ, T_SYNC};
@@ -98,9 +104,9 @@ module link_rx
   logic        hcrc_low_ok, hcrc_ok;
 
   always_ff @(posedge clk_rx) begin
-    if (ctl.hunt)       crc16_q     <= 16'hFFFF;
-    if (ctl.crc16_step) crc16_q     <= crc16_byte(crc16_q, byte_q);
-    if (ctl.crc16_low)  hcrc_low_ok <= byte_q == crc16_q[7:0];
+    if (voted.hunt)       crc16_q     <= 16'hFFFF;
+    if (voted.crc16_step) crc16_q     <= crc16_byte(crc16_q, byte_q);
+    if (voted.crc16_low)  hcrc_low_ok <= byte_q == crc16_q[7:0];
     hcrc_ok <= hcrc_low_ok && byte_q == crc16_q[15:8];
   end
 
@@ -109,11 +115,11 @@ module link_rx
   logic        pcrc_ok_so_far, pcrc_ok;
 
   always_ff @(posedge clk_rx) begin
-    if (ctl.hunt)       crc32_q <= 32'hFFFFFFFF;
-    if (ctl.crc32_step) crc32_q <= crc32_byte(crc32_q, byte_q);
-    if (ctl.pcrc_shift) begin
+    if (voted.hunt)       crc32_q <= 32'hFFFFFFFF;
+    if (voted.crc32_step) crc32_q <= crc32_byte(crc32_q, byte_q);
+    if (voted.pcrc_shift) begin
       crc32_q        <= {8'hFF, crc32_q[31:8]};
-      pcrc_ok_so_far <= (ctl.word_pos == 3'd0 || pcrc_ok_so_far) && byte_q == ~crc32_q[7:0];
+      pcrc_ok_so_far <= (voted.count[2:0] == 3'd0 || pcrc_ok_so_far) && byte_q == ~crc32_q[7:0];
     end
     pcrc_ok <= pcrc_ok_so_far && byte_q == ~crc32_q[7:0];
   end
@@ -129,9 +135,9 @@ module link_rx
       type_write <= 1'b0;
       type_known <= 1'b0;
     end else begin
-      sof_seen   <= ({history, byte_q} == SOF[31:8]) && (ctl.align ? slip_q == SOF[7:0] : normal_q == SOF[7:0]);
-      type_write <= ctl.align ? slip_q == T_WRITE : normal_q == T_WRITE;
-      type_known <= ctl.align ? known(slip_q) : known(normal_q);
+      sof_seen   <= ({history, byte_q} == SOF[31:8]) && (voted.align ? slip_q == SOF[7:0] : normal_q == SOF[7:0]);
+      type_write <= voted.align ? slip_q == T_WRITE : normal_q == T_WRITE;
+      type_known <= voted.align ? known(slip_q) : known(normal_q);
     end
 
   // WORD ASSEMBLY
@@ -142,13 +148,13 @@ module link_rx
 
   always_ff @(posedge clk_rx) begin
     if (ctl.word_step) data_shift <= {byte_q, data_shift[63:8]};
-    check_byte <= secded_byte_check(byte_q, ctl.word_pos);
-    if (ctl.acc_step) check_acc <= ctl.acc_first ? check_byte : check_acc ^ check_byte;
+    check_byte <= secded_byte_check(byte_q, voted.count[2:0]);
+    if (voted.acc_step) check_acc <= voted.acc_first ? check_byte : check_acc ^ check_byte;
   end
 
-  assign w_en   = ctl.w_en;
+  assign w_en   = voted.w_pending;
   assign w_addr = ctl.w_addr;
-  assign w_data = ctl.word_half ? {check_acc ^ check_byte, 32'h0, data_shift[63:32]}
+  assign w_data = voted.w_half ? {check_acc ^ check_byte, 32'h0, data_shift[63:32]}
                                 : {check_acc ^ check_byte, data_shift};
 
   // FLAGS TO CONTROL
@@ -177,7 +183,7 @@ module link_rx
     end
 
   // STATUS
-  assign wr_gray = ctl.wr_gray;
-  assign locked  = ctl.locked;
+  assign wr_gray = voted.wr_gray;
+  assign locked  = voted.locked;
 
 endmodule

@@ -133,21 +133,8 @@ module link_rx_ctl
 
   // OUTPUTS
   always_comb begin
-    out.locked          = state_vote.locked;
-    out.align           = state_vote.align;
-    out.hunt            = state_vote.hunt;
-    out.crc16_step      = state_vote.crc16_step;
-    out.crc16_low       = state_vote.crc16_low;
-    out.crc32_step      = state_vote.crc32_step;
-    out.pcrc_shift      = state_vote.pcrc_shift;
     out.word_step       = state_vote.crc16_step || state_vote.crc32_step;
-    out.word_pos        = state_vote.count[2:0];
-    out.acc_step        = state_vote.acc_step;
-    out.acc_first       = state_vote.acc_first;
-    out.word_half       = state_vote.w_half;
-    out.w_en            = state_vote.w_pending;
     out.w_addr          = {wr_count[2:0], state_vote.w_index};
-    out.wr_gray         = state_vote.wr_gray;
     out.hcrc_error      = hcrc_error;
     out.pcrc_error      = pcrc_error;
     out.overflow        = overflow;

@@ -48,6 +48,12 @@ module link_tx
 
   tmr_vote #(.WIDTH($bits(tx_out_t))) vote_out (.a(out_a), .b(out_b), .c(out_c), .y(ctl));
 
+  // Plain state outputs are voted here from the three registers, a LUT level ahead of the
+  // copies' own voters.
+  tx_state_t voted;
+
+  tmr_vote #(.WIDTH($bits(tx_state_t))) vote_state (.a(state_a), .b(state_b), .c(state_c), .y(voted));
+
   logic [3:0] committed_sync;
   logic       req_sync;
 
@@ -64,7 +70,7 @@ module link_tx
 
   link_ram_sdp #(.DEPTH(512), .OUTREG(1'b1)) ram (
     .clk_w(clk_core), .w_en(ret_w_en), .w_addr(ret_w_addr), .w_data(ret_w_data),
-    .clk_r(clk_tx), .rst_r_n(rst_tx_n), .r_en(ctl.r_en), .r_addr(ctl.r_addr),
+    .clk_r(clk_tx), .rst_r_n(rst_tx_n), .r_en(voted.r_en), .r_addr(ctl.r_addr),
     .r_data, .r_single, .r_double, .scrub_single, .scrub_double, .scrub_pass
   );
 
@@ -87,11 +93,11 @@ module link_tx
   always_ff @(posedge clk_core)
     if (hdr_w_en) header_mem[hdr_w_addr] <= hdr_w_data;
 
-  assign header_word = header_mem[{ctl.slot, ctl.header_second}];
+  assign header_word = header_mem[{ctl.slot, voted.header_second}];
 
   always_ff @(posedge clk_tx) begin
-    if (ctl.header_read)   header_raw0 <= header_word;
-    if (ctl.header_second) header_raw1 <= {header_word[71:64], header_word[31:0]};
+    if (voted.header_read)   header_raw0 <= header_word;
+    if (voted.header_second) header_raw1 <= {header_word[71:64], header_word[31:0]};
     header_syndrome0 <= hr_pkg::secded_syndrome(header_raw0);
     header_syndrome1 <= hr_pkg::secded_syndrome({header_raw1[39:32], 32'h0, header_raw1[31:0]});
   end
@@ -131,13 +137,13 @@ module link_tx
   assign credit        = bundle_held.ack_seq + 16'(hr_pkg::RX_SLOTS);
   assign ack_header    = {29'h0, bundle_held.status, credit, bundle_held.ack_seq, 16'h0, 8'h00, T_ACK};
   assign data_header   = {header_fixed1[31:0], header_fixed0[63:0]};
-  assign header_source = ctl.ack_frame ? ack_header : data_header;
+  assign header_source = voted.ack_frame ? ack_header : data_header;
 
   always_ff @(posedge clk_tx)
-    if (ctl.header_load) begin
+    if (voted.header_load) begin
       syndrome_load <= {header_syndrome1, header_syndrome0};
-      header_bad    <= ctl.ack_frame ? bundle_bad : header_double0 || header_double1;
-    end else if (ctl.ack_frame ? bundle_bad : {header_syndrome1, header_syndrome0} != syndrome_load) begin
+      header_bad    <= voted.ack_frame ? bundle_bad : header_double0 || header_double1;
+    end else if (voted.ack_frame ? bundle_bad : {header_syndrome1, header_syndrome0} != syndrome_load) begin
       header_bad    <= 1'b1;
     end
 
@@ -171,23 +177,23 @@ module link_tx
       single_flip        <= 1'b0;
       double_flip        <= 1'b0;
     end else begin
-      if (ctl.capture) word_next <= r_data;
-      if (ctl.half && ctl.byte_sel == B_PAYLOAD && ctl.word_advance) word_q <= word_next;
+      if (voted.capture_pipe[2]) word_next <= r_data;
+      if (voted.half && voted.byte_sel == B_PAYLOAD && voted.word_advance) word_q <= word_next;
       word_bad           <= hr_pkg::secded_check(word_q[63:0]) != word_q[71:64];
-      flag_capture       <= ctl.capture;
+      flag_capture       <= voted.capture_pipe[2];
       flag_single        <= r_single;
       flag_double        <= r_double;
       flag_scrub_single  <= scrub_single;
       flag_scrub_double  <= scrub_double;
       read_single        <= (flag_capture && flag_single) || flag_scrub_single;
       read_double        <= (flag_capture && flag_double) || flag_scrub_double;
-      header_single      <= ctl.header_load && !ctl.ack_frame && (header_single0 || header_single1);
-      header_double      <= ctl.header_load && !ctl.ack_frame && (header_double0 || header_double1);
+      header_single      <= voted.header_load && !voted.ack_frame && (header_single0 || header_single1);
+      header_double      <= voted.header_load && !voted.ack_frame && (header_double0 || header_double1);
       single_flip        <= single_flip ^ (read_single || header_single);
       double_flip        <= double_flip ^ (read_double || header_double);
-      if (ctl.crc_init)
+      if (voted.crc_init)
         poison <= 1'b0;
-      else if (ctl.byte_sel == B_PAYLOAD && word_bad)
+      else if (voted.byte_sel == B_PAYLOAD && word_bad)
         poison <= 1'b1;
     end
 
@@ -201,11 +207,11 @@ module link_tx
   logic [39:0] group_bytes, group_q, group_crc;
   logic [7:0]  picked_q, picked_crc;
 
-  assign payload_source = ctl.pick_next ? word_next[63:0] : word_q[63:0];
+  assign payload_source = voted.pick_next ? word_next[63:0] : word_q[63:0];
 
   always_comb begin
-    for (int g = 0; g < 3; g++) group_bytes[8*g +: 8] = header_source[32*g + 8*ctl.pick[1:0] +: 8];
-    for (int g = 0; g < 2; g++) group_bytes[24 + 8*g +: 8] = payload_source[32*g + 8*ctl.pick[1:0] +: 8];
+    for (int g = 0; g < 3; g++) group_bytes[8*g +: 8] = header_source[32*g + 8*voted.pick[1:0] +: 8];
+    for (int g = 0; g < 2; g++) group_bytes[24 + 8*g +: 8] = payload_source[32*g + 8*voted.pick[1:0] +: 8];
   end
 
   function automatic logic [7:0] pick_group(input logic [39:0] pick, input logic payload, input logic [1:0] group);
@@ -221,9 +227,9 @@ module link_tx
     end else begin
       group_q   <= group_bytes;
       group_crc <= group_bytes;
-      if (ctl.half) begin
-        picked_q   <= pick_group(group_q, ctl.pick_payload, ctl.pick[3:2]);
-        picked_crc <= pick_group(group_crc, ctl.pick_payload, ctl.pick[3:2]);
+      if (voted.half) begin
+        picked_q   <= pick_group(group_q, voted.pick_payload, voted.pick[3:2]);
+        picked_crc <= pick_group(group_crc, voted.pick_payload, voted.pick[3:2]);
       end
     end
 
@@ -238,17 +244,20 @@ module link_tx
 
   localparam logic [31:0] SOF_ORDER = {SOF[7:0], SOF[15:8], SOF[23:16], SOF[31:24]};
 
-  assign pcrc = ~crc32_q ^ {31'h0, poison};
+  logic [1:0]  byte_index;
+
+  assign pcrc       = ~crc32_q ^ {31'h0, poison};
+  assign byte_index = voted.count[1:0];
 
   always_comb
-    case (ctl.byte_sel)
-      B_SOF:   byte_other = SOF_ORDER[8*ctl.byte_index +: 8];
-      B_HCRC:  byte_other = ctl.byte_index[0] ? crc16_q[15:8] : crc16_q[7:0] ^ {7'h0, header_bad};
-      B_PCRC:  byte_other = pcrc[8*ctl.byte_index +: 8];
+    case (voted.byte_sel)
+      B_SOF:   byte_other = SOF_ORDER[8*byte_index +: 8];
+      B_HCRC:  byte_other = byte_index[0] ? crc16_q[15:8] : crc16_q[7:0] ^ {7'h0, header_bad};
+      B_PCRC:  byte_other = pcrc[8*byte_index +: 8];
       default: byte_other = 8'h00;
     endcase
 
-  assign byte_picked   = ctl.byte_sel == B_HEADER || ctl.byte_sel == B_PAYLOAD;
+  assign byte_picked   = voted.byte_sel == B_HEADER || voted.byte_sel == B_PAYLOAD;
   assign byte_next     = byte_picked ? picked_q : byte_other;
   assign byte_next_crc = byte_picked ? picked_crc : byte_other;
 
@@ -256,13 +265,13 @@ module link_tx
     if (!rst_tx_n) begin
       byte_q   <= 8'h00;
       byte_crc <= 8'hFF;
-    end else if (ctl.half) begin
+    end else if (voted.half) begin
       byte_q   <= byte_next;
       byte_crc <= byte_next_crc;
     end
 
   always_ff @(posedge clk_tx) begin
-    if (ctl.crc_init) begin
+    if (voted.crc_init) begin
       crc16_q <= 16'hFFFF;
       crc32_q <= 32'hFFFFFFFF;
     end
@@ -278,8 +287,8 @@ module link_tx
       tx_d1     <= 2'b00;
       tx_clk_en <= 1'b0;
     end else begin
-      tx_d0     <= ctl.half ? byte_q[5:4] : byte_q[1:0];
-      tx_d1     <= ctl.half ? byte_q[7:6] : byte_q[3:2];
+      tx_d0     <= voted.half ? byte_q[5:4] : byte_q[1:0];
+      tx_d1     <= voted.half ? byte_q[7:6] : byte_q[3:2];
       tx_clk_en <= ctl.clk_en;
     end
 
@@ -292,8 +301,8 @@ module link_tx
   end
 
   // The error toggles only feed the counts, so they are single registers.
-  assign ret_rd_gray   = ctl.rd_gray;
-  assign bundle_ack    = ctl.bundle_ack;
+  assign ret_rd_gray   = voted.rd_gray;
+  assign bundle_ack    = voted.bundle_ack;
   assign single_toggle = single_flip;
   assign double_toggle = double_flip;
 

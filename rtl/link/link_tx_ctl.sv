@@ -175,26 +175,10 @@ module link_tx_ctl
 
   // OUTPUTS
   always_comb begin
-    out.half         = state_vote.half;
-    out.byte_index   = state_vote.count[1:0];
-    out.pick         = state_vote.pick;
-    out.pick_payload = state_vote.pick_payload;
-    out.pick_next    = state_vote.pick_next;
-    out.byte_sel     = state_vote.byte_sel;
-    out.header_read  = state_vote.header_read;
-    out.header_second = state_vote.header_second;
-    out.header_load  = state_vote.header_load;
-    out.ack_frame    = state_vote.ack_frame;
     out.crc16_step   = !state_vote.half && state_vote.crc16_pending;
     out.crc32_step   = !state_vote.half && state_vote.crc32_pending;
-    out.crc_init     = state_vote.crc_init;
-    out.word_advance = state_vote.word_advance;
-    out.r_en         = state_vote.r_en;
     out.r_addr       = {rd_count[2:0], state_vote.read_word};
-    out.capture      = state_vote.capture_pipe[2];
     out.slot         = rd_count[2:0];
-    out.rd_gray      = state_vote.rd_gray;
-    out.bundle_ack   = state_vote.bundle_ack;
     out.bundle_take  = take;
     out.clk_en       = state_vote.phase != TX_INIT;
   end

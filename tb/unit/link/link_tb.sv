@@ -541,7 +541,7 @@ module link_tb;
     #8us;
     check(dut.rst_rx_n == 1'b0, "rx reset held 8 us after the clock returns");
     wait_ack(3'b001, 3'b001, -1, 30us, "relock on the slipped alignment");
-    check(dut.rx.ctl.align == 1'b1, "slip alignment chosen");
+    check(dut.rx.voted.align == 1'b1, "slip alignment chosen");
     training = 0;
     send_frame(T_SYNC, 8'h01, 16'h0110, 0, 0, none);
     wait_ack(3'b110, 3'b110, 16'h0110, 5us, "SYNC with pending frames keeps E");
