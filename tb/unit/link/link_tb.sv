@@ -236,6 +236,7 @@ module link_tb;
   bit            hold_grant = 0;
   bit            grant_on_cancel = 0;          // the lookup grants while cm_cancel is raised
   int            cancels = 0;
+  logic          upset_bit;
   logic [63:0]   read_words [64];
 
   task automatic core_pulse(ref logic signal);
@@ -495,6 +496,20 @@ module link_tb;
     #12us;
     ack_gap_watch = 0;
     check(ack_gap_max > 0 && ack_gap_max <= 2100ns, $sformatf("ACK repeated within 2 us (max gap %0t ps)", ack_gap_max));
+
+    // ACK BUNDLE UPSET: a bit flipped in the held bundle during an ACK frame spoils its header CRC
+    frames.delete();
+    wait (dut.tx.voted.ack_frame && dut.tx.voted.phase == TX_SOF);
+    upset_bit = !dut.tx.bundle_held.ack_seq[2];
+    force dut.tx.bundle_held.ack_seq[2] = upset_bit;
+    @(posedge clk_tx);
+    release dut.tx.bundle_held.ack_seq[2];
+    wait_frame(f, 5us, "ACK frame after a bundle upset");
+    check(f.ftype == T_ACK && !f.hcrc_ok, "bundle upset spoils the ACK header CRC");
+    check(last_ack.arg0[15:0] == 16'h0106, "no ACK with a good CRC carries the upset");
+    ack_count = 0;
+    wait (ack_count != 0);
+    check(last_ack.arg0[15:0] == 16'h0106, "next ACK after the bundle upset is whole");
 
     // OVERFLOW: nine frames against eight slots while the cache manager is busy
     overflow_before = counts[11];
