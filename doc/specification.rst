@@ -138,7 +138,7 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``link_rx``, ``link_rx_ctl``
      - rx_a, rx_b
      - none
-     - 41 bits: lock, alignment, training counts, frame phase, committed count
+     - 46 bits: lock, alignment, training count, frame phase, committed count, word strobes
      - built
    * - RX FIFO, 2
      - ``link_rx_fifo``
@@ -156,13 +156,13 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``link_cmd``, ``link_cmd_ctl``
      - core
      - none
-     - 212 bits: frame fields, E, seq_valid, link_up, FIFO counts, ACK bundle
+     - 72 bits: frame kind and sequence flags, E, seq_valid, link_up, FIFO counts, header writes
      - built
    * - Return link, 2
      - ``link_tx``, ``link_tx_ctl``
      - core write, tx
      - return FIFO 512 × 72, header words 16 × 72 in LUT RAM
-     - 112 bits: byte sequence, read count, ACK bundle, repeat timer
+     - 67 bits: byte sequence, read count, ACK handshake, repeat timer
      - built
    * - Cache manager and lock table
      - ``cache_manager``, ``cache_manager_ctl``, ``lock_table``, ``lock_table_ctl``
@@ -256,7 +256,9 @@ controller's pulls, so a sector goes from FIFO to SDRAM with its check bits unto
 The return link keeps eight frame slots. Payload words sit in the return FIFO and header words in a
 small LUT RAM, both SECDED-coded. A payload word whose code no longer matches when it reaches the byte
 register spoils the payload CRC, so the host asks again. ACK frames are built in the tx domain from a
-bundle {ack_seq, credit_seq, status} that crosses with a toggle handshake and is held stable meanwhile.
+bundle {ack_seq, status} that crosses with a toggle handshake and is held stable meanwhile, and the tx
+side adds 8 for credit_seq. The bundle is a single register with a parity bit on each side of the
+crossing. A parity error spoils the ACK header CRC, so the host drops that ACK and takes a later one.
 
 Stripe directory
 ~~~~~~~~~~~~~~~~
@@ -460,9 +462,11 @@ Every protected unit follows one pattern.
 - Datapath registers (72-bit words, CRC state) are single. SECDED and the CRCs cover them.
 
 The following flip-flops are intentionally outside the pattern: the 64 statistics counters of the
-register block, the rx clock-alive divider (an upset only shifts the toggle phase), the event queue
-words (held SECDED-coded), the SDRAM scrub buffer (its words keep their check bits, so an upset there
-is written back as a correctable error), and the tx90 retiming register of the forwarded return clock.
+register block, the link error toggles and the edge registers that count them, the parity-checked ACK
+bundle registers of the links, the rx clock-alive divider (an upset only shifts the toggle phase), the
+event queue words (held SECDED-coded), the SDRAM scrub buffer (its words keep their check bits, so an
+upset there is written back as a correctable error), and the tx90 retiming register of the forwarded
+return clock.
 
 Regions
 ~~~~~~~
@@ -704,7 +708,7 @@ Clock crossings
      - 4-bit Gray counts, synchronizers
    * - ACK bundle
      - core, tx
-     - 35-bit bundle held stable, toggle request and toggle acknowledge
+     - 20-bit bundle with parity held stable, toggle request and toggle acknowledge
    * - Return error toggles
      - tx, core
      - toggle, synchronizer
@@ -1089,7 +1093,8 @@ table in flip-flops, gave 103,817 LUT4.
 Every unit is above its estimate, and the excess over the device (about 3,900 LUT4) is less than the
 eMMC or link overrun alone. Out-of-context runs per unit are recorded in ``runs/ooc-*.md``. Three units
 miss their targets there: the cache manager reaches 61.1 MHz, below its own 90 MHz clock; the stripe
-engine 95.85 MHz against its 120 MHz target; and the link's clk_tx logic about 133 MHz against 166 MHz.
+engine 95.85 MHz against its 120 MHz target; and the link, whose clk_tx logic reaches 156.8 to 166.4 MHz
+against 166 MHz and whose clk_core logic 113.2 to 119.3 MHz against 120 MHz over three seeds.
 
 
 Protocol models

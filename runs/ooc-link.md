@@ -85,3 +85,55 @@ The bytes on the wire are unchanged to the clock. A trace of tx_d0, tx_d1 and tx
 The clk_rx and clk_core logic is unchanged, so their spread between runs is placement alone.
 
 clk_tx still misses its target. The critical path is now inside a return-link copy, 7.4 to 7.5 ns: the voted count, the 9-bit count incrementer, four LUT levels to the next phase, then the decodes taken from the next phase (crc_init, header_read, ack_frame). The next step is to register the phase-end tests a slot ahead (count at 3, 11, 1 and 511) so that the next phase no longer waits on the incrementer, and to decode the strobes from the present phase and those flags rather than from the next phase.
+
+## Control state and timing, commits e63b9d4 to 007dc8e
+
+Most of the link's area was in the three control copies, where every state bit costs a voter and its next-state logic three times over, and in single-bit decisions that the copies recomputed from wide fields. We kept in the copies only what decides the sequence and moved the rest to single registers that are checked or that only feed counters.
+
+- The ACK bundle {ack_seq, status} left both the command and return-link copies. It is now a datapath register with a parity bit on each side of the toggle handshake. The tx side compares the core bundle with the one it holds for the "changed" flag, and a parity error in the held bundle spoils the ACK header CRC, so the host drops that ACK and takes the next one (repeated within 2 us). The unit testbench flips a bundle bit during an ACK frame and checks that the frame arrives with a bad header CRC and that the next ACK is whole. With the parity check removed from `link_tx` the testbench fails two of these checks.
+- The error toggles of the receiver and return link, the edge registers that turn them into count pulses, and the RX FIFO read-flag pipe are single registers, because an upset there only moves an error count.
+- Counts crossing a clock domain are kept in Gray code only. The binary value is derived where an address or a difference needs it, and the command reader compares the synchronized commit count with its read count in Gray code.
+- The sequence compare (seq - E) and the frame-type decode are made once in the command datapath from the voted E, so the copies take three flags instead of 25 bits.
+- The receiver trains on one 6-bit count and the candidate alignment, since the pattern cannot follow itself in both nibble alignments at once.
+- The SECDED single and double flags of the two RAM decoders and the two return header decoders are a nibble-split column test of the registered syndrome rather than the OR of the 64 correction terms. This is smaller and four LUT levels deep. A first version used a constant table indexed by the syndrome, which Yosys turned into a ROM and moved the syndrome register behind, and clk_core fell to 91.4 MHz.
+
+The timing fixes are structural:
+
+- clk_tx: the return-link copies register an end-of-phase flag on the first clock of each byte and use it on the second, so the count compare and the 9-bit incrementer are no longer in series with the next phase and its strobes. The CRC copies of the pick and byte registers reset to ones instead of being held inverted, which removes an inverter level and about 50 LUT4. Outputs that are plain register bits (pick index, byte select, strobes) are voted in `link_tx` and `link_rx` directly from the three copies' registers, one LUT level ahead of the copies' own voters.
+- clk_core: the command header register now takes its word select from a voted register set a clock ahead, so the capture strobe drives only the clock enable. The READ_DATA status joins the last word's status in the datapath instead of in the copies.
+
+A trace of tx_d0, tx_d1 and tx_clk_en over the whole unit testbench is identical on every tx clock before and after commits a995c37 to 007dc8e. The first commit moves the read start one core clock earlier (the commit count is no longer re-registered in the copies), so its trace is shifted against the older one. The unit testbench passes 144 of 144 checks, the netlist check passes (18 copies, 705 voted state bits), and the lint passes.
+
+| Figure, one link | e6bddd8 | 007dc8e |
+|---|---|---|
+| LUT4 (`-nowidelut`, CCU2C as two) | 6,117 | 5,086 |
+| CCU2C | 208 | 177 |
+| TRELLIS_FF | 2,179 | 2,003 |
+| DP16KD | 6 | 6 |
+| TRELLIS_DPR16X4 | 18 | 18 |
+| clk_tx, MHz, seeds 1 / 2 / 3 (target 166) | 137.0 / 137.2 / 130.9 | 159.5 / 166.4 / 156.8 |
+| clk_core, MHz, seeds 1 / 2 / 3 (target 120) | 114.9 / 116.7 / 110.0 | 118.2 / 119.3 / 113.2 |
+| clk_rx, MHz, seeds 1 / 2 / 3 (target 166) | 149.0 / 144.1 / 157.8 | 149.8 / 173.4 / 155.0 |
+
+| Block, LUT4 | e6bddd8 | 007dc8e |
+|---|---|---|
+| datapath (`link_top` with everything not kept) | 2,535 | 2,314 |
+| command reader copies, 3 | 1,389 | 1,068 |
+| return-link copies, 3 | 981 | 633 |
+| receiver copies, 3 | 624 | 483 |
+| clock monitor copies, 3 | 261 | 261 |
+| scrub sequencer copies, 6 | 294 | 294 |
+| synchronizer copies | 33 | 33 |
+
+Copy state per copy went from 109 to 72 bits (command reader), 91 to 67 (return link) and 61 to 46 (receiver).
+
+Critical paths after the change, seed 1:
+
+- clk_core, 8.46 ns: RX FIFO EBR output (4.26 ns clock to output without the output register), four LUT levels of syndrome, syndrome register. The RAM must keep a latency of two because the SDRAM port takes the word exactly two clocks after its pull, so this path stays until the read is prefetched.
+- clk_tx, 6.27 ns: header syndrome register, correction, ACK or data header select, 4-to-1 byte pick, pick register.
+- clk_rx varies between seeds with the same logic (149.8 to 173.4 MHz). The worst run ends in the error pulse of a receiver copy, which passes the copy's frame-end logic and the output voter.
+
+## Open
+
+- Two links are 10,172 LUT4 against the 8,500 asked for. The largest remaining blocks are the five SECDED decoders, the command copies (E, the header-write sequencing and the return-slot arithmetic) and the return-link pick path.
+- clk_tx meets 166 MHz on one seed of three and clk_core on none. The core path is the unregistered EBR output described above.
