@@ -1066,9 +1066,9 @@ table in flip-flops, gave 103,817 LUT4.
      - Requirement estimate
      - Ratio
    * - Host links, 2
-     - 12,818
+     - 10,318
      - 4,400
-     - 2.9
+     - 2.3
    * - Cache manager, lock table and directory
      - 16,569
      - 14,500

@@ -137,3 +137,5 @@ Critical paths after the change, seed 1:
 
 - Two links are 10,172 LUT4 against the 8,500 asked for. The largest remaining blocks are the five SECDED decoders, the command copies (E, the header-write sequencing and the return-slot arithmetic) and the return-link pick path.
 - clk_tx meets 166 MHz on one seed of three and clk_core on none. The core path is the unregistered EBR output described above.
+- The top-level short suite fails three cases that pass on e6bddd8: seq_full_stripes, aliasing_streams and short_frames_stalls time out waiting for FLUSH_DONE on link A, with the same frames, replays and ACK rate as the passing run (e6bddd8 reports the flush done at 4.92 ms). The same case built from e63b9d4 alone fails the same way, so the cause is in that commit (ACK bundle, error toggles, Gray-only counts, sequence compare, unregistered commit count). The cause is not yet found. reset_tx, reset_emmc, clock_loss, restart_sync and the model self-tests pass. random_sectors and reset_core fail as before, and reset_board did not finish inside the run limit.
+- Whole-design synthesis of 007dc8e (flow/synth.tcl) gives 5,167 and 5,151 LUT4 for the two links, 10,318 together, against 12,818 before.
