@@ -40,25 +40,48 @@ package link_pkg;
     return c;
   endfunction
 
+  // SECDED FLAGS
+  // A syndrome is a single error when it matches a column. The test is split on the high nibble,
+  // each term a set test of the low nibble, which maps to four LUT levels instead of waiting on
+  // the 64 column matches of the correction. It is written with compares, because a constant
+  // table indexed by a register becomes a ROM whose register synthesis moves in front of the lookup.
+  function automatic logic [15:0][15:0] column_sets();
+    logic [15:0][15:0] sets;
+    logic [7:0]        unit;
+    sets = '0;
+    for (int k = 0; k < 64; k++) sets[hr_pkg::H_COL[k][7:4]][hr_pkg::H_COL[k][3:0]] = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      unit = 8'd1 << k;
+      sets[unit[7:4]][unit[3:0]] = 1'b1;
+    end
+    return sets;
+  endfunction
+
+  localparam logic [15:0][15:0] COLUMNS = column_sets();
+
+  function automatic logic single_syndrome(input logic [7:0] value);
+    logic [15:0] low_hit;
+    for (int v = 0; v < 16; v++) begin
+      low_hit[v] = 1'b0;
+      for (int l = 0; l < 16; l++) if (COLUMNS[v][l] && value[3:0] == 4'(l)) low_hit[v] = 1'b1;
+    end
+    return |(low_hit & (16'd1 << value[7:4]));
+  endfunction
+
   // RX CONTROL
   typedef enum logic [1:0] {RX_HUNT, RX_HEADER, RX_PAYLOAD, RX_PCRC} rx_phase_t;
 
   typedef struct packed {
     logic       locked;
-    logic       align;           // 1: half-cycle slip
-    logic [6:0] train_normal;
-    logic [6:0] train_slip;
+    logic       align;           // 1: half-cycle slip, the candidate while training
+    logic [5:0] train;           // pattern bytes in a row at the candidate alignment
     rx_phase_t  phase;
     logic [8:0] count;           // byte index in the phase
     logic       slot_ok;         // a FIFO slot was free at SOF
     logic       payload;
     logic       type_ok;
-    logic [3:0] wr_count;
-    logic [3:0] wr_gray;
+    logic [3:0] wr_gray;         // committed count, kept in Gray code only
     logic [3:0] rd_count;        // core read count, binary, one clock behind its synchronizer
-    logic       hcrc_toggle;
-    logic       pcrc_toggle;
-    logic       overflow_toggle;
     logic       acc_step;        // byte register held a word byte last clock
     logic       acc_first;
     logic       hunt;            // datapath strobes for the byte now in byte_q
@@ -82,25 +105,13 @@ package link_pkg;
     logic [3:0] rd_count;
   } rx_in_t;
 
+  // Outputs that are plain state bits are voted from the copies' registers by the parent.
   typedef struct packed {
-    logic       locked;
-    logic       align;
-    logic       hunt;
-    logic       crc16_step;
-    logic       crc16_low;
-    logic       crc32_step;
-    logic       pcrc_shift;
     logic       word_step;
-    logic [2:0] word_pos;
-    logic       acc_step;
-    logic       acc_first;
-    logic       word_half;
-    logic       w_en;
     logic [9:0] w_addr;
-    logic [3:0] wr_gray;
-    logic       hcrc_toggle;
-    logic       pcrc_toggle;
-    logic       overflow_toggle;
+    logic       hcrc_error;
+    logic       pcrc_error;
+    logic       overflow;
   } rx_out_t;
 
   // CLOCK MONITOR CONTROL
@@ -120,6 +131,7 @@ package link_pkg;
 
   // The credit is always ack_seq + RX_SLOTS, so only ack_seq crosses and the tx side adds.
   typedef struct packed {
+    logic        parity;           // even parity of the other bits
     logic [15:0] ack_seq;
     logic [2:0]  status;           // seq_valid, link_up, rx_locked
   } ack_bundle_t;
@@ -128,6 +140,7 @@ package link_pkg;
     tx_phase_t   phase;
     logic [8:0]  count;            // byte index in the phase
     logic        half;             // second tx clock of a byte
+    logic        last;             // last byte of the phase, registered on the first clock
     logic        ack_frame;
     logic        crc16_pending;    // the byte register holds a header byte
     logic        crc32_pending;    // the byte register holds a payload byte
@@ -144,54 +157,31 @@ package link_pkg;
     logic        pick_payload;     // that byte is a payload byte
     logic        pick_next;        // and it comes from the prefetched word
     logic [2:0]  capture_pipe;
-    logic [3:0]  target;           // committed count adopted after reset
-    logic [3:0]  committed;        // synchronized core count, binary, one clock later
+    logic [3:0]  target;           // committed count adopted after reset, Gray
+    logic [3:0]  committed;        // synchronized core count, Gray, one clock later
     logic        ack_wanted;       // bundle changed or repeat due, one clock later
     logic        changed;          // bundle differs from the last ACK sent
     logic        frame_waiting;    // a committed return frame is not yet sent, one clock later
-    logic [3:0]  rd_count;
-    logic [3:0]  rd_gray;
+    logic [3:0]  rd_gray;          // read count, kept in Gray code only
     logic        bundle_ack;
-    ack_bundle_t bundle;
     logic [7:0]  timer;
     logic        repeat_due;
-    logic        single_toggle;
-    logic        double_toggle;
   } tx_state_t;
 
   typedef struct packed {
-    logic [3:0]  committed;        // synchronized core count, binary
+    logic [3:0]  committed;        // synchronized core count, Gray
     logic        bundle_req;       // synchronized core toggle
-    ack_bundle_t bundle;           // held by the core during the handshake
+    logic        bundle_differs;   // core bundle differs from the one held here
     logic        frame_payload;    // loaded header is READ_DATA
-    logic        corrected;
-    logic        uncorrectable;
   } tx_in_t;
 
+  // Outputs that are plain state bits are voted from the copies' registers by the parent.
   typedef struct packed {
-    logic        half;
-    tx_byte_t    byte_sel;
-    logic [1:0]  byte_index;
-    logic [3:0]  pick;
-    logic        pick_payload;
-    logic        pick_next;
-    logic        header_read;      // read header word 0 of the slot
-    logic        header_second;    // read header word 1
-    logic        header_load;
-    logic        ack_frame;
     logic        crc16_step;
     logic        crc32_step;
-    logic        crc_init;
-    logic        word_advance;
-    logic        r_en;
     logic [8:0]  r_addr;
-    logic        capture;
     logic [2:0]  slot;
-    logic [3:0]  rd_gray;
-    logic        bundle_ack;
-    ack_bundle_t bundle;
-    logic        single_toggle;
-    logic        double_toggle;
+    logic        bundle_take;      // hold the core bundle this clock
     logic        clk_en;
   } tx_out_t;
 
@@ -226,38 +216,33 @@ package link_pkg;
     logic [15:0]  expected;
     logic         seq_valid;
     logic         link_up;
-    logic [3:0]   rd_count;
-    logic [3:0]   rd_gray;
-    logic [3:0]   ret_count;
+    logic [3:0]   rd_gray;           // counts are kept in Gray code only
     logic [3:0]   ret_gray;
     logic         reserved;
     logic [1:0]   event_step;
     header_src_t  hdr_src;
+    logic         hdr_second;        // the next capture is header word 1
     logic         hdr_write;         // encoded header word is written this clock
     logic [3:0]   hdr_addr;
     logic         hdr_commit;        // and it completes a return frame
     logic         reader_idle;
     logic         bundle_req;
     logic         tx_started;        // the return link has taken a bundle since reset
-    ack_bundle_t  bundle;
-    logic [3:0]   committed;         // rx commit count, binary, one clock behind its synchronizer
-    logic [3:0]   ret_read;          // return read count, binary
-    logic [1:0]   read_pipe;         // RX FIFO reads in flight
+    logic [3:0]   ret_read;          // return read count, binary, one clock behind its synchronizer
     logic         header_read;       // header words are read this clock
     logic         moving;            // SDRAM pulls read slot words
     logic         clock_last;
-    logic [NTOGGLE-1:0] toggle_last;
   } cmd_state_t;
 
   typedef struct packed {
-    logic [3:0]   committed;         // synchronized rx count, binary
+    logic [3:0]   committed;         // synchronized rx count, Gray
     logic [3:0]   ret_read;          // synchronized return read count, binary
     logic         bundle_ack;
     logic         clock_ok;
-    logic         rx_locked;
-    logic [8:0]   fifo_head;         // flags bit0 and type of the word on the FIFO output
-    logic [15:0]  fifo_seq;          // seq of that word
-    logic         fifo_single;
+    frame_kind_t  fifo_kind;         // type of the word on the FIFO output
+    logic         fifo_pending;      // and its flags bit 0
+    logic         fifo_equal;        // its seq equals E
+    logic         fifo_back;         // its seq is behind E
     logic         fifo_double;
     logic [15:0]  frame_seq;         // decoded from the held header word
     logic         cm_req_ready;
@@ -273,7 +258,6 @@ package link_pkg;
     logic         rd_valid;
     logic         rd_last;
     logic         rd_status;
-    logic [NTOGGLE-1:0] toggles;
   } cmd_in_t;
 
   typedef struct packed {
@@ -292,8 +276,8 @@ package link_pkg;
     logic         ev_ready;
     logic         ret_w_en;
     logic [8:0]   ret_w_addr;
-    logic         hdr_capture0;      // encode header word 0 now
-    logic         hdr_capture1;
+    logic         hdr_capture;       // encode a header word now
+    logic         hdr_second;        // and it is word 1
     logic         hdr_w_en;
     logic [3:0]   hdr_w_addr;
     header_src_t  hdr_src;
@@ -301,7 +285,7 @@ package link_pkg;
     logic [3:0]   rd_gray;
     logic [3:0]   ret_gray;
     logic         bundle_req;
-    ack_bundle_t  bundle;
+    logic         bundle_load;       // reload the ACK bundle this clock
     logic         reader_idle;
     logic         link_up;
     logic         seq_valid;
@@ -315,9 +299,6 @@ package link_pkg;
     logic         count_gap;         // SEQ_GAP raised
     logic         count_cancel;      // request withdrawn on clock loss
     logic         count_clock_loss;  // link declared down
-    logic         count_single;      // RX FIFO word corrected on read
-    logic         count_double;      // RX FIFO word uncorrectable on read
-    logic [NTOGGLE-1:0] count_toggle;
   } cmd_out_t;
 
 endpackage

@@ -20,9 +20,14 @@ module link_rx_ctl
 
   logic       slot_free;
   logic       header_word, payload_word, header_good, frame_good;
+  logic       hcrc_error, pcrc_error, overflow, candidate_ok, other_ok;
+  logic [3:0] wr_count;
   logic [6:0] word_index;
 
-  assign slot_free    = 4'(state_vote.wr_count - state_vote.rd_count) < 4'd8;
+  assign wr_count     = hr_pkg::gray2bin4(state_vote.wr_gray);
+  assign candidate_ok = state_vote.align ? in.train_slip_ok : in.train_normal_ok;
+  assign other_ok     = state_vote.align ? in.train_normal_ok : in.train_slip_ok;
+  assign slot_free    = 4'(wr_count - state_vote.rd_count) < 4'd8;
   assign header_word  = state_vote.phase == RX_HEADER && (state_vote.count == 9'd7 || state_vote.count == 9'd11);
   assign payload_word = state_vote.phase == RX_PAYLOAD && state_vote.count[2:0] == 3'd7;
   assign word_index   = (state_vote.phase == RX_HEADER) ? {6'd0, state_vote.count[3]}
@@ -36,6 +41,9 @@ module link_rx_ctl
   always_comb begin
     next          = state_vote;
     next.rd_count = in.rd_count;
+    hcrc_error    = 1'b0;
+    pcrc_error    = 1'b0;
+    overflow      = 1'b0;
 
     // WORD PIPELINE
     // Check bits of a byte are registered first, so a word is written the clock after its last byte.
@@ -46,15 +54,15 @@ module link_rx_ctl
     next.w_index   = word_index;
 
     // TRAINING
+    // The pattern cannot follow itself in both alignments at once, so one count serves both. It
+    // restarts at the other alignment when that one follows and the candidate does not.
     if (!state_vote.locked) begin
-      next.train_normal = in.train_normal_ok ? state_vote.train_normal + 7'd1 : 7'd0;
-      next.train_slip   = in.train_slip_ok   ? state_vote.train_slip + 7'd1   : 7'd0;
-      if (in.train_normal_ok && state_vote.train_normal == 7'd63) begin
-        next.locked = 1'b1;
-        next.align  = 1'b0;
-      end else if (in.train_slip_ok && state_vote.train_slip == 7'd63) begin
-        next.locked = 1'b1;
-        next.align  = 1'b1;
+      if (candidate_ok) begin
+        next.train = state_vote.train + 6'd1;
+        if (state_vote.train == 6'd63) next.locked = 1'b1;
+      end else begin
+        next.train = {5'd0, other_ok};
+        next.align = state_vote.align ^ other_ok;
       end
     end
 
@@ -83,15 +91,15 @@ module link_rx_ctl
           if (state_vote.count == 9'd14) begin
             next.phase = RX_HUNT;
             next.count = 9'd0;
-            if (!header_good) next.hcrc_toggle = !state_vote.hcrc_toggle;
+            hcrc_error = !header_good;
           end
         end
 
         RX_PAYLOAD:
           if (state_vote.count == 9'd0 && !header_good) begin
-            next.phase       = RX_HUNT;
-            next.count       = 9'd0;
-            next.hcrc_toggle = !state_vote.hcrc_toggle;
+            next.phase = RX_HUNT;
+            next.count = 9'd0;
+            hcrc_error = 1'b1;
           end else if (state_vote.count == 9'd511) begin
             next.phase = RX_PCRC;
             next.count = 9'd0;
@@ -101,18 +109,14 @@ module link_rx_ctl
           if (state_vote.count == 9'd4) begin
             next.phase = RX_HUNT;
             next.count = 9'd0;
-            if (!in.pcrc_ok) next.pcrc_toggle = !state_vote.pcrc_toggle;
+            pcrc_error = !in.pcrc_ok;
           end
       endcase
 
       // COMMIT
       if (frame_good) begin
-        if (state_vote.slot_ok) begin
-          next.wr_count = state_vote.wr_count + 4'd1;
-          next.wr_gray  = hr_pkg::bin2gray4(state_vote.wr_count + 4'd1);
-        end else begin
-          next.overflow_toggle = !state_vote.overflow_toggle;
-        end
+        if (state_vote.slot_ok) next.wr_gray = hr_pkg::bin2gray4(wr_count + 4'd1);
+        else                    overflow     = 1'b1;
       end
     end
 
@@ -129,24 +133,11 @@ module link_rx_ctl
 
   // OUTPUTS
   always_comb begin
-    out.locked          = state_vote.locked;
-    out.align           = state_vote.align;
-    out.hunt            = state_vote.hunt;
-    out.crc16_step      = state_vote.crc16_step;
-    out.crc16_low       = state_vote.crc16_low;
-    out.crc32_step      = state_vote.crc32_step;
-    out.pcrc_shift      = state_vote.pcrc_shift;
     out.word_step       = state_vote.crc16_step || state_vote.crc32_step;
-    out.word_pos        = state_vote.count[2:0];
-    out.acc_step        = state_vote.acc_step;
-    out.acc_first       = state_vote.acc_first;
-    out.word_half       = state_vote.w_half;
-    out.w_en            = state_vote.w_pending;
-    out.w_addr          = {state_vote.wr_count[2:0], state_vote.w_index};
-    out.wr_gray         = state_vote.wr_gray;
-    out.hcrc_toggle     = state_vote.hcrc_toggle;
-    out.pcrc_toggle     = state_vote.pcrc_toggle;
-    out.overflow_toggle = state_vote.overflow_toggle;
+    out.w_addr          = {wr_count[2:0], state_vote.w_index};
+    out.hcrc_error      = hcrc_error;
+    out.pcrc_error      = pcrc_error;
+    out.overflow        = overflow;
   end
 
   always_ff @(posedge clk or negedge rst_n)

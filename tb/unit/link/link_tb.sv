@@ -236,6 +236,7 @@ module link_tb;
   bit            hold_grant = 0;
   bit            grant_on_cancel = 0;          // the lookup grants while cm_cancel is raised
   int            cancels = 0;
+  logic          upset_bit;
   logic [63:0]   read_words [64];
 
   task automatic core_pulse(ref logic signal);
@@ -360,7 +361,7 @@ module link_tb;
   initial trace = $test$plusargs("trace");
   always @(posedge clk_core) if (trace && dut.cmd.state_a.phase != trace_phase) begin
     trace_phase = dut.cmd.state_a.phase;
-    $display("%0t ns cmd %s E=%h rd=%0d", $time / 1000, trace_phase.name(), dut.cmd.state_a.expected, dut.cmd.state_a.rd_count);
+    $display("%0t ns cmd %s E=%h rd=%0d", $time / 1000, trace_phase.name(), dut.cmd.state_a.expected, hr_pkg::gray2bin4(dut.cmd.state_a.rd_gray));
   end
 
   always @(negedge clk_core) if (trace && (cm_grant_valid || cm_done_valid || cm_move_done || (cm_req_valid && cm_req_ready) || cm_cancel_ack))
@@ -496,6 +497,20 @@ module link_tb;
     ack_gap_watch = 0;
     check(ack_gap_max > 0 && ack_gap_max <= 2100ns, $sformatf("ACK repeated within 2 us (max gap %0t ps)", ack_gap_max));
 
+    // ACK BUNDLE UPSET: a bit flipped in the held bundle during an ACK frame spoils its header CRC
+    frames.delete();
+    wait (dut.tx.voted.ack_frame && dut.tx.voted.phase == TX_SOF);
+    upset_bit = !dut.tx.bundle_held.ack_seq[2];
+    force dut.tx.bundle_held.ack_seq[2] = upset_bit;
+    @(posedge clk_tx);
+    release dut.tx.bundle_held.ack_seq[2];
+    wait_frame(f, 5us, "ACK frame after a bundle upset");
+    check(f.ftype == T_ACK && !f.hcrc_ok, "bundle upset spoils the ACK header CRC");
+    check(last_ack.arg0[15:0] == 16'h0106, "no ACK with a good CRC carries the upset");
+    ack_count = 0;
+    wait (ack_count != 0);
+    check(last_ack.arg0[15:0] == 16'h0106, "next ACK after the bundle upset is whole");
+
     // OVERFLOW: nine frames against eight slots while the cache manager is busy
     overflow_before = counts[11];
     force cm_req_ready = 0;
@@ -541,7 +556,7 @@ module link_tb;
     #8us;
     check(dut.rst_rx_n == 1'b0, "rx reset held 8 us after the clock returns");
     wait_ack(3'b001, 3'b001, -1, 30us, "relock on the slipped alignment");
-    check(dut.rx.ctl.align == 1'b1, "slip alignment chosen");
+    check(dut.rx.voted.align == 1'b1, "slip alignment chosen");
     training = 0;
     send_frame(T_SYNC, 8'h01, 16'h0110, 0, 0, none);
     wait_ack(3'b110, 3'b110, 16'h0110, 5us, "SYNC with pending frames keeps E");
