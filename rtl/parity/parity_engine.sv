@@ -112,6 +112,7 @@ module parity_engine #(
 
   // STAGE 3, P sum and GF product
   // P keeps the XOR of the check bits, so it is never re-encoded.
+  // The GF constant is the first factor of gf_mul, so its multiples are formed once for all eight bytes.
   logic [71:0] s3_p;
   logic [63:0] s3_q;
   logic        s3_in_bad, s3_acc_bad, s3_fixed;
@@ -129,7 +130,7 @@ module parity_engine #(
     p_base = s2.p_load ? 72'h0 : p_acc;
     p_term = s2.p_take ? s2_word : 72'h0;
     q_base = s2.q_load ? 64'h0 : s2.q_double ? gf_mul2_word(q_acc[63:0]) : q_acc[63:0];
-    q_term = s2.q_take ? gf_mul_word(s2_word[63:0], s2.coef) : 64'h0;
+    for (int i = 0; i < 8; i++) q_term[8*i +: 8] = s2.q_take ? gf_mul(s2.coef, s2_word[8*i +: 8]) : 8'h00;
     s3_p <= p_base ^ p_term;
     s3_q <= q_base ^ q_term;
   end

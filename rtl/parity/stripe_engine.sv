@@ -213,7 +213,7 @@ module stripe_engine #(
       result_in_bad   <= (result[0].valid && result[0].in_bad) || (result[1].valid && result[1].in_bad);
       result_acc_bad  <= (result[0].valid && result[0].acc_bad) || (result[1].valid && result[1].acc_bad);
       stat_corrected  <= |fixed || (sd_rd_valid && sd_rd_single) || ring_single || bitmap_scrub_single ||
-                         ((cout.bitmap_capture || cout.report_capture) && bitmap_single);
+                         ((cout.bitmap_capture || (cout.report_capture && cout.report_lost)) && bitmap_single);
     end
 
   // SECTOR BITMAPS
@@ -295,16 +295,14 @@ module stripe_engine #(
   end
 
   // DONE REPORT
+  // The chunks shift in from the top, chunk 0 first, and a context without lost sectors shifts in zeros.
   logic [SECT-1:0] done_lost;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n)
       done_lost <= '0;
-    else if (cout.report_clear)
-      done_lost <= '0;
     else if (cout.report_capture)
-      for (int c = 0; c < NDATA; c++)
-        if (cout.report_chunk == 4'(c)) done_lost[16*c +: 16] <= bitmap_rdata[15:0];
+      done_lost <= {bitmap_rdata[15:0] & {16{cout.report_lost}}, done_lost[SECT-1:16]};
 
   // SDRAM REQUEST
   // The request fields are registered after the voters. The control holds its request until it sees

@@ -78,9 +78,9 @@ module stripe_engine_ctl #(
   logic chunk_dirty;
 
   assign chunk_dirty = s.chunks[int'(s.chunk) % NDATA];
-  assign data_dev    = s.device[2 + int'(s.chunk)];
-  assign p_dev    = s.device[0];
-  assign q_dev    = s.device[1];
+  assign data_dev    = device_of(s.base, 5'd2 + 5'(s.chunk));
+  assign p_dev       = s.base;
+  assign q_dev       = device_of(s.base, 5'd1);
 
   always_comb begin
     logic [4:0]  remainder;
@@ -130,12 +130,12 @@ module stripe_engine_ctl #(
       if (in.ch_done_valid[d] && s.dev_busy[d]) begin
         n.dev_busy[d] = 1'b0;
         if (s.dev_read[d]) begin
-          n.rd_pending[d] = 1'b0;
           if (in.ch_done_status[d] != 2'd0) n.bad_attempt = 1'b1;
         end else if (in.ch_done_status[d] == 2'd0) begin
           n.ctx[s.dev_half[d]].pending[d] = 1'b0;
-        end else if (s.ctx[s.dev_half[d]].retry[d] != in.retry_limit) begin
-          n.ctx[s.dev_half[d]].retry[d] = s.ctx[s.dev_half[d]].retry[d] + 4'd1;
+          n.retry[d]                      = 4'd0;
+        end else if (s.retry[d] != in.retry_limit) begin
+          n.retry[d]            = s.retry[d] + 4'd1;
           o.stat_write_retry[d] = 1'b1;
         end else begin
           n.dev_lost[d]      = 1'b1;
@@ -170,10 +170,7 @@ module stripe_engine_ctl #(
           n.dev_busy[d] = 1'b1;
           n.dev_read[d] = !pick_write;
           n.dev_half[d] = pick_half;
-          if (!pick_write) begin
-            n.rd_issue[d]   = 1'b0;
-            n.rd_pending[d] = 1'b1;
-          end
+          if (!pick_write) n.rd_issue[d] = 1'b0;
         end
       end
     end
@@ -190,15 +187,12 @@ module stripe_engine_ctl #(
         n.report_step = 4'd0;
       end
     end else begin
-      o.report_clear = (s.report_step == 4'd0);
+      o.report_lost = s.ctx[s.oldest].lost_any;
       if (s.ctx[s.oldest].lost_any && s.report_step < 4'(NDATA)) begin
         o.bitmap_rd_en   = 1'b1;
         o.bitmap_rd_addr = context_address(s.oldest, s.report_step);
       end
-      if (s.ctx[s.oldest].lost_any && s.report_step >= 4'd3 && s.report_step < 4'(NDATA + 3)) begin
-        o.report_capture = 1'b1;
-        o.report_chunk   = s.report_step - 4'd3;
-      end
+      o.report_capture = s.report_step >= 4'd3 && s.report_step < 4'(NDATA + 3);
       n.report_step = s.report_step + 4'd1;
       if (s.report_step == 4'(NDATA + 3)) begin
         degraded              = (s.ctx[s.oldest].pending & s.dev_lost) != '0;
@@ -270,7 +264,6 @@ module stripe_engine_ctl #(
       end
 
       START: begin
-        for (int m = 0; m < NDEV; m++) n.device[m] = device_of(s.base, 5'(m));
         case (s.op)
           2'd0: go_full = 1'b1;
           2'd1: go_rmw  = 1'b1;
@@ -348,7 +341,7 @@ module stripe_engine_ctl #(
 
       // A READ_SECTOR shares this phase, so a device takes its read only when no context has a write for it.
       RMW_READ:
-        if (s.rd_issue == '0 && s.rd_pending == '0) begin
+        if (s.rd_issue == '0 && (s.dev_busy & s.dev_read) == '0) begin
           n.count = 11'd0;
           n.pass  = 1'b0;
           n.step  = 5'd0;
@@ -608,7 +601,7 @@ module stripe_engine_ctl #(
         if (s.step == 5'd1 || s.step == 5'd2 + 5'(s.chunk)) begin
           n.step = s.step + 5'd1;
         end else begin
-          n.ring0 = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b1, dev: s.device[s.step[3:0]],
+          n.ring0 = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b1, dev: device_of(s.base, s.step),
                       ring_write: 1'b0, load: s.step == 5'd0, p_take: 1'b1, q_double: 1'b0, q_take: 1'b0,
                       kind: KIND_OLD, chunk: 4'd0, host: 1'b0};
           n.count = s.count + 11'd1;
@@ -697,7 +690,6 @@ module stripe_engine_ctl #(
       n.ctx[s.half].stripe   = s.stripe;
       n.ctx[s.half].lost_any = s.lost_final_any && !(s.fail || n.fail);
       n.ctx[s.half].pending  = (s.fail || n.fail) ? '0 : s.members & ~s.dev_lost;
-      n.ctx[s.half].retry    = '0;
       n.phase                = IDLE;
     end
 

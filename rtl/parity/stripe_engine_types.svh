@@ -34,7 +34,6 @@ typedef struct packed {
   logic [27:0]          stripe;
   logic                 lost_any;      // lost sectors are in the bitmap RAM
   logic [NDEV-1:0]      pending;
-  logic [NDEV-1:0][3:0] retry;
 } context_t;
 
 typedef struct packed {
@@ -56,7 +55,6 @@ typedef struct packed {
   logic                 partial;
   logic                 fail;
   logic [3:0]           base;          // stripe mod NDEV
-  logic [NDEV-1:0][3:0] device;        // device of each member: P, Q, then data chunks
   logic [4:0]           step;
   logic [3:0]           chunk;
   logic [3:0]           sector;
@@ -68,7 +66,6 @@ typedef struct packed {
   logic                 saw_uncorrectable;
   bitmap_op_t           sweep_op;
   logic [NDEV-1:0]      rd_issue;
-  logic [NDEV-1:0]      rd_pending;
   feed_t                ring0;         // ring read issued
   feed_t                ring1;
   feed_t                ring2;         // read on the ring port
@@ -87,6 +84,7 @@ typedef struct packed {
   logic [NDEV-1:0]      dev_half;
   logic [NDEV-1:0]      dev_lost;
   logic [NDEV-1:0]      event_pending;
+  logic [NDEV-1:0][3:0] retry;         // write retries of the device's current context
 } state_t;
 
 typedef struct packed {
@@ -144,9 +142,8 @@ typedef struct packed {
   logic                 bitmap_full;
   logic [3:0]           bitmap_chunk;
   logic [15:0]          bitmap_mark;
-  logic                 report_clear;
   logic                 report_capture;
-  logic [3:0]           report_chunk;
+  logic                 report_lost;   // the oldest context has lost sectors in the bitmap RAM
   feed_t                ring_read;
   logic                 source_ring;
   logic [3:0]           source_dev;
