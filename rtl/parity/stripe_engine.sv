@@ -99,38 +99,83 @@ module stripe_engine #(
     .clk(clk_core), .rst_n(rst_core_n), .control_in(cin), .control_out(cout)
   );
 
+  // RING PIPELINE
+  // The control keeps only the valid and host bits past ring0. The other fields follow here in single
+  // registers with one parity bit, checked where they steer the rings and the engines. A parity error
+  // blocks the ring write and fails the attempt like an engine mismatch.
+  typedef struct packed {
+    logic [9:0] addr;
+    logic       from_ring;
+    logic [3:0] dev;
+    logic       ring_write;
+    logic       load;
+    logic       p_take;
+    logic       q_double;
+    logic       q_take;
+    kind_t      kind;
+    logic [3:0] chunk;
+  } steer_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic steer_t steer_of(input feed_t f);   // valid and host stay in the control
+    return '{addr: f.addr, from_ring: f.from_ring, dev: f.dev, ring_write: f.ring_write, load: f.load,
+             p_take: f.p_take, q_double: f.q_double, q_take: f.q_take, kind: f.kind, chunk: f.chunk};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  steer_t     ring1, ring2, ring3, staged;  // staged is one cycle ahead of the feed
+  logic [3:0] ring_parity;
+  logic       staged_ok;
+
+  always_ff @(posedge clk_core) begin
+    ring1  <= steer_of(cout.ring_read);
+    ring2  <= ring1;
+    ring3  <= ring2;
+    staged <= cout.stream.valid ? steer_of(cout.stream) : ring3;
+    ring_parity <= {cout.stream.valid ? ^steer_of(cout.stream) : ring_parity[2], ring_parity[1:0],
+                    ^steer_of(cout.ring_read)};
+  end
+
+  assign staged_ok = !(^{staged, ring_parity[3]});
+
   // SHARED INPUT REGISTER
   // Both engines and the data rings take this one word, so each engine decodes it again on its own.
-  // The ring select leaves the voters a cycle early and is registered, so the wide multiplexer starts
-  // at a flip-flop.
+  // The ring select is registered from ring2, so the wide multiplexer starts at a flip-flop.
   logic [71:0] word;
   logic        source_ring;
-  logic [3:0]  source_dev;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) source_ring <= 1'b0;
-    else             source_ring <= cout.source_ring;
+    else             source_ring <= cout.source_valid && ring2.from_ring;
 
   always_ff @(posedge clk_core)
-    source_dev <= cout.source_dev;
-
-  always_ff @(posedge clk_core)
-    word <= source_ring ? ring_rd_data[source_dev] : sd_rd_data;
+    word <= source_ring ? ring_rd_data[ring3.dev] : sd_rd_data;
 
   // ENGINE FEED
   // The feed drives the read enables of the accumulator RAMs and their scrub sequencers, so it passes a
   // register after the voters, and the word waits beside it.
   /* verilator lint_off UNUSEDSIGNAL */
-  feed_t       feed;                        // the ring fields are taken from the control's own feed
+  feed_t       feed;                        // the ring fields are taken from the staged fields
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        feed_parity, steer_bad;
   logic [71:0] feed_word;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) feed <= '0;
-    else             feed <= cout.feed;
+    if (!rst_core_n) begin
+      feed      <= '0;
+      steer_bad <= 1'b0;
+    end else begin
+      feed      <= '{valid: cout.feed_valid, addr: staged.addr, from_ring: staged.from_ring, dev: staged.dev,
+                     ring_write: staged.ring_write, load: staged.load, p_take: staged.p_take,
+                     q_double: staged.q_double, q_take: staged.q_take, kind: staged.kind,
+                     chunk: staged.chunk, host: cout.feed_host};
+      steer_bad <= (cout.feed_valid && !staged_ok) || (feed.valid && (^{steer_of(feed), feed_parity}));
+    end
 
-  always_ff @(posedge clk_core)
-    feed_word <= word;
+  always_ff @(posedge clk_core) begin
+    feed_parity <= ring_parity[3];
+    feed_word   <= word;
+  end
 
   // RING WORD DECODE
   // The rings return stored words, so one decoder behind the multiplexer flags them for the abort and
@@ -151,7 +196,7 @@ module stripe_engine #(
       ring_single    <= 1'b0;
       ring_bad       <= 1'b0;
     end else begin
-      word_from_ring <= cout.feed.valid && cout.feed.from_ring;
+      word_from_ring <= cout.feed_valid && staged.from_ring;
       ring_single    <= word_from_ring && word_single;
       ring_bad       <= word_from_ring && word_double;
     end
@@ -348,6 +393,7 @@ module stripe_engine #(
     cin.bitmap_dirty    = bitmap_word[15:0];
     cin.bitmap_left     = |(bitmap_word[15:0] & ~bitmap_word[31:16]);
     cin.bitmap_bad      = bitmap_bad;
+    cin.steer_bad       = steer_bad;
   end
 
   // RINGS
@@ -368,11 +414,11 @@ module stripe_engine #(
     if (!rst_core_n) bus_en <= '0;
     else
       for (int d = 0; d < NDEV; d++)
-        bus_en[d] <= (cout.feed.valid && cout.feed.ring_write && cout.feed.dev == 4'(d)) ||
+        bus_en[d] <= (cout.feed_valid && staged.ring_write && staged.dev == 4'(d) && staged_ok) ||
                      (result_write && result_dev == 4'(d));
 
   always_ff @(posedge clk_core) begin
-    bus_addr <= {cout.half, result_write ? result[0].addr : cout.feed.addr};
+    bus_addr <= {cout.half, result_write ? result[0].addr : staged.addr};
     bus_data <= !result_write ? word : result_q ? result[0].q : result[0].p;
   end
 
@@ -426,7 +472,7 @@ module stripe_engine #(
   // A ring word leaves one cycle after its decode, and a solved word one cycle after engine A's result,
   // beside the compare of both engines. rd_status stays set from the first lost word to the end of the
   // sector, so the status that comes with rd_last covers all 64 words.
-  logic        host_word, host_last, host_fail, host_lost;
+  logic        host_word, host_last, host_fail, host_lost, host_bad;
   logic        solve_valid, solve_last, solve_bad;
   logic [71:0] solve_word;
 
@@ -443,10 +489,11 @@ module stripe_engine #(
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) host_word <= 1'b0;
-    else             host_word <= cout.feed.valid && cout.feed.host;
+    else             host_word <= cout.feed_valid && cout.feed_host;
 
   always_ff @(posedge clk_core) begin
-    host_last <= cout.feed.addr[5:0] == 6'd63;
+    host_last <= staged.addr[5:0] == 6'd63;
+    host_bad  <= !staged_ok;
     host_fail <= cout.read_fail;
   end
 
@@ -458,7 +505,7 @@ module stripe_engine #(
     end else begin
       rd_valid  <= host_word || solve_valid;
       rd_last   <= (host_word && host_last) || (solve_valid && solve_last);
-      rd_status <= (host_word && (host_fail || word_double)) ||
+      rd_status <= (host_word && (host_fail || host_bad || word_double)) ||
                    (solve_valid && (solve_bad || result_mismatch || host_lost)) ||
                    ((host_word || solve_valid) && rd_valid && !rd_last && rd_status);
     end

@@ -103,20 +103,19 @@ module stripe_engine_ctl #(
     // RING READ PIPELINE
     // The read leaves through a register, so a ring word is on ring_rd_data three cycles after ring0 and
     // enters the engines one cycle later. The idle ring0 keeps its fields, so no field repeats the valid
-    // bit and the netlist keeps them apart.
+    // bit and the netlist keeps them apart. Past ring0 only the valid and host bits stay here, and the
+    // other fields follow in the datapath with a parity bit.
     n.ring0       = s.ring0;
     n.ring0.valid = 1'b0;
-    n.ring1       = s.ring0;
-    n.ring2 = s.ring1;
-    n.ring3 = s.ring2;
-    n.feed  = s.ring3;
+    n.ring_valid  = {s.ring_valid[2:0], s.ring0.valid};
+    n.ring_host   = {s.ring_host[2:0], s.ring0.valid && s.ring0.host};
 
     // ENGINE RESULTS AND UNCORRECTABLE WORDS
     if (in.ring_bad) begin
       n.bad_attempt       = 1'b1;
       n.saw_uncorrectable = 1'b1;
     end
-    if (in.result_mismatch) begin
+    if (in.result_mismatch || in.steer_bad) begin
       n.bad_attempt  = 1'b1;
       n.saw_mismatch = 1'b1;
     end
@@ -294,10 +293,10 @@ module stripe_engine_ctl #(
 
       FULL_STREAM: begin
         if (in.sd_rd_valid) begin
-          n.feed = '{valid: 1'b1, addr: s.count[9:0], from_ring: 1'b0, dev: data_dev, ring_write: 1'b1,
-                     load: s.chunk == 4'(NDATA - 1), p_take: 1'b1, q_double: s.chunk != 4'(NDATA - 1),
-                     q_take: 1'b1, kind: KIND_FULL,
-                     chunk: s.chunk, host: 1'b0};
+          o.stream = '{valid: 1'b1, addr: s.count[9:0], from_ring: 1'b0, dev: data_dev, ring_write: 1'b1,
+                       load: s.chunk == 4'(NDATA - 1), p_take: 1'b1, q_double: s.chunk != 4'(NDATA - 1),
+                       q_take: 1'b1, kind: KIND_FULL, chunk: s.chunk, host: 1'b0};
+          n.ring_valid[3] = 1'b1;
           n.count = s.count + 11'd1;
           if (in.sd_rd_double) begin
             mark[s.count[9:6]] = 1'b1;
@@ -414,7 +413,7 @@ module stripe_engine_ctl #(
 
       // The request waits for the old words to leave the ring pipeline, so the word register has one source.
       RMW_NEW_REQUEST:
-        if (!s.ring0.valid && !s.ring1.valid && !s.ring2.valid && !s.ring3.valid) begin
+        if (!s.ring0.valid && s.ring_valid[2:0] == '0) begin
           o.sd_req_valid  = 1'b1;
           o.sd_req_addr   = row_address(s.slot, s.chunk) | {14'd0, s.sector, 6'd0};
           o.sd_req_bursts = 8'd7;
@@ -426,9 +425,10 @@ module stripe_engine_ctl #(
 
       RMW_NEW_STREAM: begin
         if (in.sd_rd_valid) begin
-          n.feed = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b0, dev: data_dev,
-                     ring_write: 1'b1, load: 1'b0, p_take: 1'b1, q_double: 1'b0,
-                     q_take: 1'b1, kind: KIND_NEW, chunk: s.chunk, host: 1'b0};
+          o.stream = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b0, dev: data_dev,
+                       ring_write: 1'b1, load: 1'b0, p_take: 1'b1, q_double: 1'b0,
+                       q_take: 1'b1, kind: KIND_NEW, chunk: s.chunk, host: 1'b0};
+          n.ring_valid[3] = 1'b1;
           n.count = s.count + 11'd1;
           if (in.sd_rd_double) begin
             mark[s.sector]      = 1'b1;
@@ -473,7 +473,7 @@ module stripe_engine_ctl #(
       // Results of the last words reach the compare stage seven cycles after they leave the feed.
       SETTLE: begin
         n.step = s.step + 5'd1;
-        if (s.ring0.valid || s.ring1.valid || s.ring2.valid || s.ring3.valid || s.feed.valid) n.step = 5'd0;
+        if (s.ring0.valid || s.ring_valid != '0) n.step = 5'd0;
         if (s.step == 5'd12) n.phase = CHECK;
       end
 
@@ -631,7 +631,7 @@ module stripe_engine_ctl #(
       // the pipeline. The solve waits here too, so every flag of its inputs is known before the drain.
       SECTOR_END: begin
         n.step = s.step + 5'd1;
-        if (s.ring0.valid || s.ring1.valid || s.ring2.valid || s.ring3.valid || s.feed.valid) n.step = 5'd0;
+        if (s.ring0.valid || s.ring_valid != '0) n.step = 5'd0;
         if (s.step == 5'd8) begin
           n.count = 11'd0;
           if (!s.pass) begin
@@ -711,10 +711,10 @@ module stripe_engine_ctl #(
     // DATAPATH STEERING
     o.dev_lost     = s.dev_lost;
     o.bitmap_chunk = s.chunk;
-    o.ring_read   = s.ring0;
-    o.source_ring = s.ring2.valid && s.ring2.from_ring;    // registered once more on the way
-    o.source_dev  = s.ring2.dev;
-    o.feed        = s.feed;
+    o.ring_read    = s.ring0;
+    o.source_valid = s.ring_valid[1];
+    o.feed_valid   = s.ring_valid[3];
+    o.feed_host    = s.ring_host[3];
     o.half        = s.half;
     o.p_dev       = p_dev;
     o.q_dev       = q_dev;

@@ -67,10 +67,8 @@ typedef struct packed {
   bitmap_op_t           sweep_op;
   logic [NDEV-1:0]      rd_issue;
   feed_t                ring0;         // ring read issued
-  feed_t                ring1;
-  feed_t                ring2;         // read on the ring port
-  feed_t                ring3;         // ring data on the port
-  feed_t                feed;          // word in the engines' input register
+  logic [3:0]           ring_valid;    // ring1, ring2 (read on the port), ring3 (data on the port), feed
+  logic [3:0]           ring_host;
 
   // WRITER, one context per ring half
   context_t [1:0]       ctx;
@@ -112,6 +110,7 @@ typedef struct packed {
   logic [15:0]          bitmap_dirty;  // word captured from the bitmap RAM
   logic                 bitmap_left;   // dirty sectors of that word that are not lost
   logic                 bitmap_bad;
+  logic                 steer_bad;     // parity error in the datapath copy of the ring pipeline
 } control_in_t;
 
 typedef struct packed {
@@ -145,9 +144,10 @@ typedef struct packed {
   logic                 report_capture;
   logic                 report_lost;   // the oldest context has lost sectors in the bitmap RAM
   feed_t                ring_read;
-  logic                 source_ring;
-  logic [3:0]           source_dev;
-  feed_t                feed;
+  feed_t                stream;        // SDRAM word fields, straight to the feed stage
+  logic                 source_valid;
+  logic                 feed_valid;
+  logic                 feed_host;
   logic                 half;
   logic [3:0]           p_dev;
   logic [3:0]           q_dev;
