@@ -78,14 +78,15 @@ module stripe_engine_ctl #(
   logic chunk_dirty;
 
   assign chunk_dirty = s.chunks[int'(s.chunk) % NDATA];
-  assign data_dev    = device_of(s.base, 5'd2 + 5'(s.chunk));
+  assign data_dev    = s.data_dev;
   assign p_dev       = s.base;
   assign q_dev       = device_of(s.base, 5'd1);
 
   always_comb begin
-    logic [4:0]  remainder;
-    logic        found, picked, pick_write, pick_half, degraded;
-    logic [15:0] mark;
+    logic [4:0]      remainder;
+    logic            found, picked, degraded;
+    logic [NDEV-1:0] taken, dirty_devices;
+    logic [15:0]     mark;
 
     n          = s;
     n.running  = 1'b1;
@@ -124,6 +125,14 @@ module stripe_engine_ctl #(
       n.saw_uncorrectable = 1'b1;
     end
 
+    // CHUNK DEVICE AND RING HALF FREE FLAGS
+    // They are registered to keep the rotation and the device lookup off the phase logic, so each lags
+    // the chunk by a cycle. A held bit of the loader's half only clears while the loader waits, so a
+    // stale flag errs on the side of waiting.
+    n.data_dev    = device_of(s.base, 5'd2 + 5'(s.chunk));
+    n.data_free   = !held[s.half][data_dev];
+    n.parity_free = !held[s.half][p_dev] && !held[s.half][q_dev];
+
     // DEVICE COMPLETIONS
     for (int d = 0; d < NDEV; d++)
       if (in.ch_done_valid[d] && s.dev_busy[d]) begin
@@ -150,32 +159,40 @@ module stripe_engine_ctl #(
     // DEVICE COMMANDS
     // One command at a time, lowest device first, so the channels share one sector bus. Writes go
     // oldest stripe first and take a device ahead of any read, so a read never lands in a ring half that
-    // a pending write of that device still needs.
-    picked     = 1'b0;
-    pick_write = 1'b0;
-    pick_half  = 1'b0;
+    // a pending write of that device still needs. The choice is registered as an offer, so the priority
+    // chain stays away from the command port, and the device that takes the offer sits out the next choice.
+    // An offered device is idle, so none of its held bits can clear before the offer is seen.
+    taken = '0;
+    for (int d = 0; d < NDEV; d++)
+      if (s.offer[d] && in.ch_ready[d]) begin
+        o.ch_cmd_valid[d] = 1'b1;
+        if (in.ch_cmd_ready[d]) begin
+          taken[d]      = 1'b1;
+          n.dev_busy[d] = 1'b1;
+          n.dev_read[d] = !s.offer_write;
+          n.dev_half[d] = s.offer_half;
+          if (!s.offer_write) n.rd_issue[d] = 1'b0;
+        end
+      end
+    o.ch_cmd_read   = !s.offer_write;
+    o.ch_cmd_half   = s.offer_half;
+    o.ch_cmd_stripe = s.offer_write ? s.ctx[s.offer_half].stripe : s.stripe;
+
+    picked  = 1'b0;
+    n.offer = '0;
     for (int d = 0; d < NDEV; d++) begin
       logic free, want_old, want_new, want_read;
-      free      = !s.dev_busy[d] && in.ch_ready[d];
+      free      = !s.dev_busy[d] && in.ch_ready[d] && !taken[d];
       want_old  = free && held[s.oldest][d];
       want_new  = free && held[!s.oldest][d];
       want_read = free && (s.phase == RMW_READ) && s.rd_issue[d] && !held[s.half][d];
       if (!picked && (want_old || want_new || want_read)) begin
-        picked            = 1'b1;
-        pick_write        = want_old || want_new;
-        pick_half         = want_old ? s.oldest : want_new ? !s.oldest : s.half;
-        o.ch_cmd_valid[d] = 1'b1;
-        if (in.ch_cmd_ready[d]) begin
-          n.dev_busy[d] = 1'b1;
-          n.dev_read[d] = !pick_write;
-          n.dev_half[d] = pick_half;
-          if (!pick_write) n.rd_issue[d] = 1'b0;
-        end
+        picked        = 1'b1;
+        n.offer[d]    = 1'b1;
+        n.offer_write = want_old || want_new;
+        n.offer_half  = want_old ? s.oldest : want_new ? !s.oldest : s.half;
       end
     end
-    o.ch_cmd_read   = !pick_write;
-    o.ch_cmd_half   = pick_half;
-    o.ch_cmd_stripe = pick_write ? s.ctx[pick_half].stripe : s.stripe;
 
     // DONE REPORT, in command order
     // The lost sectors of the oldest context are read from the bitmap RAM into the report register
@@ -188,8 +205,7 @@ module stripe_engine_ctl #(
     end else begin
       o.report_lost = s.ctx[s.oldest].lost_any;
       if (s.ctx[s.oldest].lost_any && s.report_step < 4'(NDATA)) begin
-        o.bitmap_rd_en   = 1'b1;
-        o.bitmap_rd_addr = context_address(s.oldest, s.report_step);
+        o.bitmap_rd_en = 1'b1;
       end
       o.report_capture = s.report_step >= 4'd3 && s.report_step < 4'(NDATA + 3);
       n.report_step = s.report_step + 4'd1;
@@ -227,11 +243,8 @@ module stripe_engine_ctl #(
         if (!in.cmd_valid) begin
           n.phase = IDLE;
         end else begin
-          o.bitmap_wr_en   = 1'b1;
-          o.bitmap_wr_addr = 5'(s.chunk);
-          o.bitmap_op      = OP_LOAD;
-          o.bitmap_full    = (in.cmd_op == 2'd0);
-          n.chunk          = s.chunk + 4'd1;
+          o.bitmap_wr_en = 1'b1;
+          n.chunk        = s.chunk + 4'd1;
           if (s.chunk == 4'(NDATA - 1)) begin
             o.cmd_ready      = 1'b1;
             n.op             = in.cmd_op;
@@ -278,13 +291,13 @@ module stripe_engine_ctl #(
       end
 
       // FULL STRIPE, chunks NDATA-1 down to 0 from SDRAM
+      // The free flag of the new chunk is known from the third cycle on.
       FULL_WAIT:
-        if (!held[s.half][data_dev]) n.phase = FULL_REQUEST;
+        if (s.step != 5'd2)   n.step  = s.step + 5'd1;
+        else if (s.data_free) n.phase = FULL_REQUEST;
 
       FULL_REQUEST: begin
-        o.sd_req_valid  = 1'b1;
-        o.sd_req_addr   = row_address(s.slot, s.chunk);
-        o.sd_req_bursts = 8'd127;
+        o.sd_req_valid = 1'b1;
         if (in.sd_req_ready) begin
           n.count = 11'd0;
           n.phase = FULL_STREAM;
@@ -319,9 +332,10 @@ module stripe_engine_ctl #(
 
       // READ-MODIFY-WRITE
       RMW_START: begin
-        n.members  = devices_of(s.base, {s.chunks, {2{s.chunks != '0}}});
-        n.rd_issue = devices_of(s.base, {s.chunks, 2'b00}) & s.dev_lost;
-        n.phase    = RMW_GATE;
+        dirty_devices = devices_of(s.base, {s.chunks, 2'b00});
+        n.members     = dirty_devices | ((s.chunks != '0) ? (NDEV'(1) << p_dev) | (NDEV'(1) << q_dev) : '0);
+        n.rd_issue    = dirty_devices & s.dev_lost;
+        n.phase       = RMW_GATE;
       end
 
       // rd_issue holds the lost dirty-chunk devices for one cycle before it takes the reads.
@@ -382,9 +396,8 @@ module stripe_engine_ctl #(
             skip_chunk = 1'b1;
             advance    = 1'b1;
           end else if (!s.report) begin
-            o.bitmap_rd_en   = 1'b1;
-            o.bitmap_rd_addr = 5'(s.chunk);
-            n.step           = 5'd1;
+            o.bitmap_rd_en = 1'b1;
+            n.step         = 5'd1;
           end
         end else begin
           o.bitmap_capture = (s.step == 5'd3);
@@ -414,9 +427,7 @@ module stripe_engine_ctl #(
       // The request waits for the old words to leave the ring pipeline, so the word register has one source.
       RMW_NEW_REQUEST:
         if (!s.ring0.valid && s.ring_valid[2:0] == '0) begin
-          o.sd_req_valid  = 1'b1;
-          o.sd_req_addr   = row_address(s.slot, s.chunk) | {14'd0, s.sector, 6'd0};
-          o.sd_req_bursts = 8'd7;
+          o.sd_req_valid = 1'b1;
           if (in.sd_req_ready) begin
             n.count = 11'd0;
             n.phase = RMW_NEW_STREAM;
@@ -451,7 +462,7 @@ module stripe_engine_ctl #(
 
       // P, then Q, from the accumulators into their rings.
       DRAIN_WAIT:
-        if (!held[s.half][p_dev] && !held[s.half][q_dev]) begin
+        if (s.parity_free) begin
           n.count = 11'd0;
           n.pass  = 1'b0;
           n.phase = DRAIN;
@@ -512,19 +523,15 @@ module stripe_engine_ctl #(
       SWEEP:
         if (s.step == 5'd0) begin
           if (!s.report) begin
-            o.bitmap_rd_en   = 1'b1;
-            o.bitmap_rd_addr = 5'(s.chunk);
-            n.step           = 5'd1;
+            o.bitmap_rd_en = 1'b1;
+            n.step         = 5'd1;
           end
         end else if (s.step < 5'd4) begin
           o.bitmap_capture = (s.step == 5'd3);
           n.step           = s.step + 5'd1;
         end else if (s.step == 5'd4) begin
-          o.bitmap_wr_en   = !in.bitmap_bad;
-          o.bitmap_wr_addr = (s.sweep_op == OP_COPY) ? context_address(s.half, s.chunk) : 5'(s.chunk);
-          o.bitmap_op      = s.sweep_op;
-          o.bitmap_mark    = s.mark;
-          n.step           = 5'd5;
+          o.bitmap_wr_en = !in.bitmap_bad;
+          n.step         = 5'd5;
         end else begin
           // This cycle lets the registered write land before the next read reaches the RAM.
           n.step = 5'd0;
@@ -665,6 +672,7 @@ module stripe_engine_ctl #(
         n.phase = DRAIN_WAIT;
       end else begin
         n.chunk = s.chunk - 4'd1;
+        n.step  = 5'd0;
         n.phase = FULL_WAIT;
       end
     end
@@ -704,23 +712,33 @@ module stripe_engine_ctl #(
     end
     if (go_full) begin
       n.members = '1;
+      n.step    = 5'd0;
       n.phase   = FULL_WAIT;
     end
     if (go_rmw) n.phase = RMW_START;
 
     // DATAPATH STEERING
-    o.dev_lost     = s.dev_lost;
-    o.bitmap_chunk = s.chunk;
-    o.ring_read    = s.ring0;
-    o.source_valid = s.ring_valid[1];
-    o.feed_valid   = s.ring_valid[3];
-    o.feed_host    = s.ring_host[3];
-    o.half        = s.half;
-    o.p_dev       = p_dev;
-    o.q_dev       = q_dev;
-    o.read_fail   = s.fail;
-    o.read_lost   = s.saw_uncorrectable || s.saw_mismatch;
-    o.read_link   = s.link;
+    // Fields that come with a valid or an enable are driven in every phase.
+    o.sd_req_addr    = row_address(s.slot, s.chunk) | {14'd0, s.partial ? s.sector : 4'd0, 6'd0};
+    o.sd_req_bursts  = s.partial ? 8'd7 : 8'd127;
+    o.bitmap_rd_addr = s.report ? context_address(s.oldest, s.report_step) : 5'(s.chunk);
+    o.bitmap_wr_addr = (s.phase == SWEEP && s.sweep_op == OP_COPY) ? context_address(s.half, s.chunk)
+                                                                     : 5'(s.chunk);
+    o.bitmap_op      = (s.phase == LOAD) ? OP_LOAD : s.sweep_op;
+    o.bitmap_full    = (in.cmd_op == 2'd0);
+    o.bitmap_mark    = s.mark;
+    o.bitmap_chunk   = s.chunk;
+    o.dev_lost       = s.dev_lost;
+    o.ring_read      = s.ring0;
+    o.source_valid   = s.ring_valid[1];
+    o.feed_valid     = s.ring_valid[3];
+    o.feed_host      = s.ring_host[3];
+    o.half           = s.half;
+    o.p_dev          = p_dev;
+    o.q_dev          = q_dev;
+    o.read_fail      = s.fail;
+    o.read_lost      = s.saw_uncorrectable || s.saw_mismatch;
+    o.read_link      = s.link;
   end
 
   always_ff @(posedge clk or negedge rst_n)

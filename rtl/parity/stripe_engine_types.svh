@@ -66,6 +66,9 @@ typedef struct packed {
   logic                 saw_uncorrectable;
   bitmap_op_t           sweep_op;
   logic [NDEV-1:0]      rd_issue;
+  logic [3:0]           data_dev;      // device of the chunk
+  logic                 data_free;     // the chunk's device holds no write in this ring half
+  logic                 parity_free;   // nor do the P and Q devices
   feed_t                ring0;         // ring read issued
   logic [3:0]           ring_valid;    // ring1, ring2 (read on the port), ring3 (data on the port), feed
   logic [3:0]           ring_host;
@@ -77,6 +80,9 @@ typedef struct packed {
   logic [3:0]           report_step;
 
   // DEVICES
+  logic [NDEV-1:0]      offer;         // device offered a command this cycle
+  logic                 offer_write;
+  logic                 offer_half;
   logic [NDEV-1:0]      dev_busy;
   logic [NDEV-1:0]      dev_read;
   logic [NDEV-1:0]      dev_half;

@@ -616,6 +616,26 @@ module stripe_engine_tb #(
       check_read("read with two devices lost", stripe - 100, k, 1'b1, 2'd2, 1'b1);
     end
 
+    // STEERING UPSET IN THE RING PIPELINE, caught by its parity and retried
+    begin
+      int retries_before, mismatches_before;
+      retries_before    = retries;
+      mismatches_before = mismatches;
+      fork
+        command(2'd0, 113, 0, all_dirty);
+        begin
+          while (!(dut.cout.ring_read.valid && dut.cout.ring_read.kind == 2'd3)) @(negedge clk);
+          repeat (20) @(negedge clk);
+          dut.ring2.addr[3] = ~dut.ring2.addr[3];
+        end
+      join
+      wait_done(26);
+      check("steering upset counted as a mismatch", mismatches == mismatches_before + 1);
+      check("steering upset causes one SDRAM retry", retries == retries_before + 1);
+      check("steering upset stripe status ok", done_status[25] == 2'd0);
+      check("steering upset never reaches flash", bad_codewords == 0);
+    end
+
     $display("stripe_engine_tb NDATA=%0d: %0d passed, %0d failed", NDATA, passed, failed);
     if (failed != 0) $fatal(1, "stripe_engine_tb failed");
     $finish;
