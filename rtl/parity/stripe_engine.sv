@@ -140,16 +140,34 @@ module stripe_engine #(
 
   // SHARED INPUT REGISTER
   // Both engines and the data rings take this one word, so each engine decodes it again on its own.
-  // The ring select is registered from ring2, so the wide multiplexer starts at a flip-flop.
-  logic [71:0] word;
-  logic        source_ring;
+  // The source is a registered one-hot select (the rings, then SDRAM), because an AND-OR takes fewer
+  // LUTs than a binary multiplexer and an upset in the select leaves it with no bit or two bits set,
+  // which fails the attempt.
+  logic [71:0]   word;
+  logic [NDEV:0] source;
+  logic          source_bad;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) source_ring <= 1'b0;
-    else             source_ring <= cout.source_valid && ring2.from_ring;
+    if (!rst_core_n) source <= (NDEV+1)'(1) << NDEV;
+    else
+      for (int d = 0; d <= NDEV; d++)
+        source[d] <= (d == NDEV) ? !(cout.source_valid && ring2.from_ring)
+                                 : cout.source_valid && ring2.from_ring && ring2.dev == 4'(d);
 
-  always_ff @(posedge clk_core)
-    word <= source_ring ? ring_rd_data[ring3.dev] : sd_rd_data;
+  always_ff @(posedge clk_core) begin
+    logic [71:0] selected;
+    logic        one, many;
+    selected = sd_rd_data & {72{source[NDEV]}};
+    one      = source[NDEV];
+    many     = 1'b0;
+    for (int d = 0; d < NDEV; d++) begin
+      selected |= ring_rd_data[d] & {72{source[d]}};
+      many     |= one && source[d];
+      one      |= source[d];
+    end
+    word       <= selected;
+    source_bad <= !one || many;
+  end
 
   // ENGINE FEED
   // The feed drives the read enables of the accumulator RAMs and their scrub sequencers, so it passes a
@@ -169,7 +187,7 @@ module stripe_engine #(
                      ring_write: staged.ring_write, load: staged.load, p_take: staged.p_take,
                      q_double: staged.q_double, q_take: staged.q_take, kind: staged.kind,
                      chunk: staged.chunk, host: cout.feed_host};
-      steer_bad <= (cout.feed_valid && !staged_ok) || (feed.valid && (^{steer_of(feed), feed_parity}));
+      steer_bad <= (cout.feed_valid && (!staged_ok || source_bad)) || (feed.valid && (^{steer_of(feed), feed_parity}));
     end
 
   always_ff @(posedge clk_core) begin
