@@ -180,7 +180,7 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``stripe_engine``, ``stripe_engine_ctl``, ``stripe_engine_tmr``
      - core
      - none
-     - 1,118 bits: loader, two stripe contexts, device state
+     - 373 bits: loader, two stripe contexts, device state
      - built, except REBUILD, the solve from Q and the degraded partial write
    * - Parity engines, 2
      - ``parity_engine``
@@ -317,8 +317,9 @@ Stripe engine and parity engines
 
 The stripe engine owns SDRAM port 2, the core port of every staging ring, every channel command port
 and both parity engines. Its loader fills one ring half per stripe, and a context per ring half keeps
-the stripe's pending device writes, their retry counts and the result status. Two contexts let the
-loader fill one half while the devices write the other.
+the stripe's pending device writes and the result status. Each device keeps the retry count of its
+current write, because a device finishes the oldest context's write before it takes the next one. Two
+contexts let the loader fill one half while the devices write the other.
 
 - FULL_WRITE reads the slot from SDRAM in whole-row requests of 128 bursts, chunk NDATA-1 first. Each
   word goes with its check bits to its device's ring and into both engines.
@@ -350,6 +351,11 @@ word register is corrected twice and never reaches a GF product. The pipeline ha
 register, decode (aligned with the accumulator reads), P sum and GF product, Q re-encode. P keeps the
 XOR of the data check bits and is never re-encoded. The two engines' results are compared field by
 field (valid, address, tag, P and Q) one cycle later.
+
+Past the ring read, the steering fields of each word (address, device, strobes, kind and chunk) travel
+in single registers with one parity bit, and the word select in front of the engines is one-hot. Only
+the valid and host bits of that pipeline are triplicated. A parity error, or a select with no bit or
+two bits set, blocks the ring write and fails the attempt, which is then retried like a mismatch.
 
 SDRAM controller
 ~~~~~~~~~~~~~~~~
@@ -462,7 +468,8 @@ Every protected unit follows one pattern.
 The following flip-flops are intentionally outside the pattern: the 64 statistics counters of the
 register block, the rx clock-alive divider (an upset only shifts the toggle phase), the event queue
 words (held SECDED-coded), the SDRAM scrub buffer (its words keep their check bits, so an upset there
-is written back as a correctable error), and the tx90 retiming register of the forwarded return clock.
+is written back as a correctable error), the tx90 retiming register of the forwarded return clock, and
+the stripe engine's ring steering fields past ring0 and its one-hot word select (parity-checked).
 
 Regions
 ~~~~~~~

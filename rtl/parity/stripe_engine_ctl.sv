@@ -125,13 +125,14 @@ module stripe_engine_ctl #(
       n.saw_uncorrectable = 1'b1;
     end
 
-    // CHUNK DEVICE AND RING HALF FREE FLAGS
-    // They are registered to keep the rotation and the device lookup off the phase logic, so each lags
-    // the chunk by a cycle. A held bit of the loader's half only clears while the loader waits, so a
-    // stale flag errs on the side of waiting.
-    n.data_dev    = device_of(s.base, 5'd2 + 5'(s.chunk));
-    n.data_free   = !held[s.half][data_dev];
-    n.parity_free = !held[s.half][p_dev] && !held[s.half][q_dev];
+    // REGISTERED LOOKUPS
+    // They keep the rotation, the device lookup and the sector select off the phase logic, so each lags
+    // its inputs by a cycle. A held bit of the loader's half only clears while the loader waits, so a
+    // stale free flag errs on the side of waiting.
+    n.data_dev     = device_of(s.base, 5'd2 + 5'(s.chunk));
+    n.data_free    = !held[s.half][data_dev];
+    n.parity_free  = !held[s.half][p_dev] && !held[s.half][q_dev];
+    n.sector_dirty = in.bitmap_dirty[s.sector];
 
     // DEVICE COMPLETIONS
     for (int d = 0; d < NDEV; d++)
@@ -405,11 +406,14 @@ module stripe_engine_ctl #(
           if (s.step == 5'd3) n.phase = RMW_TEST;
         end
 
+      // The sector's dirty bit is registered in the first cycle and tested in the second.
       RMW_TEST:
-        if (in.bitmap_bad) begin
+        if (s.step == 5'd4) begin
+          n.step = 5'd5;
+        end else if (in.bitmap_bad) begin
           n.fail  = 1'b1;
           n.phase = HANDOVER;
-        end else if (in.bitmap_dirty[s.sector]) begin
+        end else if (s.sector_dirty) begin
           n.count = 11'd0;
           n.phase = RMW_OLD;
         end else begin

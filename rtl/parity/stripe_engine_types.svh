@@ -69,6 +69,7 @@ typedef struct packed {
   logic [3:0]           data_dev;      // device of the chunk
   logic                 data_free;     // the chunk's device holds no write in this ring half
   logic                 parity_free;   // nor do the P and Q devices
+  logic                 sector_dirty;  // the sector's bit of the captured bitmap word
   feed_t                ring0;         // ring read issued
   logic [3:0]           ring_valid;    // ring1, ring2 (read on the port), ring3 (data on the port), feed
   logic [3:0]           ring_host;

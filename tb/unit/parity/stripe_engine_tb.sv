@@ -636,6 +636,23 @@ module stripe_engine_tb #(
       check("steering upset never reaches flash", bad_codewords == 0);
     end
 
+    // UPSET IN THE ONE-HOT WORD SELECT, caught as two sources and retried
+    begin
+      int retries_before;
+      retries_before = retries;
+      fork
+        command(2'd0, 114, 1, all_dirty);
+        begin
+          while (!(dut.cout.ring_read.valid && dut.cout.ring_read.kind == 2'd3)) @(negedge clk);
+          repeat (20) @(negedge clk);
+          dut.source[0] = ~dut.source[0];
+        end
+      join
+      wait_done(27);
+      check("word select upset causes one SDRAM retry", retries == retries_before + 1);
+      check("word select upset stripe status ok", done_status[26] == 2'd0);
+    end
+
     $display("stripe_engine_tb NDATA=%0d: %0d passed, %0d failed", NDATA, passed, failed);
     if (failed != 0) $fatal(1, "stripe_engine_tb failed");
     $finish;
