@@ -84,8 +84,8 @@ module stripe_engine_ctl #(
 
   always_comb begin
     logic [4:0]      remainder;
-    logic            found, picked, degraded;
-    logic [NDEV-1:0] taken, dirty_devices;
+    logic            found, degraded;
+    logic [NDEV-1:0] taken, dirty_devices, want, want_write, want_half, first;
     logic [15:0]     mark;
 
     n          = s;
@@ -179,20 +179,22 @@ module stripe_engine_ctl #(
     o.ch_cmd_half   = s.offer_half;
     o.ch_cmd_stripe = s.offer_write ? s.ctx[s.offer_half].stripe : s.stripe;
 
-    picked  = 1'b0;
-    n.offer = '0;
+    // The lowest wanting device is found with a carry chain rather than a priority chain.
     for (int d = 0; d < NDEV; d++) begin
       logic free, want_old, want_new, want_read;
-      free      = !s.dev_busy[d] && in.ch_ready[d] && !taken[d];
-      want_old  = free && held[s.oldest][d];
-      want_new  = free && held[!s.oldest][d];
-      want_read = free && (s.phase == RMW_READ) && s.rd_issue[d] && !held[s.half][d];
-      if (!picked && (want_old || want_new || want_read)) begin
-        picked        = 1'b1;
-        n.offer[d]    = 1'b1;
-        n.offer_write = want_old || want_new;
-        n.offer_half  = want_old ? s.oldest : want_new ? !s.oldest : s.half;
-      end
+      free          = !s.dev_busy[d] && in.ch_ready[d] && !taken[d];
+      want_old      = free && held[s.oldest][d];
+      want_new      = free && held[!s.oldest][d];
+      want_read     = free && (s.phase == RMW_READ) && s.rd_issue[d] && !held[s.half][d];
+      want[d]       = want_old || want_new || want_read;
+      want_write[d] = want_old || want_new;
+      want_half[d]  = want_old ? s.oldest : want_new ? !s.oldest : s.half;
+    end
+    first   = want & (~want + NDEV'(1));
+    n.offer = first;
+    if (want != '0) begin
+      n.offer_write = (first & want_write) != '0;
+      n.offer_half  = (first & want_half) != '0;
     end
 
     // DONE REPORT, in command order
