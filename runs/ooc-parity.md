@@ -196,3 +196,72 @@ fan-in, which the next step could register the same way.
 
 Not built: a solve from Q. A sector whose solve needs Q (P or a second data chunk lost as well) is sent
 as 64 zero words with `rd_status` set and done status 2.
+
+## Control state and steering cuts
+
+We measured the unit again at e6bddd8 (after the scrub sequencer change), which gave 13045 LUT4, and
+synthesized one control copy on its own with parts of the next-state logic removed. A copy took 2475
+LUT4 of which 548 were its own state voter, the loader alone about 1230, the device completions 250
+and the command choice 230. No block dominated, so the cuts go after state bits, since each one
+costs three flip-flops, three voters and its share of the next-state logic.
+
+- The member devices are derived from the stripe base instead of being held as ten 4-bit numbers.
+  The device of the current chunk is a registered lookup that lags the chunk by a cycle, and
+  `FULL_WAIT` waits two cycles before it trusts its free flag.
+- Write retries are counted per device (40 bits) instead of per context and device (80 bits), because
+  a device finishes the oldest context's write before it takes the next one. `rd_pending` was always
+  `dev_busy & dev_read` and is gone.
+- The ring pipeline keeps only its valid and host bits in the copies. The other fields of ring1, ring2,
+  ring3 and the feed stage (104 bits) move to single datapath registers with one parity bit. A parity
+  error blocks the ring write and fails the attempt like a mismatch.
+- The input word select is a registered one-hot vector with an AND-OR (576 LUT4 against 720 for the
+  binary multiplexer in a separate test). A select with no bit or two bits set fails the attempt, so an
+  upset there is now caught, which the old 4-bit select was not.
+- The done report shifts each chunk's lost bits in from the top, so the 128-bit register needs no
+  chunk decode.
+- The engines call `gf_mul` with the GF constant first, so the constant's eight multiples are formed
+  once for all eight bytes (the engine alone went from 1956 to 1827 LUT4).
+- Enabled outputs (SDRAM address and bursts, bitmap addresses, operation and mark) are driven in every
+  phase, and one rotation serves both the members and the reads of a read-modify-write.
+
+For timing, the device command choice is registered as an offer and the lowest wanting device is
+found with a carry chain, the ring half free flags and the sector's dirty bit are registered lookups,
+and `RMW_TEST` takes one more cycle per sector. The unit tests gained an upset in the ring pipeline
+and one in the word select. Each is caught as one mismatch and one SDRAM retry, and `make mutant`
+with the two new rows (checks tied off) fails the testbench both times.
+
+| Step | LUT4 | FF | DP16KD | Seed 1 |
+|---|---|---|---|---|
+| e6bddd8, before | 13045 | 4300 | 16 | 95.95 MHz |
+| Derived devices, per-device retries, shifted report, shared GF multiples, pipeline fields out (92d05b8) | 11800 | 3821 | 16 | 90.23 MHz |
+| Registered free flags | 11803 | 3827 | 16 | 94.88 MHz |
+| Registered offer, outputs in every phase (7d4a38a) | 11720 | 3863 | 16 | 96.90 MHz |
+| One-hot select, registered chunk device and dirty bit (26eb40c) | 11621 | 3889 | 16 | 90.67 MHz |
+| Offer found by a carry chain (54820c4) | 11683 | 3889 | 16 | 92.82 MHz |
+
+The last netlist places at 92.82 MHz on seed 1 and 99.69 MHz on seed 2 (`make ooc SEED=2`). Each
+control copy takes 2063 LUT4 and 373 flip-flops (from 2475 and 548), and `make tmr` passes with 1314
+voted state bits. The unit tests pass at NDATA 8 and 9 (88 of 88 each, engine 15 of 15).
+
+## Critical path after the cuts
+
+Seed 1 now ends in an accumulator RAM wrapper, not in the control:
+
+```
+clk-to-q   4.26  lane[1].engine.q_ram.mem.0.3.DOB3       (DP16KD read without output register)
+...        5 LUT levels of the syndrome
+setup     10.77  lane[1].engine.q_ram.syndrome
+```
+
+The syndrome behind the EBR fits 90 MHz but not 120 MHz, and only an output register in the EBR or a
+syndrome stage after `raw` in `ecc_ram_sdp` can remove it. Seed 2 ends in the parity of the SDRAM
+stream fields (10.03 ns), which are formed from the control phase, voted and then reduced to one bit.
+Forming that bit from registered fields is the next step.
+
+## Not met
+
+- 120 MHz is missed. The best figures are 92.82 MHz and 99.69 MHz, and the worst path of seed 1 lies in
+  the shared RAM wrapper.
+- 11683 LUT4 is still above the 10,000 LUT4 target. The three control copies take 6189 of it.
+- The full mutant list was not rerun. The GF row, which now follows its rewritten line, and the two new
+  rows were run, and the testbench failed on each.
