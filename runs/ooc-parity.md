@@ -263,5 +263,9 @@ Forming that bit from registered fields is the next step.
 - 120 MHz is missed. The best figures are 92.82 MHz and 99.69 MHz, and the worst path of seed 1 lies in
   the shared RAM wrapper.
 - 11683 LUT4 is still above the 10,000 LUT4 target. The three control copies take 6189 of it.
+- The top-level short suite on 54820c4 fails seq_full_stripes and aliasing_streams with a FLUSH that is
+  never answered (timeout at 83.3 ms), besides the known random_sectors miss. Both cases passed before
+  these changes. The unit testbench holds `ch_ready` high, while a real channel drops it with its bus,
+  so the registered command offer is the first suspect. The cause is not found.
 - The full mutant list was not rerun. The GF row, which now follows its rewritten line, and the two new
   rows were run, and the testbench failed on each.
