@@ -78,14 +78,15 @@ module stripe_engine_ctl #(
   logic chunk_dirty;
 
   assign chunk_dirty = s.chunks[int'(s.chunk) % NDATA];
-  assign data_dev    = s.device[2 + int'(s.chunk)];
-  assign p_dev    = s.device[0];
-  assign q_dev    = s.device[1];
+  assign data_dev    = s.data_dev;
+  assign p_dev       = s.base;
+  assign q_dev       = device_of(s.base, 5'd1);
 
   always_comb begin
-    logic [4:0]  remainder;
-    logic        found, picked, pick_write, pick_half, degraded;
-    logic [15:0] mark;
+    logic [4:0]      remainder;
+    logic            found, degraded;
+    logic [NDEV-1:0] taken, dirty_devices, want, want_write, want_half, first;
+    logic [15:0]     mark;
 
     n          = s;
     n.running  = 1'b1;
@@ -103,20 +104,19 @@ module stripe_engine_ctl #(
     // RING READ PIPELINE
     // The read leaves through a register, so a ring word is on ring_rd_data three cycles after ring0 and
     // enters the engines one cycle later. The idle ring0 keeps its fields, so no field repeats the valid
-    // bit and the netlist keeps them apart.
+    // bit and the netlist keeps them apart. Past ring0 only the valid and host bits stay here, and the
+    // other fields follow in the datapath with a parity bit.
     n.ring0       = s.ring0;
     n.ring0.valid = 1'b0;
-    n.ring1       = s.ring0;
-    n.ring2 = s.ring1;
-    n.ring3 = s.ring2;
-    n.feed  = s.ring3;
+    n.ring_valid  = {s.ring_valid[2:0], s.ring0.valid};
+    n.ring_host   = {s.ring_host[2:0], s.ring0.valid && s.ring0.host};
 
     // ENGINE RESULTS AND UNCORRECTABLE WORDS
     if (in.ring_bad) begin
       n.bad_attempt       = 1'b1;
       n.saw_uncorrectable = 1'b1;
     end
-    if (in.result_mismatch) begin
+    if (in.result_mismatch || in.steer_bad) begin
       n.bad_attempt  = 1'b1;
       n.saw_mismatch = 1'b1;
     end
@@ -125,17 +125,26 @@ module stripe_engine_ctl #(
       n.saw_uncorrectable = 1'b1;
     end
 
+    // REGISTERED LOOKUPS
+    // They keep the rotation, the device lookup and the sector select off the phase logic, so each lags
+    // its inputs by a cycle. A held bit of the loader's half only clears while the loader waits, so a
+    // stale free flag errs on the side of waiting.
+    n.data_dev     = device_of(s.base, 5'd2 + 5'(s.chunk));
+    n.data_free    = !held[s.half][data_dev];
+    n.parity_free  = !held[s.half][p_dev] && !held[s.half][q_dev];
+    n.sector_dirty = in.bitmap_dirty[s.sector];
+
     // DEVICE COMPLETIONS
     for (int d = 0; d < NDEV; d++)
       if (in.ch_done_valid[d] && s.dev_busy[d]) begin
         n.dev_busy[d] = 1'b0;
         if (s.dev_read[d]) begin
-          n.rd_pending[d] = 1'b0;
           if (in.ch_done_status[d] != 2'd0) n.bad_attempt = 1'b1;
         end else if (in.ch_done_status[d] == 2'd0) begin
           n.ctx[s.dev_half[d]].pending[d] = 1'b0;
-        end else if (s.ctx[s.dev_half[d]].retry[d] != in.retry_limit) begin
-          n.ctx[s.dev_half[d]].retry[d] = s.ctx[s.dev_half[d]].retry[d] + 4'd1;
+          n.retry[d]                      = 4'd0;
+        end else if (s.retry[d] != in.retry_limit) begin
+          n.retry[d]            = s.retry[d] + 4'd1;
           o.stat_write_retry[d] = 1'b1;
         end else begin
           n.dev_lost[d]      = 1'b1;
@@ -151,35 +160,42 @@ module stripe_engine_ctl #(
     // DEVICE COMMANDS
     // One command at a time, lowest device first, so the channels share one sector bus. Writes go
     // oldest stripe first and take a device ahead of any read, so a read never lands in a ring half that
-    // a pending write of that device still needs.
-    picked     = 1'b0;
-    pick_write = 1'b0;
-    pick_half  = 1'b0;
-    for (int d = 0; d < NDEV; d++) begin
-      logic free, want_old, want_new, want_read;
-      free      = !s.dev_busy[d] && in.ch_ready[d];
-      want_old  = free && held[s.oldest][d];
-      want_new  = free && held[!s.oldest][d];
-      want_read = free && (s.phase == RMW_READ) && s.rd_issue[d] && !held[s.half][d];
-      if (!picked && (want_old || want_new || want_read)) begin
-        picked            = 1'b1;
-        pick_write        = want_old || want_new;
-        pick_half         = want_old ? s.oldest : want_new ? !s.oldest : s.half;
+    // a pending write of that device still needs. The choice is registered as an offer, so the priority
+    // chain stays away from the command port, and the device that takes the offer sits out the next choice.
+    // An offered device is idle, so none of its held bits can clear before the offer is seen.
+    taken = '0;
+    for (int d = 0; d < NDEV; d++)
+      if (s.offer[d] && in.ch_ready[d]) begin
         o.ch_cmd_valid[d] = 1'b1;
         if (in.ch_cmd_ready[d]) begin
+          taken[d]      = 1'b1;
           n.dev_busy[d] = 1'b1;
-          n.dev_read[d] = !pick_write;
-          n.dev_half[d] = pick_half;
-          if (!pick_write) begin
-            n.rd_issue[d]   = 1'b0;
-            n.rd_pending[d] = 1'b1;
-          end
+          n.dev_read[d] = !s.offer_write;
+          n.dev_half[d] = s.offer_half;
+          if (!s.offer_write) n.rd_issue[d] = 1'b0;
         end
       end
+    o.ch_cmd_read   = !s.offer_write;
+    o.ch_cmd_half   = s.offer_half;
+    o.ch_cmd_stripe = s.offer_write ? s.ctx[s.offer_half].stripe : s.stripe;
+
+    // The lowest wanting device is found with a carry chain rather than a priority chain.
+    for (int d = 0; d < NDEV; d++) begin
+      logic free, want_old, want_new, want_read;
+      free          = !s.dev_busy[d] && in.ch_ready[d] && !taken[d];
+      want_old      = free && held[s.oldest][d];
+      want_new      = free && held[!s.oldest][d];
+      want_read     = free && (s.phase == RMW_READ) && s.rd_issue[d] && !held[s.half][d];
+      want[d]       = want_old || want_new || want_read;
+      want_write[d] = want_old || want_new;
+      want_half[d]  = want_old ? s.oldest : want_new ? !s.oldest : s.half;
     end
-    o.ch_cmd_read   = !pick_write;
-    o.ch_cmd_half   = pick_half;
-    o.ch_cmd_stripe = pick_write ? s.ctx[pick_half].stripe : s.stripe;
+    first   = want & (~want + NDEV'(1));
+    n.offer = first;
+    if (want != '0) begin
+      n.offer_write = (first & want_write) != '0;
+      n.offer_half  = (first & want_half) != '0;
+    end
 
     // DONE REPORT, in command order
     // The lost sectors of the oldest context are read from the bitmap RAM into the report register
@@ -190,15 +206,11 @@ module stripe_engine_ctl #(
         n.report_step = 4'd0;
       end
     end else begin
-      o.report_clear = (s.report_step == 4'd0);
+      o.report_lost = s.ctx[s.oldest].lost_any;
       if (s.ctx[s.oldest].lost_any && s.report_step < 4'(NDATA)) begin
-        o.bitmap_rd_en   = 1'b1;
-        o.bitmap_rd_addr = context_address(s.oldest, s.report_step);
+        o.bitmap_rd_en = 1'b1;
       end
-      if (s.ctx[s.oldest].lost_any && s.report_step >= 4'd3 && s.report_step < 4'(NDATA + 3)) begin
-        o.report_capture = 1'b1;
-        o.report_chunk   = s.report_step - 4'd3;
-      end
+      o.report_capture = s.report_step >= 4'd3 && s.report_step < 4'(NDATA + 3);
       n.report_step = s.report_step + 4'd1;
       if (s.report_step == 4'(NDATA + 3)) begin
         degraded              = (s.ctx[s.oldest].pending & s.dev_lost) != '0;
@@ -234,11 +246,8 @@ module stripe_engine_ctl #(
         if (!in.cmd_valid) begin
           n.phase = IDLE;
         end else begin
-          o.bitmap_wr_en   = 1'b1;
-          o.bitmap_wr_addr = 5'(s.chunk);
-          o.bitmap_op      = OP_LOAD;
-          o.bitmap_full    = (in.cmd_op == 2'd0);
-          n.chunk          = s.chunk + 4'd1;
+          o.bitmap_wr_en = 1'b1;
+          n.chunk        = s.chunk + 4'd1;
           if (s.chunk == 4'(NDATA - 1)) begin
             o.cmd_ready      = 1'b1;
             n.op             = in.cmd_op;
@@ -270,7 +279,6 @@ module stripe_engine_ctl #(
       end
 
       START: begin
-        for (int m = 0; m < NDEV; m++) n.device[m] = device_of(s.base, 5'(m));
         case (s.op)
           2'd0: go_full = 1'b1;
           2'd1: go_rmw  = 1'b1;
@@ -286,13 +294,13 @@ module stripe_engine_ctl #(
       end
 
       // FULL STRIPE, chunks NDATA-1 down to 0 from SDRAM
+      // The free flag of the new chunk is known from the third cycle on.
       FULL_WAIT:
-        if (!held[s.half][data_dev]) n.phase = FULL_REQUEST;
+        if (s.step != 5'd2)   n.step  = s.step + 5'd1;
+        else if (s.data_free) n.phase = FULL_REQUEST;
 
       FULL_REQUEST: begin
-        o.sd_req_valid  = 1'b1;
-        o.sd_req_addr   = row_address(s.slot, s.chunk);
-        o.sd_req_bursts = 8'd127;
+        o.sd_req_valid = 1'b1;
         if (in.sd_req_ready) begin
           n.count = 11'd0;
           n.phase = FULL_STREAM;
@@ -301,10 +309,10 @@ module stripe_engine_ctl #(
 
       FULL_STREAM: begin
         if (in.sd_rd_valid) begin
-          n.feed = '{valid: 1'b1, addr: s.count[9:0], from_ring: 1'b0, dev: data_dev, ring_write: 1'b1,
-                     load: s.chunk == 4'(NDATA - 1), p_take: 1'b1, q_double: s.chunk != 4'(NDATA - 1),
-                     q_take: 1'b1, kind: KIND_FULL,
-                     chunk: s.chunk, host: 1'b0};
+          o.stream = '{valid: 1'b1, addr: s.count[9:0], from_ring: 1'b0, dev: data_dev, ring_write: 1'b1,
+                       load: s.chunk == 4'(NDATA - 1), p_take: 1'b1, q_double: s.chunk != 4'(NDATA - 1),
+                       q_take: 1'b1, kind: KIND_FULL, chunk: s.chunk, host: 1'b0};
+          n.ring_valid[3] = 1'b1;
           n.count = s.count + 11'd1;
           if (in.sd_rd_double) begin
             mark[s.count[9:6]] = 1'b1;
@@ -327,9 +335,10 @@ module stripe_engine_ctl #(
 
       // READ-MODIFY-WRITE
       RMW_START: begin
-        n.members  = devices_of(s.base, {s.chunks, {2{s.chunks != '0}}});
-        n.rd_issue = devices_of(s.base, {s.chunks, 2'b00}) & s.dev_lost;
-        n.phase    = RMW_GATE;
+        dirty_devices = devices_of(s.base, {s.chunks, 2'b00});
+        n.members     = dirty_devices | ((s.chunks != '0) ? (NDEV'(1) << p_dev) | (NDEV'(1) << q_dev) : '0);
+        n.rd_issue    = dirty_devices & s.dev_lost;
+        n.phase       = RMW_GATE;
       end
 
       // rd_issue holds the lost dirty-chunk devices for one cycle before it takes the reads.
@@ -348,7 +357,7 @@ module stripe_engine_ctl #(
 
       // A READ_SECTOR shares this phase, so a device takes its read only when no context has a write for it.
       RMW_READ:
-        if (s.rd_issue == '0 && s.rd_pending == '0) begin
+        if (s.rd_issue == '0 && (s.dev_busy & s.dev_read) == '0) begin
           n.count = 11'd0;
           n.pass  = 1'b0;
           n.step  = 5'd0;
@@ -390,9 +399,8 @@ module stripe_engine_ctl #(
             skip_chunk = 1'b1;
             advance    = 1'b1;
           end else if (!s.report) begin
-            o.bitmap_rd_en   = 1'b1;
-            o.bitmap_rd_addr = 5'(s.chunk);
-            n.step           = 5'd1;
+            o.bitmap_rd_en = 1'b1;
+            n.step         = 5'd1;
           end
         end else begin
           o.bitmap_capture = (s.step == 5'd3);
@@ -400,11 +408,14 @@ module stripe_engine_ctl #(
           if (s.step == 5'd3) n.phase = RMW_TEST;
         end
 
+      // The sector's dirty bit is registered in the first cycle and tested in the second.
       RMW_TEST:
-        if (in.bitmap_bad) begin
+        if (s.step == 5'd4) begin
+          n.step = 5'd5;
+        end else if (in.bitmap_bad) begin
           n.fail  = 1'b1;
           n.phase = HANDOVER;
-        end else if (in.bitmap_dirty[s.sector]) begin
+        end else if (s.sector_dirty) begin
           n.count = 11'd0;
           n.phase = RMW_OLD;
         end else begin
@@ -421,10 +432,8 @@ module stripe_engine_ctl #(
 
       // The request waits for the old words to leave the ring pipeline, so the word register has one source.
       RMW_NEW_REQUEST:
-        if (!s.ring0.valid && !s.ring1.valid && !s.ring2.valid && !s.ring3.valid) begin
-          o.sd_req_valid  = 1'b1;
-          o.sd_req_addr   = row_address(s.slot, s.chunk) | {14'd0, s.sector, 6'd0};
-          o.sd_req_bursts = 8'd7;
+        if (!s.ring0.valid && s.ring_valid[2:0] == '0) begin
+          o.sd_req_valid = 1'b1;
           if (in.sd_req_ready) begin
             n.count = 11'd0;
             n.phase = RMW_NEW_STREAM;
@@ -433,9 +442,10 @@ module stripe_engine_ctl #(
 
       RMW_NEW_STREAM: begin
         if (in.sd_rd_valid) begin
-          n.feed = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b0, dev: data_dev,
-                     ring_write: 1'b1, load: 1'b0, p_take: 1'b1, q_double: 1'b0,
-                     q_take: 1'b1, kind: KIND_NEW, chunk: s.chunk, host: 1'b0};
+          o.stream = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b0, dev: data_dev,
+                       ring_write: 1'b1, load: 1'b0, p_take: 1'b1, q_double: 1'b0,
+                       q_take: 1'b1, kind: KIND_NEW, chunk: s.chunk, host: 1'b0};
+          n.ring_valid[3] = 1'b1;
           n.count = s.count + 11'd1;
           if (in.sd_rd_double) begin
             mark[s.sector]      = 1'b1;
@@ -458,7 +468,7 @@ module stripe_engine_ctl #(
 
       // P, then Q, from the accumulators into their rings.
       DRAIN_WAIT:
-        if (!held[s.half][p_dev] && !held[s.half][q_dev]) begin
+        if (s.parity_free) begin
           n.count = 11'd0;
           n.pass  = 1'b0;
           n.phase = DRAIN;
@@ -480,7 +490,7 @@ module stripe_engine_ctl #(
       // Results of the last words reach the compare stage seven cycles after they leave the feed.
       SETTLE: begin
         n.step = s.step + 5'd1;
-        if (s.ring0.valid || s.ring1.valid || s.ring2.valid || s.ring3.valid || s.feed.valid) n.step = 5'd0;
+        if (s.ring0.valid || s.ring_valid != '0) n.step = 5'd0;
         if (s.step == 5'd12) n.phase = CHECK;
       end
 
@@ -519,19 +529,15 @@ module stripe_engine_ctl #(
       SWEEP:
         if (s.step == 5'd0) begin
           if (!s.report) begin
-            o.bitmap_rd_en   = 1'b1;
-            o.bitmap_rd_addr = 5'(s.chunk);
-            n.step           = 5'd1;
+            o.bitmap_rd_en = 1'b1;
+            n.step         = 5'd1;
           end
         end else if (s.step < 5'd4) begin
           o.bitmap_capture = (s.step == 5'd3);
           n.step           = s.step + 5'd1;
         end else if (s.step == 5'd4) begin
-          o.bitmap_wr_en   = !in.bitmap_bad;
-          o.bitmap_wr_addr = (s.sweep_op == OP_COPY) ? context_address(s.half, s.chunk) : 5'(s.chunk);
-          o.bitmap_op      = s.sweep_op;
-          o.bitmap_mark    = s.mark;
-          n.step           = 5'd5;
+          o.bitmap_wr_en = !in.bitmap_bad;
+          n.step         = 5'd5;
         end else begin
           // This cycle lets the registered write land before the next read reaches the RAM.
           n.step = 5'd0;
@@ -608,7 +614,7 @@ module stripe_engine_ctl #(
         if (s.step == 5'd1 || s.step == 5'd2 + 5'(s.chunk)) begin
           n.step = s.step + 5'd1;
         end else begin
-          n.ring0 = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b1, dev: s.device[s.step[3:0]],
+          n.ring0 = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b1, dev: device_of(s.base, s.step),
                       ring_write: 1'b0, load: s.step == 5'd0, p_take: 1'b1, q_double: 1'b0, q_take: 1'b0,
                       kind: KIND_OLD, chunk: 4'd0, host: 1'b0};
           n.count = s.count + 11'd1;
@@ -638,7 +644,7 @@ module stripe_engine_ctl #(
       // the pipeline. The solve waits here too, so every flag of its inputs is known before the drain.
       SECTOR_END: begin
         n.step = s.step + 5'd1;
-        if (s.ring0.valid || s.ring1.valid || s.ring2.valid || s.ring3.valid || s.feed.valid) n.step = 5'd0;
+        if (s.ring0.valid || s.ring_valid != '0) n.step = 5'd0;
         if (s.step == 5'd8) begin
           n.count = 11'd0;
           if (!s.pass) begin
@@ -672,6 +678,7 @@ module stripe_engine_ctl #(
         n.phase = DRAIN_WAIT;
       end else begin
         n.chunk = s.chunk - 4'd1;
+        n.step  = 5'd0;
         n.phase = FULL_WAIT;
       end
     end
@@ -697,7 +704,6 @@ module stripe_engine_ctl #(
       n.ctx[s.half].stripe   = s.stripe;
       n.ctx[s.half].lost_any = s.lost_final_any && !(s.fail || n.fail);
       n.ctx[s.half].pending  = (s.fail || n.fail) ? '0 : s.members & ~s.dev_lost;
-      n.ctx[s.half].retry    = '0;
       n.phase                = IDLE;
     end
 
@@ -712,23 +718,33 @@ module stripe_engine_ctl #(
     end
     if (go_full) begin
       n.members = '1;
+      n.step    = 5'd0;
       n.phase   = FULL_WAIT;
     end
     if (go_rmw) n.phase = RMW_START;
 
     // DATAPATH STEERING
-    o.dev_lost     = s.dev_lost;
-    o.bitmap_chunk = s.chunk;
-    o.ring_read   = s.ring0;
-    o.source_ring = s.ring2.valid && s.ring2.from_ring;    // registered once more on the way
-    o.source_dev  = s.ring2.dev;
-    o.feed        = s.feed;
-    o.half        = s.half;
-    o.p_dev       = p_dev;
-    o.q_dev       = q_dev;
-    o.read_fail   = s.fail;
-    o.read_lost   = s.saw_uncorrectable || s.saw_mismatch;
-    o.read_link   = s.link;
+    // Fields that come with a valid or an enable are driven in every phase.
+    o.sd_req_addr    = row_address(s.slot, s.chunk) | {14'd0, s.partial ? s.sector : 4'd0, 6'd0};
+    o.sd_req_bursts  = s.partial ? 8'd7 : 8'd127;
+    o.bitmap_rd_addr = s.report ? context_address(s.oldest, s.report_step) : 5'(s.chunk);
+    o.bitmap_wr_addr = (s.phase == SWEEP && s.sweep_op == OP_COPY) ? context_address(s.half, s.chunk)
+                                                                     : 5'(s.chunk);
+    o.bitmap_op      = (s.phase == LOAD) ? OP_LOAD : s.sweep_op;
+    o.bitmap_full    = (in.cmd_op == 2'd0);
+    o.bitmap_mark    = s.mark;
+    o.bitmap_chunk   = s.chunk;
+    o.dev_lost       = s.dev_lost;
+    o.ring_read      = s.ring0;
+    o.source_valid   = s.ring_valid[1];
+    o.feed_valid     = s.ring_valid[3];
+    o.feed_host      = s.ring_host[3];
+    o.half           = s.half;
+    o.p_dev          = p_dev;
+    o.q_dev          = q_dev;
+    o.read_fail      = s.fail;
+    o.read_lost      = s.saw_uncorrectable || s.saw_mismatch;
+    o.read_link      = s.link;
   end
 
   always_ff @(posedge clk or negedge rst_n)
