@@ -138,7 +138,7 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``link_rx``, ``link_rx_ctl``
      - rx_a, rx_b
      - none
-     - 41 bits: lock, alignment, training counts, frame phase, committed count
+     - 46 bits: lock, alignment, training count, frame phase, committed count, word strobes
      - built
    * - RX FIFO, 2
      - ``link_rx_fifo``
@@ -156,13 +156,13 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``link_cmd``, ``link_cmd_ctl``
      - core
      - none
-     - 212 bits: frame fields, E, seq_valid, link_up, FIFO counts, ACK bundle
+     - 72 bits: frame kind and sequence flags, E, seq_valid, link_up, FIFO counts, header writes
      - built
    * - Return link, 2
      - ``link_tx``, ``link_tx_ctl``
      - core write, tx
      - return FIFO 512 × 72, header words 16 × 72 in LUT RAM
-     - 112 bits: byte sequence, read count, ACK bundle, repeat timer
+     - 67 bits: byte sequence, read count, ACK handshake, repeat timer
      - built
    * - Cache manager and lock table
      - ``cache_manager``, ``cache_manager_ctl``, ``lock_table``, ``lock_table_ctl``
@@ -180,7 +180,7 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``stripe_engine``, ``stripe_engine_ctl``, ``stripe_engine_tmr``
      - core
      - none
-     - 1,118 bits: loader, two stripe contexts, device state
+     - 373 bits: loader, two stripe contexts, device state
      - built, except REBUILD, the solve from Q and the degraded partial write
    * - Parity engines, 2
      - ``parity_engine``
@@ -256,7 +256,9 @@ controller's pulls, so a sector goes from FIFO to SDRAM with its check bits unto
 The return link keeps eight frame slots. Payload words sit in the return FIFO and header words in a
 small LUT RAM, both SECDED-coded. A payload word whose code no longer matches when it reaches the byte
 register spoils the payload CRC, so the host asks again. ACK frames are built in the tx domain from a
-bundle {ack_seq, credit_seq, status} that crosses with a toggle handshake and is held stable meanwhile.
+bundle {ack_seq, status} that crosses with a toggle handshake and is held stable meanwhile, and the tx
+side adds 8 for credit_seq. The bundle is a single register with a parity bit on each side of the
+crossing. A parity error spoils the ACK header CRC, so the host drops that ACK and takes a later one.
 
 Stripe directory
 ~~~~~~~~~~~~~~~~
@@ -317,8 +319,9 @@ Stripe engine and parity engines
 
 The stripe engine owns SDRAM port 2, the core port of every staging ring, every channel command port
 and both parity engines. Its loader fills one ring half per stripe, and a context per ring half keeps
-the stripe's pending device writes, their retry counts and the result status. Two contexts let the
-loader fill one half while the devices write the other.
+the stripe's pending device writes and the result status. Each device keeps the retry count of its
+current write, because a device finishes the oldest context's write before it takes the next one. Two
+contexts let the loader fill one half while the devices write the other.
 
 - FULL_WRITE reads the slot from SDRAM in whole-row requests of 128 bursts, chunk NDATA-1 first. Each
   word goes with its check bits to its device's ring and into both engines.
@@ -350,6 +353,11 @@ word register is corrected twice and never reaches a GF product. The pipeline ha
 register, decode (aligned with the accumulator reads), P sum and GF product, Q re-encode. P keeps the
 XOR of the data check bits and is never re-encoded. The two engines' results are compared field by
 field (valid, address, tag, P and Q) one cycle later.
+
+Past the ring read, the steering fields of each word (address, device, strobes, kind and chunk) travel
+in single registers with one parity bit, and the word select in front of the engines is one-hot. Only
+the valid and host bits of that pipeline are triplicated. A parity error, or a select with no bit or
+two bits set, blocks the ring write and fails the attempt, which is then retried like a mismatch.
 
 SDRAM controller
 ~~~~~~~~~~~~~~~~
@@ -462,10 +470,12 @@ Every protected unit follows one pattern.
 The following flip-flops are intentionally outside the pattern: the 6-bit pending counts of the 64
 statistics counters (their totals sit two to a word in the register RAM, and each word takes its two
 counts every 64 cycles), the data shift register of the flash updater (PROGRAM and read data, which
-the update procedure checks, while command and address bits come from voted state), the rx
-clock-alive divider (an upset only shifts the toggle phase), the event queue words (held SECDED-coded),
-the SDRAM scrub buffer (its words keep their check bits, so an upset there is written back as a
-correctable error), and the tx90 retiming register of the forwarded return clock.
+the update procedure checks, while command and address bits come from voted state), the link error
+toggles and the edge registers that count them, the parity-checked ACK bundle registers of the links,
+the rx clock-alive divider (an upset only shifts the toggle phase), the event queue words (held
+SECDED-coded), the SDRAM scrub buffer (its words keep their check bits, so an upset there is written
+back as a correctable error), the tx90 retiming register of the forwarded return clock, and the stripe
+engine's ring steering fields past ring0 and its one-hot word select (parity-checked).
 
 Regions
 ~~~~~~~
@@ -715,7 +725,7 @@ Clock crossings
      - 4-bit Gray counts, synchronizers
    * - ACK bundle
      - core, tx
-     - 35-bit bundle held stable, toggle request and toggle acknowledge
+     - 20-bit bundle with parity held stable, toggle request and toggle acknowledge
    * - Return error toggles
      - tx, core
      - toggle, synchronizer
@@ -1074,9 +1084,9 @@ table in flip-flops, gave 103,817 LUT4.
      - Requirement estimate
      - Ratio
    * - Host links, 2
-     - 12,818
+     - 10,318
      - 4,400
-     - 2.9
+     - 2.3
    * - Cache manager, lock table and directory
      - 16,569
      - 14,500
@@ -1101,7 +1111,8 @@ table in flip-flops, gave 103,817 LUT4.
 Every unit is above its estimate, and the excess over the device (about 3,900 LUT4) is less than the
 eMMC or link overrun alone. Out-of-context runs per unit are recorded in ``runs/ooc-*.md``. Three units
 miss their targets there: the cache manager reaches 61.1 MHz, below its own 90 MHz clock; the stripe
-engine 95.85 MHz against its 120 MHz target; and the link's clk_tx logic about 133 MHz against 166 MHz.
+engine 95.85 MHz against its 120 MHz target; and the link, whose clk_tx logic reaches 156.8 to 166.4 MHz
+against 166 MHz and whose clk_core logic 113.2 to 119.3 MHz against 120 MHz over three seeds.
 
 
 Protocol models

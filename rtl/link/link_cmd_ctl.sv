@@ -21,42 +21,27 @@ module link_cmd_ctl
   // RETURN FIFO SPACE
   // A READ keeps one slot reserved from its request to its last word, and an event header
   // written meanwhile takes the slot after it.
-  logic [3:0] ret_used;
+  logic [3:0] rd_count, ret_count, ret_used;
   logic       event_busy, event_room, reserve_room, pending;
   logic [2:0] data_slot;
 
-  assign ret_used     = state_vote.ret_count - state_vote.ret_read;
+  assign rd_count     = hr_pkg::gray2bin4(state_vote.rd_gray);
+  assign ret_count    = hr_pkg::gray2bin4(state_vote.ret_gray);
+  assign ret_used     = ret_count - state_vote.ret_read;
   // A header word is encoded into a register and written one clock later, and its frame
   // commits with the last word, so a commit can be pending for one clock.
   assign event_busy   = state_vote.event_step != 2'd0;
   assign pending      = event_busy || state_vote.hdr_commit;
   assign event_room   = 4'(ret_used + {3'd0, state_vote.hdr_commit} + {3'd0, state_vote.reserved}) < 4'd8;
   assign reserve_room = 4'(ret_used + {3'd0, pending}) < 4'd8;
-  assign data_slot    = 3'(state_vote.ret_count + {3'd0, pending});
+  assign data_slot    = 3'(ret_count + {3'd0, pending});
 
   // SEQUENCE CHECKS
-  // A frame is behind E when (E - seq) mod 65536 is 1 to 32768, which is bit 15 of seq - E.
   logic seq_ahead, sync_adopt, sync_gap;
 
   assign seq_ahead  = !state_vote.seq_back && !state_vote.seq_equal;
   assign sync_adopt = !state_vote.seq_valid || (state_vote.frame_pending && seq_ahead);
   assign sync_gap   = state_vote.seq_valid && state_vote.frame_pending && seq_ahead;
-
-  logic [15:0] head_distance;
-  frame_kind_t head_kind;
-
-  assign head_distance = in.fifo_seq - state_vote.expected;
-
-  always_comb
-    case (in.fifo_head[7:0])
-      T_WRITE:     head_kind = K_WRITE;
-      T_READ:      head_kind = K_READ;
-      T_FLUSH:     head_kind = K_FLUSH;
-      T_REG_WRITE: head_kind = K_REG_WRITE;
-      T_REG_READ:  head_kind = K_REG_READ;
-      T_SYNC:      head_kind = K_SYNC;
-      default:     head_kind = K_OTHER;
-    endcase
 
   // The clock monitor output is taken through the copy's own register to keep the loop
   // between the two triplicated units short.
@@ -73,11 +58,13 @@ module link_cmd_ctl
     out.hdr_w_en    = state_vote.hdr_write;
     out.hdr_w_addr  = state_vote.hdr_addr;
     out.hdr_src     = state_vote.hdr_src;
+    out.hdr_second  = state_vote.hdr_second;
+    out.read_status = state_vote.read_status;
 
     // RX FIFO READS
     // Slot words 2..65 follow the SDRAM pulls, so each word reaches sd_wr_data two clocks later.
     out.fifo_r_en   = state_vote.header_read || (state_vote.moving && in.sd_wr_pull);
-    out.fifo_r_addr = {state_vote.rd_count[2:0], state_vote.word};
+    out.fifo_r_addr = {rd_count[2:0], state_vote.word};
     out.reader_idle = state_vote.reader_idle;
 
     // EVENT HEADERS
@@ -92,16 +79,16 @@ module link_cmd_ctl
           next.hdr_src    = H_EVENT;
         end
       2'd1: begin
-        out.hdr_capture0 = 1'b1;
+        out.hdr_capture  = 1'b1;
         next.hdr_write   = 1'b1;
-        next.hdr_addr    = {state_vote.ret_count[2:0], 1'b0};
+        next.hdr_addr    = {ret_count[2:0], 1'b0};
         next.event_step  = 2'd2;
       end
       default: begin
-        out.hdr_capture1 = 1'b1;
+        out.hdr_capture  = 1'b1;
         out.ev_ready     = 1'b1;
         next.hdr_write   = 1'b1;
-        next.hdr_addr    = {state_vote.ret_count[2:0], 1'b1};
+        next.hdr_addr    = {ret_count[2:0], 1'b1};
         next.hdr_commit  = 1'b1;
         next.event_step  = 2'd0;
       end
@@ -111,11 +98,10 @@ module link_cmd_ctl
     case (state_vote.phase)
       C_IDLE:
         if (draining) begin
-          next.rd_count    = 4'd0;
           next.rd_gray     = 4'd0;
           next.link_up     = 1'b0;
           next.reader_idle = 1'b1;
-        end else if (state_vote.committed != state_vote.rd_count) begin
+        end else if (in.committed != state_vote.rd_gray) begin
           next.phase       = C_HEADER;
           next.step        = 2'd0;
           next.word        = 7'd0;
@@ -129,10 +115,10 @@ module link_cmd_ctl
         next.word        = 7'd1;
         if (state_vote.step == 2'd2) begin
           out.head_load      = 1'b1;
-          next.kind          = head_kind;
-          next.frame_pending = in.fifo_head[8];
-          next.seq_equal     = head_distance == 16'd0;
-          next.seq_back      = head_distance[15];
+          next.kind          = in.fifo_kind;
+          next.frame_pending = in.fifo_pending;
+          next.seq_equal     = in.fifo_equal;
+          next.seq_back      = in.fifo_back;
           next.frame_bad     = in.fifo_double;
         end
         if (state_vote.step == 2'd3) begin
@@ -248,8 +234,7 @@ module link_cmd_ctl
           next.word        = state_vote.word + 7'd1;
           next.read_status = state_vote.read_status || in.rd_status;
           if (in.rd_last) begin
-            out.hdr_capture1 = 1'b1;
-            out.read_status  = state_vote.read_status || in.rd_status;
+            out.hdr_capture  = 1'b1;
             next.hdr_write   = 1'b1;
             next.hdr_addr    = {data_slot, 1'b1};
             next.phase     = C_READ_HEADER;
@@ -258,9 +243,9 @@ module link_cmd_ctl
       end
 
       C_READ_HEADER: begin
-        out.hdr_capture0 = 1'b1;
+        out.hdr_capture  = 1'b1;
         next.hdr_write   = 1'b1;
-        next.hdr_addr    = {state_vote.ret_count[2:0], 1'b0};
+        next.hdr_addr    = {ret_count[2:0], 1'b0};
         next.hdr_commit = 1'b1;
         next.reserved  = 1'b0;
         next.phase     = (state_vote.done_seen || in.cm_done_valid) ? C_FINISH : C_DONE_WAIT;
@@ -274,16 +259,16 @@ module link_cmd_ctl
 
       C_REG_WAIT:
         if (in.reg_resp_valid) begin
-          out.hdr_capture1 = 1'b1;
+          out.hdr_capture  = 1'b1;
           next.hdr_write   = 1'b1;
-          next.hdr_addr    = {state_vote.ret_count[2:0], 1'b1};
+          next.hdr_addr    = {ret_count[2:0], 1'b1};
           next.phase     = C_REG_HEADER;
         end
 
       C_REG_HEADER: begin
-        out.hdr_capture0 = 1'b1;
+        out.hdr_capture  = 1'b1;
         next.hdr_write   = 1'b1;
-        next.hdr_addr    = {state_vote.ret_count[2:0], 1'b0};
+        next.hdr_addr    = {ret_count[2:0], 1'b0};
         next.hdr_commit = 1'b1;
         next.reserved  = 1'b0;
         next.phase     = C_FINISH;
@@ -297,15 +282,15 @@ module link_cmd_ctl
               next.hdr_src = H_GAP;
             end
           2'd1: begin
-            out.hdr_capture0 = 1'b1;
+            out.hdr_capture  = 1'b1;
             next.hdr_write   = 1'b1;
-            next.hdr_addr    = {state_vote.ret_count[2:0], 1'b0};
+            next.hdr_addr    = {ret_count[2:0], 1'b0};
             next.step        = 2'd2;
           end
           default: begin
-            out.hdr_capture1 = 1'b1;
+            out.hdr_capture  = 1'b1;
             next.hdr_write   = 1'b1;
-            next.hdr_addr    = {state_vote.ret_count[2:0], 1'b1};
+            next.hdr_addr    = {ret_count[2:0], 1'b1};
             next.hdr_commit  = 1'b1;
             next.phase       = C_FINISH;
           end
@@ -313,8 +298,7 @@ module link_cmd_ctl
 
       C_FINISH: begin
         next.phase    = C_IDLE;
-        next.rd_count = state_vote.rd_count + 4'd1;
-        next.rd_gray  = hr_pkg::bin2gray4(state_vote.rd_count + 4'd1);
+        next.rd_gray  = hr_pkg::bin2gray4(rd_count + 4'd1);
         if (state_vote.execute) next.expected = state_vote.expected + 16'd1;
       end
 
@@ -323,30 +307,26 @@ module link_cmd_ctl
 
     if (in.cm_done_valid) next.done_seen = 1'b1;
 
+    // HEADER WORD SELECT
+    // Which word the next capture encodes is known a clock ahead, so the capture strobe drives
+    // only the register enable and the word select comes straight from a voted register.
+    if (next.event_step != 2'd0)
+      next.hdr_second = next.event_step[1];
+    else
+      next.hdr_second = next.phase == C_READ_DATA || next.phase == C_REG_WAIT
+                     || (next.phase == C_GAP_EVENT && next.step == 2'd2);
+
     // RETURN COMMIT
-    if (state_vote.hdr_commit) begin
-      next.ret_count = state_vote.ret_count + 4'd1;
-      next.ret_gray  = hr_pkg::bin2gray4(state_vote.ret_count + 4'd1);
-    end
+    if (state_vote.hdr_commit) next.ret_gray = hr_pkg::bin2gray4(ret_count + 4'd1);
 
     // ACK BUNDLE
     // The bundle is reloaded after every handshake, so the tx side follows it within a round trip.
-    if (in.bundle_ack == state_vote.bundle_req) begin
-      next.bundle_req        = !state_vote.bundle_req;
-      if (state_vote.bundle_req) next.tx_started = 1'b1;
-      next.bundle.ack_seq    = state_vote.expected;
-      next.bundle.status     = {state_vote.seq_valid, state_vote.link_up && in.clock_ok,
-                                in.rx_locked && in.clock_ok};
-    end
+    out.bundle_load = in.bundle_ack == state_vote.bundle_req;
+    if (out.bundle_load) next.bundle_req = !state_vote.bundle_req;
+    if (out.bundle_load && state_vote.bundle_req) next.tx_started = 1'b1;
 
     // ERROR COUNTS
-    next.toggle_last  = in.toggles;
-    out.count_toggle  = in.toggles ^ state_vote.toggle_last;
-    next.committed    = in.committed;
     next.ret_read     = in.ret_read;
-    next.read_pipe    = {state_vote.read_pipe[0], out.fifo_r_en};
-    out.count_single  = in.fifo_single && state_vote.read_pipe[1];
-    out.count_double  = in.fifo_double && state_vote.read_pipe[1];
     next.clock_last   = in.clock_ok;
     out.count_clock_loss = state_vote.clock_last && !in.clock_ok;
 
@@ -359,7 +339,6 @@ module link_cmd_ctl
     out.rd_gray       = state_vote.rd_gray;
     out.ret_gray      = state_vote.ret_gray;
     out.bundle_req    = state_vote.bundle_req;
-    out.bundle        = state_vote.bundle;
     out.link_up       = state_vote.link_up;
     out.seq_valid     = state_vote.seq_valid;
     out.expected      = state_vote.expected;

@@ -48,6 +48,12 @@ module link_tx
 
   tmr_vote #(.WIDTH($bits(tx_out_t))) vote_out (.a(out_a), .b(out_b), .c(out_c), .y(ctl));
 
+  // Plain state outputs are voted here from the three registers, a LUT level ahead of the
+  // copies' own voters.
+  tx_state_t voted;
+
+  tmr_vote #(.WIDTH($bits(tx_state_t))) vote_state (.a(state_a), .b(state_b), .c(state_c), .y(voted));
+
   logic [3:0] committed_sync;
   logic       req_sync;
 
@@ -64,7 +70,7 @@ module link_tx
 
   link_ram_sdp #(.DEPTH(512), .OUTREG(1'b1)) ram (
     .clk_w(clk_core), .w_en(ret_w_en), .w_addr(ret_w_addr), .w_data(ret_w_data),
-    .clk_r(clk_tx), .rst_r_n(rst_tx_n), .r_en(ctl.r_en), .r_addr(ctl.r_addr),
+    .clk_r(clk_tx), .rst_r_n(rst_tx_n), .r_en(voted.r_en), .r_addr(ctl.r_addr),
     .r_data, .r_single, .r_double, .scrub_single, .scrub_double, .scrub_pass
   );
 
@@ -87,37 +93,57 @@ module link_tx
   always_ff @(posedge clk_core)
     if (hdr_w_en) header_mem[hdr_w_addr] <= hdr_w_data;
 
-  assign header_word = header_mem[{ctl.slot, ctl.header_second}];
+  assign header_word = header_mem[{ctl.slot, voted.header_second}];
 
   always_ff @(posedge clk_tx) begin
-    if (ctl.header_read)   header_raw0 <= header_word;
-    if (ctl.header_second) header_raw1 <= {header_word[71:64], header_word[31:0]};
+    if (voted.header_read)   header_raw0 <= header_word;
+    if (voted.header_second) header_raw1 <= {header_word[71:64], header_word[31:0]};
     header_syndrome0 <= hr_pkg::secded_syndrome(header_raw0);
     header_syndrome1 <= hr_pkg::secded_syndrome({header_raw1[39:32], 32'h0, header_raw1[31:0]});
   end
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        match_single0, match_single1, match_double0, match_double1;   // same as the flags below
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_comb begin
-    hr_pkg::secded_correct(header_raw0, header_syndrome0, header_fixed0, header_single0, header_double0);
+    hr_pkg::secded_correct(header_raw0, header_syndrome0, header_fixed0, match_single0, match_double0);
     hr_pkg::secded_correct({header_raw1[39:32], 32'h0, header_raw1[31:0]}, header_syndrome1, header_fixed1,
-                           header_single1, header_double1);
+                           match_single1, match_double1);
   end
 
+  assign header_single0 = single_syndrome(header_syndrome0);
+  assign header_single1 = single_syndrome(header_syndrome1);
+  assign header_double0 = header_syndrome0 != 8'h00 && !header_single0;
+  assign header_double1 = header_syndrome1 != 8'h00 && !header_single1;
+
+  // ACK BUNDLE
+  // The bundle is a datapath register with a parity bit, held unchanged while an ACK frame is
+  // sent. A parity error in it spoils the header CRC, and the next handshake reloads it.
+  ack_bundle_t bundle_held;
+  logic        bundle_bad;
+
+  always_ff @(posedge clk_tx or negedge rst_tx_n)
+    if (!rst_tx_n)            bundle_held <= '0;
+    else if (ctl.bundle_take) bundle_held <= bundle;
+
+  assign bundle_bad = ^bundle_held;
+
   // HEADER BYTES
-  // ACK headers are built from the voted bundle, which stays fixed while the frame is sent.
   logic [95:0] ack_header, data_header, header_source;
   logic [15:0] credit;
   logic        header_bad;
 
-  assign credit        = ctl.bundle.ack_seq + 16'(hr_pkg::RX_SLOTS);
-  assign ack_header    = {29'h0, ctl.bundle.status, credit, ctl.bundle.ack_seq, 16'h0, 8'h00, T_ACK};
+  assign credit        = bundle_held.ack_seq + 16'(hr_pkg::RX_SLOTS);
+  assign ack_header    = {29'h0, bundle_held.status, credit, bundle_held.ack_seq, 16'h0, 8'h00, T_ACK};
   assign data_header   = {header_fixed1[31:0], header_fixed0[63:0]};
-  assign header_source = ctl.ack_frame ? ack_header : data_header;
+  assign header_source = voted.ack_frame ? ack_header : data_header;
 
   always_ff @(posedge clk_tx)
-    if (ctl.header_load) begin
+    if (voted.header_load) begin
       syndrome_load <= {header_syndrome1, header_syndrome0};
-      header_bad    <= !ctl.ack_frame && (header_double0 || header_double1);
-    end else if (!ctl.ack_frame && {header_syndrome1, header_syndrome0} != syndrome_load) begin
+      header_bad    <= voted.ack_frame ? bundle_bad : header_double0 || header_double1;
+    end else if (voted.ack_frame ? bundle_bad : {header_syndrome1, header_syndrome0} != syndrome_load) begin
       header_bad    <= 1'b1;
     end
 
@@ -131,6 +157,7 @@ module link_tx
   // The RAM flags leave its correction logic unregistered, so they are registered before use.
   logic flag_capture, flag_single, flag_double, flag_scrub_single, flag_scrub_double;
   logic read_single, read_double, header_single, header_double;
+  logic single_flip, double_flip;
 
   always_ff @(posedge clk_tx or negedge rst_tx_n)
     if (!rst_tx_n) begin
@@ -147,92 +174,104 @@ module link_tx
       read_double        <= 1'b0;
       header_single      <= 1'b0;
       header_double      <= 1'b0;
+      single_flip        <= 1'b0;
+      double_flip        <= 1'b0;
     end else begin
-      if (ctl.capture) word_next <= r_data;
-      if (ctl.half && ctl.byte_sel == B_PAYLOAD && ctl.word_advance) word_q <= word_next;
+      if (voted.capture_pipe[2]) word_next <= r_data;
+      if (voted.half && voted.byte_sel == B_PAYLOAD && voted.word_advance) word_q <= word_next;
       word_bad           <= hr_pkg::secded_check(word_q[63:0]) != word_q[71:64];
-      flag_capture       <= ctl.capture;
+      flag_capture       <= voted.capture_pipe[2];
       flag_single        <= r_single;
       flag_double        <= r_double;
       flag_scrub_single  <= scrub_single;
       flag_scrub_double  <= scrub_double;
       read_single        <= (flag_capture && flag_single) || flag_scrub_single;
       read_double        <= (flag_capture && flag_double) || flag_scrub_double;
-      header_single      <= ctl.header_load && !ctl.ack_frame && (header_single0 || header_single1);
-      header_double      <= ctl.header_load && !ctl.ack_frame && (header_double0 || header_double1);
-      if (ctl.crc_init)
+      header_single      <= voted.header_load && !voted.ack_frame && (header_single0 || header_single1);
+      header_double      <= voted.header_load && !voted.ack_frame && (header_double0 || header_double1);
+      single_flip        <= single_flip ^ (read_single || header_single);
+      double_flip        <= double_flip ^ (read_double || header_double);
+      if (voted.crc_init)
         poison <= 1'b0;
-      else if (ctl.byte_sel == B_PAYLOAD && word_bad)
+      else if (voted.byte_sel == B_PAYLOAD && word_bad)
         poison <= 1'b1;
     end
 
   // NEXT BYTE PICK
   // The header or payload byte of the next slot is picked in two clocks, a 4-to-1 select per
   // 32-bit group into group_q and the group select into picked_q, so byte_q takes it with one
-  // more select. Each stage is loaded twice, once inverted for the CRC path, so an upset in
-  // either copy is a CRC error at the host. The inversion also keeps synthesis from merging
-  // the two copies.
+  // more select. Each stage is loaded twice, once for the CRC path, so an upset in either copy
+  // is a CRC error at the host. The CRC copies reset to ones and the sent copies to zeros, which
+  // keeps synthesis from merging them without an inverter in the path.
   logic [63:0] payload_source;
-  logic [39:0] group_bytes, group_q, group_crc_n;
-  logic [7:0]  picked_q, picked_crc_n;
+  logic [39:0] group_bytes, group_q, group_crc;
+  logic [7:0]  picked_q, picked_crc;
 
-  assign payload_source = ctl.pick_next ? word_next[63:0] : word_q[63:0];
+  assign payload_source = voted.pick_next ? word_next[63:0] : word_q[63:0];
 
   always_comb begin
-    for (int g = 0; g < 3; g++) group_bytes[8*g +: 8] = header_source[32*g + 8*ctl.pick[1:0] +: 8];
-    for (int g = 0; g < 2; g++) group_bytes[24 + 8*g +: 8] = payload_source[32*g + 8*ctl.pick[1:0] +: 8];
+    for (int g = 0; g < 3; g++) group_bytes[8*g +: 8] = header_source[32*g + 8*voted.pick[1:0] +: 8];
+    for (int g = 0; g < 2; g++) group_bytes[24 + 8*g +: 8] = payload_source[32*g + 8*voted.pick[1:0] +: 8];
   end
 
   function automatic logic [7:0] pick_group(input logic [39:0] pick, input logic payload, input logic [1:0] group);
     return payload ? pick[24 + 8*group[0] +: 8] : pick[8*group +: 8];
   endfunction
 
-  always_ff @(posedge clk_tx) begin
-    group_q     <= group_bytes;
-    group_crc_n <= ~group_bytes;
-    if (ctl.half) begin
-      picked_q     <= pick_group(group_q, ctl.pick_payload, ctl.pick[3:2]);
-      picked_crc_n <= ~pick_group(~group_crc_n, ctl.pick_payload, ctl.pick[3:2]);
+  always_ff @(posedge clk_tx or negedge rst_tx_n)
+    if (!rst_tx_n) begin
+      group_q    <= '0;
+      group_crc  <= '1;
+      picked_q   <= '0;
+      picked_crc <= '1;
+    end else begin
+      group_q   <= group_bytes;
+      group_crc <= group_bytes;
+      if (voted.half) begin
+        picked_q   <= pick_group(group_q, voted.pick_payload, voted.pick[3:2]);
+        picked_crc <= pick_group(group_crc, voted.pick_payload, voted.pick[3:2]);
+      end
     end
-  end
 
   // BYTE REGISTER AND CRC
   // Every byte is loaded into two registers, one sent and one fed to the CRCs, so an upset in
-  // either is a CRC error at the host rather than a wrong byte under a good CRC. The CRC copy
-  // is held inverted so that synthesis keeps it.
-  logic [7:0]  byte_q, byte_crc, byte_crc_n, byte_other, byte_next, byte_next_crc;
+  // either is a CRC error at the host rather than a wrong byte under a good CRC. The two reset
+  // to different values so that synthesis keeps both.
+  logic [7:0]  byte_q, byte_crc, byte_other, byte_next, byte_next_crc;
   logic [15:0] crc16_q;
   logic [31:0] crc32_q, pcrc;
   logic        byte_picked;
 
   localparam logic [31:0] SOF_ORDER = {SOF[7:0], SOF[15:8], SOF[23:16], SOF[31:24]};
 
-  assign pcrc = ~crc32_q ^ {31'h0, poison};
+  logic [1:0]  byte_index;
+
+  assign pcrc       = ~crc32_q ^ {31'h0, poison};
+  assign byte_index = voted.count[1:0];
 
   always_comb
-    case (ctl.byte_sel)
-      B_SOF:   byte_other = SOF_ORDER[8*ctl.byte_index +: 8];
-      B_HCRC:  byte_other = ctl.byte_index[0] ? crc16_q[15:8] : crc16_q[7:0] ^ {7'h0, header_bad};
-      B_PCRC:  byte_other = pcrc[8*ctl.byte_index +: 8];
+    case (voted.byte_sel)
+      B_SOF:   byte_other = SOF_ORDER[8*byte_index +: 8];
+      B_HCRC:  byte_other = byte_index[0] ? crc16_q[15:8] : crc16_q[7:0] ^ {7'h0, header_bad};
+      B_PCRC:  byte_other = pcrc[8*byte_index +: 8];
       default: byte_other = 8'h00;
     endcase
 
-  assign byte_picked   = ctl.byte_sel == B_HEADER || ctl.byte_sel == B_PAYLOAD;
+  assign byte_picked   = voted.byte_sel == B_HEADER || voted.byte_sel == B_PAYLOAD;
   assign byte_next     = byte_picked ? picked_q : byte_other;
-  assign byte_next_crc = byte_picked ? ~picked_crc_n : byte_other;
-  assign byte_crc      = ~byte_crc_n;
+  assign byte_next_crc = byte_picked ? picked_crc : byte_other;
 
   always_ff @(posedge clk_tx or negedge rst_tx_n)
     if (!rst_tx_n) begin
-      byte_q     <= 8'h00;
-      byte_crc_n <= 8'hFF;
-    end else if (ctl.half) begin
-      byte_q     <= byte_next;
-      byte_crc_n <= ~byte_next_crc;
+      byte_q   <= 8'h00;
+      byte_crc <= 8'hFF;
+    end else if (voted.half) begin
+      byte_q   <= byte_next;
+      byte_crc <= byte_next_crc;
     end
 
   always_ff @(posedge clk_tx) begin
-    if (ctl.crc_init) begin
+    if (voted.crc_init) begin
       crc16_q <= 16'hFFFF;
       crc32_q <= 32'hFFFFFFFF;
     end
@@ -248,24 +287,23 @@ module link_tx
       tx_d1     <= 2'b00;
       tx_clk_en <= 1'b0;
     end else begin
-      tx_d0     <= ctl.half ? byte_q[5:4] : byte_q[1:0];
-      tx_d1     <= ctl.half ? byte_q[7:6] : byte_q[3:2];
+      tx_d0     <= voted.half ? byte_q[5:4] : byte_q[1:0];
+      tx_d1     <= voted.half ? byte_q[7:6] : byte_q[3:2];
       tx_clk_en <= ctl.clk_en;
     end
 
   // FLAGS TO CONTROL
   always_comb begin
-    in.committed     = hr_pkg::gray2bin4(committed_sync);
-    in.bundle_req    = req_sync;
-    in.bundle        = bundle;
-    in.frame_payload = header_fixed0[7:0] == T_READ_DATA;
-    in.corrected     = read_single || header_single;
-    in.uncorrectable = read_double || header_double;
+    in.committed      = committed_sync;
+    in.bundle_req     = req_sync;
+    in.bundle_differs = bundle != bundle_held;
+    in.frame_payload  = header_fixed0[7:0] == T_READ_DATA;
   end
 
-  assign ret_rd_gray   = ctl.rd_gray;
-  assign bundle_ack    = ctl.bundle_ack;
-  assign single_toggle = ctl.single_toggle;
-  assign double_toggle = ctl.double_toggle;
+  // The error toggles only feed the counts, so they are single registers.
+  assign ret_rd_gray   = voted.rd_gray;
+  assign bundle_ack    = voted.bundle_ack;
+  assign single_toggle = single_flip;
+  assign double_toggle = double_flip;
 
 endmodule

@@ -34,7 +34,6 @@ typedef struct packed {
   logic [27:0]          stripe;
   logic                 lost_any;      // lost sectors are in the bitmap RAM
   logic [NDEV-1:0]      pending;
-  logic [NDEV-1:0][3:0] retry;
 } context_t;
 
 typedef struct packed {
@@ -56,7 +55,6 @@ typedef struct packed {
   logic                 partial;
   logic                 fail;
   logic [3:0]           base;          // stripe mod NDEV
-  logic [NDEV-1:0][3:0] device;        // device of each member: P, Q, then data chunks
   logic [4:0]           step;
   logic [3:0]           chunk;
   logic [3:0]           sector;
@@ -68,12 +66,13 @@ typedef struct packed {
   logic                 saw_uncorrectable;
   bitmap_op_t           sweep_op;
   logic [NDEV-1:0]      rd_issue;
-  logic [NDEV-1:0]      rd_pending;
+  logic [3:0]           data_dev;      // device of the chunk
+  logic                 data_free;     // the chunk's device holds no write in this ring half
+  logic                 parity_free;   // nor do the P and Q devices
+  logic                 sector_dirty;  // the sector's bit of the captured bitmap word
   feed_t                ring0;         // ring read issued
-  feed_t                ring1;
-  feed_t                ring2;         // read on the ring port
-  feed_t                ring3;         // ring data on the port
-  feed_t                feed;          // word in the engines' input register
+  logic [3:0]           ring_valid;    // ring1, ring2 (read on the port), ring3 (data on the port), feed
+  logic [3:0]           ring_host;
 
   // WRITER, one context per ring half
   context_t [1:0]       ctx;
@@ -82,11 +81,15 @@ typedef struct packed {
   logic [3:0]           report_step;
 
   // DEVICES
+  logic [NDEV-1:0]      offer;         // device offered a command this cycle
+  logic                 offer_write;
+  logic                 offer_half;
   logic [NDEV-1:0]      dev_busy;
   logic [NDEV-1:0]      dev_read;
   logic [NDEV-1:0]      dev_half;
   logic [NDEV-1:0]      dev_lost;
   logic [NDEV-1:0]      event_pending;
+  logic [NDEV-1:0][3:0] retry;         // write retries of the device's current context
 } state_t;
 
 typedef struct packed {
@@ -114,6 +117,7 @@ typedef struct packed {
   logic [15:0]          bitmap_dirty;  // word captured from the bitmap RAM
   logic                 bitmap_left;   // dirty sectors of that word that are not lost
   logic                 bitmap_bad;
+  logic                 steer_bad;     // parity error in the datapath copy of the ring pipeline
 } control_in_t;
 
 typedef struct packed {
@@ -144,13 +148,13 @@ typedef struct packed {
   logic                 bitmap_full;
   logic [3:0]           bitmap_chunk;
   logic [15:0]          bitmap_mark;
-  logic                 report_clear;
   logic                 report_capture;
-  logic [3:0]           report_chunk;
+  logic                 report_lost;   // the oldest context has lost sectors in the bitmap RAM
   feed_t                ring_read;
-  logic                 source_ring;
-  logic [3:0]           source_dev;
-  feed_t                feed;
+  feed_t                stream;        // SDRAM word fields, straight to the feed stage
+  logic                 source_valid;
+  logic                 feed_valid;
+  logic                 feed_host;
   logic                 half;
   logic [3:0]           p_dev;
   logic [3:0]           q_dev;
