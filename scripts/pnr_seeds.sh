@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Place and route the whole design on several seeds side by side, then summarize and pack the first.
 # A seed that misses timing still writes its routed netlist, so the first seed is always checked.
+# router2 is used because router1 ripped up two arcs for every one it kept on this design's congestion.
 set -euo pipefail
 out=$1
 seeds=$2
@@ -10,9 +11,10 @@ mkdir -p "$out"
 pids=()
 for seed in $seeds; do
   mkdir -p "$out/seed$seed"
-  CROSSINGS_OUT="$out/seed$seed/crossings.txt" \
+  CROSSINGS_OUT="$out/seed$seed/crossings.txt" PATHS_OUT="$out/seed$seed/placed_paths.txt" \
   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/hr_top.lpf --json "$json" \
-    --placer static --seed "$seed" --pre-place flow/regions.py --post-route flow/crossings.py \
+    --placer static --router router2 --seed "$seed" --pre-place flow/regions.py --pre-route flow/paths.py \
+    --post-route flow/crossings.py \
     --report "$out/seed$seed/report.json" --write "$out/seed$seed/routed.json" \
     --textcfg "$out/seed$seed/hr_top.config" --log "$out/seed$seed/nextpnr.log" \
     > "$out/seed$seed/stdout.txt" 2>&1 &

@@ -1,0 +1,82 @@
+# nextpnr pre-route script: the longest register-to-register paths of the placed design, from the
+# placer's delay estimates, so a run whose routing stalls still shows where its time goes.
+import os
+import sys
+
+# An assumed LUT4 delay; only the order of the paths matters here.
+LUT_NS = 0.45
+OUT = os.environ.get("PATHS_OUT", "paths.txt")
+COMB_INPUTS = ("A", "B", "C", "D", "M", "FCI", "FXA", "FXB")
+
+
+# The bindings hand out bare iterators, so they are copied into lists once.
+def users_of(net):
+    found = []
+    for user in net.users:
+        found.append(user)
+    return found
+
+
+def pin_delay(net, cell_name, port):
+    for user in users_of(net):
+        if user.cell.name == cell_name and user.port == port:
+            return ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
+    return 0.0
+
+
+def clock_of(cell):
+    for name, info in cell.ports:
+        if name in ("CLK", "CLKA", "CLKB") and info.net is not None:
+            return info.net.name
+    return None
+
+
+# WORST ARRIVAL PER NET
+memo = {}
+
+
+def arrival(net):
+    key = net.name
+    if key in memo:
+        return memo[key]
+    memo[key] = (0.0, [])
+    cell = net.driver.cell
+    if cell is None:
+        return memo[key]
+    if cell.type != "TRELLIS_COMB":
+        memo[key] = (0.0, [f"{cell.name}.{net.driver.port}"])
+        return memo[key]
+    best = (0.0, [cell.name])
+    for name, info in cell.ports:
+        if name not in COMB_INPUTS or info.net is None or info.net.name == key:
+            continue
+        wire = pin_delay(info.net, cell.name, name)
+        start, path = arrival(info.net)
+        if start + wire + LUT_NS > best[0]:
+            best = (start + wire + LUT_NS, path + [f"({wire:.2f} ns)", cell.name])
+    memo[key] = best
+    return best
+
+
+sys.setrecursionlimit(100000)
+ends = []
+for name, cell in ctx.cells:
+    if cell.type not in ("TRELLIS_FF", "DP16KD"):
+        continue
+    for port, info in cell.ports:
+        if info.net is None or port.startswith("CLK") or port in ("LSR", "RSTA", "RSTB"):
+            continue
+        if cell.type == "TRELLIS_FF" and port not in ("DI", "M", "CE"):
+            continue
+        start, path = arrival(info.net)
+        wire = pin_delay(info.net, name, port)
+        ends.append((start + wire, clock_of(cell), f"{name}.{port}", path + [f"({wire:.2f} ns)"]))
+
+# REPORT
+ends.sort(key=lambda end: -end[0])
+with open(OUT, "w") as out:
+    for delay, clock, sink, path in ends[:40]:
+        out.write(f"{delay:6.2f} ns  {clock}  {sink}\n")
+        for step in path:
+            out.write(f"          {step}\n")
+print(f"paths: {len(ends)} register inputs, the longest 40 in {OUT}")
