@@ -540,8 +540,11 @@ Registers
 
 Registers are 32 bits wide at byte addresses (arg0 of REG_WRITE and REG_READ, bits 15:0). Reads of an
 unused address return 0, writes to a read-only or unused address are ignored. The register block
-takes one request per two cycles. When both links request in the same cycle, the link that was not
-served last goes first.
+takes one request per two cycles, and none in reset or in the cycle after it. When both links request
+in the same cycle, the link that was not served last goes first. Most reads are answered in the
+cycle after the request. A counter read waits for the next capture of its counter word and is
+answered 4 to 67 cycles after the request, with every increment before the request counted. A log
+read is answered a few cycles after the request. Events are taken at most every other cycle.
 
 .. list-table::
    :header-rows: 1
@@ -840,15 +843,15 @@ top-level cases are kept with the repository's README.
    * - Register writes from both links
      - One at a time, the later one wins, order between links free.
      - built
-     - planned, not yet run
+     - unit testbench tb/unit/regs/regs_tb.sv
    * - Log pop from both links
      - One at a time, each entry is removed by exactly one read.
      - built
-     - planned, not yet run
+     - unit testbench tb/unit/regs/regs_tb.sv
    * - Configuration command while busy
      - The later command is ignored. The host checks the busy bit before writing CFG_CMD.
      - built
-     - planned, not yet run
+     - unit testbench tb/unit/regs/regs_tb.sv
    * - SDRAM scrub against a host write
      - Scrub read, correction and write-back of a burst are one grant, so the write lies wholly before
        or wholly after them. The scrub never writes old data over an acknowledged sector.
