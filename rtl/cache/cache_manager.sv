@@ -78,14 +78,17 @@ module cache_manager
   localparam int NSETS      = hr_pkg::sets_for(NDATA);
   localparam int SETW       = $clog2(NSETS);
   localparam int TW         = tag_bits(NDATA);
-  localparam int STATE_BITS = $bits(cm_state_t);
-  localparam int OUT_BITS   = $bits(cm_out_t);
   localparam int ACC_BITS   = $bits(cm_access_t);
+  localparam int STATE_BITS = $bits(cm_state_t) + ACC_BITS;
+  localparam int OUT_BITS   = $bits(cm_out_t);
+
+  function automatic logic [STRIPE_BITS-1:0] stripe_of(input logic [TW_MAX-1:0] tag, input logic [SETW_MAX-1:0] set);
+    return STRIPE_BITS'(int'(tag) * NSETS + int'(set));
+  endfunction
 
   // TRIPLICATED CONTROL
   logic [STATE_BITS-1:0]       state_a, state_b, state_c;
   logic [2:0][OUT_BITS-1:0]    outs;
-  logic [2:0][ACC_BITS-1:0]    access;
   cm_out_t                     ctl;
   cm_access_t                  dir;
 
@@ -104,45 +107,66 @@ module cache_manager
     for (int w = 0; w < 4; w++) way_tag_wide[w] = TW_MAX'(way_tag[w]);
 
   cache_manager_ctl #(.NDATA(NDATA), .CYCLES_PER_MS(CYCLES_PER_MS)) copy_a (
-    .clk, .rst_n, .state_other0(state_b), .state_other1(state_c), .state_q(state_a), .outs(outs[0]), .access(access[0]),
+    .clk, .rst_n, .state_other0(state_b), .state_other1(state_c), .state_q(state_a), .outs(outs[0]),
     .cm_req_valid, .cm_req_op, .cm_req_lba, .cm_req_seq, .cm_move_done, .cm_cancel, .ev_ready,
     .sd_req_ready, .sd_rd_valid, .sd_rd_double, .sd_rd_done,
     .se_cmd_ready, .se_done_valid, .se_done_status,
-    .se_done_lost(SPS_MAX'(se_done_lost)), .se_done_dirty(SPS_MAX'(se_done_dirty)),
     .lk_result, .lk_granted, .lk_entry,
     .way_tag(way_tag_wide), .way_valid, .way_busy, .way_count, .way_age, .plru,
     .sector_dirty, .replace_empty, .age_limit_ms
   );
 
   cache_manager_ctl #(.NDATA(NDATA), .CYCLES_PER_MS(CYCLES_PER_MS)) copy_b (
-    .clk, .rst_n, .state_other0(state_a), .state_other1(state_c), .state_q(state_b), .outs(outs[1]), .access(access[1]),
+    .clk, .rst_n, .state_other0(state_a), .state_other1(state_c), .state_q(state_b), .outs(outs[1]),
     .cm_req_valid, .cm_req_op, .cm_req_lba, .cm_req_seq, .cm_move_done, .cm_cancel, .ev_ready,
     .sd_req_ready, .sd_rd_valid, .sd_rd_double, .sd_rd_done,
     .se_cmd_ready, .se_done_valid, .se_done_status,
-    .se_done_lost(SPS_MAX'(se_done_lost)), .se_done_dirty(SPS_MAX'(se_done_dirty)),
     .lk_result, .lk_granted, .lk_entry,
     .way_tag(way_tag_wide), .way_valid, .way_busy, .way_count, .way_age, .plru,
     .sector_dirty, .replace_empty, .age_limit_ms
   );
 
   cache_manager_ctl #(.NDATA(NDATA), .CYCLES_PER_MS(CYCLES_PER_MS)) copy_c (
-    .clk, .rst_n, .state_other0(state_a), .state_other1(state_b), .state_q(state_c), .outs(outs[2]), .access(access[2]),
+    .clk, .rst_n, .state_other0(state_a), .state_other1(state_b), .state_q(state_c), .outs(outs[2]),
     .cm_req_valid, .cm_req_op, .cm_req_lba, .cm_req_seq, .cm_move_done, .cm_cancel, .ev_ready,
     .sd_req_ready, .sd_rd_valid, .sd_rd_double, .sd_rd_done,
     .se_cmd_ready, .se_done_valid, .se_done_status,
-    .se_done_lost(SPS_MAX'(se_done_lost)), .se_done_dirty(SPS_MAX'(se_done_dirty)),
     .lk_result, .lk_granted, .lk_entry,
     .way_tag(way_tag_wide), .way_valid, .way_busy, .way_count, .way_age, .plru,
     .sector_dirty, .replace_empty, .age_limit_ms
   );
 
   tmr_vote #(.WIDTH(OUT_BITS)) vote_out (.a(outs[0]), .b(outs[1]), .c(outs[2]), .y(ctl));
-  tmr_vote #(.WIDTH(ACC_BITS)) vote_access (.a(access[0]), .b(access[1]), .c(access[2]), .y(dir));
+  tmr_vote #(.WIDTH(ACC_BITS)) vote_access (
+    .a(state_a[ACC_BITS-1:0]), .b(state_b[ACC_BITS-1:0]), .c(state_c[ACC_BITS-1:0]), .y(dir)
+  );
+
+  // KEEP BITMAP
+  // Sectors a flush left dirty, or the lost ones of a failed flush, until its FLUSH_DONE pass. The
+  // bitmap is datapath, so it is held in three plain registers and voted. They differ in polarity and
+  // reset, because Yosys merges flip-flops with one input.
+  logic [SPS-1:0] keep_in, keep_true, keep_inverted, keep_reset, keep;
+
+  assign keep_in = (se_done_status == 2'd2) ? se_done_lost : (se_done_dirty & ~se_done_lost);
+
+  always_ff @(posedge clk)
+    if (ctl.keep_load) keep_true <= keep_in;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      keep_inverted <= '1;
+      keep_reset    <= '0;
+    end else if (ctl.keep_load) begin
+      keep_inverted <= ~keep_in;
+      keep_reset    <= keep_in;
+    end
+
+  tmr_vote #(.WIDTH(SPS)) vote_keep (.a(keep_true), .b(~keep_inverted), .c(keep_reset), .y(keep));
 
   // LOCK TABLE
   lock_table locks (
     .clk, .rst_n,
-    .lk_start(dir.lk_start), .lk_stripe(dir.lk_stripe), .lk_op(dir.lk_op), .lk_owner(dir.lk_owner),
+    .lk_start(dir.lk_start), .lk_stripe(stripe_of(dir.mod_tag, dir.acc_set)), .lk_op(dir.lk_op), .lk_owner(dir.lk_owner),
     .lk_release(dir.lk_release), .lk_release_entry(dir.lk_release_entry),
     .lk_result, .lk_granted, .lk_entry, .lk_used(locks_used)
   );
@@ -156,8 +180,8 @@ module cache_manager
     .acc_set(SETW'(dir.acc_set)), .acc_way(dir.acc_way),
     .cap_en(dir.cap_en), .cap_word(dir.cap_word), .prep_en(dir.prep_en), .prep_word(dir.prep_word),
     .mod_op(dir.mod_op), .mod_tag(TW'(dir.mod_tag)), .mod_sector(dir.mod_sector), .mod_touch(dir.mod_touch),
-    .mod_clear(dir.mod_failed ? SPS'(dir.mod_keep) : '1),
-    .mod_set(dir.mod_failed ? '0 : SPS'(dir.mod_keep)),
+    .mod_clear(dir.mod_failed ? keep : '1),
+    .mod_set(dir.mod_failed ? '0 : keep),
     .way_tag, .way_valid, .way_busy, .way_count, .way_age, .plru, .way_bitmap, .sector_dirty, .replace_empty,
     .read_single, .read_double, .scrub_single, .scrub_double, .scrub_pass(dir_scrub_pass)
   );
@@ -191,7 +215,7 @@ module cache_manager
   // A flush command takes its bitmap from the set buffer, which holds still until the command is taken.
   assign se_cmd_valid  = ctl.se_valid;
   assign se_cmd_op     = ctl.se_op;
-  assign se_cmd_stripe = 32'(ctl.se_stripe);
+  assign se_cmd_stripe = 32'(stripe_of(ctl.se_tag, ctl.se_set));
   assign se_cmd_slot   = ctl.se_slot;
   assign se_cmd_dirty  = ctl.se_flush ? way_bitmap : '0;
   assign se_cmd_sector = ctl.se_sector;

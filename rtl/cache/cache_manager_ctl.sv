@@ -5,17 +5,17 @@ module cache_manager_ctl
 #(
   parameter int  NDATA         = 8,
   parameter int  CYCLES_PER_MS = 90000,
-  localparam int STATE_BITS    = $bits(cm_state_t),
-  localparam int OUT_BITS      = $bits(cm_out_t),
-  localparam int ACCESS_BITS   = $bits(cm_access_t)
+  localparam int CM_BITS       = $bits(cm_state_t),
+  localparam int ACCESS_BITS   = $bits(cm_access_t),
+  localparam int STATE_BITS    = CM_BITS + ACCESS_BITS,
+  localparam int OUT_BITS      = $bits(cm_out_t)
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic [STATE_BITS-1:0]  state_other0,
   input  logic [STATE_BITS-1:0]  state_other1,
-  output logic [STATE_BITS-1:0]  state_q,
+  output logic [STATE_BITS-1:0]  state_q,          // {state, registered lock and directory controls}
   output logic [OUT_BITS-1:0]    outs,
-  output logic [ACCESS_BITS-1:0] access,
 
   // LINKS
   input  logic [1:0]             cm_req_valid,
@@ -36,8 +36,6 @@ module cache_manager_ctl
   input  logic                   se_cmd_ready,
   input  logic                   se_done_valid,
   input  logic [1:0]             se_done_status,
-  input  logic [SPS_MAX-1:0]     se_done_lost,
-  input  logic [SPS_MAX-1:0]     se_done_dirty,
 
   // LOCK TABLE
   input  logic                   lk_result,
@@ -65,12 +63,13 @@ module cache_manager_ctl
   cm_out_t    out;
   cm_access_t acc;
 
-  tmr_vote #(.WIDTH(STATE_BITS)) vote (
-    .a(state_q), .b(state_other0), .c(state_other1), .y(state_vote)
+  // The registered controls are voted only where they are used, in the parent.
+  tmr_vote #(.WIDTH(CM_BITS)) vote (
+    .a(state_q[STATE_BITS-1 -: CM_BITS]), .b(state_other0[STATE_BITS-1 -: CM_BITS]),
+    .c(state_other1[STATE_BITS-1 -: CM_BITS]), .y(state_vote)
   );
 
-  assign outs   = out;
-  assign access = acc;
+  assign outs = out;
 
   // HELPERS
   function automatic logic [1:0] first_way(input logic [3:0] mask);
@@ -113,61 +112,61 @@ module cache_manager_ctl
   endfunction
 
   // LOCK TABLE AND DIRECTORY CONTROLS
-  always_comb begin
+  function automatic cm_access_t access_of(input cm_state_t s);
+    cm_access_t c;
     logic [2:0] first_word, index;
     first_word = 3'd0;
-    index      = 3'(state_vote.job.count);
-    acc = '0;
-    acc.lk_stripe        = state_vote.job.stripe;
-    acc.lk_op            = (state_vote.job.who == 2'd2) ? 2'd2 : state_vote.link[state_vote.job.who[0]].op;
-    acc.lk_owner         = state_vote.job.who;
-    acc.lk_release_entry = state_vote.job.entry;
-    acc.acc_set          = state_vote.job.set;
-    acc.acc_way          = state_vote.job.way;
-    acc.mod_op           = state_vote.job.op;
-    acc.mod_tag          = state_vote.job.tag;
-    acc.mod_sector       = state_vote.job.sector;
-    acc.mod_touch        = state_vote.job.touch;
-    acc.mod_failed       = state_vote.flush.failed;
-    acc.mod_keep         = state_vote.flush.keep;
+    index      = 3'(s.job.count);
+    c = '0;
+    c.lk_op            = (s.job.who == 2'd2) ? 2'd2 : s.link[s.job.who[0]].op;
+    c.lk_owner         = s.job.who;
+    c.lk_release_entry = s.job.entry;
+    c.acc_set          = s.job.set;
+    c.acc_way          = s.job.way;
+    c.mod_op           = s.job.op;
+    c.mod_tag          = s.job.tag;
+    c.mod_sector       = s.job.sector;
+    c.mod_touch        = s.job.touch;
+    c.mod_failed       = s.flush.failed;
 
-    case (state_vote.job.phase)
+    case (s.job.phase)
       J_INIT: begin
-        acc.mod_op  = DIR_ZERO;
-        acc.prep_en = 1'b1;
-        if (state_vote.job.second) begin
-          acc.acc_write = 1'b1;
-          if (int'(state_vote.job.count) < 4 * WIN) begin
-            acc.acc_way  = 2'(int'(state_vote.job.count) / WIN);
-            acc.acc_word = 3'(2 + int'(state_vote.job.count) % WIN);
+        c.mod_op  = DIR_ZERO;
+        c.prep_en = 1'b1;
+        if (s.job.second) begin
+          c.acc_write = 1'b1;
+          if (int'(s.job.count) < 4 * WIN) begin
+            c.acc_way  = 2'(int'(s.job.count) / WIN);
+            c.acc_word = 3'(2 + int'(s.job.count) % WIN);
           end else begin
-            acc.acc_word = 3'(int'(state_vote.job.count) - 4 * WIN);
+            c.acc_word = 3'(int'(s.job.count) - 4 * WIN);
           end
         end
       end
 
-      J_LOCK: acc.lk_start = 1'b1;
+      J_LOCK: c.lk_start = 1'b1;
 
       J_READ: begin
-        first_word   = state_vote.job.second ? 3'd2 : 3'd0;
-        acc.acc_read = index < read_words(state_vote.job.second, state_vote.job.window);
-        acc.acc_word = first_word + index;
-        acc.cap_en   = index >= 3'd2;
-        acc.cap_word = first_word + index - 3'd2;
+        first_word   = s.job.second ? 3'd2 : 3'd0;
+        c.acc_read = index < read_words(s.job.second, s.job.window);
+        c.acc_word = first_word + index;
+        c.cap_en   = index >= 3'd2;
+        c.cap_word = first_word + index - 3'd2;
       end
 
       J_WRITE: begin
-        acc.prep_en   = state_vote.job.count < (state_vote.job.window ? 5'(2 + WIN) : 5'd2);
-        acc.prep_word = write_word(state_vote.job.window, state_vote.job.count);
-        acc.acc_write = state_vote.job.count != 5'd0;
-        acc.acc_word  = write_word(state_vote.job.window, state_vote.job.count - 5'd1);
+        c.prep_en   = s.job.count < (s.job.window ? 5'(2 + WIN) : 5'd2);
+        c.prep_word = write_word(s.job.window, s.job.count);
+        c.acc_write = s.job.count != 5'd0;
+        c.acc_word  = write_word(s.job.window, s.job.count - 5'd1);
       end
 
-      J_RELEASE: acc.lk_release = 1'b1;
+      J_RELEASE: c.lk_release = 1'b1;
 
       default: ;
     endcase
-  end
+    return c;
+  endfunction
 
   // DIRECTORY VIEW OF THE JOB'S SET
   logic [3:0] hit, empty, clean, dirty_idle, dirty, full, aged;
@@ -257,7 +256,6 @@ module cache_manager_ctl
       next.divider.count = state_vote.divider.count + 5'd1;
       if (state_vote.divider.count == 5'd27) begin
         if (!state_vote.divider.second) begin
-          next.link[state_vote.divider.link].stripe      = next.divider.num[STRIPE_BITS-1:0];
           next.link[state_vote.divider.link].sector[7:4] = next.divider.rem[3:0];
           next.divider.second = 1'b1;
           next.divider.count  = '0;
@@ -316,7 +314,8 @@ module cache_manager_ctl
         se_taken      = 1'b1;
         out.se_valid  = 1'b1;
         out.se_op     = 2'd2;
-        out.se_stripe = state_vote.link[l].stripe;
+        out.se_tag    = state_vote.link[l].tag;
+        out.se_set    = state_vote.link[l].set;
         out.se_sector = state_vote.link[l].sector;
         out.se_link   = 1'(l);
         if (se_cmd_ready) begin
@@ -330,19 +329,16 @@ module cache_manager_ctl
     if (se_done_valid && state_vote.engine_busy) begin
       next.engine_busy = 1'b0;
       if (state_vote.engine_user == 2'd2) begin
+        out.keep_load     = 1'b1;
         next.flush.phase  = FS_DONE;
         next.flush.failed = se_done_status == 2'd2;
-        next.flush.keep   = (se_done_status == 2'd2) ? se_done_lost : (se_done_dirty & ~se_done_lost);
       end else begin
         next.link[state_vote.engine_user[0]].phase = LINK_RELEASE;
       end
     end
 
-    // FLUSH TARGET STRIPE
-    if (state_vote.flush.phase == FS_NEW) begin
-      next.flush.stripe = STRIPE_BITS'(int'(state_vote.flush.tag) * NSETS + int'(state_vote.flush.set));
-      next.flush.phase  = FS_TARGET;
-    end
+    // FLUSH TARGET
+    if (state_vote.flush.phase == FS_NEW) next.flush.phase = FS_TARGET;
 
     // AGE TIMER
     // Six sweeps per AGE_LIMIT, so a way reaches age 7 between AGE_LIMIT and 7/6 AGE_LIMIT after its last write.
@@ -408,7 +404,6 @@ module cache_manager_ctl
           pick = (state_vote.link[0].phase == LINK_MOVED) ? 2'd0 : 2'd1;
           next.job.kind   = JK_WRITE_DONE;
           next.job.who    = pick;
-          next.job.stripe = state_vote.link[pick[0]].stripe;
           next.job.set    = state_vote.link[pick[0]].set;
           next.job.way    = state_vote.link[pick[0]].way;
           next.job.tag    = state_vote.link[pick[0]].tag;
@@ -428,7 +423,6 @@ module cache_manager_ctl
                      state_vote.link[0].phase != LINK_ENGINE_WAIT && state_vote.link[1].phase != LINK_ENGINE_WAIT) begin
           next.job.kind   = JK_FLUSH;
           next.job.who    = 2'd2;
-          next.job.stripe = state_vote.flush.stripe;
           next.job.set    = state_vote.flush.set;
           next.job.way    = state_vote.flush.way;
           next.job.tag    = state_vote.flush.tag;
@@ -445,7 +439,6 @@ module cache_manager_ctl
           next.last_link  = pick[0];
           next.job.kind   = (state_vote.link[pick[0]].op == 2'd0) ? JK_WRITE : JK_READ;
           next.job.who    = pick;
-          next.job.stripe = state_vote.link[pick[0]].stripe;
           next.job.set    = state_vote.link[pick[0]].set;
           next.job.tag    = state_vote.link[pick[0]].tag;
           next.job.sector = state_vote.link[pick[0]].sector;
@@ -666,7 +659,8 @@ module cache_manager_ctl
         out.se_valid  = 1'b1;
         out.se_flush  = 1'b1;
         out.se_op     = state_vote.job.full ? 2'd0 : 2'd1;
-        out.se_stripe = state_vote.job.stripe;
+        out.se_tag    = state_vote.job.tag;
+        out.se_set    = state_vote.job.set;
         out.se_slot   = 11'({state_vote.job.set, state_vote.job.way});
         if (se_cmd_ready) begin
           out.count_flush  = 1'b1;
@@ -686,10 +680,7 @@ module cache_manager_ctl
           JK_RELEASE:
             next.link[state_vote.job.who[0]].phase =
               (state_vote.link[state_vote.job.who[0]].phase == LINK_CANCEL_RELEASE) ? LINK_CANCELLED : LINK_DONE;
-          JK_FLUSH, JK_FLUSH_DONE: begin
-            next.flush.phase = FS_IDLE;
-            next.flush.keep  = '0;
-          end
+          JK_FLUSH, JK_FLUSH_DONE: next.flush.phase = FS_IDLE;
           default: ;
         endcase
       end
@@ -715,8 +706,10 @@ module cache_manager_ctl
                state_vote.flush_pending == 2'b00 && !state_vote.age_pending;
   end
 
+  assign acc = access_of(next);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) state_q <= '0;
-    else        state_q <= next;
+    else        state_q <= {next, acc};
 
 endmodule

@@ -83,7 +83,6 @@ package cache_pkg;
   typedef struct packed {
     link_phase_t            phase;
     logic [1:0]             op;
-    logic [STRIPE_BITS-1:0] stripe;
     logic [7:0]             sector;     // chunk * 16 + sector in chunk
     logic [SETW_MAX-1:0]    set;
     logic [TW_MAX-1:0]      tag;
@@ -119,7 +118,6 @@ package cache_pkg;
     job_phase_t             phase;
     job_kind_t              kind;
     logic [1:0]             who;        // link 0, link 1, flush scheduler 2
-    logic [STRIPE_BITS-1:0] stripe;
     logic [SETW_MAX-1:0]    set;
     logic [TW_MAX-1:0]      tag;
     logic [1:0]             way;
@@ -141,10 +139,8 @@ package cache_pkg;
     logic [SETW_MAX-1:0]    set;
     logic [1:0]             way;
     logic [TW_MAX-1:0]      tag;
-    logic [STRIPE_BITS-1:0] stripe;
     logic [LOCK_IW-1:0]     entry;
     logic                   failed;
-    logic [SPS_MAX-1:0]     keep;       // sectors left dirty, or lost ones of a failed flush
   } flusher_t;
 
   typedef struct packed {
@@ -190,7 +186,8 @@ package cache_pkg;
     logic [23:0]            sd_req_addr;
     logic                   se_valid;
     logic [1:0]             se_op;
-    logic [STRIPE_BITS-1:0] se_stripe;
+    logic [TW_MAX-1:0]      se_tag;     // stripe = tag * NSETS + set
+    logic [SETW_MAX-1:0]    se_set;
     logic [10:0]            se_slot;
     logic [7:0]             se_sector;
     logic                   se_link;
@@ -202,15 +199,16 @@ package cache_pkg;
     logic                   count_eviction;
     logic                   count_flush;
     logic                   count_lock_wait;
+    logic                   keep_load;  // engine result of a flush into the keep bitmap
     logic                   fault;      // directory and lock state disagree
     logic [11:0]            dirty_slots;
     logic                   idle;
   } cm_out_t;
 
-  // Lock table and directory controls, made from the state alone.
+  // Lock table and directory controls, registered in each copy from its next state. The lock key is
+  // the stripe of mod_tag and acc_set.
   typedef struct packed {
     logic                   lk_start;
-    logic [STRIPE_BITS-1:0] lk_stripe;
     logic [1:0]             lk_op;
     logic [1:0]             lk_owner;
     logic                   lk_release;
@@ -229,7 +227,6 @@ package cache_pkg;
     logic [7:0]             mod_sector;
     logic                   mod_touch;
     logic                   mod_failed;
-    logic [SPS_MAX-1:0]     mod_keep;
   } cm_access_t;
 
 endpackage
