@@ -97,8 +97,11 @@ module cache_manager
   logic [3:0][TW-1:0]          way_tag;
   logic [3:0][TW_MAX-1:0]      way_tag_wide;
   logic [3:0]                  way_valid, way_busy;
-  logic [3:0][7:0]             way_count;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0][7:0]             way_count;       // the copies decide on the way flags
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0][2:0]             way_age;
+  dir_flags_t                  way_flags;
   logic [2:0]                  plru;
   logic [SPS-1:0]              way_bitmap;
   logic                        sector_dirty, replace_empty;
@@ -112,7 +115,7 @@ module cache_manager
     .sd_req_ready, .sd_rd_valid, .sd_rd_double, .sd_rd_done,
     .se_cmd_ready, .se_done_valid, .se_done_status,
     .lk_result, .lk_granted, .lk_entry,
-    .way_tag(way_tag_wide), .way_valid, .way_busy, .way_count, .way_age, .plru,
+    .way_tag(way_tag_wide), .way_valid, .way_busy, .way_age, .way_flags, .plru,
     .sector_dirty, .replace_empty, .age_limit_ms
   );
 
@@ -122,7 +125,7 @@ module cache_manager
     .sd_req_ready, .sd_rd_valid, .sd_rd_double, .sd_rd_done,
     .se_cmd_ready, .se_done_valid, .se_done_status,
     .lk_result, .lk_granted, .lk_entry,
-    .way_tag(way_tag_wide), .way_valid, .way_busy, .way_count, .way_age, .plru,
+    .way_tag(way_tag_wide), .way_valid, .way_busy, .way_age, .way_flags, .plru,
     .sector_dirty, .replace_empty, .age_limit_ms
   );
 
@@ -132,7 +135,7 @@ module cache_manager
     .sd_req_ready, .sd_rd_valid, .sd_rd_double, .sd_rd_done,
     .se_cmd_ready, .se_done_valid, .se_done_status,
     .lk_result, .lk_granted, .lk_entry,
-    .way_tag(way_tag_wide), .way_valid, .way_busy, .way_count, .way_age, .plru,
+    .way_tag(way_tag_wide), .way_valid, .way_busy, .way_age, .way_flags, .plru,
     .sector_dirty, .replace_empty, .age_limit_ms
   );
 
@@ -182,7 +185,7 @@ module cache_manager
     .mod_op(dir.mod_op), .mod_tag(TW'(dir.mod_tag)), .mod_sector(dir.mod_sector), .mod_touch(dir.mod_touch),
     .mod_clear(dir.mod_failed ? keep : '1),
     .mod_set(dir.mod_failed ? '0 : keep),
-    .way_tag, .way_valid, .way_busy, .way_count, .way_age, .plru, .way_bitmap, .sector_dirty, .replace_empty,
+    .way_tag, .way_valid, .way_busy, .way_count, .way_age, .way_flags, .plru, .way_bitmap, .sector_dirty, .replace_empty,
     .read_single, .read_double, .scrub_single, .scrub_double, .scrub_pass(dir_scrub_pass)
   );
 

@@ -46,8 +46,8 @@ module cache_manager_ctl
   input  logic [3:0][TW_MAX-1:0] way_tag,
   input  logic [3:0]             way_valid,
   input  logic [3:0]             way_busy,
-  input  logic [3:0][7:0]        way_count,
   input  logic [3:0][2:0]        way_age,
+  input  dir_flags_t             way_flags,
   input  logic [2:0]             plru,
   input  logic                   sector_dirty,
   input  logic                   replace_empty,
@@ -76,20 +76,6 @@ module cache_manager_ctl
     for (int w = 0; w < 4; w++)
       if (mask[w]) return 2'(w);
     return 2'd0;
-  endfunction
-
-  // Fullest way of the mask, the lowest one on a tie.
-  function automatic logic [1:0] fullest_way(input logic [3:0] mask, input logic [3:0][7:0] count);
-    logic [1:0] best;
-    logic [7:0] most;
-    best = 2'd0;
-    most = 8'd0;
-    for (int w = 0; w < 4; w++)
-      if (mask[w] && count[w] > most) begin
-        best = 2'(w);
-        most = count[w];
-      end
-    return best;
   endfunction
 
   function automatic logic [23:0] sector_addr(input logic [SETW_MAX-1:0] set, input logic [1:0] way,
@@ -174,12 +160,12 @@ module cache_manager_ctl
 
   always_comb
     for (int w = 0; w < 4; w++) begin
-      hit[w]        = way_valid[w] && way_tag[w] == state_vote.job.tag;
+      hit[w]        = way_flags.hit[w];
       empty[w]      = !way_valid[w];
-      clean[w]      = way_valid[w] && !way_busy[w] && way_count[w] == 8'd0;
-      dirty[w]      = way_valid[w] && way_count[w] != 8'd0;
+      clean[w]      = way_valid[w] && !way_busy[w] && way_flags.zero[w];
+      dirty[w]      = way_valid[w] && !way_flags.zero[w];
       dirty_idle[w] = dirty[w] && !way_busy[w];
-      full[w]       = dirty_idle[w] && way_count[w] == 8'(SPS);
+      full[w]       = dirty_idle[w] && way_flags.full[w];
       age_step[w]   = state_vote.sweep.age && !state_vote.sweep.visited && dirty_idle[w] && way_age[w] != 3'd7;
       aged[w]       = dirty_idle[w] && (way_age[w] == 3'd7 || (age_step[w] && way_age[w] == 3'd6));
     end
@@ -533,8 +519,8 @@ module cache_manager_ctl
               if (dirty_idle != 4'b0000 && state_vote.flush.phase == FS_IDLE) begin
                 next.flush.phase   = FS_NEW;
                 next.flush.set     = state_vote.job.set;
-                next.flush.way     = fullest_way(dirty_idle, way_count);
-                next.flush.tag     = way_tag[fullest_way(dirty_idle, way_count)];
+                next.flush.way     = way_flags.fullest;
+                next.flush.tag     = way_tag[way_flags.fullest];
                 out.count_eviction = 1'b1;
               end
             end
@@ -562,11 +548,10 @@ module cache_manager_ctl
             next.job.op    = DIR_DIRTY;
             next.job.after = AFTER_DONE;
             next.job.window = 1'b1;
-            out.fault      = !(way_valid[state_vote.job.way] && way_tag[state_vote.job.way] == state_vote.job.tag &&
-                               way_busy[state_vote.job.way]);
-            if (way_count[state_vote.job.way] == 8'd0 && !sector_dirty)
+            out.fault      = !(hit[state_vote.job.way] && way_busy[state_vote.job.way]);
+            if (way_flags.zero[state_vote.job.way] && !sector_dirty)
               next.dirty_slots = state_vote.dirty_slots + 12'd1;
-            if (way_count[state_vote.job.way] == 8'(SPS - 1) && !sector_dirty && state_vote.flush.phase == FS_IDLE) begin
+            if (way_flags.last[state_vote.job.way] && !sector_dirty && state_vote.flush.phase == FS_IDLE) begin
               next.flush.phase = FS_NEW;
               next.flush.set   = state_vote.job.set;
               next.flush.way   = state_vote.job.way;
@@ -576,12 +561,11 @@ module cache_manager_ctl
 
           // A flush whose way is gone or clean releases the lock and ends.
           JK_FLUSH:
-            if (way_valid[state_vote.job.way] && way_tag[state_vote.job.way] == state_vote.job.tag &&
-                way_count[state_vote.job.way] != 8'd0 && !way_busy[state_vote.job.way]) begin
+            if (hit[state_vote.job.way] && !way_flags.zero[state_vote.job.way] && !way_busy[state_vote.job.way]) begin
               next.job.op     = DIR_BUSY;
               next.job.window = 1'b0;
               next.job.after  = AFTER_ISSUE;
-              next.job.full   = way_count[state_vote.job.way] == 8'(SPS);
+              next.job.full   = way_flags.full[state_vote.job.way];
             end else begin
               next.job.after = AFTER_FLUSH_END;
               next.job.phase = J_RELEASE;
@@ -590,8 +574,6 @@ module cache_manager_ctl
           JK_FLUSH_DONE: begin
             next.job.op    = DIR_REPLACE;
             next.job.after = AFTER_FLUSH_END;
-            if (way_count[state_vote.job.way] != 8'd0 && replace_empty)
-              next.dirty_slots = state_vote.dirty_slots - 12'd1;
           end
 
           // Ages advance once per visit; the set is visited again until it has no candidate left.
@@ -648,8 +630,13 @@ module cache_manager_ctl
               next.link[state_vote.job.who[0]].way   = state_vote.job.way;
               next.link[state_vote.job.who[0]].entry = state_vote.job.entry;
             end
-            AFTER_ISSUE:                            next.job.phase = J_ISSUE;
-            AFTER_WAIT, AFTER_DONE, AFTER_FLUSH_END: next.job.phase = J_RELEASE;
+            AFTER_ISSUE:            next.job.phase = J_ISSUE;
+            AFTER_WAIT, AFTER_DONE: next.job.phase = J_RELEASE;
+            AFTER_FLUSH_END: begin
+              next.job.phase = J_RELEASE;
+              if (state_vote.job.kind == JK_FLUSH_DONE && !way_flags.zero[state_vote.job.way] && replace_empty)
+                next.dirty_slots = state_vote.dirty_slots - 12'd1;
+            end
             default: ;
           endcase
         end

@@ -50,6 +50,15 @@ package cache_pkg;
     DIR_NONE, DIR_ALLOC, DIR_BUSY, DIR_UNBUSY, DIR_DIRTY, DIR_REPLACE, DIR_AGE, DIR_ZERO
   } dir_op_t;
 
+  // Per-way flags of the buffered set, registered in the directory for the cache manager's decision.
+  typedef struct packed {
+    logic [3:0] hit;        // valid and tag equal to mod_tag
+    logic [3:0] zero;       // no dirty sector
+    logic [3:0] full;       // every sector dirty
+    logic [3:0] last;       // one clean sector left
+    logic [1:0] fullest;    // fullest valid, idle, dirty way, the lowest on a tie
+  } dir_flags_t;
+
   // PSEUDO-LRU
   // Bit 0 points to the victim half (0: ways 0 and 1), bit 1 and bit 2 to the victim inside each half.
   function automatic logic [2:0] plru_touch(logic [2:0] plru, logic [1:0] way);

@@ -36,10 +36,11 @@ module stripe_directory #(
   output logic [3:0]           way_busy,
   output logic [3:0][7:0]      way_count,
   output logic [3:0][2:0]      way_age,
+  output cache_pkg::dir_flags_t way_flags,       // one clock after the buffer
   output logic [2:0]           plru,
   output logic [BMW-1:0]       way_bitmap,       // of acc_way
   output logic                 sector_dirty,     // bit mod_sector of way_bitmap, one clock after the buffer
-  output logic                 replace_empty,    // way_bitmap after DIR_REPLACE is empty, one clock after
+  output logic                 replace_empty,    // way_bitmap after DIR_REPLACE is empty, two clocks after
 
   // ERRORS
   output logic                 read_single,
@@ -55,7 +56,8 @@ module stripe_directory #(
   localparam int WIN        = window_words(NDATA);
   localparam int WORDS      = 2 + WIN;
   localparam int GROUPS     = NDATA;
-  localparam int STATE_BITS = WORDS * 64 + GROUPS * 5 + 8 + 2;
+  localparam int FLAG_BITS  = $bits(dir_flags_t);
+  localparam int STATE_BITS = WORDS * 64 + GROUPS * 5 + 8 + 1 + FLAG_BITS;
   localparam int MW         = TW + 13;
   localparam int TAG_DEPTH  = 2 * NSETS;
   localparam int MAP_DEPTH  = NDATA * NSETS;
@@ -74,8 +76,9 @@ module stripe_directory #(
   // TRIPLICATED SET BUFFER
   logic [STATE_BITS-1:0] state_a, state_b, state_c, state_v;
   logic [63:0]           cap_data;
-  logic [BMW-1:0]        span_new;
-  logic                  sector_now, empty_now;
+  logic [BMW-1:0]        span_new, replaced;
+  logic                  sector_now;
+  dir_flags_t            flags_now;
   logic [NDATA-1:0][4:0] group_count;
   logic [7:0]            span_count;
 
@@ -87,36 +90,36 @@ module stripe_directory #(
 
   stripe_directory_ctl #(.NDATA(NDATA), .WORDS(WORDS)) copy_a (
     .clk, .rst_n, .state_other0(state_b), .state_other1(state_c), .state_q(state_a),
-    .cap_en, .cap_word, .cap_data, .group_count, .span_count, .sector_now, .empty_now
+    .cap_en, .cap_word, .cap_data, .group_count, .span_count, .sector_now, .flags_now, .view(state_v)
   );
 
   stripe_directory_ctl #(.NDATA(NDATA), .WORDS(WORDS)) copy_b (
     .clk, .rst_n, .state_other0(state_a), .state_other1(state_c), .state_q(state_b),
-    .cap_en, .cap_word, .cap_data, .group_count, .span_count, .sector_now, .empty_now
+    .cap_en, .cap_word, .cap_data, .group_count, .span_count, .sector_now, .flags_now, .view()
   );
 
   stripe_directory_ctl #(.NDATA(NDATA), .WORDS(WORDS)) copy_c (
     .clk, .rst_n, .state_other0(state_a), .state_other1(state_b), .state_q(state_c),
-    .cap_en, .cap_word, .cap_data, .group_count, .span_count, .sector_now, .empty_now
+    .cap_en, .cap_word, .cap_data, .group_count, .span_count, .sector_now, .flags_now, .view()
   );
 
-  tmr_vote #(.WIDTH(STATE_BITS)) vote_buffer (.a(state_a), .b(state_b), .c(state_c), .y(state_v));
-
+  // The datapath reads the voter of copy A, so a second voter of the same bits is not needed.
   logic [WORDS-1:0][63:0]  buffer;
   logic [GROUPS-1:0][4:0]  group_count_q;
   logic [7:0]              replace_count;
 
   assign buffer        = state_v[STATE_BITS-1 -: WORDS*64];
-  assign group_count_q = state_v[10 +: GROUPS*5];
-  assign replace_count = state_v[9:2];
-  assign sector_dirty  = state_v[1];
-  assign replace_empty = state_v[0];
+  assign group_count_q = state_v[FLAG_BITS + 9 +: GROUPS*5];
+  assign replace_count = state_v[FLAG_BITS + 1 +: 8];
+  assign sector_dirty  = state_v[FLAG_BITS];
+  assign way_flags     = state_v[FLAG_BITS-1:0];
+  assign replace_empty = replace_count == 8'd0;
 
-  // The count of a replaced bitmap settles two cycles after span_new is stable.
+  // The count of a replaced bitmap settles two cycles after the buffer and the controls are stable.
   always_comb begin
     span_count = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      group_count[g] = 5'($countones(span_new[16*g +: 16]));
+      group_count[g] = 5'($countones(replaced[16*g +: 16]));
       span_count    += 8'(group_count_q[g]);
     end
   end
@@ -139,6 +142,23 @@ module stripe_directory #(
       way_age[w]   = meta[w].age;
     end
 
+  // WAY FLAGS
+  always_comb begin
+    logic [7:0] most;
+    flags_now = '0;
+    most      = '0;
+    for (int w = 0; w < 4; w++) begin
+      flags_now.hit[w]  = meta[w].valid && meta[w].tag == mod_tag;
+      flags_now.zero[w] = meta[w].count == 8'd0;
+      flags_now.full[w] = meta[w].count == 8'(BMW);
+      flags_now.last[w] = meta[w].count == 8'(BMW - 1);
+      if (meta[w].valid && !meta[w].busy && meta[w].count > most) begin
+        flags_now.fullest = 2'(w);
+        most              = meta[w].count;
+      end
+    end
+  end
+
   // BITMAP WINDOW
   logic [WIN*64-1:0] window, window_new, span_mask;
   logic [5:0]        offset;
@@ -151,16 +171,16 @@ module stripe_directory #(
     span_mask  = {{(WIN*64-BMW){1'b0}}, {BMW{1'b1}}} << offset;
   end
 
-  // The sector bit and the emptiness of a replaced bitmap are registered in the buffer copies, which
-  // takes the wide multiplexers out of the decision path of the cache manager.
+  // The sector bit is registered in the buffer copies, which takes the wide multiplexer out of the
+  // decision path of the cache manager.
   assign sector_now = way_bitmap[mod_sector[SECW-1:0]];
-  assign empty_now  = ((way_bitmap & ~mod_clear) | mod_set) == '0;
+  assign replaced   = (way_bitmap & ~mod_clear) | mod_set;
 
   always_comb begin
     span_new = way_bitmap;
     case (mod_op)
       DIR_DIRTY:   span_new[mod_sector[SECW-1:0]] = 1'b1;
-      DIR_REPLACE: span_new = (way_bitmap & ~mod_clear) | mod_set;
+      DIR_REPLACE: span_new = replaced;
       default: ;
     endcase
     window_new = (window & ~span_mask) | ((WIN*64)'(span_new) << offset);

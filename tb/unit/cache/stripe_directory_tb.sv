@@ -27,6 +27,7 @@ module stripe_directory_tb;
   logic [3:0][7:0]    way_count;
   logic [3:0][2:0]    way_age;
   logic [2:0]         plru;
+  dir_flags_t         way_flags;
   logic [BMW-1:0]     way_bitmap;
   logic               sector_dirty, replace_empty, read_single, read_double, scrub_single, scrub_double;
   logic [1:0]         scrub_pass;
