@@ -211,7 +211,7 @@ module cache_manager
   // SDRAM PORT 3, one sector of eight bursts per read
   assign sd_req_valid  = ctl.sd_req_valid;
   assign sd_req_write  = 1'b0;
-  assign sd_req_addr   = ctl.sd_req_addr;
+  assign sd_req_addr   = ctl.grant_addr[ctl.sd_link];
   assign sd_req_bursts = 8'd7;
 
   // STRIPE ENGINE

@@ -58,6 +58,7 @@ module cache_manager_ctl
   localparam int NSETS = hr_pkg::sets_for(NDATA);
   localparam int SPS   = 16 * NDATA;
   localparam int WIN   = window_words(NDATA);
+  localparam int TW    = tag_bits(NDATA);
 
   cm_state_t  state_vote, next;
   cm_out_t    out;
@@ -179,22 +180,24 @@ module cache_manager_ctl
     logic [17:0] age_sum;
     logic [4:0]  words, init_index;
     logic [2:0]  read_total, read_index;
+    logic [1:0]  sweep_links;
 
     // Every temporary gets a value on every path, or synthesis keeps its old value through a loop.
-    pick       = '0;
-    want_div   = 1'b0;
-    div_taken  = 1'b0;
-    wake       = 1'b0;
-    sd_taken   = 1'b0;
-    se_taken   = 1'b0;
-    r          = '0;
-    divisor    = '0;
-    candidates = '0;
-    age_sum    = '0;
-    words      = '0;
-    init_index = '0;
-    read_total = '0;
-    read_index = '0;
+    pick        = '0;
+    want_div    = 1'b0;
+    div_taken   = 1'b0;
+    wake        = 1'b0;
+    sd_taken    = 1'b0;
+    se_taken    = 1'b0;
+    r           = '0;
+    divisor     = '0;
+    candidates  = '0;
+    age_sum     = '0;
+    words       = '0;
+    init_index  = '0;
+    read_total  = '0;
+    read_index  = '0;
+    sweep_links = '0;
 
     next = state_vote;
     out  = '0;
@@ -248,7 +251,7 @@ module cache_manager_ctl
           next.divider.num    = 28'(next.divider.num[STRIPE_BITS-1:0]);
           next.divider.rem    = '0;
         end else begin
-          next.link[state_vote.divider.link].tag   = TW_MAX'(next.divider.num);
+          next.link[state_vote.divider.link].tag   = TW_MAX'(next.divider.num[TW-1:0]);
           next.link[state_vote.divider.link].set   = SETW_MAX'(next.divider.rem);
           next.link[state_vote.divider.link].phase = LINK_READY;
           next.divider.busy = 1'b0;
@@ -278,7 +281,7 @@ module cache_manager_ctl
       if (state_vote.link[l].phase == LINK_SDRAM_REQ && !sd_taken) begin
         sd_taken         = 1'b1;
         out.sd_req_valid = 1'b1;
-        out.sd_req_addr  = sector_addr(state_vote.link[l].set, state_vote.link[l].way, state_vote.link[l].sector);
+        out.sd_link      = 1'(l);
         if (sd_req_ready) begin
           next.link[l].phase = LINK_SDRAM_DATA;
           next.link[l].bad   = 1'b0;
@@ -342,23 +345,27 @@ module cache_manager_ctl
     end
 
     // SWEEP START
-    if (!state_vote.sweep.active && state_vote.init_done && (state_vote.flush_pending != 2'b00 || state_vote.age_pending)) begin
+    // A FLUSH whose link still shows its last FLUSH_DONE waits for the next sweep, because the event
+    // reads its sequence number from sweep_seq.
+    sweep_links = state_vote.flush_pending & ~state_vote.event_valid;
+    if (!state_vote.sweep.active && state_vote.init_done && (sweep_links != 2'b00 || state_vote.age_pending)) begin
       next.sweep.active    = 1'b1;
       next.sweep.pointer   = '0;
       next.sweep.visited   = 1'b0;
       next.sweep.done_ways = '0;
-      next.sweep.all       = state_vote.flush_pending != 2'b00;
+      next.sweep.all       = sweep_links != 2'b00;
       next.sweep.age       = state_vote.age_pending;
-      next.sweep.links     = state_vote.flush_pending;
-      next.sweep_seq       = state_vote.pending_seq;
-      next.flush_pending   = '0;
+      next.sweep.links     = sweep_links;
+      next.flush_pending   = state_vote.flush_pending & state_vote.event_valid;
       next.age_pending     = 1'b0;
+      for (int l = 0; l < 2; l++)
+        if (sweep_links[l]) next.sweep_seq[l] = state_vote.pending_seq[l];
     end
 
     // EVENTS
     for (int l = 0; l < 2; l++) begin
       out.ev_valid[l] = state_vote.event_valid[l];
-      out.ev_seq[l]   = state_vote.event_seq[l];
+      out.ev_seq[l]   = state_vote.sweep_seq[l];
       if (state_vote.event_valid[l] && ev_ready[l]) next.event_valid[l] = 1'b0;
     end
 
@@ -520,7 +527,7 @@ module cache_manager_ctl
                 next.flush.phase   = FS_NEW;
                 next.flush.set     = state_vote.job.set;
                 next.flush.way     = way_flags.fullest;
-                next.flush.tag     = way_tag[way_flags.fullest];
+                next.flush.tag     = TW_MAX'(way_tag[way_flags.fullest][TW-1:0]);
                 out.count_eviction = 1'b1;
               end
             end
@@ -590,19 +597,15 @@ module cache_manager_ctl
               next.flush.phase      = FS_NEW;
               next.flush.set        = state_vote.job.set;
               next.flush.way        = first_way(candidates);
-              next.flush.tag        = way_tag[first_way(candidates)];
+              next.flush.tag        = TW_MAX'(way_tag[first_way(candidates)][TW-1:0]);
               next.sweep.done_ways  = state_vote.sweep.done_ways | (4'b0001 << first_way(candidates));
             end else if (int'(state_vote.sweep.pointer) != NSETS - 1) begin
               next.sweep.pointer   = state_vote.sweep.pointer + 1'b1;
               next.sweep.visited   = 1'b0;
               next.sweep.done_ways = '0;
-            end else if ((state_vote.sweep.links & state_vote.event_valid) == 2'b00) begin
+            end else begin
               next.sweep.active = 1'b0;
-              for (int l = 0; l < 2; l++)
-                if (state_vote.sweep.links[l]) begin
-                  next.event_valid[l] = 1'b1;
-                  next.event_seq[l]   = state_vote.sweep_seq[l];
-                end
+              next.event_valid  = state_vote.event_valid | state_vote.sweep.links;
             end
           end
 

@@ -170,9 +170,8 @@ package cache_pkg;
     sweep_t                 sweep;
     logic [1:0]             flush_pending;
     logic [1:0][15:0]       pending_seq;
-    logic [1:0][15:0]       sweep_seq;
+    logic [1:0][15:0]       sweep_seq;  // also the FLUSH_DONE argument
     logic [1:0]             event_valid;
-    logic [1:0][15:0]       event_seq;
     logic                   age_pending;
     logic [16:0]            ms_count;
     logic [16:0]            age_acc;
@@ -192,7 +191,7 @@ package cache_pkg;
     logic [1:0]             rd_route;
     logic                   rd_bad;
     logic                   sd_req_valid;
-    logic [23:0]            sd_req_addr;
+    logic                   sd_link;    // the read goes to grant_addr of this link
     logic                   se_valid;
     logic [1:0]             se_op;
     logic [TW_MAX-1:0]      se_tag;     // stripe = tag * NSETS + set
