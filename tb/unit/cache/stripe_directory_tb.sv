@@ -117,6 +117,8 @@ module stripe_directory_tb;
     read_set(5, 2, 1);
     mod_sector = 8'(BMW - 2);
     check(way_count[2] == 8'd3 && way_busy[2] == 1'b0 && sector_dirty, "three dirty sectors");
+    check(way_flags.hit == 4'b0100 && way_flags.zero == 4'b1111 - 4'b0100 && way_flags.full == 4'b0000 &&
+          way_flags.last == 4'b0000 && way_flags.fullest == 2'd2, "way flags of the set");
     check(way_bitmap == {3'b111, {(BMW-3){1'b0}}}, "bitmap of way 2");
     mod_op = DIR_DIRTY; mod_sector = 8'(BMW - 1);
     write_set(5, 2, 1);
