@@ -168,13 +168,13 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``cache_manager``, ``cache_manager_ctl``, ``lock_table``, ``lock_table_ctl``
      - core
      - lock table 3 × 64 × 72, one ``ecc_ram_sdp`` per copy
-     - 666 flip-flops (synthesis), lock sequencer 54 bits
+     - 412 flip-flops (synthesis), lock sequencer 54 bits
      - built
    * - Stripe directory
      - ``stripe_directory``, ``stripe_directory_ctl``
      - core
      - tag RAM 2·NSETS × 72, bitmap RAM NDATA·NSETS × 72
-     - set buffer, 304 bits (373 at NDATA = 9)
+     - set buffer and way flags, 323 bits (392 at NDATA = 9)
      - built
    * - Stripe engine
      - ``stripe_engine``, ``stripe_engine_ctl``, ``stripe_engine_tmr``
@@ -287,6 +287,13 @@ The count field holds the number of dirty sectors of the way, so the eviction ch
 way) needs no bitmap read. The age field is a 3-bit saturating count advanced on valid, idle, dirty
 ways, and the busy bit marks a way under a flush. The pseudo-LRU tree follows the usual 3-bit
 scheme: bit 0 points to the victim half, bits 1 and 2 to the victim inside each half.
+
+The cache manager decides on registered results of the buffered set. The directory forms, from the
+voted buffer and the job's tag, the hit of each way, whether each way has no, all or all but one
+sector dirty, and the fullest idle dirty way, and registers them in the three buffer copies together
+with the addressed sector bit. The dirty count of a replaced bitmap is a popcount of 16-sector groups
+registered in the copies, then their sum, so it is ready two clocks after the buffer. The datapath
+reads the buffer through the voter of copy A, which votes every bit already.
 
 A single entry of tag, state and a 128-bit bitmap would need three (72,64) words per way and 24 EBR.
 Splitting tags from bitmaps gives 2 + NDATA words per set and 20 EBR (derived under Budgets).
@@ -458,11 +465,17 @@ Every protected unit follows one pattern.
 - Synchronizers and reset synchronizers are three ``sync_copy`` or ``reset_sync_copy`` instances
   with one output voter. Each copy resamples its input every cycle, so an upset clears itself.
 - Datapath registers (72-bit words, CRC state) are single. SECDED and the CRCs cover them.
+- The cache manager copies also register their lock table and directory controls from their next
+  state. The copies do not read these bits back, and the unit top votes them straight from the three
+  ``state_q`` registers.
 
 The following flip-flops are intentionally outside the pattern: the 64 statistics counters of the
 register block, the rx clock-alive divider (an upset only shifts the toggle phase), the event queue
 words (held SECDED-coded), the SDRAM scrub buffer (its words keep their check bits, so an upset there
 is written back as a correctable error), and the tx90 retiming register of the forwarded return clock.
+The cache manager's keep bitmap (sectors that a flush left dirty, or lost) and the lock table's held
+entry are held in three plain registers, one inverted and one with a reset so that synthesis keeps
+all three, and voted where they are used.
 
 Regions
 ~~~~~~~

@@ -93,6 +93,7 @@ module stripe_directory #(
     .cap_en, .cap_word, .cap_data, .group_count, .span_count, .sector_now, .flags_now, .view(state_v)
   );
 
+  /* verilator lint_off PINCONNECTEMPTY */
   stripe_directory_ctl #(.NDATA(NDATA), .WORDS(WORDS)) copy_b (
     .clk, .rst_n, .state_other0(state_a), .state_other1(state_c), .state_q(state_b),
     .cap_en, .cap_word, .cap_data, .group_count, .span_count, .sector_now, .flags_now, .view()
@@ -102,6 +103,7 @@ module stripe_directory #(
     .clk, .rst_n, .state_other0(state_a), .state_other1(state_b), .state_q(state_c),
     .cap_en, .cap_word, .cap_data, .group_count, .span_count, .sector_now, .flags_now, .view()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // The datapath reads the voter of copy A, so a second voter of the same bits is not needed.
   logic [WORDS-1:0][63:0]  buffer;
