@@ -163,7 +163,8 @@ module stripe_engine_ctl #(
     // a pending write of that device still needs. The choice is registered as an offer, so the priority
     // chain stays away from the command port, and the device that takes the offer sits out the next choice.
     // An offered device is idle, so none of its held bits can clear before the offer is seen.
-    taken = '0;
+    dirty_devices = '0;
+    taken         = '0;
     for (int d = 0; d < NDEV; d++)
       if (s.offer[d] && in.ch_ready[d]) begin
         o.ch_cmd_valid[d] = 1'b1;
