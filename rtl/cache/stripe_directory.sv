@@ -145,20 +145,33 @@ module stripe_directory #(
     end
 
   // WAY FLAGS
+  // The fullest way comes from all six count compares side by side, not from a chain of them. A way
+  // wins when it is above every lower way and not below any higher one.
+  logic [3:0][7:0] load;
+  logic [3:0][3:0] above;                            // above[v][w]: load of w above load of v
+  logic [3:0]      wins;
+
   always_comb begin
-    logic [7:0] most;
     flags_now = '0;
-    most      = '0;
     for (int w = 0; w < 4; w++) begin
       flags_now.hit[w]  = meta[w].valid && meta[w].tag == mod_tag;
       flags_now.zero[w] = meta[w].count == 8'd0;
       flags_now.full[w] = meta[w].count == 8'(BMW);
       flags_now.last[w] = meta[w].count == 8'(BMW - 1);
-      if (meta[w].valid && !meta[w].busy && meta[w].count > most) begin
-        flags_now.fullest = 2'(w);
-        most              = meta[w].count;
-      end
+      load[w] = (meta[w].valid && !meta[w].busy) ? meta[w].count : 8'd0;
     end
+
+    above = '0;
+    for (int v = 0; v < 4; v++)
+      for (int w = v + 1; w < 4; w++) above[v][w] = load[w] > load[v];
+
+    for (int w = 0; w < 4; w++) begin
+      wins[w] = 1'b1;
+      for (int v = 0; v < w; v++)     wins[w] &= above[v][w];
+      for (int v = w + 1; v < 4; v++) wins[w] &= !above[w][v];
+    end
+
+    flags_now.fullest = wins[0] ? 2'd0 : wins[1] ? 2'd1 : wins[2] ? 2'd2 : 2'd3;
   end
 
   // BITMAP WINDOW
