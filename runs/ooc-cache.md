@@ -14,40 +14,59 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static
 
 The target is missed.
 
-| Run | Lock table | LUT4 | TRELLIS_FF | DP16KD | Max frequency |
-|---|---|---|---|---|---|
-| 1 | 64 entries in flip-flops, compare of all entries in one registered stage | 32,955 | 9,411 | 20 | not reached, the static placer did not converge in 2.5 h |
-| 2 | 64 entries in three SECDED RAM copies, scanned one entry per clock | 16,285 | 4,121 | 26 | 56.57 MHz |
-| 3 | as run 2, sector bit and replace result registered in the set buffer | 15,713 | 4,127 | 26 | 61.11 MHz |
+| Run | Commit | Change | LUT4 | TRELLIS_FF | DP16KD | Max frequency |
+|---|---|---|---|---|---|---|
+| 1 | | 64 lock entries in flip-flops, compare of all entries in one registered stage | 32,955 | 9,411 | 20 | not reached, the static placer did not converge in 2.5 h |
+| 2 | | 64 entries in three SECDED RAM copies, scanned one entry per clock | 16,285 | 4,121 | 26 | 56.57 MHz |
+| 3 | | as run 2, sector bit and replace result registered in the set buffer | 15,713 | 4,127 | 26 | 61.11 MHz |
+| 3a | e6bddd8 | run 3 with the scrub sequencers of that commit | 15,909 | 4,007 | 26 | 61.72 MHz |
+| 4 | c0f9ec1 | controls registered in the copies, keep bitmap and stripe outside them | 14,102 | 3,725 | 26 | 62.22 MHz |
+| 5 | 3bd591f | way flags registered in the directory, one seq register less, buffer read through copy A | 13,230 | 3,680 | 26 | static placer failed, 80.25 MHz with the heap placer |
+| 6 | 2d11ec6 | fullest way from parallel compares | 13,309 | 3,680 | 26 | not placed and routed yet |
 
-In run 3 each `cache_manager_ctl` copy takes about 2,990 LUT4 and 666 flip-flops, each
-`stripe_directory_ctl` copy 517 LUT4 and 306 flip-flops, and the remaining 4,100 LUT4 are the output
-voters, the directory field logic, the SECDED decoders and encoder of the directory RAMs and the
-scrub sequencers. The EBR are the 20 of the directory (tag RAM 1024 words, bitmap RAM 4096 words)
-and the 6 of the lock-table copies.
+Per module at run 6 (LUT4, flip-flops):
+
+| Module | Run 3a | Run 6 |
+|---|---|---|
+| `cache_manager_ctl`, each copy | 2,996, 666 | 1,993 to 2,054, 412 |
+| `stripe_directory_ctl`, each copy | 517, 306 | 584, 323 |
+| `lock_table_ctl`, each copy | 150, 54 | 150, 54 |
+| scrub sequencers, 15 copies | 801 | 801 |
+| `cache_manager` local (voters, keep bitmap, directory and lock datapath, RAM coders) | 4,137 | 4,266 |
 
 Run 1 shows roughly what the flip-flop lock table costs. The rest of the unit was about 15,000 LUT4
 at the time, so the lock table took about 18,000 LUT4 and 5,800 flip-flops, above the 15,400 LUT4
 derived in the specification (voter and load multiplexer per bit, 18 LUT4 per entry compare, three
 copies). The control code also changed between runs 1 and 2, so this split is an estimate.
 
+In runs 5 and 6 the static placer left 30.8 % of the RAM cells overlapping for about 8,000
+iterations and was stopped. The heap placer (`--placer heap`, same command otherwise) placed and
+routed the same netlist, so these two figures are heap-placer figures and not comparable one to one
+with runs 2 to 4.
+
 ## Critical path
 
-Run 2 ran from a control copy through the directory's 128-to-1 sector multiplexer into the
-decision logic of another copy (17.7 ns, 14.4 ns of it routing). We registered the sector bit and
-the emptiness of a replaced bitmap in the set-buffer copies and let the decision wait one more
-clock. Run 3 now runs from a control copy, through its access outputs and their voter, the bitmap
-window of the directory and the replace logic, into the popcount that feeds the buffer copies
-(16.4 ns, 12.4 ns routing):
+Run 3 ran from a control copy, through its access outputs and their voter, the bitmap window of the
+directory and the replace logic, into the popcount that feeds the buffer copies (16.4 ns, 12.4 ns
+routing). The changes since then:
 
-```
-copy_c.state_q -> copy_c access logic (4 LUT) -> voter -> directory prep_data / window (6 LUT)
-  -> group_count CCU2C chain -> directory.copy_a.state_q
-```
+- Each `cache_manager_ctl` copy registers its lock and directory controls from its next state, and
+  the parent votes the three registers. No copy logic lies between a register and the directory, and
+  the cycle counts of the directory pipeline are unchanged.
+- The popcount reads the replaced bitmap only (buffer, keep bitmap and the failed flag), not the
+  sector decoder of a DIR_DIRTY pass. The emptiness of a replaced bitmap is the zero test of its
+  count, and the dirty-slot count drops at the end of the FLUSH_DONE write-back.
+- Hit, dirty-count flags and the fullest way are formed once in the directory and registered in its
+  copies, so the copies no longer compare tags and counts. Run 4 still ran through that comparison
+  (16.1 ns), run 5 through the fullest-way compare chain inside the flag logic (12.5 ns).
+- The keep bitmap (128 bits) and the stripe numbers (100 bits) left the copies. The keep bitmap sits
+  in three plain voted registers, and the stripe is formed from tag and set at the lock table and
+  the engine port.
 
 ## Not done
 
-- The directory controls still reach the set buffer combinationally from the voted control
-  outputs. Registering them in the directory copies, one clock ahead of every access, and splitting
-  the bitmap window from the popcount is the next step. It was not made.
+- The unit is above its 13,000 LUT4 target and below 120 MHz.
+- The divider stays in the copies. Taking it out needs the LBA held with a check, which costs about
+  what the 116 LUT4 per copy save.
+- The lock table keeps three SECDED decoders, one per RAM copy, about 750 LUT4 of its 971.
 - NDATA = 9 was not placed and routed. It elaborates and its unit test passes.
