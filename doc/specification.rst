@@ -1101,7 +1101,7 @@ table in flip-flops, gave 103,817 LUT4.
 
 Every unit is above its estimate, and the excess over the device (about 3,900 LUT4) is less than the
 eMMC or link overrun alone. Out-of-context runs per unit are recorded in ``runs/ooc-*.md``. Three units
-miss their targets there: the cache manager reaches 80.25 MHz with the heap placer; the stripe
+miss their targets there: the cache manager reaches 96.31 MHz with the heap placer; the stripe
 engine 95.85 MHz against its 120 MHz target; and the link's clk_tx logic about 133 MHz against 166 MHz.
 
 

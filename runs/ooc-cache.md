@@ -22,7 +22,7 @@ The target is missed.
 | 3a | e6bddd8 | run 3 with the scrub sequencers of that commit | 15,909 | 4,007 | 26 | 61.72 MHz |
 | 4 | c0f9ec1 | controls registered in the copies, keep bitmap and stripe outside them | 14,102 | 3,725 | 26 | 62.22 MHz |
 | 5 | 3bd591f | way flags registered in the directory, one seq register less, buffer read through copy A | 13,230 | 3,680 | 26 | static placer failed, 80.25 MHz with the heap placer |
-| 6 | 2d11ec6 | fullest way from parallel compares | 13,309 | 3,680 | 26 | not placed and routed yet |
+| 6 | 2d11ec6 | fullest way from parallel compares | 13,309 | 3,680 | 26 | heap placer, 96.31 MHz |
 
 Per module at run 6 (LUT4, flip-flops):
 
@@ -62,6 +62,10 @@ routing). The changes since then:
 - The keep bitmap (128 bits) and the stripe numbers (100 bits) left the copies. The keep bitmap sits
   in three plain voted registers, and the stripe is formed from tag and set at the lock table and
   the engine port.
+
+Run 6 now runs from a lock table copy through its grant output and voter into the next state of a
+cache manager copy and the controls registered from it (10.4 ns, 7.5 ns routing). Registering the
+lock result in the lock table, or taking it into the copies one clock later, is the next step.
 
 ## Not done
 
