@@ -1123,9 +1123,9 @@ table in flip-flops, gave 103,817 LUT4.
 
 Every unit is above its estimate, and the excess over the device (about 3,900 LUT4) is less than the
 eMMC or link overrun alone. Out-of-context runs per unit are recorded in ``runs/ooc-*.md``. Three units
-miss their targets there: the cache manager reaches 61.1 MHz, below its own 90 MHz clock; the stripe
-engine 95.85 MHz against its 120 MHz target; and the link, whose clk_tx logic reaches 156.8 to 166.4 MHz
-against 166 MHz and whose clk_core logic 113.2 to 119.3 MHz against 120 MHz over three seeds.
+miss their targets there: the cache manager reaches 96.31 MHz with the heap placer; the stripe
+engine 92.82 to 99.69 MHz against its 120 MHz target; and the link, whose clk_tx logic reaches 156.8 to
+166.4 MHz against 166 MHz and whose clk_core logic 113.2 to 119.3 MHz against 120 MHz over three seeds.
 
 
 Protocol models
