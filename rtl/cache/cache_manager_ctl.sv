@@ -5,17 +5,17 @@ module cache_manager_ctl
 #(
   parameter int  NDATA         = 8,
   parameter int  CYCLES_PER_MS = 90000,
-  localparam int STATE_BITS    = $bits(cm_state_t),
-  localparam int OUT_BITS      = $bits(cm_out_t),
-  localparam int ACCESS_BITS   = $bits(cm_access_t)
+  localparam int CM_BITS       = $bits(cm_state_t),
+  localparam int ACCESS_BITS   = $bits(cm_access_t),
+  localparam int STATE_BITS    = CM_BITS + ACCESS_BITS,
+  localparam int OUT_BITS      = $bits(cm_out_t)
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic [STATE_BITS-1:0]  state_other0,
   input  logic [STATE_BITS-1:0]  state_other1,
-  output logic [STATE_BITS-1:0]  state_q,
+  output logic [STATE_BITS-1:0]  state_q,          // {state, registered lock and directory controls}
   output logic [OUT_BITS-1:0]    outs,
-  output logic [ACCESS_BITS-1:0] access,
 
   // LINKS
   input  logic [1:0]             cm_req_valid,
@@ -36,8 +36,6 @@ module cache_manager_ctl
   input  logic                   se_cmd_ready,
   input  logic                   se_done_valid,
   input  logic [1:0]             se_done_status,
-  input  logic [SPS_MAX-1:0]     se_done_lost,
-  input  logic [SPS_MAX-1:0]     se_done_dirty,
 
   // LOCK TABLE
   input  logic                   lk_result,
@@ -48,8 +46,8 @@ module cache_manager_ctl
   input  logic [3:0][TW_MAX-1:0] way_tag,
   input  logic [3:0]             way_valid,
   input  logic [3:0]             way_busy,
-  input  logic [3:0][7:0]        way_count,
   input  logic [3:0][2:0]        way_age,
+  input  dir_flags_t             way_flags,
   input  logic [2:0]             plru,
   input  logic                   sector_dirty,
   input  logic                   replace_empty,
@@ -60,37 +58,25 @@ module cache_manager_ctl
   localparam int NSETS = hr_pkg::sets_for(NDATA);
   localparam int SPS   = 16 * NDATA;
   localparam int WIN   = window_words(NDATA);
+  localparam int TW    = tag_bits(NDATA);
 
   cm_state_t  state_vote, next;
   cm_out_t    out;
   cm_access_t acc;
 
-  tmr_vote #(.WIDTH(STATE_BITS)) vote (
-    .a(state_q), .b(state_other0), .c(state_other1), .y(state_vote)
+  // The registered controls are voted only where they are used, in the parent.
+  tmr_vote #(.WIDTH(CM_BITS)) vote (
+    .a(state_q[STATE_BITS-1 -: CM_BITS]), .b(state_other0[STATE_BITS-1 -: CM_BITS]),
+    .c(state_other1[STATE_BITS-1 -: CM_BITS]), .y(state_vote)
   );
 
-  assign outs   = out;
-  assign access = acc;
+  assign outs = out;
 
   // HELPERS
   function automatic logic [1:0] first_way(input logic [3:0] mask);
     for (int w = 0; w < 4; w++)
       if (mask[w]) return 2'(w);
     return 2'd0;
-  endfunction
-
-  // Fullest way of the mask, the lowest one on a tie.
-  function automatic logic [1:0] fullest_way(input logic [3:0] mask, input logic [3:0][7:0] count);
-    logic [1:0] best;
-    logic [7:0] most;
-    best = 2'd0;
-    most = 8'd0;
-    for (int w = 0; w < 4; w++)
-      if (mask[w] && count[w] > most) begin
-        best = 2'(w);
-        most = count[w];
-      end
-    return best;
   endfunction
 
   function automatic logic [23:0] sector_addr(input logic [SETW_MAX-1:0] set, input logic [1:0] way,
@@ -113,64 +99,64 @@ module cache_manager_ctl
   endfunction
 
   // LOCK TABLE AND DIRECTORY CONTROLS
-  always_comb begin
+  function automatic cm_access_t access_of(input cm_state_t s);
+    cm_access_t c;
     logic [2:0] first_word, index;
     first_word = 3'd0;
-    index      = 3'(state_vote.job.count);
-    acc = '0;
-    acc.lk_stripe        = state_vote.job.stripe;
-    acc.lk_op            = (state_vote.job.who == 2'd2) ? 2'd2 : state_vote.link[state_vote.job.who[0]].op;
-    acc.lk_owner         = state_vote.job.who;
-    acc.lk_release_entry = state_vote.job.entry;
-    acc.acc_set          = state_vote.job.set;
-    acc.acc_way          = state_vote.job.way;
-    acc.mod_op           = state_vote.job.op;
-    acc.mod_tag          = state_vote.job.tag;
-    acc.mod_sector       = state_vote.job.sector;
-    acc.mod_touch        = state_vote.job.touch;
-    acc.mod_failed       = state_vote.flush.failed;
-    acc.mod_keep         = state_vote.flush.keep;
+    index      = 3'(s.job.count);
+    c = '0;
+    c.lk_op            = (s.job.who == 2'd2) ? 2'd2 : s.link[s.job.who[0]].op;
+    c.lk_owner         = s.job.who;
+    c.lk_release_entry = s.job.entry;
+    c.acc_set          = s.job.set;
+    c.acc_way          = s.job.way;
+    c.mod_op           = s.job.op;
+    c.mod_tag          = s.job.tag;
+    c.mod_sector       = s.job.sector;
+    c.mod_touch        = s.job.touch;
+    c.mod_failed       = s.flush.failed;
 
-    case (state_vote.job.phase)
+    case (s.job.phase)
       J_INIT: begin
-        acc.mod_op  = DIR_ZERO;
-        acc.prep_en = 1'b1;
+        c.mod_op  = DIR_ZERO;
+        c.prep_en = 1'b1;
         // The lock RAMs keep their words through a reset, so lock entry n is released at set n.
-        acc.lk_release       = state_vote.job.second && state_vote.job.count == 5'd0 && int'(state_vote.job.set) < LOCKS;
-        acc.lk_release_entry = LOCK_IW'(state_vote.job.set);
-        if (state_vote.job.second) begin
-          acc.acc_write = 1'b1;
-          if (int'(state_vote.job.count) < 4 * WIN) begin
-            acc.acc_way  = 2'(int'(state_vote.job.count) / WIN);
-            acc.acc_word = 3'(2 + int'(state_vote.job.count) % WIN);
+        c.lk_release       = s.job.second && s.job.count == 5'd0 && int'(s.job.set) < LOCKS;
+        c.lk_release_entry = LOCK_IW'(s.job.set);
+        if (s.job.second) begin
+          c.acc_write = 1'b1;
+          if (int'(s.job.count) < 4 * WIN) begin
+            c.acc_way  = 2'(int'(s.job.count) / WIN);
+            c.acc_word = 3'(2 + int'(s.job.count) % WIN);
           end else begin
-            acc.acc_word = 3'(int'(state_vote.job.count) - 4 * WIN);
+            c.acc_word = 3'(int'(s.job.count) - 4 * WIN);
           end
         end
       end
 
-      J_LOCK: acc.lk_start = 1'b1;
+      J_LOCK: c.lk_start = 1'b1;
 
       J_READ: begin
-        first_word   = state_vote.job.second ? 3'd2 : 3'd0;
-        acc.acc_read = index < read_words(state_vote.job.second, state_vote.job.window);
-        acc.acc_word = first_word + index;
-        acc.cap_en   = index >= 3'd2;
-        acc.cap_word = first_word + index - 3'd2;
+        first_word   = s.job.second ? 3'd2 : 3'd0;
+        c.acc_read = index < read_words(s.job.second, s.job.window);
+        c.acc_word = first_word + index;
+        c.cap_en   = index >= 3'd2;
+        c.cap_word = first_word + index - 3'd2;
       end
 
       J_WRITE: begin
-        acc.prep_en   = state_vote.job.count < (state_vote.job.window ? 5'(2 + WIN) : 5'd2);
-        acc.prep_word = write_word(state_vote.job.window, state_vote.job.count);
-        acc.acc_write = state_vote.job.count != 5'd0;
-        acc.acc_word  = write_word(state_vote.job.window, state_vote.job.count - 5'd1);
+        c.prep_en   = s.job.count < (s.job.window ? 5'(2 + WIN) : 5'd2);
+        c.prep_word = write_word(s.job.window, s.job.count);
+        c.acc_write = s.job.count != 5'd0;
+        c.acc_word  = write_word(s.job.window, s.job.count - 5'd1);
       end
 
-      J_RELEASE: acc.lk_release = 1'b1;
+      J_RELEASE: c.lk_release = 1'b1;
 
       default: ;
     endcase
-  end
+    return c;
+  endfunction
 
   // DIRECTORY VIEW OF THE JOB'S SET
   logic [3:0] hit, empty, clean, dirty_idle, dirty, full, aged;
@@ -178,12 +164,12 @@ module cache_manager_ctl
 
   always_comb
     for (int w = 0; w < 4; w++) begin
-      hit[w]        = way_valid[w] && way_tag[w] == state_vote.job.tag;
+      hit[w]        = way_flags.hit[w];
       empty[w]      = !way_valid[w];
-      clean[w]      = way_valid[w] && !way_busy[w] && way_count[w] == 8'd0;
-      dirty[w]      = way_valid[w] && way_count[w] != 8'd0;
+      clean[w]      = way_valid[w] && !way_busy[w] && way_flags.zero[w];
+      dirty[w]      = way_valid[w] && !way_flags.zero[w];
       dirty_idle[w] = dirty[w] && !way_busy[w];
-      full[w]       = dirty_idle[w] && way_count[w] == 8'(SPS);
+      full[w]       = dirty_idle[w] && way_flags.full[w];
       age_step[w]   = state_vote.sweep.age && !state_vote.sweep.visited && dirty_idle[w] && way_age[w] != 3'd7;
       aged[w]       = dirty_idle[w] && (way_age[w] == 3'd7 || (age_step[w] && way_age[w] == 3'd6));
     end
@@ -197,22 +183,24 @@ module cache_manager_ctl
     logic [17:0] age_sum;
     logic [4:0]  words, init_index;
     logic [2:0]  read_total, read_index;
+    logic [1:0]  sweep_links;
 
     // Every temporary gets a value on every path, or synthesis keeps its old value through a loop.
-    pick       = '0;
-    want_div   = 1'b0;
-    div_taken  = 1'b0;
-    wake       = 1'b0;
-    sd_taken   = 1'b0;
-    se_taken   = 1'b0;
-    r          = '0;
-    divisor    = '0;
-    candidates = '0;
-    age_sum    = '0;
-    words      = '0;
-    init_index = '0;
-    read_total = '0;
-    read_index = '0;
+    pick        = '0;
+    want_div    = 1'b0;
+    div_taken   = 1'b0;
+    wake        = 1'b0;
+    sd_taken    = 1'b0;
+    se_taken    = 1'b0;
+    r           = '0;
+    divisor     = '0;
+    candidates  = '0;
+    age_sum     = '0;
+    words       = '0;
+    init_index  = '0;
+    read_total  = '0;
+    read_index  = '0;
+    sweep_links = '0;
 
     next = state_vote;
     out  = '0;
@@ -260,14 +248,13 @@ module cache_manager_ctl
       next.divider.count = state_vote.divider.count + 5'd1;
       if (state_vote.divider.count == 5'd27) begin
         if (!state_vote.divider.second) begin
-          next.link[state_vote.divider.link].stripe      = next.divider.num[STRIPE_BITS-1:0];
           next.link[state_vote.divider.link].sector[7:4] = next.divider.rem[3:0];
           next.divider.second = 1'b1;
           next.divider.count  = '0;
           next.divider.num    = 28'(next.divider.num[STRIPE_BITS-1:0]);
           next.divider.rem    = '0;
         end else begin
-          next.link[state_vote.divider.link].tag   = TW_MAX'(next.divider.num);
+          next.link[state_vote.divider.link].tag   = TW_MAX'(next.divider.num[TW-1:0]);
           next.link[state_vote.divider.link].set   = SETW_MAX'(next.divider.rem);
           next.link[state_vote.divider.link].phase = LINK_READY;
           next.divider.busy = 1'b0;
@@ -297,7 +284,7 @@ module cache_manager_ctl
       if (state_vote.link[l].phase == LINK_SDRAM_REQ && !sd_taken) begin
         sd_taken         = 1'b1;
         out.sd_req_valid = 1'b1;
-        out.sd_req_addr  = sector_addr(state_vote.link[l].set, state_vote.link[l].way, state_vote.link[l].sector);
+        out.sd_link      = 1'(l);
         if (sd_req_ready) begin
           next.link[l].phase = LINK_SDRAM_DATA;
           next.link[l].bad   = 1'b0;
@@ -319,7 +306,8 @@ module cache_manager_ctl
         se_taken      = 1'b1;
         out.se_valid  = 1'b1;
         out.se_op     = 2'd2;
-        out.se_stripe = state_vote.link[l].stripe;
+        out.se_tag    = state_vote.link[l].tag;
+        out.se_set    = state_vote.link[l].set;
         out.se_sector = state_vote.link[l].sector;
         out.se_link   = 1'(l);
         if (se_cmd_ready) begin
@@ -333,19 +321,16 @@ module cache_manager_ctl
     if (se_done_valid && state_vote.engine_busy) begin
       next.engine_busy = 1'b0;
       if (state_vote.engine_user == 2'd2) begin
+        out.keep_load     = 1'b1;
         next.flush.phase  = FS_DONE;
         next.flush.failed = se_done_status == 2'd2;
-        next.flush.keep   = (se_done_status == 2'd2) ? se_done_lost : (se_done_dirty & ~se_done_lost);
       end else begin
         next.link[state_vote.engine_user[0]].phase = LINK_RELEASE;
       end
     end
 
-    // FLUSH TARGET STRIPE
-    if (state_vote.flush.phase == FS_NEW) begin
-      next.flush.stripe = STRIPE_BITS'(int'(state_vote.flush.tag) * NSETS + int'(state_vote.flush.set));
-      next.flush.phase  = FS_TARGET;
-    end
+    // FLUSH TARGET
+    if (state_vote.flush.phase == FS_NEW) next.flush.phase = FS_TARGET;
 
     // AGE TIMER
     // Six sweeps per AGE_LIMIT, so a way reaches age 7 between AGE_LIMIT and 7/6 AGE_LIMIT after its last write.
@@ -363,25 +348,28 @@ module cache_manager_ctl
     end
 
     // SWEEP START
-    // Only the requests the sweep takes are cleared, because a FLUSH or an age tick taken in this
-    // same clock must wait for the next sweep.
-    if (!state_vote.sweep.active && state_vote.init_done && (state_vote.flush_pending != 2'b00 || state_vote.age_pending)) begin
+    // A FLUSH whose link still shows its last FLUSH_DONE waits for the next sweep, because the event
+    // reads its sequence number from sweep_seq. Only the requests the sweep takes are cleared, because
+    // a FLUSH or an age tick taken in this same clock must wait for the next sweep.
+    sweep_links = state_vote.flush_pending & ~state_vote.event_valid;
+    if (!state_vote.sweep.active && state_vote.init_done && (sweep_links != 2'b00 || state_vote.age_pending)) begin
       next.sweep.active    = 1'b1;
       next.sweep.pointer   = '0;
       next.sweep.visited   = 1'b0;
       next.sweep.done_ways = '0;
-      next.sweep.all       = state_vote.flush_pending != 2'b00;
+      next.sweep.all       = sweep_links != 2'b00;
       next.sweep.age       = state_vote.age_pending;
-      next.sweep.links     = state_vote.flush_pending;
-      next.sweep_seq       = state_vote.pending_seq;
-      next.flush_pending   = next.flush_pending & ~state_vote.flush_pending;
+      next.sweep.links     = sweep_links;
+      next.flush_pending   = next.flush_pending & ~sweep_links;
       next.age_pending     = next.age_pending && !state_vote.age_pending;
+      for (int l = 0; l < 2; l++)
+        if (sweep_links[l]) next.sweep_seq[l] = state_vote.pending_seq[l];
     end
 
     // EVENTS
     for (int l = 0; l < 2; l++) begin
       out.ev_valid[l] = state_vote.event_valid[l];
-      out.ev_seq[l]   = state_vote.event_seq[l];
+      out.ev_seq[l]   = state_vote.sweep_seq[l];
       if (state_vote.event_valid[l] && ev_ready[l]) next.event_valid[l] = 1'b0;
     end
 
@@ -413,7 +401,6 @@ module cache_manager_ctl
           pick = (state_vote.link[0].phase == LINK_MOVED) ? 2'd0 : 2'd1;
           next.job.kind   = JK_WRITE_DONE;
           next.job.who    = pick;
-          next.job.stripe = state_vote.link[pick[0]].stripe;
           next.job.set    = state_vote.link[pick[0]].set;
           next.job.way    = state_vote.link[pick[0]].way;
           next.job.tag    = state_vote.link[pick[0]].tag;
@@ -433,7 +420,6 @@ module cache_manager_ctl
                      state_vote.link[0].phase != LINK_ENGINE_WAIT && state_vote.link[1].phase != LINK_ENGINE_WAIT) begin
           next.job.kind   = JK_FLUSH;
           next.job.who    = 2'd2;
-          next.job.stripe = state_vote.flush.stripe;
           next.job.set    = state_vote.flush.set;
           next.job.way    = state_vote.flush.way;
           next.job.tag    = state_vote.flush.tag;
@@ -450,7 +436,6 @@ module cache_manager_ctl
           next.last_link  = pick[0];
           next.job.kind   = (state_vote.link[pick[0]].op == 2'd0) ? JK_WRITE : JK_READ;
           next.job.who    = pick;
-          next.job.stripe = state_vote.link[pick[0]].stripe;
           next.job.set    = state_vote.link[pick[0]].set;
           next.job.tag    = state_vote.link[pick[0]].tag;
           next.job.sector = state_vote.link[pick[0]].sector;
@@ -545,8 +530,8 @@ module cache_manager_ctl
               if (dirty_idle != 4'b0000 && state_vote.flush.phase == FS_IDLE) begin
                 next.flush.phase   = FS_NEW;
                 next.flush.set     = state_vote.job.set;
-                next.flush.way     = fullest_way(dirty_idle, way_count);
-                next.flush.tag     = way_tag[fullest_way(dirty_idle, way_count)];
+                next.flush.way     = way_flags.fullest;
+                next.flush.tag     = TW_MAX'(way_tag[way_flags.fullest][TW-1:0]);
                 out.count_eviction = 1'b1;
               end
             end
@@ -574,11 +559,10 @@ module cache_manager_ctl
             next.job.op    = DIR_DIRTY;
             next.job.after = AFTER_DONE;
             next.job.window = 1'b1;
-            out.fault      = !(way_valid[state_vote.job.way] && way_tag[state_vote.job.way] == state_vote.job.tag &&
-                               way_busy[state_vote.job.way]);
-            if (way_count[state_vote.job.way] == 8'd0 && !sector_dirty)
+            out.fault      = !(hit[state_vote.job.way] && way_busy[state_vote.job.way]);
+            if (way_flags.zero[state_vote.job.way] && !sector_dirty)
               next.dirty_slots = state_vote.dirty_slots + 12'd1;
-            if (way_count[state_vote.job.way] == 8'(SPS - 1) && !sector_dirty && state_vote.flush.phase == FS_IDLE) begin
+            if (way_flags.last[state_vote.job.way] && !sector_dirty && state_vote.flush.phase == FS_IDLE) begin
               next.flush.phase = FS_NEW;
               next.flush.set   = state_vote.job.set;
               next.flush.way   = state_vote.job.way;
@@ -588,12 +572,11 @@ module cache_manager_ctl
 
           // A flush whose way is gone or clean releases the lock and ends.
           JK_FLUSH:
-            if (way_valid[state_vote.job.way] && way_tag[state_vote.job.way] == state_vote.job.tag &&
-                way_count[state_vote.job.way] != 8'd0 && !way_busy[state_vote.job.way]) begin
+            if (hit[state_vote.job.way] && !way_flags.zero[state_vote.job.way] && !way_busy[state_vote.job.way]) begin
               next.job.op     = DIR_BUSY;
               next.job.window = 1'b0;
               next.job.after  = AFTER_ISSUE;
-              next.job.full   = way_count[state_vote.job.way] == 8'(SPS);
+              next.job.full   = way_flags.full[state_vote.job.way];
             end else begin
               next.job.after = AFTER_FLUSH_END;
               next.job.phase = J_RELEASE;
@@ -602,8 +585,6 @@ module cache_manager_ctl
           JK_FLUSH_DONE: begin
             next.job.op    = DIR_REPLACE;
             next.job.after = AFTER_FLUSH_END;
-            if (way_count[state_vote.job.way] != 8'd0 && replace_empty)
-              next.dirty_slots = state_vote.dirty_slots - 12'd1;
           end
 
           // Ages advance once per visit; the set is visited again until it has no candidate left.
@@ -620,19 +601,15 @@ module cache_manager_ctl
               next.flush.phase      = FS_NEW;
               next.flush.set        = state_vote.job.set;
               next.flush.way        = first_way(candidates);
-              next.flush.tag        = way_tag[first_way(candidates)];
+              next.flush.tag        = TW_MAX'(way_tag[first_way(candidates)][TW-1:0]);
               next.sweep.done_ways  = state_vote.sweep.done_ways | (4'b0001 << first_way(candidates));
             end else if (int'(state_vote.sweep.pointer) != NSETS - 1) begin
               next.sweep.pointer   = state_vote.sweep.pointer + 1'b1;
               next.sweep.visited   = 1'b0;
               next.sweep.done_ways = '0;
-            end else if ((state_vote.sweep.links & state_vote.event_valid) == 2'b00) begin
+            end else begin
               next.sweep.active = 1'b0;
-              for (int l = 0; l < 2; l++)
-                if (state_vote.sweep.links[l]) begin
-                  next.event_valid[l] = 1'b1;
-                  next.event_seq[l]   = state_vote.sweep_seq[l];
-                end
+              next.event_valid  = state_vote.event_valid | state_vote.sweep.links;
             end
           end
 
@@ -660,8 +637,13 @@ module cache_manager_ctl
               next.link[state_vote.job.who[0]].way   = state_vote.job.way;
               next.link[state_vote.job.who[0]].entry = state_vote.job.entry;
             end
-            AFTER_ISSUE:                            next.job.phase = J_ISSUE;
-            AFTER_WAIT, AFTER_DONE, AFTER_FLUSH_END: next.job.phase = J_RELEASE;
+            AFTER_ISSUE:            next.job.phase = J_ISSUE;
+            AFTER_WAIT, AFTER_DONE: next.job.phase = J_RELEASE;
+            AFTER_FLUSH_END: begin
+              next.job.phase = J_RELEASE;
+              if (state_vote.job.kind == JK_FLUSH_DONE && !way_flags.zero[state_vote.job.way] && replace_empty)
+                next.dirty_slots = state_vote.dirty_slots - 12'd1;
+            end
             default: ;
           endcase
         end
@@ -671,7 +653,8 @@ module cache_manager_ctl
         out.se_valid  = 1'b1;
         out.se_flush  = 1'b1;
         out.se_op     = state_vote.job.full ? 2'd0 : 2'd1;
-        out.se_stripe = state_vote.job.stripe;
+        out.se_tag    = state_vote.job.tag;
+        out.se_set    = state_vote.job.set;
         out.se_slot   = 11'({state_vote.job.set, state_vote.job.way});
         if (se_cmd_ready) begin
           out.count_flush  = 1'b1;
@@ -691,10 +674,7 @@ module cache_manager_ctl
           JK_RELEASE:
             next.link[state_vote.job.who[0]].phase =
               (state_vote.link[state_vote.job.who[0]].phase == LINK_CANCEL_RELEASE) ? LINK_CANCELLED : LINK_DONE;
-          JK_FLUSH, JK_FLUSH_DONE: begin
-            next.flush.phase = FS_IDLE;
-            next.flush.keep  = '0;
-          end
+          JK_FLUSH, JK_FLUSH_DONE: next.flush.phase = FS_IDLE;
           default: ;
         endcase
       end
@@ -720,8 +700,10 @@ module cache_manager_ctl
                state_vote.flush_pending == 2'b00 && !state_vote.age_pending;
   end
 
+  assign acc = access_of(next);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) state_q <= '0;
-    else        state_q <= next;
+    else        state_q <= {next, acc};
 
 endmodule

@@ -50,6 +50,15 @@ package cache_pkg;
     DIR_NONE, DIR_ALLOC, DIR_BUSY, DIR_UNBUSY, DIR_DIRTY, DIR_REPLACE, DIR_AGE, DIR_ZERO
   } dir_op_t;
 
+  // Per-way flags of the buffered set, registered in the directory for the cache manager's decision.
+  typedef struct packed {
+    logic [3:0] hit;        // valid and tag equal to mod_tag
+    logic [3:0] zero;       // no dirty sector
+    logic [3:0] full;       // every sector dirty
+    logic [3:0] last;       // one clean sector left
+    logic [1:0] fullest;    // fullest valid, idle, dirty way, the lowest on a tie
+  } dir_flags_t;
+
   // PSEUDO-LRU
   // Bit 0 points to the victim half (0: ways 0 and 1), bit 1 and bit 2 to the victim inside each half.
   function automatic logic [2:0] plru_touch(logic [2:0] plru, logic [1:0] way);
@@ -83,7 +92,6 @@ package cache_pkg;
   typedef struct packed {
     link_phase_t            phase;
     logic [1:0]             op;
-    logic [STRIPE_BITS-1:0] stripe;
     logic [7:0]             sector;     // chunk * 16 + sector in chunk
     logic [SETW_MAX-1:0]    set;
     logic [TW_MAX-1:0]      tag;
@@ -119,7 +127,6 @@ package cache_pkg;
     job_phase_t             phase;
     job_kind_t              kind;
     logic [1:0]             who;        // link 0, link 1, flush scheduler 2
-    logic [STRIPE_BITS-1:0] stripe;
     logic [SETW_MAX-1:0]    set;
     logic [TW_MAX-1:0]      tag;
     logic [1:0]             way;
@@ -141,10 +148,8 @@ package cache_pkg;
     logic [SETW_MAX-1:0]    set;
     logic [1:0]             way;
     logic [TW_MAX-1:0]      tag;
-    logic [STRIPE_BITS-1:0] stripe;
     logic [LOCK_IW-1:0]     entry;
     logic                   failed;
-    logic [SPS_MAX-1:0]     keep;       // sectors left dirty, or lost ones of a failed flush
   } flusher_t;
 
   typedef struct packed {
@@ -165,9 +170,8 @@ package cache_pkg;
     sweep_t                 sweep;
     logic [1:0]             flush_pending;
     logic [1:0][15:0]       pending_seq;
-    logic [1:0][15:0]       sweep_seq;
+    logic [1:0][15:0]       sweep_seq;  // also the FLUSH_DONE argument
     logic [1:0]             event_valid;
-    logic [1:0][15:0]       event_seq;
     logic                   age_pending;
     logic [16:0]            ms_count;
     logic [16:0]            age_acc;
@@ -187,10 +191,11 @@ package cache_pkg;
     logic [1:0]             rd_route;
     logic                   rd_bad;
     logic                   sd_req_valid;
-    logic [23:0]            sd_req_addr;
+    logic                   sd_link;    // the read goes to grant_addr of this link
     logic                   se_valid;
     logic [1:0]             se_op;
-    logic [STRIPE_BITS-1:0] se_stripe;
+    logic [TW_MAX-1:0]      se_tag;     // stripe = tag * NSETS + set
+    logic [SETW_MAX-1:0]    se_set;
     logic [10:0]            se_slot;
     logic [7:0]             se_sector;
     logic                   se_link;
@@ -202,15 +207,16 @@ package cache_pkg;
     logic                   count_eviction;
     logic                   count_flush;
     logic                   count_lock_wait;
+    logic                   keep_load;  // engine result of a flush into the keep bitmap
     logic                   fault;      // directory and lock state disagree
     logic [11:0]            dirty_slots;
     logic                   idle;
   } cm_out_t;
 
-  // Lock table and directory controls, made from the state alone.
+  // Lock table and directory controls, registered in each copy from its next state. The lock key is
+  // the stripe of mod_tag and acc_set.
   typedef struct packed {
     logic                   lk_start;
-    logic [STRIPE_BITS-1:0] lk_stripe;
     logic [1:0]             lk_op;
     logic [1:0]             lk_owner;
     logic                   lk_release;
@@ -229,7 +235,6 @@ package cache_pkg;
     logic [7:0]             mod_sector;
     logic                   mod_touch;
     logic                   mod_failed;
-    logic [SPS_MAX-1:0]     mod_keep;
   } cm_access_t;
 
 endpackage
