@@ -49,7 +49,6 @@ module stripe_engine_tb #(
 
   assign sd_wr_pull = 1'b0;
   assign sd_wr_done = 1'b0;
-  assign ch_ready   = '1;
 
   int passed = 0, failed = 0;
 
@@ -141,6 +140,8 @@ module stripe_engine_tb #(
   logic [71:0] flip_mask;
   int          bad_codewords;
   int          busy_writes;
+  logic        ready_drops;            // channels drop ch_ready while idle and release their bus slowly
+  int          not_ready_takes;        // commands taken while ch_ready was low
 
   function automatic logic [63:0] flash_word(input int d, input longint key);
     return flash[d].exists(key) ? flash[d][key] : 64'h0;
@@ -148,19 +149,42 @@ module stripe_engine_tb #(
 
   for (genvar d = 0; d < NDEV; d++) begin : channel
     initial begin
+      int low_left, release_left;
+      ch_ready[d]       = 1'b1;
       ch_cmd_ready[d]   = 1'b0;
       ch_done_valid[d]  = 1'b0;
       ch_done_status[d] = 2'd0;
       write_fail[d]     = 0;
       read_fail[d]      = 0;
       read_count[d]     = 0;
+      low_left          = 0;
+      release_left      = 0;
       forever begin
         logic        read, half;
         logic [31:0] sector;
         @(negedge clk);
         ch_done_valid[d] = 1'b0;
         ch_cmd_ready[d]  = 1'b1;
-        if (ch_cmd_valid[d]) begin
+
+        // Ready windows of a real channel
+        // The valid is sampled a little after the edge, because it follows ch_ready through the DUT.
+        if (ready_drops) begin
+          if (low_left > 0) low_left--;
+          else if ($urandom_range(0, 3) == 0) low_left = $urandom_range(1, 6);
+          if (release_left > 0) release_left--;
+          ch_ready[d]     = (low_left == 0);
+          ch_cmd_ready[d] = (release_left == 0);
+          #1;
+        end
+
+        // A port without its bus answers at once with NOT_READY.
+        if (ch_cmd_valid[d] && ch_cmd_ready[d] && !ch_ready[d]) begin
+          not_ready_takes++;
+          @(negedge clk);
+          ch_cmd_ready[d]   = 1'b0;
+          ch_done_status[d] = 2'd3;
+          ch_done_valid[d]  = 1'b1;
+        end else if (ch_cmd_valid[d] && ch_cmd_ready[d]) begin
           read   = ch_cmd_read[d];
           half   = ch_cmd_half[d];
           sector = ch_cmd_sector[d];
@@ -200,6 +224,7 @@ module stripe_engine_tb #(
           end
           if (!read) busy_writes--;
           ch_done_valid[d] = 1'b1;
+          if (ready_drops) release_left = $urandom_range(3, 8);
         end
       end
     end
@@ -403,6 +428,8 @@ module stripe_engine_tb #(
     se_cmd_sector = '0;
     se_cmd_link   = 1'b0;
     retry_limit   = 4'd2;
+    ready_drops   = 1'b0;
+    not_ready_takes = 0;
     overlap_cycles = 0;
     bad_codewords = 0;
     busy_writes   = 0;
@@ -652,6 +679,34 @@ module stripe_engine_tb #(
       check("word select upset causes one SDRAM retry", retries == retries_before + 1);
       check("word select upset stripe status ok", done_status[26] == 2'd0);
     end
+
+    // CHANNELS THAT DROP CH_READY
+    // A fresh reset clears the lost devices. The command offer is registered, so it must still be
+    // withheld from a channel whose ch_ready fell after the offer was made.
+    rst_n = 1'b0;
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    ready_drops = 1'b1;
+    begin
+      int first, k, retries_before;
+      first          = done_status.size();
+      retries_before = write_retries;
+      fill_slot(2);
+      fill_slot(3);
+      command(2'd0, 115, 2, all_dirty);
+      command(2'd0, 116, 3, all_dirty);
+      wait_done(first + 2);
+      k = 5 * 16 + 3;
+      command(2'd2, 116, 3, '0, k, 1'b1);
+      wait_done(first + 3);
+      check("ready drops, stripe status", done_status[first] == 2'd0 && done_status[first + 1] == 2'd0);
+      check_stripe("ready drops, first stripe on flash", 115, 2, all_dirty);
+      check_stripe("ready drops, second stripe on flash", 116, 3, all_dirty);
+      check_read("ready drops, read", 3, k, 1'b1, 2'd0, 1'b0);
+      check("ready drops, no command to a channel without ch_ready", not_ready_takes == 0);
+      check("ready drops, no write retry", write_retries == retries_before);
+    end
+    ready_drops = 1'b0;
 
     $display("stripe_engine_tb NDATA=%0d: %0d passed, %0d failed", NDATA, passed, failed);
     if (failed != 0) $fatal(1, "stripe_engine_tb failed");
