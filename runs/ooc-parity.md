@@ -241,7 +241,30 @@ with the two new rows (checks tied off) fails the testbench both times.
 
 The last netlist places at 92.82 MHz on seed 1 and 99.69 MHz on seed 2 (`make ooc SEED=2`). Each
 control copy takes 2063 LUT4 and 373 flip-flops (from 2475 and 548), and `make tmr` passes with 1314
-voted state bits. The unit tests pass at NDATA 8 and 9 (88 of 88 each, engine 15 of 15).
+voted state bits. The unit tests pass at NDATA 8 and 9 (96 of 96 each, engine 15 of 15).
+
+## Top-level flush timeouts
+
+After these changes seq_full_stripes and aliasing_streams failed at the top level with a FLUSH of link
+A that was never answered (timeout at 83.3 ms). The first failing commit is 7d4a38a, and 92d05b8 passes
+both cases. The stripe engine answers every command in both runs, in the same order and with the same
+status. The registered offer and the extra wait cycles only end the host read of stripe 700 two cycles
+later, so the FLUSH of link A now reaches the cache manager one cycle after that of link B, where both
+used to arrive together.
+
+The fault is in `cache_manager_ctl`. The sweep starts in the cycle after the FLUSH of link B is taken
+and clears `flush_pending` whole, which also clears the FLUSH of link A taken in that same cycle. Link A
+has its request answered but never gets its FLUSH_DONE event. Clearing only the bits that the sweep
+takes (`next.flush_pending & ~state_vote.flush_pending`) lets both cases pass on 26757cd (34.2 s and
+28.5 s). An age tick that lands in the cycle of a sweep start is lost the same way. The change belongs
+to the cache manager and is not made on this branch.
+
+The unit testbench held `ch_ready` high and answered every command at once. Its last section now runs
+two full stripes and a host read with channels that drop `ch_ready` for 1 to 6 cycles while idle and
+hold `ch_cmd_ready` low for 3 to 8 cycles after each done, as a real channel does while its bus
+releases. A command taken without `ch_ready` is answered with NOT_READY, as the port does, and counted.
+The new `make mutant` row lets the registered offer through without `ch_ready`, and the testbench fails
+on it (no command without `ch_ready`, no write retry).
 
 ## Critical path after the cuts
 
@@ -263,9 +286,7 @@ Forming that bit from registered fields is the next step.
 - 120 MHz is missed. The best figures are 92.82 MHz and 99.69 MHz, and the worst path of seed 1 lies in
   the shared RAM wrapper.
 - 11683 LUT4 is still above the 10,000 LUT4 target. The three control copies take 6189 of it.
-- The top-level short suite on 54820c4 fails seq_full_stripes and aliasing_streams with a FLUSH that is
-  never answered (timeout at 83.3 ms), besides the known random_sectors miss. Both cases passed before
-  these changes. The unit testbench holds `ch_ready` high, while a real channel drops it with its bus,
-  so the registered command offer is the first suspect. The cause is not found.
+- The top-level short suite on this branch still fails seq_full_stripes and aliasing_streams until the
+  `flush_pending` change above is made in the cache manager.
 - The full mutant list was not rerun. The GF row, which now follows its rewritten line, and the two new
   rows were run, and the testbench failed on each.
