@@ -256,8 +256,9 @@ The fault is in `cache_manager_ctl`. The sweep starts in the cycle after the FLU
 and clears `flush_pending` whole, which also clears the FLUSH of link A taken in that same cycle. Link A
 has its request answered but never gets its FLUSH_DONE event. Clearing only the bits that the sweep
 takes (`next.flush_pending & ~state_vote.flush_pending`) lets both cases pass on 26757cd (34.2 s and
-28.5 s). An age tick that lands in the cycle of a sweep start is lost the same way. The change belongs
-to the cache manager and is not made on this branch.
+28.5 s). With it, restart_sync (also failing on 26757cd) and random_sectors (failing before these
+changes too) pass as well. An age tick that lands in the cycle of a sweep start is lost the same way.
+The change belongs to the cache manager and is not made on this branch.
 
 The unit testbench held `ch_ready` high and answered every command at once. Its last section now runs
 two full stripes and a host read with channels that drop `ch_ready` for 1 to 6 cycles while idle and
@@ -286,7 +287,8 @@ Forming that bit from registered fields is the next step.
 - 120 MHz is missed. The best figures are 92.82 MHz and 99.69 MHz, and the worst path of seed 1 lies in
   the shared RAM wrapper.
 - 11683 LUT4 is still above the 10,000 LUT4 target. The three control copies take 6189 of it.
-- The top-level short suite on this branch still fails seq_full_stripes and aliasing_streams until the
-  `flush_pending` change above is made in the cache manager.
+- The top-level short suite on this branch fails seq_full_stripes, aliasing_streams, restart_sync and
+  random_sectors with a FLUSH_DONE timeout until the `flush_pending` change above is made in the cache
+  manager. reset_core fails on a tRAS violation in SDRAM, as before these changes.
 - The full mutant list was not rerun. The GF row, which now follows its rewritten line, and the two new
   rows were run, and the testbench failed on each.
