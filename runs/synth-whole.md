@@ -77,3 +77,33 @@ Info:               DP16KD:     136/    208    65%
 
 `scripts/pack.sh` now compares every count of that table with the device. It fails on this netlist
 and passes on the device top with a stub core (265 TRELLIS_COMB). The pack is listed as a known miss.
+
+## Run 4: the design fits
+
+Netlist of commit `175c79a`, whose RTL is that of `d48fbcb` on the main line. Four changes took the
+design from 87,561 to 70,193 LUT4:
+
+- The RAM scrub sequencers sweep on every idle port cycle. The per-RAM interval counter went, and
+  read-only sweeps keep no write-address compare (75 copies, about 4,100 LUT4).
+- The register block keeps its 64 counters in a SECDED RAM shared with the error log, and the flash
+  shift data left the voted state (9,756 to 4,408).
+- The eMMC bus sequencer counts its waits from presets and keeps its block checks in the datapath
+  (2,854 to 2,457 per channel).
+- The link, stripe-engine and cache-manager copies hold only what decides their sequence. Wide fields
+  (ACK bundle, ring steering fields, keep bitmap, stripe number) are datapath registers with parity,
+  check bits or three plain voted copies, as listed in the specification under TMR scheme.
+
+| Unit | LUT4 | FF | EBR | Requirement estimate (LUT4 / EBR) |
+|---|---|---|---|---|
+| links (2) | 10,196 | 4,012 | 12 | 4,400 / 12 |
+| cache manager, lock table, directory | 13,440 | 3,698 | 26 | 14,500 / 18 |
+| stripe engine with both parity engines | 11,614 | 3,889 | 16 | 8,000 / 64 |
+| SDRAM controller | 5,029 | 2,050 | 0 | 4,500 / 8 |
+| eMMC channels (10) | 24,571 | 10,020 | 80 | 14,000 / 40 |
+| registers, log, configuration flash | 4,408 | 1,645 | 4 | 2,000 / 2 |
+| whole design | 70,193 | 26,307 | 138 | 83,640 on the device |
+
+Yosys reports no combinational loop. An intermediate merge had reported 30, all in the stripe
+engine copies, where a dirty-device temporary was not assigned on every path. It now has a default.
+Packed by nextpnr, the netlist needs 72,143 of 83,640 TRELLIS_COMB (86%), 138 of 208 DP16KD, 235 of
+365 I/O and 2 of 4 PLLs. The eMMC channels, links and stripe engine remain well over their estimates.
