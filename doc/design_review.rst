@@ -122,7 +122,7 @@ test that does not exist yet is marked "planned, not yet run".
      - Separate RAMs. The tag RAM holds two words per set (four entries of tag, valid, busy, dirty
        count and age, and the pseudo-LRU tree), the bitmap RAM NDATA words per set. 4 + 16 = 20 EBR,
        derived in the specification.
-     - Whole-design synthesis: 136 EBR in all, 20 in the directory, as derived in the specification
+     - Whole-design synthesis: 138 EBR in all, 20 in the directory, as derived in the specification
      - built
    * - 10
      - 64 keys of about 31 bits in three copies, each bit with a voter and a load multiplexer, plus
@@ -132,11 +132,11 @@ test that does not exist yet is marked "planned, not yet run".
      - The flip-flop table took 18,738 LUT4 in whole-design synthesis, so it was replaced by three
        SECDED RAM copies scanned one entry per cycle (68 cycles per lookup against 288 between
        lookups), with voted write-back and a triplicated voted-entry register. Cache manager, lock
-       table and directory now take 16,569 LUT4 against 14,500 estimated. The whole design (87,561
-       LUT4) still does not fit the 83,640 LUT4 of the device.
-     - Whole-design synthesis, two runs. Unit test tb/unit/lock/run.sh, 78 checks, fails on a broken
-       vote. Netlist TMR check of the whole design: PASS, 186 copies, 13,197 voted state bits
-     - built, does not fit
+       table and directory now take 13,440 LUT4 against 14,500 estimated, and the whole design
+       70,193 LUT4 of the 83,640 of the device.
+     - Whole-design synthesis, runs 1 to 4 (runs/synth-whole.md). Unit test tb/unit/lock/run.sh, 78
+       checks, fails on a broken vote. Netlist TMR check of the whole design, see README
+     - built
    * - 11
      - The forwarded clock stops while a write is in flight. The core either leaves a torn sector in
        SDRAM with its dirty bit set, or keeps a stripe lock for a request that can no longer finish.

@@ -493,66 +493,72 @@ all three, and voted where they are used.
 Regions
 ~~~~~~~
 
-Each unit gets a box on the 126 × 95 tile grid, split into three strips with one tile column between
-them (``flow/floorplan.py``). The nextpnr pre-place script ``flow/regions.py`` constrains every cell
-whose innermost copy instance is ``copy_a``, ``copy_b`` or ``copy_c`` to its unit's strip of that
-letter. Voters and datapath are not constrained. The three strips of one unit sit side by side to
-keep the routes from each copy to its voters short at 90 MHz.
+Each unit gets a box on the 126 × 95 tile grid, split into three strips side by side or three bands
+stacked, with one tile column or row between them (``flow/floorplan.py``). The nextpnr pre-place script
+``flow/regions.py`` constrains every cell whose innermost copy instance is ``copy_a``, ``copy_b`` or
+``copy_c`` to its unit's region of that letter, and stops the run when a region is more than 85% full.
+Voters and datapath are not constrained. Boxes follow the pins: SDRAM under the top edge, the links at
+the left and right edges beside their pairs, each eMMC channel beside its own pins, the cache manager
+and the stripe engine in the middle. The cache manager's box is wide, so its copies are stacked as
+bands, which keeps the copies of one unit about 10 tiles apart instead of 22.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 20 20 20
+   :widths: 14 26 10 16 16 16
 
    * - Unit
      - Box (x0, y0, x1, y1)
+     - Split
      - Copy a
      - Copy b
      - Copy c
-   * - link_a
-     - 2, 2, 31, 28
-     - X2-10
-     - X12-20
-     - X22-30
-   * - link_b
-     - 94, 2, 123, 28
-     - X94-102
-     - X104-112
-     - X114-122
-   * - sdram
-     - 34, 2, 91, 20
-     - X34-51
-     - X53-70
-     - X72-89
    * - regs
-     - 2, 30, 31, 52
+     - 2, 2, 30, 15
+     - strips
      - X2-10
      - X12-20
      - X22-30
+   * - sdram
+     - 33, 2, 93, 15
+     - strips
+     - X33-51
+     - X53-71
+     - X73-91
+   * - link_a
+     - 2, 17, 21, 47
+     - strips
+     - X2-7
+     - X9-14
+     - X16-21
+   * - link_b
+     - 105, 17, 124, 47
+     - strips
+     - X105-110
+     - X112-117
+     - X119-124
    * - cache
-     - 34, 23, 91, 56
-     - X34-51
-     - X53-70
-     - X72-89
+     - 24, 17, 102, 45
+     - bands
+     - Y17-25
+     - Y27-35
+     - Y37-44
    * - stripe
-     - 34, 59, 91, 80
-     - X34-51
-     - X53-70
-     - X72-89
-   * - emmc_l (channels 0-4)
-     - 2, 55, 31, 92
-     - X2-10
-     - X12-20
-     - X22-30
-   * - emmc_r (channels 5-9)
-     - 94, 55, 123, 92
-     - X94-102
-     - X104-112
-     - X114-122
+     - 47, 48, 78, 93
+     - strips
+     - X47-56
+     - X58-67
+     - X69-78
+   * - emmc0 to emmc9
+     - 2 to 45 or 81 to 124, rows beside the channel's pins
+     - strips
+     - first 14 columns
+     - middle 14
+     - last 14
 
-Every strip spans the full height of its box. The unit is found from the ``hr_core`` instance name
-(``u_link_a``, ``u_sdram``, ``u_emmc[n]`` and so on), so the instance names in ``hr_core`` are part
-of the flow. Status: the region script and the placement check exist, but the whole design does not
-fit the device (see LUT under Budgets), so no placement has been run.
+The rows of the eMMC boxes are 48-56, 57-66, 67-75, 76-84 and 85-93 for channels 0 to 4 on the left and
+5 to 9 on the right. Every copy region is filled to between 58% and 69% by the run 4 netlist. The unit
+is found from the ``hr_core`` instance name (``u_link_a``, ``u_sdram``, ``u_emmc[n]`` and so on), so the
+instance names in ``hr_core`` are part of the flow.
 
 Checks
 ~~~~~~
@@ -1083,10 +1089,9 @@ LUT
 ~~~
 
 Whole-design synthesis (Yosys with hierarchy kept, no wide LUTs, CCU2C counted as two LUT4) gives
-87,561 LUT4 and 136 EBR at NDATA = 8 (``runs/synth-whole.md``, run 3). The device has 83,640 LUT4, so
-THE DESIGN DOES NOT FIT, packing
-fails, and no place and route of the whole design has been run. The first synthesis, with the lock
-table in flip-flops, gave 103,817 LUT4.
+70,193 LUT4 and 138 EBR at NDATA = 8 (``runs/synth-whole.md``, run 4), 84% of the 83,640 LUT4 of the
+device. After packing it needs 72,143 TRELLIS_COMB (86%). The first synthesis, with the lock table in
+flip-flops, gave 103,817 LUT4, and run 3 gave 87,561, which did not fit.
 
 .. list-table::
    :header-rows: 1
@@ -1097,32 +1102,32 @@ table in flip-flops, gave 103,817 LUT4.
      - Requirement estimate
      - Ratio
    * - Host links, 2
-     - 10,318
+     - 10,196
      - 4,400
      - 2.3
    * - Cache manager, lock table and directory
-     - 16,569
+     - 13,440
      - 14,500
-     - 1.1
+     - 0.9
    * - Parity path (stripe engine, parity engines)
-     - 13,907
+     - 11,614
      - 8,000
-     - 1.7
+     - 1.5
    * - SDRAM controller
-     - 5,044
+     - 5,029
      - 4,500
      - 1.1
    * - eMMC channels, 10
-     - 28,544
+     - 24,571
      - 14,000
-     - 2.1
-   * - Registers and error log
-     - 9,756
+     - 1.8
+   * - Registers, error log and configuration-flash updater
+     - 4,408
      - 2,000
-     - 4.9
+     - 2.2
 
-Every unit is above its estimate, and the excess over the device (about 3,900 LUT4) is less than the
-eMMC or link overrun alone. Out-of-context runs per unit are recorded in ``runs/ooc-*.md``. Three units
+Every unit but the cache manager is above its estimate. The TMR copies hold 44,973 of the 72,143
+packed logic cells, so the triplication, not the datapath, sets the size. Out-of-context runs per unit are recorded in ``runs/ooc-*.md``. Three units
 miss their targets there: the cache manager reaches 96.31 MHz with the heap placer; the stripe
 engine 92.82 to 99.69 MHz against its 120 MHz target; and the link, whose clk_tx logic reaches 156.8 to
 166.4 MHz against 166 MHz and whose clk_core logic 113.2 to 119.3 MHz against 120 MHz over three seeds.
