@@ -57,3 +57,22 @@ after the release), and a core-reset re-initialization in the sdram_clean model 
 |---|---|---|
 | Before the fixes (commit e6bddd8) | 12 pass | 9 pass; random_sectors, reset_core, reset_board fail |
 | After the fixes | 12 pass | 12 pass (reset_board 353 s, the slowest, with four cases side by side) |
+
+## Run after merging the unit reworks (commit 175c79a)
+
+With the area reworks of every unit merged, one case failed again: reset_core reported tRAS max
+(bank 3, row 7 open longer than 100 us) at the core reset. A core reset requested through
+DOMAIN_RESET restarted the SDRAM controller's 100 us power-up wait with a row still open from
+before. The controller now precharges at once after a requested reset, which the always-on reset
+sequencer tells it (`warm_start`). On the merged code every case passes.
+
+| Case | Result |
+|---|---|
+| 12 model self-tests | pass |
+| seq_full_stripes, aliasing_streams, clock_loss, restart_sync | pass |
+| random_sectors | pass: 120 writes, 6 stripes |
+| short_frames_stalls | pass: 178 writes, 7 stripes |
+| reset_core, reset_emmc, reset_tx, reset_rx_a, reset_rx_b | pass: 506 writes, 8 stripes each |
+| reset_board | pass: 360 writes, 6 stripes, 423 s with eight cases side by side |
+
+The same results came from `make test` in a fresh clone of the main line (see the README).
