@@ -1,11 +1,13 @@
-# nextpnr pre-route script: the longest register-to-register paths of the placed design, from the
-# placer's delay estimates, so a run whose routing stalls still shows where its time goes.
+# nextpnr pre-route script: the placed location of every cell and the longest register-to-register paths
+# from the placer's delay estimates, so a run whose routing stalls can still be checked and shows where
+# its time goes.
 import os
 import sys
 
 # An assumed LUT4 delay; only the order of the paths matters here.
 LUT_NS = 0.45
 OUT = os.environ.get("PATHS_OUT", "paths.txt")
+PLACEMENT = os.environ.get("PLACEMENT_OUT", os.path.join(os.path.dirname(OUT), "placement.tsv"))
 COMB_INPUTS = ("A", "B", "C", "D", "M", "FCI", "FXA", "FXB")
 
 
@@ -57,6 +59,11 @@ def arrival(net):
     memo[key] = best
     return best
 
+
+# PLACEMENT
+with open(PLACEMENT, "w") as out:
+    for name, cell in ctx.cells:
+        out.write(f"{name}\t{cell.bel}\n")
 
 sys.setrecursionlimit(100000)
 ends = []

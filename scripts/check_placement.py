@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Per unit and copy: cell count and bounding box from the routed JSON; fails on a cell outside its strip or on overlap."""
+"""Per unit and copy: cell count and bounding box from the routed JSON or a placement list; fails on a cell outside its region or on overlap."""
 
 import json
 import os
@@ -11,16 +11,23 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "flow"))
 from floorplan import UNITS, copy_box, copy_of, unit_of  # noqa: E402
 
 
-def main():
-    netlist = json.load(open(sys.argv[1]))
+def placed_cells(path):
+    # Cell name to bel, from nextpnr's routed JSON or from the placement list of flow/paths.py.
+    if path.endswith(".tsv"):
+        return dict(line.rstrip("\n").split("\t", 1) for line in open(path) if "\t" in line)
+    netlist = json.load(open(path))
     top = next(m for m in netlist["modules"].values() if m.get("attributes", {}).get("top"))
+    return {name: cell.get("attributes", {}).get("NEXTPNR_BEL", "") for name, cell in top["cells"].items()}
+
+
+def main():
+    cells = placed_cells(sys.argv[1])
     boxes = defaultdict(lambda: [999, 999, -1, -1, 0])
     outside = []
-    for name, cell in top["cells"].items():
+    for name, bel in cells.items():
         unit, letter = unit_of(name), copy_of(name)
         if unit is None or letter is None:
             continue
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
         if not match:
             outside.append(f"{name}: not placed")

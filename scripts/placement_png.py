@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Small PNG of the placement from nextpnr's routed JSON, one colour per unit and a shade per TMR copy."""
+"""Small PNG of the placement from nextpnr's routed JSON or a placement list, one colour per unit and a shade per TMR copy."""
 
 import json
 import re
@@ -46,13 +46,20 @@ def write_png(path, pixels, width, height):
         handle.write(chunk(b"IEND", b""))
 
 
-def main():
-    netlist = json.load(open(sys.argv[1]))
+def placed_cells(path):
+    # Cell name to bel, from nextpnr's routed JSON or from the placement list of flow/paths.py.
+    if path.endswith(".tsv"):
+        return dict(line.rstrip("\n").split("\t", 1) for line in open(path) if "\t" in line)
+    netlist = json.load(open(path))
     top = next(m for m in netlist["modules"].values() if m.get("attributes", {}).get("top"))
+    return {name: cell.get("attributes", {}).get("NEXTPNR_BEL", "") for name, cell in top["cells"].items()}
+
+
+def main():
+    cells = placed_cells(sys.argv[1])
     width, height = WIDTH * SCALE, HEIGHT * SCALE
     pixels = [(255, 255, 255)] * (width * height)
-    for name, cell in top["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+    for name, bel in cells.items():
         match = re.match(r"X(\d+)/Y(\d+)/(\w+?)(?:\.|$)", bel)
         if not match:
             continue

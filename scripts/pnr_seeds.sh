@@ -12,6 +12,7 @@ pids=()
 for seed in $seeds; do
   mkdir -p "$out/seed$seed"
   CROSSINGS_OUT="$out/seed$seed/crossings.txt" PATHS_OUT="$out/seed$seed/placed_paths.txt" \
+  PLACEMENT_OUT="$out/seed$seed/placement.tsv" \
   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/hr_top.lpf --json "$json" \
     --placer static --router router2 --seed "$seed" --pre-place flow/regions.py --pre-route flow/paths.py \
     --post-route flow/crossings.py \
@@ -35,11 +36,19 @@ for seed in $seeds; do
 done
 
 # PACK AND PLACEMENT OF THE COMMITTED SEED
+# The placement is checked from the routed netlist, or from the placement list when routing failed.
 first=$(echo "$seeds" | awk '{print $1}')
+placed="$out/seed$first/routed.json"
+[ -f "$placed" ] || placed="$out/seed$first/placement.tsv"
+if [ -f "$placed" ]; then
+  python3 scripts/check_placement.py "$placed" | tee "$out/placement.txt" || status=1
+  python3 scripts/placement_png.py "$placed" "$out/placement.png" || status=1
+else
+  echo "FAIL pnr: seed $first was not placed"
+  status=1
+fi
 if [ -f "$out/seed$first/hr_top.config" ]; then
   ecppack --compress "$out/seed$first/hr_top.config" "$out/hr_top.bit" || status=1
-  python3 scripts/check_placement.py "$out/seed$first/routed.json" | tee "$out/placement.txt" || status=1
-  python3 scripts/placement_png.py "$out/seed$first/routed.json" "$out/placement.png" || status=1
 else
   echo "FAIL pnr: seed $first wrote no configuration"
   status=1
