@@ -570,9 +570,16 @@ Checks
   parent, every copy must be one of exactly three instances of one module, each fed by the other two.
   Any cell it cannot evaluate is a failure. ``scripts/test_check_tmr.sh`` runs it on a good
   triplicated counter and on two planted faults, and both faults must fail.
-- ``scripts/check_placement.py`` reads the routed JSON and reports, per unit and copy, the cell count
-  and bounding box. It fails on a cell outside its strip, on overlapping copy boxes, on a unit with
+- ``scripts/check_placement.py`` reads the routed JSON, or the list of placed cells that
+  ``flow/paths.py`` writes before routing, and reports, per unit and copy, the cell count and
+  bounding box. It fails on a cell outside its region, on overlapping copy boxes, on a unit with
   fewer than three copies placed, and on a netlist with no copy cells.
+- ``flow/regions.py`` stops the run before placement when a copy region is more than 85% full.
+- ``flow/crossings.py`` runs after routing. It traces every clocked input back through LUTs to its
+  clocked sources and reports, per pair of clocks, the number of paths and the worst routed delay
+  plus 1 ns per LUT level, against one period of the faster clock. nextpnr does not time paths
+  between unrelated clocks, so this is their only timing. ``scripts/pnr_seeds.sh`` fails a seed
+  whose report has a crossing over its bound or no report.
 
 
 ECC and scrub
@@ -768,8 +775,9 @@ Clock crossings
      - asynchronous assert, synchronous release through a three-copy synchronizer
 
 The held multi-bit crossings (bundle, descriptor, report) need a maximum-delay bound in the routed
-design below the synchronizer latency. Status: not yet constrained, because no placement of the
-whole design exists.
+design below the synchronizer latency. ``flow/crossings.py`` checks every crossing against one period
+of the faster of its two clocks, which is below that latency. Status: no route of the whole design
+has finished yet, so the bound has not been checked.
 
 
 Resets
@@ -1165,8 +1173,9 @@ Not yet built
 
    * - Item
      - Effect
-   * - Fit to the device
-     - 87,561 LUT4 against 83,640. No place and route, no placement check, no routed timing.
+   * - Routed whole design
+     - The design fits (70,193 LUT4) and places, but no route has finished yet, so there is no
+       routed timing, crossing bound or bitstream. clk_core places at about 35 MHz.
    * - Recompute after an uncorrectable ring word
      - The device is declared lost after RETRY_LIMIT retries of the same ring data.
    * - REBUILD and the solve from Q
@@ -1180,4 +1189,4 @@ Not yet built
    * - CONTROL bits
      - flush_enable and scrub_enable have no effect.
    * - Timing bounds of the held crossings
-     - Waiting for a whole-design placement.
+     - Waiting for a routed whole design.

@@ -47,10 +47,10 @@ g++ and Python 3. Build outputs go to `build/`.
 
 ## Status
 
-Figures come from the runs recorded in `runs/`, each of which names the code it ran on; the test
-results are from `make test` on commit `b0c7664` (described under "Continuous integration"), and the
-whole-design synthesis figures from commit `5522996` (`runs/synth-whole.md`, run 3; since then the RTL
-has changed only in how the lock table bundles its voted outputs, and in a comment).
+Figures come from the runs recorded in `runs/`, each of which names the code it ran on. The test
+results are from `make test` on commit `eb94a42` (described under "Continuous integration"). The
+whole-design synthesis and place-and-route figures are from the netlist of commit `175c79a`, whose RTL
+is that of `eb94a42` (`runs/synth-whole.md`, run 4, and `runs/pnr-whole.md`).
 
 ### Met
 
@@ -59,9 +59,11 @@ has changed only in how the lock table bundles its voted outputs, and in a comme
 | Reference model: P, Q and rebuild from every one and two lost devices, bit-exact, NDATA 8 and 9 | `make -C refmodel test`: 3,325 checks; `make -C refmodel mutant` fails them with polynomial 0x11B |
 | Murphi models of the message protocol and of the lock and directory pipeline, with liveness | `runs/model-messages.md`, `runs/model-pipeline.md`; 11 rejected variants give their counterexamples |
 | Every unit written in SystemVerilog, NDATA a parameter (8 and 9 lint and elaborate) | `scripts/lint.sh` |
-| Host-write path from both LVDS links to all ten eMMC devices, checked against the reference model | short cases seq_full_stripes, aliasing_streams, short_frames_stalls, clock_loss, restart_sync, reset_rx_a, reset_rx_b, reset_tx, reset_emmc pass: every acknowledged sector found on flash, P and Q correct (`runs/tb-short.md`) |
+| Host-write path from both LVDS links to all ten eMMC devices, checked against the reference model | all 12 short top-level cases pass: every acknowledged sector found on flash, P and Q correct (`runs/tb-short.md`) |
+| Reset of each clock domain alone in mid-traffic, with an access right after it | reset_core, reset_emmc, reset_tx, reset_rx_a, reset_rx_b and reset_board pass |
 | Clock loss mid-frame on one link with the other link writing; restart of either end through SYNC | clock_loss and restart_sync pass; Murphi MSG-1 to MSG-4 |
-| Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py`: PASS, 186 copies, 13,197 voted state bits (`runs/synth-whole.md`); it fails on a planted half voter |
+| Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py`: PASS, 186 copies, 10,338 voted state bits; it fails on a planted half voter |
+| The design fits the device | 70,193 LUT4 of 83,640 in synthesis, 72,143 TRELLIS_COMB (86%), 138 of 208 EBR, 235 of 365 I/O after packing (`runs/synth-whole.md`, run 4) |
 | Pin plan with every port on a ball and I/O standard from the Trellis database | `constraints/make_pins.py`, `scripts/check_lpf.py`, `doc/pinout.rst` |
 | Planted faults in the design and the constraints are caught | `runs/planted-faults.md`: 4 of 4 |
 
@@ -69,48 +71,55 @@ has changed only in how the lock table bundles its voted outputs, and in a comme
 
 | Item | State and reason |
 |---|---|
-| The design fits the device | No. 87,561 LUT4 against 83,640 (`runs/synth-whole.md`, run 3). The eMMC channels (28,544 against an estimate of 14,000), links (12,818 / 4,400), registers (9,756 / 2,000) and parity path (13,907 / 8,000) are over their estimates. Packing is listed as a known miss. |
-| Place and route on the full device, timing per clock, placement picture, seed runs | Not run, because the design does not fit. `make pnr`, `flow/regions.py` and `scripts/check_placement.py` exist but have not been run on the design. |
-| Out-of-context timing of each unit a third faster than its clock | Met by SDRAM (129.8 MHz / 120) and eMMC (200.6 and 79.7 / 120 and 67). Missed by the cache manager (61.1 MHz, below its 90 MHz clock: voted directory controls through the bitmap window into the popcount), the stripe engine (95.9 / 120), the link's clk_tx (about 133 / 166) and clk_core (about 116 / 120). Records in `runs/ooc-*.md`. |
-| Top-level cases random_sectors, reset_core, reset_board | Fail; listed with their reasons in `tests/known_misses.txt` |
+| Place and route on the full device | Placed, not routed. With the real LPF and the TMR copy regions, three of four seeds placed in about 25 minutes; the committed seed 1 stayed in the static placer's strict legalisation for over an hour. router2 did not converge: overuse stayed near 17,000 wires after 14 iterations with the regions and near 4,600 after 25 without them (`runs/pnr-whole.md`). No routed timing, crossing bound or bitstream exists. |
+| Timing of clk_core at 90 MHz | Missed. Placed estimates are 35 MHz on every seed (`runs/pnr-whole.md`). The longest paths are handshakes that pass combinationally through several units and their TMR copies (link command reader to cache manager to stripe engine and back, and into the register block's counters), which the out-of-context runs of single units never timed. |
+| Out-of-context timing of each unit a third faster than its clock | Met by SDRAM (129.8 MHz / 120), eMMC (192.4 and 90.2 / 120 and 67) and registers (120.05 / 120). Missed by the cache manager (96.3 / 120, heap placer), the stripe engine (92.8 to 99.7 / 120), and the link (clk_tx 156.8 to 166.4 / 166, clk_core 113.2 to 119.3 / 120 over three seeds). Records in `runs/ooc-*.md`. |
+| Clock crossings bounded from routed delays | `flow/crossings.py` reports every crossing with its worst routed delay against one period of the faster clock; not yet run on a routed design. |
+| LUT estimates of the requirements | Links 10,196 against 4,400, eMMC channels 24,571 against 14,000, parity path 11,614 against 8,000, registers 4,408 against 2,000; the cache manager (13,440 / 14,500) is the only unit under its estimate. |
 | 160 MB/s sustained and the 0.84 s flash-stall case | Not run at full length. The short aliasing_streams case acknowledged 108 + 108 MB/s and flushed 117.7 MB/s over its few stripes. |
 | Degraded partial write, read solved from Q, REBUILD | Not built; the stripe engine ends them with status 2 |
 | SECTOR_LOST events with the lost LBA | Not built; lost sectors are reported to the cache manager, which clears their dirty bits |
 | CONTROL register's flush and scrub enables | Stored, with no effect yet |
 | Upset campaign, line coverage, netlist smoke test, Icarus four-state run | Not built or not run |
-| Configuration-flash updater | Built (SPI through USRMCLK, golden region refused in logic); no testbench yet |
+| Counter saturation at 0xFFFFFFFF | Not simulated (2^32 pulses); the register unit testbench prints it as NOT RUN |
 
 ### Known issues
 
-- Out of context, the cache manager closes at 61.1 MHz, below its 90 MHz core clock.
-- Three top-level cases fail (`tests/known_misses.txt`); the writes of random_sectors and reset_board
-  stop being acknowledged, and after a requested core reset the SDRAM controller issues two AUTO
-  REFRESH commands closer than tRFC.
+- clk_core reaches only about 35 MHz after placement, against 90 MHz. Handshakes between units are
+  combinational through the copies' output logic and voters (`cm_cancel`, `se_cmd_valid` and
+  `se_cmd_ready`, `count_inc`, `reg_req_ready`, `event_ready`), and the register block serves both
+  links from one corner of the device. These boundaries need registers.
+- Routing does not converge at 86% logic-cell use. The copy regions add 60% wire length over an
+  unconstrained placement, and even without them router2 stalls near 4,600 overused wires. The
+  cause of the remaining congestion has not been found.
+- The static placer stayed in strict legalisation for more than 45 minutes on seed 1 of run 1 and
+  on an interim trial, while seeds 2 to 4 finished placement in about 25 minutes.
+- Every unit but the cache manager is above the requirements' LUT estimate; the TMR copies hold
+  44,973 of the 72,143 packed logic cells.
 - The eMMC and SDRAM interface budgets rest on assumed device and board delays, marked so in the
   specification; the eMMC input capture register is in the fabric because an ECP5 I/O cell has one clock.
 - Counters 38 to 50 OR the events of several channels or engines, so coincident events count once, and
   only channels 0 to 3 have a chunks-written counter.
-- The fabric crossings (RX FIFO Gray counts, ACK bundle, eMMC descriptors) are not yet bounded from
-  routed delays, because no routing exists.
+- The scrub sweep runs on every idle port cycle, which costs EBR read power; a paced sweep would
+  need an interval counter in each sequencer copy.
+- Some datapath registers are single and protected by parity or check bits rather than TMR (the
+  specification lists them); an upset in the stripe engine's ring write enable can still write into
+  another device's ring half without detection.
 
 ### Continuous integration
 
 `.ci/run` installs make, g++, python3 and ca-certificates from Debian, checks that Verilator, Yosys,
-nextpnr-ecp5, ecppack and Icarus are on the path, and runs `make test`. On commit `b0c7664`, from a
-fresh clone with an empty HOME, lint, refmodel, unit, tb and synth passed in about 50 minutes; its pack
-step then showed that nextpnr's pack-only mode reports an overfull device without failing, so
-`scripts/pack.sh` now checks every count against the device, and pack, tmr-check and faults were rerun
-in that clone with the fixed script and passed. That is over the 20-minute aim: the cache-manager
-unit testbench takes about 11 minutes to compile, the short top-level suite about 13 and whole-design
-synthesis about 20.
+nextpnr-ecp5, ecppack and Icarus are on the path, and runs `make test`, which runs its checks side by
+side (`make -j 8`). On commit `eb94a42`, from a fresh clone with an empty HOME, it passed in 16 minutes
+20 seconds.
 
 | Step | Result |
 |---|---|
 | lint | Verilator and slang clean for NDATA 8 and 9 (waived: unused signals and parameters, file names, whole-vector UNOPTFLAT) |
 | refmodel | 3,325 passed, 0 failed |
-| unit | 9 of 9 suites pass: SECDED, TMR-check self-test, reference-model mutant, SDRAM, eMMC, link, parity and stripe engine (NDATA 8 and 9), cache manager and directory, lock table |
-| tb (short) | 12 model self-tests and 9 of 12 top-level cases pass; random_sectors, reset_core and reset_board are known misses |
+| unit | 10 of 10 suites pass: SECDED, TMR-check self-test, reference-model mutant, SDRAM, eMMC, link, parity and stripe engine (NDATA 8 and 9), cache manager and directory, lock table, register block (55 checks, NDATA 8 and 9) |
+| tb (short) | 12 model self-tests and 12 of 12 top-level cases pass; no known misses are listed |
 | synth | no combinational loop; unit table against the estimates |
-| pack | known miss: 90,719 TRELLIS_COMB cells after packing against 83,640 (a stub core packs and passes the same check) |
-| tmr-check | PASS on the whole netlist: 186 copies, 13,203 voted state bits |
+| pack | PASS: 72,143 TRELLIS_COMB of 83,640, 138 DP16KD, 235 I/O, 2 PLL |
+| tmr-check | PASS on the whole netlist: 186 copies, 10,338 voted state bits |
 | faults | 4 of 4 planted faults caught |

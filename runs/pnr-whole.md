@@ -1,0 +1,102 @@
+# Place and route of the whole design
+
+nextpnr-ecp5 0.11.1, `--85k --package CABGA756 --speed 8`, the real LPF (`constraints/hr_top.lpf`),
+static placer, TMR copy regions from `flow/regions.py`. `make pnr` runs `scripts/pnr_seeds.sh` with
+seeds 1 to 4 side by side. No allow-fail or allow-unconstrained option is given.
+
+## Trials on an interim netlist
+
+The first runs used an interim merge of the unit reworks (71,364 LUT4, 73,326 TRELLIS_COMB after
+packing, 88% of the device). They decided the floorplan and the router.
+
+| Trial | Regions | Router | HPWL after legalise | Placed estimate, clk_core / clk_tx | Outcome |
+|---|---|---|---|---|---|
+| 1 | one box per unit, three vertical strips (first floorplan) | router1 | 912,981 | 32.8 / 119.7 MHz | stopped after 31 min of routing: 45,599 of 274,769 arcs routed, 103,400 rip-ups |
+| 2 | none | none (`--no-route`) | 513,729 | 44.1 / 88.7 MHz | placement only |
+| 4 | per-channel eMMC boxes, cache copies as bands | none (`--no-route`) | 587,572 (first pass) | not reached | stopped after 18 min in strict legalisation |
+
+Trial 1 showed two things. The first floorplan put a unit's copies up to 44 columns apart (the
+cache manager's strips were 21 columns wide), and its wire length was 78% above the unconstrained
+placement of trial 2. router1 ripped up two arcs for every one it kept. The floorplan was redrawn
+(specification, Regions): each eMMC channel now has a box beside its own pins, the links sit beside
+their pairs, and the cache manager's copies are stacked as bands about 10 rows apart. The flow now
+routes with router2, and a pre-route script (`flow/paths.py`) writes the 40 longest register paths
+from the placer's estimates, because a run whose routing stalls prints no critical path.
+
+Trial 2, without regions, still placed clk_core at only 44 MHz. The core clock is limited by the
+design, not by the regions.
+
+## Run 1: netlist of commit 175c79a
+
+70,193 LUT4 in synthesis (runs/synth-whole.md, run 4), 72,143 TRELLIS_COMB and 26,307 TRELLIS_FF
+after packing. The pre-place check reports every copy region between 58% and 69% full. Seeds 2, 3
+and 4 finished placement in about 25 minutes. Seed 1, the committed seed, was still in the static
+placer's strict legalisation more than an hour after it started. Seed 2 was placed again alone with
+the same inputs to obtain its placement list, which the first runs predate.
+
+We also placed and routed the same netlist without the copy regions (seeds 1 and 2), to separate the
+cost of the regions from that of the design.
+
+| Run | HPWL after legalise | clk_core | clk_tx | clk_tx90 | clk_emmc | rx_a_clk | rx_b_clk |
+|---|---|---|---|---|---|---|---|
+| regions, seed 2 | 799,439 | 35.07 | 127.19 | 124.08 | 61.32 | 157.06 | 154.20 |
+| regions, seed 3 | 794,297 | 35.60 | 131.56 | 123.14 | 61.09 | 160.00 | 152.44 |
+| regions, seed 4 | 802,253 | 34.92 | 130.38 | 124.08 | 67.76 | 160.00 | 151.01 |
+| no regions, seed 1 | 495,729 | 40.64 | 97.87 | 196.73 | 65.09 | 133.21 | 75.09 |
+| no regions, seed 2 | 501,992 | 42.01 | 83.22 | 194.36 | 63.55 | 82.80 | 125.93 |
+
+Figures are nextpnr's estimates after placement, in MHz, against targets of 90 (core), 125 (tx, tx90,
+rx) and 50 (emmc). The regions cost 60% more wire but keep each link's copies beside its pins, which
+the transmit and receive clocks need. Neither placement comes near 90 MHz on clk_core.
+
+The longest placed paths (`placed_paths.txt` of seed 2, estimated delays) are chains of handshakes
+that pass combinationally through several units, each through a TMR copy and its output voter:
+
+```
+33.75 ns  link A command copy -> cm_cancel -> cache manager copy -> se_cmd_valid
+          -> stripe engine copy -> se_cmd_ready -> cache manager copy -> count_flush
+          -> register block pending-count adder
+32.17 ns  register block state -> stripe engine copy -> count_inc -> register block pending count
+29.30 ns  register block state -> reg_req_ready -> link B command copy
+26.75 ns  event merge copy -> event code and links -> register block event_ready -> event merge copy
+```
+
+Each unit met or nearly met its clock out of context, where its ports are unconstrained, so these
+paths were never timed before. The register block sits in the upper left corner and serves both
+links, so its answer to link B crosses the whole device.
+
+## Routing
+
+router2 did not converge on any seed in the time of this run.
+
+| Run | router2 iterations | Overused wires at the last iteration | Wall time of routing |
+|---|---|---|---|
+| regions, seed 2 | 14 | 16,810 | about 50 min |
+| regions, seed 3 | 14 | 17,760 | about 50 min |
+| regions, seed 4 | 14 | 17,861 | about 50 min |
+| no regions, seed 1 | 25 | 4,591 | about 15 min |
+| no regions, seed 2 | 26 | 5,024 | about 15 min |
+
+The runs were stopped there.
+
+With the regions the overuse fell quickly for five iterations and then stayed near 16,000 wires at
+about five minutes per iteration. Without them it fell to about 4,300 wires and stayed there at
+about 30 seconds per iteration. The design packs into 86% of the logic cells, and the regions leave
+the copy areas and the datapath that the placer puts beside them denser still. No routed netlist
+exists, so there is no routed timing, no crossing bound (`flow/crossings.py`) and no bitstream.
+
+## Placement check
+
+PLACEMENT_CHECK
+
+## Next steps
+
+- Register the handshakes at unit boundaries (`cm_cancel`, `se_cmd_valid` and `se_cmd_ready`,
+  `count_inc`, `reg_req_ready`, `event_ready`), and move the register block between the links.
+- Lower the density around the copy regions (larger boxes at lower fill, or a keep-out for datapath
+  in them), and look at router2's congestion map (`--router2-heatmap`) before the next run.
+- Only clocks are promoted to global networks by this nextpnr. We tried moving every reset net that
+  reaches 500 or more flip-flops onto a DCCA in a pre-pack script, but only one net qualified (559
+  resets in the register block): Yosys inverts the active-low domain reset in a LUT inside every
+  kept module, so the reset fans out as hundreds of small nets, not one large one. The script was
+  dropped and is not a cause of the congestion.
