@@ -558,7 +558,8 @@ bands, which keeps the copies of one unit about 10 tiles apart instead of 22.
 The rows of the eMMC boxes are 48-56, 57-66, 67-75, 76-84 and 85-93 for channels 0 to 4 on the left and
 5 to 9 on the right. Every copy region is filled to between 58% and 69% by the run 4 netlist. The unit
 is found from the ``hr_core`` instance name (``u_link_a``, ``u_sdram``, ``u_emmc[n]`` and so on), so the
-instance names in ``hr_core`` are part of the flow.
+instance names in ``hr_core`` are part of the flow. Status: on the first placement of the whole design the static placer left
+2,737 copy cells outside their regions, so the placement check fails (``runs/pnr-whole.md``).
 
 Checks
 ~~~~~~

@@ -72,6 +72,7 @@ is that of `eb94a42` (`runs/synth-whole.md`, run 4, and `runs/pnr-whole.md`).
 | Item | State and reason |
 |---|---|
 | Place and route on the full device | Placed, not routed. With the real LPF and the TMR copy regions, three of four seeds placed in about 25 minutes; the committed seed 1 stayed in the static placer's strict legalisation for over an hour. router2 did not converge: overuse stayed near 17,000 wires after 14 iterations with the regions and near 4,600 after 25 without them (`runs/pnr-whole.md`). No routed timing, crossing bound or bitstream exists. |
+| Copies placed in three separated regions | Not met. `scripts/check_placement.py` on seed 2 of the first run finds 2,737 copy cells outside their regions (a median of 2 tiles away, at most 22), although every region was constrained before placement and none was over 69% full (`runs/pnr-whole.md`, `runs/placement.png`). |
 | Timing of clk_core at 90 MHz | Missed. Placed estimates are 35 MHz on every seed (`runs/pnr-whole.md`). The longest paths are handshakes that pass combinationally through several units and their TMR copies (link command reader to cache manager to stripe engine and back, and into the register block's counters), which the out-of-context runs of single units never timed. |
 | Out-of-context timing of each unit a third faster than its clock | Met by SDRAM (129.8 MHz / 120), eMMC (192.4 and 90.2 / 120 and 67) and registers (120.05 / 120). Missed by the cache manager (96.3 / 120, heap placer), the stripe engine (92.8 to 99.7 / 120), and the link (clk_tx 156.8 to 166.4 / 166, clk_core 113.2 to 119.3 / 120 over three seeds). Records in `runs/ooc-*.md`. |
 | Clock crossings bounded from routed delays | `flow/crossings.py` reports every crossing with its worst routed delay against one period of the faster clock; not yet run on a routed design. |
@@ -92,6 +93,8 @@ is that of `eb94a42` (`runs/synth-whole.md`, run 4, and `runs/pnr-whole.md`).
 - Routing does not converge at 86% logic-cell use. The copy regions add 60% wire length over an
   unconstrained placement, and even without them router2 stalls near 4,600 overused wires. The
   cause of the remaining congestion has not been found.
+- The static placer leaves about 5% of the region-constrained copy cells outside their regions, so the
+  placement check fails; whether clustering or the strict legalisation moves them is not known.
 - The static placer stayed in strict legalisation for more than 45 minutes on seed 1 of run 1 and
   on an interim trial, while seeds 2 to 4 finished placement in about 25 minutes.
 - Every unit but the cache manager is above the requirements' LUT estimate; the TMR copies hold

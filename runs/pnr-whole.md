@@ -87,7 +87,39 @@ exists, so there is no routed timing, no crossing bound (`flow/crossings.py`) an
 
 ## Placement check
 
-PLACEMENT_CHECK
+`scripts/check_placement.py` on the placement list of seed 2 (`runs/placement.png`, one colour per
+unit, a shade per copy) fails: 2,737 of the 56,046 copy cells lie outside their regions, a median of
+2 tiles and at most 22 tiles away, so the bounding boxes of the copies of most units overlap.
+
+```
+unit     copy  cells  bounding box
+cache    a      3911  X24-104 Y17-40
+cache    b      3911  X24-102 Y24-41
+cache    c      3911  X23-104 Y24-44
+emmc0    a       716  X2-32 Y48-56
+emmc0    b       716  X16-32 Y48-56
+emmc0    c       716  X16-40 Y48-56
+link_a   a      1224  X2-16 Y17-47
+link_a   b      1224  X6-16 Y17-49
+link_a   c      1224  X6-21 Y16-48
+regs     a       713  X2-22 Y2-16
+regs     b       713  X7-22 Y2-16
+regs     c       713  X7-30 Y2-16
+sdram    a      1713  X33-72 Y2-16
+sdram    b      1728  X53-73 Y2-15
+sdram    c      1728  X56-90 Y2-16
+stripe   a      2738  X46-70 Y47-93
+stripe   b      2712  X55-70 Y47-93
+stripe   c      2731  X57-78 Y47-93
+FAIL: core.u_emmc[9].u_channel.bus_control.copy_c.drive_LUT4_Z_34: at X108/Y87, outside emmc9 copy c
+placement: 2737 violations
+```
+
+Every region was constrained before placement and no region was more than 69% full, so the static
+placer or its strict legalisation does not hold every constrained cell in its region. The copies are
+still mostly apart (the picture shows the bands and strips), but the requirement of three separated
+regions is not met by this placement. On the placement without regions the same check reports
+49,232 violations.
 
 ## Next steps
 
