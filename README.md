@@ -91,8 +91,9 @@ is that of `eb94a42` (`runs/synth-whole.md`, run 4, and `runs/pnr-whole.md`).
   `se_cmd_ready`, `count_inc`, `reg_req_ready`, `event_ready`), and the register block serves both
   links from one corner of the device. These boundaries need registers.
 - Routing does not converge at 86% logic-cell use. The copy regions add 60% wire length over an
-  unconstrained placement, and even without them router2 stalls near 4,600 overused wires. The
-  cause of the remaining congestion has not been found.
+  unconstrained placement, and even without them router2 stalls near 4,600 overused wires. Most of
+  that overuse sits in the stripe engine's datapath (the SDRAM read-data pipeline into both parity
+  engines' decoders and GF products), which needs an area of its own at lower density.
 - The static placer leaves about 5% of the region-constrained copy cells outside their regions, so the
   placement check fails; whether clustering or the strict legalisation moves them is not known.
 - The static placer stayed in strict legalisation for more than 45 minutes on seed 1 of run 1 and

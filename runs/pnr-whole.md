@@ -85,6 +85,20 @@ about 30 seconds per iteration. The design packs into 86% of the logic cells, an
 the copy areas and the datapath that the placer puts beside them denser still. No routed netlist
 exists, so there is no routed timing, no crossing bound (`flow/crossings.py`) and no bitstream.
 
+## Where the congestion is
+
+A further routing of the unconstrained placement (seed 1) wrote router2's congestion maps
+(`--router2-heatmap`). At iteration 22 (4,170 overused wires) 63% of the overuse lies in one
+32 by 16 tile area, columns 32 to 63 and rows 64 to 79, where the placer put the stripe engine's
+datapath. The most congested nets are the SDRAM read-data pipeline registers that feed the two
+parity engines' SECDED decoders and GF products (`core.u_stripe.sd_rd_data...`, up to 47 overused
+wires each). The XOR-heavy 72-bit datapath of two engines in lockstep is the densest logic of the
+design, and it needs a larger area of its own.
+
+We also tried the heap placer with the regions (`--placer heap`). It stopped with "Unable to find
+legal placement for cell 'core.u_link_a.clock_ok_LUT4_Z'", a link cell outside any copy, after it
+had exhausted its attempts.
+
 ## Placement check
 
 `scripts/check_placement.py` on the placement list of seed 2 (`runs/placement.png`, one colour per
@@ -125,8 +139,10 @@ regions is not met by this placement. On the placement without regions the same 
 
 - Register the handshakes at unit boundaries (`cm_cancel`, `se_cmd_valid` and `se_cmd_ready`,
   `count_inc`, `reg_req_ready`, `event_ready`), and move the register block between the links.
-- Lower the density around the copy regions (larger boxes at lower fill, or a keep-out for datapath
-  in them), and look at router2's congestion map (`--router2-heatmap`) before the next run.
+- Give the stripe engine's datapath an area of its own at lower density, and lower the density
+  around the copy regions (larger boxes at lower fill, or a keep-out for datapath in them).
+- Find why the static placer leaves copy cells outside their regions (clusters of a constrained LUT
+  with an unconstrained flip-flop are one candidate).
 - Only clocks are promoted to global networks by this nextpnr. We tried moving every reset net that
   reaches 500 or more flip-flops onto a DCCA in a pre-pack script, but only one net qualified (559
   resets in the register block): Yosys inverts the active-low domain reset in a LUT inside every
