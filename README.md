@@ -48,7 +48,7 @@ g++ and Python 3. Build outputs go to `build/`.
 ## Status
 
 Figures come from the runs recorded in `runs/`, each of which names the code it ran on. The test
-results are from `make test` on commit `eb94a42` (described under "Continuous integration"). The
+results are from `make test` on commit `bba4be7` (described under "Continuous integration"). The
 whole-design synthesis and place-and-route figures are from the netlist of commit `175c79a`, whose RTL
 is that of `eb94a42` (`runs/synth-whole.md`, run 4, and `runs/pnr-whole.md`).
 
@@ -114,8 +114,8 @@ is that of `eb94a42` (`runs/synth-whole.md`, run 4, and `runs/pnr-whole.md`).
 
 `.ci/run` installs make, g++, python3 and ca-certificates from Debian, checks that Verilator, Yosys,
 nextpnr-ecp5, ecppack and Icarus are on the path, and runs `make test`, which runs its checks side by
-side (`make -j 8`). On commit `eb94a42`, from a fresh clone with an empty HOME, it passed in 16 minutes
-20 seconds.
+side (`make -j 8`). On commit `bba4be7`, from a fresh clone with an empty HOME, it passed in 14 minutes
+57 seconds (16 minutes 20 seconds on `eb94a42`, which has the same RTL and tests).
 
 | Step | Result |
 |---|---|
