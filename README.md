@@ -17,7 +17,7 @@ or run that covers each in `doc/design_review.rst`.
 | `rtl/` | SystemVerilog: `common` (SECDED, voters, synchronizers, ECC RAM wrappers), `link`, `cache`, `parity`, `sdram`, `emmc`, `regs`, `top` (`hr_top` device top, `hr_io` I/O ring, `hr_core`) |
 | `rtl/files.f` | source list in compile order |
 | `constraints/` | `make_pins.py`, which writes `hr_top.lpf` and `pinout.csv` from the Trellis database |
-| `flow/` | Yosys script, TMR floorplan and nextpnr pre-place script |
+| `flow/` | Yosys script, TMR floorplan and the nextpnr scripts: copy regions before placement, placed cells and longest paths before routing, clock crossings after routing |
 | `refmodel/` | C++ reference model (mapping, P, Q, every one- and two-device rebuild, SECDED, CRCs, frames) |
 | `tb/` | Verilator top-level testbench with host link, SDRAM and eMMC device models; `tb/unit/` unit testbenches |
 | `model/` | Murphi models of the message protocol and of the lock and directory pipeline |
