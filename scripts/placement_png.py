@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
 """Small PNG of the placement from nextpnr's routed JSON or a placement list, one colour per unit and a shade per TMR copy."""
 
-import json
+import os
 import re
 import struct
 import sys
 import zlib
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "flow"))
+from check_placement import placed_cells  # noqa: E402
+from floorplan import copy_of  # noqa: E402
 
 WIDTH, HEIGHT, SCALE = 126, 95, 4
 PALETTE = {
@@ -25,13 +29,6 @@ def unit_of(name):
     return "other"
 
 
-def copy_of(name):
-    match = re.search(r"copy_([abc])\b|\[(\d)\]\.copy\b", name)
-    if not match:
-        return None
-    return match.group(1) or "abc"[int(match.group(2))]
-
-
 def write_png(path, pixels, width, height):
     rows = b"".join(b"\0" + bytes(v for px in pixels[y * width:(y + 1) * width] for v in px)
                     for y in range(height))
@@ -44,15 +41,6 @@ def write_png(path, pixels, width, height):
         handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
         handle.write(chunk(b"IDAT", zlib.compress(rows, 9)))
         handle.write(chunk(b"IEND", b""))
-
-
-def placed_cells(path):
-    # Cell name to bel, from nextpnr's routed JSON or from the placement list of flow/paths.py.
-    if path.endswith(".tsv"):
-        return dict(line.rstrip("\n").split("\t", 1) for line in open(path) if "\t" in line)
-    netlist = json.load(open(path))
-    top = next(m for m in netlist["modules"].values() if m.get("attributes", {}).get("top"))
-    return {name: cell.get("attributes", {}).get("NEXTPNR_BEL", "") for name, cell in top["cells"].items()}
 
 
 def main():
