@@ -4,6 +4,8 @@ import os
 import re
 from collections import defaultdict
 
+exec(open("flow/netlist.py").read())
+
 # An assumed logic delay per LUT level on a crossing path, above the LUT4 delays in the run's own
 # critical-path reports, so that routed delay plus levels stays an upper bound.
 LUT_NS = 1.0
@@ -47,14 +49,6 @@ def clock_of(cell, port):
             return clock_name(info.net)
     return None
 
-# The bindings hand out bare iterators, so they are copied into lists once.
-def users_of(net):
-    found = []
-    for user in net.users:
-        found.append(user)
-    return found
-
-
 COMB = ("TRELLIS_COMB",)
 COMB_INPUTS = ("A", "B", "C", "D", "M", "FCI", "FXA", "FXB", "WD", "WAD0", "WAD1", "WAD2", "WAD3")
 
@@ -72,12 +66,7 @@ def sources(net, depth, seen):
         for name, info in cell.ports:
             if name not in COMB_INPUTS or info.net is None:
                 continue
-            for user in users_of(info.net):
-                if user.cell.name == cell.name and user.port == name:
-                    wire = ctx.getDelayNS(ctx.getNetinfoRouteDelay(info.net, user))
-                    break
-            else:
-                wire = 0.0
+            wire = pin_delay(info.net, cell.name, name)
             for key, delay in sources(info.net, depth + 1, seen).items():
                 found[key] = max(found.get(key, 0.0), delay + wire + LUT_NS)
         return found
@@ -95,10 +84,7 @@ for name, cell in ctx.cells:
         sink_clock = clock_of(cell, port)
         if sink_clock is None:
             continue
-        user = None
-        for candidate in users_of(info.net):
-            if candidate.cell.name == name and candidate.port == port:
-                user = candidate
+        user = pin_user(info.net, name, port)
         if user is None:
             continue
         wire = ctx.getDelayNS(ctx.getNetinfoRouteDelay(info.net, user))

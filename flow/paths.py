@@ -4,26 +4,13 @@
 import os
 import sys
 
+exec(open("flow/netlist.py").read())
+
 # An assumed LUT4 delay; only the order of the paths matters here.
 LUT_NS = 0.45
 OUT = os.environ.get("PATHS_OUT", "paths.txt")
 PLACEMENT = os.environ.get("PLACEMENT_OUT", os.path.join(os.path.dirname(OUT), "placement.tsv"))
 COMB_INPUTS = ("A", "B", "C", "D", "M", "FCI", "FXA", "FXB")
-
-
-# The bindings hand out bare iterators, so they are copied into lists once.
-def users_of(net):
-    found = []
-    for user in net.users:
-        found.append(user)
-    return found
-
-
-def pin_delay(net, cell_name, port):
-    for user in users_of(net):
-        if user.cell.name == cell_name and user.port == port:
-            return ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
-    return 0.0
 
 
 def clock_of(cell):
