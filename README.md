@@ -98,6 +98,10 @@ is that of `eb94a42` (`runs/synth-whole.md`, run 4, and `runs/pnr-whole.md`).
   placement check fails; whether clustering or the strict legalisation moves them is not known.
 - The static placer stayed in strict legalisation for more than 45 minutes on seed 1 of run 1 and
   on an interim trial, while seeds 2 to 4 finished placement in about 25 minutes.
+- Out of context the cache manager (96.3 MHz), the stripe engine (92.8 to 99.7 MHz) and the link
+  (clk_tx 156.8 to 166.4, clk_core 113.2 to 119.3 MHz) miss a third over their clocks. Their worst
+  paths are a lock-table grant through its voter into the manager's next state, the EBR output
+  through the SECDED syndrome, and the return link's byte select (`runs/ooc-*.md`).
 - Every unit but the cache manager is above the requirements' LUT estimate; the TMR copies hold
   44,973 of the 72,143 packed logic cells.
 - The eMMC and SDRAM interface budgets rest on assumed device and board delays, marked so in the
