@@ -8,12 +8,12 @@ export TMPDIR := /tmp
 
 RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
 
-.PHONY: test lint refmodel unit tb synth pack tmr-check faults pnr model results clean
+.PHONY: test lint refmodel unit tb synth pack tmr-check depth faults pnr model results clean
 
 # CI
 # The checks are independent apart from the netlist, so they run side by side and each prints its
 # output in one piece when it ends.
-CHECKS := lint refmodel unit tb synth pack tmr-check faults
+CHECKS := lint refmodel unit tb synth pack tmr-check depth faults
 
 test:
 	$(MAKE) --no-print-directory -j 8 --output-sync=target $(CHECKS)
@@ -50,6 +50,11 @@ pack: $(BUILD)/synth/hr_top.json
 
 tmr-check: $(BUILD)/synth/hr_top.json
 	python3 scripts/check_tmr.py $(BUILD)/synth/hr_top.json
+
+depth: $(BUILD)/synth/hr_top.json
+	mkdir -p $(BUILD)/depth
+	scripts/depth.sh $(BUILD)/synth/hr_top.json $(BUILD)/depth | tee $(BUILD)/depth/result.txt
+	python3 scripts/known_misses.py $(BUILD)/depth/result.txt $(KNOWN) timing
 
 faults:
 	python3 scripts/plant_faults.py run --table tests/cases/planted_faults.csv --build $(BUILD)/faults

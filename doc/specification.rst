@@ -576,6 +576,14 @@ Checks
   bounding box. It fails on a cell outside its region, on overlapping copy boxes, on a unit with
   fewer than three copies placed, and on a netlist with no copy cells.
 - ``flow/regions.py`` stops the run before placement when a copy region is more than 85% full.
+- ``scripts/depth.sh`` flattens the synthesized netlist and ``scripts/logic_depth.py`` counts the LUT
+  levels in front of every clk_core register (a carry step counts 0.1 to 0.3 of a level), grouped by
+  the units and copies that the worst path crosses. It fails when any register is behind more than 8
+  levels. The longest placed paths of the first whole-design placement took about 1.5 ns per level
+  (33.75 ns over 22 levels, ``runs/pnr-whole.md``), and paths inside one unit about 1.1 ns, so 8
+  levels at 1.2 ns take 9.6 ns of the 11.1 ns period and leave 1.5 ns for clock to output, setup and
+  skew. ``scripts/test_logic_depth.sh`` runs it on a chain of 3 levels, which must pass, and of 12,
+  which must fail.
 - ``flow/crossings.py`` runs after routing. It traces every clocked input back through LUTs to its
   clocked sources and reports, per pair of clocks, the number of paths and the worst routed delay
   plus 1 ns per LUT level, against one period of the faster clock. nextpnr does not time paths
