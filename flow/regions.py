@@ -13,13 +13,45 @@ for bel in ctx.getBels():
         logic_sites[(loc.x, loc.y)] = logic_sites.get((loc.x, loc.y), 0) + 1
 
 # REGIONS
+# A flip-flop fed by the LUT beside it is packed with that LUT into one placement cluster, and the
+# placer cannot legalise a cluster whose members are held to different places. Such a LUT outside
+# the copies (a voter feeding the copy's own register) therefore joins its flip-flop's region.
+def region_of(name):
+    unit, letter = unit_of(name), copy_of(name)
+    return None if unit is None or letter is None else (unit, letter)
+
+
+assigned = {}
+for name, cell in ctx.cells:
+    if region_of(name) is not None:
+        assigned[name] = region_of(name)
+
+paired = 0
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF":
+        continue
+    for port, info in cell.ports:
+        if port != "DI" or info.net is None or info.net.driver.cell is None:
+            continue
+        lut = info.net.driver.cell.name
+        if info.net.driver.cell.type != "TRELLIS_COMB":
+            continue
+        mine, theirs = assigned.get(name), assigned.get(lut)
+        if mine is not None and theirs is not None and mine != theirs:
+            raise RuntimeError(f"regions: {lut} and {name} are packed together but belong to {theirs} and {mine}")
+        if mine is None and theirs is not None:
+            assigned[name] = theirs
+            paired += 1
+        elif theirs is None and mine is not None:
+            assigned[lut] = mine
+            paired += 1
+
 made = set()
 demand = {}
 for name, cell in ctx.cells:
-    unit = unit_of(name)
-    letter = copy_of(name)
-    if unit is None or letter is None:
+    if name not in assigned:
         continue
+    unit, letter = assigned[name]
     region = f"{unit}_{letter}"
     if region not in made:
         x0, y0, x1, y1 = copy_box(unit, letter)
@@ -43,7 +75,8 @@ for region in sorted(made):
     if fill > MAX_FILL:
         full.append(f"{region} {fill:.0%}")
 
-print(f"regions: {sum(sum(c.values()) for c in demand.values())} cells in {len(made)} copy regions")
+print(f"regions: {sum(sum(c.values()) for c in demand.values())} cells in {len(made)} copy regions, "
+      f"{paired} of them packed beside a copy cell")
 if not made:
     raise RuntimeError("regions: no TMR copy cells found in the netlist")
 if full:

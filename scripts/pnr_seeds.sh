@@ -6,6 +6,8 @@ set -euo pipefail
 out=$1
 seeds=$2
 json=${JSON:-build/synth/hr_top.json}
+placer=${PLACER:-static}
+threads=${THREADS:-3}
 mkdir -p "$out"
 
 pids=()
@@ -14,7 +16,8 @@ for seed in $seeds; do
   CROSSINGS_OUT="$out/seed$seed/crossings.txt" PATHS_OUT="$out/seed$seed/placed_paths.txt" \
   PLACEMENT_OUT="$out/seed$seed/placement.tsv" \
   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/hr_top.lpf --json "$json" \
-    --placer static --router router2 --seed "$seed" --pre-place flow/regions.py --pre-route flow/paths.py \
+    --placer "$placer" --router router2 --threads "$threads" --seed "$seed" \
+    --pre-place flow/regions.py --pre-route flow/legalise.py \
     --post-route flow/crossings.py \
     --report "$out/seed$seed/report.json" --write "$out/seed$seed/routed.json" \
     --textcfg "$out/seed$seed/hr_top.config" --log "$out/seed$seed/nextpnr.log" \
