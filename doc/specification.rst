@@ -558,8 +558,13 @@ bands, which keeps the copies of one unit about 10 tiles apart instead of 22.
 The rows of the eMMC boxes are 48-56, 57-66, 67-75, 76-84 and 85-93 for channels 0 to 4 on the left and
 5 to 9 on the right. Every copy region is filled to between 58% and 69% by the run 4 netlist. The unit
 is found from the ``hr_core`` instance name (``u_link_a``, ``u_sdram``, ``u_emmc[n]`` and so on), so the
-instance names in ``hr_core`` are part of the flow. Status: on the first placement of the whole design the static placer left
-2,737 copy cells outside their regions, so the placement check fails (``runs/pnr-whole.md``).
+instance names in ``hr_core`` are part of the flow.
+
+A LUT that feeds the flip-flop beside it is packed with that flip-flop into one placement cluster,
+so a LUT outside the copies that feeds a copy's register (usually a voter) is given that copy's region
+as well. The static placer's last annealing pass can still leave copy cells a few tiles outside their
+regions, and the pre-route script ``flow/legalise.py`` moves each of them to the nearest legal site in
+its region before routing, a LUT and the flip-flop it feeds together.
 
 Checks
 ~~~~~~

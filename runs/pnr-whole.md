@@ -135,6 +135,56 @@ still mostly apart (the picture shows the bands and strips), but the requirement
 regions is not met by this placement. On the placement without regions the same check reports
 49,232 violations.
 
+## Run 2: clusters kept in one region, stray copy cells pulled back
+
+Same netlist as run 1. Two flow changes came from reading the placer's source and the first
+placements.
+
+- nextpnr packs a LUT and the flip-flop it feeds into one placement cluster. 294 such LUTs lay
+  outside the copies (mostly voters that feed the copy's own register) while their flip-flops were
+  region-constrained, so the cluster had members held to different places. The static placer
+  legalises such a cluster only by a random search that grows its radius slowly, which is why seed 1
+  hung, and the heap placer fails on it. `flow/regions.py` now gives such a LUT its flip-flop's region.
+- The static placer ends with an annealing pass that swaps two cells without checking the region of
+  the cell it displaces. `flow/legalise.py`, the new pre-route script, moves every copy cell found
+  outside its region to the nearest legal site in it, a LUT and its flip-flop as one half slice, in
+  exchange for cells of no region.
+
+| Run | Placer | Global placement | Copy cells outside after placement | After legalise.py | Placement check |
+|---|---|---|---|---|---|
+| seed 1 | static | 610 iterations, then strict legalisation passed | 2,655 | 115 (first version) | 140 violations |
+| seed 2 | static | as seed 1 | 2,769 | 107 (first version) | not run |
+| seed 3 | static | stuck near 21% logic overlap after 1,800 iterations, stopped | | | |
+| seed 1 again | static | as seed 1 | 2,655 | 0 | PASS |
+| heap seeds 1, 2 | heap | seed 1: "Unable to find legal placement" for a link command copy cell; seed 2 stopped at 750k wire length against 610k for static | | | |
+
+The first version of `legalise.py` moved only whole half slices; the second moves an unpaired cell
+alone and searches the whole region, and leaves no cell outside. The placement check passes on
+seed 1 (`runs/placement.png`): every copy of every unit lies inside its own strip or band.
+
+Placed estimates of seed 1 (MHz): clk_core 35.45, clk_tx 118.95, clk_tx90 152.18, clk_emmc 62.75,
+rx_a 148.52, rx_b 141.98. The core clock is unchanged from run 1, as expected, because the netlist is.
+
+### Routing did not converge
+
+| Iteration | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Overused wires, seed 1 | 109,616 | 71,306 | 49,337 | 36,817 | 30,474 | 27,326 | 26,048 | 25,314 | 25,356 | 25,810 |
+
+Each iteration took about five minutes, and the overuse stopped falling at about 25,000 wires, above
+the 16,000 of run 1. The heat map of the repeated seed 1 (router2 `--router2-heatmap`, iteration 5)
+puts the overuse per tile highest in the SDRAM controller's middle strip (17 per tile) and in the
+eMMC channels whose boxes hold EBR row 70 (channels 2 and 7, up to 19 per tile), then in the stripe
+engine's strips (about 7 per tile). By net, the SDRAM control copies' nets carry 15% of the overuse,
+then top-level nets (domain resets, retry limit, channel commands), the parity engines' decoders and
+the stripe engine's read-data pipeline, and the directory.
+
+About 70% of the logic tiles have all eight LUTs in use. The design packs into 86% of the device, and
+no floorplan change we could justify from the map brings that down. Our reading is that this netlist
+cannot be routed by nextpnr with the copy regions, and that the design must shrink before a routed
+result is possible. How far it must shrink is not known; no smaller netlist of the whole design has
+been routed.
+
 ## Next steps
 
 - Register the handshakes at unit boundaries (`cm_cancel`, `se_cmd_valid` and `se_cmd_ready`,

@@ -107,3 +107,10 @@ Yosys reports no combinational loop. An intermediate merge had reported 30, all 
 engine copies, where a dirty-device temporary was not assigned on every path. It now has a default.
 Packed by nextpnr, the netlist needs 72,143 of 83,640 TRELLIS_COMB (86%), 138 of 208 DP16KD, 235 of
 365 I/O and 2 of 4 PLLs. The eMMC channels, links and stripe engine remain well over their estimates.
+
+## Trial: PFU multiplexers for wider functions
+
+To see whether the slice multiplexers would save LUTs or routing, the run 4 RTL was synthesized once
+without `-nowidelut`. Yosys then used 82,788 LUT4, 16,584 PFUMX and 6,457 L6MUX21 (86,572 LUT4 in the
+unit table, 103.5% of the device), against 66,453 LUT4 with `-nowidelut`. The mapping trades LUTs for
+depth, so the flow keeps `-nowidelut`.
