@@ -833,7 +833,8 @@ SDRAM controller raises no ready until its power-up sequence has finished.
        acknowledged writes not yet flushed to flash are lost, because no directory entry points to
        them any more. The SDRAM controller repeats its power-up sequence (100 us, then 8 refreshes).
        After a core reset requested through DOMAIN_RESET, a CORE_RESET event is sent on both links.
-       A board reset raises no event. Both links need training and the SYNC handshake, in which E
+       A board reset raises no event. A return frame on the wire when the reset starts is cut, and the
+       host sees it as a CRC error. Both links need training and the SYNC handshake, in which E
        adopts the host's seq.
    * - emmc
      - Resets the bus side of every channel. Each channel drives its device reset low for 100 emmc

@@ -476,16 +476,17 @@ Outcome domain_reset(const TestOptions& options, unsigned bit, const char* name)
                         "traffic before the reset");
     unsigned requester = bit == 3 ? 1 : 0;   // rx_a is reset from link B
     HostLink& host = *run.bench.hosts[requester];
+
+    // A core or tx reset also resets both return links and cuts the frame on the wire, which the host
+    // sees as a CRC error and asks again, so return-link CRC errors are allowed until both links are back.
+    if (core || bit == 2)
+        for (auto& peer : run.bench.hosts)
+            peer->settings.return_errors_fail = false;
     if (core) {
         // The core reset drops the write that asks for it, so it goes alone and counts as done.
         run.bench.run_until([&] { run.feed(1 - requester); return host.quiet(); }, 5 * MS, "link A idle before the core reset");
         host.core_reset_write(REG_DOMAIN_RESET, 1u << bit);
     } else {
-        // A tx reset cuts the return frame on the wire, which the host sees as a CRC error and asks again,
-        // so return-link CRC errors are allowed until both links are back.
-        if (bit == 2)
-            for (auto& peer : run.bench.hosts)
-                peer->settings.return_errors_fail = false;
         // The request waits behind the frames already queued on its link, so the reset is timed from
         // the acknowledgement of the register write, not from when it was queued.
         uint64_t id = host.reg_write(REG_DOMAIN_RESET, 1u << bit);
