@@ -87,10 +87,12 @@ module stripe_engine_ctl #(
     logic            found, degraded;
     logic [NDEV-1:0] taken, dirty_devices, want, want_write, want_half, first;
     logic [15:0]     mark;
+    pulse_t          pulse;
 
     n          = s;
     n.running  = 1'b1;
     o          = '0;
+    pulse      = '0;
     remainder  = 5'd0;
     go_full    = 1'b0;
     go_rmw     = 1'b0;
@@ -134,18 +136,26 @@ module stripe_engine_ctl #(
     n.parity_free  = !held[s.half][p_dev] && !held[s.half][q_dev];
     n.sector_dirty = in.bitmap_dirty[s.sector];
 
+    // INPUT REGISTERS
+    // Completions, channel readiness and the retry limit are registered before any decision uses them,
+    // so the channel and register paths end here. A device stays busy until its completion is handled.
+    n.ch_ready    = in.ch_ready;
+    n.retry_limit = in.retry_limit;
+    n.done        = in.ch_done_valid & s.dev_busy;
+    n.done_status = in.ch_done_status;
+
     // DEVICE COMPLETIONS
     for (int d = 0; d < NDEV; d++)
-      if (in.ch_done_valid[d] && s.dev_busy[d]) begin
+      if (s.done[d]) begin
         n.dev_busy[d] = 1'b0;
         if (s.dev_read[d]) begin
-          if (in.ch_done_status[d] != 2'd0) n.bad_attempt = 1'b1;
-        end else if (in.ch_done_status[d] == 2'd0) begin
+          if (s.done_status[d] != 2'd0) n.bad_attempt = 1'b1;
+        end else if (s.done_status[d] == 2'd0) begin
           n.ctx[s.dev_half[d]].pending[d] = 1'b0;
           n.retry[d]                      = 4'd0;
-        end else if (s.retry[d] != in.retry_limit) begin
-          n.retry[d]            = s.retry[d] + 4'd1;
-          o.stat_write_retry[d] = 1'b1;
+        end else if (s.retry[d] != s.retry_limit) begin
+          n.retry[d]                = s.retry[d] + 4'd1;
+          pulse.stat_write_retry[d] = 1'b1;
         end else begin
           n.dev_lost[d]      = 1'b1;
           n.event_pending[d] = 1'b1;
@@ -160,30 +170,25 @@ module stripe_engine_ctl #(
     // DEVICE COMMANDS
     // One command at a time, lowest device first, so the channels share one sector bus. Writes go
     // oldest stripe first and take a device ahead of any read, so a read never lands in a ring half that
-    // a pending write of that device still needs. The choice is registered as an offer, so the priority
-    // chain stays away from the command port, and the device that takes the offer sits out the next choice.
-    // An offered device is idle, so none of its held bits can clear before the offer is seen.
+    // a pending write of that device still needs. The choice is registered as an offer, which is the
+    // command valid, and it is held until the channel takes it. A new choice is made only while nothing
+    // is offered. An offered device is idle, so none of its held bits can clear before the offer is taken.
+    // The offer is withdrawn when the channel drops ch_ready, because the channel would answer it with
+    // a not-ready status.
     dirty_devices = '0;
-    taken         = '0;
+    taken         = s.offer & in.ch_ready & in.ch_cmd_ready;
     for (int d = 0; d < NDEV; d++)
-      if (s.offer[d] && in.ch_ready[d]) begin
-        o.ch_cmd_valid[d] = 1'b1;
-        if (in.ch_cmd_ready[d]) begin
-          taken[d]      = 1'b1;
-          n.dev_busy[d] = 1'b1;
-          n.dev_read[d] = !s.offer_write;
-          n.dev_half[d] = s.offer_half;
-          if (!s.offer_write) n.rd_issue[d] = 1'b0;
-        end
+      if (taken[d]) begin
+        n.dev_busy[d] = 1'b1;
+        n.dev_read[d] = !s.offer_write;
+        n.dev_half[d] = s.offer_half;
+        if (!s.offer_write) n.rd_issue[d] = 1'b0;
       end
-    o.ch_cmd_read   = !s.offer_write;
-    o.ch_cmd_half   = s.offer_half;
-    o.ch_cmd_stripe = s.offer_write ? s.ctx[s.offer_half].stripe : s.stripe;
 
     // The lowest wanting device is found with a carry chain rather than a priority chain.
     for (int d = 0; d < NDEV; d++) begin
       logic free, want_old, want_new, want_read;
-      free          = !s.dev_busy[d] && in.ch_ready[d] && !taken[d];
+      free          = !s.dev_busy[d] && s.ch_ready[d];
       want_old      = free && held[s.oldest][d];
       want_new      = free && held[!s.oldest][d];
       want_read     = free && (s.phase == RMW_READ) && s.rd_issue[d] && !held[s.half][d];
@@ -193,7 +198,9 @@ module stripe_engine_ctl #(
     end
     first   = want & (~want + NDEV'(1));
     n.offer = first;
-    if (want != '0) begin
+    if (s.offer != '0) begin
+      n.offer = s.offer & in.ch_ready & ~in.ch_cmd_ready;
+    end else if (want != '0) begin
       n.offer_write = (first & want_write) != '0;
       n.offer_half  = (first & want_half) != '0;
     end
@@ -215,9 +222,9 @@ module stripe_engine_ctl #(
       n.report_step = s.report_step + 4'd1;
       if (s.report_step == 4'(NDATA + 3)) begin
         degraded              = (s.ctx[s.oldest].pending & s.dev_lost) != '0;
-        o.done_valid          = 1'b1;
-        o.done_status         = (s.ctx[s.oldest].status == 2'd0 && degraded) ? 2'd3 : s.ctx[s.oldest].status;
-        o.stat_stripe_done    = 1'b1;
+        pulse.done_valid       = 1'b1;
+        pulse.done_status      = (s.ctx[s.oldest].status == 2'd0 && degraded) ? 2'd3 : s.ctx[s.oldest].status;
+        pulse.stat_stripe_done = 1'b1;
         n.ctx[s.oldest].valid = 1'b0;
         n.oldest              = !s.oldest;
         n.report              = 1'b0;
@@ -229,46 +236,38 @@ module stripe_engine_ctl #(
     for (int d = 0; d < NDEV; d++)
       if (s.event_pending[d] && !found) begin
         found              = 1'b1;
-        o.event_valid      = 1'b1;
-        o.event_device     = 4'(d);
+        pulse.event_valid  = 1'b1;
+        pulse.event_device = 4'(d);
         n.event_pending[d] = 1'b0;
       end
 
     // LOADER
     case (s.phase)
       IDLE:
-        if (in.cmd_valid && s.running) begin
-          n.chunk = 4'd0;
-          n.phase = LOAD;
-        end
+        n.chunk = 4'd0;
 
-      // The dirty bitmap goes into the RAM a chunk per cycle while the command is held, then it is taken.
-      LOAD:
-        if (!in.cmd_valid) begin
-          n.phase = IDLE;
-        end else begin
-          o.bitmap_wr_en = 1'b1;
-          n.chunk        = s.chunk + 4'd1;
-          if (s.chunk == 4'(NDATA - 1)) begin
-            o.cmd_ready      = 1'b1;
-            n.op             = in.cmd_op;
-            n.stripe         = in.cmd_stripe;
-            n.chunk          = in.cmd_sector[7:4];
-            n.sector         = in.cmd_sector[3:0];
-            n.link           = in.cmd_link;
-            n.slot           = in.cmd_slot;
-            n.chunks         = (in.cmd_op == 2'd0) ? '1 : in.cmd_chunks;
-            n.lost_final_any = 1'b0;
-            n.partial        = (in.cmd_op == 2'd1);
-            n.fail           = 1'b0;
-            n.retries        = 4'd0;
-            n.half           = s.next_half;
-            n.next_half      = !s.next_half;
-            n.base           = 4'd0;
-            n.step           = 5'd0;
-            n.phase          = MODULO;
-          end
+      // The dirty bitmap goes into the RAM a chunk per cycle while the command is held, then it is taken
+      // in the cycle of the registered ready. The fields are loaded whether or not the command is still
+      // valid, because IDLE uses none of them, and only the phase and the ring half wait for the valid.
+      LOAD: begin
+        o.bitmap_wr_en = in.cmd_valid;
+        n.chunk        = s.chunk + 4'd1;
+        if (s.cmd_ready) begin
+          n.op             = in.cmd_op;
+          n.stripe         = in.cmd_stripe;
+          n.chunk          = in.cmd_sector[7:4];
+          n.sector         = in.cmd_sector[3:0];
+          n.link           = in.cmd_link;
+          n.slot           = in.cmd_slot;
+          n.chunks         = (in.cmd_op == 2'd0) ? '1 : in.cmd_chunks;
+          n.lost_final_any = 1'b0;
+          n.partial        = (in.cmd_op == 2'd1);
+          n.fail           = 1'b0;
+          n.retries        = 4'd0;
+          n.base           = 4'd0;
+          n.step           = 5'd0;
         end
+      end
 
       // One quotient bit per cycle, most significant first.
       MODULO: begin
@@ -302,17 +301,12 @@ module stripe_engine_ctl #(
 
       FULL_REQUEST: begin
         o.sd_req_valid = 1'b1;
-        if (in.sd_req_ready) begin
-          n.count = 11'd0;
-          n.phase = FULL_STREAM;
-        end
+        n.count        = 11'd0;
       end
 
       FULL_STREAM: begin
         if (in.sd_rd_valid) begin
-          o.stream = '{valid: 1'b1, addr: s.count[9:0], from_ring: 1'b0, dev: data_dev, ring_write: 1'b1,
-                       load: s.chunk == 4'(NDATA - 1), p_take: 1'b1, q_double: s.chunk != 4'(NDATA - 1),
-                       q_take: 1'b1, kind: KIND_FULL, chunk: s.chunk, host: 1'b0};
+          o.stream.valid  = 1'b1;
           n.ring_valid[3] = 1'b1;
           n.count = s.count + 11'd1;
           if (in.sd_rd_double) begin
@@ -323,16 +317,19 @@ module stripe_engine_ctl #(
           end
         end
         n.mark = mark;
-        if (in.sd_rd_done) begin
-          if (mark != '0) begin
-            n.sweep_op = OP_MARK;
-            n.step     = 5'd0;
-            n.phase    = SWEEP;
-          end else begin
-            chunk_done = 1'b1;
-          end
-        end
       end
+
+      // The last word of a request has been streamed.
+      STREAM_END:
+        if (s.mark != '0) begin
+          n.sweep_op = OP_MARK;
+          n.step     = 5'd0;
+          n.phase    = SWEEP;
+        end else if (s.partial) begin
+          advance = 1'b1;
+        end else begin
+          chunk_done = 1'b1;
+        end
 
       // READ-MODIFY-WRITE
       RMW_START: begin
@@ -366,7 +363,7 @@ module stripe_engine_ctl #(
             n.phase = s.bad_attempt ? SETTLE : RMW_PARITY;
           end else if (!s.bad_attempt) begin
             n.phase = s.solving ? SECTOR_SOLVE : SECTOR_SEND;
-          end else if (s.retries != in.retry_limit && (s.members & s.dev_lost) == '0) begin
+          end else if (s.retries != s.retry_limit && (s.members & s.dev_lost) == '0) begin
             n.retries     = s.retries + 4'd1;
             n.bad_attempt = 1'b0;
             n.phase       = RMW_GATE;
@@ -432,20 +429,14 @@ module stripe_engine_ctl #(
       end
 
       // The request waits for the old words to leave the ring pipeline, so the word register has one source.
-      RMW_NEW_REQUEST:
-        if (!s.ring0.valid && s.ring_valid[2:0] == '0) begin
-          o.sd_req_valid = 1'b1;
-          if (in.sd_req_ready) begin
-            n.count = 11'd0;
-            n.phase = RMW_NEW_STREAM;
-          end
-        end
+      RMW_NEW_REQUEST: begin
+        o.sd_req_valid = !s.ring0.valid && s.ring_valid[2:0] == '0;
+        n.count        = 11'd0;
+      end
 
       RMW_NEW_STREAM: begin
         if (in.sd_rd_valid) begin
-          o.stream = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b0, dev: data_dev,
-                       ring_write: 1'b1, load: 1'b0, p_take: 1'b1, q_double: 1'b0,
-                       q_take: 1'b1, kind: KIND_NEW, chunk: s.chunk, host: 1'b0};
+          o.stream.valid  = 1'b1;
           n.ring_valid[3] = 1'b1;
           n.count = s.count + 11'd1;
           if (in.sd_rd_double) begin
@@ -456,15 +447,6 @@ module stripe_engine_ctl #(
           end
         end
         n.mark = mark;
-        if (in.sd_rd_done) begin
-          if (mark != '0) begin
-            n.sweep_op = OP_MARK;
-            n.step     = 5'd0;
-            n.phase    = SWEEP;
-          end else begin
-            advance = 1'b1;
-          end
-        end
       end
 
       // P, then Q, from the accumulators into their rings.
@@ -496,14 +478,14 @@ module stripe_engine_ctl #(
       end
 
       CHECK: begin
-        o.stat_mismatch      = s.saw_mismatch;
-        o.stat_uncorrectable = s.saw_uncorrectable;
+        pulse.stat_mismatch      = s.saw_mismatch;
+        pulse.stat_uncorrectable = s.saw_uncorrectable;
         n.chunk              = 4'd0;
         n.step               = 5'd0;
         if (!s.bad_attempt) begin
           n.phase = HANDOVER;
-        end else if (s.retries != in.retry_limit) begin
-          o.stat_stripe_retry = 1'b1;
+        end else if (s.retries != s.retry_limit) begin
+          pulse.stat_stripe_retry = 1'b1;
           n.retries           = s.retries + 4'd1;
           if (s.lost_any) begin
             n.sweep_op = OP_CLEAR;
@@ -724,10 +706,39 @@ module stripe_engine_ctl #(
     end
     if (go_rmw) n.phase = RMW_START;
 
+    // LATE INPUTS
+    // Handshakes from other units change the phase here, after every other choice, so they pass few
+    // levels. None of the choices above acts in these phases.
+    n.cmd_ready = s.phase == LOAD && s.chunk == 4'(NDATA - 2) && in.cmd_valid;
+    case (s.phase)
+      IDLE:
+        if (in.cmd_valid && s.running) n.phase = LOAD;
+      LOAD:
+        if (!in.cmd_valid) begin
+          n.phase = IDLE;
+        end else if (s.cmd_ready) begin
+          n.half      = s.next_half;
+          n.next_half = !s.next_half;
+          n.phase     = MODULO;
+        end
+      FULL_REQUEST:
+        if (in.sd_req_ready) n.phase = FULL_STREAM;
+      RMW_NEW_REQUEST:
+        if (in.sd_req_ready) n.phase = RMW_NEW_STREAM;
+      FULL_STREAM, RMW_NEW_STREAM:
+        if (in.sd_rd_done) n.phase = STREAM_END;
+      default: ;
+    endcase
+    n.pulse = pulse;
+
     // DATAPATH STEERING
     // Fields that come with a valid or an enable are driven in every phase.
     o.sd_req_addr    = row_address(s.slot, s.chunk) | {14'd0, s.partial ? s.sector : 4'd0, 6'd0};
     o.sd_req_bursts  = s.partial ? 8'd7 : 8'd127;
+    o.stream         = '{valid: o.stream.valid, addr: s.partial ? {s.sector, s.count[5:0]} : s.count[9:0],
+                         from_ring: 1'b0, dev: data_dev, ring_write: 1'b1, load: !s.partial && s.chunk == 4'(NDATA - 1),
+                         p_take: 1'b1, q_double: !s.partial && s.chunk != 4'(NDATA - 1), q_take: 1'b1,
+                         kind: s.partial ? KIND_NEW : KIND_FULL, chunk: s.chunk, host: 1'b0};
     o.bitmap_rd_addr = s.report ? context_address(s.oldest, s.report_step) : 5'(s.chunk);
     o.bitmap_wr_addr = (s.phase == SWEEP && s.sweep_op == OP_COPY) ? context_address(s.half, s.chunk)
                                                                      : 5'(s.chunk);
@@ -735,7 +746,7 @@ module stripe_engine_ctl #(
     o.bitmap_full    = (in.cmd_op == 2'd0);
     o.bitmap_mark    = s.mark;
     o.bitmap_chunk   = s.chunk;
-    o.dev_lost       = s.dev_lost;
+    o.dev_lost       = own.dev_lost;
     o.ring_read      = s.ring0;
     o.source_valid   = s.ring_valid[1];
     o.feed_valid     = s.ring_valid[3];
@@ -745,7 +756,24 @@ module stripe_engine_ctl #(
     o.q_dev          = q_dev;
     o.read_fail      = s.fail;
     o.read_lost      = s.saw_uncorrectable || s.saw_mismatch;
-    o.read_link      = s.link;
+    o.read_link      = own.link;
+
+    // PORTS TO OTHER UNITS
+    // Each is taken from this copy's own register, so only the output voter lies between it and the port.
+    o.cmd_ready          = own.cmd_ready;
+    o.done_valid         = own.pulse.done_valid;
+    o.done_status        = own.pulse.done_status;
+    o.event_valid        = own.pulse.event_valid;
+    o.event_device       = own.pulse.event_device;
+    o.stat_stripe_retry  = own.pulse.stat_stripe_retry;
+    o.stat_mismatch      = own.pulse.stat_mismatch;
+    o.stat_uncorrectable = own.pulse.stat_uncorrectable;
+    o.stat_stripe_done   = own.pulse.stat_stripe_done;
+    o.stat_write_retry   = own.pulse.stat_write_retry;
+    o.ch_cmd_valid       = own.offer;
+    o.ch_cmd_read        = !own.offer_write;
+    o.ch_cmd_half        = own.offer_half;
+    o.ch_cmd_stripe      = own.offer_write ? own.ctx[own.offer_half].stripe : own.stripe;
   end
 
   always_ff @(posedge clk or negedge rst_n)

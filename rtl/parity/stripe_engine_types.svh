@@ -3,7 +3,8 @@
 typedef enum logic [4:0] {
   IDLE, LOAD, MODULO, START, FULL_WAIT, FULL_REQUEST, FULL_STREAM, RMW_START, RMW_GATE, RMW_READ,
   RMW_PARITY, RMW_SCAN, RMW_TEST, RMW_OLD, RMW_NEW_REQUEST, RMW_NEW_STREAM, MARK, DRAIN_WAIT, DRAIN,
-  SETTLE, CHECK, SWEEP, HANDOVER, SECTOR_START, SECTOR_SEND, SECTOR_SOLVE, SECTOR_DRAIN, SECTOR_END
+  SETTLE, CHECK, SWEEP, HANDOVER, SECTOR_START, SECTOR_SEND, SECTOR_SOLVE, SECTOR_DRAIN, SECTOR_END,
+  STREAM_END
 } phase_t;
 
 typedef enum logic [1:0] {KIND_FULL, KIND_OLD, KIND_NEW, KIND_DRAIN} kind_t;
@@ -36,8 +37,24 @@ typedef struct packed {
   logic [NDEV-1:0]      pending;
 } context_t;
 
+// Port pulses, registered one clock after the cycle that causes them
+typedef struct packed {
+  logic                 done_valid;
+  logic [1:0]           done_status;
+  logic                 event_valid;
+  logic [3:0]           event_device;
+  logic                 stat_stripe_retry;
+  logic                 stat_mismatch;
+  logic                 stat_uncorrectable;
+  logic                 stat_stripe_done;
+  logic [NDEV-1:0]      stat_write_retry;
+} pulse_t;
+
 typedef struct packed {
   logic                 running;       // first clock after reset has passed
+  logic                 cmd_ready;
+  logic [3:0]           retry_limit;
+  pulse_t               pulse;
   // LOADER
   phase_t               phase;
   logic [1:0]           op;
@@ -81,7 +98,7 @@ typedef struct packed {
   logic [3:0]           report_step;
 
   // DEVICES
-  logic [NDEV-1:0]      offer;         // device offered a command this cycle
+  logic [NDEV-1:0]      offer;         // held until the channel takes it
   logic                 offer_write;
   logic                 offer_half;
   logic [NDEV-1:0]      dev_busy;
@@ -90,6 +107,9 @@ typedef struct packed {
   logic [NDEV-1:0]      dev_lost;
   logic [NDEV-1:0]      event_pending;
   logic [NDEV-1:0][3:0] retry;         // write retries of the device's current context
+  logic [NDEV-1:0]      ch_ready;
+  logic [NDEV-1:0]      done;          // completion seen a clock ago
+  logic [NDEV-1:0][1:0] done_status;
 } state_t;
 
 typedef struct packed {
