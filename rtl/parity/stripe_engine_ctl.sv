@@ -84,8 +84,8 @@ module stripe_engine_ctl #(
 
   always_comb begin
     logic [4:0]      remainder;
-    logic            found, degraded;
-    logic [NDEV-1:0] taken, dirty_devices, want, want_write, want_half, first;
+    logic            degraded;
+    logic [NDEV-1:0] taken, dirty_devices, want, want_write, want_half, first, event_first;
     logic [15:0]     mark;
     pulse_t          pulse;
 
@@ -232,13 +232,13 @@ module stripe_engine_ctl #(
     end
 
     // DEVICE LOST EVENTS, one per cycle
-    found = 1'b0;
+    // The lowest pending device is found with a carry chain, and its number is an OR of one-hot bits.
+    event_first       = s.event_pending & (~s.event_pending + NDEV'(1));
+    pulse.event_valid = s.event_pending != '0;
     for (int d = 0; d < NDEV; d++)
-      if (s.event_pending[d] && !found) begin
-        found              = 1'b1;
-        pulse.event_valid  = 1'b1;
-        pulse.event_device = 4'(d);
-        n.event_pending[d] = 1'b0;
+      if (event_first[d]) begin
+        pulse.event_device |= 4'(d);
+        n.event_pending[d]  = 1'b0;
       end
 
     // LOADER

@@ -66,7 +66,8 @@ module sdram_ctl
 
   // ARBITER
   // Round robin over the four ports and the scrub. A scrub that owes SCRUB_URGENT bursts wins
-  // outright, which keeps the sweep rate under any load.
+  // outright, which keeps the sweep rate under any load. The requests are registered first, so the
+  // requesters' logic ends at a register, and ACCEPT checks that the chosen one is still valid.
   function automatic logic [2:0] first_from(input logic [4:0] requests, input int start);
     logic [2:0] found;
     found = 3'(start);
@@ -80,7 +81,7 @@ module sdram_ctl
   logic       pick_valid;
 
   always_comb begin
-    requests   = {state_vote.scrub_debt != 4'd0, req_valid};
+    requests   = {state_vote.scrub_debt != 4'd0, state_vote.requests};
     pick_valid = |requests;
     case (state_vote.last_grant)
       3'd0:    pick = first_from(requests, 1);
@@ -115,6 +116,8 @@ module sdram_ctl
     next.mode_wait    = tick(state_vote.mode_wait);
     next.plan         = plan;
     next.settle       = 1'b0;
+    next.requests     = req_valid;
+    next.req_ready    = '0;
 
     // REFRESH TIMER
     if (running) begin
@@ -148,6 +151,20 @@ module sdram_ctl
       next.read_delay[0] = '{active: 1'b1, port: state_vote.pipe[COMMAND_DELAY-1].port, index: 3'd0,
                              last: state_vote.pipe[COMMAND_DELAY-1].last};
     for (int k = 1; k < RETURN_STAGES; k++) next.read_delay[k] = state_vote.read_delay[k-1];
+
+    // PORT STROBES
+    // Taken from the beats one clock ahead, so the port outputs leave straight from registers.
+    for (int p = 0; p < PORTS; p++) begin
+      next.wr_done[p]  = state_vote.pull_delay[1].active && state_vote.pull_delay[1].port == 3'(p) &&
+                         state_vote.pull_delay[1].last && state_vote.pull_delay[1].index == 3'd7;
+      next.rd_valid[p] = state_vote.read_delay[RETURN_STAGES-1].active
+                         ? state_vote.read_delay[RETURN_STAGES-1].port == 3'(p)
+                         : state_vote.read_beat.active && state_vote.read_beat.index != 3'd7 &&
+                           state_vote.read_beat.port == 3'(p);
+      next.rd_done[p]  = !state_vote.read_delay[RETURN_STAGES-1].active && state_vote.read_beat.active &&
+                         state_vote.read_beat.index == 3'd6 && state_vote.read_beat.last &&
+                         state_vote.read_beat.port == 3'(p);
+    end
 
     if (state_vote.read_delay[RETURN_STAGES-1].active)
       next.read_beat = state_vote.read_delay[RETURN_STAGES-1];
@@ -213,10 +230,12 @@ module sdram_ctl
             next.scrub_debt    = next.scrub_debt - 4'd1;
             next.phase         = BURST_STEP;
           end else begin
-            next.phase = ACCEPT;
+            next.req_ready = PORTS'(1) << pick[1:0];
+            next.phase     = ACCEPT;
           end
         end
 
+      // A requester that has withdrawn its request meets the ready without a transfer.
       ACCEPT: begin
         next.write     = req_write[state_vote.port[1:0]];
         next.row       = req_addr[state_vote.port[1:0]][23:12];
@@ -224,7 +243,7 @@ module sdram_ctl
         next.column    = req_addr[state_vote.port[1:0]][9:3];
         next.remaining = req_bursts[state_vote.port[1:0]][6:0];
         next.settle    = 1'b1;
-        next.phase     = BURST_STEP;
+        next.phase     = req_valid[state_vote.port[1:0]] ? BURST_STEP : IDLE;
       end
 
       BURST_STEP:
@@ -332,26 +351,26 @@ module sdram_ctl
     else        state_q <= next;
 
   // OUTPUTS
+  // Taken from this copy's own registers, so only the output voter lies between them and the pins
+  // or ports.
   always_comb begin
     outputs              = '0;
-    outputs.code         = state_vote.pipe[COMMAND_DELAY-1].code;
-    outputs.bank         = state_vote.pipe[COMMAND_DELAY-1].bank;
-    outputs.address      = state_vote.pipe[COMMAND_DELAY-1].address;
-    outputs.cke          = state_vote.cke;
-    outputs.dq_oe        = state_vote.pull_delay[2].active;
-    outputs.source_port  = state_vote.pull_delay[1].port;
-    outputs.source_index = state_vote.pull_delay[1].index;
-    outputs.scrub_beat   = state_vote.read_beat.active && state_vote.read_beat.port == SCRUB_PORT;
-    outputs.scrub_index  = state_vote.read_beat.index;
-    outputs.scrub_pass   = state_vote.scrub_pass;
-    for (int p = 0; p < PORTS; p++) begin
-      outputs.req_ready[p] = state_vote.phase == ACCEPT && state_vote.port == 3'(p);
-      outputs.wr_pull[p]   = state_vote.pull.active && state_vote.pull.port == 3'(p);
-      outputs.wr_done[p]   = state_vote.pull_delay[2].active && state_vote.pull_delay[2].port == 3'(p) &&
-                             state_vote.pull_delay[2].last && state_vote.pull_delay[2].index == 3'd7;
-      outputs.rd_valid[p]  = state_vote.read_beat.active && state_vote.read_beat.port == 3'(p);
-      outputs.rd_done[p]   = outputs.rd_valid[p] && state_vote.read_beat.last && state_vote.read_beat.index == 3'd7;
-    end
+    outputs.code         = state_q.pipe[COMMAND_DELAY-1].code;
+    outputs.bank         = state_q.pipe[COMMAND_DELAY-1].bank;
+    outputs.address      = state_q.pipe[COMMAND_DELAY-1].address;
+    outputs.cke          = state_q.cke;
+    outputs.dq_oe        = state_q.pull_delay[2].active;
+    outputs.source_port  = state_q.pull_delay[1].port;
+    outputs.source_index = state_q.pull_delay[1].index;
+    outputs.scrub_beat   = state_q.read_beat.active && state_q.read_beat.port == SCRUB_PORT;
+    outputs.scrub_index  = state_q.read_beat.index;
+    outputs.scrub_pass   = state_q.scrub_pass;
+    outputs.req_ready    = state_q.req_ready;
+    outputs.wr_done      = state_q.wr_done;
+    outputs.rd_valid     = state_q.rd_valid;
+    outputs.rd_done      = state_q.rd_done;
+    for (int p = 0; p < PORTS; p++)
+      outputs.wr_pull[p] = state_q.pull.active && state_q.pull.port == 3'(p);
   end
 
 endmodule

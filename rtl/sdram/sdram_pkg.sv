@@ -119,6 +119,7 @@ package sdram_pkg;
     logic [6:0]  remaining;
 
     // arbiter, banks and bus
+    logic [PORTS-1:0] requests;                        // sd_req_valid a clock ago
     logic [2:0]  last_grant;
     bank_t [3:0] banks;
     logic [3:0]  activate_gap;
@@ -146,6 +147,12 @@ package sdram_pkg;
     beat_t [2:0]                  pull_delay;
     beat_t [RETURN_STAGES-1:0]    read_delay;
     beat_t                        read_beat;
+
+    // port strobes, registered
+    logic [PORTS-1:0]             req_ready;
+    logic [PORTS-1:0]             wr_done;
+    logic [PORTS-1:0]             rd_valid;
+    logic [PORTS-1:0]             rd_done;
   } state_t;
 
   typedef struct packed {
