@@ -135,6 +135,11 @@ module stripe_engine_ctl #(
     n.data_free    = !held[s.half][data_dev];
     n.parity_free  = !held[s.half][p_dev] && !held[s.half][q_dev];
     n.sector_dirty = in.bitmap_dirty[s.sector];
+    n.q_dev        = q_dev;
+
+    // The retry counts change at most once in a few cycles, and each is compared long after it changes.
+    n.attempt_left = s.retries != s.retry_limit;
+    for (int d = 0; d < NDEV; d++) n.retry_left[d] = s.retry[d] != s.retry_limit;
 
     // INPUT REGISTERS
     // Completions, channel readiness and the retry limit are registered before any decision uses them,
@@ -153,7 +158,7 @@ module stripe_engine_ctl #(
         end else if (s.done_status[d] == 2'd0) begin
           n.ctx[s.dev_half[d]].pending[d] = 1'b0;
           n.retry[d]                      = 4'd0;
-        end else if (s.retry[d] != s.retry_limit) begin
+        end else if (s.retry_left[d]) begin
           n.retry[d]                = s.retry[d] + 4'd1;
           pulse.stat_write_retry[d] = 1'b1;
         end else begin
@@ -363,7 +368,7 @@ module stripe_engine_ctl #(
             n.phase = s.bad_attempt ? SETTLE : RMW_PARITY;
           end else if (!s.bad_attempt) begin
             n.phase = s.solving ? SECTOR_SOLVE : SECTOR_SEND;
-          end else if (s.retries != s.retry_limit && (s.members & s.dev_lost) == '0) begin
+          end else if (s.attempt_left && (s.members & s.dev_lost) == '0) begin
             n.retries     = s.retries + 4'd1;
             n.bad_attempt = 1'b0;
             n.phase       = RMW_GATE;
@@ -484,7 +489,7 @@ module stripe_engine_ctl #(
         n.step               = 5'd0;
         if (!s.bad_attempt) begin
           n.phase = HANDOVER;
-        end else if (s.retries != s.retry_limit) begin
+        end else if (s.attempt_left) begin
           pulse.stat_stripe_retry = 1'b1;
           n.retries           = s.retries + 4'd1;
           if (s.lost_any) begin
@@ -732,30 +737,32 @@ module stripe_engine_ctl #(
     n.pulse = pulse;
 
     // DATAPATH STEERING
-    // Fields that come with a valid or an enable are driven in every phase.
-    o.sd_req_addr    = row_address(s.slot, s.chunk) | {14'd0, s.partial ? s.sector : 4'd0, 6'd0};
-    o.sd_req_bursts  = s.partial ? 8'd7 : 8'd127;
-    o.stream         = '{valid: o.stream.valid, addr: s.partial ? {s.sector, s.count[5:0]} : s.count[9:0],
-                         from_ring: 1'b0, dev: data_dev, ring_write: 1'b1, load: !s.partial && s.chunk == 4'(NDATA - 1),
-                         p_take: 1'b1, q_double: !s.partial && s.chunk != 4'(NDATA - 1), q_take: 1'b1,
-                         kind: s.partial ? KIND_NEW : KIND_FULL, chunk: s.chunk, host: 1'b0};
-    o.bitmap_rd_addr = s.report ? context_address(s.oldest, s.report_step) : 5'(s.chunk);
-    o.bitmap_wr_addr = (s.phase == SWEEP && s.sweep_op == OP_COPY) ? context_address(s.half, s.chunk)
-                                                                     : 5'(s.chunk);
-    o.bitmap_op      = (s.phase == LOAD) ? OP_LOAD : s.sweep_op;
+    // Fields that come with a valid or an enable are driven in every phase. They leave from this copy's
+    // own registers, because the datapath registers them again behind the output voter.
+    o.sd_req_addr    = row_address(own.slot, own.chunk) | {14'd0, own.partial ? own.sector : 4'd0, 6'd0};
+    o.sd_req_bursts  = own.partial ? 8'd7 : 8'd127;
+    o.stream         = '{valid: o.stream.valid, addr: own.partial ? {own.sector, own.count[5:0]} : own.count[9:0],
+                         from_ring: 1'b0, dev: own.data_dev, ring_write: 1'b1,
+                         load: !own.partial && own.chunk == 4'(NDATA - 1), p_take: 1'b1,
+                         q_double: !own.partial && own.chunk != 4'(NDATA - 1), q_take: 1'b1,
+                         kind: own.partial ? KIND_NEW : KIND_FULL, chunk: own.chunk, host: 1'b0};
+    o.bitmap_rd_addr = own.report ? context_address(own.oldest, own.report_step) : 5'(own.chunk);
+    o.bitmap_wr_addr = (own.phase == SWEEP && own.sweep_op == OP_COPY) ? context_address(own.half, own.chunk)
+                                                                       : 5'(own.chunk);
+    o.bitmap_op      = (own.phase == LOAD) ? OP_LOAD : own.sweep_op;
     o.bitmap_full    = (in.cmd_op == 2'd0);
-    o.bitmap_mark    = s.mark;
-    o.bitmap_chunk   = s.chunk;
+    o.bitmap_mark    = own.mark;
+    o.bitmap_chunk   = own.chunk;
     o.dev_lost       = own.dev_lost;
-    o.ring_read      = s.ring0;
-    o.source_valid   = s.ring_valid[1];
-    o.feed_valid     = s.ring_valid[3];
-    o.feed_host      = s.ring_host[3];
-    o.half           = s.half;
-    o.p_dev          = p_dev;
-    o.q_dev          = q_dev;
-    o.read_fail      = s.fail;
-    o.read_lost      = s.saw_uncorrectable || s.saw_mismatch;
+    o.ring_read      = own.ring0;
+    o.source_valid   = own.ring_valid[1];
+    o.feed_valid     = own.ring_valid[3];
+    o.feed_host      = own.ring_host[3];
+    o.half           = own.half;
+    o.p_dev          = own.base;
+    o.q_dev          = own.q_dev;
+    o.read_fail      = own.fail;
+    o.read_lost      = own.saw_uncorrectable || own.saw_mismatch;
     o.read_link      = own.link;
 
     // PORTS TO OTHER UNITS

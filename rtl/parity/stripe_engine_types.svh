@@ -78,6 +78,7 @@ typedef struct packed {
   logic                 pass;
   logic [10:0]          count;
   logic [3:0]           retries;
+  logic                 attempt_left;  // retries differs from the limit
   logic                 bad_attempt;
   logic                 saw_mismatch;
   logic                 saw_uncorrectable;
@@ -87,6 +88,7 @@ typedef struct packed {
   logic                 data_free;     // the chunk's device holds no write in this ring half
   logic                 parity_free;   // nor do the P and Q devices
   logic                 sector_dirty;  // the sector's bit of the captured bitmap word
+  logic [3:0]           q_dev;         // for the drain results only
   feed_t                ring0;         // ring read issued
   logic [3:0]           ring_valid;    // ring1, ring2 (read on the port), ring3 (data on the port), feed
   logic [3:0]           ring_host;
@@ -107,6 +109,7 @@ typedef struct packed {
   logic [NDEV-1:0]      dev_lost;
   logic [NDEV-1:0]      event_pending;
   logic [NDEV-1:0][3:0] retry;         // write retries of the device's current context
+  logic [NDEV-1:0]      retry_left;
   logic [NDEV-1:0]      ch_ready;
   logic [NDEV-1:0]      done;          // completion seen a clock ago
   logic [NDEV-1:0][1:0] done_status;

@@ -66,8 +66,10 @@ module sdram_ctl
 
   // ARBITER
   // Round robin over the four ports and the scrub. A scrub that owes SCRUB_URGENT bursts wins
-  // outright, which keeps the sweep rate under any load. The requests are registered first, so the
-  // requesters' logic ends at a register, and ACCEPT checks that the chosen one is still valid.
+  // outright, which keeps the sweep rate under any load. The choice is registered and IDLE grants it a
+  // clock later, so the requesters' logic ends at a register. ACCEPT checks that the chosen request is
+  // still valid. A grant made in the clock that the refresh falls due is harmless, because the request
+  // yields to the refresh before its first command.
   function automatic logic [2:0] first_from(input logic [4:0] requests, input int start);
     logic [2:0] found;
     found = 3'(start);
@@ -81,7 +83,7 @@ module sdram_ctl
   logic       pick_valid;
 
   always_comb begin
-    requests   = {state_vote.scrub_debt != 4'd0, state_vote.requests};
+    requests   = {state_vote.scrub_debt != 4'd0, req_valid};
     pick_valid = |requests;
     case (state_vote.last_grant)
       3'd0:    pick = first_from(requests, 1);
@@ -116,7 +118,9 @@ module sdram_ctl
     next.mode_wait    = tick(state_vote.mode_wait);
     next.plan         = plan;
     next.settle       = 1'b0;
-    next.requests     = req_valid;
+    next.pick         = pick;
+    next.pick_valid   = pick_valid && !state_vote.refresh_due;
+    next.scrub_last   = &state_vote.scrub_burst;
     next.req_ready    = '0;
 
     // REFRESH TIMER
@@ -217,11 +221,11 @@ module sdram_ctl
         end
 
       IDLE:
-        if (!state_vote.refresh_due && pick_valid) begin
-          next.last_grant = pick;
-          next.port       = pick;
+        if (state_vote.pick_valid) begin
+          next.last_grant = state_vote.pick;
+          next.port       = state_vote.pick;
           next.settle     = 1'b1;
-          if (pick == SCRUB_PORT) begin
+          if (state_vote.pick == SCRUB_PORT) begin
             next.write         = 1'b0;
             next.row           = state_vote.scrub_burst[20:9];
             next.bank          = state_vote.scrub_burst[8:7];
@@ -230,7 +234,7 @@ module sdram_ctl
             next.scrub_debt    = next.scrub_debt - 4'd1;
             next.phase         = BURST_STEP;
           end else begin
-            next.req_ready = PORTS'(1) << pick[1:0];
+            next.req_ready = PORTS'(1) << state_vote.pick[1:0];
             next.phase     = ACCEPT;
           end
         end
@@ -258,8 +262,10 @@ module sdram_ctl
               command.last    = state_vote.plan.last;
               next.read_wait  = hold(next.read_wait, BURST);
               next.write_wait = hold(next.write_wait, state_vote.write ? BURST : READ_TO_WRITE);
-              next.banks[state_vote.bank].precharge_wait =
-                hold(next.banks[state_vote.bank].precharge_wait, state_vote.write ? WRITE_TO_PRECHARGE : READ_TO_PRECHARGE);
+              for (int b = 0; b < 4; b++)
+                if (state_vote.bank == 2'(b))
+                  next.banks[b].precharge_wait =
+                    hold(next.banks[b].precharge_wait, state_vote.write ? WRITE_TO_PRECHARGE : READ_TO_PRECHARGE);
               if (state_vote.write)
                 next.pull = '{active: 1'b1, port: state_vote.port, index: 3'd0, last: state_vote.plan.last};
               next.column    = state_vote.column + 7'd1;
@@ -274,7 +280,7 @@ module sdram_ctl
                 end else begin
                   if (state_vote.port == SCRUB_PORT) begin
                     next.scrub_burst = state_vote.scrub_burst + 21'd1;
-                    next.scrub_pass  = &state_vote.scrub_burst;
+                    next.scrub_pass  = state_vote.scrub_last;
                   end
                   next.phase = IDLE;
                 end
@@ -285,19 +291,25 @@ module sdram_ctl
               command.code = CMD_PRECHARGE;
               next.settle  = 1'b1;
               command.bank = state_vote.bank;
-              next.banks[state_vote.bank].open          = 1'b0;
-              next.banks[state_vote.bank].activate_wait = hold(next.banks[state_vote.bank].activate_wait, T_RP);
+              for (int b = 0; b < 4; b++)
+                if (state_vote.bank == 2'(b)) begin
+                  next.banks[b].open          = 1'b0;
+                  next.banks[b].activate_wait = hold(next.banks[b].activate_wait, T_RP);
+                end
             end
           end else if (state_vote.plan.activate_ready) begin
             command.code    = CMD_ACTIVE;
             next.settle     = 1'b1;
             command.bank    = state_vote.bank;
             command.address = state_vote.row;
-            next.banks[state_vote.bank].open           = 1'b1;
-            next.banks[state_vote.bank].row            = state_vote.row;
-            next.banks[state_vote.bank].access_wait    = hold(next.banks[state_vote.bank].access_wait, T_RCD);
-            next.banks[state_vote.bank].precharge_wait = hold(next.banks[state_vote.bank].precharge_wait, T_RAS);
-            next.banks[state_vote.bank].activate_wait  = hold(next.banks[state_vote.bank].activate_wait, T_RC);
+            for (int b = 0; b < 4; b++)
+              if (state_vote.bank == 2'(b)) begin
+                next.banks[b].open           = 1'b1;
+                next.banks[b].row            = state_vote.row;
+                next.banks[b].access_wait    = hold(next.banks[b].access_wait, T_RCD);
+                next.banks[b].precharge_wait = hold(next.banks[b].precharge_wait, T_RAS);
+                next.banks[b].activate_wait  = hold(next.banks[b].activate_wait, T_RC);
+              end
             next.activate_gap = hold(next.activate_gap, T_RRD);
           end
         end
@@ -312,7 +324,7 @@ module sdram_ctl
             next.phase     = BURST_STEP;
           end else begin
             next.scrub_burst = state_vote.scrub_burst + 21'd1;
-            next.scrub_pass  = &state_vote.scrub_burst;
+            next.scrub_pass  = state_vote.scrub_last;
             next.phase       = IDLE;
           end
         end

@@ -119,7 +119,8 @@ package sdram_pkg;
     logic [6:0]  remaining;
 
     // arbiter, banks and bus
-    logic [PORTS-1:0] requests;                        // sd_req_valid a clock ago
+    logic [2:0]  pick;                                 // next grant, chosen a clock ahead
+    logic        pick_valid;
     logic [2:0]  last_grant;
     bank_t [3:0] banks;
     logic [3:0]  activate_gap;
@@ -135,6 +136,7 @@ package sdram_pkg;
 
     // scrub
     logic [20:0] scrub_burst;
+    logic        scrub_last;                           // scrub_burst is the last of the sweep
     logic [7:0]  scrub_timer;
     logic [3:0]  scrub_debt;
     logic        scrub_fix;
