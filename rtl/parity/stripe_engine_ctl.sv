@@ -80,12 +80,13 @@ module stripe_engine_ctl #(
   assign chunk_dirty = s.chunks[int'(s.chunk) % NDATA];
   assign data_dev    = s.data_dev;
   assign p_dev       = s.base;
-  assign q_dev       = device_of(s.base, 5'd1);
+  assign q_dev       = s.q_dev;
 
   always_comb begin
     logic [4:0]      remainder;
     logic            degraded;
-    logic [NDEV-1:0] taken, dirty_devices, want, want_write, want_half, first, event_first;
+    logic [NDEV-1:0] taken, dirty_devices, want, want_write, want_half, live, first, event_first;
+    logic            step_up, finish_bad;
     logic [15:0]     mark;
     pulse_t          pulse;
 
@@ -101,6 +102,8 @@ module stripe_engine_ctl #(
     degraded   = 1'b0;
     chunk_done = 1'b0;
     finish     = 1'b0;
+    finish_bad = 1'b0;
+    step_up    = 1'b0;
     mark       = s.mark;
 
     // RING READ PIPELINE
@@ -135,7 +138,7 @@ module stripe_engine_ctl #(
     n.data_free    = !held[s.half][data_dev];
     n.parity_free  = !held[s.half][p_dev] && !held[s.half][q_dev];
     n.sector_dirty = in.bitmap_dirty[s.sector];
-    n.q_dev        = q_dev;
+    n.q_dev        = device_of(s.base, 5'd1);
 
     // The retry counts change at most once in a few cycles, and each is compared long after it changes.
     n.attempt_left = s.retries != s.retry_limit;
@@ -190,7 +193,9 @@ module stripe_engine_ctl #(
         if (!s.offer_write) n.rd_issue[d] = 1'b0;
       end
 
-    // The lowest wanting device is found with a carry chain rather than a priority chain.
+    // The wants are registered, so the choice works on flags a clock old. A device taken since then is
+    // masked by its busy bit, and no other want can fall while its device is idle, so a stale want only
+    // comes late. The lowest wanting device is found with a carry chain rather than a priority chain.
     for (int d = 0; d < NDEV; d++) begin
       logic free, want_old, want_new, want_read;
       free          = !s.dev_busy[d] && s.ch_ready[d];
@@ -201,13 +206,17 @@ module stripe_engine_ctl #(
       want_write[d] = want_old || want_new;
       want_half[d]  = want_old ? s.oldest : want_new ? !s.oldest : s.half;
     end
-    first   = want & (~want + NDEV'(1));
-    n.offer = first;
+    n.want       = want;
+    n.want_write = want_write;
+    n.want_half  = want_half;
+    live         = s.want & ~s.dev_busy;
+    first        = live & (~live + NDEV'(1));
+    n.offer      = first;
     if (s.offer != '0) begin
       n.offer = s.offer & in.ch_ready & ~in.ch_cmd_ready;
-    end else if (want != '0) begin
-      n.offer_write = (first & want_write) != '0;
-      n.offer_half  = (first & want_half) != '0;
+    end else if (live != '0) begin
+      n.offer_write = (first & s.want_write) != '0;
+      n.offer_half  = (first & s.want_half) != '0;
     end
 
     // DONE REPORT, in command order
@@ -535,7 +544,10 @@ module stripe_engine_ctl #(
           if (in.bitmap_bad) begin
             n.fail  = 1'b1;
             n.phase = HANDOVER;
-            if (s.sweep_op == OP_COPY) finish = 1'b1;
+            if (s.sweep_op == OP_COPY) begin
+              finish     = 1'b1;
+              finish_bad = 1'b1;
+            end
           end else if (s.sweep_op == OP_MARK) begin
             n.mark = '0;
             if (s.partial) advance = 1'b1;
@@ -599,16 +611,16 @@ module stripe_engine_ctl #(
 
       // The sector of P, then of every data chunk but the lost one, one member per step. Q is not read.
       SECTOR_SOLVE: begin
-        if (s.step == 5'd1 || s.step == 5'd2 + 5'(s.chunk)) begin
-          n.step = s.step + 5'd1;
-        end else begin
+        step_up = s.step == 5'd1 || s.step == 5'd2 + 5'(s.chunk);
+        if (!step_up) begin
           n.ring0 = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b1, dev: device_of(s.base, s.step),
                       ring_write: 1'b0, load: s.step == 5'd0, p_take: 1'b1, q_double: 1'b0, q_take: 1'b0,
                       kind: KIND_OLD, chunk: 4'd0, host: 1'b0};
           n.count = s.count + 11'd1;
-          if (s.count[5:0] == 6'd63) n.step = s.step + 5'd1;
         end
-        if (n.step == 5'(NDEV)) begin
+        step_up = step_up || s.count[5:0] == 6'd63;
+        if (step_up) n.step = s.step + 5'd1;
+        if (step_up && s.step == 5'(NDEV - 1)) begin
           n.step  = 5'd0;
           n.pass  = 1'b0;
           n.phase = SECTOR_END;
@@ -687,11 +699,11 @@ module stripe_engine_ctl #(
     // CONTEXT LOAD
     if (finish) begin
       n.ctx[s.half].valid    = 1'b1;
-      n.ctx[s.half].status   = (s.fail || n.fail) ? 2'd2 :
+      n.ctx[s.half].status   = (s.fail || finish_bad) ? 2'd2 :
                                (s.lost_final_any || (s.op == 2'd2 && (s.saw_uncorrectable || s.saw_mismatch))) ? 2'd1 : 2'd0;
       n.ctx[s.half].stripe   = s.stripe;
-      n.ctx[s.half].lost_any = s.lost_final_any && !(s.fail || n.fail);
-      n.ctx[s.half].pending  = (s.fail || n.fail) ? '0 : s.members & ~s.dev_lost;
+      n.ctx[s.half].lost_any = s.lost_final_any && !(s.fail || finish_bad);
+      n.ctx[s.half].pending  = (s.fail || finish_bad) ? '0 : s.members & ~s.dev_lost;
       n.phase                = IDLE;
     end
 

@@ -100,6 +100,9 @@ typedef struct packed {
   logic [3:0]           report_step;
 
   // DEVICES
+  logic [NDEV-1:0]      want;          // device would take a command, a clock ago
+  logic [NDEV-1:0]      want_write;
+  logic [NDEV-1:0]      want_half;
   logic [NDEV-1:0]      offer;         // held until the channel takes it
   logic                 offer_write;
   logic                 offer_half;
