@@ -140,6 +140,10 @@ module stripe_engine_ctl #(
     n.sector_dirty = in.bitmap_dirty[s.sector];
     n.q_dev        = device_of(s.base, 5'd1);
 
+    // The reads are seen done a clock late, and never in the first clock of RMW_READ, because a read is
+    // only issued from an offer, which keeps its rd_issue bit until the channel takes it.
+    n.reads_done = s.phase == RMW_READ && s.rd_issue == '0 && (s.dev_busy & s.dev_read) == '0;
+
     // The retry counts change at most once in a few cycles, and each is compared long after it changes.
     n.attempt_left = s.retries != s.retry_limit;
     for (int d = 0; d < NDEV; d++) n.retry_left[d] = s.retry[d] != s.retry_limit;
@@ -369,7 +373,7 @@ module stripe_engine_ctl #(
 
       // A READ_SECTOR shares this phase, so a device takes its read only when no context has a write for it.
       RMW_READ:
-        if (s.rd_issue == '0 && (s.dev_busy & s.dev_read) == '0) begin
+        if (s.reads_done) begin
           n.count = 11'd0;
           n.pass  = 1'b0;
           n.step  = 5'd0;

@@ -84,6 +84,7 @@ typedef struct packed {
   logic                 saw_uncorrectable;
   bitmap_op_t           sweep_op;
   logic [NDEV-1:0]      rd_issue;
+  logic                 reads_done;    // RMW_READ has no read left to issue or to finish
   logic [3:0]           data_dev;      // device of the chunk
   logic                 data_free;     // the chunk's device holds no write in this ring half
   logic                 parity_free;   // nor do the P and Q devices
