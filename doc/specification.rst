@@ -180,7 +180,7 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``stripe_engine``, ``stripe_engine_ctl``, ``stripe_engine_tmr``
      - core
      - none
-     - 373 bits: loader, two stripe contexts, device state
+     - 486 bits: loader, two stripe contexts, device state, registered port pulses
      - built, except REBUILD, the solve from Q and the degraded partial write
    * - Parity engines, 2
      - ``parity_engine``
@@ -192,7 +192,7 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``sdram_top``, ``sdram_tmr``, ``sdram_ctl``
      - core, sdram clock at the pads
      - scrub buffer 8 × 72 in flip-flops
-     - 385 bits: sequencer, bank timers, refresh, arbiter, scrub, pipelines
+     - 416 bits: sequencer, bank timers, refresh, arbiter, scrub, pipelines, port strobes
      - built
    * - eMMC channel, NDEV
      - ``emmc_channel``, ``emmc_port_ctl``, ``emmc_bus_ctl``, ``emmc_datapath``
@@ -366,16 +366,36 @@ in single registers with one parity bit, and the word select in front of the eng
 the valid and host bits of that pipeline are triplicated. A parity error, or a select with no bit or
 two bits set, blocks the ring write and fails the attempt, which is then retried like a mismatch.
 
+Every output toward another unit leaves from a register of the control copies through the output
+voter, and every input from another unit meets a register within five LUT levels. The ports behave as
+follows:
+
+- se_cmd_ready is a registered strobe in the last clock of the bitmap load. It does not depend on
+  se_cmd_valid in that clock, and the command is taken only if the valid is still high.
+- se_done_valid, the DEVICE_LOST event and every count pulse leave one clock after the cycle that
+  causes them.
+- A channel completion, ch_ready and the retry limit are registered before they are used, so a device
+  stays busy for one clock after its ch_done_valid.
+- The device command is a registered offer, held until the channel takes it. It is masked with
+  ch_ready on its way out, so a channel whose bus has gone away is never offered a command. That AND
+  is the only path from an input to an output of the unit.
+- sd_req_ready, sd_rd_valid and sd_rd_done end in registers. The last word of a request is followed
+  by one clock in which the loader decides what comes next.
+
 SDRAM controller
 ~~~~~~~~~~~~~~~~
 
 The controller drives nine x8 SDR devices as one 72-bit memory of 16M words in 4 banks of 4096 rows of
-1024 columns, with burst length 8 and CAS latency 2. It keeps one row open per bank and arbitrates
-round robin over the four requester ports and the scrub, one whole request per grant (at most one
-row). Commands leave four cycles after their decision, so write data pulled at the decision meets its
-WRITE. Reads are decoded in one stage after the input register, and every requester gets the
-corrected word with its flags. Words are never re-encoded, except that the scrub writes back
-corrected words.
+1024 columns, with burst length 8 and CAS latency 2. It keeps one row open per bank and arbitrates round
+robin over the four requester ports and the scrub, one whole request per grant (at most one row). The
+next grant is chosen every clock from sd_req_valid and registered, and IDLE grants that choice, so
+sd_req_ready rises two clocks after sd_req_valid on an idle controller. A request that waits behind
+another is granted in the first IDLE clock, as before. Every port strobe (sd_req_ready, sd_wr_pull,
+sd_wr_done, sd_rd_valid, sd_rd_done) leaves from a register of the copies through the output voter, and
+sd_wr_pull takes one LUT to decode its port. Commands leave four cycles after their decision, so write
+data pulled at the decision meets its WRITE. Reads are decoded in one stage after the input register,
+and every requester gets the corrected word with its flags. Words are never re-encoded, except that the
+scrub writes back corrected words.
 
 The SDRAM clock leaves on ``clk_sdram``, 72 degrees (2.22 ns) behind ``clk_core``, and every command
 and data pin passes a register in its I/O cell. READ_LATENCY is CL + 1 = 3 clocks from a READ on the
@@ -927,11 +947,12 @@ The bus moves 90 MHz · 8 B = 720 MB/s of data (72-bit words). The requirement a
      - 342.5
      - 68% of 504 MB/s, margin 161.5 MB/s
 
-Overheads from the controller's command spacing: a row miss costs 5 clocks after a write
-(precharge 9 clocks after the last WRITE instead of the next WRITE at 8, then tRP 2 and tRCD 2) and 4
-after a read. A write after a read costs 3 clocks of turnaround. Arbitration takes two cycles and is
-hidden behind the previous burst. A sector write stays in one row (8 bursts, 64 clocks), and a chunk
-read is one row (128 bursts, 1024 clocks). We count a miss for every request.
+Overheads from the controller's command spacing: a row miss costs 5 clocks after a write (precharge 9
+clocks after the last WRITE instead of the next WRITE at 8, then tRP 2 and tRCD 2) and 4 after a read. A
+write after a read costs 3 clocks of turnaround. Arbitration takes two cycles after the previous request
+(grant and acceptance), because the choice is registered while that request runs, and they are hidden
+behind the previous burst. A sector write stays in one row (8 bursts, 64 clocks), and a chunk read is
+one row (128 bursts, 1024 clocks). We count a miss for every request.
 
 .. list-table::
    :header-rows: 1
