@@ -77,15 +77,16 @@ two, which makes up for the refreshes missed during a core reset and its 100 us 
 ## Arbiter
 
 The arbiter is a round robin over ports 0, 1, 2, 3 and the scrubber, moving on from the last grant.
-A grant covers the whole request. The arbiter works on the request flags registered a clock
-earlier, so sd_req_ready rises two clocks after sd_req_valid on an idle controller, one clock later than
-with a direct grant. The ready is a registered strobe that does not look at the valid of its own cycle, and a
-requester that has withdrawn its request by then meets it without a transfer. The scrubber owes one burst every 256 clocks, and once it owes
-four it wins the next arbitration outright, so its sweep rate holds under any load. A link write
-therefore waits at most for one request of each other port, with a single row read among them, plus
-the scrub grants, one refresh and the row misses. That is 144 bursts (1152 clocks) and about 250
-clocks of overhead, 15.6 us. The unit testbench measured 1344 clocks with every port saturated and
-port 2 reading whole rows.
+A grant covers the whole request. The choice is made every clock from sd_req_valid and registered,
+and IDLE grants it a clock later, so sd_req_ready rises two clocks after sd_req_valid on an idle
+controller, one clock later than with a direct grant. A request that waits behind another is granted
+in the first IDLE clock. The ready is a registered strobe that does not look at the valid of its own
+cycle, and a requester that has withdrawn its request by then meets it without a transfer. The
+scrubber owes one burst every 256 clocks, and once it owes four it wins the next arbitration
+outright, so its sweep rate holds under any load. A link write therefore waits at most for one
+request of each other port, with a single row read among them, plus the scrub grants, one refresh
+and the row misses. That is 144 bursts (1152 clocks) and about 250 clocks of overhead, 15.6 us. The
+unit testbench measured 1346 clocks with every port saturated and port 2 reading whole rows.
 
 ## Scrubber
 
