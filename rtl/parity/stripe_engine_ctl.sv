@@ -242,7 +242,6 @@ module stripe_engine_ctl #(
         degraded              = (s.ctx[s.oldest].pending & s.dev_lost) != '0;
         pulse.done_valid       = 1'b1;
         pulse.done_status      = (s.ctx[s.oldest].status == 2'd0 && degraded) ? 2'd3 : s.ctx[s.oldest].status;
-        pulse.stat_stripe_done = 1'b1;
         n.ctx[s.oldest].valid = 1'b0;
         n.oldest              = !s.oldest;
         n.report              = 1'b0;
@@ -753,50 +752,49 @@ module stripe_engine_ctl #(
     n.pulse = pulse;
 
     // DATAPATH STEERING
-    // Fields that come with a valid or an enable are driven in every phase. They leave from this copy's
-    // own registers, because the datapath registers them again behind the output voter.
-    o.sd_req_addr    = row_address(own.slot, own.chunk) | {14'd0, own.partial ? own.sector : 4'd0, 6'd0};
-    o.sd_req_bursts  = own.partial ? 8'd7 : 8'd127;
-    o.stream         = '{valid: o.stream.valid, addr: own.partial ? {own.sector, own.count[5:0]} : own.count[9:0],
-                         from_ring: 1'b0, dev: own.data_dev, ring_write: 1'b1,
-                         load: !own.partial && own.chunk == 4'(NDATA - 1), p_take: 1'b1,
-                         q_double: !own.partial && own.chunk != 4'(NDATA - 1), q_take: 1'b1,
-                         kind: own.partial ? KIND_NEW : KIND_FULL, chunk: own.chunk, host: 1'b0};
-    o.bitmap_rd_addr = own.report ? context_address(own.oldest, own.report_step) : 5'(own.chunk);
-    o.bitmap_wr_addr = (own.phase == SWEEP && own.sweep_op == OP_COPY) ? context_address(own.half, own.chunk)
-                                                                       : 5'(own.chunk);
-    o.bitmap_op      = (own.phase == LOAD) ? OP_LOAD : own.sweep_op;
+    // Fields that come with a valid or an enable are driven in every phase.
+    o.sd_req_addr    = row_address(s.slot, s.chunk) | {14'd0, s.partial ? s.sector : 4'd0, 6'd0};
+    o.sd_req_bursts  = s.partial ? 8'd7 : 8'd127;
+    o.stream         = '{valid: o.stream.valid, addr: s.partial ? {s.sector, s.count[5:0]} : s.count[9:0],
+                         from_ring: 1'b0, dev: s.data_dev, ring_write: 1'b1,
+                         load: !s.partial && s.chunk == 4'(NDATA - 1), p_take: 1'b1,
+                         q_double: !s.partial && s.chunk != 4'(NDATA - 1), q_take: 1'b1,
+                         kind: s.partial ? KIND_NEW : KIND_FULL, chunk: s.chunk, host: 1'b0};
+    o.bitmap_rd_addr = s.report ? context_address(s.oldest, s.report_step) : 5'(s.chunk);
+    o.bitmap_wr_addr = (s.phase == SWEEP && s.sweep_op == OP_COPY) ? context_address(s.half, s.chunk)
+                                                                       : 5'(s.chunk);
+    o.bitmap_op      = (s.phase == LOAD) ? OP_LOAD : s.sweep_op;
     o.bitmap_full    = (in.cmd_op == 2'd0);
-    o.bitmap_mark    = own.mark;
-    o.bitmap_chunk   = own.chunk;
-    o.dev_lost       = own.dev_lost;
-    o.ring_read      = own.ring0;
-    o.source_valid   = own.ring_valid[1];
-    o.feed_valid     = own.ring_valid[3];
-    o.feed_host      = own.ring_host[3];
-    o.half           = own.half;
-    o.p_dev          = own.base;
-    o.q_dev          = own.q_dev;
-    o.read_fail      = own.fail;
-    o.read_lost      = own.saw_uncorrectable || own.saw_mismatch;
-    o.read_link      = own.link;
+    o.bitmap_mark    = s.mark;
+    o.bitmap_chunk   = s.chunk;
+    o.dev_lost       = s.dev_lost;
+    o.ring_read      = s.ring0;
+    o.source_valid   = s.ring_valid[1];
+    o.feed_valid     = s.ring_valid[3];
+    o.feed_host      = s.ring_host[3];
+    o.half           = s.half;
+    o.p_dev          = s.base;
+    o.q_dev          = s.q_dev;
+    o.read_fail      = s.fail;
+    o.read_lost      = s.saw_uncorrectable || s.saw_mismatch;
+    o.read_link      = s.link;
 
     // PORTS TO OTHER UNITS
-    // Each is taken from this copy's own register, so only the output voter lies between it and the port.
-    o.cmd_ready          = own.cmd_ready;
-    o.done_valid         = own.pulse.done_valid;
-    o.done_status        = own.pulse.done_status;
-    o.event_valid        = own.pulse.event_valid;
-    o.event_device       = own.pulse.event_device;
-    o.stat_stripe_retry  = own.pulse.stat_stripe_retry;
-    o.stat_mismatch      = own.pulse.stat_mismatch;
-    o.stat_uncorrectable = own.pulse.stat_uncorrectable;
-    o.stat_stripe_done   = own.pulse.stat_stripe_done;
-    o.stat_write_retry   = own.pulse.stat_write_retry;
-    o.ch_cmd_valid       = own.offer;
-    o.ch_cmd_read        = !own.offer_write;
-    o.ch_cmd_half        = own.offer_half;
-    o.ch_cmd_stripe      = own.offer_write ? own.ctx[own.offer_half].stripe : own.stripe;
+    // Each is a state field, so only the two voters lie between its register and the port.
+    o.cmd_ready          = s.cmd_ready;
+    o.done_valid         = s.pulse.done_valid;
+    o.done_status        = s.pulse.done_status;
+    o.event_valid        = s.pulse.event_valid;
+    o.event_device       = s.pulse.event_device;
+    o.stat_stripe_retry  = s.pulse.stat_stripe_retry;
+    o.stat_mismatch      = s.pulse.stat_mismatch;
+    o.stat_uncorrectable = s.pulse.stat_uncorrectable;
+    o.stat_stripe_done   = s.pulse.done_valid;
+    o.stat_write_retry   = s.pulse.stat_write_retry;
+    o.ch_cmd_valid       = s.offer;
+    o.ch_cmd_read        = !s.offer_write;
+    o.ch_cmd_half        = s.offer_half;
+    o.ch_cmd_stripe      = s.offer_write ? s.ctx[s.offer_half].stripe : s.stripe;
   end
 
   always_ff @(posedge clk or negedge rst_n)

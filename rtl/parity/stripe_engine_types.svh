@@ -46,7 +46,6 @@ typedef struct packed {
   logic                 stat_stripe_retry;
   logic                 stat_mismatch;
   logic                 stat_uncorrectable;
-  logic                 stat_stripe_done;
   logic [NDEV-1:0]      stat_write_retry;
 } pulse_t;
 

@@ -363,26 +363,24 @@ module sdram_ctl
     else        state_q <= next;
 
   // OUTPUTS
-  // Taken from this copy's own registers, so only the output voter lies between them and the pins
-  // or ports.
   always_comb begin
     outputs              = '0;
-    outputs.code         = state_q.pipe[COMMAND_DELAY-1].code;
-    outputs.bank         = state_q.pipe[COMMAND_DELAY-1].bank;
-    outputs.address      = state_q.pipe[COMMAND_DELAY-1].address;
-    outputs.cke          = state_q.cke;
-    outputs.dq_oe        = state_q.pull_delay[2].active;
-    outputs.source_port  = state_q.pull_delay[1].port;
-    outputs.source_index = state_q.pull_delay[1].index;
-    outputs.scrub_beat   = state_q.read_beat.active && state_q.read_beat.port == SCRUB_PORT;
-    outputs.scrub_index  = state_q.read_beat.index;
-    outputs.scrub_pass   = state_q.scrub_pass;
-    outputs.req_ready    = state_q.req_ready;
-    outputs.wr_done      = state_q.wr_done;
-    outputs.rd_valid     = state_q.rd_valid;
-    outputs.rd_done      = state_q.rd_done;
+    outputs.code         = state_vote.pipe[COMMAND_DELAY-1].code;
+    outputs.bank         = state_vote.pipe[COMMAND_DELAY-1].bank;
+    outputs.address      = state_vote.pipe[COMMAND_DELAY-1].address;
+    outputs.cke          = state_vote.cke;
+    outputs.dq_oe        = state_vote.pull_delay[2].active;
+    outputs.source_port  = state_vote.pull_delay[1].port;
+    outputs.source_index = state_vote.pull_delay[1].index;
+    outputs.scrub_beat   = state_vote.read_beat.active && state_vote.read_beat.port == SCRUB_PORT;
+    outputs.scrub_index  = state_vote.read_beat.index;
+    outputs.scrub_pass   = state_vote.scrub_pass;
+    outputs.req_ready    = state_vote.req_ready;
+    outputs.wr_done      = state_vote.wr_done;
+    outputs.rd_valid     = state_vote.rd_valid;
+    outputs.rd_done      = state_vote.rd_done;
     for (int p = 0; p < PORTS; p++)
-      outputs.wr_pull[p] = state_q.pull.active && state_q.pull.port == 3'(p);
+      outputs.wr_pull[p] = state_vote.pull.active && state_vote.pull.port == 3'(p);
   end
 
 endmodule
