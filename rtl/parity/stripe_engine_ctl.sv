@@ -140,6 +140,10 @@ module stripe_engine_ctl #(
     n.sector_dirty = in.bitmap_dirty[s.sector];
     n.q_dev        = device_of(s.base, 5'd1);
 
+    // SDRAM stream strobes, registered to keep the chunk compare off the ring parity
+    n.stream_load   = !s.partial && s.chunk == 4'(NDATA - 1);
+    n.stream_double = !s.partial && s.chunk != 4'(NDATA - 1);
+
     // The reads are seen done a clock late, and never in the first clock of RMW_READ, because a read is
     // only issued from an offer, which keeps its rd_issue bit until the channel takes it.
     n.reads_done = s.phase == RMW_READ && s.rd_issue == '0 && (s.dev_busy & s.dev_read) == '0;
@@ -757,8 +761,7 @@ module stripe_engine_ctl #(
     o.sd_req_bursts  = s.partial ? 8'd7 : 8'd127;
     o.stream         = '{valid: o.stream.valid, addr: s.partial ? {s.sector, s.count[5:0]} : s.count[9:0],
                          from_ring: 1'b0, dev: s.data_dev, ring_write: 1'b1,
-                         load: !s.partial && s.chunk == 4'(NDATA - 1), p_take: 1'b1,
-                         q_double: !s.partial && s.chunk != 4'(NDATA - 1), q_take: 1'b1,
+                         load: s.stream_load, p_take: 1'b1, q_double: s.stream_double, q_take: 1'b1,
                          kind: s.partial ? KIND_NEW : KIND_FULL, chunk: s.chunk, host: 1'b0};
     o.bitmap_rd_addr = s.report ? context_address(s.oldest, s.report_step) : 5'(s.chunk);
     o.bitmap_wr_addr = (s.phase == SWEEP && s.sweep_op == OP_COPY) ? context_address(s.half, s.chunk)

@@ -89,6 +89,8 @@ typedef struct packed {
   logic                 parity_free;   // nor do the P and Q devices
   logic                 sector_dirty;  // the sector's bit of the captured bitmap word
   logic [3:0]           q_dev;         // for the drain results only
+  logic                 stream_load;   // the chunk streamed from SDRAM is the first of a full stripe
+  logic                 stream_double;
   feed_t                ring0;         // ring read issued
   logic [3:0]           ring_valid;    // ring1, ring2 (read on the port), ring3 (data on the port), feed
   logic [3:0]           ring_host;
