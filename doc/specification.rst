@@ -180,7 +180,7 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``stripe_engine``, ``stripe_engine_ctl``, ``stripe_engine_tmr``
      - core
      - none
-     - 486 bits: loader, two stripe contexts, device state, registered port pulses
+     - 487 bits: loader, two stripe contexts, device state, registered port pulses
      - built, except REBUILD, the solve from Q and the degraded partial write
    * - Parity engines, 2
      - ``parity_engine``
@@ -366,9 +366,9 @@ in single registers with one parity bit, and the word select in front of the eng
 the valid and host bits of that pipeline are triplicated. A parity error, or a select with no bit or
 two bits set, blocks the ring write and fails the attempt, which is then retried like a mismatch.
 
-Every output toward another unit leaves from a register of the control copies through the output
-voter, and every input from another unit meets a register within five LUT levels. The ports behave as
-follows:
+Every control output toward another unit is a field of the control state, so it passes only the
+state voter and the output voter, and every input from another unit meets a register within five LUT
+levels. The ports behave as follows:
 
 - se_cmd_ready is a registered strobe in the last clock of the bitmap load. It does not depend on
   se_cmd_valid in that clock, and the command is taken only if the valid is still high.
@@ -391,11 +391,11 @@ robin over the four requester ports and the scrub, one whole request per grant (
 next grant is chosen every clock from sd_req_valid and registered, and IDLE grants that choice, so
 sd_req_ready rises two clocks after sd_req_valid on an idle controller. A request that waits behind
 another is granted in the first IDLE clock, as before. Every port strobe (sd_req_ready, sd_wr_pull,
-sd_wr_done, sd_rd_valid, sd_rd_done) leaves from a register of the copies through the output voter, and
-sd_wr_pull takes one LUT to decode its port. Commands leave four cycles after their decision, so write
-data pulled at the decision meets its WRITE. Reads are decoded in one stage after the input register,
-and every requester gets the corrected word with its flags. Words are never re-encoded, except that the
-scrub writes back corrected words.
+sd_wr_done, sd_rd_valid, sd_rd_done) is a field of the control state and passes only the state voter and
+the output voter, except that sd_wr_pull takes one LUT to decode its port. Commands leave four cycles
+after their decision, so write data pulled at the decision meets its WRITE. Reads are decoded in one
+stage after the input register, and every requester gets the corrected word with its flags. Words are
+never re-encoded, except that the scrub writes back corrected words.
 
 The SDRAM clock leaves on ``clk_sdram``, 72 degrees (2.22 ns) behind ``clk_core``, and every command
 and data pin passes a register in its I/O cell. READ_LATENCY is CL + 1 = 3 clocks from a READ on the

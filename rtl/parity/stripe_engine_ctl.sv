@@ -783,7 +783,7 @@ module stripe_engine_ctl #(
     o.read_link      = s.link;
 
     // PORTS TO OTHER UNITS
-    // Each is a state field, so only the two voters lie between its register and the port.
+    // Each is a state field, or a choice between two for the sector, so the voters lie close to the port.
     o.cmd_ready          = s.cmd_ready;
     o.done_valid         = s.pulse.done_valid;
     o.done_status        = s.pulse.done_status;
