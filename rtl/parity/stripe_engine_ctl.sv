@@ -80,17 +80,20 @@ module stripe_engine_ctl #(
   assign chunk_dirty = s.chunks[int'(s.chunk) % NDATA];
   assign data_dev    = s.data_dev;
   assign p_dev       = s.base;
-  assign q_dev       = device_of(s.base, 5'd1);
+  assign q_dev       = s.q_dev;
 
   always_comb begin
     logic [4:0]      remainder;
-    logic            found, degraded;
-    logic [NDEV-1:0] taken, dirty_devices, want, want_write, want_half, first;
+    logic            degraded;
+    logic [NDEV-1:0] taken, dirty_devices, want, want_write, want_half, live, first, event_first;
+    logic            step_up, finish_bad;
     logic [15:0]     mark;
+    pulse_t          pulse;
 
     n          = s;
     n.running  = 1'b1;
     o          = '0;
+    pulse      = '0;
     remainder  = 5'd0;
     go_full    = 1'b0;
     go_rmw     = 1'b0;
@@ -99,6 +102,8 @@ module stripe_engine_ctl #(
     degraded   = 1'b0;
     chunk_done = 1'b0;
     finish     = 1'b0;
+    finish_bad = 1'b0;
+    step_up    = 1'b0;
     mark       = s.mark;
 
     // RING READ PIPELINE
@@ -133,19 +138,40 @@ module stripe_engine_ctl #(
     n.data_free    = !held[s.half][data_dev];
     n.parity_free  = !held[s.half][p_dev] && !held[s.half][q_dev];
     n.sector_dirty = in.bitmap_dirty[s.sector];
+    n.q_dev        = device_of(s.base, 5'd1);
+
+    // SDRAM stream strobes, registered to keep the chunk compare off the ring parity
+    n.stream_load   = !s.partial && s.chunk == 4'(NDATA - 1);
+    n.stream_double = !s.partial && s.chunk != 4'(NDATA - 1);
+
+    // The reads are seen done a clock late, and never in the first clock of RMW_READ, because a read is
+    // only issued from an offer, which keeps its rd_issue bit until the channel takes it.
+    n.reads_done = s.phase == RMW_READ && s.rd_issue == '0 && (s.dev_busy & s.dev_read) == '0;
+
+    // The retry counts change at most once in a few cycles, and each is compared long after it changes.
+    n.attempt_left = s.retries != s.retry_limit;
+    for (int d = 0; d < NDEV; d++) n.retry_left[d] = s.retry[d] != s.retry_limit;
+
+    // INPUT REGISTERS
+    // Completions, channel readiness and the retry limit are registered before any decision uses them,
+    // so the channel and register paths end here. A device stays busy until its completion is handled.
+    n.ch_ready    = in.ch_ready;
+    n.retry_limit = in.retry_limit;
+    n.done        = in.ch_done_valid & s.dev_busy;
+    n.done_status = in.ch_done_status;
 
     // DEVICE COMPLETIONS
     for (int d = 0; d < NDEV; d++)
-      if (in.ch_done_valid[d] && s.dev_busy[d]) begin
+      if (s.done[d]) begin
         n.dev_busy[d] = 1'b0;
         if (s.dev_read[d]) begin
-          if (in.ch_done_status[d] != 2'd0) n.bad_attempt = 1'b1;
-        end else if (in.ch_done_status[d] == 2'd0) begin
+          if (s.done_status[d] != 2'd0) n.bad_attempt = 1'b1;
+        end else if (s.done_status[d] == 2'd0) begin
           n.ctx[s.dev_half[d]].pending[d] = 1'b0;
           n.retry[d]                      = 4'd0;
-        end else if (s.retry[d] != in.retry_limit) begin
-          n.retry[d]            = s.retry[d] + 4'd1;
-          o.stat_write_retry[d] = 1'b1;
+        end else if (s.retry_left[d]) begin
+          n.retry[d]                = s.retry[d] + 4'd1;
+          pulse.stat_write_retry[d] = 1'b1;
         end else begin
           n.dev_lost[d]      = 1'b1;
           n.event_pending[d] = 1'b1;
@@ -160,30 +186,27 @@ module stripe_engine_ctl #(
     // DEVICE COMMANDS
     // One command at a time, lowest device first, so the channels share one sector bus. Writes go
     // oldest stripe first and take a device ahead of any read, so a read never lands in a ring half that
-    // a pending write of that device still needs. The choice is registered as an offer, so the priority
-    // chain stays away from the command port, and the device that takes the offer sits out the next choice.
-    // An offered device is idle, so none of its held bits can clear before the offer is seen.
+    // a pending write of that device still needs. The choice is registered as an offer, which is the
+    // command valid, and it is held until the channel takes it. A new choice is made only while nothing
+    // is offered. An offered device is idle, so none of its held bits can clear before the offer is taken.
+    // The offer is withdrawn when the channel drops ch_ready, because the channel would answer it with
+    // a not-ready status.
     dirty_devices = '0;
-    taken         = '0;
+    taken         = s.offer & in.ch_ready & in.ch_cmd_ready;
     for (int d = 0; d < NDEV; d++)
-      if (s.offer[d] && in.ch_ready[d]) begin
-        o.ch_cmd_valid[d] = 1'b1;
-        if (in.ch_cmd_ready[d]) begin
-          taken[d]      = 1'b1;
-          n.dev_busy[d] = 1'b1;
-          n.dev_read[d] = !s.offer_write;
-          n.dev_half[d] = s.offer_half;
-          if (!s.offer_write) n.rd_issue[d] = 1'b0;
-        end
+      if (taken[d]) begin
+        n.dev_busy[d] = 1'b1;
+        n.dev_read[d] = !s.offer_write;
+        n.dev_half[d] = s.offer_half;
+        if (!s.offer_write) n.rd_issue[d] = 1'b0;
       end
-    o.ch_cmd_read   = !s.offer_write;
-    o.ch_cmd_half   = s.offer_half;
-    o.ch_cmd_stripe = s.offer_write ? s.ctx[s.offer_half].stripe : s.stripe;
 
-    // The lowest wanting device is found with a carry chain rather than a priority chain.
+    // The wants are registered, so the choice works on flags a clock old. A device taken since then is
+    // masked by its busy bit, and no other want can fall while its device is idle, so a stale want only
+    // comes late. The lowest wanting device is found with a carry chain rather than a priority chain.
     for (int d = 0; d < NDEV; d++) begin
       logic free, want_old, want_new, want_read;
-      free          = !s.dev_busy[d] && in.ch_ready[d] && !taken[d];
+      free          = !s.dev_busy[d] && s.ch_ready[d];
       want_old      = free && held[s.oldest][d];
       want_new      = free && held[!s.oldest][d];
       want_read     = free && (s.phase == RMW_READ) && s.rd_issue[d] && !held[s.half][d];
@@ -191,11 +214,17 @@ module stripe_engine_ctl #(
       want_write[d] = want_old || want_new;
       want_half[d]  = want_old ? s.oldest : want_new ? !s.oldest : s.half;
     end
-    first   = want & (~want + NDEV'(1));
-    n.offer = first;
-    if (want != '0) begin
-      n.offer_write = (first & want_write) != '0;
-      n.offer_half  = (first & want_half) != '0;
+    n.want       = want;
+    n.want_write = want_write;
+    n.want_half  = want_half;
+    live         = s.want & ~s.dev_busy;
+    first        = live & (~live + NDEV'(1));
+    n.offer      = first;
+    if (s.offer != '0) begin
+      n.offer = s.offer & in.ch_ready & ~in.ch_cmd_ready;
+    end else if (live != '0) begin
+      n.offer_write = (first & s.want_write) != '0;
+      n.offer_half  = (first & s.want_half) != '0;
     end
 
     // DONE REPORT, in command order
@@ -215,9 +244,8 @@ module stripe_engine_ctl #(
       n.report_step = s.report_step + 4'd1;
       if (s.report_step == 4'(NDATA + 3)) begin
         degraded              = (s.ctx[s.oldest].pending & s.dev_lost) != '0;
-        o.done_valid          = 1'b1;
-        o.done_status         = (s.ctx[s.oldest].status == 2'd0 && degraded) ? 2'd3 : s.ctx[s.oldest].status;
-        o.stat_stripe_done    = 1'b1;
+        pulse.done_valid       = 1'b1;
+        pulse.done_status      = (s.ctx[s.oldest].status == 2'd0 && degraded) ? 2'd3 : s.ctx[s.oldest].status;
         n.ctx[s.oldest].valid = 1'b0;
         n.oldest              = !s.oldest;
         n.report              = 1'b0;
@@ -225,50 +253,42 @@ module stripe_engine_ctl #(
     end
 
     // DEVICE LOST EVENTS, one per cycle
-    found = 1'b0;
+    // The lowest pending device is found with a carry chain, and its number is an OR of one-hot bits.
+    event_first       = s.event_pending & (~s.event_pending + NDEV'(1));
+    pulse.event_valid = s.event_pending != '0;
     for (int d = 0; d < NDEV; d++)
-      if (s.event_pending[d] && !found) begin
-        found              = 1'b1;
-        o.event_valid      = 1'b1;
-        o.event_device     = 4'(d);
-        n.event_pending[d] = 1'b0;
+      if (event_first[d]) begin
+        pulse.event_device |= 4'(d);
+        n.event_pending[d]  = 1'b0;
       end
 
     // LOADER
     case (s.phase)
       IDLE:
-        if (in.cmd_valid && s.running) begin
-          n.chunk = 4'd0;
-          n.phase = LOAD;
-        end
+        n.chunk = 4'd0;
 
-      // The dirty bitmap goes into the RAM a chunk per cycle while the command is held, then it is taken.
-      LOAD:
-        if (!in.cmd_valid) begin
-          n.phase = IDLE;
-        end else begin
-          o.bitmap_wr_en = 1'b1;
-          n.chunk        = s.chunk + 4'd1;
-          if (s.chunk == 4'(NDATA - 1)) begin
-            o.cmd_ready      = 1'b1;
-            n.op             = in.cmd_op;
-            n.stripe         = in.cmd_stripe;
-            n.chunk          = in.cmd_sector[7:4];
-            n.sector         = in.cmd_sector[3:0];
-            n.link           = in.cmd_link;
-            n.slot           = in.cmd_slot;
-            n.chunks         = (in.cmd_op == 2'd0) ? '1 : in.cmd_chunks;
-            n.lost_final_any = 1'b0;
-            n.partial        = (in.cmd_op == 2'd1);
-            n.fail           = 1'b0;
-            n.retries        = 4'd0;
-            n.half           = s.next_half;
-            n.next_half      = !s.next_half;
-            n.base           = 4'd0;
-            n.step           = 5'd0;
-            n.phase          = MODULO;
-          end
+      // The dirty bitmap goes into the RAM a chunk per cycle while the command is held, then it is taken
+      // in the cycle of the registered ready. The fields are loaded whether or not the command is still
+      // valid, because IDLE uses none of them, and only the phase and the ring half wait for the valid.
+      LOAD: begin
+        o.bitmap_wr_en = in.cmd_valid;
+        n.chunk        = s.chunk + 4'd1;
+        if (s.cmd_ready) begin
+          n.op             = in.cmd_op;
+          n.stripe         = in.cmd_stripe;
+          n.chunk          = in.cmd_sector[7:4];
+          n.sector         = in.cmd_sector[3:0];
+          n.link           = in.cmd_link;
+          n.slot           = in.cmd_slot;
+          n.chunks         = (in.cmd_op == 2'd0) ? '1 : in.cmd_chunks;
+          n.lost_final_any = 1'b0;
+          n.partial        = (in.cmd_op == 2'd1);
+          n.fail           = 1'b0;
+          n.retries        = 4'd0;
+          n.base           = 4'd0;
+          n.step           = 5'd0;
         end
+      end
 
       // One quotient bit per cycle, most significant first.
       MODULO: begin
@@ -302,17 +322,12 @@ module stripe_engine_ctl #(
 
       FULL_REQUEST: begin
         o.sd_req_valid = 1'b1;
-        if (in.sd_req_ready) begin
-          n.count = 11'd0;
-          n.phase = FULL_STREAM;
-        end
+        n.count        = 11'd0;
       end
 
       FULL_STREAM: begin
         if (in.sd_rd_valid) begin
-          o.stream = '{valid: 1'b1, addr: s.count[9:0], from_ring: 1'b0, dev: data_dev, ring_write: 1'b1,
-                       load: s.chunk == 4'(NDATA - 1), p_take: 1'b1, q_double: s.chunk != 4'(NDATA - 1),
-                       q_take: 1'b1, kind: KIND_FULL, chunk: s.chunk, host: 1'b0};
+          o.stream.valid  = 1'b1;
           n.ring_valid[3] = 1'b1;
           n.count = s.count + 11'd1;
           if (in.sd_rd_double) begin
@@ -323,16 +338,19 @@ module stripe_engine_ctl #(
           end
         end
         n.mark = mark;
-        if (in.sd_rd_done) begin
-          if (mark != '0) begin
-            n.sweep_op = OP_MARK;
-            n.step     = 5'd0;
-            n.phase    = SWEEP;
-          end else begin
-            chunk_done = 1'b1;
-          end
-        end
       end
+
+      // The last word of a request has been streamed.
+      STREAM_END:
+        if (s.mark != '0) begin
+          n.sweep_op = OP_MARK;
+          n.step     = 5'd0;
+          n.phase    = SWEEP;
+        end else if (s.partial) begin
+          advance = 1'b1;
+        end else begin
+          chunk_done = 1'b1;
+        end
 
       // READ-MODIFY-WRITE
       RMW_START: begin
@@ -358,7 +376,7 @@ module stripe_engine_ctl #(
 
       // A READ_SECTOR shares this phase, so a device takes its read only when no context has a write for it.
       RMW_READ:
-        if (s.rd_issue == '0 && (s.dev_busy & s.dev_read) == '0) begin
+        if (s.reads_done) begin
           n.count = 11'd0;
           n.pass  = 1'b0;
           n.step  = 5'd0;
@@ -366,7 +384,7 @@ module stripe_engine_ctl #(
             n.phase = s.bad_attempt ? SETTLE : RMW_PARITY;
           end else if (!s.bad_attempt) begin
             n.phase = s.solving ? SECTOR_SOLVE : SECTOR_SEND;
-          end else if (s.retries != in.retry_limit && (s.members & s.dev_lost) == '0) begin
+          end else if (s.attempt_left && (s.members & s.dev_lost) == '0) begin
             n.retries     = s.retries + 4'd1;
             n.bad_attempt = 1'b0;
             n.phase       = RMW_GATE;
@@ -432,20 +450,14 @@ module stripe_engine_ctl #(
       end
 
       // The request waits for the old words to leave the ring pipeline, so the word register has one source.
-      RMW_NEW_REQUEST:
-        if (!s.ring0.valid && s.ring_valid[2:0] == '0) begin
-          o.sd_req_valid = 1'b1;
-          if (in.sd_req_ready) begin
-            n.count = 11'd0;
-            n.phase = RMW_NEW_STREAM;
-          end
-        end
+      RMW_NEW_REQUEST: begin
+        o.sd_req_valid = !s.ring0.valid && s.ring_valid[2:0] == '0;
+        n.count        = 11'd0;
+      end
 
       RMW_NEW_STREAM: begin
         if (in.sd_rd_valid) begin
-          o.stream = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b0, dev: data_dev,
-                       ring_write: 1'b1, load: 1'b0, p_take: 1'b1, q_double: 1'b0,
-                       q_take: 1'b1, kind: KIND_NEW, chunk: s.chunk, host: 1'b0};
+          o.stream.valid  = 1'b1;
           n.ring_valid[3] = 1'b1;
           n.count = s.count + 11'd1;
           if (in.sd_rd_double) begin
@@ -456,15 +468,6 @@ module stripe_engine_ctl #(
           end
         end
         n.mark = mark;
-        if (in.sd_rd_done) begin
-          if (mark != '0) begin
-            n.sweep_op = OP_MARK;
-            n.step     = 5'd0;
-            n.phase    = SWEEP;
-          end else begin
-            advance = 1'b1;
-          end
-        end
       end
 
       // P, then Q, from the accumulators into their rings.
@@ -496,14 +499,14 @@ module stripe_engine_ctl #(
       end
 
       CHECK: begin
-        o.stat_mismatch      = s.saw_mismatch;
-        o.stat_uncorrectable = s.saw_uncorrectable;
+        pulse.stat_mismatch      = s.saw_mismatch;
+        pulse.stat_uncorrectable = s.saw_uncorrectable;
         n.chunk              = 4'd0;
         n.step               = 5'd0;
         if (!s.bad_attempt) begin
           n.phase = HANDOVER;
-        end else if (s.retries != in.retry_limit) begin
-          o.stat_stripe_retry = 1'b1;
+        end else if (s.attempt_left) begin
+          pulse.stat_stripe_retry = 1'b1;
           n.retries           = s.retries + 4'd1;
           if (s.lost_any) begin
             n.sweep_op = OP_CLEAR;
@@ -548,7 +551,10 @@ module stripe_engine_ctl #(
           if (in.bitmap_bad) begin
             n.fail  = 1'b1;
             n.phase = HANDOVER;
-            if (s.sweep_op == OP_COPY) finish = 1'b1;
+            if (s.sweep_op == OP_COPY) begin
+              finish     = 1'b1;
+              finish_bad = 1'b1;
+            end
           end else if (s.sweep_op == OP_MARK) begin
             n.mark = '0;
             if (s.partial) advance = 1'b1;
@@ -612,16 +618,16 @@ module stripe_engine_ctl #(
 
       // The sector of P, then of every data chunk but the lost one, one member per step. Q is not read.
       SECTOR_SOLVE: begin
-        if (s.step == 5'd1 || s.step == 5'd2 + 5'(s.chunk)) begin
-          n.step = s.step + 5'd1;
-        end else begin
+        step_up = s.step == 5'd1 || s.step == 5'd2 + 5'(s.chunk);
+        if (!step_up) begin
           n.ring0 = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b1, dev: device_of(s.base, s.step),
                       ring_write: 1'b0, load: s.step == 5'd0, p_take: 1'b1, q_double: 1'b0, q_take: 1'b0,
                       kind: KIND_OLD, chunk: 4'd0, host: 1'b0};
           n.count = s.count + 11'd1;
-          if (s.count[5:0] == 6'd63) n.step = s.step + 5'd1;
         end
-        if (n.step == 5'(NDEV)) begin
+        step_up = step_up || s.count[5:0] == 6'd63;
+        if (step_up) n.step = s.step + 5'd1;
+        if (step_up && s.step == 5'(NDEV - 1)) begin
           n.step  = 5'd0;
           n.pass  = 1'b0;
           n.phase = SECTOR_END;
@@ -700,11 +706,11 @@ module stripe_engine_ctl #(
     // CONTEXT LOAD
     if (finish) begin
       n.ctx[s.half].valid    = 1'b1;
-      n.ctx[s.half].status   = (s.fail || n.fail) ? 2'd2 :
+      n.ctx[s.half].status   = (s.fail || finish_bad) ? 2'd2 :
                                (s.lost_final_any || (s.op == 2'd2 && (s.saw_uncorrectable || s.saw_mismatch))) ? 2'd1 : 2'd0;
       n.ctx[s.half].stripe   = s.stripe;
-      n.ctx[s.half].lost_any = s.lost_final_any && !(s.fail || n.fail);
-      n.ctx[s.half].pending  = (s.fail || n.fail) ? '0 : s.members & ~s.dev_lost;
+      n.ctx[s.half].lost_any = s.lost_final_any && !(s.fail || finish_bad);
+      n.ctx[s.half].pending  = (s.fail || finish_bad) ? '0 : s.members & ~s.dev_lost;
       n.phase                = IDLE;
     end
 
@@ -724,13 +730,42 @@ module stripe_engine_ctl #(
     end
     if (go_rmw) n.phase = RMW_START;
 
+    // LATE INPUTS
+    // Handshakes from other units change the phase here, after every other choice, so they pass few
+    // levels. None of the choices above acts in these phases.
+    n.cmd_ready = s.phase == LOAD && s.chunk == 4'(NDATA - 2) && in.cmd_valid;
+    case (s.phase)
+      IDLE:
+        if (in.cmd_valid && s.running) n.phase = LOAD;
+      LOAD:
+        if (!in.cmd_valid) begin
+          n.phase = IDLE;
+        end else if (s.cmd_ready) begin
+          n.half      = s.next_half;
+          n.next_half = !s.next_half;
+          n.phase     = MODULO;
+        end
+      FULL_REQUEST:
+        if (in.sd_req_ready) n.phase = FULL_STREAM;
+      RMW_NEW_REQUEST:
+        if (in.sd_req_ready) n.phase = RMW_NEW_STREAM;
+      FULL_STREAM, RMW_NEW_STREAM:
+        if (in.sd_rd_done) n.phase = STREAM_END;
+      default: ;
+    endcase
+    n.pulse = pulse;
+
     // DATAPATH STEERING
     // Fields that come with a valid or an enable are driven in every phase.
     o.sd_req_addr    = row_address(s.slot, s.chunk) | {14'd0, s.partial ? s.sector : 4'd0, 6'd0};
     o.sd_req_bursts  = s.partial ? 8'd7 : 8'd127;
+    o.stream         = '{valid: o.stream.valid, addr: s.partial ? {s.sector, s.count[5:0]} : s.count[9:0],
+                         from_ring: 1'b0, dev: s.data_dev, ring_write: 1'b1,
+                         load: s.stream_load, p_take: 1'b1, q_double: s.stream_double, q_take: 1'b1,
+                         kind: s.partial ? KIND_NEW : KIND_FULL, chunk: s.chunk, host: 1'b0};
     o.bitmap_rd_addr = s.report ? context_address(s.oldest, s.report_step) : 5'(s.chunk);
     o.bitmap_wr_addr = (s.phase == SWEEP && s.sweep_op == OP_COPY) ? context_address(s.half, s.chunk)
-                                                                     : 5'(s.chunk);
+                                                                       : 5'(s.chunk);
     o.bitmap_op      = (s.phase == LOAD) ? OP_LOAD : s.sweep_op;
     o.bitmap_full    = (in.cmd_op == 2'd0);
     o.bitmap_mark    = s.mark;
@@ -741,11 +776,28 @@ module stripe_engine_ctl #(
     o.feed_valid     = s.ring_valid[3];
     o.feed_host      = s.ring_host[3];
     o.half           = s.half;
-    o.p_dev          = p_dev;
-    o.q_dev          = q_dev;
+    o.p_dev          = s.base;
+    o.q_dev          = s.q_dev;
     o.read_fail      = s.fail;
     o.read_lost      = s.saw_uncorrectable || s.saw_mismatch;
     o.read_link      = s.link;
+
+    // PORTS TO OTHER UNITS
+    // Each is a state field, or a choice between two for the sector, so the voters lie close to the port.
+    o.cmd_ready          = s.cmd_ready;
+    o.done_valid         = s.pulse.done_valid;
+    o.done_status        = s.pulse.done_status;
+    o.event_valid        = s.pulse.event_valid;
+    o.event_device       = s.pulse.event_device;
+    o.stat_stripe_retry  = s.pulse.stat_stripe_retry;
+    o.stat_mismatch      = s.pulse.stat_mismatch;
+    o.stat_uncorrectable = s.pulse.stat_uncorrectable;
+    o.stat_stripe_done   = s.pulse.done_valid;
+    o.stat_write_retry   = s.pulse.stat_write_retry;
+    o.ch_cmd_valid       = s.offer;
+    o.ch_cmd_read        = !s.offer_write;
+    o.ch_cmd_half        = s.offer_half;
+    o.ch_cmd_stripe      = s.offer_write ? s.ctx[s.offer_half].stripe : s.stripe;
   end
 
   always_ff @(posedge clk or negedge rst_n)

@@ -66,7 +66,10 @@ module sdram_ctl
 
   // ARBITER
   // Round robin over the four ports and the scrub. A scrub that owes SCRUB_URGENT bursts wins
-  // outright, which keeps the sweep rate under any load.
+  // outright, which keeps the sweep rate under any load. The choice is registered and IDLE grants it a
+  // clock later, so the requesters' logic ends at a register. ACCEPT checks that the chosen request is
+  // still valid. A grant made in the clock that the refresh falls due is harmless, because the request
+  // yields to the refresh before its first command.
   function automatic logic [2:0] first_from(input logic [4:0] requests, input int start);
     logic [2:0] found;
     found = 3'(start);
@@ -115,6 +118,10 @@ module sdram_ctl
     next.mode_wait    = tick(state_vote.mode_wait);
     next.plan         = plan;
     next.settle       = 1'b0;
+    next.pick         = pick;
+    next.pick_valid   = pick_valid && !state_vote.refresh_due;
+    next.scrub_last   = &state_vote.scrub_burst;
+    next.req_ready    = '0;
 
     // REFRESH TIMER
     if (running) begin
@@ -148,6 +155,20 @@ module sdram_ctl
       next.read_delay[0] = '{active: 1'b1, port: state_vote.pipe[COMMAND_DELAY-1].port, index: 3'd0,
                              last: state_vote.pipe[COMMAND_DELAY-1].last};
     for (int k = 1; k < RETURN_STAGES; k++) next.read_delay[k] = state_vote.read_delay[k-1];
+
+    // PORT STROBES
+    // Taken from the beats one clock ahead, so the port outputs leave straight from registers.
+    for (int p = 0; p < PORTS; p++) begin
+      next.wr_done[p]  = state_vote.pull_delay[1].active && state_vote.pull_delay[1].port == 3'(p) &&
+                         state_vote.pull_delay[1].last && state_vote.pull_delay[1].index == 3'd7;
+      next.rd_valid[p] = state_vote.read_delay[RETURN_STAGES-1].active
+                         ? state_vote.read_delay[RETURN_STAGES-1].port == 3'(p)
+                         : state_vote.read_beat.active && state_vote.read_beat.index != 3'd7 &&
+                           state_vote.read_beat.port == 3'(p);
+      next.rd_done[p]  = !state_vote.read_delay[RETURN_STAGES-1].active && state_vote.read_beat.active &&
+                         state_vote.read_beat.index == 3'd6 && state_vote.read_beat.last &&
+                         state_vote.read_beat.port == 3'(p);
+    end
 
     if (state_vote.read_delay[RETURN_STAGES-1].active)
       next.read_beat = state_vote.read_delay[RETURN_STAGES-1];
@@ -200,11 +221,11 @@ module sdram_ctl
         end
 
       IDLE:
-        if (!state_vote.refresh_due && pick_valid) begin
-          next.last_grant = pick;
-          next.port       = pick;
+        if (state_vote.pick_valid) begin
+          next.last_grant = state_vote.pick;
+          next.port       = state_vote.pick;
           next.settle     = 1'b1;
-          if (pick == SCRUB_PORT) begin
+          if (state_vote.pick == SCRUB_PORT) begin
             next.write         = 1'b0;
             next.row           = state_vote.scrub_burst[20:9];
             next.bank          = state_vote.scrub_burst[8:7];
@@ -213,10 +234,12 @@ module sdram_ctl
             next.scrub_debt    = next.scrub_debt - 4'd1;
             next.phase         = BURST_STEP;
           end else begin
-            next.phase = ACCEPT;
+            next.req_ready = PORTS'(1) << state_vote.pick[1:0];
+            next.phase     = ACCEPT;
           end
         end
 
+      // A requester that has withdrawn its request meets the ready without a transfer.
       ACCEPT: begin
         next.write     = req_write[state_vote.port[1:0]];
         next.row       = req_addr[state_vote.port[1:0]][23:12];
@@ -224,7 +247,7 @@ module sdram_ctl
         next.column    = req_addr[state_vote.port[1:0]][9:3];
         next.remaining = req_bursts[state_vote.port[1:0]][6:0];
         next.settle    = 1'b1;
-        next.phase     = BURST_STEP;
+        next.phase     = req_valid[state_vote.port[1:0]] ? BURST_STEP : IDLE;
       end
 
       BURST_STEP:
@@ -239,8 +262,10 @@ module sdram_ctl
               command.last    = state_vote.plan.last;
               next.read_wait  = hold(next.read_wait, BURST);
               next.write_wait = hold(next.write_wait, state_vote.write ? BURST : READ_TO_WRITE);
-              next.banks[state_vote.bank].precharge_wait =
-                hold(next.banks[state_vote.bank].precharge_wait, state_vote.write ? WRITE_TO_PRECHARGE : READ_TO_PRECHARGE);
+              for (int b = 0; b < 4; b++)
+                if (state_vote.bank == 2'(b))
+                  next.banks[b].precharge_wait =
+                    hold(next.banks[b].precharge_wait, state_vote.write ? WRITE_TO_PRECHARGE : READ_TO_PRECHARGE);
               if (state_vote.write)
                 next.pull = '{active: 1'b1, port: state_vote.port, index: 3'd0, last: state_vote.plan.last};
               next.column    = state_vote.column + 7'd1;
@@ -255,7 +280,7 @@ module sdram_ctl
                 end else begin
                   if (state_vote.port == SCRUB_PORT) begin
                     next.scrub_burst = state_vote.scrub_burst + 21'd1;
-                    next.scrub_pass  = &state_vote.scrub_burst;
+                    next.scrub_pass  = state_vote.scrub_last;
                   end
                   next.phase = IDLE;
                 end
@@ -266,19 +291,25 @@ module sdram_ctl
               command.code = CMD_PRECHARGE;
               next.settle  = 1'b1;
               command.bank = state_vote.bank;
-              next.banks[state_vote.bank].open          = 1'b0;
-              next.banks[state_vote.bank].activate_wait = hold(next.banks[state_vote.bank].activate_wait, T_RP);
+              for (int b = 0; b < 4; b++)
+                if (state_vote.bank == 2'(b)) begin
+                  next.banks[b].open          = 1'b0;
+                  next.banks[b].activate_wait = hold(next.banks[b].activate_wait, T_RP);
+                end
             end
           end else if (state_vote.plan.activate_ready) begin
             command.code    = CMD_ACTIVE;
             next.settle     = 1'b1;
             command.bank    = state_vote.bank;
             command.address = state_vote.row;
-            next.banks[state_vote.bank].open           = 1'b1;
-            next.banks[state_vote.bank].row            = state_vote.row;
-            next.banks[state_vote.bank].access_wait    = hold(next.banks[state_vote.bank].access_wait, T_RCD);
-            next.banks[state_vote.bank].precharge_wait = hold(next.banks[state_vote.bank].precharge_wait, T_RAS);
-            next.banks[state_vote.bank].activate_wait  = hold(next.banks[state_vote.bank].activate_wait, T_RC);
+            for (int b = 0; b < 4; b++)
+              if (state_vote.bank == 2'(b)) begin
+                next.banks[b].open           = 1'b1;
+                next.banks[b].row            = state_vote.row;
+                next.banks[b].access_wait    = hold(next.banks[b].access_wait, T_RCD);
+                next.banks[b].precharge_wait = hold(next.banks[b].precharge_wait, T_RAS);
+                next.banks[b].activate_wait  = hold(next.banks[b].activate_wait, T_RC);
+              end
             next.activate_gap = hold(next.activate_gap, T_RRD);
           end
         end
@@ -293,7 +324,7 @@ module sdram_ctl
             next.phase     = BURST_STEP;
           end else begin
             next.scrub_burst = state_vote.scrub_burst + 21'd1;
-            next.scrub_pass  = &state_vote.scrub_burst;
+            next.scrub_pass  = state_vote.scrub_last;
             next.phase       = IDLE;
           end
         end
@@ -344,14 +375,12 @@ module sdram_ctl
     outputs.scrub_beat   = state_vote.read_beat.active && state_vote.read_beat.port == SCRUB_PORT;
     outputs.scrub_index  = state_vote.read_beat.index;
     outputs.scrub_pass   = state_vote.scrub_pass;
-    for (int p = 0; p < PORTS; p++) begin
-      outputs.req_ready[p] = state_vote.phase == ACCEPT && state_vote.port == 3'(p);
-      outputs.wr_pull[p]   = state_vote.pull.active && state_vote.pull.port == 3'(p);
-      outputs.wr_done[p]   = state_vote.pull_delay[2].active && state_vote.pull_delay[2].port == 3'(p) &&
-                             state_vote.pull_delay[2].last && state_vote.pull_delay[2].index == 3'd7;
-      outputs.rd_valid[p]  = state_vote.read_beat.active && state_vote.read_beat.port == 3'(p);
-      outputs.rd_done[p]   = outputs.rd_valid[p] && state_vote.read_beat.last && state_vote.read_beat.index == 3'd7;
-    end
+    outputs.req_ready    = state_vote.req_ready;
+    outputs.wr_done      = state_vote.wr_done;
+    outputs.rd_valid     = state_vote.rd_valid;
+    outputs.rd_done      = state_vote.rd_done;
+    for (int p = 0; p < PORTS; p++)
+      outputs.wr_pull[p] = state_vote.pull.active && state_vote.pull.port == 3'(p);
   end
 
 endmodule

@@ -119,6 +119,8 @@ package sdram_pkg;
     logic [6:0]  remaining;
 
     // arbiter, banks and bus
+    logic [2:0]  pick;                                 // next grant, chosen a clock ahead
+    logic        pick_valid;
     logic [2:0]  last_grant;
     bank_t [3:0] banks;
     logic [3:0]  activate_gap;
@@ -134,6 +136,7 @@ package sdram_pkg;
 
     // scrub
     logic [20:0] scrub_burst;
+    logic        scrub_last;                           // scrub_burst is the last of the sweep
     logic [7:0]  scrub_timer;
     logic [3:0]  scrub_debt;
     logic        scrub_fix;
@@ -146,6 +149,12 @@ package sdram_pkg;
     beat_t [2:0]                  pull_delay;
     beat_t [RETURN_STAGES-1:0]    read_delay;
     beat_t                        read_beat;
+
+    // port strobes, registered
+    logic [PORTS-1:0]             req_ready;
+    logic [PORTS-1:0]             wr_done;
+    logic [PORTS-1:0]             rd_valid;
+    logic [PORTS-1:0]             rd_done;
   } state_t;
 
   typedef struct packed {
