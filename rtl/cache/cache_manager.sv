@@ -82,6 +82,7 @@ module cache_manager
   localparam int STATE_BITS = $bits(cm_state_t) + ACC_BITS;
   localparam int OUT_BITS   = $bits(cm_out_t);
 
+  // The lock key is the stripe of the job's tag and set.
   function automatic logic [STRIPE_BITS-1:0] stripe_of(input logic [TW_MAX-1:0] tag, input logic [SETW_MAX-1:0] set);
     return STRIPE_BITS'(int'(tag) * NSETS + int'(set));
   endfunction
@@ -89,8 +90,11 @@ module cache_manager
   // TRIPLICATED CONTROL
   logic [STATE_BITS-1:0]       state_a, state_b, state_c;
   logic [2:0][OUT_BITS-1:0]    outs;
+  logic [2:0]                  keep_loads;
   cm_out_t                     ctl;
   cm_access_t                  dir;
+  logic                        keep_load;
+  logic                        read_single, read_double, scrub_single, scrub_double, dir_single_now, dir_double_now;
 
   logic                        lk_result, lk_granted;
   logic [LOCK_IW-1:0]          lk_entry;
@@ -111,35 +115,39 @@ module cache_manager
 
   cache_manager_ctl #(.NDATA(NDATA), .CYCLES_PER_MS(CYCLES_PER_MS)) copy_a (
     .clk, .rst_n, .state_other0(state_b), .state_other1(state_c), .state_q(state_a), .outs(outs[0]),
+    .keep_load(keep_loads[0]),
     .cm_req_valid, .cm_req_op, .cm_req_lba, .cm_req_seq, .cm_move_done, .cm_cancel, .ev_ready,
     .sd_req_ready, .sd_rd_valid, .sd_rd_double, .sd_rd_done,
     .se_cmd_ready, .se_done_valid, .se_done_status,
     .lk_result, .lk_granted, .lk_entry,
     .way_tag(way_tag_wide), .way_valid, .way_busy, .way_age, .way_flags, .plru,
-    .sector_dirty, .replace_empty, .age_limit_ms
+    .sector_dirty, .replace_empty, .dir_single(dir_single_now), .dir_double(dir_double_now), .age_limit_ms
   );
 
   cache_manager_ctl #(.NDATA(NDATA), .CYCLES_PER_MS(CYCLES_PER_MS)) copy_b (
     .clk, .rst_n, .state_other0(state_a), .state_other1(state_c), .state_q(state_b), .outs(outs[1]),
+    .keep_load(keep_loads[1]),
     .cm_req_valid, .cm_req_op, .cm_req_lba, .cm_req_seq, .cm_move_done, .cm_cancel, .ev_ready,
     .sd_req_ready, .sd_rd_valid, .sd_rd_double, .sd_rd_done,
     .se_cmd_ready, .se_done_valid, .se_done_status,
     .lk_result, .lk_granted, .lk_entry,
     .way_tag(way_tag_wide), .way_valid, .way_busy, .way_age, .way_flags, .plru,
-    .sector_dirty, .replace_empty, .age_limit_ms
+    .sector_dirty, .replace_empty, .dir_single(dir_single_now), .dir_double(dir_double_now), .age_limit_ms
   );
 
   cache_manager_ctl #(.NDATA(NDATA), .CYCLES_PER_MS(CYCLES_PER_MS)) copy_c (
     .clk, .rst_n, .state_other0(state_a), .state_other1(state_b), .state_q(state_c), .outs(outs[2]),
+    .keep_load(keep_loads[2]),
     .cm_req_valid, .cm_req_op, .cm_req_lba, .cm_req_seq, .cm_move_done, .cm_cancel, .ev_ready,
     .sd_req_ready, .sd_rd_valid, .sd_rd_double, .sd_rd_done,
     .se_cmd_ready, .se_done_valid, .se_done_status,
     .lk_result, .lk_granted, .lk_entry,
     .way_tag(way_tag_wide), .way_valid, .way_busy, .way_age, .way_flags, .plru,
-    .sector_dirty, .replace_empty, .age_limit_ms
+    .sector_dirty, .replace_empty, .dir_single(dir_single_now), .dir_double(dir_double_now), .age_limit_ms
   );
 
   tmr_vote #(.WIDTH(OUT_BITS)) vote_out (.a(outs[0]), .b(outs[1]), .c(outs[2]), .y(ctl));
+  tmr_vote #(.WIDTH(1)) vote_keep_load (.a(keep_loads[0]), .b(keep_loads[1]), .c(keep_loads[2]), .y(keep_load));
   tmr_vote #(.WIDTH(ACC_BITS)) vote_access (
     .a(state_a[ACC_BITS-1:0]), .b(state_b[ACC_BITS-1:0]), .c(state_c[ACC_BITS-1:0]), .y(dir)
   );
@@ -153,13 +161,13 @@ module cache_manager
   assign keep_in = (se_done_status == 2'd2) ? se_done_lost : (se_done_dirty & ~se_done_lost);
 
   always_ff @(posedge clk)
-    if (ctl.keep_load) keep_true <= keep_in;
+    if (keep_load) keep_true <= keep_in;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       keep_inverted <= '1;
       keep_reset    <= '0;
-    end else if (ctl.keep_load) begin
+    end else if (keep_load) begin
       keep_inverted <= ~keep_in;
       keep_reset    <= keep_in;
     end
@@ -175,7 +183,8 @@ module cache_manager
   );
 
   // DIRECTORY
-  logic read_single, read_double, scrub_single, scrub_double;
+  assign dir_single_now = read_single || scrub_single;
+  assign dir_double_now = read_double || scrub_double;
 
   stripe_directory #(.NDATA(NDATA)) directory (
     .clk, .rst_n,
@@ -190,20 +199,26 @@ module cache_manager
   );
 
   // LINK PORTS
+  // The read data is registered once for both links, because it keeps its check bits.
+  logic [71:0] rd_word;
+
+  always_ff @(posedge clk) rd_word <= sd_rd_data;
+
   assign cm_req_ready   = ctl.req_ready;
   assign cm_grant_valid = ctl.grant_valid;
   assign cm_grant_addr  = ctl.grant_addr;
   assign cm_done_valid  = ctl.done_valid;
   assign cm_cancel_ack  = ctl.cancel_ack;
+  assign rd_valid       = ctl.rd_valid;
+  assign rd_last        = ctl.rd_last;
+  assign rd_status      = {2{ctl.rd_status}};
+  assign rd_data        = {2{rd_word}};
 
+  // EVENTS
   always_comb
     for (int l = 0; l < 2; l++) begin
-      rd_valid[l]  = sd_rd_valid && ctl.rd_route[l];
-      rd_data[l]   = sd_rd_data;
-      rd_last[l]   = sd_rd_done && ctl.rd_route[l];
-      rd_status[l] = ctl.rd_bad || sd_rd_double;
-      ev_code[l]   = 8'd1;
-      ev_arg[l]    = {16'd0, ctl.ev_seq[l]};
+      ev_code[l] = 8'd1;
+      ev_arg[l]  = {16'd0, ctl.ev_seq[l]};
     end
 
   assign ev_valid = ctl.ev_valid;
@@ -211,14 +226,14 @@ module cache_manager
   // SDRAM PORT 3, one sector of eight bursts per read
   assign sd_req_valid  = ctl.sd_req_valid;
   assign sd_req_write  = 1'b0;
-  assign sd_req_addr   = ctl.grant_addr[ctl.sd_link];
+  assign sd_req_addr   = ctl.sd_req_addr;
   assign sd_req_bursts = 8'd7;
 
   // STRIPE ENGINE
   // A flush command takes its bitmap from the set buffer, which holds still until the command is taken.
   assign se_cmd_valid  = ctl.se_valid;
   assign se_cmd_op     = ctl.se_op;
-  assign se_cmd_stripe = 32'(stripe_of(ctl.se_tag, ctl.se_set));
+  assign se_cmd_stripe = 32'(ctl.se_stripe);
   assign se_cmd_slot   = ctl.se_slot;
   assign se_cmd_dirty  = ctl.se_flush ? way_bitmap : '0;
   assign se_cmd_sector = ctl.se_sector;
@@ -231,8 +246,8 @@ module cache_manager
   assign count_flush     = ctl.count_flush;
   assign count_lock_wait = ctl.count_lock_wait;
   assign dirty_slots     = ctl.dirty_slots;
-  assign dir_single      = read_single || scrub_single;
-  assign dir_double      = read_double || scrub_double;
+  assign dir_single      = ctl.dir_single;
+  assign dir_double      = ctl.dir_double;
   assign cm_fault        = ctl.fault;
   assign cm_idle         = ctl.idle;
 

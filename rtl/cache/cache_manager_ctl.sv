@@ -15,7 +15,8 @@ module cache_manager_ctl
   input  logic [STATE_BITS-1:0]  state_other0,
   input  logic [STATE_BITS-1:0]  state_other1,
   output logic [STATE_BITS-1:0]  state_q,          // {state, registered lock and directory controls}
-  output logic [OUT_BITS-1:0]    outs,
+  output logic [OUT_BITS-1:0]    outs,             // registered ports
+  output logic                   keep_load,        // engine result of a flush into the keep bitmap
 
   // LINKS
   input  logic [1:0]             cm_req_valid,
@@ -51,6 +52,8 @@ module cache_manager_ctl
   input  logic [2:0]             plru,
   input  logic                   sector_dirty,
   input  logic                   replace_empty,
+  input  logic                   dir_single,
+  input  logic                   dir_double,
 
   input  logic [15:0]            age_limit_ms
 );
@@ -70,13 +73,15 @@ module cache_manager_ctl
     .c(state_other1[STATE_BITS-1 -: CM_BITS]), .y(state_vote)
   );
 
-  assign outs = out;
-
   // HELPERS
   function automatic logic [1:0] first_way(input logic [3:0] mask);
     for (int w = 0; w < 4; w++)
       if (mask[w]) return 2'(w);
     return 2'd0;
+  endfunction
+
+  function automatic logic [STRIPE_BITS-1:0] stripe_of(input logic [TW_MAX-1:0] tag, input logic [SETW_MAX-1:0] set);
+    return STRIPE_BITS'(int'(tag) * NSETS + int'(set));
   endfunction
 
   function automatic logic [23:0] sector_addr(input logic [SETW_MAX-1:0] set, input logic [1:0] way,
@@ -176,7 +181,8 @@ module cache_manager_ctl
 
   always_comb begin
     logic [1:0]  pick;
-    logic        want_div, div_taken, wake, sd_taken, se_taken;
+    logic        wake, sd_busy, se_free, div_free;
+    logic [1:0]  want, want_div, se_held;
     logic [10:0] r;
     logic [9:0]  divisor;
     logic [3:0]  candidates;
@@ -187,11 +193,13 @@ module cache_manager_ctl
 
     // Every temporary gets a value on every path, or synthesis keeps its old value through a loop.
     pick        = '0;
-    want_div    = 1'b0;
-    div_taken   = 1'b0;
     wake        = 1'b0;
-    sd_taken    = 1'b0;
-    se_taken    = 1'b0;
+    sd_busy     = 1'b0;
+    se_free     = 1'b0;
+    div_free    = 1'b0;
+    want        = '0;
+    want_div    = '0;
+    se_held     = '0;
     r           = '0;
     divisor     = '0;
     candidates  = '0;
@@ -202,41 +210,46 @@ module cache_manager_ctl
     read_index  = '0;
     sweep_links = '0;
 
-    next = state_vote;
-    out  = '0;
+    next      = state_vote;
+    out       = '0;
+    keep_load = 1'b0;
 
     for (int l = 0; l < 2; l++) next.link[l].grant = 1'b0;
 
     // LINK REQUESTS
-    // A FLUSH is taken at once; other requests need the divider, one link at a time.
-    div_taken = state_vote.divider.busy || !state_vote.init_done;
-    for (int l = 0; l < 2; l++) begin
-      want_div = cm_req_valid[l] && !cm_req_op[l][1];
-      if (state_vote.link[l].phase == LINK_IDLE && state_vote.init_done) begin
+    // Ready rises the clock after a request is seen and can be taken, and the request is taken in the
+    // clock that ready is high. A FLUSH needs no divider, so only one of two other requests gets ready.
+    for (int l = 0; l < 2; l++)
+      if (state_vote.req_ready[l] && cm_req_valid[l]) begin
         if (cm_req_op[l][1]) begin
-          out.req_ready[l] = !state_vote.flush_pending[l];
-          if (cm_req_valid[l] && out.req_ready[l]) begin
-            next.flush_pending[l]  = 1'b1;
-            next.pending_seq[l]    = cm_req_seq[l];
-            next.link[l].phase     = LINK_DONE;
-          end
+          next.flush_pending[l] = 1'b1;
+          next.pending_seq[l]   = cm_req_seq[l];
+          next.link[l].phase    = LINK_DONE;
         end else begin
-          out.req_ready[l] = !div_taken;
-          if (want_div && !div_taken) begin
-            div_taken                = 1'b1;
-            next.link[l].phase       = LINK_DIVIDE;
-            next.link[l].op          = cm_req_op[l];
-            next.link[l].sector[3:0] = cm_req_lba[l][3:0];
-            next.divider.busy        = 1'b1;
-            next.divider.link        = 1'(l);
-            next.divider.second      = 1'b0;
-            next.divider.count       = '0;
-            next.divider.num         = cm_req_lba[l][31:4];
-            next.divider.rem         = '0;
-          end
+          next.link[l].phase       = LINK_DIVIDE;
+          next.link[l].op          = cm_req_op[l];
+          next.link[l].sector[3:0] = cm_req_lba[l][3:0];
+          next.divider.busy        = 1'b1;
+          next.divider.link        = 1'(l);
+          next.divider.second      = 1'b0;
+          next.divider.count       = '0;
+          next.divider.num         = cm_req_lba[l][31:4];
+          next.divider.rem         = '0;
         end
       end
+
+    div_free = !state_vote.divider.busy &&
+               !(state_vote.req_ready[0] && cm_req_valid[0] && !cm_req_op[0][1]) &&
+               !(state_vote.req_ready[1] && cm_req_valid[1] && !cm_req_op[1][1]);
+    for (int l = 0; l < 2; l++) begin
+      want[l]     = cm_req_valid[l] && !state_vote.req_ready[l] && state_vote.init_done &&
+                    state_vote.link[l].phase == LINK_IDLE;
+      want_div[l] = want[l] && !cm_req_op[l][1] && div_free;
     end
+    for (int l = 0; l < 2; l++)
+      next.req_ready[l] = want[l] && (cm_req_op[l][1] ? !state_vote.flush_pending[l] :
+                                      want_div[l] && (!want_div[1-l] || state_vote.div_turn == 1'(l)));
+    if (want_div == 2'b11) next.div_turn = !state_vote.div_turn;
 
     // DIVIDER
     // Restoring division, one quotient bit per clock: LBA[31:4] by NDATA, then the stripe by the set count.
@@ -264,6 +277,10 @@ module cache_manager_ctl
 
     // LINK PULSES AND CANCEL
     // A request that has not been granted is withdrawn; one holding a lock for a flash read releases it first.
+    // The pulses and the read data leave one clock after the state that makes them.
+    for (int l = 0; l < 2; l++)
+      se_held[l] = state_vote.se_valid && !state_vote.se_flush && state_vote.se_link == 1'(l);
+
     for (int l = 0; l < 2; l++) begin
       out.grant_valid[l] = state_vote.link[l].grant;
       out.grant_addr[l]  = sector_addr(state_vote.link[l].set, state_vote.link[l].way, state_vote.link[l].sector);
@@ -272,56 +289,88 @@ module cache_manager_ctl
       case (state_vote.link[l].phase)
         LINK_DONE, LINK_CANCELLED: next.link[l].phase = LINK_IDLE;
         LINK_READY, LINK_WAIT:     if (cm_cancel[l]) next.link[l].phase = LINK_CANCELLED;
-        LINK_ENGINE_WAIT:          if (cm_cancel[l]) next.link[l].phase = LINK_CANCEL_RELEASE;
+        LINK_ENGINE_WAIT:          if (cm_cancel[l] && !se_held[l]) next.link[l].phase = LINK_CANCEL_RELEASE;
         LINK_MOVE:                 if (cm_move_done[l]) next.link[l].phase = LINK_MOVED;
         default: ;
       endcase
     end
 
     // SDRAM READS OF DIRTY SECTORS
-    sd_taken = (state_vote.link[0].phase == LINK_SDRAM_DATA) || (state_vote.link[1].phase == LINK_SDRAM_DATA);
-    for (int l = 0; l < 2; l++) begin
-      if (state_vote.link[l].phase == LINK_SDRAM_REQ && !sd_taken) begin
-        sd_taken         = 1'b1;
-        out.sd_req_valid = 1'b1;
-        out.sd_link      = 1'(l);
-        if (sd_req_ready) begin
-          next.link[l].phase = LINK_SDRAM_DATA;
-          next.link[l].bad   = 1'b0;
-        end
+    // One read at a time, link A first.
+    if (state_vote.sd_valid && sd_req_ready) begin
+      next.sd_valid                      = 1'b0;
+      next.link[state_vote.sd_link].phase = LINK_SDRAM_DATA;
+      next.link[state_vote.sd_link].bad   = 1'b0;
+    end
+
+    sd_busy = state_vote.sd_valid || state_vote.link[0].phase == LINK_SDRAM_DATA ||
+              state_vote.link[1].phase == LINK_SDRAM_DATA;
+    for (int l = 0; l < 2; l++)
+      if (state_vote.link[l].phase == LINK_SDRAM_REQ && !sd_busy) begin
+        sd_busy       = 1'b1;
+        next.sd_valid = 1'b1;
+        next.sd_link  = 1'(l);
       end
+
+    for (int l = 0; l < 2; l++)
       if (state_vote.link[l].phase == LINK_SDRAM_DATA) begin
-        out.rd_route[l] = 1'b1;
-        out.rd_bad      = state_vote.link[l].bad;
+        out.rd_valid[l] = sd_rd_valid;
+        out.rd_last[l]  = sd_rd_done;
+        out.rd_status   = state_vote.link[l].bad || sd_rd_double;
         if (sd_rd_valid && sd_rd_double) next.link[l].bad = 1'b1;
         if (sd_rd_valid && sd_rd_done)   next.link[l].phase = LINK_RELEASE;
       end
-    end
 
     // STRIPE ENGINE
-    // Flush commands leave from the pipeline, flash reads from a waiting link when no flush is issuing.
-    se_taken = state_vote.engine_busy || state_vote.job.phase == J_ISSUE;
-    for (int l = 0; l < 2; l++)
-      if (state_vote.link[l].phase == LINK_ENGINE_WAIT && !cm_cancel[l] && !se_taken) begin
-        se_taken      = 1'b1;
-        out.se_valid  = 1'b1;
-        out.se_op     = 2'd2;
-        out.se_tag    = state_vote.link[l].tag;
-        out.se_set    = state_vote.link[l].set;
-        out.se_sector = state_vote.link[l].sector;
-        out.se_link   = 1'(l);
-        if (se_cmd_ready) begin
-          next.engine_busy   = 1'b1;
-          next.engine_user   = 2'(l);
-          next.link[l].phase = LINK_ENGINE;
-          next.link[l].grant = 1'b1;
-        end
+    // A command waits for a free engine, a flush from the pipeline first. A link's flash read that is
+    // on the port ignores a cancel until it is taken, and its grant then answers the cancel.
+    if (state_vote.se_valid && se_cmd_ready) begin
+      next.se_valid    = 1'b0;
+      next.engine_busy = 1'b1;
+      if (state_vote.se_flush) begin
+        out.count_flush  = 1'b1;
+        next.engine_user = 2'd2;
+        next.flush.phase = FS_RUN;
+        next.flush.entry = state_vote.job.entry;
+        next.job.phase   = J_IDLE;
+      end else begin
+        next.engine_user                    = 2'(state_vote.se_link);
+        next.link[state_vote.se_link].phase = LINK_ENGINE;
+        next.link[state_vote.se_link].grant = 1'b1;
       end
+    end
+
+    se_free = !state_vote.se_valid && !state_vote.engine_busy;
+    if (se_free && state_vote.job.phase == J_ISSUE) begin
+      se_free       = 1'b0;
+      next.se_valid = 1'b1;
+      next.se_flush = 1'b1;
+    end
+    for (int l = 0; l < 2; l++)
+      if (se_free && state_vote.link[l].phase == LINK_ENGINE_WAIT && !cm_cancel[l]) begin
+        se_free       = 1'b0;
+        next.se_valid = 1'b1;
+        next.se_flush = 1'b0;
+        next.se_link  = 1'(l);
+      end
+
+    out.se_valid = next.se_valid;
+    out.se_flush = next.se_flush;
+    out.se_link  = next.se_link;
+    if (next.se_flush) begin
+      out.se_op     = state_vote.job.full ? 2'd0 : 2'd1;
+      out.se_stripe = stripe_of(state_vote.job.tag, state_vote.job.set);
+      out.se_slot   = 11'({state_vote.job.set, state_vote.job.way});
+    end else begin
+      out.se_op     = 2'd2;
+      out.se_stripe = stripe_of(state_vote.link[next.se_link].tag, state_vote.link[next.se_link].set);
+      out.se_sector = state_vote.link[next.se_link].sector;
+    end
 
     if (se_done_valid && state_vote.engine_busy) begin
       next.engine_busy = 1'b0;
       if (state_vote.engine_user == 2'd2) begin
-        out.keep_load     = 1'b1;
+        keep_load         = 1'b1;
         next.flush.phase  = FS_DONE;
         next.flush.failed = se_done_status == 2'd2;
       end else begin
@@ -367,11 +416,8 @@ module cache_manager_ctl
     end
 
     // EVENTS
-    for (int l = 0; l < 2; l++) begin
-      out.ev_valid[l] = state_vote.event_valid[l];
-      out.ev_seq[l]   = state_vote.sweep_seq[l];
+    for (int l = 0; l < 2; l++)
       if (state_vote.event_valid[l] && ev_ready[l]) next.event_valid[l] = 1'b0;
-    end
 
     // PIPELINE
     // One job at a time: lock, directory read, decision, write-back, then any lock release.
@@ -649,22 +695,8 @@ module cache_manager_ctl
         end
       end
 
-      J_ISSUE: begin
-        out.se_valid  = 1'b1;
-        out.se_flush  = 1'b1;
-        out.se_op     = state_vote.job.full ? 2'd0 : 2'd1;
-        out.se_tag    = state_vote.job.tag;
-        out.se_set    = state_vote.job.set;
-        out.se_slot   = 11'({state_vote.job.set, state_vote.job.way});
-        if (se_cmd_ready) begin
-          out.count_flush  = 1'b1;
-          next.engine_busy = 1'b1;
-          next.engine_user = 2'd2;
-          next.flush.phase = FS_RUN;
-          next.flush.entry = state_vote.job.entry;
-          next.job.phase   = J_IDLE;
-        end
-      end
+      // The command leaves from the stripe engine section above, which also ends the phase.
+      J_ISSUE: ;
 
       // Every release wakes every waiting requester, which then runs again from the lock.
       J_RELEASE: begin
@@ -692,8 +724,15 @@ module cache_manager_ctl
         next.link[state_vote.job.who[0]].phase = LINK_DONE;
     end
 
-    // STATUS
-    out.dirty_slots = state_vote.dirty_slots;
+    // EVENTS AND STATUS
+    out.sd_req_valid = next.sd_valid;
+    out.sd_req_addr  = out.grant_addr[next.sd_link];
+    out.ev_valid     = next.event_valid;
+    out.ev_seq       = next.sweep_seq;
+    out.req_ready    = next.req_ready;
+    out.dir_single   = dir_single;
+    out.dir_double   = dir_double;
+    out.dirty_slots  = state_vote.dirty_slots;
     out.idle = state_vote.init_done && state_vote.job.phase == J_IDLE && !state_vote.divider.busy &&
                state_vote.link[0].phase == LINK_IDLE && state_vote.link[1].phase == LINK_IDLE &&
                state_vote.flush.phase == FS_IDLE && !state_vote.sweep.active && !state_vote.engine_busy &&
@@ -703,7 +742,12 @@ module cache_manager_ctl
   assign acc = access_of(next);
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) state_q <= '0;
-    else        state_q <= {next, acc};
+    if (!rst_n) begin
+      state_q <= '0;
+      outs    <= '0;
+    end else begin
+      state_q <= {next, acc};
+      outs    <= out;
+    end
 
 endmodule

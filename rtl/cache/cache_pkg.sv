@@ -177,25 +177,33 @@ package cache_pkg;
     logic [16:0]            age_acc;
     logic                   engine_busy;
     logic [1:0]             engine_user;
+    logic [1:0]             req_ready;  // registered ready of each link port
+    logic                   div_turn;   // link whose request the divider takes first
+    logic                   sd_valid;   // SDRAM read request held until taken
+    logic                   sd_link;
+    logic                   se_valid;   // stripe engine command held until taken
+    logic                   se_link;
+    logic                   se_flush;   // the command is the pipeline's flush
     logic [11:0]            dirty_slots;
     logic                   last_link;
     logic                   init_done;
   } cm_state_t;
 
+  // Every port of the unit but keep_load is registered here, one copy per control copy.
   typedef struct packed {
     logic [1:0]             req_ready;
     logic [1:0]             grant_valid;
     logic [1:0][23:0]       grant_addr;
     logic [1:0]             done_valid;
     logic [1:0]             cancel_ack;
-    logic [1:0]             rd_route;
-    logic                   rd_bad;
+    logic [1:0]             rd_valid;
+    logic [1:0]             rd_last;
+    logic                   rd_status;
     logic                   sd_req_valid;
-    logic                   sd_link;    // the read goes to grant_addr of this link
+    logic [23:0]            sd_req_addr;
     logic                   se_valid;
     logic [1:0]             se_op;
-    logic [TW_MAX-1:0]      se_tag;     // stripe = tag * NSETS + set
-    logic [SETW_MAX-1:0]    se_set;
+    logic [STRIPE_BITS-1:0] se_stripe;
     logic [10:0]            se_slot;
     logic [7:0]             se_sector;
     logic                   se_link;
@@ -207,7 +215,8 @@ package cache_pkg;
     logic                   count_eviction;
     logic                   count_flush;
     logic                   count_lock_wait;
-    logic                   keep_load;  // engine result of a flush into the keep bitmap
+    logic                   dir_single;
+    logic                   dir_double;
     logic                   fault;      // directory and lock state disagree
     logic [11:0]            dirty_slots;
     logic                   idle;
