@@ -332,7 +332,6 @@ module cache_manager_ctl
         next.engine_user = 2'd2;
         next.flush.phase = FS_RUN;
         next.flush.entry = state_vote.job.entry;
-        next.job.phase   = J_IDLE;
       end else begin
         next.engine_user                    = 2'(state_vote.se_link);
         next.link[state_vote.se_link].phase = LINK_ENGINE;
@@ -471,11 +470,12 @@ module cache_manager_ctl
           next.job.tag    = state_vote.flush.tag;
           next.job.window = 1'b1;
           next.job.phase  = J_LOCK;
-        end else if ((state_vote.link[0].phase == LINK_READY && !cm_cancel[0]) ||
-                     (state_vote.link[1].phase == LINK_READY && !cm_cancel[1])) begin
-          // Round robin between the links.
-          if (state_vote.link[0].phase == LINK_READY && !cm_cancel[0] &&
-              (state_vote.last_link || state_vote.link[1].phase != LINK_READY || cm_cancel[1]))
+        end else if (state_vote.link[0].phase == LINK_READY || state_vote.link[1].phase == LINK_READY) begin
+          // Round robin between the links. A cancel that comes with the pick is answered after the
+          // lookup, by a grant or by the cancel of a waiting request, which keeps the link's cancel out
+          // of the directory controls.
+          if (state_vote.link[0].phase == LINK_READY &&
+              (state_vote.last_link || state_vote.link[1].phase != LINK_READY))
             pick = 2'd0;
           else
             pick = 2'd1;
@@ -695,8 +695,9 @@ module cache_manager_ctl
         end
       end
 
-      // The command leaves from the stripe engine section above, which also ends the phase.
-      J_ISSUE: ;
+      // The command leaves from the stripe engine section above. The phase ends the clock after the
+      // engine takes it, which keeps the engine's ready out of the directory controls.
+      J_ISSUE: if (state_vote.flush.phase == FS_RUN) next.job.phase = J_IDLE;
 
       // Every release wakes every waiting requester, which then runs again from the lock.
       J_RELEASE: begin

@@ -20,7 +20,7 @@ module lock_table_ctl
   output logic                   write_en,
   output logic [1:0]             write_kind,       // 0 refresh, 1 release, 2 grant
   output logic [LOCK_IW-1:0]     write_addr,
-  output logic                   lk_result,
+  output logic                   lk_result,        // registered, one clock after the decision
   output logic                   lk_granted,
   output logic [LOCK_IW-1:0]     lk_entry,
   output logic [LOCK_IW:0]       lk_used
@@ -56,7 +56,10 @@ module lock_table_ctl
     .a(state_q), .b(state_other0), .c(state_other1), .y(state_vote)
   );
 
-  item_t last;
+  item_t              last;
+  logic               result, granted;
+  logic [LOCK_IW-1:0] entry;
+  logic [LOCK_IW:0]   used;
 
   always_comb begin
     next       = state_vote;
@@ -65,10 +68,10 @@ module lock_table_ctl
     write_en   = 1'b0;
     write_kind = 2'd0;
     write_addr = state_vote.pipe[2].index;
-    lk_result  = 1'b0;
-    lk_granted = 1'b0;
-    lk_entry   = state_vote.free;
-    lk_used    = state_vote.used;
+    result     = 1'b0;
+    granted    = 1'b0;
+    entry      = state_vote.free;
+    used       = state_vote.used;
     last       = state_vote.pipe[2];
 
     // LAST STAGE
@@ -133,9 +136,9 @@ module lock_table_ctl
 
       default: begin
         // Take the free entry unless the stripe is held or the table is full.
-        lk_result  = 1'b1;
-        lk_granted = !state_vote.hit && state_vote.room;
-        if (lk_granted) begin
+        result  = 1'b1;
+        granted = !state_vote.hit && state_vote.room;
+        if (granted) begin
           write_en   = 1'b1;
           write_kind = 2'd2;
           write_addr = state_vote.free;
@@ -148,8 +151,21 @@ module lock_table_ctl
     endcase
   end
 
+  // The result leaves through a register of the copy, so the cache manager decides on it without the
+  // sequencer's voter and decision logic in front.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) state_q <= '0;
-    else        state_q <= next;
+    if (!rst_n) begin
+      state_q    <= '0;
+      lk_result  <= 1'b0;
+      lk_granted <= 1'b0;
+      lk_entry   <= '0;
+      lk_used    <= '0;
+    end else begin
+      state_q    <= next;
+      lk_result  <= result;
+      lk_granted <= granted;
+      lk_entry   <= entry;
+      lk_used    <= used;
+    end
 
 endmodule
