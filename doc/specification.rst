@@ -168,7 +168,7 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``cache_manager``, ``cache_manager_ctl``, ``lock_table``, ``lock_table_ctl``
      - core
      - lock table 3 × 64 × 72, one ``ecc_ram_sdp`` per copy
-     - 412 flip-flops (synthesis), lock sequencer 54 bits
+     - 558 flip-flops (synthesis), lock sequencer 54 bits
      - built
    * - Stripe directory
      - ``stripe_directory``, ``stripe_directory_ctl``
@@ -259,6 +259,25 @@ register spoils the payload CRC, so the host asks again. ACK frames are built in
 bundle {ack_seq, status} that crosses with a toggle handshake and is held stable meanwhile, and the tx
 side adds 8 for credit_seq. The bundle is a single register with a parity bit on each side of the
 crossing. A parity error spoils the ACK header CRC, so the host drops that ACK and takes a later one.
+
+Cache manager ports
+~~~~~~~~~~~~~~~~~~~
+
+Every output of the cache manager leaves from a register of the three control copies through the
+output voter, so no input reaches an output in the same clock. Handshakes keep the valid/ready rule,
+and their timing differs from a combinational port as follows.
+
+- A link request is taken one clock after it is first seen. Ready rises in the clock after valid when
+  the request can be taken (a FLUSH while that link has none pending, any other request when the
+  divider is free, the two links in turn), and the transfer is made in that clock.
+- The SDRAM read and the stripe engine command are held in the copies' state from the clock after
+  they are decided until they are taken. A link whose flash read is on the engine port ignores its
+  cancel, and the grant that follows the transfer answers it.
+- Grant, done, cancel acknowledge, the statistics pulses, the error flags and the SDRAM read data
+  towards the links come one clock after the state or input that makes them. The read data is held
+  in one 72-bit register, because it keeps its check bits.
+- The lock table result leaves through a register of each sequencer copy, one clock after the
+  decision.
 
 Stripe directory
 ~~~~~~~~~~~~~~~~
