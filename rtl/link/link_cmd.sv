@@ -118,30 +118,28 @@ module link_cmd
 
   // HELD HEADER WORDS
   // Word 0 is kept as it left the FIFO decode, check bits included. Word 1 keeps arg1, or the
-  // grant address of a WRITE encoded in its place. Each is decoded again where its fields are used,
-  // so an upset in either register is corrected like one in the RAM.
+  // grant address of a WRITE encoded in its place. Each register takes its own corrected value on
+  // every clock it is not loaded, so an upset is gone a clock later and the port fields come
+  // straight from the registers.
   logic [71:0] head_q;
   logic [39:0] arg_q;                         // check bits and data bits 31:0, bits 63:32 are zero
   logic [15:0] frame_seq;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [71:0] head_fixed, arg_fixed;         // only the fields are used
-  logic        head_single, head_double, arg_single, arg_double;   // the FIFO read counts errors
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [71:0] head_fixed, arg_fixed;
+
+  assign head_fixed = secded_fix(head_q);
+  assign arg_fixed  = secded_fix({arg_q[39:32], 32'h0, arg_q[31:0]});
 
   always_ff @(posedge clk_core) begin
-    if (ctl.head_load) head_q <= fifo_r_data;
+    head_q <= ctl.head_load ? fifo_r_data : head_fixed;
     if (ctl.arg_load)
       arg_q <= {fifo_r_data[71:64], fifo_r_data[31:0]};
     else if (ctl.grant_load)
       arg_q <= {hr_pkg::secded_check({40'h0, cm_grant_addr}), 8'h00, cm_grant_addr};
+    else
+      arg_q <= {arg_fixed[71:64], arg_fixed[31:0]};
   end
 
-  always_comb begin
-    hr_pkg::secded_decode(head_q, head_fixed, head_single, head_double);
-    hr_pkg::secded_decode({arg_q[39:32], 32'h0, arg_q[31:0]}, arg_fixed, arg_single, arg_double);
-  end
-
-  assign frame_seq = head_fixed[31:16];
+  assign frame_seq = head_q[31:16];
 
   // SEQUENCE COMPARE
   // The seq of the word on the FIFO output is compared once here with the voted E. A frame is
@@ -156,6 +154,7 @@ module link_cmd
     in.ret_read       = hr_pkg::gray2bin4(ret_rd_sync);
     in.bundle_ack     = ack_sync;
     in.clock_ok       = clock_ok;
+    in.locked         = locked_sync;
     case (fifo_r_data[7:0])
       T_WRITE:     in.fifo_kind = K_WRITE;
       T_READ:      in.fifo_kind = K_READ;
@@ -202,22 +201,31 @@ module link_cmd
 
   // ERROR COUNTS
   // Edges of the error toggles and the RX FIFO read flags only feed the counters, so these
-  // registers are single.
-  logic [NTOGGLE-1:0] toggle_last;
+  // registers are single. The pulses leave a clock after the event.
+  logic [NTOGGLE-1:0] toggle_last, toggle_edge;
   logic [1:0]         read_pipe;
   logic               count_single, count_double;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
-      toggle_last <= '0;
-      read_pipe   <= '0;
+      toggle_last  <= '0;
+      toggle_edge  <= '0;
+      read_pipe    <= '0;
+      count_single <= 1'b0;
+      count_double <= 1'b0;
     end else begin
-      toggle_last <= toggles_sync;
-      read_pipe   <= {read_pipe[0], ctl.fifo_r_en};
+      toggle_last  <= toggles_sync;
+      toggle_edge  <= toggles_sync ^ toggle_last;
+      read_pipe    <= {read_pipe[0], ctl.fifo_r_en};
+      count_single <= (fifo_r_single && read_pipe[1]) || fifo_scrub_single;
+      count_double <= (fifo_r_double && read_pipe[1]) || fifo_scrub_double;
     end
 
-  assign count_single = (fifo_r_single && read_pipe[1]) || fifo_scrub_single;
-  assign count_double = (fifo_r_double && read_pipe[1]) || fifo_scrub_double;
+  // REGISTER READ DATA
+  logic [71:0] resp_word;
+
+  always_ff @(posedge clk_core)
+    if (reg_resp_valid) resp_word <= hr_pkg::secded_encode({32'h0, reg_resp_rdata});
 
   // RETURN HEADER ENCODE
   // READ_DATA and REG_DATA reuse the held word 0 and its check bits, with only the type byte and
@@ -232,13 +240,14 @@ module link_cmd
     case (ctl.hdr_src)
       H_EVENT: header_arg1 = ev_arg;
       H_GAP:   header_arg1 = {16'h0, ctl.expected};
-      H_REG:   header_arg1 = reg_resp_rdata;
       default: header_arg1 = {31'h0, ctl.read_status || rd_status};
     endcase
 
   always_ff @(posedge clk_core)
     if (ctl.hdr_capture) begin
-      if (ctl.hdr_second)
+      if (ctl.hdr_second && ctl.hdr_src == H_REG)
+        header_word <= resp_word;
+      else if (ctl.hdr_second)
         header_word <= hr_pkg::secded_encode({32'h0, header_arg1});
       else
         case (ctl.hdr_src)
@@ -269,28 +278,28 @@ module link_cmd
   assign bundle_req    = ctl.bundle_req;
   assign cm_req_valid  = ctl.cm_req_valid;
   assign cm_req_op     = ctl.cm_req_op;
-  assign cm_req_lba    = (ctl.cm_req_op == 2'd2) ? 32'h0 : head_fixed[63:32];
+  assign cm_req_lba    = head_q[63:32];
   assign cm_req_seq    = frame_seq;
   assign cm_move_done  = ctl.cm_move_done;
   assign cm_cancel     = ctl.cm_cancel;
   assign sd_req_valid  = ctl.sd_req_valid;
   assign sd_req_write  = 1'b1;
-  assign sd_req_addr   = arg_fixed[23:0];
+  assign sd_req_addr   = arg_q[23:0];
   assign sd_req_bursts = 8'd7;
   assign reg_req_valid = ctl.reg_req_valid;
   assign reg_req_write = ctl.reg_req_write;
-  assign reg_req_addr  = head_fixed[47:32];
-  assign reg_req_wdata = arg_fixed[31:0];
+  assign reg_req_addr  = head_q[47:32];
+  assign reg_req_wdata = arg_q[31:0];
   assign reg_req_seq   = frame_seq;
   assign ev_ready      = ctl.ev_ready;
   assign link_up       = ctl.link_up;
   assign seq_valid     = ctl.seq_valid;
   assign expected      = ctl.expected;
-  assign locked_status = locked_sync && clock_ok;
+  assign locked_status = ctl.locked_status;
 
   // Scrub results are voted inside the RAM wrapper and join the read counts here.
-  assign count_pulse = {ctl.count_clock_loss, toggles_sync ^ toggle_last, count_double, count_single,
-                        ctl.count_cancel, ctl.count_gap, ctl.count_header_bad, ctl.count_ahead,
-                        ctl.count_replay, ctl.count_down, ctl.count_frame};
+  assign count_pulse = {ctl.count.clock_loss, toggle_edge, count_double, count_single,
+                        ctl.count.cancel, ctl.count.gap, ctl.count.header_bad, ctl.count.ahead,
+                        ctl.count.replay, ctl.count.down, ctl.count.frame};
 
 endmodule

@@ -54,18 +54,15 @@ module link_cmd_ctl
     next.hdr_write  = 1'b0;
     next.hdr_commit = 1'b0;
     next.reader_idle = 1'b0;
+    next.cm_move_done = 1'b0;
+    next.count      = '0;
     out             = '0;
-    out.hdr_w_en    = state_vote.hdr_write;
-    out.hdr_w_addr  = state_vote.hdr_addr;
-    out.hdr_src     = state_vote.hdr_src;
-    out.hdr_second  = state_vote.hdr_second;
-    out.read_status = state_vote.read_status;
 
     // RX FIFO READS
     // Slot words 2..65 follow the SDRAM pulls, so each word reaches sd_wr_data two clocks later.
     out.fifo_r_en   = state_vote.header_read || (state_vote.moving && in.sd_wr_pull);
     out.fifo_r_addr = {rd_count[2:0], state_vote.word};
-    out.reader_idle = state_vote.reader_idle;
+    out.reader_idle = state_q.reader_idle;
 
     // EVENT HEADERS
     // After a reset no event is taken until the return link has answered a bundle, because a frame
@@ -86,7 +83,6 @@ module link_cmd_ctl
       end
       default: begin
         out.hdr_capture  = 1'b1;
-        out.ev_ready     = 1'b1;
         next.hdr_write   = 1'b1;
         next.hdr_addr    = {ret_count[2:0], 1'b1};
         next.hdr_commit  = 1'b1;
@@ -116,6 +112,11 @@ module link_cmd_ctl
         if (state_vote.step == 2'd2) begin
           out.head_load      = 1'b1;
           next.kind          = in.fifo_kind;
+          case (in.fifo_kind)
+            K_WRITE: next.cm_req_op = 2'd0;
+            K_READ:  next.cm_req_op = 2'd1;
+            default: next.cm_req_op = 2'd2;
+          endcase
           next.frame_pending = in.fifo_pending;
           next.seq_equal     = in.fifo_equal;
           next.seq_back      = in.fifo_back;
@@ -132,7 +133,7 @@ module link_cmd_ctl
       C_DECIDE: begin
         // The adopt decision is registered a clock ahead, so the decoded seq meets only the E select.
         if (state_vote.adopt && !draining) next.expected = in.frame_seq;
-        out.count_frame = 1'b1;
+        next.count.frame = 1'b1;
         next.execute    = 1'b0;
         next.done_seen  = 1'b0;
         next.cancel     = 1'b0;
@@ -140,22 +141,22 @@ module link_cmd_ctl
         if (draining) begin
           // A frame not yet requested is dropped, because the FIFO is treated as empty.
         end else if (state_vote.frame_bad) begin
-          out.count_header_bad = 1'b1;
+          next.count.header_bad = 1'b1;
         end else if (state_vote.kind == K_SYNC) begin
 
           next.seq_valid = 1'b1;
           next.link_up   = 1'b1;
           if (sync_gap) begin
-            out.count_gap = 1'b1;
+            next.count.gap = 1'b1;
             next.phase    = C_GAP_EVENT;
             next.step     = 2'd0;
           end
         end else if (!state_vote.link_up) begin
-          out.count_down = 1'b1;
+          next.count.down = 1'b1;
         end else if (state_vote.seq_back) begin
-          out.count_replay = 1'b1;
+          next.count.replay = 1'b1;
         end else if (!state_vote.seq_equal) begin
-          out.count_ahead = 1'b1;
+          next.count.ahead = 1'b1;
         end else begin
           next.execute = 1'b1;
           case (state_vote.kind)
@@ -163,27 +164,24 @@ module link_cmd_ctl
             K_READ: begin
               next.phase = reserve_room ? C_CM_REQ : C_DECIDE;
               next.reserved = reserve_room;
-              out.count_frame = reserve_room;
+              next.count.frame = reserve_room;
             end
             K_REG_WRITE: next.phase = C_REG_REQ;
             K_REG_READ: begin
               next.hdr_src = H_REG;
               next.phase = reserve_room ? C_REG_REQ : C_DECIDE;
               next.reserved = reserve_room;
-              out.count_frame = reserve_room;
+              next.count.frame = reserve_room;
             end
             default: next.execute = 1'b0;
           endcase
         end
       end
 
-      C_CM_REQ: begin
-        out.cm_req_valid = 1'b1;
+      C_CM_REQ:
         if (in.cm_req_ready) next.phase = C_CM_WAIT;
-      end
 
       C_CM_WAIT: begin
-        out.cm_cancel = state_vote.cancel;
         if (draining) next.cancel = 1'b1;
         if (in.cm_grant_valid) begin
           out.grant_load   = state_vote.kind == K_WRITE;
@@ -196,7 +194,7 @@ module link_cmd_ctl
             default: next.phase = C_DONE_WAIT;
           endcase
         end else if (in.cm_cancel_ack && state_vote.cancel) begin
-          out.count_cancel = 1'b1;
+          next.count.cancel = 1'b1;
           next.cancel   = 1'b0;
           next.execute  = 1'b0;
           next.reserved = 1'b0;
@@ -206,18 +204,16 @@ module link_cmd_ctl
         end
       end
 
-      C_SD_REQ: begin
-        out.sd_req_valid = 1'b1;
+      C_SD_REQ:
         if (in.sd_req_ready) begin
           next.phase  = C_SD_MOVE;
           next.moving = 1'b1;
         end
-      end
 
       C_SD_MOVE: begin
         if (in.sd_wr_pull) next.word = state_vote.word + 7'd1;
         if (in.sd_wr_done) begin
-          out.cm_move_done = 1'b1;
+          next.cm_move_done = 1'b1;
           next.moving      = 1'b0;
           next.phase       = C_DONE_WAIT;
         end
@@ -252,17 +248,20 @@ module link_cmd_ctl
       end
 
       C_REG_REQ: begin
-        out.reg_req_valid = 1'b1;
-        out.reg_req_write = state_vote.kind == K_REG_WRITE;
-        if (in.reg_req_ready) next.phase = out.reg_req_write ? C_FINISH : C_REG_WAIT;
+        next.step = 2'd0;
+        if (in.reg_req_ready) next.phase = state_vote.reg_req_write ? C_FINISH : C_REG_WAIT;
       end
 
+      // The read data is encoded into a register of the datapath as it arrives and becomes
+      // header word 1 a clock later, so the register block output meets no logic of the copies.
       C_REG_WAIT:
-        if (in.reg_resp_valid) begin
+        if (state_vote.step != 2'd0) begin
           out.hdr_capture  = 1'b1;
           next.hdr_write   = 1'b1;
           next.hdr_addr    = {ret_count[2:0], 1'b1};
           next.phase     = C_REG_HEADER;
+        end else if (in.reg_resp_valid) begin
+          next.step = 2'd1;
         end
 
       C_REG_HEADER: begin
@@ -328,20 +327,41 @@ module link_cmd_ctl
     // ERROR COUNTS
     next.ret_read     = in.ret_read;
     next.clock_last   = in.clock_ok;
-    out.count_clock_loss = state_vote.clock_last && !in.clock_ok;
+    next.count.clock_loss = state_vote.clock_last && !in.clock_ok;
+
+    // PORT REGISTERS
+    // Every output toward another unit is a register of the copy, decoded from the next state,
+    // so the partner sees only the output voter in front of its own logic.
+    next.cm_req_valid  = next.phase == C_CM_REQ;
+    next.cm_cancel     = next.phase == C_CM_WAIT && next.cancel;
+    next.sd_req_valid  = next.phase == C_SD_REQ;
+    next.reg_req_valid = next.phase == C_REG_REQ;
+    next.reg_req_write = next.phase == C_REG_REQ && next.kind == K_REG_WRITE;
+    next.ev_ready      = state_vote.event_step == 2'd1;
+    next.locked_status = in.locked && in.clock_ok;
 
     // PORT FIELDS
-    case (state_vote.kind)
-      K_WRITE: out.cm_req_op = 2'd0;
-      K_READ:  out.cm_req_op = 2'd1;
-      default: out.cm_req_op = 2'd2;
-    endcase
-    out.rd_gray       = state_vote.rd_gray;
-    out.ret_gray      = state_vote.ret_gray;
-    out.bundle_req    = state_vote.bundle_req;
-    out.link_up       = state_vote.link_up;
-    out.seq_valid     = state_vote.seq_valid;
-    out.expected      = state_vote.expected;
+    out.hdr_w_en      = state_q.hdr_write;
+    out.hdr_w_addr    = state_q.hdr_addr;
+    out.hdr_src       = state_q.hdr_src;
+    out.hdr_second    = state_q.hdr_second;
+    out.read_status   = state_q.read_status;
+    out.cm_req_valid  = state_q.cm_req_valid;
+    out.cm_req_op     = state_q.cm_req_op;
+    out.cm_cancel     = state_q.cm_cancel;
+    out.cm_move_done  = state_q.cm_move_done;
+    out.sd_req_valid  = state_q.sd_req_valid;
+    out.reg_req_valid = state_q.reg_req_valid;
+    out.reg_req_write = state_q.reg_req_write;
+    out.ev_ready      = state_q.ev_ready;
+    out.rd_gray       = state_q.rd_gray;
+    out.ret_gray      = state_q.ret_gray;
+    out.bundle_req    = state_q.bundle_req;
+    out.link_up       = state_q.link_up;
+    out.seq_valid     = state_q.seq_valid;
+    out.expected      = state_q.expected;
+    out.locked_status = state_q.locked_status;
+    out.count         = state_q.count;
   end
 
   always_ff @(posedge clk or negedge rst_n)

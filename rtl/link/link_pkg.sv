@@ -68,6 +68,18 @@ package link_pkg;
     return |(low_hit & (16'd1 << value[7:4]));
   endfunction
 
+  // SECDED SCRUB
+  // Correction of a held word back into its own register. Every flip is an exact syndrome compare,
+  // because the check-bit test of the shared decode counts ones and maps to a carry chain.
+  function automatic logic [71:0] secded_fix(input logic [71:0] w);
+    logic [7:0] syndrome;
+    logic [71:0] flip;
+    syndrome = hr_pkg::secded_syndrome(w);
+    for (int k = 0; k < 64; k++) flip[k] = syndrome == hr_pkg::H_COL[k];
+    for (int j = 0; j < 8; j++) flip[64 + j] = syndrome == 8'(1 << j);
+    return w ^ flip;
+  endfunction
+
   // RX CONTROL
   typedef enum logic [1:0] {RX_HUNT, RX_HEADER, RX_PAYLOAD, RX_PCRC} rx_phase_t;
 
@@ -197,6 +209,17 @@ package link_pkg;
 
   localparam int NTOGGLE = 5;      // rx hcrc, rx pcrc, rx overflow, return corrected, return uncorrectable
 
+  typedef struct packed {
+    logic         frame;             // frame taken from the RX FIFO
+    logic         down;              // discarded while link_up = 0
+    logic         replay;            // behind E, acknowledged and discarded
+    logic         ahead;             // ahead of E, discarded
+    logic         header_bad;        // uncorrectable header word
+    logic         gap;               // SEQ_GAP raised
+    logic         cancel;            // request withdrawn on clock loss
+    logic         clock_loss;        // link declared down
+  } cmd_count_t;
+
   // Header fields, LBA and grant address stay in SECDED words of the datapath, so the copies
   // keep only the frame kind and the sequence comparison.
   typedef struct packed {
@@ -232,6 +255,17 @@ package link_pkg;
     logic         header_read;       // header words are read this clock
     logic         moving;            // SDRAM pulls read slot words
     logic         clock_last;
+    // port registers
+    logic         cm_req_valid;
+    logic [1:0]   cm_req_op;
+    logic         cm_cancel;
+    logic         cm_move_done;
+    logic         sd_req_valid;
+    logic         reg_req_valid;
+    logic         reg_req_write;
+    logic         ev_ready;
+    logic         locked_status;
+    cmd_count_t   count;
   } cmd_state_t;
 
   typedef struct packed {
@@ -239,6 +273,7 @@ package link_pkg;
     logic [3:0]   ret_read;          // synchronized return read count, binary
     logic         bundle_ack;
     logic         clock_ok;
+    logic         locked;            // synchronized rx lock
     frame_kind_t  fifo_kind;         // type of the word on the FIFO output
     logic         fifo_pending;      // and its flags bit 0
     logic         fifo_equal;        // its seq equals E
@@ -290,15 +325,8 @@ package link_pkg;
     logic         link_up;
     logic         seq_valid;
     logic [15:0]  expected;
-    // counter pulses
-    logic         count_frame;       // frame taken from the RX FIFO
-    logic         count_down;        // discarded while link_up = 0
-    logic         count_replay;      // behind E, acknowledged and discarded
-    logic         count_ahead;       // ahead of E, discarded
-    logic         count_header_bad;  // uncorrectable header word
-    logic         count_gap;         // SEQ_GAP raised
-    logic         count_cancel;      // request withdrawn on clock loss
-    logic         count_clock_loss;  // link declared down
+    logic         locked_status;
+    cmd_count_t   count;
   } cmd_out_t;
 
 endpackage
