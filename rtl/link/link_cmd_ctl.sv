@@ -55,6 +55,8 @@ module link_cmd_ctl
     next.hdr_commit = 1'b0;
     next.reader_idle = 1'b0;
     next.cm_move_done = 1'b0;
+    next.head_load  = 1'b0;
+    next.arg_load   = 1'b0;
     next.count      = '0;
     out             = '0;
 
@@ -63,6 +65,9 @@ module link_cmd_ctl
     out.fifo_r_en   = state_vote.header_read || (state_vote.moving && in.sd_wr_pull);
     out.fifo_r_addr = {rd_count[2:0], state_vote.word};
     out.reader_idle = state_q.reader_idle;
+    out.head_load   = state_q.head_load;
+    out.grant_load  = state_q.grant_wait && in.cm_grant_valid;
+    out.arg_load    = state_q.arg_load;
 
     // EVENT HEADERS
     // After a reset no event is taken until the return link has answered a bundle, because a frame
@@ -76,13 +81,11 @@ module link_cmd_ctl
           next.hdr_src    = H_EVENT;
         end
       2'd1: begin
-        out.hdr_capture  = 1'b1;
         next.hdr_write   = 1'b1;
         next.hdr_addr    = {ret_count[2:0], 1'b0};
         next.event_step  = 2'd2;
       end
       default: begin
-        out.hdr_capture  = 1'b1;
         next.hdr_write   = 1'b1;
         next.hdr_addr    = {ret_count[2:0], 1'b1};
         next.hdr_commit  = 1'b1;
@@ -109,21 +112,22 @@ module link_cmd_ctl
         next.step        = state_vote.step + 2'd1;
         next.header_read = state_vote.step == 2'd0;
         next.word        = 7'd1;
+        next.head_load   = state_vote.step == 2'd1;
+        next.arg_load    = state_vote.step == 2'd2;
         if (state_vote.step == 2'd2) begin
-          out.head_load      = 1'b1;
           next.kind          = in.fifo_kind;
           case (in.fifo_kind)
             K_WRITE: next.cm_req_op = 2'd0;
             K_READ:  next.cm_req_op = 2'd1;
             default: next.cm_req_op = 2'd2;
           endcase
+          next.reg_req_write = in.fifo_kind == K_REG_WRITE;
           next.frame_pending = in.fifo_pending;
           next.seq_equal     = in.fifo_equal;
           next.seq_back      = in.fifo_back;
           next.frame_bad     = in.fifo_double;
         end
         if (state_vote.step == 2'd3) begin
-          out.arg_load   = 1'b1;
           next.frame_bad = state_vote.frame_bad || in.fifo_double;
           next.adopt     = state_vote.kind == K_SYNC && sync_adopt && !state_vote.frame_bad && !in.fifo_double;
           next.phase     = C_DECIDE;
@@ -184,7 +188,6 @@ module link_cmd_ctl
       C_CM_WAIT: begin
         if (draining) next.cancel = 1'b1;
         if (in.cm_grant_valid) begin
-          out.grant_load   = state_vote.kind == K_WRITE;
           next.cancel      = 1'b0;
           next.word        = (state_vote.kind == K_WRITE) ? 7'd2 : 7'd0;
           next.read_status = 1'b0;
@@ -230,7 +233,6 @@ module link_cmd_ctl
           next.word        = state_vote.word + 7'd1;
           next.read_status = state_vote.read_status || in.rd_status;
           if (in.rd_last) begin
-            out.hdr_capture  = 1'b1;
             next.hdr_write   = 1'b1;
             next.hdr_addr    = {data_slot, 1'b1};
             next.phase     = C_READ_HEADER;
@@ -239,7 +241,6 @@ module link_cmd_ctl
       end
 
       C_READ_HEADER: begin
-        out.hdr_capture  = 1'b1;
         next.hdr_write   = 1'b1;
         next.hdr_addr    = {ret_count[2:0], 1'b0};
         next.hdr_commit = 1'b1;
@@ -249,14 +250,13 @@ module link_cmd_ctl
 
       C_REG_REQ: begin
         next.step = 2'd0;
-        if (in.reg_req_ready) next.phase = state_vote.reg_req_write ? C_FINISH : C_REG_WAIT;
+        if (in.reg_req_ready) next.phase = state_vote.kind == K_REG_WRITE ? C_FINISH : C_REG_WAIT;
       end
 
       // The read data is encoded into a register of the datapath as it arrives and becomes
       // header word 1 a clock later, so the register block output meets no logic of the copies.
       C_REG_WAIT:
         if (state_vote.step != 2'd0) begin
-          out.hdr_capture  = 1'b1;
           next.hdr_write   = 1'b1;
           next.hdr_addr    = {ret_count[2:0], 1'b1};
           next.phase     = C_REG_HEADER;
@@ -265,7 +265,6 @@ module link_cmd_ctl
         end
 
       C_REG_HEADER: begin
-        out.hdr_capture  = 1'b1;
         next.hdr_write   = 1'b1;
         next.hdr_addr    = {ret_count[2:0], 1'b0};
         next.hdr_commit = 1'b1;
@@ -281,13 +280,11 @@ module link_cmd_ctl
               next.hdr_src = H_GAP;
             end
           2'd1: begin
-            out.hdr_capture  = 1'b1;
             next.hdr_write   = 1'b1;
             next.hdr_addr    = {ret_count[2:0], 1'b0};
             next.step        = 2'd2;
           end
           default: begin
-            out.hdr_capture  = 1'b1;
             next.hdr_write   = 1'b1;
             next.hdr_addr    = {ret_count[2:0], 1'b1};
             next.hdr_commit  = 1'b1;
@@ -305,15 +302,6 @@ module link_cmd_ctl
     endcase
 
     if (in.cm_done_valid) next.done_seen = 1'b1;
-
-    // HEADER WORD SELECT
-    // Which word the next capture encodes is known a clock ahead, so the capture strobe drives
-    // only the register enable and the word select comes straight from a voted register.
-    if (next.event_step != 2'd0)
-      next.hdr_second = next.event_step[1];
-    else
-      next.hdr_second = next.phase == C_READ_DATA || next.phase == C_REG_WAIT
-                     || (next.phase == C_GAP_EVENT && next.step == 2'd2);
 
     // RETURN COMMIT
     if (state_vote.hdr_commit) next.ret_gray = hr_pkg::bin2gray4(ret_count + 4'd1);
@@ -335,8 +323,8 @@ module link_cmd_ctl
     next.cm_req_valid  = next.phase == C_CM_REQ;
     next.cm_cancel     = next.phase == C_CM_WAIT && next.cancel;
     next.sd_req_valid  = next.phase == C_SD_REQ;
+    next.grant_wait    = next.phase == C_CM_WAIT && next.kind == K_WRITE;
     next.reg_req_valid = next.phase == C_REG_REQ;
-    next.reg_req_write = next.phase == C_REG_REQ && next.kind == K_REG_WRITE;
     next.ev_ready      = state_vote.event_step == 2'd1;
     next.locked_status = in.locked && in.clock_ok;
 
@@ -344,7 +332,19 @@ module link_cmd_ctl
     out.hdr_w_en      = state_q.hdr_write;
     out.hdr_w_addr    = state_q.hdr_addr;
     out.hdr_src       = state_q.hdr_src;
-    out.hdr_second    = state_q.hdr_second;
+    // Capture strobe and word select are decoded from the copy's own register, apart from the
+    // last read word, so they do not share the depth of the next-state logic.
+    out.hdr_capture = state_q.event_step != 2'd0 || state_q.phase == C_READ_HEADER
+                   || state_q.phase == C_REG_HEADER
+                   || (state_q.phase == C_REG_WAIT && state_q.step != 2'd0)
+                   || (state_q.phase == C_GAP_EVENT && state_q.step != 2'd0)
+                   || (state_q.phase == C_READ_DATA && in.rd_valid && in.rd_last);
+    if (state_q.event_step != 2'd0)
+      out.hdr_second = state_q.event_step[1];
+    else
+      out.hdr_second = state_q.phase == C_READ_DATA || state_q.phase == C_REG_WAIT
+                    || (state_q.phase == C_GAP_EVENT && state_q.step == 2'd2);
+
     out.read_status   = state_q.read_status;
     out.cm_req_valid  = state_q.cm_req_valid;
     out.cm_req_op     = state_q.cm_req_op;

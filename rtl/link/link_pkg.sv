@@ -244,7 +244,6 @@ package link_pkg;
     logic         reserved;
     logic [1:0]   event_step;
     header_src_t  hdr_src;
-    logic         hdr_second;        // the next capture is header word 1
     logic         hdr_write;         // encoded header word is written this clock
     logic [3:0]   hdr_addr;
     logic         hdr_commit;        // and it completes a return frame
@@ -255,6 +254,9 @@ package link_pkg;
     logic         header_read;       // header words are read this clock
     logic         moving;            // SDRAM pulls read slot words
     logic         clock_last;
+    logic         head_load;         // the FIFO output is header word 0
+    logic         arg_load;          // the FIFO output is header word 1
+    logic         grant_wait;        // a grant loads the SDRAM address
     // port registers
     logic         cm_req_valid;
     logic [1:0]   cm_req_op;
