@@ -70,10 +70,14 @@ module link_clkmon_ctl
           next.alive = 10'd0;
         end
     endcase
+
+    // PORT REGISTERS
+    next.run = next.phase != CM_HELD;
+    next.up  = next.phase == CM_UP;
   end
 
-  assign rx_run   = state_vote.phase != CM_HELD;
-  assign clock_ok = state_vote.phase == CM_UP;
+  assign rx_run   = state_q.run;
+  assign clock_ok = state_q.up;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) state_q <= '0;

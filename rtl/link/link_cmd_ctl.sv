@@ -323,7 +323,7 @@ module link_cmd_ctl
     next.cm_req_valid  = next.phase == C_CM_REQ;
     next.cm_cancel     = next.phase == C_CM_WAIT && next.cancel;
     next.sd_req_valid  = next.phase == C_SD_REQ;
-    next.grant_wait    = next.phase == C_CM_WAIT && next.kind == K_WRITE;
+    next.grant_wait    = next.phase == C_CM_WAIT && state_vote.kind == K_WRITE;
     next.reg_req_valid = next.phase == C_REG_REQ;
     next.ev_ready      = state_vote.event_step == 2'd1;
     next.locked_status = in.locked && in.clock_ok;

@@ -135,6 +135,8 @@ package link_pkg;
     logic [9:0]    alive;         // core clocks with edges while held
     logic [1:0]    zero_reads;
     logic          toggle_last;
+    logic          run;           // rx domain released
+    logic          up;            // clock_ok
   } clkmon_state_t;
 
   // TX CONTROL

@@ -67,19 +67,31 @@ module link_ram_sdp #(
   end
 
   // DECODE
-  // The flags come from the syndrome alone, so they do not wait on the correction.
-  logic [71:0] held;
+  // The flags come from the syndrome alone, so they do not wait on the correction. Every bit,
+  // check bits included, flips on a match of the two shared nibble decodes, because the check-bit
+  // test of the common decode counts ones and maps to a carry chain.
+  logic [71:0] held, flip;
   logic [7:0]  syndrome;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic        match_single, match_double;      // same as r_single and r_double
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] low, high;
 
   always_ff @(posedge clk_r) begin
     held     <= staged;
     syndrome <= secded_syndrome(staged);
   end
 
-  always_comb secded_correct(held, syndrome, r_data, match_single, match_double);
+  always_comb begin
+    for (int v = 0; v < 16; v++) begin
+      low[v]  = syndrome[3:0] == 4'(v);
+      high[v] = syndrome[7:4] == 4'(v);
+    end
+    for (int k = 0; k < 64; k++) flip[k] = low[H_COL[k][3:0]] && high[H_COL[k][7:4]];
+    for (int j = 0; j < 4; j++) begin
+      flip[64 + j] = low[1 << j] && high[0];
+      flip[68 + j] = low[0] && high[1 << j];
+    end
+  end
+
+  assign r_data = held ^ flip;
 
   assign r_single = link_pkg::single_syndrome(syndrome);
   assign r_double = syndrome != 8'h00 && !r_single;
