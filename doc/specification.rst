@@ -253,6 +253,25 @@ The command reader takes the two header words of a slot and applies the sequence
 registers or the SDRAM write port, and moves write data from the FIFO to SDRAM port 0 or 1 on the
 controller's pulls, so a sector goes from FIFO to SDRAM with its check bits untouched.
 
+Every output of the command reader toward the core is a register. Valids, cancel, move done, event
+ready, the status bits and the count pulses are fields of the copy state and leave through the output
+voter only. A valid is decoded from the next state, so it rises with its phase and is low in the clock
+after the transfer. The LBA, sequence number, register address and data and the SDRAM address are bits
+of the two held header words. Each of these registers takes its own corrected word on every clock it
+is not loaded, so an upset is removed a clock later and no decoder sits between the register and the
+port. Three outputs come a clock after their cause:
+
+- cm_move_done is the clock after sd_wr_done.
+- Count pulses and rx_locked are one clock after the event.
+- Register read data is encoded into its own register as reg_resp_valid arrives, and the REG_DATA
+  header takes it a clock later, so no logic of the register block and the header encoder shares a
+  clock.
+
+The LBA of a FLUSH request is the field of the frame, which the cache manager does not use.
+sd_wr_data is the exception to the rule, because the SDRAM takes the word exactly two clocks after the
+pull and the RX FIFO has a latency of two. It passes the two LUT levels of the FIFO correction after
+the read registers.
+
 The return link keeps eight frame slots. Payload words sit in the return FIFO and header words in a
 small LUT RAM, both SECDED-coded. A payload word whose code no longer matches when it reaches the byte
 register spoils the payload CRC, so the host asks again. ACK frames are built in the tx domain from a
