@@ -267,7 +267,7 @@ module link_tb;
           cm_grant_addr = 24'h010000 + 24'(r.lba[9:0]) * 24'd64;
           core_pulse(cm_grant_valid);
           if (r.op == 2'd0) begin
-            // cm_move_done follows sd_wr_done in the same cycle, so it is sampled at the falling edge
+            // cm_move_done is registered, one clock after sd_wr_done
             do @(negedge clk_core); while (!cm_move_done);
             repeat (3) @(posedge clk_core);
             #100;
@@ -534,6 +534,17 @@ module link_tb;
     wait_host_sent();
     #1us;
     check(requests.size() == 1, "request issued before the clock loss");
+
+    // HELD HEADER UPSET while the request waits
+    begin : head_upset
+      logic [71:0] head_before;
+      head_before = dut.cmd.head_q;
+      force dut.cmd.head_q[40] = !head_before[40];
+      @(posedge clk_core); #100;
+      release dut.cmd.head_q[40];
+      @(posedge clk_core); #100;
+      check(dut.cmd.head_q == head_before && cm_req_lba == 32'd1200, "held header word corrects an upset a clock later");
+    end
     rx_clock_on = 0;
     #1900ns;
     check(clock_ok, "clock still up 1.9 us after the loss");
