@@ -22,22 +22,23 @@ module link_clkmon #(
   sync_tmr #(.WIDTH(4)) sync_count (.clk(clk_core), .rst_n(rst_core_n), .d(wr_gray), .q(wr_gray_sync));
 
   // CONTROL COPIES
-  clkmon_state_t    state_a, state_b, state_c;
-  logic [2:0][1:0]  outs;
+  clkmon_state_t state_a, state_b, state_c;
 
   link_clkmon_ctl #(.DOWN_CLOCKS(DOWN_CLOCKS), .UP_CLOCKS(UP_CLOCKS)) copy_a (
     .clk(clk_core), .rst_n(rst_core_n), .state_other0(state_b), .state_other1(state_c), .state_q(state_a),
-    .toggle(toggle_sync), .reset_request, .reader_idle, .wr_gray(wr_gray_sync), .rx_run(outs[0][1]), .clock_ok(outs[0][0])
+    .toggle(toggle_sync), .reset_request, .reader_idle, .wr_gray(wr_gray_sync)
   );
   link_clkmon_ctl #(.DOWN_CLOCKS(DOWN_CLOCKS), .UP_CLOCKS(UP_CLOCKS)) copy_b (
     .clk(clk_core), .rst_n(rst_core_n), .state_other0(state_a), .state_other1(state_c), .state_q(state_b),
-    .toggle(toggle_sync), .reset_request, .reader_idle, .wr_gray(wr_gray_sync), .rx_run(outs[1][1]), .clock_ok(outs[1][0])
+    .toggle(toggle_sync), .reset_request, .reader_idle, .wr_gray(wr_gray_sync)
   );
   link_clkmon_ctl #(.DOWN_CLOCKS(DOWN_CLOCKS), .UP_CLOCKS(UP_CLOCKS)) copy_c (
     .clk(clk_core), .rst_n(rst_core_n), .state_other0(state_a), .state_other1(state_b), .state_q(state_c),
-    .toggle(toggle_sync), .reset_request, .reader_idle, .wr_gray(wr_gray_sync), .rx_run(outs[2][1]), .clock_ok(outs[2][0])
+    .toggle(toggle_sync), .reset_request, .reader_idle, .wr_gray(wr_gray_sync)
   );
 
-  tmr_vote #(.WIDTH(2)) vote_out (.a(outs[0]), .b(outs[1]), .c(outs[2]), .y({rx_run, clock_ok}));
+  // Both outputs are state bits of the copies and are voted here from the three registers.
+  tmr_vote #(.WIDTH(2)) vote_out (.a({state_a.run, state_a.up}), .b({state_b.run, state_b.up}),
+                                  .c({state_c.run, state_c.up}), .y({rx_run, clock_ok}));
 
 endmodule

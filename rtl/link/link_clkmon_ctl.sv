@@ -14,9 +14,7 @@ module link_clkmon_ctl
   input  logic          toggle,          // synchronized rx clock toggle
   input  logic          reset_request,   // software rx reset, taken as a clock loss
   input  logic          reader_idle,     // core reader stopped with its count at zero
-  input  logic [3:0]    wr_gray,         // synchronized committed count
-  output logic          rx_run,
-  output logic          clock_ok
+  input  logic [3:0]    wr_gray          // synchronized committed count
 );
 
   clkmon_state_t state_vote, next;
@@ -76,8 +74,6 @@ module link_clkmon_ctl
     next.up  = next.phase == CM_UP;
   end
 
-  assign rx_run   = state_q.run;
-  assign clock_ok = state_q.up;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) state_q <= '0;

@@ -116,6 +116,12 @@ module link_cmd
 
   tmr_vote #(.WIDTH($bits(cmd_out_t))) vote_out (.a(out_a), .b(out_b), .c(out_c), .y(ctl));
 
+  // Port registers and plain state outputs are voted here from the three registers, so every
+  // output toward the core passes one LUT level.
+  cmd_state_t voted;
+
+  tmr_vote #(.WIDTH($bits(cmd_state_t))) vote_state (.a(state_a), .b(state_b), .c(state_c), .y(voted));
+
   // HELD HEADER WORDS
   // Word 0 is kept as it left the FIFO decode, check bits included. Word 1 keeps arg1, or the
   // grant address of a WRITE encoded in its place. Each register takes its own corrected value on
@@ -130,10 +136,10 @@ module link_cmd
   assign arg_fixed  = secded_fix({arg_q[39:32], 32'h0, arg_q[31:0]});
 
   always_ff @(posedge clk_core) begin
-    head_q <= ctl.head_load ? fifo_r_data : head_fixed;
-    if (ctl.arg_load)
+    head_q <= voted.head_load ? fifo_r_data : head_fixed;
+    if (voted.arg_load)
       arg_q <= {fifo_r_data[71:64], fifo_r_data[31:0]};
-    else if (ctl.grant_load)
+    else if (voted.grant_wait && cm_grant_valid)
       arg_q <= {hr_pkg::secded_check({40'h0, cm_grant_addr}), 8'h00, cm_grant_addr};
     else
       arg_q <= {arg_fixed[71:64], arg_fixed[31:0]};
@@ -146,7 +152,7 @@ module link_cmd
   // behind E when (E - seq) mod 65536 is 1 to 32768, which is bit 15 of seq - E.
   logic [15:0] distance;
 
-  assign distance = fifo_r_data[31:16] - ctl.expected;
+  assign distance = fifo_r_data[31:16] - voted.expected;
 
   // FLAGS TO CONTROL
   always_comb begin
@@ -190,8 +196,8 @@ module link_cmd
   ack_bundle_t bundle_q, bundle_next;
 
   always_comb begin
-    bundle_next.ack_seq = ctl.expected;
-    bundle_next.status  = {ctl.seq_valid, ctl.link_up && clock_ok, locked_sync && clock_ok};
+    bundle_next.ack_seq = voted.expected;
+    bundle_next.status  = {voted.seq_valid, voted.link_up && clock_ok, locked_sync && clock_ok};
     bundle_next.parity  = ^{bundle_next.ack_seq, bundle_next.status};
   end
 
@@ -234,23 +240,40 @@ module link_cmd
   logic [31:0] header_arg1;
   logic [71:0] header_word;
 
-  assign header_type = (ctl.hdr_src == H_REG) ? T_REG_DATA : T_READ_DATA;
+  assign header_type = (voted.hdr_src == H_REG) ? T_REG_DATA : T_READ_DATA;
 
   always_comb
-    case (ctl.hdr_src)
+    case (voted.hdr_src)
       H_EVENT: header_arg1 = ev_arg;
-      H_GAP:   header_arg1 = {16'h0, ctl.expected};
-      default: header_arg1 = {31'h0, ctl.read_status || rd_status};
+      H_GAP:   header_arg1 = {16'h0, voted.expected};
+      default: header_arg1 = {31'h0, voted.read_status || rd_status};
     endcase
 
+  // CAPTURE AND WORD SELECT
+  // Both are decoded from the voted registers, apart from the last read word, so they do not share
+  // the depth of the copies' next-state logic.
+  logic hdr_capture, hdr_second;
+
+  assign hdr_capture = voted.event_step != 2'd0 || voted.phase == C_READ_HEADER || voted.phase == C_REG_HEADER
+                    || (voted.phase == C_REG_WAIT && voted.step != 2'd0)
+                    || (voted.phase == C_GAP_EVENT && voted.step != 2'd0)
+                    || (voted.phase == C_READ_DATA && rd_valid && rd_last);
+
+  always_comb
+    if (voted.event_step != 2'd0)
+      hdr_second = voted.event_step[1];
+    else
+      hdr_second = voted.phase == C_READ_DATA || voted.phase == C_REG_WAIT
+                || (voted.phase == C_GAP_EVENT && voted.step == 2'd2);
+
   always_ff @(posedge clk_core)
-    if (ctl.hdr_capture) begin
-      if (ctl.hdr_second && ctl.hdr_src == H_REG)
+    if (hdr_capture) begin
+      if (hdr_second && voted.hdr_src == H_REG)
         header_word <= resp_word;
-      else if (ctl.hdr_second)
+      else if (hdr_second)
         header_word <= hr_pkg::secded_encode({32'h0, header_arg1});
       else
-        case (ctl.hdr_src)
+        case (voted.hdr_src)
           H_EVENT: header_word <= hr_pkg::secded_encode({24'h0, ev_code, 16'h0, 8'h00, T_EVENT});
           H_GAP:   header_word <= hr_pkg::secded_encode({24'h0, EV_SEQ_GAP, 16'h0, 8'h00, T_EVENT});
           default: header_word <= {head_q[71:64] ^ hr_pkg::secded_check({48'h0, head_q[15:8], head_q[7:0] ^ header_type}),
@@ -258,8 +281,8 @@ module link_cmd
         endcase
     end
 
-  assign hdr_w_en   = ctl.hdr_w_en;
-  assign hdr_w_addr = ctl.hdr_w_addr;
+  assign hdr_w_en   = voted.hdr_write;
+  assign hdr_w_addr = voted.hdr_addr;
   assign hdr_w_data = header_word;
 
   // DATA PATHS
@@ -269,37 +292,37 @@ module link_cmd
   assign sd_wr_data = fifo_r_data;
 
   // PORTS
-  assign rx_rd_gray    = ctl.rd_gray;
+  assign rx_rd_gray    = voted.rd_gray;
   assign fifo_r_en     = ctl.fifo_r_en;
   assign fifo_r_addr   = ctl.fifo_r_addr;
-  assign reader_idle   = ctl.reader_idle;
-  assign ret_wr_gray   = ctl.ret_gray;
+  assign reader_idle   = voted.reader_idle;
+  assign ret_wr_gray   = voted.ret_gray;
   assign bundle        = bundle_q;
-  assign bundle_req    = ctl.bundle_req;
-  assign cm_req_valid  = ctl.cm_req_valid;
-  assign cm_req_op     = ctl.cm_req_op;
+  assign bundle_req    = voted.bundle_req;
+  assign cm_req_valid  = voted.cm_req_valid;
+  assign cm_req_op     = voted.cm_req_op;
   assign cm_req_lba    = head_q[63:32];
   assign cm_req_seq    = frame_seq;
-  assign cm_move_done  = ctl.cm_move_done;
-  assign cm_cancel     = ctl.cm_cancel;
-  assign sd_req_valid  = ctl.sd_req_valid;
+  assign cm_move_done  = voted.cm_move_done;
+  assign cm_cancel     = voted.cm_cancel;
+  assign sd_req_valid  = voted.sd_req_valid;
   assign sd_req_write  = 1'b1;
   assign sd_req_addr   = arg_q[23:0];
   assign sd_req_bursts = 8'd7;
-  assign reg_req_valid = ctl.reg_req_valid;
-  assign reg_req_write = ctl.reg_req_write;
+  assign reg_req_valid = voted.reg_req_valid;
+  assign reg_req_write = voted.reg_req_write;
   assign reg_req_addr  = head_q[47:32];
   assign reg_req_wdata = arg_q[31:0];
   assign reg_req_seq   = frame_seq;
-  assign ev_ready      = ctl.ev_ready;
-  assign link_up       = ctl.link_up;
-  assign seq_valid     = ctl.seq_valid;
-  assign expected      = ctl.expected;
-  assign locked_status = ctl.locked_status;
+  assign ev_ready      = voted.ev_ready;
+  assign link_up       = voted.link_up;
+  assign seq_valid     = voted.seq_valid;
+  assign expected      = voted.expected;
+  assign locked_status = voted.locked_status;
 
   // Scrub results are voted inside the RAM wrapper and join the read counts here.
-  assign count_pulse = {ctl.count.clock_loss, toggle_edge, count_double, count_single,
-                        ctl.count.cancel, ctl.count.gap, ctl.count.header_bad, ctl.count.ahead,
-                        ctl.count.replay, ctl.count.down, ctl.count.frame};
+  assign count_pulse = {voted.count.clock_loss, toggle_edge, count_double, count_single,
+                        voted.count.cancel, voted.count.gap, voted.count.header_bad, voted.count.ahead,
+                        voted.count.replay, voted.count.down, voted.count.frame};
 
 endmodule

@@ -64,10 +64,6 @@ module link_cmd_ctl
     // Slot words 2..65 follow the SDRAM pulls, so each word reaches sd_wr_data two clocks later.
     out.fifo_r_en   = state_vote.header_read || (state_vote.moving && in.sd_wr_pull);
     out.fifo_r_addr = {rd_count[2:0], state_vote.word};
-    out.reader_idle = state_q.reader_idle;
-    out.head_load   = state_q.head_load;
-    out.grant_load  = state_q.grant_wait && in.cm_grant_valid;
-    out.arg_load    = state_q.arg_load;
 
     // EVENT HEADERS
     // After a reset no event is taken until the return link has answered a bundle, because a frame
@@ -318,8 +314,8 @@ module link_cmd_ctl
     next.count.clock_loss = state_vote.clock_last && !in.clock_ok;
 
     // PORT REGISTERS
-    // Every output toward another unit is a register of the copy, decoded from the next state,
-    // so the partner sees only the output voter in front of its own logic.
+    // Every output toward another unit is a register of the copy, decoded from the next state and
+    // voted by the parent, so the partner sees one LUT level in front of its own logic.
     next.cm_req_valid  = next.phase == C_CM_REQ;
     next.cm_cancel     = next.phase == C_CM_WAIT && next.cancel;
     next.sd_req_valid  = next.phase == C_SD_REQ;
@@ -327,41 +323,6 @@ module link_cmd_ctl
     next.reg_req_valid = next.phase == C_REG_REQ;
     next.ev_ready      = state_vote.event_step == 2'd1;
     next.locked_status = in.locked && in.clock_ok;
-
-    // PORT FIELDS
-    out.hdr_w_en      = state_q.hdr_write;
-    out.hdr_w_addr    = state_q.hdr_addr;
-    out.hdr_src       = state_q.hdr_src;
-    // Capture strobe and word select are decoded from the copy's own register, apart from the
-    // last read word, so they do not share the depth of the next-state logic.
-    out.hdr_capture = state_q.event_step != 2'd0 || state_q.phase == C_READ_HEADER
-                   || state_q.phase == C_REG_HEADER
-                   || (state_q.phase == C_REG_WAIT && state_q.step != 2'd0)
-                   || (state_q.phase == C_GAP_EVENT && state_q.step != 2'd0)
-                   || (state_q.phase == C_READ_DATA && in.rd_valid && in.rd_last);
-    if (state_q.event_step != 2'd0)
-      out.hdr_second = state_q.event_step[1];
-    else
-      out.hdr_second = state_q.phase == C_READ_DATA || state_q.phase == C_REG_WAIT
-                    || (state_q.phase == C_GAP_EVENT && state_q.step == 2'd2);
-
-    out.read_status   = state_q.read_status;
-    out.cm_req_valid  = state_q.cm_req_valid;
-    out.cm_req_op     = state_q.cm_req_op;
-    out.cm_cancel     = state_q.cm_cancel;
-    out.cm_move_done  = state_q.cm_move_done;
-    out.sd_req_valid  = state_q.sd_req_valid;
-    out.reg_req_valid = state_q.reg_req_valid;
-    out.reg_req_write = state_q.reg_req_write;
-    out.ev_ready      = state_q.ev_ready;
-    out.rd_gray       = state_q.rd_gray;
-    out.ret_gray      = state_q.ret_gray;
-    out.bundle_req    = state_q.bundle_req;
-    out.link_up       = state_q.link_up;
-    out.seq_valid     = state_q.seq_valid;
-    out.expected      = state_q.expected;
-    out.locked_status = state_q.locked_status;
-    out.count         = state_q.count;
   end
 
   always_ff @(posedge clk or negedge rst_n)

@@ -299,38 +299,13 @@ package link_pkg;
     logic         rd_status;
   } cmd_in_t;
 
+  // Outputs that are plain state bits are voted from the copies' registers by the parent.
   typedef struct packed {
     logic         fifo_r_en;
     logic [9:0]   fifo_r_addr;
-    logic         head_load;         // hold header word 0
-    logic         arg_load;          // hold header word 1
-    logic         grant_load;        // hold the grant address in place of word 1
-    logic         cm_req_valid;
-    logic [1:0]   cm_req_op;
-    logic         cm_move_done;
-    logic         cm_cancel;
-    logic         sd_req_valid;
-    logic         reg_req_valid;
-    logic         reg_req_write;
-    logic         ev_ready;
     logic         ret_w_en;
     logic [8:0]   ret_w_addr;
-    logic         hdr_capture;       // encode a header word now
-    logic         hdr_second;        // and it is word 1
-    logic         hdr_w_en;
-    logic [3:0]   hdr_w_addr;
-    header_src_t  hdr_src;
-    logic         read_status;
-    logic [3:0]   rd_gray;
-    logic [3:0]   ret_gray;
-    logic         bundle_req;
     logic         bundle_load;       // reload the ACK bundle this clock
-    logic         reader_idle;
-    logic         link_up;
-    logic         seq_valid;
-    logic [15:0]  expected;
-    logic         locked_status;
-    cmd_count_t   count;
   } cmd_out_t;
 
 endpackage
