@@ -254,12 +254,13 @@ registers or the SDRAM write port, and moves write data from the FIFO to SDRAM p
 controller's pulls, so a sector goes from FIFO to SDRAM with its check bits untouched.
 
 Every output of the command reader toward the core is a register. Valids, cancel, move done, event
-ready, the status bits and the count pulses are fields of the copy state and leave through the output
-voter only. A valid is decoded from the next state, so it rises with its phase and is low in the clock
-after the transfer. The LBA, sequence number, register address and data and the SDRAM address are bits
-of the two held header words. Each of these registers takes its own corrected word on every clock it
-is not loaded, so an upset is removed a clock later and no decoder sits between the register and the
-port. Three outputs come a clock after their cause:
+ready, the status bits and the count pulses are fields of the copy state, and the reader votes them
+from the three copies' registers, so each passes one LUT level. A valid is decoded from the next
+state, so it rises with its phase and is low in the clock after the transfer. The LBA, sequence
+number, register address and data and the SDRAM address are bits of the two held header words. Each
+of these registers takes its own corrected word on every clock it is not loaded, so an upset is
+removed a clock later and no decoder sits between the register and the port. These outputs come a
+clock after their cause:
 
 - cm_move_done is the clock after sd_wr_done.
 - Count pulses and rx_locked are one clock after the event.
