@@ -177,6 +177,7 @@ package link_pkg;
     logic        changed;          // bundle differs from the last ACK sent
     logic        frame_waiting;    // a committed return frame is not yet sent, one clock later
     logic [3:0]  rd_gray;          // read count, kept in Gray code only
+    logic [2:0]  rd_slot;          // the same count, binary, bits 2:0
     logic        bundle_ack;
     logic [7:0]  timer;
     logic        repeat_due;
@@ -193,8 +194,6 @@ package link_pkg;
   typedef struct packed {
     logic        crc16_step;
     logic        crc32_step;
-    logic [8:0]  r_addr;
-    logic [2:0]  slot;
     logic        bundle_take;      // hold the core bundle this clock
     logic        clk_en;
   } tx_out_t;

@@ -54,6 +54,11 @@ module link_tx
 
   tmr_vote #(.WIDTH($bits(tx_state_t))) vote_state (.a(state_a), .b(state_b), .c(state_c), .y(voted));
 
+  // The read slot comes from the voted registers, so the RAM addresses skip the copies' logic.
+  logic [8:0] r_addr;
+
+  assign r_addr = {voted.rd_slot, voted.read_word};
+
   logic [3:0] committed_sync;
   logic       req_sync;
 
@@ -70,7 +75,7 @@ module link_tx
 
   link_ram_sdp #(.DEPTH(512), .OUTREG(1'b1)) ram (
     .clk_w(clk_core), .w_en(ret_w_en), .w_addr(ret_w_addr), .w_data(ret_w_data),
-    .clk_r(clk_tx), .rst_r_n(rst_tx_n), .r_en(voted.r_en), .r_addr(ctl.r_addr),
+    .clk_r(clk_tx), .rst_r_n(rst_tx_n), .r_en(voted.r_en), .r_addr,
     .r_data, .r_single, .r_double, .scrub_single, .scrub_double, .scrub_pass
   );
 
@@ -93,7 +98,7 @@ module link_tx
   always_ff @(posedge clk_core)
     if (hdr_w_en) header_mem[hdr_w_addr] <= hdr_w_data;
 
-  assign header_word = header_mem[{ctl.slot, voted.header_second}];
+  assign header_word = header_mem[{voted.rd_slot, voted.header_second}];
 
   always_ff @(posedge clk_tx) begin
     if (voted.header_read)   header_raw0 <= header_word;

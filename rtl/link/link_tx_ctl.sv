@@ -174,14 +174,16 @@ module link_tx_ctl
                       ? (state_vote.phase == TX_PAYLOAD && state_vote.count[2:0] == 3'd7 && !state_vote.last)
                         || (state_vote.phase == TX_HCRC && state_vote.last && !frame_end)
                       : state_vote.phase == TX_PAYLOAD && state_vote.count[2:0] == 3'd0;
+
+    // READ SLOT
+    // The RAM addresses take the slot from a register, so no Gray decode sits in front of the EBR.
+    next.rd_slot = 3'(hr_pkg::gray2bin4(next.rd_gray));
   end
 
   // OUTPUTS
   always_comb begin
     out.crc16_step   = !state_vote.half && state_vote.crc16_pending;
     out.crc32_step   = !state_vote.half && state_vote.crc32_pending;
-    out.r_addr       = {rd_count[2:0], state_vote.read_word};
-    out.slot         = rd_count[2:0];
     out.bundle_take  = take;
     out.clk_en       = state_vote.phase != TX_INIT;
   end
