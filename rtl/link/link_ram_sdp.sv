@@ -27,6 +27,23 @@ module link_ram_sdp #(
 
   import hr_pkg::*;
 
+  // Input bits of each check row, data bits then the row's own check bit, 7'h7F past the end.
+  function automatic logic [7:0][31:0][6:0] row_bits();
+    logic [7:0][31:0][6:0] bits;
+    int n;
+    bits = '1;
+    for (int j = 0; j < 8; j++) begin
+      n = 0;
+      for (int k = 0; k < 64; k++)
+        if (H_ROW[j][k]) begin
+          bits[j][n] = 7'(k);
+          n++;
+        end
+      bits[j][n] = 7'(64 + j);
+    end
+    return bits;
+  endfunction
+
   logic [71:0] mem [DEPTH];
 
   // SCRUB
@@ -71,12 +88,31 @@ module link_ram_sdp #(
   // check bits included, flips on a match of the two shared nibble decodes, because the check-bit
   // test of the common decode counts ones and maps to a carry chain.
   logic [71:0] held, flip;
-  logic [7:0]  syndrome;
+  logic [7:0]  syndrome, syndrome_next;
   logic [15:0] low, high;
 
   always_ff @(posedge clk_r) begin
     held     <= staged;
-    syndrome <= secded_syndrome(staged);
+    syndrome <= syndrome_next;
+  end
+
+  // SYNDROME TREE
+  // Each row of at most 32 bits is summed in groups of four behind kept nets, which holds the
+  // tree to three LUT levels after the slow EBR output. Synthesis left alone chains it to five.
+  localparam logic [7:0][31:0][6:0] ROW_BITS = row_bits();
+
+  for (genvar j = 0; j < 8; j++) begin : g_row
+    (* keep *) logic [7:0] group;
+
+    for (genvar g = 0; g < 8; g++) begin : g_group
+      always_comb begin
+        group[g] = 1'b0;
+        for (int i = 4 * g; i < 4 * g + 4; i++)
+          if (ROW_BITS[j][i] != 7'h7F) group[g] ^= staged[ROW_BITS[j][i]];
+      end
+    end
+
+    assign syndrome_next[j] = ^group;
   end
 
   always_comb begin
