@@ -98,7 +98,7 @@ module link_ram_sdp #(
 
   // SYNDROME TREE
   // Each row of at most 32 bits is summed in groups of four behind kept nets, which holds the
-  // tree to three LUT levels after the slow EBR output. Synthesis left alone chains it to five.
+  // tree to three LUT levels after the slow EBR output. Left to synthesis it grows to five.
   localparam logic [7:0][31:0][6:0] ROW_BITS = row_bits();
 
   for (genvar j = 0; j < 8; j++) begin : g_row
