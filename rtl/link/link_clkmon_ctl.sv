@@ -14,9 +14,7 @@ module link_clkmon_ctl
   input  logic          toggle,          // synchronized rx clock toggle
   input  logic          reset_request,   // software rx reset, taken as a clock loss
   input  logic          reader_idle,     // core reader stopped with its count at zero
-  input  logic [3:0]    wr_gray,         // synchronized committed count
-  output logic          rx_run,
-  output logic          clock_ok
+  input  logic [3:0]    wr_gray          // synchronized committed count
 );
 
   clkmon_state_t state_vote, next;
@@ -70,10 +68,12 @@ module link_clkmon_ctl
           next.alive = 10'd0;
         end
     endcase
+
+    // PORT REGISTERS
+    next.run = next.phase != CM_HELD;
+    next.up  = next.phase == CM_UP;
   end
 
-  assign rx_run   = state_vote.phase != CM_HELD;
-  assign clock_ok = state_vote.phase == CM_UP;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) state_q <= '0;

@@ -116,39 +116,43 @@ module link_cmd
 
   tmr_vote #(.WIDTH($bits(cmd_out_t))) vote_out (.a(out_a), .b(out_b), .c(out_c), .y(ctl));
 
+  // Port registers and plain state outputs are voted here from the three registers, so every
+  // output toward the core passes one LUT level.
+  cmd_state_t voted;
+
+  tmr_vote #(.WIDTH($bits(cmd_state_t))) vote_state (.a(state_a), .b(state_b), .c(state_c), .y(voted));
+
   // HELD HEADER WORDS
   // Word 0 is kept as it left the FIFO decode, check bits included. Word 1 keeps arg1, or the
-  // grant address of a WRITE encoded in its place. Each is decoded again where its fields are used,
-  // so an upset in either register is corrected like one in the RAM.
+  // grant address of a WRITE encoded in its place. Each register takes its own corrected value on
+  // every clock it is not loaded, so an upset is gone a clock later and the port fields come
+  // straight from the registers.
   logic [71:0] head_q;
   logic [39:0] arg_q;                         // check bits and data bits 31:0, bits 63:32 are zero
   logic [15:0] frame_seq;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [71:0] head_fixed, arg_fixed;         // only the fields are used
-  logic        head_single, head_double, arg_single, arg_double;   // the FIFO read counts errors
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [71:0] head_fixed, arg_fixed;
+
+  assign head_fixed = secded_fix(head_q);
+  assign arg_fixed  = secded_fix({arg_q[39:32], 32'h0, arg_q[31:0]});
 
   always_ff @(posedge clk_core) begin
-    if (ctl.head_load) head_q <= fifo_r_data;
-    if (ctl.arg_load)
+    head_q <= voted.head_load ? fifo_r_data : head_fixed;
+    if (voted.arg_load)
       arg_q <= {fifo_r_data[71:64], fifo_r_data[31:0]};
-    else if (ctl.grant_load)
+    else if (voted.grant_wait && cm_grant_valid)
       arg_q <= {hr_pkg::secded_check({40'h0, cm_grant_addr}), 8'h00, cm_grant_addr};
+    else
+      arg_q <= {arg_fixed[71:64], arg_fixed[31:0]};
   end
 
-  always_comb begin
-    hr_pkg::secded_decode(head_q, head_fixed, head_single, head_double);
-    hr_pkg::secded_decode({arg_q[39:32], 32'h0, arg_q[31:0]}, arg_fixed, arg_single, arg_double);
-  end
-
-  assign frame_seq = head_fixed[31:16];
+  assign frame_seq = head_q[31:16];
 
   // SEQUENCE COMPARE
   // The seq of the word on the FIFO output is compared once here with the voted E. A frame is
   // behind E when (E - seq) mod 65536 is 1 to 32768, which is bit 15 of seq - E.
   logic [15:0] distance;
 
-  assign distance = fifo_r_data[31:16] - ctl.expected;
+  assign distance = fifo_r_data[31:16] - voted.expected;
 
   // FLAGS TO CONTROL
   always_comb begin
@@ -156,6 +160,7 @@ module link_cmd
     in.ret_read       = hr_pkg::gray2bin4(ret_rd_sync);
     in.bundle_ack     = ack_sync;
     in.clock_ok       = clock_ok;
+    in.locked         = locked_sync;
     case (fifo_r_data[7:0])
       T_WRITE:     in.fifo_kind = K_WRITE;
       T_READ:      in.fifo_kind = K_READ;
@@ -191,8 +196,8 @@ module link_cmd
   ack_bundle_t bundle_q, bundle_next;
 
   always_comb begin
-    bundle_next.ack_seq = ctl.expected;
-    bundle_next.status  = {ctl.seq_valid, ctl.link_up && clock_ok, locked_sync && clock_ok};
+    bundle_next.ack_seq = voted.expected;
+    bundle_next.status  = {voted.seq_valid, voted.link_up && clock_ok, locked_sync && clock_ok};
     bundle_next.parity  = ^{bundle_next.ack_seq, bundle_next.status};
   end
 
@@ -202,22 +207,31 @@ module link_cmd
 
   // ERROR COUNTS
   // Edges of the error toggles and the RX FIFO read flags only feed the counters, so these
-  // registers are single.
-  logic [NTOGGLE-1:0] toggle_last;
+  // registers are single. The pulses leave a clock after the event.
+  logic [NTOGGLE-1:0] toggle_last, toggle_edge;
   logic [1:0]         read_pipe;
   logic               count_single, count_double;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
-      toggle_last <= '0;
-      read_pipe   <= '0;
+      toggle_last  <= '0;
+      toggle_edge  <= '0;
+      read_pipe    <= '0;
+      count_single <= 1'b0;
+      count_double <= 1'b0;
     end else begin
-      toggle_last <= toggles_sync;
-      read_pipe   <= {read_pipe[0], ctl.fifo_r_en};
+      toggle_last  <= toggles_sync;
+      toggle_edge  <= toggles_sync ^ toggle_last;
+      read_pipe    <= {read_pipe[0], ctl.fifo_r_en};
+      count_single <= (fifo_r_single && read_pipe[1]) || fifo_scrub_single;
+      count_double <= (fifo_r_double && read_pipe[1]) || fifo_scrub_double;
     end
 
-  assign count_single = (fifo_r_single && read_pipe[1]) || fifo_scrub_single;
-  assign count_double = (fifo_r_double && read_pipe[1]) || fifo_scrub_double;
+  // REGISTER READ DATA
+  logic [71:0] resp_word;
+
+  always_ff @(posedge clk_core)
+    if (reg_resp_valid) resp_word <= hr_pkg::secded_encode({32'h0, reg_resp_rdata});
 
   // RETURN HEADER ENCODE
   // READ_DATA and REG_DATA reuse the held word 0 and its check bits, with only the type byte and
@@ -226,22 +240,40 @@ module link_cmd
   logic [31:0] header_arg1;
   logic [71:0] header_word;
 
-  assign header_type = (ctl.hdr_src == H_REG) ? T_REG_DATA : T_READ_DATA;
+  assign header_type = (voted.hdr_src == H_REG) ? T_REG_DATA : T_READ_DATA;
 
   always_comb
-    case (ctl.hdr_src)
+    case (voted.hdr_src)
       H_EVENT: header_arg1 = ev_arg;
-      H_GAP:   header_arg1 = {16'h0, ctl.expected};
-      H_REG:   header_arg1 = reg_resp_rdata;
-      default: header_arg1 = {31'h0, ctl.read_status || rd_status};
+      H_GAP:   header_arg1 = {16'h0, voted.expected};
+      default: header_arg1 = {31'h0, voted.read_status || rd_status};
     endcase
 
+  // CAPTURE AND WORD SELECT
+  // Both are decoded from the voted registers, apart from the last read word, so they do not share
+  // the depth of the copies' next-state logic.
+  logic hdr_capture, hdr_second;
+
+  assign hdr_capture = voted.event_step != 2'd0 || voted.phase == C_READ_HEADER || voted.phase == C_REG_HEADER
+                    || (voted.phase == C_REG_WAIT && voted.step != 2'd0)
+                    || (voted.phase == C_GAP_EVENT && voted.step != 2'd0)
+                    || (voted.phase == C_READ_DATA && rd_valid && rd_last);
+
+  always_comb
+    if (voted.event_step != 2'd0)
+      hdr_second = voted.event_step[1];
+    else
+      hdr_second = voted.phase == C_READ_DATA || voted.phase == C_REG_WAIT
+                || (voted.phase == C_GAP_EVENT && voted.step == 2'd2);
+
   always_ff @(posedge clk_core)
-    if (ctl.hdr_capture) begin
-      if (ctl.hdr_second)
+    if (hdr_capture) begin
+      if (hdr_second && voted.hdr_src == H_REG)
+        header_word <= resp_word;
+      else if (hdr_second)
         header_word <= hr_pkg::secded_encode({32'h0, header_arg1});
       else
-        case (ctl.hdr_src)
+        case (voted.hdr_src)
           H_EVENT: header_word <= hr_pkg::secded_encode({24'h0, ev_code, 16'h0, 8'h00, T_EVENT});
           H_GAP:   header_word <= hr_pkg::secded_encode({24'h0, EV_SEQ_GAP, 16'h0, 8'h00, T_EVENT});
           default: header_word <= {head_q[71:64] ^ hr_pkg::secded_check({48'h0, head_q[15:8], head_q[7:0] ^ header_type}),
@@ -249,8 +281,8 @@ module link_cmd
         endcase
     end
 
-  assign hdr_w_en   = ctl.hdr_w_en;
-  assign hdr_w_addr = ctl.hdr_w_addr;
+  assign hdr_w_en   = voted.hdr_write;
+  assign hdr_w_addr = voted.hdr_addr;
   assign hdr_w_data = header_word;
 
   // DATA PATHS
@@ -260,37 +292,37 @@ module link_cmd
   assign sd_wr_data = fifo_r_data;
 
   // PORTS
-  assign rx_rd_gray    = ctl.rd_gray;
+  assign rx_rd_gray    = voted.rd_gray;
   assign fifo_r_en     = ctl.fifo_r_en;
   assign fifo_r_addr   = ctl.fifo_r_addr;
-  assign reader_idle   = ctl.reader_idle;
-  assign ret_wr_gray   = ctl.ret_gray;
+  assign reader_idle   = voted.reader_idle;
+  assign ret_wr_gray   = voted.ret_gray;
   assign bundle        = bundle_q;
-  assign bundle_req    = ctl.bundle_req;
-  assign cm_req_valid  = ctl.cm_req_valid;
-  assign cm_req_op     = ctl.cm_req_op;
-  assign cm_req_lba    = (ctl.cm_req_op == 2'd2) ? 32'h0 : head_fixed[63:32];
+  assign bundle_req    = voted.bundle_req;
+  assign cm_req_valid  = voted.cm_req_valid;
+  assign cm_req_op     = voted.cm_req_op;
+  assign cm_req_lba    = head_q[63:32];
   assign cm_req_seq    = frame_seq;
-  assign cm_move_done  = ctl.cm_move_done;
-  assign cm_cancel     = ctl.cm_cancel;
-  assign sd_req_valid  = ctl.sd_req_valid;
+  assign cm_move_done  = voted.cm_move_done;
+  assign cm_cancel     = voted.cm_cancel;
+  assign sd_req_valid  = voted.sd_req_valid;
   assign sd_req_write  = 1'b1;
-  assign sd_req_addr   = arg_fixed[23:0];
+  assign sd_req_addr   = arg_q[23:0];
   assign sd_req_bursts = 8'd7;
-  assign reg_req_valid = ctl.reg_req_valid;
-  assign reg_req_write = ctl.reg_req_write;
-  assign reg_req_addr  = head_fixed[47:32];
-  assign reg_req_wdata = arg_fixed[31:0];
+  assign reg_req_valid = voted.reg_req_valid;
+  assign reg_req_write = voted.reg_req_write;
+  assign reg_req_addr  = head_q[47:32];
+  assign reg_req_wdata = arg_q[31:0];
   assign reg_req_seq   = frame_seq;
-  assign ev_ready      = ctl.ev_ready;
-  assign link_up       = ctl.link_up;
-  assign seq_valid     = ctl.seq_valid;
-  assign expected      = ctl.expected;
-  assign locked_status = locked_sync && clock_ok;
+  assign ev_ready      = voted.ev_ready;
+  assign link_up       = voted.link_up;
+  assign seq_valid     = voted.seq_valid;
+  assign expected      = voted.expected;
+  assign locked_status = voted.locked_status;
 
   // Scrub results are voted inside the RAM wrapper and join the read counts here.
-  assign count_pulse = {ctl.count_clock_loss, toggles_sync ^ toggle_last, count_double, count_single,
-                        ctl.count_cancel, ctl.count_gap, ctl.count_header_bad, ctl.count_ahead,
-                        ctl.count_replay, ctl.count_down, ctl.count_frame};
+  assign count_pulse = {voted.count.clock_loss, toggle_edge, count_double, count_single,
+                        voted.count.cancel, voted.count.gap, voted.count.header_bad, voted.count.ahead,
+                        voted.count.replay, voted.count.down, voted.count.frame};
 
 endmodule

@@ -68,6 +68,18 @@ package link_pkg;
     return |(low_hit & (16'd1 << value[7:4]));
   endfunction
 
+  // SECDED SCRUB
+  // Correction of a held word back into its own register. Every flip is an exact syndrome compare,
+  // because the check-bit test of the shared decode counts ones and maps to a carry chain.
+  function automatic logic [71:0] secded_fix(input logic [71:0] w);
+    logic [7:0] syndrome;
+    logic [71:0] flip;
+    syndrome = hr_pkg::secded_syndrome(w);
+    for (int k = 0; k < 64; k++) flip[k] = syndrome == hr_pkg::H_COL[k];
+    for (int j = 0; j < 8; j++) flip[64 + j] = syndrome == 8'(1 << j);
+    return w ^ flip;
+  endfunction
+
   // RX CONTROL
   typedef enum logic [1:0] {RX_HUNT, RX_HEADER, RX_PAYLOAD, RX_PCRC} rx_phase_t;
 
@@ -123,6 +135,8 @@ package link_pkg;
     logic [9:0]    alive;         // core clocks with edges while held
     logic [1:0]    zero_reads;
     logic          toggle_last;
+    logic          run;           // rx domain released
+    logic          up;            // clock_ok
   } clkmon_state_t;
 
   // TX CONTROL
@@ -163,6 +177,7 @@ package link_pkg;
     logic        changed;          // bundle differs from the last ACK sent
     logic        frame_waiting;    // a committed return frame is not yet sent, one clock later
     logic [3:0]  rd_gray;          // read count, kept in Gray code only
+    logic [2:0]  rd_slot;          // the same count, binary, bits 2:0
     logic        bundle_ack;
     logic [7:0]  timer;
     logic        repeat_due;
@@ -179,8 +194,6 @@ package link_pkg;
   typedef struct packed {
     logic        crc16_step;
     logic        crc32_step;
-    logic [8:0]  r_addr;
-    logic [2:0]  slot;
     logic        bundle_take;      // hold the core bundle this clock
     logic        clk_en;
   } tx_out_t;
@@ -196,6 +209,17 @@ package link_pkg;
   typedef enum logic [1:0] {H_EVENT, H_GAP, H_REG, H_READ} header_src_t;
 
   localparam int NTOGGLE = 5;      // rx hcrc, rx pcrc, rx overflow, return corrected, return uncorrectable
+
+  typedef struct packed {
+    logic         frame;             // frame taken from the RX FIFO
+    logic         down;              // discarded while link_up = 0
+    logic         replay;            // behind E, acknowledged and discarded
+    logic         ahead;             // ahead of E, discarded
+    logic         header_bad;        // uncorrectable header word
+    logic         gap;               // SEQ_GAP raised
+    logic         cancel;            // request withdrawn on clock loss
+    logic         clock_loss;        // link declared down
+  } cmd_count_t;
 
   // Header fields, LBA and grant address stay in SECDED words of the datapath, so the copies
   // keep only the frame kind and the sequence comparison.
@@ -221,7 +245,6 @@ package link_pkg;
     logic         reserved;
     logic [1:0]   event_step;
     header_src_t  hdr_src;
-    logic         hdr_second;        // the next capture is header word 1
     logic         hdr_write;         // encoded header word is written this clock
     logic [3:0]   hdr_addr;
     logic         hdr_commit;        // and it completes a return frame
@@ -232,6 +255,20 @@ package link_pkg;
     logic         header_read;       // header words are read this clock
     logic         moving;            // SDRAM pulls read slot words
     logic         clock_last;
+    logic         head_load;         // the FIFO output is header word 0
+    logic         arg_load;          // the FIFO output is header word 1
+    logic         grant_wait;        // a grant loads the SDRAM address
+    // port registers
+    logic         cm_req_valid;
+    logic [1:0]   cm_req_op;
+    logic         cm_cancel;
+    logic         cm_move_done;
+    logic         sd_req_valid;
+    logic         reg_req_valid;
+    logic         reg_req_write;
+    logic         ev_ready;
+    logic         locked_status;
+    cmd_count_t   count;
   } cmd_state_t;
 
   typedef struct packed {
@@ -239,6 +276,7 @@ package link_pkg;
     logic [3:0]   ret_read;          // synchronized return read count, binary
     logic         bundle_ack;
     logic         clock_ok;
+    logic         locked;            // synchronized rx lock
     frame_kind_t  fifo_kind;         // type of the word on the FIFO output
     logic         fifo_pending;      // and its flags bit 0
     logic         fifo_equal;        // its seq equals E
@@ -260,45 +298,13 @@ package link_pkg;
     logic         rd_status;
   } cmd_in_t;
 
+  // Outputs that are plain state bits are voted from the copies' registers by the parent.
   typedef struct packed {
     logic         fifo_r_en;
     logic [9:0]   fifo_r_addr;
-    logic         head_load;         // hold header word 0
-    logic         arg_load;          // hold header word 1
-    logic         grant_load;        // hold the grant address in place of word 1
-    logic         cm_req_valid;
-    logic [1:0]   cm_req_op;
-    logic         cm_move_done;
-    logic         cm_cancel;
-    logic         sd_req_valid;
-    logic         reg_req_valid;
-    logic         reg_req_write;
-    logic         ev_ready;
     logic         ret_w_en;
     logic [8:0]   ret_w_addr;
-    logic         hdr_capture;       // encode a header word now
-    logic         hdr_second;        // and it is word 1
-    logic         hdr_w_en;
-    logic [3:0]   hdr_w_addr;
-    header_src_t  hdr_src;
-    logic         read_status;
-    logic [3:0]   rd_gray;
-    logic [3:0]   ret_gray;
-    logic         bundle_req;
     logic         bundle_load;       // reload the ACK bundle this clock
-    logic         reader_idle;
-    logic         link_up;
-    logic         seq_valid;
-    logic [15:0]  expected;
-    // counter pulses
-    logic         count_frame;       // frame taken from the RX FIFO
-    logic         count_down;        // discarded while link_up = 0
-    logic         count_replay;      // behind E, acknowledged and discarded
-    logic         count_ahead;       // ahead of E, discarded
-    logic         count_header_bad;  // uncorrectable header word
-    logic         count_gap;         // SEQ_GAP raised
-    logic         count_cancel;      // request withdrawn on clock loss
-    logic         count_clock_loss;  // link declared down
   } cmd_out_t;
 
 endpackage

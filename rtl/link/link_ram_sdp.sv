@@ -27,6 +27,23 @@ module link_ram_sdp #(
 
   import hr_pkg::*;
 
+  // Input bits of each check row, data bits then the row's own check bit, 7'h7F past the end.
+  function automatic logic [7:0][31:0][6:0] row_bits();
+    logic [7:0][31:0][6:0] bits;
+    int n;
+    bits = '1;
+    for (int j = 0; j < 8; j++) begin
+      n = 0;
+      for (int k = 0; k < 64; k++)
+        if (H_ROW[j][k]) begin
+          bits[j][n] = 7'(k);
+          n++;
+        end
+      bits[j][n] = 7'(64 + j);
+    end
+    return bits;
+  endfunction
+
   logic [71:0] mem [DEPTH];
 
   // SCRUB
@@ -67,19 +84,50 @@ module link_ram_sdp #(
   end
 
   // DECODE
-  // The flags come from the syndrome alone, so they do not wait on the correction.
-  logic [71:0] held;
-  logic [7:0]  syndrome;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic        match_single, match_double;      // same as r_single and r_double
-  /* verilator lint_on UNUSEDSIGNAL */
+  // The flags come from the syndrome alone, so they do not wait on the correction. Every bit,
+  // check bits included, flips on a match of the two shared nibble decodes, because the check-bit
+  // test of the common decode counts ones and maps to a carry chain.
+  logic [71:0] held, flip;
+  logic [7:0]  syndrome, syndrome_next;
+  logic [15:0] low, high;
 
   always_ff @(posedge clk_r) begin
     held     <= staged;
-    syndrome <= secded_syndrome(staged);
+    syndrome <= syndrome_next;
   end
 
-  always_comb secded_correct(held, syndrome, r_data, match_single, match_double);
+  // SYNDROME TREE
+  // Each row of at most 32 bits is summed in groups of four behind kept nets, which holds the
+  // tree to three LUT levels after the slow EBR output. Left to synthesis it grows to five.
+  localparam logic [7:0][31:0][6:0] ROW_BITS = row_bits();
+
+  for (genvar j = 0; j < 8; j++) begin : g_row
+    (* keep *) logic [7:0] group;
+
+    for (genvar g = 0; g < 8; g++) begin : g_group
+      always_comb begin
+        group[g] = 1'b0;
+        for (int i = 4 * g; i < 4 * g + 4; i++)
+          if (ROW_BITS[j][i] != 7'h7F) group[g] ^= staged[ROW_BITS[j][i]];
+      end
+    end
+
+    assign syndrome_next[j] = ^group;
+  end
+
+  always_comb begin
+    for (int v = 0; v < 16; v++) begin
+      low[v]  = syndrome[3:0] == 4'(v);
+      high[v] = syndrome[7:4] == 4'(v);
+    end
+    for (int k = 0; k < 64; k++) flip[k] = low[H_COL[k][3:0]] && high[H_COL[k][7:4]];
+    for (int j = 0; j < 4; j++) begin
+      flip[64 + j] = low[1 << j] && high[0];
+      flip[68 + j] = low[0] && high[1 << j];
+    end
+  end
+
+  assign r_data = held ^ flip;
 
   assign r_single = link_pkg::single_syndrome(syndrome);
   assign r_double = syndrome != 8'h00 && !r_single;
