@@ -13,11 +13,11 @@ module regs_ctl #(
 
   // LINK REQUESTS
   input  logic [1:0]        req_valid,
-  input  logic              req_write,         // request of the link the arbiter picks
+  input  logic              req_write,         // request taken in the cycle before
   input  logic [8:0]        req_word,          // valid, page, word number of its address
   input  logic [31:0]       req_wdata,
   output logic [1:0]        req_ready,
-  output logic              last_link_next,    // round-robin priority of the next cycle
+  output logic              req_executing,     // the captured request is decoded now
   output logic [1:0]        resp_valid,
   output logic [8:0]        resp_word,
   output logic              resp_counter,      // answer from the counter sum
@@ -30,6 +30,7 @@ module regs_ctl #(
   output logic              event_ready,
   input  logic [1:0]        ev_ready,
   output logic [1:0]        ev_valid,
+  output logic [1:0]        ev_load,           // load the output word from the oldest slot
   output logic [1:0][1:0]   ev_read_slot,
   output logic [1:0]        ev_push,
   output logic [1:0][1:0]   ev_push_slot,
@@ -84,9 +85,17 @@ module regs_ctl #(
     logic [3:0]        retry_limit;
     logic [NDEV-1:0]   device_replace;
     logic              last_link;          // round-robin priority
+    logic [1:0]        req_ready;
+    logic              executing;          // the request taken in the cycle before is decoded
     logic [1:0]        busy;               // a request waits for its answer
+    logic [1:0]        resp_valid;
+    logic              event_ready;
+    logic [1:0]        ev_valid;           // output word holds the oldest event
+    logic [1:0]        ev_settled;         // the oldest slot was on the read register for a cycle
     logic              busy_read;
     logic [8:0]        busy_word;
+    logic              busy_counter;       // a counter read waits for its capture
+    logic              busy_log;           // a log read waits for the RAM
     logic              count_armed;        // the counter word was captured after the request
     logic [1:0]        log_step;
     logic [1:0][2:0]   ev_head, ev_tail;   // event queue pointers, 4 slots each
@@ -104,7 +113,7 @@ module regs_ctl #(
     logic              running;            // first clock after reset has passed
   } state_t;
 
-  state_t state_vote, next;
+  state_t state_vote, next, own;
 
   if ($bits(state_t) != SW) begin : width_check
     $error("state width %0d does not match SW %0d", $bits(state_t), SW);
@@ -119,28 +128,25 @@ module regs_ctl #(
   );
 
   // ANSWER KIND
-  logic busy_counter, busy_log;
-
-  logic busy_any;
+  logic busy_counter, busy_log, busy_any;
 
   assign busy_any     = state_vote.busy != 2'b00;
-  assign busy_counter = busy_any && state_vote.busy_read && state_vote.busy_word[8:6] == 3'b111
-                        && 32'(state_vote.busy_word[5:0]) < NCOUNTERS;
-  assign busy_log     = busy_any && state_vote.busy_read && state_vote.busy_word[8:2] == WORD_LOG_POP[8:2]
-                        && state_vote.busy_word[1:0] != 2'd0;
+  assign busy_counter = state_vote.busy_counter;
+  assign busy_log     = state_vote.busy_log;
 
   logic        answered;
-  logic [1:0]  grant;
+  logic [1:0]  grant, taken;
   logic [1:0]  ev_full;
+  logic        event_taken;
   logic        log_empty;
 
   always_comb begin
     next              = state_vote;
     next.cfg_start    = 1'b0;
     next.domain_reset = 5'b0;
-    req_ready         = 2'b00;
-    resp_valid        = 2'b00;
-    event_ready       = 1'b0;
+    next.req_ready    = 2'b00;
+    next.resp_valid   = 2'b00;
+    next.event_ready  = 1'b0;
     ev_push           = 2'b00;
     log_push          = 1'b0;
     log_read          = state_vote.log_step == 2'd1;
@@ -149,22 +155,32 @@ module regs_ctl #(
     log_empty         = state_vote.log_head == state_vote.log_tail && !state_vote.log_full;
 
     // EVENT QUEUES
+    // The oldest event is copied into an output word and stays in its slot until the link takes it.
     for (int l = 0; l < 2; l++) begin
       ev_full[l]      = (state_vote.ev_head[l] - state_vote.ev_tail[l]) == 3'd4;
-      ev_valid[l]     = state_vote.ev_head[l] != state_vote.ev_tail[l];
-      ev_read_slot[l] = state_vote.ev_tail[l][1:0];
+      ev_read_slot[l] = own.ev_tail[l][1:0];
       ev_push_slot[l] = state_vote.ev_head[l][1:0];
-      if (ev_valid[l] && ev_ready[l]) next.ev_tail[l] = state_vote.ev_tail[l] + 3'd1;
+      next.ev_settled[l] = !state_vote.ev_valid[l] && state_vote.ev_head[l] != state_vote.ev_tail[l];
+      ev_load[l]         = next.ev_settled[l] && state_vote.ev_settled[l];
+      if (ev_load[l]) next.ev_valid[l] = 1'b1;
+      if (state_vote.ev_valid[l] && ev_ready[l]) begin
+        next.ev_valid[l] = 1'b0;
+        next.ev_tail[l]  = state_vote.ev_tail[l] + 3'd1;
+      end
     end
 
-    // An event waits until every queue it goes to has room, then goes to the log as well. Log writes
-    // share the RAM write port with the counter writes, so events are taken in phase 0 only.
+    // An event is taken when event_ready was raised for it in the cycle before, which needs room in
+    // every queue it goes to and phase 0, because log writes share the RAM write port with the
+    // counter writes. A queue found full at the take drops the event for that link instead of
+    // overwriting a slot, which happens only if the event changed before it was taken.
     // No event or request is taken in reset or in the clock it ends.
     next.running = 1'b1;
-    if (event_valid && !(|(ev_full & event_links)) && !state_vote.count_phase && state_vote.running) begin
-      event_ready = 1'b1;
+    next.event_ready = event_valid && !(|(ev_full & event_links)) && state_vote.count_phase
+                       && state_vote.running;
+    event_taken = state_vote.event_ready && event_valid;
+    if (event_taken) begin
       for (int l = 0; l < 2; l++)
-        if (event_links[l]) begin
+        if (event_links[l] && !ev_full[l]) begin
           ev_push[l]      = 1'b1;
           next.ev_head[l] = state_vote.ev_head[l] + 3'd1;
         end
@@ -218,30 +234,10 @@ module regs_ctl #(
             next.log_step = 2'd0;
           end
       endcase
-    end else begin
+    end else if (busy_any && !state_vote.executing) begin
       answered = 1'b1;
-    end
-
-    if (answered) begin
-      resp_valid       = state_vote.busy;
-      next.busy        = 2'b00;
-      next.count_armed = 1'b0;
-    end
-
-    // ARBITRATION
-    if (req_valid[0] && req_valid[1]) grant = state_vote.last_link ? 2'b01 : 2'b10;
-    else                              grant = req_valid;
-    if (busy_any || !state_vote.running) grant = 2'b00;
-
-    if (grant != 2'b00) begin
-      req_ready      = grant;
-      next.busy      = grant;
-      next.busy_read = !req_write;
-      next.busy_word = req_word;
-      next.last_link = grant[1];
-
-      if (req_write)
-        case (req_word)
+      if (!state_vote.busy_read)
+        case (state_vote.busy_word)
           WORD_CONTROL: begin
             next.flush_enable = req_wdata[0];
             next.scrub_enable = req_wdata[1];
@@ -259,12 +255,52 @@ module regs_ctl #(
           default: ;
         endcase
     end
+
+    if (answered) begin
+      next.resp_valid   = state_vote.busy;
+      next.busy         = 2'b00;
+      next.busy_counter = 1'b0;
+      next.busy_log     = 1'b0;
+      next.count_armed  = 1'b0;
+    end
+
+    // ARBITRATION
+    // req_ready is raised for the link picked in the cycle before, which holds its request until then.
+    // The request is captured in the take and decoded in the next cycle.
+    if (req_valid[0] && req_valid[1]) grant = state_vote.last_link ? 2'b01 : 2'b10;
+    else                              grant = req_valid;
+    if (busy_any || state_vote.req_ready != 2'b00 || !state_vote.running) grant = 2'b00;
+    next.req_ready = grant;
+
+    taken = state_vote.req_ready & req_valid;
+    if (taken != 2'b00) begin
+      next.busy      = taken;
+      next.executing = 1'b1;
+      next.last_link = taken[1];
+    end
+
+    // The word and the answer kind are stored first, and a write is made from the stored word in the
+    // next cycle, while the captured write data stays until the next take.
+    if (state_vote.executing) begin
+      next.executing    = 1'b0;
+      next.busy_read    = !req_write;
+      next.busy_word    = req_word;
+      next.busy_counter = !req_write && req_word[8:6] == 3'b111 && 32'(req_word[5:0]) < NCOUNTERS;
+      next.busy_log     = !req_write && req_word[8:2] == WORD_LOG_POP[8:2] && req_word[1:0] != 2'd0;
+    end
   end
 
-  assign resp_word      = state_vote.busy_word;
-  assign last_link_next = next.last_link;
-  assign resp_counter   = busy_counter;
-  assign resp_log       = busy_log;
+  // Handshake outputs come from the copy's own register, so the output voter is their only logic.
+  assign own         = state_t'(state_q);
+  assign req_ready   = own.req_ready;
+  assign resp_valid  = own.resp_valid;
+  assign event_ready = own.event_ready;
+  assign ev_valid    = own.ev_valid;
+
+  assign req_executing  = state_vote.executing;
+  assign resp_word      = own.busy_word;
+  assign resp_counter   = own.busy_counter;
+  assign resp_log       = own.busy_log;
   assign log_head       = state_vote.log_head;
   assign log_tail       = state_vote.log_tail;
   assign log_full       = state_vote.log_full;

@@ -53,16 +53,15 @@ module regs_top #(
 
   import hr_pkg::*;
 
-  localparam int CTL_SW = 112 + NDEV;
+  localparam int CTL_SW = 124 + NDEV;
   localparam int CFG_SW = 36;
   localparam int NWORDS = NCOUNTERS / 2;
 
   // CONTROL COPIES
   logic [2:0][CTL_SW-1:0] ctl_state;
-  logic [2:0][1:0]        c_req_ready, c_resp_valid, c_ev_valid, c_ev_push;
-  logic [2:0]             c_resp_counter, c_resp_log, c_event_ready;
+  logic [2:0][1:0]        c_req_ready, c_resp_valid, c_ev_valid, c_ev_load, c_ev_push;
+  logic [2:0]             c_req_executing, c_resp_counter, c_resp_log, c_event_ready;
   logic [2:0][8:0]        c_resp_word;
-  logic [2:0]             c_last_link_next;
   logic [2:0][1:0][1:0]   c_ev_read_slot, c_ev_push_slot;
   logic [2:0]             c_log_push, c_log_read, c_log_capture, c_log_full, c_log_overflow;
   logic [2:0][8:0]        c_log_head, c_log_tail;
@@ -77,33 +76,27 @@ module regs_top #(
   logic [2:0][23:0]       c_cfg_addr;
   logic                   cfg_busy;
 
-  // REQUEST SELECT
-  // The request the arbiter will take is picked here, and its address is reduced to a valid bit, a
-  // page (0x000, 0x100, 0x200, 0x400) and a word number, so the copies hold 9 address bits. The pick
-  // uses a local copy of the round-robin bit, resampled every cycle in three registers and voted,
-  // because the path through the copies' voters, the pick and the write decode does not fit a cycle.
-  // One register holds it inverted and one resets high, so that synthesis cannot merge the three.
-  logic [2:0]  link_copy;
-  logic        last_link, last_link_next, request_write;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) link_copy <= 3'b110;
-    else        link_copy <= {last_link_next, !last_link_next, last_link_next};
-
-  tmr_vote #(.WIDTH(1)) vote_link (.a(link_copy[0]), .b(!link_copy[1]), .c(link_copy[2]), .y(last_link));
-
-  logic [8:0]  request_word;
+  // REQUEST CAPTURE
+  // The request of the link that sees req_ready is captured in the take and decoded in the next
+  // cycle, so no link logic reaches the control copies. Its address is reduced to a valid bit, a page
+  // (0x000, 0x100, 0x200, 0x400) and a word number, so the copies hold 9 address bits.
+  logic        request_taken, request_executing, request_write;
   logic [15:0] request_addr;
   logic [31:0] request_wdata;
+  logic [8:0]  request_word;
   logic [1:0]  request_page;
-  logic        request_link, request_known;
+  logic        request_known;
+
+  assign request_taken = (reg_req_ready & reg_req_valid) != 2'b00;
+
+  always_ff @(posedge clk)
+    if (request_taken) begin
+      request_write <= reg_req_write[reg_req_ready[1]];
+      request_addr  <= reg_req_addr[reg_req_ready[1]];
+      request_wdata <= reg_req_wdata[reg_req_ready[1]];
+    end
 
   always_comb begin
-    request_link  = (reg_req_valid[0] && reg_req_valid[1]) ? !last_link : reg_req_valid[1];
-    request_write = reg_req_write[request_link];
-    request_addr  = reg_req_addr[request_link];
-    request_wdata = reg_req_wdata[request_link];
-
     request_known = 1'b1;
     request_page  = 2'd0;
     case (request_addr[15:8])
@@ -124,12 +117,12 @@ module regs_top #(
       .state_other0(ctl_state[(i + 1) % 3]), .state_other1(ctl_state[(i + 2) % 3]), .state_q(ctl_state[i]),
       .req_valid(reg_req_valid), .req_write(request_write), .req_word(request_word),
       .req_wdata(request_wdata),
-      .req_ready(c_req_ready[i]), .last_link_next(c_last_link_next[i]), .resp_valid(c_resp_valid[i]),
+      .req_ready(c_req_ready[i]), .req_executing(c_req_executing[i]), .resp_valid(c_resp_valid[i]),
       .resp_word(c_resp_word[i]),
       .resp_counter(c_resp_counter[i]), .resp_log(c_resp_log[i]),
       .event_valid, .event_links, .event_logged(event_code != link_pkg::EV_SEQ_GAP),
       .event_ready(c_event_ready[i]),
-      .ev_ready, .ev_valid(c_ev_valid[i]), .ev_read_slot(c_ev_read_slot[i]),
+      .ev_ready, .ev_valid(c_ev_valid[i]), .ev_load(c_ev_load[i]), .ev_read_slot(c_ev_read_slot[i]),
       .ev_push(c_ev_push[i]), .ev_push_slot(c_ev_push_slot[i]),
       .log_push(c_log_push[i]), .log_read(c_log_read[i]), .log_capture(c_log_capture[i]),
       .log_head(c_log_head[i]), .log_tail(c_log_tail[i]), .log_full(c_log_full[i]),
@@ -145,7 +138,7 @@ module regs_top #(
   // OUTPUT VOTERS
   logic            resp_counter, resp_log;
   logic [8:0]      resp_word;
-  logic [1:0]      ev_push;
+  logic [1:0]      ev_load, ev_push;
   logic [1:0][1:0] ev_read_slot, ev_push_slot;
   logic            log_push, log_read, log_capture, log_full, log_overflow;
   logic [8:0]      log_head, log_tail;
@@ -155,13 +148,13 @@ module regs_top #(
   logic [2:0]      cfg_op;
   logic [23:0]     cfg_addr;
 
-  localparam int VW = 2 + 1 + 2 + 1 + 1 + 9 + 1 + 2 + 2 + 4 + 4 + 5 + 9 + 9 + 1 + 1 + 5 + 5 + 1 + 1 + 16 + 4
+  localparam int VW = 2 + 1 + 2 + 1 + 1 + 9 + 1 + 2 + 2 + 2 + 4 + 4 + 5 + 9 + 9 + 1 + 1 + 5 + 5 + 1 + 1 + 16 + 4
                       + NDEV + 5 + 1 + 3 + 24;
   logic [2:0][VW-1:0] voted_in;
   for (genvar i = 0; i < 3; i++) begin : pack
-    assign voted_in[i] = {c_req_ready[i], c_last_link_next[i], c_resp_valid[i], c_resp_counter[i], c_resp_log[i],
+    assign voted_in[i] = {c_req_ready[i], c_req_executing[i], c_resp_valid[i], c_resp_counter[i], c_resp_log[i],
                           c_resp_word[i],
-                          c_event_ready[i], c_ev_valid[i], c_ev_push[i], c_ev_read_slot[i], c_ev_push_slot[i],
+                          c_event_ready[i], c_ev_valid[i], c_ev_load[i], c_ev_push[i], c_ev_read_slot[i], c_ev_push_slot[i],
                           c_log_push[i], c_log_read[i], c_log_capture[i], c_log_full[i], c_log_overflow[i],
                           c_log_head[i], c_log_tail[i], c_count_phase[i], c_count_fresh[i], c_count_scan[i],
                           c_count_scan_next[i],
@@ -171,8 +164,8 @@ module regs_top #(
 
   tmr_vote #(.WIDTH(VW)) vote_out (
     .a(voted_in[0]), .b(voted_in[1]), .c(voted_in[2]),
-    .y({reg_req_ready, last_link_next, reg_resp_valid, resp_counter, resp_log, resp_word,
-        event_ready, ev_valid, ev_push, ev_read_slot, ev_push_slot,
+    .y({reg_req_ready, request_executing, reg_resp_valid, resp_counter, resp_log, resp_word,
+        event_ready, ev_valid, ev_load, ev_push, ev_read_slot, ev_push_slot,
         log_push, log_read, log_capture, log_full, log_overflow,
         log_head, log_tail, count_phase, count_fresh, count_scan, count_scan_next,
         flush_enable, scrub_enable, age_limit_ms, retry_limit,
@@ -191,14 +184,23 @@ module regs_top #(
     for (int l = 0; l < 2; l++)
       if (ev_push[l]) ev_store[l][ev_push_slot[l]] <= {ev_word[71:64], ev_word[39:0]};
 
+  // The oldest slot is read into a register on every cycle and decoded behind it, because the slot
+  // select and the whole decode do not fit one cycle. The control loads an output word only after
+  // the slot has been on the read register for a cycle. The output words are plain datapath
+  // registers, so the links get no decode in front of their header encode.
   for (genvar l = 0; l < 2; l++) begin : ev_out
     logic [47:0] stored;
     logic [71:0] fixed;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic        single, double;
-    assign stored = ev_store[l][ev_read_slot[l]];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always_ff @(posedge clk) stored <= ev_store[l][ev_read_slot[l]];
+
     always_comb secded_decode({stored[47:40], 24'h0, stored[39:0]}, fixed, single, double);
-    assign ev_code[l] = fixed[39:32];
-    assign ev_arg[l]  = fixed[31:0];
+
+    always_ff @(posedge clk)
+      if (ev_load[l]) {ev_code[l], ev_arg[l]} <= fixed[39:0];
   end
 
   // ERROR LOG AND COUNTERS
@@ -231,12 +233,14 @@ module regs_top #(
   // sequencer adds a word's two counts to it every NCOUNTERS cycles. A pending count gains at most
   // one per cycle in that time, so it never wraps.
   logic [NWORDS-1:0][1:0][PW-1:0] pending;
-  logic [NWORDS-1:0][1:0]         increment;
+  logic [NWORDS-1:0][1:0]         increment;    // count_inc of the cycle before
   logic [1:0][PW:0]               taken, snapshot;
   logic [1:0][31:0]               sum;
   logic [4:0]                     count_write_word;
 
-  assign increment = count_inc;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) increment <= '0;
+    else        increment <= count_inc;
 
   // The pending counts are selected and cleared by a local copy of the scan word, resampled every
   // cycle in three registers and voted, because the path from the control copies through two voters
@@ -318,7 +322,7 @@ module regs_top #(
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) cfg_wdata <= '0;
-    else if (reg_req_ready != 2'b00 && request_write && request_word == {1'b1, 2'd2, 6'd2})
+    else if (request_executing && request_write && request_word == {1'b1, 2'd2, 6'd2})
       cfg_wdata <= request_wdata;
 
   for (genvar i = 0; i < 3; i++) begin : cfg
@@ -353,14 +357,16 @@ module regs_top #(
   assign cfg_hold_n = 1'b1;
 
   // READ DATA
+  // Register values are read from the captured request on every cycle, so the value registered in
+  // the cycle before the answer belongs to the request being answered.
   logic [9:0]  log_count;
-  logic [31:0] read_value;
+  logic [31:0] read_value, read_value_q;
 
   assign log_count = log_full ? 10'd512 : {1'b0, log_head - log_tail};
 
   always_comb begin
     read_value = 32'h0;
-    case (resp_word)
+    case (request_word)
       {1'b1, 2'd0, 6'd0}: read_value = 32'h4852_4136;
       {1'b1, 2'd0, 6'd1}: read_value = 32'h0001_0000 | NDATA;
       {1'b1, 2'd0, 6'd2}: read_value = {30'h0, scrub_enable, flush_enable};
@@ -376,9 +382,14 @@ module regs_top #(
       default:            read_value = 32'h0;
     endcase
 
-    if (resp_counter)  reg_resp_rdata = sum[resp_word[0]];
-    else if (resp_log) reg_resp_rdata = log_field;
-    else               reg_resp_rdata = read_value;
+  end
+
+  // The read data is loaded on every cycle, so it holds the answer in the cycle reg_resp_valid is high.
+  always_ff @(posedge clk) begin
+    read_value_q <= read_value;
+    if (resp_counter)  reg_resp_rdata <= sum[resp_word[0]];
+    else if (resp_log) reg_resp_rdata <= log_field;
+    else               reg_resp_rdata <= read_value_q;
   end
 
 endmodule

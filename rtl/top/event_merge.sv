@@ -19,12 +19,13 @@ module event_merge #(
 
   import hr_pkg::*;
 
-  localparam int SW = SOURCES + 3;
+  localparam int SW = SOURCES + 5;
 
   logic [2:0][SW-1:0]      state;
-  logic [2:0]              copy_valid, copy_dropped;
+  logic [2:0]              copy_valid, copy_out_load, copy_stage_load, copy_dropped;
   logic [2:0][1:0]         copy_source;
   logic [2:0][SOURCES-1:0] copy_capture;
+  logic                    out_load, stage_load;
   logic [1:0]              source;
   logic [SOURCES-1:0]      capture;
 
@@ -32,30 +33,36 @@ module event_merge #(
 
   event_merge_ctl #(.SOURCES(SOURCES)) copy_a (
     .clk, .rst_n, .state_other0(state[1]), .state_other1(state[2]), .state_q(state[0]), .pulse,
-    .out_ready(event_ready), .out_valid(copy_valid[0]), .out_source(copy_source[0]),
-    .capture(copy_capture[0]), .dropped(copy_dropped[0])
+    .out_ready(event_ready), .out_valid(copy_valid[0]), .out_load(copy_out_load[0]),
+    .stage_load(copy_stage_load[0]), .stage_source(copy_source[0]), .capture(copy_capture[0]),
+    .dropped(copy_dropped[0])
   );
   event_merge_ctl #(.SOURCES(SOURCES)) copy_b (
     .clk, .rst_n, .state_other0(state[0]), .state_other1(state[2]), .state_q(state[1]), .pulse,
-    .out_ready(event_ready), .out_valid(copy_valid[1]), .out_source(copy_source[1]),
-    .capture(copy_capture[1]), .dropped(copy_dropped[1])
+    .out_ready(event_ready), .out_valid(copy_valid[1]), .out_load(copy_out_load[1]),
+    .stage_load(copy_stage_load[1]), .stage_source(copy_source[1]), .capture(copy_capture[1]),
+    .dropped(copy_dropped[1])
   );
   event_merge_ctl #(.SOURCES(SOURCES)) copy_c (
     .clk, .rst_n, .state_other0(state[0]), .state_other1(state[1]), .state_q(state[2]), .pulse,
-    .out_ready(event_ready), .out_valid(copy_valid[2]), .out_source(copy_source[2]),
-    .capture(copy_capture[2]), .dropped(copy_dropped[2])
+    .out_ready(event_ready), .out_valid(copy_valid[2]), .out_load(copy_out_load[2]),
+    .stage_load(copy_stage_load[2]), .stage_source(copy_source[2]), .capture(copy_capture[2]),
+    .dropped(copy_dropped[2])
   );
 
-  tmr_vote #(.WIDTH(SOURCES + 4)) vote (
-    .a({copy_valid[0], copy_dropped[0], copy_source[0], copy_capture[0]}),
-    .b({copy_valid[1], copy_dropped[1], copy_source[1], copy_capture[1]}),
-    .c({copy_valid[2], copy_dropped[2], copy_source[2], copy_capture[2]}),
-    .y({event_valid, dropped, source, capture})
+  tmr_vote #(.WIDTH(SOURCES + 6)) vote (
+    .a({copy_valid[0], copy_out_load[0], copy_stage_load[0], copy_dropped[0], copy_source[0], copy_capture[0]}),
+    .b({copy_valid[1], copy_out_load[1], copy_stage_load[1], copy_dropped[1], copy_source[1], copy_capture[1]}),
+    .c({copy_valid[2], copy_out_load[2], copy_stage_load[2], copy_dropped[2], copy_source[2], copy_capture[2]}),
+    .y({event_valid, out_load, stage_load, dropped, source, capture})
   );
 
   // PAYLOADS
-  // Held as SECDED words, so an upset while an event waits is corrected on the way out.
+  // Held and staged as SECDED words, so an upset while an event waits is corrected before the output
+  // word. The output word is a plain datapath register, because the register block encodes the
+  // fields again and a decode in front of it would not fit the cycle.
   logic [SOURCES-1:0][71:0] held;
+  logic [71:0]              staged;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [71:0]              fixed;
   logic                     single, double;
@@ -65,10 +72,12 @@ module event_merge #(
     for (int i = 0; i < SOURCES; i++)
       if (capture[i]) held[i] <= secded_encode({22'h0, links[i], code[i], arg[i]});
 
-  always_comb secded_decode(held[source], fixed, single, double);
+  always_ff @(posedge clk)
+    if (stage_load) staged <= held[source];
 
-  assign event_code  = fixed[39:32];
-  assign event_arg   = fixed[31:0];
-  assign event_links = fixed[41:40];
+  always_comb secded_decode(staged, fixed, single, double);
+
+  always_ff @(posedge clk)
+    if (out_load) {event_links, event_code, event_arg} <= fixed[41:0];
 
 endmodule
