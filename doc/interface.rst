@@ -540,11 +540,14 @@ Registers
 
 Registers are 32 bits wide at byte addresses (arg0 of REG_WRITE and REG_READ, bits 15:0). Reads of an
 unused address return 0, writes to a read-only or unused address are ignored. The register block
-takes one request per two cycles, and none in reset or in the cycle after it. When both links request
-in the same cycle, the link that was not served last goes first. Most reads are answered in the
-cycle after the request. A counter read waits for the next capture of its counter word and is
-answered 4 to 67 cycles after the request, with every increment before the request counted. A log
-read is answered a few cycles after the request. Events are taken at most every other cycle.
+takes one request at a time, at most one per four cycles, and none in reset or in the two cycles
+after it. When both links request in the same cycle, the link that was not served last goes first.
+Most reads are answered three cycles after the request is taken. A counter read waits for the next
+capture of its counter word and is answered 6 to 69 cycles after the request, with every increment
+before the request counted. A log read is answered a few cycles after the request. Events are taken
+at most every other cycle. Inside the core, reg_req_ready and event_ready rise in the cycle after
+the register block sees the request or event, so the link and the event merge hold it until it is
+taken.
 
 .. list-table::
    :header-rows: 1

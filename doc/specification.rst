@@ -204,7 +204,7 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``regs_top``, ``regs_ctl``
      - core
      - error log and counters 1024 × 72, event queues 2 × 4 words
-     - 128 bits
+     - 134 bits
      - built
    * - Configuration-flash updater
      - ``cfg_flash_ctl``

@@ -246,6 +246,41 @@ module regs_tb #(
 
   initial model_reset();
 
+  // REGISTERED OUTPUTS
+  // The handshake outputs and the answer data are sampled 2 ps after each rising edge, after the
+  // request drivers, and compared at the next rising edge. Events, ev_ready and the counters change
+  // at the falling edge, so an output that follows them within the cycle shows.
+  logic [1:0]      edge_req_ready, edge_resp_valid, edge_ev_valid;
+  logic            edge_event_ready;
+  logic [31:0]     edge_rdata;
+  logic [1:0][7:0] edge_ev_code;
+  logic [1:0][31:0] edge_ev_arg;
+  bit              edge_sampled = 1'b0;
+  int unsigned     edge_epoch = 0;
+
+  always @(posedge clk) begin
+    #2;
+    edge_req_ready   = reg_req_ready;
+    edge_resp_valid  = reg_resp_valid;
+    edge_ev_valid    = ev_valid;
+    edge_event_ready = event_ready;
+    edge_rdata       = reg_resp_rdata;
+    edge_ev_code     = ev_code;
+    edge_ev_arg      = ev_arg;
+    edge_sampled     = rst_n;
+    edge_epoch       = reset_epoch;
+  end
+
+  task automatic monitor_edges();
+    if (edge_sampled && edge_epoch == reset_epoch)
+      `CHECK(reg_req_ready == edge_req_ready && reg_resp_valid == edge_resp_valid && ev_valid == edge_ev_valid &&
+            event_ready == edge_event_ready && reg_resp_rdata == edge_rdata && ev_code == edge_ev_code &&
+            ev_arg == edge_ev_arg, "handshake outputs change only at the clock edge",
+            $sformatf("req_ready %b->%b resp_valid %b->%b ev_valid %b->%b event_ready %b->%b rdata %0h->%0h",
+                      edge_req_ready, reg_req_ready, edge_resp_valid, reg_resp_valid, edge_ev_valid, ev_valid,
+                      edge_event_ready, event_ready, edge_rdata, reg_resp_rdata));
+  endtask
+
   // MONITOR
   // Samples the ports at every rising edge, before the flip-flops of this edge update.
   always @(posedge clk) begin
@@ -261,6 +296,7 @@ module regs_tb #(
       end
       model_reset();
     end else begin
+      monitor_edges();
       monitor_requests();
       monitor_responses();
       monitor_events();
@@ -1373,6 +1409,7 @@ module regs_tb #(
     declare("later write wins");
     declare("read beside a write sees the order of service");
     declare("one request taken per two cycles");
+    declare("handshake outputs change only at the clock edge");
     declare("responses on one link at a time");
     declare("no response without a read");
     declare("read-only registers ignore writes");
