@@ -154,7 +154,8 @@ module regs_top #(
   for (genvar i = 0; i < 3; i++) begin : pack
     assign voted_in[i] = {c_req_ready[i], c_req_executing[i], c_resp_valid[i], c_resp_counter[i], c_resp_log[i],
                           c_resp_word[i],
-                          c_event_ready[i], c_ev_valid[i], c_ev_load[i], c_ev_push[i], c_ev_read_slot[i], c_ev_push_slot[i],
+                          c_event_ready[i], c_ev_valid[i], c_ev_load[i], c_ev_push[i], c_ev_read_slot[i],
+                          c_ev_push_slot[i],
                           c_log_push[i], c_log_read[i], c_log_capture[i], c_log_full[i], c_log_overflow[i],
                           c_log_head[i], c_log_tail[i], c_count_phase[i], c_count_fresh[i], c_count_scan[i],
                           c_count_scan_next[i],

@@ -1,4 +1,4 @@
-// Holds one event per source until the register block takes it.
+// Holds one event per source and passes them in turn to the register block through two registered stages.
 module event_merge #(
   parameter int SOURCES = 3
 ) (
