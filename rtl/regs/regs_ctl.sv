@@ -113,7 +113,7 @@ module regs_ctl #(
     logic              running;            // first clock after reset has passed
   } state_t;
 
-  state_t state_vote, next, own;
+  state_t state_vote, next;
 
   if ($bits(state_t) != SW) begin : width_check
     $error("state width %0d does not match SW %0d", $bits(state_t), SW);
@@ -158,7 +158,7 @@ module regs_ctl #(
     // The oldest event is copied into an output word and stays in its slot until the link takes it.
     for (int l = 0; l < 2; l++) begin
       ev_full[l]      = (state_vote.ev_head[l] - state_vote.ev_tail[l]) == 3'd4;
-      ev_read_slot[l] = own.ev_tail[l][1:0];
+      ev_read_slot[l] = state_vote.ev_tail[l][1:0];
       ev_push_slot[l] = state_vote.ev_head[l][1:0];
       next.ev_settled[l] = !state_vote.ev_valid[l] && state_vote.ev_head[l] != state_vote.ev_tail[l];
       ev_load[l]         = next.ev_settled[l] && state_vote.ev_settled[l];
@@ -290,17 +290,14 @@ module regs_ctl #(
     end
   end
 
-  // Handshake outputs come from the copy's own register, so the output voter is their only logic.
-  assign own         = state_t'(state_q);
-  assign req_ready   = own.req_ready;
-  assign resp_valid  = own.resp_valid;
-  assign event_ready = own.event_ready;
-  assign ev_valid    = own.ev_valid;
-
+  assign req_ready      = state_vote.req_ready;
+  assign resp_valid     = state_vote.resp_valid;
+  assign event_ready    = state_vote.event_ready;
+  assign ev_valid       = state_vote.ev_valid;
   assign req_executing  = state_vote.executing;
-  assign resp_word      = own.busy_word;
-  assign resp_counter   = own.busy_counter;
-  assign resp_log       = own.busy_log;
+  assign resp_word      = state_vote.busy_word;
+  assign resp_counter   = state_vote.busy_counter;
+  assign resp_log       = state_vote.busy_log;
   assign log_head       = state_vote.log_head;
   assign log_tail       = state_vote.log_tail;
   assign log_full       = state_vote.log_full;

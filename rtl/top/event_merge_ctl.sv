@@ -26,14 +26,13 @@ module event_merge_ctl #(
     logic               running;        // out of reset for a clock
   } state_t;
 
-  state_t state_vote, next, own;
+  state_t state_vote, next;
 
   tmr_vote #(.WIDTH($bits(state_t))) vote (
     .a(state_t'(state_q)), .b(state_t'(state_other0)), .c(state_t'(state_other1)), .y(state_vote)
   );
 
-  assign own       = state_t'(state_q);
-  assign out_valid = own.out_valid;
+  assign out_valid = state_vote.out_valid;
 
   always_comb begin
     next         = state_vote;
