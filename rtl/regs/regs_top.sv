@@ -360,8 +360,16 @@ module regs_top #(
   // READ DATA
   // Register values are read from the captured request on every cycle, so the value registered in
   // the cycle before the answer belongs to the request being answered.
-  logic [9:0]  log_count;
-  logic [31:0] read_value, read_value_q;
+  logic [9:0]      log_count;
+  logic [31:0]     read_value, read_value_q;
+  logic [NDEV-1:0] device_lost_q;
+  logic [31:0]     status_q;
+
+  // The status inputs are sampled first, because their sources end in deep logic of other units.
+  always_ff @(posedge clk) begin
+    device_lost_q <= device_lost;
+    status_q      <= status;
+  end
 
   assign log_count = log_full ? 10'd512 : {1'b0, log_head - log_tail};
 
@@ -374,8 +382,8 @@ module regs_top #(
       {1'b1, 2'd0, 6'd3}: read_value = {16'h0, age_limit_ms};
       {1'b1, 2'd0, 6'd4}: read_value = {28'h0, retry_limit};
       {1'b1, 2'd0, 6'd5}: read_value = 32'(device_replace);
-      {1'b1, 2'd0, 6'd6}: read_value = 32'(device_lost);
-      {1'b1, 2'd0, 6'd7}: read_value = status;
+      {1'b1, 2'd0, 6'd6}: read_value = 32'(device_lost_q);
+      {1'b1, 2'd0, 6'd7}: read_value = status_q;
       {1'b1, 2'd1, 6'd0}: read_value = {log_overflow, 21'h0, log_count};
       {1'b1, 2'd2, 6'd0}: read_value = {30'h0, cfg_refused, cfg_busy};
       {1'b1, 2'd2, 6'd1}: read_value = {8'h0, cfg_addr};
