@@ -665,6 +665,15 @@ Outcome sdram_clean(const TestOptions& options)
     script.precharge(0);
     script.nop(3);
 
+    // Board reset: the devices are power-cycled while the CKE pad still shows its old level for a clock.
+    script.model.power_cycle(script.edge_time(script.cycle));
+    script.nop(1);
+    script.initialize();
+    script.active(1, 2);
+    script.nop(4);
+    script.precharge(1);
+    script.nop(3);
+
     // Upset in a stored word
     uint32_t address = (0u << 12 | 7u) << 12 | 3u << 10 | 40;
     hr::Word72 before = script.model.peek(address);
@@ -676,7 +685,7 @@ Outcome sdram_clean(const TestOptions& options)
     if (script.checker.count() || mismatches || !upset_ok)
         return {false, first_failures(script.checker) + strprintf(", %u read mismatches, upset %s", mismatches,
                                                                   upset_ok ? "ok" : "wrong")};
-    return {true, strprintf("%u write and read bursts over %lld clocks with %llu refreshes and a core reset, no "
+    return {true, strprintf("%u write and read bursts over %lld clocks with %llu refreshes, a core reset and a board reset, no "
                             "violation, data read back at CL 2",
                             bursts, (long long)script.cycle, (unsigned long long)script.model.refreshes)};
 }
@@ -704,6 +713,9 @@ Outcome sdram_planted(const TestOptions& options)
         {"CAS latency", [](SdramScript& s) { s.initialize(0x033); }, false},
         {"burst length", [](SdramScript& s) { s.initialize(0x022); }, false},
         {"refresh interval", [](SdramScript& s) { s.nop(1500); }},
+        {"CKE went low", [](SdramScript& s) { s.pins.cke = false; s.nop(2); }},
+        {"CKE went low", [](SdramScript& s) { s.model.power_cycle(s.edge_time(s.cycle)); s.nop(1); s.initialize();
+                                              s.pins.cke = false; s.nop(2); }},
         {"tRAS max", [](SdramScript& s) { s.active(3, 9); s.nop(9100); s.precharge(3); }},
         {"PRECHARGE ALL after", [](SdramScript& s) { s.initialize(0x023, 50.0); }, false},
         {"before two AUTO REFRESH", [](SdramScript& s) {

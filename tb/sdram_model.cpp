@@ -67,8 +67,10 @@ void SdramModel::flip(uint32_t word_address, unsigned bit)
 void SdramModel::power_cycle(int64_t now_ps)
 {
     now_ = now_ps;
+    // The CKE pad register holds its level for a clock after the board reset starts, so the power-up is
+    // taken from the next rising edge of CKE, not from that stale level.
     init_ = Init::power_off;
-    cke_previous_ = false;
+    cke_previous_ = true;
     cke_drop_reported_ = false;
     banks_ = {};
     read_ = {};
@@ -96,11 +98,12 @@ void SdramModel::clock(int64_t now_ps, const SdramPins& pins)
     // CLOCK ENABLE
     bool cke_previous = cke_previous_;
     cke_previous_ = pins.cke;
-    if (pins.cke && init_ == Init::power_off) {
-        init_ = Init::nop_wait;
-        cke_high_ps_ = now_ps;
-    }
-    if (cke_previous && !pins.cke && !cke_drop_reported_ && !relaxed_) {
+    if (init_ == Init::power_off) {
+        if (pins.cke && !cke_previous) {
+            init_ = Init::nop_wait;
+            cke_high_ps_ = now_ps;
+        }
+    } else if (cke_previous && !pins.cke && !cke_drop_reported_ && !relaxed_) {
         cke_drop_reported_ = true;
         violation("CKE", "CKE went low after power-up, but power-down and self refresh are not used");
     }
