@@ -79,8 +79,8 @@ module cache_manager
   localparam int SETW       = $clog2(NSETS);
   localparam int TW         = tag_bits(NDATA);
   localparam int ACC_BITS   = $bits(cm_access_t);
-  localparam int STATE_BITS = $bits(cm_state_t) + ACC_BITS;
   localparam int OUT_BITS   = $bits(cm_out_t);
+  localparam int STATE_BITS = $bits(cm_state_t) + ACC_BITS + OUT_BITS;
 
   // The lock key is the stripe of the job's tag and set.
   function automatic logic [STRIPE_BITS-1:0] stripe_of(input logic [TW_MAX-1:0] tag, input logic [SETW_MAX-1:0] set);
@@ -89,7 +89,6 @@ module cache_manager
 
   // TRIPLICATED CONTROL
   logic [STATE_BITS-1:0]       state_a, state_b, state_c;
-  logic [2:0][OUT_BITS-1:0]    outs;
   logic [2:0]                  keep_loads;
   cm_out_t                     ctl;
   cm_access_t                  dir;
@@ -114,7 +113,7 @@ module cache_manager
     for (int w = 0; w < 4; w++) way_tag_wide[w] = TW_MAX'(way_tag[w]);
 
   cache_manager_ctl #(.NDATA(NDATA), .CYCLES_PER_MS(CYCLES_PER_MS)) copy_a (
-    .clk, .rst_n, .state_other0(state_b), .state_other1(state_c), .state_q(state_a), .outs(outs[0]),
+    .clk, .rst_n, .state_other0(state_b), .state_other1(state_c), .state_q(state_a),
     .keep_load(keep_loads[0]),
     .cm_req_valid, .cm_req_op, .cm_req_lba, .cm_req_seq, .cm_move_done, .cm_cancel, .ev_ready,
     .sd_req_ready, .sd_rd_valid, .sd_rd_double, .sd_rd_done,
@@ -125,7 +124,7 @@ module cache_manager
   );
 
   cache_manager_ctl #(.NDATA(NDATA), .CYCLES_PER_MS(CYCLES_PER_MS)) copy_b (
-    .clk, .rst_n, .state_other0(state_a), .state_other1(state_c), .state_q(state_b), .outs(outs[1]),
+    .clk, .rst_n, .state_other0(state_a), .state_other1(state_c), .state_q(state_b),
     .keep_load(keep_loads[1]),
     .cm_req_valid, .cm_req_op, .cm_req_lba, .cm_req_seq, .cm_move_done, .cm_cancel, .ev_ready,
     .sd_req_ready, .sd_rd_valid, .sd_rd_double, .sd_rd_done,
@@ -136,7 +135,7 @@ module cache_manager
   );
 
   cache_manager_ctl #(.NDATA(NDATA), .CYCLES_PER_MS(CYCLES_PER_MS)) copy_c (
-    .clk, .rst_n, .state_other0(state_a), .state_other1(state_b), .state_q(state_c), .outs(outs[2]),
+    .clk, .rst_n, .state_other0(state_a), .state_other1(state_b), .state_q(state_c),
     .keep_load(keep_loads[2]),
     .cm_req_valid, .cm_req_op, .cm_req_lba, .cm_req_seq, .cm_move_done, .cm_cancel, .ev_ready,
     .sd_req_ready, .sd_rd_valid, .sd_rd_double, .sd_rd_done,
@@ -146,10 +145,12 @@ module cache_manager
     .sector_dirty, .replace_empty, .dir_single(dir_single_now), .dir_double(dir_double_now), .age_limit_ms
   );
 
-  tmr_vote #(.WIDTH(OUT_BITS)) vote_out (.a(outs[0]), .b(outs[1]), .c(outs[2]), .y(ctl));
+  tmr_vote #(.WIDTH(OUT_BITS)) vote_out (
+    .a(state_a[OUT_BITS-1:0]), .b(state_b[OUT_BITS-1:0]), .c(state_c[OUT_BITS-1:0]), .y(ctl)
+  );
   tmr_vote #(.WIDTH(1)) vote_keep_load (.a(keep_loads[0]), .b(keep_loads[1]), .c(keep_loads[2]), .y(keep_load));
   tmr_vote #(.WIDTH(ACC_BITS)) vote_access (
-    .a(state_a[ACC_BITS-1:0]), .b(state_b[ACC_BITS-1:0]), .c(state_c[ACC_BITS-1:0]), .y(dir)
+    .a(state_a[OUT_BITS +: ACC_BITS]), .b(state_b[OUT_BITS +: ACC_BITS]), .c(state_c[OUT_BITS +: ACC_BITS]), .y(dir)
   );
 
   // KEEP BITMAP

@@ -7,15 +7,14 @@ module cache_manager_ctl
   parameter int  CYCLES_PER_MS = 90000,
   localparam int CM_BITS       = $bits(cm_state_t),
   localparam int ACCESS_BITS   = $bits(cm_access_t),
-  localparam int STATE_BITS    = CM_BITS + ACCESS_BITS,
-  localparam int OUT_BITS      = $bits(cm_out_t)
+  localparam int OUT_BITS      = $bits(cm_out_t),
+  localparam int STATE_BITS    = CM_BITS + ACCESS_BITS + OUT_BITS
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic [STATE_BITS-1:0]  state_other0,
   input  logic [STATE_BITS-1:0]  state_other1,
-  output logic [STATE_BITS-1:0]  state_q,          // {state, registered lock and directory controls}
-  output logic [OUT_BITS-1:0]    outs,             // registered ports
+  output logic [STATE_BITS-1:0]  state_q,          // {state, lock and directory controls, ports}
   output logic                   keep_load,        // engine result of a flush into the keep bitmap
 
   // LINKS
@@ -67,7 +66,8 @@ module cache_manager_ctl
   cm_out_t    out;
   cm_access_t acc;
 
-  // The registered controls are voted only where they are used, in the parent.
+  // The registered controls and ports are voted only where they are used, in the parent. They are
+  // written from the voted state every clock, so an upset in one lasts a clock and is outvoted there.
   tmr_vote #(.WIDTH(CM_BITS)) vote (
     .a(state_q[STATE_BITS-1 -: CM_BITS]), .b(state_other0[STATE_BITS-1 -: CM_BITS]),
     .c(state_other1[STATE_BITS-1 -: CM_BITS]), .y(state_vote)
@@ -743,12 +743,7 @@ module cache_manager_ctl
   assign acc = access_of(next);
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      state_q <= '0;
-      outs    <= '0;
-    end else begin
-      state_q <= {next, acc};
-      outs    <= out;
-    end
+    if (!rst_n) state_q <= '0;
+    else        state_q <= {next, acc, out};
 
 endmodule

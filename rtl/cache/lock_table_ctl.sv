@@ -3,7 +3,7 @@
 module lock_table_ctl
   import cache_pkg::*;
 #(
-  localparam int STATE_BITS = 54
+  localparam int STATE_BITS = 69
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -44,6 +44,10 @@ module lock_table_ctl
     logic [LOCK_IW-1:0] free;       // lowest free entry of the scan
     logic [LOCK_IW:0]   counting;   // valid entries seen in the pass under way
     logic [LOCK_IW:0]   used;       // valid entries of the last whole pass
+    logic               result_q;   // lookup result ports, one clock after the decision
+    logic               granted_q;
+    logic [LOCK_IW-1:0] entry_q;
+    logic [LOCK_IW:0]   used_q;
   } lock_state_t;
 
   lock_state_t state_vote, next;
@@ -149,23 +153,22 @@ module lock_table_ctl
         next.counting = '0;
       end
     endcase
+
+    next.result_q  = result;
+    next.granted_q = granted;
+    next.entry_q   = entry;
+    next.used_q    = used;
   end
 
-  // The result leaves through a register of the copy, so the cache manager decides on it without the
-  // sequencer's voter and decision logic in front.
+  // The result leaves from the voted state, so the cache manager decides on it without the
+  // sequencer's decision logic in front.
+  assign lk_result  = state_vote.result_q;
+  assign lk_granted = state_vote.granted_q;
+  assign lk_entry   = state_vote.entry_q;
+  assign lk_used    = state_vote.used_q;
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      state_q    <= '0;
-      lk_result  <= 1'b0;
-      lk_granted <= 1'b0;
-      lk_entry   <= '0;
-      lk_used    <= '0;
-    end else begin
-      state_q    <= next;
-      lk_result  <= result;
-      lk_granted <= granted;
-      lk_entry   <= entry;
-      lk_used    <= used;
-    end
+    if (!rst_n) state_q <= '0;
+    else        state_q <= next;
 
 endmodule
