@@ -17,7 +17,7 @@ parent's output voter, so a port adds two voter levels and no logic of the sende
 | Netlist | Registers over 8 levels | Worst | Longest path |
 |---|---|---|---|
 | commit `175c79a` (before) | 3,870 | 22 | link, cache manager, stripe engine, cache manager, register block |
-| commit `97c801b` (after) | 570 | 11.7 | cache manager into the register block's counter select |
+| commit `4e2a550` (after) | 570 | 11.7 | cache manager into the register block's counter select |
 
 After the change the worst groups are the cache manager's directory write word (11 levels), the
 stripe engine's channel command into each eMMC channel's sector CRC (11), the cache manager's own next
