@@ -367,6 +367,37 @@ module stripe_engine #(
     else if (cout.report_capture)
       done_lost <= {bitmap_rdata[15:0] & {16{cout.report_lost}}, done_lost[SECT-1:16]};
 
+  // STRIPE NUMBERS
+  // The loader's stripe, the stripe of each ring-half context and the command sector do not steer the
+  // control, so they are held outside the copies, each in three plain registers that are voted where
+  // they are read. Every register takes the voted value back each clock, so an upset lasts one clock.
+  // The registers differ in polarity and reset, because Yosys merges flip-flops with one input.
+  // The command sector follows the offer every clock, and the control presents an offer only a clock
+  // after it is made, so the channel port sees a register behind one voter.
+  logic [3:0][27:0] store_next, store_true, store_inverted, store_reset, store;  // loader, contexts 0 and 1, command
+
+  always_comb begin
+    store_next[0] = cout.stripe_load ? se_cmd_stripe[27:0] :
+                    cout.stripe_rotate ? {store[0][26:0], store[0][27]} : store[0];
+    for (int g = 0; g < 2; g++)
+      store_next[1+g] = (cout.context_load && cout.half == 1'(g)) ? store[0] : store[1+g];
+    store_next[3] = cout.ch_cmd_read ? store[0] : cout.ch_cmd_half ? store[2] : store[1];
+  end
+
+  always_ff @(posedge clk_core)
+    store_true <= store_next;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      store_inverted <= '1;
+      store_reset    <= '0;
+    end else begin
+      store_inverted <= ~store_next;
+      store_reset    <= store_next;
+    end
+
+  tmr_vote #(.WIDTH(4*28)) vote_store (.a(store_true), .b(~store_inverted), .c(store_reset), .y(store));
+
   // SDRAM REQUEST
   // The request fields are registered after the voters. The control holds its request until it sees
   // the transfer, and the register drops valid in the cycle after it, so no request is made twice.
@@ -389,7 +420,7 @@ module stripe_engine #(
     cin                 = '0;
     cin.cmd_valid       = se_cmd_valid;
     cin.cmd_op          = se_cmd_op;
-    cin.cmd_stripe      = se_cmd_stripe[27:0];
+    cin.stripe_bit      = store[0][27];
     cin.cmd_slot        = se_cmd_slot;
     cin.cmd_sector      = se_cmd_sector;
     cin.cmd_link        = se_cmd_link;
@@ -401,7 +432,7 @@ module stripe_engine #(
     cin.ring_bad        = ring_bad;
     cin.ch_cmd_ready    = ch_cmd_ready;
     cin.ch_done_valid   = ch_done_valid;
-    cin.ch_done_status  = ch_done_status;
+    for (int d = 0; d < NDEV; d++) cin.ch_done_fail[d] = ch_done_status[d] != 2'd0;
     cin.ch_ready        = ch_ready;
     cin.retry_limit     = retry_limit;
     cin.result_valid    = result_valid;
@@ -474,10 +505,10 @@ module stripe_engine #(
   assign sd_req_addr        = request_addr;
   assign sd_req_bursts      = request_bursts;
   assign sd_wr_data         = '0;
-  assign ch_cmd_valid       = cout.ch_cmd_valid & ch_ready;
+  assign ch_cmd_valid       = cout.ch_cmd_valid & ch_ready & {NDEV{cout.offer_ready}};
   assign ch_cmd_read        = {NDEV{cout.ch_cmd_read}};
   assign ch_cmd_half        = {NDEV{cout.ch_cmd_half}};
-  assign ch_cmd_sector      = {NDEV{cout.ch_cmd_stripe, 4'd0}};
+  assign ch_cmd_sector      = {NDEV{store[3], 4'd0}};
   assign device_lost        = cout.dev_lost;
   assign ev_valid           = cout.event_valid;
   assign ev_code            = 8'd3;

@@ -86,7 +86,7 @@ module stripe_engine_ctl #(
     logic [4:0]      remainder;
     logic            degraded;
     logic [NDEV-1:0] taken, dirty_devices, want, want_write, want_half, live, first, event_first;
-    logic            step_up, finish_bad;
+    logic            step_up;
     logic [15:0]     mark;
     pulse_t          pulse;
 
@@ -102,7 +102,6 @@ module stripe_engine_ctl #(
     degraded   = 1'b0;
     chunk_done = 1'b0;
     finish     = 1'b0;
-    finish_bad = 1'b0;
     step_up    = 1'b0;
     mark       = s.mark;
 
@@ -158,15 +157,15 @@ module stripe_engine_ctl #(
     n.ch_ready    = in.ch_ready;
     n.retry_limit = in.retry_limit;
     n.done        = in.ch_done_valid & s.dev_busy;
-    n.done_status = in.ch_done_status;
+    n.done_fail   = in.ch_done_fail;
 
     // DEVICE COMPLETIONS
     for (int d = 0; d < NDEV; d++)
       if (s.done[d]) begin
         n.dev_busy[d] = 1'b0;
         if (s.dev_read[d]) begin
-          if (s.done_status[d] != 2'd0) n.bad_attempt = 1'b1;
-        end else if (s.done_status[d] == 2'd0) begin
+          if (s.done_fail[d]) n.bad_attempt = 1'b1;
+        end else if (!s.done_fail[d]) begin
           n.ctx[s.dev_half[d]].pending[d] = 1'b0;
           n.retry[d]                      = 4'd0;
         end else if (s.retry_left[d]) begin
@@ -190,9 +189,10 @@ module stripe_engine_ctl #(
     // command valid, and it is held until the channel takes it. A new choice is made only while nothing
     // is offered. An offered device is idle, so none of its held bits can clear before the offer is taken.
     // The offer is withdrawn when the channel drops ch_ready, because the channel would answer it with
-    // a not-ready status.
+    // a not-ready status. The offer reaches the channel a clock after it is made, once the command
+    // sector register outside the copies has followed the offer's stripe.
     dirty_devices = '0;
-    taken         = s.offer & in.ch_ready & in.ch_cmd_ready;
+    taken         = s.offer & in.ch_ready & in.ch_cmd_ready & {NDEV{s.offer_ready}};
     for (int d = 0; d < NDEV; d++)
       if (taken[d]) begin
         n.dev_busy[d] = 1'b1;
@@ -217,11 +217,13 @@ module stripe_engine_ctl #(
     n.want       = want;
     n.want_write = want_write;
     n.want_half  = want_half;
-    live         = s.want & ~s.dev_busy;
-    first        = live & (~live + NDEV'(1));
-    n.offer      = first;
+    live          = s.want & ~s.dev_busy;
+    first         = live & (~live + NDEV'(1));
+    n.offer       = first;
+    n.offer_ready = 1'b0;
     if (s.offer != '0) begin
-      n.offer = s.offer & in.ch_ready & ~in.ch_cmd_ready;
+      n.offer       = s.offer & in.ch_ready & ~taken;
+      n.offer_ready = n.offer != '0;
     end else if (live != '0) begin
       n.offer_write = (first & s.want_write) != '0;
       n.offer_half  = (first & s.want_half) != '0;
@@ -275,7 +277,6 @@ module stripe_engine_ctl #(
         n.chunk        = s.chunk + 4'd1;
         if (s.cmd_ready) begin
           n.op             = in.cmd_op;
-          n.stripe         = in.cmd_stripe;
           n.chunk          = in.cmd_sector[7:4];
           n.sector         = in.cmd_sector[3:0];
           n.link           = in.cmd_link;
@@ -290,9 +291,10 @@ module stripe_engine_ctl #(
         end
       end
 
-      // One quotient bit per cycle, most significant first.
+      // One quotient bit per cycle, most significant first. The stripe register outside the copies turns
+      // left once per cycle here, so it holds the command's stripe again after the 28th.
       MODULO: begin
-        remainder = {s.base, s.stripe[5'd27 - s.step]};
+        remainder = {s.base, in.stripe_bit};
         if (remainder >= 5'(NDEV)) remainder = remainder - 5'(NDEV);
         n.base = remainder[3:0];
         n.step = s.step + 5'd1;
@@ -551,10 +553,7 @@ module stripe_engine_ctl #(
           if (in.bitmap_bad) begin
             n.fail  = 1'b1;
             n.phase = HANDOVER;
-            if (s.sweep_op == OP_COPY) begin
-              finish     = 1'b1;
-              finish_bad = 1'b1;
-            end
+            if (s.sweep_op == OP_COPY) finish = 1'b1;
           end else if (s.sweep_op == OP_MARK) begin
             n.mark = '0;
             if (s.partial) advance = 1'b1;
@@ -704,14 +703,16 @@ module stripe_engine_ctl #(
     end
 
     // CONTEXT LOAD
-    if (finish) begin
+    // The context is loaded a clock after the loader finishes, from fields that IDLE leaves alone, so the
+    // finish choice stays off the context registers. A failed stripe has fail set by then.
+    n.context_load = finish;
+    if (finish) n.phase = IDLE;
+    if (s.context_load) begin
       n.ctx[s.half].valid    = 1'b1;
-      n.ctx[s.half].status   = (s.fail || finish_bad) ? 2'd2 :
+      n.ctx[s.half].status   = s.fail ? 2'd2 :
                                (s.lost_final_any || (s.op == 2'd2 && (s.saw_uncorrectable || s.saw_mismatch))) ? 2'd1 : 2'd0;
-      n.ctx[s.half].stripe   = s.stripe;
-      n.ctx[s.half].lost_any = s.lost_final_any && !(s.fail || finish_bad);
-      n.ctx[s.half].pending  = (s.fail || finish_bad) ? '0 : s.members & ~s.dev_lost;
-      n.phase                = IDLE;
+      n.ctx[s.half].lost_any = s.lost_final_any && !s.fail;
+      n.ctx[s.half].pending  = s.fail ? '0 : s.members & ~s.dev_lost;
     end
 
     // ATTEMPT START
@@ -781,9 +782,12 @@ module stripe_engine_ctl #(
     o.read_fail      = s.fail;
     o.read_lost      = s.saw_uncorrectable || s.saw_mismatch;
     o.read_link      = s.link;
+    o.stripe_load    = s.phase == LOAD && s.cmd_ready;
+    o.stripe_rotate  = s.phase == MODULO;
+    o.context_load   = s.context_load;
 
     // PORTS TO OTHER UNITS
-    // Each is a state field, or a choice between two for the sector, so the voters lie close to the port.
+    // Each is a state field, so the voters lie close to the port.
     o.cmd_ready          = s.cmd_ready;
     o.done_valid         = s.pulse.done_valid;
     o.done_status        = s.pulse.done_status;
@@ -797,7 +801,7 @@ module stripe_engine_ctl #(
     o.ch_cmd_valid       = s.offer;
     o.ch_cmd_read        = !s.offer_write;
     o.ch_cmd_half        = s.offer_half;
-    o.ch_cmd_stripe      = s.offer_write ? s.ctx[s.offer_half].stripe : s.stripe;
+    o.offer_ready        = s.offer_ready;
   end
 
   always_ff @(posedge clk or negedge rst_n)

@@ -32,7 +32,6 @@ typedef struct packed {
 typedef struct packed {
   logic                 valid;
   logic [1:0]           status;
-  logic [27:0]          stripe;
   logic                 lost_any;      // lost sectors are in the bitmap RAM
   logic [NDEV-1:0]      pending;
 } context_t;
@@ -57,7 +56,6 @@ typedef struct packed {
   // LOADER
   phase_t               phase;
   logic [1:0]           op;
-  logic [27:0]          stripe;
   logic [10:0]          slot;
   logic [NDATA-1:0]     chunks;        // chunks with a dirty sector
   logic [15:0]          mark;          // sectors of this chunk with an uncorrectable SDRAM word
@@ -99,6 +97,7 @@ typedef struct packed {
   context_t [1:0]       ctx;
   logic                 oldest;
   logic                 report;        // done report of the oldest context running
+  logic                 context_load;  // the loader's stripe goes to the context of its half
   logic [3:0]           report_step;
 
   // DEVICES
@@ -108,6 +107,7 @@ typedef struct packed {
   logic [NDEV-1:0]      offer;         // held until the channel takes it
   logic                 offer_write;
   logic                 offer_half;
+  logic                 offer_ready;   // the command sector has followed the offer
   logic [NDEV-1:0]      dev_busy;
   logic [NDEV-1:0]      dev_read;
   logic [NDEV-1:0]      dev_half;
@@ -117,13 +117,13 @@ typedef struct packed {
   logic [NDEV-1:0]      retry_left;
   logic [NDEV-1:0]      ch_ready;
   logic [NDEV-1:0]      done;          // completion seen a clock ago
-  logic [NDEV-1:0][1:0] done_status;
+  logic [NDEV-1:0]      done_fail;     // with a nonzero status
 } state_t;
 
 typedef struct packed {
   logic                 cmd_valid;
   logic [1:0]           cmd_op;
-  logic [27:0]          cmd_stripe;
+  logic                 stripe_bit;    // top bit of the loader's stripe, which turns during MODULO
   logic [10:0]          cmd_slot;
   logic [NDATA-1:0]     cmd_chunks;
   logic [7:0]           cmd_sector;
@@ -135,7 +135,7 @@ typedef struct packed {
   logic                 ring_bad;
   logic [NDEV-1:0]      ch_cmd_ready;
   logic [NDEV-1:0]      ch_done_valid;
-  logic [NDEV-1:0][1:0] ch_done_status;
+  logic [NDEV-1:0]      ch_done_fail;
   logic [NDEV-1:0]      ch_ready;
   logic [3:0]           retry_limit;
   logic                 result_valid;
@@ -158,7 +158,10 @@ typedef struct packed {
   logic [NDEV-1:0]      ch_cmd_valid;
   logic                 ch_cmd_read;
   logic                 ch_cmd_half;
-  logic [27:0]          ch_cmd_stripe;
+  logic                 offer_ready;
+  logic                 stripe_load;
+  logic                 stripe_rotate;
+  logic                 context_load;
   logic [NDEV-1:0]      dev_lost;
   logic                 event_valid;
   logic [3:0]           event_device;
