@@ -405,6 +405,16 @@ in single registers with one parity bit, and the word select in front of the eng
 the valid and host bits of that pipeline are triplicated. A parity error, or a select with no bit or
 two bits set, blocks the ring write and fails the attempt, which is then retried like a mismatch.
 
+The stripe numbers and the slot decide nothing in the sequence, so they are held outside the control
+copies. The loader's stripe, the stripe of each ring-half context, the slot and the command sector
+are each kept in three plain registers, one inverted and one with a reset, and voted where they are
+read. Every register takes the voted value back each clock, so an upset lasts one clock and is never
+seen past the voter. The modulo loop reads the top bit of the loader's stripe, which turns left once
+per cycle for 28 cycles and so ends as it began. A context takes its stripe a clock after the loader
+finishes, together with its other fields. The command sector follows the offer every clock, so
+ch_cmd_sector leaves a register through one voter. The SDRAM row address is formed from the slot and
+the voted chunk after the voters.
+
 Every control output toward another unit is a field of the control state, so it passes only the
 state voter and the output voter, and every input from another unit meets a register within five LUT
 levels. The ports behave as follows:
@@ -415,7 +425,8 @@ levels. The ports behave as follows:
   causes them.
 - A channel completion, ch_ready and the retry limit are registered before they are used, so a device
   stays busy for one clock after its ch_done_valid.
-- The device command is a registered offer, held until the channel takes it. It is masked with
+- The device command is a registered offer, held until the channel takes it. It reaches the channel
+  one clock after it is made, once the command sector register has followed it. It is masked with
   ch_ready on its way out, so a channel whose bus has gone away is never offered a command. That AND
   is the only path from an input to an output of the unit.
 - sd_req_ready, sd_rd_valid and sd_rd_done end in registers. The last word of a request is followed
@@ -547,7 +558,8 @@ back as a correctable error), the tx90 retiming register of the forwarded return
 engine's ring steering fields past ring0 and its one-hot word select (parity-checked).
 The cache manager's keep bitmap (sectors that a flush left dirty, or lost) and the lock table's held
 entry are held in three plain registers, one inverted and one with a reset so that synthesis keeps
-all three, and voted where they are used.
+all three, and voted where they are used. The stripe engine holds its stripe numbers, slot and
+command sector in the same way.
 
 Regions
 ~~~~~~~

@@ -367,21 +367,30 @@ module stripe_engine #(
     else if (cout.report_capture)
       done_lost <= {bitmap_rdata[15:0] & {16{cout.report_lost}}, done_lost[SECT-1:16]};
 
-  // STRIPE NUMBERS
-  // The loader's stripe, the stripe of each ring-half context and the command sector do not steer the
-  // control, so they are held outside the copies, each in three plain registers that are voted where
-  // they are read. Every register takes the voted value back each clock, so an upset lasts one clock.
-  // The registers differ in polarity and reset, because Yosys merges flip-flops with one input.
+  // STRIPE NUMBERS AND SLOT
+  // The stripe of the loader and of each ring-half context, the command sector and the slot do not
+  // steer the control, so they are held outside the copies in three plain registers each and voted
+  // where they are read. Every register takes the voted value back each clock, so an upset lasts one
+  // clock. The registers differ in polarity and reset, because Yosys merges flip-flops with one input.
   // The command sector follows the offer every clock, and the control presents an offer only a clock
   // after it is made, so the channel port sees a register behind one voter.
-  logic [3:0][27:0] store_next, store_true, store_inverted, store_reset, store;  // loader, contexts 0 and 1, command
+  typedef struct packed {
+    logic [10:0]      slot;
+    logic [27:0]      loader;
+    logic [1:0][27:0] context_stripe;
+    logic [27:0]      command;
+  } store_t;
+
+  store_t store_next, store_true, store_inverted, store_reset, store;
 
   always_comb begin
-    store_next[0] = cout.stripe_load ? se_cmd_stripe[27:0] :
-                    cout.stripe_rotate ? {store[0][26:0], store[0][27]} : store[0];
+    store_next.slot   = cout.stripe_load ? se_cmd_slot : store.slot;
+    store_next.loader = cout.stripe_load ? se_cmd_stripe[27:0] :
+                        cout.stripe_rotate ? {store.loader[26:0], store.loader[27]} : store.loader;
     for (int g = 0; g < 2; g++)
-      store_next[1+g] = (cout.context_load && cout.half == 1'(g)) ? store[0] : store[1+g];
-    store_next[3] = cout.ch_cmd_read ? store[0] : cout.ch_cmd_half ? store[2] : store[1];
+      store_next.context_stripe[g] = (cout.context_load && cout.half == 1'(g)) ? store.loader
+                                                                                : store.context_stripe[g];
+    store_next.command = cout.ch_cmd_read ? store.loader : store.context_stripe[cout.ch_cmd_half];
   end
 
   always_ff @(posedge clk_core)
@@ -396,7 +405,7 @@ module stripe_engine #(
       store_reset    <= store_next;
     end
 
-  tmr_vote #(.WIDTH(4*28)) vote_store (.a(store_true), .b(~store_inverted), .c(store_reset), .y(store));
+  tmr_vote #(.WIDTH($bits(store_t))) vote_store (.a(store_true), .b(~store_inverted), .c(store_reset), .y(store));
 
   // SDRAM REQUEST
   // The request fields are registered after the voters. The control holds its request until it sees
@@ -412,16 +421,15 @@ module stripe_engine #(
     else             request_valid <= cout.sd_req_valid && !sd_req_taken;
 
   always_ff @(posedge clk_core) begin
-    request_addr   <= cout.sd_req_addr;
-    request_bursts <= cout.sd_req_bursts;
+    request_addr   <= {14'(store.slot * NDATA) + 14'(cout.bitmap_chunk), cout.partial ? cout.sector : 4'd0, 6'd0};
+    request_bursts <= cout.partial ? 8'd7 : 8'd127;
   end
 
   always_comb begin
     cin                 = '0;
     cin.cmd_valid       = se_cmd_valid;
     cin.cmd_op          = se_cmd_op;
-    cin.stripe_bit      = store[0][27];
-    cin.cmd_slot        = se_cmd_slot;
+    cin.stripe_bit      = store.loader[27];
     cin.cmd_sector      = se_cmd_sector;
     cin.cmd_link        = se_cmd_link;
     for (int c = 0; c < NDATA; c++) cin.cmd_chunks[c] = |se_cmd_dirty[16*c +: 16];
@@ -508,7 +516,7 @@ module stripe_engine #(
   assign ch_cmd_valid       = cout.ch_cmd_valid & ch_ready & {NDEV{cout.offer_ready}};
   assign ch_cmd_read        = {NDEV{cout.ch_cmd_read}};
   assign ch_cmd_half        = {NDEV{cout.ch_cmd_half}};
-  assign ch_cmd_sector      = {NDEV{store[3], 4'd0}};
+  assign ch_cmd_sector      = {NDEV{store.command, 4'd0}};
   assign device_lost        = cout.dev_lost;
   assign ev_valid           = cout.event_valid;
   assign ev_code            = 8'd3;

@@ -53,12 +53,6 @@ module stripe_engine_ctl #(
     return mask;
   endfunction
 
-  function automatic logic [23:0] row_address(input logic [10:0] slot, input logic [3:0] chunk);
-    logic [13:0] row;
-    row = 14'(slot * NDATA) + 14'(chunk);
-    return {row, 10'd0};
-  endfunction
-
   // Bitmap RAM: one word per chunk for the loader, then one region per ring-half context.
   function automatic logic [4:0] context_address(input logic half, input logic [3:0] chunk);
     return (half ? 5'(2 * NDATA) : 5'(NDATA)) + 5'(chunk);
@@ -85,7 +79,7 @@ module stripe_engine_ctl #(
   always_comb begin
     logic [4:0]      remainder;
     logic            degraded;
-    logic [NDEV-1:0] taken, dirty_devices, want, want_write, want_half, live, first, event_first;
+    logic [NDEV-1:0] taken, want, want_write, want_half, live, first, event_first;
     logic            step_up;
     logic [15:0]     mark;
     pulse_t          pulse;
@@ -133,11 +127,12 @@ module stripe_engine_ctl #(
     // They keep the rotation, the device lookup and the sector select off the phase logic, so each lags
     // its inputs by a cycle. A held bit of the loader's half only clears while the loader waits, so a
     // stale free flag errs on the side of waiting.
-    n.data_dev     = device_of(s.base, 5'd2 + 5'(s.chunk));
-    n.data_free    = !held[s.half][data_dev];
-    n.parity_free  = !held[s.half][p_dev] && !held[s.half][q_dev];
-    n.sector_dirty = in.bitmap_dirty[s.sector];
-    n.q_dev        = device_of(s.base, 5'd1);
+    n.data_dev      = device_of(s.base, 5'd2 + 5'(s.chunk));
+    n.data_free     = !held[s.half][data_dev];
+    n.parity_free   = !held[s.half][p_dev] && !held[s.half][q_dev];
+    n.sector_dirty  = in.bitmap_dirty[s.sector];
+    n.q_dev         = device_of(s.base, 5'd1);
+    n.dirty_devices = devices_of(s.base, {s.chunks, 2'b00});
 
     // SDRAM stream strobes, registered to keep the chunk compare off the ring parity
     n.stream_load   = !s.partial && s.chunk == 4'(NDATA - 1);
@@ -191,7 +186,6 @@ module stripe_engine_ctl #(
     // The offer is withdrawn when the channel drops ch_ready, because the channel would answer it with
     // a not-ready status. The offer reaches the channel a clock after it is made, once the command
     // sector register outside the copies has followed the offer's stripe.
-    dirty_devices = '0;
     taken         = s.offer & in.ch_ready & in.ch_cmd_ready & {NDEV{s.offer_ready}};
     for (int d = 0; d < NDEV; d++)
       if (taken[d]) begin
@@ -280,7 +274,6 @@ module stripe_engine_ctl #(
           n.chunk          = in.cmd_sector[7:4];
           n.sector         = in.cmd_sector[3:0];
           n.link           = in.cmd_link;
-          n.slot           = in.cmd_slot;
           n.chunks         = (in.cmd_op == 2'd0) ? '1 : in.cmd_chunks;
           n.lost_final_any = 1'b0;
           n.partial        = (in.cmd_op == 2'd1);
@@ -355,12 +348,15 @@ module stripe_engine_ctl #(
         end
 
       // READ-MODIFY-WRITE
-      RMW_START: begin
-        dirty_devices = devices_of(s.base, {s.chunks, 2'b00});
-        n.members     = dirty_devices | ((s.chunks != '0) ? (NDEV'(1) << p_dev) | (NDEV'(1) << q_dev) : '0);
-        n.rd_issue    = dirty_devices & s.dev_lost;
-        n.phase       = RMW_GATE;
-      end
+      // The dirty devices follow a chunk drop a clock late, so the first clock here only waits.
+      RMW_START:
+        if (s.step == 5'd0) begin
+          n.step = 5'd1;
+        end else begin
+          n.members  = s.dirty_devices | ((s.chunks != '0) ? (NDEV'(1) << p_dev) | (NDEV'(1) << q_dev) : '0);
+          n.rd_issue = s.dirty_devices & s.dev_lost;
+          n.phase    = RMW_GATE;
+        end
 
       // rd_issue holds the lost dirty-chunk devices for one cycle before it takes the reads.
       RMW_GATE:
@@ -545,8 +541,10 @@ module stripe_engine_ctl #(
           o.bitmap_wr_en = !in.bitmap_bad;
           n.step         = 5'd5;
         end else begin
-          // This cycle lets the registered write land before the next read reaches the RAM.
+          // This cycle lets the registered write land before the next read reaches the RAM. A mark
+          // is cleared here even when the sweep fails, so every attempt starts with none.
           n.step = 5'd0;
+          n.mark = '0;
           if (s.sweep_op == OP_DROP)
             for (int c = 0; c < NDATA; c++)
               if (s.chunk == 4'(c)) n.chunks[c] = in.bitmap_left;
@@ -555,7 +553,6 @@ module stripe_engine_ctl #(
             n.phase = HANDOVER;
             if (s.sweep_op == OP_COPY) finish = 1'b1;
           end else if (s.sweep_op == OP_MARK) begin
-            n.mark = '0;
             if (s.partial) advance = 1'b1;
             else           chunk_done = 1'b1;
           end else if (s.chunk != 4'(NDATA - 1)) begin
@@ -717,16 +714,15 @@ module stripe_engine_ctl #(
 
     // ATTEMPT START
     if (go_full || go_rmw) begin
-      n.mark              = '0;
       n.lost_any          = 1'b0;
       n.bad_attempt       = 1'b0;
       n.saw_mismatch      = 1'b0;
       n.saw_uncorrectable = 1'b0;
       n.chunk             = 4'(NDATA - 1);
+      n.step              = 5'd0;
     end
     if (go_full) begin
       n.members = '1;
-      n.step    = 5'd0;
       n.phase   = FULL_WAIT;
     end
     if (go_rmw) n.phase = RMW_START;
@@ -758,8 +754,8 @@ module stripe_engine_ctl #(
 
     // DATAPATH STEERING
     // Fields that come with a valid or an enable are driven in every phase.
-    o.sd_req_addr    = row_address(s.slot, s.chunk) | {14'd0, s.partial ? s.sector : 4'd0, 6'd0};
-    o.sd_req_bursts  = s.partial ? 8'd7 : 8'd127;
+    o.partial        = s.partial;
+    o.sector         = s.sector;
     o.stream         = '{valid: o.stream.valid, addr: s.partial ? {s.sector, s.count[5:0]} : s.count[9:0],
                          from_ring: 1'b0, dev: s.data_dev, ring_write: 1'b1,
                          load: s.stream_load, p_take: 1'b1, q_double: s.stream_double, q_take: 1'b1,

@@ -56,12 +56,12 @@ typedef struct packed {
   // LOADER
   phase_t               phase;
   logic [1:0]           op;
-  logic [10:0]          slot;
   logic [NDATA-1:0]     chunks;        // chunks with a dirty sector
   logic [15:0]          mark;          // sectors of this chunk with an uncorrectable SDRAM word
   logic                 lost_any;      // a sector was marked lost in this attempt
   logic                 lost_final_any;
   logic [NDEV-1:0]      members;       // devices this stripe writes
+  logic [NDEV-1:0]      dirty_devices; // devices of the dirty chunks, a clock behind base and chunks
   logic                 half;
   logic                 next_half;
   logic                 link;          // READ_SECTOR: link that receives the data
@@ -124,7 +124,6 @@ typedef struct packed {
   logic                 cmd_valid;
   logic [1:0]           cmd_op;
   logic                 stripe_bit;    // top bit of the loader's stripe, which turns during MODULO
-  logic [10:0]          cmd_slot;
   logic [NDATA-1:0]     cmd_chunks;
   logic [7:0]           cmd_sector;
   logic                 cmd_link;
@@ -153,8 +152,8 @@ typedef struct packed {
   logic                 done_valid;
   logic [1:0]           done_status;
   logic                 sd_req_valid;
-  logic [23:0]          sd_req_addr;
-  logic [7:0]           sd_req_bursts;
+  logic                 partial;
+  logic [3:0]           sector;
   logic [NDEV-1:0]      ch_cmd_valid;
   logic                 ch_cmd_read;
   logic                 ch_cmd_half;
