@@ -513,7 +513,7 @@ module stripe_engine #(
   assign sd_req_addr        = request_addr;
   assign sd_req_bursts      = request_bursts;
   assign sd_wr_data         = '0;
-  assign ch_cmd_valid       = cout.ch_cmd_valid & ch_ready & {NDEV{cout.offer_ready}};
+  assign ch_cmd_valid       = cout.ch_cmd_valid & ch_ready;
   assign ch_cmd_read        = {NDEV{cout.ch_cmd_read}};
   assign ch_cmd_half        = {NDEV{cout.ch_cmd_half}};
   assign ch_cmd_sector      = {NDEV{store.command, 4'd0}};

@@ -186,7 +186,7 @@ module stripe_engine_ctl #(
     // The offer is withdrawn when the channel drops ch_ready, because the channel would answer it with
     // a not-ready status. The offer reaches the channel a clock after it is made, once the command
     // sector register outside the copies has followed the offer's stripe.
-    taken         = s.offer & in.ch_ready & in.ch_cmd_ready & {NDEV{s.offer_ready}};
+    taken         = s.shown & in.ch_ready & in.ch_cmd_ready;
     for (int d = 0; d < NDEV; d++)
       if (taken[d]) begin
         n.dev_busy[d] = 1'b1;
@@ -211,13 +211,12 @@ module stripe_engine_ctl #(
     n.want       = want;
     n.want_write = want_write;
     n.want_half  = want_half;
-    live          = s.want & ~s.dev_busy;
-    first         = live & (~live + NDEV'(1));
-    n.offer       = first;
-    n.offer_ready = 1'b0;
+    live         = s.want & ~s.dev_busy;
+    first        = live & (~live + NDEV'(1));
+    n.offer      = first;
+    n.shown      = s.offer & in.ch_ready & ~taken;
     if (s.offer != '0) begin
-      n.offer       = s.offer & in.ch_ready & ~taken;
-      n.offer_ready = n.offer != '0;
+      n.offer = n.shown;
     end else if (live != '0) begin
       n.offer_write = (first & s.want_write) != '0;
       n.offer_half  = (first & s.want_half) != '0;
@@ -794,10 +793,9 @@ module stripe_engine_ctl #(
     o.stat_uncorrectable = s.pulse.stat_uncorrectable;
     o.stat_stripe_done   = s.pulse.done_valid;
     o.stat_write_retry   = s.pulse.stat_write_retry;
-    o.ch_cmd_valid       = s.offer;
+    o.ch_cmd_valid       = s.shown;
     o.ch_cmd_read        = !s.offer_write;
     o.ch_cmd_half        = s.offer_half;
-    o.offer_ready        = s.offer_ready;
   end
 
   always_ff @(posedge clk or negedge rst_n)

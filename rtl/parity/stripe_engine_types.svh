@@ -107,7 +107,7 @@ typedef struct packed {
   logic [NDEV-1:0]      offer;         // held until the channel takes it
   logic                 offer_write;
   logic                 offer_half;
-  logic                 offer_ready;   // the command sector has followed the offer
+  logic [NDEV-1:0]      shown;         // the offer a clock later, once the command sector has followed it
   logic [NDEV-1:0]      dev_busy;
   logic [NDEV-1:0]      dev_read;
   logic [NDEV-1:0]      dev_half;
@@ -157,7 +157,6 @@ typedef struct packed {
   logic [NDEV-1:0]      ch_cmd_valid;
   logic                 ch_cmd_read;
   logic                 ch_cmd_half;
-  logic                 offer_ready;
   logic                 stripe_load;
   logic                 stripe_rotate;
   logic                 context_load;
