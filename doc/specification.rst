@@ -180,7 +180,7 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``stripe_engine``, ``stripe_engine_ctl``, ``stripe_engine_tmr``
      - core
      - none
-     - 487 bits: loader, two stripe contexts, device state, registered port pulses
+     - 403 bits: loader, two stripe contexts, device state, registered port pulses
      - built, except REBUILD, the solve from Q and the degraded partial write
    * - Parity engines, 2
      - ``parity_engine``
