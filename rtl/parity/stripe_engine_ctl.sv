@@ -53,12 +53,6 @@ module stripe_engine_ctl #(
     return mask;
   endfunction
 
-  function automatic logic [23:0] row_address(input logic [10:0] slot, input logic [3:0] chunk);
-    logic [13:0] row;
-    row = 14'(slot * NDATA) + 14'(chunk);
-    return {row, 10'd0};
-  endfunction
-
   // Bitmap RAM: one word per chunk for the loader, then one region per ring-half context.
   function automatic logic [4:0] context_address(input logic half, input logic [3:0] chunk);
     return (half ? 5'(2 * NDATA) : 5'(NDATA)) + 5'(chunk);
@@ -85,8 +79,8 @@ module stripe_engine_ctl #(
   always_comb begin
     logic [4:0]      remainder;
     logic            degraded;
-    logic [NDEV-1:0] taken, dirty_devices, want, want_write, want_half, live, first, event_first;
-    logic            step_up, finish_bad;
+    logic [NDEV-1:0] taken, want, want_write, want_half, live, first, event_first;
+    logic            step_up;
     logic [15:0]     mark;
     pulse_t          pulse;
 
@@ -102,7 +96,6 @@ module stripe_engine_ctl #(
     degraded   = 1'b0;
     chunk_done = 1'b0;
     finish     = 1'b0;
-    finish_bad = 1'b0;
     step_up    = 1'b0;
     mark       = s.mark;
 
@@ -134,11 +127,12 @@ module stripe_engine_ctl #(
     // They keep the rotation, the device lookup and the sector select off the phase logic, so each lags
     // its inputs by a cycle. A held bit of the loader's half only clears while the loader waits, so a
     // stale free flag errs on the side of waiting.
-    n.data_dev     = device_of(s.base, 5'd2 + 5'(s.chunk));
-    n.data_free    = !held[s.half][data_dev];
-    n.parity_free  = !held[s.half][p_dev] && !held[s.half][q_dev];
-    n.sector_dirty = in.bitmap_dirty[s.sector];
-    n.q_dev        = device_of(s.base, 5'd1);
+    n.data_dev      = device_of(s.base, 5'd2 + 5'(s.chunk));
+    n.data_free     = !held[s.half][data_dev];
+    n.parity_free   = !held[s.half][p_dev] && !held[s.half][q_dev];
+    n.sector_dirty  = in.bitmap_dirty[s.sector];
+    n.q_dev         = device_of(s.base, 5'd1);
+    n.dirty_devices = devices_of(s.base, {s.chunks, 2'b00});
 
     // SDRAM stream strobes, registered to keep the chunk compare off the ring parity
     n.stream_load   = !s.partial && s.chunk == 4'(NDATA - 1);
@@ -158,15 +152,15 @@ module stripe_engine_ctl #(
     n.ch_ready    = in.ch_ready;
     n.retry_limit = in.retry_limit;
     n.done        = in.ch_done_valid & s.dev_busy;
-    n.done_status = in.ch_done_status;
+    n.done_fail   = in.ch_done_fail;
 
     // DEVICE COMPLETIONS
     for (int d = 0; d < NDEV; d++)
       if (s.done[d]) begin
         n.dev_busy[d] = 1'b0;
         if (s.dev_read[d]) begin
-          if (s.done_status[d] != 2'd0) n.bad_attempt = 1'b1;
-        end else if (s.done_status[d] == 2'd0) begin
+          if (s.done_fail[d]) n.bad_attempt = 1'b1;
+        end else if (!s.done_fail[d]) begin
           n.ctx[s.dev_half[d]].pending[d] = 1'b0;
           n.retry[d]                      = 4'd0;
         end else if (s.retry_left[d]) begin
@@ -190,9 +184,9 @@ module stripe_engine_ctl #(
     // command valid, and it is held until the channel takes it. A new choice is made only while nothing
     // is offered. An offered device is idle, so none of its held bits can clear before the offer is taken.
     // The offer is withdrawn when the channel drops ch_ready, because the channel would answer it with
-    // a not-ready status.
-    dirty_devices = '0;
-    taken         = s.offer & in.ch_ready & in.ch_cmd_ready;
+    // a not-ready status. The offer reaches the channel a clock after it is made, once the command
+    // sector register outside the copies has followed the offer's stripe.
+    taken         = s.shown & in.ch_ready & in.ch_cmd_ready;
     for (int d = 0; d < NDEV; d++)
       if (taken[d]) begin
         n.dev_busy[d] = 1'b1;
@@ -220,8 +214,9 @@ module stripe_engine_ctl #(
     live         = s.want & ~s.dev_busy;
     first        = live & (~live + NDEV'(1));
     n.offer      = first;
+    n.shown      = s.offer & in.ch_ready & ~taken;
     if (s.offer != '0) begin
-      n.offer = s.offer & in.ch_ready & ~in.ch_cmd_ready;
+      n.offer = n.shown;
     end else if (live != '0) begin
       n.offer_write = (first & s.want_write) != '0;
       n.offer_half  = (first & s.want_half) != '0;
@@ -275,11 +270,9 @@ module stripe_engine_ctl #(
         n.chunk        = s.chunk + 4'd1;
         if (s.cmd_ready) begin
           n.op             = in.cmd_op;
-          n.stripe         = in.cmd_stripe;
           n.chunk          = in.cmd_sector[7:4];
           n.sector         = in.cmd_sector[3:0];
           n.link           = in.cmd_link;
-          n.slot           = in.cmd_slot;
           n.chunks         = (in.cmd_op == 2'd0) ? '1 : in.cmd_chunks;
           n.lost_final_any = 1'b0;
           n.partial        = (in.cmd_op == 2'd1);
@@ -290,9 +283,10 @@ module stripe_engine_ctl #(
         end
       end
 
-      // One quotient bit per cycle, most significant first.
+      // One quotient bit per cycle, most significant first. The stripe register outside the copies turns
+      // left once per cycle here, so it holds the command's stripe again after the 28th.
       MODULO: begin
-        remainder = {s.base, s.stripe[5'd27 - s.step]};
+        remainder = {s.base, in.stripe_bit};
         if (remainder >= 5'(NDEV)) remainder = remainder - 5'(NDEV);
         n.base = remainder[3:0];
         n.step = s.step + 5'd1;
@@ -353,12 +347,15 @@ module stripe_engine_ctl #(
         end
 
       // READ-MODIFY-WRITE
-      RMW_START: begin
-        dirty_devices = devices_of(s.base, {s.chunks, 2'b00});
-        n.members     = dirty_devices | ((s.chunks != '0) ? (NDEV'(1) << p_dev) | (NDEV'(1) << q_dev) : '0);
-        n.rd_issue    = dirty_devices & s.dev_lost;
-        n.phase       = RMW_GATE;
-      end
+      // The dirty devices follow a chunk drop a clock late, so the first clock here only waits.
+      RMW_START:
+        if (s.step == 5'd0) begin
+          n.step = 5'd1;
+        end else begin
+          n.members  = s.dirty_devices | ((s.chunks != '0) ? (NDEV'(1) << p_dev) | (NDEV'(1) << q_dev) : '0);
+          n.rd_issue = s.dirty_devices & s.dev_lost;
+          n.phase    = RMW_GATE;
+        end
 
       // rd_issue holds the lost dirty-chunk devices for one cycle before it takes the reads.
       RMW_GATE:
@@ -543,20 +540,18 @@ module stripe_engine_ctl #(
           o.bitmap_wr_en = !in.bitmap_bad;
           n.step         = 5'd5;
         end else begin
-          // This cycle lets the registered write land before the next read reaches the RAM.
+          // This cycle lets the registered write land before the next read reaches the RAM. A mark
+          // is cleared here even when the sweep fails, so every attempt starts with none.
           n.step = 5'd0;
+          n.mark = '0;
           if (s.sweep_op == OP_DROP)
             for (int c = 0; c < NDATA; c++)
               if (s.chunk == 4'(c)) n.chunks[c] = in.bitmap_left;
           if (in.bitmap_bad) begin
             n.fail  = 1'b1;
             n.phase = HANDOVER;
-            if (s.sweep_op == OP_COPY) begin
-              finish     = 1'b1;
-              finish_bad = 1'b1;
-            end
+            if (s.sweep_op == OP_COPY) finish = 1'b1;
           end else if (s.sweep_op == OP_MARK) begin
-            n.mark = '0;
             if (s.partial) advance = 1'b1;
             else           chunk_done = 1'b1;
           end else if (s.chunk != 4'(NDATA - 1)) begin
@@ -704,28 +699,29 @@ module stripe_engine_ctl #(
     end
 
     // CONTEXT LOAD
-    if (finish) begin
+    // The context is loaded a clock after the loader finishes, from fields that IDLE leaves alone, so the
+    // finish choice stays off the context registers. A failed stripe has fail set by then.
+    n.context_load = finish;
+    if (finish) n.phase = IDLE;
+    if (s.context_load) begin
       n.ctx[s.half].valid    = 1'b1;
-      n.ctx[s.half].status   = (s.fail || finish_bad) ? 2'd2 :
+      n.ctx[s.half].status   = s.fail ? 2'd2 :
                                (s.lost_final_any || (s.op == 2'd2 && (s.saw_uncorrectable || s.saw_mismatch))) ? 2'd1 : 2'd0;
-      n.ctx[s.half].stripe   = s.stripe;
-      n.ctx[s.half].lost_any = s.lost_final_any && !(s.fail || finish_bad);
-      n.ctx[s.half].pending  = (s.fail || finish_bad) ? '0 : s.members & ~s.dev_lost;
-      n.phase                = IDLE;
+      n.ctx[s.half].lost_any = s.lost_final_any && !s.fail;
+      n.ctx[s.half].pending  = s.fail ? '0 : s.members & ~s.dev_lost;
     end
 
     // ATTEMPT START
     if (go_full || go_rmw) begin
-      n.mark              = '0;
       n.lost_any          = 1'b0;
       n.bad_attempt       = 1'b0;
       n.saw_mismatch      = 1'b0;
       n.saw_uncorrectable = 1'b0;
       n.chunk             = 4'(NDATA - 1);
+      n.step              = 5'd0;
     end
     if (go_full) begin
       n.members = '1;
-      n.step    = 5'd0;
       n.phase   = FULL_WAIT;
     end
     if (go_rmw) n.phase = RMW_START;
@@ -757,8 +753,8 @@ module stripe_engine_ctl #(
 
     // DATAPATH STEERING
     // Fields that come with a valid or an enable are driven in every phase.
-    o.sd_req_addr    = row_address(s.slot, s.chunk) | {14'd0, s.partial ? s.sector : 4'd0, 6'd0};
-    o.sd_req_bursts  = s.partial ? 8'd7 : 8'd127;
+    o.partial        = s.partial;
+    o.sector         = s.sector;
     o.stream         = '{valid: o.stream.valid, addr: s.partial ? {s.sector, s.count[5:0]} : s.count[9:0],
                          from_ring: 1'b0, dev: s.data_dev, ring_write: 1'b1,
                          load: s.stream_load, p_take: 1'b1, q_double: s.stream_double, q_take: 1'b1,
@@ -781,9 +777,12 @@ module stripe_engine_ctl #(
     o.read_fail      = s.fail;
     o.read_lost      = s.saw_uncorrectable || s.saw_mismatch;
     o.read_link      = s.link;
+    o.stripe_load    = s.phase == LOAD && s.cmd_ready;
+    o.stripe_rotate  = s.phase == MODULO;
+    o.context_load   = s.context_load;
 
     // PORTS TO OTHER UNITS
-    // Each is a state field, or a choice between two for the sector, so the voters lie close to the port.
+    // Each is a state field, so the voters lie close to the port.
     o.cmd_ready          = s.cmd_ready;
     o.done_valid         = s.pulse.done_valid;
     o.done_status        = s.pulse.done_status;
@@ -794,10 +793,9 @@ module stripe_engine_ctl #(
     o.stat_uncorrectable = s.pulse.stat_uncorrectable;
     o.stat_stripe_done   = s.pulse.done_valid;
     o.stat_write_retry   = s.pulse.stat_write_retry;
-    o.ch_cmd_valid       = s.offer;
+    o.ch_cmd_valid       = s.shown;
     o.ch_cmd_read        = !s.offer_write;
     o.ch_cmd_half        = s.offer_half;
-    o.ch_cmd_stripe      = s.offer_write ? s.ctx[s.offer_half].stripe : s.stripe;
   end
 
   always_ff @(posedge clk or negedge rst_n)
