@@ -11,6 +11,7 @@ LUT_NS = 0.45
 OUT = os.environ.get("PATHS_OUT", "paths.txt")
 PLACEMENT = os.environ.get("PLACEMENT_OUT", os.path.join(os.path.dirname(OUT), "placement.tsv"))
 COMB_INPUTS = ("A", "B", "C", "D", "M", "FCI", "FXA", "FXB")
+CONSTANTS = ("$PACKER_GND_NET", "$PACKER_VCC_NET")  # not timed; their route delays are meaningless
 
 
 def clock_of(cell):
@@ -37,7 +38,7 @@ def arrival(net):
         return memo[key]
     best = (0.0, [cell.name])
     for name, info in cell.ports:
-        if name not in COMB_INPUTS or info.net is None or info.net.name == key:
+        if name not in COMB_INPUTS or info.net is None or info.net.name == key or info.net.name in CONSTANTS:
             continue
         wire = pin_delay(info.net, cell.name, name)
         start, path = arrival(info.net)
@@ -58,7 +59,7 @@ for name, cell in ctx.cells:
     if cell.type not in ("TRELLIS_FF", "DP16KD"):
         continue
     for port, info in cell.ports:
-        if info.net is None or port.startswith("CLK") or port in ("LSR", "RSTA", "RSTB"):
+        if info.net is None or info.net.name in CONSTANTS or port.startswith("CLK") or port in ("LSR", "RSTA", "RSTB"):
             continue
         if cell.type == "TRELLIS_FF" and port not in ("DI", "M", "CE"):
             continue
