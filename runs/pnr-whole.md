@@ -185,16 +185,42 @@ cannot be routed by nextpnr with the copy regions, and that the design must shri
 result is possible. How far it must shrink is not known; no smaller netlist of the whole design has
 been routed.
 
+## Run 3: registered unit boundaries
+
+Netlist of the merged boundary work (`runs/unit-boundaries.md`) before the cache manager's port
+registers were moved into the copies' state (commit `abd186a`, 70,942 LUT4, 72,908 TRELLIS_COMB
+after packing); the later fix changes only which cache-manager flip-flops are
+voted. Static placer, seeds 1 and 2, the floorplan of run 2.
+
+| Seed | Copy cells pulled back | Placement check | clk_core | clk_tx | clk_tx90 | clk_emmc | rx_a | rx_b |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 2,692 | PASS | 61.38 | 101.63 | 114.40 | 65.75 | 163.59 | 141.86 |
+| 2 | 2,681 | PASS | 60.68 | 102.92 | 131.15 | 64.77 | 165.26 | 157.06 |
+
+Placed estimates in MHz. clk_core went from 35 to 61 MHz with the boundaries registered. clk_tx fell
+from about 119 to 102 MHz; the return links' transmit logic did not change, so this is placement,
+and it is not yet understood.
+
+Routing behaved as in run 2: overused wires 111,652, 74,601, 52,932, 40,774, 34,248, 30,496 and
+28,500 in the first seven iterations of seed 1, about five minutes each, then stopped. The heat map
+again has the SDRAM controller's middle strip (22 per tile) and the eMMC channels around EBR row 70
+on top. By wire type, most overused wires are the tiles' local input wires (router2's type NONE,
+13,719 at iteration 4), then the length-6 and length-2 horizontal and vertical wires; the tiles run
+out of inputs before the long wires run out, which is what a packing this dense does.
+
+### Trial: copies as a T
+
+In the strips of run 2 the middle copy carries the votes between the outer two. We tried putting
+copies a and b side by side over two thirds of each box and copy c under both, so that each pair
+shares a border. The eMMC boxes could not take it: their c bands would have been two rows high and
+86% full, and the fill check stopped the run, as it should. With the T for every other unit and strips
+for the eMMC channels, wire length after placement was 711,000 against 621,000, and overuse fell more
+slowly (71,217 against 52,932 at iteration 3), so the trial was stopped and the strips kept.
+
 ## Next steps
 
-- Register the handshakes at unit boundaries (`cm_cancel`, `se_cmd_valid` and `se_cmd_ready`,
-  `count_inc`, `reg_req_ready`, `event_ready`), and move the register block between the links.
-- Give the stripe engine's datapath an area of its own at lower density, and lower the density
-  around the copy regions (larger boxes at lower fill, or a keep-out for datapath in them).
-- Find why the static placer leaves copy cells outside their regions (clusters of a constrained LUT
-  with an unconstrained flip-flop are one candidate).
-- Only clocks are promoted to global networks by this nextpnr. We tried moving every reset net that
-  reaches 500 or more flip-flops onto a DCCA in a pre-pack script, but only one net qualified (559
-  resets in the register block): Yosys inverts the active-low domain reset in a LUT inside every
-  kept module, so the reset fans out as hundreds of small nets, not one large one. The script was
-  dropped and is not a cause of the congestion.
+- Shrink the design. The router runs out of tile inputs, so routing needs fewer LUTs per tile, not a
+  different floorplan. The copies hold most of the logic (three control copies per unit, each with its
+  own voters).
+- Relieve the SDRAM controller's middle strip and the eMMC boxes on EBR row 70 (the rings' data).
+- The 570 core-clock registers over 8 LUT levels (`make depth`).
