@@ -50,7 +50,8 @@ Q = 2·Q XOR D(i) at each chunk, so P and Q leave the engines while chunk 0 stre
 stripe the engine adds 2^i·(D(i)old XOR D(i)new) to the old Q with a run-time GF constant.
 
 The stripe engine needs s mod NDEV for the rotation. It forms it with a restoring division, one
-quotient bit per cycle over the 32 bits of the stripe number, which takes 32 core cycles per command.
+quotient bit per cycle over the 28 bits of the stripe number (every stripe is below 2^28, so that its
+device sector 16s fits 32 bits), which takes 28 core cycles per command.
 
 SECDED code
 ~~~~~~~~~~~

@@ -17,11 +17,11 @@ or run that covers each in `doc/design_review.rst`.
 | `rtl/` | SystemVerilog: `common` (SECDED, voters, synchronizers, ECC RAM wrappers), `link`, `cache`, `parity`, `sdram`, `emmc`, `regs`, `top` (`hr_top` device top, `hr_io` I/O ring, `hr_core`) |
 | `rtl/files.f` | source list in compile order |
 | `constraints/` | `make_pins.py`, which writes `hr_top.lpf` and `pinout.csv` from the Trellis database |
-| `flow/` | Yosys script, TMR floorplan and the nextpnr scripts: copy regions before placement, placed cells and longest paths before routing, clock crossings after routing |
+| `flow/` | Yosys script, TMR floorplan and the nextpnr scripts: copy regions before placement, stray copy cells pulled back into their regions and placed cells and longest paths before routing, clock crossings after routing |
 | `refmodel/` | C++ reference model (mapping, P, Q, every one- and two-device rebuild, SECDED, CRCs, frames) |
 | `tb/` | Verilator top-level testbench with host link, SDRAM and eMMC device models; `tb/unit/` unit testbenches |
 | `model/` | Murphi models of the message protocol and of the lock and directory pipeline |
-| `scripts/` | lint, netlist TMR check, placement check, LPF rule check, planted-fault check, run summaries |
+| `scripts/` | lint, netlist TMR check, logic-depth check, placement check, LPF rule check, planted-fault check, run summaries |
 | `sim/prims/` | behavioural models of the ECP5 primitives used, for simulation only |
 | `tests/` | test inputs written here (`cases/`), and the list of known misses |
 | `runs/` | records of the runs that decided something |
@@ -36,7 +36,8 @@ make test
 
 It runs, in order: lint (Verilator `-Wall` and slang, for 8 and 9 data devices), the reference-model
 unit tests, the unit testbenches and the self-tests of the checks, the short top-level testbench,
-whole-design synthesis, packing for the device, the netlist TMR check and the planted-fault check.
+whole-design synthesis, packing for the device, the netlist TMR check, the logic-depth check and the
+planted-fault check.
 A test listed in `tests/known_misses.txt` may fail; it is reported as a known miss with its reason, and
 the run fails if it passes (the list must then be updated) or if any other test fails.
 
