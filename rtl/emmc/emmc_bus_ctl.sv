@@ -102,19 +102,133 @@ module emmc_bus_ctl
   assign dat_full  = &s.dat_count;
   assign ring_step = s.dat_count[2:0] == 3'd0 && !s.dat_count[9];
 
-  logic failed;
-
-  // Counters only load or step, and each takes one decision per cycle.
-  logic       cmd_load, cmd_inc, dat_load, dat_inc, block_clear, block_inc;
+  // COUNTERS
+  // Each counter reloads from a preset chosen by the phase it is leaving, because that phase has
+  // one successor that counts. A load on the way to a phase that does not count is harmless.
+  logic       cmd_load, cmd_inc, dat_load, dat_inc;
   logic [7:0] cmd_preset;
   logic [9:0] dat_preset;
 
   always_comb begin
+    cmd_load   = 1'b0;
+    cmd_inc    = 1'b0;
+    cmd_preset = CMD_GAP;
+    case (s.cmd_phase)
+      CP_GAP: begin
+        cmd_preset = CMD_SEND;
+        cmd_load   = tx_step && cmd_full;
+        cmd_inc    = tx_step;
+      end
+      CP_SEND: begin
+        cmd_preset = CMD_WAIT;
+        cmd_load   = tx_step && cmd_full;
+        cmd_inc    = tx_step;
+      end
+      CP_WAIT: begin
+        cmd_preset = (response == RSP_R2) ? CMD_R2 : CMD_R1;
+        cmd_load   = rx_valid && (sense.cmd_start || cmd_full);
+        cmd_inc    = rx_valid;
+      end
+      CP_RECV: begin
+        cmd_preset = CMD_SKIP;
+        cmd_load   = rx_valid && cmd_full;
+        cmd_inc    = rx_valid;
+      end
+      CP_SKIP: begin
+        cmd_preset = CMD_BUSY;
+        cmd_load   = rx_valid && cmd_full;
+        cmd_inc    = rx_valid;
+      end
+      CP_BUSY:
+        cmd_inc = tick;
+      CP_DONE: begin
+        cmd_load = 1'b1;
+        if (s.seq == SQ_INIT && !(s.result == RES_OK || (s.result == RES_OTHER && !dat_full)))
+          cmd_preset = CMD_RESET;
+      end
+      default:
+        if (s.seq inside {SQ_RESET, SQ_POWER}) begin
+          if (s.seq == SQ_RESET) cmd_preset = CMD_POWER;
+          cmd_load = tx_step && cmd_full;
+          cmd_inc  = tx_step;
+        end else begin
+          cmd_load = 1'b1;
+        end
+    endcase
+  end
+
+  always_comb begin
+    dat_load   = 1'b0;
+    dat_inc    = 1'b0;
+    dat_preset = DAT_OP_COND;
+    case (s.dat_phase)
+      DP_WR_GAP, DP_WR_DATA, DP_WR_CRC, DP_RD_DATA, DP_RD_CRC:
+        dat_inc = 1'b1;
+      DP_WR_END: begin
+        dat_preset = DAT_WAIT;
+        dat_load   = 1'b1;
+      end
+      DP_WR_TOKEN_WAIT: begin
+        dat_preset = DAT_TOKEN;
+        dat_load   = sense.dat_start;
+        dat_inc    = 1'b1;
+      end
+      DP_WR_TOKEN: begin
+        dat_preset = DAT_SKIP;
+        dat_load   = dat_full;
+        dat_inc    = 1'b1;
+      end
+      DP_WR_SKIP: begin
+        dat_preset = DAT_BUSY;
+        dat_load   = dat_full;
+        dat_inc    = 1'b1;
+      end
+      DP_WR_BUSY: begin
+        dat_preset = DAT_WR_GAP;
+        dat_load   = sense.dat[0];
+        dat_inc    = tick;
+      end
+      DP_RD_WAIT: begin
+        dat_preset = DAT_RD_DATA;
+        dat_load   = !sense.dat[0];
+        dat_inc    = tick;
+      end
+      DP_RD_END: begin
+        dat_preset = DAT_READ;
+        dat_load   = 1'b1;
+      end
+      DP_IDLE:
+        case (s.seq)
+          // The data counter is free during identification and times the CMD1 loop.
+          SQ_INIT: begin
+            dat_load = s.cmd_phase == CP_DONE && s.cmd_sel == SEL_GO_IDLE;
+            dat_inc  = tick && !dat_full;
+          end
+          SQ_COUNT: begin
+            dat_preset = DAT_READ;
+            dat_load   = 1'b1;
+          end
+          SQ_ADDRESS: begin
+            dat_preset = DAT_WR_GAP;
+            dat_load   = 1'b1;
+          end
+          SQ_DONE: begin
+            dat_preset = DAT_RELEASE;
+            dat_load   = 1'b1;
+          end
+          SQ_RELEASE:
+            dat_inc = 1'b1;
+          default: ;
+        endcase
+      default: ;
+    endcase
+  end
+
+  // NEXT STATE
+  logic failed, block_clear, block_inc;
+
+  always_comb begin
     failed      = 1'b0;
-    cmd_load    = 1'b0;
-    cmd_inc     = 1'b0;
-    dat_load    = 1'b0;
-    dat_inc     = 1'b0;
     block_clear = 1'b0;
     block_inc   = 1'b0;
     n = s;
@@ -132,33 +246,22 @@ module emmc_bus_ctl
     // A stop after a failure leaves the result of the failed attempt alone.
     case (s.cmd_phase)
       CP_GAP:
-        if (tx_step) begin
-          cmd_inc = 1'b1;
-          if (cmd_full) begin
-            drive.cmd_load = 1'b1;
-            cmd_load       = 1'b1;
-            n.cmd_phase    = CP_SEND;
-          end
+        if (tx_step && cmd_full) begin
+          drive.cmd_load = 1'b1;
+          n.cmd_phase    = CP_SEND;
         end
 
       CP_SEND:
         if (tx_step) begin
-          cmd_inc = 1'b1;
-          if (cmd_full) begin
-            cmd_load    = 1'b1;
-            n.cmd_phase = (response == RSP_NONE) ? CP_DONE : CP_WAIT;
-          end else begin
-            drive.cmd_shift = 1'b1;
-          end
+          if (cmd_full) n.cmd_phase = (response == RSP_NONE) ? CP_DONE : CP_WAIT;
+          else          drive.cmd_shift = 1'b1;
         end
 
       CP_WAIT:
         if (rx_valid) begin
-          cmd_inc = 1'b1;
           if (sense.cmd_start) begin
             drive.rsp_shift = 1'b1;
             drive.rsp_clear = 1'b1;
-            cmd_load        = 1'b1;
             n.cmd_phase     = CP_RECV;
           end else if (cmd_full) begin
             if (s.seq != SQ_STOP) n.result = RES_TIMEOUT;
@@ -169,13 +272,11 @@ module emmc_bus_ctl
       // The start bit is already in, so 46 bits follow (134 for R2) before the end bit.
       CP_RECV:
         if (rx_valid) begin
-          cmd_inc = 1'b1;
           if (cmd_full) begin
             if (s.seq != SQ_STOP) begin
               if (!(sense.cmd && sense.rsp_good))                        n.result = RES_CRC;
               else if (s.cmd_sel == SEL_OP_COND && !sense.rsp_ocr_ready) n.result = RES_OTHER;
             end
-            cmd_load    = 1'b1;
             n.cmd_phase = (sense.cmd && sense.rsp_good && busy_after(s.cmd_sel)) ? CP_SKIP : CP_DONE;
           end else begin
             // The CID carries its own CRC7 over bits 127..8, so R2 restarts the check there.
@@ -185,23 +286,14 @@ module emmc_bus_ctl
         end
 
       CP_SKIP:
-        if (rx_valid) begin
-          cmd_inc = 1'b1;
-          if (cmd_full) begin
-            cmd_load    = 1'b1;
-            n.cmd_phase = CP_BUSY;
-          end
-        end
+        if (rx_valid && cmd_full) n.cmd_phase = CP_BUSY;
 
       CP_BUSY:
         if (rx_valid && sense.dat[0]) begin
           n.cmd_phase = CP_DONE;
-        end else if (tick) begin
-          cmd_inc = 1'b1;
-          if (cmd_full) begin
-            if (s.seq != SQ_STOP) n.result = RES_TIMEOUT;
-            n.cmd_phase = CP_DONE;
-          end
+        end else if (tick && cmd_full) begin
+          if (s.seq != SQ_STOP) n.result = RES_TIMEOUT;
+          n.cmd_phase = CP_DONE;
         end
 
       default: ;
@@ -212,7 +304,6 @@ module emmc_bus_ctl
     // cycles before it is loaded, because the port B output is shared with the ring sweep.
     case (s.dat_phase)
       DP_WR_GAP: begin
-        dat_inc       = 1'b1;
         drive.ring_en = ring_step;
         if (s.dat_count[1:0] == 2'd2) begin
           drive.dat_sel   = DS_START;
@@ -225,7 +316,6 @@ module emmc_bus_ctl
 
       // Runs from the cycle after the start bit to the last data byte, 513 cycles.
       DP_WR_DATA: begin
-        dat_inc       = 1'b1;
         drive.ring_en = ring_step;
         if (s.dat_count[9] && s.dat_count[1:0] == 2'd3) begin
           drive.dat_sel    = DS_CRC;
@@ -243,7 +333,6 @@ module emmc_bus_ctl
 
       DP_WR_CRC: begin
         drive.crc_invert = s.ring_double;
-        dat_inc = 1'b1;
         if (s.dat_count[3:0] == 4'd3) begin
           drive.dat_sel = DS_END;
           n.dat_phase   = DP_WR_END;
@@ -254,74 +343,54 @@ module emmc_bus_ctl
 
       DP_WR_END: begin
         drive.dat_sel = DS_IDLE;
-        dat_load      = 1'b1;
         n.dat_phase   = DP_WR_TOKEN_WAIT;
       end
 
-      DP_WR_TOKEN_WAIT: begin
-        dat_inc = 1'b1;
+      DP_WR_TOKEN_WAIT:
         if (sense.dat_start) begin
-          dat_load    = 1'b1;
           n.dat_phase = DP_WR_TOKEN;
         end else if (dat_full) begin
           n.result    = RES_TIMEOUT;
           n.dat_phase = DP_DONE;
         end
-      end
 
-      DP_WR_TOKEN: begin
-        dat_inc = 1'b1;
+      DP_WR_TOKEN:
         if (!dat_full) begin
           drive.token_shift = 1'b1;
         end else if (s.ring_double) begin
           n.result    = RES_OTHER;
           n.dat_phase = DP_DONE;
         end else if (sense.token_good) begin
-          dat_load    = 1'b1;
           n.dat_phase = DP_WR_SKIP;
         end else begin
           n.result    = RES_CRC;
           n.dat_phase = DP_DONE;
         end
-      end
 
-      DP_WR_SKIP: begin
-        dat_inc = 1'b1;
-        if (dat_full) begin
-          dat_load    = 1'b1;
-          n.dat_phase = DP_WR_BUSY;
-        end
-      end
+      DP_WR_SKIP:
+        if (dat_full) n.dat_phase = DP_WR_BUSY;
 
       DP_WR_BUSY:
         if (sense.dat[0]) begin
-          dat_load = 1'b1;
           if (s.block == 4'd15) begin
             n.dat_phase = DP_DONE;
           end else begin
             block_inc   = 1'b1;
             n.dat_phase = DP_WR_GAP;
           end
-        end else if (tick) begin
-          dat_inc = 1'b1;
-          if (dat_full) begin
-            n.result    = RES_TIMEOUT;
-            n.dat_phase = DP_DONE;
-          end
+        end else if (tick && dat_full) begin
+          n.result    = RES_TIMEOUT;
+          n.dat_phase = DP_DONE;
         end
 
       // DATA ENGINE, READ
       DP_RD_WAIT:
         if (!sense.dat[0]) begin
           drive.rx_clear = 1'b1;
-          dat_load       = 1'b1;
           n.dat_phase    = DP_RD_DATA;
-        end else if (tick) begin
-          dat_inc = 1'b1;
-          if (dat_full) begin
-            n.result    = RES_TIMEOUT;
-            n.dat_phase = DP_DONE;
-          end
+        end else if (tick && dat_full) begin
+          n.result    = RES_TIMEOUT;
+          n.dat_phase = DP_DONE;
         end
 
       // Each word goes to the ring in the cycle after its last byte, while the next one fills.
@@ -329,14 +398,12 @@ module emmc_bus_ctl
         drive.rx_data = 1'b1;
         drive.rx_hold = s.dat_count[2:0] == 3'd7;
         drive.ring_en = ring_step;
-        dat_inc       = 1'b1;
         if (s.dat_count[8:0] == 9'd503) n.dat_phase = DP_RD_CRC;
       end
 
       DP_RD_CRC: begin
         drive.rx_crc  = 1'b1;
         drive.ring_en = ring_step;
-        dat_inc       = 1'b1;
         if (s.dat_count[3:0] == 4'd7) n.dat_phase = DP_RD_END;
       end
 
@@ -344,7 +411,6 @@ module emmc_bus_ctl
       // transfer closed-ended and the device keeps sending.
       DP_RD_END: begin
         if (sense.rx_bad) n.result = RES_CRC;
-        dat_load = 1'b1;
         if (s.block == 4'd15) begin
           n.dat_phase = DP_DONE;
         end else begin
@@ -361,34 +427,20 @@ module emmc_bus_ctl
       SQ_RESET: begin
         n.cmd_phase = CP_IDLE;
         n.dat_phase = DP_IDLE;
-        if (tx_step) begin
-          cmd_inc = 1'b1;
-          if (cmd_full) begin
-            cmd_load = 1'b1;
-            n.seq    = SQ_POWER;
-          end
-        end
+        if (tx_step && cmd_full) n.seq = SQ_POWER;
       end
 
       SQ_POWER:
-        if (tx_step) begin
-          cmd_inc = 1'b1;
-          if (cmd_full) begin
-            n.cmd_sel   = SEL_GO_IDLE;
-            cmd_load    = 1'b1;
-            n.cmd_phase = CP_GAP;
-            n.seq       = SQ_INIT;
-          end
+        if (tx_step && cmd_full) begin
+          n.cmd_sel   = SEL_GO_IDLE;
+          n.cmd_phase = CP_GAP;
+          n.seq       = SQ_INIT;
         end
 
-      // The data counter is free during identification and times the CMD1 loop.
-      SQ_INIT: begin
-        if (tick && !dat_full) dat_inc = 1'b1;
+      SQ_INIT:
         if (s.cmd_phase == CP_DONE) begin
           n.result    = RES_OK;
-          cmd_load    = 1'b1;
           n.cmd_phase = CP_GAP;
-          if (s.cmd_sel == SEL_GO_IDLE) dat_load = 1'b1;
           case (s.result)
             RES_OK:
               if (s.cmd_sel == SEL_LAST_INIT) begin
@@ -409,7 +461,6 @@ module emmc_bus_ctl
             end
           endcase
         end
-      end
 
       SQ_IDLE:
         if (req) begin
@@ -420,7 +471,6 @@ module emmc_bus_ctl
           n.ring_single = 1'b0;
           n.ring_double = 1'b0;
           n.cmd_sel     = SEL_COUNT;
-          cmd_load      = 1'b1;
           n.cmd_phase   = CP_GAP;
           n.seq         = SQ_COUNT;
         end
@@ -429,12 +479,10 @@ module emmc_bus_ctl
         if (s.seq == SQ_COUNT && s.cmd_phase == CP_DONE) begin
           if (s.result == RES_OK) begin
             n.cmd_sel   = s.read ? SEL_READ : SEL_WRITE;
-            cmd_load    = 1'b1;
             n.cmd_phase = CP_GAP;
             n.seq       = SQ_ADDRESS;
             if (s.read) begin
               block_clear = 1'b1;
-              dat_load    = 1'b1;
               n.dat_phase = DP_RD_WAIT;
             end
           end else begin
@@ -449,7 +497,6 @@ module emmc_bus_ctl
             failed = 1'b1;
           end else if (!s.read) begin
             block_clear = 1'b1;
-            dat_load    = 1'b1;
             n.dat_phase = DP_WR_GAP;
           end
         end
@@ -468,7 +515,6 @@ module emmc_bus_ctl
           if (s.result == RES_TIMEOUT) n.toggles.timeout   = !s.toggles.timeout;
           if (s.result == RES_CRC)     n.toggles.crc_error = !s.toggles.crc_error;
           n.cmd_sel   = SEL_STOP;
-          cmd_load    = 1'b1;
           n.cmd_phase = CP_GAP;
           n.seq       = SQ_STOP;
         end
@@ -482,7 +528,6 @@ module emmc_bus_ctl
             n.result        = RES_OK;
             n.toggles.retry = !s.toggles.retry;
             n.cmd_sel       = SEL_COUNT;
-            cmd_load        = 1'b1;
             n.cmd_phase     = CP_GAP;
             n.seq           = SQ_COUNT;
           end else begin
@@ -492,45 +537,17 @@ module emmc_bus_ctl
         end
 
       SQ_DONE:
-        if (!req) begin
-          dat_load = 1'b1;
-          n.seq    = SQ_RELEASE;
-        end
+        if (!req) n.seq = SQ_RELEASE;
 
       // Busy drops a few cycles after ack, so the core never sees busy low while ack is high.
-      SQ_RELEASE: begin
-        dat_inc = 1'b1;
+      SQ_RELEASE:
         if (dat_full) n.seq = SQ_IDLE;
-      end
 
       default: n.seq = SQ_RESET;
     endcase
 
-    // COUNTERS
-    // Presets follow the phase or step that the load enters.
-    case (n.cmd_phase)
-      CP_GAP:  cmd_preset = CMD_GAP;
-      CP_SEND: cmd_preset = CMD_SEND;
-      CP_WAIT: cmd_preset = CMD_WAIT;
-      CP_RECV: cmd_preset = (response == RSP_R2) ? CMD_R2 : CMD_R1;
-      CP_SKIP: cmd_preset = CMD_SKIP;
-      CP_BUSY: cmd_preset = CMD_BUSY;
-      default: cmd_preset = (n.seq == SQ_RESET) ? CMD_RESET : CMD_POWER;
-    endcase
-
-    case (n.dat_phase)
-      DP_WR_GAP:        dat_preset = DAT_WR_GAP;
-      DP_WR_TOKEN_WAIT: dat_preset = DAT_WAIT;
-      DP_WR_TOKEN:      dat_preset = DAT_TOKEN;
-      DP_WR_SKIP:       dat_preset = DAT_SKIP;
-      DP_WR_BUSY:       dat_preset = DAT_BUSY;
-      DP_RD_WAIT:       dat_preset = DAT_READ;
-      DP_RD_DATA:       dat_preset = DAT_RD_DATA;
-      default:          dat_preset = (n.seq == SQ_RELEASE) ? DAT_RELEASE : DAT_OP_COND;
-    endcase
-
-    n.cmd_count = cmd_load ? cmd_preset : cmd_inc ? s.cmd_count + 8'd1 : s.cmd_count;
-    n.dat_count = dat_load ? dat_preset : dat_inc ? s.dat_count + 10'd1 : s.dat_count;
+    n.cmd_count = cmd_load ? cmd_preset : s.cmd_count + 8'(cmd_inc);
+    n.dat_count = dat_load ? dat_preset : s.dat_count + 10'(dat_inc);
     n.block     = block_clear ? 4'd0 : block_inc ? s.block + 4'd1 : s.block;
 
     // PAD LEVELS
