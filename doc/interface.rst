@@ -67,7 +67,7 @@ Device ports
    * - ``emmc_clk``
      - NDEV
      - out
-     - eMMC clock, 400 kHz during initialization, then 50 MHz
+     - eMMC clock, 390.6 kHz during initialization, then 50 MHz
    * - ``emmc_rst_n``
      - NDEV
      - out

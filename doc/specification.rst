@@ -482,11 +482,12 @@ from a chosen device.
 eMMC channel
 ~~~~~~~~~~~~
 
-Each channel initializes its device at 400 kHz (CMD0, CMD1 with 0x40FF8080 until the OCR is ready,
+Each channel initializes its device at 390.6 kHz (CMD0, CMD1 with 0x40FF8080 until the OCR is ready,
 CMD2, CMD3 with RCA 1, CMD7, CMD6 0x03B70200 for the 8-bit bus, CMD6 0x03B90100 for high speed) and
-then runs 8-bit SDR at 50 MHz. The 400 kHz clock is one 50 MHz pulse on ``emmc_clk_en`` every
-125 emmc clocks, so the pad only ever carries the emmc clock or nothing. A failed initialization step,
-or a device that stays busy through 4000 CMD1 tries, restarts from the reset pin.
+then runs 8-bit SDR at 50 MHz. The slow clock is one 50 MHz pulse on ``emmc_clk_en`` every
+128 emmc clocks, so the pad only ever carries the emmc clock or nothing. The divider is a power of two
+because it is also the low end of the timeout prescaler, which then needs no wrap compare. A failed
+initialization step, or a device that stays busy through 1 s of CMD1 tries, restarts from the reset pin.
 
 A chunk is CMD23 (16 blocks) and then CMD25 or CMD18. Write data is read from the ring, corrected,
 and fed to the eight CRC16 generators. A ring word that cannot be corrected inverts the CRC of its
@@ -897,7 +898,7 @@ SDRAM controller raises no ready until its power-up sequence has finished.
        adopts the host's seq.
    * - emmc
      - Resets the bus side of every channel. Each channel drives its device reset low for 100 emmc
-       clocks, waits 128 slow clocks (320 us) and initializes again.
+       clocks, waits 128 slow clocks (328 us) and initializes again.
      - Each core-side port sees ready fall and ends its command in flight with status 3 (device not
        ready). The rings keep their content. The stripe engine counts the failure as one write
        attempt, waits for ready and retries from the ring. An interrupted RMW read aborts and the

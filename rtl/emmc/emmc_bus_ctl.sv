@@ -4,7 +4,6 @@ module emmc_bus_ctl
   import emmc_pkg::*;
 #(
   parameter int SAMPLE_DELAY    = 4,
-  parameter int SLOW_DIV        = 125,
   parameter int RESET_CYCLES    = 100,
   parameter int POWER_STEPS     = 128,
   parameter int OP_COND_TIMEOUT = 50_000_000,
@@ -29,6 +28,7 @@ module emmc_bus_ctl
 
   // Samples reach the datapath input register one cycle after emmc_cmd_in shows them.
   localparam int LATENCY      = SAMPLE_DELAY + 1;
+  localparam int SLOW_DIV     = 2 ** SLOW_BITS;
   localparam int PULSE_PHASE  = SLOW_DIV / 2;
   localparam int SAMPLE_PHASE = SLOW_DIV - 1;
   localparam int GAP_STEPS    = 8;
@@ -41,7 +41,7 @@ module emmc_bus_ctl
   localparam int OP_COND_TICKS = (OP_COND_TIMEOUT + TICK_CYCLES - 1) / TICK_CYCLES + 1;
 
   if (BUSY_TICKS > 256 || READ_TICKS > 1024 || OP_COND_TICKS > 1023 || RESET_STEPS > 256
-      || POWER_STEPS > 256 || LATENCY + RESPONSE_WINDOW > 255 || SLOW_DIV > 128) begin : bad_timing
+      || POWER_STEPS > 256 || LATENCY + RESPONSE_WINDOW > 255) begin : bad_timing
     $error("emmc_bus_ctl: a timing parameter does not fit its counter");
   end
 
@@ -83,16 +83,15 @@ module emmc_bus_ctl
   );
 
   // PACING
-  // The divider runs in every mode and doubles as the timeout prescaler. Slow mode changes
+  // The divider and the prescaler form one counter that runs in every mode. Slow mode changes
   // outputs at phase 0, pulses the pad clock at mid-period and samples just before the next
   // step, so CMD and DAT are stable for half a period either side of the edge.
-  logic fast, tx_step, rx_valid, wrap, tick;
+  logic fast, tx_step, rx_valid, tick;
 
   assign fast     = s.seq > SQ_INIT;
-  assign tx_step  = fast || s.div == 7'(0);
-  assign rx_valid = fast || s.div == 7'(SAMPLE_PHASE);
-  assign wrap     = s.div == 7'(SLOW_DIV - 1);
-  assign tick     = wrap && &s.prescale;
+  assign tx_step  = fast || s.div == SLOW_BITS'(0);
+  assign rx_valid = fast || s.div == SLOW_BITS'(SAMPLE_PHASE);
+  assign tick     = &{s.prescale, s.div};
 
   response_t response;
   assign response = response_of(s.cmd_sel);
@@ -232,8 +231,7 @@ module emmc_bus_ctl
     block_clear = 1'b0;
     block_inc   = 1'b0;
     n = s;
-    n.div      = wrap ? 7'd0 : s.div + 7'd1;
-    n.prescale = wrap ? s.prescale + 1'b1 : s.prescale;
+    {n.prescale, n.div} = {s.prescale, s.div} + 1'b1;
 
     n.toggles.scrub_single = s.toggles.scrub_single ^ scrub_single;
     n.toggles.scrub_double = s.toggles.scrub_double ^ scrub_double;
@@ -554,7 +552,7 @@ module emmc_bus_ctl
     drive.cmd_sel   = s.cmd_sel;
     drive.ring_we   = s.read;
     drive.ring_addr = {s.half, s.block, s.dat_count[8:3]};
-    drive.clk_en    = fast || s.div == 7'(PULSE_PHASE);
+    drive.clk_en    = fast || s.div == SLOW_BITS'(PULSE_PHASE);
     drive.rst_n     = s.seq != SQ_RESET;
     drive.cmd_oe    = s.cmd_phase == CP_SEND;
     drive.dat_oe    = s.dat_phase inside {DP_WR_DATA, DP_WR_CRC, DP_WR_END};

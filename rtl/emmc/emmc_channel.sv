@@ -3,7 +3,6 @@ module emmc_channel
   import emmc_pkg::*;
 #(
   parameter int SAMPLE_DELAY    = 4,            // emmc_clk_en cycle to the cycle emmc_*_in show the answer
-  parameter int SLOW_DIV        = 125,          // 400 kHz from 50 MHz
   parameter int RESET_CYCLES    = 100,
   parameter int POWER_STEPS     = 128,          // slow clocks after reset release, 320 us
   parameter int OP_COND_TIMEOUT = 50_000_000,   // 1 s of CMD1 busy
@@ -118,7 +117,7 @@ module emmc_channel
   );
 
   emmc_bus_tmr #(
-    .SAMPLE_DELAY(SAMPLE_DELAY), .SLOW_DIV(SLOW_DIV), .RESET_CYCLES(RESET_CYCLES),
+    .SAMPLE_DELAY(SAMPLE_DELAY), .RESET_CYCLES(RESET_CYCLES),
     .POWER_STEPS(POWER_STEPS), .OP_COND_TIMEOUT(OP_COND_TIMEOUT), .RESPONSE_WINDOW(RESPONSE_WINDOW),
     .BUSY_TIMEOUT(BUSY_TIMEOUT), .READ_TIMEOUT(READ_TIMEOUT)
   ) bus_control (

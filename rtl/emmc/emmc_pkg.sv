@@ -147,6 +147,7 @@ package emmc_pkg;
 
   typedef enum logic [2:0] {DS_HOLD, DS_IDLE, DS_START, DS_DATA, DS_CRC, DS_END} dat_select_t;
 
+  localparam int SLOW_BITS     = 7;       // emmc clocks per slow period, as a power of two
   localparam int PRESCALE_BITS = 9;       // slow periods per timeout tick, as a power of two
 
   // CROSSING WORDS
@@ -179,7 +180,7 @@ package emmc_pkg;
     logic                     read;        // taken when the request arrives
     logic                     half;
     logic [3:0]               retries;     // retries left in this chunk
-    logic [6:0]               div;
+    logic [SLOW_BITS-1:0]     div;
     logic [PRESCALE_BITS-1:0] prescale;
     result_t                  result;      // first failure of the attempt, or of the identification step
     logic                     ring_single;
