@@ -47,27 +47,25 @@ module emmc_datapath
       dat_echo <= {dat_echo[SAMPLE_DELAY-1:0], drive.dat_oe};
     end
 
-  // COMMAND OUT
+  // COMMAND SHIFT REGISTER
+  // The frame goes out and the response comes in through one register, because a command never
+  // sends and receives at once. It holds response bits 45..1 when the end bit is on the input, so
+  // the CRC7 of a good response has just run through zero.
   logic [47:0] frame;
+  logic [44:7] response;       // bits 6..0 are the CRC7, checked as it shifts in
+  logic [6:0]  response_crc;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)               frame <= '1;
     else if (drive.cmd_load)  frame <= command_frame(drive.cmd_sel, sector, sector_crc);
     else if (drive.cmd_shift) frame <= {frame[46:0], 1'b1};
-
-  assign cmd_out = frame[47];
-
-  // RESPONSE IN
-  // Holds response bits 45..1 when the end bit is on the input, so the CRC7 of a good
-  // response has just run through zero.
-  logic [44:0] response;
-  logic [6:0]  response_crc;
+    else if (drive.rsp_shift) frame <= {frame[46:0], cmd_q};
 
   always_ff @(posedge clk)
-    if (drive.rsp_shift) begin
-      response     <= {response[43:0], cmd_q};
-      response_crc <= drive.rsp_clear ? 7'h00 : crc7_bit(response_crc, cmd_q);
-    end
+    if (drive.rsp_shift) response_crc <= drive.rsp_clear ? 7'h00 : crc7_bit(response_crc, cmd_q);
+
+  assign cmd_out  = frame[47];
+  assign response = frame[44:7];
 
   logic crc_ok;
   assign crc_ok = response_crc == 7'h00;
