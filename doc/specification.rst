@@ -168,13 +168,13 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``cache_manager``, ``cache_manager_ctl``, ``lock_table``, ``lock_table_ctl``
      - core
      - lock table 3 × 64 × 72, one ``ecc_ram_sdp`` per copy
-     - 558 flip-flops (synthesis), lock sequencer 54 bits
+     - 241 flip-flops per copy (synthesis), lock sequencer 56 bits
      - built
    * - Stripe directory
      - ``stripe_directory``, ``stripe_directory_ctl``
      - core
      - tag RAM 2·NSETS × 72, bitmap RAM NDATA·NSETS × 72
-     - set buffer and way flags, 323 bits (392 at NDATA = 9)
+     - set buffer and way flags, 326 bits (395 at NDATA = 9), held three times and voted
      - built
    * - Stripe engine
      - ``stripe_engine``, ``stripe_engine_ctl``, ``stripe_engine_tmr``
@@ -283,9 +283,10 @@ crossing. A parity error spoils the ACK header CRC, so the host drops that ACK a
 Cache manager ports
 ~~~~~~~~~~~~~~~~~~~
 
-Every output of the cache manager leaves from a register of the three control copies through the
-output voter, so no input reaches an output in the same clock. Handshakes keep the valid/ready rule,
-and their timing differs from a combinational port as follows.
+Every output of the cache manager is formed from registers only: the voted state of the three
+control copies, passed through the output voter, and the address records described below. No input
+reaches an output in the same clock. Handshakes keep the valid/ready rule, and their timing differs
+from a combinational port as follows.
 
 - A link request is taken one clock after it is first seen. Ready rises in the clock after valid when
   the request can be taken (a FLUSH while that link has none pending, any other request when the
@@ -296,13 +297,51 @@ and their timing differs from a combinational port as follows.
 - Grant, done, cancel acknowledge, the statistics pulses, the error flags and the SDRAM read data
   towards the links come one clock after the state or input that makes them. The read data is held
   in one 72-bit register, because it keeps its check bits.
-- The lock table result leaves through a register of each sequencer copy, one clock after the
-  decision.
+- Addresses, the stripe, slot and sector of an engine command and the FLUSH_DONE argument are formed
+  from the address records and the voted state. They are valid while their valid signal is high.
+- The dirty-slot count and the lock count follow the voted state with no further register.
+- The lock table result is a field of the sequencer state, one clock after the decision. The copies
+  register it once more and decide on it a clock later, so the sequencer's voter and the port voter
+  are not in front of the pipeline's decision.
+
+The fields that decide no step of the sequence are datapath registers of the unit top. They are
+loaded under controls that the copies form from their voted state, held in three registers that
+differ only in their reset value, and voted where they are used. Every record is loaded before it
+is read, so its value after a reset does not matter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Record
+     - Bits (NDATA = 8)
+     - Loaded
+   * - Link tag, set and sector, per link
+     - 33
+     - Sector bits 3:0 when the request is taken, bits 7:4 at the end of the first division, tag and
+       set at the end of the second
+   * - Divider dividend and remainder
+     - 38
+     - LBA[31:4] when a request is taken, then one quotient bit per clock
+   * - Job tag and sector
+     - 24
+     - From a link or the flush record, one clock after the pipeline picks the job
+   * - Flush tag
+     - 16
+     - From the directory's way tag or the job tag, one clock after the decision that starts a flush
+   * - Pending and FLUSH_DONE sequence numbers, per link
+     - 32
+     - When a FLUSH is taken, and when the sweep that answers it starts
+
+The job and flush tags are loaded a clock late, which keeps the decision logic away from the record
+registers. Nothing reads them in that clock. The lock table first compares its key four clocks after
+its start, the directory decides on its flags after the whole read pass, and a new flush waits a
+clock in its new phase before a job can take it.
 
 Stripe directory
 ~~~~~~~~~~~~~~~~
 
-The directory keeps two RAMs and a triplicated buffer of the set being worked on. It is accessed one
+The directory keeps two RAMs and a buffer of the set being worked on. It is accessed one
 72-bit word per cycle, and modified words are written back from an encoded holding register, so an
 upset there reads back as a correctable error.
 
@@ -331,10 +370,15 @@ scheme: bit 0 points to the victim half, bits 1 and 2 to the victim inside each 
 
 The cache manager decides on registered results of the buffered set. The directory forms, from the
 voted buffer and the job's tag, the hit of each way, whether each way has no, all or all but one
-sector dirty, and the fullest idle dirty way, and registers them in the three buffer copies together
-with the addressed sector bit. The dirty count of a replaced bitmap is a popcount of 16-sector groups
-registered in the copies, then their sum, so it is ready two clocks after the buffer. The datapath
-reads the buffer through the voter of copy A, which votes every bit already.
+sector dirty, and the fullest idle dirty way, and registers them with the buffer together with the
+addressed sector bit. It also registers the way that a missing write takes (the first
+invalid way, else the pseudo-LRU clean idle way) and whether there is one, so the cache manager's
+decision starts from registers. The dirty count of a replaced bitmap is a popcount of 16-sector
+groups registered with the buffer, then their sum, so it is ready two clocks after the buffer.
+
+The buffer holds copies of RAM words and the results derived from them, so it is datapath. It is held
+in three registers that differ only in their reset value and read through one voter. A pass reads
+its words before it uses them, so the buffer needs no defined value after a reset.
 
 A single entry of tag, state and a 128-bit bitmap would need three (72,64) words per way and 24 EBR.
 Splitting tags from bitmaps gives 2 + NDATA words per set and 20 EBR (derived under Budgets).
@@ -354,10 +398,13 @@ itself held three times (true, inverted and with a reset, so that synthesis cann
 voted again, so one upset there cannot reach all three copies.
 
 The first version kept the table in flip-flops with a voter and load multiplexer per bit and three
-64-entry compares. Whole-design synthesis gave 18,738 LUT4 for it alone, so it was replaced. As built,
-the three sequencer copies take 130 LUT4 each and the nine scrub sequencers of the three RAMs 71 each,
-1,029 LUT4 in all, and the RAMs take 6 EBR. The voters and coders are merged into the cache manager
-and are not counted apart. The lock table unit test (``tb/unit/lock/run.sh``) makes 78 checks and fails
+64-entry compares. Whole-design synthesis gave 18,738 LUT4 for it alone, so it was replaced. In the
+unit synthesis at NDATA = 8 the three sequencer copies take 138 LUT4 and 7 CCU2C each, the nine scrub
+sequencers of the three RAMs 30 LUT4 and 3 CCU2C each, and the RAMs take 6 EBR. The voters and coders
+are merged into the cache manager and are not counted apart.
+
+The result, the grant flag, the free entry and the count of used entries are fields of the sequencer
+state (56 bits), so every output leaves through the copy's voter and then the output voter. The lock table unit test (``tb/unit/lock/run.sh``) makes 78 checks and fails
 on a broken vote.
 
 Stripe engine and parity engines
@@ -545,9 +592,13 @@ the rx clock-alive divider (an upset only shifts the toggle phase), the event qu
 SECDED-coded), the SDRAM scrub buffer (its words keep their check bits, so an upset there is written
 back as a correctable error), the tx90 retiming register of the forwarded return clock, and the stripe
 engine's ring steering fields past ring0 and its one-hot word select (parity-checked).
-The cache manager's keep bitmap (sectors that a flush left dirty, or lost) and the lock table's held
-entry are held in three plain registers, one inverted and one with a reset so that synthesis keeps
-all three, and voted where they are used.
+The lock table's held entry is held in three plain registers, one inverted and one with a reset so
+that synthesis keeps all three, and voted where it is used. The cache manager's address records and
+keep bitmap (sectors that a flush left dirty, or lost) and the directory's set buffer are held in
+three registers that differ only in their reset value (none, zero, one) and voted where they are
+used. They are loaded before they are read, so the vote after a reset does not matter. The records
+and the set buffer take the voted value whenever they are not loaded, so an upset in one register is
+overwritten on the next clock. The keep bitmap keeps an upset until the next flush result.
 
 Regions
 ~~~~~~~

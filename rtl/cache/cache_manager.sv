@@ -82,9 +82,15 @@ module cache_manager
   localparam int STATE_BITS = $bits(cm_state_t) + ACC_BITS;
   localparam int OUT_BITS   = $bits(cm_out_t);
 
-  // The lock key is the stripe of the job's tag and set.
-  function automatic logic [STRIPE_BITS-1:0] stripe_of(input logic [TW_MAX-1:0] tag, input logic [SETW_MAX-1:0] set);
+  function automatic logic [STRIPE_BITS-1:0] stripe_of(input logic [TW-1:0] tag, input logic [SETW_MAX-1:0] set);
     return STRIPE_BITS'(int'(tag) * NSETS + int'(set));
+  endfunction
+
+  function automatic logic [23:0] sector_addr(input logic [SETW_MAX-1:0] set, input logic [1:0] way,
+                                              input logic [7:0] sector);
+    logic [13:0] row;
+    row = 14'(int'({set, way}) * NDATA + int'(sector[7:4]));
+    return {row, sector[3:0], 6'd0};
   endfunction
 
   // TRIPLICATED CONTROL
@@ -92,6 +98,7 @@ module cache_manager
   logic [2:0][OUT_BITS-1:0]    outs;
   logic [2:0]                  keep_loads;
   cm_out_t                     ctl;
+  cm_load_t                    load;
   cm_access_t                  dir;
   logic                        keep_load;
   logic                        read_single, read_double, scrub_single, scrub_double, dir_single_now, dir_double_now;
@@ -99,54 +106,54 @@ module cache_manager
   logic                        lk_result, lk_granted;
   logic [LOCK_IW-1:0]          lk_entry;
   logic [3:0][TW-1:0]          way_tag;
-  logic [3:0][TW_MAX-1:0]      way_tag_wide;
+  logic [1:0][SETW_MAX-1:0]    record_link_set;
   logic [3:0]                  way_valid, way_busy;
+  // The copies decide on the way flags, which hold the counts and the pseudo-LRU choice.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0][7:0]             way_count;       // the copies decide on the way flags
+  logic [3:0][7:0]             way_count;
+  logic [2:0]                  plru;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0][2:0]             way_age;
   dir_flags_t                  way_flags;
-  logic [2:0]                  plru;
   logic [SPS-1:0]              way_bitmap;
   logic                        sector_dirty, replace_empty;
-
-  always_comb
-    for (int w = 0; w < 4; w++) way_tag_wide[w] = TW_MAX'(way_tag[w]);
 
   cache_manager_ctl #(.NDATA(NDATA), .CYCLES_PER_MS(CYCLES_PER_MS)) copy_a (
     .clk, .rst_n, .state_other0(state_b), .state_other1(state_c), .state_q(state_a), .outs(outs[0]),
     .keep_load(keep_loads[0]),
-    .cm_req_valid, .cm_req_op, .cm_req_lba, .cm_req_seq, .cm_move_done, .cm_cancel, .ev_ready,
+    .cm_req_valid, .cm_req_op, .cm_move_done, .cm_cancel, .ev_ready,
     .sd_req_ready, .sd_rd_valid, .sd_rd_double, .sd_rd_done,
     .se_cmd_ready, .se_done_valid, .se_done_status,
     .lk_result, .lk_granted, .lk_entry,
-    .way_tag(way_tag_wide), .way_valid, .way_busy, .way_age, .way_flags, .plru,
+    .link_set(record_link_set), .way_valid, .way_busy, .way_age, .way_flags,
     .sector_dirty, .replace_empty, .dir_single(dir_single_now), .dir_double(dir_double_now), .age_limit_ms
   );
 
   cache_manager_ctl #(.NDATA(NDATA), .CYCLES_PER_MS(CYCLES_PER_MS)) copy_b (
     .clk, .rst_n, .state_other0(state_a), .state_other1(state_c), .state_q(state_b), .outs(outs[1]),
     .keep_load(keep_loads[1]),
-    .cm_req_valid, .cm_req_op, .cm_req_lba, .cm_req_seq, .cm_move_done, .cm_cancel, .ev_ready,
+    .cm_req_valid, .cm_req_op, .cm_move_done, .cm_cancel, .ev_ready,
     .sd_req_ready, .sd_rd_valid, .sd_rd_double, .sd_rd_done,
     .se_cmd_ready, .se_done_valid, .se_done_status,
     .lk_result, .lk_granted, .lk_entry,
-    .way_tag(way_tag_wide), .way_valid, .way_busy, .way_age, .way_flags, .plru,
+    .link_set(record_link_set), .way_valid, .way_busy, .way_age, .way_flags,
     .sector_dirty, .replace_empty, .dir_single(dir_single_now), .dir_double(dir_double_now), .age_limit_ms
   );
 
   cache_manager_ctl #(.NDATA(NDATA), .CYCLES_PER_MS(CYCLES_PER_MS)) copy_c (
     .clk, .rst_n, .state_other0(state_a), .state_other1(state_b), .state_q(state_c), .outs(outs[2]),
     .keep_load(keep_loads[2]),
-    .cm_req_valid, .cm_req_op, .cm_req_lba, .cm_req_seq, .cm_move_done, .cm_cancel, .ev_ready,
+    .cm_req_valid, .cm_req_op, .cm_move_done, .cm_cancel, .ev_ready,
     .sd_req_ready, .sd_rd_valid, .sd_rd_double, .sd_rd_done,
     .se_cmd_ready, .se_done_valid, .se_done_status,
     .lk_result, .lk_granted, .lk_entry,
-    .way_tag(way_tag_wide), .way_valid, .way_busy, .way_age, .way_flags, .plru,
+    .link_set(record_link_set), .way_valid, .way_busy, .way_age, .way_flags,
     .sector_dirty, .replace_empty, .dir_single(dir_single_now), .dir_double(dir_double_now), .age_limit_ms
   );
 
   tmr_vote #(.WIDTH(OUT_BITS)) vote_out (.a(outs[0]), .b(outs[1]), .c(outs[2]), .y(ctl));
+  assign load = ctl.load;
+
   tmr_vote #(.WIDTH(1)) vote_keep_load (.a(keep_loads[0]), .b(keep_loads[1]), .c(keep_loads[2]), .y(keep_load));
   tmr_vote #(.WIDTH(ACC_BITS)) vote_access (
     .a(state_a[ACC_BITS-1:0]), .b(state_b[ACC_BITS-1:0]), .c(state_c[ACC_BITS-1:0]), .y(dir)
@@ -154,30 +161,111 @@ module cache_manager
 
   // KEEP BITMAP
   // Sectors a flush left dirty, or the lost ones of a failed flush, until its FLUSH_DONE pass. The
-  // bitmap is datapath, so it is held in three plain registers and voted. They differ in polarity and
-  // reset, because Yosys merges flip-flops with one input.
-  logic [SPS-1:0] keep_in, keep_true, keep_inverted, keep_reset, keep;
+  // bitmap is datapath, held in three registers like the address records and voted. Only the pass
+  // after an engine result reads it.
+  logic [SPS-1:0] keep_in, keep_plain, keep_reset, keep_set, keep;
 
   assign keep_in = (se_done_status == 2'd2) ? se_done_lost : (se_done_dirty & ~se_done_lost);
 
   always_ff @(posedge clk)
-    if (keep_load) keep_true <= keep_in;
+    if (keep_load) keep_plain <= keep_in;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      keep_inverted <= '1;
-      keep_reset    <= '0;
+      keep_reset <= '0;
+      keep_set   <= '1;
     end else if (keep_load) begin
-      keep_inverted <= ~keep_in;
-      keep_reset    <= keep_in;
+      keep_reset <= keep_in;
+      keep_set   <= keep_in;
     end
 
-  tmr_vote #(.WIDTH(SPS)) vote_keep (.a(keep_true), .b(~keep_inverted), .c(keep_reset), .y(keep));
+  tmr_vote #(.WIDTH(SPS)) vote_keep (.a(keep_plain), .b(keep_reset), .c(keep_set), .y(keep));
+
+  // ADDRESS RECORDS
+  // Tags, sectors, the divider words and the FLUSH sequence numbers steer no decision, so they are
+  // datapath. They are loaded once under the voted controls of the copies, held in three registers
+  // and voted where they are used.
+  typedef struct packed {
+    logic [1:0][TW-1:0]   link_tag;
+    logic [1:0][SETW-1:0] link_set;
+    logic [1:0][7:0]      link_sector;
+    logic [TW-1:0]        job_tag;
+    logic [7:0]           job_sector;
+    logic [TW-1:0]        flush_tag;
+    logic [27:0]          div_num;
+    logic [9:0]           div_rem;
+    logic [1:0][15:0]     pending_seq;
+    logic [1:0][15:0]     sweep_seq;  // FLUSH_DONE argument
+  } record_t;
+
+  record_t     record, record_next, record_plain, record_reset, record_set;
+  logic [10:0] div_part;
+  logic [9:0]  divisor;
+
+  always_comb begin
+    record_next = record;
+    div_part    = {record.div_rem, record.div_num[27]};
+    divisor     = load.div_second ? 10'(NSETS) : 10'(NDATA);
+
+    for (int l = 0; l < 2; l++) begin
+      if (load.req_take[l]) begin
+        record_next.link_sector[l][3:0] = cm_req_lba[l][3:0];
+        record_next.div_num             = cm_req_lba[l][31:4];
+        record_next.div_rem             = '0;
+      end
+      if (load.flush_take[l]) record_next.pending_seq[l] = cm_req_seq[l];
+      if (load.sweep_take[l]) record_next.sweep_seq[l]   = record.pending_seq[l];
+    end
+
+    // Restoring division: LBA[31:4] by NDATA into stripe and chunk, then the stripe by the set count.
+    if (load.div_step) begin
+      record_next.div_num = {record.div_num[26:0], div_part >= 11'(divisor)};
+      record_next.div_rem = (div_part >= 11'(divisor)) ? 10'(div_part - 11'(divisor)) : div_part[9:0];
+      if (load.div_end && !load.div_second) begin
+        record_next.link_sector[load.div_link][7:4] = record_next.div_rem[3:0];
+        record_next.div_num = 28'(record_next.div_num[STRIPE_BITS-1:0]);
+        record_next.div_rem = '0;
+      end else if (load.div_end) begin
+        record_next.link_tag[load.div_link] = record_next.div_num[TW-1:0];
+        record_next.link_set[load.div_link] = record_next.div_rem[SETW-1:0];
+      end
+    end
+
+    case (ctl.steer.job_source)
+      JOB_FLUSH: record_next.job_tag = record.flush_tag;
+      JOB_LINK: begin
+        record_next.job_tag    = record.link_tag[ctl.steer.job_link];
+        record_next.job_sector = record.link_sector[ctl.steer.job_link];
+      end
+      default: ;
+    endcase
+
+    if (ctl.steer.flush_load)
+      record_next.flush_tag = ctl.steer.flush_from_job ? record.job_tag : way_tag[ctl.flush_way];
+  end
+
+  // The registers differ in their reset value only, so Yosys keeps all three without an inverter on
+  // every bit. Every record is loaded before it is read, so the vote after a reset does not matter.
+  always_ff @(posedge clk) record_plain <= record_next;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      record_reset <= '0;
+      record_set   <= '1;
+    end else begin
+      record_reset <= record_next;
+      record_set   <= record_next;
+    end
+
+  tmr_vote #(.WIDTH($bits(record_t))) vote_record (.a(record_plain), .b(record_reset), .c(record_set), .y(record));
+
+  always_comb
+    for (int l = 0; l < 2; l++) record_link_set[l] = SETW_MAX'(record.link_set[l]);
 
   // LOCK TABLE
   lock_table locks (
     .clk, .rst_n,
-    .lk_start(dir.lk_start), .lk_stripe(stripe_of(dir.mod_tag, dir.acc_set)), .lk_op(dir.lk_op), .lk_owner(dir.lk_owner),
+    .lk_start(dir.lk_start), .lk_stripe(stripe_of(record.job_tag, dir.acc_set)), .lk_op(dir.lk_op), .lk_owner(dir.lk_owner),
     .lk_release(dir.lk_release), .lk_release_entry(dir.lk_release_entry),
     .lk_result, .lk_granted, .lk_entry, .lk_used(locks_used)
   );
@@ -191,7 +279,7 @@ module cache_manager
     .acc_read(dir.acc_read), .acc_write(dir.acc_write), .acc_word(dir.acc_word),
     .acc_set(SETW'(dir.acc_set)), .acc_way(dir.acc_way),
     .cap_en(dir.cap_en), .cap_word(dir.cap_word), .prep_en(dir.prep_en), .prep_word(dir.prep_word),
-    .mod_op(dir.mod_op), .mod_tag(TW'(dir.mod_tag)), .mod_sector(dir.mod_sector), .mod_touch(dir.mod_touch),
+    .mod_op(dir.mod_op), .mod_tag(record.job_tag), .mod_sector(record.job_sector), .mod_touch(dir.mod_touch),
     .mod_clear(dir.mod_failed ? keep : '1),
     .mod_set(dir.mod_failed ? '0 : keep),
     .way_tag, .way_valid, .way_busy, .way_count, .way_age, .way_flags, .plru, .way_bitmap, .sector_dirty, .replace_empty,
@@ -205,50 +293,54 @@ module cache_manager
   always_ff @(posedge clk) rd_word <= sd_rd_data;
 
   assign cm_req_ready   = ctl.req_ready;
-  assign cm_grant_valid = ctl.grant_valid;
-  assign cm_grant_addr  = ctl.grant_addr;
-  assign cm_done_valid  = ctl.done_valid;
-  assign cm_cancel_ack  = ctl.cancel_ack;
-  assign rd_valid       = ctl.rd_valid;
-  assign rd_last        = ctl.rd_last;
-  assign rd_status      = {2{ctl.rd_status}};
+  assign cm_grant_valid = ctl.pulse.grant_valid;
+  assign cm_done_valid  = ctl.pulse.done_valid;
+  assign cm_cancel_ack  = ctl.pulse.cancel_ack;
+  assign rd_valid       = ctl.pulse.rd_valid;
+  assign rd_last        = ctl.pulse.rd_last;
+  assign rd_status      = {2{ctl.pulse.rd_status}};
   assign rd_data        = {2{rd_word}};
+
+  always_comb
+    for (int l = 0; l < 2; l++)
+      cm_grant_addr[l] = sector_addr(record_link_set[l], ctl.link_way[l], record.link_sector[l]);
 
   // EVENTS
   always_comb
     for (int l = 0; l < 2; l++) begin
       ev_code[l] = 8'd1;
-      ev_arg[l]  = {16'd0, ctl.ev_seq[l]};
+      ev_arg[l]  = {16'd0, record.sweep_seq[l]};
     end
 
   assign ev_valid = ctl.ev_valid;
 
   // SDRAM PORT 3, one sector of eight bursts per read
-  assign sd_req_valid  = ctl.sd_req_valid;
+  assign sd_req_valid  = ctl.sd_valid;
   assign sd_req_write  = 1'b0;
-  assign sd_req_addr   = ctl.sd_req_addr;
+  assign sd_req_addr   = cm_grant_addr[ctl.sd_link];
   assign sd_req_bursts = 8'd7;
 
   // STRIPE ENGINE
   // A flush command takes its bitmap from the set buffer, which holds still until the command is taken.
   assign se_cmd_valid  = ctl.se_valid;
-  assign se_cmd_op     = ctl.se_op;
-  assign se_cmd_stripe = 32'(ctl.se_stripe);
-  assign se_cmd_slot   = ctl.se_slot;
+  assign se_cmd_op     = !ctl.se_flush ? 2'd2 : ctl.se_full ? 2'd0 : 2'd1;
+  assign se_cmd_stripe = 32'(ctl.se_flush ? stripe_of(record.job_tag, ctl.job_set) :
+                                            stripe_of(record.link_tag[ctl.se_link], record_link_set[ctl.se_link]));
+  assign se_cmd_slot   = ctl.se_flush ? 11'({ctl.job_set, ctl.job_way}) : '0;
   assign se_cmd_dirty  = ctl.se_flush ? way_bitmap : '0;
-  assign se_cmd_sector = ctl.se_sector;
+  assign se_cmd_sector = ctl.se_flush ? '0 : record.link_sector[ctl.se_link];
   assign se_cmd_link   = ctl.se_link;
 
   // STATUS
-  assign count_hit       = ctl.count_hit;
-  assign count_miss      = ctl.count_miss;
-  assign count_eviction  = ctl.count_eviction;
-  assign count_flush     = ctl.count_flush;
-  assign count_lock_wait = ctl.count_lock_wait;
+  assign count_hit       = ctl.pulse.count_hit;
+  assign count_miss      = ctl.pulse.count_miss;
+  assign count_eviction  = ctl.pulse.count_eviction;
+  assign count_flush     = ctl.pulse.count_flush;
+  assign count_lock_wait = ctl.pulse.count_lock_wait;
   assign dirty_slots     = ctl.dirty_slots;
-  assign dir_single      = ctl.dir_single;
-  assign dir_double      = ctl.dir_double;
-  assign cm_fault        = ctl.fault;
-  assign cm_idle         = ctl.idle;
+  assign dir_single      = ctl.pulse.dir_single;
+  assign dir_double      = ctl.pulse.dir_double;
+  assign cm_fault        = ctl.pulse.fault;
+  assign cm_idle         = ctl.pulse.idle;
 
 endmodule

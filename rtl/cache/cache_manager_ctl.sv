@@ -15,14 +15,12 @@ module cache_manager_ctl
   input  logic [STATE_BITS-1:0]  state_other0,
   input  logic [STATE_BITS-1:0]  state_other1,
   output logic [STATE_BITS-1:0]  state_q,          // {state, registered lock and directory controls}
-  output logic [OUT_BITS-1:0]    outs,             // registered ports
+  output logic [OUT_BITS-1:0]    outs,
   output logic                   keep_load,        // engine result of a flush into the keep bitmap
 
   // LINKS
   input  logic [1:0]             cm_req_valid,
   input  logic [1:0][1:0]        cm_req_op,
-  input  logic [1:0][31:0]       cm_req_lba,
-  input  logic [1:0][15:0]       cm_req_seq,
   input  logic [1:0]             cm_move_done,
   input  logic [1:0]             cm_cancel,
   input  logic [1:0]             ev_ready,
@@ -43,13 +41,14 @@ module cache_manager_ctl
   input  logic                   lk_granted,
   input  logic [LOCK_IW-1:0]     lk_entry,
 
+  // ADDRESS RECORDS
+  input  logic [1:0][SETW_MAX-1:0] link_set,
+
   // DIRECTORY VIEW
-  input  logic [3:0][TW_MAX-1:0] way_tag,
   input  logic [3:0]             way_valid,
   input  logic [3:0]             way_busy,
   input  logic [3:0][2:0]        way_age,
   input  dir_flags_t             way_flags,
-  input  logic [2:0]             plru,
   input  logic                   sector_dirty,
   input  logic                   replace_empty,
   input  logic                   dir_single,
@@ -59,12 +58,11 @@ module cache_manager_ctl
 );
 
   localparam int NSETS = hr_pkg::sets_for(NDATA);
-  localparam int SPS   = 16 * NDATA;
   localparam int WIN   = window_words(NDATA);
-  localparam int TW    = tag_bits(NDATA);
 
   cm_state_t  state_vote, next;
   cm_out_t    out;
+  cm_load_t   load;
   cm_access_t acc;
 
   // The registered controls are voted only where they are used, in the parent.
@@ -78,17 +76,6 @@ module cache_manager_ctl
     for (int w = 0; w < 4; w++)
       if (mask[w]) return 2'(w);
     return 2'd0;
-  endfunction
-
-  function automatic logic [STRIPE_BITS-1:0] stripe_of(input logic [TW_MAX-1:0] tag, input logic [SETW_MAX-1:0] set);
-    return STRIPE_BITS'(int'(tag) * NSETS + int'(set));
-  endfunction
-
-  function automatic logic [23:0] sector_addr(input logic [SETW_MAX-1:0] set, input logic [1:0] way,
-                                              input logic [7:0] sector);
-    logic [13:0] row;
-    row = 14'(int'({set, way}) * NDATA + int'(sector[7:4]));
-    return {row, sector[3:0], 6'd0};
   endfunction
 
   // Bitmap window words first, so a replaced count has settled when the tag words are prepared.
@@ -116,8 +103,6 @@ module cache_manager_ctl
     c.acc_set          = s.job.set;
     c.acc_way          = s.job.way;
     c.mod_op           = s.job.op;
-    c.mod_tag          = s.job.tag;
-    c.mod_sector       = s.job.sector;
     c.mod_touch        = s.job.touch;
     c.mod_failed       = s.flush.failed;
 
@@ -164,14 +149,12 @@ module cache_manager_ctl
   endfunction
 
   // DIRECTORY VIEW OF THE JOB'S SET
-  logic [3:0] hit, empty, clean, dirty_idle, dirty, full, aged;
+  logic [3:0] hit, dirty_idle, dirty, full, aged;
   logic [3:0] age_step;
 
   always_comb
     for (int w = 0; w < 4; w++) begin
       hit[w]        = way_flags.hit[w];
-      empty[w]      = !way_valid[w];
-      clean[w]      = way_valid[w] && !way_busy[w] && way_flags.zero[w];
       dirty[w]      = way_valid[w] && !way_flags.zero[w];
       dirty_idle[w] = dirty[w] && !way_busy[w];
       full[w]       = dirty_idle[w] && way_flags.full[w];
@@ -183,8 +166,6 @@ module cache_manager_ctl
     logic [1:0]  pick;
     logic        wake, sd_busy, se_free, div_free;
     logic [1:0]  want, want_div, se_held;
-    logic [10:0] r;
-    logic [9:0]  divisor;
     logic [3:0]  candidates;
     logic [17:0] age_sum;
     logic [4:0]  words, init_index;
@@ -200,8 +181,6 @@ module cache_manager_ctl
     want        = '0;
     want_div    = '0;
     se_held     = '0;
-    r           = '0;
-    divisor     = '0;
     candidates  = '0;
     age_sum     = '0;
     words       = '0;
@@ -210,9 +189,14 @@ module cache_manager_ctl
     read_index  = '0;
     sweep_links = '0;
 
-    next      = state_vote;
-    out       = '0;
-    keep_load = 1'b0;
+    next              = state_vote;
+    next.pulse        = '0;
+    next.steer        = '0;
+    next.lock_result  = lk_result;
+    next.lock_granted = lk_granted;
+    out               = '0;
+    load              = '0;
+    keep_load         = 1'b0;
 
     for (int l = 0; l < 2; l++) next.link[l].grant = 1'b0;
 
@@ -223,18 +207,16 @@ module cache_manager_ctl
       if (state_vote.req_ready[l] && cm_req_valid[l]) begin
         if (cm_req_op[l][1]) begin
           next.flush_pending[l] = 1'b1;
-          next.pending_seq[l]   = cm_req_seq[l];
           next.link[l].phase    = LINK_DONE;
+          load.flush_take[l]    = 1'b1;
         end else begin
           next.link[l].phase       = LINK_DIVIDE;
           next.link[l].op          = cm_req_op[l];
-          next.link[l].sector[3:0] = cm_req_lba[l][3:0];
           next.divider.busy        = 1'b1;
           next.divider.link        = 1'(l);
           next.divider.second      = 1'b0;
           next.divider.count       = '0;
-          next.divider.num         = cm_req_lba[l][31:4];
-          next.divider.rem         = '0;
+          load.req_take[l]         = 1'b1;
         end
       end
 
@@ -252,23 +234,19 @@ module cache_manager_ctl
     if (want_div == 2'b11) next.div_turn = !state_vote.div_turn;
 
     // DIVIDER
-    // Restoring division, one quotient bit per clock: LBA[31:4] by NDATA, then the stripe by the set count.
+    // Restoring division in the unit top, one quotient bit per clock: LBA[31:4] by NDATA, then the
+    // stripe by the set count.
     if (state_vote.divider.busy) begin
-      divisor = state_vote.divider.second ? 10'(NSETS) : 10'(NDATA);
-      r = {state_vote.divider.rem, state_vote.divider.num[27]};
-      next.divider.num   = {state_vote.divider.num[26:0], r >= 11'(divisor)};
-      next.divider.rem   = (r >= 11'(divisor)) ? 10'(r - 11'(divisor)) : r[9:0];
+      load.div_step      = 1'b1;
+      load.div_second    = state_vote.divider.second;
+      load.div_link      = state_vote.divider.link;
       next.divider.count = state_vote.divider.count + 5'd1;
       if (state_vote.divider.count == 5'd27) begin
+        load.div_end = 1'b1;
         if (!state_vote.divider.second) begin
-          next.link[state_vote.divider.link].sector[7:4] = next.divider.rem[3:0];
           next.divider.second = 1'b1;
           next.divider.count  = '0;
-          next.divider.num    = 28'(next.divider.num[STRIPE_BITS-1:0]);
-          next.divider.rem    = '0;
         end else begin
-          next.link[state_vote.divider.link].tag   = TW_MAX'(next.divider.num[TW-1:0]);
-          next.link[state_vote.divider.link].set   = SETW_MAX'(next.divider.rem);
           next.link[state_vote.divider.link].phase = LINK_READY;
           next.divider.busy = 1'b0;
         end
@@ -282,10 +260,9 @@ module cache_manager_ctl
       se_held[l] = state_vote.se_valid && !state_vote.se_flush && state_vote.se_link == 1'(l);
 
     for (int l = 0; l < 2; l++) begin
-      out.grant_valid[l] = state_vote.link[l].grant;
-      out.grant_addr[l]  = sector_addr(state_vote.link[l].set, state_vote.link[l].way, state_vote.link[l].sector);
-      out.done_valid[l]  = state_vote.link[l].phase == LINK_DONE;
-      out.cancel_ack[l]  = state_vote.link[l].phase == LINK_CANCELLED;
+      next.pulse.grant_valid[l] = state_vote.link[l].grant;
+      next.pulse.done_valid[l]  = state_vote.link[l].phase == LINK_DONE;
+      next.pulse.cancel_ack[l]  = state_vote.link[l].phase == LINK_CANCELLED;
       case (state_vote.link[l].phase)
         LINK_DONE, LINK_CANCELLED: next.link[l].phase = LINK_IDLE;
         LINK_READY, LINK_WAIT:     if (cm_cancel[l]) next.link[l].phase = LINK_CANCELLED;
@@ -314,9 +291,9 @@ module cache_manager_ctl
 
     for (int l = 0; l < 2; l++)
       if (state_vote.link[l].phase == LINK_SDRAM_DATA) begin
-        out.rd_valid[l] = sd_rd_valid;
-        out.rd_last[l]  = sd_rd_done;
-        out.rd_status   = state_vote.link[l].bad || sd_rd_double;
+        next.pulse.rd_valid[l] = sd_rd_valid;
+        next.pulse.rd_last[l]  = sd_rd_done;
+        next.pulse.rd_status   = state_vote.link[l].bad || sd_rd_double;
         if (sd_rd_valid && sd_rd_double) next.link[l].bad = 1'b1;
         if (sd_rd_valid && sd_rd_done)   next.link[l].phase = LINK_RELEASE;
       end
@@ -328,7 +305,7 @@ module cache_manager_ctl
       next.se_valid    = 1'b0;
       next.engine_busy = 1'b1;
       if (state_vote.se_flush) begin
-        out.count_flush  = 1'b1;
+        next.pulse.count_flush = 1'b1;
         next.engine_user = 2'd2;
         next.flush.phase = FS_RUN;
         next.flush.entry = state_vote.job.entry;
@@ -352,19 +329,6 @@ module cache_manager_ctl
         next.se_flush = 1'b0;
         next.se_link  = 1'(l);
       end
-
-    out.se_valid = next.se_valid;
-    out.se_flush = next.se_flush;
-    out.se_link  = next.se_link;
-    if (next.se_flush) begin
-      out.se_op     = state_vote.job.full ? 2'd0 : 2'd1;
-      out.se_stripe = stripe_of(state_vote.job.tag, state_vote.job.set);
-      out.se_slot   = 11'({state_vote.job.set, state_vote.job.way});
-    end else begin
-      out.se_op     = 2'd2;
-      out.se_stripe = stripe_of(state_vote.link[next.se_link].tag, state_vote.link[next.se_link].set);
-      out.se_sector = state_vote.link[next.se_link].sector;
-    end
 
     if (se_done_valid && state_vote.engine_busy) begin
       next.engine_busy = 1'b0;
@@ -411,7 +375,7 @@ module cache_manager_ctl
       next.flush_pending   = next.flush_pending & ~sweep_links;
       next.age_pending     = next.age_pending && !state_vote.age_pending;
       for (int l = 0; l < 2; l++)
-        if (sweep_links[l]) next.sweep_seq[l] = state_vote.pending_seq[l];
+        load.sweep_take[l] = sweep_links[l];
     end
 
     // EVENTS
@@ -438,22 +402,22 @@ module cache_manager_ctl
           next.job.who    = 2'd2;
           next.job.set    = state_vote.flush.set;
           next.job.way    = state_vote.flush.way;
-          next.job.tag    = state_vote.flush.tag;
           next.job.entry  = state_vote.flush.entry;
           next.job.window = 1'b1;
           next.job.phase  = J_READ;
+          next.steer.job_source = JOB_FLUSH;
         end else if (state_vote.link[0].phase == LINK_MOVED || state_vote.link[1].phase == LINK_MOVED) begin
           pick = (state_vote.link[0].phase == LINK_MOVED) ? 2'd0 : 2'd1;
           next.job.kind   = JK_WRITE_DONE;
           next.job.who    = pick;
-          next.job.set    = state_vote.link[pick[0]].set;
+          next.job.set    = link_set[pick[0]];
           next.job.way    = state_vote.link[pick[0]].way;
-          next.job.tag    = state_vote.link[pick[0]].tag;
-          next.job.sector = state_vote.link[pick[0]].sector;
           next.job.entry  = state_vote.link[pick[0]].entry;
           next.job.window = 1'b1;
           next.job.phase  = J_READ;
           next.link[pick[0]].phase = LINK_PIPE;
+          next.steer.job_source    = JOB_LINK;
+          next.steer.job_link      = pick[0];
         end else if (state_vote.link[0].phase inside {LINK_RELEASE, LINK_CANCEL_RELEASE} ||
                      state_vote.link[1].phase inside {LINK_RELEASE, LINK_CANCEL_RELEASE}) begin
           pick = (state_vote.link[0].phase inside {LINK_RELEASE, LINK_CANCEL_RELEASE}) ? 2'd0 : 2'd1;
@@ -467,9 +431,9 @@ module cache_manager_ctl
           next.job.who    = 2'd2;
           next.job.set    = state_vote.flush.set;
           next.job.way    = state_vote.flush.way;
-          next.job.tag    = state_vote.flush.tag;
           next.job.window = 1'b1;
           next.job.phase  = J_LOCK;
+          next.steer.job_source = JOB_FLUSH;
         end else if (state_vote.link[0].phase == LINK_READY || state_vote.link[1].phase == LINK_READY) begin
           // Round robin between the links. A cancel that comes with the pick is answered after the
           // lookup, by a grant or by the cancel of a waiting request, which keeps the link's cancel out
@@ -482,13 +446,13 @@ module cache_manager_ctl
           next.last_link  = pick[0];
           next.job.kind   = (state_vote.link[pick[0]].op == 2'd0) ? JK_WRITE : JK_READ;
           next.job.who    = pick;
-          next.job.set    = state_vote.link[pick[0]].set;
-          next.job.tag    = state_vote.link[pick[0]].tag;
-          next.job.sector = state_vote.link[pick[0]].sector;
+          next.job.set    = link_set[pick[0]];
           next.job.way    = 2'd0;
           next.job.window = 1'b0;
           next.job.phase  = J_LOCK;
           next.link[pick[0]].phase = LINK_PIPE;
+          next.steer.job_source    = JOB_LINK;
+          next.steer.job_link      = pick[0];
         end else if (state_vote.sweep.active && state_vote.flush.phase == FS_IDLE) begin
           next.job.kind   = JK_SWEEP;
           next.job.who    = 2'd2;
@@ -519,13 +483,13 @@ module cache_manager_ctl
       J_LOCK: next.job.phase = J_LOCK_WAIT;
 
       J_LOCK_WAIT:
-        if (lk_result) begin
-          if (lk_granted) begin
+        if (state_vote.lock_result) begin
+          if (state_vote.lock_granted) begin
             next.job.entry = lk_entry;
             next.job.count = '0;
             next.job.phase = J_READ;
           end else begin
-            out.count_lock_wait = 1'b1;
+            next.pulse.count_lock_wait = 1'b1;
             if (state_vote.job.who == 2'd2) next.flush.phase = FS_WAIT;
             else                            next.link[state_vote.job.who[0]].phase = LINK_WAIT;
             next.job.phase = J_IDLE;
@@ -551,25 +515,14 @@ module cache_manager_ctl
 
           // Hit, then an invalid way, then the pseudo-LRU clean way; a full set asks for an eviction.
           JK_WRITE:
-            if (hit != 4'b0000) begin
-              next.job.way   = first_way(hit);
-              next.job.op    = DIR_BUSY;
-              next.job.touch = 1'b1;
-              next.job.after = AFTER_GRANT;
-              out.count_hit  = 1'b1;
-              out.fault      = |(hit & way_busy);
-            end else if (empty != 4'b0000) begin
-              next.job.way   = first_way(empty);
-              next.job.op    = DIR_ALLOC;
-              next.job.touch = 1'b1;
-              next.job.after = AFTER_GRANT;
-              out.count_miss = 1'b1;
-            end else if (clean != 4'b0000) begin
-              next.job.way   = plru_pick(plru, clean);
-              next.job.op    = DIR_ALLOC;
-              next.job.touch = 1'b1;
-              next.job.after = AFTER_GRANT;
-              out.count_miss = 1'b1;
+            if (hit != 4'b0000 || way_flags.room) begin
+              next.job.way          = (hit != 4'b0000) ? first_way(hit) : way_flags.victim;
+              next.job.op           = (hit != 4'b0000) ? DIR_BUSY : DIR_ALLOC;
+              next.job.touch        = 1'b1;
+              next.job.after        = AFTER_GRANT;
+              next.pulse.count_hit  = hit != 4'b0000;
+              next.pulse.count_miss = hit == 4'b0000;
+              next.pulse.fault      = |(hit & way_busy);
             end else begin
               next.job.after = AFTER_WAIT;
               next.job.phase = J_RELEASE;
@@ -577,8 +530,8 @@ module cache_manager_ctl
                 next.flush.phase   = FS_NEW;
                 next.flush.set     = state_vote.job.set;
                 next.flush.way     = way_flags.fullest;
-                next.flush.tag     = TW_MAX'(way_tag[way_flags.fullest][TW-1:0]);
-                out.count_eviction = 1'b1;
+                next.steer.flush_load     = 1'b1;
+                next.pulse.count_eviction = 1'b1;
               end
             end
 
@@ -591,13 +544,13 @@ module cache_manager_ctl
             end else if (state_vote.job.second && sector_dirty) begin
               next.job.touch = 1'b1;
               next.job.after = AFTER_SDRAM;
-              out.count_hit  = 1'b1;
+              next.pulse.count_hit = 1'b1;
             end else begin
               next.job.after = AFTER_ENGINE;
               next.job.phase = J_IDLE;
               next.link[state_vote.job.who[0]].phase = LINK_ENGINE_WAIT;
               next.link[state_vote.job.who[0]].entry = state_vote.job.entry;
-              out.count_miss = 1'b1;
+              next.pulse.count_miss = 1'b1;
             end
 
           // The granted way must still hold the stripe; the last dirty sector makes it a full flush.
@@ -605,14 +558,15 @@ module cache_manager_ctl
             next.job.op    = DIR_DIRTY;
             next.job.after = AFTER_DONE;
             next.job.window = 1'b1;
-            out.fault      = !(hit[state_vote.job.way] && way_busy[state_vote.job.way]);
+            next.pulse.fault = !(hit[state_vote.job.way] && way_busy[state_vote.job.way]);
             if (way_flags.zero[state_vote.job.way] && !sector_dirty)
               next.dirty_slots = state_vote.dirty_slots + 12'd1;
             if (way_flags.last[state_vote.job.way] && !sector_dirty && state_vote.flush.phase == FS_IDLE) begin
               next.flush.phase = FS_NEW;
               next.flush.set   = state_vote.job.set;
               next.flush.way   = state_vote.job.way;
-              next.flush.tag   = state_vote.job.tag;
+              next.steer.flush_load     = 1'b1;
+              next.steer.flush_from_job = 1'b1;
             end
           end
 
@@ -647,8 +601,8 @@ module cache_manager_ctl
               next.flush.phase      = FS_NEW;
               next.flush.set        = state_vote.job.set;
               next.flush.way        = first_way(candidates);
-              next.flush.tag        = TW_MAX'(way_tag[first_way(candidates)][TW-1:0]);
               next.sweep.done_ways  = state_vote.sweep.done_ways | (4'b0001 << first_way(candidates));
+              next.steer.flush_load = 1'b1;
             end else if (int'(state_vote.sweep.pointer) != NSETS - 1) begin
               next.sweep.pointer   = state_vote.sweep.pointer + 1'b1;
               next.sweep.visited   = 1'b0;
@@ -725,30 +679,40 @@ module cache_manager_ctl
         next.link[state_vote.job.who[0]].phase = LINK_DONE;
     end
 
-    // EVENTS AND STATUS
-    out.sd_req_valid = next.sd_valid;
-    out.sd_req_addr  = out.grant_addr[next.sd_link];
-    out.ev_valid     = next.event_valid;
-    out.ev_seq       = next.sweep_seq;
-    out.req_ready    = next.req_ready;
-    out.dir_single   = dir_single;
-    out.dir_double   = dir_double;
-    out.dirty_slots  = state_vote.dirty_slots;
-    out.idle = state_vote.init_done && state_vote.job.phase == J_IDLE && !state_vote.divider.busy &&
-               state_vote.link[0].phase == LINK_IDLE && state_vote.link[1].phase == LINK_IDLE &&
-               state_vote.flush.phase == FS_IDLE && !state_vote.sweep.active && !state_vote.engine_busy &&
-               state_vote.flush_pending == 2'b00 && !state_vote.age_pending;
+    // STATUS
+    next.pulse.dir_single = dir_single;
+    next.pulse.dir_double = dir_double;
+    next.pulse.idle = state_vote.init_done && state_vote.job.phase == J_IDLE && !state_vote.divider.busy &&
+                      state_vote.link[0].phase == LINK_IDLE && state_vote.link[1].phase == LINK_IDLE &&
+                      state_vote.flush.phase == FS_IDLE && !state_vote.sweep.active && !state_vote.engine_busy &&
+                      state_vote.flush_pending == 2'b00 && !state_vote.age_pending;
+
+    // OUTPUTS
+    // Every output but the record loads and keep_load is a field of the voted state.
+    out.pulse       = state_vote.pulse;
+    out.req_ready   = state_vote.req_ready;
+    out.sd_valid    = state_vote.sd_valid;
+    out.sd_link     = state_vote.sd_link;
+    out.se_valid    = state_vote.se_valid;
+    out.se_flush    = state_vote.se_flush;
+    out.se_link     = state_vote.se_link;
+    out.se_full     = state_vote.job.full;
+    out.job_set     = state_vote.job.set;
+    out.job_way     = state_vote.job.way;
+    out.ev_valid    = state_vote.event_valid;
+    out.dirty_slots = state_vote.dirty_slots;
+    out.flush_way   = state_vote.flush.way;
+    out.steer       = state_vote.steer;
+    out.load        = load;
+    for (int l = 0; l < 2; l++) out.link_way[l] = state_vote.link[l].way;
   end
 
   assign acc = access_of(next);
 
+  assign outs = out;
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      state_q <= '0;
-      outs    <= '0;
-    end else begin
-      state_q <= {next, acc};
-      outs    <= out;
-    end
+    if (!rst_n) state_q <= '0;
+    else        state_q <= {next, acc};
 
 endmodule

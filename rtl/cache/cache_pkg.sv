@@ -42,7 +42,6 @@ package cache_pkg;
 
   // Widths of the NDATA = 9 release; at NDATA = 8 the top bits stay zero and synthesis drops them.
   localparam int SETW_MAX = 9;
-  localparam int TW_MAX   = 17;
   localparam int SPS_MAX  = 144;
 
   // DIRECTORY OPERATIONS
@@ -57,6 +56,8 @@ package cache_pkg;
     logic [3:0] full;       // every sector dirty
     logic [3:0] last;       // one clean sector left
     logic [1:0] fullest;    // fullest valid, idle, dirty way, the lowest on a tie
+    logic       room;       // an invalid or a clean idle way
+    logic [1:0] victim;     // first invalid, else pseudo-LRU clean idle way
   } dir_flags_t;
 
   // PSEUDO-LRU
@@ -92,9 +93,6 @@ package cache_pkg;
   typedef struct packed {
     link_phase_t            phase;
     logic [1:0]             op;
-    logic [7:0]             sector;     // chunk * 16 + sector in chunk
-    logic [SETW_MAX-1:0]    set;
-    logic [TW_MAX-1:0]      tag;
     logic [1:0]             way;
     logic [LOCK_IW-1:0]     entry;
     logic                   grant;      // grant pulse
@@ -106,8 +104,6 @@ package cache_pkg;
     logic                   link;
     logic                   second;     // dividing the stripe by the set count
     logic [4:0]             count;
-    logic [27:0]            num;
-    logic [9:0]             rem;
   } divider_t;
 
   typedef enum logic [3:0] {
@@ -128,9 +124,7 @@ package cache_pkg;
     job_kind_t              kind;
     logic [1:0]             who;        // link 0, link 1, flush scheduler 2
     logic [SETW_MAX-1:0]    set;
-    logic [TW_MAX-1:0]      tag;
     logic [1:0]             way;
-    logic [7:0]             sector;
     logic [LOCK_IW-1:0]     entry;
     logic [4:0]             count;
     logic                   window;     // pass includes the bitmap window
@@ -147,7 +141,6 @@ package cache_pkg;
     flush_phase_t           phase;
     logic [SETW_MAX-1:0]    set;
     logic [1:0]             way;
-    logic [TW_MAX-1:0]      tag;
     logic [LOCK_IW-1:0]     entry;
     logic                   failed;
   } flusher_t;
@@ -162,15 +155,60 @@ package cache_pkg;
     logic [1:0]             links;      // links whose FLUSH this sweep answers
   } sweep_t;
 
+  // Port pulses and flags that an input or a decision makes, registered one clock after it.
+  typedef struct packed {
+    logic [1:0]             grant_valid;
+    logic [1:0]             done_valid;
+    logic [1:0]             cancel_ack;
+    logic [1:0]             rd_valid;
+    logic [1:0]             rd_last;
+    logic                   rd_status;
+    logic                   count_hit;
+    logic                   count_miss;
+    logic                   count_eviction;
+    logic                   count_flush;
+    logic                   count_lock_wait;
+    logic                   dir_single;
+    logic                   dir_double;
+    logic                   fault;      // directory and lock state disagree
+    logic                   idle;
+  } cm_pulse_t;
+
+  // ADDRESS RECORDS
+  // Tags, sectors, divider words and sequence numbers are datapath registers of the unit top. The
+  // copies steer their loads with these controls, made from the voted state and the inputs.
+  typedef enum logic [1:0] {JOB_KEEP, JOB_FLUSH, JOB_LINK} job_source_t;
+
+  typedef struct packed {
+    logic [1:0]             req_take;   // LBA into the divider and the link's sector
+    logic [1:0]             flush_take; // FLUSH sequence number held
+    logic                   div_step;
+    logic                   div_second;
+    logic                   div_end;    // last quotient bit of a division
+    logic                   div_link;
+    logic [1:0]             sweep_take; // pending sequence number into the FLUSH_DONE argument
+  } cm_load_t;
+
+  // Job and flush tag loads leave from the copies' state, one clock after the pick or the decision,
+  // which keeps the decision logic out of the record registers. Nothing reads the new tag earlier.
+  typedef struct packed {
+    job_source_t            job_source;
+    logic                   job_link;
+    logic                   flush_load;
+    logic                   flush_from_job;
+  } cm_steer_t;
+
   typedef struct packed {
     link_state_t [1:0]      link;
     divider_t               divider;
     job_t                   job;
     flusher_t               flush;
     sweep_t                 sweep;
+    cm_pulse_t              pulse;
+    cm_steer_t              steer;
+    logic                   lock_result;    // lock table answer, decided on one clock later
+    logic                   lock_granted;
     logic [1:0]             flush_pending;
-    logic [1:0][15:0]       pending_seq;
-    logic [1:0][15:0]       sweep_seq;  // also the FLUSH_DONE argument
     logic [1:0]             event_valid;
     logic                   age_pending;
     logic [16:0]            ms_count;
@@ -189,41 +227,28 @@ package cache_pkg;
     logic                   init_done;
   } cm_state_t;
 
-  // Every port of the unit but keep_load is registered here, one copy per control copy.
+  // Copy outputs, every one but the loads and keep_load taken from the voted state.
   typedef struct packed {
+    cm_pulse_t              pulse;
     logic [1:0]             req_ready;
-    logic [1:0]             grant_valid;
-    logic [1:0][23:0]       grant_addr;
-    logic [1:0]             done_valid;
-    logic [1:0]             cancel_ack;
-    logic [1:0]             rd_valid;
-    logic [1:0]             rd_last;
-    logic                   rd_status;
-    logic                   sd_req_valid;
-    logic [23:0]            sd_req_addr;
+    logic                   sd_valid;
+    logic                   sd_link;
     logic                   se_valid;
-    logic [1:0]             se_op;
-    logic [STRIPE_BITS-1:0] se_stripe;
-    logic [10:0]            se_slot;
-    logic [7:0]             se_sector;
-    logic                   se_link;
     logic                   se_flush;   // dirty bitmap from the directory
+    logic                   se_link;
+    logic                   se_full;
+    logic [SETW_MAX-1:0]    job_set;
+    logic [1:0]             job_way;
+    logic [1:0][1:0]        link_way;
+    logic [1:0]             flush_way;
     logic [1:0]             ev_valid;
-    logic [1:0][15:0]       ev_seq;
-    logic                   count_hit;
-    logic                   count_miss;
-    logic                   count_eviction;
-    logic                   count_flush;
-    logic                   count_lock_wait;
-    logic                   dir_single;
-    logic                   dir_double;
-    logic                   fault;      // directory and lock state disagree
     logic [11:0]            dirty_slots;
-    logic                   idle;
+    cm_steer_t              steer;
+    cm_load_t               load;
   } cm_out_t;
 
   // Lock table and directory controls, registered in each copy from its next state. The lock key is
-  // the stripe of mod_tag and acc_set.
+  // the stripe of the job's tag and acc_set.
   typedef struct packed {
     logic                   lk_start;
     logic [1:0]             lk_op;
@@ -240,8 +265,6 @@ package cache_pkg;
     logic                   prep_en;
     logic [2:0]             prep_word;
     dir_op_t                mod_op;
-    logic [TW_MAX-1:0]      mod_tag;
-    logic [7:0]             mod_sector;
     logic                   mod_touch;
     logic                   mod_failed;
   } cm_access_t;

@@ -20,7 +20,7 @@ module lock_table
   // A lookup reads all 64 entries of each copy, votes them and compares the key, which takes 68 cycles
   // against the 288 cycles between lookups at full rate. The entries are triplicated control state:
   // each copy is its own RAM, every read is voted, and every voted entry is written back to all three.
-  localparam int STATE_BITS = 54;
+  localparam int STATE_BITS = 56;
 
   // SEQUENCER COPIES
   typedef struct packed {

@@ -3,7 +3,7 @@
 module lock_table_ctl
   import cache_pkg::*;
 #(
-  localparam int STATE_BITS = 54
+  localparam int STATE_BITS = 56
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -20,7 +20,7 @@ module lock_table_ctl
   output logic                   write_en,
   output logic [1:0]             write_kind,       // 0 refresh, 1 release, 2 grant
   output logic [LOCK_IW-1:0]     write_addr,
-  output logic                   lk_result,        // registered, one clock after the decision
+  output logic                   lk_result,        // one clock after the decision
   output logic                   lk_granted,
   output logic [LOCK_IW-1:0]     lk_entry,
   output logic [LOCK_IW:0]       lk_used
@@ -44,6 +44,8 @@ module lock_table_ctl
     logic [LOCK_IW-1:0] free;       // lowest free entry of the scan
     logic [LOCK_IW:0]   counting;   // valid entries seen in the pass under way
     logic [LOCK_IW:0]   used;       // valid entries of the last whole pass
+    logic               result;
+    logic               granted;
   } lock_state_t;
 
   lock_state_t state_vote, next;
@@ -57,9 +59,6 @@ module lock_table_ctl
   );
 
   item_t              last;
-  logic               result, granted;
-  logic [LOCK_IW-1:0] entry;
-  logic [LOCK_IW:0]   used;
 
   always_comb begin
     next       = state_vote;
@@ -68,11 +67,9 @@ module lock_table_ctl
     write_en   = 1'b0;
     write_kind = 2'd0;
     write_addr = state_vote.pipe[2].index;
-    result     = 1'b0;
-    granted    = 1'b0;
-    entry      = state_vote.free;
-    used       = state_vote.used;
     last       = state_vote.pipe[2];
+    next.result  = 1'b0;
+    next.granted = 1'b0;
 
     // LAST STAGE
     // Every entry read is written back as voted, which keeps the three copies equal and refreshes them.
@@ -136,9 +133,9 @@ module lock_table_ctl
 
       default: begin
         // Take the free entry unless the stripe is held or the table is full.
-        result  = 1'b1;
-        granted = !state_vote.hit && state_vote.room;
-        if (granted) begin
+        next.result  = 1'b1;
+        next.granted = !state_vote.hit && state_vote.room;
+        if (next.granted) begin
           write_en   = 1'b1;
           write_kind = 2'd2;
           write_addr = state_vote.free;
@@ -151,21 +148,14 @@ module lock_table_ctl
     endcase
   end
 
-  // The result leaves through a register of the copy, so the cache manager decides on it without the
-  // sequencer's voter and decision logic in front.
+  // The result is a field of the state, so it reaches the cache manager through the copy's voter.
+  assign lk_result  = state_vote.result;
+  assign lk_granted = state_vote.granted;
+  assign lk_entry   = state_vote.free;
+  assign lk_used    = state_vote.used;
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      state_q    <= '0;
-      lk_result  <= 1'b0;
-      lk_granted <= 1'b0;
-      lk_entry   <= '0;
-      lk_used    <= '0;
-    end else begin
-      state_q    <= next;
-      lk_result  <= result;
-      lk_granted <= granted;
-      lk_entry   <= entry;
-      lk_used    <= used;
-    end
+    if (!rst_n) state_q <= '0;
+    else        state_q <= next;
 
 endmodule

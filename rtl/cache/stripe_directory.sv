@@ -1,4 +1,4 @@
-// Stripe directory RAMs with a triplicated set buffer for read-modify-write passes.
+// Stripe directory RAMs with a voted set buffer for read-modify-write passes.
 module stripe_directory #(
   parameter int NDATA    = 8,
   localparam int NSETS   = hr_pkg::sets_for(NDATA),
@@ -73,8 +73,8 @@ module stripe_directory #(
     logic [TW-1:0] tag;
   } meta_t;
 
-  // TRIPLICATED SET BUFFER
-  logic [STATE_BITS-1:0] state_a, state_b, state_c, state_v;
+  // SET BUFFER
+  logic [STATE_BITS-1:0] view;
   logic [63:0]           cap_data;
   logic [BMW-1:0]        span_new, replaced;
   logic                  sector_now;
@@ -82,39 +82,25 @@ module stripe_directory #(
   logic [NDATA-1:0][4:0] group_count;
   logic [7:0]            span_count;
 
-  // The buffer keeps data bits only, because its copies are voted instead of checked.
+  // The buffer keeps data bits only, because its three registers are voted instead of checked.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [71:0] tag_rdata_all, map_rdata_all;
   /* verilator lint_on UNUSEDSIGNAL */
   assign cap_data  = (cap_word < 3'd2) ? tag_rdata_all[63:0] : map_rdata_all[63:0];
 
-  stripe_directory_ctl #(.NDATA(NDATA), .WORDS(WORDS)) copy_a (
-    .clk, .rst_n, .state_other0(state_b), .state_other1(state_c), .state_q(state_a),
-    .cap_en, .cap_word, .cap_data, .group_count, .span_count, .sector_now, .flags_now, .view(state_v)
+  stripe_directory_ctl #(.NDATA(NDATA), .WORDS(WORDS)) set_buffer (
+    .clk, .rst_n, .cap_en, .cap_word, .cap_data, .group_count, .span_count, .sector_now, .flags_now, .view
   );
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  stripe_directory_ctl #(.NDATA(NDATA), .WORDS(WORDS)) copy_b (
-    .clk, .rst_n, .state_other0(state_a), .state_other1(state_c), .state_q(state_b),
-    .cap_en, .cap_word, .cap_data, .group_count, .span_count, .sector_now, .flags_now, .view()
-  );
-
-  stripe_directory_ctl #(.NDATA(NDATA), .WORDS(WORDS)) copy_c (
-    .clk, .rst_n, .state_other0(state_a), .state_other1(state_b), .state_q(state_c),
-    .cap_en, .cap_word, .cap_data, .group_count, .span_count, .sector_now, .flags_now, .view()
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
-
-  // The datapath reads the voter of copy A, so a second voter of the same bits is not needed.
   logic [WORDS-1:0][63:0]  buffer;
   logic [GROUPS-1:0][4:0]  group_count_q;
   logic [7:0]              replace_count;
 
-  assign buffer        = state_v[STATE_BITS-1 -: WORDS*64];
-  assign group_count_q = state_v[FLAG_BITS + 9 +: GROUPS*5];
-  assign replace_count = state_v[FLAG_BITS + 1 +: 8];
-  assign sector_dirty  = state_v[FLAG_BITS];
-  assign way_flags     = state_v[FLAG_BITS-1:0];
+  assign buffer        = view[STATE_BITS-1 -: WORDS*64];
+  assign group_count_q = view[FLAG_BITS + 9 +: GROUPS*5];
+  assign replace_count = view[FLAG_BITS + 1 +: 8];
+  assign sector_dirty  = view[FLAG_BITS];
+  assign way_flags     = view[FLAG_BITS-1:0];
   assign replace_empty = replace_count == 8'd0;
 
   // The count of a replaced bitmap settles two cycles after the buffer and the controls are stable.
@@ -145,11 +131,17 @@ module stripe_directory #(
     end
 
   // WAY FLAGS
+  function automatic logic [1:0] first_of(input logic [3:0] mask);
+    for (int w = 0; w < 4; w++)
+      if (mask[w]) return 2'(w);
+    return 2'd0;
+  endfunction
+
   // The fullest way comes from all six count compares side by side, not from a chain of them. A way
   // wins when it is above every lower way and not below any higher one.
   logic [3:0][7:0] load;
   logic [3:0][3:0] above;                            // above[v][w]: load of w above load of v
-  logic [3:0]      wins;
+  logic [3:0]      wins, empty, clean;
 
   always_comb begin
     flags_now = '0;
@@ -158,8 +150,14 @@ module stripe_directory #(
       flags_now.zero[w] = meta[w].count == 8'd0;
       flags_now.full[w] = meta[w].count == 8'(BMW);
       flags_now.last[w] = meta[w].count == 8'(BMW - 1);
-      load[w] = (meta[w].valid && !meta[w].busy) ? meta[w].count : 8'd0;
+      load[w]  = (meta[w].valid && !meta[w].busy) ? meta[w].count : 8'd0;
+      empty[w] = !meta[w].valid;
+      clean[w] = meta[w].valid && !meta[w].busy && meta[w].count == 8'd0;
     end
+
+    // The way a missing write takes is chosen here, so the cache manager decides from a register.
+    flags_now.room   = empty != 4'b0000 || clean != 4'b0000;
+    flags_now.victim = (empty != 4'b0000) ? first_of(empty) : plru_pick(plru, clean);
 
     above = '0;
     for (int v = 0; v < 4; v++)
@@ -234,7 +232,7 @@ module stripe_directory #(
           default: ;
         endcase
 
-      if (mod_op == DIR_AGE && meta[w].valid && !meta[w].busy && meta[w].count != 8'd0 && meta[w].age != 3'd7)
+      if (mod_op == DIR_AGE && meta[w].valid && !meta[w].busy && !way_flags.zero[w] && meta[w].age != 3'd7)
         meta_new[w].age = meta[w].age + 3'd1;
     end
 

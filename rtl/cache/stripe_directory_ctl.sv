@@ -1,5 +1,4 @@
-// One copy of the directory set buffer, its dirty-count pipeline and the way flags.
-(* keep_hierarchy *)
+// Directory set buffer and its registered counts and way flags, held three times and voted.
 module stripe_directory_ctl
   import cache_pkg::*;
 #(
@@ -10,9 +9,6 @@ module stripe_directory_ctl
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic [STATE_BITS-1:0] state_other0,
-  input  logic [STATE_BITS-1:0] state_other1,
-  output logic [STATE_BITS-1:0] state_q,
   input  logic                  cap_en,
   input  logic [2:0]            cap_word,
   input  logic [63:0]           cap_data,
@@ -20,7 +16,7 @@ module stripe_directory_ctl
   input  logic [7:0]            span_count,
   input  logic                  sector_now,         // bit of the addressed sector in the buffer
   input  dir_flags_t            flags_now,
-  output logic [STATE_BITS-1:0] view                // voted state for the datapath
+  output logic [STATE_BITS-1:0] view                // voted buffer
 );
 
   typedef struct packed {
@@ -29,18 +25,12 @@ module stripe_directory_ctl
     logic [7:0]              span_count;
     logic                    sector_bit;
     dir_flags_t              flags;
-  } state_t;
+  } buffer_t;
 
-  state_t state_vote, next;
-
-  tmr_vote #(.WIDTH(STATE_BITS)) vote (
-    .a(state_q), .b(state_other0), .c(state_other1), .y(state_vote)
-  );
-
-  assign view = state_vote;
+  buffer_t held, next, held_plain, held_reset, held_set;
 
   always_comb begin
-    next             = state_vote;
+    next             = held;
     next.group_count = group_count;
     next.span_count  = span_count;
     next.sector_bit  = sector_now;
@@ -49,8 +39,22 @@ module stripe_directory_ctl
       if (cap_en && cap_word == 3'(k)) next.word[k] = cap_data;
   end
 
+  // The three registers differ in their reset value only, because Yosys merges flip-flops with one
+  // input. The vote after a reset is therefore the plain register's, which no pass reads before it
+  // has captured its words.
+  always_ff @(posedge clk) held_plain <= next;
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) state_q <= '0;
-    else        state_q <= next;
+    if (!rst_n) begin
+      held_reset <= '0;
+      held_set   <= '1;
+    end else begin
+      held_reset <= next;
+      held_set   <= next;
+    end
+
+  tmr_vote #(.WIDTH(STATE_BITS)) vote (.a(held_plain), .b(held_reset), .c(held_set), .y(held));
+
+  assign view = held;
 
 endmodule

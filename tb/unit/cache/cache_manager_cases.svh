@@ -257,6 +257,36 @@
     wait_idle(2000);
   endtask
 
+  // One of the three registers of the address records, the keep bitmap and the set buffer is held
+  // wrong through a write, both kinds of read and a flush that keeps a sector. The votes must mask it.
+  task automatic case_one_register_wrong();
+    bit done;
+    int seq, reads;
+    test_name = "one_register_wrong";
+    clean_cache(0);
+    force dut.record_reset = '1;
+    force dut.keep_set = '0;
+    force dut.directory.set_buffer.held_plain = '0;
+    link_write(1, lba_of(2100, 5), 301, done);
+    check(done, "write granted with one register of each group held wrong");
+    link_write(0, lba_of(2100, 6), 302, done);
+    reads = sdram_reads;
+    link_read(0, lba_of(2100, 5), done);
+    check(done && sdram_reads == reads + 1, "dirty sector read through SDRAM port 3");
+    link_read(1, lba_of(2100, 7), done);
+    check(done && engine_last_op == 2'd2 && engine_last_stripe == 2100, "clean sector read from flash");
+    engine_keep[6] = 1'b1;
+    link_flush(1, seq);
+    wait_flush_done(1, seq, 200000);
+    check(dirty_slots == 12'd1, "sector kept by the flush leaves its slot dirty");
+    release dut.record_reset;
+    release dut.keep_set;
+    release dut.directory.set_buffer.held_plain;
+    clean_cache(0);
+    check(dirty_slots == 12'd0, "kept sector flushed later");
+    wait_idle(2000);
+  endtask
+
   initial begin
     repeat (5) @(posedge clk);
     #1 rst_n = 1'b1;
@@ -274,6 +304,7 @@
     case_keep_and_lost();
     case_age_flush();
     case_reset_under_lock();
+    case_one_register_wrong();
     `ifdef MODEL_CASES
     model_cases();
     `endif
