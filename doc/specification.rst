@@ -174,7 +174,7 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``stripe_directory``, ``stripe_directory_ctl``
      - core
      - tag RAM 2·NSETS × 72, bitmap RAM NDATA·NSETS × 72
-     - set buffer and way flags, 326 bits (395 at NDATA = 9), held three times and voted
+     - set buffer and way flags, 358 bits (427 at NDATA = 9), held three times and voted
      - built
    * - Stripe engine
      - ``stripe_engine``, ``stripe_engine_ctl``, ``stripe_engine_tmr``
@@ -374,7 +374,9 @@ sector dirty, and the fullest idle dirty way, and registers them with the buffer
 addressed sector bit. It also registers the way that a missing write takes (the first
 invalid way, else the pseudo-LRU clean idle way) and whether there is one, so the cache manager's
 decision starts from registers. The dirty count of a replaced bitmap is a popcount of 16-sector
-groups registered with the buffer, then their sum, so it is ready two clocks after the buffer.
+groups registered with the buffer, then their sum, so it is ready two clocks after the buffer. The
+count of each way plus one is registered too, and a DIR_DIRTY pass takes it from there, which keeps
+the adder out of the write word.
 
 The buffer holds copies of RAM words and the results derived from them, so it is datapath. It is held
 in three registers that differ only in their reset value and read through one voter. A pass reads
@@ -394,8 +396,8 @@ A lookup scans the 64 entries one per cycle and takes 68 cycles, against 288 cyc
 at the full rate of both links. A grant or release is written to all three copies. When no lookup is
 waiting, the sequencer sweeps the table in the same way, so an upset in one copy is outvoted and
 overwritten within one sweep. The voted entry register that feeds the compare and the write-back is
-itself held three times (true, inverted and with a reset, so that synthesis cannot merge them) and
-voted again, so one upset there cannot reach all three copies.
+itself held three times (with no reset, a reset to zero and a reset to one, so that synthesis cannot
+merge them) and voted again, so one upset there cannot reach all three copies.
 
 The first version kept the table in flip-flops with a voter and load multiplexer per bit and three
 64-entry compares. Whole-design synthesis gave 18,738 LUT4 for it alone, so it was replaced. In the
@@ -592,13 +594,13 @@ the rx clock-alive divider (an upset only shifts the toggle phase), the event qu
 SECDED-coded), the SDRAM scrub buffer (its words keep their check bits, so an upset there is written
 back as a correctable error), the tx90 retiming register of the forwarded return clock, and the stripe
 engine's ring steering fields past ring0 and its one-hot word select (parity-checked).
-The lock table's held entry is held in three plain registers, one inverted and one with a reset so
-that synthesis keeps all three, and voted where it is used. The cache manager's address records and
-keep bitmap (sectors that a flush left dirty, or lost) and the directory's set buffer are held in
-three registers that differ only in their reset value (none, zero, one) and voted where they are
-used. They are loaded before they are read, so the vote after a reset does not matter. The records
-and the set buffer take the voted value whenever they are not loaded, so an upset in one register is
-overwritten on the next clock. The keep bitmap keeps an upset until the next flush result.
+The lock table's held entry, the cache manager's address records and keep bitmap (sectors that a
+flush left dirty, or lost) and the directory's set buffer are held in three registers that differ
+only in their reset value (none, zero, one), so that synthesis keeps all three, and voted where they
+are used. They are loaded before they are read, so the vote after a reset does not matter. Each register
+keeps its own value between loads, which needs no multiplexer in front of it. Every field is loaded
+again for each request, job, flush or directory pass that uses it, so an upset in one register lasts
+no longer than that.
 
 Regions
 ~~~~~~~

@@ -161,8 +161,9 @@ module cache_manager
 
   // KEEP BITMAP
   // Sectors a flush left dirty, or the lost ones of a failed flush, until its FLUSH_DONE pass. The
-  // bitmap is datapath, held in three registers like the address records and voted. Only the pass
-  // after an engine result reads it.
+  // bitmap is datapath, held in three registers and voted. The registers differ in their reset value
+  // only, because Yosys merges flip-flops with one input, and only the pass after an engine result
+  // reads them.
   logic [SPS-1:0] keep_in, keep_plain, keep_reset, keep_set, keep;
 
   assign keep_in = (se_done_status == 2'd2) ? se_done_lost : (se_done_dirty & ~se_done_lost);
@@ -183,8 +184,8 @@ module cache_manager
 
   // ADDRESS RECORDS
   // Tags, sectors, the divider words and the FLUSH sequence numbers steer no decision, so they are
-  // datapath. They are loaded once under the voted controls of the copies, held in three registers
-  // and voted where they are used.
+  // datapath. They are loaded under the voted controls of the copies, held in three registers like the
+  // keep bitmap and voted where they are used.
   typedef struct packed {
     logic [1:0][TW-1:0]   link_tag;
     logic [1:0][SETW-1:0] link_set;
@@ -198,63 +199,68 @@ module cache_manager
     logic [1:0][15:0]     sweep_seq;  // FLUSH_DONE argument
   } record_t;
 
-  record_t     record, record_next, record_plain, record_reset, record_set;
+  record_t     record, record_plain, record_reset, record_set;
   logic [10:0] div_part;
   logic [9:0]  divisor;
+  logic        div_fits;
 
-  always_comb begin
-    record_next = record;
-    div_part    = {record.div_rem, record.div_num[27]};
-    divisor     = load.div_second ? 10'(NSETS) : 10'(NDATA);
+  assign div_part = {record.div_rem, record.div_num[27]};
+  assign divisor  = load.div_second ? 10'(NSETS) : 10'(NDATA);
+  assign div_fits = div_part >= 11'(divisor);
+
+  // Every new value comes from the voted records, and each register keeps its own value otherwise.
+  function automatic record_t record_after(input record_t own);
+    record_t n;
+    n = own;
 
     for (int l = 0; l < 2; l++) begin
       if (load.req_take[l]) begin
-        record_next.link_sector[l][3:0] = cm_req_lba[l][3:0];
-        record_next.div_num             = cm_req_lba[l][31:4];
-        record_next.div_rem             = '0;
+        n.link_sector[l][3:0] = cm_req_lba[l][3:0];
+        n.div_num             = cm_req_lba[l][31:4];
+        n.div_rem             = '0;
       end
-      if (load.flush_take[l]) record_next.pending_seq[l] = cm_req_seq[l];
-      if (load.sweep_take[l]) record_next.sweep_seq[l]   = record.pending_seq[l];
+      if (load.flush_take[l]) n.pending_seq[l] = cm_req_seq[l];
+      if (load.sweep_take[l]) n.sweep_seq[l]   = record.pending_seq[l];
     end
 
     // Restoring division: LBA[31:4] by NDATA into stripe and chunk, then the stripe by the set count.
     if (load.div_step) begin
-      record_next.div_num = {record.div_num[26:0], div_part >= 11'(divisor)};
-      record_next.div_rem = (div_part >= 11'(divisor)) ? 10'(div_part - 11'(divisor)) : div_part[9:0];
+      n.div_num = {record.div_num[26:0], div_fits};
+      n.div_rem = div_fits ? 10'(div_part - 11'(divisor)) : div_part[9:0];
       if (load.div_end && !load.div_second) begin
-        record_next.link_sector[load.div_link][7:4] = record_next.div_rem[3:0];
-        record_next.div_num = 28'(record_next.div_num[STRIPE_BITS-1:0]);
-        record_next.div_rem = '0;
+        n.link_sector[load.div_link][7:4] = n.div_rem[3:0];
+        n.div_num = 28'(n.div_num[STRIPE_BITS-1:0]);
+        n.div_rem = '0;
       end else if (load.div_end) begin
-        record_next.link_tag[load.div_link] = record_next.div_num[TW-1:0];
-        record_next.link_set[load.div_link] = record_next.div_rem[SETW-1:0];
+        n.link_tag[load.div_link] = n.div_num[TW-1:0];
+        n.link_set[load.div_link] = n.div_rem[SETW-1:0];
       end
     end
 
     case (ctl.steer.job_source)
-      JOB_FLUSH: record_next.job_tag = record.flush_tag;
+      JOB_FLUSH: n.job_tag = record.flush_tag;
       JOB_LINK: begin
-        record_next.job_tag    = record.link_tag[ctl.steer.job_link];
-        record_next.job_sector = record.link_sector[ctl.steer.job_link];
+        n.job_tag    = record.link_tag[ctl.steer.job_link];
+        n.job_sector = record.link_sector[ctl.steer.job_link];
       end
       default: ;
     endcase
 
     if (ctl.steer.flush_load)
-      record_next.flush_tag = ctl.steer.flush_from_job ? record.job_tag : way_tag[ctl.flush_way];
-  end
+      n.flush_tag = ctl.steer.flush_from_job ? record.job_tag : way_tag[ctl.flush_way];
+    return n;
+  endfunction
 
-  // The registers differ in their reset value only, so Yosys keeps all three without an inverter on
-  // every bit. Every record is loaded before it is read, so the vote after a reset does not matter.
-  always_ff @(posedge clk) record_plain <= record_next;
+  // Every record is loaded before it is read, so the vote after a reset does not matter.
+  always_ff @(posedge clk) record_plain <= record_after(record_plain);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       record_reset <= '0;
       record_set   <= '1;
     end else begin
-      record_reset <= record_next;
-      record_set   <= record_next;
+      record_reset <= record_after(record_reset);
+      record_set   <= record_after(record_set);
     end
 
   tmr_vote #(.WIDTH($bits(record_t))) vote_record (.a(record_plain), .b(record_reset), .c(record_set), .y(record));

@@ -57,7 +57,7 @@ module stripe_directory #(
   localparam int WORDS      = 2 + WIN;
   localparam int GROUPS     = NDATA;
   localparam int FLAG_BITS  = $bits(dir_flags_t);
-  localparam int STATE_BITS = WORDS * 64 + GROUPS * 5 + 8 + 1 + FLAG_BITS;
+  localparam int STATE_BITS = WORDS * 64 + GROUPS * 5 + 8 + 1 + FLAG_BITS + 32;
   localparam int MW         = TW + 13;
   localparam int TAG_DEPTH  = 2 * NSETS;
   localparam int MAP_DEPTH  = NDATA * NSETS;
@@ -81,6 +81,7 @@ module stripe_directory #(
   dir_flags_t            flags_now;
   logic [NDATA-1:0][4:0] group_count;
   logic [7:0]            span_count;
+  logic [3:0][7:0]       count_up, count_up_q;
 
   // The buffer keeps data bits only, because its three registers are voted instead of checked.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -89,7 +90,8 @@ module stripe_directory #(
   assign cap_data  = (cap_word < 3'd2) ? tag_rdata_all[63:0] : map_rdata_all[63:0];
 
   stripe_directory_ctl #(.NDATA(NDATA), .WORDS(WORDS)) set_buffer (
-    .clk, .rst_n, .cap_en, .cap_word, .cap_data, .group_count, .span_count, .sector_now, .flags_now, .view
+    .clk, .rst_n, .cap_en, .cap_word, .cap_data, .group_count, .span_count, .sector_now, .flags_now, .count_up,
+    .view
   );
 
   logic [WORDS-1:0][63:0]  buffer;
@@ -97,10 +99,11 @@ module stripe_directory #(
   logic [7:0]              replace_count;
 
   assign buffer        = view[STATE_BITS-1 -: WORDS*64];
-  assign group_count_q = view[FLAG_BITS + 9 +: GROUPS*5];
-  assign replace_count = view[FLAG_BITS + 1 +: 8];
-  assign sector_dirty  = view[FLAG_BITS];
-  assign way_flags     = view[FLAG_BITS-1:0];
+  assign group_count_q = view[32 + FLAG_BITS + 9 +: GROUPS*5];
+  assign replace_count = view[32 + FLAG_BITS + 1 +: 8];
+  assign sector_dirty  = view[32 + FLAG_BITS];
+  assign way_flags     = view[32 +: FLAG_BITS];
+  assign count_up_q    = view[31:0];
   assign replace_empty = replace_count == 8'd0;
 
   // The count of a replaced bitmap settles two cycles after the buffer and the controls are stable.
@@ -150,9 +153,10 @@ module stripe_directory #(
       flags_now.zero[w] = meta[w].count == 8'd0;
       flags_now.full[w] = meta[w].count == 8'(BMW);
       flags_now.last[w] = meta[w].count == 8'(BMW - 1);
-      load[w]  = (meta[w].valid && !meta[w].busy) ? meta[w].count : 8'd0;
-      empty[w] = !meta[w].valid;
-      clean[w] = meta[w].valid && !meta[w].busy && meta[w].count == 8'd0;
+      load[w]     = (meta[w].valid && !meta[w].busy) ? meta[w].count : 8'd0;
+      empty[w]    = !meta[w].valid;
+      clean[w]    = meta[w].valid && !meta[w].busy && meta[w].count == 8'd0;
+      count_up[w] = meta[w].count + 8'd1;
     end
 
     // The way a missing write takes is chosen here, so the cache manager decides from a register.
@@ -200,6 +204,8 @@ module stripe_directory #(
   end
 
   // NEW TAG WORDS
+  // A dirty pass takes the incremented count from a register, which keeps the carry chain out of the
+  // write word. The tag words are prepared after the window, so the register has settled by then.
   meta_t [3:0] meta_new;
   logic  [2:0] plru_new;
 
@@ -219,7 +225,7 @@ module stripe_directory #(
           DIR_BUSY:   meta_new[w].busy = 1'b1;
           DIR_UNBUSY: meta_new[w].busy = 1'b0;
           DIR_DIRTY: begin
-            meta_new[w].count = meta[w].count + 8'(!sector_dirty);
+            meta_new[w].count = sector_dirty ? meta[w].count : count_up_q[w];
             meta_new[w].busy  = 1'b0;
             meta_new[w].age   = 3'd0;
           end

@@ -5,7 +5,7 @@ module stripe_directory_ctl
   parameter int NDATA      = 8,
   parameter int WORDS      = 4,                      // two tag words and the bitmap window
   localparam int GROUPS    = NDATA,                  // 16-sector groups of one way
-  localparam int STATE_BITS = WORDS * 64 + GROUPS * 5 + 8 + 1 + $bits(dir_flags_t)
+  localparam int STATE_BITS = WORDS * 64 + GROUPS * 5 + 8 + 1 + $bits(dir_flags_t) + 32
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -16,6 +16,7 @@ module stripe_directory_ctl
   input  logic [7:0]            span_count,
   input  logic                  sector_now,         // bit of the addressed sector in the buffer
   input  dir_flags_t            flags_now,
+  input  logic [3:0][7:0]       count_up,           // dirty count of each way plus one
   output logic [STATE_BITS-1:0] view                // voted buffer
 );
 
@@ -25,32 +26,42 @@ module stripe_directory_ctl
     logic [7:0]              span_count;
     logic                    sector_bit;
     dir_flags_t              flags;
+    logic [3:0][7:0]         count_up;
   } buffer_t;
 
-  buffer_t held, next, held_plain, held_reset, held_set;
+  buffer_t          held, held_plain, held_reset, held_set;
+  logic [WORDS-1:0] capture;
 
-  always_comb begin
-    next             = held;
-    next.group_count = group_count;
-    next.span_count  = span_count;
-    next.sector_bit  = sector_now;
-    next.flags       = flags_now;
+  always_comb
+    for (int k = 0; k < WORDS; k++) capture[k] = cap_en && cap_word == 3'(k);
+
+  // Each register keeps its own words between captures. A pass captures every word it uses, so an
+  // upset in one register lasts no longer than the pass.
+  function automatic buffer_t advance(input buffer_t own);
+    buffer_t n;
+    n             = own;
+    n.group_count = group_count;
+    n.span_count  = span_count;
+    n.sector_bit  = sector_now;
+    n.flags       = flags_now;
+    n.count_up    = count_up;
     for (int k = 0; k < WORDS; k++)
-      if (cap_en && cap_word == 3'(k)) next.word[k] = cap_data;
-  end
+      if (capture[k]) n.word[k] = cap_data;
+    return n;
+  endfunction
 
   // The three registers differ in their reset value only, because Yosys merges flip-flops with one
   // input. The vote after a reset is therefore the plain register's, which no pass reads before it
   // has captured its words.
-  always_ff @(posedge clk) held_plain <= next;
+  always_ff @(posedge clk) held_plain <= advance(held_plain);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       held_reset <= '0;
       held_set   <= '1;
     end else begin
-      held_reset <= next;
-      held_set   <= next;
+      held_reset <= advance(held_reset);
+      held_set   <= advance(held_set);
     end
 
   tmr_vote #(.WIDTH(STATE_BITS)) vote (.a(held_plain), .b(held_reset), .c(held_set), .y(held));
