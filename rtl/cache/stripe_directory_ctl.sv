@@ -1,18 +1,14 @@
-// One copy of the directory set buffer, its dirty-count pipeline and the way flags.
-(* keep_hierarchy *)
+// Directory set buffer and its registered counts and way flags, held three times and voted.
 module stripe_directory_ctl
   import cache_pkg::*;
 #(
   parameter int NDATA      = 8,
   parameter int WORDS      = 4,                      // two tag words and the bitmap window
   localparam int GROUPS    = NDATA,                  // 16-sector groups of one way
-  localparam int STATE_BITS = WORDS * 64 + GROUPS * 5 + 8 + 1 + $bits(dir_flags_t)
+  localparam int STATE_BITS = WORDS * 64 + GROUPS * 5 + 8 + 1 + $bits(dir_flags_t) + 32
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic [STATE_BITS-1:0] state_other0,
-  input  logic [STATE_BITS-1:0] state_other1,
-  output logic [STATE_BITS-1:0] state_q,
   input  logic                  cap_en,
   input  logic [2:0]            cap_word,
   input  logic [63:0]           cap_data,
@@ -20,7 +16,8 @@ module stripe_directory_ctl
   input  logic [7:0]            span_count,
   input  logic                  sector_now,         // bit of the addressed sector in the buffer
   input  dir_flags_t            flags_now,
-  output logic [STATE_BITS-1:0] view                // voted state for the datapath
+  input  logic [3:0][7:0]       count_up,           // dirty count of each way plus one
+  output logic [STATE_BITS-1:0] view                // voted buffer
 );
 
   typedef struct packed {
@@ -29,28 +26,46 @@ module stripe_directory_ctl
     logic [7:0]              span_count;
     logic                    sector_bit;
     dir_flags_t              flags;
-  } state_t;
+    logic [3:0][7:0]         count_up;
+  } buffer_t;
 
-  state_t state_vote, next;
+  buffer_t          held, held_plain, held_reset, held_set;
+  logic [WORDS-1:0] capture;
 
-  tmr_vote #(.WIDTH(STATE_BITS)) vote (
-    .a(state_q), .b(state_other0), .c(state_other1), .y(state_vote)
-  );
+  always_comb
+    for (int k = 0; k < WORDS; k++) capture[k] = cap_en && cap_word == 3'(k);
 
-  assign view = state_vote;
-
-  always_comb begin
-    next             = state_vote;
-    next.group_count = group_count;
-    next.span_count  = span_count;
-    next.sector_bit  = sector_now;
-    next.flags       = flags_now;
+  // Each register keeps its own words between captures. A pass captures every word it uses, so an
+  // upset in one register lasts no longer than the pass.
+  function automatic buffer_t advance(input buffer_t own);
+    buffer_t n;
+    n             = own;
+    n.group_count = group_count;
+    n.span_count  = span_count;
+    n.sector_bit  = sector_now;
+    n.flags       = flags_now;
+    n.count_up    = count_up;
     for (int k = 0; k < WORDS; k++)
-      if (cap_en && cap_word == 3'(k)) next.word[k] = cap_data;
-  end
+      if (capture[k]) n.word[k] = cap_data;
+    return n;
+  endfunction
+
+  // The three registers differ in their reset value only, because Yosys merges flip-flops with one
+  // input. The vote after a reset is therefore the plain register's, which no pass reads before it
+  // has captured its words.
+  always_ff @(posedge clk) held_plain <= advance(held_plain);
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) state_q <= '0;
-    else        state_q <= next;
+    if (!rst_n) begin
+      held_reset <= '0;
+      held_set   <= '1;
+    end else begin
+      held_reset <= advance(held_reset);
+      held_set   <= advance(held_set);
+    end
+
+  tmr_vote #(.WIDTH(STATE_BITS)) vote (.a(held_plain), .b(held_reset), .c(held_set), .y(held));
+
+  assign view = held;
 
 endmodule
