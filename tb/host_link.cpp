@@ -117,8 +117,14 @@ void HostLink::drop_core_reset_writes()
             continue;
         }
         acked_ids_[window_[n].id] = true;
-        for (size_t later = n + 1; later < window_.size(); ++later)
+
+        // The controller answers a later READ under its new seq, so the waiting response is renumbered too.
+        for (size_t later = n + 1; later < window_.size(); ++later) {
             --window_[later].seq;
+            auto waiting = awaiting_.find(window_[later].id);
+            if (waiting != awaiting_.end())
+                --waiting->second.seq;
+        }
         window_.erase(window_.begin() + long(n));
         --next_seq_;
         if (send_index_ > n)

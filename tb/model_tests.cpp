@@ -421,8 +421,11 @@ Outcome host_loopback_core_reset(const TestOptions& options)
         loop.run_for(5'000'000);
     }
 
-    // Link A asks for the core reset alone; link B has frames in flight and resends them from O.
+    // Link A asks for the core reset with two READs behind it; link B has frames in flight and resends
+    // them from O.
     uint64_t request = loop.hosts[0]->core_reset_write(0x20, 1);
+    uint32_t other = pool_a[0] + 1;
+    uint64_t reads[2] = {loop.hosts[0]->read(pool_a[0]), loop.hosts[0]->read(other)};
     bool seen_down = false;
     if (!loop.run_until([&] {
             loop.feed(1, pool_b, left_b, 0);
@@ -448,11 +451,13 @@ Outcome host_loopback_core_reset(const TestOptions& options)
     for (const auto& event : loop.hosts[1]->events)
         event_b = event_b || event.arg0 == hr::EVENT_CORE_RESET;
     print_failures(loop.checker);
-    if (loop.checker.count() || !request_done || !event_b)
+    bool reads_done = loop.hosts[0]->done(reads[0]) && loop.hosts[0]->done(reads[1]);
+    if (loop.checker.count() || !request_done || !event_b || !reads_done)
         return {false, first_failures(loop.checker) + (request_done ? "" : ", reset write not counted as done")
-                           + (event_b ? "" : ", no CORE_RESET on link B")};
-    return {true, strprintf("DOMAIN_RESET write counted as done and not resent, both links resynchronized, %llu "
-                            "acknowledged writes found",
+                           + (event_b ? "" : ", no CORE_RESET on link B")
+                           + (reads_done ? "" : ", READ after the reset write not answered")};
+    return {true, strprintf("DOMAIN_RESET write counted as done and not resent, the READs behind it answered under "
+                            "their new seq, both links resynchronized, %llu acknowledged writes found",
                             (unsigned long long)loop.scoreboard.acked_writes)};
 }
 
