@@ -126,6 +126,33 @@ public:
             timeout_ps, "the host streams to be acknowledged");
     }
 
+    // Runs until done() for as long as the link gets frames acknowledged. A write to a stripe that is not
+    // cached waits for the eviction of a partial stripe, which can itself wait behind other flushes (link A
+    // gets no acknowledgement for 3.2 ms while link B's first stripes go to flash in reset_core), so only
+    // 10 ms without one counts as a stall.
+    bool run_while_acked(unsigned link, const std::function<bool()>& done, const std::string& what)
+    {
+        HostLink& host = *bench.hosts[link];
+        size_t writes_acked = host.write_ack_times.size(), queued = host.queued();
+        int64_t progress = bench.now;
+        bool finished = false;
+        bool waited = bench.run_until(
+            [&] {
+                finished = done();
+                if (host.write_ack_times.size() != writes_acked || host.queued() != queued) {
+                    writes_acked = host.write_ack_times.size();
+                    queued = host.queued();
+                    progress = bench.now;
+                }
+                return finished || bench.now - progress > 10 * MS;
+            },
+            60 * MS, what);
+        if (waited && !finished)
+            bench.checker.fail(bench.now, "bench", strprintf("%s acknowledged nothing for 10 ms while waiting for %s",
+                                                             host.name().c_str(), what.c_str()));
+        return finished;
+    }
+
     bool read_back(unsigned count)
     {
         std::vector<std::pair<unsigned, uint64_t>> reads;
@@ -472,8 +499,9 @@ Outcome domain_reset(const TestOptions& options, unsigned bit, const char* name)
     if (!run.start())
         return run.outcome();
 
-    run.bench.run_until([&] { run.feed(0); run.feed(1); return run.bench.hosts[0]->write_ack_times.size() > 60; }, 10 * MS,
-                        "traffic before the reset");
+    if (!run.run_while_acked(0, [&] { run.feed(0); run.feed(1); return run.bench.hosts[0]->write_ack_times.size() > 60; },
+                             "traffic before the reset"))
+        return run.outcome();
     unsigned requester = bit == 3 ? 1 : 0;   // rx_a is reset from link B
     HostLink& host = *run.bench.hosts[requester];
 
@@ -483,15 +511,18 @@ Outcome domain_reset(const TestOptions& options, unsigned bit, const char* name)
         for (auto& peer : run.bench.hosts)
             peer->settings.return_errors_fail = false;
     if (core) {
-        // The core reset drops the write that asks for it, so it goes alone and counts as done.
-        run.bench.run_until([&] { run.feed(1 - requester); return host.quiet(); }, 5 * MS, "link A idle before the core reset");
+        // The core reset drops the write that asks for it, so it is sent on an idle link and counts as done.
+        if (!run.run_while_acked(requester, [&] { run.feed(1 - requester); return host.quiet(); },
+                                 "link A idle before the core reset"))
+            return run.outcome();
         host.core_reset_write(REG_DOMAIN_RESET, 1u << bit);
     } else {
         // The request waits behind the frames already queued on its link, so the reset is timed from
         // the acknowledgement of the register write, not from when it was queued.
         uint64_t id = host.reg_write(REG_DOMAIN_RESET, 1u << bit);
-        run.bench.run_until([&] { run.feed(0); run.feed(1); return host.acked(id); }, 5 * MS,
-                            "the DOMAIN_RESET write acknowledged");
+        if (!run.run_while_acked(requester, [&] { run.feed(0); run.feed(1); return host.acked(id); },
+                                 "the DOMAIN_RESET write acknowledged"))
+            return run.outcome();
     }
     int64_t requested = run.bench.now;
     if (core)
