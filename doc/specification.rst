@@ -1240,9 +1240,9 @@ LUT
 ~~~
 
 Whole-design synthesis (Yosys with hierarchy kept, no wide LUTs, CCU2C counted as two LUT4) gives
-70,193 LUT4 and 138 EBR at NDATA = 8 (``runs/synth-whole.md``, run 4), 84% of the 83,640 LUT4 of the
-device. After packing it needs 72,143 TRELLIS_COMB (86%). The first synthesis, with the lock table in
-flip-flops, gave 103,817 LUT4, and run 3 gave 87,561, which did not fit.
+65,162 LUT4 and 138 EBR at NDATA = 8 (``runs/synth-whole.md``, run 5), 78% of the 83,640 LUT4 of the
+device. After packing it needs 66,972 TRELLIS_COMB (80%). The first synthesis, with the lock table in
+flip-flops, gave 103,817 LUT4, run 3 gave 87,561, which did not fit, and run 4 gave 70,193.
 
 .. list-table::
    :header-rows: 1
@@ -1253,35 +1253,35 @@ flip-flops, gave 103,817 LUT4, and run 3 gave 87,561, which did not fit.
      - Requirement estimate
      - Ratio
    * - Host links, 2
-     - 10,196
+     - 10,822
      - 4,400
-     - 2.3
+     - 2.5
    * - Cache manager, lock table and directory
-     - 13,440
+     - 9,793
      - 14,500
-     - 0.9
+     - 0.7
    * - Parity path (stripe engine, parity engines)
-     - 11,614
+     - 11,566
      - 8,000
-     - 1.5
+     - 1.4
    * - SDRAM controller
-     - 5,029
+     - 4,766
      - 4,500
      - 1.1
    * - eMMC channels, 10
-     - 24,571
+     - 22,859
      - 14,000
-     - 1.8
+     - 1.6
    * - Registers, error log and configuration-flash updater
-     - 4,408
+     - 4,427
      - 2,000
      - 2.2
 
-Every unit but the cache manager is above its estimate. The TMR copies hold 44,973 of the 72,143
-packed logic cells, so the triplication, not the datapath, sets the size. Out-of-context runs per unit are recorded in ``runs/ooc-*.md``. Three units
-miss their targets there: the cache manager reaches 96.31 MHz with the heap placer; the stripe
-engine 92.82 to 99.69 MHz against its 120 MHz target; and the link, whose clk_tx logic reaches 156.8 to
-166.4 MHz against 166 MHz and whose clk_core logic 113.2 to 119.3 MHz against 120 MHz over three seeds.
+Every unit but the cache manager is above its estimate; the triplication, not the datapath, sets the
+size. Out-of-context runs per unit are recorded in ``runs/ooc-*.md`` and, after the unit ports were
+registered, in ``runs/unit-boundaries.md``. There the stripe engine reaches 108.9 MHz against its
+120 MHz target, the link's clk_tx 161.5 to 169.2 MHz against 166 MHz over three seeds, and the
+register block 115.4 to 122.2 MHz against 120 MHz over four; the cache manager was not rerun.
 
 
 Protocol models

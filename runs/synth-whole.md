@@ -114,3 +114,32 @@ To see whether the slice multiplexers would save LUTs or routing, the run 4 RTL 
 without `-nowidelut`. Yosys then used 82,788 LUT4, 16,584 PFUMX and 6,457 L6MUX21 (86,572 LUT4 in the
 unit table, 103.5% of the device), against 66,453 LUT4 with `-nowidelut`. The mapping trades LUTs for
 depth, so the flow keeps `-nowidelut`.
+
+## Run 5: registered ports and smaller control copies
+
+Netlist of commit `c935e97` (CI run of that commit). Since run 4 every unit port is registered
+(`runs/unit-boundaries.md`), and three units moved fields that decide nothing in the sequence out of
+their voted control state into triple registers voted where read: the stripe engine's stripe numbers,
+slot and channel sector, and the cache manager's tags, sectors, divider words and sequence numbers,
+with the directory's set buffer, whose three control copies went. The eMMC sequencer reloads its
+counters from presets chosen by the phase it leaves, shares the slow-clock divider with the timeout
+prescaler, and shifts command and response through one register.
+
+| Unit | LUT4, run 4 | LUT4, run 5 | Requirement estimate |
+|---|---|---|---|
+| links (2) | 10,196 | 10,822 | 4,400 |
+| cache manager, lock table, directory | 13,440 | 9,793 | 14,500 |
+| stripe engine with both parity engines | 11,614 | 11,566 | 8,000 |
+| SDRAM controller | 5,029 | 4,766 | 4,500 |
+| eMMC channels (10) | 24,571 | 22,859 | 14,000 |
+| registers, log, configuration flash | 4,408 | 4,427 | 2,000 |
+| whole design | 70,193 | 65,162 | 83,640 on the device |
+
+Packed: 66,972 of 83,640 TRELLIS_COMB (80%, was 86%), 138 DP16KD, 235 I/O, 2 PLLs. The netlist TMR
+check passes with 183 copies and 9,114 voted state bits (186 and 10,338 in run 4). The port registers
+cost about 1,000 LUT4 in the links, stripe engine and register block; the control-state moves saved
+about 5,900.
+
+The eMMC sequencer's slow-clock timer and event toggles were also moved out of the copies on the
+branch, saving about 90 LUT4 per channel more. That change was not taken: the timer decides when the
+sequencer acts, so it is control state and stays triplicated.
