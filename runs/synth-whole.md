@@ -137,8 +137,9 @@ prescaler, and shifts command and response through one register.
 
 Packed: 66,972 of 83,640 TRELLIS_COMB (80%, was 86%), 138 DP16KD, 235 I/O, 2 PLLs. The netlist TMR
 check passes with 183 copies and 9,114 voted state bits (186 and 10,338 in run 4). The port registers
-cost about 1,000 LUT4 in the links, stripe engine and register block; the control-state moves saved
-about 5,900.
+cost about 750 LUT4 net (links +626, stripe engine +342, SDRAM controller −263, from the run of commit
+`4e2a550`), and the control-state moves saved about 5,800 (cache manager −3,668, eMMC channels
+−1,712, stripe engine −390).
 
 The eMMC sequencer's slow-clock timer and event toggles were also moved out of the copies on the
 branch, saving about 90 LUT4 per channel more. That change was not taken: the timer decides when the
