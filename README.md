@@ -48,10 +48,11 @@ g++ and Python 3. Build outputs go to `build/`.
 
 ## Status
 
-Figures come from the runs recorded in `runs/`, each of which names the code it ran on. The test
-results are from `make test` on commit `bba4be7` (described under "Continuous integration"). The
-whole-design synthesis and place-and-route figures are from the netlist of commit `175c79a`, whose RTL
-is that of `eb94a42` (`runs/synth-whole.md`, run 4, and `runs/pnr-whole.md`).
+Figures come from the runs recorded in `runs/`, each of which names the code it ran on. The test,
+synthesis, packing, TMR and depth figures are from `make test` on commit `6edd329` (described under
+"Continuous integration"). The place-and-route figures are from the netlist of commit `abd186a`
+(`runs/pnr-whole.md`, run 3), whose RTL differs from the current one in the cache manager's port
+registers and the stripe engine's control state.
 
 ### Met
 
@@ -63,8 +64,10 @@ is that of `eb94a42` (`runs/synth-whole.md`, run 4, and `runs/pnr-whole.md`).
 | Host-write path from both LVDS links to all ten eMMC devices, checked against the reference model | all 12 short top-level cases pass: every acknowledged sector found on flash, P and Q correct (`runs/tb-short.md`) |
 | Reset of each clock domain alone in mid-traffic, with an access right after it | reset_core, reset_emmc, reset_tx, reset_rx_a, reset_rx_b and reset_board pass |
 | Clock loss mid-frame on one link with the other link writing; restart of either end through SYNC | clock_loss and restart_sync pass; Murphi MSG-1 to MSG-4 |
-| Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py`: PASS, 186 copies, 10,338 voted state bits; it fails on a planted half voter |
-| The design fits the device | 70,193 LUT4 of 83,640 in synthesis, 72,143 TRELLIS_COMB (86%), 138 of 208 EBR, 235 of 365 I/O after packing (`runs/synth-whole.md`, run 4) |
+| Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py`: PASS, 183 copies, 9,114 voted state bits; it fails on a planted half voter |
+| The design fits the device | 65,162 LUT4 of 83,640 in synthesis, 66,972 TRELLIS_COMB (80%), 138 of 208 EBR, 235 of 365 I/O after packing (`runs/synth-whole.md`, run 5) |
+| Copies placed in three separated regions | `scripts/check_placement.py`: PASS on both seeds of run 3 (every copy of every unit inside its own strip or band, no overlap; `runs/placement.png`). The pre-route script `flow/legalise.py` moves the few thousand copy cells that the static placer's last pass leaves just outside their regions. |
+| Handshakes between the core units leave registers at the sender | `runs/unit-boundaries.md`: registers over 8 LUT levels 3,870 to 475, worst 22 to 11.7. Exceptions: a channel command's valid is masked by the channel's ready, the link's SDRAM write data passes 3 to 4 levels, and the event merge's accept pulse follows its source |
 | Pin plan with every port on a ball and I/O standard from the Trellis database | `constraints/make_pins.py`, `scripts/check_lpf.py`, `doc/pinout.rst` |
 | Planted faults in the design and the constraints are caught | `runs/planted-faults.md`: 4 of 4 |
 
@@ -72,12 +75,11 @@ is that of `eb94a42` (`runs/synth-whole.md`, run 4, and `runs/pnr-whole.md`).
 
 | Item | State and reason |
 |---|---|
-| Place and route on the full device | Placed, not routed. With the real LPF and the TMR copy regions, three of four seeds placed in about 25 minutes; the committed seed 1 stayed in the static placer's strict legalisation for over an hour. router2 did not converge: overuse stayed near 17,000 wires after 14 iterations with the regions and near 4,600 after 25 without them (`runs/pnr-whole.md`). No routed timing, crossing bound or bitstream exists. |
-| Copies placed in three separated regions | Not met. `scripts/check_placement.py` on seed 2 of the first run finds 2,737 copy cells outside their regions (a median of 2 tiles away, at most 22), although every region was constrained before placement and none was over 69% full (`runs/pnr-whole.md`, `runs/placement.png`). |
-| Timing of clk_core at 90 MHz | Missed. Placed estimates are 35 MHz on every seed (`runs/pnr-whole.md`). The longest paths are handshakes that pass combinationally through several units and their TMR copies (link command reader to cache manager to stripe engine and back, and into the register block's counters), which the out-of-context runs of single units never timed. |
-| Out-of-context timing of each unit a third faster than its clock | Met by SDRAM (129.8 MHz / 120), eMMC (192.4 and 90.2 / 120 and 67) and registers (120.05 / 120). Missed by the cache manager (96.3 / 120, heap placer), the stripe engine (92.8 to 99.7 / 120), and the link (clk_tx 156.8 to 166.4 / 166, clk_core 113.2 to 119.3 / 120 over three seeds). Records in `runs/ooc-*.md`. |
+| Place and route on the full device | Placed, not routed. With the real LPF and the copy regions, both seeds of run 3 place in about 35 minutes and pass the placement check, but router2 stalls near 28,000 overused wires, mostly the tiles' local input wires: the design (then 87% of the logic cells) and about 70% of the tiles have all eight LUTs in use (`runs/pnr-whole.md`). No routed timing, crossing bound or bitstream exists. The design must shrink first. |
+| Timing of clk_core at 90 MHz | Missed. Placed estimates are 61.4 and 60.7 MHz (35 before the unit ports were registered). `make depth` still finds 475 core-clock registers behind more than 8 LUT levels (worst 11.7): the cache manager's counts into the register block, its directory, scrub flags and copies' next state, and the stripe engine into the cache manager's copies. |
+| Out-of-context timing of each unit a third faster than its clock | After the port registers (`runs/unit-boundaries.md`): met by the link's clk_core (126.7 to 133.6 / 120) and SDRAM (140.3 / 120); the register block meets 120 on two of four seeds (115.4 to 122.2); missed by the stripe engine (108.9 / 120), the link's clk_tx on one of three seeds (161.5 to 169.2 / 166) and rx (155.2 to 162.3 / 166). The cache manager (96.3 / 120 before the change) was not rerun. eMMC met (192.4 and 90.2 / 120 and 67). |
 | Clock crossings bounded from routed delays | `flow/crossings.py` reports every crossing with its worst routed delay against one period of the faster clock; not yet run on a routed design. |
-| LUT estimates of the requirements | Links 10,196 against 4,400, eMMC channels 24,571 against 14,000, parity path 11,614 against 8,000, registers 4,408 against 2,000; the cache manager (13,440 / 14,500) is the only unit under its estimate. |
+| LUT estimates of the requirements | Over in every unit but the cache manager; see the unit table of `make synth` (`build/synth/units.txt`). |
 | 160 MB/s sustained and the 0.84 s flash-stall case | Not run at full length. The short aliasing_streams case acknowledged 108 + 108 MB/s and flushed 117.7 MB/s over its few stripes. |
 | Degraded partial write, read solved from Q, REBUILD | Not built; the stripe engine ends them with status 2 |
 | SECTOR_LOST events with the lost LBA | Not built; lost sectors are reported to the cache manager, which clears their dirty bits |
@@ -87,48 +89,55 @@ is that of `eb94a42` (`runs/synth-whole.md`, run 4, and `runs/pnr-whole.md`).
 
 ### Known issues
 
-- clk_core reaches only about 35 MHz after placement, against 90 MHz. Handshakes between units are
-  combinational through the copies' output logic and voters (`cm_cancel`, `se_cmd_valid` and
-  `se_cmd_ready`, `count_inc`, `reg_req_ready`, `event_ready`), and the register block serves both
-  links from one corner of the device. These boundaries need registers.
-- Routing does not converge at 86% logic-cell use. The copy regions add 60% wire length over an
-  unconstrained placement, and even without them router2 stalls near 4,600 overused wires. Most of
-  that overuse sits in the stripe engine's datapath (the SDRAM read-data pipeline into both parity
-  engines' decoders and GF products), which needs an area of its own at lower density.
-- The static placer leaves about 5% of the region-constrained copy cells outside their regions, so the
-  placement check fails; whether clustering or the strict legalisation moves them is not known.
-- The static placer stayed in strict legalisation for more than 45 minutes on seed 1 of run 1 and
-  on an interim trial, while seeds 2 to 4 finished placement in about 25 minutes.
-- Out of context the cache manager (96.3 MHz), the stripe engine (92.8 to 99.7 MHz) and the link
-  (clk_tx 156.8 to 166.4, clk_core 113.2 to 119.3 MHz) miss a third over their clocks. Their worst
-  paths are a lock-table grant through its voter into the manager's next state, the EBR output
-  through the SECDED syndrome, and the return link's byte select (`runs/ooc-*.md`).
-- Every unit but the cache manager is above the requirements' LUT estimate; the TMR copies hold
-  44,973 of the 72,143 packed logic cells.
+- Routing does not converge. At 87% of the logic cells about 70% of the tiles were full, and router2
+  ran out of the tiles' local input wires; it stalled near 25,000 to 28,000 overused wires with the
+  copy regions (and near 4,600 without them on an earlier netlist).
+  The heat maps put the worst overuse in the SDRAM controller's middle strip, which carries the votes
+  between the outer two, and in the eMMC boxes on EBR row 70, where the staging rings sit. A T-shaped
+  copy layout was tried and was worse.
+- clk_core reaches about 61 MHz after placement, against 90 MHz; the remaining deep logic is listed by
+  `make depth` (a known miss).
+- The reset cases reset a domain while the core is still flushing, but by then both hosts have
+  finished writing, so a reset against live host writes is not tested. After a core reset the host
+  model sends SYNC with its oldest outstanding sequence number and p = 1, while the interface
+  document says the next number and p = 0; the design accepts both.
+- Some datapath registers are single and protected only by what reads them (the specification lists
+  them). Two of them can lead to a silent error: an upset in the stripe engine's SDRAM request address
+  or burst count reads the wrong row, whose words still carry good check bits, and an upset in the
+  register block's captured request while it waits writes the wrong register. The stripe engine's
+  ring write enable and address can also write into another device's ring half undetected.
+- The cache manager's held records, keep bitmap and directory set buffer keep their own values
+  between loads, so an upset in one of the three registers lasts until the field is next loaded
+  (outvoted meanwhile). Their outputs at NDATA = 9 pass a multiply-add by 9 and 455 after the voter,
+  whose timing has not been measured.
+- Several registered flags in the stripe engine are one clock behind what they summarize; each is
+  safe only because its source holds for longer, which the RTL comments argue but no test targets.
+- Out of context the stripe engine (108.9 MHz), the register block on two of four seeds and the
+  link's clk_tx on one of three seeds and its rx clock miss a third over their clocks; the cache
+  manager was not rerun after its ports were registered.
+- Every unit but the cache manager is above the requirements' LUT estimate.
 - The eMMC and SDRAM interface budgets rest on assumed device and board delays, marked so in the
   specification; the eMMC input capture register is in the fabric because an ECP5 I/O cell has one clock.
 - Counters 38 to 50 OR the events of several channels or engines, so coincident events count once, and
   only channels 0 to 3 have a chunks-written counter.
 - The scrub sweep runs on every idle port cycle, which costs EBR read power; a paced sweep would
   need an interval counter in each sequencer copy.
-- Some datapath registers are single and protected by parity or check bits rather than TMR (the
-  specification lists them); an upset in the stripe engine's ring write enable can still write into
-  another device's ring half without detection.
 
 ### Continuous integration
 
 `.ci/run` installs make, g++, python3 and ca-certificates from Debian, checks that Verilator, Yosys,
 nextpnr-ecp5, ecppack and Icarus are on the path, and runs `make test`, which runs its checks side by
-side (`make -j 8`). On commit `bba4be7`, from a fresh clone with an empty HOME, it passed in 14 minutes
-57 seconds (16 minutes 20 seconds on `eb94a42`, which has the same RTL and tests).
+side (`make -j 8`). On commit `6edd329`, from a fresh clone with an empty HOME, it passed in 14 minutes
+12 seconds.
 
 | Step | Result |
 |---|---|
-| lint | Verilator and slang clean for NDATA 8 and 9 (waived: unused signals and parameters, file names, whole-vector UNOPTFLAT) |
+| lint | Verilator and slang clean for NDATA 8 and 9 (43 waived warnings each: unused signals and parameters, file names, whole-vector UNOPTFLAT) |
 | refmodel | 3,325 passed, 0 failed |
-| unit | 10 of 10 suites pass: SECDED, TMR-check self-test, reference-model mutant, SDRAM, eMMC, link, parity and stripe engine (NDATA 8 and 9), cache manager and directory, lock table, register block (55 checks, NDATA 8 and 9) |
-| tb (short) | 12 model self-tests and 12 of 12 top-level cases pass; no known misses are listed |
-| synth | no combinational loop; unit table against the estimates |
-| pack | PASS: 72,143 TRELLIS_COMB of 83,640, 138 DP16KD, 235 I/O, 2 PLL |
-| tmr-check | PASS on the whole netlist: 186 copies, 10,338 voted state bits |
+| unit | 11 of 11 suites pass: SECDED, TMR-check and depth-check self-tests, reference-model mutant, SDRAM, eMMC, link, parity and stripe engine (NDATA 8 and 9), cache manager and directory, lock table, register block (NDATA 8 and 9) |
+| tb (short) | 12 model self-tests and 12 of 12 top-level cases pass |
+| synth | no combinational loop; 65,162 LUT4, unit table against the estimates |
+| pack | PASS: 66,972 TRELLIS_COMB of 83,640, 138 DP16KD, 235 I/O, 2 PLL |
+| tmr-check | PASS on the whole netlist: 183 copies, 9,114 voted state bits |
+| depth | known miss: 475 core-clock registers behind more than 8 LUT levels, worst 11.7 |
 | faults | 4 of 4 planted faults caught |
