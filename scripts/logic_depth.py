@@ -94,9 +94,14 @@ class Netlist:
         self.memo[bit] = best
         return best
 
-    def clock_of(self, cell):
-        for pin in ("CLK", "CLKA", "CLKB", "CLKW", "WCK"):
-            bits = cell["connections"].get(pin)
+    def clock_of(self, cell, pin=None):
+        # A block RAM input belongs to the clock of its own port, named by the letter ending its pin.
+        if cell["type"] == "DP16KD" and pin is not None:
+            clocks = ("CLK" + re.sub(r"\d+$", "", pin)[-1],)
+        else:
+            clocks = ("CLK", "CLKA", "CLKB", "CLKW", "WCK")
+        for name in clocks:
+            bits = cell["connections"].get(name)
             if bits and isinstance(bits[0], int):
                 return self.names.get(bits[0], "?")
         return "?"
@@ -111,8 +116,8 @@ class Netlist:
                         if direction == "input" and not pin.startswith("CLK") and pin != "WCK"]
             else:
                 continue
-            clock = self.clock_of(cell)
             for pin in pins:
+                clock = self.clock_of(cell, pin)
                 for bit in cell["connections"][pin]:
                     levels, path = self.arrival(bit)
                     unit = unit_of(name)
