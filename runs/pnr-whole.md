@@ -217,6 +217,36 @@ shares a border. The eMMC boxes could not take it: their c bands would have been
 for the eMMC channels, wire length after placement was 711,000 against 621,000, and overuse fell more
 slowly (71,217 against 52,932 at iteration 3), so the trial was stopped and the strips kept.
 
+## Run 4: the smaller design
+
+Netlist of commit `c935e97` (`runs/synth-whole.md`, run 5): 65,162 LUT4, 66,972 TRELLIS_COMB after
+packing (80%, was 87%). Static placer, seeds 1 to 4, the floorplan of run 2. Every seed placed in
+about 35 minutes, and the placement check passes on all four after `flow/legalise.py` (`runs/placement.png`
+is seed 1).
+
+| Seed | Copy cells pulled back | clk_core | clk_tx | clk_tx90 | clk_emmc | rx_a | rx_b |
+|---|---|---|---|---|---|---|---|
+| 1 | 2,093 | 60.19 | 109.19 | 122.20 | 65.22 | 141.98 | 117.61 |
+| 2 | 1,989 | 62.50 | 102.27 | 117.74 | 63.90 | 155.69 | 164.34 |
+| 3 | 2,118 | 59.11 | 104.93 | 117.74 | 66.79 | 143.25 | 142.63 |
+| 4 | 2,051 | 56.03 | 105.62 | 122.20 | 65.72 | 158.45 | 113.47 |
+
+Placed estimates in MHz. The transmit clocks place at 102 to 122 MHz against 125, below the 119 to
+131 of run 1; the return links' own paths met a third over their clock out of context, so the cause is
+in the whole-design placement and is not yet found.
+
+Routing went further than in any earlier run but still did not converge:
+
+| Iteration | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 |
+|---|---|---|---|---|---|---|---|---|
+| Seed 1 | 99,762 | 64,465 | 43,444 | 31,394 | 24,919 | 21,824 | 19,749 | |
+| Seed 4 | 99,295 | 64,209 | 43,540 | 30,956 | 23,918 | 20,710 | 18,339 | 17,210 |
+
+Overused wires; seeds 2 and 3 were within 5% of these. The fall slowed to a few percent per iteration
+of about five minutes. The heat map of seed 1 (iteration 7) has the same places on top, now with a
+larger share: the SDRAM controller's middle strip (19 per tile, a quarter of all overuse with its two
+neighbours), then the eMMC channels 2 and 7 around EBR row 70.
+
 ## Next steps
 
 - Shrink the design. The router runs out of tile inputs, so routing needs fewer LUTs per tile, not a
