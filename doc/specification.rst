@@ -1317,8 +1317,9 @@ Not yet built
    * - Item
      - Effect
    * - Routed whole design
-     - The design fits (70,193 LUT4) and places, but no route has finished yet, so there is no
-       routed timing, crossing bound or bitstream. clk_core places at about 35 MHz.
+     - The design fits (65,162 LUT4) and places with every copy inside its region, but no route has
+       finished yet, so there is no routed timing, crossing bound or bitstream. clk_core places at
+       56 to 62 MHz.
    * - Recompute after an uncorrectable ring word
      - The device is declared lost after RETRY_LIMIT retries of the same ring data.
    * - REBUILD and the solve from Q
