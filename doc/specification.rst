@@ -626,7 +626,9 @@ stacked, with one tile column or row between them (``flow/floorplan.py``). The n
 ``copy_c`` to its unit's region of that letter, and stops the run when a region is more than 85% full.
 Voters and datapath are not constrained. Boxes follow the pins: SDRAM under the top edge, the links at
 the left and right edges beside their pairs, each eMMC channel beside its own pins, the cache manager
-and the stripe engine in the middle. The cache manager's box is wide, so its copies are stacked as
+and the stripe engine in the middle. The SDRAM box is 20 rows deep, because its middle strip carries
+the votes between the outer two above the SDRAM datapath, and at 14 rows it was the most congested
+area of the device. The cache manager's box is wide, so its copies are stacked as
 bands, which keeps the copies of one unit about 10 tiles apart instead of 22.
 
 .. list-table::
@@ -646,7 +648,7 @@ bands, which keeps the copies of one unit about 10 tiles apart instead of 22.
      - X12-20
      - X22-30
    * - sdram
-     - 33, 2, 93, 15
+     - 33, 2, 93, 21
      - strips
      - X33-51
      - X53-71
@@ -664,11 +666,11 @@ bands, which keeps the copies of one unit about 10 tiles apart instead of 22.
      - X112-117
      - X119-124
    * - cache
-     - 24, 17, 102, 45
+     - 24, 23, 102, 45
      - bands
-     - Y17-25
-     - Y27-35
-     - Y37-44
+     - Y23-28
+     - Y30-36
+     - Y38-43
    * - stripe
      - 47, 48, 78, 93
      - strips
@@ -683,7 +685,7 @@ bands, which keeps the copies of one unit about 10 tiles apart instead of 22.
      - last 14
 
 The rows of the eMMC boxes are 48-56, 57-66, 67-75, 76-84 and 85-93 for channels 0 to 4 on the left and
-5 to 9 on the right. Every copy region is filled to between 58% and 69% by the run 4 netlist. The unit
+5 to 9 on the right. Every copy region is filled to between 43% and 75% by the run 5 netlist. The unit
 is found from the ``hr_core`` instance name (``u_link_a``, ``u_sdram``, ``u_emmc[n]`` and so on), so the
 instance names in ``hr_core`` are part of the flow.
 

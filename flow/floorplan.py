@@ -10,10 +10,10 @@ SPECIAL_ROWS = (10, 22, 34, 46, 58, 70, 82)
 # three bands stacked ("h"), whichever keeps the copies closer together, at about two thirds fill.
 UNITS = {
     "regs":   (2, 2, 30, 15, "v"),
-    "sdram":  (33, 2, 93, 15, "v"),
+    "sdram":  (33, 2, 93, 21, "v"),
     "link_a": (2, 17, 21, 47, "v"),
     "link_b": (105, 17, 124, 47, "v"),
-    "cache":  (24, 17, 102, 45, "h"),
+    "cache":  (24, 23, 102, 45, "h"),
     "stripe": (47, 48, 78, 93, "v"),
     "emmc0":  (2, 48, 45, 56, "v"),
     "emmc1":  (2, 57, 45, 66, "v"),
