@@ -50,8 +50,8 @@ g++ and Python 3. Build outputs go to `build/`.
 
 Figures come from the runs recorded in `runs/`, each of which names the code it ran on. The test,
 synthesis, packing, TMR and depth figures are from `make test` on commit `6edd329` (described under
-"Continuous integration"). The place-and-route figures are from the netlist of commit `c935e97`
-(`runs/pnr-whole.md`, run 4), whose RTL is the current one.
+"Continuous integration"). The place-and-route figures are from the netlist of commit `c935e97`, whose RTL is the current
+one (`runs/pnr-whole.md`, run 4 and, with the current floorplan, run 5).
 
 ### Met
 
@@ -65,7 +65,7 @@ synthesis, packing, TMR and depth figures are from `make test` on commit `6edd32
 | Clock loss mid-frame on one link with the other link writing; restart of either end through SYNC | clock_loss and restart_sync pass; Murphi MSG-1 to MSG-4 |
 | Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py`: PASS, 183 copies, 9,114 voted state bits; it fails on a planted half voter |
 | The design fits the device | 65,162 LUT4 of 83,640 in synthesis, 66,972 TRELLIS_COMB (80%), 138 of 208 EBR, 235 of 365 I/O after packing (`runs/synth-whole.md`, run 5) |
-| Copies placed in three separated regions | `scripts/check_placement.py`: PASS on all four seeds of run 4 (every copy of every unit inside its own strip or band, no overlap; `runs/placement.png`). The pre-route script `flow/legalise.py` moves the two thousand or so copy cells that the static placer's last pass leaves just outside their regions. |
+| Copies placed in three separated regions | `scripts/check_placement.py`: PASS on all four seeds of run 4 and both seeds of run 5 (every copy of every unit inside its own strip or band, no overlap; `runs/placement.png`). The pre-route script `flow/legalise.py` moves the two thousand or so copy cells that the static placer's last pass leaves just outside their regions. |
 | Handshakes between the core units leave registers at the sender | `runs/unit-boundaries.md`: registers over 8 LUT levels 3,870 to 475, worst 22 to 11.7. Exceptions: a channel command's valid is masked by the channel's ready, the link's SDRAM write data passes 3 to 4 levels, and the event merge's accept pulse follows its source |
 | Pin plan with every port on a ball and I/O standard from the Trellis database | `constraints/make_pins.py`, `scripts/check_lpf.py`, `doc/pinout.rst` |
 | Planted faults in the design and the constraints are caught | `runs/planted-faults.md`: 4 of 4 |
@@ -74,7 +74,7 @@ synthesis, packing, TMR and depth figures are from `make test` on commit `6edd32
 
 | Item | State and reason |
 |---|---|
-| Place and route on the full device | Placed, not routed. With the real LPF and the copy regions, all four seeds of run 4 place in about 35 minutes and pass the placement check, but router2 had not converged after 8 iterations (17,210 to 19,749 overused wires, falling a few percent per iteration), mostly on the tiles' local input wires; a quarter of the overuse is in the SDRAM controller's box (`runs/pnr-whole.md`). No routed timing, crossing bound or bitstream exists. |
+| Place and route on the full device | Placed, not routed. With the real LPF and the copy regions every seed places in about 35 minutes and passes the placement check. router2 had not converged when the runs were stopped: on the current floorplan (run 5) overuse fell to 13,826 wires at iteration 10, still falling about 5% per iteration, mostly on the tiles' local input wires (`runs/pnr-whole.md`). No routed timing, crossing bound or bitstream exists. |
 | Timing of clk_core at 90 MHz | Missed. Placed estimates are 56.0 to 62.5 MHz over four seeds (35 before the unit ports were registered). `make depth` still finds 475 core-clock registers behind more than 8 LUT levels (worst 11.7): the cache manager's counts into the register block, its directory, scrub flags and copies' next state, and the stripe engine into the cache manager's copies. clk_tx places at 102 to 109 MHz against 125. |
 | Out-of-context timing of each unit a third faster than its clock | After the port registers (`runs/unit-boundaries.md`): met by the link's clk_core (126.7 to 133.6 / 120) and SDRAM (140.3 / 120); the register block meets 120 on two of four seeds (115.4 to 122.2); missed by the stripe engine (108.9 / 120), the link's clk_tx on one of three seeds (161.5 to 169.2 / 166) and rx (155.2 to 162.3 / 166). The cache manager (96.3 / 120 before the change) was not rerun. eMMC met (192.4 and 90.2 / 120 and 67). |
 | Clock crossings bounded from routed delays | `flow/crossings.py` reports every crossing with its worst routed delay against one period of the faster clock; not yet run on a routed design. |
@@ -88,11 +88,12 @@ synthesis, packing, TMR and depth figures are from `make test` on commit `6edd32
 
 ### Known issues
 
-- Routing does not converge. At 80% of the logic cells router2 falls to about 17,000 to 20,000
-  overused wires in 8 iterations and slows (25,000 to 28,000 at 87%), mostly on the tiles' local input
-  wires. The heat maps put the worst overuse in the SDRAM controller's middle strip, which carries the
-  votes between the outer two above the SDRAM datapath, and in the eMMC boxes on EBR row 70, where the
-  staging rings sit. A T-shaped copy layout was tried and was worse.
+- Routing has not converged. At 80% of the logic cells and with the SDRAM box deepened, router2 fell
+  to 13,826 overused wires in 10 iterations and was still falling slowly when stopped (it stalled near
+  18,000 with the shallower box and near 25,000 to 28,000 at 87%), mostly on the tiles' local input
+  wires. The worst overuse is now in the SDRAM controller's middle strip, which carries the votes
+  between the outer two, and in the eMMC boxes on EBR row 70, where the staging rings sit. A T-shaped
+  copy layout was tried and was worse.
 - clk_core reaches 56 to 62 MHz after placement, against 90 MHz; the remaining deep logic is listed by
   `make depth` (a known miss). clk_tx places at 102 to 109 MHz against 125 (119 to 131 on the first
   placement), although the return links meet a third over their clock out of context; the cause is

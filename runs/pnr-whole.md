@@ -243,14 +243,34 @@ Routing went further than in any earlier run but still did not converge:
 | Seed 4 | 99,295 | 64,209 | 43,540 | 30,956 | 23,918 | 20,710 | 18,339 | 17,210 |
 
 Overused wires; seeds 2 and 3 were within 5% of these. The fall slowed to a few percent per iteration
-of about five minutes. The heat map of seed 1 (iteration 7) has the same places on top, now with a
+of about five minutes, and seeds 1 and 2 stopped improving near 18,000 (18,298 and 18,078 at
+iteration 12) when they were stopped. The heat map of seed 1 (iteration 7) has the same places on top, now with a
 larger share: the SDRAM controller's middle strip (19 per tile, a quarter of all overuse with its two
 neighbours), then the eMMC channels 2 and 7 around EBR row 70.
+
+## Run 5: a deeper SDRAM box
+
+Same netlist as run 4. The SDRAM box was made 20 rows deep instead of 14 (the cache manager's bands,
+whose copies had become much smaller, now start at row 23), so that the votes crossing its middle
+strip have more rows to spread over. Seeds 1 and 2; both pass the placement check (2,104 and 2,195
+copy cells pulled back). Placed estimates: clk_core 60.87 and 58.86 MHz, clk_tx 101.63 and 104.25.
+
+| Iteration | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Run 4, seed 1 | 99,762 | 64,465 | 43,444 | 31,394 | 24,919 | 21,824 | 19,749 | 18,811 | 18,457 | 18,069 |
+| Run 5, seed 1 | 98,526 | 63,077 | 41,875 | 29,200 | 22,103 | 18,575 | 16,466 | 15,077 | 14,587 | 13,826 |
+| Run 5, seed 2 | 99,226 | 63,965 | 43,057 | 30,081 | 22,526 | 18,766 | 16,635 | 15,309 | 14,360 | |
+
+The deeper box took a quarter off the overuse at iteration 10, and it was still falling by about 5% per
+iteration when the runs were stopped to land the work. At iteration 10 the SDRAM middle strip is down
+to 12 per tile (19 in run 4), level with the eMMC box of channel 2 on EBR row 70. The committed
+floorplan is this one; `runs/placement.png` is seed 1.
 
 ## Next steps
 
 - Shrink the design. The router runs out of tile inputs, so routing needs fewer LUTs per tile, not a
   different floorplan. The copies hold most of the logic (three control copies per unit, each with its
   own voters).
-- Relieve the SDRAM controller's middle strip and the eMMC boxes on EBR row 70 (the rings' data).
+- Let router2 run to the end on the run 5 floorplan; then relieve the eMMC boxes on EBR row 70 (the
+  rings' data) and what is left of the SDRAM middle strip.
 - The 570 core-clock registers over 8 LUT levels (`make depth`).
