@@ -129,7 +129,7 @@ one (`runs/pnr-whole.md`, run 4 and, with the current floorplan, run 5).
 `.ci/run` installs make, g++, python3 and ca-certificates from Debian, checks that Verilator, Yosys,
 nextpnr-ecp5, ecppack and Icarus are on the path, and runs `make test`, which runs its checks side by
 side (`make -j 8`). On commit `6edd329`, from a fresh clone with an empty HOME, it passed in 14 minutes
-12 seconds.
+12 seconds, and on `7c33bb7` in 14 minutes 27 seconds with the same results.
 
 | Step | Result |
 |---|---|
