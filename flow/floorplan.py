@@ -49,6 +49,12 @@ def copy_of(name):
     return letter or "abc"[int(index)]
 
 
+def region_of(name):
+    # The unit and copy letter of a TMR copy cell, or None for any other cell.
+    unit, letter = unit_of(name), copy_of(name)
+    return None if unit is None or letter is None else (unit, letter)
+
+
 def copy_box(unit, letter):
     x0, y0, x1, y1, split = UNITS[unit]
     index = "abc".index(letter)

@@ -13,10 +13,8 @@ SITE = re.compile(r"(X\d+/Y\d+/SLICE[A-D])\.(K|FF)([01])$")
 
 
 def box_of(name):
-    unit, letter = unit_of(name), copy_of(name)
-    if unit is None or letter is None:
-        return None
-    return copy_box(unit, letter)
+    region = region_of(name)
+    return None if region is None else copy_box(*region)
 
 
 def inside(box, loc):

@@ -16,15 +16,11 @@ for bel in ctx.getBels():
 # A flip-flop fed by the LUT beside it is packed with that LUT into one placement cluster, and the
 # placer cannot legalise a cluster whose members are held to different places. Such a LUT outside
 # the copies (a voter feeding the copy's own register) therefore joins its flip-flop's region.
-def region_of(name):
-    unit, letter = unit_of(name), copy_of(name)
-    return None if unit is None or letter is None else (unit, letter)
-
-
 assigned = {}
 for name, cell in ctx.cells:
-    if region_of(name) is not None:
-        assigned[name] = region_of(name)
+    region = region_of(name)
+    if region is not None:
+        assigned[name] = region
 
 paired = 0
 for name, cell in ctx.cells:

@@ -8,7 +8,7 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "flow"))
-from floorplan import UNITS, copy_box, copy_of, unit_of  # noqa: E402
+from floorplan import UNITS, copy_box, region_of  # noqa: E402
 
 
 def placed_cells(path):
@@ -25,9 +25,10 @@ def main():
     boxes = defaultdict(lambda: [999, 999, -1, -1, 0])
     outside = []
     for name, bel in cells.items():
-        unit, letter = unit_of(name), copy_of(name)
-        if unit is None or letter is None:
+        region = region_of(name)
+        if region is None:
             continue
+        unit, letter = region
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
         if not match:
             outside.append(f"{name}: not placed")

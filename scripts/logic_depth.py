@@ -4,8 +4,12 @@
 import argparse
 import collections
 import json
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "flow"))
+from floorplan import copy_of  # noqa: E402
 
 # Levels per cell on the worst input. A carry step is far faster than a LUT.
 LUT_LEVEL = 1.0
@@ -19,11 +23,8 @@ def unit_of(name):
     # Cell names carry the instance path, so the unit is the first u_ level and the copy the last copy_ level.
     match = re.search(r"(u_[a-z_]+(?:\[\d+\])?)", name)
     base = match.group(1) if match else "top"
-    copies = re.findall(r"copy_([abc])\b|\[(\d)\]\.copy\b", name)
-    if copies:
-        letter, index = copies[-1]
-        base += ".copy_" + (letter or "abc"[int(index)])
-    return base
+    letter = copy_of(name)
+    return base + ".copy_" + letter if letter else base
 
 
 class Netlist:
