@@ -4,7 +4,10 @@ BUILD   ?= build
 NDATA   ?= 8
 SEEDS   ?= 1 2 3 4
 KNOWN   := tests/known_misses.txt
+LOG     := $(BUILD)/log
 export TMPDIR := /tmp
+SHELL   := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 
 RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
 
@@ -12,28 +15,31 @@ RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
 
 # CI
 # The checks are independent apart from the netlist, so they run side by side and each prints its
-# output in one piece when it ends.
+# output in one piece when it ends. Each also saves its output, and the totals come last.
 CHECKS := lint refmodel unit tb synth pack tmr-check depth faults
 
 test:
+	rm -rf $(LOG)
+	mkdir -p $(LOG)
 	$(MAKE) --no-print-directory -j 8 --output-sync=target $(CHECKS)
+	python3 scripts/summary.py $(LOG) $(CHECKS)
 
 lint:
-	scripts/lint.sh $(BUILD)/lint
+	mkdir -p $(LOG)
+	scripts/lint.sh $(BUILD)/lint 2>&1 | tee $(LOG)/lint.txt
 
 refmodel:
-	$(MAKE) -C refmodel test
+	mkdir -p $(LOG)
+	$(MAKE) -C refmodel test 2>&1 | tee $(LOG)/refmodel.txt
 
 unit:
-	scripts/run_unit.sh $(BUILD)/unit
+	mkdir -p $(LOG)
+	scripts/run_unit.sh $(BUILD)/unit 2>&1 | tee $(LOG)/unit.txt
 
 tb:
-	mkdir -p $(BUILD)/tb
+	mkdir -p $(BUILD)/tb $(LOG)
 	$(MAKE) -C tb short BUILD=$(abspath $(BUILD))/tb > $(BUILD)/tb/short.txt 2>&1 || true
-	cat $(BUILD)/tb/short.txt
-	python3 scripts/known_misses.py $(BUILD)/tb/short.txt $(KNOWN) tb
-
-synth: $(BUILD)/synth/hr_top.json
+	{ cat $(BUILD)/tb/short.txt; python3 scripts/known_misses.py $(BUILD)/tb/short.txt $(KNOWN) tb; } 2>&1 | tee $(LOG)/tb.txt
 
 # A combinational loop fails synthesis, because timing analysis cannot see through it.
 $(BUILD)/synth/hr_top.json: $(RTL_FILES) flow/synth.tcl rtl/files.f
@@ -41,23 +47,28 @@ $(BUILD)/synth/hr_top.json: $(RTL_FILES) flow/synth.tcl rtl/files.f
 	NDATA=$(NDATA) OUT=$(BUILD)/synth yosys -c flow/synth.tcl > $(BUILD)/synth/yosys.log 2>&1 || (tail -40 $(BUILD)/synth/yosys.log; exit 1)
 	! grep -m5 "found logic loop" $(BUILD)/synth/yosys.log || (rm -f $@; echo "FAIL synth: combinational loop"; exit 1)
 	python3 scripts/unit_table.py $(BUILD)/synth/hr_top.json > $(BUILD)/synth/units.txt
-	cat $(BUILD)/synth/units.txt
+
+synth: $(BUILD)/synth/hr_top.json
+	mkdir -p $(LOG)
+	{ cat $(BUILD)/synth/units.txt; echo "PASS synth: hr_top written without a combinational loop"; } | tee $(LOG)/synth.txt
 
 pack: $(BUILD)/synth/hr_top.json
-	mkdir -p $(BUILD)/pack
-	scripts/pack.sh $(BUILD)/synth/hr_top.json $(BUILD)/pack | tee $(BUILD)/pack/result.txt
-	python3 scripts/known_misses.py $(BUILD)/pack/result.txt $(KNOWN) flow
+	mkdir -p $(BUILD)/pack $(LOG)
+	scripts/pack.sh $(BUILD)/synth/hr_top.json $(BUILD)/pack > $(BUILD)/pack/result.txt
+	{ cat $(BUILD)/pack/result.txt; python3 scripts/known_misses.py $(BUILD)/pack/result.txt $(KNOWN) flow; } 2>&1 | tee $(LOG)/pack.txt
 
 tmr-check: $(BUILD)/synth/hr_top.json
-	python3 scripts/check_tmr.py $(BUILD)/synth/hr_top.json
+	mkdir -p $(LOG)
+	python3 scripts/check_tmr.py $(BUILD)/synth/hr_top.json 2>&1 | tee $(LOG)/tmr-check.txt
 
 depth: $(BUILD)/synth/hr_top.json
-	mkdir -p $(BUILD)/depth
-	scripts/depth.sh $(BUILD)/synth/hr_top.json $(BUILD)/depth | tee $(BUILD)/depth/result.txt
-	python3 scripts/known_misses.py $(BUILD)/depth/result.txt $(KNOWN) timing
+	mkdir -p $(BUILD)/depth $(LOG)
+	scripts/depth.sh $(BUILD)/synth/hr_top.json $(BUILD)/depth > $(BUILD)/depth/result.txt
+	{ cat $(BUILD)/depth/result.txt; python3 scripts/known_misses.py $(BUILD)/depth/result.txt $(KNOWN) timing; } 2>&1 | tee $(LOG)/depth.txt
 
 faults:
-	python3 scripts/plant_faults.py run --table tests/cases/planted_faults.csv --build $(BUILD)/faults
+	mkdir -p $(LOG)
+	python3 scripts/plant_faults.py run --table tests/cases/planted_faults.csv --build $(BUILD)/faults 2>&1 | tee $(LOG)/faults.txt
 
 # OUTSIDE CI
 model:

@@ -68,10 +68,18 @@ for name, cell in ctx.cells:
         ends.append((start + wire, clock_of(cell), f"{name}.{port}", path + [f"({wire:.2f} ns)"]))
 
 # REPORT
+# The longest paths overall, then the longest three into each clock's registers.
 ends.sort(key=lambda end: -end[0])
+shown = ends[:40]
+per_clock = {}
+for end in ends:
+    if len(per_clock.setdefault(end[1], [])) < 3:
+        per_clock[end[1]].append(end)
+for clock in sorted(per_clock, key=str):
+    shown += [end for end in per_clock[clock] if end not in shown]
 with open(OUT, "w") as out:
-    for delay, clock, sink, path in ends[:40]:
+    for delay, clock, sink, path in shown:
         out.write(f"{delay:6.2f} ns  {clock}  {sink}\n")
         for step in path:
             out.write(f"          {step}\n")
-print(f"paths: {len(ends)} register inputs, the longest 40 in {OUT}")
+print(f"paths: {len(ends)} register inputs, the longest 40 and the longest 3 per clock in {OUT}")
