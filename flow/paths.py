@@ -14,9 +14,11 @@ COMB_INPUTS = ("A", "B", "C", "D", "M", "FCI", "FXA", "FXB")
 CONSTANTS = ("$PACKER_GND_NET", "$PACKER_VCC_NET")  # not timed; their route delays are meaningless
 
 
-def clock_of(cell):
+def clock_of(cell, pin):
+    # A block RAM input belongs to the clock of its own port, named by the letter ending its pin.
+    wanted = ("CLK" + pin.rstrip("0123456789")[-1],) if cell.type == "DP16KD" else ("CLK",)
     for name, info in cell.ports:
-        if name in ("CLK", "CLKA", "CLKB") and info.net is not None:
+        if name in wanted and info.net is not None:
             return info.net.name
     return None
 
@@ -65,7 +67,7 @@ for name, cell in ctx.cells:
             continue
         start, path = arrival(info.net)
         wire = pin_delay(info.net, name, port)
-        ends.append((start + wire, clock_of(cell), f"{name}.{port}", path + [f"({wire:.2f} ns)"]))
+        ends.append((start + wire, clock_of(cell, port), f"{name}.{port}", path + [f"({wire:.2f} ns)"]))
 
 # REPORT
 # The longest paths overall, then the longest three into each clock's registers.

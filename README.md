@@ -37,7 +37,8 @@ make test
 It runs, in order: lint (Verilator `-Wall` and slang, for 8 and 9 data devices), the reference-model
 unit tests, the unit testbenches and the self-tests of the checks, the short top-level testbench,
 whole-design synthesis, packing for the device, the netlist TMR check, the logic-depth check and the
-planted-fault check.
+planted-fault check. Each check saves its output in `build/log`, and the run ends with a table of
+every check's passed, failed and known-miss counts and one PASS or FAIL line for the whole run.
 A test listed in `tests/known_misses.txt` may fail; it is reported as a known miss with its reason, and
 the run fails if it passes (the list must then be updated) or if any other test fails.
 
