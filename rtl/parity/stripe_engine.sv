@@ -62,7 +62,8 @@ module stripe_engine #(
   // REGISTERS, EVENTS AND COUNTS
   input  logic [3:0]            retry_limit,
   output logic [NDEV-1:0]       device_lost,
-  output logic                  ev_valid,            // one-cycle pulse
+  output logic                  ev_valid,            // held until ev_ready
+  input  logic                  ev_ready,
   output logic [7:0]            ev_code,
   output logic [31:0]           ev_arg,
   output logic                  stat_stripe_done,
@@ -359,6 +360,7 @@ module stripe_engine #(
 
   // DONE REPORT
   // The chunks shift in from the top, chunk 0 first, and a context without lost sectors shifts in zeros.
+  // The lost-sector scan then turns the register right once per step, SECT steps in all.
   logic [SECT-1:0] done_lost;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
@@ -366,22 +368,34 @@ module stripe_engine #(
       done_lost <= '0;
     else if (cout.report_capture)
       done_lost <= {bitmap_rdata[15:0] & {16{cout.report_lost}}, done_lost[SECT-1:16]};
+    else if (cout.lost_step)
+      done_lost <= {done_lost[0], done_lost[SECT-1:1]};
 
-  // STRIPE NUMBERS AND SLOT
-  // The stripe of the loader and of each ring-half context, the command sector and the slot do not
-  // steer the control, so they are held outside the copies in three plain registers each and voted
-  // where they are read. Every register takes the voted value back each clock, so an upset lasts one
-  // clock. The registers differ in polarity and reset, because Yosys merges flip-flops with one input.
-  // The command sector follows the offer every clock, and the control presents an offer only a clock
-  // after it is made, so the channel port sees a register behind one voter.
+  // STRIPE NUMBERS, SLOT AND LOST LBA
+  // The stripe of the loader and of each ring-half context, the command sector, the slot and the LBA of
+  // a lost sector do not steer the control, so they are held outside the copies in three plain
+  // registers each and voted where they are read. Every register takes the voted value back each
+  // clock, so an upset lasts one clock. The registers differ in polarity and reset, because Yosys
+  // merges flip-flops with one input. The command sector follows the offer every clock, and the
+  // control presents an offer only a clock after it is made, so the channel port sees a register
+  // behind one voter. The LBA starts at the first sector of the reported stripe and counts the steps
+  // of the lost-sector scan. The stripe is multiplied by shifts and adds to keep the multiplier
+  // blocks out.
   typedef struct packed {
     logic [10:0]      slot;
     logic [27:0]      loader;
     logic [1:0][27:0] context_stripe;
     logic [27:0]      command;
+    logic [31:0]      lost_lba;
   } store_t;
 
   store_t store_next, store_true, store_inverted, store_reset, store;
+
+  function automatic logic [31:0] first_lba(input logic [27:0] stripe);
+    first_lba = '0;
+    for (int b = 0; b < 4; b++)
+      if (NDATA[b]) first_lba += 32'(stripe) << (b + 4);
+  endfunction
 
   always_comb begin
     store_next.slot   = cout.stripe_load ? se_cmd_slot : store.slot;
@@ -391,6 +405,8 @@ module stripe_engine #(
       store_next.context_stripe[g] = (cout.context_load && cout.half == 1'(g)) ? store.loader
                                                                                 : store.context_stripe[g];
     store_next.command = cout.ch_cmd_read ? store.loader : store.context_stripe[cout.ch_cmd_half];
+    store_next.lost_lba = !cout.lost_scan ? first_lba(store.context_stripe[cout.report_half]) :
+                          cout.lost_step ? store.lost_lba + 32'd1 : store.lost_lba;
   end
 
   always_ff @(posedge clk_core)
@@ -451,6 +467,8 @@ module stripe_engine #(
     cin.bitmap_left     = |(bitmap_word[15:0] & ~bitmap_word[31:16]);
     cin.bitmap_bad      = bitmap_bad;
     cin.steer_bad       = steer_bad;
+    cin.ev_ready        = ev_ready;
+    cin.lost_bit        = done_lost[0];
   end
 
   // RINGS
@@ -519,8 +537,8 @@ module stripe_engine #(
   assign ch_cmd_sector      = {NDEV{store.command, 4'd0}};
   assign device_lost        = cout.dev_lost;
   assign ev_valid           = cout.event_valid;
-  assign ev_code            = 8'd3;
-  assign ev_arg             = {28'd0, cout.event_device};
+  assign ev_code            = cout.event_sector ? 8'd2 : 8'd3;
+  assign ev_arg             = cout.event_sector ? store.lost_lba : {28'd0, cout.event_device};
   assign stat_stripe_done   = cout.stat_stripe_done;
   assign stat_stripe_retry  = cout.stat_stripe_retry;
   assign stat_mismatch      = cout.stat_mismatch;

@@ -18,6 +18,7 @@ module stripe_engine_ctl #(
   import hr_pkg::*;
 
   localparam int NDEV    = NDATA + 2;
+  localparam int SECT    = 16 * NDATA;
 
   `include "stripe_engine_types.svh"
 
@@ -80,7 +81,8 @@ module stripe_engine_ctl #(
     logic [4:0]      remainder;
     logic            degraded;
     logic [NDEV-1:0] taken, want, want_write, want_half, live, first, event_first;
-    logic            step_up;
+    logic [3:0]      event_device;
+    logic            step_up, sector_taken;
     logic [15:0]     mark;
     pulse_t          pulse;
 
@@ -236,8 +238,12 @@ module stripe_engine_ctl #(
         o.bitmap_rd_en = 1'b1;
       end
       o.report_capture = s.report_step >= 4'd3 && s.report_step < 4'(NDATA + 3);
-      n.report_step = s.report_step + 4'd1;
-      if (s.report_step == 4'(NDATA + 3)) begin
+      if (s.report_step != 4'(NDATA + 3)) n.report_step = s.report_step + 4'd1;
+      if (s.report_step == 4'(NDATA + 2)) begin
+        n.scanning   = s.ctx[s.oldest].lost_any;
+        n.lost_index = 8'd0;
+      end
+      if (s.report_step == 4'(NDATA + 3) && !s.scanning) begin
         degraded              = (s.ctx[s.oldest].pending & s.dev_lost) != '0;
         pulse.done_valid       = 1'b1;
         pulse.done_status      = (s.ctx[s.oldest].status == 2'd0 && degraded) ? 2'd3 : s.ctx[s.oldest].status;
@@ -247,15 +253,41 @@ module stripe_engine_ctl #(
       end
     end
 
-    // DEVICE LOST EVENTS, one per cycle
-    // The lowest pending device is found with a carry chain, and its number is an OR of one-hot bits.
-    event_first       = s.event_pending & (~s.event_pending + NDEV'(1));
-    pulse.event_valid = s.event_pending != '0;
+    // EVENTS, held until the event merge takes them
+    // The merge still sees the request in the clock after it took it, so a new event is loaded only
+    // into an empty slot. A lost device goes ahead of the lost sectors. The lowest pending device is
+    // found with a carry chain, and its number is an OR of one-hot bits.
+    sector_taken = s.event_valid && s.event_sector && in.ev_ready;
+    if (s.event_valid && in.ev_ready) n.event_valid = 1'b0;
+
+    event_first  = s.event_pending & (~s.event_pending + NDEV'(1));
+    event_device = 4'd0;
     for (int d = 0; d < NDEV; d++)
-      if (event_first[d]) begin
-        pulse.event_device |= 4'(d);
-        n.event_pending[d]  = 1'b0;
+      if (event_first[d]) event_device |= 4'(d);
+
+    if (!s.event_valid) begin
+      if (s.event_pending != '0) begin
+        n.event_valid   = 1'b1;
+        n.event_sector  = 1'b0;
+        n.event_device  = event_device;
+        n.event_pending = s.event_pending & ~event_first;
+      end else if (s.scanning && !s.lost_step && in.lost_bit) begin
+        n.event_valid  = 1'b1;
+        n.event_sector = 1'b1;
       end
+    end
+
+    // LOST SECTOR SCAN
+    // Bit 0 of the report register shows the sector at lost_index. The register and the LBA turn in
+    // the clock after a step, so a step is taken at most every other clock. A lost sector is passed
+    // only once its event is taken, so its LBA stays on the event port until then. The last step
+    // turns the register back to the order in which the cache manager reads it.
+    n.lost_step = 1'b0;
+    if (s.scanning && !s.lost_step && (!in.lost_bit || sector_taken)) begin
+      n.lost_step  = 1'b1;
+      n.lost_index = s.lost_index + 8'd1;
+      if (s.lost_index == 8'(SECT - 1)) n.scanning = 1'b0;
+    end
 
     // LOADER
     case (s.phase)
@@ -780,14 +812,18 @@ module stripe_engine_ctl #(
     o.stripe_load    = s.phase == LOAD && s.cmd_ready;
     o.stripe_rotate  = s.phase == MODULO;
     o.context_load   = s.context_load;
+    o.report_half    = s.oldest;
+    o.lost_scan      = s.scanning;
+    o.lost_step      = s.lost_step;
 
     // PORTS TO OTHER UNITS
     // Each is a state field, so the voters lie close to the port.
     o.cmd_ready          = s.cmd_ready;
     o.done_valid         = s.pulse.done_valid;
     o.done_status        = s.pulse.done_status;
-    o.event_valid        = s.pulse.event_valid;
-    o.event_device       = s.pulse.event_device;
+    o.event_valid        = s.event_valid;
+    o.event_sector       = s.event_sector;
+    o.event_device       = s.event_device;
     o.stat_stripe_retry  = s.pulse.stat_stripe_retry;
     o.stat_mismatch      = s.pulse.stat_mismatch;
     o.stat_uncorrectable = s.pulse.stat_uncorrectable;

@@ -40,8 +40,6 @@ typedef struct packed {
 typedef struct packed {
   logic                 done_valid;
   logic [1:0]           done_status;
-  logic                 event_valid;
-  logic [3:0]           event_device;
   logic                 stat_stripe_retry;
   logic                 stat_mismatch;
   logic                 stat_uncorrectable;
@@ -118,6 +116,14 @@ typedef struct packed {
   logic [NDEV-1:0]      ch_ready;
   logic [NDEV-1:0]      done;          // completion seen a clock ago
   logic [NDEV-1:0]      done_fail;     // with a nonzero status
+
+  // EVENTS
+  logic                 event_valid;   // held until the event merge takes it
+  logic                 event_sector;  // SECTOR_LOST, else DEVICE_LOST
+  logic [3:0]           event_device;
+  logic                 scanning;      // the done report turns through its lost sectors
+  logic [7:0]           lost_index;    // sector of the stripe on bit 0 of the report register
+  logic                 lost_step;     // the report register and the LBA move on by one sector
 } state_t;
 
 typedef struct packed {
@@ -145,6 +151,8 @@ typedef struct packed {
   logic                 bitmap_left;   // dirty sectors of that word that are not lost
   logic                 bitmap_bad;
   logic                 steer_bad;     // parity error in the datapath copy of the ring pipeline
+  logic                 ev_ready;
+  logic                 lost_bit;      // bit 0 of the report register
 } control_in_t;
 
 typedef struct packed {
@@ -162,7 +170,10 @@ typedef struct packed {
   logic                 context_load;
   logic [NDEV-1:0]      dev_lost;
   logic                 event_valid;
+  logic                 event_sector;
   logic [3:0]           event_device;
+  logic                 lost_scan;
+  logic                 lost_step;
   logic                 stat_stripe_retry;
   logic                 stat_mismatch;
   logic                 stat_uncorrectable;
@@ -179,6 +190,7 @@ typedef struct packed {
   logic [15:0]          bitmap_mark;
   logic                 report_capture;
   logic                 report_lost;   // the oldest context has lost sectors in the bitmap RAM
+  logic                 report_half;
   feed_t                ring_read;
   feed_t                stream;        // SDRAM word fields, straight to the feed stage
   logic                 source_valid;

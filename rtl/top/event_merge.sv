@@ -1,6 +1,8 @@
 // Holds one event per source and passes them in turn to the register block through two registered stages.
 module event_merge #(
-  parameter int SOURCES = 3
+  parameter int                 SOURCES      = 3,
+  parameter logic [SOURCES-1:0] HELD         = '0,   // sources that hold a request until it is accepted
+  parameter int                 FIRST_SOURCE = -1    // staged ahead of the turn, -1 for none
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -31,19 +33,19 @@ module event_merge #(
 
   assign accepted = capture;
 
-  event_merge_ctl #(.SOURCES(SOURCES)) copy_a (
+  event_merge_ctl #(.SOURCES(SOURCES), .HELD(HELD), .FIRST_SOURCE(FIRST_SOURCE)) copy_a (
     .clk, .rst_n, .state_other0(state[1]), .state_other1(state[2]), .state_q(state[0]), .pulse,
     .out_ready(event_ready), .out_valid(copy_valid[0]), .out_load(copy_out_load[0]),
     .stage_load(copy_stage_load[0]), .stage_source(copy_source[0]), .capture(copy_capture[0]),
     .dropped(copy_dropped[0])
   );
-  event_merge_ctl #(.SOURCES(SOURCES)) copy_b (
+  event_merge_ctl #(.SOURCES(SOURCES), .HELD(HELD), .FIRST_SOURCE(FIRST_SOURCE)) copy_b (
     .clk, .rst_n, .state_other0(state[0]), .state_other1(state[2]), .state_q(state[1]), .pulse,
     .out_ready(event_ready), .out_valid(copy_valid[1]), .out_load(copy_out_load[1]),
     .stage_load(copy_stage_load[1]), .stage_source(copy_source[1]), .capture(copy_capture[1]),
     .dropped(copy_dropped[1])
   );
-  event_merge_ctl #(.SOURCES(SOURCES)) copy_c (
+  event_merge_ctl #(.SOURCES(SOURCES), .HELD(HELD), .FIRST_SOURCE(FIRST_SOURCE)) copy_c (
     .clk, .rst_n, .state_other0(state[0]), .state_other1(state[1]), .state_q(state[2]), .pulse,
     .out_ready(event_ready), .out_valid(copy_valid[2]), .out_load(copy_out_load[2]),
     .stage_load(copy_stage_load[2]), .stage_source(copy_source[2]), .capture(copy_capture[2]),

@@ -1,7 +1,9 @@
 // One copy of the event merge: a pending flag per source, the round-robin pointer and the two output stages.
 (* keep_hierarchy *)
 module event_merge_ctl #(
-  parameter int SOURCES = 3
+  parameter int                 SOURCES      = 3,
+  parameter logic [SOURCES-1:0] HELD         = '0,
+  parameter int                 FIRST_SOURCE = -1
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -25,6 +27,8 @@ module event_merge_ctl #(
     logic               out_valid;      // the output word holds an event
     logic               running;        // out of reset for a clock
   } state_t;
+
+  localparam int FIRST = (FIRST_SOURCE < 0) ? 0 : FIRST_SOURCE;
 
   state_t state_vote, next;
 
@@ -50,6 +54,7 @@ module event_merge_ctl #(
     if (!state_vote.pending[stage_source])
       for (int i = SOURCES - 1; i >= 0; i--)
         if (state_vote.pending[i]) stage_source = 2'(i);
+    if (FIRST_SOURCE >= 0 && state_vote.pending[FIRST]) stage_source = 2'(FIRST);
 
     stage_load = |state_vote.pending && (!state_vote.staged || out_load);
     if (stage_load) begin
@@ -60,14 +65,15 @@ module event_merge_ctl #(
       next.staged = 1'b0;
     end
 
-    // A source that reports again before its last event was staged loses the new one, which is counted.
+    // A pulse source that reports again before its last event was staged loses the new one, which is
+    // counted. A held source is still waiting then, and nothing is lost.
     // Nothing is taken in reset, because the CORE_RESET source keeps pulsing through the core reset
     // and would count its event as accepted while the held copy is cleared.
     next.running = 1'b1;
     for (int i = 0; i < SOURCES; i++) begin
       capture[i] = pulse[i] && !state_vote.pending[i] && state_vote.running;
       if (capture[i]) next.pending[i] = 1'b1;
-      if (pulse[i] && state_vote.pending[i]) dropped = 1'b1;
+      if (pulse[i] && state_vote.pending[i] && !HELD[i]) dropped = 1'b1;
     end
   end
 

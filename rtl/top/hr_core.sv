@@ -212,7 +212,7 @@ module hr_core #(
   logic [NDEV-1:0][31:0] ch_cmd_sector;
   logic [NDEV-1:0][1:0]  ch_done_status;
   logic [NDEV-1:0]       ch_ring_single, ch_ring_double;
-  logic                  stripe_ev_valid;
+  logic                  stripe_ev_valid, stripe_ev_ready;
   logic [7:0]            stripe_ev_code;
   logic [31:0]           stripe_ev_arg;
   logic                  stat_stripe_done, stat_stripe_retry, stat_mismatch, stat_uncorrectable, stat_corrected;
@@ -233,7 +233,7 @@ module hr_core #(
     .ch_cmd_valid, .ch_cmd_ready, .ch_cmd_read, .ch_cmd_half, .ch_cmd_sector,
     .ch_done_valid, .ch_done_status, .ch_ready,
     .retry_limit, .device_lost,
-    .ev_valid(stripe_ev_valid), .ev_code(stripe_ev_code), .ev_arg(stripe_ev_arg),
+    .ev_valid(stripe_ev_valid), .ev_ready(stripe_ev_ready), .ev_code(stripe_ev_code), .ev_arg(stripe_ev_arg),
     .stat_stripe_done, .stat_stripe_retry, .stat_mismatch, .stat_uncorrectable, .stat_corrected,
     .stat_write_retry,
     .scrub_single(engine_scrub_single), .scrub_double(engine_scrub_double), .scrub_pass(engine_scrub_pass),
@@ -272,7 +272,7 @@ module hr_core #(
   logic [7:0]  event_code;
   logic [31:0] event_arg;
   logic [1:0]  event_links;
-  logic        event_reset_accepted, event_stripe_accepted_unused;
+  logic        event_reset_accepted;
   logic        reset_event_wait;
 
   // core_reset_by_request is held by the always-on reset sequencer across the reset it reports; this
@@ -283,14 +283,16 @@ module hr_core #(
 
   assign core_reset_reported = event_reset_accepted;
 
-  event_merge #(.SOURCES(4)) u_events (
+  // The stripe engine holds each event until it is accepted and is staged ahead of the turn, so every
+  // SECTOR_LOST of a flush is queued before the FLUSH_DONE that the cache manager raises after it.
+  event_merge #(.SOURCES(4), .HELD(4'b0100), .FIRST_SOURCE(2)) u_events (
     .clk(clk_core), .rst_n(rst_core_n),
     .pulse({reset_event_wait && core_reset_by_request, stripe_ev_valid, cache_ev_valid[1], cache_ev_valid[0]}),
     .code({8'd5, stripe_ev_code, cache_ev_code[1], cache_ev_code[0]}),
     .arg({32'd0, stripe_ev_arg, cache_ev_arg[1], cache_ev_arg[0]}),
     .links({2'b11, 2'b11, 2'b10, 2'b01}),
     .event_valid, .event_ready, .event_code, .event_arg, .event_links,
-    .accepted({event_reset_accepted, event_stripe_accepted_unused, cache_ev_ready}), .dropped(event_dropped)
+    .accepted({event_reset_accepted, stripe_ev_ready, cache_ev_ready}), .dropped(event_dropped)
   );
 
   // COUNTERS

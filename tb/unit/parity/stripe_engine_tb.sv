@@ -35,7 +35,7 @@ module stripe_engine_tb #(
   logic [NDEV-1:0][1:0]  ch_done_status;
   logic [3:0]            retry_limit;
   logic [NDEV-1:0]       device_lost, stat_write_retry;
-  logic                  ev_valid, stat_stripe_done, stat_stripe_retry, stat_mismatch, stat_uncorrectable;
+  logic                  ev_valid, ev_ready, stat_stripe_done, stat_stripe_retry, stat_mismatch, stat_uncorrectable;
   logic                  stat_corrected;
   logic [7:0]            ev_code;
   logic [31:0]           ev_arg;
@@ -175,6 +175,8 @@ module stripe_engine_tb #(
           ch_ready[d]     = (low_left == 0);
           ch_cmd_ready[d] = (release_left == 0);
           #1;
+        end else begin
+          ch_ready[d] = 1'b1;
         end
 
         // A port without its bus answers at once with NOT_READY.
@@ -259,17 +261,44 @@ module stripe_engine_tb #(
     end
 
   // DONE QUEUE AND EVENTS
+  // The event merge takes an event in the cycle it sees it, and only when it has room, so ev_ready is
+  // raised at random while ev_valid is high, or held low while events_held is set. A taken event must
+  // be gone in the next cycle, and a waiting one must not change.
   logic [1:0]      done_status [$];
   logic [SECT-1:0] done_lost [$];
-  int              events [$];
+  logic [31:0]     events [$];
+  logic [7:0]      event_codes [$];
   int              retries, mismatches, write_retries;
+  logic            events_held, event_taken, event_waiting;
+  logic [39:0]     event_shown;
+  int              event_faults;
+
+  initial begin
+    ev_ready      = 1'b0;
+    events_held   = 1'b0;
+    event_taken   = 1'b0;
+    event_waiting = 1'b0;
+    event_faults  = 0;
+  end
+
+  always @(negedge clk) begin
+    if (event_taken && ev_valid) event_faults++;
+    if (event_waiting && ev_valid && {ev_code, ev_arg} != event_shown) event_faults++;
+    ev_ready      = ev_valid && !events_held && $urandom_range(0, 2) == 0;
+    event_taken   = ev_ready;
+    event_waiting = ev_valid && !ev_ready;
+    event_shown   = {ev_code, ev_arg};
+    if (ev_ready) begin
+      events.push_back(ev_arg);
+      event_codes.push_back(ev_code);
+    end
+  end
 
   always @(negedge clk) begin
     if (se_done_valid) begin
       done_status.push_back(se_done_status);
       done_lost.push_back(se_done_lost);
     end
-    if (ev_valid) events.push_back(int'(ev_arg));
     if (stat_stripe_retry) retries++;
     if (stat_mismatch) mismatches++;
     if (|stat_write_retry) write_retries += $countones(stat_write_retry);
@@ -477,10 +506,14 @@ module stripe_engine_tb #(
     check("uncorrectable word status lost sectors", done_status[5] == 2'd1);
     check("uncorrectable word lost bitmap", done_lost[5] == (SECT'(1) << (3 * 16 + 7)));
     check("uncorrectable word retried to the limit", retries == 1 + 2);
+    check("uncorrectable word SECTOR_LOST event", events.size() == 1 && event_codes[0] == 8'd2);
+    check("uncorrectable word SECTOR_LOST LBA", events.size() == 1 && events[0] == 32'(105 * SECT + 3 * 16 + 7));
     dirty = all_dirty;
     dirty[3 * 16 + 7] = 1'b0;
     check_stripe("partial stripe after lost sector", 105, 5, dirty);
     bad_word.delete();
+    events.delete();
+    event_codes.delete();
 
     // PARTIAL STRIPE OF FOUR SECTORS IN TWO CHUNKS
     dirty = '0;
@@ -515,7 +548,7 @@ module stripe_engine_tb #(
     wait_done(11);
     check("device lost status", done_status[8] == 2'd3);
     check("device lost status of the stripe in flight", done_status[9] == 2'd3);
-    check("device lost event", events.size() == 1 && events[0] == done_base);
+    check("device lost event", events.size() == 1 && event_codes[0] == 8'd3 && events[0] == 32'(done_base));
     check("device lost state", device_lost == (NDEV'(1) << done_base));
     check("stripe after device loss status", done_status[10] == 2'd0);
     check_degraded("degraded stripe rebuilds from P", 107, 8, done_base);
@@ -707,6 +740,51 @@ module stripe_engine_tb #(
       check("ready drops, no write retry", write_retries == retries_before);
     end
     ready_drops = 1'b0;
+
+    // SEVERAL LOST SECTORS IN ONE STRIPE
+    // The first and last sector of the stripe, one more in chunk 0 and one with two bad words. The merge
+    // takes nothing for a while, so the done report must wait with the first event on the port. The
+    // stripe number puts the LBAs near the top of the 32-bit range.
+    begin
+      int              stripe, first, lost_sectors [$];
+      logic [SECT-1:0] lost;
+      logic [31:0]     waiting_arg;
+      logic            waited_ok;
+      stripe = (NDATA == 8) ? 33_000_001 : 29_000_001;
+      lost_sectors = '{0, 15, 4 * 16 + 6, SECT - 1};
+      lost = '0;
+      foreach (lost_sectors[i]) begin
+        lost[lost_sectors[i]] = 1'b1;
+        bad_word[slot_address(4, lost_sectors[i] / 16, (lost_sectors[i] % 16) * 64 + 33)] = 1'b1;
+      end
+      bad_word[slot_address(4, 4, 6 * 64 + 50)] = 1'b1;
+      fill_slot(4);
+      events.delete();
+      event_codes.delete();
+      first       = done_status.size();
+      events_held = 1'b1;
+      command(2'd0, stripe, 4, all_dirty);
+      while (!ev_valid) @(negedge clk);
+      waiting_arg = ev_arg;
+      waited_ok   = 1'b1;
+      repeat (3000) begin
+        @(negedge clk);
+        waited_ok &= ev_valid && ev_arg == waiting_arg;
+      end
+      check("lost sectors: event waits for the merge", waited_ok && events.size() == 0);
+      check("lost sectors: done report waits for the events", done_status.size() == first);
+      events_held = 1'b0;
+      wait_done(first + 1);
+      check("lost sectors: status", done_status[first] == 2'd1);
+      check("lost sectors: lost bitmap", done_lost[first] == lost);
+      check("lost sectors: one event each, in LBA order", events.size() == lost_sectors.size());
+      foreach (lost_sectors[i])
+        check($sformatf("lost sectors: event %0d is SECTOR_LOST of LBA %0d", i, longint'(stripe) * SECT + lost_sectors[i]),
+              i < events.size() && event_codes[i] == 8'd2 && events[i] == 32'(longint'(stripe) * SECT + lost_sectors[i]));
+      check_stripe("lost sectors: the rest on flash", stripe, 4, all_dirty & ~lost);
+      bad_word.delete();
+    end
+    check("events shown once and held unchanged until taken", event_faults == 0);
 
     $display("stripe_engine_tb NDATA=%0d: %0d passed, %0d failed", NDATA, passed, failed);
     if (failed != 0) $fatal(1, "stripe_engine_tb failed");
