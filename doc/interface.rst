@@ -484,7 +484,8 @@ the frames after it.
 
 The data of a WRITE that fails its flash write is never dropped silently. A sector whose SDRAM words
 stay uncorrectable after RETRY_LIMIT attempts is reported with a SECTOR_LOST event and its dirty bit is
-cleared (the event is not yet built, only the dirty bit is cleared). A device whose chunk write still
+cleared. The rest of its stripe is written, and flash keeps the sector's earlier content, which a
+later READ returns. A device whose chunk write still
 fails after RETRY_LIMIT retries by the stripe engine is declared lost with a DEVICE_LOST event, and
 its stripes complete degraded.
 
@@ -510,7 +511,7 @@ Events
      - SECTOR_LOST
      - LBA
      - both links
-     - not yet built (stripe engine reports the sectors)
+     - built
    * - 3
      - DEVICE_LOST
      - device number
@@ -533,6 +534,12 @@ or a CRC error) is not sent again, but the entry stays in the log. CORE_RESET te
 sequence state was lost, that a pending FLUSH_DONE will not come, and that acknowledged sectors not
 yet flushed are lost. CORE_RESET is raised only after a core reset requested through DOMAIN_RESET. It
 is not raised after a board reset or power-up, where the host starts from training anyway.
+
+A stripe flush sends one SECTOR_LOST per lost sector, in increasing LBA order, and none is dropped.
+While a queue is full the events wait, and the flush of that stripe completes only after its last
+SECTOR_LOST has been taken. Writes to the stripe wait for its lock meanwhile. The SECTOR_LOST events
+of a stripe reach each link before the FLUSH_DONE of any FLUSH that waited for that stripe. A stripe
+can lose at most 16·NDATA sectors, and the link sends them at the rate of its return frames.
 
 
 Registers
@@ -885,3 +892,9 @@ top-level cases are kept with the repository's README.
      - Sent in the order they were queued. ACK frames go between them.
      - built
      - unit testbench tb/unit/link/link_tb.sv
+   * - Several lost sectors of one stripe against full event queues and FLUSH
+     - One SECTOR_LOST per sector on both links, in LBA order, each also logged. The stripe's flush
+       waits until the last is taken, so they come before the FLUSH_DONE that covers the stripe.
+     - built
+     - top-level case sector_lost. Unit testbench tb/unit/parity/stripe_engine_tb.sv,
+       lost sectors

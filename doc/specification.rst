@@ -181,7 +181,8 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``stripe_engine``, ``stripe_engine_ctl``, ``stripe_engine_tmr``
      - core
      - none
-     - 403 bits: loader, two stripe contexts, device state, registered port pulses
+     - 414 bits: loader, two stripe contexts, device state, event slot and lost-sector scan, registered
+       port pulses
      - built, except REBUILD, the solve from Q and the degraded partial write
    * - Parity engines, 2
      - ``parity_engine``
@@ -429,9 +430,9 @@ contexts let the loader fill one half while the devices write the other.
   declared lost, a DEVICE_LOST event is raised and the stripe completes degraded (status 3).
 - A mismatch between the engines or an uncorrectable word aborts the attempt before any flash write,
   and the stripe is retried from SDRAM up to RETRY_LIMIT times. After that the sectors with
-  uncorrectable words are reported lost with status 1, their dirty bits are cleared, and the rest goes
-  out as a partial stripe. If nothing can be attributed to a sector, the stripe fails with status 2
-  and nothing is written.
+  uncorrectable words are reported lost with status 1, their dirty bits are cleared, a SECTOR_LOST
+  event is sent for each of them, and the rest goes out as a partial stripe. If nothing can be
+  attributed to a sector, the stripe fails with status 2 and nothing is written.
 - READ_SECTOR reads one sector from its device into the ring and returns it to the link. When the
   sector's device is lost, the sector is solved from P and the other data chunks. A read that needs Q
   (two devices lost, or the data and P device lost) is not built and ends with status 1.
@@ -443,6 +444,28 @@ contexts let the loader fill one half while the devices write the other.
   chunk is retried from the same ring like any failed write, and after RETRY_LIMIT attempts the device
   is declared lost although the device is healthy. The message model recomputes the stripe from SDRAM
   in this case. Status: recompute after ring loss not yet built.
+
+Lost sectors are reported from the done report. Once the report register holds the lost bitmap of
+the oldest context, the report turns it right by one bit per step, SECT steps in all, so it ends in
+the order in which the cache manager reads it with se_done_valid. A step is taken at most every
+other clock, because the register turns in the clock after the step. Bit 0 shows the sector at the
+scan index, and a set bit loads a SECTOR_LOST event with the LBA
+
+  LBA = stripe · 16·NDATA + 16·chunk + sector = stripe · 16·NDATA + index,
+
+which inverts the host address map, because the scan index is 16·chunk + sector. The LBA is a
+voted register beside the stripe numbers. It starts at stripe · 16·NDATA, formed with shifts and
+adds, and counts the steps. The scan passes a set bit only once its event has been taken, and
+se_done_valid follows the last step. A stripe with k lost sectors therefore raises exactly k events
+in increasing LBA order, and its done report waits as long as the event merge holds one of them.
+
+The event port keeps one event, held until ev_ready (the merge's accepted strobe for this source).
+The valid, kind, device number, scan index and step are fields of the control state. A lost device
+has the slot before a lost sector, and a new event is loaded only into an empty slot, so the merge
+never sees a request in the clock after it took one. The merge stages this source ahead of its
+round robin and does not count its waiting request as dropped. Every SECTOR_LOST of a stripe is
+therefore queued for the links before any FLUSH_DONE that the cache manager raises after the
+stripe's done report.
 
 Each parity engine has its own input register and its own SECDED decoder, so an upset in the shared
 word register is corrected twice and never reaches a GF product. The pipeline has four stages: input
@@ -471,8 +494,9 @@ levels. The ports behave as follows:
 
 - se_cmd_ready is a registered strobe in the last clock of the bitmap load. It does not depend on
   se_cmd_valid in that clock, and the command is taken only if the valid is still high.
-- se_done_valid, the DEVICE_LOST event and every count pulse leave one clock after the cycle that
-  causes them.
+- se_done_valid, the first event of a burst and every count pulse leave one clock after the cycle
+  that causes them. ev_valid stays high with ev_code and ev_arg unchanged until ev_ready is seen, and
+  it is low in the clock after that. ev_ready reaches only next-state logic.
 - A channel completion, ch_ready and the retry limit are registered before they are used, so a device
   stays busy for one clock after its ch_done_valid.
 - The device command is a registered offer, held until the channel takes it. It reaches the channel
@@ -1329,9 +1353,6 @@ Not yet built
    * - Degraded partial write
      - A partial stripe with a dirty chunk on a lost device fails unwritten (status 2) instead of
        being rebuilt into SDRAM first.
-   * - SECTOR_LOST events
-     - The stripe engine reports lost sectors to the cache manager, which clears their dirty bits, but
-       no event with the LBA is sent.
    * - CONTROL bits
      - flush_enable and scrub_enable have no effect.
    * - Timing bounds of the held crossings

@@ -3,13 +3,19 @@
 #include "traffic.h"
 
 #include <cstdio>
+#include <map>
 #include <memory>
 #include <random>
+#include <set>
 
 namespace {
 
 constexpr uint32_t ID_VALUE = 0x48524136;
 constexpr uint16_t REG_DOMAIN_RESET = 0x0020;   // bits: core, emmc, tx, rx_a, rx_b
+constexpr uint16_t REG_LOG_STATUS = 0x0100;
+constexpr uint16_t REG_LOG_POP = 0x0104;
+constexpr uint16_t REG_LOG_CODE = 0x010C;
+constexpr uint16_t REG_EVENTS_DROPPED = 0x0400 + 4 * 51;
 
 constexpr int64_t US = 1'000'000;
 constexpr int64_t MS = 1'000'000'000;
@@ -591,6 +597,137 @@ Outcome reset_board(const TestOptions& options)
     return run.outcome();
 }
 
+// LOST SECTORS
+// Link A writes twelve sectors of one stripe. Once they are acknowledged, two data bits of one SDRAM
+// word are flipped in six of them, so the flush drops those six after its retries. Six events for each
+// link overflow the four-entry queues, so the stripe engine holds its done report until they drain.
+Outcome sector_lost(const TestOptions& options)
+{
+    Run run(default_settings(options));
+    const hr::Geometry& geometry = run.bench.geometry;
+    unsigned per_stripe = geometry.sectors_per_stripe();
+    uint32_t stripe = 5 * geometry.sets() + 37;
+    std::vector<unsigned> offsets = {0, 3, 17, 22, 40, 41, 64, 77, 90, 101, 115, per_stripe - 1};
+    std::vector<unsigned> lost_offsets = {0, 17, 41, 64, 90, per_stripe - 1};
+    run.streams[1] = Stream::sequential(300 * per_stripe, per_stripe);
+    run.allowed_events.push_back(hr::EVENT_SECTOR_LOST);
+    if (!run.start())
+        return run.outcome();
+
+    HostLink& host_a = *run.bench.hosts[0];
+    std::map<uint32_t, std::vector<uint8_t>> written;
+    for (unsigned offset : offsets) {
+        uint32_t lba = stripe * per_stripe + offset;
+        written[lba] = make_sector(run.random, 0, run.serial++);
+        host_a.write(lba, written[lba]);
+    }
+    if (!run.pump(20 * MS))
+        return run.outcome();
+
+    // PLANTED WORDS
+    // The slot's way is not known here, so each way of the set is compared with the written word.
+    std::set<uint32_t> planted;
+    const unsigned word = 21;
+    for (unsigned offset : lost_offsets) {
+        uint32_t lba = stripe * per_stripe + offset;
+        hr::Location where = geometry.locate(lba);
+        uint64_t expected = 0;
+        for (unsigned n = 0; n < 8; ++n)
+            expected |= uint64_t(written[lba][8 * word + n]) << 8 * n;
+        for (unsigned way = 0; way < hr::WAYS; ++way) {
+            uint32_t address = geometry.sdram_address(geometry.set(stripe) * hr::WAYS + way, where.chunk, where.sector, word);
+            if (run.bench.sdram.peek(address).data == expected) {
+                run.bench.sdram.flip(address, 5);
+                run.bench.sdram.flip(address, 40);
+                planted.insert(lba);
+            }
+        }
+    }
+    if (planted.size() != lost_offsets.size()) {
+        run.bench.checker.fail(run.bench.now, "bench", strprintf("%zu of %zu sectors found in SDRAM", planted.size(),
+                                                                 lost_offsets.size()));
+        return run.outcome();
+    }
+
+    // FLUSH
+    // Each link's FLUSH_DONE must come after its SECTOR_LOST events, so the count is taken at the step in
+    // which the FLUSH_DONE arrives.
+    auto lost_events = [&](unsigned link) {
+        std::vector<uint32_t> lbas;
+        for (const auto& event : run.bench.hosts[link]->events)
+            if (event.arg0 == hr::EVENT_SECTOR_LOST)
+                lbas.push_back(event.arg1);
+        return lbas;
+    };
+    uint64_t flushes[2] = {host_a.flush(), run.bench.hosts[1]->flush()};
+    size_t before_done[2] = {SIZE_MAX, SIZE_MAX};
+    int64_t end = run.bench.now + 40 * MS;
+    while ((before_done[0] == SIZE_MAX || before_done[1] == SIZE_MAX) && run.bench.now < end) {
+        run.bench.step();
+        for (unsigned link = 0; link < 2; ++link)
+            if (before_done[link] == SIZE_MAX && run.bench.hosts[link]->flush_done(flushes[link]))
+                before_done[link] = lost_events(link).size();
+    }
+    for (unsigned link = 0; link < 2; ++link) {
+        const std::string& name = run.bench.hosts[link]->name();
+        std::vector<uint32_t> lbas = lost_events(link);
+        std::set<uint32_t> reported(lbas.begin(), lbas.end());
+        if (before_done[link] == SIZE_MAX)
+            run.bench.checker.fail(run.bench.now, name, "no FLUSH_DONE within 40 ms");
+        else if (before_done[link] != planted.size())
+            run.bench.checker.fail(run.bench.now, name, strprintf("%zu SECTOR_LOST events before FLUSH_DONE, %zu expected",
+                                                                  before_done[link], planted.size()));
+        if (lbas.size() != planted.size() || reported != planted)
+            run.bench.checker.fail(run.bench.now, name, strprintf("%zu SECTOR_LOST events do not name the %zu planted LBAs",
+                                                                  lbas.size(), planted.size()));
+        for (uint32_t lba : lbas)
+            if (planted.count(lba))
+                run.bench.scoreboard.sector_lost(lba);
+    }
+
+    // READS AND REGISTERS
+    // A lost sector's dirty bit is cleared, so a READ of it comes from flash, which never held it. The
+    // error log holds one entry per SECTOR_LOST event, and the merge counts none of them as dropped.
+    std::vector<uint64_t> reads = {host_a.read(*planted.begin()), host_a.read(*planted.rbegin()),
+                                   host_a.read(stripe * per_stripe + offsets[1])};
+    uint64_t log_status = host_a.reg_read(REG_LOG_STATUS), dropped = host_a.reg_read(REG_EVENTS_DROPPED);
+    if (!run.bench.run_until([&] { return host_a.done(reads[0]) && host_a.done(reads[1]) && host_a.done(reads[2])
+                                          && host_a.done(log_status) && host_a.done(dropped); },
+                             8 * MS, "READ_DATA and REG_DATA on link A"))
+        return run.outcome();
+    for (unsigned n = 0; n < 2; ++n) {
+        const std::vector<uint8_t>* data = host_a.read_result(reads[n]);
+        if (!data || std::any_of(data->begin(), data->end(), [](uint8_t byte) { return byte != 0; }))
+            run.bench.checker.fail(run.bench.now, host_a.name(), "READ of a lost sector did not return the flash zeros");
+    }
+    uint32_t status = 0, dropped_count = 1;
+    host_a.reg_result(log_status, status);
+    host_a.reg_result(dropped, dropped_count);
+    if (dropped_count != 0)
+        run.bench.checker.fail(run.bench.now, host_a.name(), strprintf("events dropped counter reads %u", dropped_count));
+    std::vector<std::pair<uint64_t, uint64_t>> pops;
+    for (uint32_t n = 0; n < (status & 0x3FF); ++n)
+        pops.push_back({host_a.reg_read(REG_LOG_CODE), host_a.reg_read(REG_LOG_POP)});
+    if (!run.bench.run_until([&] { return pops.empty() || host_a.done(pops.back().second); }, 8 * MS, "the error log"))
+        return run.outcome();
+    std::multiset<uint32_t> logged;
+    for (const auto& pop : pops) {
+        uint32_t code = 0, argument = 0;
+        host_a.reg_result(pop.first, code);
+        host_a.reg_result(pop.second, argument);
+        if ((code & 0xFF) == hr::EVENT_SECTOR_LOST)
+            logged.insert(argument);
+    }
+    if (logged != std::multiset<uint32_t>(planted.begin(), planted.end()))
+        run.bench.checker.fail(run.bench.now, "error log", strprintf("%zu SECTOR_LOST entries of %u, planted %zu",
+                                                                     logged.size(), status & 0x3FF, planted.size()));
+
+    run.finish();
+    run.notes.push_back(strprintf("%zu sectors of stripe %u lost, each reported once on both links and in the log",
+                                  planted.size(), stripe));
+    return run.outcome();
+}
+
 RegisterTest register_tests[] = {
     {"seq_full_stripes", seq_full_stripes},
     {"aliasing_streams", aliasing_streams},
@@ -604,6 +741,7 @@ RegisterTest register_tests[] = {
     {"reset_rx_a", [](const TestOptions& options) { return domain_reset(options, 3, "rx_a"); }},
     {"reset_rx_b", [](const TestOptions& options) { return domain_reset(options, 4, "rx_b"); }},
     {"reset_board", reset_board},
+    {"sector_lost", sector_lost},
 };
 
 }  // namespace

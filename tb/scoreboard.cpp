@@ -128,6 +128,20 @@ bool Scoreboard::allowed(const std::vector<size_t>& history, const Probe& probe,
     return false;
 }
 
+// A lost sector keeps whatever flash held before, which is zeros or any earlier write of it.
+bool Scoreboard::lost_holds(uint32_t lba, const std::vector<uint8_t>& data) const
+{
+    if (!lost_.count(lba))
+        return false;
+    if (std::all_of(data.begin(), data.end(), [](uint8_t byte) { return byte == 0; }))
+        return true;
+    auto found = by_lba_.find(lba);
+    if (found == by_lba_.end())
+        return false;
+    return std::any_of(found->second.begin(), found->second.end(),
+                       [&](size_t index) { return records_[index].data == data; });
+}
+
 bool Scoreboard::check_read(unsigned link, uint64_t order, uint32_t lba, const std::vector<uint8_t>& data,
                             int64_t issued_ps, int64_t answered_ps, int64_t now_ps)
 {
@@ -135,7 +149,7 @@ bool Scoreboard::check_read(unsigned link, uint64_t order, uint32_t lba, const s
     auto found = by_lba_.find(lba);
     std::string why;
     Probe probe{false, link, order, issued_ps, answered_ps};
-    if (allowed(found == by_lba_.end() ? none : found->second, probe, data, why))
+    if (lost_holds(lba, data) || allowed(found == by_lba_.end() ? none : found->second, probe, data, why))
         return true;
     checker_.fail(now_ps, "scoreboard", strprintf("READ of LBA 0x%08x on link %u: ", lba, link) + why);
     return false;
@@ -177,8 +191,8 @@ unsigned Scoreboard::check_flash(const std::vector<const EmmcDevice*>& devices, 
                 uint32_t lba = geometry_.lba(stripe, member, sector);
                 auto found = by_lba_.find(lba);
                 std::string why;
-                if (!allowed(found == by_lba_.end() ? none : found->second, end,
-                             std::vector<uint8_t>(data.begin(), data.end()), why))
+                std::vector<uint8_t> bytes(data.begin(), data.end());
+                if (!lost_holds(lba, bytes) && !allowed(found == by_lba_.end() ? none : found->second, end, bytes, why))
                     fail(strprintf("LBA 0x%08x (stripe %u chunk %u sector %u, device %u sector 0x%08x) ", lba,
                                    stripe, member, sector, device, geometry_.device_sector(stripe, sector))
                          + why);

@@ -26,6 +26,7 @@ public:
     void settle(unsigned link, int64_t now_ps);   // that host's SYNC completed
     void flush_done(int64_t flush_sent_ps);       // writes acknowledged before the FLUSH are on flash
     void board_reset(int64_t now_ps);             // acknowledged writes not yet flushed may be lost
+    void sector_lost(uint32_t lba) { lost_.insert(lba); }   // reported by SECTOR_LOST
 
     // CHECKS
     // A READ sent at issued_ps and answered at answered_ps, with the sender's order index.
@@ -35,6 +36,7 @@ public:
     unsigned check_flash(const std::vector<const EmmcDevice*>& devices, int64_t now_ps);
 
     size_t writes() const { return records_.size(); }
+    const std::set<uint32_t>& lost() const { return lost_; }
     uint64_t acked_writes = 0;
     std::set<uint32_t> touched_stripes() const;
 
@@ -63,6 +65,7 @@ private:
     static bool after(const Record& later, const Record& earlier);
     bool allowed(const std::vector<size_t>& history, const Probe& probe, const std::vector<uint8_t>& data,
                  std::string& why) const;
+    bool lost_holds(uint32_t lba, const std::vector<uint8_t>& data) const;
 
     Checker& checker_;
     hr::Geometry geometry_;
@@ -70,4 +73,5 @@ private:
     std::map<std::pair<unsigned, uint64_t>, size_t> by_id_;
     std::unordered_map<uint32_t, std::vector<size_t>> by_lba_;
     std::map<unsigned, std::vector<size_t>> abandoned_unsettled_;
+    std::set<uint32_t> lost_;
 };
