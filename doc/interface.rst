@@ -741,7 +741,8 @@ cycle count once. Link B's counters are link A's plus 15.
    * - 49, 50
      - staging ring words corrected, uncorrectable on the channel's read (any channel)
    * - 51
-     - events dropped
+     - events dropped by the event merge. Every source of this build waits until its event is taken,
+       so the counter stays 0
    * - 52, 53
      - cache hits, misses
    * - 54, 55

@@ -463,9 +463,12 @@ The event port keeps one event, held until ev_ready (the merge's accepted strobe
 The valid, kind, device number, scan index and step are fields of the control state. A lost device
 has the slot before a lost sector, and a new event is loaded only into an empty slot, so the merge
 never sees a request in the clock after it took one. The merge stages this source ahead of its
-round robin and does not count its waiting request as dropped. Every SECTOR_LOST of a stripe is
-therefore queued for the links before any FLUSH_DONE that the cache manager raises after the
-stripe's done report.
+round robin. Every SECTOR_LOST of a stripe is therefore queued for the links before any FLUSH_DONE
+that the cache manager raises after the stripe's done report. The merge counts a request that
+meets its own pending event as dropped only for a source that does not hold its request, and every
+source of ``hr_core`` holds it (parameter ``HELD``). The merge unit test
+(``tb/unit/parity/event_merge_tb.sv``) checks the order and that nothing is dropped while the
+register block stalls.
 
 Each parity engine has its own input register and its own SECDED decoder, so an upset in the shared
 word register is corrected twice and never reaches a GF product. The pipeline has four stages: input

@@ -283,9 +283,10 @@ module hr_core #(
 
   assign core_reset_reported = event_reset_accepted;
 
-  // The stripe engine holds each event until it is accepted and is staged ahead of the turn, so every
-  // SECTOR_LOST of a flush is queued before the FLUSH_DONE that the cache manager raises after it.
-  event_merge #(.SOURCES(4), .HELD(4'b0100), .FIRST_SOURCE(2)) u_events (
+  // Every source holds its event until it is accepted, so none is lost and none counts as dropped. The
+  // stripe engine is staged ahead of the turn, so every SECTOR_LOST of a flush is queued before the
+  // FLUSH_DONE that the cache manager raises after it.
+  event_merge #(.SOURCES(4), .HELD(4'b1111), .FIRST_SOURCE(2)) u_events (
     .clk(clk_core), .rst_n(rst_core_n),
     .pulse({reset_event_wait && core_reset_by_request, stripe_ev_valid, cache_ev_valid[1], cache_ev_valid[0]}),
     .code({8'd5, stripe_ev_code, cache_ev_code[1], cache_ev_code[0]}),

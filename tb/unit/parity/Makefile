@@ -7,16 +7,19 @@ COMMON := $(addprefix $(ROOT)/rtl/common/,hr_pkg.sv tmr_vote.sv ram_scrub_ctl.sv
 PARITY := $(addprefix $(ROOT)/rtl/parity/,parity_engine.sv stripe_engine_ctl.sv stripe_engine_tmr.sv stripe_engine.sv)
 VFLAGS := --binary --timing --timescale 1ns/1ps -j 8 -CFLAGS -O1 -Wall -Wno-fatal -I$(ROOT)/rtl/parity
 
-.PHONY: all test engine stripe lint ooc tmr mutant clean
+.PHONY: all test engine stripe merge lint ooc tmr mutant clean
 
 all: test
 
-test: engine stripe
+test: engine stripe merge
 
 engine: $(BUILD)/engine/Vparity_engine_tb
 	timeout $(TIMEOUT) $<
 
 stripe: $(BUILD)/stripe$(NDATA)/Vstripe_engine_tb
+	timeout $(TIMEOUT) $<
+
+merge: $(BUILD)/merge/Vevent_merge_tb
 	timeout $(TIMEOUT) $<
 
 $(BUILD)/engine/Vparity_engine_tb: $(COMMON) $(ROOT)/rtl/parity/parity_engine.sv parity_engine_tb.sv
@@ -27,12 +30,19 @@ $(BUILD)/stripe$(NDATA)/Vstripe_engine_tb: $(COMMON) $(PARITY) stripe_engine_tb.
 	mkdir -p $(BUILD)
 	verilator $(VFLAGS) -GNDATA=$(NDATA) --top-module stripe_engine_tb -Mdir $(BUILD)/stripe$(NDATA) $^ > $(BUILD)/stripe$(NDATA).log 2>&1 || (tail -n 40 $(BUILD)/stripe$(NDATA).log; exit 1)
 
+# The event merge takes the stripe engine's events in the core, so its test lives here.
+MERGE := $(addprefix $(ROOT)/rtl/top/,event_merge_ctl.sv event_merge.sv)
+
+$(BUILD)/merge/Vevent_merge_tb: $(COMMON) $(MERGE) event_merge_tb.sv
+	mkdir -p $(BUILD)
+	verilator $(VFLAGS) --top-module event_merge_tb -Mdir $(BUILD)/merge $^ > $(BUILD)/merge.log 2>&1 || (tail -n 40 $(BUILD)/merge.log; exit 1)
+
 lint:
 	verilator --lint-only -Wall -I$(ROOT)/rtl/parity --top-module stripe_engine lint.vlt $(COMMON) $(PARITY)
 	verilator --lint-only -Wall -I$(ROOT)/rtl/parity --top-module stripe_engine -GNDATA=9 lint.vlt $(COMMON) $(PARITY)
 
 clean:
-	rm -rf $(BUILD)/engine $(BUILD)/stripe*
+	rm -rf $(BUILD)/engine $(BUILD)/stripe* $(BUILD)/merge
 
 # OUT-OF-CONTEXT SYNTHESIS AND TIMING
 # The static placer varies from seed to seed, so SEED=n names a run of its own.
