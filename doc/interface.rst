@@ -485,9 +485,8 @@ the frames after it.
 The data of a WRITE that fails its flash write is never dropped silently. A sector whose SDRAM words
 stay uncorrectable after RETRY_LIMIT attempts is reported with a SECTOR_LOST event and its dirty bit is
 cleared. The rest of its stripe is written, and flash keeps the sector's earlier content, which a
-later READ returns. A device whose chunk write still
-fails after RETRY_LIMIT retries by the stripe engine is declared lost with a DEVICE_LOST event, and
-its stripes complete degraded.
+later READ returns. A device whose chunk write still fails after RETRY_LIMIT retries by the stripe
+engine is declared lost with a DEVICE_LOST event, and its stripes complete degraded.
 
 
 Events
@@ -537,9 +536,8 @@ is not raised after a board reset or power-up, where the host starts from traini
 
 A stripe flush sends one SECTOR_LOST per lost sector, in increasing LBA order, and none is dropped.
 While a queue is full the events wait, and the flush of that stripe completes only after its last
-SECTOR_LOST has been taken. Writes to the stripe wait for its lock meanwhile. The SECTOR_LOST events
-of a stripe reach each link before the FLUSH_DONE of any FLUSH that waited for that stripe. A stripe
-can lose at most 16·NDATA sectors, and the link sends them at the rate of its return frames.
+SECTOR_LOST has been taken, so writes to the stripe wait for its lock meanwhile. The SECTOR_LOST
+events of a stripe reach each link before the FLUSH_DONE of any FLUSH that waited for that stripe.
 
 
 Registers

@@ -446,10 +446,10 @@ contexts let the loader fill one half while the devices write the other.
   in this case. Status: recompute after ring loss not yet built.
 
 Lost sectors are reported from the done report. Once the report register holds the lost bitmap of
-the oldest context, the report turns it right by one bit per step, SECT steps in all, so it ends in
-the order in which the cache manager reads it with se_done_valid. A step is taken at most every
-other clock, because the register turns in the clock after the step. Bit 0 shows the sector at the
-scan index, and a set bit loads a SECTOR_LOST event with the LBA
+the oldest context, the report turns it right by one bit per step, 16·NDATA steps in all, so it
+ends in the order in which the cache manager reads it with se_done_valid. A step is taken at most
+every other clock, because the register turns in the clock after the step. Bit 0 shows the sector
+at the scan index, and a set bit loads a SECTOR_LOST event with the LBA
 
   LBA = stripe · 16·NDATA + 16·chunk + sector = stripe · 16·NDATA + index,
 
