@@ -11,7 +11,7 @@ SHELL   := /bin/bash
 
 RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
 
-.PHONY: test lint refmodel unit tb synth pack tmr-check depth faults pnr model results clean
+.PHONY: test lint refmodel unit tb synth pack tmr-check depth faults fourstate pnr model results clean
 
 # CI
 # The checks are independent apart from the netlist, so they run side by side and each prints its
@@ -71,6 +71,10 @@ faults:
 	python3 scripts/plant_faults.py run --table tests/cases/planted_faults.csv --build $(BUILD)/faults 2>&1 | tee $(LOG)/faults.txt
 
 # OUTSIDE CI
+fourstate:
+	mkdir -p $(LOG)
+	tb/fourstate/run.sh $(BUILD)/fourstate 2>&1 | tee $(LOG)/fourstate.txt
+
 model:
 	$(MAKE) -C model model
 
