@@ -8,11 +8,11 @@ module fourstate_tb;
   // RUN SETTINGS
   real reset_hold_ns = 2000.0;
   real check_after_ns = 1000.0;   // from the release of rst_board_n
-  real run_us = 250.0;
+  real run_us = 400.0;
 
   // CLOCK AND RESET
-  logic clk_osc     = 1'b0;
-  logic rst_board_n = 1'b0;
+  logic clk_osc = 1'b0;
+  logic rst_board_n;
 
   always #20.0 clk_osc = !clk_osc;
 
@@ -166,6 +166,18 @@ module fourstate_tb;
     previous = control;
   end
 
+  // CLOCKS AND DOMAIN RESETS
+  wire rst_rx_a_n = dut.core.u_link_a.rst_rx_n;
+  wire rst_rx_b_n = dut.core.u_link_b.rst_rx_n;
+
+  always @(posedge dut.pll_a_locked)       $display("fourstate: PLL A locked at %0.1f ns", $realtime);
+  always @(posedge dut.pll_b_locked)       $display("fourstate: PLL B locked at %0.1f ns", $realtime);
+  always @(posedge dut.core.rst_core_n)    $display("fourstate: core reset released at %0.1f ns", $realtime);
+  always @(posedge dut.core.rst_emmc_n)    $display("fourstate: emmc reset released at %0.1f ns", $realtime);
+  always @(posedge dut.core.rst_tx_n)      $display("fourstate: tx reset released at %0.1f ns", $realtime);
+  always @(posedge rst_rx_a_n)             $display("fourstate: rx A reset released at %0.1f ns", $realtime);
+  always @(posedge rst_rx_b_n)             $display("fourstate: rx B reset released at %0.1f ns", $realtime);
+
   // SEQUENCE
   initial begin : run
     int      failed_pins;
@@ -176,25 +188,14 @@ module fourstate_tb;
     if (run_us * 1000.0 <= reset_hold_ns + check_after_ns)
       $fatal(1, "run_us=%0.1f ends before the check starts", run_us);
 
+    // Asserted 1 ns in rather than at time 0, so that every asynchronous reset sees the falling edge.
+    #1.0;
+    rst_board_n = 1'b0;
+
     #(reset_hold_ns);
     rst_board_n  = 1'b1;
     release_time = $realtime;
     $display("fourstate: rst_board_n released at %0.1f ns", release_time);
-
-    fork
-      begin
-        wait (dut.pll_a_locked === 1'b1);
-        $display("fourstate: PLL A locked at %0.1f ns", $realtime);
-      end
-      begin
-        wait (dut.pll_b_locked === 1'b1);
-        $display("fourstate: PLL B locked at %0.1f ns", $realtime);
-      end
-      begin
-        wait (dut.core.rst_core_n === 1'b1);
-        $display("fourstate: core reset released at %0.1f ns", $realtime);
-      end
-    join_none
 
     #(check_after_ns);
     check_time = $realtime;
@@ -218,6 +219,8 @@ module fourstate_tb;
                  control_name[n], first_bad[n], bad_events[n], last_bad[n]);
       end
 
+    $display("fourstate: resets at the end (1 = released): core %b, emmc %b, tx %b, rx A %b, rx B %b",
+             dut.core.rst_core_n, dut.core.rst_emmc_n, dut.core.rst_tx_n, rst_rx_a_n, rst_rx_b_n);
     report_activity();
     $display("fourstate: driven data words with x on sdram_dq or emmc_dat: %0d", data_unknown);
 
@@ -247,8 +250,10 @@ module fourstate_tb;
           break;
         end
       if (base != group) begin
-        if (group != "")
-          $display("fourstate: %-24s %6d %6d %12.1f", group, width, changed, changed > 0 ? first : -1.0);
+        if (group != "" && changed > 0)
+          $display("fourstate: %-24s %6d %6d %12.1f", group, width, changed, first);
+        else if (group != "")
+          $display("fourstate: %-24s %6d %6d %12s", group, width, changed, "-");
         group   = base;
         width   = 0;
         changed = 0;

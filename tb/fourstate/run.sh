@@ -3,7 +3,7 @@
 set -uo pipefail
 out=${1:-build/fourstate}
 files=${2:-rtl/files.f}
-run_us=${RUN_US:-250}
+run_us=${RUN_US:-400}
 mkdir -p "$out"
 
 fail() {
@@ -31,7 +31,7 @@ iverilog -g2012 -s fourstate_tb -o "$out/fourstate.vvp" \
 
 # RUN
 start=$SECONDS
-timeout 1200 vvp -n "$out/fourstate.vvp" +run_us="$run_us" > "$out/run.log" 2>&1
+timeout 1800 vvp -n "$out/fourstate.vvp" +run_us="$run_us" > "$out/run.log" 2>&1
 status=$?
 cat "$out/run.log"
 echo "fourstate: simulation took $((SECONDS - start)) s"
