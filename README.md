@@ -46,6 +46,20 @@ the whole design on four seeds side by side, and `make results` does all of it f
 Tools used: Yosys 0.69 with read_slang, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus 13, rumur,
 g++ and Python 3. Build outputs go to `build/`.
 
+`make fourstate` (outside CI, about 15 minutes) simulates `hr_top` in four states under Icarus, with
+the `sim/prims` models generating the PLL clocks. Icarus cannot parse the packages and several
+units, so Yosys first writes the design as plain Verilog (`read_slang`, `hierarchy` and `proc`, no
+technology mapping). An `if` then becomes a multiplexer and a constant `case` table a ROM, and both
+give x for an x select where the RTL would take one branch, so the run is more pessimistic than an
+RTL simulation. The board reset is held for 2 us and the run ends at 400 us, after the SDRAM
+initialization (commands from 102.8 us) and the first eMMC command (353 us). Link A gets its
+forwarded clock with idle bytes and link B none, the SDRAM DQ lines are pulled low, and the eMMC
+lines are pulled high with no card. From 1 us after the release every control output must be 0 or
+1: the SDRAM clock, command, address, CKE, DQM and DQ enables, the eMMC clock, reset, CMD and DAT
+enables, the return links and the configuration flash pins. A tristate pad is checked at its enable
+and on its pulled net. Driven SDRAM DQ and eMMC DAT data may carry x and are only counted.
+`RUN_US=110` shortens the run to about 4 minutes and still covers the SDRAM initialization.
+
 ## Status
 
 Figures come from the runs recorded in `runs/`, each of which names the code it ran on. The test,
@@ -69,6 +83,7 @@ one (`runs/pnr-whole.md`, run 4 and, with the current floorplan, run 5).
 | Handshakes between the core units leave registers at the sender | `runs/unit-boundaries.md`: registers over 8 LUT levels 3,870 to 475, worst 22 to 11.7. Exceptions: a channel command's valid is masked by the channel's ready, the link's SDRAM write data passes 3 to 4 levels, and the event merge's accept pulse follows its source |
 | Pin plan with every port on a ball and I/O standard from the Trellis database | `constraints/make_pins.py`, `scripts/check_lpf.py`, `doc/pinout.rst` |
 | Planted faults in the design and the constraints are caught | `runs/planted-faults.md`: 4 of 4 |
+| No unknown control output after reset (Icarus, four states) | `make fourstate`: 0 of 233 control outputs unknown from 1 us after the board reset to 400 us; an output register fed from a register without reset is caught |
 
 ### Open
 
@@ -83,7 +98,7 @@ one (`runs/pnr-whole.md`, run 4 and, with the current floorplan, run 5).
 | Degraded partial write, read solved from Q, REBUILD | Not built; the stripe engine ends them with status 2 |
 | SECTOR_LOST events with the lost LBA | Not built; lost sectors are reported to the cache manager, which clears their dirty bits |
 | CONTROL register's flush and scrub enables | Stored, with no effect yet |
-| Upset campaign, line coverage, netlist smoke test, Icarus four-state run | Not built or not run |
+| Upset campaign, line coverage, netlist smoke test | Not built or not run |
 | Counter saturation at 0xFFFFFFFF | Not simulated (2^32 pulses); the register unit testbench prints it as NOT RUN |
 
 ### Known issues
