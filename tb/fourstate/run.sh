@@ -1,9 +1,7 @@
 #!/usr/bin/env bash
-# Four-state run of hr_top after board reset under Icarus, on the design as elaborated by Yosys.
 set -uo pipefail
 out=${1:-build/fourstate}
 files=${2:-rtl/files.f}
-run_us=${RUN_US:-400}
 mkdir -p "$out"
 
 fail() {
@@ -30,6 +28,7 @@ iverilog -g2012 -s fourstate_tb -o "$out/fourstate.vvp" \
   || { tail -n 20 "$out/iverilog.log"; fail "Icarus compile failed (log: $out/iverilog.log)"; }
 
 # RUN
+run_us=${RUN_US:-400}
 start=$SECONDS
 timeout 1800 vvp -n "$out/fourstate.vvp" +run_us="$run_us" > "$out/run.log" 2>&1
 status=$?
