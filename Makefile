@@ -81,7 +81,7 @@ model:
 pnr: $(BUILD)/synth/hr_top.json
 	scripts/pnr_seeds.sh $(BUILD)/pnr "$(SEEDS)"
 
-results: test model pnr
+results: test model fourstate pnr
 
 clean:
 	rm -rf $(BUILD)/*

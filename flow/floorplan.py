@@ -10,7 +10,7 @@ SPECIAL_ROWS = (10, 22, 34, 46, 58, 70, 82)
 # three bands stacked ("h"), whichever keeps the copies closer together, at about two thirds fill.
 UNITS = {
     "regs":   (2, 2, 30, 15, "v"),
-    "sdram":  (33, 2, 93, 21, "v"),
+    "sdram":  (33, 2, 93, 21, "h"),
     "link_a": (2, 17, 21, 47, "v"),
     "link_b": (105, 17, 124, 47, "v"),
     "cache":  (24, 23, 102, 45, "h"),
@@ -27,6 +27,12 @@ UNITS = {
     "emmc9":  (81, 85, 124, 93, "v"),
 }
 GAP = 1
+
+# Staging rings by EBR row. The only EBR rows in the lower half are 46, 70 and 82, and left to the
+# placer the rings of channels 0 to 2 (and 5 to 7) all went to row 70, where their traffic crossed the
+# boxes of channels 1 and 2. Channels 0 and 5 now take row 46 just above their boxes.
+RING_ROWS = {0: 46, 1: 70, 2: 70, 3: 82, 4: 82}
+RING_COLUMNS = {"left": (2, 46), "right": (78, 124)}
 
 
 def unit_of(name):
@@ -53,6 +59,18 @@ def region_of(name):
     # The unit and copy letter of a TMR copy cell, or None for any other cell.
     unit, letter = unit_of(name), copy_of(name)
     return None if unit is None or letter is None else (unit, letter)
+
+
+def ring_box(name):
+    # The EBR row and columns of a channel's staging ring RAM, or None for any other cell.
+    match = re.search(r"u_emmc\[(\d+)\]\.u_channel\.ring\.mem\.", name)
+    if not match:
+        return None
+    channel = int(match.group(1))
+    side = "left" if channel < 5 else "right"
+    row = RING_ROWS[channel % 5]
+    x0, x1 = RING_COLUMNS[side]
+    return (f"ring_{side}_{row}", x0, row, x1, row)
 
 
 def copy_box(unit, letter):

@@ -58,6 +58,23 @@ for name, cell in ctx.cells:
         counts = demand.setdefault(region, {"TRELLIS_COMB": 0, "TRELLIS_FF": 0})
         counts[cell.type] += 1
 
+# STAGING RINGS
+rings = {}
+for name, cell in ctx.cells:
+    box = ring_box(name) if cell.type == "DP16KD" else None
+    if box is None:
+        continue
+    region, x0, y0, x1, y1 = box
+    if region not in rings:
+        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+        rings[region] = 0
+    ctx.constrainCellToRegion(name, region)
+    rings[region] += 1
+for region in sorted(rings):
+    print(f"regions: {region} holds {rings[region]} ring RAMs")
+if not rings:
+    raise RuntimeError("regions: no staging ring RAMs found in the netlist")
+
 # FILL CHECK
 full = []
 print(f"regions: {'region':10s} {'comb':>6s} {'ff':>6s} {'sites':>6s}  fill")

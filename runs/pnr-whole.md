@@ -266,6 +266,48 @@ iteration when the runs were stopped to land the work. At iteration 10 the SDRAM
 to 12 per tile (19 in run 4), level with the eMMC box of channel 2 on EBR row 70. The committed
 floorplan is this one; `runs/placement.png` is seed 1.
 
+## Run 6: router2 left to run, and the SDRAM copies as bands
+
+Same netlist as runs 4 and 5, floorplan of run 5, seeds 1 to 3 left to route. Seeds 1 and 2 repeat
+run 5 exactly up to iteration 10, as they should. None of them converges: overuse levels off from
+iteration 11 and starts to climb again.
+
+| Iteration | 5 | 8 | 10 | 11 | 12 | 13 | 14 | 15 | 16 | 17 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Seed 1 | 22,103 | 15,077 | 13,826 | 13,665 | 13,528 | 13,330 | 13,495 | | | |
+| Seed 2 | 22,526 | 15,309 | 13,719 | 13,633 | 13,541 | 13,593 | | | | |
+| Seed 3 | 23,157 | 15,988 | 15,025 | 15,042 | 14,951 | 15,124 | 15,232 | | | |
+| Seed 1, SDRAM bands | 20,291 | 12,863 | 11,623 | 11,444 | 11,284 | 11,512 | 12,181 | 12,688 | 13,224 | 13,886 |
+
+Overused wires. The heat maps (`scripts/congestion.py`, new) correct what we wrote after run 2: at
+iteration 10 of run 5 the overuse is mostly on the length-6 and length-2 horizontal wires (H06 3,903,
+H02 2,804, V02 2,441), and the tiles' local input wires come fourth (2,257). The SDRAM hot spot was
+the votes of the outer strips crossing the middle one, over a cut only 20 rows high. Split into three
+bands instead (last row), the copies exchange their votes across the box's width of 61 columns, and
+the SDRAM box drops out of the map altogether. What remains is the lower half of the device:
+
+```
+overuse by tile, iteration 12: 22686 in all
+place              sum  per tile
+emmc2_c           1988      15.8
+emmc2_gap          220      12.2
+emmc2_b           1501      11.9
+emmc7_a           1475      11.7
+emmc3_c           1059       8.4
+overuse by wire type: H06 2877, H02 2577, V02 2011, NONE 1652, H01 758, V06 583, V01 489, H00 348, V00 107
+```
+
+By net, the eMMC channels' staging rings (read and write data, addresses) and the votes of their bus
+sequencer copies carry two thirds of it. The lower half holds the stripe engine and all ten channels,
+about 35,000 of the 42,000 logic sites of rows 48 to 93, and the device has EBRs only on rows 22, 46,
+70 and 82 (10, 34 and 58 are DSP rows). Left to the placer, the rings of channels 0 to 2 and 5 to 7
+all sat on row 70, so their traffic crossed the boxes of channels 1 and 2 (and 6 and 7), while row 46
+held only the stripe engine's 16 EBRs and 4 of the links'.
+
+A heap-placer trial (`--placer-heap-beta 0.8`, to cap the placement density) stopped with "Unable to
+find legal placement" for a cell of the link A clock monitor's copy c, as in run 2; the heap placer
+still cannot place this design with the copy regions.
+
 ## Next steps
 
 - Shrink the design. The router runs out of tile inputs, so routing needs fewer LUTs per tile, not a
