@@ -101,19 +101,20 @@ module cache_manager
   cm_load_t                    load;
   cm_access_t                  dir;
   logic                        keep_load;
-  logic                        read_single, read_double, scrub_single, scrub_double, dir_single_now, dir_double_now;
+  logic                        read_single, read_double, scrub_single, scrub_double;
 
   logic                        lk_result, lk_granted;
   logic [LOCK_IW-1:0]          lk_entry;
   logic [3:0][TW-1:0]          way_tag;
   logic [1:0][SETW_MAX-1:0]    record_link_set;
-  logic [3:0]                  way_valid, way_busy;
-  // The copies decide on the way flags, which hold the counts and the pseudo-LRU choice.
+  logic [3:0]                  way_busy;
+  // The copies decide on the way flags, which hold the counts, ages and the pseudo-LRU choice.
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]                  way_valid;
   logic [3:0][7:0]             way_count;
+  logic [3:0][2:0]             way_age;
   logic [2:0]                  plru;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [3:0][2:0]             way_age;
   dir_flags_t                  way_flags;
   logic [SPS-1:0]              way_bitmap;
   logic                        sector_dirty, replace_empty;
@@ -125,8 +126,7 @@ module cache_manager
     .sd_req_ready, .sd_rd_valid, .sd_rd_double, .sd_rd_done,
     .se_cmd_ready, .se_done_valid, .se_done_status,
     .lk_result, .lk_granted, .lk_entry,
-    .link_set(record_link_set), .way_valid, .way_busy, .way_age, .way_flags,
-    .sector_dirty, .replace_empty, .dir_single(dir_single_now), .dir_double(dir_double_now), .age_limit_ms
+    .link_set(record_link_set), .way_busy, .way_flags, .sector_dirty, .replace_empty, .age_limit_ms
   );
 
   cache_manager_ctl #(.NDATA(NDATA), .CYCLES_PER_MS(CYCLES_PER_MS)) copy_b (
@@ -136,8 +136,7 @@ module cache_manager
     .sd_req_ready, .sd_rd_valid, .sd_rd_double, .sd_rd_done,
     .se_cmd_ready, .se_done_valid, .se_done_status,
     .lk_result, .lk_granted, .lk_entry,
-    .link_set(record_link_set), .way_valid, .way_busy, .way_age, .way_flags,
-    .sector_dirty, .replace_empty, .dir_single(dir_single_now), .dir_double(dir_double_now), .age_limit_ms
+    .link_set(record_link_set), .way_busy, .way_flags, .sector_dirty, .replace_empty, .age_limit_ms
   );
 
   cache_manager_ctl #(.NDATA(NDATA), .CYCLES_PER_MS(CYCLES_PER_MS)) copy_c (
@@ -147,8 +146,7 @@ module cache_manager
     .sd_req_ready, .sd_rd_valid, .sd_rd_double, .sd_rd_done,
     .se_cmd_ready, .se_done_valid, .se_done_status,
     .lk_result, .lk_granted, .lk_entry,
-    .link_set(record_link_set), .way_valid, .way_busy, .way_age, .way_flags,
-    .sector_dirty, .replace_empty, .dir_single(dir_single_now), .dir_double(dir_double_now), .age_limit_ms
+    .link_set(record_link_set), .way_busy, .way_flags, .sector_dirty, .replace_empty, .age_limit_ms
   );
 
   tmr_vote #(.WIDTH(OUT_BITS)) vote_out (.a(outs[0]), .b(outs[1]), .c(outs[2]), .y(ctl));
@@ -197,6 +195,7 @@ module cache_manager
     logic [9:0]           div_rem;
     logic [1:0][15:0]     pending_seq;
     logic [1:0][15:0]     sweep_seq;  // FLUSH_DONE argument
+    logic [1:0][23:0]     grant_addr; // SDRAM sector address of the granted way
   } record_t;
 
   record_t     record, record_plain, record_reset, record_set;
@@ -248,6 +247,9 @@ module cache_manager
 
     if (ctl.steer.flush_load)
       n.flush_tag = ctl.steer.flush_from_job ? record.job_tag : way_tag[ctl.flush_way];
+
+    for (int l = 0; l < 2; l++)
+      n.grant_addr[l] = sector_addr(record_link_set[l], ctl.link_way[l], record.link_sector[l]);
     return n;
   endfunction
 
@@ -277,9 +279,6 @@ module cache_manager
   );
 
   // DIRECTORY
-  assign dir_single_now = read_single || scrub_single;
-  assign dir_double_now = read_double || scrub_double;
-
   stripe_directory #(.NDATA(NDATA)) directory (
     .clk, .rst_n,
     .acc_read(dir.acc_read), .acc_write(dir.acc_write), .acc_word(dir.acc_word),
@@ -307,9 +306,7 @@ module cache_manager
   assign rd_status      = {2{ctl.pulse.rd_status}};
   assign rd_data        = {2{rd_word}};
 
-  always_comb
-    for (int l = 0; l < 2; l++)
-      cm_grant_addr[l] = sector_addr(record_link_set[l], ctl.link_way[l], record.link_sector[l]);
+  assign cm_grant_addr = record.grant_addr;
 
   // EVENTS
   always_comb
@@ -344,8 +341,8 @@ module cache_manager
   assign count_flush     = ctl.pulse.count_flush;
   assign count_lock_wait = ctl.pulse.count_lock_wait;
   assign dirty_slots     = ctl.dirty_slots;
-  assign dir_single      = ctl.pulse.dir_single;
-  assign dir_double      = ctl.pulse.dir_double;
+  assign dir_single      = read_single || scrub_single;
+  assign dir_double      = read_double || scrub_double;
   assign cm_fault        = ctl.pulse.fault;
   assign cm_idle         = ctl.pulse.idle;
 

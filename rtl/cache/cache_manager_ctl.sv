@@ -45,14 +45,10 @@ module cache_manager_ctl
   input  logic [1:0][SETW_MAX-1:0] link_set,
 
   // DIRECTORY VIEW
-  input  logic [3:0]             way_valid,
   input  logic [3:0]             way_busy,
-  input  logic [3:0][2:0]        way_age,
   input  dir_flags_t             way_flags,
   input  logic                   sector_dirty,
   input  logic                   replace_empty,
-  input  logic                   dir_single,
-  input  logic                   dir_double,
 
   input  logic [15:0]            age_limit_ms
 );
@@ -94,8 +90,10 @@ module cache_manager_ctl
   function automatic cm_access_t access_of(input cm_state_t s);
     cm_access_t c;
     logic [2:0] first_word, index;
+    logic [4:0] total;
     first_word = 3'd0;
     index      = 3'(s.job.count);
+    total      = 5'(read_words(s.job.second, s.job.window));
     c = '0;
     c.lk_op            = (s.job.who == 2'd2) ? 2'd2 : s.link[s.job.who[0]].op;
     c.lk_owner         = s.job.who;
@@ -128,9 +126,9 @@ module cache_manager_ctl
 
       J_READ: begin
         first_word   = s.job.second ? 3'd2 : 3'd0;
-        c.acc_read = index < read_words(s.job.second, s.job.window);
+        c.acc_read = s.job.count < total;
         c.acc_word = first_word + index;
-        c.cap_en   = index >= 3'd2;
+        c.cap_en   = s.job.count >= 5'd2 && s.job.count <= total + 5'd2;
         c.cap_word = first_word + index - 3'd2;
       end
 
@@ -149,18 +147,16 @@ module cache_manager_ctl
   endfunction
 
   // DIRECTORY VIEW OF THE JOB'S SET
+  // The way flags are registered in the directory, so only the sweep's own bits are added here. A
+  // way of age 6 ages to 7 in this visit and counts as aged.
   logic [3:0] hit, dirty_idle, dirty, full, aged;
-  logic [3:0] age_step;
 
-  always_comb
-    for (int w = 0; w < 4; w++) begin
-      hit[w]        = way_flags.hit[w];
-      dirty[w]      = way_valid[w] && !way_flags.zero[w];
-      dirty_idle[w] = dirty[w] && !way_busy[w];
-      full[w]       = dirty_idle[w] && way_flags.full[w];
-      age_step[w]   = state_vote.sweep.age && !state_vote.sweep.visited && dirty_idle[w] && way_age[w] != 3'd7;
-      aged[w]       = dirty_idle[w] && (way_age[w] == 3'd7 || (age_step[w] && way_age[w] == 3'd6));
-    end
+  assign hit        = way_flags.hit;
+  assign dirty      = way_flags.dirty;
+  assign dirty_idle = way_flags.idle;
+  assign full       = way_flags.idle_full;
+  assign aged       = way_flags.idle_age7 |
+                      ((state_vote.sweep.age && !state_vote.sweep.visited) ? way_flags.idle_age6 : 4'b0000);
 
   always_comb begin
     logic [1:0]  pick;
@@ -169,7 +165,7 @@ module cache_manager_ctl
     logic [3:0]  candidates;
     logic [17:0] age_sum;
     logic [4:0]  words, init_index;
-    logic [2:0]  read_total, read_index;
+    logic [4:0]  read_total;
     logic [1:0]  sweep_links;
 
     // Every temporary gets a value on every path, or synthesis keeps its old value through a loop.
@@ -186,7 +182,6 @@ module cache_manager_ctl
     words       = '0;
     init_index  = '0;
     read_total  = '0;
-    read_index  = '0;
     sweep_links = '0;
 
     next              = state_vote;
@@ -330,15 +325,21 @@ module cache_manager_ctl
         next.se_link  = 1'(l);
       end
 
-    if (se_done_valid && state_vote.engine_busy) begin
-      next.engine_busy = 1'b0;
+    // The engine result is registered before it moves the flush or the link on, because it arrives
+    // through the engine's voter. Only the keep bitmap and the failed flag take it in its own clock.
+    if (se_done_valid && state_vote.engine_busy && !state_vote.engine_done) begin
+      next.engine_done = 1'b1;
       if (state_vote.engine_user == 2'd2) begin
         keep_load         = 1'b1;
-        next.flush.phase  = FS_DONE;
         next.flush.failed = se_done_status == 2'd2;
-      end else begin
-        next.link[state_vote.engine_user[0]].phase = LINK_RELEASE;
       end
+    end
+
+    if (state_vote.engine_done) begin
+      next.engine_done = 1'b0;
+      next.engine_busy = 1'b0;
+      if (state_vote.engine_user == 2'd2) next.flush.phase = FS_DONE;
+      else                                next.link[state_vote.engine_user[0]].phase = LINK_RELEASE;
     end
 
     // FLUSH TARGET
@@ -496,13 +497,12 @@ module cache_manager_ctl
           end
         end
 
-      // Reads issue one word per clock; each lands in the set buffer two clocks later, and the decision
-  // waits one more clock for the registered sector bit.
+      // Reads issue one word per clock, a clock after the phase, and each lands in the set buffer two
+      // clocks later. The decision waits one more clock for the registered flags and sector bit.
       J_READ: begin
-        read_total = read_words(state_vote.job.second, state_vote.job.window);
-        read_index = 3'(state_vote.job.count);
+        read_total = 5'(read_words(state_vote.job.second, state_vote.job.window));
         next.job.count = state_vote.job.count + 5'd1;
-        if (read_index == read_total + 3'd2) begin
+        if (state_vote.job.count == read_total + 5'd3) begin
           next.job.count = '0;
           next.job.phase = J_DECIDE;
         end
@@ -680,8 +680,6 @@ module cache_manager_ctl
     end
 
     // STATUS
-    next.pulse.dir_single = dir_single;
-    next.pulse.dir_double = dir_double;
     next.pulse.idle = state_vote.init_done && state_vote.job.phase == J_IDLE && !state_vote.divider.busy &&
                       state_vote.link[0].phase == LINK_IDLE && state_vote.link[1].phase == LINK_IDLE &&
                       state_vote.flush.phase == FS_IDLE && !state_vote.sweep.active && !state_vote.engine_busy &&
@@ -707,7 +705,9 @@ module cache_manager_ctl
     for (int l = 0; l < 2; l++) out.link_way[l] = state_vote.link[l].way;
   end
 
-  assign acc = access_of(next);
+  // The lock and directory controls follow the voted state by one clock. Taking them from the next
+  // state put the whole decision logic and the word arithmetic in front of one register.
+  assign acc = access_of(state_vote);
 
   assign outs = out;
 

@@ -55,6 +55,11 @@ package cache_pkg;
     logic [3:0] zero;       // no dirty sector
     logic [3:0] full;       // every sector dirty
     logic [3:0] last;       // one clean sector left
+    logic [3:0] dirty;      // valid with a dirty sector
+    logic [3:0] idle;       // dirty and not busy
+    logic [3:0] idle_full;  // idle and every sector dirty
+    logic [3:0] idle_age6;
+    logic [3:0] idle_age7;
     logic [1:0] fullest;    // fullest valid, idle, dirty way, the lowest on a tie
     logic       room;       // an invalid or a clean idle way
     logic [1:0] victim;     // first invalid, else pseudo-LRU clean idle way
@@ -168,8 +173,6 @@ package cache_pkg;
     logic                   count_eviction;
     logic                   count_flush;
     logic                   count_lock_wait;
-    logic                   dir_single;
-    logic                   dir_double;
     logic                   fault;      // directory and lock state disagree
     logic                   idle;
   } cm_pulse_t;
@@ -214,6 +217,7 @@ package cache_pkg;
     logic [16:0]            ms_count;
     logic [16:0]            age_acc;
     logic                   engine_busy;
+    logic                   engine_done;    // engine result seen, acted on one clock later
     logic [1:0]             engine_user;
     logic [1:0]             req_ready;  // registered ready of each link port
     logic                   div_turn;   // link whose request the divider takes first

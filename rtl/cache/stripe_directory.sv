@@ -149,10 +149,15 @@ module stripe_directory #(
   always_comb begin
     flags_now = '0;
     for (int w = 0; w < 4; w++) begin
-      flags_now.hit[w]  = meta[w].valid && meta[w].tag == mod_tag;
-      flags_now.zero[w] = meta[w].count == 8'd0;
-      flags_now.full[w] = meta[w].count == 8'(BMW);
-      flags_now.last[w] = meta[w].count == 8'(BMW - 1);
+      flags_now.hit[w]       = meta[w].valid && meta[w].tag == mod_tag;
+      flags_now.zero[w]      = meta[w].count == 8'd0;
+      flags_now.full[w]      = meta[w].count == 8'(BMW);
+      flags_now.last[w]      = meta[w].count == 8'(BMW - 1);
+      flags_now.dirty[w]     = meta[w].valid && meta[w].count != 8'd0;
+      flags_now.idle[w]      = flags_now.dirty[w] && !meta[w].busy;
+      flags_now.idle_full[w] = flags_now.idle[w] && flags_now.full[w];
+      flags_now.idle_age6[w] = flags_now.idle[w] && meta[w].age == 3'd6;
+      flags_now.idle_age7[w] = flags_now.idle[w] && meta[w].age == 3'd7;
       load[w]     = (meta[w].valid && !meta[w].busy) ? meta[w].count : 8'd0;
       empty[w]    = !meta[w].valid;
       clean[w]    = meta[w].valid && !meta[w].busy && meta[w].count == 8'd0;
@@ -246,8 +251,9 @@ module stripe_directory #(
   end
 
   // WRITE WORD
-  // The prepared word is held encoded, so an upset in it reads back as a correctable error.
-  logic [63:0] prep_data;
+  // The prepared word is held in three registers that differ in their reset value only, and it is
+  // encoded after their vote, so the check-bit trees follow a register and not the modify logic.
+  logic [63:0] prep_data, prep_plain, prep_reset, prep_set, prep_voted;
   logic [71:0] write_word;
 
   always_comb begin
@@ -261,7 +267,20 @@ module stripe_directory #(
   end
 
   always_ff @(posedge clk)
-    if (prep_en) write_word <= secded_encode(prep_data);
+    if (prep_en) prep_plain <= prep_data;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      prep_reset <= '0;
+      prep_set   <= '1;
+    end else if (prep_en) begin
+      prep_reset <= prep_data;
+      prep_set   <= prep_data;
+    end
+
+  tmr_vote #(.WIDTH(64)) vote_prep (.a(prep_plain), .b(prep_reset), .c(prep_set), .y(prep_voted));
+
+  assign write_word = secded_encode(prep_voted);
 
   // TAG RAM
   logic              tag_en;
@@ -288,8 +307,21 @@ module stripe_directory #(
   logic [MAP_AW-1:0] map_addr;
   logic              map_single, map_double, map_scrub_single, map_scrub_double, map_scrub_pass;
 
-  assign map_en   = (acc_read || acc_write) && acc_word >= 3'd2;
-  assign map_addr = MAP_AW'(int'(acc_set) * NDATA + window_first(NDATA, acc_way) + int'(acc_word) - 2);
+  assign map_en = (acc_read || acc_write) && acc_word >= 3'd2;
+
+  // The word offset inside the set stays below NDATA. At NDATA = 8 it is appended to the set instead
+  // of added, which keeps a carry chain out of the scrub's address compare.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] map_word;                              // bit 3 only at NDATA = 9
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign map_word = 4'(window_first(NDATA, acc_way) + int'(acc_word) - 2);
+
+  if (NDATA == 8) begin : map_append
+    assign map_addr = MAP_AW'({acc_set, map_word[2:0]});
+  end else begin : map_add
+    assign map_addr = MAP_AW'(int'(acc_set) * NDATA + int'(map_word));
+  end
 
   /* verilator lint_off PINCONNECTEMPTY */
   ecc_ram_tdp #(.DEPTH(MAP_DEPTH), .WRITEBACK(1'b1)) map_ram (
@@ -303,10 +335,40 @@ module stripe_directory #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   // ERRORS
-  assign read_single  = cap_en && ((cap_word < 3'd2) ? tag_single : map_single);
-  assign read_double  = cap_en && ((cap_word < 3'd2) ? tag_double : map_double);
-  assign scrub_single = tag_scrub_single || map_scrub_single;
-  assign scrub_double = tag_scrub_double || map_scrub_double;
-  assign scrub_pass   = {map_scrub_pass, tag_scrub_pass};
+  // The flags only count, so they leave through three voted registers a clock after the decode and
+  // the scrub step that raise them. One register holds them inverted and one offset, so that Yosys
+  // cannot merge the three and every register decodes to zero after a reset.
+  typedef struct packed {
+    logic       read_single;
+    logic       read_double;
+    logic       scrub_single;
+    logic       scrub_double;
+    logic [1:0] scrub_pass;
+  } errors_t;
+
+  localparam errors_t ERRORS_OFFSET = 6'b101010;
+
+  errors_t errors_now, errors;
+  errors_t [2:0] errors_q;
+
+  assign errors_now.read_single  = cap_en && ((cap_word < 3'd2) ? tag_single : map_single);
+  assign errors_now.read_double  = cap_en && ((cap_word < 3'd2) ? tag_double : map_double);
+  assign errors_now.scrub_single = tag_scrub_single || map_scrub_single;
+  assign errors_now.scrub_double = tag_scrub_double || map_scrub_double;
+  assign errors_now.scrub_pass   = {map_scrub_pass, tag_scrub_pass};
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) errors_q <= {ERRORS_OFFSET, 6'b111111, 6'b000000};
+    else        errors_q <= {errors_now ^ ERRORS_OFFSET, ~errors_now, errors_now};
+
+  tmr_vote #(.WIDTH($bits(errors_t))) vote_errors (
+    .a(errors_q[0]), .b(~errors_q[1]), .c(errors_q[2] ^ ERRORS_OFFSET), .y(errors)
+  );
+
+  assign read_single  = errors.read_single;
+  assign read_double  = errors.read_double;
+  assign scrub_single = errors.scrub_single;
+  assign scrub_double = errors.scrub_double;
+  assign scrub_pass   = errors.scrub_pass;
 
 endmodule
