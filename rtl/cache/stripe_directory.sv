@@ -12,6 +12,8 @@ module stripe_directory #(
   // WORD ACCESS, one RAM access per cycle
   input  logic                 acc_read,
   input  logic                 acc_write,        // writes the word made by prep_en in the cycle before
+  input  logic                 acc_tag,          // access to word 0 or 1
+  input  logic                 acc_map,          // access to word 2 and up
   input  logic [2:0]           acc_word,         // 0 and 1 tag words, 2 and up bitmap window of acc_way
   input  logic [SETW-1:0]      acc_set,
   input  logic [1:0]           acc_way,
@@ -107,12 +109,28 @@ module stripe_directory #(
   assign replace_empty = replace_count == 8'd0;
 
   // The count of a replaced bitmap settles two cycles after the buffer and the controls are stable.
-  always_comb begin
-    span_count = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      group_count[g] = 5'($countones(replaced[16*g +: 16]));
-      span_count    += 8'(group_count_q[g]);
+  // Both sums are balanced trees, because a chain of adders is as deep as it is long.
+  function automatic logic [4:0] count16(input logic [15:0] bits);
+    logic [3:0][2:0] nibble;
+    logic [3:0]      q;
+    for (int n = 0; n < 4; n++) begin
+      q         = bits[4*n +: 4];
+      nibble[n] = {&q, (q[0] & q[1]) ^ (q[2] & q[3]) ^ ((q[0] ^ q[1]) & (q[2] ^ q[3])), ^q};
     end
+    return 5'(4'(nibble[0]) + 4'(nibble[1])) + 5'(4'(nibble[2]) + 4'(nibble[3]));
+  endfunction
+
+  logic [15:0][7:0] span_tree;
+
+  always_comb begin
+    span_tree = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_count[g] = count16(replaced[16*g +: 16]);
+      span_tree[g]   = 8'(group_count_q[g]);
+    end
+    for (int width = 8; width >= 1; width /= 2)
+      for (int k = 0; k < width; k++) span_tree[k] = span_tree[2*k] + span_tree[2*k+1];
+    span_count = span_tree[0];
   end
 
   // FIELDS
@@ -287,7 +305,7 @@ module stripe_directory #(
   logic [TAG_AW-1:0] tag_addr;
   logic              tag_single, tag_double, tag_scrub_single, tag_scrub_double, tag_scrub_pass;
 
-  assign tag_en   = (acc_read || acc_write) && acc_word < 3'd2;
+  assign tag_en   = acc_tag;
   assign tag_addr = TAG_AW'({acc_set, acc_word[0]});
 
   // Port B is not used, so the scrub may write back on port A.
@@ -307,20 +325,14 @@ module stripe_directory #(
   logic [MAP_AW-1:0] map_addr;
   logic              map_single, map_double, map_scrub_single, map_scrub_double, map_scrub_pass;
 
-  assign map_en = (acc_read || acc_write) && acc_word >= 3'd2;
+  assign map_en = acc_map;
 
-  // The word offset inside the set stays below NDATA. At NDATA = 8 it is appended to the set instead
-  // of added, which keeps a carry chain out of the scrub's address compare.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0] map_word;                              // bit 3 only at NDATA = 9
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign map_word = 4'(window_first(NDATA, acc_way) + int'(acc_word) - 2);
-
+  // At NDATA = 8 the window of a way is words 2 * way and 2 * way + 1 of its set, so the address is
+  // a concatenation and no adder sits in front of the scrub's address compare.
   if (NDATA == 8) begin : map_append
-    assign map_addr = MAP_AW'({acc_set, map_word[2:0]});
+    assign map_addr = MAP_AW'({acc_set, acc_way, acc_word[0]});
   end else begin : map_add
-    assign map_addr = MAP_AW'(int'(acc_set) * NDATA + int'(map_word));
+    assign map_addr = MAP_AW'(int'(acc_set) * NDATA + window_first(NDATA, acc_way) + int'(acc_word) - 2);
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -335,9 +347,9 @@ module stripe_directory #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   // ERRORS
-  // The flags only count, so they leave through three voted registers a clock after the decode and
-  // the scrub step that raise them. One register holds them inverted and one offset, so that Yosys
-  // cannot merge the three and every register decodes to zero after a reset.
+  // The flags only count, so they leave through three voted registers, a clock after the decode and
+  // the scrub step that raise them. Each register is loaded every clock, also in reset, so the plain
+  // one is zero when the reset ends.
   typedef struct packed {
     logic       read_single;
     logic       read_double;
@@ -346,10 +358,7 @@ module stripe_directory #(
     logic [1:0] scrub_pass;
   } errors_t;
 
-  localparam errors_t ERRORS_OFFSET = 6'b101010;
-
-  errors_t errors_now, errors;
-  errors_t [2:0] errors_q;
+  errors_t errors_now, errors_plain, errors_reset, errors_set, errors;
 
   assign errors_now.read_single  = cap_en && ((cap_word < 3'd2) ? tag_single : map_single);
   assign errors_now.read_double  = cap_en && ((cap_word < 3'd2) ? tag_double : map_double);
@@ -357,13 +366,18 @@ module stripe_directory #(
   assign errors_now.scrub_double = tag_scrub_double || map_scrub_double;
   assign errors_now.scrub_pass   = {map_scrub_pass, tag_scrub_pass};
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) errors_q <= {ERRORS_OFFSET, 6'b111111, 6'b000000};
-    else        errors_q <= {errors_now ^ ERRORS_OFFSET, ~errors_now, errors_now};
+  always_ff @(posedge clk) errors_plain <= errors_now;
 
-  tmr_vote #(.WIDTH($bits(errors_t))) vote_errors (
-    .a(errors_q[0]), .b(~errors_q[1]), .c(errors_q[2] ^ ERRORS_OFFSET), .y(errors)
-  );
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      errors_reset <= '0;
+      errors_set   <= '1;
+    end else begin
+      errors_reset <= errors_now;
+      errors_set   <= errors_now;
+    end
+
+  tmr_vote #(.WIDTH($bits(errors_t))) vote_errors (.a(errors_plain), .b(errors_reset), .c(errors_set), .y(errors));
 
   assign read_single  = errors.read_single;
   assign read_double  = errors.read_double;
