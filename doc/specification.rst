@@ -297,9 +297,16 @@ from a combinational port as follows.
   cancel, and the grant that follows the transfer answers it.
 - Grant, done, cancel acknowledge, the statistics pulses, the error flags and the SDRAM read data
   towards the links come one clock after the state or input that makes them. The read data is held
-  in one 72-bit register, because it keeps its check bits.
+  in one 72-bit register, because it keeps its check bits. The directory's error and scrub-pass
+  flags are registered in the directory, so dir_scrub_pass also comes one clock after the scrub step.
+- A stripe engine result (se_done_valid) loads the keep bitmap in its own clock. The copies register
+  it first and move the flush or the link on one clock later, because it arrives through the
+  engine's voter.
 - Addresses, the stripe, slot and sector of an engine command and the FLUSH_DONE argument are formed
   from the address records and the voted state. They are valid while their valid signal is high.
+  The grant address (cm_grant_addr, also the SDRAM read address) is itself a record, loaded every
+  clock from the link's way, set and sector, so it follows a new way one clock later, which is the
+  clock of the grant pulse.
 - The dirty-slot count and the lock count follow the voted state with no further register.
 - The lock table result is a field of the sequencer state, one clock after the decision. The copies
   register it once more and decide on it a clock later, so the sequencer's voter and the port voter
@@ -333,18 +340,26 @@ is read, so its value after a reset does not matter.
    * - Pending and FLUSH_DONE sequence numbers, per link
      - 32
      - When a FLUSH is taken, and when the sweep that answers it starts
+   * - Grant address, per link
+     - 48
+     - Every clock, from the link's way and its set and sector records
 
 The job and flush tags are loaded a clock late, which keeps the decision logic away from the record
 registers. Nothing reads them in that clock. The lock table first compares its key four clocks after
 its start, the directory decides on its flags after the whole read pass, and a new flush waits a
 clock in its new phase before a job can take it.
 
+The lock and directory controls leave the copies one clock after the phase that makes them, and
+every control has the same lag. The pipeline order is therefore unchanged: a job takes its lock
+before its first directory read, its reads, decision and write-back follow each other with no other
+job's access in between, and the next job's first read still comes two clocks after the last write.
+
 Stripe directory
 ~~~~~~~~~~~~~~~~
 
 The directory keeps two RAMs and a buffer of the set being worked on. It is accessed one
-72-bit word per cycle, and modified words are written back from an encoded holding register, so an
-upset there reads back as a correctable error.
+72-bit word per cycle. A modified word is held in three registers and voted, and it is encoded after
+the vote on its way to the RAMs, so the check-bit trees do not follow the modify logic in one clock.
 
 .. list-table::
    :header-rows: 1
@@ -371,11 +386,15 @@ scheme: bit 0 points to the victim half, bits 1 and 2 to the victim inside each 
 
 The cache manager decides on registered results of the buffered set. The directory forms, from the
 voted buffer and the job's tag, the hit of each way, whether each way has no, all or all but one
-sector dirty, and the fullest idle dirty way, and registers them with the buffer together with the
-addressed sector bit. It also registers the way that a missing write takes (the first
+sector dirty, whether it is dirty and idle (not busy), idle and full, or idle at age 6 or 7, and the
+fullest idle dirty way, and registers them with the buffer together with the addressed sector bit.
+The sweep's aged set is then the idle ways at age 7, and those at age 6 in the visit that advances
+the ages. It also registers the way that a missing write takes (the first
 invalid way, else the pseudo-LRU clean idle way) and whether there is one, so the cache manager's
 decision starts from registers. The dirty count of a replaced bitmap is a popcount of 16-sector
-groups registered with the buffer, then their sum, so it is ready two clocks after the buffer. The
+groups registered with the buffer, then their sum, so it is ready two clocks after the buffer. Both
+the popcount and the sum are balanced adder trees.
+The bitmap RAM address at NDATA = 8 is the set, way and word bit side by side, with no adder. The
 count of each way plus one is registered too, and a DIR_DIRTY pass takes it from there, which keeps
 the adder out of the write word.
 
@@ -594,8 +613,10 @@ Every protected unit follows one pattern.
 - Synchronizers and reset synchronizers are three ``sync_copy`` or ``reset_sync_copy`` instances
   with one output voter. Each copy resamples its input every cycle, so an upset clears itself.
 - Datapath registers (72-bit words, CRC state) are single. SECDED and the CRCs cover them.
-- The cache manager copies also register their lock table and directory controls from their next
-  state. The copies do not read these bits back, and the unit top votes them straight from the three
+- The cache manager copies also register their lock table and directory controls, formed from the
+  voted state, so the directory and the lock table see them one clock after the phase that makes
+  them. A read pass therefore waits three clocks after its last read before the decision instead
+  of two. The copies do not read these bits back, and the unit top votes them straight from the three
   ``state_q`` registers.
 
 The following flip-flops are intentionally outside the pattern: the 6-bit pending counts of the 64
@@ -608,7 +629,8 @@ SECDED-coded), the SDRAM scrub buffer (its words keep their check bits, so an up
 back as a correctable error), the tx90 retiming register of the forwarded return clock, and the stripe
 engine's ring steering fields past ring0 and its one-hot word select (parity-checked).
 The lock table's held entry, the cache manager's address records and keep bitmap (sectors that a
-flush left dirty, or lost) and the directory's set buffer are held in three registers that differ
+flush left dirty, or lost), the directory's set buffer, its prepared write word and its error flags
+are held in three registers that differ
 only in their reset value (none, zero, one), so that synthesis keeps all three, and voted where they
 are used. They are loaded before they are read, so the vote after a reset does not matter. Each register
 keeps its own value between loads, which needs no multiplexer in front of it. Every field is loaded

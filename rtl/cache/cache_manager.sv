@@ -281,8 +281,7 @@ module cache_manager
   // DIRECTORY
   stripe_directory #(.NDATA(NDATA)) directory (
     .clk, .rst_n,
-    .acc_read(dir.acc_read), .acc_write(dir.acc_write), .acc_tag(dir.acc_tag), .acc_map(dir.acc_map),
-    .acc_word(dir.acc_word),
+    .acc_read(dir.acc_read), .acc_write(dir.acc_write), .acc_word(dir.acc_word),
     .acc_set(SETW'(dir.acc_set)), .acc_way(dir.acc_way),
     .cap_en(dir.cap_en), .cap_word(dir.cap_word), .prep_en(dir.prep_en), .prep_word(dir.prep_word),
     .mod_op(dir.mod_op), .mod_tag(record.job_tag), .mod_sector(record.job_sector), .mod_touch(dir.mod_touch),

@@ -143,9 +143,6 @@ module cache_manager_ctl
 
       default: ;
     endcase
-
-    c.acc_tag = (c.acc_read || c.acc_write) && c.acc_word < 3'd2;
-    c.acc_map = (c.acc_read || c.acc_write) && c.acc_word >= 3'd2;
     return c;
   endfunction
 

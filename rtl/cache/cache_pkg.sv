@@ -261,8 +261,6 @@ package cache_pkg;
     logic [LOCK_IW-1:0]     lk_release_entry;
     logic                   acc_read;
     logic                   acc_write;
-    logic                   acc_tag;    // tag RAM port enabled
-    logic                   acc_map;    // bitmap RAM port enabled
     logic [2:0]             acc_word;
     logic [SETW_MAX-1:0]    acc_set;
     logic [1:0]             acc_way;

@@ -12,8 +12,6 @@ module stripe_directory #(
   // WORD ACCESS, one RAM access per cycle
   input  logic                 acc_read,
   input  logic                 acc_write,        // writes the word made by prep_en in the cycle before
-  input  logic                 acc_tag,          // access to word 0 or 1
-  input  logic                 acc_map,          // access to word 2 and up
   input  logic [2:0]           acc_word,         // 0 and 1 tag words, 2 and up bitmap window of acc_way
   input  logic [SETW-1:0]      acc_set,
   input  logic [1:0]           acc_way,
@@ -305,7 +303,7 @@ module stripe_directory #(
   logic [TAG_AW-1:0] tag_addr;
   logic              tag_single, tag_double, tag_scrub_single, tag_scrub_double, tag_scrub_pass;
 
-  assign tag_en   = acc_tag;
+  assign tag_en   = (acc_read || acc_write) && acc_word < 3'd2;
   assign tag_addr = TAG_AW'({acc_set, acc_word[0]});
 
   // Port B is not used, so the scrub may write back on port A.
@@ -325,7 +323,7 @@ module stripe_directory #(
   logic [MAP_AW-1:0] map_addr;
   logic              map_single, map_double, map_scrub_single, map_scrub_double, map_scrub_pass;
 
-  assign map_en = acc_map;
+  assign map_en = (acc_read || acc_write) && acc_word >= 3'd2;
 
   // At NDATA = 8 the window of a way is words 2 * way and 2 * way + 1 of its set, so the address is
   // a concatenation and no adder sits in front of the scrub's address compare.

@@ -21,10 +21,6 @@ module stripe_directory_tb;
   logic [TW-1:0]   mod_tag = 0;
   logic [7:0]      mod_sector = 0;
   logic [BMW-1:0]  mod_clear = 0, mod_set = 0;
-  logic            acc_tag, acc_map;
-
-  assign acc_tag = (acc_read || acc_write) && acc_word < 3'd2;
-  assign acc_map = (acc_read || acc_write) && acc_word >= 3'd2;
 
   logic [3:0][TW-1:0] way_tag;
   logic [3:0]         way_valid, way_busy;
