@@ -107,12 +107,28 @@ module stripe_directory #(
   assign replace_empty = replace_count == 8'd0;
 
   // The count of a replaced bitmap settles two cycles after the buffer and the controls are stable.
-  always_comb begin
-    span_count = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      group_count[g] = 5'($countones(replaced[16*g +: 16]));
-      span_count    += 8'(group_count_q[g]);
+  // Both sums are balanced trees, because a chain of adders is as deep as it is long.
+  function automatic logic [4:0] count16(input logic [15:0] bits);
+    logic [3:0][2:0] nibble;
+    logic [3:0]      q;
+    for (int n = 0; n < 4; n++) begin
+      q         = bits[4*n +: 4];
+      nibble[n] = {&q, (q[0] & q[1]) ^ (q[2] & q[3]) ^ ((q[0] ^ q[1]) & (q[2] ^ q[3])), ^q};
     end
+    return 5'(4'(nibble[0]) + 4'(nibble[1])) + 5'(4'(nibble[2]) + 4'(nibble[3]));
+  endfunction
+
+  logic [15:0][7:0] span_tree;
+
+  always_comb begin
+    span_tree = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_count[g] = count16(replaced[16*g +: 16]);
+      span_tree[g]   = 8'(group_count_q[g]);
+    end
+    for (int width = 8; width >= 1; width /= 2)
+      for (int k = 0; k < width; k++) span_tree[k] = span_tree[2*k] + span_tree[2*k+1];
+    span_count = span_tree[0];
   end
 
   // FIELDS
@@ -149,10 +165,15 @@ module stripe_directory #(
   always_comb begin
     flags_now = '0;
     for (int w = 0; w < 4; w++) begin
-      flags_now.hit[w]  = meta[w].valid && meta[w].tag == mod_tag;
-      flags_now.zero[w] = meta[w].count == 8'd0;
-      flags_now.full[w] = meta[w].count == 8'(BMW);
-      flags_now.last[w] = meta[w].count == 8'(BMW - 1);
+      flags_now.hit[w]       = meta[w].valid && meta[w].tag == mod_tag;
+      flags_now.zero[w]      = meta[w].count == 8'd0;
+      flags_now.full[w]      = meta[w].count == 8'(BMW);
+      flags_now.last[w]      = meta[w].count == 8'(BMW - 1);
+      flags_now.dirty[w]     = meta[w].valid && meta[w].count != 8'd0;
+      flags_now.idle[w]      = flags_now.dirty[w] && !meta[w].busy;
+      flags_now.idle_full[w] = flags_now.idle[w] && flags_now.full[w];
+      flags_now.idle_age6[w] = flags_now.idle[w] && meta[w].age == 3'd6;
+      flags_now.idle_age7[w] = flags_now.idle[w] && meta[w].age == 3'd7;
       load[w]     = (meta[w].valid && !meta[w].busy) ? meta[w].count : 8'd0;
       empty[w]    = !meta[w].valid;
       clean[w]    = meta[w].valid && !meta[w].busy && meta[w].count == 8'd0;
@@ -246,8 +267,9 @@ module stripe_directory #(
   end
 
   // WRITE WORD
-  // The prepared word is held encoded, so an upset in it reads back as a correctable error.
-  logic [63:0] prep_data;
+  // The prepared word is held in three registers that differ in their reset value only, and it is
+  // encoded after their vote, so the check-bit trees follow a register and not the modify logic.
+  logic [63:0] prep_data, prep_plain, prep_reset, prep_set, prep_voted;
   logic [71:0] write_word;
 
   always_comb begin
@@ -261,7 +283,20 @@ module stripe_directory #(
   end
 
   always_ff @(posedge clk)
-    if (prep_en) write_word <= secded_encode(prep_data);
+    if (prep_en) prep_plain <= prep_data;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      prep_reset <= '0;
+      prep_set   <= '1;
+    end else if (prep_en) begin
+      prep_reset <= prep_data;
+      prep_set   <= prep_data;
+    end
+
+  tmr_vote #(.WIDTH(64)) vote_prep (.a(prep_plain), .b(prep_reset), .c(prep_set), .y(prep_voted));
+
+  assign write_word = secded_encode(prep_voted);
 
   // TAG RAM
   logic              tag_en;
@@ -288,8 +323,15 @@ module stripe_directory #(
   logic [MAP_AW-1:0] map_addr;
   logic              map_single, map_double, map_scrub_single, map_scrub_double, map_scrub_pass;
 
-  assign map_en   = (acc_read || acc_write) && acc_word >= 3'd2;
-  assign map_addr = MAP_AW'(int'(acc_set) * NDATA + window_first(NDATA, acc_way) + int'(acc_word) - 2);
+  assign map_en = (acc_read || acc_write) && acc_word >= 3'd2;
+
+  // At NDATA = 8 the window of a way is words 2 * way and 2 * way + 1 of its set, so the address is
+  // a concatenation and no adder sits in front of the scrub's address compare.
+  if (NDATA == 8) begin : map_append
+    assign map_addr = MAP_AW'({acc_set, acc_way, acc_word[0]});
+  end else begin : map_add
+    assign map_addr = MAP_AW'(int'(acc_set) * NDATA + window_first(NDATA, acc_way) + int'(acc_word) - 2);
+  end
 
   /* verilator lint_off PINCONNECTEMPTY */
   ecc_ram_tdp #(.DEPTH(MAP_DEPTH), .WRITEBACK(1'b1)) map_ram (
@@ -303,10 +345,42 @@ module stripe_directory #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   // ERRORS
-  assign read_single  = cap_en && ((cap_word < 3'd2) ? tag_single : map_single);
-  assign read_double  = cap_en && ((cap_word < 3'd2) ? tag_double : map_double);
-  assign scrub_single = tag_scrub_single || map_scrub_single;
-  assign scrub_double = tag_scrub_double || map_scrub_double;
-  assign scrub_pass   = {map_scrub_pass, tag_scrub_pass};
+  // The flags only count, so they leave through three voted registers, a clock after the decode and
+  // the scrub step that raise them. Each register is loaded every clock, also in reset, so the plain
+  // one is zero when the reset ends.
+  typedef struct packed {
+    logic       read_single;
+    logic       read_double;
+    logic       scrub_single;
+    logic       scrub_double;
+    logic [1:0] scrub_pass;
+  } errors_t;
+
+  errors_t errors_now, errors_plain, errors_reset, errors_set, errors;
+
+  assign errors_now.read_single  = cap_en && ((cap_word < 3'd2) ? tag_single : map_single);
+  assign errors_now.read_double  = cap_en && ((cap_word < 3'd2) ? tag_double : map_double);
+  assign errors_now.scrub_single = tag_scrub_single || map_scrub_single;
+  assign errors_now.scrub_double = tag_scrub_double || map_scrub_double;
+  assign errors_now.scrub_pass   = {map_scrub_pass, tag_scrub_pass};
+
+  always_ff @(posedge clk) errors_plain <= errors_now;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      errors_reset <= '0;
+      errors_set   <= '1;
+    end else begin
+      errors_reset <= errors_now;
+      errors_set   <= errors_now;
+    end
+
+  tmr_vote #(.WIDTH($bits(errors_t))) vote_errors (.a(errors_plain), .b(errors_reset), .c(errors_set), .y(errors));
+
+  assign read_single  = errors.read_single;
+  assign read_double  = errors.read_double;
+  assign scrub_single = errors.scrub_single;
+  assign scrub_double = errors.scrub_double;
+  assign scrub_pass   = errors.scrub_pass;
 
 endmodule
