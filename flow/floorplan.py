@@ -5,32 +5,34 @@ import re
 SPECIAL_ROWS = (10, 22, 34, 46, 58, 70, 82)
 
 # Boxes follow the pins: SDRAM along the top edge, the links at the left and right edges where their
-# pairs are (rows 26 to 44), each eMMC channel beside its own pins in the lower corners, the cache
-# manager and the stripe engine in the middle. A box is split into three strips side by side ("v") or
-# three bands stacked ("h"), whichever keeps the copies closer together, at about two thirds fill.
+# pairs are (rows 26 to 44), the cache manager and the stripe engine in the middle, and the eMMC
+# channels in the lower corners beside their pins. Channels 0 and 5 sit in the middle band under the
+# cache manager instead, because the lower half could not route with all ten channels and the stripe
+# engine in it. A box is split into three strips side by side ("v") or three bands stacked ("h"),
+# whichever gives the copies the wider border to vote across.
 UNITS = {
     "regs":   (2, 2, 30, 15, "v"),
     "sdram":  (33, 2, 93, 21, "h"),
     "link_a": (2, 17, 21, 47, "v"),
     "link_b": (105, 17, 124, 47, "v"),
-    "cache":  (24, 23, 102, 45, "h"),
+    "cache":  (24, 23, 102, 38, "h"),
     "stripe": (47, 48, 78, 93, "v"),
-    "emmc0":  (2, 48, 45, 56, "v"),
-    "emmc1":  (2, 57, 45, 66, "v"),
-    "emmc2":  (2, 67, 45, 75, "v"),
-    "emmc3":  (2, 76, 45, 84, "v"),
-    "emmc4":  (2, 85, 45, 93, "v"),
-    "emmc5":  (81, 48, 124, 56, "v"),
-    "emmc6":  (81, 57, 124, 66, "v"),
-    "emmc7":  (81, 67, 124, 75, "v"),
-    "emmc8":  (81, 76, 124, 84, "v"),
-    "emmc9":  (81, 85, 124, 93, "v"),
+    "emmc0":  (24, 39, 62, 47, "v"),
+    "emmc1":  (2, 48, 45, 59, "v"),
+    "emmc2":  (2, 60, 45, 71, "v"),
+    "emmc3":  (2, 72, 45, 83, "v"),
+    "emmc4":  (2, 84, 45, 93, "v"),
+    "emmc5":  (64, 39, 102, 47, "v"),
+    "emmc6":  (81, 48, 124, 59, "v"),
+    "emmc7":  (81, 60, 124, 71, "v"),
+    "emmc8":  (81, 72, 124, 83, "v"),
+    "emmc9":  (81, 84, 124, 93, "v"),
 }
 GAP = 1
 
-# Staging rings by EBR row. The only EBR rows in the lower half are 46, 70 and 82, and left to the
-# placer the rings of channels 0 to 2 (and 5 to 7) all went to row 70, where their traffic crossed the
-# boxes of channels 1 and 2. Channels 0 and 5 now take row 46 just above their boxes.
+# Staging rings by EBR row. The EBR rows are 22, 46, 70 and 82, and left to the placer the rings of
+# three channels a side went to row 70, where their traffic crossed the other channels' boxes.
+# Channels 0 and 5 use row 46 under their boxes, the others the row in or nearest to theirs.
 RING_ROWS = {0: 46, 1: 70, 2: 70, 3: 82, 4: 82}
 RING_COLUMNS = {"left": (2, 46), "right": (78, 124)}
 
@@ -62,15 +64,17 @@ def region_of(name):
 
 
 def ring_box(name):
-    # The EBR row and columns of a channel's staging ring RAM, or None for any other cell.
+    # The region of a channel's staging ring RAM, or None for any other cell.
     match = re.search(r"u_emmc\[(\d+)\]\.u_channel\.ring\.mem\.", name)
     if not match:
         return None
     channel = int(match.group(1))
-    side = "left" if channel < 5 else "right"
     row = RING_ROWS[channel % 5]
-    x0, x1 = RING_COLUMNS[side]
-    return (f"ring_{side}_{row}", x0, row, x1, row)
+    if row == 46:
+        x0, _, x1, _, _ = UNITS[f"emmc{channel}"]
+    else:
+        x0, x1 = RING_COLUMNS["left" if channel < 5 else "right"]
+    return (f"ring_{channel}", x0, row, x1, row)
 
 
 def copy_box(unit, letter):

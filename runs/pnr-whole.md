@@ -308,6 +308,45 @@ A heap-placer trial (`--placer-heap-beta 0.8`, to cap the placement density) sto
 find legal placement" for a cell of the link A clock monitor's copy c, as in run 2; the heap placer
 still cannot place this design with the copy regions.
 
+## Run 7: rings by EBR row
+
+Same netlist, SDRAM bands, and each channel's staging rings held to an EBR row: channels 0 and 5 on
+row 46, 1, 2, 6 and 7 on row 70, 3, 4, 8 and 9 on row 82 (`flow/floorplan.py`, `RING_ROWS`). Seeds 1
+to 3, each passing the placement check (2,047, 2,039 and 2,071 copy cells pulled back).
+
+| Iteration | 5 | 8 | 10 | 11 | 12 | 13 | 14 | 16 | 18 | 20 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Seed 1 | 18,821 | 11,015 | 9,327 | 9,067 | 8,871 | 8,936 | 9,227 | 10,034 | 11,580 | 13,413 |
+| Seed 2 | 18,945 | 11,551 | 10,049 | 9,695 | 9,668 | 9,901 | 10,148 | 10,947 | 12,254 | |
+| Seed 3 | 19,332 | 11,839 | 10,665 | 10,415 | 10,433 | 10,416 | 10,823 | 11,576 | 13,031 | |
+
+The rings took another fifth off the lowest overuse (8,871 against 11,284 with the bands alone), but
+every seed again turns upward after iteration 12. The router's wire count grows all the while
+(1.09 million at iteration 1, 1.21 at 12, 1.24 at 20): router2 raises the price of a shared wire each
+iteration, nets take ever longer detours, and in the full lower half the detours find no free wires.
+The overuse is now spread over all ten channels' boxes (about 7 to 11 per tile), mostly the votes of
+the bus sequencer copies, the ring scrub copies and the ring data.
+
+```
+overuse by tile, iteration 12: 17829 in all
+emmc2_c           1354      10.7
+emmc2_b           1226       9.7
+emmc3_b           1109       8.8
+overuse by wire type: H06 2512, H02 2050, V02 1539, NONE 1244, H01 599, V01 381, H00 301, V06 260, V00 72
+```
+
+Placed estimates (MHz), seeds 1 to 3: clk_core 60.87, 63.98, 61.10; clk_tx 111.46, 113.02, 111.46;
+clk_tx90 117.74, 124.08, 117.74; clk_emmc 64.39, 70.19, 69.58.
+
+Two trials on seed 1 changed the eMMC boxes and were dropped:
+
+- Copies as bands inside each channel's box (2 rows each, 76 to 79% full), so that their votes run
+  across the box's width: the static placer's legalisation stopped with "Unable to find legal
+  placement for all cells".
+- Each channel's box stood on end (9 columns by 46 rows, copies as bands, rings in the channel's own
+  columns on rows 70 and 82): overuse 11,466 at iteration 12, worse than run 7, with the middle bands
+  around EBR row 70 hottest. The placed clk_tx fell to 89.75 MHz.
+
 ## Next steps
 
 - Shrink the design. The router runs out of tile inputs, so routing needs fewer LUTs per tile, not a
