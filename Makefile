@@ -11,7 +11,7 @@ SHELL   := /bin/bash
 
 RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
 
-.PHONY: test lint refmodel unit tb synth pack tmr-check depth faults fourstate pnr model results clean
+.PHONY: test lint refmodel unit tb synth pack tmr-check depth faults fourstate coverage pnr model results clean
 
 # CI
 # The checks are independent apart from the netlist, so they run side by side and each prints its
@@ -74,6 +74,23 @@ faults:
 fourstate:
 	mkdir -p $(LOG)
 	tb/fourstate/run.sh $(BUILD)/fourstate 2>&1 | tee $(LOG)/fourstate.txt
+
+# The coverage build runs slower, and a case cut off at its limit writes no data, so the limit is doubled.
+COVERAGE_DIR  := $(abspath $(BUILD))/coverage
+COVERAGE_JOBS ?= 2
+
+coverage:
+	rm -rf $(COVERAGE_DIR)/data $(COVERAGE_DIR)/annotated $(COVERAGE_DIR)/merged.dat
+	mkdir -p $(COVERAGE_DIR)/data $(LOG)
+	TB_COVERAGE_DIR=$(COVERAGE_DIR)/data $(MAKE) -C tb short COVERAGE=1 NDATA=$(NDATA) JOBS=$(COVERAGE_JOBS) \
+	  SHORT_TIMEOUT=1800 BUILD=$(COVERAGE_DIR)/tb > $(COVERAGE_DIR)/short.txt 2>&1 || true
+	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(COVERAGE_DIR)/data/*.dat > $(COVERAGE_DIR)/merge.txt 2>&1 || true
+	verilator_coverage --annotate $(COVERAGE_DIR)/annotated --annotate-min 1 $(COVERAGE_DIR)/merged.dat \
+	  > $(COVERAGE_DIR)/annotate.txt 2>&1 || true
+	{ cat $(COVERAGE_DIR)/short.txt; status=0; \
+	  python3 scripts/known_misses.py $(COVERAGE_DIR)/short.txt $(KNOWN) tb || status=1; \
+	  python3 scripts/coverage.py --files $(COVERAGE_DIR)/merged.dat \
+	    --built $(COVERAGE_DIR)/tb/obj_$(NDATA)_cov/Vtb_top__ver.d || status=1; exit $$status; } 2>&1 | tee $(LOG)/coverage.txt
 
 model:
 	$(MAKE) -C model model

@@ -6,6 +6,7 @@ SEED    ?= 1
 SHORT_TIMEOUT ?= 900
 FULL_TIMEOUT  ?= 14400
 TRACE   ?= 0
+COVERAGE ?= 0
 
 CXX      ?= g++
 CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -I$(REPO)/tb -I$(REPO)/refmodel
@@ -23,7 +24,7 @@ LISTED     := $(addprefix $(REPO)/,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(FIL
 RTL_FILES  := $(foreach file,$(filter-out %/hr_top.sv,$(LISTED)),$(if $(findstring /sim/prims/,$(file)),,$(file)))
 RTL_DIRS   := $(sort $(dir $(wildcard $(REPO)/rtl/*/*.sv)))
 PRIM_FILES := $(addprefix $(REPO)/sim/prims/,IDDRX1F.sv ODDRX1F.sv OFS1P3BX.sv OFS1P3DX.sv IFS1P3DX.sv)
-OBJ_DIR    := $(BUILD)/obj_$(NDATA)$(if $(filter 1,$(TRACE)),_trace)
+OBJ_DIR    := $(BUILD)/obj_$(NDATA)$(if $(filter 1,$(TRACE)),_trace)$(if $(filter 1,$(COVERAGE)),_cov)
 
 VERILATOR_FLAGS := --cc --build -j $(JOBS) --top-module tb_top -GNDATA=$(NDATA) -Wno-fatal -Wno-lint -Wno-style \
                    -Mdir $(OBJ_DIR) -o tb_cases $(addprefix -I,$(RTL_DIRS)) \
@@ -32,6 +33,9 @@ VERILATOR_FLAGS := --cc --build -j $(JOBS) --top-module tb_top -GNDATA=$(NDATA) 
                    -LDFLAGS "$(BUILD)/refmodel/libhr_ref.a"
 ifeq ($(TRACE),1)
 VERILATOR_FLAGS += --trace-fst
+endif
+ifeq ($(COVERAGE),1)
+VERILATOR_FLAGS += --coverage-line
 endif
 
 .PHONY: short full models tb-build clean

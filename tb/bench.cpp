@@ -5,6 +5,11 @@
 #if VM_TRACE
 #include "verilated_fst_c.h"
 #endif
+#if VM_COVERAGE
+#include "verilated_cov.h"
+
+#include <unistd.h>
+#endif
 
 #include <algorithm>
 
@@ -84,6 +89,11 @@ Bench::~Bench()
         trace_->close();
 #endif
     top_->final();
+#if VM_COVERAGE
+    // One file per process id, because every case runs in its own child process
+    if (const char* directory = std::getenv("TB_COVERAGE_DIR"))
+        context_->coveragep()->write(strprintf("%s/tb_%d.dat", directory, int(getpid())));
+#endif
 }
 
 bool Bench::flash_ready() const
