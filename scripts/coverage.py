@@ -11,11 +11,34 @@ UNITS = ["common", "link", "cache", "parity", "sdram", "emmc", "regs", "top"]
 POINT = re.compile(r"^C '(.*)' (\d+)$")
 
 # EXCLUSION RULES
-# A line is left out only when no fault-free simulation of a legal configuration can reach it.
-# Each rule is a pattern on the source line and the reason.
+# A line is left out only when no simulation of a design that elaborates can run it. Each rule takes
+# the source lines of one file and returns the numbers (from 1) of the lines it removes.
+def elaboration_guards(source):
+    return {number for number, text in enumerate(source, 1) if re.search(r"\$(error|fatal)\s*\(", text)}
+
+
+def constant_functions(source):
+    lines = set()
+    for start, text in enumerate(source, 1):
+        match = re.match(r"\s*function\b.*?(\w+)\s*\(", text)
+        if not match:
+            continue
+        end = start
+        while end < len(source) and not re.match(r"\s*endfunction\b", source[end - 1]):
+            end += 1
+        call = re.compile(r"\b" + match.group(1) + r"\s*\(")
+        callers = [text for number, text in enumerate(source, 1)
+                   if call.search(text) and not start <= number <= end]
+        if callers and all(re.match(r"\s*(localparam|parameter)\b", text) for text in callers):
+            lines.update(range(start, end + 1))
+    return lines
+
+
 EXCLUSIONS = [
-    (re.compile(r"\$(error|fatal)\s*\("),
-     "elaboration guard: a parameter check that stops the build, never reached in a design that elaborates"),
+    (elaboration_guards,
+     "elaboration guard ($error or $fatal): a parameter check that stops the build"),
+    (constant_functions,
+     "constant function called only from parameter declarations: it runs at elaboration, never in simulation"),
 ]
 
 
@@ -126,14 +149,11 @@ def main():
         if not os.path.isfile(source_path):
             fail(f"{relative} is in the data but not in this checkout")
         source = open(source_path, errors="replace").read().split("\n")
-        for number in sorted(coverable[relative]):
-            text = source[number - 1] if number <= len(source) else ""
-            for index, (pattern, _) in enumerate(EXCLUSIONS):
-                if pattern.search(text):
-                    coverable[relative].discard(number)
-                    covered[relative].discard(number)
-                    excluded[index] += 1
-                    break
+        for index, (rule, _) in enumerate(EXCLUSIONS):
+            removed = rule(source) & coverable[relative]
+            coverable[relative] -= removed
+            covered[relative] -= removed
+            excluded[index] += len(removed)
 
     # Unit table
     by_unit = defaultdict(lambda: [0, 0])
