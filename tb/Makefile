@@ -7,6 +7,7 @@ SHORT_TIMEOUT ?= 900
 FULL_TIMEOUT  ?= 14400
 TRACE   ?= 0
 COVERAGE ?= 0
+COVERAGE_FLAGS ?= --coverage-line
 
 CXX      ?= g++
 CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -I$(REPO)/tb -I$(REPO)/refmodel
@@ -35,7 +36,7 @@ ifeq ($(TRACE),1)
 VERILATOR_FLAGS += --trace-fst
 endif
 ifeq ($(COVERAGE),1)
-VERILATOR_FLAGS += --coverage-line
+VERILATOR_FLAGS += $(COVERAGE_FLAGS)
 endif
 
 .PHONY: short full models tb-build clean
