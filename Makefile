@@ -11,7 +11,7 @@ SHELL   := /bin/bash
 
 RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
 
-.PHONY: test lint refmodel unit tb synth pack tmr-check depth faults fourstate coverage pnr model results clean
+.PHONY: test lint refmodel unit tb synth pack tmr-check depth faults fourstate coverage coverage-unit pnr model results clean
 
 # CI
 # The checks are independent apart from the netlist, so they run side by side and each prints its
@@ -91,6 +91,10 @@ coverage:
 	  python3 scripts/known_misses.py $(COVERAGE_DIR)/short.txt $(KNOWN) tb || status=1; \
 	  python3 scripts/coverage.py --files $(COVERAGE_DIR)/merged.dat \
 	    --built $(COVERAGE_DIR)/tb/obj_$(NDATA)_cov/Vtb_top__ver.d || status=1; exit $$status; } 2>&1 | tee $(LOG)/coverage.txt
+
+coverage-unit:
+	mkdir -p $(LOG)
+	scripts/coverage_unit.sh $(COVERAGE_DIR)/unit 2>&1 | tee $(LOG)/coverage-unit.txt
 
 model:
 	$(MAKE) -C model model

@@ -184,7 +184,7 @@ def main():
     if absent:
         print(f"not in the build: {' '.join(absent)}")
     if bare:
-        print(f"no line point (declarations, continuous assignments and instances only): {' '.join(bare)}")
+        print(f"no line point (no procedural code, or not elaborated): {' '.join(bare)}")
 
     if args.files:
         print(f"{'file':<36} {'covered':>8} {'coverable':>10} {'uncovered':>10}")
