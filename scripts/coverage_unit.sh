@@ -4,6 +4,7 @@ out=$(mkdir -p "${1:-build/coverage/unit}" && cd "${1:-build/coverage/unit}" && 
 cd "$(dirname "$0")/.."
 
 # COVERAGE BUILDS
+# The suites run unchanged, with a stand-in for verilator first on the path that adds line coverage.
 rm -rf "$out/data" "$out/bin"
 mkdir -p "$out/data" "$out/bin" "$out/secded" "$out/logs"
 ln -s "$(pwd)/scripts/coverage_verilator.sh" "$out/bin/verilator"
@@ -12,7 +13,7 @@ REAL_VERILATOR=$(command -v verilator) || { echo "FAIL coverage: verilator not f
 export TB_COVERAGE_DIR=$out/data COVERAGE_JOBS=${COVERAGE_JOBS:-2}
 export PATH=$out/bin:$PATH
 
-# The link suite always builds in build/link_opt, so its next ordinary run rebuilds it.
+# The link suite builds in build/link_opt whatever the caller asks, and its next ordinary run rebuilds it there.
 suites=(secded sdram emmc link parity cache lock regs)
 declare -A commands=(
   [secded]="verilator --binary -Wno-fatal --top-module secded_tb -Mdir $out/secded -o secded_tb rtl/common/hr_pkg.sv tb/unit/secded_tb.sv > $out/secded/build.log && $out/secded/secded_tb"

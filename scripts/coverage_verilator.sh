@@ -1,11 +1,8 @@
 #!/usr/bin/env bash
-# Stands in for verilator on the path while the unit testbenches are built for coverage. A --binary
-# build gets line coverage and a main that names its data file by testbench and process, because
-# Verilator's own main writes coverage.dat in the working folder and a second run overwrites it.
-# The build's -j is cut to COVERAGE_JOBS to keep the machine free for other runs.
 set -euo pipefail
 : "${REAL_VERILATOR:?}"
 
+# The build's -j is cut to COVERAGE_JOBS to leave the machine to other runs.
 args=()
 top=
 binary=0
@@ -24,5 +21,7 @@ if [ "$binary" -eq 0 ] || [ -z "$top" ]; then
   exec "$REAL_VERILATOR" "${args[@]}"
 fi
 
+# Verilator's own main writes coverage.dat in the working folder, where the next testbench of the
+# suite overwrites it. This main names the file by testbench and process instead.
 exec "$REAL_VERILATOR" "${args[@]}" --cc --exe --build --timing --coverage-line -CFLAGS "-DCOVERAGE_TOP=V$top" \
   "$(cd "$(dirname "$(readlink -f "$0")")" && pwd)/coverage_main.cpp"
