@@ -61,6 +61,10 @@ enables, the return links and the configuration flash pins. A tristate pad is ch
 and on its pulled net. Driven SDRAM DQ and eMMC DAT data may carry x and are only counted.
 `RUN_US=110` shortens the run to about 4 minutes and still covers the SDRAM initialization.
 
+`make coverage` (outside CI, about 20 minutes) runs the short top-level cases on a Verilator line-coverage
+build and prints the covered share of the RTL's lines per unit folder against 90%
+(`runs/coverage.md`), and `make coverage-unit` does the same for the unit testbenches.
+
 ## Status
 
 Figures come from the runs recorded in `runs/`, each of which names the code it ran on. The test,
@@ -85,6 +89,7 @@ one (`runs/pnr-whole.md`, run 4 and, with the current floorplan, run 5).
 | Pin plan with every port on a ball and I/O standard from the Trellis database | `constraints/make_pins.py`, `scripts/check_lpf.py`, `doc/pinout.rst` |
 | Planted faults in the design and the constraints are caught | `runs/planted-faults.md`: 4 of 4 |
 | No unknown control output after reset (Icarus, four states) | `make fourstate`: 0 of 233 control outputs unknown from 1 us after the board reset to 400 us; an output register fed from a register without reset is caught |
+| The top-level testbench covers 90% of the RTL's lines | `make coverage`: 91.3%, 3,102 of the 3,399 procedural lines that Verilator counts, over the 13 short cases; the unit testbenches alone cover 97.1% (`runs/coverage.md`) |
 
 ### Open
 
@@ -99,7 +104,7 @@ one (`runs/pnr-whole.md`, run 4 and, with the current floorplan, run 5).
 | Degraded partial write, read solved from Q, REBUILD | Not built; the stripe engine ends them with status 2 |
 | SECTOR_LOST events with the lost LBA | Not built; lost sectors are reported to the cache manager, which clears their dirty bits |
 | CONTROL register's flush and scrub enables | Stored, with no effect yet |
-| Upset campaign, line coverage, netlist smoke test | Not built or not run |
+| Upset campaign, netlist smoke test | Not built or not run |
 | Counter saturation at 0xFFFFFFFF | Not simulated (2^32 pulses); the register unit testbench prints it as NOT RUN |
 
 ### Known issues
