@@ -9,6 +9,7 @@ from collections import defaultdict
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 UNITS = ["common", "link", "cache", "parity", "sdram", "emmc", "regs", "top"]
 POINT = re.compile(r"^C '(.*)' (\d+)$")
+LINE_SET = re.compile(r"^\d+(-\d+)?(,\d+(-\d+)?)*$")
 
 # EXCLUSION RULES
 # A line is left out only when no simulation of a design that elaborates can run it. Each rule takes
@@ -81,6 +82,8 @@ def read_points(path):
             total += 1
             if fields["t"] not in ("line", "branch") or not fields.get("S"):
                 continue
+            if not LINE_SET.match(fields["S"]):
+                fail(f"{path}:{number}: bad line set {fields['S'][:40]!r}")
             name = "/" + fields["f"].replace("\\", "/")
             if "/rtl/" not in name:
                 continue
@@ -172,11 +175,14 @@ def main():
         print(f"{'rtl/' + unit:<12} {hit:>8} {total:>10} {percent:>8}")
     hit = sum(value[0] for value in by_unit.values())
     total = sum(value[1] for value in by_unit.values())
+    if total == 0:
+        fail("every coverable line was excluded")
     percent = 100.0 * hit / total
     print(f"{'total':<12} {hit:>8} {total:>10} {percent:>8.1f}")
 
     for (_, reason), count in zip(EXCLUSIONS, excluded):
         print(f"excluded {count} lines: {reason}")
+
     # Files without a counted line
     built = built_files(args.built)
     absent = [name for name in listed_files() if name not in coverable and args.built and name not in built]

@@ -63,7 +63,7 @@ and on its pulled net. Driven SDRAM DQ and eMMC DAT data may carry x and are onl
 
 `make coverage` (outside CI, about 20 minutes) runs the short top-level cases on a Verilator line-coverage
 build and prints the covered share of the RTL's lines per unit folder against 90%
-(`runs/coverage.md`), and `make coverage-unit` does the same for the unit testbenches.
+(`runs/coverage.md`), and `make coverage-unit` (about 25 minutes) does the same for the unit testbenches.
 
 ## Status
 

@@ -24,7 +24,7 @@ Two exclusion rules are written in the script, each with its reason:
 The coverage build runs about 18% slower (seq_full_stripes alone took 24.5 s against 20.8 s), and a
 case stopped at its limit writes no data, so the per-case limit is 1800 s instead of 900 s.
 
-## Run on commit 8707bd1
+## Run on commit 0246301
 
 The RTL is that of a86950f. All 12 model self-tests and 13 short cases passed. The build took 112 s
 at `-j 2` and the whole target 21 minutes, with reset_board the longest case at 310 s. The unit figures
@@ -97,11 +97,13 @@ assignments, the voters among them.
 
 ## Check of the script
 
-`scripts/coverage.py` failed, as it must, on each bad input:
+On the data of seq_full_stripes alone the script prints 84.5% (2,872 of 3,399) and FAIL, and exits
+with 1. It also failed, as it must, on each bad input:
 
 ```
 FAIL coverage: build/nothing.dat not found (no coverage data was written)
 FAIL coverage: build/scratch/bad.dat:1: not a coverage point: 'garbage'
 FAIL coverage: build/scratch/empty.dat holds no coverage points
 FAIL coverage: build/scratch/truncated.dat:131: not a coverage point: "C '\x01f\x02/work/...
+FAIL coverage: build/scratch/badset.dat:2: bad line set 'x167'
 ```
