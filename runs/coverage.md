@@ -76,10 +76,10 @@ from reachable defaults.
 
 ## Unit testbenches
 
-`make coverage-unit` runs the unit suites of `make unit` one after another with a stand-in for
+`make coverage-unit` runs the eight testbench suites of `make unit` one after another with a stand-in for
 `verilator` first on the path (`scripts/coverage_verilator.sh`). It adds line coverage to every
 `--binary` build and links `scripts/coverage_main.cpp`, which names each data file by testbench and
-process. All eight suites passed, in 25 minutes (the cache manager 761 s). The lines that remain
+process. All eight suites passed, in 25 minutes (the cache suite 761 s). The lines that remain
 uncovered are mostly the same default arms, the scrub write-back and the device-loss branches of
 `stripe_engine_ctl` and `emmc_bus_ctl`.
 
@@ -89,11 +89,11 @@ merged with it.
 
 ## Toggle coverage
 
-Toggle coverage is not used. On seq_full_stripes alone it added 98,598 points in the RTL, most of them
-bits of 64- and 72-bit data words, of which 66% toggled. The build took 347 s against 92 s for line coverage
-alone and the case 147 s against 24.5 s, so the short suite would take about two hours. The data words are already
-checked bit for bit by the scoreboard. Toggle coverage would be the only measure of the continuous
-assignments, the voters among them.
+Toggle coverage is not used. On seq_full_stripes alone it added 98,598 points in the RTL, one for each
+bit of every signal in every instance, and 66% of them toggled. The build took 347 s against 92 s for
+line coverage alone and the case 147 s against 24.5 s, so the short suite would take about two hours.
+The data words are already checked bit for bit by the scoreboard. Toggle coverage would be the only
+measure of the continuous assignments, the voters among them.
 
 ## Check of the script
 
