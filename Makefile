@@ -102,7 +102,7 @@ model:
 pnr: $(BUILD)/synth/hr_top.json
 	scripts/pnr_seeds.sh $(BUILD)/pnr "$(SEEDS)"
 
-results: test model fourstate pnr
+results: test model fourstate coverage pnr
 
 clean:
 	rm -rf $(BUILD)/*

@@ -8,6 +8,7 @@ seeds=$2
 json=${JSON:-build/synth/hr_top.json}
 placer=${PLACER:-static}
 threads=${THREADS:-3}
+router=${ROUTER:-router2}
 # Further nextpnr options for a trial, e.g. NEXTPNR_ARGS="--placer-heap-beta 0.8"; a run record names them.
 read -r -a extra <<< "${NEXTPNR_ARGS:-}"
 # HEATMAP=1 writes router2's congestion maps for every iteration into each seed's folder.
@@ -22,7 +23,7 @@ for seed in $seeds; do
   CROSSINGS_OUT="$out/seed$seed/crossings.txt" PATHS_OUT="$out/seed$seed/placed_paths.txt" \
   PLACEMENT_OUT="$out/seed$seed/placement.tsv" \
   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/hr_top.lpf --json "$json" \
-    --placer "$placer" --router router2 --threads "$threads" --seed "$seed" "${extra[@]}" "${heat[@]}" \
+    --placer "$placer" --router "$router" --threads "$threads" --seed "$seed" "${extra[@]}" "${heat[@]}" \
     --pre-place flow/regions.py --pre-route flow/legalise.py \
     --post-route flow/crossings.py \
     --report "$out/seed$seed/report.json" --write "$out/seed$seed/routed.json" \
