@@ -68,7 +68,7 @@ module stripe_engine_ctl #(
 
   // NEXT STATE
   logic [3:0] data_dev, p_dev, q_dev;
-  logic       go_full, go_rmw, advance, skip_chunk, chunk_done, finish;
+  logic       finish;
 
   logic chunk_dirty;
 
@@ -91,12 +91,7 @@ module stripe_engine_ctl #(
     o          = '0;
     pulse      = '0;
     remainder  = 5'd0;
-    go_full    = 1'b0;
-    go_rmw     = 1'b0;
-    advance    = 1'b0;
-    skip_chunk = 1'b0;
     degraded   = 1'b0;
-    chunk_done = 1'b0;
     finish     = 1'b0;
     step_up    = 1'b0;
     mark       = s.mark;
@@ -144,6 +139,10 @@ module stripe_engine_ctl #(
     // only issued from an offer, which keeps its rd_issue bit until the channel takes it.
     n.reads_done = s.phase == RMW_READ && s.rd_issue == '0 && (s.dev_busy & s.dev_read) == '0;
 
+    // The flag is exact in RMW_READ, where the members stay put, because it takes in the devices that
+    // the completions mark lost in the same clock.
+    n.member_lost = (s.members & (s.dev_lost | s.write_lost)) != '0;
+
     // The retry counts change at most once in a few cycles, and each is compared long after it changes.
     n.attempt_left = s.retries != s.retry_limit;
     for (int d = 0; d < NDEV; d++) n.retry_left[d] = s.retry[d] != s.retry_limit;
@@ -155,28 +154,33 @@ module stripe_engine_ctl #(
     n.retry_limit = in.retry_limit;
     n.done        = in.ch_done_valid & s.dev_busy;
     n.done_fail   = in.ch_done_fail;
+    n.read_failed = (in.ch_done_valid & s.dev_busy & s.dev_read & in.ch_done_fail) != '0;
+    n.write_lost  = in.ch_done_valid & s.dev_busy & ~s.dev_read & in.ch_done_fail & ~s.retry_left;
 
     // DEVICE COMPLETIONS
+    if (s.read_failed) n.bad_attempt = 1'b1;
+
     for (int d = 0; d < NDEV; d++)
       if (s.done[d]) begin
         n.dev_busy[d] = 1'b0;
-        if (s.dev_read[d]) begin
-          if (s.done_fail[d]) n.bad_attempt = 1'b1;
-        end else if (!s.done_fail[d]) begin
+        if (!s.dev_read[d] && !s.done_fail[d]) begin
           n.ctx[s.dev_half[d]].pending[d] = 1'b0;
           n.retry[d]                      = 4'd0;
-        end else if (s.retry_left[d]) begin
+        end else if (!s.dev_read[d] && s.retry_left[d]) begin
           n.retry[d]                = s.retry[d] + 4'd1;
           pulse.stat_write_retry[d] = 1'b1;
-        end else begin
-          n.dev_lost[d]      = 1'b1;
-          n.event_pending[d] = 1'b1;
-          for (int g = 0; g < 2; g++)
-            if (s.ctx[g].valid && s.ctx[g].pending[d]) begin
-              n.ctx[g].pending[d] = 1'b0;
-              if (s.ctx[g].status == 2'd0) n.ctx[g].status = 2'd3;
-            end
         end
+      end
+
+    for (int d = 0; d < NDEV; d++)
+      if (s.write_lost[d]) begin
+        n.dev_lost[d]      = 1'b1;
+        n.event_pending[d] = 1'b1;
+        for (int g = 0; g < 2; g++)
+          if (s.ctx[g].valid && s.ctx[g].pending[d]) begin
+            n.ctx[g].pending[d] = 1'b0;
+            if (s.ctx[g].status == 2'd0) n.ctx[g].status = 2'd3;
+          end
       end
 
     // DEVICE COMMANDS
@@ -226,9 +230,11 @@ module stripe_engine_ctl #(
 
     // DONE REPORT, in command order
     // The lost sectors of the oldest context are read from the bitmap RAM into the report register
-    // before the done pulse; the loader leaves the RAM read port alone meanwhile.
+    // before the done pulse; the loader leaves the RAM read port alone meanwhile. The report starts a
+    // clock after the oldest context has no write left, which keeps the pending compare off the report.
+    n.report_ready = !s.report && s.ctx[s.oldest].valid && held[s.oldest] == '0;
     if (!s.report) begin
-      if (s.ctx[s.oldest].valid && held[s.oldest] == '0) begin
+      if (s.report_ready) begin
         n.report      = 1'b1;
         n.report_step = 4'd0;
       end
@@ -327,8 +333,7 @@ module stripe_engine_ctl #(
 
       START: begin
         case (s.op)
-          2'd0: go_full = 1'b1;
-          2'd1: go_rmw  = 1'b1;
+          2'd0, 2'd1: n.phase = ATTEMPT;
           2'd2: begin
             n.step  = 5'd0;
             n.phase = SECTOR_START;
@@ -372,10 +377,8 @@ module stripe_engine_ctl #(
           n.sweep_op = OP_MARK;
           n.step     = 5'd0;
           n.phase    = SWEEP;
-        end else if (s.partial) begin
-          advance = 1'b1;
         end else begin
-          chunk_done = 1'b1;
+          n.phase = s.partial ? NEXT_SECTOR : NEXT_CHUNK;
         end
 
       // READ-MODIFY-WRITE
@@ -413,7 +416,9 @@ module stripe_engine_ctl #(
             n.phase = s.bad_attempt ? SETTLE : RMW_PARITY;
           end else if (!s.bad_attempt) begin
             n.phase = s.solving ? SECTOR_SOLVE : SECTOR_SEND;
-          end else if (s.attempt_left && (s.members & s.dev_lost) == '0) begin
+            for (int m = 0; m < NDEV; m++) n.solve_left[m] = m != 1 && 5'(m) != 5'd2 + 5'(s.chunk);
+            n.solve_dev = s.base;
+          end else if (s.attempt_left && !s.member_lost) begin
             n.retries     = s.retries + 4'd1;
             n.bad_attempt = 1'b0;
             n.phase       = RMW_GATE;
@@ -444,8 +449,8 @@ module stripe_engine_ctl #(
       RMW_SCAN:
         if (s.step == 5'd0) begin
           if (!chunk_dirty) begin
-            skip_chunk = 1'b1;
-            advance    = 1'b1;
+            n.skip  = 1'b1;
+            n.phase = NEXT_SECTOR;
           end else if (!s.report) begin
             o.bitmap_rd_en = 1'b1;
             n.step         = 5'd1;
@@ -467,7 +472,7 @@ module stripe_engine_ctl #(
           n.count = 11'd0;
           n.phase = RMW_OLD;
         end else begin
-          advance = 1'b1;
+          n.phase = NEXT_SECTOR;
         end
 
       RMW_OLD: begin
@@ -541,8 +546,7 @@ module stripe_engine_ctl #(
             n.sweep_op = OP_CLEAR;
             n.phase    = SWEEP;
           end else begin
-            go_full = !s.partial;
-            go_rmw  = s.partial;
+            n.phase = ATTEMPT;
           end
         end else if (s.lost_any) begin
           // Sectors that stayed uncorrectable are dropped and the rest goes out as a partial stripe.
@@ -584,21 +588,56 @@ module stripe_engine_ctl #(
             n.phase = HANDOVER;
             if (s.sweep_op == OP_COPY) finish = 1'b1;
           end else if (s.sweep_op == OP_MARK) begin
-            if (s.partial) advance = 1'b1;
-            else           chunk_done = 1'b1;
+            n.phase = s.partial ? NEXT_SECTOR : NEXT_CHUNK;
           end else if (s.chunk != 4'(NDATA - 1)) begin
             n.chunk = s.chunk + 4'd1;
+          end else if (s.sweep_op == OP_COPY) begin
+            finish = 1'b1;
           end else begin
-            case (s.sweep_op)
-              OP_CLEAR: begin
-                go_full = !s.partial;
-                go_rmw  = s.partial;
-              end
-              OP_DROP: go_rmw = 1'b1;
-              default: finish = 1'b1;
-            endcase
+            n.phase = ATTEMPT;
           end
         end
+
+      // STEPS BETWEEN SECTORS, CHUNKS AND ATTEMPTS
+      // Each takes a clock of its own, because the sector and chunk compares behind a choice made in the
+      // same clock put the phase register over its logic depth.
+      NEXT_SECTOR: begin
+        n.step = 5'd0;
+        n.skip = 1'b0;
+        if (s.sector == 4'd15 || s.skip) begin
+          n.sector = 4'd0;
+          n.chunk  = s.chunk + 4'd1;
+          n.phase  = (s.chunk == 4'(NDATA - 1)) ? DRAIN_WAIT : RMW_SCAN;
+        end else begin
+          n.sector = s.sector + 4'd1;
+          n.phase  = RMW_SCAN;
+        end
+      end
+
+      NEXT_CHUNK:
+        if (s.chunk == 4'd0) begin
+          n.phase = DRAIN_WAIT;
+        end else begin
+          n.chunk = s.chunk - 4'd1;
+          n.step  = 5'd0;
+          n.phase = FULL_WAIT;
+        end
+
+      // A read-modify-write is the partial stripe, also when sectors were dropped from a full one.
+      ATTEMPT: begin
+        n.lost_any          = 1'b0;
+        n.bad_attempt       = 1'b0;
+        n.saw_mismatch      = 1'b0;
+        n.saw_uncorrectable = 1'b0;
+        n.chunk             = 4'(NDATA - 1);
+        n.step              = 5'd0;
+        if (s.partial) begin
+          n.phase = RMW_START;
+        end else begin
+          n.members = '1;
+          n.phase   = FULL_WAIT;
+        end
+      end
 
       // HOST READ OF ONE SECTOR
       // The chunk is read whole into the ring half of this command. On a lost device P and the other data
@@ -645,15 +684,18 @@ module stripe_engine_ctl #(
 
       // The sector of P, then of every data chunk but the lost one, one member per step. Q is not read.
       SECTOR_SOLVE: begin
-        step_up = s.step == 5'd1 || s.step == 5'd2 + 5'(s.chunk);
-        if (!step_up) begin
-          n.ring0 = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b1, dev: device_of(s.base, s.step),
+        if (s.solve_left[0]) begin
+          n.ring0 = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b1, dev: s.solve_dev,
                       ring_write: 1'b0, load: s.step == 5'd0, p_take: 1'b1, q_double: 1'b0, q_take: 1'b0,
                       kind: KIND_OLD, chunk: 4'd0, host: 1'b0};
           n.count = s.count + 11'd1;
         end
-        step_up = step_up || s.count[5:0] == 6'd63;
-        if (step_up) n.step = s.step + 5'd1;
+        step_up = !s.solve_left[0] || s.count[5:0] == 6'd63;
+        if (step_up) begin
+          n.step       = s.step + 5'd1;
+          n.solve_left = s.solve_left >> 1;
+          n.solve_dev  = (s.solve_dev == 4'(NDEV - 1)) ? 4'd0 : s.solve_dev + 4'd1;
+        end
         if (step_up && s.step == 5'(NDEV - 1)) begin
           n.step  = 5'd0;
           n.pass  = 1'b0;
@@ -706,30 +748,6 @@ module stripe_engine_ctl #(
       default: n.phase = IDLE;
     endcase
 
-    // NEXT CHUNK OF A FULL STRIPE
-    if (chunk_done) begin
-      if (s.chunk == 4'd0) begin
-        n.phase = DRAIN_WAIT;
-      end else begin
-        n.chunk = s.chunk - 4'd1;
-        n.step  = 5'd0;
-        n.phase = FULL_WAIT;
-      end
-    end
-
-    // NEXT DIRTY SECTOR
-    if (advance) begin
-      n.step = 5'd0;
-      if (s.sector == 4'd15 || skip_chunk) begin
-        n.sector = 4'd0;
-        n.chunk  = s.chunk + 4'd1;
-        n.phase  = (s.chunk == 4'(NDATA - 1)) ? DRAIN_WAIT : RMW_SCAN;
-      end else begin
-        n.sector = s.sector + 4'd1;
-        n.phase  = RMW_SCAN;
-      end
-    end
-
     // CONTEXT LOAD
     // The context is loaded a clock after the loader finishes, from fields that IDLE leaves alone, so the
     // finish choice stays off the context registers. A failed stripe has fail set by then.
@@ -742,21 +760,6 @@ module stripe_engine_ctl #(
       n.ctx[s.half].lost_any = s.lost_final_any && !s.fail;
       n.ctx[s.half].pending  = s.fail ? '0 : s.members & ~s.dev_lost;
     end
-
-    // ATTEMPT START
-    if (go_full || go_rmw) begin
-      n.lost_any          = 1'b0;
-      n.bad_attempt       = 1'b0;
-      n.saw_mismatch      = 1'b0;
-      n.saw_uncorrectable = 1'b0;
-      n.chunk             = 4'(NDATA - 1);
-      n.step              = 5'd0;
-    end
-    if (go_full) begin
-      n.members = '1;
-      n.phase   = FULL_WAIT;
-    end
-    if (go_rmw) n.phase = RMW_START;
 
     // LATE INPUTS
     // Handshakes from other units change the phase here, after every other choice, so they pass few

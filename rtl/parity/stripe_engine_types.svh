@@ -4,7 +4,7 @@ typedef enum logic [4:0] {
   IDLE, LOAD, MODULO, START, FULL_WAIT, FULL_REQUEST, FULL_STREAM, RMW_START, RMW_GATE, RMW_READ,
   RMW_PARITY, RMW_SCAN, RMW_TEST, RMW_OLD, RMW_NEW_REQUEST, RMW_NEW_STREAM, MARK, DRAIN_WAIT, DRAIN,
   SETTLE, CHECK, SWEEP, HANDOVER, SECTOR_START, SECTOR_SEND, SECTOR_SOLVE, SECTOR_DRAIN, SECTOR_END,
-  STREAM_END
+  STREAM_END, NEXT_SECTOR, NEXT_CHUNK, ATTEMPT
 } phase_t;
 
 typedef enum logic [1:0] {KIND_FULL, KIND_OLD, KIND_NEW, KIND_DRAIN} kind_t;
@@ -64,7 +64,10 @@ typedef struct packed {
   logic                 next_half;
   logic                 link;          // READ_SECTOR: link that receives the data
   logic                 solving;       // READ_SECTOR: the chunk's device is lost, solve it from P
+  logic [NDEV-1:0]      solve_left;    // SECTOR_SOLVE: members still to read, the current one on bit 0
+  logic [3:0]           solve_dev;     // SECTOR_SOLVE: device of the current member
   logic                 partial;
+  logic                 skip;          // the chunk has no dirty sector, so NEXT_SECTOR passes it whole
   logic                 fail;
   logic [3:0]           base;          // stripe mod NDEV
   logic [4:0]           step;
@@ -80,6 +83,7 @@ typedef struct packed {
   bitmap_op_t           sweep_op;
   logic [NDEV-1:0]      rd_issue;
   logic                 reads_done;    // RMW_READ has no read left to issue or to finish
+  logic                 member_lost;   // a member device is lost
   logic [3:0]           data_dev;      // device of the chunk
   logic                 data_free;     // the chunk's device holds no write in this ring half
   logic                 parity_free;   // nor do the P and Q devices
@@ -95,6 +99,7 @@ typedef struct packed {
   context_t [1:0]       ctx;
   logic                 oldest;
   logic                 report;        // done report of the oldest context running
+  logic                 report_ready;  // the oldest context has no write left
   logic                 context_load;  // the loader's stripe goes to the context of its half
   logic [3:0]           report_step;
 
@@ -116,6 +121,8 @@ typedef struct packed {
   logic [NDEV-1:0]      ch_ready;
   logic [NDEV-1:0]      done;          // completion seen a clock ago
   logic [NDEV-1:0]      done_fail;     // with a nonzero status
+  logic                 read_failed;   // a failed read completion, registered with done
+  logic [NDEV-1:0]      write_lost;    // a failed write with no retry left
 
   // EVENTS
   logic                 event_valid;   // held until the event merge takes it
