@@ -97,7 +97,10 @@ module cache_manager
   logic [STATE_BITS-1:0]       state_a, state_b, state_c;
   logic [2:0][OUT_BITS-1:0]    outs;
   logic [2:0]                  keep_loads;
+  // The port fields of the copy outputs are left unused, because the port controls are voted below.
+  /* verilator lint_off UNUSEDSIGNAL */
   cm_out_t                     ctl;
+  /* verilator lint_on UNUSEDSIGNAL */
   cm_load_t                    load;
   cm_access_t                  dir;
   logic                        keep_load;
@@ -151,6 +154,33 @@ module cache_manager
 
   tmr_vote #(.WIDTH(OUT_BITS)) vote_out (.a(outs[0]), .b(outs[1]), .c(outs[2]), .y(ctl));
   assign load = ctl.load;
+
+  // PORT CONTROLS
+  // The pulses, readies and request valids toward other units are voted once, straight from the copies'
+  // registers. Taken from the copy outputs they pass the copy's own voter and then the output voter, and
+  // two voters in front of the link command copies put those over their logic depth.
+  typedef struct packed {
+    cm_pulse_t  pulse;
+    logic [1:0] req_ready;
+    logic [1:0] ev_valid;
+    logic       sd_valid;
+    logic       se_valid;
+  } port_t;
+
+  cm_state_t [2:0] held;
+  port_t [2:0]     port_copies;
+  port_t           port;
+
+  assign held[0] = state_a[STATE_BITS-1 -: $bits(cm_state_t)];
+  assign held[1] = state_b[STATE_BITS-1 -: $bits(cm_state_t)];
+  assign held[2] = state_c[STATE_BITS-1 -: $bits(cm_state_t)];
+
+  always_comb
+    for (int i = 0; i < 3; i++)
+      port_copies[i] = '{pulse: held[i].pulse, req_ready: held[i].req_ready, ev_valid: held[i].event_valid,
+                         sd_valid: held[i].sd_valid, se_valid: held[i].se_valid};
+
+  tmr_vote #(.WIDTH($bits(port_t))) vote_port (.a(port_copies[0]), .b(port_copies[1]), .c(port_copies[2]), .y(port));
 
   tmr_vote #(.WIDTH(1)) vote_keep_load (.a(keep_loads[0]), .b(keep_loads[1]), .c(keep_loads[2]), .y(keep_load));
   tmr_vote #(.WIDTH(ACC_BITS)) vote_access (
@@ -297,13 +327,13 @@ module cache_manager
 
   always_ff @(posedge clk) rd_word <= sd_rd_data;
 
-  assign cm_req_ready   = ctl.req_ready;
-  assign cm_grant_valid = ctl.pulse.grant_valid;
-  assign cm_done_valid  = ctl.pulse.done_valid;
-  assign cm_cancel_ack  = ctl.pulse.cancel_ack;
-  assign rd_valid       = ctl.pulse.rd_valid;
-  assign rd_last        = ctl.pulse.rd_last;
-  assign rd_status      = {2{ctl.pulse.rd_status}};
+  assign cm_req_ready   = port.req_ready;
+  assign cm_grant_valid = port.pulse.grant_valid;
+  assign cm_done_valid  = port.pulse.done_valid;
+  assign cm_cancel_ack  = port.pulse.cancel_ack;
+  assign rd_valid       = port.pulse.rd_valid;
+  assign rd_last        = port.pulse.rd_last;
+  assign rd_status      = {2{port.pulse.rd_status}};
   assign rd_data        = {2{rd_word}};
 
   assign cm_grant_addr = record.grant_addr;
@@ -315,17 +345,17 @@ module cache_manager
       ev_arg[l]  = {16'd0, record.sweep_seq[l]};
     end
 
-  assign ev_valid = ctl.ev_valid;
+  assign ev_valid = port.ev_valid;
 
   // SDRAM PORT 3, one sector of eight bursts per read
-  assign sd_req_valid  = ctl.sd_valid;
+  assign sd_req_valid  = port.sd_valid;
   assign sd_req_write  = 1'b0;
   assign sd_req_addr   = cm_grant_addr[ctl.sd_link];
   assign sd_req_bursts = 8'd7;
 
   // STRIPE ENGINE
   // A flush command takes its bitmap from the set buffer, which holds still until the command is taken.
-  assign se_cmd_valid  = ctl.se_valid;
+  assign se_cmd_valid  = port.se_valid;
   assign se_cmd_op     = !ctl.se_flush ? 2'd2 : ctl.se_full ? 2'd0 : 2'd1;
   assign se_cmd_stripe = 32'(ctl.se_flush ? stripe_of(record.job_tag, ctl.job_set) :
                                             stripe_of(record.link_tag[ctl.se_link], record_link_set[ctl.se_link]));
@@ -335,15 +365,15 @@ module cache_manager
   assign se_cmd_link   = ctl.se_link;
 
   // STATUS
-  assign count_hit       = ctl.pulse.count_hit;
-  assign count_miss      = ctl.pulse.count_miss;
-  assign count_eviction  = ctl.pulse.count_eviction;
-  assign count_flush     = ctl.pulse.count_flush;
-  assign count_lock_wait = ctl.pulse.count_lock_wait;
+  assign count_hit       = port.pulse.count_hit;
+  assign count_miss      = port.pulse.count_miss;
+  assign count_eviction  = port.pulse.count_eviction;
+  assign count_flush     = port.pulse.count_flush;
+  assign count_lock_wait = port.pulse.count_lock_wait;
   assign dirty_slots     = ctl.dirty_slots;
   assign dir_single      = read_single || scrub_single;
   assign dir_double      = read_double || scrub_double;
-  assign cm_fault        = ctl.pulse.fault;
-  assign cm_idle         = ctl.pulse.idle;
+  assign cm_fault        = port.pulse.fault;
+  assign cm_idle         = port.pulse.idle;
 
 endmodule
