@@ -32,11 +32,14 @@ module ecc_ram_sdp #(
   // The write port can change a word between scrub read and write-back, so the sweep only counts.
   logic          scrub_read, scrub_capture, scrub_write;
   logic [AW-1:0] scrub_addr;
+  logic          syndrome_nonzero;
 
+  // The scrub takes any nonzero syndrome as its double flag and masks it with the single flag after its
+  // register, because the decode's double flag sits a level behind the single flag.
   ram_scrub_tmr #(.AW(AW), .WRITEBACK(1'b0)) scrub (
     .clk(clk_r), .rst_n(rst_r_n),
     .port_busy(r_en), .port_write(1'b0), .port_addr(r_addr),
-    .read_single(r_single), .read_double(r_double),
+    .read_single(r_single), .read_double(syndrome_nonzero),
     .scrub_read, .scrub_capture, .scrub_write, .scrub_addr,
     .scrub_single, .scrub_double, .scrub_pass
   );
@@ -62,5 +65,7 @@ module ecc_ram_sdp #(
   end
 
   always_comb secded_correct(held, syndrome, r_data, r_single, r_double);
+
+  assign syndrome_nonzero = syndrome != 8'h00;
 
 endmodule

@@ -42,12 +42,14 @@ module ecc_ram_tdp #(
   // SCRUB
   logic          scrub_read, scrub_capture, scrub_write;
   logic [AW-1:0] scrub_addr;
+  logic          syndrome_nonzero;
   logic [71:0]   scrub_word;
 
+  // Any nonzero syndrome goes to the scrub as its double flag, as in ecc_ram_sdp.
   ram_scrub_tmr #(.AW(AW), .WRITEBACK(WRITEBACK)) scrub (
     .clk(clk_a), .rst_n(rst_a_n),
     .port_busy(a_en), .port_write(a_we), .port_addr(a_addr),
-    .read_single(a_single), .read_double(a_double),
+    .read_single(a_single), .read_double(syndrome_nonzero),
     .scrub_read, .scrub_capture, .scrub_write, .scrub_addr,
     .scrub_single, .scrub_double, .scrub_pass
   );
@@ -82,6 +84,8 @@ module ecc_ram_tdp #(
   end
 
   always_comb secded_correct(a_held, a_syndrome, a_rdata, a_single, a_double);
+
+  assign syndrome_nonzero = a_syndrome != 8'h00;
 
   // PORT B
   logic [71:0] b_raw;

@@ -3,7 +3,7 @@
 module ram_scrub_ctl #(
   parameter int AW        = 11,
   parameter bit WRITEBACK = 1'b0,
-  localparam int SW       = AW + 4
+  localparam int SW       = AW + 5
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -14,7 +14,7 @@ module ram_scrub_ctl #(
   input  logic          port_write,
   input  logic [AW-1:0] port_addr,
   input  logic          read_single,   // decode of the scrub read, registered, three cycles after it
-  input  logic          read_double,
+  input  logic          read_double,   // any error that read_single does not flag
   output logic          scrub_read,
   output logic          scrub_capture, // corrected word of the scrub read is on the port output
   output logic          scrub_write,
@@ -29,6 +29,7 @@ module ram_scrub_ctl #(
   typedef struct packed {
     logic [AW-1:0] addr;
     logic          stale;          // owner wrote the word after the scrub read
+    logic          pass;           // the last word of a pass was done a clock ago
     phase_t        phase;
   } state_t;
 
@@ -43,13 +44,13 @@ module ram_scrub_ctl #(
   assign hit_write = WRITEBACK && port_busy && port_write && (port_addr == state_vote.addr);
 
   always_comb begin
-    next         = state_vote;
+    next          = state_vote;
+    next.pass     = 1'b0;
     scrub_read    = 1'b0;
     scrub_capture = 1'b0;
     scrub_write   = 1'b0;
-    scrub_single = 1'b0;
-    scrub_double = 1'b0;
-    scrub_pass   = 1'b0;
+    scrub_single  = 1'b0;
+    scrub_double  = 1'b0;
 
     case (state_vote.phase)
       // The sweep takes every idle port cycle, so it needs no interval counter.
@@ -73,14 +74,14 @@ module ram_scrub_ctl #(
 
       READ3: begin
         scrub_single  = read_single;
-        scrub_double  = read_double;
+        scrub_double  = read_double && !read_single;
         // An owner write to this word since the read makes the held correction stale.
         if (WRITEBACK && read_single && !hit_write && !state_vote.stale) begin
           next.phase = WRITEBACK_PENDING;
         end else begin
           next.phase = WAIT;
           next.addr  = state_vote.addr + 1'b1;
-          scrub_pass = &state_vote.addr;
+          next.pass  = &state_vote.addr;
         end
       end
 
@@ -89,7 +90,7 @@ module ram_scrub_ctl #(
           scrub_write = !hit_write;
           next.phase  = WAIT;
           next.addr   = state_vote.addr + 1'b1;
-          scrub_pass  = &state_vote.addr;
+          next.pass   = &state_vote.addr;
         end
 
       default:
@@ -97,7 +98,10 @@ module ram_scrub_ctl #(
     endcase
   end
 
+  // The pass pulse leaves from a register of its own, a clock late, so the port address compare ends
+  // at the state register and not in the owner's counters.
   assign scrub_addr = state_vote.addr;
+  assign scrub_pass = state_vote.pass;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) state_q <= '0;
