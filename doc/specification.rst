@@ -181,7 +181,7 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``stripe_engine``, ``stripe_engine_ctl``, ``stripe_engine_tmr``
      - core
      - none
-     - 414 bits: loader, two stripe contexts, device state, event slot and lost-sector scan, registered
+     - 442 bits: loader, two stripe contexts, device state, event slot and lost-sector scan, registered
        port pulses
      - built, except REBUILD, the solve from Q and the degraded partial write
    * - Parity engines, 2
@@ -287,7 +287,10 @@ Cache manager ports
 
 Every output of the cache manager is formed from registers only: the voted state of the three
 control copies, passed through the output voter, and the address records described below. No input
-reaches an output in the same clock. Handshakes keep the valid/ready rule, and their timing differs
+reaches an output in the same clock. The port pulses, the readies and the SDRAM, engine and event
+valids are fields of the copies' state that the unit top votes once, straight from the three
+registers, as it does for the lock and directory controls. Through the copy's own voter and the
+output voter they would put two voters in front of the link command copies. Handshakes keep the valid/ready rule, and their timing differs
 from a combinational port as follows.
 
 - A link request is taken one clock after it is first seen. Ready rises in the clock after valid when
@@ -299,7 +302,8 @@ from a combinational port as follows.
 - Grant, done, cancel acknowledge, the statistics pulses, the error flags and the SDRAM read data
   towards the links come one clock after the state or input that makes them. The read data is held
   in one 72-bit register, because it keeps its check bits. The directory's error and scrub-pass
-  flags are registered in the directory, so dir_scrub_pass also comes one clock after the scrub step.
+  flags are registered in the directory. The scrub sequencer registers its pass pulse as well, so
+  dir_scrub_pass comes two clocks after the scrub step.
 - A stripe engine result (se_done_valid) loads the keep bitmap in its own clock. The copies register
   it first and move the flush or the link on one clock later, because it arrives through the
   engine's voter.
@@ -527,6 +531,13 @@ levels. The ports behave as follows:
   is the only path from an input to an output of the unit.
 - sd_req_ready, sd_rd_valid and sd_rd_done end in registers. The last word of a request is followed
   by one clock in which the loader decides what comes next.
+
+The loader takes one clock of its own between two sectors of a partial stripe, between two chunks of
+a full stripe and before each attempt (phases NEXT_SECTOR, NEXT_CHUNK and ATTEMPT), because the
+sector and chunk compares behind the choice that ends a sector put the phase register over the logic
+depth of the copies. For the same reason a failed read completion, a device lost on a write, the
+start of the done report, a lost member of the current read and the member walk of a solved sector
+are registered flags of the control state.
 
 SDRAM controller
 ~~~~~~~~~~~~~~~~
@@ -787,6 +798,11 @@ only where every write comes from the scrub's own port, and it is skipped when t
 same address in between. In dual-clock FIFOs and rings the other port can write the word between
 scrub read and write-back, so there the sweep only counts, and every reader corrects the words it
 takes.
+
+The sequencer forms its double-error flag after its input register, from the single flag and the
+double flag, which it masks. The ECC wrappers give it any nonzero syndrome as the double flag,
+because the double flag of the decode sits one level behind the single flag. The end of a sweep (scrub_pass) is a field of the sequencer state and leaves one
+clock after the last word, so the owner's address compare ends at the sequencer's own register.
 
 A sweep takes 4 cycles per word on an idle port, one more per written-back word. The sweep runs
 continuously. That costs EBR read power, but a paced sweep needs an interval counter in each of the
