@@ -791,11 +791,18 @@ ECC and scrub
 Every EBR is used through ``ecc_ram_sdp`` or ``ecc_ram_tdp``. Both register the raw word and its
 syndrome behind the EBR and correct after that register, because the EBR output delay and the whole
 decode do not fit one core cycle. Read data is therefore valid two cycles after the read enable.
+Both ports of ``ecc_ram_sdp`` must run on one clock. Its write lands one clock late, and a read of the
+word in flight takes the delayed write data, so a read returns the word as it was before a write in
+the same clock. The EBR itself leaves such a read undefined, and the emulation that Yosys builds for
+it put the lock table's read address nine LUT levels in front of a register.
 
 Each wrapper has a triplicated scrub sequencer on its owner port. It reads the next word on every
 idle port cycle and looks at the decode two cycles later. Write-back of a corrected word is allowed
 only where every write comes from the scrub's own port, and it is skipped when the owner wrote the
-same address in between. In dual-clock FIFOs and rings the other port can write the word between
+same address in between. The owner's write to the scrub word is registered in the sequencer state
+before any choice reads it. A write-back waits for a clock that the owner leaves free, so a write
+seen one clock late is still caught. The read request is raised in every waiting clock, and every
+wrapper gives the owner priority on the port. In dual-clock FIFOs and rings the other port can write the word between
 scrub read and write-back, so there the sweep only counts, and every reader corrects the words it
 takes.
 

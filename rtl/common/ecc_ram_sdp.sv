@@ -26,6 +26,12 @@ module ecc_ram_sdp #(
 
   import hr_pkg::*;
 
+  // The EBR leaves a read of the word that its other port writes in the same clock undefined, so the
+  // write lands a clock late and a read of the word in flight takes the delayed write data instead.
+  // Yosys's own emulation of the old-data read compared the muxed read address with the write address
+  // nine LUT levels behind the lock table's controls, while the compare here is split by port. Both
+  // ports must run on one clock.
+  (* no_rw_check *)
   logic [71:0] mem [DEPTH];
 
   // SCRUB
@@ -45,14 +51,34 @@ module ecc_ram_sdp #(
   );
 
   // WRITE
+  logic          w_en_q;
+  logic [AW-1:0] w_addr_q;
+  logic [71:0]   w_data_q;
+
+  always_ff @(posedge clk_w) begin
+    w_en_q   <= w_en;
+    w_addr_q <= w_addr;
+    w_data_q <= w_data;
+  end
+
   always_ff @(posedge clk_w)
-    if (w_en) mem[w_addr] <= w_data;
+    if (w_en_q) mem[w_addr_q] <= w_data_q;
 
   // READ
-  logic [71:0] raw;
+  logic          owner_hit, scrub_hit, bypass;
+  logic [71:0]   stored, bypass_data, raw;
+
+  assign owner_hit = w_en_q && r_addr == w_addr_q;
+  assign scrub_hit = w_en_q && scrub_addr == w_addr_q;
 
   always_ff @(posedge clk_r)
-    if (r_en || scrub_read) raw <= mem[r_en ? r_addr : scrub_addr];
+    if (r_en || scrub_read) begin
+      stored      <= mem[r_en ? r_addr : scrub_addr];
+      bypass      <= r_en ? owner_hit : scrub_hit;
+      bypass_data <= w_data_q;
+    end
+
+  assign raw = bypass ? bypass_data : stored;
 
   // The syndrome is registered behind the EBR and the correction follows the register, because the
   // EBR output delay and the whole decode do not fit one core cycle.

@@ -3,7 +3,7 @@
 module ram_scrub_ctl #(
   parameter int AW        = 11,
   parameter bit WRITEBACK = 1'b0,
-  localparam int SW       = AW + 5
+  localparam int SW       = AW + 6
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -15,7 +15,7 @@ module ram_scrub_ctl #(
   input  logic [AW-1:0] port_addr,
   input  logic          read_single,   // decode of the scrub read, registered, three cycles after it
   input  logic          read_double,   // any error that read_single does not flag
-  output logic          scrub_read,
+  output logic          scrub_read,    // the owner has priority on the port
   output logic          scrub_capture, // corrected word of the scrub read is on the port output
   output logic          scrub_write,
   output logic [AW-1:0] scrub_addr,
@@ -29,6 +29,7 @@ module ram_scrub_ctl #(
   typedef struct packed {
     logic [AW-1:0] addr;
     logic          stale;          // owner wrote the word after the scrub read
+    logic          hit;            // owner wrote the word a clock ago
     logic          pass;           // the last word of a pass was done a clock ago
     phase_t        phase;
   } state_t;
@@ -39,12 +40,17 @@ module ram_scrub_ctl #(
     .a(state_q), .b(state_other0), .c(state_other1), .y(state_vote)
   );
 
-  // Only a write-back can go stale, so read-only sweeps keep no compare.
-  logic hit_write;
+  // Only a write-back can go stale, so read-only sweeps keep no compare. The compare is registered
+  // before any choice reads it, so the owner's address path ends at the state register. An owner write
+  // seen a clock late is still caught, because the write-back waits for a clock the owner leaves free.
+  logic hit_write, stale;
+
   assign hit_write = WRITEBACK && port_busy && port_write && (port_addr == state_vote.addr);
+  assign stale     = state_vote.stale || state_vote.hit;
 
   always_comb begin
     next          = state_vote;
+    next.hit      = hit_write;
     next.pass     = 1'b0;
     scrub_read    = 1'b0;
     scrub_capture = 1'b0;
@@ -53,22 +59,23 @@ module ram_scrub_ctl #(
     scrub_double  = 1'b0;
 
     case (state_vote.phase)
-      // The sweep takes every idle port cycle, so it needs no interval counter.
-      WAIT:
+      // The sweep takes every idle port cycle, so it needs no interval counter. The read request is
+      // raised whether or not the owner uses the port, because every wrapper gives the owner priority,
+      // and this keeps the owner's enable off the port enable.
+      WAIT: begin
+        scrub_read = 1'b1;
         if (!port_busy) begin
-          scrub_read = 1'b1;
           next.stale = 1'b0;
           next.phase = READ1;
         end
-
-      READ1: begin
-        next.stale = hit_write;
-        next.phase = READ2;
       end
+
+      READ1:
+        next.phase = READ2;
 
       READ2: begin
         scrub_capture = 1'b1;
-        next.stale    = state_vote.stale || hit_write;
+        next.stale    = stale;
         next.phase    = READ3;
       end
 
@@ -76,7 +83,7 @@ module ram_scrub_ctl #(
         scrub_single  = read_single;
         scrub_double  = read_double && !read_single;
         // An owner write to this word since the read makes the held correction stale.
-        if (WRITEBACK && read_single && !hit_write && !state_vote.stale) begin
+        if (WRITEBACK && read_single && !stale) begin
           next.phase = WRITEBACK_PENDING;
         end else begin
           next.phase = WAIT;
@@ -85,13 +92,15 @@ module ram_scrub_ctl #(
         end
       end
 
-      WRITEBACK_PENDING:
-        if (hit_write || !port_busy) begin
-          scrub_write = !hit_write;
+      WRITEBACK_PENDING: begin
+        next.stale = stale;
+        if (!port_busy) begin
+          scrub_write = !stale;
           next.phase  = WAIT;
           next.addr   = state_vote.addr + 1'b1;
           next.pass   = &state_vote.addr;
         end
+      end
 
       default:
         next.phase = WAIT;

@@ -19,7 +19,7 @@ module ram_scrub_tmr #(
   output logic          scrub_pass
 );
 
-  localparam int SW = AW + 5;
+  localparam int SW = AW + 6;
 
   // The decode flags are registered once here, so the correction logic and the sequencer's next state
   // do not share one cycle.
