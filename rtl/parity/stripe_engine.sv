@@ -387,6 +387,7 @@ module stripe_engine #(
     logic [1:0][27:0] context_stripe;
     logic [27:0]      command;
     logic [31:0]      lost_lba;
+    logic             link;          // link of a host read, a clock behind the control
   } store_t;
 
   store_t store_next, store_true, store_inverted, store_reset, store;
@@ -407,6 +408,7 @@ module stripe_engine #(
     store_next.command = cout.ch_cmd_read ? store.loader : store.context_stripe[cout.ch_cmd_half];
     store_next.lost_lba = !cout.lost_scan ? first_lba(store.context_stripe[cout.report_half]) :
                           cout.lost_step ? store.lost_lba + 32'd1 : store.lost_lba;
+    store_next.link     = cout.read_link;
   end
 
   always_ff @(posedge clk_core)
@@ -590,6 +592,8 @@ module stripe_engine #(
   always_ff @(posedge clk_core)
     rd_data <= solve_valid ? solve_word : host_fail ? 72'h0 : word_corrected;
 
-  assign rd_link = cout.read_link;
+  // The link select leaves from the voted store rather than from the control outputs, because the
+  // copy's voter and the output voter in front of the links' command copies put those over their depth.
+  assign rd_link = store.link;
 
 endmodule
