@@ -5,35 +5,36 @@ import re
 SPECIAL_ROWS = (10, 22, 34, 46, 58, 70, 82)
 
 # Boxes follow the pins: SDRAM along the top edge, the links at the left and right edges where their
-# pairs are (rows 26 to 44), the cache manager and the stripe engine in the middle, and the eMMC
-# channels in the lower corners beside their pins. Channels 0 and 5 sit in the middle band under the
-# cache manager instead, because the lower half could not route with all ten channels and the stripe
-# engine in it. A box is split into three strips side by side ("v") or three bands stacked ("h"),
-# whichever gives the copies the wider border to vote across.
+# pairs are (rows 26 to 44), the cache manager and the stripe engine in the middle, and six eMMC
+# channels in the lower corners beside their pins. The lower half could not route with all ten
+# channels and the stripe engine in it, so channels 0 and 5 sit in the middle band under the cache
+# manager, and channels 1 and 6 in the top corners, with the register block beside the SDRAM box.
+# A box is split into three strips side by side ("v") or three bands stacked ("h"), whichever gives
+# the copies the wider border to vote across.
 UNITS = {
-    "regs":   (2, 2, 30, 15, "v"),
-    "sdram":  (33, 2, 93, 21, "h"),
+    "regs":   (80, 2, 96, 21, "v"),
+    "sdram":  (33, 2, 78, 21, "h"),
     "link_a": (2, 17, 21, 47, "v"),
     "link_b": (105, 17, 124, 47, "v"),
     "cache":  (24, 23, 102, 38, "h"),
     "stripe": (47, 48, 78, 93, "v"),
     "emmc0":  (24, 39, 62, 47, "v"),
-    "emmc1":  (2, 48, 45, 59, "v"),
-    "emmc2":  (2, 60, 45, 71, "v"),
-    "emmc3":  (2, 72, 45, 83, "v"),
-    "emmc4":  (2, 84, 45, 93, "v"),
+    "emmc1":  (2, 2, 30, 15, "v"),
+    "emmc2":  (2, 48, 45, 62, "v"),
+    "emmc3":  (2, 63, 45, 77, "v"),
+    "emmc4":  (2, 78, 45, 93, "v"),
     "emmc5":  (64, 39, 102, 47, "v"),
-    "emmc6":  (81, 48, 124, 59, "v"),
-    "emmc7":  (81, 60, 124, 71, "v"),
-    "emmc8":  (81, 72, 124, 83, "v"),
-    "emmc9":  (81, 84, 124, 93, "v"),
+    "emmc6":  (98, 2, 124, 16, "v"),
+    "emmc7":  (81, 48, 124, 62, "v"),
+    "emmc8":  (81, 63, 124, 77, "v"),
+    "emmc9":  (81, 78, 124, 93, "v"),
 }
 GAP = 1
 
 # Staging rings by EBR row. The EBR rows are 22, 46, 70 and 82, and left to the placer the rings of
-# three channels a side went to row 70, where their traffic crossed the other channels' boxes.
-# Channels 0 and 5 use row 46 under their boxes, the others the row in or nearest to theirs.
-RING_ROWS = {0: 46, 1: 70, 2: 70, 3: 82, 4: 82}
+# three channels a side went to row 70, where their traffic crossed the other channels' boxes. Every
+# channel now has the row in, beside or nearest to its box, under its own columns on rows 22 and 46.
+RING_ROWS = {0: 46, 1: 22, 2: 70, 3: 70, 4: 82}
 RING_COLUMNS = {"left": (2, 46), "right": (78, 124)}
 
 
@@ -70,7 +71,7 @@ def ring_box(name):
         return None
     channel = int(match.group(1))
     row = RING_ROWS[channel % 5]
-    if row == 46:
+    if row in (22, 46):
         x0, _, x1, _, _ = UNITS[f"emmc{channel}"]
     else:
         x0, x1 = RING_COLUMNS["left" if channel < 5 else "right"]
