@@ -2,6 +2,7 @@
 # nextpnr does not time paths between unrelated clocks, so this is the only timing these paths get.
 import os
 import re
+import sys
 from collections import defaultdict
 
 exec(open("flow/netlist.py").read())
@@ -52,30 +53,54 @@ def clock_of(cell, port):
 COMB = ("TRELLIS_COMB",)
 COMB_INPUTS = ("A", "B", "C", "D", "M", "FCI", "FXA", "FXB", "WD", "WAD0", "WAD1", "WAD2", "WAD3")
 
-def sources(net, depth, seen):
-    # Clocked sources behind a net, each with the worst delay from its pin to the net's driver output.
+CONSTANTS = ("$PACKER_GND_NET", "$PACKER_VCC_NET")
+
+# Each net's users by cell and pin, built once, because the bindings only list them.
+user_maps = {}
+
+
+def routed_delay(net, cell_name, port):
+    users = user_maps.get(net.name)
+    if users is None:
+        users = {(user.cell.name, user.port): user for user in users_of(net)}
+        user_maps[net.name] = users
+    user = users.get((cell_name, port))
+    return ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user)) if user is not None else 0.0
+
+
+# The clocked sources behind each net, as the worst delay and source per clock, from the source pin to
+# the net's driver output. Synthesis rejects combinational loops, so a net met again while its own
+# cone is being walked can only be a LUT-RAM or carry feedback and adds nothing.
+memo = {}
+
+
+def sources(net):
+    key = net.name
+    if key in memo:
+        return memo[key]
+    memo[key] = {}
     found = {}
     driver = net.driver
-    if driver.cell is None:
-        return found
     cell = driver.cell
-    if cell.type in COMB:
-        if depth > 6 or cell.name in seen:
-            return found
-        seen = seen | {cell.name}
-        for name, info in cell.ports:
-            if name not in COMB_INPUTS or info.net is None:
-                continue
-            wire = pin_delay(info.net, cell.name, name)
-            for key, delay in sources(info.net, depth + 1, seen).items():
-                found[key] = max(found.get(key, 0.0), delay + wire + LUT_NS)
-        return found
-    clock = clock_of(cell, driver.port)
-    if clock is not None:
-        found[(clock, cell.name)] = 0.0
+    if cell is not None and key not in CONSTANTS:
+        if cell.type in COMB:
+            for name, info in cell.ports:
+                if name not in COMB_INPUTS or info.net is None:
+                    continue
+                wire = routed_delay(info.net, cell.name, name)
+                for clock, (delay, source) in sources(info.net).items():
+                    total = delay + wire + LUT_NS
+                    if total > found.get(clock, (-1.0, None))[0]:
+                        found[clock] = (total, source)
+        else:
+            clock = clock_of(cell, driver.port)
+            if clock is not None:
+                found[clock] = (0.0, cell.name)
+    memo[key] = found
     return found
 
 # WALK EVERY CLOCKED SINK
+sys.setrecursionlimit(100000)
 crossings = defaultdict(list)
 for name, cell in ctx.cells:
     for port, info in cell.ports:
@@ -84,11 +109,8 @@ for name, cell in ctx.cells:
         sink_clock = clock_of(cell, port)
         if sink_clock is None:
             continue
-        user = pin_user(info.net, name, port)
-        if user is None:
-            continue
-        wire = ctx.getDelayNS(ctx.getNetinfoRouteDelay(info.net, user))
-        for (source_clock, source), delay in sources(info.net, 0, frozenset()).items():
+        wire = routed_delay(info.net, name, port)
+        for source_clock, (delay, source) in sources(info.net).items():
             if source_clock != sink_clock:
                 crossings[(source_clock, sink_clock)].append((delay + wire, source, name, port))
 
@@ -97,7 +119,7 @@ for name, cell in ctx.cells:
 # level moves by at most one step per sample of the synchronizer.
 failures = 0
 with open(OUT, "w") as out:
-    out.write(f"{'from':14s} {'to':14s} {'paths':>6s} {'worst ns':>9s} {'bound ns':>9s}  result\n")
+    out.write(f"{'from':14s} {'to':14s} {'sinks':>6s} {'worst ns':>9s} {'bound ns':>9s}  result\n")
     for (source_clock, sink_clock), paths in sorted(crossings.items()):
         bound = min(periods.get(source_clock, 0.0), periods.get(sink_clock, 0.0))
         worst = max(paths)
@@ -106,7 +128,7 @@ with open(OUT, "w") as out:
         out.write(f"{source_clock:14s} {sink_clock:14s} {len(paths):6d} {worst[0]:9.2f} {bound:9.2f}  "
                   f"{'ok' if ok else 'FAIL'}\n")
         out.write(f"    worst: {worst[1]} -> {worst[2]}.{worst[3]}\n")
-    out.write(f"crossings: {sum(len(p) for p in crossings.values())} paths in {len(crossings)} clock pairs, "
+    out.write(f"crossings: {sum(len(p) for p in crossings.values())} sinks in {len(crossings)} clock pairs, "
               f"{failures} over their bound\n")
 print(open(OUT).read())
 if not crossings:

@@ -10,7 +10,7 @@ SPECIAL_ROWS = (10, 22, 34, 46, 58, 70, 82)
 # channels and the stripe engine in it, so channels 0 and 5 sit in the middle band under the cache
 # manager, and channels 1 and 6 in the top corners, with the register block beside the SDRAM box.
 # A box is split into three strips side by side ("v") or three bands stacked ("h"), whichever gives
-# the copies the wider border to vote across.
+# the copies the wider border to vote across, unless that leaves a copy region too full.
 UNITS = {
     "regs":   (80, 2, 96, 21, "v"),
     "sdram":  (33, 2, 78, 21, "h"),
@@ -20,14 +20,14 @@ UNITS = {
     "stripe": (47, 48, 78, 93, "v"),
     "emmc0":  (24, 39, 62, 47, "v"),
     "emmc1":  (2, 2, 30, 15, "v"),
-    "emmc2":  (2, 48, 45, 62, "v"),
-    "emmc3":  (2, 63, 45, 77, "v"),
-    "emmc4":  (2, 78, 45, 93, "v"),
+    "emmc2":  (2, 48, 45, 62, "h"),
+    "emmc3":  (2, 63, 45, 77, "h"),
+    "emmc4":  (2, 78, 45, 93, "h"),
     "emmc5":  (64, 39, 102, 47, "v"),
     "emmc6":  (98, 2, 124, 16, "v"),
-    "emmc7":  (81, 48, 124, 62, "v"),
-    "emmc8":  (81, 63, 124, 77, "v"),
-    "emmc9":  (81, 78, 124, 93, "v"),
+    "emmc7":  (81, 48, 124, 62, "h"),
+    "emmc8":  (81, 63, 124, 77, "h"),
+    "emmc9":  (81, 78, 124, 93, "h"),
 }
 GAP = 1
 
