@@ -21,22 +21,40 @@ for line in open(LPF):
         periods[match.group(1)] = 1000.0 / float(match.group(2))
 
 def clock_name(net):
+    # Global nets are named $glbnet$<net>, and a clock from a pad <port>$TRELLIS_IO_IN.
     if net is None:
         return None
     name = net.name
+    if name.startswith("$glbnet$"):
+        name = name[len("$glbnet$"):]
+    name = name.replace("$TRELLIS_IO_IN", "")
     for base in sorted(periods, key=len, reverse=True):
         if name == base or name.startswith(base + "$") or name.endswith("." + base):
             return base
     return name
 
 # CLOCKED PINS
+def data_width(cell):
+    # DATA_WIDTH_A as a number; the JSON may carry it as a bit string.
+    value = str(cell.params["DATA_WIDTH_A"]).strip() if "DATA_WIDTH_A" in cell.params else ""
+    if value and set(value) <= {"0", "1"} and len(value) > 2:
+        return int(value, 2)
+    return int(value) if value.isdigit() else 0
+
+
 # Each clocked cell type with the clock of each of its data pins.
 def pin_clock(cell, port):
     if cell.type == "TRELLIS_FF":
         return "CLK" if port in ("DI", "M", "CE", "Q") else None
     if cell.type == "DP16KD":
         match = re.match(r"(DI|AD|DO|CE|OCE|WE|CS)([AB])", port)
-        return "CLK" + match.group(2) if match else None
+        if match is None:
+            return None
+        # At 36 bits the block is one write port (A) and one read port (B), and both halves of the
+        # data in and data out belong to them.
+        if data_width(cell) == 36 and match.group(1) in ("DI", "DO"):
+            return "CLKA" if match.group(1) == "DI" else "CLKB"
+        return "CLK" + match.group(2)
     if cell.type in ("IOLOGIC", "SIOLOGIC"):
         return "CLK" if port != "CLK" and not port.startswith("LSR") else None
     return None
