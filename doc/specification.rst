@@ -684,12 +684,17 @@ Each unit gets a box on the 126 × 95 tile grid, split into three strips side by
 stacked, with one tile column or row between them (``flow/floorplan.py``). The nextpnr pre-place script
 ``flow/regions.py`` constrains every cell whose innermost copy instance is ``copy_a``, ``copy_b`` or
 ``copy_c`` to its unit's region of that letter, and stops the run when a region is more than 85% full.
-Voters and datapath are not constrained. Boxes follow the pins: SDRAM under the top edge, the links at
-the left and right edges beside their pairs, each eMMC channel beside its own pins, the cache manager
-and the stripe engine in the middle. The SDRAM box is 20 rows deep, because its middle strip carries
-the votes between the outer two above the SDRAM datapath, and at 14 rows it was the most congested
-area of the device. The cache manager's box is wide, so its copies are stacked as
-bands, which keeps the copies of one unit about 10 tiles apart instead of 22.
+Voters and datapath are not constrained. Boxes follow the pins where the device allows it: SDRAM under
+the top edge, the links at the left and right edges beside their pairs, the cache manager and the
+stripe engine in the middle, and six eMMC channels in the lower corners beside their pins.
+
+The lower half of the device holds the stripe engine and would hold all ten channels, about 84% of its
+logic sites against 77% above, and it did not route. Channels 0 and 5 therefore sit in the middle band
+under the cache manager, channels 1 and 6 in the top corners, and the register block in a box beside
+the SDRAM box. Bands are used where a box is wide, because the outer copies exchange their votes
+across the middle copy: in strips that traffic crosses a cut as high as the box, in bands a cut as wide
+as the box. The SDRAM box in strips and the eMMC boxes in strips were the most congested areas of the
+device until they were turned into bands (``runs/pnr-whole.md``, runs 6 and 9).
 
 .. list-table::
    :header-rows: 1
@@ -702,17 +707,17 @@ bands, which keeps the copies of one unit about 10 tiles apart instead of 22.
      - Copy b
      - Copy c
    * - regs
-     - 2, 2, 30, 15
+     - 80, 2, 96, 21
      - strips
-     - X2-10
-     - X12-20
-     - X22-30
+     - X80-84
+     - X86-90
+     - X92-96
    * - sdram
-     - 33, 2, 93, 21
-     - strips
-     - X33-51
-     - X53-71
-     - X73-91
+     - 33, 2, 78, 21
+     - bands
+     - Y2-6
+     - Y8-13
+     - Y15-19
    * - link_a
      - 2, 17, 21, 47
      - strips
@@ -726,28 +731,42 @@ bands, which keeps the copies of one unit about 10 tiles apart instead of 22.
      - X112-117
      - X119-124
    * - cache
-     - 24, 23, 102, 45
+     - 24, 23, 102, 38
      - bands
-     - Y23-28
-     - Y30-36
-     - Y38-43
+     - Y23-26
+     - Y28-31
+     - Y33-37
    * - stripe
      - 47, 48, 78, 93
      - strips
      - X47-56
      - X58-67
      - X69-78
-   * - emmc0 to emmc9
-     - 2 to 45 or 81 to 124, rows beside the channel's pins
+   * - emmc0, emmc5
+     - 24, 39, 62, 47 and 64, 39, 102, 47
      - strips
-     - first 14 columns
-     - middle 14
-     - last 14
+     - first 12 columns
+     - middle 12
+     - last 12
+   * - emmc1, emmc6
+     - 2, 2, 30, 15 and 98, 2, 124, 16
+     - strips
+     - first 9 or 8 columns
+     - middle
+     - last
+   * - emmc2 to 4, emmc7 to 9
+     - 2 to 45 or 81 to 124, rows 48-62, 63-77, 78-93
+     - bands
+     - first 4 logic rows
+     - middle 4
+     - last 4
 
-The rows of the eMMC boxes are 48-56, 57-66, 67-75, 76-84 and 85-93 for channels 0 to 4 on the left and
-5 to 9 on the right. Every copy region is filled to between 43% and 75% by the run 5 netlist. The unit
-is found from the ``hr_core`` instance name (``u_link_a``, ``u_sdram``, ``u_emmc[n]`` and so on), so the
-instance names in ``hr_core`` are part of the flow.
+Every copy region is filled to between 38% and 75% by the run 9 netlist. The staging rings of each
+channel are held to one EBR row (22, 46, 70 or 82, the only EBR rows of the device) in or next to the
+channel's box: rows 46 under channels 0 and 5 and 22 above channels 1 and 6, in those channels' own
+columns, row 70 for channels 2, 3, 7 and 8 and row 82 for channels 4 and 9. The unit is found from the
+``hr_core`` instance name (``u_link_a``, ``u_sdram``, ``u_emmc[n]`` and so on), so the instance names
+in ``hr_core`` are part of the flow.
 
 A LUT that feeds the flip-flop beside it is packed with that flip-flop into one placement cluster,
 so a LUT outside the copies that feeds a copy's register (usually a voter) is given that copy's region
@@ -991,8 +1010,11 @@ Clock crossings
 
 The held multi-bit crossings (bundle, descriptor, report) need a maximum-delay bound in the routed
 design below the synchronizer latency. ``flow/crossings.py`` checks every crossing against one period
-of the faster of its two clocks, which is below that latency. Status: no route of the whole design
-has finished yet, so the bound has not been checked.
+of the faster of its two clocks, which is below that latency. On the routed designs of run 9 the
+ACK bundle (core to tx, 11.51 ns against 8 ns) and the channel report (eMMC to core, up to 12.10 ns
+against 11.11 ns) exceed that bound, while every synchronized crossing is within it. Whether the
+held crossings meet their own bound has not been checked, because the report does not yet tell them
+apart.
 
 
 Resets
@@ -1390,10 +1412,9 @@ Not yet built
 
    * - Item
      - Effect
-   * - Routed whole design
-     - The design fits (65,162 LUT4) and places with every copy inside its region, but no route has
-       finished yet, so there is no routed timing, crossing bound or bitstream. clk_core places at
-       56 to 62 MHz.
+   * - Timing of the routed whole design
+     - The design routes and its bitstream packs, but clk_core reaches 61 to 78 MHz against 90 MHz,
+       and clk_tx meets 125 MHz only with router1 (``runs/pnr-whole.md``, run 9).
    * - Recompute after an uncorrectable ring word
      - The device is declared lost after RETRY_LIMIT retries of the same ring data.
    * - REBUILD and the solve from Q
@@ -1404,4 +1425,5 @@ Not yet built
    * - CONTROL bits
      - flush_enable and scrub_enable have no effect.
    * - Timing bounds of the held crossings
-     - Waiting for a routed whole design.
+     - The routed delays exceed one period of the faster clock for the ACK bundle and the channel
+       report; their own bound, the synchronizer latency, is not checked yet.

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Place and route the whole design on several seeds side by side, then summarize and pack the first.
 # A seed that misses timing still writes its routed netlist, so the first seed is always checked.
-# router2 is used because router1 ripped up two arcs for every one it kept on this design's congestion.
+# router2 is the default; ROUTER=router1 also routes the design and gave the better timing in run 9.
 set -euo pipefail
 out=$1
 seeds=$2

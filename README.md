@@ -43,7 +43,8 @@ A test listed in `tests/known_misses.txt` may fail; it is reported as a known mi
 the run fails if it passes (the list must then be updated) or if any other test fails.
 
 Outside CI: `make model` runs the Murphi models (rumur; about 14 minutes), `make pnr` places and routes
-the whole design on four seeds side by side, and `make results` does all of it from a clean checkout.
+the whole design on four seeds side by side (about 45 minutes with router2; `ROUTER=router1` selects
+nextpnr's other router), and `make results` does all of it from a clean checkout.
 Tools used: Yosys 0.69 with read_slang, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus 13, rumur,
 g++ and Python 3. Build outputs go to `build/`.
 
@@ -68,9 +69,10 @@ build and prints the covered share of the RTL's lines per unit folder against 90
 ## Status
 
 Figures come from the runs recorded in `runs/`, each of which names the code it ran on. The test,
-synthesis, packing, TMR and depth figures are from `make test` on commit `6edd329` (described under
-"Continuous integration"). The place-and-route figures are from the netlist of commit `c935e97`, whose RTL is the current
-one (`runs/pnr-whole.md`, run 4 and, with the current floorplan, run 5).
+synthesis, packing, TMR and depth figures are from `make test` on commit `2e45428` (described under
+"Continuous integration"). The place-and-route figures are from the netlist of commit `a86950f`
+(`runs/pnr-whole.md`, run 9); the RTL changes after it (the stripe engine's and scrubber's depth
+cuts and the voted write registers of `ecc_ram_sdp`, +473 LUT4) have not been placed yet.
 
 ### Met
 
@@ -79,46 +81,51 @@ one (`runs/pnr-whole.md`, run 4 and, with the current floorplan, run 5).
 | Reference model: P, Q and rebuild from every one and two lost devices, bit-exact, NDATA 8 and 9 | `make -C refmodel test`: 3,325 checks; `make -C refmodel mutant` fails them with polynomial 0x11B |
 | Murphi models of the message protocol and of the lock and directory pipeline, with liveness | `runs/model-messages.md`, `runs/model-pipeline.md`; 11 rejected variants give their counterexamples |
 | Every unit written in SystemVerilog, NDATA a parameter (8 and 9 lint and elaborate) | `scripts/lint.sh` |
-| Host-write path from both LVDS links to all ten eMMC devices, checked against the reference model | all 12 short top-level cases pass: every acknowledged sector found on flash, P and Q correct (`runs/tb-short.md`) |
+| Host-write path from both LVDS links to all ten eMMC devices, checked against the reference model | all 13 short top-level cases pass: every acknowledged sector found on flash, P and Q correct (`runs/tb-short.md`) |
+| Lost sectors reported | sector_lost: six planted uncorrectable SDRAM words give one SECTOR_LOST event each with its LBA on both links, before the FLUSH_DONE, and six log entries |
 | Reset of each clock domain alone in mid-traffic, with an access right after it | reset_core, reset_emmc, reset_tx, reset_rx_a, reset_rx_b and reset_board pass |
 | Clock loss mid-frame on one link with the other link writing; restart of either end through SYNC | clock_loss and restart_sync pass; Murphi MSG-1 to MSG-4 |
-| Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py`: PASS, 183 copies, 9,114 voted state bits; it fails on a planted half voter |
-| The design fits the device | 65,162 LUT4 of 83,640 in synthesis, 66,972 TRELLIS_COMB (80%), 138 of 208 EBR, 235 of 365 I/O after packing (`runs/synth-whole.md`, run 5) |
-| Copies placed in three separated regions | `scripts/check_placement.py`: PASS on all four seeds of run 4 and both seeds of run 5 (every copy of every unit inside its own strip or band, no overlap; `runs/placement.png`). The pre-route script `flow/legalise.py` moves the two thousand or so copy cells that the static placer's last pass leaves just outside their regions. |
-| Handshakes between the core units leave registers at the sender | `runs/unit-boundaries.md`: registers over 8 LUT levels 3,870 to 475, worst 22 to 11.7. Exceptions: a channel command's valid is masked by the channel's ready, the link's SDRAM write data passes 3 to 4 levels, and the event merge's accept pulse follows its source |
+| Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py`: PASS, 183 copies, 9,309 voted state bits; it fails on a planted half voter |
+| The design fits the device | 65,981 LUT4 of 83,640 in synthesis, 67,807 TRELLIS_COMB (81%), 138 of 208 EBR, 235 of 365 I/O after packing |
+| The design places and routes on the device with the real LPF | run 9h, both seeds routed by router2 (overuse 0 at iterations 95 and 101), and run 9 routed by router1 in 19 minutes; the bitstream of run 9h seed 1 packs with ecppack (`runs/pnr-whole.md`) |
+| Copies placed in three separated regions | `scripts/check_placement.py`: PASS on both seeds of run 9h and on run 9 (every copy of every unit inside its own strip or band; `runs/placement.png`). The pre-route script `flow/legalise.py` moves the two thousand or so copy cells that the static placer's last pass leaves just outside their regions. |
+| Every core-clock register within 8 LUT levels | `make depth`: PASS, 48,062 endpoints, none over 8 (was 3,870 over, worst 22; `runs/unit-boundaries.md` and the merge records) |
 | Pin plan with every port on a ball and I/O standard from the Trellis database | `constraints/make_pins.py`, `scripts/check_lpf.py`, `doc/pinout.rst` |
 | Planted faults in the design and the constraints are caught | `runs/planted-faults.md`: 4 of 4 |
 | No unknown control output after reset (Icarus, four states) | `make fourstate`: 0 of 233 control outputs unknown from 1 us after the board reset to 400 us; an output register fed from a register without reset is caught |
-| The top-level testbench covers 90% of the RTL's lines | `make coverage`: 91.3%, 3,102 of the 3,399 procedural lines that Verilator counts, over the 13 short cases; the unit testbenches alone cover 97.1% (`runs/coverage.md`) |
+| Line coverage of the top-level testbench at least 90% | `make coverage`: 91.3% of 3,399 countable RTL lines over the 13 short cases (`runs/coverage.md`); unit testbenches 97.1% |
 
 ### Open
 
 | Item | State and reason |
 |---|---|
-| Place and route on the full device | Placed, not routed. With the real LPF and the copy regions every seed places in about 35 minutes and passes the placement check. router2 had not converged when the runs were stopped: on the current floorplan (run 5) overuse fell to 13,826 wires at iteration 10, still falling about 5% per iteration, mostly on the tiles' local input wires (`runs/pnr-whole.md`). No routed timing, crossing bound or bitstream exists. |
-| Timing of clk_core at 90 MHz | Missed. Placed estimates are 56.0 to 62.5 MHz over four seeds (35 before the unit ports were registered). `make depth` still finds 475 core-clock registers behind more than 8 LUT levels (worst 11.7): the cache manager's counts into the register block, its directory, scrub flags and copies' next state, and the stripe engine into the cache manager's copies. clk_tx places at 102 to 109 MHz against 125. |
-| Out-of-context timing of each unit a third faster than its clock | After the port registers (`runs/unit-boundaries.md`): met by the link's clk_core (126.7 to 133.6 / 120) and SDRAM (140.3 / 120); the register block meets 120 on two of four seeds (115.4 to 122.2); missed by the stripe engine (108.9 / 120), the link's clk_tx on one of three seeds (161.5 to 169.2 / 166) and rx (155.2 to 162.3 / 166). The cache manager (96.3 / 120 before the change) was not rerun. eMMC met (192.4 and 90.2 / 120 and 67). |
-| Clock crossings bounded from routed delays | `flow/crossings.py` reports every crossing with its worst routed delay against one period of the faster clock; not yet run on a routed design. |
+| Timing of clk_core at 90 MHz | Missed. Routed 60.95 and 62.65 MHz with router2 (run 9h) and 78.20 MHz with router1 (run 9). Every register is within 8 LUT levels, so the rest is route delay across the copy regions. |
+| clk_tx at 125 MHz | Met with router1 (138.24 MHz, run 9); missed with router2 (117.86 and 122.35), whose critical path runs from a link B copy to the return link's byte selection placed 21 columns and 21 rows away, because the link datapath has no region. |
+| Hold timing | Not checked: nextpnr-ecp5 does not report hold. |
+| Four seeds reported on the committed flow | Two seeds of the committed floorplan routed (router2); seeds 1 to 4 of the current netlist were started with router1 (1, 2) and router2 (3, 4) and had not finished. |
+| Clock crossings bounded from routed delays | `flow/crossings.py` ran on the routed designs, but its clock names did not match the LPF, so every pair was reported against a 0 ns bound (fixed since, not yet rerun on a routed design). Read against one period of the faster clock, the held crossings exceed it: the ACK bundle core to tx 11.51 ns against 8 (router1) and the channel report eMMC to core 12.10 and 11.21 ns against 11.11; the other pairs are within it. clk_emmc_capture has no FREQUENCY entry in the LPF, so its crossing to clk_emmc has no bound. |
+| Out-of-context timing of each unit a third faster than its clock | After the port registers (`runs/unit-boundaries.md`): met by the link's clk_core (126.7 to 133.6 / 120) and SDRAM (140.3 / 120); the register block meets 120 on two of four seeds (115.4 to 122.2); missed by the stripe engine (108.9 / 120), the link's clk_tx on one of three seeds (161.5 to 169.2 / 166) and rx (155.2 to 162.3 / 166). Not rerun after the depth cuts. |
 | LUT estimates of the requirements | Over in every unit but the cache manager; see the unit table of `make synth` (`build/synth/units.txt`). |
 | 160 MB/s sustained and the 0.84 s flash-stall case | Not run at full length. The short aliasing_streams case acknowledged 108 + 108 MB/s and flushed 117.7 MB/s over its few stripes. |
 | Degraded partial write, read solved from Q, REBUILD | Not built; the stripe engine ends them with status 2 |
-| SECTOR_LOST events with the lost LBA | Not built; lost sectors are reported to the cache manager, which clears their dirty bits |
 | CONTROL register's flush and scrub enables | Stored, with no effect yet |
 | Upset campaign, netlist smoke test | Not built or not run |
 | Counter saturation at 0xFFFFFFFF | Not simulated (2^32 pulses); the register unit testbench prints it as NOT RUN |
 
 ### Known issues
 
-- Routing has not converged. At 80% of the logic cells and with the SDRAM box deepened, router2 fell
-  to 13,826 overused wires in 10 iterations and was still falling slowly when stopped (it stalled near
-  18,000 with the shallower box and near 25,000 to 28,000 at 87%), mostly on the tiles' local input
-  wires. The worst overuse is now in the SDRAM controller's middle strip, which carries the votes
-  between the outer two, and in the eMMC boxes on EBR row 70, where the staging rings sit. A T-shaped
-  copy layout was tried and was worse.
-- clk_core reaches 56 to 62 MHz after placement, against 90 MHz; the remaining deep logic is listed by
-  `make depth` (a known miss). clk_tx places at 102 to 109 MHz against 125 (119 to 131 on the first
-  placement), although the return links meet a third over their clock out of context; the cause is
-  not found.
+- Routing converges only with the eMMC channels spread over the device: channels 0 and 5 sit under
+  the cache manager and channels 1 and 6 in the top corners, far from their pins, which the eMMC
+  interface budget does not yet account for. router2 turns upward once a few hundred overused wires
+  are left on other floorplans and seeds (runs 6 to 9), and `--router2-alt-weights` falls too slowly.
+- clk_core reaches 61 to 78 MHz after routing against 90 MHz; the link's datapath is not region
+  constrained, which stretches the return link's paths under router2.
+- The crossing check (`flow/crossings.py`) holds every crossing to one period of the faster clock,
+  which the held crossings (ACK bundle, channel descriptor and report) exceed on the routed design,
+  while their real limit is the synchronizer latency; the check does not yet tell them apart.
+- The depth check (`scripts/logic_depth.py`) and the placed-path list (`flow/paths.py`) file the
+  upper half of a 36-bit block RAM's write data (DIB) under the read port's clock, so those inputs
+  are not counted in the core-clock depth; the crossing report has been corrected for this.
 - The reset cases reset a domain while the core is still flushing, but by then both hosts have
   finished writing, so a reset against live host writes is not tested. After a core reset the host
   model sends SYNC with its oldest outstanding sequence number and p = 1, while the interface
@@ -127,16 +134,19 @@ one (`runs/pnr-whole.md`, run 4 and, with the current floorplan, run 5).
   them). Two of them can lead to a silent error: an upset in the stripe engine's SDRAM request address
   or burst count reads the wrong row, whose words still carry good check bits, and an upset in the
   register block's captured request while it waits writes the wrong register. The stripe engine's
-  ring write enable and address can also write into another device's ring half undetected.
+  ring write enable and address can also write into another device's ring half undetected, and so
+  can the lost-sector bitmap sent to the cache manager, which would clear the wrong dirty bit.
 - The cache manager's held records, keep bitmap and directory set buffer keep their own values
   between loads, so an upset in one of the three registers lasts until the field is next loaded
   (outvoted meanwhile). Their outputs at NDATA = 9 pass a multiply-add by 9 and 455 after the voter,
   whose timing has not been measured.
+- The cache manager's directory passes now take one more clock and its controls come from the voted
+  state a clock later; the Murphi pipeline model was not rerun with that timing.
+- While its SECTOR_LOST events wait for the event merge, a stripe keeps its lock; no deadlock was
+  found by reading, but this is not model-checked. With every event source held until taken, the
+  events-dropped counter can no longer count.
 - Several registered flags in the stripe engine are one clock behind what they summarize; each is
   safe only because its source holds for longer, which the RTL comments argue but no test targets.
-- Out of context the stripe engine (108.9 MHz), the register block on two of four seeds and the
-  link's clk_tx on one of three seeds and its rx clock miss a third over their clocks; the cache
-  manager was not rerun after its ports were registered.
 - Every unit but the cache manager is above the requirements' LUT estimate.
 - The eMMC and SDRAM interface budgets rest on assumed device and board delays, marked so in the
   specification; the eMMC input capture register is in the fabric because an ECP5 I/O cell has one clock.
@@ -144,22 +154,25 @@ one (`runs/pnr-whole.md`, run 4 and, with the current floorplan, run 5).
   only channels 0 to 3 have a chunks-written counter.
 - The scrub sweep runs on every idle port cycle, which costs EBR read power; a paced sweep would
   need an interval counter in each sequencer copy.
+- Line coverage does not count continuous assignments or module instances, so the voters and TMR
+  wrappers are not measured; the 90% figure has a margin of 43 lines.
 
 ### Continuous integration
 
 `.ci/run` installs make, g++, python3 and ca-certificates from Debian, checks that Verilator, Yosys,
 nextpnr-ecp5, ecppack and Icarus are on the path, and runs `make test`, which runs its checks side by
-side (`make -j 8`). On commit `6edd329`, from a fresh clone with an empty HOME, it passed in 14 minutes
-12 seconds, and on `7c33bb7` in 14 minutes 27 seconds with the same results.
+side (`make -j 8`) and ends with a table of each check's passed, failed and known-miss counts. On
+commit `CI_COMMIT`, from a fresh clone with an empty HOME, it passed in CI_TIME.
 
 | Step | Result |
 |---|---|
-| lint | Verilator and slang clean for NDATA 8 and 9 (43 waived warnings each: unused signals and parameters, file names, whole-vector UNOPTFLAT) |
+| lint | Verilator and slang clean for NDATA 8 and 9 (44 waived warnings each: unused signals and parameters, file names, whole-vector UNOPTFLAT) |
 | refmodel | 3,325 passed, 0 failed |
-| unit | 11 of 11 suites pass: SECDED, TMR-check and depth-check self-tests, reference-model mutant, SDRAM, eMMC, link, parity and stripe engine (NDATA 8 and 9), cache manager and directory, lock table, register block (NDATA 8 and 9) |
-| tb (short) | 12 model self-tests and 12 of 12 top-level cases pass |
-| synth | no combinational loop; 65,162 LUT4, unit table against the estimates |
-| pack | PASS: 66,972 TRELLIS_COMB of 83,640, 138 DP16KD, 235 I/O, 2 PLL |
-| tmr-check | PASS on the whole netlist: 183 copies, 9,114 voted state bits |
-| depth | known miss: 475 core-clock registers behind more than 8 LUT levels, worst 11.7 |
+| unit | 12 of 12 suites pass: SECDED, TMR-check, depth-check and totals self-tests, reference-model mutant, SDRAM, eMMC, link, parity, stripe engine and event merge (NDATA 8 and 9), cache manager and directory, lock table, register block (NDATA 8 and 9) |
+| tb (short) | 12 model self-tests and 13 of 13 top-level cases pass |
+| synth | no combinational loop; 65,981 LUT4, unit table against the estimates |
+| pack | PASS: 67,807 TRELLIS_COMB of 83,640, 138 DP16KD, 235 I/O, 2 PLL |
+| tmr-check | PASS on the whole netlist: 183 copies, 9,309 voted state bits |
+| depth | PASS: no core-clock register behind more than 8 LUT levels |
 | faults | 4 of 4 planted faults caught |
+| total | 3,376 passed, 0 failed, 0 known misses in 9 checks |

@@ -347,11 +347,104 @@ Two trials on seed 1 changed the eMMC boxes and were dropped:
   columns on rows 70 and 82): overuse 11,466 at iteration 12, worse than run 7, with the middle bands
   around EBR row 70 hottest. The placed clk_tx fell to 89.75 MHz.
 
+## Run 8: router weights and channels moved out of the lower half
+
+Netlist of commit `c935e97` (run 8a) or `a86950f` (8b, 8c and 8d; 65,508 LUT4, with the cache
+manager's depth cuts and SECTOR_LOST), floorplan of run 7 unless stated. router2's `--router2-alt-weights`
+holds the price of a shared wire at a fixed value instead of raising it every iteration, which is the
+behaviour that made every earlier run turn upward.
+
+| Run | Change | Router | Lowest overuse (iteration) | End |
+|---|---|---|---|---|
+| 8a, seeds 1 and 2 | none | alt weights | 10,221 (55), 10,369 (49) | level, stopped |
+| 8b | netlist `a86950f` | alt weights | 11,378 (38) | level, stopped |
+| 8c | channels 0 and 5 in the middle band | alt weights | 5,997 (86) | falling 0.5% per iteration, stopped |
+| 8c | as 8c | default | 1,708 (27) | rising from iteration 28 |
+| 8c, seeds 2 and 3 | as 8c | default | 1,922 (24), 2,287 (26) | rising |
+| 8d | as 8c, SDRAM box 15 rows, cache box moved up | default | 3,374 (18) | rising |
+| 8d | as 8d | alt weights | 12,108 (17) | stopped |
+
+The alternative weights never turn upward but fall far too slowly. Moving channels 0 and 5 out of the
+lower half (run 8c) is what changed the picture: the lower half went from about 84% of its logic sites
+to 73%, and the lowest overuse fell from 8,871 to 1,708. Their rings use EBR row 46 under their boxes,
+and the cache manager's bands shrank to 4 rows (64% full) to make room. Run 8d's other change did not help.
+A router1 run on the 8c placement had 41,456 of its 260,373 arcs left after 13 minutes, still
+falling by about 600 arcs per thousand iterations, when it was stopped to free a core; we had
+misjudged it from run 1.
+
+## Run 9: two more channels out of the lower half
+
+Netlist of `a86950f`. Channels 1 and 6 move to the top corners (rings on EBR row 22), the register
+block to a box beside the SDRAM box, which narrows to columns 33 to 78 (bands 69% full), and the
+remaining six channels get boxes of 15 or 16 rows (`flow/floorplan.py`).
+
+| Run 9, floorplan | Router | Seed | Overuse, lowest (iteration) | Result |
+|---|---|---|---|---|
+| strips in every eMMC box | router2 | 1 | 105 (65) | rising from iteration 66, stopped at 91 (1,272) |
+| strips in every eMMC box | router2 | 2, 3 | about 300 (about 50) | rising, stopped |
+| strips in every eMMC box | router1 | 1 | | routed in 1,116 s |
+| 9h: lower six eMMC boxes in bands | router2 | 1 | 0 (95) | routed |
+| 9h: lower six eMMC boxes in bands | router2 | 2 | 0 (101) | routed |
+
+At the lowest point of seed 1 the last hundred overused wires sat in the middle strips of channels 3
+and 4, the strips that carry the outer copies' votes. With the channels' boxes now 15 or 16 rows high,
+their copies fit as bands (38% full) and vote across the box's 44-column width, as the SDRAM copies
+do, and both seeds of run 9h route with router2. `runs/placement.png` is seed 1 of run 9h; the
+placement check passes on both seeds (2,536 and 2,489 copy cells pulled back by `flow/legalise.py`).
+
+Routed timing, MHz (nextpnr's own analysis after routing; hold is not reported by nextpnr-ecp5 and was
+not checked):
+
+| Run, seed | clk_core (90) | clk_tx (125) | clk_tx90 (125) | clk_emmc (50) | rx_a (125) | rx_b (125) |
+|---|---|---|---|---|---|---|
+| 9h, 1 (router2) | 60.95 | 117.86 | 184.88 | 69.10 | 142.13 | 139.65 |
+| 9h, 2 (router2) | 62.65 | 122.35 | 178.67 | 68.86 | 141.32 | 147.45 |
+| 9, 1 (router1) | 78.20 | 138.24 | 181.36 | 71.37 | 156.30 | 154.92 |
+
+```
+Info:     iter=95 wires=1195963 overused=0 overuse=0 archfail=0
+ERROR: Max frequency for clock                 '$glbnet$clk_tx': 117.86 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock               '$glbnet$clk_core': 60.95 MHz (FAIL at 90.00 MHz)
+Info:     455691 |   118899     334229 |  173   446 |         0|       2.90    1116.25|
+Info: Routing complete.
+ERROR: Max frequency for clock               '$glbnet$clk_core': 78.20 MHz (FAIL at 90.00 MHz)
+```
+
+router1 is timing-driven arc by arc and gives the better result: clk_tx meets its clock and clk_core
+reaches 78 MHz. The router2 critical path on clk_tx runs from a copy of link B's transmit state at
+(120, 44) to the return link's byte selection placed 21 columns and 21 rows away at (99, 65), 2.55 ns
+of route before the first LUT: the link's datapath is not region-constrained and drifts toward the
+return RAM and the cache. The clk_core paths are the known ones (see the depth check), stretched by
+region separation.
+
+The bitstream of run 9h seed 1 packs with ecppack (1.6 MB, not committed).
+
+`flow/crossings.py` ran after routing on all three, but the routed clock nets are named
+`$glbnet$clk_core` and so on, which it did not map to the LPF's clocks, so every pair got a bound of
+0 ns and failed (fixed since, checked on a two-clock test design, not yet rerun on a routed design).
+Read by hand against one period of the faster clock, the worst routed delays are:
+
+| From, to | Bound | 9h seed 1 | 9 (router1) | Worst path (router1) |
+|---|---|---|---|---|
+| core, emmc | 11.11 | 9.87 | 8.28 | channel descriptor into the bus sequencer copies |
+| core, tx | 8.00 | 12.54 | 11.51 | ACK bundle into the return link's copies (held) |
+| core, rx_a / rx_b | 8.00 | 4.09 / 3.87 | 3.10 / 3.21 | read count into its synchronizer |
+| emmc, core | 11.11 | 12.10 | 11.21 | channel report into the port copies (held) |
+| emmc_capture, emmc | none | 1.45 | 1.00 | DAT capture into its retiming register |
+| tx, core | 8.00 | 3.61 | 3.25 | return counts into their synchronizers |
+| tx, tx90 | 8.00 | 5.55 | 5.17 | tx_clk_en retiming |
+| rx_a / rx_b, core | 8.00 | 4.00 / 3.81 | 2.97 / 2.86 | committed count and status into synchronizers |
+
+The core to tx figure of run 9h is the return RAM's write data on its DIB pins, which the report
+filed under the read clock (fixed since). The two held crossings exceed the one-period bound; their
+own bound is the synchronizer latency, which the report does not check yet. clk_emmc_capture has no
+FREQUENCY line in the LPF.
+
 ## Next steps
 
-- Shrink the design. The router runs out of tile inputs, so routing needs fewer LUTs per tile, not a
-  different floorplan. The copies hold most of the logic (three control copies per unit, each with its
-  own voters).
-- Let router2 run to the end on the run 5 floorplan; then relieve the eMMC boxes on EBR row 70 (the
-  rings' data) and what is left of the SDRAM middle strip.
-- The 570 core-clock registers over 8 LUT levels (`make depth`).
+- Put the committed floorplan through router1 on four seeds with the current netlist, and make router1
+  the default if it routes them all.
+- Constrain each link's datapath to an area beside its box, so the return link's byte selection stays
+  near its copies and pins.
+- clk_core at 90 MHz: every register is within 8 LUT levels now, so the remaining time is in routing
+  across the copy regions; the placed and routed paths show which voters to move.
