@@ -69,7 +69,7 @@ build and prints the covered share of the RTL's lines per unit folder against 90
 ## Status
 
 Figures come from the runs recorded in `runs/`, each of which names the code it ran on. The test,
-synthesis, packing, TMR and depth figures are from `make test` on commit `2e45428` (described under
+synthesis, packing, TMR and depth figures are from `make test` on commit `37c81e3` (described under
 "Continuous integration"). The place-and-route figures are from the netlist of commit `a86950f`
 (`runs/pnr-whole.md`, run 9); the RTL changes after it (the stripe engine's and scrubber's depth
 cuts and the voted write registers of `ecc_ram_sdp`, +473 LUT4) have not been placed yet.
@@ -162,7 +162,7 @@ cuts and the voted write registers of `ecc_ram_sdp`, +473 LUT4) have not been pl
 `.ci/run` installs make, g++, python3 and ca-certificates from Debian, checks that Verilator, Yosys,
 nextpnr-ecp5, ecppack and Icarus are on the path, and runs `make test`, which runs its checks side by
 side (`make -j 8`) and ends with a table of each check's passed, failed and known-miss counts. On
-commit `CI_COMMIT`, from a fresh clone with an empty HOME, it passed in CI_TIME.
+commit `37c81e3`, from a fresh clone with an empty HOME, it passed in 12 minutes 1 second.
 
 | Step | Result |
 |---|---|
