@@ -761,7 +761,7 @@ device until they were turned into bands (``runs/pnr-whole.md``, runs 6 and 9).
      - middle 4
      - last 4
 
-Every copy region is filled to between 38% and 75% by the run 9 netlist. The staging rings of each
+Every copy region is filled to between 38% and 75% by the run 10 netlist. The staging rings of each
 channel are held to one EBR row (22, 46, 70 or 82, the only EBR rows of the device) in or next to the
 channel's box: rows 46 under channels 0 and 5 and 22 above channels 1 and 6, in those channels' own
 columns, row 70 for channels 2, 3, 7 and 8 and row 82 for channels 4 and 9. The unit is found from the
@@ -1010,9 +1010,9 @@ Clock crossings
 
 The held multi-bit crossings (bundle, descriptor, report) need a maximum-delay bound in the routed
 design below the synchronizer latency. ``flow/crossings.py`` checks every crossing against one period
-of the faster of its two clocks, which is below that latency. On the routed designs of run 9 the
-ACK bundle (core to tx, 11.51 ns against 8 ns) and the channel report (eMMC to core, up to 12.10 ns
-against 11.11 ns) exceed that bound, while every synchronized crossing is within it. Whether the
+of the faster of its two clocks, which is below that latency. On the routed design of run 10 the
+ACK bundle (core to tx, up to 11.24 ns against 8 ns) and the channel report (eMMC to core, up to
+11.62 ns against 11.11 ns) exceed that bound, while every synchronized crossing is within it. Whether the
 held crossings meet their own bound has not been checked, because the report does not yet tell them
 apart.
 
@@ -1413,8 +1413,8 @@ Not yet built
    * - Item
      - Effect
    * - Timing of the routed whole design
-     - The design routes and its bitstream packs, but clk_core reaches 61 to 78 MHz against 90 MHz,
-       and clk_tx meets 125 MHz only with router1 (``runs/pnr-whole.md``, run 9).
+     - The design routes with router1 and its bitstream packs, but clk_core reaches 78 to 79 MHz
+       against 90 MHz (``runs/pnr-whole.md``, run 10). Every other clock meets its frequency.
    * - Recompute after an uncorrectable ring word
      - The device is declared lost after RETRY_LIMIT retries of the same ring data.
    * - REBUILD and the solve from Q

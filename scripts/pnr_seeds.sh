@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
 # Place and route the whole design on several seeds side by side, then summarize and pack the first.
 # A seed that misses timing still writes its routed netlist, so the first seed is always checked.
-# router2 is the default; ROUTER=router1 also routes the design and gave the better timing in run 9.
+# router1 is the default: it routed every seed of the committed floorplan given to it, with better timing
+# than router2, which routed both seeds of run 9h but turned upward on both of run 10 (runs/pnr-whole.md).
 set -euo pipefail
 out=$1
 seeds=$2
 json=${JSON:-build/synth/hr_top.json}
 placer=${PLACER:-static}
 threads=${THREADS:-3}
-router=${ROUTER:-router2}
+router=${ROUTER:-router1}
 # Further nextpnr options for a trial, e.g. NEXTPNR_ARGS="--placer-heap-beta 0.8"; a run record names them.
 read -r -a extra <<< "${NEXTPNR_ARGS:-}"
 # HEATMAP=1 writes router2's congestion maps for every iteration into each seed's folder.

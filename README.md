@@ -43,8 +43,8 @@ A test listed in `tests/known_misses.txt` may fail; it is reported as a known mi
 the run fails if it passes (the list must then be updated) or if any other test fails.
 
 Outside CI: `make model` runs the Murphi models (rumur; about 14 minutes), `make pnr` places and routes
-the whole design on four seeds side by side (about 45 minutes with router2; `ROUTER=router1` selects
-nextpnr's other router), and `make results` does all of it from a clean checkout.
+the whole design on four seeds side by side (about 45 minutes with router1, the default;
+`ROUTER=router2` selects nextpnr's other router), and `make results` does all of it from a clean checkout.
 Tools used: Yosys 0.69 with read_slang, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus 13, rumur,
 g++ and Python 3. Build outputs go to `build/`.
 
@@ -70,9 +70,9 @@ build and prints the covered share of the RTL's lines per unit folder against 90
 
 Figures come from the runs recorded in `runs/`, each of which names the code it ran on. The test,
 synthesis, packing, TMR and depth figures are from `make test` on commit `37c81e3` (described under
-"Continuous integration"). The place-and-route figures are from the netlist of commit `a86950f`
-(`runs/pnr-whole.md`, run 9); the RTL changes after it (the stripe engine's and scrubber's depth
-cuts and the voted write registers of `ecc_ram_sdp`, +473 LUT4) have not been placed yet.
+"Continuous integration"). The place-and-route figures are from the netlist of commit `e2a8d98`,
+whose RTL is the current one, on the committed floorplan (`runs/pnr-whole.md`, run 10; runs 6 to 9
+show how the floorplan was reached).
 
 ### Met
 
@@ -87,8 +87,8 @@ cuts and the voted write registers of `ecc_ram_sdp`, +473 LUT4) have not been pl
 | Clock loss mid-frame on one link with the other link writing; restart of either end through SYNC | clock_loss and restart_sync pass; Murphi MSG-1 to MSG-4 |
 | Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py`: PASS, 183 copies, 9,309 voted state bits; it fails on a planted half voter |
 | The design fits the device | 65,981 LUT4 of 83,640 in synthesis, 67,807 TRELLIS_COMB (81%), 138 of 208 EBR, 235 of 365 I/O after packing |
-| The design places and routes on the device with the real LPF | run 9h, both seeds routed by router2 (overuse 0 at iterations 95 and 101), and run 9 routed by router1 in 19 minutes; the bitstream of run 9h seed 1 packs with ecppack (`runs/pnr-whole.md`) |
-| Copies placed in three separated regions | `scripts/check_placement.py`: PASS on both seeds of run 9h and on run 9 (every copy of every unit inside its own strip or band; `runs/placement.png`). The pre-route script `flow/legalise.py` moves the two thousand or so copy cells that the static placer's last pass leaves just outside their regions. |
+| The design places and routes on the device with the real LPF | run 10: seeds 1 and 2 routed by router1 in about 20 minutes each, and the bitstream of seed 1 packs with ecppack; the previous netlist routed with router2 too (run 9h, both seeds) (`runs/pnr-whole.md`) |
+| Copies placed in three separated regions | `scripts/check_placement.py`: PASS on the routed netlists of run 10 and on runs 9 and 9h (every copy of every unit inside its own strip or band; `runs/placement.png` is run 10 seed 1). The pre-route script `flow/legalise.py` moves the two thousand or so copy cells that the static placer's last pass leaves just outside their regions. |
 | Every core-clock register within 8 LUT levels | `make depth`: PASS, 48,062 endpoints, none over 8 (was 3,870 over, worst 22; `runs/unit-boundaries.md` and the merge records) |
 | Pin plan with every port on a ball and I/O standard from the Trellis database | `constraints/make_pins.py`, `scripts/check_lpf.py`, `doc/pinout.rst` |
 | Planted faults in the design and the constraints are caught | `runs/planted-faults.md`: 4 of 4 |
@@ -99,11 +99,11 @@ cuts and the voted write registers of `ecc_ram_sdp`, +473 LUT4) have not been pl
 
 | Item | State and reason |
 |---|---|
-| Timing of clk_core at 90 MHz | Missed. Routed 60.95 and 62.65 MHz with router2 (run 9h) and 78.20 MHz with router1 (run 9). Every register is within 8 LUT levels, so the rest is route delay across the copy regions. |
-| clk_tx at 125 MHz | Met with router1 (138.24 MHz, run 9); missed with router2 (117.86 and 122.35), whose critical path runs from a link B copy to the return link's byte selection placed 21 columns and 21 rows away, because the link datapath has no region. |
+| Timing of clk_core at 90 MHz | Missed. Routed 79.06 and 78.08 MHz with router1 (run 10); 60.95 and 62.65 MHz with router2 on the previous netlist (run 9h). Every register is within 8 LUT levels, so the rest is route delay across the copy regions. |
+| clk_tx at 125 MHz | Met with router1 (132.91 and 135.12 MHz, run 10; rx_a, rx_b, clk_tx90 and clk_emmc met as well); missed with router2 on the previous netlist (117.86 and 122.35), whose critical path runs from a link B copy to the return link's byte selection placed 21 columns and 21 rows away, because the link datapath has no region. |
 | Hold timing | Not checked: nextpnr-ecp5 does not report hold. |
-| Four seeds reported on the committed flow | Two seeds of the committed floorplan routed (router2); seeds 1 to 4 of the current netlist were started with router1 (1, 2) and router2 (3, 4) and had not finished. |
-| Clock crossings bounded from routed delays | `flow/crossings.py` ran on the routed designs, but its clock names did not match the LPF, so every pair was reported against a 0 ns bound (fixed since, not yet rerun on a routed design). Read against one period of the faster clock, the held crossings exceed it: the ACK bundle core to tx 11.51 ns against 8 (router1) and the channel report eMMC to core 12.10 and 11.21 ns against 11.11; the other pairs are within it. clk_emmc_capture has no FREQUENCY entry in the LPF, so its crossing to clk_emmc has no bound. |
+| Four seeds reported on the committed flow | Run 10 ran four seeds of the current netlist: router1 routed seeds 1 and 2, router2 turned upward on seeds 3 and 4 (lowest overuse 1,370 and 1,943) and they were stopped. Seeds 3 and 4 have not been run with router1, which is now the default. |
+| Clock crossings bounded from routed delays | `flow/crossings.py` on run 10: every synchronized crossing is within one period of the faster clock; the held ACK bundle (core to tx, 10.67 and 11.24 ns against 8) and on seed 1 the held channel report (eMMC to core, 11.62 ns against 11.11) exceed it, while their own bound, the synchronizer latency, is not checked yet. clk_emmc_capture has no FREQUENCY entry in the LPF, so its crossing to clk_emmc has no bound. |
 | Out-of-context timing of each unit a third faster than its clock | After the port registers (`runs/unit-boundaries.md`): met by the link's clk_core (126.7 to 133.6 / 120) and SDRAM (140.3 / 120); the register block meets 120 on two of four seeds (115.4 to 122.2); missed by the stripe engine (108.9 / 120), the link's clk_tx on one of three seeds (161.5 to 169.2 / 166) and rx (155.2 to 162.3 / 166). Not rerun after the depth cuts. |
 | LUT estimates of the requirements | Over in every unit but the cache manager; see the unit table of `make synth` (`build/synth/units.txt`). |
 | 160 MB/s sustained and the 0.84 s flash-stall case | Not run at full length. The short aliasing_streams case acknowledged 108 + 108 MB/s and flushed 117.7 MB/s over its few stripes. |
@@ -116,16 +116,18 @@ cuts and the voted write registers of `ecc_ram_sdp`, +473 LUT4) have not been pl
 
 - Routing converges only with the eMMC channels spread over the device: channels 0 and 5 sit under
   the cache manager and channels 1 and 6 in the top corners, far from their pins, which the eMMC
-  interface budget does not yet account for. router2 turns upward once a few hundred overused wires
-  are left on other floorplans and seeds (runs 6 to 9), and `--router2-alt-weights` falls too slowly.
-- clk_core reaches 61 to 78 MHz after routing against 90 MHz; the link's datapath is not region
-  constrained, which stretches the return link's paths under router2.
+  interface budget does not yet account for. router2 turns upward once a few hundred to a few
+  thousand overused wires are left on most floorplans and seeds (runs 6 to 10), and
+  `--router2-alt-weights` falls too slowly; router1 is the default now.
+- clk_core reaches 78 to 79 MHz after routing with router1 against 90 MHz; the link's datapath is not
+  region constrained, which stretched the return link's paths under router2.
 - The crossing check (`flow/crossings.py`) holds every crossing to one period of the faster clock,
   which the held crossings (ACK bundle, channel descriptor and report) exceed on the routed design,
   while their real limit is the synchronizer latency; the check does not yet tell them apart.
 - The depth check (`scripts/logic_depth.py`) and the placed-path list (`flow/paths.py`) file the
   upper half of a 36-bit block RAM's write data (DIB) under the read port's clock, so those inputs
   are not counted in the core-clock depth; the crossing report has been corrected for this.
+- Hold timing is not reported by nextpnr-ecp5 and has not been checked.
 - The reset cases reset a domain while the core is still flushing, but by then both hosts have
   finished writing, so a reset against live host writes is not tested. After a core reset the host
   model sends SYNC with its oldest outstanding sequence number and p = 1, while the interface

@@ -440,10 +440,51 @@ filed under the read clock (fixed since). The two held crossings exceed the one-
 own bound is the synchronizer latency, which the report does not check yet. clk_emmc_capture has no
 FREQUENCY line in the LPF.
 
+## Run 10: the current netlist on the committed floorplan
+
+Netlist of commit `e2a8d98` (65,981 LUT4, every core-clock register within 8 LUT levels), floorplan
+of run 9h, four seeds side by side: router1 on seeds 1 and 2, router2 on seeds 3 and 4.
+
+| Seed | Router | Result | clk_core (90) | clk_tx (125) | clk_tx90 | clk_emmc (50) | rx_a | rx_b |
+|---|---|---|---|---|---|---|---|---|
+| 1 | router1 | routed in 1,195 s | 79.06 | 132.91 | 181.36 | 76.13 | 150.60 | 156.45 |
+| 2 | router1 | routed in 1,277 s | 78.08 | 135.12 | 184.88 | 79.07 | 159.24 | 164.04 |
+| 3 | router2 | lowest 1,370 overused wires at iteration 21, 4,324 at 38; stopped | | | | | | |
+| 4 | router2 | lowest 1,943 at iteration 19, 6,101 at 35; stopped | | | | | | |
+
+Routed MHz from nextpnr's analysis. The placement check passes on the routed netlists (2,628 and 2,675
+copy cells pulled back), and the bitstream of seed 1 packs with ecppack (1.6 MB, not committed).
+`runs/placement.png` is seed 1. router1 is now the default of `scripts/pnr_seeds.sh`, because it
+routed every seed given to it on the committed floorplan and router2 did not.
+
+```
+Info:     455149 |   116990     335603 |   19   104 |         0|       2.22    1195.39|
+Info: Routing complete.
+Info: Max frequency for clock                 '$glbnet$clk_tx': 132.91 MHz (PASS at 125.00 MHz)
+ERROR: Max frequency for clock               '$glbnet$clk_core': 79.06 MHz (FAIL at 90.00 MHz)
+```
+
+The crossing report, with its clock names fixed, now runs on the routed design:
+
+```
+from           to              sinks  worst ns  bound ns  result
+clk_core       clk_emmc          600      8.13     11.11  ok
+clk_core       clk_tx             76     10.67      8.00  FAIL
+    worst: core.u_link_b.cmd.bundle_q_TRELLIS_FF_Q_1 -> core.u_link_b.tx.copy_c.state_q_TRELLIS_FF_Q_56.DI
+clk_emmc       clk_core          390     11.62     11.11  FAIL
+    worst: core.u_emmc[3].u_channel.bus_control.copy_c.state_q_TRELLIS_FF_Q_21 -> core.u_emmc[3].u_channel.port_control.copy_c.state_q_TRELLIS_FF_Q_8.DI
+clk_emmc_capture clk_emmc           90      0.81      0.00  FAIL
+crossings: 1277 sinks in 10 clock pairs, 3 over their bound
+```
+
+Seed 2: core to tx 11.24 ns, and the channel report within its bound. The two held crossings (ACK
+bundle, channel report) exceed one period of the faster clock; clk_emmc_capture has no period in the
+LPF. Every synchronized crossing is within its bound.
+
 ## Next steps
 
-- Put the committed floorplan through router1 on four seeds with the current netlist, and make router1
-  the default if it routes them all.
+- Route seeds 3 and 4 of the current netlist with router1, so that four seeds are reported.
+- Bound the held crossings by the synchronizer latency and add clk_emmc_capture to the LPF.
 - Constrain each link's datapath to an area beside its box, so the return link's byte selection stays
   near its copies and pins.
 - clk_core at 90 MHz: every register is within 8 LUT levels now, so the remaining time is in routing
