@@ -71,21 +71,6 @@ def clock_of(cell, port):
 COMB = ("TRELLIS_COMB",)
 COMB_INPUTS = ("A", "B", "C", "D", "M", "FCI", "FXA", "FXB", "WD", "WAD0", "WAD1", "WAD2", "WAD3")
 
-CONSTANTS = ("$PACKER_GND_NET", "$PACKER_VCC_NET")
-
-# Each net's users by cell and pin, built once, because the bindings only list them.
-user_maps = {}
-
-
-def routed_delay(net, cell_name, port):
-    users = user_maps.get(net.name)
-    if users is None:
-        users = {(user.cell.name, user.port): user for user in users_of(net)}
-        user_maps[net.name] = users
-    user = users.get((cell_name, port))
-    return ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user)) if user is not None else 0.0
-
-
 # The clocked sources behind each net, as the worst delay and source per clock, from the source pin to
 # the net's driver output. Synthesis rejects combinational loops, so a net met again while its own
 # cone is being walked can only be a LUT-RAM or carry feedback and adds nothing.
@@ -105,7 +90,7 @@ def sources(net):
             for name, info in cell.ports:
                 if name not in COMB_INPUTS or info.net is None:
                     continue
-                wire = routed_delay(info.net, cell.name, name)
+                wire = pin_delay(info.net, cell.name, name)
                 for clock, (delay, source) in sources(info.net).items():
                     total = delay + wire + LUT_NS
                     if total > found.get(clock, (-1.0, None))[0]:
@@ -127,7 +112,7 @@ for name, cell in ctx.cells:
         sink_clock = clock_of(cell, port)
         if sink_clock is None:
             continue
-        wire = routed_delay(info.net, name, port)
+        wire = pin_delay(info.net, name, port)
         for source_clock, (delay, source) in sources(info.net).items():
             if source_clock != sink_clock:
                 crossings[(source_clock, sink_clock)].append((delay + wire, source, name, port))

@@ -11,7 +11,6 @@ LUT_NS = 0.45
 OUT = os.environ.get("PATHS_OUT", "paths.txt")
 PLACEMENT = os.environ.get("PLACEMENT_OUT", os.path.join(os.path.dirname(OUT), "placement.tsv"))
 COMB_INPUTS = ("A", "B", "C", "D", "M", "FCI", "FXA", "FXB")
-CONSTANTS = ("$PACKER_GND_NET", "$PACKER_VCC_NET")  # not timed; their route delays are meaningless
 
 
 def clock_of(cell, pin):
