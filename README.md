@@ -92,7 +92,7 @@ show how the floorplan was reached).
 | Every core-clock register within 8 LUT levels | `make depth`: PASS, 48,062 endpoints, none over 8 (was 3,870 over, worst 22; `runs/unit-boundaries.md` and the merge records) |
 | Pin plan with every port on a ball and I/O standard from the Trellis database | `constraints/make_pins.py`, `scripts/check_lpf.py`, `doc/pinout.rst` |
 | Planted faults in the design and the constraints are caught | `runs/planted-faults.md`: 4 of 4 |
-| No unknown control output after reset (Icarus, four states) | `make fourstate`: 0 of 233 control outputs unknown from 1 us after the board reset to 400 us; an output register fed from a register without reset is caught |
+| No unknown control output after reset (Icarus, four states) | `make fourstate` on the RTL of `6db358e`: 0 of 233 control outputs unknown from 1 us after the board reset to 400 us; an output register fed from a register without reset is caught (`runs/fourstate.md`). Not rerun on the current RTL. |
 | Line coverage of the top-level testbench at least 90% | `make coverage`: 91.3% of 3,399 countable RTL lines over the 13 short cases (`runs/coverage.md`); unit testbenches 97.1% |
 
 ### Open
