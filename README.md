@@ -93,7 +93,7 @@ show how the floorplan was reached).
 | Pin plan with every port on a ball and I/O standard from the Trellis database | `constraints/make_pins.py`, `scripts/check_lpf.py`, `doc/pinout.rst` |
 | Planted faults in the design and the constraints are caught | `runs/planted-faults.md`: 4 of 4 |
 | No unknown control output after reset (Icarus, four states) | `make fourstate` on the RTL of `6db358e`: 0 of 233 control outputs unknown from 1 us after the board reset to 400 us; an output register fed from a register without reset is caught (`runs/fourstate.md`). Not rerun on the current RTL. |
-| Line coverage of the top-level testbench at least 90% | `make coverage`: 91.3% of 3,399 countable RTL lines over the 13 short cases (`runs/coverage.md`); unit testbenches 97.1% |
+| Line coverage of the top-level testbench at least 90% | `make coverage` on the RTL of `a86950f`: 91.3% of 3,399 countable RTL lines over the 13 short cases (`runs/coverage.md`); unit testbenches 97.1% |
 
 ### Open
 

@@ -76,3 +76,16 @@ sequencer tells it (`warm_start`). On the merged code every case passes.
 | reset_board | pass: 360 writes, 6 stripes, 423 s with eight cases side by side |
 
 The same results came from `make test` in a fresh clone of the main line (see the README).
+
+## Commit `37c81e3`: thirteen cases
+
+The fresh-clone CI run of `37c81e3` (12 minutes 1 second) adds the sector_lost case: six planted
+uncorrectable SDRAM words give one SECTOR_LOST event each, with its LBA, on both links and in the
+error log before the FLUSH_DONE, and the scoreboard accepts exactly those sectors as lost. All 13
+short cases and the 12 model self-tests pass.
+
+```
+PASS sector_lost: 140 acknowledged writes, 2 stripes checked, 0 flash failures; 6 sectors of stripe 2597 lost, each reported once on both links and in the log
+13 passed, 0 failed
+PASS make test: 3376 passed, 0 failed, 0 known misses in 9 checks
+```
