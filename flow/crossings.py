@@ -101,7 +101,7 @@ def data_width(cell):
 # Each clocked cell type with the clock of each of its data pins.
 def pin_clock(cell, port):
     if cell.type == "TRELLIS_FF":
-        return "CLK" if port in ("DI", "M", "CE", "Q") else None
+        return "CLK" if port in ("DI", "M", "CE", "LSR", "Q") else None
     if cell.type == "DP16KD":
         match = re.match(r"(DI|AD|DO|CE|OCE|WE|CS)([AB])", port)
         if match is None:
@@ -160,12 +160,15 @@ def sources(net):
 
 # WALK EVERY CLOCKED SINK
 # A path from a held bundle's source into one of its listed destinations gets the bundle's bound, every
-# other crossing path one period of the faster clock.
+# other crossing path one period of the faster clock. A flip-flop's set or reset input counts as a sink,
+# so a reset asserted from another domain (a rebuild's channel reset, a domain reset pulse) is listed.
 sys.setrecursionlimit(100000)
 crossings = defaultdict(list)
 for name, cell in ctx.cells:
     for port, info in cell.ports:
-        if info.net is None or port.startswith("CLK") or port.startswith("LSR") or port.startswith("RST"):
+        if info.net is None or port.startswith("CLK") or port.startswith("RST"):
+            continue
+        if port.startswith("LSR") and cell.type != "TRELLIS_FF":
             continue
         sink_clock = clock_of(cell, port)
         if sink_clock is None:
@@ -175,7 +178,9 @@ for name, cell in ctx.cells:
             if source_clock == sink_clock:
                 continue
             bundle = held_bundle(tag, name)
-            if (source_clock, sink_clock) in PHASE_PAIRS:
+            if port == "LSR":
+                kind = "reset"
+            elif (source_clock, sink_clock) in PHASE_PAIRS:
                 kind = "phase"
             else:
                 kind = bundle["name"] if bundle else "one period"
@@ -184,11 +189,13 @@ for name, cell in ctx.cells:
 # BOUNDS
 # One period of the faster clock lets a Gray count or a level move by at most one step per sample of
 # the synchronizer. Held data must arrive before its enable has passed the synchronizer and reached the
-# register that takes the data, at least the enable's stages times the destination period.
+# register that takes the data, at least the enable's stages times the destination period. A reset from
+# another domain gets one period as well, so that the three copies of a reset synchronizer see its
+# release at most one destination edge apart.
 def bound_of(source_clock, sink_clock, kind):
     if kind == "phase":
         return phase_bound(source_clock, sink_clock)
-    if kind == "one period":
+    if kind in ("one period", "reset"):
         return min(periods.get(source_clock, 0.0), periods.get(sink_clock, 0.0))
     bundle = next(b for b in bundles if b["name"] == kind)
     if source_clock not in periods or sink_clock not in periods:

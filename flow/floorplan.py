@@ -17,27 +17,32 @@ UNITS = {
     "link_a": (2, 17, 21, 47, "v"),
     "link_b": (105, 17, 124, 47, "v"),
     "cache":  (24, 23, 102, 38, "h"),
-    "stripe": (47, 48, 78, 93, "v"),
+    "stripe": (45, 48, 80, 93, "v"),
     "emmc0":  (24, 39, 62, 47, "v"),
     "emmc1":  (2, 2, 30, 15, "v"),
-    "emmc2":  (2, 48, 45, 62, "h"),
-    "emmc3":  (2, 63, 45, 77, "h"),
-    "emmc4":  (2, 78, 45, 93, "h"),
+    "emmc2":  (2, 48, 43, 62, "h"),
+    "emmc3":  (2, 63, 43, 77, "h"),
+    "emmc4":  (2, 78, 43, 93, "h"),
     "emmc5":  (64, 39, 102, 47, "v"),
     "emmc6":  (98, 2, 124, 16, "v"),
-    "emmc7":  (81, 48, 124, 62, "h"),
-    "emmc8":  (81, 63, 124, 77, "h"),
-    "emmc9":  (81, 78, 124, 93, "h"),
+    "emmc7":  (82, 48, 124, 62, "h"),
+    "emmc8":  (82, 63, 124, 77, "h"),
+    "emmc9":  (82, 78, 124, 93, "h"),
 }
 
 # Copies of one unit are kept this many tile columns or rows apart, and no further.
 GAP = 1
 
-# Areas for the datapath of a unit (every cell of the unit outside the copies, block RAMs aside), by
-# unit. None is held today. Every unit's datapath held to its own box did not route (run 13), and the
-# register block's datapath held to 76, 2, 104, 37 pushed the cache manager's datapath out of its bands
-# and lost 4 to 6 MHz (run 15).
-DATAPATH_BOXES = {}
+# Areas for the datapath of a unit (every cell of the unit outside the copies, block RAMs aside), each a
+# list of rectangles. Every unit's datapath held to its own box did not route (run 13), and the register
+# block's datapath held beside its box pushed the cache manager's datapath down into the stripe engine's
+# box (run 15). The cache manager's datapath is held out of the stripe engine's box, so the paths from its
+# copies to the stripe engine's boundary registers do not cross that box twice. Its area is the middle
+# band from the register block down to the stripe engine and the two eMMC boxes on either side of the
+# stripe engine's top rows, where the channel copies leave more than half of the sites free.
+DATAPATH_BOXES = {
+    "cache": ((22, 17, 104, 47), (2, 48, 44, 62), (81, 48, 124, 62)),
+}
 
 # Staging rings by EBR row. The EBR rows are 22, 46, 70 and 82, and left to the placer the rings of
 # three channels a side went to row 70, where their traffic crossed the other channels' boxes. Every
@@ -104,7 +109,7 @@ def ram_box(name):
 
 
 def datapath_box(name):
-    # The unit box that holds a datapath cell, or None for a copy cell or a cell held nowhere.
+    # The area that holds a datapath cell, or None for a copy cell or a cell held nowhere.
     unit = unit_of(name)
     if unit not in DATAPATH_BOXES or copy_of(name) is not None:
         return None
@@ -168,8 +173,13 @@ def capture_sites(ctx):
 
 
 def region_box(key):
+    # The rectangles of a region: one for a copy, one or more for a unit's datapath.
     unit, letter = key
-    return copy_box(unit, letter) if letter else DATAPATH_BOXES[unit]
+    return (copy_box(unit, letter),) if letter else DATAPATH_BOXES[unit]
+
+
+def within(area, x, y):
+    return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in area)
 
 
 def assign_regions(ctx):

@@ -19,8 +19,8 @@ def box_of(name):
     return None if region is None else region_box(region)
 
 
-def inside(box, loc):
-    return box[0] <= loc.x <= box[2] and box[1] <= loc.y <= box[3]
+def inside(area, loc):
+    return within(area, loc.x, loc.y)
 
 
 def di_driver(flip_flop):

@@ -39,16 +39,16 @@ module hr_core #(
   // RESETS
   // The rx domains are reset by their links' clock monitors, which drain the RX FIFO reader first;
   // a software rx reset runs the same sequence.
-  logic       rst_core_n, rst_emmc_n, rst_tx_n;
+  logic       rst_core_n, rst_regs_n, rst_emmc_n, rst_tx_n;
   logic [4:0] domain_reset;
-  logic       core_reset_reported, core_reset_by_request;
+  logic       core_reset_reported, core_reset_by_request, core_reset_warm;
 
   reset_ctl u_reset (
     .clk_core, .clk_emmc, .clk_tx,
     .rst_board_n, .pll_a_locked, .pll_b_locked,
     .soft_request(domain_reset[2:0]),
-    .core_reset_reported, .core_reset_by_request,
-    .rst_core_n, .rst_emmc_n, .rst_tx_n
+    .core_reset_reported, .core_reset_by_request, .core_reset_warm,
+    .rst_core_n, .rst_regs_n, .rst_emmc_n, .rst_tx_n
   );
 
   // SETTINGS
@@ -163,7 +163,7 @@ module hr_core #(
   // SDRAM
   (* keep_hierarchy *)
   sdram_top u_sdram (
-    .clk_core, .rst_core_n, .warm_start(core_reset_by_request), .scrub_enable,
+    .clk_core, .rst_core_n, .warm_start(core_reset_warm), .scrub_enable,
     .sd_req_valid, .sd_req_ready, .sd_req_write, .sd_req_addr, .sd_req_bursts,
     .sd_wr_pull, .sd_wr_data, .sd_wr_done,
     .sd_rd_valid, .sd_rd_data, .sd_rd_single, .sd_rd_double, .sd_rd_done,
@@ -378,7 +378,7 @@ module hr_core #(
   // REGISTERS
   (* keep_hierarchy *)
   regs_top #(.NDATA(NDATA), .NCOUNTERS(NCOUNTERS), .NSOURCES(NDEV), .MULTI(MULTI)) u_regs (
-    .clk(clk_core), .rst_n(rst_core_n),
+    .clk(clk_core), .rst_n(rst_regs_n),
     .reg_req_valid, .reg_req_ready, .reg_req_write, .reg_req_addr, .reg_req_wdata,
     .reg_resp_valid, .reg_resp_rdata,
     .event_valid, .event_ready, .event_links, .event_code, .event_arg,

@@ -9,7 +9,9 @@ module reset_ctl (
   input  logic [2:0] soft_request,    // core, emmc, tx, from the DOMAIN_RESET register
   input  logic       core_reset_reported,
   output logic       core_reset_by_request,
+  output logic       core_reset_warm,       // core_reset_by_request for the SDRAM controller
   output logic       rst_core_n,
+  output logic       rst_regs_n,            // rst_core_n for the register block
   output logic       rst_emmc_n,
   output logic       rst_tx_n
 );
@@ -19,6 +21,7 @@ module reset_ctl (
   logic [2:0][2:0] copy_pulse;
   logic [2:0]      copy_core_pulsed;
   logic [2:0]      pulse;
+  logic            core_pulsed;
   logic            rst_always_n;
 
   // The pulse generator sees only the board reset, so a core pulse outlives the reset it causes.
@@ -36,12 +39,46 @@ module reset_ctl (
 
   tmr_vote #(.WIDTH(4)) vote (
     .a({copy_core_pulsed[0], copy_pulse[0]}), .b({copy_core_pulsed[1], copy_pulse[1]}),
-    .c({copy_core_pulsed[2], copy_pulse[2]}), .y({core_reset_by_request, pulse})
+    .c({copy_core_pulsed[2], copy_pulse[2]}), .y({core_pulsed, pulse})
   );
+
+  // CORE PULSE FLAG
+  // The flag is registered once for the event merge and once for the SDRAM controller, so each copy can
+  // be placed beside its reader instead of beside the reset pins. Both are set 128 cycles before the core
+  // reset ends and stay set until the event is taken, so the extra cycle is never seen by either reader.
+  (* keep *) logic event_flag_plain, event_flag_reset, event_flag_set;
+  (* keep *) logic warm_flag_plain, warm_flag_reset, warm_flag_set;
+
+  always_ff @(posedge clk_core) begin
+    event_flag_plain <= core_pulsed;
+    warm_flag_plain  <= core_pulsed;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_always_n)
+    if (!rst_always_n) begin
+      event_flag_reset <= 1'b0;
+      event_flag_set   <= 1'b1;
+      warm_flag_reset  <= 1'b0;
+      warm_flag_set    <= 1'b1;
+    end else begin
+      event_flag_reset <= core_pulsed;
+      event_flag_set   <= core_pulsed;
+      warm_flag_reset  <= core_pulsed;
+      warm_flag_set    <= core_pulsed;
+    end
+
+  tmr_vote #(.WIDTH(1)) vote_event_flag (.a(event_flag_plain), .b(event_flag_reset), .c(event_flag_set),
+                                         .y(core_reset_by_request));
+  tmr_vote #(.WIDTH(1)) vote_warm_flag (.a(warm_flag_plain), .b(warm_flag_reset), .c(warm_flag_set),
+                                        .y(core_reset_warm));
 
   // DOMAIN RESETS
   // Each domain's reset is asserted asynchronously by any of its sources and released on its own clock.
+  // The register block has a synchronizer of its own, because one voter could not reach its flip-flops
+  // and the rest of the core in one period. Both chains leave reset in the same cycle, because their
+  // reset input is released from clk_core registers.
   reset_sync_tmr core_sync (.clk(clk_core), .arst_n(rst_always_n && !pulse[0]), .rst_n(rst_core_n));
+  reset_sync_tmr regs_sync (.clk(clk_core), .arst_n(rst_always_n && !pulse[0]), .rst_n(rst_regs_n));
   reset_sync_tmr emmc_sync (.clk(clk_emmc), .arst_n(rst_board_n && pll_a_locked && !pulse[1]), .rst_n(rst_emmc_n));
   reset_sync_tmr tx_sync   (.clk(clk_tx),   .arst_n(rst_board_n && pll_b_locked && !pulse[2]), .rst_n(rst_tx_n));
 
