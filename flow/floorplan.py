@@ -12,11 +12,11 @@ SPECIAL_ROWS = (10, 22, 34, 46, 58, 70, 82)
 # A box is split into three strips side by side ("v") or three bands stacked ("h"), whichever gives
 # the copies the wider border to vote across, unless that leaves a copy region too full.
 UNITS = {
-    "regs":   (80, 2, 96, 21, "v"),
+    "regs":   (79, 2, 98, 21, "v"),
     "sdram":  (33, 2, 78, 21, "h"),
     "link_a": (2, 17, 21, 47, "v"),
     "link_b": (105, 17, 124, 47, "v"),
-    "cache":  (24, 23, 102, 38, "h"),
+    "cache":  (22, 23, 104, 38, "h"),
     "stripe": (45, 48, 80, 93, "v"),
     "emmc0":  (24, 39, 62, 47, "v"),
     "emmc1":  (2, 2, 30, 15, "v"),
@@ -24,7 +24,7 @@ UNITS = {
     "emmc3":  (2, 63, 43, 77, "h"),
     "emmc4":  (2, 78, 43, 93, "h"),
     "emmc5":  (64, 39, 102, 47, "v"),
-    "emmc6":  (98, 2, 124, 16, "v"),
+    "emmc6":  (99, 2, 124, 16, "v"),
     "emmc7":  (82, 48, 124, 62, "h"),
     "emmc8":  (82, 63, 124, 77, "h"),
     "emmc9":  (82, 78, 124, 93, "h"),

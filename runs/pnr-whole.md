@@ -822,3 +822,28 @@ datapath cells drifted into the stripe engine's box (116 of the worst 300 paths 
 reset pulse into the event merge and the SDRAM controller is the next. Neither is a depth problem
 (every register is within 8 levels on this netlist). The rebuild RTL merged after this commit has not
 been placed and routed.
+
+## Run 17: the rebuild RTL stops before placement
+
+Netlist of main `53e8d4a` (the rebuild merged, 72,162 LUT4 and 138 EBR in synthesis, 86.3% of the
+device's LUT4), the committed flow, `make pnr SEEDS="1 2 3 4"` with `THREADS=1`. All four seeds
+stopped in the pre-place script within a minute, so nothing was placed or routed:
+
+```
+regions: stripe_a           2959    625   3440  86%
+RuntimeError: regions: regions over 85% full: stripe_a 86%, stripe_b 86%, stripe_c 86%
+FAIL pnr: seed 1 was not placed
+```
+
+The rebuild grew the copies of three units. The stripe engine's strips went over the fill limit, and
+the cache manager's bands and the register block's strips came within a few percent of it.
+
+| Copy region | Sites | Run 16 (`a52d946`) | Run 17 (`53e8d4a`) |
+|---|---|---|---|
+| stripe engine, each strip | 3,440 | 2,246 to 2,292 (65 to 67%) | 2,949 to 2,959 (86%) |
+| cache manager, each band | 2,528 | 1,608 to 1,611 (64%) | 2,080 to 2,128 (82 to 84%) |
+| register block, each strip | 760 | 582 (77%) | 637 (84%) |
+
+Logic cells per copy region, from the pre-place report. The check did what it is for: a strip this
+full leaves the static placer's legalisation no room, which cost 50 minutes and no placement in run 12.
+There are no timing figures of the rebuild RTL from this run.
