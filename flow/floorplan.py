@@ -17,31 +17,32 @@ UNITS = {
     "link_a": (2, 17, 21, 47, "v"),
     "link_b": (105, 17, 124, 47, "v"),
     "cache":  (22, 23, 104, 38, "h"),
-    "stripe": (45, 48, 80, 93, "v"),
+    "stripe": (42, 55, 82, 93, "v"),
     "emmc0":  (24, 39, 62, 47, "v"),
     "emmc1":  (2, 2, 30, 15, "v"),
-    "emmc2":  (2, 48, 43, 62, "h"),
-    "emmc3":  (2, 63, 43, 77, "h"),
-    "emmc4":  (2, 78, 43, 93, "h"),
+    "emmc2":  (2, 48, 40, 62, "h"),
+    "emmc3":  (2, 63, 40, 77, "h"),
+    "emmc4":  (2, 78, 40, 93, "h"),
     "emmc5":  (64, 39, 102, 47, "v"),
     "emmc6":  (99, 2, 124, 16, "v"),
-    "emmc7":  (82, 48, 124, 62, "h"),
-    "emmc8":  (82, 63, 124, 77, "h"),
-    "emmc9":  (82, 78, 124, 93, "h"),
+    "emmc7":  (84, 48, 124, 62, "h"),
+    "emmc8":  (84, 63, 124, 77, "h"),
+    "emmc9":  (84, 78, 124, 93, "h"),
 }
 
 # Copies of one unit are kept this many tile columns or rows apart, and no further.
 GAP = 1
 
-# Areas for the datapath of a unit (every cell of the unit outside the copies, block RAMs aside), each a
-# list of rectangles. Every unit's datapath held to its own box did not route (run 13), and the register
-# block's datapath held beside its box pushed the cache manager's datapath down into the stripe engine's
-# box (run 15). The cache manager's datapath is held out of the stripe engine's box, so the paths from its
-# copies to the stripe engine's boundary registers do not cross that box twice. Its area is the middle
-# band from the register block down to the stripe engine and the two eMMC boxes on either side of the
-# stripe engine's top rows, where the channel copies leave more than half of the sites free.
+# Areas for the datapath of a unit (every cell of the unit outside the copies, block RAMs aside). Every
+# unit's datapath held to its own box did not route (run 13), and the register block's datapath held
+# beside its box pushed the cache manager's datapath down into the stripe engine's box (run 15). The
+# cache manager's datapath is now held above the stripe engine's box, in the middle band from the
+# register block down to row 54, and the stripe engine's box starts at row 55 to leave it room.
+# An area must be a single rectangle. The annealer searches a window clamped to a region's bounding
+# box, and a cell that a swap pushes into a hole of any other shape is never given a legal move, so
+# every seed of run 18a, whose area had that shape, made no progress in its first annealing pass.
 DATAPATH_BOXES = {
-    "cache": ((22, 17, 104, 47), (2, 48, 44, 62), (81, 48, 124, 62)),
+    "cache": (22, 17, 104, 54),
 }
 
 # Staging rings by EBR row. The EBR rows are 22, 46, 70 and 82, and left to the placer the rings of
@@ -109,7 +110,7 @@ def ram_box(name):
 
 
 def datapath_box(name):
-    # The area that holds a datapath cell, or None for a copy cell or a cell held nowhere.
+    # The box that holds a datapath cell, or None for a copy cell or a cell held nowhere.
     unit = unit_of(name)
     if unit not in DATAPATH_BOXES or copy_of(name) is not None:
         return None
@@ -173,13 +174,12 @@ def capture_sites(ctx):
 
 
 def region_box(key):
-    # The rectangles of a region: one for a copy, one or more for a unit's datapath.
     unit, letter = key
-    return (copy_box(unit, letter),) if letter else DATAPATH_BOXES[unit]
+    return copy_box(unit, letter) if letter else DATAPATH_BOXES[unit]
 
 
-def within(area, x, y):
-    return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in area)
+def within(box, x, y):
+    return box[0] <= x <= box[2] and box[1] <= y <= box[3]
 
 
 def assign_regions(ctx):

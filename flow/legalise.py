@@ -19,8 +19,8 @@ def box_of(name):
     return None if region is None else region_box(region)
 
 
-def inside(area, loc):
-    return within(area, loc.x, loc.y)
+def inside(box, loc):
+    return within(box, loc.x, loc.y)
 
 
 def di_driver(flip_flop):

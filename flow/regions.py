@@ -14,8 +14,8 @@ for bel in ctx.getBels():
         logic_sites[(loc.x, loc.y)] = logic_sites.get((loc.x, loc.y), 0) + 1
 
 
-def sites_in(area):
-    return sum(n for (x, y), n in logic_sites.items() if within(area, x, y))
+def sites_in(box):
+    return sum(n for (x, y), n in logic_sites.items() if within(box, x, y))
 
 
 # REGIONS
@@ -34,12 +34,7 @@ for name, cell in ctx.cells:
         continue
     region = region_name(assigned[name])
     if region not in made:
-        first, *others = region_box(assigned[name])
-        ctx.createRectangularRegion(region, *first)
-        for bel in ctx.getBels() if others else ():
-            loc = ctx.getBelLocation(bel)
-            if within(others, loc.x, loc.y):
-                ctx.addBelToRegion(region, bel)
+        ctx.createRectangularRegion(region, *region_box(assigned[name]))
         made.add(region)
     ctx.constrainCellToRegion(name, region)
     if cell.type in ("TRELLIS_COMB", "TRELLIS_FF"):
@@ -66,23 +61,23 @@ if not any(region.startswith("return_") for region in rams):
     raise RuntimeError("regions: no return RAMs found in the netlist")
 
 # FILL CHECK
-# A copy region holds its own cells. A datapath area also holds the copies drawn inside it, each counted
-# by the share of its sites that lies in the area.
+# A copy region holds its own cells. A datapath box also holds the copies drawn inside it, each counted
+# by the share of its sites that lies in the box.
 full = []
 print(f"regions: {'region':16s} {'comb':>6s} {'ff':>6s} {'sites':>6s}  fill")
 for key in sorted(demand, key=lambda key: (key[0], key[1] or "")):
-    area = region_box(key)
+    box = region_box(key)
     counts = dict(demand[key])
     if key[1] is None:
         for other, other_counts in demand.items():
             if other[1] is None:
                 continue
-            other_area = region_box(other)
-            inside = sum(n for (x, y), n in logic_sites.items() if within(other_area, x, y) and within(area, x, y))
-            share = inside / sites_in(other_area)
+            other_box = region_box(other)
+            inside = sum(n for (x, y), n in logic_sites.items() if within(other_box, x, y) and within(box, x, y))
+            share = inside / sites_in(other_box)
             for kind, count in other_counts.items():
                 counts[kind] += round(count * share)
-    sites = sites_in(area)
+    sites = sites_in(box)
     fill = max(counts.values()) / sites if sites else float("inf")
     region = region_name(key)
     print(f"regions: {region:16s} {counts['TRELLIS_COMB']:6d} {counts['TRELLIS_FF']:6d} {sites:6d}  {fill:.0%}")

@@ -74,9 +74,9 @@ module reset_ctl (
 
   // DOMAIN RESETS
   // Each domain's reset is asserted asynchronously by any of its sources and released on its own clock.
-  // The register block has a synchronizer of its own, because one voter could not reach its flip-flops
-  // and the rest of the core in one period. Both chains leave reset in the same cycle, because their
-  // reset input is released from clk_core registers.
+  // The register block has a synchronizer of its own, because one voter driving its reset pins and
+  // those of the rest of the core missed the recovery time. Both chains leave reset in the same cycle,
+  // since their reset input is released by clk_core registers.
   reset_sync_tmr core_sync (.clk(clk_core), .arst_n(rst_always_n && !pulse[0]), .rst_n(rst_core_n));
   reset_sync_tmr regs_sync (.clk(clk_core), .arst_n(rst_always_n && !pulse[0]), .rst_n(rst_regs_n));
   reset_sync_tmr emmc_sync (.clk(clk_emmc), .arst_n(rst_board_n && pll_a_locked && !pulse[1]), .rst_n(rst_emmc_n));
