@@ -259,10 +259,26 @@ module hr_core #(
 
   for (genvar ch = 0; ch < NDEV; ch++) begin : u_emmc
     // A rebuild resets the eMMC side of its replaced devices' channels, which then initialize their
-    // devices again. channel_reinit comes from voted registers, so it cannot glitch.
-    logic rst_channel_n;
+    // devices again. channel_reinit is registered once more beside each channel, because its path into
+    // the synchronizer's reset pins is a crossing bounded by one period of the faster clock.
+    (* keep *) logic reinit_plain, reinit_reset, reinit_set;
+    logic            reinit;
+    logic            rst_channel_n;
 
-    reset_sync_tmr channel_sync (.clk(clk_emmc), .arst_n(rst_emmc_n && !channel_reinit[ch]), .rst_n(rst_channel_n));
+    always_ff @(posedge clk_core) reinit_plain <= channel_reinit[ch];
+
+    always_ff @(posedge clk_core or negedge rst_core_n)
+      if (!rst_core_n) begin
+        reinit_reset <= 1'b0;
+        reinit_set   <= 1'b1;
+      end else begin
+        reinit_reset <= channel_reinit[ch];
+        reinit_set   <= channel_reinit[ch];
+      end
+
+    tmr_vote #(.WIDTH(1)) vote_reinit (.a(reinit_plain), .b(reinit_reset), .c(reinit_set), .y(reinit));
+
+    reset_sync_tmr channel_sync (.clk(clk_emmc), .arst_n(rst_emmc_n && !reinit), .rst_n(rst_channel_n));
 
     (* keep_hierarchy *)
     emmc_channel u_channel (

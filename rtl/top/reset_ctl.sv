@@ -72,6 +72,28 @@ module reset_ctl (
   tmr_vote #(.WIDTH(1)) vote_warm_flag (.a(warm_flag_plain), .b(warm_flag_reset), .c(warm_flag_set),
                                         .y(core_reset_warm));
 
+  // EMMC AND TX PULSES
+  // These pulses reach the emmc and tx synchronizers' reset pins from clk_core, a crossing with a bound
+  // of one period of the faster clock. Each is registered once more after its vote, so that the last
+  // register can sit between the pulse generator and the synchronizer, and the pulse starts and ends
+  // one cycle later.
+  (* keep *) logic [1:0] domain_pulse_plain, domain_pulse_reset, domain_pulse_set;
+  logic [1:0]            domain_pulse;   // emmc, tx
+
+  always_ff @(posedge clk_core) domain_pulse_plain <= pulse[2:1];
+
+  always_ff @(posedge clk_core or negedge rst_always_n)
+    if (!rst_always_n) begin
+      domain_pulse_reset <= '0;
+      domain_pulse_set   <= '1;
+    end else begin
+      domain_pulse_reset <= pulse[2:1];
+      domain_pulse_set   <= pulse[2:1];
+    end
+
+  tmr_vote #(.WIDTH(2)) vote_domain_pulse (.a(domain_pulse_plain), .b(domain_pulse_reset), .c(domain_pulse_set),
+                                           .y(domain_pulse));
+
   // DOMAIN RESETS
   // Each domain's reset is asserted asynchronously by any of its sources and released on its own clock.
   // The register block has a synchronizer of its own, because one voter driving its reset pins and
@@ -79,7 +101,8 @@ module reset_ctl (
   // since their reset input is released by clk_core registers.
   reset_sync_tmr core_sync (.clk(clk_core), .arst_n(rst_always_n && !pulse[0]), .rst_n(rst_core_n));
   reset_sync_tmr regs_sync (.clk(clk_core), .arst_n(rst_always_n && !pulse[0]), .rst_n(rst_regs_n));
-  reset_sync_tmr emmc_sync (.clk(clk_emmc), .arst_n(rst_board_n && pll_a_locked && !pulse[1]), .rst_n(rst_emmc_n));
-  reset_sync_tmr tx_sync   (.clk(clk_tx),   .arst_n(rst_board_n && pll_b_locked && !pulse[2]), .rst_n(rst_tx_n));
+  reset_sync_tmr emmc_sync (.clk(clk_emmc), .arst_n(rst_board_n && pll_a_locked && !domain_pulse[0]),
+                            .rst_n(rst_emmc_n));
+  reset_sync_tmr tx_sync   (.clk(clk_tx), .arst_n(rst_board_n && pll_b_locked && !domain_pulse[1]), .rst_n(rst_tx_n));
 
 endmodule

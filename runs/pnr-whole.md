@@ -847,3 +847,117 @@ the cache manager's bands and the register block's strips came within a few perc
 Logic cells per copy region, from the pre-place report. The check did what it is for: a strip this
 full leaves the static placer's legalisation no room, which cost 50 minutes and no placement in run 12.
 There are no timing figures of the rebuild RTL from this run.
+
+## Run 17b: the same netlist with a wider stripe engine box
+
+Netlist of run 17 with the floorplan of commit `adf86ed` less its cache area, that is the stripe
+engine's box widened from columns 47 to 78 to columns 45 to 80 (strips of 11 columns, 78% full) and
+the eMMC boxes beside it narrowed by two columns. Seed 1 alone, one thread, beside run 18a. It placed
+in about 11 minutes, and router1 was stopped after 1,937 s with 124,140 arcs still to route.
+
+| Run, seed 1 | HPWL after legalise | Wire length after annealing | clk_core placed | clk_tx placed | Arcs left after about 1,900 s of routing |
+|---|---|---|---|---|---|
+| 16 (`a52d946`) | 631,545 | 505,469 | 53.98 | 99.13 | none, routed in 1,276 s |
+| 17b (`53e8d4a`) | 764,000 | 559,396 | 58.27 | 96.17 | 124,140 |
+
+Placed figures are nextpnr's estimates in MHz. The rebuild RTL adds 11% of wire after placement, and
+router1 took 15 to 60 s per thousand arcs late in the run against 2 to 5 s in run 16, on a machine
+shared with other jobs. At the rate it was going the seed would have needed more than an hour more, so
+it was stopped to give its core to the checks of the reset change.
+
+## Run 18a: a U-shaped area for the cache manager's datapath
+
+Netlist of commit `adf86ed` (72,165 LUT4), four seeds. Besides the stripe engine's box of run 17b,
+the cache manager's datapath (8,289 logic cells) was held to the middle band from row 17 to row 47 and
+the eMMC boxes on either side of the stripe engine's top rows, a U-shaped area around the stripe
+engine (71% full with the copies in it). Static placement and legalisation went through on every
+seed (HPWL 793,704 to 800,532 after legalisation), but no seed printed a second line of the annealing
+pass in 28 minutes, where run 17b took about five minutes for 32 iterations.
+
+```
+Info: Running simulated annealing placer for refinement.
+Info:   at iteration #1: temp = 0.000000, timing cost = 2751, wirelen = 792684
+```
+
+The annealer's move search picks a random site in a window around the cell, clamped to its region's
+bounding box, and repeats until the site is in the region. A swap can push a region cell into the
+displaced cell's place without checking its region (the reason for `flow/legalise.py`), and a cache
+cell pushed a few rows into the stripe engine's box then has a window with no site of its region,
+so the search never ends. We read this from the placer's source and did not confirm it in a debugger
+(the installed nextpnr has no symbols). The runs were stopped, and the area was redrawn as one
+rectangle (run 18).
+
+## Run 18: attempt 4 on clk_core, the cache datapath above the stripe engine
+
+Attempt 4 follows the endpoint classes of run 16. The flow of commit `866917b` on the netlist of
+commit `adf86ed` (72,165 LUT4), four seeds side by side with one thread each. Three changes:
+
+- The cache manager's datapath is held to the rectangle from column 22 to 104 and row 17 to 54, and
+  the stripe engine's box moves down to rows 55 to 93 and widens to columns 42 to 82, so the two no
+  longer overlap. The eMMC boxes beside the stripe engine narrow to 39 and 41 columns (43 to 45% full).
+- The core pulse flag is registered in two held registers, one read by the event merge and one by
+  the SDRAM controller, so that neither reader waits on a route from the reset controller beside the
+  board reset pin (run 16, seeds 2 and 4).
+- The register block takes its reset from a synchronizer of its own (run 16 seed 1, recovery into
+  `u_regs` at 11.38 ns through one voter with a fanout of 1,111).
+
+The cache manager's bands and the register block's strips were also widened (commit `270ed81`), so
+that the copies of both have room to grow on main: 78 to 80% and 70% full.
+
+| Check before routing | Run 16, seed 1 | Run 17b, seed 1 | Run 18, seed 1 |
+|---|---|---|---|
+| Cache datapath cells in the stripe engine's box | 2,939 of 8,066 | 2,126 of 8,192 | 0 of 8,192 |
+| Wire length after annealing | 505,469 | 559,396 | 558,941 |
+| clk_core placed, MHz | 53.98 | 58.27 | 50.43 |
+| Placement check on the placement list | pass | pass | pass |
+
+Seeds 1, 3 and 4 placed in 13 to 15 minutes and pass the placement check on their placement lists
+(3,509 to 3,521 copy cells pulled back by `flow/legalise.py`). Their placed clk_core estimates are
+50.43, 60.00 and 53.27 MHz. Seed 2 was still in the static placer's strict legalisation after 39
+minutes and was stopped:
+
+```
+Info: overlap: COMB=19.3%, FF=2.6%, RAM=0.0%, MUL=0.0%
+Info: Strict legalising 81207 cells...
+```
+
+None of the three placed seeds routed. router1 left as many arcs as in run 17b, and more than ten
+times as many as the netlist of run 16 at the same time:
+
+| Run, seed | Arcs left at 200 s | at 600 s | at 1,200 s | at 1,800 s |
+|---|---|---|---|---|
+| 16, 1 (`a52d946`) | 138,768 | 76,485 | 8,048 | routed at 1,450 s |
+| 17b, 1 | 200,080 | 167,287 | 142,889 | 125,751 |
+| 18, 1 | 218,148 | 186,906 | 160,826 | 149,186 |
+| 18, 3 | 224,787 | 194,022 | 170,539 | 155,022 |
+| 18, 4 | 217,640 | 186,922 | 169,567 | stopped at 1,620 s (162,861) |
+
+Seeds 3 and 4 were stopped to free cores for the checks of the RTL changes.
+
+## Resets as crossings, on the routed netlist of run 16
+
+`flow/crossings.py` skipped every flip-flop's set or reset pin, so the per-channel reset that the
+rebuild drives from clk_core into the eMMC reset synchronizers was not listed, nor any other reset
+from another domain. The report now takes those pins as sinks of a crossing of its own kind, "reset",
+with the bound of a synchronized level, one period of the faster clock, so that the three copies of a
+synchronizer see a release at most one destination edge apart. The self-test plants the same reset
+through eight LUT levels and fails it (11.09 ns against 4 ns), and passes it direct (0.49 ns).
+
+Read again with the new report, the routed seed 1 of run 16 (commit `a52d946`, before the rebuild and
+so without the channel reset) has one reset crossing over its bound:
+
+```
+clk_core         clk_emmc         reset                     9      9.83     11.11  ok
+clk_core         clk_tx           reset                    27     12.17      8.00  FAIL
+    worst: core.u_reset.copy_a.state_q_TRELLIS_FF_Q_6 -> core.u_reset.tx_sync.copy_b.chain_TRELLIS_FF_Q_1.LSR
+clk_core         rx_a_clk         reset                     9      4.03      8.00  ok
+crossings: 1331 sinks in 10 clock pairs, 1 over their bound
+```
+
+The tx domain's software reset pulse is voted from the pulse generator's copies, beside the board
+reset pin in the lower right corner, and its reset input passes three LUT levels on the way to the tx
+synchronizer. The emmc and tx pulses are now registered once more after their vote in held registers,
+and so is each channel's rebuild reset in its channel's generate block, so that the last register can
+be placed between source and synchronizer. Each of these resets then starts and ends one clk_core
+cycle later. nextpnr does not time these paths, so the placer gets no pull toward the synchronizer,
+and the change has not been placed and routed.
