@@ -16,6 +16,11 @@ read -r -a extra <<< "${NEXTPNR_ARGS:-}"
 heatmap=${HEATMAP:-0}
 mkdir -p "$out"
 
+# Each seed has a wall-clock limit, so that a seed that stalls in legalisation or routing fails on its
+# own and the other seeds are still checked and reported. Run 18 had a seed still legalising after
+# 39 minutes while the others routed.
+limit=${PNR_LIMIT_S:-21600}
+
 # The routed netlist is read back once more for the worst path into every core-clock register.
 pids=()
 for seed in $seeds; do
@@ -27,13 +32,16 @@ for seed in $seeds; do
     CROSSINGS_OUT="$out/seed$seed/crossings.txt" CAPTURE_OUT="$out/seed$seed/capture.txt" \
     PATHS_OUT="$out/seed$seed/placed_paths.txt" \
     PLACEMENT_OUT="$out/seed$seed/placement.tsv" \
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/hr_top.lpf --json "$json" \
+    timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/hr_top.lpf --json "$json" \
       --placer "$placer" --router "$router" --threads "$threads" --seed "$seed" "${extra[@]}" "${heat[@]}" \
       --pre-place flow/regions.py --pre-route flow/legalise.py \
       --post-route flow/capture.py \
       --report "$out/seed$seed/report.json" --write "$out/seed$seed/routed.json" --sdf "$out/seed$seed/routed.sdf" \
       --textcfg "$out/seed$seed/hr_top.config" --log "$out/seed$seed/nextpnr.log" \
-      > "$out/seed$seed/stdout.txt" 2>&1 || status=1
+      > "$out/seed$seed/stdout.txt" 2>&1 || status=$?
+    if [ "$status" = 124 ]; then
+      echo "FAIL pnr seed $seed: stopped at the limit of $limit s" | tee -a "$out/seed$seed/stdout.txt"
+    fi
     if [ -f "$out/seed$seed/routed.json" ]; then
       ENDPOINTS_OUT="$out/seed$seed/endpoints.txt" \
       nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/hr_top.lpf \
