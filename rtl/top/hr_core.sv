@@ -259,8 +259,9 @@ module hr_core #(
 
   for (genvar ch = 0; ch < NDEV; ch++) begin : u_emmc
     // A rebuild resets the eMMC side of its replaced devices' channels, which then initialize their
-    // devices again. channel_reinit is registered once more beside each channel, because its path into
-    // the synchronizer's reset pins is a crossing bounded by one period of the faster clock.
+    // devices again. channel_reinit is registered once more for each channel, so that its last register
+    // can be placed near the channel, because the path into the synchronizer's reset pins is a crossing
+    // bounded by one period of the faster clock. A vote of three registers that agree cannot glitch.
     (* keep *) logic reinit_plain, reinit_reset, reinit_set;
     logic            reinit;
     logic            rst_channel_n;

@@ -44,8 +44,8 @@ module reset_ctl (
 
   // CORE PULSE FLAG
   // The flag is registered once for the event merge and once for the SDRAM controller, so each copy can
-  // be placed beside its reader instead of beside the reset pins. Both are set 128 cycles before the core
-  // reset ends and stay set until the event is taken, so the extra cycle is never seen by either reader.
+  // be placed beside its reader instead of beside the reset pins. Both are set some 130 cycles before the
+  // core reset ends and stay set until the event is taken, so neither reader sees the extra cycle.
   (* keep *) logic event_flag_plain, event_flag_reset, event_flag_set;
   (* keep *) logic warm_flag_plain, warm_flag_reset, warm_flag_set;
 

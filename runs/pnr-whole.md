@@ -961,3 +961,45 @@ and so is each channel's rebuild reset in its channel's generate block, so that 
 be placed between source and synchronizer. Each of these resets then starts and ends one clk_core
 cycle later. nextpnr does not time these paths, so the placer gets no pull toward the synchronizer,
 and the change has not been placed and routed.
+
+### Seed 2 without the cache area (run 18c)
+
+To separate the stalled legalisation from the rest of attempt 4, seed 2 was placed again on the same
+netlist and floorplan with no datapath area (`DATAPATH_BOXES` empty). It left strict legalisation
+after about 12 minutes (HPWL 745,067), annealed to a wire length of 557,144 with clk_core placed at
+62.56 MHz, and routed no faster than the seeds with the area (158,611 arcs left at 1,702 s). With the
+area on the same seed, legalisation had not ended after 39 minutes. So the area costs nothing in wire
+length or routing progress on the seeds that place, but it can stall the static placer's legalisation,
+which fills the area's lower rows with cells that global placement put in the stripe engine's box.
+`scripts/pnr_seeds.sh` now gives each seed a wall-clock limit (`PNR_LIMIT_S`, 6 hours by default), so
+that a stalled seed fails alone and the other seeds are still checked and reported.
+
+### What this run shows, and what failed
+
+Attempt 4 did what it was drawn for before routing: no cache manager cell lies in the stripe engine's
+box. Whether that shortens the cache-to-stripe paths of run 16 is not known, because no seed of the
+rebuild RTL routed in the time of the run, with or without the area. That is the larger result. The
+rebuild RTL packs to 89% and raises the stripe engine's copies by a third, and router1 leaves more than
+100,000 arcs after an hour where the netlist before the rebuild routed in 25 minutes. The placement
+lists show how little room is left:
+
+| Rows | Run 16 seed 1, LUTs used | tiles with all 8 LUTs | Run 18 seed 1, LUTs used | tiles with all 8 LUTs |
+|---|---|---|---|---|
+| 2 to 21 | 83% | 65% | 88% | 71% |
+| 23 to 47 | 83% | 64% | 90% | 75% |
+| 48 to 69 | 80% | 53% | 85% | 65% |
+| 71 to 93 | 87% | 67% | 93% | 79% |
+
+In all, 74,391 LUT sites are used against 69,647 in run 16. Closing clk_core
+at 90 MHz now needs a routable netlist first. The stripe engine's growth (12,900 to 15,642 LUT4) is the
+first place to look. Four floorplan attempts have now missed 90 MHz (runs 13, 14b, 15 and 18), and the
+best figure stays 86.91 MHz (run 14a seed 2, netlist of `a37800e`, before the rebuild).
+
+- Seed 2 stalled in strict legalisation with the cache area and was stopped after 39 minutes.
+- No seed routed, so there are no routed clocks, hold, crossing, capture, I/O budget or endpoint
+  figures for the rebuild RTL, and no bitstream. The placement check passes on the placement lists of
+  seeds 1, 3 and 4 only.
+- The RTL changes to the reset pulses and the channel reset (commit `ac43737`) came after the run and
+  have not been placed. They pass tmr-check, the reset, live reset and rebuild_one cases and the
+  four-state run.
+- The reading of the annealer's stall in run 18a comes from the placer's source, not from a debugger.
