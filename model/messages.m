@@ -18,6 +18,8 @@ const
   DEGRADED_REBUILD : 1;
   LOST_SECTOR_PARITY : 1;
   DRAIN_WHILE_FLUSH_WAITS : 1; -- 0: a reader whose FLUSH waits for ready takes no event
+  READ_DRAIN : 1;             -- 0: a reader waiting for a flash READ's words drains only after them
+  READ_DISCARD : 1;           -- 0: the words of a READ withdrawn by the drain are never taken
 
   -- FAULT BUDGET PER RUN
   FRAME_DROPS : 1;            -- CRC errors on the forward wire
@@ -35,6 +37,9 @@ const
   EVENTS : 0;
   EVENT_QUEUE : 1;            -- event slots of each link
 
+  -- READ FRAMES (1 = the read script, READs of sectors on flash)
+  READS : 0;
+
 type
   seq_t : 0..SEQ_MOD-1;
   link_t : 0..1;
@@ -49,7 +54,7 @@ type
   holder_t : 0..3;            -- owner or FREE
   entry_t : 0..LOCK_ENTRIES-1;
 
-  kind_t : enum { K_WRITE, K_FLUSH, K_SYNC };
+  kind_t : enum { K_WRITE, K_FLUSH, K_SYNC, K_READ };
 
   frame_t : record
     kind : kind_t;
@@ -68,7 +73,7 @@ type
   end;
 
   line_t : enum { L_UP, L_DRAIN, L_DOWN, L_TRAIN };
-  reader_t : enum { R_IDLE, R_WAIT, R_GRANTED, R_MOVED, R_FLUSH_WAIT };
+  reader_t : enum { R_IDLE, R_WAIT, R_GRANTED, R_MOVED, R_FLUSH_WAIT, R_READ_WAIT };
 
   link_state_t : record
     line : line_t;
@@ -113,7 +118,7 @@ type
     flush_request : boolean;
   end;
 
-  flush_phase_t : enum { F_IDLE, F_STAGE, F_WRITE, F_REPORT };
+  flush_phase_t : enum { F_IDLE, F_STAGE, F_WRITE, F_REPORT, F_READ };
 
   engine_t : record
     phase : flush_phase_t;
@@ -123,6 +128,16 @@ type
     staged : array [device_t] of boolean;
     pending : array [device_t] of boolean;
     events : 0..2;            -- SECTOR_LOST events not yet taken by the merge
+  end;
+
+  -- cache manager side of a link's flash READ
+  engine_read_t : enum { CR_NONE, CR_ENGINE_WAIT, CR_ENGINE, CR_RELEASE };
+
+  read_words_t : record
+    valid : boolean;          -- the READ's words wait at the engine's return port
+    value : boolean;
+    life : life_t;            -- ghost
+    index : index_t;          -- ghost
   end;
 
   executed_t : record
@@ -151,6 +166,13 @@ var
   sweep_active : boolean;
   sweep_links : array [link_t] of boolean;
 
+  -- flash READs
+  engine_read : array [link_t] of engine_read_t;
+  read_sector : array [link_t] of sector_t;
+  read_words : array [link_t] of read_words_t;
+  discard : array [link_t] of boolean;        -- words of a withdrawn READ still to come
+  read_busy : boolean;                        -- the stripe engine serves a READ
+
   -- ghost state for the checks
   allowed : array [sector_t] of array [boolean] of boolean;
   lost_sector : array [sector_t] of boolean;
@@ -173,6 +195,7 @@ var
 
 function script_length(h : link_t; l : life_t) : index_t;
 begin
+  if READS = 1 then return 2; endif;
   if EVENTS = 1 then
     if h = 0 then return 4; endif;
     return 1;
@@ -188,6 +211,15 @@ begin
   f.life := l;
   f.index := k;
   f.kind := K_WRITE;
+  if READS = 1 then
+    -- Link 0 reads sector 0 and writes it, link 1 writes sector 1 and reads sector 2.
+    if h = 0 & k = 0 then f.kind := K_READ; f.sector := 0;
+    elsif h = 0 then f.sector := 0; f.value := true;
+    elsif k = 0 then f.sector := 1; f.value := true;
+    else f.kind := K_READ; f.sector := 2;
+    endif;
+    return f;
+  endif;
   if EVENTS = 1 then
     -- Link 0 writes chunk 0 of stripe 0 and sends three FLUSHes, link 1 writes chunk 1.
     if h = 0 & k > 0 then f.kind := K_FLUSH;
@@ -361,6 +393,15 @@ begin
     q.link_up := false;
     if CLOCK_LOSS_DRAIN = 1 then
       q.line := L_DRAIN;
+      -- A READ waiting for the engine is withdrawn, and its words are discarded when they come.
+      if READ_DRAIN = 1 & q.reader = R_READ_WAIT then
+        q.reader := R_IDLE;
+        if engine_read[i] = CR_ENGINE_WAIT then
+          engine_read[i] := CR_RELEASE;
+        else
+          discard[i] := READ_DISCARD = 1;
+        endif;
+      endif;
     else
       -- rejected variant: the reader resets at once and forgets a granted move
       q.reader := R_IDLE;
@@ -460,6 +501,14 @@ begin
     sweep_links[i] := false;
   endfor;
   sweep_active := false;
+  for i : link_t do
+    engine_read[i] := CR_NONE;
+    undefine read_sector[i];
+    undefine read_words[i];
+    read_words[i].valid := false;
+    discard[i] := false;
+  endfor;
+  read_busy := false;
 
   for x : sector_t do
     allowed[x][false] := true;
@@ -745,7 +794,7 @@ ruleset i : link_t do
   end;
 
   rule "cache manager looks up"
-    core[i].reader = R_WAIT &
+    core[i].reader = R_WAIT & core[i].fifo[0].kind != K_READ & engine_read[i] = CR_NONE &
     lock_holder(core[i].fifo[0].sector / 2) = 3 & lock_room() &
     !(slot.valid & slot.tag != core[i].fifo[0].sector / 2 & slot.flush_request)
   ==>
@@ -766,6 +815,85 @@ ruleset i : link_t do
       lock_take(s, i);
       core[i].reader := R_GRANTED;
     endif;
+  end;
+
+  -- A READ of a dirty sector is served from SDRAM under the lock, here in one step. Any other
+  -- READ keeps the lock until the stripe engine has returned its words.
+  rule "cache manager looks up READ"
+    core[i].reader = R_WAIT & core[i].fifo[0].kind = K_READ & engine_read[i] = CR_NONE &
+    lock_holder(core[i].fifo[0].sector / 2) = 3 & lock_room()
+  ==>
+  var f : frame_t;
+  begin
+    f := core[i].fifo[0];
+    if slot.valid & slot.tag = f.sector / 2 & slot.dirty[f.sector % 2] then
+      check_order(i, f);
+      core[i].expected := seq_add(core[i].expected, 1);
+      core[i].reader := R_IDLE;
+      fifo_pop(i);
+    elsif READ_DRAIN = 1 & core[i].line = L_DRAIN then
+      -- granted under the cancel, so the grant is answered by releasing the lock
+      lock_take(f.sector / 2, i);
+      read_sector[i] := f.sector;
+      engine_read[i] := CR_RELEASE;
+      core[i].reader := R_IDLE;
+    else
+      lock_take(f.sector / 2, i);
+      engine_read[i] := CR_ENGINE_WAIT;
+      read_sector[i] := f.sector;
+      read_words[i].life := f.life;
+      read_words[i].index := f.index;
+      core[i].reader := R_READ_WAIT;
+    endif;
+  end;
+
+  rule "stripe engine takes READ"
+    engine_read[i] = CR_ENGINE_WAIT & engine.phase = F_IDLE & !read_busy
+  ==>
+  begin
+    read_busy := true;
+    engine_read[i] := CR_ENGINE;
+    read_words[i].valid := true;
+    read_words[i].value := flash_read(read_sector[i] / 2, read_sector[i] % 2);
+  end;
+
+  rule "reader takes READ words"
+    read_words[i].valid & !discard[i] & core[i].reader = R_READ_WAIT
+  ==>
+  var f : frame_t;
+  begin
+    f := core[i].fifo[0];
+    assert f.kind = K_READ & f.life = read_words[i].life & f.index = read_words[i].index
+      "READ_DATA answers another READ";
+    check_order(i, f);
+    core[i].expected := seq_add(core[i].expected, 1);
+    core[i].reader := R_IDLE;
+    fifo_pop(i);
+    read_words[i].valid := false;
+    read_busy := false;
+    engine_read[i] := CR_RELEASE;
+  end;
+
+  -- The reader takes the words of a READ withdrawn by a drain in any phase, link down included.
+  rule "reader discards late READ words"
+    read_words[i].valid & discard[i]
+  ==>
+  begin
+    read_words[i].valid := false;
+    discard[i] := false;
+    read_busy := false;
+    engine_read[i] := CR_RELEASE;
+  end;
+
+  rule "cache manager releases READ lock"
+    engine_read[i] = CR_RELEASE
+  ==>
+  begin
+    lock_release(read_sector[i] / 2, i);
+    engine_read[i] := CR_NONE;
+    undefine read_sector[i];
+    undefine read_words[i];
+    read_words[i].valid := false;
   end;
 
   rule "link cancels waiting request"
@@ -809,7 +937,7 @@ endruleset;
 -- FLUSH ENGINE
 
 rule "flush engine takes slot"
-  engine.phase = F_IDLE & any_dirty() & lock_holder(slot.tag) = 3 & lock_room() &
+  engine.phase = F_IDLE & !read_busy & any_dirty() & lock_holder(slot.tag) = 3 & lock_room() &
   (slot.flush_request | AGING = 1)
 ==>
 begin
@@ -1052,8 +1180,14 @@ invariant "every lock is held by an active owner"
     (lock[e].owner = 2 & engine.phase != F_IDLE & engine.stripe = lock[e].stripe) |
     (lock[e].owner < 2 &
      (core[lock[e].owner].reader = R_GRANTED | core[lock[e].owner].reader = R_MOVED) &
-     core[lock[e].owner].fifo[0].sector / 2 = lock[e].stripe)
+     core[lock[e].owner].fifo[0].sector / 2 = lock[e].stripe) |
+    (lock[e].owner < 2 & engine_read[lock[e].owner] != CR_NONE &
+     read_sector[lock[e].owner] / 2 = lock[e].stripe)
   endforall;
+
+-- The drain may wait for an SDRAM move but never for the stripe engine.
+invariant "a draining reader waits for no flash read"
+  forall i : link_t do !(core[i].line = L_DRAIN & core[i].reader = R_READ_WAIT) endforall;
 
 invariant "dirty data in a way belongs to its tag"
   !slot.valid | forall c : chunk_t do !slot.dirty[c] | slot.writer[c] = slot.tag endforall;
@@ -1076,4 +1210,5 @@ liveness "links finish and flushes complete"
   (forall x : sector_t do !flush_need[x] endforall) &
   (forall e : entry_t do !lock[e].valid endforall) &
   !sweep_active &
-  (forall i : link_t do queue[i] = 0 & !done_valid[i] & !merge_done[i] & !flush_pending[i] endforall);
+  (forall i : link_t do queue[i] = 0 & !done_valid[i] & !merge_done[i] & !flush_pending[i] endforall) &
+  (forall i : link_t do engine_read[i] = CR_NONE endforall);

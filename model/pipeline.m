@@ -7,11 +7,14 @@ const
   LOCK_ENTRIES : 2;
   READS : 1;                  -- 1: each link reads a sector as well as writing two
   WORDS : 3;                  -- directory words of a set: tag word of way 0 and 1, bitmap of one way
+  RECORDS : 1;                -- flush records, one per stripe engine context (2: two flushes in flight)
 
   -- DESIGN RULES (1 = as built, 0 = the rejected variant)
   RELEASE_DROPS_REFRESH : 1;  -- 0: refresh reads in flight are written back after a release
   WRITE_BYPASS : 1;           -- 0: a lock RAM read of the word written a clock before gets the old word
   FLAG_WAIT : 1;              -- 0: decision in the clock the flags of the last word are registered
+  ENTRY_PER_RECORD : 1;       -- 0: one lock entry register, loaded by every flush the engine takes
+  ISSUE_ONCE : 1;             -- 0: the command goes out again while J_ISSUE ends after the take
 
 type
   way_t : 0..WAYS-1;
@@ -24,6 +27,8 @@ type
   step_t : 0..3;
   word_t : 0..WORDS-1;
   job_count_t : 0..7;
+  record_t : 0..1;
+  context_count_t : 0..2;
 
   meta_t : record
     valid : boolean;
@@ -127,6 +132,7 @@ type
     op : dir_op_t;
     after : after_t;
     stripe : stripe_t;        -- ghost: the stripe the job works on
+    record_index : record_t;  -- flush record of a flush job
   end;
 
   link_phase_t : enum { LINK_IDLE, LINK_READY, LINK_PIPE, LINK_WAIT, LINK_MOVE, LINK_MOVED, LINK_SDRAM,
@@ -154,6 +160,14 @@ type
     job_link : link_t;
     flush_load : boolean;
     flush_from_job : boolean;
+    flush_record : record_t;
+  end;
+
+  context_t : record
+    user : who_t;
+    record_index : record_t;
+    bits : bitmap_t;          -- ghost: dirty bitmap given to the engine
+    finished : boolean;
   end;
 
   state_t : record
@@ -168,19 +182,20 @@ type
     prep : dir_word_t;
     job : job_t;
     link : array [link_t] of link_state_t;
-    flush : flush_state_t;
+    flush : array [record_t] of flush_state_t;
     steer : steer_t;
     lock_result : boolean;
     lock_granted : boolean;
     se_valid : boolean;
     se_flush : boolean;                         -- the command is the pipeline's flush
     se_link : link_t;
-    engine_busy : boolean;
-    engine_done : boolean;
-    engine_user : who_t;
+    context : array [record_t] of context_t;    -- engine commands in flight, oldest first
+    context_count : context_count_t;
+    engine_done : boolean;                      -- oldest context's result, acted on a clock later
+    shared_entry : entry_t;                     -- rejected variant: one entry register
     last_link : link_t;
     job_tag : stripe_t;                         -- address records
-    flush_tag : stripe_t;
+    flush_tag : array [record_t] of stripe_t;
   end;
 
 var
@@ -188,7 +203,6 @@ var
 
   -- ghost
   table : array [entry_t] of entry_state_t;     -- lock entries as last written
-  engine_bits : bitmap_t;                       -- dirty bitmap given to the stripe engine
   acked : array [stripe_t] of array [sector_t] of boolean;
   on_flash : array [stripe_t] of array [sector_t] of boolean;
 
@@ -578,17 +592,38 @@ begin
   for w : word_t do n.fresh[w] := false; endfor;
 end;
 
+function free_record(s : state_t) : 0..2;
+begin
+  for r : record_t do
+    if r < RECORDS & s.flush[r].phase = FS_IDLE then return r; endif;
+  endfor;
+  return 2;
+end;
+
+procedure flush_new(s : state_t; var n : state_t; way : way_t; from_job : boolean);
+var r : 0..2;
+begin
+  r := free_record(s);
+  n.flush[r].phase := FS_NEW;
+  n.flush[r].way := way;
+  n.steer.flush_load := true;
+  n.steer.flush_from_job := from_job;
+  n.steer.flush_record := r;
+end;
+
 procedure cache_manager_clock(s : state_t; var n : state_t);
 var l : link_t;
 var wake : boolean;
 var hit_any : boolean;
 var hit_way : way_t;
 var any_idle : boolean;
+var r : 0..2;
 begin
   n.steer.job_source := SRC_KEEP;
   undefine n.steer.job_link;
   n.steer.flush_load := false;
   n.steer.flush_from_job := false;
+  undefine n.steer.flush_record;
   n.lock_result := s.lt.result;
   n.lock_granted := s.lt.granted;
 
@@ -606,13 +641,18 @@ begin
   endfor;
 
   -- stripe engine, the pipeline's flush ahead of a link's flash read
+  -- The result of the oldest context goes to the flush or link that issued it, a clock after it came.
   if s.engine_done then
     n.engine_done := false;
-    n.engine_busy := false;
-    if s.engine_user = 2 then n.flush.phase := FS_DONE; else n.link[s.engine_user].phase := LINK_RELEASE; endif;
+    if s.context[0].user = 2 then n.flush[s.context[0].record_index].phase := FS_DONE;
+    else n.link[s.context[0].user].phase := LINK_RELEASE;
+    endif;
+    if s.context_count = 2 then n.context[0] := s.context[1]; endif;
+    n.context_count := s.context_count - 1;
+    undefine n.context[s.context_count - 1];
   endif;
-  if !s.se_valid & !s.engine_busy then
-    if s.job.phase = J_ISSUE then
+  if !s.se_valid & s.context_count < RECORDS then
+    if s.job.phase = J_ISSUE & (ISSUE_ONCE = 0 | s.flush[s.job.record_index].phase = FS_TARGET) then
       n.se_valid := true;
       n.se_flush := true;
     elsif s.link[0].phase = LINK_ENGINE_WAIT | s.link[1].phase = LINK_ENGINE_WAIT then
@@ -622,17 +662,24 @@ begin
     endif;
   endif;
 
-  if s.flush.phase = FS_NEW then n.flush.phase := FS_TARGET; endif;
+  for k : record_t do
+    if s.flush[k].phase = FS_NEW then n.flush[k].phase := FS_TARGET; endif;
+  endfor;
 
   wake := false;
   switch s.job.phase
   case J_IDLE:
-    if s.flush.phase = FS_DONE then
+    r := 2;
+    for k : record_t do
+      if r = 2 & s.flush[k].phase = FS_DONE then r := k; endif;
+    endfor;
+    if r < 2 then
       pick(s, n, JK_FLUSH_DONE, 2);
-      n.job.way := s.flush.way;
-      n.job.entry := s.flush.entry;
+      n.job.record_index := r;
+      n.job.way := s.flush[r].way;
+      if ENTRY_PER_RECORD = 1 then n.job.entry := s.flush[r].entry; else n.job.entry := s.shared_entry; endif;
       n.job.window := true;
-      n.job.stripe := s.flush_tag;
+      n.job.stripe := s.flush_tag[r];
       n.job.phase := J_READ;
       n.steer.job_source := SRC_FLUSH;
     elsif s.link[0].phase = LINK_MOVED | s.link[1].phase = LINK_MOVED then
@@ -654,12 +701,14 @@ begin
       n.job.window := false;
       n.job.stripe := script_stripe(l, s.link[l].step);
       n.job.phase := J_RELEASE;
-    elsif s.flush.phase = FS_TARGET & !s.engine_busy &
+    elsif (exists k : record_t do s.flush[k].phase = FS_TARGET endexists) & s.context_count < RECORDS &
           s.link[0].phase != LINK_ENGINE_WAIT & s.link[1].phase != LINK_ENGINE_WAIT then
+      if s.flush[0].phase = FS_TARGET then r := 0; else r := 1; endif;
       pick(s, n, JK_FLUSH, 2);
-      n.job.way := s.flush.way;
+      n.job.record_index := r;
+      n.job.way := s.flush[r].way;
       n.job.window := true;
-      n.job.stripe := s.flush_tag;
+      n.job.stripe := s.flush_tag[r];
       n.job.phase := J_LOCK;
       n.steer.job_source := SRC_FLUSH;
     elsif s.link[0].phase = LINK_READY | s.link[1].phase = LINK_READY then
@@ -687,7 +736,7 @@ begin
         n.job.count := 0;
         n.job.phase := J_READ;
       else
-        if s.job.who = 2 then n.flush.phase := FS_WAIT; else n.link[s.job.who].phase := LINK_WAIT; endif;
+        if s.job.who = 2 then n.flush[s.job.record_index].phase := FS_WAIT; else n.link[s.job.who].phase := LINK_WAIT; endif;
         n.job.phase := J_IDLE;
       endif;
     endif;
@@ -724,11 +773,7 @@ begin
       else
         n.job.after := AFTER_WAIT;
         n.job.phase := J_RELEASE;
-        if any_idle & s.flush.phase = FS_IDLE then
-          n.flush.phase := FS_NEW;
-          n.flush.way := s.flags.fullest;
-          n.steer.flush_load := true;
-        endif;
+        if any_idle & free_record(s) < 2 then flush_new(s, n, s.flags.fullest, false); endif;
       endif;
     case JK_READ:
       -- a dirty sector of a cached stripe is read from SDRAM, every other one from flash
@@ -747,11 +792,8 @@ begin
       assert s.flags.hit[s.job.way] & s.flags.busy[s.job.way] "written way lost its stripe";
       n.job.op := DIR_DIRTY;
       n.job.after := AFTER_DONE;
-      if s.flags.last[s.job.way] & !s.flags.sector & s.flush.phase = FS_IDLE then
-        n.flush.phase := FS_NEW;
-        n.flush.way := s.job.way;
-        n.steer.flush_load := true;
-        n.steer.flush_from_job := true;
+      if s.flags.last[s.job.way] & !s.flags.sector & free_record(s) < 2 then
+        flush_new(s, n, s.job.way, true);
       endif;
     case JK_FLUSH:
       if s.flags.hit[s.job.way] & !s.flags.zero[s.job.way] & !s.flags.busy[s.job.way] then
@@ -792,16 +834,16 @@ begin
     endif;
 
   case J_ISSUE:
-    if s.flush.phase = FS_RUN then n.job.phase := J_IDLE; endif;
+    if s.flush[s.job.record_index].phase = FS_RUN then n.job.phase := J_IDLE; endif;
 
   -- every release wakes every waiting requester
   case J_RELEASE:
     wake := true;
     n.job.phase := J_IDLE;
     if s.job.kind = JK_FLUSH | s.job.kind = JK_FLUSH_DONE then
-      n.flush.phase := FS_IDLE;
-      undefine n.flush.way;
-      undefine n.flush.entry;
+      n.flush[s.job.record_index].phase := FS_IDLE;
+      undefine n.flush[s.job.record_index].way;
+      undefine n.flush[s.job.record_index].entry;
     endif;
     if s.job.kind = JK_RELEASE then n.link[s.job.who].phase := LINK_DONE; endif;
   endswitch;
@@ -810,7 +852,9 @@ begin
     for i : link_t do
       if s.link[i].phase = LINK_WAIT then n.link[i].phase := LINK_READY; endif;
     endfor;
-    if s.flush.phase = FS_WAIT then n.flush.phase := FS_TARGET; endif;
+    for k : record_t do
+      if s.flush[k].phase = FS_WAIT then n.flush[k].phase := FS_TARGET; endif;
+    endfor;
     if s.job.kind = JK_WRITE & s.job.after = AFTER_WAIT then n.link[s.job.who].phase := LINK_WAIT; endif;
     if s.job.kind = JK_WRITE_DONE then
       n.link[s.job.who].phase := LINK_DONE;
@@ -825,13 +869,13 @@ begin
 
   -- address records, loaded a clock after the pick or the decision
   switch s.steer.job_source
-  case SRC_FLUSH: n.job_tag := s.flush_tag;
+  case SRC_FLUSH: n.job_tag := s.flush_tag[s.job.record_index];
   case SRC_LINK:  n.job_tag := script_stripe(s.steer.job_link, s.link[s.steer.job_link].step);
   else
   endswitch;
   if s.steer.flush_load then
-    if s.steer.flush_from_job then n.flush_tag := s.job_tag;
-    else n.flush_tag := s.buffer[s.flush.way].meta.tag;
+    if s.steer.flush_from_job then n.flush_tag[s.steer.flush_record] := s.job_tag;
+    else n.flush_tag[s.steer.flush_record] := s.buffer[s.flush[s.steer.flush_record].way].meta.tag;
     endif;
   endif;
 end;
@@ -871,7 +915,7 @@ begin
     st.link[i].grant := false;
     st.link[i].pulse := false;
   endfor;
-  st.flush.phase := FS_IDLE;
+  for k : record_t do st.flush[k].phase := FS_IDLE; endfor;
   st.steer.job_source := SRC_KEEP;
   st.steer.flush_load := false;
   st.steer.flush_from_job := false;
@@ -880,11 +924,9 @@ begin
   st.se_valid := false;
   st.se_flush := false;
   st.se_link := 0;
-  st.engine_user := 0;
-  st.engine_busy := false;
+  st.context_count := 0;
   st.engine_done := false;
   st.last_link := 0;
-  for x : sector_t do engine_bits[x] := false; endfor;
   for s : stripe_t do
     for x : sector_t do acked[s][x] := false; on_flash[s][x] := false; endfor;
   endfor;
@@ -943,33 +985,42 @@ rule "stripe engine takes a command"
 var l : link_t;
 var s : stripe_t;
 var x : sector_t;
+var c : record_t;
+var r : record_t;
 begin
   st.se_valid := false;
-  st.engine_busy := true;
+  c := st.context_count;
+  st.context_count := c + 1;
+  st.context[c].finished := false;
   if st.se_flush then
-    engine_bits := st.buffer[2].bits;
-    st.engine_user := 2;
-    st.flush.phase := FS_RUN;
-    st.flush.entry := st.job.entry;
+    assert st.job.phase = J_ISSUE & st.flush[st.job.record_index].phase = FS_TARGET "flush command issued twice";
+    r := st.job.record_index;
+    st.context[c].user := 2;
+    st.context[c].record_index := r;
+    st.context[c].bits := st.buffer[2].bits;
+    st.flush[r].phase := FS_RUN;
+    st.flush[r].entry := st.job.entry;
+    if ENTRY_PER_RECORD = 0 then st.shared_entry := st.job.entry; endif;
   else
     l := st.se_link;
     s := script_stripe(l, st.link[l].step);
     x := script_sector(l, st.link[l].step);
     assert !acked[s][x] | on_flash[s][x] "flash read of an acknowledged sector that is not on flash";
-    st.engine_user := l;
+    st.context[c].user := l;
     st.link[l].phase := LINK_ENGINE;
   endif;
 end;
 
 rule "stripe engine done"
-  st.engine_busy & !st.engine_done
+  st.context_count > 0 & !st.context[0].finished & !st.engine_done
 ==>
 begin
-  if st.engine_user = 2 then
+  if st.context[0].user = 2 then
     for x : sector_t do
-      if engine_bits[x] then on_flash[st.flush_tag][x] := true; endif;
+      if st.context[0].bits[x] then on_flash[st.flush_tag[st.context[0].record_index]][x] := true; endif;
     endfor;
   endif;
+  st.context[0].finished := true;
   st.engine_done := true;
 end;
 
