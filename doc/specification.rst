@@ -2001,9 +2001,19 @@ stripes that share one set, flush, a failed device write retried from the ring, 
 recompute, device loss, an uncorrectable SDRAM word and the SDRAM scrub. A separate configuration
 adds the event path: FLUSH taken through the cache manager's ready, sweeps, SECTOR_LOST events that
 hold the stripe lock until the merge takes them, FLUSH_DONE, and link queues drained by the reader.
-Each design rule has a switch, so the rejected variant can be run to show its counterexample. Its
-invariants are one owner per stripe lock, every lock held by an active owner, dirty data in a way
-belonging to its tag, and every acknowledged sector readable with its latest value.
+A third configuration adds READ frames served from flash and a clock loss while the reader waits
+for their words. Each design rule has a switch, so the rejected variant can be run to show its
+counterexample. Its invariants are one owner per stripe lock, every lock held by an active owner,
+dirty data in a way belonging to its tag, and every acknowledged sector readable with its latest
+value.
+
+``model/flushes.m`` is the cache manager part of the message model at two flushes in flight: two
+flush records against the stripe engine's two contexts, one set of two ways holding three stripes,
+a host FLUSH and its sweep, an eviction waiting for a flush, a failed device write, an aborted
+attempt and a stripe failed with status 2. It checks lock ownership, that every stripe in the
+engine is locked by the flush that issued it, the data and parity of every stripe that no flush
+holds, that FLUSH_DONE comes only after the stripes dirty at the FLUSH have had their FLUSH_DONE
+pass, and liveness.
 
 Decisions taken in the model:
 
@@ -2012,15 +2022,32 @@ Decisions taken in the model:
 - A core reset is modeled only while both readers and the flush engine are idle.
 - A reader whose FLUSH waits for ready must still take events, or a stripe with more lost sectors
   than the event path holds deadlocks the sweep (design review, row 16).
+- On a clock loss a reader waiting for a flash READ's words withdraws the READ at once and drains.
+  If the engine has taken the READ, the reader takes and drops its words whenever they arrive, link
+  down or not, so the engine's return port is never left full. The cache manager keeps the link's
+  lock until the words have gone and takes no other request of that link before, so late words
+  never answer a later READ.
+- The engine reports its contexts oldest first, even when an aborted attempt lets the younger one
+  finish first, and the cache manager gives each result to its oldest flush record in flight.
+- Each flush record keeps its own way, flush tag, lock entry, failed flag and keep bitmap, and the
+  FLUSH_DONE pass uses those of its own record.
+- A flush command leaves for the engine only after the flush's own lock grant and busy mark, and
+  only once. J_ISSUE ends a clock after the take, so the command also checks that its record has
+  not been taken.
+- A sweep ends, and raises FLUSH_DONE, only when it has nothing left to pick and every flush it
+  started has had its FLUSH_DONE pass.
+- A stripe that fails with status 2 stays dirty and is not picked again by the same sweep, so that
+  sweep's FLUSH_DONE comes without it on flash. This is left open.
 
 The cycle-level model ``model/pipeline.m`` follows the cache manager, the lock table and the
 directory as built: one job at a time, controls a clock after the voted state, the job tag loaded a
 clock after the pick, the lock table in a RAM scanned one entry per clock with its refresh sweep, the
-late RAM write and its bypass, and the registered way flags. ``model/pipeline_order.m`` is the stage
+late RAM write and its bypass, and the registered way flags. A second configuration gives it two
+flush records and two engine contexts. ``model/pipeline_order.m`` is the stage
 order planned before the RTL, which decided that the lock is taken before the lookup and that the
-next request waits for the previous write-back. The runs are recorded in ``runs/model-messages.md``
-and ``runs/model-pipeline.md``, and ``model/README.md`` names the test that covers each
-counterexample.
+next request waits for the previous write-back. The runs are recorded in ``runs/model-messages.md``,
+``runs/model-flushes.md`` and ``runs/model-pipeline.md``, and ``model/README.md`` names the test
+that covers each counterexample.
 
 
 Not yet built

@@ -48,6 +48,7 @@ flushes-variants:
 	$(RUN) flushes.m FLUSH-3-one-result-register "acknowledged sector readable" RESULT_PER_RECORD=0 STRIPE_FAILS=1
 	$(RUN) flushes.m FLUSH-4-issue-before-lock "a stripe in the engine is locked by its flush" ISSUE_AFTER_LOCK=0
 	$(RUN) flushes.m FLUSH-5-sweep-ends-in-flight "FLUSH_DONE before the flushed stripes are on flash" SWEEP_END_WAITS=0
+	$(RUN) flushes.m FLUSH-6-release-wakes-links-only "links finish" RELEASE_WAKES_RECORDS=0
 
 pipeline:
 	$(RUN) pipeline.m pipe pass

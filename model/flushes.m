@@ -7,6 +7,7 @@ const
   RESULT_PER_RECORD : 1;      -- 0: one failed flag and keep bitmap, loaded by every result
   ISSUE_AFTER_LOCK : 1;       -- 0: a flush goes to the engine once its victim is chosen
   SWEEP_END_WAITS : 1;        -- 0: the sweep ends while a flush it started is in flight
+  RELEASE_WAKES_RECORDS : 1;  -- 0: a release wakes the waiting links only
 
   -- FAULT BUDGET PER RUN
   WRITE_FAILS : 1;            -- device write failed, retried from the ring half
@@ -189,7 +190,7 @@ begin
     if link[i].reader = R_WAIT then link[i].reader := R_READY; endif;
   endfor;
   for r : record_t do
-    if flush[r].phase = FS_WAIT then flush[r].phase := FS_TARGET; endif;
+    if RELEASE_WAKES_RECORDS = 1 & flush[r].phase = FS_WAIT then flush[r].phase := FS_TARGET; endif;
     if flush[r].phase = FS_EARLY_WAIT then flush[r].phase := FS_EARLY; endif;
   endfor;
 end;

@@ -1,8 +1,8 @@
 # Murphi models
 
-Three models are checked with rumur. `messages.m` covers the message protocol between the hosts, the links, the cache manager, the flush engine, the devices and the event path back to the hosts. `pipeline.m` follows the lock table and directory pipeline of the cache manager clock by clock as the RTL builds it. `pipeline_order.m` is the stage order that was planned before the RTL was written, kept for the two design rules it decided. Each model carries its design rules as constants (1 = as specified). Setting one to 0 selects the rejected variant, and the model must then find a counterexample.
+Four models are checked with rumur. `messages.m` covers the message protocol between the hosts, the links, the cache manager, the flush engine, the devices and the event path back to the hosts. `flushes.m` is the cache manager part of it at two flushes in flight, with a flush record for each of the stripe engine's two contexts. `pipeline.m` follows the lock table and directory pipeline of the cache manager clock by clock as the RTL builds it. `pipeline_order.m` is the stage order that was planned before the RTL was written, kept for the two design rules it decided. Each model carries its design rules as constants (1 = as specified). Setting one to 0 selects the rejected variant, and the model must then find a counterexample.
 
-rumur comes from the Debian package of the same name (`apt-get install -y rumur`). `.ci/run` does not install it, because the models run outside CI. `make model` (or `make -C model`) runs every configuration through `run.sh`, which sets the constants, generates the verifier with `rumur --deadlock-detection off`, compiles it with `cc -O2 -mcx16 -lpthread` and runs it with a 300 s limit. Good configurations use 3 threads (`THREADS`), and the variants use one, so that the same counterexample is found every time. A good configuration passes only with "No error found". A variant passes only when its run reports the expected error. A timeout, a build failure, a missing tool or any other result fails the target. Outputs go to `build/model/`.
+rumur comes from the Debian package of the same name (`apt-get install -y rumur`). `.ci/run` does not install it, because the models run outside CI. `make model` (or `make -C model`) runs every configuration through `run.sh`, which sets the constants, generates the verifier with `rumur --deadlock-detection off`, compiles it with `cc -O2 -mcx16 -lpthread` and runs it with a 300 s limit. Good configurations use 3 threads (`THREADS`, taken from the environment when set), and the variants use one, so that the same counterexample is found every time. A good configuration passes only with "No error found". A variant passes only when its run reports the expected error. A timeout, a build failure, a missing tool or any other result fails the target. Outputs go to `build/model/`.
 
 Deadlock is checked as liveness, which is stronger than rumur's stuck-state check because a link that resends forever into a lossy wire is never stuck. Rumur's `liveness` requires that from every reachable state a state where the property holds can still be reached.
 
@@ -40,6 +40,21 @@ The sizes are cut down to keep the run short. Each link queue has one slot (4 in
 
 The event runs leave out frame and ACK drops, clock loss (so the reader's drain around a waiting FLUSH, design review row 17, is not modeled), restarts, core reset, device faults, DEVICE_LOST and CORE_RESET events, and the register frames that share the return link.
 
+### Flash READs and the drain
+
+With `READS = 1` the hosts run a script with READ frames, and a READ of a sector that is not dirty is served by the stripe engine:
+
+| Host | Script |
+|---|---|
+| Link A | READ stripe 0 chunk 0, WRITE stripe 0 chunk 0 = 1 |
+| Link B | WRITE stripe 0 chunk 1 = 1, READ stripe 1 chunk 0 |
+
+A READ takes the stripe lock in its lookup. The engine takes it when it is not flushing, and its words then wait at the engine's return port until the link's reader takes them. The reader sends READ_DATA, advances E and pops the frame, and the cache manager then releases the lock. The cache manager takes no further request of that link until the lock is released. A READ of a dirty sector is served from SDRAM in one step, because the SDRAM path is the one the write moves already cover.
+
+On a clock loss the reader stops waiting for a READ's words at once and drains. A READ that the engine has not taken is withdrawn and its lock released, as is one granted under the cancel. One that the engine has taken leaves a discard mark, and the reader takes its words whenever they arrive, in any phase and with the link down, drops them and clears the mark. The frame is not executed, so the host sends the READ again after SYNC. The checks added for reads are that a draining reader never waits for the stripe engine, that words are taken only as the answer to the READ they belong to ("READ_DATA answers another READ"), and that a lock held for a READ belongs to a link whose read is still with the engine or its release. The liveness property also requires that no READ is left with the cache manager.
+
+The read run has one frame drop and one clock loss and leaves out ACK drops, restarts, core reset, device faults, the event path and flushes other than evictions. The engine serves one READ at a time, and READ_DATA frames and their slots on the return link are not modeled.
+
 ### Configurations
 
 The fault budget is one of each kind per run, and the event run has two uncorrectable words. The full combination does not finish in 300 s, so `make model` runs these configurations:
@@ -54,15 +69,54 @@ The fault budget is one of each kind per run, and the event run has two uncorrec
 | msg-degraded | one device lost, one lost staging ring, one failed device write, aging flushes |
 | msg-lost-sector-degraded | one device lost, one lost staging ring, one uncorrectable SDRAM word, aging flushes |
 | msg-events | event path, two uncorrectable SDRAM words |
+| msg-read-clock-loss | read script, one forward frame drop and one clock loss |
 
 The model leaves out:
 - Q and two-device loss. Single-device loss is solved from P, which is enough to show the degraded hazards.
-- READ frames, READ_DATA and register frames. Reads are the data check above.
+- READ frames outside the read run, READ_DATA frames and register frames. Elsewhere reads are the data check above.
 - More than one set, more than one way, and the 2 us and 10 us timers as times.
 - A core reset while a request is granted or a flush is running. The reset is allowed only when both readers and the flush engine are idle, and the directory and SDRAM keep their contents.
 - A device lost while a flush is in its write phase.
 - Combinations of faults from different rows of the table above.
 - Repeats of the ACK that cannot change the host (an idle running host with everything acknowledged), second copies of a SYNC that was delivered, and host replay timeouts while the controller still holds frames of that link or an ACK is on the return wire.
+
+## Two flushes in flight
+
+`flushes.m` keeps the message model's cache manager and stripe engine and gives them what the RTL adds for two flushes in flight:
+
+- Two flush records in the cache manager and two contexts in the stripe engine, one per ring half. A flush job takes the victim's lock, checks that the way still holds a dirty stripe that no one else uses, marks it busy and then waits in J_ISSUE, holding the pipeline, until the engine takes the command. A job is picked only while a context is free.
+- The engine loads the contexts in order, and every device finishes the older context's write before it takes the younger one's. A result comes for the oldest context only, and the cache manager gives it to the oldest record in flight.
+- Each record keeps its own failed flag and keep bitmap. Its FLUSH_DONE pass frees the way, or after a failed stripe (status 2) leaves it dirty, and then releases the lock.
+- A write miss into a full set starts an eviction of the first dirty way that no lock holds if a record is free, and waits for the next release. Every release wakes every waiting request and record.
+- A host FLUSH starts a sweep. The sweep job runs only with a free record and picks every dirty way once. The sweep ends, and FLUSH_DONE is raised, once it has nothing left to pick and every flush it started has had its FLUSH_DONE pass.
+
+One set has 2 ways and 3 stripes. Each stripe is one data chunk of one sector and P, so P equals the data. The hosts are reduced to their scripts, with no wire, replay or clock loss.
+
+| Host | Script |
+|---|---|
+| Link A | WRITE stripe 0 = 1, FLUSH, WRITE stripe 0 = 0 |
+| Link B | WRITE stripe 1 = 1, WRITE stripe 2 = 1 |
+
+Link B's second write misses into the full set and waits for an eviction. Both ways can then be flushed at once, by two evictions, by the sweep, or by one of each, and link A's last write meets a flush of stripe 0 on its lock.
+
+Faults are a failed device write retried from the ring half, an attempt aborted before its first device write and loaded again from SDRAM (an uncorrectable word or an engine mismatch), a stripe that ends with status 2 and nothing written, and age sweeps at any time.
+
+Checks:
+- Every lock is held by an active owner, and every stripe in the engine is locked by the record that issued it.
+- Two ways never hold one stripe, and a busy way is locked by its stripe.
+- Every acknowledged sector reads back its latest acknowledged value, and P on flash matches its data, for every stripe that no flush holds.
+- FLUSH_DONE is raised only when every stripe dirty at the FLUSH has had a FLUSH_DONE pass.
+- Liveness: both hosts finish, the FLUSH is answered and taken, and no lock or record is held.
+
+The model leaves out the link wires and their faults, READs, more than one sector per chunk and more than one chunk per stripe, lost sectors and their events, device loss, the full-slot flush after WRITE_DONE, the age values, and the rebuild, which shares the engine. A stripe that fails with status 2 stays dirty and the sweep does not pick it again, so its FLUSH_DONE comes without it on flash. The model takes that as the RTL has it and exempts the stripe from the FLUSH_DONE check.
+
+| Run | Faults enabled |
+|---|---|
+| flush-pairs | one failed device write, one aborted attempt |
+| flush-failed-stripe | the same and one stripe with status 2 |
+| flush-aging | the same as flush-pairs and age sweeps |
+
+All four kinds together passed in 179 s on 2 threads (7,054,840 states), too close to the limit on a busy host, so `make model` runs the three above.
 
 ## Pipeline model
 
@@ -110,6 +164,10 @@ Checks:
 
 The model leaves out cancel, the age and host-FLUSH sweeps, the sweep that resumes a full slot left while the scheduler was busy or flushes were disabled (flush_enable is taken as 1), the initial clearing of the directory, the divider, the pseudo-LRU tree (the first clean way is the victim), the directory RAMs' scrub, upsets, and the TMR copies and voters. With these scripts a flush never finds its way gone or clean, so that branch is not reached.
 
+### Two flush records
+
+With `RECORDS = 2` the pipeline model has two flush records and the stripe engine two contexts, so a flush can start while another one is in the engine. A flush is picked while a context is free instead of while the engine is idle, an eviction or a full stripe starts a flush while a record is free, and the engine result goes to the user of the oldest context a clock after it came. Each record keeps its way, its lock entry (loaded when the engine takes the command) and its flush tag (loaded a clock after the decision). The FLUSH_DONE pass takes the entry, way and tag of its own record. With the scripts above a full-stripe flush of stripe 0 and an eviction run together, and a flush and a link's flash read share the engine. `RECORDS = 1` is the RTL as built and gives the same states as before.
+
 ## Stage order model
 
 `pipeline_order.m` is the pipeline as planned before the RTL: a single-issue pipeline of six stages (two lock compare stages, the lock update, the set read, the decision and the write-back) serving link A, link B and the flush scheduler, on the sizes of the pipeline model. It decided two rules: a request takes the stripe lock before it reads the directory, and the next request enters only after the previous one has written the directory back. The RTL keeps both by running one job at a time.
@@ -128,6 +186,16 @@ The model leaves out cancel, the age and host-FLUSH sweeps, the sweep that resum
 | MSG-8 lost sector without parity | acknowledged sector readable | none yet. The RTL cannot reach the case, because an uncorrectable word aborts an attempt before its first device write and a recompute after a device write has begun is not built. The stripe engine testbench checks the partial stripe written after a lost sector on flash, with its parity, for a sector lost before any device write |
 | MSG-9 no ACK repeat | liveness, links finish | top-level short_frames_stalls with dropped ACK frames; link unit testbench, ACK repeat |
 | MSG-10 no event taken while a FLUSH waits | liveness, links finish | top-level sector_lost_flushes; link unit testbench, six events taken while a FLUSH waits for ready |
+| MSG-11 drain waits for a flash READ | a draining reader waits for no flash read | top-level read_clock_loss, the rx reset within the drain bound while the engine still reads (planned, not yet run) |
+| MSG-12 withdrawn READ's words never taken | liveness, links finish | link unit testbench, a READ withdrawn by a clock loss whose words come after the rx reset, with the engine's return port and the lock free afterwards; top-level read_clock_loss, the other link's READ and writes going on (planned, not yet run) |
+| FLUSH-1 results in completion order | a stripe in the engine is locked by its flush | stripe engine testbench, an aborted attempt on the older context while the younger one finishes, results oldest first (planned, not yet run) |
+| FLUSH-2 result given to the newest record | a stripe in the engine is locked by its flush | cache manager unit case, two flushes in flight with results in order, each FLUSH_DONE pass on its own way and entry (planned, not yet run) |
+| FLUSH-3 one result register | acknowledged sector readable | cache manager unit case, a status 2 result on the older flush followed by a good one on the younger before the first pass, the failed stripe left dirty (planned, not yet run) |
+| FLUSH-4 flush issued before its lock | a stripe in the engine is locked by its flush | cache manager unit case, eviction waiting on a flush while a write to the victim's stripe holds its lock, no engine command before the flush's grant (planned, not yet run) |
+| FLUSH-5 sweep ends with a flush in flight | FLUSH_DONE before the flushed stripes are on flash | cache manager unit case, host FLUSH with two flushes in flight, FLUSH_DONE only after both passes (planned, not yet run) |
+| FLUSH-6 release wakes the links only | liveness, links finish | cache manager unit case, host FLUSH whose second flush is refused by a write's lock and runs after its release (planned, not yet run) |
+| PIPE-6 command issued again after the take | flush command issued twice | cache manager unit case, a flush taken with the second context free, one command per flush counted at the engine port (planned, not yet run) |
+| PIPE-7 one lock entry register | a busy way is locked by its stripe | cache manager unit case of FLUSH-2, with the lock table's entries checked after each pass (planned, not yet run) |
 | PIPE-1 issue after the lock update | stale lock compare | unit case ``case_pipe1_release_then_lookup`` |
 | PIPE-2 lookup before the lock | stale directory read | unit cases ``case_pipe2_lookup_after_lock`` and ``case_stale_lookup`` |
 | PIPE-3 refresh kept over a release | stale lock write-back | lock table unit testbench, entry 20 released under the sweep (fails with the refresh kept) |
@@ -143,6 +211,7 @@ Links and sequence handshake:
 - A running host treats an ACK outside [oldest unacknowledged, highest sent] as a protocol error, and the SYNC answer with pending = 1 must fall inside the same range.
 - A SYNC with pending = 1 whose oldest seq is ahead of E while seq_valid = 1 means acknowledged writes are gone. The model treats it as an error, and the RTL reports it with SEQ_GAP.
 - On clock loss the reader finishes a granted move, withdraws a waiting request with cm_cancel, and empties the FIFO only when it is idle. A lookup that grants while cm_cancel is raised must be completed (MSG-1 shows the leaked lock otherwise).
+- A reader that waits for the words of a flash READ does not wait for them on a clock loss (MSG-11). The READ is withdrawn unexecuted. If the engine has taken it, the reader marks its words for discard and takes and drops them whenever they come, with the link down or up again, so the engine's return port never stays full (MSG-12). The cache manager keeps the link's lock until the words have gone and takes no further request of that link before, so the late words can never answer a later READ.
 - The return link repeats the latest ACK. Without the repeat one lost ACK stalls the link (MSG-9).
 - A core reset also resets both rx domains, so both links retrain and run the handshake. It drops pending FLUSH requests, and the CORE_RESET event tells the host to send FLUSH again.
 - A reader whose FLUSH waits for the cache manager's ready must still take events. Otherwise a stripe whose SECTOR_LOST events fill that link's queue keeps its lock, the sweep never ends and the FLUSH is never taken (MSG-10).
@@ -153,6 +222,10 @@ Cache manager and flush:
 - A release written to the lock table drops the refresh reads in flight (PIPE-3), and a lock RAM read of the word written in the clock before takes the written word (PIPE-4). Either lapse lets the sweep write an entry back as it was before a grant or a release.
 - The decision waits a clock after the last word is captured, because the way flags are registered (PIPE-5).
 - A miss into a set whose ways are all dirty or locked asks the flush scheduler to evict the fullest dirty way that no lock holds (lowest way on a tie), releases its own lock and waits. If the scheduler is busy the request only waits. Every lock release wakes every waiting request, which then reruns from its lock lookup.
+- With two flushes in flight, each flush record keeps its own victim way, flush tag, lock entry, failed flag and keep bitmap. The engine reports its contexts oldest first, also when an aborted attempt lets the younger context finish first (FLUSH-1), and the cache manager gives each result to its oldest record in flight (FLUSH-2). A result register shared by the records lets a good result overwrite a failed one before its pass, which frees a way whose data never reached flash (FLUSH-3). A lock entry register shared by the records makes the first FLUSH_DONE pass release the second flush's lock (PIPE-7).
+- A flush command leaves for the engine only from J_ISSUE, after the flush's own lock grant and busy mark, never when its victim is chosen (FLUSH-4). It leaves once: J_ISSUE ends a clock after the take, so the command must also check that its record has not been taken, or a free second context takes the same flush again (PIPE-6).
+- Every lock release wakes both flush records as well as the links. A record left waiting keeps its sweep from ending (FLUSH-6).
+- A sweep ends, and its FLUSH_DONE is raised, only when it has nothing left to pick and every flush it started has had its FLUSH_DONE pass. The sweep job may run while one record is free, so without the wait FLUSH_DONE overtakes a flush still in the engine (FLUSH-5).
 - A way carries a busy bit while its stripe lock is held, so the decision never reuses or evicts a held way without reading the lock table.
 - A flush takes the victim's lock, clears the dirty bits and invalidates the way only after every device write has finished, and holds the lock throughout, and until its SECTOR_LOST events have been taken. A flush that finds its victim gone or clean releases the lock and ends.
 - A host read takes the stripe lock, so a degraded read never sees a stripe halfway through a flush.
@@ -161,5 +234,7 @@ Cache manager and flush:
 - A degraded partial stripe rebuilds the lost device's affected sectors into the slot and marks them dirty before its first flash write (MSG-7).
 - A failed device write is retried from the staging ring. A recompute after a write began is a reconstruct write from the slot and flash.
 - The SDRAM scrubber reads, corrects and writes back a burst in one arbiter grant, for every word whether or not it holds dirty data (MSG-6).
+
+Open point: a stripe that ends with status 2 stays dirty, and the sweep that picked it does not pick it again, so the FLUSH_DONE of that sweep comes while the stripe is not on flash, although the interface promises every slot dirty at the FLUSH on flash. `flushes.m` takes this as built and exempts such a stripe.
 
 Open point: a sector reported lost keeps its older value on flash, and a later READ returns that value with status good unless the read path checks the lost-LBA log. The model exempts such sectors from the data check.
