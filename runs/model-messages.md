@@ -6,6 +6,21 @@ A second `make model` on the models of commit `bab76a9` (the same message model,
 
 The last `make model`, from the top level on commit `4db3bd2` with the pipeline model's reads, passed all 26 runs in 19 minutes 3 seconds with the same states and rules fired; its longest message runs were msg-lost-sector-degraded (176 s) and msg-host-restart (139 s).
 
+The latest `make model`, from the top level on commit `COMMIT` with `THREADS=2` in the environment, passed all RUNS runs in TOTAL. It added the READ configuration and its two variants below, the two-flush model (runs/model-flushes.md) and the pipeline model's two flush records. Every earlier message configuration gave the same states and rules fired as on `4db3bd2`:
+
+| Run | States | Time in the table below, 3 threads | Time on `COMMIT`, 2 threads |
+|---|---|---|---|
+| msg-drops | 370,190 | 12 s | 14 s |
+| msg-clock-loss | 1,547,227 | 62 s | 78 s |
+| msg-host-restart | 4,253,951 | 159 s | 210 s |
+| msg-core-reset | 3,730,837 | 123 s | 155 s |
+| msg-flash-faults | 2,946,864 | 95 s | 120 s |
+| msg-degraded | 2,354,819 | 74 s | 98 s |
+| msg-lost-sector-degraded | 5,692,323 | 169 s | 234 s |
+| msg-events | 1,366,995 | 41 s | 57 s |
+
+With 2 threads msg-lost-sector-degraded leaves 66 s of the 300 s limit and msg-host-restart 90 s. A busier host can push them over, which fails the target rather than passing it.
+
 The runs before the one on `a482bb5` used 8 threads. The states and rules fired of every earlier configuration are the same on these runs, and the times differ by at most 42 s, because the liveness proof runs on one thread.
 
 ## Good configurations
@@ -20,6 +35,7 @@ The runs before the one on `a482bb5` used 8 threads. The states and rules fired 
 | msg-degraded | device lost, lost ring, failed write, aging | 2,354,819 | 16,276,651 | 74 s | no error |
 | msg-lost-sector-degraded | device lost, lost ring, uncorrectable word, aging | 5,692,323 | 35,051,518 | 169 s | no error |
 | msg-events | event path, 2 uncorrectable words | 1,366,995 | 7,992,073 | 41 s | no error |
+| msg-read-clock-loss | read script, 1 frame drop, 1 clock loss | 892,827 | 5,442,722 | 49 s | no error |
 
 The first version enabled every fault at once and let the host time out and the return link repeat at any moment. It reached 256 million states in 30 minutes without finishing and was stopped. The faults were then split into the configurations above, the host timeout was allowed only when the controller holds no frame of that link and no ACK is on the wire, and ACK repeats were kept only where they can change the host. msg-clock-loss with both drops took 253 s, too close to the limit, so it runs without the ACK drop, which msg-drops covers. msg-lost-sector-degraded has the least margin (169 s on this run, 211 s on the run before).
 
@@ -39,6 +55,8 @@ Every variant below must report its error. The model's README names the test tha
 | MSG-8 lost-sector-without-parity | LOST_SECTOR_PARITY = 0, device lost, lost ring, uncorrectable word | 25,007 | 1 s | acknowledged sector readable with its latest value |
 | MSG-9 no-ack-repeat | ACK_REPEAT = 0, 1 ACK drop | 69,839 | 4 s | liveness, links finish |
 | MSG-10 flush-wait-blocks-events | DRAIN_WHILE_FLUSH_WAITS = 0, event path, 2 uncorrectable words | 1,366,995 | 68 s | liveness, links finish |
+| MSG-11 drain-waits-for-flash-read | READ_DRAIN = 0, read script, 1 clock loss | 1,239 | 0 s | a draining reader waits for no flash read |
+| MSG-12 read-words-never-taken | READ_DISCARD = 0, read script, 1 clock loss | 320,978 | 28 s | liveness, links finish |
 
 MSG-1. Link A's WRITE to stripe 0 is granted, and then its clock is lost. The reader resets at once and forgets the move, so the lock of stripe 0 stays with link A forever and link B's write to stripe 0 could never run.
 
@@ -73,6 +91,25 @@ liveness property "links finish and flushes complete" violated
 
 The top-level case sector_lost_flushes covers the counterexample, with the link unit testbench's case of six events taken while a FLUSH waits for ready. Both fail on the earlier reader and pass on the fixed one, as recorded with the link fix.
 
+## Flash READs and the drain
+
+The specification's drain bound of one SDRAM wait did not hold for a READ served from flash. Its grant comes when the stripe engine takes it, and the reader then waited for the words before it drained, so the rx reset could come a whole chunk read later. The model now has READ frames (`READS = 1`) and a reader that drops such a wait on a clock loss. The READ is withdrawn unexecuted. If the engine has taken it, the reader marks its words for discard and takes and drops them whenever they come. The cache manager releases the link's lock only after the words, and takes no other request of the link before that. The host sends the READ again after SYNC.
+
+msg-read-clock-loss passes with one frame drop and one clock loss. The checks it adds are that a draining reader never waits for the engine, that words only answer the READ they belong to, and that a READ's lock belongs to a link whose read is still with the engine or its release. The time bound itself is not in the model, so "a draining reader waits for no flash read" stands for it.
+
+MSG-11. Link A's READ of sector 0 waits for its lookup when link A's clock is lost. The lookup grants it under the cancel, and the earlier reader then waits in the drain for the words from the engine:
+
+```
+Rule "reader takes frame", i: 0 fired.
+Rule "forwarded clock lost", i: 0 fired.
+Rule "cache manager looks up READ", i: 0 fired.
+invariant "a draining reader waits for no flash read" failed
+```
+
+MSG-12. Link A's READ is served, link B writes sector 1, and the engine takes link B's READ of sector 2. Link B's clock is then lost, its reader withdraws the READ and drains, and the rx reset follows. Without the discard no one takes the words. They stay at the engine's return port, so the engine serves no other READ and starts no flush, link B keeps the lock of stripe 1, and its READ, sent again after SYNC, is never taken.
+
+Both variants need a test on the RTL with the fixed reader: the top-level case read_clock_loss and a link unit case of a READ withdrawn by a clock loss, named in the model's README. Neither had run when these figures were taken.
+
 ## Not checked
 
-The event path is not combined with drops, clock loss, restarts, resets or device faults, so the drain of a reader whose FLUSH waits (design review row 17) is not modeled. The faults of different rows are not combined in one run, the core reset is not taken during a granted request or a running flush, and a device is never lost while a flush is writing. READ and register frames, and the DEVICE_LOST and CORE_RESET events, are not modeled.
+The event path is not combined with drops, clock loss, restarts, resets or device faults, so the drain of a reader whose FLUSH waits (design review row 17) is not modeled. The faults of different rows are not combined in one run, the core reset is not taken during a granted request or a running flush, and a device is never lost while a flush is writing. READ frames appear only in the read configuration, without ACK drops, restarts, resets, device faults or the event path, and with one READ at a time in the engine. READ_DATA and register frames on the return link, and the DEVICE_LOST and CORE_RESET events, are not modeled.

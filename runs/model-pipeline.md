@@ -44,6 +44,40 @@ Each counterexample is a unit test:
 
 The planted copies were built outside the repository. The lock testbench passes 81 of 81 on the RTL of `0dc6fbe` and of `4e2cffb`, and the three plants fail as above on both.
 
+## Two flush records
+
+The cache manager is being changed to keep one flush record per stripe engine context and to issue the next flush once the engine takes a command. `pipeline.m` was given the same before that RTL landed: `RECORDS = 2` adds a second flush record and a second engine context, as described in the model's README. `RECORDS = 1` is the RTL as built, and gave the same states as before the change, so the earlier runs above still stand for it.
+
+`make model` on commit `COMMIT` (2 threads for good runs, one for variants):
+
+| Run | Setting | States | Rules fired | Time | Result |
+|---|---|---|---|---|---|
+| pipe | as built | 41,983 | 60,335 | 2 s | no error |
+| pipe-writes | as built, READS = 0 | 21,100 | 29,465 | 1 s | no error |
+| pipe-two-flushes | RECORDS = 2 | 76,587 | 110,355 | 4 s | no error |
+| pipe-two-flushes-writes | RECORDS = 2, READS = 0 | 49,777 | 69,953 | 3 s | no error |
+| PIPE-6 issue-again-after-take | RECORDS = 2, ISSUE_ONCE = 0 | 5,464 | 8,251 | 0 s | flush command issued twice |
+| PIPE-7 one-entry-register | RECORDS = 2, ENTRY_PER_RECORD = 0 | 21,665 | 32,830 | 1 s | a busy way is locked by its stripe |
+
+Two invariants added by hand and then removed showed that pipe-two-flushes reaches two flushes in the engine at once, and a flush beside a link's flash read.
+
+PIPE-6 was found while the second record was being added, not planned as a variant. The stripe engine section raises the command whenever the job is in J_ISSUE and a context is free. J_ISSUE ends in the clock after the engine takes the command, so with the second context free the same command goes out again and the engine takes it twice for one record:
+
+```
+st.job.phase:J_ISSUE
+Rule "stripe engine takes a command" fired.
+st.context_count:1
+st.flush[0].phase:FS_RUN
+st.se_valid:true
+Rule "stripe engine takes a command" fired.
+st.context_count:2
+Assertion failed: flush command issued twice
+```
+
+With one context the engine is busy in that clock, which is why the RTL as built never shows it. The model raises the command only while its record has not been taken (`ISSUE_ONCE = 1`), and the two-record RTL needs the same condition.
+
+PIPE-7. A full-stripe flush of stripe 0 is taken with lock entry 1, and then an eviction of stripe 1 is taken with entry 0, which overwrites the one entry register. The FLUSH_DONE pass of stripe 0 releases entry 0, so stripe 1 loses its lock while its way is busy and its flush is in the engine, and entry 1 stays held for ever.
+
 ## Stage order model
 
 The first model is kept as `pipeline_order.m` for the two rules it decided, and it was run again unchanged.
@@ -60,4 +94,4 @@ PIPE-2. Link A holds stripe 0. Link B reads the set for stripe 0 first, decides 
 
 ## Not checked
 
-Cancel, the age and host-FLUSH sweeps, the directory's initial clearing and its RAM scrub, the pseudo-LRU tree, more than one set, a table of more than two lock entries, upsets, and the three TMR copies with their voters. The model has one copy of each RAM and register and assumes that the votes agree.
+The two-record runs have no aborted attempt or failed result, so the engine always reports in order, and results matched to the wrong record are left to runs/model-flushes.md. Cancel, the age and host-FLUSH sweeps, the directory's initial clearing and its RAM scrub, the pseudo-LRU tree, more than one set, a table of more than two lock entries, upsets, and the three TMR copies with their voters. The model has one copy of each RAM and register and assumes that the votes agree.
