@@ -1,4 +1,4 @@
--- Two flushes in flight: the cache manager's flush records against the two stripe engine contexts
+-- Flush records of the cache manager against the two stripe engine contexts
 
 const
   -- DESIGN RULES (1 = as specified, 0 = the rejected variant)
@@ -337,7 +337,7 @@ ruleset i : link_t do
         if victim = 2 & ways[v].valid & ways[v].dirty & !ways[v].busy then victim := v; endif;
       endfor;
       if w = 2 & room = 2 then
-        -- full set: start an eviction if a flush record is free, and wait for a release
+        -- full set, so start an eviction if a flush record is free and wait for a release
         if victim < 2 & free_record() < 2 then flush_start(victim, false); endif;
         link[i].reader := R_WAIT;
       else
