@@ -53,7 +53,7 @@ A READ takes the stripe lock in its lookup. The engine takes it when it is not f
 
 On a clock loss the reader stops waiting for a READ's words at once and drains. A READ that the engine has not taken is withdrawn and its lock released, as is one granted under the cancel. One that the engine has taken leaves a discard mark, and the reader takes its words whenever they arrive, in any phase and with the link down, drops them and clears the mark. The frame is not executed, so the host sends the READ again after SYNC. The checks added for reads are that a draining reader never waits for the stripe engine, that words are taken only as the answer to the READ they belong to ("READ_DATA answers another READ"), and that a lock held for a READ belongs to a link whose read is still with the engine or its release. The liveness property also requires that no READ is left with the cache manager.
 
-The read run has one frame drop and one clock loss and leaves out ACK drops, restarts, core reset, device faults, the event path and flushes other than evictions. The engine serves one READ at a time, and READ_DATA frames and their slots on the return link are not modeled.
+The read run has one frame drop and one clock loss and leaves out ACK drops, restarts, core reset, device faults and the event path. No frame of its script starts a flush, so a READ never waits for the engine behind one. The engine serves one READ at a time, and READ_DATA frames and their slots on the return link are not modeled.
 
 ### Configurations
 
