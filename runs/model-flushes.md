@@ -1,6 +1,6 @@
 # Two flushes in flight
 
-Command: `make model` from the top level, with `THREADS=2` in the environment (2 threads for good runs, 1 for variants, 300 s limit per run), rumur 2025.02.02 and `cc -O2 -mcx16`, on the models of commit `COMMIT`. The host has 15 hardware threads shared with other jobs. The whole of `make model` took TOTAL, and every one of its RUNS runs passed.
+Command: `make model` from the top level, with `THREADS=2` in the environment (2 threads for good runs, 1 for variants, 300 s limit per run), rumur 2025.02.02 and `cc -O2 -mcx16`, on the models of commit `14e06af`. The host has 15 hardware threads shared with other jobs. The whole of `make model` took 28 minutes 28 seconds, and every one of its 42 runs passed.
 
 `flushes.m` was written for the cache manager that keeps one flush per stripe engine context and issues the next flush as soon as the engine takes a command. It was written from the specification and the single-record RTL, before the two-record RTL landed, so it states the rules that RTL must keep. The model's README describes it.
 
@@ -8,7 +8,7 @@ Command: `make model` from the top level, with `THREADS=2` in the environment (2
 
 | Run | Faults | States | Rules fired | Time | Result |
 |---|---|---|---|---|---|
-| flush-pairs | 1 failed device write, 1 aborted attempt | 330,823 | 1,057,761 | 8 s | no error |
+| flush-pairs | 1 failed device write, 1 aborted attempt | 330,823 | 1,057,761 | 7 s | no error |
 | flush-failed-stripe | the same and 1 stripe with status 2 | 1,890,596 | 6,213,750 | 50 s | no error |
 | flush-aging | the same as flush-pairs and age sweeps | 1,072,318 | 3,537,089 | 28 s | no error |
 
@@ -18,9 +18,9 @@ A run with all four kinds of fault at once passed with 7,054,840 states in 179 s
 
 | Case | Setting | States | Time | Reported |
 |---|---|---|---|---|
-| FLUSH-1 results-in-completion-order | RESULTS_OLDEST_FIRST = 0 | 20,939 | 1 s | a stripe in the engine is locked by its flush |
-| FLUSH-2 result-to-newest-record | MATCH_OLDEST = 0 | 9,519 | 1 s | a stripe in the engine is locked by its flush |
-| FLUSH-3 one-result-register | RESULT_PER_RECORD = 0, 1 stripe with status 2 | 44,493 | 0 s | acknowledged sector readable with its latest value |
+| FLUSH-1 results-in-completion-order | RESULTS_OLDEST_FIRST = 0 | 20,939 | 0 s | a stripe in the engine is locked by its flush |
+| FLUSH-2 result-to-newest-record | MATCH_OLDEST = 0 | 9,519 | 0 s | a stripe in the engine is locked by its flush |
+| FLUSH-3 one-result-register | RESULT_PER_RECORD = 0, 1 stripe with status 2 | 44,493 | 1 s | acknowledged sector readable with its latest value |
 | FLUSH-4 issue-before-lock | ISSUE_AFTER_LOCK = 0 | 71 | 0 s | a stripe in the engine is locked by its flush |
 | FLUSH-5 sweep-ends-in-flight | SWEEP_END_WAITS = 0 | 88 | 0 s | FLUSH_DONE before the flushed stripes are on flash |
 | FLUSH-6 release-wakes-links-only | RELEASE_WAKES_RECORDS = 0 | 370,609 | 16 s | liveness, links finish |

@@ -6,20 +6,20 @@ A second `make model` on the models of commit `bab76a9` (the same message model,
 
 The last `make model`, from the top level on commit `4db3bd2` with the pipeline model's reads, passed all 26 runs in 19 minutes 3 seconds with the same states and rules fired; its longest message runs were msg-lost-sector-degraded (176 s) and msg-host-restart (139 s).
 
-The latest `make model`, from the top level on commit `COMMIT` with `THREADS=2` in the environment, passed all RUNS runs in TOTAL. It added the READ configuration and its two variants below, the two-flush model (runs/model-flushes.md) and the pipeline model's two flush records. Every earlier message configuration gave the same states and rules fired as on `4db3bd2`:
+The latest `make model`, from the top level on commit `14e06af` with `THREADS=2` in the environment, passed all 42 runs in 28 minutes 28 seconds. It added the READ configuration and its two variants below, the two-flush model (runs/model-flushes.md) and the pipeline model's two flush records. Every earlier message configuration gave the same states and rules fired as on `4db3bd2`:
 
-| Run | States | Time in the table below, 3 threads | Time on `COMMIT`, 2 threads |
+| Run | States | Time in the table below, 3 threads | Time on `14e06af`, 2 threads |
 |---|---|---|---|
-| msg-drops | 370,190 | 12 s | 14 s |
-| msg-clock-loss | 1,547,227 | 62 s | 78 s |
-| msg-host-restart | 4,253,951 | 159 s | 210 s |
-| msg-core-reset | 3,730,837 | 123 s | 155 s |
-| msg-flash-faults | 2,946,864 | 95 s | 120 s |
-| msg-degraded | 2,354,819 | 74 s | 98 s |
-| msg-lost-sector-degraded | 5,692,323 | 169 s | 234 s |
-| msg-events | 1,366,995 | 41 s | 57 s |
+| msg-drops | 370,190 | 12 s | 15 s |
+| msg-clock-loss | 1,547,227 | 62 s | 81 s |
+| msg-host-restart | 4,253,951 | 159 s | 212 s |
+| msg-core-reset | 3,730,837 | 123 s | 153 s |
+| msg-flash-faults | 2,946,864 | 95 s | 112 s |
+| msg-degraded | 2,354,819 | 74 s | 89 s |
+| msg-lost-sector-degraded | 5,692,323 | 169 s | 213 s |
+| msg-events | 1,366,995 | 41 s | 48 s |
 
-With 2 threads msg-lost-sector-degraded leaves 66 s of the 300 s limit and msg-host-restart 90 s. A busier host can push them over, which fails the target rather than passing it.
+With 2 threads msg-host-restart leaves 88 s of the 300 s limit and msg-lost-sector-degraded 87 s. A first run of the same `make model` on the models of `0892964` had msg-lost-sector-degraded at 234 s. A busier host can push them over, which fails the target rather than passing it.
 
 The runs before the one on `a482bb5` used 8 threads. The states and rules fired of every earlier configuration are the same on these runs, and the times differ by at most 42 s, because the liveness proof runs on one thread.
 
@@ -56,7 +56,7 @@ Every variant below must report its error. The model's README names the test tha
 | MSG-9 no-ack-repeat | ACK_REPEAT = 0, 1 ACK drop | 69,839 | 4 s | liveness, links finish |
 | MSG-10 flush-wait-blocks-events | DRAIN_WHILE_FLUSH_WAITS = 0, event path, 2 uncorrectable words | 1,366,995 | 68 s | liveness, links finish |
 | MSG-11 drain-waits-for-flash-read | READ_DRAIN = 0, read script, 1 clock loss | 1,239 | 0 s | a draining reader waits for no flash read |
-| MSG-12 read-words-never-taken | READ_DISCARD = 0, read script, 1 clock loss | 320,978 | 28 s | liveness, links finish |
+| MSG-12 read-words-never-taken | READ_DISCARD = 0, read script, 1 clock loss | 320,978 | 25 s | liveness, links finish |
 
 MSG-1. Link A's WRITE to stripe 0 is granted, and then its clock is lost. The reader resets at once and forgets the move, so the lock of stripe 0 stays with link A forever and link B's write to stripe 0 could never run.
 

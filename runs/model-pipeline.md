@@ -48,16 +48,16 @@ The planted copies were built outside the repository. The lock testbench passes 
 
 The cache manager is being changed to keep one flush record per stripe engine context and to issue the next flush once the engine takes a command. `pipeline.m` was given the same before that RTL landed: `RECORDS = 2` adds a second flush record and a second engine context, as described in the model's README. `RECORDS = 1` is the RTL as built, and gave the same states as before the change, so the earlier runs above still stand for it.
 
-`make model` on commit `COMMIT` (2 threads for good runs, one for variants):
+`make model` on commit `14e06af` (2 threads for good runs, one for variants):
 
 | Run | Setting | States | Rules fired | Time | Result |
 |---|---|---|---|---|---|
 | pipe | as built | 41,983 | 60,335 | 2 s | no error |
 | pipe-writes | as built, READS = 0 | 21,100 | 29,465 | 1 s | no error |
-| pipe-two-flushes | RECORDS = 2 | 76,587 | 110,355 | 4 s | no error |
+| pipe-two-flushes | RECORDS = 2 | 76,587 | 110,355 | 3 s | no error |
 | pipe-two-flushes-writes | RECORDS = 2, READS = 0 | 49,777 | 69,953 | 3 s | no error |
 | PIPE-6 issue-again-after-take | RECORDS = 2, ISSUE_ONCE = 0 | 5,464 | 8,251 | 0 s | flush command issued twice |
-| PIPE-7 one-entry-register | RECORDS = 2, ENTRY_PER_RECORD = 0 | 21,665 | 32,830 | 1 s | a busy way is locked by its stripe |
+| PIPE-7 one-entry-register | RECORDS = 2, ENTRY_PER_RECORD = 0 | 21,665 | 32,830 | 0 s | a busy way is locked by its stripe |
 
 Two invariants added by hand and then removed showed that pipe-two-flushes reaches two flushes in the engine at once, and a flush beside a link's flash read.
 
