@@ -20,7 +20,7 @@ or run that covers each in `doc/design_review.rst`.
 | `flow/` | Yosys script, TMR floorplan and the nextpnr scripts: copy regions before placement, stray copy cells pulled back into their regions and placed cells and longest paths before routing, clock crossings and eMMC capture registers after routing, the I/O timing budget of every external pin (`iobudget.py`, figures in `io_budget.csv`); the configuration flash layout |
 | `refmodel/` | C++ reference model (mapping, P, Q, every one- and two-device rebuild, SECDED, CRCs, frames) |
 | `tb/` | Verilator top-level testbench with host link, SDRAM and eMMC device models; `tb/unit/` unit testbenches; `tb/upset/` the upset campaign |
-| `model/` | Murphi models of the message protocol, of the lock and directory pipeline as built, and of its planned stage order |
+| `model/` | Murphi models of the message protocol, of two flushes in flight, of the lock and directory pipeline as built, and of its planned stage order |
 | `scripts/` | lint, netlist TMR check, logic-depth check, placement check, LPF rule check, hold check from the routed SDF, flash-image check, planted-fault check, run summaries |
 | `sim/prims/` | behavioural models of the ECP5 primitives used, for simulation only |
 | `tests/` | test inputs written here (`cases/`), and the list of known misses |
@@ -44,7 +44,7 @@ every check's passed, failed and known-miss counts and one PASS or FAIL line for
 A test listed in `tests/known_misses.txt` may fail; it is reported as a known miss with its reason, and
 the run fails if it passes (the list must then be updated) or if any other test fails.
 
-Outside CI: `make model` runs the Murphi models (18 to 22 minutes on 3 threads; rumur comes from the
+Outside CI: `make model` runs the Murphi models (about 28 minutes on 2 threads; rumur comes from the
 Debian package `rumur`, `apt-get install -y rumur`, which `.ci/run` does not install), `make pnr` places and routes
 the whole design on four seeds side by side (about 45 minutes with router1, the default;
 `ROUTER=router2` selects nextpnr's other router), and `make results` does all of it from a clean checkout.
@@ -114,7 +114,7 @@ rerun on the rebuild RTL.
 | Item | Evidence |
 |---|---|
 | Reference model: P, Q and rebuild from every one and two lost devices, bit-exact, NDATA 8 and 9 | `make -C refmodel test`: 3,325 checks; `make -C refmodel mutant` fails them with polynomial 0x11B |
-| Murphi models of the message protocol with its event path, and of the lock and directory pipeline clock by clock as built, with liveness | `make model` on `4db3bd2` (19 minutes): all 26 runs pass, that is every good configuration and each of the 15 rejected variants with its counterexample, named with the test that covers it in `model/README.md` (`runs/model-messages.md`, `runs/model-pipeline.md`) |
+| Murphi models of the message protocol with its event path and flash READs, of two flushes in flight, and of the lock and directory pipeline clock by clock as built (one and two flush records), with liveness | `make model` on the models of `14e06af` (28 minutes 28 seconds on 2 threads): all 42 runs pass, that is every good configuration and each rejected variant with its counterexample, named with the test that covers it in `model/README.md` (`runs/model-messages.md`, `runs/model-flushes.md`, `runs/model-pipeline.md`). The tests that the two-flush and READ-drain variants call for are planned there and not all run yet. |
 | Every unit written in SystemVerilog, NDATA a parameter (8 and 9 lint and elaborate) | `scripts/lint.sh` |
 | Host-write path from both LVDS links to all ten eMMC devices, checked against the reference model | `make test` on `0234246`: all 31 short top-level cases pass, every acknowledged sector found on flash with P and Q correct (`runs/tb-short.md`). |
 | Read of a lost device's sector solved from P | degraded_read_one: device 3 declared lost after its chunk writes fail past RETRY_LIMIT, DEVICE_LOST on both links and in the register, six of its sectors read back through P, and no read or write sent to it afterwards (`runs/tb-short.md`) |
