@@ -98,7 +98,7 @@ module link_cmd_ctl
           next.rd_gray     = 4'd0;
           next.link_up     = 1'b0;
           next.reader_idle = 1'b1;
-        end else if (in.committed != state_vote.rd_gray) begin
+        end else if (in.committed != state_vote.rd_gray && !state_vote.read_owed) begin
           next.phase       = C_HEADER;
           next.step        = 2'd0;
           next.word        = 7'd0;
@@ -193,9 +193,18 @@ module link_cmd_ctl
           next.phase    = C_FINISH;
         end
 
+      // A READ granted on a clock loss is left at once, because its words can be a whole flash chunk
+      // read away. The reader then ignores the rest of its words and starts no frame until its done.
       C_CM_WAIT: begin
         if (draining) next.cancel = 1'b1;
-        if (in.cm_grant_valid) begin
+        if (in.cm_grant_valid && draining && state_vote.kind == K_READ) begin
+          next.count.cancel = 1'b1;
+          next.cancel    = 1'b0;
+          next.execute   = 1'b0;
+          next.reserved  = 1'b0;
+          next.read_owed = 1'b1;
+          next.phase     = C_FINISH;
+        end else if (in.cm_grant_valid) begin
           next.cancel      = 1'b0;
           next.word        = (state_vote.kind == K_WRITE) ? 7'd2 : 7'd0;
           next.read_status = 1'b0;
@@ -235,9 +244,15 @@ module link_cmd_ctl
 
       C_READ_DATA: begin
         if (!event_busy) next.hdr_src = H_READ;
-        out.ret_w_en   = in.rd_valid;
+        out.ret_w_en   = in.rd_valid && !draining;
         out.ret_w_addr = {data_slot, state_vote.word[5:0]};
-        if (in.rd_valid) begin
+        if (draining) begin
+          next.count.cancel = 1'b1;
+          next.execute   = 1'b0;
+          next.reserved  = 1'b0;
+          next.read_owed = !in.cm_done_valid;
+          next.phase     = C_FINISH;
+        end else if (in.rd_valid) begin
           next.word        = state_vote.word + 7'd1;
           next.read_status = state_vote.read_status || in.rd_status;
           if (in.rd_last) begin
@@ -310,6 +325,7 @@ module link_cmd_ctl
     endcase
 
     if (in.cm_done_valid) next.done_seen = 1'b1;
+    if (in.cm_done_valid && state_vote.read_owed) next.read_owed = 1'b0;
 
     // RETURN COMMIT
     if (state_vote.hdr_commit) next.ret_gray = hr_pkg::bin2gray4(ret_count + 4'd1);

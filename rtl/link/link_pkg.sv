@@ -258,6 +258,7 @@ package link_pkg;
     logic         head_load;         // the FIFO output is header word 0
     logic         arg_load;          // the FIFO output is header word 1
     logic         grant_wait;        // a grant loads the SDRAM address
+    logic         read_owed;         // a READ left on a clock loss still owes its words and done
     // port registers
     logic         cm_req_valid;
     logic [1:0]   cm_req_op;

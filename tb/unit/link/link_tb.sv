@@ -233,6 +233,8 @@ module link_tb;
   logic [71:0]   sdram_words [$];
   logic [23:0]   sdram_addr [$];
   int            grant_delay = 4;
+  int            read_delay = 5;               // clocks from a READ grant to its first word
+  int            reads_done = 0;
   bit            hold_grant = 0;
   bit            grant_on_cancel = 0;          // the lookup grants while cm_cancel is raised
   int            cancels = 0;
@@ -273,7 +275,7 @@ module link_tb;
             #100;
             core_pulse(cm_done_valid);
           end else begin
-            repeat (5) @(posedge clk_core);
+            repeat (read_delay) @(posedge clk_core);
             #100;
             for (int k = 0; k < 64; k++) begin
               rd_valid = 1;
@@ -288,6 +290,7 @@ module link_tb;
               end
             end
             core_pulse(cm_done_valid);
+            reads_done++;
           end
         end
       end
@@ -407,6 +410,72 @@ module link_tb;
       if (w != secded_encode(d)) ok = 0;
     end
     check(ok, {what, ": SDRAM data and check bits"});
+  endtask
+
+  // The words of a flash READ come a chunk read after its grant. The reader must leave the READ,
+  // let the rx reset follow within the drain bound, drop the words when they come and answer a
+  // replay of the READ once the link is back. With at_cancel the lookup holds the grant until the
+  // clock loss raises cm_cancel, as the cache manager does for a READ already on the engine port.
+  task automatic read_loss(input logic [15:0] seq, input logic [31:0] lba, input bit at_cancel);
+    time stopped, reset_at;
+    int  reads_before, cancels_before, loss_before;
+    string name;
+    frame_t f;
+    bit ok;
+    name = at_cancel ? "READ granted at the cancel" : "READ granted before the loss";
+    read_delay = 18000;
+    hold_grant = at_cancel;
+    grant_on_cancel = at_cancel;
+    for (int k = 0; k < 64; k++) read_words[k] = {$urandom, $urandom};
+    frames.delete();
+    reads_before   = reads_done;
+    cancels_before = counts[6];
+    loss_before    = counts[14];
+    send_frame(T_READ, 8'h00, seq, lba, 0, none);
+    wait_host_sent();
+    #1us;
+    check(requests.size() == 1 && requests[0].op == 2'd1 && requests[0].lba == lba, {name, ": request taken"});
+    void'(requests.pop_front());
+    rx_clock_on = 0;
+    stopped  = $time;
+    reset_at = 0;
+    while (dut.rst_rx_n && $time - stopped < 20us) @(posedge clk_core);
+    if (!dut.rst_rx_n) reset_at = $time;
+    check(reset_at != 0 && reset_at - stopped <= 15600ns,
+          reset_at == 0 ? {name, ": rx reset within 15.6 us of the clock loss (none in 20 us)"}
+                        : $sformatf("%s: rx reset within 15.6 us of the clock loss (%0t ps)", name, reset_at - stopped));
+    check(counts[6] == cancels_before + 1, {name, ": left on the clock loss and counted as cancelled"});
+    check(!link_up && expected == seq, {name, ": not executed, E kept"});
+    wait_ack(3'b011, 3'b000, seq, 5us, {name, ": ACK shows rx_locked = 0 and link_up = 0"});
+    hold_grant = 0;
+    grant_on_cancel = 0;
+
+    // clock back while the words are still owed
+    training = 1;
+    host_queue.delete();
+    rx_clock_on = 1;
+    wait_ack(3'b001, 3'b001, -1, 30us, {name, ": relock while the words are owed"});
+    training = 0;
+    send_frame(T_SYNC, 8'h01, seq, 0, 0, none);
+    wait_host_sent();
+    #2us;
+    check(!link_up && reads_done == reads_before, {name, ": no frame taken while the done is owed"});
+    while (reads_done == reads_before) @(posedge clk_core);
+    for (int k = 0; k < 64; k++) read_words[k] = {$urandom, $urandom};
+    read_delay = 5;
+    wait_ack(3'b110, 3'b110, seq, 10us, {name, ": SYNC taken after the done keeps E"});
+    check(frames.size() == 0, {name, ": no READ_DATA from the words that came after the loss"});
+    send_frame(T_READ, 8'h00, seq, lba, 0, none);
+    wait_frame(f, 30us, {name, ": READ_DATA of the replay"});
+    ok = f.payload.size() == 512;
+    for (int i = 0; i < f.payload.size(); i++) if (f.payload[i] != read_words[i / 8][8 * (i % 8) +: 8]) ok = 0;
+    check(f.ftype == T_READ_DATA && f.hcrc_ok && f.pcrc_ok && f.seq == seq && f.arg0 == lba && ok,
+          {name, ": replay answered with its own words"});
+    wait_ack(3'b110, 3'b110, seq + 16'd1, 5us, {name, ": ACK after the replay"});
+    check(counts[14] == loss_before + 1, {name, ": clock loss counted"});
+    if (requests.size() != 0) void'(requests.pop_front());
+    #2us;
+    check(frames.size() == 0 && requests.size() == 0, {name, ": nothing else sent after the replay"});
   endtask
 
   // SCENARIO
@@ -749,6 +818,10 @@ module link_tb;
     wait_ack(3'b110, 3'b110, 16'h011A, 5us, "ACK after the replayed frames");
     #2us;
     check(requests.size() == 0 && sdram_words.size() == 0, "no phantom frame after the software rx reset");
+
+    // CLOCK LOSS DURING A READ FROM FLASH, granted before the loss and granted in answer to the cancel
+    read_loss(16'h011A, 32'd99, 0);
+    read_loss(16'h011B, 32'd98, 1);
 
     // CORE RESET also resets the rx domain
     rst_core_n = 0;
