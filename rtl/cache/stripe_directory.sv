@@ -89,9 +89,32 @@ module stripe_directory #(
   /* verilator lint_on UNUSEDSIGNAL */
   assign cap_data  = (cap_word < 3'd2) ? tag_rdata_all[63:0] : map_rdata_all[63:0];
 
+  // OWN READS
+  // A capture is taken only where the pass itself read two clocks before. The cache manager raises
+  // cap_en for one clock past its last read, when the RAM output holds that word again or a scrub
+  // read, which must neither enter the buffer nor count as a read error a second time.
+  logic [1:0] read_voted;
+  logic       cap_own;
+  (* keep *) logic [1:0] read_plain, read_reset, read_set;
+
+  always_ff @(posedge clk) read_plain <= {read_plain[0], acc_read};
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      read_reset <= '0;
+      read_set   <= '1;
+    end else begin
+      read_reset <= {read_reset[0], acc_read};
+      read_set   <= {read_set[0], acc_read};
+    end
+
+  tmr_vote #(.WIDTH(2)) vote_read (.a(read_plain), .b(read_reset), .c(read_set), .y(read_voted));
+
+  assign cap_own = cap_en && read_voted[1];
+
   stripe_directory_ctl #(.NDATA(NDATA), .WORDS(WORDS)) set_buffer (
-    .clk, .rst_n, .cap_en, .cap_word, .cap_data, .group_count, .span_count, .sector_now, .flags_now, .count_up,
-    .view
+    .clk, .rst_n, .cap_en(cap_own), .cap_word, .cap_data, .group_count, .span_count, .sector_now, .flags_now,
+    .count_up, .view
   );
 
   logic [WORDS-1:0][63:0]  buffer;
@@ -360,8 +383,8 @@ module stripe_directory #(
   errors_t errors_now, errors;
   (* keep *) errors_t errors_plain, errors_reset, errors_set;
 
-  assign errors_now.read_single  = cap_en && ((cap_word < 3'd2) ? tag_single : map_single);
-  assign errors_now.read_double  = cap_en && ((cap_word < 3'd2) ? tag_double : map_double);
+  assign errors_now.read_single  = cap_own && ((cap_word < 3'd2) ? tag_single : map_single);
+  assign errors_now.read_double  = cap_own && ((cap_word < 3'd2) ? tag_double : map_double);
   assign errors_now.scrub_single = tag_scrub_single || map_scrub_single;
   assign errors_now.scrub_double = tag_scrub_double || map_scrub_double;
   assign errors_now.scrub_pass   = {map_scrub_pass, tag_scrub_pass};

@@ -63,6 +63,30 @@ module stripe_directory_tb;
     #1;
   endtask
 
+  // The cache manager's pass raises cap_en for one clock more than it has words, and the clock after
+  // its last read is free for the scrub.
+  task automatic read_set_long(input int set, input int way, input bit window);
+    int words = window ? 2 + WIN : 2;
+    for (int i = 0; i < words + 3; i++) begin
+      acc_read = (i < words);
+      acc_word = 3'(i);
+      acc_set  = SETW'(set);
+      acc_way  = 2'(way);
+      cap_en   = (i >= 2);
+      cap_word = 3'(i - 2);
+      @(posedge clk);
+      #1;
+    end
+    acc_read = 0;
+    cap_en   = 0;
+    @(posedge clk);
+    #1;
+  endtask
+
+  int read_singles = 0;
+
+  always @(posedge clk) if (read_single) read_singles++;
+
   task automatic write_set(input int set, input int way, input bit window);
     int first = window ? 2 : 0;
     int last  = window ? 1 + WIN : 1;
@@ -164,6 +188,29 @@ module stripe_directory_tb;
     read_set(9, 3, 1);
     check(way_valid == 4'b0000 && way_bitmap == '0, "set cleared");
     check(!read_double, "no uncorrectable read");
+
+    // READ ERRORS COUNTED ONCE PER WORD
+    // Every word of both RAMs gets a correctable error, so the RAM output after the pass, the pass's
+    // own last word or a scrub read, carries one too. Only the words the pass read may count.
+    mod_op = DIR_ALLOC; mod_tag = TW'(99); mod_touch = 1;
+    write_set(11, 1, 0);
+    read_set(11, 1, 1);
+    mod_op = DIR_DIRTY; mod_sector = 8'd40;
+    write_set(11, 1, 1);
+    for (int a = 0; a < 2 * NSETS; a++) dut.tag_ram.mem[a][3] = !dut.tag_ram.mem[a][3];
+    for (int a = 0; a < NDATA * NSETS; a++) dut.map_ram.mem[a][70] = !dut.map_ram.mem[a][70];
+    for (int window = 0; window < 2; window++) begin
+      int counted;
+      repeat (4) @(posedge clk);
+      #1;
+      counted = read_singles;
+      read_set_long(11, 1, window);
+      repeat (3) @(posedge clk);
+      #1;
+      check(read_singles - counted == (window ? 2 + WIN : 2),
+            $sformatf("pass of %0d words counts %0d corrected reads", window ? 2 + WIN : 2, read_singles - counted));
+    end
+    check(way_valid[1] && way_tag[1] == TW'(99) && way_bitmap == (BMW'(1) << 40), "pass with planted errors reads the entry");
 
     $display("stripe_directory_tb NDATA=%0d: %0d passed, %0d failed", NDATA, passed, failed);
     if (failed != 0) $fatal(1, "stripe_directory_tb failed");
