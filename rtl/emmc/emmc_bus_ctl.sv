@@ -224,10 +224,11 @@ module emmc_bus_ctl
   end
 
   // NEXT STATE
-  logic failed, block_clear, block_inc;
+  logic failed, block_clear, block_inc, identify_failed;
 
   always_comb begin
-    failed      = 1'b0;
+    failed          = 1'b0;
+    identify_failed = 1'b0;
     block_clear = 1'b0;
     block_inc   = 1'b0;
     n = s;
@@ -449,19 +450,19 @@ module emmc_bus_ctl
               end
             RES_OTHER:
               // A device that stays busy for about a second restarts power-up.
-              if (dat_full) begin
-                n.cmd_phase = CP_IDLE;
-                n.seq       = SQ_RESET;
-              end
-            default: begin
-              n.cmd_phase = CP_IDLE;
-              n.seq       = SQ_RESET;
-            end
+              if (dat_full) identify_failed = 1'b1;
+            default:
+              identify_failed = 1'b1;
           endcase
         end
 
       SQ_IDLE:
-        if (req) begin
+        if (req && s.absent) begin
+          n.result      = RES_TIMEOUT;
+          n.ring_single = 1'b0;
+          n.ring_double = 1'b0;
+          n.seq         = SQ_DONE;
+        end else if (req) begin
           n.read        = desc.read;
           n.half        = desc.half;
           n.retries     = desc.retry_limit;
@@ -544,6 +545,23 @@ module emmc_bus_ctl
       default: n.seq = SQ_RESET;
     endcase
 
+    // IDENTIFICATION GIVEN UP
+    // After IDENT_ATTEMPTS failed identifications the device is held in reset with its clock stopped,
+    // and the channel reports ready and ends every command at once with a timeout. The stripe engine
+    // then counts failed attempts and declares the device lost, as for a device that rejects its
+    // writes. Only a reset of the channel tries the device again.
+    if (identify_failed) begin
+      n.cmd_phase       = CP_IDLE;
+      n.toggles.timeout = !s.toggles.timeout;
+      if (s.attempts == 2'(IDENT_ATTEMPTS - 1)) begin
+        n.absent = 1'b1;
+        n.seq    = SQ_IDLE;
+      end else begin
+        n.attempts = s.attempts + 2'd1;
+        n.seq      = SQ_RESET;
+      end
+    end
+
     n.cmd_count = cmd_load ? cmd_preset : s.cmd_count + 8'(cmd_inc);
     n.dat_count = dat_load ? dat_preset : s.dat_count + 10'(dat_inc);
     n.block     = block_clear ? 4'd0 : block_inc ? s.block + 4'd1 : s.block;
@@ -552,8 +570,8 @@ module emmc_bus_ctl
     drive.cmd_sel   = s.cmd_sel;
     drive.ring_we   = s.read;
     drive.ring_addr = {s.half, s.block, s.dat_count[8:3]};
-    drive.clk_en    = fast || s.div == SLOW_BITS'(PULSE_PHASE);
-    drive.rst_n     = s.seq != SQ_RESET;
+    drive.clk_en    = !s.absent && (fast || s.div == SLOW_BITS'(PULSE_PHASE));
+    drive.rst_n     = !s.absent && s.seq != SQ_RESET;
     drive.cmd_oe    = s.cmd_phase == CP_SEND;
     drive.dat_oe    = s.dat_phase inside {DP_WR_DATA, DP_WR_CRC, DP_WR_END};
   end

@@ -149,6 +149,7 @@ package emmc_pkg;
 
   localparam int SLOW_BITS     = 7;       // emmc clocks per slow period, as a power of two
   localparam int PRESCALE_BITS = 9;       // slow periods per timeout tick, as a power of two
+  localparam int IDENT_ATTEMPTS = 4;      // failed identifications before the device is given up
 
   // CROSSING WORDS
   typedef struct packed {
@@ -192,6 +193,8 @@ package emmc_pkg;
     data_phase_t              dat_phase;
     logic [9:0]               dat_count;
     logic [3:0]               block;
+    logic [1:0]               attempts;    // failed identifications since the reset
+    logic                     absent;      // identification given up, every command refused
   } emmc_bus_state_t;
 
   // Strobes toward the datapath and levels toward the pads, all for the coming cycle.

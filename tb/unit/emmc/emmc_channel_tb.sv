@@ -401,6 +401,55 @@ module emmc_channel_tb #(
     check(contention == 0, $sformatf("%0d cycles of bus contention", contention));
     check(device.protocol_errors == 0, $sformatf("%0d device protocol errors", device.protocol_errors));
 
+    // IDENTIFICATION GIVEN UP
+    // CMD1 gets no answer, so every identification fails. After four attempts the device is held in
+    // reset with its clock stopped, ch_ready rises and a command ends at once with a timeout.
+    begin
+      int attempts, refused_before, timeouts_at_start;
+      bit reset_last;
+      time started;
+      timeouts_at_start = timeout_events;
+      refused_before    = device.blocks_stored;
+      device.drop_count = 1000;
+      device.drop_index = 1;
+      rst_emmc_n = 1'b0;
+      repeat (4) @(negedge clk_emmc);
+      rst_emmc_n = 1'b1;
+      started    = $time;
+      attempts   = 0;
+      reset_last = 1'b0;
+      while (!ch_ready && $time - started < 20ms) begin
+        @(negedge clk_emmc);
+        if (emmc_rst_n && !reset_last) attempts++;
+        reset_last = emmc_rst_n;
+      end
+      check(ch_ready, "ch_ready after the identification is given up");
+      check(attempts == 4, $sformatf("%0d identification attempts before giving up", attempts));
+      check(timeout_events - timeouts_at_start == 4, $sformatf("%0d failed identifications counted as timeouts",
+                                                               timeout_events - timeouts_at_start));
+      repeat (100) @(negedge clk_emmc);
+      check(!emmc_rst_n && !clock_in, "device held in reset with its clock stopped");
+      written_events = 0;
+      chunk(1'b0, 0, 32'h900, status);
+      check(status == 2'd2, "write to a given-up device ends with a timeout");
+      chunk(1'b1, 1, 32'h900, status);
+      check(status == 2'd2, "read from a given-up device ends with a timeout");
+      check(device.blocks_stored == refused_before && written_events == 0 && !emmc_rst_n,
+            "no transfer to a given-up device");
+
+      // A reset of the channel tries the device again.
+      device.drop_count = 0;
+      rst_emmc_n = 1'b0;
+      repeat (4) @(negedge clk_emmc);
+      rst_emmc_n = 1'b1;
+      repeat (10) @(negedge clk_core);
+      check(!ch_ready, "channel reset clears the given-up state");
+      wait (ch_ready);
+      fill_half(0, 7);
+      chunk(1'b0, 0, 32'hA00, status);
+      check(status == 2'd0 && device_mismatches(0, 32'hA00) == 0, "write after the device answers again");
+    end
+
     $display("emmc_channel_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "emmc_channel_tb failed");
     $finish;
