@@ -19,7 +19,8 @@ CASES         := seq_full_stripes aliasing_streams random_sectors short_frames_s
                  reset_core reset_emmc reset_tx reset_rx_a reset_rx_b reset_board sector_lost cfg_update \
                  flush_disabled scrub_disabled sector_lost_flushes clock_loss_flush degraded_read_one \
                  degraded_read_two rebuild_one rebuild_two rebuild_empty rebuild_rmw_q_crc degraded_partial_write \
-                 live_reset_core live_reset_emmc live_reset_tx live_reset_rx_a live_reset_rx_b live_reset_board
+                 live_reset_core live_reset_emmc live_reset_tx live_reset_rx_a live_reset_rx_b live_reset_board \
+                 read_clock_loss ring_corrected_count rebuild_no_identify
 
 # The device top and any listed primitive models are left out: the PLL model needs timing control, the
 # bench drives the clocks itself, and the primitives are added once below.
@@ -29,6 +30,7 @@ RTL_FILES  := $(foreach file,$(filter-out %/hr_top.sv,$(LISTED)),$(if $(findstri
 RTL_DIRS   := $(sort $(dir $(wildcard $(REPO)/rtl/*/*.sv)))
 PRIM_FILES := $(addprefix $(REPO)/sim/prims/,DELAYG.sv IDDRX1F.sv ODDRX1F.sv OFS1P3BX.sv OFS1P3DX.sv IFS1P3DX.sv)
 TB_SV      := $(REPO)/tb/sweep_monitor.sv $(REPO)/tb/tb_top.sv
+TB_PUBLIC  := $(REPO)/tb/public.vlt
 OBJ_DIR    := $(BUILD)/obj_$(NDATA)$(if $(filter 1,$(TRACE)),_trace)$(if $(filter 1,$(COVERAGE)),_cov)
 
 VERILATOR_FLAGS := --cc --build -j $(JOBS) --top-module tb_top -GNDATA=$(NDATA) -Wno-fatal -Wno-lint -Wno-style \
@@ -108,8 +110,8 @@ rates-build: $(RATE_DIR)/tb_cases
 $(RATE_DIR)/tb_cases: $(FILE_LIST) $(RTL_FILES) $(PRIM_FILES) $(TB_SV) $(BENCH_SOURCES) $(HEADERS) $(BUILD)/refmodel/libhr_ref.a
 	verilator $(RATE_FLAGS) $(RTL_FILES) $(PRIM_FILES) $(TB_SV) --exe $(addprefix $(REPO)/tb/,$(BENCH_SOURCES))
 
-$(OBJ_DIR)/tb_cases: $(FILE_LIST) $(RTL_FILES) $(PRIM_FILES) $(TB_SV) $(BENCH_SOURCES) $(HEADERS) $(BUILD)/refmodel/libhr_ref.a
-	verilator $(VERILATOR_FLAGS) $(RTL_FILES) $(PRIM_FILES) $(TB_SV) --exe $(addprefix $(REPO)/tb/,$(BENCH_SOURCES))
+$(OBJ_DIR)/tb_cases: $(FILE_LIST) $(RTL_FILES) $(PRIM_FILES) $(TB_SV) $(TB_PUBLIC) $(BENCH_SOURCES) $(HEADERS) $(BUILD)/refmodel/libhr_ref.a
+	verilator $(VERILATOR_FLAGS) $(TB_PUBLIC) $(RTL_FILES) $(PRIM_FILES) $(TB_SV) --exe $(addprefix $(REPO)/tb/,$(BENCH_SOURCES))
 
 # NETLIST SMOKE TEST
 # hr_core as Yosys maps it for the device, under the same bench and I/O ring. Yosys's cell models are

@@ -2,6 +2,10 @@
 #include "runner.h"
 #include "traffic.h"
 
+#include "Vtb_top.h"
+#include "verilated.h"
+#include "verilated_syms.h"
+
 #include <cstdio>
 #include <map>
 #include <memory>
@@ -2161,6 +2165,237 @@ Outcome degraded_partial_write(const TestOptions& options)
     return run.outcome();
 }
 
+// CLOCK LOSS DURING A READ FROM FLASH
+// Link A reads a flushed sector from a device that waits 20 us before each block, and its clock stops once
+// the device has the read command. Link B keeps rewriting sectors of one stripe and reads a flushed sector
+// meanwhile. The rx reset of link A must come within the 15.6 us drain bound, link A must come back and
+// get its READ answered by the replay, and link B must be served throughout.
+Outcome read_clock_loss(const TestOptions& options)
+{
+    Run run(default_settings(options));
+    const hr::Geometry& geometry = run.bench.geometry;
+    unsigned per_stripe = geometry.sectors_per_stripe();
+    HostLink& host_a = *run.bench.hosts[0];
+    HostLink& host_b = *run.bench.hosts[1];
+    run.streams[0] = Stream::sequential(60 * per_stripe, per_stripe);
+    run.streams[1] = Stream::sequential(61 * per_stripe, per_stripe);
+    if (!run.start() || !run.pump(20 * MS) || !run.flush_both(20 * MS))
+        return run.outcome();
+
+    std::vector<uint32_t> pool_b;
+    for (uint32_t n = 0; n < 24; ++n)
+        pool_b.push_back(900 * per_stripe + n * 3);
+    run.streams[1] = Stream::pool(run.random, pool_b, uint64_t(1) << 40, 0.0);
+    run.run_fed(50 * US);
+
+    uint32_t lba_a = geometry.lba(60, 3, 9), lba_b = geometry.lba(61, 5, 2);
+    EmmcDevice& device_a = *run.bench.emmc[geometry.device(60, 3)];
+    int64_t default_access = device_a.settings.read_access_ps;
+    device_a.settings.read_access_ps = 20 * US;
+    int64_t reset_at = -1;
+    run.bench.on_reset = [&](unsigned domain, bool released) {
+        if (domain == 3 && !released && reset_at < 0)
+            reset_at = run.bench.now;
+    };
+
+    uint64_t commands = device_a.commands, drops = host_a.link_drops;
+    uint64_t read_a = host_a.read(lba_a);
+    if (!run.bench.run_until([&] { run.feed(1); return device_a.commands > commands; }, 2 * MS,
+                             "the read command of link A's READ on its device"))
+        return run.outcome();
+    for (int64_t until = run.bench.now + 2 * US; run.bench.now < until;)
+        run.bench.step();
+    int64_t stopped = run.bench.now;
+    bool answered = host_a.done(read_a);
+    host_a.stop_clock(stopped);
+    uint64_t read_b = host_b.read(lba_b);
+    size_t b_before = host_b.write_ack_times.size();
+    run.run_fed(25 * US);
+    size_t b_during = host_b.write_ack_times.size() - b_before;
+    host_a.start_clock(run.bench.now);
+
+    bool back = run.bench.run_until([&] { run.feed(1); return host_a.up() && host_a.link_drops > drops; }, 3 * MS,
+                                    "link A back after the clock loss during its READ");
+    bool read = back && run.bench.run_until([&] { run.feed(1); return host_a.done(read_a) && host_b.done(read_b); },
+                                            8 * MS, "READ_DATA on both links");
+    device_a.settings.read_access_ps = default_access;
+    std::printf("rx reset of link A %.2f us after its clock stopped, link B acknowledged %zu writes meanwhile, "
+                "link A %s, READs %s\n",
+                reset_at < 0 ? -1.0 : (reset_at - stopped) * 1e-6, b_during, back ? "back" : "not back",
+                read ? "answered" : "not answered");
+    if (answered)
+        run.bench.checker.fail(run.bench.now, "bench", "link A's READ was answered before the stop, so the case shows nothing");
+    if (reset_at < 0 || reset_at - stopped > 15600 * 1000)
+        run.bench.checker.fail(run.bench.now, "clock loss",
+                               strprintf("rx reset of link A %s, 15.6 us allowed after the clock stops",
+                                         reset_at < 0 ? "never asserted"
+                                                      : strprintf("%.2f us after the stop", (reset_at - stopped) * 1e-6).c_str()));
+    if (!b_during)
+        run.bench.checker.fail(run.bench.now, "clock loss", "link B stalled while link A had no clock");
+    if (!read)
+        return run.outcome();
+
+    run.streams[1].writes_left = 64;
+    run.pump(20 * MS);
+    run.finish();
+    run.notes.push_back(strprintf("rx reset %.2f us after the stop, READs answered on both links", (reset_at - stopped) * 1e-6));
+    return run.outcome();
+}
+
+// RING WORD CORRECTED ON THE WAY TO FLASH
+// Link A writes one full stripe, so every device gets one chunk. As device 0 starts its chunk write, one
+// data bit of the last word of each ring half of channel 0 is flipped, and the channel corrects it on its
+// read. Counter 49 must move by exactly one, counter 50 not at all, and flash must hold the right data.
+// The ring words are reached through tb/public.vlt.
+bool flip_ring_bit(Run& run, unsigned channel, unsigned address, unsigned bit)
+{
+    const std::string tail = strprintf("u_emmc[%u].u_channel.ring", channel);
+    for (const auto& scope : *run.bench.model().contextp()->scopeNameMap()) {
+        std::string name = scope.first;
+        if (name.size() < tail.size() || name.compare(name.size() - tail.size(), tail.size(), tail) != 0
+            || !scope.second->varsp())
+            continue;
+        auto found = scope.second->varsp()->find("mem");
+        if (found == scope.second->varsp()->end() || found->second.udims() != 1
+            || address >= found->second.unpackedRanges()[0].elements() || bit >= unsigned(found->second.entBits()))
+            continue;
+        uint8_t* word = static_cast<uint8_t*>(found->second.datap()) + size_t(address) * found->second.entSize();
+        word[bit / 8] ^= uint8_t(1u << bit % 8);
+        return true;
+    }
+    run.bench.checker.fail(run.bench.now, "bench", "no public ring memory " + tail + " in the model");
+    return false;
+}
+
+Outcome ring_corrected_count(const TestOptions& options)
+{
+    constexpr uint16_t REG_RING_CORRECTED = 0x0400 + 4 * 49, REG_RING_UNCORRECTABLE = 0x0400 + 4 * 50;
+    Run run(default_settings(options));
+    const hr::Geometry& geometry = run.bench.geometry;
+    EmmcDevice& device = *run.bench.emmc[0];
+    if (!run.start())
+        return run.outcome();
+
+    uint32_t before[2] = {0, 0};
+    if (!run.register_read(0, REG_RING_CORRECTED, before[0]) || !run.register_read(0, REG_RING_UNCORRECTABLE, before[1]))
+        return run.outcome();
+    run.streams[0] = Stream::sequential(20 * geometry.sectors_per_stripe(), geometry.sectors_per_stripe());
+    if (!run.bench.run_until([&] { run.feed(0); return device.writing(); }, 20 * MS, "the chunk write of device 0"))
+        return run.outcome();
+    if (!flip_ring_bit(run, 0, 1023, 5) || !flip_ring_bit(run, 0, 2047, 5))
+        return run.outcome();
+    if (!run.pump(20 * MS) || !run.flush_both(20 * MS))
+        return run.outcome();
+
+    uint32_t after[2] = {0, 0};
+    if (!run.register_read(1, REG_RING_CORRECTED, after[0]) || !run.register_read(1, REG_RING_UNCORRECTABLE, after[1]))
+        return run.outcome();
+    std::printf("counter 49 %u to %u, counter 50 %u to %u\n", before[0], after[0], before[1], after[1]);
+    if (after[0] - before[0] != 1)
+        run.bench.checker.fail(run.bench.now, "counters",
+                               strprintf("counter 49 moved by %u for one corrected ring word, 1 expected", after[0] - before[0]));
+    if (after[1] != before[1])
+        run.bench.checker.fail(run.bench.now, "counters",
+                               strprintf("counter 50 moved by %u with no uncorrectable ring word", after[1] - before[1]));
+    run.finish();
+    run.notes.push_back(strprintf("counter 49 moved by %u", after[0] - before[0]));
+    return run.outcome();
+}
+
+// REPLACED DEVICE THAT NEVER IDENTIFIES
+// A blank device that never answers CMD1 is fitted in place of device 4, which was not lost, and a rebuild of
+// two stripes is started while link B writes. The channel gives the device up after four failed
+// identifications, the stripe engine declares it lost on its first rebuild write, and the rebuild ends with
+// REBUILD_DONE bit 31 set and bit 4 clear. Device 4 must then read as lost, its sectors be solved, and
+// the failed identifications count as channel timeouts.
+Outcome rebuild_no_identify(const TestOptions& options)
+{
+    constexpr uint16_t REG_TIMEOUTS = 0x0400 + 4 * 43;
+    constexpr unsigned DEVICE = 4;
+    ArrayRun run(default_settings(options));
+    const hr::Geometry& geometry = run.bench.geometry;
+    unsigned per_stripe = geometry.sectors_per_stripe();
+    HostLink& host_a = *run.bench.hosts[0];
+    HostLink& host_b = *run.bench.hosts[1];
+    run.streams[0] = Stream::sequential(0, 2 * per_stripe);
+    run.streams[1] = Stream::sequential(2 * per_stripe, per_stripe / 2);
+    if (!run.start() || !run.pump(20 * MS) || !run.flush_both(20 * MS))
+        return run.outcome();
+
+    uint32_t timeouts_before = 0;
+    if (!run.register_read(0, REG_TIMEOUTS, timeouts_before))
+        return run.outcome();
+    run.bench.replace_device(DEVICE);
+    run.bench.emmc[DEVICE]->drop_command(1, 1000);
+    if (!run.register_write(0, REG_REBUILD_END, 2, false) || !run.register_write(0, REG_DEVICE_REPLACE, 1u << DEVICE, false))
+        return run.outcome();
+    int64_t started = run.bench.now;
+    run.streams[1] = Stream::pool(run.random, sectors_of(run, {20, 21, 22}, 30), uint64_t(1) << 40, 0.0);
+    size_t b_before = host_b.write_ack_times.size();
+    auto events_in = [&] {
+        for (const HostLink* host : {&host_a, &host_b})
+            if (event_arguments(*host, hr::EVENT_DEVICE_LOST).empty() || event_arguments(*host, EVENT_REBUILD_DONE).empty())
+                return false;
+        return true;
+    };
+    bool ended = run.bench.run_until([&] { run.feed(1); return events_in(); }, 40 * MS,
+                                     "DEVICE_LOST and REBUILD_DONE on both links");
+    size_t b_during = host_b.write_ack_times.size() - b_before;
+    std::printf("rebuild with a silent device ended %s %.1f us after DEVICE_REPLACE, link B acknowledged %zu writes\n",
+                ended ? "at" : "not by", (run.bench.now - started) * 1e-6, b_during);
+    if (!ended)
+        return run.outcome();
+
+    std::multiset<uint32_t> lost_expected{DEVICE};
+    for (const HostLink* host : {&host_a, &host_b}) {
+        if (event_arguments(*host, hr::EVENT_DEVICE_LOST) != lost_expected)
+            run.bench.checker.fail(run.bench.now, host->name(), "DEVICE_LOST events for devices "
+                                   + list_text(event_arguments(*host, hr::EVENT_DEVICE_LOST)) + ", device 4 expected");
+        for (uint32_t argument : event_arguments(*host, EVENT_REBUILD_DONE))
+            if (argument != REBUILD_INCOMPLETE)
+                run.bench.checker.fail(run.bench.now, host->name(),
+                                       strprintf("REBUILD_DONE 0x%08x, 0x%08x expected (bit 31 and no device rebuilt)",
+                                                 argument, REBUILD_INCOMPLETE));
+    }
+    if (!b_during)
+        run.bench.checker.fail(run.bench.now, "rebuild", "link B stalled while the device was identified");
+
+    uint32_t progress = 0, replacing = 0, lost = 0, timeouts = 0;
+    if (!run.register_read(1, REG_REBUILD_PROGRESS, progress) || !run.register_read(1, REG_DEVICE_REPLACE, replacing)
+        || !run.register_read(1, REG_DEVICE_LOST, lost) || !run.register_read(1, REG_TIMEOUTS, timeouts))
+        return run.outcome();
+    std::printf("REBUILD_PROGRESS 0x%08x, DEVICE_REPLACE 0x%03x, DEVICE_LOST 0x%03x, timeouts %u to %u\n", progress,
+                replacing, lost, timeouts_before, timeouts);
+    if ((progress & REBUILD_RUNNING) || replacing != 0 || lost != (1u << DEVICE))
+        run.bench.checker.fail(run.bench.now, "rebuild",
+                               strprintf("after REBUILD_DONE: REBUILD_PROGRESS 0x%08x, DEVICE_REPLACE 0x%03x, DEVICE_LOST "
+                                         "0x%03x; not running, 0 and 0x%03x expected", progress, replacing, lost,
+                                         1u << DEVICE));
+    if (timeouts - timeouts_before < 4)
+        run.bench.checker.fail(run.bench.now, "counters",
+                               strprintf("counter 43 moved by %u, at least 4 failed identifications expected",
+                                         timeouts - timeouts_before));
+
+    // The device stays lost: its sectors are solved and flushes leave it out.
+    run.declared.insert(DEVICE);
+    run.lost_devices.insert(DEVICE);
+    std::vector<uint32_t> lbas;
+    for (uint32_t stripe : {0u, 1u}) {
+        unsigned member = geometry.member(stripe, DEVICE);
+        if (member < geometry.ndata)
+            for (unsigned sector : {0u, 7u})
+                lbas.push_back(geometry.lba(stripe, member, sector));
+    }
+    if (!run.read_sectors(lbas))
+        return run.outcome();
+    run.streams[1].writes_left = 64;
+    run.pump(20 * MS);
+    run.finish();
+    run.notes.push_back(strprintf("silent replaced device given up and lost again, %zu of its sectors solved, counter 43 "
+                                  "moved by %u", lbas.size(), timeouts - timeouts_before));
+    return run.outcome();
+}
+
 RegisterTest register_tests[] = {
     {"seq_full_stripes", seq_full_stripes},
     {"aliasing_streams", aliasing_streams},
@@ -2193,6 +2428,9 @@ RegisterTest register_tests[] = {
     {"rebuild_empty", rebuild_empty},
     {"rebuild_rmw_q_crc", rebuild_rmw_q_crc},
     {"degraded_partial_write", degraded_partial_write},
+    {"read_clock_loss", read_clock_loss},
+    {"ring_corrected_count", ring_corrected_count},
+    {"rebuild_no_identify", rebuild_no_identify},
 };
 
 }  // namespace

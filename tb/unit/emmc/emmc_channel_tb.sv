@@ -424,6 +424,7 @@ module emmc_channel_tb #(
         reset_last = emmc_rst_n;
       end
       check(ch_ready, "ch_ready after the identification is given up");
+      $display("identification given up %0.1f us after the reset", ($time - started) / 1000.0);
       check(attempts == 4, $sformatf("%0d identification attempts before giving up", attempts));
       check(timeout_events - timeouts_at_start == 4, $sformatf("%0d failed identifications counted as timeouts",
                                                                timeout_events - timeouts_at_start));
