@@ -439,8 +439,13 @@ rx_locked = 0 and link_up = 0, and no further frame of that link is executed. Th
 running on the controller's own clock. A write whose SDRAM move had been granted completes and is
 acknowledged. Frames waiting in the FIFO, a request not yet taken by the cache manager (such as a
 FLUSH behind a running sweep) and a request waiting for its stripe lock are dropped without effect.
-When the clock has been back for 10 us the receiver starts training. The host trains, sends SYNC,
-and resumes at ack_seq. The other link is not affected.
+A READ already granted is not answered and not executed, so E stays at its seq. When the clock has
+been back for 10 us the receiver starts training. The host trains, sends SYNC, and resumes at
+ack_seq, which sends such a READ again. The other link is not affected.
+
+The controller takes no frame of the link until the flash or SDRAM read of a READ it left has
+ended, so the answer to SYNC can come that much later (a chunk read from flash, about 0.2 ms, more
+behind a chunk write on that device). The host repeats its SYNC meanwhile as usual.
 
 
 Commands
@@ -556,6 +561,16 @@ lost, or an uncorrectable word left after RETRY_LIMIT attempts) is skipped, its 
 replaced devices are reported with SECTOR_LOST events, and REBUILD_DONE carries bit 31. A write to a
 replaced device that still fails after RETRY_LIMIT retries declares it lost again with DEVICE_LOST,
 and its rebuild ends with REBUILD_DONE bit 31 set and its bit in [NDEV-1:0] clear.
+
+A replaced device that fails identification four times is given up, and no transfer reaches it. The
+first rebuild write to it fails past RETRY_LIMIT retries at once, so it is declared lost again with
+DEVICE_LOST, its DEVICE_LOST bit stays set and its rebuild ends with REBUILD_DONE bit 31 set and its
+bit clear. Each failed identification counts in counter 43. A device that never answers is given up
+a few ms after DEVICE_REPLACE. A DEVICE_REPLACE that names the device tries it again. The same
+holds for any device that fails identification after power-up or an emmc reset: it is declared lost
+on the first write to it. A rebuild with REBUILD_END = 0 writes no stripe, so it reports a given-up
+device as rebuilt and clears its DEVICE_LOST bit, and the first flush that writes the device declares
+it lost.
 
 A write of DEVICE_REPLACE or REBUILD_END while a rebuild runs is ignored. A rebuild runs, with bit 31
 of REBUILD_PROGRESS set, from the DEVICE_REPLACE write until its REBUILD_DONE has been taken into the
@@ -842,7 +857,7 @@ NDATA = 9, and every counter address beyond it reads 0.
    * - 5
      - link A SEQ_GAP
    * - 6
-     - link A requests cancelled by clock loss
+     - link A requests cancelled by clock loss, granted READs left on a clock loss among them
    * - 7, 8
      - link A RX FIFO words corrected, uncorrectable (on read and by the sweep)
    * - 9, 10
@@ -866,7 +881,8 @@ NDATA = 9, and every counter address beyond it reads 0.
    * - 39, 40, 41
      - parity accumulator scrub corrected, uncorrectable, completed passes (all four RAMs)
    * - 42, 43, 44
-     - channel CRC errors, timeouts, retries (all channels)
+     - channel CRC errors, timeouts, retries (all channels). A failed identification counts as a
+       timeout
    * - 45
      - chunks read (all channels)
    * - 46, 47, 48
@@ -1039,6 +1055,13 @@ top-level cases are kept with the repository's README.
      - built
      - stripe_engine_tb.sv, read below the rebuild progress; unit case ``case_rebuild_lock``. The same
        four top-level cases, with READs on both sides of REBUILD_PROGRESS, top-level result: see README
+   * - Rebuild of a replaced device that never completes identification
+     - The channel gives the device up after four attempts, the first rebuild write declares it lost
+       again, and REBUILD_DONE comes with bit 31 set and the device's bit clear. Writes and reads of
+       other devices go on meanwhile, and the device's sectors are solved afterwards.
+     - built
+     - rebuild_no_identify, top-level result: see README. Unit testbench
+       tb/unit/emmc/emmc_channel_tb.sv, identification given up
    * - DEVICE_REPLACE or REBUILD_END written during a rebuild
      - Ignored. The running rebuild goes on with the devices and end it started with.
      - built
@@ -1088,6 +1111,14 @@ top-level cases are kept with the repository's README.
      - clock_loss and clock_loss_flush, top-level result: see README. Unit case ``case_cancel``
        (tb/unit/cache), unit testbench tb/unit/link/link_tb.sv, clock-loss scenarios. MSG-1 in
        runs/model-messages.md
+   * - Clock loss against a granted READ
+     - The READ is left at once, not answered and not executed, and the rx reset follows within the
+       drain bound. Its words are dropped when they come, its lock is released by the cache manager,
+       and the link takes its next frame after the READ's done. The host sends the READ again after
+       SYNC. The other link's READs and writes go on.
+     - built
+     - read_clock_loss, top-level result: see README. Unit testbench tb/unit/link/link_tb.sv, READ
+       granted before the loss and READ granted at the cancel
    * - Restart of the host
      - SYNC with p = 0 keeps E. Frames executed before the restart are not executed again.
      - built

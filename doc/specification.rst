@@ -385,7 +385,9 @@ The rebuild is a fourth client of the pipeline beside the two links and the flus
        resets the eMMC side of their channels, and no engine command starts meanwhile. The channels
        then initialize their devices again while flushes and reads go on, since the replaced devices
        already count as lost, and the phase ends when every replaced device's channel reads ready, so
-       an empty rebuild (REBUILD_END = 0) raises REBUILD_DONE only after the identification.
+       an empty rebuild (REBUILD_END = 0) raises REBUILD_DONE only after the identification. A
+       channel that gave its device up also reads ready, and the first rebuild write to that device
+       declares it lost again (see eMMC channel).
    * - NEXT
      - Ends the rebuild at REBUILD_END, or when every replaced device has been lost again.
    * - TARGET, LOCK, WAIT
@@ -455,6 +457,12 @@ the adder out of the write word.
 The buffer holds copies of RAM words and the results derived from them, so it is datapath. It is held
 in three registers that differ only in their reset value and read through one voter. A pass reads
 its words before it uses them, so the buffer needs no defined value after a reset.
+
+A word enters the buffer only two clocks after the pass's own read of it. The directory delays its
+read enable by two clocks in three voted registers and masks the capture enable with it. The cache
+manager's pass raises the capture enable for one clock after its last read. The RAM output then
+holds that last word again, or a scrub read that took the free port cycle. Without the mask that
+output entered the word after the pass, and its error flag counted in counter 57 or 58 a second time.
 
 A single entry of tag, state and a 128-bit bitmap would need three (72,64) words per way and 24 EBR.
 Splitting tags from bitmaps gives 2 + NDATA words per set and 20 EBR (derived under Budgets).
@@ -721,6 +729,16 @@ then runs 8-bit SDR at 50 MHz. The slow clock is one 50 MHz pulse on ``emmc_clk_
 because it is also the low end of the timeout prescaler, which then needs no wrap compare. A failed
 initialization step, or a device that stays busy through 1 s of CMD1 tries, restarts from the reset pin.
 
+After IDENT_ATTEMPTS (4) failed identifications since the channel's reset the device is given up.
+Each failed identification counts as a channel timeout (counter 43). A given-up device is held in
+reset with its pad clock stopped, and the channel reports ready and ends every command at once with
+status 2, without a bus transfer. The stripe engine counts these as failed attempts, so the device
+is declared lost by the usual rule after RETRY_LIMIT retries of a write. Only a reset of the channel
+tries the device again, that is an emmc reset or a DEVICE_REPLACE that names it. Each attempt is the
+reset pulse, 128 slow clocks of power-up, CMD0 and a CMD1 that waits out its response window, about
+0.8 ms, so a device that never answers CMD1 is given up 3.19 ms after the reset (3,192 us in the
+channel unit testbench). One that stays busy in CMD1 is given up after about 4 s.
+
 A chunk is CMD23 (16 blocks) and then CMD25 or CMD18. Write data is read from the ring, corrected,
 and fed to the eight CRC16 generators. A ring word that cannot be corrected inverts the CRC of its
 block, so the device rejects the block, and the chunk ends with status 1 without a retry. Read data
@@ -792,7 +810,8 @@ the forwarded return clock, and the stripe engine's ring steering fields past ri
 word select (parity-checked).
 
 The lock table's held entry, the cache manager's address records and keep bitmap (sectors that a
-flush left dirty, or lost), the directory's set buffer, its prepared write word and its error flags,
+flush left dirty, or lost), the directory's set buffer, its prepared write word, its delayed read
+enable and its error flags,
 the stripe engine's lost-sector report and the register block's captured request are held in three
 registers that differ only in their reset value (none, zero, one), so that synthesis keeps all three,
 and voted where they are used. They are loaded before they are read, so the vote after a reset does
@@ -1407,9 +1426,10 @@ The clock monitor watches a toggle that the rx domain flips every 4 rx clocks.
    after the clock stops. From then on the ACK bundle shows rx_locked = 0 and link_up = 0, and no
    further frame is executed.
 #. The reader finishes a frame whose SDRAM move has been granted, withdraws a request that the cache
-   manager has not taken, and cancels one still waiting for its lock (the lock is released). A
-   withdrawn or cancelled frame is not executed. The reader then treats the FIFO as empty and resets
-   its read count.
+   manager has not taken, and cancels one still waiting for its lock (the lock is released). It
+   leaves a READ that has been granted at once, also one whose grant answers the cancel. A withdrawn,
+   cancelled or left frame is not executed. The reader then treats the FIFO as empty and resets its
+   read count.
 #. Only then does the monitor assert the rx reset.
 #. After 900 core clocks (10.0 us) with edges, the rx reset is released. The monitor waits until the
    synchronized committed count has read zero twice, and training restarts.
@@ -1422,10 +1442,22 @@ and the sector write itself (69). That is 1,219 clocks, 13.5 us, so the rx reset
 reset comes later than 10 us only in this worst case, and it has no effect at the ports because the
 rx clock is already gone.
 
-A READ served from flash breaks this bound. Its grant comes when the stripe engine takes the read,
-and the reader then waits for the 64 words before it drains, so the rx reset can come as late as the
-end of a chunk read from flash (about 0.2 ms, more behind a chunk write on that device). The link is
-still reported down within 2.06 us.
+A granted READ adds nothing to the drain, because the reader does not wait for its words. A READ
+served from flash is granted when the stripe engine takes it, and its 64 words can come as late as
+the end of a chunk read from flash (about 0.2 ms, more behind a chunk write on that device). The
+reader keeps one flag in its copies for such a READ:
+
+- The words of the READ that arrive later are dropped, and nothing is written to the return FIFO.
+  The stripe engine's return port has no ready, so the engine is never held up by them.
+- The cache manager releases the stripe lock after the last word as usual and then raises the done
+  of the READ, which clears the flag. The lock is never held by the reader.
+- While the flag is set the reader takes no frame from the FIFO. It still takes events, and it
+  reports idle to the clock monitor, so the rx reset follows the clock loss within the bound above.
+
+If the clock returns before the flash read ends, the host's SYNC waits in the FIFO until the done
+arrives, so the link comes up at most that much later. The READ was not executed and E was not
+advanced, so the host sends it again after SYNC. The counter of requests cancelled by clock loss
+counts a left READ too.
 
 
 

@@ -93,8 +93,7 @@ module stripe_directory #(
   // A capture is taken only where the pass itself read two clocks before. The cache manager raises
   // cap_en for one clock past its last read, when the RAM output holds that word again or a scrub
   // read, which must neither enter the buffer nor count as a read error a second time.
-  logic [1:0] read_voted;
-  logic       cap_own;
+  logic       read_earlier, cap_own;
   (* keep *) logic [1:0] read_plain, read_reset, read_set;
 
   always_ff @(posedge clk) read_plain <= {read_plain[0], acc_read};
@@ -108,9 +107,9 @@ module stripe_directory #(
       read_set   <= {read_set[0], acc_read};
     end
 
-  tmr_vote #(.WIDTH(2)) vote_read (.a(read_plain), .b(read_reset), .c(read_set), .y(read_voted));
+  tmr_vote #(.WIDTH(1)) vote_read (.a(read_plain[1]), .b(read_reset[1]), .c(read_set[1]), .y(read_earlier));
 
-  assign cap_own = cap_en && read_voted[1];
+  assign cap_own = cap_en && read_earlier;
 
   stripe_directory_ctl #(.NDATA(NDATA), .WORDS(WORDS)) set_buffer (
     .clk, .rst_n, .cap_en(cap_own), .cap_word, .cap_data, .group_count, .span_count, .sector_now, .flags_now,

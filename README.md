@@ -216,8 +216,10 @@ rerun on the rebuild RTL.
   which the campaign cannot show, so the eight registers are known misses.
 - Counters 49 and 50 counted every clock in which a channel's ring_single or ring_double was set, not
   only the clock of its done report (one corrected ring word counted 47,286 in the upset campaign on
-  `9aea340`). Since `a52d946` they count only with the done report, as the port states; no case checks
-  their count, and the upset campaign has not been rerun since.
+  `9aea340`). Since `a52d946` they count only with the done report, as the port states. The short
+  case ring_corrected_count plants one correctable word in a ring and sees counter 49 move by exactly
+  one; with the old counting it moved by 8,373. Counter 50 is only checked to stay still, and the
+  upset campaign has not been rerun since.
 - The upset campaign judges an SDRAM word only if the flush, a READ or the scrub read it in the
   window (about 27,000 of 16.8 million words), because a whole scrub pass takes 10 s of simulated time.
   Each of its lockstep runs acknowledged only about 136 writes, with the hosts replaying most frames
@@ -244,11 +246,11 @@ rerun on the rebuild RTL.
   nothing about the votes or upsets, and it leaves out cancel and the sweeps. A flush never finds its
   way gone or clean in it. MSG-8 (parity not rewritten after a lost sector) has no test, because the
   RTL never drops a sector after a device write has begun until the recompute is built.
-- A directory read pass raises cap_en for one clock more than it has words (count up to total + 2),
-  so the set buffer takes the last output of the RAM port, which can be a scrub read, into the word
-  after the pass. No decision reads that word, but the directory's read error flags are formed with
-  cap_en, so an error of that stale output can be counted twice in dir_single or dir_double. Found by
-  reading the RTL while writing the pipeline model; no case covers it.
+- A directory read pass in the cache manager still raises cap_en for one clock more than it has words
+  (count up to total + 2). The directory now masks the capture with its own read enable two clocks
+  earlier, so that clock loads nothing and counts no read error (directory unit case "read errors
+  counted once per word", which counted 3 and 5 errors for passes of 2 and 4 words before). The
+  cache manager's count is left as it is, and the Murphi pipeline model still has the extra clock.
 - While its SECTOR_LOST events wait for the event merge, a stripe keeps its lock, so a link reader
   must take events whenever it waits on the cache manager. It takes them while a request waits for
   ready or for its grant (sector_lost_flushes, design review row 16), and on a clock loss it withdraws
@@ -257,10 +259,11 @@ rerun on the rebuild RTL.
   deadlocks. It does not model the withdrawal on a clock loss. The bound on the lock hold that the
   specification derives rests on reading the RTL and is not measured by any case. Every event source
   is held until taken, so the events-dropped counter (51) is reserved and reads 0.
-- A READ served from flash is granted when the stripe engine takes it, and the reader then waits for
-  its 64 words without draining. A clock loss during such a READ delays the rx reset by the rest of the
-  flash read (about 0.2 ms, more behind a chunk write on that device), beyond the specification's
-  15.6 us drain bound. The link is still reported down within 2.06 us. No case covers this.
+- A link reader leaves a granted READ on a clock loss, so the rx reset follows within the drain bound
+  (read_clock_loss: 2.08 us after the clock stops, 491 us before the change). It then takes no frame
+  until the cache manager's done for that READ, so a link whose clock returns during a long flash read
+  comes up only after that read (the host repeats its SYNC meanwhile). The Murphi message model does
+  not have the left READ.
 - Several registered flags in the stripe engine are one clock behind what they summarize; each is
   safe only because its source holds for longer, which the RTL comments argue but no test targets.
 - Every unit but the cache manager is above the requirements' LUT estimate.
@@ -274,8 +277,12 @@ rerun on the rebuild RTL.
 - The lost-device and rebuild cases were written from the interface document alone. A device is lost
   in them by rejecting every write until DEVICE_LOST comes and is then killed; a device that stops
   answering before it is declared lost is not tested, nor a core reset during a rebuild, nor the
-  rebuild cases at NDATA = 9. A replaced device that never completes identification leaves the rebuild
-  waiting at stripe 0 with no time-out. A partial stripe with three lost devices and a dirty chunk on
+  rebuild cases at NDATA = 9. A channel gives its device up after four failed identifications and
+  answers every command with a timeout, so the device is declared lost on its first write
+  (rebuild_no_identify). No case reads such a device's sector before that write, or has a device that
+  fails identification after power-up. A rebuild with REBUILD_END = 0 reports a given-up device as
+  rebuilt until a flush declares it lost, and a device that stays busy in CMD1 is given up only after
+  about 4 s. A partial stripe with three lost devices and a dirty chunk on
   one of them fails and stays dirty, and a full stripe with three lost devices is written without
   SECTOR_LOST events. The per-channel reset that the rebuild uses goes from the core domain into the
   eMMC reset synchronizers, a path that `flow/crossings.py` does not list.
