@@ -229,8 +229,8 @@ module emmc_bus_ctl
   always_comb begin
     failed          = 1'b0;
     identify_failed = 1'b0;
-    block_clear = 1'b0;
-    block_inc   = 1'b0;
+    block_clear     = 1'b0;
+    block_inc       = 1'b0;
     n = s;
     {n.prescale, n.div} = {s.prescale, s.div} + 1'b1;
 

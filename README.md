@@ -121,6 +121,8 @@ rerun on the rebuild RTL.
 | Lost sectors reported | sector_lost: six planted uncorrectable SDRAM words give one SECTOR_LOST event each with its LBA on both links, before the FLUSH_DONE, and six log entries |
 | Reset of each clock domain alone in mid-traffic, with an access right after it | reset_core, reset_emmc, reset_tx, reset_rx_a, reset_rx_b and reset_board pass with the core still flushing; live_reset_core, live_reset_emmc, live_reset_tx, live_reset_rx_a, live_reset_rx_b and live_reset_board pass with both hosts writing and all ten devices in a chunk write when the reset is asserted, and with writes in flight on both links in the first clock after its release (`runs/tb-short.md`) |
 | Clock loss mid-frame on one link with the other link writing; restart of either end through SYNC | clock_loss and restart_sync pass; Murphi MSG-1 to MSG-4 |
+| Clock loss during a READ from flash drained within the specification's 15.6 us | read_clock_loss: rx reset 2.08 us after the clock stops (491 us before the change), the READ answered after SYNC, link B reading and writing meanwhile; link unit testbench, READ granted before the loss and at the cancel (`runs/reader-directory-emmc.md`) |
+| A replaced device that never completes identification ends its rebuild | rebuild_no_identify: given up after four attempts, DEVICE_LOST and REBUILD_DONE with bit 31 on both links 3.58 ms after DEVICE_REPLACE, its sectors solved afterwards; eMMC unit testbench, identification given up (`runs/reader-directory-emmc.md`) |
 | Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py` on `0234246`: PASS, 183 copies, 10,308 voted state bits; it fails on a planted half voter |
 | Held registers (three plain registers voted where read) each kept as three flip-flops and voted | `make tmr-check`: PASS, 27 held registers, 1,348 bits in 3,828 flip-flops, each bit three flip-flops or constant and a single flip masked; 11 named sites must be present. Its self-test fails on a register left out of a vote term, one read past the vote and two merged by synthesis. Its first run found two sites where synthesis had merged registers, both fixed (`runs/upset-sites.md`) |
 | Datapath registers whose upset could reach flash or the registers with good check bits are voted | SDRAM request address and burst count, ring write enable and address, ring read address and lost-sector report in the stripe engine, captured request in the register block: stripe engine upset cases 1 to 6 and the register block's captured-request case pass; the stripe engine cases fail on the RTL before the vote and the register case with its voter removed (`runs/upset-sites.md`) |
