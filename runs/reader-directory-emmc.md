@@ -37,6 +37,7 @@ PASS read_clock_loss: 497 acknowledged writes, 3 stripes checked, 0 flash failur
 FAIL read_clock_loss: 1 failures, first: 4528.855us clock loss: rx reset of link A 491.14 us after the stop, 15.6 us allowed after the clock stops
 PASS ring_corrected_count: 128 acknowledged writes, 1 stripes checked, 0 flash failures; counter 49 moved by 1
 FAIL ring_corrected_count: 1 failures, first: 3195.989us counters: counter 49 moved by 8373 for one corrected ring word, 1 expected
+FAIL rebuild_no_identify: 1 failures, first: 44537.589us bench: timeout waiting for DEVICE_LOST and REBUILD_DONE on both links
 PASS rebuild_no_identify: 1352 acknowledged writes, 6 stripes checked, 0 flash failures; silent replaced device given up and lost again, 4 of its sectors solved, counter 43 moved by 4
 identification given up 3192.4 us after the reset
 ```
@@ -49,18 +50,23 @@ identification given up 3192.4 us after the reset
 | read_clock_loss: rx reset after the clock stops (device waits 20 us before each block) | 491.14 us | 2.08 us |
 | directory unit case, read errors of passes of 2 and 4 words with every word planted | 3 and 5 counted | 2 and 4 |
 | eMMC unit testbench, CMD1 never answered | ch_ready never rises, 26 attempts, testbench time-out | given up after 4 attempts at 3,192 us, commands end with status 2 |
-| rebuild_no_identify | see below | REBUILD_DONE 0x80000000 and DEVICE_LOST 0x010 3.58 ms after DEVICE_REPLACE |
+| rebuild_no_identify | no DEVICE_LOST or REBUILD_DONE within its 40 ms limit | REBUILD_DONE 0x80000000 and DEVICE_LOST 0x010 3.58 ms after DEVICE_REPLACE |
 | ring_corrected_count: counter 49 for one corrected ring word | 8,373 | 1 |
 
-Synthesis of the branch gives 73,181 LUT4 against 72,162 on `53e8d4a`. The eMMC channels grew by
+On `c40ef68` the short suite (`make -C tb short JOBS=3`) passes its 15 model self-tests and all 34
+top-level cases, the three new ones among them, with no known miss. Lint is clean for NDATA 8 and 9
+(40 waived warnings each, as before). The unit testbenches of the link (219 checks), the directory
+(NDATA 8 and 9), the cache manager (NDATA 8) and the eMMC channel (both sample delays) pass.
+
+Synthesis of `c40ef68` gives 73,202 LUT4 against 72,162 on `53e8d4a`. The eMMC channels grew by
 about 87 LUT4 each and the links by about 90 each. `make tmr-check` passes with 28 held registers (the
 directory's delayed read enable is the new one), and `make depth` still reports the same 12
 stripe engine registers at 9 LUT levels and no other register above 8.
 
 ## Not run or not checked
 
-- rebuild_no_identify was not run on the code before the change at the time of writing; there the
-  channel of the silent device never reports ready, so the case must end at its 40 ms limit.
+- `make test` as a whole, the planted-fault check and the unit suites of untouched units (parity,
+  lock table, register block, SDRAM) were not run on the branch.
 - The Murphi message model does not have the left READ, and the pipeline model keeps the extra
   capture clock.
 - No case reads a given-up device's sector before its first write, has a device fail identification
