@@ -66,9 +66,9 @@ stripe engine registers at 9 LUT levels and no other register above 8.
 ## Not run or not checked
 
 - The planted-fault check on `1034061` gives the same outcome as before (8 caught, F05 equivalent,
-  F06 a known miss), and the parity, stripe engine and event merge testbenches (NDATA 8 and 9) and
-  the register block testbench pass. `make test` as a whole, the lock table and SDRAM unit suites and
-  the self-tests of the checks were not run on the branch.
+  F06 a known miss), and the parity, stripe engine and event merge testbenches (NDATA 8 and 9), the
+  register block, lock table and SDRAM testbenches pass. `make test` as a whole and the self-tests of
+  the checks were not run on the branch.
 - The Murphi message model does not have the left READ, and the pipeline model keeps the extra
   capture clock.
 - No case reads a given-up device's sector before its first write, has a device fail identification
