@@ -20,7 +20,7 @@ or run that covers each in `doc/design_review.rst`.
 | `flow/` | Yosys script, TMR floorplan and the nextpnr scripts: copy regions before placement, stray copy cells pulled back into their regions and placed cells and longest paths before routing, clock crossings and eMMC capture registers after routing, the I/O timing budget of every external pin (`iobudget.py`, figures in `io_budget.csv`); the configuration flash layout |
 | `refmodel/` | C++ reference model (mapping, P, Q, every one- and two-device rebuild, SECDED, CRCs, frames) |
 | `tb/` | Verilator top-level testbench with host link, SDRAM and eMMC device models; `tb/unit/` unit testbenches; `tb/upset/` the upset campaign |
-| `model/` | Murphi models of the message protocol, of the lock and directory pipeline as built, and of its planned stage order |
+| `model/` | Murphi models of the message protocol, of two flushes in flight, of the lock and directory pipeline as built, and of its planned stage order |
 | `scripts/` | lint, netlist TMR check, logic-depth check, placement check, LPF rule check, hold check from the routed SDF, flash-image check, planted-fault check, run summaries |
 | `sim/prims/` | behavioural models of the ECP5 primitives used, for simulation only |
 | `tests/` | test inputs written here (`cases/`), and the list of known misses |
@@ -44,7 +44,7 @@ every check's passed, failed and known-miss counts and one PASS or FAIL line for
 A test listed in `tests/known_misses.txt` may fail; it is reported as a known miss with its reason, and
 the run fails if it passes (the list must then be updated) or if any other test fails.
 
-Outside CI: `make model` runs the Murphi models (18 to 22 minutes on 3 threads; rumur comes from the
+Outside CI: `make model` runs the Murphi models (about 28 minutes on 2 threads; rumur comes from the
 Debian package `rumur`, `apt-get install -y rumur`, which `.ci/run` does not install), `make pnr` places and routes
 the whole design on four seeds side by side (about 45 minutes with router1, the default;
 `ROUTER=router2` selects nextpnr's other router), and `make results` does all of it from a clean checkout.
@@ -114,13 +114,15 @@ rerun on the rebuild RTL.
 | Item | Evidence |
 |---|---|
 | Reference model: P, Q and rebuild from every one and two lost devices, bit-exact, NDATA 8 and 9 | `make -C refmodel test`: 3,325 checks; `make -C refmodel mutant` fails them with polynomial 0x11B |
-| Murphi models of the message protocol with its event path, and of the lock and directory pipeline clock by clock as built, with liveness | `make model` on `4db3bd2` (19 minutes): all 26 runs pass, that is every good configuration and each of the 15 rejected variants with its counterexample, named with the test that covers it in `model/README.md` (`runs/model-messages.md`, `runs/model-pipeline.md`) |
+| Murphi models of the message protocol with its event path and flash READs, of two flushes in flight, and of the lock and directory pipeline clock by clock as built (one and two flush records), with liveness | `make model` on the models of `14e06af` (28 minutes 28 seconds on 2 threads): all 42 runs pass, that is every good configuration and each rejected variant with its counterexample, named with the test that covers it in `model/README.md` (`runs/model-messages.md`, `runs/model-flushes.md`, `runs/model-pipeline.md`). The tests that the two-flush and READ-drain variants call for are planned there and not all run yet. |
 | Every unit written in SystemVerilog, NDATA a parameter (8 and 9 lint and elaborate) | `scripts/lint.sh` |
 | Host-write path from both LVDS links to all ten eMMC devices, checked against the reference model | `make test` on `0234246`: all 31 short top-level cases pass, every acknowledged sector found on flash with P and Q correct (`runs/tb-short.md`). |
 | Read of a lost device's sector solved from P | degraded_read_one: device 3 declared lost after its chunk writes fail past RETRY_LIMIT, DEVICE_LOST on both links and in the register, six of its sectors read back through P, and no read or write sent to it afterwards (`runs/tb-short.md`) |
 | Lost sectors reported | sector_lost: six planted uncorrectable SDRAM words give one SECTOR_LOST event each with its LBA on both links, before the FLUSH_DONE, and six log entries |
 | Reset of each clock domain alone in mid-traffic, with an access right after it | reset_core, reset_emmc, reset_tx, reset_rx_a, reset_rx_b and reset_board pass with the core still flushing; live_reset_core, live_reset_emmc, live_reset_tx, live_reset_rx_a, live_reset_rx_b and live_reset_board pass with both hosts writing and all ten devices in a chunk write when the reset is asserted, and with writes in flight on both links in the first clock after its release (`runs/tb-short.md`) |
 | Clock loss mid-frame on one link with the other link writing; restart of either end through SYNC | clock_loss and restart_sync pass; Murphi MSG-1 to MSG-4 |
+| Clock loss during a READ from flash drained within the specification's 15.6 us | read_clock_loss: rx reset 2.08 us after the clock stops (491 us before the change), the READ answered after SYNC, link B reading and writing meanwhile; link unit testbench, READ granted before the loss and at the cancel (`runs/reader-directory-emmc.md`) |
+| A replaced device that never completes identification ends its rebuild | rebuild_no_identify: given up after four attempts, DEVICE_LOST and REBUILD_DONE with bit 31 on both links 3.58 ms after DEVICE_REPLACE, its sectors solved afterwards; eMMC unit testbench, identification given up (`runs/reader-directory-emmc.md`) |
 | Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py` on `0234246`: PASS, 183 copies, 10,308 voted state bits; it fails on a planted half voter |
 | Held registers (three plain registers voted where read) each kept as three flip-flops and voted | `make tmr-check`: PASS, 27 held registers, 1,348 bits in 3,828 flip-flops, each bit three flip-flops or constant and a single flip masked; 11 named sites must be present. Its self-test fails on a register left out of a vote term, one read past the vote and two merged by synthesis. Its first run found two sites where synthesis had merged registers, both fixed (`runs/upset-sites.md`) |
 | Datapath registers whose upset could reach flash or the registers with good check bits are voted | SDRAM request address and burst count, ring write enable and address, ring read address and lost-sector report in the stripe engine, captured request in the register block: stripe engine upset cases 1 to 6 and the register block's captured-request case pass; the stripe engine cases fail on the RTL before the vote and the register case with its voter removed (`runs/upset-sites.md`) |
@@ -216,8 +218,10 @@ rerun on the rebuild RTL.
   which the campaign cannot show, so the eight registers are known misses.
 - Counters 49 and 50 counted every clock in which a channel's ring_single or ring_double was set, not
   only the clock of its done report (one corrected ring word counted 47,286 in the upset campaign on
-  `9aea340`). Since `a52d946` they count only with the done report, as the port states; no case checks
-  their count, and the upset campaign has not been rerun since.
+  `9aea340`). Since `a52d946` they count only with the done report, as the port states. The short
+  case ring_corrected_count plants one correctable word in a ring and sees counter 49 move by exactly
+  one; with the old counting it moved by 8,373. Counter 50 is only checked to stay still, and the
+  upset campaign has not been rerun since.
 - The upset campaign judges an SDRAM word only if the flush, a READ or the scrub read it in the
   window (about 27,000 of 16.8 million words), because a whole scrub pass takes 10 s of simulated time.
   Each of its lockstep runs acknowledged only about 136 writes, with the hosts replaying most frames
@@ -244,11 +248,11 @@ rerun on the rebuild RTL.
   nothing about the votes or upsets, and it leaves out cancel and the sweeps. A flush never finds its
   way gone or clean in it. MSG-8 (parity not rewritten after a lost sector) has no test, because the
   RTL never drops a sector after a device write has begun until the recompute is built.
-- A directory read pass raises cap_en for one clock more than it has words (count up to total + 2),
-  so the set buffer takes the last output of the RAM port, which can be a scrub read, into the word
-  after the pass. No decision reads that word, but the directory's read error flags are formed with
-  cap_en, so an error of that stale output can be counted twice in dir_single or dir_double. Found by
-  reading the RTL while writing the pipeline model; no case covers it.
+- A directory read pass in the cache manager still raises cap_en for one clock more than it has words
+  (count up to total + 2). The directory now masks the capture with its own read enable two clocks
+  earlier, so that clock loads nothing and counts no read error (directory unit case "read errors
+  counted once per word", which counted 3 and 5 errors for passes of 2 and 4 words before). The
+  cache manager's count is left as it is, and the Murphi pipeline model still has the extra clock.
 - While its SECTOR_LOST events wait for the event merge, a stripe keeps its lock, so a link reader
   must take events whenever it waits on the cache manager. It takes them while a request waits for
   ready or for its grant (sector_lost_flushes, design review row 16), and on a clock loss it withdraws
@@ -257,10 +261,11 @@ rerun on the rebuild RTL.
   deadlocks. It does not model the withdrawal on a clock loss. The bound on the lock hold that the
   specification derives rests on reading the RTL and is not measured by any case. Every event source
   is held until taken, so the events-dropped counter (51) is reserved and reads 0.
-- A READ served from flash is granted when the stripe engine takes it, and the reader then waits for
-  its 64 words without draining. A clock loss during such a READ delays the rx reset by the rest of the
-  flash read (about 0.2 ms, more behind a chunk write on that device), beyond the specification's
-  15.6 us drain bound. The link is still reported down within 2.06 us. No case covers this.
+- A link reader leaves a granted READ on a clock loss, so the rx reset follows within the drain bound
+  (read_clock_loss: 2.08 us after the clock stops, 491 us before the change). It then takes no frame
+  until the cache manager's done for that READ, so a link whose clock returns during a long flash read
+  comes up only after that read (the host repeats its SYNC meanwhile). The Murphi message model does
+  not have the left READ.
 - Several registered flags in the stripe engine are one clock behind what they summarize; each is
   safe only because its source holds for longer, which the RTL comments argue but no test targets.
 - Every unit but the cache manager is above the requirements' LUT estimate.
@@ -274,8 +279,12 @@ rerun on the rebuild RTL.
 - The lost-device and rebuild cases were written from the interface document alone. A device is lost
   in them by rejecting every write until DEVICE_LOST comes and is then killed; a device that stops
   answering before it is declared lost is not tested, nor a core reset during a rebuild, nor the
-  rebuild cases at NDATA = 9. A replaced device that never completes identification leaves the rebuild
-  waiting at stripe 0 with no time-out. A partial stripe with three lost devices and a dirty chunk on
+  rebuild cases at NDATA = 9. A channel gives its device up after four failed identifications and
+  answers every command with a timeout, so the device is declared lost on its first write
+  (rebuild_no_identify). No case reads such a device's sector before that write, or has a device that
+  fails identification after power-up. A rebuild with REBUILD_END = 0 reports a given-up device as
+  rebuilt until a flush declares it lost, and a device that stays busy in CMD1 is given up only after
+  about 4 s. A partial stripe with three lost devices and a dirty chunk on
   one of them fails and stays dirty, and a full stripe with three lost devices is written without
   SECTOR_LOST events. The per-channel reset that the rebuild uses goes from the core domain into the
   eMMC reset synchronizers, a path that `flow/crossings.py` does not list.
