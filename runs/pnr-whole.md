@@ -932,7 +932,8 @@ times as many as the netlist of run 16 at the same time:
 | 18, 3 | 224,787 | 194,022 | 170,539 | 155,022 |
 | 18, 4 | 217,640 | 186,922 | 169,567 | stopped at 1,620 s (162,861) |
 
-Seeds 3 and 4 were stopped to free cores for the checks of the RTL changes.
+Seeds 3 and 4 were stopped to free cores for the checks of the RTL changes. Seed 1 went on to 81,253
+arcs at 5,166 s, still falling by about 20 arcs a second, and was stopped at the end of the session.
 
 ## Resets as crossings, on the routed netlist of run 16
 
@@ -967,7 +968,8 @@ and the change has not been placed and routed.
 To separate the stalled legalisation from the rest of attempt 4, seed 2 was placed again on the same
 netlist and floorplan with no datapath area (`DATAPATH_BOXES` empty). It left strict legalisation
 after about 12 minutes (HPWL 745,067), annealed to a wire length of 557,144 with clk_core placed at
-62.56 MHz, and routed no faster than the seeds with the area (158,611 arcs left at 1,702 s). With the
+62.56 MHz, and routed no faster than seed 1 with the area (131,880 arcs left at 3,016 s, against 123,412
+on seed 1 at 3,051 s). It was stopped with seed 1. With the
 area on the same seed, legalisation had not ended after 39 minutes. So the area costs nothing in wire
 length or routing progress on the seeds that place, but it can stall the static placer's legalisation,
 which fills the area's lower rows with cells that global placement put in the stripe engine's box.
@@ -1003,3 +1005,11 @@ best figure stays 86.91 MHz (run 14a seed 2, netlist of `a37800e`, before the re
   have not been placed. They pass tmr-check, the reset, live reset and rebuild_one cases and the
   four-state run.
 - The reading of the annealer's stall in run 18a comes from the placer's source, not from a debugger.
+
+### The committed flow on main's netlist
+
+After main was merged into the flow's branch (commit `8350ece`, 73,229 LUT4, 87.6%), seed 1 was run
+with a 120 s limit only to read the pre-place report. Every copy region is within the fill limit, the
+fullest being the cache manager's band c (80%) and link copies c (77%); the cache area is 72% full.
+The 120 s limit stopped the seed, as intended. On the same netlist tmr-check passes, as do the cases
+reset_core, live_reset_core, live_reset_emmc, live_reset_tx and rebuild_one.
