@@ -20,7 +20,7 @@ def box_of(name):
 
 
 def inside(box, loc):
-    return box[0] <= loc.x <= box[2] and box[1] <= loc.y <= box[3]
+    return within(box, loc.x, loc.y)
 
 
 def di_driver(flip_flop):

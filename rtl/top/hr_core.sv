@@ -39,16 +39,16 @@ module hr_core #(
   // RESETS
   // The rx domains are reset by their links' clock monitors, which drain the RX FIFO reader first;
   // a software rx reset runs the same sequence.
-  logic       rst_core_n, rst_emmc_n, rst_tx_n;
+  logic       rst_core_n, rst_regs_n, rst_emmc_n, rst_tx_n;
   logic [4:0] domain_reset;
-  logic       core_reset_reported, core_reset_by_request;
+  logic       core_reset_reported, core_reset_by_request, core_reset_warm;
 
   reset_ctl u_reset (
     .clk_core, .clk_emmc, .clk_tx,
     .rst_board_n, .pll_a_locked, .pll_b_locked,
     .soft_request(domain_reset[2:0]),
-    .core_reset_reported, .core_reset_by_request,
-    .rst_core_n, .rst_emmc_n, .rst_tx_n
+    .core_reset_reported, .core_reset_by_request, .core_reset_warm,
+    .rst_core_n, .rst_regs_n, .rst_emmc_n, .rst_tx_n
   );
 
   // SETTINGS
@@ -163,7 +163,7 @@ module hr_core #(
   // SDRAM
   (* keep_hierarchy *)
   sdram_top u_sdram (
-    .clk_core, .rst_core_n, .warm_start(core_reset_by_request), .scrub_enable,
+    .clk_core, .rst_core_n, .warm_start(core_reset_warm), .scrub_enable,
     .sd_req_valid, .sd_req_ready, .sd_req_write, .sd_req_addr, .sd_req_bursts,
     .sd_wr_pull, .sd_wr_data, .sd_wr_done,
     .sd_rd_valid, .sd_rd_data, .sd_rd_single, .sd_rd_double, .sd_rd_done,
@@ -259,10 +259,27 @@ module hr_core #(
 
   for (genvar ch = 0; ch < NDEV; ch++) begin : u_emmc
     // A rebuild resets the eMMC side of its replaced devices' channels, which then initialize their
-    // devices again. channel_reinit comes from voted registers, so it cannot glitch.
-    logic rst_channel_n;
+    // devices again. channel_reinit is registered once more for each channel, so that its last register
+    // can be placed near the channel, because the path into the synchronizer's reset pins is a crossing
+    // bounded by one period of the faster clock. A vote of three registers that agree cannot glitch.
+    (* keep *) logic reinit_plain, reinit_reset, reinit_set;
+    logic            reinit;
+    logic            rst_channel_n;
 
-    reset_sync_tmr channel_sync (.clk(clk_emmc), .arst_n(rst_emmc_n && !channel_reinit[ch]), .rst_n(rst_channel_n));
+    always_ff @(posedge clk_core) reinit_plain <= channel_reinit[ch];
+
+    always_ff @(posedge clk_core or negedge rst_core_n)
+      if (!rst_core_n) begin
+        reinit_reset <= 1'b0;
+        reinit_set   <= 1'b1;
+      end else begin
+        reinit_reset <= channel_reinit[ch];
+        reinit_set   <= channel_reinit[ch];
+      end
+
+    tmr_vote #(.WIDTH(1)) vote_reinit (.a(reinit_plain), .b(reinit_reset), .c(reinit_set), .y(reinit));
+
+    reset_sync_tmr channel_sync (.clk(clk_emmc), .arst_n(rst_emmc_n && !reinit), .rst_n(rst_channel_n));
 
     (* keep_hierarchy *)
     emmc_channel u_channel (
@@ -378,7 +395,7 @@ module hr_core #(
   // REGISTERS
   (* keep_hierarchy *)
   regs_top #(.NDATA(NDATA), .NCOUNTERS(NCOUNTERS), .NSOURCES(NDEV), .MULTI(MULTI)) u_regs (
-    .clk(clk_core), .rst_n(rst_core_n),
+    .clk(clk_core), .rst_n(rst_regs_n),
     .reg_req_valid, .reg_req_ready, .reg_req_write, .reg_req_addr, .reg_req_wdata,
     .reg_resp_valid, .reg_resp_rdata,
     .event_valid, .event_ready, .event_links, .event_code, .event_arg,
