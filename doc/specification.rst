@@ -909,11 +909,11 @@ device until they were turned into bands (``runs/pnr-whole.md``, runs 6 and 9).
      - Copy b
      - Copy c
    * - regs
-     - 80, 2, 96, 21
+     - 79, 2, 98, 21
      - strips
-     - X80-84
-     - X86-90
-     - X92-96
+     - X79-84
+     - X86-91
+     - X93-98
    * - sdram
      - 33, 2, 78, 21
      - bands
@@ -933,17 +933,17 @@ device until they were turned into bands (``runs/pnr-whole.md``, runs 6 and 9).
      - X112-117
      - X119-124
    * - cache
-     - 24, 23, 102, 38
+     - 22, 23, 104, 38
      - bands
      - Y23-26
      - Y28-31
      - Y33-37
    * - stripe
-     - 47, 48, 78, 93
+     - 42, 55, 82, 93
      - strips
-     - X47-56
-     - X58-67
-     - X69-78
+     - X42-54
+     - X56-68
+     - X70-82
    * - emmc0, emmc5
      - 24, 39, 62, 47 and 64, 39, 102, 47
      - strips
@@ -951,30 +951,37 @@ device until they were turned into bands (``runs/pnr-whole.md``, runs 6 and 9).
      - middle 12
      - last 12
    * - emmc1, emmc6
-     - 2, 2, 30, 15 and 98, 2, 124, 16
+     - 2, 2, 30, 15 and 99, 2, 124, 16
      - strips
      - first 9 or 8 columns
      - middle
      - last
    * - emmc2 to 4, emmc7 to 9
-     - 2 to 45 or 81 to 124, rows 48-62, 63-77, 78-93
+     - 2 to 40 or 84 to 124, rows 48-62, 63-77, 78-93
      - bands
      - first 4 logic rows
      - middle 4
      - last 4
 
-Every copy region is filled to between 38% and 75% by the run 10 netlist. The staging rings of each
+The rebuild filled the stripe engine's strips of the earlier, narrower box to 86% (run 17), so the
+box was widened to 13 columns a strip and moved down to row 55. On the netlist of the merged main
+(73,229 LUT4) the fullest copy regions are the cache manager's band c at 80% and the link copies at
+77%. The staging rings of each
 channel are held to one EBR row (22, 46, 70 or 82, the only EBR rows of the device) in or next to the
 channel's box: rows 46 under channels 0 and 5 and 22 above channels 1 and 6, in those channels' own
 columns, row 70 for channels 2, 3, 7 and 8 and row 82 for channels 4 and 9. The unit is found from the
 ``hr_core`` instance name (``u_link_a``, ``u_sdram``, ``u_emmc[n]`` and so on), so the instance names
 in ``hr_core`` are part of the flow.
 
-No datapath is held today. Holding every unit's datapath to its own box raised the wire length by
-about 30% and router1 did not converge (``runs/pnr-whole.md``, run 13), and holding the register
-block's datapath to an area around its box pushed the cache manager's datapath into the stripe
-engine's box and lost 4 to 6 MHz (run 15). ``DATAPATH_BOXES`` in ``flow/floorplan.py`` takes such an
-area per unit.
+Only the cache manager's datapath is held, to the rectangle from column 22 to 104 and row 17 to 54,
+above the stripe engine's box, because in run 16 a third of it had drifted into that box and the
+cache manager's copies took the stripe engine's handshake across it. Holding every unit's datapath to
+its own box raised the wire length by about 30% and router1 did not converge (``runs/pnr-whole.md``,
+run 13), and holding the register block's datapath to an area around its box pushed the cache
+manager's datapath into the stripe engine's box and lost 4 to 6 MHz (run 15). An area must be one
+rectangle. A U-shaped area stalled the annealer on every seed (run 18a), and the rectangle can still
+stall the static placer's strict legalisation on some seeds (one of four in run 18). ``DATAPATH_BOXES``
+in ``flow/floorplan.py`` takes such an area per unit.
 
 The return RAMs of each link sit on EBR row 46 in the link's own columns. Each eMMC input capture
 register is fixed to a flip-flop site in the logic tile nearest its pad, in column 2 or 124 on the
@@ -1284,7 +1291,7 @@ Crossing bounds
 
 nextpnr does not time paths between unrelated clocks, so ``flow/crossings.py`` bounds them after routing.
 Its delay is the routed wire delay from the source register's output to the destination pin plus 1 ns
-per LUT level, without clock to output or setup. Each crossing path falls into one of three kinds.
+per LUT level, without clock to output or setup. Each crossing path falls into one of four kinds.
 
 - A synchronized crossing (a Gray count, a toggle or a level into a synchronizer's first stage) must
   settle within one period of the faster clock, so that a count moves by at most one step between
@@ -1298,6 +1305,10 @@ per LUT level, without clock to output or setup. Each crossing path falls into o
   9, and the capture clock lags clk_emmc by 270 degrees, so the next clk_emmc edge follows a capture
   edge by 90 degrees, 5 ns. The report reads the phases from the PLL's CPHASE and FPHASE parameters
   in the routed netlist, and the bound is 4 ns.
+- A reset from another domain into a flip-flop's set or reset pin (a domain reset pulse from
+  clk_core into the emmc and tx reset synchronizers, a rebuild's channel reset) gets one period of
+  the faster clock, so that the three copies of a reset synchronizer see the release at most one
+  destination edge apart.
 
 For a held bundle, let the source edge at t0 load the data and toggle the enable, and let the enable
 reach the first synchronizer stage after e. That stage can take the new level at the first
@@ -1368,7 +1379,12 @@ clock by a triplicated reset synchronizer (``reset_ctl``). The sources are:
   taken by the link's clock monitor as a clock loss and runs the same sequence.
 
 DOMAIN_RESET bits 0 to 2 (core, emmc, tx) go to ``reset_ctl``, which holds the domain in reset for
-127 core clocks (1.4 us). Bits 3 and 4 (rx_a, rx_b) go to the clock monitors. The pulse generator is
+127 core clocks (1.4 us). The emmc and tx pulses and each channel's rebuild reset are registered once
+more after their vote, in held registers, so that the last register can be placed between the pulse
+generator and the synchronizer it resets; each of these resets starts and ends one core clock later.
+The register block has a reset synchronizer of its own beside the core one, released in the same
+clock. The flag that marks a requested core reset is registered twice, once for the event merge and
+once for the SDRAM controller. Bits 3 and 4 (rx_a, rx_b) go to the clock monitors. The pulse generator is
 reset by the board reset only, so a core pulse outlives the reset it causes, and it remembers that
 the core reset was requested until the CORE_RESET event has been accepted.
 
