@@ -286,8 +286,8 @@ rerun on the rebuild RTL.
   rebuilt until a flush declares it lost, and a device that stays busy in CMD1 is given up only after
   about 4 s. A partial stripe with three lost devices and a dirty chunk on
   one of them fails and stays dirty, and a full stripe with three lost devices is written without
-  SECTOR_LOST events. The per-channel reset that the rebuild uses goes from the core domain into the
-  eMMC reset synchronizers, a path that `flow/crossings.py` does not list.
+  SECTOR_LOST events. The per-channel reset that the rebuild uses is now listed and bounded by
+  `flow/crossings.py` as a reset crossing, but has not been routed.
 - Planted fault F06 in the stripe engine is missed by its case, seq_full_stripes, and is a known
   miss. It lets the loader put a chunk into a ring half while the chunk's device may still be writing
   the previous stripe of that half. No short case loads a ring half under that back-pressure
