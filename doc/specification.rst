@@ -321,9 +321,9 @@ from a combinational port as follows.
   are not in front of the pipeline's decision.
 
 The fields that decide no step of the sequence are datapath registers of the unit top. They are
-loaded under controls that the copies form from their voted state, held in three registers that
-differ only in their reset value, and voted where they are used. Every record is loaded before it
-is read, so its value after a reset does not matter.
+loaded under controls that the copies form from their voted state, held in three registers that all
+clear in reset (see the TMR scheme), and voted where they are used. Every record is loaded before it
+is read.
 
 .. list-table::
    :header-rows: 1
@@ -453,8 +453,8 @@ count of each way plus one is registered too, and a DIR_DIRTY pass takes it from
 the adder out of the write word.
 
 The buffer holds copies of RAM words and the results derived from them, so it is datapath. It is held
-in three registers that differ only in their reset value and read through one voter. A pass reads
-its words before it uses them, so the buffer needs no defined value after a reset.
+in three registers that all clear in reset and read through one voter. A pass reads its words before
+it uses them.
 
 A single entry of tag, state and a 128-bit bitmap would need three (72,64) words per way and 24 EBR.
 Splitting tags from bitmaps gives 2 + NDATA words per set and 20 EBR (derived under Budgets).
@@ -794,20 +794,22 @@ word select (parity-checked).
 The lock table's held entry, the cache manager's address records and keep bitmap (sectors that a
 flush left dirty, or lost), the directory's set buffer, its prepared write word and its error flags,
 the stripe engine's lost-sector report and the register block's captured request are held in three
-registers that differ only in their reset value (none, zero, one), so that synthesis keeps all three,
-and voted where they are used. They are loaded before they are read, so the vote after a reset does
-not matter. Each register keeps its own value between loads, which needs no multiplexer in front of
-it. Every field is loaded again for each request, job, flush or directory pass that uses it, so an
+registers and voted where they are used. The true register is cleared synchronously, the inverted
+register holds the complement and is set asynchronously, and the reset register is cleared
+asynchronously. All three therefore hold zero from the end of a reset on, while no two flip-flops
+share their input, reset and reset mode, so synthesis keeps all three. A bit that has not been loaded
+since the reset is voted like any other. Each register keeps its own value between loads, which needs
+no multiplexer in front of it. Every field is loaded again for each request, job, flush or directory pass that uses it, so an
 upset in one register lasts no longer than that.
 The stripe engine holds its stripe numbers, slot and command sector in three plain registers too,
 but each takes the voted value back every clock, so an upset there lasts one clock. Its SDRAM request
 address and burst count and its ring write and read enables and addresses are held the same way, but
 each register is loaded from the voted control every clock, and so is the register block's counter
-select. The counter select differs in its reset value only. It was held true, inverted and offset
-before, and synthesis merged the offset register with the true or the inverted one bit by bit, because
-each of its bits matched one of them with its reset value. The true register of the SDRAM request
-and ring ports is set in reset for a like reason, because without a reset its read address bits were
-merged with the steering address register ring1. The netlist check found both.
+select and the delayed write and bypass select of ``ecc_ram_sdp``. All of them use the same three
+registers as the fields above. An offset copy is no substitute for the synchronous clear, because
+synthesis merged an offset register with the true or the inverted one bit by bit wherever a bit
+matched one of them with its reset value. An unreset true register is not used either, because the
+read address bits of the ports would then be merged with the steering address register ring1.
 
 The datapath registers whose upset would reach flash with good check bits are protected as follows.
 Parity checked before use was not chosen for any of them, because the ring and SDRAM ports are used in
@@ -978,18 +980,22 @@ Checks
   to show that flipping any one copy of any state bit changes no next-state bit and no output. In the
   parent, every copy must be one of exactly three instances of one module, each fed by the other two.
   Any cell it cannot evaluate is a failure.
-- The same script checks every held register, found by the names of its three registers (``X_plain``,
-  ``X_reset`` and ``X_set``, ``X_true``, ``X_inverted`` and ``X_reset``, or ``X_plain``, ``X_set`` and
-  ``X_cleared``), which carry ``(* keep *)`` so that their names survive synthesis. Every bit must be
-  three distinct flip-flops, or a constant where synthesis found the bit constant, and with the three
+- The same script checks every held register, found by the names of its three registers (``X_true``,
+  ``X_inverted`` and ``X_reset``), which carry ``(* keep *)`` so that their names survive synthesis.
+  The older namings (``X_plain``, ``X_reset`` and ``X_set``, or ``X_plain``, ``X_set`` and
+  ``X_cleared``) are still found, so that a register written that way fails the reset rule. Every bit
+  must be three distinct flip-flops, or a constant where synthesis found the bit constant, each
+  flip-flop must have a reset, and the three must hold one value after it, the inverted register read
+  inverted. With the three
   holding one value (each register inverted or not) a flip of any one of them must change no next
   state outside its own register and no output or leaf-cell input of the module. A missing member of
   the known list (keep bitmap, address records, lock table and set buffer entries, prepared directory
   word and error flags, lost-sector report, engine store and ports, captured request, counter select)
   fails the check. ``--list-held`` prints the hierarchical names of the three registers of each.
 - ``scripts/test_check_tmr.sh`` runs the check on a good triplicated counter and two planted faults,
-  and on good held registers and three planted faults (a register left out of a vote term, a register
-  read past the vote, two registers that synthesis merges). Every fault must fail.
+  and on good held registers and four planted faults (a register left out of a vote term, a register
+  read past the vote, two registers that synthesis merges, a register without a reset). Every fault
+  must fail.
 - ``scripts/check_placement.py`` reads the routed JSON, or the list of placed cells that
   ``flow/paths.py`` writes before routing, and reports, per unit and copy, the cell count and
   bounding box. It fails on a cell outside its region, on two copies of a unit placed closer than

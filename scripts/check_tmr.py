@@ -9,13 +9,15 @@ copy the check requires:
     which is what a majority voter in front of the logic guarantees,
   - in its parent, the copy belongs to a group of exactly three copies of one source module,
     each fed by the other two.
-A held register is three plain registers voted where they are read, named X_plain, X_reset and
-X_set (or X_true, X_inverted and X_reset, or X_plain, X_set and X_cleared). For every bit the check
-requires three distinct flip-flops, or constants where synthesis found the bit constant, and that
-flipping any one flip-flop, with the three holding the same value, changes no next state outside its
-own register and no output of the module, over random states and inputs. A register may hold the
-value inverted, so each bit is tried with every polarity of the other two registers. The held
-registers that the design is known to need are listed, and a missing one fails the check.
+A held register is three plain registers voted where they are read, named X_true, X_inverted and
+X_reset (X_plain, X_reset and X_set, or X_plain, X_set and X_cleared, are found too, and fail the
+reset rule below). For every bit the check requires three distinct flip-flops, or constants where
+synthesis found the bit constant, each flip-flop with a reset, and one value in all three after the
+reset once the X_inverted register is read inverted. Flipping any one flip-flop, with the three
+holding the same value, must change no next state outside its own register and no output of the
+module, over random states and inputs. A register may hold the value inverted, so each bit is tried
+with every polarity of the other two registers. The held registers that the design is known to need
+are listed, and a missing one fails the check.
 Exit status is non-zero on any violation or on anything the script cannot evaluate.
 
 With --sites FILE it also writes one line per copy instance (hierarchical path from the top, width
@@ -354,6 +356,17 @@ def check_held(name, module, rng, trials):
         return held, 0, 0, [f"{name}: {e}" for e in errors]
     ff_by_q = {ff["connections"]["Q"][0]: n for n, ff in net.ffs.items()}
 
+    def reset_value(bit, member):
+        # The value a register bit takes in reset, read back through its polarity, or None without a reset.
+        inverted = member.endswith("_inverted")
+        if isinstance(bit, str):
+            return (bit == "1") ^ inverted
+        ff = net.ffs[ff_by_q[bit]]
+        lsr = ff["connections"].get("LSR", [])
+        if not lsr or lsr[0] in ("0", "1"):
+            return None
+        return (param_text(ff.get("parameters", {}).get("REGSET", "RESET")) == "SET") ^ inverted
+
     # Every member bit is its own flip-flop.
     sites = []
     for base, members, bits in held:
@@ -372,6 +385,11 @@ def check_held(name, module, rng, trials):
                 continue
             if len(set(stored)) != len(stored):
                 errors.append(f"{name}: {base} bit {index}: two registers share one flip-flop")
+                continue
+            in_reset = [reset_value(trio[j], members[j]) for j in range(3)]
+            if None in in_reset or len(set(in_reset)) != 1:
+                shown = ", ".join(f"{members[j]}={'none' if v is None else int(v)}" for j, v in enumerate(in_reset))
+                errors.append(f"{name}: {base} bit {index}: the three registers differ after the reset ({shown})")
                 continue
             sites.append((base, members, index, trio, member_ffs))
     if errors:

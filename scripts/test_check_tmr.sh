@@ -22,13 +22,15 @@ for fault in 0 1 2; do
 done
 
 # Held registers: 1 leaves a register out of a vote term, 2 reads one past the vote, 3 lets
-# synthesis merge two of them.
-for fault in 0 1 2 3; do
+# synthesis merge two of them, 4 leaves one without a reset.
+for fault in 0 1 2 3 4; do
   check "held_$fault" held_tmr "$fault" "$counter $root/tests/cases/tmr/held_tmr.sv"
 done
 
 # The held check must also say why: a merged pair is not three flip-flops.
 grep -q "two registers share one flip-flop" "$out/check_held_3.txt" || { echo "tmr check, held_3: wrong reason"; status=1; }
+grep -q "word bit 0: the three registers differ after the reset (word_true=none" "$out/check_held_4.txt" \
+  || { echo "tmr check, held_4: wrong reason"; status=1; }
 grep -q "held registers: 2 voted triplets, 16 bits in 48 flip-flops checked" "$out/check_held_0.txt" || { echo "tmr check, held_0: triplets not all found"; status=1; }
 
 # The site list of the good counter names its three copies and their eight voted bits.
@@ -39,7 +41,7 @@ else
   echo "tmr check site list: fail"; cat "$out/sites_0.txt"; status=1
 fi
 python3 "$root/scripts/check_tmr.py" --sites "$out/sites_held_0.txt" "$out/held_0.json" > /dev/null
-if [ "$(grep -c '^held \(ring 8 ring_true,ring_inverted,ring_reset\|word 8 word_plain,word_reset,word_set\)$' "$out/sites_held_0.txt")" = 2 ]; then
+if [ "$(grep -c '^held \(ring 8 ring_true,ring_inverted,ring_reset\|word 8 word_true,word_inverted,word_reset\)$' "$out/sites_held_0.txt")" = 2 ]; then
   echo "tmr check held site list: pass"
 else
   echo "tmr check held site list: fail"; cat "$out/sites_held_0.txt"; status=1

@@ -213,27 +213,28 @@ module cache_manager
 
   // KEEP BITMAP
   // Sectors a flush left dirty, or the lost ones of a failed flush, until its FLUSH_DONE pass. The
-  // bitmap is datapath, held in three registers and voted. The registers differ in their reset value
-  // only, because Yosys merges flip-flops with one input, and only the pass after an engine result
-  // reads them.
+  // bitmap is datapath, held in three registers and voted. The true register is cleared on the clock
+  // and the other two asynchronously, one of them inverted, so all three hold one value from the reset
+  // on and Yosys finds no two flip-flops alike to merge.
   logic [SPS-1:0] keep_in, keep;
-  (* keep *) logic [SPS-1:0] keep_plain, keep_reset, keep_set;
+  (* keep *) logic [SPS-1:0] keep_true, keep_inverted, keep_reset;
 
   assign keep_in = (se_done_status == 2'd2) ? se_done_lost : (se_done_dirty & ~se_done_lost);
 
   always_ff @(posedge clk)
-    if (keep_load) keep_plain <= keep_in;
+    if (!rst_n)         keep_true <= '0;
+    else if (keep_load) keep_true <= keep_in;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      keep_reset <= '0;
-      keep_set   <= '1;
+      keep_inverted <= '1;
+      keep_reset    <= '0;
     end else if (keep_load) begin
-      keep_reset <= keep_in;
-      keep_set   <= keep_in;
+      keep_inverted <= ~keep_in;
+      keep_reset    <= keep_in;
     end
 
-  tmr_vote #(.WIDTH(SPS)) vote_keep (.a(keep_plain), .b(keep_reset), .c(keep_set), .y(keep));
+  tmr_vote #(.WIDTH(SPS)) vote_keep (.a(keep_true), .b(~keep_inverted), .c(keep_reset), .y(keep));
 
   // ADDRESS RECORDS
   // Tags, sectors, the divider words and the FLUSH sequence numbers steer no decision, so they are
@@ -254,7 +255,7 @@ module cache_manager
   } record_t;
 
   record_t     record;
-  (* keep *) record_t record_plain, record_reset, record_set;
+  (* keep *) record_t record_true, record_inverted, record_reset;
   logic [10:0] div_part;
   logic [9:0]  divisor;
   logic        div_fits;
@@ -309,19 +310,20 @@ module cache_manager
     return n;
   endfunction
 
-  // Every record is loaded before it is read, so the vote after a reset does not matter.
-  always_ff @(posedge clk) record_plain <= record_after(record_plain);
+  always_ff @(posedge clk)
+    if (!rst_n) record_true <= '0;
+    else        record_true <= record_after(record_true);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      record_reset <= '0;
-      record_set   <= '1;
+      record_inverted <= '1;
+      record_reset    <= '0;
     end else begin
-      record_reset <= record_after(record_reset);
-      record_set   <= record_after(record_set);
+      record_inverted <= ~record_after(~record_inverted);
+      record_reset    <= record_after(record_reset);
     end
 
-  tmr_vote #(.WIDTH($bits(record_t))) vote_record (.a(record_plain), .b(record_reset), .c(record_set), .y(record));
+  tmr_vote #(.WIDTH($bits(record_t))) vote_record (.a(record_true), .b(~record_inverted), .c(record_reset), .y(record));
 
   always_comb
     for (int l = 0; l < 2; l++) record_link_set[l] = SETW_MAX'(record.link_set[l]);

@@ -267,10 +267,11 @@ module stripe_directory #(
   end
 
   // WRITE WORD
-  // The prepared word is held in three registers that differ in their reset value only, and it is
-  // encoded after their vote, so the check-bit trees follow a register and not the modify logic.
+  // The prepared word is held in three registers and encoded after their vote, so the check-bit trees
+  // follow a register and not the modify logic. The true register is cleared on the clock and the other
+  // two asynchronously, one of them inverted, so they agree from the reset on and none are merged.
   logic [63:0] prep_data, prep_voted;
-  (* keep *) logic [63:0] prep_plain, prep_reset, prep_set;
+  (* keep *) logic [63:0] prep_true, prep_inverted, prep_reset;
   logic [71:0] write_word;
 
   always_comb begin
@@ -284,18 +285,19 @@ module stripe_directory #(
   end
 
   always_ff @(posedge clk)
-    if (prep_en) prep_plain <= prep_data;
+    if (!rst_n)       prep_true <= '0;
+    else if (prep_en) prep_true <= prep_data;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      prep_reset <= '0;
-      prep_set   <= '1;
+      prep_inverted <= '1;
+      prep_reset    <= '0;
     end else if (prep_en) begin
-      prep_reset <= prep_data;
-      prep_set   <= prep_data;
+      prep_inverted <= ~prep_data;
+      prep_reset    <= prep_data;
     end
 
-  tmr_vote #(.WIDTH(64)) vote_prep (.a(prep_plain), .b(prep_reset), .c(prep_set), .y(prep_voted));
+  tmr_vote #(.WIDTH(64)) vote_prep (.a(prep_true), .b(~prep_inverted), .c(prep_reset), .y(prep_voted));
 
   assign write_word = secded_encode(prep_voted);
 
@@ -358,7 +360,7 @@ module stripe_directory #(
   } errors_t;
 
   errors_t errors_now, errors;
-  (* keep *) errors_t errors_plain, errors_reset, errors_set;
+  (* keep *) errors_t errors_true, errors_inverted, errors_reset;
 
   assign errors_now.read_single  = cap_en && ((cap_word < 3'd2) ? tag_single : map_single);
   assign errors_now.read_double  = cap_en && ((cap_word < 3'd2) ? tag_double : map_double);
@@ -366,18 +368,20 @@ module stripe_directory #(
   assign errors_now.scrub_double = tag_scrub_double || map_scrub_double;
   assign errors_now.scrub_pass   = {map_scrub_pass, tag_scrub_pass};
 
-  always_ff @(posedge clk) errors_plain <= errors_now;
+  always_ff @(posedge clk)
+    if (!rst_n) errors_true <= '0;
+    else        errors_true <= errors_now;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      errors_reset <= '0;
-      errors_set   <= '1;
+      errors_inverted <= '1;
+      errors_reset    <= '0;
     end else begin
-      errors_reset <= errors_now;
-      errors_set   <= errors_now;
+      errors_inverted <= ~errors_now;
+      errors_reset    <= errors_now;
     end
 
-  tmr_vote #(.WIDTH($bits(errors_t))) vote_errors (.a(errors_plain), .b(errors_reset), .c(errors_set), .y(errors));
+  tmr_vote #(.WIDTH($bits(errors_t))) vote_errors (.a(errors_true), .b(~errors_inverted), .c(errors_reset), .y(errors));
 
   assign read_single  = errors.read_single;
   assign read_double  = errors.read_double;

@@ -30,7 +30,7 @@ module stripe_directory_ctl
   } buffer_t;
 
   buffer_t          held;
-  (* keep *) buffer_t held_plain, held_reset, held_set;
+  (* keep *) buffer_t held_true, held_inverted, held_reset;
   logic [WORDS-1:0] capture;
 
   always_comb
@@ -51,21 +51,22 @@ module stripe_directory_ctl
     return n;
   endfunction
 
-  // The three registers differ in their reset value only, because Yosys merges flip-flops with one
-  // input. The vote after a reset is therefore the plain register's, which no pass reads before it
-  // has captured its words.
-  always_ff @(posedge clk) held_plain <= advance(held_plain);
+  // The true register is cleared on the clock and the other two asynchronously, one of them inverted,
+  // so the three agree from the reset on and Yosys finds no two flip-flops alike to merge.
+  always_ff @(posedge clk)
+    if (!rst_n) held_true <= '0;
+    else        held_true <= advance(held_true);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      held_reset <= '0;
-      held_set   <= '1;
+      held_inverted <= '1;
+      held_reset    <= '0;
     end else begin
-      held_reset <= advance(held_reset);
-      held_set   <= advance(held_set);
+      held_inverted <= ~advance(~held_inverted);
+      held_reset    <= advance(held_reset);
     end
 
-  tmr_vote #(.WIDTH(STATE_BITS)) vote (.a(held_plain), .b(held_reset), .c(held_set), .y(held));
+  tmr_vote #(.WIDTH(STATE_BITS)) vote (.a(held_true), .b(~held_inverted), .c(held_reset), .y(held));
 
   assign view = held;
 

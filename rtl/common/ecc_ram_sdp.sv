@@ -52,35 +52,38 @@ module ecc_ram_sdp #(
 
   // WRITE
   // The delayed enable and address decide which word is written, so each is held in three registers
-  // and voted, like the control that drives them. The registers differ in their reset, because Yosys
-  // merges flip-flops with one input, and none stores an inverted copy, which would cost a LUT level.
-  // The data carries its own check bits.
+  // and voted, like the control that drives them. The true register is cleared on the clock and the
+  // other two asynchronously, one of them inverted, so they agree from the reset on and Yosys finds no
+  // two flip-flops alike to merge. The data carries its own check bits.
   typedef struct packed {
     logic          en;
     logic [AW-1:0] addr;
   } write_t;
 
   write_t        write_q;
-  (* keep *) write_t write_plain, write_set, write_cleared;
+  (* keep *) write_t write_true, write_inverted, write_reset;
   logic          w_en_q;
   logic [AW-1:0] w_addr_q;
   logic [71:0]   w_data_q;
 
-  always_ff @(posedge clk_w) begin
-    write_plain <= '{en: w_en, addr: w_addr};
-    w_data_q    <= w_data;
-  end
+  always_ff @(posedge clk_w)
+    w_data_q <= w_data;
+
+  always_ff @(posedge clk_w)
+    if (!rst_r_n) write_true <= '0;
+    else          write_true <= '{en: w_en, addr: w_addr};
 
   always_ff @(posedge clk_w or negedge rst_r_n)
-    if (!rst_r_n) write_cleared <= '0;
-    else          write_cleared <= '{en: w_en, addr: w_addr};
-
-  always_ff @(posedge clk_w or negedge rst_r_n)
-    if (!rst_r_n) write_set <= '1;
-    else          write_set <= '{en: w_en, addr: w_addr};
+    if (!rst_r_n) begin
+      write_inverted <= '1;
+      write_reset    <= '0;
+    end else begin
+      write_inverted <= ~{w_en, w_addr};
+      write_reset    <= '{en: w_en, addr: w_addr};
+    end
 
   tmr_vote #(.WIDTH($bits(write_t))) vote_write (
-    .a(write_plain), .b(write_set), .c(write_cleared), .y(write_q)
+    .a(write_true), .b(~write_inverted), .c(write_reset), .y(write_q)
   );
 
   assign w_en_q   = write_q.en;
@@ -93,7 +96,7 @@ module ecc_ram_sdp #(
   // The bypass select picks between two words with good check bits, so it is held in three
   // registers as well.
   logic          owner_hit, scrub_hit, bypass, bypass_next;
-  (* keep *) logic bypass_plain, bypass_set, bypass_cleared;
+  (* keep *) logic bypass_true, bypass_inverted, bypass_reset;
   logic [71:0]   stored, bypass_data, raw;
 
   assign owner_hit   = w_en_q && r_addr == w_addr_q;
@@ -102,21 +105,25 @@ module ecc_ram_sdp #(
 
   always_ff @(posedge clk_r)
     if (r_en || scrub_read) begin
-      stored           <= mem[r_en ? r_addr : scrub_addr];
-      bypass_plain     <= bypass_next;
-      bypass_data      <= w_data_q;
+      stored      <= mem[r_en ? r_addr : scrub_addr];
+      bypass_data <= w_data_q;
     end
 
-  always_ff @(posedge clk_r or negedge rst_r_n)
-    if (!rst_r_n)                 bypass_cleared <= 1'b0;
-    else if (r_en || scrub_read) bypass_cleared <= bypass_next;
+  always_ff @(posedge clk_r)
+    if (!rst_r_n)                bypass_true <= 1'b0;
+    else if (r_en || scrub_read) bypass_true <= bypass_next;
 
   always_ff @(posedge clk_r or negedge rst_r_n)
-    if (!rst_r_n)                 bypass_set <= 1'b1;
-    else if (r_en || scrub_read) bypass_set <= bypass_next;
+    if (!rst_r_n) begin
+      bypass_inverted <= 1'b1;
+      bypass_reset    <= 1'b0;
+    end else if (r_en || scrub_read) begin
+      bypass_inverted <= ~bypass_next;
+      bypass_reset    <= bypass_next;
+    end
 
   tmr_vote #(.WIDTH(1)) vote_bypass (
-    .a(bypass_plain), .b(bypass_set), .c(bypass_cleared), .y(bypass)
+    .a(bypass_true), .b(~bypass_inverted), .c(bypass_reset), .y(bypass)
   );
 
   assign raw = bypass ? bypass_data : stored;

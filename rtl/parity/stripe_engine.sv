@@ -391,31 +391,33 @@ module stripe_engine #(
   // The chunks shift in from the top, chunk 0 first, and a context without lost sectors shifts in zeros.
   // The lost-sector scan then turns the register right once per step, SECT steps in all. The register is
   // held three times and voted, because a flipped bit would raise a wrong SECTOR_LOST or clear the dirty
-  // bit of a sector that never reached flash. Each copy turns its own bits and differs from the others
-  // in its reset value only, so an upset lasts until the copy is next filled, outvoted meanwhile.
+  // bit of a sector that never reached flash. Each copy turns its own bits, so an upset lasts until the
+  // copy is next filled, outvoted meanwhile. The true register is cleared on the clock and the other two
+  // asynchronously, one of them inverted, so they agree from the reset on and none are merged.
   logic [SECT-1:0] done_lost;
-  (* keep *) logic [SECT-1:0] lost_plain, lost_reset, lost_set;
+  (* keep *) logic [SECT-1:0] lost_true, lost_inverted, lost_reset;
   logic [15:0]     lost_chunk;
 
   assign lost_chunk = bitmap_rdata[15:0] & {16{cout.report_lost}};
 
   always_ff @(posedge clk_core)
-    if (cout.report_capture)  lost_plain <= {lost_chunk, lost_plain[SECT-1:16]};
-    else if (cout.lost_step)  lost_plain <= {lost_plain[0], lost_plain[SECT-1:1]};
+    if (!rst_core_n)              lost_true <= '0;
+    else if (cout.report_capture) lost_true <= {lost_chunk, lost_true[SECT-1:16]};
+    else if (cout.lost_step)      lost_true <= {lost_true[0], lost_true[SECT-1:1]};
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
-      lost_reset <= '0;
-      lost_set   <= '1;
+      lost_inverted <= '1;
+      lost_reset    <= '0;
     end else if (cout.report_capture) begin
-      lost_reset <= {lost_chunk, lost_reset[SECT-1:16]};
-      lost_set   <= {lost_chunk, lost_set[SECT-1:16]};
+      lost_inverted <= {~lost_chunk, lost_inverted[SECT-1:16]};
+      lost_reset    <= {lost_chunk, lost_reset[SECT-1:16]};
     end else if (cout.lost_step) begin
-      lost_reset <= {lost_reset[0], lost_reset[SECT-1:1]};
-      lost_set   <= {lost_set[0], lost_set[SECT-1:1]};
+      lost_inverted <= {lost_inverted[0], lost_inverted[SECT-1:1]};
+      lost_reset    <= {lost_reset[0], lost_reset[SECT-1:1]};
     end
 
-  tmr_vote #(.WIDTH(SECT)) vote_lost (.a(lost_plain), .b(lost_reset), .c(lost_set), .y(done_lost));
+  tmr_vote #(.WIDTH(SECT)) vote_lost (.a(lost_true), .b(~lost_inverted), .c(lost_reset), .y(done_lost));
 
   // STRIPE NUMBERS, SLOT AND LOST LBA
   // The stripe of the loader and of each ring-half context, the command sector, the slot and the LBA of
@@ -519,8 +521,11 @@ module stripe_engine #(
                                              cout.coef_load ? store.pair : {store.coef_c, store.coef_k};
   end
 
+  // The true register is cleared on the clock and the other two asynchronously, so the three agree
+  // from the reset on and Yosys finds no two flip-flops alike to merge.
   always_ff @(posedge clk_core)
-    store_true <= store_next;
+    if (!rst_core_n) store_true <= '0;
+    else             store_true <= store_next;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
@@ -623,16 +628,18 @@ module stripe_engine #(
     port_next.read_addr  = {cout.half, cout.ring_read.addr};
   end
 
-  // The true register is set in reset. Without a reset its read address would be the same flip-flops
-  // as the steering address in ring1, which synthesis merges, and an upset in them would reach the
-  // steering past the vote.
+  // The true register is cleared on the clock like the store. Without a reset its read address would
+  // be the same flip-flops as the steering address in ring1, which synthesis merges, and an upset in
+  // them would reach the steering past the vote.
+  always_ff @(posedge clk_core)
+    if (!rst_core_n) port_true <= '0;
+    else             port_true <= port_next;
+
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
-      port_true     <= '1;
       port_inverted <= '1;
       port_reset    <= '0;
     end else begin
-      port_true     <= port_next;
       port_inverted <= ~port_next;
       port_reset    <= port_next;
     end

@@ -265,8 +265,8 @@
     test_name = "one_register_wrong";
     clean_cache(0);
     force dut.record_reset = '1;
-    force dut.keep_set = '0;
-    force dut.directory.set_buffer.held_plain = '0;
+    force dut.keep_inverted = '1;
+    force dut.directory.set_buffer.held_true = '0;
     link_write(1, lba_of(2100, 5), 301, done);
     check(done, "write granted with one register of each group held wrong");
     link_write(0, lba_of(2100, 6), 302, done);
@@ -280,8 +280,8 @@
     wait_flush_done(1, seq, 200000);
     check(dirty_slots == 12'd1, "sector kept by the flush leaves its slot dirty");
     release dut.record_reset;
-    release dut.keep_set;
-    release dut.directory.set_buffer.held_plain;
+    release dut.keep_inverted;
+    release dut.directory.set_buffer.held_true;
     clean_cache(0);
     check(dirty_slots == 12'd0, "kept sector flushed later");
     wait_idle(2000);

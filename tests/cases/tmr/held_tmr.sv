@@ -15,37 +15,49 @@ module held_tmr #(
   counter_tmr counter (.clk, .rst_n, .step(load), .wrap);
 
   // LOADED WORD
-  // BREAK 1 leaves one register out of a vote term, BREAK 2 reads one register past the vote, and
-  // BREAK 3 resets two registers alike, so synthesis merges them.
-  (* keep *) logic [7:0] word_plain, word_reset, word_set;
+  // BREAK 1 leaves one register out of a vote term, BREAK 2 reads one register past the vote, BREAK 3
+  // resets the true register like the reset register, so synthesis merges them, and BREAK 4 gives the
+  // true register no reset, so it differs from the others until its first load.
+  (* keep *) logic [7:0] word_true, word_inverted, word_reset;
   logic [7:0] word_vote;
 
-  always_ff @(posedge clk)
-    if (load) word_plain <= data;
+  if (BREAK == 3) begin : true_async
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)    word_true <= '0;
+      else if (load) word_true <= data;
+  end else if (BREAK == 4) begin : true_plain
+    always_ff @(posedge clk)
+      if (load) word_true <= data;
+  end else begin : true_sync
+    always_ff @(posedge clk)
+      if (!rst_n)    word_true <= '0;
+      else if (load) word_true <= data;
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      word_reset <= '0;
-      word_set   <= (BREAK == 3) ? '0 : '1;
+      word_inverted <= '1;
+      word_reset    <= '0;
     end else if (load) begin
-      word_reset <= data;
-      word_set   <= data;
+      word_inverted <= ~data;
+      word_reset    <= data;
     end
 
   if (BREAK == 1) begin : short_vote
-    assign word_vote = (word_plain & word_reset) | (word_plain & word_set);
+    assign word_vote = (word_true & ~word_inverted) | (word_true & word_reset);
   end else begin : full_vote
-    tmr_vote #(.WIDTH(8)) vote_word (.a(word_plain), .b(word_reset), .c(word_set), .y(word_vote));
+    tmr_vote #(.WIDTH(8)) vote_word (.a(word_true), .b(~word_inverted), .c(word_reset), .y(word_vote));
   end
 
-  assign word = (BREAK == 2) ? {word_vote[7:1], word_plain[0]} : word_vote;
+  assign word = (BREAK == 2) ? {word_vote[7:1], word_true[0]} : word_vote;
 
   // RING
   // Each register turns its own bits, and one holds them inverted.
   (* keep *) logic [7:0] ring_true, ring_inverted, ring_reset;
 
   always_ff @(posedge clk)
-    if (load)        ring_true <= data;
+    if (!rst_n)      ring_true <= '0;
+    else if (load)   ring_true <= data;
     else if (rotate) ring_true <= {ring_true[0], ring_true[7:1]};
 
   always_ff @(posedge clk or negedge rst_n)
