@@ -114,7 +114,7 @@ netsim:
 # The upset campaign takes its copy list from the netlist check, so a failing check stops it.
 UPSET_DIR    := $(abspath $(BUILD))/upset
 UPSET_JOBS   ?= 4
-UPSET_PLANTS := cmd_novote cmd_onecopy port_single lost_single request_single
+UPSET_PLANTS := cmd_novote cmd_onecopy port_single lost_single request_single count_every_clock
 UPSET_ARGS   ?=
 
 upset: $(BUILD)/synth/hr_top.json

@@ -10,11 +10,15 @@ from pathlib import Path
 
 FLUSH_READ = "core.u_stripe.sd_rd_valid"
 FLUSH_REQUEST = "core.u_stripe.sd_req_valid&core.u_stripe.sd_req_ready"
+# The ring reads before 6 ms are partial-stripe reads of blank flash, where a wrong word is zero too, so
+# the ring read sample is taken among the READs of flushed sectors.
+RING_READ = "core.u_stripe.ring_rd_en@6000"
 
 # DETACHED CASES
 # label, target, trigger, bit, trigger cycles skipped. Each is one upset in a running model, checked on
 # flash, at every READ and on a register written at the end. A trigger fires on any nonzero value, or
-# on the value after its "=", and with "&" only while the second variable is set.
+# on the value after its "=", with "&" only while the second variable is set ("&!" while it is clear),
+# and with "@" only from that time in us on.
 REVIEW_CASES = [
     # Design review row 5: the SDRAM read-data register and both engines' input registers during a flush
     ("row5_sdram_read_word_bit9", "core.u_sdram.read_word", FLUSH_READ, 9, 300),
@@ -52,10 +56,21 @@ SILENT_CASES = [
      "port_single"),
     ("stripe_ring_write_address", "core.u_stripe.port_true", 25, "core.u_stripe.bus_addr", 4, FLUSH_READ, 2000,
      "port_single"),
-    ("stripe_lost_bitmap", "core.u_stripe.lost_plain", 70, "core.u_stripe.done_lost", 70, "core.u_stripe.se_done_valid",
+    ("stripe_ring_read_address", "core.u_stripe.port_true", 3, "core.u_stripe.port_true", 3, RING_READ, 20,
+     "port_single"),
+    ("stripe_lost_bitmap", "core.u_stripe.lost_true", 70, "core.u_stripe.done_lost", 70, "core.u_stripe.se_done_valid",
      0, "lost_single"),
-    ("regs_captured_request", "core.u_regs.request_plain", 33, "core.u_regs.request_addr", 3,
-     "core.u_regs.request_plain=0x70100ABCDE4|core.u_regs.request_addr=0x204", 0, "request_single"),
+    ("regs_captured_request", "core.u_regs.request_true", 33, "core.u_regs.request_addr", 3,
+     "core.u_regs.request_true=0x70100ABCDE4|core.u_regs.request_addr=0x204", 0, "request_single"),
+]
+
+# A ring word corrected on the channel's read must move counter 49 by exactly one, in the done report of
+# its chunk write, and counter 50 not at all. The word is taken eight words ahead of the channel's read
+# port while it reads a chunk for flash.
+COUNTER_CASES = [
+    # label, target, trigger, bit, skip, counter deltas against the baseline
+    ("ring4_channel_read_counter", "core.u_emmc[4].u_channel.ring.mem",
+     "core.u_emmc[4].u_channel.ring.b_en&!core.u_emmc[4].u_channel.ring.b_we", 9, 40, {49: 1, 50: 0}),
 ]
 
 
@@ -74,6 +89,9 @@ def silent_cases(variables):
 
 # Planted copies of the command reader, whose copies must be reported unmasked in the lockstep run.
 COPY_PLANTS = {"cmd_novote", "cmd_onecopy"}
+
+# Planted copies that must fail a counter case.
+COUNTER_PLANTS = {"count_every_clock"}
 
 
 def netlist_sites(path):
@@ -206,6 +224,8 @@ def main():
     def detached(program, label, target, trigger, bit, skip):
         command = [program, "detached", "--label", label, "--target", target, "--bit", str(bit), "--skip", str(skip)]
         if trigger:
+            trigger, _, start = trigger.partition("@")
+            command += ["--at-us", start] if start else []
             trigger, _, also = trigger.partition("&")
             name, _, equals = trigger.partition("=")
             command += ["--trigger", name] + (["--equals", equals] if equals else []) + (["--also", also] if also else [])
@@ -215,6 +235,10 @@ def main():
 
     for case in cases:
         jobs.append(Job(case[0], detached(binary, *case), kind="case"))
+    expected_counters = {}
+    for label, target, trigger, bit, skip, deltas in ([] if args.short else COUNTER_CASES):
+        jobs.append(Job(label, detached(binary, label, target, trigger, bit, skip), kind="case"))
+        expected_counters[label] = deltas
 
     # A planted register that escapes its vote must be reported unmasked, and a planted single register
     # must fail its case.
@@ -227,10 +251,15 @@ def main():
             if plant == name and not args.short:
                 jobs.append(Job(f"plant_{name}_{label}", detached(program, f"plant_{name}_{label}", target, trigger, bit,
                                                                   skip), kind="plant_case"))
+        if name in COUNTER_PLANTS and not args.short:
+            for label, target, trigger, bit, skip, deltas in COUNTER_CASES:
+                jobs.append(Job(f"plant_{name}_{label}", detached(program, f"plant_{name}_{label}", target, trigger, bit,
+                                                                  skip), kind="plant_counter"))
+                expected_counters[f"plant_{name}_{label}"] = deltas
 
     # Longest first, so the pool ends together.
-    order = {"rams": 0, "sdram": 1, "copies": 2, "triples": 3, "baseline": 4, "case": 5, "plant_case": 6, "plant": 7,
-             "syncs": 8}
+    order = {"rams": 0, "sdram": 1, "copies": 2, "triples": 3, "baseline": 4, "case": 5, "plant_case": 6,
+             "plant_counter": 6, "plant": 7, "syncs": 8}
     jobs.sort(key=lambda job: order[job.kind])
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         list(pool.map(lambda job: run_job(job, out, args.timeout), jobs))
@@ -316,8 +345,24 @@ def main():
     base = counters(baseline) if baseline else {}
     case_lines = ["| Case | Injection | Result | Retries (34) | Corrected (37, 49, 46) | Mismatches (35) |",
                   "|---|---|---|---|---|---|"]
+    # A counter case also fails when a counter it names moved by another amount than expected, or when
+    # a counter could not be read in it or in the baseline.
+    counter_misses = {}
     for job in jobs:
-        if job.kind not in ("case", "plant_case"):
+        if job.name not in expected_counters:
+            continue
+        values = counters(job)
+        wrong = []
+        for number, expected in expected_counters[job.name].items():
+            if number not in values or number not in base or values[number] == 0xFFFFFFFF or base[number] == 0xFFFFFFFF:
+                wrong.append(f"counter {number} not read")
+            elif values[number] - base[number] != expected:
+                wrong.append(f"counter {number} moved by {values[number] - base[number]}, {expected} expected")
+        if wrong:
+            counter_misses[job.name] = ", ".join(wrong)
+
+    for job in jobs:
+        if job.kind not in ("case", "plant_case", "plant_counter"):
             continue
         injection = re.search(r"^injection: (.*)$", job.output, re.M)
         values = counters(job)
@@ -325,6 +370,8 @@ def main():
         verdict = verdict_line(job)
         result = "masked" if verdict.startswith("PASS") else "FAIL: " + (verdict.split(": ", 1)[1] if verdict else
                                                                          f"no verdict ({job.status})")
+        if job.name in counter_misses:
+            result = ("FAIL: " if result == "masked" else result + ", ") + counter_misses[job.name]
         case_lines.append(f"| {job.name} | {injection.group(1) if injection else '-'} | {result} | {delta(34)} | "
                           f"{delta(37)}, {delta(49)}, {delta(46)} | {delta(35)} |")
 
@@ -339,6 +386,12 @@ def main():
             caught = job.status == 1 and verdict.startswith("FAIL") and not any(
                 text in verdict for text in ("trigger never seen", "not found", "links did not come up"))
             detail = verdict
+        elif job.kind == "plant_counter":
+            # Caught only by the counter itself, in a run that made its upset and finished its traffic.
+            verdict = verdict_line(job)
+            miss = counter_misses.get(job.name, "")
+            caught = verdict.startswith("PASS") and "moved by" in miss
+            detail = miss or verdict
         else:
             continue
         plant_lines.append(f"{job.name}: {'caught' if caught else 'NOT CAUGHT'}{': ' + detail if detail else ''}")
@@ -354,7 +407,9 @@ def main():
         verdict = verdict_line(job)
         lockstep = job.kind in ("copies", "syncs", "triples", "rams")
         golden_ok = "golden run checked against the reference model" in verdict
-        if job.status == 0 and verdict.startswith("PASS"):
+        if job.name in counter_misses:
+            results.append(f"FAIL {job.name}: {counter_misses[job.name]}")
+        elif job.status == 0 and verdict.startswith("PASS"):
             results.append(f"PASS {job.name}: {verdict.split(': ', 1)[1]}")
         elif lockstep and golden_ok:
             results.append(f"PASS {job.name}: run complete, its unmasked sites are listed by variable")

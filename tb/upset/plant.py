@@ -19,11 +19,16 @@ PLANTS = {
                     ".a(port_true), .b(~port_inverted), .c(port_reset), .y(port)",
                     ".a(port_true), .b(port_true), .c(port_true), .y(port)"),
     "lost_single": ("parity/stripe_engine.sv",
-                    ".a(lost_plain), .b(lost_reset), .c(lost_set), .y(done_lost)",
-                    ".a(lost_plain), .b(lost_plain), .c(lost_plain), .y(done_lost)"),
+                    ".a(lost_true), .b(~lost_inverted), .c(lost_reset), .y(done_lost)",
+                    ".a(lost_true), .b(lost_true), .c(lost_true), .y(done_lost)"),
+    # Counter 49 counts every clock in which a channel's corrected-ring flag is set, as before it was
+    # counted per done report.
+    "count_every_clock": ("top/hr_core.sv",
+                          "count_inc[49]    = ch_ring_single & ch_done_valid;",
+                          "count_inc[49]    = ch_ring_single;"),
     "request_single": ("regs/regs_top.sv",
-                       ".a(request_plain), .b(request_reset), .c(request_set), .y(request)",
-                       ".a(request_plain), .b(request_plain), .c(request_plain), .y(request)"),
+                       ".a(request_true), .b(~request_inverted), .c(request_reset), .y(request)",
+                       ".a(request_true), .b(request_true), .c(request_true), .y(request)"),
 }
 
 

@@ -228,19 +228,19 @@ struct Options {
 };
 
 // TRAFFIC
-// Writes from both links (full stripes on A, scattered sectors of four stripes on B, a share of
-// READs on both), and a FLUSH on each link every flush_every of simulated time.
+// Writes from both links (full stripes 0 to 5 on A, scattered sectors of stripes 6 to 9 on B, a share
+// of READs on both), and a FLUSH on each link every flush_every of simulated time once the devices are
+// ready and the link's previous FLUSH is done.
 class Traffic {
 public:
     explicit Traffic(const Options& options) : options_(options), bench(settings(options)), random(options.seed * 31 + 7)
     {
         unsigned per_stripe = bench.geometry.sectors_per_stripe();
-        unsigned sets = bench.geometry.sets();
-        streams[0] = Stream::sequential(0, uint64_t(1) << 40);
+        streams[0] = Stream::sequential(0, 6 * per_stripe);
         streams[0].read_share = 0.02;
-        // A READ of a flushed sector holds its link for up to a few milliseconds, and a fifth stripe in a
-        // set waits for an eviction, so reads are few and link B keeps to four sets of its own.
-        std::vector<uint32_t> stripes = {sets + 2, sets + 3, 700, 701};
+        // A READ of a flushed sector holds its link for up to a few milliseconds, so reads are few. Every
+        // stripe in use lies below REBUILD_END, which keeps the rebuild short.
+        std::vector<uint32_t> stripes = {6, 7, 8, 9};
         for (unsigned n = 0; n < 200; ++n) {
             uint32_t stripe = stripes[random() % stripes.size()];
             pool.push_back(stripe * per_stripe + uint32_t(random() % per_stripe));
@@ -261,11 +261,79 @@ public:
     uint64_t serial = 1;
     int64_t flush_every = 1 * MS;
     int64_t next_flush = 0;
+    uint64_t last_flush[2] = {0, 0};
     bool feeding = true;
     // Writes are paced so the flush keeps up over a long campaign: link A at about 20 MB/s of full
     // stripes, link B at about 5 MB/s of scattered sectors, which are flushed as partial stripes.
     int64_t interval[2] = {25 * US, 100 * US};
     int64_t next_write[2] = {0, 0};
+
+    // DEVICE LOSS AND REBUILD
+    // In the lockstep runs device 6 rejects every write from the warm-up on, so a flush declares it lost.
+    // It is then replaced at once and rebuilt over the first rebuild_end stripes while the upsets go on.
+    static constexpr unsigned lost_device = 6;
+    static constexpr uint32_t rebuild_end = 10;
+    static constexpr uint16_t REG_DEVICE_REPLACE = 0x0014;
+    static constexpr uint16_t REG_REBUILD_END = 0x0024;
+    static constexpr uint32_t EVENT_REBUILD_DONE = 6;
+    static constexpr uint32_t REBUILD_INCOMPLETE = 1u << 31;
+    enum class Array { whole, rejecting, rebuilding, rebuilt };
+    Array array = Array::whole;
+    int64_t lost_at = -1, rebuilt_at = -1;
+
+    void lose_device()
+    {
+        bench.emmc[lost_device]->reject_writes();
+        array = Array::rejecting;
+    }
+
+    bool event_seen(unsigned link, uint32_t code) const
+    {
+        for (const auto& event : bench.hosts[link]->events)
+            if (event.arg0 == code)
+                return true;
+        return false;
+    }
+
+    // REPLAY CAUSES
+    // Each go-back-N replay is put down to the READ or FLUSH that the host still waits to have
+    // acknowledged, or to a WRITE when there is none.
+    uint64_t replays_seen[2] = {0, 0};
+    std::map<std::string, unsigned> replay_causes[2];
+
+    void note_replays()
+    {
+        for (unsigned link = 0; link < 2; ++link) {
+            const HostLink& host = *bench.hosts[link];
+            if (host.replays == replays_seen[link])
+                continue;
+            replays_seen[link] = host.replays;
+            std::string cause = "WRITE";
+            for (const auto& text : host.unanswered(bench.now, 0))
+                if (text.find("acknowledged") == std::string::npos) {
+                    cause = text.substr(0, text.find(' '));
+                    break;
+                }
+            ++replay_causes[link][cause];
+        }
+    }
+
+    void advance_array()
+    {
+        if (array == Array::rejecting && event_seen(0, hr::EVENT_DEVICE_LOST) && event_seen(1, hr::EVENT_DEVICE_LOST)) {
+            bench.replace_device(lost_device);
+            bench.hosts[0]->reg_write(REG_REBUILD_END, rebuild_end);
+            bench.hosts[0]->reg_write(REG_DEVICE_REPLACE, 1u << lost_device);
+            lost_at = bench.now;
+            array = Array::rebuilding;
+            std::printf("device %u lost and replaced at %.1f us, rebuild of %u stripes requested\n", lost_device,
+                        bench.now * 1e-6, rebuild_end);
+        } else if (array == Array::rebuilding && event_seen(0, EVENT_REBUILD_DONE) && event_seen(1, EVENT_REBUILD_DONE)) {
+            rebuilt_at = bench.now;
+            array = Array::rebuilt;
+            std::printf("rebuild done at %.1f us\n", bench.now * 1e-6);
+        }
+    }
 
     bool start()
     {
@@ -276,7 +344,8 @@ public:
         return true;
     }
 
-    // Upsets are made only once the devices are initialized, so the flushes run between them.
+    // Upsets are made only once the devices are initialized, so the flushes run between them, and the
+    // device loss starts with them.
     bool warm_up()
     {
         int64_t end = bench.now + 20 * MS;
@@ -287,6 +356,7 @@ public:
             return false;
         }
         std::printf("devices ready at %.1f us\n", bench.now * 1e-6);
+        lose_device();
         run_for(200 * US);
         return true;
     }
@@ -313,12 +383,17 @@ public:
     void step()
     {
         if ((bench.evaluations & 255) == 0) {
+            advance_array();
+            note_replays();
             feed(0);
             feed(1);
-            if (feeding && bench.now >= next_flush) {
-                bench.hosts[0]->flush();
-                bench.hosts[1]->flush();
-                next_flush += flush_every;
+            // A FLUSH sent while the link's previous one still waits for its sweep would hold back every
+            // frame behind it, so the periodic FLUSH waits for the devices and for the previous FLUSH_DONE.
+            if (feeding && bench.now >= next_flush && bench.flash_ready()) {
+                for (unsigned link = 0; link < 2; ++link)
+                    if (!last_flush[link] || bench.hosts[link]->flush_done(last_flush[link]))
+                        last_flush[link] = bench.hosts[link]->flush();
+                next_flush = bench.now + flush_every;
             }
         }
         bench.step();
@@ -331,12 +406,42 @@ public:
             step();
     }
 
-    // Stops the streams, waits for every frame to be answered, flushes both links and checks flash.
+    // Stops the streams, waits for every frame to be answered and for a rebuild to end, flushes both
+    // links and checks flash.
     bool finish(int64_t timeout_ps = 60 * MS)
     {
         feeding = false;
-        if (!bench.run_until([&] { return bench.hosts[0]->quiet() && bench.hosts[1]->quiet(); }, 20 * MS,
-                             "every frame answered")) {
+        bool answered = bench.run_until([&] {
+            note_replays();
+            return bench.hosts[0]->quiet() && bench.hosts[1]->quiet();
+        }, 20 * MS, "every frame answered");
+        for (unsigned link = 0; link < 2; ++link) {
+            const HostLink& host = *bench.hosts[link];
+            std::string causes;
+            for (const auto& [cause, count] : replay_causes[link])
+                causes += strprintf(" %s:%u", cause.c_str(), count);
+            std::printf("%s: frames %llu, replays %llu (behind%s), syncs %llu, writes acknowledged %zu\n",
+                        host.name().c_str(), (unsigned long long)host.frames_sent, (unsigned long long)host.replays,
+                        causes.empty() ? " none" : causes.c_str(), (unsigned long long)host.syncs,
+                        host.write_ack_times.size());
+        }
+        if (array != Array::whole) {
+            bool ended = bench.run_until([&] { advance_array(); return array == Array::rebuilt; }, 40 * MS,
+                                         "REBUILD_DONE on both links");
+            std::printf("lockstep array: device %u %s\n", lost_device,
+                        array == Array::rejecting ? "never declared lost"
+                        : !ended                  ? strprintf("lost at %.1f us, rebuild not done", lost_at * 1e-6).c_str()
+                                                  : strprintf("lost at %.1f us, rebuilt at %.1f us", lost_at * 1e-6,
+                                                              rebuilt_at * 1e-6).c_str());
+            if (!ended) {
+                bench.checker.fail(bench.now, "rebuild", array == Array::rejecting ? "device never declared lost"
+                                                                                    : "REBUILD_DONE not seen on both links");
+                return false;
+            }
+            for (uint32_t stripe = 0; stripe < rebuild_end; ++stripe)
+                bench.scoreboard.cover(stripe);
+        }
+        if (!answered) {
             for (unsigned link = 0; link < 2; ++link) {
                 std::printf("%s: %zu queued, frames %llu, replays %llu\n", bench.hosts[link]->name().c_str(),
                             bench.hosts[link]->queued(), (unsigned long long)bench.hosts[link]->frames_sent,
@@ -353,14 +458,29 @@ public:
         for (unsigned link = 0; link < 2; ++link) {
             for (const auto& text : bench.hosts[link]->unanswered(bench.now, 0))
                 bench.checker.fail(bench.now, bench.hosts[link]->name(), text);
-            for (const auto& event : bench.hosts[link]->events)
-                if (event.arg0 != hr::EVENT_FLUSH_DONE)
+            unsigned lost_events = 0, rebuild_events = 0;
+            for (const auto& event : bench.hosts[link]->events) {
+                bool expected = false;
+                if (array != Array::whole && event.arg0 == hr::EVENT_DEVICE_LOST && event.arg1 == lost_device)
+                    expected = ++lost_events == 1;
+                if (array != Array::whole && event.arg0 == EVENT_REBUILD_DONE && !(event.arg1 & REBUILD_INCOMPLETE))
+                    expected = ++rebuild_events == 1;
+                if (!expected)
                     bench.checker.fail(bench.now, bench.hosts[link]->name(),
                                        strprintf("unexpected EVENT code %u argument 0x%08x", event.arg0, event.arg1));
+            }
         }
         if (!flushed)
             return false;
-        unsigned failures = bench.scoreboard.check_flash(bench.devices(), bench.now);
+
+        // The replaced device is solved from the others in every stripe, and its rebuilt chunks are also
+        // compared with the reference model's solve.
+        std::set<unsigned> lost;
+        if (array != Array::whole)
+            lost.insert(lost_device);
+        unsigned failures = bench.scoreboard.check_flash(bench.devices(), bench.now, lost);
+        if (array != Array::whole)
+            failures += bench.scoreboard.check_rebuilt(bench.devices(), lost, rebuild_end, bench.now);
         std::printf("flash: %llu acknowledged writes, %zu stripes checked, %u failures\n",
                     (unsigned long long)bench.scoreboard.acked_writes, bench.scoreboard.touched_stripes().size(), failures);
         return true;
@@ -860,8 +980,11 @@ int detached(const Options& options)
     };
     const Variable* target = options.target.empty() ? nullptr : find(options.target);
     const Variable* trigger = options.trigger.empty() ? nullptr : find(options.trigger);
-    const Variable* also = options.also.empty() ? nullptr : find(options.also);
-    for (const auto& [name, variable] : {std::pair{options.target, target}, {options.trigger, trigger}, {options.also, also}})
+    // An "also" variable named with a leading "!" must be clear instead of set.
+    bool also_clear = !options.also.empty() && options.also[0] == '!';
+    std::string also_name = also_clear ? options.also.substr(1) : options.also;
+    const Variable* also = also_name.empty() ? nullptr : find(also_name);
+    for (const auto& [name, variable] : {std::pair{options.target, target}, {options.trigger, trigger}, {also_name, also}})
         if (!name.empty() && !variable) {
             std::printf("FAIL %s: %s not found in the model\n", options.label.c_str(), name.c_str());
             return 1;
@@ -890,7 +1013,7 @@ int detached(const Options& options)
             uint64_t value = trigger ? read_value(trigger->golden, trigger->bytes) & ((uint64_t(1) << std::min(trigger->bits, 63u)) - 1) : 1;
             if (options.equals >= 0 ? value != uint64_t(options.equals) : !value)
                 return;
-            if (also && !(read_value(also->golden, also->bytes) & 1))
+            if (also && bool(read_value(also->golden, also->bytes) & 1) == also_clear)
                 return;
             if (seen++ < options.skip)
                 return;
