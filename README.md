@@ -86,15 +86,16 @@ Yosys's ECP5 cell models and `tb/netsim/DP16KD.sv` for the block RAM (`runs/nets
 build and prints the covered share of the RTL's lines per unit folder against 90%
 (`runs/coverage.md`), and `make coverage-unit` (about 25 minutes) does the same for the unit testbenches.
 
-`make upset` (outside CI, about an hour on 4 cores after synthesis and six model builds of about 2
-minutes each) is the upset campaign
+`make upset` (outside CI, about 68 minutes on 4 cores after synthesis and seven model builds of about
+1.5 minutes each) is the upset campaign
 (`runs/upset.md`). It takes every TMR copy bit and held register from the netlist check
 (`scripts/check_tmr.py --sites`), flips each bit in a second Verilator model run in lockstep with the
-first under traffic from both links, and compares every pin and then the whole model state. It also
-flips one bit of every word of every block RAM, every SDRAM word, and single datapath registers on a
-trigger in a model checked on flash, and it must report the upsets of five planted copies
-(`tb/upset/plant.py`). Unmasked upsets are printed with their site, and the run fails on any not
-listed in `tests/known_misses.txt`. `UPSET_JOBS` sets the number of runs side by side. There is no CI
+first under traffic from both links, with device 6 lost, replaced and rebuilt meanwhile, and compares
+every pin and then the whole model state. It also flips one bit of every word of every block RAM,
+every SDRAM word, and single datapath registers on a trigger in a model checked on flash and on
+counters 49 and 50, and it must report the upsets of six planted copies (`tb/upset/plant.py`).
+Unmasked upsets are printed with their site, and the run fails on any not listed in
+`tests/known_misses.txt`. `UPSET_JOBS` sets the number of runs side by side. There is no CI
 variant, because the build and the 2.5 ms of device initialization before the first upset already
 take about five minutes.
 
@@ -122,7 +123,7 @@ rerun on the rebuild RTL.
 | Reset of each clock domain alone in mid-traffic, with an access right after it | reset_core, reset_emmc, reset_tx, reset_rx_a, reset_rx_b and reset_board pass with the core still flushing; live_reset_core, live_reset_emmc, live_reset_tx, live_reset_rx_a, live_reset_rx_b and live_reset_board pass with both hosts writing and all ten devices in a chunk write when the reset is asserted, and with writes in flight on both links in the first clock after its release (`runs/tb-short.md`) |
 | Clock loss mid-frame on one link with the other link writing; restart of either end through SYNC | clock_loss and restart_sync pass; Murphi MSG-1 to MSG-4 |
 | Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py` on `0234246`: PASS, 183 copies, 10,308 voted state bits; it fails on a planted half voter |
-| Held registers (three plain registers voted where read) each kept as three flip-flops and voted | `make tmr-check`: PASS, 27 held registers, 1,348 bits in 3,828 flip-flops, each bit three flip-flops or constant and a single flip masked; 11 named sites must be present. Its self-test fails on a register left out of a vote term, one read past the vote and two merged by synthesis. Its first run found two sites where synthesis had merged registers, both fixed (`runs/upset-sites.md`) |
+| Held registers (three plain registers voted where read) each kept as three flip-flops, holding one value from the reset on, and voted | `make tmr-check` on `e7b9381`: PASS, 27 held registers, 1,426 bits in 4,092 flip-flops, each bit three flip-flops or constant, each flip-flop with a reset and the three with one value after it, and a single flip masked; 11 named sites must be present. Its self-test fails on a register left out of a vote term, one read past the vote, two merged by synthesis and one without a reset. Its first run found two sites where synthesis had merged registers, both fixed (`runs/upset-sites.md`) |
 | Datapath registers whose upset could reach flash or the registers with good check bits are voted | SDRAM request address and burst count, ring write enable and address, ring read address and lost-sector report in the stripe engine, captured request in the register block: stripe engine upset cases 1 to 6 and the register block's captured-request case pass; the stripe engine cases fail on the RTL before the vote and the register case with its voter removed (`runs/upset-sites.md`) |
 | CONTROL flush and scrub enables | cache unit case_flush_disabled, SDRAM unit scrub pause; flush_disabled: flash untouched for 3 ms with flush_enable 0, host FLUSH served, the full slot written on re-enable; scrub_disabled: no SDRAM read for 500 us with scrub_enable 0, resumed at the next burst |
 | Counters: one chunks-written counter per channel, coincident events of several sources each counted | register unit testbench (coincident counters), flush_disabled and seq_full_stripes: chunks written per channel match the devices (seq_full_stripes on `8a1b726`) |
@@ -154,7 +155,7 @@ rerun on the rebuild RTL.
 | LUT estimates of the requirements | Over in every unit but the cache manager; see the unit table of `make synth` (`build/synth/units.txt`). |
 | 160 MB/s sustained | Missed. `make rates` on the RTL of `c27643b`: rate_sequential and rate_aliasing acknowledge 160 MB/s from both links for a simulated second, but flush 121.9 MB/s of data (15.2 MB/s per device), so the cache would be full after 3.52 s. The cache manager issues the next flush only after the last one's result, so the second ring half is never used (`runs/rates.md`, design review row 8). |
 | Every core-clock register within 8 LUT levels | Missed. `make depth` on the RTL of `a3f95fa`: 12 endpoints over 8 levels, all at 9 and all in the stripe engine. Eight are ring write enables (devices 0, 1, 6 and 7) behind the control's P and Q devices, and four are bits of the pair constants of a two-chunk solve in the voted store. The cache manager has none since the rebuild request and the lost devices are registered in its copies. On `98afe49` it was 37 (11 at 10, behind the register block's rebuild request). Indexing the pair table by the registered fields cleared the store bits but put other stripe engine registers at 9 (26 and 31 over in two syntheses), so it was not kept. The REBUILD op of `498b69b` had left 321 over, worst 14, before the registered steps of `a720777`. |
-| Upset campaign | `make upset` on `9aea340` (`runs/upset.md`): under traffic from both links with flushes and READs, every bit of all 9,330 voted copy bits of the netlist check (9,408 in the RTL), 972 synchronizer bits and 4,044 held-register bits, one bit of each of the 34,048 block RAM words and of all 16,777,216 SDRAM words; none unmasked except 149 held-register upsets, all on bits not loaded since the reset (known misses). Review rows 5 and 6 cases masked. Four of the six voted datapath sites fail silently with the vote planted away, and the planted copy faults are reported. SDRAM words are judged only where read in the window, and no rebuild runs, because REBUILD was merged after the run. Not rerun on the current RTL. |
+| Upset campaign | `make upset` on `cf37618` (`runs/upset.md`, run 3): under traffic from both links with flushes and READs, and with device 6 lost, replaced and rebuilt over stripes 0 to 9 during the upsets, every bit of all 10,308 voted copy bits of the netlist check (10,386 in the RTL), 1,062 synchronizer bits and 4,380 held-register bits, one bit of each of the 34,048 block RAM words and of all 16,777,216 SDRAM words; none unmasked. Review rows 5 and 6 cases masked, and a corrected ring word moves counter 49 by exactly one. Five of the seven voted datapath sites (the ring read address among them) fail silently with the vote planted away, the per-clock count of counter 49 is caught, and the planted copy faults are reported. SDRAM words are judged only where read in the window. |
 | Fallback to the golden image on the device | The boot addresses and the jump table are checked in the bitstreams, but the ECP5 behaviour they rely on (multi-boot BOOTADDR, jump table read at 0xFFFF00 after a failed configuration) is assumed from Project Trellis; the vendor's sysCONFIG guide was not read and nothing has run on hardware. A line from the payload processor to PROGRAMN is assumed on the board. |
 | Counter saturation at 0xFFFFFFFF | Not simulated (2^32 pulses); the register unit testbench prints it as NOT RUN |
 
@@ -206,26 +207,23 @@ rerun on the rebuild RTL.
   traffic. With the vote replaced by one register, the request address, burst count, ring write
   address and captured request fail their flash or register check with no counter moving, while the
   one sample of the ring write enable and of the lost-sector report has no effect (known misses).
-  The ring read address has no campaign case.
-- A held-register bit that has not been loaded since the reset holds 0, 0 and 1 in its plain, reset
-  and set registers, so the vote follows the plain and reset registers and one upset in either
-  changes the field. The upset campaign finds this in the cache manager's keep bitmap and records,
-  the lost-sector report and the captured register request (149 of 4,044 held-register upsets, all on
-  such bits), where the changed value reaches other state within 8 clocks (the keep bitmap reaches
-  the directory's set buffer). The specification says these fields are loaded before they are read,
-  which the campaign cannot show, so the eight registers are known misses.
-- Counters 49 and 50 counted every clock in which a channel's ring_single or ring_double was set, not
-  only the clock of its done report (one corrected ring word counted 47,286 in the upset campaign on
-  `9aea340`). Since `a52d946` they count only with the done report, as the port states; no case checks
-  their count, and the upset campaign has not been rerun since.
+  The ring read address sample is taken among the READs of flushed sectors, because the ring reads
+  of the partial-stripe flushes before them read blank flash, where a wrong word is zero too.
+- Counter 49 is checked by one campaign case (a corrected ring word moves it by exactly one), which
+  fails with the per-clock count of before `a52d946`. Counter 50 is only checked to stay at zero in
+  that case, and no case makes an uncorrectable ring word on the channel's read.
+- The held registers' true copies are cleared synchronously, so the core and read-port resets now
+  reach about 1,400 more flip-flops as a synchronous input. That path has not been placed and routed.
+  The lint counts Verilator's SYNCASYNCNET warning for a reset net instead of failing on it.
 - The upset campaign judges an SDRAM word only if the flush, a READ or the scrub read it in the
   window (about 27,000 of 16.8 million words), because a whole scrub pass takes 10 s of simulated time.
-  Each of its lockstep runs acknowledged only about 136 writes, with the hosts replaying most frames
-  (likely behind the FLUSH sent every millisecond, not traced), so most upsets met the flush and
-  replay paths rather than the write path. The eMMC datapath and SDRAM output samples were made at a fixed time and
+  Its lockstep runs acknowledge 181 to 403 writes each. The hosts still replay about one frame in ten,
+  mostly behind a READ of a flushed sector, which holds its link for longer than the host's 50 us
+  timeout as the interface allows. The eMMC datapath and SDRAM output samples were made at a fixed time and
   showed no effect, and each single datapath register has one sample. The link return headers
   (`header_mem`, 16 words) have no sweep, and their upsets were only seen to leave the pins unchanged
-  for 40 us. No rebuild runs, because REBUILD was merged after the campaign's run.
+  for 40 us. The rebuild in the lockstep runs covers stripes 0 to 9 only, and device 6 is lost by
+  rejected writes, not by a device that stops answering.
 - The held registers (cache manager records and keep bitmap, directory set buffer, lock table entry,
   lost-sector report, captured request) keep their own values between loads, so an upset in one of
   the three registers lasts until the field is next loaded (outvoted meanwhile). Their outputs at

@@ -51,3 +51,36 @@ run on the whole design it failed in two places, both since fixed:
   The true register is now set in reset.
 
 What the upset campaign adds is an upset of each copy under top-level traffic, which was not run here.
+
+## Held registers from the reset on
+
+The held registers were three registers that differed in their reset value alone (no reset, zero,
+one), because Yosys merges flip-flops that share their input, clock and reset. A bit not loaded since
+the reset then held 0, 0 and 1, and one upset in the plain or reset register changed the vote. Run 2
+of the upset campaign found 149 such upsets in the keep bitmap, the records, the lost-sector report
+and the captured request (`runs/upset.md`). An unreset register also keeps its old value through a
+domain reset, while the other two are cleared.
+
+Commit `e7b9381` gives every held register the same three registers: `X_true` is cleared
+synchronously, `X_inverted` holds the complement and is set asynchronously, and `X_reset` is cleared
+asynchronously. All three hold zero from the end of a reset on. No two share input, reset and reset
+mode, so synthesis keeps three flip-flops per bit. The register block's counter select, the stripe
+engine's store and ports and the delayed write and bypass select of `ecc_ram_sdp` are loaded every
+clock and take the same form. The ports' true register was set in reset before, and is now cleared
+on the clock, which still keeps its read address apart from ring1.
+
+The netlist check now also requires a reset on every flip-flop of a held register and one value in
+all three after it, the inverted register read inverted. Its self-test plants a register without a
+reset (`BREAK=4` of `tests/cases/tmr/held_tmr.sv`), which fails with
+`word bit 0: the three registers differ after the reset (word_true=none, word_inverted=0, word_reset=0)`.
+
+| Netlist check (`make tmr-check`) | Before (`0234246`, README) | After (`e7b9381`) |
+|---|---|---|
+| Held registers | 27 | 27 |
+| Checked bits, flip-flops | 1,445 bits in 4,092 flip-flops | 1,426 bits in 4,092 flip-flops |
+| Reset rule | not checked | every bit passes |
+| Result | PASS | PASS |
+
+The check with the new rule was not run on the netlist of the earlier RTL, so the "before" column
+shows that check's figures without it. The timing of the synchronous clears (the reset net now
+reaches about 1,400 more flip-flops as a synchronous input) has not been placed and routed.

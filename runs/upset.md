@@ -26,19 +26,28 @@ are named. Each run ends by stopping the hosts, flushing both links and checking
 sector, P and Q on flash against the reference model, so the traffic the upsets ran under is checked
 too.
 
-The lockstep traffic writes from both links (link A full stripes at about 20 MB/s, link B scattered
-sectors of four stripes at about 5 MB/s, flushed as partial stripes), mixes in READs (2% and 5% of
-the frames, a READ of a flushed sector reads its chunk from flash) and sends a FLUSH on both links
-every millisecond. Upsets start 200 us after the ten devices are initialized (2.54 ms) and come one
-every 4 us. REBUILD is not built in the RTL, so no rebuild runs.
+The lockstep traffic writes from both links (link A full stripes 0 to 5 at about 20 MB/s, link B
+scattered sectors of stripes 6 to 9 at about 5 MB/s, flushed as partial stripes) and mixes in READs
+(2% and 5% of the frames, a READ of a flushed sector reads its chunk from flash). Once the devices are
+ready, each link sends a FLUSH every millisecond if its previous FLUSH is done. Upsets start 200 us
+after the ten devices are initialized (2.54 ms) and come one every 4 us.
+
+Device 6 rejects every write from the moment the devices are ready, so the first flush that writes it
+declares it lost. When DEVICE_LOST has reached both links, the device is replaced by a blank one and
+link A writes REBUILD_END = 10 and DEVICE_REPLACE, so the rebuild runs while the upsets go on. The
+closing check waits for REBUILD_DONE, solves device 6 from the others in every stripe, compares its
+rebuilt chunks with the reference model's solve and allows exactly one DEVICE_LOST and one complete
+REBUILD_DONE per link.
 
 Single datapath registers and the SDRAM are tried in one model with its own devices (a detached
 run). Link A writes two full stripes, link B one full stripe with a sector of a partial stripe after
 every eighth, then both read back eight sectors each from flash, and a CFG_ADDR write is read back
 at the end. The upset is made on the rising core clock edge at which a trigger signal is set (with
-a count of such edges skipped), and flash, the READs and the register are checked against the
-reference model. Counters 30 to 50 read at the end, against an upset-free baseline run, tell an
-upset that was corrected or retried from one that had no effect.
+a count of such edges skipped, and optionally not before a given time), and flash, the READs and the
+register are checked against the reference model. Counters 30 to 50 read at the end, against an
+upset-free baseline run, tell an upset that was corrected or retried from one that had no effect.
+The counter case flips a ring word eight words ahead of channel 4's read port while the channel reads
+a chunk for flash, and fails unless counter 49 moved by exactly one and counter 50 not at all.
 
 ## Planted faults
 
@@ -49,6 +58,186 @@ upset that was corrected or retried from one that had no effect.
 | port_single | the stripe engine's SDRAM request and ring port fields read from one register | the four stripe engine port cases below |
 | lost_single | the lost-sector report reads from one register | the lost-bitmap case |
 | request_single | the register block's captured request reads from one register | the captured-request case |
+| count_every_clock | counter 49 counts every clock in which a channel's corrected-ring flag is set, as before `a52d946` | the counter 49 case |
+
+## Run 3: commit cf37618
+
+`make upset` on commit `cf37618` (main `53e8d4a` with the held registers of `e7b9381` and the campaign
+changes), 4 runs side by side, took 75 minutes 49 seconds of wall time with synthesis done
+beforehand. The seven model builds took about 10 minutes, and the 50 runs 68 minutes 20 seconds. A
+copy part takes 8 to 10 minutes, a held-register part 12, a RAM part 7, the SDRAM run 5 and a detached
+case about 4. No site list was sampled, and no site was left unreached.
+
+| Kind | Sites in the design | Upset | Unmasked |
+|---|---|---|---|
+| TMR copy state bits (netlist check) | 10,308 | 10,308 | 0 |
+| TMR copy state bits (RTL, with 78 that synthesis holds constant) | 10,386 | 10,386 | |
+| Synchronizer copy bits | 1,062 | 1,062 | 0 |
+| Three-register field bits (27 fields, 2,473 upsets still held and outvoted at the bound) | 4,380 | 4,380 | 0 |
+| Block RAM words (27 RAMs, 27 upset) | 34,048 | 34,048 | 0 |
+| SDRAM words | 16,777,216 | 16,777,216 (27,296 read and rewritten, 16,749,920 not read in the window) | 0 |
+
+The site counts grew since run 2 because the rebuild added copies and synchronizers to the design.
+Every site that the netlist check lists was upset, and the 27 held registers of the netlist check are
+exactly the model's three-register fields.
+
+### Held registers
+
+Run 2 found 149 unmasked upsets, all in held-register bits not loaded since the reset, which held 0,
+0 and 1 in their plain, reset and set registers. Since `e7b9381` the three registers of every held
+register hold one value from the reset on (`runs/upset-sites.md`), and none of the 4,380 upsets was
+unmasked.
+
+| Register | Unmasked, run 2 | Unmasked, run 3 |
+|---|---|---|
+| cache manager keep bitmap | 21 | 0 |
+| cache manager records | 16 | 0 |
+| register block captured request | 86 | 0 |
+| stripe engine lost-sector report | 26 | 0 |
+| other 23 held registers | 0 | 0 |
+
+The eight known misses of these registers were taken off the list.
+
+### Device loss and rebuild
+
+In every lockstep run device 6 was declared lost at 3,477 us, when the first flush that wrote it had
+failed past its retries, and was replaced at once. The rebuild of stripes 0 to 9 ran from then until
+17.3 ms (RAM parts) to 21.4 ms (copy parts), so it ran through the whole window of upsets in every
+copy, synchronizer and held-register part, and through the later RAM batches. Each run then checked
+device 6's rebuilt chunks against the reference model's solve, and its other stripes solved from the
+other devices (`flash: 346 acknowledged writes, 10 stripes checked, 0 failures` in the copy parts).
+
+### Replays
+
+Two causes were traced by putting every go-back-N replay down to the READ or FLUSH that the host
+still waited to have acknowledged, or to a WRITE when there was none. A FLUSH sent every millisecond
+while the link's previous FLUSH still waited for its sweep holds back every frame behind it, as the
+interface states, and the sweeps could not start before the devices were ready at 2.54 ms. The
+traffic now sends a link's FLUSH only once the devices are ready and its previous FLUSH_DONE has come.
+No design fault was found. The remaining replays are mostly behind a READ of a flushed sector, which
+holds its link for a chunk read from flash (up to a few milliseconds) against the host's 50 us
+timeout, and behind WRITEs whose stripe is being flushed.
+
+| One-site syncs run | Before (old FLUSH rule) | After |
+|---|---|---|
+| Link A replays | 50 (all behind a WRITE) | 22 (all behind a WRITE) |
+| Link B replays | 89 (87 behind a FLUSH) | 1 |
+| Writes acknowledged when the streams stop | 65 + 32 | 110 + 28 |
+
+Both one-site runs were made on the working tree before `cf37618`, with the device loss in place. In
+run 3 a lockstep run acknowledged 181 to 403 writes (about 136 in run 2), and link A replayed 38 to
+219 of its 437 to 2,001 frames, 16 to 151 of them behind a READ. The held-register parts still had 30
+replays behind a FLUSH, which was not traced further (a FLUSH can also wait for a sweep that the
+other link's FLUSH started).
+
+### Detached cases
+
+The baseline moved counter 49 by 0. Counter deltas are against it.
+
+| Case | Injection | Result | Retries (34) | Corrected (37, 49, 46) | Mismatches (35) |
+|---|---|---|---|---|---|
+| row5_sdram_read_word_bit9 | core.u_sdram.read_word bit 9 at 634.478 us | masked | 0 | 1, 1, 19 | 0 |
+| row5_sdram_read_word_bit66 | core.u_sdram.read_word bit 66 at 649.622 us | masked | 0 | 1, 1, 19 | 0 |
+| row5_engine0_input_bit9 | core.u_stripe.lane[0].engine.s1_word bit 9 at 634.478 us | masked | 1 | 1, 0, 0 | 1 |
+| row5_engine1_input_bit9 | core.u_stripe.lane[1].engine.s1_word bit 9 at 659.011 us | masked | 1 | 1, 0, 0 | 1 |
+| row6_ring4_channel_write | core.u_emmc[4].u_channel.ring.mem word 2046 bit 9 at 4201.033 us | masked | 0 | 0, 0, 2 | 0 |
+| row6_ring4_core_write | core.u_emmc[4].u_channel.ring.mem word 48 bit 9 at 701.400 us | masked | 0 | 0, 0, 0 | 0 |
+| sdram_read_raw | core.u_sdram.read_raw bit 21 at 638.922 us | masked | 0 | 1, 0, 0 | 0 |
+| sdram_dq_out | core.u_sdram.sdram_dq_out bit 5 at 2500.000 us | masked | 0 | 0, 0, 0 | 0 |
+| stripe_word | core.u_stripe.word bit 33 at 641.144 us | masked | 0 | 1, 1, 18 | 0 |
+| stripe_feed_word | core.u_stripe.feed_word bit 47 at 645.178 us | masked | 0 | 1, 0, 0 | 0 |
+| stripe_bus_data | core.u_stripe.bus_data bit 12 at 647.400 us | masked | 0 | 0, 1, 19 | 0 |
+| engine0_syndrome | core.u_stripe.lane[0].engine.s1_syndrome bit 2 at 636.700 us | masked | 1 | 2, 0, 0 | 1 |
+| emmc4_tx_word | core.u_emmc[4].u_channel.datapath.tx_word bit 17 at 2500.000 us | masked | 0 | 0, 0, 0 | 0 |
+| emmc4_crc | core.u_emmc[4].u_channel.datapath.crc bit 40 at 2500.000 us | masked | 0 | 0, 0, 0 | 0 |
+| stripe_request_addr | core.u_stripe.port_true bit 60 at 658.244 us | masked | 0 | 0, 0, 0 | 0 |
+| stripe_request_bursts | core.u_stripe.port_true bit 48 at 658.244 us | masked | 0 | 0, 0, 0 | 0 |
+| stripe_ring_write_enable | core.u_stripe.port_true bit 35 at 655.178 us | masked | 0 | 0, 0, 0 | 0 |
+| stripe_ring_write_address | core.u_stripe.port_true bit 25 at 655.178 us | masked | 0 | 0, 0, 0 | 0 |
+| stripe_ring_read_address | core.u_stripe.port_true bit 3 at 6114.556 us | masked | 0 | 0, 0, 0 | 0 |
+| stripe_lost_bitmap | core.u_stripe.lost_true bit 70 at 3101.344 us | masked | 0 | 0, 0, 0 | 0 |
+| regs_captured_request | core.u_regs.request_true bit 33 at 9483.822 us | masked | 0 | 0, 0, 0 | 0 |
+| ring4_channel_read_counter | core.u_emmc[4].u_channel.ring.mem word 30 bit 9 at 2707.589 us | masked | 0 | 0, 1, 6 | 0 |
+| plant_port_single_stripe_request_addr | core.u_stripe.port_true bit 60 at 658.244 us | FAIL: 9483.526us flash: LBA 0x00000050 (stripe 0 chunk 5 sector 0, device 7 sector 0x00000000) holds unknown data, allowed: acked 81/0 | 0 | 0, 0, 0 | 0 |
+| plant_port_single_stripe_request_bursts | core.u_stripe.port_true bit 48 at 658.244 us | FAIL: 9528.943us flash: LBA 0x00000058 (stripe 0 chunk 5 sector 8, device 7 sector 0x00000008) holds zeros, allowed: acked 89/0 | 0 | 0, 0, 0 | 0 |
+| plant_port_single_stripe_ring_write_enable | core.u_stripe.port_true bit 35 at 655.178 us | masked | 0 | 0, 0, 0 | 0 |
+| plant_port_single_stripe_ring_write_address | core.u_stripe.port_true bit 25 at 655.178 us | FAIL: 9483.525us flash: LBA 0x0000006f (stripe 0 chunk 6 sector 15, device 8 sector 0x0000000f) holds unknown data, allowed: acked 112/0 | 0 | 0, 0, 0 | 0 |
+| plant_port_single_stripe_ring_read_address | core.u_stripe.port_true bit 3 at 6114.556 us | FAIL: 6123.774us scoreboard: READ of LBA 0x00015e5e on link 1: holds unknown data, allowed: acked 106/1 | 0 | 0, 0, 0 | 0 |
+| plant_lost_single_stripe_lost_bitmap | core.u_stripe.lost_true bit 70 at 3101.344 us | masked | 0 | 0, 0, 0 | 0 |
+| plant_request_single_regs_captured_request | core.u_regs.request_true bit 33 at 9483.822 us | FAIL: 9484.682us regs: CFG_ADDR reads 0x00000000 after 0x00abcde4 was written | 0 | 0, 0, 0 | 0 |
+| plant_count_every_clock_ring4_channel_read_counter | core.u_emmc[4].u_channel.ring.mem word 30 bit 9 at 2707.589 us | FAIL: counter 49 moved by 47329, 1 expected | 0 | 0, 47329, 6 | 0 |
+
+Counter 49 now counts one per done report. The counter case moved it by exactly one and counter 50 by
+none, and with the count of every clock planted back it moved by 47,329, so the case failed as it
+must. The SDRAM read-word and stripe word cases now move it by one as well, where run 2 showed
+47,286. The ring read address case flipped `port_true` bit 3 at the 21st ring read after 6 ms, among
+the READs of flushed sectors. It was masked, and with the vote planted away a READ returned wrong
+data. Earlier ring reads are partial-stripe reads of blank flash, where the wrong word is zero too,
+which is why a first trial at the 41st ring read had no effect.
+
+| Plant run | Result |
+|---|---|
+| plant_port_single_stripe_request_addr | caught: FAIL plant_port_single_stripe_request_addr: 9483.526us flash: LBA 0x00000050 (stripe 0 chunk 5 sector 0, device 7 sector 0x00000000) holds unknown dat ... |
+| plant_port_single_stripe_request_bursts | caught: FAIL plant_port_single_stripe_request_bursts: 9528.943us flash: LBA 0x00000058 (stripe 0 chunk 5 sector 8, device 7 sector 0x00000008) holds zeros, al ... |
+| plant_port_single_stripe_ring_write_enable | NOT CAUGHT: PASS plant_port_single_stripe_ring_write_enable: flash and reads match the reference model |
+| plant_port_single_stripe_ring_write_address | caught: FAIL plant_port_single_stripe_ring_write_address: 9483.525us flash: LBA 0x0000006f (stripe 0 chunk 6 sector 15, device 8 sector 0x0000000f) holds unkn ... |
+| plant_port_single_stripe_ring_read_address | caught: FAIL plant_port_single_stripe_ring_read_address: 6123.774us scoreboard: READ of LBA 0x00015e5e on link 1: holds unknown data, allowed: acked 106/1 |
+| plant_lost_single_stripe_lost_bitmap | NOT CAUGHT: PASS plant_lost_single_stripe_lost_bitmap: flash and reads match the reference model |
+| plant_request_single_regs_captured_request | caught: FAIL plant_request_single_regs_captured_request: 9484.682us regs: CFG_ADDR reads 0x00000000 after 0x00abcde4 was written |
+| plant_count_every_clock_ring4_channel_read_counter | caught: counter 49 moved by 47329, 1 expected |
+| plant_cmd_novote | caught: UNMASKED core.u_link_a.cmd.copy_c.state_q[88] flipped at 2745.830 us: not rewritten within 8 core clocks (core.u_link_a.cmd.copy_c.state_q) |
+| plant_cmd_onecopy | caught: UNMASKED core.u_link_a.cmd.copy_a.state_q[3] flipped at 2797.967 us: not rewritten within 8 core clocks (state outside the public registers) |
+
+Eight of the ten plant runs were caught. The ring write enable and lost-sector report samples still
+have no effect with the vote replaced by one register, and stay known misses.
+
+### RAM words and sweep periods
+
+Every swept RAM passed its sweep three times within the window, so its sweep period is at most half
+the window, against the 100 ms required.
+
+| RAM | Words | Rewritten | Held correctable | Damaged | Sweeps in the window | Window (us) |
+|---|---|---|---|---|---|---|
+| core.u_cache.directory.map_ram.mem | 4,096 | 4,096 | 0 | 0 | 3 | 435.8 |
+| core.u_cache.locks.table_copy[2].ram.mem | 64 | 64 | 0 | 0 | no sweep | 0.7 |
+| core.u_emmc[3].u_channel.ring.mem | 2,048 | 75 | 1,973 | 0 | 3 | 420.2 |
+| core.u_emmc[7].u_channel.ring.mem | 2,048 | 1,024 | 1,024 | 0 | 3 | 487.6 |
+| core.u_link_a.tx.header_mem | 16 | 0 | 16 | 0 | no sweep | 40.0 |
+| core.u_link_b.tx.ram.mem | 512 | 0 | 512 | 0 | 3 | 33.9 |
+| core.u_stripe.lane[0].engine.q_ram.mem | 1,024 | 0 | 1,024 | 0 | 3 | 119.4 |
+| core.u_cache.directory.tag_ram.mem | 1,024 | 1,024 | 0 | 0 | 3 | 107.3 |
+| core.u_emmc[0].u_channel.ring.mem | 2,048 | 1,024 | 1,024 | 0 | 3 | 425.8 |
+| core.u_emmc[4].u_channel.ring.mem | 2,048 | 764 | 1,284 | 0 | 3 | 487.5 |
+| core.u_emmc[8].u_channel.ring.mem | 2,048 | 256 | 1,792 | 0 | 3 | 487.6 |
+| core.u_link_a.tx.ram.mem | 512 | 0 | 512 | 0 | 3 | 45.1 |
+| core.u_regs.log_ram.mem | 1,024 | 35 | 989 | 0 | 3 | 101.6 |
+| core.u_stripe.lane[1].engine.p_ram.mem | 1,024 | 0 | 1,024 | 0 | 3 | 110.3 |
+| core.u_cache.locks.table_copy[0].ram.mem | 64 | 64 | 0 | 0 | no sweep | 1.4 |
+| core.u_emmc[1].u_channel.ring.mem | 2,048 | 832 | 1,216 | 0 | 3 | 367.8 |
+| core.u_emmc[5].u_channel.ring.mem | 2,048 | 75 | 1,973 | 0 | 3 | 487.5 |
+| core.u_emmc[9].u_channel.ring.mem | 2,048 | 925 | 1,123 | 0 | 3 | 487.6 |
+| core.u_link_b.fifo.ram.mem | 1,024 | 304 | 720 | 0 | 3 | 115.0 |
+| core.u_stripe.bitmap_ram.mem | 32 | 0 | 32 | 0 | 3 | 3.8 |
+| core.u_stripe.lane[1].engine.q_ram.mem | 1,024 | 0 | 1,024 | 0 | 3 | 119.9 |
+| core.u_cache.locks.table_copy[1].ram.mem | 64 | 64 | 0 | 0 | no sweep | 1.4 |
+| core.u_emmc[2].u_channel.ring.mem | 2,048 | 1,024 | 1,024 | 0 | 3 | 367.8 |
+| core.u_emmc[6].u_channel.ring.mem | 2,048 | 0 | 2,048 | 0 | 3 | 487.5 |
+| core.u_link_a.fifo.ram.mem | 1,024 | 528 | 496 | 0 | 3 | 122.3 |
+| core.u_link_b.tx.header_mem | 16 | 0 | 16 | 0 | no sweep | 40.0 |
+| core.u_stripe.lane[0].engine.p_ram.mem | 1,024 | 1,024 | 0 | 0 | 3 | 158.4 |
+
+The lock table copies have no sweep of their own and every flipped word was rewritten within 1.4 us.
+`header_mem` has no sweep, and its held upsets were only seen to leave the pins unchanged.
+
+### What ran and what did not
+
+- Every run of the campaign ran to its end, and `scripts/known_misses.py` reported 48 passed, 0
+  failed and the 2 known misses above.
+- The 8-clock bound is still the only observation of a copy's effect before the closing check.
+- The rebuild covers stripes 0 to 9, and the device is lost by rejected writes only.
+- The SDRAM words not read in the window still hold their correctable upset and are not judged.
+- `make tb`, the unit tests of the changed files and `make tmr-check` passed on `cf37618`'s RTL.
+  Synthesis with the new held registers has not been placed and routed.
 
 ## Run 2: commit 9aea340
 
@@ -229,9 +418,9 @@ vote) then found:
 
 ## Not covered
 
-- REBUILD is not built, so no rebuild runs under the upsets.
-- Each lockstep run acknowledged only about 136 writes, with the hosts replaying most frames, so most
-  upsets met the flush and replay paths rather than the write path.
+- The rebuild covers stripes 0 to 9 and starts at 3.5 ms, so the RAM batches before it and the first
+  0.7 ms of each lockstep window ran without it.
+- The hosts replay behind READs of flushed sectors, so part of each window runs with a link waiting.
 - The eMMC datapath (`tx_word`, `crc`) and SDRAM output samples were made at 2.5 ms, when the
   register may be idle, and showed no effect. Each single datapath register has one sample.
 - The 8-clock bound is also the only observation of a copy's effect: an upset that is rewritten in
