@@ -156,9 +156,8 @@ std::vector<Variable> public_variables(VerilatedContext& golden, VerilatedContex
     std::sort(list.begin(), list.end(), [](const Variable& a, const Variable& b) { return a.path() < b.path(); });
 
     // THREE-REGISTER FIELDS
-    // Outside the copies a field is held in three registers of one scope that differ only in their reset
-    // value or polarity (x_plain, x_reset and x_set, or x_true, x_inverted and x_reset) and voted where
-    // it is read.
+    // Outside the copies a field is held in three registers of one scope (x_true, x_inverted and x_reset)
+    // and voted where it is read. The older namings with x_plain, x_set or x_cleared are still grouped.
     std::map<std::string, std::vector<size_t>> groups;
     for (size_t n = 0; n < list.size(); ++n) {
         list[n].kind = kind_of(list[n]);
