@@ -236,8 +236,11 @@ The lock table copies have no sweep of their own and every flipped word was rewr
 - The 8-clock bound is still the only observation of a copy's effect before the closing check.
 - The rebuild covers stripes 0 to 9, and the device is lost by rejected writes only.
 - The SDRAM words not read in the window still hold their correctable upset and are not judged.
-- `make tb`, the unit tests of the changed files and `make tmr-check` passed on `cf37618`'s RTL.
-  Synthesis with the new held registers has not been placed and routed.
+- `make tb` (46 passed), the lock table, register block, cache and stripe engine unit tests, the
+  netlist check's self-test, `make tmr-check`, `make lint` and `make fourstate` (0 of 233 control
+  outputs unknown from 3,001 ns) passed on the RTL of `e7b9381`, and `make depth` showed its known
+  miss and no other. `make faults` and `make coverage` were not run. Synthesis with the new held
+  registers has not been placed and routed.
 
 ## Run 2: commit 9aea340
 
