@@ -13,7 +13,7 @@ waived='UNUSEDSIGNAL|UNUSEDPARAM|DECLFILENAME|UNOPTFLAT'
 # The held registers' true copies are cleared on the clock by the reset that the other two copies take
 # asynchronously. Every reset is released synchronously, so SYNCASYNCNET is counted for a reset net and
 # fails for any other.
-reset_net="SYNCASYNCNET: .*'[^']*rst(_core)?_n'"
+reset_net="SYNCASYNCNET: .*'[^']*rst(_core|_regs|_always)?_n'"
 status=0
 
 for ndata in 8 9; do

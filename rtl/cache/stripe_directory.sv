@@ -94,20 +94,22 @@ module stripe_directory #(
   // cap_en for one clock past its last read, when the RAM output holds that word again or a scrub
   // read, which must neither enter the buffer nor count as a read error a second time.
   logic       read_earlier, cap_own;
-  (* keep *) logic [1:0] read_plain, read_reset, read_set;
+  (* keep *) logic [1:0] read_true, read_inverted, read_reset;
 
-  always_ff @(posedge clk) read_plain <= {read_plain[0], acc_read};
+  always_ff @(posedge clk)
+    if (!rst_n) read_true <= '0;
+    else        read_true <= {read_true[0], acc_read};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      read_reset <= '0;
-      read_set   <= '1;
+      read_inverted <= '1;
+      read_reset    <= '0;
     end else begin
-      read_reset <= {read_reset[0], acc_read};
-      read_set   <= {read_set[0], acc_read};
+      read_inverted <= ~{~read_inverted[0], acc_read};
+      read_reset    <= {read_reset[0], acc_read};
     end
 
-  tmr_vote #(.WIDTH(1)) vote_read (.a(read_plain[1]), .b(read_reset[1]), .c(read_set[1]), .y(read_earlier));
+  tmr_vote #(.WIDTH(1)) vote_read (.a(read_true[1]), .b(~read_inverted[1]), .c(read_reset[1]), .y(read_earlier));
 
   assign cap_own = cap_en && read_earlier;
 

@@ -262,22 +262,24 @@ module hr_core #(
     // devices again. channel_reinit is registered once more for each channel, so that its last register
     // can be placed near the channel, because the path into the synchronizer's reset pins is a crossing
     // bounded by one period of the faster clock. A vote of three registers that agree cannot glitch.
-    (* keep *) logic reinit_plain, reinit_reset, reinit_set;
+    (* keep *) logic reinit_true, reinit_inverted, reinit_reset;
     logic            reinit;
     logic            rst_channel_n;
 
-    always_ff @(posedge clk_core) reinit_plain <= channel_reinit[ch];
+    always_ff @(posedge clk_core)
+      if (!rst_core_n) reinit_true <= 1'b0;
+      else             reinit_true <= channel_reinit[ch];
 
     always_ff @(posedge clk_core or negedge rst_core_n)
       if (!rst_core_n) begin
-        reinit_reset <= 1'b0;
-        reinit_set   <= 1'b1;
+        reinit_inverted <= 1'b1;
+        reinit_reset    <= 1'b0;
       end else begin
-        reinit_reset <= channel_reinit[ch];
-        reinit_set   <= channel_reinit[ch];
+        reinit_inverted <= ~channel_reinit[ch];
+        reinit_reset    <= channel_reinit[ch];
       end
 
-    tmr_vote #(.WIDTH(1)) vote_reinit (.a(reinit_plain), .b(reinit_reset), .c(reinit_set), .y(reinit));
+    tmr_vote #(.WIDTH(1)) vote_reinit (.a(reinit_true), .b(~reinit_inverted), .c(reinit_reset), .y(reinit));
 
     reset_sync_tmr channel_sync (.clk(clk_emmc), .arst_n(rst_emmc_n && !reinit), .rst_n(rst_channel_n));
 
