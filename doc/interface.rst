@@ -524,11 +524,11 @@ data chunks are solved from them, and P and Q are formed over every data chunk, 
 sectors taken from SDRAM and the others from flash or the solve. The solved sectors stay inside the
 stripe engine and are not written back to the cache. A third lost device in one stripe makes its lost
 chunks unreadable: a READ returns arg1 = 1, and a flush writes what it can and reports each dirty
-sector it cannot protect with a SECTOR_LOST event.
+sector on a lost data chunk with a SECTOR_LOST event. Those sectors leave the
+cache, so the slot drains. A device that is lost while its stripe is already being flushed does not
+take part in this choice, and a partial stripe that then finds a dirty chunk on it stays dirty.
 
-Status: built, except the flush with a third lost device. A full stripe with three lost devices is
-written without SECTOR_LOST events, and a partial stripe with three lost devices and a dirty chunk on
-one of them fails unwritten and stays dirty.
+Status: built.
 
 Rebuild
 ~~~~~~~

@@ -520,9 +520,20 @@ contexts let the loader fill one half while the devices write the other.
   from flash and the lost data chunks are solved into their own rings, which are otherwise unused.
   It then feeds every data chunk into P and Q with the constants 2^i, each sector from SDRAM if it
   is dirty (and into the ring) or from the ring if it is not, and drains P and Q. Every member that
-  is not lost is written. A retry repeats both passes from flash, and three lost members fail the
-  stripe with status 2, so it stays dirty. The solved sectors are not written back to the SDRAM
-  slot, because no stripe is recomputed once its first device write has started.
+  is not lost is written. A retry repeats both passes from flash. The solved sectors are not written
+  back to the SDRAM slot, because no stripe is recomputed once its first device write has started.
+- With more than two members lost, no write can bring back a lost data chunk, and a stripe that stays
+  dirty would never drain from the cache. A FULL_WRITE or PARTIAL_WRITE whose dirty sectors lie on a
+  lost data chunk therefore reports those sectors lost (status 1, a SECTOR_LOST each) and writes the
+  rest. Before its first attempt (phase ATTEMPT) the loader sweeps the bitmap words once with
+  OP_LOSE, which moves the dirty sectors of the lost data chunks into the finally lost sectors, and
+  it drops those chunks from the stripe. A full stripe is then written as usual, P and Q over all its
+  data from SDRAM, and its members that are not lost take their chunks. A partial stripe is written
+  by read-modify-write of its remaining dirty chunks, and a partial stripe left with no dirty chunk
+  writes nothing. The flags behind this choice (more than two lost, dirty chunks on lost devices)
+  are registered from the lost members, so START takes four clocks. A device lost after the choice
+  is handled as before: a full stripe completes degraded, and a partial stripe that then finds a
+  dirty chunk on a lost device fails with status 2 in REBUILD_START.
 - The stripe engine does not see which channel failures came from an uncorrectable ring word. Such a
   chunk is retried from the same ring like any failed write, and after RETRY_LIMIT attempts the device
   is declared lost although the device is healthy. The message model recomputes the stripe from SDRAM
@@ -542,19 +553,26 @@ adds, and counts the steps. The scan passes a set bit only once its event has be
 se_done_valid follows the last step. A stripe with k lost sectors therefore raises exactly k events
 in increasing LBA order, and its done report waits as long as the event merge holds one of them.
 
-The event port keeps one event, held until ev_ready (the merge's accepted strobe for this source).
-The valid, kind, device number, scan index and step are fields of the control state. A lost device
-has the slot before a lost sector, and a new event is loaded only into an empty slot, so the merge
-never sees a request in the clock after it took one. The merge stages this source ahead of its
-round robin. Every SECTOR_LOST of a stripe is therefore queued for the links before any FLUSH_DONE
-that the cache manager raises after the stripe's done report. Every source of the merge holds its
+The control keeps one event in its state (valid, kind, device number, scan index and step) and hands
+it to an event register behind the voters, which holds it on the port until ev_ready (the merge's
+accepted strobe for this source). The control sees the register's empty flag as its ready, so the
+merge's strobe ends in that register. A lost device has the control's slot before a lost sector, and
+a new event is loaded only into an empty slot or register, so the merge never sees a request in the
+clock after it took one, and an event leaves at most every other clock. The done report waits for an
+empty event register as well, so the merge has taken the stripe's last SECTOR_LOST before
+se_done_valid rises. The merge stages this source ahead of its round robin. Every SECTOR_LOST of a
+stripe is therefore queued for the links before any FLUSH_DONE that the cache manager raises after
+the stripe's done report. Every source of the merge holds its
 request until it is taken, so the merge has no drop path, and counter 51, which counted dropped
 events, is reserved. The merge unit test (``tb/unit/parity/event_merge_tb.sv``) checks the order and
 that every event comes out once while the register block stalls.
 
 Each parity engine has its own input register and its own SECDED decoder, so an upset in the shared
-word register is corrected twice and never reaches a GF product. The pipeline has four stages: input
-register, decode (aligned with the accumulator reads), P sum and GF product, Q re-encode. P keeps the
+word register is corrected twice and never reaches a GF product. The pipeline has five stages: input
+register, decode, a held stage aligned with the accumulator reads, P sum and GF product, Q re-encode.
+The accumulator RAMs use the wrapper's read register (see ECC and scrub), so their words arrive three
+cycles after the read. A word is read again at the earliest 64 cycles after its last read, when a
+solved sector passes its next member, so no result needs a bypass. P keeps the
 XOR of the data check bits and is never re-encoded. The two engines' results are compared field by
 field (valid, address, tag, P and Q) one cycle later.
 
@@ -579,13 +597,21 @@ levels. The ports behave as follows:
 
 - se_cmd_ready is a registered strobe in the last clock of the bitmap load. It does not depend on
   se_cmd_valid in that clock, and the command is taken only if the valid is still high.
-- se_done_valid, the first event of a burst and every count pulse leave one clock after the cycle
-  that causes them. ev_valid stays high with ev_code and ev_arg unchanged until ev_ready is seen, and
-  it is low in the clock after that. ev_ready reaches only next-state logic.
+- Every count pulse leaves one clock after the cycle that causes it. se_done_valid with
+  se_done_status, and ev_valid with ev_code and ev_arg, leave a register behind the voters, two clocks
+  after the cycle that causes them. Each field of that register is held three times and voted, and
+  se_done_valid and ev_valid reach the cache manager and the event merge one LUT level after a
+  flip-flop. ev_valid stays high with ev_code and ev_arg unchanged until ev_ready is seen, and it is
+  low in the clock after that. ev_ready reaches only the event register.
+- se_done_lost is the voted report register, read a clock after the control's done pulse. The
+  register does not move until the next report captures its first chunk, at least four clocks after
+  the pulse, and the unit testbench checks that it is unchanged in the clock before every
+  se_done_valid.
 - A channel completion, ch_ready and the retry limit are registered before they are used, so a device
   stays busy for one clock after its ch_done_valid.
 - The device command is a registered offer, held until the channel takes it. It reaches the channel
-  one clock after it is made, once the command sector register has followed it. A channel takes a
+  two clocks after it is made. Its write and half flags are formed in the first clock from the wants
+  that chose it, and the command sector register follows them in the second. A channel takes a
   command only in a clock in which its own ch_ready is high, and the control counts the command taken
   on the same ch_ready, so the offer leaves the unit unmasked. No path runs from an input to an output
   of the unit.
@@ -1053,6 +1079,17 @@ ECC and scrub
 Every EBR is used through ``ecc_ram_sdp`` or ``ecc_ram_tdp``. Both register the raw word and its
 syndrome behind the EBR and correct after that register, because the EBR output delay and the whole
 decode do not fit one core cycle. Read data is therefore valid two cycles after the read enable.
+
+``ecc_ram_sdp`` has a parameter READ_REGISTER (default off). With it, the raw word passes one more
+register before the syndrome, so the EBR output delay and the syndrome fall in separate cycles and
+read data is valid three cycles after the read enable. The scrub sequencer still looks at the
+decode three clocks after it leaves its waiting phase, so the wrapper feeds it the read of the clock
+before. In every waiting clock in which the owner leaves the port idle the wrapper reads the scrub
+address, and the sequencer sees the port free only in a clock that follows such a read, with the
+address unchanged because it moves only outside the waiting phase. The parity engines' accumulators
+use it. The engine unit test plants a single error in a P word and a double error in a Q word while
+short passes keep the port busy, and checks that every report comes while the scrub address names
+the planted word. It fails with the port-busy input taken straight from the read enable.
 Both ports of ``ecc_ram_sdp`` must run on one clock. Its write lands one clock late, and a read of the
 word in flight takes the delayed write data, so a read returns the word as it was before a write in
 the same clock. The EBR itself leaves such a read undefined, and the emulation that Yosys builds for

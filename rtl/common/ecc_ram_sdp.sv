@@ -1,7 +1,8 @@
 // Simple dual-port RAM of protected words, decode and read-only scrub on the read port.
 module ecc_ram_sdp #(
   parameter int DEPTH    = 1024,
-  parameter int AW       = $clog2(DEPTH)
+  parameter int AW       = $clog2(DEPTH),
+  parameter bit READ_REGISTER = 1'b0      // a register between the RAM and the syndrome, one more cycle
 ) (
   // WRITE PORT
   input  logic          clk_w,
@@ -14,7 +15,7 @@ module ecc_ram_sdp #(
   input  logic          rst_r_n,
   input  logic          r_en,
   input  logic [AW-1:0] r_addr,
-  output logic [71:0]   r_data,            // two cycles after r_en, corrected
+  output logic [71:0]   r_data,            // two cycles after r_en, three with READ_REGISTER, corrected
   output logic          r_single,
   output logic          r_double,
 
@@ -38,13 +39,13 @@ module ecc_ram_sdp #(
   // The write port can change a word between scrub read and write-back, so the sweep only counts.
   logic          scrub_read, scrub_capture, scrub_write;
   logic [AW-1:0] scrub_addr;
-  logic          syndrome_nonzero;
+  logic          syndrome_nonzero, scrub_busy;
 
   // The scrub takes any nonzero syndrome as its double flag and masks it with the single flag after its
   // register, because the decode's double flag sits a level behind the single flag.
   ram_scrub_tmr #(.AW(AW), .WRITEBACK(1'b0)) scrub (
     .clk(clk_r), .rst_n(rst_r_n),
-    .port_busy(r_en), .port_write(1'b0), .port_addr(r_addr),
+    .port_busy(scrub_busy), .port_write(1'b0), .port_addr(r_addr),
     .read_single(r_single), .read_double(syndrome_nonzero),
     .scrub_read, .scrub_capture, .scrub_write, .scrub_addr,
     .scrub_single, .scrub_double, .scrub_pass
@@ -121,14 +122,37 @@ module ecc_ram_sdp #(
 
   assign raw = bypass ? bypass_data : stored;
 
+  // READ REGISTER
+  // The scrub sequencer takes its flags three cycles after it leaves WAIT, and the register adds a
+  // cycle. Its read is therefore the one made in the clock before, which went to the scrub address
+  // when the owner left the port idle, and the sequencer sees the port busy unless that clock was
+  // such a read in WAIT. The address only moves outside WAIT.
+  logic [71:0] checked;
+
+  if (READ_REGISTER) begin : read_register
+    logic read_before, scrub_before;
+
+    always_ff @(posedge clk_r)
+      checked <= raw;
+
+    always_ff @(posedge clk_r or negedge rst_r_n)
+      if (!rst_r_n) {read_before, scrub_before} <= 2'b10;
+      else          {read_before, scrub_before} <= {r_en, scrub_read};
+
+    assign scrub_busy = read_before || !scrub_before;
+  end else begin : direct_read
+    assign checked    = raw;
+    assign scrub_busy = r_en;
+  end
+
   // The syndrome is registered behind the EBR and the correction follows the register, because the
   // EBR output delay and the whole decode do not fit one core cycle.
   logic [71:0] held;
   logic [7:0]  syndrome;
 
   always_ff @(posedge clk_r) begin
-    held     <= raw;
-    syndrome <= secded_syndrome(raw);
+    held     <= checked;
+    syndrome <= secded_syndrome(checked);
   end
 
   always_comb secded_correct(held, syndrome, r_data, r_single, r_double);

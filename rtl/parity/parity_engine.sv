@@ -67,7 +67,7 @@ module parity_engine #(
     s1_syndrome <= secded_syndrome(in_word);
   end
 
-  // STAGE 2, own correction, aligned with the accumulator reads
+  // STAGE 2, own correction
   logic [71:0] s2_word;
   logic        s2_single, s2_double;
 
@@ -84,9 +84,26 @@ module parity_engine #(
     s2_double <= double;
   end
 
+  // STAGE 2 HELD, aligned with the accumulator reads
+  control_t    aligned;
+  logic [71:0] aligned_word;
+  logic        aligned_single, aligned_double;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) aligned <= '0;
+    else        aligned <= s2;
+
+  always_ff @(posedge clk) begin
+    aligned_word   <= s2_word;
+    aligned_single <= s2_single;
+    aligned_double <= s2_double;
+  end
+
   // ACCUMULATOR RAMS
   // Every stripe starts its accumulators with a loading pass, so no word outlives a stripe and the sweep
   // only checks and counts. The simple dual-port wrapper saves the second decoder of a true dual port.
+  // The read register keeps the EBR output delay apart from the syndrome. A word is read again at the
+  // earliest 64 cycles after it was read, far beyond the pipeline, so no result bypass is needed.
   logic [71:0] p_acc;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [71:0] q_acc;                   // check bits are rebuilt after the product
@@ -96,14 +113,14 @@ module parity_engine #(
 
   assign write_back = res_valid && !res_out;
 
-  ecc_ram_sdp #(.DEPTH(CHUNK_WORDS)) p_ram (
+  ecc_ram_sdp #(.DEPTH(CHUNK_WORDS), .READ_REGISTER(1'b1)) p_ram (
     .clk_w(clk), .w_en(write_back), .w_addr(res_addr), .w_data(res_p),
     .clk_r(clk), .rst_r_n(rst_n), .r_en(in_valid), .r_addr(in_addr),
     .r_data(p_acc), .r_single(p_single), .r_double(p_double),
     .scrub_single(scrub_single[0]), .scrub_double(scrub_double[0]), .scrub_pass(scrub_pass[0])
   );
 
-  ecc_ram_sdp #(.DEPTH(CHUNK_WORDS)) q_ram (
+  ecc_ram_sdp #(.DEPTH(CHUNK_WORDS), .READ_REGISTER(1'b1)) q_ram (
     .clk_w(clk), .w_en(write_back), .w_addr(res_addr), .w_data(res_q),
     .clk_r(clk), .rst_r_n(rst_n), .r_en(in_valid), .r_addr(in_addr),
     .r_data(q_acc), .r_single(q_single), .r_double(q_double),
@@ -115,36 +132,38 @@ module parity_engine #(
   // The GF constant is the first factor of gf_mul, so its multiples are formed once for all eight bytes.
   logic [71:0] s3_p;
   logic [63:0] s3_q;
-  logic        s3_in_bad, s3_acc_bad, s3_fixed;
+  logic        s3_in_bad, s3_in_single, s3_p_single, s3_p_double, s3_q_single, s3_q_double;
   /* verilator lint_off UNUSEDSIGNAL */
-  control_t    s3;                        // only the result fields are read past this stage
+  control_t    s3;                        // only the result fields and load strobes are read past this stage
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) s3 <= '0;
-    else        s3 <= s2;
+    else        s3 <= aligned;
 
   always_ff @(posedge clk) begin
     logic [71:0] p_base, p_term;
     logic [63:0] q_base, q_term;
-    p_base = s2.p_load ? 72'h0 : p_acc;
-    p_term = s2.p_take ? s2_word : 72'h0;
-    q_base = s2.q_load ? 64'h0 : s2.q_double ? gf_mul2_word(q_acc[63:0]) : q_acc[63:0];
-    for (int i = 0; i < 8; i++) q_term[8*i +: 8] = s2.q_take ? gf_mul(s2.coef, s2_word[8*i +: 8]) : 8'h00;
+    p_base = aligned.p_load ? 72'h0 : p_acc;
+    p_term = aligned.p_take ? aligned_word : 72'h0;
+    q_base = aligned.q_load ? 64'h0 : aligned.q_double ? gf_mul2_word(q_acc[63:0]) : q_acc[63:0];
+    for (int i = 0; i < 8; i++)
+      q_term[8*i +: 8] = aligned.q_take ? gf_mul(aligned.coef, aligned_word[8*i +: 8]) : 8'h00;
     s3_p <= p_base ^ p_term;
     s3_q <= q_base ^ q_term;
   end
 
+  // The accumulator flags come late from the RAM decode, so they are registered as they are and
+  // combined with the strobes in the next stage.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      s3_in_bad  <= 1'b0;
-      s3_acc_bad <= 1'b0;
-      s3_fixed   <= 1'b0;
+      s3_in_bad    <= 1'b0;
+      s3_in_single <= 1'b0;
+      {s3_p_single, s3_p_double, s3_q_single, s3_q_double} <= '0;
     end else begin
-      s3_in_bad  <= s2.valid && (s2.p_take || s2.q_take) && s2_double;
-      s3_acc_bad <= s2.valid && ((!s2.p_load && p_double) || (!s2.q_load && q_double));
-      s3_fixed   <= s2.valid && (((s2.p_take || s2.q_take) && s2_single) ||
-                                 (!s2.p_load && p_single) || (!s2.q_load && q_single));
+      s3_in_bad    <= aligned.valid && (aligned.p_take || aligned.q_take) && aligned_double;
+      s3_in_single <= aligned.valid && (aligned.p_take || aligned.q_take) && aligned_single;
+      {s3_p_single, s3_p_double, s3_q_single, s3_q_double} <= {p_single, p_double, q_single, q_double};
     end
 
   // STAGE 4, Q re-encoded
@@ -161,6 +180,10 @@ module parity_engine #(
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) {res_in_bad, res_acc_bad, res_fixed} <= '0;
-    else        {res_in_bad, res_acc_bad, res_fixed} <= {s3_in_bad, s3_acc_bad, s3_fixed};
+    else begin
+      res_in_bad  <= s3_in_bad;
+      res_acc_bad <= s3.valid && ((!s3.p_load && s3_p_double) || (!s3.q_load && s3_q_double));
+      res_fixed   <= s3_in_single || (s3.valid && ((!s3.p_load && s3_p_single) || (!s3.q_load && s3_q_single)));
+    end
 
 endmodule

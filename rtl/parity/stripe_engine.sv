@@ -93,6 +93,7 @@ module stripe_engine #(
 
   localparam int STATE_BITS = $bits(state_t);
   localparam int IN_BITS    = $bits(control_in_t);
+  localparam int INDEX      = $clog2(NDATA);          // bits of a data chunk number
   localparam int OUT_BITS   = $bits(control_out_t);
 
   // CONTROL
@@ -202,8 +203,9 @@ module stripe_engine #(
   // RING WORD DECODE
   // The rings return stored words, so one decoder behind the multiplexer flags them for the abort and
   // corrects the words of a host read. feed_word is the word that the syndrome was taken from.
-  // The error flags are taken from a table of the syndrome and registered beside it, because the
-  // column match behind the syndrome register put the flags 10 LUT levels in front of rd_status.
+  // The syndrome is registered beside the word and also as two one-hot nibbles, and the error flags
+  // are an AND-OR of the nibbles after the register. The column match behind the syndrome register put
+  // the flags 10 LUT levels in front of rd_status, and a table lookup before the register took nine.
   function automatic logic [255:0] single_syndromes();
     single_syndromes = '0;
     for (int k = 0; k < 64; k++) single_syndromes[H_COL[k]] = 1'b1;
@@ -213,6 +215,7 @@ module stripe_engine #(
   localparam logic [255:0] SINGLE_SYNDROMES = single_syndromes();
 
   logic [7:0]  word_syndrome, syndrome_next;
+  logic [15:0] syndrome_low, syndrome_high;
   logic        word_from_ring, ring_single, ring_bad;
   logic [71:0] word_corrected;
   logic        word_single, word_double;
@@ -224,8 +227,15 @@ module stripe_engine #(
 
   always_ff @(posedge clk_core) begin
     word_syndrome <= syndrome_next;
-    word_single   <= SINGLE_SYNDROMES[syndrome_next];
-    word_double   <= syndrome_next != 8'h00 && !SINGLE_SYNDROMES[syndrome_next];
+    syndrome_low  <= 16'(1) << syndrome_next[3:0];
+    syndrome_high <= 16'(1) << syndrome_next[7:4];
+  end
+
+  always_comb begin
+    word_single = 1'b0;
+    for (int v = 0; v < 256; v++)
+      if (SINGLE_SYNDROMES[v]) word_single |= syndrome_high[v / 16] && syndrome_low[v % 16];
+    word_double = !(syndrome_high[0] && syndrome_low[0]) && !word_single;
   end
 
   always_comb secded_correct(feed_word, word_syndrome, word_corrected, correct_single, correct_double);
@@ -260,14 +270,21 @@ module stripe_engine #(
   // A word enters Q times a constant of its member: c·2^i xor k for data chunk i, k for P (chunk 14)
   // and c for Q (chunk 15). A read-modify-write keeps c = 1 and k = 0, so chunk i takes 2^i, and a full
   // stripe uses Horner. Each engine registers its own constant from the staged fields, so an upset in
-  // one of them is caught by the compare.
-  function automatic logic [7:0] coef_of(input kind_t kind, input logic [3:0] chunk, input logic [7:0] c,
-                                         input logic [7:0] k);
+  // one of them is caught by the compare. The data chunks' constants are formed in the store a clock
+  // after c and k, so the staged fields only pick one.
+  typedef logic [NDATA-1:0][7:0] chunk_coefs_t;
+
+  function automatic chunk_coefs_t chunk_coefs(input logic [7:0] c, input logic [7:0] k);
+    for (int i = 0; i < NDATA; i++) chunk_coefs[i] = gf_mul(gf_pow2(i), c) ^ k;
+  endfunction
+
+  function automatic logic [7:0] coef_of(input kind_t kind, input logic [3:0] chunk, input chunk_coefs_t coefs,
+                                         input logic [7:0] c, input logic [7:0] k);
     logic [7:0] value;
     value = k;
     if (chunk == 4'd15) value = c;
     for (int i = 0; i < NDATA; i++)
-      if (chunk == 4'(i)) value = gf_mul(gf_pow2(i), c) ^ k;
+      if (chunk == 4'(i)) value = coefs[i];
     return (kind == KIND_FULL) ? 8'h01 : value;
   endfunction
 
@@ -371,6 +388,9 @@ module stripe_engine #(
     bitmap_loaded  <= bitmap_slice;
   end
 
+  // The update is kept as a net of its own, so the encode starts from it.
+  (* keep *) logic [63:0] bitmap_update;
+
   always_comb begin
     logic [15:0] dirty, lost, lost_final;
     logic [63:0] update;
@@ -379,13 +399,16 @@ module stripe_engine #(
     lost_final = bitmap_word[47:32];
     case (bitmap_op)
       OP_LOAD:  update = {48'h0, bitmap_full ? 16'hffff : bitmap_loaded};
-      OP_MARK:  update = {16'h0, lost_final, lost | bitmap_mark, dirty};
+      OP_MARK,
+      OP_LOSE:  update = {16'h0, lost_final, lost | bitmap_mark, dirty};
       OP_CLEAR: update = {16'h0, lost_final, 16'h0, dirty};
       OP_DROP:  update = {16'h0, lost_final | (lost & dirty), 16'h0, dirty & ~lost};
       default:  update = {48'h0, lost_final | bitmap_mark};
     endcase
-    bitmap_wr_data = secded_encode(update);
+    bitmap_update = update;
   end
+
+  assign bitmap_wr_data = secded_encode(bitmap_update);
 
   // DONE REPORT
   // The chunks shift in from the top, chunk 0 first, and a context without lost sectors shifts in zeros.
@@ -436,8 +459,9 @@ module stripe_engine #(
     logic             link;          // link of a host read, a clock behind the control
     logic [7:0]       coef_c;        // solve constants, see GF CONSTANTS
     logic [7:0]       coef_k;
-    logic [15:0]      first_hot;     // the control's solve fields, one-hot, a clock behind them
-    logic [15:0]      second_hot;
+    chunk_coefs_t     coefs;         // c·2^i xor k of every data chunk, a clock behind c and k
+    logic [NDATA-1:0] first_hot;     // the control's solve fields, a clock behind them
+    logic [INDEX-1:0] second;
     logic [2:0][15:0] rows;          // constants for P, Q and a second data chunk lost
     logic [15:0]      pair;          // the constants of the solve, from rows a clock later
   } store_t;
@@ -467,10 +491,11 @@ module stripe_engine #(
       end
   endfunction
 
-  // The constants pass three registered steps: the fields one-hot, the rows of the tables, and the
-  // choice by kind, because the whole table behind the control's voters took 13 LUT levels. The P and
-  // Q tables are padded to 16 entries, so a 4-bit index needs no range check, and the pair table is an
-  // AND-OR of the one-hot fields.
+  // The constants pass three registered steps: the fields, the rows of the tables, and the choice by
+  // kind, because the whole table behind the control's voters took 13 LUT levels. The P and Q tables
+  // are padded to 16 entries, so a 4-bit index needs no range check. The pair table is an AND-OR over
+  // the first chunk, one-hot, of rows read with the second chunk's number. Both one-hot fields took
+  // nine levels behind the store vote, and both numbers eight or nine.
   typedef logic [15:0][15:0] table_row_t;
 
   function automatic table_row_t padded(input pair_row_t row);
@@ -480,20 +505,29 @@ module stripe_engine #(
 
   localparam table_row_t            TABLE_P = padded(pairs_p_lost());
   localparam table_row_t            TABLE_Q = padded(pairs_q_lost());
+
   localparam pair_row_t [NDATA-1:0] TABLE_D = pairs_data_lost();
 
-  function automatic logic [15:0] pair_of(input logic [15:0] first_hot, input logic [15:0] second_hot);
-    pair_of = '0;
-    for (int t = 0; t < NDATA; t++)
-      for (int u = 0; u < NDATA; u++)
-        if (t != u) pair_of |= TABLE_D[t][u] & {16{first_hot[t] && second_hot[u]}};
-  endfunction
 
   function automatic logic [31:0] first_lba(input logic [27:0] stripe);
     first_lba = '0;
     for (int b = 0; b < 4; b++)
       if (NDATA[b]) first_lba += 32'(stripe) << (b + 4);
   endfunction
+
+  // Each term of the pair table is kept as a net of its own, a LUT of the second chunk's number and
+  // one bit of the first, so the OR over the terms stays two levels deep. Left to itself, synthesis
+  // built the table nine levels deep behind the store vote.
+  (* keep *) logic [NDATA-1:0][15:0] pair_terms;
+  logic [15:0]                       pair;
+
+  always_comb begin
+    pair = '0;
+    for (int t = 0; t < NDATA; t++) begin
+      pair_terms[t] = ((32'(store.second) < NDATA) ? TABLE_D[t][store.second] : 16'h0100) & {16{store.first_hot[t]}};
+      pair |= pair_terms[t];
+    end
+  end
 
   always_comb begin
     store_next.slot   = cout.stripe_load ? se_cmd_slot : store.slot;
@@ -506,9 +540,9 @@ module stripe_engine #(
     store_next.lost_lba = !cout.lost_scan ? first_lba(store.context_stripe[cout.report_half]) :
                           cout.lost_step ? store.lost_lba + 32'd1 : store.lost_lba;
     store_next.link     = cout.read_link;
-    store_next.first_hot  = 16'(1) << cout.coef_first;
-    store_next.second_hot = 16'(1) << cout.coef_second;
-    store_next.rows       = {TABLE_P[cout.coef_first], TABLE_Q[cout.coef_first], pair_of(store.first_hot, store.second_hot)};
+    store_next.first_hot = NDATA'(1) << cout.coef_first;
+    store_next.second    = INDEX'(cout.coef_second);
+    store_next.rows      = {TABLE_P[cout.coef_first], TABLE_Q[cout.coef_first], pair};
     case (cout.coef_kind)
       2'd1:    store_next.pair = store.rows[2];
       2'd2:    store_next.pair = store.rows[1];
@@ -517,6 +551,7 @@ module stripe_engine #(
     endcase
     {store_next.coef_c, store_next.coef_k} = cout.stripe_load ? 16'h0100 :
                                              cout.coef_load ? store.pair : {store.coef_c, store.coef_k};
+    store_next.coefs = chunk_coefs(store.coef_c, store.coef_k);
   end
 
   always_ff @(posedge clk_core)
@@ -534,7 +569,53 @@ module stripe_engine #(
   tmr_vote #(.WIDTH($bits(store_t))) vote_store (.a(store_true), .b(~store_inverted), .c(store_reset), .y(store));
 
   always_ff @(posedge clk_core)
-    for (int e = 0; e < 2; e++) coef[e] <= coef_of(staged.kind, staged.chunk, store.coef_c, store.coef_k);
+    for (int e = 0; e < 2; e++) coef[e] <= coef_of(staged.kind, staged.chunk, store.coefs, store.coef_c, store.coef_k);
+
+  // EVENT AND DONE REGISTERS
+  // The event and the done report leave from registers behind the voters, so the event merge and the
+  // cache manager copies take them straight from flip-flops. The event register takes the control's
+  // event only while it is empty, and the control sees that as its ev_ready, so the merge's ev_ready
+  // ends in this register. An event therefore leaves at most every other clock, which the lost-sector
+  // scan never exceeds. The done report waits for an empty event register, so the last SECTOR_LOST of
+  // a stripe is taken by the merge before se_done_valid. se_done_lost is read a clock after the
+  // control's done pulse, and the report register does not move for four clocks after it. Each field
+  // is held in three registers and voted like the store.
+  typedef struct packed {
+    logic        event_valid;
+    logic        event_sector;
+    logic [31:0] event_arg;
+    logic        done_valid;
+    logic [1:0]  done_status;
+  } report_t;
+
+  report_t report_next, report;
+  (* keep *) report_t report_true, report_inverted, report_reset;
+
+  always_comb begin
+    report_next = report;
+    if (!report.event_valid) begin
+      report_next.event_valid  = cout.event_valid;
+      report_next.event_sector = cout.event_sector;
+      report_next.event_arg    = cout.event_sector ? store.lost_lba : {28'd0, cout.event_device};
+    end else if (ev_ready) begin
+      report_next.event_valid = 1'b0;
+    end
+    report_next.done_valid  = cout.done_valid;
+    report_next.done_status = cout.done_status;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      report_true     <= '1;
+      report_inverted <= '1;
+      report_reset    <= '0;
+    end else begin
+      report_true     <= report_next;
+      report_inverted <= ~report_next;
+      report_reset    <= report_next;
+    end
+
+  tmr_vote #(.WIDTH($bits(report_t))) vote_report (.a(report_true), .b(~report_inverted), .c(report_reset), .y(report));
 
   // SDRAM REQUEST AND RING PORTS
   // The request fields and the ring enables and addresses are registered after the voters. The control
@@ -587,7 +668,7 @@ module stripe_engine #(
     cin.bitmap_left     = |(bitmap_word[15:0] & ~bitmap_word[31:16]);
     cin.bitmap_bad      = bitmap_bad;
     cin.steer_bad       = steer_bad;
-    cin.ev_ready        = ev_ready;
+    cin.ev_ready        = !report.event_valid;
     cin.lost_bit        = done_lost[0];
     cin.replacing       = rebuild_devices;
     cin.stripe_below    = store.loader < 28'(rebuild_progress);
@@ -597,12 +678,12 @@ module stripe_engine #(
   // RINGS
   // Data words come from the input register, and P and Q from engine A in two drain passes once both
   // engines agree, so every ring shares one write bus. The bus is registered toward the rings.
-  logic       result_write, result_q;
-  logic [3:0] result_dev;
+  logic            result_write, result_q;
+  logic [NDEV-1:0] result_target;
 
-  assign result_write = result[0].valid && result[0].out && !result[0].tag[1];
-  assign result_q     = result[0].tag[0];
-  assign result_dev   = result_q ? cout.q_dev : cout.p_dev;
+  assign result_write  = result[0].valid && result[0].out && !result[0].tag[1];
+  assign result_q      = result[0].tag[0];
+  assign result_target = result_q ? cout.q_target : cout.p_target;
 
   logic [71:0] bus_data;
 
@@ -616,7 +697,7 @@ module stripe_engine #(
     port_next.request_bursts = cout.partial ? 8'd7 : 8'd127;
     for (int d = 0; d < NDEV; d++) begin
       port_next.write_en[d] = (cout.feed_valid && staged.ring_write && staged.dev == 4'(d) && staged_ok) ||
-                              (result_write && result_dev == 4'(d));
+                              (result_write && result_target[d]);
       port_next.read_en[d]  = cout.ring_read.valid && cout.ring_read.from_ring && cout.ring_read.dev == 4'(d);
     end
     port_next.write_addr = {cout.half, result_write ? result[0].addr : staged.addr};
@@ -652,8 +733,8 @@ module stripe_engine #(
   // A channel takes the registered offer only while its ch_ready is high, as the control counts it,
   // so the offer leaves unmasked and the path from ch_ready back to the channel stays inside it.
   assign se_cmd_ready       = cout.cmd_ready;
-  assign se_done_valid      = cout.done_valid;
-  assign se_done_status     = cout.done_status;
+  assign se_done_valid      = report.done_valid;
+  assign se_done_status     = report.done_status;
   assign se_done_lost       = done_lost;
   assign sd_req_valid       = request_valid;
   assign sd_req_write       = 1'b0;
@@ -665,9 +746,9 @@ module stripe_engine #(
   assign ch_cmd_half        = {NDEV{cout.ch_cmd_half}};
   assign ch_cmd_sector      = {NDEV{store.command, 4'd0}};
   assign device_lost        = cout.dev_lost;
-  assign ev_valid           = cout.event_valid;
-  assign ev_code            = cout.event_sector ? 8'd2 : 8'd3;
-  assign ev_arg             = cout.event_sector ? store.lost_lba : {28'd0, cout.event_device};
+  assign ev_valid           = report.event_valid;
+  assign ev_code            = report.event_sector ? 8'd2 : 8'd3;
+  assign ev_arg             = report.event_arg;
   assign stat_stripe_done   = cout.stat_stripe_done;
   assign stat_stripe_retry  = cout.stat_stripe_retry;
   assign stat_mismatch      = cout.stat_mismatch;

@@ -27,7 +27,10 @@ module stripe_engine_ctl #(
     $error("stripe_engine_ctl: bundle widths do not match the parent");
   end
 
-  state_t       s, n, own;
+  // The voted state is kept as a net of its own. Synthesis otherwise folds the vote into the
+  // next-state logic, which left 12 to 31 registers of the copies at nine LUT levels.
+  (* keep *) state_t s;
+  state_t       n, own;
   control_in_t  in;
   control_out_t o;
 
@@ -45,22 +48,21 @@ module stripe_engine_ctl #(
   endfunction
 
   // Member mask (P, Q, then data chunks) rotated onto the devices: device d holds member d - base.
-  function automatic logic [NDEV-1:0] devices_of(input logic [3:0] base, input logic [NDEV-1:0] members);
+  // The base is one-hot, so each bit is an AND-OR of NDEV terms rather than a chain of compares.
+  function automatic logic [NDEV-1:0] devices_of(input logic [NDEV-1:0] base_hot, input logic [NDEV-1:0] members);
     logic [NDEV-1:0] mask;
     mask = '0;
     for (int b = 0; b < NDEV; b++)
-      if (base == 4'(b))
-        for (int d = 0; d < NDEV; d++) mask[d] = members[(d - b + NDEV) % NDEV];
+      for (int d = 0; d < NDEV; d++) mask[d] |= base_hot[b] && members[(d - b + NDEV) % NDEV];
     return mask;
   endfunction
 
   // Device mask turned into member order: member m is on device base + m.
-  function automatic logic [NDEV-1:0] members_of(input logic [3:0] base, input logic [NDEV-1:0] devices);
+  function automatic logic [NDEV-1:0] members_of(input logic [NDEV-1:0] base_hot, input logic [NDEV-1:0] devices);
     logic [NDEV-1:0] mask;
     mask = '0;
     for (int b = 0; b < NDEV; b++)
-      if (base == 4'(b))
-        for (int m = 0; m < NDEV; m++) mask[m] = devices[(m + b) % NDEV];
+      for (int m = 0; m < NDEV; m++) mask[m] |= base_hot[b] && devices[(m + b) % NDEV];
     return mask;
   endfunction
 
@@ -108,7 +110,7 @@ module stripe_engine_ctl #(
   logic [3:0]       lost_count;
 
   assign data_lost = s.lost_members[NDEV-1:2];
-  assign data_rest = data_lost & ~(NDATA'(1) << lowest(data_lost));
+  assign data_rest = s.lost_rest;
 
   always_comb begin
     lost_count = '0;
@@ -118,7 +120,7 @@ module stripe_engine_ctl #(
   always_comb begin
     logic [4:0]      remainder;
     logic            degraded;
-    logic [NDEV-1:0] taken, want, want_write, want_half, live, first, event_first;
+    logic [NDEV-1:0] taken, kept, want, want_write, want_half, live, first, event_first;
     logic [3:0]      event_device;
     logic            step_up, sector_taken;
     logic [15:0]     mark;
@@ -168,16 +170,34 @@ module stripe_engine_ctl #(
     n.parity_free   = !held[s.half][p_dev] && !held[s.half][q_dev];
     n.sector_dirty  = in.bitmap_dirty[s.sector];
     n.q_dev         = device_of(s.base, 5'd1);
-    n.dirty_devices = devices_of(s.base, {s.chunks, 2'b00});
+    n.base_hot      = NDEV'(1) << s.base;
+    n.dirty_devices = devices_of(s.base_hot, {s.chunks, 2'b00});
 
     // Devices lost for the loader's stripe: those declared lost and the replaced ones that the rebuild
     // has not reached, in device and in member order.
     n.lost           = s.dev_lost | s.absent;
-    n.lost_members   = members_of(s.base, s.lost);
-    n.target_members = s.whole ? s.lost_members & ~NDEV'(3) : members_of(s.base, s.absent & ~s.dev_lost);
-    n.live           = devices_of(s.base, ~s.lost_members);
-    n.live_no_q      = devices_of(s.base, ~s.lost_members & ~NDEV'(2));
+    n.lost_members   = members_of(s.base_hot, s.lost);
+    n.target_members = s.whole ? s.lost_members & ~NDEV'(3) : members_of(s.base_hot, s.absent & ~s.dev_lost);
+    n.live           = devices_of(s.base_hot, ~s.lost_members);
+    n.live_no_q      = devices_of(s.base_hot, ~s.lost_members & ~NDEV'(2));
     n.parity_devices = (NDEV'(1) << p_dev) | (NDEV'(1) << q_dev);
+    n.skip_chunk     = s.skip_chunks[int'(s.chunk) % NDATA];
+    n.lost_rest      = data_lost & (data_lost - NDATA'(1));
+
+    // The solve takes a member's last word when the count reaches the end of a chunk (REBUILD) or a
+    // sector. The count only moves by the word that SECTOR_SOLVE issues, so the compare is made a
+    // clock ahead on the word before the last.
+    n.count_last = s.phase == SECTOR_SOLVE && s.solve_left[0] &&
+                   ((s.op == 2'd3) ? s.count[9:0] == 10'd1022 : s.count[5:0] == 6'd62);
+    n.lose_chunks    = s.chunks & data_lost;
+    n.lose_any       = !s.op[1] && lost_count > 4'd2 && (s.chunks & data_lost) != '0;
+
+    // The ring write of a result takes its device from these registers. The devices change only in
+    // LOAD, MODULO, RMW_GATE, REBUILD_START and CHECK, each long after the last result of a pass has
+    // been written, and the unit testbench checks that no result is written in the clock before a
+    // change reaches the port.
+    n.p_target = NDEV'(1) << p_dev;
+    n.q_target = NDEV'(1) << q_dev;
 
     // SDRAM stream strobes, registered to keep the chunk compare off the ring parity. A stripe written
     // whole starts P and Q with its chunk 0.
@@ -242,15 +262,16 @@ module stripe_engine_ctl #(
     // command valid, and it is held until the channel takes it. A new choice is made only while nothing
     // is offered. An offered device is idle, so none of its held bits can clear before the offer is taken.
     // The offer is withdrawn when the channel drops ch_ready, because the channel takes no command
-    // without it. The offer reaches the channel a clock after it is made, once the command
-    // sector register outside the copies has followed the offer's stripe.
+    // without it. The offer reaches the channel two clocks after it is made. Its write and half flags
+    // are formed in the first from the wants that chose it, and the command sector register outside
+    // the copies follows them in the second. Offers are always a clock apart, so offer_set marks an
+    // offer in its second clock.
     taken         = s.shown & in.ch_ready & in.ch_cmd_ready;
     for (int d = 0; d < NDEV; d++)
       if (taken[d]) begin
         n.dev_busy[d] = 1'b1;
         n.dev_read[d] = !s.offer_write;
         n.dev_half[d] = s.offer_half;
-        if (!s.offer_write) n.rd_issue[d] = 1'b0;
       end
 
     // The wants are registered, so the choice works on flags a clock old. A device taken since then is
@@ -266,18 +287,20 @@ module stripe_engine_ctl #(
       want_write[d] = want_old || want_new;
       want_half[d]  = want_old ? s.oldest : want_new ? !s.oldest : s.half;
     end
-    n.want       = want;
-    n.want_write = want_write;
-    n.want_half  = want_half;
-    live         = s.want & ~s.dev_busy;
-    first        = live & (~live + NDEV'(1));
-    n.offer      = first;
-    n.shown      = s.offer & in.ch_ready & ~taken;
-    if (s.offer != '0) begin
-      n.offer = n.shown;
-    end else if (live != '0) begin
-      n.offer_write = (first & s.want_write) != '0;
-      n.offer_half  = (first & s.want_half) != '0;
+    n.want         = want;
+    n.want_write   = want_write;
+    n.want_half    = want_half;
+    n.choice_write = s.want_write;
+    n.choice_half  = s.want_half;
+    live           = s.want & ~s.dev_busy;
+    first          = live & (~live + NDEV'(1));
+    kept           = s.offer & in.ch_ready & ~taken;
+    n.shown        = kept & {NDEV{s.offer_set}};
+    n.offer_set    = s.offer != '0;
+    n.offer        = (s.offer != '0) ? kept : first;
+    if (s.offer != '0 && !s.offer_set) begin
+      n.offer_write = (s.offer & s.choice_write) != '0;
+      n.offer_half  = (s.offer & s.choice_half) != '0;
     end
 
     // DONE REPORT, in command order
@@ -301,7 +324,7 @@ module stripe_engine_ctl #(
         n.scanning   = s.ctx[s.oldest].lost_any;
         n.lost_index = 8'd0;
       end
-      if (s.report_step == 4'(NDATA + 3) && !s.scanning) begin
+      if (s.report_step == 4'(NDATA + 3) && !s.scanning && in.ev_ready) begin
         degraded              = (s.ctx[s.oldest].pending & s.dev_lost) != '0;
         pulse.done_valid       = 1'b1;
         pulse.done_status      = (s.ctx[s.oldest].status == 2'd0 && degraded) ? 2'd3 : s.ctx[s.oldest].status;
@@ -311,8 +334,8 @@ module stripe_engine_ctl #(
       end
     end
 
-    // EVENTS, held until the event merge takes them
-    // The merge still sees the request in the clock after it took it, so a new event is loaded only
+    // EVENTS, held until the event register takes them
+    // The register is still full in the clock after it took the event, so a new event is loaded only
     // into an empty slot. A lost device goes ahead of the lost sectors. The lowest pending device is
     // found with a carry chain, and its number is an OR of one-hot bits.
     sector_taken = s.event_valid && s.event_sector && in.ev_ready;
@@ -388,11 +411,12 @@ module stripe_engine_ctl #(
       end
 
       // The stripe register holds the command's stripe again, so the replaced devices that count as
-      // lost for it are taken now. The lost masks follow two clocks later.
+      // lost for it are taken now. The lost masks follow two clocks later, and the flags made from
+      // them a clock after that.
       START: begin
         n.step = s.step + 5'd1;
         if (s.step == 5'd0) n.absent = in.replacing & {NDEV{!in.stripe_below}};
-        if (s.step == 5'd2) begin
+        if (s.step == 5'd3) begin
           n.step = 5'd0;
           n.phase = (s.op == 2'd2) ? SECTOR_START : ATTEMPT;
         end
@@ -600,7 +624,7 @@ module stripe_engine_ctl #(
         end
       end
 
-      // Results of the last words reach the compare stage seven cycles after they leave the feed.
+      // Results of the last words reach the compare stage eight cycles after they leave the feed.
       SETTLE: begin
         n.step = s.step + 5'd1;
         if (s.ring0.valid || s.ring_valid != '0) n.step = 5'd0;
@@ -686,8 +710,11 @@ module stripe_engine_ctl #(
             n.chunk = s.chunk + 4'd1;
           end else if (s.sweep_op == OP_COPY) begin
             finish = 1'b1;
+          end else if (s.sweep_op == OP_LOSE) begin
+            n.chunk    = 4'd0;
+            n.sweep_op = OP_DROP;
           end else begin
-            n.phase = ATTEMPT;
+            n.phase = (s.sweep_op == OP_DROP) ? START : ATTEMPT;
           end
         end
 
@@ -717,6 +744,11 @@ module stripe_engine_ctl #(
         end
 
       // A read-modify-write is the partial stripe, also when sectors were dropped from a full one.
+      // With more than two members lost, the dirty sectors of the lost data chunks cannot be
+      // recovered from any write, so they are reported lost and the rest of the stripe is written.
+      // One sweep marks them as lost in this attempt (OP_LOSE writes like OP_MARK) and a drop sweep
+      // takes them out of the dirty words and the chunks. A drop ends in START, which forms the
+      // registered flags again before the next attempt.
       ATTEMPT: begin
         n.lost_any          = 1'b0;
         n.bad_attempt       = 1'b0;
@@ -728,7 +760,13 @@ module stripe_engine_ctl #(
         n.drain_q           = 1'b1;
         n.drain_xor         = 1'b0;
         n.skip_chunks       = '0;
-        if (s.op == 2'd3) begin
+        if (s.lose_any) begin
+          n.skip_chunks    = s.lose_chunks;
+          n.lost_final_any = 1'b1;
+          n.chunk          = 4'd0;
+          n.sweep_op       = OP_LOSE;
+          n.phase          = SWEEP;
+        end else if (s.op == 2'd3) begin
           n.phase = REBUILD_START;
         end else if (s.partial) begin
           n.phase = RMW_START;
@@ -852,7 +890,7 @@ module stripe_engine_ctl #(
                       chunk: (s.step == 5'd0) ? 4'd14 : (s.step == 5'd1) ? 4'd15 : 4'(s.step - 5'd2), host: 1'b0};
           n.count = s.count + 11'd1;
         end
-        step_up = !s.solve_left[0] || ((s.op == 2'd3) ? s.count[9:0] == 10'd1023 : s.count[5:0] == 6'd63);
+        step_up = !s.solve_left[0] || s.count_last;
         if (step_up) begin
           n.step       = s.step + 5'd1;
           n.solve_left = s.solve_left >> 1;
@@ -880,12 +918,12 @@ module stripe_engine_ctl #(
         end
       end
 
-      // Engine results and their flags reach the control nine cycles after ring0, so the count waits for
+      // Engine results and their flags reach the control ten cycles after ring0, so the count waits for
       // the pipeline. The solve waits here too, so every flag of its inputs is known before the drain.
       SECTOR_END: begin
         n.step = s.step + 5'd1;
         if (s.ring0.valid || s.ring_valid != '0) n.step = 5'd0;
-        if (s.step == 5'd8) begin
+        if (s.step == 5'd9) begin
           n.count = 11'd0;
           if (!s.pass) begin
             n.phase = SECTOR_DRAIN;
@@ -911,6 +949,10 @@ module stripe_engine_ctl #(
 
       default: n.phase = IDLE;
     endcase
+
+    // A read taken by its channel leaves rd_issue after the loader's choices, so the late ch_cmd_ready
+    // passes one gate. The loader only sets rd_issue outside RMW_READ, where no read is offered.
+    n.rd_issue = n.rd_issue & ~(taken & {NDEV{!s.offer_write}});
 
     // CONTEXT LOAD
     // The context is loaded a clock after the loader finishes, from fields that IDLE leaves alone, so the
@@ -963,7 +1005,7 @@ module stripe_engine_ctl #(
                                                                        : 5'(s.chunk);
     o.bitmap_op      = (s.phase == LOAD) ? OP_LOAD : s.sweep_op;
     o.bitmap_full    = (in.cmd_op == 2'd0);
-    o.bitmap_mark    = (s.sweep_op == OP_COPY) ? {16{s.skip_chunks[int'(s.chunk) % NDATA]}} : s.mark;
+    o.bitmap_mark    = (s.sweep_op == OP_COPY || s.sweep_op == OP_LOSE) ? {16{s.skip_chunk}} : s.mark;
     o.bitmap_chunk   = s.chunk;
     o.dev_lost       = s.dev_lost;
     o.ring_read      = s.ring0;
@@ -971,8 +1013,8 @@ module stripe_engine_ctl #(
     o.feed_valid     = s.ring_valid[3];
     o.feed_host      = s.ring_host[3];
     o.half           = s.half;
-    o.p_dev          = p_dev;
-    o.q_dev          = q_dev;
+    o.p_target       = s.p_target;
+    o.q_target       = s.q_target;
     o.coef_load      = s.coef_load;
     o.coef_kind      = s.coef_kind;
     o.coef_first     = s.coef_first;
@@ -980,7 +1022,7 @@ module stripe_engine_ctl #(
     o.read_fail      = s.fail;
     o.read_lost      = s.saw_uncorrectable || s.saw_mismatch;
     o.read_link      = s.link;
-    o.stripe_load    = s.phase == LOAD && s.cmd_ready;
+    o.stripe_load    = s.cmd_ready;           // cmd_ready is only ever set into LOAD
     o.stripe_rotate  = s.phase == MODULO;
     o.context_load   = s.context_load;
     o.report_half    = s.oldest;

@@ -10,7 +10,7 @@ typedef enum logic [4:0] {
 typedef enum logic [1:0] {KIND_FULL, KIND_OLD, KIND_NEW, KIND_DRAIN} kind_t;
 
 // Bitmap word updates, applied to the word read back from the bitmap RAM
-typedef enum logic [2:0] {OP_LOAD, OP_MARK, OP_CLEAR, OP_DROP, OP_COPY} bitmap_op_t;
+typedef enum logic [2:0] {OP_LOAD, OP_MARK, OP_CLEAR, OP_DROP, OP_COPY, OP_LOSE} bitmap_op_t;
 
 // One word toward the engines, and the ring write of a data word
 typedef struct packed {
@@ -59,7 +59,7 @@ typedef struct packed {
   logic                 lost_any;      // a sector was marked lost in this attempt
   logic                 lost_final_any;
   logic [NDEV-1:0]      members;       // devices this stripe writes
-  logic [NDEV-1:0]      dirty_devices; // devices of the dirty chunks, a clock behind base and chunks
+  logic [NDEV-1:0]      dirty_devices; // devices of the dirty chunks, a clock behind base_hot and chunks
   logic                 half;
   logic                 next_half;
   logic                 link;          // READ_SECTOR: link that receives the data
@@ -67,6 +67,9 @@ typedef struct packed {
   logic                 solve_q;       // the solve reads Q into the Q accumulators
   logic                 out_q;         // READ_SECTOR: the solved sector leaves from the Q accumulators
   logic                 unsolvable;    // more than two members lost
+  logic [NDATA-1:0]     lost_rest;     // lost data chunks but the lowest, a clock behind lost_members
+  logic [NDATA-1:0]     lose_chunks;   // dirty chunks on lost devices, a clock behind lost_members
+  logic                 lose_any;      // some of them with more than two members lost, not a read or rebuild
   logic                 solve_fresh;   // no member of the solve has been read yet
   logic [NDEV-1:0]      solve_left;    // SECTOR_SOLVE: members still to read, the current one on bit 0
   logic [3:0]           solve_dev;     // SECTOR_SOLVE: device of the current member
@@ -77,6 +80,8 @@ typedef struct packed {
   logic [NDEV-1:0]      live;          // devices of the members not lost, a clock behind lost_members
   logic [NDEV-1:0]      live_no_q;     // the same without Q
   logic [NDEV-1:0]      parity_devices; // devices of the P and Q results, a clock behind p_dev and q_dev
+  logic [NDEV-1:0]      p_target;      // device of the P result, one-hot, a clock behind p_dev
+  logic [NDEV-1:0]      q_target;
   logic [1:0]           coef_kind;     // solve constants: none, P lost, Q lost, second data chunk lost
   logic                 coef_load;     // the store takes the constants, which follow the fields three clocks late
   logic [3:0]           coef_first;    // lost data chunk solved from Q
@@ -89,16 +94,19 @@ typedef struct packed {
   logic [3:0]           p_dest;
   logic [3:0]           q_dest;
   logic [NDATA-1:0]     skip_chunks;   // REBUILD: data chunks of a stripe that could not be rebuilt
+  logic                 skip_chunk;    // skip_chunks at the chunk, a clock behind it
   logic                 partial;
   logic                 whole;         // a partial stripe with a dirty chunk on a lost device, written whole
   logic                 skip;          // the chunk has no dirty sector, so NEXT_SECTOR passes it whole
   logic                 fail;
   logic [3:0]           base;          // stripe mod NDEV
+  logic [NDEV-1:0]      base_hot;      // the same one-hot, a clock behind it
   logic [4:0]           step;
   logic [3:0]           chunk;
   logic [3:0]           sector;
   logic                 pass;
   logic [10:0]          count;
+  logic                 count_last;    // SECTOR_SOLVE: the count is at the last word of a member
   logic [3:0]           retries;
   logic                 attempt_left;  // retries differs from the limit
   logic                 bad_attempt;
@@ -131,10 +139,13 @@ typedef struct packed {
   logic [NDEV-1:0]      want;          // device would take a command, a clock ago
   logic [NDEV-1:0]      want_write;
   logic [NDEV-1:0]      want_half;
+  logic [NDEV-1:0]      choice_write;  // want_write and want_half a clock later, beside the offer they made
+  logic [NDEV-1:0]      choice_half;
   logic [NDEV-1:0]      offer;         // held until the channel takes it
+  logic                 offer_set;     // the offer is in its second clock or later
   logic                 offer_write;
   logic                 offer_half;
-  logic [NDEV-1:0]      shown;         // the offer a clock later, once the command sector has followed it
+  logic [NDEV-1:0]      shown;         // the offer two clocks later, once the command sector has followed it
   logic [NDEV-1:0]      dev_busy;
   logic [NDEV-1:0]      dev_read;
   logic [NDEV-1:0]      dev_half;
@@ -182,7 +193,7 @@ typedef struct packed {
   logic                 bitmap_left;   // dirty sectors of that word that are not lost
   logic                 bitmap_bad;
   logic                 steer_bad;     // parity error in the datapath copy of the ring pipeline
-  logic                 ev_ready;
+  logic                 ev_ready;      // the event register is empty
   logic                 lost_bit;      // bit 0 of the report register
   logic [NDEV-1:0]      replacing;     // devices of the running rebuild
   logic                 stripe_below;  // the loader's stripe is below the rebuild progress
@@ -231,8 +242,8 @@ typedef struct packed {
   logic                 feed_valid;
   logic                 feed_host;
   logic                 half;
-  logic [3:0]           p_dev;
-  logic [3:0]           q_dev;
+  logic [NDEV-1:0]      p_target;
+  logic [NDEV-1:0]      q_target;
   logic                 read_fail;     // host read words leave as zeros with rd_status set
   logic                 read_lost;     // a word that went into a solved sector was uncorrectable
   logic                 read_link;

@@ -109,6 +109,25 @@ module parity_engine_tb;
     end
   endtask
 
+  // SCRUB REPORTS
+  // The sweep reports an error in the cycle in which its address still points at the word it checked.
+  logic scrub_watch = 1'b0;
+  int   p_site, q_site, p_single_reports, q_double_reports, wrong_site, wrong_kind, p_passes;
+
+  always @(posedge clk)
+    if (scrub_watch) begin
+      if (scrub_single[0]) begin
+        p_single_reports++;
+        if (dut.p_ram.scrub_addr != 10'(p_site)) wrong_site++;
+      end
+      if (scrub_double[1]) begin
+        q_double_reports++;
+        if (dut.q_ram.scrub_addr != 10'(q_site)) wrong_site++;
+      end
+      if (scrub_double[0] || scrub_single[1]) wrong_kind++;
+      if (scrub_pass[0]) p_passes++;
+    end
+
   // GOLDEN P AND Q
   logic [63:0] gold_p [WORDS];
   logic [63:0] gold_q [WORDS];
@@ -251,6 +270,27 @@ module parity_engine_tb;
       expect_words("lost Q and D2, data", member[x], zero, 1'b1, 1'b0);
       run_pass(-1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, gf_pow2(x), 1'b1, 1'b0);
       expect_words("lost Q and D2, Q", zero, member[QM], 1'b0, 1'b1);
+    end
+
+    // ACCUMULATOR SCRUB
+    // A single error in a P word and a double error in a Q word, found by the sweep while short passes
+    // over other words keep the port busy a quarter of the time.
+    begin
+      p_site = 900;
+      q_site = 901;
+      dut.p_ram.mem[p_site][40] = ~dut.p_ram.mem[p_site][40];
+      dut.q_ram.mem[q_site][5]  = ~dut.q_ram.mem[q_site][5];
+      dut.q_ram.mem[q_site][6]  = ~dut.q_ram.mem[q_site][6];
+      {p_single_reports, q_double_reports, wrong_site, wrong_kind, p_passes} = '0;
+      scrub_watch = 1'b1;
+      for (int k = 0; p_passes < 3 && k < 2000; k++)
+        run_pass(0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 8'h01, 1'b0, 1'b0, (3 * k) % 64, 3);
+      scrub_watch = 1'b0;
+      expect_count("scrub passes while the port is busy", p_passes, 3);
+      expect_count("scrub reports the P word once per pass", p_single_reports >= 2 ? 1 : 0, 1);
+      expect_count("scrub reports the Q word once per pass", q_double_reports >= 2 ? 1 : 0, 1);
+      expect_count("scrub reports name the planted word", wrong_site, 0);
+      expect_count("scrub reports of the right kind only", wrong_kind, 0);
     end
 
     $display("parity_engine_tb: %0d passed, %0d failed", passed, failed);

@@ -242,6 +242,28 @@ module stripe_engine_tb #(
   always @(negedge clk)
     if (sd_rd_valid && busy_writes > 0) overlap_cycles++;
 
+  // RESULT DEVICES
+  // The P and Q devices reach the ring write through a register in the control, so a result written in
+  // the clock before that register changes would go to the old device.
+  logic [NDEV-1:0] last_p_target, last_q_target;
+  logic            last_result_write;
+  int              stale_targets, result_writes;
+
+  initial begin
+    last_result_write = 1'b0;
+    stale_targets     = 0;
+    result_writes     = 0;
+  end
+
+  always @(posedge clk) begin
+    if (last_result_write && (dut.cout.p_target != last_p_target || dut.cout.q_target != last_q_target))
+      stale_targets++;
+    if (dut.result_write) result_writes++;
+    last_result_write = dut.result_write;
+    last_p_target     = dut.cout.p_target;
+    last_q_target     = dut.cout.q_target;
+  end
+
   // TRACE
   logic [4:0] last_phase;
 
@@ -296,6 +318,16 @@ module stripe_engine_tb #(
       events.push_back(ev_arg);
       event_codes.push_back(ev_code);
     end
+  end
+
+  // The done report leaves a clock after the control's pulse, so the lost bitmap must not move in
+  // the clock before se_done_valid.
+  logic [SECT-1:0] last_done_lost;
+  int              moved_lost = 0;
+
+  always @(negedge clk) begin
+    if (se_done_valid && se_done_lost != last_done_lost) moved_lost++;
+    last_done_lost = se_done_lost;
   end
 
   always @(negedge clk) begin
@@ -601,6 +633,72 @@ module stripe_engine_tb #(
         check({name, " writes every other member once"}, 1'b0);
       end
     end
+    rebuild_devices  = '0;
+    rebuild_progress = '0;
+  endtask
+
+  // A stripe with more than two members lost, on a reference stripe. The dirty sectors of the lost
+  // data chunks are reported lost, one SECTOR_LOST each in LBA order, and the rest is written: a full
+  // stripe with P and Q over all its data, a partial stripe by read-modify-write of the dirty chunks
+  // that are not lost. Lost devices are spoiled first and are neither read nor written.
+  task automatic beyond_vector(input string name, input int v, input int stripe, input int slot,
+                               input logic [NDEV-1:0] lost, input logic [SECT-1:0] dirty, input logic full);
+    int              done_before, writes [NDEV], reads [NDEV], bad, wrong_events;
+    logic [63:0]     want [NDEV][WORDS];
+    logic [SECT-1:0] lost_sectors;
+    place_vector(v, stripe);
+    lost_sectors = '0;
+    for (int i = 0; i < NDATA; i++)
+      if (lost[device(stripe, i)]) lost_sectors |= dirty & (SECT'(16'hFFFF) << (16 * i));
+    for (int w = 0; w < WORDS; w++) begin
+      logic [63:0] p, q, d;
+      p = '0;
+      q = '0;
+      for (int i = 0; i < NDATA; i++) begin
+        d = (dirty[i * 16 + w / 64] && (full || !lost[device(stripe, i)])) ? sd_word(slot_address(slot, i, w))
+                                                                           : vector_word(v, i, w);
+        want[i][w] = d;
+        p ^= d;
+        q ^= gf_mul_word(d, gf_pow2(i));
+      end
+      want[NDATA][w]     = p;
+      want[NDATA + 1][w] = q;
+    end
+    for (int d = 0; d < NDEV; d++) begin
+      writes[d] = write_count[d];
+      reads[d]  = read_count[d];
+      if (lost[d])
+        for (int w = 0; w < WORDS; w++) flash[d][longint'(stripe) * 1024 + w] = 64'hDEAD_0000_0000_0000 | 64'(w);
+    end
+    events.delete();
+    event_codes.delete();
+    rebuild_devices  = lost;
+    rebuild_progress = 25'(stripe);
+    done_before = done_status.size();
+    command(full ? 2'd0 : 2'd1, stripe, slot, dirty);
+    wait_done(done_before + 1);
+    check({name, " status"}, done_status.size() > done_before && done_status[done_before] == 2'd1);
+    check({name, " lost bitmap"}, done_status.size() > done_before && done_lost[done_before] == lost_sectors);
+    wrong_events = (events.size() == $countones(lost_sectors)) ? 0 : 1;
+    for (int k = 0, e = 0; k < SECT && e < events.size(); k++)
+      if (lost_sectors[k]) begin
+        if (event_codes[e] != 8'd2 || events[e] != 32'(stripe * SECT + k)) wrong_events++;
+        e++;
+      end
+    check({name, " one SECTOR_LOST per lost sector, in LBA order"}, wrong_events == 0);
+    bad = 0;
+    for (int m = 0; m < NDEV; m++)
+      if (!lost[device(stripe, m)])
+        for (int w = 0; w < WORDS; w++)
+          if (flash_word(device(stripe, m), longint'(stripe) * 1024 + w) != want[m][w]) bad++;
+    if (bad != 0) $display("  %s: %0d words wrong on the devices that are not lost", name, bad);
+    check({name, " on flash"}, vectors_read && bad == 0);
+    for (int d = 0; d < NDEV; d++)
+      if (lost[d] && (read_count[d] != reads[d] || write_count[d] != writes[d])) begin
+        $display("  %s: lost device %0d took %0d reads and %0d writes", name, d, read_count[d] - reads[d],
+                 write_count[d] - writes[d]);
+        check({name, " leaves the lost devices alone"}, 1'b0);
+      end
     rebuild_devices  = '0;
     rebuild_progress = '0;
   endtask
@@ -1192,10 +1290,36 @@ module stripe_engine_tb #(
       whole_vector("whole write after a failed member read", 1, s + 5, 10, device_bit(s + 5, 6), partial);
       check("whole write after a failed member read: one retry", retries == first_retries + 1);
 
-      // Three lost members cannot be solved, so nothing is written and the stripe stays dirty.
-      whole_vector("whole write, three members lost", 2, s + 6, 11,
-                   device_bit(s + 6, 3) | device_bit(s + 6, 6) | device_bit(s + 6, NDATA + 1), partial, 2'd2);
     end
+
+    // MORE THAN TWO MEMBERS LOST
+    begin
+      logic [SECT-1:0] partial, lost_only;
+      int              s;
+      partial = '0;
+      partial[3 * 16 + 0] = 1'b1;
+      partial[3 * 16 + 9] = 1'b1;
+      partial[6 * 16 + 15] = 1'b1;
+      partial[0 * 16 + 4] = 1'b1;
+      lost_only = partial;
+      lost_only[0 * 16 + 4] = 1'b0;
+      for (int slot = 12; slot <= 16; slot++) fill_slot(slot);
+      s = 230;
+      beyond_vector("full stripe, two data chunks and Q lost", 0, s, 12,
+                    device_bit(s, 3) | device_bit(s, 6) | device_bit(s, NDATA + 1), '1, 1'b1);
+      beyond_vector("full stripe, three data chunks lost", 1, s + 1, 13,
+                    device_bit(s + 1, 2) | device_bit(s + 1, 5) | device_bit(s + 1, NDATA - 1), '1, 1'b1);
+      beyond_vector("partial stripe, two dirty chunks and Q lost", 2, s + 2, 14,
+                    device_bit(s + 2, 3) | device_bit(s + 2, 6) | device_bit(s + 2, NDATA + 1), partial, 1'b0);
+      beyond_vector("partial stripe, only lost chunks dirty", 3, s + 3, 15,
+                    device_bit(s + 3, 3) | device_bit(s + 3, 6) | device_bit(s + 3, NDATA), lost_only, 1'b0);
+      beyond_vector("partial stripe, a dirty chunk and both parities lost", 0, s + 4, 16,
+                    device_bit(s + 4, 6) | device_bit(s + 4, NDATA) | device_bit(s + 4, NDATA + 1), partial, 1'b0);
+    end
+
+    check("P and Q results written to the rings", result_writes > 0);
+    check("no result written in the clock before its device register changes", stale_targets == 0);
+    check("lost bitmap unchanged in the clock before each done report", moved_lost == 0);
 
     $display("stripe_engine_tb NDATA=%0d: %0d passed, %0d failed", NDATA, passed, failed);
     if (failed != 0) $fatal(1, "stripe_engine_tb failed");
