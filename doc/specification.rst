@@ -525,13 +525,15 @@ contexts let the loader fill one half while the devices write the other.
 - With more than two members lost, no write can bring back a lost data chunk, and a stripe that stays
   dirty would never drain from the cache. A FULL_WRITE or PARTIAL_WRITE whose dirty sectors lie on a
   lost data chunk therefore reports those sectors lost (status 1, a SECTOR_LOST each) and writes the
-  rest. Before its first attempt (phase ATTEMPT) the loader sweeps the bitmap words once with
-  OP_LOSE, which moves the dirty sectors of the lost data chunks into the finally lost sectors, and
-  it drops those chunks from the stripe. A full stripe is then written as usual, P and Q over all its
+  rest. In ATTEMPT the loader first sweeps the bitmap words with OP_LOSE, which marks the lost data
+  chunks' sectors as lost in this attempt, and then with OP_DROP, which moves their dirty sectors into
+  the finally lost sectors and drops those chunks from the stripe. START then forms the flags again
+  before the attempt is made. A full stripe is then written as usual, P and Q over all its
   data from SDRAM, and its members that are not lost take their chunks. A partial stripe is written
   by read-modify-write of its remaining dirty chunks, and a partial stripe left with no dirty chunk
   writes nothing. The flags behind this choice (more than two lost, dirty chunks on lost devices)
-  are registered from the lost members, so START takes four clocks. A device lost after the choice
+  are registered from the lost members, so START takes four clocks. An OP_DROP sweep after too many
+  uncorrectable SDRAM words also ends in START. A device lost after the choice
   is handled as before: a full stripe completes degraded, and a partial stripe that then finds a
   dirty chunk on a lost device fails with status 2 in REBUILD_START.
 - The stripe engine does not see which channel failures came from an uncorrectable ring word. Such a

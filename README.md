@@ -121,8 +121,9 @@ rerun on the rebuild RTL.
 | Lost sectors reported | sector_lost: six planted uncorrectable SDRAM words give one SECTOR_LOST event each with its LBA on both links, before the FLUSH_DONE, and six log entries |
 | Reset of each clock domain alone in mid-traffic, with an access right after it | reset_core, reset_emmc, reset_tx, reset_rx_a, reset_rx_b and reset_board pass with the core still flushing; live_reset_core, live_reset_emmc, live_reset_tx, live_reset_rx_a, live_reset_rx_b and live_reset_board pass with both hosts writing and all ten devices in a chunk write when the reset is asserted, and with writes in flight on both links in the first clock after its release (`runs/tb-short.md`) |
 | Clock loss mid-frame on one link with the other link writing; restart of either end through SYNC | clock_loss and restart_sync pass; Murphi MSG-1 to MSG-4 |
-| Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py` on `0234246`: PASS, 183 copies, 10,308 voted state bits; it fails on a planted half voter |
+| Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py` on `0234246`: PASS, 183 copies, 10,308 voted state bits; it fails on a planted half voter. On `5b257d3`: PASS, 10,518 voted state bits, 28 held registers, 1,525 bits in 4,332 flip-flops (the stripe engine's event register is the new one) |
 | Held registers (three plain registers voted where read) each kept as three flip-flops and voted | `make tmr-check`: PASS, 27 held registers, 1,348 bits in 3,828 flip-flops, each bit three flip-flops or constant and a single flip masked; 11 named sites must be present. Its self-test fails on a register left out of a vote term, one read past the vote and two merged by synthesis. Its first run found two sites where synthesis had merged registers, both fixed (`runs/upset-sites.md`) |
+| Every core-clock register within 8 LUT levels | `make depth` on `5b257d3`: PASS, 56,255 endpoints, none over 8 levels (12 at 9 in the stripe engine before). The margin is thin: 210 stripe engine endpoints sit at exactly 8, 182 of them in the control copies, and eight syntheses were needed because the endpoints over the limit moved with each one (`runs/ooc-parity.md`). |
 | Datapath registers whose upset could reach flash or the registers with good check bits are voted | SDRAM request address and burst count, ring write enable and address, ring read address and lost-sector report in the stripe engine, captured request in the register block: stripe engine upset cases 1 to 6 and the register block's captured-request case pass; the stripe engine cases fail on the RTL before the vote and the register case with its voter removed (`runs/upset-sites.md`) |
 | CONTROL flush and scrub enables | cache unit case_flush_disabled, SDRAM unit scrub pause; flush_disabled: flash untouched for 3 ms with flush_enable 0, host FLUSH served, the full slot written on re-enable; scrub_disabled: no SDRAM read for 500 us with scrub_enable 0, resumed at the next burst |
 | Counters: one chunks-written counter per channel, coincident events of several sources each counted | register unit testbench (coincident counters), flush_disabled and seq_full_stripes: chunks written per channel match the devices (seq_full_stripes on `8a1b726`) |
@@ -150,10 +151,9 @@ rerun on the rebuild RTL.
 |---|---|
 | Timing of clk_core at 90 MHz | Missed. Run 16 (`a52d946`, committed floorplan, four seeds): 81.2, 77.4, 82.9 and 81.7 MHz. The best figure so far is 86.91 MHz (run 14a, seed 2, on `a37800e`). Three attempts on the floorplan are recorded with their causes (runs 13, 14b and 15). The remaining misses are not depth but drifted datapath and unit-boundary handshakes across copy regions: the cache manager copies taking the stripe engine's event handshake with cache datapath placed in the stripe engine's box, and the core reset pulse into the event merge and the SDRAM controller (`flow/endpoints.py`, `runs/pnr-whole.md`, runs 12 to 16). |
 | Four seeds reported on the committed flow | Run 16 routed all four seeds of `a52d946` on the committed flow with no allow-fail or allow-unconstrained option; none meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. |
-| Out-of-context timing of each unit a third faster than its clock | After the port registers (`runs/unit-boundaries.md`): met by the link's clk_core (126.7 to 133.6 / 120) and SDRAM (140.3 / 120); the register block meets 120 on two of four seeds (115.4 to 122.2); missed by the stripe engine (104.91 / 120 on the RTL of `a37800e`, an accumulator RAM read without output register and its syndrome, `runs/ooc-parity.md`), the link's clk_tx on one of three seeds (161.5 to 169.2 / 166) and rx (155.2 to 162.3 / 166). The other units were not rerun after the depth cuts. |
+| Out-of-context timing of each unit a third faster than its clock | After the port registers (`runs/unit-boundaries.md`): met by the link's clk_core (126.7 to 133.6 / 120) and SDRAM (140.3 / 120); the register block meets 120 on two of four seeds (115.4 to 122.2); the stripe engine meets 120 on one of three seeds (120.70, 114.30 and 113.34 / 120 on `5b257d3`, from 104.91 on `a37800e` before the accumulator read register; the misses are control copy paths through a neighbour's vote, mostly routing, `runs/ooc-parity.md`), missed by the link's clk_tx on one of three seeds (161.5 to 169.2 / 166) and rx (155.2 to 162.3 / 166). The other units were not rerun after the depth cuts. |
 | LUT estimates of the requirements | Over in every unit but the cache manager; see the unit table of `make synth` (`build/synth/units.txt`). |
 | 160 MB/s sustained | Missed. `make rates` on the RTL of `c27643b`: rate_sequential and rate_aliasing acknowledge 160 MB/s from both links for a simulated second, but flush 121.9 MB/s of data (15.2 MB/s per device), so the cache would be full after 3.52 s. The cache manager issues the next flush only after the last one's result, so the second ring half is never used (`runs/rates.md`, design review row 8). |
-| Every core-clock register within 8 LUT levels | Missed. `make depth` on the RTL of `a3f95fa`: 12 endpoints over 8 levels, all at 9 and all in the stripe engine. Eight are ring write enables (devices 0, 1, 6 and 7) behind the control's P and Q devices, and four are bits of the pair constants of a two-chunk solve in the voted store. The cache manager has none since the rebuild request and the lost devices are registered in its copies. On `98afe49` it was 37 (11 at 10, behind the register block's rebuild request). Indexing the pair table by the registered fields cleared the store bits but put other stripe engine registers at 9 (26 and 31 over in two syntheses), so it was not kept. The REBUILD op of `498b69b` had left 321 over, worst 14, before the registered steps of `a720777`. |
 | Upset campaign | `make upset` on `9aea340` (`runs/upset.md`): under traffic from both links with flushes and READs, every bit of all 9,330 voted copy bits of the netlist check (9,408 in the RTL), 972 synchronizer bits and 4,044 held-register bits, one bit of each of the 34,048 block RAM words and of all 16,777,216 SDRAM words; none unmasked except 149 held-register upsets, all on bits not loaded since the reset (known misses). Review rows 5 and 6 cases masked. Four of the six voted datapath sites fail silently with the vote planted away, and the planted copy faults are reported. SDRAM words are judged only where read in the window, and no rebuild runs, because REBUILD was merged after the run. Not rerun on the current RTL. |
 | Fallback to the golden image on the device | The boot addresses and the jump table are checked in the bitstreams, but the ECP5 behaviour they rely on (multi-boot BOOTADDR, jump table read at 0xFFFF00 after a failed configuration) is assumed from Project Trellis; the vendor's sysCONFIG guide was not read and nothing has run on hardware. A line from the payload processor to PROGRAMN is assumed on the board. |
 | Counter saturation at 0xFFFFFFFF | Not simulated (2^32 pulses); the register unit testbench prints it as NOT RUN |
@@ -167,12 +167,11 @@ rerun on the rebuild RTL.
   margin (0.21 ns setup, 0.22 ns hold) rests on the assumed primary clock insertion of 1.0 to 2.5 ns
   and an assumed DELAYG tap of 20 to 30 ps, and fails if the tap spread is wider than about ±31%.
   Neither figure has a vendor table or a measurement behind it.
-- The logic-depth check fails: 12 core-clock registers in the stripe engine sit behind 9 LUT levels
-  (the ring write enables and the pair constants of a two-chunk solve). Registered steps took the worst
-  paths from 14 down to 9, but the ones left move between the stripe engine's registers and its control
-  copies from one synthesis to the next, so the engine sits at the edge of the budget. Registering the
-  P and Q devices would cut the write enables, but it needs a proof that no result is written in the
-  clock after they change.
+- The logic-depth check passes, but 182 registers of the stripe engine's control copies sit at
+  exactly 8 LUT levels. The copies' voted state is a kept net, without which synthesis put 12 to 31 of
+  them at 9, so a change in the copies can still move some over the limit.
+- The stripe engine meets 120 MHz out of context on one of three seeds (113.34 to 120.70 MHz). The
+  misses are control copy paths of eight levels through a neighbour's vote, most of it routing.
 - Routing converges only with the eMMC channels spread over the device: channels 0 and 5 sit under
   the cache manager and channels 1 and 6 in the top corners, far from their pins, which the eMMC
   interface budget counts on every pin from the routed design. The input capture registers are fixed
@@ -275,9 +274,11 @@ rerun on the rebuild RTL.
   in them by rejecting every write until DEVICE_LOST comes and is then killed; a device that stops
   answering before it is declared lost is not tested, nor a core reset during a rebuild, nor the
   rebuild cases at NDATA = 9. A replaced device that never completes identification leaves the rebuild
-  waiting at stripe 0 with no time-out. A partial stripe with three lost devices and a dirty chunk on
-  one of them fails and stays dirty, and a full stripe with three lost devices is written without
-  SECTOR_LOST events. The per-channel reset that the rebuild uses goes from the core domain into the
+  waiting at stripe 0 with no time-out. A flush of a stripe with three lost devices reports the dirty
+  sectors of its lost data chunks lost and writes the rest, which the stripe engine unit cases show
+  on reference stripes; no top-level case loses a third device. A device lost while its stripe is
+  already being flushed is not part of that choice, so a partial stripe that then finds a dirty chunk
+  on it still fails with status 2 and stays dirty. The per-channel reset that the rebuild uses goes from the core domain into the
   eMMC reset synchronizers, a path that `flow/crossings.py` does not list.
 - Planted fault F06 in the stripe engine is missed by its case, seq_full_stripes, and is a known
   miss. It lets the loader put a chunk into a ring half while the chunk's device may still be writing

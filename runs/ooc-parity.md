@@ -309,3 +309,80 @@ At 90 MHz this path has 1.6 ns of slack. Meeting 120 MHz needs the RAM's output 
 register between the raw word and the syndrome, either of which adds a clock to every read of the
 shared wrapper and its users, and neither was made. `flow/endpoints.py` run on this routed netlist
 gives the same worst path (9.53 ns).
+
+## Read register, depth cuts and registered ports (5b257d3)
+
+The accumulator read was the worst path out of context, and the whole-design depth check failed on
+12 stripe engine registers at 9 LUT levels, so both were taken on together.
+
+- `ecc_ram_sdp` has a parameter READ_REGISTER (default off). With it the raw word passes a register
+  before the syndrome, and read data arrives three cycles after the read enable. The scrub
+  sequencer still samples the decode three clocks after leaving its waiting phase, so the wrapper
+  feeds it the read of the clock before: the sequencer sees the port busy unless the clock before
+  was a waiting clock in which the owner left the port idle. Both accumulator RAMs use it, and the
+  parity engine holds its decoded word for one more stage to meet the accumulator word.
+- The engine unit test plants a single error in a P word and a double error in a Q word while short
+  passes keep the port busy. Every report must come while the scrub address names the planted word.
+  With the port-busy input taken straight from the read enable it fails (4 reports at the wrong
+  address), and that copy is a row of `make mutant`.
+- The P and Q devices of a result leave the control as registered one-hot masks. A result written
+  in the clock before its mask register changes would go to the old device, and the stripe engine
+  testbench counts such writes (none in any case).
+- The engine's event and done outputs leave a held register behind the voters (`report_true`,
+  `report_inverted`, `report_reset`). The control takes the register's empty flag as its ev_ready,
+  so the merge's ev_ready ends in that register, and the done report waits for it to empty.
+
+Every other cut was found with the depth check itself, because the endpoints over the limit moved
+with each synthesis. The table lists the whole-design syntheses in order, with the stripe engine
+endpoints over 8 levels and what each one showed.
+
+| Synthesis | Over 8 | Where they were | Change that followed |
+|---|---|---|---|
+| 53e8d4a, before | 12 | ring write enables, pair table bits | P and Q masks, pair table on binary indices |
+| 2 | 21 | GF constants, control copies (`chunks`, `step`, `chunk`, `rd_issue`) | constants formed in the store, taken read cleared after the loader |
+| 3 | 6 | pair table, bitmap write data, offer flags (8.4) | pair table one-hot by binary, `lost_rest` registered |
+| 4 | 44 | 31 control copy registers, engine decode | one-hot base for the rotations, offer flags a clock later |
+| 5 | 14 | solve member walk, phase, pair table | `count_last` registered, kept table inputs |
+| 6 | 36 (with the voted state kept: 6) | control copies; ring word flags, bitmap encode, engine flags | voted state kept in each copy, kept update word, engine flags a stage later |
+| 7 | 2 | pair table terms fixed; ring word flags | flags from one-hot syndrome nibbles after the register |
+| 8 (5b257d3) | 0 | | |
+
+Synthesis 6 was run twice from the same RTL, once with `(* keep *)` on the copy's voted state, which
+cleared every control copy endpoint (36 to 6). Yosys had folded the vote into the next-state logic.
+
+```
+depth: 56255 endpoints on clk_core, LUT levels: 0:18507, 1:3555, 2:15575, 3:4261, 4:3746, 5:4713, 6:2975, 7:2143, 8:780
+PASS depth: every endpoint on clk_core within 8 LUT levels
+```
+
+The margin is thin. 210 stripe engine endpoints sit at exactly 8 levels, 182 of them in the control
+copies, so a later change in the copies can put some of them over again.
+
+Out of context, `make ooc SEED=n` on the RTL of 5b257d3 (LUT4 15,820, FF 6,684, DP16KD 16):
+
+| Seed | Before, a37800e | After, 5b257d3 | Worst path after |
+|---|---|---|---|
+| default | 104.91 MHz | not run | |
+| 1 | not run | 120.70 MHz | meets 120 MHz |
+| 2 | not run | 114.30 MHz | control copy B into copy C, 8 levels, 6.9 ns of route |
+| 3 | not run | 113.34 MHz | control copy C into copy A, 8 levels, 7.0 ns of route |
+
+```
+Info: Max frequency for clock 'clk_core': 120.70 MHz (PASS at 120.00 MHz)      seed 1
+ERROR: Max frequency for clock 'clk_core': 114.30 MHz (FAIL at 120.00 MHz)     seed 2
+ERROR: Max frequency for clock 'clk_core': 113.34 MHz (FAIL at 120.00 MHz)     seed 3
+```
+
+The accumulator read no longer appears among the worst paths. Intermediate netlists placed on seed 1
+at 119.03, 117.33, 113.68 and 118.36 MHz, and their worst paths were the pair table (twice), the chained
+lowest-bit search of the solve plan and the command load of the store, each removed afterwards.
+
+## Not met and not checked
+
+- 120 MHz holds on one of three seeds, not the two that the target asks for. The misses are paths
+  from one control copy through its neighbour's vote into the next state, eight LUT levels with
+  about 80% of the delay in routing.
+- The seeds of the RTL before these changes were not placed again, so the before column has only
+  the default-seed figure of a37800e.
+- The upset campaign was not run. The event register is a new held register and the control state
+  gained 70 bits (555 to 625 per copy), so its site list has changed.
