@@ -330,6 +330,12 @@ module stripe_engine_tb #(
     last_done_lost = se_done_lost;
   end
 
+  // Every SECTOR_LOST of a stripe is taken before its done report.
+  int done_before_event = 0;
+
+  always @(negedge clk)
+    if (se_done_valid && ev_valid && ev_code == 8'd2) done_before_event++;
+
   always @(negedge clk) begin
     if (se_done_valid) begin
       done_status.push_back(se_done_status);
@@ -1320,6 +1326,7 @@ module stripe_engine_tb #(
     check("P and Q results written to the rings", result_writes > 0);
     check("no result written in the clock before its device register changes", stale_targets == 0);
     check("lost bitmap unchanged in the clock before each done report", moved_lost == 0);
+    check("no done report while a SECTOR_LOST waits on the event port", done_before_event == 0);
 
     $display("stripe_engine_tb NDATA=%0d: %0d passed, %0d failed", NDATA, passed, failed);
     if (failed != 0) $fatal(1, "stripe_engine_tb failed");

@@ -95,6 +95,19 @@ the build folder, the same test maps to four DP16KD and 852 LUT4 instead of 1025
 that attribute, because a port B read of the word port A writes in the same cycle is undefined in the
 hardware anyway. `ecc_ram_sdp` at 1024 by 72 maps to four DP16KD and 638 LUT4.
 
+The stripe engine unit tests pass at NDATA 8 and 9 (229 of 229, engine 20 of 20, event merge 8 of
+8), and `make tb` on 5b257d3 passes its 15 model self-tests and 31 of 31 cases. The new checks were
+seen to fail on planted copies (`make mutant` rows 22 to 25): the scrub port-busy input (1 failure),
+the three-lost drop switched off (17), the done report not waiting for the event register (1, the
+check that no done report comes while a SECTOR_LOST waits on the event port), and SETTLE cut to one
+clock (4, among them the stale device register check). The other 21 rows were not rerun.
+
+A trial merge with main at b2aa7ab passed the stripe engine and event merge tests, `make tmr-check`
+(29 held registers) and `make tb` (15 model self-tests, 34 of 34 cases), but `make depth` found 6
+endpoints at 9 levels outside the stripe engine: the lock table RAM's bypass select behind the cache
+manager copies and the link A command copies behind the RX FIFO decode. Neither path was changed
+here, and the merge was not kept on this branch.
+
 ## Not met and not checked
 
 - 120 MHz is missed (78.77 MHz, below the 89.58 MHz of the first version). The misses are paths from the
