@@ -113,14 +113,14 @@ module cache_manager
   // TRIPLICATED CONTROL
   logic [STATE_BITS-1:0]       state_a, state_b, state_c;
   logic [2:0][OUT_BITS-1:0]    outs;
-  logic [2:0]                  keep_loads;
+  logic [2:0][1:0]             keep_loads;
   // The port fields of the copy outputs are left unused, because the port controls are voted below.
   /* verilator lint_off UNUSEDSIGNAL */
   cm_out_t                     ctl;
   /* verilator lint_on UNUSEDSIGNAL */
   cm_load_t                    load;
   cm_access_t                  dir;
-  logic                        keep_load;
+  logic [1:0]                  keep_load;
   logic                        read_single, read_double, scrub_single, scrub_double;
 
   logic                        lk_result, lk_granted;
@@ -206,34 +206,41 @@ module cache_manager
 
   tmr_vote #(.WIDTH($bits(port_t))) vote_port (.a(port_copies[0]), .b(port_copies[1]), .c(port_copies[2]), .y(port));
 
-  tmr_vote #(.WIDTH(1)) vote_keep_load (.a(keep_loads[0]), .b(keep_loads[1]), .c(keep_loads[2]), .y(keep_load));
+  tmr_vote #(.WIDTH(2)) vote_keep_load (.a(keep_loads[0]), .b(keep_loads[1]), .c(keep_loads[2]), .y(keep_load));
   tmr_vote #(.WIDTH(ACC_BITS)) vote_access (
     .a(state_a[ACC_BITS-1:0]), .b(state_b[ACC_BITS-1:0]), .c(state_c[ACC_BITS-1:0]), .y(dir)
   );
 
-  // KEEP BITMAP
-  // Sectors a flush left dirty, or the lost ones of a failed flush, until its FLUSH_DONE pass. The
-  // bitmap is datapath, held in three registers and voted. The registers differ in their reset value
-  // only, because Yosys merges flip-flops with one input, and only the pass after an engine result
-  // reads them.
-  logic [SPS-1:0] keep_in, keep;
-  (* keep *) logic [SPS-1:0] keep_plain, keep_reset, keep_set;
+  // KEEP BITMAPS
+  // Sectors a flush left dirty, or the lost ones of a failed flush, until its FLUSH_DONE pass, one
+  // bitmap per run record. The bitmaps are datapath, held in three registers and voted. The registers
+  // differ in their reset value only, because Yosys merges flip-flops with one input, and only the
+  // pass after an engine result reads them.
+  logic [SPS-1:0]            keep_in, keep;
+  logic [1:0][SPS-1:0]       keeps;
+  (* keep *) logic [1:0][SPS-1:0] keep_plain, keep_reset, keep_set;
 
   assign keep_in = (se_done_status == 2'd2) ? se_done_lost : (se_done_dirty & ~se_done_lost);
 
   always_ff @(posedge clk)
-    if (keep_load) keep_plain <= keep_in;
+    for (int r = 0; r < 2; r++)
+      if (keep_load[r]) keep_plain[r] <= keep_in;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       keep_reset <= '0;
       keep_set   <= '1;
-    end else if (keep_load) begin
-      keep_reset <= keep_in;
-      keep_set   <= keep_in;
+    end else begin
+      for (int r = 0; r < 2; r++)
+        if (keep_load[r]) begin
+          keep_reset[r] <= keep_in;
+          keep_set[r]   <= keep_in;
+        end
     end
 
-  tmr_vote #(.WIDTH(SPS)) vote_keep (.a(keep_plain), .b(keep_reset), .c(keep_set), .y(keep));
+  tmr_vote #(.WIDTH(2 * SPS)) vote_keep (.a(keep_plain), .b(keep_reset), .c(keep_set), .y(keeps));
+
+  assign keep = keeps[ctl.keep_select];
 
   // ADDRESS RECORDS
   // Tags, sectors, the divider words and the FLUSH sequence numbers steer no decision, so they are
@@ -246,6 +253,7 @@ module cache_manager
     logic [TW-1:0]        job_tag;
     logic [7:0]           job_sector;
     logic [TW-1:0]        flush_tag;
+    logic [1:0][TW-1:0]   run_tag;    // tag of the flush in each engine slot
     logic [27:0]          div_num;
     logic [9:0]           div_rem;
     logic [1:0][15:0]     pending_seq;
@@ -294,6 +302,7 @@ module cache_manager
 
     case (ctl.steer.job_source)
       JOB_FLUSH: n.job_tag = record.flush_tag;
+      JOB_RUN:   n.job_tag = record.run_tag[ctl.steer.job_link];
       JOB_LINK: begin
         n.job_tag    = record.link_tag[ctl.steer.job_link];
         n.job_sector = record.link_sector[ctl.steer.job_link];
@@ -303,6 +312,10 @@ module cache_manager
 
     if (ctl.steer.flush_load)
       n.flush_tag = ctl.steer.flush_from_job ? record.job_tag : way_tag[ctl.flush_way];
+
+    // The scheduler starts no new flush within a clock of a take, so the flush tag still holds.
+    for (int r = 0; r < 2; r++)
+      if (ctl.steer.run_load[r]) n.run_tag[r] = record.flush_tag;
 
     for (int l = 0; l < 2; l++)
       n.grant_addr[l] = sector_addr(record_link_set[l], ctl.link_way[l], record.link_sector[l]);
@@ -381,19 +394,20 @@ module cache_manager
   assign sd_req_bursts = 8'd7;
 
   // STRIPE ENGINE
-  // A flush command takes its bitmap from the set buffer, which holds still until the command is taken.
+  // A partial flush takes its bitmap from the set buffer, which holds still until the command is taken.
+  // A full flush has every bit set and leaves the set buffer to the pipeline.
   assign se_cmd_valid  = port.se_valid;
   assign se_cmd_op     = ctl.se_rebuild ? 2'd3 : !ctl.se_flush ? 2'd2 : ctl.se_full ? 2'd0 : 2'd1;
   logic [STRIPE_BITS-1:0] command_stripe;
 
   always_comb
     if (ctl.se_rebuild)    command_stripe = port.rebuild.progress;
-    else if (ctl.se_flush) command_stripe = stripe_of(record.job_tag, ctl.job_set);
+    else if (ctl.se_flush) command_stripe = stripe_of(record.flush_tag, ctl.flush_set);
     else                   command_stripe = stripe_of(record.link_tag[ctl.se_link], record_link_set[ctl.se_link]);
 
   assign se_cmd_stripe = 32'(command_stripe);
-  assign se_cmd_slot   = ctl.se_flush ? 11'({ctl.job_set, ctl.job_way}) : '0;
-  assign se_cmd_dirty  = ctl.se_flush ? way_bitmap : '0;
+  assign se_cmd_slot   = ctl.se_flush ? 11'({ctl.flush_set, ctl.flush_way}) : '0;
+  assign se_cmd_dirty  = !ctl.se_flush ? '0 : ctl.se_full ? '1 : way_bitmap;
   assign se_cmd_sector = ctl.se_flush ? '0 : record.link_sector[ctl.se_link];
   assign se_cmd_link   = ctl.se_link;
 

@@ -16,7 +16,7 @@ module cache_manager_ctl
   input  logic [STATE_BITS-1:0]  state_other1,
   output logic [STATE_BITS-1:0]  state_q,          // {state, registered lock and directory controls}
   output logic [OUT_BITS-1:0]    outs,
-  output logic                   keep_load,        // engine result of a flush into the keep bitmap
+  output logic [1:0]             keep_load,        // engine result of a flush into its record's keep bitmap
 
   // LINKS
   input  logic [1:0]             cm_req_valid,
@@ -112,7 +112,7 @@ module cache_manager_ctl
     c.acc_way          = s.job.way;
     c.mod_op           = s.job.op;
     c.mod_touch        = s.job.touch;
-    c.mod_failed       = s.flush.failed;
+    c.mod_failed       = s.run[s.job.record].failed;
 
     case (s.job.phase)
       J_INIT: begin
@@ -170,7 +170,8 @@ module cache_manager_ctl
 
   always_comb begin
     logic [1:0]  pick;
-    logic        wake, sd_busy, se_free, div_free;
+    logic        wake, sd_busy, se_free, div_free, room, run_room;
+    logic        done_user, done_slot, done_record, run_pick, run_take;
     logic [1:0]  want, want_div, se_held;
     logic [3:0]  candidates;
     logic [17:0] age_sum;
@@ -185,6 +186,13 @@ module cache_manager_ctl
     wake        = 1'b0;
     sd_busy     = 1'b0;
     se_free     = 1'b0;
+    room        = 1'b0;
+    run_room    = 1'b0;
+    done_user   = 1'b0;
+    done_slot   = 1'b0;
+    done_record = 1'b0;
+    run_pick    = 1'b0;
+    run_take    = 1'b0;
     div_free    = 1'b0;
     want        = '0;
     want_div    = '0;
@@ -205,7 +213,7 @@ module cache_manager_ctl
     next.lock_granted = lk_granted;
     out               = '0;
     load              = '0;
-    keep_load         = 1'b0;
+    keep_load         = '0;
 
     for (int l = 0; l < 2; l++) next.link[l].grant = 1'b0;
 
@@ -315,30 +323,39 @@ module cache_manager_ctl
       end
 
     // STRIPE ENGINE
-    // A command waits for a free engine, a flush from the pipeline first. A link's flash read that is
-    // on the port ignores a cancel until it is taken, and its grant then answers the cancel.
+    // A command waits for a free engine slot, a flush first. A link's flash read that is on the port
+    // ignores a cancel until it is taken, and its grant then answers the cancel. A flush taken by the
+    // engine moves into a free run record, which frees the scheduler for the next flush.
+    run_take = state_vote.run[0].busy || state_vote.run[0].done;
     if (state_vote.se_valid && se_cmd_ready) begin
-      next.se_valid    = 1'b0;
-      next.engine_busy = 1'b1;
+      next.se_valid                             = 1'b0;
+      next.engine.busy[state_vote.engine.tail]  = 1'b1;
+      next.engine.tail                          = !state_vote.engine.tail;
       if (state_vote.se_rebuild) begin
-        next.engine_user = 2'd3;
+        next.engine.user[state_vote.engine.tail] = 2'd3;
       end else if (state_vote.se_flush) begin
         next.pulse.count_flush = 1'b1;
-        next.engine_user = 2'd2;
-        next.flush.phase = FS_RUN;
-        next.flush.entry = state_vote.job.entry;
+        next.engine.user[state_vote.engine.tail]   = 2'd2;
+        next.engine.record[state_vote.engine.tail] = run_take;
+        next.run[run_take] = '{busy: 1'b1, done: 1'b0, swept: state_vote.flush.swept, failed: 1'b0,
+                               set: state_vote.flush.set, way: state_vote.flush.way,
+                               entry: state_vote.flush.entry};
+        next.steer.run_load[run_take] = 1'b1;
+        next.flush.phase = FS_IDLE;
       end else begin
-        next.engine_user = 2'(state_vote.se_link);
+        next.engine.user[state_vote.engine.tail] = 2'(state_vote.se_link);
       end
     end
 
     // A flush and a rebuild stripe that both wait take turns. No command starts while the rebuild
     // start waits for the engine or the replaced devices' channels are reset. The identification
     // that follows takes milliseconds, and commands go on meanwhile, because the replaced devices
-    // already count as lost.
-    se_free = !state_vote.se_valid && !state_vote.engine_busy &&
-              state_vote.rebuild.phase != RB_CHECK && !state_vote.rebuild.reinit;
-    if (se_free && state_vote.job.phase == J_ISSUE &&
+    // already count as lost. A flush also needs a run record, which frees with its FLUSH_DONE pass.
+    room     = !state_vote.engine.busy[state_vote.engine.tail];
+    run_room = !(state_vote.run[0].busy || state_vote.run[0].done) || !(state_vote.run[1].busy || state_vote.run[1].done);
+    se_free  = !state_vote.se_valid && room &&
+               state_vote.rebuild.phase != RB_CHECK && !state_vote.rebuild.reinit;
+    if (se_free && run_room && state_vote.flush.phase == FS_ISSUE &&
         !state_vote.rebuild.first) begin
       se_free           = 1'b0;
       next.se_valid     = 1'b1;
@@ -364,22 +381,31 @@ module cache_manager_ctl
 
     // The engine result is registered before it moves the flush or the link on, because it arrives
     // through the engine's voter. Only the keep bitmap and the failed flag take it in its own clock.
-    if (se_done_valid && state_vote.engine_busy && !state_vote.engine_done) begin
+    done_slot   = state_vote.engine.head;
+    done_record = state_vote.engine.record[done_slot];
+    if (se_done_valid && state_vote.engine.busy[done_slot] && !state_vote.engine_done) begin
       next.engine_done = 1'b1;
-      if (state_vote.engine_user == 2'd3 && (se_done_status == 2'd1 || se_done_status == 2'd2))
+      if (state_vote.engine.user[done_slot] == 2'd3 && (se_done_status == 2'd1 || se_done_status == 2'd2))
         next.rebuild.failed = 1'b1;
-      if (state_vote.engine_user == 2'd2) begin
-        keep_load         = 1'b1;
-        next.flush.failed = se_done_status == 2'd2;
+      if (state_vote.engine.user[done_slot] == 2'd2) begin
+        keep_load[done_record]       = 1'b1;
+        next.run[done_record].failed = se_done_status == 2'd2;
       end
     end
 
     if (state_vote.engine_done) begin
-      next.engine_done = 1'b0;
-      next.engine_busy = 1'b0;
-      if (state_vote.engine_user == 2'd3)      next.rebuild.phase = RB_DONE;
-      else if (state_vote.engine_user == 2'd2) next.flush.phase = FS_DONE;
-      else                                     next.link[state_vote.engine_user[0]].phase = LINK_RELEASE;
+      done_user = state_vote.engine.user[done_slot] == 2'd2;
+      next.engine_done            = 1'b0;
+      next.engine.busy[done_slot] = 1'b0;
+      next.engine.head            = !done_slot;
+      if (state_vote.engine.user[done_slot] == 2'd3) begin
+        next.rebuild.phase = RB_DONE;
+      end else if (done_user) begin
+        next.run[done_record].busy = 1'b0;
+        next.run[done_record].done = 1'b1;
+      end else begin
+        next.link[state_vote.engine.user[done_slot][0]].phase = LINK_RELEASE;
+      end
     end
 
     // FLUSH TARGET
@@ -415,6 +441,7 @@ module cache_manager_ctl
       next.sweep.pointer   = '0;
       next.sweep.visited   = 1'b0;
       next.sweep.done_ways = '0;
+      next.sweep.closing   = 1'b0;
       next.sweep.all       = sweep_links != 2'b00;
       next.sweep.age       = state_vote.age_pending;
       next.sweep.links     = sweep_links;
@@ -423,6 +450,16 @@ module cache_manager_ctl
       next.full_pending    = state_vote.full_pending && !resume;
       for (int l = 0; l < 2; l++)
         load.sweep_take[l] = sweep_links[l];
+    end
+
+    // SWEEP END
+    // A sweep that has visited every set ends when none of the flushes it started is still on the
+    // engine or waiting for its FLUSH_DONE pass, so FLUSH_DONE follows them. Other flushes may go on.
+    if (state_vote.sweep.active && state_vote.sweep.closing &&
+        !state_vote.run[0].swept && !state_vote.run[1].swept) begin
+      next.sweep.active  = 1'b0;
+      next.sweep.closing = 1'b0;
+      next.event_valid   = state_vote.event_valid | state_vote.sweep.links;
     end
 
     // EVENTS
@@ -468,7 +505,7 @@ module cache_manager_ctl
           next.rebuild.devices = '0;
           next.rebuild.running = 1'b0;
           next.rebuild.phase   = RB_IDLE;
-        end else if (!state_vote.se_valid && !state_vote.engine_busy) begin
+        end else if (!state_vote.se_valid && state_vote.engine.busy == 2'b00) begin
           next.rebuild.clear    = state_vote.rebuild.devices;
           next.rebuild.running  = 1'b1;
           next.rebuild.reinit   = 1'b1;
@@ -528,15 +565,18 @@ module cache_manager_ctl
           next.job.kind  = JK_INIT;
           next.job.set   = '0;
           next.job.phase = J_INIT;
-        end else if (state_vote.flush.phase == FS_DONE) begin
+        end else if (state_vote.run[0].done || state_vote.run[1].done) begin
+          run_pick        = !state_vote.run[0].done;
           next.job.kind   = JK_FLUSH_DONE;
           next.job.who    = 2'd2;
-          next.job.set    = state_vote.flush.set;
-          next.job.way    = state_vote.flush.way;
-          next.job.entry  = state_vote.flush.entry;
+          next.job.set    = state_vote.run[run_pick].set;
+          next.job.way    = state_vote.run[run_pick].way;
+          next.job.entry  = state_vote.run[run_pick].entry;
+          next.job.record = run_pick;
           next.job.window = 1'b1;
           next.job.phase  = J_READ;
-          next.steer.job_source = JOB_FLUSH;
+          next.steer.job_source = JOB_RUN;
+          next.steer.job_link   = run_pick;
         end else if (state_vote.link[0].phase == LINK_MOVED || state_vote.link[1].phase == LINK_MOVED) begin
           pick = (state_vote.link[0].phase == LINK_MOVED) ? 2'd0 : 2'd1;
           next.job.kind   = JK_WRITE_DONE;
@@ -561,7 +601,7 @@ module cache_manager_ctl
           next.job.who   = 2'd3;
           next.job.entry = state_vote.rebuild.entry;
           next.job.phase = J_RELEASE;
-        end else if (state_vote.flush.phase == FS_TARGET && !state_vote.engine_busy &&
+        end else if (state_vote.flush.phase == FS_TARGET && room && run_room &&
                      !state_vote.rebuild.first &&
                      state_vote.link[0].phase != LINK_ENGINE_WAIT && state_vote.link[1].phase != LINK_ENGINE_WAIT) begin
           next.job.kind   = JK_FLUSH;
@@ -597,7 +637,7 @@ module cache_manager_ctl
           next.link[pick[0]].phase = LINK_PIPE;
           next.steer.job_source    = JOB_LINK;
           next.steer.job_link      = pick[0];
-        end else if (state_vote.sweep.active && state_vote.flush.phase == FS_IDLE) begin
+        end else if (state_vote.sweep.active && !state_vote.sweep.closing && state_vote.flush.phase == FS_IDLE) begin
           next.job.kind   = JK_SWEEP;
           next.job.who    = 2'd2;
           next.job.set    = state_vote.sweep.pointer;
@@ -678,6 +718,7 @@ module cache_manager_ctl
                 next.flush.phase   = FS_NEW;
                 next.flush.set     = state_vote.job.set;
                 next.flush.way     = way_flags.fullest;
+                next.flush.swept   = 1'b0;
                 next.steer.flush_load     = 1'b1;
                 next.pulse.count_eviction = 1'b1;
               end
@@ -717,6 +758,7 @@ module cache_manager_ctl
               next.flush.phase = FS_NEW;
               next.flush.set   = state_vote.job.set;
               next.flush.way   = state_vote.job.way;
+              next.flush.swept = 1'b0;
               next.steer.flush_load     = 1'b1;
               next.steer.flush_from_job = 1'b1;
             end
@@ -729,6 +771,7 @@ module cache_manager_ctl
               next.job.window = 1'b0;
               next.job.after  = AFTER_ISSUE;
               next.job.full   = way_flags.full[state_vote.job.way];
+              next.flush.full = way_flags.full[state_vote.job.way];
             end else begin
               next.job.after = AFTER_FLUSH_END;
               next.job.phase = J_RELEASE;
@@ -753,6 +796,7 @@ module cache_manager_ctl
               next.flush.phase      = FS_NEW;
               next.flush.set        = state_vote.job.set;
               next.flush.way        = first_way(candidates);
+              next.flush.swept      = 1'b1;
               next.sweep.done_ways  = state_vote.sweep.done_ways | (4'b0001 << first_way(candidates));
               next.steer.flush_load = 1'b1;
             end else if (int'(state_vote.sweep.pointer) != NSETS - 1) begin
@@ -760,8 +804,7 @@ module cache_manager_ctl
               next.sweep.visited   = 1'b0;
               next.sweep.done_ways = '0;
             end else begin
-              next.sweep.active = 1'b0;
-              next.event_valid  = state_vote.event_valid | state_vote.sweep.links;
+              next.sweep.closing = 1'b1;
             end
           end
 
@@ -789,7 +832,12 @@ module cache_manager_ctl
               next.link[state_vote.job.who[0]].way   = state_vote.job.way;
               next.link[state_vote.job.who[0]].entry = state_vote.job.entry;
             end
-            AFTER_ISSUE:            next.job.phase = J_ISSUE;
+            // A full flush needs nothing from the set buffer, so the pipeline goes on while its command waits.
+            AFTER_ISSUE: begin
+              next.flush.phase = FS_ISSUE;
+              next.flush.entry = state_vote.job.entry;
+              next.job.phase   = state_vote.job.full ? J_IDLE : J_ISSUE;
+            end
             AFTER_WAIT, AFTER_DONE: next.job.phase = J_RELEASE;
             AFTER_FLUSH_END: begin
               next.job.phase = J_RELEASE;
@@ -801,9 +849,10 @@ module cache_manager_ctl
         end
       end
 
-      // The command leaves from the stripe engine section above. The phase ends the clock after the
-      // engine takes it, which keeps the engine's ready out of the directory controls.
-      J_ISSUE: if (state_vote.flush.phase == FS_RUN) next.job.phase = J_IDLE;
+      // A partial flush takes its bitmap from the set buffer, so the pipeline holds it until the engine
+      // takes the command. The phase ends the clock after the take, which keeps the engine's ready out
+      // of the directory controls.
+      J_ISSUE: if (state_vote.flush.phase != FS_ISSUE) next.job.phase = J_IDLE;
 
       // Every release wakes every waiting requester, which then runs again from the lock.
       J_RELEASE: begin
@@ -813,7 +862,11 @@ module cache_manager_ctl
           JK_RELEASE:
             next.link[state_vote.job.who[0]].phase =
               (state_vote.link[state_vote.job.who[0]].phase == LINK_CANCEL_RELEASE) ? LINK_CANCELLED : LINK_DONE;
-          JK_FLUSH, JK_FLUSH_DONE: next.flush.phase = FS_IDLE;
+          JK_FLUSH: next.flush.phase = FS_IDLE;
+          JK_FLUSH_DONE: begin
+            next.run[state_vote.job.record].done  = 1'b0;
+            next.run[state_vote.job.record].swept = 1'b0;
+          end
           JK_REBUILD_RELEASE: begin
             next.rebuild.phase    = RB_NEXT;
             next.rebuild.progress = state_vote.rebuild.progress + 1'b1;
@@ -856,7 +909,9 @@ module cache_manager_ctl
     // STATUS
     next.pulse.idle = state_vote.init_done && state_vote.job.phase == J_IDLE && !state_vote.divider.busy &&
                       state_vote.link[0].phase == LINK_IDLE && state_vote.link[1].phase == LINK_IDLE &&
-                      state_vote.flush.phase == FS_IDLE && !state_vote.sweep.active && !state_vote.engine_busy &&
+                      state_vote.flush.phase == FS_IDLE && !state_vote.sweep.active &&
+                      state_vote.engine.busy == 2'b00 && !state_vote.run[0].done && !state_vote.run[1].done &&
+                      !state_vote.run[0].busy && !state_vote.run[1].busy &&
                       state_vote.flush_pending == 2'b00 && !state_vote.age_pending &&
                       state_vote.rebuild.phase == RB_IDLE;
 
@@ -870,9 +925,9 @@ module cache_manager_ctl
     out.se_flush    = state_vote.se_flush;
     out.se_rebuild  = state_vote.se_rebuild;
     out.se_link     = state_vote.se_link;
-    out.se_full     = state_vote.job.full;
-    out.job_set     = state_vote.job.set;
-    out.job_way     = state_vote.job.way;
+    out.se_full     = state_vote.flush.full;
+    out.flush_set   = state_vote.flush.set;
+    out.keep_select = state_vote.job.record;
     out.ev_valid    = state_vote.event_valid;
     out.dirty_slots = state_vote.dirty_slots;
     out.flush_way   = state_vote.flush.way;

@@ -139,17 +139,42 @@ package cache_pkg;
     logic                   touch;
     after_t                 after;
     logic                   full;
+    logic                   record;     // run record of a FLUSH_DONE pass
   } job_t;
 
-  typedef enum logic [2:0] {FS_IDLE, FS_NEW, FS_TARGET, FS_WAIT, FS_RUN, FS_DONE} flush_phase_t;
+  // FLUSHES
+  // The flush scheduler works on one new flush at a time. Its command waits in ISSUE, and the engine's
+  // take moves it into a free run record, so the next flush can start while the engine holds two.
+  typedef enum logic [2:0] {FS_IDLE, FS_NEW, FS_TARGET, FS_WAIT, FS_ISSUE} flush_phase_t;
 
   typedef struct packed {
     flush_phase_t           phase;
     logic [SETW_MAX-1:0]    set;
     logic [1:0]             way;
     logic [LOCK_IW-1:0]     entry;
-    logic                   failed;
+    logic                   full;       // every sector dirty, the command needs no set buffer
+    logic                   swept;      // started by the running sweep
   } flusher_t;
+
+  typedef struct packed {
+    logic                   busy;       // on the engine
+    logic                   done;       // engine result in, FLUSH_DONE pass waiting
+    logic                   swept;
+    logic                   failed;
+    logic [SETW_MAX-1:0]    set;
+    logic [1:0]             way;
+    logic [LOCK_IW-1:0]     entry;
+  } flush_run_t;
+
+  // Engine slots in command order. The engine reports its results oldest first, so a result always
+  // belongs to the head slot.
+  typedef struct packed {
+    logic [1:0]             busy;
+    logic [1:0][1:0]        user;       // link 0, link 1, flush 2, rebuild 3
+    logic [1:0]             record;     // run record of a flush
+    logic                   head;
+    logic                   tail;
+  } engine_slots_t;
 
   // REBUILD SWEEP
   // CHECK tests a DEVICE_REPLACE request against the lost devices, INIT holds the channels of the
@@ -192,6 +217,7 @@ package cache_pkg;
     logic                   age;
     logic [3:0]             done_ways;
     logic [1:0]             links;      // links whose FLUSH this sweep answers
+    logic                   closing;    // every set visited, waiting for the sweep's flushes
   } sweep_t;
 
   // Port pulses and flags that an input or a decision makes, registered one clock after it.
@@ -214,7 +240,7 @@ package cache_pkg;
   // ADDRESS RECORDS
   // Tags, sectors, divider words and sequence numbers are datapath registers of the unit top. The
   // copies steer their loads with these controls, made from the voted state and the inputs.
-  typedef enum logic [1:0] {JOB_KEEP, JOB_FLUSH, JOB_LINK} job_source_t;
+  typedef enum logic [1:0] {JOB_KEEP, JOB_FLUSH, JOB_LINK, JOB_RUN} job_source_t;
 
   typedef struct packed {
     logic [1:0]             req_take;   // LBA into the divider and the link's sector
@@ -230,9 +256,10 @@ package cache_pkg;
   // which keeps the decision logic out of the record registers. Nothing reads the new tag earlier.
   typedef struct packed {
     job_source_t            job_source;
-    logic                   job_link;
+    logic                   job_link;   // link, or run record for JOB_RUN
     logic                   flush_load;
     logic                   flush_from_job;
+    logic [1:0]             run_load;   // flush tag into the run record of an engine take
   } cm_steer_t;
 
   typedef struct packed {
@@ -240,6 +267,7 @@ package cache_pkg;
     divider_t               divider;
     job_t                   job;
     flusher_t               flush;
+    flush_run_t [1:0]       run;
     sweep_t                 sweep;
     rebuilder_t             rebuild;
     cm_pulse_t              pulse;
@@ -253,9 +281,8 @@ package cache_pkg;
     logic                   full_pending;   // a full slot was left while flush_auto was low
     logic [16:0]            ms_count;
     logic [16:0]            age_acc;
-    logic                   engine_busy;
+    engine_slots_t          engine;
     logic                   engine_done;    // engine result seen, acted on one clock later
-    logic [1:0]             engine_user;
     logic [1:0]             req_ready;  // registered ready of each link port
     logic                   div_turn;   // link whose request the divider takes first
     logic                   sd_valid;   // SDRAM read request held until taken
@@ -282,10 +309,10 @@ package cache_pkg;
     logic                   se_rebuild;
     logic                   se_link;
     logic                   se_full;
-    logic [SETW_MAX-1:0]    job_set;
-    logic [1:0]             job_way;
     logic [1:0][1:0]        link_way;
+    logic [SETW_MAX-1:0]    flush_set;
     logic [1:0]             flush_way;
+    logic                   keep_select; // run record whose keep bitmap the directory takes
     logic [1:0]             ev_valid;
     logic [11:0]            dirty_slots;
     cm_steer_t              steer;
