@@ -569,11 +569,173 @@
     check(dirty_slots == 12'd0, "no dirty slot after the enable returns");
   endtask
 
+  // TWO FLUSHES ON THE ENGINE
+  // Three partial stripes under one host FLUSH with the engine held: two flushes go on, both stripes
+  // stay locked, and the third waits. One result fails and the other is degraded with a kept sector,
+  // so each result must reach its own record, keep bitmap and FLUSH_DONE pass. The stripes sit in the
+  // last three sets, so the sweep has visited every set while two of its flushes are still on the
+  // engine, and FLUSH_DONE must wait for them.
+  task automatic case_two_flushes(input bit fail_first);
+    bit     done;
+    int     seq, t;
+    longint first, second, third;
+    longint base = 3 * NSETS - 3;
+    logic [1:0] status_first, status_second;
+    test_name = fail_first ? "two_flushes_first_fails" : "two_flushes_second_fails";
+    clean_cache(0);
+    engine_depth = 2;
+    engine_delay = 2000;
+    link_write(0, lba_of(base, 3), 401, done);
+    link_write(1, lba_of(base + 1, 4), 402, done);
+    link_write(0, lba_of(base + 2, 5), 403, done);
+    engine_ops.delete();
+    engine_done_order.delete();
+    engine_most = 0;
+    engine_hold = 1;
+    link_flush(1, seq);
+    t = 0;
+    while (engine_queue.size() < 2 && t < 20000) begin
+      @(posedge clk);
+      t++;
+    end
+    check(engine_queue.size() == 2, "second flush taken while the first is on the engine");
+    repeat (2000) @(posedge clk);
+    check(engine_ops.size() == 2, "no third command while two are on the engine");
+    first  = engine_queue[0].stripe;
+    second = engine_queue[1].stripe;
+    third  = 3 * base + 3 - first - second;
+
+    // Lost and kept sectors for each stripe
+    status_first  = fail_first ? 2'd2 : 2'd3;
+    status_second = fail_first ? 2'd3 : 2'd2;
+    engine_plan[first]  = '{keep: '0, lost: '0, status: status_first};
+    engine_plan[second] = '{keep: '0, lost: '0, status: status_second};
+    engine_plan[second].keep[second - base + 3] = fail_first;
+    engine_plan[first].keep[first - base + 3]   = !fail_first;
+
+    // A write to a stripe on the engine waits for its FLUSH_DONE pass.
+    fork
+      link_write(0, lba_of(first, 9), 404, done);
+      begin
+        repeat (3000) @(posedge clk);
+        check(holder.exists(first) && holder[first] == 2, "write waits while its stripe is on the engine");
+        engine_hold = 0;
+      end
+    join
+    check(done, "write to the flushed stripe granted after its FLUSH_DONE pass");
+    wait_flush_done(1, seq, 200000);
+    check(engine_done_order.size() >= 3 && engine_done_order[0] == first && engine_done_order[1] == second &&
+          engine_done_order[2] == third, "results in command order");
+    check(engine_most == 2, $sformatf("at most two commands on the engine, %0d seen", engine_most));
+    // The failed stripe stays dirty and the degraded one keeps its sector, while the third is clean.
+    check(dirty_slots == 12'd2, $sformatf("failed and kept stripes stay dirty, %0d dirty slots", dirty_slots));
+    clean_cache(0);
+    check(dirty_slots == 12'd0, "kept and failed sectors flushed by the next FLUSH");
+    engine_depth = 1;
+    engine_delay = 200;
+    wait_idle(4000);
+  endtask
+
+  // Four dirty ways of one set are flushed by a host FLUSH, two at a time, and a write to a fifth
+  // stripe of the set needs an eviction while both are on the engine.
+  task automatic case_eviction_behind_flushes();
+    bit     done, done_write;
+    int     seq, t;
+    longint s [5];
+    test_name = "eviction_behind_flushes";
+    clean_cache(0);
+    engine_depth = 2;
+    for (int w = 0; w < 5; w++) s[w] = 70 + w * NSETS;
+    for (int w = 0; w < 4; w++) link_write(w % 2, lba_of(s[w], 2 * w), 410 + w, done);
+    engine_ops.delete();
+    engine_most = 0;
+    engine_hold = 1;
+    link_flush(0, seq);
+    t = 0;
+    while (engine_queue.size() < 2 && t < 40000) begin
+      @(posedge clk);
+      t++;
+    end
+    check(engine_queue.size() == 2, "two flushes of the set on the engine");
+    fork
+      link_write(1, lba_of(s[4], 7), 415, done_write, 200000);
+      begin
+        repeat (4000) @(posedge clk);
+        check(!done_write, "write to the full set waits while its ways are flushed");
+        engine_hold = 0;
+      end
+    join
+    check(done_write, "write to the full set granted after the flushes");
+    wait_flush_done(0, seq, 200000);
+    check(engine_most == 2, "two flushes on the engine at once");
+    clean_cache(1);
+    check(dirty_slots == 12'd0, "set clean after the next FLUSH");
+    engine_depth = 1;
+    wait_idle(4000);
+  endtask
+
+  // A READ of a clean sector and a rebuild stripe meet stripes that are on the engine. The engine
+  // model fails any command on a stripe that another command holds, and the READ must wait for the
+  // lock.
+  task automatic case_read_and_rebuild_behind_flushes();
+    bit done, done_read;
+    int seq, t;
+    test_name = "read_and_rebuild_behind_flushes";
+    clean_cache(0);
+    engine_depth = 2;
+    link_write(0, lba_of(2, 3), 421, done);
+    link_write(1, lba_of(3, 4), 422, done);
+    engine_hold = 1;
+    link_flush(0, seq);
+    t = 0;
+    while (engine_queue.size() < 2 && t < 20000) begin
+      @(posedge clk);
+      t++;
+    end
+    check(engine_queue.size() == 2, "flushes of stripes 2 and 3 on the engine");
+    fork
+      link_read(1, lba_of(3, 9), done_read);
+      begin
+        repeat (3000) @(posedge clk);
+        check(!done_read, "READ of a stripe on the engine waits for its lock");
+        engine_hold = 0;
+      end
+    join
+    check(done_read, "READ done after the flush");
+    wait_flush_done(0, seq, 200000);
+
+    // The rebuild runs over stripes 0 to 5 while stripes 2 and 3 are flushed again.
+    link_write(0, lba_of(2, 5), 423, done);
+    link_write(1, lba_of(3, 6), 424, done);
+    rebuild_done.delete();
+    request_rebuild(NDEV'(1) << 4, 6);
+    t = 0;
+    while (!(rebuild_running && channel_reinit == '0 && lost_clear == '0) && t < 2000) begin
+      @(posedge clk);
+      t++;
+    end
+    link_flush(1, seq);
+    wait_flush_done(1, seq, 400000);
+    wait_rebuild_done(400000);
+    check(rebuild_done.size() != 0 && rebuild_done[0][31] == 1'b0, "rebuild of six stripes without a skipped stripe");
+    rebuild_done.delete();
+    engine_depth = 1;
+    wait_idle(4000);
+  endtask
+
   initial begin
     repeat (5) @(posedge clk);
     #1 rst_n = 1'b1;
     repeat (20) @(posedge clk);
 
+    `ifdef FLUSH_ONLY
+    case_two_flushes(1);
+    case_two_flushes(0);
+    case_eviction_behind_flushes();
+    case_read_and_rebuild_behind_flushes();
+    $display("cache_manager_tb NDATA=%0d: %0d passed, %0d failed", NDATA, passed, failed);
+    $finish;
+    `endif
     `ifdef REBUILD_ONLY
     case_rebuild_start_and_end();
     case_rebuild_sweep();
@@ -603,6 +765,10 @@
     case_rebuild_turns();
     case_rebuild_start_and_end();
     case_flush_disabled();
+    case_two_flushes(1);
+    case_two_flushes(0);
+    case_eviction_behind_flushes();
+    case_read_and_rebuild_behind_flushes();
     `ifdef MODEL_CASES
     model_cases();
     `endif

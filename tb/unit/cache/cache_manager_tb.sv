@@ -117,17 +117,38 @@ module cache_manager_tb;
   endfunction
 
   // STRIPE ENGINE MODEL
-  int          engine_delay = 200;
-  bit          engine_hold = 0;                        // a test releases the engine by clearing it
-  int          engine_commands = 0;
-  logic [1:0]  engine_last_op;
-  longint      engine_last_stripe;
-  int          engine_last_slot;
-  logic [SPS-1:0] engine_keep = '0;                    // sectors the next flush leaves dirty
-  logic [SPS-1:0] engine_lost = '0;
-  logic [1:0]  engine_status = 2'd0;
-  logic [1:0]  rebuild_status = 2'd0;                  // status of every REBUILD
-  longint      engine_ops [$];                         // op * 2^32 + stripe of every command, in order
+  // The model takes up to engine_depth commands and finishes them in order, like the engine's two
+  // ring-half contexts. A plan entry for a stripe sets the result of its next flush, otherwise the
+  // engine_keep, engine_lost and engine_status of the moment apply.
+  typedef struct {
+    logic [1:0]     op;
+    longint         stripe;
+    int             slot, sector, link;
+    logic [SPS-1:0] dirty;
+  } engine_command_t;
+
+  typedef struct {
+    logic [SPS-1:0] keep, lost;
+    logic [1:0]     status;
+  } engine_plan_t;
+
+  int              engine_delay = 200;
+  int              engine_depth = 1;
+  bit              engine_hold = 0;                    // a test releases the engine by clearing it
+  int              engine_commands = 0;
+  int              engine_results = 0;
+  int              engine_most = 0;                    // most commands held at once
+  logic [1:0]      engine_last_op;
+  longint          engine_last_stripe;
+  int              engine_last_slot;
+  logic [SPS-1:0]  engine_keep = '0;                   // sectors the next flush leaves dirty
+  logic [SPS-1:0]  engine_lost = '0;
+  logic [1:0]      engine_status = 2'd0;
+  logic [1:0]      rebuild_status = 2'd0;              // status of every REBUILD
+  longint          engine_ops [$];                     // op * 2^32 + stripe of every command, in order
+  longint          engine_done_order [$];              // stripe of every result, in order
+  engine_command_t engine_queue [$];
+  engine_plan_t    engine_plan [longint];
   logic [1:0]       eng_rd_valid = '0, eng_rd_last = '0;
   logic [1:0][71:0] eng_rd_data = '0;
 
@@ -138,118 +159,156 @@ module cache_manager_tb;
       @(negedge clk);
       if (!(se_cmd_valid && se_cmd_ready)) begin
         @(posedge clk);
-        #1 se_cmd_ready = 1'b1;
+        #1 se_cmd_ready = engine_queue.size() < engine_depth;
       end else begin
         // Declarations in a static block initialize once, so the command is copied by assignment.
-        logic [1:0]     op;
-        longint         stripe;
-        int             slot, sector, link;
-        logic [SPS-1:0] dirty;
-        op     = se_cmd_op;
-        stripe = longint'(se_cmd_stripe);
-        slot   = int'(se_cmd_slot);
-        dirty  = se_cmd_dirty;
-        sector = int'(se_cmd_sector);
-        link   = int'(se_cmd_link);
+        engine_command_t c;
+        c.op     = se_cmd_op;
+        c.stripe = longint'(se_cmd_stripe);
+        c.slot   = int'(se_cmd_slot);
+        c.dirty  = se_cmd_dirty;
+        c.sector = int'(se_cmd_sector);
+        c.link   = int'(se_cmd_link);
         @(posedge clk);
         #1 se_cmd_ready = 1'b0;
-        if (trace) $display("%0t engine op %0d stripe %0d slot %0d", $time, op, stripe, slot);
+        if (trace) $display("%0t engine op %0d stripe %0d slot %0d", $time, c.op, c.stripe, c.slot);
         engine_commands++;
-        engine_ops.push_back(longint'(op) << 32 | stripe);
-        engine_last_op     = op;
-        engine_last_stripe = stripe;
-        engine_last_slot   = slot;
-        check(!holder.exists(stripe), $sformatf("engine command on stripe %0d held by %0d", stripe,
-              holder.exists(stripe) ? holder[stripe] : -1));
-        holder[stripe] = 2;
+        engine_ops.push_back(longint'(c.op) << 32 | c.stripe);
+        engine_last_op     = c.op;
+        engine_last_stripe = c.stripe;
+        engine_last_slot   = c.slot;
+        check(!holder.exists(c.stripe), $sformatf("engine command on stripe %0d held by %0d", c.stripe,
+              holder.exists(c.stripe) ? holder[c.stripe] : -1));
+        holder[c.stripe] = 2;
 
-        if (op == 2'd0 || op == 2'd1) begin
+        if (c.op == 2'd0 || c.op == 2'd1) begin
           // Flush: the bitmap must match every sector written since the last flush.
-          check(slot_owner.exists(slot) && slot_owner[slot] == stripe,
-                $sformatf("flush of stripe %0d from slot %0d bound to another stripe", stripe, slot));
+          check(slot_owner.exists(c.slot) && slot_owner[c.slot] == c.stripe,
+                $sformatf("flush of stripe %0d from slot %0d bound to another stripe", c.stripe, c.slot));
           for (int j = 0; j < SPS; j++) begin
             bit expect_dirty;
-            expect_dirty = dirty_shadow.exists(stripe) && dirty_shadow[stripe].exists(j);
-            if (expect_dirty != dirty[j]) begin
-              check(0, $sformatf("flush bitmap of stripe %0d sector %0d is %0d", stripe, j, dirty[j]));
+            expect_dirty = dirty_shadow.exists(c.stripe) && dirty_shadow[c.stripe].exists(j);
+            if (expect_dirty != c.dirty[j]) begin
+              check(0, $sformatf("flush bitmap of stripe %0d sector %0d is %0d", c.stripe, j, c.dirty[j]));
               break;
             end
           end
-          check((op == 2'd0) == (&dirty), "FULL_WRITE exactly when every sector is dirty");
-          repeat (engine_delay) @(posedge clk);
-          while (engine_hold) @(posedge clk);
+          check((c.op == 2'd0) == (&c.dirty), "FULL_WRITE exactly when every sector is dirty");
+        end else if (c.op == 2'd3) begin
+          // Rebuild of one stripe, which must be the next one and must hold its lock.
+          check(rebuild_running && c.stripe == longint'(rebuild_progress) && c.slot == 0 && c.dirty == '0,
+                $sformatf("REBUILD of stripe %0d at progress %0d", c.stripe, rebuild_progress));
+        end
+        engine_queue.push_back(c);
+        if (engine_queue.size() > engine_most) engine_most = engine_queue.size();
+      end
+    end
+  end
+
+  // Results, oldest command first
+  initial begin
+    forever begin
+      engine_command_t c;
+      logic [SPS-1:0]  keep, lost;
+      logic [1:0]      status;
+      bit              planned;
+      while (engine_queue.size() == 0) @(posedge clk);
+      c = engine_queue[0];
+
+      if (c.op == 2'd0 || c.op == 2'd1) begin
+        repeat (engine_delay) @(posedge clk);
+        while (engine_hold) @(posedge clk);
+        keep    = engine_keep;
+        lost    = engine_lost;
+        status  = engine_status;
+        planned = engine_plan.exists(c.stripe);
+        if (planned) begin
+          keep   = engine_plan[c.stripe].keep;
+          lost   = engine_plan[c.stripe].lost;
+          status = engine_plan[c.stripe].status;
+          engine_plan.delete(c.stripe);
+        end
+        for (int j = 0; j < SPS; j++)
+          if (c.dirty[j] && !lost[j] && status != 2'd2) begin
+            logic [71:0] w;
+            w = sdram[int'(addr_of(c.slot, j))];
+            flash_version[c.stripe * SPS + j] = int'(w[31:16]);
+          end
+        #1;
+        se_done_valid  = 1'b1;
+        se_done_status = status;
+        se_done_lost   = lost;
+        se_done_dirty  = keep;
+        // Lost sectors and the sectors of a failed flush are not on flash, so the FLUSH check skips them.
+        for (int j = 0; j < SPS; j++) begin
+          if (lost[j] || (status == 2'd2 && c.dirty[j])) not_flushed[c.stripe * SPS + j] = 1;
+          else if (c.dirty[j]) not_flushed.delete(c.stripe * SPS + j);
+        end
+        if (status != 2'd2) begin
           for (int j = 0; j < SPS; j++)
-            if (dirty[j] && !engine_lost[j] && engine_status != 2'd2) begin
-              logic [71:0] w;
-              w = sdram[int'(addr_of(slot, j))];
-              flash_version[stripe * SPS + j] = int'(w[31:16]);
-            end
-          #1;
-          se_done_valid  = 1'b1;
-          se_done_status = engine_status;
-          se_done_lost   = engine_lost;
-          se_done_dirty  = engine_keep;
-          // Lost sectors and the sectors of a failed flush are not on flash, so the FLUSH check skips them.
-          for (int j = 0; j < SPS; j++) begin
-            if (engine_lost[j] || (engine_status == 2'd2 && dirty[j])) not_flushed[stripe * SPS + j] = 1;
-            else if (dirty[j]) not_flushed.delete(stripe * SPS + j);
-          end
-          if (engine_status != 2'd2) begin
-            for (int j = 0; j < SPS; j++)
-              if (engine_keep[j]) dirty_shadow[stripe][j] = 1;
-              else if (dirty_shadow.exists(stripe)) dirty_shadow[stripe].delete(j);
-            if (engine_keep == '0) slot_owner.delete(slot);
-          end else begin
-            for (int j = 0; j < SPS; j++)
-              if (engine_lost[j] && dirty_shadow.exists(stripe)) dirty_shadow[stripe].delete(j);
-          end
-          holder.delete(stripe);
-          @(posedge clk);
-          #1 se_done_valid = 1'b0;
+            if (keep[j]) dirty_shadow[c.stripe][j] = 1;
+            else if (dirty_shadow.exists(c.stripe)) dirty_shadow[c.stripe].delete(j);
+          if (keep == '0) slot_owner.delete(c.slot);
+        end else begin
+          for (int j = 0; j < SPS; j++)
+            if (lost[j] && dirty_shadow.exists(c.stripe)) dirty_shadow[c.stripe].delete(j);
+        end
+        holder.delete(c.stripe);
+        void'(engine_queue.pop_front());
+        engine_done_order.push_back(c.stripe);
+        engine_results++;
+        @(posedge clk);
+        #1 se_done_valid = 1'b0;
+        if (!planned) begin
           engine_keep   = '0;
           engine_lost   = '0;
           engine_status = 2'd0;
-        end else if (op == 2'd2) begin
-          // Host read from flash, data straight to the link.
-          longint lba;
-          int     version;
-          lba     = stripe * SPS + sector;
-          version = flash_version.exists(lba) ? flash_version[lba] : 0;
-          repeat (engine_delay / 4) @(posedge clk);
-          while (engine_hold) @(posedge clk);
-          for (int k = 0; k < 64; k++) begin
-            #1;
-            eng_rd_valid[link] = 1'b1;
-            eng_rd_data[link]  = word_of(lba, version, k);
-            eng_rd_last[link]  = (k == 63);
-            @(posedge clk);
-          end
-          #1;
-          eng_rd_valid[link] = 1'b0;
-          eng_rd_last[link]  = 1'b0;
-          holder.delete(stripe);
-          se_done_valid  = 1'b1;
-          se_done_status = 2'd0;
-          se_done_lost   = '0;
-          se_done_dirty  = '0;
-          @(posedge clk);
-          #1 se_done_valid = 1'b0;
-        end else begin
-          // Rebuild of one stripe, which must be the next one and must hold its lock.
-          check(rebuild_running && stripe == longint'(rebuild_progress) && slot == 0 && dirty == '0,
-                $sformatf("REBUILD of stripe %0d at progress %0d", stripe, rebuild_progress));
-          repeat (engine_delay) @(posedge clk);
-          while (engine_hold) @(posedge clk);
-          holder.delete(stripe);
-          #1;
-          se_done_valid  = 1'b1;
-          se_done_status = rebuild_status;
-          se_done_lost   = '0;
-          se_done_dirty  = '0;
-          @(posedge clk);
-          #1 se_done_valid = 1'b0;
         end
+      end else if (c.op == 2'd2) begin
+        // Host read from flash, data straight to the link.
+        longint lba;
+        int     version;
+        lba     = c.stripe * SPS + c.sector;
+        version = flash_version.exists(lba) ? flash_version[lba] : 0;
+        repeat (engine_delay / 4) @(posedge clk);
+        while (engine_hold) @(posedge clk);
+        for (int k = 0; k < 64; k++) begin
+          #1;
+          eng_rd_valid[c.link] = 1'b1;
+          eng_rd_data[c.link]  = word_of(lba, version, k);
+          eng_rd_last[c.link]  = (k == 63);
+          @(posedge clk);
+        end
+        #1;
+        eng_rd_valid[c.link] = 1'b0;
+        eng_rd_last[c.link]  = 1'b0;
+        holder.delete(c.stripe);
+        void'(engine_queue.pop_front());
+        engine_done_order.push_back(c.stripe);
+        engine_results++;
+        se_done_valid  = 1'b1;
+        se_done_status = 2'd0;
+        se_done_lost   = '0;
+        se_done_dirty  = '0;
+        @(posedge clk);
+        #1 se_done_valid = 1'b0;
+      end else begin
+        repeat (engine_delay) @(posedge clk);
+        while (engine_hold) @(posedge clk);
+        holder.delete(c.stripe);
+        void'(engine_queue.pop_front());
+        engine_done_order.push_back(c.stripe);
+        engine_results++;
+        #1;
+        se_done_valid  = 1'b1;
+        se_done_status = rebuild_status;
+        se_done_lost   = '0;
+        se_done_dirty  = '0;
+        @(posedge clk);
+        #1 se_done_valid = 1'b0;
       end
+      // The engine's done reports are at least a few clocks apart.
+      repeat (3) @(posedge clk);
     end
   end
 
@@ -484,10 +543,10 @@ module cache_manager_tb;
 
   initial begin
     #200ms;
-    $display("link phases %s %s job %s flush %s sweep %0d ptr %0d engine_busy %0d", dut.copy_a.state_vote.link[0].phase.name(),
+    $display("link phases %s %s job %s flush %s sweep %0d ptr %0d engine slots %b", dut.copy_a.state_vote.link[0].phase.name(),
              dut.copy_a.state_vote.link[1].phase.name(), dut.copy_a.state_vote.job.phase.name(),
              dut.copy_a.state_vote.flush.phase.name(), dut.copy_a.state_vote.sweep.active, dut.copy_a.state_vote.sweep.pointer,
-             dut.copy_a.state_vote.engine_busy);
+             dut.copy_a.state_vote.engine.busy);
     $display("cache_manager_tb NDATA=%0d: %0d passed, %0d failed (timeout in %s)", NDATA, passed, failed + 1, test_name);
     $fatal(1, "cache_manager_tb timeout");
   end
