@@ -19,7 +19,8 @@ CASES         := seq_full_stripes aliasing_streams random_sectors short_frames_s
                  reset_core reset_emmc reset_tx reset_rx_a reset_rx_b reset_board sector_lost cfg_update \
                  flush_disabled scrub_disabled sector_lost_flushes clock_loss_flush degraded_read_one \
                  degraded_read_two rebuild_one rebuild_two rebuild_empty rebuild_rmw_q_crc degraded_partial_write \
-                 live_reset_core live_reset_emmc live_reset_tx live_reset_rx_a live_reset_rx_b live_reset_board
+                 live_reset_core live_reset_emmc live_reset_tx live_reset_rx_a live_reset_rx_b live_reset_board \
+                 slow_device
 
 # The device top and any listed primitive models are left out: the PLL model needs timing control, the
 # bench drives the clocks itself, and the primitives are added once below.

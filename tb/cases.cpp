@@ -2161,6 +2161,35 @@ Outcome degraded_partial_write(const TestOptions& options)
     return run.outcome();
 }
 
+// SLOW DEVICE
+// Device 5 stays busy for 60 us after every block, so its chunk of each stripe takes about three
+// times as long as the others. The cache manager keeps a second flush on the stripe engine, whose
+// loader fills the other ring half while the slow device writes, and every device of the second
+// stripe then waits for device 5 before its ring half is filled again.
+Outcome slow_device(const TestOptions& options)
+{
+    Run run(default_settings(options));
+    const unsigned slow = 5;
+    run.bench.emmc[slow]->settings.busy_ps = 60 * US;
+    unsigned stripes = options.full ? 24 : 4;
+    unsigned per_stripe = run.bench.geometry.sectors_per_stripe();
+    run.streams[0] = Stream::sequential(20 * per_stripe, uint64_t(stripes) * per_stripe);
+    run.streams[1] = Stream::sequential(900 * per_stripe, uint64_t(stripes) * per_stripe);
+    if (!run.start())
+        return run.outcome();
+    run.pump((options.full ? 60 : 16) * MS);
+    run.read_back(4);
+    run.finish();
+
+    const auto& traffic = run.bench.traffic;
+    if (traffic.engine_cycles[2] == 0)
+        run.bench.checker.fail(run.bench.now, "stripe engine", "never held two commands");
+    run.notes.push_back(strprintf("device %u busy 60 us after each block, %llu engine commands, two on the engine "
+                                  "%.1f%% of the clocks", slow, (unsigned long long)traffic.engine_commands,
+                                  100.0 * double(traffic.engine_cycles[2]) / double(std::max<uint64_t>(1, traffic.core_cycles))));
+    return run.outcome();
+}
+
 RegisterTest register_tests[] = {
     {"seq_full_stripes", seq_full_stripes},
     {"aliasing_streams", aliasing_streams},
@@ -2193,6 +2222,7 @@ RegisterTest register_tests[] = {
     {"rebuild_empty", rebuild_empty},
     {"rebuild_rmw_q_crc", rebuild_rmw_q_crc},
     {"degraded_partial_write", degraded_partial_write},
+    {"slow_device", slow_device},
 };
 
 }  // namespace
