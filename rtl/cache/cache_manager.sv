@@ -211,36 +211,55 @@ module cache_manager
     .a(state_a[ACC_BITS-1:0]), .b(state_b[ACC_BITS-1:0]), .c(state_c[ACC_BITS-1:0]), .y(dir)
   );
 
-  // KEEP BITMAPS
-  // Sectors a flush left dirty, or the lost ones of a failed flush, until its FLUSH_DONE pass, one
-  // bitmap per run record. The bitmaps are datapath, held in three registers and voted. The registers
-  // differ in their reset value only, because Yosys merges flip-flops with one input, and only the
-  // pass after an engine result reads them.
-  logic [SPS-1:0]            keep_in, keep;
-  logic [1:0][SPS-1:0]       keeps;
-  (* keep *) logic [1:0][SPS-1:0] keep_plain, keep_reset, keep_set;
+  // KEEP BITMAP
+  // Sectors a flush left dirty, or the lost ones of a failed flush, until its FLUSH_DONE pass. Each run
+  // record stores the bitmap of its result, and the pass copies its record's bitmap into the keep
+  // bitmap that the directory reads, so the record select stays out of the directory's modify logic.
+  // The bitmaps are datapath, held in three registers and voted. The registers differ in their reset
+  // value only, because Yosys merges flip-flops with one input, and only the pass after an engine
+  // result reads them.
+  logic [SPS-1:0]      result_keep, keep_in, keep;
+  logic [1:0][SPS-1:0] stored;
+  logic                keep_take;
+  (* keep *) logic [1:0][SPS-1:0] stored_plain, stored_reset, stored_set;
+  (* keep *) logic [SPS-1:0] keep_plain, keep_reset, keep_set;
 
-  assign keep_in = (se_done_status == 2'd2) ? se_done_lost : (se_done_dirty & ~se_done_lost);
+  assign result_keep = (se_done_status == 2'd2) ? se_done_lost : (se_done_dirty & ~se_done_lost);
 
   always_ff @(posedge clk)
     for (int r = 0; r < 2; r++)
-      if (keep_load[r]) keep_plain[r] <= keep_in;
+      if (keep_load[r]) stored_plain[r] <= result_keep;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      stored_reset <= '0;
+      stored_set   <= '1;
+    end else begin
+      for (int r = 0; r < 2; r++)
+        if (keep_load[r]) begin
+          stored_reset[r] <= result_keep;
+          stored_set[r]   <= result_keep;
+        end
+    end
+
+  tmr_vote #(.WIDTH(2 * SPS)) vote_stored (.a(stored_plain), .b(stored_reset), .c(stored_set), .y(stored));
+
+  assign keep_take = ctl.steer.keep_take;
+  assign keep_in   = stored[ctl.steer.job_link];
+
+  always_ff @(posedge clk)
+    if (keep_take) keep_plain <= keep_in;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       keep_reset <= '0;
       keep_set   <= '1;
-    end else begin
-      for (int r = 0; r < 2; r++)
-        if (keep_load[r]) begin
-          keep_reset[r] <= keep_in;
-          keep_set[r]   <= keep_in;
-        end
+    end else if (keep_take) begin
+      keep_reset <= keep_in;
+      keep_set   <= keep_in;
     end
 
-  tmr_vote #(.WIDTH(2 * SPS)) vote_keep (.a(keep_plain), .b(keep_reset), .c(keep_set), .y(keeps));
-
-  assign keep = keeps[ctl.keep_select];
+  tmr_vote #(.WIDTH(SPS)) vote_keep (.a(keep_plain), .b(keep_reset), .c(keep_set), .y(keep));
 
   // ADDRESS RECORDS
   // Tags, sectors, the divider words and the FLUSH sequence numbers steer no decision, so they are

@@ -16,7 +16,7 @@ module cache_manager_ctl
   input  logic [STATE_BITS-1:0]  state_other1,
   output logic [STATE_BITS-1:0]  state_q,          // {state, registered lock and directory controls}
   output logic [OUT_BITS-1:0]    outs,
-  output logic [1:0]             keep_load,        // engine result of a flush into its record's keep bitmap
+  output logic [1:0]             keep_load,        // engine result of a flush into its record's stored keep bitmap
 
   // LINKS
   input  logic [1:0]             cm_req_valid,
@@ -350,12 +350,26 @@ module cache_manager_ctl
     // A flush and a rebuild stripe that both wait take turns. No command starts while the rebuild
     // start waits for the engine or the replaced devices' channels are reset. The identification
     // that follows takes milliseconds, and commands go on meanwhile, because the replaced devices
-    // already count as lost. A flush also needs a run record, which frees with its FLUSH_DONE pass.
-    room     = !state_vote.engine.busy[state_vote.engine.tail];
-    run_room = !(state_vote.run[0].busy || state_vote.run[0].done) || !(state_vote.run[1].busy || state_vote.run[1].done);
+    // already count as lost. The slots fill and empty in order, so the tail slot is free whenever
+    // one of the two is.
+
+    // A flush also needs a run record, which frees with its FLUSH_DONE pass. The flush's flag is a
+    // clock late, which is safe because only a flush take fills a record and the next flush needs a
+    // lock lookup before it can be offered. A full flush also waits 16,383 clocks (182 us) after the
+    // last take while the engine holds a command. The loader reads a stripe from SDRAM in about 92 us,
+    // and two loads back to back leave the links a row's share of SDRAM for twice that, which held
+    // host writes past 100 us when two slots filled at once.
+    room     = !state_vote.slots_full;
+    run_room = !(state_vote.run[0].busy || state_vote.run[0].done) ||
+               !(state_vote.run[1].busy || state_vote.run[1].done);
+    next.pick_room = run_room && !(state_vote.engine.busy[0] && state_vote.engine.busy[1]);
+    next.flush_go  = run_room && (!state_vote.flush.full || state_vote.engine.busy == 2'b00 ||
+                                  state_vote.take_wait == '0);
+    next.take_wait = (state_vote.take_wait != '0) ? state_vote.take_wait - 14'd1 : '0;
+    if (state_vote.se_valid && se_cmd_ready) next.take_wait = '1;
     se_free  = !state_vote.se_valid && room &&
                state_vote.rebuild.phase != RB_CHECK && !state_vote.rebuild.reinit;
-    if (se_free && run_room && state_vote.flush.phase == FS_ISSUE &&
+    if (se_free && state_vote.flush_go && state_vote.flush.phase == FS_ISSUE &&
         !state_vote.rebuild.first) begin
       se_free           = 1'b0;
       next.se_valid     = 1'b1;
@@ -385,6 +399,8 @@ module cache_manager_ctl
     done_record = state_vote.engine.record[done_slot];
     if (se_done_valid && state_vote.engine.busy[done_slot] && !state_vote.engine_done) begin
       next.engine_done = 1'b1;
+      next.done_user   = state_vote.engine.user[done_slot];
+      next.done_record = done_record;
       if (state_vote.engine.user[done_slot] == 2'd3 && (se_done_status == 2'd1 || se_done_status == 2'd2))
         next.rebuild.failed = 1'b1;
       if (state_vote.engine.user[done_slot] == 2'd2) begin
@@ -393,18 +409,19 @@ module cache_manager_ctl
       end
     end
 
+    // The user and record of the result are taken with it, so the phase changes below need no slot select.
     if (state_vote.engine_done) begin
-      done_user = state_vote.engine.user[done_slot] == 2'd2;
+      done_user = state_vote.done_user == 2'd2;
       next.engine_done            = 1'b0;
       next.engine.busy[done_slot] = 1'b0;
       next.engine.head            = !done_slot;
-      if (state_vote.engine.user[done_slot] == 2'd3) begin
+      if (state_vote.done_user == 2'd3) begin
         next.rebuild.phase = RB_DONE;
       end else if (done_user) begin
-        next.run[done_record].busy = 1'b0;
-        next.run[done_record].done = 1'b1;
+        next.run[state_vote.done_record].busy = 1'b0;
+        next.run[state_vote.done_record].done = 1'b1;
       end else begin
-        next.link[state_vote.engine.user[done_slot][0]].phase = LINK_RELEASE;
+        next.link[state_vote.done_user[0]].phase = LINK_RELEASE;
       end
     end
 
@@ -435,7 +452,7 @@ module cache_manager_ctl
     // a FLUSH or an age tick taken in this same clock must wait for the next sweep.
     sweep_links = state_vote.flush_pending & ~state_vote.event_valid;
     resume      = state_vote.full_pending && state_vote.flush_auto;
-    if (!state_vote.sweep.active && state_vote.init_done &&
+    if (!state_vote.sweep.active && !state_vote.sweep.closing && state_vote.init_done &&
         (sweep_links != 2'b00 || state_vote.age_pending || resume)) begin
       next.sweep.active    = 1'b1;
       next.sweep.pointer   = '0;
@@ -455,9 +472,7 @@ module cache_manager_ctl
     // SWEEP END
     // A sweep that has visited every set ends when none of the flushes it started is still on the
     // engine or waiting for its FLUSH_DONE pass, so FLUSH_DONE follows them. Other flushes may go on.
-    if (state_vote.sweep.active && state_vote.sweep.closing &&
-        !state_vote.run[0].swept && !state_vote.run[1].swept) begin
-      next.sweep.active  = 1'b0;
+    if (state_vote.sweep.closing && !state_vote.run[0].swept && !state_vote.run[1].swept) begin
       next.sweep.closing = 1'b0;
       next.event_valid   = state_vote.event_valid | state_vote.sweep.links;
     end
@@ -577,6 +592,7 @@ module cache_manager_ctl
           next.job.phase  = J_READ;
           next.steer.job_source = JOB_RUN;
           next.steer.job_link   = run_pick;
+          next.steer.keep_take  = 1'b1;
         end else if (state_vote.link[0].phase == LINK_MOVED || state_vote.link[1].phase == LINK_MOVED) begin
           pick = (state_vote.link[0].phase == LINK_MOVED) ? 2'd0 : 2'd1;
           next.job.kind   = JK_WRITE_DONE;
@@ -601,7 +617,7 @@ module cache_manager_ctl
           next.job.who   = 2'd3;
           next.job.entry = state_vote.rebuild.entry;
           next.job.phase = J_RELEASE;
-        end else if (state_vote.flush.phase == FS_TARGET && room && run_room &&
+        end else if (state_vote.flush.phase == FS_TARGET && state_vote.pick_room &&
                      !state_vote.rebuild.first &&
                      state_vote.link[0].phase != LINK_ENGINE_WAIT && state_vote.link[1].phase != LINK_ENGINE_WAIT) begin
           next.job.kind   = JK_FLUSH;
@@ -637,7 +653,7 @@ module cache_manager_ctl
           next.link[pick[0]].phase = LINK_PIPE;
           next.steer.job_source    = JOB_LINK;
           next.steer.job_link      = pick[0];
-        end else if (state_vote.sweep.active && !state_vote.sweep.closing && state_vote.flush.phase == FS_IDLE) begin
+        end else if (state_vote.sweep.active && state_vote.flush.phase == FS_IDLE) begin
           next.job.kind   = JK_SWEEP;
           next.job.who    = 2'd2;
           next.job.set    = state_vote.sweep.pointer;
@@ -769,7 +785,7 @@ module cache_manager_ctl
             if (hit[state_vote.job.way] && !way_flags.zero[state_vote.job.way] && !way_busy[state_vote.job.way]) begin
               next.job.op     = DIR_BUSY;
               next.job.window = 1'b0;
-              next.job.after  = AFTER_ISSUE;
+              next.job.after  = way_flags.full[state_vote.job.way] ? AFTER_ISSUE_FULL : AFTER_ISSUE;
               next.job.full   = way_flags.full[state_vote.job.way];
               next.flush.full = way_flags.full[state_vote.job.way];
             end else begin
@@ -804,6 +820,7 @@ module cache_manager_ctl
               next.sweep.visited   = 1'b0;
               next.sweep.done_ways = '0;
             end else begin
+              next.sweep.active  = 1'b0;
               next.sweep.closing = 1'b1;
             end
           end
@@ -832,11 +849,15 @@ module cache_manager_ctl
               next.link[state_vote.job.who[0]].way   = state_vote.job.way;
               next.link[state_vote.job.who[0]].entry = state_vote.job.entry;
             end
-            // A full flush needs nothing from the set buffer, so the pipeline goes on while its command waits.
             AFTER_ISSUE: begin
               next.flush.phase = FS_ISSUE;
               next.flush.entry = state_vote.job.entry;
-              next.job.phase   = state_vote.job.full ? J_IDLE : J_ISSUE;
+              next.job.phase   = J_ISSUE;
+            end
+            // A full flush needs nothing from the set buffer, so the pipeline goes on while its command waits.
+            AFTER_ISSUE_FULL: begin
+              next.flush.phase = FS_ISSUE;
+              next.flush.entry = state_vote.job.entry;
             end
             AFTER_WAIT, AFTER_DONE: next.job.phase = J_RELEASE;
             AFTER_FLUSH_END: begin
@@ -906,10 +927,13 @@ module cache_manager_ctl
                          !(state_vote.se_valid && se_cmd_ready && state_vote.se_rebuild);
     if (state_vote.se_valid && se_cmd_ready && state_vote.se_rebuild) next.rebuild.phase = RB_RUN;
 
+    // The slot flag follows the takes and results of this clock, so it is exact for the next offer.
+    next.slots_full = next.engine.busy == 2'b11;
+
     // STATUS
     next.pulse.idle = state_vote.init_done && state_vote.job.phase == J_IDLE && !state_vote.divider.busy &&
                       state_vote.link[0].phase == LINK_IDLE && state_vote.link[1].phase == LINK_IDLE &&
-                      state_vote.flush.phase == FS_IDLE && !state_vote.sweep.active &&
+                      state_vote.flush.phase == FS_IDLE && !state_vote.sweep.active && !state_vote.sweep.closing &&
                       state_vote.engine.busy == 2'b00 && !state_vote.run[0].done && !state_vote.run[1].done &&
                       !state_vote.run[0].busy && !state_vote.run[1].busy &&
                       state_vote.flush_pending == 2'b00 && !state_vote.age_pending &&
@@ -927,7 +951,6 @@ module cache_manager_ctl
     out.se_link     = state_vote.se_link;
     out.se_full     = state_vote.flush.full;
     out.flush_set   = state_vote.flush.set;
-    out.keep_select = state_vote.job.record;
     out.ev_valid    = state_vote.event_valid;
     out.dirty_slots = state_vote.dirty_slots;
     out.flush_way   = state_vote.flush.way;

@@ -122,7 +122,7 @@ package cache_pkg;
 
   typedef enum logic [3:0] {
     AFTER_NONE, AFTER_GRANT, AFTER_SDRAM, AFTER_ENGINE, AFTER_WAIT, AFTER_DONE, AFTER_ISSUE,
-    AFTER_FLUSH_END
+    AFTER_FLUSH_END, AFTER_ISSUE_FULL
   } after_t;
 
   typedef struct packed {
@@ -217,7 +217,7 @@ package cache_pkg;
     logic                   age;
     logic [3:0]             done_ways;
     logic [1:0]             links;      // links whose FLUSH this sweep answers
-    logic                   closing;    // every set visited, waiting for the sweep's flushes
+    logic                   closing;    // every set visited, waiting for the sweep's flushes, active low
   } sweep_t;
 
   // Port pulses and flags that an input or a decision makes, registered one clock after it.
@@ -260,6 +260,7 @@ package cache_pkg;
     logic                   flush_load;
     logic                   flush_from_job;
     logic [1:0]             run_load;   // flush tag into the run record of an engine take
+    logic                   keep_take;  // stored keep bitmap of run record job_link into the pass
   } cm_steer_t;
 
   typedef struct packed {
@@ -283,6 +284,12 @@ package cache_pkg;
     logic [16:0]            age_acc;
     engine_slots_t          engine;
     logic                   engine_done;    // engine result seen, acted on one clock later
+    logic [1:0]             done_user;      // user and run record of that result
+    logic                   done_record;
+    logic                   slots_full;     // both engine slots taken
+    logic                   flush_go;       // a run record free and the take spacing over, a clock behind
+    logic                   pick_room;      // an engine slot and a run record free, a clock behind
+    logic [13:0]            take_wait;      // clocks until a full flush may follow the last take
     logic [1:0]             req_ready;  // registered ready of each link port
     logic                   div_turn;   // link whose request the divider takes first
     logic                   sd_valid;   // SDRAM read request held until taken
@@ -312,7 +319,6 @@ package cache_pkg;
     logic [1:0][1:0]        link_way;
     logic [SETW_MAX-1:0]    flush_set;
     logic [1:0]             flush_way;
-    logic                   keep_select; // run record whose keep bitmap the directory takes
     logic [1:0]             ev_valid;
     logic [11:0]            dirty_slots;
     cm_steer_t              steer;
