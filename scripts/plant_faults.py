@@ -97,7 +97,7 @@ CHECK_ORDER = ["top", "emmc_unit", "tmr_unit", "sdram_unit", "secded_unit", "lpf
 TOP_CASES = ("seq_full_stripes", "scrub_disabled", "cfg_update", "aliasing_streams", "sector_lost",
              "flush_disabled", "clock_loss", "degraded_read_one", "restart_sync", "random_sectors",
              "short_frames_stalls", "reset_tx", "reset_rx_b", "reset_core", "reset_emmc", "reset_rx_a",
-             "reset_board")
+             "reset_board", "slow_device")
 TOP_LIMIT = 900
 
 

@@ -279,12 +279,13 @@ rerun on the rebuild RTL.
   one of them fails and stays dirty, and a full stripe with three lost devices is written without
   SECTOR_LOST events. The per-channel reset that the rebuild uses goes from the core domain into the
   eMMC reset synchronizers, a path that `flow/crossings.py` does not list.
-- Planted fault F06 in the stripe engine is missed by its case, seq_full_stripes, and is a known
-  miss. It lets the loader put a chunk into a ring half while the chunk's device may still be writing
-  the previous stripe of that half. No short case loads a ring half under that back-pressure
-  (short_frames_stalls, aliasing_streams, restart_sync and the full-length seq_full_stripes find no
-  wrong data on flash with it), so the loader's wait for
-  the free flag of the new chunk's device is not tested at the top level.
+- Planted fault F06 in the stripe engine is missed by its case, slow_device, and is a known miss.
+  It lets the loader put a chunk into a ring half while the chunk's device may still be writing the
+  previous stripe of that half. The cache manager keeps at most two commands on the engine and
+  offers the next only after the oldest result, which comes once every device has written that
+  half, so the loader never meets a busy half and its wait for the free flag of the new chunk's
+  device is not exercised by any case. slow_device (one device three times slower) and
+  seq_full_stripes find no wrong data on flash with the fault.
 - F05 is marked equivalent because it only changes which link's dirty-sector SDRAM read goes first
   when both ask in the same clock, an order that the interface leaves free. It does change the
   timing at the ports.
