@@ -32,8 +32,9 @@ test that does not exist yet is marked "planned, not yet run".
        two ways per set.
      - aliasing_streams, top-level result: see README. Unit case ``case_full_set_eviction``.
        Full-length runs (runs/rates.md): rate_aliasing_stall passes, 128 MiB absorbed in 0.84 s with
-       every way of every set filled. rate_aliasing acknowledges 160 MB/s for a second with no host
-       stall, but fails on the flush rate of row 8, as the single-stream run does
+       every way of every set filled (RTL of c27643b). On the RTL of a04f521 rate_aliasing
+       acknowledges and flushes 160 MB/s with two streams in every set, but fails on nine writes
+       late at the start, as the single-stream run does (row 8)
      - built
    * - 2
      - Stripe 5 flushes under its lock. A write to stripe 5 looks up first, hits and waits. The flush
@@ -121,11 +122,14 @@ test that does not exist yet is marked "planned, not yet run".
      - Rings of two chunks (2048 words, 8 EBR per channel) and two stripe contexts, so the loader
        fills one half while the devices write the other.
      - seq_full_stripes, top-level result: see README. Unit testbench
-       tb/unit/parity/stripe_engine_tb.sv, loading overlaps device writes. Full-length run
-       rate_sequential (runs/rates.md): fails, 160 MB/s acknowledged but 121.9 MB/s of data flushed,
-       15.2 MB/s per device, because the cache manager issues the next flush only after the last
-       one's result, so the engine never holds two stripes. Listed in tests/known_misses.txt
-     - built, not effective
+       tb/unit/parity/stripe_engine_tb.sv, loading overlaps device writes. Unit cases
+       ``case_two_flushes`` (tb/unit/cache) and top-level case slow_device. Full-length run
+       rate_sequential (runs/rates.md) on the RTL of a04f521: the cache manager keeps two commands on
+       the engine, the flush keeps up with 160 MB/s and the dirty slots stay at 7 to 9 (121.9 MB/s of
+       data on c27643b). The run fails on nine host writes late by up to 113.6 us at the start, when
+       two loads ran back to back; 2843fc0 spaces them and was run for 10 ms only. Listed in
+       tests/known_misses.txt
+     - built
    * - 9
      - A 128-bit bitmap, a 14 to 16-bit tag and state make 144 bits or more per way. With the (72,64)
        code that is three words, 216 bits, and 24 EBR against 18.

@@ -1004,6 +1004,24 @@ top-level cases are kept with the repository's README.
      - built
      - unit case ``case_stale_lookup`` (tb/unit/cache), runs/model-messages.md and
        runs/model-pipeline.md (PIPE-2)
+   * - Two flushes on the stripe engine
+     - The cache manager keeps up to two engine commands (flushes, READs or rebuild stripes), and the
+       engine finishes them in the order it took them. Each stripe stays locked until its own
+       FLUSH_DONE pass. A result that fails (status 2) or comes back degraded (status 3) with kept
+       sectors affects only its own stripe's slot.
+     - built
+     - unit cases ``case_two_flushes`` and ``case_eviction_behind_flushes`` (tb/unit/cache), top-level
+       case slow_device, top-level result: see README
+   * - READ or rebuild stripe against a stripe on the engine
+     - Waits for the stripe lock, which the flush holds until its FLUSH_DONE pass, then runs.
+     - built
+     - unit case ``case_read_and_rebuild_behind_flushes`` (tb/unit/cache)
+   * - Host FLUSH with flushes on the engine
+     - FLUSH_DONE comes after the result of every flush that the sweep for the FLUSH started. Flushes
+       of full slots or evictions that are still on the engine at that time may end after it, and
+       they hold no sector that was dirty at the FLUSH and not yet flushed by the sweep.
+     - built
+     - unit case ``case_two_flushes`` (tb/unit/cache)
    * - Write to a stripe of the same set as a flush, other link
      - Served by another way of the set. A lookup is made only after the lock is held, and lookup and
        allocation are one pass, so two stripes never get one way.

@@ -341,10 +341,19 @@ is read, so its value after a reset does not matter.
      - LBA[31:4] when a request is taken, then one quotient bit per clock
    * - Job tag and sector
      - 24
-     - From a link or the flush record, one clock after the pipeline picks the job
+     - From a link, the flush record or a run record, one clock after the pipeline picks the job
    * - Flush tag
      - 16
      - From the directory's way tag or the job tag, one clock after the decision that starts a flush
+   * - Run tag, per run record
+     - 32
+     - From the flush tag, one clock after the stripe engine takes the flush
+   * - Stored keep bitmap, per run record
+     - 256
+     - From the engine result of the record's flush, in the clock of se_done_valid
+   * - Keep bitmap
+     - 128
+     - From the stored bitmap of its record, one clock after a FLUSH_DONE pass is picked
    * - Pending and FLUSH_DONE sequence numbers, per link
      - 32
      - When a FLUSH is taken, and when the sweep that answers it starts
@@ -352,8 +361,9 @@ is read, so its value after a reset does not matter.
      - 48
      - Every clock, from the link's way and its set and sector records
 
-The job and flush tags are loaded a clock late, which keeps the decision logic away from the record
-registers. Nothing reads them in that clock. The lock table first compares its key four clocks after
+The job, flush and run tags are loaded a clock late, which keeps the decision logic away from the
+record registers. Nothing reads them in that clock, and the scheduler cannot start a new flush
+within a clock of a take, so the flush tag still holds when the run tag copies it. The lock table first compares its key four clocks after
 its start, the directory decides on its flags after the whole read pass, and a new flush waits a
 clock in its new phase before a job can take it.
 
@@ -361,6 +371,83 @@ The lock and directory controls leave the copies one clock after the phase that 
 every control has the same lag. The pipeline order is therefore unchanged: a job takes its lock
 before its first directory read, its reads, decision and write-back follow each other with no other
 job's access in between, and the next job's first read still comes two clocks after the last write.
+
+Flush scheduler
+~~~~~~~~~~~~~~~
+
+The stripe engine has two ring-half contexts, and its loader fills one half while the devices write
+the other. The cache manager keeps up to two commands on the engine so that the loader is never
+idle while the devices write. We split a flush into a front part, which is one at a time, and a run
+part, which has a record per engine context.
+
+- The flush record (``flush``) follows a new flush from its start (a full slot, an eviction or a
+  sweep candidate) through its lock, its directory pass and the wait for the engine. Its phases are
+  IDLE, NEW, TARGET, WAIT (lock refused) and ISSUE (command on the engine port).
+- The engine slots keep the user of every command that the engine has taken (link 0, link 1, flush
+  or rebuild) in the order of the takes. The engine reports its results oldest first (the done
+  report always reads the oldest context and then turns to the other), so every result belongs to
+  the head slot and the cache manager needs no tag on it.
+- A run record (``run[0]`` and ``run[1]``) takes the set, way, lock entry and sweep flag of a flush
+  from the flush record when the engine takes the command. The run tag and the keep bitmap of the
+  record are held in the unit top with the other address records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Field
+     - Meaning
+   * - ``engine.busy[1:0]``, ``engine.user[1:0]``, ``engine.record[1:0]``
+     - Slot taken by the engine, its user, and the run record of a flush in it
+   * - ``engine.head``, ``engine.tail``
+     - Slot of the next result, and slot of the next take
+   * - ``run[r].busy``
+     - The record's flush is on the engine
+   * - ``run[r].done``
+     - Its result is in and its FLUSH_DONE pass waits
+   * - ``run[r].swept``
+     - The flush was started by the running sweep
+   * - ``run[r].failed``
+     - The result had status 2, so the pass clears only the lost sectors
+
+A command is offered when an engine slot is free. The slots fill and empty in order, so the tail
+slot is free whenever either is. A flush also needs a free run record, which is free from the end of
+its FLUSH_DONE pass. The record of a flush is chosen when the engine takes it, so a READ or rebuild
+stripe that takes the engine between a flush's pick and its take cannot leave the flush without a
+record. The record flags that the offer and the pick read (run_room, pick_room) are registered a
+clock late to keep the decision within its logic depth. That is safe because only a flush take fills
+a record, and the next flush needs a lock lookup of 68 clocks before it can be offered.
+
+The result of a flush loads the stored keep bitmap of its record and sets the record's failed flag
+in its own clock. One clock later the slot is freed and the record is marked done. The FLUSH_DONE
+pass reads the record's set, way, entry and tag, and one clock after its pick the record's stored
+bitmap is copied into the keep bitmap that the directory reads, long before the pass's write-back.
+Two results that arrive before either pass therefore keep their own bitmaps, and the record select
+stays out of the directory's modify logic.
+
+A full flush has every dirty bit set, so its command is formed from the flush record, the flush tag
+and an all-ones bitmap, and the pipeline goes on with other jobs while the command waits for the
+engine. A partial flush takes its bitmap from the directory's set buffer, so the pipeline stays in
+its ISSUE phase until the engine takes the command. A flush job is therefore picked only when the
+tail slot and a run record are free, which bounds that wait to the rest of the loader's current
+stripe. Without the full-flush rule the second flush of a pair would hold the pipeline for the whole
+load of the first, about 92 us, and host writes would queue behind it.
+
+Both stripes on the engine stay locked until their FLUSH_DONE passes. A write, READ or rebuild
+stripe that meets one of them is refused by the lock table and waits for the release like any
+other request. A sweep started by a host FLUSH visits every set and then waits (sweep.closing, with
+sweep.active low, so the pipeline's pick of a sweep job is unchanged) until no run record holds a
+flush that it started. No new sweep starts meanwhile. Only then is FLUSH_DONE raised, so FLUSH_DONE still
+follows every flush of a slot that was dirty at the FLUSH. Flushes started by full slots or
+evictions meanwhile do not delay it.
+
+We limit the engine to two commands from the cache manager, one per context. The engine itself
+would take a third into its loader while both contexts are full, and would then fill a ring half
+chunk by chunk as each device finishes the previous stripe of that half. We do not use that,
+because a third record and keep bitmap cost 384 flip-flops and a third partial flush would hold
+the pipeline until a device finished. As a consequence the loader never meets a ring half that a
+device still writes, and the engine's wait for the device (FULL_WAIT) is never exercised by
+flushes.
 
 Rebuild sequencer
 ~~~~~~~~~~~~~~~~~
@@ -1650,9 +1737,10 @@ while the devices write the other, and a stripe loads in 8 · 1,031 clocks = 92 
 409.6 us a device spends on a chunk. Each device finds its next chunk ready when it finishes the
 current one, and the flush reaches the device rate.
 
-As built, the cache manager issues the next flush only after the result of the last one, so the
-stripe engine never holds two stripes and the load is not overlapped. The full-length rate run
-flushes 121.9 MB/s of data (15.2 MB/s per device) against 160 MB/s of host writes. Not yet fixed.
+The cache manager keeps up to two commands on the engine (see "Flush scheduler"), so the load of
+one stripe overlaps the device writes of the other. In the full-length rate runs on the RTL of
+`a04f521` the flush kept up with 160 MB/s of host writes with 7 to 9 dirty slots, against 121.9 MB/s
+of data when one flush was on the engine at a time (runs/rates.md).
 
 Flash stall
 ~~~~~~~~~~~
