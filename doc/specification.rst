@@ -414,9 +414,11 @@ A command is offered when an engine slot is free. The slots fill and empty in or
 slot is free whenever either is. A flush also needs a free run record, which is free from the end of
 its FLUSH_DONE pass. The record of a flush is chosen when the engine takes it, so a READ or rebuild
 stripe that takes the engine between a flush's pick and its take cannot leave the flush without a
-record. The record flags that the offer and the pick read (run_room, pick_room) are registered a
-clock late to keep the decision within its logic depth. That is safe because only a flush take fills
-a record, and the next flush needs a lock lookup of 68 clocks before it can be offered.
+record. The slot flag (slots_full) is registered from the next state and is exact. The record flags
+that the offer and the pick read (flush_go, pick_room) are registered a clock late to keep the
+decision within its logic depth. That is safe because only a flush take fills a record, and the next
+flush needs a lock lookup of 68 clocks before it can be offered. The user and record of a result are
+registered with it, so the phase changes a clock later need no slot select.
 
 The result of a flush loads the stored keep bitmap of its record and sets the record's failed flag
 in its own clock. One clock later the slot is freed and the record is marked done. The FLUSH_DONE
@@ -432,6 +434,13 @@ its ISSUE phase until the engine takes the command. A flush job is therefore pic
 tail slot and a run record are free, which bounds that wait to the rest of the loader's current
 stripe. Without the full-flush rule the second flush of a pair would hold the pipeline for the whole
 load of the first, about 92 us, and host writes would queue behind it.
+
+A full flush is offered no sooner than 16,383 clocks (182 us) after the engine's last take while the
+engine holds a command (take_wait). A stripe loads from SDRAM in about 92 us, and the SDRAM arbiter
+grants one whole row per turn, so two loads back to back leave each link about one sector per row
+read for some 180 us. That held host writes up to 113.6 us when the first two slots filled together.
+In steady state the takes are about 410 us apart and the spacing does not act. Partial flushes, READs
+and rebuild stripes are not spaced, because a partial flush holds the pipeline while it waits.
 
 Both stripes on the engine stay locked until their FLUSH_DONE passes. A write, READ or rebuild
 stripe that meets one of them is refused by the lock table and waits for the release like any
