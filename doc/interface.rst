@@ -1015,7 +1015,8 @@ top-level cases are kept with the repository's README.
    * - READ or rebuild stripe against a stripe on the engine
      - Waits for the stripe lock, which the flush holds until its FLUSH_DONE pass, then runs.
      - built
-     - unit case ``case_read_and_rebuild_behind_flushes`` (tb/unit/cache)
+     - READ: unit case ``case_read_and_rebuild_behind_flushes`` (tb/unit/cache). Rebuild: unit case
+       ``case_rebuild_lock`` with one flush on the engine, and no case with two
    * - Host FLUSH with flushes on the engine
      - FLUSH_DONE comes after the result of every flush that the sweep for the FLUSH started. Flushes
        of full slots or evictions that are still on the engine at that time may end after it, and

@@ -164,6 +164,9 @@ rerun on the rebuild RTL.
   were due at the start of the run on `a04f521`, although the flush keeps up with 160 MB/s. The
   spacing of full flushes in `2843fc0` removes them in a 10 ms run, and the full-length runs were not
   repeated on it. Both are listed as known misses.
+- The rebuild half of the unit case read_and_rebuild_behind_flushes does not fail when a rebuild
+  stripe is planted to ignore a refused lock, because its rebuild never meets a stripe on the engine
+  (`runs/two-flushes.md`). A rebuild against two flushes on the engine is not tested.
 - The cache manager offers a third engine command only after the oldest result, so the stripe
   engine's wait for a ring half that a device still writes is never exercised, and planted fault F06
   stays undetected.
