@@ -125,7 +125,7 @@ test that does not exist yet is marked "planned, not yet run".
        tb/unit/parity/stripe_engine_tb.sv, loading overlaps device writes. Unit cases
        ``case_two_flushes`` (tb/unit/cache) and top-level case slow_device. Full-length run
        rate_sequential (runs/rates.md) on the RTL of a04f521: the cache manager keeps two commands on
-       the engine, the flush keeps up with 160 MB/s and the dirty slots stay at 7 to 9 (121.9 MB/s of
+       the engine, the flush keeps up with 160 MB/s and the dirty slots stay at 8 to 9 (121.9 MB/s of
        data on c27643b). The run fails on nine host writes late by up to 113.6 us at the start, when
        two loads ran back to back; 2843fc0 spaces them and was run for 10 ms only. Listed in
        tests/known_misses.txt

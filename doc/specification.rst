@@ -1748,7 +1748,7 @@ current one, and the flush reaches the device rate.
 
 The cache manager keeps up to two commands on the engine (see "Flush scheduler"), so the load of
 one stripe overlaps the device writes of the other. In the full-length rate runs on the RTL of
-`a04f521` the flush kept up with 160 MB/s of host writes with 7 to 9 dirty slots, against 121.9 MB/s
+`a04f521` the flush kept up with 160 MB/s of host writes with 8 to 9 dirty slots, against 121.9 MB/s
 of data when one flush was on the engine at a time (runs/rates.md).
 
 Flash stall

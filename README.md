@@ -152,7 +152,7 @@ rerun on the rebuild RTL.
 | Four seeds reported on the committed flow | Run 16 routed all four seeds of `a52d946` on the committed flow with no allow-fail or allow-unconstrained option; none meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. |
 | Out-of-context timing of each unit a third faster than its clock | After the port registers (`runs/unit-boundaries.md`): met by the link's clk_core (126.7 to 133.6 / 120) and SDRAM (140.3 / 120); the register block meets 120 on two of four seeds (115.4 to 122.2); missed by the stripe engine (104.91 / 120 on the RTL of `a37800e`, an accumulator RAM read without output register and its syndrome, `runs/ooc-parity.md`), the link's clk_tx on one of three seeds (161.5 to 169.2 / 166) and rx (155.2 to 162.3 / 166). The other units were not rerun after the depth cuts. |
 | LUT estimates of the requirements | Over in every unit but the cache manager; see the unit table of `make synth` (`build/synth/units.txt`). |
-| 160 MB/s sustained | Missed on the start-up check only. `make rates` cases rate_sequential and rate_aliasing on the RTL of `a04f521`, which keeps two commands on the stripe engine: 160 MB/s acknowledged and flushed, with 7 to 9 dirty slots over the run (121.9 MB/s flushed on `c27643b`). Both fail because nine writes at 1.0 ms are acknowledged up to 113.6 us after they were due, while the first two stripes load back to back, and both runs were cut by the wall-clock limit before the drain. `2843fc0` spaces those loads and shows no late write in a 10 ms run. It was not run for a second, and the stall cases were not rerun (`runs/rates.md`, design review row 8). |
+| 160 MB/s sustained | Missed on the start-up check only. `make rates` cases rate_sequential and rate_aliasing on the RTL of `a04f521`, which keeps two commands on the stripe engine: 160.0 MB/s acknowledged and 160.0 MB/s of data flushed (20.0 MB/s per device) over 50 to 1,000 ms, dirty slots 8 at 50 ms and 9 at 1,000 ms, drain 3.8 ms (121.9 MB/s flushed on `c27643b`). Both fail because nine writes at 1.0 ms are acknowledged up to 113.6 us after they were due, while the first two stripes load back to back. `2843fc0` spaces those loads and shows no late write in a 10 ms run. It was not run for a second, and the stall cases were not rerun (`runs/rates.md`, design review row 8). |
 | Every core-clock register within 8 LUT levels | Missed. `make depth` on the RTL of `a3f95fa`: 12 endpoints over 8 levels, all at 9 and all in the stripe engine. Eight are ring write enables (devices 0, 1, 6 and 7) behind the control's P and Q devices, and four are bits of the pair constants of a two-chunk solve in the voted store. The cache manager has none since the rebuild request and the lost devices are registered in its copies. On `98afe49` it was 37 (11 at 10, behind the register block's rebuild request). Indexing the pair table by the registered fields cleared the store bits but put other stripe engine registers at 9 (26 and 31 over in two syntheses), so it was not kept. The REBUILD op of `498b69b` had left 321 over, worst 14, before the registered steps of `a720777`. |
 | Upset campaign | `make upset` on `9aea340` (`runs/upset.md`): under traffic from both links with flushes and READs, every bit of all 9,330 voted copy bits of the netlist check (9,408 in the RTL), 972 synchronizer bits and 4,044 held-register bits, one bit of each of the 34,048 block RAM words and of all 16,777,216 SDRAM words; none unmasked except 149 held-register upsets, all on bits not loaded since the reset (known misses). Review rows 5 and 6 cases masked. Four of the six voted datapath sites fail silently with the vote planted away, and the planted copy faults are reported. SDRAM words are judged only where read in the window, and no rebuild runs, because REBUILD was merged after the run. Not rerun on the current RTL. |
 | Fallback to the golden image on the device | The boot addresses and the jump table are checked in the bitstreams, but the ECP5 behaviour they rely on (multi-boot BOOTADDR, jump table read at 0xFFFF00 after a failed configuration) is assumed from Project Trellis; the vendor's sysCONFIG guide was not read and nothing has run on hardware. A line from the payload processor to PROGRAMN is assumed on the board. |

@@ -42,7 +42,97 @@ The sweep monitor (`tb/sweep_monitor.sv`) is bound into every `ram_scrub_tmr` an
 completed sweep through DPI. The SDRAM scrub pace is taken from the scrub bursts counted at the
 controller's read port over the whole case.
 
-## Run on the RTL of commit c27643b
+## Two flushes on the stripe engine, RTL of commit a04f521
+
+The cache manager of `a04f521` keeps up to two commands on the stripe engine, one per ring-half
+context, with a run record, run tag and keep bitmap per flush. A full flush is offered from its flush
+record while the pipeline goes on, so the second flush of a pair no longer waits for the first
+one's result. rate_sequential and rate_aliasing were run again on this RTL with the bench of
+`53e8d4a`. rate_stall and rate_aliasing_stall take about three hours each and were not rerun on the
+new RTL, so their figures below are still those of `c27643b`.
+
+The two cases ran side by side on the single-threaded model, started with
+`TB_RATE_WALL_S=6300` so that they would end before the branch was handed over. The shared machine
+gave them 0.165 ms of simulated time per second of wall time, and both ended after 6,053 and 6,069 s,
+inside the limit. We did not try `--threads`, because a threaded model would have needed a fresh
+15-minute build and two more cores that the machine did not have free.
+
+```
+rate: writing, steady 50.0 to 1000.0 ms: hosts acknowledged 160.0 MB/s, flushed 160.0 MB/s of data and
+  200.0 MB/s to flash, per device 20.0 to 20.0 MB/s (20.0 20.0 20.0 20.0 20.0 20.0 20.0 20.0 20.0 20.0),
+  SDRAM 342.5 MB/s (68% of 504)
+rate: dirty slots 8 at 50.0 ms and 9 at 1000.0 ms, 1.1 slots/s (0.07 MB/s), the flush keeps up
+rate: 9 writes acknowledged more than 100 us after they were due, the longest after 113.6 us; the first
+  was due at 1.0 ms after 0.15 MiB of writes, with 0 dirty slots
+rate: drain from 1000.0 to 1003.9 ms, 3.8 ms
+device 0: 39056 blocks, 25.6 us between blocks of a chunk, 25.8 us from the last block of a chunk to
+  the first of the next
+rate: stripe engine 2442 commands, 2442 results, none in flight 0.1%, one 1.1%, two or more 98.8% of
+  the core cycles
+FAIL rate_sequential: 1 failures, first: 1003863.807us rate: host stall after 0.15 MiB, before the cache
+  was full (127.88 MiB)
+```
+
+| Figure, steady window from 50 ms | c27643b, to 1,000 ms | a04f521 rate_sequential | a04f521 rate_aliasing |
+|---|---|---|---|
+| Acknowledged host writes | 160.0 MB/s | 160.0 MB/s | 160.0 MB/s |
+| Flushed data | 121.9 MB/s | 160.0 MB/s | 160.0 MB/s |
+| Written to flash, data, P and Q | 152.4 MB/s | 200.0 MB/s | 200.0 MB/s |
+| Per device, each of the ten | 15.2 MB/s | 20.0 MB/s | 20.0 MB/s |
+| Gap from the last block of a chunk to the first of the next, device 0 | 152.8 us | 25.8 us | |
+| SDRAM bursts | 304.4 MB/s (60% of 504) | 342.5 MB/s (68% of 504) | 342.5 MB/s (68% of 504) |
+| Dirty slots at 50 and 1,000 ms | 43 and 596 | 8 and 9 | 8 and 9 |
+| Core cycles with two commands on the engine | 0.0% | 98.8% | 99.2% |
+| Drain after the FLUSH | 313.9 ms | 3.8 ms | 3.8 ms |
+| Writes more than 100 us late, longest | none, 92.5 us | 9, 113.6 us | 9, 113.6 us |
+| Stripes checked on flash during the run, failures | 2,442, none | 2,434, none | 2,434, none |
+
+| Time (ms) | 0 | 100 | 200 | 300 | 400 | 500 | 600 | 700 | 800 | 900 | 1,000 |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| Dirty slots, c27643b | 0 | 74 | 132 | 190 | 248 | 306 | 364 | 422 | 480 | 538 | 596 |
+| Dirty slots, a04f521, both cases | 0 | 9 | 9 | 9 | 8 | 8 | 8 | 8 | 8 | 8 | 9 |
+
+The flush now keeps up with the hosts. Every device programs its next chunk 25.8 us after the last
+block of the previous one, because the loader fills the second ring half while the devices write the
+first, and the engine held two commands for 98.8% of the run. The dirty slots stay between 7 and 9,
+so the cache no longer fills, and the drain after the FLUSH took 3.8 ms. The only failure of either
+case is the host-stall check below.
+
+### Host stall at the start
+
+Both cases still fail, on the host-stall check. Nine writes due at about 1.0 ms were acknowledged up
+to 113.6 us after they were due, before any slot was dirty. A 10 ms run of the same RTL
+(`TB_RATE_MS=10`) shows them alone:
+
+```
+rate: 9 writes acknowledged more than 100 us after they were due, the longest after 113.6 us; the
+  first was due at 1.0 ms after 0.15 MiB of writes, with 0 dirty slots
+```
+
+The first stripe of each stream fills at about 0.8 ms, and both full flushes were taken by the engine
+at once. The loader then read 16 rows from SDRAM back to back, about 180 us. The SDRAM arbiter
+grants one whole request per turn, so by our reading each link got about one sector per row read,
+some 44 MB/s against its 80 MB/s, and its queue grew until the second load ended. We did not trace
+the arbiter to confirm this. On `c27643b` the second load came only after the first stripe was on flash, and the
+longest latency was 92.5 us.
+
+`2843fc0` spaces a full flush 16,383 clocks (182 us) after the last take while the engine holds a
+command, so the two loads leave the links a gap between them. In steady state the takes are about
+410 us apart and the spacing never acts. The 10 ms run on the RTL of `2843fc0` gives:
+
+| 10 ms run of rate_sequential, window 1 to 10 ms | 53e8d4a | a04f521 | 2843fc0 |
+|---|---|---|---|
+| Writes acknowledged more than 100 us late | 0 | 9 | 0 |
+| Longest latency | 92.5 us | 113.6 us | 92.5 us |
+| Flushed data | 99.7 MB/s | 130.2 MB/s | 130.2 MB/s |
+| Cycles with two commands on the engine | 0.0% | 81.3% | 80.5% |
+
+The 10 ms runs fail on the cache-fill check, as they would on any RTL, because the first stripes are
+still filling in so short a window. `2843fc0` also restructures the cache manager's new flags for the
+logic-depth limit. It was not run for a simulated second, so the full-length figures above belong to
+`a04f521`.
+
+## Run on the RTL of commit c27643b, one flush on the engine
 
 The RTL is that of `c27643b` and the bench that of `021a984`. The four cases ran side by side with
 `make rates RATE_WALL_S=15600`, each on one core of a shared machine, at 0.16 to 0.2 ms of simulated
@@ -209,6 +299,9 @@ scope and failed, so the copies are now named through `ram_scrub_tmr` and the pl
 
 ## Not run or not checked
 
+- rate_stall and rate_aliasing_stall were not rerun on the RTL with two flushes on the engine. Their
+  figures are those of `c27643b`.
+- The RTL of `2843fc0` was run for 10 ms only.
 - NDATA = 9 was not run.
 - Host reads, partial stripes and link errors were not part of the rate runs. The short cases cover
   them at low rates.
