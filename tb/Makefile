@@ -20,7 +20,8 @@ CASES         := seq_full_stripes aliasing_streams random_sectors short_frames_s
                  flush_disabled scrub_disabled sector_lost_flushes clock_loss_flush degraded_read_one \
                  degraded_read_two rebuild_one rebuild_two rebuild_empty rebuild_rmw_q_crc degraded_partial_write \
                  live_reset_core live_reset_emmc live_reset_tx live_reset_rx_a live_reset_rx_b live_reset_board \
-                 read_clock_loss ring_corrected_count rebuild_no_identify
+                 read_clock_loss ring_corrected_count rebuild_no_identify \
+                 slow_device
 
 # The device top and any listed primitive models are left out: the PLL model needs timing control, the
 # bench drives the clocks itself, and the primitives are added once below.

@@ -156,16 +156,23 @@ rerun on the rebuild RTL.
 | Four seeds reported on the committed flow | Run 16 routed all four seeds of `a52d946` on the committed flow with no allow-fail or allow-unconstrained option; none meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. |
 | Out-of-context timing of each unit a third faster than its clock | After the port registers (`runs/unit-boundaries.md`): met by the link's clk_core (126.7 to 133.6 / 120) and SDRAM (140.3 / 120); the register block meets 120 on two of four seeds (115.4 to 122.2); the stripe engine meets 120 on one of three seeds (120.70, 114.30 and 113.34 / 120 on `5b257d3`, from 104.91 on `a37800e` before the accumulator read register; the misses are control copy paths through a neighbour's vote, mostly routing, `runs/ooc-parity.md`), missed by the link's clk_tx on one of three seeds (161.5 to 169.2 / 166) and rx (155.2 to 162.3 / 166). The other units were not rerun after the depth cuts. |
 | LUT estimates of the requirements | Over in every unit but the cache manager; see the unit table of `make synth` (`build/synth/units.txt`). |
-| 160 MB/s sustained | Missed. `make rates` on the RTL of `c27643b`: rate_sequential and rate_aliasing acknowledge 160 MB/s from both links for a simulated second, but flush 121.9 MB/s of data (15.2 MB/s per device), so the cache would be full after 3.52 s. The cache manager issues the next flush only after the last one's result, so the second ring half is never used (`runs/rates.md`, design review row 8). |
+| 160 MB/s sustained | Missed on the start-up check only. `make rates` cases rate_sequential and rate_aliasing on the RTL of `a04f521`, which keeps two commands on the stripe engine: 160.0 MB/s acknowledged and 160.0 MB/s of data flushed (20.0 MB/s per device) over 50 to 1,000 ms, dirty slots 8 at 50 ms and 9 at 1,000 ms, drain 3.8 ms (121.9 MB/s flushed on `c27643b`). Both fail because nine writes at 1.0 ms are acknowledged up to 113.6 us after they were due, while the first two stripes load back to back. `2843fc0` spaces those loads and shows no late write in a 10 ms run. It was not run for a second, and the stall cases were not rerun (`runs/rates.md`, design review row 8). |
 | Upset campaign | `make upset` on `cf37618` (`runs/upset.md`, run 3): under traffic from both links with flushes and READs, and with device 6 lost, replaced and rebuilt over stripes 0 to 9 during the upsets, every bit of all 10,308 voted copy bits of the netlist check (10,386 in the RTL), 1,062 synchronizer bits and 4,380 held-register bits, one bit of each of the 34,048 block RAM words and of all 16,777,216 SDRAM words; none unmasked. Review rows 5 and 6 cases masked, and a corrected ring word moves counter 49 by exactly one. Five of the seven voted datapath sites (the ring read address among them) fail silently with the vote planted away, the per-clock count of counter 49 is caught, and the planted copy faults are reported. SDRAM words are judged only where read in the window. |
 | Fallback to the golden image on the device | The boot addresses and the jump table are checked in the bitstreams, but the ECP5 behaviour they rely on (multi-boot BOOTADDR, jump table read at 0xFFFF00 after a failed configuration) is assumed from Project Trellis; the vendor's sysCONFIG guide was not read and nothing has run on hardware. A line from the payload processor to PROGRAMN is assumed on the board. |
 | Counter saturation at 0xFFFFFFFF | Not simulated (2^32 pulses); the register unit testbench prints it as NOT RUN |
 
 ### Known issues
 
-- The flush reaches about 122 MB/s of data against 160 MB/s of host writes, because the cache manager
-  keeps one flush on the stripe engine at a time and each stripe's load waits for the devices to
-  finish the last one. rate_sequential and rate_aliasing are listed as known misses.
+- rate_sequential and rate_aliasing fail on nine host writes acknowledged up to 113.6 us after they
+  were due at the start of the run on `a04f521`, although the flush keeps up with 160 MB/s. The
+  spacing of full flushes in `2843fc0` removes them in a 10 ms run, and the full-length runs were not
+  repeated on it. Both are listed as known misses.
+- The rebuild half of the unit case read_and_rebuild_behind_flushes does not fail when a rebuild
+  stripe is planted to ignore a refused lock, because its rebuild never meets a stripe on the engine
+  (`runs/two-flushes.md`). A rebuild against two flushes on the engine is not tested.
+- The cache manager offers a third engine command only after the oldest result, so the stripe
+  engine's wait for a ring half that a device still writes is never exercised, and planted fault F06
+  stays undetected.
 - The I/O budget passes on all four seeds of run 16 (`runs/io-budget.md`). The link receive
   margin (0.21 ns setup, 0.22 ns hold) rests on the assumed primary clock insertion of 1.0 to 2.5 ns
   and an assumed DELAYG tap of 20 to 30 ps, and fails if the tap spread is wider than about ±31%.
@@ -289,12 +296,13 @@ rerun on the rebuild RTL.
   already being flushed is not part of that choice, so a partial stripe that then finds a dirty chunk
   on it still fails with status 2 and stays dirty. The per-channel reset that the rebuild uses is now
   listed and bounded by `flow/crossings.py` as a reset crossing, but has not been routed.
-- Planted fault F06 in the stripe engine is missed by its case, seq_full_stripes, and is a known
-  miss. It lets the loader put a chunk into a ring half while the chunk's device may still be writing
-  the previous stripe of that half. No short case loads a ring half under that back-pressure
-  (short_frames_stalls, aliasing_streams, restart_sync and the full-length seq_full_stripes find no
-  wrong data on flash with it), so the loader's wait for
-  the free flag of the new chunk's device is not tested at the top level.
+- Planted fault F06 in the stripe engine is missed by its case, slow_device, and is a known miss.
+  It lets the loader put a chunk into a ring half while the chunk's device may still be writing the
+  previous stripe of that half. The cache manager keeps at most two commands on the engine and
+  offers the next only after the oldest result, which comes once every device has written that
+  half, so the loader never meets a busy half and its wait for the free flag of the new chunk's
+  device is not exercised by any case. slow_device (one device three times slower) and
+  seq_full_stripes find no wrong data on flash with the fault.
 - F05 is marked equivalent because it only changes which link's dirty-sector SDRAM read goes first
   when both ask in the same clock, an order that the interface leaves free. It does change the
   timing at the ports.
