@@ -45,3 +45,37 @@ ooc:
 
 clean:
 	rm -rf $(BUILD)/dir8 $(BUILD)/dir9 $(BUILD)/cm8 $(BUILD)/cm9 $(BUILD)/ooc8 $(BUILD)/ooc9
+
+# TWO FLUSHES IN FLIGHT
+# Each case prints its own PASS or FAIL line, which is held against the known misses. The count line
+# must be present, so a crash or a time-out fails the target.
+test: flush
+.PHONY: flush flush-mutant
+
+FLUSH_LOG = $(BUILD)/flush$(NDATA)/test.log
+
+flush:
+	mkdir -p $(BUILD)/flush$(NDATA)
+	verilator $(VFLAGS) -DNDATA_VALUE=$(NDATA) --top-module cache_flush_tb --Mdir $(BUILD)/flush$(NDATA) \
+	  -o Vtb $(COMMON) $(CACHE) cache_flush_tb.sv > $(BUILD)/flush$(NDATA)/build.log 2>&1 || (tail -n 30 $(BUILD)/flush$(NDATA)/build.log; exit 1)
+	timeout $(TIMEOUT) $(BUILD)/flush$(NDATA)/Vtb | tee $(FLUSH_LOG)
+	grep -Eq 'cache_flush_tb NDATA=$(NDATA): [0-9]+ passed, [0-9]+ failed, [0-9]+ cases failed$$' $(FLUSH_LOG)
+	python3 $(ROOT)/scripts/known_misses.py $(FLUSH_LOG) $(ROOT)/tests/known_misses.txt cache_flush
+
+# Each line of the planted-fault list is file@original@replacement@case, and the named case must fail
+# on the copy of the RTL with the fault.
+FLUSH_MUTANTS := flush_mutants.txt
+
+flush-mutant:
+	@set -e; n=0; while IFS='@' read -r file from to name; do \
+	  [ -z "$$file" ] && continue; n=$$((n+1)); dir=$(BUILD)/flush_mutant$$n; rm -rf $$dir; mkdir -p $$dir/rtl; \
+	  cp $(COMMON) $(CACHE) $$dir/rtl/; \
+	  grep -qF "$$from" $$dir/rtl/$$file || { echo "mutant $$n: pattern not found in $$file"; exit 1; }; \
+	  python3 -c "import sys; p=sys.argv[1]; s=open(p).read(); open(p,'w').write(s.replace(sys.argv[2], sys.argv[3], 1))" $$dir/rtl/$$file "$$from" "$$to"; \
+	  verilator $(VFLAGS) -DNDATA_VALUE=$(NDATA) --top-module cache_flush_tb --Mdir $$dir/obj -o Vtb \
+	    $(addprefix $$dir/rtl/,$(notdir $(COMMON) $(CACHE))) cache_flush_tb.sv > $$dir/build.log 2>&1 || { echo "mutant $$n: build failed"; exit 1; }; \
+	  timeout $(TIMEOUT) $$dir/obj/Vtb +case=$$name > $$dir/run.log 2>&1 || true; \
+	  if grep -q "^FAIL $$name:" $$dir/run.log; then \
+	    echo "mutant $$n ($$name) detected: $$(grep -m1 'check failed' $$dir/run.log | sed 's/^ *//')"; \
+	  else echo "mutant $$n ($$name) NOT detected"; exit 1; fi; \
+	done < $(FLUSH_MUTANTS)
