@@ -95,3 +95,14 @@ mutant: $(BUILD)/vectors$(NDATA).hex
 	    echo "mutant $$n ($$file) detected: $$(grep -E 'passed, ' $$dir/run.log)"; \
 	  else echo "mutant $$n ($$file) ended without a count"; exit 1; fi; \
 	done < $(MUTANTS)
+
+# RESULTS IN COMMAND ORDER
+test: order
+.PHONY: order
+
+order: $(BUILD)/order$(NDATA)/Vstripe_order_tb
+	timeout $(TIMEOUT) $<
+
+$(BUILD)/order$(NDATA)/Vstripe_order_tb: $(COMMON) $(PARITY) stripe_order_tb.sv
+	mkdir -p $(BUILD)
+	verilator $(VFLAGS) -GNDATA=$(NDATA) --top-module stripe_order_tb -Mdir $(BUILD)/order$(NDATA) $^ > $(BUILD)/order$(NDATA).log 2>&1 || (tail -n 40 $(BUILD)/order$(NDATA).log; exit 1)
