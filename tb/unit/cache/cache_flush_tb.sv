@@ -115,11 +115,34 @@ module cache_flush_tb;
   int flush_done [2] = '{0, 0};
   int evictions = 0, lock_waits = 0, hits = 0, misses = 0;
 
+  // Stripes dirty when each link's FLUSH was taken that have had no engine result yet. A stripe that
+  // fails with status 2 counts as answered, because it stays dirty by design.
+  bit flush_need [2][longint];
+
+  task automatic check_flush_done(input int l);
+    longint waiting [$];
+    foreach (flush_need[l][s]) waiting.push_back(s);
+    check(waiting.size() == 0, $sformatf("FLUSH_DONE on link %0d with %0d stripes of the FLUSH still in the engine or waiting",
+          l, waiting.size()));
+    // The event is seen half a clock after it is raised, and the lock RAM write lands a clock after the
+    // release behind a bypass, so the entries are read from the RAMs two edges later.
+    repeat (2) @(posedge clk);
+    foreach (answered[l][i])
+      check(lock_owner(answered[l][i]) != 2, $sformatf("FLUSH_DONE on link %0d before the pass of stripe %0d", l, answered[l][i]));
+    answered[l].delete();
+  endtask
+
+  longint answered [2][$];                              // stripes of the FLUSH that have had their result
+
   always @(negedge clk) begin
     for (int l = 0; l < 2; l++)
       if (ev_valid[l] && ev_ready[l]) begin
         check(ev_code[l] == 8'd1, "only FLUSH_DONE events");
         flush_done[l]++;
+        fork
+          automatic int link = l;
+          check_flush_done(link);
+        join_none
       end
     if (count_eviction)  evictions++;
     if (count_lock_wait) lock_waits++;
@@ -160,6 +183,8 @@ module cache_flush_tb;
       check(c.op == 2'd0 || c.op == 2'd1, $sformatf("flush op at the engine port, op %0d", c.op));
       check(!holder.exists(c.stripe), $sformatf("flush of stripe %0d taken while link %0d holds its grant",
             c.stripe, holder.exists(c.stripe) ? holder[c.stripe] : -1));
+      check(lock_owner(c.stripe) == 2, $sformatf("flush of stripe %0d taken without its own lock, owner %0d", c.stripe,
+            lock_owner(c.stripe)));
       foreach (engine_queue[i])
         check(engine_queue[i].stripe != c.stripe, $sformatf("flush of stripe %0d taken while already in the engine", c.stripe));
       check(c.slot / 4 == int'(c.stripe % NSETS), $sformatf("flush of stripe %0d from slot %0d of another set", c.stripe, c.slot));
@@ -186,6 +211,11 @@ module cache_flush_tb;
     se_done_status = status;
     se_done_lost   = lost;
     se_done_dirty  = keep;
+    for (int l = 0; l < 2; l++)
+      if (flush_need[l].exists(c.stripe)) begin
+        flush_need[l].delete(c.stripe);
+        answered[l].push_back(c.stripe);
+      end
     if (status == 2'd2) dirty_shadow[c.stripe] = dirty_shadow[c.stripe] & ~lost;
     else                dirty_shadow[c.stripe] = keep & ~lost & c.dirty;
     @(posedge clk);
@@ -271,8 +301,8 @@ module cache_flush_tb;
     do @(negedge clk); while (!cm_done_valid[l]);
     @(posedge clk);
     holder.delete(stripe);
-    if (!dirty_shadow.exists(stripe)) dirty_shadow[stripe] = '0;
-    dirty_shadow[stripe][sector] = 1'b1;
+    // A bit select of a wide associative array element does not build with Verilator at NDATA = 9.
+    dirty_shadow[stripe] = (dirty_shadow.exists(stripe) ? dirty_shadow[stripe] : '0) | sector_bit(sector);
     done       = 1;
     granted[l] = 0;
   endtask
@@ -284,6 +314,9 @@ module cache_flush_tb;
   endtask
 
   task automatic host_flush(input int l);
+    flush_need[l].delete();
+    answered[l].delete();
+    foreach (dirty_shadow[s]) if (dirty_shadow[s] != '0) flush_need[l][s] = 1;
     #1;
     cm_req_op[l]    = 2'd2;
     cm_req_lba[l]   = '0;
@@ -542,6 +575,54 @@ module cache_flush_tb;
     case_close();
   endtask
 
+  // FLUSH-5 with an eviction: a host FLUSH taken while the eviction of a dirty stripe is in the engine
+  // answers only after that eviction's pass, although the sweep did not start it.
+  task automatic case_done_after_eviction();
+    localparam int SET_V = 12;
+    longint victim = stripe_in(SET_V, 0);
+    bit     done_miss;
+    case_start("flush5_done_after_eviction");
+    write_sector(1, victim, 0);
+    write_sector(1, victim, 1);
+    for (int k = 1; k < 4; k++) write_sector(1, stripe_in(SET_V, k), 0);
+    engine_auto = 1'b0;
+    fork
+      link_write(1, stripe_in(SET_V, 4), 0, done_miss, 200000);
+      begin
+        wait_commands(1, 5000, "eviction taken by the engine");
+        check(engine_log.size() == 1 && engine_log[0].stripe == victim, "eviction flushes the fullest way");
+        host_flush(0);
+        repeat (4000) @(posedge clk);
+        check(flush_done[0] == 0, "no FLUSH_DONE while the eviction is in the engine");
+        engine_finish(2'd0, '0, '0);
+        engine_auto = 1'b1;
+        wait_flush_done(0, 1, 40000, "FLUSH_DONE after the eviction's pass");
+        for (int k = 1; k < 4; k++)
+          check(takes.exists(stripe_in(SET_V, k)) && takes[stripe_in(SET_V, k)] == 1,
+                $sformatf("stripe of way %0d flushed by the sweep", k));
+      end
+    join
+    check(done_miss, "write into the full set done after the eviction");
+    case_close();
+  endtask
+
+  // FLUSH-5 with a full-slot flush: a host FLUSH that finds no other dirty stripe answers only after
+  // the pass of the full-slot flush in the engine.
+  task automatic case_done_after_full_slot();
+    longint full = stripe_in(SET_A, 7);
+    case_start("flush5_done_after_full_slot");
+    engine_auto = 1'b0;
+    for (int s = 0; s < SPS; s++) write_sector(s % 2, full, s);
+    wait_commands(1, 5000, "full-slot flush taken");
+    host_flush(0);
+    repeat (4000) @(posedge clk);
+    check(flush_done[0] == 0, "no FLUSH_DONE while the full-slot flush is in the engine");
+    engine_finish(2'd0, '0, '0);
+    wait_flush_done(0, 1, 40000, "FLUSH_DONE after the full-slot pass");
+    check(engine_log.size() == 1, $sformatf("no second flush of the full slot, %0d commands", engine_log.size()));
+    case_close();
+  endtask
+
   // FLUSH-6: the second flush of a host FLUSH is refused by a write's lock and runs after the
   // write's release, with the first flush's result still held.
   task automatic case_refused_flush_after_release();
@@ -611,6 +692,8 @@ module cache_flush_tb;
     if (chosen("flush3_failed_then_good"))            case_failed_then_good();
     if (chosen("flush4_eviction_waits_for_lock"))     case_eviction_waits_for_lock();
     if (chosen("flush5_done_after_both_passes"))      case_done_after_both_passes();
+    if (chosen("flush5_done_after_eviction"))         case_done_after_eviction();
+    if (chosen("flush5_done_after_full_slot"))        case_done_after_full_slot();
     if (chosen("flush6_refused_flush_after_release")) case_refused_flush_after_release();
     if (chosen("pipe6_one_command_per_flush"))        case_one_command_per_flush();
 

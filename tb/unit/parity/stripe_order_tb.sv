@@ -148,6 +148,7 @@ module stripe_order_tb #(
   // The flash keeps data bytes; every ring word written must be a clean codeword.
   logic [63:0] flash [NDEV][longint];
   int          write_fail [NDEV];      // next writes that report a CRC error
+  int          write_extra [NDEV];     // clocks added to every write of the device
   int          read_fail [NDEV];       // next reads that report a CRC error and leave noise in the ring
   int          read_count [NDEV];
   int          read_busy_writes;       // device writes in progress when the last read was taken
@@ -172,6 +173,7 @@ module stripe_order_tb #(
       ch_done_valid[d]  = 1'b0;
       ch_done_status[d] = 2'd0;
       write_fail[d]     = 0;
+      write_extra[d]    = 0;
       write_count[d]    = 0;
       read_fail[d]      = 0;
       read_count[d]     = 0;
@@ -214,7 +216,7 @@ module stripe_order_tb #(
             read_count[d]++;
             read_busy_writes = busy_writes;
           end
-          repeat (read ? $urandom_range(2000, 3000) : $urandom_range(14000, 18000)) @(negedge clk);
+          repeat (read ? $urandom_range(2000, 3000) : $urandom_range(14000, 18000) + write_extra[d]) @(negedge clk);
           if (read && read_fail[d] > 0) begin
             read_fail[d]--;
             for (int w = 0; w < WORDS; w++) ring[d][{half, 10'(w)}] = secded_encode({$urandom, $urandom});
@@ -384,7 +386,7 @@ module stripe_order_tb #(
   // FLUSH-1
   // The loader takes a command only after the one before it is loaded into its context, and an attempt
   // aborts only in the loader, so the older context can never be aborted while the younger runs.
-  // The older context is held up by two failed writes on its data device instead, and the younger's
+  // The older context is held up by two failed writes on a slow data device instead, and the younger's
   // attempts abort on an uncorrectable SDRAM word meanwhile. The younger finishes its device writes
   // first, and its result must still come second.
   localparam int OLDER = 210, YOUNGER = 215;
@@ -429,7 +431,8 @@ module stripe_order_tb #(
     younger_lost[4] = 1'b1;
     check("the two stripes share no device", (members(OLDER, 1) & members(YOUNGER, 1)) == '0);
 
-    write_fail[device(OLDER, 0)] = 2;
+    write_fail[device(OLDER, 0)]  = 2;
+    write_extra[device(OLDER, 0)] = 20000;
     bad_word[slot_address(YOUNGER_SLOT, 0, 4 * 64 + 10)] = 1'b1;
     command(2'd1, OLDER, OLDER_SLOT, older_dirty);
     command(2'd1, YOUNGER, YOUNGER_SLOT, younger_dirty);

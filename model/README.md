@@ -188,14 +188,14 @@ With `RECORDS = 2` the pipeline model has two flush records and the stripe engin
 | MSG-10 no event taken while a FLUSH waits | liveness, links finish | top-level sector_lost_flushes; link unit testbench, six events taken while a FLUSH waits for ready |
 | MSG-11 drain waits for a flash READ | a draining reader waits for no flash read | top-level read_clock_loss, the rx reset within the drain bound while the engine still reads (planned, not yet run) |
 | MSG-12 withdrawn READ's words never taken | liveness, links finish | link unit testbench, a READ withdrawn by a clock loss whose words come after the rx reset, with the engine's return port and the lock free afterwards; top-level read_clock_loss, the other link's READ and writes going on (planned, not yet run) |
-| FLUSH-1 results in completion order | a stripe in the engine is locked by its flush | stripe engine testbench, an aborted attempt on the older context while the younger one finishes, results oldest first (planned, not yet run) |
-| FLUSH-2 result given to the newest record | a stripe in the engine is locked by its flush | cache manager unit case, two flushes in flight with results in order, each FLUSH_DONE pass on its own way and entry (planned, not yet run) |
-| FLUSH-3 one result register | acknowledged sector readable | cache manager unit case, a status 2 result on the older flush followed by a good one on the younger before the first pass, the failed stripe left dirty (planned, not yet run) |
-| FLUSH-4 flush issued before its lock | a stripe in the engine is locked by its flush | cache manager unit case, eviction waiting on a flush while a write to the victim's stripe holds its lock, no engine command before the flush's grant (planned, not yet run) |
-| FLUSH-5 sweep ends with a flush in flight | FLUSH_DONE before the flushed stripes are on flash | cache manager unit case, host FLUSH with two flushes in flight, FLUSH_DONE only after both passes (planned, not yet run) |
-| FLUSH-6 release wakes the links only | liveness, links finish | cache manager unit case, host FLUSH whose second flush is refused by a write's lock and runs after its release (planned, not yet run) |
-| PIPE-6 command issued again after the take | flush command issued twice | cache manager unit case, a flush taken with the second context free, one command per flush counted at the engine port (planned, not yet run) |
-| PIPE-7 one lock entry register | a busy way is locked by its stripe | cache manager unit case of FLUSH-2, with the lock table's entries checked after each pass (planned, not yet run) |
+| FLUSH-1 results in completion order | a stripe in the engine is locked by its flush | stripe engine case ``stripe_order_tb`` (tb/unit/parity): the older context is held up by two failed device writes while the younger one, after two attempts aborted on an uncorrectable SDRAM word, finishes its device writes first, and the results come oldest first. An abort on the older context itself cannot be reached in the RTL, because the loader takes the younger command only after the older one is in its context and an attempt aborts only in the loader |
+| FLUSH-2 result given to the newest record | a stripe in the engine is locked by its flush | cache manager case ``flush2_own_records`` (tb/unit/cache/cache_flush_tb.sv), two flushes of one set in flight with results in order, each FLUSH_DONE pass on its own way and lock entry |
+| FLUSH-3 one result register | acknowledged sector readable | cache manager case ``flush3_failed_then_good``, a status 2 result on the older flush and a good one on the younger two clocks later, before the older pass. The failed stripe stays dirty and is flushed again with its own bitmap |
+| FLUSH-4 flush issued before its lock | a stripe in the engine is locked by its flush | cache manager case ``flush4_eviction_waits_for_lock``, an eviction chosen while both contexts are busy waits while a write to the victim's stripe holds its lock, and no engine command comes before the write's release |
+| FLUSH-5 sweep ends with a flush in flight | FLUSH_DONE before the flushed stripes are on flash | cache manager cases ``flush5_done_after_both_passes`` (host FLUSH with two sweep flushes in flight) and ``flush5_done_after_eviction`` (host FLUSH taken while an eviction is in the engine) |
+| FLUSH-6 release wakes the links only | liveness, links finish | cache manager case ``flush6_refused_flush_after_release``, the second flush of a host FLUSH is refused by a write's lock and is taken after the write's release, with the first flush's result still held |
+| PIPE-6 command issued again after the take | flush command issued twice | cache manager case ``pipe6_one_command_per_flush``, a partial and a full-slot flush taken with the second context free, one command each at the engine port |
+| PIPE-7 one lock entry register | a busy way is locked by its stripe | cache manager case ``flush2_own_records``, with the lock entries read from the three lock RAM copies after each pass |
 | PIPE-1 issue after the lock update | stale lock compare | unit case ``case_pipe1_release_then_lookup`` |
 | PIPE-2 lookup before the lock | stale directory read | unit cases ``case_pipe2_lookup_after_lock`` and ``case_stale_lookup`` |
 | PIPE-3 refresh kept over a release | stale lock write-back | lock table unit testbench, entry 20 released under the sweep (fails with the refresh kept) |
