@@ -79,3 +79,8 @@ flush-mutant:
 	    echo "mutant $$n ($$name) detected: $$(grep -m1 'check failed' $$dir/run.log | sed 's/^ *//')"; \
 	  else echo "mutant $$n ($$name) NOT detected"; exit 1; fi; \
 	done < $(FLUSH_MUTANTS)
+
+clean: clean-flush
+.PHONY: clean-flush
+clean-flush:
+	rm -rf $(BUILD)/flush8 $(BUILD)/flush9 $(BUILD)/flush_mutant*

@@ -113,11 +113,12 @@ module cache_flush_tb;
 
   // EVENT AND PULSE COUNTERS
   int flush_done [2] = '{0, 0};
-  int evictions = 0, lock_waits = 0, hits = 0, misses = 0;
+  int evictions = 0, lock_waits = 0, hits = 0;
 
   // Stripes dirty when each link's FLUSH was taken that have had no engine result yet. A stripe that
   // fails with status 2 counts as answered, because it stays dirty by design.
-  bit flush_need [2][longint];
+  bit     flush_need [2][longint];
+  longint answered [2][$];                              // stripes of the FLUSH that have had their result
 
   task automatic check_flush_done(input int l);
     longint waiting [$];
@@ -132,8 +133,6 @@ module cache_flush_tb;
     answered[l].delete();
   endtask
 
-  longint answered [2][$];                              // stripes of the FLUSH that have had their result
-
   always @(negedge clk) begin
     for (int l = 0; l < 2; l++)
       if (ev_valid[l] && ev_ready[l]) begin
@@ -147,7 +146,6 @@ module cache_flush_tb;
     if (count_eviction)  evictions++;
     if (count_lock_wait) lock_waits++;
     if (count_hit)       hits++;
-    if (count_miss)      misses++;
     if (rst_n && cm_fault)   check(0, "directory and lock state disagree");
     if (rst_n && dir_double) check(0, "uncorrectable directory word");
   end
@@ -392,6 +390,10 @@ module cache_flush_tb;
   localparam int SET_A = NSETS - 2;
   localparam int SET_B = NSETS - 1;
 
+  // A sweep visit of a set with no candidate takes about 10 clocks, so a wrongly early FLUSH_DONE has
+  // shown by then.
+  localparam int SWEEP_CLOCKS = 40 * NSETS;
+
   task automatic clean_cache(input int l);
     int answered = flush_done[l];
     engine_auto  = 1'b1;
@@ -576,9 +578,10 @@ module cache_flush_tb;
   endtask
 
   // FLUSH-5 with an eviction: a host FLUSH taken while the eviction of a dirty stripe is in the engine
-  // answers only after that eviction's pass, although the sweep did not start it.
+  // answers only after that eviction's pass, although the sweep did not start it. The set is the last
+  // one swept, so the sweep closes with its own flushes still in the engine.
   task automatic case_done_after_eviction();
-    localparam int SET_V = 12;
+    localparam int SET_V = SET_B;
     longint victim = stripe_in(SET_V, 0);
     bit     done_miss;
     case_start("flush5_done_after_eviction");
@@ -592,10 +595,11 @@ module cache_flush_tb;
         wait_commands(1, 5000, "eviction taken by the engine");
         check(engine_log.size() == 1 && engine_log[0].stripe == victim, "eviction flushes the fullest way");
         host_flush(0);
-        repeat (4000) @(posedge clk);
+        repeat (SWEEP_CLOCKS) @(posedge clk);
         check(flush_done[0] == 0, "no FLUSH_DONE while the eviction is in the engine");
         engine_finish(2'd0, '0, '0);
-        engine_auto = 1'b1;
+        engine_auto  = 1'b1;
+        engine_delay = 2000;
         wait_flush_done(0, 1, 40000, "FLUSH_DONE after the eviction's pass");
         for (int k = 1; k < 4; k++)
           check(takes.exists(stripe_in(SET_V, k)) && takes[stripe_in(SET_V, k)] == 1,
@@ -615,7 +619,7 @@ module cache_flush_tb;
     for (int s = 0; s < SPS; s++) write_sector(s % 2, full, s);
     wait_commands(1, 5000, "full-slot flush taken");
     host_flush(0);
-    repeat (4000) @(posedge clk);
+    repeat (SWEEP_CLOCKS) @(posedge clk);
     check(flush_done[0] == 0, "no FLUSH_DONE while the full-slot flush is in the engine");
     engine_finish(2'd0, '0, '0);
     wait_flush_done(0, 1, 40000, "FLUSH_DONE after the full-slot pass");

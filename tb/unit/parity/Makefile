@@ -106,3 +106,8 @@ order: $(BUILD)/order$(NDATA)/Vstripe_order_tb
 $(BUILD)/order$(NDATA)/Vstripe_order_tb: $(COMMON) $(PARITY) stripe_order_tb.sv
 	mkdir -p $(BUILD)
 	verilator $(VFLAGS) -GNDATA=$(NDATA) --top-module stripe_order_tb -Mdir $(BUILD)/order$(NDATA) $^ > $(BUILD)/order$(NDATA).log 2>&1 || (tail -n 40 $(BUILD)/order$(NDATA).log; exit 1)
+
+clean: clean-order
+.PHONY: clean-order
+clean-order:
+	rm -rf $(BUILD)/order8 $(BUILD)/order9 $(BUILD)/order8.log $(BUILD)/order9.log

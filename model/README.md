@@ -192,7 +192,7 @@ With `RECORDS = 2` the pipeline model has two flush records and the stripe engin
 | FLUSH-2 result given to the newest record | a stripe in the engine is locked by its flush | cache manager case ``flush2_own_records`` (tb/unit/cache/cache_flush_tb.sv), two flushes of one set in flight with results in order, each FLUSH_DONE pass on its own way and lock entry |
 | FLUSH-3 one result register | acknowledged sector readable | cache manager case ``flush3_failed_then_good``, a status 2 result on the older flush and a good one on the younger two clocks later, before the older pass. The failed stripe stays dirty and is flushed again with its own bitmap |
 | FLUSH-4 flush issued before its lock | a stripe in the engine is locked by its flush | cache manager case ``flush4_eviction_waits_for_lock``, an eviction chosen while both contexts are busy waits while a write to the victim's stripe holds its lock, and no engine command comes before the write's release |
-| FLUSH-5 sweep ends with a flush in flight | FLUSH_DONE before the flushed stripes are on flash | cache manager cases ``flush5_done_after_both_passes`` (host FLUSH with two sweep flushes in flight) and ``flush5_done_after_eviction`` (host FLUSH taken while an eviction is in the engine) |
+| FLUSH-5 sweep ends with a flush in flight | FLUSH_DONE before the flushed stripes are on flash | cache manager cases ``flush5_done_after_both_passes`` (host FLUSH with two sweep flushes in flight), ``flush5_done_after_eviction`` (host FLUSH taken while an eviction is in the engine) and ``flush5_done_after_full_slot`` (host FLUSH whose only dirty stripe is a full-slot flush in the engine). Every FLUSH_DONE of the testbench is checked against the stripes dirty when its FLUSH was taken |
 | FLUSH-6 release wakes the links only | liveness, links finish | cache manager case ``flush6_refused_flush_after_release``, the second flush of a host FLUSH is refused by a write's lock and is taken after the write's release, with the first flush's result still held |
 | PIPE-6 command issued again after the take | flush command issued twice | cache manager case ``pipe6_one_command_per_flush``, a partial and a full-slot flush taken with the second context free, one command each at the engine port |
 | PIPE-7 one lock entry register | a busy way is locked by its stripe | cache manager case ``flush2_own_records``, with the lock entries read from the three lock RAM copies after each pass |
