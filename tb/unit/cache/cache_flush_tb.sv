@@ -118,6 +118,7 @@ module cache_flush_tb;
   // Stripes dirty when each link's FLUSH was taken that have had no engine result yet. A stripe that
   // fails with status 2 counts as answered, because it stays dirty by design.
   bit     flush_need [2][longint];
+  int     flush_seq [2];
   longint answered [2][$];                              // stripes of the FLUSH that have had their result
 
   task automatic check_flush_done(input int l);
@@ -137,6 +138,7 @@ module cache_flush_tb;
     for (int l = 0; l < 2; l++)
       if (ev_valid[l] && ev_ready[l]) begin
         check(ev_code[l] == 8'd1, "only FLUSH_DONE events");
+        check(ev_arg[l] == 32'(flush_seq[l]), $sformatf("FLUSH_DONE on link %0d carries seq %0d of its FLUSH", l, ev_arg[l]));
         flush_done[l]++;
         fork
           automatic int link = l;
@@ -318,6 +320,7 @@ module cache_flush_tb;
     #1;
     cm_req_op[l]    = 2'd2;
     cm_req_lba[l]   = '0;
+    flush_seq[l]    = next_seq[l];
     cm_req_seq[l]   = 16'(next_seq[l]++);
     cm_req_valid[l] = 1'b1;
     do @(negedge clk); while (!cm_req_ready[l]);
