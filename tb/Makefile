@@ -19,7 +19,9 @@ CASES         := seq_full_stripes aliasing_streams random_sectors short_frames_s
                  reset_core reset_emmc reset_tx reset_rx_a reset_rx_b reset_board sector_lost cfg_update \
                  flush_disabled scrub_disabled sector_lost_flushes clock_loss_flush degraded_read_one \
                  degraded_read_two rebuild_one rebuild_two rebuild_empty rebuild_rmw_q_crc degraded_partial_write \
-                 live_reset_core live_reset_emmc live_reset_tx live_reset_rx_a live_reset_rx_b live_reset_board
+                 live_reset_core live_reset_emmc live_reset_tx live_reset_rx_a live_reset_rx_b live_reset_board \
+                 degraded_rotation_one degraded_rotation_two device_silent rebuild_core_reset device_silent_read \
+                 lost_core_reset
 
 # The device top and any listed primitive models are left out: the PLL model needs timing control, the
 # bench drives the clocks itself, and the primitives are added once below.

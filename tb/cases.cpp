@@ -2161,6 +2161,455 @@ Outcome degraded_partial_write(const TestOptions& options)
     return run.outcome();
 }
 
+// ARRAY HELPERS FOR THE LATER CASES
+// Waits for one event code with the given argument on both links, or fails the case.
+bool wait_event_both(ArrayRun& run, uint32_t code, uint32_t argument, int64_t timeout_ps, const std::string& what)
+{
+    auto seen = [&](unsigned link) { return event_arguments(*run.bench.hosts[link], code).count(argument) > 0; };
+    bool done = run.bench.run_until([&] { run.feed(0); run.feed(1); return seen(0) && seen(1); }, timeout_ps, what);
+    if (!done)
+        for (unsigned link = 0; link < 2; ++link)
+            if (!seen(link))
+                run.bench.checker.fail(run.bench.now, run.bench.hosts[link]->name(), what + " not received");
+    return done;
+}
+
+// READs split over both links, with a limit that grows with their number, and a line saying how many
+// were answered and how long the last one took.
+bool read_timed(ArrayRun& run, const std::vector<uint32_t>& lbas, const char* what)
+{
+    std::vector<std::pair<unsigned, uint64_t>> reads;
+    for (size_t n = 0; n < lbas.size(); ++n)
+        reads.push_back({unsigned(n % 2), run.bench.hosts[n % 2]->read(lbas[n])});
+    auto answered = [&] {
+        size_t count = 0;
+        for (const auto& read : reads)
+            count += run.bench.hosts[read.first]->done(read.second);
+        return count;
+    };
+    int64_t sent = run.bench.now;
+    bool done = run.bench.run_until([&] { run.feed(0); run.feed(1); return answered() == reads.size(); },
+                                    5 * MS + int64_t(lbas.size()) * 500 * US, std::string("READ_DATA of ") + what);
+    std::printf("%s: %zu of %zu READs answered in %.1f us\n", what, answered(), reads.size(), (run.bench.now - sent) * 1e-6);
+    return done;
+}
+
+// The sectors of one stripe that a degraded write should reach: three of every lost data chunk and two
+// of a data chunk that is present.
+std::vector<uint32_t> degraded_targets(const hr::Geometry& geometry, uint32_t stripe, const std::set<unsigned>& lost)
+{
+    std::vector<uint32_t> lbas;
+    unsigned present = geometry.ndata;
+    for (unsigned chunk = 0; chunk < geometry.ndata; ++chunk) {
+        if (!lost.count(geometry.data_device(stripe, chunk))) {
+            if (present == geometry.ndata || (stripe + chunk) % 3 == 0)
+                present = chunk;
+            continue;
+        }
+        for (unsigned sector : {2u, 9u, 14u})
+            lbas.push_back(geometry.lba(stripe, chunk, (sector + stripe) % hr::CHUNK_SECTORS));
+    }
+    for (unsigned sector : {4u, 11u})
+        lbas.push_back(geometry.lba(stripe, present, sector));
+    return lbas;
+}
+
+// What each lost device holds in a stripe, for the notes
+std::string roles_of(const hr::Geometry& geometry, uint32_t stripe, const std::set<unsigned>& lost)
+{
+    std::string text;
+    for (unsigned device : lost) {
+        unsigned member = geometry.member(stripe, device);
+        text += text.empty() ? "" : "+";
+        text += member == geometry.ndata ? std::string("P") : member > geometry.ndata ? std::string("Q") : strprintf("D%u", member);
+    }
+    return text;
+}
+
+// Every rotation position of the lost devices in NDEV stripes from first on: READs of the lost chunks
+// (or of two data chunks where P or Q is lost), then partial writes into every lost data chunk and one
+// present chunk of each stripe, a FLUSH, and READs of the written sectors and of their unwritten
+// neighbours, which the flush must have kept solvable.
+bool degraded_rotation(ArrayRun& run, uint32_t first, const std::set<unsigned>& lost)
+{
+    const hr::Geometry& geometry = run.bench.geometry;
+    std::vector<uint32_t> before, written, after;
+    std::map<std::string, unsigned> positions;
+    for (uint32_t stripe = first; stripe < first + geometry.devices(); ++stripe) {
+        ++positions[roles_of(geometry, stripe, lost)];
+        bool data_lost = false;
+        for (unsigned device : lost)
+            if (geometry.member(stripe, device) < geometry.ndata) {
+                data_lost = true;
+                before.push_back(geometry.lba(stripe, geometry.member(stripe, device), stripe % hr::CHUNK_SECTORS));
+            }
+        if (!data_lost) {
+            before.push_back(geometry.lba(stripe, 0, 7));
+            before.push_back(geometry.lba(stripe, geometry.ndata - 1, 8));
+        }
+        for (uint32_t lba : degraded_targets(geometry, stripe, lost)) {
+            written.push_back(lba);
+            after.push_back(lba);
+            if (lost.count(geometry.data_device(stripe, geometry.locate(lba).chunk)) && lba % 3 == 0)
+                after.push_back(lba ^ 1);
+        }
+    }
+    if (positions.size() != geometry.devices())
+        run.bench.checker.fail(run.bench.now, "bench", strprintf("%zu rotation positions reached, %u expected",
+                                                                 positions.size(), geometry.devices()));
+    if (!read_timed(run, before, "degraded READs before the writes"))
+        return false;
+
+    // PARTIAL WRITES
+    // Link A takes the even stripes and link B the odd ones, so no sector is written from both links.
+    for (uint32_t lba : written) {
+        unsigned link = (lba / geometry.sectors_per_stripe()) % 2;
+        run.bench.hosts[link]->write(lba, make_sector(run.random, link, run.serial++));
+    }
+    if (!run.pump(20 * MS) || !run.flush_both(60 * MS))
+        return false;
+    if (!read_timed(run, after, "degraded READs after the writes"))
+        return false;
+    std::string text;
+    for (const auto& position : positions)
+        text += (text.empty() ? "" : " ") + position.first;
+    run.notes.push_back(strprintf("devices %s lost, %zu READs before and %zu after %zu partial writes over the "
+                                  "positions %s", list_text(std::multiset<uint32_t>(lost.begin(), lost.end())).c_str(),
+                                  before.size(), after.size(), written.size(), text.c_str()));
+    return true;
+}
+
+// DEGRADED READS AND WRITES AT EVERY ROTATION POSITION
+// Device 5 is lost, so across stripes 20 to 19 + NDEV it holds P, Q and every data chunk once. The
+// partial writes meet a lost data chunk (written whole from the solve), a lost P and a lost Q.
+Outcome degraded_rotation_one(const TestOptions& options)
+{
+    ArrayRun run(default_settings(options));
+    const hr::Geometry& geometry = run.bench.geometry;
+    unsigned per_stripe = geometry.sectors_per_stripe();
+    const uint32_t first = 20;
+    unsigned half = geometry.devices() / 2;
+    run.streams[0] = Stream::sequential(first * per_stripe, half * per_stripe);
+    run.streams[1] = Stream::sequential((first + half) * per_stripe, (geometry.devices() - half) * per_stripe);
+    if (!run.start() || !run.pump(40 * MS) || !run.flush_both(40 * MS)
+        || !run.lose({5}, first + geometry.devices(), 0))
+        return run.outcome();
+    if (!degraded_rotation(run, first, {5}))
+        return run.outcome();
+    run.close();
+    return run.outcome();
+}
+
+// Devices 3 and 4 are lost, so the stripes hold every pair of roles: two data chunks, data and P,
+// data and Q, and P and Q. A partial write there needs the solve from P and Q, from Q alone or from P
+// alone.
+Outcome degraded_rotation_two(const TestOptions& options)
+{
+    ArrayRun run(default_settings(options));
+    const hr::Geometry& geometry = run.bench.geometry;
+    unsigned per_stripe = geometry.sectors_per_stripe();
+    const uint32_t first = 20;
+    unsigned half = geometry.devices() / 2;
+    run.streams[0] = Stream::sequential(first * per_stripe, half * per_stripe);
+    run.streams[1] = Stream::sequential((first + half) * per_stripe, (geometry.devices() - half) * per_stripe);
+    uint32_t after = first + geometry.devices();
+    if (!run.start() || !run.pump(40 * MS) || !run.flush_both(40 * MS) || !run.lose({3}, after, 0)
+        || !run.lose({4}, after + 1, 1))
+        return run.outcome();
+    if (!degraded_rotation(run, first, {3, 4}))
+        return run.outcome();
+    run.close();
+    return run.outcome();
+}
+
+// A DEVICE THAT STOPS ANSWERING
+// Device 2 stops answering in the middle of a chunk write, with no CRC error before. Its timeouts must
+// be retried and then declare it lost, after which the stripe completes degraded, every sector reads
+// back through the solve, and no command reaches the device again.
+Outcome device_silent(const TestOptions& options)
+{
+    ArrayRun run(default_settings(options));
+    const hr::Geometry& geometry = run.bench.geometry;
+    unsigned per_stripe = geometry.sectors_per_stripe();
+    const unsigned silent = 2;
+    run.streams[0] = Stream::sequential(0, 2 * per_stripe);
+    run.streams[1] = Stream::sequential(2 * per_stripe, 2 * per_stripe);
+    if (!run.start() || !run.pump(30 * MS) || !run.flush_both(40 * MS))
+        return run.outcome();
+
+    // SILENCE IN A CHUNK WRITE
+    EmmcDevice& device = *run.bench.emmc[silent];
+    size_t blocks_before = device.written.size();
+    int64_t silenced = -1;
+    run.streams[0] = Stream::sequential(4 * per_stripe, per_stripe);
+    run.streams[1] = Stream::sequential(5 * per_stripe, per_stripe);
+    run.declared.insert(silent);
+    bool lost_seen = run.bench.run_until(
+        [&] {
+            run.feed(0);
+            run.feed(1);
+            if (silenced < 0 && device.writing() && device.written.size() >= blocks_before + 3) {
+                device.kill();
+                silenced = run.bench.now;
+                std::printf("device %u silent at %.1f us, %zu blocks into the stripes\n", silent,
+                            run.bench.now * 1e-6, device.written.size() - blocks_before);
+            }
+            return silenced >= 0 && event_arguments(*run.bench.hosts[0], hr::EVENT_DEVICE_LOST).count(silent)
+                   && event_arguments(*run.bench.hosts[1], hr::EVENT_DEVICE_LOST).count(silent);
+        },
+        40 * MS, "DEVICE_LOST of the silent device");
+    if (silenced < 0)
+        run.bench.checker.fail(run.bench.now, "bench", "device never seen writing, so it was not silenced");
+    if (!lost_seen)
+        return run.outcome();
+    std::printf("device %u declared lost %.1f us after it fell silent\n", silent, (run.bench.now - silenced) * 1e-6);
+    run.lost_devices.insert(silent);
+    device.transfers_while_dead = 0;
+    if (!run.pump(20 * MS) || !run.flush_both(40 * MS))
+        return run.outcome();
+    uint32_t lost_register = 0;
+    if (!run.register_read(1, REG_DEVICE_LOST, lost_register))
+        return run.outcome();
+    if (lost_register != 1u << silent)
+        run.bench.checker.fail(run.bench.now, "array", strprintf("DEVICE_LOST reads 0x%03x, 0x%03x expected",
+                                                                 lost_register, 1u << silent));
+
+    // READS THROUGH THE SOLVE
+    std::vector<uint32_t> lbas;
+    for (uint32_t stripe = 0; stripe < 6; ++stripe) {
+        unsigned member = geometry.member(stripe, silent);
+        unsigned chunk = member < geometry.ndata ? member : 1;
+        for (unsigned sector : {0u, 7u, 15u})
+            lbas.push_back(geometry.lba(stripe, chunk, sector));
+    }
+    if (!run.read_sectors(lbas))
+        return run.outcome();
+    run.close();
+    run.notes.push_back(strprintf("device %u silent in a chunk write and declared lost, %zu READs of stripes 0 to 5",
+                                  silent, lbas.size()));
+    return run.outcome();
+}
+
+// CORE RESET DURING A REBUILD
+// Device 6 is lost and rebuilt over 12 stripes from a blank device. Once the rebuild has passed stripe
+// 3, link A resets the core with both links idle. The reset must stop the rebuild and clear
+// DEVICE_LOST, DEVICE_REPLACE and REBUILD_PROGRESS, and raise no REBUILD_DONE. The host then fits a
+// blank device again and runs the whole rebuild, which must leave every chunk of it solved.
+Outcome rebuild_core_reset(const TestOptions& options)
+{
+    ArrayRun run(default_settings(options));
+    unsigned per_stripe = run.bench.geometry.sectors_per_stripe();
+    const unsigned lost = 6;
+    const uint32_t end = 12, mask = 1u << lost;
+    run.allowed_events.push_back(hr::EVENT_CORE_RESET);
+    run.streams[0] = Stream::sequential(0, 2 * per_stripe);
+    run.streams[1] = Stream::sequential(2 * per_stripe, 2 * per_stripe);
+    if (!run.start() || !run.pump(30 * MS) || !run.flush_both(40 * MS) || !run.lose({lost}, 4, 0))
+        return run.outcome();
+
+    // FIRST REBUILD
+    run.bench.replace_device(lost);
+    if (!run.register_write(0, REG_REBUILD_END, end, false) || !run.register_write(0, REG_DEVICE_REPLACE, mask, false))
+        return run.outcome();
+    int64_t started = run.bench.now;
+    run.streams[1] = Stream::pool(run.random, sectors_of(run, {0, 1, 2, 3, 4}, 30), 30, 0.1);
+    uint32_t progress = 0;
+    while ((progress & STRIPE_FIELD) < 3) {
+        run.run_fed(100 * US);
+        if (!run.register_read(1, REG_REBUILD_PROGRESS, progress))
+            return run.outcome();
+        if (!(progress & REBUILD_RUNNING) || run.bench.now - started > 40 * MS) {
+            run.bench.checker.fail(run.bench.now, "rebuild", strprintf("REBUILD_PROGRESS 0x%08x before the core reset, "
+                                                                       "a running rebuild past stripe 3 expected", progress));
+            return run.outcome();
+        }
+    }
+
+    // CORE RESET
+    // The host may send nothing but register accesses between the reset and the next DEVICE_REPLACE, so
+    // both links are drained first.
+    run.streams[1].writes_left = 0;
+    if (!run.bench.run_until([&] { return run.bench.hosts[0]->quiet() && run.bench.hosts[1]->quiet(); }, 20 * MS,
+                             "both links idle before the core reset"))
+        return run.outcome();
+    for (auto& peer : run.bench.hosts)
+        peer->settings.return_errors_fail = false;
+    run.bench.hosts[0]->core_reset_write(REG_DOMAIN_RESET, 1);
+    int64_t requested = run.bench.now;
+    run.bench.sdram.controller_reset(requested);
+    std::printf("core reset requested at rebuild stripe %u, %.1f us\n", progress & STRIPE_FIELD, requested * 1e-6);
+    if (!run.bench.run_until([&] { return run.bench.now > requested + 100 * US && run.bench.links_up(); }, 5 * MS,
+                             "both links up after the core reset"))
+        return run.outcome();
+    for (auto& peer : run.bench.hosts)
+        peer->settings.return_errors_fail = true;
+    if (!wait_event_both(run, hr::EVENT_CORE_RESET, 0, 1 * MS, "CORE_RESET"))
+        return run.outcome();
+    run.bench.scoreboard.board_reset(run.bench.now);
+
+    // The registers are read a little after the reset, so that a rebuild left running would move.
+    run.bench.run_for(300 * US);
+    uint32_t replacing = 0, lost_register = 0;
+    if (!run.register_read(1, REG_REBUILD_PROGRESS, progress) || !run.register_read(1, REG_DEVICE_REPLACE, replacing)
+        || !run.register_read(1, REG_DEVICE_LOST, lost_register))
+        return run.outcome();
+    if (progress != 0 || replacing != 0 || lost_register != 0)
+        run.bench.checker.fail(run.bench.now, "rebuild", strprintf("after the core reset: REBUILD_PROGRESS 0x%08x, "
+                                                                   "DEVICE_REPLACE 0x%03x, DEVICE_LOST 0x%03x; all 0 expected",
+                                                                   progress, replacing, lost_register));
+    if (!event_arguments(*run.bench.hosts[0], EVENT_REBUILD_DONE).empty()
+        || !event_arguments(*run.bench.hosts[1], EVENT_REBUILD_DONE).empty())
+        run.bench.checker.fail(run.bench.now, "rebuild", "REBUILD_DONE raised for the rebuild that the core reset stopped");
+
+    // SECOND REBUILD
+    run.streams[0] = Stream::pool(run.random, sectors_of(run, {0, 1, 2, 3, 4, 5}, 40), 40, 0.1);
+    run.streams[1] = Stream::sequential(6 * per_stripe, per_stripe);
+    if (!run.rebuild({lost}, end) || !run.pump(40 * MS))
+        return run.outcome();
+    run.close();
+    run.notes.push_back(strprintf("core reset at rebuild stripe 3 or later, device %u rebuilt again from blank", lost));
+    return run.outcome();
+}
+
+constexpr uint16_t REG_STATUS = 0x001C;
+
+// A DEVICE SILENT BEFORE ANY WRITE REACHES IT
+// Device 2 stops answering while the array is idle, so nothing has declared it lost. READs of its
+// sectors must still be answered with the written data, and partial writes whose read-modify-write
+// needs its chunk (data chunk 0 of stripe 0, P of stripe 2) must still reach flash before FLUSH_DONE.
+// The device may be declared lost on the way, which the case then accepts.
+Outcome device_silent_read(const TestOptions& options)
+{
+    ArrayRun run(default_settings(options));
+    const hr::Geometry& geometry = run.bench.geometry;
+    unsigned per_stripe = geometry.sectors_per_stripe();
+    const unsigned silent = 2;
+    run.streams[0] = Stream::sequential(0, 2 * per_stripe);
+    run.streams[1] = Stream::sequential(2 * per_stripe, 2 * per_stripe);
+    if (!run.start() || !run.pump(30 * MS) || !run.flush_both(40 * MS))
+        return run.outcome();
+    run.bench.emmc[silent]->kill();
+    int64_t silenced = run.bench.now;
+    std::printf("device %u silent at %.1f us\n", silent, silenced * 1e-6);
+
+    // READS OF THE SILENT DEVICE
+    std::vector<uint32_t> lbas;
+    for (uint32_t stripe = 0; stripe < 4; ++stripe) {
+        unsigned member = geometry.member(stripe, silent);
+        if (member < geometry.ndata)
+            for (unsigned sector : {1u, 12u})
+                lbas.push_back(geometry.lba(stripe, member, sector));
+    }
+    bool answered = run.read_sectors(lbas);
+    std::printf("READs of the silent device %s %.1f us after it fell silent\n", answered ? "answered" : "not answered",
+                (run.bench.now - silenced) * 1e-6);
+
+    // PARTIAL WRITES THAT READ IT
+    HostLink& host_a = *run.bench.hosts[0];
+    const std::pair<uint32_t, unsigned> partials[] = {{0, geometry.member(0, silent)}, {2, 3}, {3, 1}};
+    for (const auto& partial : partials)
+        for (unsigned sector = 6; sector <= 8; ++sector)
+            host_a.write(geometry.lba(partial.first, partial.second, sector), make_sector(run.random, 0, run.serial++));
+    if (!run.pump(10 * MS) || !run.flush_both(40 * MS))
+        return run.outcome();
+    for (unsigned link = 0; link < 2; ++link)
+        if (event_arguments(*run.bench.hosts[link], hr::EVENT_DEVICE_LOST).count(silent)) {
+            run.declared = {silent};
+            run.lost_devices.insert(silent);
+            run.bench.emmc[silent]->transfers_while_dead = 0;
+        }
+    std::printf("device %u %s\n", silent, run.declared.empty() ? "not declared lost" : "declared lost");
+
+    // The written sectors read back after their FLUSH_DONE, and the dirty slots left
+    uint32_t status = 0;
+    if (!run.register_read(1, REG_STATUS, status))
+        return run.outcome();
+    std::printf("STATUS 0x%08x after the FLUSH_DONE: %u dirty slots, %u locks in use\n", status, status >> 18 & 0xFFF,
+                status >> 10 & 0x7F);
+    lbas.clear();
+    for (const auto& partial : partials)
+        for (unsigned sector : {5u, 7u, 9u})
+            lbas.push_back(geometry.lba(partial.first, partial.second, sector));
+    read_timed(run, lbas, "READs of the partial writes");
+    run.close();
+    run.notes.push_back(strprintf("device %u silent while idle, %s", silent,
+                                  run.declared.empty() ? "never declared lost" : "declared lost after the partial writes"));
+    return run.outcome();
+}
+
+// LOST DEVICE AND A CORE RESET
+// Device 3 is declared lost and stays dead, with no spare fitted. The core reset clears DEVICE_LOST,
+// and the host has no register to declare the device lost again. READs of its sectors after the reset
+// must still be answered from the solve, and partial writes whose read-modify-write needs its chunk
+// (data in stripe 1, P in stripe 3) must reach flash before FLUSH_DONE.
+Outcome lost_core_reset(const TestOptions& options)
+{
+    ArrayRun run(default_settings(options));
+    const hr::Geometry& geometry = run.bench.geometry;
+    unsigned per_stripe = geometry.sectors_per_stripe();
+    const unsigned lost = 3;
+    run.allowed_events.push_back(hr::EVENT_CORE_RESET);
+    run.streams[0] = Stream::sequential(0, 2 * per_stripe);
+    run.streams[1] = Stream::sequential(2 * per_stripe, 2 * per_stripe);
+    if (!run.start() || !run.pump(30 * MS) || !run.flush_both(40 * MS) || !run.lose({lost}, 4, 0))
+        return run.outcome();
+
+    // CORE RESET WITH BOTH LINKS IDLE
+    if (!run.bench.run_until([&] { return run.bench.hosts[0]->quiet() && run.bench.hosts[1]->quiet(); }, 20 * MS,
+                             "both links idle before the core reset"))
+        return run.outcome();
+    for (auto& peer : run.bench.hosts)
+        peer->settings.return_errors_fail = false;
+    run.bench.hosts[0]->core_reset_write(REG_DOMAIN_RESET, 1);
+    int64_t requested = run.bench.now;
+    run.bench.sdram.controller_reset(requested);
+    if (!run.bench.run_until([&] { return run.bench.now > requested + 100 * US && run.bench.links_up(); }, 5 * MS,
+                             "both links up after the core reset"))
+        return run.outcome();
+    for (auto& peer : run.bench.hosts)
+        peer->settings.return_errors_fail = true;
+    if (!wait_event_both(run, hr::EVENT_CORE_RESET, 0, 1 * MS, "CORE_RESET"))
+        return run.outcome();
+    run.bench.scoreboard.board_reset(run.bench.now);
+    uint32_t lost_register = 0;
+    if (!run.register_read(1, REG_DEVICE_LOST, lost_register))
+        return run.outcome();
+    std::printf("DEVICE_LOST 0x%03x after the core reset\n", lost_register);
+
+    // READS AND PARTIAL WRITES OF THE DEAD DEVICE
+    std::vector<uint32_t> lbas;
+    for (uint32_t stripe = 0; stripe < 4; ++stripe) {
+        unsigned member = geometry.member(stripe, lost);
+        if (member < geometry.ndata)
+            for (unsigned sector : {2u, 13u})
+                lbas.push_back(geometry.lba(stripe, member, sector));
+    }
+    read_timed(run, lbas, "READs of the dead device after the reset");
+    HostLink& host_a = *run.bench.hosts[0];
+    const std::pair<uint32_t, unsigned> partials[] = {{1, geometry.member(1, lost)}, {3, 2}};
+    for (const auto& partial : partials)
+        for (unsigned sector = 6; sector <= 8; ++sector)
+            host_a.write(geometry.lba(partial.first, partial.second, sector), make_sector(run.random, 0, run.serial++));
+    if (!run.pump(10 * MS) || !run.flush_both(40 * MS))
+        return run.outcome();
+    uint32_t status = 0;
+    if (!run.register_read(1, REG_STATUS, status) || !run.register_read(1, REG_DEVICE_LOST, lost_register))
+        return run.outcome();
+    std::printf("after the FLUSH_DONE: %u dirty slots, DEVICE_LOST 0x%03x, %llu reads or writes sent to the dead "
+                "device since it was declared lost\n", status >> 18 & 0xFFF, lost_register,
+                (unsigned long long)run.bench.emmc[lost]->transfers_while_dead);
+
+    // The commands sent to the dead device are printed above; the case is judged on the data.
+    run.bench.emmc[lost]->transfers_while_dead = 0;
+    if (event_arguments(*run.bench.hosts[0], hr::EVENT_DEVICE_LOST).count(lost) > 1
+        && event_arguments(*run.bench.hosts[1], hr::EVENT_DEVICE_LOST).count(lost) > 1)
+        run.declared.insert(lost);
+    run.close();
+    run.notes.push_back(strprintf("device %u lost, then a core reset, %zu READs of it and partial writes that need it",
+                                  lost, lbas.size()));
+    return run.outcome();
+}
+
 RegisterTest register_tests[] = {
     {"seq_full_stripes", seq_full_stripes},
     {"aliasing_streams", aliasing_streams},
@@ -2193,6 +2642,12 @@ RegisterTest register_tests[] = {
     {"rebuild_empty", rebuild_empty},
     {"rebuild_rmw_q_crc", rebuild_rmw_q_crc},
     {"degraded_partial_write", degraded_partial_write},
+    {"degraded_rotation_one", degraded_rotation_one},
+    {"degraded_rotation_two", degraded_rotation_two},
+    {"device_silent", device_silent},
+    {"rebuild_core_reset", rebuild_core_reset},
+    {"device_silent_read", device_silent_read},
+    {"lost_core_reset", lost_core_reset},
 };
 
 }  // namespace

@@ -1,9 +1,11 @@
 # Four-state run after board reset
 
-`make fourstate` on the RTL of commit `6db358e` (the stripe engine, cache manager and `ecc_ram_sdp`
-changes after it have not been run through it). Yosys writes `hr_top` as plain Verilog (`read_slang`,
-`hierarchy`, `proc`, no technology mapping) because Icarus cannot parse the packages and several
-units; Icarus then runs it with the `sim/prims` models and Yosys's `simlib.v` for one cell type.
+`make fourstate` was first run on the RTL of commit `6db358e` and again on `53e8d4a`, which has the
+rebuild, the degraded reads and writes and the depth cuts. Yosys writes `hr_top` as plain Verilog
+(`read_slang`, `hierarchy`, `proc`, no technology mapping) because Icarus cannot parse the packages and
+several units; Icarus then runs it with the `sim/prims` models and Yosys's `simlib.v` for one cell type.
+
+## Run on commit 6db358e
 
 | Run | Result | Time |
 |---|---|---|
@@ -23,3 +25,40 @@ Not covered: `sdram_ba`, `sdram_dqm`, the DQ and DAT output enables and the conf
 never change without host traffic or a flash update, so they are checked only at their reset values.
 An x on an asynchronous reset input counts as released under `if (!rst_n)`, and the voters hide an x
 in one of three copies.
+
+## Run on commit 53e8d4a
+
+The result is unchanged. The resets and PLL locks fall at the same times as in the first run, every
+control output is known 87.9 ns after the release, SDRAM commands start at 102.76 us and the eMMC CMD
+lines are first driven at 353.5 us.
+
+```
+fourstate: last unknown control bit before the check at 2088.9 ns (87.9 ns after release)
+fourstate: resets at the end (1 = released): core 1, emmc 1, tx 1, rx A 1, rx B 0
+fourstate: driven data words with x on sdram_dq or emmc_dat: 0
+PASS fourstate: 0 of 233 control outputs unknown from 3001.0 ns to 400.0 us
+```
+
+| Run | Result | Time |
+|---|---|---|
+| `6db358e`, 400 us | PASS, 0 of 233 unknown | 15 min 1 s |
+| `53e8d4a`, 400 us | PASS, 0 of 233 unknown | 9 min 20 s in all, of which 248 s in vvp |
+| `53e8d4a` with a planted fault, `RUN_US=110` | FAIL, as it must | 83 s in vvp |
+
+The planted copy kept in `build/plant_fourstate` feeds the SDRAM CKE output register from a register
+without reset that loads only in a clock with RAS asserted, so it stays unknown until the first SDRAM
+command at 102.8 us:
+
+```
+FAIL fourstate: sdram_cke unknown from 3001.0 ns, seen 44471 times, last at 102770.0 ns
+FAIL fourstate: 1 of 233 control outputs unknown
+```
+
+A first version of the plant, a register without reset that took its own value ANDed with CKE, passed.
+The unknown resolved to 0 at the first clock, because CKE is 0 in reset, and the output then stayed
+at 0. The check looks for unknowns only, so an output stuck at a known value is not its concern; the
+top-level cases and the netlist smoke test see that.
+
+Not covered, as before: the outputs listed above that never change without host traffic, an x on an
+asynchronous reset input, and an x in one copy behind a voter. The run has no host traffic, so no
+rebuild or degraded logic beyond its reset state is exercised.

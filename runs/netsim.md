@@ -49,4 +49,26 @@ model accepts every block and only the data are wrong. The same case then failed
 FAIL seq_full_stripes: 73 failures, first: 3365.550us scoreboard: READ of LBA 0x00015e12 on link 1: holds unknown data, allowed: acked 21/1 (551.2 s)
 ```
 
-Not run: NDATA = 9 on the netlist, and any case other than `seq_full_stripes`.
+## Run on the RTL of commit 53e8d4a
+
+The RTL now holds the rebuild, the degraded reads and writes and the depth cuts. `make netsim
+NETSIM_JOBS=3` ran with no change to the bench or the scripts.
+
+| Step | 82bdb24 | 53e8d4a |
+|---|---|---|
+| Yosys | 9 min | 4 min 10 s |
+| Verilator build (-O1) | 22 min 52 s on 4 jobs | 8 min 32 s on 3 jobs |
+| Warnings | 20 UNOPTFLAT, 1 INITIALDLY | 33 UNOPTFLAT, 1 INITIALDLY |
+| Netlist | 62,685 LUT4, 27,487 TRELLIS_FF, 1,848 CCU2C, 138 DP16KD, 64 TRELLIS_DPR16X4 | 67,899 LUT4, 30,552 TRELLIS_FF, 2,249 CCU2C, 138 DP16KD, 64 TRELLIS_DPR16X4 |
+| seq_full_stripes | pass, 579 s | pass, 445 s |
+
+```
+PASS seq_full_stripes: 512 acknowledged writes, 4 stripes checked, 0 flash failures; chunks written per channel 4 4 4 4 4 4 4 4 4 4, as on the devices (444.8 s)
+host A: frames 282, replays 1, injected 0, ACKs 2582 dropped 0, link drops 0, syncs 1
+host B: frames 314, replays 43, injected 0, ACKs 2578 dropped 0, link drops 0, syncs 1
+```
+
+The times depend on the load of the shared machine, which was not recorded for either run. The case now also compares the chunks-written counters with the devices, which it did
+not on `82bdb24`. The planted fault of the first run was not repeated on this netlist.
+
+Not run: NDATA = 9 on the netlist, and any case other than `seq_full_stripes` to its end.
