@@ -2610,6 +2610,162 @@ Outcome lost_core_reset(const TestOptions& options)
     return run.outcome();
 }
 
+// LOST SECTORS IN A DEGRADED WRITE
+// Device 3 is lost, so chunk 0 of stripe 1 lies on it. Link A writes stripe 1 whole and keeps its data,
+// then rewrites six sectors of chunk 0 and two of chunk 4. Two of the chunk 0 sectors and one of chunk 4
+// get an uncorrectable SDRAM word, so the whole write from the solve must report those three lost and
+// keep their earlier content, which a later READ must return exactly. A solve that took the lost
+// sectors as zeros would pass the closing flash check, which accepts zeros for a lost sector.
+Outcome degraded_sector_lost(const TestOptions& options)
+{
+    ArrayRun run(default_settings(options));
+    const hr::Geometry& geometry = run.bench.geometry;
+    unsigned per_stripe = geometry.sectors_per_stripe();
+    const unsigned lost = 3;
+    const uint32_t stripe = 1;
+    run.allowed_events.push_back(hr::EVENT_SECTOR_LOST);
+    run.streams[1] = Stream::sequential(2 * per_stripe, 2 * per_stripe);
+    if (!run.start())
+        return run.outcome();
+    HostLink& host_a = *run.bench.hosts[0];
+    std::map<uint32_t, std::vector<uint8_t>> earlier, written;
+    for (unsigned offset = 0; offset < per_stripe; ++offset) {
+        uint32_t lba = stripe * per_stripe + offset;
+        earlier[lba] = make_sector(run.random, 0, run.serial++);
+        host_a.write(lba, earlier[lba]);
+    }
+    if (!run.pump(30 * MS) || !run.flush_both(40 * MS) || !run.lose({lost}, 4, 0))
+        return run.outcome();
+    unsigned chunk = geometry.member(stripe, lost);
+    if (chunk >= geometry.ndata)
+        run.bench.checker.fail(run.bench.now, "bench", "the lost device holds no data chunk of the stripe");
+
+    // REWRITES WITH UNCORRECTABLE WORDS
+    std::vector<unsigned> offsets, lost_offsets;
+    for (unsigned sector = 2; sector <= 7; ++sector)
+        offsets.push_back(16 * chunk + sector);
+    offsets.push_back(16 * 4 + 9);
+    offsets.push_back(16 * 4 + 10);
+    lost_offsets = {16 * chunk + 3, 16 * chunk + 5, 16 * 4 + 9};
+    for (unsigned offset : offsets) {
+        uint32_t lba = stripe * per_stripe + offset;
+        written[lba] = make_sector(run.random, 0, run.serial++);
+        host_a.write(lba, written[lba]);
+    }
+    if (!run.pump(10 * MS))
+        return run.outcome();
+    std::set<uint32_t> planted = plant_lost_sectors(run, stripe, written, lost_offsets);
+    if (planted.size() != lost_offsets.size() || !run.flush_both(40 * MS))
+        return run.outcome();
+    for (unsigned link = 0; link < 2; ++link) {
+        std::multiset<uint32_t> reported = event_arguments(*run.bench.hosts[link], hr::EVENT_SECTOR_LOST);
+        if (reported != std::multiset<uint32_t>(planted.begin(), planted.end()))
+            run.bench.checker.fail(run.bench.now, run.bench.hosts[link]->name(),
+                                   "SECTOR_LOST events " + list_text(reported, "0x%08x") + " before FLUSH_DONE, expected "
+                                       + list_text(std::multiset<uint32_t>(planted.begin(), planted.end()), "0x%08x"));
+    }
+    for (uint32_t lba : planted)
+        run.bench.scoreboard.sector_lost(lba);
+
+    // READS OF THE LOST SECTORS
+    std::vector<std::pair<uint32_t, uint64_t>> reads;
+    for (uint32_t lba : planted)
+        reads.push_back({lba, host_a.read(lba)});
+    if (!run.bench.run_until([&] {
+            for (const auto& read : reads)
+                if (!host_a.done(read.second))
+                    return false;
+            return true;
+        }, 10 * MS, "READ_DATA of the lost sectors"))
+        return run.outcome();
+    for (const auto& read : reads) {
+        const std::vector<uint8_t>* data = host_a.read_result(read.second);
+        if (!data || *data != earlier[read.first])
+            run.bench.checker.fail(run.bench.now, host_a.name(), strprintf("READ of lost sector 0x%08x does not return "
+                                                                           "its earlier content", read.first));
+    }
+    std::vector<uint32_t> others;
+    for (unsigned offset : offsets)
+        if (!planted.count(stripe * per_stripe + offset))
+            others.push_back(stripe * per_stripe + offset);
+    if (!read_timed(run, others, "READs of the rewritten sectors"))
+        return run.outcome();
+    run.close();
+    run.notes.push_back(strprintf("device %u lost, %zu of %zu rewritten sectors of stripe %u lost in SDRAM and read back "
+                                  "with their earlier content", lost, planted.size(), offsets.size(), stripe));
+    return run.outcome();
+}
+
+// A DEVICE LOST BETWEEN TWO FLUSHES
+// Device 7 rejects every write. Link B leaves sectors dirty in chunks 4 and 1 of stripe 11 (device 7
+// holds chunk 4), then link A writes stripe 10 whole and both links send FLUSH, so the sweep issues
+// stripe 11 while the chunk writes of stripe 10 on device 7 are still being retried. Stripe 11 was
+// dirty on a present device when its flush was chosen and lies on a lost one by the time it is
+// written, so it must go out whole from the solve and not by a read-modify-write.
+Outcome lost_between_flushes(const TestOptions& options)
+{
+    ArrayRun run(default_settings(options));
+    const hr::Geometry& geometry = run.bench.geometry;
+    unsigned per_stripe = geometry.sectors_per_stripe();
+    const unsigned lost = 7;
+    const uint32_t full = 10, partial = 11;
+    if (!run.start())
+        return run.outcome();
+    unsigned chunk = geometry.member(partial, lost);
+    std::vector<uint32_t> dirty;
+    for (unsigned sector : {1u, 2u, 9u})
+        dirty.push_back(geometry.lba(partial, chunk, sector));
+    for (unsigned sector : {4u, 12u})
+        dirty.push_back(geometry.lba(partial, chunk == 1 ? 2 : 1, sector));
+    HostLink& host_b = *run.bench.hosts[1];
+    for (uint32_t lba : dirty)
+        host_b.write(lba, make_sector(run.random, 1, run.serial++));
+    if (!run.pump(10 * MS))
+        return run.outcome();
+
+    run.bench.emmc[lost]->reject_writes();
+    run.streams[0] = Stream::sequential(full * per_stripe, per_stripe);
+    if (!run.pump(20 * MS) || !run.flush_both(40 * MS))
+        return run.outcome();
+    run.declared.insert(lost);
+    if (!wait_event_both(run, hr::EVENT_DEVICE_LOST, lost, 2 * MS, "DEVICE_LOST of the rejecting device"))
+        return run.outcome();
+    run.bench.emmc[lost]->kill();
+    run.lost_devices.insert(lost);
+    std::vector<uint32_t> lbas = dirty;
+    lbas.push_back(geometry.lba(partial, chunk, 5));
+    lbas.push_back(geometry.lba(full, geometry.member(full, lost), 5));
+    if (!read_timed(run, lbas, "READs of both stripes"))
+        return run.outcome();
+    run.close();
+    run.notes.push_back(strprintf("device %u lost while stripe %u was written, stripe %u dirty on it written after",
+                                  lost, full, partial));
+    return run.outcome();
+}
+
+// REBUILD UNDER FULL-STRIPE WRITES
+// Device 6 is lost in stripe 15 and rebuilt over 16 stripes while link A writes stripes 0 to 7 whole
+// and link B stripes 8 to 15, so every stripe of the rebuild is also flushed, before or after the
+// rebuild reaches it. A flush takes its lock before it waits for the engine, so the rebuild's next
+// stripe can find its lock held and must wait for the release.
+Outcome rebuild_under_writes(const TestOptions& options)
+{
+    ArrayRun run(default_settings(options));
+    unsigned per_stripe = run.bench.geometry.sectors_per_stripe();
+    const unsigned lost = 6;
+    const uint32_t end = 16;
+    run.streams[0] = Stream::sequential(0, 2 * per_stripe);
+    run.streams[1] = Stream::sequential(8 * per_stripe, 2 * per_stripe);
+    if (!run.start() || !run.pump(30 * MS) || !run.flush_both(40 * MS) || !run.lose({lost}, end - 1, 0))
+        return run.outcome();
+    run.streams[0] = Stream::sequential(0, 8 * per_stripe);
+    run.streams[1] = Stream::sequential(8 * per_stripe, 8 * per_stripe);
+    if (!run.rebuild({lost}, end) || !run.pump(60 * MS))
+        return run.outcome();
+    run.close();
+    return run.outcome();
+}
+
 RegisterTest register_tests[] = {
     {"seq_full_stripes", seq_full_stripes},
     {"aliasing_streams", aliasing_streams},
@@ -2648,6 +2804,9 @@ RegisterTest register_tests[] = {
     {"rebuild_core_reset", rebuild_core_reset},
     {"device_silent_read", device_silent_read},
     {"lost_core_reset", lost_core_reset},
+    {"degraded_sector_lost", degraded_sector_lost},
+    {"lost_between_flushes", lost_between_flushes},
+    {"rebuild_under_writes", rebuild_under_writes},
 };
 
 }  // namespace
