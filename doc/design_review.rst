@@ -312,3 +312,75 @@ and the interface, and the RTL only to confirm a case. Rows 16 to 19 are the fau
        rewritten within 64 clocks: planned, not yet run. In the rate runs the lock RAM copies'
        sweeps came up to 11.6 ms apart (runs/rates.md)
      - open
+
+Rebuild and degraded array
+--------------------------
+
+The rebuild, the degraded read and the degraded partial write were reviewed from the requirements,
+the specification and the interface as built, and so was the plan to keep a flush on each of the
+stripe engine's two contexts. We worked each case as a top-level testbench case where the RTL exists.
+These showed no fault: the degraded read and the degraded partial write at every rotation position of
+one and of two lost devices (degraded_rotation_one and degraded_rotation_two), a device that falls
+silent in a chunk write (device_silent), a core reset during a rebuild (rebuild_core_reset), lost
+SDRAM sectors in a write from the solve (degraded_sector_lost), a device lost between the choice and
+the write of a flush (lost_between_flushes) and a rebuild whose stripes are flushed around it
+(rebuild_under_writes). The rebuild cases pass at NDATA = 9 as well (top-level results: see README).
+The plan for two flushes in flight could not be worked against RTL, and the last two cases are meant
+to run on it. Rows 20 to 22 are the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 25 7 27 25 13
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - 20
+     - Device 2 stops answering while the array is idle, so no write to it has failed. Four READs of
+       its sectors come back within 0.35 ms with arg1 = 1, although P and the other chunks are on
+       flash and the interface gives arg1 = 1 only for three lost devices or an uncorrectable word.
+       Link A then rewrites three sectors of stripe 0's chunk on device 2 and three of a chunk of
+       stripe 2, whose P lies on device 2. Both read-modify-writes need the silent device. FLUSH_DONE
+       reaches both links, yet STATUS still shows both slots dirty, flash holds the old sectors, and
+       device 2 is never declared lost, so the two stripes are never written.
+     - high
+     - Not fixed. A member read that still fails after RETRY_LIMIT retries must count as a failed
+       write does: the device is declared lost, the READ is solved and the stripe is written whole
+       from the solve. The FLUSH_DONE pass must not report a slot that its flush left dirty. The
+       interface must state both outcomes.
+     - Top-level case device_silent_read: fails at NDATA = 8 and 9, listed in
+       tests/known_misses.txt. device_silent, with the device silent in a chunk write, passes: its
+       write timeouts declare it lost 92 us later
+     - open
+   * - 21
+     - Device 3 is declared lost and no spare is fitted yet. A core reset clears DEVICE_LOST, which is
+       read-only, so the host cannot declare the device lost again and the controller takes it as
+       present. The four READs of its sectors after the reset come back with arg1 = 1, and partial
+       writes to stripe 1 (dirty chunk on device 3) and stripe 3 (P on device 3) leave two slots
+       dirty and unwritten after FLUSH_DONE, as in row 20. The interface only tells the host to write
+       DEVICE_REPLACE again, which needs a device that answers.
+     - high
+     - Not fixed. Either the core reset keeps DEVICE_LOST (it is state about the array, not about the
+       core), or DEVICE_LOST becomes writable so that the host can restore it before it sends anything
+       else. The fix of row 20 would also declare the device lost again at its first failed read.
+     - Top-level case lost_core_reset: fails, listed in tests/known_misses.txt
+     - open
+   * - 22
+     - A rebuild runs while both links write at 160 MB/s. Every surviving device must read one 8 KiB
+       chunk per rebuilt stripe (at least 164 us on the 50 MB/s bus) besides writing one chunk per
+       flushed stripe (409.6 us at 20 MB/s), so even with a flush and a rebuild stripe overlapped in
+       the two contexts the flush carries at most 64 KiB per 573.6 us, 114 MB/s, and the cache fills
+       128 MiB / (160 − 114) MB/s = 2.9 s into the rebuild. With the turn rule as built, one engine
+       command at a time, a flush (537 us, runs/rates.md) alternates with a rebuild stripe (at least
+       164 + 409.6 us), which gives about 59 MB/s and a full cache after 1.3 s. The requirements ask
+       for 160 MB/s and for rebuild without a rate for the two together, and neither the
+       specification nor the interface gives the host rate or the rebuild time under load.
+     - medium
+     - Not fixed. The budget of 20 MB/s per device leaves no time for rebuild reads at the full host
+       rate, so the specification must state the host rate and the rebuild time under load, and the
+       rebuild may need a pace setting so that the host can choose between the two.
+     - None. A rate run with a rebuild under full host load has not been written
+     - open

@@ -64,7 +64,7 @@ scrubber's sweep period (`runs/rates.md`). `RATE_WALL_S` (default 14400) limits 
 and a case cut by it fails. `TB_SLOW_SWEEP` plants a slow sweep in the scrub sequencer whose path
 contains the given text.
 
-`make fourstate` (outside CI, about 15 minutes) simulates `hr_top` in four states under Icarus, with
+`make fourstate` (outside CI, 10 to 15 minutes) simulates `hr_top` in four states under Icarus, with
 the `sim/prims` models generating the PLL clocks. Icarus cannot parse the packages and several
 units, so Yosys first writes the design as plain Verilog (`read_slang`, `hierarchy` and `proc`, no
 technology mapping). An `if` then becomes a multiplexer and a constant `case` table a ROM, and both
@@ -78,11 +78,11 @@ enables, the return links and the configuration flash pins. A tristate pad is ch
 and on its pulled net. Driven SDRAM DQ and eMMC DAT data may carry x and are only counted.
 `RUN_US=110` shortens the run to about 4 minutes and still covers the SDRAM initialization.
 
-`make netsim` (outside CI, about 45 minutes) synthesizes `hr_core` as `make synth` does, writes the
+`make netsim` (outside CI, 20 to 45 minutes) synthesizes `hr_core` as `make synth` does, writes the
 mapped netlist as Verilog and runs the top-level case seq_full_stripes on it in the same bench, with
 Yosys's ECP5 cell models and `tb/netsim/DP16KD.sv` for the block RAM (`runs/netsim.md`).
 
-`make coverage` (outside CI, about 20 minutes) runs the short top-level cases on a Verilator line-coverage
+`make coverage` (outside CI, 30 to 50 minutes on two jobs) runs the short top-level cases on a Verilator line-coverage
 build and prints the covered share of the RTL's lines per unit folder against 90%
 (`runs/coverage.md`), and `make coverage-unit` (about 25 minutes) does the same for the unit testbenches.
 
@@ -106,8 +106,8 @@ test, synthesis, packing, TMR, depth and planted-fault figures are from `make te
 four seeds of the netlist of commit `a52d946` on the committed floorplan (`runs/pnr-whole.md`; runs 6
 to 15 show how the floorplan was reached). The rebuild and the depth cuts merged after `a52d946` have
 not been placed and routed. The outside-CI runs (Murphi models, rate runs, upset campaign, netlist
-smoke test, four-state run, coverage) each name their own commit below, and none of them has been
-rerun on the rebuild RTL.
+smoke test, four-state run, coverage) each name their own commit below. The netlist smoke test, the
+four-state run and the coverage were rerun on `53e8d4a`, which has the rebuild; the others were not.
 
 ### Met
 
@@ -136,13 +136,13 @@ rerun on the rebuild RTL.
 | Timing budget of every external interface | `flow/iobudget.py` on all four seeds of run 16: 364 pin paths, none failing. Worst setup and hold: SDRAM command and write data 4.53 and 2.03 ns, SDRAM read capture 2.40 and 1.91 (READ_LATENCY 4, clk_sdram at 243 degrees), eMMC outputs 5.63 and 6.22, eMMC input capture 3.96 and 1.20, link receive 0.21 and 0.22 (76-tap input delay), return link 0.85 and 0.85 (`runs/io-budget.md`, `runs/pnr-whole.md`). Board figures, the host's figures, the DELAYG tap and the primary clock network's delay are assumed. |
 | Pin plan with every port on a ball and I/O standard from the Trellis database | `constraints/make_pins.py`, `scripts/check_lpf.py`, `doc/pinout.rst` |
 | Planted faults in the design and the constraints are caught | `make faults` in `make test` on `0234246`, and on `3cc098e` and the merge `d550382` (`runs/planted-faults.md`): 7 of the 8 active rows caught, in the constraints, SDRAM, SECDED, voter, link, eMMC channel and cache manager pools, the last three by seq_full_stripes of the top-level testbench on the faulty copy; F05 equivalent; F06 in the stripe engine missed and listed as a known miss |
-| No unknown control output after reset (Icarus, four states) | `make fourstate` on the RTL of `6db358e`: 0 of 233 control outputs unknown from 1 us after the board reset to 400 us; an output register fed from a register without reset is caught (`runs/fourstate.md`). Not rerun on the current RTL. |
+| No unknown control output after reset (Icarus, four states) | `make fourstate` on the RTL of `53e8d4a`, as on `6db358e` before it: 0 of 233 control outputs unknown from 1 us after the board reset to 400 us; a CKE output register fed from a register without reset is caught (`runs/fourstate.md`) |
 | Golden and update images in the configuration flash, a failed update booting the golden one | `make flash-image` on the run 10 configuration: PASS, golden image at 0 with BOOTADDR 0x400000, update image at 0x400000 with BOOTADDR 0, jump table to 0 at 0xFFFF00; its self-test catches 11 bad layouts. Top-level case cfg_update: a 768-byte update over command frames through a clock loss, an rx_a reset and a host restart, 16 writes outside the update region refused with no frame reaching the flash model, golden region and jump table unchanged (`runs/flash-image.md`). The fallback rests on assumed ECP5 behaviour (see Open). |
 | A 0.84 s flash stall absorbed, with one stream per link and with two aliasing streams | `make rates` on the RTL of `c27643b`: rate_stall and rate_aliasing_stall pass. With every device busy for 840 ms, 128 MiB were acknowledged at 159.8 MB/s and the hosts were first held with 2046 slots dirty. The drain took 1,078.8 ms at 124.6 MB/s of data, and all 2,052 stripes were checked on flash with P and Q (`runs/rates.md`). |
 | SDRAM bandwidth and scrub sweeps at 160 MB/s | `make rates` on the RTL of `c27643b`: 304.4 MB/s of SDRAM bursts while writing, against 504. Every on-chip RAM completed a sweep at least every 11.6 ms (the lock table copies, every other RAM within 0.22 ms) against 100 ms, and the SDRAM scrub's measured pace gives a sweep every 5.97 s against 10 s. The sweep monitor fails on a planted slow sweep (`runs/rates.md`). |
-| Smoke test on the synthesized netlist | `make netsim` on the RTL of `82bdb24`: seq_full_stripes passes on Yosys's mapped `hr_core` with Yosys's ECP5 cell models and a block RAM model of our own (579 s after a 23-minute Verilator build); a swap of two eMMC data lines at the `hr_core` port fails it with 73 failures (`runs/netsim.md`). Not rerun on the current RTL, and only at NDATA = 8. |
-| Degraded reads solved from P, from Q and from P and Q, the degraded partial write, and REBUILD onto replaced devices after one and two lost devices, checked against the reference model | `make test` on `0234246` (and `make tb` on the RTL of `98afe49`): all 31 short cases and all 15 model tests pass, among them degraded_read_one, degraded_read_two, rebuild_one, rebuild_two, rebuild_empty, rebuild_rmw_q_crc and degraded_partial_write. |
-| Line coverage of the top-level testbench at least 90% | `make coverage` on the RTL of `a86950f`: 91.3% of 3,399 countable RTL lines over the 13 short cases (`runs/coverage.md`); unit testbenches 97.1%. Not rerun on the current RTL and the 31 short cases. |
+| Smoke test on the synthesized netlist | `make netsim` on the RTL of `53e8d4a`: seq_full_stripes passes on Yosys's mapped `hr_core` with Yosys's ECP5 cell models and a block RAM model of our own (445 s after an 8.5-minute Verilator build on 3 jobs), and rebuild_one passes on the same netlist (1,851 s). A swap of two eMMC data lines at the `hr_core` port failed seq_full_stripes on the netlist of `82bdb24` and was not repeated (`runs/netsim.md`). Only at NDATA = 8. |
+| Degraded reads solved from P, from Q and from P and Q, the degraded partial write, and REBUILD onto replaced devices after one and two lost devices, checked against the reference model | `make test` on `0234246` (and `make tb` on the RTL of `98afe49`): all 31 short cases and all 15 model tests pass, among them degraded_read_one, degraded_read_two, rebuild_one, rebuild_two, rebuild_empty, rebuild_rmw_q_crc and degraded_partial_write. On the RTL of `53e8d4a` seven later cases pass as well: degraded reads and partial writes at every rotation position of one and two lost devices, a device silent in a chunk write, a core reset during a rebuild, lost SDRAM sectors in a write from the solve, a device lost between the choice and the write of a flush, and a rebuild under full-stripe writes. The seven earlier cases and the first four later ones also pass at NDATA = 9 (`runs/tb-short.md`). |
+| Line coverage of the top-level testbench at least 90% | `make coverage` on commit `555bd0e` (RTL of `53e8d4a`): 95.7% of 3,719 countable RTL lines over the 40 short cases, 212 lines of margin (`runs/coverage.md`). The unit testbenches gave 97.1% on `a86950f` and were not rerun. |
 
 ### Open
 
@@ -271,10 +271,22 @@ rerun on the rebuild RTL.
   erases and rewrites a sector when a word reads back corrupted, and no case reaches that branch.
 - The scrub sweep runs on every idle port cycle, which costs EBR read power; a paced sweep would
   need an interval counter in each sequencer copy.
-- The lost-device and rebuild cases were written from the interface document alone. A device is lost
-  in them by rejecting every write until DEVICE_LOST comes and is then killed; a device that stops
-  answering before it is declared lost is not tested, nor a core reset during a rebuild, nor the
-  rebuild cases at NDATA = 9. A replaced device that never completes identification leaves the rebuild
+- A device that stops answering while the array is idle is never declared lost. READs of its sectors
+  come back with arg1 = 1 instead of the solve, and a partial stripe whose read-modify-write needs its
+  chunk stays dirty and unwritten while FLUSH_DONE is sent (device_silent_read, a known miss, design
+  review row 20). A device that falls silent in a chunk write is declared lost by its write timeouts
+  and handled as the interface says (device_silent).
+- A core reset clears DEVICE_LOST, and the host cannot set it again, so a lost device that has no
+  spare yet counts as present after the reset, with the outcome of the previous item
+  (lost_core_reset, a known miss, design review row 21).
+- No rate is specified for host writes during a rebuild. By the device budget the flush can carry at
+  most about 114 MB/s while a rebuild reads the surviving devices, and about 59 MB/s with the flush and
+  the rebuild taking turns on the engine as built, so the cache fills 1.3 to 2.9 s into a rebuild under
+  full host load (design review row 22). No rate run with a rebuild has been made.
+- The lost-device and rebuild cases were written from the interface document alone. In most of them a
+  device is lost by rejecting every write until DEVICE_LOST comes and is then killed; device_silent and
+  device_silent_read silence it instead. The rebuild cases run at NDATA = 9 only by hand, not in CI.
+  A replaced device that never completes identification leaves the rebuild
   waiting at stripe 0 with no time-out. A partial stripe with three lost devices and a dirty chunk on
   one of them fails and stays dirty, and a full stripe with three lost devices is written without
   SECTOR_LOST events. The per-channel reset that the rebuild uses goes from the core domain into the
@@ -292,7 +304,8 @@ rerun on the rebuild RTL.
   seq_full_stripes whatever the line drives, which is how F08 first went to a case that did not
   read the counter it breaks.
 - Line coverage does not count continuous assignments or module instances, so the voters and TMR
-  wrappers are not measured; the 90% figure has a margin of 43 lines.
+  wrappers are not measured. No top-level case loses three devices in one stripe or makes a rebuild
+  stripe wait for a lock, so those lines of the stripe engine and the cache manager are not covered.
 
 ### Continuous integration
 

@@ -1,8 +1,8 @@
 # Line coverage of the RTL
 
 `make coverage` builds the top-level testbench (`tb_top`, with `hr_core` inside `hr_io`) with Verilator
-`--coverage-line` in `build/coverage/tb` and runs `make -C tb short` on that build: the 12 model
-self-tests and the 13 short cases, two side by side. Every case runs in its own process and writes its
+`--coverage-line` in `build/coverage/tb` and runs `make -C tb short` on that build: the model
+self-tests and the short cases, `COVERAGE_JOBS` side by side (2 unless set). Every case runs in its own process and writes its
 own data file when its bench is destroyed. `verilator_coverage` merges the files into
 `build/coverage/merged.dat` and writes the annotated sources to `build/coverage/annotated`, where a
 line that never ran is marked `%000000`. `scripts/coverage.py` then prints the table and PASS or FAIL
@@ -18,8 +18,8 @@ Two exclusion rules are written in the script, each with its reason:
 
 - `$error` and `$fatal` elaboration guards. These remove no line today, because Verilator makes no
   point in a generate branch that is not elaborated.
-- Functions called only from parameter declarations, which run at elaboration. These remove the 12
-  lines of `row_bits` in `link_ram_sdp.sv`.
+- Functions called only from parameter declarations, which run at elaboration. These removed the 12
+  lines of `row_bits` in `link_ram_sdp.sv` on `0246301`, and 33 lines on `53e8d4a`.
 
 The coverage build runs about 18% slower (seq_full_stripes alone took 24.5 s against 20.8 s), and a
 case stopped at its limit writes no data, so the per-case limit is 1800 s instead of 900 s.
@@ -50,7 +50,47 @@ The margin is 43 lines. A stricter count, which takes a line as covered only whe
 was hit, gives 90.8%. Verilator's own summary gives 89.0% (3,079 of 3,436 points), but it also counts
 `tb_top.sv` and the primitive models and counts points, not lines.
 
-## Largest uncovered areas of the top-level run
+## Run on commit 555bd0e
+
+The RTL is that of `53e8d4a`, with the rebuild, the degraded reads and writes and the depth cuts,
+and the bench has the 40 short cases. `make coverage COVERAGE_JOBS=2` took 52 minutes on the shared
+machine (5,915 s of case time, reset_board the longest at 475 s). The 15 model self-tests pass, and
+38 of the 40 cases pass with device_silent_read and lost_core_reset failing as their known misses.
+
+| Unit | a86950f, 13 cases | 53e8d4a, 37 cases (bench of 2769aec) | 53e8d4a, 40 cases (555bd0e) |
+|---|---|---|---|
+| rtl/common | 73 / 83, 88.0% | 93 / 104, 89.4% | 93 / 104, 89.4% |
+| rtl/link | 657 / 694, 94.7% | 663 / 700, 94.7% | 663 / 700, 94.7% |
+| rtl/cache | 731 / 745, 98.1% | 843 / 859, 98.1% | 843 / 859, 98.1% |
+| rtl/parity | 726 / 815, 89.1% | 919 / 965, 95.2% | 919 / 965, 95.2% |
+| rtl/sdram | 256 / 266, 96.2% | 257 / 267, 96.3% | 257 / 267, 96.3% |
+| rtl/emmc | 358 / 422, 84.8% | 399 / 431, 92.6% | 399 / 431, 92.6% |
+| rtl/regs | 199 / 271, 73.4% | 282 / 290, 97.2% | 282 / 290, 97.2% |
+| rtl/top | 102 / 103, 99.0% | 103 / 103, 100% | 103 / 103, 100% |
+| Total | 3,102 / 3,399, 91.3% | 3,559 / 3,719, 95.7% | **3,559 / 3,719, 95.7%, PASS** |
+
+```
+PASS coverage: 95.7% of 3719 coverable RTL lines covered by the top-level testbench (target 90%)
+```
+
+The margin is 212 lines. The middle column is an earlier run of the same target on the RTL of
+`53e8d4a` with the first six new cases (3 jobs, 32 minutes). degraded_sector_lost,
+lost_between_flushes and rebuild_under_writes added no line, so the figure comes from the 31 earlier
+cases and the first six new ones together. We did not measure the earlier 31 alone on this RTL, so
+the share that the new cases add is not known.
+
+The rebuild and degraded-array lines that no case reaches are these:
+
+- `stripe_engine_ctl`: every path of three lost members (a READ that fails with status 2, a rebuild
+  stripe skipped with its sectors reported lost, a whole write that cannot be solved), a dirty chunk
+  on a lost device outside the partial-write operation, and an empty member set at the read-modify-write
+  gate. No case loses three devices in one stripe.
+- `cache_manager_ctl`: a rebuild stripe that returns status 1 or 2 (the failed flag behind bit 31 of
+  REBUILD_DONE), and a rebuild job whose lock is refused (RB_WAIT). rebuild_under_writes flushes every
+  stripe of its rebuild around it and still never made the rebuild wait for a lock, so the turn
+  between a flush that holds a lock and the rebuild is not shown at the top level.
+
+## Largest uncovered areas of the top-level run on 0246301
 
 - rtl/parity (89 lines, all in `stripe_engine_ctl`): write retries and device loss after an eMMC
   error, the degraded sector read (SECTOR_SOLVE, SECTOR_DRAIN), and the retry or failure of an attempt

@@ -71,4 +71,11 @@ host B: frames 314, replays 43, injected 0, ACKs 2578 dropped 0, link drops 0, s
 The times depend on the load of the shared machine, which was not recorded for either run. The case now also compares the chunks-written counters with the devices, which it did
 not on `82bdb24`. The planted fault of the first run was not repeated on this netlist.
 
-Not run: NDATA = 9 on the netlist, and any case other than `seq_full_stripes` to its end.
+The same netlist build then ran rebuild_one, by name and on one job, to put the rebuild through the
+mapped stripe engine and cache manager. It passed in 1,851 s, against about 130 s for the RTL:
+
+```
+PASS rebuild_one: devices 0x040 rebuilt over 8 stripes in 12.86 ms with 60 + 128 writes acknowledged and 4 + 4 READs of replaced sectors below and above the rebuild meanwhile; 748 acknowledged writes, 8 stripes checked, 0 flash failures; 8 replaced chunks compared with the reference model's solve, 0 failures (1851.3 s)
+```
+
+Not run: NDATA = 9 on the netlist, and the other cases of the short suite.

@@ -227,3 +227,93 @@ cases fail:
 | `792b7c0` (merged with the hardening and the degraded-array cases), `make tb JOBS=2` | 15 pass | 25 of 31 pass and the six degraded-array cases fail as listed known misses, in 16 minutes 29 seconds; each live_reset case takes 20 to 37 s, with the same snapshots as above |
 
 On `792b7c0` the unit suites (18 of 18), `make depth` and the netlist TMR check pass as well.
+
+## Commit `53e8d4a` and on: the degraded array from the interface
+
+We wrote nine more cases from the interface ("Lost devices", "Rebuild", the registers and the events)
+and the specification's rebuild sequencer, without reading the rebuild RTL first. All of them ran on
+the RTL of `53e8d4a` at NDATA = 8, and the first five also at NDATA = 9 (`make -C tb tb-build NDATA=9`,
+then the cases by name).
+
+| Case | Sequence |
+|---|---|
+| degraded_rotation_one | stripes 20 to 19 + NDEV written whole and device 5 lost, so it holds P, Q and every data chunk once. A READ at each position, then three sectors of the lost data chunk and two of a present chunk rewritten in every stripe, FLUSH, and the written sectors and some unwritten neighbours read back |
+| degraded_rotation_two | the same with devices 3 and 4 lost, so the stripes hold every pair of roles (two data chunks, data and P, data and Q, P and Q) |
+| device_silent | device 2 stops answering three blocks into a chunk write, with no CRC error before. It must be declared lost, the stripe completed degraded and every sector read back through the solve |
+| rebuild_core_reset | device 6 lost and rebuilt over 12 stripes, and a core reset from link A with both links idle once the rebuild has passed stripe 3. REBUILD_PROGRESS, DEVICE_REPLACE and DEVICE_LOST must then read 0 with no REBUILD_DONE. A blank device is fitted again and the whole rebuild runs with the usual polls, READs and FLUSHes |
+| device_silent_read | device 2 stops answering while the array is idle. READs of its sectors, then partial writes whose read-modify-write needs its data chunk (stripe 0) or its P (stripe 2), FLUSH and the closing check |
+| lost_core_reset | device 3 lost and left dead, then a core reset, READs of its sectors and partial writes that need it, as in device_silent_read |
+| degraded_sector_lost | device 3 lost, stripe 1 written whole with its data kept, then six sectors of its chunk on device 3 and two of chunk 4 rewritten and one SDRAM word of three of them made uncorrectable. The three must be reported lost and read back with exactly their earlier content |
+| lost_between_flushes | device 7 rejects writes, stripe 11 is left dirty in its chunk on device 7 and in one other chunk, stripe 10 is written whole and both links FLUSH, so the flush of stripe 11 is chosen while device 7 is present and written after it is lost |
+| rebuild_under_writes | device 6 lost in stripe 15 and rebuilt over 16 stripes while link A writes stripes 0 to 7 whole and link B stripes 8 to 15, so the rebuild and the flushes meet on every stripe |
+
+The last two are aimed at a cache manager with a flush on each engine context as well, where the
+flush of stripe 11 would be loaded while stripe 10 is still written and a flush can take a stripe's
+lock while the rebuild waits for it.
+
+| Case | NDATA = 8 | NDATA = 9 |
+|---|---|---|
+| degraded_rotation_one | pass, 44 partial writes, 63 READs | pass, 49 partial writes, 69 READs |
+| degraded_rotation_two | pass, 68 partial writes, 101 READs | pass, 76 partial writes, 113 READs |
+| device_silent | pass, declared lost 92.3 us after it fell silent | pass |
+| rebuild_core_reset | pass, 12 stripes rebuilt in 17.37 ms after the reset | pass, 17.51 ms |
+| device_silent_read | fail, known miss | fail the same way, known miss |
+| lost_core_reset | fail, known miss | not run |
+| degraded_sector_lost | pass | not run |
+| lost_between_flushes | pass | not run |
+| rebuild_under_writes | pass, 2,048 writes acknowledged during the rebuild | not run |
+
+At NDATA = 9 the seven earlier degraded-array cases pass as well: degraded_read_one, degraded_read_two,
+rebuild_one, rebuild_two (11 stripes, Q+D0, P+Q, D8+P and D7+D8 rebuilt), rebuild_empty,
+rebuild_rmw_q_crc and degraded_partial_write.
+
+```
+FAIL device_silent_read: 12 failures, first: 4865.038us host B: READ_DATA for LBA 0x0000000c reports the sector lost
+READs of the silent device answered 347.2 us after it fell silent
+device 2 not declared lost
+STATUS 0x000802ff after the FLUSH_DONE: 2 dirty slots, 0 locks in use
+  15641.074us flash: LBA 0x00000136 (stripe 2 chunk 3 sector 6, device 7 sector 0x00000026) holds stale data of write 57 on link 1, allowed: acked 265/0
+FAIL lost_core_reset: 10 failures, first: 6092.582us host A: READ_DATA for LBA 0x00000012 reports the sector lost
+DEVICE_LOST 0x000 after the core reset
+after the FLUSH_DONE: 2 dirty slots, DEVICE_LOST 0x000, 0 reads or writes sent to the dead device since it was declared lost
+```
+
+Both failures are design faults, rows 20 and 21 of the design review, and both cases are listed in
+`tests/known_misses.txt`. In device_silent_read every READ of the silent device comes back with
+arg1 = 1, 85 us apart, and the two stripes whose read-modify-write needs it stay dirty after their
+FLUSH_DONE. The READs of the rewritten sectors are still answered from SDRAM, so no acknowledged data
+is lost while the core runs, but a core reset would lose it. In lost_core_reset the device model's count of
+CMD17, CMD18, CMD24 and CMD25 received while dead stays at 0, so every attempt ended at an earlier,
+unanswered command.
+
+The bench needed two fixes of its own. The rotation cases first timed out on their READs, because
+the READ helper of the array cases allows 10 ms for any number of READs, and each link took about
+0.52 ms per READ of these stripes with one lost device as with two. The new cases use a helper whose
+limit grows with the number of READs and which prints how many were answered and when. The first
+rebuild_under_writes lost its device in stripe 20, outside its REBUILD_END of 16, so the closing check
+found that stripe's chunk on the rebuilt device blank (18 failures), as the interface says it must be.
+The device is now lost in stripe 15.
+
+Planted faults: device_silent_read and lost_core_reset fail on the RTL itself, and degraded_sector_lost
+fails on a copy of the bench that expects the lost sectors to hold their rewritten data (`READ of
+lost sector 0x00000083 does not return its earlier content`, 3 failures). The rotation cases,
+device_silent, rebuild_core_reset, lost_between_flushes and rebuild_under_writes have not been seen to
+fail on a planted fault.
+
+Not run: a READ of a device that answers commands but times out on data (100 ms per attempt at the
+specification's READ_TIMEOUT), three lost devices in one stripe (a READ, a flush and a rebuild
+stripe), a replaced device that never completes identification, and a rate run with a rebuild.
+
+`make tb JOBS=2` on commit `555bd0e` (RTL of `53e8d4a`, the 40 cases) took 40 minutes 22 seconds on
+the shared machine, 4,585 s of case time, of which the nine new cases take 1,315 s and
+degraded_rotation_two is the longest at 351 s:
+
+```
+38 passed, 2 failed
+KNOWN MISS device_silent_read: ...
+KNOWN MISS lost_core_reset: ...
+2 known misses, each listed with its reason in tests/known_misses.txt
+53 passed, 0 failed
+```
+
+The 15 model self-tests and the 31 earlier cases pass as before.
