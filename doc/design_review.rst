@@ -324,7 +324,8 @@ one and of two lost devices (degraded_rotation_one and degraded_rotation_two), a
 silent in a chunk write (device_silent), a core reset during a rebuild (rebuild_core_reset), lost
 SDRAM sectors in a write from the solve (degraded_sector_lost), a device lost between the choice and
 the write of a flush (lost_between_flushes) and a rebuild whose stripes are flushed around it
-(rebuild_under_writes). The rebuild cases pass at NDATA = 9 as well (top-level results: see README).
+(rebuild_under_writes), and a rebuild whose next stripe is locked by a READ and writes waiting behind
+it (rebuild_read_ahead). The rebuild cases pass at NDATA = 9 as well (top-level results: see README).
 The plan for two flushes in flight could not be worked against RTL, and the last two cases are meant
 to run on it. Rows 20 to 22 are the faults found.
 

@@ -21,7 +21,8 @@ CASES         := seq_full_stripes aliasing_streams random_sectors short_frames_s
                  degraded_read_two rebuild_one rebuild_two rebuild_empty rebuild_rmw_q_crc degraded_partial_write \
                  live_reset_core live_reset_emmc live_reset_tx live_reset_rx_a live_reset_rx_b live_reset_board \
                  degraded_rotation_one degraded_rotation_two device_silent rebuild_core_reset device_silent_read \
-                 lost_core_reset degraded_sector_lost lost_between_flushes rebuild_under_writes
+                 lost_core_reset degraded_sector_lost lost_between_flushes rebuild_under_writes \
+                 rebuild_read_ahead
 
 # The device top and any listed primitive models are left out: the PLL model needs timing control, the
 # bench drives the clocks itself, and the primitives are added once below.

@@ -2766,6 +2766,86 @@ Outcome rebuild_under_writes(const TestOptions& options)
     return run.outcome();
 }
 
+// READS AHEAD OF THE REBUILD
+// Device 6 is rebuilt over 10 stripes written whole before. Each time REBUILD_PROGRESS moves to a new
+// stripe p, link A reads four sectors of stripe p + 1 from present devices and link B rewrites two of
+// them, so the rebuild's next stripe is locked by a READ or a write that waits behind the running
+// rebuild stripe, and the rebuild must wait for that lock.
+Outcome rebuild_read_ahead(const TestOptions& options)
+{
+    ArrayRun run(default_settings(options));
+    const hr::Geometry& geometry = run.bench.geometry;
+    unsigned per_stripe = geometry.sectors_per_stripe();
+    const unsigned lost = 6;
+    const uint32_t end = 10, mask = 1u << lost;
+    run.streams[0] = Stream::sequential(0, 5 * per_stripe);
+    run.streams[1] = Stream::sequential(5 * per_stripe, 4 * per_stripe);
+    if (!run.start() || !run.pump(40 * MS) || !run.flush_both(40 * MS) || !run.lose({lost}, end - 1, 0))
+        return run.outcome();
+
+    run.bench.replace_device(lost);
+    if (!run.register_write(0, REG_REBUILD_END, end, false) || !run.register_write(0, REG_DEVICE_REPLACE, mask, false))
+        return run.outcome();
+    run.rebuilt.insert(mask);
+    run.replaced.insert(lost);
+    run.rebuild_end = end;
+
+    // POLLS AND READS AHEAD
+    HostLink& poller = *run.bench.hosts[1];
+    uint64_t poll = 0;
+    int64_t next_poll = run.bench.now;
+    uint32_t last_stripe = UINT32_MAX;
+    unsigned ahead = 0;
+    auto finished = [&] {
+        return !event_arguments(*run.bench.hosts[0], EVENT_REBUILD_DONE).empty()
+               && !event_arguments(*run.bench.hosts[1], EVENT_REBUILD_DONE).empty();
+    };
+    bool done = run.bench.run_until(
+        [&] {
+            if (poll && poller.done(poll)) {
+                uint32_t progress = 0;
+                poller.reg_result(poll, progress);
+                poll = 0;
+                next_poll = run.bench.now + 50 * US;
+                uint32_t stripe = progress & STRIPE_FIELD;
+                if ((progress & REBUILD_RUNNING) && stripe != last_stripe && stripe + 1 < end) {
+                    last_stripe = stripe;
+                    unsigned chunk = geometry.member(stripe + 1, lost) == 0 ? 1 : 0;
+                    for (unsigned sector : {3u, 4u, 10u, 11u})
+                        run.bench.hosts[0]->read(geometry.lba(stripe + 1, chunk, sector));
+                    for (unsigned sector : {4u, 11u})
+                        poller.write(geometry.lba(stripe + 1, chunk, sector), make_sector(run.random, 1, run.serial++));
+                    ++ahead;
+                }
+            }
+            if (!poll && run.bench.now >= next_poll && !finished())
+                poll = poller.reg_read(REG_REBUILD_PROGRESS);
+            return finished();
+        },
+        60 * MS, "REBUILD_DONE on both links");
+    std::printf("REBUILD_DONE %s at %.1f us, reads ahead at %u stripes\n", done ? "seen" : "not seen", run.bench.now * 1e-6,
+                ahead);
+    if (!done)
+        return run.outcome();
+    if (ahead < end / 2)
+        run.bench.checker.fail(run.bench.now, "bench", strprintf("reads ahead of the rebuild at %u stripes only", ahead));
+    if (!run.pump(20 * MS))
+        return run.outcome();
+    uint32_t replacing = 0, lost_register = 0;
+    if (!run.register_read(0, REG_DEVICE_REPLACE, replacing) || !run.register_read(0, REG_DEVICE_LOST, lost_register))
+        return run.outcome();
+    if (replacing != 0 || lost_register != 0)
+        run.bench.checker.fail(run.bench.now, "rebuild", strprintf("after REBUILD_DONE: DEVICE_REPLACE 0x%03x, DEVICE_LOST "
+                                                                   "0x%03x; 0 expected", replacing, lost_register));
+    run.lost_devices.erase(lost);
+    for (uint32_t stripe = 0; stripe < end; ++stripe)
+        run.bench.scoreboard.cover(stripe);
+    run.close();
+    run.notes.push_back(strprintf("device %u rebuilt over %u stripes with READs and writes of the next stripe at %u steps",
+                                  lost, end, ahead));
+    return run.outcome();
+}
+
 RegisterTest register_tests[] = {
     {"seq_full_stripes", seq_full_stripes},
     {"aliasing_streams", aliasing_streams},
@@ -2807,6 +2887,7 @@ RegisterTest register_tests[] = {
     {"degraded_sector_lost", degraded_sector_lost},
     {"lost_between_flushes", lost_between_flushes},
     {"rebuild_under_writes", rebuild_under_writes},
+    {"rebuild_read_ahead", rebuild_read_ahead},
 };
 
 }  // namespace

@@ -140,8 +140,8 @@ four-state run and the coverage were rerun on `53e8d4a`, which has the rebuild; 
 | Golden and update images in the configuration flash, a failed update booting the golden one | `make flash-image` on the run 10 configuration: PASS, golden image at 0 with BOOTADDR 0x400000, update image at 0x400000 with BOOTADDR 0, jump table to 0 at 0xFFFF00; its self-test catches 11 bad layouts. Top-level case cfg_update: a 768-byte update over command frames through a clock loss, an rx_a reset and a host restart, 16 writes outside the update region refused with no frame reaching the flash model, golden region and jump table unchanged (`runs/flash-image.md`). The fallback rests on assumed ECP5 behaviour (see Open). |
 | A 0.84 s flash stall absorbed, with one stream per link and with two aliasing streams | `make rates` on the RTL of `c27643b`: rate_stall and rate_aliasing_stall pass. With every device busy for 840 ms, 128 MiB were acknowledged at 159.8 MB/s and the hosts were first held with 2046 slots dirty. The drain took 1,078.8 ms at 124.6 MB/s of data, and all 2,052 stripes were checked on flash with P and Q (`runs/rates.md`). |
 | SDRAM bandwidth and scrub sweeps at 160 MB/s | `make rates` on the RTL of `c27643b`: 304.4 MB/s of SDRAM bursts while writing, against 504. Every on-chip RAM completed a sweep at least every 11.6 ms (the lock table copies, every other RAM within 0.22 ms) against 100 ms, and the SDRAM scrub's measured pace gives a sweep every 5.97 s against 10 s. The sweep monitor fails on a planted slow sweep (`runs/rates.md`). |
-| Smoke test on the synthesized netlist | `make netsim` on the RTL of `53e8d4a`: seq_full_stripes passes on Yosys's mapped `hr_core` with Yosys's ECP5 cell models and a block RAM model of our own (445 s after an 8.5-minute Verilator build on 3 jobs), and rebuild_one passes on the same netlist (1,851 s). A swap of two eMMC data lines at the `hr_core` port failed seq_full_stripes on the netlist of `82bdb24` and was not repeated (`runs/netsim.md`). Only at NDATA = 8. |
-| Degraded reads solved from P, from Q and from P and Q, the degraded partial write, and REBUILD onto replaced devices after one and two lost devices, checked against the reference model | `make test` on `0234246` (and `make tb` on the RTL of `98afe49`): all 31 short cases and all 15 model tests pass, among them degraded_read_one, degraded_read_two, rebuild_one, rebuild_two, rebuild_empty, rebuild_rmw_q_crc and degraded_partial_write. On the RTL of `53e8d4a` seven later cases pass as well: degraded reads and partial writes at every rotation position of one and two lost devices, a device silent in a chunk write, a core reset during a rebuild, lost SDRAM sectors in a write from the solve, a device lost between the choice and the write of a flush, and a rebuild under full-stripe writes. The seven earlier cases and the first four later ones also pass at NDATA = 9 (`runs/tb-short.md`). |
+| Smoke test on the synthesized netlist | `make netsim` on the RTL of `53e8d4a`: seq_full_stripes passes on Yosys's mapped `hr_core` with Yosys's ECP5 cell models and a block RAM model of our own (445 s after an 8.5-minute Verilator build on 3 jobs), and rebuild_one passes on the same netlist (1,851 s). A swap of two eMMC data lines at the `hr_core` port fails seq_full_stripes with 73 failures, on this netlist as on that of `82bdb24` (`runs/netsim.md`). Only at NDATA = 8. |
+| Degraded reads solved from P, from Q and from P and Q, the degraded partial write, and REBUILD onto replaced devices after one and two lost devices, checked against the reference model | `make test` on `0234246` (and `make tb` on the RTL of `98afe49`): all 31 short cases and all 15 model tests pass, among them degraded_read_one, degraded_read_two, rebuild_one, rebuild_two, rebuild_empty, rebuild_rmw_q_crc and degraded_partial_write. On the RTL of `53e8d4a` eight later cases pass as well: degraded reads and partial writes at every rotation position of one and two lost devices, a device silent in a chunk write, a core reset during a rebuild, lost SDRAM sectors in a write from the solve, a device lost between the choice and the write of a flush, a rebuild under full-stripe writes, and READs and writes that lock the stripe after the one being rebuilt. The seven earlier cases and the first four later ones also pass at NDATA = 9 (`runs/tb-short.md`). |
 | Line coverage of the top-level testbench at least 90% | `make coverage` on commit `555bd0e` (RTL of `53e8d4a`): 95.7% of 3,719 countable RTL lines over the 40 short cases, 212 lines of margin (`runs/coverage.md`). The unit testbenches gave 97.1% on `a86950f` and were not rerun. |
 
 ### Open
@@ -304,8 +304,8 @@ four-state run and the coverage were rerun on `53e8d4a`, which has the rebuild; 
   seq_full_stripes whatever the line drives, which is how F08 first went to a case that did not
   read the counter it breaks.
 - Line coverage does not count continuous assignments or module instances, so the voters and TMR
-  wrappers are not measured. No top-level case loses three devices in one stripe or makes a rebuild
-  stripe wait for a lock, so those lines of the stripe engine and the cache manager are not covered.
+  wrappers are not measured. No top-level case loses three devices in one stripe, so those lines of
+  the stripe engine and the cache manager are not covered.
 
 ### Continuous integration
 

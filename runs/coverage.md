@@ -87,8 +87,13 @@ The rebuild and degraded-array lines that no case reaches are these:
   gate. No case loses three devices in one stripe.
 - `cache_manager_ctl`: a rebuild stripe that returns status 1 or 2 (the failed flag behind bit 31 of
   REBUILD_DONE), and a rebuild job whose lock is refused (RB_WAIT). rebuild_under_writes flushes every
-  stripe of its rebuild around it and still never made the rebuild wait for a lock, so the turn
-  between a flush that holds a lock and the rebuild is not shown at the top level.
+  stripe of its rebuild around it and still never made the rebuild wait for a lock.
+
+We then wrote rebuild_read_ahead, which sends a READ and writes to the stripe after the one being
+rebuilt, and ran it alone on the coverage build of commit `555bd0e` with the case added. Its data
+file, merged by hand with `merged.dat` of the run above (`verilator_coverage --write`, then
+`scripts/coverage.py` on the merge), gives 3,561 of 3,719 lines, 95.8%, and the RB_WAIT line is hit 6
+times. This figure is not from `make coverage`, which has not been rerun with the 41st case.
 
 ## Largest uncovered areas of the top-level run on 0246301
 

@@ -69,13 +69,28 @@ host B: frames 314, replays 43, injected 0, ACKs 2578 dropped 0, link drops 0, s
 ```
 
 The times depend on the load of the shared machine, which was not recorded for either run. The case now also compares the chunks-written counters with the devices, which it did
-not on `82bdb24`. The planted fault of the first run was not repeated on this netlist.
+not on `82bdb24`.
+
+The planted fault of the first run was repeated on a copy of this netlist (`build/plant_netsim`), with
+DAT0 and DAT1 of channel 3's output swapped at the `u_emmc[3].u_channel` connection of `hr_core`. It
+fails as before:
+
+```
+FAIL seq_full_stripes: 73 failures, first: 3365.678us scoreboard: READ of LBA 0x00015e12 on link 1: holds unknown data, allowed: acked 21/1 (467.0 s)
+```
 
 The same netlist build then ran rebuild_one, by name and on one job, to put the rebuild through the
 mapped stripe engine and cache manager. It passed in 1,851 s, against about 130 s for the RTL:
 
 ```
 PASS rebuild_one: devices 0x040 rebuilt over 8 stripes in 12.86 ms with 60 + 128 writes acknowledged and 4 + 4 READs of replaced sectors below and above the rebuild meanwhile; 748 acknowledged writes, 8 stripes checked, 0 flash failures; 8 replaced chunks compared with the reference model's solve, 0 failures (1851.3 s)
+```
+
+degraded_read_two, whose solves from Q and from P and Q use the stripe engine's pair constants, also
+passed on the same netlist, in 1,426 s:
+
+```
+PASS degraded_read_two: 768 acknowledged writes, 6 stripes checked, 0 flash failures; devices 3 and 4 lost, sectors read: 4 P and Q, no solve, 2 data and P, from Q, 2 data and Q, from P, 4 two data, from P and Q (1425.5 s)
 ```
 
 Not run: NDATA = 9 on the netlist, and the other cases of the short suite.

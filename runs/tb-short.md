@@ -230,7 +230,7 @@ On `792b7c0` the unit suites (18 of 18), `make depth` and the netlist TMR check 
 
 ## Commit `53e8d4a` and on: the degraded array from the interface
 
-We wrote nine more cases from the interface ("Lost devices", "Rebuild", the registers and the events)
+We wrote ten more cases from the interface ("Lost devices", "Rebuild", the registers and the events)
 and the specification's rebuild sequencer, without reading the rebuild RTL first. All of them ran on
 the RTL of `53e8d4a` at NDATA = 8, and the first five also at NDATA = 9 (`make -C tb tb-build NDATA=9`,
 then the cases by name).
@@ -246,6 +246,7 @@ then the cases by name).
 | degraded_sector_lost | device 3 lost, stripe 1 written whole with its data kept, then six sectors of its chunk on device 3 and two of chunk 4 rewritten and one SDRAM word of three of them made uncorrectable. The three must be reported lost and read back with exactly their earlier content |
 | lost_between_flushes | device 7 rejects writes, stripe 11 is left dirty in its chunk on device 7 and in one other chunk, stripe 10 is written whole and both links FLUSH, so the flush of stripe 11 is chosen while device 7 is present and written after it is lost |
 | rebuild_under_writes | device 6 lost in stripe 15 and rebuilt over 16 stripes while link A writes stripes 0 to 7 whole and link B stripes 8 to 15, so the rebuild and the flushes meet on every stripe |
+| rebuild_read_ahead | device 6 rebuilt over 10 stripes written whole before. Each time REBUILD_PROGRESS moves to a stripe p, link A reads four sectors of stripe p + 1 and link B rewrites two, so the rebuild's next stripe is locked by a request that waits behind the running rebuild stripe |
 
 The last two are aimed at a cache manager with a flush on each engine context as well, where the
 flush of stripe 11 would be loaded while stripe 10 is still written and a flush can take a stripe's
@@ -262,6 +263,7 @@ lock while the rebuild waits for it.
 | degraded_sector_lost | pass | not run |
 | lost_between_flushes | pass | not run |
 | rebuild_under_writes | pass, 2,048 writes acknowledged during the rebuild | not run |
+| rebuild_read_ahead | pass, READs and writes ahead of the rebuild at 6 of its 10 steps | not run |
 
 At NDATA = 9 the seven earlier degraded-array cases pass as well: degraded_read_one, degraded_read_two,
 rebuild_one, rebuild_two (11 stripes, Q+D0, P+Q, D8+P and D7+D8 rebuilt), rebuild_empty,
@@ -297,8 +299,8 @@ The device is now lost in stripe 15.
 Planted faults: device_silent_read and lost_core_reset fail on the RTL itself, and degraded_sector_lost
 fails on a copy of the bench that expects the lost sectors to hold their rewritten data (`READ of
 lost sector 0x00000083 does not return its earlier content`, 3 failures). The rotation cases,
-device_silent, rebuild_core_reset, lost_between_flushes and rebuild_under_writes have not been seen to
-fail on a planted fault.
+device_silent, rebuild_core_reset, lost_between_flushes, rebuild_under_writes and rebuild_read_ahead
+have not been seen to fail on a planted fault.
 
 Not run: a READ of a device that answers commands but times out on data (100 ms per attempt at the
 specification's READ_TIMEOUT), three lost devices in one stripe (a READ, a flush and a rebuild
@@ -317,3 +319,7 @@ KNOWN MISS lost_core_reset: ...
 ```
 
 The 15 model self-tests and the 31 earlier cases pass as before.
+
+rebuild_read_ahead was added after this run, because coverage showed that no case made a rebuild
+stripe wait for its lock. It passed on the coverage build (179 s) and on the plain build (117 s), where it
+has not been run as part of `make tb`.
