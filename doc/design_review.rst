@@ -323,11 +323,13 @@ These showed no fault: the degraded read and the degraded partial write at every
 one and of two lost devices (degraded_rotation_one and degraded_rotation_two), a device that falls
 silent in a chunk write (device_silent), a core reset during a rebuild (rebuild_core_reset), lost
 SDRAM sectors in a write from the solve (degraded_sector_lost), a device lost between the choice and
-the write of a flush (lost_between_flushes) and a rebuild whose stripes are flushed around it
-(rebuild_under_writes), and a rebuild whose next stripe is locked by a READ and writes waiting behind
+the write of a flush (lost_between_flushes), a rebuild whose stripes are flushed around it
+(rebuild_under_writes) and a rebuild whose next stripe is locked by a READ and writes waiting behind
 it (rebuild_read_ahead). The rebuild cases pass at NDATA = 9 as well (top-level results: see README).
-The plan for two flushes in flight could not be worked against RTL, and the last two cases are meant
-to run on it. Rows 20 to 22 are the faults found.
+The plan for two flushes in flight has no RTL yet, so it was worked on paper only.
+lost_between_flushes and rebuild_under_writes are meant to be run again on it, because with two
+flushes in flight the flush of a stripe can be loaded while its device is being lost and can hold a
+lock that the rebuild waits for. Rows 20 to 22 are the faults found.
 
 .. list-table::
    :header-rows: 1
