@@ -2393,6 +2393,9 @@ Outcome rebuild_no_identify(const TestOptions& options)
     run.finish();
     run.notes.push_back(strprintf("silent replaced device given up and lost again, %zu of its sectors solved, counter 43 "
                                   "moved by %u", lbas.size(), timeouts - timeouts_before));
+    return run.outcome();
+}
+
 // SLOW DEVICE
 // Device 5 stays busy for 60 us after every block, so its chunk of each stripe takes about three
 // times as long as the others. The cache manager keeps a second flush on the stripe engine, whose
@@ -2419,6 +2422,9 @@ Outcome slow_device(const TestOptions& options)
     run.notes.push_back(strprintf("device %u busy 60 us after each block, %llu engine commands, two on the engine "
                                   "%.1f%% of the clocks", slow, (unsigned long long)traffic.engine_commands,
                                   100.0 * double(traffic.engine_cycles[2]) / double(std::max<uint64_t>(1, traffic.core_cycles))));
+    return run.outcome();
+}
+
 // ARRAY HELPERS FOR THE LATER CASES
 // Waits for one event code with the given argument on both links, or fails the case.
 bool wait_event_both(ArrayRun& run, uint32_t code, uint32_t argument, int64_t timeout_ps, const std::string& what)

@@ -609,13 +609,15 @@ module stripe_engine #(
     report_next.done_status = cout.done_status;
   end
 
+  always_ff @(posedge clk_core)
+    if (!rst_core_n) report_true <= '0;
+    else             report_true <= report_next;
+
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
-      report_true     <= '1;
       report_inverted <= '1;
       report_reset    <= '0;
     end else begin
-      report_true     <= report_next;
       report_inverted <= ~report_next;
       report_reset    <= report_next;
     end
