@@ -103,12 +103,14 @@ take about five minutes.
 
 Figures come from the runs recorded in `runs/`, each of which names the code it ran on. The lint,
 test, synthesis, packing, TMR, depth and planted-fault figures are from `make test` on commit
-`0234246` (described under "Continuous integration"). The place-and-route figures are from run 16,
+`5df8f02` (described under "Continuous integration"). The place-and-route figures are from run 16,
 four seeds of the netlist of commit `a52d946` on the committed floorplan (`runs/pnr-whole.md`; runs 6
-to 15 show how the floorplan was reached). The rebuild and the depth cuts merged after `a52d946` have
-not been placed and routed. The outside-CI runs (Murphi models, rate runs, upset campaign, netlist
-smoke test, four-state run, coverage) each name their own commit below. The netlist smoke test, the
-four-state run and the coverage were rerun on `53e8d4a`, which has the rebuild; the others were not.
+to 15 show how the floorplan was reached). No netlist after `a52d946` has routed: runs 17 to 19 placed
+the rebuild RTL but router1 did not finish within the runs, and the netlist of `5df8f02` does not pass
+the pre-place fill check. Every routed figure below (placement, capture registers, hold, crossings,
+the other clocks and the I/O budgets) therefore describes the netlist of `a52d946`, before the
+rebuild. The outside-CI runs (Murphi models, rate runs, upset campaign, netlist smoke test, four-state
+run, coverage) each name their own commit below.
 
 ### Met
 
@@ -117,21 +119,19 @@ four-state run and the coverage were rerun on `53e8d4a`, which has the rebuild; 
 | Reference model: P, Q and rebuild from every one and two lost devices, bit-exact, NDATA 8 and 9 | `make -C refmodel test`: 3,325 checks; `make -C refmodel mutant` fails them with polynomial 0x11B |
 | Murphi models of the message protocol with its event path and flash READs, of two flushes in flight, and of the lock and directory pipeline clock by clock as built (one and two flush records), with liveness | `make model` on the models of `14e06af` (28 minutes 28 seconds on 2 threads): all 42 runs pass, that is every good configuration and each rejected variant with its counterexample, named with the test that covers it in `model/README.md` (`runs/model-messages.md`, `runs/model-flushes.md`, `runs/model-pipeline.md`). The tests that the two-flush and READ-drain variants call for are planned there and not all run yet. |
 | Every unit written in SystemVerilog, NDATA a parameter (8 and 9 lint and elaborate) | `scripts/lint.sh` |
-| Host-write path from both LVDS links to all ten eMMC devices, checked against the reference model | `make test` on `0234246`: all 31 short top-level cases pass, every acknowledged sector found on flash with P and Q correct (`runs/tb-short.md`). |
+| Host-write path from both LVDS links to all ten eMMC devices, checked against the reference model | `make test` on `5df8f02`: 42 of the 45 short top-level cases pass, every acknowledged sector found on flash with P and Q correct; device_silent_read, lost_core_reset and rebuild_read_ahead are known misses (see Known issues, `runs/tb-short.md`). |
 | Read of a lost device's sector solved from P | degraded_read_one: device 3 declared lost after its chunk writes fail past RETRY_LIMIT, DEVICE_LOST on both links and in the register, six of its sectors read back through P, and no read or write sent to it afterwards (`runs/tb-short.md`) |
 | Lost sectors reported | sector_lost: six planted uncorrectable SDRAM words give one SECTOR_LOST event each with its LBA on both links, before the FLUSH_DONE, and six log entries |
 | Reset of each clock domain alone in mid-traffic, with an access right after it | reset_core, reset_emmc, reset_tx, reset_rx_a, reset_rx_b and reset_board pass with the core still flushing; live_reset_core, live_reset_emmc, live_reset_tx, live_reset_rx_a, live_reset_rx_b and live_reset_board pass with both hosts writing and all ten devices in a chunk write when the reset is asserted, and with writes in flight on both links in the first clock after its release (`runs/tb-short.md`) |
 | Clock loss mid-frame on one link with the other link writing; restart of either end through SYNC | clock_loss and restart_sync pass; Murphi MSG-1 to MSG-4 |
 | Clock loss during a READ from flash drained within the specification's 15.6 us | read_clock_loss: rx reset 2.08 us after the clock stops (491 us before the change), the READ answered after SYNC, link B reading and writing meanwhile; link unit testbench, READ granted before the loss and at the cancel (`runs/reader-directory-emmc.md`) |
 | A replaced device that never completes identification ends its rebuild | rebuild_no_identify: given up after four attempts, DEVICE_LOST and REBUILD_DONE with bit 31 on both links 3.58 ms after DEVICE_REPLACE, its sectors solved afterwards; eMMC unit testbench, identification given up (`runs/reader-directory-emmc.md`) |
-| Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py` on `0234246`: PASS, 183 copies, 10,308 voted state bits; it fails on a planted half voter. On `5b257d3`: PASS, 10,518 voted state bits, 28 held registers, 1,525 bits in 4,332 flip-flops (the stripe engine's event register is the new one) |
-| Held registers (three plain registers voted where read) each kept as three flip-flops, holding one value from the reset on, and voted | `make tmr-check` on `e7b9381`: PASS, 27 held registers, 1,426 bits in 4,092 flip-flops, each bit three flip-flops or constant, each flip-flop with a reset and the three with one value after it, and a single flip masked; 11 named sites must be present. Its self-test fails on a register left out of a vote term, one read past the vote, two merged by synthesis and one without a reset. Its first run found two sites where synthesis had merged registers, both fixed (`runs/upset-sites.md`) |
-| Every core-clock register within 8 LUT levels | `make depth` on `5b257d3`: PASS, 56,255 endpoints, none over 8 levels (12 at 9 in the stripe engine before). The margin is thin: 210 stripe engine endpoints sit at exactly 8, 182 of them in the control copies, and eight syntheses were needed because the endpoints over the limit moved with each one (`runs/ooc-parity.md`). |
+| Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py` on `5df8f02`: PASS, 183 copies, 10,839 voted state bits; it fails on a planted half voter |
+| Held registers (three plain registers voted where read) each kept as three flip-flops, holding one value from the reset on, and voted | `make tmr-check` on `5df8f02`: PASS, 43 voted triplets, 1,810 bits in 5,241 flip-flops, each bit three flip-flops or constant, each flip-flop with a reset and the three with one value after it, and a single flip masked; 11 named sites must be present. Its self-test fails on a register left out of a vote term, one read past the vote, two merged by synthesis and one without a reset. Its first run found two sites where synthesis had merged registers, both fixed (`runs/upset-sites.md`) |
 | Datapath registers whose upset could reach flash or the registers with good check bits are voted | SDRAM request address and burst count, ring write enable and address, ring read address and lost-sector report in the stripe engine, captured request in the register block: stripe engine upset cases 1 to 6 and the register block's captured-request case pass; the stripe engine cases fail on the RTL before the vote and the register case with its voter removed (`runs/upset-sites.md`) |
 | CONTROL flush and scrub enables | cache unit case_flush_disabled, SDRAM unit scrub pause; flush_disabled: flash untouched for 3 ms with flush_enable 0, host FLUSH served, the full slot written on re-enable; scrub_disabled: no SDRAM read for 500 us with scrub_enable 0, resumed at the next burst |
 | Counters: one chunks-written counter per channel, coincident events of several sources each counted | register unit testbench (coincident counters), flush_disabled and seq_full_stripes: chunks written per channel match the devices (seq_full_stripes on `8a1b726`) |
-| The design fits the device | `make test` on `0234246`: 72,162 LUT4 in synthesis, 74,388 TRELLIS_COMB of 83,640 (89%) after packing, 138 of 208 EBR, 235 of 365 I/O, 2 of 4 PLL. The routed netlist of run 16 (`a52d946`, before the rebuild) had 69,647 TRELLIS_COMB (83%). |
-| The design places and routes on the device with the real LPF | run 16: all four seeds of the netlist of `a52d946` routed by router1 side by side (1,229 to 1,470 s of routing each) on the committed floorplan, and the bitstream of seed 1 packs with ecppack (`runs/pnr-whole.md`). The rebuild RTL merged after `a52d946` has not been placed and routed. |
+| The design fits the device | `make test` on `5df8f02`: 76,118 LUT4 in synthesis (91.0%), 78,324 TRELLIS_COMB of 83,640 (93%) and 32,961 TRELLIS_FF after packing, 138 of 208 EBR, 235 of 365 I/O, 2 of 4 PLL. The routed netlist of run 16 (`a52d946`, before the rebuild) had 69,647 TRELLIS_COMB (83%). |
 | Copies placed in three separated regions | `scripts/check_placement.py`: PASS on all four seeds of run 16 (every copy of every unit inside its own strip or band; `runs/placement.png` is seed 1) and on runs 10, 13, 14a and 15. It also enforces the one-tile gap between copies both ways, and its self-test fails a floorplan drawn without the gap and with twice the gap. The pre-route script `flow/legalise.py` moves the two thousand or so copy cells that the static placer's last pass leaves just outside their regions. |
 | eMMC input capture registers beside their pads | `flow/capture.py`: PASS on all four seeds of run 16 and on runs 14a, 14b and 15, every register 2 tiles from its pad (fixed sites, specification Regions; design review row 18) |
 | Hold within every clock on the routed design | `scripts/hold_check.py` on the SDF of all four seeds of run 16 (and of run 10): worst slack 0.394 ns in every clock with a register-to-register path, 1.07 to 2.51 ns in clk_tx90 (`runs/hold-check.md`, `runs/pnr-whole.md`). nextpnr-ecp5's own hold report applies clock skew with the wrong sign and is not used; it printed no hold section on any seed. |
@@ -139,7 +139,8 @@ four-state run and the coverage were rerun on `53e8d4a`, which has the rebuild; 
 | Other clocks | Met on all four seeds of run 16: clk_tx 129.1 to 143.0 MHz against 125, clk_tx90 174.7 to 243.2, clk_emmc 77.2 to 78.8 against 50, rx_a 147.3 to 161.9 and rx_b 147.1 to 162.7 against 125. |
 | Timing budget of every external interface | `flow/iobudget.py` on all four seeds of run 16: 364 pin paths, none failing. Worst setup and hold: SDRAM command and write data 4.53 and 2.03 ns, SDRAM read capture 2.40 and 1.91 (READ_LATENCY 4, clk_sdram at 243 degrees), eMMC outputs 5.63 and 6.22, eMMC input capture 3.96 and 1.20, link receive 0.21 and 0.22 (76-tap input delay), return link 0.85 and 0.85 (`runs/io-budget.md`, `runs/pnr-whole.md`). Board figures, the host's figures, the DELAYG tap and the primary clock network's delay are assumed. |
 | Pin plan with every port on a ball and I/O standard from the Trellis database | `constraints/make_pins.py`, `scripts/check_lpf.py`, `doc/pinout.rst` |
-| Planted faults in the design and the constraints are caught | `make faults` in `make test` on `0234246`, and on `3cc098e` and the merge `d550382` (`runs/planted-faults.md`): 7 of the 8 active rows caught, in the constraints, SDRAM, SECDED, voter, link, eMMC channel and cache manager pools, the last three by seq_full_stripes of the top-level testbench on the faulty copy; F05 equivalent; F06 in the stripe engine missed and listed as a known miss |
+| Planted faults in the design and the constraints are caught | `make faults` in `make test` on `5df8f02` (`runs/planted-faults.md`): 7 of the 8 active rows caught, in the constraints, SDRAM, SECDED, voter, link, eMMC channel and cache manager pools, the last three by a short case of the top-level testbench on the faulty copy; F05 equivalent; F06 in the stripe engine missed by slow_device and listed as a known miss |
+| Upset campaign | `make upset` on `cf37618` (`runs/upset.md`, run 3): under traffic from both links with flushes and READs, and with device 6 lost, replaced and rebuilt over stripes 0 to 9 during the upsets, every bit of all 10,308 voted copy bits of the netlist check (10,386 in the RTL), 1,062 synchronizer bits and 4,380 held-register bits, one bit of each of the 34,048 block RAM words and of all 16,777,216 SDRAM words; none unmasked. Review rows 5 and 6 cases masked, and a corrected ring word moves counter 49 by exactly one. Five of the seven voted datapath sites (the ring read address among them) fail silently with the vote planted away, the per-clock count of counter 49 is caught, and the planted copy faults are reported. SDRAM words are judged only where read in the window. The two flush records, the stripe engine's port register and the reader, directory and identification changes were merged after `cf37618` and have not been run in the campaign. |
 | No unknown control output after reset (Icarus, four states) | `make fourstate` on the RTL of `53e8d4a`, as on `6db358e` before it: 0 of 233 control outputs unknown from 1 us after the board reset to 400 us; a CKE output register fed from a register without reset is caught (`runs/fourstate.md`) |
 | Golden and update images in the configuration flash, a failed update booting the golden one | `make flash-image` on the run 10 configuration: PASS, golden image at 0 with BOOTADDR 0x400000, update image at 0x400000 with BOOTADDR 0, jump table to 0 at 0xFFFF00; its self-test catches 11 bad layouts. Top-level case cfg_update: a 768-byte update over command frames through a clock loss, an rx_a reset and a host restart, 16 writes outside the update region refused with no frame reaching the flash model, golden region and jump table unchanged (`runs/flash-image.md`). The fallback rests on assumed ECP5 behaviour (see Open). |
 | A 0.84 s flash stall absorbed, with one stream per link and with two aliasing streams | `make rates` on the RTL of `c27643b`: rate_stall and rate_aliasing_stall pass. With every device busy for 840 ms, 128 MiB were acknowledged at 159.8 MB/s and the hosts were first held with 2046 slots dirty. The drain took 1,078.8 ms at 124.6 MB/s of data, and all 2,052 stripes were checked on flash with P and Q (`runs/rates.md`). |
@@ -152,12 +153,13 @@ four-state run and the coverage were rerun on `53e8d4a`, which has the rebuild; 
 
 | Item | State and reason |
 |---|---|
-| Timing of clk_core at 90 MHz | Missed. Run 16 (`a52d946`, committed floorplan, four seeds): 81.2, 77.4, 82.9 and 81.7 MHz. The best figure so far is 86.91 MHz (run 14a, seed 2, on `a37800e`). Three attempts on the floorplan are recorded with their causes (runs 13, 14b and 15). The remaining misses are not depth but drifted datapath and unit-boundary handshakes across copy regions: the cache manager copies taking the stripe engine's event handshake with cache datapath placed in the stripe engine's box, and the core reset pulse into the event merge and the SDRAM controller (`flow/endpoints.py`, `runs/pnr-whole.md`, runs 12 to 16). |
-| Four seeds reported on the committed flow | Run 16 routed all four seeds of `a52d946` on the committed flow with no allow-fail or allow-unconstrained option; none meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. |
+| Timing of clk_core at 90 MHz | Missed. Run 16 (`a52d946`, before the rebuild, committed floorplan, four seeds): 81.2, 77.4, 82.9 and 81.7 MHz. The best figure so far is 86.91 MHz (run 14a, seed 2, on `a37800e`). Four attempts on the floorplan are recorded with their causes (runs 13, 14b, 15 and 18). The misses of run 16 were drifted datapath and unit-boundary handshakes across copy regions, which attempt 4 (the cache manager's datapath held above the stripe engine's box, registered reset pulses) addresses, but no netlist after the rebuild has routed, so it has no timing figure (`flow/endpoints.py`, `runs/pnr-whole.md`, runs 12 to 19). |
+| The current RTL places and routes | Missed. The rebuild raised the packed logic from 83% to 89% (`53e8d4a`), and the reader fixes, the held-register reset form, two flush records and the stripe engine's port register to 93% (`5df8f02`). Runs 17 to 19 placed the netlists of `53e8d4a` and `e92586a` on most seeds, but router1 still had 115,000 to 134,000 arcs to route after about 2,900 s (run 19), where the netlist of run 16 routed in 1,229 to 1,470 s, and one seed of each of runs 18 and 19 stalled in the static placer's strict legalisation. On the netlist of `5df8f02` the pre-place fill check stops `make pnr` before placement, because the two flush records fill the cache manager's bands to 87 to 89% against 85% (the stripe engine's strips reach 83 to 85%), so the floorplan needs room for them before this netlist can be placed. Run 16 (`a52d946`) is the last netlist that routed, and the bitstream of its seed 1 packs with ecppack. |
+| Four seeds reported on the committed flow | Run 16 routed all four seeds of `a52d946` on the committed flow with no allow-fail or allow-unconstrained option; none meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. No seed of a later netlist has routed (runs 17 to 19). |
 | Out-of-context timing of each unit a third faster than its clock | After the port registers (`runs/unit-boundaries.md`): met by the link's clk_core (126.7 to 133.6 / 120) and SDRAM (140.3 / 120); the register block meets 120 on two of four seeds (115.4 to 122.2); the stripe engine meets 120 on one of three seeds (120.70, 114.30 and 113.34 / 120 on `5b257d3`, from 104.91 on `a37800e` before the accumulator read register; the misses are control copy paths through a neighbour's vote, mostly routing, `runs/ooc-parity.md`), missed by the link's clk_tx on one of three seeds (161.5 to 169.2 / 166) and rx (155.2 to 162.3 / 166). The other units were not rerun after the depth cuts. |
 | LUT estimates of the requirements | Over in every unit but the cache manager; see the unit table of `make synth` (`build/synth/units.txt`). |
+| Every core-clock register within 8 LUT levels | Missed on `5df8f02`: 89 endpoints at 9 levels (known miss). 81 of them are the inverted registers of held registers, whose input is the complement of the next value and takes a LUT more than the true and reset registers, and 8 are cache manager record and set buffer registers deepened by the two flush records. The stripe engine alone passed on `5b257d3`: 56,255 endpoints, none over 8 levels (12 at 9 in the stripe engine before). The margin is thin: 210 stripe engine endpoints sit at exactly 8, 182 of them in the control copies, and eight syntheses were needed because the endpoints over the limit moved with each one (`runs/ooc-parity.md`). |
 | 160 MB/s sustained | Missed on the start-up check only. `make rates` cases rate_sequential and rate_aliasing on the RTL of `a04f521`, which keeps two commands on the stripe engine: 160.0 MB/s acknowledged and 160.0 MB/s of data flushed (20.0 MB/s per device) over 50 to 1,000 ms, dirty slots 8 at 50 ms and 9 at 1,000 ms, drain 3.8 ms (121.9 MB/s flushed on `c27643b`). Both fail because nine writes at 1.0 ms are acknowledged up to 113.6 us after they were due, while the first two stripes load back to back. `2843fc0` spaces those loads and shows no late write in a 10 ms run. It was not run for a second, and the stall cases were not rerun (`runs/rates.md`, design review row 8). |
-| Upset campaign | `make upset` on `cf37618` (`runs/upset.md`, run 3): under traffic from both links with flushes and READs, and with device 6 lost, replaced and rebuilt over stripes 0 to 9 during the upsets, every bit of all 10,308 voted copy bits of the netlist check (10,386 in the RTL), 1,062 synchronizer bits and 4,380 held-register bits, one bit of each of the 34,048 block RAM words and of all 16,777,216 SDRAM words; none unmasked. Review rows 5 and 6 cases masked, and a corrected ring word moves counter 49 by exactly one. Five of the seven voted datapath sites (the ring read address among them) fail silently with the vote planted away, the per-clock count of counter 49 is caught, and the planted copy faults are reported. SDRAM words are judged only where read in the window. |
 | Fallback to the golden image on the device | The boot addresses and the jump table are checked in the bitstreams, but the ECP5 behaviour they rely on (multi-boot BOOTADDR, jump table read at 0xFFFF00 after a failed configuration) is assumed from Project Trellis; the vendor's sysCONFIG guide was not read and nothing has run on hardware. A line from the payload processor to PROGRAMN is assumed on the board. |
 | Counter saturation at 0xFFFFFFFF | Not simulated (2^32 pulses); the register unit testbench prints it as NOT RUN |
 
@@ -177,24 +179,37 @@ four-state run and the coverage were rerun on `53e8d4a`, which has the rebuild; 
   margin (0.21 ns setup, 0.22 ns hold) rests on the assumed primary clock insertion of 1.0 to 2.5 ns
   and an assumed DELAYG tap of 20 to 30 ps, and fails if the tap spread is wider than about ±31%.
   Neither figure has a vendor table or a measurement behind it.
-- The logic-depth check passes, but 182 registers of the stripe engine's control copies sit at
-  exactly 8 LUT levels. The copies' voted state is a kept net, without which synthesis put 12 to 31 of
-  them at 9, so a change in the copies can still move some over the limit.
+- The logic-depth check fails on 89 core-clock registers at 9 LUT levels (a known miss). 81 are the
+  inverted registers of held registers, whose complemented input costs a LUT more than the true and
+  reset registers get, so the form that keeps the three registers apart without a reset difference
+  needs another shape (for example a reset net of its own for the third register). The stripe engine
+  passed alone on `5b257d3`, with 182 registers of its control copies at exactly 8 levels; their
+  voted state is a kept net, without which synthesis put 12 to 31 of them at 9.
 - The stripe engine meets 120 MHz out of context on one of three seeds (113.34 to 120.70 MHz). The
   misses are control copy paths of eight levels through a neighbour's vote, most of it routing.
 - Routing converges only with the eMMC channels spread over the device: channels 0 and 5 sit under
   the cache manager and channels 1 and 6 in the top corners, far from their pins, which the eMMC
   interface budget counts on every pin from the routed design. The input capture registers are fixed
   beside their pads (design review row 18).
-  Holding the datapath of every unit to its box did not route (run 13), and no datapath has an area.
+  Holding the datapath of every unit to its box did not route (run 13); only the cache manager's
+  datapath has an area.
   router2 turns upward once a few hundred to a few thousand overused wires are
   left on most floorplans and seeds (runs 6 to 10), and `--router2-alt-weights` falls too slowly;
   router1 is the default now.
 - clk_core reaches 77 to 83 MHz after routing with router1 against 90 MHz on the four seeds of run 16,
-  and at best 86.91 MHz (run 14a). The cache manager's datapath has no area and drifts into the stripe
-  engine's box, and holding every unit's datapath to its box did not route (run 13). The rebuild RTL
-  has not been placed and routed. It raises the packed logic from 83% (run 16) to 89% of the device,
-  which leaves less room for the copy regions and will make routing and timing harder.
+  and at best 86.91 MHz (run 14a). Since then the cache manager's datapath is held to a rectangle
+  above the stripe engine's box (attempt 4, run 18), which kept every cache cell out of that box
+  before routing, but no netlist after the rebuild has routed to show its effect. The design now
+  packs to 93% of the device (run 16: 83%). The stripe engine grew from 12,900 to 16,365 LUT4 with the
+  rebuild and its port register, and the cache manager from 11,213 to 13,396 with the two flush
+  records, and every unit but the cache manager is above the requirements' LUT estimate. Routing the
+  current RTL needs less logic, most likely in the stripe engine, the eMMC channels (23,886 LUT4
+  against 14,000) and the links (10,986 against 4,400), and a floorplan with room for the cache
+  manager's copies.
+- The cache manager's datapath area can stall the static placer's strict legalisation (one seed of
+  four in run 18, one of four in run 19), and a seed that stalls is stopped by the per-seed wall-clock
+  limit of `make pnr` (`PNR_LIMIT_S`, 6 hours by default). An area must be a single rectangle: a
+  U-shaped one stalled the annealer on every seed (run 18a).
 - The hold check sees no clock tree skew within a global clock, because the ECP5 timing database
   gives the primary clock network zero delay; the 0.394 ns margin is what is left for it.
 - The crossing report tells held bundles apart by the register names listed in

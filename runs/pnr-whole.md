@@ -1013,3 +1013,43 @@ with a 120 s limit only to read the pre-place report. Every copy region is withi
 fullest being the cache manager's band c (80%) and link copies c (77%); the cache area is 72% full.
 The 120 s limit stopped the seed, as intended. On the same netlist tmr-check passes, as do the cases
 reset_core, live_reset_core, live_reset_emmc, live_reset_tx and rebuild_one.
+
+## Run 19: the merged flow on the netlist with the reader fixes, routed for as long as the session allowed
+
+Netlist of commit `e92586a` (attempt 4's flow merged with the reader, directory and identification
+fixes, 73,229 LUT4), the committed flow, `make pnr SEEDS="1 2 3 4"` with `THREADS=1`, started on a
+machine shared with other jobs and stopped when the session ended. It was run to see whether router1
+finishes the rebuild RTL when it is given hours instead of the half hour that runs 17b and 18 had.
+
+Seeds 1, 2 and 4 placed in about 12 minutes (HPWL 777,675 to 784,092 after legalisation, clk_core
+placed at 58.25 to 61.37 MHz) and routed slowly. Seed 3 entered the static placer's strict
+legalisation of 82,324 cells at about 22:54 UTC and had not left it more than an hour later, as seed 2
+of run 18 did with the same cache area.
+
+| Seed | Arcs left at 600 s | at 1,200 s | at 1,800 s | at 2,400 s | at about 3,050 s |
+|---|---|---|---|---|---|
+| 1 | 180,907 | 163,987 | 144,484 | 137,744 | 121,409 |
+| 2 | 175,607 | 156,467 | 135,179 | 127,811 | 110,610 |
+| 4 | 185,836 | 164,995 | 150,977 | 145,049 | 130,495 (3,167 s) |
+| Run 16, seed 1 (`a52d946`) | 76,485 | 8,048 | routed at 1,450 s | | |
+
+Routing falls by about 25,000 arcs per 10 minutes at best, so the seeds would need well over another
+hour each, and the netlist on main has grown since (below). There are no routed clock, hold,
+crossing, capture, I/O budget or endpoint figures from this run.
+
+### Pre-place fill on the netlist of `5df8f02`
+
+After the held-register reset form, the two flush records and the stripe engine's port register were
+merged, the design synthesizes to 76,118 LUT4 (91.0%) and packs into 78,324 TRELLIS_COMB (93%). The
+pre-place script stops the run on seed 1 before placement:
+
+```
+regions: cache_a            2314    614   2656  87%
+regions: cache_b            2314    614   2656  87%
+regions: cache_c            2362    614   2656  89%
+regions: stripe_c           3169    695   3744  85%
+RuntimeError: regions: regions over 85% full: cache_a 87%, cache_b 87%, cache_c 89%
+```
+
+So `make pnr` cannot place the current netlist on the committed floorplan. The cache manager's bands
+need more room, and the device as a whole needs less logic before routing can be expected to finish.
