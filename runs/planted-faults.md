@@ -149,3 +149,9 @@ misses, and seq_full_stripes reads `chunks written per channel 4 4 4 4 4 4 4 4 4
 
 Not checked: `make test` as a whole was not run with the new rows, so the CI time is an estimate
 from the faults check alone. The table was not run at NDATA = 9.
+
+On `5df8f02` F06 is given slow_device, the case in which one device is three times slower than the
+others and the cache manager keeps two commands on the stripe engine. `make faults` in `make test`
+(4 jobs, 674 s): F01 to F04 and F07 to F09 caught, F05 equivalent, F06 missed and listed as a known
+miss, because the cache manager offers a third command only after the oldest result, so the loader
+never finds a ring half that a device is still writing.

@@ -323,3 +323,23 @@ The 15 model self-tests and the 31 earlier cases pass as before.
 rebuild_read_ahead was added after this run, because coverage showed that no case made a rebuild
 stripe wait for its lock. It passed on the coverage build (179 s) and on the plain build (117 s), where it
 has not been run as part of `make tb`.
+
+## The merged suite on `5df8f02`
+
+`make test` on the merged main (two flushes in flight, the reader, directory and identification
+fixes, the held-register reset form, the stripe engine's port register and the degraded-array cases)
+ran 45 short cases and the 15 model self-tests:
+
+```
+FAIL device_silent_read: 12 failures, first: 4542.654us host A: READ_DATA for LBA 0x00000001 reports the sector lost
+FAIL lost_core_reset: 10 failures, first: 5770.814us host A: READ_DATA for LBA 0x00000012 reports the sector lost
+FAIL rebuild_read_ahead: 1 failures, first: 18701.692us bench: reads ahead of the rebuild at 3 stripes only
+42 passed, 3 failed
+```
+
+device_silent_read and lost_core_reset fail on the design faults of review rows 20 and 21, as on
+`555bd0e`. rebuild_read_ahead passed on the RTL of `53e8d4a` and now fails its own scenario check:
+the bench's 50 us polls of REBUILD_PROGRESS see 3 of the 10 rebuilt stripes (seeds 1, 2 and 3 alike),
+so the READs and writes it places ahead of the rebuild are made for too few stripes to show the
+rebuild waiting for a lock. No data check failed. The cause is not traced, and the case is a known
+miss.
