@@ -146,7 +146,7 @@ run, coverage) each name their own commit below.
 | A 0.84 s flash stall absorbed, with one stream per link and with two aliasing streams | `make rates` on the RTL of `c27643b`: rate_stall and rate_aliasing_stall pass. With every device busy for 840 ms, 128 MiB were acknowledged at 159.8 MB/s and the hosts were first held with 2046 slots dirty. The drain took 1,078.8 ms at 124.6 MB/s of data, and all 2,052 stripes were checked on flash with P and Q (`runs/rates.md`). |
 | SDRAM bandwidth and scrub sweeps at 160 MB/s | `make rates` on the RTL of `c27643b`: 304.4 MB/s of SDRAM bursts while writing, against 504. Every on-chip RAM completed a sweep at least every 11.6 ms (the lock table copies, every other RAM within 0.22 ms) against 100 ms, and the SDRAM scrub's measured pace gives a sweep every 5.97 s against 10 s. The sweep monitor fails on a planted slow sweep (`runs/rates.md`). |
 | Smoke test on the synthesized netlist | `make netsim` on the RTL of `53e8d4a`: seq_full_stripes passes on Yosys's mapped `hr_core` with Yosys's ECP5 cell models and a block RAM model of our own (445 s after an 8.5-minute Verilator build on 3 jobs), and rebuild_one passes on the same netlist (1,851 s). A swap of two eMMC data lines at the `hr_core` port fails seq_full_stripes with 73 failures, on this netlist as on that of `82bdb24` (`runs/netsim.md`). Only at NDATA = 8. |
-| Degraded reads solved from P, from Q and from P and Q, the degraded partial write, and REBUILD onto replaced devices after one and two lost devices, checked against the reference model | `make test` on `0234246` (and `make tb` on the RTL of `98afe49`): all 31 short cases and all 15 model tests pass, among them degraded_read_one, degraded_read_two, rebuild_one, rebuild_two, rebuild_empty, rebuild_rmw_q_crc and degraded_partial_write. On the RTL of `53e8d4a` eight later cases pass as well: degraded reads and partial writes at every rotation position of one and two lost devices, a device silent in a chunk write, a core reset during a rebuild, lost SDRAM sectors in a write from the solve, a device lost between the choice and the write of a flush, a rebuild under full-stripe writes, and READs and writes that lock the stripe after the one being rebuilt. The seven earlier cases and the first four later ones also pass at NDATA = 9 (`runs/tb-short.md`). |
+| Degraded reads solved from P, from Q and from P and Q, the degraded partial write, and REBUILD onto replaced devices after one and two lost devices, checked against the reference model | `make test` on `5df8f02` (first on `0234246`, and `make tb` on the RTL of `98afe49`): all 15 model tests and the degraded and rebuild cases pass, among them degraded_read_one, degraded_read_two, rebuild_one, rebuild_two, rebuild_empty, rebuild_rmw_q_crc and degraded_partial_write. On the RTL of `53e8d4a` eight later cases pass as well: degraded reads and partial writes at every rotation position of one and two lost devices, a device silent in a chunk write, a core reset during a rebuild, lost SDRAM sectors in a write from the solve, a device lost between the choice and the write of a flush, a rebuild under full-stripe writes, and READs and writes that lock the stripe after the one being rebuilt. The seven earlier cases and the first four later ones also pass at NDATA = 9 (`runs/tb-short.md`). |
 | Line coverage of the top-level testbench at least 90% | `make coverage` on commit `555bd0e` (RTL of `53e8d4a`): 95.7% of 3,719 countable RTL lines over the 40 short cases, 212 lines of margin (`runs/coverage.md`). The unit testbenches gave 97.1% on `a86950f` and were not rerun. |
 
 ### Open
@@ -165,6 +165,13 @@ run, coverage) each name their own commit below.
 
 ### Known issues
 
+- rebuild_read_ahead, written on `53e8d4a` to make a rebuild stripe wait for a READ's or a write's
+  lock, no longer reaches that scenario on the merged RTL: its polls of REBUILD_PROGRESS see 3 of the
+  10 rebuilt stripes, against the 5 it asks for. No data check fails, the cause is not traced, and the
+  case is a known miss (`runs/tb-short.md`).
+- The upset campaign last ran on `cf37618`. The two flush records (whose stored keep bitmaps are new
+  held registers), the stripe engine's port register and the reader, directory and identification
+  changes were merged after it and have not been through the campaign.
 - rate_sequential and rate_aliasing fail on nine host writes acknowledged up to 113.6 us after they
   were due at the start of the run on `a04f521`, although the flush keeps up with 160 MB/s. The
   spacing of full flushes in `2843fc0` removes them in a 10 ms run, and the full-length runs were not
