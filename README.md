@@ -352,17 +352,17 @@ run, coverage) each name their own commit below.
 `.ci/run` installs make, g++, python3 and ca-certificates from Debian, checks that Verilator, Yosys,
 nextpnr-ecp5, ecppack and Icarus are on the path, and runs `make test`, which runs its checks side by
 side (`make -j 8`) and ends with a table of each check's passed, failed and known-miss counts. On
-commit `0234246`, from a fresh clone with an empty HOME, it passed in 9 minutes 15 seconds.
+commit `5df8f02`, from a fresh clone with an empty HOME, it passed in 16 minutes 17 seconds.
 
 | Step | Result |
 |---|---|
-| lint | Verilator and slang clean for NDATA 8 and 9 (40 waived warnings each: unused signals and parameters, file names, whole-vector UNOPTFLAT) |
+| lint | Verilator and slang clean for NDATA 8 and 9 (45 waived warnings each: unused signals and parameters, file names, whole-vector UNOPTFLAT, and SYNCASYNCNET on the reset nets) |
 | refmodel | 3,325 passed, 0 failed |
-| unit | 19 of 19 suites pass: SECDED, the self-tests of the TMR, depth, hold, crossing, LPF, capture, I/O budget, flash-image and summary checks, reference-model mutant, SDRAM, eMMC, link, parity, stripe engine and event merge (NDATA 8 and 9), cache manager and directory, lock table, register block (NDATA 8 and 9) |
-| tb (short) | 15 model self-tests and 31 of 31 top-level cases pass, the degraded-read, rebuild and live-reset cases among them |
-| synth | no combinational loop; 72,162 LUT4 (86.3%), 138 EBR, unit table against the estimates |
-| pack | PASS: 74,388 TRELLIS_COMB of 83,640 (89%), 30,843 TRELLIS_FF, 138 DP16KD, 235 I/O, 2 PLL |
-| tmr-check | PASS on the whole netlist: 183 copies, 10,308 voted state bits; 27 held registers, 1,445 bits in 4,092 flip-flops |
-| depth | known miss: 12 core-clock registers in the stripe engine behind 9 LUT levels |
-| faults | 8 planted faults caught, F05 equivalent, F06 a known miss |
-| total | 3,407 passed, 0 failed, 2 known misses in 9 checks |
+| unit | 19 of 19 suites pass: SECDED, the self-tests of the TMR, depth, hold, crossing, LPF, capture, I/O budget, flash-image and summary checks, reference-model mutant, SDRAM, eMMC, link, parity, stripe engine, stripe engine result order and event merge (NDATA 8 and 9), cache manager, two-flush cases and directory, lock table, register block (NDATA 8 and 9) |
+| tb (short) | 15 model self-tests and 42 of 45 top-level cases pass; device_silent_read, lost_core_reset and rebuild_read_ahead are known misses |
+| synth | no combinational loop; 76,118 LUT4 (91.0%), 138 EBR, unit table against the estimates |
+| pack | PASS: 78,324 TRELLIS_COMB of 83,640 (93%), 32,961 TRELLIS_FF, 138 DP16KD, 235 I/O, 2 PLL |
+| tmr-check | PASS on the whole netlist: 183 copies, 10,839 voted state bits; 43 voted triplets of held registers, 1,810 bits in 5,241 flip-flops |
+| depth | known miss: 89 core-clock registers behind 9 LUT levels |
+| faults | 7 active rows caught, F05 equivalent, F06 a known miss |
+| total | 3,418 passed, 0 failed, 5 known misses in 9 checks |
