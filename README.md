@@ -159,7 +159,7 @@ run, coverage) each name their own commit below.
 | Out-of-context timing of each unit a third faster than its clock | After the port registers (`runs/unit-boundaries.md`): met by the link's clk_core (126.7 to 133.6 / 120) and SDRAM (140.3 / 120); the register block meets 120 on two of four seeds (115.4 to 122.2); the stripe engine meets 120 on one of three seeds (120.70, 114.30 and 113.34 / 120 on `5b257d3`, from 104.91 on `a37800e` before the accumulator read register; the misses are control copy paths through a neighbour's vote, mostly routing, `runs/ooc-parity.md`), missed by the link's clk_tx on one of three seeds (161.5 to 169.2 / 166) and rx (155.2 to 162.3 / 166). The other units were not rerun after the depth cuts. |
 | LUT estimates of the requirements | Over in every unit but the cache manager; see the unit table of `make synth` (`build/synth/units.txt`). |
 | Every core-clock register within 8 LUT levels | Missed on `5df8f02`: 89 endpoints at 9 levels (known miss). 81 of them are the inverted registers of held registers, whose input is the complement of the next value and takes a LUT more than the true and reset registers, and 8 are cache manager record and set buffer registers deepened by the two flush records. The stripe engine alone passed on `5b257d3`: 56,255 endpoints, none over 8 levels (12 at 9 in the stripe engine before). The margin is thin: 210 stripe engine endpoints sit at exactly 8, 182 of them in the control copies, and eight syntheses were needed because the endpoints over the limit moved with each one (`runs/ooc-parity.md`). |
-| 160 MB/s sustained | Missed on the start-up check only. `make rates` cases rate_sequential and rate_aliasing on the RTL of `a04f521`, which keeps two commands on the stripe engine: 160.0 MB/s acknowledged and 160.0 MB/s of data flushed (20.0 MB/s per device) over 50 to 1,000 ms, dirty slots 8 at 50 ms and 9 at 1,000 ms, drain 3.8 ms (121.9 MB/s flushed on `c27643b`). Both fail because nine writes at 1.0 ms are acknowledged up to 113.6 us after they were due, while the first two stripes load back to back. `2843fc0` spaces those loads and shows no late write in a 10 ms run. It was not run for a second, and the stall cases were not rerun (`runs/rates.md`, design review row 8). |
+| 160 MB/s sustained | Missed, as the runs did not reach a whole simulated second on the final RTL. `make rates` cases rate_sequential and rate_aliasing on the RTL of `9f65674` were cut by their wall-clock limit at 870 ms: 160.0 MB/s acknowledged and 160.0 MB/s of data flushed, 8 dirty slots at the end, no write acknowledged late, 2,117 stripes checked on flash. On `a04f521` both ran the whole second at 160.0 MB/s flushed (121.9 MB/s on `c27643b`, one flush on the engine) but nine writes at 1.0 ms were acknowledged up to 113.6 us late, which the spacing of full flushes has since removed. The stall cases were not rerun on the RTL with two flushes (`runs/rates.md`, design review row 8). |
 | Fallback to the golden image on the device | The boot addresses and the jump table are checked in the bitstreams, but the ECP5 behaviour they rely on (multi-boot BOOTADDR, jump table read at 0xFFFF00 after a failed configuration) is assumed from Project Trellis; the vendor's sysCONFIG guide was not read and nothing has run on hardware. A line from the payload processor to PROGRAMN is assumed on the board. |
 | Counter saturation at 0xFFFFFFFF | Not simulated (2^32 pulses); the register unit testbench prints it as NOT RUN |
 
@@ -172,10 +172,9 @@ run, coverage) each name their own commit below.
 - The upset campaign last ran on `cf37618`. The two flush records (whose stored keep bitmaps are new
   held registers), the stripe engine's port register and the reader, directory and identification
   changes were merged after it and have not been through the campaign.
-- rate_sequential and rate_aliasing fail on nine host writes acknowledged up to 113.6 us after they
-  were due at the start of the run on `a04f521`, although the flush keeps up with 160 MB/s. The
-  spacing of full flushes in `2843fc0` removes them in a 10 ms run, and the full-length runs were not
-  repeated on it. Both are listed as known misses.
+- rate_sequential and rate_aliasing are known misses. On the final RTL (`9f65674`) they were cut by
+  their wall-clock limit at 870 ms of the simulated second, flushing 160 MB/s with no late write. On
+  `a04f521` they ran the whole second, with nine writes at 1.0 ms acknowledged up to 113.6 us late.
 - The rebuild half of the unit case read_and_rebuild_behind_flushes does not fail when a rebuild
   stripe is planted to ignore a refused lock, because its rebuild never meets a stripe on the engine
   (`runs/two-flushes.md`). A rebuild against two flushes on the engine is not tested.

@@ -42,6 +42,35 @@ The sweep monitor (`tb/sweep_monitor.sv`) is bound into every `ram_scrub_tmr` an
 completed sweep through DPI. The SDRAM scrub pace is taken from the scrub bursts counted at the
 controller's read port over the whole case.
 
+## Two flushes on the stripe engine, RTL of commit 9f65674
+
+`make rates RATE_CASES="rate_sequential rate_aliasing" RATE_JOBS=2 RATE_WALL_S=4800` on the merged RTL
+(two flushes in flight with the full flushes spaced after a take, the held-register reset form, the
+stripe engine's port register). The wall-clock limit was set so that the runs ended within the
+session, and both were cut at 870 ms of the simulated second, so both fail and stay known misses.
+The model ran at 0.181 ms of simulated time per wall second.
+
+```
+FAIL rate_sequential: cut short by the wall-clock limit at 870.0 ms simulated; writing, steady: acknowledged 160.0 MB/s, flushed 160.0 MB/s data, SDRAM 342.5 MB/s; longest RAM sweep 0.183 ms, SDRAM sweep 5.97 s; 271873 acknowledged writes, 2117 of 2126 stripes
+progress 870.0 ms: ... dirty 8 slots, ... late writes 0, queued A 1 B 2, stripes checked 2117 (0 failures)
+```
+
+| Figure, 0 to 870 ms | a04f521 (whole second) | 9f65674 |
+|---|---|---|
+| Acknowledged | 160.0 MB/s | 160.0 MB/s |
+| Flushed data | 160.0 MB/s | 160.0 MB/s |
+| Dirty slots at the end | 9 | 8 |
+| Writes acknowledged over 100 us late | 9, at 1.0 ms | none |
+| SDRAM bursts | | 342.5 MB/s against 504 |
+| Longest on-chip RAM sweep | | 0.183 ms against 100 ms |
+| SDRAM sweep from the scrub pace | | 5.97 s against 10 s |
+| Stripes checked on flash | | 2,117, no failure |
+
+rate_aliasing gave the same figures to the last digit, as on `a04f521`: with four ways per set the
+two streams in one set never evict each other, and the bench runs both cases from one seed. The
+spacing of full flushes removed the late writes at the start. Whether the flush holds for the last
+130 ms of the second was not seen on this RTL, and the stall cases were not rerun.
+
 ## Two flushes on the stripe engine, RTL of commit a04f521
 
 The cache manager of `a04f521` keeps up to two commands on the stripe engine, one per ring-half
