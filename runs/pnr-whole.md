@@ -1026,15 +1026,16 @@ placed at 58.25 to 61.37 MHz) and routed slowly. Seed 3 entered the static place
 legalisation of 82,324 cells at about 22:54 UTC and had not left it more than an hour later, as seed 2
 of run 18 did with the same cache area.
 
-| Seed | Arcs left at 600 s | at 1,200 s | at 1,800 s | at 2,400 s | at about 3,050 s |
-|---|---|---|---|---|---|
-| 1 | 180,907 | 163,987 | 144,484 | 137,744 | 121,409 |
-| 2 | 175,607 | 156,467 | 135,179 | 127,811 | 110,610 |
-| 4 | 185,836 | 164,995 | 150,977 | 145,049 | 130,495 (3,167 s) |
-| Run 16, seed 1 (`a52d946`) | 76,485 | 8,048 | routed at 1,450 s | | |
+| Seed | Arcs left at 600 s | at 1,200 s | at 1,800 s | at 2,400 s | at about 3,050 s | at about 7,600 s |
+|---|---|---|---|---|---|---|
+| 1 | 180,907 | 163,987 | 144,484 | 137,744 | 121,409 | 52,624 (7,533 s) |
+| 2 | 175,607 | 156,467 | 135,179 | 127,811 | 110,610 | 40,244 (7,709 s) |
+| 4 | 185,836 | 164,995 | 150,977 | 145,049 | 130,495 (3,167 s) | 59,952 (7,740 s) |
+| Run 16, seed 1 (`a52d946`) | 76,485 | 8,048 | routed at 1,450 s | | | |
 
-Routing falls by about 25,000 arcs per 10 minutes at best, so the seeds would need well over another
-hour each, and the netlist on main has grown since (below). There are no routed clock, hold,
+The seeds were stopped at about 7,700 s of routing when the session ended, still falling by 8,000 to
+10,000 arcs per 10 minutes, so router1 may finish this netlist in about another hour, five times the
+routing time of run 16. The netlist on main has grown since (below). There are no routed clock, hold,
 crossing, capture, I/O budget or endpoint figures from this run.
 
 ### Pre-place fill on the netlist of `5df8f02`
