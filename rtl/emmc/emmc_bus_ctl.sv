@@ -30,7 +30,6 @@ module emmc_bus_ctl
   localparam int LATENCY      = SAMPLE_DELAY + 1;
   localparam int SLOW_DIV     = 2 ** SLOW_BITS;
   localparam int PULSE_PHASE  = SLOW_DIV / 2;
-  localparam int SAMPLE_PHASE = SLOW_DIV - 1;
   localparam int GAP_STEPS    = 8;
   localparam int TICK_CYCLES  = SLOW_DIV * (2 ** PRESCALE_BITS);
 
@@ -83,18 +82,18 @@ module emmc_bus_ctl
   );
 
   // PACING
-  // The divider and the prescaler form one counter that runs in every mode. Slow mode changes
-  // outputs at phase 0, pulses the pad clock at mid-period and samples just before the next
-  // step, so CMD and DAT are stable for half a period either side of the edge.
-  logic fast, tx_step, rx_valid, tick;
+  // The divider and the prescaler form one counter that runs in every mode. Slow mode samples and
+  // changes its outputs in the last cycle of the period and pulses the pad clock at mid-period, so
+  // CMD and DAT are stable for half a period either side of the edge.
+  logic identify, fast, step, tick;
 
-  assign fast     = s.seq > SQ_INIT;
-  assign tx_step  = fast || s.div == SLOW_BITS'(0);
-  assign rx_valid = fast || s.div == SLOW_BITS'(SAMPLE_PHASE);
+  assign identify = s.seq <= SQ_HS_TIMING;
+  assign fast     = !(identify || s.seq inside {SQ_RESET, SQ_POWER});
+  assign step     = fast || &s.div;
   assign tick     = &{s.prescale, s.div};
 
   response_t response;
-  assign response = response_of(s.cmd_sel);
+  assign response = response_of(s.seq);
 
   logic cmd_full, dat_full, ring_step;
   assign cmd_full  = &s.cmd_count;
@@ -115,41 +114,41 @@ module emmc_bus_ctl
     case (s.cmd_phase)
       CP_GAP: begin
         cmd_preset = CMD_SEND;
-        cmd_load   = tx_step && cmd_full;
-        cmd_inc    = tx_step;
+        cmd_load   = step && cmd_full;
+        cmd_inc    = step;
       end
       CP_SEND: begin
         cmd_preset = CMD_WAIT;
-        cmd_load   = tx_step && cmd_full;
-        cmd_inc    = tx_step;
+        cmd_load   = step && cmd_full;
+        cmd_inc    = step;
       end
       CP_WAIT: begin
         cmd_preset = (response == RSP_R2) ? CMD_R2 : CMD_R1;
-        cmd_load   = rx_valid && (sense.cmd_start || cmd_full);
-        cmd_inc    = rx_valid;
+        cmd_load   = step && (sense.cmd_start || cmd_full);
+        cmd_inc    = step;
       end
       CP_RECV: begin
         cmd_preset = CMD_SKIP;
-        cmd_load   = rx_valid && cmd_full;
-        cmd_inc    = rx_valid;
+        cmd_load   = step && cmd_full;
+        cmd_inc    = step;
       end
       CP_SKIP: begin
         cmd_preset = CMD_BUSY;
-        cmd_load   = rx_valid && cmd_full;
-        cmd_inc    = rx_valid;
+        cmd_load   = step && cmd_full;
+        cmd_inc    = step;
       end
       CP_BUSY:
         cmd_inc = tick;
       CP_DONE: begin
         cmd_load = 1'b1;
-        if (s.seq == SQ_INIT && !(s.result == RES_OK || (s.result == RES_OTHER && !dat_full)))
+        if (identify && !(s.result == RES_OK || (s.result == RES_OTHER && !dat_full)))
           cmd_preset = CMD_RESET;
       end
       default:
         if (s.seq inside {SQ_RESET, SQ_POWER}) begin
           if (s.seq == SQ_RESET) cmd_preset = CMD_POWER;
-          cmd_load = tx_step && cmd_full;
-          cmd_inc  = tx_step;
+          cmd_load = step && cmd_full;
+          cmd_inc  = step;
         end else begin
           cmd_load = 1'b1;
         end
@@ -196,18 +195,18 @@ module emmc_bus_ctl
         dat_preset = DAT_READ;
         dat_load   = 1'b1;
       end
+      // The data counter is free during identification and times the CMD1 loop.
       DP_IDLE:
+        if (identify) begin
+          dat_load = s.cmd_phase == CP_DONE && s.seq == SQ_GO_IDLE;
+          dat_inc  = tick && !dat_full;
+        end else
         case (s.seq)
-          // The data counter is free during identification and times the CMD1 loop.
-          SQ_INIT: begin
-            dat_load = s.cmd_phase == CP_DONE && s.cmd_sel == SEL_GO_IDLE;
-            dat_inc  = tick && !dat_full;
-          end
           SQ_COUNT: begin
             dat_preset = DAT_READ;
             dat_load   = 1'b1;
           end
-          SQ_ADDRESS: begin
+          SQ_WRITE, SQ_READ: begin
             dat_preset = DAT_WR_GAP;
             dat_load   = 1'b1;
           end
@@ -245,19 +244,19 @@ module emmc_bus_ctl
     // A stop after a failure leaves the result of the failed attempt alone.
     case (s.cmd_phase)
       CP_GAP:
-        if (tx_step && cmd_full) begin
+        if (step && cmd_full) begin
           drive.cmd_load = 1'b1;
           n.cmd_phase    = CP_SEND;
         end
 
       CP_SEND:
-        if (tx_step) begin
+        if (step) begin
           if (cmd_full) n.cmd_phase = (response == RSP_NONE) ? CP_DONE : CP_WAIT;
           else          drive.cmd_shift = 1'b1;
         end
 
       CP_WAIT:
-        if (rx_valid) begin
+        if (step) begin
           if (sense.cmd_start) begin
             drive.rsp_shift = 1'b1;
             drive.rsp_clear = 1'b1;
@@ -270,13 +269,13 @@ module emmc_bus_ctl
 
       // The start bit is already in, so 46 bits follow (134 for R2) before the end bit.
       CP_RECV:
-        if (rx_valid) begin
+        if (step) begin
           if (cmd_full) begin
             if (s.seq != SQ_STOP) begin
               if (!(sense.cmd && sense.rsp_good))                        n.result = RES_CRC;
-              else if (s.cmd_sel == SEL_OP_COND && !sense.rsp_ocr_ready) n.result = RES_OTHER;
+              else if (s.seq == SQ_OP_COND && !sense.rsp_ocr_ready)      n.result = RES_OTHER;
             end
-            n.cmd_phase = (sense.cmd && sense.rsp_good && busy_after(s.cmd_sel)) ? CP_SKIP : CP_DONE;
+            n.cmd_phase = (sense.cmd && sense.rsp_good && busy_after(s.seq)) ? CP_SKIP : CP_DONE;
           end else begin
             // The CID carries its own CRC7 over bits 127..8, so R2 restarts the check there.
             drive.rsp_shift = 1'b1;
@@ -285,10 +284,10 @@ module emmc_bus_ctl
         end
 
       CP_SKIP:
-        if (rx_valid && cmd_full) n.cmd_phase = CP_BUSY;
+        if (step && cmd_full) n.cmd_phase = CP_BUSY;
 
       CP_BUSY:
-        if (rx_valid && sense.dat[0]) begin
+        if (step && sense.dat[0]) begin
           n.cmd_phase = CP_DONE;
         end else if (tick && cmd_full) begin
           if (s.seq != SQ_STOP) n.result = RES_TIMEOUT;
@@ -426,27 +425,26 @@ module emmc_bus_ctl
       SQ_RESET: begin
         n.cmd_phase = CP_IDLE;
         n.dat_phase = DP_IDLE;
-        if (tx_step && cmd_full) n.seq = SQ_POWER;
+        if (step && cmd_full) n.seq = SQ_POWER;
       end
 
       SQ_POWER:
-        if (tx_step && cmd_full) begin
-          n.cmd_sel   = SEL_GO_IDLE;
+        if (step && cmd_full) begin
           n.cmd_phase = CP_GAP;
-          n.seq       = SQ_INIT;
+          n.seq       = SQ_GO_IDLE;
         end
 
-      SQ_INIT:
+      SQ_GO_IDLE, SQ_OP_COND, SQ_CID, SQ_RCA, SQ_SELECT, SQ_BUS_WIDTH, SQ_HS_TIMING:
         if (s.cmd_phase == CP_DONE) begin
           n.result    = RES_OK;
           n.cmd_phase = CP_GAP;
           case (s.result)
             RES_OK:
-              if (s.cmd_sel == SEL_LAST_INIT) begin
+              if (s.seq == SQ_HS_TIMING) begin
                 n.cmd_phase = CP_IDLE;
                 n.seq       = SQ_IDLE;
               end else begin
-                n.cmd_sel = s.cmd_sel + 4'd1;
+                n.seq = sequence_t'(s.seq + 4'd1);
               end
             RES_OTHER:
               // A device that stays busy for about a second restarts power-up.
@@ -469,17 +467,17 @@ module emmc_bus_ctl
           n.result      = RES_OK;
           n.ring_single = 1'b0;
           n.ring_double = 1'b0;
-          n.cmd_sel     = SEL_COUNT;
           n.cmd_phase   = CP_GAP;
           n.seq         = SQ_COUNT;
         end
 
-      SQ_COUNT, SQ_ADDRESS, SQ_DATA: begin
+      // The command of a write or read step is done when its data engine starts or, for a read,
+      // when it is already running.
+      SQ_COUNT, SQ_WRITE, SQ_READ: begin
         if (s.seq == SQ_COUNT && s.cmd_phase == CP_DONE) begin
           if (s.result == RES_OK) begin
-            n.cmd_sel   = s.read ? SEL_READ : SEL_WRITE;
             n.cmd_phase = CP_GAP;
-            n.seq       = SQ_ADDRESS;
+            n.seq       = s.read ? SQ_READ : SQ_WRITE;
             if (s.read) begin
               block_clear = 1'b1;
               n.dat_phase = DP_RD_WAIT;
@@ -489,9 +487,8 @@ module emmc_bus_ctl
           end
         end
 
-        if (s.seq == SQ_ADDRESS && s.cmd_phase == CP_DONE) begin
+        if (s.seq != SQ_COUNT && s.cmd_phase == CP_DONE) begin
           n.cmd_phase = CP_IDLE;
-          n.seq       = SQ_DATA;
           if (s.result != RES_OK) begin
             failed = 1'b1;
           end else if (!s.read) begin
@@ -500,7 +497,7 @@ module emmc_bus_ctl
           end
         end
 
-        if (s.seq == SQ_DATA && s.dat_phase == DP_DONE) begin
+        if (s.seq != SQ_COUNT && s.cmd_phase == CP_IDLE && s.dat_phase == DP_DONE) begin
           n.dat_phase = DP_IDLE;
           if (s.result == RES_OK) n.seq = SQ_DONE;
           else                    failed = 1'b1;
@@ -513,7 +510,6 @@ module emmc_bus_ctl
           n.dat_phase = DP_IDLE;
           if (s.result == RES_TIMEOUT) n.toggles.timeout   = !s.toggles.timeout;
           if (s.result == RES_CRC)     n.toggles.crc_error = !s.toggles.crc_error;
-          n.cmd_sel   = SEL_STOP;
           n.cmd_phase = CP_GAP;
           n.seq       = SQ_STOP;
         end
@@ -526,7 +522,6 @@ module emmc_bus_ctl
             n.retries       = s.retries - 4'd1;
             n.result        = RES_OK;
             n.toggles.retry = !s.toggles.retry;
-            n.cmd_sel       = SEL_COUNT;
             n.cmd_phase     = CP_GAP;
             n.seq           = SQ_COUNT;
           end else begin
@@ -541,8 +536,6 @@ module emmc_bus_ctl
       // Busy drops a few cycles after ack, so the core never sees busy low while ack is high.
       SQ_RELEASE:
         if (dat_full) n.seq = SQ_IDLE;
-
-      default: n.seq = SQ_RESET;
     endcase
 
     // IDENTIFICATION GIVEN UP
@@ -567,7 +560,7 @@ module emmc_bus_ctl
     n.block     = block_clear ? 4'd0 : block_inc ? s.block + 4'd1 : s.block;
 
     // PAD LEVELS
-    drive.cmd_sel   = s.cmd_sel;
+    drive.cmd_sel   = s.seq;
     drive.ring_we   = s.read;
     drive.ring_addr = {s.half, s.block, s.dat_count[8:3]};
     drive.clk_en    = !s.absent && (fast || s.div == SLOW_BITS'(PULSE_PHASE));
@@ -588,7 +581,7 @@ module emmc_bus_ctl
 
   assign status = '{
     ready:   fast,
-    busy:    s.seq >= SQ_COUNT,
+    busy:    s.seq inside {SQ_COUNT, SQ_WRITE, SQ_STOP, SQ_READ, SQ_DONE, SQ_RELEASE},
     ack:     s.seq == SQ_DONE,
     toggles: s.toggles,
     report:  '{status: done_status, ring_single: s.ring_single, ring_double: s.ring_double}

@@ -30,16 +30,30 @@ package emmc_pkg;
   localparam logic [1:0] STATUS_TIMEOUT   = 2'd2;
   localparam logic [1:0] STATUS_NOT_READY = 2'd3;
 
+  // CHANNEL SEQUENCE
+  // A step that sends a command has the code of that command's select, so the sequence register
+  // is the command select and the identification steps run 0 to 6 in order.
+  typedef enum logic [3:0] {
+    SQ_GO_IDLE, SQ_OP_COND, SQ_CID, SQ_RCA, SQ_SELECT, SQ_BUS_WIDTH, SQ_HS_TIMING,
+    SQ_COUNT,     // CMD23
+    SQ_WRITE,     // CMD25, then the data blocks
+    SQ_STOP,      // CMD12 after a failed attempt
+    SQ_READ,      // CMD18 and the data blocks
+    SQ_RESET,     // device reset pin low
+    SQ_POWER,     // reset released, slow clock running
+    SQ_IDLE,
+    SQ_DONE,      // ack raised, waiting for the request to drop
+    SQ_RELEASE
+  } sequence_t;
+
   // COMMAND SELECT
-  // The identification sequence runs through selects 0 to SEL_LAST_INIT in order.
-  localparam logic [3:0] SEL_GO_IDLE   = 4'd0;
-  localparam logic [3:0] SEL_OP_COND   = 4'd1;
-  localparam logic [3:0] SEL_CID       = 4'd2;
-  localparam logic [3:0] SEL_LAST_INIT = 4'd6;
-  localparam logic [3:0] SEL_COUNT     = 4'd7;
-  localparam logic [3:0] SEL_WRITE     = 4'd8;
-  localparam logic [3:0] SEL_STOP      = 4'd9;
-  localparam logic [3:0] SEL_READ      = 4'd10;
+  localparam logic [3:0] SEL_GO_IDLE = SQ_GO_IDLE;
+  localparam logic [3:0] SEL_OP_COND = SQ_OP_COND;
+  localparam logic [3:0] SEL_CID     = SQ_CID;
+  localparam logic [3:0] SEL_COUNT   = SQ_COUNT;
+  localparam logic [3:0] SEL_WRITE   = SQ_WRITE;
+  localparam logic [3:0] SEL_STOP    = SQ_STOP;
+  localparam logic [3:0] SEL_READ    = SQ_READ;
 
   typedef enum logic [1:0] {RSP_NONE, RSP_R1, RSP_R2, RSP_R3} response_t;
 
@@ -115,22 +129,6 @@ package emmc_pkg;
     return {2'b01, index, arg, crc, 1'b1};
   endfunction
 
-  // CHANNEL SEQUENCE
-  // The order matters: the pad clock runs fast from SQ_IDLE on and the channel is busy from
-  // SQ_COUNT on.
-  typedef enum logic [3:0] {
-    SQ_RESET,     // device reset pin low
-    SQ_POWER,     // reset released, slow clock running
-    SQ_INIT,      // identification and mode switch commands
-    SQ_IDLE,
-    SQ_COUNT,     // CMD23
-    SQ_ADDRESS,   // CMD25 or CMD18
-    SQ_DATA,
-    SQ_STOP,      // CMD12 after a failed attempt
-    SQ_DONE,      // ack raised, waiting for the request to drop
-    SQ_RELEASE
-  } sequence_t;
-
   typedef enum logic [2:0] {CP_IDLE, CP_GAP, CP_SEND, CP_WAIT, CP_RECV, CP_SKIP, CP_BUSY, CP_DONE} command_phase_t;
 
   typedef enum logic [3:0] {
@@ -188,7 +186,6 @@ package emmc_pkg;
     logic                     ring_double;
     emmc_toggles_t            toggles;
     command_phase_t           cmd_phase;
-    logic [3:0]               cmd_sel;
     logic [7:0]               cmd_count;
     data_phase_t              dat_phase;
     logic [9:0]               dat_count;
