@@ -65,6 +65,18 @@ package hr_pkg;
     return secded_check(w[63:0]) ^ w[71:64];
   endfunction
 
+  // The correctable syndromes as one 256-entry table, because an OR over the 64 column matches
+  // maps to about three times the LUTs of the same 8-input function.
+  function automatic logic [255:0] single_syndromes();
+    logic [255:0] t;
+    t = '0;
+    for (int k = 0; k < 64; k++) t[H_COL[k]] = 1'b1;
+    for (int j = 0; j < 8; j++) t[1 << j] = 1'b1;
+    return t;
+  endfunction
+
+  localparam logic [255:0] SINGLE_SYNDROME = single_syndromes();
+
   // Second half of the decode, so a unit can register the syndrome between the two.
   function automatic void secded_correct(input  logic [71:0] w,
                                          input  logic [7:0]  syndrome,
@@ -84,7 +96,7 @@ package hr_pkg;
 
     // A check-bit error leaves the data alone and the stored check bits take the syndrome.
     check_bit = ($countones(syndrome) == 1);
-    single    = |flip || check_bit;
+    single    = SINGLE_SYNDROME[syndrome];
     double    = (syndrome != 8'h00) && !single;
     corrected = {w[71:64] ^ (check_bit ? syndrome : 8'h00), w[63:0] ^ flip};
   endfunction

@@ -39,6 +39,19 @@ module secded_tb;
         end
     end
 
+    // FLAGS OF EVERY SYNDROME
+    // Correctable means a data column or a single check bit, and every other nonzero syndrome,
+    // triple errors among them, is uncorrectable.
+    for (int v = 0; v < 256; v++) begin
+      logic correctable;
+      correctable = $countones(v[7:0]) == 1;
+      for (int k = 0; k < 64; k++) if (H_COL[k] == v[7:0]) correctable = 1'b1;
+      w = {$urandom, $urandom, $urandom};
+      secded_correct(w, v[7:0], fixed, single, double);
+      checks++;
+      if (single != correctable || double != (v != 0 && !correctable)) failures++;
+    end
+
     // KNOWN ANSWER, GF
     if (gf_pow2(8) != 8'h1D) failures++;
     if (gf_mul(8'h80, 8'h02) != 8'h1D) failures++;
