@@ -43,7 +43,7 @@ module ram_scrub_ctl #(
   // Only a write-back can go stale, so read-only sweeps keep no compare. The compare is registered
   // before any choice reads it, so the owner's address path ends at the state register. An owner write
   // seen a clock late is still caught, because the write-back waits for a clock the owner leaves free.
-  logic hit_write, stale;
+  logic hit_write, stale, advance;
 
   assign hit_write = WRITEBACK && port_busy && port_write && (port_addr == state_vote.addr);
   assign stale     = state_vote.stale || state_vote.hit;
@@ -57,6 +57,7 @@ module ram_scrub_ctl #(
     scrub_write   = 1'b0;
     scrub_single  = 1'b0;
     scrub_double  = 1'b0;
+    advance       = 1'b0;
 
     case (state_vote.phase)
       // The sweep takes every idle port cycle, so it needs no interval counter. The read request is
@@ -87,8 +88,7 @@ module ram_scrub_ctl #(
           next.phase = WRITEBACK_PENDING;
         end else begin
           next.phase = WAIT;
-          next.addr  = state_vote.addr + 1'b1;
-          next.pass  = &state_vote.addr;
+          advance    = 1'b1;
         end
       end
 
@@ -97,14 +97,18 @@ module ram_scrub_ctl #(
         if (!port_busy) begin
           scrub_write = !stale;
           next.phase  = WAIT;
-          next.addr   = state_vote.addr + 1'b1;
-          next.pass   = &state_vote.addr;
+          advance     = 1'b1;
         end
       end
 
       default:
         next.phase = WAIT;
     endcase
+
+    // The step enters as the carry, so the address needs no hold multiplexer.
+    next.addr = state_vote.addr + AW'(advance);
+    next.pass = advance && &state_vote.addr;
+    if (!WRITEBACK) next.stale = 1'b0;
   end
 
   // The pass pulse leaves from a register of its own, a clock late, so the port address compare ends
