@@ -1,4 +1,4 @@
-// One copy of the core-side chunk command port and event pulses.
+// One copy of the core-side chunk command port.
 (* keep_hierarchy *)
 module emmc_port_ctl
   import emmc_pkg::*;
@@ -16,8 +16,7 @@ module emmc_port_ctl
   input  logic             bus_ack,
   input  emmc_toggles_t    bus_toggles,
   input  emmc_report_t     report,         // stable while bus_ack is high
-  output emmc_desc_t       desc,
-  output emmc_events_t     events
+  output emmc_desc_t       desc
 );
 
   emmc_port_state_t s, n;
@@ -32,25 +31,8 @@ module emmc_port_ctl
   assign cmd_ready = !s.busy && !bus_busy;
   assign cmd_take  = cmd_valid && cmd_ready && s.ready;
 
-  // EVENTS
-  // Toggles are only compared once the synchronizer has refilled after a core reset.
-  emmc_toggles_t changed;
-  logic          settled, chunk_ok;
-
-  assign settled  = s.settle == 2'd3;
-  assign changed  = settled ? bus_toggles ^ s.toggles_seen : '0;
-  assign chunk_ok = s.done && s.report.status == STATUS_OK;
-
-  assign events = '{
-    crc_error:     changed.crc_error,
-    timeout:       changed.timeout,
-    retry:         changed.retry,
-    chunk_written: chunk_ok && !s.desc.read,
-    chunk_read:    chunk_ok && s.desc.read,
-    scrub_single:  changed.scrub_single,
-    scrub_double:  changed.scrub_double,
-    scrub_pass:    changed.scrub_pass
-  };
+  logic settled;
+  assign settled = s.settle == 2'd3;
 
   always_comb begin
     n              = s;

@@ -23,25 +23,24 @@ module emmc_port_tmr
 
   emmc_port_state_t       state_a, state_b, state_c;
   emmc_desc_t       [2:0] descs;
-  emmc_events_t     [2:0] event_copies;
   logic             [2:0] ready_copies;
 
   emmc_port_ctl copy_a (
     .clk, .rst_n, .state_other0(state_b), .state_other1(state_c), .state_q(state_a),
     .cmd_valid, .cmd_desc, .cmd_ready(ready_copies[0]),
-    .bus_ready, .bus_busy, .bus_ack, .bus_toggles, .report, .desc(descs[0]), .events(event_copies[0])
+    .bus_ready, .bus_busy, .bus_ack, .bus_toggles, .report, .desc(descs[0])
   );
 
   emmc_port_ctl copy_b (
     .clk, .rst_n, .state_other0(state_a), .state_other1(state_c), .state_q(state_b),
     .cmd_valid, .cmd_desc, .cmd_ready(ready_copies[1]),
-    .bus_ready, .bus_busy, .bus_ack, .bus_toggles, .report, .desc(descs[1]), .events(event_copies[1])
+    .bus_ready, .bus_busy, .bus_ack, .bus_toggles, .report, .desc(descs[1])
   );
 
   emmc_port_ctl copy_c (
     .clk, .rst_n, .state_other0(state_a), .state_other1(state_b), .state_q(state_c),
     .cmd_valid, .cmd_desc, .cmd_ready(ready_copies[2]),
-    .bus_ready, .bus_busy, .bus_ack, .bus_toggles, .report, .desc(descs[2]), .events(event_copies[2])
+    .bus_ready, .bus_busy, .bus_ack, .bus_toggles, .report, .desc(descs[2])
   );
 
   tmr_vote #(.WIDTH(1)) vote_ready (
@@ -59,8 +58,32 @@ module emmc_port_tmr
     .a(descs[0]), .b(descs[1]), .c(descs[2]), .y(desc)
   );
 
-  tmr_vote #(.WIDTH($bits(emmc_events_t))) vote_events (
-    .a(event_copies[0]), .b(event_copies[1]), .c(event_copies[2]), .y(events)
+  // EVENTS
+  // The pulses are decoded once from the voted fields, because each copy would only feed them to
+  // a voter. Toggles are compared once the synchronizer has refilled after a core reset.
+  logic [1:0]    settle;
+  emmc_toggles_t toggles_seen, changed;
+  logic          chunk_ok;
+
+  tmr_vote #(.WIDTH(2 + $bits(emmc_toggles_t))) vote_seen (
+    .a({state_a.settle, state_a.toggles_seen}),
+    .b({state_b.settle, state_b.toggles_seen}),
+    .c({state_c.settle, state_c.toggles_seen}),
+    .y({settle, toggles_seen})
   );
+
+  assign changed  = (settle == 2'd3) ? bus_toggles ^ toggles_seen : '0;
+  assign chunk_ok = done && done_report.status == STATUS_OK;
+
+  assign events = '{
+    crc_error:     changed.crc_error,
+    timeout:       changed.timeout,
+    retry:         changed.retry,
+    chunk_written: chunk_ok && !desc.read,
+    chunk_read:    chunk_ok && desc.read,
+    scrub_single:  changed.scrub_single,
+    scrub_double:  changed.scrub_double,
+    scrub_pass:    changed.scrub_pass
+  };
 
 endmodule
