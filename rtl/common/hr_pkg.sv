@@ -66,7 +66,9 @@ package hr_pkg;
   endfunction
 
   // The correctable syndromes as one 256-entry table, because an OR over the 64 column matches
-  // maps to about three times the LUTs of the same 8-input function.
+  // maps to about three times the LUTs of the same 8-input function. The decode reads it as one
+  // function of the low nibble per high nibble, since a plain index of the table maps to a
+  // multiplexer tree eight LUTs deep.
   function automatic logic [255:0] single_syndromes();
     logic [255:0] t;
     t = '0;
@@ -83,7 +85,7 @@ package hr_pkg;
                                          output logic [71:0] corrected,
                                          output logic        single,
                                          output logic        double);
-    logic [15:0] low, high;
+    logic [15:0] low, high, single_low;
     logic [63:0] flip;
     logic        check_bit;
 
@@ -96,7 +98,8 @@ package hr_pkg;
 
     // A check-bit error leaves the data alone and the stored check bits take the syndrome.
     check_bit = ($countones(syndrome) == 1);
-    single    = SINGLE_SYNDROME[syndrome];
+    for (int v = 0; v < 16; v++) single_low[v] = SINGLE_SYNDROME[{v[3:0], syndrome[3:0]}];
+    single    = |(high & single_low);
     double    = (syndrome != 8'h00) && !single;
     corrected = {w[71:64] ^ (check_bit ? syndrome : 8'h00), w[63:0] ^ flip};
   endfunction
