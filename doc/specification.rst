@@ -200,7 +200,7 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``emmc_channel``, ``emmc_port_ctl``, ``emmc_bus_ctl``, ``emmc_datapath``
      - core port, emmc bus
      - staging ring 2048 × 72
-     - core side 21 bits, emmc side 69 + 15 bits (bus control, ring sweep)
+     - core side 23 bits, emmc side 68 + 17 bits (bus control, ring sweep)
      - built
    * - Registers and error log
      - ``regs_top``, ``regs_ctl``
@@ -850,7 +850,11 @@ Each channel initializes its device at 390.6 kHz (CMD0, CMD1 with 0x40FF8080 unt
 CMD2, CMD3 with RCA 1, CMD7, CMD6 0x03B70200 for the 8-bit bus, CMD6 0x03B90100 for high speed) and
 then runs 8-bit SDR at 50 MHz. The slow clock is one 50 MHz pulse on ``emmc_clk_en`` every
 128 emmc clocks, so the pad only ever carries the emmc clock or nothing. The divider is a power of two
-because it is also the low end of the timeout prescaler, which then needs no wrap compare. A failed
+because it is also the low end of the timeout prescaler, which then needs no wrap compare. In slow
+mode the channel samples its inputs and steps its outputs in the last cycle of each period, and the
+pulse comes at mid-period, so CMD and DAT are stable for about 1.3 us on either side of the edge.
+Each step of the sequence that sends a command has the code of that command, so the sequence register
+also selects the command frame and its response check. A failed
 initialization step, or a device that stays busy through 1 s of CMD1 tries, restarts from the reset pin.
 
 After IDENT_ATTEMPTS (4) failed identifications since the channel's reset the device is given up.
@@ -860,7 +864,7 @@ status 2, without a bus transfer. The stripe engine counts these as failed attem
 is declared lost by the usual rule after RETRY_LIMIT retries of a write. Only a reset of the channel
 tries the device again, that is an emmc reset or a DEVICE_REPLACE that names it. Each attempt is the
 reset pulse, 128 slow clocks of power-up, CMD0 and a CMD1 that waits out its response window, about
-0.8 ms, so a device that never answers CMD1 is given up 3.19 ms after the reset (3,192 us in the
+0.8 ms, so a device that never answers CMD1 is given up 3.19 ms after the reset (3,195 us in the
 channel unit testbench). One that stays busy in CMD1 is given up after about 4 s.
 
 A chunk is CMD23 (16 blocks) and then CMD25 or CMD18. Write data is read from the ring, corrected,
@@ -921,6 +925,9 @@ Every protected unit follows one pattern.
   them. A read pass therefore waits three clocks after its last read before the decision instead
   of two. The copies do not read these bits back, and the unit top votes them straight from the three
   ``state_q`` registers.
+- The eMMC port copies keep the last toggles seen and the settle count in their state, but the event
+  pulses are decoded once in ``emmc_port_tmr`` behind a vote of these fields from the three
+  ``state_q`` registers, because each copy would only pass its pulses to a voter.
 
 The following flip-flops are intentionally outside the pattern: the pending counts of the statistics
 counters and the registered source flags in front of them (their totals sit two to a word in the

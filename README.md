@@ -185,7 +185,9 @@ run, coverage) each name their own commit below.
   margin (0.21 ns setup, 0.22 ns hold) rests on the assumed primary clock insertion of 1.0 to 2.5 ns
   and an assumed DELAYG tap of 20 to 30 ps, and fails if the tap spread is wider than about ±31%.
   Neither figure has a vendor table or a measurement behind it.
-- The logic-depth check fails on 89 core-clock registers at 9 LUT levels (a known miss). 81 are the
+- The logic-depth check fails on 89 core-clock registers at 9 LUT levels (a known miss), and on 42 on
+  `1fbd94d`, after the SECDED and scrub changes (36 held registers of the cache
+  manager and directory, 3 of one link A command state bit, 3 others). On `5df8f02` 81 were the
   inverted registers of held registers, whose complemented input costs a LUT more than the true and
   reset registers get, so the form that keeps the three registers apart without a reset difference
   needs another shape (for example a reset net of its own for the third register). The stripe engine
@@ -209,9 +211,17 @@ run, coverage) each name their own commit below.
   packs to 93% of the device (run 16: 83%). The stripe engine grew from 12,900 to 16,365 LUT4 with the
   rebuild and its port register, and the cache manager from 11,213 to 13,396 with the two flush
   records, and every unit but the cache manager is above the requirements' LUT estimate. Routing the
-  current RTL needs less logic, most likely in the stripe engine, the eMMC channels (23,886 LUT4
-  against 14,000) and the links (10,986 against 4,400), and a floorplan with room for the cache
-  manager's copies.
+  current RTL needs less logic, most likely in the stripe engine, the eMMC channels (21,822 LUT4
+  on `1fbd94d` against 14,000) and the links (10,986 against 4,400), and a floorplan with room for
+  the cache manager's copies.
+- The eMMC channel is 2,179 LUT4 out of context on `1fbd94d`, 8.2% below main at `b9dd22d` and well
+  above the 1,650 we aimed for. The cut (`runs/ooc-emmc.md`, second pass) came from the sequence
+  register doubling as the command select, one slow-mode step strobe, a table for the SECDED
+  correctable flag (shared by every decoder in the design), the scrub sequencer's address step and
+  the port's event decode. About 300 LUT4 of each bus-control copy are next-state logic whose
+  counters, phases and result share their conditions, so no engine alone is worth more than about
+  60 LUT4, and only a new sequencer would reach the aim. The whole design synthesizes to 72,939
+  LUT4 (87.2%) on `1fbd94d`.
 - The cache manager's datapath area can stall the static placer's strict legalisation (one seed of
   four in run 18, one of four in run 19), and a seed that stalls is stopped by the per-seed wall-clock
   limit of `make pnr` (`PNR_LIMIT_S`, 6 hours by default). An area must be a single rectangle: a
