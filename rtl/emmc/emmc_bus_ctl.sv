@@ -471,8 +471,8 @@ module emmc_bus_ctl
           n.seq         = SQ_COUNT;
         end
 
-      // The command of a write or read step is done when its data engine starts or, for a read,
-      // when it is already running.
+      // A write or read step lasts through its data blocks. Its command engine is idle once the
+      // CMD25 or CMD18 is done, which tells the data part of the step from the command part.
       SQ_COUNT, SQ_WRITE, SQ_READ: begin
         if (s.seq == SQ_COUNT && s.cmd_phase == CP_DONE) begin
           if (s.result == RES_OK) begin
