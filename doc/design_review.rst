@@ -329,7 +329,9 @@ silent in a chunk write (device_silent), a core reset during a rebuild (rebuild_
 SDRAM sectors in a write from the solve (degraded_sector_lost), a device lost between the choice and
 the write of a flush (lost_between_flushes), a rebuild whose stripes are flushed around it
 (rebuild_under_writes) and a rebuild whose next stripe is locked by a READ and writes waiting behind
-it (rebuild_read_ahead). The rebuild cases pass at NDATA = 9 as well (top-level results: see README).
+it (rebuild_read_ahead). With two commands on the stripe engine a READ of the next stripe finishes
+right behind the rebuild stripe and releases its lock first, so rebuild_read_ahead now fills the
+engine's second context with a READ from the other link, and counts the refused rebuild locks. The rebuild cases pass at NDATA = 9 as well (top-level results: see README).
 The plan for two flushes in flight has no RTL yet, so it was worked on paper only.
 lost_between_flushes and rebuild_under_writes are meant to be run again on it, because with two
 flushes in flight the flush of a stripe can be loaded while its device is being lost and can hold a
@@ -354,14 +356,18 @@ lock that the rebuild waits for. Rows 20 to 22 are the faults found.
        reaches both links, yet STATUS still shows both slots dirty, flash holds the old sectors, and
        device 2 is never declared lost, so the two stripes are never written.
      - high
-     - Not fixed. A member read that still fails after RETRY_LIMIT retries must count as a failed
-       write does: the device is declared lost, the READ is solved and the stripe is written whole
-       from the solve. The FLUSH_DONE pass must not report a slot that its flush left dirty. The
-       interface must state both outcomes.
-     - Top-level case device_silent_read: fails at NDATA = 8 and 9, listed in
-       tests/known_misses.txt. device_silent, with the device silent in a chunk write, passes: its
-       write timeouts declare it lost 92 us later
-     - open
+     - Reads and writes share one count of failed transfers per device, cleared by any good transfer,
+       and the (RETRY_LIMIT + 1)th failure in a row declares the device lost. An attempt in which a
+       member is declared lost is planned again without it and without counting as a retry, so the
+       READ is solved and the read-modify-write is written whole from the solve or without the lost
+       parity. A flush no longer leaves a stripe dirty for a device that stopped answering. A slot is
+       left dirty after FLUSH_DONE only by a stripe that fails with status 2 for a reason other than a
+       device, which the interface now lists.
+     - Top-level case device_silent_read passes at NDATA = 8: the device is declared lost at the
+       first READ, every READ is answered from the solve, no slot is dirty after FLUSH_DONE. Unit
+       testbench tb/unit/parity/stripe_engine_tb.sv, read failing past the retry limit (DEVICE_LOST,
+       sector solved). device_silent passes as before
+     - fixed
    * - 21
      - Device 3 is declared lost and no spare is fitted yet. A core reset clears DEVICE_LOST, which is
        read-only, so the host cannot declare the device lost again and the controller takes it as
@@ -370,11 +376,19 @@ lock that the rebuild waits for. Rows 20 to 22 are the faults found.
        dirty and unwritten after FLUSH_DONE, as in row 20. The interface only tells the host to write
        DEVICE_REPLACE again, which needs a device that answers.
      - high
-     - Not fixed. Either the core reset keeps DEVICE_LOST (it is state about the array, not about the
-       core), or DEVICE_LOST becomes writable so that the host can restore it before it sends anything
-       else. The fix of row 20 would also declare the device lost again at its first failed read.
-     - Top-level case lost_core_reset: fails, listed in tests/known_misses.txt
-     - open
+     - The core reset keeps DEVICE_LOST, because it is state of the array and not of the core. A
+       triplicated record on the board reset only follows DEVICE_LOST, and the stripe engine loads
+       its lost devices from it in the first clock after a core reset, with no event. A writable
+       DEVICE_LOST was not chosen, because it leaves the array wrong until the host acts, and
+       rediscovery by the fix of row 20 costs RETRY_LIMIT + 1 failed transfers per dead device. The
+       devices of a rebuild stopped by the reset stay in DEVICE_LOST as well, so their blank chunks
+       are solved rather than read. The interface said that a core reset clears DEVICE_LOST, and
+       rebuild_core_reset checked DEVICE_LOST = 0 after the reset. That case now expects the replaced
+       device's bit and also reads the device's chunks after the reset, which must come from the
+       solve.
+     - Top-level cases lost_core_reset and rebuild_core_reset pass at NDATA = 8. Unit testbench
+       tb/unit/parity/stripe_engine_tb.sv, lost devices through a reset
+     - fixed
    * - 22
      - A rebuild runs while both links write at 160 MB/s. Every surviving device must read one 8 KiB
        chunk per rebuilt stripe (at least 164 us on the 50 MB/s bus) besides writing one chunk per

@@ -467,14 +467,18 @@ Commands
      - Waits for a free return slot, takes the stripe lock, returns the sector from SDRAM if it is
        dirty in the cache, otherwise from flash by a READ_SECTOR of the stripe engine, as READ_DATA.
        When the sector's device is lost it is solved from the other data chunks and P, or from Q
-       when P's device is lost too or a second data device is lost (see "Lost devices"). A sector
-       that cannot be served (three devices lost, or an uncorrectable word) is sent with arg1 = 1.
+       when P's device is lost too or a second data device is lost (see "Lost devices"). A read of
+       the sector's device that fails counts toward that device's retry limit, and a READ that
+       makes the device lost is answered from the solve. A sector that cannot be served (three
+       devices lost, or an uncorrectable word) is sent with arg1 = 1.
        E advances after the READ_DATA frame is queued. A READ is executed once. To read the sector
        again the host sends a new READ with a new seq.
      - built
    * - FLUSH
      - Accepted by the cache manager, acknowledged, then every slot dirty at that time is written to
-       flash. FLUSH_DONE (arg1 = seq of the FLUSH) goes to the link that sent it. A link has at most
+       flash. FLUSH_DONE (arg1 = seq of the FLUSH) goes to the link that sent it. A slot can still be
+       dirty after its FLUSH_DONE only if its stripe failed (see "Failed transfers and lost
+       devices"). A link has at most
        one FLUSH waiting for a sweep to start, so a further FLUSH of that link waits until the
        running sweep ends and holds back the frames after it. Events still reach the link meanwhile.
      - built
@@ -491,11 +495,33 @@ Commands
 A link executes one frame at a time, so a READ or REG_READ waiting for a return slot also holds back
 the frames after it.
 
+Failed transfers and lost devices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The data of a WRITE that fails its flash write is never dropped silently. A sector whose SDRAM words
 stay uncorrectable after RETRY_LIMIT attempts is reported with a SECTOR_LOST event and its dirty bit is
 cleared. The rest of its stripe is written, and flash keeps the sector's earlier content, which a
-later READ returns. A device whose chunk write still fails after RETRY_LIMIT retries by the stripe
-engine is declared lost with a DEVICE_LOST event, and its stripes complete degraded.
+later READ returns.
+
+Every device has one count of failed transfers. A chunk write or chunk read that ends with a CRC
+error, a timeout or a refused command adds one, and any transfer of the device that succeeds clears
+it. The device is declared lost, with a DEVICE_LOST event, when RETRY_LIMIT + 1 of its transfers in a
+row have failed, and each failure before that is retried. A read fails this way
+when the device has stopped answering, also while the array is idle and no write has reached it. The
+read that declares the device lost does not fail its command. The command is planned again without
+the device:
+
+- a READ of a sector on the device is solved from the other members and answered as usual,
+- a read-modify-write that needed the device's chunk is written whole from the solve, and one that
+  needed its P or Q is written without it,
+- a rebuild stripe is solved from the members that are left.
+
+Stripes already waiting for their device writes complete degraded. A flush therefore never leaves a
+stripe dirty because a device stopped answering, and FLUSH_DONE follows the degraded writes. A
+stripe can stay dirty after FLUSH_DONE only when its flush failed for another reason (status 2): an
+uncorrectable word in the old data, P or Q read from flash, an engine mismatch, or an uncorrectable
+word of the stripe engine's bitmap RAM, each still there after RETRY_LIMIT attempts. Its slot stays
+dirty in STATUS and the next sweep tries it again.
 
 Lost devices
 ~~~~~~~~~~~~
@@ -568,7 +594,7 @@ DEVICE_LOST, its DEVICE_LOST bit stays set and its rebuild ends with REBUILD_DON
 bit clear. Each failed identification counts in counter 43. A device that never answers is given up
 a few ms after DEVICE_REPLACE. A DEVICE_REPLACE that names the device tries it again. The same
 holds for any device that fails identification after power-up or an emmc reset: it is declared lost
-on the first write to it. A rebuild with REBUILD_END = 0 writes no stripe, so it reports a given-up
+on the first read or write of it. A rebuild with REBUILD_END = 0 writes no stripe, so it reports a given-up
 device as rebuilt and clears its DEVICE_LOST bit, and the first flush that writes the device declares
 it lost.
 
@@ -577,10 +603,13 @@ of REBUILD_PROGRESS set, from the DEVICE_REPLACE write until its REBUILD_DONE ha
 event queues. A DEVICE_REPLACE write that would leave three devices lost or replaced is ignored. A
 rebuild with REBUILD_END = 0 only initializes the devices, clears their bits and raises REBUILD_DONE.
 
-A core reset stops a rebuild and, like the rest of the core state, clears DEVICE_LOST and
-DEVICE_REPLACE. The replaced device holds no valid chunk in the stripes the rebuild had not reached,
-so after CORE_RESET the host must write DEVICE_REPLACE again before it reads, writes or flushes
-anything.
+A core reset stops a rebuild and clears DEVICE_REPLACE, but it leaves DEVICE_LOST as it was, because
+that is state of the array and not of the core. Only a board reset clears DEVICE_LOST. The devices of
+the stopped rebuild are in DEVICE_LOST, since a rebuild sets their bits, so after CORE_RESET they
+count as lost in every stripe, also in the stripes that the rebuild had reached, and the host writes
+DEVICE_REPLACE again to rebuild them. A dead device that was declared lost before the reset stays
+lost, and no READ or flush reaches it. After a board reset a dead device is found again by its first
+failed transfers.
 
 Status: built. The unit testbenches of the cache manager, the stripe engine and the register block
 cover it, and so do the top-level cases named under "Where requests meet".
@@ -705,7 +734,8 @@ event, so the link and the event merge hold it until it is taken.
      - DEVICE_LOST
      - R
      - 0
-     - [NDEV-1:0] one bit per device declared lost or being rebuilt
+     - [NDEV-1:0] one bit per device declared lost or being rebuilt. Cleared by a board reset only,
+       a core reset leaves it unchanged
    * - 0x01C
      - STATUS
      - R

@@ -593,9 +593,10 @@ Stripe engine and parity engines
 
 The stripe engine owns SDRAM port 2, the core port of every staging ring, every channel command port
 and both parity engines. Its loader fills one ring half per stripe, and a context per ring half keeps
-the stripe's pending device writes and the result status. Each device keeps the retry count of its
-current write, because a device finishes the oldest context's write before it takes the next one. Two
-contexts let the loader fill one half while the devices write the other.
+the stripe's pending device writes and the result status. Each device keeps one count of its failed
+transfers, reads and writes alike, which any transfer that ends well clears. A device with a write
+left in a ring half takes no read, so a read never clears the count between two tries of a write.
+Two contexts let the loader fill one half while the devices write the other.
 
 - FULL_WRITE reads the slot from SDRAM in whole-row requests of 128 bursts, chunk NDATA-1 first. Each
   word goes with its check bits to its device's ring and into both engines.
@@ -603,8 +604,9 @@ contexts let the loader fill one half while the devices write the other.
   ring half, then streams old P and old Q, each old dirty sector and each new dirty sector from
   SDRAM through the engines, and finally drains P' and Q' into the rings.
 - No device write of a stripe starts before the engines have agreed on every word of it. A failed
-  device write is retried from the ring half up to RETRY_LIMIT times. After that the device is
-  declared lost, a DEVICE_LOST event is raised and the stripe completes degraded (status 3).
+  device write is retried from the ring half. The (RETRY_LIMIT + 1)th failed transfer of a device in
+  a row, read or write, declares it lost and raises a DEVICE_LOST event, and the stripes waiting for
+  it complete degraded (status 3).
 - A mismatch between the engines or an uncorrectable word aborts the attempt before any flash write,
   and the stripe is retried from SDRAM up to RETRY_LIMIT times. After that the sectors with
   uncorrectable words are reported lost with status 1, their dirty bits are cleared, a SECTOR_LOST
@@ -613,7 +615,9 @@ contexts let the loader fill one half while the devices write the other.
 - READ_SECTOR reads one sector from its device into the ring and returns it to the link. When the
   sector's device is lost, the sector is solved from the members that are not lost: from P and the
   other data chunks, from Q when P's device is lost too, and from P and Q when a second data device
-  is lost. With three lost members the sector goes out as zeros with status 2.
+  is lost. With three lost members the sector goes out as zeros with status 2. A failed member read
+  retries the attempt. When the failure declares the member's device lost, the read goes back to
+  START, whose four clocks let the lost masks follow, and is planned again as a solve.
 - REBUILD reads every member that is neither lost nor replaced into the ring half, solves the
   replaced members' chunks in the accumulators and drains them into the replaced devices' rings,
   which are then written. A replaced device counts as lost for every stripe at or above
@@ -640,6 +644,13 @@ contexts let the loader fill one half while the devices write the other.
   uncorrectable SDRAM words also ends in START. A device lost after the choice
   is handled as before: a full stripe completes degraded, and a partial stripe that then finds a
   dirty chunk on a lost device fails with status 2 in REBUILD_START.
+- A member declared lost during an attempt sets the replan flag, whether its own read failed or
+  another context's write. An attempt that fails with the flag set is repeated from ATTEMPT with the
+  attempt count cleared, because the attempts were spent on the device and not on the stripe. The
+  new plan leaves the device out, so a read-modify-write whose dirty chunk lies on it is written
+  whole from the solve, one that needed its P or Q updates only the other parity, and a rebuild
+  stripe solves from the members left. Each replan needs a new lost device, so a stripe is replanned
+  at most NDEV times.
 - The stripe engine does not see which channel failures came from an uncorrectable ring word. Such a
   chunk is retried from the same ring like any failed write, and after RETRY_LIMIT attempts the device
   is declared lost although the device is healthy. The message model recomputes the stripe from SDRAM
@@ -727,7 +738,7 @@ levels. The ports behave as follows:
 The loader takes one clock of its own between two sectors of a partial stripe, between two chunks of
 a full stripe and before each attempt (phases NEXT_SECTOR, NEXT_CHUNK and ATTEMPT), because the
 sector and chunk compares behind the choice that ends a sector put the phase register over the logic
-depth of the copies. For the same reason a failed read completion, a device lost on a write, the
+depth of the copies. For the same reason a failed read completion, a device lost on a read or a write, the
 start of the done report, a lost member of the current read and the member walk of a solved sector
 are registered flags of the control state.
 
@@ -1529,6 +1540,16 @@ once for the SDRAM controller. Bits 3 and 4 (rx_a, rx_b) go to the clock monitor
 reset by the board reset only, so a core pulse outlives the reset it causes, and it remembers that
 the core reset was requested until the CORE_RESET event has been accepted.
 
+The lost-device record is the other state on the board reset only. It keeps the value of DEVICE_LOST
+(the stripe engine's lost devices and the devices of a running rebuild) in three copies of
+``lost_keep_ctl`` beside ``reset_ctl``, and it follows that value only while the stripe engine
+reports it valid. The engine's control state clears in the core reset, so the valid flag is low
+during the reset and the record holds. In the first clock after the release the engine loads its
+lost devices from the record and raises the flag, so the record goes on following a value that is
+already equal to it. No DEVICE_LOST event is sent for the loaded devices. A dead device therefore
+stays lost through a core reset, and the devices of a rebuild that the reset stopped count as lost
+in every stripe until the next DEVICE_REPLACE.
+
 No port accepts a transfer while the logic behind it is in reset. The units keep to this as
 follows: a receiver in reset writes nothing into its FIFO, a command reader in reset takes nothing
 from it, a channel port takes no command while its emmc side is not ready or still busy, and the
@@ -1545,7 +1566,8 @@ SDRAM controller raises no ready until its power-up sequence has finished.
      - Resets every core-domain copy: command readers (E = 0, seq_valid = 0, link_up = 0), clock
        monitors (both rx domains held in reset), both return links (their reset is the AND of the tx
        and core resets), directory set buffer, stripe engine contexts, SDRAM controller, registers,
-       counters, log pointers and the flash updater. After release the cache manager clears the
+       counters, log pointers and the flash updater, but not the lost-device record. After release
+       the stripe engine takes its lost devices from the record, and the cache manager clears the
        directory and the lock table before it takes a request.
      - The directory, the lock table and the sequence state are lost. SDRAM contents remain, but
        acknowledged writes not yet flushed to flash are lost, because no directory entry points to

@@ -49,6 +49,7 @@ rtl/top/event_merge.sv
 rtl/top/event_merge_ctl.sv
 rtl/top/hr_core.sv
 rtl/top/hr_io.sv
+rtl/top/lost_keep_ctl.sv
 rtl/top/hr_top.sv
 rtl/top/reset_ctl.sv
 rtl/top/reset_pulse_ctl.sv

@@ -435,6 +435,11 @@ void Bench::step()
         traffic.scrub_bursts += top_->mon_scrub_beat && top_->mon_scrub_index == 7;
         traffic.engine_commands += top_->mon_engine_command;
         traffic.engine_results += top_->mon_engine_done;
+        traffic.engine_flushes += top_->mon_engine_flush;
+        traffic.rebuild_lock_waits += top_->mon_rebuild_lock_wait;
+        traffic.loader_busy_half += top_->mon_loader_busy_half;
+        if (top_->mon_loader_overrun)
+            checker.fail(now, "stripe engine", "a chunk is loaded into a ring half that its device still writes");
         uint64_t busy = traffic.engine_commands - traffic.engine_results;
         ++traffic.engine_cycles[std::min<uint64_t>(busy, 2)];
     }

@@ -71,7 +71,9 @@ public:
     struct Traffic {
         uint64_t write_words[4] = {}, read_words[4] = {};
         uint64_t scrub_bursts = 0, core_cycles = 0;
-        uint64_t engine_commands = 0, engine_results = 0;
+        uint64_t engine_commands = 0, engine_results = 0, engine_flushes = 0;
+        uint64_t rebuild_lock_waits = 0;     // a rebuild stripe refused its lock
+        uint64_t loader_busy_half = 0;       // clocks a full-stripe chunk waits for its ring half
         uint64_t engine_cycles[3] = {};   // core cycles with 0, 1 and 2 or more commands in the stripe engine
     };
     struct Sweep {

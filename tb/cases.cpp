@@ -248,6 +248,9 @@ public:
     Outcome outcome()
     {
         std::printf("simulated %.3f ms, %llu evaluations\n", bench.now * 1e-9, (unsigned long long)bench.evaluations);
+        std::printf("stripe engine: %llu commands, %llu flushes, loader waited %llu clocks for a busy ring half\n",
+                    (unsigned long long)bench.traffic.engine_commands, (unsigned long long)bench.traffic.engine_flushes,
+                    (unsigned long long)bench.traffic.loader_busy_half);
         for (unsigned link = 0; link < 2; ++link) {
             const HostLink& host = *bench.hosts[link];
             std::printf("%s: frames %llu, replays %llu, injected %llu, ACKs %llu dropped %llu, link drops %llu, syncs %llu\n",
@@ -2656,9 +2659,11 @@ Outcome device_silent(const TestOptions& options)
 
 // CORE RESET DURING A REBUILD
 // Device 6 is lost and rebuilt over 12 stripes from a blank device. Once the rebuild has passed stripe
-// 3, link A resets the core with both links idle. The reset must stop the rebuild and clear
-// DEVICE_LOST, DEVICE_REPLACE and REBUILD_PROGRESS, and raise no REBUILD_DONE. The host then fits a
-// blank device again and runs the whole rebuild, which must leave every chunk of it solved.
+// 3, link A resets the core with both links idle. The reset must stop the rebuild, clear DEVICE_REPLACE
+// and REBUILD_PROGRESS, keep device 6 in DEVICE_LOST and raise no REBUILD_DONE. READs of device 6's
+// chunks must then be solved, since the device holds blank chunks where the rebuild had not reached.
+// The host then fits a blank device again and runs the whole rebuild, which must leave every chunk of
+// it solved.
 Outcome rebuild_core_reset(const TestOptions& options)
 {
     ArrayRun run(default_settings(options));
@@ -2717,13 +2722,22 @@ Outcome rebuild_core_reset(const TestOptions& options)
     if (!run.register_read(1, REG_REBUILD_PROGRESS, progress) || !run.register_read(1, REG_DEVICE_REPLACE, replacing)
         || !run.register_read(1, REG_DEVICE_LOST, lost_register))
         return run.outcome();
-    if (progress != 0 || replacing != 0 || lost_register != 0)
+    if (progress != 0 || replacing != 0 || lost_register != mask)
         run.bench.checker.fail(run.bench.now, "rebuild", strprintf("after the core reset: REBUILD_PROGRESS 0x%08x, "
-                                                                   "DEVICE_REPLACE 0x%03x, DEVICE_LOST 0x%03x; all 0 expected",
-                                                                   progress, replacing, lost_register));
+                                                                   "DEVICE_REPLACE 0x%03x, DEVICE_LOST 0x%03x; 0, 0 and "
+                                                                   "0x%03x expected", progress, replacing, lost_register,
+                                                                   mask));
     if (!event_arguments(*run.bench.hosts[0], EVENT_REBUILD_DONE).empty()
         || !event_arguments(*run.bench.hosts[1], EVENT_REBUILD_DONE).empty())
         run.bench.checker.fail(run.bench.now, "rebuild", "REBUILD_DONE raised for the rebuild that the core reset stopped");
+    std::vector<uint32_t> lbas;
+    for (uint32_t stripe = 0; stripe < 5; ++stripe) {
+        unsigned member = run.bench.geometry.member(stripe, lost);
+        if (member < run.bench.geometry.ndata)
+            lbas.push_back(run.bench.geometry.lba(stripe, member, 9));
+    }
+    if (!run.read_sectors(lbas))
+        return run.outcome();
 
     // SECOND REBUILD
     run.streams[0] = Stream::pool(run.random, sectors_of(run, {0, 1, 2, 3, 4, 5}, 40), 40, 0.1);
@@ -3032,9 +3046,13 @@ Outcome rebuild_under_writes(const TestOptions& options)
 
 // READS AHEAD OF THE REBUILD
 // Device 6 is rebuilt over 10 stripes written whole before. Each time REBUILD_PROGRESS moves to a new
-// stripe p, link A reads four sectors of stripe p + 1 from present devices and link B rewrites two of
-// them, so the rebuild's next stripe is locked by a READ or a write that waits behind the running
-// rebuild stripe, and the rebuild must wait for that lock.
+// stripe p, link B reads a sector of stripe p + 2, which takes the stripe engine's second context
+// behind the running rebuild stripe. 20 us later link A reads four sectors of stripe p + 1 from present
+// devices and rewrites two of them, so its first READ holds the lock of p + 1 while it waits for the
+// engine, and the rebuild's next stripe must wait for that lock. The engine finishes commands in the
+// order it took them, so without the second READ the READs of p + 1 would end right behind the rebuild
+// stripe and release the lock before the rebuild asks for it. No flush may run meanwhile, so every
+// refused rebuild lock counted by the bench was held by a READ or a write.
 Outcome rebuild_read_ahead(const TestOptions& options)
 {
     ArrayRun run(default_settings(options));
@@ -3053,13 +3071,16 @@ Outcome rebuild_read_ahead(const TestOptions& options)
     run.rebuilt.insert(mask);
     run.replaced.insert(lost);
     run.rebuild_end = end;
+    uint64_t waits_before = run.bench.traffic.rebuild_lock_waits;
+    uint64_t flushes_before = run.bench.traffic.engine_flushes;
 
     // POLLS AND READS AHEAD
     HostLink& poller = *run.bench.hosts[1];
     uint64_t poll = 0;
-    int64_t next_poll = run.bench.now;
-    uint32_t last_stripe = UINT32_MAX;
+    int64_t next_poll = run.bench.now, ahead_at = -1;
+    uint32_t last_stripe = UINT32_MAX, ahead_stripe = 0;
     unsigned ahead = 0;
+    auto present_chunk = [&](uint32_t stripe) { return geometry.member(stripe, lost) == 0 ? 1u : 0u; };
     auto finished = [&] {
         return !event_arguments(*run.bench.hosts[0], EVENT_REBUILD_DONE).empty()
                && !event_arguments(*run.bench.hosts[1], EVENT_REBUILD_DONE).empty();
@@ -3074,25 +3095,45 @@ Outcome rebuild_read_ahead(const TestOptions& options)
                 uint32_t stripe = progress & STRIPE_FIELD;
                 if ((progress & REBUILD_RUNNING) && stripe != last_stripe && stripe + 1 < end) {
                     last_stripe = stripe;
-                    unsigned chunk = geometry.member(stripe + 1, lost) == 0 ? 1 : 0;
-                    for (unsigned sector : {3u, 4u, 10u, 11u})
-                        run.bench.hosts[0]->read(geometry.lba(stripe + 1, chunk, sector));
-                    for (unsigned sector : {4u, 11u})
-                        poller.write(geometry.lba(stripe + 1, chunk, sector), make_sector(run.random, 1, run.serial++));
+                    std::printf("REBUILD_PROGRESS stripe %u at %.1f us, %llu refused rebuild locks so far\n", stripe,
+                                run.bench.now * 1e-6,
+                                (unsigned long long)(run.bench.traffic.rebuild_lock_waits - waits_before));
+                    uint32_t filler = stripe + 2 < end ? stripe + 2 : 0;
+                    poller.read(geometry.lba(filler, present_chunk(filler), 7));
+                    ahead_at = run.bench.now + 20 * US;
+                    ahead_stripe = stripe + 1;
                     ++ahead;
                 }
+            }
+            if (ahead_at >= 0 && run.bench.now >= ahead_at) {
+                ahead_at = -1;
+                unsigned chunk = present_chunk(ahead_stripe);
+                for (unsigned sector : {3u, 4u, 10u, 11u})
+                    run.bench.hosts[0]->read(geometry.lba(ahead_stripe, chunk, sector));
+                for (unsigned sector : {4u, 11u})
+                    run.bench.hosts[0]->write(geometry.lba(ahead_stripe, chunk, sector),
+                                              make_sector(run.random, 0, run.serial++));
             }
             if (!poll && run.bench.now >= next_poll && !finished())
                 poll = poller.reg_read(REG_REBUILD_PROGRESS);
             return finished();
         },
         60 * MS, "REBUILD_DONE on both links");
-    std::printf("REBUILD_DONE %s at %.1f us, reads ahead at %u stripes\n", done ? "seen" : "not seen", run.bench.now * 1e-6,
-                ahead);
+    uint64_t waits = run.bench.traffic.rebuild_lock_waits - waits_before;
+    uint64_t flushes = run.bench.traffic.engine_flushes - flushes_before;
+    std::printf("REBUILD_DONE %s at %.1f us, reads ahead at %u stripes, %llu refused rebuild locks, %llu flushes\n",
+                done ? "seen" : "not seen", run.bench.now * 1e-6, ahead, (unsigned long long)waits,
+                (unsigned long long)flushes);
     if (!done)
         return run.outcome();
     if (ahead < end / 2)
         run.bench.checker.fail(run.bench.now, "bench", strprintf("reads ahead of the rebuild at %u stripes only", ahead));
+    if (waits == 0)
+        run.bench.checker.fail(run.bench.now, "rebuild", "no rebuild stripe found its lock held by a READ or a write");
+    if (flushes != 0)
+        run.bench.checker.fail(run.bench.now, "bench", strprintf("%llu flushes ran during the rebuild, so a refused "
+                                                                 "rebuild lock may have been a flush's",
+                                                                 (unsigned long long)flushes));
     if (!run.pump(20 * MS))
         return run.outcome();
     uint32_t replacing = 0, lost_register = 0;
@@ -3105,8 +3146,8 @@ Outcome rebuild_read_ahead(const TestOptions& options)
     for (uint32_t stripe = 0; stripe < end; ++stripe)
         run.bench.scoreboard.cover(stripe);
     run.close();
-    run.notes.push_back(strprintf("device %u rebuilt over %u stripes with READs and writes of the next stripe at %u steps",
-                                  lost, end, ahead));
+    run.notes.push_back(strprintf("device %u rebuilt over %u stripes with READs and writes of the next stripe at %u steps, "
+                                  "%llu refused rebuild locks", lost, end, ahead, (unsigned long long)waits));
     return run.outcome();
 }
 

@@ -50,7 +50,11 @@ module tb_top #(
   output logic [2:0]                 mon_scrub_index,
   output logic [11:0]                mon_dirty_slots,
   output logic                       mon_engine_command,  // stripe engine command taken
-  output logic                       mon_engine_done
+  output logic                       mon_engine_flush,    // the command taken is a flush
+  output logic                       mon_engine_done,
+  output logic                       mon_rebuild_lock_wait, // a rebuild stripe found its lock held
+  output logic                       mon_loader_busy_half, // a chunk waits for its device to free the ring half
+  output logic                       mon_loader_overrun    // a chunk is requested while its device holds the half
 );
 
   localparam int NDEV = NDATA + 2;
@@ -130,7 +134,11 @@ module tb_top #(
   assign mon_scrub_index    = '0;
   assign mon_dirty_slots    = '0;
   assign mon_engine_command = 1'b0;
+  assign mon_engine_flush   = 1'b0;
   assign mon_engine_done    = 1'b0;
+  assign mon_rebuild_lock_wait = 1'b0;
+  assign mon_loader_busy_half  = 1'b0;
+  assign mon_loader_overrun    = 1'b0;
 `else
   assign mon_sd_wr_pull     = core.u_sdram.sd_wr_pull;
   assign mon_sd_rd_valid    = core.u_sdram.sd_rd_valid;
@@ -138,7 +146,22 @@ module tb_top #(
   assign mon_scrub_index    = core.u_sdram.control.scrub_index;
   assign mon_dirty_slots    = core.dirty_slots;
   assign mon_engine_command = core.se_cmd_valid && core.se_cmd_ready;
+  assign mon_engine_flush   = mon_engine_command && !core.se_cmd_op[1];
   assign mon_engine_done    = core.se_done_valid;
+  assign mon_rebuild_lock_wait = core.u_cache.port.pulse.count_lock_wait &&
+                                 core.u_cache.port.rebuild.phase == cache_pkg::RB_WAIT;
+
+  `include "stripe_engine_types.svh"
+
+  // The loader of a full stripe waits in FULL_WAIT until the new chunk's device has no write left in
+  // the loader's ring half. Held bits of that half only clear while the loader waits, so one still set
+  // when the SDRAM request goes out means the chunk will overwrite words that the device still needs.
+  assign mon_loader_busy_half = core.u_stripe.control.copy_a.s.phase == FULL_WAIT &&
+                                core.u_stripe.control.copy_a.s.step == 5'd2 &&
+                                !core.u_stripe.control.copy_a.s.data_free;
+  assign mon_loader_overrun   = core.u_stripe.control.copy_a.s.phase == FULL_REQUEST &&
+                                core.u_stripe.control.copy_a.held[core.u_stripe.control.copy_a.s.half]
+                                                                 [core.u_stripe.control.copy_a.s.data_dev];
 `endif
 
   // Every pad's tristate register holds the same value, so bit 0 stands for the bus.

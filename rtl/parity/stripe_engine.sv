@@ -21,6 +21,7 @@ module stripe_engine #(
   input  logic [NDEV-1:0]       rebuild_devices,     // replaced devices, lost at and above the progress
   input  logic [24:0]           rebuild_progress,
   input  logic [NDEV-1:0]       lost_clear,          // pulse: replaced devices are no longer lost
+  input  logic [NDEV-1:0]       lost_kept,           // taken into device_lost in the first clock after reset
   output logic                  se_done_valid,
   output logic [1:0]            se_done_status,
   output logic [SECT-1:0]       se_done_lost,
@@ -65,6 +66,7 @@ module stripe_engine #(
   // REGISTERS, EVENTS AND COUNTS
   input  logic [3:0]            retry_limit,
   output logic [NDEV-1:0]       device_lost,
+  output logic                  device_lost_valid,   // device_lost holds the kept devices again
   output logic                  ev_valid,            // held until ev_ready
   input  logic                  ev_ready,
   output logic [7:0]            ev_code,
@@ -680,6 +682,7 @@ module stripe_engine #(
     cin.replacing       = rebuild_devices;
     cin.stripe_below    = store.loader < 28'(rebuild_progress);
     cin.lost_clear      = lost_clear;
+    cin.lost_kept       = lost_kept;
   end
 
   // RINGS
@@ -755,6 +758,7 @@ module stripe_engine #(
   assign ch_cmd_half        = {NDEV{cout.ch_cmd_half}};
   assign ch_cmd_sector      = {NDEV{store.command, 4'd0}};
   assign device_lost        = cout.dev_lost;
+  assign device_lost_valid  = cout.lost_valid;
   assign ev_valid           = report.event_valid;
   assign ev_code            = report.event_sector ? 8'd2 : 8'd3;
   assign ev_arg             = report.event_arg;

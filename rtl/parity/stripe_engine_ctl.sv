@@ -210,7 +210,8 @@ module stripe_engine_ctl #(
 
     // The flag is exact in RMW_READ, where the members stay put, because it takes in the devices that
     // the completions mark lost in the same clock.
-    n.member_lost = (s.members & (s.lost | s.dev_lost | s.write_lost)) != '0;
+    n.member_lost = (s.members & (s.lost | s.dev_lost | s.out_of_retries)) != '0;
+    if ((s.members & s.out_of_retries) != '0) n.replan = 1'b1;
 
     // The retry counts change at most once in a few cycles, and each is compared long after it changes.
     n.attempt_left = s.retries != s.retry_limit;
@@ -224,28 +225,32 @@ module stripe_engine_ctl #(
     n.done        = in.ch_done_valid & s.dev_busy;
     n.done_fail   = in.ch_done_fail;
     n.read_failed = (in.ch_done_valid & s.dev_busy & s.dev_read & in.ch_done_fail) != '0;
-    n.write_lost  = in.ch_done_valid & s.dev_busy & ~s.dev_read & in.ch_done_fail & ~s.retry_left;
+    n.out_of_retries = in.ch_done_valid & s.dev_busy & in.ch_done_fail & ~s.retry_left;
 
     // DEVICE COMPLETIONS
+    // Failed reads and writes share the device's count, and any transfer that ends well clears it. A
+    // device with a write left in a ring half takes no read, so a read cannot clear the count between
+    // the retries of a write.
     if (s.read_failed) n.bad_attempt = 1'b1;
 
     for (int d = 0; d < NDEV; d++)
       if (s.done[d]) begin
         n.dev_busy[d] = 1'b0;
-        if (!s.dev_read[d] && !s.done_fail[d]) begin
-          n.ctx[s.dev_half[d]].pending[d] = 1'b0;
-          n.retry[d]                      = 4'd0;
-        end else if (!s.dev_read[d] && s.retry_left[d]) begin
+        if (!s.done_fail[d]) begin
+          if (!s.dev_read[d]) n.ctx[s.dev_half[d]].pending[d] = 1'b0;
+          n.retry[d] = 4'd0;
+        end else if (s.retry_left[d]) begin
           n.retry[d]                = s.retry[d] + 4'd1;
-          pulse.stat_write_retry[d] = 1'b1;
+          pulse.stat_write_retry[d] = !s.dev_read[d];
         end
       end
 
     // A rebuild start hands its devices back, and the rebuild itself decides where they count as lost.
-    n.dev_lost = s.dev_lost & ~in.lost_clear;
+    // The first clock after a reset takes the lost devices kept through it.
+    n.dev_lost = s.running ? s.dev_lost & ~in.lost_clear : in.lost_kept;
 
     for (int d = 0; d < NDEV; d++)
-      if (s.write_lost[d]) begin
+      if (s.out_of_retries[d]) begin
         n.dev_lost[d]      = 1'b1;
         n.event_pending[d] = 1'b1;
         for (int g = 0; g < 2; g++)
@@ -507,6 +512,11 @@ module stripe_engine_ctl #(
             n.phase = s.bad_attempt ? SETTLE : RMW_PARITY;
           end else if (!s.bad_attempt) begin
             n.phase = s.solving ? SECTOR_SOLVE : SECTOR_SEND;
+          end else if (s.replan) begin
+            // A member was declared lost in this attempt, so the read is planned again from START,
+            // whose clocks let the lost masks follow.
+            n.step  = 5'd0;
+            n.phase = START;
           end else if (s.attempt_left && !s.member_lost) begin
             n.retries     = s.retries + 4'd1;
             n.bad_attempt = 1'b0;
@@ -650,9 +660,11 @@ module stripe_engine_ctl #(
         end else if (!s.bad_attempt) begin
           n.phase = HANDOVER;
           if (s.op == 2'd3) n.members = s.absent & ~s.dev_lost;
-        end else if (s.attempt_left) begin
+        end else if (s.attempt_left || s.replan) begin
+          // An attempt in which a member was declared lost does not count, because the next one is
+          // planned without that device.
           pulse.stat_stripe_retry = 1'b1;
-          n.retries           = s.retries + 4'd1;
+          n.retries           = s.replan ? 4'd0 : s.retries + 4'd1;
           if (s.lost_any) begin
             n.sweep_op = OP_CLEAR;
             n.phase    = SWEEP;
@@ -751,6 +763,7 @@ module stripe_engine_ctl #(
       // registered flags again before the next attempt.
       ATTEMPT: begin
         n.lost_any          = 1'b0;
+        n.replan            = 1'b0;
         n.bad_attempt       = 1'b0;
         n.saw_mismatch      = 1'b0;
         n.saw_uncorrectable = 1'b0;
@@ -835,6 +848,7 @@ module stripe_engine_ctl #(
       SECTOR_START:
         if (s.step == 5'd0) begin
           n.bad_attempt       = 1'b0;
+          n.replan            = 1'b0;
           n.saw_uncorrectable = 1'b0;
           n.saw_mismatch      = 1'b0;
           n.retries           = 4'd0;
@@ -1008,6 +1022,7 @@ module stripe_engine_ctl #(
     o.bitmap_mark    = (s.sweep_op == OP_COPY || s.sweep_op == OP_LOSE) ? {16{s.skip_chunk}} : s.mark;
     o.bitmap_chunk   = s.chunk;
     o.dev_lost       = s.dev_lost;
+    o.lost_valid     = s.running;
     o.ring_read      = s.ring0;
     o.source_valid   = s.ring_valid[1];
     o.feed_valid     = s.ring_valid[3];

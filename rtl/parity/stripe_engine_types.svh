@@ -151,13 +151,14 @@ typedef struct packed {
   logic [NDEV-1:0]      dev_half;
   logic [NDEV-1:0]      dev_lost;
   logic [NDEV-1:0]      event_pending;
-  logic [NDEV-1:0][3:0] retry;         // write retries of the device's current context
+  logic [NDEV-1:0][3:0] retry;         // failed transfers of the device since its last good one
   logic [NDEV-1:0]      retry_left;
   logic [NDEV-1:0]      ch_ready;
   logic [NDEV-1:0]      done;          // completion seen a clock ago
   logic [NDEV-1:0]      done_fail;     // with a nonzero status
   logic                 read_failed;   // a failed read completion, registered with done
-  logic [NDEV-1:0]      write_lost;    // a failed write with no retry left
+  logic [NDEV-1:0]      out_of_retries; // a failed read or write with no retry left
+  logic                 replan;        // a member was declared lost in this attempt
 
   // EVENTS
   logic                 event_valid;   // held until the event merge takes it
@@ -198,6 +199,7 @@ typedef struct packed {
   logic [NDEV-1:0]      replacing;     // devices of the running rebuild
   logic                 stripe_below;  // the loader's stripe is below the rebuild progress
   logic [NDEV-1:0]      lost_clear;    // devices handed back by a rebuild start
+  logic [NDEV-1:0]      lost_kept;     // lost devices kept through a core reset
 } control_in_t;
 
 typedef struct packed {
@@ -214,6 +216,7 @@ typedef struct packed {
   logic                 stripe_rotate;
   logic                 context_load;
   logic [NDEV-1:0]      dev_lost;
+  logic                 lost_valid;    // dev_lost holds the kept devices, from the first clock after reset
   logic                 event_valid;
   logic                 event_sector;
   logic [3:0]           event_device;

@@ -39,7 +39,7 @@ module hr_core #(
   // RESETS
   // The rx domains are reset by their links' clock monitors, which drain the RX FIFO reader first;
   // a software rx reset runs the same sequence.
-  logic       rst_core_n, rst_regs_n, rst_emmc_n, rst_tx_n;
+  logic       rst_always_n, rst_core_n, rst_regs_n, rst_emmc_n, rst_tx_n;
   logic [4:0] domain_reset;
   logic       core_reset_reported, core_reset_by_request, core_reset_warm;
 
@@ -48,14 +48,15 @@ module hr_core #(
     .rst_board_n, .pll_a_locked, .pll_b_locked,
     .soft_request(domain_reset[2:0]),
     .core_reset_reported, .core_reset_by_request, .core_reset_warm,
-    .rst_core_n, .rst_regs_n, .rst_emmc_n, .rst_tx_n
+    .rst_always_n, .rst_core_n, .rst_regs_n, .rst_emmc_n, .rst_tx_n
   );
 
   // SETTINGS
   logic              flush_enable, scrub_enable;
   logic [15:0]       age_limit_ms;
   logic [3:0]        retry_limit;
-  logic [NDEV-1:0]   device_replace, device_lost;
+  logic [NDEV-1:0]   device_replace, device_lost, lost_kept;
+  logic              device_lost_valid;
 
   // REBUILD
   logic              rebuild_request, rebuild_running, rebuild_event_valid, rebuild_event_ready;
@@ -235,7 +236,7 @@ module hr_core #(
     .clk_core, .rst_core_n,
     .se_cmd_valid, .se_cmd_ready, .se_cmd_op, .se_cmd_stripe, .se_cmd_slot, .se_cmd_dirty,
     .se_cmd_sector, .se_cmd_link, .se_done_valid, .se_done_status, .se_done_lost,
-    .rebuild_devices, .rebuild_progress, .lost_clear,
+    .rebuild_devices, .rebuild_progress, .lost_clear, .lost_kept,
     .sd_req_valid(sd_req_valid[2]), .sd_req_ready(sd_req_ready[2]), .sd_req_write(sd_req_write[2]),
     .sd_req_addr(sd_req_addr[2]), .sd_req_bursts(sd_req_bursts[2]), .sd_wr_pull(sd_wr_pull[2]),
     .sd_wr_data(sd_wr_data[2]), .sd_wr_done(sd_wr_done[2]),
@@ -244,7 +245,7 @@ module hr_core #(
     .ring_wr_en, .ring_wr_addr, .ring_wr_data, .ring_rd_en, .ring_rd_addr, .ring_rd_data,
     .ch_cmd_valid, .ch_cmd_ready, .ch_cmd_read, .ch_cmd_half, .ch_cmd_sector,
     .ch_done_valid, .ch_done_status, .ch_ready,
-    .retry_limit, .device_lost,
+    .retry_limit, .device_lost, .device_lost_valid,
     .ev_valid(stripe_ev_valid), .ev_ready(stripe_ev_ready), .ev_code(stripe_ev_code), .ev_arg(stripe_ev_arg),
     .stat_stripe_done, .stat_stripe_retry, .stat_mismatch, .stat_uncorrectable, .stat_corrected,
     .stat_write_retry,
@@ -252,6 +253,26 @@ module hr_core #(
     .rd_valid(stripe_rd_valid), .rd_data(stripe_rd_data), .rd_last(stripe_rd_last),
     .rd_status(stripe_rd_status), .rd_link(stripe_rd_link)
   );
+
+  // LOST DEVICES KEPT THROUGH A CORE RESET
+  // The record is on the board reset only, so a core reset leaves DEVICE_LOST as it was and a dead
+  // device is never taken as present again.
+  logic [NDEV-1:0] kept_a, kept_b, kept_c, lost_kept_a, lost_kept_b, lost_kept_c;
+
+  lost_keep_ctl #(.NDEV(NDEV)) u_lost_keep_a (
+    .clk(clk_core), .rst_n(rst_always_n), .state_other0(kept_b), .state_other1(kept_c), .state_q(kept_a),
+    .device_lost, .device_lost_valid, .rebuild_devices, .lost_kept(lost_kept_a)
+  );
+  lost_keep_ctl #(.NDEV(NDEV)) u_lost_keep_b (
+    .clk(clk_core), .rst_n(rst_always_n), .state_other0(kept_a), .state_other1(kept_c), .state_q(kept_b),
+    .device_lost, .device_lost_valid, .rebuild_devices, .lost_kept(lost_kept_b)
+  );
+  lost_keep_ctl #(.NDEV(NDEV)) u_lost_keep_c (
+    .clk(clk_core), .rst_n(rst_always_n), .state_other0(kept_a), .state_other1(kept_b), .state_q(kept_c),
+    .device_lost, .device_lost_valid, .rebuild_devices, .lost_kept(lost_kept_c)
+  );
+
+  tmr_vote #(.WIDTH(NDEV)) vote_lost_kept (.a(lost_kept_a), .b(lost_kept_b), .c(lost_kept_c), .y(lost_kept));
 
   // EMMC CHANNELS
   logic [NDEV-1:0] ev_crc_error, ev_timeout, ev_retry, ev_chunk_written, ev_chunk_read;

@@ -10,6 +10,7 @@ module reset_ctl (
   input  logic       core_reset_reported,
   output logic       core_reset_by_request,
   output logic       core_reset_warm,       // core_reset_by_request for the SDRAM controller
+  output logic       rst_always_n,          // board reset and PLL lock only
   output logic       rst_core_n,
   output logic       rst_regs_n,            // rst_core_n for the register block
   output logic       rst_emmc_n,
@@ -22,7 +23,6 @@ module reset_ctl (
   logic [2:0]      copy_core_pulsed;
   logic [2:0]      pulse;
   logic            core_pulsed;
-  logic            rst_always_n;
 
   // The pulse generator sees only the board reset, so a core pulse outlives the reset it causes.
   reset_sync_tmr board_sync (.clk(clk_core), .arst_n(rst_board_n && pll_a_locked), .rst_n(rst_always_n));

@@ -42,8 +42,9 @@ module stripe_engine_tb #(
   logic [3:0]            scrub_single, scrub_double, scrub_pass;
   logic                  rd_valid, rd_last, rd_status, rd_link;
   logic [71:0]           rd_data;
-  logic [NDEV-1:0]       rebuild_devices, lost_clear;
+  logic [NDEV-1:0]       rebuild_devices, lost_clear, lost_kept;
   logic [24:0]           rebuild_progress;
+  logic                  device_lost_valid;
 
   stripe_engine #(.NDATA(NDATA)) dut (
     .clk_core(clk), .rst_core_n(rst_n), .*
@@ -791,6 +792,7 @@ module stripe_engine_tb #(
     rebuild_devices  = '0;
     rebuild_progress = '0;
     lost_clear       = '0;
+    lost_kept        = '0;
     ready_drops   = 1'b0;
     not_ready_offers = 0;
     overlap_cycles = 0;
@@ -892,7 +894,7 @@ module stripe_engine_tb #(
     // HOST READS OF WRITTEN SECTORS, last chunk and first chunk on both links
     flip_device = -1;
     begin
-      int k, d, reads_before, lost_stripe;
+      int k, d, reads_before, lost_stripe, first_event;
       k = sector_on(101, 1'b0, 5);
       command(2'd2, 101, 1, '0, k, 1'b1);
       wait_done(12);
@@ -930,12 +932,23 @@ module stripe_engine_tb #(
       check("failed chunk read retried twice", read_count[d] - reads_before == 3);
       check_read("read after two CRC failures", 0, k, 1'b1, 2'd0, 1'b0);
 
+      // A read failing past the limit declares its device lost, and the sector is solved without it.
       reads_before = read_count[d];
+      first_event  = events.size();
       read_fail[d] = 3;
       command(2'd2, 100, 0, '0, k, 1'b0);
       wait_done(17);
       check("failed chunk read stops at the retry limit", read_count[d] - reads_before == 3);
-      check_read("read failing past the retry limit", 0, k, 1'b0, 2'd2, 1'b1);
+      check_read("read failing past the retry limit is solved", 0, k, 1'b0, 2'd0, 1'b0);
+      check("read failing past the retry limit: DEVICE_LOST", events.size() == first_event + 1 &&
+            event_codes[first_event] == 8'd3 && events[first_event] == 32'(d));
+      check("read failing past the retry limit: lost state", device_lost == ((NDEV'(1) << done_base) | (NDEV'(1) << d)));
+      @(negedge clk);
+      lost_clear = NDEV'(1) << d;
+      @(negedge clk);
+      lost_clear = '0;
+      repeat (3) @(negedge clk);
+      check("device lost by reads handed back", device_lost == (NDEV'(1) << done_base));
 
       // Lost device: the sector is solved from P and the other data chunks, and Q is not read
       lost_stripe = 109;
@@ -1321,6 +1334,30 @@ module stripe_engine_tb #(
                     device_bit(s + 3, 3) | device_bit(s + 3, 6) | device_bit(s + 3, NDATA), lost_only, 1'b0);
       beyond_vector("partial stripe, a dirty chunk and both parities lost", 0, s + 4, 16,
                     device_bit(s + 4, 6) | device_bit(s + 4, NDATA) | device_bit(s + 4, NDATA + 1), partial, 1'b0);
+    end
+
+    // LOST DEVICES THROUGH A RESET
+    // The first clock after a reset takes lost_kept, and no DEVICE_LOST is sent for it.
+    begin
+      int k, reads_before, events_before;
+      place_vector(0, 240);
+      k = 3 * 16 + 5;
+      events_before = events.size();
+      reads_before  = read_count[device(240, 3)];
+      @(negedge clk);
+      lost_kept = device_bit(240, 3) | device_bit(240, NDATA + 1);
+      rst_n     = 1'b0;
+      repeat (3) @(negedge clk);
+      check("lost devices not valid in reset", !device_lost_valid && device_lost == '0);
+      rst_n = 1'b1;
+      repeat (3) @(negedge clk);
+      check("lost devices taken back after the reset", device_lost_valid && device_lost == lost_kept);
+      lost_kept = '0;
+      repeat (3) @(negedge clk);
+      check("lost devices taken in the first clock only", device_lost == (device_bit(240, 3) | device_bit(240, NDATA + 1)));
+      read_vector("read of a kept lost device after the reset", 0, 240, k, 1'b1);
+      check("kept lost device not read", read_count[device(240, 3)] == reads_before);
+      check("no DEVICE_LOST for the kept devices", events.size() == events_before);
     end
 
     check("P and Q results written to the rings", result_writes > 0);

@@ -42,7 +42,8 @@ module stripe_order_tb #(
   logic [3:0]            scrub_single, scrub_double, scrub_pass;
   logic                  rd_valid, rd_last, rd_status, rd_link;
   logic [71:0]           rd_data;
-  logic [NDEV-1:0]       rebuild_devices, lost_clear;
+  logic [NDEV-1:0]       rebuild_devices, lost_clear, lost_kept;
+  logic                  device_lost_valid;
   logic [24:0]           rebuild_progress;
 
   stripe_engine #(.NDATA(NDATA)) dut (
@@ -407,6 +408,7 @@ module stripe_order_tb #(
     rebuild_devices  = '0;
     rebuild_progress = '0;
     lost_clear       = '0;
+    lost_kept        = '0;
     ready_drops   = 1'b0;
     not_ready_offers = 0;
     bad_codewords = 0;

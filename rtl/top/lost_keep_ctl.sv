@@ -1,0 +1,30 @@
+// One copy of the lost-device record that a core reset leaves alone.
+(* keep_hierarchy *)
+module lost_keep_ctl #(
+  parameter int NDEV = 10
+) (
+  input  logic            clk,
+  input  logic            rst_n,              // board reset only
+  input  logic [NDEV-1:0] state_other0,
+  input  logic [NDEV-1:0] state_other1,
+  output logic [NDEV-1:0] state_q,
+  input  logic [NDEV-1:0] device_lost,
+  input  logic            device_lost_valid,
+  input  logic [NDEV-1:0] rebuild_devices,
+  output logic [NDEV-1:0] lost_kept
+);
+
+  logic [NDEV-1:0] kept, next;
+
+  tmr_vote #(.WIDTH(NDEV)) vote (.a(state_q), .b(state_other0), .c(state_other1), .y(kept));
+
+  // The record holds while the core is in reset and in its first clock after, until the stripe engine
+  // has taken it back. Devices being rebuilt count as lost, as DEVICE_LOST shows them.
+  assign next      = device_lost_valid ? device_lost | rebuild_devices : kept;
+  assign lost_kept = kept;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) state_q <= '0;
+    else        state_q <= next;
+
+endmodule
