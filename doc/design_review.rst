@@ -358,7 +358,7 @@ lock that the rebuild waits for. Rows 20 to 22 are the faults found.
      - high
      - Reads and writes share one count of failed transfers per device, cleared by any good transfer,
        and the (RETRY_LIMIT + 1)th failure in a row declares the device lost. An attempt in which a
-       member is declared lost is planned again without it and without counting as a retry, so the
+       member is declared lost is planned again without it, also past RETRY_LIMIT, so the
        READ is solved and the read-modify-write is written whole from the solve or without the lost
        parity. A flush no longer leaves a stripe dirty for a device that stopped answering. A slot is
        left dirty after FLUSH_DONE only by a stripe that fails with status 2 for a reason other than a

@@ -594,9 +594,9 @@ DEVICE_LOST, its DEVICE_LOST bit stays set and its rebuild ends with REBUILD_DON
 bit clear. Each failed identification counts in counter 43. A device that never answers is given up
 a few ms after DEVICE_REPLACE. A DEVICE_REPLACE that names the device tries it again. The same
 holds for any device that fails identification after power-up or an emmc reset: it is declared lost
-on the first read or write of it. A rebuild with REBUILD_END = 0 writes no stripe, so it reports a given-up
-device as rebuilt and clears its DEVICE_LOST bit, and the first flush that writes the device declares
-it lost.
+on the first read or write of it. A rebuild with REBUILD_END = 0 writes no stripe, so it reports a
+given-up device as rebuilt and clears its DEVICE_LOST bit, and the first read or write of the device
+declares it lost again.
 
 A write of DEVICE_REPLACE or REBUILD_END while a rebuild runs is ignored. A rebuild runs, with bit 31
 of REBUILD_PROGRESS set, from the DEVICE_REPLACE write until its REBUILD_DONE has been taken into the
@@ -1104,6 +1104,19 @@ top-level cases are kept with the repository's README.
      - built
      - stripe_engine_tb.sv, read below the rebuild progress; unit case ``case_rebuild_lock``. The same
        four top-level cases, with READs on both sides of REBUILD_PROGRESS, top-level result: see README
+   * - READ or flush against a device that has stopped answering
+     - Each failed read counts toward the device's retry limit. At the limit the device is declared
+       lost with DEVICE_LOST, the READ is answered from the solve, and a read-modify-write that needs
+       the device is written degraded before FLUSH_DONE.
+     - built
+     - device_silent_read (idle array), device_silent (silent in a chunk write). Unit testbench
+       tb/unit/parity/stripe_engine_tb.sv, read failing past the retry limit
+   * - Core reset with a lost device, or during a rebuild
+     - The lost device stays lost, and its sectors are solved after the reset. The devices of the
+       stopped rebuild count as lost until the host writes DEVICE_REPLACE again.
+     - built
+     - lost_core_reset and rebuild_core_reset. Unit testbench tb/unit/parity/stripe_engine_tb.sv,
+       lost devices through a reset
    * - Rebuild of a replaced device that never completes identification
      - The channel gives the device up after four attempts, the first rebuild write declares it lost
        again, and REBUILD_DONE comes with bit 31 set and the device's bit clear. Writes and reads of
@@ -1174,7 +1187,8 @@ top-level cases are kept with the repository's README.
      - restart_sync, top-level result: see README. MSG-2 and MSG-4 in runs/model-messages.md
    * - Reset of the core
      - seq_valid = 0, both links need training and SYNC, E adopts the host's seq. Acknowledged
-       sectors not yet on flash are lost and CORE_RESET says so.
+       sectors not yet on flash are lost and CORE_RESET says so. DEVICE_LOST keeps its value, and a
+       running rebuild stops with its devices left in DEVICE_LOST.
      - built
      - reset_core and live_reset_core, top-level result: see README. Unit case ``case_core_reset``
        (tb/unit/cache). MSG-3 in runs/model-messages.md

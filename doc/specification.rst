@@ -645,9 +645,10 @@ Two contexts let the loader fill one half while the devices write the other.
   is handled as before: a full stripe completes degraded, and a partial stripe that then finds a
   dirty chunk on a lost device fails with status 2 in REBUILD_START.
 - A member declared lost during an attempt sets the replan flag, whether its own read failed or
-  another context's write. An attempt that fails with the flag set is repeated from ATTEMPT with the
-  attempt count cleared, because the attempts were spent on the device and not on the stripe. The
-  new plan leaves the device out, so a read-modify-write whose dirty chunk lies on it is written
+  another context's write. An attempt that fails with the flag set is always repeated from ATTEMPT,
+  also past RETRY_LIMIT, because the attempts were spent on the device and not on the stripe. The
+  attempt count goes on counting, and it is compared with less-than, so a count past the limit
+  allows no further retry without a new loss. The new plan leaves the device out, so a read-modify-write whose dirty chunk lies on it is written
   whole from the solve, one that needed its P or Q updates only the other parity, and a rebuild
   stripe solves from the members left. Each replan needs a new lost device, so a stripe is replanned
   at most NDEV times.

@@ -214,7 +214,9 @@ module stripe_engine_ctl #(
     if ((s.members & s.out_of_retries) != '0) n.replan = 1'b1;
 
     // The retry counts change at most once in a few cycles, and each is compared long after it changes.
-    n.attempt_left = s.retries != s.retry_limit;
+    // An attempt that lost a member is always followed by one planned without it, even past the limit,
+    // so the count may pass the limit and is compared with less-than.
+    n.attempt_left = s.retries < s.retry_limit || s.replan;
     for (int d = 0; d < NDEV; d++) n.retry_left[d] = s.retry[d] != s.retry_limit;
 
     // INPUT REGISTERS
@@ -512,15 +514,12 @@ module stripe_engine_ctl #(
             n.phase = s.bad_attempt ? SETTLE : RMW_PARITY;
           end else if (!s.bad_attempt) begin
             n.phase = s.solving ? SECTOR_SOLVE : SECTOR_SEND;
-          end else if (s.replan) begin
-            // A member was declared lost in this attempt, so the read is planned again from START,
-            // whose clocks let the lost masks follow.
-            n.step  = 5'd0;
-            n.phase = START;
-          end else if (s.attempt_left && !s.member_lost) begin
+          end else if (s.attempt_left) begin
+            // A read that lost a member is planned again from START, whose clocks let the lost masks
+            // follow.
             n.retries     = s.retries + 4'd1;
             n.bad_attempt = 1'b0;
-            n.phase       = RMW_GATE;
+            n.phase       = s.member_lost ? START : RMW_GATE;
           end else begin
             n.fail  = 1'b1;
             n.phase = SECTOR_SEND;
@@ -660,11 +659,9 @@ module stripe_engine_ctl #(
         end else if (!s.bad_attempt) begin
           n.phase = HANDOVER;
           if (s.op == 2'd3) n.members = s.absent & ~s.dev_lost;
-        end else if (s.attempt_left || s.replan) begin
-          // An attempt in which a member was declared lost does not count, because the next one is
-          // planned without that device.
+        end else if (s.attempt_left) begin
           pulse.stat_stripe_retry = 1'b1;
-          n.retries           = s.replan ? 4'd0 : s.retries + 4'd1;
+          n.retries           = s.retries + 4'd1;
           if (s.lost_any) begin
             n.sweep_op = OP_CLEAR;
             n.phase    = SWEEP;
