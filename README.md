@@ -165,10 +165,11 @@ run, coverage) each name their own commit below.
 
 ### Known issues
 
-- rebuild_read_ahead, written on `53e8d4a` to make a rebuild stripe wait for a READ's or a write's
-  lock, no longer reaches that scenario on the merged RTL: its polls of REBUILD_PROGRESS see 3 of the
-  10 rebuilt stripes, against the 5 it asks for. No data check fails, the cause is not traced, and the
-  case is a known miss (`runs/tb-short.md`).
+- rebuild_read_ahead reaches a rebuild stripe waiting for a READ's lock only at the first steps of
+  its rebuild (2 refused rebuild locks on `4a6b919`). With two commands on the stripe engine a READ
+  of the next stripe finishes right behind the rebuild stripe, so the case fills the engine's second
+  context with a READ from link B. At later steps link A is still busy with the READs of the
+  previous step and the rebuild takes each lock first.
 - The upset campaign last ran on `cf37618`. The two flush records (whose stored keep bitmaps are new
   held registers), the stripe engine's port register and the reader, directory and identification
   changes were merged after it and have not been through the campaign.
@@ -179,8 +180,10 @@ run, coverage) each name their own commit below.
   stripe is planted to ignore a refused lock, because its rebuild never meets a stripe on the engine
   (`runs/two-flushes.md`). A rebuild against two flushes on the engine is not tested.
 - The cache manager offers a third engine command only after the oldest result, so the stripe
-  engine's wait for a ring half that a device still writes is never exercised, and planted fault F06
-  stays undetected.
+  engine's wait for a ring half that a device still writes is never exercised. The bench counts the
+  loader's clocks in that wait and fails any chunk request into a half still held, and the count was
+  0 in every short case (`runs/device-loss.md`). Planted fault F06, which breaks only that wait, is
+  therefore marked equivalent, and F10 was drawn in its place.
 - The I/O budget passes on all four seeds of run 16 (`runs/io-budget.md`). The link receive
   margin (0.21 ns setup, 0.22 ns hold) rests on the assumed primary clock insertion of 1.0 to 2.5 ns
   and an assumed DELAYG tap of 20 to 30 ps, and fails if the tap spread is wider than about ±31%.
@@ -303,14 +306,13 @@ run, coverage) each name their own commit below.
   erases and rewrites a sector when a word reads back corrupted, and no case reaches that branch.
 - The scrub sweep runs on every idle port cycle, which costs EBR read power; a paced sweep would
   need an interval counter in each sequencer copy.
-- A device that stops answering while the array is idle is never declared lost. READs of its sectors
-  come back with arg1 = 1 instead of the solve, and a partial stripe whose read-modify-write needs its
-  chunk stays dirty and unwritten while FLUSH_DONE is sent (device_silent_read, a known miss, design
-  review row 20). A device that falls silent in a chunk write is declared lost by its write timeouts
-  and handled as the interface says (device_silent).
-- A core reset clears DEVICE_LOST, and the host cannot set it again, so a lost device that has no
-  spare yet counts as present after the reset, with the outcome of the previous item
-  (lost_core_reset, a known miss, design review row 21).
+- A stripe whose flush fails with status 2 for a reason other than a device (an uncorrectable word
+  read from flash, an engine mismatch or an uncorrectable bitmap RAM word, each past RETRY_LIMIT)
+  stays dirty after FLUSH_DONE, and only STATUS shows it. A failed device read or write now always
+  ends with the device lost and the stripe written degraded (design review rows 20 and 21).
+- The lost-device record that keeps DEVICE_LOST through a core reset is a new triplicated unit
+  (`lost_keep_ctl`). It has no region in the TMR floorplan, like the reset pulse generator, and has
+  not been through the upset campaign or place and route.
 - No rate is specified for host writes during a rebuild. By the device budget the flush can carry at
   most about 114 MB/s while a rebuild reads the surviving devices, and about 59 MB/s with the flush and
   the rebuild taking turns on the engine as built, so the cache fills 1.3 to 2.9 s into a rebuild under
@@ -319,23 +321,21 @@ run, coverage) each name their own commit below.
   in most of them by rejecting every write until DEVICE_LOST comes and is then killed; device_silent
   and device_silent_read silence it instead, and rebuild_core_reset resets the core during a rebuild.
   The rebuild cases run at NDATA = 9 only by hand, not in CI. A channel gives its device up after four failed identifications and
-  answers every command with a timeout, so the device is declared lost on its first write
+  answers every command with a timeout, so the device is declared lost on its first read or write
   (rebuild_no_identify). No case reads such a device's sector before that write, or has a device that
   fails identification after power-up. A rebuild with REBUILD_END = 0 reports a given-up device as
-  rebuilt until a flush declares it lost, and a device that stays busy in CMD1 is given up only after
-  about 4 s. A flush of a stripe with three lost devices reports the dirty
+  rebuilt until a read or a flush declares it lost, because the channel's given-up flag does not
+  reach the core, and a device that stays busy in CMD1 is given up only after about 4 s. A flush of a stripe with three lost devices reports the dirty
   sectors of its lost data chunks lost and writes the rest, which the stripe engine unit cases show
   on reference stripes; no top-level case loses a third device. A device lost while its stripe is
-  already being flushed is not part of that choice, so a partial stripe that then finds a dirty chunk
-  on it still fails with status 2 and stays dirty. The per-channel reset that the rebuild uses is now
+  already being flushed is not part of that choice. An attempt that then fails is planned again
+  without the device, which the stripe engine unit case shows for a failed read, while no case loses
+  a device by another stripe's write in the middle of a read-modify-write. The per-channel reset that the rebuild uses is now
   listed and bounded by `flow/crossings.py` as a reset crossing, but has not been routed.
-- Planted fault F06 in the stripe engine is missed by its case, slow_device, and is a known miss.
-  It lets the loader put a chunk into a ring half while the chunk's device may still be writing the
-  previous stripe of that half. The cache manager keeps at most two commands on the engine and
-  offers the next only after the oldest result, which comes once every device has written that
-  half, so the loader never meets a busy half and its wait for the free flag of the new chunk's
-  device is not exercised by any case. slow_device (one device three times slower) and
-  seq_full_stripes find no wrong data on flash with the fault.
+- Planted fault F06 in the stripe engine is marked equivalent. It lets the loader put a chunk into
+  a ring half while the chunk's device may still be writing the previous stripe of that half, which
+  the cache manager as built never lets happen (see above). A cache manager that keeps more commands
+  on the engine would make F06 a real fault again.
 - F05 is marked equivalent because it only changes which link's dirty-sector SDRAM read goes first
   when both ask in the same clock, an order that the interface leaves free. It does change the
   timing at the ports.

@@ -72,4 +72,38 @@ the later ones, so the rebuild takes each lock first.
 
 ## F06
 
-FILLED IN BELOW
+F06 flips the loader's wait in FULL_WAIT, so a chunk may be requested from SDRAM on the free flag of
+the previous chunk's device. It matters only if the new chunk's device still holds a write in the
+loader's ring half. The bench now counts the clocks in which the loader waits for such a device and
+fails any SDRAM request of a chunk whose device still holds the half. Over the whole short suite on
+`4a6b919` (45 cases, 2 jobs, 30 min 26 s, all passed) the count was 0:
+
+```
+stripe engine: 11 commands, 8 flushes, loader waited 0 clocks for a busy ring half      (slow_device)
+all 45 cases: 1,227 engine commands, 720 flushes, 0 clocks waited
+```
+
+The cache manager keeps at most two commands on the engine, and a slot frees only with the oldest
+done report, which waits until every device has written that command's half. The loader alternates
+halves, so by the time it takes a command into a half, the previous command of that half has left
+the engine and its devices have finished. We marked F06 equivalent with this evidence and drew F10
+from the parity pool with seed 2 (`7927ac7`) before running it.
+
+## Runs on the final RTL
+
+The replan first added two branches to the loader's phase logic, which put 42 stripe engine
+registers at 9 LUT levels (131 endpoints over 8 in all). Folding the replan into the registered
+attempt flag and the existing retry branch brought that back to 4 (92 in all, 89 on `9f65674`). The
+4 are a context status bit and a chunk bit in copies b and c, whose logic the change did not touch,
+so we left them in the known miss.
+
+| Check | Result on `756dcfe` |
+|---|---|
+| `make lint` | pass, NDATA = 8 and 9 |
+| stripe engine unit testbench | 240 passed at NDATA = 8 (parity engine, event merge and stripe order pass too, NDATA = 8 and 9, on `4a6b919`) |
+| cache manager unit testbenches | 8 passed (directory 21, cache manager 8,933, flush 1,249 checks), RTL unchanged |
+| `make synth` | 76,292 LUT4 (91.2%), 138 EBR, no loop (76,118 on `5df8f02`) |
+| `make tmr-check` | pass on `4a6b919`: 186 copy instances, 43 held triplets |
+| `make depth` | 92 endpoints at 9 levels, known miss |
+
+PLANTED AND CASES
