@@ -363,8 +363,8 @@ lock that the rebuild waits for. Rows 20 to 22 are the faults found.
        parity. A flush no longer leaves a stripe dirty for a device that stopped answering. A slot is
        left dirty after FLUSH_DONE only by a stripe that fails with status 2 for a reason other than a
        device, which the interface now lists.
-     - Top-level case device_silent_read passes at NDATA = 8: the device is declared lost at the
-       first READ, every READ is answered from the solve, no slot is dirty after FLUSH_DONE. Unit
+     - Top-level case device_silent_read passes at NDATA = 8: the device is declared lost during
+       the READs, every READ is answered from the solve, no slot is dirty after FLUSH_DONE. Unit
        testbench tb/unit/parity/stripe_engine_tb.sv, read failing past the retry limit (DEVICE_LOST,
        sector solved). device_silent passes as before
      - fixed

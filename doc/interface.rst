@@ -506,10 +506,10 @@ later READ returns.
 Every device has one count of failed transfers. A chunk write or chunk read that ends with a CRC
 error, a timeout or a refused command adds one, and any transfer of the device that succeeds clears
 it. The device is declared lost, with a DEVICE_LOST event, when RETRY_LIMIT + 1 of its transfers in a
-row have failed, and each failure before that is retried. A read fails this way
-when the device has stopped answering, also while the array is idle and no write has reached it. The
-read that declares the device lost does not fail its command. The command is planned again without
-the device:
+row have failed, and each failure before that is retried. A read fails this way when the device has
+stopped answering, also while the array is idle and no write has reached it. The read that declares
+the device lost does not fail its command, which is planned again without the device, also when its
+own retries are used up:
 
 - a READ of a sector on the device is solved from the other members and answered as usual,
 - a read-modify-write that needed the device's chunk is written whole from the solve, and one that

@@ -2,7 +2,8 @@
 
 Three top-level cases were known misses on `b9dd22d`: device_silent_read and lost_core_reset (design
 review rows 20 and 21) and rebuild_read_ahead. Planted fault F06 was missed by its case. This record
-gives the causes, the fixes on `4a6b919` and the runs on that RTL.
+gives the causes, the fixes (`4a6b919`, with the replan reworked for logic depth in `756dcfe`) and the
+runs.
 
 ## Failed reads did not count
 
@@ -29,7 +30,7 @@ rebuild that the reset stops stay in the record, so rebuild_core_reset now expec
 
 | Case | `b9dd22d` | `4a6b919` |
 |---|---|---|
-| device_silent_read | fail: 4 READs with arg1 = 1, 2 slots dirty after FLUSH_DONE, 6 sectors stale on flash | pass: device 2 lost at the first READ, 0 dirty slots |
+| device_silent_read | fail: 4 READs with arg1 = 1, 2 slots dirty after FLUSH_DONE, 6 sectors stale on flash | pass: device 2 lost during the READs, all answered from the solve, 0 dirty slots |
 | lost_core_reset | fail: DEVICE_LOST 0x000 after the reset, 2 dirty slots | pass: DEVICE_LOST 0x008 after the reset, 0 dirty slots |
 | rebuild_core_reset | pass (expected DEVICE_LOST = 0) | pass with DEVICE_LOST = 0x040 after the reset and its READs solved |
 
@@ -86,7 +87,12 @@ all 45 cases: 1,227 engine commands, 720 flushes, 0 clocks waited
 The cache manager keeps at most two commands on the engine, and a slot frees only with the oldest
 done report, which waits until every device has written that command's half. The loader alternates
 halves, so by the time it takes a command into a half, the previous command of that half has left
-the engine and its devices have finished. We marked F06 equivalent with this evidence and drew F10
+the engine and its devices have finished. To see both checks fail once, we built a throwaway copy
+whose monitor looks at the other ring half and counts the clocks with the free flag set instead of
+clear. seq_full_stripes then failed with `stripe engine: a chunk is loaded into a ring half that its
+device still writes` (2,070 failures, the first at 811.9 us) and printed `loader waited 32 clocks`.
+
+We marked F06 equivalent with this evidence and drew F10
 from the parity pool with seed 2 (`7927ac7`) before running it.
 
 ## Runs on the final RTL
@@ -106,4 +112,26 @@ so we left them in the known miss.
 | `make tmr-check` | pass on `4a6b919`: 186 copy instances, 43 held triplets |
 | `make depth` | 92 endpoints at 9 levels, known miss |
 
-PLANTED AND CASES
+Top-level cases on `756dcfe` (`build/tb2`, 2 jobs), all passed: device_silent_read, lost_core_reset,
+rebuild_read_ahead, device_silent, degraded_read_one, rebuild_one, rebuild_two, rebuild_no_identify,
+reset_core, live_reset_core, rebuild_core_reset and sector_lost. The whole short suite passed on
+`4a6b919` (above), before the replan was folded into the retry branch.
+
+The planted-fault rows of the stripe engine were run from a table of F01, F03, F06 and F10 in the
+build folder (`plant_faults.py run --jobs 2`, 677 s), after `2713088`:
+
+```
+clean top:slow_device pass      158 s
+clean top:seq_full_stripes pass      122 s
+F06  parity       missed (equivalent)   165 s  rtl/parity/stripe_engine_ctl.sv: relational_flip '!=' -> '=='
+F10  parity       caught                519 s  rtl/parity/stripe_engine_ctl.sv: constant_change "1'b1" -> "1'b0"
+4 passed, 0 failed
+```
+
+F10 keeps the engine from ever leaving IDLE, and seq_full_stripes times out waiting for READ_DATA.
+
+Not run: the whole `make test`, `make faults` with every row, `make pack`, the upset campaign (the
+new `lost_keep_ctl` copies are in the site list of the netlist check but were never flipped), place
+and route, the four-state run and the top-level cases at NDATA = 9. The stripe engine unit testbench
+ran at NDATA = 9 on `4a6b919` only. No top-level case loses a device by another stripe's write while
+a read-modify-write is reading it, which is the other way to set the replan flag.
