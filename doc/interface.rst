@@ -521,7 +521,7 @@ stripe dirty because a device stopped answering, and FLUSH_DONE follows the degr
 stripe can stay dirty after FLUSH_DONE only when its flush failed for another reason (status 2): an
 uncorrectable word in the old data, P or Q read from flash, an engine mismatch, or an uncorrectable
 word of the stripe engine's bitmap RAM, each still there after RETRY_LIMIT attempts. Its slot stays
-dirty in STATUS and the next sweep tries it again.
+dirty, as STATUS shows.
 
 Lost devices
 ~~~~~~~~~~~~
@@ -734,8 +734,8 @@ event, so the link and the event merge hold it until it is taken.
      - DEVICE_LOST
      - R
      - 0
-     - [NDEV-1:0] one bit per device declared lost or being rebuilt. Cleared by a board reset only,
-       a core reset leaves it unchanged
+     - [NDEV-1:0] one bit per device declared lost or being rebuilt. A board reset clears it and a
+       core reset leaves it unchanged
    * - 0x01C
      - STATUS
      - R

@@ -647,11 +647,11 @@ Two contexts let the loader fill one half while the devices write the other.
 - A member declared lost during an attempt sets the replan flag, whether its own read failed or
   another context's write. An attempt that fails with the flag set is always repeated from ATTEMPT,
   also past RETRY_LIMIT, because the attempts were spent on the device and not on the stripe. The
-  attempt count goes on counting, and it is compared with less-than, so a count past the limit
-  allows no further retry without a new loss. The new plan leaves the device out, so a read-modify-write whose dirty chunk lies on it is written
-  whole from the solve, one that needed its P or Q updates only the other parity, and a rebuild
-  stripe solves from the members left. Each replan needs a new lost device, so a stripe is replanned
-  at most NDEV times.
+  attempt count keeps counting and is compared with less-than, so a count past the limit allows no
+  further retry without a new loss. The new plan leaves the device out. A read-modify-write whose
+  dirty chunk lies on it is written whole from the solve, one that needed its P or Q updates only
+  the other parity, and a rebuild stripe solves from the members left. Each replan needs a new lost
+  device, so a stripe is replanned at most NDEV times.
 - The stripe engine does not see which channel failures came from an uncorrectable ring word. Such a
   chunk is retried from the same ring like any failed write, and after RETRY_LIMIT attempts the device
   is declared lost although the device is healthy. The message model recomputes the stripe from SDRAM
@@ -739,9 +739,9 @@ levels. The ports behave as follows:
 The loader takes one clock of its own between two sectors of a partial stripe, between two chunks of
 a full stripe and before each attempt (phases NEXT_SECTOR, NEXT_CHUNK and ATTEMPT), because the
 sector and chunk compares behind the choice that ends a sector put the phase register over the logic
-depth of the copies. For the same reason a failed read completion, a device lost on a read or a write, the
-start of the done report, a lost member of the current read and the member walk of a solved sector
-are registered flags of the control state.
+depth of the copies. For the same reason a failed read completion, a device lost on a read or a
+write, the start of the done report, a lost member of the current read and the member walk of a
+solved sector are registered flags of the control state.
 
 Lost sectors and the stripe lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
