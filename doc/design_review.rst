@@ -363,7 +363,7 @@ lock that the rebuild waits for. Rows 20 to 22 are the faults found.
        parity. A flush no longer leaves a stripe dirty for a device that stopped answering. A slot is
        left dirty after FLUSH_DONE only by a stripe that fails with status 2 for a reason other than a
        device, which the interface now lists.
-     - Top-level case device_silent_read passes at NDATA = 8: the device is declared lost during
+     - Top-level case device_silent_read passes at NDATA = 8 and 9: the device is declared lost during
        the READs, every READ is answered from the solve, no slot is dirty after FLUSH_DONE. Unit
        testbench tb/unit/parity/stripe_engine_tb.sv, read failing past the retry limit (DEVICE_LOST,
        sector solved). device_silent passes as before
@@ -386,7 +386,7 @@ lock that the rebuild waits for. Rows 20 to 22 are the faults found.
        rebuild_core_reset checked DEVICE_LOST = 0 after the reset. That case now expects the replaced
        device's bit and also reads the device's chunks after the reset, which must come from the
        solve.
-     - Top-level cases lost_core_reset and rebuild_core_reset pass at NDATA = 8. Unit testbench
+     - Top-level cases lost_core_reset and rebuild_core_reset pass at NDATA = 8 and 9. Unit testbench
        tb/unit/parity/stripe_engine_tb.sv, lost devices through a reset
      - fixed
    * - 22

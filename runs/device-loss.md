@@ -130,8 +130,11 @@ F10  parity       caught                519 s  rtl/parity/stripe_engine_ctl.sv: 
 
 F10 keeps the engine from ever leaving IDLE, and seq_full_stripes times out waiting for READ_DATA.
 
+At NDATA = 9 (`build/tb2/obj_9`, on `756dcfe`) device_silent_read, lost_core_reset,
+rebuild_core_reset and rebuild_read_ahead pass, the last with 2 refused rebuild locks as at
+NDATA = 8, and the stripe engine unit testbench passes with 240 checks.
+
 Not run: the whole `make test`, `make faults` with every row, `make pack`, the upset campaign (the
 new `lost_keep_ctl` copies are in the site list of the netlist check but were never flipped), place
-and route, the four-state run and the top-level cases at NDATA = 9. The stripe engine unit testbench
-ran at NDATA = 9 on `4a6b919` only. No top-level case loses a device by another stripe's write while
+and route, the four-state run and the other top-level cases at NDATA = 9. No top-level case loses a device by another stripe's write while
 a read-modify-write is reading it, which is the other way to set the replan flag.
