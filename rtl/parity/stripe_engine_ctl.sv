@@ -210,10 +210,13 @@ module stripe_engine_ctl #(
 
     // The flag is exact in RMW_READ, where the members stay put, because it takes in the devices that
     // the completions mark lost in the same clock.
-    n.member_lost = (s.members & (s.lost | s.dev_lost | s.write_lost)) != '0;
+    n.member_lost = (s.members & (s.lost | s.dev_lost | s.out_of_retries)) != '0;
+    if ((s.members & s.out_of_retries) != '0) n.replan = 1'b1;
 
     // The retry counts change at most once in a few cycles, and each is compared long after it changes.
-    n.attempt_left = s.retries != s.retry_limit;
+    // An attempt that lost a member is always followed by one planned without it, even past the limit,
+    // so the count may pass the limit and is compared with less-than.
+    n.attempt_left = s.retries < s.retry_limit || s.replan;
     for (int d = 0; d < NDEV; d++) n.retry_left[d] = s.retry[d] != s.retry_limit;
 
     // INPUT REGISTERS
@@ -224,28 +227,32 @@ module stripe_engine_ctl #(
     n.done        = in.ch_done_valid & s.dev_busy;
     n.done_fail   = in.ch_done_fail;
     n.read_failed = (in.ch_done_valid & s.dev_busy & s.dev_read & in.ch_done_fail) != '0;
-    n.write_lost  = in.ch_done_valid & s.dev_busy & ~s.dev_read & in.ch_done_fail & ~s.retry_left;
+    n.out_of_retries = in.ch_done_valid & s.dev_busy & in.ch_done_fail & ~s.retry_left;
 
     // DEVICE COMPLETIONS
+    // Failed reads and writes share the device's count, and any transfer that ends well clears it. A
+    // device with a write left in a ring half takes no read, so a read cannot clear the count between
+    // the retries of a write.
     if (s.read_failed) n.bad_attempt = 1'b1;
 
     for (int d = 0; d < NDEV; d++)
       if (s.done[d]) begin
         n.dev_busy[d] = 1'b0;
-        if (!s.dev_read[d] && !s.done_fail[d]) begin
-          n.ctx[s.dev_half[d]].pending[d] = 1'b0;
-          n.retry[d]                      = 4'd0;
-        end else if (!s.dev_read[d] && s.retry_left[d]) begin
+        if (!s.done_fail[d]) begin
+          if (!s.dev_read[d]) n.ctx[s.dev_half[d]].pending[d] = 1'b0;
+          n.retry[d] = 4'd0;
+        end else if (s.retry_left[d]) begin
           n.retry[d]                = s.retry[d] + 4'd1;
-          pulse.stat_write_retry[d] = 1'b1;
+          pulse.stat_write_retry[d] = !s.dev_read[d];
         end
       end
 
     // A rebuild start hands its devices back, and the rebuild itself decides where they count as lost.
-    n.dev_lost = s.dev_lost & ~in.lost_clear;
+    // The first clock after a reset takes the lost devices kept through it.
+    n.dev_lost = s.running ? s.dev_lost & ~in.lost_clear : in.lost_kept;
 
     for (int d = 0; d < NDEV; d++)
-      if (s.write_lost[d]) begin
+      if (s.out_of_retries[d]) begin
         n.dev_lost[d]      = 1'b1;
         n.event_pending[d] = 1'b1;
         for (int g = 0; g < 2; g++)
@@ -507,10 +514,12 @@ module stripe_engine_ctl #(
             n.phase = s.bad_attempt ? SETTLE : RMW_PARITY;
           end else if (!s.bad_attempt) begin
             n.phase = s.solving ? SECTOR_SOLVE : SECTOR_SEND;
-          end else if (s.attempt_left && !s.member_lost) begin
+          end else if (s.attempt_left) begin
+            // A read that lost a member is planned again from START, whose clocks let the lost masks
+            // follow.
             n.retries     = s.retries + 4'd1;
             n.bad_attempt = 1'b0;
-            n.phase       = RMW_GATE;
+            n.phase       = s.member_lost ? START : RMW_GATE;
           end else begin
             n.fail  = 1'b1;
             n.phase = SECTOR_SEND;
@@ -751,6 +760,7 @@ module stripe_engine_ctl #(
       // registered flags again before the next attempt.
       ATTEMPT: begin
         n.lost_any          = 1'b0;
+        n.replan            = 1'b0;
         n.bad_attempt       = 1'b0;
         n.saw_mismatch      = 1'b0;
         n.saw_uncorrectable = 1'b0;
@@ -835,6 +845,7 @@ module stripe_engine_ctl #(
       SECTOR_START:
         if (s.step == 5'd0) begin
           n.bad_attempt       = 1'b0;
+          n.replan            = 1'b0;
           n.saw_uncorrectable = 1'b0;
           n.saw_mismatch      = 1'b0;
           n.retries           = 4'd0;
@@ -1008,6 +1019,7 @@ module stripe_engine_ctl #(
     o.bitmap_mark    = (s.sweep_op == OP_COPY || s.sweep_op == OP_LOSE) ? {16{s.skip_chunk}} : s.mark;
     o.bitmap_chunk   = s.chunk;
     o.dev_lost       = s.dev_lost;
+    o.lost_valid     = s.running;
     o.ring_read      = s.ring0;
     o.source_valid   = s.ring_valid[1];
     o.feed_valid     = s.ring_valid[3];
