@@ -122,30 +122,53 @@ module link_cmd
 
   tmr_vote #(.WIDTH($bits(cmd_state_t))) vote_state (.a(state_a), .b(state_b), .c(state_c), .y(voted));
 
-  // HELD HEADER WORDS
-  // Word 0 is kept as it left the FIFO decode, check bits included. Word 1 keeps arg1, or the
-  // grant address of a WRITE encoded in its place. Each register takes its own corrected value on
-  // every clock it is not loaded, so an upset is gone a clock later and the port fields come
-  // straight from the registers.
-  logic [71:0] head_q;
-  logic [39:0] arg_q;                         // check bits and data bits 31:0, bits 63:32 are zero
+  // HELD HEADER FIELDS
+  // The fields of word 0 and arg1, or the grant address of a WRITE, are held three times and
+  // voted where read, so an upset in one register is outvoted and cleared at the next load. The
+  // true register clears on the clock and the other two at once, so synthesis finds no two alike.
+  localparam int HEAD_BITS = 48;              // data bits 63:16 of header word 0
+
+  (* keep *) logic [HEAD_BITS-1:0] head_true, head_inverted, head_reset;
+  (* keep *) logic [31:0]          arg_true, arg_inverted, arg_reset;
+  logic [HEAD_BITS-1:0] head;
+  logic [31:0]          arg, arg_next;
+  logic                 arg_take;
+
+  assign arg_take = voted.arg_load || (voted.grant_wait && cm_grant_valid);
+  assign arg_next = voted.arg_load ? fifo_r_data[31:0] : {8'h00, cm_grant_addr};
+
+  always_ff @(posedge clk_core)
+    if (!rst_core_n) head_true <= '0;
+    else if (voted.head_load) head_true <= fifo_r_data[63:16];
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      head_inverted <= '1;
+      head_reset    <= '0;
+    end else if (voted.head_load) begin
+      head_inverted <= ~fifo_r_data[63:16];
+      head_reset    <= fifo_r_data[63:16];
+    end
+
+  always_ff @(posedge clk_core)
+    if (!rst_core_n) arg_true <= '0;
+    else if (arg_take) arg_true <= arg_next;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      arg_inverted <= '1;
+      arg_reset    <= '0;
+    end else if (arg_take) begin
+      arg_inverted <= ~arg_next;
+      arg_reset    <= arg_next;
+    end
+
+  tmr_vote #(.WIDTH(HEAD_BITS)) vote_head (.a(head_true), .b(~head_inverted), .c(head_reset), .y(head));
+  tmr_vote #(.WIDTH(32)) vote_arg (.a(arg_true), .b(~arg_inverted), .c(arg_reset), .y(arg));
+
   logic [15:0] frame_seq;
-  logic [71:0] head_fixed, arg_fixed;
 
-  assign head_fixed = secded_fix(head_q);
-  assign arg_fixed  = secded_fix({arg_q[39:32], 32'h0, arg_q[31:0]});
-
-  always_ff @(posedge clk_core) begin
-    head_q <= voted.head_load ? fifo_r_data : head_fixed;
-    if (voted.arg_load)
-      arg_q <= {fifo_r_data[71:64], fifo_r_data[31:0]};
-    else if (voted.grant_wait && cm_grant_valid)
-      arg_q <= {hr_pkg::secded_check({40'h0, cm_grant_addr}), 8'h00, cm_grant_addr};
-    else
-      arg_q <= {arg_fixed[71:64], arg_fixed[31:0]};
-  end
-
-  assign frame_seq = head_q[31:16];
+  assign frame_seq = head[15:0];
 
   // SEQUENCE COMPARE
   // The seq of the word on the FIFO output is compared once here with the voted E. A frame is
@@ -234,10 +257,11 @@ module link_cmd
     if (reg_resp_valid) resp_word <= hr_pkg::secded_encode({32'h0, reg_resp_rdata});
 
   // RETURN HEADER ENCODE
-  // READ_DATA and REG_DATA reuse the held word 0 and its check bits, with only the type byte and
-  // the flags changed, so those header fields stay covered from the RX FIFO to the return link.
+  // Every header word but the register read data passes one shared encoder. READ_DATA and REG_DATA
+  // take the held fields of word 0 with their own type byte.
   logic [7:0]  header_type;
   logic [31:0] header_arg1;
+  logic [63:0] header_data;
   logic [71:0] header_word;
 
   assign header_type = (voted.hdr_src == H_REG) ? T_REG_DATA : T_READ_DATA;
@@ -266,20 +290,18 @@ module link_cmd
       hdr_second = voted.phase == C_READ_DATA || voted.phase == C_REG_WAIT
                 || (voted.phase == C_GAP_EVENT && voted.step == 2'd2);
 
+  always_comb
+    if (hdr_second)
+      header_data = {32'h0, header_arg1};
+    else
+      case (voted.hdr_src)
+        H_EVENT: header_data = {24'h0, ev_code, 16'h0, 8'h00, T_EVENT};
+        H_GAP:   header_data = {24'h0, EV_SEQ_GAP, 16'h0, 8'h00, T_EVENT};
+        default: header_data = {head, 8'h00, header_type};
+      endcase
+
   always_ff @(posedge clk_core)
-    if (hdr_capture) begin
-      if (hdr_second && voted.hdr_src == H_REG)
-        header_word <= resp_word;
-      else if (hdr_second)
-        header_word <= hr_pkg::secded_encode({32'h0, header_arg1});
-      else
-        case (voted.hdr_src)
-          H_EVENT: header_word <= hr_pkg::secded_encode({24'h0, ev_code, 16'h0, 8'h00, T_EVENT});
-          H_GAP:   header_word <= hr_pkg::secded_encode({24'h0, EV_SEQ_GAP, 16'h0, 8'h00, T_EVENT});
-          default: header_word <= {head_q[71:64] ^ hr_pkg::secded_check({48'h0, head_q[15:8], head_q[7:0] ^ header_type}),
-                                   head_q[63:16], 8'h00, header_type};
-        endcase
-    end
+    if (hdr_capture) header_word <= (hdr_second && voted.hdr_src == H_REG) ? resp_word : hr_pkg::secded_encode(header_data);
 
   assign hdr_w_en   = voted.hdr_write;
   assign hdr_w_addr = voted.hdr_addr;
@@ -301,18 +323,18 @@ module link_cmd
   assign bundle_req    = voted.bundle_req;
   assign cm_req_valid  = voted.cm_req_valid;
   assign cm_req_op     = voted.cm_req_op;
-  assign cm_req_lba    = head_q[63:32];
+  assign cm_req_lba    = head[47:16];
   assign cm_req_seq    = frame_seq;
   assign cm_move_done  = voted.cm_move_done;
   assign cm_cancel     = voted.cm_cancel;
   assign sd_req_valid  = voted.sd_req_valid;
   assign sd_req_write  = 1'b1;
-  assign sd_req_addr   = arg_q[23:0];
+  assign sd_req_addr   = arg[23:0];
   assign sd_req_bursts = 8'd7;
   assign reg_req_valid = voted.reg_req_valid;
   assign reg_req_write = voted.reg_req_write;
-  assign reg_req_addr  = head_q[47:32];
-  assign reg_req_wdata = arg_q[31:0];
+  assign reg_req_addr  = head[31:16];
+  assign reg_req_wdata = arg;
   assign reg_req_seq   = frame_seq;
   assign ev_ready      = voted.ev_ready;
   assign link_up       = voted.link_up;

@@ -68,18 +68,6 @@ package link_pkg;
     return |(low_hit & (16'd1 << value[7:4]));
   endfunction
 
-  // SECDED SCRUB
-  // Correction of a held word back into its own register. Every flip is an exact syndrome compare,
-  // because the check-bit test of the shared decode counts ones and maps to a carry chain.
-  function automatic logic [71:0] secded_fix(input logic [71:0] w);
-    logic [7:0] syndrome;
-    logic [71:0] flip;
-    syndrome = hr_pkg::secded_syndrome(w);
-    for (int k = 0; k < 64; k++) flip[k] = syndrome == hr_pkg::H_COL[k];
-    for (int j = 0; j < 8; j++) flip[64 + j] = syndrome == 8'(1 << j);
-    return w ^ flip;
-  endfunction
-
   // RX CONTROL
   typedef enum logic [1:0] {RX_HUNT, RX_HEADER, RX_PAYLOAD, RX_PCRC} rx_phase_t;
 
