@@ -171,7 +171,8 @@ module link_cmd
   assign frame_seq = head[15:0];
 
   // SEQUENCE COMPARE
-  // The seq of the word on the FIFO output is compared once here with the voted E. A frame is
+  // The seq of the word on the FIFO output is compared once here with the voted E, and the next E
+  // is formed here for the copies, which only select it. A frame is
   // behind E when (E - seq) mod 65536 is 1 to 32768, which is bit 15 of seq - E.
   logic [15:0] distance;
 
@@ -196,7 +197,7 @@ module link_cmd
     in.fifo_pending   = fifo_r_data[8];
     in.fifo_equal     = distance == 16'd0;
     in.fifo_back      = distance[15];
-    in.frame_seq      = frame_seq;
+    in.expected_load  = (voted.phase == C_DECIDE) ? frame_seq : voted.expected + 16'd1;
     in.fifo_double    = fifo_r_double;
     in.cm_req_ready   = cm_req_ready;
     in.cm_grant_valid = cm_grant_valid;
@@ -229,11 +230,12 @@ module link_cmd
     else if (ctl.bundle_load) bundle_q <= bundle_next;
 
   // ERROR COUNTS
-  // Edges of the error toggles and the RX FIFO read flags only feed the counters, so these
-  // registers are single. The pulses leave a clock after the event.
+  // Edges of the error toggles, the RX FIFO read flags and the copies' count pulses only feed the
+  // counters, so these registers are single. The pulses leave a clock after the event.
   logic [NTOGGLE-1:0] toggle_last, toggle_edge;
   logic [1:0]         read_pipe;
   logic               count_single, count_double;
+  cmd_count_t         count_q;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
@@ -242,12 +244,14 @@ module link_cmd
       read_pipe    <= '0;
       count_single <= 1'b0;
       count_double <= 1'b0;
+      count_q      <= '0;
     end else begin
       toggle_last  <= toggles_sync;
       toggle_edge  <= toggles_sync ^ toggle_last;
       read_pipe    <= {read_pipe[0], ctl.fifo_r_en};
       count_single <= (fifo_r_single && read_pipe[1]) || fifo_scrub_single;
       count_double <= (fifo_r_double && read_pipe[1]) || fifo_scrub_double;
+      count_q      <= ctl.count;
     end
 
   // REGISTER READ DATA
@@ -343,8 +347,8 @@ module link_cmd
   assign locked_status = voted.locked_status;
 
   // Scrub results are voted inside the RAM wrapper and join the read counts here.
-  assign count_pulse = {voted.count.clock_loss, toggle_edge, count_double, count_single,
-                        voted.count.cancel, voted.count.gap, voted.count.header_bad, voted.count.ahead,
-                        voted.count.replay, voted.count.down, voted.count.frame};
+  assign count_pulse = {count_q.clock_loss, toggle_edge, count_double, count_single,
+                        count_q.cancel, count_q.gap, count_q.header_bad, count_q.ahead,
+                        count_q.replay, count_q.down, count_q.frame};
 
 endmodule

@@ -57,7 +57,6 @@ module link_cmd_ctl
     next.cm_move_done = 1'b0;
     next.head_load  = 1'b0;
     next.arg_load   = 1'b0;
-    next.count      = '0;
     out             = '0;
 
     // RX FIFO READS
@@ -134,8 +133,8 @@ module link_cmd_ctl
 
       C_DECIDE: begin
         // The adopt decision is registered a clock ahead, so the decoded seq meets only the E select.
-        if (state_vote.adopt && !draining) next.expected = in.frame_seq;
-        next.count.frame = 1'b1;
+        if (state_vote.adopt && !draining) next.expected = in.expected_load;
+        out.count.frame = 1'b1;
         next.execute    = 1'b0;
         next.done_seen  = 1'b0;
         next.cancel     = 1'b0;
@@ -143,22 +142,22 @@ module link_cmd_ctl
         if (draining) begin
           // A frame not yet requested is dropped, because the FIFO is treated as empty.
         end else if (state_vote.frame_bad) begin
-          next.count.header_bad = 1'b1;
+          out.count.header_bad = 1'b1;
         end else if (state_vote.kind == K_SYNC) begin
 
           next.seq_valid = 1'b1;
           next.link_up   = 1'b1;
           if (sync_gap) begin
-            next.count.gap = 1'b1;
+            out.count.gap = 1'b1;
             next.phase    = C_GAP_EVENT;
             next.step     = 2'd0;
           end
         end else if (!state_vote.link_up) begin
-          next.count.down = 1'b1;
+          out.count.down = 1'b1;
         end else if (state_vote.seq_back) begin
-          next.count.replay = 1'b1;
+          out.count.replay = 1'b1;
         end else if (!state_vote.seq_equal) begin
-          next.count.ahead = 1'b1;
+          out.count.ahead = 1'b1;
         end else begin
           next.execute = 1'b1;
           case (state_vote.kind)
@@ -166,14 +165,14 @@ module link_cmd_ctl
             K_READ: begin
               next.phase = reserve_room ? C_CM_REQ : C_DECIDE;
               next.reserved = reserve_room;
-              next.count.frame = reserve_room;
+              out.count.frame = reserve_room;
             end
             K_REG_WRITE: next.phase = C_REG_REQ;
             K_REG_READ: begin
               next.hdr_src = H_REG;
               next.phase = reserve_room ? C_REG_REQ : C_DECIDE;
               next.reserved = reserve_room;
-              next.count.frame = reserve_room;
+              out.count.frame = reserve_room;
             end
             default: next.execute = 1'b0;
           endcase
@@ -187,7 +186,7 @@ module link_cmd_ctl
         if (in.cm_req_ready) begin
           next.phase = C_CM_WAIT;
         end else if (draining) begin
-          next.count.cancel = 1'b1;
+          out.count.cancel = 1'b1;
           next.execute  = 1'b0;
           next.reserved = 1'b0;
           next.phase    = C_FINISH;
@@ -198,7 +197,7 @@ module link_cmd_ctl
       C_CM_WAIT: begin
         if (draining) next.cancel = 1'b1;
         if (in.cm_grant_valid && draining && state_vote.kind == K_READ) begin
-          next.count.cancel = 1'b1;
+          out.count.cancel = 1'b1;
           next.cancel    = 1'b0;
           next.execute   = 1'b0;
           next.reserved  = 1'b0;
@@ -214,7 +213,7 @@ module link_cmd_ctl
             default: next.phase = C_DONE_WAIT;
           endcase
         end else if (in.cm_cancel_ack && state_vote.cancel) begin
-          next.count.cancel = 1'b1;
+          out.count.cancel = 1'b1;
           next.cancel   = 1'b0;
           next.execute  = 1'b0;
           next.reserved = 1'b0;
@@ -247,7 +246,7 @@ module link_cmd_ctl
         out.ret_w_en   = in.rd_valid && !draining;
         out.ret_w_addr = {data_slot, state_vote.word[5:0]};
         if (draining) begin
-          next.count.cancel = 1'b1;
+          out.count.cancel = 1'b1;
           next.execute   = 1'b0;
           next.reserved  = 1'b0;
           next.read_owed = !in.cm_done_valid;
@@ -318,7 +317,7 @@ module link_cmd_ctl
       C_FINISH: begin
         next.phase    = C_IDLE;
         next.rd_gray  = hr_pkg::bin2gray4(rd_count + 4'd1);
-        if (state_vote.execute) next.expected = state_vote.expected + 16'd1;
+        if (state_vote.execute) next.expected = in.expected_load;
       end
 
       default: next.phase = C_IDLE;
@@ -339,7 +338,7 @@ module link_cmd_ctl
     // ERROR COUNTS
     next.ret_read     = in.ret_read;
     next.clock_last   = in.clock_ok;
-    next.count.clock_loss = state_vote.clock_last && !in.clock_ok;
+    out.count.clock_loss = state_vote.clock_last && !in.clock_ok;
 
     // PORT REGISTERS
     // Every output toward another unit is a register of the copy, decoded from the next state and

@@ -90,7 +90,6 @@ package link_pkg;
     logic       crc32_step;
     logic       pcrc_shift;
     logic       w_pending;       // word completed last clock, written now
-    logic       w_half;
     logic [6:0] w_index;
   } rx_state_t;
 
@@ -257,7 +256,6 @@ package link_pkg;
     logic         reg_req_write;
     logic         ev_ready;
     logic         locked_status;
-    cmd_count_t   count;
   } cmd_state_t;
 
   typedef struct packed {
@@ -271,7 +269,7 @@ package link_pkg;
     logic         fifo_equal;        // its seq equals E
     logic         fifo_back;         // its seq is behind E
     logic         fifo_double;
-    logic [15:0]  frame_seq;         // decoded from the held header word
+    logic [15:0]  expected_load;     // seq of the held header at C_DECIDE, else E + 1
     logic         cm_req_ready;
     logic         cm_grant_valid;
     logic         cm_done_valid;
@@ -294,6 +292,7 @@ package link_pkg;
     logic         ret_w_en;
     logic [8:0]   ret_w_addr;
     logic         bundle_load;       // reload the ACK bundle this clock
+    cmd_count_t   count;             // count pulses, registered once by the parent
   } cmd_out_t;
 
 endpackage

@@ -142,20 +142,31 @@ module link_rx
 
   // WORD ASSEMBLY
   // Data bits and check bits are both formed from byte_q, so an upset in either register
-  // after it is a single error in the stored word and an upset in byte_q fails a CRC.
-  logic [63:0] data_shift;
-  logic [7:0]  check_byte, check_acc;
+  // after it is a single error in the stored word and an upset in byte_q fails a CRC. Each byte
+  // goes to the lane of its position, so header word 1 lands in lanes 0 to 3. Lanes 4 to 7 clear
+  // on every word write, which gives that word its zero upper half.
+  logic [7:0][7:0] data_lanes;
+  logic [7:0]      check_byte, check_acc;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    if (lane < 4) begin : g_low
+      always_ff @(posedge clk_rx)
+        if (ctl.word_step && voted.count[2:0] == 3'(lane)) data_lanes[lane] <= byte_q;
+    end else begin : g_high
+      always_ff @(posedge clk_rx)
+        if (voted.w_pending)                                    data_lanes[lane] <= 8'h00;
+        else if (ctl.word_step && voted.count[2:0] == 3'(lane)) data_lanes[lane] <= byte_q;
+    end
+  end
 
   always_ff @(posedge clk_rx) begin
-    if (ctl.word_step) data_shift <= {byte_q, data_shift[63:8]};
     check_byte <= secded_byte_check(byte_q, voted.count[2:0]);
     if (voted.acc_step) check_acc <= voted.acc_first ? check_byte : check_acc ^ check_byte;
   end
 
   assign w_en   = voted.w_pending;
   assign w_addr = ctl.w_addr;
-  assign w_data = voted.w_half ? {check_acc ^ check_byte, 32'h0, data_shift[63:32]}
-                                : {check_acc ^ check_byte, data_shift};
+  assign w_data = {check_acc ^ check_byte, data_lanes};
 
   // FLAGS TO CONTROL
   always_comb begin

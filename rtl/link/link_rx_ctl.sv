@@ -50,7 +50,6 @@ module link_rx_ctl
     next.acc_step  = state_vote.crc16_step || state_vote.crc32_step;
     next.acc_first = state_vote.count[2:0] == 3'd0;
     next.w_pending = state_vote.locked && state_vote.slot_ok && (header_word || payload_word);
-    next.w_half    = state_vote.phase == RX_HEADER && state_vote.count[3];
     next.w_index   = word_index;
 
     // TRAINING
