@@ -22,23 +22,36 @@ module link_clkmon #(
   sync_tmr #(.WIDTH(4)) sync_count (.clk(clk_core), .rst_n(rst_core_n), .d(wr_gray), .q(wr_gray_sync));
 
   // CONTROL COPIES
-  clkmon_state_t state_a, state_b, state_c;
+  // The counts are stepped once here from the voted state, and the copies only select the result.
+  clkmon_state_t state_a, state_b, state_c, voted;
+  logic [7:0]    quiet_next;
+  logic [9:0]    alive_next;
+  logic          silent, alive_full;
 
-  link_clkmon_ctl #(.DOWN_CLOCKS(DOWN_CLOCKS), .UP_CLOCKS(UP_CLOCKS)) copy_a (
+  tmr_vote #(.WIDTH($bits(clkmon_state_t))) vote_state (.a(state_a), .b(state_b), .c(state_c), .y(voted));
+
+  assign quiet_next = voted.quiet + 8'd1;
+  assign silent     = voted.quiet == 8'(DOWN_CLOCKS);
+  assign alive_next = voted.alive + 10'd1;
+  assign alive_full = voted.alive == 10'(UP_CLOCKS - 1);
+
+  link_clkmon_ctl copy_a (
     .clk(clk_core), .rst_n(rst_core_n), .state_other0(state_b), .state_other1(state_c), .state_q(state_a),
-    .toggle(toggle_sync), .reset_request, .reader_idle, .wr_gray(wr_gray_sync)
+    .toggle(toggle_sync), .reset_request, .reader_idle, .wr_gray(wr_gray_sync),
+    .quiet_next, .silent, .alive_next, .alive_full
   );
-  link_clkmon_ctl #(.DOWN_CLOCKS(DOWN_CLOCKS), .UP_CLOCKS(UP_CLOCKS)) copy_b (
+  link_clkmon_ctl copy_b (
     .clk(clk_core), .rst_n(rst_core_n), .state_other0(state_a), .state_other1(state_c), .state_q(state_b),
-    .toggle(toggle_sync), .reset_request, .reader_idle, .wr_gray(wr_gray_sync)
+    .toggle(toggle_sync), .reset_request, .reader_idle, .wr_gray(wr_gray_sync),
+    .quiet_next, .silent, .alive_next, .alive_full
   );
-  link_clkmon_ctl #(.DOWN_CLOCKS(DOWN_CLOCKS), .UP_CLOCKS(UP_CLOCKS)) copy_c (
+  link_clkmon_ctl copy_c (
     .clk(clk_core), .rst_n(rst_core_n), .state_other0(state_a), .state_other1(state_b), .state_q(state_c),
-    .toggle(toggle_sync), .reset_request, .reader_idle, .wr_gray(wr_gray_sync)
+    .toggle(toggle_sync), .reset_request, .reader_idle, .wr_gray(wr_gray_sync),
+    .quiet_next, .silent, .alive_next, .alive_full
   );
 
-  // Both outputs are state bits of the copies and are voted here from the three registers.
-  tmr_vote #(.WIDTH(2)) vote_out (.a({state_a.run, state_a.up}), .b({state_b.run, state_b.up}),
-                                  .c({state_c.run, state_c.up}), .y({rx_run, clock_ok}));
+  assign rx_run   = voted.run;
+  assign clock_ok = voted.up;
 
 endmodule

@@ -2,10 +2,7 @@
 (* keep_hierarchy *)
 module link_clkmon_ctl
   import link_pkg::*;
-#(
-  parameter int DOWN_CLOCKS = 180,
-  parameter int UP_CLOCKS   = 900
-) (
+(
   input  logic          clk,
   input  logic          rst_n,
   input  clkmon_state_t state_other0,
@@ -14,7 +11,11 @@ module link_clkmon_ctl
   input  logic          toggle,          // synchronized rx clock toggle
   input  logic          reset_request,   // software rx reset, taken as a clock loss
   input  logic          reader_idle,     // core reader stopped with its count at zero
-  input  logic [3:0]    wr_gray          // synchronized committed count
+  input  logic [3:0]    wr_gray,         // synchronized committed count
+  input  logic [7:0]    quiet_next,      // counts one step on, formed from the voted state
+  input  logic          silent,
+  input  logic [9:0]    alive_next,
+  input  logic          alive_full
 );
 
   clkmon_state_t state_vote, next;
@@ -23,10 +24,9 @@ module link_clkmon_ctl
     .a(state_q), .b(state_other0), .c(state_other1), .y(state_vote)
   );
 
-  logic edge_seen, silent, drop;
+  logic edge_seen, drop;
 
   assign edge_seen = toggle != state_vote.toggle_last;
-  assign silent    = state_vote.quiet == 8'(DOWN_CLOCKS);
   assign drop      = silent || reset_request;
 
   always_comb begin
@@ -35,17 +35,17 @@ module link_clkmon_ctl
 
     // EDGE WATCH
     if (edge_seen)    next.quiet = 8'd0;
-    else if (!silent) next.quiet = state_vote.quiet + 8'd1;
+    else if (!silent) next.quiet = quiet_next;
 
     case (state_vote.phase)
       CM_HELD:
         if (drop) begin
           next.alive = 10'd0;
-        end else if (state_vote.alive == 10'(UP_CLOCKS - 1)) begin
+        end else if (alive_full) begin
           next.phase      = CM_RELEASE;
           next.zero_reads = 2'd0;
         end else begin
-          next.alive = state_vote.alive + 10'd1;
+          next.alive = alive_next;
         end
 
       CM_RELEASE:

@@ -102,6 +102,11 @@ package link_pkg;
     logic       hcrc_ok;
     logic       pcrc_ok;
     logic [3:0] rd_count;
+    logic [8:0] count_next;        // formed from the voted state
+    logic [5:0] train_next;
+    logic       train_full;
+    logic [3:0] wr_gray_next;
+    logic       slot_free;
   } rx_in_t;
 
   // Outputs that are plain state bits are voted from the copies' registers by the parent.
@@ -175,6 +180,12 @@ package link_pkg;
     logic        bundle_req;       // synchronized core toggle
     logic        bundle_differs;   // core bundle differs from the one held here
     logic        frame_payload;    // loaded header is READ_DATA
+    logic [8:0]  count_next;       // counts one step on, formed from the voted state
+    logic [3:0]  pick_ahead;
+    logic [7:0]  timer_next;       // wraps to zero at the repeat
+    logic        timer_end;
+    logic [5:0]  read_word_next;
+    logic [3:0]  rd_gray_next;
   } tx_in_t;
 
   // Outputs that are plain state bits are voted from the copies' registers by the parent.

@@ -169,6 +169,11 @@ module link_rx
   assign w_data = {check_acc ^ check_byte, data_lanes};
 
   // FLAGS TO CONTROL
+  // Counts are stepped once here from the voted state, and the copies only select the result.
+  logic [3:0] wr_count;
+
+  assign wr_count = hr_pkg::gray2bin4(voted.wr_gray);
+
   always_comb begin
     in.train_normal_ok = train_normal_ok;
     in.train_slip_ok   = train_slip_ok;
@@ -178,6 +183,11 @@ module link_rx
     in.hcrc_ok         = hcrc_ok;
     in.pcrc_ok         = pcrc_ok;
     in.rd_count        = hr_pkg::gray2bin4(rd_gray_sync);
+    in.count_next      = voted.count + 9'd1;
+    in.train_next      = voted.train + 6'd1;
+    in.train_full      = &voted.train;
+    in.wr_gray_next    = hr_pkg::bin2gray4(wr_count + 4'd1);
+    in.slot_free       = 4'(wr_count - voted.rd_count) < 4'd8;
   end
 
   // ERROR TOGGLES

@@ -18,7 +18,6 @@ module link_rx_ctl
     .a(state_q), .b(state_other0), .c(state_other1), .y(state_vote)
   );
 
-  logic       slot_free;
   logic       header_word, payload_word, header_good, frame_good;
   logic       hcrc_error, pcrc_error, overflow, candidate_ok, other_ok;
   logic [3:0] wr_count;
@@ -27,7 +26,6 @@ module link_rx_ctl
   assign wr_count     = hr_pkg::gray2bin4(state_vote.wr_gray);
   assign candidate_ok = state_vote.align ? in.train_slip_ok : in.train_normal_ok;
   assign other_ok     = state_vote.align ? in.train_normal_ok : in.train_slip_ok;
-  assign slot_free    = 4'(wr_count - state_vote.rd_count) < 4'd8;
   assign header_word  = state_vote.phase == RX_HEADER && (state_vote.count == 9'd7 || state_vote.count == 9'd11);
   assign payload_word = state_vote.phase == RX_PAYLOAD && state_vote.count[2:0] == 3'd7;
   assign word_index   = (state_vote.phase == RX_HEADER) ? {6'd0, state_vote.count[3]}
@@ -57,8 +55,8 @@ module link_rx_ctl
     // restarts at the other alignment when that one follows and the candidate does not.
     if (!state_vote.locked) begin
       if (candidate_ok) begin
-        next.train = state_vote.train + 6'd1;
-        if (state_vote.train == 6'd63) next.locked = 1'b1;
+        next.train = in.train_next;
+        if (in.train_full) next.locked = 1'b1;
       end else begin
         next.train = {5'd0, other_ok};
         next.align = state_vote.align ^ other_ok;
@@ -67,13 +65,13 @@ module link_rx_ctl
 
     // FRAME PARSE
     if (state_vote.locked) begin
-      next.count = state_vote.count + 9'd1;
+      next.count = in.count_next;
       case (state_vote.phase)
         RX_HUNT:
           if (in.sof) begin
             next.phase   = RX_HEADER;
             next.count   = 9'd0;
-            next.slot_ok = slot_free;
+            next.slot_ok = in.slot_free;
           end
 
         RX_HEADER: begin
@@ -114,7 +112,7 @@ module link_rx_ctl
 
       // COMMIT
       if (frame_good) begin
-        if (state_vote.slot_ok) next.wr_gray = hr_pkg::bin2gray4(wr_count + 4'd1);
+        if (state_vote.slot_ok) next.wr_gray = in.wr_gray_next;
         else                    overflow     = 1'b1;
       end
     end

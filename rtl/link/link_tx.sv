@@ -298,11 +298,18 @@ module link_tx
     end
 
   // FLAGS TO CONTROL
+  // Counts are stepped once here from the voted state, and the copies only select the result.
   always_comb begin
     in.committed      = committed_sync;
     in.bundle_req     = req_sync;
     in.bundle_differs = bundle != bundle_held;
     in.frame_payload  = header_fixed0[7:0] == T_READ_DATA;
+    in.count_next     = voted.count + 9'd1;
+    in.pick_ahead     = voted.count[3:0] + 4'd2;
+    in.timer_end      = voted.timer == 8'(REPEAT_CLOCKS - 1);
+    in.timer_next     = in.timer_end ? 8'd0 : voted.timer + 8'd1;
+    in.read_word_next = voted.read_word + 6'd1;
+    in.rd_gray_next   = hr_pkg::bin2gray4(hr_pkg::gray2bin4(voted.rd_gray) + 4'd1);
   end
 
   // The error toggles only feed the counts, so they are single registers.

@@ -20,11 +20,7 @@ module link_tx_ctl
     .a(state_q), .b(state_other0), .c(state_other1), .y(state_vote)
   );
 
-  logic       boundary, advance, start, frame_end, take;
-  logic [3:0] rd_count, rd_count_next;
-
-  assign rd_count      = hr_pkg::gray2bin4(state_vote.rd_gray);
-  assign rd_count_next = rd_count + 4'd1;
+  logic boundary, advance, start, frame_end, take;
 
   // PHASE END
   // The end-of-phase test is registered on the first clock of a byte and used on the second, so
@@ -73,12 +69,8 @@ module link_tx_ctl
     end
 
     // REPEAT TIMER
-    if (state_vote.timer == 8'(REPEAT_CLOCKS - 1)) begin
-      next.timer      = 8'd0;
-      next.repeat_due = 1'b1;
-    end else begin
-      next.timer = state_vote.timer + 8'd1;
-    end
+    next.timer = in.timer_next;
+    if (in.timer_end) next.repeat_due = 1'b1;
 
     // RAM READ PIPE
     next.capture_pipe = {state_vote.capture_pipe[1:0], state_vote.r_en};
@@ -89,12 +81,12 @@ module link_tx_ctl
       // reaches 9 here.
       next.half = 1'b0;
       if (!state_vote.count[3]) begin
-        next.count = state_vote.count + 9'd1;
+        next.count = in.count_next;
       end else if (!state_vote.count[0]) begin
         next.count  = 9'd9;
         next.target = state_vote.committed;
       end else if (state_vote.rd_gray != state_vote.target) begin
-        next.rd_gray = hr_pkg::bin2gray4(rd_count_next);
+        next.rd_gray = in.rd_gray_next;
       end else begin
         next.phase = TX_IDLE;
         next.count = 9'd0;
@@ -104,7 +96,7 @@ module link_tx_ctl
       if (advance)
         next.count = 9'd0;
       else if (!(state_vote.phase == TX_IDLE && state_vote.last))
-        next.count = state_vote.count + 9'd1;
+        next.count = in.count_next;
       next.crc16_pending = state_vote.phase == TX_HEADER;
       next.crc32_pending = state_vote.phase == TX_PAYLOAD;
 
@@ -130,7 +122,7 @@ module link_tx_ctl
           default:    next.phase = TX_IDLE;
         endcase
 
-      if (frame_end && !state_vote.ack_frame) next.rd_gray = hr_pkg::bin2gray4(rd_count_next);
+      if (frame_end && !state_vote.ack_frame) next.rd_gray = in.rd_gray_next;
 
       // NEXT BYTE PICK
       // The datapath picks the byte of the following slot during this one, so the pick fields
@@ -139,7 +131,7 @@ module link_tx_ctl
       // word register takes the new word only at the end of that first slot. The fields are
       // used only from the last SOF byte to the end of the payload.
       if (state_vote.phase == TX_HEADER || state_vote.phase == TX_PAYLOAD)
-        next.pick = state_vote.count[3:0] + 4'd2;
+        next.pick = in.pick_ahead;
       else
         next.pick = {3'b000, state_vote.count[0] && (state_vote.phase == TX_HCRC || state_vote.count[1])};
       next.pick_payload = state_vote.phase == TX_HCRC || state_vote.phase == TX_PAYLOAD;
@@ -154,7 +146,7 @@ module link_tx_ctl
               || (state_vote.phase == TX_PAYLOAD && state_vote.count[2:0] == 3'd7
                   && state_vote.count[8:4] != 5'h1F));
     if (state_vote.phase == TX_LOAD) next.read_word = 6'd0;
-    else if (state_vote.r_en)        next.read_word = state_vote.read_word + 6'd1;
+    else if (state_vote.r_en)        next.read_word = in.read_word_next;
 
     // DATAPATH STROBES
     case (next.phase)
