@@ -179,6 +179,17 @@ module link_cmd
   assign distance = fifo_r_data[31:16] - voted.expected;
 
   // FLAGS TO CONTROL
+  // A READ keeps one return slot reserved from its request to its last word, and an event header
+  // written meanwhile takes the slot after it. A header word is encoded into a register and written
+  // a clock later, and its frame commits with the last word, so a commit can be pending for one clock.
+  logic [3:0] rd_count, ret_count, ret_used;
+  logic       ret_pending;
+
+  assign rd_count    = hr_pkg::gray2bin4(voted.rd_gray);
+  assign ret_count   = hr_pkg::gray2bin4(voted.ret_gray);
+  assign ret_used    = ret_count - voted.ret_read;
+  assign ret_pending = voted.event_step != 2'd0 || voted.hdr_commit;
+
   always_comb begin
     in.committed      = rx_wr_gray_sync;
     in.ret_read       = hr_pkg::gray2bin4(ret_rd_sync);
@@ -198,6 +209,15 @@ module link_cmd
     in.fifo_equal     = distance == 16'd0;
     in.fifo_back      = distance[15];
     in.expected_load  = (voted.phase == C_DECIDE) ? frame_seq : voted.expected + 16'd1;
+    in.rd_slot        = rd_count[2:0];
+    in.rd_gray_next   = hr_pkg::bin2gray4(rd_count + 4'd1);
+    in.ret_slot       = ret_count[2:0];
+    in.ret_gray_next  = hr_pkg::bin2gray4(ret_count + 4'd1);
+    in.data_slot      = 3'(ret_count + {3'd0, ret_pending});
+    in.ret_free       = ret_used < 4'd8;
+    in.event_room     = 4'(ret_used + {3'd0, voted.hdr_commit} + {3'd0, voted.reserved}) < 4'd8;
+    in.reserve_room   = 4'(ret_used + {3'd0, ret_pending}) < 4'd8;
+    in.word_next      = voted.word + 7'd1;
     in.fifo_double    = fifo_r_double;
     in.cm_req_ready   = cm_req_ready;
     in.cm_grant_valid = cm_grant_valid;

@@ -19,22 +19,11 @@ module link_cmd_ctl
   );
 
   // RETURN FIFO SPACE
-  // A READ keeps one slot reserved from its request to its last word, and an event header
-  // written meanwhile takes the slot after it.
-  logic [3:0] rd_count, ret_count, ret_used;
-  logic       event_busy, event_room, reserve_room, pending;
-  logic [2:0] data_slot;
+  // Slot counts and room are formed by the parent from the voted state.
+  logic event_busy, pending;
 
-  assign rd_count     = hr_pkg::gray2bin4(state_vote.rd_gray);
-  assign ret_count    = hr_pkg::gray2bin4(state_vote.ret_gray);
-  assign ret_used     = ret_count - state_vote.ret_read;
-  // A header word is encoded into a register and written one clock later, and its frame
-  // commits with the last word, so a commit can be pending for one clock.
-  assign event_busy   = state_vote.event_step != 2'd0;
-  assign pending      = event_busy || state_vote.hdr_commit;
-  assign event_room   = 4'(ret_used + {3'd0, state_vote.hdr_commit} + {3'd0, state_vote.reserved}) < 4'd8;
-  assign reserve_room = 4'(ret_used + {3'd0, pending}) < 4'd8;
-  assign data_slot    = 3'(ret_count + {3'd0, pending});
+  assign event_busy = state_vote.event_step != 2'd0;
+  assign pending    = event_busy || state_vote.hdr_commit;
 
   // SEQUENCE CHECKS
   logic seq_ahead, sync_adopt, sync_gap;
@@ -62,7 +51,7 @@ module link_cmd_ctl
     // RX FIFO READS
     // Slot words 2..65 follow the SDRAM pulls, so each word reaches sd_wr_data two clocks later.
     out.fifo_r_en   = state_vote.header_read || (state_vote.moving && in.sd_wr_pull);
-    out.fifo_r_addr = {rd_count[2:0], state_vote.word};
+    out.fifo_r_addr = {in.rd_slot, state_vote.word};
 
     // EVENT HEADERS
     // After a reset no event is taken until the return link has answered a bundle, because a frame
@@ -71,7 +60,7 @@ module link_cmd_ctl
     // sweep ends, and the sweep can wait for this link to take a SECTOR_LOST.
     case (state_vote.event_step)
       2'd0:
-        if (in.ev_valid && event_room && state_vote.tx_started
+        if (in.ev_valid && in.event_room && state_vote.tx_started
             && (state_vote.phase == C_IDLE || state_vote.phase == C_CM_REQ || state_vote.phase == C_CM_WAIT)
             && !(state_vote.phase == C_CM_WAIT && in.cm_grant_valid)) begin
           next.event_step = 2'd1;
@@ -79,12 +68,12 @@ module link_cmd_ctl
         end
       2'd1: begin
         next.hdr_write   = 1'b1;
-        next.hdr_addr    = {ret_count[2:0], 1'b0};
+        next.hdr_addr    = {in.ret_slot, 1'b0};
         next.event_step  = 2'd2;
       end
       default: begin
         next.hdr_write   = 1'b1;
-        next.hdr_addr    = {ret_count[2:0], 1'b1};
+        next.hdr_addr    = {in.ret_slot, 1'b1};
         next.hdr_commit  = 1'b1;
         next.event_step  = 2'd0;
       end
@@ -163,16 +152,16 @@ module link_cmd_ctl
           case (state_vote.kind)
             K_WRITE, K_FLUSH: next.phase = C_CM_REQ;
             K_READ: begin
-              next.phase = reserve_room ? C_CM_REQ : C_DECIDE;
-              next.reserved = reserve_room;
-              out.count.frame = reserve_room;
+              next.phase = in.reserve_room ? C_CM_REQ : C_DECIDE;
+              next.reserved = in.reserve_room;
+              out.count.frame = in.reserve_room;
             end
             K_REG_WRITE: next.phase = C_REG_REQ;
             K_REG_READ: begin
               next.hdr_src = H_REG;
-              next.phase = reserve_room ? C_REG_REQ : C_DECIDE;
-              next.reserved = reserve_room;
-              out.count.frame = reserve_room;
+              next.phase = in.reserve_room ? C_REG_REQ : C_DECIDE;
+              next.reserved = in.reserve_room;
+              out.count.frame = in.reserve_room;
             end
             default: next.execute = 1'b0;
           endcase
@@ -230,7 +219,7 @@ module link_cmd_ctl
         end
 
       C_SD_MOVE: begin
-        if (in.sd_wr_pull) next.word = state_vote.word + 7'd1;
+        if (in.sd_wr_pull) next.word = in.word_next;
         if (in.sd_wr_done) begin
           next.cm_move_done = 1'b1;
           next.moving      = 1'b0;
@@ -244,7 +233,7 @@ module link_cmd_ctl
       C_READ_DATA: begin
         if (!event_busy) next.hdr_src = H_READ;
         out.ret_w_en   = in.rd_valid && !draining;
-        out.ret_w_addr = {data_slot, state_vote.word[5:0]};
+        out.ret_w_addr = {in.data_slot, state_vote.word[5:0]};
         if (draining) begin
           out.count.cancel = 1'b1;
           next.execute   = 1'b0;
@@ -252,11 +241,11 @@ module link_cmd_ctl
           next.read_owed = !in.cm_done_valid;
           next.phase     = C_FINISH;
         end else if (in.rd_valid) begin
-          next.word        = state_vote.word + 7'd1;
+          next.word        = in.word_next;
           next.read_status = state_vote.read_status || in.rd_status;
           if (in.rd_last) begin
             next.hdr_write   = 1'b1;
-            next.hdr_addr    = {data_slot, 1'b1};
+            next.hdr_addr    = {in.data_slot, 1'b1};
             next.phase     = C_READ_HEADER;
           end
         end
@@ -264,7 +253,7 @@ module link_cmd_ctl
 
       C_READ_HEADER: begin
         next.hdr_write   = 1'b1;
-        next.hdr_addr    = {ret_count[2:0], 1'b0};
+        next.hdr_addr    = {in.ret_slot, 1'b0};
         next.hdr_commit = 1'b1;
         next.reserved  = 1'b0;
         next.phase     = (state_vote.done_seen || in.cm_done_valid) ? C_FINISH : C_DONE_WAIT;
@@ -280,7 +269,7 @@ module link_cmd_ctl
       C_REG_WAIT:
         if (state_vote.step != 2'd0) begin
           next.hdr_write   = 1'b1;
-          next.hdr_addr    = {ret_count[2:0], 1'b1};
+          next.hdr_addr    = {in.ret_slot, 1'b1};
           next.phase     = C_REG_HEADER;
         end else if (in.reg_resp_valid) begin
           next.step = 2'd1;
@@ -288,7 +277,7 @@ module link_cmd_ctl
 
       C_REG_HEADER: begin
         next.hdr_write   = 1'b1;
-        next.hdr_addr    = {ret_count[2:0], 1'b0};
+        next.hdr_addr    = {in.ret_slot, 1'b0};
         next.hdr_commit = 1'b1;
         next.reserved  = 1'b0;
         next.phase     = C_FINISH;
@@ -297,18 +286,18 @@ module link_cmd_ctl
       C_GAP_EVENT:
         case (state_vote.step)
           2'd0:
-            if (!pending && ret_used < 4'd8) begin
+            if (!pending && in.ret_free) begin
               next.step    = 2'd1;
               next.hdr_src = H_GAP;
             end
           2'd1: begin
             next.hdr_write   = 1'b1;
-            next.hdr_addr    = {ret_count[2:0], 1'b0};
+            next.hdr_addr    = {in.ret_slot, 1'b0};
             next.step        = 2'd2;
           end
           default: begin
             next.hdr_write   = 1'b1;
-            next.hdr_addr    = {ret_count[2:0], 1'b1};
+            next.hdr_addr    = {in.ret_slot, 1'b1};
             next.hdr_commit  = 1'b1;
             next.phase       = C_FINISH;
           end
@@ -316,7 +305,7 @@ module link_cmd_ctl
 
       C_FINISH: begin
         next.phase    = C_IDLE;
-        next.rd_gray  = hr_pkg::bin2gray4(rd_count + 4'd1);
+        next.rd_gray  = in.rd_gray_next;
         if (state_vote.execute) next.expected = in.expected_load;
       end
 
@@ -327,7 +316,7 @@ module link_cmd_ctl
     if (in.cm_done_valid && state_vote.read_owed) next.read_owed = 1'b0;
 
     // RETURN COMMIT
-    if (state_vote.hdr_commit) next.ret_gray = hr_pkg::bin2gray4(ret_count + 4'd1);
+    if (state_vote.hdr_commit) next.ret_gray = in.ret_gray_next;
 
     // ACK BUNDLE
     // The bundle is reloaded after every handshake, so the tx side follows it within a round trip.

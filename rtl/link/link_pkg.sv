@@ -281,6 +281,15 @@ package link_pkg;
     logic         fifo_back;         // its seq is behind E
     logic         fifo_double;
     logic [15:0]  expected_load;     // seq of the held header at C_DECIDE, else E + 1
+    logic [2:0]   rd_slot;           // formed from the voted state
+    logic [3:0]   rd_gray_next;
+    logic [2:0]   ret_slot;
+    logic [3:0]   ret_gray_next;
+    logic [2:0]   data_slot;
+    logic         ret_free;
+    logic         event_room;
+    logic         reserve_room;
+    logic [6:0]   word_next;
     logic         cm_req_ready;
     logic         cm_grant_valid;
     logic         cm_done_valid;
