@@ -28,6 +28,8 @@ rtl/link/link_clkmon.sv
 rtl/link/link_clkmon_ctl.sv
 rtl/link/link_cmd.sv
 rtl/link/link_cmd_ctl.sv
+rtl/link/link_scrub_ctl.sv
+rtl/link/link_scrub.sv
 rtl/link/link_ram_sdp.sv
 rtl/link/link_rx.sv
 rtl/link/link_rx_ctl.sv

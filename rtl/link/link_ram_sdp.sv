@@ -48,24 +48,13 @@ module link_ram_sdp #(
 
   // SCRUB
   // The EBR reads the scrub address on every clock the port leaves free, so the enable is tied
-  // high and r_en only steers the address. With OUTREG the sequencer also sees the clock before
-  // a port read as busy, because its word is then read one clock before its scrub_read.
-  logic          busy_last, port_busy;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic          scrub_read, scrub_capture, scrub_write;    // read-only sweep on an EBR that always reads
-  /* verilator lint_on UNUSEDSIGNAL */
+  // high and r_en only steers the address. The sweep only checks and counts, because the write
+  // port can change a word between its scrub read and any write-back.
   logic [AW-1:0] scrub_addr;
 
-  always_ff @(posedge clk_r) busy_last <= r_en;
-
-  assign port_busy = r_en || (OUTREG && busy_last);
-
-  ram_scrub_tmr #(.AW(AW), .WRITEBACK(1'b0)) scrub (
-    .clk(clk_r), .rst_n(rst_r_n),
-    .port_busy, .port_write(1'b0), .port_addr(r_addr),
-    .read_single(r_single), .read_double(r_double),
-    .scrub_read, .scrub_capture, .scrub_write, .scrub_addr,
-    .scrub_single, .scrub_double, .scrub_pass
+  link_scrub #(.AW(AW), .LATENCY(2 + int'(OUTREG))) scrub (
+    .clk(clk_r), .rst_n(rst_r_n), .port_busy(r_en), .read_single(r_single), .read_double(r_double),
+    .scrub_addr, .scrub_single, .scrub_double, .scrub_pass
   );
 
   // WRITE

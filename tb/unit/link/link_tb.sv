@@ -863,13 +863,48 @@ module link_tb;
       check(seen, $sformatf("event offered %0d clocks after a core reset is sent", delay + 1));
     end
 
+    // SCRUB SWEEPS: an upset word in either FIFO is found by the sweep with the port idle
+    begin : scrub_sweeps
+      int          single_before, double_before;
+      logic [71:0] saved;
+
+      saved         = dut.fifo.ram.mem[996];
+      single_before = counts[7];
+      double_before = counts[8];
+      dut.fifo.ram.mem[996] = saved ^ (72'h1 << 20);
+      #100us;
+      check(counts[7] > single_before && counts[8] == double_before, "RX FIFO sweep counts a single error");
+      single_before = counts[7];
+      dut.fifo.ram.mem[996] = saved ^ (72'h3 << 20);
+      #100us;
+      check(counts[8] > double_before && counts[7] == single_before, "RX FIFO sweep counts a double error");
+      dut.fifo.ram.mem[996] = saved;
+      #20us;
+      single_before = counts[7];
+      double_before = counts[8];
+      #100us;
+      check(counts[7] == single_before && counts[8] == double_before, "RX FIFO sweep quiet after the word is restored");
+
+      saved         = dut.tx.ram.mem[300];
+      single_before = counts[12];
+      double_before = counts[13];
+      dut.tx.ram.mem[300] = saved ^ (72'h1 << 66);
+      #100us;
+      check(counts[12] > single_before && counts[13] == double_before, "return FIFO sweep counts a single error");
+      single_before = counts[12];
+      dut.tx.ram.mem[300] = saved ^ (72'h5 << 40);
+      #100us;
+      check(counts[13] > double_before && counts[12] == single_before, "return FIFO sweep counts a double error");
+      dut.tx.ram.mem[300] = saved;
+    end
+
     $display("link_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "link_tb failed");
     $finish;
   end
 
   initial begin
-    #2ms;
+    #3ms;
     $display("link_tb: timeout");
     $display("link_tb: %0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "link_tb timeout");
