@@ -139,31 +139,31 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``link_rx``, ``link_rx_ctl``
      - rx_a, rx_b
      - none
-     - 46 bits: lock, alignment, training count, frame phase, committed count, word strobes
+     - 45 bits: lock, alignment, training count, frame phase, committed count, word strobes
      - built
    * - RX FIFO, 2
      - ``link_rx_fifo``
      - rx write, core read
      - 1024 × 72, 8 frame slots of 128 words
-     - scrub sequencer, 21 bits
+     - scrub sequencer, 14 bits
      - built
    * - Clock monitor, 2
      - ``link_clkmon``, ``link_clkmon_ctl``
      - core
      - none
-     - 23 bits: phase, quiet and alive counts
+     - 25 bits: phase, quiet and alive counts
      - built
    * - Command reader, 2
      - ``link_cmd``, ``link_cmd_ctl``
      - core
      - none
-     - 72 bits: frame kind and sequence flags, E, seq_valid, link_up, FIFO counts, header writes
+     - 86 bits: frame kind and sequence flags, E, seq_valid, link_up, FIFO counts, header writes
      - built
    * - Return link, 2
      - ``link_tx``, ``link_tx_ctl``
      - core write, tx
      - return FIFO 512 × 72, header words 16 × 72 in LUT RAM
-     - 67 bits: byte sequence, read count, ACK handshake, repeat timer
+     - 70 bits: byte sequence, read count, ACK handshake, repeat timer
      - built
    * - Cache manager and lock table
      - ``cache_manager``, ``cache_manager_ctl``, ``lock_table``, ``lock_table_ctl``
@@ -256,13 +256,14 @@ registers or the SDRAM write port, and moves write data from the FIFO to SDRAM p
 controller's pulls, so a sector goes from FIFO to SDRAM with its check bits untouched.
 
 Every output of the command reader toward the core is a register. Valids, cancel, move done, event
-ready, the status bits and the count pulses are fields of the copy state, and the reader votes them
-from the three copies' registers, so each passes one LUT level. A valid is decoded from the next
-state, so it rises with its phase and is low in the clock after the transfer. The LBA, sequence
-number, register address and data and the SDRAM address are bits of the two held header words. Each
-of these registers takes its own corrected word on every clock it is not loaded, so an upset is
-removed a clock later and no decoder sits between the register and the port. These outputs come a
-clock after their cause:
+ready and the status bits are fields of the copy state, and the reader votes them from the three
+copies' registers, so each passes one LUT level. A valid is decoded from the next state, so it rises
+with its phase and is low in the clock after the transfer. The count pulses leave the copies through
+the output voter into one register each, because an upset there only moves a count. The LBA,
+sequence number and register address (data bits 63:16 of header word 0) and the register data or
+SDRAM address (arg1, replaced by the grant address of a WRITE) are held registers: three registers
+loaded together and voted where read, so an upset in one of them is outvoted until the next frame
+loads them again. These outputs come a clock after their cause:
 
 - cm_move_done is the clock after sd_wr_done.
 - Count pulses and rx_locked are one clock after the event.
@@ -274,6 +275,12 @@ The LBA of a FLUSH request is the field of the frame, which the cache manager do
 sd_wr_data is the exception to the rule, because the SDRAM takes the word exactly two clocks after the
 pull and the RX FIFO has a latency of two. It passes the two LUT levels of the FIFO correction after
 the read registers.
+
+The copies select their next counts (the next E, the FIFO word index and the FIFO read count) from
+values that the reader forms once from the voted state, and the RAM addresses and enables are formed from the
+voted state as well. Only the return-slot arithmetic stays in the copies, because in the reader it
+would put a voter, the 4-bit sums and the copies' decisions in one clock. The receiver, return link,
+clock monitor and scrub sequencers step their counts in the same way.
 
 The return link keeps eight frame slots. Payload words sit in the return FIFO and header words in a
 small LUT RAM, both SECDED-coded. A payload word whose code no longer matches when it reaches the byte
@@ -1241,7 +1248,14 @@ because the double flag of the decode sits one level behind the single flag. The
 clock after the last word, so the owner's address compare ends at the sequencer's own register.
 
 A sweep takes 4 cycles per word on an idle port, one more per written-back word. The sweep runs
-continuously. That costs EBR read power, but a paced sweep needs an interval counter in each of the
+continuously.
+
+The RX FIFO and the return FIFO use ``link_ram_sdp`` instead. Its EBR reads on every clock, at the
+owner's address when r_en is high and at the scrub address otherwise, so its sequencer
+(``link_scrub``) makes one scrub read in every clock that the owner leaves free and moves the address
+on at once. A pipe of 2 + OUTREG + 1 bits records which reads were scrub reads, and the registered
+decode flags are counted when the oldest bit is set. The sweep is read-only, so nothing has to wait
+for a write-back, and a word with a persistent error is counted once per sweep. That costs EBR read power, but a paced sweep needs an interval counter in each of the
 75 sequencer copies, about 2,000 LUT4 in all.
 
 .. list-table::
@@ -1257,12 +1271,12 @@ continuously. That costs EBR read power, but a paced sweep needs an interval cou
      - 1024
      - core 90 MHz
      - read-only
-     - 1024 · 4 / 90 MHz = 46 us
+     - 1024 / 90 MHz = 11.4 us
    * - Return FIFO, 2
      - 512
      - tx 125 MHz
      - read-only
-     - 512 · 4 / 125 MHz = 16 us
+     - 512 / 125 MHz = 4.1 us
    * - Staging ring, NDEV
      - 2048
      - emmc 50 MHz

@@ -179,15 +179,13 @@ module link_cmd
   assign distance = fifo_r_data[31:16] - voted.expected;
 
   // FLAGS TO CONTROL
-  // A READ keeps one return slot reserved from its request to its last word, and an event header
-  // written meanwhile takes the slot after it. A header word is encoded into a register and written
-  // a clock later, and its frame commits with the last word, so a commit can be pending for one clock.
-  logic [3:0] rd_count, ret_count, ret_used;
+  // The return slot arithmetic stays in the copies, because here it would put a voter, the sums and
+  // the copies' own decisions in one clock.
+  logic [3:0] rd_count, ret_count;
   logic       ret_pending;
 
-  assign rd_count    = hr_pkg::gray2bin4(voted.rd_gray);
-  assign ret_count   = hr_pkg::gray2bin4(voted.ret_gray);
-  assign ret_used    = ret_count - voted.ret_read;
+  assign rd_count    = gray_to_binary(voted.rd_gray);
+  assign ret_count   = gray_to_binary(voted.ret_gray);
   assign ret_pending = voted.event_step != 2'd0 || voted.hdr_commit;
 
   always_comb begin
@@ -209,14 +207,7 @@ module link_cmd
     in.fifo_equal     = distance == 16'd0;
     in.fifo_back      = distance[15];
     in.expected_load  = (voted.phase == C_DECIDE) ? frame_seq : voted.expected + 16'd1;
-    in.rd_slot        = rd_count[2:0];
     in.rd_gray_next   = hr_pkg::bin2gray4(rd_count + 4'd1);
-    in.ret_slot       = ret_count[2:0];
-    in.ret_gray_next  = hr_pkg::bin2gray4(ret_count + 4'd1);
-    in.data_slot      = 3'(ret_count + {3'd0, ret_pending});
-    in.ret_free       = ret_used < 4'd8;
-    in.event_room     = 4'(ret_used + {3'd0, voted.hdr_commit} + {3'd0, voted.reserved}) < 4'd8;
-    in.reserve_room   = 4'(ret_used + {3'd0, ret_pending}) < 4'd8;
     in.word_next      = voted.word + 7'd1;
     in.fifo_double    = fifo_r_double;
     in.cm_req_ready   = cm_req_ready;
@@ -238,6 +229,9 @@ module link_cmd
   // A datapath register with a parity bit, loaded from the voted state. It stays unchanged
   // while the tx side holds it, and an upset in it spoils the ACK header CRC.
   ack_bundle_t bundle_q, bundle_next;
+  logic        bundle_load;
+
+  assign bundle_load = ack_sync == voted.bundle_req;
 
   always_comb begin
     bundle_next.ack_seq = voted.expected;
@@ -246,8 +240,8 @@ module link_cmd
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n)          bundle_q <= '0;
-    else if (ctl.bundle_load) bundle_q <= bundle_next;
+    if (!rst_core_n)      bundle_q <= '0;
+    else if (bundle_load) bundle_q <= bundle_next;
 
   // ERROR COUNTS
   // Edges of the error toggles, the RX FIFO read flags and the copies' count pulses only feed the
@@ -268,7 +262,7 @@ module link_cmd
     end else begin
       toggle_last  <= toggles_sync;
       toggle_edge  <= toggles_sync ^ toggle_last;
-      read_pipe    <= {read_pipe[0], ctl.fifo_r_en};
+      read_pipe    <= {read_pipe[0], fifo_r_en};
       count_single <= (fifo_r_single && read_pipe[1]) || fifo_scrub_single;
       count_double <= (fifo_r_double && read_pipe[1]) || fifo_scrub_double;
       count_q      <= ctl.count;
@@ -331,16 +325,19 @@ module link_cmd
   assign hdr_w_addr = voted.hdr_addr;
   assign hdr_w_data = header_word;
 
+  // RAM PORTS
+  // Slot words 2..65 follow the SDRAM pulls, so each word reaches sd_wr_data two clocks later.
+  assign fifo_r_en   = voted.header_read || (voted.moving && sd_wr_pull);
+  assign fifo_r_addr = {rd_count[2:0], voted.word};
+  assign ret_w_en    = voted.phase == C_READ_DATA && rd_valid && voted.clock_last;
+  assign ret_w_addr  = {3'(add4(ret_count, 4'd0, ret_pending)), voted.word[5:0]};
+
   // DATA PATHS
-  assign ret_w_en   = ctl.ret_w_en;
-  assign ret_w_addr = ctl.ret_w_addr;
   assign ret_w_data = rd_data;
   assign sd_wr_data = fifo_r_data;
 
   // PORTS
   assign rx_rd_gray    = voted.rd_gray;
-  assign fifo_r_en     = ctl.fifo_r_en;
-  assign fifo_r_addr   = ctl.fifo_r_addr;
   assign reader_idle   = voted.reader_idle;
   assign ret_wr_gray   = voted.ret_gray;
   assign bundle        = bundle_q;

@@ -19,11 +19,21 @@ module link_cmd_ctl
   );
 
   // RETURN FIFO SPACE
-  // Slot counts and room are formed by the parent from the voted state.
-  logic event_busy, pending;
+  // A READ keeps one slot reserved from its request to its last word, and an event header
+  // written meanwhile takes the slot after it.
+  logic [3:0] ret_count, ret_used;
+  logic       event_busy, event_room, reserve_room, pending;
+  logic [2:0] data_slot;
 
-  assign event_busy = state_vote.event_step != 2'd0;
-  assign pending    = event_busy || state_vote.hdr_commit;
+  assign ret_count    = gray_to_binary(state_vote.ret_gray);
+  assign ret_used     = add4(ret_count, ~state_vote.ret_read, 1'b1);
+  // A header word is encoded into a register and written one clock later, and its frame
+  // commits with the last word, so a commit can be pending for one clock.
+  assign event_busy   = state_vote.event_step != 2'd0;
+  assign pending      = event_busy || state_vote.hdr_commit;
+  assign event_room   = !add4(ret_used, {3'd0, state_vote.hdr_commit}, state_vote.reserved)[3];
+  assign reserve_room = !add4(ret_used, 4'd0, pending)[3];
+  assign data_slot    = 3'(add4(ret_count, 4'd0, pending));
 
   // SEQUENCE CHECKS
   logic seq_ahead, sync_adopt, sync_gap;
@@ -34,7 +44,7 @@ module link_cmd_ctl
 
   // The clock monitor output is taken through the copy's own register to keep the loop
   // between the two triplicated units short.
-  logic draining;
+  logic draining, bundle_load;
 
   assign draining = !state_vote.clock_last;
 
@@ -48,11 +58,6 @@ module link_cmd_ctl
     next.arg_load   = 1'b0;
     out             = '0;
 
-    // RX FIFO READS
-    // Slot words 2..65 follow the SDRAM pulls, so each word reaches sd_wr_data two clocks later.
-    out.fifo_r_en   = state_vote.header_read || (state_vote.moving && in.sd_wr_pull);
-    out.fifo_r_addr = {in.rd_slot, state_vote.word};
-
     // EVENT HEADERS
     // After a reset no event is taken until the return link has answered a bundle, because a frame
     // committed while it starts up is counted among the frames it skips (CORE_RESET comes at once).
@@ -60,7 +65,7 @@ module link_cmd_ctl
     // sweep ends, and the sweep can wait for this link to take a SECTOR_LOST.
     case (state_vote.event_step)
       2'd0:
-        if (in.ev_valid && in.event_room && state_vote.tx_started
+        if (in.ev_valid && event_room && state_vote.tx_started
             && (state_vote.phase == C_IDLE || state_vote.phase == C_CM_REQ || state_vote.phase == C_CM_WAIT)
             && !(state_vote.phase == C_CM_WAIT && in.cm_grant_valid)) begin
           next.event_step = 2'd1;
@@ -68,12 +73,12 @@ module link_cmd_ctl
         end
       2'd1: begin
         next.hdr_write   = 1'b1;
-        next.hdr_addr    = {in.ret_slot, 1'b0};
+        next.hdr_addr    = {ret_count[2:0], 1'b0};
         next.event_step  = 2'd2;
       end
       default: begin
         next.hdr_write   = 1'b1;
-        next.hdr_addr    = {in.ret_slot, 1'b1};
+        next.hdr_addr    = {ret_count[2:0], 1'b1};
         next.hdr_commit  = 1'b1;
         next.event_step  = 2'd0;
       end
@@ -152,16 +157,16 @@ module link_cmd_ctl
           case (state_vote.kind)
             K_WRITE, K_FLUSH: next.phase = C_CM_REQ;
             K_READ: begin
-              next.phase = in.reserve_room ? C_CM_REQ : C_DECIDE;
-              next.reserved = in.reserve_room;
-              out.count.frame = in.reserve_room;
+              next.phase = reserve_room ? C_CM_REQ : C_DECIDE;
+              next.reserved = reserve_room;
+              out.count.frame = reserve_room;
             end
             K_REG_WRITE: next.phase = C_REG_REQ;
             K_REG_READ: begin
               next.hdr_src = H_REG;
-              next.phase = in.reserve_room ? C_REG_REQ : C_DECIDE;
-              next.reserved = in.reserve_room;
-              out.count.frame = in.reserve_room;
+              next.phase = reserve_room ? C_REG_REQ : C_DECIDE;
+              next.reserved = reserve_room;
+              out.count.frame = reserve_room;
             end
             default: next.execute = 1'b0;
           endcase
@@ -232,8 +237,6 @@ module link_cmd_ctl
 
       C_READ_DATA: begin
         if (!event_busy) next.hdr_src = H_READ;
-        out.ret_w_en   = in.rd_valid && !draining;
-        out.ret_w_addr = {in.data_slot, state_vote.word[5:0]};
         if (draining) begin
           out.count.cancel = 1'b1;
           next.execute   = 1'b0;
@@ -245,7 +248,7 @@ module link_cmd_ctl
           next.read_status = state_vote.read_status || in.rd_status;
           if (in.rd_last) begin
             next.hdr_write   = 1'b1;
-            next.hdr_addr    = {in.data_slot, 1'b1};
+            next.hdr_addr    = {data_slot, 1'b1};
             next.phase     = C_READ_HEADER;
           end
         end
@@ -253,7 +256,7 @@ module link_cmd_ctl
 
       C_READ_HEADER: begin
         next.hdr_write   = 1'b1;
-        next.hdr_addr    = {in.ret_slot, 1'b0};
+        next.hdr_addr    = {ret_count[2:0], 1'b0};
         next.hdr_commit = 1'b1;
         next.reserved  = 1'b0;
         next.phase     = (state_vote.done_seen || in.cm_done_valid) ? C_FINISH : C_DONE_WAIT;
@@ -269,7 +272,7 @@ module link_cmd_ctl
       C_REG_WAIT:
         if (state_vote.step != 2'd0) begin
           next.hdr_write   = 1'b1;
-          next.hdr_addr    = {in.ret_slot, 1'b1};
+          next.hdr_addr    = {ret_count[2:0], 1'b1};
           next.phase     = C_REG_HEADER;
         end else if (in.reg_resp_valid) begin
           next.step = 2'd1;
@@ -277,7 +280,7 @@ module link_cmd_ctl
 
       C_REG_HEADER: begin
         next.hdr_write   = 1'b1;
-        next.hdr_addr    = {in.ret_slot, 1'b0};
+        next.hdr_addr    = {ret_count[2:0], 1'b0};
         next.hdr_commit = 1'b1;
         next.reserved  = 1'b0;
         next.phase     = C_FINISH;
@@ -286,18 +289,18 @@ module link_cmd_ctl
       C_GAP_EVENT:
         case (state_vote.step)
           2'd0:
-            if (!pending && in.ret_free) begin
+            if (!pending && !ret_used[3]) begin
               next.step    = 2'd1;
               next.hdr_src = H_GAP;
             end
           2'd1: begin
             next.hdr_write   = 1'b1;
-            next.hdr_addr    = {in.ret_slot, 1'b0};
+            next.hdr_addr    = {ret_count[2:0], 1'b0};
             next.step        = 2'd2;
           end
           default: begin
             next.hdr_write   = 1'b1;
-            next.hdr_addr    = {in.ret_slot, 1'b1};
+            next.hdr_addr    = {ret_count[2:0], 1'b1};
             next.hdr_commit  = 1'b1;
             next.phase       = C_FINISH;
           end
@@ -316,13 +319,13 @@ module link_cmd_ctl
     if (in.cm_done_valid && state_vote.read_owed) next.read_owed = 1'b0;
 
     // RETURN COMMIT
-    if (state_vote.hdr_commit) next.ret_gray = in.ret_gray_next;
+    if (state_vote.hdr_commit) next.ret_gray = hr_pkg::bin2gray4(add4(ret_count, 4'd0, 1'b1));
 
     // ACK BUNDLE
     // The bundle is reloaded after every handshake, so the tx side follows it within a round trip.
-    out.bundle_load = in.bundle_ack == state_vote.bundle_req;
-    if (out.bundle_load) next.bundle_req = !state_vote.bundle_req;
-    if (out.bundle_load && state_vote.bundle_req) next.tx_started = 1'b1;
+    bundle_load = in.bundle_ack == state_vote.bundle_req;
+    if (bundle_load) next.bundle_req = !state_vote.bundle_req;
+    if (bundle_load && state_vote.bundle_req) next.tx_started = 1'b1;
 
     // ERROR COUNTS
     next.ret_read     = in.ret_read;

@@ -31,6 +31,27 @@ package link_pkg;
     return c;
   endfunction
 
+  // 4-BIT COUNTS
+  // Written as bit logic, because these sums sit between two voters, where a carry chain keeps
+  // synthesis from flattening the test into a few LUT levels. The Gray decode is written with
+  // every bit as its own XOR, which synthesis otherwise keeps as a chain of three.
+  function automatic logic [3:0] gray_to_binary(input logic [3:0] g);
+    logic [3:0] b;
+    for (int i = 0; i < 4; i++) b[i] = ^(g >> i);
+    return b;
+  endfunction
+
+  function automatic logic [3:0] add4(input logic [3:0] a, input logic [3:0] b, input logic carry_in);
+    logic [3:0] sum;
+    logic       carry;
+    carry = carry_in;
+    for (int i = 0; i < 4; i++) begin
+      sum[i] = a[i] ^ b[i] ^ carry;
+      carry  = (a[i] & b[i]) | (carry & (a[i] ^ b[i]));
+    end
+    return sum;
+  endfunction
+
   // Check bits contributed by one byte at byte position pos of a 64-bit word.
   function automatic logic [7:0] secded_byte_check(input logic [7:0] data, input logic [2:0] pos);
     logic [7:0] c;
@@ -281,14 +302,7 @@ package link_pkg;
     logic         fifo_back;         // its seq is behind E
     logic         fifo_double;
     logic [15:0]  expected_load;     // seq of the held header at C_DECIDE, else E + 1
-    logic [2:0]   rd_slot;           // formed from the voted state
     logic [3:0]   rd_gray_next;
-    logic [2:0]   ret_slot;
-    logic [3:0]   ret_gray_next;
-    logic [2:0]   data_slot;
-    logic         ret_free;
-    logic         event_room;
-    logic         reserve_room;
     logic [6:0]   word_next;
     logic         cm_req_ready;
     logic         cm_grant_valid;
@@ -305,13 +319,9 @@ package link_pkg;
     logic         rd_status;
   } cmd_in_t;
 
-  // Outputs that are plain state bits are voted from the copies' registers by the parent.
+  // Count pulses leave through the output voter and a register of the parent. The RAM ports and
+  // the other outputs that follow from the state alone are formed by the parent from the voted state.
   typedef struct packed {
-    logic         fifo_r_en;
-    logic [9:0]   fifo_r_addr;
-    logic         ret_w_en;
-    logic [8:0]   ret_w_addr;
-    logic         bundle_load;       // reload the ACK bundle this clock
     cmd_count_t   count;             // count pulses, registered once by the parent
   } cmd_out_t;
 

@@ -51,9 +51,10 @@ module link_ram_sdp #(
   // high and r_en only steers the address. The sweep only checks and counts, because the write
   // port can change a word between its scrub read and any write-back.
   logic [AW-1:0] scrub_addr;
+  logic          read_error;
 
   link_scrub #(.AW(AW), .LATENCY(2 + int'(OUTREG))) scrub (
-    .clk(clk_r), .rst_n(rst_r_n), .port_busy(r_en), .read_single(r_single), .read_double(r_double),
+    .clk(clk_r), .rst_n(rst_r_n), .port_busy(r_en), .read_single(r_single), .read_error,
     .scrub_addr, .scrub_single, .scrub_double, .scrub_pass
   );
 
@@ -119,6 +120,7 @@ module link_ram_sdp #(
   assign r_data = held ^ flip;
 
   assign r_single = link_pkg::single_syndrome(syndrome);
-  assign r_double = syndrome != 8'h00 && !r_single;
+  assign r_double   = syndrome != 8'h00 && !r_single;
+  assign read_error = syndrome != 8'h00;
 
 endmodule

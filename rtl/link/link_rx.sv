@@ -145,22 +145,27 @@ module link_rx
   // after it is a single error in the stored word and an upset in byte_q fails a CRC. Each byte
   // goes to the lane of its position, so header word 1 lands in lanes 0 to 3. Lanes 4 to 7 clear
   // on every word write, which gives that word its zero upper half.
+  // The position is a kept net, so synthesis cannot share the voter's logic with the lane
+  // decodes and the CRC compares and deepen the check-bit path.
+  (* keep *) logic [2:0] position;
   logic [7:0][7:0] data_lanes;
   logic [7:0]      check_byte, check_acc;
+
+  assign position = voted.count[2:0];
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     if (lane < 4) begin : g_low
       always_ff @(posedge clk_rx)
-        if (ctl.word_step && voted.count[2:0] == 3'(lane)) data_lanes[lane] <= byte_q;
+        if (ctl.word_step && position == 3'(lane)) data_lanes[lane] <= byte_q;
     end else begin : g_high
       always_ff @(posedge clk_rx)
         if (voted.w_pending)                                    data_lanes[lane] <= 8'h00;
-        else if (ctl.word_step && voted.count[2:0] == 3'(lane)) data_lanes[lane] <= byte_q;
+        else if (ctl.word_step && position == 3'(lane)) data_lanes[lane] <= byte_q;
     end
   end
 
   always_ff @(posedge clk_rx) begin
-    check_byte <= secded_byte_check(byte_q, voted.count[2:0]);
+    check_byte <= secded_byte_check(byte_q, position);
     if (voted.acc_step) check_acc <= voted.acc_first ? check_byte : check_acc ^ check_byte;
   end
 
@@ -172,7 +177,7 @@ module link_rx
   // Counts are stepped once here from the voted state, and the copies only select the result.
   logic [3:0] wr_count;
 
-  assign wr_count = hr_pkg::gray2bin4(voted.wr_gray);
+  assign wr_count = gray_to_binary(voted.wr_gray);
 
   always_comb begin
     in.train_normal_ok = train_normal_ok;
@@ -186,8 +191,8 @@ module link_rx
     in.count_next      = voted.count + 9'd1;
     in.train_next      = voted.train + 6'd1;
     in.train_full      = &voted.train;
-    in.wr_gray_next    = hr_pkg::bin2gray4(wr_count + 4'd1);
-    in.slot_free       = 4'(wr_count - voted.rd_count) < 4'd8;
+    in.wr_gray_next    = hr_pkg::bin2gray4(add4(wr_count, 4'd0, 1'b1));
+    in.slot_free       = !add4(wr_count, ~voted.rd_count, 1'b1)[3];
   end
 
   // ERROR TOGGLES

@@ -7,7 +7,7 @@ module link_scrub #(
   input  logic          rst_n,
   input  logic          port_busy,
   input  logic          read_single,
-  input  logic          read_double,
+  input  logic          read_error,        // any nonzero syndrome, a level ahead of the double flag
   output logic [AW-1:0] scrub_addr,
   output logic          scrub_single,
   output logic          scrub_double,
@@ -18,11 +18,12 @@ module link_scrub #(
   localparam int SW    = AW + DEPTH + 1;
 
   // The decode flags are registered once, so the correction logic does not reach the counters.
-  logic single_q, double_q;
+  // The double flag is formed after the register from the error and single flags.
+  logic single_q, error_q;
 
   always_ff @(posedge clk) begin
     single_q <= read_single;
-    double_q <= read_double;
+    error_q  <= read_error;
   end
 
   // CONTROL COPIES
@@ -53,7 +54,7 @@ module link_scrub #(
   // OUTPUTS
   assign scrub_addr   = voted[SW-1 -: AW];
   assign scrub_single = voted[DEPTH] && single_q;
-  assign scrub_double = voted[DEPTH] && double_q;
+  assign scrub_double = voted[DEPTH] && error_q && !single_q;
   assign scrub_pass   = voted[0];
 
 endmodule

@@ -309,7 +309,7 @@ module link_tx
     in.timer_end      = voted.timer == 8'(REPEAT_CLOCKS - 1);
     in.timer_next     = in.timer_end ? 8'd0 : voted.timer + 8'd1;
     in.read_word_next = voted.read_word + 6'd1;
-    in.rd_gray_next   = hr_pkg::bin2gray4(hr_pkg::gray2bin4(voted.rd_gray) + 4'd1);
+    in.rd_gray_next   = hr_pkg::bin2gray4(add4(gray_to_binary(voted.rd_gray), 4'd0, 1'b1));
   end
 
   // The error toggles only feed the counts, so they are single registers.
