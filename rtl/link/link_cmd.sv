@@ -179,7 +179,7 @@ module link_cmd
   assign distance = fifo_r_data[31:16] - voted.expected;
 
   // FLAGS TO CONTROL
-  // The return slot arithmetic stays in the copies, because here it would put a voter, the sums and
+  // The return-slot arithmetic stays in the copies, because here it would put a voter, the sums and
   // the copies' own decisions in one clock.
   logic [3:0] rd_count, ret_count;
   logic       ret_pending;
@@ -275,11 +275,10 @@ module link_cmd
     if (reg_resp_valid) resp_word <= hr_pkg::secded_encode({32'h0, reg_resp_rdata});
 
   // RETURN HEADER ENCODE
-  // Every header word but the register read data passes one shared encoder. READ_DATA and REG_DATA
-  // take the held fields of word 0 with their own type byte.
+  // Each source has its own encoder and the select comes last, which keeps the event inputs within
+  // the LUT depth budget. READ_DATA and REG_DATA take the held fields of word 0 with their own type.
   logic [7:0]  header_type;
   logic [31:0] header_arg1;
-  logic [63:0] header_data;
   logic [71:0] header_word;
 
   assign header_type = (voted.hdr_src == H_REG) ? T_REG_DATA : T_READ_DATA;
@@ -308,18 +307,19 @@ module link_cmd
       hdr_second = voted.phase == C_READ_DATA || voted.phase == C_REG_WAIT
                 || (voted.phase == C_GAP_EVENT && voted.step == 2'd2);
 
-  always_comb
-    if (hdr_second)
-      header_data = {32'h0, header_arg1};
-    else
-      case (voted.hdr_src)
-        H_EVENT: header_data = {24'h0, ev_code, 16'h0, 8'h00, T_EVENT};
-        H_GAP:   header_data = {24'h0, EV_SEQ_GAP, 16'h0, 8'h00, T_EVENT};
-        default: header_data = {head, 8'h00, header_type};
-      endcase
-
   always_ff @(posedge clk_core)
-    if (hdr_capture) header_word <= (hdr_second && voted.hdr_src == H_REG) ? resp_word : hr_pkg::secded_encode(header_data);
+    if (hdr_capture) begin
+      if (hdr_second && voted.hdr_src == H_REG)
+        header_word <= resp_word;
+      else if (hdr_second)
+        header_word <= hr_pkg::secded_encode({32'h0, header_arg1});
+      else
+        case (voted.hdr_src)
+          H_EVENT: header_word <= hr_pkg::secded_encode({24'h0, ev_code, 16'h0, 8'h00, T_EVENT});
+          H_GAP:   header_word <= hr_pkg::secded_encode({24'h0, EV_SEQ_GAP, 16'h0, 8'h00, T_EVENT});
+          default: header_word <= hr_pkg::secded_encode({head, 8'h00, header_type});
+        endcase
+    end
 
   assign hdr_w_en   = voted.hdr_write;
   assign hdr_w_addr = voted.hdr_addr;
@@ -330,7 +330,7 @@ module link_cmd
   assign fifo_r_en   = voted.header_read || (voted.moving && sd_wr_pull);
   assign fifo_r_addr = {rd_count[2:0], voted.word};
   assign ret_w_en    = voted.phase == C_READ_DATA && rd_valid && voted.clock_last;
-  assign ret_w_addr  = {3'(add4(ret_count, 4'd0, ret_pending)), voted.word[5:0]};
+  assign ret_w_addr  = {3'(ret_count + {3'd0, ret_pending}), voted.word[5:0]};
 
   // DATA PATHS
   assign ret_w_data = rd_data;

@@ -26,14 +26,14 @@ module link_cmd_ctl
   logic [2:0] data_slot;
 
   assign ret_count    = gray_to_binary(state_vote.ret_gray);
-  assign ret_used     = add4(ret_count, ~state_vote.ret_read, 1'b1);
+  assign ret_used     = ret_count - state_vote.ret_read;
   // A header word is encoded into a register and written one clock later, and its frame
   // commits with the last word, so a commit can be pending for one clock.
   assign event_busy   = state_vote.event_step != 2'd0;
   assign pending      = event_busy || state_vote.hdr_commit;
-  assign event_room   = !add4(ret_used, {3'd0, state_vote.hdr_commit}, state_vote.reserved)[3];
-  assign reserve_room = !add4(ret_used, 4'd0, pending)[3];
-  assign data_slot    = 3'(add4(ret_count, 4'd0, pending));
+  assign event_room   = 4'(ret_used + {3'd0, state_vote.hdr_commit} + {3'd0, state_vote.reserved}) < 4'd8;
+  assign reserve_room = 4'(ret_used + {3'd0, pending}) < 4'd8;
+  assign data_slot    = 3'(ret_count + {3'd0, pending});
 
   // SEQUENCE CHECKS
   logic seq_ahead, sync_adopt, sync_gap;
@@ -289,7 +289,7 @@ module link_cmd_ctl
       C_GAP_EVENT:
         case (state_vote.step)
           2'd0:
-            if (!pending && !ret_used[3]) begin
+            if (!pending && ret_used < 4'd8) begin
               next.step    = 2'd1;
               next.hdr_src = H_GAP;
             end
@@ -319,7 +319,7 @@ module link_cmd_ctl
     if (in.cm_done_valid && state_vote.read_owed) next.read_owed = 1'b0;
 
     // RETURN COMMIT
-    if (state_vote.hdr_commit) next.ret_gray = hr_pkg::bin2gray4(add4(ret_count, 4'd0, 1'b1));
+    if (state_vote.hdr_commit) next.ret_gray = hr_pkg::bin2gray4(ret_count + 4'd1);
 
     // ACK BUNDLE
     // The bundle is reloaded after every handshake, so the tx side follows it within a round trip.

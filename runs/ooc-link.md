@@ -139,3 +139,51 @@ Critical paths after the change, seed 1:
 - clk_tx meets 166 MHz on one seed of three and clk_core on none. The core path is the unregistered EBR output described above.
 - The top-level short suite fails three cases that pass on e6bddd8: seq_full_stripes, aliasing_streams and short_frames_stalls time out waiting for FLUSH_DONE on link A, with the same frames, replays and ACK rate as the passing run (e6bddd8 reports the flush done at 4.92 ms). The same case built from e63b9d4 alone fails the same way, so the cause is in that commit (ACK bundle, error toggles, Gray-only counts, sequence compare, unregistered commit count). The cause is not yet found. reset_tx, reset_emmc, clock_loss, restart_sync and the model self-tests pass. random_sectors and reset_core fail as before, and reset_board did not finish inside the run limit.
 - Whole-design synthesis of 007dc8e (flow/synth.tcl) gives 5,167 and 5,151 LUT4 for the two links, 10,318 together, against 12,818 before.
+
+## Area cut, commits ef38840 to 2182619
+
+The run is the one at the top of this record, on one link, with the seeds placed side by side (`--seed 1` and `--seed 2`). The starting point is main at b9dd22d, whose whole-design synthesis gives 5,486 and 5,500 LUT4 for the two links. Out of context it gives 5,519.
+
+Most of the area was in the three control copies, and much of that was arithmetic that every copy repeated on its own voted state. We moved the arithmetic out and kept the decisions in the copies:
+
+- The held header words of the command reader were two SECDED words that corrected themselves on every clock (about 600 LUT4 of syndrome, column compares and reload multiplexers). The fields are now held registers (`head` 48 bits, `arg` 32 bits, `_true`, `_inverted` and `_reset`) voted where read. The return header encoder is one encoder behind a source multiplexer, and the READ_DATA and REG_DATA headers are encoded from the voted fields.
+- The copies select counts that the parent steps once from its voted state: E + 1 or the adopted seq, the FIFO word index and read count of the command reader, the receiver byte, training and committed counts, the return-link byte, repeat timer, read word and read counts, and the quiet and alive counts of the clock monitor. The parent also forms the RX FIFO and return FIFO ports of the command reader from the voted state.
+- The count pulses of the command reader leave through the output voter into single registers.
+- The receiver puts each byte in the lane of its position, so header word 1 needs no 64-bit select. Lanes 4 to 7 clear on every word write.
+- The link RAMs have a scrub sequencer of their own (`link_scrub`). It makes a scrub read on every free clock, since the EBR reads on every clock anyway, and a pipe marks which flags belong to scrub reads. A sweep of the RX FIFO takes 11.4 us instead of 46 us.
+
+A first version also moved the return-slot arithmetic of the command reader into the parent. It saved 90 LUT4 but put a voter, a Gray decode kept as a chain, the 4-bit sums and the copies' decisions in one clock, and clk_core fell to 108 to 113 MHz on both seeds. The arithmetic is back in the copies, written as bit logic with a flat Gray decode.
+
+| Block, LUT4 (CCU2C as two) / FF | b9dd22d | 2182619 |
+|---|---|---|
+| datapath (`link_top` with everything not kept) | 2,489 / 1,176 | 2,455 / 1,311 |
+| command reader copies, 3 | 1,209 / 282 | 999 / 258 |
+| return-link copies, 3 | 717 / 210 | 549 / 210 |
+| receiver copies, 3 | 483 / 138 | 387 / 135 |
+| clock monitor copies, 3 | 264 / 75 | 204 / 75 |
+| scrub sequencer copies, 6 | 324 / 87 | 147 / 84 |
+| synchronizer and reset copies | 33 / 168 | 33 / 168 |
+| total | 5,519 / 2,136 | 4,774 / 2,241 |
+
+| Figure, one link | b9dd22d | 2182619 |
+|---|---|---|
+| LUT4 | 5,165 | 4,624 |
+| CCU2C | 177 | 75 |
+| TRELLIS_FF | 2,136 | 2,241 |
+| DP16KD / TRELLIS_DPR16X4 | 6 / 18 | 6 / 18 |
+| clk_core, MHz, seeds 1 / 2 (target 120) | 129.9 / 126.1 | 122.2 / 119.0 |
+| clk_tx, MHz, seeds 1 / 2 (target 166) | 165.7 / 169.3 | 162.2 / 159.6 |
+| clk_rx, MHz, seeds 1 / 2 (target 166) | 160.2 / 161.4 | 150.8 / 155.0 |
+
+The netlist check passes on the out-of-context netlist (18 copies, 2 held registers of 80 bits in 240 flip-flops). The unit testbench passes 225 of 225 checks. Five of them are new and plant single and double errors in an unused word of each FIFO for the sweeps to find. They pass on b9dd22d as well. The held-header check now flips one of the three registers and expects the port unchanged.
+
+Critical paths of 2182619:
+
+- clk_rx, 6.45 to 6.63 ns: voted byte count, check bits of one byte for its position (six LUT levels), check register. The lane decodes read the same count bits.
+- clk_tx, 6.17 to 6.26 ns: header syndrome register, header correction, the READ_DATA test and the header-bad and error-toggle logic. This path is not new.
+- clk_core, 8.18 to 8.40 ns: RX FIFO syndrome register, correction, sequence distance carry chain, copy next state (seed 1), and command copy state, return write enable, header encoder (seed 2).
+
+## Open
+
+- One link is 4,774 LUT4 against the aim of about 3,500, and 2,200 per link in the requirements' estimate (4,400 for both). The largest blocks left are the return-link datapath (header decoders, CRCs, word check and byte pick, about 860 LUT4), the command reader datapath (about 600, of which 160 are the voters and inverted registers of the held fields) and the command copies (333 each).
+- No clock meets its target on both seeds, and every clock lost 4 to 10 MHz against b9dd22d on the same two seeds. The static placer moves these figures by up to 10 MHz between seeds, and only two seeds were run.
