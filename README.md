@@ -156,7 +156,7 @@ run, coverage) each name their own commit below.
 | Timing of clk_core at 90 MHz | Missed. Run 16 (`a52d946`, before the rebuild, committed floorplan, four seeds): 81.2, 77.4, 82.9 and 81.7 MHz. The best figure so far is 86.91 MHz (run 14a, seed 2, on `a37800e`). Four attempts on the floorplan are recorded with their causes (runs 13, 14b, 15 and 18). The misses of run 16 were drifted datapath and unit-boundary handshakes across copy regions, which attempt 4 (the cache manager's datapath held above the stripe engine's box, registered reset pulses) addresses, but no netlist after the rebuild has routed, so it has no timing figure (`flow/endpoints.py`, `runs/pnr-whole.md`, runs 12 to 19). |
 | The current RTL places and routes | Missed. The rebuild raised the packed logic from 83% to 89% (`53e8d4a`), and the reader fixes, the held-register reset form, two flush records and the stripe engine's port register to 93% (`5df8f02`). Runs 17 to 19 placed the netlists of `53e8d4a` and `e92586a` on most seeds, but router1 still had 40,000 to 60,000 arcs to route after about 7,600 s when run 19 was stopped, where the netlist of run 16 routed in 1,229 to 1,470 s, and one seed of each of runs 18 and 19 stalled in the static placer's strict legalisation. On the netlist of `5df8f02` the pre-place fill check stops `make pnr` before placement, because the two flush records fill the cache manager's bands to 87 to 89% against 85% (the stripe engine's strips reach 83 to 85%), so the floorplan needs room for them before this netlist can be placed. Run 16 (`a52d946`) is the last netlist that routed, and the bitstream of its seed 1 packs with ecppack. |
 | Four seeds reported on the committed flow | Run 16 routed all four seeds of `a52d946` on the committed flow with no allow-fail or allow-unconstrained option; none meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. No seed of a later netlist has routed (runs 17 to 19). |
-| Out-of-context timing of each unit a third faster than its clock | After the port registers (`runs/unit-boundaries.md`): met by the link's clk_core (126.7 to 133.6 / 120) and SDRAM (140.3 / 120); the register block meets 120 on two of four seeds (115.4 to 122.2); the stripe engine meets 120 on one of three seeds (120.70, 114.30 and 113.34 / 120 on `5b257d3`, from 104.91 on `a37800e` before the accumulator read register; the misses are control copy paths through a neighbour's vote, mostly routing, `runs/ooc-parity.md`), missed by the link's clk_tx on one of three seeds (161.5 to 169.2 / 166) and rx (155.2 to 162.3 / 166). The other units were not rerun after the depth cuts. |
+| Out-of-context timing of each unit a third faster than its clock | After the port registers (`runs/unit-boundaries.md`): met by the link's clk_core (121.8 to 123.8 / 120 on `c927e7d`, `runs/ooc-link.md`) and SDRAM (140.3 / 120); the register block meets 120 on two of four seeds (115.4 to 122.2); the stripe engine meets 120 on one of three seeds (120.70, 114.30 and 113.34 / 120 on `5b257d3`, from 104.91 on `a37800e` before the accumulator read register; the misses are control copy paths through a neighbour's vote, mostly routing, `runs/ooc-parity.md`), missed by the link's clk_tx on one of three seeds (164.2 to 169.5 / 166) and rx on two (158.0 to 170.9 / 166) on `c927e7d`. The other units were not rerun after the depth cuts. |
 | LUT estimates of the requirements | Over in every unit but the cache manager; see the unit table of `make synth` (`build/synth/units.txt`). |
 | Every core-clock register within 8 LUT levels | Missed on `5df8f02`: 89 endpoints at 9 levels (known miss). 81 of them are the inverted registers of held registers, whose input is the complement of the next value and takes a LUT more than the true and reset registers, and 8 are cache manager record and set buffer registers deepened by the two flush records. The stripe engine alone passed on `5b257d3`: 56,255 endpoints, none over 8 levels (12 at 9 in the stripe engine before). The margin is thin: 210 stripe engine endpoints sit at exactly 8, 182 of them in the control copies, and eight syntheses were needed because the endpoints over the limit moved with each one (`runs/ooc-parity.md`). |
 | 160 MB/s sustained | Missed, as the runs did not reach a whole simulated second on the final RTL. `make rates` cases rate_sequential and rate_aliasing on the RTL of `9f65674` were cut by their wall-clock limit at 870 ms: 160.0 MB/s acknowledged and 160.0 MB/s of data flushed, 8 dirty slots at the end, no write acknowledged late, 2,117 stripes checked on flash. On `a04f521` both ran the whole second at 160.0 MB/s flushed (121.9 MB/s on `c27643b`, one flush on the engine) but nine writes at 1.0 ms were acknowledged up to 113.6 us late, which the spacing of full flushes has since removed. The stall cases were not rerun on the RTL with two flushes (`runs/rates.md`, design review row 8). |
@@ -210,8 +210,13 @@ run, coverage) each name their own commit below.
   rebuild and its port register, and the cache manager from 11,213 to 13,396 with the two flush
   records, and every unit but the cache manager is above the requirements' LUT estimate. Routing the
   current RTL needs less logic, most likely in the stripe engine, the eMMC channels (23,886 LUT4
-  against 14,000) and the links (10,986 against 4,400), and a floorplan with room for the cache
+  against 14,000) and the links (9,476 against 4,400 after the area cut of `c927e7d`, from 10,986;
+  `make synth` gives 74,618 LUT4 for the device, 89.2%), and a floorplan with room for the cache
   manager's copies.
+- The link's control copies select counts that the link steps once from its voted state (E, FIFO
+  words and counts, byte and timer counts). A register upset in a copy is outvoted as before, but a
+  fault in that single logic would reach all three copies, as with the sequence compare that the
+  link already formed once (`runs/ooc-link.md`).
 - The cache manager's datapath area can stall the static placer's strict legalisation (one seed of
   four in run 18, one of four in run 19), and a seed that stalls is stopped by the per-seed wall-clock
   limit of `make pnr` (`PNR_LIMIT_S`, 6 hours by default). An area must be a single rectangle: a

@@ -140,50 +140,55 @@ Critical paths after the change, seed 1:
 - The top-level short suite fails three cases that pass on e6bddd8: seq_full_stripes, aliasing_streams and short_frames_stalls time out waiting for FLUSH_DONE on link A, with the same frames, replays and ACK rate as the passing run (e6bddd8 reports the flush done at 4.92 ms). The same case built from e63b9d4 alone fails the same way, so the cause is in that commit (ACK bundle, error toggles, Gray-only counts, sequence compare, unregistered commit count). The cause is not yet found. reset_tx, reset_emmc, clock_loss, restart_sync and the model self-tests pass. random_sectors and reset_core fail as before, and reset_board did not finish inside the run limit.
 - Whole-design synthesis of 007dc8e (flow/synth.tcl) gives 5,167 and 5,151 LUT4 for the two links, 10,318 together, against 12,818 before.
 
-## Area cut, commits ef38840 to 2182619
+## Area cut, commits ef38840 to c927e7d
 
-The run is the one at the top of this record, on one link, with the seeds placed side by side (`--seed 1` and `--seed 2`). The starting point is main at b9dd22d, whose whole-design synthesis gives 5,486 and 5,500 LUT4 for the two links. Out of context it gives 5,519.
+The run is the one at the top of this record, on one link, with three seeds placed side by side. The starting point is main at b9dd22d, whose whole-design synthesis gives 5,486 and 5,500 LUT4 for the two links. Out of context it gives 5,519.
 
-Most of the area was in the three control copies, and much of that was arithmetic that every copy repeated on its own voted state. We moved the arithmetic out and kept the decisions in the copies:
+Most of the area was in the three control copies, and much of that was arithmetic that every copy repeated on its own voted state. We moved that arithmetic out and kept the decisions in the copies:
 
-- The held header words of the command reader were two SECDED words that corrected themselves on every clock (about 600 LUT4 of syndrome, column compares and reload multiplexers). The fields are now held registers (`head` 48 bits, `arg` 32 bits, `_true`, `_inverted` and `_reset`) voted where read. The return header encoder is one encoder behind a source multiplexer, and the READ_DATA and REG_DATA headers are encoded from the voted fields.
-- The copies select counts that the parent steps once from its voted state: E + 1 or the adopted seq, the FIFO word index and read count of the command reader, the receiver byte, training and committed counts, the return-link byte, repeat timer, read word and read counts, and the quiet and alive counts of the clock monitor. The parent also forms the RX FIFO and return FIFO ports of the command reader from the voted state.
+- The held header words of the command reader were two SECDED words that corrected themselves on every clock (about 600 LUT4 of syndromes, column compares and reload multiplexers). The fields are now held registers (`head`, 48 bits, and `arg`, 32 bits, each as `_true`, `_inverted` and `_reset`) voted where read. The READ_DATA and REG_DATA headers are encoded from the voted fields.
+- The copies select counts that the parent steps once from its voted state: the next E (E + 1 or the adopted seq), the FIFO word index and read count of the command reader, the receiver byte, training and committed counts, the return-link byte count, repeat timer, read word and read count, and the quiet and alive counts of the clock monitor. The command reader also forms its RX FIFO and return FIFO ports from the voted state.
 - The count pulses of the command reader leave through the output voter into single registers.
 - The receiver puts each byte in the lane of its position, so header word 1 needs no 64-bit select. Lanes 4 to 7 clear on every word write.
-- The link RAMs have a scrub sequencer of their own (`link_scrub`). It makes a scrub read on every free clock, since the EBR reads on every clock anyway, and a pipe marks which flags belong to scrub reads. A sweep of the RX FIFO takes 11.4 us instead of 46 us.
+- The link RAMs have a scrub sequencer of their own (`link_scrub`). It makes a scrub read on every free clock, since the EBR reads on every clock anyway, and a pipe marks which decode flags belong to scrub reads. A sweep of the RX FIFO takes 11.4 us instead of 46 us.
 
-A first version also moved the return-slot arithmetic of the command reader into the parent. It saved 90 LUT4 but put a voter, a Gray decode kept as a chain, the 4-bit sums and the copies' decisions in one clock, and clk_core fell to 108 to 113 MHz on both seeds. The arithmetic is back in the copies, written as bit logic with a flat Gray decode.
+Two intermediate versions failed and were changed back:
 
-| Block, LUT4 (CCU2C as two) / FF | b9dd22d | 2182619 |
+- Moving the return-slot arithmetic of the command reader into the parent saved 90 LUT4, but it put a voter, a Gray decode that synthesis kept as a chain, the 4-bit sums and the copies' decisions in one clock. clk_core fell to 107 to 113 MHz on seeds 1 and 2. The arithmetic is back in the copies.
+- Writing those sums as bit logic, and sharing one return-header encoder behind a source select, pushed 67 endpoints past 8 LUT levels in the whole-design depth check (156 over, against the 89 of the known miss). With carry chains and one encoder per source the count is 89 again, and no link endpoint is among them.
+
+| Block, LUT4 (CCU2C as two) / FF | b9dd22d | c927e7d |
 |---|---|---|
-| datapath (`link_top` with everything not kept) | 2,489 / 1,176 | 2,455 / 1,311 |
-| command reader copies, 3 | 1,209 / 282 | 999 / 258 |
+| datapath (`link_top` with everything not kept) | 2,489 / 1,176 | 2,475 / 1,311 |
+| command reader copies, 3 | 1,209 / 282 | 987 / 258 |
 | return-link copies, 3 | 717 / 210 | 549 / 210 |
 | receiver copies, 3 | 483 / 138 | 387 / 135 |
 | clock monitor copies, 3 | 264 / 75 | 204 / 75 |
 | scrub sequencer copies, 6 | 324 / 87 | 147 / 84 |
 | synchronizer and reset copies | 33 / 168 | 33 / 168 |
-| total | 5,519 / 2,136 | 4,774 / 2,241 |
+| total | 5,519 / 2,136 | 4,782 / 2,241 |
 
-| Figure, one link | b9dd22d | 2182619 |
+| Figure, one link | b9dd22d | c927e7d |
 |---|---|---|
-| LUT4 | 5,165 | 4,624 |
+| LUT4 | 5,165 | 4,632 |
 | CCU2C | 177 | 75 |
 | TRELLIS_FF | 2,136 | 2,241 |
 | DP16KD / TRELLIS_DPR16X4 | 6 / 18 | 6 / 18 |
-| clk_core, MHz, seeds 1 / 2 (target 120) | 129.9 / 126.1 | 122.2 / 119.0 |
-| clk_tx, MHz, seeds 1 / 2 (target 166) | 165.7 / 169.3 | 162.2 / 159.6 |
-| clk_rx, MHz, seeds 1 / 2 (target 166) | 160.2 / 161.4 | 150.8 / 155.0 |
+| clk_core, MHz, seeds 1 / 2 / 3 (target 120) | 129.9 / 126.1 / 130.7 | 121.8 / 123.8 / 122.2 |
+| clk_tx, MHz, seeds 1 / 2 / 3 (target 166) | 165.7 / 169.3 / 159.9 | 164.2 / 167.0 / 169.5 |
+| clk_rx, MHz, seeds 1 / 2 / 3 (target 166) | 160.2 / 161.4 / 160.5 | 170.9 / 158.0 / 164.2 |
+| whole-design synthesis, link A / link B LUT4 | 5,486 / 5,500 | 4,737 / 4,739 |
 
-The netlist check passes on the out-of-context netlist (18 copies, 2 held registers of 80 bits in 240 flip-flops). The unit testbench passes 225 of 225 checks. Five of them are new and plant single and double errors in an unused word of each FIFO for the sweeps to find. They pass on b9dd22d as well. The held-header check now flips one of the three registers and expects the port unchanged.
+In the whole design the two links went from 10,986 to 9,476 LUT4 and the device from 76,118 to 74,618 (89.2%). The netlist check passes on both netlists (whole design: 183 copies, 47 held registers), and the depth check reports the same 89 endpoints as the known miss. The unit testbench passes 225 of 225 checks. Five of them are new and plant single and double errors in an unused word of each FIFO for the sweeps to find. They pass on b9dd22d as well. The held-header check now flips one of the three registers and expects the port unchanged.
 
-Critical paths of 2182619:
+Critical paths of c927e7d:
 
-- clk_rx, 6.45 to 6.63 ns: voted byte count, check bits of one byte for its position (six LUT levels), check register. The lane decodes read the same count bits.
-- clk_tx, 6.17 to 6.26 ns: header syndrome register, header correction, the READ_DATA test and the header-bad and error-toggle logic. This path is not new.
-- clk_core, 8.18 to 8.40 ns: RX FIFO syndrome register, correction, sequence distance carry chain, copy next state (seed 1), and command copy state, return write enable, header encoder (seed 2).
+- clk_core, 8.2 ns (seed 1): RX FIFO EBR output (4.26 ns clock to output), syndrome tree, syndrome register. This path is the one described above and is unchanged.
+- clk_tx, 6.1 ns (seed 1): return-link copy state, bundle take, output voter, clock enable of a datapath register.
+- clk_rx, 5.9 to 6.3 ns: receiver copy state, frame-end logic, overflow output, error toggle. This path is unchanged.
 
 ## Open
 
-- One link is 4,774 LUT4 against the aim of about 3,500, and 2,200 per link in the requirements' estimate (4,400 for both). The largest blocks left are the return-link datapath (header decoders, CRCs, word check and byte pick, about 860 LUT4), the command reader datapath (about 600, of which 160 are the voters and inverted registers of the held fields) and the command copies (333 each).
-- No clock meets its target on both seeds, and every clock lost 4 to 10 MHz against b9dd22d on the same two seeds. The static placer moves these figures by up to 10 MHz between seeds, and only two seeds were run.
+- One link is 4,782 LUT4 out of context against the aim of about 3,500, and the requirements' estimate is 2,200 per link (4,400 for both). The largest blocks left are the return-link datapath (header decoders, CRCs, word check and byte pick, about 860 LUT4), the command reader datapath (about 600, of which about 160 are the voters and inverted registers of the held fields) and the command copies (329 each).
+- clk_core keeps less margin than on b9dd22d (122 against 126 to 131 MHz). clk_tx meets 166 MHz on two seeds of three and clk_rx on one.
+- The counts stepped in the parent are formed by single logic from the voted state, as the sequence compare and frame-type decode already were. A register upset in one copy is still outvoted, but a fault in that logic would reach all three copies.
