@@ -171,9 +171,9 @@ module link_cmd
   assign frame_seq = head[15:0];
 
   // SEQUENCE COMPARE
-  // The seq of the word on the FIFO output is compared once here with the voted E, and the next E
-  // is formed here for the copies, which only select it. A frame is
-  // behind E when (E - seq) mod 65536 is 1 to 32768, which is bit 15 of seq - E.
+  // The seq of the word on the FIFO output is compared once here with the voted E. A frame is
+  // behind E when (E - seq) mod 65536 is 1 to 32768, which is bit 15 of seq - E. The next E is
+  // formed here as well, and the copies only select it.
   logic [15:0] distance;
 
   assign distance = fifo_r_data[31:16] - voted.expected;

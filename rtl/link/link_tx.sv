@@ -33,15 +33,15 @@ module link_tx
   tx_out_t   out_a, out_b, out_c, ctl;
   tx_in_t    in;
 
-  link_tx_ctl #(.REPEAT_CLOCKS(REPEAT_CLOCKS)) copy_a (
+  link_tx_ctl copy_a (
     .clk(clk_tx), .rst_n(rst_tx_n), .state_other0(state_b), .state_other1(state_c), .state_q(state_a),
     .in, .out(out_a)
   );
-  link_tx_ctl #(.REPEAT_CLOCKS(REPEAT_CLOCKS)) copy_b (
+  link_tx_ctl copy_b (
     .clk(clk_tx), .rst_n(rst_tx_n), .state_other0(state_a), .state_other1(state_c), .state_q(state_b),
     .in, .out(out_b)
   );
-  link_tx_ctl #(.REPEAT_CLOCKS(REPEAT_CLOCKS)) copy_c (
+  link_tx_ctl copy_c (
     .clk(clk_tx), .rst_n(rst_tx_n), .state_other0(state_a), .state_other1(state_b), .state_q(state_c),
     .in, .out(out_c)
   );

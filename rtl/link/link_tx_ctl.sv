@@ -2,9 +2,7 @@
 (* keep_hierarchy *)
 module link_tx_ctl
   import link_pkg::*;
-#(
-  parameter int REPEAT_CLOCKS = 250
-) (
+(
   input  logic      clk,
   input  logic      rst_n,
   input  tx_state_t state_other0,
