@@ -181,6 +181,8 @@ Two intermediate versions failed and were changed back:
 
 In the whole design the two links went from 10,986 to 9,476 LUT4 and the device from 76,118 to 74,618 (89.2%). The netlist check passes on both netlists (whole design: 183 copies, 47 held registers), and the depth check reports the same 89 endpoints as the known miss. The unit testbench passes 225 of 225 checks. Five of them are new and plant single and double errors in an unused word of each FIFO for the sweeps to find. They pass on b9dd22d as well. The held-header check now flips one of the three registers and expects the port unchanged.
 
+On c927e7d the top-level cases seq_full_stripes, short_frames_stalls, clock_loss, restart_sync, read_clock_loss, reset_rx_a, reset_tx, live_reset_rx_b, live_reset_tx, cfg_update and degraded_read_one pass (11 of 11, two jobs), `make pack` packs the device into 76,648 TRELLIS_COMB (91%) and 33,171 TRELLIS_FF, and the planted link fault F07 is caught by seq_full_stripes on its faulty copy (the row alone, through `plant_faults.py run`). The whole `make test` and the other planted rows were not run. The last commit, 6595354, only drops an unused parameter of the return-link copies and gives the same out-of-context netlist size, unit testbench result and lint.
+
 Critical paths of c927e7d:
 
 - clk_core, 8.2 ns (seed 1): RX FIFO EBR output (4.26 ns clock to output), syndrome tree, syndrome register. This path is the one described above and is unchanged.
