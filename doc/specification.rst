@@ -277,10 +277,10 @@ pull and the RX FIFO has a latency of two. It passes the two LUT levels of the F
 the read registers.
 
 The copies select their next counts (the next E, the FIFO word index and the FIFO read count) from
-values that the reader forms once from the voted state, and the RAM addresses and enables are formed from the
-voted state as well. Only the return-slot arithmetic stays in the copies, because in the reader it
-would put a voter, the 4-bit sums and the copies' decisions in one clock. The receiver, return link,
-clock monitor and scrub sequencers step their counts in the same way.
+values that the reader forms once from the voted state. The RAM addresses and enables are formed
+from the voted state as well. Only the return-slot arithmetic stays in the copies, because in the
+reader it would put a voter, the 4-bit sums and the copies' decisions in one clock. The receiver,
+return link, clock monitor and scrub sequencers step their counts in the same way.
 
 The return link keeps eight frame slots. Payload words sit in the return FIFO and header words in a
 small LUT RAM, both SECDED-coded. A payload word whose code no longer matches when it reaches the byte
