@@ -574,8 +574,8 @@ A lookup scans the 64 entries one per cycle and takes 68 cycles, against 288 cyc
 at the full rate of both links. A grant or release is written to all three copies. When no lookup is
 waiting, the sequencer sweeps the table in the same way, so an upset in one copy is outvoted and
 overwritten within one sweep. The voted entry register that feeds the compare and the write-back is
-itself held three times (with no reset, a reset to zero and a reset to one, so that synthesis cannot
-merge them) and voted again, so one upset there cannot reach all three copies.
+itself a held register (``held_reg``, see TMR scheme), so one upset there cannot reach all three
+copies.
 
 The first version kept the table in flip-flops with a voter and load multiplexer per bit and three
 64-entry compares. Whole-design synthesis gave 18,738 LUT4 for it alone, so it was replaced. In the
@@ -935,24 +935,53 @@ word select (parity-checked).
 
 The lock table's held entry, the cache manager's address records and keep bitmap (sectors that a
 flush left dirty, or lost), the directory's set buffer, its prepared write word, its delayed read
-enable and its error flags,
-the stripe engine's lost-sector report and the register block's captured request are held in three
-registers and voted where they are used. The true register is cleared synchronously, the inverted
-register holds the complement and is set asynchronously, and the reset register is cleared
-asynchronously. All three therefore hold zero from the end of a reset on, while no two flip-flops
-share their input, reset and reset mode, so synthesis keeps all three. A bit that has not been loaded
-since the reset is voted like any other. Each register keeps its own value between loads, which needs
-no multiplexer in front of it. Every field is loaded again for each request, job, flush or directory pass that uses it, so an
-upset in one register lasts no longer than that.
-The stripe engine holds its stripe numbers, slot and command sector in three plain registers too,
-but each takes the voted value back every clock, so an upset there lasts one clock. Its SDRAM request
-address and burst count and its ring write and read enables and addresses are held the same way, but
-each register is loaded from the voted control every clock, and so is the register block's counter
-select and the delayed write and bypass select of ``ecc_ram_sdp``. All of them use the same three
-registers as the fields above. An offset copy is no substitute for the synchronous clear, because
-synthesis merged an offset register with the true or the inverted one bit by bit wherever a bit
-matched one of them with its reset value. An unreset true register is not used either, because the
-read address bits of the ports would then be merged with the steering address register ring1.
+enable and its error flags, the stripe engine's lost-sector report and the register block's captured
+request are held registers: three registers voted where they are used. Every field is loaded again for
+each request, job, flush or directory pass that uses it, and each register keeps its own value
+between loads, so an upset in one register lasts no longer than that. The stripe engine holds its
+stripe numbers, slot, command sector, report and ports the same way, but each register is loaded from
+the voted value every clock, so an upset there lasts one clock, and so are the reset controller's
+flags and pulses, the channel reinit, the register block's counter select and the delayed write and
+bypass select of ``ecc_ram_sdp``.
+
+Every held register is an instance of ``held_reg``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Port
+     - Use
+   * - ``load``
+     - One enable per bit. A bit whose enable is low keeps its own value in each register.
+   * - ``d``
+     - The next value, formed by the user from the voted value and the voted controls.
+   * - ``q``
+     - The vote of the three registers, the only reader of them.
+   * - ``rst_n``
+     - Asynchronous reset of the domain. ``RESET_VALUE`` is the same in all three registers.
+
+The three registers are the instances ``reg_a``, ``reg_b`` and ``reg_c`` of ``held_copy``, one
+flip-flop per bit that takes ``d`` on its data input and ``load`` on its clock enable, so no LUT sits
+in front of any of them. They have one input and one reset, so they are the same logic, and only their
+module boundaries keep them apart: ``held_copy`` carries ``(* keep_hierarchy *)``, and ``opt_merge``
+works inside one module. The vote in ``held_reg`` is flattened into the user, where it can share a LUT
+with the logic that reads it. ``held_copy`` takes an active-high reset, made once in ``held_reg``,
+because a copy with ``rst_n`` gets an inverter LUT of its own from ``synth_ecp5``.
+
+The registers used to be kept apart by their resets instead: the first was cleared synchronously,
+the second held the complement and was set asynchronously, and the third was cleared asynchronously.
+The complemented input cost one more LUT level in front of the second register (81 of the 89 registers
+over the depth limit on ``5df8f02``), and the synchronous clear brought the core and read-port resets
+to about 1,400 flip-flops as a data input. An offset copy was no substitute, because synthesis merged
+it bit by bit with another register wherever their reset values matched.
+
+On a test design of two 8-bit held registers (one loaded, one turned from its voted bits),
+``synth_ecp5 -nowidelut`` keeps all 48 flip-flops in six ``held_copy`` modules with no cell other
+than ``TRELLIS_FF`` in them, and the logic-depth check sees each register at the depth of its ``d``
+logic. On the whole design the form takes 1,675 fewer LUT4 and 291 more flip-flops than the reset
+form (``make synth`` on the first commit of ``held_reg``), because a bit that is constant in the user
+can no longer be removed from a copy whose input is a module port.
 
 The datapath registers whose upset would reach flash with good check bits are protected as follows.
 Parity checked before use was not chosen for any of them, because the ring and SDRAM ports are used in
@@ -967,25 +996,25 @@ every SDRAM and ring word.
      - Protection
      - Reason
    * - Stripe engine SDRAM request address and burst count
-     - Three registers, voted, loaded every clock
+     - Held register, loaded every clock
      - A wrong row or length reads other words with good check bits, which both engines would agree on.
        The SDRAM controller takes the request in its ACCEPT clock, so a check after the take would come
        too late to stop the read.
    * - Stripe engine ring write enable and address
-     - Three registers, voted, loaded every clock
+     - Held register, loaded every clock
      - A lost or misplaced ring write leaves an old or foreign word with good check bits in the ring
        half that goes to flash. The word itself is covered by its check bits and stays single.
    * - Stripe engine ring read enable and address
-     - Three registers, voted, loaded every clock
+     - Held register, loaded every clock
      - A wrong old P, Q or data word of a read-modify-write enters both engines alike and makes P and Q
        wrong on flash.
    * - Lost-sector report sent to the cache manager
-     - Three registers that differ in reset value, voted, each turning its own bits
+     - Held register, loaded at each capture and step from the voted bits
      - A flipped bit clears the dirty bit of a sector that never reached flash, or raises a wrong
        SECTOR_LOST. The register holds its bits for the whole report, so a check at the end would come
        after the events.
    * - Register block captured request
-     - Three registers that differ in reset value, voted, loaded at each take
+     - Held register, loaded at each take
      - A flipped address or write bit writes another register (an AGE_LIMIT write can clear CONTROL) or
        turns a read into a write, and the host sees an acknowledged write. The address is decoded
        before the capture, so the voter adds no level in front of the control copies.
@@ -1130,22 +1159,23 @@ Checks
   to show that flipping any one copy of any state bit changes no next-state bit and no output. In the
   parent, every copy must be one of exactly three instances of one module, each fed by the other two.
   Any cell it cannot evaluate is a failure.
-- The same script checks every held register, found by the names of its three registers (``X_true``,
-  ``X_inverted`` and ``X_reset``), which carry ``(* keep *)`` so that their names survive synthesis.
-  The older namings (``X_plain``, ``X_reset`` and ``X_set``, or ``X_plain``, ``X_set`` and
-  ``X_cleared``) are still found, so that a register written that way fails the reset rule. Every bit
-  must be three distinct flip-flops, or a constant where synthesis found the bit constant, each
-  flip-flop must have a reset, and the three must hold one value after it, the inverted register read
-  inverted. With the three
-  holding one value (each register inverted or not) a flip of any one of them must change no next
-  state outside its own register and no output or leaf-cell input of the module. A missing member of
-  the known list (keep bitmap, address records, lock table and set buffer entries, prepared directory
-  word and error flags, lost-sector report, engine store and ports, captured request, counter select)
-  fails the check. ``--list-held`` prints the hierarchical names of the three registers of each.
+- The same script checks every held register, found as the three ``held_copy`` instances ``reg_a``,
+  ``reg_b`` and ``reg_c`` of one ``held_reg``. The three must share one clock, reset, ``load`` and
+  ``d`` net, the reset must not be a constant, and in each copy every bit must be one ``TRELLIS_FF``
+  that takes ``d`` and ``load`` directly, with an asynchronous reset and the same reset value in all
+  three. With the three holding one value, a flip of any one of them must change no next state, no
+  module output and no input of another cell of the module. A ``held_copy`` flattened into its parent
+  and a triplet written by hand (``X_true``, ``X_inverted`` and ``X_reset``, or the older ``X_plain``
+  namings) fail. A missing member of the known list (keep bitmap, address records, lock table and set
+  buffer entries, prepared directory word and error flags, lost-sector report, engine store and
+  ports, captured request, counter select) fails the check. ``--list-held`` prints the three
+  registers of each, and ``--sites`` lists them for the upset campaign as ``PATH.reg_a.value`` and so
+  on.
 - ``scripts/test_check_tmr.sh`` runs the check on a good triplicated counter and two planted faults,
-  and on good held registers and four planted faults (a register left out of a vote term, a register
-  read past the vote, two registers that synthesis merges, a register without a reset). Every fault
-  must fail.
+  and on good held registers and seven planted faults: a register left out of a vote term, one read
+  past the vote, three registers without their own modules (which synthesis merges), one without a
+  reset, one fed the complement and read inverted, one with another reset value, and a triplet
+  written by hand. Every fault must fail, each with its own reason.
 - ``scripts/check_placement.py`` reads the routed JSON, or the list of placed cells that
   ``flow/paths.py`` writes before routing, and reports, per unit and copy, the cell count and
   bounding box. It fails on a cell outside its region, on two copies of a unit placed closer than

@@ -10,6 +10,8 @@ rtl/cache/lock_table_ctl.sv
 rtl/cache/stripe_directory.sv
 rtl/cache/stripe_directory_ctl.sv
 rtl/common/ecc_ram_sdp.sv
+rtl/common/held_copy.sv
+rtl/common/held_reg.sv
 rtl/common/ecc_ram_tdp.sv
 rtl/common/ram_scrub_ctl.sv
 rtl/common/ram_scrub_tmr.sv

@@ -9,15 +9,15 @@ copy the check requires:
     which is what a majority voter in front of the logic guarantees,
   - in its parent, the copy belongs to a group of exactly three copies of one source module,
     each fed by the other two.
-A held register is three plain registers voted where they are read, named X_true, X_inverted and
-X_reset (X_plain, X_reset and X_set, or X_plain, X_set and X_cleared, are found too, and fail the
-reset rule below). For every bit the check requires three distinct flip-flops, or constants where
-synthesis found the bit constant, each flip-flop with a reset, and one value in all three after the
-reset once the X_inverted register is read inverted. Flipping any one flip-flop, with the three
-holding the same value, must change no next state outside its own register and no output of the
-module, over random states and inputs. A register may hold the value inverted, so each bit is tried
-with every polarity of the other two registers. The held registers that the design is known to need
-are listed, and a missing one fails the check.
+A held register is an instance of held_reg: three held_copy instances named reg_a, reg_b and reg_c,
+each a module of its own, voted in the parent. For every held register the check requires exactly
+those three siblings, one clock, reset, load and d net for all three, and inside each copy one
+flip-flop per bit that takes d and load directly, with an asynchronous reset from a live net and
+the same reset value in all three. Flipping any one register bit, with the three holding the same
+value, must change no next state, no module output and no input of another cell, over random states
+and inputs. A held_copy flattened into its parent (where synthesis can merge the three) and a
+hand-written triplet (X_true, X_inverted and X_reset, or the older X_plain namings) fail the check.
+The held registers that the design is known to need are listed, and a missing one fails the check.
 Exit status is non-zero on any violation or on anything the script cannot evaluate.
 
 With --sites FILE it also writes one line per copy instance (hierarchical path from the top, width
@@ -319,85 +319,158 @@ class Copy(Module):
 
 
 # HELD REGISTERS
-HELD_NAMES = (("_plain", "_reset", "_set"), ("_true", "_inverted", "_reset"), ("_plain", "_set", "_cleared"))
+HELD_COPY = "held_copy"
+HELD_MEMBERS = ("reg_a", "reg_b", "reg_c")
+HAND_WRITTEN = (("_plain", "_reset", "_set"), ("_true", "_inverted", "_reset"), ("_plain", "_set", "_cleared"))
 
 # Held registers that the whole design must contain, by the end of their hierarchical name.
-HR_TOP_HELD = ("u_cache.keep", "u_cache.record", "u_cache.locks.held", "u_cache.directory.prep",
-               "u_cache.directory.errors", "u_cache.directory.set_buffer.held", "u_stripe.lost",
-               "u_stripe.store", "u_stripe.port", "u_regs.request", "u_regs.select")
+HR_TOP_HELD = ("u_cache.keep_held", "u_cache.record_held", "u_cache.locks.entry_held",
+               "u_cache.directory.prep_held", "u_cache.directory.errors_held",
+               "u_cache.directory.set_buffer.buffer_held", "u_stripe.lost_held", "u_stripe.store_held",
+               "u_stripe.port_held", "u_regs.request_held", "u_regs.select_held")
 
 
 def instance_path(module_name):
     return module_name.split("$", 1)[1] if "$" in module_name else source_name(module_name)
 
 
+def copy_bits(modules, cell):
+    """Per bit of a held_copy instance: (reset value or None, error or None), read from its module."""
+    child = modules[cell["type"]]
+    ports = {p: i["bits"] for p, i in child["ports"].items()}
+    for port in ("clk", "rst", "load", "d", "value"):
+        if port not in ports:
+            return None, f"has no port {port}"
+    rst_in_parent = cell["connections"]["rst"]
+    if not rst_in_parent or not isinstance(rst_in_parent[0], int):
+        reset_live = False
+    else:
+        reset_live = True
+    ffs = {}
+    for ff_name, ff in child["cells"].items():
+        if ff["type"] != "TRELLIS_FF":
+            return None, f"contains a {ff['type']} cell ({ff_name}), so logic sits beside its registers"
+        ffs[ff["connections"]["Q"][0]] = ff
+    result = []
+    for index, bit in enumerate(ports["value"]):
+        ff = ffs.get(bit)
+        if ff is None:
+            result.append((None, f"bit {index} is not driven by a flip-flop"))
+            continue
+        conn = ff["connections"]
+        params = ff.get("parameters", {})
+        if conn.get("DI", [None])[0] != ports["d"][index]:
+            result.append((None, f"bit {index}: the flip-flop does not take d[{index}] directly"))
+            continue
+        cemux = param_text(params.get("CEMUX", "1"))
+        if cemux not in ("1", "CE") or (cemux == "CE" and conn.get("CE", [None])[0] != ports["load"][index]):
+            result.append((None, f"bit {index}: the flip-flop is not enabled by load[{index}]"))
+            continue
+        lsr = conn.get("LSR", [])
+        async_reset = (lsr and lsr[0] == ports["rst"][0] and param_text(params.get("LSRMUX", "LSR")) == "LSR"
+                       and param_text(params.get("SRMODE", "LSR_OVER_CE")) == "ASYNC")
+        if not async_reset or not reset_live:
+            result.append((None, None))
+            continue
+        result.append((param_text(params.get("REGSET", "RESET")) == "SET", None))
+    return result, None
+
+
 def find_held(module):
+    """Groups of held_copy instances by the held_reg instance that holds them."""
+    groups = defaultdict(dict)
+    for cell_name, cell in module["cells"].items():
+        if source_name(cell["type"]) != HELD_COPY:
+            continue
+        base, _, member = cell_name.rpartition(".")
+        groups[base][member] = cell_name
+    return groups
+
+
+def flattened_held(module):
+    """Registers of a held_copy that synthesis flattened into this module, and hand-written triplets."""
     names = module["netnames"]
     found = []
     for name in sorted(names):
-        for suffixes in HELD_NAMES:
-            if not name.endswith(suffixes[0]):
-                continue
-            base = name[: -len(suffixes[0])]
-            members = [base + suffix for suffix in suffixes]
+        if name.endswith("." + HELD_MEMBERS[0] + ".value"):
+            base = name[: -len(HELD_MEMBERS[0] + ".value") - 1]
+            members = [f"{base}.{m}.value" for m in HELD_MEMBERS]
             if all(m in names for m in members):
-                found.append((base, members, [names[m]["bits"] for m in members]))
+                found.append((base, "flattened", [names[m]["bits"] for m in members]))
+        for suffixes in HAND_WRITTEN:
+            if name.endswith(suffixes[0]):
+                base = name[: -len(suffixes[0])]
+                members = [base + suffix for suffix in suffixes]
+                if all(m in names for m in members):
+                    found.append((base, "hand-written", [names[m]["bits"] for m in members]))
     return found
 
 
-def check_held(name, module, rng, trials):
+def check_held(name, module, modules, rng, trials):
     """Return (triplets, bits, flip-flops, errors) for the held registers of one module."""
-    held = find_held(module)
-    if not held:
-        return [], 0, 0, []
+    errors = []
+    for base, kind, bits in flattened_held(module):
+        if kind == "flattened":
+            shared = any(len({b[index] for b in bits if isinstance(b[index], int)}) < 3
+                         for index in range(len(bits[0])))
+            errors.append(f"{name}: {base}: the registers of a held_copy were flattened into the module"
+                          + (", and two registers share one flip-flop" if shared else ""))
+        else:
+            errors.append(f"{name}: {base}: a hand-written held register, not an instance of held_reg")
+    groups = find_held(module)
+    if not groups:
+        return [], 0, 0, errors
     net = Module(name, module, strict=False)
-    errors = list(net.errors)
-    if errors:
-        return held, 0, 0, [f"{name}: {e}" for e in errors]
-    ff_by_q = {ff["connections"]["Q"][0]: n for n, ff in net.ffs.items()}
+    errors.extend(f"{name}: {e}" for e in net.errors)
+    if net.errors:
+        return [], 0, 0, errors
 
-    def reset_value(bit, member):
-        # The value a register bit takes in reset, read back through its polarity, or None without a reset.
-        inverted = member.endswith("_inverted")
-        if isinstance(bit, str):
-            return (bit == "1") ^ inverted
-        ff = net.ffs[ff_by_q[bit]]
-        lsr = ff["connections"].get("LSR", [])
-        if not lsr or lsr[0] in ("0", "1"):
-            return None
-        return (param_text(ff.get("parameters", {}).get("REGSET", "RESET")) == "SET") ^ inverted
-
-    # Every member bit is its own flip-flop.
-    sites = []
-    for base, members, bits in held:
-        if len({len(b) for b in bits}) != 1:
-            errors.append(f"{name}: {base}: the three registers differ in width")
+    # THREE SIBLINGS, ONE INPUT, ONE RESET VALUE
+    held, sites = [], []
+    stored_ffs = 0
+    for base in sorted(groups):
+        members = groups[base]
+        if sorted(members) != list(HELD_MEMBERS):
+            errors.append(f"{name}: {base}: registers {', '.join(sorted(members))}, not {', '.join(HELD_MEMBERS)}")
             continue
-        member_ffs = [set(ff_by_q.get(b) for b in member if isinstance(b, int)) - {None} for member in bits]
-        for index in range(len(bits[0])):
-            # A bit that synthesis found constant in a register is no site of an upset there.
-            trio = [bits[j][index] for j in range(3)]
-            stored = [b for b in trio if isinstance(b, int)]
-            if not stored:
+        cells = [module["cells"][members[m]] for m in HELD_MEMBERS]
+        outputs = [cell["connections"]["value"] for cell in cells]
+        held.append((base, [f"{base}.{m}.value" for m in HELD_MEMBERS], outputs))
+        shared = False
+        for port in ("clk", "rst", "load", "d"):
+            if len({json.dumps(cell["connections"].get(port)) for cell in cells}) != 1:
+                errors.append(f"{name}: {base}: the three registers do not share one {port}")
+                shared = True
+        if shared:
+            continue
+        per_copy = []
+        for member, cell in zip(HELD_MEMBERS, cells):
+            bits, problem = copy_bits(modules, cell)
+            if problem:
+                errors.append(f"{name}: {base}.{member}: {problem}")
+            per_copy.append(bits)
+        if any(bits is None for bits in per_copy):
+            continue
+        for index in range(len(outputs[0])):
+            trouble = [per_copy[j][index][1] for j in range(3) if per_copy[j][index][1]]
+            if trouble:
+                errors.append(f"{name}: {base}.{HELD_MEMBERS[0]}: {trouble[0]}")
                 continue
-            if not all(b in ("0", "1") or b in ff_by_q for b in trio):
-                errors.append(f"{name}: {base} bit {index}: not driven by flip-flops or constants")
-                continue
-            if len(set(stored)) != len(stored):
-                errors.append(f"{name}: {base} bit {index}: two registers share one flip-flop")
-                continue
-            in_reset = [reset_value(trio[j], members[j]) for j in range(3)]
+            in_reset = [per_copy[j][index][0] for j in range(3)]
             if None in in_reset or len(set(in_reset)) != 1:
-                shown = ", ".join(f"{members[j]}={'none' if v is None else int(v)}" for j, v in enumerate(in_reset))
+                shown = ", ".join(f"{HELD_MEMBERS[j]}={'none' if v is None else int(v)}" for j, v in enumerate(in_reset))
                 errors.append(f"{name}: {base} bit {index}: the three registers differ after the reset ({shown})")
                 continue
-            sites.append((base, members, index, trio, member_ffs))
+            sites.append((base, index, [outputs[j][index] for j in range(3)]))
+            stored_ffs += 3
     if errors:
         return held, 0, 0, errors
-    stored_ffs = len({b for site in sites for b in site[3] if isinstance(b, int)})
 
-    # Module inputs, leaf cell outputs and every flip-flop take random values. Leaf cells (RAMs,
-    # copies and other instances) are observed at their inputs, as the module outputs are.
+    # ONE VOTER
+    # Module inputs, leaf cell outputs (the registers among them) and every flip-flop take random
+    # values. With the three registers of a bit equal, flipping any one of them must change no next
+    # state, no module output and no input of a leaf cell, which is what a voter as the only reader
+    # guarantees.
     inputs = [(p, i["bits"]) for p, i in module["ports"].items() if i["direction"] == "input"]
     observed_ports = {b for i in module["ports"].values() if i["direction"] != "input" for b in i["bits"]
                       if isinstance(b, int)}
@@ -416,13 +489,11 @@ def check_held(name, module, rng, trials):
             for bit in ff["connections"].get(port, []):
                 if isinstance(bit, int):
                     ff_readers[bit].add(ff_name)
-    polarities = ((0, 0), (0, MASK), (MASK, 0), (MASK, MASK))
 
-    def changed(ref_values, ref_get, values, get, affected, skip):
+    def changed(ref_values, ref_get, values, get, affected):
         ffs = set()
         for bit in affected:
             ffs |= ff_readers.get(bit, set())
-        ffs -= skip
         before = net.next_state(ref_values, ref_get, ffs)
         after = net.next_state(values, get, ffs)
         for ff in sorted(ffs):
@@ -452,66 +523,36 @@ def check_held(name, module, rng, trials):
                     for bit in cell["connections"][port]:
                         if isinstance(bit, int):
                             base_values[bit] = rng.getrandbits(VECTORS)
-        for q in ff_by_q:
-            base_values[q] = rng.getrandbits(VECTORS)
+        for ff in net.ffs.values():
+            base_values[ff["connections"]["Q"][0]] = rng.getrandbits(VECTORS)
+        for _, _, trio in sites:
+            value = rng.getrandbits(VECTORS)
+            for bit in trio:
+                base_values[bit] = value
+        ref_values, ref_get = net.evaluate(base_values)
 
-        # One clock from the random state, so registers loaded every clock agree before any bit is
-        # set by hand. A flip-flop that synthesis shares between two held registers then holds a
-        # value that suits both.
-        values, get = net.evaluate(base_values)
-        for ff_name, value in net.next_state(values, get).items():
-            base_values[net.ffs[ff_name]["connections"]["Q"][0]] = value
-        ref_values, _ = net.evaluate(base_values)
-
-        for base, members, index, trio, member_ffs in sites:
-            suggested = (MASK if members[1].endswith("_inverted") else 0, 0)
-            order = [suggested] + [p for p in polarities if p != suggested]
-            cones = [net.cone(b) if isinstance(b, int) else [] for b in trio]
-            union = sorted(set(cones[0]) | set(cones[1]) | set(cones[2]), key=net.rank.get)
-            failure = "no polarity of the three registers agrees with their constant bits"
-            current = [(MASK if b == "1" else 0) if isinstance(b, str) else ref_values.get(b, 0) for b in trio]
-            for polarity in order:
-                # Each register holds the bit, inverted where its polarity is set, and a constant
-                # register fixes the bit. Registers that already agree are left as they are.
-                shifts = (0, polarity[0], polarity[1])
-                held_values = {current[j] ^ shifts[j] for j in range(3)}
-                fixed = {(MASK if trio[j] == "1" else 0) ^ shifts[j] for j in range(3) if isinstance(trio[j], str)}
-                if len(fixed) > 1:
-                    continue
-                if len(held_values) == 1:
-                    local_values, local_get = net.evaluate(ref_values, [])
-                else:
-                    value = fixed.pop() if fixed else rng.getrandbits(VECTORS)
-                    leaves = dict(ref_values)
-                    for j in range(3):
-                        if isinstance(trio[j], int):
-                            leaves[trio[j]] = value ^ shifts[j]
-                    local_values, local_get = net.evaluate(leaves, union)
-                failure = None
-                for j in range(3):
-                    if not isinstance(trio[j], int):
-                        continue
-                    flipped = dict(local_values)
-                    flipped[trio[j]] = ~local_values[trio[j]] & MASK
-                    values, get = net.evaluate(flipped, cones[j])
-                    affected = {trio[j]}
-                    for cell_name in cones[j]:
-                        cell = net.cells[cell_name]
-                        for port, direction in cell["port_directions"].items():
-                            if direction == "output":
-                                affected.update(b for b in cell["connections"][port] if isinstance(b, int))
-                    what = changed(local_values, local_get, values, get, affected, member_ffs[j])
-                    if what:
-                        failure = f"one flip of {members[j]} changes {what}"
-                        break
-                if failure is None:
+        for base, index, trio in sites:
+            for j, bit in enumerate(trio):
+                cone = net.cone(bit)
+                flipped = dict(ref_values)
+                flipped[bit] = ~ref_values[bit] & MASK
+                values, get = net.evaluate(flipped, cone)
+                affected = {bit}
+                for cell_name in cone:
+                    cell = net.cells[cell_name]
+                    for port, direction in cell["port_directions"].items():
+                        if direction == "output":
+                            affected.update(b for b in cell["connections"][port] if isinstance(b, int))
+                what = changed(ref_values, ref_get, values, get, affected)
+                if what:
+                    message = f"{name}: {base} bit {index}: one flip of {HELD_MEMBERS[j]} changes {what}"
+                    if message not in errors:
+                        errors.append(message)
+                        if len(errors) >= 50:
+                            return held, len(sites), stored_ffs, errors
                     break
-            message = f"{name}: {base} bit {index}: {failure}"
-            if failure and message not in errors:
-                errors.append(message)
-                if len(errors) >= 50:
-                    return held, len(sites), stored_ffs, errors
     return held, len(sites), stored_ffs, errors
+
 
 def signature(module):
     text = json.dumps(module["cells"], sort_keys=True) + json.dumps(module["ports"], sort_keys=True)
@@ -627,7 +668,7 @@ def main():
     for name in sorted(modules):
         if name in copies or not modules[name]["cells"]:
             continue
-        held, bits, ffs, errors = check_held(name, modules[name], rng, trials=2)
+        held, bits, ffs, errors = check_held(name, modules[name], modules, rng, trials=2)
         held_bits += bits
         held_ffs += ffs
         failures.extend(errors)

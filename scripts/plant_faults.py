@@ -46,7 +46,7 @@ RTL_OPERATORS = ("relational_flip", "logic_swap", "constant_change", "condition_
 LPF_OPERATORS = ("io_type_swap", "locate_change", "line_deletion")
 
 REGS_SOURCES = ("rtl/common/hr_pkg.sv rtl/link/link_pkg.sv rtl/common/tmr_vote.sv rtl/common/ram_scrub_ctl.sv rtl/common/ram_scrub_tmr.sv "
-                "rtl/common/ecc_ram_sdp.sv rtl/common/ecc_ram_tdp.sv rtl/regs/regs_ctl.sv rtl/regs/cfg_flash_ctl.sv rtl/regs/regs_top.sv")
+                "rtl/common/ecc_ram_sdp.sv rtl/common/ecc_ram_tdp.sv rtl/common/held_copy.sv rtl/common/held_reg.sv rtl/regs/regs_ctl.sv rtl/regs/cfg_flash_ctl.sv rtl/regs/regs_top.sv")
 
 # Each check is a list of (phase, command) run in the copy with {copy} and {out} filled in. A failing
 # build phase means the fault does not build, which is an error and never a catch. The pass pattern

@@ -22,16 +22,25 @@ for fault in 0 1 2; do
 done
 
 # Held registers: 1 leaves a register out of a vote term, 2 reads one past the vote, 3 lets
-# synthesis merge two of them, 4 leaves one without a reset.
-for fault in 0 1 2 3 4; do
-  check "held_$fault" held_tmr "$fault" "$counter $root/tests/cases/tmr/held_tmr.sv"
+# synthesis merge them, 4 leaves one without a reset, 5 feeds one the complement, 6 gives one another
+# reset value, 7 writes the three by hand.
+held="$counter $root/rtl/common/held_copy.sv $root/rtl/common/held_reg.sv $root/tests/cases/tmr/held_tmr.sv"
+for fault in 0 1 2 3 4 5 6 7; do
+  check "held_$fault" held_tmr "$fault" "$held"
 done
 
-# The held check must also say why: a merged pair is not three flip-flops.
-grep -q "two registers share one flip-flop" "$out/check_held_3.txt" || { echo "tmr check, held_3: wrong reason"; status=1; }
-grep -q "word bit 0: the three registers differ after the reset (word_true=none" "$out/check_held_4.txt" \
-  || { echo "tmr check, held_4: wrong reason"; status=1; }
-grep -q "held registers: 2 voted triplets, 16 bits in 48 flip-flops checked" "$out/check_held_0.txt" || { echo "tmr check, held_0: triplets not all found"; status=1; }
+# The held check must also say why.
+reason() {
+  grep -qF "$2" "$out/check_$1.txt" || { echo "tmr check, $1: wrong reason"; status=1; }
+}
+reason held_1 "word_held bit 0: one flip of reg_"
+reason held_2 "word_held bit 0: one flip of reg_a changes a module output"
+reason held_3 "word_held: the registers of a held_copy were flattened into the module, and two registers share one flip-flop"
+reason held_4 "word_held: the three registers do not share one rst"
+reason held_5 "word_held: the three registers do not share one d"
+reason held_6 "word_held bit 0: the three registers differ after the reset (reg_a=0, reg_b=0, reg_c=1)"
+reason held_7 "word_by_hand.word: a hand-written held register"
+reason held_0 "held registers: 2 voted triplets, 16 bits in 48 flip-flops checked"
 
 # The site list of the good counter names its three copies and their eight voted bits.
 python3 "$root/scripts/check_tmr.py" --sites "$out/sites_0.txt" "$out/counter_0.json" > /dev/null
@@ -41,7 +50,7 @@ else
   echo "tmr check site list: fail"; cat "$out/sites_0.txt"; status=1
 fi
 python3 "$root/scripts/check_tmr.py" --sites "$out/sites_held_0.txt" "$out/held_0.json" > /dev/null
-if [ "$(grep -c '^held \(ring 8 ring_true,ring_inverted,ring_reset\|word 8 word_true,word_inverted,word_reset\)$' "$out/sites_held_0.txt")" = 2 ]; then
+if [ "$(grep -c '^held \(ring\|word\)_held 8 \(ring\|word\)_held\.reg_a\.value,\(ring\|word\)_held\.reg_b\.value,\(ring\|word\)_held\.reg_c\.value$' "$out/sites_held_0.txt")" = 2 ]; then
   echo "tmr check held site list: pass"
 else
   echo "tmr check held site list: fail"; cat "$out/sites_held_0.txt"; status=1

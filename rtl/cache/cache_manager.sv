@@ -215,54 +215,21 @@ module cache_manager
   // Sectors a flush left dirty, or the lost ones of a failed flush, until its FLUSH_DONE pass. Each run
   // record stores the bitmap of its result, and the pass copies its record's bitmap into the keep
   // bitmap that the directory reads, so the record select stays out of the directory's modify logic.
-  // The bitmaps are datapath, held in three registers and voted. The true register is cleared on the
-  // clock and the other two asynchronously, one of them inverted, so all three hold one value from the
-  // reset on and Yosys finds no two flip-flops alike to merge.
+  // The bitmaps are datapath, held in three registers and voted.
   logic [SPS-1:0]      result_keep, keep_in, keep;
   logic [1:0][SPS-1:0] stored;
   logic                keep_take;
-  (* keep *) logic [1:0][SPS-1:0] stored_true, stored_inverted, stored_reset;
-  (* keep *) logic [SPS-1:0] keep_true, keep_inverted, keep_reset;
 
   assign result_keep = (se_done_status == 2'd2) ? se_done_lost : (se_done_dirty & ~se_done_lost);
 
-  always_ff @(posedge clk)
-    if (!rst_n) stored_true <= '0;
-    else
-      for (int r = 0; r < 2; r++)
-        if (keep_load[r]) stored_true[r] <= result_keep;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      stored_inverted <= '1;
-      stored_reset    <= '0;
-    end else begin
-      for (int r = 0; r < 2; r++)
-        if (keep_load[r]) begin
-          stored_inverted[r] <= ~result_keep;
-          stored_reset[r]    <= result_keep;
-        end
-    end
-
-  tmr_vote #(.WIDTH(2 * SPS)) vote_stored (.a(stored_true), .b(~stored_inverted), .c(stored_reset), .y(stored));
+  held_reg #(.WIDTH(2 * SPS)) stored_held (
+    .clk, .rst_n, .load({{SPS{keep_load[1]}}, {SPS{keep_load[0]}}}), .d({2{result_keep}}), .q(stored)
+  );
 
   assign keep_take = ctl.steer.keep_take;
   assign keep_in   = stored[ctl.steer.job_link];
 
-  always_ff @(posedge clk)
-    if (!rst_n)         keep_true <= '0;
-    else if (keep_take) keep_true <= keep_in;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      keep_inverted <= '1;
-      keep_reset    <= '0;
-    end else if (keep_take) begin
-      keep_inverted <= ~keep_in;
-      keep_reset    <= keep_in;
-    end
-
-  tmr_vote #(.WIDTH(SPS)) vote_keep (.a(keep_true), .b(~keep_inverted), .c(keep_reset), .y(keep));
+  held_reg #(.WIDTH(SPS)) keep_held (.clk, .rst_n, .load({SPS{keep_take}}), .d(keep_in), .q(keep));
 
   // ADDRESS RECORDS
   // Tags, sectors, the divider words and the FLUSH sequence numbers steer no decision, so they are
@@ -283,81 +250,74 @@ module cache_manager
     logic [1:0][23:0]     grant_addr; // SDRAM sector address of the granted way
   } record_t;
 
-  record_t     record;
-  (* keep *) record_t record_true, record_inverted, record_reset;
+  record_t     record, record_next, record_load;
   logic [10:0] div_part;
   logic [9:0]  divisor;
   logic        div_fits;
+  logic [27:0] quotient;
+  logic [9:0]  remainder;
 
   assign div_part = {record.div_rem, record.div_num[27]};
   assign divisor  = load.div_second ? 10'(NSETS) : 10'(NDATA);
   assign div_fits = div_part >= 11'(divisor);
 
-  // Every new value comes from the voted records, and each register keeps its own value otherwise.
-  function automatic record_t record_after(input record_t own);
-    record_t n;
-    n = own;
+  // Restoring division: LBA[31:4] by NDATA into stripe and chunk, then the stripe by the set count.
+  assign quotient  = {record.div_num[26:0], div_fits};
+  assign remainder = div_fits ? 10'(div_part - 11'(divisor)) : div_part[9:0];
 
+  // Every new value comes from the voted records, and a field loads only under its own enable, so
+  // each register keeps its own value otherwise.
+  always_comb begin
     for (int l = 0; l < 2; l++) begin
-      if (load.req_take[l]) begin
-        n.link_sector[l][3:0] = cm_req_lba[l][3:0];
-        n.div_num             = cm_req_lba[l][31:4];
-        n.div_rem             = '0;
-      end
-      if (load.flush_take[l]) n.pending_seq[l] = cm_req_seq[l];
-      if (load.sweep_take[l]) n.sweep_seq[l]   = record.pending_seq[l];
+      record_next.link_sector[l][3:0] = cm_req_lba[l][3:0];
+      record_load.link_sector[l][3:0] = {4{load.req_take[l]}};
+      record_next.link_sector[l][7:4] = remainder[3:0];
+      record_load.link_sector[l][7:4] = {4{load.div_step && load.div_end && !load.div_second && load.div_link == 1'(l)}};
+      record_next.link_tag[l]         = quotient[TW-1:0];
+      record_next.link_set[l]         = remainder[SETW-1:0];
+      record_load.link_tag[l]         = {TW{load.div_step && load.div_end && load.div_second && load.div_link == 1'(l)}};
+      record_load.link_set[l]         = {SETW{load.div_step && load.div_end && load.div_second && load.div_link == 1'(l)}};
+      record_next.pending_seq[l]      = cm_req_seq[l];
+      record_load.pending_seq[l]      = {16{load.flush_take[l]}};
+      record_next.sweep_seq[l]        = record.pending_seq[l];
+      record_load.sweep_seq[l]        = {16{load.sweep_take[l]}};
     end
 
-    // Restoring division: LBA[31:4] by NDATA into stripe and chunk, then the stripe by the set count.
-    if (load.div_step) begin
-      n.div_num = {record.div_num[26:0], div_fits};
-      n.div_rem = div_fits ? 10'(div_part - 11'(divisor)) : div_part[9:0];
-      if (load.div_end && !load.div_second) begin
-        n.link_sector[load.div_link][7:4] = n.div_rem[3:0];
-        n.div_num = 28'(n.div_num[STRIPE_BITS-1:0]);
-        n.div_rem = '0;
-      end else if (load.div_end) begin
-        n.link_tag[load.div_link] = n.div_num[TW-1:0];
-        n.link_set[load.div_link] = n.div_rem[SETW-1:0];
-      end
-    end
+    // The first division always runs 28 steps, so its quotient is below 2^25 and is taken as the
+    // stripe without masking it to STRIPE_BITS. The mask put the top three bits nine LUT levels deep.
+    // A take and the end of the first division clear the remainder.
+    if (load.div_step)
+      record_next.div_num = quotient;
+    else
+      record_next.div_num = load.req_take[1] ? cm_req_lba[1][31:4] : cm_req_lba[0][31:4];
+    record_next.div_rem = (load.div_step && !(load.div_end && !load.div_second)) ? remainder : '0;
+    record_load.div_num = {28{load.div_step || load.req_take != 2'b00}};
+    record_load.div_rem = {10{load.div_step || load.req_take != 2'b00}};
 
     case (ctl.steer.job_source)
-      JOB_FLUSH: n.job_tag = record.flush_tag;
-      JOB_RUN:   n.job_tag = record.run_tag[ctl.steer.job_link];
-      JOB_LINK: begin
-        n.job_tag    = record.link_tag[ctl.steer.job_link];
-        n.job_sector = record.link_sector[ctl.steer.job_link];
-      end
-      default: ;
+      JOB_FLUSH: record_next.job_tag = record.flush_tag;
+      JOB_RUN:   record_next.job_tag = record.run_tag[ctl.steer.job_link];
+      default:   record_next.job_tag = record.link_tag[ctl.steer.job_link];
     endcase
+    record_next.job_sector = record.link_sector[ctl.steer.job_link];
+    record_load.job_tag    = {TW{ctl.steer.job_source != JOB_KEEP}};
+    record_load.job_sector = {8{ctl.steer.job_source == JOB_LINK}};
 
-    if (ctl.steer.flush_load)
-      n.flush_tag = ctl.steer.flush_from_job ? record.job_tag : way_tag[ctl.flush_way];
+    record_next.flush_tag = ctl.steer.flush_from_job ? record.job_tag : way_tag[ctl.flush_way];
+    record_load.flush_tag = {TW{ctl.steer.flush_load}};
 
     // The scheduler starts no new flush within a clock of a take, so the flush tag still holds.
-    for (int r = 0; r < 2; r++)
-      if (ctl.steer.run_load[r]) n.run_tag[r] = record.flush_tag;
-
-    for (int l = 0; l < 2; l++)
-      n.grant_addr[l] = sector_addr(record_link_set[l], ctl.link_way[l], record.link_sector[l]);
-    return n;
-  endfunction
-
-  always_ff @(posedge clk)
-    if (!rst_n) record_true <= '0;
-    else        record_true <= record_after(record_true);
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      record_inverted <= '1;
-      record_reset    <= '0;
-    end else begin
-      record_inverted <= ~record_after(~record_inverted);
-      record_reset    <= record_after(record_reset);
+    for (int r = 0; r < 2; r++) begin
+      record_next.run_tag[r] = record.flush_tag;
+      record_load.run_tag[r] = {TW{ctl.steer.run_load[r]}};
     end
 
-  tmr_vote #(.WIDTH($bits(record_t))) vote_record (.a(record_true), .b(~record_inverted), .c(record_reset), .y(record));
+    for (int l = 0; l < 2; l++)
+      record_next.grant_addr[l] = sector_addr(record_link_set[l], ctl.link_way[l], record.link_sector[l]);
+    record_load.grant_addr = '1;
+  end
+
+  held_reg #(.WIDTH($bits(record_t))) record_held (.clk, .rst_n, .load(record_load), .d(record_next), .q(record));
 
   always_comb
     for (int l = 0; l < 2; l++) record_link_set[l] = SETW_MAX'(record.link_set[l]);

@@ -77,7 +77,6 @@ module lock_table
   logic [2:0][71:0] copy_word;
   logic [71:0]      write_word;
   lock_entry_t      voted_now, entry, grant_entry;
-  (* keep *) lock_entry_t held_true, held_inverted, held_reset;
 
   for (genvar i = 0; i < 3; i++) begin : table_copy
     /* verilator lint_off PINCONNECTEMPTY */
@@ -91,27 +90,12 @@ module lock_table
   end
 
   // The voted entry is held in three registers and voted again where it is used, so one upset in the
-  // register cannot reach all three copies through the write-back. The true register is cleared on the
-  // clock and the other two asynchronously, one of them inverted, so they agree from the reset on and
-  // Yosys finds no two flip-flops alike to merge.
+  // register cannot reach all three copies through the write-back.
   tmr_vote #(.WIDTH(EW)) vote_read (
     .a(copy_word[0][EW-1:0]), .b(copy_word[1][EW-1:0]), .c(copy_word[2][EW-1:0]), .y(voted_now)
   );
 
-  always_ff @(posedge clk)
-    if (!rst_n) held_true <= '0;
-    else        held_true <= voted_now;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      held_inverted <= '1;
-      held_reset    <= '0;
-    end else begin
-      held_inverted <= ~voted_now;
-      held_reset    <= voted_now;
-    end
-
-  tmr_vote #(.WIDTH(EW)) vote_held (.a(held_true), .b(~held_inverted), .c(held_reset), .y(entry));
+  held_reg #(.WIDTH(EW)) entry_held (.clk, .rst_n, .load('1), .d(voted_now), .q(entry));
 
   assign entry_valid = entry.valid;
   assign entry_match = entry.valid && entry.stripe == lk_stripe;

@@ -94,22 +94,11 @@ module stripe_directory #(
   // cap_en for one clock past its last read, when the RAM output holds that word again or a scrub
   // read, which must neither enter the buffer nor count as a read error a second time.
   logic       read_earlier, cap_own;
-  (* keep *) logic [1:0] read_true, read_inverted, read_reset;
+  logic [1:0] read_delay;
 
-  always_ff @(posedge clk)
-    if (!rst_n) read_true <= '0;
-    else        read_true <= {read_true[0], acc_read};
+  held_reg #(.WIDTH(2)) read_held (.clk, .rst_n, .load('1), .d({read_delay[0], acc_read}), .q(read_delay));
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      read_inverted <= '1;
-      read_reset    <= '0;
-    end else begin
-      read_inverted <= ~{~read_inverted[0], acc_read};
-      read_reset    <= {read_reset[0], acc_read};
-    end
-
-  tmr_vote #(.WIDTH(1)) vote_read (.a(read_true[1]), .b(~read_inverted[1]), .c(read_reset[1]), .y(read_earlier));
+  assign read_earlier = read_delay[1];
 
   assign cap_own = cap_en && read_earlier;
 
@@ -292,10 +281,8 @@ module stripe_directory #(
 
   // WRITE WORD
   // The prepared word is held in three registers and encoded after their vote, so the check-bit trees
-  // follow a register and not the modify logic. The true register is cleared on the clock and the other
-  // two asynchronously, one of them inverted, so they agree from the reset on and none are merged.
+  // follow a register and not the modify logic.
   logic [63:0] prep_data, prep_voted;
-  (* keep *) logic [63:0] prep_true, prep_inverted, prep_reset;
   logic [71:0] write_word;
 
   always_comb begin
@@ -308,20 +295,7 @@ module stripe_directory #(
     if (mod_op == DIR_ZERO) prep_data = '0;
   end
 
-  always_ff @(posedge clk)
-    if (!rst_n)       prep_true <= '0;
-    else if (prep_en) prep_true <= prep_data;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      prep_inverted <= '1;
-      prep_reset    <= '0;
-    end else if (prep_en) begin
-      prep_inverted <= ~prep_data;
-      prep_reset    <= prep_data;
-    end
-
-  tmr_vote #(.WIDTH(64)) vote_prep (.a(prep_true), .b(~prep_inverted), .c(prep_reset), .y(prep_voted));
+  held_reg #(.WIDTH(64)) prep_held (.clk, .rst_n, .load({64{prep_en}}), .d(prep_data), .q(prep_voted));
 
   assign write_word = secded_encode(prep_voted);
 
@@ -384,7 +358,6 @@ module stripe_directory #(
   } errors_t;
 
   errors_t errors_now, errors;
-  (* keep *) errors_t errors_true, errors_inverted, errors_reset;
 
   assign errors_now.read_single  = cap_own && ((cap_word < 3'd2) ? tag_single : map_single);
   assign errors_now.read_double  = cap_own && ((cap_word < 3'd2) ? tag_double : map_double);
@@ -392,20 +365,7 @@ module stripe_directory #(
   assign errors_now.scrub_double = tag_scrub_double || map_scrub_double;
   assign errors_now.scrub_pass   = {map_scrub_pass, tag_scrub_pass};
 
-  always_ff @(posedge clk)
-    if (!rst_n) errors_true <= '0;
-    else        errors_true <= errors_now;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      errors_inverted <= '1;
-      errors_reset    <= '0;
-    end else begin
-      errors_inverted <= ~errors_now;
-      errors_reset    <= errors_now;
-    end
-
-  tmr_vote #(.WIDTH($bits(errors_t))) vote_errors (.a(errors_true), .b(~errors_inverted), .c(errors_reset), .y(errors));
+  held_reg #(.WIDTH($bits(errors_t))) errors_held (.clk, .rst_n, .load('1), .d(errors_now), .q(errors));
 
   assign read_single  = errors.read_single;
   assign read_double  = errors.read_double;

@@ -29,44 +29,27 @@ module stripe_directory_ctl
     logic [3:0][7:0]         count_up;
   } buffer_t;
 
-  buffer_t          held;
-  (* keep *) buffer_t held_true, held_inverted, held_reset;
+  buffer_t          held, next, load;
   logic [WORDS-1:0] capture;
 
   always_comb
     for (int k = 0; k < WORDS; k++) capture[k] = cap_en && cap_word == 3'(k);
 
   // Each register keeps its own words between captures. A pass captures every word it uses, so an
-  // upset in one register lasts no longer than the pass.
-  function automatic buffer_t advance(input buffer_t own);
-    buffer_t n;
-    n             = own;
-    n.group_count = group_count;
-    n.span_count  = span_count;
-    n.sector_bit  = sector_now;
-    n.flags       = flags_now;
-    n.count_up    = count_up;
-    for (int k = 0; k < WORDS; k++)
-      if (capture[k]) n.word[k] = cap_data;
-    return n;
-  endfunction
+  // upset in one register lasts no longer than the pass. The counts and flags load every clock.
+  always_comb begin
+    next.word        = {WORDS{cap_data}};
+    next.group_count = group_count;
+    next.span_count  = span_count;
+    next.sector_bit  = sector_now;
+    next.flags       = flags_now;
+    next.count_up    = count_up;
 
-  // The true register is cleared on the clock and the other two asynchronously, one of them inverted,
-  // so the three agree from the reset on and Yosys finds no two flip-flops alike to merge.
-  always_ff @(posedge clk)
-    if (!rst_n) held_true <= '0;
-    else        held_true <= advance(held_true);
+    load = '1;
+    for (int k = 0; k < WORDS; k++) load.word[k] = {64{capture[k]}};
+  end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      held_inverted <= '1;
-      held_reset    <= '0;
-    end else begin
-      held_inverted <= ~advance(~held_inverted);
-      held_reset    <= advance(held_reset);
-    end
-
-  tmr_vote #(.WIDTH(STATE_BITS)) vote (.a(held_true), .b(~held_inverted), .c(held_reset), .y(held));
+  held_reg #(.WIDTH(STATE_BITS)) buffer_held (.clk, .rst_n, .load(load), .d(next), .q(held));
 
   assign view = held;
 

@@ -53,16 +53,13 @@ module ecc_ram_sdp #(
 
   // WRITE
   // The delayed enable and address decide which word is written, so each is held in three registers
-  // and voted, like the control that drives them. The true register is cleared on the clock and the
-  // other two asynchronously, one of them inverted, so they agree from the reset on and Yosys finds no
-  // two flip-flops alike to merge. The data carries its own check bits.
+  // and voted, like the control that drives them. The data carries its own check bits.
   typedef struct packed {
     logic          en;
     logic [AW-1:0] addr;
   } write_t;
 
   write_t        write_q;
-  (* keep *) write_t write_true, write_inverted, write_reset;
   logic          w_en_q;
   logic [AW-1:0] w_addr_q;
   logic [71:0]   w_data_q;
@@ -70,21 +67,8 @@ module ecc_ram_sdp #(
   always_ff @(posedge clk_w)
     w_data_q <= w_data;
 
-  always_ff @(posedge clk_w)
-    if (!rst_r_n) write_true <= '0;
-    else          write_true <= '{en: w_en, addr: w_addr};
-
-  always_ff @(posedge clk_w or negedge rst_r_n)
-    if (!rst_r_n) begin
-      write_inverted <= '1;
-      write_reset    <= '0;
-    end else begin
-      write_inverted <= ~{w_en, w_addr};
-      write_reset    <= '{en: w_en, addr: w_addr};
-    end
-
-  tmr_vote #(.WIDTH($bits(write_t))) vote_write (
-    .a(write_true), .b(~write_inverted), .c(write_reset), .y(write_q)
+  held_reg #(.WIDTH($bits(write_t))) write_held (
+    .clk(clk_w), .rst_n(rst_r_n), .load('1), .d({w_en, w_addr}), .q(write_q)
   );
 
   assign w_en_q   = write_q.en;
@@ -96,36 +80,26 @@ module ecc_ram_sdp #(
   // READ
   // The bypass select picks between two words with good check bits, so it is held in three
   // registers as well.
-  logic          owner_hit, scrub_hit, bypass, bypass_next;
-  (* keep *) logic bypass_true, bypass_inverted, bypass_reset;
+  logic          bypass, bypass_next;
+  logic [AW-1:0] read_addr;
   logic [71:0]   stored, bypass_data, raw;
 
-  assign owner_hit   = w_en_q && r_addr == w_addr_q;
-  assign scrub_hit   = w_en_q && scrub_addr == w_addr_q;
-  assign bypass_next = r_en ? owner_hit : scrub_hit;
+  // Each address bit is compared in one LUT of r_en, both read addresses and the write address, kept
+  // as a net of its own. r_en comes late from the owner's voters, and left to itself synthesis chained
+  // the compare behind it, nine LUT levels deep in the lock table.
+  (* keep *) logic [AW-1:0] same_addr;
+
+  assign read_addr   = r_en ? r_addr : scrub_addr;
+  assign same_addr   = ~(read_addr ^ w_addr_q);
+  assign bypass_next = w_en_q && &same_addr;
 
   always_ff @(posedge clk_r)
     if (r_en || scrub_read) begin
-      stored      <= mem[r_en ? r_addr : scrub_addr];
+      stored      <= mem[read_addr];
       bypass_data <= w_data_q;
     end
 
-  always_ff @(posedge clk_r)
-    if (!rst_r_n)                bypass_true <= 1'b0;
-    else if (r_en || scrub_read) bypass_true <= bypass_next;
-
-  always_ff @(posedge clk_r or negedge rst_r_n)
-    if (!rst_r_n) begin
-      bypass_inverted <= 1'b1;
-      bypass_reset    <= 1'b0;
-    end else if (r_en || scrub_read) begin
-      bypass_inverted <= ~bypass_next;
-      bypass_reset    <= bypass_next;
-    end
-
-  tmr_vote #(.WIDTH(1)) vote_bypass (
-    .a(bypass_true), .b(~bypass_inverted), .c(bypass_reset), .y(bypass)
-  );
+  held_reg bypass_held (.clk(clk_r), .rst_n(rst_r_n), .load(r_en || scrub_read), .d(bypass_next), .q(bypass));
 
   assign raw = bypass ? bypass_data : stored;
 

@@ -414,40 +414,23 @@ module stripe_engine #(
   // The chunks shift in from the top, chunk 0 first, and a context without lost sectors shifts in zeros.
   // The lost-sector scan then turns the register right once per step, SECT steps in all. The register is
   // held three times and voted, because a flipped bit would raise a wrong SECTOR_LOST or clear the dirty
-  // bit of a sector that never reached flash. Each copy turns its own bits, so an upset lasts until the
-  // copy is next filled, outvoted meanwhile. The true register is cleared on the clock and the other two
-  // asynchronously, one of them inverted, so they agree from the reset on and none are merged.
+  // bit of a sector that never reached flash. Each shift takes the voted bits, so an upset lasts until
+  // the next capture or step.
   logic [SECT-1:0] done_lost;
-  (* keep *) logic [SECT-1:0] lost_true, lost_inverted, lost_reset;
   logic [15:0]     lost_chunk;
 
   assign lost_chunk = bitmap_rdata[15:0] & {16{cout.report_lost}};
 
-  always_ff @(posedge clk_core)
-    if (!rst_core_n)              lost_true <= '0;
-    else if (cout.report_capture) lost_true <= {lost_chunk, lost_true[SECT-1:16]};
-    else if (cout.lost_step)      lost_true <= {lost_true[0], lost_true[SECT-1:1]};
-
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
-      lost_inverted <= '1;
-      lost_reset    <= '0;
-    end else if (cout.report_capture) begin
-      lost_inverted <= {~lost_chunk, lost_inverted[SECT-1:16]};
-      lost_reset    <= {lost_chunk, lost_reset[SECT-1:16]};
-    end else if (cout.lost_step) begin
-      lost_inverted <= {lost_inverted[0], lost_inverted[SECT-1:1]};
-      lost_reset    <= {lost_reset[0], lost_reset[SECT-1:1]};
-    end
-
-  tmr_vote #(.WIDTH(SECT)) vote_lost (.a(lost_true), .b(~lost_inverted), .c(lost_reset), .y(done_lost));
+  held_reg #(.WIDTH(SECT)) lost_held (
+    .clk(clk_core), .rst_n(rst_core_n), .load({SECT{cout.report_capture || cout.lost_step}}),
+    .d(cout.report_capture ? {lost_chunk, done_lost[SECT-1:16]} : {done_lost[0], done_lost[SECT-1:1]}), .q(done_lost)
+  );
 
   // STRIPE NUMBERS, SLOT AND LOST LBA
   // The stripe of the loader and of each ring-half context, the command sector, the slot and the LBA of
   // a lost sector do not steer the control, so they are held outside the copies in three plain
   // registers each and voted where they are read. Every register takes the voted value back each
-  // clock, so an upset lasts one clock. The registers differ in polarity and reset, because Yosys
-  // merges flip-flops with one input. The command sector follows the offer every clock, and the
+  // clock, so an upset lasts one clock. The command sector follows the offer every clock, and the
   // control presents an offer only a clock after it is made, so the channel port sees a register
   // behind one voter. The LBA starts at the first sector of the reported stripe and counts the steps
   // of the lost-sector scan. The stripe is multiplied by shifts and adds to keep the multiplier
@@ -469,7 +452,6 @@ module stripe_engine #(
   } store_t;
 
   store_t store_next, store;
-  (* keep *) store_t store_true, store_inverted, store_reset;
 
   // Constants {c, k} of a solve. With data chunk t and P lost, t = c·Q' for c = 2^-t. With t and Q
   // lost, Q = 2^t·P xor the sum of (2^i xor 2^t)·D(i). With t and u lost, t = c·(Q' xor 2^u·P') for
@@ -556,22 +538,9 @@ module stripe_engine #(
     store_next.coefs = chunk_coefs(store.coef_c, store.coef_k);
   end
 
-  // The true register is cleared on the clock and the other two asynchronously, so the three agree
-  // from the reset on and Yosys finds no two flip-flops alike to merge.
-  always_ff @(posedge clk_core)
-    if (!rst_core_n) store_true <= '0;
-    else             store_true <= store_next;
-
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
-      store_inverted <= '1;
-      store_reset    <= '0;
-    end else begin
-      store_inverted <= ~store_next;
-      store_reset    <= store_next;
-    end
-
-  tmr_vote #(.WIDTH($bits(store_t))) vote_store (.a(store_true), .b(~store_inverted), .c(store_reset), .y(store));
+  held_reg #(.WIDTH($bits(store_t))) store_held (
+    .clk(clk_core), .rst_n(rst_core_n), .load('1), .d(store_next), .q(store)
+  );
 
   always_ff @(posedge clk_core)
     for (int e = 0; e < 2; e++) coef[e] <= coef_of(staged.kind, staged.chunk, store.coefs, store.coef_c, store.coef_k);
@@ -594,7 +563,6 @@ module stripe_engine #(
   } report_t;
 
   report_t report_next, report;
-  (* keep *) report_t report_true, report_inverted, report_reset;
 
   always_comb begin
     report_next = report;
@@ -609,20 +577,9 @@ module stripe_engine #(
     report_next.done_status = cout.done_status;
   end
 
-  always_ff @(posedge clk_core)
-    if (!rst_core_n) report_true <= '0;
-    else             report_true <= report_next;
-
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
-      report_inverted <= '1;
-      report_reset    <= '0;
-    end else begin
-      report_inverted <= ~report_next;
-      report_reset    <= report_next;
-    end
-
-  tmr_vote #(.WIDTH($bits(report_t))) vote_report (.a(report_true), .b(~report_inverted), .c(report_reset), .y(report));
+  held_reg #(.WIDTH($bits(report_t))) report_held (
+    .clk(clk_core), .rst_n(rst_core_n), .load('1), .d(report_next), .q(report)
+  );
 
   // SDRAM REQUEST AND RING PORTS
   // The request fields and the ring enables and addresses are registered after the voters. The control
@@ -641,7 +598,6 @@ module stripe_engine #(
   } port_t;
 
   port_t port_next, port;
-  (* keep *) port_t port_true, port_inverted, port_reset;
 
   assign sd_req_taken = request_valid && sd_req_ready;
 
@@ -711,23 +667,12 @@ module stripe_engine #(
     port_next.read_addr  = {cout.half, cout.ring_read.addr};
   end
 
-  // The true register is cleared on the clock like the store. Without a reset its read address would
-  // be the same flip-flops as the steering address in ring1, which synthesis merges, and an upset in
-  // them would reach the steering past the vote.
-  always_ff @(posedge clk_core)
-    if (!rst_core_n) port_true <= '0;
-    else             port_true <= port_next;
-
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
-      port_inverted <= '1;
-      port_reset    <= '0;
-    end else begin
-      port_inverted <= ~port_next;
-      port_reset    <= port_next;
-    end
-
-  tmr_vote #(.WIDTH($bits(port_t))) vote_port (.a(port_true), .b(~port_inverted), .c(port_reset), .y(port));
+  // The read address is the same logic as the steering address in ring1. Only the module boundary of
+  // each register keeps synthesis from merging them, which would let an upset reach the steering past
+  // the vote.
+  held_reg #(.WIDTH($bits(port_t))) port_held (
+    .clk(clk_core), .rst_n(rst_core_n), .load('1), .d(port_next), .q(port)
+  );
 
   always_comb
     for (int d = 0; d < NDEV; d++) begin

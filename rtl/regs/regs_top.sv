@@ -97,7 +97,6 @@ module regs_top #(
   } request_t;
 
   request_t    taken_request, request;
-  (* keep *) request_t request_true, request_inverted, request_reset;
   logic        request_taken, request_executing, request_write;
   logic [15:0] taken_addr;
   logic [31:0] request_wdata;
@@ -125,23 +124,8 @@ module regs_top #(
     taken_request.wdata = reg_req_wdata[reg_req_ready[1]];
   end
 
-  // The true register is cleared on the clock and the other two asynchronously, one of them inverted,
-  // so the three agree from the reset on and Yosys finds no two flip-flops alike to merge.
-  always_ff @(posedge clk)
-    if (!rst_n)             request_true <= '0;
-    else if (request_taken) request_true <= taken_request;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      request_inverted <= '1;
-      request_reset    <= '0;
-    end else if (request_taken) begin
-      request_inverted <= ~taken_request;
-      request_reset    <= taken_request;
-    end
-
-  tmr_vote #(.WIDTH($bits(request_t))) vote_request (
-    .a(request_true), .b(~request_inverted), .c(request_reset), .y(request)
+  held_reg #(.WIDTH($bits(request_t))) request_held (
+    .clk, .rst_n, .load({$bits(request_t){request_taken}}), .d(taken_request), .q(request)
   );
 
   assign request_write = request.write;
@@ -296,24 +280,10 @@ module regs_top #(
 
   // The pending counts are selected and cleared by a local copy of the scan word, resampled every
   // cycle in three registers and voted, because the path from the control copies through two voters
-  // and the wide select does not fit one cycle. The registers are kept apart like the captured request.
-  (* keep *) logic [5:0] select_true, select_inverted, select_reset;
-  logic [5:0]            select;
+  // and the wide select does not fit one cycle.
+  logic [5:0] select;
 
-  always_ff @(posedge clk)
-    if (!rst_n) select_true <= '0;
-    else        select_true <= count_scan_next;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      select_inverted <= '1;
-      select_reset    <= '0;
-    end else begin
-      select_inverted <= ~count_scan_next;
-      select_reset    <= count_scan_next;
-    end
-
-  tmr_vote #(.WIDTH(6)) vote_select (.a(select_true), .b(~select_inverted), .c(select_reset), .y(select));
+  held_reg #(.WIDTH(6)) select_held (.clk, .rst_n, .load('1), .d(count_scan_next), .q(select));
 
   function automatic logic [31:0] saturate(input logic [31:0] value, input logic [PW-1:0] add);
     logic [32:0] total;

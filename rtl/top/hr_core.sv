@@ -262,24 +262,10 @@ module hr_core #(
     // devices again. channel_reinit is registered once more for each channel, so that its last register
     // can be placed near the channel, because the path into the synchronizer's reset pins is a crossing
     // bounded by one period of the faster clock. A vote of three registers that agree cannot glitch.
-    (* keep *) logic reinit_true, reinit_inverted, reinit_reset;
-    logic            reinit;
-    logic            rst_channel_n;
+    logic reinit;
+    logic rst_channel_n;
 
-    always_ff @(posedge clk_core)
-      if (!rst_core_n) reinit_true <= 1'b0;
-      else             reinit_true <= channel_reinit[ch];
-
-    always_ff @(posedge clk_core or negedge rst_core_n)
-      if (!rst_core_n) begin
-        reinit_inverted <= 1'b1;
-        reinit_reset    <= 1'b0;
-      end else begin
-        reinit_inverted <= ~channel_reinit[ch];
-        reinit_reset    <= channel_reinit[ch];
-      end
-
-    tmr_vote #(.WIDTH(1)) vote_reinit (.a(reinit_true), .b(~reinit_inverted), .c(reinit_reset), .y(reinit));
+    held_reg reinit_held (.clk(clk_core), .rst_n(rst_core_n), .load(1'b1), .d(channel_reinit[ch]), .q(reinit));
 
     reset_sync_tmr channel_sync (.clk(clk_emmc), .arst_n(rst_emmc_n && !reinit), .rst_n(rst_channel_n));
 

@@ -46,59 +46,20 @@ module reset_ctl (
   // The flag is registered once for the event merge and once for the SDRAM controller, so each copy can
   // be placed beside its reader instead of beside the reset pins. Both are set some 130 cycles before the
   // core reset ends and stay set until the event is taken, so neither reader sees the extra cycle.
-  (* keep *) logic event_flag_true, event_flag_inverted, event_flag_reset;
-  (* keep *) logic warm_flag_true, warm_flag_inverted, warm_flag_reset;
-
-  always_ff @(posedge clk_core)
-    if (!rst_always_n) begin
-      event_flag_true <= 1'b0;
-      warm_flag_true  <= 1'b0;
-    end else begin
-      event_flag_true <= core_pulsed;
-      warm_flag_true  <= core_pulsed;
-    end
-
-  always_ff @(posedge clk_core or negedge rst_always_n)
-    if (!rst_always_n) begin
-      event_flag_inverted <= 1'b1;
-      event_flag_reset    <= 1'b0;
-      warm_flag_inverted  <= 1'b1;
-      warm_flag_reset     <= 1'b0;
-    end else begin
-      event_flag_inverted <= ~core_pulsed;
-      event_flag_reset    <= core_pulsed;
-      warm_flag_inverted  <= ~core_pulsed;
-      warm_flag_reset     <= core_pulsed;
-    end
-
-  tmr_vote #(.WIDTH(1)) vote_event_flag (.a(event_flag_true), .b(~event_flag_inverted), .c(event_flag_reset),
-                                         .y(core_reset_by_request));
-  tmr_vote #(.WIDTH(1)) vote_warm_flag (.a(warm_flag_true), .b(~warm_flag_inverted), .c(warm_flag_reset),
-                                        .y(core_reset_warm));
+  held_reg event_flag_held (.clk(clk_core), .rst_n(rst_always_n), .load(1'b1), .d(core_pulsed),
+                            .q(core_reset_by_request));
+  held_reg warm_flag_held (.clk(clk_core), .rst_n(rst_always_n), .load(1'b1), .d(core_pulsed),
+                           .q(core_reset_warm));
 
   // EMMC AND TX PULSES
   // These pulses reach the emmc and tx synchronizers' reset pins from clk_core, a crossing with a bound
   // of one period of the faster clock. Each is registered once more after its vote, so that the last
   // register can sit between the pulse generator and the synchronizer, and the pulse starts and ends
   // one cycle later.
-  (* keep *) logic [1:0] domain_pulse_true, domain_pulse_inverted, domain_pulse_reset;
-  logic [1:0]            domain_pulse;   // emmc, tx
+  logic [1:0] domain_pulse;   // emmc, tx
 
-  always_ff @(posedge clk_core)
-    if (!rst_always_n) domain_pulse_true <= '0;
-    else               domain_pulse_true <= pulse[2:1];
-
-  always_ff @(posedge clk_core or negedge rst_always_n)
-    if (!rst_always_n) begin
-      domain_pulse_inverted <= '1;
-      domain_pulse_reset    <= '0;
-    end else begin
-      domain_pulse_inverted <= ~pulse[2:1];
-      domain_pulse_reset    <= pulse[2:1];
-    end
-
-  tmr_vote #(.WIDTH(2)) vote_domain_pulse (.a(domain_pulse_true), .b(~domain_pulse_inverted), .c(domain_pulse_reset),
-                                           .y(domain_pulse));
+  held_reg #(.WIDTH(2)) domain_pulse_held (.clk(clk_core), .rst_n(rst_always_n), .load(2'b11), .d(pulse[2:1]),
+                                           .q(domain_pulse));
 
   // DOMAIN RESETS
   // Each domain's reset is asserted asynchronously by any of its sources and released on its own clock.

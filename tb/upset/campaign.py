@@ -48,20 +48,20 @@ DATAPATH_CASES = [
 # bit, word 0x301 and the written data, or the single register's address 0x204.
 SILENT_CASES = [
     # label, voted register and bit, single register and bit, trigger, skip, plant
-    ("stripe_request_addr", "core.u_stripe.port_true", 60, "core.u_stripe.request_addr", 10, FLUSH_REQUEST, 2,
+    ("stripe_request_addr", "core.u_stripe.port_held.reg_a.value", 60, "core.u_stripe.request_addr", 10, FLUSH_REQUEST, 2,
      "port_single"),
-    ("stripe_request_bursts", "core.u_stripe.port_true", 48, "core.u_stripe.request_bursts", 6, FLUSH_REQUEST, 2,
+    ("stripe_request_bursts", "core.u_stripe.port_held.reg_a.value", 48, "core.u_stripe.request_bursts", 6, FLUSH_REQUEST, 2,
      "port_single"),
-    ("stripe_ring_write_enable", "core.u_stripe.port_true", 35, "core.u_stripe.bus_en", 3, FLUSH_READ, 2000,
+    ("stripe_ring_write_enable", "core.u_stripe.port_held.reg_a.value", 35, "core.u_stripe.bus_en", 3, FLUSH_READ, 2000,
      "port_single"),
-    ("stripe_ring_write_address", "core.u_stripe.port_true", 25, "core.u_stripe.bus_addr", 4, FLUSH_READ, 2000,
+    ("stripe_ring_write_address", "core.u_stripe.port_held.reg_a.value", 25, "core.u_stripe.bus_addr", 4, FLUSH_READ, 2000,
      "port_single"),
-    ("stripe_ring_read_address", "core.u_stripe.port_true", 3, "core.u_stripe.port_true", 3, RING_READ, 20,
+    ("stripe_ring_read_address", "core.u_stripe.port_held.reg_a.value", 3, "core.u_stripe.port_held.reg_a.value", 3, RING_READ, 20,
      "port_single"),
-    ("stripe_lost_bitmap", "core.u_stripe.lost_true", 70, "core.u_stripe.done_lost", 70, "core.u_stripe.se_done_valid",
+    ("stripe_lost_bitmap", "core.u_stripe.lost_held.reg_a.value", 70, "core.u_stripe.done_lost", 70, "core.u_stripe.se_done_valid",
      0, "lost_single"),
-    ("regs_captured_request", "core.u_regs.request_true", 33, "core.u_regs.request_addr", 3,
-     "core.u_regs.request_true=0x70100ABCDE4|core.u_regs.request_addr=0x204", 0, "request_single"),
+    ("regs_captured_request", "core.u_regs.request_held.reg_a.value", 33, "core.u_regs.request_addr", 3,
+     "core.u_regs.request_held.reg_a.value=0x70100ABCDE4|core.u_regs.request_addr=0x204", 0, "request_single"),
 ]
 
 # A ring word corrected on the channel's read must move counter 49 by exactly one, in the done report of

@@ -16,19 +16,19 @@ PLANTS = {
     # The registers that carry a single upset to flash or to the register file unseen, each read from
     # one of its three registers instead of their vote.
     "port_single": ("parity/stripe_engine.sv",
-                    ".a(port_true), .b(~port_inverted), .c(port_reset), .y(port)",
-                    ".a(port_true), .b(port_true), .c(port_true), .y(port)"),
+                    ".d(port_next), .q(port)\n  );",
+                    ".d(port_next), .q()\n  );\n\n  assign port = port_held.value_a;"),
     "lost_single": ("parity/stripe_engine.sv",
-                    ".a(lost_true), .b(~lost_inverted), .c(lost_reset), .y(done_lost)",
-                    ".a(lost_true), .b(lost_true), .c(lost_true), .y(done_lost)"),
+                    ".q(done_lost)\n  );",
+                    ".q()\n  );\n\n  assign done_lost = lost_held.value_a;"),
     # Counter 49 counts every clock in which a channel's corrected-ring flag is set, as before it was
     # counted per done report.
     "count_every_clock": ("top/hr_core.sv",
                           "count_inc[49]    = ch_ring_single & ch_done_valid;",
                           "count_inc[49]    = ch_ring_single;"),
     "request_single": ("regs/regs_top.sv",
-                       ".a(request_true), .b(~request_inverted), .c(request_reset), .y(request)",
-                       ".a(request_true), .b(request_true), .c(request_true), .y(request)"),
+                       ".d(taken_request), .q(request)\n  );",
+                       ".d(taken_request), .q()\n  );\n\n  assign request = request_held.value_a;"),
 }
 
 

@@ -7,12 +7,7 @@ public_flat_rw -module "sync_copy" -var "q"
 public_flat_rw -module "reset_sync_copy" -var "chain"
 
 // THREE-REGISTER FIELDS
-public_flat_rw -module "*" -var "*_plain"
-public_flat_rw -module "*" -var "*_cleared"
-public_flat_rw -module "*" -var "*_set"
-public_flat_rw -module "*" -var "*_reset"
-public_flat_rw -module "*" -var "*_true"
-public_flat_rw -module "*" -var "*_inverted"
+public_flat_rw -module "held_copy" -var "value"
 
 // RAM WORDS AND SWEEP STATUS
 public_flat_rw -module "ecc_ram_sdp" -var "mem"

@@ -109,7 +109,7 @@ struct Variable {
     unsigned bytes = 0;      // storage of one entry
     unsigned depth = 1;      // entries of an unpacked array
     std::string kind;
-    std::string group;       // scope and field name of a three-register field
+    std::string group;       // scope of the held_reg of a three-register field
     std::string path() const { return scope + "." + name; }
 };
 
@@ -156,15 +156,16 @@ std::vector<Variable> public_variables(VerilatedContext& golden, VerilatedContex
     std::sort(list.begin(), list.end(), [](const Variable& a, const Variable& b) { return a.path() < b.path(); });
 
     // THREE-REGISTER FIELDS
-    // Outside the copies a field is held in three registers of one scope (x_true, x_inverted and x_reset)
-    // and voted where it is read. The older namings with x_plain, x_set or x_cleared are still grouped.
+    // Outside the copies a field is held by a held_reg, whose three held_copy instances reg_a, reg_b and
+    // reg_c each keep it in a variable named value. The field is the held_reg's scope.
     std::map<std::string, std::vector<size_t>> groups;
     for (size_t n = 0; n < list.size(); ++n) {
         list[n].kind = kind_of(list[n]);
-        size_t cut = list[n].name.rfind('_');
-        static const std::set<std::string> suffixes = {"plain", "true", "cleared", "set", "reset", "inverted"};
-        if (cut != std::string::npos && suffixes.count(list[n].name.substr(cut + 1)) && list[n].depth == 1)
-            groups[list[n].scope + "." + list[n].name.substr(0, cut)].push_back(n);
+        size_t cut = list[n].scope.rfind('.');
+        static const std::set<std::string> members = {"reg_a", "reg_b", "reg_c"};
+        if (list[n].name == "value" && list[n].depth == 1 && cut != std::string::npos
+            && members.count(list[n].scope.substr(cut + 1)))
+            groups[list[n].scope.substr(0, cut)].push_back(n);
     }
     for (const auto& group : groups) {
         if (group.second.size() < 3)
@@ -680,8 +681,8 @@ int lockstep_bits(const Options& options)
                 for (const auto& other : registers)
                     if (other.group == variable.group) {
                         bool value = bit_of(other.golden, site.bit);
-                        trio += strprintf("%s%s=%d", trio.empty() ? "" : " ", other.name.c_str(), int(value));
-                        held_values.insert(ends_with(other.name, "_inverted") ? !value : value);
+                        trio += strprintf("%s%s=%d", trio.empty() ? "" : " ", other.path().c_str(), int(value));
+                        held_values.insert(value);
                     }
             }
             std::string unloaded = held_values.size() > 1 ? ", a bit its registers hold differently (" + trio + ")" : "";

@@ -3,7 +3,7 @@ BUILD   ?= $(ROOT)/build/cache
 TIMEOUT ?= 900
 NDATA   ?= 8
 
-COMMON  := $(addprefix $(ROOT)/rtl/common/,hr_pkg.sv tmr_vote.sv ram_scrub_ctl.sv ram_scrub_tmr.sv ecc_ram_tdp.sv ecc_ram_sdp.sv)
+COMMON  := $(addprefix $(ROOT)/rtl/common/,hr_pkg.sv tmr_vote.sv ram_scrub_ctl.sv ram_scrub_tmr.sv ecc_ram_tdp.sv ecc_ram_sdp.sv held_copy.sv held_reg.sv)
 CACHE   := $(addprefix $(ROOT)/rtl/cache/,cache_pkg.sv stripe_directory_ctl.sv stripe_directory.sv \
              lock_table_ctl.sv lock_table.sv cache_manager_ctl.sv cache_manager.sv)
 DIR_SRC := $(COMMON) $(addprefix $(ROOT)/rtl/cache/,cache_pkg.sv stripe_directory_ctl.sv stripe_directory.sv)

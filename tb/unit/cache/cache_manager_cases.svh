@@ -264,9 +264,9 @@
     int seq, reads;
     test_name = "one_register_wrong";
     clean_cache(0);
-    force dut.record_reset = '1;
-    force dut.keep_inverted = '1;
-    force dut.directory.set_buffer.held_true = '0;
+    force dut.record_held.reg_c.value = '1;
+    force dut.keep_held.reg_b.value = '0;
+    force dut.directory.set_buffer.buffer_held.reg_a.value = '0;
     link_write(1, lba_of(2100, 5), 301, done);
     check(done, "write granted with one register of each group held wrong");
     link_write(0, lba_of(2100, 6), 302, done);
@@ -279,9 +279,9 @@
     link_flush(1, seq);
     wait_flush_done(1, seq, 200000);
     check(dirty_slots == 12'd1, "sector kept by the flush leaves its slot dirty");
-    release dut.record_reset;
-    release dut.keep_inverted;
-    release dut.directory.set_buffer.held_true;
+    release dut.record_held.reg_c.value;
+    release dut.keep_held.reg_b.value;
+    release dut.directory.set_buffer.buffer_held.reg_a.value;
     clean_cache(0);
     check(dirty_slots == 12'd0, "kept sector flushed later");
     wait_idle(2000);

@@ -90,6 +90,12 @@ module cache_manager_tb;
     end
   endtask
 
+  // DIVIDER
+  // The records take the first quotient as the stripe without masking its top bits.
+  always @(posedge clk)
+    if (dut.load.div_step && dut.load.div_end && !dut.load.div_second)
+      check(dut.quotient[27:25] == 3'd0, "first quotient fits the stripe width");
+
   // MEMORIES AND SHADOW STATE
   logic [71:0] sdram [int];
   int          flash_version [longint];                // per LBA, missing = never written

@@ -3,7 +3,7 @@ BUILD   ?= $(ROOT)/build/parity_opt
 TIMEOUT ?= 600
 NDATA   ?= 8
 
-COMMON := $(addprefix $(ROOT)/rtl/common/,hr_pkg.sv tmr_vote.sv ram_scrub_ctl.sv ram_scrub_tmr.sv ecc_ram_tdp.sv ecc_ram_sdp.sv)
+COMMON := $(addprefix $(ROOT)/rtl/common/,hr_pkg.sv tmr_vote.sv ram_scrub_ctl.sv ram_scrub_tmr.sv ecc_ram_tdp.sv ecc_ram_sdp.sv held_copy.sv held_reg.sv)
 PARITY := $(addprefix $(ROOT)/rtl/parity/,parity_engine.sv stripe_engine_ctl.sv stripe_engine_tmr.sv stripe_engine.sv)
 VFLAGS := --binary --timing --timescale 1ns/1ps -j 8 -CFLAGS -O1 -Wall -Wno-fatal -I$(ROOT)/rtl/parity
 

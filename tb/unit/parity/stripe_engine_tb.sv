@@ -712,19 +712,21 @@ module stripe_engine_tb #(
   // UPSET SITES
   // OLD_SITES names the single registers that these sites had before they were voted.
 `ifdef OLD_SITES
-  `define SITE_REQUEST_ADDR   dut.request_addr
-  `define SITE_REQUEST_BURSTS dut.request_bursts
-  `define SITE_WRITE_EN       dut.bus_en
-  `define SITE_WRITE_ADDR     dut.bus_addr
-  `define SITE_READ_ADDR      dut.read_addr
-  `define SITE_LOST           dut.done_lost
+  `define SITE_REQUEST_ADDR(b)   dut.request_addr[b]
+  `define SITE_REQUEST_BURSTS(b) dut.request_bursts[b]
+  `define SITE_WRITE_EN          dut.bus_en
+  `define SITE_WRITE_ADDR(b)     dut.bus_addr[b]
+  `define SITE_READ_ADDR(b)      dut.read_addr[b]
+  `define SITE_LOST(b)           dut.done_lost[b]
 `else
-  `define SITE_REQUEST_ADDR   dut.port_true.request_addr
-  `define SITE_REQUEST_BURSTS dut.port_true.request_bursts
-  `define SITE_WRITE_EN       dut.port_true.write_en
-  `define SITE_WRITE_ADDR     dut.port_true.write_addr
-  `define SITE_READ_ADDR      dut.port_true.read_addr
-  `define SITE_LOST           dut.lost_reset
+  // Fields of port_t from the bottom: read_addr 11, read_en NDEV, write_addr 11, write_en NDEV,
+  // request_bursts 8 and request_addr 24 bits.
+  `define SITE_REQUEST_ADDR(b)   dut.port_held.reg_a.value[30 + 2 * NDEV + (b)]
+  `define SITE_REQUEST_BURSTS(b) dut.port_held.reg_a.value[22 + 2 * NDEV + (b)]
+  `define SITE_WRITE_EN          dut.port_held.reg_a.value[22 + NDEV +: NDEV]
+  `define SITE_WRITE_ADDR(b)     dut.port_held.reg_a.value[11 + NDEV + (b)]
+  `define SITE_READ_ADDR(b)      dut.port_held.reg_a.value[b]
+  `define SITE_LOST(b)           dut.lost_held.reg_c.value[b]
 `endif
 
   int upset_only;
@@ -741,8 +743,8 @@ module stripe_engine_tb #(
       begin
         do @(posedge clk); while (!sd_req_valid);
         #1;
-        if (field == 0) `SITE_REQUEST_ADDR[12] = ~`SITE_REQUEST_ADDR[12];
-        else            `SITE_REQUEST_BURSTS[0] = ~`SITE_REQUEST_BURSTS[0];
+        if (field == 0) `SITE_REQUEST_ADDR(12) = ~`SITE_REQUEST_ADDR(12);
+        else            `SITE_REQUEST_BURSTS(0) = ~`SITE_REQUEST_BURSTS(0);
         sd_mode = 2;
         @(posedge clk);
         sd_mode = 0;
@@ -766,7 +768,7 @@ module stripe_engine_tb #(
         do @(posedge clk); while (ring_wr_en == '0);
         #1;
         if (field == 0) `SITE_WRITE_EN = '0;
-        else            `SITE_WRITE_ADDR[3] = ~`SITE_WRITE_ADDR[3];
+        else            `SITE_WRITE_ADDR(3) = ~`SITE_WRITE_ADDR(3);
       end
     join
     wait_done(first + 1);
@@ -1142,7 +1144,7 @@ module stripe_engine_tb #(
         begin
           do @(posedge clk); while (ring_rd_en == '0);
           repeat (100) @(posedge clk);
-          #1 `SITE_READ_ADDR[4] = ~`SITE_READ_ADDR[4];
+          #1 `SITE_READ_ADDR(4) = ~`SITE_READ_ADDR(4);
         end
       join
       wait_done(first + 1);
@@ -1162,7 +1164,7 @@ module stripe_engine_tb #(
       command(2'd0, 124, 6, all_dirty);
       while (!ev_valid) @(negedge clk);
       @(posedge clk);
-      #1 `SITE_LOST[7] = ~`SITE_LOST[7];
+      #1 `SITE_LOST(7) = ~`SITE_LOST(7);
       repeat (20) @(negedge clk);
       events_held = 1'b0;
       wait_done(first + 1);

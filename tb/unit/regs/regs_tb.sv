@@ -1132,8 +1132,9 @@ module regs_tb #(
   `define SITE_REQUEST_WORD  dut.request_addr[2]
   `define SITE_REQUEST_WRITE dut.request_write
 `else
-  `define SITE_REQUEST_WORD  dut.request_reset.word[0]
-  `define SITE_REQUEST_WRITE dut.request_reset.write
+  // request_t is write, word (10 bits) and wdata (32 bits) from the top.
+  `define SITE_REQUEST_WORD  dut.request_held.reg_c.value[32]
+  `define SITE_REQUEST_WRITE dut.request_held.reg_c.value[42]
 `endif
 
   task automatic flip_after_take(input int link, input bit write_bit);

@@ -12,66 +12,90 @@ module held_tmr #(
   output logic       wrap
 );
 
+  logic rst;
+
+  assign rst = !rst_n;
+
   counter_tmr counter (.clk, .rst_n, .step(load), .wrap);
 
   // LOADED WORD
-  // BREAK 1 leaves one register out of a vote term, BREAK 2 reads one register past the vote, BREAK 3
-  // resets the true register like the reset register, so synthesis merges them, and BREAK 4 gives the
-  // true register no reset, so it differs from the others until its first load.
-  (* keep *) logic [7:0] word_true, word_inverted, word_reset;
+  // The word is built from three held_copy instances as held_reg builds it, so each fault can be
+  // planted. BREAK 1 leaves one register out of a vote term, BREAK 2 reads one register past the vote,
+  // BREAK 3 uses registers without their own module, which synthesis merges, BREAK 4 gives one
+  // register no reset, BREAK 5 feeds one register the complement and reads it inverted, BREAK 6 gives
+  // one register another reset value, and BREAK 7 writes the three registers by hand.
   logic [7:0] word_vote;
 
-  if (BREAK == 3) begin : true_async
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n)    word_true <= '0;
-      else if (load) word_true <= data;
-  end else if (BREAK == 4) begin : true_plain
-    always_ff @(posedge clk)
-      if (load) word_true <= data;
-  end else begin : true_sync
-    always_ff @(posedge clk)
-      if (!rst_n)    word_true <= '0;
-      else if (load) word_true <= data;
-  end
+  if (BREAK == 3) begin : word_held
+    logic [7:0] value_a, value_b, value_c;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      word_inverted <= '1;
-      word_reset    <= '0;
-    end else if (load) begin
-      word_inverted <= ~data;
-      word_reset    <= data;
+    loose_copy reg_a (.clk, .rst, .load({8{load}}), .d(data), .value(value_a));
+    loose_copy reg_b (.clk, .rst, .load({8{load}}), .d(data), .value(value_b));
+    loose_copy reg_c (.clk, .rst, .load({8{load}}), .d(data), .value(value_c));
+
+    tmr_vote #(.WIDTH(8)) vote (.a(value_a), .b(value_b), .c(value_c), .y(word_vote));
+  end else if (BREAK == 7) begin : word_by_hand
+    (* keep *) logic [7:0] word_true, word_inverted, word_reset;
+
+    always_ff @(posedge clk)
+      if (!rst_n)    word_true <= '0;
+      else if (load) word_true <= data;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        word_inverted <= '1;
+        word_reset    <= '0;
+      end else if (load) begin
+        word_inverted <= ~data;
+        word_reset    <= data;
+      end
+
+    tmr_vote #(.WIDTH(8)) vote (.a(word_true), .b(~word_inverted), .c(word_reset), .y(word_vote));
+  end else begin : word_held
+    logic [7:0] value_a, value_b, value_c;
+
+    held_copy #(.WIDTH(8)) reg_a (.clk, .rst(BREAK == 4 ? 1'b0 : rst), .load({8{load}}), .d(data), .value(value_a));
+    held_copy #(.WIDTH(8)) reg_b (.clk, .rst, .load({8{load}}), .d(BREAK == 5 ? ~data : data), .value(value_b));
+    held_copy #(.WIDTH(8), .RESET_VALUE(BREAK == 6 ? 8'h01 : 8'h00)) reg_c (
+      .clk, .rst, .load({8{load}}), .d(data), .value(value_c)
+    );
+
+    if (BREAK == 1) begin : short_vote
+      assign word_vote = (value_a & value_b) | (value_a & value_c);
+    end else begin : full_vote
+      tmr_vote #(.WIDTH(8)) vote (.a(value_a), .b(BREAK == 5 ? ~value_b : value_b), .c(value_c), .y(word_vote));
     end
 
-  if (BREAK == 1) begin : short_vote
-    assign word_vote = (word_true & ~word_inverted) | (word_true & word_reset);
-  end else begin : full_vote
-    tmr_vote #(.WIDTH(8)) vote_word (.a(word_true), .b(~word_inverted), .c(word_reset), .y(word_vote));
+    if (BREAK == 2) begin : past_vote
+      assign word = {word_vote[7:1], value_a[0]};
+    end
   end
 
-  assign word = (BREAK == 2) ? {word_vote[7:1], word_true[0]} : word_vote;
+  if (BREAK != 2) begin : voted_word
+    assign word = word_vote;
+  end
 
   // RING
-  // Each register turns its own bits, and one holds them inverted.
-  (* keep *) logic [7:0] ring_true, ring_inverted, ring_reset;
+  // Loaded or turned from the voted bits.
+  held_reg #(.WIDTH(8)) ring_held (
+    .clk, .rst_n, .load({8{load || rotate}}), .d(load ? data : {ring[0], ring[7:1]}), .q(ring)
+  );
 
-  always_ff @(posedge clk)
-    if (!rst_n)      ring_true <= '0;
-    else if (load)   ring_true <= data;
-    else if (rotate) ring_true <= {ring_true[0], ring_true[7:1]};
+endmodule
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      ring_inverted <= '1;
-      ring_reset    <= '0;
-    end else if (load) begin
-      ring_inverted <= ~data;
-      ring_reset    <= data;
-    end else if (rotate) begin
-      ring_inverted <= {ring_inverted[0], ring_inverted[7:1]};
-      ring_reset    <= {ring_reset[0], ring_reset[7:1]};
-    end
+// A held_copy without its own module boundary.
+module loose_copy (
+  input  logic       clk,
+  input  logic       rst,
+  input  logic [7:0] load,
+  input  logic [7:0] d,
+  output logic [7:0] value
+);
 
-  tmr_vote #(.WIDTH(8)) vote_ring (.a(ring_true), .b(~ring_inverted), .c(ring_reset), .y(ring));
+  always_ff @(posedge clk or posedge rst)
+    if (rst) value <= '0;
+    else
+      for (int i = 0; i < 8; i++)
+        if (load[i]) value[i] <= d[i];
 
 endmodule
