@@ -979,9 +979,9 @@ it bit by bit with another register wherever their reset values matched.
 On a test design of two 8-bit held registers (one loaded, one turned from its voted bits),
 ``synth_ecp5 -nowidelut`` keeps all 48 flip-flops in six ``held_copy`` modules with no cell other
 than ``TRELLIS_FF`` in them, and the logic-depth check sees each register at the depth of its ``d``
-logic. On the whole design the form takes 1,675 fewer LUT4 and 291 more flip-flops than the reset
-form (``make synth`` on the first commit of ``held_reg``), because a bit that is constant in the user
-can no longer be removed from a copy whose input is a module port.
+logic. On the whole design the form takes 291 more flip-flops than the reset form, because a bit that
+is constant in the user can no longer be removed from a copy whose input is a module port, and 1,752
+fewer LUT4 (``make synth`` on ``7ebe6e2`` against ``b9dd22d``).
 
 The datapath registers whose upset would reach flash with good check bits are protected as follows.
 Parity checked before use was not chosen for any of them, because the ring and SDRAM ports are used in

@@ -127,7 +127,7 @@ run, coverage) each name their own commit below.
 | Clock loss during a READ from flash drained within the specification's 15.6 us | read_clock_loss: rx reset 2.08 us after the clock stops (491 us before the change), the READ answered after SYNC, link B reading and writing meanwhile; link unit testbench, READ granted before the loss and at the cancel (`runs/reader-directory-emmc.md`) |
 | A replaced device that never completes identification ends its rebuild | rebuild_no_identify: given up after four attempts, DEVICE_LOST and REBUILD_DONE with bit 31 on both links 3.58 ms after DEVICE_REPLACE, its sectors solved afterwards; eMMC unit testbench, identification given up (`runs/reader-directory-emmc.md`) |
 | Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py` on `5df8f02`: PASS, 183 copies, 10,839 voted state bits; it fails on a planted half voter |
-| Held registers (three plain registers voted where read) each kept as three flip-flops, holding one value from the reset on, and voted | `make tmr-check` on `5df8f02`: PASS, 43 voted triplets, 1,810 bits in 5,241 flip-flops, each bit three flip-flops or constant, each flip-flop with a reset and the three with one value after it, and a single flip masked; 11 named sites must be present. Its self-test fails on a register left out of a vote term, one read past the vote, two merged by synthesis and one without a reset. Its first run found two sites where synthesis had merged registers, both fixed (`runs/upset-sites.md`) |
+| Held registers (three plain registers voted where read) each kept as three flip-flops, holding one value from the reset on, and voted | `make tmr-check` on `7ebe6e2`: PASS, 43 `held_reg` instances, 1,844 bits in 5,532 flip-flops, each bit one flip-flop in each of three `held_copy` modules with one input, one reset and one reset value, and a single flip masked; 11 named sites must be present. Its self-test fails on a register left out of a vote term, one read past the vote, copies flattened and merged by synthesis, one without a reset, one fed the complement, one with another reset value and a triplet written by hand (`runs/held-registers.md`) |
 | Datapath registers whose upset could reach flash or the registers with good check bits are voted | SDRAM request address and burst count, ring write enable and address, ring read address and lost-sector report in the stripe engine, captured request in the register block: stripe engine upset cases 1 to 6 and the register block's captured-request case pass; the stripe engine cases fail on the RTL before the vote and the register case with its voter removed (`runs/upset-sites.md`) |
 | CONTROL flush and scrub enables | cache unit case_flush_disabled, SDRAM unit scrub pause; flush_disabled: flash untouched for 3 ms with flush_enable 0, host FLUSH served, the full slot written on re-enable; scrub_disabled: no SDRAM read for 500 us with scrub_enable 0, resumed at the next burst |
 | Counters: one chunks-written counter per channel, coincident events of several sources each counted | register unit testbench (coincident counters), flush_disabled and seq_full_stripes: chunks written per channel match the devices (seq_full_stripes on `8a1b726`) |
@@ -158,7 +158,7 @@ run, coverage) each name their own commit below.
 | Four seeds reported on the committed flow | Run 16 routed all four seeds of `a52d946` on the committed flow with no allow-fail or allow-unconstrained option; none meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. No seed of a later netlist has routed (runs 17 to 19). |
 | Out-of-context timing of each unit a third faster than its clock | After the port registers (`runs/unit-boundaries.md`): met by the link's clk_core (126.7 to 133.6 / 120) and SDRAM (140.3 / 120); the register block meets 120 on two of four seeds (115.4 to 122.2); the stripe engine meets 120 on one of three seeds (120.70, 114.30 and 113.34 / 120 on `5b257d3`, from 104.91 on `a37800e` before the accumulator read register; the misses are control copy paths through a neighbour's vote, mostly routing, `runs/ooc-parity.md`), missed by the link's clk_tx on one of three seeds (161.5 to 169.2 / 166) and rx (155.2 to 162.3 / 166). The other units were not rerun after the depth cuts. |
 | LUT estimates of the requirements | Over in every unit but the cache manager; see the unit table of `make synth` (`build/synth/units.txt`). |
-| Every core-clock register within 8 LUT levels | Missed on `5df8f02`: 89 endpoints at 9 levels (known miss). 81 of them are the inverted registers of held registers, whose input is the complement of the next value and takes a LUT more than the true and reset registers, and 8 are cache manager record and set buffer registers deepened by the two flush records. The stripe engine alone passed on `5b257d3`: 56,255 endpoints, none over 8 levels (12 at 9 in the stripe engine before). The margin is thin: 210 stripe engine endpoints sit at exactly 8, 182 of them in the control copies, and eight syntheses were needed because the endpoints over the limit moved with each one (`runs/ooc-parity.md`). |
+| Every core-clock register within 8 LUT levels | Missed on `7ebe6e2`: 13 of 62,162 endpoints at 9 levels (known miss), all in the stripe engine's control copy A (phase, step and chunk bits), whose copies B and C map the same RTL within 8. On `b9dd22d` 89 were at 9: 81 inverted registers of held registers and 8 cache manager record and set buffer registers, all now within 8 (`runs/held-registers.md`). The margin in the stripe engine is thin: 182 of its control copy registers sat at exactly 8 on `5b257d3`, and the endpoints over the limit move with each synthesis (`runs/ooc-parity.md`). |
 | 160 MB/s sustained | Missed, as the runs did not reach a whole simulated second on the final RTL. `make rates` cases rate_sequential and rate_aliasing on the RTL of `9f65674` were cut by their wall-clock limit at 870 ms: 160.0 MB/s acknowledged and 160.0 MB/s of data flushed, 8 dirty slots at the end, no write acknowledged late, 2,117 stripes checked on flash. On `a04f521` both ran the whole second at 160.0 MB/s flushed (121.9 MB/s on `c27643b`, one flush on the engine) but nine writes at 1.0 ms were acknowledged up to 113.6 us late, which the spacing of full flushes has since removed. The stall cases were not rerun on the RTL with two flushes (`runs/rates.md`, design review row 8). |
 | Fallback to the golden image on the device | The boot addresses and the jump table are checked in the bitstreams, but the ECP5 behaviour they rely on (multi-boot BOOTADDR, jump table read at 0xFFFF00 after a failed configuration) is assumed from Project Trellis; the vendor's sysCONFIG guide was not read and nothing has run on hardware. A line from the payload processor to PROGRAMN is assumed on the board. |
 | Counter saturation at 0xFFFFFFFF | Not simulated (2^32 pulses); the register unit testbench prints it as NOT RUN |
@@ -185,12 +185,12 @@ run, coverage) each name their own commit below.
   margin (0.21 ns setup, 0.22 ns hold) rests on the assumed primary clock insertion of 1.0 to 2.5 ns
   and an assumed DELAYG tap of 20 to 30 ps, and fails if the tap spread is wider than about ±31%.
   Neither figure has a vendor table or a measurement behind it.
-- The logic-depth check fails on 89 core-clock registers at 9 LUT levels (a known miss). 81 are the
-  inverted registers of held registers, whose complemented input costs a LUT more than the true and
-  reset registers get, so the form that keeps the three registers apart without a reset difference
-  needs another shape (for example a reset net of its own for the third register). The stripe engine
-  passed alone on `5b257d3`, with 182 registers of its control copies at exactly 8 levels; their
-  voted state is a kept net, without which synthesis put 12 to 31 of them at 9.
+- The logic-depth check fails on 13 core-clock registers at 9 LUT levels (a known miss): phase, step
+  and chunk bits of the stripe engine's control copy A, whose copies B and C map the same RTL within 8
+  levels. The copy's mapping moves with changes elsewhere in the netlist, and its phase logic has no
+  margin (182 registers of the control copies sat at exactly 8 levels on `5b257d3`). Every held
+  register and every cache manager register is within 8 levels since the held registers became
+  `held_reg` instances (`runs/held-registers.md`).
 - The stripe engine meets 120 MHz out of context on one of three seeds (113.34 to 120.70 MHz). The
   misses are control copy paths of eight levels through a neighbour's vote, most of it routing.
 - Routing converges only with the eMMC channels spread over the device: channels 0 and 5 sit under
@@ -241,9 +241,6 @@ run, coverage) each name their own commit below.
 - Counter 49 is checked by one campaign case (a corrected ring word moves it by exactly one), which
   fails with the per-clock count of before `a52d946`. Counter 50 is only checked to stay at zero in
   that case, and no case makes an uncorrectable ring word on the channel's read.
-- The held registers' true copies are cleared synchronously, so the core and read-port resets now
-  reach about 1,400 more flip-flops as a synchronous input. That path has not been placed and routed.
-  The lint counts Verilator's SYNCASYNCNET warning for a reset net instead of failing on it.
 - Counters 49 and 50 counted every clock in which a channel's ring_single or ring_double was set, not
   only the clock of its done report. Since `a52d946` they count only with the done report, as the
   port states. The short case ring_corrected_count plants one correctable word in a ring and sees
@@ -261,10 +258,13 @@ run, coverage) each name their own commit below.
   lost-sector report, captured request) keep their own values between loads, so an upset in one of
   the three registers lasts until the field is next loaded (outvoted meanwhile). Their outputs at
   NDATA = 9 pass a multiply-add by 9 and 455 after the voter, whose timing has not been measured.
-- The netlist check finds held registers by the names of their three registers. One named otherwise
-  is counted with the datapath flip-flops and not checked, unless it is one of the 11 sites that the
-  check requires. The three-copy synchronizers (`sync_copy`, `reset_sync_copy`) are outside both the
-  copy check and the held-register check.
+- The netlist check finds held registers as the `held_copy` instances of `held_reg`, and a triplet
+  written by hand with the `_true`, `_inverted` and `_reset` names fails it. A field held three times
+  under other names is counted with the datapath flip-flops and not checked, unless it is one of the
+  11 sites that the check requires. The three-copy synchronizers (`sync_copy`, `reset_sync_copy`) are
+  outside both the copy check and the held-register check.
+- A bit of a held register that is constant in its user is still three flip-flops, because the copies'
+  inputs are module ports (291 flip-flops more than the earlier form on the whole design).
 - The cache manager applies the link phase changes of the SDRAM and stripe engine takes, and the
   rebuild's move from ISSUE to RUN, after its other phase assignments, to keep them within 8 LUT
   levels. That no other assignment changes the same phase in that clock rests on reading the RTL; the
