@@ -68,9 +68,11 @@ depth: 62162 endpoints on clk_core, LUT levels: 0:19534, 1:3664, 2:19094, 3:4745
   SYNCASYNCNET any more, so the lint no longer waives it.
 - Unit testbenches on `7ebe6e2`: directory 21 passed, cache manager 9,489 passed (556 more than before
   the two cuts, the quotient check at each first division), two-flush cases 1,249 passed, lock table
-  81 passed, parity engine 20, stripe engine 229 (NDATA 8), event merge 8 and result order 14, all with
-  0 failed. The stripe engine at NDATA 9 and the register block are listed below.
-- The quotient check fails on a planted copy whose first division stops after 27 steps (see below).
+  81 passed, register block 64 and 64 (NDATA 8 and 9), and at NDATA 8 and 9 each parity engine 20,
+  stripe engine 229, event merge 8 and result order 14, all with 0 failed.
+- The quotient check fails on a planted copy of the RTL whose first division ends after 27 steps
+  (`divider.count == 26`): 68 failures of "first quotient fits the stripe width" in the cache manager
+  testbench, from the first write_read case on, before the run was stopped.
 - Planted fault F04 (the vote's `a & c` made `a | c`) is still caught by the netlist check of the
   register block, whose clean run passes.
 - Top-level short cases on `7ebe6e2` (`tb_cases --jobs 2 --seed 1`): seq_full_stripes, random_sectors,
