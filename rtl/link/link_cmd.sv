@@ -124,12 +124,9 @@ module link_cmd
 
   // HELD HEADER FIELDS
   // The fields of word 0 and arg1, or the grant address of a WRITE, are held three times and
-  // voted where read, so an upset in one register is outvoted and cleared at the next load. The
-  // true register clears on the clock and the other two at once, so synthesis finds no two alike.
+  // voted where read, so an upset in one register is outvoted and cleared at the next load.
   localparam int HEAD_BITS = 48;              // data bits 63:16 of header word 0
 
-  (* keep *) logic [HEAD_BITS-1:0] head_true, head_inverted, head_reset;
-  (* keep *) logic [31:0]          arg_true, arg_inverted, arg_reset;
   logic [HEAD_BITS-1:0] head;
   logic [31:0]          arg, arg_next;
   logic                 arg_take;
@@ -137,34 +134,13 @@ module link_cmd
   assign arg_take = voted.arg_load || (voted.grant_wait && cm_grant_valid);
   assign arg_next = voted.arg_load ? fifo_r_data[31:0] : {8'h00, cm_grant_addr};
 
-  always_ff @(posedge clk_core)
-    if (!rst_core_n) head_true <= '0;
-    else if (voted.head_load) head_true <= fifo_r_data[63:16];
+  held_reg #(.WIDTH(HEAD_BITS)) head_held (
+    .clk(clk_core), .rst_n(rst_core_n), .load({HEAD_BITS{voted.head_load}}), .d(fifo_r_data[63:16]), .q(head)
+  );
 
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
-      head_inverted <= '1;
-      head_reset    <= '0;
-    end else if (voted.head_load) begin
-      head_inverted <= ~fifo_r_data[63:16];
-      head_reset    <= fifo_r_data[63:16];
-    end
-
-  always_ff @(posedge clk_core)
-    if (!rst_core_n) arg_true <= '0;
-    else if (arg_take) arg_true <= arg_next;
-
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
-      arg_inverted <= '1;
-      arg_reset    <= '0;
-    end else if (arg_take) begin
-      arg_inverted <= ~arg_next;
-      arg_reset    <= arg_next;
-    end
-
-  tmr_vote #(.WIDTH(HEAD_BITS)) vote_head (.a(head_true), .b(~head_inverted), .c(head_reset), .y(head));
-  tmr_vote #(.WIDTH(32)) vote_arg (.a(arg_true), .b(~arg_inverted), .c(arg_reset), .y(arg));
+  held_reg #(.WIDTH(32)) arg_held (
+    .clk(clk_core), .rst_n(rst_core_n), .load({32{arg_take}}), .d(arg_next), .q(arg)
+  );
 
   logic [15:0] frame_seq;
 

@@ -621,15 +621,15 @@ module link_tb;
     // HELD HEADER UPSET while the request waits
     begin : head_upset
       logic [47:0] head_before;
-      head_before = dut.cmd.head_true;
-      force dut.cmd.head_true[24] = !head_before[24];
+      head_before = dut.cmd.head_held.reg_a.value;
+      force dut.cmd.head_held.reg_a.value[24] = !head_before[24];
       @(posedge clk_core); #100;
       check(cm_req_lba == 32'd1200 && cm_req_seq == 16'h0110, "held header upset in one register is outvoted");
-      release dut.cmd.head_true[24];
-      force dut.cmd.arg_inverted[3] = !dut.cmd.arg_inverted[3];
+      release dut.cmd.head_held.reg_a.value[24];
+      force dut.cmd.arg_held.reg_b.value[3] = !dut.cmd.arg_held.reg_b.value[3];
       @(posedge clk_core); #100;
-      check(dut.cmd.arg == dut.cmd.arg_true, "held argument upset in one register is outvoted");
-      release dut.cmd.arg_inverted[3];
+      check(dut.cmd.arg == dut.cmd.arg_held.reg_a.value, "held argument upset in one register is outvoted");
+      release dut.cmd.arg_held.reg_b.value[3];
     end
     rx_clock_on = 0;
     #1900ns;
