@@ -1162,6 +1162,43 @@ module regs_tb #(
           $sformatf("CONTROL read 0x%0h then 0x%0h, AGE_LIMIT %0d", value, control, age));
   endtask
 
+  // SATURATION
+  // A counter word is preloaded 16 below the limit through the RAM array, because 2^32 pulses would
+  // take hours. It is written three words after the sequencer has passed it, so no read-modify-write
+  // of the word is in flight.
+  task automatic preload_word(input int word, input logic [31:0] value);
+    do @(negedge clk); while (dut.count_scan != 6'((word + 3) % (NCOUNTERS / 2)));
+    dut.log_ram.mem[512 + word] = hr_pkg::secded_encode({value, value});
+    for (int h = 0; h < 2; h++) begin
+      pulses[2 * word + h] = value;
+      for (int k = 0; k < 16; k++) pulse_history[2 * word + h][k] = value;
+    end
+  endtask
+
+  task automatic counter_saturation();
+    logic [31:0] value [4];
+    idle(8);
+    preload_word(0, 32'hFFFF_FFF0);
+    preload_word(20, 32'hFFFF_FFF0);
+    for (int k = 0; k < 20; k++) begin
+      count_inc[0][0] = 1'b1;
+      count_inc[1][0] = k < 5;
+      count_inc[40]   = k < 3 ? '1 : '0;
+      count_inc[41]   = NSOURCES'(k < 5);
+      idle(1);
+    end
+    count_inc = '0;
+    idle(8);
+    reg_read(0, A_COUNTER + 4 * 0, value[0]);
+    reg_read(1, A_COUNTER + 4 * 1, value[1]);
+    reg_read(0, A_COUNTER + 4 * 40, value[2]);
+    reg_read(1, A_COUNTER + 4 * 41, value[3]);
+    `CHECK(value[0] == 32'hFFFF_FFFF && value[1] == 32'hFFFF_FFF5 && value[2] == 32'hFFFF_FFFF &&
+          value[3] == 32'hFFFF_FFF5, "counters stop at 0xFFFFFFFF",
+          $sformatf("COUNTER 0, 1, 40, 41 read 0x%08h 0x%08h 0x%08h 0x%08h", value[0], value[1], value[2],
+                    value[3]));
+  endtask
+
   task automatic counter_reads_during_pulses();
     int chosen[4] = '{0, 17, 51, NCOUNTERS - 1};
     foreach (chosen[c]) begin
@@ -1600,6 +1637,7 @@ module regs_tb #(
     declare("counter counts each pulse");
     declare("counters count pulses in the same cycle");
     declare("coincident events of a counter all counted");
+    declare("counters stop at 0xFFFFFFFF");
     declare("upset in the captured request is masked");
     declare("counter read beside increments");
     declare("counter reads never decrease");
@@ -1645,6 +1683,7 @@ module regs_tb #(
     counters_together();
     counters_coincident();
     counter_reads_during_pulses();
+    counter_saturation();
     captured_request_upset();
     read_only_registers();
     unused_addresses_test();
@@ -1658,7 +1697,6 @@ module regs_tb #(
     log_timestamp_gap();
     flash_tests();
     reset_in_traffic();
-    $display("NOT RUN counters stop at 0xFFFFFFFF (2^32 pulses, about 9 hours of simulation)");
 
     finish_report();
   end
