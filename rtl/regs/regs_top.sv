@@ -276,14 +276,18 @@ module regs_top #(
   localparam int STEP_BITS   = $clog2(NSOURCES + 1);
 
   logic [NCOUNTERS-1:0][NSOURCES-1:0]  reported;                 // count_inc of the cycle before
-  logic [NCOUNTERS-1:0][STEP_BITS-1:0] increment;
+  logic [NCOUNTERS-1:0][STEP_BITS-1:0] increment;                // source count of a MULTI counter
+  logic [NCOUNTERS-1:0][STEP_BITS-1:0] step;
   logic [NCOUNTERS-1:0][PW-1:0]        pending;
   logic [1:0][PW-1:0]                  snapshot;
+  logic [1:0][STEP_BITS-1:0]           snapshot_step;
+  logic [1:0][PW-1:0]                  captured;
   logic [1:0][31:0]                    sum;
   logic [5:0]                          count_write_word;
 
   // The sources are registered before they are counted, because the count of a channel's flags is an
-  // adder tree that does not fit behind the channel's voters in one cycle.
+  // adder tree that does not fit behind the channel's voters in one cycle. A single source needs no
+  // second stage.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       reported  <= '0;
@@ -291,8 +295,12 @@ module regs_top #(
     end else
       for (int n = 0; n < NCOUNTERS; n++) begin
         reported[n]  <= MULTI[n] ? count_inc[n] : NSOURCES'(count_inc[n][0]);
-        increment[n] <= STEP_BITS'($countones(reported[n]));
+        increment[n] <= MULTI[n] ? STEP_BITS'($countones(reported[n])) : '0;
       end
+
+  always_comb
+    for (int n = 0; n < NCOUNTERS; n++)
+      step[n] = MULTI[n] ? increment[n] : STEP_BITS'(reported[n][0]);
 
   // The pending counts are selected and cleared by a local copy of the scan word, resampled every
   // cycle in three registers and voted, because the path from the control copies through two voters
@@ -321,28 +329,32 @@ module regs_top #(
     return total[32] ? 32'hFFFF_FFFF : total[31:0];
   endfunction
 
-  // A selected count is taken whole and starts again from the increment of the same cycle, so no
-  // increment is lost. A single-source count stays below 2^SCAN_BITS, and its upper bits are constant.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) pending <= '0;
-    else
-      for (int n = 0; n < NCOUNTERS; n++) begin
-        logic [PW-1:0] next_count;
-        if (!count_phase && select == 6'(n / 2)) next_count = PW'(increment[n]);
-        else                                     next_count = pending[n] + PW'(increment[n]);
-        pending[n] <= MULTI[n] ? next_count : PW'(next_count[SCAN_BITS-1:0]);
-      end
+  // A selected count is cleared, and its step of the same cycle goes to the snapshot beside it, so no
+  // increment is lost. The clear is synchronous and the step an enable, which the flip-flops take
+  // without a multiplexer. A single-source count stays below 2^SCAN_BITS, and its upper bits are
+  // constant.
+  always_ff @(posedge clk)
+    for (int n = 0; n < NCOUNTERS; n++)
+      if (!rst_n || (!count_phase && select == 6'(n / 2))) pending[n] <= '0;
+      else if (MULTI[n])                                   pending[n] <= pending[n] + PW'(step[n]);
+      else if (step[n][0])                                 pending[n] <= PW'(pending[n][SCAN_BITS-1:0] + 1'b1);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      snapshot <= '0;
-      sum      <= '0;
+      snapshot      <= '0;
+      snapshot_step <= '0;
+      sum           <= '0;
     end else if (!count_phase) begin
-      snapshot <= {pending[2 * select + 1], pending[2 * select]};
+      snapshot      <= {pending[2 * select + 1], pending[2 * select]};
+      snapshot_step <= {step[2 * select + 1], step[2 * select]};
       for (int h = 0; h < 2; h++)
-        if (count_fresh) sum[h] <= 32'(snapshot[h]);
-        else             sum[h] <= saturate(ram_data[32*h +: 32], snapshot[h]);
+        if (count_fresh) sum[h] <= 32'(captured[h]);
+        else             sum[h] <= saturate(ram_data[32*h +: 32], captured[h]);
     end
+
+  // A capture holds at most NCOUNTERS cycles of steps, so the total fits PW bits.
+  always_comb
+    for (int h = 0; h < 2; h++) captured[h] = snapshot[h] + PW'(snapshot_step[h]);
 
   assign count_write_word = (count_scan == 6'd0) ? 6'(NWORDS - 1) : count_scan - 6'd1;
 
