@@ -168,7 +168,7 @@ module regs_ctl #(
       ev_read_slot[l] = state_vote.ev_tail[l][1:0];
       ev_push_slot[l] = state_vote.ev_head[l][1:0];
       next.ev_settled[l] = !state_vote.ev_valid[l] && state_vote.ev_head[l] != state_vote.ev_tail[l];
-      ev_load[l]         = next.ev_settled[l] && state_vote.ev_settled[l];
+      ev_load[l]         = next.ev_settled[l] && state_vote.ev_settled[l] && state_vote.count_phase != l[0];
       if (ev_load[l]) next.ev_valid[l] = 1'b1;
       if (state_vote.ev_valid[l] && ev_ready[l]) begin
         next.ev_valid[l] = 1'b0;

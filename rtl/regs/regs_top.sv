@@ -214,35 +214,38 @@ module regs_top #(
   );
 
   // EVENT QUEUES
-  // Queued events are kept as SECDED words, so an upset in the queue is corrected on the way out. The
-  // 24 upper data bits are always zero and are not stored.
-  logic [1:0][3:0][47:0] ev_store;
-  logic [71:0]           ev_word;
+  // Queued events are kept as SECDED words in distributed RAM, so an upset in the queue is corrected on
+  // the way out. The 24 upper data bits are always zero and are not stored.
+  logic [71:0]      ev_word;
+  logic [1:0][47:0] ev_oldest;
+  logic [47:0]      ev_stored;
+  logic [71:0]      ev_fixed;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic             ev_single, ev_double;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign ev_word = secded_encode({24'h0, event_code, event_arg});
 
-  always_ff @(posedge clk)
-    for (int l = 0; l < 2; l++)
-      if (ev_push[l]) ev_store[l][ev_push_slot[l]] <= {ev_word[71:64], ev_word[39:0]};
-
-  // The oldest slot is read into a register on every cycle and decoded behind it, because the slot
-  // select and the whole decode do not fit one cycle. The control loads an output word only after
-  // the slot has been on the read register for a cycle. The output words are plain datapath
-  // registers, so the links get no decode in front of their header encode.
-  for (genvar l = 0; l < 2; l++) begin : ev_out
-    logic [47:0] stored;
-    logic [71:0] fixed;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic        single, double;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    always_ff @(posedge clk) stored <= ev_store[l][ev_read_slot[l]];
-
-    always_comb secded_decode({stored[47:40], 24'h0, stored[39:0]}, fixed, single, double);
+  for (genvar l = 0; l < 2; l++) begin : ev_queue
+    logic [47:0] slots [4];
 
     always_ff @(posedge clk)
-      if (ev_load[l]) {ev_code[l], ev_arg[l]} <= fixed[39:0];
+      if (ev_push[l]) slots[ev_push_slot[l]] <= {ev_word[71:64], ev_word[39:0]};
+
+    assign ev_oldest[l] = slots[ev_read_slot[l]];
   end
+
+  // One decoder serves both queues. The oldest slot of link A is registered in phase 0 and that of
+  // link B in phase 1, and the control loads a link's output word only in the cycle after its turn,
+  // once the slot has been on the read register for a cycle. The output words are plain datapath
+  // registers, so the links get no decode in front of their header encode.
+  always_ff @(posedge clk) ev_stored <= ev_oldest[count_phase];
+
+  always_comb secded_decode({ev_stored[47:40], 24'h0, ev_stored[39:0]}, ev_fixed, ev_single, ev_double);
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < 2; l++)
+      if (ev_load[l]) {ev_code[l], ev_arg[l]} <= ev_fixed[39:0];
 
   // ERROR LOG AND COUNTERS
   // The log takes words 0 to 511 and the counters words 512 up of one SECDED RAM. Port A reads the
