@@ -58,14 +58,17 @@ module ecc_ram_tdp #(
     if (scrub_capture) scrub_word <= a_rdata;
 
   // PORT A
-  logic          a_port_en, a_port_we;
+  // Synthesis cannot see that the scrub copies never reach their write-back phase without WRITEBACK,
+  // so the write-back is cut here, and with it the scrub word register and its multiplexer.
+  logic          a_port_en, a_port_we, writeback;
   logic [AW-1:0] a_port_addr;
   logic [71:0]   a_port_wdata, a_raw;
 
-  assign a_port_en    = a_en || scrub_read || scrub_write;
-  assign a_port_we    = a_en ? a_we : scrub_write;
+  assign writeback    = WRITEBACK && scrub_write;
+  assign a_port_en    = a_en || scrub_read || writeback;
+  assign a_port_we    = a_en ? a_we : writeback;
   assign a_port_addr  = a_en ? a_addr : scrub_addr;
-  assign a_port_wdata = a_en ? a_wdata : scrub_word;
+  assign a_port_wdata = (a_en || !WRITEBACK) ? a_wdata : scrub_word;
 
   always_ff @(posedge clk_a)
     if (a_port_en) begin
