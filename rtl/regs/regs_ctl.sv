@@ -1,7 +1,6 @@
-// One copy of the register block control: settings, arbiter, event queues, log pointers, counter sequencer.
+// One copy of the register block control: arbiter, setting writes, event queues, log pointers, counter sequencer.
 (* keep_hierarchy *)
 module regs_ctl #(
-  parameter int NDEV      = 10,
   parameter int NCOUNTERS = 32,
   parameter int SW        = 1
 ) (
@@ -15,7 +14,7 @@ module regs_ctl #(
   input  logic [1:0]        req_valid,
   input  logic              req_write,         // request taken in the cycle before
   input  logic [9:0]        req_word,          // valid, page, word number of its address
-  input  logic [31:0]       req_wdata,
+  input  logic [4:0]        req_wdata,         // DOMAIN_RESET bits of the captured write
   output logic [1:0]        req_ready,
   output logic              req_executing,     // the captured request is decoded now
   output logic [1:0]        resp_valid,
@@ -50,20 +49,19 @@ module regs_ctl #(
   output logic [5:0]        count_scan_next,
   output logic              count_fresh,       // the word summed now is replaced, not added to
 
-  // SETTINGS
-  output logic              flush_enable,
-  output logic              scrub_enable,
-  output logic [15:0]       age_limit_ms,
-  output logic [3:0]        retry_limit,
-  output logic [NDEV-1:0]   device_replace,
+  // SETTINGS, written from the captured request data
+  output logic              write_control,
+  output logic              write_age_limit,
+  output logic              write_retry_limit,
+  output logic              write_device,
+  output logic              write_rebuild_end,
+  output logic              write_cfg_addr,
+  output logic              write_cfg_op,
   output logic              rebuild_request,   // pulse of a DEVICE_REPLACE write
-  output logic [24:0]       rebuild_end,
   input  logic              rebuild_running,
   output logic [4:0]        domain_reset,
   input  logic              cfg_busy,
-  output logic              cfg_start,
-  output logic [2:0]        cfg_op,
-  output logic [23:0]       cfg_addr
+  output logic              cfg_start
 );
 
   localparam int NWORDS = NCOUNTERS / 2;
@@ -83,13 +81,7 @@ module regs_ctl #(
   localparam logic [9:0] WORD_CFG_ADDR     = {1'b1, 2'd2, 7'd1};
 
   typedef struct packed {
-    logic              flush_enable;
-    logic              scrub_enable;
-    logic [15:0]       age_limit_ms;
-    logic [3:0]        retry_limit;
-    logic [NDEV-1:0]   device_replace;
     logic              rebuild_request;
-    logic [24:0]       rebuild_end;
     logic              last_link;          // round-robin priority
     logic [1:0]        req_ready;
     logic              executing;          // the request taken in the cycle before is decoded
@@ -108,8 +100,6 @@ module regs_ctl #(
     logic [8:0]        log_head, log_tail;
     logic              log_full;
     logic              log_overflow;
-    logic [2:0]        cfg_op;
-    logic [23:0]       cfg_addr;
     logic              cfg_start;
     logic [4:0]        domain_reset;       // one-cycle request per domain
     logic              count_phase;
@@ -154,6 +144,13 @@ module regs_ctl #(
     next.req_ready    = 2'b00;
     next.resp_valid   = 2'b00;
     next.event_ready  = 1'b0;
+    write_control     = 1'b0;
+    write_age_limit   = 1'b0;
+    write_retry_limit = 1'b0;
+    write_device      = 1'b0;
+    write_rebuild_end = 1'b0;
+    write_cfg_addr    = 1'b0;
+    write_cfg_op      = 1'b0;
     ev_push           = 2'b00;
     log_push          = 1'b0;
     log_read          = state_vote.log_step == 2'd1;
@@ -245,23 +242,19 @@ module regs_ctl #(
       answered = 1'b1;
       if (!state_vote.busy_read)
         case (state_vote.busy_word)
-          WORD_CONTROL: begin
-            next.flush_enable = req_wdata[0];
-            next.scrub_enable = req_wdata[1];
-          end
-          WORD_AGE_LIMIT:    next.age_limit_ms   = req_wdata[15:0];
-          WORD_RETRY_LIMIT:  next.retry_limit    = req_wdata[3:0];
+          WORD_CONTROL:      write_control     = 1'b1;
+          WORD_AGE_LIMIT:    write_age_limit   = 1'b1;
+          WORD_RETRY_LIMIT:  write_retry_limit = 1'b1;
           WORD_DEVICE: begin
-            next.device_replace  = req_wdata[NDEV-1:0];
+            write_device         = 1'b1;
             next.rebuild_request = 1'b1;
           end
-          WORD_REBUILD_END:
-            if (!rebuild_running) next.rebuild_end = req_wdata[24:0];
-          WORD_DOMAIN_RESET: next.domain_reset   = req_wdata[4:0];
-          WORD_CFG_ADDR:     next.cfg_addr       = req_wdata[23:0];
+          WORD_REBUILD_END:  write_rebuild_end = !rebuild_running;
+          WORD_DOMAIN_RESET: next.domain_reset = req_wdata[4:0];
+          WORD_CFG_ADDR:     write_cfg_addr    = 1'b1;
           WORD_CFG_CMD:
             if (!cfg_busy) begin
-              next.cfg_op    = req_wdata[2:0];
+              write_cfg_op   = 1'b1;
               next.cfg_start = 1'b1;
             end
           default: ;
@@ -318,25 +311,13 @@ module regs_ctl #(
   assign count_scan     = state_vote.count_scan;
   assign count_scan_next = next.count_scan;
   assign count_fresh    = state_vote.count_fresh;
-  assign flush_enable   = state_vote.flush_enable;
-  assign scrub_enable   = state_vote.scrub_enable;
-  assign age_limit_ms   = state_vote.age_limit_ms;
-  assign retry_limit    = state_vote.retry_limit;
-  assign device_replace = state_vote.device_replace;
   assign rebuild_request = state_vote.rebuild_request;
-  assign rebuild_end    = state_vote.rebuild_end;
   assign cfg_start      = state_vote.cfg_start;
   assign domain_reset   = state_vote.domain_reset;
-  assign cfg_op         = state_vote.cfg_op;
-  assign cfg_addr       = state_vote.cfg_addr;
 
   state_t reset_state;
   always_comb begin
     reset_state                = '0;
-    reset_state.flush_enable   = 1'b1;
-    reset_state.scrub_enable   = 1'b1;
-    reset_state.age_limit_ms   = 16'd100;
-    reset_state.retry_limit    = 4'd3;
     reset_state.count_clearing = 1'b1;
     reset_state.count_fresh    = 1'b1;
   end

@@ -60,7 +60,7 @@ module regs_top #(
 
   import hr_pkg::*;
 
-  localparam int CTL_SW = 152 + NDEV;
+  localparam int CTL_SW = 78;
   localparam int CFG_SW = 36;
   localparam int NWORDS = NCOUNTERS / 2;
 
@@ -74,14 +74,9 @@ module regs_top #(
   logic [2:0][8:0]        c_log_head, c_log_tail;
   logic [2:0]             c_count_phase, c_count_fresh;
   logic [2:0][5:0]        c_count_scan, c_count_scan_next;
-  logic [2:0]             c_flush_enable, c_scrub_enable, c_cfg_start, c_rebuild_request;
-  logic [2:0][24:0]       c_rebuild_end;
-  logic [2:0][15:0]       c_age_limit_ms;
-  logic [2:0][3:0]        c_retry_limit;
-  logic [2:0][NDEV-1:0]   c_device_replace;
+  logic [2:0]             c_cfg_start, c_rebuild_request;
+  logic [2:0][6:0]        c_write;
   logic [2:0][4:0]        c_domain_reset;
-  logic [2:0][2:0]        c_cfg_op;
-  logic [2:0][23:0]       c_cfg_addr;
   logic                   cfg_busy;
 
   // REQUEST CAPTURE
@@ -149,11 +144,11 @@ module regs_top #(
   assign request_wdata = request.wdata;
 
   for (genvar i = 0; i < 3; i++) begin : ctl
-    regs_ctl #(.NDEV(NDEV), .NCOUNTERS(NCOUNTERS), .SW(CTL_SW)) copy (
+    regs_ctl #(.NCOUNTERS(NCOUNTERS), .SW(CTL_SW)) copy (
       .clk, .rst_n,
       .state_other0(ctl_state[(i + 1) % 3]), .state_other1(ctl_state[(i + 2) % 3]), .state_q(ctl_state[i]),
       .req_valid(reg_req_valid), .req_write(request_write), .req_word(request_word),
-      .req_wdata(request_wdata),
+      .req_wdata(request_wdata[4:0]),
       .req_ready(c_req_ready[i]), .req_executing(c_req_executing[i]), .resp_valid(c_resp_valid[i]),
       .resp_word(c_resp_word[i]),
       .resp_counter(c_resp_counter[i]), .resp_log(c_resp_log[i]),
@@ -166,11 +161,12 @@ module regs_top #(
       .log_overflow(c_log_overflow[i]),
       .count_phase(c_count_phase[i]), .count_scan(c_count_scan[i]),
       .count_scan_next(c_count_scan_next[i]), .count_fresh(c_count_fresh[i]),
-      .flush_enable(c_flush_enable[i]), .scrub_enable(c_scrub_enable[i]), .age_limit_ms(c_age_limit_ms[i]),
-      .retry_limit(c_retry_limit[i]), .device_replace(c_device_replace[i]),
-      .rebuild_request(c_rebuild_request[i]), .rebuild_end(c_rebuild_end[i]), .rebuild_running,
+      .write_control(c_write[i][0]), .write_age_limit(c_write[i][1]), .write_retry_limit(c_write[i][2]),
+      .write_device(c_write[i][3]), .write_rebuild_end(c_write[i][4]), .write_cfg_addr(c_write[i][5]),
+      .write_cfg_op(c_write[i][6]),
+      .rebuild_request(c_rebuild_request[i]), .rebuild_running,
       .domain_reset(c_domain_reset[i]),
-      .cfg_busy, .cfg_start(c_cfg_start[i]), .cfg_op(c_cfg_op[i]), .cfg_addr(c_cfg_addr[i])
+      .cfg_busy, .cfg_start(c_cfg_start[i])
     );
   end
 
@@ -184,11 +180,9 @@ module regs_top #(
   logic            count_phase, count_fresh;
   logic [5:0]      count_scan, count_scan_next;
   logic            cfg_start;
-  logic [2:0]      cfg_op;
-  logic [23:0]     cfg_addr;
+  logic [6:0]      setting_write;
 
-  localparam int VW = 2 + 1 + 2 + 1 + 1 + 10 + 1 + 2 + 2 + 2 + 4 + 4 + 5 + 9 + 9 + 1 + 1 + 6 + 6 + 1 + 1 + 16 + 4
-                      + NDEV + 1 + 25 + 5 + 1 + 3 + 24;
+  localparam int VW = 2 + 1 + 2 + 1 + 1 + 10 + 1 + 2 + 2 + 2 + 4 + 4 + 5 + 9 + 9 + 1 + 1 + 6 + 6 + 7 + 1 + 5 + 1;
   logic [2:0][VW-1:0] voted_in;
   for (genvar i = 0; i < 3; i++) begin : pack
     assign voted_in[i] = {c_req_ready[i], c_req_executing[i], c_resp_valid[i], c_resp_counter[i], c_resp_log[i],
@@ -198,9 +192,7 @@ module regs_top #(
                           c_log_push[i], c_log_read[i], c_log_capture[i], c_log_full[i], c_log_overflow[i],
                           c_log_head[i], c_log_tail[i], c_count_phase[i], c_count_fresh[i], c_count_scan[i],
                           c_count_scan_next[i],
-                          c_flush_enable[i], c_scrub_enable[i], c_age_limit_ms[i], c_retry_limit[i],
-                          c_device_replace[i], c_rebuild_request[i], c_rebuild_end[i], c_domain_reset[i],
-                          c_cfg_start[i], c_cfg_op[i], c_cfg_addr[i]};
+                          c_write[i], c_rebuild_request[i], c_domain_reset[i], c_cfg_start[i]};
   end
 
   tmr_vote #(.WIDTH(VW)) vote_out (
@@ -209,9 +201,75 @@ module regs_top #(
         event_ready, ev_valid, ev_load, ev_push, ev_read_slot, ev_push_slot,
         log_push, log_read, log_capture, log_full, log_overflow,
         log_head, log_tail, count_phase, count_fresh, count_scan, count_scan_next,
-        flush_enable, scrub_enable, age_limit_ms, retry_limit,
-        device_replace, rebuild_request, rebuild_end, domain_reset, cfg_start, cfg_op, cfg_addr})
+        setting_write, rebuild_request, domain_reset, cfg_start})
   );
+
+  // SETTINGS
+  // The settings are held in three registers voted where they are read, kept apart like the captured
+  // request. Each register takes the voted value back on every clock it is not written, so an upset
+  // lasts one clock however long a setting stays.
+  typedef struct packed {
+    logic            flush_enable;
+    logic            scrub_enable;
+    logic [15:0]     age_limit_ms;
+    logic [3:0]      retry_limit;
+    logic [NDEV-1:0] device_replace;
+    logic [24:0]     rebuild_end;
+    logic [2:0]      cfg_op;
+    logic [23:0]     cfg_addr;
+  } settings_t;
+
+  settings_t            settings_start, settings_next, settings;
+  (* keep *) settings_t settings_true, settings_inverted, settings_reset;
+
+  always_comb begin
+    settings_start              = '0;
+    settings_start.flush_enable = 1'b1;
+    settings_start.scrub_enable = 1'b1;
+    settings_start.age_limit_ms = 16'd100;
+    settings_start.retry_limit  = 4'd3;
+  end
+
+  always_comb begin
+    settings_next = settings;
+    if (setting_write[0]) {settings_next.scrub_enable, settings_next.flush_enable} = request_wdata[1:0];
+    if (setting_write[1]) settings_next.age_limit_ms   = request_wdata[15:0];
+    if (setting_write[2]) settings_next.retry_limit    = request_wdata[3:0];
+    if (setting_write[3]) settings_next.device_replace = request_wdata[NDEV-1:0];
+    if (setting_write[4]) settings_next.rebuild_end    = request_wdata[24:0];
+    if (setting_write[5]) settings_next.cfg_addr       = request_wdata[23:0];
+    if (setting_write[6]) settings_next.cfg_op         = request_wdata[2:0];
+  end
+
+  always_ff @(posedge clk)
+    if (!rst_n) settings_true <= settings_start;
+    else        settings_true <= settings_next;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      settings_inverted <= ~settings_start;
+      settings_reset    <= settings_start;
+    end else begin
+      settings_inverted <= ~settings_next;
+      settings_reset    <= settings_next;
+    end
+
+  tmr_vote #(.WIDTH($bits(settings_t))) vote_settings (
+    .a(settings_true), .b(~settings_inverted), .c(settings_reset), .y(settings)
+  );
+
+  assign flush_enable   = settings.flush_enable;
+  assign scrub_enable   = settings.scrub_enable;
+  assign age_limit_ms   = settings.age_limit_ms;
+  assign retry_limit    = settings.retry_limit;
+  assign device_replace = settings.device_replace;
+  assign rebuild_end    = settings.rebuild_end;
+
+  logic [2:0]  cfg_op;
+  logic [23:0] cfg_addr;
+
+  assign cfg_op   = settings.cfg_op;
+  assign cfg_addr = settings.cfg_addr;
 
   // EVENT QUEUES
   // Queued events are kept as SECDED words in distributed RAM, so an upset in the queue is corrected on
