@@ -81,6 +81,8 @@ module regs_ctl #(
   localparam logic [9:0] WORD_CFG_ADDR     = {1'b1, 2'd2, 7'd1};
 
   typedef struct packed {
+    logic [6:0]        write;              // setting strobes: CONTROL, AGE_LIMIT, RETRY_LIMIT, DEVICE_REPLACE,
+                                           // REBUILD_END, CFG_ADDR, CFG_CMD
     logic              rebuild_request;
     logic              last_link;          // round-robin priority
     logic [1:0]        req_ready;
@@ -138,19 +140,15 @@ module regs_ctl #(
 
   always_comb begin
     next              = state_vote;
-    next.cfg_start    = 1'b0;
     next.domain_reset = 5'b0;
-    next.rebuild_request = 1'b0;
+    // The rebuild request and the flash start follow their setting strobe, so the held DEVICE_REPLACE
+    // mask and CFG_CMD operation are loaded when they are seen.
+    next.rebuild_request = state_vote.write[3];
+    next.cfg_start       = state_vote.write[6];
     next.req_ready    = 2'b00;
     next.resp_valid   = 2'b00;
     next.event_ready  = 1'b0;
-    write_control     = 1'b0;
-    write_age_limit   = 1'b0;
-    write_retry_limit = 1'b0;
-    write_device      = 1'b0;
-    write_rebuild_end = 1'b0;
-    write_cfg_addr    = 1'b0;
-    write_cfg_op      = 1'b0;
+    next.write        = 7'b0;
     ev_push           = 2'b00;
     log_push          = 1'b0;
     log_read          = state_vote.log_step == 2'd1;
@@ -242,21 +240,14 @@ module regs_ctl #(
       answered = 1'b1;
       if (!state_vote.busy_read)
         case (state_vote.busy_word)
-          WORD_CONTROL:      write_control     = 1'b1;
-          WORD_AGE_LIMIT:    write_age_limit   = 1'b1;
-          WORD_RETRY_LIMIT:  write_retry_limit = 1'b1;
-          WORD_DEVICE: begin
-            write_device         = 1'b1;
-            next.rebuild_request = 1'b1;
-          end
-          WORD_REBUILD_END:  write_rebuild_end = !rebuild_running;
+          WORD_CONTROL:      next.write[0]     = 1'b1;
+          WORD_AGE_LIMIT:    next.write[1]     = 1'b1;
+          WORD_RETRY_LIMIT:  next.write[2]     = 1'b1;
+          WORD_DEVICE:       next.write[3]     = 1'b1;
+          WORD_REBUILD_END:  next.write[4]     = !rebuild_running;
           WORD_DOMAIN_RESET: next.domain_reset = req_wdata[4:0];
-          WORD_CFG_ADDR:     write_cfg_addr    = 1'b1;
-          WORD_CFG_CMD:
-            if (!cfg_busy) begin
-              write_cfg_op   = 1'b1;
-              next.cfg_start = 1'b1;
-            end
+          WORD_CFG_ADDR:     next.write[5]     = 1'b1;
+          WORD_CFG_CMD:      next.write[6]     = !cfg_busy;
           default: ;
         endcase
     end
@@ -311,6 +302,13 @@ module regs_ctl #(
   assign count_scan     = state_vote.count_scan;
   assign count_scan_next = next.count_scan;
   assign count_fresh    = state_vote.count_fresh;
+  assign write_control     = state_vote.write[0];
+  assign write_age_limit   = state_vote.write[1];
+  assign write_retry_limit = state_vote.write[2];
+  assign write_device      = state_vote.write[3];
+  assign write_rebuild_end = state_vote.write[4];
+  assign write_cfg_addr    = state_vote.write[5];
+  assign write_cfg_op      = state_vote.write[6];
   assign rebuild_request = state_vote.rebuild_request;
   assign cfg_start      = state_vote.cfg_start;
   assign domain_reset   = state_vote.domain_reset;

@@ -60,7 +60,7 @@ module regs_top #(
 
   import hr_pkg::*;
 
-  localparam int CTL_SW = 78;
+  localparam int CTL_SW = 85;
   localparam int CFG_SW = 36;
   localparam int NWORDS = NCOUNTERS / 2;
 
@@ -342,6 +342,7 @@ module regs_top #(
   logic [NCOUNTERS-1:0][PW-1:0]        pending;
   logic [1:0][PW-1:0]                  snapshot;
   logic [1:0][STEP_BITS-1:0]           snapshot_step;
+  logic [1:0]                          snapshot_multi;
   logic [1:0][PW-1:0]                  captured;
   logic [1:0][31:0]                    sum;
   logic [5:0]                          count_write_word;
@@ -390,32 +391,65 @@ module regs_top #(
     return total[32] ? 32'hFFFF_FFFF : total[31:0];
   endfunction
 
+  // A single-source count is two binary bits below a five-bit LFSR that steps when they wrap. That
+  // takes four LUTs a counter where a binary count takes eight, and the LFSR position is looked up
+  // once per lane, in the phase 1 cycle after the capture.
+  function automatic logic [4:0] lfsr_step(input logic [4:0] value);
+    return {value[3:0], ~(value[4] ^ value[2])};
+  endfunction
+
+  typedef logic [4:0] position_t [32];
+
+  function automatic position_t lfsr_positions();
+    logic [4:0] value = '0;
+    for (int k = 0; k < 32; k++) lfsr_positions[k] = '0;
+    for (int k = 0; k < 31; k++) begin
+      lfsr_positions[value] = 5'(k);
+      value = lfsr_step(value);
+    end
+  endfunction
+
+  localparam position_t LFSR_POSITION = lfsr_positions();
+
+  if (4 * 31 < NCOUNTERS + 1 || SCAN_BITS > 7) begin : lfsr_check
+    $error("NCOUNTERS %0d exceeds the single-source pending count", NCOUNTERS);
+  end
+
   // A selected count is cleared, and its step of the same cycle goes to the snapshot beside it, so no
   // increment is lost. The clear is synchronous and the step an enable, which the flip-flops take
-  // without a multiplexer. A single-source count stays below 2^SCAN_BITS, and its upper bits are
-  // constant.
+  // without a multiplexer.
   always_ff @(posedge clk)
     for (int n = 0; n < NCOUNTERS; n++)
       if (!rst_n || (!count_phase && select == 6'(n / 2))) pending[n] <= '0;
       else if (MULTI[n])                                   pending[n] <= pending[n] + PW'(step[n]);
-      else if (step[n][0])                                 pending[n] <= PW'(pending[n][SCAN_BITS-1:0] + 1'b1);
+      else if (step[n][0]) begin
+        pending[n][1:0] <= pending[n][1:0] + 2'd1;
+        if (pending[n][1:0] == 2'd3) pending[n][6:2] <= lfsr_step(pending[n][6:2]);
+      end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      snapshot      <= '0;
-      snapshot_step <= '0;
-      sum           <= '0;
+      snapshot       <= '0;
+      snapshot_step  <= '0;
+      snapshot_multi <= '0;
+      sum            <= '0;
     end else if (!count_phase) begin
-      snapshot      <= {pending[2 * select + 1], pending[2 * select]};
-      snapshot_step <= {step[2 * select + 1], step[2 * select]};
+      snapshot       <= {pending[2 * select + 1], pending[2 * select]};
+      snapshot_step  <= {step[2 * select + 1], step[2 * select]};
+      snapshot_multi <= {MULTI[2 * select + 1], MULTI[2 * select]};
       for (int h = 0; h < 2; h++)
         if (count_fresh) sum[h] <= 32'(captured[h]);
         else             sum[h] <= saturate(ram_data[32*h +: 32], captured[h]);
     end
 
   // A capture holds at most NCOUNTERS cycles of steps, so the total fits PW bits.
-  always_comb
-    for (int h = 0; h < 2; h++) captured[h] = snapshot[h] + PW'(snapshot_step[h]);
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) captured <= '0;
+    else if (count_phase)
+      for (int h = 0; h < 2; h++)
+        if (snapshot_multi[h]) captured[h] <= snapshot[h] + PW'(snapshot_step[h]);
+        else                   captured[h] <= PW'({LFSR_POSITION[snapshot[h][6:2]], snapshot[h][1:0]})
+                                              + PW'(snapshot_step[h]);
 
   assign count_write_word = (count_scan == 6'd0) ? 6'(NWORDS - 1) : count_scan - 6'd1;
 
