@@ -12,7 +12,8 @@ module cfg_flash_ctl #(
   output logic [SW-1:0] state_q,
   input  logic          start,
   input  logic [2:0]    op,              // held by the registers while busy
-  input  logic [23:0]   addr,
+  input  logic [23:0]   addr,            // CFG_ADDR, checked at the start
+  input  logic [23:0]   addr_latched,    // CFG_ADDR taken at the start, sent
   input  logic          data_msb,        // bit 31 of the data shift register
   output logic          sck,
   output logic          cs_n,
@@ -33,15 +34,15 @@ module cfg_flash_ctl #(
 
   typedef enum logic [1:0] {IDLE, ENABLE, GAP, SHIFT} phase_t;
 
-  // The command and address bits are sent from this voted state, so an upset cannot turn an update
-  // write into a write of the golden image. Only PROGRAM data comes from the single shift register.
+  // The command bits are sent from this voted state and the address from a voted register loaded at
+  // the start, so an upset cannot turn an update write into a write of the golden image. Only PROGRAM
+  // data comes from the single shift register.
   typedef struct packed {
     phase_t      phase;
     logic [1:0]  divider;        // SPI clock is the core clock / 4
     logic [5:0]  bit_count;      // bits sent of the current command
     logic        sck;
     logic        refused;
-    logic [23:0] addr;           // CFG_ADDR at the start
   } state_t;
 
   state_t state_vote, next;
@@ -78,7 +79,7 @@ module cfg_flash_ctl #(
       last_bit  = 6'd7;
       with_addr = 1'b0;
     end
-    header = {command, with_addr ? state_vote.addr : 24'h0};
+    header = {command, with_addr ? addr_latched : 24'h0};
   end
 
   always_comb begin
@@ -94,7 +95,6 @@ module cfg_flash_ctl #(
           next.divider   = 2'd0;
           next.sck       = 1'b0;
           next.bit_count = 6'd0;
-          next.addr      = addr;
           // The golden image and the jump table are never erased or programmed from here, so a bad
           // update can always fall back to the golden image.
           if (writes_outside || op > OP_READ_STATUS)

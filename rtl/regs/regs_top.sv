@@ -61,7 +61,7 @@ module regs_top #(
   import hr_pkg::*;
 
   localparam int CTL_SW = 85;
-  localparam int CFG_SW = 36;
+  localparam int CFG_SW = 12;
   localparam int NWORDS = NCOUNTERS / 2;
 
   // CONTROL COPIES
@@ -473,6 +473,28 @@ module regs_top #(
   logic [31:0]            cfg_wdata, cfg_data;
   logic                   cfg_refused, cfg_load, cfg_sample, cfg_shift, cfg_miso_q;
 
+  // The address of an operation is taken at its start into three registers voted where they are read,
+  // kept apart like the captured request, so a CFG_ADDR write during the operation changes nothing sent.
+  (* keep *) logic [23:0] cfg_latched_true, cfg_latched_inverted, cfg_latched_reset;
+  logic [23:0]            cfg_latched;
+
+  always_ff @(posedge clk)
+    if (!rst_n)         cfg_latched_true <= '0;
+    else if (cfg_start) cfg_latched_true <= cfg_addr;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      cfg_latched_inverted <= '1;
+      cfg_latched_reset    <= '0;
+    end else if (cfg_start) begin
+      cfg_latched_inverted <= ~cfg_addr;
+      cfg_latched_reset    <= cfg_addr;
+    end
+
+  tmr_vote #(.WIDTH(24)) vote_cfg_latched (
+    .a(cfg_latched_true), .b(~cfg_latched_inverted), .c(cfg_latched_reset), .y(cfg_latched)
+  );
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) cfg_wdata <= '0;
     else if (request_executing && request_write && request_word == {1'b1, 2'd2, 7'd2})
@@ -482,7 +504,7 @@ module regs_top #(
     cfg_flash_ctl #(.SW(CFG_SW)) copy (
       .clk, .rst_n,
       .state_other0(cfg_state[(i + 1) % 3]), .state_other1(cfg_state[(i + 2) % 3]), .state_q(cfg_state[i]),
-      .start(cfg_start), .op(cfg_op), .addr(cfg_addr), .data_msb(cfg_data[31]),
+      .start(cfg_start), .op(cfg_op), .addr(cfg_addr), .addr_latched(cfg_latched), .data_msb(cfg_data[31]),
       .sck(c_sck[i]), .cs_n(c_cs_n[i]), .mosi(c_mosi[i]), .busy(c_busy[i]), .refused(c_refused[i]),
       .data_load(c_load[i]), .miso_sample(c_sample[i]), .data_shift(c_shift[i])
     );
