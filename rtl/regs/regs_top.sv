@@ -178,6 +178,7 @@ module regs_top #(
   logic            log_push, log_read, log_capture, log_full, log_overflow;
   logic [8:0]      log_head, log_tail;
   logic            count_phase, count_fresh;
+  logic            phase;                            // count_phase, resampled for the datapath
   logic [5:0]      count_scan, count_scan_next;
   logic            cfg_start;
   logic [6:0]      setting_write;
@@ -297,7 +298,7 @@ module regs_top #(
   // link B in phase 1, and the control loads a link's output word only in the cycle after its turn,
   // once the slot has been on the read register for a cycle. The output words are plain datapath
   // registers, so the links get no decode in front of their header encode.
-  always_ff @(posedge clk) ev_stored <= ev_oldest[count_phase];
+  always_ff @(posedge clk) ev_stored <= ev_oldest[phase];
 
   always_comb secded_decode({ev_stored[47:40], 24'h0, ev_stored[39:0]}, ev_fixed, ev_single, ev_double);
 
@@ -366,24 +367,27 @@ module regs_top #(
 
   // The pending counts are selected and cleared by a local copy of the scan word, resampled every
   // cycle in three registers and voted, because the path from the control copies through two voters
-  // and the wide select does not fit one cycle. The registers are kept apart like the captured request.
-  (* keep *) logic [5:0] select_true, select_inverted, select_reset;
+  // and the wide select does not fit one cycle. The phase, which toggles every cycle, is resampled with
+  // it for the RAM ports and the write word. The registers are kept apart like the captured request.
+  (* keep *) logic [6:0] select_true, select_inverted, select_reset;
   logic [5:0]            select;
 
   always_ff @(posedge clk)
     if (!rst_n) select_true <= '0;
-    else        select_true <= count_scan_next;
+    else        select_true <= {!count_phase, count_scan_next};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       select_inverted <= '1;
       select_reset    <= '0;
     end else begin
-      select_inverted <= ~count_scan_next;
-      select_reset    <= count_scan_next;
+      select_inverted <= ~{!count_phase, count_scan_next};
+      select_reset    <= {!count_phase, count_scan_next};
     end
 
-  tmr_vote #(.WIDTH(6)) vote_select (.a(select_true), .b(~select_inverted), .c(select_reset), .y(select));
+  tmr_vote #(.WIDTH(7)) vote_select (
+    .a(select_true), .b(~select_inverted), .c(select_reset), .y({phase, select})
+  );
 
   function automatic logic [31:0] saturate(input logic [31:0] value, input logic [PW-1:0] add);
     logic [32:0] total;
@@ -420,7 +424,7 @@ module regs_top #(
   // without a multiplexer.
   always_ff @(posedge clk)
     for (int n = 0; n < NCOUNTERS; n++)
-      if (!rst_n || (!count_phase && select == 6'(n / 2))) pending[n] <= '0;
+      if (!rst_n || (!phase && select == 6'(n / 2))) pending[n] <= '0;
       else if (MULTI[n])                                   pending[n] <= pending[n] + PW'(step[n]);
       else if (step[n][0]) begin
         pending[n][1:0] <= pending[n][1:0] + 2'd1;
@@ -433,7 +437,7 @@ module regs_top #(
       snapshot_step  <= '0;
       snapshot_multi <= '0;
       sum            <= '0;
-    end else if (!count_phase) begin
+    end else if (!phase) begin
       snapshot       <= {pending[2 * select + 1], pending[2 * select]};
       snapshot_step  <= {step[2 * select + 1], step[2 * select]};
       snapshot_multi <= {MULTI[2 * select + 1], MULTI[2 * select]};
@@ -445,7 +449,7 @@ module regs_top #(
   // A capture holds at most NCOUNTERS cycles of steps, so the total fits PW bits.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) captured <= '0;
-    else if (count_phase)
+    else if (phase)
       for (int h = 0; h < 2; h++)
         if (snapshot_multi[h]) captured[h] <= snapshot[h] + PW'(snapshot_step[h]);
         else                   captured[h] <= PW'({LFSR_POSITION[snapshot[h][6:2]], snapshot[h][1:0]})
@@ -454,15 +458,15 @@ module regs_top #(
   assign count_write_word = (count_scan == 6'd0) ? 6'(NWORDS - 1) : count_scan - 6'd1;
 
   // SHARED RAM
-  assign ram_write = secded_encode(count_phase ? {sum[1], sum[0]} : {timestamp, event_code, event_arg});
+  assign ram_write = secded_encode(phase ? {sum[1], sum[0]} : {timestamp, event_code, event_arg});
 
   ecc_ram_tdp #(.DEPTH(1024), .WRITEBACK(1'b0)) log_ram (
     .clk_a(clk), .rst_a_n(rst_n),
-    .a_en(!count_phase || log_read), .a_we(1'b0),
-    .a_addr(count_phase ? {1'b0, log_tail} : {4'b1000, count_scan}),
+    .a_en(!phase || log_read), .a_we(1'b0),
+    .a_addr(phase ? {1'b0, log_tail} : {4'b1000, count_scan}),
     .a_wdata(72'd0), .a_rdata(ram_data), .a_single(ram_single), .a_double(ram_double),
-    .clk_b(clk), .b_en(count_phase || log_push), .b_we(1'b1),
-    .b_addr(count_phase ? {4'b1000, count_write_word} : {1'b0, log_head}),
+    .clk_b(clk), .b_en(phase || log_push), .b_we(1'b1),
+    .b_addr(phase ? {4'b1000, count_write_word} : {1'b0, log_head}),
     .b_wdata(ram_write), .b_rdata(ram_b_data), .b_single(ram_b_single), .b_double(ram_b_double),
     .scrub_single(ram_scrub_single), .scrub_double(ram_scrub_double), .scrub_pass(ram_scrub_pass)
   );
