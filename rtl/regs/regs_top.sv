@@ -333,8 +333,8 @@ module regs_top #(
   // The counters sit in pairs in a RAM word. Each cycle's increments gather in a pending count per
   // counter, and the sequencer adds a word's two counts to it every NCOUNTERS cycles. A counter of
   // MULTI adds the number of its sources that report in the cycle, the others count source 0.
-  localparam int SCAN_BITS   = $clog2(NCOUNTERS + 1);            // pending count of a single source
-  localparam int PW          = $clog2(NCOUNTERS * NSOURCES + 1);
+  localparam int MULTI_BITS  = $clog2(NCOUNTERS * NSOURCES + 1);
+  localparam int PW          = MULTI_BITS > 7 ? MULTI_BITS : 7;   // the single-source count takes 7
   localparam int STEP_BITS   = $clog2(NSOURCES + 1);
 
   logic [NCOUNTERS-1:0][NSOURCES-1:0]  reported;                 // count_inc of the cycle before
@@ -415,7 +415,7 @@ module regs_top #(
 
   localparam position_t LFSR_POSITION = lfsr_positions();
 
-  if (4 * 31 < NCOUNTERS + 1 || SCAN_BITS > 7) begin : lfsr_check
+  if (4 * 31 < NCOUNTERS + 1) begin : lfsr_check
     $error("NCOUNTERS %0d exceeds the single-source pending count", NCOUNTERS);
   end
 
