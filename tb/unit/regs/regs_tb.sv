@@ -1199,6 +1199,37 @@ module regs_tb #(
                     value[3]));
   endtask
 
+  // UPSET IN A HELD SETTING
+  // One register of a held setting is flipped, and two clocks later another register of the same bit.
+  // The setting must keep its value throughout, which needs the first register to have taken the vote
+  // back in between.
+  task automatic setting_upset();
+    logic [31:0] value;
+    logic [15:0] held_value;
+    bit          steady = 1'b1;
+    reg_write(0, A_AGE_LIMIT, 32'h1234);
+    idle(8);
+    held_value = age_limit_ms;
+    @(posedge clk);
+    #1;
+    dut.settings_reset.age_limit_ms[3] = ~dut.settings_reset.age_limit_ms[3];
+    repeat (2) begin
+      @(negedge clk);
+      steady &= age_limit_ms == held_value;
+    end
+    @(posedge clk);
+    #1;
+    dut.settings_true.age_limit_ms[3] = ~dut.settings_true.age_limit_ms[3];
+    repeat (4) begin
+      @(negedge clk);
+      steady &= age_limit_ms == held_value;
+    end
+    reg_read(1, A_AGE_LIMIT, value);
+    `CHECK(steady && value == 32'h1234, "upset in a held setting is masked",
+          $sformatf("age_limit_ms 0x%04h after the flips (steady %b), AGE_LIMIT read 0x%08h", age_limit_ms, steady,
+                    value));
+  endtask
+
   task automatic counter_reads_during_pulses();
     int chosen[4] = '{0, 17, 51, NCOUNTERS - 1};
     foreach (chosen[c]) begin
@@ -1639,6 +1670,7 @@ module regs_tb #(
     declare("coincident events of a counter all counted");
     declare("counters stop at 0xFFFFFFFF");
     declare("upset in the captured request is masked");
+    declare("upset in a held setting is masked");
     declare("counter read beside increments");
     declare("counter reads never decrease");
     declare("every event is taken");
@@ -1685,6 +1717,7 @@ module regs_tb #(
     counter_reads_during_pulses();
     counter_saturation();
     captured_request_upset();
+    setting_upset();
     read_only_registers();
     unused_addresses_test();
     events_basic();
