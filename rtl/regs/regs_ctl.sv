@@ -12,13 +12,12 @@ module regs_ctl #(
 
   // LINK REQUESTS
   input  logic [1:0]        req_valid,
-  input  logic              req_write,         // request taken in the cycle before
+  input  logic              req_write,         // captured request, held until the next take
   input  logic [9:0]        req_word,          // valid, page, word number of its address
   input  logic [4:0]        req_wdata,         // DOMAIN_RESET bits of the captured write
   output logic [1:0]        req_ready,
   output logic              req_executing,     // the captured request is decoded now
   output logic [1:0]        resp_valid,
-  output logic [9:0]        resp_word,
   output logic              resp_counter,      // answer from the counter sum
   output logic              resp_log,          // answer from the captured log field
 
@@ -92,8 +91,6 @@ module regs_ctl #(
     logic              event_ready;
     logic [1:0]        ev_valid;           // output word holds the oldest event
     logic [1:0]        ev_settled;         // the oldest slot was on the read register for a cycle
-    logic              busy_read;
-    logic [9:0]        busy_word;
     logic              busy_counter;       // a counter read waits for its capture
     logic              busy_log;           // a log read waits for the RAM
     logic              count_armed;        // the counter word was captured after the request
@@ -213,10 +210,10 @@ module regs_ctl #(
     // A counter is answered from the write that follows a capture of its word made after the request,
     // so the value holds every increment up to that capture.
     if (busy_counter) begin
-      if (!state_vote.count_phase && state_vote.count_scan == state_vote.busy_word[6:1])
+      if (!state_vote.count_phase && state_vote.count_scan == req_word[6:1])
         next.count_armed = 1'b1;
       answered = state_vote.count_phase && state_vote.count_armed
-                 && state_vote.count_scan != state_vote.busy_word[6:1];
+                 && state_vote.count_scan != req_word[6:1];
     end else if (busy_log) begin
       // The read is decided a cycle ahead, so the RAM enable comes straight from voted state. The
       // read port belongs to the counters in phase 0, so the log is read in phase 1.
@@ -224,7 +221,7 @@ module regs_ctl #(
         2'd0: if (!state_vote.count_phase) next.log_step = 2'd1;
         2'd1: begin
           next.log_step = 2'd2;
-          if (state_vote.busy_word == WORD_LOG_POP && !log_empty) begin
+          if (req_word == WORD_LOG_POP && !log_empty) begin
             next.log_tail = state_vote.log_tail + 9'd1;
             next.log_full = 1'b0;
           end
@@ -238,8 +235,8 @@ module regs_ctl #(
       endcase
     end else if (busy_any && !state_vote.executing) begin
       answered = 1'b1;
-      if (!state_vote.busy_read)
-        case (state_vote.busy_word)
+      if (req_write)
+        case (req_word)
           WORD_CONTROL:      next.write[0]     = 1'b1;
           WORD_AGE_LIMIT:    next.write[1]     = 1'b1;
           WORD_RETRY_LIMIT:  next.write[2]     = 1'b1;
@@ -275,12 +272,10 @@ module regs_ctl #(
       next.last_link = taken[1];
     end
 
-    // The word and the answer kind are stored first, and a write is made from the stored word in the
-    // next cycle, while the captured write data stays until the next take.
+    // The answer kind is decoded first, and a write is made in the next cycle. The captured request
+    // is read for both, because it stays until the next take, which comes only after the answer.
     if (state_vote.executing) begin
       next.executing    = 1'b0;
-      next.busy_read    = !req_write;
-      next.busy_word    = req_word;
       next.busy_counter = !req_write && req_word[9:7] == 3'b111 && 32'(req_word[6:0]) < NCOUNTERS;
       next.busy_log     = !req_write && req_word[9:2] == WORD_LOG_POP[9:2] && req_word[1:0] != 2'd0;
     end
@@ -291,7 +286,6 @@ module regs_ctl #(
   assign event_ready    = state_vote.event_ready;
   assign ev_valid       = state_vote.ev_valid;
   assign req_executing  = state_vote.executing;
-  assign resp_word      = state_vote.busy_word;
   assign resp_counter   = state_vote.busy_counter;
   assign resp_log       = state_vote.busy_log;
   assign log_head       = state_vote.log_head;

@@ -60,7 +60,7 @@ module regs_top #(
 
   import hr_pkg::*;
 
-  localparam int CTL_SW = 85;
+  localparam int CTL_SW = 74;
   localparam int CFG_SW = 12;
   localparam int NWORDS = NCOUNTERS / 2;
 
@@ -68,7 +68,6 @@ module regs_top #(
   logic [2:0][CTL_SW-1:0] ctl_state;
   logic [2:0][1:0]        c_req_ready, c_resp_valid, c_ev_valid, c_ev_load, c_ev_push;
   logic [2:0]             c_req_executing, c_resp_counter, c_resp_log, c_event_ready;
-  logic [2:0][9:0]        c_resp_word;
   logic [2:0][1:0][1:0]   c_ev_read_slot, c_ev_push_slot;
   logic [2:0]             c_log_push, c_log_read, c_log_capture, c_log_full, c_log_overflow;
   logic [2:0][8:0]        c_log_head, c_log_tail;
@@ -150,7 +149,6 @@ module regs_top #(
       .req_valid(reg_req_valid), .req_write(request_write), .req_word(request_word),
       .req_wdata(request_wdata[4:0]),
       .req_ready(c_req_ready[i]), .req_executing(c_req_executing[i]), .resp_valid(c_resp_valid[i]),
-      .resp_word(c_resp_word[i]),
       .resp_counter(c_resp_counter[i]), .resp_log(c_resp_log[i]),
       .event_valid, .event_links, .event_logged(event_code != link_pkg::EV_SEQ_GAP),
       .event_ready(c_event_ready[i]),
@@ -172,7 +170,6 @@ module regs_top #(
 
   // OUTPUT VOTERS
   logic            resp_counter, resp_log;
-  logic [9:0]      resp_word;
   logic [1:0]      ev_load, ev_push;
   logic [1:0][1:0] ev_read_slot, ev_push_slot;
   logic            log_push, log_read, log_capture, log_full, log_overflow;
@@ -183,11 +180,10 @@ module regs_top #(
   logic            cfg_start;
   logic [6:0]      setting_write;
 
-  localparam int VW = 2 + 1 + 2 + 1 + 1 + 10 + 1 + 2 + 2 + 2 + 4 + 4 + 5 + 9 + 9 + 1 + 1 + 6 + 6 + 7 + 1 + 5 + 1;
+  localparam int VW = 2 + 1 + 2 + 1 + 1 + 1 + 2 + 2 + 2 + 4 + 4 + 5 + 9 + 9 + 1 + 1 + 6 + 6 + 7 + 1 + 5 + 1;
   logic [2:0][VW-1:0] voted_in;
   for (genvar i = 0; i < 3; i++) begin : pack
     assign voted_in[i] = {c_req_ready[i], c_req_executing[i], c_resp_valid[i], c_resp_counter[i], c_resp_log[i],
-                          c_resp_word[i],
                           c_event_ready[i], c_ev_valid[i], c_ev_load[i], c_ev_push[i], c_ev_read_slot[i],
                           c_ev_push_slot[i],
                           c_log_push[i], c_log_read[i], c_log_capture[i], c_log_full[i], c_log_overflow[i],
@@ -198,7 +194,7 @@ module regs_top #(
 
   tmr_vote #(.WIDTH(VW)) vote_out (
     .a(voted_in[0]), .b(voted_in[1]), .c(voted_in[2]),
-    .y({reg_req_ready, request_executing, reg_resp_valid, resp_counter, resp_log, resp_word,
+    .y({reg_req_ready, request_executing, reg_resp_valid, resp_counter, resp_log,
         event_ready, ev_valid, ev_load, ev_push, ev_read_slot, ev_push_slot,
         log_push, log_read, log_capture, log_full, log_overflow,
         log_head, log_tail, count_phase, count_fresh, count_scan, count_scan_next,
@@ -323,7 +319,7 @@ module regs_top #(
 
   always_ff @(posedge clk)
     if (log_capture)
-      case (resp_word[1:0])
+      case (request_word[1:0])
         2'd1:    log_field <= ram_data[31:0];
         2'd2:    log_field <= {ram_double, ram_single, 6'h0, ram_data[63:40]};
         default: log_field <= {24'h0, ram_data[39:32]};
@@ -579,7 +575,7 @@ module regs_top #(
   // The read data is loaded on every cycle, so it holds the answer in the cycle reg_resp_valid is high.
   always_ff @(posedge clk) begin
     read_value_q <= read_value;
-    if (resp_counter)  reg_resp_rdata <= sum[resp_word[0]];
+    if (resp_counter)  reg_resp_rdata <= sum[request_word[0]];
     else if (resp_log) reg_resp_rdata <= log_field;
     else               reg_resp_rdata <= read_value_q;
   end
