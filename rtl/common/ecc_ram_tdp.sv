@@ -2,7 +2,8 @@
 module ecc_ram_tdp #(
   parameter int DEPTH     = 2048,
   parameter int AW        = $clog2(DEPTH),
-  parameter bit WRITEBACK = 1'b0          // only where port B never writes
+  parameter bit WRITEBACK = 1'b0,         // only where port B never writes
+  parameter bit SHALLOW   = 1'b0          // port A syndrome as a tree of three LUT levels
 ) (
   // PORT A, owner side, carries the scrub
   input  logic          clk_a,
@@ -79,11 +80,46 @@ module ecc_ram_tdp #(
   // The syndrome is registered behind the EBR and the correction follows the register, because the
   // EBR output delay and the whole decode do not fit one core cycle.
   logic [71:0] a_held;
-  logic [7:0]  a_syndrome;
+  logic [7:0]  a_syndrome, a_syndrome_tree;
+
+  // SHALLOW SYNDROME
+  // Synthesis shares terms between the eight parity trees and leaves some five LUTs deep behind the
+  // 4 ns EBR output. With SHALLOW every check bit is its own tree of four-input groups, and the keep
+  // attributes hold the levels, so none is deeper than three.
+  typedef int index_t [36];
+
+  function automatic index_t check_inputs(input int check);
+    logic [71:0] mask;
+    int          n;
+    mask = {8'(1) << check, H_ROW[check]};
+    n    = 0;
+    for (int j = 0; j < 36; j++) check_inputs[j] = -1;
+    for (int b = 0; b < 72; b++)
+      if (mask[b]) begin
+        check_inputs[n] = b;
+        n++;
+      end
+  endfunction
+
+  for (genvar k = 0; k < 8; k++) begin : tree
+    localparam index_t INPUTS = check_inputs(k);
+    (* keep *) logic [8:0] first;
+    (* keep *) logic [2:0] second;
+
+    always_comb
+      for (int g = 0; g < 9; g++) begin
+        first[g] = 1'b0;
+        for (int j = 0; j < 4; j++)
+          if (INPUTS[4 * g + j] >= 0) first[g] ^= a_raw[INPUTS[4 * g + j]];
+      end
+
+    assign second             = {first[8], ^first[7:4], ^first[3:0]};
+    assign a_syndrome_tree[k] = ^second;
+  end
 
   always_ff @(posedge clk_a) begin
     a_held     <= a_raw;
-    a_syndrome <= secded_syndrome(a_raw);
+    a_syndrome <= SHALLOW ? a_syndrome_tree : secded_syndrome(a_raw);
   end
 
   always_comb secded_correct(a_held, a_syndrome, a_rdata, a_single, a_double);

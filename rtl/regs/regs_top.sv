@@ -456,7 +456,7 @@ module regs_top #(
   // SHARED RAM
   assign ram_write = secded_encode(phase ? {sum[1], sum[0]} : {timestamp, event_code, event_arg});
 
-  ecc_ram_tdp #(.DEPTH(1024), .WRITEBACK(1'b0)) log_ram (
+  ecc_ram_tdp #(.DEPTH(1024), .WRITEBACK(1'b0), .SHALLOW(1'b1)) log_ram (
     .clk_a(clk), .rst_a_n(rst_n),
     .a_en(!phase || log_read), .a_we(1'b0),
     .a_addr(phase ? {1'b0, log_tail} : {4'b1000, count_scan}),
