@@ -421,7 +421,7 @@ module regs_top #(
   always_ff @(posedge clk)
     for (int n = 0; n < NCOUNTERS; n++)
       if (!rst_n || (!phase && select == 6'(n / 2))) pending[n] <= '0;
-      else if (MULTI[n])                                   pending[n] <= pending[n] + PW'(step[n]);
+      else if (MULTI[n])                             pending[n] <= pending[n] + PW'(step[n]);
       else if (step[n][0]) begin
         pending[n][1:0] <= pending[n][1:0] + 2'd1;
         if (pending[n][1:0] == 2'd3) pending[n][6:2] <= lfsr_step(pending[n][6:2]);
