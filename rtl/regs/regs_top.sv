@@ -336,9 +336,9 @@ module regs_top #(
   logic [NCOUNTERS-1:0][NSOURCES-1:0]  reported;                 // count_inc of the cycle before
   logic [NCOUNTERS-1:0][STEP_BITS-1:0] increment;                // source count of a MULTI counter
   logic [NCOUNTERS-1:0][STEP_BITS-1:0] step;
-  logic [NCOUNTERS-1:0][PW-1:0]        pending;
+  logic [NCOUNTERS-1:0][PW-1:0]        pending, offered;
   logic [1:0][PW-1:0]                  snapshot;
-  logic [1:0][STEP_BITS-1:0]           snapshot_step;
+  logic [1:0]                          snapshot_step;
   logic [1:0]                          snapshot_multi;
   logic [1:0][PW-1:0]                  captured;
   logic [1:0][31:0]                    sum;
@@ -415,13 +415,18 @@ module regs_top #(
     $error("NCOUNTERS %0d exceeds the single-source pending count", NCOUNTERS);
   end
 
-  // A selected count is cleared, and its step of the same cycle goes to the snapshot beside it, so no
-  // increment is lost. The clear is synchronous and the step an enable, which the flip-flops take
-  // without a multiplexer.
+  // A selected count is cleared, and its step of the same cycle goes to the snapshot, so no increment
+  // is lost. A MULTI count offers its sum with the step, a single-source count its step bit beside it.
+  // The clear is synchronous and a single step an enable, which the flip-flops take without a
+  // multiplexer.
+  always_comb
+    for (int n = 0; n < NCOUNTERS; n++)
+      offered[n] = MULTI[n] ? pending[n] + PW'(step[n]) : pending[n];
+
   always_ff @(posedge clk)
     for (int n = 0; n < NCOUNTERS; n++)
       if (!rst_n || (!phase && select == 6'(n / 2))) pending[n] <= '0;
-      else if (MULTI[n])                             pending[n] <= pending[n] + PW'(step[n]);
+      else if (MULTI[n])                             pending[n] <= offered[n];
       else if (step[n][0]) begin
         pending[n][1:0] <= pending[n][1:0] + 2'd1;
         if (pending[n][1:0] == 2'd3) pending[n][6:2] <= lfsr_step(pending[n][6:2]);
@@ -434,8 +439,9 @@ module regs_top #(
       snapshot_multi <= '0;
       sum            <= '0;
     end else if (!phase) begin
-      snapshot       <= {pending[2 * select + 1], pending[2 * select]};
-      snapshot_step  <= {step[2 * select + 1], step[2 * select]};
+      snapshot       <= {offered[2 * select + 1], offered[2 * select]};
+      snapshot_step  <= {reported[2 * select + 1][0] && !MULTI[2 * select + 1],
+                         reported[2 * select][0] && !MULTI[2 * select]};
       snapshot_multi <= {MULTI[2 * select + 1], MULTI[2 * select]};
       for (int h = 0; h < 2; h++)
         if (count_fresh) sum[h] <= 32'(captured[h]);
@@ -447,7 +453,7 @@ module regs_top #(
     if (!rst_n) captured <= '0;
     else if (phase)
       for (int h = 0; h < 2; h++)
-        if (snapshot_multi[h]) captured[h] <= snapshot[h] + PW'(snapshot_step[h]);
+        if (snapshot_multi[h]) captured[h] <= snapshot[h];
         else                   captured[h] <= PW'({LFSR_POSITION[snapshot[h][6:2]], snapshot[h][1:0]})
                                               + PW'(snapshot_step[h]);
 
