@@ -101,25 +101,29 @@ module ecc_ram_tdp #(
       end
   endfunction
 
-  for (genvar k = 0; k < 8; k++) begin : tree
-    localparam index_t INPUTS = check_inputs(k);
-    (* keep *) logic [8:0] first;
-    (* keep *) logic [2:0] second;
+  if (SHALLOW) begin : shallow
+    for (genvar k = 0; k < 8; k++) begin : tree
+      localparam index_t INPUTS = check_inputs(k);
+      (* keep *) logic [8:0] first;
+      (* keep *) logic [2:0] second;
 
-    always_comb
-      for (int g = 0; g < 9; g++) begin
-        first[g] = 1'b0;
-        for (int j = 0; j < 4; j++)
-          if (INPUTS[4 * g + j] >= 0) first[g] ^= a_raw[INPUTS[4 * g + j]];
-      end
+      always_comb
+        for (int g = 0; g < 9; g++) begin
+          first[g] = 1'b0;
+          for (int j = 0; j < 4; j++)
+            if (INPUTS[4 * g + j] >= 0) first[g] ^= a_raw[INPUTS[4 * g + j]];
+        end
 
-    assign second             = {first[8], ^first[7:4], ^first[3:0]};
-    assign a_syndrome_tree[k] = ^second;
+      assign second             = {first[8], ^first[7:4], ^first[3:0]};
+      assign a_syndrome_tree[k] = ^second;
+    end
+  end else begin : deep
+    assign a_syndrome_tree = secded_syndrome(a_raw);
   end
 
   always_ff @(posedge clk_a) begin
     a_held     <= a_raw;
-    a_syndrome <= SHALLOW ? a_syndrome_tree : secded_syndrome(a_raw);
+    a_syndrome <= a_syndrome_tree;
   end
 
   always_comb secded_correct(a_held, a_syndrome, a_rdata, a_single, a_double);

@@ -1,4 +1,4 @@
-// One copy of the register block control: arbiter, setting writes, event queues, log pointers, counter sequencer.
+// One copy of the register block control: arbiter, setting strobes, event and log pointers, counter sequencer.
 (* keep_hierarchy *)
 module regs_ctl #(
   parameter int NCOUNTERS = 32,
