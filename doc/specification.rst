@@ -205,14 +205,14 @@ counts are the widths of the packed state of one copy at NDATA = 8.
    * - Registers and error log
      - ``regs_top``, ``regs_ctl``
      - core
-     - error log and counters 1024 × 72, event queues 2 × 4 words
-     - 136 bits
+     - error log and counters 1024 × 72, event queues 2 × 4 × 48 in LUT RAM
+     - 74 bits; settings, flash address, captured request and counter select held three times and voted
      - built
    * - Configuration-flash updater
      - ``cfg_flash_ctl``
      - core
      - none
-     - 36 bits
+     - 12 bits
      - built
    * - Device top
      - ``hr_top``
@@ -925,21 +925,22 @@ Every protected unit follows one pattern.
 The following flip-flops are intentionally outside the pattern: the pending counts of the statistics
 counters and the registered source flags in front of them (their totals sit two to a word in the
 register RAM, and each word takes its two counts every NCOUNTERS cycles), the data shift register of
-the flash updater (PROGRAM and read data, which the update procedure checks, while command and address
-bits come from voted state), the link error toggles and the edge registers that count them, the
-parity-checked ACK bundle registers of the links, the rx clock-alive divider (an upset only shifts the
-toggle phase), the event queue words (held SECDED-coded), the SDRAM scrub buffer (its words keep their
-check bits, so an upset there is written back as a correctable error), the tx90 retiming register of
+the flash updater (PROGRAM and read data, which the update procedure checks, while command bits come
+from voted state and address bits from a held register), the link error toggles and the edge
+registers that count them, the parity-checked ACK bundle registers of the links, the rx clock-alive
+divider (an upset only shifts the toggle phase), the event queue words (SECDED-coded in LUT RAM), the
+SDRAM scrub buffer (its words keep their check bits, so an upset there is written back as a
+correctable error), the tx90 retiming register of
 the forwarded return clock, and the stripe engine's ring steering fields past ring0 and its one-hot
 word select (parity-checked).
 
 The lock table's held entry, the cache manager's address records and keep bitmap (sectors that a
 flush left dirty, or lost), the directory's set buffer, its prepared write word, its delayed read
 enable and its error flags,
-the stripe engine's lost-sector report and the register block's captured request are held in three
-registers and voted where they are used. The true register is cleared synchronously, the inverted
-register holds the complement and is set asynchronously, and the reset register is cleared
-asynchronously. All three therefore hold zero from the end of a reset on, while no two flip-flops
+the stripe engine's lost-sector report, the register block's captured request and the address of a
+flash operation, taken at its start, are held in three registers and voted where they are used. The
+true register is cleared synchronously, the inverted register holds the complement and is set
+asynchronously, and the reset register is cleared asynchronously. All three therefore hold zero from the end of a reset on, while no two flip-flops
 share their input, reset and reset mode, so synthesis keeps all three. A bit that has not been loaded
 since the reset is voted like any other. Each register keeps its own value between loads, which needs
 no multiplexer in front of it. Every field is loaded again for each request, job, flush or directory pass that uses it, so an
@@ -948,11 +949,16 @@ The stripe engine holds its stripe numbers, slot and command sector in three pla
 but each takes the voted value back every clock, so an upset there lasts one clock. Its SDRAM request
 address and burst count and its ring write and read enables and addresses are held the same way, but
 each register is loaded from the voted control every clock, and so is the register block's counter
-select and the delayed write and bypass select of ``ecc_ram_sdp``. All of them use the same three
-registers as the fields above. An offset copy is no substitute for the synchronous clear, because
-synthesis merged an offset register with the true or the inverted one bit by bit wherever a bit
-matched one of them with its reset value. An unreset true register is not used either, because the
-read address bits of the ports would then be merged with the steering address register ring1.
+select with its phase and the delayed write and bypass select of ``ecc_ram_sdp``. All of them use
+the same three registers as the fields above. The register block's settings (CONTROL, AGE_LIMIT,
+RETRY_LIMIT, DEVICE_REPLACE, REBUILD_END, CFG_ADDR and the flash operation) are held the same way and
+take their voted value back on every clock that does not write them, because a setting can stay
+unwritten for the whole mission and must not keep an upset until a second one arrives. Their reset
+values are those of the register map, so the true register is set to them synchronously. An offset
+copy is no substitute for the synchronous clear, because synthesis merged an offset register with the
+true or the inverted one bit by bit wherever a bit matched one of them with its reset value. An
+unreset true register is not used either, because the read address bits of the ports would then be
+merged with the steering address register ring1.
 
 The datapath registers whose upset would reach flash with good check bits are protected as follows.
 Parity checked before use was not chosen for any of them, because the ring and SDRAM ports are used in
@@ -2179,7 +2185,9 @@ Every unit but the cache manager is above its estimate; the triplication, not th
 size. Out-of-context runs per unit are recorded in ``runs/ooc-*.md`` and, after the unit ports were
 registered, in ``runs/unit-boundaries.md``. There the stripe engine reaches 108.9 MHz against its
 120 MHz target, the link's clk_tx 161.5 to 169.2 MHz against 166 MHz over three seeds, and the
-register block 115.4 to 122.2 MHz against 120 MHz over four; the cache manager was not rerun.
+register block 115.4 to 122.2 MHz against 120 MHz over four; the cache manager was not rerun. After
+its area cut the register block takes 4,135 LUT4 out of context on ``a608104`` and reaches 124.4 to
+130.2 MHz on four seeds (``runs/ooc-regs.md``).
 
 
 Protocol models

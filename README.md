@@ -156,7 +156,7 @@ run, coverage) each name their own commit below.
 | Timing of clk_core at 90 MHz | Missed. Run 16 (`a52d946`, before the rebuild, committed floorplan, four seeds): 81.2, 77.4, 82.9 and 81.7 MHz. The best figure so far is 86.91 MHz (run 14a, seed 2, on `a37800e`). Four attempts on the floorplan are recorded with their causes (runs 13, 14b, 15 and 18). The misses of run 16 were drifted datapath and unit-boundary handshakes across copy regions, which attempt 4 (the cache manager's datapath held above the stripe engine's box, registered reset pulses) addresses, but no netlist after the rebuild has routed, so it has no timing figure (`flow/endpoints.py`, `runs/pnr-whole.md`, runs 12 to 19). |
 | The current RTL places and routes | Missed. The rebuild raised the packed logic from 83% to 89% (`53e8d4a`), and the reader fixes, the held-register reset form, two flush records and the stripe engine's port register to 93% (`5df8f02`). Runs 17 to 19 placed the netlists of `53e8d4a` and `e92586a` on most seeds, but router1 still had 40,000 to 60,000 arcs to route after about 7,600 s when run 19 was stopped, where the netlist of run 16 routed in 1,229 to 1,470 s, and one seed of each of runs 18 and 19 stalled in the static placer's strict legalisation. On the netlist of `5df8f02` the pre-place fill check stops `make pnr` before placement, because the two flush records fill the cache manager's bands to 87 to 89% against 85% (the stripe engine's strips reach 83 to 85%), so the floorplan needs room for them before this netlist can be placed. Run 16 (`a52d946`) is the last netlist that routed, and the bitstream of its seed 1 packs with ecppack. |
 | Four seeds reported on the committed flow | Run 16 routed all four seeds of `a52d946` on the committed flow with no allow-fail or allow-unconstrained option; none meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. No seed of a later netlist has routed (runs 17 to 19). |
-| Out-of-context timing of each unit a third faster than its clock | After the port registers (`runs/unit-boundaries.md`): met by the link's clk_core (126.7 to 133.6 / 120) and SDRAM (140.3 / 120); the register block meets 120 on two of four seeds (115.4 to 122.2); the stripe engine meets 120 on one of three seeds (120.70, 114.30 and 113.34 / 120 on `5b257d3`, from 104.91 on `a37800e` before the accumulator read register; the misses are control copy paths through a neighbour's vote, mostly routing, `runs/ooc-parity.md`), missed by the link's clk_tx on one of three seeds (161.5 to 169.2 / 166) and rx (155.2 to 162.3 / 166). The other units were not rerun after the depth cuts. |
+| Out-of-context timing of each unit a third faster than its clock | After the port registers (`runs/unit-boundaries.md`): met by the link's clk_core (126.7 to 133.6 / 120) and SDRAM (140.3 / 120); the register block meets 120 on four of four seeds (124.4 to 130.2 on `a608104`, after its area cut, `runs/ooc-regs.md`); the stripe engine meets 120 on one of three seeds (120.70, 114.30 and 113.34 / 120 on `5b257d3`, from 104.91 on `a37800e` before the accumulator read register; the misses are control copy paths through a neighbour's vote, mostly routing, `runs/ooc-parity.md`), missed by the link's clk_tx on one of three seeds (161.5 to 169.2 / 166) and rx (155.2 to 162.3 / 166). The other units were not rerun after the depth cuts. |
 | LUT estimates of the requirements | Over in every unit but the cache manager; see the unit table of `make synth` (`build/synth/units.txt`). |
 | Every core-clock register within 8 LUT levels | Missed on `5df8f02`: 89 endpoints at 9 levels (known miss). 81 of them are the inverted registers of held registers, whose input is the complement of the next value and takes a LUT more than the true and reset registers, and 8 are cache manager record and set buffer registers deepened by the two flush records. The stripe engine alone passed on `5b257d3`: 56,255 endpoints, none over 8 levels (12 at 9 in the stripe engine before). The margin is thin: 210 stripe engine endpoints sit at exactly 8, 182 of them in the control copies, and eight syntheses were needed because the endpoints over the limit moved with each one (`runs/ooc-parity.md`). |
 | 160 MB/s sustained | Missed, as the runs did not reach a whole simulated second on the final RTL. `make rates` cases rate_sequential and rate_aliasing on the RTL of `9f65674` were cut by their wall-clock limit at 870 ms: 160.0 MB/s acknowledged and 160.0 MB/s of data flushed, 8 dirty slots at the end, no write acknowledged late, 2,117 stripes checked on flash. On `a04f521` both ran the whole second at 160.0 MB/s flushed (121.9 MB/s on `c27643b`, one flush on the engine) but nine writes at 1.0 ms were acknowledged up to 113.6 us late, which the spacing of full flushes has since removed. The stall cases were not rerun on the RTL with two flushes (`runs/rates.md`, design review row 8). |
@@ -227,6 +227,11 @@ run, coverage) each name their own commit below.
   first clock after a release is checked for writes in flight on both links, not for a transfer
   offered at each of the domain's ports in that clock. The unit testbenches cover that for the
   register block and for events after a core reset.
+- The register block takes 4,162 LUT4 in `make synth` on `a608104` (5,681 on `b9dd22d`) against the
+  requirements' 2,000 for registers, logs, counters and the flash updater. The area cut aimed for 40%
+  and reached 27%. Most of the rest is the 70 counters, whose pending counts and 35-way snapshot select
+  take about 1,170 LUT4, the log RAM decoder and scrub, and the three control copies. The unit table
+  does not count the 24 distributed RAMs of the event queues as LUT4 (`runs/ooc-regs.md`).
 - Some datapath registers are single and protected only by what reads them (the specification lists
   them). The five sites whose upset could reach flash or the registers with good check bits (the
   stripe engine's SDRAM request address and burst count, its ring write enable and address, its ring
