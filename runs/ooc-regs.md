@@ -125,14 +125,15 @@ setup     0.00  8.04 Source log_ram.a_syndrome_TRELLIS_FF_Q_6.DI
 | `make tmr-check` | | PASS, 183 copies, 45 held-register triplets |
 | `make depth`, endpoints at 9 levels | 89, the captured request among them | 95, the captured request among them (known miss) |
 | `make pack` | | PASS, 76,659 TRELLIS_COMB (91%) |
+| `make fourstate RUN_US=110` | | PASS, 0 of 233 control outputs unknown from 3 us to 110 us |
 | Top-level cases, NDATA = 8 | | seq_full_stripes, flush_disabled, scrub_disabled, sector_lost, cfg_update, reset_core, live_reset_core, rebuild_one and ring_corrected_count pass |
 
 The endpoints at 9 levels move between syntheses by a few tens in the cache manager and directory,
 whose logic this work does not touch. The captured request in `u_regs` was left as it was.
 seq_full_stripes, cfg_update, sector_lost and reset_core also pass at NDATA = 9 on 4730c0e, whose
 RTL differs from a608104 only in how the unused trees are generated. No planted-fault row points into
-`rtl/regs`. The upset campaign, the netlist smoke test and the four-state run were not rerun, and
-the whole design was not placed.
+`rtl/regs`. The upset campaign, the netlist smoke test and the full-length four-state run were not
+rerun, and the whole design was not placed.
 
 ## Run 1: counters into the RAM (e6bddd8 to 316ad65)
 
