@@ -128,6 +128,10 @@ setup     0.00  8.04 Source log_ram.a_syndrome_TRELLIS_FF_Q_6.DI
 | `make fourstate RUN_US=110` | | PASS, 0 of 233 control outputs unknown from 3 us to 110 us |
 | Top-level cases, NDATA = 8 | | seq_full_stripes, flush_disabled, scrub_disabled, sector_lost, cfg_update, reset_core, live_reset_core, rebuild_one and ring_corrected_count pass |
 
+`ecc_ram_tdp` also serves the directory, so the cache unit testbench was run on a608104 as well:
+directory 21 checks, cache manager 8,933 and two flushes in flight 1,249 with its 8 cases, all
+passing.
+
 The endpoints at 9 levels move between syntheses by a few tens in the cache manager and directory,
 whose logic this work does not touch. The captured request in `u_regs` was left as it was.
 seq_full_stripes, cfg_update, sector_lost and reset_core also pass at NDATA = 9 on 4730c0e, whose
