@@ -205,14 +205,14 @@ counts are the widths of the packed state of one copy at NDATA = 8.
    * - Registers and error log
      - ``regs_top``, ``regs_ctl``
      - core
-     - error log and counters 1024 × 72, event queues 2 × 4 words
-     - 136 bits
+     - error log and counters 1024 × 72, event queues 2 × 4 × 48 in LUT RAM
+     - 74 bits; settings, flash address, captured request and counter select held three times and voted
      - built
    * - Configuration-flash updater
      - ``cfg_flash_ctl``
      - core
      - none
-     - 36 bits
+     - 12 bits
      - built
    * - Device top
      - ``hr_top``
@@ -951,11 +951,12 @@ Every protected unit follows one pattern.
 The following flip-flops are intentionally outside the pattern: the pending counts of the statistics
 counters and the registered source flags in front of them (their totals sit two to a word in the
 register RAM, and each word takes its two counts every NCOUNTERS cycles), the data shift register of
-the flash updater (PROGRAM and read data, which the update procedure checks, while command and address
-bits come from voted state), the link error toggles and the edge registers that count them, the
-parity-checked ACK bundle registers of the links, the rx clock-alive divider (an upset only shifts the
-toggle phase), the event queue words (held SECDED-coded), the SDRAM scrub buffer (its words keep their
-check bits, so an upset there is written back as a correctable error), the tx90 retiming register of
+the flash updater (PROGRAM and read data, which the update procedure checks, while command bits come
+from voted state and address bits from a held register), the link error toggles and the edge
+registers that count them, the parity-checked ACK bundle registers of the links, the rx clock-alive
+divider (an upset only shifts the toggle phase), the event queue words (SECDED-coded in LUT RAM), the
+SDRAM scrub buffer (its words keep their check bits, so an upset there is written back as a
+correctable error), the tx90 retiming register of
 the forwarded return clock, and the stripe engine's ring steering fields past ring0 and its one-hot
 word select (parity-checked).
 
@@ -968,7 +969,11 @@ between loads, so an upset in one register lasts no longer than that. The stripe
 stripe numbers, slot, command sector, report and ports the same way, but each register is loaded from
 the voted value every clock, so an upset there lasts one clock, and so are the reset controller's
 flags and pulses, the channel reinit, the register block's counter select and the delayed write and
-bypass select of ``ecc_ram_sdp``.
+bypass select of ``ecc_ram_sdp``. The register block's settings (CONTROL, AGE_LIMIT, RETRY_LIMIT,
+DEVICE_REPLACE, REBUILD_END, CFG_ADDR and the flash operation) take their voted value back on every
+clock that does not write them too, because a setting can stay unwritten for the whole mission and
+must not keep an upset until a second one arrives. Their reset values are those of the register map.
+The address of a flash operation is held from its start in the same way as the captured request.
 
 Every held register is an instance of ``held_reg``:
 
@@ -2253,7 +2258,9 @@ Every unit but the cache manager is above its estimate; the triplication, not th
 size. Out-of-context runs per unit are recorded in ``runs/ooc-*.md`` and, after the unit ports were
 registered, in ``runs/unit-boundaries.md``. There the stripe engine reaches 108.9 MHz against its
 120 MHz target, the link's clk_tx 161.5 to 169.2 MHz against 166 MHz over three seeds, and the
-register block 115.4 to 122.2 MHz against 120 MHz over four; the cache manager was not rerun.
+register block 115.4 to 122.2 MHz against 120 MHz over four; the cache manager was not rerun. After
+its area cut the register block takes 4,135 LUT4 out of context on ``a608104`` and reaches 124.4 to
+130.2 MHz on four seeds (``runs/ooc-regs.md``).
 
 
 Protocol models
