@@ -10,6 +10,10 @@ core_files=$(grep -v -e hr_top.sv -e hr_io.sv rtl/files.f)
 prims=$(ls sim/prims/*.sv | tr '\n' ' ')
 blackbox=$(for f in $prims; do printf -- "--blackboxed-module %s " "$(basename "$f" .sv)"; done)
 waived='UNUSEDSIGNAL|UNUSEDPARAM|DECLFILENAME|UNOPTFLAT'
+# The register block clears its pending counts on the clock with its reset, so that the clear needs no
+# multiplexer, and takes the same reset asynchronously everywhere else. The reset is released
+# synchronously, so SYNCASYNCNET is counted for that net and fails for any other.
+reset_net="SYNCASYNCNET: .*'[^']*rst_regs_n'"
 status=0
 
 for ndata in 8 9; do
@@ -18,8 +22,8 @@ for ndata in 8 9; do
     sources=$([ "$top" = hr_core ] && echo "$core_files" || echo "$prims $files")
     verilator --lint-only -Wall -Wno-fatal -Irtl/parity --top-module "$top" -GNDATA=$ndata $sources > "$log" 2>&1 || true
     errors=$(grep -c '^%Error' "$log" || true)
-    blocking=$(grep '^%Warning' "$log" | grep -Ev "^%Warning-($waived)" || true)
-    counted=$(grep -Ec "^%Warning-($waived)" "$log" || true)
+    blocking=$(grep '^%Warning' "$log" | grep -Ev "^%Warning-($waived)" | grep -Ev "^%Warning-$reset_net" || true)
+    counted=$(grep -Ec "^%Warning-($waived|$reset_net)" "$log" || true)
     if [ "$errors" -ne 0 ] || [ -n "$blocking" ]; then
       echo "FAIL lint verilator $top NDATA=$ndata"
       grep '^%Error' "$log" | head -20 || true
