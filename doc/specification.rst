@@ -1107,19 +1107,19 @@ device until they were turned into bands (``runs/pnr-whole.md``, runs 6 and 9).
      - Y8-13
      - Y15-19
    * - link_a
-     - 2, 17, 21, 47
+     - 2, 17, 18, 47
      - strips
-     - X2-7
-     - X9-14
-     - X16-21
+     - X2-6
+     - X8-12
+     - X14-18
    * - link_b
-     - 105, 17, 124, 47
+     - 108, 17, 124, 47
      - strips
-     - X105-110
-     - X112-117
-     - X119-124
+     - X108-112
+     - X114-118
+     - X120-124
    * - cache
-     - 22, 23, 104, 38
+     - 19, 23, 107, 38
      - bands
      - Y23-26
      - Y28-31
@@ -1159,7 +1159,7 @@ columns, row 70 for channels 2, 3, 7 and 8 and row 82 for channels 4 and 9. The 
 ``hr_core`` instance name (``u_link_a``, ``u_sdram``, ``u_emmc[n]`` and so on), so the instance names
 in ``hr_core`` are part of the flow.
 
-Only the cache manager's datapath is held, to the rectangle from column 22 to 104 and row 17 to 54,
+Only the cache manager's datapath is held, to the rectangle from column 19 to 107 and row 17 to 54,
 above the stripe engine's box, because in run 16 a third of it had drifted into that box and the
 cache manager's copies took the stripe engine's handshake across it. Holding every unit's datapath to
 its own box raised the wire length by about 30% and router1 did not converge (``runs/pnr-whole.md``,

@@ -9,14 +9,15 @@ SPECIAL_ROWS = (10, 22, 34, 46, 58, 70, 82)
 # channels in the lower corners beside their pins. The lower half could not route with all ten
 # channels and the stripe engine in it, so channels 0 and 5 sit in the middle band under the cache
 # manager, and channels 1 and 6 in the top corners, with the register block beside the SDRAM box.
+# The link boxes are 17 columns wide, which leaves the cache manager's bands room for its two flush records.
 # A box is split into three strips side by side ("v") or three bands stacked ("h"), whichever gives
 # the copies the wider border to vote across, unless that leaves a copy region too full.
 UNITS = {
     "regs":   (79, 2, 98, 21, "v"),
     "sdram":  (33, 2, 78, 21, "h"),
-    "link_a": (2, 17, 21, 47, "v"),
-    "link_b": (105, 17, 124, 47, "v"),
-    "cache":  (22, 23, 104, 38, "h"),
+    "link_a": (2, 17, 18, 47, "v"),
+    "link_b": (108, 17, 124, 47, "v"),
+    "cache":  (19, 23, 107, 38, "h"),
     "stripe": (42, 55, 82, 93, "v"),
     "emmc0":  (24, 39, 62, 47, "v"),
     "emmc1":  (2, 2, 30, 15, "v"),
@@ -42,7 +43,7 @@ GAP = 1
 # box, and a cell that a swap pushes into a hole of any other shape is never given a legal move, so
 # every seed of run 18a, whose area had that shape, made no progress in its first annealing pass.
 DATAPATH_BOXES = {
-    "cache": (22, 17, 104, 54),
+    "cache": (19, 17, 107, 54),
 }
 
 # Staging rings by EBR row. The EBR rows are 22, 46, 70 and 82, and left to the placer the rings of
