@@ -545,7 +545,10 @@ the ages. It also registers the way that a missing write takes (the first
 invalid way, else the pseudo-LRU clean idle way) and whether there is one, so the cache manager's
 decision starts from registers. The dirty count of a replaced bitmap is a popcount of 16-sector
 groups registered with the buffer, then their sum, so it is ready two clocks after the buffer. Both
-the popcount and the sum are balanced adder trees.
+the popcount and the sum are balanced adder trees. A FLUSH_DONE pass replaces the bitmap by the keep
+bitmap, or after a failed flush (mod_failed) by the bitmap less the keep bitmap. Both group counts are
+formed and mod_failed picks one behind the adders, because it comes from the voters of the copies and
+fans out to every bitmap bit.
 The bitmap RAM address at NDATA = 8 is the set, way and word bit side by side, with no adder. The
 count of each way plus one is registered too, and a DIR_DIRTY pass takes it from there, which keeps
 the adder out of the write word.
@@ -554,8 +557,9 @@ The buffer holds copies of RAM words and the results derived from them, so it is
 in three registers that all clear in reset and read through one voter. A pass reads its words before
 it uses them.
 
-A word enters the buffer only two clocks after the pass's own read of it. The directory delays its
-read enable by two clocks in three voted registers and masks the capture enable with it. The cache
+A word enters the buffer three clocks after the pass's own read of it, because both directory RAMs
+have the read register of ``ecc_ram_tdp``. The directory delays its read enable by three clocks in
+three voted registers and masks the capture enable with it. The cache
 manager's pass raises the capture enable for one clock after its last read. The RAM output then
 holds that last word again, or a scrub read that took the free port cycle. Without the mask that
 output entered the word after the pass, and its error flag counted in counter 57 or 58 a second time.
@@ -918,8 +922,8 @@ Every protected unit follows one pattern.
 - Datapath registers (72-bit words, CRC state) are single. SECDED and the CRCs cover them.
 - The cache manager copies also register their lock table and directory controls, formed from the
   voted state, so the directory and the lock table see them one clock after the phase that makes
-  them. A read pass therefore waits three clocks after its last read before the decision instead
-  of two. The copies do not read these bits back, and the unit top votes them straight from the three
+  them. A read pass therefore waits four clocks after its last read before the decision, one for
+  this register and one for the read register of the directory RAMs (see ECC and scrub). The copies do not read these bits back, and the unit top votes them straight from the three
   ``state_q`` registers.
 
 The following flip-flops are intentionally outside the pattern: the pending counts of the statistics
@@ -1220,18 +1224,30 @@ address unchanged because it moves only outside the waiting phase. The parity en
 use it. The engine unit test plants a single error in a P word and a double error in a Q word while
 short passes keep the port busy, and checks that every report comes while the scrub address names
 the planted word. It fails with the port-busy input taken straight from the read enable.
+``ecc_ram_tdp`` has the same parameter, for both ports, and the stripe directory's tag and bitmap
+RAMs use it. The bitmap RAM is deeper than one EBR, so its word is selected in a LUT behind the EBR
+outputs, and out of context at 120 MHz the EBR clock-to-out, that LUT and the syndrome took 9.97 ns
+against 8.33 ns (seed 1 on b9dd22d). The port carries a write-back scrub, so the wrapper cannot feed the sequencer the read of
+the clock before, as ``ecc_ram_sdp`` does, because the owner's write in the clock after a scrub read
+must still make the correction stale. The sequencer instead takes one more phase (READ_LATE) between
+READ1 and READ2, in which it adds an owner write of READ1 to its stale flag. The cache unit
+testbench ``ecc_ram_tdp_tb`` checks the read latency with and without the register, a corrected word
+written back, and an owner write one to six clocks after the scrub read that must survive. It fails
+with READ_LATE not adding the hit to the stale flag and with READ_LATE skipped.
+
 Both ports of ``ecc_ram_sdp`` must run on one clock. Its write lands one clock late, and a read of the
 word in flight takes the delayed write data, so a read returns the word as it was before a write in
 the same clock. The EBR itself leaves such a read undefined, and the emulation that Yosys builds for
 it put the lock table's read address nine LUT levels in front of a register.
 
 Each wrapper has a triplicated scrub sequencer on its owner port. It reads the next word on every
-idle port cycle and looks at the decode two cycles later. Write-back of a corrected word is allowed
+idle port cycle and looks at the decode two cycles later (three with the read register). Write-back of a corrected word is allowed
 only where every write comes from the scrub's own port, and it is skipped when the owner wrote the
 same address in between. The owner's write to the scrub word is registered in the sequencer state
 before any choice reads it. A write-back waits for a clock that the owner leaves free, so a write
-seen one clock late is still caught. The read request is raised in every waiting clock, and every
-wrapper gives the owner priority on the port. In dual-clock FIFOs and rings the other port can write the word between
+seen one clock late is still caught. The read request is raised in every waiting clock and the write-back request in every clock of a
+pending write-back, and every wrapper gives the owner priority on the port, so the owner's enable
+does not pass through the sequencer into the port enable. In dual-clock FIFOs and rings the other port can write the word between
 scrub read and write-back, so there the sweep only counts, and every reader corrects the words it
 takes.
 

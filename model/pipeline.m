@@ -26,7 +26,7 @@ type
   who_t : 0..2;               -- link 0, link 1, flush scheduler
   step_t : 0..3;
   word_t : 0..WORDS-1;
-  job_count_t : 0..7;
+  job_count_t : 0..8;
   record_t : 0..1;
   context_count_t : 0..2;
 
@@ -175,7 +175,7 @@ type
     acc : access_t;
     ram : array [way_t] of dir_word_t;          -- tag words
     map : array [way_t] of dir_word_t;          -- bitmap words
-    read : array [0..1] of read_stage_t;        -- EBR output and correction registers
+    read : array [0..2] of read_stage_t;        -- EBR output, read and correction registers
     buffer : array [word_t] of dir_word_t;
     fresh : array [word_t] of boolean;          -- ghost: captured in this pass
     flags : flags_t;
@@ -389,8 +389,8 @@ begin
 end;
 
 -- DIRECTORY
--- A read issues a clock after its phase, passes the EBR and correction registers and is captured
--- two clocks later. The way flags are registered one clock after the buffer.
+-- A read issues a clock after its phase, passes the EBR, read and correction registers and is
+-- captured three clocks later. The way flags are registered one clock after the buffer.
 
 function word_of(s : state_t; w : word_t; way : way_t) : dir_word_t;
 begin
@@ -490,6 +490,7 @@ end;
 procedure directory_clock(s : state_t; var n : state_t);
 begin
   -- read registers
+  n.read[2] := s.read[1];
   n.read[1] := s.read[0];
   undefine n.read[0];
   n.read[0].valid := false;
@@ -500,8 +501,8 @@ begin
 
   -- capture into the set buffer
   if s.acc.cap_en then
-    assert s.read[1].valid "capture of a word that was not read";
-    n.buffer[s.acc.cap_word] := s.read[1].value;
+    assert s.read[2].valid "capture of a word that was not read";
+    n.buffer[s.acc.cap_word] := s.read[2].value;
     n.fresh[s.acc.cap_word] := true;
   endif;
 
@@ -561,10 +562,10 @@ begin
     if s.job.second then
       -- the bitmap word of the hit way only
       if s.job.count < 1 then c.acc_read := true; c.acc_word := 2; endif;
-      if s.job.count = 2 then c.cap_en := true; c.cap_word := 2; endif;
+      if s.job.count = 3 then c.cap_en := true; c.cap_word := 2; endif;
     else
       if s.job.count < read_total(s) then c.acc_read := true; c.acc_word := s.job.count; endif;
-      if s.job.count >= 2 & s.job.count < read_total(s) + 2 then c.cap_en := true; c.cap_word := s.job.count - 2; endif;
+      if s.job.count >= 3 & s.job.count < read_total(s) + 3 then c.cap_en := true; c.cap_word := s.job.count - 3; endif;
     endif;
   case J_WRITE:
     if s.job.count < read_total(s) then c.prep_en := true; c.prep_word := write_word(s.job.window, s.job.count); endif;
@@ -741,10 +742,10 @@ begin
       endif;
     endif;
 
-  -- reads, two clocks to the buffer, one more for the registered flags
+  -- reads, three clocks to the buffer, one more for the registered flags
   case J_READ:
     n.job.count := s.job.count + 1;
-    if s.job.count = read_total(s) + 2 + FLAG_WAIT then
+    if s.job.count = read_total(s) + 3 + FLAG_WAIT then
       n.job.count := 0;
       n.job.phase := J_DECIDE;
     endif;
@@ -906,7 +907,7 @@ begin
     st.ram[w].meta := no_meta();
     for x : sector_t do st.map[w].bits[x] := false; endfor;
   endfor;
-  for k : 0..1 do st.read[k].valid := false; endfor;
+  for k : 0..2 do st.read[k].valid := false; endfor;
   for w : word_t do st.fresh[w] := false; endfor;
   st.job.phase := J_IDLE;
   for i : link_t do

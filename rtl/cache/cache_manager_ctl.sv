@@ -138,8 +138,8 @@ module cache_manager_ctl
         first_word   = s.job.second ? 3'd2 : 3'd0;
         c.acc_read = s.job.count < total;
         c.acc_word = first_word + index;
-        c.cap_en   = s.job.count >= 5'd2 && s.job.count <= total + 5'd2;
-        c.cap_word = first_word + index - 3'd2;
+        c.cap_en   = s.job.count >= 5'd3 && s.job.count <= total + 5'd3;
+        c.cap_word = first_word + index - 3'd3;
       end
 
       J_WRITE: begin
@@ -701,12 +701,12 @@ module cache_manager_ctl
           end
         end
 
-      // Reads issue one word per clock, a clock after the phase, and each lands in the set buffer two
+      // Reads issue one word per clock, a clock after the phase, and each lands in the set buffer three
       // clocks later. The decision waits one more clock for the registered flags and sector bit.
       J_READ: begin
         read_total = 5'(read_words(state_vote.job.second, state_vote.job.window));
         next.job.count = state_vote.job.count + 5'd1;
-        if (state_vote.job.count == read_total + 5'd3) begin
+        if (state_vote.job.count == read_total + 5'd4) begin
           next.job.count = '0;
           next.job.phase = J_DECIDE;
         end

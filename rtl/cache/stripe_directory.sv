@@ -15,7 +15,7 @@ module stripe_directory #(
   input  logic [2:0]           acc_word,         // 0 and 1 tag words, 2 and up bitmap window of acc_way
   input  logic [SETW-1:0]      acc_set,
   input  logic [1:0]           acc_way,
-  input  logic                 cap_en,           // read data of two cycles ago into buffer word cap_word
+  input  logic                 cap_en,           // read data of three cycles ago into buffer word cap_word
   input  logic [2:0]           cap_word,
   input  logic                 prep_en,
   input  logic [2:0]           prep_word,
@@ -27,8 +27,8 @@ module stripe_directory #(
   input  logic [7:0]           mod_sector,       // bit 7 only at NDATA = 9
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                 mod_touch,
-  input  logic [BMW-1:0]       mod_clear,
-  input  logic [BMW-1:0]       mod_set,
+  input  logic                 mod_failed,       // DIR_REPLACE keeps the bitmap less mod_keep, else mod_keep only
+  input  logic [BMW-1:0]       mod_keep,
 
   // VIEW OF THE BUFFERED SET
   output logic [3:0][TW-1:0]   way_tag,
@@ -76,7 +76,7 @@ module stripe_directory #(
   // SET BUFFER
   logic [STATE_BITS-1:0] view;
   logic [63:0]           cap_data;
-  logic [BMW-1:0]        span_new, replaced;
+  logic [BMW-1:0]        span_new, replaced, cleared;
   logic                  sector_now;
   dir_flags_t            flags_now;
   logic [NDATA-1:0][4:0] group_count;
@@ -90,26 +90,26 @@ module stripe_directory #(
   assign cap_data  = (cap_word < 3'd2) ? tag_rdata_all[63:0] : map_rdata_all[63:0];
 
   // OWN READS
-  // A capture is taken only where the pass itself read two clocks before. The cache manager raises
+  // A capture is taken only where the pass itself read three clocks before. The cache manager raises
   // cap_en for one clock past its last read, when the RAM output holds that word again or a scrub
   // read, which must neither enter the buffer nor count as a read error a second time.
   logic       read_earlier, cap_own;
-  (* keep *) logic [1:0] read_true, read_inverted, read_reset;
+  (* keep *) logic [2:0] read_true, read_inverted, read_reset;
 
   always_ff @(posedge clk)
     if (!rst_n) read_true <= '0;
-    else        read_true <= {read_true[0], acc_read};
+    else        read_true <= {read_true[1:0], acc_read};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       read_inverted <= '1;
       read_reset    <= '0;
     end else begin
-      read_inverted <= ~{~read_inverted[0], acc_read};
-      read_reset    <= {read_reset[0], acc_read};
+      read_inverted <= ~{~read_inverted[1:0], acc_read};
+      read_reset    <= {read_reset[1:0], acc_read};
     end
 
-  tmr_vote #(.WIDTH(1)) vote_read (.a(read_true[1]), .b(~read_inverted[1]), .c(read_reset[1]), .y(read_earlier));
+  tmr_vote #(.WIDTH(1)) vote_read (.a(read_true[2]), .b(~read_inverted[2]), .c(read_reset[2]), .y(read_earlier));
 
   assign cap_own = cap_en && read_earlier;
 
@@ -131,7 +131,8 @@ module stripe_directory #(
   assign replace_empty = replace_count == 8'd0;
 
   // The count of a replaced bitmap settles two cycles after the buffer and the controls are stable.
-  // Both sums are balanced trees, because a chain of adders is as deep as it is long.
+  // Both sums are balanced trees, because a chain of adders is as deep as it is long. The failed flag
+  // comes from the voted copies and reaches every bit, so it picks one of two counts after the adders.
   function automatic logic [4:0] count16(input logic [15:0] bits);
     logic [3:0][2:0] nibble;
     logic [3:0]      q;
@@ -147,7 +148,7 @@ module stripe_directory #(
   always_comb begin
     span_tree = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      group_count[g] = count16(replaced[16*g +: 16]);
+      group_count[g] = mod_failed ? count16(cleared[16*g +: 16]) : count16(mod_keep[16*g +: 16]);
       span_tree[g]   = 8'(group_count_q[g]);
     end
     for (int width = 8; width >= 1; width /= 2)
@@ -236,7 +237,8 @@ module stripe_directory #(
   // The sector bit is registered in the buffer copies, which takes the wide multiplexer out of the
   // decision path of the cache manager.
   assign sector_now = way_bitmap[mod_sector[SECW-1:0]];
-  assign replaced   = (way_bitmap & ~mod_clear) | mod_set;
+  assign cleared    = way_bitmap & ~mod_keep;
+  assign replaced   = mod_failed ? cleared : mod_keep;
 
   always_comb begin
     span_new = way_bitmap;
@@ -335,7 +337,7 @@ module stripe_directory #(
 
   // Port B is not used, so the scrub may write back on port A.
   /* verilator lint_off PINCONNECTEMPTY */
-  ecc_ram_tdp #(.DEPTH(TAG_DEPTH), .WRITEBACK(1'b1)) tag_ram (
+  ecc_ram_tdp #(.DEPTH(TAG_DEPTH), .WRITEBACK(1'b1), .READ_REGISTER(1'b1)) tag_ram (
     .clk_a(clk), .rst_a_n(rst_n),
     .a_en(tag_en), .a_we(acc_write), .a_addr(tag_addr), .a_wdata(write_word),
     .a_rdata(tag_rdata_all), .a_single(tag_single), .a_double(tag_double),
@@ -361,7 +363,7 @@ module stripe_directory #(
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
-  ecc_ram_tdp #(.DEPTH(MAP_DEPTH), .WRITEBACK(1'b1)) map_ram (
+  ecc_ram_tdp #(.DEPTH(MAP_DEPTH), .WRITEBACK(1'b1), .READ_REGISTER(1'b1)) map_ram (
     .clk_a(clk), .rst_a_n(rst_n),
     .a_en(map_en), .a_we(acc_write), .a_addr(map_addr), .a_wdata(write_word),
     .a_rdata(map_rdata_all), .a_single(map_single), .a_double(map_double),

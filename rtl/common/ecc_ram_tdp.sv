@@ -2,7 +2,8 @@
 module ecc_ram_tdp #(
   parameter int DEPTH     = 2048,
   parameter int AW        = $clog2(DEPTH),
-  parameter bit WRITEBACK = 1'b0          // only where port B never writes
+  parameter bit WRITEBACK = 1'b0,         // only where port B never writes
+  parameter bit READ_REGISTER = 1'b0      // a register between the RAM and the syndrome, one more cycle
 ) (
   // PORT A, owner side, carries the scrub
   input  logic          clk_a,
@@ -11,7 +12,7 @@ module ecc_ram_tdp #(
   input  logic          a_we,
   input  logic [AW-1:0] a_addr,
   input  logic [71:0]   a_wdata,
-  output logic [71:0]   a_rdata,           // two cycles after a_en, corrected
+  output logic [71:0]   a_rdata,           // two cycles after a_en, three with READ_REGISTER, corrected
   output logic          a_single,
   output logic          a_double,
 
@@ -46,7 +47,7 @@ module ecc_ram_tdp #(
   logic [71:0]   scrub_word;
 
   // Any nonzero syndrome goes to the scrub as its double flag, as in ecc_ram_sdp.
-  ram_scrub_tmr #(.AW(AW), .WRITEBACK(WRITEBACK)) scrub (
+  ram_scrub_tmr #(.AW(AW), .WRITEBACK(WRITEBACK), .READ_REGISTER(READ_REGISTER)) scrub (
     .clk(clk_a), .rst_n(rst_a_n),
     .port_busy(a_en), .port_write(a_we), .port_addr(a_addr),
     .read_single(a_single), .read_double(syndrome_nonzero),
@@ -73,14 +74,27 @@ module ecc_ram_tdp #(
       a_raw <= mem[a_port_addr];
     end
 
+  // READ REGISTERS
+  // A RAM deeper than one EBR selects its word in a LUT behind the EBR outputs, and that LUT, the
+  // EBR clock-to-out and the syndrome do not fit 120 MHz. The register gives the syndrome its own clock.
+  logic [71:0] a_checked, b_checked, b_raw;
+
+  if (READ_REGISTER) begin : read_register
+    always_ff @(posedge clk_a) a_checked <= a_raw;
+    always_ff @(posedge clk_b) b_checked <= b_raw;
+  end else begin : direct_read
+    assign a_checked = a_raw;
+    assign b_checked = b_raw;
+  end
+
   // The syndrome is registered behind the EBR and the correction follows the register, because the
   // EBR output delay and the whole decode do not fit one core cycle.
   logic [71:0] a_held;
   logic [7:0]  a_syndrome;
 
   always_ff @(posedge clk_a) begin
-    a_held     <= a_raw;
-    a_syndrome <= secded_syndrome(a_raw);
+    a_held     <= a_checked;
+    a_syndrome <= secded_syndrome(a_checked);
   end
 
   always_comb secded_correct(a_held, a_syndrome, a_rdata, a_single, a_double);
@@ -88,8 +102,6 @@ module ecc_ram_tdp #(
   assign syndrome_nonzero = a_syndrome != 8'h00;
 
   // PORT B
-  logic [71:0] b_raw;
-
   always_ff @(posedge clk_b)
     if (b_en) begin
       if (b_we) mem[b_addr] <= b_wdata;
@@ -102,8 +114,8 @@ module ecc_ram_tdp #(
   logic [7:0]  b_syndrome;
 
   always_ff @(posedge clk_b) begin
-    b_held     <= b_raw;
-    b_syndrome <= secded_syndrome(b_raw);
+    b_held     <= b_checked;
+    b_syndrome <= secded_syndrome(b_checked);
   end
 
   always_comb secded_correct(b_held, b_syndrome, b_rdata, b_single, b_double);

@@ -3,6 +3,7 @@
 module ram_scrub_ctl #(
   parameter int AW        = 11,
   parameter bit WRITEBACK = 1'b0,
+  parameter bit READ_REGISTER = 1'b0,   // the port has a register between the RAM and the syndrome
   localparam int SW       = AW + 6
 ) (
   input  logic          clk,
@@ -13,7 +14,7 @@ module ram_scrub_ctl #(
   input  logic          port_busy,     // owner uses the port this cycle
   input  logic          port_write,
   input  logic [AW-1:0] port_addr,
-  input  logic          read_single,   // decode of the scrub read, registered, three cycles after it
+  input  logic          read_single,   // decode of the scrub read, registered, three cycles after it (four with READ_REGISTER)
   input  logic          read_double,   // any error that read_single does not flag
   output logic          scrub_read,    // the owner has priority on the port
   output logic          scrub_capture, // corrected word of the scrub read is on the port output
@@ -24,7 +25,7 @@ module ram_scrub_ctl #(
   output logic          scrub_pass
 );
 
-  typedef enum logic [2:0] {WAIT, READ1, READ2, READ3, WRITEBACK_PENDING} phase_t;
+  typedef enum logic [2:0] {WAIT, READ1, READ2, READ3, WRITEBACK_PENDING, READ_LATE} phase_t;
 
   typedef struct packed {
     logic [AW-1:0] addr;
@@ -71,7 +72,13 @@ module ram_scrub_ctl #(
       end
 
       READ1:
+        next.phase = READ_REGISTER ? READ_LATE : READ2;
+
+      // An owner write in READ1 arrives here as a hit and makes the correction stale.
+      READ_LATE: begin
+        next.stale = stale;
         next.phase = READ2;
+      end
 
       READ2: begin
         scrub_capture = 1'b1;
@@ -92,10 +99,12 @@ module ram_scrub_ctl #(
         end
       end
 
+      // The write-back request is raised whether or not the owner uses the port, as the read request
+      // is, which keeps the owner's enable out of the port enable and write enable.
       WRITEBACK_PENDING: begin
-        next.stale = stale;
+        next.stale  = stale;
+        scrub_write = !stale;
         if (!port_busy) begin
-          scrub_write = !stale;
           next.phase  = WAIT;
           next.addr   = state_vote.addr + 1'b1;
           next.pass   = &state_vote.addr;

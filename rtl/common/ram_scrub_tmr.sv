@@ -1,7 +1,8 @@
 // Triplicated scrub sequencer with voted port controls.
 module ram_scrub_tmr #(
   parameter int AW        = 11,
-  parameter bit WRITEBACK = 1'b0
+  parameter bit WRITEBACK = 1'b0,
+  parameter bit READ_REGISTER = 1'b0
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -34,21 +35,21 @@ module ram_scrub_tmr #(
   logic [2:0][5:0]    flags;
   logic [2:0][AW-1:0] addr;
 
-  ram_scrub_ctl #(.AW(AW), .WRITEBACK(WRITEBACK)) copy_a (
+  ram_scrub_ctl #(.AW(AW), .WRITEBACK(WRITEBACK), .READ_REGISTER(READ_REGISTER)) copy_a (
     .clk, .rst_n, .state_other0(state_b), .state_other1(state_c), .state_q(state_a),
     .port_busy, .port_write, .port_addr, .read_single(single_q), .read_double(double_q),
     .scrub_read(flags[0][5]), .scrub_capture(flags[0][4]), .scrub_write(flags[0][3]),
     .scrub_addr(addr[0]), .scrub_single(flags[0][2]), .scrub_double(flags[0][1]), .scrub_pass(flags[0][0])
   );
 
-  ram_scrub_ctl #(.AW(AW), .WRITEBACK(WRITEBACK)) copy_b (
+  ram_scrub_ctl #(.AW(AW), .WRITEBACK(WRITEBACK), .READ_REGISTER(READ_REGISTER)) copy_b (
     .clk, .rst_n, .state_other0(state_a), .state_other1(state_c), .state_q(state_b),
     .port_busy, .port_write, .port_addr, .read_single(single_q), .read_double(double_q),
     .scrub_read(flags[1][5]), .scrub_capture(flags[1][4]), .scrub_write(flags[1][3]),
     .scrub_addr(addr[1]), .scrub_single(flags[1][2]), .scrub_double(flags[1][1]), .scrub_pass(flags[1][0])
   );
 
-  ram_scrub_ctl #(.AW(AW), .WRITEBACK(WRITEBACK)) copy_c (
+  ram_scrub_ctl #(.AW(AW), .WRITEBACK(WRITEBACK), .READ_REGISTER(READ_REGISTER)) copy_c (
     .clk, .rst_n, .state_other0(state_a), .state_other1(state_b), .state_q(state_c),
     .port_busy, .port_write, .port_addr, .read_single(single_q), .read_double(double_q),
     .scrub_read(flags[2][5]), .scrub_capture(flags[2][4]), .scrub_write(flags[2][3]),

@@ -9,7 +9,7 @@ CACHE   := $(addprefix $(ROOT)/rtl/cache/,cache_pkg.sv stripe_directory_ctl.sv s
 DIR_SRC := $(COMMON) $(addprefix $(ROOT)/rtl/cache/,cache_pkg.sv stripe_directory_ctl.sv stripe_directory.sv)
 VFLAGS  := --binary --timing --timescale 1ns/1ps -O2 --output-split-cfuncs 0 -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: all lint test directory manager ooc clean
+.PHONY: all lint test directory manager tdp ooc ooc-endpoints clean
 
 all: lint test
 
@@ -17,7 +17,7 @@ lint:
 	verilator --lint-only -Wall lint.vlt --top-module cache_manager -GNDATA=8 $(COMMON) $(CACHE)
 	verilator --lint-only -Wall lint.vlt --top-module cache_manager -GNDATA=9 $(COMMON) $(CACHE)
 
-test: directory manager
+test: directory manager tdp
 
 # The count line must be present and clean, so a crash or a timeout fails the target.
 directory:
@@ -27,6 +27,18 @@ directory:
 	timeout $(TIMEOUT) $(BUILD)/dir$(NDATA)/Vtb | tee $(BUILD)/dir$(NDATA)/test.log
 	grep -Eq 'stripe_directory_tb NDATA=$(NDATA): [0-9]+ passed, 0 failed$$' $(BUILD)/dir$(NDATA)/test.log
 
+# The scrub's write-back is checked with and without the read register of the wrapper.
+TDP_SRC := $(addprefix $(ROOT)/rtl/common/,hr_pkg.sv tmr_vote.sv ram_scrub_ctl.sv ram_scrub_tmr.sv ecc_ram_tdp.sv)
+
+tdp:
+	set -e; for register in 0 1; do \
+	  mkdir -p $(BUILD)/tdp$$register; \
+	  verilator $(VFLAGS) -DREAD_REGISTER_VALUE=$$register --top-module ecc_ram_tdp_tb --Mdir $(BUILD)/tdp$$register \
+	    -o Vtb $(TDP_SRC) ecc_ram_tdp_tb.sv > $(BUILD)/tdp$$register/build.log 2>&1 || { tail -n 30 $(BUILD)/tdp$$register/build.log; exit 1; }; \
+	  timeout $(TIMEOUT) $(BUILD)/tdp$$register/Vtb | tee $(BUILD)/tdp$$register/test.log; \
+	  grep -Eq "ecc_ram_tdp_tb READ_REGISTER=$$register: [0-9]+ passed, 0 failed$$" $(BUILD)/tdp$$register/test.log; \
+	done
+
 manager:
 	mkdir -p $(BUILD)/cm$(NDATA)
 	verilator $(VFLAGS) -DNDATA_VALUE=$(NDATA) -DMODEL_CASES -I. --top-module cache_manager_tb --Mdir $(BUILD)/cm$(NDATA) \
@@ -34,17 +46,28 @@ manager:
 	timeout $(TIMEOUT) $(BUILD)/cm$(NDATA)/Vtb | tee $(BUILD)/cm$(NDATA)/test.log
 	grep -Eq 'cache_manager_tb NDATA=$(NDATA): [0-9]+ passed, 0 failed$$' $(BUILD)/cm$(NDATA)/test.log
 
+# The static placer leaves about 30 % of the RAM cells overlapping on this netlist and does not end,
+# so the heap placer is used.
+SEED ?= 1
+
 ooc:
 	mkdir -p $(BUILD)/ooc$(NDATA)
 	yosys -l $(BUILD)/ooc$(NDATA)/synth.log -p "read_slang --keep-hierarchy --top cache_manager -G NDATA=$(NDATA) $(COMMON) $(CACHE); \
 	  synth_ecp5 -top cache_manager -nowidelut -json $(BUILD)/ooc$(NDATA)/cache_manager.json; \
 	  tee -o $(BUILD)/ooc$(NDATA)/stat.txt stat" > /dev/null
-	timeout 1500 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-	  --json $(BUILD)/ooc$(NDATA)/cache_manager.json --pre-pack clocks.py \
-	  --report $(BUILD)/ooc$(NDATA)/report.json -l $(BUILD)/ooc$(NDATA)/pnr.log > /dev/null 2>&1
+	timeout 1500 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer heap --seed $(SEED) \
+	  --json $(BUILD)/ooc$(NDATA)/cache_manager.json --pre-pack clocks.py --write $(BUILD)/ooc$(NDATA)/routed$(SEED).json \
+	  --report $(BUILD)/ooc$(NDATA)/report$(SEED).json -l $(BUILD)/ooc$(NDATA)/pnr$(SEED).log > /dev/null 2>&1
+
+# Endpoints over the 120 MHz period of a routed seed, classed by flow/endpoints.py.
+ooc-endpoints:
+	cd $(ROOT) && ENDPOINTS_CLOCK=clk ENDPOINTS_PERIOD=8.333 ENDPOINTS_OUT=$(BUILD)/ooc$(NDATA)/endpoints$(SEED).txt \
+	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $(BUILD)/ooc$(NDATA)/routed$(SEED).json \
+	  --run flow/endpoints.py > $(BUILD)/ooc$(NDATA)/endpoints$(SEED).log 2>&1
+	head -n 1 $(BUILD)/ooc$(NDATA)/endpoints$(SEED).txt
 
 clean:
-	rm -rf $(BUILD)/dir8 $(BUILD)/dir9 $(BUILD)/cm8 $(BUILD)/cm9 $(BUILD)/ooc8 $(BUILD)/ooc9
+	rm -rf $(BUILD)/tdp0 $(BUILD)/tdp1 $(BUILD)/dir8 $(BUILD)/dir9 $(BUILD)/cm8 $(BUILD)/cm9 $(BUILD)/ooc8 $(BUILD)/ooc9
 
 # TWO FLUSHES IN FLIGHT
 # Each case prints its own PASS or FAIL line, which is held against the known misses. The count line

@@ -20,7 +20,8 @@ module stripe_directory_tb;
   dir_op_t         mod_op = DIR_NONE;
   logic [TW-1:0]   mod_tag = 0;
   logic [7:0]      mod_sector = 0;
-  logic [BMW-1:0]  mod_clear = 0, mod_set = 0;
+  logic            mod_failed = 0;
+  logic [BMW-1:0]  mod_keep = 0;
 
   logic [3:0][TW-1:0] way_tag;
   logic [3:0]         way_valid, way_busy;
@@ -44,16 +45,16 @@ module stripe_directory_tb;
     end
   endtask
 
-  // Reads issue one word per cycle and capture it two cycles later.
+  // Reads issue one word per cycle and capture it three cycles later.
   task automatic read_set(input int set, input int way, input bit window);
     int words = window ? 2 + WIN : 2;
-    for (int i = 0; i < words + 2; i++) begin
+    for (int i = 0; i < words + 3; i++) begin
       acc_read = (i < words);
       acc_word = 3'(i);
       acc_set  = SETW'(set);
       acc_way  = 2'(way);
-      cap_en   = (i >= 2);
-      cap_word = 3'(i - 2);
+      cap_en   = (i >= 3);
+      cap_word = 3'(i - 3);
       @(posedge clk);
       #1;
     end
@@ -67,13 +68,13 @@ module stripe_directory_tb;
   // its last read is free for the scrub.
   task automatic read_set_long(input int set, input int way, input bit window);
     int words = window ? 2 + WIN : 2;
-    for (int i = 0; i < words + 3; i++) begin
+    for (int i = 0; i < words + 4; i++) begin
       acc_read = (i < words);
       acc_word = 3'(i);
       acc_set  = SETW'(set);
       acc_way  = 2'(way);
-      cap_en   = (i >= 2);
-      cap_word = 3'(i - 2);
+      cap_en   = (i >= 3);
+      cap_word = 3'(i - 3);
       @(posedge clk);
       #1;
     end
@@ -162,15 +163,23 @@ module stripe_directory_tb;
     read_set(5, 0, 0);
     check(way_age[2] == 3'd7 && way_age[0] == 3'd0, "age saturates on dirty ways only");
 
+    // FAILED FLUSH CLEARS ITS KEEP BITS ONLY
+    read_set(5, 2, 1);
+    mod_op = DIR_REPLACE; mod_failed = 1; mod_keep = BMW'(1) << (BMW - 2);
+    write_set(5, 2, 1);
+    read_set(5, 2, 1);
+    check(way_valid[2] && way_count[2] == 8'd2 && way_bitmap == {3'b101, {(BMW-3){1'b0}}}, "failed replace clears the keep bits");
+    mod_failed = 0;
+
     // REPLACE KEEPS ONE SECTOR
     read_set(5, 2, 1);
-    mod_op = DIR_REPLACE; mod_clear = '1; mod_set = BMW'(1) << 17;
+    mod_op = DIR_REPLACE; mod_keep = BMW'(1) << 17;
     write_set(5, 2, 1);
     read_set(5, 2, 1);
     check(way_valid[2] && way_count[2] == 8'd1 && way_bitmap == (BMW'(1) << 17) && way_age[2] == 3'd0, "replace keeps one sector");
 
     // REPLACE EMPTIES THE WAY
-    mod_op = DIR_REPLACE; mod_clear = '1; mod_set = '0;
+    mod_op = DIR_REPLACE; mod_keep = '0;
     write_set(5, 2, 1);
     read_set(5, 2, 1);
     check(!way_valid[2] && way_count[2] == 8'd0 && way_bitmap == '0, "replace invalidates an empty way");

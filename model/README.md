@@ -134,14 +134,14 @@ A write's lookup runs as follows, with clock 0 the pick and N lock entries (64 i
 | N+6 | J_LOCK_WAIT | decision, the grant written (it lands a clock later, with a bypass for a read of that word) |
 | N+7 | J_LOCK_WAIT, result registered | result in the sequencer state, sweep restarts at entry 0 |
 | N+8 | J_LOCK_WAIT decides on the registered result | |
-| r = N+9 | J_READ, T words (2, or 3 with the bitmap window in the model) | word c read in clock r+c+1, captured in r+c+3 |
-| r+T+4 | J_DECIDE on the way flags, registered one clock after the buffer | |
+| r = N+9 | J_READ, T words (2, or 3 with the bitmap window in the model) | word c read in clock r+c+1, captured in r+c+4 |
+| r+T+5 | J_DECIDE on the way flags, registered one clock after the buffer | |
 | w, w+1 to w+W | J_WRITE | word c prepared in w+c+1 and written in w+c+2, the bitmap window first |
 | w+W+1 | J_RELEASE, or J_IDLE with LINK_MOVE and the grant | release seen in w+W+2 and written, refresh reads in flight dropped |
 
 WRITE_DONE and FLUSH_DONE jobs hold their lock already and go from the pick straight to J_READ with the bitmap window. A READ reads the tag words, and on a hit reads the way's bitmap word in a second pass. A dirty sector is then read from SDRAM under the lock, and any other sector by the stripe engine, which takes the pipeline's flush first. The lock of a read is released by a job of its own once the data has come. A refused lookup sends its requester to wait and ends the job. A write that finds its set full releases its own lock, starts an eviction of the fullest idle dirty way if the flush scheduler is idle, and waits. A new flush spends a clock in FS_NEW before a job can take it, and the flush job waits in J_ISSUE until the stripe engine has taken its command. Every release wakes every waiting requester.
 
-The lock table is modeled as the RTL has it: one RAM copy (the three copies and their votes are left out), a sweep that reads one entry per clock and writes it back as read, a lookup scan, a release that wins the write port only in the sweep and drops the refresh reads in flight, and a RAM write that lands a clock late with a bypass for a read of that word. The directory has a tag word per way and one bitmap word per way, read into the set buffer two clocks after the read, with the way flags registered from the buffer a clock later.
+The lock table is modeled as the RTL has it: one RAM copy (the three copies and their votes are left out), a sweep that reads one entry per clock and writes it back as read, a lookup scan, a release that wins the write port only in the sweep and drops the refresh reads in flight, and a RAM write that lands a clock late with a bypass for a read of that word. The directory has a tag word per way and one bitmap word per way, read into the set buffer three clocks after the read (EBR, read register and correction register), with the way flags registered from the buffer a clock later.
 
 Sizes are one set of 2 ways, 3 stripes of 2 sectors and 2 lock entries.
 
