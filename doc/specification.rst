@@ -363,7 +363,7 @@ is read.
 
 The job, flush and run tags are loaded a clock late, which keeps the decision logic away from the
 record registers. Nothing reads them in that clock, and the scheduler cannot start a new flush
-within a clock of a take, so the flush tag still holds when the run tag copies it. The lock table first compares its key four clocks after
+within a clock of a take, so the flush tag still holds when the run tag copies it. The lock table first compares its key five clocks after
 its start, the directory decides on its flags after the whole read pass, and a new flush waits a
 clock in its new phase before a job can take it.
 
@@ -417,7 +417,7 @@ stripe that takes the engine between a flush's pick and its take cannot leave th
 record. The slot flag (slots_full) is registered from the next state and is exact. The record flags
 that the offer and the pick read (flush_go, pick_room) are registered a clock late to keep the
 decision within its logic depth. That is safe because only a flush take fills a record, and the next
-flush needs a lock lookup of 68 clocks before it can be offered. The user and record of a result are
+flush needs a lock lookup of 69 clocks before it can be offered. The user and record of a result are
 registered with it, so the phase changes a clock later need no slot select.
 
 The result of a flush loads the stored keep bitmap of its record and sets the record's failed flag
@@ -574,7 +574,7 @@ The lock table holds 64 entries of {valid, stripe[24:0], op[1:0], owner[1:0]}. T
 triplicated control state, but they are held in three SECDED RAMs (one ``ecc_ram_sdp`` of 64 words per
 copy) instead of flip-flops. A lookup reads entry k of all three copies in the same cycle, votes the
 three corrected words, compares the voted entry with the key and writes it back to all three copies.
-A lookup scans the 64 entries one per cycle and takes 68 cycles, against 288 cycles between lookups
+A lookup scans the 64 entries one per cycle and takes 69 cycles, against 288 cycles between lookups
 at the full rate of both links. A grant or release is written to all three copies. When no lookup is
 waiting, the sequencer sweeps the table in the same way, so an upset in one copy is outvoted and
 overwritten within one sweep. The voted entry register that feeds the compare and the write-back is
@@ -1221,7 +1221,11 @@ decode three clocks after it leaves its waiting phase, so the wrapper feeds it t
 before. In every waiting clock in which the owner leaves the port idle the wrapper reads the scrub
 address, and the sequencer sees the port free only in a clock that follows such a read, with the
 address unchanged because it moves only outside the waiting phase. The parity engines' accumulators
-use it. The engine unit test plants a single error in a P word and a double error in a Q word while
+and the three lock table RAMs use it. In the lock table the bypass of a write in flight sits
+between the EBR and the syndrome as well, and out of context at 120 MHz that path took 9.57 to
+9.86 ns against 8.33 ns (seeds 1 and 3 of runs 7 and 8 in the cache manager's timing record). The
+register adds one clock to every entry's way from read to compare and write-back, so a lookup takes
+69 cycles. The engine unit test plants a single error in a P word and a double error in a Q word while
 short passes keep the port busy, and checks that every report comes while the scrub address names
 the planted word. It fails with the port-busy input taken straight from the read enable.
 ``ecc_ram_tdp`` has the same parameter, for both ports, and the stripe directory's tag and bitmap

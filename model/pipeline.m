@@ -64,7 +64,7 @@ type
   lock_table_t : record
     phase : lt_phase_t;
     index_next : entry_t;
-    pipe : array [0..2] of lt_item_t;
+    pipe : array [0..3] of lt_item_t;
     hit : boolean;
     room : boolean;
     free : entry_t;
@@ -277,7 +277,7 @@ begin
 end;
 
 -- LOCK TABLE
--- Reads pass three registers (EBR, syndrome, voted entry) before the compare. Every entry read is
+-- Reads pass four registers (EBR, read register, syndrome, voted entry) before the compare. Every entry read is
 -- written back as voted. A RAM write lands a clock late, and a read of the word in flight takes it
 -- from the bypass.
 
@@ -310,7 +310,7 @@ begin
   n.lt.granted := false;
 
   -- last stage
-  last := s.lt.pipe[2];
+  last := s.lt.pipe[3];
   if last.valid then
     if last.lookup then
       assert last.value = table[last.index] "stale lock compare: an entry changed after its read";
@@ -327,6 +327,7 @@ begin
     lock_write(n, last.index, last.value);
   endif;
 
+  n.lt.pipe[3] := s.lt.pipe[2];
   n.lt.pipe[2] := s.lt.pipe[1];
   n.lt.pipe[1] := s.lt.pipe[0];
   n.lt.pipe[0] := no_item();
@@ -345,7 +346,7 @@ begin
       table[s.acc.lk_release_entry] := v;
       lock_write(n, s.acc.lk_release_entry, v);
       if RELEASE_DROPS_REFRESH = 1 then
-        for k : 0..2 do n.lt.pipe[k] := no_item(); endfor;
+        for k : 0..3 do n.lt.pipe[k] := no_item(); endfor;
       endif;
       n.lt.index_next := 0;
     else
@@ -382,7 +383,7 @@ begin
     endif;
     n.lt.phase := LT_SWEEP;
     n.lt.index_next := 0;
-    for k : 0..2 do n.lt.pipe[k] := no_item(); endfor;
+    for k : 0..3 do n.lt.pipe[k] := no_item(); endfor;
     undefine n.lt.hit;
     undefine n.lt.room;
   endswitch;
@@ -888,7 +889,7 @@ begin
   v := no_entry();
   st.lt.phase := LT_SWEEP;
   st.lt.index_next := 0;
-  for k : 0..2 do st.lt.pipe[k] := no_item(); endfor;
+  for k : 0..3 do st.lt.pipe[k] := no_item(); endfor;
   st.lt.result := false;
   st.lt.granted := false;
   st.lt.free := 0;

@@ -17,10 +17,10 @@ module lock_table
   output logic [LOCK_IW:0]       lk_used
 );
 
-  // A lookup reads all 64 entries of each copy, votes them and compares the key, which takes 68 cycles
+  // A lookup reads all 64 entries of each copy, votes them and compares the key, which takes 69 cycles
   // against the 288 cycles between lookups at full rate. The entries are triplicated control state:
   // each copy is its own RAM, every read is voted, and every voted entry is written back to all three.
-  localparam int STATE_BITS = 56;
+  localparam int STATE_BITS = 64;
 
   // SEQUENCER COPIES
   typedef struct packed {
@@ -81,7 +81,7 @@ module lock_table
 
   for (genvar i = 0; i < 3; i++) begin : table_copy
     /* verilator lint_off PINCONNECTEMPTY */
-    ecc_ram_sdp #(.DEPTH(64)) ram (
+    ecc_ram_sdp #(.DEPTH(64), .READ_REGISTER(1'b1)) ram (
       .clk_w(clk), .w_en(out.write_en), .w_addr(out.write_addr), .w_data(write_word),
       .clk_r(clk), .rst_r_n(rst_n), .r_en(out.read_en), .r_addr(out.read_addr),
       .r_data(copy_word[i]), .r_single(), .r_double(),

@@ -3,7 +3,7 @@
 module lock_table_ctl
   import cache_pkg::*;
 #(
-  localparam int STATE_BITS = 56
+  localparam int STATE_BITS = 64
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -28,7 +28,8 @@ module lock_table_ctl
 
   typedef enum logic [1:0] {LT_SWEEP, LT_SCAN, LT_DRAIN, LT_DECIDE} lock_phase_t;
 
-  // Reads take three cycles to reach the last stage: EBR, syndrome register, voted entry register.
+  // Reads take four cycles to reach the last stage: EBR, read register, syndrome register, voted entry
+  // register.
   typedef struct packed {
     logic               valid;
     logic               lookup;     // part of a lookup scan rather than the refresh sweep
@@ -38,7 +39,7 @@ module lock_table_ctl
   typedef struct packed {
     lock_phase_t        phase;
     logic [LOCK_IW-1:0] next;       // next entry to read
-    item_t [2:0]        pipe;
+    item_t [3:0]        pipe;
     logic               hit;
     logic               room;
     logic [LOCK_IW-1:0] free;       // lowest free entry of the scan
@@ -66,8 +67,8 @@ module lock_table_ctl
     read_addr  = state_vote.next;
     write_en   = 1'b0;
     write_kind = 2'd0;
-    write_addr = state_vote.pipe[2].index;
-    last       = state_vote.pipe[2];
+    write_addr = state_vote.pipe[3].index;
+    last       = state_vote.pipe[3];
     next.result  = 1'b0;
     next.granted = 1'b0;
 
@@ -90,6 +91,7 @@ module lock_table_ctl
     end
 
     // PIPELINE ADVANCE
+    next.pipe[3] = state_vote.pipe[2];
     next.pipe[2] = state_vote.pipe[1];
     next.pipe[1] = state_vote.pipe[0];
     next.pipe[0] = '0;

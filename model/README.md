@@ -130,11 +130,11 @@ A write's lookup runs as follows, with clock 0 the pick and N lock entries (64 i
 | 1 | J_LOCK | job tag loaded at the end of the clock |
 | 2 | J_LOCK_WAIT | lk_start seen, scan starts |
 | 3 to N+2 | J_LOCK_WAIT | entry k read in clock 3+k |
-| 6 to N+5 | J_LOCK_WAIT | entry k compared in clock 6+k, after the EBR, syndrome and voted entry registers |
-| N+6 | J_LOCK_WAIT | decision, the grant written (it lands a clock later, with a bypass for a read of that word) |
-| N+7 | J_LOCK_WAIT, result registered | result in the sequencer state, sweep restarts at entry 0 |
-| N+8 | J_LOCK_WAIT decides on the registered result | |
-| r = N+9 | J_READ, T words (2, or 3 with the bitmap window in the model) | word c read in clock r+c+1, captured in r+c+4 |
+| 7 to N+6 | J_LOCK_WAIT | entry k compared in clock 7+k, after the EBR, read, syndrome and voted entry registers |
+| N+7 | J_LOCK_WAIT | decision, the grant written (it lands a clock later, with a bypass for a read of that word) |
+| N+8 | J_LOCK_WAIT, result registered | result in the sequencer state, sweep restarts at entry 0 |
+| N+9 | J_LOCK_WAIT decides on the registered result | |
+| r = N+10 | J_READ, T words (2, or 3 with the bitmap window in the model) | word c read in clock r+c+1, captured in r+c+4 |
 | r+T+5 | J_DECIDE on the way flags, registered one clock after the buffer | |
 | w, w+1 to w+W | J_WRITE | word c prepared in w+c+1 and written in w+c+2, the bitmap window first |
 | w+W+1 | J_RELEASE, or J_IDLE with LINK_MOVE and the grant | release seen in w+W+2 and written, refresh reads in flight dropped |
