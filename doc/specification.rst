@@ -559,8 +559,7 @@ it uses them.
 
 A word enters the buffer three clocks after the pass's own read of it, because both directory RAMs
 have the read register of ``ecc_ram_tdp``. The directory delays its read enable by three clocks in
-three voted registers and masks the capture enable with it. The cache
-manager's pass raises the capture enable for one clock after its last read. The RAM output then
+three voted registers and masks the capture enable with it. The cache manager's pass raises the capture enable for one clock after its last read. The RAM output then
 holds that last word again, or a scrub read that took the free port cycle. Without the mask that
 output entered the word after the pass, and its error flag counted in counter 57 or 58 a second time.
 
@@ -923,8 +922,9 @@ Every protected unit follows one pattern.
 - The cache manager copies also register their lock table and directory controls, formed from the
   voted state, so the directory and the lock table see them one clock after the phase that makes
   them. A read pass therefore waits four clocks after its last read before the decision, one for
-  this register and one for the read register of the directory RAMs (see ECC and scrub). The copies do not read these bits back, and the unit top votes them straight from the three
-  ``state_q`` registers.
+  this register and one for the read register of the directory RAMs (see ECC and scrub). The copies
+  do not read these bits back, and the unit top votes them straight from the three ``state_q``
+  registers.
 
 The following flip-flops are intentionally outside the pattern: the pending counts of the statistics
 counters and the registered source flags in front of them (their totals sit two to a word in the
@@ -1221,23 +1221,25 @@ decode three clocks after it leaves its waiting phase, so the wrapper feeds it t
 before. In every waiting clock in which the owner leaves the port idle the wrapper reads the scrub
 address, and the sequencer sees the port free only in a clock that follows such a read, with the
 address unchanged because it moves only outside the waiting phase. The parity engines' accumulators
-and the three lock table RAMs use it. In the lock table the bypass of a write in flight sits
-between the EBR and the syndrome as well, and out of context at 120 MHz that path took 9.57 to
-9.86 ns against 8.33 ns (seeds 1 and 3 of runs 7 and 8 in the cache manager's timing record). The
-register adds one clock to every entry's way from read to compare and write-back, so a lookup takes
-69 cycles. The engine unit test plants a single error in a P word and a double error in a Q word while
-short passes keep the port busy, and checks that every report comes while the scrub address names
-the planted word. It fails with the port-busy input taken straight from the read enable.
+and the three lock table RAMs use it. The engine unit test plants a single error in a P word and a
+double error in a Q word while short passes keep the port busy, and checks that every report comes
+while the scrub address names the planted word. It fails with the port-busy input taken straight
+from the read enable. In the lock table the bypass of a write in flight sits between the EBR and the
+syndrome as well, and out of context at 120 MHz that path took 9.52 to 10.45 ns against 8.33 ns
+(runs 7 and 8 of the cache manager's out-of-context record). With the register every entry reaches
+its compare and write-back a clock later, and a lookup takes 69 cycles.
+
 ``ecc_ram_tdp`` has the same parameter, for both ports, and the stripe directory's tag and bitmap
 RAMs use it. The bitmap RAM is deeper than one EBR, so its word is selected in a LUT behind the EBR
 outputs, and out of context at 120 MHz the EBR clock-to-out, that LUT and the syndrome took 9.97 ns
-against 8.33 ns (seed 1 on b9dd22d). The port carries a write-back scrub, so the wrapper cannot feed the sequencer the read of
-the clock before, as ``ecc_ram_sdp`` does, because the owner's write in the clock after a scrub read
-must still make the correction stale. The sequencer instead takes one more phase (READ_LATE) between
-READ1 and READ2, in which it adds an owner write of READ1 to its stale flag. The cache unit
-testbench ``ecc_ram_tdp_tb`` checks the read latency with and without the register, a corrected word
-written back, and an owner write one to six clocks after the scrub read that must survive. It fails
-with READ_LATE not adding the hit to the stale flag and with READ_LATE skipped.
+against 8.33 ns (seed 1 on b9dd22d). The port carries a write-back scrub, so the wrapper cannot feed
+the sequencer the read of the clock before, as ``ecc_ram_sdp`` does, because an owner write in the
+clock after a scrub read must still make the correction stale. The sequencer instead takes one more
+phase (READ_LATE) between READ1 and READ2, in which it adds an owner write of READ1 to its stale
+flag. The cache unit testbench ``ecc_ram_tdp_tb`` checks the read latency with and without the
+register, a corrected word written back, and an owner write one to six clocks after the scrub read,
+which must survive. It fails with READ_LATE not adding the hit to the stale flag, with READ_LATE
+skipped, and with the write-back request raised while the correction is stale.
 
 Both ports of ``ecc_ram_sdp`` must run on one clock. Its write lands one clock late, and a read of the
 word in flight takes the delayed write data, so a read returns the word as it was before a write in
@@ -1245,14 +1247,15 @@ the same clock. The EBR itself leaves such a read undefined, and the emulation t
 it put the lock table's read address nine LUT levels in front of a register.
 
 Each wrapper has a triplicated scrub sequencer on its owner port. It reads the next word on every
-idle port cycle and looks at the decode two cycles later (three with the read register). Write-back of a corrected word is allowed
-only where every write comes from the scrub's own port, and it is skipped when the owner wrote the
+idle port cycle and looks at the decode two cycles later (three with the read register). Write-back
+of a corrected word is allowed only where every write comes from the scrub's own port, and it is skipped when the owner wrote the
 same address in between. The owner's write to the scrub word is registered in the sequencer state
 before any choice reads it. A write-back waits for a clock that the owner leaves free, so a write
-seen one clock late is still caught. The read request is raised in every waiting clock and the write-back request in every clock of a
-pending write-back, and every wrapper gives the owner priority on the port, so the owner's enable
-does not pass through the sequencer into the port enable. In dual-clock FIFOs and rings the other port can write the word between
-scrub read and write-back, so there the sweep only counts, and every reader corrects the words it
+seen one clock late is still caught. The read request is raised in every waiting clock and the
+write-back request in every clock of a pending write-back, and every wrapper gives the owner
+priority on the port, so the owner's enable does not pass through the sequencer into the port
+enable. In dual-clock FIFOs and rings the other port can write the word between scrub read and
+write-back, so there the sweep only counts, and every reader corrects the words it
 takes.
 
 The sequencer forms its double-error flag after its input register, from the single flag and the

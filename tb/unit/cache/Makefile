@@ -65,6 +65,7 @@ ooc-endpoints:
 	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $(BUILD)/ooc$(NDATA)/routed$(SEED).json \
 	  --run flow/endpoints.py > $(BUILD)/ooc$(NDATA)/endpoints$(SEED).log 2>&1
 	head -n 1 $(BUILD)/ooc$(NDATA)/endpoints$(SEED).txt
+	python3 endpoint_classes.py $(BUILD)/ooc$(NDATA)/endpoints$(SEED).txt
 
 clean:
 	rm -rf $(BUILD)/tdp0 $(BUILD)/tdp1 $(BUILD)/dir8 $(BUILD)/dir9 $(BUILD)/cm8 $(BUILD)/cm9 $(BUILD)/ooc8 $(BUILD)/ooc9

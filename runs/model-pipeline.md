@@ -78,6 +78,31 @@ With one context the engine is busy in that clock, which is why the RTL as built
 
 PIPE-7. A full-stripe flush of stripe 0 is taken with lock entry 1, and then an eviction of stripe 1 is taken with entry 0, which overwrites the one entry register. The FLUSH_DONE pass of stripe 0 releases entry 0, so stripe 1 loses its lock while its way is busy and its flush is in the engine, and entry 1 stays held for ever.
 
+## Read registers of the directory and the lock table
+
+The directory's tag and bitmap RAMs and the three lock table RAMs now have a register between the
+RAM and the syndrome, so `pipeline.m` has three directory read stages (a word is captured three
+clocks after its read, and J_READ ends at read_total + 3 + FLAG_WAIT) and four lock table stages
+(entry k is compared in clock 7 + k of a lookup). `make -C model pipeline pipeline-variants` on the
+RTL of `3aa108b` (rumur v2025.02.02, 2 threads for good runs and one for variants) took 4 min 53 s,
+most of it compiling the verifiers on a loaded machine:
+
+| Run | Setting | States | Rules fired | Time | Result |
+|---|---|---|---|---|---|
+| pipe | as built | 47,306 | 67,802 | 2 s | no error |
+| pipe-writes | READS = 0 | 23,614 | 32,878 | 2 s | no error |
+| pipe-two-flushes | RECORDS = 2 | 85,534 | 122,902 | 4 s | no error |
+| pipe-two-flushes-writes | RECORDS = 2, READS = 0 | 55,196 | 77,331 | 3 s | no error |
+| PIPE-3 release-keeps-refresh | RELEASE_DROPS_REFRESH = 0 | 254 | 372 | 0 s | stale lock write-back |
+| PIPE-4 lock-write-without-bypass | WRITE_BYPASS = 0 | 146 | 228 | 0 s | stale lock write-back |
+| PIPE-5 decide-before-flags | FLAG_WAIT = 0 | 110 | 142 | 0 s | decision on way flags older than this pass |
+| PIPE-6 issue-again-after-take | RECORDS = 2, ISSUE_ONCE = 0 | 4,661 | 7,230 | 0 s | flush command issued twice |
+| PIPE-7 one-entry-register | RECORDS = 2, ENTRY_PER_RECORD = 0 | 23,006 | 34,809 | 0 s | a busy way is locked by its stripe |
+
+A copy of the model that still captured two clocks after the read, against the three read stages,
+stopped at once with "capture of a word that was not read". The message, order and flush models
+were not rerun, because they do not model read latencies.
+
 ## Stage order model
 
 The first model is kept as `pipeline_order.m` for the two rules it decided, and it was run again unchanged.

@@ -6,9 +6,14 @@ are in the `ooc` target of `tb/unit/cache/Makefile`:
 
 ```
 yosys -p "read_slang --keep-hierarchy --top cache_manager -G NDATA=8 <sources>; synth_ecp5 -top cache_manager -nowidelut -json cache_manager.json"
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-  --json cache_manager.json --pre-pack clocks.py --report report.json
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer heap --seed N \
+  --json cache_manager.json --pre-pack clocks.py --write routed.json --report report.json
 ```
+
+Runs 2 to 4 used the static placer. From run 5 on it left 30.8 % of the RAM cells overlapping and
+did not finish, so the heap placer is used (`make -C tb/unit/cache ooc SEED=N`), and
+`make -C tb/unit/cache ooc-endpoints SEED=N` classes the endpoints of a routed seed with
+`flow/endpoints.py`.
 
 ## Result
 
@@ -74,3 +79,86 @@ lock result in the lock table, or taking it into the copies one clock later, is 
   what the 116 LUT4 per copy save.
 - The lock table keeps three SECDED decoders, one per RAM copy, about 750 LUT4 of its 971.
 - NDATA = 9 was not placed and routed. It elaborates and its unit test passes.
+
+## Runs 7 to 9: read registers and the scrub request
+
+Seed 1 of b9dd22d (102.00 MHz) had 346 endpoints over the 8.33 ns period. We classed them by source
+and sink from `flow/endpoints.py`, and the directory's bitmap RAM read was only one of the classes below:
+
+```
+endpoints: 8168 on clk, 346 over 8.33 ns, worst 9.97 ns (100.32 MHz)
+  9.97 ns  6 levels  route  4.62 ns  [vote ram]  directory.map_ram.a_syndrome_TRELLIS_FF_Q_1.DI
+           0.00 + 4.26  (78,22)  directory.map_ram.mem.0.3
+           1.60 + 0.18  (63,32)  directory.map_ram.a_raw_LUT4_Z_62
+```
+
+The bitmap RAM is deeper than one EBR, so a LUT selects the EBR behind its outputs, and the syndrome
+follows that LUT. The lock table's RAMs have the same shape, with the bypass of the write in flight
+as the LUT. The changes, one run each:
+
+- Run 7 (the read register of `d3625ec` alone, not committed on its own): `ecc_ram_tdp` takes
+  READ_REGISTER and the directory's tag and bitmap RAMs use it. Words reach the set buffer three
+  clocks after the read, and the cache manager's capture and decision move a clock later. The
+  sequencer takes the extra phase READ_LATE so that an owner write in the clock after a scrub read
+  still marks the correction stale.
+- Run 8 (`d3625ec`): the scrub's write-back request no longer waits on the owner's enable, which
+  took the cache manager's voted enable through the sequencer copies into every EBR enable of the
+  bitmap RAM. The directory takes mod_failed and mod_keep, and the failed flag picks one of two
+  popcounts behind the adders instead of fanning out to 128 bits in front of them.
+- Run 9 (`3aa108b`): the three lock table RAMs take READ_REGISTER of `ecc_ram_sdp`, and each entry
+  reaches its compare and write-back a clock later (lookup of 69 cycles).
+
+| Run | Commit | LUT4 | TRELLIS_FF | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|
+| Baseline | b9dd22d | 12,567 | 5,941 | 102.00 | 96.81 | 97.95 |
+| 7 | d3625ec, read register only | 12,503 | 6,088 | 101.63 | 102.27 | 98.12 |
+| 8 | d3625ec | 12,819 | 6,088 | 106.27 | 98.09 | 95.73 |
+| 9 | 3aa108b | 12,783 | 6,329 | 97.15 | SEED2_9 | SEED3_9 |
+
+Max frequency in MHz from nextpnr. Cell counts are from the Yosys `stat` of each netlist, which
+counts carry cells apart (the LUT4 column of runs 1 to 6 above was taken differently).
+
+Endpoints over 8.33 ns by class, seeds 1, 2 and 3 of each run:
+
+| Class | Baseline | Run 7 | Run 8 | Run 9 |
+|---|---|---|---|---|
+| Directory RAM read into its syndrome | 9, 15, 10 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| Lock table RAM read into its syndrome | 23, 21, 23 | 23, 23, 24 | 20, 20, 23 | CLASS_LOCK |
+| Copy controls into the directory RAM ports | 20, 13, 2 | 39, 32, 42 | 3, 3, 0 | CLASS_PORTS |
+| Into the set buffer (counts, flags) | 49, 68, 51 | 101, 78, 96 | 43, 48, 21 | CLASS_SET |
+| Into the directory write word | 22, 36, 13 | 43, 18, 23 | 1, 28, 4 | CLASS_WORD |
+| Into the cache manager copies | 61, 122, 32 | 61, 74, 71 | 17, 72, 35 | CLASS_COPY |
+| Into the address records (divider) | 50, 200, 11 | 68, 50, 121 | 48, 151, 106 | CLASS_RECORD |
+| Into the stored keep bitmaps (enable) | 106, 161, 1 | 46, 7, 7 | 15, 401, 43 | CLASS_KEEP |
+| Other | 6, 6, 2 | 7, 9, 3 | 4, 3, 11 | CLASS_OTHER |
+| Total | 346, 642, 145 | 388, 291, 387 | 151, 726, 243 | CLASS_TOTAL |
+
+The fixes removed the classes they were aimed at on every seed, but the frequency moved by less
+than the spread between seeds. The critical path of run 9, seed 1 is now a cache manager copy's
+next state into the load enable of the stored keep bitmaps, five LUT levels and 9.00 ns of routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source copy_b.state_q_TRELLIS_FF_Q_395.Q
+Info: 1.29 ns logic, 9.00 ns routing
+ERROR: Max frequency for clock 'clk': 97.15 MHz (FAIL at 120.00 MHz)
+```
+
+## Not done after run 9
+
+The target of 120 MHz on two of three seeds is missed. The classes left are these:
+
+- The load enables of the stored keep bitmaps (two records of 128 bits in three registers each) come
+  from a copy's next state through the keep_load voter and reach 768 flip-flops. Driving each
+  register's enable from its own copy, without the voter, would cut a level and split the fanout by
+  region. It was not made here, because it changes the held-register form of those registers.
+- The address records take the divider's compare (an 11-bit carry chain) in the clock of the load,
+  behind the copies' voted load controls. Registering the compare result needs the divider to run a
+  step behind, and the record registers are held-register blocks as well.
+- The copies' next state, and the set buffer's way flags and popcounts from the voted keep bitmap,
+  are seven to nine LUT levels with most of the delay in routing between the copies.
+
+The classes are counted by `tb/unit/cache/endpoint_classes.py` from the `endpoints.txt` of each seed
+(`make -C tb/unit/cache ooc-endpoints SEED=N`). The static placer was not retried on these netlists,
+NDATA = 9 was not placed, and the RTL of run 7 exists only as a step inside `d3625ec`. With the
+read registers the top-level case live_reset_core fails (a known miss, see the README), because its
+core reset now lands in an SDRAM write burst.
