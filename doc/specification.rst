@@ -545,10 +545,7 @@ the ages. It also registers the way that a missing write takes (the first
 invalid way, else the pseudo-LRU clean idle way) and whether there is one, so the cache manager's
 decision starts from registers. The dirty count of a replaced bitmap is a popcount of 16-sector
 groups registered with the buffer, then their sum, so it is ready two clocks after the buffer. Both
-the popcount and the sum are balanced adder trees. A FLUSH_DONE pass replaces the bitmap by the keep
-bitmap, or after a failed flush (mod_failed) by the bitmap less the keep bitmap. Both group counts are
-formed and mod_failed picks one behind the adders, because it comes from the voters of the copies and
-fans out to every bitmap bit.
+the popcount and the sum are balanced adder trees.
 The bitmap RAM address at NDATA = 8 is the set, way and word bit side by side, with no adder. The
 count of each way plus one is registered too, and a DIR_DIRTY pass takes it from there, which keeps
 the adder out of the write word.

@@ -378,7 +378,8 @@ module cache_manager
     .acc_set(SETW'(dir.acc_set)), .acc_way(dir.acc_way),
     .cap_en(dir.cap_en), .cap_word(dir.cap_word), .prep_en(dir.prep_en), .prep_word(dir.prep_word),
     .mod_op(dir.mod_op), .mod_tag(record.job_tag), .mod_sector(record.job_sector), .mod_touch(dir.mod_touch),
-    .mod_failed(dir.mod_failed), .mod_keep(keep),
+    .mod_clear(dir.mod_failed ? keep : '1),
+    .mod_set(dir.mod_failed ? '0 : keep),
     .way_tag, .way_valid, .way_busy, .way_count, .way_age, .way_flags, .plru, .way_bitmap, .sector_dirty, .replace_empty,
     .read_single, .read_double, .scrub_single, .scrub_double, .scrub_pass(dir_scrub_pass)
   );

@@ -27,8 +27,8 @@ module stripe_directory #(
   input  logic [7:0]           mod_sector,       // bit 7 only at NDATA = 9
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                 mod_touch,
-  input  logic                 mod_failed,       // DIR_REPLACE keeps the bitmap less mod_keep, else mod_keep only
-  input  logic [BMW-1:0]       mod_keep,
+  input  logic [BMW-1:0]       mod_clear,
+  input  logic [BMW-1:0]       mod_set,
 
   // VIEW OF THE BUFFERED SET
   output logic [3:0][TW-1:0]   way_tag,
@@ -76,7 +76,7 @@ module stripe_directory #(
   // SET BUFFER
   logic [STATE_BITS-1:0] view;
   logic [63:0]           cap_data;
-  logic [BMW-1:0]        span_new, replaced, cleared;
+  logic [BMW-1:0]        span_new, replaced;
   logic                  sector_now;
   dir_flags_t            flags_now;
   logic [NDATA-1:0][4:0] group_count;
@@ -131,8 +131,7 @@ module stripe_directory #(
   assign replace_empty = replace_count == 8'd0;
 
   // The count of a replaced bitmap settles two cycles after the buffer and the controls are stable.
-  // Both sums are balanced trees, because a chain of adders is as deep as it is long. The failed flag
-  // comes from the voted copies and reaches every bit, so it picks one of two counts after the adders.
+  // Both sums are balanced trees, because a chain of adders is as deep as it is long.
   function automatic logic [4:0] count16(input logic [15:0] bits);
     logic [3:0][2:0] nibble;
     logic [3:0]      q;
@@ -148,7 +147,7 @@ module stripe_directory #(
   always_comb begin
     span_tree = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      group_count[g] = mod_failed ? count16(cleared[16*g +: 16]) : count16(mod_keep[16*g +: 16]);
+      group_count[g] = count16(replaced[16*g +: 16]);
       span_tree[g]   = 8'(group_count_q[g]);
     end
     for (int width = 8; width >= 1; width /= 2)
@@ -237,8 +236,7 @@ module stripe_directory #(
   // The sector bit is registered in the buffer copies, which takes the wide multiplexer out of the
   // decision path of the cache manager.
   assign sector_now = way_bitmap[mod_sector[SECW-1:0]];
-  assign cleared    = way_bitmap & ~mod_keep;
-  assign replaced   = mod_failed ? cleared : mod_keep;
+  assign replaced   = (way_bitmap & ~mod_clear) | mod_set;
 
   always_comb begin
     span_new = way_bitmap;

@@ -20,8 +20,7 @@ module stripe_directory_tb;
   dir_op_t         mod_op = DIR_NONE;
   logic [TW-1:0]   mod_tag = 0;
   logic [7:0]      mod_sector = 0;
-  logic            mod_failed = 0;
-  logic [BMW-1:0]  mod_keep = 0;
+  logic [BMW-1:0]  mod_clear = 0, mod_set = 0;
 
   logic [3:0][TW-1:0] way_tag;
   logic [3:0]         way_valid, way_busy;
@@ -165,21 +164,20 @@ module stripe_directory_tb;
 
     // FAILED FLUSH CLEARS ITS KEEP BITS ONLY
     read_set(5, 2, 1);
-    mod_op = DIR_REPLACE; mod_failed = 1; mod_keep = BMW'(1) << (BMW - 2);
+    mod_op = DIR_REPLACE; mod_clear = BMW'(1) << (BMW - 2); mod_set = '0;
     write_set(5, 2, 1);
     read_set(5, 2, 1);
     check(way_valid[2] && way_count[2] == 8'd2 && way_bitmap == {3'b101, {(BMW-3){1'b0}}}, "failed replace clears the keep bits");
-    mod_failed = 0;
 
     // REPLACE KEEPS ONE SECTOR
     read_set(5, 2, 1);
-    mod_op = DIR_REPLACE; mod_keep = BMW'(1) << 17;
+    mod_op = DIR_REPLACE; mod_clear = '1; mod_set = BMW'(1) << 17;
     write_set(5, 2, 1);
     read_set(5, 2, 1);
     check(way_valid[2] && way_count[2] == 8'd1 && way_bitmap == (BMW'(1) << 17) && way_age[2] == 3'd0, "replace keeps one sector");
 
     // REPLACE EMPTIES THE WAY
-    mod_op = DIR_REPLACE; mod_keep = '0;
+    mod_op = DIR_REPLACE; mod_clear = '1; mod_set = '0;
     write_set(5, 2, 1);
     read_set(5, 2, 1);
     check(!way_valid[2] && way_count[2] == 8'd0 && way_bitmap == '0, "replace invalidates an empty way");

@@ -107,31 +107,36 @@ as the LUT. The changes, one run each:
   popcounts behind the adders instead of fanning out to 128 bits in front of them.
 - Run 9 (`3aa108b`): the three lock table RAMs take READ_REGISTER of `ecc_ram_sdp`, and each entry
   reaches its compare and write-back a clock later (lookup of 69 cycles).
+- Run 10 (RUN10_COMMIT): the two popcounts of run 8 taken out again. The whole-design depth check
+  of `3aa108b` found 24 set buffer registers at 8.3 to 8.4 levels behind them (carry cells count
+  as fractions), which the 90 MHz core clock cannot afford, so the failed flag is again formed into
+  the replaced bitmap in front of one popcount.
 
 | Run | Commit | LUT4 | TRELLIS_FF | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|---|---|
 | Baseline | b9dd22d | 12,567 | 5,941 | 102.00 | 96.81 | 97.95 |
 | 7 | d3625ec, read register only | 12,503 | 6,088 | 101.63 | 102.27 | 98.12 |
 | 8 | d3625ec | 12,819 | 6,088 | 106.27 | 98.09 | 95.73 |
-| 9 | 3aa108b | 12,783 | 6,329 | 97.15 | SEED2_9 | SEED3_9 |
+| 9 | 3aa108b | 12,783 | 6,329 | 97.15 | 105.46 | 91.87 |
+| 10 | RUN10_COMMIT | RUN10_LUT | RUN10_FF | RUN10_S1 | RUN10_S2 | RUN10_S3 |
 
 Max frequency in MHz from nextpnr. Cell counts are from the Yosys `stat` of each netlist, which
 counts carry cells apart (the LUT4 column of runs 1 to 6 above was taken differently).
 
 Endpoints over 8.33 ns by class, seeds 1, 2 and 3 of each run:
 
-| Class | Baseline | Run 7 | Run 8 | Run 9 |
+| Class | Baseline | Run 7 | Run 8 | Run 9 | Run 10 |
 |---|---|---|---|---|
-| Directory RAM read into its syndrome | 9, 15, 10 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
-| Lock table RAM read into its syndrome | 23, 21, 23 | 23, 23, 24 | 20, 20, 23 | CLASS_LOCK |
-| Copy controls into the directory RAM ports | 20, 13, 2 | 39, 32, 42 | 3, 3, 0 | CLASS_PORTS |
-| Into the set buffer (counts, flags) | 49, 68, 51 | 101, 78, 96 | 43, 48, 21 | CLASS_SET |
-| Into the directory write word | 22, 36, 13 | 43, 18, 23 | 1, 28, 4 | CLASS_WORD |
-| Into the cache manager copies | 61, 122, 32 | 61, 74, 71 | 17, 72, 35 | CLASS_COPY |
-| Into the address records (divider) | 50, 200, 11 | 68, 50, 121 | 48, 151, 106 | CLASS_RECORD |
-| Into the stored keep bitmaps (enable) | 106, 161, 1 | 46, 7, 7 | 15, 401, 43 | CLASS_KEEP |
-| Other | 6, 6, 2 | 7, 9, 3 | 4, 3, 11 | CLASS_OTHER |
-| Total | 346, 642, 145 | 388, 291, 387 | 151, 726, 243 | CLASS_TOTAL |
+| Directory RAM read into its syndrome | 9, 15, 10 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | C10_1 |
+| Lock table RAM read into its syndrome | 23, 21, 23 | 23, 23, 24 | 20, 20, 23 | 0, 0, 0 | C10_2 |
+| Copy controls into the directory RAM ports | 20, 13, 2 | 39, 32, 42 | 3, 3, 0 | 2, 0, 6 | C10_3 |
+| Into the set buffer (counts, flags) | 49, 68, 51 | 101, 78, 96 | 43, 48, 21 | 25, 35, 43 | C10_4 |
+| Into the directory write word | 22, 36, 13 | 43, 18, 23 | 1, 28, 4 | 16, 17, 30 | C10_5 |
+| Into the cache manager copies | 61, 122, 32 | 61, 74, 71 | 17, 72, 35 | 111, 92, 109 | C10_6 |
+| Into the address records (divider) | 50, 200, 11 | 68, 50, 121 | 48, 151, 106 | 174, 7, 157 | C10_7 |
+| Into the stored keep bitmaps (enable) | 106, 161, 1 | 46, 7, 7 | 15, 401, 43 | 165, 43, 594 | C10_8 |
+| Other | 6, 6, 2 | 7, 9, 3 | 4, 3, 11 | 4, 14, 6 | C10_9 |
+| Total | 346, 642, 145 | 388, 291, 387 | 151, 726, 243 | 497, 208, 945 | C10_10 |
 
 The fixes removed the classes they were aimed at on every seed, but the frequency moved by less
 than the spread between seeds. The critical path of run 9, seed 1 is now a cache manager copy's
