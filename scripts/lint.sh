@@ -12,8 +12,9 @@ blackbox=$(for f in $prims; do printf -- "--blackboxed-module %s " "$(basename "
 waived='UNUSEDSIGNAL|UNUSEDPARAM|DECLFILENAME|UNOPTFLAT'
 # The held registers' true copies are cleared on the clock by the reset that the other two copies take
 # asynchronously. Every reset is released synchronously, so SYNCASYNCNET is counted for a reset net and
-# fails for any other.
-reset_net="SYNCASYNCNET: .*'[^']*rst(_core|_regs|_always)?_n'"
+# fails for any other. Verilator names the net after any module on it, so the read-port reset of the
+# ECC RAM wrappers (rst_r_n) is a reset net too.
+reset_net="SYNCASYNCNET: .*'[^']*rst(_core|_regs|_always|_r)?_n'"
 status=0
 
 for ndata in 8 9; do
