@@ -185,9 +185,9 @@ run, coverage) each name their own commit below.
   margin (0.21 ns setup, 0.22 ns hold) rests on the assumed primary clock insertion of 1.0 to 2.5 ns
   and an assumed DELAYG tap of 20 to 30 ps, and fails if the tap spread is wider than about ±31%.
   Neither figure has a vendor table or a measurement behind it.
-- The logic-depth check fails on 89 core-clock registers at 9 LUT levels (a known miss). 81 are the
-  inverted registers of held registers, whose complemented input costs a LUT more than the true and
-  reset registers get, so the form that keeps the three registers apart without a reset difference
+- The logic-depth check fails on 59 core-clock registers at 9 LUT levels on `79944a8` (89 on
+  `b9dd22d`, a known miss). Most are the inverted registers of held registers, whose complemented
+  input costs a LUT more than the true and reset registers get, so the form that keeps the three registers apart without a reset difference
   needs another shape (for example a reset net of its own for the third register). The stripe engine
   passed alone on `5b257d3`, with 182 registers of its control copies at exactly 8 levels; their
   voted state is a kept net, without which synthesis put 12 to 31 of them at 9.
