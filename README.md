@@ -193,14 +193,18 @@ run, coverage) each name their own commit below.
   voted state is a kept net, without which synthesis put 12 to 31 of them at 9.
 - The cache manager misses 120 MHz out of context on every seed. The directory and lock table RAM
   reads now pass a register before their syndrome, and the scrub's write-back request no longer
-  waits on the owner's enable, which removed those classes of failing endpoints, but the seeds spread
-  from 95.73 to 106.27 MHz (run 8, `d3625ec`) and SEED_RANGE_9 (run 9, `3aa108b`). The worst
-  paths left load the stored keep bitmaps and the address records from the copies' voted controls
-  (`runs/ooc-cache.md`).
-- live_reset_core is a known miss on `3aa108b`: the core reset now lands one clock into an SDRAM
+  waits on the owner's enable, which removed those classes of failing endpoints. The three seeds give
+  99.08, 104.49 and 99.93 MHz on `79944a8` (102.00, 96.81 and 97.95 on `b9dd22d`). The worst paths
+  left are the copies' next state and the loads of the stored keep bitmaps and the address records
+  from the copies' voted controls (`runs/ooc-cache.md`).
+- live_reset_core is a known miss on `3aa108b` and `79944a8`: the core reset now lands one clock into an SDRAM
   write burst, and the controller in reset leaves DQ undriven with DQM low, which the SDRAM model
   reports for words 1 to 7. The words belong to a slot that the reset drops, and the case passes on
   `b9dd22d`, where the reset falls between bursts.
+- The cache manager unit testbench does not build at NDATA = 9 (`make -C tb/unit/cache manager
+  NDATA=9`): Verilator 5.046 emits C++ for the bit selects of case_two_flushes that the compiler
+  rejects ("lvalue required as left operand of assignment"), on `b9dd22d` as on `79944a8`. `make
+  unit` runs it at NDATA = 8 only, where it passes.
 - The stripe engine meets 120 MHz out of context on one of three seeds (113.34 to 120.70 MHz). The
   misses are control copy paths of eight levels through a neighbour's vote, most of it routing.
 - Routing converges only with the eMMC channels spread over the device: channels 0 and 5 sit under

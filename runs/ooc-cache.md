@@ -107,7 +107,7 @@ as the LUT. The changes, one run each:
   popcounts behind the adders instead of fanning out to 128 bits in front of them.
 - Run 9 (`3aa108b`): the three lock table RAMs take READ_REGISTER of `ecc_ram_sdp`, and each entry
   reaches its compare and write-back a clock later (lookup of 69 cycles).
-- Run 10 (RUN10_COMMIT): the two popcounts of run 8 taken out again. The whole-design depth check
+- Run 10 (`79944a8`): the two popcounts of run 8 taken out again. The whole-design depth check
   of `3aa108b` found 24 set buffer registers at 8.3 to 8.4 levels behind them (carry cells count
   as fractions), which the 90 MHz core clock cannot afford, so the failed flag is again formed into
   the replaced bitmap in front of one popcount.
@@ -118,7 +118,7 @@ as the LUT. The changes, one run each:
 | 7 | d3625ec, read register only | 12,503 | 6,088 | 101.63 | 102.27 | 98.12 |
 | 8 | d3625ec | 12,819 | 6,088 | 106.27 | 98.09 | 95.73 |
 | 9 | 3aa108b | 12,783 | 6,329 | 97.15 | 105.46 | 91.87 |
-| 10 | RUN10_COMMIT | RUN10_LUT | RUN10_FF | RUN10_S1 | RUN10_S2 | RUN10_S3 |
+| 10 | 79944a8 | 12,505 | 6,329 | 99.08 | 104.49 | 99.93 |
 
 Max frequency in MHz from nextpnr. Cell counts are from the Yosys `stat` of each netlist, which
 counts carry cells apart (the LUT4 column of runs 1 to 6 above was taken differently).
@@ -126,31 +126,37 @@ counts carry cells apart (the LUT4 column of runs 1 to 6 above was taken differe
 Endpoints over 8.33 ns by class, seeds 1, 2 and 3 of each run:
 
 | Class | Baseline | Run 7 | Run 8 | Run 9 | Run 10 |
-|---|---|---|---|---|
-| Directory RAM read into its syndrome | 9, 15, 10 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | C10_1 |
-| Lock table RAM read into its syndrome | 23, 21, 23 | 23, 23, 24 | 20, 20, 23 | 0, 0, 0 | C10_2 |
-| Copy controls into the directory RAM ports | 20, 13, 2 | 39, 32, 42 | 3, 3, 0 | 2, 0, 6 | C10_3 |
-| Into the set buffer (counts, flags) | 49, 68, 51 | 101, 78, 96 | 43, 48, 21 | 25, 35, 43 | C10_4 |
-| Into the directory write word | 22, 36, 13 | 43, 18, 23 | 1, 28, 4 | 16, 17, 30 | C10_5 |
-| Into the cache manager copies | 61, 122, 32 | 61, 74, 71 | 17, 72, 35 | 111, 92, 109 | C10_6 |
-| Into the address records (divider) | 50, 200, 11 | 68, 50, 121 | 48, 151, 106 | 174, 7, 157 | C10_7 |
-| Into the stored keep bitmaps (enable) | 106, 161, 1 | 46, 7, 7 | 15, 401, 43 | 165, 43, 594 | C10_8 |
-| Other | 6, 6, 2 | 7, 9, 3 | 4, 3, 11 | 4, 14, 6 | C10_9 |
-| Total | 346, 642, 145 | 388, 291, 387 | 151, 726, 243 | 497, 208, 945 | C10_10 |
+|---|---|---|---|---|---|
+| Directory RAM read into its syndrome | 9, 15, 10 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| Lock table RAM read into its syndrome | 23, 21, 23 | 23, 23, 24 | 20, 20, 23 | 0, 0, 0 | 0, 0, 0 |
+| Copy controls into the directory RAM ports | 20, 13, 2 | 39, 32, 42 | 3, 3, 0 | 2, 0, 6 | 1, 0, 1 |
+| Into the set buffer (counts, flags) | 49, 68, 51 | 101, 78, 96 | 43, 48, 21 | 25, 35, 43 | 103, 86, 100 |
+| Into the directory write word | 22, 36, 13 | 43, 18, 23 | 1, 28, 4 | 16, 17, 30 | 53, 36, 53 |
+| Into the cache manager copies | 61, 122, 32 | 61, 74, 71 | 17, 72, 35 | 111, 92, 109 | 92, 104, 89 |
+| Into the address records (divider) | 50, 200, 11 | 68, 50, 121 | 48, 151, 106 | 174, 7, 157 | 33, 38, 63 |
+| Into the stored keep bitmaps (enable) | 106, 161, 1 | 46, 7, 7 | 15, 401, 43 | 165, 43, 594 | 228, 22, 198 |
+| Other | 6, 6, 2 | 7, 9, 3 | 4, 3, 11 | 4, 14, 6 | 3, 7, 5 |
+| Total | 346, 642, 145 | 388, 291, 387 | 151, 726, 243 | 497, 208, 945 | 513, 293, 509 |
 
-The fixes removed the classes they were aimed at on every seed, but the frequency moved by less
-than the spread between seeds. The critical path of run 9, seed 1 is now a cache manager copy's
-next state into the load enable of the stored keep bitmaps, five LUT levels and 9.00 ns of routing:
+The read registers removed the RAM classes on every seed, and the scrub request the RAM port class,
+but the frequency moved by less than the spread between seeds. Run 10 gave back the set buffer
+class that the two popcounts had removed. Its critical paths are a copy's next state into another
+copy on seeds 1 and 3, and a copy's voted control into the set buffer's popcount on seed 2
+(9.57 ns, 7.41 ns of it routing):
 
 ```
-Info:   clk-to-q  0.40  0.40 Source copy_b.state_q_TRELLIS_FF_Q_395.Q
-Info: 1.29 ns logic, 9.00 ns routing
-ERROR: Max frequency for clock 'clk': 97.15 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source copy_b.state_q_TRELLIS_FF_Q_236.Q
+Info: 1.84 ns logic, 8.26 ns routing
+ERROR: Max frequency for clock 'clk': 99.08 MHz (FAIL at 120.00 MHz)
 ```
 
-## Not done after run 9
+On run 9, seeds 1 and 3 ended in the load enable of the stored keep bitmaps, five LUT levels with
+9.00 and 9.59 ns of routing.
 
-The target of 120 MHz on two of three seeds is missed. The classes left are these:
+## Not done after run 10
+
+The target of 120 MHz on two of three seeds is missed, and the best seed of the final RTL is
+104.49 MHz. The classes left are these:
 
 - The load enables of the stored keep bitmaps (two records of 128 bits in three registers each) come
   from a copy's next state through the keep_load voter and reach 768 flip-flops. Driving each
@@ -159,8 +165,9 @@ The target of 120 MHz on two of three seeds is missed. The classes left are thes
 - The address records take the divider's compare (an 11-bit carry chain) in the clock of the load,
   behind the copies' voted load controls. Registering the compare result needs the divider to run a
   step behind, and the record registers are held-register blocks as well.
-- The copies' next state, and the set buffer's way flags and popcounts from the voted keep bitmap,
-  are seven to nine LUT levels with most of the delay in routing between the copies.
+- The copies' next state, and the set buffer's popcount of the replaced bitmap behind the voted
+  mod_failed control, are seven to nine LUT levels with most of the delay in routing between the
+  copies. The two popcounts of run 8 fixed the second but cost the 90 MHz depth check.
 
 The classes are counted by `tb/unit/cache/endpoint_classes.py` from the `endpoints.txt` of each seed
 (`make -C tb/unit/cache ooc-endpoints SEED=N`). The static placer was not retried on these netlists,
