@@ -14,7 +14,7 @@ module ram_scrub_ctl #(
   input  logic          port_busy,     // owner uses the port this cycle
   input  logic          port_write,
   input  logic [AW-1:0] port_addr,
-  input  logic          read_single,   // decode of the scrub read, registered, three cycles after it (four with READ_REGISTER)
+  input  logic          read_single,   // decode of the scrub read, registered, 3 cycles after it (4 with READ_REGISTER)
   input  logic          read_double,   // any error that read_single does not flag
   output logic          scrub_read,    // the owner has priority on the port
   output logic          scrub_capture, // corrected word of the scrub read is on the port output

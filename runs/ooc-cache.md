@@ -174,3 +174,26 @@ The classes are counted by `tb/unit/cache/endpoint_classes.py` from the `endpoin
 NDATA = 9 was not placed, and the RTL of run 7 exists only as a step inside `d3625ec`. With the
 read registers the top-level case live_reset_core fails (a known miss, see the README), because its
 core reset now lands in an SDRAM write burst.
+
+## Checks on 79944a8
+
+| Check | Result |
+|---|---|
+| `make lint` | pass, 46 waived warnings (after `819393c` counts rst_r_n as a reset net) |
+| `ecc_ram_tdp_tb`, READ_REGISTER 0 and 1 | 12 of 12 each |
+| Directory testbench, NDATA 8 and 9 | 22 of 22 each |
+| Lock table testbench | 81 of 81 |
+| Cache manager testbench, NDATA 8 | 8,965 checks, 0 failed |
+| Cache manager testbench, NDATA 9 | does not build (Verilator C++ error, also on b9dd22d) |
+| Two-flush testbench, NDATA 8 and 9 | 8 of 8 cases each (1,249 and 1,345 checks) |
+| Top-level cases seq_full_stripes, random_sectors, aliasing_streams, degraded_read_one, rebuild_one, reset_core, sector_lost | pass |
+| Top-level case live_reset_core | fails (known miss), passes on b9dd22d with seeds 1 to 3 |
+| `make synth`, `make tmr-check` | pass (cache manager 13,395 LUT4, 183 copies, 43 held triplets) |
+| `make depth` | known miss, 59 registers at 9 levels (89 on b9dd22d) |
+| Planted faults F05 and F09 | F09 caught by seq_full_stripes, F05 missed as listed (equivalent), on `3aa108b` |
+| `make -C model pipeline pipeline-variants` | every run as expected, 4 min 53 s |
+
+The directory testbench fails (7 of 22) with the bitmap RAM's read register taken out, and
+`ecc_ram_tdp_tb` fails on the three planted sequencer faults named in the specification. The
+planted faults ran on `3aa108b`, whose directory still had the two popcounts, and were not repeated
+on `79944a8`. The whole `make test` was not run.
