@@ -139,31 +139,31 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``link_rx``, ``link_rx_ctl``
      - rx_a, rx_b
      - none
-     - 46 bits: lock, alignment, training count, frame phase, committed count, word strobes
+     - 45 bits: lock, alignment, training count, frame phase, committed count, word strobes
      - built
    * - RX FIFO, 2
      - ``link_rx_fifo``
      - rx write, core read
      - 1024 × 72, 8 frame slots of 128 words
-     - scrub sequencer, 21 bits
+     - scrub sequencer, 14 bits
      - built
    * - Clock monitor, 2
      - ``link_clkmon``, ``link_clkmon_ctl``
      - core
      - none
-     - 23 bits: phase, quiet and alive counts
+     - 25 bits: phase, quiet and alive counts
      - built
    * - Command reader, 2
      - ``link_cmd``, ``link_cmd_ctl``
      - core
      - none
-     - 72 bits: frame kind and sequence flags, E, seq_valid, link_up, FIFO counts, header writes
+     - 86 bits: frame kind and sequence flags, E, seq_valid, link_up, FIFO counts, header writes
      - built
    * - Return link, 2
      - ``link_tx``, ``link_tx_ctl``
      - core write, tx
      - return FIFO 512 × 72, header words 16 × 72 in LUT RAM
-     - 67 bits: byte sequence, read count, ACK handshake, repeat timer
+     - 70 bits: byte sequence, read count, ACK handshake, repeat timer
      - built
    * - Cache manager and lock table
      - ``cache_manager``, ``cache_manager_ctl``, ``lock_table``, ``lock_table_ctl``
@@ -200,19 +200,19 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``emmc_channel``, ``emmc_port_ctl``, ``emmc_bus_ctl``, ``emmc_datapath``
      - core port, emmc bus
      - staging ring 2048 × 72
-     - core side 21 bits, emmc side 69 + 15 bits (bus control, ring sweep)
+     - core side 23 bits, emmc side 68 + 17 bits (bus control, ring sweep)
      - built
    * - Registers and error log
      - ``regs_top``, ``regs_ctl``
      - core
-     - error log and counters 1024 × 72, event queues 2 × 4 words
-     - 136 bits
+     - error log and counters 1024 × 72, event queues 2 × 4 × 48 in LUT RAM
+     - 74 bits; settings, flash address, captured request and counter select held three times and voted
      - built
    * - Configuration-flash updater
      - ``cfg_flash_ctl``
      - core
      - none
-     - 36 bits
+     - 12 bits
      - built
    * - Device top
      - ``hr_top``
@@ -256,13 +256,14 @@ registers or the SDRAM write port, and moves write data from the FIFO to SDRAM p
 controller's pulls, so a sector goes from FIFO to SDRAM with its check bits untouched.
 
 Every output of the command reader toward the core is a register. Valids, cancel, move done, event
-ready, the status bits and the count pulses are fields of the copy state, and the reader votes them
-from the three copies' registers, so each passes one LUT level. A valid is decoded from the next
-state, so it rises with its phase and is low in the clock after the transfer. The LBA, sequence
-number, register address and data and the SDRAM address are bits of the two held header words. Each
-of these registers takes its own corrected word on every clock it is not loaded, so an upset is
-removed a clock later and no decoder sits between the register and the port. These outputs come a
-clock after their cause:
+ready and the status bits are fields of the copy state, and the reader votes them from the three
+copies' registers, so each passes one LUT level. A valid is decoded from the next state, so it rises
+with its phase and is low in the clock after the transfer. The count pulses leave the copies through
+the output voter into one register each, because an upset there only moves a count. The LBA,
+sequence number and register address (data bits 63:16 of header word 0) and the register data or
+SDRAM address (arg1, replaced by the grant address of a WRITE) are held registers: three registers
+loaded together and voted where read, so an upset in one of them is outvoted until the next frame
+loads them again. These outputs come a clock after their cause:
 
 - cm_move_done is the clock after sd_wr_done.
 - Count pulses and rx_locked are one clock after the event.
@@ -274,6 +275,12 @@ The LBA of a FLUSH request is the field of the frame, which the cache manager do
 sd_wr_data is the exception to the rule, because the SDRAM takes the word exactly two clocks after the
 pull and the RX FIFO has a latency of two. It passes the two LUT levels of the FIFO correction after
 the read registers.
+
+The copies select their next counts (the next E, the FIFO word index and the FIFO read count) from
+values that the reader forms once from the voted state. The RAM addresses and enables are formed
+from the voted state as well. Only the return-slot arithmetic stays in the copies, because in the
+reader it would put a voter, the 4-bit sums and the copies' decisions in one clock. The receiver,
+return link, clock monitor and scrub sequencers step their counts in the same way.
 
 The return link keeps eight frame slots. Payload words sit in the return FIFO and header words in a
 small LUT RAM, both SECDED-coded. A payload word whose code no longer matches when it reaches the byte
@@ -574,8 +581,8 @@ A lookup scans the 64 entries one per cycle and takes 69 cycles, against 288 cyc
 at the full rate of both links. A grant or release is written to all three copies. When no lookup is
 waiting, the sequencer sweeps the table in the same way, so an upset in one copy is outvoted and
 overwritten within one sweep. The voted entry register that feeds the compare and the write-back is
-itself held three times (with no reset, a reset to zero and a reset to one, so that synthesis cannot
-merge them) and voted again, so one upset there cannot reach all three copies.
+itself a held register (``held_reg``, see TMR scheme), so one upset there cannot reach all three
+copies.
 
 The first version kept the table in flip-flops with a voter and load multiplexer per bit and three
 64-entry compares. Whole-design synthesis gave 18,738 LUT4 for it alone, so it was replaced. In the
@@ -593,9 +600,10 @@ Stripe engine and parity engines
 
 The stripe engine owns SDRAM port 2, the core port of every staging ring, every channel command port
 and both parity engines. Its loader fills one ring half per stripe, and a context per ring half keeps
-the stripe's pending device writes and the result status. Each device keeps the retry count of its
-current write, because a device finishes the oldest context's write before it takes the next one. Two
-contexts let the loader fill one half while the devices write the other.
+the stripe's pending device writes and the result status. Each device keeps one count of its failed
+transfers, reads and writes alike, which any transfer that ends well clears. A device with a write
+left in a ring half takes no read, so a read never clears the count between two tries of a write.
+Two contexts let the loader fill one half while the devices write the other.
 
 - FULL_WRITE reads the slot from SDRAM in whole-row requests of 128 bursts, chunk NDATA-1 first. Each
   word goes with its check bits to its device's ring and into both engines.
@@ -603,8 +611,9 @@ contexts let the loader fill one half while the devices write the other.
   ring half, then streams old P and old Q, each old dirty sector and each new dirty sector from
   SDRAM through the engines, and finally drains P' and Q' into the rings.
 - No device write of a stripe starts before the engines have agreed on every word of it. A failed
-  device write is retried from the ring half up to RETRY_LIMIT times. After that the device is
-  declared lost, a DEVICE_LOST event is raised and the stripe completes degraded (status 3).
+  device write is retried from the ring half. The (RETRY_LIMIT + 1)th failed transfer of a device in
+  a row, read or write, declares it lost and raises a DEVICE_LOST event, and the stripes waiting for
+  it complete degraded (status 3).
 - A mismatch between the engines or an uncorrectable word aborts the attempt before any flash write,
   and the stripe is retried from SDRAM up to RETRY_LIMIT times. After that the sectors with
   uncorrectable words are reported lost with status 1, their dirty bits are cleared, a SECTOR_LOST
@@ -613,7 +622,9 @@ contexts let the loader fill one half while the devices write the other.
 - READ_SECTOR reads one sector from its device into the ring and returns it to the link. When the
   sector's device is lost, the sector is solved from the members that are not lost: from P and the
   other data chunks, from Q when P's device is lost too, and from P and Q when a second data device
-  is lost. With three lost members the sector goes out as zeros with status 2.
+  is lost. With three lost members the sector goes out as zeros with status 2. A failed member read
+  retries the attempt. When the failure declares the member's device lost, the read goes back to
+  START, whose four clocks let the lost masks follow, and is planned again as a solve.
 - REBUILD reads every member that is neither lost nor replaced into the ring half, solves the
   replaced members' chunks in the accumulators and drains them into the replaced devices' rings,
   which are then written. A replaced device counts as lost for every stripe at or above
@@ -640,6 +651,14 @@ contexts let the loader fill one half while the devices write the other.
   uncorrectable SDRAM words also ends in START. A device lost after the choice
   is handled as before: a full stripe completes degraded, and a partial stripe that then finds a
   dirty chunk on a lost device fails with status 2 in REBUILD_START.
+- A member declared lost during an attempt sets the replan flag, whether its own read failed or
+  another context's write. An attempt that fails with the flag set is always repeated from ATTEMPT,
+  also past RETRY_LIMIT, because the attempts were spent on the device and not on the stripe. The
+  attempt count keeps counting and is compared with less-than, so a count past the limit allows no
+  further retry without a new loss. The new plan leaves the device out. A read-modify-write whose
+  dirty chunk lies on it is written whole from the solve, one that needed its P or Q updates only
+  the other parity, and a rebuild stripe solves from the members left. Each replan needs a new lost
+  device, so a stripe is replanned at most NDEV times.
 - The stripe engine does not see which channel failures came from an uncorrectable ring word. Such a
   chunk is retried from the same ring like any failed write, and after RETRY_LIMIT attempts the device
   is declared lost although the device is healthy. The message model recomputes the stripe from SDRAM
@@ -727,9 +746,9 @@ levels. The ports behave as follows:
 The loader takes one clock of its own between two sectors of a partial stripe, between two chunks of
 a full stripe and before each attempt (phases NEXT_SECTOR, NEXT_CHUNK and ATTEMPT), because the
 sector and chunk compares behind the choice that ends a sector put the phase register over the logic
-depth of the copies. For the same reason a failed read completion, a device lost on a write, the
-start of the done report, a lost member of the current read and the member walk of a solved sector
-are registered flags of the control state.
+depth of the copies. For the same reason a failed read completion, a device lost on a read or a
+write, the start of the done report, a lost member of the current read and the member walk of a
+solved sector are registered flags of the control state.
 
 Lost sectors and the stripe lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -850,7 +869,11 @@ Each channel initializes its device at 390.6 kHz (CMD0, CMD1 with 0x40FF8080 unt
 CMD2, CMD3 with RCA 1, CMD7, CMD6 0x03B70200 for the 8-bit bus, CMD6 0x03B90100 for high speed) and
 then runs 8-bit SDR at 50 MHz. The slow clock is one 50 MHz pulse on ``emmc_clk_en`` every
 128 emmc clocks, so the pad only ever carries the emmc clock or nothing. The divider is a power of two
-because it is also the low end of the timeout prescaler, which then needs no wrap compare. A failed
+because it is also the low end of the timeout prescaler, which then needs no wrap compare. In slow
+mode the channel samples its inputs and steps its outputs in the last cycle of each period, and the
+pulse comes at mid-period, so CMD and DAT are stable for about 1.3 us on either side of the edge.
+Each step of the sequence that sends a command has the code of that command, so the sequence register
+also selects the command frame and its response check. A failed
 initialization step, or a device that stays busy through 1 s of CMD1 tries, restarts from the reset pin.
 
 After IDENT_ATTEMPTS (4) failed identifications since the channel's reset the device is given up.
@@ -860,7 +883,7 @@ status 2, without a bus transfer. The stripe engine counts these as failed attem
 is declared lost by the usual rule after RETRY_LIMIT retries of a write. Only a reset of the channel
 tries the device again, that is an emmc reset or a DEVICE_REPLACE that names it. Each attempt is the
 reset pulse, 128 slow clocks of power-up, CMD0 and a CMD1 that waits out its response window, about
-0.8 ms, so a device that never answers CMD1 is given up 3.19 ms after the reset (3,192 us in the
+0.8 ms, so a device that never answers CMD1 is given up 3.19 ms after the reset (3,195 us in the
 channel unit testbench). One that stays busy in CMD1 is given up after about 4 s.
 
 A chunk is CMD23 (16 blocks) and then CMD25 or CMD18. Write data is read from the ring, corrected,
@@ -922,38 +945,75 @@ Every protected unit follows one pattern.
   this register and one for the read register of the directory RAMs (see ECC and scrub). The copies
   do not read these bits back, and the unit top votes them straight from the three ``state_q``
   registers.
+- The eMMC port copies keep the last toggles seen and the settle count in their state, but the event
+  pulses are decoded once in ``emmc_port_tmr`` behind a vote of these fields from the three
+  ``state_q`` registers, because each copy would only pass its pulses to a voter.
 
 The following flip-flops are intentionally outside the pattern: the pending counts of the statistics
 counters and the registered source flags in front of them (their totals sit two to a word in the
 register RAM, and each word takes its two counts every NCOUNTERS cycles), the data shift register of
-the flash updater (PROGRAM and read data, which the update procedure checks, while command and address
-bits come from voted state), the link error toggles and the edge registers that count them, the
-parity-checked ACK bundle registers of the links, the rx clock-alive divider (an upset only shifts the
-toggle phase), the event queue words (held SECDED-coded), the SDRAM scrub buffer (its words keep their
-check bits, so an upset there is written back as a correctable error), the tx90 retiming register of
+the flash updater (PROGRAM and read data, which the update procedure checks, while command bits come
+from voted state and address bits from a held register), the link error toggles and the edge
+registers that count them, the parity-checked ACK bundle registers of the links, the rx clock-alive
+divider (an upset only shifts the toggle phase), the event queue words (SECDED-coded in LUT RAM), the
+SDRAM scrub buffer (its words keep their check bits, so an upset there is written back as a
+correctable error), the tx90 retiming register of
 the forwarded return clock, and the stripe engine's ring steering fields past ring0 and its one-hot
 word select (parity-checked).
 
 The lock table's held entry, the cache manager's address records and keep bitmap (sectors that a
 flush left dirty, or lost), the directory's set buffer, its prepared write word, its delayed read
-enable and its error flags,
-the stripe engine's lost-sector report and the register block's captured request are held in three
-registers and voted where they are used. The true register is cleared synchronously, the inverted
-register holds the complement and is set asynchronously, and the reset register is cleared
-asynchronously. All three therefore hold zero from the end of a reset on, while no two flip-flops
-share their input, reset and reset mode, so synthesis keeps all three. A bit that has not been loaded
-since the reset is voted like any other. Each register keeps its own value between loads, which needs
-no multiplexer in front of it. Every field is loaded again for each request, job, flush or directory pass that uses it, so an
-upset in one register lasts no longer than that.
-The stripe engine holds its stripe numbers, slot and command sector in three plain registers too,
-but each takes the voted value back every clock, so an upset there lasts one clock. Its SDRAM request
-address and burst count and its ring write and read enables and addresses are held the same way, but
-each register is loaded from the voted control every clock, and so is the register block's counter
-select and the delayed write and bypass select of ``ecc_ram_sdp``. All of them use the same three
-registers as the fields above. An offset copy is no substitute for the synchronous clear, because
-synthesis merged an offset register with the true or the inverted one bit by bit wherever a bit
-matched one of them with its reset value. An unreset true register is not used either, because the
-read address bits of the ports would then be merged with the steering address register ring1.
+enable and its error flags, the stripe engine's lost-sector report and the register block's captured
+request are held registers: three registers voted where they are used. Every field is loaded again for
+each request, job, flush or directory pass that uses it, and each register keeps its own value
+between loads, so an upset in one register lasts no longer than that. The stripe engine holds its
+stripe numbers, slot, command sector, report and ports the same way, but each register is loaded from
+the voted value every clock, so an upset there lasts one clock, and so are the reset controller's
+flags and pulses, the channel reinit, the register block's counter select and the delayed write and
+bypass select of ``ecc_ram_sdp``. The register block's settings (CONTROL, AGE_LIMIT, RETRY_LIMIT,
+DEVICE_REPLACE, REBUILD_END, CFG_ADDR and the flash operation) take their voted value back on every
+clock that does not write them too, because a setting can stay unwritten for the whole mission and
+must not keep an upset until a second one arrives. Their reset values are those of the register map.
+The address of a flash operation is held from its start in the same way as the captured request.
+
+Every held register is an instance of ``held_reg``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Port
+     - Use
+   * - ``load``
+     - One enable per bit. A bit whose enable is low keeps its own value in each register.
+   * - ``d``
+     - The next value, formed by the user from the voted value and the voted controls.
+   * - ``q``
+     - The vote of the three registers, the only reader of them.
+   * - ``rst_n``
+     - Asynchronous reset of the domain. ``RESET_VALUE`` is the same in all three registers.
+
+The three registers are the instances ``reg_a``, ``reg_b`` and ``reg_c`` of ``held_copy``, one
+flip-flop per bit that takes ``d`` on its data input and ``load`` on its clock enable, so no LUT sits
+in front of any of them. They have one input and one reset, so they are the same logic, and only their
+module boundaries keep them apart: ``held_copy`` carries ``(* keep_hierarchy *)``, and ``opt_merge``
+works inside one module. The vote in ``held_reg`` is flattened into the user, where it can share a LUT
+with the logic that reads it. ``held_copy`` takes an active-high reset, made once in ``held_reg``,
+because a copy with ``rst_n`` gets an inverter LUT of its own from ``synth_ecp5``.
+
+The registers used to be kept apart by their resets instead: the first was cleared synchronously,
+the second held the complement and was set asynchronously, and the third was cleared asynchronously.
+The complemented input cost one more LUT level in front of the second register (81 of the 89 registers
+over the depth limit on ``5df8f02``), and the synchronous clear brought the core and read-port resets
+to about 1,400 flip-flops as a data input. An offset copy was no substitute, because synthesis merged
+it bit by bit with another register wherever their reset values matched.
+
+On a test design of two 8-bit held registers (one loaded, one turned from its voted bits),
+``synth_ecp5 -nowidelut`` keeps all 48 flip-flops in six ``held_copy`` modules with no cell other
+than ``TRELLIS_FF`` in them, and the logic-depth check sees each register at the depth of its ``d``
+logic. On the whole design the form takes 291 more flip-flops than the reset form, because a bit that
+is constant in the user can no longer be removed from a copy whose input is a module port, and 1,752
+fewer LUT4 (``make synth`` on ``7ebe6e2`` against ``b9dd22d``).
 
 The datapath registers whose upset would reach flash with good check bits are protected as follows.
 Parity checked before use was not chosen for any of them, because the ring and SDRAM ports are used in
@@ -968,25 +1028,25 @@ every SDRAM and ring word.
      - Protection
      - Reason
    * - Stripe engine SDRAM request address and burst count
-     - Three registers, voted, loaded every clock
+     - Held register, loaded every clock
      - A wrong row or length reads other words with good check bits, which both engines would agree on.
        The SDRAM controller takes the request in its ACCEPT clock, so a check after the take would come
        too late to stop the read.
    * - Stripe engine ring write enable and address
-     - Three registers, voted, loaded every clock
+     - Held register, loaded every clock
      - A lost or misplaced ring write leaves an old or foreign word with good check bits in the ring
        half that goes to flash. The word itself is covered by its check bits and stays single.
    * - Stripe engine ring read enable and address
-     - Three registers, voted, loaded every clock
+     - Held register, loaded every clock
      - A wrong old P, Q or data word of a read-modify-write enters both engines alike and makes P and Q
        wrong on flash.
    * - Lost-sector report sent to the cache manager
-     - Three registers that differ in reset value, voted, each turning its own bits
+     - Held register, loaded at each capture and step from the voted bits
      - A flipped bit clears the dirty bit of a sector that never reached flash, or raises a wrong
        SECTOR_LOST. The register holds its bits for the whole report, so a check at the end would come
        after the events.
    * - Register block captured request
-     - Three registers that differ in reset value, voted, loaded at each take
+     - Held register, loaded at each take
      - A flipped address or write bit writes another register (an AGE_LIMIT write can clear CONTROL) or
        turns a read into a write, and the host sees an acknowledged write. The address is decoded
        before the capture, so the voter adds no level in front of the control copies.
@@ -1131,22 +1191,23 @@ Checks
   to show that flipping any one copy of any state bit changes no next-state bit and no output. In the
   parent, every copy must be one of exactly three instances of one module, each fed by the other two.
   Any cell it cannot evaluate is a failure.
-- The same script checks every held register, found by the names of its three registers (``X_true``,
-  ``X_inverted`` and ``X_reset``), which carry ``(* keep *)`` so that their names survive synthesis.
-  The older namings (``X_plain``, ``X_reset`` and ``X_set``, or ``X_plain``, ``X_set`` and
-  ``X_cleared``) are still found, so that a register written that way fails the reset rule. Every bit
-  must be three distinct flip-flops, or a constant where synthesis found the bit constant, each
-  flip-flop must have a reset, and the three must hold one value after it, the inverted register read
-  inverted. With the three
-  holding one value (each register inverted or not) a flip of any one of them must change no next
-  state outside its own register and no output or leaf-cell input of the module. A missing member of
-  the known list (keep bitmap, address records, lock table and set buffer entries, prepared directory
-  word and error flags, lost-sector report, engine store and ports, captured request, counter select)
-  fails the check. ``--list-held`` prints the hierarchical names of the three registers of each.
+- The same script checks every held register, found as the three ``held_copy`` instances ``reg_a``,
+  ``reg_b`` and ``reg_c`` of one ``held_reg``. The three must share one clock, reset, ``load`` and
+  ``d`` net, the reset must not be a constant, and in each copy every bit must be one ``TRELLIS_FF``
+  that takes ``d`` and ``load`` directly, with an asynchronous reset and the same reset value in all
+  three. With the three holding one value, a flip of any one of them must change no next state, no
+  module output and no input of another cell of the module. A ``held_copy`` flattened into its parent
+  and a triplet written by hand (``X_true``, ``X_inverted`` and ``X_reset``, or the older ``X_plain``
+  namings) fail. A missing member of the known list (keep bitmap, address records, lock table and set
+  buffer entries, prepared directory word and error flags, lost-sector report, engine store and
+  ports, captured request, counter select) fails the check. ``--list-held`` prints the three
+  registers of each, and ``--sites`` lists them for the upset campaign as ``PATH.reg_a.value`` and so
+  on.
 - ``scripts/test_check_tmr.sh`` runs the check on a good triplicated counter and two planted faults,
-  and on good held registers and four planted faults (a register left out of a vote term, a register
-  read past the vote, two registers that synthesis merges, a register without a reset). Every fault
-  must fail.
+  and on good held registers and seven planted faults: a register left out of a vote term, one read
+  past the vote, three registers without their own modules (which synthesis merges), one without a
+  reset, one fed the complement and read inverted, one with another reset value, and a triplet
+  written by hand. Every fault must fail, each with its own reason.
 - ``scripts/check_placement.py`` reads the routed JSON, or the list of placed cells that
   ``flow/paths.py`` writes before routing, and reports, per unit and copy, the cell count and
   bounding box. It fails on a cell outside its region, on two copies of a unit placed closer than
@@ -1261,7 +1322,14 @@ because the double flag of the decode sits one level behind the single flag. The
 clock after the last word, so the owner's address compare ends at the sequencer's own register.
 
 A sweep takes 4 cycles per word on an idle port, one more per written-back word. The sweep runs
-continuously. That costs EBR read power, but a paced sweep needs an interval counter in each of the
+continuously.
+
+The RX FIFO and the return FIFO use ``link_ram_sdp`` instead. Its EBR reads on every clock, at the
+owner's address when r_en is high and at the scrub address otherwise, so its sequencer
+(``link_scrub``) makes one scrub read in every clock that the owner leaves free and moves the address
+on at once. A pipe of 2 + OUTREG + 1 bits records which reads were scrub reads, and the registered
+decode flags are counted when the oldest bit is set. The sweep is read-only, so nothing has to wait
+for a write-back, and a word with a persistent error is counted once per sweep. That costs EBR read power, but a paced sweep needs an interval counter in each of the
 75 sequencer copies, about 2,000 LUT4 in all.
 
 .. list-table::
@@ -1277,12 +1345,12 @@ continuously. That costs EBR read power, but a paced sweep needs an interval cou
      - 1024
      - core 90 MHz
      - read-only
-     - 1024 · 4 / 90 MHz = 46 us
+     - 1024 / 90 MHz = 11.4 us
    * - Return FIFO, 2
      - 512
      - tx 125 MHz
      - read-only
-     - 512 · 4 / 125 MHz = 16 us
+     - 512 / 125 MHz = 4.1 us
    * - Staging ring, NDEV
      - 2048
      - emmc 50 MHz
@@ -1549,6 +1617,16 @@ once for the SDRAM controller. Bits 3 and 4 (rx_a, rx_b) go to the clock monitor
 reset by the board reset only, so a core pulse outlives the reset it causes, and it remembers that
 the core reset was requested until the CORE_RESET event has been accepted.
 
+The lost-device record is the other state on the board reset only. It keeps the value of DEVICE_LOST
+(the stripe engine's lost devices and the devices of a running rebuild) in three copies of
+``lost_keep_ctl`` beside ``reset_ctl``, and it follows that value only while the stripe engine
+reports it valid. The engine's control state clears in the core reset, so the valid flag is low
+during the reset and the record holds. In the first clock after the release the engine loads its
+lost devices from the record and raises the flag, so the record goes on following a value that is
+already equal to it. No DEVICE_LOST event is sent for the loaded devices. A dead device therefore
+stays lost through a core reset, and the devices of a rebuild that the reset stopped count as lost
+in every stripe until the next DEVICE_REPLACE.
+
 No port accepts a transfer while the logic behind it is in reset. The units keep to this as
 follows: a receiver in reset writes nothing into its FIFO, a command reader in reset takes nothing
 from it, a channel port takes no command while its emmc side is not ready or still busy, and the
@@ -1565,7 +1643,8 @@ SDRAM controller raises no ready until its power-up sequence has finished.
      - Resets every core-domain copy: command readers (E = 0, seq_valid = 0, link_up = 0), clock
        monitors (both rx domains held in reset), both return links (their reset is the AND of the tx
        and core resets), directory set buffer, stripe engine contexts, SDRAM controller, registers,
-       counters, log pointers and the flash updater. After release the cache manager clears the
+       counters, log pointers and the flash updater, but not the lost-device record. After release
+       the stripe engine takes its lost devices from the record, and the cache manager clears the
        directory and the lock table before it takes a request.
      - The directory, the lock table and the sequence state are lost. SDRAM contents remain, but
        acknowledged writes not yet flushed to flash are lost, because no directory entry points to
@@ -2199,7 +2278,9 @@ Every unit but the cache manager is above its estimate; the triplication, not th
 size. Out-of-context runs per unit are recorded in ``runs/ooc-*.md`` and, after the unit ports were
 registered, in ``runs/unit-boundaries.md``. There the stripe engine reaches 108.9 MHz against its
 120 MHz target, the link's clk_tx 161.5 to 169.2 MHz against 166 MHz over three seeds, and the
-register block 115.4 to 122.2 MHz against 120 MHz over four; the cache manager was not rerun.
+register block 115.4 to 122.2 MHz against 120 MHz over four; the cache manager was not rerun. After
+its area cut the register block takes 4,135 LUT4 out of context on ``a608104`` and reaches 124.4 to
+130.2 MHz on four seeds (``runs/ooc-regs.md``).
 
 
 Protocol models

@@ -10,6 +10,8 @@ rtl/cache/lock_table_ctl.sv
 rtl/cache/stripe_directory.sv
 rtl/cache/stripe_directory_ctl.sv
 rtl/common/ecc_ram_sdp.sv
+rtl/common/held_copy.sv
+rtl/common/held_reg.sv
 rtl/common/ecc_ram_tdp.sv
 rtl/common/ram_scrub_ctl.sv
 rtl/common/ram_scrub_tmr.sv
@@ -28,6 +30,8 @@ rtl/link/link_clkmon.sv
 rtl/link/link_clkmon_ctl.sv
 rtl/link/link_cmd.sv
 rtl/link/link_cmd_ctl.sv
+rtl/link/link_scrub_ctl.sv
+rtl/link/link_scrub.sv
 rtl/link/link_ram_sdp.sv
 rtl/link/link_rx.sv
 rtl/link/link_rx_ctl.sv
@@ -49,6 +53,7 @@ rtl/top/event_merge.sv
 rtl/top/event_merge_ctl.sv
 rtl/top/hr_core.sv
 rtl/top/hr_io.sv
+rtl/top/lost_keep_ctl.sv
 rtl/top/hr_top.sv
 rtl/top/reset_ctl.sv
 rtl/top/reset_pulse_ctl.sv

@@ -122,39 +122,48 @@ module link_cmd
 
   tmr_vote #(.WIDTH($bits(cmd_state_t))) vote_state (.a(state_a), .b(state_b), .c(state_c), .y(voted));
 
-  // HELD HEADER WORDS
-  // Word 0 is kept as it left the FIFO decode, check bits included. Word 1 keeps arg1, or the
-  // grant address of a WRITE encoded in its place. Each register takes its own corrected value on
-  // every clock it is not loaded, so an upset is gone a clock later and the port fields come
-  // straight from the registers.
-  logic [71:0] head_q;
-  logic [39:0] arg_q;                         // check bits and data bits 31:0, bits 63:32 are zero
+  // HELD HEADER FIELDS
+  // The fields of word 0 and arg1, or the grant address of a WRITE, are held three times and
+  // voted where read, so an upset in one register is outvoted and cleared at the next load.
+  localparam int HEAD_BITS = 48;              // data bits 63:16 of header word 0
+
+  logic [HEAD_BITS-1:0] head;
+  logic [31:0]          arg, arg_next;
+  logic                 arg_take;
+
+  assign arg_take = voted.arg_load || (voted.grant_wait && cm_grant_valid);
+  assign arg_next = voted.arg_load ? fifo_r_data[31:0] : {8'h00, cm_grant_addr};
+
+  held_reg #(.WIDTH(HEAD_BITS)) head_held (
+    .clk(clk_core), .rst_n(rst_core_n), .load({HEAD_BITS{voted.head_load}}), .d(fifo_r_data[63:16]), .q(head)
+  );
+
+  held_reg #(.WIDTH(32)) arg_held (
+    .clk(clk_core), .rst_n(rst_core_n), .load({32{arg_take}}), .d(arg_next), .q(arg)
+  );
+
   logic [15:0] frame_seq;
-  logic [71:0] head_fixed, arg_fixed;
 
-  assign head_fixed = secded_fix(head_q);
-  assign arg_fixed  = secded_fix({arg_q[39:32], 32'h0, arg_q[31:0]});
-
-  always_ff @(posedge clk_core) begin
-    head_q <= voted.head_load ? fifo_r_data : head_fixed;
-    if (voted.arg_load)
-      arg_q <= {fifo_r_data[71:64], fifo_r_data[31:0]};
-    else if (voted.grant_wait && cm_grant_valid)
-      arg_q <= {hr_pkg::secded_check({40'h0, cm_grant_addr}), 8'h00, cm_grant_addr};
-    else
-      arg_q <= {arg_fixed[71:64], arg_fixed[31:0]};
-  end
-
-  assign frame_seq = head_q[31:16];
+  assign frame_seq = head[15:0];
 
   // SEQUENCE COMPARE
   // The seq of the word on the FIFO output is compared once here with the voted E. A frame is
-  // behind E when (E - seq) mod 65536 is 1 to 32768, which is bit 15 of seq - E.
+  // behind E when (E - seq) mod 65536 is 1 to 32768, which is bit 15 of seq - E. The next E is
+  // formed here as well, and the copies only select it.
   logic [15:0] distance;
 
   assign distance = fifo_r_data[31:16] - voted.expected;
 
   // FLAGS TO CONTROL
+  // The return-slot arithmetic stays in the copies, because here it would put a voter, the sums and
+  // the copies' own decisions in one clock.
+  logic [3:0] rd_count, ret_count;
+  logic       ret_pending;
+
+  assign rd_count    = gray_to_binary(voted.rd_gray);
+  assign ret_count   = gray_to_binary(voted.ret_gray);
+  assign ret_pending = voted.event_step != 2'd0 || voted.hdr_commit;
+
   always_comb begin
     in.committed      = rx_wr_gray_sync;
     in.ret_read       = hr_pkg::gray2bin4(ret_rd_sync);
@@ -173,7 +182,9 @@ module link_cmd
     in.fifo_pending   = fifo_r_data[8];
     in.fifo_equal     = distance == 16'd0;
     in.fifo_back      = distance[15];
-    in.frame_seq      = frame_seq;
+    in.expected_load  = (voted.phase == C_DECIDE) ? frame_seq : voted.expected + 16'd1;
+    in.rd_gray_next   = hr_pkg::bin2gray4(rd_count + 4'd1);
+    in.word_next      = voted.word + 7'd1;
     in.fifo_double    = fifo_r_double;
     in.cm_req_ready   = cm_req_ready;
     in.cm_grant_valid = cm_grant_valid;
@@ -194,6 +205,9 @@ module link_cmd
   // A datapath register with a parity bit, loaded from the voted state. It stays unchanged
   // while the tx side holds it, and an upset in it spoils the ACK header CRC.
   ack_bundle_t bundle_q, bundle_next;
+  logic        bundle_load;
+
+  assign bundle_load = ack_sync == voted.bundle_req;
 
   always_comb begin
     bundle_next.ack_seq = voted.expected;
@@ -202,15 +216,16 @@ module link_cmd
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n)          bundle_q <= '0;
-    else if (ctl.bundle_load) bundle_q <= bundle_next;
+    if (!rst_core_n)      bundle_q <= '0;
+    else if (bundle_load) bundle_q <= bundle_next;
 
   // ERROR COUNTS
-  // Edges of the error toggles and the RX FIFO read flags only feed the counters, so these
-  // registers are single. The pulses leave a clock after the event.
+  // Edges of the error toggles, the RX FIFO read flags and the copies' count pulses only feed the
+  // counters, so these registers are single. The pulses leave a clock after the event.
   logic [NTOGGLE-1:0] toggle_last, toggle_edge;
   logic [1:0]         read_pipe;
   logic               count_single, count_double;
+  cmd_count_t         count_q;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
@@ -219,12 +234,14 @@ module link_cmd
       read_pipe    <= '0;
       count_single <= 1'b0;
       count_double <= 1'b0;
+      count_q      <= '0;
     end else begin
       toggle_last  <= toggles_sync;
       toggle_edge  <= toggles_sync ^ toggle_last;
-      read_pipe    <= {read_pipe[0], ctl.fifo_r_en};
+      read_pipe    <= {read_pipe[0], fifo_r_en};
       count_single <= (fifo_r_single && read_pipe[1]) || fifo_scrub_single;
       count_double <= (fifo_r_double && read_pipe[1]) || fifo_scrub_double;
+      count_q      <= ctl.count;
     end
 
   // REGISTER READ DATA
@@ -234,8 +251,8 @@ module link_cmd
     if (reg_resp_valid) resp_word <= hr_pkg::secded_encode({32'h0, reg_resp_rdata});
 
   // RETURN HEADER ENCODE
-  // READ_DATA and REG_DATA reuse the held word 0 and its check bits, with only the type byte and
-  // the flags changed, so those header fields stay covered from the RX FIFO to the return link.
+  // Each source has its own encoder and the select comes last, which keeps the event inputs within
+  // the LUT depth budget. READ_DATA and REG_DATA take the held fields of word 0 with their own type.
   logic [7:0]  header_type;
   logic [31:0] header_arg1;
   logic [71:0] header_word;
@@ -276,8 +293,7 @@ module link_cmd
         case (voted.hdr_src)
           H_EVENT: header_word <= hr_pkg::secded_encode({24'h0, ev_code, 16'h0, 8'h00, T_EVENT});
           H_GAP:   header_word <= hr_pkg::secded_encode({24'h0, EV_SEQ_GAP, 16'h0, 8'h00, T_EVENT});
-          default: header_word <= {head_q[71:64] ^ hr_pkg::secded_check({48'h0, head_q[15:8], head_q[7:0] ^ header_type}),
-                                   head_q[63:16], 8'h00, header_type};
+          default: header_word <= hr_pkg::secded_encode({head, 8'h00, header_type});
         endcase
     end
 
@@ -285,34 +301,37 @@ module link_cmd
   assign hdr_w_addr = voted.hdr_addr;
   assign hdr_w_data = header_word;
 
+  // RAM PORTS
+  // Slot words 2..65 follow the SDRAM pulls, so each word reaches sd_wr_data two clocks later.
+  assign fifo_r_en   = voted.header_read || (voted.moving && sd_wr_pull);
+  assign fifo_r_addr = {rd_count[2:0], voted.word};
+  assign ret_w_en    = voted.phase == C_READ_DATA && rd_valid && voted.clock_last;
+  assign ret_w_addr  = {3'(ret_count + {3'd0, ret_pending}), voted.word[5:0]};
+
   // DATA PATHS
-  assign ret_w_en   = ctl.ret_w_en;
-  assign ret_w_addr = ctl.ret_w_addr;
   assign ret_w_data = rd_data;
   assign sd_wr_data = fifo_r_data;
 
   // PORTS
   assign rx_rd_gray    = voted.rd_gray;
-  assign fifo_r_en     = ctl.fifo_r_en;
-  assign fifo_r_addr   = ctl.fifo_r_addr;
   assign reader_idle   = voted.reader_idle;
   assign ret_wr_gray   = voted.ret_gray;
   assign bundle        = bundle_q;
   assign bundle_req    = voted.bundle_req;
   assign cm_req_valid  = voted.cm_req_valid;
   assign cm_req_op     = voted.cm_req_op;
-  assign cm_req_lba    = head_q[63:32];
+  assign cm_req_lba    = head[47:16];
   assign cm_req_seq    = frame_seq;
   assign cm_move_done  = voted.cm_move_done;
   assign cm_cancel     = voted.cm_cancel;
   assign sd_req_valid  = voted.sd_req_valid;
   assign sd_req_write  = 1'b1;
-  assign sd_req_addr   = arg_q[23:0];
+  assign sd_req_addr   = arg[23:0];
   assign sd_req_bursts = 8'd7;
   assign reg_req_valid = voted.reg_req_valid;
   assign reg_req_write = voted.reg_req_write;
-  assign reg_req_addr  = head_q[47:32];
-  assign reg_req_wdata = arg_q[31:0];
+  assign reg_req_addr  = head[31:16];
+  assign reg_req_wdata = arg;
   assign reg_req_seq   = frame_seq;
   assign ev_ready      = voted.ev_ready;
   assign link_up       = voted.link_up;
@@ -321,8 +340,8 @@ module link_cmd
   assign locked_status = voted.locked_status;
 
   // Scrub results are voted inside the RAM wrapper and join the read counts here.
-  assign count_pulse = {voted.count.clock_loss, toggle_edge, count_double, count_single,
-                        voted.count.cancel, voted.count.gap, voted.count.header_bad, voted.count.ahead,
-                        voted.count.replay, voted.count.down, voted.count.frame};
+  assign count_pulse = {count_q.clock_loss, toggle_edge, count_double, count_single,
+                        count_q.cancel, count_q.gap, count_q.header_bad, count_q.ahead,
+                        count_q.replay, count_q.down, count_q.frame};
 
 endmodule

@@ -31,6 +31,27 @@ package link_pkg;
     return c;
   endfunction
 
+  // 4-BIT COUNTS
+  // Written as bit logic, because these sums sit between two voters, where a carry chain keeps
+  // synthesis from flattening the test into a few LUT levels. The Gray decode is written with
+  // every bit as its own XOR, which synthesis otherwise keeps as a chain of three.
+  function automatic logic [3:0] gray_to_binary(input logic [3:0] g);
+    logic [3:0] b;
+    for (int i = 0; i < 4; i++) b[i] = ^(g >> i);
+    return b;
+  endfunction
+
+  function automatic logic [3:0] add4(input logic [3:0] a, input logic [3:0] b, input logic carry_in);
+    logic [3:0] sum;
+    logic       carry;
+    carry = carry_in;
+    for (int i = 0; i < 4; i++) begin
+      sum[i] = a[i] ^ b[i] ^ carry;
+      carry  = (a[i] & b[i]) | (carry & (a[i] ^ b[i]));
+    end
+    return sum;
+  endfunction
+
   // Check bits contributed by one byte at byte position pos of a 64-bit word.
   function automatic logic [7:0] secded_byte_check(input logic [7:0] data, input logic [2:0] pos);
     logic [7:0] c;
@@ -68,18 +89,6 @@ package link_pkg;
     return |(low_hit & (16'd1 << value[7:4]));
   endfunction
 
-  // SECDED SCRUB
-  // Correction of a held word back into its own register. Every flip is an exact syndrome compare,
-  // because the check-bit test of the shared decode counts ones and maps to a carry chain.
-  function automatic logic [71:0] secded_fix(input logic [71:0] w);
-    logic [7:0] syndrome;
-    logic [71:0] flip;
-    syndrome = hr_pkg::secded_syndrome(w);
-    for (int k = 0; k < 64; k++) flip[k] = syndrome == hr_pkg::H_COL[k];
-    for (int j = 0; j < 8; j++) flip[64 + j] = syndrome == 8'(1 << j);
-    return w ^ flip;
-  endfunction
-
   // RX CONTROL
   typedef enum logic [1:0] {RX_HUNT, RX_HEADER, RX_PAYLOAD, RX_PCRC} rx_phase_t;
 
@@ -102,7 +111,6 @@ package link_pkg;
     logic       crc32_step;
     logic       pcrc_shift;
     logic       w_pending;       // word completed last clock, written now
-    logic       w_half;
     logic [6:0] w_index;
   } rx_state_t;
 
@@ -115,6 +123,11 @@ package link_pkg;
     logic       hcrc_ok;
     logic       pcrc_ok;
     logic [3:0] rd_count;
+    logic [8:0] count_next;        // formed from the voted state
+    logic [5:0] train_next;
+    logic       train_full;
+    logic [3:0] wr_gray_next;
+    logic       slot_free;
   } rx_in_t;
 
   // Outputs that are plain state bits are voted from the copies' registers by the parent.
@@ -188,6 +201,12 @@ package link_pkg;
     logic        bundle_req;       // synchronized core toggle
     logic        bundle_differs;   // core bundle differs from the one held here
     logic        frame_payload;    // loaded header is READ_DATA
+    logic [8:0]  count_next;       // counts one step on, formed from the voted state
+    logic [3:0]  pick_ahead;
+    logic [7:0]  timer_next;       // wraps to zero at the repeat
+    logic        timer_end;
+    logic [5:0]  read_word_next;
+    logic [3:0]  rd_gray_next;
   } tx_in_t;
 
   // Outputs that are plain state bits are voted from the copies' registers by the parent.
@@ -269,7 +288,6 @@ package link_pkg;
     logic         reg_req_write;
     logic         ev_ready;
     logic         locked_status;
-    cmd_count_t   count;
   } cmd_state_t;
 
   typedef struct packed {
@@ -283,7 +301,9 @@ package link_pkg;
     logic         fifo_equal;        // its seq equals E
     logic         fifo_back;         // its seq is behind E
     logic         fifo_double;
-    logic [15:0]  frame_seq;         // decoded from the held header word
+    logic [15:0]  expected_load;     // seq of the held header at C_DECIDE, else E + 1
+    logic [3:0]   rd_gray_next;
+    logic [6:0]   word_next;
     logic         cm_req_ready;
     logic         cm_grant_valid;
     logic         cm_done_valid;
@@ -299,13 +319,10 @@ package link_pkg;
     logic         rd_status;
   } cmd_in_t;
 
-  // Outputs that are plain state bits are voted from the copies' registers by the parent.
+  // Count pulses leave through the output voter and a register of the parent. The RAM ports and
+  // the other outputs that follow from the state alone are formed by the parent from the voted state.
   typedef struct packed {
-    logic         fifo_r_en;
-    logic [9:0]   fifo_r_addr;
-    logic         ret_w_en;
-    logic [8:0]   ret_w_addr;
-    logic         bundle_load;       // reload the ACK bundle this clock
+    cmd_count_t   count;             // count pulses, registered once by the parent
   } cmd_out_t;
 
 endpackage

@@ -33,15 +33,15 @@ module link_tx
   tx_out_t   out_a, out_b, out_c, ctl;
   tx_in_t    in;
 
-  link_tx_ctl #(.REPEAT_CLOCKS(REPEAT_CLOCKS)) copy_a (
+  link_tx_ctl copy_a (
     .clk(clk_tx), .rst_n(rst_tx_n), .state_other0(state_b), .state_other1(state_c), .state_q(state_a),
     .in, .out(out_a)
   );
-  link_tx_ctl #(.REPEAT_CLOCKS(REPEAT_CLOCKS)) copy_b (
+  link_tx_ctl copy_b (
     .clk(clk_tx), .rst_n(rst_tx_n), .state_other0(state_a), .state_other1(state_c), .state_q(state_b),
     .in, .out(out_b)
   );
-  link_tx_ctl #(.REPEAT_CLOCKS(REPEAT_CLOCKS)) copy_c (
+  link_tx_ctl copy_c (
     .clk(clk_tx), .rst_n(rst_tx_n), .state_other0(state_a), .state_other1(state_b), .state_q(state_c),
     .in, .out(out_c)
   );
@@ -298,11 +298,18 @@ module link_tx
     end
 
   // FLAGS TO CONTROL
+  // Counts are stepped once here from the voted state, and the copies only select the result.
   always_comb begin
     in.committed      = committed_sync;
     in.bundle_req     = req_sync;
     in.bundle_differs = bundle != bundle_held;
     in.frame_payload  = header_fixed0[7:0] == T_READ_DATA;
+    in.count_next     = voted.count + 9'd1;
+    in.pick_ahead     = voted.count[3:0] + 4'd2;
+    in.timer_end      = voted.timer == 8'(REPEAT_CLOCKS - 1);
+    in.timer_next     = in.timer_end ? 8'd0 : voted.timer + 8'd1;
+    in.read_word_next = voted.read_word + 6'd1;
+    in.rd_gray_next   = hr_pkg::bin2gray4(add4(gray_to_binary(voted.rd_gray), 4'd0, 1'b1));
   end
 
   // The error toggles only feed the counts, so they are single registers.

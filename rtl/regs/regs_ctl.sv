@@ -1,7 +1,6 @@
-// One copy of the register block control: settings, arbiter, event queues, log pointers, counter sequencer.
+// One copy of the register block control: arbiter, setting strobes, event and log pointers, counter sequencer.
 (* keep_hierarchy *)
 module regs_ctl #(
-  parameter int NDEV      = 10,
   parameter int NCOUNTERS = 32,
   parameter int SW        = 1
 ) (
@@ -13,13 +12,12 @@ module regs_ctl #(
 
   // LINK REQUESTS
   input  logic [1:0]        req_valid,
-  input  logic              req_write,         // request taken in the cycle before
+  input  logic              req_write,         // captured request, held until the next take
   input  logic [9:0]        req_word,          // valid, page, word number of its address
-  input  logic [31:0]       req_wdata,
+  input  logic [4:0]        req_wdata,         // DOMAIN_RESET bits of the captured write
   output logic [1:0]        req_ready,
   output logic              req_executing,     // the captured request is decoded now
   output logic [1:0]        resp_valid,
-  output logic [9:0]        resp_word,
   output logic              resp_counter,      // answer from the counter sum
   output logic              resp_log,          // answer from the captured log field
 
@@ -50,20 +48,19 @@ module regs_ctl #(
   output logic [5:0]        count_scan_next,
   output logic              count_fresh,       // the word summed now is replaced, not added to
 
-  // SETTINGS
-  output logic              flush_enable,
-  output logic              scrub_enable,
-  output logic [15:0]       age_limit_ms,
-  output logic [3:0]        retry_limit,
-  output logic [NDEV-1:0]   device_replace,
+  // SETTINGS, written from the captured request data
+  output logic              write_control,
+  output logic              write_age_limit,
+  output logic              write_retry_limit,
+  output logic              write_device,
+  output logic              write_rebuild_end,
+  output logic              write_cfg_addr,
+  output logic              write_cfg_op,
   output logic              rebuild_request,   // pulse of a DEVICE_REPLACE write
-  output logic [24:0]       rebuild_end,
   input  logic              rebuild_running,
   output logic [4:0]        domain_reset,
   input  logic              cfg_busy,
-  output logic              cfg_start,
-  output logic [2:0]        cfg_op,
-  output logic [23:0]       cfg_addr
+  output logic              cfg_start
 );
 
   localparam int NWORDS = NCOUNTERS / 2;
@@ -83,13 +80,9 @@ module regs_ctl #(
   localparam logic [9:0] WORD_CFG_ADDR     = {1'b1, 2'd2, 7'd1};
 
   typedef struct packed {
-    logic              flush_enable;
-    logic              scrub_enable;
-    logic [15:0]       age_limit_ms;
-    logic [3:0]        retry_limit;
-    logic [NDEV-1:0]   device_replace;
+    logic [6:0]        write;              // setting strobes: CONTROL, AGE_LIMIT, RETRY_LIMIT, DEVICE_REPLACE,
+                                           // REBUILD_END, CFG_ADDR, CFG_CMD
     logic              rebuild_request;
-    logic [24:0]       rebuild_end;
     logic              last_link;          // round-robin priority
     logic [1:0]        req_ready;
     logic              executing;          // the request taken in the cycle before is decoded
@@ -98,8 +91,6 @@ module regs_ctl #(
     logic              event_ready;
     logic [1:0]        ev_valid;           // output word holds the oldest event
     logic [1:0]        ev_settled;         // the oldest slot was on the read register for a cycle
-    logic              busy_read;
-    logic [9:0]        busy_word;
     logic              busy_counter;       // a counter read waits for its capture
     logic              busy_log;           // a log read waits for the RAM
     logic              count_armed;        // the counter word was captured after the request
@@ -108,8 +99,6 @@ module regs_ctl #(
     logic [8:0]        log_head, log_tail;
     logic              log_full;
     logic              log_overflow;
-    logic [2:0]        cfg_op;
-    logic [23:0]       cfg_addr;
     logic              cfg_start;
     logic [4:0]        domain_reset;       // one-cycle request per domain
     logic              count_phase;
@@ -148,12 +137,15 @@ module regs_ctl #(
 
   always_comb begin
     next              = state_vote;
-    next.cfg_start    = 1'b0;
     next.domain_reset = 5'b0;
-    next.rebuild_request = 1'b0;
+    // The rebuild request and the flash start follow their setting strobe, so the held DEVICE_REPLACE
+    // mask and CFG_CMD operation are loaded when they are seen.
+    next.rebuild_request = state_vote.write[3];
+    next.cfg_start       = state_vote.write[6];
     next.req_ready    = 2'b00;
     next.resp_valid   = 2'b00;
     next.event_ready  = 1'b0;
+    next.write        = 7'b0;
     ev_push           = 2'b00;
     log_push          = 1'b0;
     log_read          = state_vote.log_step == 2'd1;
@@ -168,7 +160,7 @@ module regs_ctl #(
       ev_read_slot[l] = state_vote.ev_tail[l][1:0];
       ev_push_slot[l] = state_vote.ev_head[l][1:0];
       next.ev_settled[l] = !state_vote.ev_valid[l] && state_vote.ev_head[l] != state_vote.ev_tail[l];
-      ev_load[l]         = next.ev_settled[l] && state_vote.ev_settled[l];
+      ev_load[l]         = next.ev_settled[l] && state_vote.ev_settled[l] && state_vote.count_phase != l[0];
       if (ev_load[l]) next.ev_valid[l] = 1'b1;
       if (state_vote.ev_valid[l] && ev_ready[l]) begin
         next.ev_valid[l] = 1'b0;
@@ -218,10 +210,10 @@ module regs_ctl #(
     // A counter is answered from the write that follows a capture of its word made after the request,
     // so the value holds every increment up to that capture.
     if (busy_counter) begin
-      if (!state_vote.count_phase && state_vote.count_scan == state_vote.busy_word[6:1])
+      if (!state_vote.count_phase && state_vote.count_scan == req_word[6:1])
         next.count_armed = 1'b1;
       answered = state_vote.count_phase && state_vote.count_armed
-                 && state_vote.count_scan != state_vote.busy_word[6:1];
+                 && state_vote.count_scan != req_word[6:1];
     end else if (busy_log) begin
       // The read is decided a cycle ahead, so the RAM enable comes straight from voted state. The
       // read port belongs to the counters in phase 0, so the log is read in phase 1.
@@ -229,7 +221,7 @@ module regs_ctl #(
         2'd0: if (!state_vote.count_phase) next.log_step = 2'd1;
         2'd1: begin
           next.log_step = 2'd2;
-          if (state_vote.busy_word == WORD_LOG_POP && !log_empty) begin
+          if (req_word == WORD_LOG_POP && !log_empty) begin
             next.log_tail = state_vote.log_tail + 9'd1;
             next.log_full = 1'b0;
           end
@@ -243,27 +235,16 @@ module regs_ctl #(
       endcase
     end else if (busy_any && !state_vote.executing) begin
       answered = 1'b1;
-      if (!state_vote.busy_read)
-        case (state_vote.busy_word)
-          WORD_CONTROL: begin
-            next.flush_enable = req_wdata[0];
-            next.scrub_enable = req_wdata[1];
-          end
-          WORD_AGE_LIMIT:    next.age_limit_ms   = req_wdata[15:0];
-          WORD_RETRY_LIMIT:  next.retry_limit    = req_wdata[3:0];
-          WORD_DEVICE: begin
-            next.device_replace  = req_wdata[NDEV-1:0];
-            next.rebuild_request = 1'b1;
-          end
-          WORD_REBUILD_END:
-            if (!rebuild_running) next.rebuild_end = req_wdata[24:0];
-          WORD_DOMAIN_RESET: next.domain_reset   = req_wdata[4:0];
-          WORD_CFG_ADDR:     next.cfg_addr       = req_wdata[23:0];
-          WORD_CFG_CMD:
-            if (!cfg_busy) begin
-              next.cfg_op    = req_wdata[2:0];
-              next.cfg_start = 1'b1;
-            end
+      if (req_write)
+        case (req_word)
+          WORD_CONTROL:      next.write[0]     = 1'b1;
+          WORD_AGE_LIMIT:    next.write[1]     = 1'b1;
+          WORD_RETRY_LIMIT:  next.write[2]     = 1'b1;
+          WORD_DEVICE:       next.write[3]     = 1'b1;
+          WORD_REBUILD_END:  next.write[4]     = !rebuild_running;
+          WORD_DOMAIN_RESET: next.domain_reset = req_wdata[4:0];
+          WORD_CFG_ADDR:     next.write[5]     = 1'b1;
+          WORD_CFG_CMD:      next.write[6]     = !cfg_busy;
           default: ;
         endcase
     end
@@ -291,12 +272,10 @@ module regs_ctl #(
       next.last_link = taken[1];
     end
 
-    // The word and the answer kind are stored first, and a write is made from the stored word in the
-    // next cycle, while the captured write data stays until the next take.
+    // The answer kind is decoded first, and a write is made in the next cycle. The captured request
+    // is read for both, because it stays until the next take, which comes only after the answer.
     if (state_vote.executing) begin
       next.executing    = 1'b0;
-      next.busy_read    = !req_write;
-      next.busy_word    = req_word;
       next.busy_counter = !req_write && req_word[9:7] == 3'b111 && 32'(req_word[6:0]) < NCOUNTERS;
       next.busy_log     = !req_write && req_word[9:2] == WORD_LOG_POP[9:2] && req_word[1:0] != 2'd0;
     end
@@ -307,7 +286,6 @@ module regs_ctl #(
   assign event_ready    = state_vote.event_ready;
   assign ev_valid       = state_vote.ev_valid;
   assign req_executing  = state_vote.executing;
-  assign resp_word      = state_vote.busy_word;
   assign resp_counter   = state_vote.busy_counter;
   assign resp_log       = state_vote.busy_log;
   assign log_head       = state_vote.log_head;
@@ -318,25 +296,20 @@ module regs_ctl #(
   assign count_scan     = state_vote.count_scan;
   assign count_scan_next = next.count_scan;
   assign count_fresh    = state_vote.count_fresh;
-  assign flush_enable   = state_vote.flush_enable;
-  assign scrub_enable   = state_vote.scrub_enable;
-  assign age_limit_ms   = state_vote.age_limit_ms;
-  assign retry_limit    = state_vote.retry_limit;
-  assign device_replace = state_vote.device_replace;
+  assign write_control     = state_vote.write[0];
+  assign write_age_limit   = state_vote.write[1];
+  assign write_retry_limit = state_vote.write[2];
+  assign write_device      = state_vote.write[3];
+  assign write_rebuild_end = state_vote.write[4];
+  assign write_cfg_addr    = state_vote.write[5];
+  assign write_cfg_op      = state_vote.write[6];
   assign rebuild_request = state_vote.rebuild_request;
-  assign rebuild_end    = state_vote.rebuild_end;
   assign cfg_start      = state_vote.cfg_start;
   assign domain_reset   = state_vote.domain_reset;
-  assign cfg_op         = state_vote.cfg_op;
-  assign cfg_addr       = state_vote.cfg_addr;
 
   state_t reset_state;
   always_comb begin
     reset_state                = '0;
-    reset_state.flush_enable   = 1'b1;
-    reset_state.scrub_enable   = 1'b1;
-    reset_state.age_limit_ms   = 16'd100;
-    reset_state.retry_limit    = 4'd3;
     reset_state.count_clearing = 1'b1;
     reset_state.count_fresh    = 1'b1;
   end

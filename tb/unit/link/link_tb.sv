@@ -620,13 +620,16 @@ module link_tb;
 
     // HELD HEADER UPSET while the request waits
     begin : head_upset
-      logic [71:0] head_before;
-      head_before = dut.cmd.head_q;
-      force dut.cmd.head_q[40] = !head_before[40];
+      logic [47:0] head_before;
+      head_before = dut.cmd.head_held.reg_a.value;
+      force dut.cmd.head_held.reg_a.value[24] = !head_before[24];
       @(posedge clk_core); #100;
-      release dut.cmd.head_q[40];
+      check(cm_req_lba == 32'd1200 && cm_req_seq == 16'h0110, "held header upset in one register is outvoted");
+      release dut.cmd.head_held.reg_a.value[24];
+      force dut.cmd.arg_held.reg_b.value[3] = !dut.cmd.arg_held.reg_b.value[3];
       @(posedge clk_core); #100;
-      check(dut.cmd.head_q == head_before && cm_req_lba == 32'd1200, "held header word corrects an upset a clock later");
+      check(dut.cmd.arg == dut.cmd.arg_held.reg_a.value, "held argument upset in one register is outvoted");
+      release dut.cmd.arg_held.reg_b.value[3];
     end
     rx_clock_on = 0;
     #1900ns;
@@ -860,13 +863,48 @@ module link_tb;
       check(seen, $sformatf("event offered %0d clocks after a core reset is sent", delay + 1));
     end
 
+    // SCRUB SWEEPS: an upset word in either FIFO is found by the sweep with the port idle
+    begin : scrub_sweeps
+      int          single_before, double_before;
+      logic [71:0] saved;
+
+      saved         = dut.fifo.ram.mem[996];
+      single_before = counts[7];
+      double_before = counts[8];
+      dut.fifo.ram.mem[996] = saved ^ (72'h1 << 20);
+      #100us;
+      check(counts[7] > single_before && counts[8] == double_before, "RX FIFO sweep counts a single error");
+      single_before = counts[7];
+      dut.fifo.ram.mem[996] = saved ^ (72'h3 << 20);
+      #100us;
+      check(counts[8] > double_before && counts[7] == single_before, "RX FIFO sweep counts a double error");
+      dut.fifo.ram.mem[996] = saved;
+      #20us;
+      single_before = counts[7];
+      double_before = counts[8];
+      #100us;
+      check(counts[7] == single_before && counts[8] == double_before, "RX FIFO sweep quiet after the word is restored");
+
+      saved         = dut.tx.ram.mem[300];
+      single_before = counts[12];
+      double_before = counts[13];
+      dut.tx.ram.mem[300] = saved ^ (72'h1 << 66);
+      #100us;
+      check(counts[12] > single_before && counts[13] == double_before, "return FIFO sweep counts a single error");
+      single_before = counts[12];
+      dut.tx.ram.mem[300] = saved ^ (72'h5 << 40);
+      #100us;
+      check(counts[13] > double_before && counts[12] == single_before, "return FIFO sweep counts a double error");
+      dut.tx.ram.mem[300] = saved;
+    end
+
     $display("link_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "link_tb failed");
     $finish;
   end
 
   initial begin
-    #2ms;
+    #3ms;
     $display("link_tb: timeout");
     $display("link_tb: %0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "link_tb timeout");

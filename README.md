@@ -127,7 +127,7 @@ run, coverage) each name their own commit below.
 | Clock loss during a READ from flash drained within the specification's 15.6 us | read_clock_loss: rx reset 2.08 us after the clock stops (491 us before the change), the READ answered after SYNC, link B reading and writing meanwhile; link unit testbench, READ granted before the loss and at the cancel (`runs/reader-directory-emmc.md`) |
 | A replaced device that never completes identification ends its rebuild | rebuild_no_identify: given up after four attempts, DEVICE_LOST and REBUILD_DONE with bit 31 on both links 3.58 ms after DEVICE_REPLACE, its sectors solved afterwards; eMMC unit testbench, identification given up (`runs/reader-directory-emmc.md`) |
 | Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py` on `5df8f02`: PASS, 183 copies, 10,839 voted state bits; it fails on a planted half voter |
-| Held registers (three plain registers voted where read) each kept as three flip-flops, holding one value from the reset on, and voted | `make tmr-check` on `5df8f02`: PASS, 43 voted triplets, 1,810 bits in 5,241 flip-flops, each bit three flip-flops or constant, each flip-flop with a reset and the three with one value after it, and a single flip masked; 11 named sites must be present. Its self-test fails on a register left out of a vote term, one read past the vote, two merged by synthesis and one without a reset. Its first run found two sites where synthesis had merged registers, both fixed (`runs/upset-sites.md`) |
+| Held registers (three plain registers voted where read) each kept as three flip-flops, holding one value from the reset on, and voted | `make tmr-check` on `7ebe6e2`: PASS, 43 `held_reg` instances, 1,844 bits in 5,532 flip-flops, each bit one flip-flop in each of three `held_copy` modules with one input, one reset and one reset value, and a single flip masked; 11 named sites must be present. Its self-test fails on a register left out of a vote term, one read past the vote, copies flattened and merged by synthesis, one without a reset, one fed the complement, one with another reset value and a triplet written by hand (`runs/held-registers.md`) |
 | Datapath registers whose upset could reach flash or the registers with good check bits are voted | SDRAM request address and burst count, ring write enable and address, ring read address and lost-sector report in the stripe engine, captured request in the register block: stripe engine upset cases 1 to 6 and the register block's captured-request case pass; the stripe engine cases fail on the RTL before the vote and the register case with its voter removed (`runs/upset-sites.md`) |
 | CONTROL flush and scrub enables | cache unit case_flush_disabled, SDRAM unit scrub pause; flush_disabled: flash untouched for 3 ms with flush_enable 0, host FLUSH served, the full slot written on re-enable; scrub_disabled: no SDRAM read for 500 us with scrub_enable 0, resumed at the next burst |
 | Counters: one chunks-written counter per channel, coincident events of several sources each counted | register unit testbench (coincident counters), flush_disabled and seq_full_stripes: chunks written per channel match the devices (seq_full_stripes on `8a1b726`) |
@@ -156,19 +156,20 @@ run, coverage) each name their own commit below.
 | Timing of clk_core at 90 MHz | Missed. Run 16 (`a52d946`, before the rebuild, committed floorplan, four seeds): 81.2, 77.4, 82.9 and 81.7 MHz. The best figure so far is 86.91 MHz (run 14a, seed 2, on `a37800e`). Four attempts on the floorplan are recorded with their causes (runs 13, 14b, 15 and 18). The misses of run 16 were drifted datapath and unit-boundary handshakes across copy regions, which attempt 4 (the cache manager's datapath held above the stripe engine's box, registered reset pulses) addresses, but no netlist after the rebuild has routed, so it has no timing figure (`flow/endpoints.py`, `runs/pnr-whole.md`, runs 12 to 19). |
 | The current RTL places and routes | Missed. The rebuild raised the packed logic from 83% to 89% (`53e8d4a`), and the reader fixes, the held-register reset form, two flush records and the stripe engine's port register to 93% (`5df8f02`). Runs 17 to 19 placed the netlists of `53e8d4a` and `e92586a` on most seeds, but router1 still had 40,000 to 60,000 arcs to route after about 7,600 s when run 19 was stopped, where the netlist of run 16 routed in 1,229 to 1,470 s, and one seed of each of runs 18 and 19 stalled in the static placer's strict legalisation. On the netlist of `5df8f02` the pre-place fill check stops `make pnr` before placement, because the two flush records fill the cache manager's bands to 87 to 89% against 85% (the stripe engine's strips reach 83 to 85%), so the floorplan needs room for them before this netlist can be placed. Run 16 (`a52d946`) is the last netlist that routed, and the bitstream of its seed 1 packs with ecppack. |
 | Four seeds reported on the committed flow | Run 16 routed all four seeds of `a52d946` on the committed flow with no allow-fail or allow-unconstrained option; none meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. No seed of a later netlist has routed (runs 17 to 19). |
-| Out-of-context timing of each unit a third faster than its clock | After the port registers (`runs/unit-boundaries.md`): met by the link's clk_core (126.7 to 133.6 / 120) and SDRAM (140.3 / 120); the register block meets 120 on two of four seeds (115.4 to 122.2); the stripe engine meets 120 on one of three seeds (120.70, 114.30 and 113.34 / 120 on `5b257d3`, from 104.91 on `a37800e` before the accumulator read register; the misses are control copy paths through a neighbour's vote, mostly routing, `runs/ooc-parity.md`), missed by the link's clk_tx on one of three seeds (161.5 to 169.2 / 166) and rx (155.2 to 162.3 / 166). The other units were not rerun after the depth cuts. |
+| Out-of-context timing of each unit a third faster than its clock | After the port registers (`runs/unit-boundaries.md`): met by the link's clk_core (121.8 to 123.8 / 120 on `c927e7d`, `runs/ooc-link.md`) and SDRAM (140.3 / 120); the register block meets 120 on all four seeds (124.4 to 130.2 on `a608104`, `runs/ooc-regs.md`); the stripe engine meets 120 on one of three seeds (120.70, 114.30 and 113.34 / 120 on `5b257d3`, from 104.91 on `a37800e` before the accumulator read register; the misses are control copy paths through a neighbour's vote, mostly routing, `runs/ooc-parity.md`), missed by the link's clk_tx on one of three seeds (164.2 to 169.5 / 166) and rx on two (158.0 to 170.9 / 166) on `c927e7d`. The other units were not rerun after the depth cuts. |
 | LUT estimates of the requirements | Over in every unit but the cache manager; see the unit table of `make synth` (`build/synth/units.txt`). |
-| Every core-clock register within 8 LUT levels | Missed on `5df8f02`: 89 endpoints at 9 levels (known miss). 81 of them are the inverted registers of held registers, whose input is the complement of the next value and takes a LUT more than the true and reset registers, and 8 are cache manager record and set buffer registers deepened by the two flush records. The stripe engine alone passed on `5b257d3`: 56,255 endpoints, none over 8 levels (12 at 9 in the stripe engine before). The margin is thin: 210 stripe engine endpoints sit at exactly 8, 182 of them in the control copies, and eight syntheses were needed because the endpoints over the limit moved with each one (`runs/ooc-parity.md`). |
+| Every core-clock register within 8 LUT levels | Missed on `7ebe6e2`: 13 of 62,162 endpoints at 9 levels (known miss), all in the stripe engine's control copy A (phase, step and chunk bits), whose copies B and C map the same RTL within 8. On `b9dd22d` 89 were at 9: 81 inverted registers of held registers and 8 cache manager record and set buffer registers, all now within 8 (`runs/held-registers.md`). The margin in the stripe engine is thin: 182 of its control copy registers sat at exactly 8 on `5b257d3`, and the endpoints over the limit move with each synthesis (`runs/ooc-parity.md`). |
 | 160 MB/s sustained | Missed, as the runs did not reach a whole simulated second on the final RTL. `make rates` cases rate_sequential and rate_aliasing on the RTL of `9f65674` were cut by their wall-clock limit at 870 ms: 160.0 MB/s acknowledged and 160.0 MB/s of data flushed, 8 dirty slots at the end, no write acknowledged late, 2,117 stripes checked on flash. On `a04f521` both ran the whole second at 160.0 MB/s flushed (121.9 MB/s on `c27643b`, one flush on the engine) but nine writes at 1.0 ms were acknowledged up to 113.6 us late, which the spacing of full flushes has since removed. The stall cases were not rerun on the RTL with two flushes (`runs/rates.md`, design review row 8). |
 | Fallback to the golden image on the device | The boot addresses and the jump table are checked in the bitstreams, but the ECP5 behaviour they rely on (multi-boot BOOTADDR, jump table read at 0xFFFF00 after a failed configuration) is assumed from Project Trellis; the vendor's sysCONFIG guide was not read and nothing has run on hardware. A line from the payload processor to PROGRAMN is assumed on the board. |
 | Counter saturation at 0xFFFFFFFF | Not simulated (2^32 pulses); the register unit testbench prints it as NOT RUN |
 
 ### Known issues
 
-- rebuild_read_ahead, written on `53e8d4a` to make a rebuild stripe wait for a READ's or a write's
-  lock, no longer reaches that scenario on the merged RTL: its polls of REBUILD_PROGRESS see 3 of the
-  10 rebuilt stripes, against the 5 it asks for. No data check fails, the cause is not traced, and the
-  case is a known miss (`runs/tb-short.md`).
+- rebuild_read_ahead reaches a rebuild stripe waiting for a READ's lock only at the first steps of
+  its rebuild (2 refused rebuild locks on `4a6b919`). With two commands on the stripe engine a READ
+  of the next stripe finishes right behind the rebuild stripe, so the case fills the engine's second
+  context with a READ from link B. At later steps link A is still busy with the READs of the
+  previous step and the rebuild takes each lock first.
 - The upset campaign last ran on `cf37618`. The two flush records (whose stored keep bitmaps are new
   held registers), the stripe engine's port register and the reader, directory and identification
   changes were merged after it and have not been through the campaign.
@@ -179,18 +180,20 @@ run, coverage) each name their own commit below.
   stripe is planted to ignore a refused lock, because its rebuild never meets a stripe on the engine
   (`runs/two-flushes.md`). A rebuild against two flushes on the engine is not tested.
 - The cache manager offers a third engine command only after the oldest result, so the stripe
-  engine's wait for a ring half that a device still writes is never exercised, and planted fault F06
-  stays undetected.
+  engine's wait for a ring half that a device still writes is never exercised. The bench counts the
+  loader's clocks in that wait and fails any chunk request into a half still held, and the count was
+  0 in every short case (`runs/device-loss.md`). Planted fault F06, which breaks only that wait, is
+  therefore marked equivalent, and F10 was drawn in its place.
 - The I/O budget passes on all four seeds of run 16 (`runs/io-budget.md`). The link receive
   margin (0.21 ns setup, 0.22 ns hold) rests on the assumed primary clock insertion of 1.0 to 2.5 ns
   and an assumed DELAYG tap of 20 to 30 ps, and fails if the tap spread is wider than about ±31%.
   Neither figure has a vendor table or a measurement behind it.
-- The logic-depth check fails on 59 core-clock registers at 9 LUT levels on `79944a8` (89 on
-  `b9dd22d`, a known miss). Most are the inverted registers of held registers, whose complemented
-  input costs a LUT more than the true and reset registers get, so the form that keeps the three registers apart without a reset difference
-  needs another shape (for example a reset net of its own for the third register). The stripe engine
-  passed alone on `5b257d3`, with 182 registers of its control copies at exactly 8 levels; their
-  voted state is a kept net, without which synthesis put 12 to 31 of them at 9.
+- The logic-depth check fails on 13 core-clock registers at 9 LUT levels (a known miss): phase, step
+  and chunk bits of the stripe engine's control copy A, whose copies B and C map the same RTL within 8
+  levels. The copy's mapping moves with changes elsewhere in the netlist, and its phase logic has no
+  margin (182 registers of the control copies sat at exactly 8 levels on `5b257d3`). Every held
+  register and every cache manager register is within 8 levels since the held registers became
+  `held_reg` instances (`runs/held-registers.md`).
 - The cache manager misses 120 MHz out of context on every seed. The directory and lock table RAM
   reads now pass a register before their syndrome, and the scrub's write-back request no longer
   waits on the owner's enable, which removed those classes of failing endpoints. The three seeds give
@@ -223,9 +226,21 @@ run, coverage) each name their own commit below.
   packs to 93% of the device (run 16: 83%). The stripe engine grew from 12,900 to 16,365 LUT4 with the
   rebuild and its port register, and the cache manager from 11,213 to 13,396 with the two flush
   records, and every unit but the cache manager is above the requirements' LUT estimate. Routing the
-  current RTL needs less logic, most likely in the stripe engine, the eMMC channels (23,886 LUT4
-  against 14,000) and the links (10,986 against 4,400), and a floorplan with room for the cache
-  manager's copies.
+  current RTL needs less logic, most likely in the stripe engine, the eMMC channels (21,822 LUT4
+  on `1fbd94d` against 14,000) and the links (9,476 against 4,400 on `c927e7d`, from 10,986), and a floorplan with room for
+  the cache manager's copies.
+- The eMMC channel is 2,179 LUT4 out of context on `1fbd94d`, 8.2% below main at `b9dd22d` and well
+  above the 1,650 we aimed for. The cut (`runs/ooc-emmc.md`, second pass) came from the sequence
+  register doubling as the command select, one slow-mode step strobe, a table for the SECDED
+  correctable flag (shared by every decoder in the design), the scrub sequencer's address step and
+  the port's event decode. About 300 LUT4 of each bus-control copy are next-state logic whose
+  counters, phases and result share their conditions, so no engine alone is worth more than about
+  60 LUT4, and only a new sequencer would reach the aim. The whole design synthesizes to 72,939
+  LUT4 (87.2%) on `1fbd94d`.
+- The link's control copies select counts that the link steps once from its voted state (E, FIFO
+  words and counts, byte and timer counts). A register upset in a copy is outvoted as before, but a
+  fault in that single logic would reach all three copies, as with the sequence compare that the
+  link already formed once (`runs/ooc-link.md`).
 - The cache manager's datapath area can stall the static placer's strict legalisation (one seed of
   four in run 18, one of four in run 19), and a seed that stalls is stopped by the per-seed wall-clock
   limit of `make pnr` (`PNR_LIMIT_S`, 6 hours by default). An area must be a single rectangle: a
@@ -241,6 +256,11 @@ run, coverage) each name their own commit below.
   first clock after a release is checked for writes in flight on both links, not for a transfer
   offered at each of the domain's ports in that clock. The unit testbenches cover that for the
   register block and for events after a core reset.
+- The register block takes 4,162 LUT4 in `make synth` on `a608104` (5,681 on `b9dd22d`) against the
+  requirements' 2,000 for registers, logs, counters and the flash updater. The area cut aimed for 40%
+  and reached 27%. Most of the rest is the 70 counters, whose pending counts and 35-way snapshot select
+  take about 1,170 LUT4, the log RAM decoder and scrub, and the three control copies. The unit table
+  does not count the 24 distributed RAMs of the event queues as LUT4 (`runs/ooc-regs.md`).
 - Some datapath registers are single and protected only by what reads them (the specification lists
   them). The five sites whose upset could reach flash or the registers with good check bits (the
   stripe engine's SDRAM request address and burst count, its ring write enable and address, its ring
@@ -255,9 +275,6 @@ run, coverage) each name their own commit below.
 - Counter 49 is checked by one campaign case (a corrected ring word moves it by exactly one), which
   fails with the per-clock count of before `a52d946`. Counter 50 is only checked to stay at zero in
   that case, and no case makes an uncorrectable ring word on the channel's read.
-- The held registers' true copies are cleared synchronously, so the core and read-port resets now
-  reach about 1,400 more flip-flops as a synchronous input. That path has not been placed and routed.
-  The lint counts Verilator's SYNCASYNCNET warning for a reset net instead of failing on it.
 - Counters 49 and 50 counted every clock in which a channel's ring_single or ring_double was set, not
   only the clock of its done report. Since `a52d946` they count only with the done report, as the
   port states. The short case ring_corrected_count plants one correctable word in a ring and sees
@@ -275,10 +292,13 @@ run, coverage) each name their own commit below.
   lost-sector report, captured request) keep their own values between loads, so an upset in one of
   the three registers lasts until the field is next loaded (outvoted meanwhile). Their outputs at
   NDATA = 9 pass a multiply-add by 9 and 455 after the voter, whose timing has not been measured.
-- The netlist check finds held registers by the names of their three registers. One named otherwise
-  is counted with the datapath flip-flops and not checked, unless it is one of the 11 sites that the
-  check requires. The three-copy synchronizers (`sync_copy`, `reset_sync_copy`) are outside both the
-  copy check and the held-register check.
+- The netlist check finds held registers as the `held_copy` instances of `held_reg`, and a triplet
+  written by hand with the `_true`, `_inverted` and `_reset` names fails it. A field held three times
+  under other names is counted with the datapath flip-flops and not checked, unless it is one of the
+  11 sites that the check requires. The three-copy synchronizers (`sync_copy`, `reset_sync_copy`) are
+  outside both the copy check and the held-register check.
+- A bit of a held register that is constant in its user is still three flip-flops, because the copies'
+  inputs are module ports (291 flip-flops more than the earlier form on the whole design).
 - The cache manager applies the link phase changes of the SDRAM and stripe engine takes, and the
   rebuild's move from ISSUE to RUN, after its other phase assignments, to keep them within 8 LUT
   levels. That no other assignment changes the same phase in that clock rests on reading the RTL; the
@@ -317,14 +337,13 @@ run, coverage) each name their own commit below.
   erases and rewrites a sector when a word reads back corrupted, and no case reaches that branch.
 - The scrub sweep runs on every idle port cycle, which costs EBR read power; a paced sweep would
   need an interval counter in each sequencer copy.
-- A device that stops answering while the array is idle is never declared lost. READs of its sectors
-  come back with arg1 = 1 instead of the solve, and a partial stripe whose read-modify-write needs its
-  chunk stays dirty and unwritten while FLUSH_DONE is sent (device_silent_read, a known miss, design
-  review row 20). A device that falls silent in a chunk write is declared lost by its write timeouts
-  and handled as the interface says (device_silent).
-- A core reset clears DEVICE_LOST, and the host cannot set it again, so a lost device that has no
-  spare yet counts as present after the reset, with the outcome of the previous item
-  (lost_core_reset, a known miss, design review row 21).
+- A stripe whose flush fails with status 2 for a reason other than a device (an uncorrectable word
+  read from flash, an engine mismatch or an uncorrectable bitmap RAM word, each past RETRY_LIMIT)
+  stays dirty after FLUSH_DONE, and only STATUS shows it. A failed device read or write now always
+  ends with the device lost and the stripe written degraded (design review rows 20 and 21).
+- The lost-device record that keeps DEVICE_LOST through a core reset is a new triplicated unit
+  (`lost_keep_ctl`). It has no region in the TMR floorplan, like the reset pulse generator, and has
+  not been through the upset campaign or place and route.
 - No rate is specified for host writes during a rebuild. By the device budget the flush can carry at
   most about 114 MB/s while a rebuild reads the surviving devices, and about 59 MB/s with the flush and
   the rebuild taking turns on the engine as built, so the cache fills 1.3 to 2.9 s into a rebuild under
@@ -333,23 +352,21 @@ run, coverage) each name their own commit below.
   in most of them by rejecting every write until DEVICE_LOST comes and is then killed; device_silent
   and device_silent_read silence it instead, and rebuild_core_reset resets the core during a rebuild.
   The rebuild cases run at NDATA = 9 only by hand, not in CI. A channel gives its device up after four failed identifications and
-  answers every command with a timeout, so the device is declared lost on its first write
+  answers every command with a timeout, so the device is declared lost on its first read or write
   (rebuild_no_identify). No case reads such a device's sector before that write, or has a device that
   fails identification after power-up. A rebuild with REBUILD_END = 0 reports a given-up device as
-  rebuilt until a flush declares it lost, and a device that stays busy in CMD1 is given up only after
-  about 4 s. A flush of a stripe with three lost devices reports the dirty
+  rebuilt until a read or a flush declares it lost, because the channel's given-up flag does not
+  reach the core, and a device that stays busy in CMD1 is given up only after about 4 s. A flush of a stripe with three lost devices reports the dirty
   sectors of its lost data chunks lost and writes the rest, which the stripe engine unit cases show
   on reference stripes; no top-level case loses a third device. A device lost while its stripe is
-  already being flushed is not part of that choice, so a partial stripe that then finds a dirty chunk
-  on it still fails with status 2 and stays dirty. The per-channel reset that the rebuild uses is now
+  already being flushed is not part of that choice. An attempt that then fails is planned again
+  without the device, which the stripe engine unit case shows for a failed read, while no case loses
+  a device by another stripe's write in the middle of a read-modify-write. The per-channel reset that the rebuild uses is now
   listed and bounded by `flow/crossings.py` as a reset crossing, but has not been routed.
-- Planted fault F06 in the stripe engine is missed by its case, slow_device, and is a known miss.
-  It lets the loader put a chunk into a ring half while the chunk's device may still be writing the
-  previous stripe of that half. The cache manager keeps at most two commands on the engine and
-  offers the next only after the oldest result, which comes once every device has written that
-  half, so the loader never meets a busy half and its wait for the free flag of the new chunk's
-  device is not exercised by any case. slow_device (one device three times slower) and
-  seq_full_stripes find no wrong data on flash with the fault.
+- Planted fault F06 in the stripe engine is marked equivalent. It lets the loader put a chunk into
+  a ring half while the chunk's device may still be writing the previous stripe of that half, which
+  the cache manager as built never lets happen (see above). A cache manager that keeps more commands
+  on the engine would make F06 a real fault again.
 - F05 is marked equivalent because it only changes which link's dirty-sector SDRAM read goes first
   when both ask in the same clock, an order that the interface leaves free. It does change the
   timing at the ports.
