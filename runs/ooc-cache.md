@@ -197,3 +197,21 @@ The directory testbench fails (7 of 22) with the bitmap RAM's read register take
 `ecc_ram_tdp_tb` fails on the three planted sequencer faults named in the specification. The
 planted faults ran on `3aa108b`, whose directory still had the two popcounts, and were not repeated
 on `79944a8`. The whole `make test` was not run.
+
+## Checks after merging main (f971c9c)
+
+On the merge of main into this work, with the directory's own-read delay as a three-bit `held_reg`
+and the shallow syndrome of `ecc_ram_tdp` reading the registered word:
+
+| Check | Result |
+|---|---|
+| `make lint` | fails on SYNCASYNCNET for rst_regs_n only, exactly as main f971c9c does |
+| `ecc_ram_tdp_tb`, directory (NDATA 8 and 9) and lock table testbenches | 12, 22, 22 and 81 checks, 0 failed |
+| Cache manager testbench, NDATA 8 | 9,521 checks, 0 failed |
+| Two-flush testbench, NDATA 8 | 8 of 8 cases (1,249 checks) |
+| Top-level cases as above | 7 pass, live_reset_core fails as on 79944a8 (known miss) |
+| `make synth`, `make tmr-check` | pass (cache manager 12,075 LUT4, 186 copies, 49 held triplets) |
+| `make depth` | known miss, 8 registers at 9 levels, all in the stripe engine's control copies B and C |
+
+The out-of-context runs, the two-flush testbench at NDATA 9 and the planted faults were not repeated
+on the merge.
