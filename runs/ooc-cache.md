@@ -205,7 +205,7 @@ and the shallow syndrome of `ecc_ram_tdp` reading the registered word:
 
 | Check | Result |
 |---|---|
-| `make lint` | fails on SYNCASYNCNET for rst_regs_n only, exactly as main f971c9c does |
+| `make lint` | fails on SYNCASYNCNET for rst_regs_n only, as main f971c9c does, and passes after merging c0b5c0b (40 waived warnings) |
 | `ecc_ram_tdp_tb`, directory (NDATA 8 and 9) and lock table testbenches | 12, 22, 22 and 81 checks, 0 failed |
 | Cache manager testbench, NDATA 8 | 9,521 checks, 0 failed |
 | Two-flush testbench, NDATA 8 | 8 of 8 cases (1,249 checks) |
