@@ -15,7 +15,7 @@ module stripe_directory #(
   input  logic [2:0]           acc_word,         // 0 and 1 tag words, 2 and up bitmap window of acc_way
   input  logic [SETW-1:0]      acc_set,
   input  logic [1:0]           acc_way,
-  input  logic                 cap_en,           // read data of two cycles ago into buffer word cap_word
+  input  logic                 cap_en,           // read data of three cycles ago into buffer word cap_word
   input  logic [2:0]           cap_word,
   input  logic                 prep_en,
   input  logic [2:0]           prep_word,
@@ -90,15 +90,15 @@ module stripe_directory #(
   assign cap_data  = (cap_word < 3'd2) ? tag_rdata_all[63:0] : map_rdata_all[63:0];
 
   // OWN READS
-  // A capture is taken only where the pass itself read two clocks before. The cache manager raises
+  // A capture is taken only where the pass itself read three clocks before. The cache manager raises
   // cap_en for one clock past its last read, when the RAM output holds that word again or a scrub
   // read, which must neither enter the buffer nor count as a read error a second time.
   logic       read_earlier, cap_own;
-  logic [1:0] read_delay;
+  logic [2:0] read_delay;
 
-  held_reg #(.WIDTH(2)) read_held (.clk, .rst_n, .load('1), .d({read_delay[0], acc_read}), .q(read_delay));
+  held_reg #(.WIDTH(3)) read_held (.clk, .rst_n, .load('1), .d({read_delay[1:0], acc_read}), .q(read_delay));
 
-  assign read_earlier = read_delay[1];
+  assign read_earlier = read_delay[2];
 
   assign cap_own = cap_en && read_earlier;
 
@@ -309,7 +309,7 @@ module stripe_directory #(
 
   // Port B is not used, so the scrub may write back on port A.
   /* verilator lint_off PINCONNECTEMPTY */
-  ecc_ram_tdp #(.DEPTH(TAG_DEPTH), .WRITEBACK(1'b1)) tag_ram (
+  ecc_ram_tdp #(.DEPTH(TAG_DEPTH), .WRITEBACK(1'b1), .READ_REGISTER(1'b1)) tag_ram (
     .clk_a(clk), .rst_a_n(rst_n),
     .a_en(tag_en), .a_we(acc_write), .a_addr(tag_addr), .a_wdata(write_word),
     .a_rdata(tag_rdata_all), .a_single(tag_single), .a_double(tag_double),
@@ -335,7 +335,7 @@ module stripe_directory #(
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
-  ecc_ram_tdp #(.DEPTH(MAP_DEPTH), .WRITEBACK(1'b1)) map_ram (
+  ecc_ram_tdp #(.DEPTH(MAP_DEPTH), .WRITEBACK(1'b1), .READ_REGISTER(1'b1)) map_ram (
     .clk_a(clk), .rst_a_n(rst_n),
     .a_en(map_en), .a_we(acc_write), .a_addr(map_addr), .a_wdata(write_word),
     .a_rdata(map_rdata_all), .a_single(map_single), .a_double(map_double),

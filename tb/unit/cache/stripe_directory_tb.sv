@@ -44,16 +44,16 @@ module stripe_directory_tb;
     end
   endtask
 
-  // Reads issue one word per cycle and capture it two cycles later.
+  // Reads issue one word per cycle and capture it three cycles later.
   task automatic read_set(input int set, input int way, input bit window);
     int words = window ? 2 + WIN : 2;
-    for (int i = 0; i < words + 2; i++) begin
+    for (int i = 0; i < words + 3; i++) begin
       acc_read = (i < words);
       acc_word = 3'(i);
       acc_set  = SETW'(set);
       acc_way  = 2'(way);
-      cap_en   = (i >= 2);
-      cap_word = 3'(i - 2);
+      cap_en   = (i >= 3);
+      cap_word = 3'(i - 3);
       @(posedge clk);
       #1;
     end
@@ -67,13 +67,13 @@ module stripe_directory_tb;
   // its last read is free for the scrub.
   task automatic read_set_long(input int set, input int way, input bit window);
     int words = window ? 2 + WIN : 2;
-    for (int i = 0; i < words + 3; i++) begin
+    for (int i = 0; i < words + 4; i++) begin
       acc_read = (i < words);
       acc_word = 3'(i);
       acc_set  = SETW'(set);
       acc_way  = 2'(way);
-      cap_en   = (i >= 2);
-      cap_word = 3'(i - 2);
+      cap_en   = (i >= 3);
+      cap_word = 3'(i - 3);
       @(posedge clk);
       #1;
     end
@@ -161,6 +161,13 @@ module stripe_directory_tb;
     end
     read_set(5, 0, 0);
     check(way_age[2] == 3'd7 && way_age[0] == 3'd0, "age saturates on dirty ways only");
+
+    // FAILED FLUSH CLEARS ITS KEEP BITS ONLY
+    read_set(5, 2, 1);
+    mod_op = DIR_REPLACE; mod_clear = BMW'(1) << (BMW - 2); mod_set = '0;
+    write_set(5, 2, 1);
+    read_set(5, 2, 1);
+    check(way_valid[2] && way_count[2] == 8'd2 && way_bitmap == {3'b101, {(BMW-3){1'b0}}}, "failed replace clears the keep bits");
 
     // REPLACE KEEPS ONE SECTOR
     read_set(5, 2, 1);
