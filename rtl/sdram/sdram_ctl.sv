@@ -374,6 +374,10 @@ module sdram_ctl
     outputs.address      = state_vote.pipe[COMMAND_DELAY-1].address;
     outputs.cke          = state_vote.cke;
     outputs.dq_oe        = state_vote.pull_delay[2].active;
+
+    // A core reset in a write burst stops the write data at once, and the device would take the rest
+    // of the burst from the floating bus, so DQM stays high while the copies wait in POWER_UP.
+    outputs.dqm          = state_vote.phase == POWER_UP;
     outputs.source_port  = state_vote.pull_delay[1].port;
     outputs.source_index = state_vote.pull_delay[1].index;
     outputs.scrub_beat   = state_vote.read_beat.active && state_vote.read_beat.port == SCRUB_PORT;

@@ -164,6 +164,7 @@ package sdram_pkg;
     logic [11:0]      address;
     logic             cke;
     logic             dq_oe;
+    logic             dqm;
     logic [PORTS-1:0] req_ready;
     logic [PORTS-1:0] wr_pull;
     logic [PORTS-1:0] wr_done;

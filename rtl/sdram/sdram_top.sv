@@ -58,7 +58,7 @@ module sdram_top
   assign sdram_a     = control.address;
   assign sdram_ba    = control.bank;
   assign sdram_cke   = control.cke;
-  assign sdram_dqm   = '0;
+  assign sdram_dqm   = {9{control.dqm}};
   assign sdram_dq_oe = control.dq_oe;
 
   assign sd_req_ready = control.req_ready;
