@@ -200,10 +200,10 @@ run, coverage) each name their own commit below.
   99.08, 104.49 and 99.93 MHz on `79944a8` (102.00, 96.81 and 97.95 on `b9dd22d`). The worst paths
   left are the copies' next state and the loads of the stored keep bitmaps and the address records
   from the copies' voted controls (`runs/ooc-cache.md`).
-- live_reset_core is a known miss on `3aa108b` and `79944a8`: the core reset now lands one clock into an SDRAM
-  write burst, and the controller in reset leaves DQ undriven with DQM low, which the SDRAM model
-  reports for words 1 to 7. The words belong to a slot that the reset drops, and the case passes on
-  `b9dd22d`, where the reset falls between bursts.
+- A core reset in an SDRAM write burst used to leave the rest of the burst to the floating bus with
+  DQM low, which live_reset_core showed once the directory read registers moved its reset a clock
+  into a burst. DQM is now high while the controller's copies wait in POWER_UP, and live_reset_core
+  passes again. No case checks the DQM pins themselves.
 - The cache manager unit testbench does not build at NDATA = 9 (`make -C tb/unit/cache manager
   NDATA=9`): Verilator 5.046 emits C++ for the bit selects of case_two_flushes that the compiler
   rejects ("lvalue required as left operand of assignment"), on `b9dd22d` as on `79944a8`. `make

@@ -42,6 +42,43 @@ The sweep monitor (`tb/sweep_monitor.sv`) is bound into every `ram_scrub_tmr` an
 completed sweep through DPI. The SDRAM scrub pace is taken from the scrub bursts counted at the
 controller's read port over the whole case.
 
+## All four cases for the whole time, RTL of commit b9dd22d
+
+`make rates` with the default wall-clock limit of 14,400 s, four cases side by side on a machine
+shared with other builds. The RTL is that of `9f65674` with the reader, directory and identification
+fixes and the held-register reset form. All four pass. The runs took 5,326 to 5,380 s (no stall) and
+9,009 and 9,013 s (stall) at 0.187 to 0.189 ms of simulated time per wall second.
+
+```
+PASS rate_sequential: writing, steady: acknowledged 160.0 MB/s, flushed 160.0 MB/s data, SDRAM 342.5 MB/s; draining: acknowledged 0.3 MB/s, flushed 112.9 MB/s data, SDRAM 114.8 MB/s; longest RAM sweep 3.882 ms, SDRAM sweep 5.97 s; 312500 acknowledged writes, 2442 stripes checked on flash with P and Q (2440 during the run), 0 failures
+PASS rate_stall: writing, steady: acknowledged 159.8 MB/s, flushed 0.0 MB/s data, SDRAM 182.3 MB/s; draining: acknowledged 0.2 MB/s, flushed 159.8 MB/s data, SDRAM 182.3 MB/s; longest RAM sweep 13.107 ms, SDRAM sweep 5.97 s; 262500 acknowledged writes, 2052 stripes checked on flash with P and Q (2050 during the run), 0 failures
+```
+
+| Figure | rate_sequential | rate_aliasing | rate_stall | rate_aliasing_stall |
+|---|---|---|---|---|
+| Acknowledged, steady window | 160.0 MB/s | 160.0 MB/s | 159.8 MB/s | 159.8 MB/s |
+| Data flushed while writing | 160.0 MB/s | 160.0 MB/s | 0 (stall) | 0 (stall) |
+| Per device while writing | 20.0 MB/s each | 20.0 MB/s each | 0 | 0 |
+| Dirty slots at 50 ms and at the end of the writes | 8 and 9 | 8 and 9 | 118 and 2046 | 118 and 2046 |
+| Writes acknowledged over 100 us late | 0 (longest 92.5 us) | 0 (longest 92.5 us) | 356, the first due at 838.9 ms with 2046 slots dirty | 356, the same |
+| Drain | 3.8 ms | 3.8 ms | 841.1 ms at 159.8 MB/s of data | 841.1 ms |
+| Stripe engine, two or more commands in flight | 98.8% | 99.2% | 99.6% | 99.7% |
+| SDRAM bursts over the run | 341.3 MB/s (68% of 504) | 341.3 MB/s | 182.4 MB/s | 182.4 MB/s |
+| Longest on-chip RAM sweep | 3.882 ms | 3.875 ms | 13.107 ms | 13.107 ms |
+| SDRAM sweep at the measured scrub pace | 5.97 s | 5.97 s | 5.97 s | 5.97 s |
+| Stripes checked on flash with P and Q | 2,442 | 2,442 | 2,052 | 2,052 |
+
+The whole second at 160 MB/s now runs with no late write, where `a04f521` had nine writes at 1.0 ms
+acknowledged up to 113.6 us late. With two flushes on the engine the drain after the stall takes
+841.1 ms at the full 200 MB/s to flash, against 1,078.8 ms at 124.6 MB/s of data on `c27643b`. The
+late writes of the stall cases all come after 128 MiB have been written, when the cache is full, which
+the host-stall check allows. The longest sweep is that of a lock table copy, whose scrub reads wait for
+the lookup scan while the hosts are held.
+
+The RTL merged after `b9dd22d` (area cuts in the links, eMMC channels and register block, the shared
+held-register module, read registers on the directory and lock table RAMs, the device-loss changes
+and DQM held high in reset) has not been through the rate runs.
+
 ## Two flushes on the stripe engine, RTL of commit 9f65674
 
 `make rates RATE_CASES="rate_sequential rate_aliasing" RATE_JOBS=2 RATE_WALL_S=4800` on the merged RTL
