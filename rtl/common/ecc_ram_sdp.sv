@@ -2,7 +2,8 @@
 module ecc_ram_sdp #(
   parameter int DEPTH    = 1024,
   parameter int AW       = $clog2(DEPTH),
-  parameter bit READ_REGISTER = 1'b0      // a register between the RAM and the syndrome, one more cycle
+  parameter bit READ_REGISTER = 1'b0,     // a register between the RAM and the syndrome, one more cycle
+  parameter bit OWNER_BYPASS  = 1'b1      // 0: the owner never reads a word in the clock its write lands
 ) (
   // WRITE PORT
   input  logic          clk_w,
@@ -39,14 +40,14 @@ module ecc_ram_sdp #(
   // The write port can change a word between scrub read and write-back, so the sweep only counts.
   logic          scrub_read, scrub_capture, scrub_write;
   logic [AW-1:0] scrub_addr;
-  logic          syndrome_nonzero, scrub_busy;
+  logic          syndrome_nonzero, scrub_single_in, scrub_busy;
 
   // The scrub takes any nonzero syndrome as its double flag and masks it with the single flag after its
   // register, because the decode's double flag sits a level behind the single flag.
   ram_scrub_tmr #(.AW(AW), .WRITEBACK(1'b0)) scrub (
     .clk(clk_r), .rst_n(rst_r_n),
     .port_busy(scrub_busy), .port_write(1'b0), .port_addr(r_addr),
-    .read_single(r_single), .read_double(syndrome_nonzero),
+    .read_single(scrub_single_in), .read_double(syndrome_nonzero),
     .scrub_read, .scrub_capture, .scrub_write, .scrub_addr,
     .scrub_single, .scrub_double, .scrub_pass
   );
@@ -127,7 +128,12 @@ module ecc_ram_sdp #(
     .a(bypass_true), .b(~bypass_inverted), .c(bypass_reset), .y(bypass)
   );
 
-  assign raw = bypass ? bypass_data : stored;
+  // Without the owner bypass only a scrub read can meet the write in flight. Its word is left as
+  // the EBR gives it and its flags are dropped, so the sweep counts that word as clean once.
+  logic collided;
+
+  assign raw      = (OWNER_BYPASS && bypass) ? bypass_data : stored;
+  assign collided = !OWNER_BYPASS && bypass;
 
   // READ REGISTER
   // The scrub sequencer takes its flags three cycles after it leaves WAIT, and the register adds a
@@ -136,11 +142,15 @@ module ecc_ram_sdp #(
   // such a read in WAIT. The address only moves outside WAIT.
   logic [71:0] checked;
 
+  logic collided_checked, collided_held;
+
   if (READ_REGISTER) begin : read_register
     logic read_before, scrub_before;
 
-    always_ff @(posedge clk_r)
-      checked <= raw;
+    always_ff @(posedge clk_r) begin
+      checked          <= raw;
+      collided_checked <= collided;
+    end
 
     always_ff @(posedge clk_r or negedge rst_r_n)
       if (!rst_r_n) {read_before, scrub_before} <= 2'b10;
@@ -148,8 +158,9 @@ module ecc_ram_sdp #(
 
     assign scrub_busy = read_before || !scrub_before;
   end else begin : direct_read
-    assign checked    = raw;
-    assign scrub_busy = r_en;
+    assign checked          = raw;
+    assign collided_checked = collided;
+    assign scrub_busy       = r_en;
   end
 
   // The syndrome is registered behind the EBR and the correction follows the register, because the
@@ -158,12 +169,14 @@ module ecc_ram_sdp #(
   logic [7:0]  syndrome;
 
   always_ff @(posedge clk_r) begin
-    held     <= checked;
-    syndrome <= secded_syndrome(checked);
+    held          <= checked;
+    syndrome      <= secded_syndrome(checked);
+    collided_held <= collided_checked;
   end
 
   always_comb secded_correct(held, syndrome, r_data, r_single, r_double);
 
-  assign syndrome_nonzero = syndrome != 8'h00;
+  assign syndrome_nonzero = syndrome != 8'h00 && !(!OWNER_BYPASS && collided_held);
+  assign scrub_single_in  = r_single && !(!OWNER_BYPASS && collided_held);
 
 endmodule

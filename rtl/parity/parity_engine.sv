@@ -113,14 +113,14 @@ module parity_engine #(
 
   assign write_back = res_valid && !res_out;
 
-  ecc_ram_sdp #(.DEPTH(CHUNK_WORDS), .READ_REGISTER(1'b1)) p_ram (
+  ecc_ram_sdp #(.DEPTH(CHUNK_WORDS), .READ_REGISTER(1'b1), .OWNER_BYPASS(1'b0)) p_ram (
     .clk_w(clk), .w_en(write_back), .w_addr(res_addr), .w_data(res_p),
     .clk_r(clk), .rst_r_n(rst_n), .r_en(in_valid), .r_addr(in_addr),
     .r_data(p_acc), .r_single(p_single), .r_double(p_double),
     .scrub_single(scrub_single[0]), .scrub_double(scrub_double[0]), .scrub_pass(scrub_pass[0])
   );
 
-  ecc_ram_sdp #(.DEPTH(CHUNK_WORDS), .READ_REGISTER(1'b1)) q_ram (
+  ecc_ram_sdp #(.DEPTH(CHUNK_WORDS), .READ_REGISTER(1'b1), .OWNER_BYPASS(1'b0)) q_ram (
     .clk_w(clk), .w_en(write_back), .w_addr(res_addr), .w_data(res_q),
     .clk_r(clk), .rst_r_n(rst_n), .r_en(in_valid), .r_addr(in_addr),
     .r_data(q_acc), .r_single(q_single), .r_double(q_double),

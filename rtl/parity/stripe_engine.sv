@@ -269,22 +269,15 @@ module stripe_engine #(
   // GF CONSTANTS
   // A word enters Q times a constant of its member: c·2^i xor k for data chunk i, k for P (chunk 14)
   // and c for Q (chunk 15). A read-modify-write keeps c = 1 and k = 0, so chunk i takes 2^i, and a full
-  // stripe uses Horner. Each engine registers its own constant from the staged fields, so an upset in
-  // one of them is caught by the compare. The data chunks' constants are formed in the store a clock
-  // after c and k, so the staged fields only pick one.
-  typedef logic [NDATA-1:0][7:0] chunk_coefs_t;
-
-  function automatic chunk_coefs_t chunk_coefs(input logic [7:0] c, input logic [7:0] k);
-    for (int i = 0; i < NDATA; i++) chunk_coefs[i] = gf_mul(gf_pow2(i), c) ^ k;
-  endfunction
-
-  function automatic logic [7:0] coef_of(input kind_t kind, input logic [3:0] chunk, input chunk_coefs_t coefs,
-                                         input logic [7:0] c, input logic [7:0] k);
+  // stripe uses Horner. Each engine forms and registers its own constant from the staged fields and
+  // the voted c and k, so an upset in one of them is caught by the compare.
+  function automatic logic [7:0] coef_of(input kind_t kind, input logic [3:0] chunk, input logic [7:0] c,
+                                         input logic [7:0] k);
     logic [7:0] value;
     value = k;
     if (chunk == 4'd15) value = c;
     for (int i = 0; i < NDATA; i++)
-      if (chunk == 4'(i)) value = coefs[i];
+      if (chunk == 4'(i)) value = gf_mul(gf_pow2(i), c) ^ k;
     return (kind == KIND_FULL) ? 8'h01 : value;
   endfunction
 
@@ -308,6 +301,7 @@ module stripe_engine #(
   // Every field of the two results is compared, so an upset in one engine's address or strobe also aborts.
   logic result_valid, result_mismatch, result_in_bad, result_acc_bad;
   logic bitmap_scrub_single, bitmap_scrub_double, bitmap_single;
+  logic bitmap_counted, bitmap_fixed;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
@@ -323,8 +317,16 @@ module stripe_engine #(
       result_in_bad   <= (result[0].valid && result[0].in_bad) || (result[1].valid && result[1].in_bad);
       result_acc_bad  <= (result[0].valid && result[0].acc_bad) || (result[1].valid && result[1].acc_bad);
       stat_corrected  <= |fixed || (sd_rd_valid && sd_rd_single) || ring_single || bitmap_scrub_single ||
-                         ((cout.bitmap_capture || (cout.report_capture && cout.report_lost)) && bitmap_single);
+                         (bitmap_counted && bitmap_fixed);
     end
+
+  // The bitmap captures are counted a clock late, so the output voters stay off the count.
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) bitmap_counted <= 1'b0;
+    else             bitmap_counted <= cout.bitmap_capture || (cout.report_capture && cout.report_lost);
+
+  always_ff @(posedge clk_core)
+    bitmap_fixed <= bitmap_single;
 
   // SECTOR BITMAPS
   // One word per chunk holds dirty, lost in this attempt and finally lost sectors (16 bits each); the
@@ -461,11 +463,9 @@ module stripe_engine #(
     logic             link;          // link of a host read, a clock behind the control
     logic [7:0]       coef_c;        // solve constants, see GF CONSTANTS
     logic [7:0]       coef_k;
-    chunk_coefs_t     coefs;         // c·2^i xor k of every data chunk, a clock behind c and k
     logic [NDATA-1:0] first_hot;     // the control's solve fields, a clock behind them
     logic [INDEX-1:0] second;
-    logic [2:0][15:0] rows;          // constants for P, Q and a second data chunk lost
-    logic [15:0]      pair;          // the constants of the solve, from rows a clock later
+    logic [15:0]      pair;          // the constants of the solve, a clock behind first_hot and second
   } store_t;
 
   store_t store_next, store;
@@ -493,11 +493,11 @@ module stripe_engine #(
       end
   endfunction
 
-  // The constants pass three registered steps: the fields, the rows of the tables, and the choice by
-  // kind, because the whole table behind the control's voters took 13 LUT levels. The P and Q tables
-  // are padded to 16 entries, so a 4-bit index needs no range check. The pair table is an AND-OR over
-  // the first chunk, one-hot, of rows read with the second chunk's number. Both one-hot fields took
-  // nine levels behind the store vote, and both numbers eight or nine.
+  // The constants pass two registered steps: the fields, then the entry chosen by kind, because the
+  // whole table behind the control's voters took 13 LUT levels. The P and Q tables are padded to 16
+  // entries, so a 4-bit index needs no range check. The pair table is an AND-OR over the first chunk,
+  // one-hot, of rows read with the second chunk's number. Both one-hot fields took nine levels behind
+  // the store vote, and both numbers eight or nine.
   typedef logic [15:0][15:0] table_row_t;
 
   function automatic table_row_t padded(input pair_row_t row);
@@ -544,16 +544,14 @@ module stripe_engine #(
     store_next.link     = cout.read_link;
     store_next.first_hot = NDATA'(1) << cout.coef_first;
     store_next.second    = INDEX'(cout.coef_second);
-    store_next.rows      = {TABLE_P[cout.coef_first], TABLE_Q[cout.coef_first], pair};
     case (cout.coef_kind)
-      2'd1:    store_next.pair = store.rows[2];
-      2'd2:    store_next.pair = store.rows[1];
-      2'd3:    store_next.pair = store.rows[0];
+      2'd1:    store_next.pair = TABLE_P[cout.coef_first];
+      2'd2:    store_next.pair = TABLE_Q[cout.coef_first];
+      2'd3:    store_next.pair = pair;
       default: store_next.pair = 16'h0100;
     endcase
     {store_next.coef_c, store_next.coef_k} = cout.stripe_load ? 16'h0100 :
                                              cout.coef_load ? store.pair : {store.coef_c, store.coef_k};
-    store_next.coefs = chunk_coefs(store.coef_c, store.coef_k);
   end
 
   // The true register is cleared on the clock and the other two asynchronously, so the three agree
@@ -574,7 +572,7 @@ module stripe_engine #(
   tmr_vote #(.WIDTH($bits(store_t))) vote_store (.a(store_true), .b(~store_inverted), .c(store_reset), .y(store));
 
   always_ff @(posedge clk_core)
-    for (int e = 0; e < 2; e++) coef[e] <= coef_of(staged.kind, staged.chunk, store.coefs, store.coef_c, store.coef_k);
+    for (int e = 0; e < 2; e++) coef[e] <= coef_of(staged.kind, staged.chunk, store.coef_c, store.coef_k);
 
   // EVENT AND DONE REGISTERS
   // The event and the done report leave from registers behind the voters, so the event merge and the

@@ -48,21 +48,22 @@ module stripe_engine_ctl #(
   endfunction
 
   // Member mask (P, Q, then data chunks) rotated onto the devices: device d holds member d - base.
-  // The base is one-hot, so each bit is an AND-OR of NDEV terms rather than a chain of compares.
-  function automatic logic [NDEV-1:0] devices_of(input logic [NDEV-1:0] base_hot, input logic [NDEV-1:0] members);
+  // The rotation takes the binary base in four stages of 2:1 multiplexers, each turning by 1, 2, 4
+  // or 8 places modulo NDEV. That is half the LUTs of an AND-OR over a one-hot base, for one more level.
+  function automatic logic [NDEV-1:0] devices_of(input logic [3:0] base, input logic [NDEV-1:0] members);
     logic [NDEV-1:0] mask;
-    mask = '0;
-    for (int b = 0; b < NDEV; b++)
-      for (int d = 0; d < NDEV; d++) mask[d] |= base_hot[b] && members[(d - b + NDEV) % NDEV];
+    mask = members;
+    for (int k = 0; k < 4; k++)
+      if (base[k]) mask = NDEV'({mask, mask} >> (NDEV - ((1 << k) % NDEV)));
     return mask;
   endfunction
 
   // Device mask turned into member order: member m is on device base + m.
-  function automatic logic [NDEV-1:0] members_of(input logic [NDEV-1:0] base_hot, input logic [NDEV-1:0] devices);
+  function automatic logic [NDEV-1:0] members_of(input logic [3:0] base, input logic [NDEV-1:0] devices);
     logic [NDEV-1:0] mask;
-    mask = '0;
-    for (int b = 0; b < NDEV; b++)
-      for (int m = 0; m < NDEV; m++) mask[m] |= base_hot[b] && devices[(m + b) % NDEV];
+    mask = devices;
+    for (int k = 0; k < 4; k++)
+      if (base[k]) mask = NDEV'({mask, mask} >> ((1 << k) % NDEV));
     return mask;
   endfunction
 
@@ -170,16 +171,13 @@ module stripe_engine_ctl #(
     n.parity_free   = !held[s.half][p_dev] && !held[s.half][q_dev];
     n.sector_dirty  = in.bitmap_dirty[s.sector];
     n.q_dev         = device_of(s.base, 5'd1);
-    n.base_hot      = NDEV'(1) << s.base;
-    n.dirty_devices = devices_of(s.base_hot, {s.chunks, 2'b00});
+    n.dirty_devices = devices_of(s.base, {s.chunks, 2'b00});
 
     // Devices lost for the loader's stripe: those declared lost and the replaced ones that the rebuild
     // has not reached, in device and in member order.
     n.lost           = s.dev_lost | s.absent;
-    n.lost_members   = members_of(s.base_hot, s.lost);
-    n.target_members = s.whole ? s.lost_members & ~NDEV'(3) : members_of(s.base_hot, s.absent & ~s.dev_lost);
-    n.live           = devices_of(s.base_hot, ~s.lost_members);
-    n.live_no_q      = devices_of(s.base_hot, ~s.lost_members & ~NDEV'(2));
+    n.lost_members   = members_of(s.base, s.lost);
+    n.target_members = s.whole ? s.lost_members & ~NDEV'(3) : members_of(s.base, s.absent & ~s.dev_lost);
     n.parity_devices = (NDEV'(1) << p_dev) | (NDEV'(1) << q_dev);
     n.skip_chunk     = s.skip_chunks[int'(s.chunk) % NDATA];
     n.lost_rest      = data_lost & (data_lost - NDATA'(1));
@@ -802,7 +800,7 @@ module stripe_engine_ctl #(
           n.q_dest   = device_of(s.base, 5'(s.q_member));
           n.drain_p  = s.target_members[s.p_member];
           n.drain_q  = s.target_members[s.q_member];
-          n.members  = s.live;
+          n.members  = ~s.lost;
           n.solve_q  = 1'b1;
           n.rd_issue = '0;
         end else begin
@@ -859,7 +857,7 @@ module stripe_engine_ctl #(
           n.out_q       = s.q_member == s.chunk + 4'd2;
           n.solve_left  = ~s.lost_members & ~((s.coef_kind == 2'd0) ? NDEV'(2) : '0);
           n.bad_attempt = s.chunk >= 4'(NDATA) || (s.solving && s.unsolvable);
-          if (s.solving) n.members = (s.coef_kind == 2'd0) ? s.live_no_q : s.live;
+          if (s.solving) n.members = ~s.lost & ((s.coef_kind == 2'd0) ? ~(NDEV'(1) << s.q_dev) : '1);
           n.step        = 5'd3;
         end else if (s.bad_attempt) begin
           n.fail  = 1'b1;
