@@ -335,14 +335,15 @@ module stripe_engine_ctl #(
     // EVENTS, held until the event register takes them
     // The register is still full in the clock after it took the event, so a new event is loaded only
     // into an empty slot. A lost device goes ahead of the lost sectors. The lowest pending device is
-    // found with a carry chain, and its number is an OR of one-hot bits.
+    // cleared through a carry chain, and its number comes from a priority encode of the pending bits,
+    // because encoding the chain's one-hot output put event_device at eight and a half levels.
     sector_taken = s.event_valid && s.event_sector && in.ev_ready;
     if (s.event_valid && in.ev_ready) n.event_valid = 1'b0;
 
     event_first  = s.event_pending & (~s.event_pending + NDEV'(1));
     event_device = 4'd0;
-    for (int d = 0; d < NDEV; d++)
-      if (event_first[d]) event_device |= 4'(d);
+    for (int d = NDEV - 1; d >= 0; d--)
+      if (s.event_pending[d]) event_device = 4'(d);
 
     if (!s.event_valid) begin
       if (s.event_pending != '0) begin
@@ -678,16 +679,18 @@ module stripe_engine_ctl #(
 
       // BITMAP WORD UPDATES, read, wait, capture, write back, settle, one chunk at a time
     // The read and the write each pass a register on their way to the RAM.
+      // Every way into SWEEP clears step, so it stays within 0 to 5 here and the tests read only its
+      // low three bits. The full compares put the phase and chunk registers at nine LUT levels.
       SWEEP:
-        if (s.step == 5'd0) begin
+        if (s.step[2:0] == 3'd0) begin
           if (!s.report) begin
             o.bitmap_rd_en = 1'b1;
             n.step         = 5'd1;
           end
-        end else if (s.step < 5'd4) begin
-          o.bitmap_capture = (s.step == 5'd3);
+        end else if (!s.step[2]) begin
+          o.bitmap_capture = (s.step[1:0] == 2'd3);
           n.step           = s.step + 5'd1;
-        end else if (s.step == 5'd4) begin
+        end else if (!s.step[0]) begin
           o.bitmap_wr_en = !in.bitmap_bad;
           n.step         = 5'd5;
         end else begin

@@ -264,6 +264,25 @@ module stripe_engine_tb #(
     last_q_target     = dut.cout.q_target;
   end
 
+  // ACCUMULATOR READS
+  // The accumulator RAMs have no owner bypass, so an engine must never read a word in the clock that
+  // its delayed write lands. Every clock is checked on all four RAMs.
+  int owner_collisions, accumulator_reads;
+
+  initial begin
+    owner_collisions  = 0;
+    accumulator_reads = 0;
+  end
+
+  always @(posedge clk) begin
+    if (dut.lane[0].engine.p_ram.r_en) accumulator_reads++;
+    if ((dut.lane[0].engine.p_ram.r_en && dut.lane[0].engine.p_ram.owner_hit) ||
+        (dut.lane[0].engine.q_ram.r_en && dut.lane[0].engine.q_ram.owner_hit) ||
+        (dut.lane[1].engine.p_ram.r_en && dut.lane[1].engine.p_ram.owner_hit) ||
+        (dut.lane[1].engine.q_ram.r_en && dut.lane[1].engine.q_ram.owner_hit))
+      owner_collisions++;
+  end
+
   // TRACE
   logic [4:0] last_phase;
 
@@ -1325,6 +1344,8 @@ module stripe_engine_tb #(
 
     check("P and Q results written to the rings", result_writes > 0);
     check("no result written in the clock before its device register changes", stale_targets == 0);
+    check("accumulators read", accumulator_reads > 0);
+    check("no accumulator read meets its write in flight", owner_collisions == 0);
     check("lost bitmap unchanged in the clock before each done report", moved_lost == 0);
     check("no done report while a SECTOR_LOST waits on the event port", done_before_event == 0);
 
