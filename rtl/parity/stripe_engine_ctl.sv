@@ -500,8 +500,7 @@ module stripe_engine_ctl #(
           n.solve_dev   = s.base;
           n.solve_fresh = 1'b1;
           if (s.op == 2'd3) begin
-            n.phase      = s.bad_attempt ? SETTLE : SECTOR_SOLVE;
-            n.solve_left = ~s.lost_members;
+            n.phase = s.bad_attempt ? SETTLE : SECTOR_SOLVE;
           end else if (s.op != 2'd2) begin
             n.phase = s.bad_attempt ? SETTLE : RMW_PARITY;
           end else if (!s.bad_attempt) begin
@@ -799,13 +798,14 @@ module stripe_engine_ctl #(
                                                              4'd1, 1'b0};
           endcase
         end else if (s.step == 5'd2) begin
-          n.p_dest   = device_of(s.base, 5'(s.p_member));
-          n.q_dest   = device_of(s.base, 5'(s.q_member));
-          n.drain_p  = s.target_members[s.p_member];
-          n.drain_q  = s.target_members[s.q_member];
-          n.members  = ~s.lost;
-          n.solve_q  = 1'b1;
-          n.rd_issue = '0;
+          n.p_dest     = device_of(s.base, 5'(s.p_member));
+          n.q_dest     = device_of(s.base, 5'(s.q_member));
+          n.drain_p    = s.target_members[s.p_member];
+          n.drain_q    = s.target_members[s.q_member];
+          n.members    = ~s.lost;
+          n.solve_left = ~s.lost_members;
+          n.solve_q    = 1'b1;
+          n.rd_issue   = '0;
         end else begin
           n.step = 5'd0;
           if (s.unsolvable && !s.whole && s.target_members[NDEV-1:2] != '0) begin
@@ -860,7 +860,7 @@ module stripe_engine_ctl #(
           n.out_q       = s.q_member == s.chunk + 4'd2;
           n.solve_left  = ~s.lost_members & ~((s.coef_kind == 2'd0) ? NDEV'(2) : '0);
           n.bad_attempt = s.chunk >= 4'(NDATA) || (s.solving && s.unsolvable);
-          if (s.solving) n.members = ~s.lost & ((s.coef_kind == 2'd0) ? ~(NDEV'(1) << s.q_dev) : '1);
+          if (s.solving) n.members = ~s.lost & ((s.coef_kind == 2'd0) ? ~s.q_target : '1);
           n.step        = 5'd3;
         end else if (s.bad_attempt) begin
           n.fail  = 1'b1;
