@@ -678,9 +678,19 @@ word register is corrected twice and never reaches a GF product. The pipeline ha
 register, decode, a held stage aligned with the accumulator reads, P sum and GF product, Q re-encode.
 The accumulator RAMs use the wrapper's read register (see ECC and scrub), so their words arrive three
 cycles after the read. A word is read again at the earliest 64 cycles after its last read, when a
-solved sector passes its next member, so no result needs a bypass. P keeps the
-XOR of the data check bits and is never re-encoded. The two engines' results are compared field by
-field (valid, address, tag, P and Q) one cycle later.
+solved sector passes its next member, so no result needs a bypass, and the accumulator RAMs are
+built without the wrapper's owner bypass. The stripe engine unit testbench checks in every clock
+that no accumulator read meets the write in flight. P keeps the XOR of the data check bits and is
+never re-encoded. The two engines' results are compared field by field (valid, address, tag, P and
+Q) one cycle later.
+
+A word enters Q multiplied by the GF constant of its member: c·2^i XOR k for data chunk i, k for P and
+c for Q. A read-modify-write and a full stripe keep c = 1 and k = 0. The solve constants c and k of a
+read or rebuild are chosen by the control's solve fields (kind, first and second lost chunk) in two
+registered steps of the store, one for the fields and one for the entry of the pair table, and the
+store takes them while the control holds coef_load. Each engine forms the constant of the word's
+member from the voted c and k and the staged chunk number and registers it, so an upset in one
+engine's constant is caught by the compare.
 
 Past the ring read, the steering fields of each word (address, device, strobes, kind and chunk) travel
 in single registers with one parity bit, and the word select in front of the engines is one-hot. Only
@@ -1224,6 +1234,12 @@ Both ports of ``ecc_ram_sdp`` must run on one clock. Its write lands one clock l
 word in flight takes the delayed write data, so a read returns the word as it was before a write in
 the same clock. The EBR itself leaves such a read undefined, and the emulation that Yosys builds for
 it put the lock table's read address nine LUT levels in front of a register.
+
+A user whose reads never meet its own write in flight sets OWNER_BYPASS to 0, which removes the
+72-bit bypass multiplexer and its data register. A scrub read can still meet the write in flight.
+Its word is left as the EBR gives it and its error flags are dropped on the way to the sequencer, so
+that word counts as clean in that sweep and is checked again in the next one. The parity engines'
+accumulators use it.
 
 Each wrapper has a triplicated scrub sequencer on its owner port. It reads the next word on every
 idle port cycle and looks at the decode two cycles later. Write-back of a corrected word is allowed

@@ -48,22 +48,21 @@ module stripe_engine_ctl #(
   endfunction
 
   // Member mask (P, Q, then data chunks) rotated onto the devices: device d holds member d - base.
-  // The rotation takes the binary base in four stages of 2:1 multiplexers, each turning by 1, 2, 4
-  // or 8 places modulo NDEV. That is half the LUTs of an AND-OR over a one-hot base, for one more level.
-  function automatic logic [NDEV-1:0] devices_of(input logic [3:0] base, input logic [NDEV-1:0] members);
+  // The base is one-hot, so each bit is an AND-OR of NDEV terms rather than a chain of compares.
+  function automatic logic [NDEV-1:0] devices_of(input logic [NDEV-1:0] base_hot, input logic [NDEV-1:0] members);
     logic [NDEV-1:0] mask;
-    mask = members;
-    for (int k = 0; k < 4; k++)
-      if (base[k]) mask = NDEV'({mask, mask} >> (NDEV - ((1 << k) % NDEV)));
+    mask = '0;
+    for (int b = 0; b < NDEV; b++)
+      for (int d = 0; d < NDEV; d++) mask[d] |= base_hot[b] && members[(d - b + NDEV) % NDEV];
     return mask;
   endfunction
 
   // Device mask turned into member order: member m is on device base + m.
-  function automatic logic [NDEV-1:0] members_of(input logic [3:0] base, input logic [NDEV-1:0] devices);
+  function automatic logic [NDEV-1:0] members_of(input logic [NDEV-1:0] base_hot, input logic [NDEV-1:0] devices);
     logic [NDEV-1:0] mask;
-    mask = devices;
-    for (int k = 0; k < 4; k++)
-      if (base[k]) mask = NDEV'({mask, mask} >> ((1 << k) % NDEV));
+    mask = '0;
+    for (int b = 0; b < NDEV; b++)
+      for (int m = 0; m < NDEV; m++) mask[m] |= base_hot[b] && devices[(m + b) % NDEV];
     return mask;
   endfunction
 
@@ -171,13 +170,16 @@ module stripe_engine_ctl #(
     n.parity_free   = !held[s.half][p_dev] && !held[s.half][q_dev];
     n.sector_dirty  = in.bitmap_dirty[s.sector];
     n.q_dev         = device_of(s.base, 5'd1);
-    n.dirty_devices = devices_of(s.base, {s.chunks, 2'b00});
+    n.base_hot      = NDEV'(1) << s.base;
+    n.dirty_devices = devices_of(s.base_hot, {s.chunks, 2'b00});
 
     // Devices lost for the loader's stripe: those declared lost and the replaced ones that the rebuild
     // has not reached, in device and in member order.
     n.lost           = s.dev_lost | s.absent;
-    n.lost_members   = members_of(s.base, s.lost);
-    n.target_members = s.whole ? s.lost_members & ~NDEV'(3) : members_of(s.base, s.absent & ~s.dev_lost);
+    n.lost_members   = members_of(s.base_hot, s.lost);
+    n.target_members = s.whole ? s.lost_members & ~NDEV'(3) : members_of(s.base_hot, s.absent & ~s.dev_lost);
+    n.live           = devices_of(s.base_hot, ~s.lost_members);
+    n.live_no_q      = devices_of(s.base_hot, ~s.lost_members & ~NDEV'(2));
     n.parity_devices = (NDEV'(1) << p_dev) | (NDEV'(1) << q_dev);
     n.skip_chunk     = s.skip_chunks[int'(s.chunk) % NDATA];
     n.lost_rest      = data_lost & (data_lost - NDATA'(1));
@@ -335,15 +337,14 @@ module stripe_engine_ctl #(
     // EVENTS, held until the event register takes them
     // The register is still full in the clock after it took the event, so a new event is loaded only
     // into an empty slot. A lost device goes ahead of the lost sectors. The lowest pending device is
-    // cleared through a carry chain, and its number comes from a priority encode of the pending bits,
-    // because encoding the chain's one-hot output put event_device at eight and a half levels.
+    // found with a carry chain, and its number is an OR of one-hot bits.
     sector_taken = s.event_valid && s.event_sector && in.ev_ready;
     if (s.event_valid && in.ev_ready) n.event_valid = 1'b0;
 
     event_first  = s.event_pending & (~s.event_pending + NDEV'(1));
     event_device = 4'd0;
-    for (int d = NDEV - 1; d >= 0; d--)
-      if (s.event_pending[d]) event_device = 4'(d);
+    for (int d = 0; d < NDEV; d++)
+      if (event_first[d]) event_device |= 4'(d);
 
     if (!s.event_valid) begin
       if (s.event_pending != '0) begin
@@ -500,7 +501,8 @@ module stripe_engine_ctl #(
           n.solve_dev   = s.base;
           n.solve_fresh = 1'b1;
           if (s.op == 2'd3) begin
-            n.phase = s.bad_attempt ? SETTLE : SECTOR_SOLVE;
+            n.phase      = s.bad_attempt ? SETTLE : SECTOR_SOLVE;
+            n.solve_left = ~s.lost_members;
           end else if (s.op != 2'd2) begin
             n.phase = s.bad_attempt ? SETTLE : RMW_PARITY;
           end else if (!s.bad_attempt) begin
@@ -678,18 +680,16 @@ module stripe_engine_ctl #(
 
       // BITMAP WORD UPDATES, read, wait, capture, write back, settle, one chunk at a time
     // The read and the write each pass a register on their way to the RAM.
-      // Every way into SWEEP clears step, so it stays within 0 to 5 here and the tests read only its
-      // low three bits. The full compares put the phase and chunk registers at nine LUT levels.
       SWEEP:
-        if (s.step[2:0] == 3'd0) begin
+        if (s.step == 5'd0) begin
           if (!s.report) begin
             o.bitmap_rd_en = 1'b1;
             n.step         = 5'd1;
           end
-        end else if (!s.step[2]) begin
-          o.bitmap_capture = (s.step[1:0] == 2'd3);
+        end else if (s.step < 5'd4) begin
+          o.bitmap_capture = (s.step == 5'd3);
           n.step           = s.step + 5'd1;
-        end else if (!s.step[0]) begin
+        end else if (s.step == 5'd4) begin
           o.bitmap_wr_en = !in.bitmap_bad;
           n.step         = 5'd5;
         end else begin
@@ -798,14 +798,13 @@ module stripe_engine_ctl #(
                                                              4'd1, 1'b0};
           endcase
         end else if (s.step == 5'd2) begin
-          n.p_dest     = device_of(s.base, 5'(s.p_member));
-          n.q_dest     = device_of(s.base, 5'(s.q_member));
-          n.drain_p    = s.target_members[s.p_member];
-          n.drain_q    = s.target_members[s.q_member];
-          n.members    = ~s.lost;
-          n.solve_left = ~s.lost_members;
-          n.solve_q    = 1'b1;
-          n.rd_issue   = '0;
+          n.p_dest   = device_of(s.base, 5'(s.p_member));
+          n.q_dest   = device_of(s.base, 5'(s.q_member));
+          n.drain_p  = s.target_members[s.p_member];
+          n.drain_q  = s.target_members[s.q_member];
+          n.members  = s.live;
+          n.solve_q  = 1'b1;
+          n.rd_issue = '0;
         end else begin
           n.step = 5'd0;
           if (s.unsolvable && !s.whole && s.target_members[NDEV-1:2] != '0) begin
@@ -860,7 +859,7 @@ module stripe_engine_ctl #(
           n.out_q       = s.q_member == s.chunk + 4'd2;
           n.solve_left  = ~s.lost_members & ~((s.coef_kind == 2'd0) ? NDEV'(2) : '0);
           n.bad_attempt = s.chunk >= 4'(NDATA) || (s.solving && s.unsolvable);
-          if (s.solving) n.members = ~s.lost & ((s.coef_kind == 2'd0) ? ~s.q_target : '1);
+          if (s.solving) n.members = (s.coef_kind == 2'd0) ? s.live_no_q : s.live;
           n.step        = 5'd3;
         end else if (s.bad_attempt) begin
           n.fail  = 1'b1;

@@ -59,7 +59,7 @@ typedef struct packed {
   logic                 lost_any;      // a sector was marked lost in this attempt
   logic                 lost_final_any;
   logic [NDEV-1:0]      members;       // devices this stripe writes
-  logic [NDEV-1:0]      dirty_devices; // devices of the dirty chunks, a clock behind base and chunks
+  logic [NDEV-1:0]      dirty_devices; // devices of the dirty chunks, a clock behind base_hot and chunks
   logic                 half;
   logic                 next_half;
   logic                 link;          // READ_SECTOR: link that receives the data
@@ -77,6 +77,8 @@ typedef struct packed {
   logic [NDEV-1:0]      lost;          // devices lost for this stripe, a clock behind dev_lost and absent
   logic [NDEV-1:0]      lost_members;  // lost in member order (P, Q, data chunks), a clock behind lost
   logic [NDEV-1:0]      target_members; // REBUILD: replaced devices to write, in member order
+  logic [NDEV-1:0]      live;          // devices of the members not lost, a clock behind lost_members
+  logic [NDEV-1:0]      live_no_q;     // the same without Q
   logic [NDEV-1:0]      parity_devices; // devices of the P and Q results, a clock behind p_dev and q_dev
   logic [NDEV-1:0]      p_target;      // device of the P result, one-hot, a clock behind p_dev
   logic [NDEV-1:0]      q_target;
@@ -98,6 +100,7 @@ typedef struct packed {
   logic                 skip;          // the chunk has no dirty sector, so NEXT_SECTOR passes it whole
   logic                 fail;
   logic [3:0]           base;          // stripe mod NDEV
+  logic [NDEV-1:0]      base_hot;      // the same one-hot, a clock behind it
   logic [4:0]           step;
   logic [3:0]           chunk;
   logic [3:0]           sector;
