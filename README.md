@@ -191,8 +191,12 @@ run, coverage) each name their own commit below.
   needs another shape (for example a reset net of its own for the third register). The stripe engine
   passed alone on `5b257d3`, with 182 registers of its control copies at exactly 8 levels; their
   voted state is a kept net, without which synthesis put 12 to 31 of them at 9.
-- The stripe engine meets 120 MHz out of context on one of three seeds (113.34 to 120.70 MHz). The
-  misses are control copy paths of eight levels through a neighbour's vote, most of it routing.
+- The stripe engine misses 120 MHz out of context on all three seeds of `26b75f9` (110.84 to
+  116.18 MHz, 111.04 to 116.16 on `b9dd22d`). The misses start in a control copy and pass a
+  neighbour's vote, most of the delay in routing. Its 15,857 LUT4 are well above the requirements'
+  8,000, and about 8,300 of them are the three control copies. A smaller copy state (binary
+  rotations, no `live` masks) saved about 650 LUT4 more but left 5 to 45 stripe engine endpoints at
+  nine levels in each whole-design synthesis, so it was taken back (`runs/ooc-parity.md`).
 - Routing converges only with the eMMC channels spread over the device: channels 0 and 5 sit under
   the cache manager and channels 1 and 6 in the top corners, far from their pins, which the eMMC
   interface budget counts on every pin from the routed design. The input capture registers are fixed
@@ -207,9 +211,9 @@ run, coverage) each name their own commit below.
   above the stripe engine's box (attempt 4, run 18), which kept every cache cell out of that box
   before routing, but no netlist after the rebuild has routed to show its effect. The design now
   packs to 93% of the device (run 16: 83%). The stripe engine grew from 12,900 to 16,365 LUT4 with the
-  rebuild and its port register, and the cache manager from 11,213 to 13,396 with the two flush
-  records, and every unit but the cache manager is above the requirements' LUT estimate. Routing the
-  current RTL needs less logic, most likely in the stripe engine, the eMMC channels (23,886 LUT4
+  rebuild and its port register (15,857 after the datapath cuts of `26b75f9`), and the cache manager
+  from 11,213 to 13,396 with the two flush records, and every unit but the cache manager is above
+  the requirements' LUT estimate. Routing the current RTL needs less logic, most likely in the stripe engine, the eMMC channels (23,886 LUT4
   against 14,000) and the links (10,986 against 4,400), and a floorplan with room for the cache
   manager's copies.
 - The cache manager's datapath area can stall the static placer's strict legalisation (one seed of

@@ -399,3 +399,93 @@ lowest-bit search of the solve plan and the command load of the store, each remo
   the default-seed figure of a37800e.
 - The upset campaign was not run. The event register is a new held register and the control state
   gained 70 bits (555 to 625 per copy), so its site list has changed.
+
+## Logic cuts on b9dd22d
+
+Main had grown to 16,365 LUT4 in the whole-design synthesis, so we synthesized the stripe engine on
+its own with every module kept (`setattr -mod -set keep_hierarchy`) and attributed each LUT of the
+mapped netlist to the registers whose input cone holds it. Out of context the three control copies
+took 8,300 of the 15,828 LUT4 (2,766 each, 625 of them the copy's own voter), the two engines with
+their accumulator RAMs about 4,100, and the rest of the top level about 3,600. In the top level the
+store took about 830 LUT4, because every held bit costs a voter and a second final LUT for the
+inverted register, and 112 of its 311 bits were per-chunk constants and table rows. Inside a copy the
+five member and device rotations took about 300 LUT4.
+
+Kept changes:
+- The accumulator RAMs are built with `ecc_ram_sdp` OWNER_BYPASS=0. An engine reads a word again at
+  the earliest 64 clocks later, so only a scrub read can meet the write in flight, and the flags of
+  that read are dropped. This removes four 72-bit bypass multiplexers and their data registers. The
+  stripe engine testbench counts accumulator reads that meet the write in flight in every clock, and
+  fails when `owner_hit` is planted to follow the write enable alone (last row of `make mutant`).
+- The store keeps c, k and the pair entry but no longer the table rows or the eight per-chunk
+  constants. The P and Q rows are read with the binary first chunk in the step that forms the pair
+  terms, and each engine forms its chunk's constant from the voted c and k in front of its own
+  constant register.
+- The bitmap capture count reaches `stat_corrected` a clock later, because seed 1 of b9dd22d had its
+  worst path from the output voters into that count (9.01 ns).
+
+Tried and taken back (6e34857 to 3ffd4c5 on this branch):
+- The rotations took the binary base in four stages of 2:1 multiplexers, `base_hot` went, and
+  `live` and `live_no_q` were replaced by the devices not lost (they are the rotation back of the
+  lost members). Each copy fell from 625 to 595 state bits and from 2,766 to about 2,550 LUT4.
+- The smaller copies moved the logic depth. The whole-design syntheses that followed put copy
+  registers at nine levels each time (phase, step, chunk, chunks, members, solve_left, pass,
+  retries), while the stripe engine alone passed once. Each fix (SWEEP step tests on the low bits, a
+  priority-encoded `event_device`, solve reads from `q_target`, solve members set in REBUILD_START)
+  cleared the endpoints it aimed at and synthesis put others over. The control is therefore back to
+  its form on b9dd22d.
+
+We also measured two engine changes alone and left them out: dropping the Horner step would save 43
+LUT4 per engine, and moving the P xor Q of a rebuild drain from both engines to the ring bus about
+90 in all. The GF product costs about 370 LUT4 per engine, close to five LUT4 per product bit, and a
+table would only help in EBR, which would need SECDED decoders of its own.
+
+| Commit | u_stripe LUT4 (make synth) | FF | LUT4 out of context | Endpoints over 8 levels, whole design (stripe engine) |
+|---|---|---|---|---|
+| b9dd22d, before | 16,365 | 6,685 | 15,828 | not rerun |
+| 6e34857, all cuts | 15,215 | 6,052 | 14,749 | 123 (32) |
+| 29512c1 | 15,193 | 6,052 | 14,802 | 136 (45) |
+| 3ffd4c5 | 15,147 | 6,052 | 14,713 | 96 (5) |
+| 26b75f9, control as on b9dd22d | 15,857 | 6,142 | 15,336 | 91 (0) |
+
+The 91 endpoints of the last row are all in the cache manager. The known miss names 89 from 9f65674,
+and b9dd22d was not resynthesized here to compare. `make depth` reports that known miss for every
+count, so it passes on each row of the table.
+
+Out of context at 120 MHz (`make ooc SEED=n`):
+
+| Seed | b9dd22d | 6e34857 | 29512c1 | 3ffd4c5 | 26b75f9 |
+|---|---|---|---|---|---|
+| 1 | 111.04 MHz | 121.73 MHz | 113.49 MHz | 118.41 MHz | 116.18 MHz |
+| 2 | 111.05 MHz | 114.73 MHz | 117.91 MHz | 108.48 MHz | 110.84 MHz |
+| 3 | 116.16 MHz | stopped | 117.91 MHz | not run | 114.97 MHz |
+
+```
+ERROR: Max frequency for clock 'clk_core': 111.04 MHz (FAIL at 120.00 MHz)     b9dd22d, seed 1
+Info: Max frequency for clock 'clk_core': 121.73 MHz (PASS at 120.00 MHz)      6e34857, seed 1
+ERROR: Max frequency for clock 'clk_core': 117.91 MHz (FAIL at 120.00 MHz)     29512c1, seed 2
+```
+
+The misses start in a control copy and pass a neighbour's vote. On 6e34857 to 3ffd4c5 they end
+inside the copy after eight LUT levels, on 26b75f9 (seeds 1 and 2) in the store's context stripe,
+which a copy's context_load chooses, with 6.6 to 7.4 ns of the 8.5 to 9.2 ns in routing. Seed 2 of
+6e34857 ended in the pair table behind the store vote (8.7 ns).
+
+On 26b75f9 the parity tests pass: stripe engine 231 of 231 at NDATA 8 and 9, parity engine 20 of 20,
+stripe order 14 of 14 at NDATA 8 and 9, event merge 8 of 8. The top-level cases seq_full_stripes,
+random_sectors, degraded_read_one, degraded_read_two, degraded_partial_write, rebuild_one,
+rebuild_two, rebuild_rmw_q_crc, sector_lost and slow_device pass (10 of 10, checked against the
+reference model), as do `make lint`, `make tmr-check` (10,839 voted state bits, 43 held registers),
+`make pack` (77,795 of 83,640 LUT cells, 93%) and `make synth`. Planted fault F06 was run alone
+(result in the report of this run below).
+
+## Not met and not checked
+
+- 120 MHz out of context is missed on all three seeds of 26b75f9 (116.18, 110.84 and 114.97 MHz,
+  against 111.04, 111.05 and 116.16 on b9dd22d). Only the state cut of 6e34857 met it once.
+- The stripe engine is 15,857 LUT4 against about 11,500 aimed for and the 8,000 of the requirements.
+  The control copies (about 8,300 LUT4) are the largest part, and cutting them further means moving
+  fields that do not decide the sequence into held registers.
+- The upset campaign was not run. The store lost 112 bits, which changes its site list.
+- `make mutant` was not run in full. Row 11 no longer matches its line (`count_last` compares 1022
+  and 62 since an earlier change), so the target stops there. The new last row was run alone.
