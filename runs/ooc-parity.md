@@ -448,7 +448,8 @@ table would only help in EBR, which would need SECDED decoders of its own.
 | 3ffd4c5 | 15,147 | 6,052 | 14,713 | 96 (5) |
 | 26b75f9, control as on b9dd22d | 15,857 | 6,142 | 15,336 | 91 (0) |
 
-The 91 endpoints of the last row are all in the cache manager. The known miss names 89 from 9f65674,
+The 91 endpoints of the last row are all in the cache manager. 235 stripe engine endpoints sit at
+exactly 8 levels there, 224 of them in the control copies, so the margin is no wider than before. The known miss names 89 from 9f65674,
 and b9dd22d was not resynthesized here to compare. `make depth` reports that known miss for every
 count, so it passes on each row of the table.
 
@@ -476,8 +477,10 @@ stripe order 14 of 14 at NDATA 8 and 9, event merge 8 of 8. The top-level cases 
 random_sectors, degraded_read_one, degraded_read_two, degraded_partial_write, rebuild_one,
 rebuild_two, rebuild_rmw_q_crc, sector_lost and slow_device pass (10 of 10, checked against the
 reference model), as do `make lint`, `make tmr-check` (10,839 voted state bits, 43 held registers),
-`make pack` (77,795 of 83,640 LUT cells, 93%) and `make synth`. Planted fault F06 was run alone
-(result in the report of this run below).
+`make pack` (77,795 of 83,640 LUT cells, 93%) and `make synth`. The stripe engine's planted fault
+F06 was run alone from a one-row copy of the table: the clean slow_device passes and F06 is missed,
+as its known miss says. The runner also failed that copy for having fewer than three rows, which
+concerns the copy and not the committed table.
 
 ## Not met and not checked
 
