@@ -208,8 +208,12 @@ run, coverage) each name their own commit below.
   NDATA=9`): Verilator 5.046 emits C++ for the bit selects of case_two_flushes that the compiler
   rejects ("lvalue required as left operand of assignment"), on `b9dd22d` as on `79944a8`. `make
   unit` runs it at NDATA = 8 only, where it passes.
-- The stripe engine meets 120 MHz out of context on one of three seeds (113.34 to 120.70 MHz). The
-  misses are control copy paths of eight levels through a neighbour's vote, most of it routing.
+- The stripe engine misses 120 MHz out of context on all three seeds of `26b75f9` (110.84 to
+  116.18 MHz, 111.04 to 116.16 on `b9dd22d`). The misses start in a control copy and pass a
+  neighbour's vote, most of the delay in routing. Its 15,857 LUT4 are well above the requirements'
+  8,000, and about 8,300 of them are the three control copies. A smaller copy state (binary
+  rotations, no `live` masks) saved about 650 LUT4 more but left 5 to 45 stripe engine endpoints at
+  nine levels in each whole-design synthesis, so it was taken back (`runs/ooc-parity.md`).
 - Routing converges only with the eMMC channels spread over the device: channels 0 and 5 sit under
   the cache manager and channels 1 and 6 in the top corners, far from their pins, which the eMMC
   interface budget counts on every pin from the routed design. The input capture registers are fixed
