@@ -11,7 +11,7 @@ SHELL   := /bin/bash
 
 RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
 
-.PHONY: test lint refmodel unit tb synth pack tmr-check depth faults fourstate coverage coverage-unit rates netsim pnr flash-image model upset results clean
+.PHONY: test lint refmodel unit tb synth pack tmr-check depth faults fourstate coverage coverage-unit rates rate-rebuild netsim pnr flash-image model upset results clean
 
 # CI
 # The checks are independent apart from the netlist, so they run side by side and each prints its
@@ -104,6 +104,15 @@ rates:
 	$(MAKE) -C tb rates BUILD=$(abspath $(BUILD))/tb RATE_WALL_S=$(RATE_WALL_S) > $(BUILD)/tb/rates.txt 2>&1 || true
 	{ cat $(BUILD)/tb/rates.txt; python3 scripts/known_misses.py $(BUILD)/tb/rates.txt $(KNOWN) rates; } 2>&1 | tee $(LOG)/rates.txt
 
+# The rebuild under full host load, on the model of the rate runs, for up to REBUILD_WALL_S seconds.
+REBUILD_WALL_S ?= 3600
+
+rate-rebuild:
+	mkdir -p $(BUILD)/tb $(LOG)
+	$(MAKE) -C tb rate-rebuild BUILD=$(abspath $(BUILD))/tb REBUILD_WALL_S=$(REBUILD_WALL_S) > $(BUILD)/tb/rate_rebuild.txt 2>&1 || true
+	{ cat $(BUILD)/tb/rate_rebuild.txt; python3 scripts/known_misses.py $(BUILD)/tb/rate_rebuild.txt $(KNOWN) rate-rebuild; } 2>&1 \
+	  | tee $(LOG)/rate-rebuild.txt
+
 # The netlist run builds for about half an hour, so it stays outside CI.
 NETSIM_JOBS ?= 6
 
@@ -151,7 +160,7 @@ flash-image:
 	python3 flow/flash_image.py $(FLASH_DIR)/golden.bit $(FLASH_DIR)/update.bit $(FLASH_DIR)/flash.bin
 	python3 scripts/check_flash_image.py $(FLASH_DIR)/flash.bin 2>&1 | tee $(LOG)/flash-image.txt
 
-results: test model fourstate coverage rates netsim pnr upset
+results: test model fourstate coverage rates rate-rebuild netsim pnr upset
 
 clean:
 	rm -rf $(BUILD)/*

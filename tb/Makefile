@@ -59,7 +59,7 @@ ifeq ($(COVERAGE),1)
 VERILATOR_FLAGS += $(COVERAGE_FLAGS)
 endif
 
-.PHONY: short full rates models tb-build rates-build netsim clean
+.PHONY: short full rates rate-rebuild models tb-build rates-build netsim clean
 
 # CI: model self-tests, then the reduced top-level cases.
 short: $(BUILD)/model_tests
@@ -95,6 +95,16 @@ rates: rates-build
 	TB_RATE_WALL_S=$(RATE_WALL_S) $(RATE_DIR)/tb_cases $(RATE_CASES) --jobs $(RATE_JOBS) --seed $(SEED) \
 	  --log-dir $(BUILD)/logs/rates --timeout $$(($(RATE_WALL_S) + 3600)) || status=1; \
 	grep -h "^rate:" $(BUILD)/logs/rates/*.log || true; \
+	exit $$status
+
+# Outside CI: rate_rebuild alone, on the same model, so that it can run beside the four rate cases.
+REBUILD_WALL_S ?= 3600
+
+rate-rebuild: rates-build
+	@mkdir -p $(BUILD)/logs/rates; \
+	TB_RATE_WALL_S=$(REBUILD_WALL_S) $(RATE_DIR)/tb_cases rate_rebuild --jobs 1 --seed $(SEED) \
+	  --log-dir $(BUILD)/logs/rates --timeout $$(($(REBUILD_WALL_S) + 1800)); \
+	status=$$?; grep -h "^rate:\|^rebuild" $(BUILD)/logs/rates/rate_rebuild.log || true; \
 	exit $$status
 
 models: $(BUILD)/model_tests
