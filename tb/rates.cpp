@@ -688,6 +688,11 @@ private:
     std::set<uint32_t> pending_;   // acknowledged passes not yet seen on flash
     uint64_t passes_checked_ = 0;
     unsigned batch_failures_ = 0;
+    struct Late {
+        uint64_t count = 0, at_rebuild = 0;   // at_rebuild: within a stripe of REBUILD_PROGRESS
+        int64_t first_due_ps = -1, longest_ps = 0;
+    };
+    Late late_[2];
     uint64_t early_rewrites_ = 0;   // a pass started before the last one was on flash
     int64_t first_early_rewrite_ps_ = -1;
     std::vector<std::pair<int64_t, unsigned>> fill_;
@@ -755,13 +760,26 @@ void RebuildRun::account()
             size_t k = source.acks_seen;
             int64_t latency = times[k] - source.due[k];
             longest_latency_ps_ = std::max(longest_latency_ps_, latency);
+            uint32_t stripe = geometry_.locate(source.lbas[k]).stripe;
             if (latency > LATE_PS) {
                 ++late_writes_;
                 if (first_late_due_ps_ < 0 || source.due[k] < first_late_due_ps_)
                     first_late_due_ps_ = source.due[k];
+                Late& late = late_[link];
+                ++late.count;
+                if (late.first_due_ps < 0)
+                    late.first_due_ps = source.due[k];
+                late.longest_ps = std::max(late.longest_ps, latency);
+                // The last REBUILD_PROGRESS read before the write was due
+                auto after = std::upper_bound(polls_.begin(), polls_.end(), std::make_pair(source.due[k], UINT32_MAX));
+                if (after != polls_.begin()) {
+                    uint32_t value = std::prev(after)->second;
+                    uint32_t progress = value & STRIPE_FIELD;
+                    if ((value & REBUILD_RUNNING) && stripe + 1 >= progress && stripe <= progress + 2)
+                        ++late.at_rebuild;
+                }
             }
             acked_bytes_ += hr::SECTOR_BYTES;
-            uint32_t stripe = geometry_.locate(source.lbas[k]).stripe;
             Pass& pass = passes_[stripe];
             pass.last_ack = std::max(pass.last_ack, times[k]);
             if (++pass.acked == geometry_.sectors_per_stripe()) {
@@ -1096,20 +1114,24 @@ Outcome RebuildRun::run()
     }
 
     // HOST STALLS
-    // The cache never fills here, so a write acknowledged late is a stall. A write to a stripe whose last
-    // pass is still being flushed waits for its lock, so lateness is judged only up to the first such
-    // write, which the ring size decides.
-    std::printf("rate: %llu writes acknowledged more than %.0f us after they were due, the longest after %.1f us, "
+    // The cache never fills here, so every write acknowledged late is a stall.
+    std::printf("rate: %llu writes acknowledged more than %.0f us after they were due, the longest after %.1f us; "
                 "%llu passes started before the last pass of their stripe was on flash",
                 (unsigned long long)late_writes_, LATE_PS * 1e-6, longest_latency_ps_ * 1e-6,
                 (unsigned long long)early_rewrites_);
     if (first_early_rewrite_ps_ >= 0)
         std::printf(", the first at %.1f ms", first_early_rewrite_ps_ * 1e-9);
     std::printf("\n");
-    if (late_writes_ && (first_early_rewrite_ps_ < 0 || first_late_due_ps_ < first_early_rewrite_ps_))
-        bench_.checker.fail(bench_.now, "rate", strprintf("writes acknowledged more than 100 us late from %.1f ms, before "
-                                                          "any stripe was rewritten ahead of its flush",
-                                                          first_late_due_ps_ * 1e-9));
+    for (unsigned link = 0; link < 2; ++link)
+        if (late_[link].count)
+            std::printf("rate: link %c: %llu late writes from %.1f ms, the longest %.1f us, %llu of them to a stripe "
+                        "within one below or two above REBUILD_PROGRESS\n",
+                        "AB"[link], (unsigned long long)late_[link].count, late_[link].first_due_ps * 1e-9,
+                        late_[link].longest_ps * 1e-6, (unsigned long long)late_[link].at_rebuild);
+    if (late_writes_)
+        bench_.checker.fail(bench_.now, "rate", strprintf("%llu writes acknowledged more than 100 us late, the first due "
+                                                          "at %.1f ms, before the cache was full",
+                                                          (unsigned long long)late_writes_, first_late_due_ps_ * 1e-9));
     double sdram = rate((bench_.sdram.reads + bench_.sdram.writes) * 64.0, bench_.now);
     if (sdram > 504.0)
         bench_.checker.fail(bench_.now, "rate", strprintf("SDRAM traffic %.1f MB/s, above 504 MB/s", sdram));
@@ -1143,6 +1165,15 @@ Outcome RebuildRun::run()
     }
 
     // FLASH CHECK
+    // TB_REBUILD_PLANT=corrupt changes one byte of a rebuilt chunk, which the closing check must report.
+    const char* plant = std::getenv("TB_REBUILD_PLANT");
+    if (drained && plant && std::string(plant) == "corrupt") {
+        uint32_t address = geometry_.device_sector(1, 3);
+        Sector sector = bench_.emmc[replaced_]->read_sector(address);
+        sector[100] ^= 0x10;
+        bench_.emmc[replaced_]->store(address, sector);
+        std::printf("planted: device %u sector 0x%08x byte 100 changed\n", replaced_, address);
+    }
     if (drained) {
         unsigned failures = bench_.scoreboard.check_flash(bench_.devices(), bench_.now);
         unsigned rebuilt_failures = bench_.scoreboard.check_rebuilt(bench_.devices(), {replaced_}, stripes_, bench_.now);
