@@ -333,7 +333,8 @@ it (rebuild_read_ahead). The rebuild cases pass at NDATA = 9 as well (top-level 
 The plan for two flushes in flight has no RTL yet, so it was worked on paper only.
 lost_between_flushes and rebuild_under_writes are meant to be run again on it, because with two
 flushes in flight the flush of a stripe can be loaded while its device is being lost and can hold a
-lock that the rebuild waits for. Rows 20 to 22 are the faults found.
+lock that the rebuild waits for. Rows 20 to 22 are the faults found. Row 23 was found by the rate run
+of a rebuild under full host load.
 
 .. list-table::
    :header-rows: 1
@@ -386,8 +387,27 @@ lock that the rebuild waits for. Rows 20 to 22 are the faults found.
        for 160 MB/s and for rebuild without a rate for the two together, and neither the
        specification nor the interface gives the host rate or the rebuild time under load.
      - medium
-     - Not fixed. The budget of 20 MB/s per device leaves no time for rebuild reads at the full host
-       rate, so the specification must state the host rate and the rebuild time under load, and the
-       rebuild may need a pace setting so that the host can choose between the two.
-     - None. A rate run with a rebuild under full host load has not been written
+     - Partly fixed. The budget of 20 MB/s per device leaves no time for rebuild reads at the full
+       host rate, so the flush and the rebuild share the surviving devices. The specification (Budgets,
+       Rebuild under host load) now derives the rates as built, two flushes per rebuilt stripe because
+       the engine's freed context goes to a waiting flush before the rebuild has locked its next
+       stripe, and the interface states them for the host. No pace setting is built, so the host can
+       shorten a rebuild only by writing less.
+     - Rate case rate_rebuild (make rate-rebuild) on ab2b85f: 160.0 MB/s acknowledged, 96.7 MB/s of
+       data flushed and 757 stripes/s rebuilt, the cache full 2.1 s into the rebuild. The case fails
+       on row 23, listed in tests/known_misses.txt
+     - open
+   * - 23
+     - During the rebuild of rate_rebuild link B writes stripes 96 to 191 in a ring, and its front
+       reaches REBUILD_PROGRESS at about stripe 145, 276 ms into the run. Each of its next writes is
+       to the stripe being rebuilt, which stays locked until the replaced device has written its
+       chunk, so the link advances at the rebuild rate, 757 stripes/s or 49.6 MB/s, against 80 MB/s.
+       Its queue grows to 3,583 sectors and writes are acknowledged up to 23.6 ms late until
+       REBUILD_DONE, while at most 131 of the 2048 slots are dirty.
+     - medium
+     - Not fixed. A WRITE only fills the cache slot, and the rebuild reads and writes flash only, so
+       by our reading a WRITE need not wait for a rebuild lock, and only a flush or READ of the
+       stripe must. The lock table would then let the rebuild's entry refuse flushes and READs alone.
+       This has not been worked through the lock protocol. The interface states the hold meanwhile.
+     - rate_rebuild on ab2b85f, listed in tests/known_misses.txt
      - open

@@ -556,6 +556,50 @@ a stripe at or above it as lost, so a flush, READ or write of any stripe during 
 as the tables above say. Host writes, reads and flushes go on during a rebuild. When a flush and the
 next rebuild stripe both wait for the stripe engine they take turns, so neither stops the other.
 
+REBUILD_END must lie above every stripe that is written between the DEVICE_REPLACE write and
+REBUILD_DONE. A stripe at or above REBUILD_END that is flushed during the rebuild is written without
+the replaced devices, and once REBUILD_DONE has cleared their bits they count as present in it, so
+their chunks of that stripe are never written. A rebuild is slower than the hosts can write new
+stripes, so a host that writes ever higher stripes must set REBUILD_END to the end of the area it
+will write, not to the end of what it has written. No testbench case writes above REBUILD_END during
+a rebuild.
+
+Under full load from both links the flush and the rebuild share the surviving devices:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure, NDATA = 8, one device replaced
+     - Derived
+     - Measured (rate_rebuild)
+   * - Data flushed while the rebuild runs
+     - 112.5 MB/s
+     - 96.7 MB/s
+   * - Stripes rebuilt per second
+     - 858
+     - 757
+   * - Growth of the dirty data at 160 MB/s of writes
+     - 47.5 MB/s
+     - 62.6 MB/s
+   * - Time until the cache is full, from a level cache
+     - 2.8 s
+     - 2.1 s
+   * - Stripes rebuilt per second with the links idle
+     - 2,441
+     - not run
+
+Writes are acknowledged at 160 MB/s until the cache is full and at the flush rate after that. A
+rebuild of REBUILD_END stripes under full load takes about REBUILD_END / 757 s after the replaced
+device has been identified (5 ms in the run), so one of more than about 1,600 stripes holds the hosts
+to about 97 MB/s for the rest of its time. There is no pace setting. The host trades its write rate
+against the rebuild time only by writing less.
+
+A write to the stripe that is being rebuilt waits until the replaced device has written its chunk.
+A link whose sequential writes reach REBUILD_PROGRESS is held to the rebuild rate, about 50 MB/s,
+for as long as it follows the rebuild, and its writes are acknowledged late by up to tens of ms. The
+derivation is given in the specification (Budgets, Rebuild under host load).
+
 A rebuilt chunk is written from the solve only. A stripe whose solve cannot be made (a third device
 lost, or an uncorrectable word left after RETRY_LIMIT attempts) is skipped, its sectors on the
 replaced devices are reported with SECTOR_LOST events, and REBUILD_DONE carries bit 31. A write to a

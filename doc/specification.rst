@@ -1855,6 +1855,53 @@ ways in every set: 2 · 512 · 64 KiB = 64 MiB per stream, written at 80 MB/s, i
 depends on the victim rule of the cache manager (invalid way, then pseudo-LRU clean way, then eviction
 of the fullest dirty way), which the cache manager applies.
 
+Rebuild under host load
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A flushed stripe costs every device that is not lost one chunk write. A rebuilt stripe costs every
+surviving device one chunk read and the replaced device one chunk write. We take the device's read
+access as 5 us per block (ASSUMED, the figure of the testbench's device model), so a chunk read takes
+174 + 16 · 5 = 254 us against 409.6 us for a chunk write. With f stripes flushed and r stripes rebuilt
+per second, the surviving devices need
+
+  409.6 us · f + 254 us · r ≤ 1 s,
+
+and the replaced device needs 409.6 us · r ≤ 1 s.
+
+- Links idle: the replaced device sets the limit, r = 2,441 stripes/s, and the surviving devices are
+  62% busy with the reads.
+- Full host load: 160 MB/s needs f = 2,441, which leaves the surviving devices no time, so a rebuild
+  and 160 MB/s of flushing cannot go on together. What each gets depends on the engine's turn rule.
+
+As built, the rebuild keeps one stripe on the engine at most, and that stripe holds its context from
+the reads until the replaced device has written its chunk. When its result comes, the rebuild needs
+its DONE job and the lock of the next stripe before it can ask again, so the freed context goes to a
+waiting flush. The turn bit then gives the rebuild the next context. Under full load every rebuilt
+stripe is thus followed by two flushes, and per cycle each surviving device reads one chunk and
+writes two, 254 + 2 · 409.6 = 1,073 us. The flush that takes the context freed by the rebuild is
+loaded from SDRAM only then (92 us), so the cycle is at least 1,165 us:
+
+- flush 2 · 65,536 B / 1,165 us = 112.5 MB/s of data,
+- rebuild 1 / 1,165 us = 858 stripes/s,
+- dirty data growing at 160 - 112.5 = 47.5 MB/s, so a cache that starts empty fills after
+  134,217,728 B / 47.5 MB/s = 2.8 s.
+
+The rate run rate_rebuild (runs/rates.md, commit `ab2b85f`) measured 96.7 MB/s of data flushed and
+757 stripes/s rebuilt, about two flushes per rebuilt stripe and a cycle of 1,321 us. The 156 us per
+cycle above the estimate was not traced. The dirty slots grew by 955 per second (62.6 MB/s), and the
+cache would fill 128 MiB / (160 - 96.7) MB/s = 2.1 s into the rebuild. From then on the hosts are held
+to the flush rate, about 97 MB/s, until the rebuild ends.
+
+A rebuild of E stripes under full load therefore takes the identification of the replaced device
+(5 ms in the run) plus E / 757 s. The run rebuilt 192 stripes in 257.2 ms against 5 + 254 = 259 ms.
+A range above 757 · 2.1 s, about 1,600 stripes, outlasts the cache.
+
+A write to the stripe being rebuilt waits for its lock, which the rebuild holds until the replaced
+device has written its chunk and the DONE job has run. A link whose sequential writes reach
+REBUILD_PROGRESS is therefore held to the rebuild rate, 757 · 64 KiB = 49.6 MB/s, for as long as it
+follows the rebuild. In the run link B reached the rebuild at about stripe 145 and was held until
+REBUILD_DONE, 61 ms later, with writes acknowledged up to 23.6 ms late (design review row 23).
+
 I/O timing
 ~~~~~~~~~~
 

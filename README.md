@@ -64,6 +64,12 @@ scrubber's sweep period (`runs/rates.md`). `RATE_WALL_S` (default 14400) limits 
 and a case cut by it fails. `TB_SLOW_SWEEP` plants a slow sweep in the scrub sequencer whose path
 contains the given text.
 
+`make rate-rebuild` (outside CI, about 35 minutes on one core) runs rate_rebuild on the same model.
+Both links write rings of 96 stripes at 160 MB/s in all while device 6 is lost and then rebuilt over
+192 stripes. It reports the host, flush and rebuild rates and the cache fill, and checks every
+flushed pass and rebuilt chunk against the reference model (`runs/rates.md`). `TB_REBUILD_STRIPES`
+shortens the range and `TB_REBUILD_PLANT=corrupt` plants a wrong rebuilt sector.
+
 `make fourstate` (outside CI, 10 to 15 minutes) simulates `hr_top` in four states under Icarus, with
 the `sim/prims` models generating the PLL clocks. Icarus cannot parse the packages and several
 units, so Yosys first writes the design as plain Verilog (`read_slang`, `hierarchy` and `proc`, no
@@ -311,10 +317,17 @@ run, coverage) each name their own commit below.
 - A core reset clears DEVICE_LOST, and the host cannot set it again, so a lost device that has no
   spare yet counts as present after the reset, with the outcome of the previous item
   (lost_core_reset, a known miss, design review row 21).
-- No rate is specified for host writes during a rebuild. By the device budget the flush can carry at
-  most about 114 MB/s while a rebuild reads the surviving devices, and about 59 MB/s with the flush and
-  the rebuild taking turns on the engine as built, so the cache fills 1.3 to 2.9 s into a rebuild under
-  full host load (design review row 22). No rate run with a rebuild has been made.
+- 160 MB/s is not sustained during a rebuild. rate_rebuild on `ab2b85f` flushed 96.7 MB/s of data
+  and rebuilt 757 stripes/s under full host load, two flushes per rebuilt stripe, so the cache would
+  be full 2.1 s into the rebuild and the hosts then held to about 97 MB/s. No pace setting exists
+  (design review row 22, specification under Budgets).
+- A link whose sequential writes reach the stripe being rebuilt waits for the rebuild's lock at every
+  stripe, so it runs at the rebuild rate, 49.6 MB/s. In rate_rebuild link B's writes were
+  acknowledged up to 23.6 ms late for the last 61 ms of the rebuild, and the case fails on it (a known
+  miss, design review row 23).
+- REBUILD_END must cover every stripe written before REBUILD_DONE, since a stripe above it that is
+  flushed during the rebuild keeps no chunk on the replaced device. No case writes above REBUILD_END
+  during a rebuild.
 - The lost-device and rebuild cases were written from the interface document alone. A device is lost
   in most of them by rejecting every write until DEVICE_LOST comes and is then killed; device_silent
   and device_silent_read silence it instead, and rebuild_core_reset resets the core during a rebuild.

@@ -42,6 +42,116 @@ The sweep monitor (`tb/sweep_monitor.sv`) is bound into every `ram_scrub_tmr` an
 completed sweep through DPI. The SDRAM scrub pace is taken from the scrub bursts counted at the
 controller's read port over the whole case.
 
+## Rebuild under full host load, rate_rebuild on the RTL of commit b9dd22d
+
+`make rate-rebuild` runs rate_rebuild alone on the model of `make rates`, with a wall-clock limit of
+`REBUILD_WALL_S` (3,600 s by default). Both links offer 80 MB/s as in the other rate cases, but each
+writes its own ring of 96 stripes sequentially and wraps (link A stripes 0 to 95, link B 96 to 191).
+A ring is needed because the rebuild is slower than the hosts. New stripes written above REBUILD_END
+during a rebuild would be flushed without the replaced device and never rebuilt, so no fixed
+REBUILD_END could cover a stream of new stripes.
+
+- Device 6 rejects every write from halfway through the first pass (39.6 ms) and is declared lost.
+  It is then killed, and the second half of each ring is written with it lost.
+- At 79.7 ms, once both rings have been written, a blank device 6 is fitted, and link A writes
+  REBUILD_END = 192 and DEVICE_REPLACE = 0x040 between its sector writes. Link B reads
+  REBUILD_PROGRESS every millisecond until the rebuild ends.
+- The hosts write for another 10 ms after REBUILD_DONE and then send a FLUSH on each link.
+- A pass of a stripe is checked against the reference model, data, P and Q, as soon as the nine other
+  devices have programmed all their blocks after its last acknowledgement, with device 6 solved. At
+  the end every stripe is checked with all ten devices, and every chunk of device 6 below REBUILD_END
+  is compared with the reference model's solve from the other nine.
+- The rebuild window starts at the first poll that shows a stripe rebuilt (84.7 ms, after the
+  identification) and ends at REBUILD_DONE or at the first write to a stripe whose last pass is not
+  yet on flash, whichever comes first. Once such writes start the cache absorbs part of the host
+  rate, so the fill would no longer show the flush deficit. In this run the window ended at 211.4 ms.
+
+The case fails on any check of the flash, the rebuilt chunks, the events (only DEVICE_LOST of device 6
+and one REBUILD_DONE 0x040 on each link), REBUILD_PROGRESS (never backwards, never past REBUILD_END),
+the registers after the rebuild, a write acknowledged more than 100 us late, SDRAM traffic above
+504 MB/s, and a cut by the wall-clock limit. It does not watch the scrub sweeps.
+
+### Figures
+
+| Figure | Derived (specification) | Measured |
+|---|---|---|
+| Acknowledged, rebuild window 84.7 to 211.4 ms | | 160.0 MB/s |
+| Data flushed in the window | 112.5 MB/s | 96.7 MB/s |
+| Stripes rebuilt per second | 858 | 757 |
+| Written to device 6 in the window, rebuild and flushes below REBUILD_PROGRESS | | 8.8 MB/s |
+| Dirty slots in the window | | 10 to 131, 955 per s (62.6 MB/s) |
+| Cache full, at this slope, after the window start | 2.8 s | 2.1 s |
+| Identification of device 6, DEVICE_REPLACE acknowledged to the first stripe rebuilt | | 5.0 ms (1 ms polls) |
+| Rebuild of 192 stripes | 5 + 192 / 757 s = 259 ms | 257.2 ms |
+| Acknowledged and flushed, first pass from the start (0 to 39.6 ms) | | 160.0 and 149.2 MB/s |
+| Acknowledged and flushed, device 6 lost (39.6 to 79.7 ms) | 160 MB/s | 160.0 and 160.0 MB/s |
+| Acknowledged and flushed, 10 ms after REBUILD_DONE | | 177.3 and 155.6 MB/s |
+| Drain after the FLUSH | | 60.3 ms |
+| Passes checked on flash during the run, stripes and rebuilt chunks at the end | | 680, 192 and 192, no failure |
+
+The flush and the rebuild shared the surviving devices two flushes to one rebuilt stripe, as the
+turn rule gives when the rebuild asks for the engine only after its DONE job and next lock. The
+cycle per rebuilt stripe was 1/757 = 1,321 us, where one chunk read and two chunk writes take
+1,073 us and the load of the second flush 92 us. The remaining 156 us was not traced.
+
+| Time (ms) | 0 | 40 | 80 | 90 | 100 | 120 | 150 | 180 | 210 | 250 | 270 | 300 | 340 | 370 | 400 |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| Dirty slots | 0 | 7 | 8 | 14 | 29 | 47 | 75 | 102 | 131 | 121 | 115 | 112 | 127 | 90 | 17 |
+| REBUILD_PROGRESS | | | 0 | 5 | 12 | 27 | 50 | 73 | 95 | 125 | 140 | | 192 | | |
+
+The progress polls go over link B, so from about 280 ms they waited in its queue (below) and are left
+out. REBUILD_DONE came at 336.8 ms. After 211 ms the hosts rewrote stripes of their rings that were
+still dirty, and the dirty slots stayed between 108 and 131 until the rebuild ended.
+
+### Link B held behind the rebuild
+
+```
+rate: 11052 writes acknowledged more than 100 us after they were due, the longest after 23643.7 us; 166 passes started before the last pass of their stripe was on flash, the first at 211.4 ms
+rate: link B: 11052 late writes from 276.1 ms, the longest 23643.7 us, 2816 of them to a stripe within one below or two above REBUILD_PROGRESS
+FAIL rate_rebuild: 1 failures, first: 407092.142us rate: 11052 writes acknowledged more than 100 us late, the first due at 276.1 ms, before the cache was full
+```
+
+Every late write was on link B, and none on link A. 2,816 of them went to a stripe next to
+REBUILD_PROGRESS when they were due. The others waited in the link's queue behind those.
+
+Link B's front reached the stripe being rebuilt at 276 ms. Each of its next writes went to the
+stripe that the rebuild had locked, and a rebuild stripe keeps its lock until device 6 has written
+its chunk, so the link advanced at the rebuild's 757 stripes/s (49.6 MB/s) instead of 80 MB/s. Its
+queue grew to 3,583 sectors by 340 ms and was empty by 370 ms, after the writes had stopped at
+346.8 ms. This is design review row 23. The case fails on it and is listed in
+`tests/known_misses.txt`.
+
+The case was first run on `210ac9a`, whose stall check left out every late write after the first
+write to a stripe not yet on flash. That run passed with the same figures, because the first such
+write came at 211.4 ms and link B's late writes only after it. `ab2b85f` counts every late write and
+gives the same figures, now with the failure.
+
+### Planted fault
+
+With `TB_REBUILD_PLANT=corrupt` the case changes byte 100 of device 6's sector 0x13 (stripe 1, D3)
+after the drain. A 16-stripe run (`TB_REBUILD_STRIPES=16`, 48.7 ms simulated) with the plant as
+committed in `ab2b85f`, on the stall check of `210ac9a`, reported it from both closing checks:
+
+```
+flash: LBA 0x000000b3 (stripe 1 chunk 3 sector 3, device 6 sector 0x00000013) holds unknown data, allowed: acked 6326/0
+flash: stripe 1 P on device 1 wrong at sector 3 byte 100: 0x3d, expected 0x2d
+rebuild: stripe 1 D3 on device 6, sector 0x00000013 byte 100: 0x9f, solve gives 0x8f
+```
+
+### Wall time and what was not run
+
+The case simulated 407.1 ms in 2,125 s of wall time on one core (0.19 ms per s) on `ab2b85f`, and in
+1,963 s on `210ac9a`, while other runs shared the machine. `make rate-rebuild` then reported
+`0 passed, 1 failed` before the known miss was listed.
+
+- One seed, NDATA = 8, one replaced device. A rebuild of two devices, NDATA = 9 and the rebuild with
+  idle links (2,441 stripes/s by the budget) were not run.
+- The window is 126.7 ms, so the time to a full cache is extrapolated from the slope. The 2.1 s was
+  not reached.
+- The scrub sweeps were not watched in this case.
+- The 16-stripe runs used for the plant also show late writes from the ring of 8 stripes per link,
+  which meets both the rebuild and its own dirty stripes at once.
+
 ## Two flushes on the stripe engine, RTL of commit 9f65674
 
 `make rates RATE_CASES="rate_sequential rate_aliasing" RATE_JOBS=2 RATE_WALL_S=4800` on the merged RTL
