@@ -21,12 +21,11 @@ module link_cmd_ctl
   // RETURN FIFO SPACE
   // A READ keeps one slot reserved from its request to its last word, and an event header
   // written meanwhile takes the slot after it.
-  logic [3:0] rd_count, ret_count, ret_used;
+  logic [3:0] ret_count, ret_used;
   logic       event_busy, event_room, reserve_room, pending;
   logic [2:0] data_slot;
 
-  assign rd_count     = hr_pkg::gray2bin4(state_vote.rd_gray);
-  assign ret_count    = hr_pkg::gray2bin4(state_vote.ret_gray);
+  assign ret_count    = gray_to_binary(state_vote.ret_gray);
   assign ret_used     = ret_count - state_vote.ret_read;
   // A header word is encoded into a register and written one clock later, and its frame
   // commits with the last word, so a commit can be pending for one clock.
@@ -45,7 +44,7 @@ module link_cmd_ctl
 
   // The clock monitor output is taken through the copy's own register to keep the loop
   // between the two triplicated units short.
-  logic draining;
+  logic draining, bundle_load;
 
   assign draining = !state_vote.clock_last;
 
@@ -57,13 +56,7 @@ module link_cmd_ctl
     next.cm_move_done = 1'b0;
     next.head_load  = 1'b0;
     next.arg_load   = 1'b0;
-    next.count      = '0;
     out             = '0;
-
-    // RX FIFO READS
-    // Slot words 2..65 follow the SDRAM pulls, so each word reaches sd_wr_data two clocks later.
-    out.fifo_r_en   = state_vote.header_read || (state_vote.moving && in.sd_wr_pull);
-    out.fifo_r_addr = {rd_count[2:0], state_vote.word};
 
     // EVENT HEADERS
     // After a reset no event is taken until the return link has answered a bundle, because a frame
@@ -134,8 +127,8 @@ module link_cmd_ctl
 
       C_DECIDE: begin
         // The adopt decision is registered a clock ahead, so the decoded seq meets only the E select.
-        if (state_vote.adopt && !draining) next.expected = in.frame_seq;
-        next.count.frame = 1'b1;
+        if (state_vote.adopt && !draining) next.expected = in.expected_load;
+        out.count.frame = 1'b1;
         next.execute    = 1'b0;
         next.done_seen  = 1'b0;
         next.cancel     = 1'b0;
@@ -143,22 +136,22 @@ module link_cmd_ctl
         if (draining) begin
           // A frame not yet requested is dropped, because the FIFO is treated as empty.
         end else if (state_vote.frame_bad) begin
-          next.count.header_bad = 1'b1;
+          out.count.header_bad = 1'b1;
         end else if (state_vote.kind == K_SYNC) begin
 
           next.seq_valid = 1'b1;
           next.link_up   = 1'b1;
           if (sync_gap) begin
-            next.count.gap = 1'b1;
+            out.count.gap = 1'b1;
             next.phase    = C_GAP_EVENT;
             next.step     = 2'd0;
           end
         end else if (!state_vote.link_up) begin
-          next.count.down = 1'b1;
+          out.count.down = 1'b1;
         end else if (state_vote.seq_back) begin
-          next.count.replay = 1'b1;
+          out.count.replay = 1'b1;
         end else if (!state_vote.seq_equal) begin
-          next.count.ahead = 1'b1;
+          out.count.ahead = 1'b1;
         end else begin
           next.execute = 1'b1;
           case (state_vote.kind)
@@ -166,14 +159,14 @@ module link_cmd_ctl
             K_READ: begin
               next.phase = reserve_room ? C_CM_REQ : C_DECIDE;
               next.reserved = reserve_room;
-              next.count.frame = reserve_room;
+              out.count.frame = reserve_room;
             end
             K_REG_WRITE: next.phase = C_REG_REQ;
             K_REG_READ: begin
               next.hdr_src = H_REG;
               next.phase = reserve_room ? C_REG_REQ : C_DECIDE;
               next.reserved = reserve_room;
-              next.count.frame = reserve_room;
+              out.count.frame = reserve_room;
             end
             default: next.execute = 1'b0;
           endcase
@@ -187,7 +180,7 @@ module link_cmd_ctl
         if (in.cm_req_ready) begin
           next.phase = C_CM_WAIT;
         end else if (draining) begin
-          next.count.cancel = 1'b1;
+          out.count.cancel = 1'b1;
           next.execute  = 1'b0;
           next.reserved = 1'b0;
           next.phase    = C_FINISH;
@@ -198,7 +191,7 @@ module link_cmd_ctl
       C_CM_WAIT: begin
         if (draining) next.cancel = 1'b1;
         if (in.cm_grant_valid && draining && state_vote.kind == K_READ) begin
-          next.count.cancel = 1'b1;
+          out.count.cancel = 1'b1;
           next.cancel    = 1'b0;
           next.execute   = 1'b0;
           next.reserved  = 1'b0;
@@ -214,7 +207,7 @@ module link_cmd_ctl
             default: next.phase = C_DONE_WAIT;
           endcase
         end else if (in.cm_cancel_ack && state_vote.cancel) begin
-          next.count.cancel = 1'b1;
+          out.count.cancel = 1'b1;
           next.cancel   = 1'b0;
           next.execute  = 1'b0;
           next.reserved = 1'b0;
@@ -231,7 +224,7 @@ module link_cmd_ctl
         end
 
       C_SD_MOVE: begin
-        if (in.sd_wr_pull) next.word = state_vote.word + 7'd1;
+        if (in.sd_wr_pull) next.word = in.word_next;
         if (in.sd_wr_done) begin
           next.cm_move_done = 1'b1;
           next.moving      = 1'b0;
@@ -244,16 +237,14 @@ module link_cmd_ctl
 
       C_READ_DATA: begin
         if (!event_busy) next.hdr_src = H_READ;
-        out.ret_w_en   = in.rd_valid && !draining;
-        out.ret_w_addr = {data_slot, state_vote.word[5:0]};
         if (draining) begin
-          next.count.cancel = 1'b1;
+          out.count.cancel = 1'b1;
           next.execute   = 1'b0;
           next.reserved  = 1'b0;
           next.read_owed = !in.cm_done_valid;
           next.phase     = C_FINISH;
         end else if (in.rd_valid) begin
-          next.word        = state_vote.word + 7'd1;
+          next.word        = in.word_next;
           next.read_status = state_vote.read_status || in.rd_status;
           if (in.rd_last) begin
             next.hdr_write   = 1'b1;
@@ -317,8 +308,8 @@ module link_cmd_ctl
 
       C_FINISH: begin
         next.phase    = C_IDLE;
-        next.rd_gray  = hr_pkg::bin2gray4(rd_count + 4'd1);
-        if (state_vote.execute) next.expected = state_vote.expected + 16'd1;
+        next.rd_gray  = in.rd_gray_next;
+        if (state_vote.execute) next.expected = in.expected_load;
       end
 
       default: next.phase = C_IDLE;
@@ -332,14 +323,14 @@ module link_cmd_ctl
 
     // ACK BUNDLE
     // The bundle is reloaded after every handshake, so the tx side follows it within a round trip.
-    out.bundle_load = in.bundle_ack == state_vote.bundle_req;
-    if (out.bundle_load) next.bundle_req = !state_vote.bundle_req;
-    if (out.bundle_load && state_vote.bundle_req) next.tx_started = 1'b1;
+    bundle_load = in.bundle_ack == state_vote.bundle_req;
+    if (bundle_load) next.bundle_req = !state_vote.bundle_req;
+    if (bundle_load && state_vote.bundle_req) next.tx_started = 1'b1;
 
     // ERROR COUNTS
     next.ret_read     = in.ret_read;
     next.clock_last   = in.clock_ok;
-    next.count.clock_loss = state_vote.clock_last && !in.clock_ok;
+    out.count.clock_loss = state_vote.clock_last && !in.clock_ok;
 
     // PORT REGISTERS
     // Every output toward another unit is a register of the copy, decoded from the next state and
