@@ -144,6 +144,12 @@ The case simulated 407.1 ms in 2,125 s of wall time on one core (0.19 ms per s) 
 1,963 s on `210ac9a`, while other runs shared the machine. `make rate-rebuild` then reported
 `0 passed, 1 failed` before the known miss was listed.
 
+The case was run a third time after main was merged into the branch (`aab4935`, with the RTL of
+`927b442`: held registers, link area cut, stripe engine and device-loss changes). It simulated
+407.1 ms in 2,527 s and gave every rate, fill and rebuild line of `ab2b85f` to the last digit, apart
+from 149.1 MB/s instead of 149.2 MB/s flushed in the first pass. It fails on the same 11,052 late
+writes of link B, and `make rate-rebuild` reported it as the known miss (`0 passed, 0 failed`).
+
 - One seed, NDATA = 8, one replaced device. A rebuild of two devices, NDATA = 9 and the rebuild with
   idle links (2,441 stripes/s by the budget) were not run.
 - The window is 126.7 ms, so the time to a full cache is extrapolated from the slope. The 2.1 s was
