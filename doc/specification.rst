@@ -1170,15 +1170,15 @@ columns, row 70 for channels 2, 3, 7 and 8 and row 82 for channels 4 and 9. The 
 ``hr_core`` instance name (``u_link_a``, ``u_sdram``, ``u_emmc[n]`` and so on), so the instance names
 in ``hr_core`` are part of the flow.
 
-Only the cache manager's datapath is held, to the rectangle from column 19 to 107 and row 17 to 54,
-above the stripe engine's box, because in run 16 a third of it had drifted into that box and the
-cache manager's copies took the stripe engine's handshake across it. Holding every unit's datapath to
-its own box raised the wire length by about 30% and router1 did not converge (``runs/pnr-whole.md``,
-run 13), and holding the register block's datapath to an area around its box pushed the cache
-manager's datapath into the stripe engine's box and lost 4 to 6 MHz (run 15). An area must be one
-rectangle. A U-shaped area stalled the annealer on every seed (run 18a), and the rectangle can still
-stall the static placer's strict legalisation on some seeds (one of four in run 18). ``DATAPATH_BOXES``
-in ``flow/floorplan.py`` takes such an area per unit.
+No unit's datapath is held to an area. The cache manager's datapath was held to a rectangle above
+the stripe engine's box in runs 18 and 19, because in run 16 a third of it had drifted into that box
+and the cache manager's copies took the stripe engine's handshake across it, but the area stalled the
+static placer's strict legalisation on one seed of four in runs 18 and 19 and on both seeds of run
+20a. Holding every unit's datapath to its own box raised the wire length by about 30% and router1 did
+not converge (``runs/pnr-whole.md``, run 13), and holding the register block's datapath to an area
+around its box pushed the cache manager's datapath into the stripe engine's box and lost 4 to 6 MHz
+(run 15). An area must be one rectangle, because a U-shaped area stalled the annealer on every seed
+(run 18a). ``DATAPATH_BOXES`` in ``flow/floorplan.py`` takes such an area per unit.
 
 The return RAMs of each link sit on EBR row 46 in the link's own columns. Each eMMC input capture
 register is fixed to a flip-flop site in the logic tile nearest its pad, in column 2 or 124 on the

@@ -37,14 +37,12 @@ GAP = 1
 # Areas for the datapath of a unit (every cell of the unit outside the copies, block RAMs aside). Every
 # unit's datapath held to its own box did not route (run 13), and the register block's datapath held
 # beside its box pushed the cache manager's datapath down into the stripe engine's box (run 15). The
-# cache manager's datapath is now held above the stripe engine's box, in the middle band from the
-# register block down to row 54, and the stripe engine's box starts at row 55 to leave it room.
+# cache manager's datapath held above the stripe engine's box (run 18) stalled the static placer's strict
+# legalisation on one seed of four in runs 18 and 19 and on both seeds of run 20a, so no area is held.
 # An area must be a single rectangle. The annealer searches a window clamped to a region's bounding
 # box, and a cell that a swap pushes into a hole of any other shape is never given a legal move, so
 # every seed of run 18a, whose area had that shape, made no progress in its first annealing pass.
-DATAPATH_BOXES = {
-    "cache": (19, 17, 107, 54),
-}
+DATAPATH_BOXES = {}
 
 # Staging rings by EBR row. The EBR rows are 22, 46, 70 and 82, and left to the placer the rings of
 # three channels a side went to row 70, where their traffic crossed the other channels' boxes. Every
