@@ -277,10 +277,10 @@ module stripe_engine_tb #(
 
   always @(posedge clk) begin
     if (dut.lane[0].engine.p_ram.r_en) accumulator_reads++;
-    if ((dut.lane[0].engine.p_ram.r_en && dut.lane[0].engine.p_ram.owner_hit) ||
-        (dut.lane[0].engine.q_ram.r_en && dut.lane[0].engine.q_ram.owner_hit) ||
-        (dut.lane[1].engine.p_ram.r_en && dut.lane[1].engine.p_ram.owner_hit) ||
-        (dut.lane[1].engine.q_ram.r_en && dut.lane[1].engine.q_ram.owner_hit))
+    if ((dut.lane[0].engine.p_ram.r_en && dut.lane[0].engine.p_ram.bypass_next) ||
+        (dut.lane[0].engine.q_ram.r_en && dut.lane[0].engine.q_ram.bypass_next) ||
+        (dut.lane[1].engine.p_ram.r_en && dut.lane[1].engine.p_ram.bypass_next) ||
+        (dut.lane[1].engine.q_ram.r_en && dut.lane[1].engine.q_ram.bypass_next))
       owner_collisions++;
   end
 
