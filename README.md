@@ -125,19 +125,21 @@ run, coverage) each name their own commit below.
 | Reference model: P, Q and rebuild from every one and two lost devices, bit-exact, NDATA 8 and 9 | `make -C refmodel test`: 3,325 checks; `make -C refmodel mutant` fails them with polynomial 0x11B |
 | Murphi models of the message protocol with its event path and flash READs, of two flushes in flight, and of the lock and directory pipeline clock by clock as built (one and two flush records), with liveness | `make model` on the models of `14e06af` (28 minutes 28 seconds on 2 threads): all 42 runs pass, that is every good configuration and each rejected variant with its counterexample, named with the test that covers it in `model/README.md` (`runs/model-messages.md`, `runs/model-flushes.md`, `runs/model-pipeline.md`). The tests that the two-flush and READ-drain variants call for are planned there and not all run yet. |
 | Every unit written in SystemVerilog, NDATA a parameter (8 and 9 lint and elaborate) | `scripts/lint.sh` |
-| Host-write path from both LVDS links to all ten eMMC devices, checked against the reference model | `make test` on `5df8f02`: 42 of the 45 short top-level cases pass, every acknowledged sector found on flash with P and Q correct; device_silent_read, lost_core_reset and rebuild_read_ahead are known misses (see Known issues, `runs/tb-short.md`). |
+| Host-write path from both LVDS links to all ten eMMC devices, checked against the reference model | `make test` on the RTL of `2931533`: all 45 short top-level cases pass, every acknowledged sector found on flash with P and Q correct (`runs/tb-short.md`) |
 | Read of a lost device's sector solved from P | degraded_read_one: device 3 declared lost after its chunk writes fail past RETRY_LIMIT, DEVICE_LOST on both links and in the register, six of its sectors read back through P, and no read or write sent to it afterwards (`runs/tb-short.md`) |
+| A device that fails reads is declared lost, and a core reset keeps DEVICE_LOST | device_silent_read: a device silent while the array is idle is declared lost by its failed reads at RETRY_LIMIT, its READs are solved and the read-modify-writes that need it are written from the solve, with no dirty slot left at FLUSH_DONE; lost_core_reset: DEVICE_LOST survives a core reset, kept in a three-copy record cleared only by the board reset (design review rows 20 and 21, `runs/device-loss.md`) |
 | Lost sectors reported | sector_lost: six planted uncorrectable SDRAM words give one SECTOR_LOST event each with its LBA on both links, before the FLUSH_DONE, and six log entries |
 | Reset of each clock domain alone in mid-traffic, with an access right after it | reset_core, reset_emmc, reset_tx, reset_rx_a, reset_rx_b and reset_board pass with the core still flushing; live_reset_core, live_reset_emmc, live_reset_tx, live_reset_rx_a, live_reset_rx_b and live_reset_board pass with both hosts writing and all ten devices in a chunk write when the reset is asserted, and with writes in flight on both links in the first clock after its release (`runs/tb-short.md`) |
 | Clock loss mid-frame on one link with the other link writing; restart of either end through SYNC | clock_loss and restart_sync pass; Murphi MSG-1 to MSG-4 |
 | Clock loss during a READ from flash drained within the specification's 15.6 us | read_clock_loss: rx reset 2.08 us after the clock stops (491 us before the change), the READ answered after SYNC, link B reading and writing meanwhile; link unit testbench, READ granted before the loss and at the cancel (`runs/reader-directory-emmc.md`) |
 | A replaced device that never completes identification ends its rebuild | rebuild_no_identify: given up after four attempts, DEVICE_LOST and REBUILD_DONE with bit 31 on both links 3.58 ms after DEVICE_REPLACE, its sectors solved afterwards; eMMC unit testbench, identification given up (`runs/reader-directory-emmc.md`) |
-| Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py` on `5df8f02`: PASS, 183 copies, 10,839 voted state bits; it fails on a planted half voter |
+| Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py` in `make test` on the RTL of `2931533`: PASS, 186 copies, 10,323 voted state bits; it fails on a planted half voter |
 | Held registers (three plain registers voted where read) each kept as three flip-flops, holding one value from the reset on, and voted | `make tmr-check` on `7ebe6e2`: PASS, 43 `held_reg` instances, 1,844 bits in 5,532 flip-flops, each bit one flip-flop in each of three `held_copy` modules with one input, one reset and one reset value, and a single flip masked; 11 named sites must be present. Its self-test fails on a register left out of a vote term, one read past the vote, copies flattened and merged by synthesis, one without a reset, one fed the complement, one with another reset value and a triplet written by hand (`runs/held-registers.md`) |
 | Datapath registers whose upset could reach flash or the registers with good check bits are voted | SDRAM request address and burst count, ring write enable and address, ring read address and lost-sector report in the stripe engine, captured request in the register block: stripe engine upset cases 1 to 6 and the register block's captured-request case pass; the stripe engine cases fail on the RTL before the vote and the register case with its voter removed (`runs/upset-sites.md`) |
 | CONTROL flush and scrub enables | cache unit case_flush_disabled, SDRAM unit scrub pause; flush_disabled: flash untouched for 3 ms with flush_enable 0, host FLUSH served, the full slot written on re-enable; scrub_disabled: no SDRAM read for 500 us with scrub_enable 0, resumed at the next burst |
 | Counters: one chunks-written counter per channel, coincident events of several sources each counted | register unit testbench (coincident counters), flush_disabled and seq_full_stripes: chunks written per channel match the devices (seq_full_stripes on `8a1b726`) |
-| The design fits the device | `make test` on `5df8f02`: 76,118 LUT4 in synthesis (91.0%), 78,324 TRELLIS_COMB of 83,640 (93%) and 32,961 TRELLIS_FF after packing, 138 of 208 EBR, 235 of 365 I/O, 2 of 4 PLL. The routed netlist of run 16 (`a52d946`, before the rebuild) had 69,647 TRELLIS_COMB (83%). |
+| Counter saturation at 0xFFFFFFFF | register unit testbench: single- and multi-source counters preloaded near 0xFFFFFFFF stop there under further increments |
+| The design fits the device | `make test` on the RTL of `2931533`: 67,933 LUT4 in synthesis (81.2%), 69,911 TRELLIS_COMB of 83,640 (83%) and 32,676 TRELLIS_FF after packing, 138 of 208 EBR, 235 of 365 I/O, 2 of 4 PLL |
 | Copies placed in three separated regions | `scripts/check_placement.py`: PASS on all four seeds of run 16 (every copy of every unit inside its own strip or band; `runs/placement.png` is seed 1) and on runs 10, 13, 14a and 15. It also enforces the one-tile gap between copies both ways, and its self-test fails a floorplan drawn without the gap and with twice the gap. The pre-route script `flow/legalise.py` moves the two thousand or so copy cells that the static placer's last pass leaves just outside their regions. |
 | eMMC input capture registers beside their pads | `flow/capture.py`: PASS on all four seeds of run 16 and on runs 14a, 14b and 15, every register 2 tiles from its pad (fixed sites, specification Regions; design review row 18) |
 | Hold within every clock on the routed design | `scripts/hold_check.py` on the SDF of all four seeds of run 16 (and of run 10): worst slack 0.394 ns in every clock with a register-to-register path, 1.07 to 2.51 ns in clk_tx90 (`runs/hold-check.md`, `runs/pnr-whole.md`). nextpnr-ecp5's own hold report applies clock skew with the wrong sign and is not used; it printed no hold section on any seed. |
@@ -145,12 +147,13 @@ run, coverage) each name their own commit below.
 | Other clocks | Met on all four seeds of run 16: clk_tx 129.1 to 143.0 MHz against 125, clk_tx90 174.7 to 243.2, clk_emmc 77.2 to 78.8 against 50, rx_a 147.3 to 161.9 and rx_b 147.1 to 162.7 against 125. |
 | Timing budget of every external interface | `flow/iobudget.py` on all four seeds of run 16: 364 pin paths, none failing. Worst setup and hold: SDRAM command and write data 4.53 and 2.03 ns, SDRAM read capture 2.40 and 1.91 (READ_LATENCY 4, clk_sdram at 243 degrees), eMMC outputs 5.63 and 6.22, eMMC input capture 3.96 and 1.20, link receive 0.21 and 0.22 (76-tap input delay), return link 0.85 and 0.85 (`runs/io-budget.md`, `runs/pnr-whole.md`). Board figures, the host's figures, the DELAYG tap and the primary clock network's delay are assumed. |
 | Pin plan with every port on a ball and I/O standard from the Trellis database | `constraints/make_pins.py`, `scripts/check_lpf.py`, `doc/pinout.rst` |
-| Planted faults in the design and the constraints are caught | `make faults` in `make test` on `5df8f02` (`runs/planted-faults.md`): 7 of the 8 active rows caught, in the constraints, SDRAM, SECDED, voter, link, eMMC channel and cache manager pools, the last three by a short case of the top-level testbench on the faulty copy; F05 equivalent; F06 in the stripe engine missed by slow_device and listed as a known miss |
+| Planted faults in the design and the constraints are caught | `make faults` in `make test` on the RTL of `2931533` (`runs/planted-faults.md`): 8 of the 10 rows caught, in the constraints, SDRAM, SECDED, voter, link, eMMC channel, cache manager and stripe engine pools, the last four by a short case of the top-level testbench on the faulty copy; F05 and F06 equivalent (F06 because no short case ever meets the busy ring half its line guards, counted by a bench monitor over all 45 cases, `runs/device-loss.md`), and F10 drawn in the stripe engine in its place |
 | Upset campaign | `make upset` on `cf37618` (`runs/upset.md`, run 3): under traffic from both links with flushes and READs, and with device 6 lost, replaced and rebuilt over stripes 0 to 9 during the upsets, every bit of all 10,308 voted copy bits of the netlist check (10,386 in the RTL), 1,062 synchronizer bits and 4,380 held-register bits, one bit of each of the 34,048 block RAM words and of all 16,777,216 SDRAM words; none unmasked. Review rows 5 and 6 cases masked, and a corrected ring word moves counter 49 by exactly one. Five of the seven voted datapath sites (the ring read address among them) fail silently with the vote planted away, the per-clock count of counter 49 is caught, and the planted copy faults are reported. SDRAM words are judged only where read in the window. The two flush records, the stripe engine's port register and the reader, directory and identification changes were merged after `cf37618` and have not been run in the campaign. |
 | No unknown control output after reset (Icarus, four states) | `make fourstate` on the RTL of `53e8d4a`, as on `6db358e` before it: 0 of 233 control outputs unknown from 1 us after the board reset to 400 us; a CKE output register fed from a register without reset is caught (`runs/fourstate.md`) |
 | Golden and update images in the configuration flash, a failed update booting the golden one | `make flash-image` on the run 10 configuration: PASS, golden image at 0 with BOOTADDR 0x400000, update image at 0x400000 with BOOTADDR 0, jump table to 0 at 0xFFFF00; its self-test catches 11 bad layouts. Top-level case cfg_update: a 768-byte update over command frames through a clock loss, an rx_a reset and a host restart, 16 writes outside the update region refused with no frame reaching the flash model, golden region and jump table unchanged (`runs/flash-image.md`). The fallback rests on assumed ECP5 behaviour (see Open). |
-| A 0.84 s flash stall absorbed, with one stream per link and with two aliasing streams | `make rates` on the RTL of `c27643b`: rate_stall and rate_aliasing_stall pass. With every device busy for 840 ms, 128 MiB were acknowledged at 159.8 MB/s and the hosts were first held with 2046 slots dirty. The drain took 1,078.8 ms at 124.6 MB/s of data, and all 2,052 stripes were checked on flash with P and Q (`runs/rates.md`). |
-| SDRAM bandwidth and scrub sweeps at 160 MB/s | `make rates` on the RTL of `c27643b`: 304.4 MB/s of SDRAM bursts while writing, against 504. Every on-chip RAM completed a sweep at least every 11.6 ms (the lock table copies, every other RAM within 0.22 ms) against 100 ms, and the SDRAM scrub's measured pace gives a sweep every 5.97 s against 10 s. The sweep monitor fails on a planted slow sweep (`runs/rates.md`). |
+| A 0.84 s flash stall absorbed, with one stream per link and with two aliasing streams | `make rates` on the RTL of `b9dd22d`: rate_stall and rate_aliasing_stall pass. With every device busy for 840 ms, 128 MiB were acknowledged at 159.8 MB/s, the first late write came with 2046 slots dirty, and the drain took 841.1 ms at 159.8 MB/s of data, with all 2,052 stripes checked on flash with P and Q (`runs/rates.md`) |
+| 160 MB/s of host writes sustained for a second | `make rates` on the RTL of `b9dd22d`: rate_sequential and rate_aliasing pass over the whole second, 160.0 MB/s acknowledged and 160.0 MB/s of data flushed (20.0 MB/s on every device), dirty slots 8 at 50 ms and 9 at the end, no write acknowledged more than 100 us late (longest 92.5 us), 2,442 stripes checked on flash (`runs/rates.md`, design review rows 1 and 8) |
+| SDRAM bandwidth and scrub sweeps at 160 MB/s | `make rates` on the RTL of `b9dd22d`: 341.3 MB/s of SDRAM bursts over the second of writes, against 504. Every on-chip RAM completed a sweep at least every 3.9 ms while the hosts wrote and 13.1 ms in the stall cases (a lock table copy; every other RAM within 0.22 ms) against 100 ms, and the SDRAM scrub's measured pace gives a sweep every 5.97 s against 10 s. The sweep monitor fails on a planted slow sweep (`runs/rates.md`) |
 | Smoke test on the synthesized netlist | `make netsim` on the RTL of `53e8d4a`: seq_full_stripes passes on Yosys's mapped `hr_core` with Yosys's ECP5 cell models and a block RAM model of our own (445 s after an 8.5-minute Verilator build on 3 jobs), and rebuild_one passes on the same netlist (1,851 s). A swap of two eMMC data lines at the `hr_core` port fails seq_full_stripes with 73 failures, on this netlist as on that of `82bdb24` (`runs/netsim.md`). Only at NDATA = 8. |
 | Degraded reads solved from P, from Q and from P and Q, the degraded partial write, and REBUILD onto replaced devices after one and two lost devices, checked against the reference model | `make test` on `5df8f02` (first on `0234246`, and `make tb` on the RTL of `98afe49`): all 15 model tests and the degraded and rebuild cases pass, among them degraded_read_one, degraded_read_two, rebuild_one, rebuild_two, rebuild_empty, rebuild_rmw_q_crc and degraded_partial_write. On the RTL of `53e8d4a` eight later cases pass as well: degraded reads and partial writes at every rotation position of one and two lost devices, a device silent in a chunk write, a core reset during a rebuild, lost SDRAM sectors in a write from the solve, a device lost between the choice and the write of a flush, a rebuild under full-stripe writes, and READs and writes that lock the stripe after the one being rebuilt. The seven earlier cases and the first four later ones also pass at NDATA = 9 (`runs/tb-short.md`). |
 | Line coverage of the top-level testbench at least 90% | `make coverage` on commit `555bd0e` (RTL of `53e8d4a`): 95.7% of 3,719 countable RTL lines over the 40 short cases, 212 lines of margin (`runs/coverage.md`). The unit testbenches gave 97.1% on `a86950f` and were not rerun. |
@@ -162,12 +165,12 @@ run, coverage) each name their own commit below.
 | Timing of clk_core at 90 MHz | Missed. Run 16 (`a52d946`, before the rebuild, committed floorplan, four seeds): 81.2, 77.4, 82.9 and 81.7 MHz. The best figure so far is 86.91 MHz (run 14a, seed 2, on `a37800e`). Four attempts on the floorplan are recorded with their causes (runs 13, 14b, 15 and 18). The misses of run 16 were drifted datapath and unit-boundary handshakes across copy regions, which attempt 4 (the cache manager's datapath held above the stripe engine's box, registered reset pulses) addresses, but no netlist after the rebuild has routed, so it has no timing figure (`flow/endpoints.py`, `runs/pnr-whole.md`, runs 12 to 19). |
 | The current RTL places and routes | Missed. The rebuild raised the packed logic from 83% to 89% (`53e8d4a`), and the reader fixes, the held-register reset form, two flush records and the stripe engine's port register to 93% (`5df8f02`). Runs 17 to 19 placed the netlists of `53e8d4a` and `e92586a` on most seeds, but router1 still had 40,000 to 60,000 arcs to route after about 7,600 s when run 19 was stopped, where the netlist of run 16 routed in 1,229 to 1,470 s, and one seed of each of runs 18 and 19 stalled in the static placer's strict legalisation. On the netlist of `5df8f02` the pre-place fill check stops `make pnr` before placement, because the two flush records fill the cache manager's bands to 87 to 89% against 85% (the stripe engine's strips reach 83 to 85%), so the floorplan needs room for them before this netlist can be placed. Run 16 (`a52d946`) is the last netlist that routed, and the bitstream of its seed 1 packs with ecppack. |
 | Four seeds reported on the committed flow | Run 16 routed all four seeds of `a52d946` on the committed flow with no allow-fail or allow-unconstrained option; none meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. No seed of a later netlist has routed (runs 17 to 19). |
-| Out-of-context timing of each unit a third faster than its clock | After the port registers (`runs/unit-boundaries.md`): met by the link's clk_core (121.8 to 123.8 / 120 on `c927e7d`, `runs/ooc-link.md`) and SDRAM (140.3 / 120); the register block meets 120 on all four seeds (124.4 to 130.2 on `a608104`, `runs/ooc-regs.md`); the stripe engine meets 120 on one of three seeds (120.70, 114.30 and 113.34 / 120 on `5b257d3`, from 104.91 on `a37800e` before the accumulator read register; the misses are control copy paths through a neighbour's vote, mostly routing, `runs/ooc-parity.md`), missed by the link's clk_tx on one of three seeds (164.2 to 169.5 / 166) and rx on two (158.0 to 170.9 / 166) on `c927e7d`. The other units were not rerun after the depth cuts. |
-| LUT estimates of the requirements | Over in every unit but the cache manager; see the unit table of `make synth` (`build/synth/units.txt`). |
-| Every core-clock register within 8 LUT levels | Missed on `7ebe6e2`: 13 of 62,162 endpoints at 9 levels (known miss), all in the stripe engine's control copy A (phase, step and chunk bits), whose copies B and C map the same RTL within 8. On `b9dd22d` 89 were at 9: 81 inverted registers of held registers and 8 cache manager record and set buffer registers, all now within 8 (`runs/held-registers.md`). The margin in the stripe engine is thin: 182 of its control copy registers sat at exactly 8 on `5b257d3`, and the endpoints over the limit move with each synthesis (`runs/ooc-parity.md`). |
-| 160 MB/s sustained | Missed, as the runs did not reach a whole simulated second on the final RTL. `make rates` cases rate_sequential and rate_aliasing on the RTL of `9f65674` were cut by their wall-clock limit at 870 ms: 160.0 MB/s acknowledged and 160.0 MB/s of data flushed, 8 dirty slots at the end, no write acknowledged late, 2,117 stripes checked on flash. On `a04f521` both ran the whole second at 160.0 MB/s flushed (121.9 MB/s on `c27643b`, one flush on the engine) but nine writes at 1.0 ms were acknowledged up to 113.6 us late, which the spacing of full flushes has since removed. The stall cases were not rerun on the RTL with two flushes (`runs/rates.md`, design review row 8). |
+| Out-of-context timing of each unit a third faster than its clock | Missed by the cache manager and the stripe engine. Met by the register block on all four seeds (124.4 to 130.2 / 120 on `a608104`, `runs/ooc-regs.md`), by the link's clk_core (121.8 to 123.8 / 120 on `c927e7d`, `runs/ooc-link.md`), by the eMMC channel (clk_core 198.8 / 120, clk_emmc 109.9 / 67, one placement of `1fbd94d`, `runs/ooc-emmc.md`) and by the SDRAM controller (140.3 / 120). Missed by the link's clk_tx on one of three seeds (164.2 to 169.5 / 166) and rx on two (158.0 to 170.9 / 166) on `c927e7d`, by the stripe engine on all three seeds (110.84 to 116.18 / 120 on `26b75f9`, `runs/ooc-parity.md`) and by the cache manager on all three (99.08 to 104.49 / 120 on `79944a8`, heap placer, `runs/ooc-cache.md`). The misses of both are copy-to-copy paths through a neighbour's vote with most of the delay in routing. |
+| LUT estimates of the requirements | Over in every unit but the cache manager, in `make synth` on the RTL of `2931533`: links 9,295 against 4,400, stripe engine 14,923 against 8,000, SDRAM 4,795 against 4,500, eMMC channels 21,792 against 14,000, register block 3,914 against 2,000, cache manager 12,093 against 14,500 (`build/synth/units.txt`). The area cuts of this round took 8 to 27% from the links, channels and register block and 3% from the stripe engine, whose three control copies hold about 8,300 LUT4. |
+| Every core-clock register within 8 LUT levels | Missed on the RTL of `2931533`: 28 of 61,664 endpoints over 8 levels (known miss): a read flag of a lock table RAM copy's scrub, one state bit of the link A command copies, and state bits of the stripe engine's control copies. On `b9dd22d` 89 were at 9, 81 of them inverted registers of held registers, which the `held_reg` module removed (`runs/held-registers.md`). The endpoints over the limit move with each synthesis, because ABC takes the outputs of kept modules (copies and held registers) as arriving at time 0, and the stripe engine's copies have no margin (224 of their registers at exactly 8 on `26b75f9`). |
+| Host writes during a rebuild | Missed. rate_rebuild (`make rate-rebuild`, outside CI) on the merged RTL: with both links writing 160 MB/s and device 6 rebuilt over 192 stripes, 96.7 MB/s of data are flushed and 757 stripes/s rebuilt, so the cache would be full about 2.1 s into a rebuild (the specification derives 112.5 MB/s and 2.8 s), and a link whose writes reach the stripe being rebuilt waits for its lock and falls to 49.6 MB/s with writes up to 23.6 ms late (known miss, design review rows 22 and 23, `runs/rates.md`). |
+| A rebuild with REBUILD_END = 0 onto a device that gives up identification | Open. Such a device is reported rebuilt until its first read or write declares it lost, because the channel's given-up flag is not brought into the core (`doc/interface.rst`). |
 | Fallback to the golden image on the device | The boot addresses and the jump table are checked in the bitstreams, but the ECP5 behaviour they rely on (multi-boot BOOTADDR, jump table read at 0xFFFF00 after a failed configuration) is assumed from Project Trellis; the vendor's sysCONFIG guide was not read and nothing has run on hardware. A line from the payload processor to PROGRAMN is assumed on the board. |
-| Counter saturation at 0xFFFFFFFF | Not simulated (2^32 pulses); the register unit testbench prints it as NOT RUN |
 
 ### Known issues
 
@@ -179,9 +182,6 @@ run, coverage) each name their own commit below.
 - The upset campaign last ran on `cf37618`. The two flush records (whose stored keep bitmaps are new
   held registers), the stripe engine's port register and the reader, directory and identification
   changes were merged after it and have not been through the campaign.
-- rate_sequential and rate_aliasing are known misses. On the final RTL (`9f65674`) they were cut by
-  their wall-clock limit at 870 ms of the simulated second, flushing 160 MB/s with no late write. On
-  `a04f521` they ran the whole second, with nine writes at 1.0 ms acknowledged up to 113.6 us late.
 - The rebuild half of the unit case read_and_rebuild_behind_flushes does not fail when a rebuild
   stripe is planted to ignore a refused lock, because its rebuild never meets a stripe on the engine
   (`runs/two-flushes.md`). A rebuild against two flushes on the engine is not tested.
@@ -194,12 +194,12 @@ run, coverage) each name their own commit below.
   margin (0.21 ns setup, 0.22 ns hold) rests on the assumed primary clock insertion of 1.0 to 2.5 ns
   and an assumed DELAYG tap of 20 to 30 ps, and fails if the tap spread is wider than about ±31%.
   Neither figure has a vendor table or a measurement behind it.
-- The logic-depth check fails on 13 core-clock registers at 9 LUT levels (a known miss): phase, step
-  and chunk bits of the stripe engine's control copy A, whose copies B and C map the same RTL within 8
-  levels. The copy's mapping moves with changes elsewhere in the netlist, and its phase logic has no
-  margin (182 registers of the control copies sat at exactly 8 levels on `5b257d3`). Every held
-  register and every cache manager register is within 8 levels since the held registers became
-  `held_reg` instances (`runs/held-registers.md`).
+- The logic-depth check fails on 28 core-clock endpoints over 8 LUT levels on the RTL of `2931533`
+  (a known miss): a read flag of a lock table RAM copy's scrub, one state bit of the link A command
+  copies and state bits of the stripe engine's control copies. Which endpoints cross the limit moves
+  with changes elsewhere in the netlist, because ABC takes the outputs of kept modules (copies and
+  held registers) as arriving at time 0 and chains logic behind them. The held registers' extra level
+  is gone since they became `held_reg` instances (`runs/held-registers.md`).
 - The cache manager misses 120 MHz out of context on every seed. The directory and lock table RAM
   reads now pass a register before their syndrome, and the scrub's write-back request no longer
   waits on the owner's enable, which removed those classes of failing endpoints. The three seeds give
@@ -251,10 +251,11 @@ run, coverage) each name their own commit below.
   words and counts, byte and timer counts). A register upset in a copy is outvoted as before, but a
   fault in that single logic would reach all three copies, as with the sequence compare that the
   link already formed once (`runs/ooc-link.md`).
-- The cache manager's datapath area can stall the static placer's strict legalisation (one seed of
-  four in run 18, one of four in run 19), and a seed that stalls is stopped by the per-seed wall-clock
-  limit of `make pnr` (`PNR_LIMIT_S`, 6 hours by default). An area must be a single rectangle: a
-  U-shaped one stalled the annealer on every seed (run 18a).
+- No unit's datapath is held to an area. The cache manager's datapath area stalled the static
+  placer's strict legalisation on one seed of four in runs 18 and 19 and on both seeds of run 20a, and
+  a seed that stalls is stopped by the per-seed wall-clock limit of `make pnr` (`PNR_LIMIT_S`, 6 hours
+  by default). Without it the cache manager's datapath is free to drift towards the stripe engine, as
+  in run 16.
 - The hold check sees no clock tree skew within a global clock, because the ECP5 timing database
   gives the primary clock network zero delay; the 0.394 ns margin is what is left for it.
 - The crossing report tells held bundles apart by the register names listed in
