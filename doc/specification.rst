@@ -1136,11 +1136,11 @@ device until they were turned into bands (``runs/pnr-whole.md``, runs 6 and 9).
      - Y28-31
      - Y33-37
    * - stripe
-     - 42, 55, 82, 93
+     - 38, 55, 86, 93
      - strips
-     - X42-54
-     - X56-68
-     - X70-82
+     - X38-52
+     - X54-68
+     - X70-84
    * - emmc0, emmc5
      - 24, 39, 62, 47 and 64, 39, 102, 47
      - strips
@@ -1154,14 +1154,16 @@ device until they were turned into bands (``runs/pnr-whole.md``, runs 6 and 9).
      - middle
      - last
    * - emmc2 to 4, emmc7 to 9
-     - 2 to 40 or 84 to 124, rows 48-62, 63-77, 78-93
+     - 2 to 36 or 88 to 124, rows 48-62, 63-77, 78-93
      - bands
      - first 4 logic rows
      - middle 4
      - last 4
 
 The rebuild filled the stripe engine's strips of the earlier, narrower box to 86% (run 17), so the
-box was widened to 13 columns a strip and moved down to row 55. On the netlist of the merged main
+box was widened to 13 columns a strip and moved down to row 55. At 82 to 83% full the static placer's
+strict legalisation did not end in 30 minutes on any of four seeds (run 20), so the box now has 15
+columns a strip (71 to 72%), taken from the lower eMMC channels' boxes, which are at 43 to 47%. On the netlist of the merged main
 (73,229 LUT4) the fullest copy regions are the cache manager's band c at 80% and the link copies at
 77%. The staging rings of each
 channel are held to one EBR row (22, 46, 70 or 82, the only EBR rows of the device) in or next to the

@@ -9,7 +9,9 @@ SPECIAL_ROWS = (10, 22, 34, 46, 58, 70, 82)
 # channels in the lower corners beside their pins. The lower half could not route with all ten
 # channels and the stripe engine in it, so channels 0 and 5 sit in the middle band under the cache
 # manager, and channels 1 and 6 in the top corners, with the register block beside the SDRAM box.
-# The link boxes are 17 columns wide, which leaves the cache manager's bands room for its two flush records.
+# The link boxes are 17 columns wide, which leaves the cache manager's bands room for its two flush records,
+# and the stripe engine's strips are 15 columns wide, because at 82% full the static placer's strict
+# legalisation did not end on any seed of run 20.
 # A box is split into three strips side by side ("v") or three bands stacked ("h"), whichever gives
 # the copies the wider border to vote across, unless that leaves a copy region too full.
 UNITS = {
@@ -18,17 +20,17 @@ UNITS = {
     "link_a": (2, 17, 18, 47, "v"),
     "link_b": (108, 17, 124, 47, "v"),
     "cache":  (19, 23, 107, 38, "h"),
-    "stripe": (42, 55, 82, 93, "v"),
+    "stripe": (38, 55, 86, 93, "v"),
     "emmc0":  (24, 39, 62, 47, "v"),
     "emmc1":  (2, 2, 30, 15, "v"),
-    "emmc2":  (2, 48, 40, 62, "h"),
-    "emmc3":  (2, 63, 40, 77, "h"),
-    "emmc4":  (2, 78, 40, 93, "h"),
+    "emmc2":  (2, 48, 36, 62, "h"),
+    "emmc3":  (2, 63, 36, 77, "h"),
+    "emmc4":  (2, 78, 36, 93, "h"),
     "emmc5":  (64, 39, 102, 47, "v"),
     "emmc6":  (99, 2, 124, 16, "v"),
-    "emmc7":  (84, 48, 124, 62, "h"),
-    "emmc8":  (84, 63, 124, 77, "h"),
-    "emmc9":  (84, 78, 124, 93, "h"),
+    "emmc7":  (88, 48, 124, 62, "h"),
+    "emmc8":  (88, 63, 124, 77, "h"),
+    "emmc9":  (88, 78, 124, 93, "h"),
 }
 
 # Copies of one unit are kept this many tile columns or rows apart, and no further.
