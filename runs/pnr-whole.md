@@ -1054,3 +1054,32 @@ RuntimeError: regions: regions over 85% full: cache_a 87%, cache_b 87%, cache_c 
 
 So `make pnr` cannot place the current netlist on the committed floorplan. The cache manager's bands
 need more room, and the device as a whole needs less logic before routing can be expected to finish.
+
+## Runs 20a and 20: the smaller netlist stops in strict legalisation
+
+The area cuts of the links, eMMC channels and register block, the shared held-register module and
+the cache manager's read registers took the design from 76,118 to 67,933 LUT4 (`make synth` on the
+RTL of `2931533`, 81.2%), which packs into 69,911 TRELLIS_COMB (83%). To make room for the cache
+manager's two flush records, the link boxes were narrowed to 17 columns and the cache manager's box
+widened to columns 19 to 107. The cache bands then fill to 80 to 82% and the link strips to 68 to 71%.
+
+Run 20a placed an intermediate netlist (`927b442`, 69,825 LUT4) with the cache manager's datapath
+area, seeds 1 and 2 side by side. Both reached HPWL 573,141 to 574,469 after the first legalisation,
+the lowest of any run (run 19: 777,675 to 784,092), and then sat in the static placer's strict
+legalisation for 26 minutes without a line of output, when they were stopped. The area was removed
+from the floorplan.
+
+Run 20 placed the netlist of `2931533` without the area, four seeds side by side with `THREADS=1`.
+All four entered strict legalisation about five minutes after the start and had not left it after
+31 minutes:
+
+```
+Info: overlap: COMB=17.3%, FF=3.4%, RAM=14.9%, MUL=0.0%
+Info: Strict legalising 80235 cells...
+```
+
+The fullest copy regions were the stripe engine's strips at 82 to 83%, as full as the strips of run 17
+that led to widening the box. Run 20w, started beside run 20 on the same netlist, gave the stripe engine
+15-column strips (71 to 72%) by narrowing the lower eMMC boxes to columns 2 to 36 and 88 to 124 (43 to
+47%). Its seed 1 left strict legalisation after 7 minutes (HPWL 702,623), while run 20 was still in it,
+so run 20 was stopped and run 20w's floorplan committed.
