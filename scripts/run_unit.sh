@@ -26,19 +26,27 @@ declare -A tests=(
   [regs]="tb/unit/regs/run.sh $out/regs"
 )
 
+limit=${UNIT_LIMIT_S:-1200}
+
 mkdir -p "$out/secded"
 declare -A pids
 for name in "${!tests[@]}"; do
-  ( timeout 1200 bash -c "${tests[$name]}" > "$out/$name.log" 2>&1 ) &
+  ( timeout "$limit" bash -c "${tests[$name]}" > "$out/$name.log" 2>&1 ) &
   pids[$name]=$!
 done
 
 passed=0
 failed=0
 for name in $(echo "${!tests[@]}" | tr ' ' '\n' | sort); do
-  if wait "${pids[$name]}"; then
+  wait "${pids[$name]}"
+  status=$?
+  if [ "$status" -eq 0 ]; then
     echo "PASS unit $name"
     passed=$((passed + 1))
+  elif [ "$status" -eq 124 ]; then
+    echo "FAIL unit $name: stopped at its limit of $limit s (log: $out/$name.log)"
+    tail -n 5 "$out/$name.log"
+    failed=$((failed + 1))
   else
     echo "FAIL unit $name (log: $out/$name.log)"
     tail -n 5 "$out/$name.log"
