@@ -18,6 +18,7 @@ public_flat_rw -module "link_tx" -var "header_mem"
 public_flat_rd -module "ecc_ram_sdp" -var "scrub_*"
 public_flat_rd -module "ecc_ram_tdp" -var "scrub_*"
 public_flat_rd -module "link_ram_sdp" -var "scrub_*"
+public_flat_rd -module "link_ram_sdp" -var "clk_r"
 public_flat_rd -module "emmc_ring" -var "scrub_*"
 
 // SINGLE DATAPATH REGISTERS

@@ -270,7 +270,9 @@ public:
 
     // DEVICE LOSS AND REBUILD
     // In the lockstep runs device 6 rejects every write from the warm-up on, so a flush declares it lost.
-    // It is then replaced at once and rebuilt over the first rebuild_end stripes while the upsets go on.
+    // It is replaced once its bus has been quiet for quiet_ps and rebuilt over the first rebuild_end
+    // stripes while the upsets go on. A device fitted while a command to the lost one is still on its
+    // bus sees that command at the fast clock, which the device model rejects.
     static constexpr unsigned lost_device = 6;
     static constexpr uint32_t rebuild_end = 10;
     static constexpr uint16_t REG_DEVICE_REPLACE = 0x0014;
@@ -280,6 +282,8 @@ public:
     enum class Array { whole, rejecting, rebuilding, rebuilt };
     Array array = Array::whole;
     int64_t lost_at = -1, rebuilt_at = -1;
+    static constexpr int64_t quiet_ps = 200 * US;
+    int64_t quiet_since = -1;
 
     void lose_device()
     {
@@ -320,7 +324,13 @@ public:
 
     void advance_array()
     {
-        if (array == Array::rejecting && event_seen(0, hr::EVENT_DEVICE_LOST) && event_seen(1, hr::EVENT_DEVICE_LOST)) {
+        bool lost_seen = array == Array::rejecting && event_seen(0, hr::EVENT_DEVICE_LOST) &&
+                         event_seen(1, hr::EVENT_DEVICE_LOST);
+        if (lost_seen && (bench.emmc[lost_device]->writing() || bench.emmc[lost_device]->command_in_progress()))
+            quiet_since = -1;
+        else if (lost_seen && quiet_since < 0)
+            quiet_since = bench.now;
+        if (lost_seen && quiet_since >= 0 && bench.now - quiet_since >= quiet_ps) {
             bench.replace_device(lost_device);
             bench.hosts[0]->reg_write(REG_REBUILD_END, rebuild_end);
             bench.hosts[0]->reg_write(REG_DEVICE_REPLACE, 1u << lost_device);
@@ -834,9 +844,13 @@ int lockstep_rams(const Options& options)
         }
         int64_t flipped_at = traffic.bench.now;
 
-        // Sweep pulses and corrections of both models, counted on their rising edges
+        // Sweep pulses and corrections of both models, counted on their rising edges. A link RAM's sweep
+        // reads a word on every free clock, so its flag stays set over a run of upset words and is
+        // counted on every edge of its read clock instead.
         unsigned passes = 0, golden_singles = 0, shadow_singles = 0;
         bool pass_last = false, golden_single_last = false, shadow_single_last = false;
+        const Variable* scrub_clock = info.scrub ? by_path[ram.scope + ".clk_r"] : nullptr;
+        bool scrub_clock_last = false;
         if (info.scrub)
             lockstep.each = [&] {
                 bool level = read_value(pass->shadow, pass->bytes) & 1;
@@ -844,8 +858,16 @@ int lockstep_rams(const Options& options)
                 pass_last = level;
                 bool golden_single = read_value(single->golden, single->bytes) & 1;
                 bool shadow_single = read_value(single->shadow, single->bytes) & 1;
-                golden_singles += golden_single && !golden_single_last;
-                shadow_singles += shadow_single && !shadow_single_last;
+                if (scrub_clock) {
+                    bool clock = read_value(scrub_clock->golden, scrub_clock->bytes) & 1;
+                    bool edge = clock && !scrub_clock_last;
+                    scrub_clock_last = clock;
+                    golden_singles += edge && golden_single;
+                    shadow_singles += edge && shadow_single;
+                } else {
+                    golden_singles += golden_single && !golden_single_last;
+                    shadow_singles += shadow_single && !shadow_single_last;
+                }
                 golden_single_last = golden_single;
                 shadow_single_last = shadow_single;
             };
