@@ -13,6 +13,7 @@ FLUSH_REQUEST = "core.u_stripe.sd_req_valid&core.u_stripe.sd_req_ready"
 # The ring reads before 6 ms are partial-stripe reads of blank flash, where a wrong word is zero too, so
 # the ring read sample is taken among the READs of flushed sectors.
 RING_READ = "core.u_stripe.ring_rd_en@6000"
+RING3_WRITE = "core.u_emmc[3].u_channel.ring.a_we"
 
 # DETACHED CASES
 # label, target, trigger, bit, trigger cycles skipped. Each is one upset in a running model, checked on
@@ -43,25 +44,30 @@ DATAPATH_CASES = [
 
 # Registers that reached flash or the register file unseen while they were single, now held three
 # times and voted. Each runs on the voted register where the RTL has it (it must be masked) and on the
-# copy planted with the vote replaced by one register (it must fail the flash, READ or register check),
-# or else on the single register. The register request trigger is the captured CFG_ADDR write: write
-# bit, word 0x301 and the written data, or the single register's address 0x204.
+# copy planted with the vote replaced by one register (it must fail the flash, READ, event or register
+# check), or else on the single register. The register request trigger is the captured CFG_ADDR write:
+# write bit, word 0x301 and the written data, or the single register's address 0x204.
+#
+# The ring write enable is flipped while ring 3 is written, so the planted copy drops the word. The
+# lost-sector report only matters during the scan of a stripe with lost sectors, so that case plants
+# three uncorrectable sectors in stripe 2 and flips bit 70 at the first SECTOR_LOST, which turns a sector
+# that was written correctly into a reported one.
 SILENT_CASES = [
-    # label, voted register and bit, single register and bit, trigger, skip, plant
+    # label, voted register and bit, single register and bit, trigger, skip, detached options, plant
     ("stripe_request_addr", "core.u_stripe.port_held.reg_a.value", 60, "core.u_stripe.request_addr", 10, FLUSH_REQUEST, 2,
-     "port_single"),
+     [], "port_single"),
     ("stripe_request_bursts", "core.u_stripe.port_held.reg_a.value", 48, "core.u_stripe.request_bursts", 6, FLUSH_REQUEST, 2,
-     "port_single"),
-    ("stripe_ring_write_enable", "core.u_stripe.port_held.reg_a.value", 35, "core.u_stripe.bus_en", 3, FLUSH_READ, 2000,
-     "port_single"),
+     [], "port_single"),
+    ("stripe_ring_write_enable", "core.u_stripe.port_held.reg_a.value", 35, "core.u_stripe.bus_en", 3, RING3_WRITE, 300,
+     [], "port_single"),
     ("stripe_ring_write_address", "core.u_stripe.port_held.reg_a.value", 25, "core.u_stripe.bus_addr", 4, FLUSH_READ, 2000,
-     "port_single"),
+     [], "port_single"),
     ("stripe_ring_read_address", "core.u_stripe.port_held.reg_a.value", 3, "core.u_stripe.port_held.reg_a.value", 3, RING_READ, 20,
-     "port_single"),
-    ("stripe_lost_bitmap", "core.u_stripe.lost_held.reg_a.value", 70, "core.u_stripe.done_lost", 70, "core.u_stripe.se_done_valid",
-     0, "lost_single"),
+     [], "port_single"),
+    ("stripe_lost_bitmap", "core.u_stripe.lost_held.reg_a.value", 70, "core.u_stripe.done_lost", 70, "core.u_stripe.ev_valid",
+     0, ["--lost-sectors"], "lost_single"),
     ("regs_captured_request", "core.u_regs.request_held.reg_a.value", 33, "core.u_regs.request_addr", 3,
-     "core.u_regs.request_held.reg_a.value=0x70100ABCDE4|core.u_regs.request_addr=0x204", 0, "request_single"),
+     "core.u_regs.request_held.reg_a.value=0x70100ABCDE4|core.u_regs.request_addr=0x204", 0, [], "request_single"),
 ]
 
 # A ring word corrected on the channel's read must move counter 49 by exactly one, in the done report of
@@ -77,13 +83,13 @@ COUNTER_CASES = [
 def silent_cases(variables):
     # The voted form where the model has it, else the single register.
     cases, voted = [], []
-    for label, target, bit, single, single_bit, trigger, skip, plant in SILENT_CASES:
+    for label, target, bit, single, single_bit, trigger, skip, extra, plant in SILENT_CASES:
         triggers = trigger.split("|")
         if target in variables:
-            cases.append((label, target, triggers[0], bit, skip))
-            voted.append((label, target, triggers[0], bit, skip, plant))
+            cases.append((label, target, triggers[0], bit, skip, extra))
+            voted.append((label, target, triggers[0], bit, skip, extra, plant))
         else:
-            cases.append((f"{label}_single", single, triggers[-1], single_bit, skip))
+            cases.append((f"{label}_single", single, triggers[-1], single_bit, skip, extra))
     return cases, voted
 
 
@@ -165,6 +171,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=5400)
     parser.add_argument("--plant", action="append", default=[], help="NAME=BINARY of a planted build")
     parser.add_argument("--short", action="store_true")
+    parser.add_argument("--select", default="", help="only the runs whose name matches this regular expression")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -221,8 +228,9 @@ def main():
     if not args.short:
         jobs.append(Job("baseline", [binary, "detached", "--label", "baseline"], kind="baseline"))
         jobs.append(Job("sdram", [binary, "sdram", "--label", "sdram"], kind="sdram"))
-    def detached(program, label, target, trigger, bit, skip):
+    def detached(program, label, target, trigger, bit, skip, extra=()):
         command = [program, "detached", "--label", label, "--target", target, "--bit", str(bit), "--skip", str(skip)]
+        command += list(extra)
         if trigger:
             trigger, _, start = trigger.partition("@")
             command += ["--at-us", start] if start else []
@@ -247,15 +255,21 @@ def main():
         if name in COPY_PLANTS:
             jobs.append(Job(f"plant_{name}", [program, "copies", "--filter", "u_link_a.cmd.copy", "--seed", seed,
                                               "--label", f"plant_{name}", "--limit", "60"], kind="plant"))
-        for label, target, trigger, bit, skip, plant in voted:
+        for label, target, trigger, bit, skip, extra, plant in voted:
             if plant == name and not args.short:
                 jobs.append(Job(f"plant_{name}_{label}", detached(program, f"plant_{name}_{label}", target, trigger, bit,
-                                                                  skip), kind="plant_case"))
+                                                                  skip, extra), kind="plant_case"))
         if name in COUNTER_PLANTS and not args.short:
             for label, target, trigger, bit, skip, deltas in COUNTER_CASES:
                 jobs.append(Job(f"plant_{name}_{label}", detached(program, f"plant_{name}_{label}", target, trigger, bit,
                                                                   skip), kind="plant_counter"))
                 expected_counters[f"plant_{name}_{label}"] = deltas
+
+    # A selected run leaves the coverage of the sites unjudged, and says so.
+    if args.select:
+        jobs = [job for job in jobs if re.search(args.select, job.name)]
+        if not jobs:
+            problems.append(f"no run matches --select {args.select}")
 
     # Longest first, so the pool ends together.
     order = {"rams": 0, "sdram": 1, "copies": 2, "triples": 3, "baseline": 4, "case": 5, "plant_case": 6,
@@ -282,7 +296,7 @@ def main():
     removed = sum(width - len(voted) for width, voted in netlist.values())
     for path, (_, voted) in sorted(netlist.items()):
         missed = sorted(voted - hit_bits.get(path, set()))
-        if missed and path in model_copies and not args.limit:
+        if missed and path in model_copies and not args.limit and not args.select:
             unreached.append(f"{path}: voted bits {missed[:8]} not flipped by any part")
 
     def totals(kind, pattern):
@@ -431,6 +445,8 @@ def main():
 
     report = []
     report.append(f"upset campaign: {len(jobs)} runs, {args.jobs} side by side, {time.time() - started:.0f} s")
+    if args.select:
+        report.append(f"restricted to the runs matching {args.select}, so the site counts below are partial")
     report.extend(lines)
     if case_lines[2:]:
         report.append("")

@@ -53,4 +53,5 @@ public_flat_rd -module "emmc_ring" -var "b_we"
 public_flat_rd -module "emmc_ring" -var "b_addr"
 public_flat_rd -module "regs_top" -var "reg_req_valid"
 public_flat_rd -module "stripe_engine" -var "se_done_valid"
+public_flat_rd -module "stripe_engine" -var "ev_valid"
 public_flat_rd -module "stripe_engine" -var "ring_rd_en"

@@ -224,6 +224,7 @@ struct Options {
     unsigned bit = 0, skip = 0;
     int64_t equals = -1;                // trigger on this value instead of any nonzero one
     int64_t at_ps = 0;
+    bool lost_sectors = false;          // detached run with planted uncorrectable sectors
     std::string label;
 };
 
@@ -258,6 +259,8 @@ public:
     std::mt19937_64 random;
     Stream streams[2];
     std::vector<uint32_t> pool;
+    std::map<uint32_t, std::vector<uint8_t>> last_written;
+    std::set<uint32_t> lost_planted;    // each must be reported once on each link by SECTOR_LOST
     uint64_t serial = 1;
     int64_t flush_every = 1 * MS;
     int64_t next_flush = 0;
@@ -371,7 +374,8 @@ public:
                 continue;
             }
             uint32_t lba = stream.next();
-            host.write(lba, make_sector(random, link, serial++));
+            last_written[lba] = make_sector(random, link, serial++);
+            host.write(lba, last_written[lba]);
             stream.written.push_back(lba);
             --stream.writes_left;
             if (interval[link])
@@ -459,16 +463,23 @@ public:
             for (const auto& text : bench.hosts[link]->unanswered(bench.now, 0))
                 bench.checker.fail(bench.now, bench.hosts[link]->name(), text);
             unsigned lost_events = 0, rebuild_events = 0;
+            std::set<uint32_t> sectors_reported;
             for (const auto& event : bench.hosts[link]->events) {
                 bool expected = false;
                 if (array != Array::whole && event.arg0 == hr::EVENT_DEVICE_LOST && event.arg1 == lost_device)
                     expected = ++lost_events == 1;
                 if (array != Array::whole && event.arg0 == EVENT_REBUILD_DONE && !(event.arg1 & REBUILD_INCOMPLETE))
                     expected = ++rebuild_events == 1;
+                if (event.arg0 == hr::EVENT_SECTOR_LOST && lost_planted.count(event.arg1))
+                    expected = sectors_reported.insert(event.arg1).second;
                 if (!expected)
                     bench.checker.fail(bench.now, bench.hosts[link]->name(),
                                        strprintf("unexpected EVENT code %u argument 0x%08x", event.arg0, event.arg1));
             }
+            for (uint32_t lba : lost_planted)
+                if (!sectors_reported.count(lba))
+                    bench.checker.fail(bench.now, bench.hosts[link]->name(),
+                                       strprintf("no SECTOR_LOST for the planted LBA 0x%08x", lba));
         }
         if (!flushed)
             return false;
@@ -947,8 +958,8 @@ int lockstep_rams(const Options& options)
 // tell a detected and retried upset from one that had no effect.
 const std::vector<unsigned> COUNTERS = {30, 31, 33, 34, 35, 36, 37, 38, 42, 43, 44, 46, 47, 49, 50};
 
-// Link A writes two full stripes, link B one full stripe with a sector of a partial stripe after every
-// eighth, then both read back sectors that are on flash by then.
+// Link A writes two full stripes, link B one full stripe with a sector of a partial stripe (stripe 2)
+// after every eighth, then both read back sectors that are on flash by then.
 void detached_streams(Traffic& traffic)
 {
     unsigned per_stripe = traffic.bench.geometry.sectors_per_stripe();
@@ -965,10 +976,57 @@ void detached_streams(Traffic& traffic)
     traffic.streams[1].read_share = 0;
 }
 
+// Two data bits of word 21 are flipped in three of link B's sectors of stripe 2, which no FLUSH has
+// reached yet. Its flush then drops them after its retries and reports each with SECTOR_LOST. The
+// way is not known here, so every way of the set is compared with the written word.
+bool plant_lost_sectors(Traffic& traffic)
+{
+    Bench& bench = traffic.bench;
+    const hr::Geometry& geometry = bench.geometry;
+    const uint32_t stripe = 2;
+    const unsigned word = 21;
+    std::vector<uint32_t> candidates;
+    for (uint32_t lba : traffic.streams[1].written)
+        if (geometry.locate(lba).stripe == stripe)
+            candidates.push_back(lba);
+    std::sort(candidates.begin(), candidates.end());
+    candidates.erase(std::unique(candidates.begin(), candidates.end()), candidates.end());
+    if (candidates.size() < 13) {
+        bench.checker.fail(bench.now, "bench", strprintf("%zu sectors of stripe 2 written, 13 needed", candidates.size()));
+        return false;
+    }
+    for (size_t index : {size_t(0), size_t(5), size_t(12)}) {
+        uint32_t lba = candidates[index];
+        hr::Location where = geometry.locate(lba);
+        const std::vector<uint8_t>& data = traffic.last_written.at(lba);
+        uint64_t expected = 0;
+        for (unsigned n = 0; n < 8; ++n)
+            expected |= uint64_t(data[8 * word + n]) << 8 * n;
+        for (unsigned way = 0; way < hr::WAYS; ++way) {
+            uint32_t address = geometry.sdram_address(geometry.set(stripe) * hr::WAYS + way, where.chunk, where.sector, word);
+            if (bench.sdram.peek(address).data == expected) {
+                bench.sdram.flip(address, 5);
+                bench.sdram.flip(address, 40);
+                traffic.lost_planted.insert(lba);
+            }
+        }
+        bench.scoreboard.sector_lost(lba);
+    }
+    std::string text;
+    for (uint32_t lba : traffic.lost_planted)
+        text += strprintf(" 0x%08x", lba);
+    std::printf("lost sectors planted at %.1f us:%s\n", bench.now * 1e-6, text.c_str());
+    if (traffic.lost_planted.size() != 3) {
+        bench.checker.fail(bench.now, "bench", strprintf("%zu of 3 sectors found in SDRAM", traffic.lost_planted.size()));
+        return false;
+    }
+    return true;
+}
+
 int detached(const Options& options)
 {
     Traffic traffic(options);
-    traffic.flush_every = options.mode == "sdram" ? 1000 * MS : 600 * US;
+    traffic.flush_every = options.mode == "sdram" || options.lost_sectors ? 1000 * MS : 600 * US;
     traffic.interval[0] = traffic.interval[1] = 0;
     detached_streams(traffic);
     auto variables = public_variables(*traffic.bench.model().contextp(), nullptr);
@@ -1069,6 +1127,8 @@ int detached(const Options& options)
             return true;
         }, 10 * MS, what);
     };
+    if (ok && options.lost_sectors)
+        ok = plant_lost_sectors(traffic);
     if (ok && options.mode == "sdram") {
         before = std::make_unique<SdramModel>(traffic.bench.sdram);
         for (uint32_t address = 0; address < sdram_words; ++address)
@@ -1204,6 +1264,8 @@ int main(int argc, char** argv)
             options.at_ps = int64_t(std::atof(value().c_str()) * US);
         else if (argument == "--label")
             options.label = value();
+        else if (argument == "--lost-sectors")
+            options.lost_sectors = true;
         else
             return usage();
     }
