@@ -20,7 +20,7 @@ CASES         := seq_full_stripes aliasing_streams random_sectors short_frames_s
                  flush_disabled scrub_disabled sector_lost_flushes clock_loss_flush degraded_read_one \
                  degraded_read_two rebuild_one rebuild_two rebuild_empty rebuild_rmw_q_crc degraded_partial_write \
                  live_reset_core live_reset_emmc live_reset_tx live_reset_rx_a live_reset_rx_b live_reset_board \
-                 read_clock_loss ring_corrected_count rebuild_no_identify \
+                 read_clock_loss ring_corrected_count rebuild_no_identify rebuild_given_up_empty \
                  slow_device \
                  degraded_rotation_one degraded_rotation_two device_silent rebuild_core_reset device_silent_read \
                  lost_core_reset degraded_sector_lost lost_between_flushes rebuild_under_writes \

@@ -2399,6 +2399,102 @@ Outcome rebuild_no_identify(const TestOptions& options)
     return run.outcome();
 }
 
+// GIVEN UP IN A REBUILD OF NO STRIPE
+// The device of rebuild_no_identify, which never answers CMD1, is fitted in place of device 4 for a
+// rebuild with REBUILD_END = 0. No rebuild write can find it out here, so the channel's give-up alone
+// must declare it lost again.
+Outcome rebuild_given_up_empty(const TestOptions& options)
+{
+    constexpr uint16_t REG_TIMEOUTS = 0x0400 + 4 * 43;
+    constexpr unsigned DEVICE = 4;
+    ArrayRun run(default_settings(options));
+    const hr::Geometry& geometry = run.bench.geometry;
+    unsigned per_stripe = geometry.sectors_per_stripe();
+    HostLink& host_a = *run.bench.hosts[0];
+    HostLink& host_b = *run.bench.hosts[1];
+    run.streams[0] = Stream::sequential(0, 2 * per_stripe);
+    if (!run.start() || !run.pump(20 * MS) || !run.flush_both(20 * MS))
+        return run.outcome();
+
+    uint32_t timeouts_before = 0;
+    if (!run.register_read(0, REG_TIMEOUTS, timeouts_before))
+        return run.outcome();
+    EmmcDevice& device = *run.bench.emmc[DEVICE];
+    run.bench.replace_device(DEVICE);
+    device.drop_command(1, 1000);
+    if (!run.register_write(0, REG_REBUILD_END, 0, false) || !run.register_write(0, REG_DEVICE_REPLACE, 1u << DEVICE, false))
+        return run.outcome();
+    int64_t started = run.bench.now;
+
+    // EVENTS
+    // The order of DEVICE_LOST and REBUILD_DONE is free, so DEVICE_LOST is given 1 ms after REBUILD_DONE
+    // and then judged with the events.
+    auto on_both = [&](uint32_t code) {
+        return !event_arguments(host_a, code).empty() && !event_arguments(host_b, code).empty();
+    };
+    if (!run.bench.run_until([&] { return on_both(EVENT_REBUILD_DONE); }, 20 * MS, "REBUILD_DONE on both links"))
+        return run.outcome();
+    int64_t done_at = run.bench.now;
+    run.bench.run_until([&] { return on_both(hr::EVENT_DEVICE_LOST) || run.bench.now > done_at + 1 * MS; }, 2 * MS,
+                        "DEVICE_LOST or 1 ms after REBUILD_DONE");
+    std::printf("REBUILD_DONE %.1f us after DEVICE_REPLACE\n", (done_at - started) * 1e-6);
+
+    std::multiset<uint32_t> lost_expected{DEVICE}, done_expected{REBUILD_INCOMPLETE};
+    for (const HostLink* host : {&host_a, &host_b}) {
+        std::multiset<uint32_t> lost_events = event_arguments(*host, hr::EVENT_DEVICE_LOST);
+        std::multiset<uint32_t> done_events = event_arguments(*host, EVENT_REBUILD_DONE);
+        if (done_events != done_expected)
+            run.bench.checker.fail(run.bench.now, host->name(),
+                                   "REBUILD_DONE " + list_text(done_events, "0x%08x")
+                                       + strprintf(", one with 0x%08x expected (bit 31 set, bit %u clear)",
+                                                   REBUILD_INCOMPLETE, DEVICE));
+        if (lost_events != lost_expected)
+            run.bench.checker.fail(run.bench.now, host->name(), "DEVICE_LOST events for devices "
+                                   + list_text(lost_events) + strprintf(", device %u expected", DEVICE));
+    }
+
+    // REGISTERS
+    uint32_t progress = 0, replacing = 0, lost = 0, timeouts = 0;
+    if (!run.register_read(1, REG_REBUILD_PROGRESS, progress) || !run.register_read(1, REG_DEVICE_REPLACE, replacing)
+        || !run.register_read(1, REG_DEVICE_LOST, lost) || !run.register_read(1, REG_TIMEOUTS, timeouts))
+        return run.outcome();
+    std::printf("REBUILD_PROGRESS 0x%08x, DEVICE_REPLACE 0x%03x, DEVICE_LOST 0x%03x, timeouts %u to %u\n", progress,
+                replacing, lost, timeouts_before, timeouts);
+    if ((progress & REBUILD_RUNNING) || replacing != 0 || lost != (1u << DEVICE))
+        run.bench.checker.fail(run.bench.now, "rebuild",
+                               strprintf("after REBUILD_DONE: REBUILD_PROGRESS 0x%08x, DEVICE_REPLACE 0x%03x, DEVICE_LOST "
+                                         "0x%03x; not running, 0 and 0x%03x expected", progress, replacing, lost,
+                                         1u << DEVICE));
+    if (timeouts - timeouts_before < 4)
+        run.bench.checker.fail(run.bench.now, "counters",
+                               strprintf("counter 43 moved by %u, at least 4 failed identifications expected",
+                                         timeouts - timeouts_before));
+
+    // SOLVED READS
+    // Device 4 stays lost, so its sectors are solved and the flush of stripe 2 leaves it out.
+    run.declared.insert(DEVICE);
+    run.lost_devices.insert(DEVICE);
+    std::vector<uint32_t> lbas;
+    for (uint32_t stripe : {0u, 1u}) {
+        unsigned member = geometry.member(stripe, DEVICE);
+        if (member < geometry.ndata)
+            for (unsigned sector : {0u, 7u})
+                lbas.push_back(geometry.lba(stripe, member, sector));
+    }
+    if (!run.read_sectors(lbas))
+        return run.outcome();
+    run.streams[1] = Stream::sequential(2 * per_stripe, per_stripe / 2);
+    run.pump(20 * MS);
+    run.finish();
+    if (!device.written.empty() || device.blocks_read)
+        run.bench.checker.fail(run.bench.now, device.name(),
+                               strprintf("%zu blocks written and %llu read after it was given up", device.written.size(),
+                                         (unsigned long long)device.blocks_read));
+    run.notes.push_back(strprintf("given up in a rebuild of no stripe and lost again, %zu of its sectors solved, counter "
+                                  "43 moved by %u", lbas.size(), timeouts - timeouts_before));
+    return run.outcome();
+}
+
 // SLOW DEVICE
 // Device 5 stays busy for 60 us after every block, so its chunk of each stripe takes about three
 // times as long as the others. The cache manager keeps a second flush on the stripe engine, whose
@@ -3186,6 +3282,7 @@ RegisterTest register_tests[] = {
     {"read_clock_loss", read_clock_loss},
     {"ring_corrected_count", ring_corrected_count},
     {"rebuild_no_identify", rebuild_no_identify},
+    {"rebuild_given_up_empty", rebuild_given_up_empty},
     {"slow_device", slow_device},
     {"degraded_rotation_one", degraded_rotation_one},
     {"degraded_rotation_two", degraded_rotation_two},
