@@ -50,8 +50,8 @@ DATAPATH_CASES = [
 #
 # The ring write enable is flipped while ring 3 is written, so the planted copy drops the word. The
 # lost-sector report only matters during the scan of a stripe with lost sectors, so that case plants
-# three uncorrectable sectors in stripe 2 and flips bit 70 at the first SECTOR_LOST, which turns a sector
-# that was written correctly into a reported one.
+# three uncorrectable sectors in stripe 2 and flips bit 70 at the first SECTOR_LOST, where the planted
+# copy reports sector 73, which is not lost.
 SILENT_CASES = [
     # label, voted register and bit, single register and bit, trigger, skip, detached options, plant
     ("stripe_request_addr", "core.u_stripe.port_held.reg_a.value", 60, "core.u_stripe.request_addr", 10, FLUSH_REQUEST, 2,

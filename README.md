@@ -101,9 +101,10 @@ every pin and then the whole model state. It also flips one bit of every word of
 every SDRAM word, and single datapath registers on a trigger in a model checked on flash and on
 counters 49 and 50, and it must report the upsets of six planted copies (`tb/upset/plant.py`).
 Unmasked upsets are printed with their site, and the run fails on any not listed in
-`tests/known_misses.txt`. `UPSET_JOBS` sets the number of runs side by side. There is no CI
-variant, because the build and the 2.5 ms of device initialization before the first upset already
-take about five minutes.
+`tests/known_misses.txt`. `UPSET_JOBS` sets the number of runs side by side, and
+`UPSET_ARGS="--select REGEX"` keeps only the runs whose name matches, which leaves the coverage of
+the sites unjudged. There is no CI variant, because the build and the 2.5 ms of device
+initialization before the first upset already take about five minutes.
 
 ## Status
 
@@ -148,7 +149,7 @@ run, coverage) each name their own commit below.
 | Timing budget of every external interface | `flow/iobudget.py` on all four seeds of run 16: 364 pin paths, none failing. Worst setup and hold: SDRAM command and write data 4.53 and 2.03 ns, SDRAM read capture 2.40 and 1.91 (READ_LATENCY 4, clk_sdram at 243 degrees), eMMC outputs 5.63 and 6.22, eMMC input capture 3.96 and 1.20, link receive 0.21 and 0.22 (76-tap input delay), return link 0.85 and 0.85 (`runs/io-budget.md`, `runs/pnr-whole.md`). Board figures, the host's figures, the DELAYG tap and the primary clock network's delay are assumed. |
 | Pin plan with every port on a ball and I/O standard from the Trellis database | `constraints/make_pins.py`, `scripts/check_lpf.py`, `doc/pinout.rst` |
 | Planted faults in the design and the constraints are caught | `make faults` in `make test` on the RTL of `2931533` (`runs/planted-faults.md`): 8 of the 10 rows caught, in the constraints, SDRAM, SECDED, voter, link, eMMC channel, cache manager and stripe engine pools, the last four by a short case of the top-level testbench on the faulty copy; F05 and F06 equivalent (F06 because no short case ever meets the busy ring half its line guards, counted by a bench monitor over all 45 cases, `runs/device-loss.md`), and F10 drawn in the stripe engine in its place |
-| Upset campaign | `make upset` on `cf37618` (`runs/upset.md`, run 3): under traffic from both links with flushes and READs, and with device 6 lost, replaced and rebuilt over stripes 0 to 9 during the upsets, every bit of all 10,308 voted copy bits of the netlist check (10,386 in the RTL), 1,062 synchronizer bits and 4,380 held-register bits, one bit of each of the 34,048 block RAM words and of all 16,777,216 SDRAM words; none unmasked. Review rows 5 and 6 cases masked, and a corrected ring word moves counter 49 by exactly one. Five of the seven voted datapath sites (the ring read address among them) fail silently with the vote planted away, the per-clock count of counter 49 is caught, and the planted copy faults are reported. SDRAM words are judged only where read in the window. The two flush records, the stripe engine's port register and the reader, directory and identification changes were merged after `cf37618` and have not been run in the campaign. |
+| Upset campaign | `make upset` on `cf37618` (`runs/upset.md`, run 3): under traffic from both links with flushes and READs, and with device 6 lost, replaced and rebuilt over stripes 0 to 9 during the upsets, every bit of all 10,308 voted copy bits of the netlist check (10,386 in the RTL), 1,062 synchronizer bits and 4,380 held-register bits, one bit of each of the 34,048 block RAM words and of all 16,777,216 SDRAM words; none unmasked. Review rows 5 and 6 cases masked, and a corrected ring word moves counter 49 by exactly one. Five of the seven voted datapath sites (the ring read address among them) fail silently with the vote planted away. The samples of the other two, the ring write enable and the lost-sector report, were moved in run 4 on `cbc49ee` (those four runs only), and both now fail with the vote planted away and are masked with it. The per-clock count of counter 49 is caught, and the planted copy faults are reported. SDRAM words are judged only where read in the window. The two flush records, the stripe engine's port register and the reader, directory and identification changes were merged after `cf37618` and have not been run in the campaign. |
 | No unknown control output after reset (Icarus, four states) | `make fourstate` on the RTL of `53e8d4a`, as on `6db358e` before it: 0 of 233 control outputs unknown from 1 us after the board reset to 400 us; a CKE output register fed from a register without reset is caught (`runs/fourstate.md`) |
 | Golden and update images in the configuration flash, a failed update booting the golden one | `make flash-image` on the run 10 configuration: PASS, golden image at 0 with BOOTADDR 0x400000, update image at 0x400000 with BOOTADDR 0, jump table to 0 at 0xFFFF00; its self-test catches 11 bad layouts. Top-level case cfg_update: a 768-byte update over command frames through a clock loss, an rx_a reset and a host restart, 16 writes outside the update region refused with no frame reaching the flash model, golden region and jump table unchanged (`runs/flash-image.md`). The fallback rests on assumed ECP5 behaviour (see Open). |
 | A 0.84 s flash stall absorbed, with one stream per link and with two aliasing streams | `make rates` on the RTL of `b9dd22d`: rate_stall and rate_aliasing_stall pass. With every device busy for 840 ms, 128 MiB were acknowledged at 159.8 MB/s, the first late write came with 2046 slots dirty, and the drain took 841.1 ms at 159.8 MB/s of data, with all 2,052 stripes checked on flash with P and Q (`runs/rates.md`) |
@@ -169,7 +170,7 @@ run, coverage) each name their own commit below.
 | LUT estimates of the requirements | Over in every unit but the cache manager, in `make synth` on the RTL of `2931533`: links 9,295 against 4,400, stripe engine 14,923 against 8,000, SDRAM 4,795 against 4,500, eMMC channels 21,792 against 14,000, register block 3,914 against 2,000, cache manager 12,093 against 14,500 (`build/synth/units.txt`). The area cuts of this round took 8 to 27% from the links, channels and register block and 3% from the stripe engine, whose three control copies hold about 8,300 LUT4. |
 | Every core-clock register within 8 LUT levels | Missed on the RTL of `2931533`: 28 of 61,664 endpoints over 8 levels (known miss): a read flag of a lock table RAM copy's scrub, one state bit of the link A command copies, and state bits of the stripe engine's control copies. On `b9dd22d` 89 were at 9, 81 of them inverted registers of held registers, which the `held_reg` module removed (`runs/held-registers.md`). The endpoints over the limit move with each synthesis, because ABC takes the outputs of kept modules (copies and held registers) as arriving at time 0, and the stripe engine's copies have no margin (224 of their registers at exactly 8 on `26b75f9`). |
 | Host writes during a rebuild | Missed. rate_rebuild (`make rate-rebuild`, outside CI) on the merged RTL: with both links writing 160 MB/s and device 6 rebuilt over 192 stripes, 96.7 MB/s of data are flushed and 757 stripes/s rebuilt, so the cache would be full about 2.1 s into a rebuild (the specification derives 112.5 MB/s and 2.8 s), and a link whose writes reach the stripe being rebuilt waits for its lock and falls to 49.6 MB/s with writes up to 23.6 ms late (known miss, design review rows 22 and 23, `runs/rates.md`). |
-| A rebuild with REBUILD_END = 0 onto a device that gives up identification | Open. Such a device is reported rebuilt until its first read or write declares it lost, because the channel's given-up flag is not brought into the core (`doc/interface.rst`). |
+| A rebuild with REBUILD_END = 0 onto a device that gives up identification | Open. Such a device is reported rebuilt until its first read or write declares it lost, because the channel's given-up flag is not brought into the core (`doc/interface.rst`). The short case rebuild_given_up_empty asks for DEVICE_LOST on both links, REBUILD_DONE with bit 31 and the bit kept in DEVICE_LOST, and is a known miss until that is built. |
 | Fallback to the golden image on the device | The boot addresses and the jump table are checked in the bitstreams, but the ECP5 behaviour they rely on (multi-boot BOOTADDR, jump table read at 0xFFFF00 after a failed configuration) is assumed from Project Trellis; the vendor's sysCONFIG guide was not read and nothing has run on hardware. A line from the payload processor to PROGRAMN is assumed on the board. |
 
 ### Known issues
@@ -179,7 +180,8 @@ run, coverage) each name their own commit below.
   of the next stripe finishes right behind the rebuild stripe, so the case fills the engine's second
   context with a READ from link B. At later steps link A is still busy with the READs of the
   previous step and the rebuild takes each lock first.
-- The upset campaign last ran on `cf37618`. The two flush records (whose stored keep bitmaps are new
+- The whole upset campaign last ran on `cf37618` (run 4 on `cbc49ee` ran only the ring write enable
+  and lost-sector cases and their plants). The two flush records (whose stored keep bitmaps are new
   held registers), the stripe engine's port register and the reader, directory and identification
   changes were merged after it and have not been through the campaign.
 - The rebuild half of the unit case read_and_rebuild_behind_flushes does not fail when a rebuild
@@ -279,8 +281,9 @@ run, coverage) each name their own commit below.
   three registers and voted. The upset campaign shows the request address and burst count, the ring
   write enable and address, the lost-sector report and the captured request masked under top-level
   traffic. With the vote replaced by one register, the request address, burst count, ring write
-  address and captured request fail their flash or register check with no counter moving, while the
-  one sample of the ring write enable and of the lost-sector report has no effect (known misses).
+  address and captured request fail their flash or register check with no counter moving. The ring
+  write enable sample drops a word of ring 3, and the lost-sector sample, taken during the scan of a
+  stripe with three planted uncorrectable sectors, raises a SECTOR_LOST for a sector that is not lost.
   The ring read address sample is taken among the READs of flushed sectors, because the ring reads
   of the partial-stripe flushes before them read blank flash, where a wrong word is zero too.
 - Counter 49 is checked by one campaign case (a corrected ring word moves it by exactly one), which

@@ -49,16 +49,84 @@ upset-free baseline run, tell an upset that was corrected or retried from one th
 The counter case flips a ring word eight words ahead of channel 4's read port while the channel reads
 a chunk for flash, and fails unless counter 49 moved by exactly one and counter 50 not at all.
 
+The lost-sector case runs the detached traffic with `--lost-sectors`. The periodic FLUSH is left
+out, and once every write is acknowledged two data bits of word 21 are flipped in SDRAM in three of
+link B's sectors of stripe 2 (LBAs 0x103, 0x12B and 0x163 at NDATA = 8). The closing flush drops them
+after its retries, and each link must receive exactly one SECTOR_LOST for each of them and no other.
+
 ## Planted faults
 
 | Plant (`tb/upset/plant.py`) | Change | Run |
 |---|---|---|
 | cmd_novote | link command reader copies compute their next state from their own register alone | lockstep, 60 sampled bits of link A's command copies |
 | cmd_onecopy | the command reader's unit output takes copy A's state instead of the vote | as above |
-| port_single | the stripe engine's SDRAM request and ring port fields read from one register | the four stripe engine port cases below |
+| port_single | the stripe engine's SDRAM request and ring port fields read from one register | the five stripe engine port cases below |
 | lost_single | the lost-sector report reads from one register | the lost-bitmap case |
 | request_single | the register block's captured request reads from one register | the captured-request case |
 | count_every_clock | counter 49 counts every clock in which a channel's corrected-ring flag is set, as before `a52d946` | the counter 49 case |
+
+## Run 4: new ring write enable and lost-sector samples, commit cbc49ee
+
+In run 3 both of these samples had no effect even with the vote replaced by one register, so they
+showed nothing about their registers. We traced each in the model and moved it to a clock where an
+upset matters. Only the two cases and their two plant runs were run, with
+`campaign.py --select 'stripe_(ring_write_enable|lost_bitmap)$'` on the models of `cbc49ee` (netlist
+sites from `make synth` on the same RTL, 3 runs side by side, 950 s). The rest of the campaign was
+not run again.
+
+### Ring write enable
+
+Bit 35 of the port register is ring 3's write enable. The old sample flipped it at the 2001st flush
+read clock (655.3 us), when the register held `write_en 0x100`, so ring 8 was being written (word
+0x3CE) and ring 3 was not. In the planted copy ring 3 took ring 8's word at 0x3CE, as a trace added to a local build of
+the bench showed (the trace is not committed):
+
+```
+TRACE at 655.278 us port write_en 0x100 write_addr 0x3ce read_en 0x000 read_addr 0x000 req_addr 0x001800
+TRACE 655.289 us ring 3 word changed to 17a09d1f..
+TRACE 726.133 us ring 3 written at watched address
+TRACE 726.144 us ring 3 word changed to 23f81e21..
+```
+
+Ring 3's own chunk of stripe 0 was written 71 us later and overwrote the stray word before channel 3
+read the half, so flash was right. The new sample flips the bit at the 301st clock in which ring 3's
+write enable (`a_we` of its ring) is set. The planted copy then drops that word, and ring 3 sends channel 3
+whatever it held at that address, with good check bits.
+
+### Lost-sector report
+
+The register feeds two readers: the SECTOR_LOST scan, and the cache manager's keep bitmap, which
+takes it only for a failed flush (status 2), because `se_done_dirty` is tied to 0 in `hr_core`. The
+detached traffic loses no sector, so every done report captures zeros and the scan never runs. A
+run of the unchanged traffic with the stripe engine's `ev_valid` as trigger ended with "trigger
+never seen", so no SECTOR_LOST was ever raised, and bit 70 flipped at a done report changed nothing.
+
+The new sample plants the three lost sectors above and flips bit 70 when the stripe engine's first
+SECTOR_LOST leaves (`ev_valid`, 6,009.2 us). Bit 0 of the register then shows sector 3 of stripe 2,
+so with one register the flipped bit reaches the scan at sector 73 (LBA 0x149), which is not lost.
+The bench did not check SECTOR_LOST events against the planted sectors before, and now fails on an
+extra or a missing one on either link.
+
+### Results
+
+| Run | Run 3 (`cf37618`) | Run 4 (`cbc49ee`) |
+|---|---|---|
+| stripe_ring_write_enable | masked (2001st flush read clock) | masked (301st ring 3 write, 718.6 us) |
+| plant_port_single_stripe_ring_write_enable | no effect, NOT CAUGHT | FAIL: LBA 0x00000014 (stripe 0 chunk 1 sector 4, device 3) holds unknown data, caught |
+| stripe_lost_bitmap | masked (first done report) | masked (first SECTOR_LOST, 6,009.2 us) |
+| plant_lost_single_stripe_lost_bitmap | no effect, NOT CAUGHT | FAIL: host A unexpected EVENT code 2 argument 0x00000149, caught |
+
+The dropped word is word 44 of sector 4 on device 3. P and Q were computed by the engines from the
+right word, so they no longer match the data on flash at that byte (sector 4, byte 352). In both lost-sector runs counter 34 moved by 3
+(retries), 36 by 4 and 47 by 11, caused by the planted words themselves, and both links received the
+three planted SECTOR_LOST events.
+
+The new event check was also seen to fail on a missing event. With the planted copy and bit 40 at the
+same trigger, sector 43 (LBA 0x12B) lost its report and the run failed with "no SECTOR_LOST for the
+planted LBA 0x0000012b" on both links. A `--select` that matches no run fails the campaign.
+
+Not run: the other 48 runs of the campaign, and the two samples at NDATA = 9. The dirty-bit path of
+the lost-sector report (a failed flush) is still not reached by any sample.
 
 ## Run 3: commit cf37618
 
