@@ -78,8 +78,8 @@ not run again.
 
 Bit 35 of the port register is ring 3's write enable. The old sample flipped it at the 2001st flush
 read clock (655.3 us), when the register held `write_en 0x100`, so ring 8 was being written (word
-0x3CE) and ring 3 was not. In the planted copy ring 3 took ring 8's word at 0x3CE, as a trace added to a local build of
-the bench showed (the trace is not committed):
+0x3CE) and ring 3 was not. In the planted copy ring 3 took ring 8's word at 0x3CE, as a trace added
+to a local build of the bench showed (the trace is not committed):
 
 ```
 TRACE at 655.278 us port write_en 0x100 write_addr 0x3ce read_en 0x000 read_addr 0x000 req_addr 0x001800
@@ -90,8 +90,8 @@ TRACE 726.144 us ring 3 word changed to 23f81e21..
 
 Ring 3's own chunk of stripe 0 was written 71 us later and overwrote the stray word before channel 3
 read the half, so flash was right. The new sample flips the bit at the 301st clock in which ring 3's
-write enable (`a_we` of its ring) is set. The planted copy then drops that word, and ring 3 sends channel 3
-whatever it held at that address, with good check bits.
+write enable (`a_we` of its ring) is set. The planted copy then drops that word, and ring 3 sends
+channel 3 whatever it held at that address, with good check bits.
 
 ### Lost-sector report
 
@@ -117,15 +117,15 @@ extra or a missing one on either link.
 | plant_lost_single_stripe_lost_bitmap | no effect, NOT CAUGHT | FAIL: host A unexpected EVENT code 2 argument 0x00000149, caught |
 
 The dropped word is word 44 of sector 4 on device 3. P and Q were computed by the engines from the
-right word, so they no longer match the data on flash at that byte (sector 4, byte 352). In both lost-sector runs counter 34 moved by 3
-(retries), 36 by 4 and 47 by 11, caused by the planted words themselves, and both links received the
-three planted SECTOR_LOST events.
+right word, so they no longer match the data on flash at that byte (sector 4, byte 352). In both
+lost-sector runs counter 34 moved by 3 (retries), 36 by 4 and 47 by 11, caused by the planted words
+themselves, and both links received the three planted SECTOR_LOST events.
 
 The new event check was also seen to fail on a missing event. With the planted copy and bit 40 at the
 same trigger, sector 43 (LBA 0x12B) lost its report and the run failed with "no SECTOR_LOST for the
 planted LBA 0x0000012b" on both links. A `--select` that matches no run fails the campaign.
 
-Not run: the other 48 runs of the campaign, and the two samples at NDATA = 9. The dirty-bit path of
+Not run: the other 46 runs of the campaign, and the two samples at NDATA = 9. The dirty-bit path of
 the lost-sector report (a failed flush) is still not reached by any sample.
 
 ## Run 3: commit cf37618
