@@ -343,3 +343,33 @@ the bench's 50 us polls of REBUILD_PROGRESS see 3 of the 10 rebuilt stripes (see
 so the READs and writes it places ahead of the rebuild are made for too few stripes to show the
 rebuild waiting for a lock. No data check failed. The cause is not traced, and the case is a known
 miss.
+
+## Commit `6351205`: rebuild_given_up_empty
+
+The case fits a device that never answers CMD1 in place of device 4 and starts a rebuild with
+REBUILD_END = 0. It expects DEVICE_LOST for device 4 on both links, REBUILD_DONE 0x80000000, DEVICE_LOST
+still reading 0x010, REBUILD_PROGRESS not running, at least four timeouts in counter 43, no block
+written to or read from the device, and its sectors of stripes 0 and 1 solved from the others. The
+RTL that declares the device lost again is built separately, so on this commit the case fails as
+intended and is a known miss:
+
+```
+7817.248us host A: REBUILD_DONE 0x00000010, one with 0x80000000 expected (bit 31 set, bit 4 clear)
+7817.248us host A: DEVICE_LOST events for devices none, device 4 expected
+7820.570us rebuild: after REBUILD_DONE: REBUILD_PROGRESS 0x00000000, DEVICE_REPLACE 0x000, DEVICE_LOST 0x000; not running, 0 and 0x010 expected
+```
+
+REBUILD_DONE came 3,196.6 us after DEVICE_REPLACE, with counter 43 moved by 4, and the case simulates
+10.1 ms.
+
+`make tb JOBS=3` took 63 minutes on a machine shared with other simulations (load average 13 to 19
+on 15 cores). The 15 model self-tests and 44 of the 46 cases passed. rebuild_given_up_empty failed as
+listed, and reset_board hit the 900 s wall-clock limit at 69 ms of its 73.6 ms:
+
+| Case | `make tb JOBS=3` | Alone, limit 2,400 s |
+|---|---|---|
+| reset_board | FAIL: wall-clock timeout after 900 s | PASS in 786.3 s: 360 acknowledged writes, 6 stripes checked, 0 flash failures |
+| rebuild_given_up_empty | FAIL (known miss) | not rerun |
+
+The suite's result is therefore a failure on this machine's load, not on a check. The 900 s limit
+was not changed, and reset_board was not rerun inside the suite.
