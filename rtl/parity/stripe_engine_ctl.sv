@@ -40,6 +40,12 @@ module stripe_engine_ctl #(
 
   tmr_vote #(.WIDTH(STATE_BITS)) vote (.a(state_q), .b(state_other0), .c(state_other1), .y(s));
 
+  // The reset clears every phase bit, and the default branch enters IDLE a clock later. The first
+  // clock after a reset takes no command in IDLE either, because running is still low.
+  function automatic logic in_phase(input phase_t phase);
+    return (s.phase & phase) != '0;
+  endfunction
+
   // ROTATION
   function automatic logic [3:0] device_of(input logic [3:0] base, input logic [4:0] member);
     logic [4:0] sum;
@@ -187,7 +193,7 @@ module stripe_engine_ctl #(
     // The solve takes a member's last word when the count reaches the end of a chunk (REBUILD) or a
     // sector. The count only moves by the word that SECTOR_SOLVE issues, so the compare is made a
     // clock ahead on the word before the last.
-    n.count_last = s.phase == SECTOR_SOLVE && s.solve_left[0] &&
+    n.count_last = in_phase(SECTOR_SOLVE) && s.solve_left[0] &&
                    ((s.op == 2'd3) ? s.count[9:0] == 10'd1022 : s.count[5:0] == 6'd62);
     n.lose_chunks    = s.chunks & data_lost;
     n.lose_any       = !s.op[1] && lost_count > 4'd2 && (s.chunks & data_lost) != '0;
@@ -206,7 +212,7 @@ module stripe_engine_ctl #(
 
     // The reads are seen done a clock late, and never in the first clock of RMW_READ, because a read is
     // only issued from an offer, which keeps its rd_issue bit until the channel takes it.
-    n.reads_done = s.phase == RMW_READ && s.rd_issue == '0 && (s.dev_busy & s.dev_read) == '0;
+    n.reads_done = in_phase(RMW_READ) && s.rd_issue == '0 && (s.dev_busy & s.dev_read) == '0;
 
     // The flag is exact in RMW_READ, where the members stay put, because it takes in the devices that
     // the completions mark lost in the same clock.
@@ -289,7 +295,7 @@ module stripe_engine_ctl #(
       free          = !s.dev_busy[d] && s.ch_ready[d];
       want_old      = free && held[s.oldest][d];
       want_new      = free && held[!s.oldest][d];
-      want_read     = free && (s.phase == RMW_READ) && s.rd_issue[d] && !held[s.half][d];
+      want_read     = free && in_phase(RMW_READ) && s.rd_issue[d] && !held[s.half][d];
       want[d]       = want_old || want_new || want_read;
       want_write[d] = want_old || want_new;
       want_half[d]  = want_old ? s.oldest : want_new ? !s.oldest : s.half;
@@ -378,14 +384,14 @@ module stripe_engine_ctl #(
     end
 
     // LOADER
-    case (s.phase)
-      IDLE:
+    unique case (1'b1)
+      in_phase(IDLE):
         n.chunk = 4'd0;
 
       // The dirty bitmap goes into the RAM a chunk per cycle while the command is held, then it is taken
       // in the cycle of the registered ready. The fields are loaded whether or not the command is still
       // valid, because IDLE uses none of them, and only the phase and the ring half wait for the valid.
-      LOAD: begin
+      in_phase(LOAD): begin
         o.bitmap_wr_en = in.cmd_valid;
         n.chunk        = s.chunk + 4'd1;
         if (s.cmd_ready) begin
@@ -406,7 +412,7 @@ module stripe_engine_ctl #(
 
       // One quotient bit per cycle, most significant first. The stripe register outside the copies turns
       // left once per cycle here, so it holds the command's stripe again after the 28th.
-      MODULO: begin
+      in_phase(MODULO): begin
         remainder = {s.base, in.stripe_bit};
         if (remainder >= 5'(NDEV)) remainder = remainder - 5'(NDEV);
         n.base = remainder[3:0];
@@ -420,7 +426,7 @@ module stripe_engine_ctl #(
       // The stripe register holds the command's stripe again, so the replaced devices that count as
       // lost for it are taken now. The lost masks follow two clocks later, and the flags made from
       // them a clock after that.
-      START: begin
+      in_phase(START): begin
         n.step = s.step + 5'd1;
         if (s.step == 5'd0) n.absent = in.replacing & {NDEV{!in.stripe_below}};
         if (s.step == 5'd3) begin
@@ -431,16 +437,16 @@ module stripe_engine_ctl #(
 
       // FULL STRIPE, chunks NDATA-1 down to 0 from SDRAM
       // The free flag of the new chunk is known from the third cycle on.
-      FULL_WAIT:
+      in_phase(FULL_WAIT):
         if (s.step != 5'd2)   n.step  = s.step + 5'd1;
         else if (s.data_free) n.phase = FULL_REQUEST;
 
-      FULL_REQUEST: begin
+      in_phase(FULL_REQUEST): begin
         o.sd_req_valid = 1'b1;
         n.count        = 11'd0;
       end
 
-      FULL_STREAM: begin
+      in_phase(FULL_STREAM): begin
         if (in.sd_rd_valid) begin
           o.stream.valid  = 1'b1;
           n.ring_valid[3] = 1'b1;
@@ -456,7 +462,7 @@ module stripe_engine_ctl #(
       end
 
       // The last word of a request has been streamed.
-      STREAM_END:
+      in_phase(STREAM_END):
         if (s.mark != '0) begin
           n.sweep_op = OP_MARK;
           n.step     = 5'd0;
@@ -467,7 +473,7 @@ module stripe_engine_ctl #(
 
       // READ-MODIFY-WRITE
       // The dirty devices follow a chunk drop a clock late, so the first clock here only waits.
-      RMW_START:
+      in_phase(RMW_START):
         if (s.step == 5'd0) begin
           n.step = 5'd1;
         end else begin
@@ -477,7 +483,7 @@ module stripe_engine_ctl #(
         end
 
       // rd_issue holds the lost dirty-chunk devices for one cycle before it takes the reads.
-      RMW_GATE:
+      in_phase(RMW_GATE):
         if (s.members == '0) begin
           n.phase = HANDOVER;
         end else if (s.rd_issue != '0 && s.op == 2'd1) begin
@@ -499,7 +505,7 @@ module stripe_engine_ctl #(
       // A READ_SECTOR shares this phase, so a device takes its read only when no context has a write for it.
       // The solve constants follow the control's fields three clocks late, so a read or a rebuild keeps
       // loading them here, where the flash reads take far longer than that and no word is fed.
-      RMW_READ: begin
+      in_phase(RMW_READ): begin
         n.coef_load = s.op[1];
         if (s.reads_done) begin
           n.count = 11'd0;
@@ -528,7 +534,7 @@ module stripe_engine_ctl #(
       end
 
       // Old P, then old Q, over whole chunks.
-      RMW_PARITY: begin
+      in_phase(RMW_PARITY): begin
         n.ring0 = '{valid: 1'b1, addr: s.count[9:0], from_ring: 1'b1, dev: s.pass ? q_dev : p_dev,
                     ring_write: 1'b0, load: !s.pass, p_take: !s.pass && !s.lost[p_dev], q_double: 1'b0,
                     q_take: s.pass && !s.lost[q_dev], kind: KIND_OLD, chunk: 4'd0,
@@ -547,7 +553,7 @@ module stripe_engine_ctl #(
       // Read the chunk's bitmap word; a chunk with no dirty sector is skipped whole.
       // The bitmap word is read whether or not the chunk is skipped, which keeps the dirty test out of
       // the read enable.
-      RMW_SCAN: begin
+      in_phase(RMW_SCAN): begin
         n.coef_load = s.whole;
         if (s.step == 5'd0) begin
           o.bitmap_rd_en = !s.report;
@@ -565,7 +571,7 @@ module stripe_engine_ctl #(
       end
 
       // The sector's dirty bit is registered in the first cycle and tested in the second.
-      RMW_TEST:
+      in_phase(RMW_TEST):
         if (s.step == 5'd4) begin
           n.step = 5'd5;
         end else if (in.bitmap_bad) begin
@@ -582,7 +588,7 @@ module stripe_engine_ctl #(
         end
 
       // The old words of a dirty sector, or in a stripe written whole the sector that stays.
-      RMW_OLD: begin
+      in_phase(RMW_OLD): begin
         n.ring0 = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b1, dev: data_dev,
                     ring_write: 1'b0, load: s.stream_load, p_take: 1'b1, q_double: 1'b0,
                     q_take: 1'b1, kind: KIND_OLD, chunk: s.chunk, host: 1'b0};
@@ -591,12 +597,12 @@ module stripe_engine_ctl #(
       end
 
       // The request waits for the old words to leave the ring pipeline, so the word register has one source.
-      RMW_NEW_REQUEST: begin
+      in_phase(RMW_NEW_REQUEST): begin
         o.sd_req_valid = !s.ring0.valid && s.ring_valid[2:0] == '0;
         n.count        = 11'd0;
       end
 
-      RMW_NEW_STREAM: begin
+      in_phase(RMW_NEW_STREAM): begin
         if (in.sd_rd_valid) begin
           o.stream.valid  = 1'b1;
           n.ring_valid[3] = 1'b1;
@@ -612,7 +618,7 @@ module stripe_engine_ctl #(
       end
 
       // P, then Q, from the accumulators into their rings.
-      DRAIN_WAIT:
+      in_phase(DRAIN_WAIT):
         if (s.parity_free) begin
           n.count = 11'd0;
           n.pass  = 1'b0;
@@ -620,7 +626,7 @@ module stripe_engine_ctl #(
         end
 
       // A rebuild drains only the results that go to a replaced device.
-      DRAIN: begin
+      in_phase(DRAIN): begin
         n.ring0 = '{valid: s.pass ? s.drain_q : s.drain_p, addr: s.count[9:0], from_ring: 1'b0, dev: 4'd0,
                     ring_write: 1'b0, load: 1'b0, p_take: 1'b0, q_double: 1'b0, q_take: 1'b0, kind: KIND_DRAIN,
                     chunk: {1'b0, s.drain_xor && !s.pass, 1'b0, s.pass}, host: 1'b0};
@@ -634,13 +640,13 @@ module stripe_engine_ctl #(
       end
 
       // Results of the last words reach the compare stage eight cycles after they leave the feed.
-      SETTLE: begin
+      in_phase(SETTLE): begin
         n.step = s.step + 5'd1;
         if (s.ring0.valid || s.ring_valid != '0) n.step = 5'd0;
         if (s.step == 5'd12) n.phase = CHECK;
       end
 
-      CHECK: begin
+      in_phase(CHECK): begin
         pulse.stat_mismatch      = s.saw_mismatch;
         pulse.stat_uncorrectable = s.saw_uncorrectable;
         n.chunk              = 4'd0;
@@ -689,7 +695,7 @@ module stripe_engine_ctl #(
 
       // BITMAP WORD UPDATES, read, wait, capture, write back, settle, one chunk at a time
     // The read and the write each pass a register on their way to the RAM.
-      SWEEP:
+      in_phase(SWEEP):
         if (s.step == 5'd0) begin
           if (!s.report) begin
             o.bitmap_rd_en = 1'b1;
@@ -730,7 +736,7 @@ module stripe_engine_ctl #(
       // STEPS BETWEEN SECTORS, CHUNKS AND ATTEMPTS
       // Each takes a clock of its own, because the sector and chunk compares behind a choice made in the
       // same clock put the phase register over its logic depth.
-      NEXT_SECTOR: begin
+      in_phase(NEXT_SECTOR): begin
         n.step = 5'd0;
         n.skip = 1'b0;
         if (s.sector == 4'd15 || s.skip) begin
@@ -743,7 +749,7 @@ module stripe_engine_ctl #(
         end
       end
 
-      NEXT_CHUNK:
+      in_phase(NEXT_CHUNK):
         if (s.chunk == 4'd0) begin
           n.phase = DRAIN_WAIT;
         end else begin
@@ -758,7 +764,7 @@ module stripe_engine_ctl #(
       // One sweep marks them as lost in this attempt (OP_LOSE writes like OP_MARK) and a drop sweep
       // takes them out of the dirty words and the chunks. A drop ends in START, which forms the
       // registered flags again before the next attempt.
-      ATTEMPT: begin
+      in_phase(ATTEMPT): begin
         n.lost_any          = 1'b0;
         n.replan            = 1'b0;
         n.bad_attempt       = 1'b0;
@@ -791,7 +797,7 @@ module stripe_engine_ctl #(
       // leave from each accumulator, then their devices and the reads. Every member that is not lost is
       // read. A stripe with three lost members, or a rebuild that fails RETRY_LIMIT attempts, writes
       // nothing, and the sectors of its replaced data chunks are reported lost.
-      REBUILD_START: begin
+      in_phase(REBUILD_START): begin
         n.step = s.step + 5'd1;
         if (s.step == 5'd0) begin
           n.coef_first  = lowest(data_lost);
@@ -842,7 +848,7 @@ module stripe_engine_ctl #(
       // are built in members (the chunk's device, or every member the solve reads), and RMW_GATE turns
       // them into reads, as it does for a read-modify-write. The check lands in bad_attempt a cycle
       // before fail, because fail feeds the context status in the same cycle.
-      SECTOR_START:
+      in_phase(SECTOR_START):
         if (s.step == 5'd0) begin
           n.bad_attempt       = 1'b0;
           n.replan            = 1'b0;
@@ -879,7 +885,7 @@ module stripe_engine_ctl #(
           n.phase = RMW_GATE;
         end
 
-      SECTOR_SEND: begin
+      in_phase(SECTOR_SEND): begin
         n.ring0 = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b1, dev: data_dev,
                     ring_write: 1'b0, load: 1'b0, p_take: 1'b0, q_double: 1'b0, q_take: 1'b0,
                     kind: KIND_OLD, chunk: s.chunk, host: 1'b1};
@@ -893,7 +899,7 @@ module stripe_engine_ctl #(
 
       // One member per step in member order, the sector of a READ or the whole chunk of a REBUILD. Q
       // never enters P. The chunk field names the member for its solve constant: 14 for P, 15 for Q.
-      SECTOR_SOLVE: begin
+      in_phase(SECTOR_SOLVE): begin
         if (s.solve_left[0]) begin
           n.ring0 = '{valid: 1'b1, addr: (s.op == 2'd3) ? s.count[9:0] : {s.sector, s.count[5:0]}, from_ring: 1'b1,
                       dev: s.solve_dev, ring_write: 1'b0, load: s.solve_fresh, p_take: s.step != 5'd1,
@@ -917,7 +923,7 @@ module stripe_engine_ctl #(
       end
 
       // The solved words leave the P accumulators toward the host read port.
-      SECTOR_DRAIN: begin
+      in_phase(SECTOR_DRAIN): begin
         n.ring0 = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b0, dev: 4'd0, ring_write: 1'b0,
                     load: 1'b0, p_take: 1'b0, q_double: 1'b0, q_take: 1'b0, kind: KIND_DRAIN,
                     chunk: {1'b0, s.drain_xor && !s.out_q, 1'b1, s.out_q}, host: 1'b0};
@@ -931,7 +937,7 @@ module stripe_engine_ctl #(
 
       // Engine results and their flags reach the control ten cycles after ring0, so the count waits for
       // the pipeline. The solve waits here too, so every flag of its inputs is known before the drain.
-      SECTOR_END: begin
+      in_phase(SECTOR_END): begin
         n.step = s.step + 5'd1;
         if (s.ring0.valid || s.ring_valid != '0) n.step = 5'd0;
         if (s.step == 5'd9) begin
@@ -946,7 +952,7 @@ module stripe_engine_ctl #(
       end
 
       // Lost sectors are copied to the context's region of the bitmap RAM before the context is loaded.
-      HANDOVER:
+      in_phase(HANDOVER):
         if (!s.ctx[s.half].valid) begin
           if (!s.fail && s.lost_final_any) begin
             n.chunk    = 4'd0;
@@ -981,11 +987,11 @@ module stripe_engine_ctl #(
     // LATE INPUTS
     // Handshakes from other units change the phase here, after every other choice, so they pass few
     // levels. None of the choices above acts in these phases.
-    n.cmd_ready = s.phase == LOAD && s.chunk == 4'(NDATA - 2) && in.cmd_valid;
-    case (s.phase)
-      IDLE:
+    n.cmd_ready = in_phase(LOAD) && s.chunk == 4'(NDATA - 2) && in.cmd_valid;
+    unique case (1'b1)
+      in_phase(IDLE):
         if (in.cmd_valid && s.running) n.phase = LOAD;
-      LOAD:
+      in_phase(LOAD):
         if (!in.cmd_valid) begin
           n.phase = IDLE;
         end else if (s.cmd_ready) begin
@@ -993,11 +999,11 @@ module stripe_engine_ctl #(
           n.next_half = !s.next_half;
           n.phase     = MODULO;
         end
-      FULL_REQUEST:
+      in_phase(FULL_REQUEST):
         if (in.sd_req_ready) n.phase = FULL_STREAM;
-      RMW_NEW_REQUEST:
+      in_phase(RMW_NEW_REQUEST):
         if (in.sd_req_ready) n.phase = RMW_NEW_STREAM;
-      FULL_STREAM, RMW_NEW_STREAM:
+      in_phase(FULL_STREAM), in_phase(RMW_NEW_STREAM):
         if (in.sd_rd_done) n.phase = STREAM_END;
       default: ;
     endcase
@@ -1012,9 +1018,9 @@ module stripe_engine_ctl #(
                          load: s.stream_load, p_take: 1'b1, q_double: s.stream_double, q_take: 1'b1,
                          kind: s.partial ? KIND_NEW : KIND_FULL, chunk: s.chunk, host: 1'b0};
     o.bitmap_rd_addr = s.report ? context_address(s.oldest, s.report_step) : 5'(s.chunk);
-    o.bitmap_wr_addr = (s.phase == SWEEP && s.sweep_op == OP_COPY) ? context_address(s.half, s.chunk)
+    o.bitmap_wr_addr = (in_phase(SWEEP) && s.sweep_op == OP_COPY) ? context_address(s.half, s.chunk)
                                                                        : 5'(s.chunk);
-    o.bitmap_op      = (s.phase == LOAD) ? OP_LOAD : s.sweep_op;
+    o.bitmap_op      = in_phase(LOAD) ? OP_LOAD : s.sweep_op;
     o.bitmap_full    = (in.cmd_op == 2'd0);
     o.bitmap_mark    = (s.sweep_op == OP_COPY || s.sweep_op == OP_LOSE) ? {16{s.skip_chunk}} : s.mark;
     o.bitmap_chunk   = s.chunk;
@@ -1035,7 +1041,7 @@ module stripe_engine_ctl #(
     o.read_lost      = s.saw_uncorrectable || s.saw_mismatch;
     o.read_link      = s.link;
     o.stripe_load    = s.cmd_ready;           // cmd_ready is only ever set into LOAD
-    o.stripe_rotate  = s.phase == MODULO;
+    o.stripe_rotate  = in_phase(MODULO);
     o.context_load   = s.context_load;
     o.report_half    = s.oldest;
     o.lost_scan      = s.scanning;

@@ -1,10 +1,39 @@
 // Control state and port bundles of the stripe engine, included where NDATA and NDEV are known.
 
-typedef enum logic [4:0] {
-  IDLE, LOAD, MODULO, START, FULL_WAIT, FULL_REQUEST, FULL_STREAM, RMW_START, RMW_GATE, RMW_READ,
-  RMW_PARITY, RMW_SCAN, RMW_TEST, RMW_OLD, RMW_NEW_REQUEST, RMW_NEW_STREAM, REBUILD_START, DRAIN_WAIT, DRAIN,
-  SETTLE, CHECK, SWEEP, HANDOVER, SECTOR_START, SECTOR_SEND, SECTOR_SOLVE, SECTOR_DRAIN, SECTOR_END,
-  STREAM_END, NEXT_SECTOR, NEXT_CHUNK, ATTEMPT
+// Loader phases, one-hot, so a phase test is a single voted bit.
+typedef enum logic [31:0] {
+  IDLE             = 32'h00000001,
+  LOAD             = 32'h00000002,
+  MODULO           = 32'h00000004,
+  START            = 32'h00000008,
+  FULL_WAIT        = 32'h00000010,
+  FULL_REQUEST     = 32'h00000020,
+  FULL_STREAM      = 32'h00000040,
+  RMW_START        = 32'h00000080,
+  RMW_GATE         = 32'h00000100,
+  RMW_READ         = 32'h00000200,
+  RMW_PARITY       = 32'h00000400,
+  RMW_SCAN         = 32'h00000800,
+  RMW_TEST         = 32'h00001000,
+  RMW_OLD          = 32'h00002000,
+  RMW_NEW_REQUEST  = 32'h00004000,
+  RMW_NEW_STREAM   = 32'h00008000,
+  REBUILD_START    = 32'h00010000,
+  DRAIN_WAIT       = 32'h00020000,
+  DRAIN            = 32'h00040000,
+  SETTLE           = 32'h00080000,
+  CHECK            = 32'h00100000,
+  SWEEP            = 32'h00200000,
+  HANDOVER         = 32'h00400000,
+  SECTOR_START     = 32'h00800000,
+  SECTOR_SEND      = 32'h01000000,
+  SECTOR_SOLVE     = 32'h02000000,
+  SECTOR_DRAIN     = 32'h04000000,
+  SECTOR_END       = 32'h08000000,
+  STREAM_END       = 32'h10000000,
+  NEXT_SECTOR      = 32'h20000000,
+  NEXT_CHUNK       = 32'h40000000,
+  ATTEMPT          = 32'h80000000
 } phase_t;
 
 typedef enum logic [1:0] {KIND_FULL, KIND_OLD, KIND_NEW, KIND_DRAIN} kind_t;

@@ -285,7 +285,7 @@ module stripe_engine_tb #(
   end
 
   // TRACE
-  logic [4:0] last_phase;
+  logic [31:0] last_phase;
 
   int cycle;
 
