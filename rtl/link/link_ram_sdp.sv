@@ -119,8 +119,19 @@ module link_ram_sdp #(
 
   assign r_data = held ^ flip;
 
-  assign r_single = link_pkg::single_syndrome(syndrome);
-  assign r_double   = syndrome != 8'h00 && !r_single;
-  assign read_error = syndrome != 8'h00;
+  // DECODE FLAGS
+  // The low-nibble terms are kept apart from the correction. Synthesis otherwise shares them with
+  // the flip decode and left the double flag seven LUT levels behind the syndrome register.
+  (* keep *) logic [15:0] single_low;   // the low nibble is a column of the high nibble's set
+  (* keep *) logic        nonzero;
+
+  for (genvar v = 0; v < 16; v++) begin : g_single
+    assign single_low[v] = link_pkg::COLUMNS[v][syndrome[3:0]];
+  end
+
+  assign nonzero    = syndrome != 8'h00;
+  assign r_single   = |(single_low & high);
+  assign r_double   = nonzero && !r_single;
+  assign read_error = nonzero;
 
 endmodule
