@@ -68,7 +68,9 @@ package hr_pkg;
   // The correctable syndromes as one 256-entry table, because an OR over the 64 column matches
   // maps to about three times the LUTs of the same 8-input function. The decode reads it as one
   // function of the low nibble per high nibble, since a plain index of the table maps to a
-  // multiplexer tree eight LUTs deep.
+  // multiplexer tree eight LUTs deep. Each function is an AND-OR of the low nibble's one-hot
+  // decode, because an index into the table became a ROM, and Yosys moved its lookup in front of
+  // the syndrome register, nine LUT levels behind a RAM's read register.
   function automatic logic [255:0] single_syndromes();
     logic [255:0] t;
     t = '0;
@@ -98,7 +100,7 @@ package hr_pkg;
 
     // A check-bit error leaves the data alone and the stored check bits take the syndrome.
     check_bit = ($countones(syndrome) == 1);
-    for (int v = 0; v < 16; v++) single_low[v] = SINGLE_SYNDROME[{v[3:0], syndrome[3:0]}];
+    for (int v = 0; v < 16; v++) single_low[v] = |(SINGLE_SYNDROME[16 * v +: 16] & low);
     single    = |(high & single_low);
     double    = (syndrome != 8'h00) && !single;
     corrected = {w[71:64] ^ (check_bit ? syndrome : 8'h00), w[63:0] ^ flip};
