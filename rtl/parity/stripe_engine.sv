@@ -581,6 +581,20 @@ module stripe_engine #(
     .clk(clk_core), .rst_n(rst_core_n), .load('1), .d(report_next), .q(report)
   );
 
+  // DIRTY CHUNKS OF THE COMMAND
+  // The chunk flags pass a held register before the copies take them, because the OR over each
+  // chunk's bitmap sat behind the cache manager's voter and left the copies' chunks at nine LUT
+  // levels. The cache manager holds the command until it is taken, and the copies take it at least
+  // NDATA - 1 clocks into LOAD, so the flags of the clock before are those of the command.
+  logic [NDATA-1:0] chunks_next, command_chunks;
+
+  always_comb
+    for (int c = 0; c < NDATA; c++) chunks_next[c] = se_cmd_op == 2'd0 || |se_cmd_dirty[16*c +: 16];
+
+  held_reg #(.WIDTH(NDATA)) chunks_held (
+    .clk(clk_core), .rst_n(rst_core_n), .load('1), .d(chunks_next), .q(command_chunks)
+  );
+
   // SDRAM REQUEST AND RING PORTS
   // The request fields and the ring enables and addresses are registered after the voters. The control
   // holds its request until it sees the transfer, and the register drops valid in the cycle after it, so
@@ -612,7 +626,7 @@ module stripe_engine #(
     cin.stripe_bit      = store.loader[27];
     cin.cmd_sector      = se_cmd_sector;
     cin.cmd_link        = se_cmd_link;
-    for (int c = 0; c < NDATA; c++) cin.cmd_chunks[c] = |se_cmd_dirty[16*c +: 16];
+    cin.cmd_chunks      = command_chunks;
     cin.sd_req_ready    = sd_req_taken;
     cin.sd_rd_valid     = sd_rd_valid;
     cin.sd_rd_double    = sd_rd_double;

@@ -399,7 +399,7 @@ module stripe_engine_ctl #(
           n.chunk          = in.cmd_sector[7:4];
           n.sector         = in.cmd_sector[3:0];
           n.link           = in.cmd_link;
-          n.chunks         = (in.cmd_op == 2'd0) ? '1 : in.cmd_chunks;
+          n.chunks         = in.cmd_chunks;
           n.lost_final_any = 1'b0;
           n.partial        = (in.cmd_op == 2'd1);
           n.whole          = 1'b0;
@@ -985,28 +985,27 @@ module stripe_engine_ctl #(
     end
 
     // LATE INPUTS
-    // Handshakes from other units change the phase here, after every other choice, so they pass few
-    // levels. None of the choices above acts in these phases.
+    // Handshakes from other units change the phase here, after every other choice. None of the
+    // choices above acts in these phases, so a handshake only clears its own phase bit and sets the
+    // next one, and no other phase bit waits for it.
     n.cmd_ready = in_phase(LOAD) && s.chunk == 4'(NDATA - 2) && in.cmd_valid;
-    unique case (1'b1)
-      in_phase(IDLE):
-        if (in.cmd_valid && s.running) n.phase = LOAD;
-      in_phase(LOAD):
-        if (!in.cmd_valid) begin
-          n.phase = IDLE;
-        end else if (s.cmd_ready) begin
-          n.half      = s.next_half;
-          n.next_half = !s.next_half;
-          n.phase     = MODULO;
-        end
-      in_phase(FULL_REQUEST):
-        if (in.sd_req_ready) n.phase = FULL_STREAM;
-      in_phase(RMW_NEW_REQUEST):
-        if (in.sd_req_ready) n.phase = RMW_NEW_STREAM;
-      in_phase(FULL_STREAM), in_phase(RMW_NEW_STREAM):
-        if (in.sd_rd_done) n.phase = STREAM_END;
-      default: ;
-    endcase
+
+    if (in_phase(IDLE) && in.cmd_valid && s.running) n.phase = phase_t'(n.phase & ~IDLE | LOAD);
+    if (in_phase(LOAD) && !in.cmd_valid)             n.phase = phase_t'(n.phase & ~LOAD | IDLE);
+    if (in_phase(LOAD) && in.cmd_valid && s.cmd_ready) begin
+      n.half      = s.next_half;
+      n.next_half = !s.next_half;
+      n.phase     = phase_t'(n.phase & ~LOAD | MODULO);
+    end
+
+    if (in_phase(FULL_REQUEST) && in.sd_req_ready)
+      n.phase = phase_t'(n.phase & ~FULL_REQUEST | FULL_STREAM);
+    if (in_phase(RMW_NEW_REQUEST) && in.sd_req_ready)
+      n.phase = phase_t'(n.phase & ~RMW_NEW_REQUEST | RMW_NEW_STREAM);
+    if (in_phase(FULL_STREAM) && in.sd_rd_done)
+      n.phase = phase_t'(n.phase & ~FULL_STREAM | STREAM_END);
+    if (in_phase(RMW_NEW_STREAM) && in.sd_rd_done)
+      n.phase = phase_t'(n.phase & ~RMW_NEW_STREAM | STREAM_END);
     n.pulse = pulse;
 
     // DATAPATH STEERING

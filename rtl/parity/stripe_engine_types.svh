@@ -202,7 +202,7 @@ typedef struct packed {
   logic                 cmd_valid;
   logic [1:0]           cmd_op;
   logic                 stripe_bit;    // top bit of the loader's stripe, which turns during MODULO
-  logic [NDATA-1:0]     cmd_chunks;
+  logic [NDATA-1:0]     cmd_chunks;    // chunks to write, a clock behind the command
   logic [7:0]           cmd_sector;
   logic                 cmd_link;
   logic                 sd_req_ready;
