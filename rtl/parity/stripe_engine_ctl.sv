@@ -72,14 +72,13 @@ module stripe_engine_ctl #(
     return mask;
   endfunction
 
-  // Index of the lowest set bit, 0 for none
-  function automatic logic [3:0] lowest(input logic [NDATA-1:0] mask);
-    logic [NDATA-1:0] first;
-    logic [3:0]       index;
-    first = mask & (~mask + NDATA'(1));
+  // Index of the lowest set bit, 0 for none. Each index bit is an OR of the bits that are lowest,
+  // because the carry chain of x & -x left the solve constants and the event device over seven levels.
+  function automatic logic [3:0] lowest(input logic [NDEV-1:0] mask);
+    logic [3:0] index;
     index = 4'd0;
-    for (int i = 0; i < NDATA; i++)
-      if (first[i]) index |= 4'(i);
+    for (int i = 0; i < NDEV; i++)
+      if (mask[i] && (mask & ((NDEV'(1) << i) - NDEV'(1))) == '0) index |= 4'(i);
     return index;
   endfunction
 
@@ -349,15 +348,12 @@ module stripe_engine_ctl #(
 
     // EVENTS, held until the event register takes them
     // The register is still full in the clock after it took the event, so a new event is loaded only
-    // into an empty slot. A lost device goes ahead of the lost sectors. The lowest pending device is
-    // found with a carry chain, and its number is an OR of one-hot bits.
+    // into an empty slot. A lost device goes ahead of the lost sectors, lowest device first.
     sector_taken = s.event_valid && s.event_sector && in.ev_ready;
     if (s.event_valid && in.ev_ready) n.event_valid = 1'b0;
 
     event_first  = s.event_pending & (~s.event_pending + NDEV'(1));
-    event_device = 4'd0;
-    for (int d = 0; d < NDEV; d++)
-      if (event_first[d]) event_device |= 4'(d);
+    event_device = lowest(s.event_pending);
 
     if (!s.event_valid) begin
       if (s.event_pending != '0) begin
@@ -800,8 +796,8 @@ module stripe_engine_ctl #(
       in_phase(REBUILD_START): begin
         n.step = s.step + 5'd1;
         if (s.step == 5'd0) begin
-          n.coef_first  = lowest(data_lost);
-          n.coef_second = lowest(data_rest);
+          n.coef_first  = lowest(NDEV'(data_lost));
+          n.coef_second = lowest(NDEV'(data_rest));
           n.coef_kind   = (data_rest != '0) ? 2'd3 : (data_lost == '0) ? 2'd0 :
                           s.lost_members[0] ? 2'd1 : s.lost_members[1] ? 2'd2 : 2'd0;
           n.unsolvable  = lost_count > 4'd2;
@@ -857,8 +853,8 @@ module stripe_engine_ctl #(
           n.retries           = 4'd0;
           n.count             = 11'd0;
           n.members           = NDEV'(1) << data_dev;
-          n.coef_first        = lowest(data_lost);
-          n.coef_second       = lowest(data_rest);
+          n.coef_first        = lowest(NDEV'(data_lost));
+          n.coef_second       = lowest(NDEV'(data_rest));
           n.coef_kind         = (data_rest != '0) ? 2'd3 : (data_lost == '0) ? 2'd0 :
                                 s.lost_members[0] ? 2'd1 : s.lost_members[1] ? 2'd2 : 2'd0;
           n.unsolvable        = lost_count > 4'd2;
