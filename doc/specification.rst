@@ -760,6 +760,13 @@ depth of the copies. For the same reason a failed read completion, a device lost
 write, the start of the done report, a lost member of the current read and the member walk of a
 solved sector are registered flags of the control state.
 
+The loader's phase is held one-hot (32 bits), so a phase test is one voted bit and the choice over
+the phases is an AND-OR of those bits. The handshakes of the cache manager and SDRAM port move only
+the bits of the phase they leave and enter. The dirty-chunk flags of a command (every chunk for a
+full stripe) pass a held register before the copies take them, so they are a clock behind
+se_cmd_dirty. The command is held until it is taken and is taken NDATA - 1 clocks into LOAD at the
+earliest, so the flags taken are those of the command.
+
 Lost sectors and the stripe lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

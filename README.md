@@ -165,9 +165,9 @@ run, coverage) each name their own commit below.
 | Timing of clk_core at 90 MHz | Missed. Run 16 (`a52d946`, before the rebuild, committed floorplan, four seeds): 81.2, 77.4, 82.9 and 81.7 MHz. The best figure so far is 86.91 MHz (run 14a, seed 2, on `a37800e`). Four attempts on the floorplan are recorded with their causes (runs 13, 14b, 15 and 18). The misses of run 16 were drifted datapath and unit-boundary handshakes across copy regions, which attempt 4 (the cache manager's datapath held above the stripe engine's box, registered reset pulses) addresses, but no netlist after the rebuild has routed, so it has no timing figure (`flow/endpoints.py`, `runs/pnr-whole.md`, runs 12 to 19). |
 | The current RTL places and routes | Missed. The rebuild raised the packed logic from 83% to 89% (`53e8d4a`), and the reader fixes, the held-register reset form, two flush records and the stripe engine's port register to 93% (`5df8f02`). Runs 17 to 19 placed the netlists of `53e8d4a` and `e92586a` on most seeds, but router1 still had 40,000 to 60,000 arcs to route after about 7,600 s when run 19 was stopped, where the netlist of run 16 routed in 1,229 to 1,470 s, and one seed of each of runs 18 and 19 stalled in the static placer's strict legalisation. On the netlist of `5df8f02` the pre-place fill check stops `make pnr` before placement, because the two flush records fill the cache manager's bands to 87 to 89% against 85% (the stripe engine's strips reach 83 to 85%), so the floorplan needs room for them before this netlist can be placed. Run 16 (`a52d946`) is the last netlist that routed, and the bitstream of its seed 1 packs with ecppack. |
 | Four seeds reported on the committed flow | Run 16 routed all four seeds of `a52d946` on the committed flow with no allow-fail or allow-unconstrained option; none meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. No seed of a later netlist has routed (runs 17 to 19). |
-| Out-of-context timing of each unit a third faster than its clock | Missed by the cache manager and the stripe engine. Met by the register block on all four seeds (124.4 to 130.2 / 120 on `a608104`, `runs/ooc-regs.md`), by the link's clk_core (121.8 to 123.8 / 120 on `c927e7d`, `runs/ooc-link.md`), by the eMMC channel (clk_core 198.8 / 120, clk_emmc 109.9 / 67, one placement of `1fbd94d`, `runs/ooc-emmc.md`) and by the SDRAM controller (140.3 / 120). Missed by the link's clk_tx on one of three seeds (164.2 to 169.5 / 166) and rx on two (158.0 to 170.9 / 166) on `c927e7d`, by the stripe engine on all three seeds (110.84 to 116.18 / 120 on `26b75f9`, `runs/ooc-parity.md`) and by the cache manager on all three (99.08 to 104.49 / 120 on `79944a8`, heap placer, `runs/ooc-cache.md`). The misses of both are copy-to-copy paths through a neighbour's vote with most of the delay in routing. |
-| LUT estimates of the requirements | Over in every unit but the cache manager, in `make synth` on the RTL of `2931533`: links 9,295 against 4,400, stripe engine 14,923 against 8,000, SDRAM 4,795 against 4,500, eMMC channels 21,792 against 14,000, register block 3,914 against 2,000, cache manager 12,093 against 14,500 (`build/synth/units.txt`). The area cuts of this round took 8 to 27% from the links, channels and register block and 3% from the stripe engine, whose three control copies hold about 8,300 LUT4. |
-| Every core-clock register within 8 LUT levels | Missed on the RTL of `2931533`: 28 of 61,664 endpoints over 8 levels (known miss): a read flag of a lock table RAM copy's scrub, one state bit of the link A command copies, and state bits of the stripe engine's control copies. On `b9dd22d` 89 were at 9, 81 of them inverted registers of held registers, which the `held_reg` module removed (`runs/held-registers.md`). The endpoints over the limit move with each synthesis, because ABC takes the outputs of kept modules (copies and held registers) as arriving at time 0, and the stripe engine's copies have no margin (224 of their registers at exactly 8 on `26b75f9`). |
+| Out-of-context timing of each unit a third faster than its clock | Missed by the cache manager. Met by the stripe engine on all three seeds (133.19, 131.79 and 129.03 / 120 on `179ea97`, `runs/ooc-parity.md`), by the register block on all four seeds (124.4 to 130.2 / 120 on `a608104`, `runs/ooc-regs.md`), by the link's clk_core (121.8 to 123.8 / 120 on `c927e7d`, `runs/ooc-link.md`), by the eMMC channel (clk_core 198.8 / 120, clk_emmc 109.9 / 67, one placement of `1fbd94d`, `runs/ooc-emmc.md`) and by the SDRAM controller (140.3 / 120). Missed by the link's clk_tx on one of three seeds (164.2 to 169.5 / 166) and rx on two (158.0 to 170.9 / 166) on `c927e7d`, and by the cache manager on all three (99.08 to 104.49 / 120 on `79944a8`, heap placer, `runs/ooc-cache.md`), whose misses are copy-to-copy paths through a neighbour's vote with most of the delay in routing. |
+| LUT estimates of the requirements | Over in every unit but the cache manager, in `make synth` on the RTL of `2931533`: links 9,295 against 4,400, stripe engine 14,923 against 8,000 (14,768 on `179ea97`), SDRAM 4,795 against 4,500, eMMC channels 21,792 against 14,000, register block 3,914 against 2,000, cache manager 12,093 against 14,500 (`build/synth/units.txt`). The area cuts of this round took 8 to 27% from the links, channels and register block and 3% from the stripe engine, whose three control copies hold about 8,300 LUT4. |
+| Every core-clock register within 8 LUT levels | Missed on `179ea97`: 6 of 61,766 endpoints over 8 levels, none at 9 (known miss), three state bits in each of two cache manager control copies at 8.2 levels. The stripe engine's copies are within 7 levels, the lock table scrub flags within 6 and the link A command copies within 8 (`runs/logic-depth.md`). On `2931533` 28 were over 8 and 22 at 9. The endpoints near the limit move with each synthesis, because ABC takes the outputs of kept modules (copies and held registers) as arriving at time 0. |
 | Host writes during a rebuild | Missed. rate_rebuild (`make rate-rebuild`, outside CI) on the merged RTL: with both links writing 160 MB/s and device 6 rebuilt over 192 stripes, 96.7 MB/s of data are flushed and 757 stripes/s rebuilt, so the cache would be full about 2.1 s into a rebuild (the specification derives 112.5 MB/s and 2.8 s), and a link whose writes reach the stripe being rebuilt waits for its lock and falls to 49.6 MB/s with writes up to 23.6 ms late (known miss, design review rows 22 and 23, `runs/rates.md`). |
 | A rebuild with REBUILD_END = 0 onto a device that gives up identification | Open. Such a device is reported rebuilt until its first read or write declares it lost, because the channel's given-up flag is not brought into the core (`doc/interface.rst`). |
 | Fallback to the golden image on the device | The boot addresses and the jump table are checked in the bitstreams, but the ECP5 behaviour they rely on (multi-boot BOOTADDR, jump table read at 0xFFFF00 after a failed configuration) is assumed from Project Trellis; the vendor's sysCONFIG guide was not read and nothing has run on hardware. A line from the payload processor to PROGRAMN is assumed on the board. |
@@ -194,12 +194,12 @@ run, coverage) each name their own commit below.
   margin (0.21 ns setup, 0.22 ns hold) rests on the assumed primary clock insertion of 1.0 to 2.5 ns
   and an assumed DELAYG tap of 20 to 30 ps, and fails if the tap spread is wider than about ±31%.
   Neither figure has a vendor table or a measurement behind it.
-- The logic-depth check fails on 28 core-clock endpoints over 8 LUT levels on the RTL of `2931533`
-  (a known miss): a read flag of a lock table RAM copy's scrub, one state bit of the link A command
-  copies and state bits of the stripe engine's control copies. Which endpoints cross the limit moves
-  with changes elsewhere in the netlist, because ABC takes the outputs of kept modules (copies and
-  held registers) as arriving at time 0 and chains logic behind them. The held registers' extra level
-  is gone since they became `held_reg` instances (`runs/held-registers.md`).
+- The logic-depth check fails on 6 core-clock endpoints at 8.2 LUT levels on `179ea97` (a known
+  miss), three state bits in each of two cache manager control copies, each a carry compare on the
+  voted state with six LUT levels behind it. They were there on `2931533` as well. Which endpoints
+  cross the limit moves with changes elsewhere in the netlist, because ABC takes the outputs of kept
+  modules (copies and held registers) as arriving at time 0 and chains logic behind them
+  (`runs/logic-depth.md`).
 - The cache manager misses 120 MHz out of context on every seed. The directory and lock table RAM
   reads now pass a register before their syndrome, and the scrub's write-back request no longer
   waits on the owner's enable, which removed those classes of failing endpoints. The three seeds give
@@ -214,12 +214,10 @@ run, coverage) each name their own commit below.
   NDATA=9`): Verilator 5.046 emits C++ for the bit selects of case_two_flushes that the compiler
   rejects ("lvalue required as left operand of assignment"), on `b9dd22d` as on `79944a8`. `make
   unit` runs it at NDATA = 8 only, where it passes.
-- The stripe engine misses 120 MHz out of context on all three seeds of `26b75f9` (110.84 to
-  116.18 MHz, 111.04 to 116.16 on `b9dd22d`). The misses start in a control copy and pass a
-  neighbour's vote, most of the delay in routing. Its 15,857 LUT4 are well above the requirements'
-  8,000, and about 8,300 of them are the three control copies. A smaller copy state (binary
-  rotations, no `live` masks) saved about 650 LUT4 more but left 5 to 45 stripe engine endpoints at
-  nine levels in each whole-design synthesis, so it was taken back (`runs/ooc-parity.md`).
+- The stripe engine's 14,768 LUT4 (`make synth` on `179ea97`) are well above the requirements'
+  8,000, and about 8,300 of them are the three control copies. Its worst paths out of context are
+  still copy-to-copy through a neighbour's vote, with about 80% of the delay in routing, although
+  all three seeds now meet 120 MHz (`runs/ooc-parity.md`).
 - Routing converges only with the eMMC channels spread over the device: channels 0 and 5 sit under
   the cache manager and channels 1 and 6 in the top corners, far from their pins, which the eMMC
   interface budget counts on every pin from the routed design. The input capture registers are fixed

@@ -492,3 +492,81 @@ concerns the copy and not the committed table.
 - The upset campaign was not run. The store lost 112 bits, which changes its site list.
 - `make mutant` was not run in full. Row 11 no longer matches its line (`count_last` compares 1022
   and 62 since an earlier change), so the target stops there. The new last row was run alone.
+
+## One-hot phase and inputs a clock earlier (179ea97)
+
+On 8a41166 the stripe engine met 120 MHz out of context on two of three seeds and missed it on seed 3.
+The worst routed path of every seed started in one control copy, passed the voter of its neighbour
+and ended in that neighbour's next state, with 7 or 8 LUTs and about 80% of the delay in routing
+(seed 3, copy C into copy B, 8.36 ns with 6.71 ns of route).
+
+```
+Info: Max frequency for clock 'clk_core': 119.55 MHz (FAIL at 120.00 MHz)     8a41166, seed 3
+```
+
+In the whole-design synthesis of the same RTL the copies held 15 registers at 9 LUT levels and 183 at
+8. Traced back through the flattened netlist, the deep paths of copy A started in the voted phase (48
+of 74 endpoints at 8 or more) and in step, op, count and target_members. The phase was a 5-bit
+binary enum, so every phase test decoded five voted bits in two LUT levels, and the case over 32
+phases became a multiplexer tree on those bits in front of most fields.
+
+Changes, each with the unit testbench passing (242 of 242 at NDATA 8):
+
+- ac3b0f9: the phase is one-hot. The enum keeps its names with one-hot values, a phase test reads one
+  voted bit, and the phase cases are `unique case (1'b1)`, which Yosys builds as a parallel AND-OR.
+  The reset clears every phase bit and the default branch enters IDLE a clock later, which changes
+  nothing, because `running` keeps the first clock after a reset idle in any case.
+- df8b181: the dirty-chunk flags of a command (every chunk for a full stripe) pass a held register
+  outside the copies. The OR over each chunk's 16 bitmap bits sat behind the cache manager's voter,
+  and the copies' `chunks` reached 9 levels in the whole design. The command is held until it is
+  taken, and the copies take it NDATA - 1 clocks into LOAD at the earliest, so the flags of the
+  clock before are exact. Each late handshake (command valid, SDRAM ready and done) now clears its
+  own phase bit and sets the next, so the other 30 phase bits no longer wait for it. Inside a copy
+  the handshakes reach the phase in 4 levels instead of 5.
+- 179ea97: the lowest-set-bit search of the solve constants and of the event device is an OR of the
+  bits that are lowest, in place of the x & -x carry chain, which sat at 7.5 and 7.6 levels.
+
+Depth of the copy registers, `scripts/depth.sh` on the out-of-context netlist and on the whole
+design (`make synth depth`), all three copies together for the whole design:
+
+| Commit | Out of context, highest level | Whole design, copies at 8 | At 9 | Above 7 |
+|---|---|---|---|---|
+| 8a41166 | 9 (8 at 9, 190 at 8) | 183 | 15 | 202 |
+| ac3b0f9 (with the link flag cut) | 7.6 | 91 | 6 | 101 |
+| df8b181 | 7.5 | 0 | 0 | 6 (7.5 and 7.6) |
+| 179ea97 | 7.0 | 0 | 0 | 0 (highest 7.0) |
+
+Out of context at 120 MHz, with the nextpnr command of `make ooc SEED=n` run on each commit's netlist:
+
+| Seed | 8a41166 | ac3b0f9 | df8b181 | 179ea97 |
+|---|---|---|---|---|
+| 1 | 120.67 MHz | 127.76 MHz | 129.92 MHz | 133.19 MHz |
+| 2 | 122.58 MHz | 132.59 MHz | 122.00 MHz | 131.79 MHz |
+| 3 | 119.55 MHz | 123.87 MHz | 132.08 MHz | 129.03 MHz |
+
+```
+Info: Max frequency for clock 'clk_core': 133.19 MHz (PASS at 120.00 MHz)     179ea97, seed 1
+Info: Max frequency for clock 'clk_core': 131.79 MHz (PASS at 120.00 MHz)     179ea97, seed 2
+Info: Max frequency for clock 'clk_core': 129.03 MHz (PASS at 120.00 MHz)     179ea97, seed 3
+```
+
+All three seeds now meet 120 MHz. The worst path of each seed is still copy-to-copy through a
+neighbour's vote, 7.51 to 7.75 ns with 5.85 to 6.09 ns of route and 7 logic steps in nextpnr's
+report, against 8.16 to 8.36 ns and 7 or 8 steps on 8a41166. On df8b181 seed 2 ended in the
+lost-sector held register (8.20 ns, 6.72 ns of route). Out of context the stripe engine takes
+14,331 LUT4 and 6,373 flip-flops on 179ea97, against 14,465 and 6,304 on 8a41166. The copies gained
+81 phase flip-flops and the chunk flags 24, the SECDED decode change removed 36 from the ECC RAM
+wrappers, and the smaller phase logic saved more LUTs than the wider vote costs. In the whole design
+`u_stripe` is 14,768 LUT4 (`make synth`).
+
+The stripe engine unit testbenches pass on 179ea97: stripe engine 242 of 242 at NDATA 8 and 9, parity
+engine 20 of 20, stripe order 14 of 14 at NDATA 8 and 9, event merge 8 of 8.
+
+## Not checked
+
+- The upset campaign was not run. Each copy gained 27 state bits (653 in all) and the stripe engine a
+  held register of NDATA bits, so its site list has changed.
+- `make mutant` was not run. Rows 5, 9 and 11 of its table and the `owner_hit` row no longer match
+  their lines, as before these changes.
+- The ac3b0f9 seeds were placed from a netlist without the SECDED decode change of 9689707, which
+  also changes the accumulator RAMs.
