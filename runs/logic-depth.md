@@ -17,9 +17,9 @@ of the lock table RAM's read register. The decode of a correctable syndrome read
 high nibble with an index (`SINGLE_SYNDROME[{v, syndrome[3:0]}]`). Yosys turned each index into a
 16-entry ROM, took the syndrome register in as the ROM's address register and, when it mapped the ROM
 back to logic, made that a data register. The lookup so moved in front of the register, behind the
-syndrome tree, and every ECC RAM wrapper got six such registers. The table bit is now an AND-OR of the
-low nibble's one-hot decode, the same function, which no pass reads as a memory (9689707). In a
-synthesis of the lock table alone the extra registers are gone and its register count fell by 36.
+syndrome tree, and each of the lock table's RAM copies got five or six such registers. The table bit
+is now an AND-OR of the low nibble's one-hot decode, the same function, which no pass reads as a
+memory (9689707). In a synthesis of the lock table alone the extra registers are gone.
 The SECDED testbench (52,836 checks) and the lock table testbench (81) pass.
 
 ## Link A command copies
