@@ -560,7 +560,9 @@ wrappers, and the smaller phase logic saved more LUTs than the wider vote costs.
 `u_stripe` is 14,768 LUT4 (`make synth`).
 
 The stripe engine unit testbenches pass on 179ea97: stripe engine 242 of 242 at NDATA 8 and 9, parity
-engine 20 of 20, stripe order 14 of 14 at NDATA 8 and 9, event merge 8 of 8.
+engine 20 of 20, stripe order 14 of 14 at NDATA 8 and 9, event merge 8 of 8. On the same commit
+`make tb JOBS=3` passes all 45 short top-level cases and the 15 model tests, `make lint` passes for
+NDATA 8 and 9, and `make tmr-check` passes.
 
 ## Not checked
 
