@@ -64,9 +64,11 @@ miss with the new count.
 
 ## Tests
 
-On 179ea97 `make tb JOBS=3` passes all 45 short top-level cases and the 15 model tests, and `make lint`
-passes for NDATA 8 and 9. The unit testbenches of the SECDED decode's users pass: SECDED, lock table,
-link, stripe engine (NDATA 8 and 9), SDRAM, eMMC channel and register block. The cache unit testbenches pass as well (cache manager 9,521 checks, two flushes 1,249, directory 22, ECC RAM with and without the read register 12 each).
+On 179ea97 `make tb JOBS=3` passes all 45 short top-level cases and the 15 model tests, and `make
+lint` passes for NDATA 8 and 9. The unit testbenches of the SECDED decode's users pass: SECDED, lock
+table, link, stripe engine (NDATA 8 and 9), SDRAM, eMMC channel and register block. The cache unit
+testbenches pass as well (cache manager 9,521 checks, two flushes 1,249, directory 22, ECC RAM with
+and without the read register 12 each).
 
 ## Not checked
 
