@@ -215,7 +215,7 @@ run, coverage) each name their own commit below.
   rejects ("lvalue required as left operand of assignment"), on `b9dd22d` as on `79944a8`. `make
   unit` runs it at NDATA = 8 only, where it passes.
 - The stripe engine's 14,768 LUT4 (`make synth` on `179ea97`) are well above the requirements'
-  8,000, and about 8,300 of them are the three control copies. Its worst paths out of context are
+  8,000, and the three control copies took about 8,300 of them on `b9dd22d`. Its worst paths out of context are
   still copy-to-copy through a neighbour's vote, with about 80% of the delay in routing, although
   all three seeds now meet 120 MHz (`runs/ooc-parity.md`).
 - Routing converges only with the eMMC channels spread over the device: channels 0 and 5 sit under
