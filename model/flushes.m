@@ -8,6 +8,12 @@ const
   ISSUE_AFTER_LOCK : 1;       -- 0: a flush goes to the engine once its victim is chosen
   SWEEP_END_WAITS : 1;        -- 0: the sweep ends while a flush it started is in flight
   RELEASE_WAKES_RECORDS : 1;  -- 0: a release wakes the waiting links only
+  WRITE_PASSES_REBUILD : 1;   -- 0: a write waits for the rebuild's entry like any other
+  REBUILD_REFUSES_FLUSH : 1;  -- 0: the rebuild's entry lets a flush of its stripe through
+
+  -- REBUILD AND FULL SLOTS
+  REBUILD : 0;                -- device 0 is lost, replaced and rebuilt over every stripe
+  FULL_SLOTS : 0;             -- a write done pass may fill its slot and start its flush
 
   -- FAULT BUDGET PER RUN
   WRITE_FAILS : 1;            -- device write failed, retried from the ring half
@@ -26,7 +32,8 @@ type
   holder_t : 0..4;            -- link 0, link 1, record 0 + 2, record 1 + 2, FREE
   index_t : 0..3;
 
-  kind_t : enum { K_WRITE, K_FLUSH };
+  kind_t : enum { K_WRITE, K_FLUSH, K_READ };
+  progress_t : 0..3;
 
   frame_t : record
     kind : kind_t;
@@ -34,7 +41,7 @@ type
     value : boolean;
   end;
 
-  reader_t : enum { R_IDLE, R_READY, R_WAIT, R_GRANTED, R_MOVED, R_FLUSH_WAIT };
+  reader_t : enum { R_IDLE, R_READY, R_WAIT, R_GRANTED, R_MOVED, R_FLUSH_WAIT, R_READING };
 
   link_state_t : record
     reader : reader_t;
@@ -70,6 +77,16 @@ type
     pending : array [device_t] of boolean;
     began : boolean;
     failed : boolean;
+    skip : boolean;           -- device 0 is left out, because the stripe is not rebuilt yet
+  end;
+
+  rebuild_phase_t : enum { RB_OFF, RB_TARGET, RB_WAIT, RB_READ, RB_WRITE, RB_DONE, RB_END };
+
+  rebuild_t : record
+    phase : rebuild_phase_t;
+    progress : progress_t;    -- stripes below it hold their chunk on device 0
+    locked : boolean;         -- the rebuild's entry, keyed by progress
+    chunk : boolean;          -- device 0's chunk solved from P
   end;
 
   sweep_state_t : record
@@ -93,6 +110,7 @@ var
   sweep : sweep_state_t;
   flush_pending : array [link_t] of boolean;
   done_valid : array [link_t] of boolean;
+  rebuild : rebuild_t;
 
   -- ghost state for the checks
   allowed : array [stripe_t] of array [boolean] of boolean;
@@ -106,11 +124,12 @@ var
 
 -- HOST SCRIPTS
 -- Link 0 writes stripe 0, sends FLUSH and writes stripe 0 again. Link 1 writes stripe 1, then
--- stripe 2, which misses into the full set and waits for an eviction.
+-- stripe 2, which misses into the full set and waits for an eviction. With the rebuild, link 1
+-- reads stripe 1 back between its two writes.
 
 function script_length(i : link_t) : index_t;
 begin
-  if i = 0 then return 3; endif;
+  if i = 0 | REBUILD = 1 then return 3; endif;
   return 2;
 end;
 
@@ -122,6 +141,10 @@ begin
   if i = 0 then
     if k = 1 then f.kind := K_FLUSH;
     else f.stripe := 0; f.value := k = 0;
+    endif;
+  elsif REBUILD = 1 then
+    if k = 1 then f.kind := K_READ; f.stripe := 1;
+    else f.stripe := k / 2 + 1; f.value := true;
     endif;
   else
     f.stripe := k + 1;
@@ -147,6 +170,13 @@ begin
   return f.stripe;
 end;
 
+-- Device 0 counts as lost for every stripe that the rebuild has not passed, and its chunk is then
+-- solved from P, which with one data chunk equals it.
+function rebuilt(s : stripe_t) : boolean;
+begin
+  return REBUILD = 0 | s < rebuild.progress;
+end;
+
 function sector_read(s : stripe_t) : boolean;
 var w : 0..2;
 begin
@@ -154,7 +184,25 @@ begin
   if w < 2 then
     if ways[w].dirty then return ways[w].data; endif;
   endif;
-  return flash[s][0];
+  if rebuilt(s) then return flash[s][0]; endif;
+  return flash[s][1];
+end;
+
+-- The rebuild's entry refuses every lookup of its stripe but a write's, and a flush's only in the
+-- rejected variant.
+function rebuild_holds(s : stripe_t) : boolean;
+begin
+  return rebuild.locked & rebuild.progress = s;
+end;
+
+function link_refused(s : stripe_t; k : kind_t) : boolean;
+begin
+  return lock[s] != 4 | (rebuild_holds(s) & (k != K_WRITE | WRITE_PASSES_REBUILD = 0));
+end;
+
+function flush_refused(s : stripe_t) : boolean;
+begin
+  return lock[s] != 4 | (rebuild_holds(s) & REBUILD_REFUSES_FLUSH = 1);
 end;
 
 function free_record() : 0..2;
@@ -182,10 +230,8 @@ begin
 end;
 
 -- Every release wakes every waiting requester, which then runs again from its lock lookup.
-procedure lock_release(s : stripe_t; h : holder_t);
+procedure wake_all();
 begin
-  assert lock[s] = h "lock released by a non-owner";
-  lock[s] := 4;
   for i : link_t do
     if link[i].reader = R_WAIT then link[i].reader := R_READY; endif;
   endfor;
@@ -193,6 +239,14 @@ begin
     if RELEASE_WAKES_RECORDS = 1 & flush[r].phase = FS_WAIT then flush[r].phase := FS_TARGET; endif;
     if flush[r].phase = FS_EARLY_WAIT then flush[r].phase := FS_EARLY; endif;
   endfor;
+  if rebuild.phase = RB_WAIT then rebuild.phase := RB_TARGET; endif;
+end;
+
+procedure lock_release(s : stripe_t; h : holder_t);
+begin
+  assert lock[s] = h "lock released by a non-owner";
+  lock[s] := 4;
+  wake_all();
 end;
 
 procedure flush_start(w : way_t; from_sweep : boolean);
@@ -223,6 +277,7 @@ begin
   context[c].way := flush[r].way;
   context[c].began := false;
   context[c].failed := false;
+  context[c].skip := !rebuilt(flush[r].stripe);
   for d : device_t do context[c].pending[d] := false; endfor;
   context_record[c] := r;
   context_count := c + 1;
@@ -293,6 +348,10 @@ begin
   shared_failed := false;
   issue_held := false;
   sweep.active := false;
+  undefine rebuild;
+  rebuild.phase := RB_OFF;
+  rebuild.progress := 0;
+  rebuild.locked := false;
   write_fails := 0;
   aborts := 0;
   stripe_fails := 0;
@@ -311,6 +370,8 @@ ruleset i : link_t do
     if f.kind = K_WRITE then
       allowed[f.stripe][f.value] := true;
       link[i].reader := R_READY;
+    elsif f.kind = K_READ then
+      link[i].reader := R_READY;
     else
       link[i].reader := R_FLUSH_WAIT;
     endif;
@@ -326,8 +387,11 @@ ruleset i : link_t do
   var victim : 0..2;
   begin
     f := script_frame(i, link[i].index);
-    if lock[f.stripe] != 4 then
+    if link_refused(f.stripe, f.kind) then
       link[i].reader := R_WAIT;
+    elsif f.kind = K_READ then
+      lock_take(f.stripe, i);
+      link[i].reader := R_READING;
     else
       w := hit_way(f.stripe);
       room := 2;
@@ -369,6 +433,24 @@ ruleset i : link_t do
     link[i].reader := R_MOVED;
   end;
 
+  -- A READ of a dirty sector is answered from the slot, and any other from flash.
+  rule "READ answered"
+    link[i].reader = R_READING
+  ==>
+  var f : frame_t;
+  begin
+    f := script_frame(i, link[i].index);
+    assert allowed[f.stripe][sector_read(f.stripe)] "READ returns an acknowledged value";
+    lock_release(f.stripe, i);
+    link[i].reader := R_IDLE;
+    link[i].index := link[i].index + 1;
+  end;
+endruleset;
+
+-- With FULL_SLOTS a stripe has one sector, so every write fills its slot. The pass then starts the
+-- slot's flush after the write's own release if a record is free and none has the way, and
+-- otherwise leaves it to a sweep.
+ruleset i : link_t do
   rule "write done pass"
     link[i].reader = R_MOVED & !issue_held
   ==>
@@ -383,7 +465,14 @@ ruleset i : link_t do
     lock_release(f.stripe, i);
     link[i].reader := R_IDLE;
     link[i].index := link[i].index + 1;
+    if FULL_SLOTS = 1 & free_record() < 2 &
+       !(exists r : record_t do flush[r].phase != FS_IDLE & flush[r].way = w endexists) then
+      flush_start(w, false);
+    endif;
   end;
+endruleset;
+
+ruleset i : link_t do
 
   rule "cache manager takes FLUSH"
     link[i].reader = R_FLUSH_WAIT & !flush_pending[i]
@@ -471,7 +560,7 @@ ruleset r : record_t do
     if ISSUE_AFTER_LOCK = 0 then
       engine_take(r);
       flush[r].phase := FS_EARLY;
-    elsif lock[s] != 4 then
+    elsif flush_refused(s) then
       flush[r].phase := FS_WAIT;
     else
       lock_take(s, r + 2);
@@ -502,7 +591,7 @@ ruleset r : record_t do
   var s : stripe_t;
   begin
     s := flush[r].stripe;
-    if lock[s] != 4 then
+    if flush_refused(s) then
       flush[r].phase := FS_EARLY_WAIT;
     else
       lock_take(s, r + 2);
@@ -555,7 +644,7 @@ ruleset c : context_t do
       context[c].staged := flash[context[c].stripe][0];
     endif;
     context[c].loaded := true;
-    for d : device_t do context[c].pending[d] := true; endfor;
+    for d : device_t do context[c].pending[d] := !(d = 0 & context[c].skip); endfor;
   end;
 
   rule "attempt aborted, loaded again"
@@ -618,13 +707,72 @@ ruleset c : context_t; d : device_t; torn : boolean do
   end;
 endruleset;
 
+-- REBUILD
+-- Device 0 is lost from the start. A DEVICE_REPLACE may come at any time, and the rebuild then
+-- takes the entry of each stripe in turn, solves device 0's chunk from P on flash, writes it and
+-- releases the entry. Its engine context and turn bit are left out.
+
+rule "rebuild starts"
+  REBUILD = 1 & rebuild.phase = RB_OFF
+==>
+begin
+  rebuild.phase := RB_TARGET;
+end;
+
+rule "rebuild lock pass"
+  rebuild.phase = RB_TARGET & !issue_held
+==>
+var s : stripe_t;
+begin
+  s := rebuild.progress;
+  if lock[s] != 4 then
+    rebuild.phase := RB_WAIT;
+  else
+    rebuild.locked := true;
+    rebuild.phase := RB_READ;
+  endif;
+end;
+
+rule "rebuild reads P"
+  rebuild.phase = RB_READ
+==>
+begin
+  rebuild.chunk := flash[rebuild.progress][1];
+  rebuild.phase := RB_WRITE;
+end;
+
+rule "rebuild writes device 0"
+  rebuild.phase = RB_WRITE
+==>
+begin
+  flash[rebuild.progress][0] := rebuild.chunk;
+  undefine rebuild.chunk;
+  rebuild.phase := RB_DONE;
+end;
+
+rule "rebuild release"
+  rebuild.phase = RB_DONE & !issue_held
+==>
+begin
+  rebuild.locked := false;
+  if rebuild.progress = 2 then
+    rebuild.progress := 3;
+    rebuild.phase := RB_END;
+  else
+    rebuild.progress := rebuild.progress + 1;
+    rebuild.phase := RB_TARGET;
+  endif;
+  wake_all();
+end;
+
 -- OWNERSHIP
 
 invariant "every lock is held by an active owner"
   forall s : stripe_t do
     lock[s] = 4 |
     (lock[s] < 2 &
-     (link[lock[s]].reader = R_GRANTED | link[lock[s]].reader = R_MOVED) &
+     (link[lock[s]].reader = R_GRANTED | link[lock[s]].reader = R_MOVED |
+      link[lock[s]].reader = R_READING) &
      frame_stripe(lock[s]) = s) |
     (lock[s] >= 2 & flush[lock[s] - 2].stripe = s &
      (flush[lock[s] - 2].phase = FS_ISSUE | flush[lock[s] - 2].phase = FS_RUN |
@@ -635,6 +783,9 @@ invariant "a stripe in the engine is locked by its flush"
   forall c : context_t do
     c >= context_count | lock[context[c].stripe] = context_record[c] + 2
   endforall;
+
+invariant "the rebuild's entry is held while it rebuilds"
+  rebuild.locked = (rebuild.phase = RB_READ | rebuild.phase = RB_WRITE | rebuild.phase = RB_DONE);
 
 invariant "two ways never hold one stripe"
   !(ways[0].valid & ways[1].valid & ways[0].tag = ways[1].tag);
@@ -649,7 +800,7 @@ invariant "acknowledged sector readable with its latest value"
   forall s : stripe_t do held_by_flush(s) | allowed[s][sector_read(s)] endforall;
 
 invariant "parity on flash matches its stripe outside a flush"
-  forall s : stripe_t do held_by_flush(s) | flash[s][1] = flash[s][0] endforall;
+  forall s : stripe_t do held_by_flush(s) | !rebuilt(s) | flash[s][1] = flash[s][0] endforall;
 
 -- PROGRESS
 
@@ -657,4 +808,5 @@ liveness "links finish and every FLUSH is answered"
   (forall i : link_t do link[i].reader = R_IDLE & link[i].index = script_length(i) endforall) &
   done_count[0] = 1 & !done_valid[0] & !flush_pending[0] &
   (forall s : stripe_t do lock[s] = 4 endforall) &
-  records_idle();
+  records_idle() &
+  (REBUILD = 0 | rebuild.phase = RB_END);
