@@ -77,6 +77,7 @@ module lock_table
   logic [2:0][71:0] copy_word;
   logic [71:0]      write_word;
   lock_entry_t      voted_now, entry, grant_entry;
+  logic             refuses_now, entry_refuses;
 
   for (genvar i = 0; i < 3; i++) begin : table_copy
     /* verilator lint_off PINCONNECTEMPTY */
@@ -95,10 +96,17 @@ module lock_table
     .a(copy_word[0][EW-1:0]), .b(copy_word[1][EW-1:0]), .c(copy_word[2][EW-1:0]), .y(voted_now)
   );
 
-  held_reg #(.WIDTH(EW)) entry_held (.clk, .rst_n, .load('1), .d(voted_now), .q(entry));
+  // A rebuild entry (op 3) refuses every lookup of its stripe but a WRITE's (op 0), because a WRITE
+  // only fills the cache slot and the rebuild only reads and writes flash. The refusal is decided
+  // before the entry register, so the stripe compare behind it keeps its depth.
+  assign refuses_now = voted_now.valid && !(voted_now.op == 2'd3 && lk_op == 2'd0);
+
+  held_reg #(.WIDTH(EW + 1)) entry_held (
+    .clk, .rst_n, .load('1), .d({refuses_now, voted_now}), .q({entry_refuses, entry})
+  );
 
   assign entry_valid = entry.valid;
-  assign entry_match = entry.valid && entry.stripe == lk_stripe;
+  assign entry_match = entry_refuses && entry.stripe == lk_stripe;
 
   // WRITE DATA
   always_comb begin

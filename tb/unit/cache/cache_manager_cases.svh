@@ -375,13 +375,13 @@
     wait_idle(2000);
   endtask
 
-  // The rebuild never meets another holder of its stripe's lock, which the engine model checks on
-  // every command. A flush of stripes 1 and 2 runs beside the rebuild, a write holds the stripe after
-  // the one under rebuild through a long move, and a write comes to the stripe whose rebuild the
-  // engine holds.
+  // The rebuild never meets a flush or READ of its stripe, which the engine model checks on every
+  // command. A flush of stripes 1 and 2 runs beside the rebuild, a write holds the stripe after the
+  // one under rebuild through a long move, and a write to the stripe whose rebuild the engine holds
+  // is granted, while a READ and a flush of that stripe wait for the rebuild.
   task automatic case_rebuild_lock();
-    bit done;
-    int seq, k;
+    bit done, done_read;
+    int seq, k, t, commands;
     test_name = "rebuild_lock";
     clean_cache(0);
     link_write(0, lba_of(1, 9), 401, done);
@@ -390,7 +390,7 @@
     rebuild_done.delete();
     engine_hold = 1;
     request_rebuild(NDEV'(1) << 3, 40);
-    while (!(holder.exists(0) && holder[0] == 2)) @(posedge clk);
+    while (!rebuilding.exists(0)) @(posedge clk);
     link_flush(1, seq);
     repeat (300) @(posedge clk);
     engine_hold = 0;
@@ -398,7 +398,7 @@
 
     // A write holds stripe k + 1 while the rebuild of stripe k is held in the engine.
     engine_hold = 1;
-    do @(posedge clk); while (!(holder.exists(longint'(rebuild_progress)) && holder[longint'(rebuild_progress)] == 2));
+    do @(posedge clk); while (!rebuilding.exists(longint'(rebuild_progress)));
     k = int'(rebuild_progress);
     check(k + 2 < 40, "rebuild stopped before its end");
     move_delay = 4000;
@@ -416,17 +416,42 @@
     move_delay = -1;
     check(done, "write beside the rebuild done");
 
-    // The engine holds the rebuild of stripe k + 1, and a write to it waits.
-    while (!(holder.exists(k + 1) && holder[k + 1] == 2)) @(posedge clk);
+    // WRITE BESIDE THE REBUILD
+    while (!rebuilding.exists(k + 1)) @(posedge clk);
+    move_delay = 20;
+    t = 0;
+    done = 0;
     fork
       link_write(0, lba_of(k + 1, 40), 404, done);
+      while (!done && t < 3000) begin
+        @(posedge clk);
+        t++;
+      end
+    join_any
+    check(done && rebuilding.exists(k + 1), "write to the stripe under rebuild granted and done while it rebuilds");
+    if (!done) begin
+      engine_hold = 0;
+      wait fork;
+    end
+    move_delay = -1;
+
+    // READ AND FLUSH REFUSED
+    // The sector just written is dirty, so the READ would come from SDRAM without the engine.
+    commands = engine_commands;
+    fork
+      link_read(1, lba_of(k + 1, 40), done_read);
+      link_flush(0, seq);
       begin
         repeat (3000) @(posedge clk);
-        check(holder.exists(k + 1) && holder[k + 1] == 2, "write to the stripe under rebuild not granted");
+        check(!done_read && rebuilding.exists(k + 1), "READ of the stripe under rebuild waits");
+        check(engine_commands == commands, "no flush command while the stripe rebuilds");
+        check(dut.copy_a.state_vote.flush.phase == cache_pkg::FS_WAIT,
+              "flush of the stripe under rebuild refused by its lock");
         engine_hold = 0;
       end
     join
-    check(done, "write granted after the rebuild of its stripe");
+    check(done_read, "READ done after the rebuild of its stripe");
+    wait_flush_done(0, seq, 100000);
     wait_rebuild_done(100000);
     check(rebuild_done.size() == 1 && rebuild_done[0] == 32'(NDEV'(1) << 3), "REBUILD_DONE after the lock waits");
     check(engine_ops.size() >= 42, "every stripe rebuilt and both stripes flushed");
@@ -498,7 +523,7 @@
     rebuild_done.delete();
     engine_hold = 1;
     request_rebuild(NDEV'(1) << 6, 40);
-    while (!holder.exists(0)) @(posedge clk);
+    while (!rebuilding.exists(0)) @(posedge clk);
     link_flush(0, seq);
     repeat (2000) @(posedge clk);
     engine_hold = 0;

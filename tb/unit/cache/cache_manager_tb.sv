@@ -103,6 +103,7 @@ module cache_manager_tb;
   bit          dirty_shadow [longint][int];            // stripe -> sectors written since its last flush
   longint      slot_owner [int];                       // slot -> stripe bound to it
   int          holder [longint];                       // stripe -> 0, 1 link, 2 engine
+  bit          rebuilding [longint];                   // stripes whose REBUILD is on the engine
   bit          not_flushed [longint];                  // LBA lost or left by a failed flush
 
   function automatic logic [71:0] word_of(input longint lba, input int version, input int k);
@@ -183,9 +184,17 @@ module cache_manager_tb;
         engine_last_op     = c.op;
         engine_last_stripe = c.stripe;
         engine_last_slot   = c.slot;
-        check(!holder.exists(c.stripe), $sformatf("engine command on stripe %0d held by %0d", c.stripe,
-              holder.exists(c.stripe) ? holder[c.stripe] : -1));
-        holder[c.stripe] = 2;
+        // A write may hold the stripe beside its rebuild, and nothing else may.
+        if (c.op == 2'd3) begin
+          check(!rebuilding.exists(c.stripe) && !(holder.exists(c.stripe) && holder[c.stripe] == 2),
+                $sformatf("REBUILD of stripe %0d beside another engine command", c.stripe));
+          rebuilding[c.stripe] = 1;
+        end else begin
+          check(!holder.exists(c.stripe) && !rebuilding.exists(c.stripe),
+                $sformatf("engine command on stripe %0d held by %0d", c.stripe,
+                          holder.exists(c.stripe) ? holder[c.stripe] : 3));
+          holder[c.stripe] = 2;
+        end
 
         if (c.op == 2'd0 || c.op == 2'd1) begin
           // Flush: the bitmap must match every sector written since the last flush.
@@ -301,7 +310,7 @@ module cache_manager_tb;
       end else begin
         repeat (engine_delay) @(posedge clk);
         while (engine_hold) @(posedge clk);
-        holder.delete(c.stripe);
+        rebuilding.delete(c.stripe);
         void'(engine_queue.pop_front());
         engine_done_order.push_back(c.stripe);
         engine_results++;
@@ -470,6 +479,7 @@ module cache_manager_tb;
       return;
     end
 
+    check(!rebuilding.exists(stripe), $sformatf("READ grant on stripe %0d under rebuild", stripe));
     from_sdram = 0;
     forever begin
       @(negedge clk);
@@ -532,7 +542,7 @@ module cache_manager_tb;
 
   task automatic wait_idle(input int limit);
     int t = 0;
-    while ((!cm_idle || holder.size() != 0) && t < limit) begin
+    while ((!cm_idle || holder.size() != 0 || rebuilding.size() != 0) && t < limit) begin
       @(posedge clk);
       t++;
     end
