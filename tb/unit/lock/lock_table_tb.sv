@@ -1,4 +1,4 @@
-// Lock table: grant, refusal, release, a full table, an upset in one copy and a release under the sweep.
+// Lock table: grant, refusal, release, a rebuild entry, a full table, an upset in one copy and a release under the sweep.
 module lock_table_tb;
   import cache_pkg::*;
 
@@ -24,10 +24,12 @@ module lock_table_tb;
     end
   endtask
 
-  task automatic lookup(input logic [STRIPE_BITS-1:0] stripe, output bit granted, output logic [LOCK_IW-1:0] entry);
+  task automatic lookup(input logic [STRIPE_BITS-1:0] stripe, output bit granted, output logic [LOCK_IW-1:0] entry,
+                        input logic [1:0] op = 2'd0);
     int cycles = 0;
     @(negedge clk);
     lk_stripe = stripe;
+    lk_op     = op;
     lk_start  = 1'b1;
     @(negedge clk);
     lk_start = 1'b0;
@@ -51,7 +53,7 @@ module lock_table_tb;
 
   initial begin
     bit granted;
-    logic [LOCK_IW-1:0] entry, first;
+    logic [LOCK_IW-1:0] entry, first, rebuild_entry, write_entry;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (200) @(negedge clk);
@@ -67,6 +69,29 @@ module lock_table_tb;
     repeat (100) @(negedge clk);
     lookup(25'd5, granted, entry);
     check(granted, "stripe 5 granted again after release");
+
+    // REBUILD ENTRY
+    // Op 0 is a WRITE, 1 a READ, 2 a flush and 3 the rebuild.
+    lookup(25'd300, granted, rebuild_entry, 2'd3);
+    check(granted, "rebuild of stripe 300 granted");
+    lookup(25'd300, granted, write_entry, 2'd0);
+    check(granted && write_entry != rebuild_entry, "write of stripe 300 granted beside the rebuild");
+    lookup(25'd300, granted, entry, 2'd0);
+    check(!granted, "second write refused by the first write's entry");
+    release_entry(write_entry);
+    lookup(25'd300, granted, entry, 2'd1);
+    check(!granted, "READ refused by the rebuild");
+    lookup(25'd300, granted, entry, 2'd2);
+    check(!granted, "flush refused by the rebuild");
+    lookup(25'd300, granted, entry, 2'd3);
+    check(!granted, "second rebuild refused");
+    release_entry(rebuild_entry);
+    lookup(25'd300, granted, write_entry, 2'd0);
+    check(granted, "write granted after the rebuild's release");
+    lookup(25'd300, granted, entry, 2'd3);
+    check(!granted, "rebuild refused by a write's entry");
+    release_entry(write_entry);
+    repeat (100) @(negedge clk);
 
     // UPSET IN ONE COPY
     // Entry of stripe 5 flipped to another stripe in copy 1 only; the vote still refuses stripe 5.
