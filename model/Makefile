@@ -4,6 +4,7 @@ export THREADS ?= 3
 # seconds per run, and a timeout fails the run
 export LIMIT ?= 300
 QUIET = FRAME_DROPS=0 ACK_DROPS=0
+REBUILD = REBUILD=1 FULL_SLOTS=1 WRITE_FAILS=0 ABORTS=0
 
 .PHONY: model messages messages-variants flushes flushes-variants pipeline pipeline-variants order order-variants
 
@@ -41,6 +42,10 @@ flushes:
 	$(RUN) flushes.m flush-pairs pass
 	$(RUN) flushes.m flush-failed-stripe pass STRIPE_FAILS=1
 	$(RUN) flushes.m flush-aging pass AGING=1
+	$(RUN) flushes.m flush-rebuild pass $(REBUILD)
+	$(RUN) flushes.m flush-rebuild-partial pass REBUILD=1 WRITE_FAILS=0 ABORTS=0
+	$(RUN) flushes.m flush-rebuild-write-fail pass REBUILD=1 ABORTS=0
+	$(RUN) flushes.m flush-rebuild-writes-wait pass $(REBUILD) WRITE_PASSES_REBUILD=0
 
 flushes-variants:
 	$(RUN) flushes.m FLUSH-1-results-in-completion-order "a stripe in the engine is locked by its flush" RESULTS_OLDEST_FIRST=0
@@ -49,6 +54,7 @@ flushes-variants:
 	$(RUN) flushes.m FLUSH-4-issue-before-lock "a stripe in the engine is locked by its flush" ISSUE_AFTER_LOCK=0
 	$(RUN) flushes.m FLUSH-5-sweep-ends-in-flight "FLUSH_DONE before the flushed stripes are on flash" SWEEP_END_WAITS=0
 	$(RUN) flushes.m FLUSH-6-release-wakes-links-only "links finish" RELEASE_WAKES_RECORDS=0
+	$(RUN) flushes.m FLUSH-7-rebuild-lets-flush-through "acknowledged sector readable" $(REBUILD) REBUILD_REFUSES_FLUSH=0
 
 pipeline:
 	$(RUN) pipeline.m pipe pass

@@ -1,6 +1,6 @@
 # Murphi models
 
-Four models are checked with rumur. `messages.m` covers the message protocol between the hosts, the links, the cache manager, the flush engine, the devices and the event path back to the hosts. `flushes.m` is the cache manager part of it at two flushes in flight, with a flush record for each of the stripe engine's two contexts. `pipeline.m` follows the lock table and directory pipeline of the cache manager clock by clock as the RTL builds it. `pipeline_order.m` is the stage order that was planned before the RTL was written, kept for the two design rules it decided. Each model carries its design rules as constants (1 = as specified). Setting one to 0 selects the rejected variant, and the model must then find a counterexample.
+Four models are checked with rumur. `messages.m` covers the message protocol between the hosts, the links, the cache manager, the flush engine, the devices and the event path back to the hosts. `flushes.m` is the cache manager part of it at two flushes in flight, with a flush record for each of the stripe engine's two contexts, and in a second configuration with a rebuild whose lock entry lets writes through. `pipeline.m` follows the lock table and directory pipeline of the cache manager clock by clock as the RTL builds it. `pipeline_order.m` is the stage order that was planned before the RTL was written, kept for the two design rules it decided. Each model carries its design rules as constants (1 = as specified). Setting one to 0 selects the rejected variant, and the model must then find a counterexample.
 
 rumur comes from the Debian package of the same name (`apt-get install -y rumur`). `.ci/run` does not install it, because the models run outside CI. `make model` (or `make -C model`) runs every configuration through `run.sh`, which sets the constants, generates the verifier with `rumur --deadlock-detection off`, compiles it with `cc -O2 -mcx16 -lpthread` and runs it with a 300 s limit. Good configurations use 3 threads (`THREADS`, taken from the environment when set), and the variants use one, so that the same counterexample is found every time. A good configuration passes only with "No error found". A variant passes only when its run reports the expected error. A timeout, a build failure, a missing tool or any other result fails the target. Outputs go to `build/model/`.
 
@@ -108,7 +108,7 @@ Checks:
 - FLUSH_DONE is raised only when every stripe dirty at the FLUSH has had a FLUSH_DONE pass.
 - Liveness: both hosts finish, the FLUSH is answered and taken, and no lock or record is held.
 
-The model leaves out the link wires and their faults, READs, more than one sector per chunk and more than one chunk per stripe, lost sectors and their events, device loss, the full-slot flush after WRITE_DONE, the age values, and the rebuild, which shares the engine. A stripe that fails with status 2 stays dirty and the sweep does not pick it again, so its FLUSH_DONE comes without it on flash. The model takes that as the RTL has it and exempts the stripe from the FLUSH_DONE check.
+The model leaves out the link wires and their faults, more than one sector per chunk and more than one chunk per stripe, lost sectors and their events, and the age values. READs, device loss, the full-slot flush after WRITE_DONE and the rebuild appear only in the rebuild runs below, and the rebuild there does not share the engine. A stripe that fails with status 2 stays dirty and the sweep does not pick it again, so its FLUSH_DONE comes without it on flash. The model takes that as the RTL has it and exempts the stripe from the FLUSH_DONE check.
 
 | Run | Faults enabled |
 |---|---|
@@ -117,6 +117,28 @@ The model leaves out the link wires and their faults, READs, more than one secto
 | flush-aging | the same as flush-pairs and age sweeps |
 
 All four kinds together passed in 179 s on 2 threads (7,054,840 states), too close to the limit on a busy host, so `make model` runs the three above.
+
+### Rebuild beside writes
+
+With `REBUILD = 1` device 0 (the data chunk) is lost from the start, and a DEVICE_REPLACE can come at any time. The rebuild then takes stripes 0, 1 and 2 in turn. For each it takes its own lock entry, reads P from flash, writes device 0's chunk from it in a later step and releases the entry, and a stripe counts device 0 as present once the rebuild has passed it. A flush of a stripe that the rebuild has not passed leaves device 0 out, and a read of such a stripe is solved from P.
+
+The rebuild's entry refuses flushes (evictions, full-slot flushes and sweep flushes alike) and READs of its stripe. A write is granted beside it and takes and releases its own entry, which stays exclusive against other writes, flushes and READs. A rebuild lookup is refused by any entry of its stripe, so a rebuild that starts while a write holds the stripe waits for its release, and every release wakes the rebuild as well as the links and records. With `FULL_SLOTS = 1` a stripe has one sector, so every write fills its slot, and the write done pass starts the slot's flush after the write's own release when a record is free. In this configuration link B reads stripe 1 between its writes, which finds the sector dirty or flushed:
+
+| Host | Script |
+|---|---|
+| Link A | WRITE stripe 0 = 1, FLUSH, WRITE stripe 0 = 0 |
+| Link B | WRITE stripe 1 = 1, READ stripe 1, WRITE stripe 2 = 1 |
+
+The data check reads device 0 only for a stripe that the rebuild has passed, and the parity check applies only to those stripes. A READ checks its value against the acknowledged ones when it is answered. Probes run by hand, each an extra invariant that then failed within 2,200 states, confirmed that a write is granted while the rebuild holds its stripe, that a flush and a READ of that stripe are refused by the rebuild's entry, and that a rebuild is refused by a write's entry.
+
+| Run | Settings |
+|---|---|
+| flush-rebuild | `REBUILD = 1`, full slots, no device fault |
+| flush-rebuild-partial | `REBUILD = 1`, no flush after the write done pass, no device fault |
+| flush-rebuild-write-fail | `REBUILD = 1`, no flush after the write done pass, one failed device write |
+| flush-rebuild-writes-wait | as flush-rebuild with `WRITE_PASSES_REBUILD = 0`, the lock rule before the change |
+
+The rebuild has no engine context here and no turn bit, so it never waits for the engine, and its chunk write cannot fail. It covers one replaced device, and a core reset, the lock table's size and its scrub are left out (the table holds an entry per holder with no limit). The specification gives the argument for those three (Lock table).
 
 ## Pipeline model
 
@@ -162,7 +184,7 @@ Checks:
 - No lookup or release reaches the lock table while a lookup runs, and a release never comes with a lookup.
 - Liveness: both links finish and every lock is released.
 
-The model leaves out cancel, the age and host-FLUSH sweeps, the sweep that resumes a full slot left while the scheduler was busy or flushes were disabled (flush_enable is taken as 1), the initial clearing of the directory, the divider, the pseudo-LRU tree (the first clean way is the victim), the directory RAMs' scrub, upsets, and the TMR copies and voters. With these scripts a flush never finds its way gone or clean, so that branch is not reached.
+The model leaves out the rebuild, so no lock entry is refused or passed by its op, and it leaves out cancel, the age and host-FLUSH sweeps, the sweep that resumes a full slot left while the scheduler was busy or flushes were disabled (flush_enable is taken as 1), the initial clearing of the directory, the divider, the pseudo-LRU tree (the first clean way is the victim), the directory RAMs' scrub, upsets, and the TMR copies and voters. With these scripts a flush never finds its way gone or clean, so that branch is not reached.
 
 ### Two flush records
 
@@ -194,6 +216,7 @@ With `RECORDS = 2` the pipeline model has two flush records and the stripe engin
 | FLUSH-4 flush issued before its lock | a stripe in the engine is locked by its flush | cache manager case ``flush4_eviction_waits_for_lock``, an eviction chosen while both contexts are busy waits while a write to the victim's stripe holds its lock, and no engine command comes before the write's release |
 | FLUSH-5 sweep ends with a flush in flight | FLUSH_DONE before the flushed stripes are on flash | cache manager cases ``flush5_done_after_both_passes`` (host FLUSH with two sweep flushes in flight), ``flush5_done_after_eviction`` (host FLUSH taken while an eviction is in the engine) and ``flush5_done_after_full_slot`` (host FLUSH whose only dirty stripe is a full-slot flush in the engine). Every FLUSH_DONE of the testbench is checked against the stripes dirty when its FLUSH was taken |
 | FLUSH-6 release wakes the links only | liveness, links finish | cache manager case ``flush6_refused_flush_after_release``, the second flush of a host FLUSH is refused by a write's lock and is taken after the write's release, with the first flush's result still held |
+| FLUSH-7 rebuild lets a flush through | acknowledged sector readable | cache manager case ``case_rebuild_lock`` (tb/unit/cache), a write granted while the engine holds the stripe's REBUILD, and a READ and the host FLUSH's flush of that stripe held back until the rebuild's result |
 | PIPE-6 command issued again after the take | flush command issued twice | cache manager case ``pipe6_one_command_per_flush``, a partial and a full-slot flush taken with the second context free, one command each at the engine port |
 | PIPE-7 one lock entry register | a busy way is locked by its stripe | cache manager case ``flush2_own_records``, with the lock entries read from the three lock RAM copies after each pass |
 | PIPE-1 issue after the lock update | stale lock compare | unit case ``case_pipe1_release_then_lookup`` |
@@ -227,6 +250,7 @@ Cache manager and flush:
 - Every lock release wakes both flush records as well as the links. A record left waiting keeps its sweep from ending (FLUSH-6).
 - A sweep ends, and its FLUSH_DONE is raised, only when it has nothing left to pick and every flush it started has had its FLUSH_DONE pass. The sweep job may run while one record is free, so without the wait FLUSH_DONE overtakes a flush still in the engine (FLUSH-5).
 - A way carries a busy bit while its stripe lock is held, so the decision never reuses or evicts a held way without reading the lock table.
+- A rebuild entry refuses flushes and READs of its stripe, and a rebuild lookup is refused by any entry of its stripe. A write only fills the slot and the rebuild only reads and writes flash, so a write may take its own entry beside the rebuild's. A flush let through reads P before or after the rebuild has read it, and the rebuilt chunk then holds the old data under new parity (FLUSH-7).
 - A flush takes the victim's lock, clears the dirty bits and invalidates the way only after every device write has finished, and holds the lock throughout, and until its SECTOR_LOST events have been taken. A flush that finds its victim gone or clean releases the lock and ends.
 - A host read takes the stripe lock, so a degraded read never sees a stripe halfway through a flush.
 - A flush that finds an uncorrectable dirty sector retries at most FLUSH_RETRIES times (2 in the model), then reports SECTOR_LOST, clears that dirty bit and flushes the rest as a partial stripe (MSG-5 shows unbounded retry holding the lock forever).

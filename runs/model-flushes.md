@@ -49,6 +49,44 @@ FLUSH-5. Link A writes stripe 0 and sends FLUSH. The sweep picks way 0 and start
 
 FLUSH-6. During the sweep of link A's FLUSH, the flush of stripe 1 runs and the flush of stripe 0 is refused, because link A's last write holds that lock. The write's release wakes no record, so the second flush waits for ever, the sweep never ends and FLUSH_DONE never comes.
 
+## Rebuild beside writes, models of 5d2e628
+
+Command: `THREADS=2 make -C model flushes flushes-variants`, 2 threads for good runs and 1 for variants, rumur 2025.02.02 and `cc -O2 -mcx16`, on the models of commit `5d2e628`. The machine was shared with other jobs (load about 17 on 15 threads), and the two targets took about 12 minutes. Every run passed, and the three configurations and six variants above gave their earlier state counts to the state.
+
+We added a rebuild of device 0 over the three stripes to `flushes.m`, with its own lock entry, full-slot flushes after the write done pass and a READ of stripe 1 in link B's script. The rebuild's entry refuses flushes and READs of its stripe and lets a write take its own entry, which is the lock rule of design review row 23. `WRITE_PASSES_REBUILD = 0` gives the rule before the change, under which a write waits for the rebuild.
+
+| Run | Settings | States | Rules fired | Time | Result |
+|---|---|---|---|---|---|
+| flush-rebuild | full slots, no device fault | 1,878,949 | 6,682,826 | 110 s | no error |
+| flush-rebuild-partial | no flush after the write done pass, no device fault | 862,764 | 2,901,491 | 45 s | no error |
+| flush-rebuild-write-fail | as partial, with one failed device write | 2,124,673 | 8,025,410 | 127 s | no error |
+| flush-rebuild-writes-wait | as flush-rebuild, writes wait for the rebuild | 1,804,614 | 6,338,967 | 107 s | no error |
+| FLUSH-7 rebuild-lets-flush-through | as flush-rebuild, `REBUILD_REFUSES_FLUSH = 0` | 9,360 | 24,520 | 1 s | acknowledged sector readable with its latest value |
+
+The run with full slots and a failed device write together was not tried, since flush-rebuild alone takes 110 s here. Before the runs were added to the target, probes by hand confirmed that the checked states contain each meeting the rule is about: an extra invariant failed within 30 states for a write granted while the rebuild holds its stripe, within 164 for a flush refused by the rebuild's entry, within 2,187 for link B's READ refused by it, and within 29 for a rebuild refused by a write's entry.
+
+FLUSH-7. Link A writes stripe 0, which fills the slot, and the write done pass starts its flush after the write's release. A DEVICE_REPLACE comes, and the rebuild takes the entry of stripe 0. The flush's lookup is let through, the engine loads the slot, and the rebuild reads the old P of stripe 0. The flush writes the new P and leaves device 0 out, since stripe 0 is not rebuilt yet, and its FLUSH_DONE pass frees the way. The rebuild then writes the old value to device 0 and moves on, so stripe 0 now reads device 0 and returns the value from before link A's acknowledged write:
+
+```
+Rule "write done pass", i: 0 fired.
+Rule "rebuild starts" fired.
+Rule "rebuild lock pass" fired.
+Rule "flush lock pass", r: 0 fired.
+Rule "engine takes flush", r: 0 fired.
+Rule "loader fills ring half", c: 0 fired.
+Rule "rebuild reads P" fired.
+Rule "device write completes", c: 0, d: 1 fired.
+Rule "engine reports result", c: 0 fired.
+Rule "FLUSH_DONE pass", r: 0 fired.
+Rule "rebuild writes device 0" fired.
+Rule "rebuild release" fired.
+invariant "acknowledged sector readable with its latest value" failed
+```
+
+The cache manager case ``case_rebuild_lock`` (tb/unit/cache) covers it. It fails on the lock table of `8a41166`, where the write to the stripe under rebuild is not granted within 3,000 clocks (`write to the stripe under rebuild granted and done while it rebuilds`).
+
+The rebuild here never waits for the stripe engine and never fails a chunk write, it covers one replaced device, and the lock table has no size. A core reset in the middle of the rebuild and the scrub of the lock RAMs are not modeled. The pipeline model does not have the rebuild either, so the new refusal bit of the lock table is not checked clock by clock.
+
 ## Not checked
 
 The link wires and their faults, READs, lost sectors and their events, device loss, the rebuild, the full-slot flush after WRITE_DONE and more than one sector per stripe are left out of this model. They are covered for a single flush by the message model, not for two. A stripe that ends with status 2 is exempt from the FLUSH_DONE check, which is the open point in the model's README. No test of the RTL covers FLUSH-1 to FLUSH-6 yet, and the tests the README names for them are planned.
