@@ -105,7 +105,7 @@ rates:
 	{ cat $(BUILD)/tb/rates.txt; python3 scripts/known_misses.py $(BUILD)/tb/rates.txt $(KNOWN) rates; } 2>&1 | tee $(LOG)/rates.txt
 
 # The rebuild under full host load, on the model of the rate runs, for up to REBUILD_WALL_S seconds.
-REBUILD_WALL_S ?= 3600
+REBUILD_WALL_S ?= 7200
 
 rate-rebuild:
 	mkdir -p $(BUILD)/tb $(LOG)

@@ -98,7 +98,7 @@ rates: rates-build
 	exit $$status
 
 # Outside CI: rate_rebuild alone, on the same model, so that it can run beside the four rate cases.
-REBUILD_WALL_S ?= 3600
+REBUILD_WALL_S ?= 7200
 
 rate-rebuild: rates-build
 	@mkdir -p $(BUILD)/logs/rates; \

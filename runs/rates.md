@@ -78,6 +78,55 @@ the lookup scan while the hosts are held.
 The RTL merged after `b9dd22d` (area cuts in the links, eMMC channels and register block, the shared
 held-register module, read registers on the directory and lock table RAMs, the device-loss changes
 and DQM held high in reset) has not been through the rate runs.
+## Rebuild with writes beside it, rate_rebuild on the RTL of commit f6ccd63
+
+The case below failed because link B's sequential writes waited for the rebuild's lock at every
+stripe once they reached REBUILD_PROGRESS (design review row 23). A WRITE only fills the cache slot
+and the rebuild only reads and writes flash, so in `f6ccd63` a rebuild entry of the lock table lets a
+WRITE of its stripe take an entry of its own, while flushes, evictions and READs of the stripe still
+wait for the rebuild. The flush model was run with the rule first (`runs/model-flushes.md`).
+
+Command: `make rate-rebuild JOBS=2 REBUILD_WALL_S=5400`. The wall limit was raised from 3,600 s,
+because the machine ran about 17 jobs on 15 threads and the case needed 4,778 s. The default is now
+7,200 s. A second copy of
+the case was started 43 minutes later with a limit of 9,000 s in case the first was cut, and stopped
+once the first had passed.
+
+```
+rebuild done at 337.1 ms, 257.4 ms after DEVICE_REPLACE was acknowledged
+flush done at 393.8 ms, 46.7 ms after the writes stopped
+rate: 0 writes acknowledged more than 100 us after they were due, the longest after 92.5 us; 166 passes started before the last pass of their stripe was on flash, the first at 211.4 ms
+PASS rate_rebuild: first pass, all devices: acknowledged 160.0 MB/s, flushed 149.1 MB/s data; device lost: acknowledged 160.0 MB/s, flushed 160.0 MB/s data; rebuild: acknowledged 160.0 MB/s, flushed 96.7 MB/s data; after the rebuild: acknowledged 159.7 MB/s, flushed 157.7 MB/s data; 192 stripes rebuilt in 257.4 ms, 757 stripes/s; 108466 acknowledged writes, 680 passes checked during the run, 192 stripes with P and Q and 192 rebuilt chunks at the end, 0 failures
+```
+
+| Figure | aab4935 (RTL of 927b442) | f6ccd63 |
+|---|---|---|
+| Writes acknowledged more than 100 us late | 11,052, up to 23.6 ms | 0, longest 92.5 us |
+| Acknowledged and flushed, rebuild window 84.7 to 211.4 ms | 160.0 and 96.7 MB/s | 160.0 and 96.7 MB/s |
+| Stripes rebuilt per second | 757 | 757 |
+| Rebuild of 192 stripes | 257.2 ms | 257.4 ms |
+| REBUILD_DONE | 336.8 ms | 337.1 ms |
+| Acknowledged and flushed, 10 ms after REBUILD_DONE | 177.3 and 155.6 MB/s | 159.7 and 157.7 MB/s |
+| Dirty slots at 300 and 340 ms | 112 and 127 | 108 and 123 |
+| Drain after the writes stop | 60.3 ms | 46.7 ms |
+| Case ends (simulated) | 407.1 ms | 393.8 ms |
+| Result | fails on the late writes (known miss) | passes |
+
+The rebuild progressed as before (stripe 142 at 272 ms, 187 at 332 ms), and the hosts offer the same
+writes, so link B's front reached the stripe under rebuild at about 276 ms as in the earlier run.
+At the 10 ms progress lines its queue now held 1 to 9 sectors (link A's 1 to 9 as well), against
+3,583 by 340 ms before. The window figures are unchanged to the
+digit, because the window closes at 211.4 ms, before link B meets the rebuild. The 177.3 MB/s after
+REBUILD_DONE in the earlier run was link B's backlog, and without it the hosts' 160 MB/s is
+acknowledged. `make rate-rebuild` then reported the case as passing although it was still listed as
+a known miss (`0 passed, 1 failed`), so its line was taken out of `tests/known_misses.txt`, and the
+report of the same output then gives `1 passed, 0 failed`.
+
+Not checked in this run: the case does not count how often a full-slot flush of the stripe under
+rebuild waited for the rebuild's release, or how long the flush scheduler stood in FS_WAIT
+meanwhile. The flush rate outside the window was not measured apart from the 10 ms after
+REBUILD_DONE. One seed, NDATA = 8 and one replaced device, as before.
+
 ## Rebuild under full host load, rate_rebuild on the RTL of commit b9dd22d
 
 `make rate-rebuild` runs rate_rebuild alone on the model of `make rates`, with a wall-clock limit of
