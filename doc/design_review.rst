@@ -336,7 +336,8 @@ The plan for two flushes in flight has no RTL yet, so it was worked on paper onl
 lost_between_flushes and rebuild_under_writes are meant to be run again on it, because with two
 flushes in flight the flush of a stripe can be loaded while its device is being lost and can hold a
 lock that the rebuild waits for. Rows 20 to 22 are the faults found. Row 23 was found by the rate run
-of a rebuild under full host load.
+of a rebuild under full host load, and its fix changed the lock rule, which the flush model checked
+before the RTL was changed.
 
 .. list-table::
    :header-rows: 1
@@ -408,8 +409,8 @@ of a rebuild under full host load.
        stripe, and the interface states them for the host. No pace setting is built, so the host can
        shorten a rebuild only by writing less.
      - Rate case rate_rebuild (make rate-rebuild) on ab2b85f: 160.0 MB/s acknowledged, 96.7 MB/s of
-       data flushed and 757 stripes/s rebuilt, the cache full 2.1 s into the rebuild. The case fails
-       on row 23, listed in tests/known_misses.txt
+       data flushed and 757 stripes/s rebuilt, the cache full 2.1 s into the rebuild. The same
+       figures on f6ccd63, where the case passes since the fix of row 23
      - open
    * - 23
      - During the rebuild of rate_rebuild link B writes stripes 96 to 191 in a ring, and its front
@@ -419,9 +420,17 @@ of a rebuild under full host load.
        Its queue grows to 3,583 sectors and writes are acknowledged up to 23.6 ms late until
        REBUILD_DONE, while at most 131 of the 2048 slots are dirty.
      - medium
-     - Not fixed. A WRITE only fills the cache slot, and the rebuild reads and writes flash only, so
-       by our reading a WRITE need not wait for a rebuild lock, and only a flush or READ of the
-       stripe must. The lock table would then let the rebuild's entry refuse flushes and READs alone.
-       This has not been worked through the lock protocol. The interface states the hold meanwhile.
-     - rate_rebuild on ab2b85f, listed in tests/known_misses.txt
-     - open
+     - A rebuild entry refuses flushes, evictions and READs of its stripe and lets a WRITE take an
+       entry of its own beside it, because a WRITE only fills the cache slot and the rebuild only
+       reads and writes flash. A rebuild lookup is still refused by a WRITE's entry. The flush
+       model worked it through first (rebuild of one device over three stripes, full-slot flushes,
+       an eviction, a READ, a rebuild that starts while a WRITE holds the stripe) and passes, and
+       FLUSH-7, a rebuild entry that lets a flush through, loses an acknowledged write. The lock
+       table holds at most 5 entries with or without the change, a core reset releases them all,
+       and the scrub never reads the refusal, as the specification argues (Lock table). The
+       refusal is formed in front of the entry register, so the lock compare keeps its depth.
+     - rate_rebuild on f6ccd63 passes: no write later than 92.5 us, flush and rebuild rates as on
+       ab2b85f. Unit case case_rebuild_lock (tb/unit/cache), a write granted while the engine holds
+       the stripe's REBUILD and a READ and a flush of it held back, and the lock table testbench,
+       both failing on the lock table of 8a41166. Flush model runs flush-rebuild and FLUSH-7
+     - fixed

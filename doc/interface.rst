@@ -621,10 +621,10 @@ device has been identified (5 ms in the run), so one of more than about 1,600 st
 to about 97 MB/s for the rest of its time. There is no pace setting. The host trades its write rate
 against the rebuild time only by writing less.
 
-A write to the stripe that is being rebuilt waits until the replaced device has written its chunk.
-A link whose sequential writes reach REBUILD_PROGRESS is held to the rebuild rate, about 50 MB/s,
-for as long as it follows the rebuild, and its writes are acknowledged late by up to tens of ms. The
-derivation is given in the specification (Budgets, Rebuild under host load).
+A write to the stripe that is being rebuilt is granted and acknowledged as at any other stripe, so a
+link whose sequential writes reach REBUILD_PROGRESS keeps its rate. A READ of that stripe, dirty or
+not, and the stripe's flush wait until the replaced devices have written their chunks. A write that
+holds the stripe when the rebuild reaches it makes the rebuild wait for that write's release.
 
 A rebuilt chunk is written from the solve only. A stripe whose solve cannot be made (a third device
 lost, or an uncorrectable word left after RETRY_LIMIT attempts) is skipped, its sectors on the
@@ -1127,12 +1127,20 @@ top-level cases are kept with the repository's README.
        writes end, and a failed write is retried from them.
      - built
      - unit testbench tb/unit/parity/stripe_engine_tb.sv, partial stripe and write retry
-   * - Degraded read or rebuild against writes
+   * - Degraded read against writes
      - Excluded by the stripe lock, also for uncached stripes.
      - built
-     - unit testbench tb/unit/parity/stripe_engine_tb.sv, degraded reads and solves. Unit case
-       ``case_rebuild_lock`` (tb/unit/cache). Top-level cases degraded_read_one, degraded_read_two,
-       rebuild_one and rebuild_two, top-level result: see README
+     - unit testbench tb/unit/parity/stripe_engine_tb.sv, degraded reads and solves. Top-level cases
+       degraded_read_one and degraded_read_two, top-level result: see README
+   * - Rebuild stripe against writes
+     - A WRITE to the stripe under rebuild is granted and acknowledged without waiting, because it
+       only fills the cache slot and the rebuild only reads and writes flash. The order is free. The
+       stripe's flush waits for the rebuild, so the write reaches flash after the rebuilt chunk. A
+       rebuild stripe whose lock a WRITE holds waits for that WRITE's release.
+     - built
+     - unit case ``case_rebuild_lock`` (tb/unit/cache), runs/model-flushes.md (FLUSH-7). Top-level
+       cases rebuild_one, rebuild_two and rebuild_under_writes, and rate_rebuild, top-level result:
+       see README
    * - Rebuild of a stripe against its flush
      - Excluded by the stripe lock. A flush before the rebuild reaches the stripe does not write the
        replaced device, whose chunk the rebuild then solves from the flushed stripe. A flush after it
@@ -1144,7 +1152,8 @@ top-level cases are kept with the repository's README.
        the rebuild, top-level result: see README
    * - Rebuild against a READ of a replaced device's sector
      - Below REBUILD_PROGRESS the sector is read from the replaced device, at or above it the sector
-       is solved. The READ and the stripe's rebuild are excluded by the stripe lock.
+       is solved. The READ and the stripe's rebuild are excluded by the stripe lock, also when the
+       sector is dirty and would be read from SDRAM.
      - built
      - stripe_engine_tb.sv, read below the rebuild progress; unit case ``case_rebuild_lock``. The same
        four top-level cases, with READs on both sides of REBUILD_PROGRESS, top-level result: see README

@@ -495,7 +495,7 @@ The rebuild is a fourth client of the pipeline beside the two links and the flus
      - Ends the rebuild at REBUILD_END, or when every replaced device has been lost again.
    * - TARGET, LOCK, WAIT
      - A pipeline job takes the lock of stripe REBUILD_PROGRESS. A refused lock waits for the next
-       release, like a link request.
+       release, like a link request. Any entry of the stripe refuses it, a WRITE's too.
    * - ISSUE, RUN
      - The REBUILD command waits for the engine and runs.
    * - DONE
@@ -590,10 +590,24 @@ unit synthesis at NDATA = 8 the three sequencer copies take 138 LUT4 and 7 CCU2C
 sequencers of the three RAMs 30 LUT4 and 3 CCU2C each, and the RAMs take 6 EBR. The voters and coders
 are merged into the cache manager and are not counted apart.
 
+Every entry of the key's stripe refuses a lookup, with one exception: a rebuild entry (op 3) lets a
+WRITE (op 0) through. A WRITE only fills the cache slot and the rebuild only reads flash and writes
+the replaced devices, so the two never touch the same state, while a flush, an eviction or a READ of
+the stripe must wait for the rebuild's release. The WRITE then takes an entry of its own, which
+refuses everything else as before, and the stripe has two entries until one of them is released.
+Releases are written by entry index, so neither release can clear the other entry. The
+refusal is formed from the voted entry and lk_op before the entry register, whose held copies carry
+it as one more bit, so the stripe compare behind that register has the depth it had before.
+
+The table never fills. A link holds at most one entry, a flush record one and the rebuild one, so at
+most 5 of the 64 are valid, with or without a WRITE beside the rebuild. A core reset releases every
+entry in J_INIT whatever its op. The refresh sweep rewrites each entry as voted and never reads the
+refusal bit, which is formed again on every read.
+
 The result, the grant flag, the free entry and the count of used entries are fields of the sequencer
-state (56 bits), so every output leaves through the copy's voter and then the output voter. The lock table unit test (``tb/unit/lock/run.sh``) makes 81 checks. It fails
-on a broken vote, on a release that leaves the refresh reads in flight, and on a RAM without the
-bypass of the delayed write.
+state (56 bits), so every output leaves through the copy's voter and then the output voter. The lock table unit test (``tb/unit/lock/run.sh``) makes 97 checks. It fails
+on a broken vote, on a release that leaves the refresh reads in flight, on a RAM without the
+bypass of the delayed write, and on a rebuild entry that refuses a WRITE.
 
 Stripe engine and parity engines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2003,8 +2017,8 @@ loaded from SDRAM only then (92 us), so the cycle is at least 1,165 us:
 - dirty data growing at 160 - 112.5 = 47.5 MB/s, so a cache that starts empty fills after
   134,217,728 B / 47.5 MB/s = 2.8 s.
 
-The rate run rate_rebuild (runs/rates.md, commit `ab2b85f`) measured 96.7 MB/s of data flushed and
-757 stripes/s rebuilt, about two flushes per rebuilt stripe and a cycle of 1,321 us. The 156 us per
+The rate run rate_rebuild (runs/rates.md, commit `ab2b85f`, and again on `f6ccd63`) measured
+96.7 MB/s of data flushed and 757 stripes/s rebuilt, about two flushes per rebuilt stripe and a cycle of 1,321 us. The 156 us per
 cycle above the estimate was not traced. The dirty slots grew by 955 per second (62.6 MB/s), and the
 cache would fill 128 MiB / (160 - 96.7) MB/s = 2.1 s into the rebuild. From then on the hosts are held
 to the flush rate, about 97 MB/s, until the rebuild ends.
@@ -2013,11 +2027,17 @@ A rebuild of E stripes under full load therefore takes the identification of the
 (5 ms in the run) plus E / 757 s. The run rebuilt 192 stripes in 257.2 ms against 5 + 254 = 259 ms.
 A range above 757 · 2.1 s, about 1,600 stripes, outlasts the cache.
 
-A write to the stripe being rebuilt waits for its lock, which the rebuild holds until the replaced
-device has written its chunk and the DONE job has run. A link whose sequential writes reach
-REBUILD_PROGRESS is therefore held to the rebuild rate, 757 · 64 KiB = 49.6 MB/s, for as long as it
-follows the rebuild. In the run link B reached the rebuild at about stripe 145 and was held until
-REBUILD_DONE, 61 ms later, with writes acknowledged up to 23.6 ms late (design review row 23).
+A write to the stripe being rebuilt does not wait for the rebuild, because the rebuild's lock entry
+lets a WRITE take its own entry (see Lock table). A link whose sequential writes reach
+REBUILD_PROGRESS therefore keeps its 80 MB/s. The stripe's flush and READs of it still wait for the
+rebuild's release, at least the 254 + 409.6 us of the chunk read and write. A full-slot flush of that
+stripe waits in the flush scheduler meanwhile, and further full slots are left to the next sweep.
+
+Before this rule a link that reached REBUILD_PROGRESS was held to the rebuild rate,
+757 · 64 KiB = 49.6 MB/s. In rate_rebuild on `ab2b85f` link B reached the rebuild at about stripe
+145 and was held until REBUILD_DONE, 61 ms later, with writes acknowledged up to 23.6 ms late (design
+review row 23). On `f6ccd63` the same case acknowledged every write within 92.5 us of its due time,
+with the same flush and rebuild rates.
 
 I/O timing
 ~~~~~~~~~~
@@ -2369,7 +2389,8 @@ a host FLUSH and its sweep, an eviction waiting for a flush, a failed device wri
 attempt and a stripe failed with status 2. It checks lock ownership, that every stripe in the
 engine is locked by the flush that issued it, the data and parity of every stripe that no flush
 holds, that FLUSH_DONE comes only after the stripes dirty at the FLUSH have had their FLUSH_DONE
-pass, and liveness.
+pass, and liveness. A second configuration adds a rebuild of one lost device over the three stripes,
+full-slot flushes and a READ, with the rebuild's lock entry letting writes through.
 
 Decisions taken in the model:
 
@@ -2394,6 +2415,10 @@ Decisions taken in the model:
   started has had its FLUSH_DONE pass.
 - A stripe that fails with status 2 stays dirty and is not picked again by the same sweep, so that
   sweep's FLUSH_DONE comes without it on flash. This is left open.
+- A rebuild entry refuses flushes and READs of its stripe and lets WRITEs take their own entry. A
+  flush let through changes P between the rebuild's read and its chunk write, so the rebuilt chunk
+  holds old data under new parity, and an acknowledged sector reads back its old value once the
+  rebuild has passed the stripe (FLUSH-7).
 
 The cycle-level model ``model/pipeline.m`` follows the cache manager, the lock table and the
 directory as built: one job at a time, controls a clock after the voted state, the job tag loaded a

@@ -44,7 +44,7 @@ every check's passed, failed and known-miss counts and one PASS or FAIL line for
 A test listed in `tests/known_misses.txt` may fail; it is reported as a known miss with its reason, and
 the run fails if it passes (the list must then be updated) or if any other test fails.
 
-Outside CI: `make model` runs the Murphi models (about 28 minutes on 2 threads; rumur comes from the
+Outside CI: `make model` runs the Murphi models (about 35 minutes on 2 threads; rumur comes from the
 Debian package `rumur`, `apt-get install -y rumur`, which `.ci/run` does not install), `make pnr` places and routes
 the whole design on four seeds side by side (about 45 minutes with router1, the default;
 `ROUTER=router2` selects nextpnr's other router), and `make results` does all of it from a clean checkout.
@@ -64,10 +64,11 @@ scrubber's sweep period (`runs/rates.md`). `RATE_WALL_S` (default 14400) limits 
 and a case cut by it fails. `TB_SLOW_SWEEP` plants a slow sweep in the scrub sequencer whose path
 contains the given text.
 
-`make rate-rebuild` (outside CI, about 35 minutes on one core) runs rate_rebuild on the same model.
+`make rate-rebuild` (outside CI, 35 to 80 minutes on one core, depending on the machine's load) runs rate_rebuild on the same model.
 Both links write rings of 96 stripes at 160 MB/s in all while device 6 is lost and then rebuilt over
 192 stripes. It reports the host, flush and rebuild rates and the cache fill, and checks every
-flushed pass and rebuilt chunk against the reference model (`runs/rates.md`). `TB_REBUILD_STRIPES`
+flushed pass and rebuilt chunk against the reference model (`runs/rates.md`). `REBUILD_WALL_S`
+(default 7200) limits its wall time, and a case cut by it fails. `TB_REBUILD_STRIPES`
 shortens the range and `TB_REBUILD_PLANT=corrupt` plants a wrong rebuilt sector.
 
 `make fourstate` (outside CI, 10 to 15 minutes) simulates `hr_top` in four states under Icarus, with
@@ -123,7 +124,7 @@ run, coverage) each name their own commit below.
 | Item | Evidence |
 |---|---|
 | Reference model: P, Q and rebuild from every one and two lost devices, bit-exact, NDATA 8 and 9 | `make -C refmodel test`: 3,325 checks; `make -C refmodel mutant` fails them with polynomial 0x11B |
-| Murphi models of the message protocol with its event path and flash READs, of two flushes in flight, and of the lock and directory pipeline clock by clock as built (one and two flush records), with liveness | `make model` on the models of `14e06af` (28 minutes 28 seconds on 2 threads): all 42 runs pass, that is every good configuration and each rejected variant with its counterexample, named with the test that covers it in `model/README.md` (`runs/model-messages.md`, `runs/model-flushes.md`, `runs/model-pipeline.md`). The tests that the two-flush and READ-drain variants call for are planned there and not all run yet. |
+| Murphi models of the message protocol with its event path and flash READs, of two flushes in flight, and of the lock and directory pipeline clock by clock as built (one and two flush records), with liveness | `make model` on the models of `14e06af` (28 minutes 28 seconds on 2 threads): all 42 runs pass, that is every good configuration and each rejected variant with its counterexample, named with the test that covers it in `model/README.md` (`runs/model-messages.md`, `runs/model-flushes.md`, `runs/model-pipeline.md`). The tests that the two-flush and READ-drain variants call for are planned there and not all run yet. The flush model's rebuild configurations (a rebuild entry that lets writes through, full-slot flushes, a READ) and FLUSH-7 were added later and run as expected in `make -C model flushes flushes-variants` on `5d2e628` (`runs/model-flushes.md`). The whole of `make model` was not run again. |
 | Every unit written in SystemVerilog, NDATA a parameter (8 and 9 lint and elaborate) | `scripts/lint.sh` |
 | Host-write path from both LVDS links to all ten eMMC devices, checked against the reference model | `make test` on the RTL of `2931533`: all 45 short top-level cases pass, every acknowledged sector found on flash with P and Q correct (`runs/tb-short.md`) |
 | Read of a lost device's sector solved from P | degraded_read_one: device 3 declared lost after its chunk writes fail past RETRY_LIMIT, DEVICE_LOST on both links and in the register, six of its sectors read back through P, and no read or write sent to it afterwards (`runs/tb-short.md`) |
@@ -168,7 +169,7 @@ run, coverage) each name their own commit below.
 | Out-of-context timing of each unit a third faster than its clock | Missed by the cache manager and the stripe engine. Met by the register block on all four seeds (124.4 to 130.2 / 120 on `a608104`, `runs/ooc-regs.md`), by the link's clk_core (121.8 to 123.8 / 120 on `c927e7d`, `runs/ooc-link.md`), by the eMMC channel (clk_core 198.8 / 120, clk_emmc 109.9 / 67, one placement of `1fbd94d`, `runs/ooc-emmc.md`) and by the SDRAM controller (140.3 / 120). Missed by the link's clk_tx on one of three seeds (164.2 to 169.5 / 166) and rx on two (158.0 to 170.9 / 166) on `c927e7d`, by the stripe engine on all three seeds (110.84 to 116.18 / 120 on `26b75f9`, `runs/ooc-parity.md`) and by the cache manager on all three (99.08 to 104.49 / 120 on `79944a8`, heap placer, `runs/ooc-cache.md`). The misses of both are copy-to-copy paths through a neighbour's vote with most of the delay in routing. |
 | LUT estimates of the requirements | Over in every unit but the cache manager, in `make synth` on the RTL of `2931533`: links 9,295 against 4,400, stripe engine 14,923 against 8,000, SDRAM 4,795 against 4,500, eMMC channels 21,792 against 14,000, register block 3,914 against 2,000, cache manager 12,093 against 14,500 (`build/synth/units.txt`). The area cuts of this round took 8 to 27% from the links, channels and register block and 3% from the stripe engine, whose three control copies hold about 8,300 LUT4. |
 | Every core-clock register within 8 LUT levels | Missed on the RTL of `2931533`: 28 of 61,664 endpoints over 8 levels (known miss): a read flag of a lock table RAM copy's scrub, one state bit of the link A command copies, and state bits of the stripe engine's control copies. On `b9dd22d` 89 were at 9, 81 of them inverted registers of held registers, which the `held_reg` module removed (`runs/held-registers.md`). The endpoints over the limit move with each synthesis, because ABC takes the outputs of kept modules (copies and held registers) as arriving at time 0, and the stripe engine's copies have no margin (224 of their registers at exactly 8 on `26b75f9`). |
-| Host writes during a rebuild | Missed. rate_rebuild (`make rate-rebuild`, outside CI) on the merged RTL: with both links writing 160 MB/s and device 6 rebuilt over 192 stripes, 96.7 MB/s of data are flushed and 757 stripes/s rebuilt, so the cache would be full about 2.1 s into a rebuild (the specification derives 112.5 MB/s and 2.8 s), and a link whose writes reach the stripe being rebuilt waits for its lock and falls to 49.6 MB/s with writes up to 23.6 ms late (known miss, design review rows 22 and 23, `runs/rates.md`). |
+| Host writes during a rebuild | Missed. rate_rebuild (`make rate-rebuild`, outside CI) on the merged RTL: with both links writing 160 MB/s and device 6 rebuilt over 192 stripes, 96.7 MB/s of data are flushed and 757 stripes/s rebuilt, so the cache would be full about 2.1 s into a rebuild (the specification derives 112.5 MB/s and 2.8 s, design review row 22). A link whose writes reach the stripe being rebuilt is no longer held to the rebuild rate, because a rebuild's lock entry lets WRITEs through (row 23), and rate_rebuild passes on `f6ccd63` with no write acknowledged later than 92.5 us after it was due (`runs/rates.md`). |
 | A rebuild with REBUILD_END = 0 onto a device that gives up identification | Open. Such a device is reported rebuilt until its first read or write declares it lost, because the channel's given-up flag is not brought into the core (`doc/interface.rst`). |
 | Fallback to the golden image on the device | The boot addresses and the jump table are checked in the bitstreams, but the ECP5 behaviour they rely on (multi-boot BOOTADDR, jump table read at 0xFFFF00 after a failed configuration) is assumed from Project Trellis; the vendor's sysCONFIG guide was not read and nothing has run on hardware. A line from the payload processor to PROGRAMN is assumed on the board. |
 
@@ -359,10 +360,12 @@ run, coverage) each name their own commit below.
   and rebuilt 757 stripes/s under full host load, two flushes per rebuilt stripe, so the cache would
   be full 2.1 s into the rebuild and the hosts then held to about 97 MB/s. No pace setting exists
   (design review row 22, specification under Budgets).
-- A link whose sequential writes reach the stripe being rebuilt waits for the rebuild's lock at every
-  stripe, so it runs at the rebuild rate, 49.6 MB/s. In rate_rebuild link B's writes were
-  acknowledged up to 23.6 ms late for the last 61 ms of the rebuild, and the case fails on it (a known
-  miss, design review row 23).
+- A WRITE to the stripe being rebuilt takes a lock entry of its own beside the rebuild's, while a
+  flush or READ of that stripe waits for the rebuild. The full-slot flush of such a stripe holds the
+  flush scheduler in its wait until the rebuild's release, and no run has measured how often that
+  happens or what it costs the flush rate. The pipeline model does not have the rebuild, so the
+  lock table's refusal by op is checked only in the flush model and the unit testbenches
+  (`runs/model-flushes.md`).
 - REBUILD_END must cover every stripe written before REBUILD_DONE, since a stripe above it that is
   flushed during the rebuild keeps no chunk on the replaced device. No case writes above REBUILD_END
   during a rebuild.
