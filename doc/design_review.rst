@@ -429,8 +429,8 @@ before the RTL was changed.
        table holds at most 5 entries with or without the change, a core reset releases them all,
        and the scrub never reads the refusal, as the specification argues (Lock table). The
        refusal is formed in front of the entry register, so the lock compare keeps its depth.
-     - rate_rebuild on f6ccd63 passes: no write later than 92.5 us, flush and rebuild rates as on
-       ab2b85f. Unit case case_rebuild_lock (tb/unit/cache), a write granted while the engine holds
+     - rate_rebuild on f6ccd63 passes with no write later than 92.5 us and the flush and rebuild
+       rates of ab2b85f. Unit case case_rebuild_lock (tb/unit/cache), a write granted while the engine holds
        the stripe's REBUILD and a READ and a flush of it held back, and the lock table testbench,
        both failing on the lock table of 8a41166. Flush model runs flush-rebuild and FLUSH-7
      - fixed

@@ -590,8 +590,8 @@ unit synthesis at NDATA = 8 the three sequencer copies take 138 LUT4 and 7 CCU2C
 sequencers of the three RAMs 30 LUT4 and 3 CCU2C each, and the RAMs take 6 EBR. The voters and coders
 are merged into the cache manager and are not counted apart.
 
-Every entry of the key's stripe refuses a lookup, with one exception: a rebuild entry (op 3) lets a
-WRITE (op 0) through. A WRITE only fills the cache slot and the rebuild only reads flash and writes
+Every entry of the key's stripe refuses a lookup, except that a rebuild entry (op 3) lets a WRITE
+(op 0) through. A WRITE only fills the cache slot and the rebuild only reads flash and writes
 the replaced devices, so the two never touch the same state, while a flush, an eviction or a READ of
 the stripe must wait for the rebuild's release. The WRITE then takes an entry of its own, which
 refuses everything else as before, and the stripe has two entries until one of them is released.

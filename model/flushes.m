@@ -13,7 +13,7 @@ const
 
   -- REBUILD AND FULL SLOTS
   REBUILD : 0;                -- device 0 is lost, replaced and rebuilt over every stripe
-  FULL_SLOTS : 0;             -- a write done pass may fill its slot and start its flush
+  FULL_SLOTS : 0;             -- every write fills its slot, and its done pass starts the flush
 
   -- FAULT BUDGET PER RUN
   WRITE_FAILS : 1;            -- device write failed, retried from the ring half

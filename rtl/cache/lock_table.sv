@@ -96,9 +96,9 @@ module lock_table
     .a(copy_word[0][EW-1:0]), .b(copy_word[1][EW-1:0]), .c(copy_word[2][EW-1:0]), .y(voted_now)
   );
 
-  // A rebuild entry (op 3) refuses every lookup of its stripe but a WRITE's (op 0), because a WRITE
-  // only fills the cache slot and the rebuild only reads and writes flash. The refusal is decided
-  // before the entry register, so the stripe compare behind it keeps its depth.
+  // A rebuild entry (op 3) lets a WRITE (op 0) of its stripe through, since a WRITE only fills the
+  // slot and the rebuild only touches flash. The refusal is formed ahead of the entry register to
+  // keep the stripe compare at its depth.
   assign refuses_now = voted_now.valid && !(voted_now.op == 2'd3 && lk_op == 2'd0);
 
   held_reg #(.WIDTH(EW + 1)) entry_held (
