@@ -343,3 +343,23 @@ the bench's 50 us polls of REBUILD_PROGRESS see 3 of the 10 rebuilt stripes (see
 so the READs and writes it places ahead of the rebuild are made for too few stripes to show the
 rebuild waiting for a lock. No data check failed. The cause is not traced, and the case is a known
 miss.
+
+## Writes beside the rebuild, `f6ccd63`
+
+`make tb JOBS=3` on the RTL of `f6ccd63`, whose lock table lets a WRITE take its own entry beside the
+rebuild of its stripe, ran the 15 model self-tests and the 45 short cases in about 48 minutes on a
+shared machine:
+
+```
+PASS rebuild_under_writes: devices 0x040 rebuilt over 16 stripes in 19.84 ms with 1024 + 1024 writes acknowledged and 4 + 4 READs of replaced sectors below and above the rebuild meanwhile; 2688 acknowledged writes, 16 stripes checked, 0 flash failures
+PASS rebuild_read_ahead: 1298 acknowledged writes, 10 stripes checked, 0 flash failures; 10 replaced chunks compared with the reference model's solve, 0 failures; device 6 rebuilt over 10 stripes with READs and writes of the next stripe at 9 steps, 2 refused rebuild locks
+45 passed, 0 failed
+0 known misses, each listed with its reason in tests/known_misses.txt
+60 passed, 0 failed
+```
+
+Every case passed, also the seven rebuild cases and the degraded ones. rebuild_read_ahead still sees
+2 refused rebuild locks, held by READs or writes of the next stripe, because an entry of either
+still refuses the rebuild. The short cases were not
+run at NDATA = 9, and no short case counts writes granted beside a rebuild entry. The rate case
+rate_rebuild does meet that situation and passes (`runs/rates.md`).
