@@ -222,35 +222,36 @@ The lock table now forms, for every entry read, whether it refuses the lookup un
 entry refuses unless it is a rebuild entry (op 3) and the lookup is a WRITE (op 0). The bit is formed
 from the voted entry and lk_op in front of the entry register and held with it, one bit more in
 `entry_held`, so the stripe compare that follows the register keeps its form. We placed and routed
-the unit on seeds 1 and 2 against `8a41166`, the commit before, with the same commands. Both
+the unit on seeds 1, 2 and 3 against `8a41166`, the commit before, with the same commands. Both
 netlists were synthesized in this worktree, and the routes ran beside other jobs on the machine.
 
-| Netlist | LUT4 | TRELLIS_FF | CCU2C | Seed 1 | Seed 2 |
-|---|---|---|---|---|---|
-| 8a41166 | 11,164 | 6,428 | 423 | 106.53 | 107.45 |
-| f6ccd63 | 11,175 | 6,431 | 423 | 105.13 | 108.61 |
+| Netlist | LUT4 | TRELLIS_FF | CCU2C | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|
+| 8a41166 | 11,164 | 6,428 | 423 | 106.53 | 107.45 | 105.51 |
+| f6ccd63 | 11,175 | 6,431 | 423 | 105.13 | 108.61 | 112.99 |
 
-The lock compare ends in bit 17 of the lock sequencer copies' state. Its worst path has 8 LUT levels
-on both netlists (7 on seed 2 of `8a41166`, where a shorter path happened to be slowest):
+The lock compare ends in the hit flag of the lock sequencer copies (bit 23 of their state, the
+flip-flop `state_q_TRELLIS_FF_Q_17` in both netlists). Its deepest path has 8 LUT levels on both
+netlists, and where the slowest path into it has 7, a shorter path happened to be slowest:
 
-| Netlist | Seed 1 | Seed 2 |
-|---|---|---|
-| 8a41166 | 9.20 ns, 8 levels | 9.04 ns, 7 levels |
-| f6ccd63 | 8.34 ns, 8 levels | 8.57 ns, 8 levels |
+| Netlist | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| 8a41166 | 9.20 ns, 8 levels | 9.04 ns, 7 levels | 8.56 ns, 8 levels |
+| f6ccd63 | 8.34 ns, 8 levels | 8.57 ns, 8 levels | 8.05 ns, 7 levels |
 
-Endpoints over 8.33 ns by class, seeds 1 and 2 (classes with none left out):
+Endpoints over 8.33 ns by class, seeds 1, 2 and 3 (classes with none left out):
 
 | Class | 8a41166 | f6ccd63 |
 |---|---|---|
-| Copy controls into the directory RAM ports | 1, 2 | 1, 0 |
-| Into the directory write word | 2, 5 | 6, 13 |
-| Into the cache manager copies | 27, 47 | 46, 50 |
-| Into the address records (divider) | 4, 0 | 0, 0 |
-| Into the stored keep bitmaps (enable) | 3, 65 | 32, 45 |
-| Other | 24, 53 | 94, 71 |
-| Total | 61, 172 | 179, 179 |
+| Copy controls into the directory RAM ports | 1, 2, 0 | 1, 0, 0 |
+| Into the directory write word | 2, 5, 15 | 6, 13, 2 |
+| Into the cache manager copies | 27, 47, 41 | 46, 50, 43 |
+| Into the address records (divider) | 4, 0, 0 | 0, 0, 0 |
+| Into the stored keep bitmaps (enable) | 3, 65, 147 | 32, 45, 0 |
+| Other | 24, 53, 78 | 94, 71, 16 |
+| Total | 61, 172, 281 | 179, 179, 61 |
 
 The worst path of seed 1 on `f6ccd63` runs into the directory's set buffer (9.59 ns, 9 levels), which
 the class script counts under Other, and the directory's RTL is unchanged. The counts move between
 seeds by as much as between the netlists, as in runs 7 to 10, so we read no loss from the change in
-them. Seed 1 is 1.3% slower and seed 2 1.1% faster. Seed 3 was not run, and NDATA = 9 was not placed.
+them. Seed 1 is 1.3% slower, seed 2 1.1% faster and seed 3 7.1% faster. NDATA = 9 was not placed.
