@@ -204,7 +204,8 @@ run, coverage) each name their own commit below.
 - The cache manager misses 120 MHz out of context on every seed. The directory and lock table RAM
   reads now pass a register before their syndrome, and the scrub's write-back request no longer
   waits on the owner's enable, which removed those classes of failing endpoints. The three seeds give
-  99.08, 104.49 and 99.93 MHz on `79944a8` (102.00, 96.81 and 97.95 on `b9dd22d`). The worst paths
+  99.08, 104.49 and 99.93 MHz on `79944a8` (102.00, 96.81 and 97.95 on `b9dd22d`), and 105.13,
+  108.61 and 112.99 MHz on `f6ccd63` against 106.53, 107.45 and 105.51 on `8a41166`. The worst paths
   left are the copies' next state and the loads of the stored keep bitmaps and the address records
   from the copies' voted controls (`runs/ooc-cache.md`).
 - A core reset in an SDRAM write burst used to leave the rest of the burst to the floating bus with
