@@ -569,7 +569,8 @@ fits the new device (a device declared lost, or one it chooses to replace), writ
 the number of stripes in use and then DEVICE_REPLACE with a bit for each replaced device. The
 controller then:
 
-1. initializes each replaced device at 400 kHz and then runs it at 50 MHz, as after a reset,
+1. initializes each replaced device at 400 kHz and then runs it at 50 MHz, as after a reset, and
+   declares a device lost again if its channel gives it up (see below),
 2. sets the replaced devices' DEVICE_LOST bits if they were clear, so that the devices are treated as
    lost in every stripe not yet rebuilt,
 3. rebuilds stripes 0 to REBUILD_END-1 in order. Each stripe takes its stripe lock, reads the chunks of
@@ -632,20 +633,39 @@ replaced devices are reported with SECTOR_LOST events, and REBUILD_DONE carries 
 replaced device that still fails after RETRY_LIMIT retries declares it lost again with DEVICE_LOST,
 and its rebuild ends with REBUILD_DONE bit 31 set and its bit in [NDEV-1:0] clear.
 
-A replaced device that fails identification four times is given up, and no transfer reaches it. The
-first rebuild write to it fails past RETRY_LIMIT retries at once, so it is declared lost again with
-DEVICE_LOST, its DEVICE_LOST bit stays set and its rebuild ends with REBUILD_DONE bit 31 set and its
-bit clear. Each failed identification counts in counter 43. A device that never answers is given up
-a few ms after DEVICE_REPLACE. A DEVICE_REPLACE that names the device tries it again. The same
-holds for any device that fails identification after power-up or an emmc reset: it is declared lost
-on the first read or write of it. A rebuild with REBUILD_END = 0 writes no stripe, so it reports a
-given-up device as rebuilt and clears its DEVICE_LOST bit, and the first read or write of the device
-declares it lost again.
+The channel of a replaced device gives the device up after four failed identifications, and each
+failed identification counts once in counter 43. A device that never answers CMD1 is given up about
+3.2 ms after its channel is reset at the start of the rebuild, and one that stays busy in CMD1 after
+about 4 s. When every replaced device's channel has either identified its device or given it up,
+each given-up device is declared lost again at once, before any stripe is rebuilt and whatever
+REBUILD_END is:
+
+- DEVICE_LOST is raised on both links with the device number, once for each given-up device, in
+  increasing device order.
+- Its DEVICE_LOST bit stays set, and no command reaches the device from then on.
+- A replaced device that was identified is rebuilt over stripes 0 to REBUILD_END-1 as above. When
+  every replaced device was given up, the rebuild ends at once and no stripe is rebuilt.
+- REBUILD_DONE is raised after every one of these DEVICE_LOST events on each link, with bit 31 set
+  and the given-up devices' bits clear.
+
+Once REBUILD_DONE has been taken into the event queues, DEVICE_REPLACE reads 0, DEVICE_LOST has the
+given-up devices' bits set and the rebuilt devices' bits clear, and REBUILD_PROGRESS has bit 31
+clear. When every replaced device was given up, the stripe field of REBUILD_PROGRESS is 0. A later
+DEVICE_REPLACE that names the device tries it again. For example, in an array with no lost device, a
+rebuild of device 4 alone onto a device that never answers, with REBUILD_END = 0 or with any other
+value, gives DEVICE_LOST with argument 4 and then REBUILD_DONE with argument 0x80000000 on both
+links, after which DEVICE_REPLACE reads 0x000, DEVICE_LOST 0x010 and REBUILD_PROGRESS 0x00000000.
+
+A device that is given up outside a rebuild's initialization, that is after power-up or an emmc
+reset, is not declared lost by its channel alone. The channel reads ready and ends every command at
+once with status 2, so the device is declared lost with DEVICE_LOST on its first read or write, once
+RETRY_LIMIT retries have failed. Until then a READ or flush of a stripe counts it as present.
 
 A write of DEVICE_REPLACE or REBUILD_END while a rebuild runs is ignored. A rebuild runs, with bit 31
 of REBUILD_PROGRESS set, from the DEVICE_REPLACE write until its REBUILD_DONE has been taken into the
 event queues. A DEVICE_REPLACE write that would leave three devices lost or replaced is ignored. A
-rebuild with REBUILD_END = 0 only initializes the devices, clears their bits and raises REBUILD_DONE.
+rebuild with REBUILD_END = 0 only initializes the devices, clears the bits of those that were
+identified and raises REBUILD_DONE.
 
 A core reset stops a rebuild and clears DEVICE_REPLACE, but it leaves DEVICE_LOST as it was, because
 that is state of the array and not of the core. Only a board reset clears DEVICE_LOST. The devices of
@@ -1162,12 +1182,14 @@ top-level cases are kept with the repository's README.
      - lost_core_reset and rebuild_core_reset. Unit testbench tb/unit/parity/stripe_engine_tb.sv,
        lost devices through a reset
    * - Rebuild of a replaced device that never completes identification
-     - The channel gives the device up after four attempts, the first rebuild write declares it lost
-       again, and REBUILD_DONE comes with bit 31 set and the device's bit clear. Writes and reads of
-       other devices go on meanwhile, and the device's sectors are solved afterwards.
+     - The channel gives the device up after four attempts. At the end of the initialization the
+       device is declared lost again with DEVICE_LOST, whatever REBUILD_END is, and REBUILD_DONE
+       follows with bit 31 set and the device's bit clear. Writes and reads of other devices go on
+       meanwhile, and the device's sectors are solved afterwards.
      - built
-     - rebuild_no_identify, top-level result: see README. Unit testbench
-       tb/unit/emmc/emmc_channel_tb.sv, identification given up
+     - rebuild_no_identify, top-level result: see README. Unit testbenches
+       tb/unit/emmc/emmc_channel_tb.sv, identification given up, and tb/unit/cache, unit case
+       ``case_rebuild_given_up``
    * - DEVICE_REPLACE or REBUILD_END written during a rebuild
      - Ignored. The running rebuild goes on with the devices and end it started with.
      - built
