@@ -66,10 +66,13 @@ module cache_manager
   input  logic [24:0]          rb_last,          // REBUILD_END
   input  logic [NDEV-1:0]      device_lost,      // declared lost by the stripe engine
   input  logic [NDEV-1:0]      channel_ready,    // the channel's device is identified and ready
+  input  logic [NDEV-1:0]      channel_given_up, // the channel gave its device up
+  input  logic                 device_event,     // a DEVICE_LOST waits in the stripe engine
   output logic [NDEV-1:0]      rebuild_devices,  // replaced devices of the running rebuild
   output logic [24:0]          rebuild_progress,
   output logic                 rebuild_running,
   output logic [NDEV-1:0]      lost_clear,       // pulse at the start of a rebuild
+  output logic [NDEV-1:0]      lost_declare,     // pulse: replaced devices given up are lost again
   output logic [NDEV-1:0]      channel_reinit,   // held for 128 clocks at the start of a rebuild
   output logic                 rb_ev_valid,      // REBUILD_DONE, held until rb_ev_ready
   input  logic                 rb_ev_ready,
@@ -145,6 +148,7 @@ module cache_manager
     .cm_req_valid, .cm_req_op, .cm_move_done, .cm_cancel, .ev_ready, .rb_ev_ready,
     .rb_request, .rb_request_devices(NDEV_MAX'(rb_request_devices)), .rb_last,
     .device_lost(NDEV_MAX'(device_lost)), .channel_ready(NDEV_MAX'(channel_ready)),
+    .channel_given_up(NDEV_MAX'(channel_given_up)), .device_event,
     .sd_req_ready, .sd_rd_valid, .sd_rd_double, .sd_rd_done,
     .se_cmd_ready, .se_done_valid, .se_done_status,
     .lk_result, .lk_granted, .lk_entry,
@@ -157,6 +161,7 @@ module cache_manager
     .cm_req_valid, .cm_req_op, .cm_move_done, .cm_cancel, .ev_ready, .rb_ev_ready,
     .rb_request, .rb_request_devices(NDEV_MAX'(rb_request_devices)), .rb_last,
     .device_lost(NDEV_MAX'(device_lost)), .channel_ready(NDEV_MAX'(channel_ready)),
+    .channel_given_up(NDEV_MAX'(channel_given_up)), .device_event,
     .sd_req_ready, .sd_rd_valid, .sd_rd_double, .sd_rd_done,
     .se_cmd_ready, .se_done_valid, .se_done_status,
     .lk_result, .lk_granted, .lk_entry,
@@ -169,6 +174,7 @@ module cache_manager
     .cm_req_valid, .cm_req_op, .cm_move_done, .cm_cancel, .ev_ready, .rb_ev_ready,
     .rb_request, .rb_request_devices(NDEV_MAX'(rb_request_devices)), .rb_last,
     .device_lost(NDEV_MAX'(device_lost)), .channel_ready(NDEV_MAX'(channel_ready)),
+    .channel_given_up(NDEV_MAX'(channel_given_up)), .device_event,
     .sd_req_ready, .sd_rd_valid, .sd_rd_double, .sd_rd_done,
     .se_cmd_ready, .se_done_valid, .se_done_status,
     .lk_result, .lk_granted, .lk_entry,
@@ -402,6 +408,7 @@ module cache_manager
   assign rebuild_progress = port.rebuild.progress;
   assign rebuild_running  = port.rebuild.running;
   assign lost_clear       = NDEV'(port.rebuild.clear);
+  assign lost_declare     = NDEV'(port.rebuild.lose) & {NDEV{port.rebuild.declare}};
   assign channel_reinit   = NDEV'(port.rebuild.devices) & {NDEV{port.rebuild.reinit}};
   assign rb_ev_valid      = port.rebuild.event_valid;
   assign rb_ev_arg        = {port.rebuild.failed, 20'd0, port.rebuild.rebuilt};

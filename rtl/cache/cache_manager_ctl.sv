@@ -32,6 +32,8 @@ module cache_manager_ctl
   input  logic [STRIPE_BITS-1:0] rb_last,          // REBUILD_END
   input  logic [NDEV_MAX-1:0]    device_lost,
   input  logic [NDEV_MAX-1:0]    channel_ready,
+  input  logic [NDEV_MAX-1:0]    channel_given_up,
+  input  logic                   device_event,     // a DEVICE_LOST waits in the stripe engine
 
   // SDRAM PORT 3
   input  logic                   sd_req_ready,
@@ -179,6 +181,8 @@ module cache_manager_ctl
     logic [4:0]  read_total;
     logic [1:0]  sweep_links;
     logic [3:0]  lost_or_replaced;
+    logic [NDEV_MAX-1:0] given_up;
+    logic        rebuild_end;
     logic        resume;
 
     // Every temporary gets a value on every path, or synthesis keeps its old value through a loop.
@@ -204,6 +208,8 @@ module cache_manager_ctl
     read_total  = '0;
     sweep_links = '0;
     lost_or_replaced = '0;
+    given_up    = '0;
+    rebuild_end = 1'b0;
     resume      = 1'b0;
 
     next              = state_vote;
@@ -489,6 +495,7 @@ module cache_manager_ctl
     // before the sweep acts on them, because both arrive through two voters. The count of lost and
     // replaced devices is made from the registered lost devices, so CHECK waits two clocks for it.
     next.rebuild.clear           = '0;
+    next.rebuild.declare         = 1'b0;
     next.rebuild.request         = rb_request && rb_request_devices != '0;
     next.rebuild.request_devices = rb_request_devices;
     next.rebuild.request_last    = rb_last;
@@ -497,7 +504,12 @@ module cache_manager_ctl
       lost_or_replaced += 4'(state_vote.rebuild.devices[d] || state_vote.rebuild.lost[d]);
     next.rebuild.excess = lost_or_replaced > 4'd2;
     next.rebuild.lost   = device_lost;
-    next.rebuild.ready  = (state_vote.rebuild.devices & ~channel_ready) == '0;
+    next.rebuild.ready    = (state_vote.rebuild.devices & ~channel_ready) == '0;
+    next.rebuild.given_up = channel_given_up;
+    next.rebuild.events   = device_event;
+    given_up    = state_vote.rebuild.devices & state_vote.rebuild.given_up;
+    rebuild_end = state_vote.rebuild.progress == state_vote.rebuild.last ||
+                  (state_vote.rebuild.devices & ~state_vote.rebuild.lost) == '0;
 
     case (state_vote.rebuild.phase)
       RB_IDLE:
@@ -531,26 +543,40 @@ module cache_manager_ctl
 
       // The replaced devices are identified at 400 kHz before the first stripe, so REBUILD_DONE of an
       // empty rebuild also waits for them. The ready flag lags a clock, and the channels read not
-      // ready from their reset on.
+      // ready from their reset on. A channel that gave its device up reads ready too, and that
+      // device is declared lost before any stripe. The given-up flag leaves the synchronizer a clock
+      // before the channel's ready, so it is never behind the ready flag here.
       RB_INIT:
         if (!(&state_vote.rebuild.count)) begin
           next.rebuild.count = state_vote.rebuild.count + 7'd1;
         end else begin
           next.rebuild.reinit = 1'b0;
-          if (!state_vote.rebuild.reinit && state_vote.rebuild.ready) next.rebuild.phase = RB_NEXT;
+          if (!state_vote.rebuild.reinit && state_vote.rebuild.ready) begin
+            next.rebuild.lose    = given_up;
+            next.rebuild.declare = given_up != '0;
+            next.rebuild.phase   = (given_up != '0) ? RB_LOSE : RB_NEXT;
+          end
         end
 
-      // A replaced device lost again on a write is no longer rebuilt.
+      // NEXT must not decide before the stripe engine shows the declared devices lost.
+      RB_LOSE:
+        if ((state_vote.rebuild.lose & ~state_vote.rebuild.lost) == '0) begin
+          next.rebuild.lose  = '0;
+          next.rebuild.phase = RB_NEXT;
+        end
+
+      // A replaced device lost again is no longer rebuilt. REBUILD_DONE waits until the stripe engine
+      // has passed on every DEVICE_LOST, because the merge takes the engine's events first and so
+      // sends them ahead of it.
       RB_NEXT:
-        if (state_vote.rebuild.progress == state_vote.rebuild.last ||
-            (state_vote.rebuild.devices & ~state_vote.rebuild.lost) == '0) begin
+        if (rebuild_end && !state_vote.rebuild.events) begin
           next.rebuild.rebuilt     = state_vote.rebuild.devices & ~state_vote.rebuild.lost;
           next.rebuild.failed      = state_vote.rebuild.failed ||
                                      (state_vote.rebuild.devices & state_vote.rebuild.lost) != '0;
           next.rebuild.devices     = '0;
           next.rebuild.event_valid = 1'b1;
           next.rebuild.phase       = RB_END;
-        end else begin
+        end else if (!rebuild_end) begin
           next.rebuild.phase = RB_TARGET;
         end
 

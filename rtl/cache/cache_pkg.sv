@@ -178,12 +178,14 @@ package cache_pkg;
 
   // REBUILD SWEEP
   // CHECK tests a DEVICE_REPLACE request against the lost devices, INIT holds the channels of the
-  // replaced devices in reset, and each stripe then takes its lock (LOCK, or WAIT after a refusal),
-  // waits for the engine (ISSUE), runs (RUN) and releases (DONE). END holds REBUILD_DONE until taken.
+  // replaced devices in reset, LOSE waits until the devices whose channels gave them up show lost,
+  // and each stripe then takes its lock (LOCK, or WAIT after a refusal), waits for the engine
+  // (ISSUE), runs (RUN) and releases (DONE). END holds REBUILD_DONE until taken.
   localparam int NDEV_MAX = 11;
 
   typedef enum logic [3:0] {
-    RB_IDLE, RB_CHECK, RB_INIT, RB_NEXT, RB_TARGET, RB_LOCK, RB_WAIT, RB_ISSUE, RB_RUN, RB_DONE, RB_END
+    RB_IDLE, RB_CHECK, RB_INIT, RB_NEXT, RB_TARGET, RB_LOCK, RB_WAIT, RB_ISSUE, RB_RUN, RB_DONE, RB_END,
+    RB_LOSE
   } rebuild_phase_t;
 
   typedef struct packed {
@@ -199,6 +201,10 @@ package cache_pkg;
     logic                   excess;     // more than two devices lost or replaced, two clocks behind
     logic [NDEV_MAX-1:0]    lost;       // devices lost in the stripe engine, a clock behind
     logic                   ready;      // every replaced device's channel is ready, a clock behind
+    logic [NDEV_MAX-1:0]    given_up;   // channels that gave their devices up, a clock behind
+    logic [NDEV_MAX-1:0]    lose;       // replaced devices given up, declared lost in LOSE
+    logic                   declare;    // pulse: the stripe engine declares the lose devices lost
+    logic                   events;     // a DEVICE_LOST waits in the stripe engine, a clock behind
     logic                   reinit;     // channels of the replaced devices held in reset
     logic [NDEV_MAX-1:0]    clear;      // pulse: the stripe engine no longer counts them lost
     logic [LOCK_IW-1:0]     entry;

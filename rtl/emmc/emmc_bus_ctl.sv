@@ -580,11 +580,12 @@ module emmc_bus_ctl
     endcase
 
   assign status = '{
-    ready:   fast,
-    busy:    s.seq inside {SQ_COUNT, SQ_WRITE, SQ_STOP, SQ_READ, SQ_DONE, SQ_RELEASE},
-    ack:     s.seq == SQ_DONE,
-    toggles: s.toggles,
-    report:  '{status: done_status, ring_single: s.ring_single, ring_double: s.ring_double}
+    ready:    fast,
+    busy:     s.seq inside {SQ_COUNT, SQ_WRITE, SQ_STOP, SQ_READ, SQ_DONE, SQ_RELEASE},
+    ack:      s.seq == SQ_DONE,
+    given_up: s.absent,
+    toggles:  s.toggles,
+    report:   '{status: done_status, ring_single: s.ring_single, ring_double: s.ring_double}
   };
 
   always_ff @(posedge clk or negedge rst_n)

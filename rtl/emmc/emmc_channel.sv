@@ -33,6 +33,7 @@ module emmc_channel
   output logic        ch_done_valid,
   output logic [1:0]  ch_done_status,
   output logic        ch_ready,
+  output logic        ch_given_up,             // identification given up, with ch_ready high
 
   // EVENTS AND STATUS, CORE SIDE
   output logic        ch_event_crc_error,      // one-cycle pulses
@@ -60,16 +61,17 @@ module emmc_channel
   // CORE SIDE PORT
   emmc_desc_t       desc;
   emmc_bus_status_t bus;
-  logic             bus_ready, bus_busy, bus_ack, port_req, port_ready, sector_load;
+  logic             bus_ready, bus_busy, bus_ack, bus_given_up, port_req, port_ready, sector_load;
   emmc_toggles_t    bus_toggles;
   emmc_report_t     done_report;
   emmc_events_t     events;
 
   // Busy reads as set until the synchronizer has refilled after a core reset, so the port cannot
   // take a command while the emmc side is still finishing an earlier one.
-  sync_tmr #(.WIDTH(3 + $bits(emmc_toggles_t)), .RESET_VALUE({3'b010, {$bits(emmc_toggles_t){1'b0}}})) sync_status (
+  sync_tmr #(.WIDTH(4 + $bits(emmc_toggles_t)), .RESET_VALUE({4'b0100, {$bits(emmc_toggles_t){1'b0}}})) sync_status (
     .clk(clk_core), .rst_n(rst_core_n),
-    .d({bus.ready, bus.busy, bus.ack, bus.toggles}), .q({bus_ready, bus_busy, bus_ack, bus_toggles})
+    .d({bus.ready, bus.busy, bus.ack, bus.given_up, bus.toggles}),
+    .q({bus_ready, bus_busy, bus_ack, bus_given_up, bus_toggles})
   );
 
   emmc_port_tmr port_control (
@@ -93,6 +95,10 @@ module emmc_channel
   assign ring_scrub_single      = events.scrub_single;
   assign ring_scrub_double      = events.scrub_double;
   assign ring_scrub_pass        = events.scrub_pass;
+
+  // The given-up flag leaves straight from the synchronizer, a clock ahead of ch_ready, so a reader
+  // that sees ch_ready high after a channel reset also sees the flag.
+  assign ch_given_up = bus_given_up;
 
   // SECTOR REGISTER
   // The sector is a single register with the CRC7 of its bits formed on entry, so a flipped bit

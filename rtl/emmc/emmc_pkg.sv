@@ -235,6 +235,7 @@ package emmc_pkg;
     logic          ready;
     logic          busy;
     logic          ack;
+    logic          given_up;      // identification given up, ready stays high
     emmc_toggles_t toggles;
     emmc_report_t  report;
   } emmc_bus_status_t;

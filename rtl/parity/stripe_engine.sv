@@ -22,6 +22,7 @@ module stripe_engine #(
   input  logic [24:0]           rebuild_progress,
   input  logic [NDEV-1:0]       lost_clear,          // pulse: replaced devices are no longer lost
   input  logic [NDEV-1:0]       lost_kept,           // taken into device_lost in the first clock after reset
+  input  logic [NDEV-1:0]       lost_declare,        // pulse: replaced devices given up, declared lost
   output logic                  se_done_valid,
   output logic [1:0]            se_done_status,
   output logic [SECT-1:0]       se_done_lost,
@@ -67,6 +68,7 @@ module stripe_engine #(
   input  logic [3:0]            retry_limit,
   output logic [NDEV-1:0]       device_lost,
   output logic                  device_lost_valid,   // device_lost holds the kept devices again
+  output logic                  device_event,        // a DEVICE_LOST has not yet been taken by the event merge
   output logic                  ev_valid,            // held until ev_ready
   input  logic                  ev_ready,
   output logic [7:0]            ev_code,
@@ -637,6 +639,7 @@ module stripe_engine #(
     cin.stripe_below    = store.loader < 28'(rebuild_progress);
     cin.lost_clear      = lost_clear;
     cin.lost_kept       = lost_kept;
+    cin.lost_declare    = lost_declare;
   end
 
   // RINGS
@@ -702,6 +705,7 @@ module stripe_engine #(
   assign ch_cmd_sector      = {NDEV{store.command, 4'd0}};
   assign device_lost        = cout.dev_lost;
   assign device_lost_valid  = cout.lost_valid;
+  assign device_event       = cout.device_event || (report.event_valid && !report.event_sector);
   assign ev_valid           = report.event_valid;
   assign ev_code            = report.event_sector ? 8'd2 : 8'd3;
   assign ev_arg             = report.event_arg;

@@ -365,6 +365,13 @@ module stripe_engine_ctl #(
       end
     end
 
+    // DEVICES GIVEN UP IN A REBUILD
+    // The pulse comes while the rebuild counts the devices absent, so no command holds them and only
+    // the lost bit and the event are set. It is added after the event load above, which rewrites the
+    // pending set.
+    n.dev_lost      = n.dev_lost | in.lost_declare;
+    n.event_pending = n.event_pending | in.lost_declare;
+
     // LOST SECTOR SCAN
     // Bit 0 of the report register shows the sector at lost_index. The register and the LBA turn in
     // the clock after a step, so a step is taken at most every other clock. A lost sector is passed
@@ -1020,6 +1027,7 @@ module stripe_engine_ctl #(
     o.bitmap_chunk   = s.chunk;
     o.dev_lost       = s.dev_lost;
     o.lost_valid     = s.running;
+    o.device_event   = s.event_pending != '0 || (s.event_valid && !s.event_sector);
     o.ring_read      = s.ring0;
     o.source_valid   = s.ring_valid[1];
     o.feed_valid     = s.ring_valid[3];

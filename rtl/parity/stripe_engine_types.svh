@@ -200,6 +200,7 @@ typedef struct packed {
   logic                 stripe_below;  // the loader's stripe is below the rebuild progress
   logic [NDEV-1:0]      lost_clear;    // devices handed back by a rebuild start
   logic [NDEV-1:0]      lost_kept;     // lost devices kept through a core reset
+  logic [NDEV-1:0]      lost_declare;  // replaced devices whose channels gave them up
 } control_in_t;
 
 typedef struct packed {
@@ -220,6 +221,7 @@ typedef struct packed {
   logic                 event_valid;
   logic                 event_sector;
   logic [3:0]           event_device;
+  logic                 device_event;  // a DEVICE_LOST is pending or in the control's event slot
   logic                 lost_scan;
   logic                 lost_step;
   logic                 stat_stripe_retry;

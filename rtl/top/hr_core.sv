@@ -61,7 +61,8 @@ module hr_core #(
   // REBUILD
   logic              rebuild_request, rebuild_running, rebuild_event_valid, rebuild_event_ready;
   logic [24:0]       rebuild_end, rebuild_progress;
-  logic [NDEV-1:0]   rebuild_devices, lost_clear, channel_reinit, ch_ready;
+  logic [NDEV-1:0]   rebuild_devices, lost_clear, lost_declare, channel_reinit, ch_ready, ch_given_up;
+  logic              device_event;
   logic [31:0]       rebuild_event_arg;
 
   // LINKS TO CACHE MANAGER
@@ -205,8 +206,8 @@ module hr_core #(
     .se_done_dirty('0),
     .ev_valid(cache_ev_valid), .ev_ready(cache_ev_ready), .ev_code(cache_ev_code), .ev_arg(cache_ev_arg),
     .rb_request(rebuild_request), .rb_request_devices(device_replace), .rb_last(rebuild_end), .device_lost,
-    .channel_ready(ch_ready),
-    .rebuild_devices, .rebuild_progress, .rebuild_running, .lost_clear, .channel_reinit,
+    .channel_ready(ch_ready), .channel_given_up(ch_given_up), .device_event,
+    .rebuild_devices, .rebuild_progress, .rebuild_running, .lost_clear, .lost_declare, .channel_reinit,
     .rb_ev_valid(rebuild_event_valid), .rb_ev_ready(rebuild_event_ready), .rb_ev_arg(rebuild_event_arg),
     .age_limit_ms, .flush_enable,
     .count_hit, .count_miss, .count_eviction, .count_flush, .count_lock_wait,
@@ -236,7 +237,7 @@ module hr_core #(
     .clk_core, .rst_core_n,
     .se_cmd_valid, .se_cmd_ready, .se_cmd_op, .se_cmd_stripe, .se_cmd_slot, .se_cmd_dirty,
     .se_cmd_sector, .se_cmd_link, .se_done_valid, .se_done_status, .se_done_lost,
-    .rebuild_devices, .rebuild_progress, .lost_clear, .lost_kept,
+    .rebuild_devices, .rebuild_progress, .lost_clear, .lost_declare, .lost_kept,
     .sd_req_valid(sd_req_valid[2]), .sd_req_ready(sd_req_ready[2]), .sd_req_write(sd_req_write[2]),
     .sd_req_addr(sd_req_addr[2]), .sd_req_bursts(sd_req_bursts[2]), .sd_wr_pull(sd_wr_pull[2]),
     .sd_wr_data(sd_wr_data[2]), .sd_wr_done(sd_wr_done[2]),
@@ -245,7 +246,7 @@ module hr_core #(
     .ring_wr_en, .ring_wr_addr, .ring_wr_data, .ring_rd_en, .ring_rd_addr, .ring_rd_data,
     .ch_cmd_valid, .ch_cmd_ready, .ch_cmd_read, .ch_cmd_half, .ch_cmd_sector,
     .ch_done_valid, .ch_done_status, .ch_ready,
-    .retry_limit, .device_lost, .device_lost_valid,
+    .retry_limit, .device_lost, .device_lost_valid, .device_event,
     .ev_valid(stripe_ev_valid), .ev_ready(stripe_ev_ready), .ev_code(stripe_ev_code), .ev_arg(stripe_ev_arg),
     .stat_stripe_done, .stat_stripe_retry, .stat_mismatch, .stat_uncorrectable, .stat_corrected,
     .stat_write_retry,
@@ -298,6 +299,7 @@ module hr_core #(
       .ch_cmd_valid(ch_cmd_valid[ch]), .ch_cmd_ready(ch_cmd_ready[ch]), .ch_cmd_read(ch_cmd_read[ch]),
       .ch_cmd_half(ch_cmd_half[ch]), .ch_cmd_sector(ch_cmd_sector[ch]), .ch_retry_limit(retry_limit),
       .ch_done_valid(ch_done_valid[ch]), .ch_done_status(ch_done_status[ch]), .ch_ready(ch_ready[ch]),
+      .ch_given_up(ch_given_up[ch]),
       .ch_event_crc_error(ev_crc_error[ch]), .ch_event_timeout(ev_timeout[ch]), .ch_event_retry(ev_retry[ch]),
       .ch_event_chunk_written(ev_chunk_written[ch]), .ch_event_chunk_read(ev_chunk_read[ch]),
       .ch_ring_single(ch_ring_single[ch]), .ch_ring_double(ch_ring_double[ch]),

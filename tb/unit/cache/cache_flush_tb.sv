@@ -44,9 +44,10 @@ module cache_flush_tb;
   logic [1:0][31:0]  ev_arg;
 
   logic              rb_request = 1'b0;
-  logic [NDEV-1:0]   rb_request_devices = '0, device_lost = '0, channel_ready = '1;
+  logic [NDEV-1:0]   rb_request_devices = '0, device_lost = '0, channel_ready = '1, channel_given_up = '0;
+  logic              device_event = 1'b0;
   logic [24:0]       rb_last = '0;
-  logic [NDEV-1:0]   rebuild_devices, lost_clear, channel_reinit;
+  logic [NDEV-1:0]   rebuild_devices, lost_clear, lost_declare, channel_reinit;
   logic [24:0]       rebuild_progress;
   logic              rebuild_running, rb_ev_valid, rb_ev_ready = 1'b1;
   logic [31:0]       rb_ev_arg;

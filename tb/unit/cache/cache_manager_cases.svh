@@ -375,6 +375,64 @@
     wait_idle(2000);
   endtask
 
+  // Replaced devices whose channels give them up are declared lost once every replaced channel
+  // reads ready, before any stripe and whatever REBUILD_END is. REBUILD_DONE comes only after their
+  // DEVICE_LOST events have left the engine, with bit 31 and without their bits.
+  task automatic rebuild_given_up(input logic [NDEV-1:0] devices, input logic [NDEV-1:0] failing, input int last,
+                                  input int hold, input int stripes);
+    int          expected [$];
+    bit          overlap, same;
+    int          t;
+    logic [31:0] argument;
+    engine_ops.delete();
+    rebuild_done.delete();
+    device_lost_events.delete();
+    declare_pulses = 0;
+    declare_seen   = '0;
+    declare_hold   = hold;
+    give_up        = failing;
+    overlap        = 0;
+    t              = 0;
+    request_rebuild(devices, last);
+    while (rebuild_done.size() == 0 && t < 40000) begin
+      @(negedge clk);
+      if (rb_ev_valid && device_event) overlap = 1;
+      t++;
+    end
+    argument = 32'h8000_0000 | 32'(devices & ~failing);
+    check(rebuild_done.size() == 1 && rebuild_done[0] == argument, $sformatf("REBUILD_DONE %h, %h expected",
+          rebuild_done.size() ? rebuild_done[0] : 0, argument));
+    check(declare_pulses == 1 && declare_seen == failing, $sformatf(
+          "one lost_declare pulse naming the given-up devices: %0d pulses, %b", declare_pulses, declare_seen));
+    for (int d = 0; d < NDEV; d++)
+      if (failing[d]) expected.push_back(d);
+    same = device_lost_events.size() == expected.size();
+    foreach (expected[i])
+      if (same && device_lost_events[i] != expected[i]) same = 0;
+    check(same, $sformatf("DEVICE_LOST for %p, %p expected", device_lost_events, expected));
+    check(!overlap, "REBUILD_DONE raised only after every DEVICE_LOST left the engine");
+    check(engine_ops.size() == stripes, $sformatf("%0d stripes rebuilt, %0d expected", engine_ops.size(), stripes));
+    foreach (engine_ops[i])
+      check(engine_ops[i] == (longint'(3) << 32 | longint'(i)), $sformatf("command %0d is the REBUILD of stripe %0d", i, i));
+    repeat (3) @(posedge clk);
+    check(!rebuild_running && rebuild_devices == '0 && rebuild_progress == 25'(stripes),
+          $sformatf("rebuild ended at stripe %0d with no device", stripes));
+    check((device_lost & devices) == failing, "the given-up devices stay lost");
+    give_up = '0;
+    wait_idle(4000);
+  endtask
+
+  task automatic case_rebuild_given_up();
+    test_name = "rebuild_given_up";
+    wait_idle(200000);
+    device_lost = '0;
+    rebuild_given_up(NDEV'(1) << 4, NDEV'(1) << 4, 0, 200, 0);
+    rebuild_given_up((NDEV'(1) << 2) | (NDEV'(1) << 4), NDEV'(1) << 4, 6, 20, 6);
+    rebuild_given_up((NDEV'(1) << 2) | (NDEV'(1) << 4), (NDEV'(1) << 2) | (NDEV'(1) << 4), 6, 100, 0);
+    device_lost  = '0;
+    declare_hold = 20;
+  endtask
+
   // The rebuild never meets another holder of its stripe's lock, which the engine model checks on
   // every command. A flush of stripes 1 and 2 runs beside the rebuild, a write holds the stripe after
   // the one under rebuild through a long move, and a write comes to the stripe whose rebuild the
@@ -740,6 +798,7 @@
     case_rebuild_start_and_end();
     case_rebuild_sweep();
     case_rebuild_failures();
+    case_rebuild_given_up();
     case_rebuild_lock();
     case_rebuild_turns();
     case_rebuild_start_and_end();
@@ -761,6 +820,7 @@
     case_one_register_wrong();
     case_rebuild_sweep();
     case_rebuild_failures();
+    case_rebuild_given_up();
     case_rebuild_lock();
     case_rebuild_turns();
     case_rebuild_start_and_end();

@@ -46,20 +46,71 @@ module cache_manager_tb;
   logic              rb_request = 1'b0;
   logic [NDEV-1:0]   rb_request_devices = '0, device_lost = '0;
   logic [24:0]       rb_last = '0;
-  logic [NDEV-1:0]   rebuild_devices, lost_clear, channel_reinit;
-  logic [NDEV-1:0]   channel_ready = '1;
+  logic [NDEV-1:0]   rebuild_devices, lost_clear, lost_declare, channel_reinit;
+  logic [NDEV-1:0]   channel_ready = '1, channel_given_up = '0;
+  logic [NDEV-1:0]   give_up = '0;                     // channels that give their devices up after a reset
   int                identify_time = 300;              // clocks a reset channel takes to identify its device
 
-  // A channel reads not ready from its reset until its device is identified.
+  // A channel reads not ready from its reset until its device is identified or given up. The
+  // given-up flag rises a clock before ready, as it leaves the synchronizer ahead of the port.
   for (genvar d = 0; d < NDEV; d++) begin : channel
     initial forever begin
       @(posedge clk);
       if (channel_reinit[d]) begin
-        #1 channel_ready[d] = 1'b0;
+        #1;
+        channel_ready[d]    = 1'b0;
+        channel_given_up[d] = 1'b0;
         while (channel_reinit[d]) @(posedge clk);
         repeat (identify_time) @(posedge clk);
+        if (give_up[d]) begin
+          #1 channel_given_up[d] = 1'b1;
+          @(posedge clk);
+        end
         #1 channel_ready[d] = 1'b1;
       end
+    end
+  end
+
+  // STRIPE ENGINE LOST DEVICES
+  // A declared device reads lost from the clock after the pulse. Its DEVICE_LOST then waits
+  // declare_hold clocks in the engine, lowest device first, as behind a busy event merge, and
+  // device_event stays high until the last one is taken.
+  logic   device_event = 1'b0;
+  int     declare_hold = 20;
+  int     declare_pulses = 0;                          // clocks with lost_declare set
+  logic [NDEV-1:0] declare_seen = '0;                  // every device a pulse named
+  int     device_lost_events [$];                      // device numbers in the order the merge takes them
+  longint device_lost_taken = 0;                       // time the last one was taken
+  logic [NDEV-1:0] declared_waiting = '0;
+
+  always @(negedge clk)
+    if (rst_n && lost_declare != '0) begin
+      declare_pulses++;
+      declare_seen = declare_seen | lost_declare;
+    end
+
+  always @(negedge clk)
+    if (rst_n && lost_clear != '0) device_lost = device_lost & ~lost_clear;
+
+  initial forever begin
+    @(negedge clk);
+    if (rst_n && lost_declare != '0) begin
+      declared_waiting = declared_waiting | lost_declare;
+      @(posedge clk);
+      #1;
+      device_lost  = device_lost | declared_waiting;
+      device_event = 1'b1;
+      while (declared_waiting != '0) begin
+        repeat (declare_hold) @(posedge clk);
+        for (int d = 0; d < NDEV; d++)
+          if (declared_waiting[d]) begin
+            device_lost_events.push_back(d);
+            declared_waiting[d] = 1'b0;
+            break;
+          end
+        device_lost_taken = $time;
+      end
+      #1 device_event = 1'b0;
     end
   end
   logic [24:0]       rebuild_progress;

@@ -20,7 +20,7 @@ module emmc_channel_tb #(
   logic        ch_cmd_valid = 1'b0, ch_cmd_read = 1'b0, ch_cmd_half = 1'b0;
   logic [31:0] ch_cmd_sector = '0;
   logic [3:0]  ch_retry_limit = 4'd3;
-  logic        ch_cmd_ready, ch_done_valid, ch_ready;
+  logic        ch_cmd_ready, ch_done_valid, ch_ready, ch_given_up;
   logic [1:0]  ch_done_status;
   logic        ch_event_crc_error, ch_event_timeout, ch_event_retry;
   logic        ch_event_chunk_written, ch_event_chunk_read;
@@ -36,7 +36,7 @@ module emmc_channel_tb #(
     .ring_wr_en, .ring_wr_addr, .ring_wr_data, .ring_rd_en, .ring_rd_addr,
     .ring_rd_data,
     .ch_cmd_valid, .ch_cmd_ready, .ch_cmd_read, .ch_cmd_half, .ch_cmd_sector, .ch_retry_limit,
-    .ch_done_valid, .ch_done_status, .ch_ready,
+    .ch_done_valid, .ch_done_status, .ch_ready, .ch_given_up,
     .ch_event_crc_error, .ch_event_timeout, .ch_event_retry, .ch_event_chunk_written, .ch_event_chunk_read,
     .ch_ring_single, .ch_ring_double, .ring_scrub_single, .ring_scrub_double, .ring_scrub_pass,
     .emmc_clk_en, .emmc_rst_n, .emmc_cmd_out, .emmc_cmd_oe, .emmc_cmd_in,
@@ -403,9 +403,11 @@ module emmc_channel_tb #(
 
     // IDENTIFICATION GIVEN UP
     // CMD1 gets no answer, so every identification fails. After four attempts the device is held in
-    // reset with its clock stopped, ch_ready rises and a command ends at once with a timeout.
+    // reset with its clock stopped, ch_ready rises with ch_given_up, and a command ends at once with a
+    // timeout.
+    check(!ch_given_up, "ch_given_up low with an identified device");
     begin
-      int attempts, refused_before, timeouts_at_start;
+      int attempts, refused_before, timeouts_at_start, given_up_early;
       bit reset_last;
       time started;
       timeouts_at_start = timeout_events;
@@ -418,12 +420,16 @@ module emmc_channel_tb #(
       started    = $time;
       attempts   = 0;
       reset_last = 1'b0;
+      given_up_early = 0;
       while (!ch_ready && $time - started < 20ms) begin
         @(negedge clk_emmc);
         if (emmc_rst_n && !reset_last) attempts++;
         reset_last = emmc_rst_n;
+        if (ch_given_up) given_up_early++;
       end
       check(ch_ready, "ch_ready after the identification is given up");
+      check(ch_given_up && given_up_early <= 1,
+            $sformatf("ch_given_up high with ch_ready and at most a clock before it, not %0d", given_up_early));
       $display("identification given up %0.1f us after the reset", ($time - started) / 1000.0);
       check(attempts == 4, $sformatf("%0d identification attempts before giving up", attempts));
       check(timeout_events - timeouts_at_start == 4, $sformatf("%0d failed identifications counted as timeouts",
@@ -444,8 +450,9 @@ module emmc_channel_tb #(
       repeat (4) @(negedge clk_emmc);
       rst_emmc_n = 1'b1;
       repeat (10) @(negedge clk_core);
-      check(!ch_ready, "channel reset clears the given-up state");
+      check(!ch_ready && !ch_given_up, "channel reset clears the given-up state");
       wait (ch_ready);
+      check(!ch_given_up, "ch_given_up low once the device is identified again");
       fill_half(0, 7);
       chunk(1'b0, 0, 32'hA00, status);
       check(status == 2'd0 && device_mismatches(0, 32'hA00) == 0, "write after the device answers again");

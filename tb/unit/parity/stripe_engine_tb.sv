@@ -43,6 +43,8 @@ module stripe_engine_tb #(
   logic                  rd_valid, rd_last, rd_status, rd_link;
   logic [71:0]           rd_data;
   logic [NDEV-1:0]       rebuild_devices, lost_clear, lost_kept;
+  logic [NDEV-1:0]       lost_declare = '0;
+  logic                  device_event;
   logic [24:0]           rebuild_progress;
   logic                  device_lost_valid;
 
