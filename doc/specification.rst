@@ -489,8 +489,13 @@ The rebuild is a fourth client of the pipeline beside the two links and the flus
        then initialize their devices again while flushes and reads go on, since the replaced devices
        already count as lost, and the phase ends when every replaced device's channel reads ready, so
        an empty rebuild (REBUILD_END = 0) raises REBUILD_DONE only after the identification. A
-       channel that gave its device up also reads ready, and the first rebuild write to that device
-       declares it lost again (see eMMC channel).
+       channel that gave its device up also reads ready.
+   * - LOSE
+     - Pulses lost_declare for the replaced devices whose channels show given up. The stripe engine
+       takes the pulse as the end of their retries, so it sets their lost bits and queues a
+       DEVICE_LOST for each, lowest device first. The phase waits until the registered lost devices
+       include them, so that NEXT decides on them, and passes through in two clocks when no device
+       was given up.
    * - NEXT
      - Ends the rebuild at REBUILD_END, or when every replaced device has been lost again.
    * - TARGET, LOCK, WAIT
@@ -500,6 +505,9 @@ The rebuild is a fourth client of the pipeline beside the two links and the flus
      - The REBUILD command waits for the engine and runs.
    * - DONE
      - A pipeline job releases the lock and REBUILD_PROGRESS advances.
+   * - REPORT
+     - Waits until the stripe engine holds no DEVICE_LOST (device_event low), then raises
+       REBUILD_DONE.
    * - END
      - REBUILD_DONE waits for the event merge. The rebuild counts as running until it is taken.
 
@@ -509,6 +517,24 @@ and host writes go through the pipeline between rebuild jobs. REBUILD_DONE carri
 were not lost again, and bit 31 when a stripe came back with status 1 or 2 or a device was lost again.
 The event shares the fourth source of the event merge with CORE_RESET. A core reset clears the
 sequencer, so the two never wait together.
+
+The wait in REPORT orders the events. device_event is high while a DEVICE_LOST is pending in the
+stripe engine's control or held in its event register, and it falls in the clock after the merge
+takes the last one. From then on the merge holds that event, and it stages the engine's source ahead
+of the others, so a REBUILD_DONE raised after the fall always leaves after it. Without the wait, a
+DEVICE_LOST still held behind a busy merge could be overtaken by REBUILD_DONE, most easily with two
+given-up devices, whose events leave one after the other. The wait applies to a device lost again
+in a rebuild write as well.
+
+The given-up flag of each channel, the given-up replaced devices (rebuild.lose), their lost test and
+device_event are registered in the copies every clock, so the phase logic reads single bits. The
+flag leaves the channel a clock before ch_ready, which is a field of the port state, so the mask that
+the pulse carries was sampled from the synchronizer a clock after the ready flag that ended INIT.
+That clock covers a level synchronizer taking one bit a clock later than another, so a channel that
+has given up is never taken for an identified one. LOSE ignores its done flag in the pulse clock,
+because that flag was formed before the pulse. A device given up outside a
+rebuild, after power-up or an emmc reset, is not declared lost from the flag. It is found by its
+first read or write, which fails past RETRY_LIMIT at once, as described under eMMC channel.
 
 channel_reinit is a register field ANDed with the devices, which hold still while it is high, so it
 cannot glitch on its way to the asynchronous reset input of the channels' reset synchronizers.
@@ -891,7 +917,9 @@ Each failed identification counts as a channel timeout (counter 43). A given-up 
 reset with its pad clock stopped, and the channel reports ready and ends every command at once with
 status 2, without a bus transfer. The stripe engine counts these as failed attempts, so the device
 is declared lost by the usual rule after RETRY_LIMIT retries of a write. Only a reset of the channel
-tries the device again, that is an emmc reset or a DEVICE_REPLACE that names it. Each attempt is the
+tries the device again, that is an emmc reset or a DEVICE_REPLACE that names it. The given-up state
+crosses to the core in the status synchronizer with ready, busy and acknowledge, and leaves the
+channel as ch_given_up. Only the rebuild sequencer reads it, at the end of INIT. Each attempt is the
 reset pulse, 128 slow clocks of power-up, CMD0 and a CMD1 that waits out its response window, about
 0.8 ms, so a device that never answers CMD1 is given up 3.19 ms after the reset (3,195 us in the
 channel unit testbench). One that stays busy in CMD1 is given up after about 4 s.
@@ -1517,7 +1545,7 @@ Clock crossings
    * - Chunk sector and its CRC7
      - core, emmc
      - 39-bit register loaded with the descriptor and held for the whole command
-   * - Channel ready, busy, acknowledge
+   * - Channel ready, busy, acknowledge, given up
      - emmc, core
      - levels, synchronizer. The report is held stable while acknowledge is high
    * - eMMC CMD and DAT inputs

@@ -2308,9 +2308,10 @@ Outcome ring_corrected_count(const TestOptions& options)
 // REPLACED DEVICE THAT NEVER IDENTIFIES
 // A blank device that never answers CMD1 is fitted in place of device 4, which was not lost, and a rebuild of
 // two stripes is started while link B writes. The channel gives the device up after four failed
-// identifications, the stripe engine declares it lost on its first rebuild write, and the rebuild ends with
-// REBUILD_DONE bit 31 set and bit 4 clear. Device 4 must then read as lost, its sectors be solved, and
-// the failed identifications count as channel timeouts.
+// identifications, the device is declared lost again at the end of the initialization, and the rebuild ends
+// at once with REBUILD_DONE bit 31 set and bit 4 clear, after the DEVICE_LOST on each link. Device 4 must
+// then read as lost with REBUILD_PROGRESS at stripe 0, its sectors be solved, and the failed
+// identifications count as channel timeouts.
 Outcome rebuild_no_identify(const TestOptions& options)
 {
     constexpr uint16_t REG_TIMEOUTS = 0x0400 + 4 * 43;
@@ -2354,6 +2355,13 @@ Outcome rebuild_no_identify(const TestOptions& options)
         if (event_arguments(*host, hr::EVENT_DEVICE_LOST) != lost_expected)
             run.bench.checker.fail(run.bench.now, host->name(), "DEVICE_LOST events for devices "
                                    + list_text(event_arguments(*host, hr::EVENT_DEVICE_LOST)) + ", device 4 expected");
+        bool lost_seen = false;
+        for (const auto& event : host->events) {
+            if (event.arg0 == hr::EVENT_DEVICE_LOST)
+                lost_seen = true;
+            if (event.arg0 == EVENT_REBUILD_DONE && !lost_seen)
+                run.bench.checker.fail(run.bench.now, host->name(), "REBUILD_DONE ahead of the DEVICE_LOST of device 4");
+        }
         for (uint32_t argument : event_arguments(*host, EVENT_REBUILD_DONE))
             if (argument != REBUILD_INCOMPLETE)
                 run.bench.checker.fail(run.bench.now, host->name(),
@@ -2369,10 +2377,10 @@ Outcome rebuild_no_identify(const TestOptions& options)
         return run.outcome();
     std::printf("REBUILD_PROGRESS 0x%08x, DEVICE_REPLACE 0x%03x, DEVICE_LOST 0x%03x, timeouts %u to %u\n", progress,
                 replacing, lost, timeouts_before, timeouts);
-    if ((progress & REBUILD_RUNNING) || replacing != 0 || lost != (1u << DEVICE))
+    if (progress != 0 || replacing != 0 || lost != (1u << DEVICE))
         run.bench.checker.fail(run.bench.now, "rebuild",
                                strprintf("after REBUILD_DONE: REBUILD_PROGRESS 0x%08x, DEVICE_REPLACE 0x%03x, DEVICE_LOST "
-                                         "0x%03x; not running, 0 and 0x%03x expected", progress, replacing, lost,
+                                         "0x%03x; 0, 0 and 0x%03x expected", progress, replacing, lost,
                                          1u << DEVICE));
     if (timeouts - timeouts_before < 4)
         run.bench.checker.fail(run.bench.now, "counters",

@@ -181,8 +181,6 @@ module cache_manager_ctl
     logic [4:0]  read_total;
     logic [1:0]  sweep_links;
     logic [3:0]  lost_or_replaced;
-    logic [NDEV_MAX-1:0] given_up;
-    logic        rebuild_end;
     logic        resume;
 
     // Every temporary gets a value on every path, or synthesis keeps its old value through a loop.
@@ -208,8 +206,6 @@ module cache_manager_ctl
     read_total  = '0;
     sweep_links = '0;
     lost_or_replaced = '0;
-    given_up    = '0;
-    rebuild_end = 1'b0;
     resume      = 1'b0;
 
     next              = state_vote;
@@ -505,11 +501,15 @@ module cache_manager_ctl
     next.rebuild.excess = lost_or_replaced > 4'd2;
     next.rebuild.lost   = device_lost;
     next.rebuild.ready    = (state_vote.rebuild.devices & ~channel_ready) == '0;
-    next.rebuild.given_up = channel_given_up;
-    next.rebuild.events   = device_event;
-    given_up    = state_vote.rebuild.devices & state_vote.rebuild.given_up;
-    rebuild_end = state_vote.rebuild.progress == state_vote.rebuild.last ||
-                  (state_vote.rebuild.devices & ~state_vote.rebuild.lost) == '0;
+
+    // GIVEN-UP DEVICES
+    // The masks and flags are registered every clock, so the phase logic below reads single bits.
+    // The given-up flag leaves the synchronizer a clock before the channel's ready, and the declared
+    // mask is taken a clock after INIT saw ready, so a device given up is never missed.
+    next.rebuild.given_up  = channel_given_up;
+    next.rebuild.lose      = state_vote.rebuild.devices & state_vote.rebuild.given_up;
+    next.rebuild.lose_done = (state_vote.rebuild.lose & ~state_vote.rebuild.lost) == '0;
+    next.rebuild.events    = device_event;
 
     case (state_vote.rebuild.phase)
       RB_IDLE:
@@ -543,41 +543,42 @@ module cache_manager_ctl
 
       // The replaced devices are identified at 400 kHz before the first stripe, so REBUILD_DONE of an
       // empty rebuild also waits for them. The ready flag lags a clock, and the channels read not
-      // ready from their reset on. A channel that gave its device up reads ready too, and that
-      // device is declared lost before any stripe. The given-up flag leaves the synchronizer a clock
-      // before the channel's ready, so it is never behind the ready flag here.
+      // ready from their reset on. A channel that gave its device up reads ready too.
       RB_INIT:
         if (!(&state_vote.rebuild.count)) begin
           next.rebuild.count = state_vote.rebuild.count + 7'd1;
         end else begin
           next.rebuild.reinit = 1'b0;
           if (!state_vote.rebuild.reinit && state_vote.rebuild.ready) begin
-            next.rebuild.lose    = given_up;
-            next.rebuild.declare = given_up != '0;
-            next.rebuild.phase   = (given_up != '0) ? RB_LOSE : RB_NEXT;
+            next.rebuild.declare = 1'b1;
+            next.rebuild.phase   = RB_LOSE;
           end
         end
 
-      // NEXT must not decide before the stripe engine shows the declared devices lost.
+      // The given-up devices are declared lost with the pulse, and NEXT must not decide before the
+      // stripe engine shows them lost. The done flag is a clock old, so the pulse clock is skipped.
       RB_LOSE:
-        if ((state_vote.rebuild.lose & ~state_vote.rebuild.lost) == '0) begin
-          next.rebuild.lose  = '0;
-          next.rebuild.phase = RB_NEXT;
-        end
+        if (!state_vote.rebuild.declare && state_vote.rebuild.lose_done) next.rebuild.phase = RB_NEXT;
 
-      // A replaced device lost again is no longer rebuilt. REBUILD_DONE waits until the stripe engine
-      // has passed on every DEVICE_LOST, because the merge takes the engine's events first and so
-      // sends them ahead of it.
+      // A replaced device lost again is no longer rebuilt.
       RB_NEXT:
-        if (rebuild_end && !state_vote.rebuild.events) begin
+        if (state_vote.rebuild.progress == state_vote.rebuild.last ||
+            (state_vote.rebuild.devices & ~state_vote.rebuild.lost) == '0) begin
           next.rebuild.rebuilt     = state_vote.rebuild.devices & ~state_vote.rebuild.lost;
           next.rebuild.failed      = state_vote.rebuild.failed ||
                                      (state_vote.rebuild.devices & state_vote.rebuild.lost) != '0;
           next.rebuild.devices     = '0;
+          next.rebuild.phase       = RB_REPORT;
+        end else begin
+          next.rebuild.phase = RB_TARGET;
+        end
+
+      // REBUILD_DONE waits until the stripe engine has passed on every DEVICE_LOST, because the merge
+      // takes the engine's events first and so sends them ahead of it.
+      RB_REPORT:
+        if (!state_vote.rebuild.events) begin
           next.rebuild.event_valid = 1'b1;
           next.rebuild.phase       = RB_END;
-        end else if (!rebuild_end) begin
-          next.rebuild.phase = RB_TARGET;
         end
 
       // The rebuild counts as running until REBUILD_DONE is taken, so a DEVICE_REPLACE write is

@@ -180,12 +180,13 @@ package cache_pkg;
   // CHECK tests a DEVICE_REPLACE request against the lost devices, INIT holds the channels of the
   // replaced devices in reset, LOSE waits until the devices whose channels gave them up show lost,
   // and each stripe then takes its lock (LOCK, or WAIT after a refusal), waits for the engine
-  // (ISSUE), runs (RUN) and releases (DONE). END holds REBUILD_DONE until taken.
+  // (ISSUE), runs (RUN) and releases (DONE). REPORT waits for the stripe engine's DEVICE_LOST
+  // events to leave, and END holds REBUILD_DONE until taken.
   localparam int NDEV_MAX = 11;
 
   typedef enum logic [3:0] {
     RB_IDLE, RB_CHECK, RB_INIT, RB_NEXT, RB_TARGET, RB_LOCK, RB_WAIT, RB_ISSUE, RB_RUN, RB_DONE, RB_END,
-    RB_LOSE
+    RB_LOSE, RB_REPORT
   } rebuild_phase_t;
 
   typedef struct packed {
@@ -202,7 +203,8 @@ package cache_pkg;
     logic [NDEV_MAX-1:0]    lost;       // devices lost in the stripe engine, a clock behind
     logic                   ready;      // every replaced device's channel is ready, a clock behind
     logic [NDEV_MAX-1:0]    given_up;   // channels that gave their devices up, a clock behind
-    logic [NDEV_MAX-1:0]    lose;       // replaced devices given up, declared lost in LOSE
+    logic [NDEV_MAX-1:0]    lose;       // replaced devices given up, a clock behind given_up
+    logic                   lose_done;  // every lose device shows lost, a clock behind
     logic                   declare;    // pulse: the stripe engine declares the lose devices lost
     logic                   events;     // a DEVICE_LOST waits in the stripe engine, a clock behind
     logic                   reinit;     // channels of the replaced devices held in reset

@@ -227,7 +227,10 @@ module stripe_engine_ctl #(
     n.done        = in.ch_done_valid & s.dev_busy;
     n.done_fail   = in.ch_done_fail;
     n.read_failed = (in.ch_done_valid & s.dev_busy & s.dev_read & in.ch_done_fail) != '0;
-    n.out_of_retries = in.ch_done_valid & s.dev_busy & in.ch_done_fail & ~s.retry_left;
+
+    // A replaced device that its channel gave up is declared lost as if its retries had run out. The
+    // pulse comes while the rebuild counts the device absent in every stripe, so no context holds it.
+    n.out_of_retries = (in.ch_done_valid & s.dev_busy & in.ch_done_fail & ~s.retry_left) | in.lost_declare;
 
     // DEVICE COMPLETIONS
     // Failed reads and writes share the device's count, and any transfer that ends well clears it. A
@@ -364,13 +367,6 @@ module stripe_engine_ctl #(
         n.event_sector = 1'b1;
       end
     end
-
-    // DEVICES GIVEN UP IN A REBUILD
-    // The pulse comes while the rebuild counts the devices absent, so no command holds them and only
-    // the lost bit and the event are set. It is added after the event load above, which rewrites the
-    // pending set.
-    n.dev_lost      = n.dev_lost | in.lost_declare;
-    n.event_pending = n.event_pending | in.lost_declare;
 
     // LOST SECTOR SCAN
     // Bit 0 of the report register shows the sector at lost_index. The register and the LBA turn in

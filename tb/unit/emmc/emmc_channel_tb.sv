@@ -425,11 +425,11 @@ module emmc_channel_tb #(
         @(negedge clk_emmc);
         if (emmc_rst_n && !reset_last) attempts++;
         reset_last = emmc_rst_n;
-        if (ch_given_up) given_up_early++;
+        if (ch_given_up && !ch_ready) given_up_early++;
       end
       check(ch_ready, "ch_ready after the identification is given up");
       check(ch_given_up && given_up_early <= 1,
-            $sformatf("ch_given_up high with ch_ready and at most a clock before it, not %0d", given_up_early));
+            $sformatf("ch_given_up high with ch_ready, %0d samples ahead of it", given_up_early));
       $display("identification given up %0.1f us after the reset", ($time - started) / 1000.0);
       check(attempts == 4, $sformatf("%0d identification attempts before giving up", attempts));
       check(timeout_events - timeouts_at_start == 4, $sformatf("%0d failed identifications counted as timeouts",

@@ -973,6 +973,45 @@ module stripe_engine_tb #(
       repeat (3) @(negedge clk);
       check("device lost by reads handed back", device_lost == (NDEV'(1) << done_base));
 
+      // Two devices declared lost at once, as a rebuild does with replaced devices that their channels
+      // gave up. Each gets one DEVICE_LOST, the lower first, and device_event stays high until the
+      // merge has taken the second, with the merge held for a while.
+      begin
+        int              first, second, t;
+        bit              shown_while_held;
+        logic [NDEV-1:0] declared;
+        first  = (done_base == 1) ? 2 : 1;
+        second = (done_base == 6) ? 7 : 6;
+        declared = (NDEV'(1) << first) | (NDEV'(1) << second);
+        first_event = events.size();
+        events_held = 1'b1;
+        @(negedge clk);
+        lost_declare = declared;
+        @(negedge clk);
+        lost_declare = '0;
+        repeat (40) @(negedge clk);
+        shown_while_held = device_event;
+        events_held = 1'b0;
+        t = 0;
+        while (events.size() < first_event + 2 && t < 400) begin
+          @(negedge clk);
+          t++;
+        end
+        repeat (2) @(negedge clk);
+        check("declared devices lost", device_lost == ((NDEV'(1) << done_base) | declared));
+        check("declared devices: one DEVICE_LOST each, lower first", events.size() == first_event + 2 &&
+              event_codes[first_event] == 8'd3 && events[first_event] == 32'(first) &&
+              event_codes[first_event + 1] == 8'd3 && events[first_event + 1] == 32'(second));
+        check("device_event high while a DEVICE_LOST waits and low once both are taken",
+              shown_while_held && !device_event);
+        @(negedge clk);
+        lost_clear = declared;
+        @(negedge clk);
+        lost_clear = '0;
+        repeat (3) @(negedge clk);
+        check("declared devices handed back", device_lost == (NDEV'(1) << done_base));
+      end
+
       // Lost device: the sector is solved from P and the other data chunks, and Q is not read
       lost_stripe = 109;
       while (lost_stripe > 107 && sector_on(lost_stripe, 1'b1, 0) < 0) lost_stripe--;

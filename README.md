@@ -369,18 +369,24 @@ run, coverage) each name their own commit below.
 - The lost-device and rebuild cases were written from the interface document alone. A device is lost
   in most of them by rejecting every write until DEVICE_LOST comes and is then killed; device_silent
   and device_silent_read silence it instead, and rebuild_core_reset resets the core during a rebuild.
-  The rebuild cases run at NDATA = 9 only by hand, not in CI. A channel gives its device up after four failed identifications and
-  answers every command with a timeout, so the device is declared lost on its first read or write
-  (rebuild_no_identify). No case reads such a device's sector before that write, or has a device that
-  fails identification after power-up. A rebuild with REBUILD_END = 0 reports a given-up device as
-  rebuilt until a read or a flush declares it lost, because the channel's given-up flag does not
-  reach the core, and a device that stays busy in CMD1 is given up only after about 4 s. A flush of a stripe with three lost devices reports the dirty
+  The rebuild cases run at NDATA = 9 only by hand, not in CI. A channel gives its device up after
+  four failed identifications and answers every command with a timeout. A replaced device given up
+  in a rebuild is declared lost at the end of the rebuild's initialization, whatever REBUILD_END is
+  (rebuild_no_identify with REBUILD_END = 2, unit case `case_rebuild_given_up` with 0 and 6). No
+  top-level case runs it with REBUILD_END = 0 yet. A device given up after power-up or an emmc reset
+  is declared lost only by its first read or write, and no case has one. A device that stays busy
+  in CMD1 is given up only after about 4 s. A flush of a stripe with three lost devices reports the dirty
   sectors of its lost data chunks lost and writes the rest, which the stripe engine unit cases show
   on reference stripes; no top-level case loses a third device. A device lost while its stripe is
   already being flushed is not part of that choice. An attempt that then fails is planned again
   without the device, which the stripe engine unit case shows for a failed read, while no case loses
   a device by another stripe's write in the middle of a read-modify-write. The per-channel reset that the rebuild uses is now
   listed and bounded by `flow/crossings.py` as a reset crossing, but has not been routed.
+- The stripe engine's control drops a device's DEVICE_LOST if its retries run out, or a rebuild
+  declares it lost, in the same clock in which an earlier DEVICE_LOST is loaded into the event slot,
+  because the load rewrites the pending set from the old state. The device is still marked lost.
+  Two devices declared together by a rebuild are set in one clock and are not affected. No case
+  makes the two meet, and the line was left as it is to keep the stripe engine's logic depth.
 - Planted fault F06 in the stripe engine is marked equivalent. It lets the loader put a chunk into
   a ring half while the chunk's device may still be writing the previous stripe of that half, which
   the cache manager as built never lets happen (see above). A cache manager that keeps more commands
