@@ -132,7 +132,7 @@ run, coverage) each name their own commit below.
 | Reset of each clock domain alone in mid-traffic, with an access right after it | reset_core, reset_emmc, reset_tx, reset_rx_a, reset_rx_b and reset_board pass with the core still flushing; live_reset_core, live_reset_emmc, live_reset_tx, live_reset_rx_a, live_reset_rx_b and live_reset_board pass with both hosts writing and all ten devices in a chunk write when the reset is asserted, and with writes in flight on both links in the first clock after its release (`runs/tb-short.md`) |
 | Clock loss mid-frame on one link with the other link writing; restart of either end through SYNC | clock_loss and restart_sync pass; Murphi MSG-1 to MSG-4 |
 | Clock loss during a READ from flash drained within the specification's 15.6 us | read_clock_loss: rx reset 2.08 us after the clock stops (491 us before the change), the READ answered after SYNC, link B reading and writing meanwhile; link unit testbench, READ granted before the loss and at the cancel (`runs/reader-directory-emmc.md`) |
-| A replaced device that never completes identification ends its rebuild | rebuild_no_identify: given up after four attempts, DEVICE_LOST and REBUILD_DONE with bit 31 on both links 3.58 ms after DEVICE_REPLACE, its sectors solved afterwards; eMMC unit testbench, identification given up (`runs/reader-directory-emmc.md`) |
+| A replaced device that never completes identification ends its rebuild | rebuild_no_identify (REBUILD_END = 2) on `3fbe2fb`: given up after four attempts and declared lost at the end of the initialization, DEVICE_LOST ahead of REBUILD_DONE 0x80000000 on both links 3,197.9 us after DEVICE_REPLACE, REBUILD_PROGRESS 0 and DEVICE_LOST 0x010 after it, its sectors solved afterwards. Cache manager unit case `case_rebuild_given_up` (REBUILD_END 0 and 6, one and two devices given up), which fails on the RTL without the declaration; eMMC and stripe engine unit testbenches (`runs/given-up-rebuild.md`, `runs/reader-directory-emmc.md`) |
 | Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py` in `make test` on the RTL of `2931533`: PASS, 186 copies, 10,323 voted state bits; it fails on a planted half voter |
 | Held registers (three plain registers voted where read) each kept as three flip-flops, holding one value from the reset on, and voted | `make tmr-check` on `7ebe6e2`: PASS, 43 `held_reg` instances, 1,844 bits in 5,532 flip-flops, each bit one flip-flop in each of three `held_copy` modules with one input, one reset and one reset value, and a single flip masked; 11 named sites must be present. Its self-test fails on a register left out of a vote term, one read past the vote, copies flattened and merged by synthesis, one without a reset, one fed the complement, one with another reset value and a triplet written by hand (`runs/held-registers.md`) |
 | Datapath registers whose upset could reach flash or the registers with good check bits are voted | SDRAM request address and burst count, ring write enable and address, ring read address and lost-sector report in the stripe engine, captured request in the register block: stripe engine upset cases 1 to 6 and the register block's captured-request case pass; the stripe engine cases fail on the RTL before the vote and the register case with its voter removed (`runs/upset-sites.md`) |
@@ -386,7 +386,7 @@ run, coverage) each name their own commit below.
   declares it lost, in the same clock in which an earlier DEVICE_LOST is loaded into the event slot,
   because the load rewrites the pending set from the old state. The device is still marked lost.
   Two devices declared together by a rebuild are set in one clock and are not affected. No case
-  makes the two meet, and the line was left as it is to keep the stripe engine's logic depth.
+  makes the two meet, and the line has not been changed.
 - Planted fault F06 in the stripe engine is marked equivalent. It lets the loader put a chunk into
   a ring half while the chunk's device may still be writing the previous stripe of that half, which
   the cache manager as built never lets happen (see above). A cache manager that keeps more commands

@@ -47,6 +47,11 @@ cache_manager_tb NDATA=8: 1871 passed, 14 failed
 | cache manager / stripe engine / eMMC channels | 12,093 / 14,923 / 21,792 LUT4 | 12,163 / 14,956 / 21,907 LUT4 |
 | `make tmr-check` | PASS, 186 copies, 10,323 voted bits, 49 held triplets (2,002 bits) | PASS, 186 copies, 10,398 voted bits, 49 held triplets (2,002 bits) |
 | `make depth` | known miss, 28 endpoints over 8 (22 at 9) | known miss, 14 endpoints over 8 (12 at 9) |
+| `make tb JOBS=2` | not run here | 15 model tests and 45 of 45 cases pass, 69 minutes 13 seconds |
+| rebuild_no_identify (REBUILD_END = 2) | DEVICE_LOST and REBUILD_DONE 3.58 ms after DEVICE_REPLACE, on the first rebuild write | 3,197.9 us after DEVICE_REPLACE, at the end of INIT, REBUILD_PROGRESS 0x00000000 |
+| cache manager unit testbench | not run here | 9,567 passed, 0 failed |
+| stripe engine unit testbench, NDATA 8 and 9 | not run here | 246 passed each, with the new check of two declared devices |
+| eMMC channel unit testbench, sample delays 4 and 3 | not run here | 57 passed each |
 
 The 14 are the six link A command copy bits of the baseline, one stripe engine copy bit at 8.5 and
 seven endpoints of cache manager copy_a. These are the rebuild's first flag at 8.2 (over in copies b
@@ -54,3 +59,18 @@ and c at baseline) and six link and job phase bits at 9 on a path from the direc
 through the write decision. That path is unchanged RTL, and copies b and c map it in 8 levels, so it
 moved with ABC's mapping. The lock table scrub flag and the 15 stripe engine endpoints of the
 baseline are no longer over.
+
+The "before" figures of synthesis, the netlist check and depth come from `make synth tmr-check depth`
+on `8a41166` in a separate build folder. The "after" figures of synthesis, the netlist check, depth
+and the top-level suite are from `3fbe2fb`, and the unit results from the same RTL.
+
+rebuild_no_identify now also checks that each link gets its DEVICE_LOST before REBUILD_DONE and that
+REBUILD_PROGRESS reads 0 afterwards. Its device is replaced alone, so the rebuild ends at once after
+the declaration and no stripe is rebuilt. The stripe engine check declares two devices with the
+merge held for 40 clocks. It failed with 3 checks on a copy of the stripe engine that ignores the
+pulse.
+
+Not run: the top-level case with REBUILD_END = 0, which is written separately from the interface
+document; the planted-fault check, the upset campaign, coverage, the four-state run, place and route
+and synthesis at NDATA = 9; the cache manager unit cases at NDATA = 9. No case gives a device up
+after power-up or an emmc reset, or during a rebuild after INIT.
