@@ -500,7 +500,7 @@ module cache_manager_ctl
       lost_or_replaced += 4'(state_vote.rebuild.devices[d] || state_vote.rebuild.lost[d]);
     next.rebuild.excess = lost_or_replaced > 4'd2;
     next.rebuild.lost   = device_lost;
-    next.rebuild.ready    = (state_vote.rebuild.devices & ~channel_ready) == '0;
+    next.rebuild.ready  = (state_vote.rebuild.devices & ~channel_ready) == '0;
 
     // GIVEN-UP DEVICES
     // The masks and flags are registered every clock, so the phase logic below reads single bits.

@@ -230,6 +230,7 @@ module stripe_engine_ctl #(
 
     // A replaced device that its channel gave up is declared lost as if its retries had run out. The
     // pulse comes while the rebuild counts the device absent in every stripe, so no context holds it.
+    // A stripe in the loader that has it among its members only gains the replan of a lost member.
     n.out_of_retries = (in.ch_done_valid & s.dev_busy & in.ch_done_fail & ~s.retry_left) | in.lost_declare;
 
     // DEVICE COMPLETIONS
