@@ -50,6 +50,7 @@ cache_manager_tb NDATA=8: 1871 passed, 14 failed
 | `make tb JOBS=2` | not run here | 15 model tests and 45 of 45 cases pass, 69 minutes 13 seconds |
 | rebuild_no_identify (REBUILD_END = 2) | DEVICE_LOST and REBUILD_DONE 3.58 ms after DEVICE_REPLACE, on the first rebuild write | 3,197.9 us after DEVICE_REPLACE, at the end of INIT, REBUILD_PROGRESS 0x00000000 |
 | cache manager unit testbench | not run here | 9,567 passed, 0 failed |
+| two-flush unit testbench (`cache_flush_tb`) | not run here | 8 cases, 1,249 passed, 0 failed |
 | stripe engine unit testbench, NDATA 8 and 9 | not run here | 246 passed each, with the new check of two declared devices |
 | eMMC channel unit testbench, sample delays 4 and 3 | not run here | 57 passed each |
 
@@ -72,5 +73,8 @@ pulse.
 
 Not run: the top-level case with REBUILD_END = 0, which is written separately from the interface
 document; the planted-fault check, the upset campaign, coverage, the four-state run, place and route
-and synthesis at NDATA = 9; the cache manager unit cases at NDATA = 9. No case gives a device up
-after power-up or an emmc reset, or during a rebuild after INIT.
+and synthesis at NDATA = 9. The cache manager unit testbench at NDATA = 9, which CI does not run,
+did not build: g++ stopped with "lvalue required as left operand of assignment" in Verilator's code
+for a bit select of a 144-bit keep bitmap in `case_two_flushes`, which this work did not change. The
+baseline was not built at NDATA = 9 to compare. No case gives a device up after power-up or an emmc
+reset, or during a rebuild after INIT.
