@@ -32,6 +32,8 @@ module cache_manager_ctl
   input  logic [STRIPE_BITS-1:0] rb_last,          // REBUILD_END
   input  logic [NDEV_MAX-1:0]    device_lost,
   input  logic [NDEV_MAX-1:0]    channel_ready,
+  input  logic [NDEV_MAX-1:0]    channel_given_up,
+  input  logic                   device_event,     // a DEVICE_LOST waits in the stripe engine
 
   // SDRAM PORT 3
   input  logic                   sd_req_ready,
@@ -489,6 +491,7 @@ module cache_manager_ctl
     // before the sweep acts on them, because both arrive through two voters. The count of lost and
     // replaced devices is made from the registered lost devices, so CHECK waits two clocks for it.
     next.rebuild.clear           = '0;
+    next.rebuild.declare         = 1'b0;
     next.rebuild.request         = rb_request && rb_request_devices != '0;
     next.rebuild.request_devices = rb_request_devices;
     next.rebuild.request_last    = rb_last;
@@ -498,6 +501,15 @@ module cache_manager_ctl
     next.rebuild.excess = lost_or_replaced > 4'd2;
     next.rebuild.lost   = device_lost;
     next.rebuild.ready  = (state_vote.rebuild.devices & ~channel_ready) == '0;
+
+    // GIVEN-UP DEVICES
+    // The masks and flags are registered every clock, so the phase logic below reads single bits.
+    // The given-up flag leaves the synchronizer a clock before the channel's ready, and the declared
+    // mask is taken a clock after INIT saw ready, so a device given up is never missed.
+    next.rebuild.given_up  = channel_given_up;
+    next.rebuild.lose      = state_vote.rebuild.devices & state_vote.rebuild.given_up;
+    next.rebuild.lose_done = (state_vote.rebuild.lose & ~state_vote.rebuild.lost) == '0;
+    next.rebuild.events    = device_event;
 
     case (state_vote.rebuild.phase)
       RB_IDLE:
@@ -531,16 +543,24 @@ module cache_manager_ctl
 
       // The replaced devices are identified at 400 kHz before the first stripe, so REBUILD_DONE of an
       // empty rebuild also waits for them. The ready flag lags a clock, and the channels read not
-      // ready from their reset on.
+      // ready from their reset on. A channel that gave its device up reads ready too.
       RB_INIT:
         if (!(&state_vote.rebuild.count)) begin
           next.rebuild.count = state_vote.rebuild.count + 7'd1;
         end else begin
           next.rebuild.reinit = 1'b0;
-          if (!state_vote.rebuild.reinit && state_vote.rebuild.ready) next.rebuild.phase = RB_NEXT;
+          if (!state_vote.rebuild.reinit && state_vote.rebuild.ready) begin
+            next.rebuild.declare = 1'b1;
+            next.rebuild.phase   = RB_LOSE;
+          end
         end
 
-      // A replaced device lost again on a write is no longer rebuilt.
+      // The given-up devices are declared lost with the pulse, and NEXT must not decide before the
+      // stripe engine shows them lost. The done flag is a clock old, so the pulse clock is skipped.
+      RB_LOSE:
+        if (!state_vote.rebuild.declare && state_vote.rebuild.lose_done) next.rebuild.phase = RB_NEXT;
+
+      // A replaced device lost again is no longer rebuilt.
       RB_NEXT:
         if (state_vote.rebuild.progress == state_vote.rebuild.last ||
             (state_vote.rebuild.devices & ~state_vote.rebuild.lost) == '0) begin
@@ -548,10 +568,17 @@ module cache_manager_ctl
           next.rebuild.failed      = state_vote.rebuild.failed ||
                                      (state_vote.rebuild.devices & state_vote.rebuild.lost) != '0;
           next.rebuild.devices     = '0;
-          next.rebuild.event_valid = 1'b1;
-          next.rebuild.phase       = RB_END;
+          next.rebuild.phase       = RB_REPORT;
         end else begin
           next.rebuild.phase = RB_TARGET;
+        end
+
+      // REBUILD_DONE waits until the stripe engine has passed on every DEVICE_LOST, because the merge
+      // takes the engine's events first and so sends them ahead of it.
+      RB_REPORT:
+        if (!state_vote.rebuild.events) begin
+          next.rebuild.event_valid = 1'b1;
+          next.rebuild.phase       = RB_END;
         end
 
       // The rebuild counts as running until REBUILD_DONE is taken, so a DEVICE_REPLACE write is

@@ -232,7 +232,11 @@ module stripe_engine_ctl #(
     n.done        = in.ch_done_valid & s.dev_busy;
     n.done_fail   = in.ch_done_fail;
     n.read_failed = (in.ch_done_valid & s.dev_busy & s.dev_read & in.ch_done_fail) != '0;
-    n.out_of_retries = in.ch_done_valid & s.dev_busy & in.ch_done_fail & ~s.retry_left;
+
+    // A replaced device that its channel gave up is declared lost as if its retries had run out. The
+    // pulse comes while the rebuild counts the device absent in every stripe, so no context holds it.
+    // A stripe in the loader that has it among its members only gains the replan of a lost member.
+    n.out_of_retries = (in.ch_done_valid & s.dev_busy & in.ch_done_fail & ~s.retry_left) | in.lost_declare;
 
     // DEVICE COMPLETIONS
     // Failed reads and writes share the device's count, and any transfer that ends well clears it. A
@@ -1021,6 +1025,7 @@ module stripe_engine_ctl #(
     o.bitmap_chunk   = s.chunk;
     o.dev_lost       = s.dev_lost;
     o.lost_valid     = s.running;
+    o.device_event   = s.event_pending != '0 || (s.event_valid && !s.event_sector);
     o.ring_read      = s.ring0;
     o.source_valid   = s.ring_valid[1];
     o.feed_valid     = s.ring_valid[3];
