@@ -9,9 +9,10 @@ SPECIAL_ROWS = (10, 22, 34, 46, 58, 70, 82)
 # channels in the lower corners beside their pins. The lower half could not route with all ten
 # channels and the stripe engine in it, so channels 0 and 5 sit in the middle band under the cache
 # manager, and channels 1 and 6 in the top corners, with the register block beside the SDRAM box.
-# The link boxes are 17 columns wide, which leaves the cache manager's bands room for its two flush records,
-# and the stripe engine's strips are 15 columns wide, because at 82% full the static placer's strict
-# legalisation did not end on any seed of run 20.
+# The static placer's strict legalisation did not end on most seeds with a copy region over 80% full
+# (runs 20, 20w and 21), so no region is filled past about 72%. The link boxes are 17 columns wide, the
+# stripe engine's strips 15 columns, and the cache manager's bands 5 rows deep, for which channels 0 and
+# 5 moved down into the free columns above the stripe engine's box.
 # A box is split into three strips side by side ("v") or three bands stacked ("h"), whichever gives
 # the copies the wider border to vote across, unless that leaves a copy region too full.
 UNITS = {
@@ -19,14 +20,14 @@ UNITS = {
     "sdram":  (33, 2, 78, 21, "h"),
     "link_a": (2, 17, 18, 47, "v"),
     "link_b": (108, 17, 124, 47, "v"),
-    "cache":  (19, 23, 107, 38, "h"),
+    "cache":  (19, 23, 107, 40, "h"),
     "stripe": (38, 55, 86, 93, "v"),
-    "emmc0":  (24, 39, 62, 47, "v"),
+    "emmc0":  (37, 41, 62, 54, "v"),
     "emmc1":  (2, 2, 30, 15, "v"),
     "emmc2":  (2, 48, 36, 62, "h"),
     "emmc3":  (2, 63, 36, 77, "h"),
     "emmc4":  (2, 78, 36, 93, "h"),
-    "emmc5":  (64, 39, 102, 47, "v"),
+    "emmc5":  (63, 41, 87, 54, "v"),
     "emmc6":  (99, 2, 124, 16, "v"),
     "emmc7":  (88, 48, 124, 62, "h"),
     "emmc8":  (88, 63, 124, 77, "h"),
