@@ -10,17 +10,19 @@ SPECIAL_ROWS = (10, 22, 34, 46, 58, 70, 82)
 # channels and the stripe engine in it, so channels 0 and 5 sit in the middle band under the cache
 # manager, and channels 1 and 6 in the top corners, with the register block beside the SDRAM box.
 # The static placer's strict legalisation did not end on most seeds with a copy region over 80% full
-# (runs 20, 20w and 21), so no region is filled past about 72%. The link boxes are 17 columns wide, the
-# stripe engine's strips 15 columns, and the cache manager's bands 5 rows deep, for which channels 0 and
-# 5 moved down into the free columns above the stripe engine's box.
+# (runs 20, 20w, 21 and 22), so no region is filled past about 72%. The heap placer found no legal site
+# for a flip-flop of link B's copy c, the strip beside the link's pads, where the link's datapath of
+# other clocks crowds the slices (run 23), so the link boxes are back to 20 columns. The stripe engine's
+# strips are 15 columns wide and the cache manager's bands 5 rows deep, for which channels 0 and 5 moved
+# down into the free columns above the stripe engine's box.
 # A box is split into three strips side by side ("v") or three bands stacked ("h"), whichever gives
 # the copies the wider border to vote across, unless that leaves a copy region too full.
 UNITS = {
     "regs":   (79, 2, 98, 21, "v"),
     "sdram":  (33, 2, 78, 21, "h"),
-    "link_a": (2, 17, 18, 47, "v"),
-    "link_b": (108, 17, 124, 47, "v"),
-    "cache":  (19, 23, 107, 40, "h"),
+    "link_a": (2, 17, 21, 47, "v"),
+    "link_b": (105, 17, 124, 47, "v"),
+    "cache":  (22, 23, 104, 40, "h"),
     "stripe": (38, 55, 86, 93, "v"),
     "emmc0":  (37, 41, 62, 54, "v"),
     "emmc1":  (2, 2, 30, 15, "v"),

@@ -1,5 +1,7 @@
 # nextpnr pre-place script: each TMR copy goes to its own strip of its unit's box, the datapath of the
 # units listed in the floorplan to the whole box, and each eMMC capture register beside its pad.
+import os
+
 exec(open("flow/floorplan.py").read())
 
 # A strip filled past this fraction leaves the placer no room to spread the copy, so the run stops here
@@ -92,10 +94,13 @@ if not copies:
     raise RuntimeError("regions: no TMR copy cells found in the netlist")
 
 # CAPTURE REGISTERS
+# The heap placer binds every cell with a BEL attribute itself and fails on one already bound, while the
+# static placer only keeps cells that are bound, so the binding depends on the placer.
 captures = capture_sites(ctx)
 for name, site in captures.items():
     ctx.cells[name].setAttr("BEL", site)
-    ctx.bindBel(site, ctx.cells[name], STRENGTH_USER)
+    if os.environ.get("PNR_PLACER", "static") != "heap":
+        ctx.bindBel(site, ctx.cells[name], STRENGTH_USER)
 print(f"regions: {len(captures)} eMMC capture registers fixed beside their pads in "
       f"{len({site.rsplit('/', 1)[0] for site in captures.values()})} tiles")
 if not captures:

@@ -29,7 +29,7 @@ for seed in $seeds; do
   [ "$heatmap" = 1 ] && heat=(--router2-heatmap "$out/seed$seed/heat")
   (
     status=0
-    CROSSINGS_OUT="$out/seed$seed/crossings.txt" CAPTURE_OUT="$out/seed$seed/capture.txt" \
+    PNR_PLACER="$placer" CROSSINGS_OUT="$out/seed$seed/crossings.txt" CAPTURE_OUT="$out/seed$seed/capture.txt" \
     PATHS_OUT="$out/seed$seed/placed_paths.txt" \
     PLACEMENT_OUT="$out/seed$seed/placement.tsv" \
     timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/hr_top.lpf --json "$json" \
