@@ -1118,23 +1118,23 @@ device until they were turned into bands (``runs/pnr-whole.md``, runs 6 and 9).
      - Y8-13
      - Y15-19
    * - link_a
-     - 2, 17, 18, 47
+     - 2, 17, 21, 47
      - strips
-     - X2-6
-     - X8-12
-     - X14-18
+     - X2-7
+     - X9-14
+     - X16-21
    * - link_b
-     - 108, 17, 124, 47
+     - 105, 17, 124, 47
      - strips
-     - X108-112
-     - X114-118
-     - X120-124
+     - X105-110
+     - X112-117
+     - X119-124
    * - cache
-     - 19, 23, 107, 38
+     - 22, 23, 104, 40
      - bands
-     - Y23-26
-     - Y28-31
-     - Y33-37
+     - Y23-27
+     - Y29-33
+     - Y36-40
    * - stripe
      - 38, 55, 86, 93
      - strips
@@ -1142,11 +1142,11 @@ device until they were turned into bands (``runs/pnr-whole.md``, runs 6 and 9).
      - X54-68
      - X70-84
    * - emmc0, emmc5
-     - 24, 39, 62, 47 and 64, 39, 102, 47
+     - 37, 41, 62, 54 and 63, 41, 87, 54
      - strips
-     - first 12 columns
-     - middle 12
-     - last 12
+     - first 8 or 7 columns
+     - middle
+     - last
    * - emmc1, emmc6
      - 2, 2, 30, 15 and 99, 2, 124, 16
      - strips
@@ -1163,11 +1163,13 @@ device until they were turned into bands (``runs/pnr-whole.md``, runs 6 and 9).
 The rebuild filled the stripe engine's strips of the earlier, narrower box to 86% (run 17), so the
 box was widened to 13 columns a strip and moved down to row 55. At 82 to 83% full the static placer's
 strict legalisation did not end in 30 minutes on any of four seeds (run 20), so the box now has 15
-columns a strip (71 to 72%), taken from the lower eMMC channels' boxes, which are at 43 to 47%. On the netlist of the merged main
-(73,229 LUT4) the fullest copy regions are the cache manager's band c at 80% and the link copies at
-77%. The staging rings of each
+columns a strip (71 to 72%), taken from the lower eMMC channels' boxes, which are at 43 to 47%. The
+cache manager's bands are 5 logic rows deep (69 to 70% on the netlist of ``2931533``), for which
+channels 0 and 5 moved down into the columns between channels 2 and 7 above the stripe engine's box
+(61 to 72%), and the link boxes are 20 columns wide again (57 to 59%), because the strip at the pads
+also takes the link's datapath of the rx and tx clocks (runs 21 to 24). The staging rings of each
 channel are held to one EBR row (22, 46, 70 or 82, the only EBR rows of the device) in or next to the
-channel's box: rows 46 under channels 0 and 5 and 22 above channels 1 and 6, in those channels' own
+channel's box: row 46 inside the boxes of channels 0 and 5 and 22 above channels 1 and 6, in those channels' own
 columns, row 70 for channels 2, 3, 7 and 8 and row 82 for channels 4 and 9. The unit is found from the
 ``hr_core`` instance name (``u_link_a``, ``u_sdram``, ``u_emmc[n]`` and so on), so the instance names
 in ``hr_core`` are part of the flow.
