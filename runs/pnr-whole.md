@@ -1083,3 +1083,46 @@ that led to widening the box. Run 20w, started beside run 20 on the same netlist
 15-column strips (71 to 72%) by narrowing the lower eMMC boxes to columns 2 to 36 and 88 to 124 (43 to
 47%). Its seed 1 left strict legalisation after 7 minutes (HPWL 702,623), while run 20 was still in it,
 so run 20 was stopped and run 20w's floorplan committed.
+
+## Runs 21 to 24: strict legalisation and the link strips
+
+All four runs placed the netlist of `2931533` (the RTL of `356886a`, 67,933 LUT4), four seeds side by
+side with `THREADS=1` and a limit of 10,800 s per seed, on a machine shared with simulation jobs
+(load 13 to 30 on 15 cores).
+
+| Run | Floorplan | Placer | Fullest regions | Strict legalisation |
+|---|---|---|---|---|
+| 21 | committed (`8a41166`) | static | cache bands 80 to 82% | seed 1 left it after about 8 minutes; seeds 2 to 4 still in it after 13 minutes, stopped |
+| 22 | cache bands 5 rows, channels 0 and 5 above the stripe engine | static | stripe strips, link B copy c and channel 5 at 72% | all four still in it after 20 minutes, stopped |
+| 23 | as run 22 | heap | as run 22 | seed 1 failed, seeds 2 to 4 stopped |
+| 24 | as run 22, link boxes 20 columns, cache box 22 to 104 | static | 72% | seeds 2 and 4 left it after 14 and 12 minutes; seeds 1 and 3 still in it after 38 minutes, stopped |
+
+Run 22 showed that the fill of the copy regions is not the whole cause: with no region over 72%
+no seed left strict legalisation. The static placer's legaliser places a cluster (a LUT with its
+flip-flop, or a carry chain) only on free sites or on single cells it may rip up, and retries without
+a limit, so a cluster with no legal site in its region holds the run for good. The heap placer's
+legaliser has a limit, and run 23 ended with the cell it could not place:
+
+```
+ERROR: Unable to find legal placement for cell 'core.u_link_b.cmd.sync_toggles.copy_c.q_TRELLIS_FF_Q_4'
+of type 'TRELLIS_FF' after 259732080 attempts
+```
+
+Link B's copy c strip lies at the right edge beside the link's pads, where the placer also puts the
+link's datapath in the rx and tx clocks. Flip-flops of one slice share their clock, reset and enable,
+so a strip whose slices each hold a flip-flop of another clock has no site for a core-clock
+flip-flop, however many LUTs are free. Run 24 widened the link boxes back to 20 columns, and two
+seeds of four then left strict legalisation, where run 22 had none. Two still stayed in it, so the
+link strips are not the only such region. The next step is to find the others in the same way (the
+heap placer names the cell) and to keep the datapath of other clocks out of the copy strips.
+
+The heap placer binds every cell with a BEL attribute itself and failed at once on the eMMC capture
+registers that `flow/regions.py` had already bound, so the pre-place script now binds them only for the
+static placer (`PNR_PLACER`, set by `scripts/pnr_seeds.sh`).
+
+Run 21 seed 1 placed with a wire length of 568,334 and a placer estimate of 62.57 MHz on clk_core
+(clk_tx 100.36 MHz). Its longest placed paths run from the cache manager's copy c through the
+voter of `rebuild_progress` into a 28-bit carry compare with the loader's stripe in the stripe
+engine (`stripe_below`) and on into the stripe engine's copies, 22.2 to 24.1 ns over the 59 worst
+endpoints. router1 still had 194,673 of 278,632 arcs to route after 4,970 s, about a fifth of the
+pace of run 16, and was stopped.
