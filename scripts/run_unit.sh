@@ -26,7 +26,8 @@ declare -A tests=(
   [regs]="tb/unit/regs/run.sh $out/regs"
 )
 
-limit=${UNIT_LIMIT_S:-1200}
+# The cache manager testbench took over 16 minutes to build on a machine shared with other simulations.
+limit=${UNIT_LIMIT_S:-2400}
 
 mkdir -p "$out/secded"
 declare -A pids

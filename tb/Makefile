@@ -3,7 +3,9 @@ BUILD   ?= $(REPO)/build/tb
 NDATA   ?= 8
 JOBS    ?= $(shell nproc)
 SEED    ?= 1
-SHORT_TIMEOUT ?= 900
+# A hang guard per case. The slowest case, reset_board, took 786 s alone on a machine shared with other
+# simulations, so the guard leaves it room.
+SHORT_TIMEOUT ?= 1800
 FULL_TIMEOUT  ?= 14400
 TRACE   ?= 0
 COVERAGE ?= 0
