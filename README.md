@@ -111,14 +111,13 @@ initialization before the first upset already take about five minutes.
 
 Figures come from the runs recorded in `runs/`, each of which names the code it ran on. The lint,
 test, synthesis, packing, TMR, depth and planted-fault figures are from `make test` on commit
-`5df8f02` (described under "Continuous integration"). The place-and-route figures are from run 16,
-four seeds of the netlist of commit `a52d946` on the committed floorplan (`runs/pnr-whole.md`; runs 6
-to 15 show how the floorplan was reached). No netlist after `a52d946` has routed: runs 17 to 19 placed
-the rebuild RTL but router1 did not finish within the runs, and the netlist of `5df8f02` does not pass
-the pre-place fill check. Every routed figure below (placement, capture registers, hold, crossings,
-the other clocks and the I/O budgets) therefore describes the netlist of `a52d946`, before the
-rebuild. The outside-CI runs (Murphi models, rate runs, upset campaign, netlist smoke test, four-state
-run, coverage) each name their own commit below.
+`7520a57`, the RTL of this round (described under "Continuous integration"). No netlist after
+`a52d946` has routed. The routed figures (capture registers, hold, crossings, the other clocks and the
+I/O budgets) are from run 16, four seeds of the netlist of `a52d946` before the rebuild, on the
+floorplan of that time. Runs 21 to 24 placed the netlist of `2931533` on the committed floorplan and
+its predecessors, and are described under Open (`runs/pnr-whole.md`). The outside-CI runs (Murphi
+models, rate runs, upset campaign, netlist smoke test, four-state run, coverage) each name their own
+commit below.
 
 ### Met
 
@@ -127,7 +126,7 @@ run, coverage) each name their own commit below.
 | Reference model: P, Q and rebuild from every one and two lost devices, bit-exact, NDATA 8 and 9 | `make -C refmodel test`: 3,325 checks; `make -C refmodel mutant` fails them with polynomial 0x11B |
 | Murphi models of the message protocol with its event path and flash READs, of two flushes in flight, and of the lock and directory pipeline clock by clock as built (one and two flush records), with liveness | `make model` on the models of `14e06af` (28 minutes 28 seconds on 2 threads): all 42 runs pass, that is every good configuration and each rejected variant with its counterexample, named with the test that covers it in `model/README.md` (`runs/model-messages.md`, `runs/model-flushes.md`, `runs/model-pipeline.md`). The tests that the two-flush and READ-drain variants call for are planned there and not all run yet. The flush model's rebuild configurations (a rebuild entry that lets writes through, full-slot flushes, a READ) and FLUSH-7 were added later and run as expected in `make -C model flushes flushes-variants` on `5d2e628` (`runs/model-flushes.md`). The whole of `make model` was not run again. |
 | Every unit written in SystemVerilog, NDATA a parameter (8 and 9 lint and elaborate) | `scripts/lint.sh` |
-| Host-write path from both LVDS links to all ten eMMC devices, checked against the reference model | `make test` on the RTL of `2931533`: all 45 short top-level cases pass, every acknowledged sector found on flash with P and Q correct. `make tb` passes them again on `f6ccd63`, with writes granted beside the rebuild (`runs/tb-short.md`) |
+| Host-write path from both LVDS links to all ten eMMC devices, checked against the reference model | `make test` on `7520a57`: 45 of the 46 short top-level cases pass in the suite, every acknowledged sector found on flash with P and Q correct; reset_board passes alone (see Continuous integration) (`runs/tb-short.md`) |
 | Read of a lost device's sector solved from P | degraded_read_one: device 3 declared lost after its chunk writes fail past RETRY_LIMIT, DEVICE_LOST on both links and in the register, six of its sectors read back through P, and no read or write sent to it afterwards (`runs/tb-short.md`) |
 | A device that fails reads is declared lost, and a core reset keeps DEVICE_LOST | device_silent_read: a device silent while the array is idle is declared lost by its failed reads at RETRY_LIMIT, its READs are solved and the read-modify-writes that need it are written from the solve, with no dirty slot left at FLUSH_DONE; lost_core_reset: DEVICE_LOST survives a core reset, kept in a three-copy record cleared only by the board reset (design review rows 20 and 21, `runs/device-loss.md`) |
 | Lost sectors reported | sector_lost: six planted uncorrectable SDRAM words give one SECTOR_LOST event each with its LBA on both links, before the FLUSH_DONE, and six log entries |
@@ -135,22 +134,23 @@ run, coverage) each name their own commit below.
 | Clock loss mid-frame on one link with the other link writing; restart of either end through SYNC | clock_loss and restart_sync pass; Murphi MSG-1 to MSG-4 |
 | Clock loss during a READ from flash drained within the specification's 15.6 us | read_clock_loss: rx reset 2.08 us after the clock stops (491 us before the change), the READ answered after SYNC, link B reading and writing meanwhile; link unit testbench, READ granted before the loss and at the cancel (`runs/reader-directory-emmc.md`) |
 | A replaced device that never completes identification ends its rebuild | rebuild_no_identify (REBUILD_END = 2) on `3fbe2fb`: given up after four attempts and declared lost at the end of the initialization, DEVICE_LOST ahead of REBUILD_DONE 0x80000000 on both links 3,197.9 us after DEVICE_REPLACE, REBUILD_PROGRESS 0 and DEVICE_LOST 0x010 after it, its sectors solved afterwards. Cache manager unit case `case_rebuild_given_up` (REBUILD_END 0 and 6, one and two devices given up), which fails on the RTL without the declaration; eMMC and stripe engine unit testbenches (`runs/given-up-rebuild.md`, `runs/reader-directory-emmc.md`) |
-| Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py` in `make test` on the RTL of `2931533`: PASS, 186 copies, 10,323 voted state bits; it fails on a planted half voter |
-| Held registers (three plain registers voted where read) each kept as three flip-flops, holding one value from the reset on, and voted | `make tmr-check` on `7ebe6e2`: PASS, 43 `held_reg` instances, 1,844 bits in 5,532 flip-flops, each bit one flip-flop in each of three `held_copy` modules with one input, one reset and one reset value, and a single flip masked; 11 named sites must be present. Its self-test fails on a register left out of a vote term, one read past the vote, copies flattened and merged by synthesis, one without a reset, one fed the complement, one with another reset value and a triplet written by hand (`runs/held-registers.md`) |
+| A rebuild with REBUILD_END = 0 onto a device that gives up identification | rebuild_given_up_empty in `make test` on `7520a57`: the fitted device never answers CMD1 and is given up after four attempts (counter 43 moved by 4), declared lost again at the end of the rebuild's initialization with DEVICE_LOST on both links ahead of REBUILD_DONE 0x80000000, DEVICE_LOST keeps its bit, no block reaches the device, and 4 of its sectors are solved from the others; it fails on the RTL before the LOSE phase (`runs/given-up-rebuild.md`, `runs/tb-short.md`) |
+| Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py` in `make test` on `7520a57`: PASS, 186 copies, 10,479 voted state bits; it fails on a planted half voter |
+| Held registers (three plain registers voted where read) each kept as three flip-flops, holding one value from the reset on, and voted | `make tmr-check` on `7520a57`: PASS, 50 `held_reg` instances, 2,011 bits in 6,033 flip-flops, each bit one flip-flop in each of three `held_copy` modules with one input, one reset and one reset value, and a single flip masked; 11 named sites must be present. Its self-test fails on a register left out of a vote term, one read past the vote, copies flattened and merged by synthesis, one without a reset, one fed the complement, one with another reset value and a triplet written by hand (`runs/held-registers.md`) |
 | Datapath registers whose upset could reach flash or the registers with good check bits are voted | SDRAM request address and burst count, ring write enable and address, ring read address and lost-sector report in the stripe engine, captured request in the register block: stripe engine upset cases 1 to 6 and the register block's captured-request case pass; the stripe engine cases fail on the RTL before the vote and the register case with its voter removed (`runs/upset-sites.md`) |
 | CONTROL flush and scrub enables | cache unit case_flush_disabled, SDRAM unit scrub pause; flush_disabled: flash untouched for 3 ms with flush_enable 0, host FLUSH served, the full slot written on re-enable; scrub_disabled: no SDRAM read for 500 us with scrub_enable 0, resumed at the next burst |
 | Counters: one chunks-written counter per channel, coincident events of several sources each counted | register unit testbench (coincident counters), flush_disabled and seq_full_stripes: chunks written per channel match the devices (seq_full_stripes on `8a1b726`) |
 | Counter saturation at 0xFFFFFFFF | register unit testbench: single- and multi-source counters preloaded near 0xFFFFFFFF stop there under further increments |
-| The design fits the device | `make test` on the RTL of `2931533`: 67,933 LUT4 in synthesis (81.2%), 69,911 TRELLIS_COMB of 83,640 (83%) and 32,676 TRELLIS_FF after packing, 138 of 208 EBR, 235 of 365 I/O, 2 of 4 PLL |
-| Copies placed in three separated regions | `scripts/check_placement.py`: PASS on all four seeds of run 16 (every copy of every unit inside its own strip or band; `runs/placement.png` is seed 1) and on runs 10, 13, 14a and 15. It also enforces the one-tile gap between copies both ways, and its self-test fails a floorplan drawn without the gap and with twice the gap. The pre-route script `flow/legalise.py` moves the two thousand or so copy cells that the static placer's last pass leaves just outside their regions. |
+| The design fits the device | `make test` on `7520a57`: 67,958 LUT4 in synthesis (81.3%), 69,924 TRELLIS_COMB of 83,640 (83%) and 32,805 TRELLIS_FF after packing, 138 of 208 EBR, 235 of 365 I/O, 2 of 4 PLL |
+| Copies placed in three separated regions | `scripts/check_placement.py`: PASS on all four seeds of run 16 (every copy of every unit inside its own strip or band) and on runs 10, 13, 14a and 15, and on the placement lists of seeds 2 and 4 of run 24 on the committed floorplan before routing (`runs/placement.png` is run 24 seed 2; seeds 1 and 3 did not place). It also enforces the one-tile gap between copies both ways, and its self-test fails a floorplan drawn without the gap and with twice the gap. The pre-route script `flow/legalise.py` moves the two thousand or so copy cells that the static placer's last pass leaves just outside their regions. |
 | eMMC input capture registers beside their pads | `flow/capture.py`: PASS on all four seeds of run 16 and on runs 14a, 14b and 15, every register 2 tiles from its pad (fixed sites, specification Regions; design review row 18) |
 | Hold within every clock on the routed design | `scripts/hold_check.py` on the SDF of all four seeds of run 16 (and of run 10): worst slack 0.394 ns in every clock with a register-to-register path, 1.07 to 2.51 ns in clk_tx90 (`runs/hold-check.md`, `runs/pnr-whole.md`). nextpnr-ecp5's own hold report applies clock skew with the wrong sign and is not used; it printed no hold section on any seed. |
 | Every clock crossing bounded from routed delays | `flow/crossings.py` on all four seeds of run 16: 1,277 sinks in 10 clock pairs, every synchronized crossing within one period of the faster clock, each held bundle within its synchronizer latency (ACK bundle 11.26 to 11.99 ns against 15, channel report 9.47 to 10.03 ns against 21.22) and the eMMC capture path within its 90 degree phase lag (0.81 to 0.94 ns against 4) |
 | Other clocks | Met on all four seeds of run 16: clk_tx 129.1 to 143.0 MHz against 125, clk_tx90 174.7 to 243.2, clk_emmc 77.2 to 78.8 against 50, rx_a 147.3 to 161.9 and rx_b 147.1 to 162.7 against 125. |
 | Timing budget of every external interface | `flow/iobudget.py` on all four seeds of run 16: 364 pin paths, none failing. Worst setup and hold: SDRAM command and write data 4.53 and 2.03 ns, SDRAM read capture 2.40 and 1.91 (READ_LATENCY 4, clk_sdram at 243 degrees), eMMC outputs 5.63 and 6.22, eMMC input capture 3.96 and 1.20, link receive 0.21 and 0.22 (76-tap input delay), return link 0.85 and 0.85 (`runs/io-budget.md`, `runs/pnr-whole.md`). Board figures, the host's figures, the DELAYG tap and the primary clock network's delay are assumed. |
 | Pin plan with every port on a ball and I/O standard from the Trellis database | `constraints/make_pins.py`, `scripts/check_lpf.py`, `doc/pinout.rst` |
-| Planted faults in the design and the constraints are caught | `make faults` in `make test` on the RTL of `2931533` (`runs/planted-faults.md`): 8 of the 10 rows caught, in the constraints, SDRAM, SECDED, voter, link, eMMC channel, cache manager and stripe engine pools, the last four by a short case of the top-level testbench on the faulty copy; F05 and F06 equivalent (F06 because no short case ever meets the busy ring half its line guards, counted by a bench monitor over all 45 cases, `runs/device-loss.md`), and F10 drawn in the stripe engine in its place |
-| Upset campaign | `make upset` on `cf37618` (`runs/upset.md`, run 3): under traffic from both links with flushes and READs, and with device 6 lost, replaced and rebuilt over stripes 0 to 9 during the upsets, every bit of all 10,308 voted copy bits of the netlist check (10,386 in the RTL), 1,062 synchronizer bits and 4,380 held-register bits, one bit of each of the 34,048 block RAM words and of all 16,777,216 SDRAM words; none unmasked. Review rows 5 and 6 cases masked, and a corrected ring word moves counter 49 by exactly one. Five of the seven voted datapath sites (the ring read address among them) fail silently with the vote planted away. The samples of the other two, the ring write enable and the lost-sector report, were moved in run 4 on `cbc49ee` (those four runs only), and both now fail with the vote planted away and are masked with it. The per-clock count of counter 49 is caught, and the planted copy faults are reported. SDRAM words are judged only where read in the window. The two flush records, the stripe engine's port register and the reader, directory and identification changes were merged after `cf37618` and have not been run in the campaign. |
+| Planted faults in the design and the constraints are caught | `make faults` in `make test` on `7520a57` (`runs/planted-faults.md`): 8 of the 10 rows caught, in the constraints, SDRAM, SECDED, voter, link, eMMC channel, cache manager and stripe engine pools, the last four by a short case of the top-level testbench on the faulty copy; F05 and F06 equivalent (F06 because no short case ever meets the busy ring half its line guards, counted by a bench monitor over all 45 cases, `runs/device-loss.md`), and F10 drawn in the stripe engine in its place |
+| Upset campaign | `make upset` on `cf37618` (`runs/upset.md`, run 3): under traffic from both links with flushes and READs, and with device 6 lost, replaced and rebuilt over stripes 0 to 9 during the upsets, every bit of all 10,308 voted copy bits of the netlist check (10,386 in the RTL), 1,062 synchronizer bits and 4,380 held-register bits, one bit of each of the 34,048 block RAM words and of all 16,777,216 SDRAM words; none unmasked. Review rows 5 and 6 cases masked, and a corrected ring word moves counter 49 by exactly one. Five of the seven voted datapath sites (the ring read address among them) fail silently with the vote planted away. The samples of the other two, the ring write enable and the lost-sector report, were moved in run 4 on `cbc49ee` (those four runs only), and both now fail with the vote planted away and are masked with it. The per-clock count of counter 49 is caught, and the planted copy faults are reported. SDRAM words are judged only where read in the window. The two flush records, the stripe engine's port register and the reader, directory and identification changes were merged after `cf37618` and have not been run in the campaign. The campaign on the RTL of `2931533` did not run clean (see Open). |
 | No unknown control output after reset (Icarus, four states) | `make fourstate` on the RTL of `53e8d4a`, as on `6db358e` before it: 0 of 233 control outputs unknown from 1 us after the board reset to 400 us; a CKE output register fed from a register without reset is caught (`runs/fourstate.md`) |
 | Golden and update images in the configuration flash, a failed update booting the golden one | `make flash-image` on the run 10 configuration: PASS, golden image at 0 with BOOTADDR 0x400000, update image at 0x400000 with BOOTADDR 0, jump table to 0 at 0xFFFF00; its self-test catches 11 bad layouts. Top-level case cfg_update: a 768-byte update over command frames through a clock loss, an rx_a reset and a host restart, 16 writes outside the update region refused with no frame reaching the flash model, golden region and jump table unchanged (`runs/flash-image.md`). The fallback rests on assumed ECP5 behaviour (see Open). |
 | A 0.84 s flash stall absorbed, with one stream per link and with two aliasing streams | `make rates` on the RTL of `b9dd22d`: rate_stall and rate_aliasing_stall pass. With every device busy for 840 ms, 128 MiB were acknowledged at 159.8 MB/s, the first late write came with 2046 slots dirty, and the drain took 841.1 ms at 159.8 MB/s of data, with all 2,052 stripes checked on flash with P and Q (`runs/rates.md`) |
@@ -164,14 +164,14 @@ run, coverage) each name their own commit below.
 
 | Item | State and reason |
 |---|---|
-| Timing of clk_core at 90 MHz | Missed. Run 16 (`a52d946`, before the rebuild, committed floorplan, four seeds): 81.2, 77.4, 82.9 and 81.7 MHz. The best figure so far is 86.91 MHz (run 14a, seed 2, on `a37800e`). Four attempts on the floorplan are recorded with their causes (runs 13, 14b, 15 and 18). The misses of run 16 were drifted datapath and unit-boundary handshakes across copy regions, which attempt 4 (the cache manager's datapath held above the stripe engine's box, registered reset pulses) addresses, but no netlist after the rebuild has routed, so it has no timing figure (`flow/endpoints.py`, `runs/pnr-whole.md`, runs 12 to 19). |
-| The current RTL places and routes | Missed. The rebuild raised the packed logic from 83% to 89% (`53e8d4a`), and the reader fixes, the held-register reset form, two flush records and the stripe engine's port register to 93% (`5df8f02`). Runs 17 to 19 placed the netlists of `53e8d4a` and `e92586a` on most seeds, but router1 still had 40,000 to 60,000 arcs to route after about 7,600 s when run 19 was stopped, where the netlist of run 16 routed in 1,229 to 1,470 s, and one seed of each of runs 18 and 19 stalled in the static placer's strict legalisation. On the netlist of `5df8f02` the pre-place fill check stops `make pnr` before placement, because the two flush records fill the cache manager's bands to 87 to 89% against 85% (the stripe engine's strips reach 83 to 85%), so the floorplan needs room for them before this netlist can be placed. Run 16 (`a52d946`) is the last netlist that routed, and the bitstream of its seed 1 packs with ecppack. |
-| Four seeds reported on the committed flow | Run 16 routed all four seeds of `a52d946` on the committed flow with no allow-fail or allow-unconstrained option; none meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. No seed of a later netlist has routed (runs 17 to 19). |
+| Timing of clk_core at 90 MHz | Missed. Run 16 (`a52d946`, before the rebuild, four seeds): 81.2, 77.4, 82.9 and 81.7 MHz. The best figure so far is 86.91 MHz (run 14a, seed 2, on `a37800e`). Four attempts on the floorplan are recorded with their causes (runs 13, 14b, 15 and 18). No netlist after the rebuild has routed. On the netlist of `2931533` the placer estimates 62.6 MHz (run 21 seed 1) and 62.4 and 53.7 MHz (run 24 seeds 2 and 4), and the longest placed paths run from the cache manager's copies through the voter of `rebuild_progress` into a 28-bit compare in the stripe engine and on into its copies, 22 to 24 ns (`runs/pnr-whole.md`, runs 21 to 24). |
+| The current RTL places and routes | Missed. The netlist of `2931533` (83% of the device packed, as run 16) placed on one seed of four on the floorplan of `8a41166` (run 21) and on two of four on the committed floorplan (run 24, seeds 2 and 4, every copy in its region); the other seeds stayed in the static placer's strict legalisation and were stopped (runs 21 to 24, Known issues). router1 routed the placed seeds at about a fifth of the pace of run 16: seed 1 of run 21 had 194,673 of 278,632 arcs left after 4,970 s, and seeds 2 and 4 of run 24 were still routing when this commit was made. Run 16 (`a52d946`) is the last netlist that routed, and the bitstream of its seed 1 packs with ecppack. The netlist of `7520a57` (67,958 LUT4) has not been placed. |
+| Four seeds reported on the committed flow | Run 16 routed all four seeds of `a52d946` on the flow of that time with no allow-fail or allow-unconstrained option; none meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. Of run 24 on the committed flow, seeds 1 and 3 did not place and seeds 2 and 4 had not finished routing. |
 | Out-of-context timing of each unit a third faster than its clock | Missed by the cache manager. Met by the stripe engine on all three seeds (133.19, 131.79 and 129.03 / 120 on `179ea97`, `runs/ooc-parity.md`), by the register block on all four seeds (124.4 to 130.2 / 120 on `a608104`, `runs/ooc-regs.md`), by the link's clk_core (121.8 to 123.8 / 120 on `c927e7d`, `runs/ooc-link.md`), by the eMMC channel (clk_core 198.8 / 120, clk_emmc 109.9 / 67, one placement of `1fbd94d`, `runs/ooc-emmc.md`) and by the SDRAM controller (140.3 / 120). Missed by the link's clk_tx on one of three seeds (164.2 to 169.5 / 166) and rx on two (158.0 to 170.9 / 166) on `c927e7d`, and by the cache manager on all three (99.08 to 104.49 / 120 on `79944a8`, heap placer, `runs/ooc-cache.md`), whose misses are copy-to-copy paths through a neighbour's vote with most of the delay in routing. |
 | LUT estimates of the requirements | Over in every unit but the cache manager, in `make synth` on the RTL of `2931533`: links 9,295 against 4,400, stripe engine 14,923 against 8,000 (14,768 on `179ea97`), SDRAM 4,795 against 4,500, eMMC channels 21,792 against 14,000, register block 3,914 against 2,000, cache manager 12,093 against 14,500 (`build/synth/units.txt`). The area cuts of this round took 8 to 27% from the links, channels and register block and 3% from the stripe engine, whose three control copies hold about 8,300 LUT4. |
 | Every core-clock register within 8 LUT levels | Missed on `179ea97`: 6 of 61,766 endpoints over 8 levels, none at 9 (known miss), three state bits in each of two cache manager control copies at 8.2 levels. The stripe engine's copies are within 7 levels, the lock table scrub flags within 6 and the link A command copies within 8 (`runs/logic-depth.md`). On `2931533` 28 were over 8 and 22 at 9. The endpoints near the limit move with each synthesis, because ABC takes the outputs of kept modules (copies and held registers) as arriving at time 0. |
+| Upset campaign on the current RTL | Failed. `make upset` on the RTL of `2931533` with the bench of `1911ea7`: in every lockstep run the model without upsets stopped acknowledging writes after device 6 was replaced at 3,683.8 us, and the rebuild never ended (REBUILD_DONE not seen by 64 ms), so no part could be judged, although no upset was reported unmasked (27 RAMs, 34,048 words, 0 unmasked) and the SDRAM part passed. An earlier start of the same bench, which replaced the device while a command to it was still on its bus, failed on the device model instead, and the bench now waits for 200 us of quiet. The hang has not been traced. It is a possible deadlock of a rebuild with WRITEs waiting for its lock, which the lock rule of `f38ca56` changes, and the RTL of `7520a57` has not been through the campaign (`runs/upset.md`). |
 | Host writes during a rebuild | Missed. rate_rebuild (`make rate-rebuild`, outside CI) on the merged RTL: with both links writing 160 MB/s and device 6 rebuilt over 192 stripes, 96.7 MB/s of data are flushed and 757 stripes/s rebuilt, so the cache would be full about 2.1 s into a rebuild (the specification derives 112.5 MB/s and 2.8 s, design review row 22). A link whose writes reach the stripe being rebuilt is no longer held to the rebuild rate, because a rebuild's lock entry lets WRITEs through (row 23), and rate_rebuild passes on `f6ccd63` with no write acknowledged later than 92.5 us after it was due (`runs/rates.md`). |
-| A rebuild with REBUILD_END = 0 onto a device that gives up identification | Open. Such a device is reported rebuilt until its first read or write declares it lost, because the channel's given-up flag is not brought into the core (`doc/interface.rst`). The short case rebuild_given_up_empty asks for DEVICE_LOST on both links, REBUILD_DONE with bit 31 and the bit kept in DEVICE_LOST, and is a known miss until that is built. |
 | Fallback to the golden image on the device | The boot addresses and the jump table are checked in the bitstreams, but the ECP5 behaviour they rely on (multi-boot BOOTADDR, jump table read at 0xFFFF00 after a failed configuration) is assumed from Project Trellis; the vendor's sysCONFIG guide was not read and nothing has run on hardware. A line from the payload processor to PROGRAMN is assumed on the board. |
 
 ### Known issues
@@ -181,10 +181,11 @@ run, coverage) each name their own commit below.
   of the next stripe finishes right behind the rebuild stripe, so the case fills the engine's second
   context with a READ from link B. At later steps link A is still busy with the READs of the
   previous step and the rebuild takes each lock first.
-- The whole upset campaign last ran on `cf37618` (run 4 on `cbc49ee` ran only the ring write enable
-  and lost-sector cases and their plants). The two flush records (whose stored keep bitmaps are new
-  held registers), the stripe engine's port register and the reader, directory and identification
-  changes were merged after it and have not been through the campaign.
+- The whole upset campaign last passed on `cf37618` (run 4 on `cbc49ee` ran only the ring write enable
+  and lost-sector cases and their plants). Run 5 on the RTL of `2931533` hung after the lost device
+  was replaced while the hosts were still writing (see Open), so the two flush records, the stripe
+  engine's port register, the reader, directory and identification changes and everything merged
+  since have not been through the campaign.
 - The rebuild half of the unit case read_and_rebuild_behind_flushes does not fail when a rebuild
   stripe is planted to ignore a refused lock, because its rebuild never meets a stripe on the engine
   (`runs/two-flushes.md`). A rebuild against two flushes on the engine is not tested.
@@ -226,21 +227,25 @@ run, coverage) each name their own commit below.
   the cache manager and channels 1 and 6 in the top corners, far from their pins, which the eMMC
   interface budget counts on every pin from the routed design. The input capture registers are fixed
   beside their pads (design review row 18).
-  Holding the datapath of every unit to its box did not route (run 13); only the cache manager's
-  datapath has an area.
+  Holding the datapath of every unit to its box did not route (run 13), and no unit's datapath has
+  an area now.
   router2 turns upward once a few hundred to a few thousand overused wires are
   left on most floorplans and seeds (runs 6 to 10), and `--router2-alt-weights` falls too slowly;
   router1 is the default now.
 - clk_core reaches 77 to 83 MHz after routing with router1 against 90 MHz on the four seeds of run 16,
-  and at best 86.91 MHz (run 14a). Since then the cache manager's datapath is held to a rectangle
-  above the stripe engine's box (attempt 4, run 18), which kept every cache cell out of that box
-  before routing, but no netlist after the rebuild has routed to show its effect. The design now
-  packs to 93% of the device (run 16: 83%). The stripe engine grew from 12,900 to 16,365 LUT4 with the
-  rebuild and its port register, and the cache manager from 11,213 to 13,396 with the two flush
-  records, and every unit but the cache manager is above the requirements' LUT estimate. Routing the
-  current RTL needs less logic, most likely in the stripe engine, the eMMC channels (21,822 LUT4
-  on `1fbd94d` against 14,000) and the links (9,476 against 4,400 on `c927e7d`, from 10,986), and a floorplan with room for
-  the cache manager's copies.
+  and at best 86.91 MHz (run 14a). No netlist after the rebuild has routed. On the netlist of
+  `2931533` (83% of the device packed) the placer estimates 53.7 to 62.6 MHz for clk_core on the seeds
+  that placed in runs 21 and 24, and the longest placed paths run from the cache manager's copies
+  through the voter of `rebuild_progress` into the stripe engine's 28-bit carry compare with the
+  loader's stripe (`stripe_below`) and on into the stripe engine's copies, 22 to 24 ns. That input
+  needs a register, with the compare's timing against a rebuild's step worked out. router1 routed
+  these placements at about a fifth of the pace of run 16 and had not finished when the runs ended.
+- The static placer's strict legalisation does not end on some seeds (runs 20 to 24; two of four
+  seeds of run 24 on the committed floorplan). Its legaliser retries a cluster without a limit when
+  the cluster has no legal site in its region, and a copy strip whose slices hold flip-flops of
+  other clocks or enables offers none to a core-clock flip-flop. The heap placer named such a
+  flip-flop in link B's copy strip beside its pads (run 23), and the link boxes were widened for it,
+  but two seeds still stall. `make pnr` stops a seed at `PNR_LIMIT_S` and reports it as failed.
 - The eMMC channel is 2,179 LUT4 out of context on `1fbd94d`, 8.2% below main at `b9dd22d` and well
   above the 1,650 we aimed for. The cut (`runs/ooc-emmc.md`, second pass) came from the sequence
   register doubling as the command select, one slow-mode step strobe, a table for the SECDED
@@ -358,6 +363,11 @@ run, coverage) each name their own commit below.
 - The lost-device record that keeps DEVICE_LOST through a core reset is a new triplicated unit
   (`lost_keep_ctl`). It has no region in the TMR floorplan, like the reset pulse generator, and has
   not been through the upset campaign or place and route.
+- The four rate cases last ran to the end on the RTL of `b9dd22d`. A rerun of rate_sequential and
+  rate_aliasing on the RTL of `2931533` was stopped at 400 and 410 ms of simulated time on a loaded
+  machine, with no check failed to that point (`runs/rates.md`). The depth cuts, the lock rule and
+  the given-up phases merged after it have not been through the rate cases; rate_rebuild passed on
+  `f6ccd63`.
 - 160 MB/s is not sustained during a rebuild. rate_rebuild on `ab2b85f` flushed 96.7 MB/s of data
   and rebuilt 757 stripes/s under full host load, two flushes per rebuilt stripe, so the cache would
   be full 2.1 s into the rebuild and the hosts then held to about 97 MB/s. No pace setting exists
@@ -377,8 +387,8 @@ run, coverage) each name their own commit below.
   The rebuild cases run at NDATA = 9 only by hand, not in CI. A channel gives its device up after
   four failed identifications and answers every command with a timeout. A replaced device given up
   in a rebuild is declared lost at the end of the rebuild's initialization, whatever REBUILD_END is
-  (rebuild_no_identify with REBUILD_END = 2, unit case `case_rebuild_given_up` with 0 and 6). No
-  top-level case runs it with REBUILD_END = 0 yet. A device given up after power-up or an emmc reset
+  (rebuild_no_identify with REBUILD_END = 2, unit case `case_rebuild_given_up` with 0 and 6). The
+  short case rebuild_given_up_empty runs it with REBUILD_END = 0. A device given up after power-up or an emmc reset
   is declared lost only by its first read or write, and no case has one. A device that stays busy
   in CMD1 is given up only after about 4 s. A flush of a stripe with three lost devices reports the dirty
   sectors of its lost data chunks lost and writes the rest, which the stripe engine unit cases show

@@ -42,6 +42,22 @@ The sweep monitor (`tb/sweep_monitor.sv`) is bound into every `ram_scrub_tmr` an
 completed sweep through DPI. The SDRAM scrub pace is taken from the scrub bursts counted at the
 controller's read port over the whole case.
 
+## Partial rerun on the RTL of commit 2931533
+
+rate_sequential and rate_aliasing were started again on the RTL of `2931533` (the cache manager's
+read registers and the area cuts), two jobs side by side on a machine shared with place and route,
+the upset campaign and other simulations. At about 54 ms of simulated time per 1,000 s they would
+have overrun the 14,400 s wall limit, so both were stopped after about 7,400 s. Up to that point
+neither had failed a check:
+
+| Case | Simulated | Acknowledged | Flushed data | Late writes | SDRAM | Stripes checked |
+|---|---|---|---|---|---|---|
+| rate_sequential | 400 ms | 64.00 MB, 159.8 MB/s | 160.2 MB/s | 0 | 340.3 MB/s | 970, 0 failures |
+| rate_aliasing | 410 ms | 65.60 MB, 160.2 MB/s | 160.2 MB/s | 0 | 345.8 MB/s | 994, 0 failures |
+
+Every on-chip RAM completed a sweep within 0.229 ms in both. A stopped case is not a pass, so the
+rate figures of the README stay those of `b9dd22d`, and the stall cases were not rerun.
+
 ## All four cases for the whole time, RTL of commit b9dd22d
 
 `make rates` with the default wall-clock limit of 14,400 s, four cases side by side on a machine

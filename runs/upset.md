@@ -65,6 +65,59 @@ after its retries, and each link must receive exactly one SECTOR_LOST for each o
 | request_single | the register block's captured request reads from one register | the captured-request case |
 | count_every_clock | counter 49 counts every clock in which a channel's corrected-ring flag is set, as before `a52d946` | the counter 49 case |
 
+## Run 5: the RTL of 2931533, stopped by a hang after the replacement
+
+`make upset UPSET_JOBS=4` was started twice on the RTL of `2931533` (the netlist check's sites from
+that synthesis) and gave no judged result either time.
+
+The first start (bench of `356886a`) failed every lockstep run on the device model. The bench
+replaced device 6 in the clock in which both DEVICE_LOST events had arrived, while the channel still
+had a command to the lost device on its bus, and the fitted device saw that command at 50 MHz:
+
+```
+3479.690us emmc 6: command start bit on a replaced device before its clock ran at the identification rate
+3479.710us emmc 6: clock period 20.000 ns in identification mode, 2500.000 ns at least
+... 99144 failures in all
+```
+
+The same runs also reported the four link RAMs unmasked ("1024 words still hold their upset but the
+sweep counted 1 corrections"). A link RAM's sweep reads a word on every free clock, so its single
+flag stays set over a run of upset words, and the bench counted rising edges only. Both are bench
+faults, fixed in `00f88e6`: the device is replaced after 200 us without a command or data on its bus,
+and a link RAM's corrections are counted on each edge of its read clock. A run of the link RAMs alone
+on the fixed bench then gave 2,622 corrections for 1,024 upset FIFO words over three sweeps and
+1,419 for 512 return RAM words, the device replaced at 5,913.2 us and rebuilt at 17,540.7 us, and
+a pass.
+
+The second start (bench of `1911ea7`, with the samples of run 4) ran the RAM parts and the SDRAM part
+before it was stopped:
+
+| Part | Upsets | Unmasked | Result |
+|---|---|---|---|
+| rams 0 to 3 | 34,048 words of 27 RAMs | 0 | golden run failed |
+| sdram | 16,777,216 words | 0 | pass |
+
+In every RAM part the model without upsets replaced device 6 at 3,683.8 us, while both hosts were
+still writing, and from then on acknowledged no further write. The hosts replayed about 160 frames a
+millisecond until the end of the run:
+
+```
+host A: frames 3505, replays 426 (behind WRITE:426), syncs 1, writes acknowledged 102
+lockstep array: device 6 lost at 3683.8 us, rebuild not done
+  63830.411us bench: timeout waiting for REBUILD_DONE on both links
+```
+
+The link RAM run above, whose replacement came at 5,913.2 us after the host streams had ended, did
+not hang, and no short case hangs. The cause has not been traced. A rebuild that waits for a lock
+while the WRITE holding it waits for the rebuild is one candidate, and the lock rule merged later
+(`f38ca56`, WRITEs granted beside a rebuild) changes exactly that meeting. Part 3 rerun on the RTL of
+`7520a57` showed the same host pattern after the replacement at 3,683.8 us, so the merged RTL is
+not clear of it either. Every copy, synchronizer and held-register part and the single-register
+cases were not run, and the campaign's Met figures remain those of run 3 on `cf37618`.
+
+Reproduce with the upset model built by `make -C tb/upset build` and
+`obj_8/upset rams --part 3 --parts 4 --seed 1 --label rams_3` (about 10 minutes to the replacement).
+
 ## Run 4: new ring write enable and lost-sector samples, commit cbc49ee
 
 In run 3 both of these samples had no effect even with the vote replaced by one register, so they
