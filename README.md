@@ -165,8 +165,8 @@ commit below.
 | Item | State and reason |
 |---|---|
 | Timing of clk_core at 90 MHz | Missed. Run 16 (`a52d946`, before the rebuild, four seeds): 81.2, 77.4, 82.9 and 81.7 MHz. The best figure so far is 86.91 MHz (run 14a, seed 2, on `a37800e`). Four attempts on the floorplan are recorded with their causes (runs 13, 14b, 15 and 18). No netlist after the rebuild has routed. On the netlist of `2931533` the placer estimates 62.6 MHz (run 21 seed 1) and 62.4 and 53.7 MHz (run 24 seeds 2 and 4), and the longest placed paths run from the cache manager's copies through the voter of `rebuild_progress` into a 28-bit compare in the stripe engine and on into its copies, 22 to 24 ns (`runs/pnr-whole.md`, runs 21 to 24). |
-| The current RTL places and routes | Missed. The netlist of `2931533` (83% of the device packed, as run 16) placed on one seed of four on the floorplan of `8a41166` (run 21) and on two of four on the committed floorplan (run 24, seeds 2 and 4, every copy in its region); the other seeds stayed in the static placer's strict legalisation and were stopped (runs 21 to 24, Known issues). router1 routed the placed seeds at about a fifth of the pace of run 16: seed 1 of run 21 had 194,673 of 278,632 arcs left after 4,970 s, and seeds 2 and 4 of run 24 were still routing when this commit was made. Run 16 (`a52d946`) is the last netlist that routed, and the bitstream of its seed 1 packs with ecppack. The netlist of `7520a57` (67,958 LUT4) has not been placed. |
-| Four seeds reported on the committed flow | Run 16 routed all four seeds of `a52d946` on the flow of that time with no allow-fail or allow-unconstrained option; none meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. Of run 24 on the committed flow, seeds 1 and 3 did not place and seeds 2 and 4 had not finished routing. |
+| The current RTL places and routes | Missed. The netlist of `2931533` (83% of the device packed, as run 16) placed on one seed of four on the floorplan of `8a41166` (run 21) and on two of four on the committed floorplan (run 24, seeds 2 and 4, every copy in its region); the other seeds stayed in the static placer's strict legalisation and were stopped (runs 21 to 24, Known issues). router1 routed the placed seeds at about a fifth of the pace of run 16: seed 1 of run 21 had 194,673 of 278,632 arcs left after 4,970 s, and seeds 2 and 4 of run 24 had 176,565 and 177,193 left after 4,555 and 4,433 s when they were stopped. Run 16 (`a52d946`) is the last netlist that routed, and the bitstream of its seed 1 packs with ecppack. The netlist of `7520a57` (67,958 LUT4) has not been placed. |
+| Four seeds reported on the committed flow | Run 16 routed all four seeds of `a52d946` on the flow of that time with no allow-fail or allow-unconstrained option; none meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. Of run 24 on the committed flow, seeds 1 and 3 did not place and seeds 2 and 4 were stopped while routing. |
 | Out-of-context timing of each unit a third faster than its clock | Missed by the cache manager. Met by the stripe engine on all three seeds (133.19, 131.79 and 129.03 / 120 on `179ea97`, `runs/ooc-parity.md`), by the register block on all four seeds (124.4 to 130.2 / 120 on `a608104`, `runs/ooc-regs.md`), by the link's clk_core (121.8 to 123.8 / 120 on `c927e7d`, `runs/ooc-link.md`), by the eMMC channel (clk_core 198.8 / 120, clk_emmc 109.9 / 67, one placement of `1fbd94d`, `runs/ooc-emmc.md`) and by the SDRAM controller (140.3 / 120). Missed by the link's clk_tx on one of three seeds (164.2 to 169.5 / 166) and rx on two (158.0 to 170.9 / 166) on `c927e7d`, and by the cache manager on all three (99.08 to 104.49 / 120 on `79944a8`, heap placer, `runs/ooc-cache.md`), whose misses are copy-to-copy paths through a neighbour's vote with most of the delay in routing. |
 | LUT estimates of the requirements | Over in every unit but the cache manager, in `make synth` on the RTL of `2931533`: links 9,295 against 4,400, stripe engine 14,923 against 8,000 (14,768 on `179ea97`), SDRAM 4,795 against 4,500, eMMC channels 21,792 against 14,000, register block 3,914 against 2,000, cache manager 12,093 against 14,500 (`build/synth/units.txt`). The area cuts of this round took 8 to 27% from the links, channels and register block and 3% from the stripe engine, whose three control copies hold about 8,300 LUT4. |
 | Every core-clock register within 8 LUT levels | Missed on `179ea97`: 6 of 61,766 endpoints over 8 levels, none at 9 (known miss), three state bits in each of two cache manager control copies at 8.2 levels. The stripe engine's copies are within 7 levels, the lock table scrub flags within 6 and the link A command copies within 8 (`runs/logic-depth.md`). On `2931533` 28 were over 8 and 22 at 9. The endpoints near the limit move with each synthesis, because ABC takes the outputs of kept modules (copies and held registers) as arriving at time 0. |

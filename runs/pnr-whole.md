@@ -1126,3 +1126,20 @@ voter of `rebuild_progress` into a 28-bit carry compare with the loader's stripe
 engine (`stripe_below`) and on into the stripe engine's copies, 22.2 to 24.1 ns over the 59 worst
 endpoints. router1 still had 194,673 of 278,632 arcs to route after 4,970 s, about a fifth of the
 pace of run 16, and was stopped.
+
+Seeds 2 and 4 of run 24 then routed with router1 at much the same pace as run 21: 176,565 and 177,193
+of 278,632 arcs were left after 4,555 and 4,433 s, and both were stopped so that the session's tests
+could run. The placement check passes on both seeds' placement lists (every copy inside its own
+region), and `runs/placement.png` is now run 24 seed 2 before routing. The placer estimates clk_core
+at 62.44 and 53.66 MHz on them, with clk_tx at 90.76 and 96.75 MHz. No crossing, hold, capture or
+I/O budget report exists for the netlist of `2931533`.
+
+| Run, seed | Strict legalisation | Wire length after placement | clk_core estimate | Arcs left, time routed |
+|---|---|---|---|---|
+| 21, 1 | left after about 8 min | 568,334 | 62.57 MHz | 194,673 after 4,970 s |
+| 24, 2 | left after 14 min | 558,221 | 62.44 MHz | 176,565 after 4,555 s |
+| 24, 4 | left after 12 min | 585,654 | 53.66 MHz | 177,193 after 4,433 s |
+
+Run 16 routed all 278,000 or so arcs of its netlist in 1,229 to 1,470 s. The present placements
+leave router1 far more congestion to work through, and the cause was not found in this session.
+
