@@ -1128,7 +1128,7 @@ endpoints. router1 still had 194,673 of 278,632 arcs to route after 4,970 s, abo
 pace of run 16, and was stopped.
 
 Seeds 2 and 4 of run 24 then routed with router1 at much the same pace as run 21: 176,565 and 177,193
-of 278,632 arcs were left after 4,555 and 4,433 s, and both were stopped so that the session's tests
+of 278,632 arcs were left after 4,555 and 4,433 s, and both were stopped so that the test runs
 could run. The placement check passes on both seeds' placement lists (every copy inside its own
 region), and `runs/placement.png` is now run 24 seed 2 before routing. The placer estimates clk_core
 at 62.44 and 53.66 MHz on them, with clk_tx at 90.76 and 96.75 MHz. No crossing, hold, capture or
@@ -1141,5 +1141,5 @@ I/O budget report exists for the netlist of `2931533`.
 | 24, 4 | left after 12 min | 585,654 | 53.66 MHz | 177,193 after 4,433 s |
 
 Run 16 routed all 278,000 or so arcs of its netlist in 1,229 to 1,470 s. The present placements
-leave router1 far more congestion to work through, and the cause was not found in this session.
+leave router1 far more congestion to work through, and the cause has not been found.
 
