@@ -110,7 +110,10 @@ lockstep array: device 6 lost at 3683.8 us, rebuild not done
 The link RAM run above, whose replacement came at 5,913.2 us after the host streams had ended, did
 not hang, and no short case hangs. The cause has not been traced. A rebuild that waits for a lock
 while the WRITE holding it waits for the rebuild is one candidate, and the lock rule merged later
-(`f38ca56`, WRITEs granted beside a rebuild) changes exactly that meeting. Part 3 rerun on the RTL of
+(`f38ca56`, WRITEs granted beside a rebuild) changes exactly that meeting. Another is the rebuild's
+CHECK phase, which waits for the stripe engine to be idle and starts no engine command meanwhile,
+so a command in the engine that never ends (for instance one that waits on the channel whose device
+the bench has just swapped) would hold the rebuild and every write to the stripe that command locks. Part 3 rerun on the RTL of
 `7520a57` showed the same host pattern after the replacement at 3,683.8 us, so the merged RTL is
 not clear of it either. Every copy, synchronizer and held-register part and the single-register
 cases were not run, and the campaign's Met figures remain those of run 3 on `cf37618`.
