@@ -111,7 +111,7 @@ initialization before the first upset already take about five minutes.
 
 Figures come from the runs recorded in `runs/`, each of which names the code it ran on. The lint,
 test, synthesis, packing, TMR, depth and planted-fault figures are from `make test` on commit
-`7520a57`, the RTL of this round (described under "Continuous integration"). No netlist after
+`cfb0388`, whose RTL is that of `7520a57` (described under "Continuous integration"). No netlist after
 `a52d946` has routed. The routed figures (capture registers, hold, crossings, the other clocks and the
 I/O budgets) are from run 16, four seeds of the netlist of `a52d946` before the rebuild, on the
 floorplan of that time. Runs 21 to 24 placed the netlist of `2931533` on the committed floorplan and
@@ -126,7 +126,7 @@ commit below.
 | Reference model: P, Q and rebuild from every one and two lost devices, bit-exact, NDATA 8 and 9 | `make -C refmodel test`: 3,325 checks; `make -C refmodel mutant` fails them with polynomial 0x11B |
 | Murphi models of the message protocol with its event path and flash READs, of two flushes in flight, and of the lock and directory pipeline clock by clock as built (one and two flush records), with liveness | `make model` on the models of `14e06af` (28 minutes 28 seconds on 2 threads): all 42 runs pass, that is every good configuration and each rejected variant with its counterexample, named with the test that covers it in `model/README.md` (`runs/model-messages.md`, `runs/model-flushes.md`, `runs/model-pipeline.md`). The tests that the two-flush and READ-drain variants call for are planned there and not all run yet. The flush model's rebuild configurations (a rebuild entry that lets writes through, full-slot flushes, a READ) and FLUSH-7 were added later and run as expected in `make -C model flushes flushes-variants` on `5d2e628` (`runs/model-flushes.md`). The whole of `make model` was not run again. |
 | Every unit written in SystemVerilog, NDATA a parameter (8 and 9 lint and elaborate) | `scripts/lint.sh` |
-| Host-write path from both LVDS links to all ten eMMC devices, checked against the reference model | `make test` on `7520a57`: 45 of the 46 short top-level cases pass in the suite, every acknowledged sector found on flash with P and Q correct; reset_board passes alone (see Continuous integration) (`runs/tb-short.md`) |
+| Host-write path from both LVDS links to all ten eMMC devices, checked against the reference model | `make test` on `cfb0388` (RTL of `7520a57`): all 46 short top-level cases pass, every acknowledged sector found on flash with P and Q correct (`runs/tb-short.md`) |
 | Read of a lost device's sector solved from P | degraded_read_one: device 3 declared lost after its chunk writes fail past RETRY_LIMIT, DEVICE_LOST on both links and in the register, six of its sectors read back through P, and no read or write sent to it afterwards (`runs/tb-short.md`) |
 | A device that fails reads is declared lost, and a core reset keeps DEVICE_LOST | device_silent_read: a device silent while the array is idle is declared lost by its failed reads at RETRY_LIMIT, its READs are solved and the read-modify-writes that need it are written from the solve, with no dirty slot left at FLUSH_DONE; lost_core_reset: DEVICE_LOST survives a core reset, kept in a three-copy record cleared only by the board reset (design review rows 20 and 21, `runs/device-loss.md`) |
 | Lost sectors reported | sector_lost: six planted uncorrectable SDRAM words give one SECTOR_LOST event each with its LBA on both links, before the FLUSH_DONE, and six log entries |
@@ -168,8 +168,8 @@ commit below.
 | The current RTL places and routes | Missed. The netlist of `2931533` (83% of the device packed, as run 16) placed on one seed of four on the floorplan of `8a41166` (run 21) and on two of four on the committed floorplan (run 24, seeds 2 and 4, every copy in its region); the other seeds stayed in the static placer's strict legalisation and were stopped (runs 21 to 24, Known issues). router1 routed the placed seeds at about a fifth of the pace of run 16: seed 1 of run 21 had 194,673 of 278,632 arcs left after 4,970 s, and seeds 2 and 4 of run 24 had 176,565 and 177,193 left after 4,555 and 4,433 s when they were stopped. Run 16 (`a52d946`) is the last netlist that routed, and the bitstream of its seed 1 packs with ecppack. The netlist of `7520a57` (67,958 LUT4) has not been placed. |
 | Four seeds reported on the committed flow | Run 16 routed all four seeds of `a52d946` on the flow of that time with no allow-fail or allow-unconstrained option; none meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. Of run 24 on the committed flow, seeds 1 and 3 did not place and seeds 2 and 4 were stopped while routing. |
 | Out-of-context timing of each unit a third faster than its clock | Missed by the cache manager. Met by the stripe engine on all three seeds (133.19, 131.79 and 129.03 / 120 on `179ea97`, `runs/ooc-parity.md`), by the register block on all four seeds (124.4 to 130.2 / 120 on `a608104`, `runs/ooc-regs.md`), by the link's clk_core (121.8 to 123.8 / 120 on `c927e7d`, `runs/ooc-link.md`), by the eMMC channel (clk_core 198.8 / 120, clk_emmc 109.9 / 67, one placement of `1fbd94d`, `runs/ooc-emmc.md`) and by the SDRAM controller (140.3 / 120). Missed by the link's clk_tx on one of three seeds (164.2 to 169.5 / 166) and rx on two (158.0 to 170.9 / 166) on `c927e7d`, and by the cache manager on all three (99.08 to 104.49 / 120 on `79944a8`, heap placer, `runs/ooc-cache.md`), whose misses are copy-to-copy paths through a neighbour's vote with most of the delay in routing. |
-| LUT estimates of the requirements | Over in every unit but the cache manager, in `make synth` on the RTL of `2931533`: links 9,295 against 4,400, stripe engine 14,923 against 8,000 (14,768 on `179ea97`), SDRAM 4,795 against 4,500, eMMC channels 21,792 against 14,000, register block 3,914 against 2,000, cache manager 12,093 against 14,500 (`build/synth/units.txt`). The area cuts of this round took 8 to 27% from the links, channels and register block and 3% from the stripe engine, whose three control copies hold about 8,300 LUT4. |
-| Every core-clock register within 8 LUT levels | Missed on `179ea97`: 6 of 61,766 endpoints over 8 levels, none at 9 (known miss), three state bits in each of two cache manager control copies at 8.2 levels. The stripe engine's copies are within 7 levels, the lock table scrub flags within 6 and the link A command copies within 8 (`runs/logic-depth.md`). On `2931533` 28 were over 8 and 22 at 9. The endpoints near the limit move with each synthesis, because ABC takes the outputs of kept modules (copies and held registers) as arriving at time 0. |
+| LUT estimates of the requirements | Over in every unit but the cache manager, in `make synth` on the RTL of `7520a57`: links 9,316 against 4,400, stripe engine 14,788 against 8,000, SDRAM 4,791 against 4,500, eMMC channels 21,875 against 14,000, register block 3,923 against 2,000, cache manager 12,145 against 14,500 (`build/synth/units.txt`). The area cuts of this round took 8 to 27% from the links, channels and register block and 3% from the stripe engine, whose three control copies hold about 8,300 LUT4. |
+| Every core-clock register within 8 LUT levels | Missed on `7520a57`: 7 of 62,045 endpoints over 8 levels (known miss), one at 9 and six at 8.2, all state bits of the cache manager's copy a. On `179ea97`, before the lock rule and the given-up phases, 6 of 61,766 were over 8, none at 9, three state bits in each of two cache manager copies. The stripe engine's copies are within 7 levels, the lock table scrub flags within 6 and the link A command copies within 8 (`runs/logic-depth.md`). On `2931533` 28 were over 8 and 22 at 9. The endpoints near the limit move with each synthesis, because ABC takes the outputs of kept modules (copies and held registers) as arriving at time 0. |
 | Upset campaign on the current RTL | Failed. `make upset` on the RTL of `2931533` with the bench of `1911ea7`: in every lockstep run the model without upsets stopped acknowledging writes after device 6 was replaced at 3,683.8 us, and the rebuild never ended (REBUILD_DONE not seen by 64 ms), so no part could be judged, although no upset was reported unmasked (27 RAMs, 34,048 words, 0 unmasked) and the SDRAM part passed. An earlier start of the same bench, which replaced the device while a command to it was still on its bus, failed on the device model instead, and the bench now waits for 200 us of quiet. The hang has not been traced. It is a possible deadlock of a rebuild with WRITEs waiting for its lock, which the lock rule of `f38ca56` changes, and the RTL of `7520a57` has not been through the campaign (`runs/upset.md`). |
 | Host writes during a rebuild | Missed. rate_rebuild (`make rate-rebuild`, outside CI) on the merged RTL: with both links writing 160 MB/s and device 6 rebuilt over 192 stripes, 96.7 MB/s of data are flushed and 757 stripes/s rebuilt, so the cache would be full about 2.1 s into a rebuild (the specification derives 112.5 MB/s and 2.8 s, design review row 22). A link whose writes reach the stripe being rebuilt is no longer held to the rebuild rate, because a rebuild's lock entry lets WRITEs through (row 23), and rate_rebuild passes on `f6ccd63` with no write acknowledged later than 92.5 us after it was due (`runs/rates.md`). |
 | Fallback to the golden image on the device | The boot addresses and the jump table are checked in the bitstreams, but the ECP5 behaviour they rely on (multi-boot BOOTADDR, jump table read at 0xFFFF00 after a failed configuration) is assumed from Project Trellis; the vendor's sysCONFIG guide was not read and nothing has run on hardware. A line from the payload processor to PROGRAMN is assumed on the board. |
@@ -198,9 +198,9 @@ commit below.
   margin (0.21 ns setup, 0.22 ns hold) rests on the assumed primary clock insertion of 1.0 to 2.5 ns
   and an assumed DELAYG tap of 20 to 30 ps, and fails if the tap spread is wider than about ±31%.
   Neither figure has a vendor table or a measurement behind it.
-- The logic-depth check fails on 6 core-clock endpoints at 8.2 LUT levels on `179ea97` (a known
-  miss), three state bits in each of two cache manager control copies, each a carry compare on the
-  voted state with six LUT levels behind it. They were there on `2931533` as well. Which endpoints
+- The logic-depth check fails on 7 core-clock endpoints on `7520a57` (a known miss), one at 9 and
+  six at 8.2 LUT levels, all state bits of the cache manager's copy a, each a carry compare on the
+  voted state with LUT levels behind it (6 at 8.2 in two copies on `179ea97`). Which endpoints
   cross the limit moves with changes elsewhere in the netlist, because ABC takes the outputs of kept
   modules (copies and held registers) as arriving at time 0 and chains logic behind them
   (`runs/logic-depth.md`).
@@ -421,17 +421,21 @@ commit below.
 `.ci/run` installs make, g++, python3 and ca-certificates from Debian, checks that Verilator, Yosys,
 nextpnr-ecp5, ecppack and Icarus are on the path, and runs `make test`, which runs its checks side by
 side (`make -j 8`) and ends with a table of each check's passed, failed and known-miss counts. On
-commit `5df8f02`, from a fresh clone with an empty HOME, it passed in 16 minutes 17 seconds.
+commit `cfb0388`, from a fresh clone with an empty HOME, it passed in 26 minutes 44 seconds on a
+machine that was also running an upset campaign part and a unit build. An earlier run on `7520a57`,
+with place and route and the upset campaign beside it, stopped the cache unit suite at its 1,200 s
+limit and reset_board at its 900 s limit; reset_board then passed alone in 917 s, and both limits
+were raised (`tb/Makefile`, `scripts/run_unit.sh`).
 
 | Step | Result |
 |---|---|
-| lint | Verilator and slang clean for NDATA 8 and 9 (45 waived warnings each: unused signals and parameters, file names, whole-vector UNOPTFLAT, and SYNCASYNCNET on the reset nets) |
+| lint | Verilator and slang clean for NDATA 8 and 9 (40 waived warnings each: unused signals and parameters, file names, whole-vector UNOPTFLAT, and SYNCASYNCNET on the reset nets) |
 | refmodel | 3,325 passed, 0 failed |
-| unit | 19 of 19 suites pass: SECDED, the self-tests of the TMR, depth, hold, crossing, LPF, capture, I/O budget, flash-image and summary checks, reference-model mutant, SDRAM, eMMC, link, parity, stripe engine, stripe engine result order and event merge (NDATA 8 and 9), cache manager, two-flush cases and directory, lock table, register block (NDATA 8 and 9) |
-| tb (short) | 15 model self-tests and 42 of 45 top-level cases pass; device_silent_read, lost_core_reset and rebuild_read_ahead are known misses |
-| synth | no combinational loop; 76,118 LUT4 (91.0%), 138 EBR, unit table against the estimates |
-| pack | PASS: 78,324 TRELLIS_COMB of 83,640 (93%), 32,961 TRELLIS_FF, 138 DP16KD, 235 I/O, 2 PLL |
-| tmr-check | PASS on the whole netlist: 183 copies, 10,839 voted state bits; 43 voted triplets of held registers, 1,810 bits in 5,241 flip-flops |
-| depth | known miss: 89 core-clock registers behind 9 LUT levels |
-| faults | 7 active rows caught, F05 equivalent, F06 a known miss |
-| total | 3,418 passed, 0 failed, 5 known misses in 9 checks |
+| unit | 19 of 19 suites pass: SECDED, the self-tests of the TMR, depth, hold, crossing, LPF, capture, I/O budget, placement, flash-image and summary checks, reference-model mutant, SDRAM, eMMC, link, parity, stripe engine, stripe engine result order and event merge (NDATA 8 and 9), cache manager (9,773 checks), two-flush cases and directory, lock table, register block (NDATA 8 and 9) |
+| tb (short) | 15 model self-tests and all 46 top-level cases pass |
+| synth | no combinational loop; 67,958 LUT4 (81.3%), 138 EBR, unit table against the estimates |
+| pack | PASS: 69,924 TRELLIS_COMB of 83,640 (83%), 32,805 TRELLIS_FF, 138 DP16KD, 235 I/O, 2 PLL |
+| tmr-check | PASS on the whole netlist: 186 copies, 10,479 voted state bits; 50 voted triplets of held registers, 2,011 bits in 6,033 flip-flops |
+| depth | known miss: 7 of 62,045 core-clock endpoints over 8 LUT levels, all in the cache manager's copy a |
+| faults | 8 rows caught, F05 and F06 equivalent |
+| total | 3,424 passed, 0 failed, 1 known miss in 9 checks |
