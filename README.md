@@ -46,7 +46,8 @@ the run fails if it passes (the list must then be updated) or if any other test 
 
 Outside CI: `make model` runs the Murphi models (about 35 minutes on 2 threads; rumur comes from the
 Debian package `rumur`, `apt-get install -y rumur`, which `.ci/run` does not install), `make pnr` places and routes
-the whole design on four seeds side by side (about 45 minutes with router1, the default;
+the whole design on four seeds side by side (about 45 minutes with router1, the default, on the netlist of
+run 16; the current netlist has not finished routing, see Status;
 `ROUTER=router2` selects nextpnr's other router), and `make results` does all of it from a clean checkout.
 After routing, `make pnr` reads each seed's netlist back once more, for about a minute, to compute the
 setup and hold margin of every external pin (`flow/iobudget.py`, `runs/io-budget.md`).
@@ -124,7 +125,7 @@ commit below.
 | Item | Evidence |
 |---|---|
 | Reference model: P, Q and rebuild from every one and two lost devices, bit-exact, NDATA 8 and 9 | `make -C refmodel test`: 3,325 checks; `make -C refmodel mutant` fails them with polynomial 0x11B |
-| Murphi models of the message protocol with its event path and flash READs, of two flushes in flight, and of the lock and directory pipeline clock by clock as built (one and two flush records), with liveness | `make model` on the models of `14e06af` (28 minutes 28 seconds on 2 threads): all 42 runs pass, that is every good configuration and each rejected variant with its counterexample, named with the test that covers it in `model/README.md` (`runs/model-messages.md`, `runs/model-flushes.md`, `runs/model-pipeline.md`). The tests that the two-flush and READ-drain variants call for are planned there and not all run yet. The flush model's rebuild configurations (a rebuild entry that lets writes through, full-slot flushes, a READ) and FLUSH-7 were added later and run as expected in `make -C model flushes flushes-variants` on `5d2e628` (`runs/model-flushes.md`). The whole of `make model` was not run again. |
+| Murphi models of the message protocol with its event path and flash READs, of two flushes in flight, and of the lock and directory pipeline clock by clock as built (one and two flush records), with liveness | `make model` on the models of `14e06af` (28 minutes 28 seconds on 2 threads): all 42 runs pass, that is every good configuration and each rejected variant with its counterexample, named with the test that covers it in `model/README.md` (`runs/model-messages.md`, `runs/model-flushes.md`, `runs/model-pipeline.md`). The tests that the two-flush and READ-drain variants call for are planned there and not all run yet. The flush model's rebuild configurations (a rebuild entry that lets writes through, full-slot flushes, a READ) and FLUSH-7 were added later and run as expected in `make -C model flushes flushes-variants` on `5d2e628` (`runs/model-flushes.md`). The whole of `make model` was not run again. The flush model's rebuild configurations (a rebuild lock entry beside WRITEs, and FLUSH-7, which lets a flush through and loses an acknowledged write) were run on `5d2e628` one by one, not in a whole `make model` run (`runs/model-flushes.md`). |
 | Every unit written in SystemVerilog, NDATA a parameter (8 and 9 lint and elaborate) | `scripts/lint.sh` |
 | Host-write path from both LVDS links to all ten eMMC devices, checked against the reference model | `make test` on `cfb0388` (RTL of `7520a57`): all 46 short top-level cases pass, every acknowledged sector found on flash with P and Q correct (`runs/tb-short.md`) |
 | Read of a lost device's sector solved from P | degraded_read_one: device 3 declared lost after its chunk writes fail past RETRY_LIMIT, DEVICE_LOST on both links and in the register, six of its sectors read back through P, and no read or write sent to it afterwards (`runs/tb-short.md`) |
