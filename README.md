@@ -171,7 +171,7 @@ commit below.
 | Out-of-context timing of each unit a third faster than its clock | Missed by the cache manager. Met by the stripe engine on all three seeds (133.19, 131.79 and 129.03 / 120 on `179ea97`, `runs/ooc-parity.md`), by the register block on all four seeds (124.4 to 130.2 / 120 on `a608104`, `runs/ooc-regs.md`), by the link's clk_core (121.8 to 123.8 / 120 on `c927e7d`, `runs/ooc-link.md`), by the eMMC channel (clk_core 198.8 / 120, clk_emmc 109.9 / 67, one placement of `1fbd94d`, `runs/ooc-emmc.md`) and by the SDRAM controller (140.3 / 120). Missed by the link's clk_tx on one of three seeds (164.2 to 169.5 / 166) and rx on two (158.0 to 170.9 / 166) on `c927e7d`, and by the cache manager on all three (99.08 to 104.49 / 120 on `79944a8`, heap placer, `runs/ooc-cache.md`), whose misses are copy-to-copy paths through a neighbour's vote with most of the delay in routing. |
 | LUT estimates of the requirements | Over in every unit but the cache manager, in `make synth` on the RTL of `7520a57`: links 9,316 against 4,400, stripe engine 14,788 against 8,000, SDRAM 4,791 against 4,500, eMMC channels 21,875 against 14,000, register block 3,923 against 2,000, cache manager 12,145 against 14,500 (`build/synth/units.txt`). The area cuts of this round took 8 to 27% from the links, channels and register block and 3% from the stripe engine, whose three control copies hold about 8,300 LUT4. |
 | Every core-clock register within 8 LUT levels | Missed on `7520a57`: 7 of 62,045 endpoints over 8 levels (known miss), one at 9 and six at 8.2, all state bits of the cache manager's copy a. On `179ea97`, before the lock rule and the given-up phases, 6 of 61,766 were over 8, none at 9, three state bits in each of two cache manager copies. The stripe engine's copies are within 7 levels, the lock table scrub flags within 6 and the link A command copies within 8 (`runs/logic-depth.md`). On `2931533` 28 were over 8 and 22 at 9. The endpoints near the limit move with each synthesis, because ABC takes the outputs of kept modules (copies and held registers) as arriving at time 0. |
-| Upset campaign on the current RTL | Failed. `make upset` on the RTL of `2931533` with the bench of `1911ea7`: in every lockstep run the model without upsets stopped acknowledging writes after device 6 was replaced at 3,683.8 us, and the rebuild never ended (REBUILD_DONE not seen by 64 ms), so no part could be judged, although no upset was reported unmasked (27 RAMs, 34,048 words, 0 unmasked) and the SDRAM part passed. An earlier start of the same bench, which replaced the device while a command to it was still on its bus, failed on the device model instead, and the bench now waits for 200 us of quiet. The hang has not been traced. It is a possible deadlock of a rebuild with WRITEs waiting for its lock, which the lock rule of `f38ca56` changes, and the RTL of `7520a57` has not been through the campaign (`runs/upset.md`). |
+| Upset campaign on the current RTL | Failed. `make upset` on the RTL of `2931533` with the bench of `1911ea7`: in every lockstep run the model without upsets stopped acknowledging writes after device 6 was replaced at 3,683.8 us, and the rebuild never ended (REBUILD_DONE not seen by 64 ms), so no part could be judged, although no upset was reported unmasked (27 RAMs, 34,048 words, 0 unmasked) and the SDRAM part passed. An earlier start of the same bench, which replaced the device while a command to it was still on its bus, failed on the device model instead, and the bench now waits for 200 us of quiet. The same run on the RTL of `7520a57` hangs the same way: channel 6's port holds a command that never ends after the bench fits the blank device, the stripe engine waits for it, the writes wait for the flush, and the DEVICE_REPLACE write waits behind them on link A, so no rebuild starts. Whether the eMMC bus sequencer lacks a timeout in that state or the bench's swap is at fault has not been found, and the RTL of `7520a57` has not been through the campaign (`runs/upset.md`). |
 | Host writes during a rebuild | Missed. rate_rebuild (`make rate-rebuild`, outside CI) on the merged RTL: with both links writing 160 MB/s and device 6 rebuilt over 192 stripes, 96.7 MB/s of data are flushed and 757 stripes/s rebuilt, so the cache would be full about 2.1 s into a rebuild (the specification derives 112.5 MB/s and 2.8 s, design review row 22). A link whose writes reach the stripe being rebuilt is no longer held to the rebuild rate, because a rebuild's lock entry lets WRITEs through (row 23), and rate_rebuild passes on `f6ccd63` with no write acknowledged later than 92.5 us after it was due (`runs/rates.md`). |
 | Fallback to the golden image on the device | The boot addresses and the jump table are checked in the bitstreams, but the ECP5 behaviour they rely on (multi-boot BOOTADDR, jump table read at 0xFFFF00 after a failed configuration) is assumed from Project Trellis; the vendor's sysCONFIG guide was not read and nothing has run on hardware. A line from the payload processor to PROGRAMN is assumed on the board. |
 

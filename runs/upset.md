@@ -108,15 +108,20 @@ lockstep array: device 6 lost at 3683.8 us, rebuild not done
 ```
 
 The link RAM run above, whose replacement came at 5,913.2 us after the host streams had ended, did
-not hang, and no short case hangs. The cause has not been traced. A rebuild that waits for a lock
-while the WRITE holding it waits for the rebuild is one candidate, and the lock rule merged later
-(`f38ca56`, WRITEs granted beside a rebuild) changes exactly that meeting. Another is the rebuild's
-CHECK phase, which waits for the stripe engine to be idle and starts no engine command meanwhile,
-so a command in the engine that never ends (for instance one that waits on the channel whose device
-the bench has just swapped) would hold the rebuild and every write to the stripe that command locks. Part 3 rerun on the RTL of
+not hang, and no short case hangs. The cause has not been traced. The diagnostic run below points at channel 6's port. Part 3 rerun on the RTL of
 `7520a57` showed the same host pattern after the replacement at 3,683.8 us, so the merged RTL is
 not clear of it either. Every copy, synchronizer and held-register part and the single-register
 cases were not run, and the campaign's Met figures remain those of run 3 on `cf37618`.
+
+A diagnostic build of part 3 on the RTL of `7520a57` (bench changed only to print a few `hr_core`
+signals every millisecond, not committed) narrows it down. From the 4 ms print on, channel 6 reads
+ready (`ch_ready` 0x3ff) but its port holds a command and never takes another (`ch_cmd_ready` 0x3bf),
+the cache manager offers a stripe engine command that is never taken (`se_cmd_valid` 1, `se_cmd_ready`
+0), and no rebuild runs (`rebuild_running` 0), because the DEVICE_REPLACE write waits on link A behind
+writes that wait for the stalled flush. So a command on channel 6 never ends after the bench fitted
+the blank device, and the stripe engine waits for it. Whether the bus sequencer misses a timeout in
+that state or the bench's swap leaves the bus in a state that no device would, has not been found.
+The rebuild's lock rule is not involved.
 
 Reproduce with the upset model built by `make -C tb/upset build` and
 `obj_8/upset rams --part 3 --parts 4 --seed 1 --label rams_3` (about 10 minutes to the replacement).
