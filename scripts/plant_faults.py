@@ -98,7 +98,9 @@ TOP_CASES = ("seq_full_stripes", "scrub_disabled", "cfg_update", "aliasing_strea
              "flush_disabled", "clock_loss", "degraded_read_one", "restart_sync", "random_sectors",
              "short_frames_stalls", "reset_tx", "reset_rx_b", "reset_core", "reset_emmc", "reset_rx_a",
              "reset_board", "slow_device")
-TOP_LIMIT = 900
+# Each top-level check builds its own model on one job before it runs, which took up to 744 s on a quiet
+# machine, so the limit is the short suite's 1800 s per case.
+TOP_LIMIT = 1800
 
 
 def check_spec(name):
