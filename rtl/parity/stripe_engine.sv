@@ -621,6 +621,21 @@ module stripe_engine #(
     if (!rst_core_n) request_valid <= 1'b0;
     else             request_valid <= cout.sd_req_valid && !sd_req_taken;
 
+  // REBUILD POSITION
+  // The replaced devices and the progress come from the cache manager across the device, so they are
+  // held here for a clock before the compare. Both move together, and a command waits 28 clocks in
+  // MODULO before START reads them, so the delay only moves the sample one clock earlier.
+  typedef struct packed {
+    logic [NDEV-1:0] devices;
+    logic [24:0]     progress;
+  } rebuild_t;
+
+  rebuild_t rebuild;
+
+  held_reg #(.WIDTH($bits(rebuild_t))) rebuild_held (
+    .clk(clk_core), .rst_n(rst_core_n), .load('1), .d({rebuild_devices, rebuild_progress}), .q(rebuild)
+  );
+
   always_comb begin
     cin                 = '0;
     cin.cmd_valid       = se_cmd_valid;
@@ -649,8 +664,8 @@ module stripe_engine #(
     cin.steer_bad       = steer_bad;
     cin.ev_ready        = !report.event_valid;
     cin.lost_bit        = done_lost[0];
-    cin.replacing       = rebuild_devices;
-    cin.stripe_below    = store.loader < 28'(rebuild_progress);
+    cin.replacing       = rebuild.devices;
+    cin.stripe_below    = store.loader < 28'(rebuild.progress);
     cin.lost_clear      = lost_clear;
     cin.lost_kept       = lost_kept;
     cin.lost_declare    = lost_declare;
