@@ -55,6 +55,7 @@ public:
     void kill();   // answers nothing, but still decodes commands
     bool dead() const { return dead_; }
     bool writing() const { return state_ == State::rcv || state_ == State::prg; }   // inside a CMD25
+    bool reading() const { return state_ == State::data; }                              // inside a CMD18
     bool command_in_progress() const { return collecting_ || !cmd_plan_.empty(); }   // command or response on CMD
     void reject_writes(bool on = true) { reject_writes_ = on; }   // a CRC error token for every block
 

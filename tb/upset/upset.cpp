@@ -275,7 +275,8 @@ public:
     // In the lockstep runs device 6 rejects every write from the warm-up on, so a flush declares it lost.
     // It is replaced once its bus has been quiet for quiet_ps and rebuilt over the first rebuild_end
     // stripes while the upsets go on. A device fitted while a command to the lost one is still on its
-    // bus sees that command at the fast clock, which the device model rejects.
+    // bus sees that command at the fast clock, which the device model rejects. One fitted in the middle
+    // of a multi-block read leaves the channel waiting for a start bit until its 100 ms read timeout.
     static constexpr unsigned lost_device = 6;
     static constexpr uint32_t rebuild_end = 10;
     static constexpr uint16_t REG_DEVICE_REPLACE = 0x0014;
@@ -329,7 +330,8 @@ public:
     {
         bool lost_seen = array == Array::rejecting && event_seen(0, hr::EVENT_DEVICE_LOST) &&
                          event_seen(1, hr::EVENT_DEVICE_LOST);
-        if (lost_seen && (bench.emmc[lost_device]->writing() || bench.emmc[lost_device]->command_in_progress()))
+        const EmmcDevice& device = *bench.emmc[lost_device];
+        if (lost_seen && (device.writing() || device.reading() || device.command_in_progress()))
             quiet_since = -1;
         else if (lost_seen && quiet_since < 0)
             quiet_since = bench.now;
