@@ -39,7 +39,7 @@ unit tests, the unit testbenches and the self-tests of the checks, the short top
 whole-design synthesis, packing for the device, the netlist TMR check, the logic-depth check and the
 planted-fault check. The planted-fault rows of the cache manager, stripe engine, link and eMMC channel pools
 each build the top-level testbench on their faulty copy and run one short case, four at a time, which
-took 4 to 10 minutes here. Each check saves its output in `build/log`, and the run ends with a table of
+took 4 to 13 minutes here, with a limit of 30 minutes each. Each check saves its output in `build/log`, and the run ends with a table of
 every check's passed, failed and known-miss counts and one PASS or FAIL line for the whole run.
 A test listed in `tests/known_misses.txt` may fail; it is reported as a known miss with its reason, and
 the run fails if it passes (the list must then be updated) or if any other test fails.

@@ -108,23 +108,33 @@ lockstep array: device 6 lost at 3683.8 us, rebuild not done
 ```
 
 The link RAM run above, whose replacement came at 5,913.2 us after the host streams had ended, did
-not hang, and no short case hangs. The cause has not been traced. The diagnostic run below points at channel 6's port. Part 3 rerun on the RTL of
-`7520a57` showed the same host pattern after the replacement at 3,683.8 us, so the merged RTL is
-not clear of it either. Every copy, synchronizer and held-register part and the single-register
-cases were not run, and the campaign's Met figures remain those of run 3 on `cf37618`.
+not hang, and no short case hangs. A diagnostic build of part 3 (bench changed only to print `hr_core`
+signals and channel 6's port and bus sequencer states every 50 us, not committed) showed the cause.
+Device 6 had been declared lost by its rejected writes, but channel 6 was still in a 16-block CMD18
+for another command when the bench's 200 us of quiet ran out, because the bench counted only commands
+and writes as activity. The blank device was fitted at block 13, and from then on the sequencer sat in
+`DP_RD_WAIT` waiting for the next block's start bit:
 
-A diagnostic build of part 3 on the RTL of `7520a57` (bench changed only to print a few `hr_core`
-signals every millisecond, not committed) narrows it down. From the 4 ms print on, channel 6 reads
-ready (`ch_ready` 0x3ff) but its port holds a command and never takes another (`ch_cmd_ready` 0x3bf),
-the cache manager offers a stripe engine command that is never taken (`se_cmd_valid` 1, `se_cmd_ready`
-0), and no rebuild runs (`rebuild_running` 0), because the DEVICE_REPLACE write waits on link A behind
-writes that wait for the stalled flush. So a command on channel 6 never ends after the bench fitted
-the blank device, and the stripe engine waits for it. Whether the bus sequencer misses a timeout in
-that state or the bench's swap leaves the bus in a state that no device would, has not been found.
-The rebuild's lock rule is not involved.
+```
+3650.0 bus READ cp IDLE dp RD_DATA 308 res 0 retries 3 blk 10
+3700.0 bus READ cp IDLE dp RD_WAIT 946 res 1 retries 3 blk 13
+3950.0 bus READ cp IDLE dp RD_WAIT 947 res 1 retries 3 blk 13
+```
 
-Reproduce with the upset model built by `make -C tb/upset build` and
-`obj_8/upset rams --part 3 --parts 4 --seed 1 --label rams_3` (about 10 minutes to the replacement).
+The wait ends at the read timeout (5,000,000 emmc clocks, 100 ms) and the chunk is then retried, so
+the RTL would have gone on after 100 ms. The run's 64 ms limit came first. No timeout is missing in
+the sequencer. The bench fault is fixed in `778690f`: the device is replaced only after 200 us
+without a command, a write or a read transfer on its bus. Part 3 on the RTL of `6d566c7` with that
+bench then replaced device 6 at 7,023.6 us, rebuilt it by 18,426.6 us and passed. The replacement
+came late because the part's six RAM batches had ended at about 3.8 ms, and the bench's closing step
+waits for every frame to be answered before it moves the array on, so in this part the rebuild ran
+after the upsets and without host writes:
+
+```
+lockstep array: device 6 lost at 7023.6 us, rebuilt at 18426.6 us
+flash: 165 acknowledged writes, 10 stripes checked, 0 failures
+PASS rams_3: 6224 word upsets in 6 RAMs, 0 unmasked, golden run checked against the reference model
+```
 
 ## Run 4: new ring write enable and lost-sector samples, commit cbc49ee
 
