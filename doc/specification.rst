@@ -664,7 +664,7 @@ Two contexts let the loader fill one half while the devices write the other.
   other data chunks, from Q when P's device is lost too, and from P and Q when a second data device
   is lost. With three lost members the sector goes out as zeros with status 2. A failed member read
   retries the attempt. When the failure declares the member's device lost, the read goes back to
-  START, whose four clocks let the lost masks follow, and is planned again as a solve.
+  START, whose five clocks let the lost masks follow, and is planned again as a solve.
 - REBUILD reads every member that is neither lost nor replaced into the ring half, solves the
   replaced members' chunks in the accumulators and drains them into the replaced devices' rings,
   which are then written. A replaced device counts as lost for every stripe at or above
@@ -687,7 +687,8 @@ Two contexts let the loader fill one half while the devices write the other.
   data from SDRAM, and its members that are not lost take their chunks. A partial stripe is written
   by read-modify-write of its remaining dirty chunks, and a partial stripe left with no dirty chunk
   writes nothing. The flags behind this choice (more than two lost, dirty chunks on lost devices)
-  are registered from the lost members, so START takes four clocks. An OP_DROP sweep after too many
+  are registered from the lost members, and the compare of the stripe with REBUILD_PROGRESS is
+  registered before it, so START takes five clocks. An OP_DROP sweep after too many
   uncorrectable SDRAM words also ends in START. A device lost after the choice
   is handled as before: a full stripe completes degraded, and a partial stripe that then finds a
   dirty chunk on a lost device fails with status 2 in REBUILD_START.

@@ -624,7 +624,7 @@ module stripe_engine #(
   // REBUILD POSITION
   // The replaced devices and the progress come from the cache manager across the device, so they are
   // held here for a clock before the compare. Both move together, and a command waits 28 clocks in
-  // MODULO before START reads them, so the delay only moves the sample one clock earlier.
+  // MODULO before START reads them, so the two clocks of delay only move the sample earlier.
   typedef struct packed {
     logic [NDEV-1:0] devices;
     logic [24:0]     progress;
@@ -634,6 +634,20 @@ module stripe_engine #(
 
   held_reg #(.WIDTH($bits(rebuild_t))) rebuild_held (
     .clk(clk_core), .rst_n(rst_core_n), .load('1), .d({rebuild_devices, rebuild_progress}), .q(rebuild)
+  );
+
+  // The stripe compare is registered too, with the devices beside it, so the control takes both in
+  // the second clock of START, a clock after the loader holds the command's stripe again.
+  typedef struct packed {
+    logic [NDEV-1:0] devices;
+    logic            below;
+  } position_t;
+
+  position_t position;
+
+  held_reg #(.WIDTH($bits(position_t))) position_held (
+    .clk(clk_core), .rst_n(rst_core_n), .load('1), .d({rebuild.devices, store.loader < 28'(rebuild.progress)}),
+    .q(position)
   );
 
   always_comb begin
@@ -664,8 +678,8 @@ module stripe_engine #(
     cin.steer_bad       = steer_bad;
     cin.ev_ready        = !report.event_valid;
     cin.lost_bit        = done_lost[0];
-    cin.replacing       = rebuild.devices;
-    cin.stripe_below    = store.loader < 28'(rebuild.progress);
+    cin.replacing       = position.devices;
+    cin.stripe_below    = position.below;
     cin.lost_clear      = lost_clear;
     cin.lost_kept       = lost_kept;
     cin.lost_declare    = lost_declare;

@@ -423,13 +423,14 @@ module stripe_engine_ctl #(
         end
       end
 
-      // The stripe register holds the command's stripe again, so the replaced devices that count as
-      // lost for it are taken now. The lost masks follow two clocks later, and the flags made from
-      // them a clock after that.
+      // The stripe register holds the command's stripe again, and its compare with the rebuild
+      // progress is registered, so the replaced devices that count as lost for it are taken in the
+      // second clock. The lost masks follow two clocks later, and the flags made from them a clock
+      // after that.
       in_phase(START): begin
         n.step = s.step + 5'd1;
-        if (s.step == 5'd0) n.absent = in.replacing & {NDEV{!in.stripe_below}};
-        if (s.step == 5'd3) begin
+        if (s.step == 5'd1) n.absent = in.replacing & {NDEV{!in.stripe_below}};
+        if (s.step == 5'd4) begin
           n.step = 5'd0;
           n.phase = (s.op == 2'd2) ? SECTOR_START : ATTEMPT;
         end

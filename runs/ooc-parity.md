@@ -564,6 +564,34 @@ engine 20 of 20, stripe order 14 of 14 at NDATA 8 and 9, event merge 8 of 8. On 
 `make tb JOBS=3` passes all 45 short top-level cases and the 15 model tests, `make lint` passes for
 NDATA 8 and 9, and `make tmr-check` passes.
 
+## Rebuild position registered ahead of the control
+
+The whole-design placements of runs 21 and 24 ended their longest core-clock paths in the stripe
+engine's control copies, from the cache manager's copies through the voter of `rebuild_progress` and a
+28-bit compare with the loader's stripe (`stripe_below`), 22 to 24 ns as placed. Out of context the
+unit's ports are unconstrained, so this path never showed here. Two changes cut it:
+
+- `6d566c7` holds the replaced devices and the progress in three registers inside the stripe
+  engine before the compare, so the vote across the device ends in a register.
+- The next commit registers the compare itself beside the devices, and START takes the devices and
+  the flag in its second clock, so the compare no longer feeds the copies. START grows from four
+  clocks to five, once per stripe command.
+
+A command waits 28 clocks in MODULO before START reads the two registers, and the cache manager moves
+the devices and the progress together, so the delay only moves the sample earlier. The stripe engine
+unit testbenches pass on both (stripe engine 246 of 246 at NDATA 8, parity engine 20, stripe order 14,
+event merge 8).
+
+| Seed | `179ea97` | `6d566c7` | compare registered |
+|---|---|---|---|
+| 1 | 133.19 MHz | 127.13 MHz | 124.70 MHz |
+| 2 | 131.79 MHz | 133.76 MHz | 130.98 MHz |
+| 3 | 129.03 MHz | 125.83 MHz | 133.65 MHz |
+
+Every seed stays above 120 MHz. The worst paths are again copy-to-copy or copy to a held register,
+7.48 to 8.02 ns with 5.83 to 6.16 ns of route. The unit takes 14,425 LUT4 and 6,511 flip-flops with
+the compare registered (14,401 and 6,478 on `6d566c7`).
+
 ## Not checked
 
 - The upset campaign was not run. Each copy gained 27 state bits (653 in all) and the stripe engine a
