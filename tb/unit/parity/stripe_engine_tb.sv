@@ -149,6 +149,8 @@ module stripe_engine_tb #(
   int          write_count [NDEV];     // chunk writes taken
   logic        ready_drops;            // channels drop ch_ready while idle and release their bus slowly
   int          not_ready_offers;       // offers seen while ch_ready was low, which a channel ignores
+  logic [NDEV-1:0] done_hold;          // the channel keeps its next completion until this falls
+  logic [NDEV-1:0] done_parked;        // a completion is kept
 
   function automatic logic [63:0] flash_word(input int d, input longint key);
     return flash[d].exists(key) ? flash[d][key] : 64'h0;
@@ -167,6 +169,8 @@ module stripe_engine_tb #(
       read_count[d]     = 0;
       low_left          = 0;
       release_left      = 0;
+      done_hold[d]      = 1'b0;
+      done_parked[d]    = 1'b0;
       forever begin
         logic        read, half;
         logic [31:0] sector;
@@ -231,6 +235,15 @@ module stripe_engine_tb #(
             end
             ch_done_status[d] = 2'd0;
           end
+
+          // A kept completion leaves at the first falling edge after done_hold falls. The case
+          // releases it at a rising edge to avoid a race with this loop.
+          while (done_hold[d]) begin
+            done_parked[d] = 1'b1;
+            @(negedge clk);
+          end
+          done_parked[d] = 1'b0;
+
           if (!read) busy_writes--;
           ch_done_valid[d] = 1'b1;
           if (ready_drops) release_left = $urandom_range(3, 8);
@@ -318,12 +331,14 @@ module stripe_engine_tb #(
   logic [7:0]      event_codes [$];
   int              retries, mismatches, write_retries;
   logic            events_held, event_taken, event_waiting;
+  logic            events_prompt;        // every event is taken in its first clock
   logic [39:0]     event_shown;
   int              event_faults;
 
   initial begin
     ev_ready      = 1'b0;
     events_held   = 1'b0;
+    events_prompt = 1'b0;
     event_taken   = 1'b0;
     event_waiting = 1'b0;
     event_faults  = 0;
@@ -332,7 +347,7 @@ module stripe_engine_tb #(
   always @(negedge clk) begin
     if (event_taken && ev_valid) event_faults++;
     if (event_waiting && ev_valid && {ev_code, ev_arg} != event_shown) event_faults++;
-    ev_ready      = ev_valid && !events_held && $urandom_range(0, 2) == 0;
+    ev_ready      = ev_valid && !events_held && (events_prompt || $urandom_range(0, 2) == 0);
     event_taken   = ev_ready;
     event_waiting = ev_valid && !ev_ready;
     event_shown   = {ev_code, ev_arg};
@@ -341,6 +356,17 @@ module stripe_engine_tb #(
       event_codes.push_back(ev_code);
     end
   end
+
+  // Clocks in which the control loads a DEVICE_LOST into its empty event slot while another device is
+  // declared lost, seen from copy a.
+  int lost_meetings;
+
+  initial lost_meetings = 0;
+
+  always @(negedge clk)
+    if (!dut.control.copy_a.s.event_valid && dut.control.copy_a.s.event_pending != '0 &&
+        dut.control.copy_a.s.out_of_retries != '0)
+      lost_meetings++;
 
   // The done report leaves a clock after the control's pulse, so the lost bitmap must not move in
   // the clock before se_done_valid.
@@ -796,6 +822,110 @@ module stripe_engine_tb #(
     wait_done(first + 1);
     check({"upset in the ring ", name, ": status"}, first < done_status.size() && done_status[first] == 2'd0);
     check_stripe({"upset in the ring ", name, ": stripe on flash"}, stripe, slot, all_dirty);
+  endtask
+
+  // DEVICE_LOST AGAINST THE EVENT SLOT LOAD
+  // The second device is declared lost in the clock in which the first one's DEVICE_LOST is loaded into
+  // the control's event slot. A device declared by its retries fails a full stripe's write three times,
+  // and its last completion is kept in the channel until the chosen clock. With held devices, the merge
+  // first holds their DEVICE_LOSTs in the event register and the control's slot, and is freed two
+  // clocks before the load.
+  task automatic lost_meeting(input string name, input int first, input logic first_retries, input int second,
+                              input logic second_retries, input logic [NDEV-1:0] held, input int stripe,
+                              input int slot);
+    int              retried, writes_before, done_before, meetings_before, wrong, t;
+    logic [NDEV-1:0] declared;
+    declared        = held | (NDEV'(1) << first) | (NDEV'(1) << second);
+    retried         = first_retries ? first : second_retries ? second : -1;
+    meetings_before = lost_meetings;
+    done_before     = done_status.size();
+    events.delete();
+    event_codes.delete();
+
+    // Failing write kept at its last completion
+    if (retried >= 0) begin
+      writes_before       = write_count[retried];
+      write_fail[retried] = 3;
+      command(2'd0, stripe, slot, all_dirty);
+      while (write_count[retried] < writes_before + 3) @(negedge clk);
+      done_hold[retried] = 1'b1;
+      while (!done_parked[retried]) @(negedge clk);
+    end
+
+    // First device, one falling edge before the second
+    if (held != '0) begin
+      events_held = 1'b1;
+      @(negedge clk);
+      lost_declare = held | (first_retries ? '0 : NDEV'(1) << first);
+      @(negedge clk);
+      lost_declare = '0;
+      repeat (20) @(negedge clk);
+      if (first_retries) begin
+        @(posedge clk);
+        done_hold[first] = 1'b0;
+        repeat (20) @(negedge clk);
+      end
+      check({name, ": merge holds the first DEVICE_LOSTs"}, events.size() == 0 && ev_valid &&
+            dut.control.copy_a.s.event_valid && dut.control.copy_a.s.event_pending == (NDEV'(1) << first));
+      @(posedge clk);
+      events_prompt = 1'b1;
+      events_held   = 1'b0;
+      @(negedge clk);
+    end else if (first_retries) begin
+      @(posedge clk);
+      done_hold[first] = 1'b0;
+      @(negedge clk);
+    end else begin
+      @(negedge clk);
+      lost_declare = NDEV'(1) << first;
+    end
+
+    // Second device
+    if (second_retries) begin
+      @(posedge clk);
+      done_hold[second] = 1'b0;
+      @(negedge clk);
+      lost_declare = '0;
+    end else begin
+      @(negedge clk);
+      lost_declare = NDEV'(1) << second;
+    end
+    @(negedge clk);
+    lost_declare = '0;
+
+    // Events drained, and a little longer for a repeat
+    t = 0;
+    while ((events.size() < $countones(declared) || device_event) && t < 2000) begin
+      @(negedge clk);
+      t++;
+    end
+    repeat (20) @(negedge clk);
+    events_prompt = 1'b0;
+
+    wrong = (events.size() == $countones(declared)) ? 0 : 1;
+    for (int d = 0; d < NDEV; d++) begin
+      int seen = 0;
+      foreach (events[e]) if (event_codes[e] == 8'd3 && events[e] == 32'(d)) seen++;
+      if (seen != (declared[d] ? 1 : 0)) begin
+        $display("  %s: %0d DEVICE_LOST for device %0d", name, seen, d);
+        wrong++;
+      end
+    end
+    check({name, ": load met the second declaration"}, lost_meetings == meetings_before + 1);
+    check({name, ": devices lost"}, device_lost == declared);
+    check({name, ": one DEVICE_LOST per declared device"}, wrong == 0);
+    check({name, ": device_event low once every event is taken"}, !device_event);
+    if (retried >= 0) begin
+      wait_done(done_before + 1);
+      check({name, ": stripe finishes degraded"}, done_status.size() > done_before && done_status[done_before] == 2'd3);
+    end
+
+    @(negedge clk);
+    lost_clear = declared;
+    @(negedge clk);
+    lost_clear = '0;
+    repeat (3) @(negedge clk);
+    check({name, ": devices handed back"}, device_lost == '0);
   endtask
 
   // SEQUENCE
@@ -1421,6 +1551,18 @@ module stripe_engine_tb #(
       check("kept lost device not read", read_count[device(240, 3)] == reads_before);
       check("no DEVICE_LOST for the kept devices", events.size() == events_before);
     end
+
+    // DEVICE_LOST LOADED AS ANOTHER DEVICE IS DECLARED
+    // A fresh reset clears the kept devices. Each pair is declared by a rebuild's lost_declare and by
+    // retries that run out, in both orders, first with an empty event slot and then as the slot frees.
+    rst_n = 1'b0;
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (5) @(negedge clk);
+    lost_meeting("declared, then retries out at the load", 2, 1'b0, 5, 1'b1, '0, 250, 0);
+    lost_meeting("retries out, then declared at the load", 4, 1'b1, 1, 1'b0, '0, 251, 1);
+    lost_meeting("held slot, retries out at the load", 6, 1'b0, 8, 1'b1, NDEV'(9), 252, 2);
+    lost_meeting("held slot, declared at the load", 7, 1'b1, 9, 1'b0, NDEV'(6), 253, 3);
 
     check("P and Q results written to the rings", result_writes > 0);
     check("no result written in the clock before its device register changes", stale_targets == 0);
