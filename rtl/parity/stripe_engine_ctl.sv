@@ -262,8 +262,7 @@ module stripe_engine_ctl #(
 
     for (int d = 0; d < NDEV; d++)
       if (s.out_of_retries[d]) begin
-        n.dev_lost[d]      = 1'b1;
-        n.event_pending[d] = 1'b1;
+        n.dev_lost[d] = 1'b1;
         for (int g = 0; g < 2; g++)
           if (s.ctx[g].valid && s.ctx[g].pending[d]) begin
             n.ctx[g].pending[d] = 1'b0;
@@ -359,12 +358,15 @@ module stripe_engine_ctl #(
     event_first  = s.event_pending & (~s.event_pending + NDEV'(1));
     event_device = lowest(s.event_pending);
 
+    // The loaded device is cleared and newly lost devices are set in one expression, so a device
+    // declared in the clock of a load keeps its bit.
+    n.event_pending = (s.event_pending & ~(event_first & {NDEV{!s.event_valid}})) | s.out_of_retries;
+
     if (!s.event_valid) begin
       if (s.event_pending != '0) begin
-        n.event_valid   = 1'b1;
-        n.event_sector  = 1'b0;
-        n.event_device  = event_device;
-        n.event_pending = s.event_pending & ~event_first;
+        n.event_valid  = 1'b1;
+        n.event_sector = 1'b0;
+        n.event_device = event_device;
       end else if (s.scanning && !s.lost_step && in.lost_bit) begin
         n.event_valid  = 1'b1;
         n.event_sector = 1'b1;
