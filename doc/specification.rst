@@ -723,7 +723,10 @@ it to an event register behind the voters, which holds it on the port until ev_r
 accepted strobe for this source). The control sees the register's empty flag as its ready, so the
 merge's strobe ends in that register. A lost device has the control's slot before a lost sector, and
 a new event is loaded only into an empty slot or register, so the merge never sees a request in the
-clock after it took one, and an event leaves at most every other clock. The done report waits for an
+clock after it took one, and an event leaves at most every other clock. Lost devices wait for the
+slot in a pending set, one bit per device, and the lowest goes first. The next pending set is the
+old one without the device being loaded, together with every device declared lost in that clock, so
+each declaration gives exactly one DEVICE_LOST, also when it comes in the clock of a load. The done report waits for an
 empty event register as well, so the merge has taken the stripe's last SECTOR_LOST before
 se_done_valid rises. The merge stages this source ahead of its round robin. Every SECTOR_LOST of a
 stripe is therefore queued for the links before any FLUSH_DONE that the cache manager raises after

@@ -130,6 +130,7 @@ commit below.
 | Host-write path from both LVDS links to all ten eMMC devices, checked against the reference model | `make test` on `cfb0388` (RTL of `7520a57`): all 46 short top-level cases pass, every acknowledged sector found on flash with P and Q correct (`runs/tb-short.md`) |
 | Read of a lost device's sector solved from P | degraded_read_one: device 3 declared lost after its chunk writes fail past RETRY_LIMIT, DEVICE_LOST on both links and in the register, six of its sectors read back through P, and no read or write sent to it afterwards (`runs/tb-short.md`) |
 | A device that fails reads is declared lost, and a core reset keeps DEVICE_LOST | device_silent_read: a device silent while the array is idle is declared lost by its failed reads at RETRY_LIMIT, its READs are solved and the read-modify-writes that need it are written from the solve, with no dirty slot left at FLUSH_DONE; lost_core_reset: DEVICE_LOST survives a core reset, kept in a three-copy record cleared only by the board reset (design review rows 20 and 21, `runs/device-loss.md`) |
+| One DEVICE_LOST per declared device, also when another device's event is loaded into the slot in the same clock | stripe engine unit testbench on `b0e448a`: 272 passed at NDATA 8 and at 9, among them four cases that declare the second device by `lost_declare` or by retries that run out, with the event slot empty and as it frees after the merge held it. Each loses the second DEVICE_LOST on `6d566c7` (`runs/device-lost-event.md`) |
 | Lost sectors reported | sector_lost: six planted uncorrectable SDRAM words give one SECTOR_LOST event each with its LBA on both links, before the FLUSH_DONE, and six log entries |
 | Reset of each clock domain alone in mid-traffic, with an access right after it | reset_core, reset_emmc, reset_tx, reset_rx_a, reset_rx_b and reset_board pass with the core still flushing; live_reset_core, live_reset_emmc, live_reset_tx, live_reset_rx_a, live_reset_rx_b and live_reset_board pass with both hosts writing and all ten devices in a chunk write when the reset is asserted, and with writes in flight on both links in the first clock after its release (`runs/tb-short.md`) |
 | Clock loss mid-frame on one link with the other link writing; restart of either end through SYNC | clock_loss and restart_sync pass; Murphi MSG-1 to MSG-4 |
@@ -398,11 +399,14 @@ commit below.
   without the device, which the stripe engine unit case shows for a failed read, while no case loses
   a device by another stripe's write in the middle of a read-modify-write. The per-channel reset that the rebuild uses is now
   listed and bounded by `flow/crossings.py` as a reset crossing, but has not been routed.
-- The stripe engine's control drops a device's DEVICE_LOST if its retries run out, or a rebuild
-  declares it lost, in the same clock in which an earlier DEVICE_LOST is loaded into the event slot,
-  because the load rewrites the pending set from the old state. The device is still marked lost.
-  Two devices declared together by a rebuild are set in one clock and are not affected. No case
-  makes the two meet, and the line has not been changed.
+- The stripe engine's control dropped a device's DEVICE_LOST if its retries ran out, or a rebuild
+  declared it lost, in the clock in which an earlier DEVICE_LOST was loaded into the event slot,
+  because the load wrote the pending set from the old state. Since `b0e448a` the load clears its own
+  device and adds the newly lost ones in one expression with the same inputs as before. Four cases
+  of the stripe engine unit testbench (`lost_meeting`) make the two meet: a declaration and retries
+  that run out, in both orders, once with an empty slot and once as the slot frees after the merge
+  held it. On the RTL before the fix each case missed the second device's event. No top-level case
+  makes the two meet (`runs/device-lost-event.md`).
 - Planted fault F06 in the stripe engine is marked equivalent. It lets the loader put a chunk into
   a ring half while the chunk's device may still be writing the previous stripe of that half, which
   the cache manager as built never lets happen (see above). A cache manager that keeps more commands
