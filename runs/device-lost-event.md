@@ -84,22 +84,30 @@ Out of context (`make ooc SEED=n` in the parity unit folder) the stripe engine s
 file. `scripts/depth.sh` on that netlist passes, with every endpoint within 7 LUT levels before
 and after the fix (389 endpoints at 7 after, 408 before). Routed against 120 MHz:
 
-| Seed | `b0e448a` |
-|---|---|
-| 1 | 123.89 MHz |
-| 2 | 130.91 MHz |
-| 3 | 137.42 MHz |
+| Seed | `6d566c7` | `b0e448a` |
+|---|---|---|
+| 1 | 127.13 MHz | 123.89 MHz |
+| 2 | 133.76 MHz | 130.91 MHz |
+| 3 | 125.83 MHz | 137.42 MHz |
 
 ```
 Info: Max frequency for clock 'clk_core': 123.89 MHz (PASS at 120.00 MHz)
 ```
 
-The worst path of seed 1 runs from the feed valid into the bypass flag of engine A's P RAM, outside
-the control. The seeds of the older RTL were not routed again here.
+The worst path of seed 1 on `b0e448a` runs from the feed valid into the bypass flag of engine A's
+P RAM, outside the control. The lower figure of that seed is therefore most likely a change of
+placement and not a longer path into the pending set.
+
+The whole-design `make depth` on `b0e448a` reports 7 endpoints over 8 LUT levels, which the known
+miss covers. All 7 are state bits of the cache manager's copy a (six at 9 levels and one at 8.2,
+where the known miss names one at 9 and six at 8.2). The stripe engine's endpoints are all within 7
+levels, and the pending bits of its copy a sit at 2 to 6. The whole design of `6d566c7` was not
+synthesized here to compare.
 
 ## Not run
 
 - The full `make mutant` list stops at row 5, whose line no longer exists in `stripe_engine_ctl.sv`.
   Rows 9, 11, 19 and 26 no longer match their lines either. Only the new row 27 was run, from a
   one-row copy of the list.
-- The whole `make test` and the NDATA 9 top-level cases were not run.
+- The whole `make test`, the NDATA 9 top-level cases, packing and the netlist TMR check were not
+  run. Lint (`scripts/lint.sh`, both array sizes) passes.
