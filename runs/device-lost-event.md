@@ -63,18 +63,18 @@ stripe_engine_tb NDATA=8: 268 passed, 4 failed
 | stripe_order_tb, NDATA 8 and 9 | not run | 14 passed, 0 failed each |
 | the old expression planted back (row 27 of `make mutant`) | | caught, 268 passed, 4 failed |
 
-The top-level cases that lose devices were run on `b0e448a` (NDATA 8, seed 1, 2 jobs), and all pass:
+The top-level cases that lose devices were run on `b0e448a` (seed 1, 2 jobs), and all pass:
 
-| Case | Result |
-|---|---|
-| device_silent | pass, 105.0 s |
-| device_silent_read | pass, 106.5 s |
-| lost_between_flushes | pass, 67.6 s |
-| degraded_read_two | pass, 132.5 s |
-| degraded_rotation_two | pass, 461.3 s |
-| rebuild_two | pass, 264.9 s |
-| rebuild_no_identify | pass, 123.4 s |
-| rebuild_given_up_empty | pass, 92.6 s |
+| Case | NDATA 8 | NDATA 9 |
+|---|---|---|
+| device_silent | pass, 105.0 s | pass, 102.1 s |
+| device_silent_read | pass, 106.5 s | pass, 109.4 s |
+| lost_between_flushes | pass, 67.6 s | pass, 55.4 s |
+| degraded_read_two | pass, 132.5 s | pass, 94.9 s |
+| degraded_rotation_two | pass, 461.3 s | pass, 467.9 s |
+| rebuild_two | pass, 264.9 s | pass, 210.8 s |
+| rebuild_no_identify | pass, 123.4 s | pass, 105.4 s |
+| rebuild_given_up_empty | pass, 92.6 s | pass, 83.3 s |
 
 None of them makes a declaration meet a load, so they only show that the events they already
 expected still come.
@@ -109,5 +109,5 @@ synthesized here to compare.
 - The full `make mutant` list stops at row 5, whose line no longer exists in `stripe_engine_ctl.sv`.
   Rows 9, 11, 19 and 26 no longer match their lines either. Only the new row 27 was run, from a
   one-row copy of the list.
-- The whole `make test`, the NDATA 9 top-level cases, packing and the netlist TMR check were not
+- The whole `make test`, the other top-level cases, packing and the netlist TMR check were not
   run. Lint (`scripts/lint.sh`, both array sizes) passes.
