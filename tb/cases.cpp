@@ -3255,6 +3255,272 @@ Outcome rebuild_read_ahead(const TestOptions& options)
     return run.outcome();
 }
 
+// WRITES BESIDE THE REBUILD
+// Device 6 is rebuilt over 8 stripes written whole before. Stripes 1 to 6 are left dirty before
+// DEVICE_REPLACE, with three sectors on device 6's chunk (chunk 0 where it holds P or Q) and one on
+// another chunk, so the rebuild solves each of them from flash while newer sectors wait in SDRAM. Each
+// time REBUILD_PROGRESS moves to a stripe k, link A rewrites those sectors of k and reads them back,
+// and at stripe 3 it writes the whole stripe, whose full-slot flush must wait for the rebuild's
+// release. 300 us later link B rewrites them once more, so some of its writes are still held when
+// the rebuild releases the stripe. At stripe 5 link A's clock stops for 25 us 5 us after its writes
+// and READs are sent, while its first write may be held beside the rebuild and its READ waits for the
+// rebuild's release. A write counts as beside the rebuild when the poll before it and the first poll
+// after its acknowledgement both read k.
+Outcome rebuild_dirty_beside(const TestOptions& options)
+{
+    ArrayRun run(default_settings(options));
+    const hr::Geometry& geometry = run.bench.geometry;
+    unsigned per_stripe = geometry.sectors_per_stripe();
+    const unsigned lost = 6;
+    const uint32_t end = 8, mask = 1u << lost, whole = 3, cut = 5;
+    run.streams[0] = Stream::sequential(0, 4 * per_stripe);
+    run.streams[1] = Stream::sequential(4 * per_stripe, 3 * per_stripe);
+    if (!run.start() || !run.pump(40 * MS) || !run.flush_both(40 * MS) || !run.lose({lost}, end - 1, 0))
+        return run.outcome();
+
+    // DIRTY STRIPES
+    auto dirty_sectors = [&](uint32_t stripe) {
+        unsigned member = geometry.member(stripe, lost);
+        unsigned chunk = member < geometry.ndata ? member : 0;
+        unsigned other = chunk == 1 ? 2 : 1;
+        return std::vector<uint32_t>{geometry.lba(stripe, chunk, 2), geometry.lba(stripe, chunk, 9),
+                                     geometry.lba(stripe, chunk, 15), geometry.lba(stripe, other, 5)};
+    };
+    std::vector<uint32_t> all_dirty;
+    for (uint32_t stripe = 1; stripe + 1 < end; ++stripe)
+        for (uint32_t lba : dirty_sectors(stripe)) {
+            run.bench.hosts[1]->write(lba, make_sector(run.random, 1, run.serial++));
+            all_dirty.push_back(lba);
+        }
+    if (!run.pump(10 * MS))
+        return run.outcome();
+    unsigned dirty_before = run.bench.dirty_slots();
+
+    run.bench.replace_device(lost);
+    if (!run.register_write(0, REG_REBUILD_END, end, false) || !run.register_write(0, REG_DEVICE_REPLACE, mask, false))
+        return run.outcome();
+    run.rebuilt.insert(mask);
+    run.replaced.insert(lost);
+    run.rebuild_end = end;
+    std::printf("rebuild of device %u started at %.1f us with %u dirty slots\n", lost, run.bench.now * 1e-6,
+                dirty_before);
+
+    // POLLS AND WRITES
+    struct Sent {
+        unsigned link;
+        uint64_t id;
+        uint32_t stripe;
+        int64_t sent_ps;
+        uint32_t poll_sent;   // polls answered when it was sent
+        int acked_poll;       // first poll answered after its acknowledgement
+    };
+    std::vector<Sent> sent;
+    std::vector<std::pair<unsigned, uint64_t>> reads;
+    std::vector<int64_t> poll_times;
+    std::vector<uint32_t> poll_stripes;
+    HostLink& poller = *run.bench.hosts[1];
+    uint64_t poll = 0;
+    int64_t next_poll = run.bench.now, link_a_at = -1, link_b_at = -1;
+    uint32_t last_stripe = UINT32_MAX, target = 0;
+    bool whole_written = false;
+    HostLink& host_a = *run.bench.hosts[0];
+    uint64_t drops = host_a.link_drops;
+    int64_t clock_stopped = -1;
+    auto send = [&](unsigned link, uint32_t lba, uint32_t stripe) {
+        uint64_t id = run.bench.hosts[link]->write(lba, make_sector(run.random, link, run.serial++));
+        sent.push_back({link, id, stripe, run.bench.now, uint32_t(poll_times.size()), -1});
+    };
+    auto finished = [&] {
+        return !event_arguments(*run.bench.hosts[0], EVENT_REBUILD_DONE).empty()
+               && !event_arguments(*run.bench.hosts[1], EVENT_REBUILD_DONE).empty();
+    };
+    bool done = run.bench.run_until(
+        [&] {
+            if (poll && poller.done(poll)) {
+                uint32_t progress = 0;
+                poller.reg_result(poll, progress);
+                poll = 0;
+                next_poll = run.bench.now + 25 * US;
+                uint32_t stripe = progress & STRIPE_FIELD;
+                poll_times.push_back(run.bench.now);
+                poll_stripes.push_back((progress & REBUILD_RUNNING) ? stripe : UINT32_MAX);
+                for (auto& write : sent)
+                    if (write.acked_poll < 0 && run.bench.hosts[write.link]->acked(write.id))
+                        write.acked_poll = int(poll_times.size()) - 1;
+                if ((progress & REBUILD_RUNNING) && stripe != last_stripe && stripe >= 1 && stripe + 1 < end) {
+                    last_stripe = stripe;
+                    target = stripe;
+                    link_a_at = run.bench.now + 10 * US;
+                    link_b_at = run.bench.now + 300 * US;
+                }
+            }
+            if (link_a_at >= 0 && run.bench.now >= link_a_at) {
+                link_a_at = -1;
+                if (target == whole && !whole_written) {
+                    whole_written = true;
+                    for (unsigned sector = 0; sector < per_stripe; ++sector)
+                        send(0, target * per_stripe + sector, target);
+                } else {
+                    for (uint32_t lba : dirty_sectors(target))
+                        send(0, lba, target);
+                }
+                for (uint32_t lba : dirty_sectors(target))
+                    reads.push_back({0, run.bench.hosts[0]->read(lba)});
+                if (target == cut && clock_stopped < 0) {
+                    clock_stopped = run.bench.now + 5 * US;
+                    run.bench.at(clock_stopped, [&] { host_a.stop_clock(run.bench.now); });
+                    run.bench.at(clock_stopped + 25 * US, [&] { host_a.start_clock(run.bench.now); });
+                }
+            }
+            if (link_b_at >= 0 && run.bench.now >= link_b_at) {
+                link_b_at = -1;
+                for (uint32_t lba : dirty_sectors(target))
+                    send(1, lba, target);
+            }
+            if (!poll && run.bench.now >= next_poll && !finished())
+                poll = poller.reg_read(REG_REBUILD_PROGRESS);
+            return finished();
+        },
+        80 * MS, "REBUILD_DONE on both links");
+    std::printf("REBUILD_DONE %s at %.1f us after %zu polls\n", done ? "seen" : "not seen", run.bench.now * 1e-6,
+                poll_times.size());
+    if (!done)
+        return run.outcome();
+    bool answered = run.bench.run_until(
+        [&] {
+            for (const auto& read : reads)
+                if (!run.bench.hosts[read.first]->done(read.second))
+                    return false;
+            for (const auto& write : sent)
+                if (!run.bench.hosts[write.link]->acked(write.id))
+                    return false;
+            return true;
+        },
+        20 * MS, "the writes and READs sent during the rebuild");
+    if (!answered)
+        return run.outcome();
+
+    // WRITES BESIDE THE REBUILD
+    unsigned beside = 0;
+    std::set<uint32_t> stripes_beside;
+    for (const auto& write : sent)
+        if (write.poll_sent > 0 && write.acked_poll >= 0 && poll_stripes[write.poll_sent - 1] == write.stripe
+            && poll_stripes[size_t(write.acked_poll)] == write.stripe) {
+            ++beside;
+            stripes_beside.insert(write.stripe);
+        }
+    std::printf("%zu writes sent during the rebuild, %u of them beside it on %zu stripes\n", sent.size(), beside,
+                stripes_beside.size());
+
+    if (!run.pump(20 * MS) || !read_timed(run, all_dirty, "READs of the dirty sectors"))
+        return run.outcome();
+    for (uint32_t stripe = 0; stripe < end; ++stripe)
+        run.bench.scoreboard.cover(stripe);
+    run.lost_devices.erase(lost);
+    run.close();
+    if (!whole_written)
+        run.bench.checker.fail(run.bench.now, "bench", strprintf("stripe %u was not written whole during the rebuild", whole));
+    if (clock_stopped < 0 || host_a.link_drops == drops)
+        run.bench.checker.fail(run.bench.now, "bench", strprintf("link A's clock was not cut at stripe %u", cut));
+    if (stripes_beside.size() < 3)
+        run.bench.checker.fail(run.bench.now, "bench", strprintf("writes beside the rebuild on %zu stripes only",
+                                                                 stripes_beside.size()));
+    run.notes.push_back(strprintf("device %u rebuilt over %u stripes with %u dirty slots, %zu writes during the rebuild, "
+                                  "%u of them beside it on %zu stripes", lost, end, dirty_before, sent.size(), beside,
+                                  stripes_beside.size()));
+    return run.outcome();
+}
+
+// A CORE RESET BETWEEN TWO STRIPES ON THE ENGINE
+// Device 6 is lost after stripes 0 to 6 were written whole and flushed. Stripe 2's P lies on a device
+// that stays busy for 250 us after every block. Link B writes stripe 12 whole and then link A rewrites
+// stripe 2 whole, so both full-slot flushes are on the engine. The other devices end their chunk of
+// stripe 12 long before the slow one and go on to stripe 2, whose P write waits behind the slow
+// device's chunk of stripe 12. A core reset is requested from link A once Q of stripe 2 is on flash.
+// Stripe 2's rewrite was acknowledged and not flushed, so each of its sectors may hold the old or the
+// new data. Device 6's chunk of stripe 2 is then read through the solve and rebuilt, and each of its
+// sectors must be one of the two.
+Outcome rebuild_torn_stripe(const TestOptions& options)
+{
+    ArrayRun run(default_settings(options));
+    const hr::Geometry& geometry = run.bench.geometry;
+    unsigned per_stripe = geometry.sectors_per_stripe();
+    const unsigned lost = 6;
+    const uint32_t stripe = 2, other = 12, end = 8;
+    run.allowed_events.push_back(hr::EVENT_CORE_RESET);
+    run.streams[0] = Stream::sequential(0, 4 * per_stripe);
+    run.streams[1] = Stream::sequential(4 * per_stripe, 3 * per_stripe);
+    if (!run.start() || !run.pump(40 * MS) || !run.flush_both(40 * MS) || !run.lose({lost}, end - 1, 0))
+        return run.outcome();
+    unsigned lost_chunk = geometry.member(stripe, lost);
+    unsigned slow = geometry.p_device(stripe), q_device = geometry.q_device(stripe);
+    if (lost_chunk >= geometry.ndata || slow == lost || geometry.member(other, lost) >= geometry.ndata) {
+        run.bench.checker.fail(run.bench.now, "bench", strprintf("device %u holds no data chunk of stripe %u or %u", lost,
+                                                                 stripe, other));
+        return run.outcome();
+    }
+
+    // TWO FULL STRIPES ON THE ENGINE
+    int64_t rewrite_from = run.bench.now;
+    run.bench.emmc[slow]->settings.busy_ps = 250 * US;
+    run.streams[1] = Stream::sequential(other * per_stripe, per_stripe);
+    if (!run.pump(10 * MS))
+        return run.outcome();
+    run.streams[0] = Stream::sequential(stripe * per_stripe, per_stripe);
+    if (!run.pump(10 * MS))
+        return run.outcome();
+    auto blocks_of = [&](unsigned device, uint32_t target) {
+        unsigned count = 0;
+        for (const auto& block : run.bench.emmc[device]->written)
+            count += block.time_ps > rewrite_from && block.sector / hr::CHUNK_SECTORS == target;
+        return count;
+    };
+    if (!run.bench.run_until([&] { return blocks_of(q_device, stripe) == hr::CHUNK_SECTORS; }, 20 * MS,
+                             "Q of the rewritten stripe on flash"))
+        return run.outcome();
+    std::printf("Q of stripe %u on device %u at %.1f us, device %u (P) has %u of its %u blocks of stripe %u and %u of "
+                "stripe %u\n", stripe, q_device, run.bench.now * 1e-6, slow, blocks_of(slow, other),
+                hr::CHUNK_SECTORS, other, blocks_of(slow, stripe), stripe);
+
+    // CORE RESET
+    for (auto& peer : run.bench.hosts)
+        peer->settings.return_errors_fail = false;
+    run.bench.hosts[0]->core_reset_write(REG_DOMAIN_RESET, 1);
+    int64_t requested = run.bench.now;
+    run.bench.sdram.controller_reset(requested);
+    if (!run.bench.run_until([&] { return run.bench.now > requested + 100 * US && run.bench.links_up(); }, 5 * MS,
+                             "both links up after the core reset"))
+        return run.outcome();
+    for (auto& peer : run.bench.hosts)
+        peer->settings.return_errors_fail = true;
+    if (!wait_event_both(run, hr::EVENT_CORE_RESET, 0, 1 * MS, "CORE_RESET"))
+        return run.outcome();
+    run.bench.scoreboard.board_reset(run.bench.now);
+    run.bench.emmc[slow]->settings.busy_ps = 2 * US;
+    run.bench.run_for(6 * MS);
+    std::printf("core reset at %.1f us; device %u later wrote %u blocks of stripe %u and %u of stripe %u\n",
+                requested * 1e-6, slow, blocks_of(slow, other), other, blocks_of(slow, stripe), stripe);
+
+    // THE STRIPE ON FLASH
+    unsigned torn = run.bench.scoreboard.check_stripes(run.bench.devices(), {stripe}, run.bench.now, run.lost_devices);
+    std::printf("stripe %u after the core reset: %u flash failures\n", stripe, torn);
+    std::vector<uint32_t> lbas;
+    for (unsigned sector : {0u, 7u, 15u})
+        lbas.push_back(geometry.lba(stripe, lost_chunk, sector));
+    if (!run.read_sectors(lbas))
+        return run.outcome();
+
+    // REBUILD
+    run.streams[0] = Stream::pool(run.random, sectors_of(run, {4, 5}, 30), 30, 0.1);
+    run.streams[1] = Stream::sequential(6 * per_stripe, per_stripe);
+    if (!run.rebuild({lost}, end) || !run.pump(40 * MS))
+        return run.outcome();
+    run.close();
+    run.notes.push_back(strprintf("core reset with stripe %u written but for its P, device %u rebuilt after it",
+                                  stripe, lost));
+    return run.outcome();
+}
+
 RegisterTest register_tests[] = {
     {"seq_full_stripes", seq_full_stripes},
     {"aliasing_streams", aliasing_streams},
@@ -3302,6 +3568,8 @@ RegisterTest register_tests[] = {
     {"lost_between_flushes", lost_between_flushes},
     {"rebuild_under_writes", rebuild_under_writes},
     {"rebuild_read_ahead", rebuild_read_ahead},
+    {"rebuild_dirty_beside", rebuild_dirty_beside},
+    {"rebuild_torn_stripe", rebuild_torn_stripe},
 };
 
 }  // namespace
