@@ -339,6 +339,35 @@ lock that the rebuild waits for. Rows 20 to 22 are the faults found. Row 23 was 
 of a rebuild under full host load, and its fix changed the lock rule, which the flush model checked
 before the RTL was changed.
 
+The lock rule of row 23, the given-up replaced device and the stripe engine's held copy of the
+replaced devices and REBUILD_PROGRESS were then reviewed again on ``6d566c7``, from the same
+documents. We worked these cases and found no fault in them:
+
+- A stripe left dirty in its chunk on the replaced device and in one other chunk when the rebuild
+  reaches it, WRITEs of those sectors granted beside the rebuild, a whole stripe written beside it
+  so that its full-slot flush waits for the release, READs that wait for it, and a clock loss of
+  the writing link in the middle of a stripe. The rebuild solves the old stripe from flash, the
+  flush follows its release with the replaced device present, and every sector and rebuilt chunk
+  matches the reference model (rebuild_dirty_beside). On the lock table that refuses WRITEs, the
+  same case counts no write beside the rebuild and fails. The case does not show which of the two
+  releases came first, and on paper the order is free, because releases are written by entry index.
+- The table holds at most 5 entries with the rule (two links, two flushes, the rebuild), and
+  the lock table testbench refuses a lookup in a full table, so 64 entries are never reached.
+- A replaced device given up while another is identified, two given up at once, and a core reset
+  in LOSE or REPORT. The given-up flag and ready may leave the synchronizer a clock apart, which
+  the clock between INIT and the pulse covers. A DEVICE_LOST moves from the control's slot to the
+  event register with device_event high in every clock, so REPORT cannot open early
+  (rebuild_no_identify and rebuild_given_up_empty pass).
+- The held rebuild position against every change of its inputs. A DEVICE_REPLACE sets the devices
+  and progress 0 in CHECK, and no command starts between lost_clear and the end of the channel
+  reset. A step of the progress changes the comparison only for the stripe whose lock the rebuild
+  has just released, and a command of that stripe needs a lock lookup of 69 clocks first. At
+  REBUILD_DONE the devices clear, which changes nothing below REBUILD_END, and a core reset clears
+  the register with the sequencer. The RTL comment's argument of 28 clocks in MODULO does not cover
+  the returns to START after a failed member read or an OP_DROP sweep, but the lock argument does.
+
+Row 24 is the fault found, with a core reset while the engine holds two stripes.
+
 .. list-table::
    :header-rows: 1
    :widths: 3 25 7 27 25 13
@@ -434,3 +463,26 @@ before the RTL was changed.
        the stripe's REBUILD and a READ and a flush of it held back, and the lock table testbench,
        both failing on the lock table of 8a41166. Flush model runs flush-rebuild and FLUSH-7
      - fixed
+   * - 24
+     - Device 6 is lost and stripes 0 to 6 were flushed whole before. Stripe 2's P lies on a device
+       that is slow to program. Link B writes stripe 12 whole and link A then rewrites stripe 2
+       whole, so both full-slot flushes are on the engine. The fast devices finish stripe 12 and
+       write their chunks of stripe 2, while its P write waits behind the slow device's chunk of
+       stripe 12. A core reset now drops the P write, so stripe 2 holds new data chunks and Q with
+       the old P. The acknowledged rewrite may be lost by the reset, but device 6's chunk is then
+       solved from the old P and the new chunks into data that was never written. READs return it,
+       and the next rebuild writes it onto the replaced device. Any degraded READ or rebuild of a
+       stripe torn this way loses sectors that were on flash before the reset.
+     - high
+     - None built. The stripe engine cannot finish a stripe whose rings it loses in the reset. A core
+       reset requested through DOMAIN_RESET could be held until neither context has a device write
+       left, which the rings allow, since they keep every chunk until its write ends. The wait is
+       bounded by the writes of two stripes and their retries, or by the loss of the device. A board
+       reset cannot wait and leaves the same hole, which only a record of the stripes in flight kept
+       outside the device could close.
+     - Top-level case rebuild_torn_stripe fails on ``6d566c7`` with 37 failures: the 16 sectors of
+       device 6's chunk of stripe 2 as solved and Q of stripe 2 just after the reset, three READs of
+       that chunk, and the chunk again after the rebuild. It is listed in tests/known_misses.txt. A
+       copy of the case without the reset passes, with P written after the slow device's chunk of
+       stripe 12
+     - open

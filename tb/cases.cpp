@@ -3438,19 +3438,19 @@ Outcome rebuild_dirty_beside(const TestOptions& options)
 // stripe 12 long before the slow one and go on to stripe 2, whose P write waits behind the slow
 // device's chunk of stripe 12. A core reset is requested from link A once Q of stripe 2 is on flash.
 // Stripe 2's rewrite was acknowledged and not flushed, so each of its sectors may hold the old or the
-// new data. Device 6's chunk of stripe 2 is then read through the solve and rebuilt, and each of its
-// sectors must be one of the two.
+// new data. Device 6's chunk of stripe 2 is then read through the solve and rebuilt with REBUILD_END
+// at 13, which covers stripe 12, and each of its sectors must be one of the two.
 Outcome rebuild_torn_stripe(const TestOptions& options)
 {
     ArrayRun run(default_settings(options));
     const hr::Geometry& geometry = run.bench.geometry;
     unsigned per_stripe = geometry.sectors_per_stripe();
     const unsigned lost = 6;
-    const uint32_t stripe = 2, other = 12, end = 8;
+    const uint32_t stripe = 2, other = 12, end = other + 1;
     run.allowed_events.push_back(hr::EVENT_CORE_RESET);
     run.streams[0] = Stream::sequential(0, 4 * per_stripe);
     run.streams[1] = Stream::sequential(4 * per_stripe, 3 * per_stripe);
-    if (!run.start() || !run.pump(40 * MS) || !run.flush_both(40 * MS) || !run.lose({lost}, end - 1, 0))
+    if (!run.start() || !run.pump(40 * MS) || !run.flush_both(40 * MS) || !run.lose({lost}, 7, 0))
         return run.outcome();
     unsigned lost_chunk = geometry.member(stripe, lost);
     unsigned slow = geometry.p_device(stripe), q_device = geometry.q_device(stripe);

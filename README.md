@@ -177,6 +177,11 @@ commit below.
 
 ### Known issues
 
+- A core reset while a stripe's device writes are only partly issued leaves it torn, and a later
+  degraded READ or rebuild of it returns data that was never written, also for sectors flushed long
+  before (design review row 24). With two full stripes on the engine and P of the second behind a
+  slow device, rebuild_torn_stripe sees the lost device's chunk solved wrong on `6d566c7`, and it is
+  listed in `tests/known_misses.txt`. A board reset leaves the same hole.
 - rebuild_read_ahead reaches a rebuild stripe waiting for a READ's lock only at the first steps of
   its rebuild (2 refused rebuild locks on `4a6b919`). With two commands on the stripe engine a READ
   of the next stripe finishes right behind the rebuild stripe, so the case fills the engine's second
