@@ -351,14 +351,14 @@ documents. We worked these cases and found no fault in them:
   matches the reference model (rebuild_dirty_beside). On the lock table that refuses WRITEs, the
   same case counts no write beside the rebuild and fails. The case does not show which of the two
   releases came first, and on paper the order is free, because releases are written by entry index.
-- The table holds at most 5 entries with the rule (two links, two flushes, the rebuild), and
-  the lock table testbench refuses a lookup in a full table, so 64 entries are never reached.
+- The table holds at most 5 entries with the rule (two links, two flushes, the rebuild), so it never
+  fills. A full table refuses every lookup (lock table testbench).
 - A replaced device given up while another is identified, two given up at once, and a core reset
-  in LOSE or REPORT. The given-up flag and ready may leave the synchronizer a clock apart, which
+  in LOSE or REPORT, worked on paper. The given-up flag and ready may leave the synchronizer a clock apart, which
   the clock between INIT and the pulse covers. A DEVICE_LOST moves from the control's slot to the
-  event register with device_event high in every clock, so REPORT cannot open early
-  (rebuild_no_identify and rebuild_given_up_empty pass).
-- The held rebuild position against every change of its inputs. A DEVICE_REPLACE sets the devices
+  event register with device_event high in every clock, so REPORT cannot open early.
+  rebuild_no_identify and rebuild_given_up_empty pass.
+- The held rebuild position against every change of its inputs, worked on paper. A DEVICE_REPLACE sets the devices
   and progress 0 in CHECK, and no command starts between lost_clear and the end of the channel
   reset. A step of the progress changes the comparison only for the stripe whose lock the rebuild
   has just released, and a command of that stripe needs a lock lookup of 69 clocks first. At

@@ -393,3 +393,45 @@ Every case passed, also the seven rebuild cases and the degraded ones. rebuild_r
 still refuses the rebuild. The short cases were not
 run at NDATA = 9, and no short case counts writes granted beside a rebuild entry. The rate case
 rate_rebuild does meet that situation and passes (`runs/rates.md`).
+
+## Review cases on `6d566c7`
+
+We added two cases while reviewing the lock rule, the given-up device and the stripe engine's held
+rebuild position (design review, "Rebuild and degraded array"). Both ran by name on a build of
+`6d566c7` with the cases added, at NDATA = 8, seed 1.
+
+| Case | Sequence |
+|---|---|
+| rebuild_dirty_beside | device 6 rebuilt over 8 stripes, with stripes 1 to 6 left dirty before DEVICE_REPLACE in three sectors of device 6's chunk and one of another. At each step k of REBUILD_PROGRESS link A rewrites them and reads them back, and writes stripe 3 whole. Link B rewrites them 300 us later, and link A's clock stops for 25 us at stripe 5. It counts the writes sent and acknowledged while the polls read k |
+| rebuild_torn_stripe | device 6 lost after stripes 0 to 6 were flushed whole, stripe 12 and then stripe 2 written whole with stripe 2's P on a device busy for 250 us after every block, and a core reset once Q of stripe 2 is on flash. Device 6's chunk of stripe 2 is then read and rebuilt with REBUILD_END = 13 |
+
+| Case | Result |
+|---|---|
+| rebuild_dirty_beside | pass, 160 of 172 writes beside the rebuild on 6 stripes, 1,220 writes checked on flash and 8 rebuilt chunks against the reference model (207 s) |
+| rebuild_dirty_beside, lock table refusing WRITEs (a copy with `refuses_now = voted_now.valid`) | fail: `writes beside the rebuild on 0 stripes only` |
+| rebuild_torn_stripe | fail, 37 failures, known miss (design review row 24) |
+| rebuild_torn_stripe without the core reset (a copy) | pass, 1,438 writes checked and 13 rebuilt chunks |
+
+The torn stripe is seen in these lines of the failing run:
+
+```
+Q of stripe 2 on device 3 at 8473.7 us, device 2 (P) has 3 of its 16 blocks of stripe 12 and 0 of stripe 2
+core reset at 8473.7 us; device 2 later wrote 16 blocks of stripe 12 and 0 of stripe 2
+stripe 2 after the core reset: 17 flash failures
+  14573.755us flash: LBA 0x00000120 (stripe 2 chunk 2 sector 0, device 6 sector 0x00000020, solved) holds unknown data, allowed: acked 291/0 acked 677/0
+  14573.755us flash: stripe 2 Q on device 3 wrong at sector 0 byte 8: 0x18, expected 0x1e
+  15107.086us scoreboard: READ of LBA 0x00000120 on link 0: holds unknown data, allowed: acked 291/0 acked 677/0
+  30273.810us flash: LBA 0x00000120 (stripe 2 chunk 2 sector 0, device 6 sector 0x00000020) holds unknown data, allowed: acked 291/0 acked 677/0
+```
+
+A first form of the torn case failed P with a CRC error three times and reset the core at the first
+error. It passed, because the channel retries a failed block on its own and the emmc side is not
+reset, so the P write still ended. A first run of the two-stripe form set REBUILD_END to 8 and also
+failed on stripe 12's P and Q, which the interface's REBUILD_END rule explains, so REBUILD_END was
+raised to 13.
+
+The existing rebuild cases passed on `6d566c7` with the bench before these additions:
+rebuild_one, rebuild_under_writes, rebuild_read_ahead, rebuild_core_reset, rebuild_no_identify and
+rebuild_given_up_empty. The lock table testbench gave 97 passed, 0 failed. Not run: `make test`,
+the whole short suite, the cache manager and stripe engine unit testbenches, the Murphi models and
+the rate cases.
