@@ -398,7 +398,7 @@ rate_rebuild does meet that situation and passes (`runs/rates.md`).
 
 We added two cases while reviewing the lock rule, the given-up device and the stripe engine's held
 rebuild position (design review, "Rebuild and degraded array"). Both ran by name on a build of
-`6d566c7` with the cases added, at NDATA = 8, seed 1.
+`6d566c7` with the cases added, at NDATA = 8 and 9, seed 1.
 
 | Case | Sequence |
 |---|---|
@@ -411,6 +411,8 @@ rebuild position (design review, "Rebuild and degraded array"). Both ran by name
 | rebuild_dirty_beside, lock table refusing WRITEs (a copy with `refuses_now = voted_now.valid`) | fail: `writes beside the rebuild on 0 stripes only` |
 | rebuild_torn_stripe | fail, 37 failures, known miss (design review row 24) |
 | rebuild_torn_stripe without the core reset (a copy) | pass, 1,438 writes checked and 13 rebuilt chunks |
+| rebuild_dirty_beside, NDATA = 9 | pass, 176 of 188 writes beside the rebuild on 6 stripes, 1,364 writes checked (208 s) |
+| rebuild_torn_stripe, NDATA = 9 | fail the same way, 37 failures |
 
 The torn stripe is seen in these lines of the failing run:
 
