@@ -623,8 +623,9 @@ module stripe_engine #(
 
   // REBUILD POSITION
   // The replaced devices and the progress come from the cache manager across the device, so they are
-  // held here for a clock before the compare. Both move together, and a command waits 28 clocks in
-  // MODULO before START reads them, so the two clocks of delay only move the sample earlier.
+  // held here for a clock before the compare. START then reads a sample two clocks old. The progress
+  // cannot pass a stripe whose command holds its lock, and a DEVICE_REPLACE a clock either side of the
+  // sample is as if it had come before or after the command, so the older sample is just as valid.
   typedef struct packed {
     logic [NDEV-1:0] devices;
     logic [24:0]     progress;
