@@ -588,6 +588,10 @@ event merge 8).
 | 2 | 131.79 MHz | 133.76 MHz | 130.98 MHz |
 | 3 | 129.03 MHz | 125.83 MHz | 133.65 MHz |
 
+With the DEVICE_LOST pending-set fix merged beside it (`0254ea5`) the three seeds give 138.77,
+125.27 and 132.31 MHz, 14,410 LUT4 and 6,511 flip-flops, and the stripe engine unit testbenches pass
+(stripe engine 272 of 272 at NDATA 8).
+
 Every seed stays above 120 MHz. The worst paths are again copy-to-copy or copy to a held register,
 7.48 to 8.02 ns with 5.83 to 6.16 ns of route. The unit takes 14,425 LUT4 and 6,511 flip-flops with
 the compare registered (14,401 and 6,478 on `6d566c7`).
