@@ -309,6 +309,8 @@ from a combinational port as follows.
 - The SDRAM read and the stripe engine command are held in the copies' state from the clock after
   they are decided until they are taken. A link whose flash read is on the engine port ignores its
   cancel, and the grant that follows the transfer answers it.
+- A link's SDRAM read releases its lock a clock after the last word, because sd_rd_done comes
+  through the SDRAM controller's voter and is registered first.
 - Grant, done, cancel acknowledge, the statistics pulses, the error flags and the SDRAM read data
   towards the links come one clock after the state or input that makes them. The read data is held
   in one 72-bit register, because it keeps its check bits. The directory's error and scrub-pass
@@ -576,8 +578,14 @@ fullest idle dirty way, and registers them with the buffer together with the add
 The sweep's aged set is then the idle ways at age 7, and those at age 6 in the visit that advances
 the ages. It also registers the way that a missing write takes (the first
 invalid way, else the pseudo-LRU clean idle way) and whether there is one, so the cache manager's
-decision starts from registers. The dirty count of a replaced bitmap is a popcount of 16-sector
-groups registered with the buffer, then their sum, so it is ready two clocks after the buffer. Both
+decision starts from registers. The copies reduce the flags once more in a register of their own,
+loaded every clock: whether a way hits and the lowest one that does, whether a hit way is busy,
+whether a way is dirty and idle, the hit, busy, zero, last and full flags of the job's way, the
+sector bit, and the sweep's candidates without and with the automatic flushes (whether there is
+one, and the lowest). The buffer holds still to the end of the pass, so the decision comes a clock
+after the directory's flags settle and reads this register with the room, victim and fullest flags.
+The dirty count of a replaced bitmap is a popcount of 16-sector groups registered with the buffer,
+then their sum, so it is ready two clocks after the buffer. Both
 the popcount and the sum are balanced adder trees.
 The bitmap RAM address at NDATA = 8 is the set, way and word bit side by side, with no adder. The
 count of each way plus one is registered too, and a DIR_DIRTY pass takes it from there, which keeps
@@ -1000,10 +1008,10 @@ Every protected unit follows one pattern.
 - Datapath registers (72-bit words, CRC state) are single. SECDED and the CRCs cover them.
 - The cache manager copies also register their lock table and directory controls, formed from the
   voted state, so the directory and the lock table see them one clock after the phase that makes
-  them. A read pass therefore waits four clocks after its last read before the decision, one for
-  this register and one for the read register of the directory RAMs (see ECC and scrub). The copies
-  do not read these bits back, and the unit top votes them straight from the three ``state_q``
-  registers.
+  them. A read pass therefore waits five clocks after its last read before the decision, one for
+  this register, one for the read register of the directory RAMs (see ECC and scrub) and one for the
+  copies' register of the way flags (see Stripe directory). The copies do not read these bits
+  back, and the unit top votes them straight from the three ``state_q`` registers.
 - The eMMC port copies keep the last toggles seen and the settle count in their state, but the event
   pulses are decoded once in ``emmc_port_tmr`` behind a vote of these fields from the three
   ``state_q`` registers, because each copy would only pass its pulses to a voter.

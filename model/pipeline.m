@@ -12,7 +12,7 @@ const
   -- DESIGN RULES (1 = as built, 0 = the rejected variant)
   RELEASE_DROPS_REFRESH : 1;  -- 0: refresh reads in flight are written back after a release
   WRITE_BYPASS : 1;           -- 0: a lock RAM read of the word written a clock before gets the old word
-  FLAG_WAIT : 1;              -- 0: decision in the clock the flags of the last word are registered
+  FLAG_WAIT : 1;              -- 0: decision in the clock the view of the last word's flags is registered
   ENTRY_PER_RECORD : 1;       -- 0: one lock entry register, loaded by every flush the engine takes
   ISSUE_ONCE : 1;             -- 0: the command goes out again while J_ISSUE ends after the take
 
@@ -179,6 +179,7 @@ type
     buffer : array [word_t] of dir_word_t;
     fresh : array [word_t] of boolean;          -- ghost: captured in this pass
     flags : flags_t;
+    view : flags_t;                             -- cache manager's register of the way flags
     prep : dir_word_t;
     job : job_t;
     link : array [link_t] of link_state_t;
@@ -507,8 +508,9 @@ begin
     n.fresh[s.acc.cap_word] := true;
   endif;
 
-  -- registered flags of the buffer as it stands
+  -- registered flags of the buffer as it stands, and the cache manager's view of them a clock later
   n.flags := flags_of(s);
+  n.view := s.flags;
 
   -- prepare a word, write the prepared word of the clock before
   if s.acc.prep_en then n.prep := prepared(s, s.acc.prep_word); endif;
@@ -743,30 +745,30 @@ begin
       endif;
     endif;
 
-  -- reads, three clocks to the buffer, one more for the registered flags
+  -- reads, three clocks to the buffer, one for the registered flags and one for the view
   case J_READ:
     n.job.count := s.job.count + 1;
-    if s.job.count = read_total(s) + 3 + FLAG_WAIT then
+    if s.job.count = read_total(s) + 4 + FLAG_WAIT then
       n.job.count := 0;
       n.job.phase := J_DECIDE;
     endif;
 
   case J_DECIDE:
-    assert s.flags.current "decision on way flags older than this pass";
+    assert s.view.current & s.flags.current "decision on way flags older than this pass";
     n.job.phase := J_WRITE;
     n.job.count := 0;
     hit_any := false;
     undefine hit_way;
     any_idle := false;
     for w : way_t do
-      if s.flags.hit[w] & !hit_any then hit_any := true; hit_way := w; endif;
-      if s.flags.idle[w] then any_idle := true; endif;
+      if s.view.hit[w] & !hit_any then hit_any := true; hit_way := w; endif;
+      if s.view.idle[w] then any_idle := true; endif;
     endfor;
     switch s.job.kind
     case JK_WRITE:
       if hit_any | s.flags.room then
         if hit_any then
-          assert !s.flags.busy[hit_way] "hit on a busy way: directory and lock table disagree";
+          assert !s.view.busy[hit_way] "hit on a busy way: directory and lock table disagree";
           n.job.way := hit_way;
           n.job.op := DIR_BUSY;
         else n.job.way := s.flags.victim; n.job.op := DIR_ALLOC;
@@ -783,7 +785,7 @@ begin
         n.job.way := hit_way;
         n.job.second := true;
         n.job.phase := J_READ;
-      elsif s.job.second & s.flags.sector then
+      elsif s.job.second & s.view.sector then
         n.job.after := AFTER_SDRAM;
       else
         n.job.phase := J_IDLE;
@@ -791,14 +793,14 @@ begin
         n.link[s.job.who].entry := s.job.entry;
       endif;
     case JK_WRITE_DONE:
-      assert s.flags.hit[s.job.way] & s.flags.busy[s.job.way] "written way lost its stripe";
+      assert s.view.hit[s.job.way] & s.view.busy[s.job.way] "written way lost its stripe";
       n.job.op := DIR_DIRTY;
       n.job.after := AFTER_DONE;
-      if s.flags.last[s.job.way] & !s.flags.sector & free_record(s) < 2 then
+      if s.view.last[s.job.way] & !s.view.sector & free_record(s) < 2 then
         flush_new(s, n, s.job.way, true);
       endif;
     case JK_FLUSH:
-      if s.flags.hit[s.job.way] & !s.flags.zero[s.job.way] & !s.flags.busy[s.job.way] then
+      if s.view.hit[s.job.way] & !s.view.zero[s.job.way] & !s.view.busy[s.job.way] then
         n.job.op := DIR_BUSY;
         n.job.window := false;
         n.job.after := AFTER_ISSUE;

@@ -97,6 +97,12 @@ module cache_manager_ctl
     return window ? 3'(2 + WIN) : 3'd2;
   endfunction
 
+  // Last count of a read pass, a constant for each pass, so no adder lies in front of the compare.
+  function automatic logic [4:0] read_end(input logic second, input logic window);
+    if (second) return 5'(WIN + 5);
+    return window ? 5'(2 + WIN + 5) : 5'd7;
+  endfunction
+
   // LOCK TABLE AND DIRECTORY CONTROLS
   function automatic cm_access_t access_of(input cm_state_t s);
     cm_access_t c;
@@ -175,13 +181,13 @@ module cache_manager_ctl
     logic        wake, sd_busy, se_free, div_free, room, run_room;
     logic        done_user, done_slot, done_record, run_pick, run_take;
     logic [1:0]  want, want_div, se_held;
-    logic [3:0]  candidates;
     logic [17:0] age_sum;
     logic [4:0]  words, init_index;
-    logic [4:0]  read_total;
     logic [1:0]  sweep_links;
     logic [3:0]  lost_or_replaced;
-    logic        resume;
+    logic        resume, rebuild_granted;
+    logic [3:0]  sweep_all, sweep_both;
+    logic [1:0]  sweep_pick;
 
     // Every temporary gets a value on every path, or synthesis keeps its old value through a loop.
     pick        = '0;
@@ -199,14 +205,16 @@ module cache_manager_ctl
     want        = '0;
     want_div    = '0;
     se_held     = '0;
-    candidates  = '0;
     age_sum     = '0;
     words       = '0;
     init_index  = '0;
-    read_total  = '0;
     sweep_links = '0;
     lost_or_replaced = '0;
     resume      = 1'b0;
+    rebuild_granted = 1'b0;
+    sweep_all   = '0;
+    sweep_both  = '0;
+    sweep_pick  = '0;
 
     next              = state_vote;
     next.pulse        = '0;
@@ -218,6 +226,25 @@ module cache_manager_ctl
     keep_load         = '0;
 
     for (int l = 0; l < 2; l++) next.link[l].grant = 1'b0;
+
+    // DECISION VIEW
+    // Loaded every clock. The read pass ends a clock after the directory's flags settle, so the view
+    // holds the flags of the whole pass when J_DECIDE reads it.
+    sweep_all  = (state_vote.sweep.all ? dirty : 4'b0000) & ~state_vote.sweep.done_ways;
+    sweep_both = ((state_vote.sweep.age ? aged : 4'b0000) | full | sweep_all) & ~state_vote.sweep.done_ways;
+    next.view.hit_any      = hit != 4'b0000;
+    next.view.hit_way      = first_way(hit);
+    next.view.hit_busy     = (hit & way_busy) != 4'b0000;
+    next.view.idle_any     = dirty_idle != 4'b0000;
+    next.view.way_hit      = hit[state_vote.job.way];
+    next.view.way_busy     = way_busy[state_vote.job.way];
+    next.view.way_zero     = way_flags.zero[state_vote.job.way];
+    next.view.way_last     = way_flags.last[state_vote.job.way];
+    next.view.way_full     = way_flags.full[state_vote.job.way];
+    next.view.sector       = sector_dirty;
+    next.view.sweep_any    = {sweep_both != 4'b0000, sweep_all != 4'b0000};
+    next.view.sweep_way[0] = first_way(sweep_all);
+    next.view.sweep_way[1] = first_way(sweep_both);
 
     // DIRTY SLOT COUNT
     // A slot that turns dirty or clean is counted a clock later, because the directory flags behind the
@@ -315,13 +342,17 @@ module cache_manager_ctl
         next.sd_link  = 1'(l);
       end
 
+    // The last word releases the link a clock later, because the SDRAM's voter lies in front of
+    // sd_rd_done. No other read can start meanwhile, since sd_busy holds while a link reads.
+    next.sd_end = 1'b0;
     for (int l = 0; l < 2; l++)
       if (state_vote.link[l].phase == LINK_SDRAM_DATA) begin
         next.pulse.rd_valid[l] = sd_rd_valid;
         next.pulse.rd_last[l]  = sd_rd_done;
         next.pulse.rd_status   = state_vote.link[l].bad || sd_rd_double;
+        next.sd_end            = sd_rd_valid && sd_rd_done;
         if (sd_rd_valid && sd_rd_double) next.link[l].bad = 1'b1;
-        if (sd_rd_valid && sd_rd_done)   next.link[l].phase = LINK_RELEASE;
+        if (state_vote.sd_end)           next.link[l].phase = LINK_RELEASE;
       end
 
     // STRIPE ENGINE
@@ -343,7 +374,6 @@ module cache_manager_ctl
                                set: state_vote.flush.set, way: state_vote.flush.way,
                                entry: state_vote.flush.entry};
         next.steer.run_load[run_take] = 1'b1;
-        next.flush.phase = FS_IDLE;
       end else begin
         next.engine.user[state_vote.engine.tail] = 2'(state_vote.se_link);
       end
@@ -526,7 +556,7 @@ module cache_manager_ctl
       // replaces may still be written by the command in the engine, so its channel is reset only
       // once the engine is idle.
       RB_CHECK:
-        if (state_vote.rebuild.count < 7'd2) begin
+        if (state_vote.rebuild.count[6:1] == '0) begin
           next.rebuild.count = state_vote.rebuild.count + 7'd1;
         end else if (state_vote.rebuild.excess) begin
           next.rebuild.devices = '0;
@@ -712,6 +742,7 @@ module cache_manager_ctl
       J_LOCK_WAIT:
         if (state_vote.lock_result) begin
           if (state_vote.lock_granted && state_vote.job.who == 2'd3) begin
+            rebuild_granted    = 1'b1;
             next.rebuild.entry = lk_entry;
             next.rebuild.phase = RB_ISSUE;
             next.job.phase     = J_IDLE;
@@ -729,11 +760,11 @@ module cache_manager_ctl
         end
 
       // Reads issue one word per clock, a clock after the phase, and each lands in the set buffer three
-      // clocks later. The decision waits one more clock for the registered flags and sector bit.
+      // clocks later. The decision waits one clock for the directory's registered flags and sector bit,
+      // and one more for the view.
       J_READ: begin
-        read_total = 5'(read_words(state_vote.job.second, state_vote.job.window));
         next.job.count = state_vote.job.count + 5'd1;
-        if (state_vote.job.count == read_total + 5'd4) begin
+        if (state_vote.job.count == read_end(state_vote.job.second, state_vote.job.window)) begin
           next.job.count = '0;
           next.job.phase = J_DECIDE;
         end
@@ -746,18 +777,18 @@ module cache_manager_ctl
 
           // Hit, then an invalid way, then the pseudo-LRU clean way; a full set asks for an eviction.
           JK_WRITE:
-            if (hit != 4'b0000 || way_flags.room) begin
-              next.job.way          = (hit != 4'b0000) ? first_way(hit) : way_flags.victim;
-              next.job.op           = (hit != 4'b0000) ? DIR_BUSY : DIR_ALLOC;
+            if (state_vote.view.hit_any || way_flags.room) begin
+              next.job.way          = state_vote.view.hit_any ? state_vote.view.hit_way : way_flags.victim;
+              next.job.op           = state_vote.view.hit_any ? DIR_BUSY : DIR_ALLOC;
               next.job.touch        = 1'b1;
               next.job.after        = AFTER_GRANT;
-              next.pulse.count_hit  = hit != 4'b0000;
-              next.pulse.count_miss = hit == 4'b0000;
-              next.pulse.fault      = |(hit & way_busy);
+              next.pulse.count_hit  = state_vote.view.hit_any;
+              next.pulse.count_miss = !state_vote.view.hit_any;
+              next.pulse.fault      = state_vote.view.hit_busy;
             end else begin
               next.job.after = AFTER_WAIT;
               next.job.phase = J_RELEASE;
-              if (dirty_idle != 4'b0000 && state_vote.flush.phase == FS_IDLE) begin
+              if (state_vote.view.idle_any && state_vote.flush.phase == FS_IDLE) begin
                 next.flush.phase   = FS_NEW;
                 next.flush.set     = state_vote.job.set;
                 next.flush.way     = way_flags.fullest;
@@ -769,11 +800,11 @@ module cache_manager_ctl
 
           // A dirty sector of a cached stripe is read from SDRAM, every other one from flash.
           JK_READ:
-            if (!state_vote.job.second && hit != 4'b0000) begin
-              next.job.way    = first_way(hit);
+            if (!state_vote.job.second && state_vote.view.hit_any) begin
+              next.job.way    = state_vote.view.hit_way;
               next.job.second = 1'b1;
               next.job.phase  = J_READ;
-            end else if (state_vote.job.second && sector_dirty) begin
+            end else if (state_vote.job.second && state_vote.view.sector) begin
               next.job.touch = 1'b1;
               next.job.after = AFTER_SDRAM;
               next.pulse.count_hit = 1'b1;
@@ -790,14 +821,14 @@ module cache_manager_ctl
             next.job.op    = DIR_DIRTY;
             next.job.after = AFTER_DONE;
             next.job.window = 1'b1;
-            next.pulse.fault = !(hit[state_vote.job.way] && way_busy[state_vote.job.way]);
-            if (way_flags.zero[state_vote.job.way] && !sector_dirty)
+            next.pulse.fault = !(state_vote.view.way_hit && state_vote.view.way_busy);
+            if (state_vote.view.way_zero && !state_vote.view.sector)
               next.dirty_up = 1'b1;
             // A full slot that cannot start its flush now is left to a sweep.
-            if (way_flags.last[state_vote.job.way] && !sector_dirty &&
+            if (state_vote.view.way_last && !state_vote.view.sector &&
                 (!state_vote.flush_auto || state_vote.flush.phase != FS_IDLE))
               next.full_pending = 1'b1;
-            else if (way_flags.last[state_vote.job.way] && !sector_dirty) begin
+            else if (state_vote.view.way_last && !state_vote.view.sector) begin
               next.flush.phase = FS_NEW;
               next.flush.set   = state_vote.job.set;
               next.flush.way   = state_vote.job.way;
@@ -809,12 +840,12 @@ module cache_manager_ctl
 
           // A flush whose way is gone or clean releases the lock and ends.
           JK_FLUSH:
-            if (hit[state_vote.job.way] && !way_flags.zero[state_vote.job.way] && !way_busy[state_vote.job.way]) begin
+            if (state_vote.view.way_hit && !state_vote.view.way_zero && !state_vote.view.way_busy) begin
               next.job.op     = DIR_BUSY;
               next.job.window = 1'b0;
-              next.job.after  = way_flags.full[state_vote.job.way] ? AFTER_ISSUE_FULL : AFTER_ISSUE;
-              next.job.full   = way_flags.full[state_vote.job.way];
-              next.flush.full = way_flags.full[state_vote.job.way];
+              next.job.after  = state_vote.view.way_full ? AFTER_ISSUE_FULL : AFTER_ISSUE;
+              next.job.full   = state_vote.view.way_full;
+              next.flush.full = state_vote.view.way_full;
             end else begin
               next.job.after = AFTER_FLUSH_END;
               next.job.phase = J_RELEASE;
@@ -827,20 +858,19 @@ module cache_manager_ctl
 
           // Ages advance once per visit; the set is visited again until it has no candidate left.
           JK_SWEEP: begin
-            candidates = ((((state_vote.sweep.age ? aged : 4'b0000) | full) & {4{state_vote.flush_auto}}) |
-                          (state_vote.sweep.all ? dirty : 4'b0000)) & ~state_vote.sweep.done_ways;
+            sweep_pick = state_vote.view.sweep_way[state_vote.flush_auto];
             if (state_vote.sweep.age && !state_vote.sweep.visited) begin
               next.job.op        = DIR_AGE;
               next.sweep.visited = 1'b1;
             end else begin
               next.job.phase = J_IDLE;
             end
-            if (candidates != 4'b0000) begin
+            if (state_vote.view.sweep_any[state_vote.flush_auto]) begin
               next.flush.phase      = FS_NEW;
               next.flush.set        = state_vote.job.set;
-              next.flush.way        = first_way(candidates);
+              next.flush.way        = sweep_pick;
               next.flush.swept      = 1'b1;
-              next.sweep.done_ways  = state_vote.sweep.done_ways | (4'b0001 << first_way(candidates));
+              next.sweep.done_ways  = state_vote.sweep.done_ways | (4'b0001 << sweep_pick);
               next.steer.flush_load = 1'b1;
             end else if (int'(state_vote.sweep.pointer) != NSETS - 1) begin
               next.sweep.pointer   = state_vote.sweep.pointer + 1'b1;
@@ -889,7 +919,7 @@ module cache_manager_ctl
             AFTER_WAIT, AFTER_DONE: next.job.phase = J_RELEASE;
             AFTER_FLUSH_END: begin
               next.job.phase = J_RELEASE;
-              if (state_vote.job.kind == JK_FLUSH_DONE && !way_flags.zero[state_vote.job.way] && replace_empty)
+              if (state_vote.job.kind == JK_FLUSH_DONE && !state_vote.view.way_zero && replace_empty)
                 next.dirty_down = 1'b1;
             end
             default: ;
@@ -941,16 +971,18 @@ module cache_manager_ctl
     // The SDRAM and stripe engine take their requests through their voters, so the phase changes that
     // the takes make are applied last, where the rest of the phase logic does not lie behind them. Each
     // applies to a phase that no assignment above changes (LINK_SDRAM_REQ, LINK_ENGINE_WAIT held,
-    // RB_ISSUE).
+    // FS_ISSUE, RB_ISSUE).
     if (state_vote.sd_valid && sd_req_ready) next.link[state_vote.sd_link].phase = LINK_SDRAM_DATA;
+    if (state_vote.se_valid && se_cmd_ready && state_vote.se_flush) next.flush.phase = FS_IDLE;
     if (state_vote.se_valid && se_cmd_ready && !state_vote.se_flush && !state_vote.se_rebuild) begin
       next.link[state_vote.se_link].phase = LINK_ENGINE;
       next.link[state_vote.se_link].grant = 1'b1;
     end
 
-    // The rebuild's turn is kept as one flag, because the flush pick is deep already. The flag is made
-    // before the take moves ISSUE to RUN, so the phase comparison does not lie behind the engine's ready.
-    next.rebuild.first = next.rebuild.phase == RB_ISSUE && next.rebuild.turn &&
+    // The rebuild's turn is kept as one flag, because the flush pick is deep already. Only a granted
+    // lock enters ISSUE and only the take leaves it, so the flag is made from those two and not from
+    // the next phase, which lies behind the whole rebuild sequence.
+    next.rebuild.first = (state_vote.rebuild.phase == RB_ISSUE || rebuild_granted) && next.rebuild.turn &&
                          !(state_vote.se_valid && se_cmd_ready && state_vote.se_rebuild);
     if (state_vote.se_valid && se_cmd_ready && state_vote.se_rebuild) next.rebuild.phase = RB_RUN;
 

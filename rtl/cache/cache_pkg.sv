@@ -228,6 +228,23 @@ package cache_pkg;
     logic                   closing;    // every set visited, waiting for the sweep's flushes, active low
   } sweep_t;
 
+  // Way flags of the job's set reduced to what the decision reads, registered every clock from the
+  // directory's flags and the job's way, so the decision starts from the copies' own registers.
+  typedef struct packed {
+    logic                   hit_any;
+    logic [1:0]             hit_way;    // lowest hit way
+    logic                   hit_busy;   // a hit way is busy
+    logic                   idle_any;   // a dirty way is not busy
+    logic                   way_hit;    // flags of job.way
+    logic                   way_busy;
+    logic                   way_zero;
+    logic                   way_last;
+    logic                   way_full;
+    logic                   sector;     // the job's sector is dirty
+    logic [1:0]             sweep_any;  // a sweep candidate, without and with the automatic flushes
+    logic [1:0][1:0]        sweep_way;  // lowest candidate of each
+  } cm_view_t;
+
   // Port pulses and flags that an input or a decision makes, registered one clock after it.
   typedef struct packed {
     logic [1:0]             grant_valid;
@@ -281,6 +298,7 @@ package cache_pkg;
     rebuilder_t             rebuild;
     cm_pulse_t              pulse;
     cm_steer_t              steer;
+    cm_view_t               view;
     logic                   lock_result;    // lock table answer, decided on one clock later
     logic                   lock_granted;
     logic [1:0]             flush_pending;
@@ -302,6 +320,7 @@ package cache_pkg;
     logic                   div_turn;   // link whose request the divider takes first
     logic                   sd_valid;   // SDRAM read request held until taken
     logic                   sd_link;
+    logic                   sd_end;     // last word of the SDRAM read seen, acted on one clock later
     logic                   se_valid;   // stripe engine command held until taken
     logic                   se_link;
     logic                   se_flush;   // the command is the pipeline's flush

@@ -157,13 +157,13 @@ A write's lookup runs as follows, with clock 0 the pick and N lock entries (64 i
 | N+8 | J_LOCK_WAIT, result registered | result in the sequencer state, sweep restarts at entry 0 |
 | N+9 | J_LOCK_WAIT decides on the registered result | |
 | r = N+10 | J_READ, T words (2, or 3 with the bitmap window in the model) | word c read in clock r+c+1, captured in r+c+4 |
-| r+T+5 | J_DECIDE on the way flags, registered one clock after the buffer | |
+| r+T+6 | J_DECIDE on the copies' view of the way flags, registered two clocks after the buffer | |
 | w, w+1 to w+W | J_WRITE | word c prepared in w+c+1 and written in w+c+2, the bitmap window first |
 | w+W+1 | J_RELEASE, or J_IDLE with LINK_MOVE and the grant | release seen in w+W+2 and written, refresh reads in flight dropped |
 
 WRITE_DONE and FLUSH_DONE jobs hold their lock already and go from the pick straight to J_READ with the bitmap window. A READ reads the tag words, and on a hit reads the way's bitmap word in a second pass. A dirty sector is then read from SDRAM under the lock, and any other sector by the stripe engine, which takes the pipeline's flush first. The lock of a read is released by a job of its own once the data has come. A refused lookup sends its requester to wait and ends the job. A write that finds its set full releases its own lock, starts an eviction of the fullest idle dirty way if the flush scheduler is idle, and waits. A new flush spends a clock in FS_NEW before a job can take it, and the flush job waits in J_ISSUE until the stripe engine has taken its command. Every release wakes every waiting requester.
 
-The lock table is modeled as the RTL has it: one RAM copy (the three copies and their votes are left out), a sweep that reads one entry per clock and writes it back as read, a lookup scan, a release that wins the write port only in the sweep and drops the refresh reads in flight, and a RAM write that lands a clock late with a bypass for a read of that word. The directory has a tag word per way and one bitmap word per way, read into the set buffer three clocks after the read (EBR, read register and correction register), with the way flags registered from the buffer a clock later.
+The lock table is modeled as the RTL has it: one RAM copy (the three copies and their votes are left out), a sweep that reads one entry per clock and writes it back as read, a lookup scan, a release that wins the write port only in the sweep and drops the refresh reads in flight, and a RAM write that lands a clock late with a bypass for a read of that word. The directory has a tag word per way and one bitmap word per way, read into the set buffer three clocks after the read (EBR, read register and correction register), with the way flags registered from the buffer a clock later and registered again in the cache manager's view a clock after that.
 
 Sizes are one set of 2 ways, 3 stripes of 2 sectors and 2 lock entries.
 
@@ -243,7 +243,7 @@ Cache manager and flush:
 - A request takes the stripe lock before it reads the directory, and a waiting request keeps no lookup result (PIPE-2).
 - The next request enters the pipeline only after the previous one has written the directory back. Starting it once the lock table is updated lets a write-back release change the table between its compare and its update (PIPE-1).
 - A release written to the lock table drops the refresh reads in flight (PIPE-3), and a lock RAM read of the word written in the clock before takes the written word (PIPE-4). Either lapse lets the sweep write an entry back as it was before a grant or a release.
-- The decision waits a clock after the last word is captured, because the way flags are registered (PIPE-5).
+- The decision waits two clocks after the last word is captured, because the way flags are registered in the directory and again in the cache manager's view (PIPE-5).
 - A miss into a set whose ways are all dirty or locked asks the flush scheduler to evict the fullest dirty way that no lock holds (lowest way on a tie), releases its own lock and waits. If the scheduler is busy the request only waits. Every lock release wakes every waiting request, which then reruns from its lock lookup.
 - With two flushes in flight, each flush record keeps its own victim way, flush tag, lock entry, failed flag and keep bitmap. The engine reports its contexts oldest first, also when an aborted attempt lets the younger context finish first (FLUSH-1), and the cache manager gives each result to its oldest record in flight (FLUSH-2). A result register shared by the records lets a good result overwrite a failed one before its pass, which frees a way whose data never reached flash (FLUSH-3). A lock entry register shared by the records makes the first FLUSH_DONE pass release the second flush's lock (PIPE-7).
 - A flush command leaves for the engine only from J_ISSUE, after the flush's own lock grant and busy mark, never when its victim is chosen (FLUSH-4). It leaves once: J_ISSUE ends a clock after the take, so the command must also check that its record has not been taken, or a free second context takes the same flush again (PIPE-6).
