@@ -26,7 +26,7 @@ type
   who_t : 0..2;               -- link 0, link 1, flush scheduler
   step_t : 0..3;
   word_t : 0..WORDS-1;
-  job_count_t : 0..8;
+  job_count_t : 0..9;
   record_t : 0..1;
   context_count_t : 0..2;
 

@@ -160,6 +160,7 @@ commit below.
 | Smoke test on the synthesized netlist | `make netsim` on the RTL of `53e8d4a`: seq_full_stripes passes on Yosys's mapped `hr_core` with Yosys's ECP5 cell models and a block RAM model of our own (445 s after an 8.5-minute Verilator build on 3 jobs), and rebuild_one passes on the same netlist (1,851 s). A swap of two eMMC data lines at the `hr_core` port fails seq_full_stripes with 73 failures, on this netlist as on that of `82bdb24` (`runs/netsim.md`). Only at NDATA = 8. |
 | Degraded reads solved from P, from Q and from P and Q, the degraded partial write, and REBUILD onto replaced devices after one and two lost devices, checked against the reference model | `make test` on `5df8f02` (first on `0234246`, and `make tb` on the RTL of `98afe49`): all 15 model tests and the degraded and rebuild cases pass, among them degraded_read_one, degraded_read_two, rebuild_one, rebuild_two, rebuild_empty, rebuild_rmw_q_crc and degraded_partial_write. On the RTL of `53e8d4a` eight later cases pass as well: degraded reads and partial writes at every rotation position of one and two lost devices, a device silent in a chunk write, a core reset during a rebuild, lost SDRAM sectors in a write from the solve, a device lost between the choice and the write of a flush, a rebuild under full-stripe writes, and READs and writes that lock the stripe after the one being rebuilt. The seven earlier cases and the first four later ones also pass at NDATA = 9 (`runs/tb-short.md`). |
 | Line coverage of the top-level testbench at least 90% | `make coverage` on commit `555bd0e` (RTL of `53e8d4a`): 95.7% of 3,719 countable RTL lines over the 40 short cases, 212 lines of margin (`runs/coverage.md`). The unit testbenches gave 97.1% on `a86950f` and were not rerun. |
+| Every core-clock register within 8 LUT levels | `make synth depth` on the RTL of `54fdde5`: PASS, none of 62,468 core-clock endpoints over 8 levels (7 on `6d566c7`, six of them at 9, all in the cache manager's copy a). The cache manager's decision reads its own register of the reduced way flags, a clock later in each read pass. The margin is nil: 521 endpoints sit at exactly 8, among them state bits of all three cache manager copies and the link command copies behind the read strobes that `hr_core` merges (`runs/logic-depth.md`). The endpoints near the limit move with each synthesis, because ABC takes the outputs of kept modules (copies and held registers) as arriving at time 0. |
 
 ### Open
 
@@ -168,9 +169,8 @@ commit below.
 | Timing of clk_core at 90 MHz | Missed. Run 16 (`a52d946`, before the rebuild, four seeds): 81.2, 77.4, 82.9 and 81.7 MHz. The best figure so far is 86.91 MHz (run 14a, seed 2, on `a37800e`). Four attempts on the floorplan are recorded with their causes (runs 13, 14b, 15 and 18). No netlist after the rebuild has routed. On the netlist of `2931533` the placer estimates 62.6 MHz (run 21 seed 1) and 62.4 and 53.7 MHz (run 24 seeds 2 and 4), and the longest placed paths run from the cache manager's copies through the voter of `rebuild_progress` into a 28-bit compare in the stripe engine and on into its copies, 22 to 24 ns (`runs/pnr-whole.md`, runs 21 to 24). |
 | The current RTL places and routes | Missed. The netlist of `2931533` (83% of the device packed, as run 16) placed on one seed of four on the floorplan of `8a41166` (run 21) and on two of four on the committed floorplan (run 24, seeds 2 and 4, every copy in its region); the other seeds stayed in the static placer's strict legalisation and were stopped (runs 21 to 24, Known issues). router1 routed the placed seeds at about a fifth of the pace of run 16: seed 1 of run 21 had 194,673 of 278,632 arcs left after 4,970 s, and seeds 2 and 4 of run 24 had 176,565 and 177,193 left after 4,555 and 4,433 s when they were stopped. Run 16 (`a52d946`) is the last netlist that routed, and the bitstream of its seed 1 packs with ecppack. The netlist of `7520a57` (67,958 LUT4) has not been placed. |
 | Four seeds reported on the committed flow | Run 16 routed all four seeds of `a52d946` on the flow of that time with no allow-fail or allow-unconstrained option; none meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. Of run 24 on the committed flow, seeds 1 and 3 did not place and seeds 2 and 4 were stopped while routing. |
-| Out-of-context timing of each unit a third faster than its clock | Missed by the cache manager. Met by the stripe engine on all three seeds (133.19, 131.79 and 129.03 / 120 on `179ea97`, `runs/ooc-parity.md`), by the register block on all four seeds (124.4 to 130.2 / 120 on `a608104`, `runs/ooc-regs.md`), by the link's clk_core (121.8 to 123.8 / 120 on `c927e7d`, `runs/ooc-link.md`), by the eMMC channel (clk_core 198.8 / 120, clk_emmc 109.9 / 67, one placement of `1fbd94d`, `runs/ooc-emmc.md`) and by the SDRAM controller (140.3 / 120). Missed by the link's clk_tx on one of three seeds (164.2 to 169.5 / 166) and rx on two (158.0 to 170.9 / 166) on `c927e7d`, and by the cache manager on all three (99.08 to 104.49 / 120 on `79944a8`, heap placer, `runs/ooc-cache.md`), whose misses are copy-to-copy paths through a neighbour's vote with most of the delay in routing. |
+| Out-of-context timing of each unit a third faster than its clock | Missed by the cache manager. Met by the stripe engine on all three seeds (133.19, 131.79 and 129.03 / 120 on `179ea97`, `runs/ooc-parity.md`), by the register block on all four seeds (124.4 to 130.2 / 120 on `a608104`, `runs/ooc-regs.md`), by the link's clk_core (121.8 to 123.8 / 120 on `c927e7d`, `runs/ooc-link.md`), by the eMMC channel (clk_core 198.8 / 120, clk_emmc 109.9 / 67, one placement of `1fbd94d`, `runs/ooc-emmc.md`) and by the SDRAM controller (140.3 / 120). Missed by the link's clk_tx on one of three seeds (164.2 to 169.5 / 166) and rx on two (158.0 to 170.9 / 166) on `c927e7d`, and by the cache manager on all three (99.08 to 104.49 / 120 on `79944a8`, heap placer, `runs/ooc-cache.md`; 107.11 to 111.59 on `6d566c7` and 106.77 to 112.40 on `54fdde5`, `runs/logic-depth.md`), whose misses are copy-to-copy paths through a neighbour's vote with most of the delay in routing. |
 | LUT estimates of the requirements | Over in every unit but the cache manager, in `make synth` on the RTL of `7520a57`: links 9,316 against 4,400, stripe engine 14,788 against 8,000, SDRAM 4,791 against 4,500, eMMC channels 21,875 against 14,000, register block 3,923 against 2,000, cache manager 12,145 against 14,500 (`build/synth/units.txt`). The area cuts of this round took 8 to 27% from the links, channels and register block and 3% from the stripe engine, whose three control copies hold about 8,300 LUT4. |
-| Every core-clock register within 8 LUT levels | Missed on `7520a57`: 7 of 62,045 endpoints over 8 levels (known miss), one at 9 and six at 8.2, all state bits of the cache manager's copy a. On `179ea97`, before the lock rule and the given-up phases, 6 of 61,766 were over 8, none at 9, three state bits in each of two cache manager copies. The stripe engine's copies are within 7 levels, the lock table scrub flags within 6 and the link A command copies within 8 (`runs/logic-depth.md`). On `2931533` 28 were over 8 and 22 at 9. The endpoints near the limit move with each synthesis, because ABC takes the outputs of kept modules (copies and held registers) as arriving at time 0. |
 | Upset campaign on the current RTL | Failed. `make upset` on the RTL of `2931533` with the bench of `1911ea7`: in every lockstep run the model without upsets stopped acknowledging writes after device 6 was replaced at 3,683.8 us, and the rebuild never ended (REBUILD_DONE not seen by 64 ms), so no part could be judged, although no upset was reported unmasked (27 RAMs, 34,048 words, 0 unmasked) and the SDRAM part passed. An earlier start of the same bench, which replaced the device while a command to it was still on its bus, failed on the device model instead, and the bench now waits for 200 us of quiet. The same run on the RTL of `7520a57` hangs the same way: channel 6's port holds a command that never ends after the bench fits the blank device, the stripe engine waits for it, the writes wait for the flush, and the DEVICE_REPLACE write waits behind them on link A, so no rebuild starts. Whether the eMMC bus sequencer lacks a timeout in that state or the bench's swap is at fault has not been found, and the RTL of `7520a57` has not been through the campaign (`runs/upset.md`). |
 | Host writes during a rebuild | Missed. rate_rebuild (`make rate-rebuild`, outside CI) on the merged RTL: with both links writing 160 MB/s and device 6 rebuilt over 192 stripes, 96.7 MB/s of data are flushed and 757 stripes/s rebuilt, so the cache would be full about 2.1 s into a rebuild (the specification derives 112.5 MB/s and 2.8 s, design review row 22). A link whose writes reach the stripe being rebuilt is no longer held to the rebuild rate, because a rebuild's lock entry lets WRITEs through (row 23), and rate_rebuild passes on `f6ccd63` with no write acknowledged later than 92.5 us after it was due (`runs/rates.md`). |
 | Fallback to the golden image on the device | The boot addresses and the jump table are checked in the bitstreams, but the ECP5 behaviour they rely on (multi-boot BOOTADDR, jump table read at 0xFFFF00 after a failed configuration) is assumed from Project Trellis; the vendor's sysCONFIG guide was not read and nothing has run on hardware. A line from the payload processor to PROGRAMN is assumed on the board. |
@@ -199,12 +199,11 @@ commit below.
   margin (0.21 ns setup, 0.22 ns hold) rests on the assumed primary clock insertion of 1.0 to 2.5 ns
   and an assumed DELAYG tap of 20 to 30 ps, and fails if the tap spread is wider than about ±31%.
   Neither figure has a vendor table or a measurement behind it.
-- The logic-depth check fails on 7 core-clock endpoints on `7520a57` (a known miss), one at 9 and
-  six at 8.2 LUT levels, all state bits of the cache manager's copy a, each a carry compare on the
-  voted state with LUT levels behind it (6 at 8.2 in two copies on `179ea97`). Which endpoints
-  cross the limit moves with changes elsewhere in the netlist, because ABC takes the outputs of kept
-  modules (copies and held registers) as arriving at time 0 and chains logic behind them
-  (`runs/logic-depth.md`).
+- The logic-depth check passes on `54fdde5` with no margin. The cache manager copies still have
+  cones of 8 levels (the J_IDLE pick, the rebuild's end compare, the link phase chain), and inputs
+  that come through another unit's voter (`cm_cancel`, `se_cmd_ready`, `sd_req_ready`) meet paths
+  of 6 or 7 levels, so another synthesis can put one of them at 9. The link command copies sit at 8
+  behind the read strobes merged in `hr_core` (`runs/logic-depth.md`).
 - The cache manager misses 120 MHz out of context on every seed. The directory and lock table RAM
   reads now pass a register before their syndrome, and the scrub's write-back request no longer
   waits on the owner's enable, which removed those classes of failing endpoints. The three seeds give

@@ -75,3 +75,96 @@ and without the read register 12 each).
 - The upset campaign was not run on the new site lists.
 - The cache manager's own out-of-context timing was not rerun after the SECDED decode change, which
   also changes its directory and lock table RAMs.
+
+## Cache manager control copies, 54fdde5
+
+On 6d566c7 `make synth depth` failed with 7 endpoints over 8 levels, six at 9 and one at 8.2, all in
+copy a of `cache_manager_ctl`:
+
+```
+depth: 62360 endpoints on clk_core, LUT levels: 0:19213, 1:5294, 2:18921, 3:5207, 4:4162, 5:4298, 6:3232, 7:1484, 8:543, 9:6
+   9.0    145  u_cache -> u_cache.copy_a  (core.u_cache.copy_a.state_q_TRELLIS_FF_Q_190.DI)
+   8.2    363  u_cache.copy_a  (core.u_cache.copy_a.state_q_TRELLIS_FF_Q_19.DI)
+FAIL depth: 7 endpoints over 8 LUT levels on clk_core
+```
+
+We traced every endpoint back to its sources and mapped the flip-flops onto `cm_state_t`. The six at
+9 were link phase bits, `job.way` and `job.after`. Each started at the hit flags of the directory's
+set buffer, whose voter sits outside the copy, so ABC counted the copy's own seven levels from time
+0 and the path came out at 9. The decision took the flags through `first_way`, the `hit != 0` test
+and the select by `job.way` before the priority logic of the next state. The one at 8.2 was
+`rebuild.first`, which compared the whole next rebuild phase and so sat behind the carry compare
+`rebuild.count < 2` of CHECK.
+
+To find causes rather than one run's placement of them, we synthesized `cache_manager_ctl` alone
+(17 s a run) and added to each input the arrival it has in the whole design. The SDRAM port's
+`sd_rd_done` (2 levels) then showed up at 9 in one variant, and `se_cmd_ready` (2 levels) in
+another. The changes:
+
+- Each copy registers a reduced view of the way flags every clock: any hit and the lowest hit way,
+  a busy hit, an idle dirty way, the flags of `job.way`, the sector bit and the sweep's two
+  candidate sets. The read pass waits one clock more (`read_end`, a constant per pass), so the
+  decision reads its own register. Every pass through J_READ is one clock longer.
+- `rebuild.first` is formed from the ISSUE phase and the grant that enters it, and CHECK's count
+  test is `count[6:1] == 0`.
+- The last SDRAM read word is registered (`sd_end`) and releases the link a clock later.
+- The flush take's return to FS_IDLE moved to the late handshakes, like the other takes.
+
+One-hot codes for the link, rebuild and job phases were tried as well. They removed the compare
+behind each voter, but cost 591 LUT4 in the unit and brought the out-of-context figures down to
+106.68, 104.44 and 104.09 MHz, so they were dropped.
+
+## Result
+
+| Synthesis | Over 8 | 9 to 9.9 | 8 to 8.9 | Cache manager out of context, seeds 1, 2, 3 (MHz) | Unit LUT4 / FF |
+|---|---|---|---|---|---|
+| 6d566c7 | 7 | 6 | 543 | 111.59, 107.11, 110.99 | 11,314 / 6,476 |
+| 54fdde5 | 0 | 0 | 521 | 109.30, 106.77, 112.40 | 11,381 / 6,530 |
+
+```
+depth: 62468 endpoints on clk_core, LUT levels: 0:19213, 1:5297, 2:19001, 3:5178, 4:4040, 5:4411, 6:3181, 7:1626, 8:521
+   8.0    424  u_cache.copy_a  (core.u_cache.copy_a.state_q_TRELLIS_FF_Q.DI)
+PASS depth: every endpoint on clk_core within 8 LUT levels
+```
+
+The out-of-context runs use `make -C tb/unit/cache ooc` with the heap placer against 120 MHz, with
+the seeds routed one after another from one netlist. The mean moves from 109.90 to 109.49 MHz, well
+inside the spread between seeds. The whole design takes 68,006 LUT4 against 67,970.
+
+## Margin left
+
+The copies' own logic is still 8 levels deep in places, counting the voter inside the copy, and
+ABC fills every cone up to the deepest one. In the copy synthesized alone 80 to 117 state bits sat
+at 8 in the variants we ran, from the J_IDLE pick (link and rebuild phase compares ahead of the `job.set` select), the
+RB_NEXT compare of `progress` with `last`, and the link phase priority chain. The inputs that arrive
+through another unit's voter (`cm_cancel`, `se_cmd_ready`, `sd_req_ready`, `lk_entry`) still meet
+paths of 6 to 7 levels and can reach 9 in another synthesis.
+
+The link command copies keep their endpoints at exactly 8 (bits 10 and 48 of `state_q` and
+`header_word`). Their cause is shared: `hr_core` merges the cache manager's voted read strobes with
+the stripe engine's (`rd_valid`, `rd_last`, `rd_status`), two levels in front of every link copy.
+Registering the merge would move host read data by a clock against `cm_done_valid`, which the link
+orders against the last word, so it was not changed here.
+
+## Tests on 54fdde5
+
+| Check | Result |
+|---|---|
+| Cache unit testbenches (`make -C tb/unit/cache test`) | cache manager 9,769 checks, two flushes 8 cases and 1,249 checks, directory 22, ECC RAM 12 and 12, none failed |
+| `make tmr-check` | PASS, 186 copies, 10,533 voted state bits, 51 held triplets with 2,046 bits |
+| `make depth` | PASS, and the check fails on the netlist of 6d566c7 with the known miss removed |
+| `make -C model pipeline pipeline-variants` | the four configurations pass and the five variants give their counterexamples, PIPE-5 among them |
+| `make -C tb short JOBS=2` | 15 model tests pass. The top-level cases had not all finished when this was written (see below) |
+
+The model now registers the copies' view of the way flags and decides on it, and its job count
+reaches 9. The one-hot variant passed the same unit testbenches (9,768 checks) before it was dropped.
+
+## Not checked
+
+- The top-level short suite was started on 2 jobs beside the unit build and had passed 29 of its 46
+  cases, with none failed, when the record was committed.
+- Lint was run only as the cache unit's Verilator lint, which gives the same six counted warnings as
+  6d566c7. `make lint` and the whole `make test` were not run.
+- The cache unit's planted flush faults (`make -C tb/unit/cache flush-mutant`), the planted-fault
+  check, NDATA = 9 and the upset campaign were not run on the new state.
+- The unit cases named for PIPE-5 in the model's README were not rerun with the decision a clock early.
