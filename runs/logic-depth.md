@@ -161,8 +161,8 @@ reaches 9. The one-hot variant passed the same unit testbenches (9,768 checks) b
 
 ## Not checked
 
-- The top-level short suite was started on 2 jobs beside the unit build and had passed 29 of its 46
-  cases, with none failed, when the record was committed.
+- The top-level short suite was started on 2 jobs beside the unit build and had passed 38 of its 46
+  cases, with none failed, when the record was committed (18:37 UTC).
 - Lint was run only as the cache unit's Verilator lint, which gives the same six counted warnings as
   6d566c7. `make lint` and the whole `make test` were not run.
 - The cache unit's planted flush faults (`make -C tb/unit/cache flush-mutant`), the planted-fault
