@@ -1143,3 +1143,69 @@ I/O budget report exists for the netlist of `2931533`.
 Run 16 routed all 278,000 or so arcs of its netlist in 1,229 to 1,470 s. The present placements
 leave router1 far more congestion to work through, and the cause has not been found.
 
+## Run 25: the held rebuild position, and the run 16 netlist on the committed floorplan
+
+Run 25 placed the netlist of `6d566c7` (67,970 LUT4, the stripe engine's rebuild devices and
+progress held for a clock before the stripe compare) on the committed floorplan, four seeds side by
+side with `THREADS=1` and `PNR_LIMIT_S=15600`, on a machine that also ran the upset campaign, two
+rate cases and three unit and short-suite jobs (load 13 to 16 on 15 cores).
+
+Beside it, run 25x placed the netlist of `a52d946`, the last one that routed (run 16), on the
+committed floorplan and flow, seed 2 only. `make synth` was run on a checkout of `a52d946`, and
+`scripts/pnr_seeds.sh` of the current commit placed its netlist. This separates the two changes
+made since run 16, the rebuild RTL and the floorplan.
+
+| Run, seed | Netlist | Strict legalisation | Wire length placed | clk_core placed | Arcs left, time routed |
+|---|---|---|---|---|---|
+| 25, 1 | `6d566c7` | still in it after about 60 minutes, stopped | | | |
+| 25, 2 | `6d566c7` | left | 572,849 | 57.89 MHz | 177,755 of 279,645 after 8,799 s, stopped |
+| 25, 3 | `6d566c7` | left | 588,923 | 58.10 MHz | 175,730 of 279,532 after 9,355 s, stopped |
+| 25, 4 | `6d566c7` | left | 583,417 | 56.47 MHz | 170,937 of 279,681 after 9,669 s, stopped |
+| 25x, 2 | `a52d946` | left | 512,552 | 55.27 MHz | routed in 4,708 s |
+
+Seed 1 of run 25 entered strict legalisation of 80,491 cells at 15:47 and had not left it an hour
+later, as in runs 21 and 24, so it was stopped to give its core to run 25x.
+
+Run 25x routed, and it separates the causes of the slow routing of runs 19 to 24. On its own
+floorplan the netlist of `a52d946` routed in 1,229 to 1,470 s (run 16). On the committed floorplan it
+took 4,708 s, so the floorplan changes since run 16 (wider stripe engine strips, 5-row cache bands,
+channels 0 and 5 above the stripe engine, 20-column link boxes) cost about three times the routing
+time. The netlist of `6d566c7` on the same floorplan barely converges, so the RTL since `a52d946`
+costs far more than the floorplan:
+
+| Arcs left, seed 2 | 600 s | 1,200 s | 2,400 s | 4,000 s | 8,000 s |
+|---|---|---|---|---|---|
+| Run 25x, `a52d946` | 145,325 | 118,350 | 74,767 | 15,362 | routed at 4,708 s |
+| Run 25, `6d566c7` | 217,812 | 207,669 | 196,146 | 189,477 | 179,147 |
+| Run 16, `a52d946` on its own floorplan (seed 1) | 76,485 | 8,048 | routed at 1,450 s | | |
+
+The two netlists have about the same size (69,647 TRELLIS_COMB packed in run 25x, 69,924 for the RTL
+of `7520a57`), so it is not the fill. What in the newer RTL makes it hard to route (the held registers, whose three copies have no
+region, or the rebuild's wide paths) has not been found. The seeds of run 25 were stopped at 18:48
+UTC so that the test run could use their cores.
+
+Run 25x gives the routed figures of the old netlist on the committed floorplan, which show that the
+floorplan does not cost timing. clk_core reaches 79.20 MHz (run 16: 77.4 to 82.9 MHz), every other
+clock meets (clk_tx 139.3, clk_tx90 221.2, clk_emmc 78.0, rx_a 156.9, rx_b 146.9 MHz), hold slack is
+0.394 ns or more in every clock from the SDF, and every eMMC capture register lies within 2 tiles of
+its pad. The crossing report fails one bound: the core reset into the clk_tx domain, 12.28 ns against
+8.00 ns on 27 sinks. The endpoint classes of the 65 endpoints over 11.11 ns are much as in run 16:
+
+```
+units of the endpoints over the period, sink <- source:
+      26  stripe <- stripe
+      21  link_b <- cache
+       8  regs <- reset
+longest net of the endpoints over the period, by net:
+      21  core.cache_rd_valid[1] (fanout 75)
+      10  core.stripe_ev_ready (fanout 54)
+```
+
+The longest placed paths of run 25 still end in the stripe engine's control copies (21.1 to 21.8 ns
+as placed): from the loader's held register through its voter and the 28-bit compare with the held
+progress into the copies' next state. The hold of `6d566c7` had only taken the cache manager out of
+that path. `d85b1ee` then registers the compare itself, beside the devices, and START takes both in
+its second clock, so the compare ends in a register. Out of context the stripe engine stays above
+120 MHz on three seeds (`runs/ooc-parity.md`). The next paths as placed run through the register
+block's counter RAM (syndrome, scrub flag, the 32-bit increment and the re-encoded write data), about
+20.7 ns. Neither change has been placed on the whole design.
