@@ -1188,7 +1188,8 @@ Run 25x gives the routed figures of the old netlist on the committed floorplan, 
 floorplan does not cost timing. clk_core reaches 79.20 MHz (run 16: 77.4 to 82.9 MHz), every other
 clock meets (clk_tx 139.3, clk_tx90 221.2, clk_emmc 78.0, rx_a 156.9, rx_b 146.9 MHz), hold slack is
 0.394 ns or more in every clock from the SDF, and every eMMC capture register lies within 2 tiles of
-its pad. The crossing report fails one bound: the core reset into the clk_tx domain, 12.28 ns against
+its pad. The placement check passes on the routed netlist (every copy inside its own region), and its
+bitstream packs with ecppack. The crossing report fails one bound: the core reset into the clk_tx domain, 12.28 ns against
 8.00 ns on 27 sinks. The endpoint classes of the 65 endpoints over 11.11 ns are much as in run 16:
 
 ```
