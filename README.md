@@ -167,9 +167,9 @@ commit below.
 
 | Item | State and reason |
 |---|---|
-| Timing of clk_core at 90 MHz | Missed. Run 16 (`a52d946`, before the rebuild, four seeds): 81.2, 77.4, 82.9 and 81.7 MHz. The best figure so far is 86.91 MHz (run 14a, seed 2, on `a37800e`). Four attempts on the floorplan are recorded with their causes (runs 13, 14b, 15 and 18). No netlist after the rebuild has routed. On the netlist of `2931533` the placer estimates 62.6 MHz (run 21 seed 1) and 62.4 and 53.7 MHz (run 24 seeds 2 and 4), and the longest placed paths run from the cache manager's copies through the voter of `rebuild_progress` into a 28-bit compare in the stripe engine and on into its copies, 22 to 24 ns (`runs/pnr-whole.md`, runs 21 to 24). |
-| The current RTL places and routes | Missed. The netlist of `2931533` (83% of the device packed, as run 16) placed on one seed of four on the floorplan of `8a41166` (run 21) and on two of four on the committed floorplan (run 24, seeds 2 and 4, every copy in its region); the other seeds stayed in the static placer's strict legalisation and were stopped (runs 21 to 24, Known issues). router1 routed the placed seeds at about a fifth of the pace of run 16: seed 1 of run 21 had 194,673 of 278,632 arcs left after 4,970 s, and seeds 2 and 4 of run 24 had 176,565 and 177,193 left after 4,555 and 4,433 s when they were stopped. Run 16 (`a52d946`) is the last netlist that routed, and the bitstream of its seed 1 packs with ecppack. The netlist of `7520a57` (67,958 LUT4) has not been placed. |
-| Four seeds reported on the committed flow | Run 16 routed all four seeds of `a52d946` on the flow of that time with no allow-fail or allow-unconstrained option; none meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. Of run 24 on the committed flow, seeds 1 and 3 did not place and seeds 2 and 4 were stopped while routing. |
+| Timing of clk_core at 90 MHz | Missed. Run 16 (`a52d946`, before the rebuild, four seeds): 81.2, 77.4, 82.9 and 81.7 MHz. The best figure so far is 86.91 MHz (run 14a, seed 2, on `a37800e`). Four attempts on the floorplan are recorded with their causes (runs 13, 14b, 15 and 18). No netlist after the rebuild has routed. Run 25x placed the netlist of `a52d946` on the committed floorplan and routed it at 79.20 MHz (seed 2), so the floorplan changes since run 16 do not cost timing. On the netlist of `6d566c7` (run 25) the placer estimates 56.5 to 58.1 MHz, and the longest placed paths run from the stripe engine's loader register through a 28-bit compare with the rebuild progress into its control copies; `d85b1ee` registers that compare, which has not yet been placed (`runs/pnr-whole.md`, runs 21 to 25). |
+| The current RTL places and routes | Missed. The netlist of `6d566c7` (run 25, committed floorplan) placed on seeds 2, 3 and 4, while seed 1 stayed in the static placer's strict legalisation for an hour and was stopped, as in runs 21 and 24. router1 left 170,937 to 177,755 of about 279,600 arcs after 8,799 to 9,669 s, and the seeds were stopped. Run 25x routed the netlist of `a52d946` on the same floorplan in 4,708 s (run 16 on its own floorplan: 1,229 to 1,470 s), so the floorplan costs about three times the routing time and the RTL since `a52d946` far more; the cause in the RTL is not found. Run 16 (`a52d946`) and run 25x are the netlists that routed, and the bitstreams of run 16 seed 1 and run 25x pack with ecppack. The merged RTL of `8db95d4` has not been placed. |
+| Four seeds reported on the committed flow | Run 16 routed all four seeds of `a52d946` on the flow of that time with no allow-fail or allow-unconstrained option; none meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. Of run 25 on the committed flow (`6d566c7`), seed 1 did not place and seeds 2 to 4 were stopped while routing. |
 | Out-of-context timing of each unit a third faster than its clock | Missed by the cache manager. Met by the stripe engine on all three seeds (138.77, 125.27 and 132.31 / 120 on `0254ea5`, with the rebuild position and the stripe compare registered, `runs/ooc-parity.md`; 123.89, 130.91 and 137.42 on `b0e448a`, `runs/device-lost-event.md`), by the register block on all four seeds (124.4 to 130.2 / 120 on `a608104`, `runs/ooc-regs.md`), by the link's clk_core (121.8 to 123.8 / 120 on `c927e7d`, `runs/ooc-link.md`), by the eMMC channel (clk_core 198.8 / 120, clk_emmc 109.9 / 67, one placement of `1fbd94d`, `runs/ooc-emmc.md`) and by the SDRAM controller (140.3 / 120). Missed by the link's clk_tx on one of three seeds (164.2 to 169.5 / 166) and rx on two (158.0 to 170.9 / 166) on `c927e7d`, and by the cache manager on all three (99.08 to 104.49 / 120 on `79944a8`, heap placer, `runs/ooc-cache.md`; 107.11 to 111.59 on `6d566c7` and 106.77 to 112.40 on `54fdde5`, `runs/logic-depth.md`), whose misses are copy-to-copy paths through a neighbour's vote with most of the delay in routing. |
 | LUT estimates of the requirements | Over in every unit but the cache manager, in `make synth` on the RTL of `7520a57`: links 9,316 against 4,400, stripe engine 14,788 against 8,000, SDRAM 4,791 against 4,500, eMMC channels 21,875 against 14,000, register block 3,923 against 2,000, cache manager 12,145 against 14,500 (`build/synth/units.txt`). The area cuts of this round took 8 to 27% from the links, channels and register block and 3% from the stripe engine, whose three control copies hold about 8,300 LUT4. |
 | Upset campaign on the current RTL | Failed. `make upset` on the RTL of `2931533` with the bench of `1911ea7`: in every lockstep run the model without upsets stopped acknowledging writes after device 6 was replaced at 3,683.8 us, and the rebuild never ended (REBUILD_DONE not seen by 64 ms), so no part could be judged, although no upset was reported unmasked (27 RAMs, 34,048 words, 0 unmasked) and the SDRAM part passed. An earlier start of the same bench, which replaced the device while a command to it was still on its bus, failed on the device model instead, and the bench now waits for 200 us of quiet. The same run on the RTL of `7520a57` hangs the same way: channel 6's port holds a command that never ends after the bench fits the blank device, the stripe engine waits for it, the writes wait for the flush, and the DEVICE_REPLACE write waits behind them on link A, so no rebuild starts. Whether the eMMC bus sequencer lacks a timeout in that state or the bench's swap is at fault has not been found, and the RTL of `7520a57` has not been through the campaign (`runs/upset.md`). |
@@ -183,6 +183,9 @@ commit below.
   before (design review row 24). With two full stripes on the engine and P of the second behind a
   slow device, rebuild_torn_stripe sees the lost device's chunk solved wrong on `6d566c7`, and it is
   listed in `tests/known_misses.txt`. A board reset leaves the same hole.
+- On run 25x (the netlist of `a52d946` routed on the committed floorplan) the crossing report fails
+  one bound: the core reset into the clk_tx domain reaches 27 sinks in 12.28 ns against 8.00 ns. Run
+  16 met it on the floorplan of its time. No routed netlist of the current RTL exists to check it on.
 - rebuild_read_ahead reaches a rebuild stripe waiting for a READ's lock only at the first steps of
   its rebuild (2 refused rebuild locks on `4a6b919`). With two commands on the stripe engine a READ
   of the next stripe finishes right behind the rebuild stripe, so the case fills the engine's second
