@@ -155,9 +155,9 @@ commit below.
 | Upset campaign | `make upset` on `cf37618` (`runs/upset.md`, run 3): under traffic from both links with flushes and READs, and with device 6 lost, replaced and rebuilt over stripes 0 to 9 during the upsets, every bit of all 10,308 voted copy bits of the netlist check (10,386 in the RTL), 1,062 synchronizer bits and 4,380 held-register bits, one bit of each of the 34,048 block RAM words and of all 16,777,216 SDRAM words; none unmasked. Review rows 5 and 6 cases masked, and a corrected ring word moves counter 49 by exactly one. Five of the seven voted datapath sites (the ring read address among them) fail silently with the vote planted away. The samples of the other two, the ring write enable and the lost-sector report, were moved in run 4 on `cbc49ee` (those four runs only), and both now fail with the vote planted away and are masked with it. The per-clock count of counter 49 is caught, and the planted copy faults are reported. SDRAM words are judged only where read in the window. The two flush records, the stripe engine's port register and the reader, directory and identification changes were merged after `cf37618` and have not been run in the campaign. The campaign on the RTL of `2931533` did not run clean (see Open). |
 | No unknown control output after reset (Icarus, four states) | `make fourstate` on the RTL of `53e8d4a`, as on `6db358e` before it: 0 of 233 control outputs unknown from 1 us after the board reset to 400 us; a CKE output register fed from a register without reset is caught (`runs/fourstate.md`) |
 | Golden and update images in the configuration flash, a failed update booting the golden one | `make flash-image` on the run 10 configuration: PASS, golden image at 0 with BOOTADDR 0x400000, update image at 0x400000 with BOOTADDR 0, jump table to 0 at 0xFFFF00; its self-test catches 11 bad layouts. Top-level case cfg_update: a 768-byte update over command frames through a clock loss, an rx_a reset and a host restart, 16 writes outside the update region refused with no frame reaching the flash model, golden region and jump table unchanged (`runs/flash-image.md`). The fallback rests on assumed ECP5 behaviour (see Open). |
-| A 0.84 s flash stall absorbed, with one stream per link and with two aliasing streams | `make rates` on the RTL of `b9dd22d`: rate_stall and rate_aliasing_stall pass. With every device busy for 840 ms, 128 MiB were acknowledged at 159.8 MB/s, the first late write came with 2046 slots dirty, and the drain took 841.1 ms at 159.8 MB/s of data, with all 2,052 stripes checked on flash with P and Q (`runs/rates.md`) |
-| 160 MB/s of host writes sustained for a second | `make rates` on the RTL of `b9dd22d`: rate_sequential and rate_aliasing pass over the whole second, 160.0 MB/s acknowledged and 160.0 MB/s of data flushed (20.0 MB/s on every device), dirty slots 8 at 50 ms and 9 at the end, no write acknowledged more than 100 us late (longest 92.5 us), 2,442 stripes checked on flash (`runs/rates.md`, design review rows 1 and 8) |
-| SDRAM bandwidth and scrub sweeps at 160 MB/s | `make rates` on the RTL of `b9dd22d`: 341.3 MB/s of SDRAM bursts over the second of writes, against 504. Every on-chip RAM completed a sweep at least every 3.9 ms while the hosts wrote and 13.1 ms in the stall cases (a lock table copy; every other RAM within 0.22 ms) against 100 ms, and the SDRAM scrub's measured pace gives a sweep every 5.97 s against 10 s. The sweep monitor fails on a planted slow sweep (`runs/rates.md`) |
+| A 0.84 s flash stall absorbed, with one stream per link and with two aliasing streams | `make rates` on the RTL of `b9dd22d`: rate_stall and rate_aliasing_stall pass. With every device busy for 840 ms, 128 MiB were acknowledged at 159.8 MB/s, the first late write came with 2046 slots dirty, and the drain took 841.1 ms at 159.8 MB/s of data, with all 2,052 stripes checked on flash with P and Q (`runs/rates.md`). On `6d566c7` both stall cases were stopped at 130 ms of simulated time to free the machine, with no check failed (`runs/rates.md`). |
+| 160 MB/s of host writes sustained for a second | `make rates` on the RTL of `6d566c7`: rate_sequential and rate_aliasing pass over the whole second, 160.0 MB/s acknowledged and 160.0 MB/s of data flushed (20.0 MB/s on every device), dirty slots 8 at 50 ms and 9 at the end, no write acknowledged more than 100 us late (longest 92.5 us), 2,442 stripes checked on flash, the same figures as on `b9dd22d` (`runs/rates.md`, design review rows 1 and 8) |
+| SDRAM bandwidth and scrub sweeps at 160 MB/s | `make rates` on the RTL of `6d566c7`: 341.3 MB/s of SDRAM bursts over the second of writes, against 504. Every on-chip RAM completed a sweep at least every 3.9 ms while the hosts wrote (a lock table copy) against 100 ms, and the SDRAM scrub's measured pace gives a sweep every 5.97 s against 10 s. In the stall cases on `b9dd22d` the longest sweep was 13.1 ms. The sweep monitor fails on a planted slow sweep (`runs/rates.md`) |
 | Smoke test on the synthesized netlist | `make netsim` on the RTL of `53e8d4a`: seq_full_stripes passes on Yosys's mapped `hr_core` with Yosys's ECP5 cell models and a block RAM model of our own (445 s after an 8.5-minute Verilator build on 3 jobs), and rebuild_one passes on the same netlist (1,851 s). A swap of two eMMC data lines at the `hr_core` port fails seq_full_stripes with 73 failures, on this netlist as on that of `82bdb24` (`runs/netsim.md`). Only at NDATA = 8. |
 | Degraded reads solved from P, from Q and from P and Q, the degraded partial write, and REBUILD onto replaced devices after one and two lost devices, checked against the reference model | `make test` on `5df8f02` (first on `0234246`, and `make tb` on the RTL of `98afe49`): all 15 model tests and the degraded and rebuild cases pass, among them degraded_read_one, degraded_read_two, rebuild_one, rebuild_two, rebuild_empty, rebuild_rmw_q_crc and degraded_partial_write. On the RTL of `53e8d4a` eight later cases pass as well: degraded reads and partial writes at every rotation position of one and two lost devices, a device silent in a chunk write, a core reset during a rebuild, lost SDRAM sectors in a write from the solve, a device lost between the choice and the write of a flush, a rebuild under full-stripe writes, and READs and writes that lock the stripe after the one being rebuilt. The seven earlier cases and the first four later ones also pass at NDATA = 9 (`runs/tb-short.md`). |
 | Line coverage of the top-level testbench at least 90% | `make coverage` on commit `555bd0e` (RTL of `53e8d4a`): 95.7% of 3,719 countable RTL lines over the 40 short cases, 212 lines of margin (`runs/coverage.md`). The unit testbenches gave 97.1% on `a86950f` and were not rerun. |
@@ -372,11 +372,10 @@ commit below.
 - The lost-device record that keeps DEVICE_LOST through a core reset is a new triplicated unit
   (`lost_keep_ctl`). It has no region in the TMR floorplan, like the reset pulse generator, and has
   not been through the upset campaign or place and route.
-- The four rate cases last ran to the end on the RTL of `b9dd22d`. A rerun of rate_sequential and
-  rate_aliasing on the RTL of `2931533` was stopped at 400 and 410 ms of simulated time on a loaded
-  machine, with no check failed to that point (`runs/rates.md`). The depth cuts, the lock rule and
-  the given-up phases merged after it have not been through the rate cases; rate_rebuild passed on
-  `f6ccd63`.
+- The stall cases last ran to the end on the RTL of `b9dd22d`; rate_sequential and rate_aliasing
+  passed on `6d566c7`. The registered stripe compare, the DEVICE_LOST fix and the cache manager's
+  depth cuts merged after `6d566c7` have not been through the rate cases, and rate_rebuild last
+  passed on `f6ccd63`.
 - 160 MB/s is not sustained during a rebuild. rate_rebuild on `ab2b85f` flushed 96.7 MB/s of data
   and rebuilt 757 stripes/s under full host load, two flushes per rebuilt stripe, so the cache would
   be full 2.1 s into the rebuild and the hosts then held to about 97 MB/s. No pace setting exists

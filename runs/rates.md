@@ -529,6 +529,36 @@ rate: 25 RAM sweeps, the longest 11.067 ms (u_cache.locks.table_copy[0].ram.scru
 
 `make tb` on the same merge ended with 40 passed, 0 failed and the 6 known misses of its list.
 
+## Run on the RTL of commit 6d566c7
+
+`make rates RATE_WALL_S=14400` was started on the RTL of `6d566c7` (the lock rule, the given-up
+phases, the depth cuts of that time and the held rebuild position in the stripe engine), with the
+bench of `778690f`, on a machine that also ran place and route, the upset campaign and unit and
+short-suite jobs (load 13 to 16 on 15 cores). The model ran at about 0.09 ms of simulated time per
+wall second, half the pace of a quiet machine, so rate_stall and rate_aliasing_stall could not
+finish within the limit and were stopped by hand at 130 ms, with no check failed to that point.
+rate_sequential and rate_aliasing ran to the end in about 11,400 s each:
+
+| Figure | rate_sequential | rate_aliasing |
+|---|---|---|
+| Acknowledged, 50 to 1000 ms | 160.0 MB/s | 160.0 MB/s |
+| Flushed, data and to flash | 160.0 and 200.0 MB/s, 20.0 MB/s on every device | the same |
+| Dirty slots at 50 ms and 1000 ms | 8 and 9 | 8 and 9 |
+| Writes acknowledged over 100 us late | 0, longest 92.5 us | 0, longest 92.5 us |
+| Drain | 3.9 ms | 3.9 ms |
+| SDRAM bursts over the run | 341.3 MB/s (68% of 504) | 341.3 MB/s |
+| Longest on-chip RAM sweep | 3.860 ms (lock table copy 0) | 3.388 ms |
+| SDRAM scrub sweep | every 5.97 s | every 5.97 s |
+| Stripes checked on flash with P and Q | 2,442, 0 failures | 2,442, 0 failures |
+
+```
+PASS rate_sequential: writing, steady: acknowledged 160.0 MB/s, flushed 160.0 MB/s data, SDRAM 342.5 MB/s; draining: acknowledged 0.3 MB/s, flushed 113.8 MB/s data, SDRAM 114.7 MB/s; longest RAM sweep 3.860 ms, SDRAM sweep 5.97 s; 312500 acknowledged writes, 2442 stripes checked on flash with P and Q (2440 during the run), 0 failures
+PASS rate_aliasing: writing, steady: acknowledged 160.0 MB/s, flushed 160.0 MB/s data, SDRAM 342.5 MB/s; draining: acknowledged 0.3 MB/s, flushed 113.8 MB/s data, SDRAM 114.7 MB/s; longest RAM sweep 3.388 ms, SDRAM sweep 5.97 s; 312500 acknowledged writes, 2442 stripes checked on flash with P and Q (2440 during the run), 0 failures
+```
+
+The figures match those of `b9dd22d`. The registered stripe compare, the DEVICE_LOST fix and the cache
+manager's depth cuts merged after `6d566c7` have not been through the rate cases, nor has rate_rebuild.
+
 ## Planted faults
 
 | Plant | Run | Result |
