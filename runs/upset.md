@@ -65,6 +65,38 @@ after its retries, and each link must receive exactly one SECTOR_LOST for each o
 | request_single | the register block's captured request reads from one register | the captured-request case |
 | count_every_clock | counter 49 counts every clock in which a channel's corrected-ring flag is set, as before `a52d946` | the counter 49 case |
 
+## Run 6: the whole campaign on the RTL of 6d566c7
+
+`make upset UPSET_JOBS=3` on the RTL of `6d566c7` with the bench of `778690f`, the netlist check's
+sites from `make synth` on the same RTL. 50 runs, three side by side, 11,630 s, on a machine that
+also ran place and route and rate cases. It passed:
+
+| Kind | Sites in the design | Upset | Unmasked |
+|---|---|---|---|
+| TMR copy state bits (netlist check) | 10,479 | 10,479 | 0 |
+| Synchronizer copy bits | 1,131 | 1,131 | 0 |
+| Three-register field bits (51 fields) | 6,138 | 6,138 | 0 |
+| Block RAM words (27 RAMs) | 34,048 | 34,048 | 0 |
+| SDRAM words | 16,777,216 | 16,777,216 (31,536 read and rewritten in the window) | 0 |
+
+Every case of design review rows 5 and 6 and every datapath sample was masked, and each single
+register planted in place of a held register failed as it should: the SDRAM request address and
+burst count, the ring write enable, write address and read address (wrong or zero data on flash or
+in a READ), the lost-sector report (an unexpected SECTOR_LOST) and the register block's captured
+request. The planted command-reader copies were reported unmasked, and the planted count of counter
+49 on every clock was caught. No site was left unreached.
+
+```
+upset campaign: 50 runs, 3 side by side, 11630 s
+sites not reached: 0
+50 passed, 0 failed
+```
+
+The registered stripe compare (`d85b1ee`), the DEVICE_LOST pending-set fix and the cache manager's
+depth cuts were merged after `6d566c7` and have not been through the campaign. In part 3 of the RAMs
+the replacement came after the upsets (see run 5). How far the rebuild overlapped the upsets in the
+other parts was not counted.
+
 ## Run 5: the RTL of 2931533, stopped by a hang after the replacement
 
 `make upset UPSET_JOBS=4` was started twice on the RTL of `2931533` (the netlist check's sites from
