@@ -444,7 +444,7 @@ That limit is now 1,800 s like the short suite's. An earlier run on `7520a57` st
 |---|---|
 | lint | Verilator and slang clean for NDATA 8 and 9 (40 waived warnings each: unused signals and parameters, file names, whole-vector UNOPTFLAT, and SYNCASYNCNET on the reset nets) |
 | refmodel | 3,325 passed, 0 failed |
-| unit | 19 of 19 suites pass: SECDED, the self-tests of the TMR, depth, hold, crossing, LPF, capture, I/O budget, placement, flash-image and summary checks, reference-model mutant, SDRAM, eMMC, link, parity, stripe engine, stripe engine result order and event merge (NDATA 8 and 9), cache manager (9,773 checks), two-flush cases and directory, lock table, register block (NDATA 8 and 9) |
+| unit | 19 of 19 suites pass: SECDED, the self-tests of the TMR, depth, hold, crossing, LPF, capture, I/O budget, placement, flash-image and summary checks, reference-model mutant, SDRAM, eMMC, link, parity, stripe engine, stripe engine result order and event merge (NDATA 8 and 9), cache manager (9,769 checks), two-flush cases and directory, lock table, register block (NDATA 8 and 9) |
 | tb (short) | 15 model self-tests pass, 47 of 48 top-level cases pass, rebuild_torn_stripe a known miss |
 | synth | no combinational loop; 68,013 LUT4 (81.3%), 138 EBR, unit table against the estimates |
 | pack | PASS: 69,967 TRELLIS_COMB of 83,640 (83%), 32,997 TRELLIS_FF, 138 DP16KD, 235 I/O, 2 PLL |
