@@ -171,7 +171,7 @@ coverage) each name their own commit below.
 | The current RTL places and routes | Missed. The netlist of `6d566c7` (run 25, committed floorplan) placed on seeds 2, 3 and 4, while seed 1 stayed in the static placer's strict legalisation for an hour and was stopped, as in runs 21 and 24. router1 left 170,937 to 177,755 of about 279,600 arcs after 8,799 to 9,669 s, and the seeds were stopped. Run 25x routed the netlist of `a52d946` on the same floorplan in 4,708 s (run 16 on its own floorplan: 1,229 to 1,470 s), so the floorplan costs about three times the routing time and the RTL since `a52d946` far more; the cause in the RTL is not found. Run 16 (`a52d946`) and run 25x are the netlists that routed, and the bitstreams of run 16 seed 1 and run 25x pack with ecppack. The merged RTL of `8db95d4` has not been placed. |
 | Four seeds reported on the committed flow | Run 16 routed all four seeds of `a52d946` on the flow of that time with no allow-fail or allow-unconstrained option; none meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. Of run 25 on the committed flow (`6d566c7`), seed 1 did not place and seeds 2 to 4 were stopped while routing. |
 | Out-of-context timing of each unit a third faster than its clock | Missed by the cache manager. Met by the stripe engine on all three seeds (138.77, 125.27 and 132.31 / 120 on `0254ea5`, with the rebuild position and the stripe compare registered, `runs/ooc-parity.md`; 123.89, 130.91 and 137.42 on `b0e448a`, `runs/device-lost-event.md`), by the register block on all four seeds (124.4 to 130.2 / 120 on `a608104`, `runs/ooc-regs.md`), by the link's clk_core (121.8 to 123.8 / 120 on `c927e7d`, `runs/ooc-link.md`), by the eMMC channel (clk_core 198.8 / 120, clk_emmc 109.9 / 67, one placement of `1fbd94d`, `runs/ooc-emmc.md`) and by the SDRAM controller (140.3 / 120). Missed by the link's clk_tx on one of three seeds (164.2 to 169.5 / 166) and rx on two (158.0 to 170.9 / 166) on `c927e7d`, and by the cache manager on all three (99.08 to 104.49 / 120 on `79944a8`, heap placer, `runs/ooc-cache.md`; 107.11 to 111.59 on `6d566c7` and 106.77 to 112.40 on `54fdde5`, `runs/logic-depth.md`), whose misses are copy-to-copy paths through a neighbour's vote with most of the delay in routing. |
-| LUT estimates of the requirements | Over in every unit but the cache manager, in `make synth` on the RTL of `7520a57`: links 9,316 against 4,400, stripe engine 14,788 against 8,000, SDRAM 4,791 against 4,500, eMMC channels 21,875 against 14,000, register block 3,923 against 2,000, cache manager 12,145 against 14,500 (`build/synth/units.txt`). The area cuts of this round took 8 to 27% from the links, channels and register block and 3% from the stripe engine, whose three control copies hold about 8,300 LUT4. |
+| LUT estimates of the requirements | Over in every unit but the cache manager, in `make test` on `8db95d4`: links 9,316 against 4,400, stripe engine 14,807 against 8,000, SDRAM 4,791 against 4,500, eMMC channels 21,875 against 14,000, register block 3,923 against 2,000, cache manager 12,181 against 14,500 (`build/synth/units.txt`). The area cuts of this round took 8 to 27% from the links, channels and register block and 3% from the stripe engine, whose three control copies hold about 8,300 LUT4. |
 | Host writes during a rebuild | Missed. rate_rebuild (`make rate-rebuild`, outside CI) on the merged RTL: with both links writing 160 MB/s and device 6 rebuilt over 192 stripes, 96.7 MB/s of data are flushed and 757 stripes/s rebuilt, so the cache would be full about 2.1 s into a rebuild (the specification derives 112.5 MB/s and 2.8 s, design review row 22). A link whose writes reach the stripe being rebuilt is no longer held to the rebuild rate, because a rebuild's lock entry lets WRITEs through (row 23), and rate_rebuild passes on `f6ccd63` with no write acknowledged later than 92.5 us after it was due (`runs/rates.md`). |
 | Fallback to the golden image on the device | The boot addresses and the jump table are checked in the bitstreams, but the ECP5 behaviour they rely on (multi-boot BOOTADDR, jump table read at 0xFFFF00 after a failed configuration) is assumed from Project Trellis; the vendor's sysCONFIG guide was not read and nothing has run on hardware. A line from the payload processor to PROGRAMN is assumed on the board. |
 
