@@ -97,10 +97,11 @@ module cache_manager_ctl
     return window ? 3'(2 + WIN) : 3'd2;
   endfunction
 
-  // Last count of a read pass, a constant for each pass, so no adder lies in front of the compare.
+  // Last count of a read pass. Each branch calls read_words with constants, so the sum is folded and no
+  // adder lies in front of the compare.
   function automatic logic [4:0] read_end(input logic second, input logic window);
-    if (second) return 5'(WIN + 5);
-    return window ? 5'(2 + WIN + 5) : 5'd7;
+    if (second) return 5'(read_words(1'b1, 1'b0)) + 5'd5;
+    return window ? 5'(read_words(1'b0, 1'b1)) + 5'd5 : 5'(read_words(1'b0, 1'b0)) + 5'd5;
   endfunction
 
   // LOCK TABLE AND DIRECTORY CONTROLS
