@@ -2545,6 +2545,26 @@ bool wait_event_both(ArrayRun& run, uint32_t code, uint32_t argument, int64_t ti
     return done;
 }
 
+// Resets the core through DOMAIN_RESET, waits for both links and CORE_RESET on both, and returns the
+// time of the request, or -1 after a failure. Return-link errors are expected while the core is in reset.
+int64_t core_reset_array(ArrayRun& run)
+{
+    for (auto& peer : run.bench.hosts)
+        peer->settings.return_errors_fail = false;
+    run.bench.hosts[0]->core_reset_write(REG_DOMAIN_RESET, 1);
+    int64_t requested = run.bench.now;
+    run.bench.sdram.controller_reset(requested);
+    if (!run.bench.run_until([&] { return run.bench.now > requested + 100 * US && run.bench.links_up(); }, 5 * MS,
+                             "both links up after the core reset"))
+        return -1;
+    for (auto& peer : run.bench.hosts)
+        peer->settings.return_errors_fail = true;
+    if (!wait_event_both(run, hr::EVENT_CORE_RESET, 0, 1 * MS, "CORE_RESET"))
+        return -1;
+    run.bench.scoreboard.board_reset(run.bench.now);
+    return requested;
+}
+
 // READs split over both links, with a limit that grows with their number, and a line saying how many
 // were answered and how long the last one took.
 bool read_timed(ArrayRun& run, const std::vector<uint32_t>& lbas, const char* what)
@@ -2805,20 +2825,10 @@ Outcome rebuild_core_reset(const TestOptions& options)
     if (!run.bench.run_until([&] { return run.bench.hosts[0]->quiet() && run.bench.hosts[1]->quiet(); }, 20 * MS,
                              "both links idle before the core reset"))
         return run.outcome();
-    for (auto& peer : run.bench.hosts)
-        peer->settings.return_errors_fail = false;
-    run.bench.hosts[0]->core_reset_write(REG_DOMAIN_RESET, 1);
-    int64_t requested = run.bench.now;
-    run.bench.sdram.controller_reset(requested);
+    int64_t requested = core_reset_array(run);
+    if (requested < 0)
+        return run.outcome();
     std::printf("core reset requested at rebuild stripe %u, %.1f us\n", progress & STRIPE_FIELD, requested * 1e-6);
-    if (!run.bench.run_until([&] { return run.bench.now > requested + 100 * US && run.bench.links_up(); }, 5 * MS,
-                             "both links up after the core reset"))
-        return run.outcome();
-    for (auto& peer : run.bench.hosts)
-        peer->settings.return_errors_fail = true;
-    if (!wait_event_both(run, hr::EVENT_CORE_RESET, 0, 1 * MS, "CORE_RESET"))
-        return run.outcome();
-    run.bench.scoreboard.board_reset(run.bench.now);
 
     // The registers are read a little after the reset, so that a rebuild left running would move.
     run.bench.run_for(300 * US);
@@ -2940,19 +2950,9 @@ Outcome lost_core_reset(const TestOptions& options)
     if (!run.bench.run_until([&] { return run.bench.hosts[0]->quiet() && run.bench.hosts[1]->quiet(); }, 20 * MS,
                              "both links idle before the core reset"))
         return run.outcome();
-    for (auto& peer : run.bench.hosts)
-        peer->settings.return_errors_fail = false;
-    run.bench.hosts[0]->core_reset_write(REG_DOMAIN_RESET, 1);
-    int64_t requested = run.bench.now;
-    run.bench.sdram.controller_reset(requested);
-    if (!run.bench.run_until([&] { return run.bench.now > requested + 100 * US && run.bench.links_up(); }, 5 * MS,
-                             "both links up after the core reset"))
+    int64_t requested = core_reset_array(run);
+    if (requested < 0)
         return run.outcome();
-    for (auto& peer : run.bench.hosts)
-        peer->settings.return_errors_fail = true;
-    if (!wait_event_both(run, hr::EVENT_CORE_RESET, 0, 1 * MS, "CORE_RESET"))
-        return run.outcome();
-    run.bench.scoreboard.board_reset(run.bench.now);
     uint32_t lost_register = 0;
     if (!run.register_read(1, REG_DEVICE_LOST, lost_register))
         return run.outcome();
@@ -3483,19 +3483,9 @@ Outcome rebuild_torn_stripe(const TestOptions& options)
                 hr::CHUNK_SECTORS, other, blocks_of(slow, stripe), stripe);
 
     // CORE RESET
-    for (auto& peer : run.bench.hosts)
-        peer->settings.return_errors_fail = false;
-    run.bench.hosts[0]->core_reset_write(REG_DOMAIN_RESET, 1);
-    int64_t requested = run.bench.now;
-    run.bench.sdram.controller_reset(requested);
-    if (!run.bench.run_until([&] { return run.bench.now > requested + 100 * US && run.bench.links_up(); }, 5 * MS,
-                             "both links up after the core reset"))
+    int64_t requested = core_reset_array(run);
+    if (requested < 0)
         return run.outcome();
-    for (auto& peer : run.bench.hosts)
-        peer->settings.return_errors_fail = true;
-    if (!wait_event_both(run, hr::EVENT_CORE_RESET, 0, 1 * MS, "CORE_RESET"))
-        return run.outcome();
-    run.bench.scoreboard.board_reset(run.bench.now);
     run.bench.emmc[slow]->settings.busy_ps = 2 * US;
     run.bench.run_for(6 * MS);
     std::printf("core reset at %.1f us; device %u later wrote %u blocks of stripe %u and %u of stripe %u\n",
