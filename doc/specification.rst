@@ -1026,6 +1026,17 @@ Every protected unit follows one pattern.
   pulses are decoded once in ``emmc_port_tmr`` behind a vote of these fields from the three
   ``state_q`` registers, because each copy would only pass its pulses to a voter.
 
+The stripe engine control also has derived registers (``derived_t``, 248 bits at NDATA = 8), which
+each copy keeps outside ``state_q`` and never votes. They hold the registered lookups, the lost and
+live masks, the registered channel inputs and retry limit, the device wants and the valid and host
+bits of the ring pipeline. Each is loaded on every clock from the voted state, the inputs and other
+derived registers, and none depends on its own old value except as a shift. An upset in one of them
+is therefore gone after at most as many clocks as the longest chain of derived registers, which is
+four (the retry limit, retry_left, out_of_retries and member_lost). Meanwhile it can only mislead its
+own copy, which is outvoted, and the unit votes the copies' outputs. We took these registers out of
+the vote because their vote wires crossed the middle control strip and made most of its routing
+congestion. The voted state is 405 bits at NDATA = 8.
+
 The following flip-flops are intentionally outside the pattern: the pending counts of the statistics
 counters and the registered source flags in front of them (their totals sit two to a word in the
 register RAM, and each word takes its two counts every NCOUNTERS cycles), the data shift register of

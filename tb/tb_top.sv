@@ -158,10 +158,10 @@ module tb_top #(
   // when the SDRAM request goes out means the chunk will overwrite words that the device still needs.
   assign mon_loader_busy_half = core.u_stripe.control.copy_a.s.phase == FULL_WAIT &&
                                 core.u_stripe.control.copy_a.s.step == 5'd2 &&
-                                !core.u_stripe.control.copy_a.s.data_free;
+                                !core.u_stripe.control.copy_a.derived.data_free;
   assign mon_loader_overrun   = core.u_stripe.control.copy_a.s.phase == FULL_REQUEST &&
                                 core.u_stripe.control.copy_a.held[core.u_stripe.control.copy_a.s.half]
-                                                                 [core.u_stripe.control.copy_a.s.data_dev];
+                                                                 [core.u_stripe.control.copy_a.derived.data_dev];
 `endif
 
   // Every pad's tristate register holds the same value, so bit 0 stands for the bus.

@@ -31,6 +31,7 @@ module stripe_engine_ctl #(
   // next-state logic, which left 12 to 31 registers of the copies at nine LUT levels.
   (* keep *) state_t s;
   state_t       n, own;
+  derived_t     derived, derived_next;
   control_in_t  in;
   control_out_t o;
 
@@ -102,9 +103,9 @@ module stripe_engine_ctl #(
 
   // A rebuild writes its results to the replaced devices, every other command to P and Q.
   assign chunk_dirty = s.chunks[int'(s.chunk) % NDATA];
-  assign data_dev    = s.data_dev;
+  assign data_dev    = derived.data_dev;
   assign p_dev       = (s.op == 2'd3) ? s.p_dest : s.base;
-  assign q_dev       = (s.op == 2'd3) ? s.q_dest : s.q_dev;
+  assign q_dev       = (s.op == 2'd3) ? s.q_dest : derived.q_dev;
 
   // SOLVE PLAN
   // Which accumulator each lost member leaves from, by what the lost devices hold in the stripe. With
@@ -114,12 +115,12 @@ module stripe_engine_ctl #(
   logic [NDATA-1:0] data_lost, data_rest;
   logic [3:0]       lost_count;
 
-  assign data_lost = s.lost_members[NDEV-1:2];
-  assign data_rest = s.lost_rest;
+  assign data_lost = derived.lost_members[NDEV-1:2];
+  assign data_rest = derived.lost_rest;
 
   always_comb begin
     lost_count = '0;
-    for (int m = 0; m < NDEV; m++) lost_count += 4'(s.lost_members[m]);
+    for (int m = 0; m < NDEV; m++) lost_count += 4'(derived.lost_members[m]);
   end
 
   always_comb begin
@@ -149,8 +150,8 @@ module stripe_engine_ctl #(
     // other fields follow in the datapath with a parity bit.
     n.ring0       = s.ring0;
     n.ring0.valid = 1'b0;
-    n.ring_valid  = {s.ring_valid[2:0], s.ring0.valid};
-    n.ring_host   = {s.ring_host[2:0], s.ring0.valid && s.ring0.host};
+    derived_next.ring_valid  = {derived.ring_valid[2:0], s.ring0.valid};
+    derived_next.ring_host   = {derived.ring_host[2:0], s.ring0.valid && s.ring0.host};
 
     // ENGINE RESULTS AND UNCORRECTABLE WORDS
     if (in.ring_bad) begin
@@ -170,87 +171,87 @@ module stripe_engine_ctl #(
     // They keep the rotation, the device lookup and the sector select off the phase logic, so each lags
     // its inputs by a cycle. A held bit of the loader's half only clears while the loader waits, so a
     // stale free flag errs on the side of waiting.
-    n.data_dev      = device_of(s.base, 5'd2 + 5'(s.chunk));
-    n.data_free     = !held[s.half][data_dev];
-    n.parity_free   = !held[s.half][p_dev] && !held[s.half][q_dev];
-    n.sector_dirty  = in.bitmap_dirty[s.sector];
-    n.q_dev         = device_of(s.base, 5'd1);
-    n.base_hot      = NDEV'(1) << s.base;
-    n.dirty_devices = devices_of(s.base_hot, {s.chunks, 2'b00});
+    derived_next.data_dev      = device_of(s.base, 5'd2 + 5'(s.chunk));
+    derived_next.data_free     = !held[s.half][data_dev];
+    derived_next.parity_free   = !held[s.half][p_dev] && !held[s.half][q_dev];
+    derived_next.sector_dirty  = in.bitmap_dirty[s.sector];
+    derived_next.q_dev         = device_of(s.base, 5'd1);
+    derived_next.base_hot      = NDEV'(1) << s.base;
+    derived_next.dirty_devices = devices_of(derived.base_hot, {s.chunks, 2'b00});
 
     // Devices lost for the loader's stripe: those declared lost and the replaced ones that the rebuild
     // has not reached, in device and in member order.
-    n.lost           = s.dev_lost | s.absent;
-    n.lost_members   = members_of(s.base_hot, s.lost);
-    n.target_members = s.whole ? s.lost_members & ~NDEV'(3) : members_of(s.base_hot, s.absent & ~s.dev_lost);
-    n.live           = devices_of(s.base_hot, ~s.lost_members);
-    n.live_no_q      = devices_of(s.base_hot, ~s.lost_members & ~NDEV'(2));
-    n.parity_devices = (NDEV'(1) << p_dev) | (NDEV'(1) << q_dev);
-    n.skip_chunk     = s.skip_chunks[int'(s.chunk) % NDATA];
-    n.lost_rest      = data_lost & (data_lost - NDATA'(1));
+    derived_next.lost           = s.dev_lost | s.absent;
+    derived_next.lost_members   = members_of(derived.base_hot, derived.lost);
+    derived_next.target_members = s.whole ? derived.lost_members & ~NDEV'(3) : members_of(derived.base_hot, s.absent & ~s.dev_lost);
+    derived_next.live           = devices_of(derived.base_hot, ~derived.lost_members);
+    derived_next.live_no_q      = devices_of(derived.base_hot, ~derived.lost_members & ~NDEV'(2));
+    derived_next.parity_devices = (NDEV'(1) << p_dev) | (NDEV'(1) << q_dev);
+    derived_next.skip_chunk     = s.skip_chunks[int'(s.chunk) % NDATA];
+    derived_next.lost_rest      = data_lost & (data_lost - NDATA'(1));
 
     // The solve takes a member's last word when the count reaches the end of a chunk (REBUILD) or a
     // sector. The count only moves by the word that SECTOR_SOLVE issues, so the compare is made a
     // clock ahead on the word before the last.
-    n.count_last = in_phase(SECTOR_SOLVE) && s.solve_left[0] &&
+    derived_next.count_last = in_phase(SECTOR_SOLVE) && s.solve_left[0] &&
                    ((s.op == 2'd3) ? s.count[9:0] == 10'd1022 : s.count[5:0] == 6'd62);
-    n.lose_chunks    = s.chunks & data_lost;
-    n.lose_any       = !s.op[1] && lost_count > 4'd2 && (s.chunks & data_lost) != '0;
+    derived_next.lose_chunks    = s.chunks & data_lost;
+    derived_next.lose_any       = !s.op[1] && lost_count > 4'd2 && (s.chunks & data_lost) != '0;
 
     // The ring write of a result takes its device from these registers. The devices change only in
     // LOAD, MODULO, RMW_GATE, REBUILD_START and CHECK, each long after the last result of a pass has
     // been written, and the unit testbench checks that no result is written in the clock before a
     // change reaches the port.
-    n.p_target = NDEV'(1) << p_dev;
-    n.q_target = NDEV'(1) << q_dev;
+    derived_next.p_target = NDEV'(1) << p_dev;
+    derived_next.q_target = NDEV'(1) << q_dev;
 
     // SDRAM stream strobes, registered to keep the chunk compare off the ring parity. A stripe written
     // whole starts P and Q with its chunk 0.
-    n.stream_load   = s.partial ? s.whole && s.chunk == 4'd0 : s.chunk == 4'(NDATA - 1);
-    n.stream_double = !s.partial && s.chunk != 4'(NDATA - 1);
+    derived_next.stream_load   = s.partial ? s.whole && s.chunk == 4'd0 : s.chunk == 4'(NDATA - 1);
+    derived_next.stream_double = !s.partial && s.chunk != 4'(NDATA - 1);
 
     // The reads are seen done a clock late, and never in the first clock of RMW_READ, because a read is
     // only issued from an offer, which keeps its rd_issue bit until the channel takes it.
-    n.reads_done = in_phase(RMW_READ) && s.rd_issue == '0 && (s.dev_busy & s.dev_read) == '0;
+    derived_next.reads_done = in_phase(RMW_READ) && s.rd_issue == '0 && (s.dev_busy & s.dev_read) == '0;
 
     // The flag is exact in RMW_READ, where the members stay put, because it takes in the devices that
     // the completions mark lost in the same clock.
-    n.member_lost = (s.members & (s.lost | s.dev_lost | s.out_of_retries)) != '0;
-    if ((s.members & s.out_of_retries) != '0) n.replan = 1'b1;
+    derived_next.member_lost = (s.members & (derived.lost | s.dev_lost | derived.out_of_retries)) != '0;
+    if ((s.members & derived.out_of_retries) != '0) n.replan = 1'b1;
 
     // The retry counts change at most once in a few cycles, and each is compared long after it changes.
     // An attempt that lost a member is always followed by one planned without it, even past the limit,
     // so the count may pass the limit and is compared with less-than.
-    n.attempt_left = s.retries < s.retry_limit || s.replan;
-    for (int d = 0; d < NDEV; d++) n.retry_left[d] = s.retry[d] != s.retry_limit;
+    derived_next.attempt_left = s.retries < derived.retry_limit || s.replan;
+    for (int d = 0; d < NDEV; d++) derived_next.retry_left[d] = s.retry[d] != derived.retry_limit;
 
     // INPUT REGISTERS
     // Completions, channel readiness and the retry limit are registered before any decision uses them,
     // so the channel and register paths end here. A device stays busy until its completion is handled.
-    n.ch_ready    = in.ch_ready;
-    n.retry_limit = in.retry_limit;
-    n.done        = in.ch_done_valid & s.dev_busy;
-    n.done_fail   = in.ch_done_fail;
-    n.read_failed = (in.ch_done_valid & s.dev_busy & s.dev_read & in.ch_done_fail) != '0;
+    derived_next.ch_ready    = in.ch_ready;
+    derived_next.retry_limit = in.retry_limit;
+    derived_next.done        = in.ch_done_valid & s.dev_busy;
+    derived_next.done_fail   = in.ch_done_fail;
+    derived_next.read_failed = (in.ch_done_valid & s.dev_busy & s.dev_read & in.ch_done_fail) != '0;
 
     // A replaced device that its channel gave up is declared lost as if its retries had run out. The
     // pulse comes while the rebuild counts the device absent in every stripe, so no context holds it.
     // A stripe in the loader that has it among its members only gains the replan of a lost member.
-    n.out_of_retries = (in.ch_done_valid & s.dev_busy & in.ch_done_fail & ~s.retry_left) | in.lost_declare;
+    derived_next.out_of_retries = (in.ch_done_valid & s.dev_busy & in.ch_done_fail & ~derived.retry_left) | in.lost_declare;
 
     // DEVICE COMPLETIONS
     // Failed reads and writes share the device's count, and any transfer that ends well clears it. A
     // device with a write left in a ring half takes no read, so a read cannot clear the count between
     // the retries of a write.
-    if (s.read_failed) n.bad_attempt = 1'b1;
+    if (derived.read_failed) n.bad_attempt = 1'b1;
 
     for (int d = 0; d < NDEV; d++)
-      if (s.done[d]) begin
+      if (derived.done[d]) begin
         n.dev_busy[d] = 1'b0;
-        if (!s.done_fail[d]) begin
+        if (!derived.done_fail[d]) begin
           if (!s.dev_read[d]) n.ctx[s.dev_half[d]].pending[d] = 1'b0;
           n.retry[d] = 4'd0;
-        end else if (s.retry_left[d]) begin
+        end else if (derived.retry_left[d]) begin
           n.retry[d]                = s.retry[d] + 4'd1;
           pulse.stat_write_retry[d] = !s.dev_read[d];
         end
@@ -261,7 +262,7 @@ module stripe_engine_ctl #(
     n.dev_lost = s.running ? s.dev_lost & ~in.lost_clear : in.lost_kept;
 
     for (int d = 0; d < NDEV; d++)
-      if (s.out_of_retries[d]) begin
+      if (derived.out_of_retries[d]) begin
         n.dev_lost[d] = 1'b1;
         for (int g = 0; g < 2; g++)
           if (s.ctx[g].valid && s.ctx[g].pending[d]) begin
@@ -294,7 +295,7 @@ module stripe_engine_ctl #(
     // comes late. The lowest wanting device is found with a carry chain rather than a priority chain.
     for (int d = 0; d < NDEV; d++) begin
       logic free, want_old, want_new, want_read;
-      free          = !s.dev_busy[d] && s.ch_ready[d];
+      free          = !s.dev_busy[d] && derived.ch_ready[d];
       want_old      = free && held[s.oldest][d];
       want_new      = free && held[!s.oldest][d];
       want_read     = free && in_phase(RMW_READ) && s.rd_issue[d] && !held[s.half][d];
@@ -302,20 +303,20 @@ module stripe_engine_ctl #(
       want_write[d] = want_old || want_new;
       want_half[d]  = want_old ? s.oldest : want_new ? !s.oldest : s.half;
     end
-    n.want         = want;
-    n.want_write   = want_write;
-    n.want_half    = want_half;
-    n.choice_write = s.want_write;
-    n.choice_half  = s.want_half;
-    live           = s.want & ~s.dev_busy;
+    derived_next.want         = want;
+    derived_next.want_write   = want_write;
+    derived_next.want_half    = want_half;
+    derived_next.choice_write = derived.want_write;
+    derived_next.choice_half  = derived.want_half;
+    live           = derived.want & ~s.dev_busy;
     first          = live & (~live + NDEV'(1));
     kept           = s.offer & in.ch_ready & ~taken;
     n.shown        = kept & {NDEV{s.offer_set}};
     n.offer_set    = s.offer != '0;
     n.offer        = (s.offer != '0) ? kept : first;
     if (s.offer != '0 && !s.offer_set) begin
-      n.offer_write = (s.offer & s.choice_write) != '0;
-      n.offer_half  = (s.offer & s.choice_half) != '0;
+      n.offer_write = (s.offer & derived.choice_write) != '0;
+      n.offer_half  = (s.offer & derived.choice_half) != '0;
     end
 
     // DONE REPORT, in command order
@@ -360,7 +361,7 @@ module stripe_engine_ctl #(
 
     // The loaded device is cleared and newly lost devices are set in one expression, so a device
     // declared in the clock of a load keeps its bit.
-    n.event_pending = (s.event_pending & ~(event_first & {NDEV{!s.event_valid}})) | s.out_of_retries;
+    n.event_pending = (s.event_pending & ~(event_first & {NDEV{!s.event_valid}})) | derived.out_of_retries;
 
     if (!s.event_valid) begin
       if (s.event_pending != '0) begin
@@ -442,7 +443,7 @@ module stripe_engine_ctl #(
       // The free flag of the new chunk is known from the third cycle on.
       in_phase(FULL_WAIT):
         if (s.step != 5'd2)   n.step  = s.step + 5'd1;
-        else if (s.data_free) n.phase = FULL_REQUEST;
+        else if (derived.data_free) n.phase = FULL_REQUEST;
 
       in_phase(FULL_REQUEST): begin
         o.sd_req_valid = 1'b1;
@@ -452,7 +453,7 @@ module stripe_engine_ctl #(
       in_phase(FULL_STREAM): begin
         if (in.sd_rd_valid) begin
           o.stream.valid  = 1'b1;
-          n.ring_valid[3] = 1'b1;
+          derived_next.ring_valid[3] = 1'b1;
           n.count = s.count + 11'd1;
           if (in.sd_rd_double) begin
             mark[s.count[9:6]] = 1'b1;
@@ -480,8 +481,8 @@ module stripe_engine_ctl #(
         if (s.step == 5'd0) begin
           n.step = 5'd1;
         end else begin
-          n.members  = s.dirty_devices | ((s.chunks != '0) ? s.parity_devices : '0);
-          n.rd_issue = s.dirty_devices & s.lost;
+          n.members  = derived.dirty_devices | ((s.chunks != '0) ? derived.parity_devices : '0);
+          n.rd_issue = derived.dirty_devices & derived.lost;
           n.phase    = RMW_GATE;
         end
 
@@ -501,7 +502,7 @@ module stripe_engine_ctl #(
           n.fail     = 1'b1;
           n.phase    = HANDOVER;
         end else begin
-          n.rd_issue = s.members & ~s.lost;
+          n.rd_issue = s.members & ~derived.lost;
           n.phase    = RMW_READ;
         end
 
@@ -510,7 +511,7 @@ module stripe_engine_ctl #(
       // loading them here, where the flash reads take far longer than that and no word is fed.
       in_phase(RMW_READ): begin
         n.coef_load = s.op[1];
-        if (s.reads_done) begin
+        if (derived.reads_done) begin
           n.count = 11'd0;
           n.pass  = 1'b0;
           n.step  = 5'd0;
@@ -518,17 +519,17 @@ module stripe_engine_ctl #(
           n.solve_fresh = 1'b1;
           if (s.op == 2'd3) begin
             n.phase      = s.bad_attempt ? SETTLE : SECTOR_SOLVE;
-            n.solve_left = ~s.lost_members;
+            n.solve_left = ~derived.lost_members;
           end else if (s.op != 2'd2) begin
             n.phase = s.bad_attempt ? SETTLE : RMW_PARITY;
           end else if (!s.bad_attempt) begin
             n.phase = s.solving ? SECTOR_SOLVE : SECTOR_SEND;
-          end else if (s.attempt_left) begin
+          end else if (derived.attempt_left) begin
             // A read that lost a member is planned again from START, whose clocks let the lost masks
             // follow.
             n.retries     = s.retries + 4'd1;
             n.bad_attempt = 1'b0;
-            n.phase       = s.member_lost ? START : RMW_GATE;
+            n.phase       = derived.member_lost ? START : RMW_GATE;
           end else begin
             n.fail  = 1'b1;
             n.phase = SECTOR_SEND;
@@ -539,8 +540,8 @@ module stripe_engine_ctl #(
       // Old P, then old Q, over whole chunks.
       in_phase(RMW_PARITY): begin
         n.ring0 = '{valid: 1'b1, addr: s.count[9:0], from_ring: 1'b1, dev: s.pass ? q_dev : p_dev,
-                    ring_write: 1'b0, load: !s.pass, p_take: !s.pass && !s.lost[p_dev], q_double: 1'b0,
-                    q_take: s.pass && !s.lost[q_dev], kind: KIND_OLD, chunk: 4'd0,
+                    ring_write: 1'b0, load: !s.pass, p_take: !s.pass && !derived.lost[p_dev], q_double: 1'b0,
+                    q_take: s.pass && !derived.lost[q_dev], kind: KIND_OLD, chunk: 4'd0,
                     host: 1'b0};
         n.count = s.count + 11'd1;
         if (s.count == 11'd1023) begin
@@ -582,8 +583,8 @@ module stripe_engine_ctl #(
           n.phase = HANDOVER;
         end else if (s.whole) begin
           n.count = 11'd0;
-          n.phase = s.sector_dirty ? RMW_NEW_REQUEST : RMW_OLD;
-        end else if (s.sector_dirty) begin
+          n.phase = derived.sector_dirty ? RMW_NEW_REQUEST : RMW_OLD;
+        end else if (derived.sector_dirty) begin
           n.count = 11'd0;
           n.phase = RMW_OLD;
         end else begin
@@ -593,7 +594,7 @@ module stripe_engine_ctl #(
       // The old words of a dirty sector, or in a stripe written whole the sector that stays.
       in_phase(RMW_OLD): begin
         n.ring0 = '{valid: 1'b1, addr: {s.sector, s.count[5:0]}, from_ring: 1'b1, dev: data_dev,
-                    ring_write: 1'b0, load: s.stream_load, p_take: 1'b1, q_double: 1'b0,
+                    ring_write: 1'b0, load: derived.stream_load, p_take: 1'b1, q_double: 1'b0,
                     q_take: 1'b1, kind: KIND_OLD, chunk: s.chunk, host: 1'b0};
         n.count = s.count + 11'd1;
         if (s.count[5:0] == 6'd63) n.phase = s.whole ? NEXT_SECTOR : RMW_NEW_REQUEST;
@@ -601,14 +602,14 @@ module stripe_engine_ctl #(
 
       // The request waits for the old words to leave the ring pipeline, so the word register has one source.
       in_phase(RMW_NEW_REQUEST): begin
-        o.sd_req_valid = !s.ring0.valid && s.ring_valid[2:0] == '0;
+        o.sd_req_valid = !s.ring0.valid && derived.ring_valid[2:0] == '0;
         n.count        = 11'd0;
       end
 
       in_phase(RMW_NEW_STREAM): begin
         if (in.sd_rd_valid) begin
           o.stream.valid  = 1'b1;
-          n.ring_valid[3] = 1'b1;
+          derived_next.ring_valid[3] = 1'b1;
           n.count = s.count + 11'd1;
           if (in.sd_rd_double) begin
             mark[s.sector]      = 1'b1;
@@ -622,7 +623,7 @@ module stripe_engine_ctl #(
 
       // P, then Q, from the accumulators into their rings.
       in_phase(DRAIN_WAIT):
-        if (s.parity_free) begin
+        if (derived.parity_free) begin
           n.count = 11'd0;
           n.pass  = 1'b0;
           n.phase = DRAIN;
@@ -645,7 +646,7 @@ module stripe_engine_ctl #(
       // Results of the last words reach the compare stage eight cycles after they leave the feed.
       in_phase(SETTLE): begin
         n.step = s.step + 5'd1;
-        if (s.ring0.valid || s.ring_valid != '0) n.step = 5'd0;
+        if (s.ring0.valid || derived.ring_valid != '0) n.step = 5'd0;
         if (s.step == 5'd12) n.phase = CHECK;
       end
 
@@ -668,7 +669,7 @@ module stripe_engine_ctl #(
         end else if (!s.bad_attempt) begin
           n.phase = HANDOVER;
           if (s.op == 2'd3) n.members = s.absent & ~s.dev_lost;
-        end else if (s.attempt_left) begin
+        end else if (derived.attempt_left) begin
           pulse.stat_stripe_retry = 1'b1;
           n.retries           = s.retries + 4'd1;
           if (s.lost_any) begin
@@ -684,9 +685,9 @@ module stripe_engine_ctl #(
           n.partial        = 1'b1;
           n.sweep_op       = OP_DROP;
           n.phase          = SWEEP;
-        end else if (s.op == 2'd3 && !s.whole && s.target_members[NDEV-1:2] != '0) begin
+        end else if (s.op == 2'd3 && !s.whole && derived.target_members[NDEV-1:2] != '0) begin
           // A stripe that could not be rebuilt reports the sectors of its replaced data chunks lost.
-          n.skip_chunks    = s.target_members[NDEV-1:2];
+          n.skip_chunks    = derived.target_members[NDEV-1:2];
           n.lost_final_any = 1'b1;
           n.members        = '0;
           n.phase          = HANDOVER;
@@ -779,8 +780,8 @@ module stripe_engine_ctl #(
         n.drain_q           = 1'b1;
         n.drain_xor         = 1'b0;
         n.skip_chunks       = '0;
-        if (s.lose_any) begin
-          n.skip_chunks    = s.lose_chunks;
+        if (derived.lose_any) begin
+          n.skip_chunks    = derived.lose_chunks;
           n.lost_final_any = 1'b1;
           n.chunk          = 4'd0;
           n.sweep_op       = OP_LOSE;
@@ -806,7 +807,7 @@ module stripe_engine_ctl #(
           n.coef_first  = lowest(NDEV'(data_lost));
           n.coef_second = lowest(NDEV'(data_rest));
           n.coef_kind   = (data_rest != '0) ? 2'd3 : (data_lost == '0) ? 2'd0 :
-                          s.lost_members[0] ? 2'd1 : s.lost_members[1] ? 2'd2 : 2'd0;
+                          derived.lost_members[0] ? 2'd1 : derived.lost_members[1] ? 2'd2 : 2'd0;
           n.unsolvable  = lost_count > 4'd2;
         end else if (s.step == 5'd1) begin
           case (s.coef_kind)
@@ -819,22 +820,22 @@ module stripe_engine_ctl #(
         end else if (s.step == 5'd2) begin
           n.p_dest   = device_of(s.base, 5'(s.p_member));
           n.q_dest   = device_of(s.base, 5'(s.q_member));
-          n.drain_p  = s.target_members[s.p_member];
-          n.drain_q  = s.target_members[s.q_member];
-          n.members  = s.live;
+          n.drain_p  = derived.target_members[s.p_member];
+          n.drain_q  = derived.target_members[s.q_member];
+          n.members  = derived.live;
           n.solve_q  = 1'b1;
           n.rd_issue = '0;
         end else begin
           n.step = 5'd0;
-          if (s.unsolvable && !s.whole && s.target_members[NDEV-1:2] != '0) begin
-            n.skip_chunks    = s.target_members[NDEV-1:2];
+          if (s.unsolvable && !s.whole && derived.target_members[NDEV-1:2] != '0) begin
+            n.skip_chunks    = derived.target_members[NDEV-1:2];
             n.lost_final_any = 1'b1;
             n.members        = '0;
             n.phase          = HANDOVER;
           end else if (s.unsolvable) begin
             n.fail  = 1'b1;
             n.phase = HANDOVER;
-          end else if (s.target_members == '0) begin
+          end else if (derived.target_members == '0) begin
             n.members = '0;
             n.phase   = HANDOVER;
           end else begin
@@ -863,11 +864,11 @@ module stripe_engine_ctl #(
           n.coef_first        = lowest(NDEV'(data_lost));
           n.coef_second       = lowest(NDEV'(data_rest));
           n.coef_kind         = (data_rest != '0) ? 2'd3 : (data_lost == '0) ? 2'd0 :
-                                s.lost_members[0] ? 2'd1 : s.lost_members[1] ? 2'd2 : 2'd0;
+                                derived.lost_members[0] ? 2'd1 : derived.lost_members[1] ? 2'd2 : 2'd0;
           n.unsolvable        = lost_count > 4'd2;
           n.step              = 5'd1;
         end else if (s.step == 5'd1) begin
-          n.solving   = (s.members & s.lost) != '0;
+          n.solving   = (s.members & derived.lost) != '0;
           case (s.coef_kind)
             2'd1: {n.q_member, n.drain_xor} = {s.coef_first + 4'd2, 1'b1};
             2'd3: {n.q_member, n.drain_xor} = {s.coef_first + 4'd2, 1'b1};
@@ -877,9 +878,9 @@ module stripe_engine_ctl #(
         end else if (s.step == 5'd2) begin
           n.solve_q     = s.coef_kind != 2'd0;
           n.out_q       = s.q_member == s.chunk + 4'd2;
-          n.solve_left  = ~s.lost_members & ~((s.coef_kind == 2'd0) ? NDEV'(2) : '0);
+          n.solve_left  = ~derived.lost_members & ~((s.coef_kind == 2'd0) ? NDEV'(2) : '0);
           n.bad_attempt = s.chunk >= 4'(NDATA) || (s.solving && s.unsolvable);
-          if (s.solving) n.members = (s.coef_kind == 2'd0) ? s.live_no_q : s.live;
+          if (s.solving) n.members = (s.coef_kind == 2'd0) ? derived.live_no_q : derived.live;
           n.step        = 5'd3;
         end else if (s.bad_attempt) begin
           n.fail  = 1'b1;
@@ -910,7 +911,7 @@ module stripe_engine_ctl #(
                       chunk: (s.step == 5'd0) ? 4'd14 : (s.step == 5'd1) ? 4'd15 : 4'(s.step - 5'd2), host: 1'b0};
           n.count = s.count + 11'd1;
         end
-        step_up = !s.solve_left[0] || s.count_last;
+        step_up = !s.solve_left[0] || derived.count_last;
         if (step_up) begin
           n.step       = s.step + 5'd1;
           n.solve_left = s.solve_left >> 1;
@@ -942,7 +943,7 @@ module stripe_engine_ctl #(
       // the pipeline. The solve waits here too, so every flag of its inputs is known before the drain.
       in_phase(SECTOR_END): begin
         n.step = s.step + 5'd1;
-        if (s.ring0.valid || s.ring_valid != '0) n.step = 5'd0;
+        if (s.ring0.valid || derived.ring_valid != '0) n.step = 5'd0;
         if (s.step == 5'd9) begin
           n.count = 11'd0;
           if (!s.pass) begin
@@ -984,7 +985,7 @@ module stripe_engine_ctl #(
       n.ctx[s.half].status   = s.fail ? 2'd2 :
                                (s.lost_final_any || (s.op == 2'd2 && (s.saw_uncorrectable || s.saw_mismatch))) ? 2'd1 : 2'd0;
       n.ctx[s.half].lost_any = s.lost_final_any && !s.fail;
-      n.ctx[s.half].pending  = s.fail ? '0 : s.members & ~s.dev_lost & ((s.op == 2'd3) ? '1 : ~s.lost);
+      n.ctx[s.half].pending  = s.fail ? '0 : s.members & ~s.dev_lost & ((s.op == 2'd3) ? '1 : ~derived.lost);
     end
 
     // LATE INPUTS
@@ -1016,26 +1017,26 @@ module stripe_engine_ctl #(
     o.partial        = s.partial;
     o.sector         = s.sector;
     o.stream         = '{valid: o.stream.valid, addr: s.partial ? {s.sector, s.count[5:0]} : s.count[9:0],
-                         from_ring: 1'b0, dev: s.data_dev, ring_write: 1'b1,
-                         load: s.stream_load, p_take: 1'b1, q_double: s.stream_double, q_take: 1'b1,
+                         from_ring: 1'b0, dev: derived.data_dev, ring_write: 1'b1,
+                         load: derived.stream_load, p_take: 1'b1, q_double: derived.stream_double, q_take: 1'b1,
                          kind: s.partial ? KIND_NEW : KIND_FULL, chunk: s.chunk, host: 1'b0};
     o.bitmap_rd_addr = s.report ? context_address(s.oldest, s.report_step) : 5'(s.chunk);
     o.bitmap_wr_addr = (in_phase(SWEEP) && s.sweep_op == OP_COPY) ? context_address(s.half, s.chunk)
                                                                        : 5'(s.chunk);
     o.bitmap_op      = in_phase(LOAD) ? OP_LOAD : s.sweep_op;
     o.bitmap_full    = (in.cmd_op == 2'd0);
-    o.bitmap_mark    = (s.sweep_op == OP_COPY || s.sweep_op == OP_LOSE) ? {16{s.skip_chunk}} : s.mark;
+    o.bitmap_mark    = (s.sweep_op == OP_COPY || s.sweep_op == OP_LOSE) ? {16{derived.skip_chunk}} : s.mark;
     o.bitmap_chunk   = s.chunk;
     o.dev_lost       = s.dev_lost;
     o.lost_valid     = s.running;
     o.device_event   = s.event_pending != '0 || (s.event_valid && !s.event_sector);
     o.ring_read      = s.ring0;
-    o.source_valid   = s.ring_valid[1];
-    o.feed_valid     = s.ring_valid[3];
-    o.feed_host      = s.ring_host[3];
+    o.source_valid   = derived.ring_valid[1];
+    o.feed_valid     = derived.ring_valid[3];
+    o.feed_host      = derived.ring_host[3];
     o.half           = s.half;
-    o.p_target       = s.p_target;
-    o.q_target       = s.q_target;
+    o.p_target       = derived.p_target;
+    o.q_target       = derived.q_target;
     o.coef_load      = s.coef_load;
     o.coef_kind      = s.coef_kind;
     o.coef_first     = s.coef_first;
@@ -1068,8 +1069,15 @@ module stripe_engine_ctl #(
     o.ch_cmd_half        = s.offer_half;
   end
 
+  // The derived registers are left out of state_q. Each is formed again every clock from the voted
+  // state and the inputs, so an upset in one copy is outvoted until it clears.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) own <= '0;
-    else        own <= n;
+    if (!rst_n) begin
+      own     <= '0;
+      derived <= '0;
+    end else begin
+      own     <= n;
+      derived <= derived_next;
+    end
 
 endmodule

@@ -78,7 +78,6 @@ typedef struct packed {
 typedef struct packed {
   logic                 running;       // first clock after reset has passed
   logic                 cmd_ready;
-  logic [3:0]           retry_limit;
   pulse_t               pulse;
   // LOADER
   phase_t               phase;
@@ -88,7 +87,6 @@ typedef struct packed {
   logic                 lost_any;      // a sector was marked lost in this attempt
   logic                 lost_final_any;
   logic [NDEV-1:0]      members;       // devices this stripe writes
-  logic [NDEV-1:0]      dirty_devices; // devices of the dirty chunks, a clock behind base_hot and chunks
   logic                 half;
   logic                 next_half;
   logic                 link;          // READ_SECTOR: link that receives the data
@@ -96,21 +94,10 @@ typedef struct packed {
   logic                 solve_q;       // the solve reads Q into the Q accumulators
   logic                 out_q;         // READ_SECTOR: the solved sector leaves from the Q accumulators
   logic                 unsolvable;    // more than two members lost
-  logic [NDATA-1:0]     lost_rest;     // lost data chunks but the lowest, a clock behind lost_members
-  logic [NDATA-1:0]     lose_chunks;   // dirty chunks on lost devices, a clock behind lost_members
-  logic                 lose_any;      // some of them with more than two members lost, not a read or rebuild
   logic                 solve_fresh;   // no member of the solve has been read yet
   logic [NDEV-1:0]      solve_left;    // SECTOR_SOLVE: members still to read, the current one on bit 0
   logic [3:0]           solve_dev;     // SECTOR_SOLVE: device of the current member
   logic [NDEV-1:0]      absent;        // replaced devices that count as lost for this stripe
-  logic [NDEV-1:0]      lost;          // devices lost for this stripe, a clock behind dev_lost and absent
-  logic [NDEV-1:0]      lost_members;  // lost in member order (P, Q, data chunks), a clock behind lost
-  logic [NDEV-1:0]      target_members; // REBUILD: replaced devices to write, in member order
-  logic [NDEV-1:0]      live;          // devices of the members not lost, a clock behind lost_members
-  logic [NDEV-1:0]      live_no_q;     // the same without Q
-  logic [NDEV-1:0]      parity_devices; // devices of the P and Q results, a clock behind p_dev and q_dev
-  logic [NDEV-1:0]      p_target;      // device of the P result, one-hot, a clock behind p_dev
-  logic [NDEV-1:0]      q_target;
   logic [1:0]           coef_kind;     // solve constants: none, P lost, Q lost, second data chunk lost
   logic                 coef_load;     // the store takes the constants, which follow the fields three clocks late
   logic [3:0]           coef_first;    // lost data chunk solved from Q
@@ -123,38 +110,23 @@ typedef struct packed {
   logic [3:0]           p_dest;
   logic [3:0]           q_dest;
   logic [NDATA-1:0]     skip_chunks;   // REBUILD: data chunks of a stripe that could not be rebuilt
-  logic                 skip_chunk;    // skip_chunks at the chunk, a clock behind it
   logic                 partial;
   logic                 whole;         // a partial stripe with a dirty chunk on a lost device, written whole
   logic                 skip;          // the chunk has no dirty sector, so NEXT_SECTOR passes it whole
   logic                 fail;
   logic [3:0]           base;          // stripe mod NDEV
-  logic [NDEV-1:0]      base_hot;      // the same one-hot, a clock behind it
   logic [4:0]           step;
   logic [3:0]           chunk;
   logic [3:0]           sector;
   logic                 pass;
   logic [10:0]          count;
-  logic                 count_last;    // SECTOR_SOLVE: the count is at the last word of a member
   logic [3:0]           retries;
-  logic                 attempt_left;  // retries differs from the limit
   logic                 bad_attempt;
   logic                 saw_mismatch;
   logic                 saw_uncorrectable;
   bitmap_op_t           sweep_op;
   logic [NDEV-1:0]      rd_issue;
-  logic                 reads_done;    // RMW_READ has no read left to issue or to finish
-  logic                 member_lost;   // a member device is lost
-  logic [3:0]           data_dev;      // device of the chunk
-  logic                 data_free;     // the chunk's device holds no write in this ring half
-  logic                 parity_free;   // nor do the P and Q devices
-  logic                 sector_dirty;  // the sector's bit of the captured bitmap word
-  logic [3:0]           q_dev;         // for the drain results only
-  logic                 stream_load;   // the chunk streamed from SDRAM is the first of a full stripe
-  logic                 stream_double;
   feed_t                ring0;         // ring read issued
-  logic [3:0]           ring_valid;    // ring1, ring2 (read on the port), ring3 (data on the port), feed
-  logic [3:0]           ring_host;
 
   // WRITER, one context per ring half
   context_t [1:0]       ctx;
@@ -165,11 +137,6 @@ typedef struct packed {
   logic [3:0]           report_step;
 
   // DEVICES
-  logic [NDEV-1:0]      want;          // device would take a command, a clock ago
-  logic [NDEV-1:0]      want_write;
-  logic [NDEV-1:0]      want_half;
-  logic [NDEV-1:0]      choice_write;  // want_write and want_half a clock later, beside the offer they made
-  logic [NDEV-1:0]      choice_half;
   logic [NDEV-1:0]      offer;         // held until the channel takes it
   logic                 offer_set;     // the offer is in its second clock or later
   logic                 offer_write;
@@ -181,12 +148,6 @@ typedef struct packed {
   logic [NDEV-1:0]      dev_lost;
   logic [NDEV-1:0]      event_pending;
   logic [NDEV-1:0][3:0] retry;         // failed transfers of the device since its last good one
-  logic [NDEV-1:0]      retry_left;
-  logic [NDEV-1:0]      ch_ready;
-  logic [NDEV-1:0]      done;          // completion seen a clock ago
-  logic [NDEV-1:0]      done_fail;     // with a nonzero status
-  logic                 read_failed;   // a failed read completion, registered with done
-  logic [NDEV-1:0]      out_of_retries; // a failed read or write with no retry left
   logic                 replan;        // a member was declared lost in this attempt
 
   // EVENTS
@@ -197,6 +158,52 @@ typedef struct packed {
   logic [7:0]           lost_index;    // sector of the stripe on bit 0 of the report register
   logic                 lost_step;     // the report register and the LBA move on by one sector
 } state_t;
+
+// Registers each copy loads every clock from the voted state and the inputs, outside the vote
+typedef struct packed {
+  // LOADER
+  logic [3:0]           data_dev;      // device of the chunk
+  logic                 data_free;     // the chunk's device holds no write in this ring half
+  logic                 parity_free;   // nor do the P and Q devices
+  logic                 sector_dirty;  // the sector's bit of the captured bitmap word
+  logic [3:0]           q_dev;         // for the drain results only
+  logic [NDEV-1:0]      base_hot;      // base one-hot, a clock behind it
+  logic [NDEV-1:0]      dirty_devices; // devices of the dirty chunks, a clock behind base_hot and chunks
+  logic [NDEV-1:0]      lost;          // devices lost for this stripe, a clock behind dev_lost and absent
+  logic [NDEV-1:0]      lost_members;  // lost in member order (P, Q, data chunks), a clock behind lost
+  logic [NDEV-1:0]      target_members; // REBUILD: replaced devices to write, in member order
+  logic [NDEV-1:0]      live;          // devices of the members not lost, a clock behind lost_members
+  logic [NDEV-1:0]      live_no_q;     // the same without Q
+  logic [NDEV-1:0]      parity_devices; // devices of the P and Q results, a clock behind p_dev and q_dev
+  logic [NDEV-1:0]      p_target;      // device of the P result, one-hot, a clock behind p_dev
+  logic [NDEV-1:0]      q_target;
+  logic                 skip_chunk;    // skip_chunks at the chunk, a clock behind it
+  logic [NDATA-1:0]     lost_rest;     // lost data chunks but the lowest, a clock behind lost_members
+  logic [NDATA-1:0]     lose_chunks;   // dirty chunks on lost devices, a clock behind lost_members
+  logic                 lose_any;      // some of them with more than two members lost, not a read or rebuild
+  logic                 count_last;    // SECTOR_SOLVE: the count is at the last word of a member
+  logic                 stream_load;   // the chunk streamed from SDRAM is the first of a full stripe
+  logic                 stream_double;
+  logic                 reads_done;    // RMW_READ has no read left to issue or to finish
+  logic                 member_lost;   // a member device is lost
+  logic                 attempt_left;  // retries differs from the limit
+  logic [3:0]           ring_valid;    // ring1, ring2 (read on the port), ring3 (data on the port), feed
+  logic [3:0]           ring_host;
+
+  // DEVICES
+  logic [3:0]           retry_limit;
+  logic [NDEV-1:0]      ch_ready;
+  logic [NDEV-1:0]      done;          // completion seen a clock ago
+  logic [NDEV-1:0]      done_fail;     // with a nonzero status
+  logic                 read_failed;   // a failed read completion, registered with done
+  logic [NDEV-1:0]      retry_left;
+  logic [NDEV-1:0]      out_of_retries; // a failed read or write with no retry left
+  logic [NDEV-1:0]      want;          // device would take a command, a clock ago
+  logic [NDEV-1:0]      want_write;
+  logic [NDEV-1:0]      want_half;
+  logic [NDEV-1:0]      choice_write;  // want_write and want_half a clock later, beside the offer they made
+  logic [NDEV-1:0]      choice_half;
+} derived_t;
 
 typedef struct packed {
   logic                 cmd_valid;

@@ -365,7 +365,7 @@ module stripe_engine_tb #(
 
   always @(negedge clk)
     if (!dut.control.copy_a.s.event_valid && dut.control.copy_a.s.event_pending != '0 &&
-        dut.control.copy_a.s.out_of_retries != '0)
+        dut.control.copy_a.derived.out_of_retries != '0)
       lost_meetings++;
 
   // The done report leaves a clock after the control's pulse, so the lost bitmap must not move in
