@@ -824,6 +824,42 @@ module stripe_engine_tb #(
     check_stripe({"upset in the ring ", name, ": stripe on flash"}, stripe, slot, all_dirty);
   endtask
 
+  // UPSETS IN THE DERIVED REGISTERS
+  // Every derived bit of one copy is inverted every 11 clocks from the command to the done report,
+  // copy a, b and c in turn. The registers are formed again within four clocks, so no two copies are
+  // ever wrong together, and the stripe must reach flash exactly with no retry.
+  task automatic upset_derived(input string name, input logic [1:0] op, input int stripe, input int slot,
+                               input logic [SECT-1:0] dirty);
+    int   first, flips, retries_before, write_retries_before;
+    logic running;
+    first                = done_status.size();
+    retries_before       = retries;
+    write_retries_before = write_retries;
+    flips                = 0;
+    running              = 1'b1;
+    fork
+      begin
+        command(op, stripe, slot, dirty);
+        wait_done(first + 1);
+        running = 1'b0;
+      end
+      while (running) begin
+        repeat (11) @(posedge clk);
+        #1;
+        case (flips % 3)
+          0:       dut.control.copy_a.derived = ~dut.control.copy_a.derived;
+          1:       dut.control.copy_b.derived = ~dut.control.copy_b.derived;
+          default: dut.control.copy_c.derived = ~dut.control.copy_c.derived;
+        endcase
+        flips++;
+      end
+    join
+    check({"derived upsets in a ", name, ": status"}, first < done_status.size() && done_status[first] == 2'd0);
+    check({"derived upsets in a ", name, ": no retry"}, retries == retries_before && write_retries == write_retries_before);
+    check({"derived upsets in a ", name, ": upsets made"}, flips > 100);
+    check_stripe({"derived upsets in a ", name, ": stripe on flash"}, stripe, slot, dirty);
+  endtask
+
   // DEVICE_LOST AGAINST THE EVENT SLOT LOAD
   // The second device is declared lost in the clock in which the first one's DEVICE_LOST is loaded into
   // the control's event slot. A device declared by its retries fails a full stripe's write three times,
@@ -1384,6 +1420,17 @@ module stripe_engine_tb #(
             events[0] == 32'(124 * SECT + 2 * 16 + 3));
       check_stripe("upset in the lost-sector report: the rest on flash", 124, 6, all_dirty & ~(SECT'(1) << (2 * 16 + 3)));
       bad_word.delete();
+    end
+
+    if (upset_only == 0 || upset_only == 7) begin
+      fill_slot(7);
+      upset_derived("full stripe", 2'd0, 125, 7, all_dirty);
+      dirty = '0;
+      dirty[1 * 16 + 4]       = 1'b1;
+      dirty[5 * 16 + 15]      = 1'b1;
+      dirty[(NDATA - 1) * 16] = 1'b1;
+      fill_slot(8);
+      upset_derived("partial stripe", 2'd1, 125, 8, dirty);
     end
 
     // SOLVES AND REBUILDS ON REFERENCE STRIPES
