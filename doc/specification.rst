@@ -1032,10 +1032,12 @@ live masks, the registered channel inputs and retry limit, the device wants and 
 bits of the ring pipeline. Each is loaded on every clock from the voted state, the inputs and other
 derived registers, and none depends on its own old value except as a shift. An upset in one of them
 is therefore gone after at most as many clocks as the longest chain of derived registers, which is
-four (the retry limit, retry_left, out_of_retries and member_lost). Meanwhile it can only mislead its
-own copy, which is outvoted, and the unit votes the copies' outputs. We took these registers out of
-the vote because their vote wires crossed the middle control strip and made most of its routing
-congestion. The voted state is 405 bits at NDATA = 8.
+four (``retry_limit``, ``retry_left``, ``out_of_retries`` and ``member_lost``). Meanwhile it can
+only mislead its own copy, which is outvoted, and the unit votes the copies' outputs. We took these
+registers out of the vote to cut the vote wires that cross the middle control strip, where the
+routing of the whole design is most congested. The voted state is 405 bits at NDATA = 8. The stripe
+engine unit testbench inverts every derived register of one copy every 11 clocks, the copies in
+turn, through a full and a partial stripe, and both stripes must reach flash exactly with no retry.
 
 The following flip-flops are intentionally outside the pattern: the pending counts of the statistics
 counters and the registered source flags in front of them (their totals sit two to a word in the
