@@ -1070,7 +1070,8 @@ module stripe_engine_ctl #(
   end
 
   // The derived registers are left out of state_q. Each is formed again every clock from the voted
-  // state and the inputs, so an upset in one copy is outvoted until it clears.
+  // state and the inputs, so an upset in one copy is outvoted until it clears. derived_next has no
+  // default and no hold, so every field must be assigned on every path.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       own     <= '0;
