@@ -3,12 +3,20 @@
 
 A TMR copy is any module with the ports state_q, state_other0 and state_other1. For every
 copy the check requires:
-  - every flip-flop of the copy drives one bit of state_q (no register escapes the vote),
   - flipping any single copy of any state bit (own flip-flop, state_other0 or state_other1)
-    changes no next-state value and no output of the copy, over random states and inputs,
-    which is what a majority voter in front of the logic guarantees,
+    changes no next value of any flip-flop of the copy and no output, over random states and
+    inputs, which is what a majority voter in front of the logic guarantees,
   - in its parent, the copy belongs to a group of exactly three copies of one source module,
     each fed by the other two.
+A flip-flop of a copy that does not drive state_q is a derived register (a registered lookup or
+input register, loaded every clock from the voted state and the inputs). It is allowed only when
+  - no derived flip-flop reaches its own D, CE or LSR input through the copy's LUTs, directly or
+    through other derived flip-flops,
+  - it has the asynchronous reset of the copy's state flip-flops,
+  - every output bit of the three copies is read in the parent only by LUTs that depend on the
+    three copies' same bit through their majority alone (the LUT function is evaluated).
+An upset there then misleads one copy for as many clocks as the longest chain of derived
+flip-flops, and its state and outputs are outvoted.
 A held register is an instance of held_reg: three held_copy instances named reg_a, reg_b and reg_c,
 each a module of its own, voted in the parent. For every held register the check requires exactly
 those three siblings, one clock, reset, load and d net for all three, and inside each copy one
@@ -21,7 +29,9 @@ The held registers that the design is known to need are listed, and a missing on
 Exit status is non-zero on any violation or on anything the script cannot evaluate.
 
 With --sites FILE it also writes one line per copy instance (hierarchical path from the top, width
-of state_q, and the voted state bits as index ranges) and one per held register (path, width and its
+of state_q, and the voted state bits as index ranges), one per derived register of a copy (path of
+the register, its width, the bits that are flip-flops, and the number of its flip-flops that
+synthesis left without a bit of the register name) and one per held register (path, width and its
 three registers), which the upset campaign takes as its list.
 """
 
@@ -259,12 +269,14 @@ class Copy(Module):
             if isinstance(bit, int) and bit in ff_by_q:
                 voted_ffs.add(ff_by_q[bit])
                 state_bits.append((index, bit, other0[index], other1[index]))
-        for name in self.ffs:
-            if name not in voted_ffs:
-                self.errors.append(f"flip-flop {name} does not drive state_q, so it is not voted")
         self.state_width = len(own)
         self.voted = len(state_bits)
         self.voted_indices = [index for index, _, _, _ in state_bits]
+        self.derived = sorted(name for name in self.ffs if name not in voted_ffs)
+        if self.derived:
+            self._check_derived(voted_ffs)
+            if self.errors:
+                return
 
         inputs = []
         for port, info in self.ports.items():
@@ -290,6 +302,8 @@ class Copy(Module):
                         for bit in cell["connections"][port]:
                             if isinstance(bit, int):
                                 base[bit] = rng.getrandbits(VECTORS)
+            for name in self.derived:
+                base[self.ffs[name]["connections"]["Q"][0]] = rng.getrandbits(VECTORS)
             for _, q, o0, o1 in state_bits:
                 value = rng.getrandbits(VECTORS)
                 for bit in (q, o0, o1):
@@ -309,13 +323,169 @@ class Copy(Module):
                     nxt = self.next_state(values, get)
                     changed = [n for n in nxt if nxt[n] != ref_next[n]]
                     if changed:
-                        self.errors.append(f"state bit {index}: one {label} copy changes next state of {changed[0]}")
+                        what = "the next value of derived flip-flop" if changed[0] in self.derived else "next state of"
+                        self.errors.append(f"state bit {index}: one {label} copy changes {what} {changed[0]}")
                         return
                     for port, bits in outputs:
                         if [get(b) for b in bits] != ref_out[port]:
                             self.errors.append(f"state bit {index}: one {label} copy changes output {port}")
                             return
 
+    def _check_derived(self, voted_ffs):
+        # SAME RESET AS THE STATE
+        resets = set()
+        for name in voted_ffs:
+            reset = self._async_reset(self.ffs[name])
+            if reset:
+                resets.add(reset)
+        for name in self.derived:
+            if not resets or self._async_reset(self.ffs[name]) not in resets:
+                self.errors.append(f"derived flip-flop {name} does not have the copy's asynchronous reset")
+
+        # NO LOOP THROUGH DERIVED FLIP-FLOPS
+        reads = defaultdict(set)
+        for name in self.derived:
+            for port in ("DI", "CE", "LSR"):
+                for bit in self.ffs[name]["connections"].get(port, []):
+                    if isinstance(bit, int):
+                        reads[bit].add(name)
+        feeds = {}
+        for name in self.derived:
+            q = self.ffs[name]["connections"]["Q"][0]
+            nets = {q}
+            for cell_name in self.cone(q):
+                cell = self.cells[cell_name]
+                for port, direction in cell["port_directions"].items():
+                    if direction == "output":
+                        nets.update(b for b in cell["connections"][port] if isinstance(b, int))
+            feeds[name] = sorted({reader for net in nets for reader in reads.get(net, ())})
+        loop = find_loop(feeds)
+        if loop and len(loop) == 1:
+            self.errors.append(f"derived flip-flop {loop[0]} feeds its own input, "
+                               "so it is not recomputed from the voted state")
+        elif loop:
+            self.errors.append(f"derived flip-flops feed each other in a loop ({' -> '.join(loop + loop[:1])})")
+
+    @staticmethod
+    def _async_reset(ff):
+        params = ff.get("parameters", {})
+        lsr = ff["connections"].get("LSR", [])
+        if not lsr or not isinstance(lsr[0], int) or param_text(params.get("SRMODE", "LSR_OVER_CE")) != "ASYNC":
+            return None
+        return lsr[0], param_text(params.get("LSRMUX", "LSR"))
+
+    def derived_registers(self, netnames):
+        """Derived flip-flops by the widest source register that holds them: (name, width, indices, unmatched).
+
+        Synthesis can leave a register's name on a stale net while its flip-flop drives a new one, so
+        such flip-flops cannot be given a bit. They are counted against the register named derived.
+        """
+        where = {}
+        for net_name, info in netnames.items():
+            if "hdlname" not in info.get("attributes", {}):
+                continue
+            for index, bit in enumerate(info["bits"]):
+                if isinstance(bit, int):
+                    where.setdefault(bit, []).append((-len(info["bits"]), net_name, index))
+        groups, unmatched = defaultdict(list), []
+        for name in self.derived:
+            q = self.ffs[name]["connections"]["Q"][0]
+            if q in where:
+                _, net_name, index = min(where[q])
+                groups[net_name].append(index)
+            else:
+                unmatched.append(name)
+        counts = defaultdict(int)
+        if unmatched and "derived" in netnames:
+            counts["derived"] = len(unmatched)
+            groups.setdefault("derived", [])
+            unmatched = []
+        registers = [(n, len(netnames[n]["bits"]), sorted(groups[n]), counts[n]) for n in sorted(groups)]
+        return registers, unmatched
+
+
+def find_loop(edges):
+    # One cycle of a directed graph as a list of its nodes, or None.
+    state, parent = {}, {}
+    for start in edges:
+        if start in state:
+            continue
+        stack = [(start, iter(edges[start]))]
+        state[start] = "open"
+        while stack:
+            node, children = stack[-1]
+            advanced = False
+            for child in children:
+                if state.get(child) == "open":
+                    loop = [node]
+                    while loop[-1] != child:
+                        loop.append(parent[loop[-1]])
+                    return loop[::-1]
+                if child not in state:
+                    state[child] = "open"
+                    parent[child] = node
+                    stack.append((child, iter(edges.get(child, ()))))
+                    advanced = True
+                    break
+            if not advanced:
+                state[node] = "done"
+                stack.pop()
+    return None
+
+
+def majority_only(cell, trio):
+    """True when a LUT reads the three nets and its output depends on them only through their majority."""
+    if cell["type"] != "LUT4":
+        return False
+    pins = {}
+    for pin in "ABCD":
+        bits = cell["connections"].get(pin, [])
+        if bits and bits[0] in trio:
+            pins.setdefault(bits[0], []).append("ABCD".index(pin))
+    if set(pins) != set(trio) or any(len(p) != 1 for p in pins.values()):
+        return False
+    init = param_bits(cell["parameters"]["INIT"])
+    positions = [pins[net][0] for net in trio]
+    for index in range(16):
+        inputs = [(index >> position) & 1 for position in positions]
+        vote = 1 if sum(inputs) >= 2 else 0
+        voted = index
+        for position in positions:
+            voted = (voted & ~(1 << position)) | (vote << position)
+        if (init >> index) & 1 != (init >> voted) & 1:
+            return False
+    return True
+
+
+def unvoted_outputs(parent, trio_cells, copy_module):
+    """Output bits of three sibling copies that reach anything but a majority LUT of the same bit."""
+    readers = defaultdict(list)
+    for cell_name, cell in parent["cells"].items():
+        for port, direction in cell.get("port_directions", {}).items():
+            if direction == "input":
+                for bit in cell["connections"][port]:
+                    if isinstance(bit, int):
+                        readers[bit].append(cell_name)
+    leaving = {b for i in parent["ports"].values() if i["direction"] != "input" for b in i["bits"]}
+    found = []
+    for port, info in sorted(copy_module["ports"].items()):
+        if info["direction"] != "output" or port == "state_q":
+            continue
+        nets = [parent["cells"][c]["connections"][port] for c in trio_cells]
+        for index in range(len(info["bits"])):
+            trio = [bits[index] for bits in nets]
+            if not isinstance(info["bits"][index], int) or not all(isinstance(b, int) for b in trio):
+                continue
+            for member, net in zip(trio_cells, trio):
+                if net in leaving:
+                    found.append(f"{member}.{port}[{index}] leaves the parent unvoted")
+                    break
+                bad = [r for r in readers.get(net, []) if not majority_only(parent["cells"][r], trio)]
+                if bad:
+                    found.append(f"{member}.{port}[{index}] is read by {bad[0]}, "
+                                 "which is not a majority of the three copies")
+                    break
+    return found
 
 
 # HELD REGISTERS
@@ -614,6 +784,8 @@ def main():
     failures = []
     checked = {}
     voted_bits = 0
+    derived_bits = 0
+    per_source = defaultdict(lambda: [0, 0, 0])
     for name in sorted(copies):
         sig = signature(copies[name])
         if sig not in checked:
@@ -625,6 +797,11 @@ def main():
         for error in copy.errors:
             failures.append(f"{name}: {error}")
         voted_bits += getattr(copy, "voted", 0)
+        derived_bits += len(getattr(copy, "derived", []))
+        totals = per_source[source_name(name)]
+        totals[0] += 1
+        totals[1] += getattr(copy, "voted", 0)
+        totals[2] += len(getattr(copy, "derived", []))
 
     # GROUPS OF THREE
     instances = 0
@@ -658,8 +835,17 @@ def main():
                     ok = ok and back == ({cell_name} | feeders) - {feeder}
             if not ok:
                 failures.append(f"{parent_name}.{cell_name}: not one of three copies fed by each other")
-            else:
-                groups += 1
+                continue
+            groups += 1
+
+            # Derived flip-flops are allowed only behind an output vote in the parent.
+            derived = getattr(checked[signature(copies[cell["type"]])], "derived", [])
+            if derived and cell_name == min({cell_name} | feeders):
+                trio_cells = [cell_name] + sorted(feeders)
+                unvoted = unvoted_outputs(parent, trio_cells, copies[cell["type"]])
+                for problem in unvoted[:3]:
+                    failures.append(f"{parent_name}: {problem}, so the derived flip-flops of the copies "
+                                    f"({len(derived)}, first {derived[0]}) are not masked")
 
     # HELD REGISTERS
     held_names = []
@@ -694,6 +880,13 @@ def main():
                 copy = checked[signature(copies[kind])]
                 width = len(copies[kind]["ports"]["state_q"]["bits"])
                 handle.write(f"copy {path} {width} {ranges(getattr(copy, 'voted_indices', []))}\n")
+                if not getattr(copy, "derived", []):
+                    continue
+                registers, unnamed = copy.derived_registers(copies[kind].get("netnames", {}))
+                for register, register_width, indices, unmatched in registers:
+                    handle.write(f"derived {path}.{register} {register_width} {ranges(indices)} {unmatched}\n")
+                if unnamed:
+                    failures.append(f"{path}: derived flip-flop {unnamed[0]} has no register name to upset")
             for full, members, width in held_names:
                 top_free = lambda name: name.split(".", 1)[1] if "." in name else name
                 handle.write(f"held {top_free(full)} {width} {','.join(top_free(m) for m in members)}\n")
@@ -703,6 +896,10 @@ def main():
 
     print(f"TMR copies: {instances} instances of {len(copies)} modules, {len(checked)} distinct, "
           f"{voted_bits} voted state bits checked")
+    print(f"derived registers: {derived_bits} flip-flops in "
+          f"{sum(1 for n in copies if getattr(checked[signature(copies[n])], 'derived', []))} copies checked")
+    for source, (count, voted, derived) in sorted(per_source.items()):
+        print(f"  {source}: {count} copies, {voted} voted bits, {derived} derived bits")
     print(f"held registers: {len(held_names)} voted triplets, {held_bits} bits in {held_ffs} flip-flops checked")
     if "--list-held" in sys.argv:
         for full, members, width in held_names:
