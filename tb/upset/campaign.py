@@ -101,9 +101,9 @@ COUNTER_PLANTS = {"count_every_clock"}
 
 
 def netlist_sites(path):
-    copies, held = {}, {}
+    copies, derived, held = {}, {}, {}
     for line in Path(path).read_text().splitlines():
-        kind, name, width, rest = line.split()
+        kind, name, width, rest, *unmatched = line.split()
         if kind == "held":
             held[name] = (int(width), rest.split(","))
             continue
@@ -112,8 +112,11 @@ def netlist_sites(path):
             for part in rest.split(","):
                 low, _, high = part.partition("-")
                 bits.update(range(int(low), int(high or low) + 1))
-        copies[name] = (int(width), bits)
-    return copies, held
+        if kind == "derived":
+            derived[name] = (int(width), bits, int(unmatched[0]) if unmatched else 0)
+        else:
+            copies[name] = (int(width), bits)
+    return copies, derived, held
 
 
 def model_sites(binary):
@@ -172,6 +175,7 @@ def main():
     parser.add_argument("--plant", action="append", default=[], help="NAME=BINARY of a planted build")
     parser.add_argument("--short", action="store_true")
     parser.add_argument("--select", default="", help="only the runs whose name matches this regular expression")
+    parser.add_argument("--filter", default="", help="only the copy sites whose path contains this")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -180,7 +184,7 @@ def main():
     problems = []
 
     # SITES
-    netlist, netlist_held = netlist_sites(args.sites)
+    netlist, netlist_derived, netlist_held = netlist_sites(args.sites)
     model = model_sites(binary)
     model_copies = {p[: -len(".state_q")]: bits for kind, p, bits, _ in model if kind == "copy"}
     model_syncs = [(p, bits) for kind, p, bits, _ in model if kind == "sync"]
@@ -193,6 +197,16 @@ def main():
             unreached.append(f"{path}: state_q is {model_copies[path]} bits in the model, {width} in the netlist")
     for path in sorted(set(model_copies) - set(netlist)):
         problems.append(f"{path}: a copy in the model that the netlist check does not list")
+
+    # Derived registers of the copies, by the netlist check's register name
+    model_derived = {p: bits for kind, p, bits, _ in model if kind == "derived"}
+    for path, (width, bits, unmatched) in sorted(netlist_derived.items()):
+        if path not in model_derived:
+            unreached.append(f"{path}: {len(bits) + unmatched} derived flip-flops, no such register in the model")
+        elif model_derived[path] != width:
+            unreached.append(f"{path}: {model_derived[path]} bits in the model, {width} in the netlist")
+    for path in sorted(set(model_derived) - set(netlist_derived)):
+        problems.append(f"{path}: a derived register in the model that the netlist check does not list")
 
     # Held registers of the netlist check against the three-register fields of the model.
     model_triples = {p: bits for kind, p, bits, _ in model if kind == "triple"}
@@ -208,9 +222,10 @@ def main():
     jobs = []
     seed = "1"
     limit = ["--limit", str(args.limit)] if args.limit else []
+    only = ["--filter", args.filter] if args.filter else []
     for part in range(args.copy_parts):
         jobs.append(Job(f"copies_{part}", [binary, "copies", "--part", str(part), "--parts", str(args.copy_parts),
-                                           "--seed", seed, "--label", f"copies_{part}"] + limit, kind="copies"))
+                                           "--seed", seed, "--label", f"copies_{part}"] + limit + only, kind="copies"))
     small_parts = max(1, args.copy_parts // 4)
     for mode in ("syncs", "triples"):
         for part in range(small_parts):
@@ -280,12 +295,17 @@ def main():
 
     # RESULTS
     hit_bits = defaultdict(set)
+    hit_derived = defaultdict(set)
     unmasked_lines = []
     for job in jobs:
         for line in job.output.splitlines():
-            found = re.match(r"(masked|UNMASKED) (\S+)\.state_q\[(\d+)\]", line)
+            found = re.match(r"(masked|UNMASKED) (\S+)\[(\d+)\]", line)
             if found and job.kind == "copies":
-                hit_bits[found.group(2)].add(int(found.group(3)))
+                variable, bit = found.group(2), int(found.group(3))
+                if variable.endswith(".state_q"):
+                    hit_bits[variable[: -len(".state_q")]].add(bit)
+                else:
+                    hit_derived[variable].add(bit)
             if line.startswith("UNMASKED") and not job.kind.startswith("plant"):
                 unmasked_lines.append(f"{job.name}: {line}")
 
@@ -294,10 +314,24 @@ def main():
     model_bits = sum(model_copies.values())
     model_hit = sum(len(bits) for bits in hit_bits.values())
     removed = sum(width - len(voted) for width, voted in netlist.values())
+    partial = args.limit or args.select or args.filter
     for path, (_, voted) in sorted(netlist.items()):
         missed = sorted(voted - hit_bits.get(path, set()))
-        if missed and path in model_copies and not args.limit and not args.select:
+        if missed and path in model_copies and not partial:
             unreached.append(f"{path}: voted bits {missed[:8]} not flipped by any part")
+
+    # A derived flip-flop that synthesis left without a bit of the register name counts as upset once
+    # every bit of the register was flipped.
+    derived_bits = derived_hit = derived_unmasked = 0
+    for path, (width, bits, unmatched) in sorted(netlist_derived.items()):
+        flipped = hit_derived.get(path, set())
+        whole = path in model_derived and len(flipped) == model_derived[path]
+        derived_bits += len(bits) + unmatched
+        derived_hit += len(bits & flipped) + (unmatched if whole else 0)
+        derived_unmasked += sum(1 for l in unmasked_lines if f" {path}[" in l)
+        missed = sorted(bits - flipped)
+        if (missed or (unmatched and not whole)) and path in model_derived and not partial:
+            unreached.append(f"{path}: derived bits {missed[:8] or 'without a bit name'} not flipped by any part")
 
     def totals(kind, pattern):
         count = unmasked = 0
@@ -327,6 +361,8 @@ def main():
                  f"{sum(1 for l in unmasked_lines if '.state_q[' in l)} |")
     lines.append(f"| TMR copy state bits (RTL, with {model_bits - netlist_bits} that synthesis holds constant) | "
                  f"{model_bits} | {model_hit} | |")
+    lines.append(f"| TMR copy derived bits (netlist check, {len(netlist_derived)} registers) | {derived_bits} | "
+                 f"{derived_hit} | {derived_unmasked} |")
     lines.append(f"| Synchronizer copy bits | {sync_bits} | {sync_count} | {sync_unmasked} |")
     lines.append(f"| Three-register field bits ({triple_fields} fields, {held} upsets still held and outvoted at the "
                  f"bound) | {triple_bits} | {triple_count} | {triple_unmasked} |")
@@ -447,6 +483,8 @@ def main():
     report.append(f"upset campaign: {len(jobs)} runs, {args.jobs} side by side, {time.time() - started:.0f} s")
     if args.select:
         report.append(f"restricted to the runs matching {args.select}, so the site counts below are partial")
+    if args.filter:
+        report.append(f"copy sites restricted to the paths containing {args.filter}, so the copy counts below are partial")
     report.extend(lines)
     if case_lines[2:]:
         report.append("")

@@ -2,6 +2,7 @@
 
 // TMR COPIES AND SYNCHRONIZERS
 public_flat_rw -module "*_ctl" -var "state_q"
+public_flat_rw -module "*_ctl" -var "derived"
 public_flat_rw -module "sync_copy" -var "meta"
 public_flat_rw -module "sync_copy" -var "q"
 public_flat_rw -module "reset_sync_copy" -var "chain"

@@ -197,11 +197,13 @@ bool ends_with(const std::string& text, const std::string& tail)
     return text.size() >= tail.size() && text.compare(text.size() - tail.size(), tail.size(), tail) == 0;
 }
 
-// Kinds of site: a copy's state register, a synchronizer copy, a RAM array.
+// Kinds of site: a copy's state register, a copy's derived register, a synchronizer copy, a RAM array.
 std::string kind_of(const Variable& variable)
 {
     if (variable.name == "state_q" && variable.depth == 1)
         return "copy";
+    if (variable.name == "derived" && variable.depth == 1)
+        return "derived";
     if ((variable.name == "meta" || variable.name == "q" || variable.name == "chain") && variable.depth == 1
         && (ends_with(variable.scope, "copy_a") || ends_with(variable.scope, "copy_b") || ends_with(variable.scope, "copy_c")))
         return "sync";
@@ -632,8 +634,9 @@ std::string differing(const std::vector<Variable>& variables)
 }
 
 // TMR COPIES AND SYNCHRONIZERS
-// Every bit of every copy is flipped in the shadow alone. The pins must stay equal, and the whole model
-// state must be equal to the golden one within the bound, which shows the copy was outvoted and rewritten.
+// Every bit of every copy's state and derived registers is flipped in the shadow alone. The pins must
+// stay equal, and the whole model state must be equal to the golden one within the bound, which shows
+// the copy was outvoted and rewritten.
 int lockstep_bits(const Options& options)
 {
     // Both models are left allocated at the end, because deleting the second model's scopes waits
@@ -643,7 +646,7 @@ int lockstep_bits(const Options& options)
     auto variables = public_variables(*traffic.bench.model().contextp(), &lockstep.context());
     std::vector<Variable> registers;
     for (const auto& variable : variables)
-        if (variable.kind == "copy" || variable.kind == "sync" || variable.kind == "triple")
+        if (variable.kind == "copy" || variable.kind == "derived" || variable.kind == "sync" || variable.kind == "triple")
             registers.push_back(variable);
 
     struct Site {
@@ -653,7 +656,9 @@ int lockstep_bits(const Options& options)
     std::vector<Site> all;
     for (size_t n = 0; n < registers.size(); ++n) {
         const Variable& variable = registers[n];
-        if (variable.kind != (options.mode == "copies" ? "copy" : options.mode == "syncs" ? "sync" : "triple"))
+        bool wanted = options.mode == "copies" ? variable.kind == "copy" || variable.kind == "derived"
+                                               : variable.kind == (options.mode == "syncs" ? "sync" : "triple");
+        if (!wanted)
             continue;
         if (!options.filter.empty() && variable.path().find(options.filter) == std::string::npos)
             continue;
