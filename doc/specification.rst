@@ -1283,11 +1283,28 @@ Checks
 ~~~~~~
 
 - ``scripts/check_tmr.py`` reads the synthesized JSON with hierarchy kept. A TMR copy is any module
-  with ports ``state_q``, ``state_other0`` and ``state_other1``. For every copy it requires that every
-  flip-flop drives a bit of ``state_q``, and it evaluates the copy's LUT netlist on 64 random vectors
-  to show that flipping any one copy of any state bit changes no next-state bit and no output. In the
-  parent, every copy must be one of exactly three instances of one module, each fed by the other two.
-  Any cell it cannot evaluate is a failure.
+  with ports ``state_q``, ``state_other0`` and ``state_other1``. It evaluates the copy's LUT netlist
+  on 64 random vectors to show that flipping any one copy of any state bit changes no next value of
+  any flip-flop in the copy and no output. In the parent, every copy must be one of exactly three
+  instances of one module, each fed by the other two. Any cell it cannot evaluate is a failure.
+- A flip-flop of a copy that does not drive ``state_q`` is taken as a derived register, a registered
+  lookup or input register that is loaded every clock from the voted state and the inputs. An upset
+  there misleads only its own copy, for one clock per derived flip-flop on its longest chain, and
+  is outvoted in the state and at the outputs.
+  The check accepts derived flip-flops only when all of the following hold, and reports each
+  violation with its own message:
+
+  - No derived flip-flop reaches its own D, CE or LSR input through the copy's LUTs, either directly
+    or through other derived flip-flops.
+  - Flipping a state copy changes none of their next values (part of the random evaluation above).
+  - Each has the asynchronous reset of the copy's state flip-flops.
+  - In the parent, every output bit of the three copies is read only by LUT4 cells that also read the
+    same bit of the two sibling copies and whose function depends on the three only through their
+    majority. The check evaluates the LUT's INIT and does not rely on names.
+
+  It prints the voted and derived bits per copy module. ``--sites`` lists each copy's derived
+  register for the upset campaign by its source name (such as ``PATH.derived``), with the bits that are
+  flip-flops and a count of those that synthesis left without a bit of that name.
 - The same script checks every held register, found as the three ``held_copy`` instances ``reg_a``,
   ``reg_b`` and ``reg_c`` of one ``held_reg``. The three must share one clock, reset, ``load`` and
   ``d`` net, the reset must not be a constant, and in each copy every bit must be one ``TRELLIS_FF``
@@ -1301,7 +1318,10 @@ Checks
   registers of each, and ``--sites`` lists them for the upset campaign as ``PATH.reg_a.value`` and so
   on.
 - ``scripts/test_check_tmr.sh`` runs the check on a good triplicated counter and two planted faults,
-  and on good held registers and seven planted faults: a register left out of a vote term, one read
+  on a good counter with derived registers and five planted faults (a derived register that holds its
+  own value, one read by an output that the parent does not vote, one loaded from the unvoted own
+  state copy, derived registers without a reset, and two that load each other), and on good held
+  registers and seven planted faults: a register left out of a vote term, one read
   past the vote, three registers without their own modules (which synthesis merges), one without a
   reset, one fed the complement and read inverted, one with another reset value, and a triplet
   written by hand. Every fault must fail, each with its own reason.

@@ -2,8 +2,9 @@
 
 `make upset` flips bits in a running Verilator model of `tb_top` (hr_core in the I/O ring with the
 C++ host, SDRAM and eMMC models) under top-level traffic and reports every upset that is not masked.
-It takes its copy and held-register list from the netlist check (`scripts/check_tmr.py --sites` on the
-netlist of `make synth`) and its RAM list and depths from the RAM wrappers in the model.
+It takes its copy, derived-register and held-register list from the netlist check
+(`scripts/check_tmr.py --sites` on the netlist of `make synth`) and its RAM list and depths from the
+RAM wrappers in the model.
 
 ## Method
 
@@ -16,10 +17,15 @@ triplet or per word at a time.
 | Kind | Sites | Masked when |
 |---|---|---|
 | TMR copy | every bit of `state_q` of every copy | no pin differs, and within 8 core clocks the whole model state equals the golden one |
+| Derived register of a copy | every bit of `derived` of every copy that has one, in the same runs as the `state_q` bits | as for a copy |
 | Synchronizer copy | every bit of `meta`, `q` and `chain` of `sync_copy` and `reset_sync_copy` | as for a copy |
 | Held register | every bit of each of its three registers | no pin differs, and within 8 core clocks the state is equal, or equal apart from the flipped register itself (held and outvoted until its next load) |
 | Block RAM word | one bit of every word of one RAM at once, the bit chosen per word | no pin differs until the RAM's sweep has passed three times (2 ms at most), and then every word is rewritten (directory tag and bitmap RAMs, lock table) or still holds its correctable upset and the sweep counted at least that many corrections |
 | SDRAM word | one bit of every one of the 16,777,216 words | run in one model (below); afterwards every word holds its value, a new value, or its value with its one upset, and flash and every READ match the reference model |
+
+A derived register is a flip-flop of a copy outside `state_q` that the netlist check accepted. The
+check names it by its source register and bit where synthesis left the name on its flip-flop, and
+counts the others, which are taken as upset once every bit of that register has been flipped.
 
 A RAM batch whose pins differ is split in halves, which are flipped again later, until single words
 are named. Each run ends by stopping the hosts, flushing both links and checking every acknowledged
