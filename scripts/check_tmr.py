@@ -375,24 +375,34 @@ class Copy(Module):
         return lsr[0], param_text(params.get("LSRMUX", "LSR"))
 
     def derived_registers(self, netnames):
-        """Derived flip-flops by the widest source register that holds them: (name, width, indices, unmatched).
+        """Derived flip-flops by the source register that holds them: (name, width, indices, unmatched).
 
-        Synthesis can leave a register's name on a stale net while its flip-flop drives a new one, so
-        such flip-flops cannot be given a bit. They are counted against the register named derived.
+        A register that is not a port is preferred, then the widest. Synthesis can leave a register's
+        name on a stale net while its flip-flop drives a new one. Such a flip-flop is named by its D
+        input where that is one bit of a register's next value (X_next for register X, of the same
+        width). The rest are counted against the register named derived.
         """
-        where = {}
-        for net_name, info in netnames.items():
-            if "hdlname" not in info.get("attributes", {}):
-                continue
+        source = {n: i for n, i in netnames.items() if "hdlname" in i.get("attributes", {})}
+        where, before = {}, {}
+        for net_name, info in source.items():
             for index, bit in enumerate(info["bits"]):
                 if isinstance(bit, int):
-                    where.setdefault(bit, []).append((-len(info["bits"]), net_name, index))
+                    where.setdefault(bit, []).append((net_name in self.ports, -len(info["bits"]), net_name, index))
+            register = net_name[: -len("_next")]
+            if net_name.endswith("_next") and len(source.get(register, {}).get("bits", [])) == len(info["bits"]):
+                for index, bit in enumerate(info["bits"]):
+                    before.setdefault(bit, []).append((register, index))
         groups, unmatched = defaultdict(list), []
         for name in self.derived:
-            q = self.ffs[name]["connections"]["Q"][0]
+            connections = self.ffs[name]["connections"]
+            q = connections["Q"][0]
+            data = connections.get("DI", [None])[0]
             if q in where:
-                _, net_name, index = min(where[q])
+                _, _, net_name, index = min(where[q])
                 groups[net_name].append(index)
+            elif len(before.get(data, [])) == 1:
+                register, index = before[data][0]
+                groups[register].append(index)
             else:
                 unmatched.append(name)
         counts = defaultdict(int)
@@ -400,7 +410,7 @@ class Copy(Module):
             counts["derived"] = len(unmatched)
             groups.setdefault("derived", [])
             unmatched = []
-        registers = [(n, len(netnames[n]["bits"]), sorted(groups[n]), counts[n]) for n in sorted(groups)]
+        registers = [(n, len(netnames[n]["bits"]), sorted(set(groups[n])), counts[n]) for n in sorted(groups)]
         return registers, unmatched
 
 

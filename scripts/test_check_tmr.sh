@@ -56,7 +56,8 @@ reason derived_4 "does not have the copy's asynchronous reset"
 reason derived_5 "derived flip-flops feed each other in a loop"
 reason derived_0 "derived_ctl: 3 copies, 24 voted bits, 18 derived bits"
 
-# The site list of the good counter names its three copies and their eight voted bits.
+# The site list of the good counter names its three copies and their eight voted bits, and that of the
+# derived counter every bit of each copy's derived register.
 python3 "$root/scripts/check_tmr.py" --sites "$out/sites_0.txt" "$out/counter_0.json" > /dev/null
 if [ "$(sort "$out/sites_0.txt" | tr '\n' ' ')" = "copy copy_a 8 0-7 copy copy_b 8 0-7 copy copy_c 8 0-7 " ]; then
   echo "tmr check site list: pass"
@@ -64,7 +65,7 @@ else
   echo "tmr check site list: fail"; cat "$out/sites_0.txt"; status=1
 fi
 python3 "$root/scripts/check_tmr.py" --sites "$out/sites_derived_0.txt" "$out/derived_0.json" > /dev/null
-if [ "$(grep -c '^derived copy_[abc]\.derived 6 ' "$out/sites_derived_0.txt")" = 3 ]; then
+if [ "$(grep -c '^derived copy_[abc]\.derived 6 0-5 0$' "$out/sites_derived_0.txt")" = 3 ]; then
   echo "tmr check derived site list: pass"
 else
   echo "tmr check derived site list: fail"; cat "$out/sites_derived_0.txt"; status=1

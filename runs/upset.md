@@ -23,9 +23,10 @@ triplet or per word at a time.
 | Block RAM word | one bit of every word of one RAM at once, the bit chosen per word | no pin differs until the RAM's sweep has passed three times (2 ms at most), and then every word is rewritten (directory tag and bitmap RAMs, lock table) or still holds its correctable upset and the sweep counted at least that many corrections |
 | SDRAM word | one bit of every one of the 16,777,216 words | run in one model (below); afterwards every word holds its value, a new value, or its value with its one upset, and flash and every READ match the reference model |
 
-A derived register is a flip-flop of a copy outside `state_q` that the netlist check accepted. The
-check names it by its source register and bit where synthesis left the name on its flip-flop, and
-counts the others, which are taken as upset once every bit of that register has been flipped.
+A derived register is made of the flip-flops of a copy outside `state_q` that the netlist check
+accepted. The check names each by its bit of the source register, from the register's name on its
+output or from its D input in `derived_next`. A flip-flop that neither names is only counted, and it
+is taken as upset once every bit of that register has been flipped.
 
 A RAM batch whose pins differ is split in halves, which are flipped again later, until single words
 are named. Each run ends by stopping the hosts, flushing both links and checking every acknowledged
