@@ -1302,11 +1302,13 @@ Checks
     same bit of the two sibling copies and whose function depends on the three only through their
     majority. The check evaluates the LUT's INIT and does not rely on names.
 
-  It prints the voted and derived bits per copy module. ``--sites`` lists each copy's derived
-  register for the upset campaign by its source name (such as ``PATH.derived``) and the bits that
-  are flip-flops. Synthesis often leaves the register's name on stale nets, so a flip-flop is also
-  named by its D input where that is one bit of the next value (``derived_next`` for ``derived``).
-  Any flip-flop left unnamed after that is only counted.
+  It prints the voted and derived bits per copy module and the longest chain of derived
+  flip-flops, which is the number of clocks for which an upset there can leave wrong derived values
+  in its copy. ``--sites`` lists each copy's derived register for the upset campaign by its source
+  name (such as ``PATH.derived``) and the bits that are flip-flops. Synthesis often leaves the
+  register's name on stale nets, so a flip-flop is also named by its D input where that is one bit
+  of the next value (``derived_next`` for ``derived``). Any flip-flop left unnamed after that is only
+  counted.
 - The same script checks every held register, found as the three ``held_copy`` instances ``reg_a``,
   ``reg_b`` and ``reg_c`` of one ``held_reg``. The three must share one clock, reset, ``load`` and
   ``d`` net, the reset must not be a constant, and in each copy every bit must be one ``TRELLIS_FF``

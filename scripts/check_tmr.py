@@ -365,6 +365,19 @@ class Copy(Module):
                                "so it is not recomputed from the voted state")
         elif loop:
             self.errors.append(f"derived flip-flops feed each other in a loop ({' -> '.join(loop + loop[:1])})")
+        else:
+            depth = {}
+            for name in sorted(feeds, key=lambda n: len(feeds[n])):
+                stack = [name]
+                while stack:
+                    node = stack[-1]
+                    waiting = [child for child in feeds[node] if child not in depth]
+                    if waiting:
+                        stack.extend(waiting)
+                        continue
+                    stack.pop()
+                    depth[node] = 1 + max((depth[child] for child in feeds[node]), default=0)
+            self.chain = max(depth.values())
 
     @staticmethod
     def _async_reset(ff):
@@ -795,7 +808,7 @@ def main():
     checked = {}
     voted_bits = 0
     derived_bits = 0
-    per_source = defaultdict(lambda: [0, 0, 0])
+    per_source = defaultdict(lambda: [0, 0, 0, 0])
     for name in sorted(copies):
         sig = signature(copies[name])
         if sig not in checked:
@@ -812,6 +825,7 @@ def main():
         totals[0] += 1
         totals[1] += getattr(copy, "voted", 0)
         totals[2] += len(getattr(copy, "derived", []))
+        totals[3] = max(totals[3], getattr(copy, "chain", 0))
 
     # GROUPS OF THREE
     instances = 0
@@ -908,8 +922,9 @@ def main():
           f"{voted_bits} voted state bits checked")
     print(f"derived registers: {derived_bits} flip-flops in "
           f"{sum(1 for n in copies if getattr(checked[signature(copies[n])], 'derived', []))} copies checked")
-    for source, (count, voted, derived) in sorted(per_source.items()):
-        print(f"  {source}: {count} copies, {voted} voted bits, {derived} derived bits")
+    for source, (count, voted, derived, chain) in sorted(per_source.items()):
+        longest = f", longest chain {chain}" if derived else ""
+        print(f"  {source}: {count} copies, {voted} voted bits, {derived} derived bits{longest}")
     print(f"held registers: {len(held_names)} voted triplets, {held_bits} bits in {held_ffs} flip-flops checked")
     if "--list-held" in sys.argv:
         for full, members, width in held_names:
