@@ -623,3 +623,26 @@ sites not reached: 0
 
 The reset controller's three new state bits and the lost-device record are among the copy bits. A
 first start with three jobs was stopped after its first batch and run again with five.
+
+## Run 8: bench with derived registers, stripe engine copies of `8c86bd7`
+
+The bench now also makes the `derived` register of every copy public and flips its bits in the copy
+runs. We rebuilt it and ran the copy runs alone on the stripe engine's three control copies, with
+the sites of `scripts/check_tmr.py --sites` on the synthesized netlist of the same RTL, to show that
+the state bits are handled as before:
+
+```
+python3 tb/upset/campaign.py --binary .../obj_8/upset --sites .../tmr_sites.txt --jobs 3 --copy-parts 3 \
+  --limit 50 --select '^copies_' --filter u_stripe.control.copy
+```
+
+| Kind | Sites in the design | Upset | Unmasked |
+|---|---|---|---|
+| TMR copy state bits (netlist check) | 10542 | 150 | 0 |
+| TMR copy derived bits (netlist check, 0 registers) | 0 | 0 | 0 |
+
+The three runs passed in 474 s, each with 50 injections and its golden run checked against the
+reference model. The RTL of `8c86bd7` has no derived register, so none of its bits were flipped,
+and the model lists no derived site that the netlist check does not. Synchronizers, held registers,
+RAM words, SDRAM, the detached cases and the planted copies were not run, because the bench did
+not change for them.
