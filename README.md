@@ -98,8 +98,8 @@ build and prints the covered share of the RTL's lines per unit folder against 90
 `make upset` (outside CI, about 68 minutes on 4 cores after synthesis and seven model builds of about
 1.5 minutes each) is the upset campaign
 (`runs/upset.md`). It takes every TMR copy bit, derived register of a copy and held register from
-the netlist check (`scripts/check_tmr.py --sites`), flips each bit in a second Verilator model run in lockstep with the
-first under traffic from both links, with device 6 lost, replaced and rebuilt meanwhile, and compares
+the netlist check (`scripts/check_tmr.py --sites`), flips each bit in a second Verilator model run
+in lockstep with the first under traffic from both links, with device 6 lost, replaced and rebuilt meanwhile, and compares
 every pin and then the whole model state. It also flips one bit of every word of every block RAM,
 every SDRAM word, and single datapath registers on a trigger in a model checked on flash and on
 counters 49 and 50, and it must report the upsets of six planted copies (`tb/upset/plant.py`).
