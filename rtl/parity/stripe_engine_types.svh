@@ -186,7 +186,7 @@ typedef struct packed {
   logic                 stream_double;
   logic                 reads_done;    // RMW_READ has no read left to issue or to finish
   logic                 member_lost;   // a member device is lost
-  logic                 attempt_left;  // retries differs from the limit
+  logic                 attempt_left;  // retries below the limit, or a member was lost
   logic [3:0]           ring_valid;    // ring1, ring2 (read on the port), ring3 (data on the port), feed
   logic [3:0]           ring_host;
 
