@@ -46,8 +46,8 @@ the run fails if it passes (the list must then be updated) or if any other test 
 
 Outside CI: `make model` runs the Murphi models (about 35 minutes on 2 threads; rumur comes from the
 Debian package `rumur`, `apt-get install -y rumur`, which `.ci/run` does not install), `make pnr` places and routes
-the whole design on four seeds side by side (about 45 minutes with router1, the default, on the netlist of
-run 16; the current netlist has not finished routing, see Status;
+the whole design on four seeds side by side (about 70 minutes with router1, the default, on the netlist of
+`3a8d1a7`: 25 minutes of placement and 41 to 46 minutes of routing a seed, one thread each;
 `ROUTER=router2` selects nextpnr's other router), and `make results` does all of it from a clean checkout.
 After routing, `make pnr` reads each seed's netlist back once more, for about a minute, to compute the
 setup and hold margin of every SDRAM, eMMC, host link and configuration flash pin (`flow/iobudget.py`,
@@ -113,13 +113,14 @@ initialization before the first upset already take about five minutes.
 
 Figures come from the runs recorded in `runs/`, each of which names the code it ran on. The lint,
 test, synthesis, packing, TMR, depth and planted-fault figures are from `make test` on commit
-`1e43497` (described under "Continuous integration"); the later commits change documents and run
-records only. No netlist of the current RTL has routed. The routed figures (capture registers, hold,
-crossings, the other clocks and the I/O budgets) are from run 16, four seeds of the netlist of
-`a52d946` before the rebuild, on the floorplan of that time, and run 25x routed the same netlist on
-the committed floorplan. Run 33 placed the RTL of `8c86bd7` and is described under Open
-(`runs/pnr-whole.md`). The outside-CI runs (Murphi models, rate runs, upset campaign, netlist smoke
-test, four-state run, coverage) each name their own commit below.
+`3a8d1a7` (described under "Continuous integration"); the later commits change documents and run
+records only. The routed figures (clocks, hold, crossings, capture registers, I/O budgets and the
+placement check) are from run 37, the netlist of `3a8d1a7` on the committed flow
+(`runs/pnr-whole.md`). It is the first netlist after the rebuild that routes: the stripe engine's
+control copies now vote 405 state bits instead of 653, which took out the vote wires that had kept
+runs 25 to 35 from converging. clk_core misses 90 MHz on every routed seed. The outside-CI runs
+(Murphi models, rate runs, upset campaign, netlist smoke test, four-state run, coverage) each name
+their own commit below.
 
 ### Met
 
@@ -128,7 +129,7 @@ test, four-state run, coverage) each name their own commit below.
 | Reference model: P, Q and rebuild from every one and two lost devices, bit-exact, NDATA 8 and 9 | `make -C refmodel test`: 3,325 checks; `make -C refmodel mutant` fails them with polynomial 0x11B |
 | Murphi models of the message protocol with its event path and flash READs, of two flushes in flight, and of the lock and directory pipeline clock by clock as built (one and two flush records), with liveness | `make model` on the models of `14e06af` (28 minutes 28 seconds on 2 threads): all 42 runs pass, that is every good configuration and each rejected variant with its counterexample, named with the test that covers it in `model/README.md` (`runs/model-messages.md`, `runs/model-flushes.md`, `runs/model-pipeline.md`). The tests that the two-flush and READ-drain variants call for are planned there and not all run yet. The flush model's rebuild configurations (a rebuild entry that lets writes through, full-slot flushes, a READ) and FLUSH-7 were added later and run as expected in `make -C model flushes flushes-variants` on `5d2e628` (`runs/model-flushes.md`). The whole of `make model` was not run again. The flush model's rebuild configurations (a rebuild lock entry beside WRITEs, and FLUSH-7, which lets a flush through and loses an acknowledged write) were run on `5d2e628` one by one, not in a whole `make model` run (`runs/model-flushes.md`). |
 | Every unit written in SystemVerilog, NDATA a parameter (8 and 9 lint and elaborate) | `scripts/lint.sh` |
-| Host-write path from both LVDS links to all ten eMMC devices, checked against the reference model | `make test` on `1e43497`: 50 of the 51 short top-level cases pass, every acknowledged sector found on flash with P and Q correct; rebuild_torn_stripe is a known miss (Known issues) (`runs/tb-short.md`) |
+| Host-write path from both LVDS links to all ten eMMC devices, checked against the reference model | `make test` on `3a8d1a7`: 50 of the 51 short top-level cases pass, every acknowledged sector found on flash with P and Q correct; rebuild_torn_stripe is a known miss (Known issues) (`runs/tb-short.md`) |
 | Read of a lost device's sector solved from P | degraded_read_one: device 3 declared lost after its chunk writes fail past RETRY_LIMIT, DEVICE_LOST on both links and in the register, six of its sectors read back through P, and no read or write sent to it afterwards (`runs/tb-short.md`) |
 | A device that fails reads is declared lost, and a core reset keeps DEVICE_LOST | device_silent_read: a device silent while the array is idle is declared lost by its failed reads at RETRY_LIMIT, its READs are solved and the read-modify-writes that need it are written from the solve, with no dirty slot left at FLUSH_DONE; lost_core_reset: DEVICE_LOST survives a core reset, kept in a three-copy record cleared only by the board reset (design review rows 20 and 21, `runs/device-loss.md`) |
 | One DEVICE_LOST per declared device, also when another device's event is loaded into the slot in the same clock | stripe engine unit testbench on `b0e448a`: 272 passed at NDATA 8 and at 9, among them four cases that declare the second device by `lost_declare` or by retries that run out, with the event slot empty and as it frees after the merge held it. Each loses the second DEVICE_LOST on `6d566c7` (`runs/device-lost-event.md`) |
@@ -138,21 +139,20 @@ test, four-state run, coverage) each name their own commit below.
 | Clock loss during a READ from flash drained within the specification's 15.6 us | read_clock_loss: rx reset 2.08 us after the clock stops (491 us before the change), the READ answered after SYNC, link B reading and writing meanwhile; link unit testbench, READ granted before the loss and at the cancel (`runs/reader-directory-emmc.md`) |
 | A replaced device that never completes identification ends its rebuild | rebuild_no_identify (REBUILD_END = 2) on `3fbe2fb`: given up after four attempts and declared lost at the end of the initialization, DEVICE_LOST ahead of REBUILD_DONE 0x80000000 on both links 3,197.9 us after DEVICE_REPLACE, REBUILD_PROGRESS 0 and DEVICE_LOST 0x010 after it, its sectors solved afterwards. Cache manager unit case `case_rebuild_given_up` (REBUILD_END 0 and 6, one and two devices given up), which fails on the RTL without the declaration; eMMC and stripe engine unit testbenches (`runs/given-up-rebuild.md`, `runs/reader-directory-emmc.md`) |
 | A rebuild with REBUILD_END = 0 onto a device that gives up identification | rebuild_given_up_empty in `make test` on `7520a57`: the fitted device never answers CMD1 and is given up after four attempts (counter 43 moved by 4), declared lost again at the end of the rebuild's initialization with DEVICE_LOST on both links ahead of REBUILD_DONE 0x80000000, DEVICE_LOST keeps its bit, no block reaches the device, and 4 of its sectors are solved from the others; it fails on the RTL before the LOSE phase (`runs/given-up-rebuild.md`, `runs/tb-short.md`) |
-| Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py` in `make test` on `1e43497`: PASS, 186 copies, 10,542 voted state bits; it fails on a planted half voter |
-| Held registers (three plain registers voted where read) each kept as three flip-flops, holding one value from the reset on, and voted | `make tmr-check` in `make test` on `1e43497`: PASS, 52 `held_reg` instances, 2,057 bits in 6,171 flip-flops, each bit one flip-flop in each of three `held_copy` modules with one input, one reset and one reset value, and a single flip masked; 11 named sites must be present. Its self-test fails on a register left out of a vote term, one read past the vote, copies flattened and merged by synthesis, one without a reset, one fed the complement, one with another reset value and a triplet written by hand (`runs/held-registers.md`) |
+| Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py` in `make test` on `3a8d1a7`: PASS, 186 copies, 9,798 voted state bits, and 744 derived flip-flops in the three stripe engine control copies (registered lookups and input registers loaded every clock from the voted state, longest chain 4, every copy output voted in the parent, specification TMR scheme); it fails on a planted half voter and on five planted derived-register faults (a register that holds its own value, an unvoted output, a load from the unvoted own state, no reset, two registers loading each other) |
+| Held registers (three plain registers voted where read) each kept as three flip-flops, holding one value from the reset on, and voted | `make tmr-check` in `make test` on `3a8d1a7`: PASS, 52 `held_reg` instances, 2,057 bits in 6,171 flip-flops, each bit one flip-flop in each of three `held_copy` modules with one input, one reset and one reset value, and a single flip masked; 11 named sites must be present. Its self-test fails on a register left out of a vote term, one read past the vote, copies flattened and merged by synthesis, one without a reset, one fed the complement, one with another reset value and a triplet written by hand (`runs/held-registers.md`) |
 | Datapath registers whose upset could reach flash or the registers with good check bits are voted | SDRAM request address and burst count, ring write enable and address, ring read address and lost-sector report in the stripe engine, captured request in the register block: stripe engine upset cases 1 to 6 and the register block's captured-request case pass; the stripe engine cases fail on the RTL before the vote and the register case with its voter removed (`runs/upset-sites.md`) |
 | CONTROL flush and scrub enables | cache unit case_flush_disabled, SDRAM unit scrub pause; flush_disabled: flash untouched for 3 ms with flush_enable 0, host FLUSH served, the full slot written on re-enable; scrub_disabled: no SDRAM read for 500 us with scrub_enable 0, resumed at the next burst |
 | Counters: one chunks-written counter per channel, coincident events of several sources each counted | register unit testbench (coincident counters), flush_disabled and seq_full_stripes: chunks written per channel match the devices (seq_full_stripes on `8a1b726`) |
 | Counter saturation at 0xFFFFFFFF | register unit testbench: single- and multi-source counters preloaded near 0xFFFFFFFF stop there under further increments |
-| The design fits the device | `make test` on `1e43497`: 68,357 LUT4 in synthesis (81.7%), 70,311 TRELLIS_COMB of 83,640 (84%) and 33,008 TRELLIS_FF after packing, 138 of 208 EBR, 235 of 365 I/O, 2 of 4 PLL |
-| Copies placed in three separated regions | `scripts/check_placement.py`: PASS on the placement lists of seeds 1 to 3 of run 33 (the RTL of `8c86bd7` on the committed floorplan, before routing) and of all four seeds of run 30 (`d92ab6e`): every copy of every unit inside its own strip or band, the event merge, the reset controller and the lost-device record included. It fails on a copy cell of no unit in the floorplan, enforces the one-tile gap between copies both ways, and its self-test fails a floorplan drawn without the gap, with twice the gap and with a copy of no unit. The routed seeds of run 16 passed the rule of that time, which did not look at the copies outside the seven main units. The pre-route script `flow/legalise.py` moves the three thousand or so copy cells that the static placer's last pass leaves just outside their regions. Held registers are not placed in regions (Known issues). `runs/placement.png` is run 33 seed 1 before routing. |
-| eMMC input capture registers beside their pads | `flow/capture.py`: PASS on all four seeds of run 16 and on runs 14a, 14b and 15, every register 2 tiles from its pad (fixed sites, specification Regions; design review row 18) |
-| Hold within every clock on the routed design | `scripts/hold_check.py` on the SDF of all four seeds of run 16 (and of run 10): worst slack 0.394 ns in every clock with a register-to-register path, 1.07 to 2.51 ns in clk_tx90 (`runs/hold-check.md`, `runs/pnr-whole.md`). nextpnr-ecp5's own hold report applies clock skew with the wrong sign and is not used; it printed no hold section on any seed. |
-| Every clock crossing bounded from routed delays | `flow/crossings.py` on all four seeds of run 16: 1,277 sinks in 10 clock pairs, every synchronized crossing within one period of the faster clock, each held bundle within its synchronizer latency (ACK bundle 11.26 to 11.99 ns against 15, channel report 9.47 to 10.03 ns against 21.22) and the eMMC capture path within its 90 degree phase lag (0.81 to 0.94 ns against 4). Run 25x, the same netlist on the committed floorplan, misses one bound: the core reset into clk_tx, 12.28 ns against 8.00 ns (Known issues) |
-| Other clocks | Met on all four seeds of run 16: clk_tx 129.1 to 143.0 MHz against 125, clk_tx90 174.7 to 243.2, clk_emmc 77.2 to 78.8 against 50, rx_a 147.3 to 161.9 and rx_b 147.1 to 162.7 against 125. |
-| Timing budget of the SDRAM, eMMC and host link interfaces | `flow/iobudget.py` on all four seeds of run 16: 364 pin paths, none failing. Worst setup and hold: SDRAM command and write data 4.53 and 2.03 ns, SDRAM read capture 2.40 and 1.91 (READ_LATENCY 4, clk_sdram at 243 degrees), eMMC outputs 5.63 and 6.22, eMMC input capture 3.96 and 1.20, link receive 0.21 and 0.22 (76-tap input delay), return link 0.85 and 0.85 (`runs/io-budget.md`, `runs/pnr-whole.md`). Board figures, the host's figures, the DELAYG tap and the primary clock network's delay are assumed. The configuration flash section was added later and has not run on a routed netlist (Known issues). `emmc_rst_n`, the board reset, the oscillator input and the constant flash WP and HOLD pins are not budgeted. |
+| The design fits the device | `make test` on `3a8d1a7`: 67,575 LUT4 in synthesis (80.8%), 69,529 TRELLIS_COMB of 83,640 (83%) and 33,008 TRELLIS_FF after packing, 138 of 208 EBR, 235 of 365 I/O, 2 of 4 PLL |
+| Copies placed in three separated regions | `scripts/check_placement.py`: PASS on the routed netlists of run 37 (`3a8d1a7` on the committed floorplan): every copy of every unit inside its own strip or band, the event merge, the reset controller and the lost-device record included. It fails on a copy cell of no unit in the floorplan, enforces the one-tile gap between copies both ways, and its self-test fails a floorplan drawn without the gap, with twice the gap and with a copy of no unit. The pre-route script `flow/legalise.py` moves the copy cells that the static placer's last pass leaves just outside their regions. Held registers are not placed in regions (Known issues). `runs/placement.png` is run 37 seed 1, routed. |
+| eMMC input capture registers beside their pads | `flow/capture.py`: PASS on the routed seeds of run 37, all 90 registers 2 tiles from their pads (fixed sites, specification Regions; design review row 18) |
+| Hold within every clock on the routed design | `scripts/hold_check.py` on the SDF of the routed seeds of run 37: 0 violations over 74,007 endpoints in 6 clocks, worst slack 0.394 ns in every clock with a register-to-register path, 1.55 ns or more in clk_tx90 (`runs/hold-check.md`, `runs/pnr-whole.md`). nextpnr-ecp5's own hold report applies clock skew with the wrong sign and is not used; it printed no hold section. |
+| Other clocks | Met on the routed seeds of run 37: clk_tx 139.3 to 143.1 MHz against 125, clk_tx90 194.9 to 261.4, clk_emmc 85.7 to 91.0 against 50, rx_a 134.0 to 136.9 and rx_b 137.2 to 145.3 against 125. |
+| Timing budget of the SDRAM, eMMC and host link interfaces | `flow/iobudget.py` on the routed seeds of run 37: 367 pin paths in 7 sections, every SDRAM, eMMC, link receive and return link path within its budget (`runs/io-budget.md`, `runs/pnr-whole.md`). Board figures, the host's figures, the DELAYG tap and the primary clock network's delay are assumed. The configuration flash section fails (Open). `emmc_rst_n`, the board reset, the oscillator input and the constant flash WP and HOLD pins are not budgeted. |
 | Pin plan with every port on a ball and I/O standard from the Trellis database | `constraints/make_pins.py`, `scripts/check_lpf.py`, `doc/pinout.rst` |
-| Planted faults in the design and the constraints are caught | `make faults` in `make test` on `1e43497` (`runs/planted-faults.md`): 8 of the 10 rows caught, in the constraints, SDRAM, SECDED, voter, link, eMMC channel, cache manager and stripe engine pools, the last four by a short case of the top-level testbench on the faulty copy; F05 and F06 equivalent (F06 because no short case ever meets the busy ring half its line guards, counted by a bench monitor over all 45 cases, `runs/device-loss.md`), and F10 drawn in the stripe engine in its place |
+| Planted faults in the design and the constraints are caught | `make faults` in `make test` on `3a8d1a7` (`runs/planted-faults.md`): 8 of the 10 rows caught, in the constraints, SDRAM, SECDED, voter, link, eMMC channel, cache manager and stripe engine pools, the last four by a short case of the top-level testbench on the faulty copy; F05 and F06 equivalent (F06 because no short case ever meets the busy ring half its line guards, counted by a bench monitor over all 45 cases, `runs/device-loss.md`), and F10 drawn in the stripe engine in its place |
 | Upset campaign | `make upset UPSET_JOBS=5` on the RTL of `8c86bd7` (`runs/upset.md`, run 7, 50 runs and the planted cases): every bit of all 10,542 voted copy bits of the netlist check, 1,131 synchronizer bits and 6,171 held-register bits (52 fields), one bit of each of the 34,048 block RAM words and of all 16,777,216 SDRAM words; none unmasked and no site unreached. SDRAM words are judged only where read in the window (31,584). The planted command-reader copies are caught. |
 | No unknown control output after reset (Icarus, four states) | `make fourstate` on the RTL of `8c86bd7` (546 s of simulation), as on `53e8d4a` before it: 0 of 233 control outputs unknown from 3 us after the board reset to 400 us; a CKE output register fed from a register without reset was caught on `53e8d4a` and not planted again (`runs/fourstate.md`) |
 | Golden and update images in the configuration flash, a failed update booting the golden one | `make flash-image` on the run 10 configuration: PASS, golden image at 0 with BOOTADDR 0x400000, update image at 0x400000 with BOOTADDR 0, jump table to 0 at 0xFFFF00; its self-test catches 11 bad layouts. Top-level case cfg_update: a 768-byte update over command frames through a clock loss, an rx_a reset and a host restart, 16 writes outside the update region refused with no frame reaching the flash model, golden region and jump table unchanged (`runs/flash-image.md`). The fallback rests on assumed ECP5 behaviour (see Open). |
@@ -162,17 +162,18 @@ test, four-state run, coverage) each name their own commit below.
 | Smoke test on the synthesized netlist | `make netsim` on the RTL of `8c86bd7`: seq_full_stripes passes on Yosys's mapped `hr_core` with Yosys's ECP5 cell models and a block RAM model of our own (466.5 s). On the RTL of `53e8d4a` rebuild_one also passed on the netlist (1,851 s); it was not run again. A swap of two eMMC data lines at the `hr_core` port fails seq_full_stripes with 73 failures on the netlists of `53e8d4a` and `82bdb24`; it was not run on `8c86bd7` (`runs/netsim.md`). Only at NDATA = 8. |
 | Degraded reads solved from P, from Q and from P and Q, the degraded partial write, and REBUILD onto replaced devices after one and two lost devices, checked against the reference model | `make test` on `5df8f02` (first on `0234246`, and `make tb` on the RTL of `98afe49`): all 15 model tests and the degraded and rebuild cases pass, among them degraded_read_one, degraded_read_two, rebuild_one, rebuild_two, rebuild_empty, rebuild_rmw_q_crc and degraded_partial_write. On the RTL of `53e8d4a` eight later cases pass as well: degraded reads and partial writes at every rotation position of one and two lost devices, a device silent in a chunk write, a core reset during a rebuild, lost SDRAM sectors in a write from the solve, a device lost between the choice and the write of a flush, a rebuild under full-stripe writes, and READs and writes that lock the stripe after the one being rebuilt. The seven earlier cases and the first four later ones also pass at NDATA = 9 (`runs/tb-short.md`). |
 | Line coverage of the top-level testbench at least 90% | `make coverage` on the RTL of `8c86bd7`: 95.4% of 3,837 coverable RTL lines over the short cases (`runs/coverage.md`). The unit testbenches gave 97.1% on `a86950f` and were not rerun. |
-| Every core-clock register within 8 LUT levels | `make depth` in `make test` on `1e43497`: PASS, none of 62,585 core-clock endpoints over 8 levels, 584 at exactly 8. The cache manager's decision reads its own register of the reduced way flags, a clock later in each read pass. The margin is nil: the endpoints at 8 include state bits of all three cache manager copies and the link command copies behind the read strobes that `hr_core` merges (`runs/logic-depth.md`). The endpoints near the limit move with each synthesis, because ABC takes the outputs of kept modules (copies and held registers) as arriving at time 0. |
+| Every core-clock register within 8 LUT levels | `make depth` in `make test` on `3a8d1a7`: PASS, none of 62,585 core-clock endpoints over 8 levels, 584 at exactly 8. The cache manager's decision reads its own register of the reduced way flags, a clock later in each read pass. The margin is nil: the endpoints at 8 include state bits of all three cache manager copies and the link command copies behind the read strobes that `hr_core` merges (`runs/logic-depth.md`). The endpoints near the limit move with each synthesis, because ABC takes the outputs of kept modules (copies and held registers) as arriving at time 0. |
 
 ### Open
 
 | Item | State and reason |
 |---|---|
-| Timing of clk_core at 90 MHz | Missed. Run 16 (`a52d946`, before the rebuild, four seeds): 81.2, 77.4, 82.9 and 81.7 MHz. The best figure so far is 86.91 MHz (run 14a, seed 2, on `a37800e`). Four attempts on the floorplan are recorded with their causes (runs 13, 14b, 15 and 18). No netlist after the rebuild has routed. Run 25x routed the netlist of `a52d946` on the committed floorplan at 79.20 MHz (seed 2). On the RTL of `8c86bd7` (run 33) the placer estimates 62.61 to 64.36 MHz on three seeds (`runs/pnr-whole.md`, runs 21 to 33). |
-| The current RTL places and routes | Missed. The RTL of `8c86bd7` on the committed floorplan (run 33) placed on seeds 1 to 3, while seed 4 stayed in the static placer's strict legalisation for 40 minutes and was stopped. router1 still had 158,535 to 168,435 of about 280,000 arcs to route after 9,180 to 9,450 s, when the seeds were stopped, at the pace of runs 25 and 30 (run 25 left 170,937 to 177,755 after 8,799 to 9,669 s). router2's heat maps put half the overuse in the stripe engine's strips, and by net the stripe engine's three control copies (about 3,050 LUT4 each) and its two parity engines carry a third of it; a wider stripe engine box (run 31) and bands in place of strips (runs 31 and 34) did not help or did not place. Run 16 (`a52d946`) and run 25x are the netlists that routed, and the bitstreams of run 16 seed 1 and run 25x pack with ecppack. |
-| Four seeds reported on the committed flow | Run 16 routed all four seeds of `a52d946` on the flow of that time with no allow-fail or allow-unconstrained option; none meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. Of run 33 on the committed flow (`8c86bd7`), seed 4 did not place and seeds 1 to 3 were stopped while routing. |
-| Out-of-context timing of each unit a third faster than its clock | Missed by the cache manager. Met by the stripe engine on all three seeds (121.20, 128.45 and 133.26 / 120 on `8c86bd7`, 138.77, 125.27 and 132.31 on `0254ea5`, with the rebuild position and the stripe compare registered, `runs/ooc-parity.md`; 123.89, 130.91 and 137.42 on `b0e448a`, `runs/device-lost-event.md`), by the register block on all four seeds (124.4 to 130.2 / 120 on `a608104`, `runs/ooc-regs.md`), by the link's clk_core (121.8 to 123.8 / 120 on `c927e7d`, `runs/ooc-link.md`), by the eMMC channel (clk_core 198.8 / 120, clk_emmc 109.9 / 67, one placement of `1fbd94d`, `runs/ooc-emmc.md`) and by the SDRAM controller (140.3 / 120). Missed by the link's clk_tx on one of three seeds (164.2 to 169.5 / 166) and rx on two (158.0 to 170.9 / 166) on `c927e7d`, and by the cache manager on all three (99.08 to 104.49 / 120 on `79944a8`, heap placer, `runs/ooc-cache.md`; 107.11 to 111.59 on `6d566c7` and 106.77 to 112.40 on `54fdde5`, `runs/logic-depth.md`; 100.91, 106.50 and 113.75 on `8c86bd7`, `runs/ooc-cache.md`), whose misses are copy-to-copy paths through a neighbour's vote with most of the delay in routing. |
-| LUT estimates of the requirements | Over in every unit but the cache manager, in `make test` on `1e43497`: links 9,351 against 4,400, stripe engine 14,794 against 8,000, SDRAM 4,791 against 4,500, eMMC channels 22,008 against 14,000, register block 3,940 against 2,000, cache manager 12,285 against 14,500 (`build/synth/units.txt`). The stripe engine's three control copies hold about 9,150 LUT4. |
+| Timing of clk_core at 90 MHz | Missed. Run 37 (`3a8d1a7`, committed flow): 85.59 MHz on seed 1 and 84.25 MHz on seed 2, 8 and 15 endpoints over 11.11 ns. Every failing endpoint is a path between units or a RAM read: the SDRAM controller's write-data pull through link B's command reader back to its RX FIFO RAM, the reset controller's event flag to the event merge and back, the stripe engine's command ready into the cache manager's next state, the cache manager's read valid into link B's header register, and the RX FIFO's flags. Each needs a register at a unit port or a box moved. Before the rebuild run 16 (`a52d946`) reached 77.4 to 82.9 MHz, and the best figure so far is 86.91 MHz (run 14a, `a37800e`) (`runs/pnr-whole.md`). |
+| Every clock crossing bounded from routed delays | Missed by one bound. `flow/crossings.py` on the routed seeds of run 37: 1,751 sinks in 10 clock pairs, every synchronized crossing within one period of the faster clock and every held bundle within its synchronizer latency, except the core reset into clk_tx, 8.94 to 9.03 ns against 8.00 ns on 27 sinks (12.28 ns in run 25x). |
+| Timing budget of the configuration flash | Missed. `flow/iobudget.py` on the routed seeds of run 37: MISO setup -14.08 to -12.87 ns, because the capture flip-flop sits 159 to 162 tiles from its pad (7.21 to 8.27 ns of route) and SCK reaches USRMCLK 10.44 to 12.16 ns after its core edge. MOSI and CS_N pass. The flash figures, the traces and the USRMCLK delay are assumed. A register beside USRMCLK and the MISO pad, placed like the eMMC capture registers, would take out both routes. |
+| Four seeds reported on the committed flow | Run 37 (`3a8d1a7`) on the committed flow with no allow-fail or allow-unconstrained option: seeds 1 and 2 routed (85.59 and 84.25 MHz on clk_core, every other clock met, hold met), and seeds 3 and 4 were still routing when these figures were taken. None meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. The bitstream of seed 1 packs with ecppack. |
+| Out-of-context timing of each unit a third faster than its clock | Missed by the cache manager. Missed by the stripe engine on one seed of three on `3a8d1a7` (117.88, 130.07 and 126.25 / 120, with the derived registers, `runs/ooc-parity.md`), met on all three before it (121.20, 128.45 and 133.26 on `8c86bd7`, 138.77, 125.27 and 132.31 on `0254ea5`, with the rebuild position and the stripe compare registered, `runs/ooc-parity.md`; 123.89, 130.91 and 137.42 on `b0e448a`, `runs/device-lost-event.md`), by the register block on all four seeds (124.4 to 130.2 / 120 on `a608104`, `runs/ooc-regs.md`), by the link's clk_core (121.8 to 123.8 / 120 on `c927e7d`, `runs/ooc-link.md`), by the eMMC channel (clk_core 198.8 / 120, clk_emmc 109.9 / 67, one placement of `1fbd94d`, `runs/ooc-emmc.md`) and by the SDRAM controller (140.3 / 120). Missed by the link's clk_tx on one of three seeds (164.2 to 169.5 / 166) and rx on two (158.0 to 170.9 / 166) on `c927e7d`, and by the cache manager on all three (99.08 to 104.49 / 120 on `79944a8`, heap placer, `runs/ooc-cache.md`; 107.11 to 111.59 on `6d566c7` and 106.77 to 112.40 on `54fdde5`, `runs/logic-depth.md`; 100.91, 106.50 and 113.75 on `8c86bd7`, `runs/ooc-cache.md`), whose misses are copy-to-copy paths through a neighbour's vote with most of the delay in routing. |
+| LUT estimates of the requirements | Over in every unit but the cache manager, in `make test` on `3a8d1a7`: links 9,351 against 4,400, stripe engine 14,012 against 8,000, SDRAM 4,791 against 4,500, eMMC channels 22,038 against 14,000, register block 3,940 against 2,000, cache manager 12,285 against 14,500 (`build/synth/units.txt`). The stripe engine's three control copies hold 7,470 LUT4. |
 | Host writes during a rebuild | Missed. rate_rebuild (`make rate-rebuild`, outside CI) on the merged RTL: with both links writing 160 MB/s and device 6 rebuilt over 192 stripes, 96.7 MB/s of data are flushed and 757 stripes/s rebuilt, so the cache would be full about 2.1 s into a rebuild (the specification derives 112.5 MB/s and 2.8 s, design review row 22). A link whose writes reach the stripe being rebuilt is no longer held to the rebuild rate, because a rebuild's lock entry lets WRITEs through (row 23), and rate_rebuild passes on `f6ccd63` with no write acknowledged later than 92.5 us after it was due (`runs/rates.md`). |
 | Fallback to the golden image on the device | The boot addresses and the jump table are checked in the bitstreams, but the ECP5 behaviour they rely on (multi-boot BOOTADDR, jump table read at 0xFFFF00 after a failed configuration) is assumed from Project Trellis; the vendor's sysCONFIG guide was not read and nothing has run on hardware. A line from the payload processor to PROGRAMN is assumed on the board. |
 
@@ -183,9 +184,9 @@ test, four-state run, coverage) each name their own commit below.
   before (design review row 24). With two full stripes on the engine and P of the second behind a
   slow device, rebuild_torn_stripe sees the lost device's chunk solved wrong on `6d566c7`, and it is
   listed in `tests/known_misses.txt`. A board reset leaves the same hole.
-- On run 25x (the netlist of `a52d946` routed on the committed floorplan) the crossing report fails
-  one bound: the core reset into the clk_tx domain reaches 27 sinks in 12.28 ns against 8.00 ns. Run
-  16 met it on the floorplan of its time. No routed netlist of the current RTL exists to check it on.
+- The crossing report fails one bound on every routed seed of run 37: the core reset into the clk_tx
+  domain reaches 27 sinks in 8.94 to 9.03 ns against 8.00 ns (12.28 ns in run 25x). Run 16 met it on
+  the floorplan of its time.
 - rebuild_read_ahead reaches a rebuild stripe waiting for a READ's lock only at the first steps of
   its rebuild (2 refused rebuild locks on `4a6b919`). With two commands on the stripe engine a READ
   of the next stripe finishes right behind the rebuild stripe, so the case fills the engine's second
@@ -230,13 +231,13 @@ test, four-state run, coverage) each name their own commit below.
   loader's clocks in that wait and fails any chunk request into a half still held, and the count was
   0 in every short case (`runs/device-loss.md`). Planted fault F06, which breaks only that wait, is
   therefore marked equivalent, and F10 was drawn in its place.
-- The configuration flash has a budget section (`flow/iobudget.py`, specification I/O timing) that
-  has not run on a routed netlist of the design, because none has routed since it was added. Its
-  self-test passes with the flash logic placed beside its pads (MISO setup 3.45 ns), but USRMCLK and
-  the flash pads are in the bottom left corner and the register block's box in the top right, so the
-  MISO round trip in two core clocks (22.2 ns) may not close. The USRMCLK delay, the flash figures
-  and the traces are assumed.
-- The I/O budget passes on all four seeds of run 16 (`runs/io-budget.md`). The link receive
+- The configuration flash budget (`flow/iobudget.py`, specification I/O timing) fails on every routed
+  seed of run 37, MISO setup -14.08 to -12.87 ns. USRMCLK and the flash pads are in the bottom left corner
+  and the register block's box in the top right, so the MISO round trip in two core clocks (22.2 ns)
+  does not close. Its self-test passes with the flash logic placed beside its pads (MISO setup
+  3.45 ns). The USRMCLK delay, the flash figures and the traces are assumed.
+- The I/O budget's other sections pass on the routed seeds of run 37, as on all four seeds of run 16
+  (`runs/io-budget.md`). The link receive
   margin (0.21 ns setup, 0.22 ns hold) rests on the assumed primary clock insertion of 1.0 to 2.5 ns
   and an assumed DELAYG tap of 20 to 30 ps, and fails if the tap spread is wider than about ±31%.
   Neither figure has a vendor table or a measurement behind it.
@@ -260,10 +261,19 @@ test, four-state run, coverage) each name their own commit below.
   NDATA=9`): Verilator 5.046 emits C++ for the bit selects of case_two_flushes that the compiler
   rejects ("lvalue required as left operand of assignment"), on `b9dd22d` as on `79944a8`. `make
   unit` runs it at NDATA = 8 only, where it passes.
-- The stripe engine's 14,768 LUT4 (`make synth` on `179ea97`) are well above the requirements'
-  8,000, and the three control copies took about 8,300 of them on `b9dd22d`. Its worst paths out of context are
-  still copy-to-copy through a neighbour's vote, with about 80% of the delay in routing, although
-  all three seeds now meet 120 MHz (`runs/ooc-parity.md`).
+- The stripe engine's 14,012 LUT4 (`make synth` on `3a8d1a7`) are well above the requirements'
+  8,000, and the three control copies take 7,470 of them. Its worst paths out of context are still
+  copy-to-copy through a neighbour's vote, with most of the delay in routing, and one seed of three
+  misses 120 MHz on `3a8d1a7` (`runs/ooc-parity.md`).
+- The stripe engine control's derived registers are not voted. An upset in one of them misleads its
+  own copy for up to four clocks, and a second upset in another copy within those clocks is not
+  masked, where a voted register leaves a window of one clock. The upset campaign flips each derived
+  bit and finds it masked, but with copy A's outputs planted unvoted it still reported 40 sampled
+  upsets masked, because an upset every 4 us seldom meets a clock that uses the bit. Only the netlist
+  check, which requires every copy output to be voted in the parent, catches that fault.
+- `make -C tb/unit/parity mutant` fails: nine rows of its table (`tb/unit/parity/mutants.txt`) no
+  longer match their lines, five since before the derived registers and four since. It is not part of
+  `make test` and was not repaired.
 - Routing converges only with the eMMC channels spread over the device: channels 0 and 5 sit under
   the cache manager and channels 1 and 6 in the top corners, far from their pins, which the eMMC
   interface budget counts on every pin from the routed design. The input capture registers are fixed
@@ -271,16 +281,12 @@ test, four-state run, coverage) each name their own commit below.
   Holding the datapath of every unit to its box did not route (run 13), and no unit's datapath has
   an area now.
   router2 turns upward once a few hundred to a few thousand overused wires are
-  left on most floorplans and seeds (runs 6 to 10), and `--router2-alt-weights` falls too slowly;
-  router1 is the default now.
-- clk_core reaches 77 to 83 MHz after routing with router1 against 90 MHz on the four seeds of run 16,
-  and at best 86.91 MHz (run 14a). No netlist after the rebuild has routed. On the netlist of
-  `2931533` (83% of the device packed) the placer estimates 53.7 to 62.6 MHz for clk_core on the seeds
-  that placed in runs 21 and 24, and the longest placed paths run from the cache manager's copies
-  through the voter of `rebuild_progress` into the stripe engine's 28-bit carry compare with the
-  loader's stripe (`stripe_below`) and on into the stripe engine's copies, 22 to 24 ns. That input
-  needs a register, with the compare's timing against a rebuild's step worked out. router1 routed
-  these placements at about a fifth of the pace of run 16 and had not finished when the runs ended.
+  left on most floorplans and seeds (runs 6 to 10), and at 7,829 to 22,954 on runs 35 and 37, and
+  `--router2-alt-weights` falls too slowly; router1 is the default and routed run 37.
+- clk_core reaches 84.25 to 85.59 MHz after routing on run 37 against 90 MHz, with 8 to 15
+  endpoints over the period, all of them paths between units or RAM reads (see Open). Before the
+  rebuild run 16 reached 77 to 83 MHz, and the best figure is 86.91 MHz (run 14a). The placer's
+  estimates (62 to 64 MHz on runs 33 and 37) are well below the routed figures.
 - The static placer's strict legalisation does not end on some seeds (runs 20 to 24; two of four
   seeds of run 24 on the committed floorplan). Its legaliser retries a cluster without a limit when
   the cluster has no legal site in its region, and a copy strip whose slices hold flip-flops of
@@ -402,9 +408,10 @@ test, four-state run, coverage) each name their own commit below.
   read from flash, an engine mismatch or an uncorrectable bitmap RAM word, each past RETRY_LIMIT)
   stays dirty after FLUSH_DONE, and only STATUS shows it. A failed device read or write now always
   ends with the device lost and the stripe written degraded (design review rows 20 and 21).
-- The lost-device record that keeps DEVICE_LOST through a core reset is a new triplicated unit
-  (`lost_keep_ctl`). It has no region in the TMR floorplan, like the reset pulse generator, and has
-  not been through the upset campaign or place and route.
+- The lost-device record that keeps DEVICE_LOST through a core reset (`lost_keep_ctl`) and the reset
+  pulse generator have regions of their own, beside the event merge and under the cache manager, and
+  pass the placement check on run 37. The reset controller's box is on the other side of the stripe
+  engine from the event merge, which puts the reset event handshake among the failing clk_core paths.
 - The stall cases last ran to the end on the RTL of `b9dd22d`; rate_sequential and rate_aliasing
   passed on `6d566c7`. The registered stripe compare, the DEVICE_LOST fix and the cache manager's
   depth cuts merged after `6d566c7` have not been through the rate cases, and rate_rebuild last
@@ -465,9 +472,9 @@ test, four-state run, coverage) each name their own commit below.
 `.ci/run` installs make, g++, python3 and ca-certificates from Debian, checks that Verilator, Yosys,
 nextpnr-ecp5, ecppack and Icarus are on the path, and runs `make test`, which runs its checks side
 by side (`make -j 8`) and ends with a table of each check's passed, failed and known-miss counts. On
-commit `1e43497`, from a fresh clone with an empty HOME, it passed in 23 minutes 13 seconds beside
-six place-and-route seeds. The planted-fault rows of the top-level testbench build their own model
-on one job, the longest (F09 and F10) took 822 and 735 s there, and each has a limit of 1,800 s like
+commit `3a8d1a7`, from a fresh clone with an empty HOME, it passed in 20 minutes 25 seconds beside
+four place-and-route seeds. The planted-fault rows of the top-level testbench build their own model
+on one job, the longest (F09 and F10) took 755 and 738 s there, and each has a limit of 1,800 s like
 a short case; the cache unit suite has a limit of 2,400 s (`tb/Makefile`, `scripts/run_unit.sh`).
 
 | Step | Result |
@@ -476,9 +483,9 @@ a short case; the cache unit suite has a limit of 2,400 s (`tb/Makefile`, `scrip
 | refmodel | 3,325 passed, 0 failed |
 | unit | 20 of 20 suites pass: SECDED, the self-tests of the TMR, depth, hold, crossing, LPF, capture, I/O budget, placement, flash-image and summary checks, reference-model mutant, SDRAM, eMMC, link, parity, stripe engine, stripe engine result order and event merge (NDATA 8 and 9), cache manager (9,766 checks), two-flush cases and directory, lock table, register block (NDATA 8 and 9), reset controller with the lost-device record |
 | tb (short) | 17 model self-tests pass, 50 of 51 top-level cases pass, rebuild_torn_stripe a known miss |
-| synth | no combinational loop; 68,357 LUT4 (81.7%), 138 EBR, unit table against the estimates |
-| pack | PASS: 70,311 TRELLIS_COMB of 83,640 (84%), 33,008 TRELLIS_FF, 138 DP16KD, 235 I/O, 2 PLL |
-| tmr-check | PASS on the whole netlist: 186 copies, 10,542 voted state bits; 52 voted triplets of held registers, 2,057 bits in 6,171 flip-flops |
+| synth | no combinational loop; 67,575 LUT4 (80.8%), 138 EBR, unit table against the estimates |
+| pack | PASS: 69,529 TRELLIS_COMB of 83,640 (83%), 33,008 TRELLIS_FF, 138 DP16KD, 235 I/O, 2 PLL |
+| tmr-check | PASS on the whole netlist: 186 copies, 9,798 voted state bits, 744 derived flip-flops in 3 copies; 52 voted triplets of held registers, 2,057 bits in 6,171 flip-flops |
 | depth | PASS: none of 62,585 core-clock endpoints over 8 LUT levels (584 at 8) |
 | faults | 8 rows caught, F05 and F06 equivalent |
 | total | 3,432 passed, 0 failed, 1 known miss in 9 checks |

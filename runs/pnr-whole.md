@@ -1313,3 +1313,119 @@ router1 left 168,435, 162,284 and 158,535 arcs after 9,346, 9,183 and 9,448 s, a
 stopped to land. No routed netlist, crossing, hold, capture or I/O budget report exists for this RTL.
 Run 34 tried bands for the stripe engine on the committed box, seeds 1 and 2; both stayed in strict
 legalisation for 27 minutes and were stopped.
+
+## Runs 35 to 37: the vote wires of the stripe engine, and the first routed netlist since the rebuild
+
+Run 35 gave router2 the netlist of `8c86bd7` on the committed flow for as long as it would go, seeds
+1 to 3, one thread each. Run 36 was the same with the stripe engine's copies in bands. Run 37 placed
+the netlist of `3a8d1a7`, where the stripe engine's control copies vote 405 state bits instead of
+653, on the committed flow, seeds 1 to 4 with router1 and seeds 1 and 2 with router2.
+
+| Run | Netlist | Flow | Outcome |
+|---|---|---|---|
+| 35, seeds 1 to 3 | `8c86bd7`, 653 voted bits a stripe control copy | committed, router2 | overuse lowest at iteration 8 or 9 (22,097 to 22,954 wires), then rising on every seed (24,337 to 25,312 at iteration 12 or 13), stopped |
+| 36, seeds 1 to 3 | `8c86bd7` | stripe engine copies in bands, router2 | all three still in strict legalisation after about 50 minutes, stopped |
+| 37, seeds 1 and 2 | `3a8d1a7`, 405 voted bits | committed, router2 | overuse lowest at 10,990 (seed 1, iteration 13) and 7,829 (seed 2, iteration 15), then rising, stopped |
+| 37, seeds 1 to 4 | `3a8d1a7` | committed (router1) | seeds 1 and 2 routed in 2,719 and 2,482 s |
+
+### Where the wire went
+
+router2's heat map of run 35, seed 1, iteration 10 puts the overuse where run 30 had it, and by net
+it names the votes of the stripe engine's control copies:
+
+```
+overuse by tile, iteration 10: 46766 in all
+stripe_b         12832      21.9
+stripe_a          9927      17.0
+stripe_gap        1536       9.8
+stripe_c          4301       7.4
+```
+
+| Nets (run 35, seed 1, iteration 10) | Overuse | Share | Nets |
+|---|---|---|---|
+| stripe engine control votes (`state_a`, `state_b`, `state_c`) | 12,157 | 25.1% | 1,941 |
+| stripe engine control copies, inside | 7,480 | 15.4% | 2,501 |
+| eMMC channels | 5,670 | 11.7% | 3,676 |
+| stripe engine datapath outside the parity engines | 4,894 | 10.1% | 1,531 |
+| cache manager | 4,677 | 9.7% | 2,823 |
+| parity engines | 4,187 | 8.6% | 1,502 |
+| everything else | 9,350 | 19.3% | 3,703 |
+
+The bounding boxes of run 33, seed 1 (placement list against the flattened netlist of `8c86bd7`)
+show why. The nets driven by the stripe engine's control copies have 70,039 tiles of horizontal
+extent against 18,179 vertical, and 46,763 of the horizontal tiles are on the 1,959 vote nets,
+whose three copies sit side by side in 15-column strips: every copy's state goes to both other
+strips, so the votes of the two outer copies cross the whole middle strip. Held registers were not
+the cause. All their nets together span 7,182 tiles of the cache manager and 2,111 of the stripe
+engine, against 632,000 for the whole design.
+
+About 250 of the 653 bits were registered lookups and input registers: each is loaded on every clock
+from the voted state and the inputs alone. Such a register needs no voter, because an upset in it is
+recomputed from the voted state within the longest chain of them (four clocks) and misleads only its
+own copy meanwhile, which is outvoted in the state and at the outputs. `3a8d1a7` keeps 248 of them
+per copy in an unvoted `derived_t` register (specification, TMR scheme), and the netlist check
+proves the conditions for it. The copies fell from 2,764 to 2,490 LUT4 each and the design to 67,575
+LUT4 (69,529 TRELLIS_COMB packed, 83%).
+
+### Run 37
+
+| Run 37, router1 | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| Wire length placed | 582,914 | 577,205 | | |
+| Arcs left after about 1,150 s | 71,366 | 56,891 | | |
+| Routed | 2,719 s | 2,482 s | | |
+| clk_core (90) | 85.59 MHz | 84.25 MHz | | |
+| clk_tx (125) | 143.1 | 139.3 | | |
+| clk_tx90 (125) | 261.4 | 194.9 | | |
+| clk_emmc (50) | 85.7 | 91.0 | | |
+| rx_a, rx_b (125) | 136.9, 145.3 | 134.0, 137.2 | | |
+| Hold, worst slack from the SDF | 0.394 ns, 0 violations | 0.394 ns, 0 violations | | |
+| clk_core endpoints over 11.11 ns | 8 | 15 | | |
+| Crossings over their bound | 1 | 1 | | |
+| I/O budget pin paths failing | 1 of 367 | 1 of 367 | | |
+| Placement check | PASS | PASS | | |
+
+Run 33 on the same flow had left 158,535 to 168,435 arcs after more than 9,000 s. Run 37 also routed
+faster than run 25x (`a52d946`, 4,708 s). router2 turned upward on both seeds, as in runs 10 and 35,
+at a third to a half of the overuse of run 35.
+
+clk_core misses 90 MHz on both routed seeds. Every endpoint over the period is a path between units
+or a RAM read, and each seed has its own:
+
+```
+seed 2
+ 11.90 ns  6 levels  route 10.22 ns  [vote drift boundary long]  core.u_link_b.fifo.ram.mem.0.2.ADB4
+           0.00 + 0.40  (48,15)  core.u_sdram.control_tmr.copy_c.state_q_TRELLIS_FF_Q_343
+           0.81 + 0.18  (48,14)  core.u_sdram.sd_wr_pull_LUT4_Z_1
+           3.88 + 0.18  (118,28)  core.u_link_b.cmd.fifo_r_en_LUT4_Z_D_LUT4_Z
+           2.71 + 0.00  (64,22)  core.u_link_b.fifo.ram.mem.0.2
+ 11.39 ns  7 levels  route  9.74 ns  [drift boundary deep]  core.u_link_b.cmd.header_word_TRELLIS_FF_Q.DI
+ 11.37 ns  8 levels  route  9.53 ns  [vote boundary deep]  core.u_cache.copy_a.state_q_TRELLIS_FF_Q_361.DI
+ 11.34 ns  7 levels  route  9.68 ns  [vote fanout deep]  core.u_reset.copy_c.state_q_TRELLIS_FF_Q_22.DI
+seed 1
+ 11.68 ns  5 levels  route  6.52 ns  [drift long ram]  core.u_link_b.fifo.ram.single_low_TRELLIS_FF_Q_1.DI
+ 11.64 ns  7 levels  route  9.98 ns  [fanout deep]  core.u_reset.copy_c.state_q_TRELLIS_FF_Q_22.DI
+ 11.43 ns  7 levels  route  9.78 ns  [deep]  core.u_cache.directory.prep_held.reg_b.value_TRELLIS_FF_Q_49.M
+ 11.18 ns  6 levels  route  9.70 ns  [vote boundary long]  core.u_stripe.control.copy_c.state_q_TRELLIS_FF_Q_385.DI
+```
+
+- The SDRAM controller's write-data pull reaches link B's command reader at the right edge and comes
+  back to link B's RX FIFO RAM, which the placer keeps near the SDRAM box because its read data feeds
+  the SDRAM write word. A register on the pull would take out the round trip.
+- The reset controller's event flag goes to the event merge and its ready comes back (`reset_event`
+  at column 29, the merge at column 97, 3.18 and 2.99 ns of route). The two boxes sit on opposite
+  sides of the stripe engine.
+- The stripe engine's command ready enters the cache manager copies' next state across the 30 rows
+  between the two boxes, and the cache manager's read valid reaches link B's header register through
+  four units.
+- Link B's RX FIFO flags (`single_low`) and a directory word (`prep_held`) are RAM reads with long
+  routes behind them.
+
+The crossing report fails one bound on both seeds, the core reset into clk_tx (9.03 and 8.94 ns
+against 8.00, 27 sinks; 12.28 ns in run 25x). The I/O budget fails the configuration flash's MISO
+input on both seeds: the capture flip-flop sits 162 and 159 tiles from its pad (8.27 and 7.21 ns of
+route), and SCK reaches USRMCLK 10.44 to 12.16 ns after its core edge, which leaves -14.08 and
+-12.87 ns of setup. Every other
+section passes (SDRAM, eMMC, link receive and return links). The eMMC capture registers are all 2
+tiles from their pads. The bitstream of seed 1 packs with ecppack. `runs/placement.png` is seed 1,
+routed.
