@@ -615,3 +615,18 @@ beside the whole-design runs (`make ooc SEED=n` after one synthesis of the json)
 | clk_core, routed | 121.20 MHz | 128.45 MHz | 133.26 MHz |
 
 All three stay above 120 MHz. The endpoints were not classed.
+
+## On the RTL of `3a8d1a7`
+
+The control copies keep 248 bits per copy in their unvoted derived registers and vote 405. One
+synthesis (13,556 LUT4 and 6,511 flip-flops for `stripe_engine` alone), then three seeds side by side
+beside the whole-design runs:
+
+| Seed | 1 | 2 | 3 |
+|---|---|---|---|
+| clk_core, routed | 117.88 MHz | 130.07 MHz | 126.25 MHz |
+
+Seed 1 misses 120 MHz. Its critical path runs from a state bit of copy A through copy C's vote and
+output into the lost-sector report's held register, with 3.2 ns on the one route out of the copy, as
+in the earlier misses of this kind. The out-of-context run has no regions, so it does not show the
+shorter vote routes of the floorplan.
