@@ -628,5 +628,4 @@ beside the whole-design runs:
 
 Seed 1 misses 120 MHz. Its critical path runs from a state bit of copy A through copy C's vote and
 output into the lost-sector report's held register, with 3.2 ns on the one route out of the copy, as
-in the earlier misses of this kind. The out-of-context run has no regions, so it does not show the
-shorter vote routes of the floorplan.
+in the earlier misses of this kind. The endpoints were not classed.
