@@ -147,6 +147,7 @@ their own commit below.
 | Counter saturation at 0xFFFFFFFF | register unit testbench: single- and multi-source counters preloaded near 0xFFFFFFFF stop there under further increments |
 | The design fits the device | `make test` on `3a8d1a7`: 67,575 LUT4 in synthesis (80.8%), 69,529 TRELLIS_COMB of 83,640 (83%) and 33,008 TRELLIS_FF after packing, 138 of 208 EBR, 235 of 365 I/O, 2 of 4 PLL |
 | Copies placed in three separated regions | `scripts/check_placement.py`: PASS on the routed netlists of run 37 (`3a8d1a7` on the committed floorplan): every copy of every unit inside its own strip or band, the event merge, the reset controller and the lost-device record included. It fails on a copy cell of no unit in the floorplan, enforces the one-tile gap between copies both ways, and its self-test fails a floorplan drawn without the gap, with twice the gap and with a copy of no unit. The pre-route script `flow/legalise.py` moves the copy cells that the static placer's last pass leaves just outside their regions. Held registers are not placed in regions (Known issues). `runs/placement.png` is run 37 seed 1, routed. |
+| The current RTL places and routes on the committed flow | Run 37 (`3a8d1a7`, `scripts/pnr_seeds.sh` as committed, router1): seeds 1 and 2 routed in 2,719 and 2,482 s with every copy in its region; the bitstream of seed 1 packs with ecppack (`runs/pnr-whole.md`). Runs 25 to 35 on the netlists before it did not converge, because the votes of the stripe engine's control copies crossed its middle strip. |
 | eMMC input capture registers beside their pads | `flow/capture.py`: PASS on the routed seeds of run 37, all 90 registers 2 tiles from their pads (fixed sites, specification Regions; design review row 18) |
 | Hold within every clock on the routed design | `scripts/hold_check.py` on the SDF of the routed seeds of run 37: 0 violations over 74,007 endpoints in 6 clocks, worst slack 0.394 ns in every clock with a register-to-register path, 1.55 ns or more in clk_tx90 (`runs/hold-check.md`, `runs/pnr-whole.md`). nextpnr-ecp5's own hold report applies clock skew with the wrong sign and is not used; it printed no hold section. |
 | Other clocks | Met on the routed seeds of run 37: clk_tx 139.3 to 143.1 MHz against 125, clk_tx90 194.9 to 261.4, clk_emmc 85.7 to 91.0 against 50, rx_a 134.0 to 136.9 and rx_b 137.2 to 145.3 against 125. |
@@ -154,7 +155,7 @@ their own commit below.
 | Pin plan with every port on a ball and I/O standard from the Trellis database | `constraints/make_pins.py`, `scripts/check_lpf.py`, `doc/pinout.rst` |
 | Planted faults in the design and the constraints are caught | `make faults` in `make test` on `3a8d1a7` (`runs/planted-faults.md`): 8 of the 10 rows caught, in the constraints, SDRAM, SECDED, voter, link, eMMC channel, cache manager and stripe engine pools, the last four by a short case of the top-level testbench on the faulty copy; F05 and F06 equivalent (F06 because no short case ever meets the busy ring half its line guards, counted by a bench monitor over all 45 cases, `runs/device-loss.md`), and F10 drawn in the stripe engine in its place |
 | Upset campaign | `make upset UPSET_JOBS=5` on the RTL of `8c86bd7` (`runs/upset.md`, run 7, 50 runs and the planted cases): every bit of all 10,542 voted copy bits of the netlist check, 1,131 synchronizer bits and 6,171 held-register bits (52 fields), one bit of each of the 34,048 block RAM words and of all 16,777,216 SDRAM words; none unmasked and no site unreached. SDRAM words are judged only where read in the window (31,584). The planted command-reader copies are caught. |
-| No unknown control output after reset (Icarus, four states) | `make fourstate` on the RTL of `8c86bd7` (546 s of simulation), as on `53e8d4a` before it: 0 of 233 control outputs unknown from 3 us after the board reset to 400 us; a CKE output register fed from a register without reset was caught on `53e8d4a` and not planted again (`runs/fourstate.md`) |
+| No unknown control output after reset (Icarus, four states) | `make fourstate` on the RTL of `3a8d1a7` (436 s of simulation), as on `8c86bd7` and `53e8d4a` before it: 0 of 233 control outputs unknown from 3 us after the board reset to 400 us; a CKE output register fed from a register without reset was caught on `53e8d4a` and not planted again (`runs/fourstate.md`) |
 | Golden and update images in the configuration flash, a failed update booting the golden one | `make flash-image` on the run 10 configuration: PASS, golden image at 0 with BOOTADDR 0x400000, update image at 0x400000 with BOOTADDR 0, jump table to 0 at 0xFFFF00; its self-test catches 11 bad layouts. Top-level case cfg_update: a 768-byte update over command frames through a clock loss, an rx_a reset and a host restart, 16 writes outside the update region refused with no frame reaching the flash model, golden region and jump table unchanged (`runs/flash-image.md`). The fallback rests on assumed ECP5 behaviour (see Open). |
 | A 0.84 s flash stall absorbed, with one stream per link and with two aliasing streams | `make rates` on the RTL of `b9dd22d`: rate_stall and rate_aliasing_stall pass. With every device busy for 840 ms, 128 MiB were acknowledged at 159.8 MB/s, the first late write came with 2046 slots dirty, and the drain took 841.1 ms at 159.8 MB/s of data, with all 2,052 stripes checked on flash with P and Q (`runs/rates.md`). On `6d566c7` both stall cases were stopped at 130 ms of simulated time to free the machine, with no check failed (`runs/rates.md`). |
 | 160 MB/s of host writes sustained for a second | `make rates` on the RTL of `6d566c7`: rate_sequential and rate_aliasing pass over the whole second, 160.0 MB/s acknowledged and 160.0 MB/s of data flushed (20.0 MB/s on every device), dirty slots 8 at 50 ms and 9 at the end, no write acknowledged more than 100 us late (longest 92.5 us), 2,442 stripes checked on flash, the same figures as on `b9dd22d` (`runs/rates.md`, design review rows 1 and 8) |
@@ -443,8 +444,9 @@ their own commit below.
   on reference stripes; no top-level case loses a third device. A device lost while its stripe is
   already being flushed is not part of that choice. An attempt that then fails is planned again
   without the device, which the stripe engine unit case shows for a failed read, while no case loses
-  a device by another stripe's write in the middle of a read-modify-write. The per-channel reset that the rebuild uses is now
-  listed and bounded by `flow/crossings.py` as a reset crossing, but has not been routed.
+  a device by another stripe's write in the middle of a read-modify-write. The per-channel reset that the rebuild uses is
+  listed and bounded by `flow/crossings.py` as a reset crossing, and on run 37 the core resets into
+  clk_emmc (the channel resets among them) reach their 99 sinks within 5.28 ns against 11.11.
 - The stripe engine's control dropped a device's DEVICE_LOST if its retries ran out, or a rebuild
   declared it lost, in the clock in which an earlier DEVICE_LOST was loaded into the event slot,
   because the load wrote the pending set from the old state. Since `b0e448a` the load clears its own

@@ -76,3 +76,14 @@ fourstate: simulation took 546 s
 ```
 
 The planted CKE register was not run again.
+
+## Run on the RTL of `3a8d1a7`
+
+The stripe engine control's derived registers share the copies' reset, and the result is unchanged:
+
+```
+PASS fourstate: 0 of 233 control outputs unknown from 3001.0 ns to 400.0 us
+fourstate: simulation took 436 s
+```
+
+The planted CKE register was not run again.
