@@ -47,7 +47,7 @@ the run fails if it passes (the list must then be updated) or if any other test 
 Outside CI: `make model` runs the Murphi models (about 35 minutes on 2 threads; rumur comes from the
 Debian package `rumur`, `apt-get install -y rumur`, which `.ci/run` does not install), `make pnr` places and routes
 the whole design on four seeds side by side (about 70 minutes with router1, the default, on the netlist of
-`3a8d1a7`: 25 minutes of placement and 41 to 46 minutes of routing a seed, one thread each;
+`3a8d1a7`: 25 minutes of placement and 39 to 46 minutes of routing a seed, one thread each;
 `ROUTER=router2` selects nextpnr's other router), and `make results` does all of it from a clean checkout.
 After routing, `make pnr` reads each seed's netlist back once more, for about a minute, to compute the
 setup and hold margin of every SDRAM, eMMC, host link and configuration flash pin (`flow/iobudget.py`,
@@ -117,8 +117,8 @@ test, synthesis, packing, TMR, depth and planted-fault figures are from `make te
 records only. The routed figures (clocks, hold, crossings, capture registers, I/O budgets and the
 placement check) are from run 37, the netlist of `3a8d1a7` on the committed flow
 (`runs/pnr-whole.md`). It is the first netlist after the rebuild that routes: the stripe engine's
-control copies now vote 405 state bits instead of 653, which took out the vote wires that had kept
-runs 25 to 35 from converging. clk_core misses 90 MHz on every routed seed. The outside-CI runs
+control copies now vote 405 state bits instead of 653, which cut the vote wires that had kept
+runs 25 to 35 from converging. clk_core misses 90 MHz on all four seeds. The outside-CI runs
 (Murphi models, rate runs, upset campaign, netlist smoke test, four-state run, coverage) each name
 their own commit below.
 
@@ -147,10 +147,10 @@ their own commit below.
 | Counter saturation at 0xFFFFFFFF | register unit testbench: single- and multi-source counters preloaded near 0xFFFFFFFF stop there under further increments |
 | The design fits the device | `make test` on `3a8d1a7`: 67,575 LUT4 in synthesis (80.8%), 69,529 TRELLIS_COMB of 83,640 (83%) and 33,008 TRELLIS_FF after packing, 138 of 208 EBR, 235 of 365 I/O, 2 of 4 PLL |
 | Copies placed in three separated regions | `scripts/check_placement.py`: PASS on the routed netlists of run 37 (`3a8d1a7` on the committed floorplan): every copy of every unit inside its own strip or band, the event merge, the reset controller and the lost-device record included. It fails on a copy cell of no unit in the floorplan, enforces the one-tile gap between copies both ways, and its self-test fails a floorplan drawn without the gap, with twice the gap and with a copy of no unit. The pre-route script `flow/legalise.py` moves the copy cells that the static placer's last pass leaves just outside their regions. Held registers are not placed in regions (Known issues). `runs/placement.png` is run 37 seed 1, routed. |
-| The current RTL places and routes on the committed flow | Run 37 (`3a8d1a7`, `scripts/pnr_seeds.sh` as committed, router1): seeds 1 and 2 routed in 2,719 and 2,482 s with every copy in its region; the bitstream of seed 1 packs with ecppack (`runs/pnr-whole.md`). Runs 25 to 35 on the netlists before it did not converge, because the votes of the stripe engine's control copies crossed its middle strip. |
+| The current RTL places and routes on the committed flow | Run 37 (`3a8d1a7`, `scripts/pnr_seeds.sh` as committed, router1): all four seeds routed in 2,329 to 2,719 s with every copy in its region; the bitstream of seed 1 packs with ecppack (`runs/pnr-whole.md`). Runs 25 to 35 on the netlists before it did not converge, because the votes of the stripe engine's control copies crossed its middle strip. |
 | eMMC input capture registers beside their pads | `flow/capture.py`: PASS on the routed seeds of run 37, all 90 registers 2 tiles from their pads (fixed sites, specification Regions; design review row 18) |
-| Hold within every clock on the routed design | `scripts/hold_check.py` on the SDF of the routed seeds of run 37: 0 violations over 74,007 endpoints in 6 clocks, worst slack 0.394 ns in every clock with a register-to-register path, 1.55 ns or more in clk_tx90 (`runs/hold-check.md`, `runs/pnr-whole.md`). nextpnr-ecp5's own hold report applies clock skew with the wrong sign and is not used; it printed no hold section. |
-| Other clocks | Met on the routed seeds of run 37: clk_tx 139.3 to 143.1 MHz against 125, clk_tx90 194.9 to 261.4, clk_emmc 85.7 to 91.0 against 50, rx_a 134.0 to 136.9 and rx_b 137.2 to 145.3 against 125. |
+| Hold within every clock on the routed design | `scripts/hold_check.py` on the SDF of the routed seeds of run 37: 0 violations over 74,007 endpoints in 6 clocks, worst slack 0.394 ns in every clock with a register-to-register path, 1.55 ns or more in clk_tx90, on all four seeds (`runs/hold-check.md`, `runs/pnr-whole.md`). nextpnr-ecp5's own hold report applies clock skew with the wrong sign and is not used; it printed no hold section. |
+| Other clocks | Met on seeds 1, 2 and 4 of run 37: clk_tx 137.3 to 143.1 MHz against 125, clk_tx90 194.9 to 288.5, clk_emmc 85.7 to 91.0 against 50, rx_a 129.2 to 136.9 and rx_b 137.2 to 145.3 against 125. Seed 3 misses rx_a (116.3 MHz, Open). |
 | Timing budget of the SDRAM, eMMC and host link interfaces | `flow/iobudget.py` on the routed seeds of run 37: 367 pin paths in 7 sections, every SDRAM, eMMC, link receive and return link path within its budget (`runs/io-budget.md`, `runs/pnr-whole.md`). Board figures, the host's figures, the DELAYG tap and the primary clock network's delay are assumed. The configuration flash section fails (Open). `emmc_rst_n`, the board reset, the oscillator input and the constant flash WP and HOLD pins are not budgeted. |
 | Pin plan with every port on a ball and I/O standard from the Trellis database | `constraints/make_pins.py`, `scripts/check_lpf.py`, `doc/pinout.rst` |
 | Planted faults in the design and the constraints are caught | `make faults` in `make test` on `3a8d1a7` (`runs/planted-faults.md`): 8 of the 10 rows caught, in the constraints, SDRAM, SECDED, voter, link, eMMC channel, cache manager and stripe engine pools, the last four by a short case of the top-level testbench on the faulty copy; F05 and F06 equivalent (F06 because no short case ever meets the busy ring half its line guards, counted by a bench monitor over all 45 cases, `runs/device-loss.md`), and F10 drawn in the stripe engine in its place |
@@ -169,10 +169,10 @@ their own commit below.
 
 | Item | State and reason |
 |---|---|
-| Timing of clk_core at 90 MHz | Missed. Run 37 (`3a8d1a7`, committed flow): 85.59 MHz on seed 1 and 84.25 MHz on seed 2, 8 and 15 endpoints over 11.11 ns. Every failing endpoint is a path between units or a RAM read: the SDRAM controller's write-data pull through link B's command reader back to its RX FIFO RAM, the reset controller's event flag to the event merge and back, the stripe engine's command ready into the cache manager's next state, the cache manager's read valid into link B's header register, and the RX FIFO's flags. Each needs a register at a unit port or a box moved. Before the rebuild run 16 (`a52d946`) reached 77.4 to 82.9 MHz, and the best figure so far is 86.91 MHz (run 14a, `a37800e`) (`runs/pnr-whole.md`). |
-| Every clock crossing bounded from routed delays | Missed by one bound. `flow/crossings.py` on the routed seeds of run 37: 1,751 sinks in 10 clock pairs, every synchronized crossing within one period of the faster clock and every held bundle within its synchronizer latency, except the core reset into clk_tx, 8.94 to 9.03 ns against 8.00 ns on 27 sinks (12.28 ns in run 25x). |
-| Timing budget of the configuration flash | Missed. `flow/iobudget.py` on the routed seeds of run 37: MISO setup -14.08 to -12.87 ns, because the capture flip-flop sits 159 to 162 tiles from its pad (7.21 to 8.27 ns of route) and SCK reaches USRMCLK 10.44 to 12.16 ns after its core edge. MOSI and CS_N pass. The flash figures, the traces and the USRMCLK delay are assumed. A register beside USRMCLK and the MISO pad, placed like the eMMC capture registers, would take out both routes. |
-| Four seeds reported on the committed flow | Run 37 (`3a8d1a7`) on the committed flow with no allow-fail or allow-unconstrained option: seeds 1 and 2 routed (85.59 and 84.25 MHz on clk_core, every other clock met, hold met), and seeds 3 and 4 were still routing when these figures were taken. None meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. The bitstream of seed 1 packs with ecppack. |
+| Timing of clk_core at 90 MHz | Missed. Run 37 (`3a8d1a7`, committed flow, seeds 1 to 4): 85.59, 84.25, 86.4 and 86.5 MHz, with 8 to 19 endpoints over 11.11 ns. Every failing endpoint is a path between units or a RAM read: the SDRAM controller's write-data pull through link B's command reader back to its RX FIFO RAM (all 19 on seed 3), the reset controller's event flag to the event merge and back, the stripe engine's command ready into the cache manager's next state, the cache manager's read valid into link B's header register, and the RX FIFO's flags. Each needs a register at a unit port or a box moved. Before the rebuild run 16 (`a52d946`) reached 77.4 to 82.9 MHz, and the best figure so far is 86.91 MHz (run 14a, `a37800e`) (`runs/pnr-whole.md`). |
+| Every clock crossing bounded from routed delays | Missed by one bound. `flow/crossings.py` on the routed seeds of run 37: 1,751 sinks in 10 clock pairs, every synchronized crossing within one period of the faster clock and every held bundle within its synchronizer latency, except the core reset into clk_tx, 8.50 to 9.03 ns against 8.00 ns on 27 sinks over the four seeds (12.28 ns in run 25x). |
+| Timing budget of the configuration flash | Missed. `flow/iobudget.py` on the routed seeds of run 37: MISO setup -14.08 to -12.15 ns over the four seeds, because the capture flip-flop sits 157 to 162 tiles from its pad (7.21 to 8.27 ns of route) and SCK reaches USRMCLK 9.44 to 12.16 ns after its core edge. MOSI and CS_N pass. The flash figures, the traces and the USRMCLK delay are assumed. A register beside USRMCLK and the MISO pad, placed like the eMMC capture registers, would take out both routes. |
+| Four seeds reported on the committed flow | Run 37 (`3a8d1a7`) on the committed flow with no allow-fail or allow-unconstrained option: all four seeds routed, hold met on all four, every clock but clk_core met on seeds 1, 2 and 4, and rx_a missed on seed 3 (116.3 MHz against 125, the RX FIFO's write address 2.95 ns of route from link A's receiver). None meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. The bitstream of seed 1 packs with ecppack. |
 | Out-of-context timing of each unit a third faster than its clock | Missed by the cache manager. Missed by the stripe engine on one seed of three on `3a8d1a7` (117.88, 130.07 and 126.25 / 120, with the derived registers, `runs/ooc-parity.md`), met on all three before it (121.20, 128.45 and 133.26 on `8c86bd7`, 138.77, 125.27 and 132.31 on `0254ea5`, with the rebuild position and the stripe compare registered, `runs/ooc-parity.md`; 123.89, 130.91 and 137.42 on `b0e448a`, `runs/device-lost-event.md`), by the register block on all four seeds (124.4 to 130.2 / 120 on `a608104`, `runs/ooc-regs.md`), by the link's clk_core (121.8 to 123.8 / 120 on `c927e7d`, `runs/ooc-link.md`), by the eMMC channel (clk_core 198.8 / 120, clk_emmc 109.9 / 67, one placement of `1fbd94d`, `runs/ooc-emmc.md`) and by the SDRAM controller (140.3 / 120). Missed by the link's clk_tx on one of three seeds (164.2 to 169.5 / 166) and rx on two (158.0 to 170.9 / 166) on `c927e7d`, and by the cache manager on all three (99.08 to 104.49 / 120 on `79944a8`, heap placer, `runs/ooc-cache.md`; 107.11 to 111.59 on `6d566c7` and 106.77 to 112.40 on `54fdde5`, `runs/logic-depth.md`; 100.91, 106.50 and 113.75 on `8c86bd7`, `runs/ooc-cache.md`), whose misses are copy-to-copy paths through a neighbour's vote with most of the delay in routing. |
 | LUT estimates of the requirements | Over in every unit but the cache manager, in `make test` on `3a8d1a7`: links 9,351 against 4,400, stripe engine 14,012 against 8,000, SDRAM 4,791 against 4,500, eMMC channels 22,038 against 14,000, register block 3,940 against 2,000, cache manager 12,285 against 14,500 (`build/synth/units.txt`). The stripe engine's three control copies hold 7,470 LUT4. |
 | Host writes during a rebuild | Missed. rate_rebuild (`make rate-rebuild`, outside CI) on the merged RTL: with both links writing 160 MB/s and device 6 rebuilt over 192 stripes, 96.7 MB/s of data are flushed and 757 stripes/s rebuilt, so the cache would be full about 2.1 s into a rebuild (the specification derives 112.5 MB/s and 2.8 s, design review row 22). A link whose writes reach the stripe being rebuilt is no longer held to the rebuild rate, because a rebuild's lock entry lets WRITEs through (row 23), and rate_rebuild passes on `f6ccd63` with no write acknowledged later than 92.5 us after it was due (`runs/rates.md`). |
@@ -186,7 +186,7 @@ their own commit below.
   slow device, rebuild_torn_stripe sees the lost device's chunk solved wrong on `6d566c7`, and it is
   listed in `tests/known_misses.txt`. A board reset leaves the same hole.
 - The crossing report fails one bound on every routed seed of run 37: the core reset into the clk_tx
-  domain reaches 27 sinks in 8.94 to 9.03 ns against 8.00 ns (12.28 ns in run 25x). Run 16 met it on
+  domain reaches 27 sinks in 8.50 to 9.03 ns against 8.00 ns (12.28 ns in run 25x). Run 16 met it on
   the floorplan of its time.
 - rebuild_read_ahead reaches a rebuild stripe waiting for a READ's lock only at the first steps of
   its rebuild (2 refused rebuild locks on `4a6b919`). With two commands on the stripe engine a READ
@@ -233,7 +233,7 @@ their own commit below.
   0 in every short case (`runs/device-loss.md`). Planted fault F06, which breaks only that wait, is
   therefore marked equivalent, and F10 was drawn in its place.
 - The configuration flash budget (`flow/iobudget.py`, specification I/O timing) fails on every routed
-  seed of run 37, MISO setup -14.08 to -12.87 ns. USRMCLK and the flash pads are in the bottom left corner
+  seed of run 37, MISO setup -14.08 to -12.15 ns. USRMCLK and the flash pads are in the bottom left corner
   and the register block's box in the top right, so the MISO round trip in two core clocks (22.2 ns)
   does not close. Its self-test passes with the flash logic placed beside its pads (MISO setup
   3.45 ns). The USRMCLK delay, the flash figures and the traces are assumed.
@@ -284,7 +284,7 @@ their own commit below.
   router2 turns upward once a few hundred to a few thousand overused wires are
   left on most floorplans and seeds (runs 6 to 10), and at 7,829 to 22,954 on runs 35 and 37, and
   `--router2-alt-weights` falls too slowly; router1 is the default and routed run 37.
-- clk_core reaches 84.25 to 85.59 MHz after routing on run 37 against 90 MHz, with 8 to 15
+- clk_core reaches 84.25 to 86.5 MHz after routing on run 37 against 90 MHz, with 8 to 19
   endpoints over the period, all of them paths between units or RAM reads (see Open). Before the
   rebuild run 16 reached 77 to 83 MHz, and the best figure is 86.91 MHz (run 14a). The placer's
   estimates (62 to 64 MHz on runs 33 and 37) are well below the routed figures.
@@ -446,7 +446,7 @@ their own commit below.
   without the device, which the stripe engine unit case shows for a failed read, while no case loses
   a device by another stripe's write in the middle of a read-modify-write. The per-channel reset that the rebuild uses is
   listed and bounded by `flow/crossings.py` as a reset crossing, and on run 37 the core resets into
-  clk_emmc (the channel resets among them) reach their 99 sinks within 5.28 ns against 11.11.
+  clk_emmc (the channel resets among them) reach their 99 sinks within 5.14 to 5.58 ns against 11.11.
 - The stripe engine's control dropped a device's DEVICE_LOST if its retries ran out, or a rebuild
   declared it lost, in the clock in which an earlier DEVICE_LOST was loaded into the event slot,
   because the load wrote the pending set from the old state. Since `b0e448a` the load clears its own

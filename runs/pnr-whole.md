@@ -1326,7 +1326,7 @@ the netlist of `3a8d1a7`, where the stripe engine's control copies vote 405 stat
 | 35, seeds 1 to 3 | `8c86bd7`, 653 voted bits a stripe control copy | committed, router2 | overuse lowest at iteration 8 or 9 (22,097 to 22,954 wires), then rising on every seed (24,337 to 25,312 at iteration 12 or 13), stopped |
 | 36, seeds 1 to 3 | `8c86bd7` | stripe engine copies in bands, router2 | all three still in strict legalisation after about 50 minutes, stopped |
 | 37, seeds 1 and 2 | `3a8d1a7`, 405 voted bits | committed, router2 | overuse lowest at 10,990 (seed 1, iteration 13) and 7,829 (seed 2, iteration 15), then rising, stopped |
-| 37, seeds 1 to 4 | `3a8d1a7` | committed (router1) | seeds 1 and 2 routed in 2,719 and 2,482 s |
+| 37, seeds 1 to 4 | `3a8d1a7` | committed (router1) | all four routed, in 2,329 to 2,719 s |
 
 ### Where the wire went
 
@@ -1371,26 +1371,29 @@ LUT4 (69,529 TRELLIS_COMB packed, 83%).
 
 | Run 37, router1 | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|
-| Wire length placed | 582,914 | 577,205 | | |
-| Arcs left after about 1,150 s | 71,366 | 56,891 | | |
-| Routed | 2,719 s | 2,482 s | | |
-| clk_core (90) | 85.59 MHz | 84.25 MHz | | |
-| clk_tx (125) | 143.1 | 139.3 | | |
-| clk_tx90 (125) | 261.4 | 194.9 | | |
-| clk_emmc (50) | 85.7 | 91.0 | | |
-| rx_a, rx_b (125) | 136.9, 145.3 | 134.0, 137.2 | | |
-| Hold, worst slack from the SDF | 0.394 ns, 0 violations | 0.394 ns, 0 violations | | |
-| clk_core endpoints over 11.11 ns | 8 | 15 | | |
-| Crossings over their bound | 1 | 1 | | |
-| I/O budget pin paths failing | 1 of 367 | 1 of 367 | | |
-| Placement check | PASS | PASS | | |
+| Wire length placed | 582,914 | 577,205 | 576,831 | 577,982 |
+| Arcs left after about 1,150 s | 70,257 | 56,891 | 59,340 | 84,702 |
+| Routed | 2,719 s | 2,482 s | 2,329 s | 2,545 s |
+| clk_core (90) | 85.59 MHz | 84.25 MHz | 86.4 MHz | 86.5 MHz |
+| clk_tx (125) | 143.1 | 139.3 | 137.3 | 143.1 |
+| clk_tx90 (125) | 261.4 | 194.9 | 210.8 | 288.5 |
+| clk_emmc (50) | 85.7 | 91.0 | 89.8 | 88.7 |
+| rx_a, rx_b (125) | 136.9, 145.3 | 134.0, 137.2 | 116.3 (miss), 140.2 | 129.2, 138.0 |
+| Hold, worst slack from the SDF | 0.394 ns, 0 violations | 0.394 ns, 0 violations | 0.394 ns, 0 violations | 0.394 ns, 0 violations |
+| clk_core endpoints over 11.11 ns | 8 | 15 | 19 | 12 |
+| Core reset into clk_tx (bound 8.00 ns) | 9.03 | 8.94 | 8.50 | 8.95 |
+| Flash MISO setup | -14.08 ns | -12.87 ns | -13.01 ns | -12.15 ns |
+| Placement check | PASS | PASS | PASS | PASS |
 
 Run 33 on the same flow had left 158,535 to 168,435 arcs after more than 9,000 s. Run 37 also routed
 faster than run 25x (`a52d946`, 4,708 s). router2 turned upward on both seeds, as in runs 10 and 35,
 at a third to a half of the overuse of run 35.
 
-clk_core misses 90 MHz on both routed seeds. Every endpoint over the period is a path between units
-or a RAM read, and each seed has its own:
+clk_core misses 90 MHz on all four seeds, and rx_a misses 125 MHz on seed 3 (116.3 MHz): link A's
+receiver copies form the RX FIFO's write address, and the RAM sits 2.95 ns of route away from them.
+Every clk_core endpoint over the period is a path between units or a RAM read. On seeds 3 and 4 the
+SDRAM write-data pull into link B's RX FIFO makes 19 of 19 and 8 of 12 of them, and seeds 1 and 2
+show the others:
 
 ```
 seed 2
@@ -1421,11 +1424,12 @@ seed 1
 - Link B's RX FIFO flags (`single_low`) and a directory word (`prep_held`) are RAM reads with long
   routes behind them.
 
-The crossing report fails one bound on both seeds, the core reset into clk_tx (9.03 and 8.94 ns
+The crossing report fails one bound on every seed, the core reset into clk_tx (8.50 to 9.03 ns
 against 8.00, 27 sinks; 12.28 ns in run 25x). The I/O budget fails the configuration flash's MISO
-input on both seeds: the capture flip-flop sits 162 and 159 tiles from its pad (8.27 and 7.21 ns of
-route), and SCK reaches USRMCLK 10.44 to 12.16 ns after its core edge, which leaves -14.08 and
--12.87 ns of setup. Every other
+input on every seed: the capture flip-flop sits 157 to 162 tiles from its pad (7.21 to 8.27 ns of
+route), and SCK reaches USRMCLK 9.44 to 12.16 ns after its core edge, which leaves -14.08 to
+-12.15 ns of setup. Every other
 section passes (SDRAM, eMMC, link receive and return links). The eMMC capture registers are all 2
-tiles from their pads. The bitstream of seed 1 packs with ecppack. `runs/placement.png` is seed 1,
-routed.
+tiles from their pads on every seed. The bitstream of seed 1 packs with ecppack. `runs/placement.png` is
+seed 1, routed. The release condition (the committed seed and one other meeting every clock) is not
+met.
