@@ -151,7 +151,7 @@ their own commit below.
 | eMMC input capture registers beside their pads | `flow/capture.py`: PASS on the routed seeds of run 37, all 90 registers 2 tiles from their pads (fixed sites, specification Regions; design review row 18) |
 | Hold within every clock on the routed design | `scripts/hold_check.py` on the SDF of the routed seeds of run 37: 0 violations over 74,007 endpoints in 6 clocks, worst slack 0.394 ns in every clock with a register-to-register path, 1.55 ns or more in clk_tx90, on all four seeds (`runs/hold-check.md`, `runs/pnr-whole.md`). nextpnr-ecp5's own hold report applies clock skew with the wrong sign and is not used; it printed no hold section. |
 | Other clocks | Met on seeds 1, 2 and 4 of run 37: clk_tx 137.3 to 143.1 MHz against 125, clk_tx90 194.9 to 288.5, clk_emmc 85.7 to 91.0 against 50, rx_a 129.2 to 136.9 and rx_b 137.2 to 145.3 against 125. Seed 3 misses rx_a (116.3 MHz, Open). |
-| Timing budget of the SDRAM, eMMC and host link interfaces | `flow/iobudget.py` on the routed seeds of run 37: 367 pin paths in 7 sections, every SDRAM, eMMC, link receive and return link path within its budget (`runs/io-budget.md`, `runs/pnr-whole.md`). Board figures, the host's figures, the DELAYG tap and the primary clock network's delay are assumed. The configuration flash section fails (Open). `emmc_rst_n`, the board reset, the oscillator input and the constant flash WP and HOLD pins are not budgeted. |
+| Timing budget of the SDRAM, eMMC and host link interfaces | `flow/iobudget.py` on the routed seeds of run 37: 367 pin paths in 7 sections, every SDRAM, eMMC, link receive and return link path within its budget. Worst setup and hold over the four seeds: SDRAM command and write data 4.53 and 2.03 ns, SDRAM read capture 2.40 and 1.91, eMMC outputs 5.63 and 6.22, eMMC input capture 3.94 and 1.20, link receive 0.21 and 0.22, return link 0.85 and 0.85 (`runs/io-budget.md`, `runs/pnr-whole.md`). Board figures, the host's figures, the DELAYG tap and the primary clock network's delay are assumed. The configuration flash section fails (Open). `emmc_rst_n`, the board reset, the oscillator input and the constant flash WP and HOLD pins are not budgeted. |
 | Pin plan with every port on a ball and I/O standard from the Trellis database | `constraints/make_pins.py`, `scripts/check_lpf.py`, `doc/pinout.rst` |
 | Planted faults in the design and the constraints are caught | `make faults` in `make test` on `3a8d1a7` (`runs/planted-faults.md`): 8 of the 10 rows caught, in the constraints, SDRAM, SECDED, voter, link, eMMC channel, cache manager and stripe engine pools, the last four by a short case of the top-level testbench on the faulty copy; F05 and F06 equivalent (F06 because no short case ever meets the busy ring half its line guards, counted by a bench monitor over all 45 cases, `runs/device-loss.md`), and F10 drawn in the stripe engine in its place |
 | Upset campaign | `make upset UPSET_JOBS=5` on the RTL of `8c86bd7` (`runs/upset.md`, run 7, 50 runs and the planted cases): every bit of all 10,542 voted copy bits of the netlist check, 1,131 synchronizer bits and 6,171 held-register bits (52 fields), one bit of each of the 34,048 block RAM words and of all 16,777,216 SDRAM words; none unmasked and no site unreached. SDRAM words are judged only where read in the window (31,584). The planted command-reader copies are caught. |
@@ -170,7 +170,7 @@ their own commit below.
 | Item | State and reason |
 |---|---|
 | Timing of clk_core at 90 MHz | Missed. Run 37 (`3a8d1a7`, committed flow, seeds 1 to 4): 85.59, 84.25, 86.4 and 86.5 MHz, with 8 to 19 endpoints over 11.11 ns. Every failing endpoint is a path between units or a RAM read: the SDRAM controller's write-data pull through link B's command reader back to its RX FIFO RAM (all 19 on seed 3), the reset controller's event flag to the event merge and back, the stripe engine's command ready into the cache manager's next state, the cache manager's read valid into link B's header register, and the RX FIFO's flags. Each needs a register at a unit port or a box moved. Before the rebuild run 16 (`a52d946`) reached 77.4 to 82.9 MHz, and the best figure so far is 86.91 MHz (run 14a, `a37800e`) (`runs/pnr-whole.md`). |
-| Every clock crossing bounded from routed delays | Missed by one bound. `flow/crossings.py` on the routed seeds of run 37: 1,751 sinks in 10 clock pairs, every synchronized crossing within one period of the faster clock and every held bundle within its synchronizer latency, except the core reset into clk_tx, 8.50 to 9.03 ns against 8.00 ns on 27 sinks over the four seeds (12.28 ns in run 25x). |
+| Every clock crossing bounded from routed delays | Missed by one bound. `flow/crossings.py` on the routed seeds of run 37: 1,751 sinks in 10 clock pairs, every synchronized crossing within one period of the faster clock, every held bundle within its synchronizer latency (ACK bundle 9.03 to 10.46 ns against 15, channel report 11.25 to 12.04 ns against 21.22) and the eMMC capture path within its 90 degree phase lag (0.77 to 0.94 ns against 4), except the core reset into clk_tx, 8.50 to 9.03 ns against 8.00 ns on 27 sinks over the four seeds (12.28 ns in run 25x). |
 | Timing budget of the configuration flash | Missed. `flow/iobudget.py` on the routed seeds of run 37: MISO setup -14.08 to -12.15 ns over the four seeds, because the capture flip-flop sits 157 to 162 tiles from its pad (7.21 to 8.27 ns of route) and SCK reaches USRMCLK 9.44 to 12.16 ns after its core edge. MOSI and CS_N pass. The flash figures, the traces and the USRMCLK delay are assumed. A register beside USRMCLK and the MISO pad, placed like the eMMC capture registers, would take out both routes. |
 | Four seeds reported on the committed flow | Run 37 (`3a8d1a7`) on the committed flow with no allow-fail or allow-unconstrained option: all four seeds routed, hold met on all four, every clock but clk_core met on seeds 1, 2 and 4, and rx_a missed on seed 3 (116.3 MHz against 125, the RX FIFO's write address 2.95 ns of route from link A's receiver). None meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. The bitstream of seed 1 packs with ecppack. |
 | Out-of-context timing of each unit a third faster than its clock | Missed by the cache manager. Missed by the stripe engine on one seed of three on `3a8d1a7` (117.88, 130.07 and 126.25 / 120, with the derived registers, `runs/ooc-parity.md`), met on all three before it (121.20, 128.45 and 133.26 on `8c86bd7`, 138.77, 125.27 and 132.31 on `0254ea5`, with the rebuild position and the stripe compare registered, `runs/ooc-parity.md`; 123.89, 130.91 and 137.42 on `b0e448a`, `runs/device-lost-event.md`), by the register block on all four seeds (124.4 to 130.2 / 120 on `a608104`, `runs/ooc-regs.md`), by the link's clk_core (121.8 to 123.8 / 120 on `c927e7d`, `runs/ooc-link.md`), by the eMMC channel (clk_core 198.8 / 120, clk_emmc 109.9 / 67, one placement of `1fbd94d`, `runs/ooc-emmc.md`) and by the SDRAM controller (140.3 / 120). Missed by the link's clk_tx on one of three seeds (164.2 to 169.5 / 166) and rx on two (158.0 to 170.9 / 166) on `c927e7d`, and by the cache manager on all three (99.08 to 104.49 / 120 on `79944a8`, heap placer, `runs/ooc-cache.md`; 107.11 to 111.59 on `6d566c7` and 106.77 to 112.40 on `54fdde5`, `runs/logic-depth.md`; 100.91, 106.50 and 113.75 on `8c86bd7`, `runs/ooc-cache.md`), whose misses are copy-to-copy paths through a neighbour's vote with most of the delay in routing. |
