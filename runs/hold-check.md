@@ -93,3 +93,18 @@ between them (a synchronizer's second stage, a shift register).
 | rx_b_clk | 843 | 0.394 | 0.394 | 0.394 | 0.394 |
 
 clk_sdram and clk_emmc_capture have no register-to-register path within their own clock.
+
+## Run 37 (`3a8d1a7`, committed flow)
+
+`scripts/hold_check.py` on the SDF of each routed seed, worst slack in ns:
+
+| Clock | Endpoints | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 50,489 | 0.394 | 0.394 | 0.394 | 0.394 |
+| clk_emmc | 17,896 | 0.394 | 0.394 | 0.394 | 0.394 |
+| clk_tx | 3,874 | 0.394 | 0.394 | 0.394 | 0.394 |
+| clk_tx90 | 2 | 2.549 | 1.550 | 2.279 | 2.928 |
+| rx_a_clk | 873 | 0.394 | 0.394 | 0.394 | 0.394 |
+| rx_b_clk | 873 | 0.394 | 0.394 | 0.394 | 0.394 |
+
+No violation on any seed, and nextpnr printed no hold section.

@@ -283,3 +283,30 @@ fails the case.
 - Every flash figure and the USRMCLK delay are assumptions. No flash part is chosen, and the vendor's
   sysCONFIG guide was not read.
 - The database gives LUT delays for the rising edge only, as everywhere in the budget.
+
+## Run 37: the first routed netlist with the flash section
+
+`flow/iobudget.py` on the four routed seeds of run 37 (`3a8d1a7`, committed flow): 367 pin paths in 7
+sections, one failing on every seed.
+
+| Section | Worst setup, ns | Worst hold, ns |
+|---|---|---|
+| SDRAM command and write data | 4.53 | 2.03 |
+| SDRAM read capture | 2.40 | 1.91 |
+| eMMC outputs | 5.63 | 6.22 |
+| eMMC input capture | 3.94 (seed 3) to 4.15 (seed 1) | 1.20 |
+| link receive | 0.21 | 0.22 |
+| return link | 0.85 | 0.85 |
+| configuration flash, MISO | -14.08 (seed 1) to -12.15 (seed 4) | |
+
+```
+configuration flash            cfg_miso              -12.87     44.16  FAIL  159 tiles from its pad, route 7.21 ns, SCK at USRMCLK 10.44 to 12.01 ns
+configuration flash            cfg_mosi               10.36     11.77  ok  route 7.90 ns
+configuration flash            cfg_cs_n               14.44     11.11  ok  route 8.25 ns
+```
+
+The flash section fails as the note above expected. The MISO flip-flop sits in the register block's
+box, 157 to 162 tiles from its pad, and SCK leaves that box too, reaching USRMCLK 9.44 to 12.16 ns
+after its core edge. A register beside USRMCLK for SCK and a capture register beside the MISO pad,
+fixed like the eMMC capture registers, with MISO taken a core clock later, would take out both
+routes. That change has not been made.
