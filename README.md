@@ -154,7 +154,7 @@ their own commit below.
 | Timing budget of the SDRAM, eMMC and host link interfaces | `flow/iobudget.py` on the routed seeds of run 37: 367 pin paths in 7 sections, every SDRAM, eMMC, link receive and return link path within its budget. Worst setup and hold over the four seeds: SDRAM command and write data 4.53 and 2.03 ns, SDRAM read capture 2.40 and 1.91, eMMC outputs 5.63 and 6.22, eMMC input capture 3.94 and 1.20, link receive 0.21 and 0.22, return link 0.85 and 0.85 (`runs/io-budget.md`, `runs/pnr-whole.md`). Board figures, the host's figures, the DELAYG tap and the primary clock network's delay are assumed. The configuration flash section fails (Open). `emmc_rst_n`, the board reset, the oscillator input and the constant flash WP and HOLD pins are not budgeted. |
 | Pin plan with every port on a ball and I/O standard from the Trellis database | `constraints/make_pins.py`, `scripts/check_lpf.py`, `doc/pinout.rst` |
 | Planted faults in the design and the constraints are caught | `make faults` in `make test` on `3a8d1a7` (`runs/planted-faults.md`): 8 of the 10 rows caught, in the constraints, SDRAM, SECDED, voter, link, eMMC channel, cache manager and stripe engine pools, the last four by a short case of the top-level testbench on the faulty copy; F05 and F06 equivalent (F06 because no short case ever meets the busy ring half its line guards, counted by a bench monitor over all 45 cases, `runs/device-loss.md`), and F10 drawn in the stripe engine in its place |
-| Upset campaign | `make upset UPSET_JOBS=5` on the RTL of `8c86bd7` (`runs/upset.md`, run 7, 50 runs and the planted cases): every bit of all 10,542 voted copy bits of the netlist check, 1,131 synchronizer bits and 6,171 held-register bits (52 fields), one bit of each of the 34,048 block RAM words and of all 16,777,216 SDRAM words; none unmasked and no site unreached. SDRAM words are judged only where read in the window (31,584). The planted command-reader copies are caught. |
+| Upset campaign | `make upset UPSET_JOBS=5` on the RTL of `3a8d1a7` (`runs/upset.md`, run 9, 50 runs and the planted cases, 4,208 s): every bit of all 9,798 voted copy bits and 744 derived copy bits of the netlist check, 1,131 synchronizer bits and 6,171 held-register bits (52 fields), one bit of each of the 34,048 block RAM words and of all 16,777,216 SDRAM words; none unmasked and no site unreached. SDRAM words are judged only where read in the window (31,584). The planted command-reader copies and single registers are caught. |
 | No unknown control output after reset (Icarus, four states) | `make fourstate` on the RTL of `3a8d1a7` (436 s of simulation), as on `8c86bd7` and `53e8d4a` before it: 0 of 233 control outputs unknown from 3 us after the board reset to 400 us; a CKE output register fed from a register without reset was caught on `53e8d4a` and not planted again (`runs/fourstate.md`) |
 | Golden and update images in the configuration flash, a failed update booting the golden one | `make flash-image` on the run 10 configuration: PASS, golden image at 0 with BOOTADDR 0x400000, update image at 0x400000 with BOOTADDR 0, jump table to 0 at 0xFFFF00; its self-test catches 11 bad layouts. Top-level case cfg_update: a 768-byte update over command frames through a clock loss, an rx_a reset and a host restart, 16 writes outside the update region refused with no frame reaching the flash model, golden region and jump table unchanged (`runs/flash-image.md`). The fallback rests on assumed ECP5 behaviour (see Open). |
 | A 0.84 s flash stall absorbed, with one stream per link and with two aliasing streams | `make rates` on the RTL of `b9dd22d`: rate_stall and rate_aliasing_stall pass. With every device busy for 840 ms, 128 MiB were acknowledged at 159.8 MB/s, the first late write came with 2046 slots dirty, and the drain took 841.1 ms at 159.8 MB/s of data, with all 2,052 stripes checked on flash with P and Q (`runs/rates.md`). On `6d566c7` both stall cases were stopped at 130 ms of simulated time to free the machine, with no check failed (`runs/rates.md`). |

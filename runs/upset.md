@@ -646,3 +646,28 @@ reference model. The RTL of `8c86bd7` has no derived register, so none of its bi
 and the model lists no derived site that the netlist check does not. Synchronizers, held registers,
 RAM words, SDRAM, the detached cases and the planted copies were not run, because the bench did
 not change for them.
+
+## Run 9: the RTL of `3a8d1a7`, with the stripe engine's derived registers
+
+`make upset UPSET_JOBS=5` on the RTL of `3a8d1a7`, beside four place-and-route seeds, the coverage
+run and the four-state run. The 50 runs took 4,208 s after the netlist check and the model builds.
+
+| Kind | Sites in the design | Upset | Unmasked |
+|---|---|---|---|
+| TMR copy state bits (netlist check) | 9,798 | 9,798 | 0 |
+| TMR copy derived bits (netlist check, 3 registers) | 744 | 744 | 0 |
+| Synchronizer copy bits | 1,131 | 1,131 | 0 |
+| Three-register field bits (52 fields) | 6,171 | 6,171 | 0 |
+| Block RAM words (27 RAMs) | 34,048 | 34,048 | 0 |
+| SDRAM words | 16,777,216 | 31,584 read and rewritten in the window | 0 |
+
+Every run passed, each golden run checked against the reference model, and every single datapath
+register case was masked. The planted cases were all caught: the five single port registers of the
+stripe engine, the single lost-sector report and captured request, the counter 49 that counts every
+clock (moved by 36,864, 1 expected), and the two command-reader copies without their vote
+(`core.u_link_a.cmd.copy_a.state_q[67]` not rewritten within 8 core clocks) or read from one copy.
+
+The derived bits are flipped with the copy criterion, so an upset there passes when the pins stay
+equal and the whole model state matches the golden model within 8 core clocks. As run 8's planted
+check showed, the campaign does not tell a derived bit behind an unvoted output from one behind a
+voted output. The netlist check covers that.
