@@ -160,3 +160,13 @@ FAIL coverage: build/scratch/badset.dat:2: bad line set 'x167'
 ```
 PASS coverage: 95.4% of 3837 coverable RTL lines covered by the top-level testbench (target 90%)
 ```
+
+## On the RTL of `3a8d1a7`
+
+`make coverage` (two jobs) beside the upset campaign and place and route, with the stripe engine
+control's derived registers:
+
+```
+rtl/parity/stripe_engine_ctl.sv           622        683         61
+PASS coverage: 95.4% of 3841 coverable RTL lines covered by the top-level testbench (target 90%)
+```
