@@ -1433,3 +1433,45 @@ section passes (SDRAM, eMMC, link receive and return links). The eMMC capture re
 tiles from their pads on every seed. The bitstream of seed 1 packs with ecppack. `runs/placement.png` is
 seed 1, routed. The release condition (the committed seed and one other meeting every clock) is not
 met.
+
+## Trials 38 and 38b: the RX FIFO RAMs in the link's own columns
+
+The worst clk_core paths of run 37 seeds 3 and 4 ran from the SDRAM controller's write-data pull to
+link B's command reader at the right edge and back to its RX FIFO RAM, which the placer had left on
+EBR row 22 near the middle, and seed 3 missed rx_a on link A's FIFO write address. A trial floorplan
+holds each link's four RX FIFO RAMs to one EBR row in the link's own columns, as the return RAMs
+already are. It is not the committed flow: the change sits outside main, and the figures below are
+for the next floorplan change only. Both trials placed the netlist of `3a8d1a7`, seeds 1 and 2, one
+thread each, router1.
+
+- Trial 38 put the RAMs on row 34, which holds DSP blocks and no EBR. Seed 1's solver never brought
+  the RAM overlap under 15% (16% after 3,000 iterations) and seed 2 stayed in the legalisation of the
+  block RAMs. Both were stopped after 27 minutes. The setup was wrong, and it decided nothing.
+- Trial 38b put them on row 46 beside the return RAMs (link A at columns 10 to 17, link B at 109 to
+  116).
+
+| Trial 38b | Seed 1 | Seed 2 |
+|---|---|---|
+| Wire length placed | 559,257 | |
+| Arcs left after about 1,150 s | 44,557 | |
+| Routed | 2,273 s | still in strict legalisation after 40 minutes |
+| clk_core (90) | 89.30 MHz, 2 endpoints over 11.11 ns | |
+| clk_tx, clk_tx90, clk_emmc | 132.8, 210.7, 89.0 | |
+| rx_a, rx_b | 150.7, 143.1 | |
+| Hold | 0 violations, 0.394 ns | |
+| Core reset into clk_tx | 8.87 ns against 8.00 | |
+| Flash MISO setup | -12.18 ns | |
+| Placement check, capture registers | PASS, PASS | |
+
+```
+ 11.20 ns  7 levels  route  9.54 ns  [drift deep]  core.u_cache.locks.copy_c.state_q_TRELLIS_FF_Q_17.DI
+ 11.13 ns  7 levels  route  9.48 ns  [vote boundary fanout deep]  core.u_reset.copy_b.state_q_TRELLIS_FF_Q_22.DI
+ 11.00 ns  7 levels  route  9.34 ns  [vote boundary fanout deep]  core.u_reset.copy_a.state_q_TRELLIS_FF_Q_22.DI
+ 10.88 ns  6 levels  route  9.20 ns  [vote boundary long]  core.u_link_b.fifo.ram.mem.0.2.ADB7
+```
+
+On seed 1 the SDRAM pull path fell from 11.90 ns (run 37, seed 2) to 10.88 ns, link A's receiver
+met its clock, and the two endpoints left over the period are a lock table copy and the reset
+controller's event handshake with the event merge. One seed is not enough to judge the change, and
+seed 2 shows the strict legalisation stall of earlier runs, so the committed flow stays as run 37
+used it. The next floorplan run should take this change with all four seeds.
