@@ -169,7 +169,7 @@ their own commit below.
 
 | Item | State and reason |
 |---|---|
-| Timing of clk_core at 90 MHz | Missed. Run 37 (`3a8d1a7`, committed flow, seeds 1 to 4): 85.59, 84.25, 86.4 and 86.5 MHz, with 8 to 19 endpoints over 11.11 ns. Every failing endpoint is a path between units or a RAM read: the SDRAM controller's write-data pull through link B's command reader back to its RX FIFO RAM (all 19 on seed 3), the reset controller's event flag to the event merge and back, the stripe engine's command ready into the cache manager's next state, the cache manager's read valid into link B's header register, and the RX FIFO's flags. Each needs a register at a unit port or a box moved. Before the rebuild run 16 (`a52d946`) reached 77.4 to 82.9 MHz, and the best figure so far is 86.91 MHz (run 14a, `a37800e`) (`runs/pnr-whole.md`). |
+| Timing of clk_core at 90 MHz | Missed. Run 37 (`3a8d1a7`, committed flow, seeds 1 to 4): 85.59, 84.25, 86.4 and 86.5 MHz, with 8 to 19 endpoints over 11.11 ns. Every failing endpoint is a path between units or a RAM read: the SDRAM controller's write-data pull through link B's command reader back to its RX FIFO RAM (all 19 on seed 3), the reset controller's event flag to the event merge and back, the stripe engine's command ready into the cache manager's next state, the cache manager's read valid into link B's header register, and the RX FIFO's flags. Each needs a register at a unit port or a box moved. A trial floorplan with each link's RX FIFO RAMs in its own columns routed one seed at 89.30 MHz with two endpoints over the period (a lock table copy and the reset event handshake), while its other seed stalled in the static placer's strict legalisation (trial 38b); it is not in the committed flow. Before the rebuild run 16 (`a52d946`) reached 77.4 to 82.9 MHz, and the best figure so far is 86.91 MHz (run 14a, `a37800e`) (`runs/pnr-whole.md`). |
 | Every clock crossing bounded from routed delays | Missed by one bound. `flow/crossings.py` on the routed seeds of run 37: 1,751 sinks in 10 clock pairs, every synchronized crossing within one period of the faster clock, every held bundle within its synchronizer latency (ACK bundle 9.03 to 10.46 ns against 15, channel report 11.25 to 12.04 ns against 21.22) and the eMMC capture path within its 90 degree phase lag (0.77 to 0.94 ns against 4), except the core reset into clk_tx, 8.50 to 9.03 ns against 8.00 ns on 27 sinks over the four seeds (12.28 ns in run 25x). |
 | Timing budget of the configuration flash | Missed. `flow/iobudget.py` on the routed seeds of run 37: MISO setup -14.08 to -12.15 ns over the four seeds, because the capture flip-flop sits 157 to 162 tiles from its pad (7.21 to 8.27 ns of route) and SCK reaches USRMCLK 9.44 to 12.16 ns after its core edge. MOSI and CS_N pass. The flash figures, the traces and the USRMCLK delay are assumed. A register beside USRMCLK and the MISO pad, placed like the eMMC capture registers, would take out both routes. |
 | Four seeds reported on the committed flow | Run 37 (`3a8d1a7`) on the committed flow with no allow-fail or allow-unconstrained option: all four seeds routed, hold met on all four, every clock but clk_core met on seeds 1, 2 and 4, and rx_a missed on seed 3 (116.3 MHz against 125, the RX FIFO's write address 2.95 ns of route from link A's receiver). None meets clk_core, so the release condition (the committed seed and one other meeting every clock) is not met. The bitstream of seed 1 packs with ecppack. |

@@ -1454,7 +1454,7 @@ thread each, router1.
 |---|---|---|
 | Wire length placed | 559,257 | |
 | Arcs left after about 1,150 s | 44,557 | |
-| Routed | 2,273 s | still in strict legalisation after 40 minutes |
+| Routed | 2,273 s | still in strict legalisation after 52 minutes, stopped |
 | clk_core (90) | 89.30 MHz, 2 endpoints over 11.11 ns | |
 | clk_tx, clk_tx90, clk_emmc | 132.8, 210.7, 89.0 | |
 | rx_a, rx_b | 150.7, 143.1 | |
