@@ -105,3 +105,13 @@ PASS seq_full_stripes: 512 acknowledged writes, 4 stripes checked, 0 flash failu
 ```
 
 Not run on this netlist: rebuild_one, degraded_read_two, the planted data-line swap and NDATA = 9.
+
+## On the RTL of `3a8d1a7`
+
+`make netsim` with the stripe engine control's derived registers, beside the CI run:
+
+```
+PASS seq_full_stripes: 512 acknowledged writes, 4 stripes checked, 0 flash failures; chunks written per channel 4 4 4 4 4 4 4 4 4 4, as on the devices (504.0 s)
+```
+
+The eMMC data-line swap was not run again.
