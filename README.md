@@ -160,7 +160,7 @@ their own commit below.
 | A 0.84 s flash stall absorbed, with one stream per link and with two aliasing streams | `make rates` on the RTL of `b9dd22d`: rate_stall and rate_aliasing_stall pass. With every device busy for 840 ms, 128 MiB were acknowledged at 159.8 MB/s, the first late write came with 2046 slots dirty, and the drain took 841.1 ms at 159.8 MB/s of data, with all 2,052 stripes checked on flash with P and Q (`runs/rates.md`). On `6d566c7` both stall cases were stopped at 130 ms of simulated time to free the machine, with no check failed (`runs/rates.md`). |
 | 160 MB/s of host writes sustained for a second | `make rates` on the RTL of `6d566c7`: rate_sequential and rate_aliasing pass over the whole second, 160.0 MB/s acknowledged and 160.0 MB/s of data flushed (20.0 MB/s on every device), dirty slots 8 at 50 ms and 9 at the end, no write acknowledged more than 100 us late (longest 92.5 us), 2,442 stripes checked on flash, the same figures as on `b9dd22d` (`runs/rates.md`, design review rows 1 and 8) |
 | SDRAM bandwidth and scrub sweeps at 160 MB/s | `make rates` on the RTL of `6d566c7`: 341.3 MB/s of SDRAM bursts over the second of writes, against 504. Every on-chip RAM completed a sweep at least every 3.9 ms while the hosts wrote (a lock table copy) against 100 ms, and the SDRAM scrub's measured pace gives a sweep every 5.97 s against 10 s. In the stall cases on `b9dd22d` the longest sweep was 13.1 ms. The sweep monitor fails on a planted slow sweep (`runs/rates.md`) |
-| Smoke test on the synthesized netlist | `make netsim` on the RTL of `3a8d1a7`: seq_full_stripes passes on Yosys's mapped `hr_core` with Yosys's ECP5 cell models and a block RAM model of our own (504.0 s), as on `8c86bd7`. On the RTL of `53e8d4a` rebuild_one also passed on the netlist (1,851 s); it was not run again. A swap of two eMMC data lines at the `hr_core` port fails seq_full_stripes with 73 failures on the netlists of `53e8d4a` and `82bdb24`; it was not run on `8c86bd7` (`runs/netsim.md`). Only at NDATA = 8. |
+| Smoke test on the synthesized netlist | `make netsim` on the RTL of `3a8d1a7`: seq_full_stripes passes on Yosys's mapped `hr_core` with Yosys's ECP5 cell models and a block RAM model of our own (504.0 s), as on `8c86bd7`. On the RTL of `53e8d4a` rebuild_one also passed on the netlist (1,851 s); it was not run again. A swap of two eMMC data lines at the `hr_core` port fails seq_full_stripes with 73 failures on the netlists of `53e8d4a` and `82bdb24`; it was not run on `8c86bd7` or `3a8d1a7` (`runs/netsim.md`). Only at NDATA = 8. |
 | Degraded reads solved from P, from Q and from P and Q, the degraded partial write, and REBUILD onto replaced devices after one and two lost devices, checked against the reference model | `make test` on `5df8f02` (first on `0234246`, and `make tb` on the RTL of `98afe49`): all 15 model tests and the degraded and rebuild cases pass, among them degraded_read_one, degraded_read_two, rebuild_one, rebuild_two, rebuild_empty, rebuild_rmw_q_crc and degraded_partial_write. On the RTL of `53e8d4a` eight later cases pass as well: degraded reads and partial writes at every rotation position of one and two lost devices, a device silent in a chunk write, a core reset during a rebuild, lost SDRAM sectors in a write from the solve, a device lost between the choice and the write of a flush, a rebuild under full-stripe writes, and READs and writes that lock the stripe after the one being rebuilt. The seven earlier cases and the first four later ones also pass at NDATA = 9 (`runs/tb-short.md`). |
 | Line coverage of the top-level testbench at least 90% | `make coverage` on the RTL of `3a8d1a7`: 95.4% of 3,841 coverable RTL lines over the short cases (`runs/coverage.md`). The unit testbenches gave 97.1% on `a86950f` and were not rerun. |
 | Every core-clock register within 8 LUT levels | `make depth` in `make test` on `3a8d1a7`: PASS, none of 62,585 core-clock endpoints over 8 levels, 584 at exactly 8. The cache manager's decision reads its own register of the reduced way flags, a clock later in each read pass. The margin is nil: the endpoints at 8 include state bits of all three cache manager copies and the link command copies behind the read strobes that `hr_core` merges (`runs/logic-depth.md`). The endpoints near the limit move with each synthesis, because ABC takes the outputs of kept modules (copies and held registers) as arriving at time 0. |
