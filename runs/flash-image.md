@@ -47,6 +47,22 @@ PASS flash-image: golden image at 0 boots the update image at 0x400000, and the 
 Each image is 2,247,609 bytes, 54% of its 4 MiB region. The 35,328 EBR words are the 138 DP16KD of
 the design at 256 words each.
 
+## make flash-image on the run 37 configuration
+
+`make flash-image FLASH_CONFIG=<seed 1 configuration of run 37>` on the code of commit `4198674`.
+Run 37 routed the netlist of `3a8d1a7`, so the images hold the design as it is on main. It took 7 s.
+
+```
+golden 0x000000 2247609 bytes, update 0x400000 2247609 bytes, jump table 0xffff00 to 0x000000
+golden image: 0x000000 to 0x224bb4, LFE5U-85F, 13294 frames and 35328 EBR words with good CRCs, multi-boot, BOOTADDR 0x400000
+update image: 0x400000 to 0x624bb4, LFE5U-85F, 13294 frames and 35328 EBR words with good CRCs, multi-boot, BOOTADDR 0x000000
+jump table: 0xffff00, JUMP to 0x000000
+PASS flash-image: golden image at 0 boots the update image at 0x400000, and the jump table falls back to 0
+```
+
+The images are the same size as those of run 10, because the uncompressed bitstream of the device
+has a fixed frame count and the design still uses 138 DP16KD.
+
 ## Check self-test
 
 `scripts/test_check_flash.sh` (unit suite, about 45 s of CPU time) packs an empty configuration into the good layout
@@ -113,8 +129,7 @@ and erased bytes, the second sector its old content, and the golden region and e
   jump table and the multi-boot reconfiguration are assumed device behaviour.
 - The case runs at NDATA = 8 only. The branch of the host procedure that erases and restarts a
   sector after a corrupted word is never reached, because no interruption corrupts a word.
-- The images of `make flash-image` come from the run 10 configuration, whose netlist predates the
-  updater change; the check looks at the layout and boot settings, not at the design inside.
+- The check looks at the layout and boot settings of the images, not at the design inside them.
 
 ## Whole-design checks after the updater change
 

@@ -297,7 +297,8 @@ sections, one failing on every seed.
 | eMMC input capture | 3.94 (seed 3) to 4.15 (seed 1) | 1.20 |
 | link receive | 0.21 | 0.22 |
 | return link | 0.85 | 0.85 |
-| configuration flash, MISO | -14.08 (seed 1) to -12.15 (seed 4) | |
+| configuration flash, MISO | -14.08 (seed 1) to -12.15 (seed 4) | 43.61 (seed 4) |
+| configuration flash, MOSI and CS_N | 9.45 (seed 4, MOSI) | 10.56 (seed 1, CS_N) |
 
 ```
 configuration flash            cfg_miso              -12.87     44.16  FAIL  159 tiles from its pad, route 7.21 ns, SCK at USRMCLK 10.44 to 12.01 ns

@@ -575,8 +575,8 @@ scope and failed, so the copies are now named through `ram_scrub_tmr` and the pl
 
 ## Not run or not checked
 
-- rate_stall and rate_aliasing_stall were not rerun on the RTL with two flushes on the engine. Their
-  figures are those of `c27643b`.
+- With two flushes on the engine, rate_stall and rate_aliasing_stall ran to the end on the RTL of
+  `b9dd22d` only (above). On `6d566c7` both were stopped at 130 ms of simulated time.
 - The RTL of `2843fc0` was run for 10 ms only.
 - NDATA = 9 was not run.
 - Host reads, partial stripes and link errors were not part of the rate runs. The short cases cover

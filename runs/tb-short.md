@@ -437,3 +437,22 @@ rebuild_one, rebuild_under_writes, rebuild_read_ahead, rebuild_core_reset, rebui
 rebuild_given_up_empty. The lock table testbench gave 97 passed, 0 failed. Not run: `make test`,
 the whole short suite, the cache manager and stripe engine unit testbenches, the Murphi models and
 the rate cases.
+
+## `make test` on `4198674` (RTL of `3a8d1a7`)
+
+`make test` from a fresh clone with an empty HOME on a new machine, commit `4198674`, whose RTL is
+that of `3a8d1a7`. It passed in 18 min 12 s: 3,432 passed, 0 failed, 1 known miss. All 17 model
+self-tests pass, and 50 of the 51 top-level cases, with rebuild_torn_stripe failing as listed
+(37 failures, first at 14,533.8 us on LBA 0x120, design review row 24).
+
+Figures of some cases in this run:
+
+| Case | Result |
+|---|---|
+| clock_loss_flush | link A back 36.9 us after its clock stopped, third FLUSH waiting at the stop (214.6 s) |
+| read_clock_loss | rx reset 2.09 us after the stop, READs answered on both links (56.7 s) |
+| aliasing_streams | acknowledged 103.5 + 103.4 MB/s, flushed 117.0 MB/s (85.1 s) |
+| slow_device | two commands on the engine 79.6% of the clocks, 11 engine commands (115.4 s) |
+| age_flush_limit | AGE_LIMIT 3 flushed at 3,113.8 us, AGE_LIMIT 1 at 1,109.2 us (92.8 s) |
+| rebuild_under_writes | device 6 rebuilt over 16 stripes in 19.32 ms with 2,048 writes acknowledged meanwhile |
+| reset_board | the longest case, 700.4 s |
