@@ -169,7 +169,7 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``cache_manager``, ``cache_manager_ctl``, ``lock_table``, ``lock_table_ctl``
      - core
      - lock table 3 × 64 × 72, one ``ecc_ram_sdp`` per copy
-     - 257 flip-flops per copy (synthesis), lock sequencer 56 bits
+     - 534 bits (netlist check), lock sequencer 64 bits
      - built
    * - Stripe directory
      - ``stripe_directory``, ``stripe_directory_ctl``
@@ -181,8 +181,8 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``stripe_engine``, ``stripe_engine_ctl``, ``stripe_engine_tmr``
      - core
      - none
-     - 442 bits: loader, two stripe contexts, device state, event slot and lost-sector scan, registered
-       port pulses
+     - 405 bits voted and 248 derived: loader, two stripe contexts, device state, event slot and
+       lost-sector scan, registered port pulses
      - built
    * - Parity engines, 2
      - ``parity_engine``
@@ -194,7 +194,7 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``sdram_top``, ``sdram_tmr``, ``sdram_ctl``
      - core, sdram clock at the pads
      - scrub buffer 8 × 72 in flip-flops
-     - 417 bits: sequencer, bank timers, refresh, arbiter, scrub, pipelines, port strobes
+     - 422 bits: sequencer, bank timers, refresh, arbiter, scrub, pipelines, port strobes
      - built
    * - eMMC channel, NDEV
      - ``emmc_channel``, ``emmc_port_ctl``, ``emmc_bus_ctl``, ``emmc_datapath``
@@ -224,7 +224,7 @@ counts are the widths of the packed state of one copy at NDATA = 8.
      - ``reset_ctl``, ``reset_pulse_ctl``
      - all
      - none
-     - 35 bits: five domain-reset pulse counters
+     - 25 bits: pulse counters of the core, emmc and tx resets, core hold
      - built
    * - Core top
      - ``hr_core``, ``event_merge``, ``event_merge_ctl``
@@ -450,7 +450,8 @@ load of the first, about 92 us, and host writes would queue behind it.
 A full flush is offered no sooner than 16,383 clocks (182 us) after the engine's last take while the
 engine holds a command (take_wait). A stripe loads from SDRAM in about 92 us, and the SDRAM arbiter
 grants one whole row per turn, so two loads back to back leave each link about one sector per row
-read for some 180 us. That held host writes up to 113.6 us when the first two slots filled together.
+read for some 180 us. Without the spacing, host writes were acknowledged up to 113.6 us late when
+the first two slots filled together (``runs/rates.md``, ``a04f521``).
 In steady state the takes are about 410 us apart and the spacing does not act. Partial flushes, READs
 and rebuild stripes are not spaced, because a partial flush holds the pipeline while it waits.
 
@@ -622,11 +623,9 @@ overwritten within one sweep. The voted entry register that feeds the compare an
 itself a held register (``held_reg``, see TMR scheme), so one upset there cannot reach all three
 copies.
 
-The first version kept the table in flip-flops with a voter and load multiplexer per bit and three
-64-entry compares. Whole-design synthesis gave 18,738 LUT4 for it alone, so it was replaced. In the
-unit synthesis at NDATA = 8 the three sequencer copies take 138 LUT4 and 7 CCU2C each, the nine scrub
-sequencers of the three RAMs 30 LUT4 and 3 CCU2C each, and the RAMs take 6 EBR. The voters and coders
-are merged into the cache manager and are not counted apart.
+The entries are kept in RAMs because a table in flip-flops, with a voter and a load multiplexer per
+bit and three 64-entry compares, took 18,738 LUT4 in whole-design synthesis (``runs/synth-whole.md``,
+run 1).
 
 Every entry of the key's stripe refuses a lookup, except that a rebuild entry (op 3) lets a WRITE
 (op 0) through. A WRITE only fills the cache slot and the rebuild only reads flash and writes
@@ -1091,19 +1090,17 @@ works inside one module. The vote in ``held_reg`` is flattened into the user, wh
 with the logic that reads it. ``held_copy`` takes an active-high reset, made once in ``held_reg``,
 because a copy with ``rst_n`` gets an inverter LUT of its own from ``synth_ecp5``.
 
-The registers used to be kept apart by their resets instead: the first was cleared synchronously,
-the second held the complement and was set asynchronously, and the third was cleared asynchronously.
-The complemented input cost one more LUT level in front of the second register (81 of the 89 registers
-over the depth limit on ``5df8f02``), and the synchronous clear brought the core and read-port resets
-to about 1,400 flip-flops as a data input. An offset copy was no substitute, because synthesis merged
-it bit by bit with another register wherever their reset values matched.
+Different reset values do not serve to keep the three registers apart. A complemented register costs
+one more LUT level in front of it (81 of the 89 registers over the depth limit on ``b9dd22d``), a
+synchronous clear brings the core and read-port resets to about 1,400 flip-flops as a data input,
+and synthesis merges an offset copy bit by bit with another register wherever their reset values
+match (``runs/held-registers.md``).
 
 On a test design of two 8-bit held registers (one loaded, one turned from its voted bits),
 ``synth_ecp5 -nowidelut`` keeps all 48 flip-flops in six ``held_copy`` modules with no cell other
 than ``TRELLIS_FF`` in them, and the logic-depth check sees each register at the depth of its ``d``
-logic. On the whole design the form takes 291 more flip-flops than the reset form, because a bit that
-is constant in the user can no longer be removed from a copy whose input is a module port, and 1,752
-fewer LUT4 (``make synth`` on ``7ebe6e2`` against ``b9dd22d``).
+logic. A bit that is constant in the user is still three flip-flops, because a copy's input is a
+module port (``runs/held-registers.md`` compares the two forms on the whole design).
 
 The datapath registers whose upset would reach flash with good check bits are protected as follows.
 Parity checked before use was not chosen for any of them, because the ring and SDRAM ports are used in
@@ -1161,11 +1158,12 @@ the pins where the device allows it: SDRAM under the top edge, the links at the 
 beside their pairs, the cache manager and the stripe engine in the middle, and six eMMC channels in the
 lower corners beside their pins.
 
-Held registers stay out of the regions because nextpnr packs the LUT that forms ``d`` with one of the
-three flip-flops, always the same letter, and feeds the other two through their ``M`` inputs. With
-each register in its letter's region, those LUTs take the cache manager's region C from 71% to 95%
-full (pre-place fill check on the netlist of ``d92ab6e``). Two registers of one held register can therefore share
-a slice, which is listed in the README's known issues.
+Held registers stay out of the regions because nextpnr packs the LUT that forms ``d`` with one of
+the three flip-flops, always the same letter, and feeds the other two through their ``M`` inputs.
+With each register in its letter's region, those LUTs filled the cache manager's region C to 95% on
+the netlist of ``d92ab6e``, over the 85% limit of the pre-place fill check (``runs/pnr-whole.md``,
+runs 26 to 32). Two registers of one held register can therefore share a slice, which is listed in
+the README's known issues.
 
 The copies of one unit are separated by exactly one tile column (strips) or one logic row (bands),
 the ``GAP`` of the floorplan. One tile keeps two copies out of the same slice, routing switch box and
@@ -1180,8 +1178,8 @@ logic sites against 77% above, and it did not route. Channels 0 and 5 therefore 
 under the cache manager, channels 1 and 6 in the top corners, and the register block in a box beside
 the SDRAM box. Bands are used where a box is wide, because the outer copies exchange their votes
 across the middle copy: in strips that traffic crosses a cut as high as the box, in bands a cut as wide
-as the box. The SDRAM box in strips and the eMMC boxes in strips were the most congested areas of the
-device until they were turned into bands (``runs/pnr-whole.md``, runs 6 and 9).
+as the box. The SDRAM box and the boxes of the lower six eMMC channels are therefore bands, because
+in strips they were the most congested areas of the device (``runs/pnr-whole.md``, runs 6 and 9).
 
 .. list-table::
    :header-rows: 1
@@ -1248,49 +1246,72 @@ device until they were turned into bands (``runs/pnr-whole.md``, runs 6 and 9).
      - middle 4
      - last 4
 
-The rebuild filled the stripe engine's strips of the earlier, narrower box to 86% (run 17), so the
-box was widened to 13 columns a strip and moved down to row 55. At 82 to 83% full the static placer's
-strict legalisation did not end in 30 minutes on any of four seeds (run 20), so the box now has 15
-columns a strip (71 to 72%), taken from the lower eMMC channels' boxes, which are at 43 to 47%. The
-cache manager's bands are 5 logic rows deep (69 to 70% on the netlist of ``2931533``), for which
-channels 0 and 5 moved down into the columns between channels 2 and 7 above the stripe engine's box
-(61 to 72%), and the link boxes are 20 columns wide again (57 to 59%), because the strip at the pads
-also takes the link's datapath of the rx and tx clocks (runs 21 to 24). The staging rings of each
-channel are held to one EBR row (22, 46, 70 or 82, the only EBR rows of the device) in or next to the
-channel's box: row 46 inside the boxes of channels 0 and 5 and 22 above channels 1 and 6, in those channels' own
-columns, row 70 for channels 2, 3, 7 and 8 and row 82 for channels 4 and 9. The unit is found from the
-``hr_core`` instance name (``u_link_a``, ``u_sdram``, ``u_emmc[n]`` and so on), so the instance names
-in ``hr_core`` are part of the flow. The event merge, the reset controller and the lost-device record
-(``u_events``, ``u_reset``, ``u_lost_keep_a`` to ``_c``) are small and take the free columns between the
-cache manager's box and the channels below it (23 to 44% full).
+The stripe engine's strips are 15 columns wide and the cache manager's bands 5 logic rows deep,
+because the static placer's strict legalisation did not end on most seeds with a copy region over
+about 80% full (``runs/pnr-whole.md``, runs 17, 20 and 21). On the netlist of ``3a8d1a7`` the
+fullest regions are the cache manager's bands and channel 5's strips at 72 to 75% (run 37). The link
+boxes are 20 columns wide, because the strip at the pads also takes the link's datapath of the rx
+and tx clocks, and a narrower strip left a core-clock flip-flop no legal site (run 23). The event
+merge, the reset controller and the lost-device record (``u_events``, ``u_reset``, ``u_lost_keep_a``
+to ``_c``) are small and take the free columns between the cache manager's box and the channels
+below it.
 
-No unit's datapath is held to an area. The cache manager's datapath was held to a rectangle above
-the stripe engine's box in runs 18 and 19, because in run 16 a third of it had drifted into that box
-and the cache manager's copies took the stripe engine's handshake across it, but the area stalled the
-static placer's strict legalisation on one seed of four in runs 18 and 19 and on both seeds of run
-20a. Holding every unit's datapath to its own box raised the wire length by about 30% and router1 did
-not converge (``runs/pnr-whole.md``, run 13), and holding the register block's datapath to an area
-around its box pushed the cache manager's datapath into the stripe engine's box and lost 4 to 6 MHz
-(run 15). An area must be one rectangle, because a U-shaped area stalled the annealer on every seed
-(run 18a). ``DATAPATH_BOXES`` in ``flow/floorplan.py`` takes such an area per unit.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 10 16 16 16
+
+   * - Unit
+     - Box (x0, y0, x1, y1)
+     - Split
+     - Copy a
+     - Copy b
+     - Copy c
+   * - events
+     - 97, 41, 104, 47
+     - strips
+     - X97-98
+     - X100-101
+     - X103-104
+   * - reset
+     - 22, 41, 36, 47
+     - strips
+     - X22-25
+     - X27-30
+     - X32-35
+   * - lost
+     - 88, 41, 95, 47
+     - strips
+     - X88-89
+     - X91-92
+     - X94-95
+
+The staging rings of each channel are held to one EBR row (22, 46, 70 or 82, the only EBR rows of
+the device) in or next to the channel's box, in the channel's own columns. Channels 0 and 5 use row
+46 inside their boxes, channels 1 and 6 row 22 below theirs, channels 2, 3, 7 and 8 row 70 and
+channels 4 and 9 row 82. The unit is found from the ``hr_core`` instance name (``u_link_a``,
+``u_sdram``, ``u_emmc[n]`` and so on), so the instance names in ``hr_core`` are part of the flow.
+
+No unit's datapath is held to an area, because every area tried either stalled the static placer's
+strict legalisation or lengthened the routes and lowered clk_core (``runs/pnr-whole.md``, runs 13,
+15 and 18 to 20a). An area in ``DATAPATH_BOXES`` of ``flow/floorplan.py`` must be one rectangle,
+because the annealer gives no legal move to a cell pushed into a hole of any other shape (run 18a).
 
 The return RAMs of each link sit on EBR row 46 in the link's own columns. Each eMMC input capture
 register is fixed to a flip-flop site in the logic tile nearest its pad, in column 2 or 124 on the
 pad's row, which is two tiles from the pad. The registers of one pad row share their clock and have
-no enable or reset, so up to four of them take slices A and B of that tile. One-tile regions were
-tried first, and the static placer's final legalisation did not end with 30 of them (run 12).
+no enable or reset, so up to four of them take slices A and B of that tile. The sites are given
+outright, because the static placer's final legalisation did not end with 30 one-tile regions
+(run 12).
 
 A LUT that feeds the flip-flop beside it is packed with that flip-flop into one placement cluster,
 so a LUT outside the copies that feeds a copy's register (usually a voter) is given that copy's
 region as well. A carry chain is placed as one cluster too, the first cell that nextpnr's packer
 adds to start the carry included, so every cell of a chain takes the region of its constrained
-cells. Without that rule the packer's first cell of an eMMC copy's chain had no region and the heap
-placer stopped on it (run 29). With it all four seeds of run 30 left the static placer's strict
-legalisation, where every seed of runs 26 to 28 was still in it after 15 to 31 minutes. It is not
-the only cause of such stalls, because five of six seeds of run 31, on a wider stripe engine box,
-stalled again. The static placer's last annealing pass can still leave copy and datapath cells a few
-tiles outside their regions, and the pre-route script ``flow/legalise.py`` moves each of them to the
-nearest legal site in its region before routing, a LUT and the flip-flop it feeds together.
+cells. Without that rule the packer's first cell of a chain has no region, and the chain cannot be
+legalised (runs 29 and 30). The static placer's last annealing pass can still leave copy and
+datapath cells a few tiles outside their regions, and the pre-route script ``flow/legalise.py``
+moves each of them to the nearest legal site in its region before routing, a LUT and the flip-flop
+it feeds together.
 
 Checks
 ~~~~~~
@@ -1364,8 +1385,8 @@ Checks
   worst routed path into every clk_core register, with its LUT levels, route, the crossings from one
   copy region into another copy's region of the same unit, unit boundaries, long and high-fanout
   nets and cells 6 or more tiles outside their unit's box, and the route per LUT level and per vote
-  over the worst 300 paths. Its worst path agrees with nextpnr's own figure (104.91 MHz on the
-  out-of-context stripe engine, 85.00 MHz on run 14a). A seed without the report fails the summary.
+  over the worst 300 paths. Its worst path agrees with nextpnr's own figure (``runs/pnr-whole.md``,
+  run 14a). A seed without the report fails the summary.
 - ``flow/crossings.py`` runs after routing. It traces every clocked input back through LUTs to its
   clocked sources and reports, per pair of clocks and kind of crossing, the number of paths and the
   worst routed delay plus 1 ns per LUT level, against the bound of that kind (Crossing bounds).
@@ -1417,21 +1438,21 @@ and the three lock table RAMs use it. The engine unit test plants a single error
 double error in a Q word while short passes keep the port busy, and checks that every report comes
 while the scrub address names the planted word. It fails with the port-busy input taken straight
 from the read enable. In the lock table the bypass of a write in flight sits between the EBR and the
-syndrome as well, and out of context at 120 MHz that path took 9.52 to 10.45 ns against 8.33 ns
-(runs 7 and 8 of the cache manager's out-of-context record). With the register every entry reaches
+syndrome as well, and out of context at 120 MHz 20 to 24 endpoints a seed failed on that path until
+the register was added (``runs/ooc-cache.md``, runs 7 to 9). With the register every entry reaches
 its compare and write-back a clock later, and a lookup takes 69 cycles.
 
 ``ecc_ram_tdp`` has the same parameter, for both ports, and the stripe directory's tag and bitmap
 RAMs use it. The bitmap RAM is deeper than one EBR, so its word is selected in a LUT behind the EBR
 outputs, and out of context at 120 MHz the EBR clock-to-out, that LUT and the syndrome took 9.97 ns
-against 8.33 ns (seed 1 on b9dd22d). The port carries a write-back scrub, so the wrapper cannot feed
-the sequencer the read of the clock before, as ``ecc_ram_sdp`` does, because an owner write in the
-clock after a scrub read must still make the correction stale. The sequencer instead takes one more
-phase (READ_LATE) between READ1 and READ2, in which it adds an owner write of READ1 to its stale
-flag. The cache unit testbench ``ecc_ram_tdp_tb`` checks the read latency with and without the
-register, a corrected word written back, and an owner write one to six clocks after the scrub read,
-which must survive. It fails with READ_LATE not adding the hit to the stale flag, with READ_LATE
-skipped, and with the write-back request raised while the correction is stale.
+against 8.33 ns (seed 1 on b9dd22d, ``runs/ooc-cache.md``). The port carries a write-back scrub, so
+the wrapper cannot feed the sequencer the read of the clock before, as ``ecc_ram_sdp`` does, because
+an owner write in the clock after a scrub read must still make the correction stale. The sequencer
+instead takes one more phase (READ_LATE) between READ1 and READ2, in which it adds an owner write of
+READ1 to its stale flag. The cache unit testbench ``ecc_ram_tdp_tb`` checks the read latency with
+and without the register, a corrected word written back, and an owner write one to six clocks after
+the scrub read, which must survive. It fails with READ_LATE not adding the hit to the stale flag,
+with READ_LATE skipped, and with the write-back request raised while the correction is stale.
 
 Both ports of ``ecc_ram_sdp`` must run on one clock. Its write lands one clock late, and a read of the
 word in flight takes the delayed write data, so a read returns the word as it was before a write in
@@ -1734,9 +1755,9 @@ the one-period bound.
      - 2 x 11.11 - 1 = 21.2
 
 The descriptor and the report are loaded on the same edge as the request and the acknowledge, and
-the sector with the descriptor. On the four routed seeds of run 10 (netlist of ``e2a8d98``) every crossing
-is within its bound; the closest is the ACK bundle at 11.24 ns against 15 ns (``runs/pnr-whole.md``,
-run 10 checks).
+the sector with the descriptor. On the four routed seeds of run 37 (netlist of ``3a8d1a7``) every
+crossing is within its bound except the core reset into clk_tx, which reaches 8.50 to 9.03 ns against
+8.00 ns (``runs/pnr-whole.md``, run 37).
 
 Resets
 ------
@@ -1898,7 +1919,7 @@ are packed by ``ecppack`` from one routed configuration, each with its own boot 
 
 An uncompressed LFE5U-85F bitstream is 13,294 frames of 142 bytes, each followed by its CRC and a
 dummy byte (1.93 MB), and the initial contents of 208 EBR blocks add 2,318 bytes each (0.48 MB). At
-most 2.41 MB thus fills 57% of a 4 MiB region. The images of run 10 are 2.25 MB each
+most 2.41 MB thus fills 57% of a 4 MiB region. The images of run 37 are 2.25 MB each
 (``runs/flash-image.md``).
 
 Boot sequence
@@ -2095,8 +2116,8 @@ current one, and the flush reaches the device rate.
 
 The cache manager keeps up to two commands on the engine (see "Flush scheduler"), so the load of
 one stripe overlaps the device writes of the other. In the full-length rate runs on the RTL of
-`a04f521` the flush kept up with 160 MB/s of host writes with 8 to 9 dirty slots, against 121.9 MB/s
-of data when one flush was on the engine at a time (runs/rates.md).
+``6d566c7`` the flush kept up with 160 MB/s of host writes with 8 to 9 dirty slots, where one flush
+at a time had reached only 121.9 MB/s of data (``runs/rates.md``).
 
 Flash stall
 ~~~~~~~~~~~
@@ -2140,14 +2161,14 @@ loaded from SDRAM only then (92 us), so the cycle is at least 1,165 us:
 - dirty data growing at 160 - 112.5 = 47.5 MB/s, so a cache that starts empty fills after
   134,217,728 B / 47.5 MB/s = 2.8 s.
 
-The rate run rate_rebuild (runs/rates.md, commit `ab2b85f`, and again on `f6ccd63`) measured
+The rate run rate_rebuild on the RTL of ``f6ccd63`` (``runs/rates.md``) measured
 96.7 MB/s of data flushed and 757 stripes/s rebuilt, about two flushes per rebuilt stripe and a cycle of 1,321 us. The 156 us per
 cycle above the estimate was not traced. The dirty slots grew by 955 per second (62.6 MB/s), and the
 cache would fill 128 MiB / (160 - 96.7) MB/s = 2.1 s into the rebuild. From then on the hosts are held
 to the flush rate, about 97 MB/s, until the rebuild ends.
 
 A rebuild of E stripes under full load therefore takes the identification of the replaced device
-(5 ms in the run) plus E / 757 s. The run rebuilt 192 stripes in 257.2 ms against 5 + 254 = 259 ms.
+(5 ms in the run) plus E / 757 s. The run rebuilt 192 stripes in 257.4 ms against 5 + 254 = 259 ms.
 A range above 757 · 2.1 s, about 1,600 stripes, outlasts the cache.
 
 A write to the stripe being rebuilt does not wait for the rebuild, because the rebuild's lock entry
@@ -2156,11 +2177,9 @@ REBUILD_PROGRESS therefore keeps its 80 MB/s. The stripe's flush and READs of it
 rebuild's release, at least the 254 + 409.6 us of the chunk read and write. A full-slot flush of that
 stripe waits in the flush scheduler meanwhile, and further full slots are left to the next sweep.
 
-Before this rule a link that reached REBUILD_PROGRESS was held to the rebuild rate,
-757 · 64 KiB = 49.6 MB/s. In rate_rebuild on `ab2b85f` link B reached the rebuild at about stripe
-145 and was held until REBUILD_DONE, 61 ms later, with writes acknowledged up to 23.6 ms late (design
-review row 23). On `f6ccd63` the same case acknowledged every write within 92.5 us of its due time,
-with the same flush and rebuild rates.
+Without this rule a link that reaches REBUILD_PROGRESS is held to the rebuild rate,
+757 · 64 KiB = 49.6 MB/s, and rate_rebuild acknowledged writes up to 23.6 ms late (design review
+row 23, ``runs/rates.md``).
 
 I/O timing
 ~~~~~~~~~~
@@ -2324,11 +2343,9 @@ independent, although both grow in the slow corner. Both are assumed, so the mar
 A PLL on each forwarded clock with feedback through the network would remove the insertion, but it
 takes the last two PLLs of the device and must lock again after every clock loss.
 
-Results for the four seeds of run 16 on the netlist of commit ``a52d946`` (SDRAM_CLK_PHASE 243,
-READ_LATENCY 4, LINK_RX_DELAY 76), with the eMMC capture registers on their fixed sites
-(``runs/pnr-whole.md``). The SDRAM, eMMC output and link figures are the same as on seed 1 of
-``c911f15`` (``runs/io-budget.md``). The configuration flash section was added later and has not
-run on a routed netlist of the design:
+The results below are the worst over the four seeds of run 37 on the netlist of ``3a8d1a7``
+(SDRAM_CLK_PHASE 243, READ_LATENCY 4, LINK_RX_DELAY 76), with the eMMC capture registers on their
+fixed sites (``runs/pnr-whole.md``, ``runs/io-budget.md``).
 
 .. list-table::
    :header-rows: 1
@@ -2356,7 +2373,7 @@ run on a routed netlist of the design:
      - pass
    * - eMMC input capture
      - 90
-     - 3.96
+     - 3.94
      - 1.20
      - pass, every capture register 2 tiles from its pad
    * - Link receive
@@ -2371,14 +2388,14 @@ run on a routed netlist of the design:
      - pass
    * - Configuration flash
      - 3
-     -
-     -
-     - not run
+     - -14.08
+     - 10.56
+     - FAIL, MISO setup on every seed
 
 - The SDRAM window cannot be met at READ_LATENCY 3 by any SDRAM_CLK_PHASE (seed 1 of ``4543529``
   gave -3.43 ns of read setup at 72 degrees). At READ_LATENCY 4 both SDRAM sections pass for every
-  phase from 189 to 306 degrees on this route, which the report lists, and 243 degrees sits in the
-  middle of that window.
+  phase from 189 to 306 degrees on every seed of run 37, which the report lists, and 243 degrees sits
+  in the middle of that window.
 - The eMMC capture margins hold on every channel and seed, with each capture register on its fixed
   site beside its pad (Regions).
 - Link receive passes with 0.21 ns of setup and 0.22 ns of hold, and every figure it rests on beyond
@@ -2386,8 +2403,10 @@ run on a routed netlist of the design:
   2.5 ns, can fail it.
 - The flash margins depend on placement. USRMCLK sits at the bottom left corner (tile 0, 95) beside
   the flash pads, while the register block's box is in the top right corner (columns 79 to 98, rows
-  2 to 21). The self-test places the flash logic beside its pads and leaves MISO 3.45 ns of setup
-  (``runs/io-budget.md``), so a route across the die can use up the margin.
+  2 to 21). On run 37 the MISO flip-flop lies 157 to 162 tiles from its pad (7.21 to 8.27 ns of
+  route) and SCK reaches USRMCLK 9.44 to 12.16 ns after its core edge, which leaves -14.08 to
+  -12.15 ns of MISO setup. MOSI and CS_n pass. The self-test places the flash logic beside its pads
+  and leaves MISO 3.45 ns of setup (``runs/io-budget.md``).
 - Chip select stays high for four core clocks (44.4 ns) between WREN and the PROGRAM or ERASE
   command, which must cover the flash's deselect time.
 
@@ -2480,16 +2499,15 @@ ECP5 EBR blocks hold 18 Kbit (2048 × 9, 1024 × 18, or 512 × 36 in pseudo-dual
 
 At NDATA = 9 the rings add 8 EBR and the directory stays at 20 (910 and 4095 words), 146 in all. The
 engines need no double buffer, because P and Q drain into the rings while the last chunk streams.
-Whole-design synthesis at NDATA = 8 gave 136 EBR, as derived, before the counters moved into the
-register RAM.
+Whole-design synthesis at NDATA = 8 gives the 138 EBR derived here (``make test`` on ``3a8d1a7``).
 
 LUT
 ~~~
 
 Whole-design synthesis (Yosys with hierarchy kept, no wide LUTs, CCU2C counted as two LUT4) gives
-65,162 LUT4 and 138 EBR at NDATA = 8 (``runs/synth-whole.md``, run 5), 78% of the 83,640 LUT4 of the
-device. After packing it needs 66,972 TRELLIS_COMB (80%). The first synthesis, with the lock table in
-flip-flops, gave 103,817 LUT4, run 3 gave 87,561, which did not fit, and run 4 gave 70,193.
+67,575 LUT4 and 138 EBR at NDATA = 8 in ``make test`` on ``3a8d1a7``, 81% of the 83,640 LUT4 of the
+device. After packing it needs 69,529 TRELLIS_COMB (83%). ``build/synth/units.txt`` gives the units
+against the requirements' estimates.
 
 .. list-table::
    :header-rows: 1
@@ -2500,37 +2518,33 @@ flip-flops, gave 103,817 LUT4, run 3 gave 87,561, which did not fit, and run 4 g
      - Requirement estimate
      - Ratio
    * - Host links, 2
-     - 10,822
+     - 9,351
      - 4,400
-     - 2.5
+     - 2.1
    * - Cache manager, lock table and directory
-     - 9,793
+     - 12,285
      - 14,500
-     - 0.7
+     - 0.8
    * - Parity path (stripe engine, parity engines)
-     - 11,566
+     - 14,012
      - 8,000
-     - 1.4
+     - 1.8
    * - SDRAM controller
-     - 4,766
+     - 4,791
      - 4,500
      - 1.1
    * - eMMC channels, 10
-     - 22,859
+     - 22,038
      - 14,000
      - 1.6
    * - Registers, error log and configuration-flash updater
-     - 4,427
+     - 3,940
      - 2,000
-     - 2.2
+     - 2.0
 
-Every unit but the cache manager is above its estimate; the triplication, not the datapath, sets the
-size. Out-of-context runs per unit are recorded in ``runs/ooc-*.md`` and, after the unit ports were
-registered, in ``runs/unit-boundaries.md``. There the stripe engine reaches 108.9 MHz against its
-120 MHz target, the link's clk_tx 161.5 to 169.2 MHz against 166 MHz over three seeds, and the
-register block 115.4 to 122.2 MHz against 120 MHz over four; the cache manager was not rerun. After
-its area cut the register block takes 4,135 LUT4 out of context on ``a608104`` and reaches 124.4 to
-130.2 MHz on four seeds (``runs/ooc-regs.md``).
+Every unit but the cache manager is above its estimate, because the triplication, not the datapath,
+sets the size. The stripe engine's three control copies take 7,470 of its LUT4. The out-of-context
+timing of each unit is kept in the README (Open) and in ``runs/ooc-*.md``.
 
 
 Protocol models
@@ -2606,7 +2620,7 @@ Not yet built
    * - Item
      - Effect
    * - Timing of the routed whole design
-     - The design routes with router1 and its bitstream packs, but clk_core reaches 78 to 79 MHz
-       against 90 MHz (``runs/pnr-whole.md``, run 10). Every other clock meets its frequency.
+     - clk_core misses 90 MHz on every seed, rx_a misses 125 MHz on one, and the core reset into
+       clk_tx and the configuration flash's MISO exceed their bounds (README, Open).
    * - Recompute after an uncorrectable ring word
      - The device is declared lost after RETRY_LIMIT retries of the same ring data.
