@@ -31,10 +31,9 @@ test that does not exist yet is marked "planned, not yet run".
        pseudo-LRU clean way, then eviction of the fullest dirty way. Each of two aliasing streams keeps
        two ways per set.
      - aliasing_streams, top-level result: see README. Unit case ``case_full_set_eviction``.
-       Full-length runs (runs/rates.md): rate_aliasing_stall passes, 128 MiB absorbed in 0.84 s with
-       every way of every set filled (RTL of c27643b). On the RTL of a04f521 rate_aliasing
-       acknowledges and flushes 160 MB/s with two streams in every set, but fails on nine writes
-       late at the start, as the single-stream run does (row 8)
+       Rate cases (runs/rates.md): rate_aliasing passes on the RTL of 6d566c7, with 160 MB/s
+       acknowledged and flushed and two streams in every set, and rate_aliasing_stall passes on the
+       RTL of b9dd22d, with 128 MiB absorbed in 0.84 s
      - built
    * - 2
      - Stripe 5 flushes under its lock. A write to stripe 5 looks up first, hits and waits. The flush
@@ -71,11 +70,10 @@ test that does not exist yet is marked "planned, not yet run".
        has begun.
      - Top-level case rebuild_rmw_q_crc: a CRC error on a block of the Q write of a read-modify-write,
        then the devices of the written chunk and of P lost, the chunk read back through Q and both
-       devices rebuilt and checked against the reference model. It fails until the solve from Q and
-       REBUILD are built and is listed in tests/known_misses.txt. Unit testbench
-       tb/unit/parity/stripe_engine_tb.sv, write retried from the ring, and degraded stripes solved
-       from P
-     - built, REBUILD and the solve from Q not yet built
+       devices rebuilt and checked against the reference model (top-level result: see README). Unit
+       testbench tb/unit/parity/stripe_engine_tb.sv, write retried from the ring, and degraded
+       stripes solved from P
+     - built
    * - 5
      - SDRAM read data is corrected, then bit 9 flips in the register that feeds the ring and both
        engines. Both engines multiply the same bad byte by 2^3, re-encode, agree, and a wrong Q reaches
@@ -99,10 +97,10 @@ test that does not exist yet is marked "planned, not yet run".
        bitmap RAMs, parity accumulators). FIFOs, rings and the error log are swept read-only, errors
        are counted, and every reader corrects.
      - Upset campaign (runs/upset.md): a word of channel 4's ring flipped 8 words ahead of the
-       channel's write port during a READ, and of the core's during a flush: masked. Every swept RAM
-       passed three sweeps within 488 us of simulated time after its upsets. The sweep period of every RAM
-       measured under 160 MB/s in the rate runs (runs/rates.md): at most 0.218 ms, and 11.6 ms for the
-       lock table copies
+       channel's write port during a READ, and of the core's during a flush: masked, each RAM judged
+       after its sweep had passed three times. The sweep period of every RAM measured under 160 MB/s
+       in the rate runs (runs/rates.md): at most 3.9 ms (a lock table copy) on the RTL of 6d566c7, and
+       13.1 ms in the stall cases on b9dd22d
      - built
    * - 7
      - The core returns all credits in one ACK, a bit error drops it, the host has no credit and the
@@ -123,12 +121,10 @@ test that does not exist yet is marked "planned, not yet run".
        fills one half while the devices write the other.
      - seq_full_stripes, top-level result: see README. Unit testbench
        tb/unit/parity/stripe_engine_tb.sv, loading overlaps device writes. Unit cases
-       ``case_two_flushes`` (tb/unit/cache) and top-level case slow_device. Full-length run
-       rate_sequential (runs/rates.md) on the RTL of a04f521: the cache manager keeps two commands on
-       the engine, the flush keeps up with 160 MB/s and the dirty slots stay at 8 to 9 (121.9 MB/s of
-       data on c27643b). The run fails on nine host writes late by up to 113.6 us at the start, when
-       two loads ran back to back; 2843fc0 spaces them and was run for 10 ms only. Listed in
-       tests/known_misses.txt
+       ``case_two_flushes`` (tb/unit/cache) and top-level case slow_device. Rate case
+       rate_sequential (runs/rates.md) passes on the RTL of 6d566c7: the cache manager keeps two
+       commands on the engine, the flush keeps up with 160 MB/s at 20.0 MB/s on every device, the
+       dirty slots stay at 8 to 9, and no write is acknowledged more than 100 us late
      - built
    * - 9
      - A 128-bit bitmap, a 14 to 16-bit tag and state make 144 bits or more per way. With the (72,64)
@@ -145,12 +141,12 @@ test that does not exist yet is marked "planned, not yet run".
        table together.
      - medium
      - The flip-flop table took 18,738 LUT4 in whole-design synthesis, so it was replaced by three
-       SECDED RAM copies scanned one entry per cycle (68 cycles per lookup against 288 between
-       lookups), with voted write-back and a triplicated voted-entry register. Cache manager, lock
-       table and directory now take 9,793 LUT4 against 14,500 estimated, and the whole design
-       65,162 LUT4 of the 83,640 of the device.
-     - Whole-design synthesis, runs 1 to 5 (runs/synth-whole.md). Unit test tb/unit/lock/run.sh, 81
-       checks, fails on a broken vote. Netlist TMR check of the whole design, see README. The
+       SECDED RAM copies scanned one entry per cycle (69 cycles per lookup against 288 between
+       lookups), with voted write-back and a triplicated voted-entry register. In ``make test`` on
+       3a8d1a7 the cache manager with its lock table and directory takes 12,285 LUT4 against 14,500
+       estimated, and the whole design 67,575 LUT4 of the 83,640 of the device.
+     - Whole-design synthesis (README, runs/synth-whole.md). Unit test tb/unit/lock/run.sh, which
+       fails on a broken vote. Netlist TMR check of the whole design, see README. The
        pipeline model with the RAM table passes, and PIPE-3 and PIPE-4 (refresh kept over a release,
        no bypass of the delayed write) fail, runs/model-pipeline.md
      - built
@@ -215,7 +211,7 @@ test that does not exist yet is marked "planned, not yet run".
        msg-flash-faults and msg-lost-sector-degraded pass, MSG-5 (no retry limit) and MSG-8 (lost
        sector without parity) fail, runs/model-messages.md. Unit case ``case_keep_and_lost``
        (tb/unit/cache)
-     - built, SECTOR_LOST event not yet built
+     - built
 
 A slip in the plan's rates was also corrected: at 80 MB/s a sector arrives every 512 B / 80 MB/s =
 6.4 us, so a lock lookup comes every 576 core cycles per link and every 288 for both links.
@@ -273,7 +269,8 @@ and the interface, and the RTL only to confirm a case. Rows 16 to 19 are the fau
        request only while valid and its registered ready are high together, so a withdrawn request is
        never taken. The drain is bounded by one SDRAM wait again, apart from a READ served from flash
        (see the README's known issues).
-     - Top-level case clock_loss_flush: passes, link A back 36.9 us after its clock stopped. Unit
+     - Top-level case clock_loss_flush: passes, link A back 36.9 us after its clock stopped
+       (runs/tb-short.md, RTL of 3a8d1a7). Unit
        testbench tb/unit/link/link_tb.sv, rx reset within 3.3 us of the loss with ready held low, the
        withdrawn FLUSH never taken and replayed once after SYNC (fails on the earlier reader)
      - built
@@ -281,7 +278,7 @@ and the interface, and the RTL only to confirm a case. Rows 16 to 19 are the fau
      - Channels 0 and 5 sit 24 to 62 columns from their pins. The eMMC budget takes the capture
        register as next to its pad and the round trip as assumed (2.5 to 11 ns fits, the bench uses
        8 ns), but nothing holds the register there, and nextpnr times no path from an input pad. In
-       a route of the current netlist (seed 1, router1) no channel has every capture register within
+       a route before the fix (seed 1, router1) no channel has every capture register within
        2 tiles of its pad. Channel 5's lie 20 to 28 tiles away with 1.26 to 1.98 ns of route, and
        channel 0's 4 to 27 tiles away with 0.61 to 2.01 ns, 1.40 ns apart between two DAT lines of one
        channel. That takes up to 2 ns of the 3 ns between the assumed round trip and its limit, and
@@ -292,10 +289,11 @@ and the interface, and the RTL only to confirm a case. Rows 16 to 19 are the fau
        and stopped the static placer in its final legalisation. The I/O budget ``flow/iobudget.py``
        counts the routed pad-to-register delay of every pin of every channel and applies the same
        two-tile rule.
-     - ``flow/capture.py`` on run 14a seed 1: passes, every register 2 tiles from its pad with 0.40 to
-       1.08 ns of route, and the capture to retiming path 0.81 ns against its 4 ns bound
-       (runs/pnr-whole.md, runs 12 and 14). Its self-test ``scripts/test_capture.sh`` passes with the
-       registers beside their pads and fails with them 30 columns away. ``flow/iobudget.py`` on seed 1
+     - ``flow/capture.py`` on the four routed seeds of run 37 (netlist of 3a8d1a7): passes, every
+       register 2 tiles from its pad with 0.40 to 1.30 ns of route, and the capture to retiming path
+       0.77 to 0.94 ns against its 4 ns bound (runs/pnr-whole.md). Its self-test
+       ``scripts/test_capture.sh`` passes with the registers beside their pads and fails with them
+       30 columns away. ``flow/iobudget.py`` on seed 1
        of commit ``4543529``, before the fix: margins positive on all ten channels, every channel
        failed by the two-tile rule (runs/io-budget.md)
      - fixed
@@ -312,9 +310,10 @@ and the interface, and the RTL only to confirm a case. Rows 16 to 19 are the fau
        the lock table's and the accumulators' coverage, or the sweeps must be changed to match it.
      - Read in ``lock_table_ctl`` and ``parity_engine``. The upset campaign (runs/upset.md) flips one
        bit of every word of each lock RAM copy under traffic and finds all 64 words rewritten within
-       0.7 us. A unit case that flips a bit of one lock RAM copy while the table is idle and finds it
-       rewritten within 64 clocks: planned, not yet run. In the rate runs the lock RAM copies'
-       sweeps came up to 11.6 ms apart (runs/rates.md)
+       1.4 us (run 3). A unit case that flips a bit of one lock RAM copy while the table is idle
+       and finds it rewritten within 64 clocks: planned, not yet run. In the rate runs the lock RAM copies'
+       sweeps came up to 3.9 ms apart on the RTL of 6d566c7 and 13.1 ms apart in the stall cases on
+       b9dd22d (runs/rates.md)
      - open
 
 Rebuild and degraded array
@@ -322,22 +321,23 @@ Rebuild and degraded array
 
 The rebuild, the degraded read and the degraded partial write were reviewed from the requirements,
 the specification and the interface as built, and so was the plan to keep a flush on each of the
-stripe engine's two contexts. We worked each case as a top-level testbench case where the RTL exists.
-These showed no fault: the degraded read and the degraded partial write at every rotation position of
-one and of two lost devices (degraded_rotation_one and degraded_rotation_two), a device that falls
-silent in a chunk write (device_silent), a core reset during a rebuild (rebuild_core_reset), lost
-SDRAM sectors in a write from the solve (degraded_sector_lost), a device lost between the choice and
-the write of a flush (lost_between_flushes), a rebuild whose stripes are flushed around it
-(rebuild_under_writes) and a rebuild whose next stripe is locked by a READ and writes waiting behind
-it (rebuild_read_ahead). With two commands on the stripe engine a READ of the next stripe finishes
-right behind the rebuild stripe and releases its lock first, so rebuild_read_ahead now fills the
-engine's second context with a READ from the other link, and counts the refused rebuild locks. The rebuild cases pass at NDATA = 9 as well (top-level results: see README).
-The plan for two flushes in flight has no RTL yet, so it was worked on paper only.
-lost_between_flushes and rebuild_under_writes are meant to be run again on it, because with two
-flushes in flight the flush of a stripe can be loaded while its device is being lost and can hold a
-lock that the rebuild waits for. Rows 20 to 22 are the faults found. Row 23 was found by the rate run
-of a rebuild under full host load, and its fix changed the lock rule, which the flush model checked
-before the RTL was changed.
+stripe engine's two contexts. We worked each case as a top-level testbench case where the RTL
+exists. These showed no fault: the degraded read and the degraded partial write at every rotation
+position of one and of two lost devices (degraded_rotation_one and degraded_rotation_two), a device
+that falls silent in a chunk write (device_silent), a core reset during a rebuild
+(rebuild_core_reset), lost SDRAM sectors in a write from the solve (degraded_sector_lost), a device
+lost between the choice and the write of a flush (lost_between_flushes), a rebuild whose stripes are
+flushed around it (rebuild_under_writes) and a rebuild whose next stripe is locked by a READ and
+writes waiting behind it (rebuild_read_ahead). With two commands on the stripe engine a READ of the
+next stripe finishes right behind the rebuild stripe and releases its lock first, so
+rebuild_read_ahead now fills the engine's second context with a READ from the other link, and counts
+the refused rebuild locks. Most rebuild cases were also run at NDATA = 9 by hand (top-level results:
+see README). The plan for two flushes in flight was worked on paper, before its RTL existed. With
+two flushes in flight the flush of a stripe can be loaded while its device is being lost and can
+hold a lock that the rebuild waits for, so lost_between_flushes and rebuild_under_writes were run
+again on that RTL, and both pass (top-level results: see README). Rows 20 to 22 are the faults
+found. Row 23 was found by the rate run of a rebuild under full host load, and its fix changed the
+lock rule, which the flush model checked before the RTL was changed.
 
 The lock rule of row 23, the given-up replaced device and the stripe engine's held copy of the
 replaced devices and REBUILD_PROGRESS were then reviewed again on ``6d566c7``, from the same

@@ -6,7 +6,7 @@ registers reached by frames. Each link has a receive side (host to controller, 4
 forwarded clock) and a return side (2 data pairs and a forwarded clock). Link A is index 0 and link B
 index 1. Both links are identical and independent, except where this document says how they meet.
 
-Parts of the behaviour described here are not yet built in ``rtl/``. They are marked with a status.
+Every part of the behaviour described here is built in ``rtl/``, and the tables give each its status.
 
 
 Device ports
@@ -86,8 +86,9 @@ Device ports
      - configuration flash (SPI mode 0). ``cfg_wp_n`` and ``cfg_hold_n`` are held high. The SPI clock
        leaves on the dedicated MCLK pin through USRMCLK and has no ball of its own in the table below
 
-Every SDRAM and eMMC signal passes through a register in the I/O cell of its pin, and the register
-values after configuration (deselect, bus not driven) are given in "Pinout and bank plan". The table
+Every SDRAM signal and every eMMC output passes through a register in the I/O cell of its pin, and
+the eMMC inputs through a fabric register beside the pad. The register values after configuration
+(deselect, bus not driven) are given in "Pinout and bank plan". The table
 below is taken from ``constraints/pinout.csv`` for NDATA = 8. A differential pair is given as true
 and complement ball. At NDATA = 9 channel 10 is added in bank 4.
 
@@ -607,7 +608,7 @@ Under full load from both links the flush and the rebuild share the surviving de
 
    * - Figure, NDATA = 8, one device replaced
      - Derived
-     - Measured (rate_rebuild)
+     - Measured (rate_rebuild on ``f6ccd63``, ``runs/rates.md``)
    * - Data flushed while the rebuild runs
      - 112.5 MB/s
      - 96.7 MB/s

@@ -166,10 +166,10 @@ LVCMOS33 in bank 7 is stopped by nextpnr itself (``incompatible IO voltages 2V5 
 I/O registers
 -------------
 
-Every SDRAM and eMMC signal passes through a register in the I/O logic of its pin, and the link
-pins use the generic DDR cells. A trial build of ``hr_top`` with a placeholder core was placed,
-routed and packed, and nextpnr put every one of these registers into the IOLOGIC or SIOLOGIC of
-its pin.
+Every SDRAM signal and every eMMC output and output enable passes through a register in the I/O
+logic of its pin, and the link pins use the generic DDR cells. The eMMC CMD and DAT inputs are taken
+by a fabric flip-flop on clk_emmc_capture, fixed in the logic tile two tiles from the pad, because an
+I/O cell has one clock and the pad's output registers use clk_emmc.
 
 +----------------------------+---------------------------+-----------+-----------------------------+
 | Signals                    | Cell                      | Clock     | Value after configuration   |
@@ -198,7 +198,8 @@ its pin.
 +----------------------------+---------------------------+-----------+-----------------------------+
 | eMMC cmd, dat tristate     | OFS1P3BX                  | emmc      | high (not driven)           |
 +----------------------------+---------------------------+-----------+-----------------------------+
-| eMMC cmd, dat in           | IFS1P3DX                  | emmc      |                             |
+| eMMC cmd, dat in           | fabric flip-flop          | emmc      |                             |
+|                            | beside the pad            | capture   |                             |
 +----------------------------+---------------------------+-----------+-----------------------------+
 | eMMC rst_n                 | OFS1P3BX                  | emmc      | high                        |
 +----------------------------+---------------------------+-----------+-----------------------------+

@@ -204,12 +204,12 @@ With `RECORDS = 2` the pipeline model has two flush records and the stripe engin
 | MSG-4 restart keeping its clock | ACK outside the host window | top-level restart_sync |
 | MSG-5 unbounded flush retry | liveness, links finish | unit case ``case_msg5_failed_flush``; stripe engine testbench, uncorrectable word retried to the limit |
 | MSG-6 scrub in two grants | acknowledged sector readable | SDRAM unit testbench, scrub atomicity check |
-| MSG-7 degraded recompute without rebuild | acknowledged sector readable | unit case ``case_msg7_rebuilt_sectors_kept``; top-level degraded_partial_write (known miss) |
+| MSG-7 degraded recompute without rebuild | acknowledged sector readable | unit case ``case_msg7_rebuilt_sectors_kept``; top-level degraded_partial_write |
 | MSG-8 lost sector without parity | acknowledged sector readable | none yet. The RTL cannot reach the case, because an uncorrectable word aborts an attempt before its first device write and a recompute after a device write has begun is not built. The stripe engine testbench checks the partial stripe written after a lost sector on flash, with its parity, for a sector lost before any device write |
 | MSG-9 no ACK repeat | liveness, links finish | top-level short_frames_stalls with dropped ACK frames; link unit testbench, ACK repeat |
 | MSG-10 no event taken while a FLUSH waits | liveness, links finish | top-level sector_lost_flushes; link unit testbench, six events taken while a FLUSH waits for ready |
-| MSG-11 drain waits for a flash READ | a draining reader waits for no flash read | top-level read_clock_loss, the rx reset within the drain bound while the engine still reads (planned, not yet run) |
-| MSG-12 withdrawn READ's words never taken | liveness, links finish | link unit testbench, a READ withdrawn by a clock loss whose words come after the rx reset, with the engine's return port and the lock free afterwards; top-level read_clock_loss, the other link's READ and writes going on (planned, not yet run) |
+| MSG-11 drain waits for a flash READ | a draining reader waits for no flash read | top-level read_clock_loss, the rx reset within the drain bound while the engine still reads |
+| MSG-12 withdrawn READ's words never taken | liveness, links finish | link unit testbench, a READ withdrawn by a clock loss whose words come after the rx reset, with the engine's return port and the lock free afterwards; top-level read_clock_loss, the other link's READ and writes going on |
 | FLUSH-1 results in completion order | a stripe in the engine is locked by its flush | stripe engine case ``stripe_order_tb`` (tb/unit/parity): the older context is held up by two failed device writes while the younger one, after two attempts aborted on an uncorrectable SDRAM word, finishes its device writes first, and the results come oldest first. An abort on the older context itself cannot be reached in the RTL, because the loader takes the younger command only after the older one is in its context and an attempt aborts only in the loader |
 | FLUSH-2 result given to the newest record | a stripe in the engine is locked by its flush | cache manager case ``flush2_own_records`` (tb/unit/cache/cache_flush_tb.sv), two flushes of one set in flight with results in order, each FLUSH_DONE pass on its own way and lock entry |
 | FLUSH-3 one result register | acknowledged sector readable | cache manager case ``flush3_failed_then_good``, a status 2 result on the older flush and a good one on the younger two clocks later, before the older pass. The failed stripe stays dirty and is flushed again with its own bitmap |
