@@ -1,7 +1,6 @@
 # nextpnr post-route script: the crossing report, then the eMMC input capture registers against their pads.
-# The eMMC budget counts the pad-to-capture route as part of an assumed round trip, with the register
-# next to its pad, but no constraint holds it there and nextpnr does not time a path from an input pad.
-# Each capture register must lie within CAPTURE_TILES tiles of its pad.
+# The capture registers are fixed beside their pads before placement, and nextpnr times no path from an
+# input pad, so each must be seen to lie within CAPTURE_TILES tiles of its pad.
 import os
 import re
 

@@ -10,7 +10,7 @@ SPECIAL_ROWS = (10, 22, 34, 46, 58, 70, 82)
 # channels and the stripe engine in it, so channels 0 and 5 sit in the middle band under the cache
 # manager, and channels 1 and 6 in the top corners, with the register block beside the SDRAM box.
 # The static placer's strict legalisation did not end on most seeds with a copy region over 80% full
-# (runs 20, 20w, 21 and 22), so no region is filled past about 72%. The heap placer found no legal site
+# (runs 17, 20 and 21), so no region is filled past about 75%. The heap placer found no legal site
 # for a flip-flop of link B's copy c, the strip beside the link's pads, where the link's datapath of
 # other clocks crowds the slices (run 23), so the link boxes are back to 20 columns. The stripe engine's
 # strips are 15 columns wide and the cache manager's bands 5 rows deep, for which channels 0 and 5 moved

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Place and route the whole design on several seeds side by side, then summarize and pack the first.
 # A seed that misses timing still writes its routed netlist, so the first seed is always checked.
-# router1 is the default: it routed every seed of the committed floorplan given to it, with better timing
-# than router2, which routed both seeds of run 9h but turned upward on both of run 10 (runs/pnr-whole.md).
+# router1 is the default, because it routed all four seeds of run 37, while router2's overuse turned
+# upward on both of its seeds of the same netlist (runs/pnr-whole.md).
 set -euo pipefail
 out=$1
 seeds=$2

@@ -113,7 +113,7 @@ initialization before the first upset already take about five minutes.
 
 Figures come from the runs recorded in `runs/`, each of which names the code it ran on. The lint,
 test, synthesis, packing, TMR, depth and planted-fault figures are from `make test` on commit
-`3a8d1a7` (described under "Continuous integration"); the later commits change documents and run
+`3a8d1a7` (described under "Continuous integration"); the later commits change documents, comments and run
 records only. The routed figures (clocks, hold, crossings, capture registers, I/O budgets and the
 placement check) are from run 37, the netlist of `3a8d1a7` on the committed flow
 (`runs/pnr-whole.md`). It is the first netlist after the rebuild that routes: the stripe engine's
@@ -127,7 +127,7 @@ their own commit below.
 | Item | Evidence |
 |---|---|
 | Reference model: P, Q and rebuild from every one and two lost devices, bit-exact, NDATA 8 and 9 | `make -C refmodel test`: 3,325 checks; `make -C refmodel mutant` fails them with polynomial 0x11B |
-| Murphi models of the message protocol with its event path and flash READs, of two flushes in flight, and of the lock and directory pipeline clock by clock as built (one and two flush records), with liveness | `make model` on the models of `14e06af` (28 minutes 28 seconds on 2 threads): all 42 runs pass, that is every good configuration and each rejected variant with its counterexample, named with the test that covers it in `model/README.md` (`runs/model-messages.md`, `runs/model-flushes.md`, `runs/model-pipeline.md`). The tests that the two-flush and READ-drain variants call for are planned there and not all run yet. The flush model's rebuild configurations (a rebuild entry that lets writes through, full-slot flushes, a READ) and FLUSH-7 were added later and run as expected in `make -C model flushes flushes-variants` on `5d2e628` (`runs/model-flushes.md`). The whole of `make model` was not run again. The flush model's rebuild configurations (a rebuild lock entry beside WRITEs, and FLUSH-7, which lets a flush through and loses an acknowledged write) were run on `5d2e628` one by one, not in a whole `make model` run (`runs/model-flushes.md`). |
+| Murphi models of the message protocol with its event path and flash READs, of two flushes in flight, and of the lock and directory pipeline clock by clock as built (one and two flush records), with liveness | `make model` on the models of `14e06af` (28 minutes 28 seconds on 2 threads): all 42 runs pass, that is every good configuration and each rejected variant with its counterexample, named with the test that covers it in `model/README.md` (`runs/model-messages.md`, `runs/model-flushes.md`, `runs/model-pipeline.md`). The flush model's rebuild configurations (a rebuild lock entry beside WRITEs, full-slot flushes, a READ) and FLUSH-7, which lets a flush through and loses an acknowledged write, were added later and run as expected in `make -C model flushes flushes-variants` on `5d2e628`, not in a whole `make model` run (`runs/model-flushes.md`). The whole of `make model` was not run again. |
 | Every unit written in SystemVerilog, NDATA a parameter (8 and 9 lint and elaborate) | `scripts/lint.sh` |
 | Host-write path from both LVDS links to all ten eMMC devices, checked against the reference model | `make test` on `3a8d1a7`: 50 of the 51 short top-level cases pass, every acknowledged sector found on flash with P and Q correct; rebuild_torn_stripe is a known miss (Known issues) (`runs/tb-short.md`) |
 | Read of a lost device's sector solved from P | degraded_read_one: device 3 declared lost after its chunk writes fail past RETRY_LIMIT, DEVICE_LOST on both links and in the register, six of its sectors read back through P, and no read or write sent to it afterwards (`runs/tb-short.md`) |
@@ -136,7 +136,7 @@ their own commit below.
 | Lost sectors reported | sector_lost: six planted uncorrectable SDRAM words give one SECTOR_LOST event each with its LBA on both links, before the FLUSH_DONE, and six log entries |
 | Reset of each clock domain alone in mid-traffic, with an access right after it | reset_core, reset_emmc, reset_tx, reset_rx_a, reset_rx_b and reset_board pass with the core still flushing; live_reset_core, live_reset_emmc, live_reset_tx, live_reset_rx_a, live_reset_rx_b and live_reset_board pass with both hosts writing and all ten devices in a chunk write when the reset is asserted, and with writes in flight on both links in the first clock after its release (`runs/tb-short.md`) |
 | Clock loss mid-frame on one link with the other link writing; restart of either end through SYNC | clock_loss and restart_sync pass; Murphi MSG-1 to MSG-4 |
-| Clock loss during a READ from flash drained within the specification's 15.6 us | read_clock_loss: rx reset 2.08 us after the clock stops (491 us before the change), the READ answered after SYNC, link B reading and writing meanwhile; link unit testbench, READ granted before the loss and at the cancel (`runs/reader-directory-emmc.md`) |
+| Clock loss during a READ from flash drained within the specification's 15.6 us | read_clock_loss in `make test` on the RTL of `3a8d1a7`: rx reset 2.09 us after the clock stops (491 us before the change), the READ answered after SYNC, link B reading and writing meanwhile; link unit testbench, READ granted before the loss and at the cancel (`runs/reader-directory-emmc.md`, `runs/tb-short.md`) |
 | A replaced device that never completes identification ends its rebuild | rebuild_no_identify (REBUILD_END = 2) on `3fbe2fb`: given up after four attempts and declared lost at the end of the initialization, DEVICE_LOST ahead of REBUILD_DONE 0x80000000 on both links 3,197.9 us after DEVICE_REPLACE, REBUILD_PROGRESS 0 and DEVICE_LOST 0x010 after it, its sectors solved afterwards. Cache manager unit case `case_rebuild_given_up` (REBUILD_END 0 and 6, one and two devices given up), which fails on the RTL without the declaration; eMMC and stripe engine unit testbenches (`runs/given-up-rebuild.md`, `runs/reader-directory-emmc.md`) |
 | A rebuild with REBUILD_END = 0 onto a device that gives up identification | rebuild_given_up_empty in `make test` on `7520a57`: the fitted device never answers CMD1 and is given up after four attempts (counter 43 moved by 4), declared lost again at the end of the rebuild's initialization with DEVICE_LOST on both links ahead of REBUILD_DONE 0x80000000, DEVICE_LOST keeps its bit, no block reaches the device, and 4 of its sectors are solved from the others; it fails on the RTL before the LOSE phase (`runs/given-up-rebuild.md`, `runs/tb-short.md`) |
 | Every control state triplicated with per-copy voters | whole-design netlist check `scripts/check_tmr.py` in `make test` on `3a8d1a7`: PASS, 186 copies, 9,798 voted state bits, and 744 derived flip-flops in the three stripe engine control copies (registered lookups and input registers loaded every clock from the voted state, longest chain 4, every copy output voted in the parent, specification TMR scheme); it fails on a planted half voter and on five planted derived-register faults (a register that holds its own value, an unvoted output, a load from the unvoted own state, no reset, two registers loading each other) |
@@ -156,7 +156,7 @@ their own commit below.
 | Planted faults in the design and the constraints are caught | `make faults` in `make test` on `3a8d1a7` (`runs/planted-faults.md`): 8 of the 10 rows caught, in the constraints, SDRAM, SECDED, voter, link, eMMC channel, cache manager and stripe engine pools, the last four by a short case of the top-level testbench on the faulty copy; F05 and F06 equivalent (F06 because no short case ever meets the busy ring half its line guards, counted by a bench monitor over all 45 cases, `runs/device-loss.md`), and F10 drawn in the stripe engine in its place |
 | Upset campaign | `make upset UPSET_JOBS=5` on the RTL of `3a8d1a7` (`runs/upset.md`, run 9, 50 runs and the planted cases, 4,208 s): every bit of all 9,798 voted copy bits and 744 derived copy bits of the netlist check, 1,131 synchronizer bits and 6,171 held-register bits (52 fields), one bit of each of the 34,048 block RAM words and of all 16,777,216 SDRAM words; none unmasked and no site unreached. SDRAM words are judged only where read in the window (31,584). The planted command-reader copies and single registers are caught. |
 | No unknown control output after reset (Icarus, four states) | `make fourstate` on the RTL of `3a8d1a7` (436 s of simulation), as on `8c86bd7` and `53e8d4a` before it: 0 of 233 control outputs unknown from 3 us after the board reset to 400 us; a CKE output register fed from a register without reset was caught on `53e8d4a` and not planted again (`runs/fourstate.md`) |
-| Golden and update images in the configuration flash, a failed update booting the golden one | `make flash-image` on the run 10 configuration: PASS, golden image at 0 with BOOTADDR 0x400000, update image at 0x400000 with BOOTADDR 0, jump table to 0 at 0xFFFF00; its self-test catches 11 bad layouts. Top-level case cfg_update: a 768-byte update over command frames through a clock loss, an rx_a reset and a host restart, 16 writes outside the update region refused with no frame reaching the flash model, golden region and jump table unchanged (`runs/flash-image.md`). The fallback rests on assumed ECP5 behaviour (see Open). |
+| Golden and update images in the configuration flash, a failed update booting the golden one | `make flash-image` on the configuration of run 37 seed 1 (netlist of `3a8d1a7`): PASS, golden image at 0 with BOOTADDR 0x400000, update image at 0x400000 with BOOTADDR 0, jump table to 0 at 0xFFFF00; its self-test catches 11 bad layouts. Top-level case cfg_update: a 768-byte update over command frames through a clock loss, an rx_a reset and a host restart, 16 writes outside the update region refused with no frame reaching the flash model, golden region and jump table unchanged (`runs/flash-image.md`). The fallback rests on assumed ECP5 behaviour (see Open). |
 | A 0.84 s flash stall absorbed, with one stream per link and with two aliasing streams | `make rates` on the RTL of `b9dd22d`: rate_stall and rate_aliasing_stall pass. With every device busy for 840 ms, 128 MiB were acknowledged at 159.8 MB/s, the first late write came with 2046 slots dirty, and the drain took 841.1 ms at 159.8 MB/s of data, with all 2,052 stripes checked on flash with P and Q (`runs/rates.md`). On `6d566c7` both stall cases were stopped at 130 ms of simulated time to free the machine, with no check failed (`runs/rates.md`). |
 | 160 MB/s of host writes sustained for a second | `make rates` on the RTL of `6d566c7`: rate_sequential and rate_aliasing pass over the whole second, 160.0 MB/s acknowledged and 160.0 MB/s of data flushed (20.0 MB/s on every device), dirty slots 8 at 50 ms and 9 at the end, no write acknowledged more than 100 us late (longest 92.5 us), 2,442 stripes checked on flash, the same figures as on `b9dd22d` (`runs/rates.md`, design review rows 1 and 8) |
 | SDRAM bandwidth and scrub sweeps at 160 MB/s | `make rates` on the RTL of `6d566c7`: 341.3 MB/s of SDRAM bursts over the second of writes, against 504. Every on-chip RAM completed a sweep at least every 3.9 ms while the hosts wrote (a lock table copy) against 100 ms, and the SDRAM scrub's measured pace gives a sweep every 5.97 s against 10 s. In the stall cases on `b9dd22d` the longest sweep was 13.1 ms. The sweep monitor fails on a planted slow sweep (`runs/rates.md`) |
@@ -390,7 +390,7 @@ their own commit below.
   specification derives rests on reading the RTL and is not measured by any case. Every event source
   is held until taken, so the events-dropped counter (51) is reserved and reads 0.
 - A link reader leaves a granted READ on a clock loss, so the rx reset follows within the drain bound
-  (read_clock_loss: 2.08 us after the clock stops, 491 us before the change). It then takes no frame
+  (read_clock_loss: 2.09 us after the clock stops, 491 us before the change). It then takes no frame
   until the cache manager's done for that READ, so a link whose clock returns during a long flash read
   comes up only after that read (the host repeats its SYNC meanwhile). The Murphi message model does
   not have the left READ.
@@ -475,7 +475,8 @@ their own commit below.
 nextpnr-ecp5, ecppack and Icarus are on the path, and runs `make test`, which runs its checks side
 by side (`make -j 8`) and ends with a table of each check's passed, failed and known-miss counts. On
 commit `3a8d1a7`, from a fresh clone with an empty HOME, it passed in 20 minutes 25 seconds beside
-four place-and-route seeds. The planted-fault rows of the top-level testbench build their own model
+four place-and-route seeds, and on `4198674` (the same RTL) on an idle machine in 18 minutes
+12 seconds with the same counts (`runs/tb-short.md`). The planted-fault rows of the top-level testbench build their own model
 on one job, the longest (F09 and F10) took 755 and 738 s there, and each has a limit of 1,800 s like
 a short case; the cache unit suite has a limit of 2,400 s (`tb/Makefile`, `scripts/run_unit.sh`).
 
