@@ -1245,27 +1245,6 @@ in strips they were the most congested areas of the device (``runs/pnr-whole.md`
      - first 4 logic rows
      - middle 4
      - last 4
-
-The stripe engine's strips are 15 columns wide and the cache manager's bands 5 logic rows deep,
-because the static placer's strict legalisation did not end on most seeds with a copy region over
-about 80% full (``runs/pnr-whole.md``, runs 17, 20 and 21). On the netlist of ``3a8d1a7`` the
-fullest regions are the cache manager's bands and channel 5's strips at 72 to 75% (run 37). The link
-boxes are 20 columns wide, because the strip at the pads also takes the link's datapath of the rx
-and tx clocks, and a narrower strip left a core-clock flip-flop no legal site (run 23). The event
-merge, the reset controller and the lost-device record (``u_events``, ``u_reset``, ``u_lost_keep_a``
-to ``_c``) are small and take the free columns between the cache manager's box and the channels
-below it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 26 10 16 16 16
-
-   * - Unit
-     - Box (x0, y0, x1, y1)
-     - Split
-     - Copy a
-     - Copy b
-     - Copy c
    * - events
      - 97, 41, 104, 47
      - strips
@@ -1284,6 +1263,16 @@ below it.
      - X88-89
      - X91-92
      - X94-95
+
+The stripe engine's strips are 15 columns wide and the cache manager's bands 5 logic rows deep,
+because the static placer's strict legalisation did not end on most seeds with a copy region over
+about 80% full (``runs/pnr-whole.md``, runs 17, 20 and 21). On the netlist of ``3a8d1a7`` the
+fullest regions are the cache manager's bands and channel 5's strips at 72 to 75% (run 37). The link
+boxes are 20 columns wide, because the strip at the pads also takes the link's datapath of the rx
+and tx clocks, and a narrower strip left a core-clock flip-flop no legal site (run 23). The event
+merge, the reset controller and the lost-device record (``u_events``, ``u_reset``, ``u_lost_keep_a``
+to ``_c``) are small and take the free columns between the cache manager's box and the channels
+below it.
 
 The staging rings of each channel are held to one EBR row (22, 46, 70 or 82, the only EBR rows of
 the device) in or next to the channel's box, in the channel's own columns. Channels 0 and 5 use row

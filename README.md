@@ -113,14 +113,14 @@ initialization before the first upset already take about five minutes.
 
 Figures come from the runs recorded in `runs/`, each of which names the code it ran on. The lint,
 test, synthesis, packing, TMR, depth and planted-fault figures are from `make test` on commit
-`3a8d1a7` (described under "Continuous integration"); the later commits change documents, comments and run
-records only. The routed figures (clocks, hold, crossings, capture registers, I/O budgets and the
-placement check) are from run 37, the netlist of `3a8d1a7` on the committed flow
+`3a8d1a7` (described under "Continuous integration"); the later commits change documents, comments
+and run records only. The routed figures (clocks, hold, crossings, capture registers, I/O budgets
+and the placement check) are from run 37, the netlist of `3a8d1a7` on the committed flow
 (`runs/pnr-whole.md`). It is the first netlist after the rebuild that routes: the stripe engine's
-control copies now vote 405 state bits instead of 653, which cut the vote wires that had kept
-runs 25 to 35 from converging. clk_core misses 90 MHz on all four seeds. The outside-CI runs
-(Murphi models, rate runs, upset campaign, netlist smoke test, four-state run, coverage) each name
-their own commit below.
+control copies now vote 405 state bits instead of 653, which cut the vote wires that had kept runs
+25 to 35 from converging. clk_core misses 90 MHz on all four seeds. The outside-CI runs (Murphi
+models, rate runs, upset campaign, netlist smoke test, four-state run, coverage) each name their own
+commit below.
 
 ### Met
 
@@ -475,10 +475,11 @@ their own commit below.
 nextpnr-ecp5, ecppack and Icarus are on the path, and runs `make test`, which runs its checks side
 by side (`make -j 8`) and ends with a table of each check's passed, failed and known-miss counts. On
 commit `3a8d1a7`, from a fresh clone with an empty HOME, it passed in 20 minutes 25 seconds beside
-four place-and-route seeds, and on `4198674` (the same RTL) on an idle machine in 18 minutes
-12 seconds with the same counts (`runs/tb-short.md`). The planted-fault rows of the top-level testbench build their own model
-on one job, the longest (F09 and F10) took 755 and 738 s there, and each has a limit of 1,800 s like
-a short case; the cache unit suite has a limit of 2,400 s (`tb/Makefile`, `scripts/run_unit.sh`).
+four place-and-route seeds, and on `4198674` (the same RTL) on an idle machine in 18 minutes 12
+seconds with the same counts (`runs/tb-short.md`). The planted-fault rows of the top-level testbench
+build their own model on one job, the longest (F09 and F10) took 755 and 738 s there, and each has a
+limit of 1,800 s like a short case; the cache unit suite has a limit of 2,400 s (`tb/Makefile`,
+`scripts/run_unit.sh`).
 
 | Step | Result |
 |---|---|

@@ -1427,14 +1427,13 @@ seed 1
 The crossing report fails one bound on every seed, the core reset into clk_tx (8.50 to 9.03 ns
 against 8.00, 27 sinks; 12.28 ns in run 25x). The I/O budget fails the configuration flash's MISO
 input on every seed: the capture flip-flop sits 157 to 162 tiles from its pad (7.21 to 8.27 ns of
-route), and SCK reaches USRMCLK 9.44 to 12.16 ns after its core edge, which leaves -14.08 to
--12.15 ns of setup. Every other
-section passes (SDRAM, eMMC, link receive and return links). The eMMC capture registers are all 2
-tiles from their pads on every seed, with 0.40 to 1.30 ns of route. The pre-place fill check put the
-fullest copy regions at 75% (cache manager copy c, channel 5 copy c), 72 to 73% for the other
-cache manager and channel 5 copies, and 66% for the stripe engine's strips. The bitstream of seed 1 packs with ecppack. `runs/placement.png` is
-seed 1, routed. The release condition (the committed seed and one other meeting every clock) is not
-met.
+route), and SCK reaches USRMCLK 9.44 to 12.16 ns after its core edge, which leaves -14.08 to -12.15
+ns of setup. Every other section passes (SDRAM, eMMC, link receive and return links). The eMMC
+capture registers are all 2 tiles from their pads on every seed, with 0.40 to 1.30 ns of route. The
+pre-place fill check put the fullest copy regions at 75% (cache manager copy c, channel 5 copy c),
+72 to 73% for the other cache manager and channel 5 copies, and 66% for the stripe engine's strips.
+The bitstream of seed 1 packs with ecppack. `runs/placement.png` is seed 1, routed. The release
+condition (the committed seed and one other meeting every clock) is not met.
 
 ## Trials 38 and 38b: the RX FIFO RAMs in the link's own columns
 
